@@ -1,0 +1,8 @@
+# per-area rules live in mk/
+BUILD ?= build
+export BUILD
+
+.PHONY: all test
+all: test
+
+include $(wildcard mk/*.mk)
