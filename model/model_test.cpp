@@ -1,0 +1,348 @@
+#include "fdk_fixed.h"
+#include "scan.h"
+
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <random>
+
+using namespace fdk;
+
+static int passed = 0;
+static int failed = 0;
+
+static void check(bool condition, const char* what, long long got, long long expected)
+{
+    if (condition) {
+        passed++;
+        return;
+    }
+    failed++;
+    std::printf("FAIL %s: got %lld, expected %lld\n", what, got, expected);
+}
+
+#define CHECK_EQ(got, expected) check((got) == (expected), #got, (long long)(got), (long long)(expected))
+
+static void test_rounding()
+{
+    CHECK_EQ(rnd(1, 1), 1);
+    CHECK_EQ(rnd(-1, 1), 0);
+    CHECK_EQ(rnd(3, 1), 2);
+    CHECK_EQ(rnd(-3, 1), -1);
+    CHECK_EQ(rnd(2047, 12), 0);
+    CHECK_EQ(rnd(2048, 12), 1);
+    CHECK_EQ(rnd(-2048, 12), 0);
+    CHECK_EQ(rnd(-2049, 12), -1);
+    CHECK_EQ(floor_shift(-1, 12), -1);
+    CHECK_EQ(floor_shift(-4096, 12), -1);
+    CHECK_EQ(floor_shift(-4097, 12), -2);
+    CHECK_EQ(most_significant_bit(1 << 17), 17);
+    CHECK_EQ(most_significant_bit((1 << 18) - 1), 17);
+
+    // output scaler
+    CHECK_EQ(scale_output(3, 1, 1), 2);
+    CHECK_EQ(scale_output(uint32_t(-3), 1, 1), -1);
+    CHECK_EQ(scale_output(0x7FFFFFFF, (1 << 18) - 1, 1), 32767);
+    CHECK_EQ(scale_output(0x80000000, (1 << 18) - 1, 48), -2);
+    CHECK_EQ(scale_output(0x80000000, 1, 1), -32768);
+    CHECK_EQ(scale_output(65534, 1, 1), 32767);
+    CHECK_EQ(scale_output(65535, 1, 1), 32767);
+    CHECK_EQ(scale_output(uint32_t(-65536), 1, 1), -32768);
+    CHECK_EQ(scale_output(uint32_t(-65537), 1, 1), -32768);
+    CHECK_EQ(scale_output(uint32_t(-65535), 1, 1), -32767);
+
+    // 32-bit accumulator wraps
+    const uint32_t top = 0x7FFFFFFF;
+    CHECK_EQ(int32_t(top + uint32_t(1)), INT32_MIN);
+}
+
+static void test_seed()
+{
+    CHECK_EQ(seed(0), 131008);
+    CHECK_EQ(seed(512), 87353);
+    CHECK_EQ(seed(639), 80684);
+    CHECK_EQ(seed(1023), 65552);
+
+    int worst = 0;
+    for (int i = 0; i < kSeedEntries; i++) {
+        const double centre = (2049.0 + 2 * i) / 2048.0;
+        const double exact = 131072.0 / centre;
+        worst = std::max(worst, int(std::fabs(seed(i) - exact) > 0.5));
+    }
+    CHECK_EQ(worst, 0);
+}
+
+static ColumnInput reference_column()
+{
+    ColumnInput in;
+    in.x2 = 1;
+    in.y2 = -1;
+    in.z2_first = -255;
+    in.c = 131071;
+    in.s = 0;
+    in.r6 = 832 * 64;
+    in.u0 = 522240;
+    in.v0 = 522240;
+    return in;
+}
+
+static void test_column_by_hand()
+{
+    const ColumnOutput out = column_math(reference_column());
+    CHECK_EQ(out.dq, 131071);
+    CHECK_EQ(out.tq, -131071);
+    CHECK_EQ(out.Dq, 217972737);
+    CHECK_EQ(out.e, 27);
+    CHECK_EQ(out.dn, 212864);
+    CHECK_EQ(out.y0, 80684);
+    CHECK_EQ(out.e1, 131111);
+    CHECK_EQ(out.y1, 645664);
+    CHECK_EQ(out.m17, 131151);
+    CHECK_EQ(out.w16, 65615);
+    CHECK_EQ(out.u_q, 520191);
+    CHECK_EQ(out.v18_first, -20145);
+    CHECK_EQ(out.v18_step, 262302);
+    CHECK_EQ(out.geometry_error, false);
+    CHECK_EQ(v_q_at(out, 0), -315);
+    CHECK_EQ(v_q_at(out, 15), 61162);
+}
+
+static void test_column_errors()
+{
+    ColumnInput in = reference_column();
+
+    // source inside half a voxel of the column
+    in.r6 = 32;
+    in.x2 = 1;
+    in.y2 = 1;
+    ColumnOutput out = column_math(in);
+    CHECK_EQ(out.Dq, 1);
+    CHECK_EQ(out.geometry_error, true);
+
+    // Dq exactly 2^17 is allowed
+    in.c = 0;
+    out = column_math(in);
+    CHECK_EQ(out.Dq, 1 << 17);
+    CHECK_EQ(out.e, 17);
+    CHECK_EQ(out.dn, 1 << 17);
+
+    // magnification exactly 2
+    in.r6 = 64;
+    in.c = 131071;
+    in.s = 1;
+    out = column_math(in);
+    CHECK_EQ(out.Dq, 1 << 17);
+    CHECK_EQ(out.m17, 1 << 18);
+    CHECK_EQ(out.geometry_error, true);
+    CHECK_EQ(out.m17 >= (1 << 18), true);
+
+    // magnification near 1.45 trips the weight limit first
+    in.r6 = 64 * 100;
+    in.x2 = 63;
+    in.y2 = 0;
+    out = column_math(in);
+    CHECK_EQ(out.m17 < (1 << 18), true);
+    CHECK_EQ(out.w16 >= (1 << 17), true);
+    CHECK_EQ(out.geometry_error, true);
+}
+
+static void test_column_against_double()
+{
+    std::mt19937_64 random(7);
+    long long worst_m = 0, worst_u = 0;
+    for (int n = 0; n < 200000; n++) {
+        ColumnInput in;
+        in.x2 = int32_t(random() % 256) * 2 - 255;
+        in.y2 = int32_t(random() % 256) * 2 - 255;
+        in.z2_first = int32_t(random() % 256) * 2 - 255;
+        const double beta = (random() % 1000000) * 2 * M_PI / 1e6;
+        in.c = angle_term(std::cos(beta));
+        in.s = angle_term(std::sin(beta));
+        in.r6 = uint32_t(64 * 500 + random() % (64 * 3000));
+        in.u0 = int32_t(random() % (256 * 4096));
+        in.v0 = int32_t(random() % (256 * 4096));
+        const ColumnOutput out = column_math(in);
+        if (out.geometry_error)
+            continue;
+        const double d = out.dq / 262144.0;
+        const double m = (in.r6 / 64.0) / (in.r6 / 64.0 - d);
+        worst_m = std::max(worst_m, (long long)std::llround(std::fabs(out.m17 - m * 131072.0) * 100));
+        const double u = in.u0 + out.m17 * double(out.tq) / 8388608.0;
+        worst_u = std::max(worst_u, (long long)std::llround(std::fabs(out.u_q - u) * 100));
+    }
+
+    // hundredths of an lsb, the m17 bound from the truncation of dn, e1, y1 and m17 itself
+    check(worst_m <= 350, "m17 error against double, 1/100 lsb", worst_m, 350);
+    check(worst_u <= 50, "u_q rounding, 1/100 lsb", worst_u, 50);
+    std::printf("note: worst m17 error %.2f lsb over 200000 random columns\n", worst_m / 100.0);
+}
+
+static void test_voxel_by_hand()
+{
+    WindowImage window;
+    window.u_org = 100;
+    window.v_org = 50;
+    window.sample[(60 - 50) * kWindowColumns + (110 - 100)] = 1000;
+    window.sample[(60 - 50) * kWindowColumns + (111 - 100)] = 2000;
+    window.sample[(61 - 50) * kWindowColumns + (110 - 100)] = -3000;
+    window.sample[(61 - 50) * kWindowColumns + (111 - 100)] = 5;
+
+    const int64_t u_q = (110 << 12) + 1024;
+    const int64_t v_q = (60 << 12) + 2048;
+    VoxelResult voxel = gather_voxel(window, 256, 256, u_q, v_q, 70000);
+    CHECK_EQ(voxel.val, -998);
+    CHECK_EQ(voxel.contrib, -34111);
+    CHECK_EQ(voxel.miss, false);
+
+    // row 61 off a 61-row detector reads zero without a miss
+    voxel = gather_voxel(window, 256, 61, u_q, v_q, 70000);
+    CHECK_EQ(voxel.val, 1250);
+    CHECK_EQ(voxel.contrib, rnd(1250 * 70000, 11));
+    CHECK_EQ(voxel.miss, false);
+
+    // column 111 outside a window that ends at 110 reads zero and misses
+    window.u_org = 110 - 63;
+    voxel = gather_voxel(window, 256, 256, u_q, v_q, 70000);
+    CHECK_EQ(voxel.miss, true);
+
+    // the most negative full-scale step
+    WindowImage extreme;
+    extreme.u_org = 0;
+    extreme.v_org = 0;
+    extreme.sample[0] = -32768;
+    extreme.sample[1] = 32767;
+    extreme.sample[kWindowColumns] = -32768;
+    extreme.sample[kWindowColumns + 1] = 32767;
+    voxel = gather_voxel(extreme, 256, 256, 4095, 0, (1 << 17) - 1);
+    CHECK_EQ(voxel.val, 65502);
+    CHECK_EQ(voxel.contrib, 4192096);
+    CHECK_EQ(voxel.contrib < (1 << 23), true);
+}
+
+static void test_window_rule()
+{
+    Header header;
+    header.nx = header.ny = 256;
+    header.nz = 256;
+    header.nu = header.nv = 256;
+    header.n_views = 300;
+    header.r6 = 832 * 64;
+    header.u0 = header.v0 = 522240;
+    ViewTerms terms;
+    terms.c = 131071;
+    const Window window = bound_window(header, terms, tile_base(header, 4, 4, 8));
+    CHECK_EQ(window.status, kRunOk);
+    CHECK_EQ(window.u_org % 2, 0);
+    CHECK_EQ(window.u_org, 2 * floor_shift(window.umin - kMargin, 13));
+    CHECK_EQ(window.v_end, floor_shift(window.vmax + kMargin, 12) + 1);
+    CHECK_EQ(window.columns() <= 64 && window.rows() <= 32, true);
+}
+
+static std::vector<uint32_t> per_voxel_loop(const Scan& scan, bool use_window)
+{
+    const Header& h = scan.header;
+    std::vector<uint32_t> acc(size_t(h.nx) * h.ny * h.nz, 0);
+    WindowImage image;
+    for (int k = 0; k < int(h.nz); k++) {
+        for (int j = 0; j < int(h.ny); j++) {
+            for (int i = 0; i < int(h.nx); i++) {
+                const TileBase base = tile_base(h, i / kTileX, j / kTileY, k / kTileZ);
+                uint32_t sum = 0;
+                for (int view = 0; view < int(h.n_views); view++) {
+                    const ViewTerms& terms = scan.terms[view];
+                    ColumnInput in;
+                    in.x2 = 2 * i - int(h.nx - 1);
+                    in.y2 = 2 * j - int(h.ny - 1);
+                    in.z2_first = base.z2;
+                    in.c = terms.c;
+                    in.s = terms.s;
+                    in.r6 = h.r6;
+                    in.u0 = h.u0;
+                    in.v0 = h.v0;
+                    const ColumnOutput column = column_math(in);
+                    if (use_window) {
+                        const Window window = bound_window(h, terms, base);
+                        fill_window(scan, view, window.u_org, window.v_org, image);
+                    } else {
+                        // a window that covers the whole detector
+                        image.u_org = 0;
+                        image.v_org = 0;
+                    }
+                    const int64_t v_q = v_q_at(column, k % kTileZ);
+                    int32_t contrib;
+                    if (use_window) {
+                        contrib = gather_voxel(image, h.nu, h.nv, column.u_q, v_q, column.w16).contrib;
+                    } else {
+                        const int64_t ui = floor_shift(column.u_q, 12), vi = floor_shift(v_q, 12);
+                        auto tap = [&](int64_t u, int64_t v) -> int64_t {
+                            if (u < 0 || u >= h.nu || v < 0 || v >= h.nv)
+                                return 0;
+                            return scan.sample(view, int(u), int(v));
+                        };
+                        const int64_t fu = column.u_q & 4095, fv = v_q & 4095;
+                        const int64_t r0 = rnd((tap(ui, vi) << 12) + fu * (tap(ui + 1, vi) - tap(ui, vi)), 11);
+                        const int64_t r1 =
+                            rnd((tap(ui, vi + 1) << 12) + fu * (tap(ui + 1, vi + 1) - tap(ui, vi + 1)), 11);
+                        const int64_t val = r0 + rnd(fv * (r1 - r0), 12);
+                        contrib = int32_t(rnd(val * column.w16, 11));
+                    }
+                    sum += uint32_t(contrib);
+                }
+                acc[voxel_index(h, i, j, k)] = sum;
+            }
+        }
+    }
+    return acc;
+}
+
+static void test_tiled_equals_loop()
+{
+    CaseConfig config;
+    config.name = "unit";
+    config.values = {{"nx", "64"}, {"ny", "32"}, {"nz", "32"}, {"nu", "64"}, {"nv", "48"},
+                     {"views", "11"}, {"radius", "200"}, {"u0", "30.25"}, {"v0", "22.75"},
+                     {"phantom", "noise"}, {"seed", "5"}};
+    const Scan scan = build_scan(config, 1);
+    const RunResult tiled = reconstruct(scan, 3);
+    CHECK_EQ(tiled.error, kRunOk);
+    CHECK_EQ(tiled.window_misses, 0);
+    CHECK_EQ(tiled.steps, 2 * 1 * 2 * 2);
+
+    const std::vector<uint32_t> windowed = per_voxel_loop(scan, true);
+    const std::vector<uint32_t> direct = per_voxel_loop(scan, false);
+    size_t differ_windowed = 0, differ_direct = 0;
+    for (size_t i = 0; i < windowed.size(); i++) {
+        differ_windowed += windowed[i] != tiled.acc[i];
+        differ_direct += direct[i] != tiled.acc[i];
+    }
+    CHECK_EQ(differ_windowed, 0);
+    CHECK_EQ(differ_direct, 0);
+
+    // a geometry error at the first corner ends the run before any step
+    Scan close = scan;
+    close.header.r6 = 64 * 20;
+    const RunResult failed_run = reconstruct(close, 1);
+    CHECK_EQ(failed_run.error, kRunGeometryError);
+    CHECK_EQ(failed_run.steps, 0);
+
+    Scan bad = scan;
+    bad.header.nz = 40;
+    CHECK_EQ(reconstruct(bad, 1).error, kRunGeometryError);
+    bad = scan;
+    bad.header.out_shift = 49;
+    CHECK_EQ(reconstruct(bad, 1).error, kRunGeometryError);
+}
+
+int main()
+{
+    test_rounding();
+    test_seed();
+    test_column_by_hand();
+    test_column_errors();
+    test_column_against_double();
+    test_voxel_by_hand();
+    test_window_rule();
+    test_tiled_equals_loop();
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed == 0 ? EXIT_SUCCESS : EXIT_FAILURE;
+}
