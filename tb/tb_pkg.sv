@@ -1,0 +1,73 @@
+`timescale 1ns / 1ps
+
+package tb_pkg;
+
+  int error_count = 0;
+  int error_limit = 20;
+  string first_error = "";
+
+  function automatic void tb_error(string message);
+    if (error_count == 0) first_error = message;
+    error_count++;
+    $display("[%0.1f ns] ERROR %s", $realtime, message);
+    if (error_count == error_limit) begin
+      $display("FAIL %s", first_error);
+      $finish;
+    end
+  endfunction
+
+  function automatic void tb_note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  // link framing
+  localparam logic [3:0] OP_REG_WRITE = 4'd1;
+  localparam logic [3:0] OP_REG_READ = 4'd2;
+  localparam logic [3:0] OP_MEM_WRITE = 4'd3;
+  localparam logic [3:0] OP_MEM_READ = 4'd4;
+  localparam logic [3:0] OP_LOSS_EVENT = 4'hE;
+
+  localparam logic [3:0] ST_OK = 4'd0;
+  localparam logic [3:0] ST_REFUSED = 4'd1;
+  localparam logic [3:0] ST_INCOMPLETE = 4'd2;
+  localparam logic [3:0] ST_BAD_ADDRESS = 4'd3;
+  localparam logic [3:0] ST_SDRAM_ERROR = 4'd4;
+  localparam logic [3:0] ST_BAD_FRAME = 4'd5;
+  localparam logic [3:0] ST_NOT_READY = 4'd6;
+
+  localparam logic [31:0] SYNC1 = 32'h0FDC5EC5;
+  localparam logic [31:0] SYNC2 = 32'hF023A13A;
+  localparam logic [15:0] SYNC0_HIGH = 16'hF5EC;
+
+  // registers
+  localparam logic [31:0] REG_ID = 32'h00;
+  localparam logic [31:0] REG_VERSION = 32'h01;
+  localparam logic [31:0] REG_STATUS = 32'h02;
+  localparam logic [31:0] REG_ERROR_CLEAR = 32'h03;
+  localparam logic [31:0] REG_COMMIT = 32'h04;
+  localparam logic [31:0] REG_START = 32'h05;
+  localparam logic [31:0] REG_RELEASE = 32'h06;
+  localparam logic [31:0] REG_ENGINE_RESET = 32'h07;
+  localparam logic [31:0] REG_SDRAM_RESET = 32'h08;
+  localparam logic [31:0] REG_LOSS_COUNT = 32'h10;
+  localparam logic [31:0] REG_WINDOW_MISS_COUNT = 32'h11;
+  localparam logic [31:0] REG_STEP_COUNT = 32'h12;
+  localparam logic [31:0] REG_RUN_CYCLES = 32'h13;
+  localparam logic [31:0] REG_STALL_CYCLES = 32'h14;
+  localparam logic [31:0] REG_SDRAM_BUSY_CYCLES = 32'h15;
+  localparam logic [31:0] REG_SDRAM_TOTAL_CYCLES = 32'h16;
+  localparam logic [31:0] REG_RUN_COUNT = 32'h17;
+  localparam logic [31:0] REG_BUF0_DROP_LO = 32'h18;
+  localparam logic [31:0] REG_BUF0_DROP_HI = 32'h19;
+  localparam logic [31:0] REG_BUF1_DROP_LO = 32'h1A;
+  localparam logic [31:0] REG_BUF1_DROP_HI = 32'h1B;
+
+  localparam logic [31:0] CARD_ID = 32'h46444B31;
+
+  // memory map, 32-bit word addresses
+  localparam logic [24:0] SCAN_BUFFER_0 = 25'h0000000;
+  localparam logic [24:0] SCAN_BUFFER_1 = 25'h0A00000;
+  localparam logic [24:0] VOLUME_BASE = 25'h1400000;
+  localparam logic [24:0] UNUSED_BASE = 25'h1C00000;
+
+endpackage
