@@ -242,11 +242,17 @@ static std::vector<uint32_t> per_voxel_loop(const Scan& scan, bool use_window)
 {
     const Header& h = scan.header;
     std::vector<uint32_t> acc(size_t(h.nx) * h.ny * h.nz, 0);
-    WindowImage image;
+
+    // windows of every (tile, view), bounded on first use
+    const int tiles_x = int(h.nx) / kTileX, tiles_y = int(h.ny) / kTileY;
+    std::vector<WindowImage> windows(size_t(tile_count(h)) * h.n_views);
+    std::vector<uint8_t> bounded(windows.size(), 0);
+
     for (int k = 0; k < int(h.nz); k++) {
         for (int j = 0; j < int(h.ny); j++) {
             for (int i = 0; i < int(h.nx); i++) {
                 const TileBase base = tile_base(h, i / kTileX, j / kTileY, k / kTileZ);
+                const int tile = ((k / kTileZ) * tiles_y + j / kTileY) * tiles_x + i / kTileX;
                 uint32_t sum = 0;
                 for (int view = 0; view < int(h.n_views); view++) {
                     const ViewTerms& terms = scan.terms[view];
@@ -260,25 +266,24 @@ static std::vector<uint32_t> per_voxel_loop(const Scan& scan, bool use_window)
                     in.u0 = h.u0;
                     in.v0 = h.v0;
                     const ColumnOutput column = column_math(in);
-                    if (use_window) {
-                        const Window window = bound_window(h, terms, base);
-                        fill_window(scan, view, window.u_org, window.v_org, image);
-                    } else {
-                        // a window that covers the whole detector
-                        image.u_org = 0;
-                        image.v_org = 0;
-                    }
                     const int64_t v_q = v_q_at(column, k % kTileZ);
                     int32_t contrib;
                     if (use_window) {
+                        WindowImage& image = windows[size_t(tile) * h.n_views + view];
+                        if (!bounded[size_t(tile) * h.n_views + view]) {
+                            const Window window = bound_window(h, terms, base);
+                            fill_window(scan, view, window.u_org, window.v_org, image);
+                            bounded[size_t(tile) * h.n_views + view] = 1;
+                        }
                         contrib = gather_voxel(image, h.nu, h.nv, column.u_q, v_q, column.w16).contrib;
                     } else {
-                        const int64_t ui = floor_shift(column.u_q, 12), vi = floor_shift(v_q, 12);
+                        // taps straight from the detector
                         auto tap = [&](int64_t u, int64_t v) -> int64_t {
                             if (u < 0 || u >= h.nu || v < 0 || v >= h.nv)
                                 return 0;
                             return scan.sample(view, int(u), int(v));
                         };
+                        const int64_t ui = floor_shift(column.u_q, 12), vi = floor_shift(v_q, 12);
                         const int64_t fu = column.u_q & 4095, fv = v_q & 4095;
                         const int64_t r0 = rnd((tap(ui, vi) << 12) + fu * (tap(ui + 1, vi) - tap(ui, vi)), 11);
                         const int64_t r1 =
@@ -293,6 +298,32 @@ static std::vector<uint32_t> per_voxel_loop(const Scan& scan, bool use_window)
         }
     }
     return acc;
+}
+
+static void test_upload_layout()
+{
+    CaseConfig config;
+    config.name = "layout";
+    config.values = {{"nx", "32"}, {"ny", "32"}, {"nz", "32"}, {"nu", "6"}, {"nv", "3"},
+                     {"views", "2"}, {"phantom", "noise"}, {"seed", "9"}};
+    const Scan scan = build_scan(config, 1);
+    const std::vector<uint32_t> words = upload_words(scan);
+    CHECK_EQ(words.size(), size_t(2 + 64 + 2 + 8 + 2 * 3 * (2 + 3) + 1));
+    CHECK_EQ(words[0], 0);
+    CHECK_EQ(words[1], 64);
+    CHECK_EQ(words[2], kMagic);
+    CHECK_EQ(words[8], 2);
+    CHECK_EQ(words[9], 104 * 64);
+    CHECK_EQ(words[66], 0x100);
+    CHECK_EQ(words[67], 8);
+    CHECK_EQ(words[68], 131071);
+    CHECK_EQ(words[69], 0);
+    const size_t last_row = words.size() - 1 - 5;
+    CHECK_EQ(words[last_row], 0x8000 * 2 + 128 * 2);
+    CHECK_EQ(words[last_row + 1], 3);
+    CHECK_EQ(words[last_row + 2] & 0xFFFF, uint16_t(scan.sample(1, 0, 2)));
+    CHECK_EQ(words[last_row + 4] >> 16, uint16_t(scan.sample(1, 5, 2)));
+    CHECK_EQ(words.back(), 0xFFFFFFFF);
 }
 
 static void test_tiled_equals_loop()
@@ -342,6 +373,7 @@ int main()
     test_column_against_double();
     test_voxel_by_hand();
     test_window_rule();
+    test_upload_layout();
     test_tiled_equals_loop();
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? EXIT_SUCCESS : EXIT_FAILURE;

@@ -101,7 +101,7 @@ static const char* const kKeys[] = {"nx", "ny", "nz", "nu", "nv", "views", "radi
                                     "phantom", "seed", "noise_amplitude", "out_mul", "out_shift",
                                     "du", "dv", "magic", "description"};
 
-Scan build_scan(const CaseConfig& config, int threads, double* filtered_scale)
+Scan build_scan(const CaseConfig& config, int threads, ScanGeometry* exact, double* filtered_scale)
 {
     for (const auto& entry : config.values)
         if (std::find(std::begin(kKeys), std::end(kKeys), entry.first) == std::end(kKeys))
@@ -122,6 +122,11 @@ Scan build_scan(const CaseConfig& config, int threads, double* filtered_scale)
     h.r6 = uint32_t(std::llround(radius * 64.0));
     h.u0 = int32_t(std::llround(u0 * 4096.0));
     h.v0 = int32_t(std::llround(v0 * 4096.0));
+    if (exact) {
+        exact->radius = radius;
+        exact->u0 = u0;
+        exact->v0 = v0;
+    }
     h.out_mul = uint32_t(config.integer("out_mul", 1));
     h.out_shift = uint32_t(config.integer("out_shift", 1));
     if (h.nx == 0 || h.ny == 0 || h.nz == 0 || h.nu < 2 || h.nv < 2 || h.n_views == 0 ||

@@ -28,8 +28,9 @@ struct ScanGeometry {
 int32_t angle_term(double value);
 ScanGeometry scan_geometry(const Header& header);
 
-// projections, terms and header, with the output scale left at 1 / 2^1
-Scan build_scan(const CaseConfig& config, int threads, double* filtered_scale = nullptr);
+// projections, terms and header, the output scale as given or 1 / 2^1
+Scan build_scan(const CaseConfig& config, int threads, ScanGeometry* exact = nullptr,
+                double* filtered_scale = nullptr);
 
 struct OutputScale {
     uint32_t out_mul = 1;

@@ -1,0 +1,251 @@
+#include "fdk_fixed.h"
+#include "phantom.h"
+#include "scan.h"
+
+#include <algorithm>
+#include <atomic>
+#include <chrono>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <mutex>
+#include <stdexcept>
+#include <string>
+#include <thread>
+
+using namespace fdk;
+
+namespace {
+
+struct Worst {
+    int size = 0;
+    int tile = -1;
+    int view = -1;
+};
+
+struct Envelope {
+    uint64_t windows = 0;
+    uint64_t fit = 0;
+    uint64_t window_errors = 0;
+    uint64_t geometry_errors = 0;
+    Worst columns, rows;
+    Worst exact_columns, exact_rows;
+    Worst bare_columns, bare_rows;
+    int64_t u_excursion = 0;
+    int64_t v_excursion = 0;
+    uint64_t interior_flags = 0;
+};
+
+void keep(Worst& worst, int size, int tile, int view)
+{
+    if (size > worst.size) {
+        worst.size = size;
+        worst.tile = tile;
+        worst.view = view;
+    }
+}
+
+void merge(Worst& into, const Worst& from)
+{
+    keep(into, from.size, from.tile, from.view);
+}
+
+Envelope survey(const Scan& scan, const ScanGeometry& exact, int threads)
+{
+    const Header& h = scan.header;
+    const int tiles_x = int(h.nx) / kTileX, tiles_y = int(h.ny) / kTileY;
+    const int tiles = tile_count(h);
+    Envelope total;
+    std::mutex lock;
+    std::atomic<int> next{0};
+
+    auto work = [&]() {
+        Envelope local;
+        for (int tile = next++; tile < tiles; tile = next++) {
+            const int tx = tile % tiles_x, ty = (tile / tiles_x) % tiles_y, tz = tile / (tiles_x * tiles_y);
+            const TileBase base = tile_base(h, tx, ty, tz);
+            for (int view = 0; view < int(h.n_views); view++) {
+                const ViewTerms& terms = scan.terms[view];
+                const Window window = bound_window(h, terms, base);
+                local.windows++;
+                if (window.status == kRunGeometryError) {
+                    local.geometry_errors++;
+                    continue;
+                }
+                local.fit += window.status == kRunOk;
+                local.window_errors += window.status == kRunWindowError;
+                keep(local.columns, window.columns(), tile, view);
+                keep(local.rows, window.rows(), tile, view);
+
+                // fixed-point span of the bilinear taps without margin
+                keep(local.bare_columns, int(floor_shift(window.umax, 12) + 2 - floor_shift(window.umin, 12)),
+                     tile, view);
+                keep(local.bare_rows, int(floor_shift(window.vmax, 12) + 2 - floor_shift(window.vmin, 12)),
+                     tile, view);
+
+                // the same span from the exact corners
+                const double beta = view_angle(view, int(h.n_views));
+                const double c = std::cos(beta), s = std::sin(beta);
+                double umin = 1e30, umax = -1e30, vmin = 1e30, vmax = -1e30;
+                for (int cy : {0, kTileY - 1}) {
+                    for (int cx : {0, kTileX - 1}) {
+                        const double x = (base.x2 + 2 * cx) / 2.0, y = (base.y2 + 2 * cy) / 2.0;
+                        const double m = exact.radius / (exact.radius - (x * c + y * s));
+                        const double u = exact.u0 + m * (y * c - x * s);
+                        umin = std::min(umin, u);
+                        umax = std::max(umax, u);
+                        for (int kz : {0, kTileZ - 1}) {
+                            const double v = exact.v0 + m * (base.z2 + 2 * kz) / 2.0;
+                            vmin = std::min(vmin, v);
+                            vmax = std::max(vmax, v);
+                        }
+                    }
+                }
+                keep(local.exact_columns, int(std::floor(umax) + 2 - std::floor(umin)), tile, view);
+                keep(local.exact_rows, int(std::floor(vmax) + 2 - std::floor(vmin)), tile, view);
+
+                // interior columns beyond the corner hull
+                for (int cy = 0; cy < kTileY; cy++) {
+                    for (int cx = 0; cx < kTileX; cx++) {
+                        ColumnInput in;
+                        in.x2 = base.x2 + 2 * cx;
+                        in.y2 = base.y2 + 2 * cy;
+                        in.z2_first = base.z2;
+                        in.c = terms.c;
+                        in.s = terms.s;
+                        in.r6 = h.r6;
+                        in.u0 = h.u0;
+                        in.v0 = h.v0;
+                        const ColumnOutput column = column_math(in);
+                        local.interior_flags += column.geometry_error;
+                        local.u_excursion = std::max({local.u_excursion, window.umin - column.u_q,
+                                                      column.u_q - window.umax});
+                        const int64_t top = v_q_at(column, 0), bottom = v_q_at(column, kTileZ - 1);
+                        local.v_excursion = std::max({local.v_excursion, window.vmin - std::min(top, bottom),
+                                                      std::max(top, bottom) - window.vmax});
+                    }
+                }
+            }
+        }
+        std::lock_guard<std::mutex> guard(lock);
+        total.windows += local.windows;
+        total.fit += local.fit;
+        total.window_errors += local.window_errors;
+        total.geometry_errors += local.geometry_errors;
+        total.interior_flags += local.interior_flags;
+        merge(total.columns, local.columns);
+        merge(total.rows, local.rows);
+        merge(total.exact_columns, local.exact_columns);
+        merge(total.exact_rows, local.exact_rows);
+        merge(total.bare_columns, local.bare_columns);
+        merge(total.bare_rows, local.bare_rows);
+        total.u_excursion = std::max(total.u_excursion, local.u_excursion);
+        total.v_excursion = std::max(total.v_excursion, local.v_excursion);
+    };
+    std::vector<std::thread> pool;
+    for (int t = 1; t < std::max(threads, 1); t++)
+        pool.emplace_back(work);
+    work();
+    for (std::thread& thread : pool)
+        thread.join();
+    return total;
+}
+
+std::string where(const Header& h, const Worst& worst)
+{
+    if (worst.tile < 0)
+        return "";
+    const int tiles_x = int(h.nx) / kTileX, tiles_y = int(h.ny) / kTileY;
+    const int tx = worst.tile % tiles_x, ty = (worst.tile / tiles_x) % tiles_y;
+    const int tz = worst.tile / (tiles_x * tiles_y);
+    char text[96];
+    std::snprintf(text, sizeof text, " (view %d, tile x %d, y %d, z %d)", worst.view, kTileX * tx, kTileY * ty,
+                  kTileZ * tz);
+    return text;
+}
+
+}
+
+int main(int argc, char** argv)
+{
+    std::string config_path;
+    int threads = 1;
+    bool full_run = false;
+    double radius = 0, shift_u = 0, shift_v = 0;
+    for (int a = 1; a < argc; a++) {
+        if (!std::strcmp(argv[a], "--threads") && a + 1 < argc)
+            threads = std::atoi(argv[++a]);
+        else if (!std::strcmp(argv[a], "--radius") && a + 1 < argc)
+            radius = std::atof(argv[++a]);
+        else if (!std::strcmp(argv[a], "--shift-u") && a + 1 < argc)
+            shift_u = std::atof(argv[++a]);
+        else if (!std::strcmp(argv[a], "--shift-v") && a + 1 < argc)
+            shift_v = std::atof(argv[++a]);
+        else if (!std::strcmp(argv[a], "--full-run"))
+            full_run = true;
+        else if (config_path.empty() && argv[a][0] != '-')
+            config_path = argv[a];
+        else {
+            config_path.clear();
+            break;
+        }
+    }
+    if (config_path.empty()) {
+        std::fprintf(stderr, "usage: fdk_envelope <case.cfg> [--radius R] [--shift-u du] [--shift-v dv] "
+                             "[--threads n] [--full-run]\n");
+        return 2;
+    }
+
+    try {
+        const auto start = std::chrono::steady_clock::now();
+        CaseConfig config = load_config(config_path);
+        if (radius > 0)
+            config.values["radius"] = std::to_string(radius);
+        const double u0 = config.number("u0", (config.integer("nu", 64) - 1) / 2.0) + shift_u;
+        const double v0 = config.number("v0", (config.integer("nv", 64) - 1) / 2.0) + shift_v;
+        char text[32];
+        std::snprintf(text, sizeof text, "%.6f", u0);
+        config.values["u0"] = text;
+        std::snprintf(text, sizeof text, "%.6f", v0);
+        config.values["v0"] = text;
+        if (!full_run)
+            config.values["phantom"] = "noise";
+
+        ScanGeometry exact;
+        const Scan scan = build_scan(config, threads, &exact);
+        const Header& h = scan.header;
+        std::printf("%s: R %.3f (R6 %u), u0 %.3f, v0 %.3f, %ux%ux%u voxels, %u views, %ux%u detector\n",
+                    config.name.c_str(), exact.radius, h.r6, exact.u0, exact.v0, h.nx, h.ny, h.nz, h.n_views,
+                    h.nu, h.nv);
+
+        const Envelope envelope = survey(scan, exact, threads);
+        std::printf("tile-view windows %llu, fit %llu, window errors %llu, geometry errors %llu\n",
+                    (unsigned long long)envelope.windows, (unsigned long long)envelope.fit,
+                    (unsigned long long)envelope.window_errors, (unsigned long long)envelope.geometry_errors);
+        std::printf("worst window after bounding %d x %d%s%s\n", envelope.columns.size, envelope.rows.size,
+                    where(h, envelope.columns).c_str(), where(h, envelope.rows).c_str());
+        std::printf("worst tap span, fixed point, no margin %d x %d\n", envelope.bare_columns.size,
+                    envelope.bare_rows.size);
+        std::printf("worst tap span, double precision, no margin %d x %d%s%s\n", envelope.exact_columns.size,
+                    envelope.exact_rows.size, where(h, envelope.exact_columns).c_str(),
+                    where(h, envelope.exact_rows).c_str());
+        std::printf("largest interior excursion beyond the corner hull: u %lld, v %lld (2^-12 sample, margin %lld)\n",
+                    (long long)envelope.u_excursion, (long long)envelope.v_excursion, (long long)kMargin);
+        std::printf("interior geometry flags %llu\n", (unsigned long long)envelope.interior_flags);
+
+        if (full_run) {
+            const RunResult result = reconstruct(scan, threads);
+            std::printf("full run: error %d, steps %llu of %llu, window misses %llu\n", int(result.error),
+                        (unsigned long long)result.steps,
+                        (unsigned long long)tile_count(h) * group_count(h),
+                        (unsigned long long)result.window_misses);
+        }
+        std::printf("time %.1f s\n",
+                    std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count());
+    } catch (const std::exception& error) {
+        std::fprintf(stderr, "fdk_envelope: %s\n", error.what());
+        return 1;
+    }
+    return 0;
+}
