@@ -1,0 +1,130 @@
+module async_fifo #(
+  parameter int WIDTH      = 32,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst_n,
+  input  logic                  wr_valid,
+  output logic                  wr_ready,
+  input  logic [WIDTH-1:0]      wr_data,
+  output logic [DEPTH_LOG2:0]   wr_free,
+  output logic                  wr_open,
+
+  input  logic                  rd_clk,
+  input  logic                  rd_rst_n,
+  output logic                  rd_valid,
+  input  logic                  rd_ready,
+  output logic [WIDTH-1:0]      rd_data,
+  output logic [DEPTH_LOG2:0]   rd_count,
+  output logic                  rd_open
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int PTR   = DEPTH_LOG2 + 1;
+
+  // below this depth the store is LUT RAM, above it EBR
+  localparam int LUT_RAM_MAX_LOG2 = 5;
+
+  function automatic logic [PTR-1:0] to_gray(input logic [PTR-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR-1:0] from_gray(input logic [PTR-1:0] gray);
+    logic [PTR-1:0] value;
+    value[PTR-1] = gray[PTR-1];
+    for (int i = PTR - 2; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  logic wr_side_rst_n, rd_side_rst_n;
+
+  xing_reset u_reset (
+    .a_clk(wr_clk), .a_rst_n(wr_rst_n), .b_clk(rd_clk), .b_rst_n(rd_rst_n),
+    .a_side_rst_n(wr_side_rst_n), .b_side_rst_n(rd_side_rst_n),
+    .a_open(wr_open), .b_open(rd_open));
+
+  // write side
+  logic [PTR-1:0] wr_bin, wr_gray, rd_gray_at_wr, rd_bin_at_wr;
+  logic [PTR-1:0] wr_used;
+  logic           wr_push;
+
+  assign wr_used  = wr_bin - rd_bin_at_wr;
+  assign wr_ready = wr_open && (wr_used != PTR'(DEPTH));
+  assign wr_push  = wr_valid && wr_ready;
+  assign wr_free  = PTR'(DEPTH) - wr_used;
+
+  // the gray pointer is a plain register bank feeding its synchronizer, so its bits skew only by routing
+  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+    if (!wr_side_rst_n) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (wr_push) begin
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= to_gray(wr_bin + 1'b1);
+    end
+  end
+
+  sync_bits #(.WIDTH(PTR)) u_rd_gray (.clk(wr_clk), .rst_n(wr_side_rst_n), .d(rd_gray), .q(rd_gray_at_wr));
+
+  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+    if (!wr_side_rst_n) rd_bin_at_wr <= '0;
+    else                rd_bin_at_wr <= from_gray(rd_gray_at_wr);
+  end
+
+  // read side
+  logic [PTR-1:0] rd_bin, rd_gray, wr_gray_at_rd, wr_bin_at_rd;
+  logic           out_valid, fetch;
+  logic [WIDTH-1:0] ram_q;
+
+  sync_bits #(.WIDTH(PTR)) u_wr_gray (.clk(rd_clk), .rst_n(rd_side_rst_n), .d(wr_gray), .q(wr_gray_at_rd));
+
+  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+    if (!rd_side_rst_n) wr_bin_at_rd <= '0;
+    else                wr_bin_at_rd <= from_gray(wr_gray_at_rd);
+  end
+
+  assign fetch = rd_open && (wr_bin_at_rd != rd_bin) && (!out_valid || rd_ready);
+
+  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+    if (!rd_side_rst_n) begin
+      rd_bin    <= '0;
+      rd_gray   <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      if (fetch) begin
+        rd_bin  <= rd_bin + 1'b1;
+        rd_gray <= to_gray(rd_bin + 1'b1);
+      end
+      if (fetch)         out_valid <= 1'b1;
+      else if (rd_ready) out_valid <= 1'b0;
+    end
+  end
+
+  assign rd_valid = out_valid;
+  assign rd_data  = ram_q;
+  assign rd_count = (wr_bin_at_rd - rd_bin) + PTR'(out_valid);
+
+  // store
+  if (DEPTH_LOG2 <= LUT_RAM_MAX_LOG2) begin : g_lut_ram
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] store [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_push) store[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (fetch) ram_q <= store[rd_bin[DEPTH_LOG2-1:0]];
+    end
+  end else begin : g_block_ram
+    (* ram_style = "block" *) logic [WIDTH-1:0] store [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_push) store[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (fetch) ram_q <= store[rd_bin[DEPTH_LOG2-1:0]];
+    end
+  end
+
+endmodule
