@@ -1,0 +1,483 @@
+module sdram_ctrl #(
+  parameter int CLOCK_PERIOD_PS = 8000,
+  parameter int INIT_WAIT_PS = 100_000_000,
+  parameter int INIT_REFRESHES = 16,
+  parameter int CAPTURE_DELAY = 5,
+  parameter int QUEUE_DEPTH = 4,
+  parameter int TRCD_PS = 20_000,
+  parameter int TRP_PS = 20_000,
+  parameter int TRAS_PS = 44_000,
+  parameter int TRC_PS = 66_000,
+  parameter int TWR_PS = 15_000,
+  parameter int TRFC_PS = 66_000,
+  parameter int TRRD_PS = 15_000,
+  parameter int TMRD_CYCLES = 2,
+  parameter int REFRESH_INTERVAL_PS = 7_812_500,
+  parameter int REFRESH_GRACE = 32
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  output logic [12:0] sd_addr,
+  output logic [1:0]  sd_ba,
+  output logic        sd_cke,
+  output logic        sd_cs_n,
+  output logic        sd_ras_n,
+  output logic        sd_cas_n,
+  output logic        sd_we_n,
+  output logic [3:0]  sd_dqm,
+  output logic [31:0] sd_dq_o,
+  output logic        sd_dq_oe,
+  input  logic [31:0] sd_dq_i,
+
+  output logic        init_done,
+
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic        req_write,
+  input  logic [1:0]  req_port,
+  input  logic [21:0] req_burst,
+  input  logic [7:0]  req_mask,
+
+  output logic [1:0]  wd_port,
+  output logic [2:0]  wd_index,
+  input  logic [31:0] wd_data,
+  output logic        wd_done,
+
+  output logic        rd_valid,
+  output logic [1:0]  rd_port,
+  output logic [2:0]  rd_index,
+  output logic [31:0] rd_data,
+  output logic        rd_last,
+
+  output logic        busy_cycle,
+  output logic        refresh_late
+);
+
+  // timing in clock cycles
+  localparam int TRCD = (TRCD_PS + CLOCK_PERIOD_PS - 1) / CLOCK_PERIOD_PS;
+  localparam int TRP = (TRP_PS + CLOCK_PERIOD_PS - 1) / CLOCK_PERIOD_PS;
+  localparam int TRAS = (TRAS_PS + CLOCK_PERIOD_PS - 1) / CLOCK_PERIOD_PS;
+  localparam int TRC = (TRC_PS + CLOCK_PERIOD_PS - 1) / CLOCK_PERIOD_PS;
+  localparam int TWR = (TWR_PS + CLOCK_PERIOD_PS - 1) / CLOCK_PERIOD_PS;
+  localparam int TRFC = (TRFC_PS + CLOCK_PERIOD_PS - 1) / CLOCK_PERIOD_PS;
+  localparam int TRRD = (TRRD_PS + CLOCK_PERIOD_PS - 1) / CLOCK_PERIOD_PS;
+  localparam int INIT_WAIT = (INIT_WAIT_PS + CLOCK_PERIOD_PS - 1) / CLOCK_PERIOD_PS;
+  localparam int REFRESH_INTERVAL = REFRESH_INTERVAL_PS / CLOCK_PERIOD_PS;
+
+  localparam int CAS_LATENCY = 3;
+  localparam int BURST = 8;
+  localparam int READ_TO_PRE = BURST;
+  localparam int WRITE_TO_PRE = BURST - 1 + TWR;
+  // one idle cycle between the last read word and the first write word at the pins
+  localparam int READ_TO_WRITE = CAS_LATENCY + BURST + 1;
+
+  localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_011;
+
+  localparam logic [3:0] CMD_INHIBIT = 4'b1111;
+  localparam logic [3:0] CMD_NOP = 4'b0111;
+  localparam logic [3:0] CMD_ACT = 4'b0011;
+  localparam logic [3:0] CMD_READ = 4'b0101;
+  localparam logic [3:0] CMD_WRITE = 4'b0100;
+  localparam logic [3:0] CMD_PRE = 4'b0010;
+  localparam logic [3:0] CMD_REF = 4'b0001;
+  localparam logic [3:0] CMD_LMR = 4'b0000;
+
+  localparam int TW = 6;
+  localparam int WAIT_WIDTH = $clog2(INIT_WAIT + REFRESH_INTERVAL + 2);
+
+  typedef logic [TW-1:0] timer_t;
+
+  function automatic timer_t count_down(timer_t value);
+    return (value == '0) ? '0 : value - 1'b1;
+  endfunction
+
+  function automatic timer_t hold_off(timer_t value, int cycles);
+    timer_t next = count_down(value);
+    timer_t load = timer_t'(cycles - 1);
+    return (load > next) ? load : next;
+  endfunction
+
+  typedef struct packed {
+    logic        write;
+    logic [1:0]  port;
+    logic [7:0]  mask;
+    logic [12:0] row;
+    logic [1:0]  bank;
+    logic [6:0]  column;
+  } entry_t;
+
+  typedef enum logic [2:0] {
+    S_WAIT, S_PRECHARGE, S_REFRESH, S_MODE, S_RUN
+  } state_t;
+
+  state_t state;
+  logic [WAIT_WIDTH-1:0] wait_count;
+  logic [4:0] refreshes_left;
+
+  // request queue
+  entry_t queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count;
+
+  // bank state
+  logic [3:0] bank_open;
+  logic [12:0] bank_row [4];
+  timer_t t_act [4];
+  timer_t t_cas [4];
+  timer_t t_pre [4];
+  timer_t t_rrd, t_ccd, t_rtw;
+
+  // refresh
+  logic [$clog2(REFRESH_INTERVAL+1)-1:0] refresh_timer;
+  logic refresh_due;
+  logic [$clog2(REFRESH_GRACE+2)-1:0] refresh_age;
+
+  // command choice
+  logic [3:0]  cmd;
+  logic [12:0] cmd_addr;
+  logic [1:0]  cmd_bank;
+  logic issue_act, issue_pre, issue_pre_all, issue_ref, issue_cas;
+  logic [1:0] target_bank;
+  logic [12:0] target_row;
+
+  entry_t head;
+  assign head = queue[0];
+
+  logic all_closable, all_idle;
+  always_comb begin
+    all_closable = 1'b1;
+    all_idle = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      if (bank_open[b] && t_pre[b] != '0) all_closable = 1'b0;
+      if (bank_open[b] || t_act[b] != '0) all_idle = 1'b0;
+    end
+  end
+
+  // an entry waits while an earlier entry still needs the same bank
+  logic [QUEUE_DEPTH-1:0] shadowed;
+  always_comb begin
+    shadowed = '0;
+    for (int i = 1; i < QUEUE_DEPTH; i++)
+      for (int j = 0; j < i; j++)
+        if (queue_valid[j] && queue[j].bank == queue[i].bank) shadowed[i] = 1'b1;
+  end
+
+  logic head_ready;
+  assign head_ready = queue_valid[0] && bank_open[head.bank] && bank_row[head.bank] == head.row
+                      && t_cas[head.bank] == '0 && t_ccd == '0 && (!head.write || t_rtw == '0);
+
+  always_comb begin
+    cmd = CMD_NOP;
+    cmd_addr = '0;
+    cmd_bank = '0;
+    issue_act = 1'b0;
+    issue_pre = 1'b0;
+    issue_pre_all = 1'b0;
+    issue_ref = 1'b0;
+    issue_cas = 1'b0;
+    target_bank = '0;
+    target_row = '0;
+
+    unique case (state)
+      S_WAIT: cmd = CMD_NOP;
+
+      S_PRECHARGE: if (wait_count == '0) begin
+        cmd = CMD_PRE;
+        cmd_addr[10] = 1'b1;
+      end
+
+      S_REFRESH: if (wait_count == '0) cmd = CMD_REF;
+
+      S_MODE: if (wait_count == '0) begin
+        cmd = CMD_LMR;
+        cmd_addr = MODE_WORD;
+      end
+
+      S_RUN: begin
+        if (refresh_due) begin
+          // close every bank, then refresh
+          if (bank_open != '0) begin
+            if (all_closable) begin
+              cmd = CMD_PRE;
+              cmd_addr[10] = 1'b1;
+              issue_pre_all = 1'b1;
+            end
+          end else if (all_idle) begin
+            cmd = CMD_REF;
+            issue_ref = 1'b1;
+          end
+        end else if (head_ready) begin
+          cmd = head.write ? CMD_WRITE : CMD_READ;
+          cmd_addr = {3'b000, head.column, 3'b000};
+          cmd_bank = head.bank;
+          issue_cas = 1'b1;
+        end else begin
+          // open rows ahead of the head, one bank per entry
+          for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            if (queue_valid[i] && !shadowed[i] && !issue_act && !issue_pre) begin
+              if (bank_open[queue[i].bank] && bank_row[queue[i].bank] != queue[i].row
+                  && t_pre[queue[i].bank] == '0) begin
+                cmd = CMD_PRE;
+                cmd_bank = queue[i].bank;
+                issue_pre = 1'b1;
+                target_bank = queue[i].bank;
+              end else if (!bank_open[queue[i].bank] && t_act[queue[i].bank] == '0 && t_rrd == '0) begin
+                cmd = CMD_ACT;
+                cmd_bank = queue[i].bank;
+                cmd_addr = queue[i].row;
+                issue_act = 1'b1;
+                target_bank = queue[i].bank;
+                target_row = queue[i].row;
+              end
+            end
+          end
+        end
+      end
+
+      default: cmd = CMD_NOP;
+    endcase
+  end
+
+  // init sequence and refresh
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_WAIT;
+      wait_count <= WAIT_WIDTH'(INIT_WAIT - 1);
+      refreshes_left <= 5'(INIT_REFRESHES - 1);
+      init_done <= 1'b0;
+      refresh_timer <= '0;
+      refresh_due <= 1'b0;
+      refresh_age <= '0;
+      refresh_late <= 1'b0;
+    end else begin
+      if (wait_count != '0) wait_count <= wait_count - 1'b1;
+
+      unique case (state)
+        S_WAIT: if (wait_count == '0) state <= S_PRECHARGE;
+
+        S_PRECHARGE: if (wait_count == '0) begin
+          state <= S_REFRESH;
+          wait_count <= WAIT_WIDTH'(TRP - 1);
+        end
+
+        S_REFRESH: if (wait_count == '0) begin
+          wait_count <= WAIT_WIDTH'(TRFC - 1);
+          if (refreshes_left == '0) state <= S_MODE;
+          else refreshes_left <= refreshes_left - 1'b1;
+        end
+
+        S_MODE: if (wait_count == '0) begin
+          state <= S_RUN;
+          wait_count <= WAIT_WIDTH'(TMRD_CYCLES - 1);
+        end
+
+        S_RUN: if (wait_count == '0) init_done <= 1'b1;
+
+        default: state <= S_WAIT;
+      endcase
+
+      if (init_done) begin
+        refresh_timer <= (refresh_timer == '0) ? ($bits(refresh_timer))'(REFRESH_INTERVAL - 1)
+                                               : refresh_timer - 1'b1;
+        if (refresh_timer == '0) begin
+          refresh_due <= 1'b1;
+          if (refresh_due) refresh_late <= 1'b1;
+        end else if (issue_ref) begin
+          refresh_due <= 1'b0;
+        end
+        if (!refresh_due) refresh_age <= '0;
+        else if (refresh_age <= ($bits(refresh_age))'(REFRESH_GRACE)) refresh_age <= refresh_age + 1'b1;
+        else refresh_late <= 1'b1;
+      end
+    end
+  end
+
+  // bank machine
+  logic queue_pop, queue_push;
+  assign queue_pop = issue_cas;
+  assign req_ready = init_done && queue_count < ($bits(queue_count))'(QUEUE_DEPTH);
+  assign queue_push = req_valid && req_ready;
+
+  logic [$clog2(QUEUE_DEPTH)-1:0] push_slot;
+  assign push_slot = ($bits(push_slot))'(queue_count - queue_pop);
+
+  entry_t incoming;
+  always_comb begin
+    incoming.write = req_write;
+    incoming.port = req_port;
+    incoming.mask = req_mask;
+    incoming.row = req_burst[21:9];
+    incoming.bank = req_burst[8:7];
+    incoming.column = req_burst[6:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      queue_count <= '0;
+      bank_open <= '0;
+      t_rrd <= '0;
+      t_ccd <= '0;
+      t_rtw <= '0;
+      for (int b = 0; b < 4; b++) begin
+        t_act[b] <= '0;
+        t_cas[b] <= '0;
+        t_pre[b] <= '0;
+        bank_row[b] <= '0;
+      end
+      for (int i = 0; i < QUEUE_DEPTH; i++) queue[i] <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_pop) begin
+          queue[i] <= (i + 1 < QUEUE_DEPTH) ? queue[i + 1] : '0;
+          queue_valid[i] <= (i + 1 < QUEUE_DEPTH) ? queue_valid[i + 1] : 1'b0;
+        end
+      end
+      if (queue_push) begin
+        queue[push_slot] <= incoming;
+        queue_valid[push_slot] <= 1'b1;
+      end
+      queue_count <= queue_count + queue_push - queue_pop;
+
+      t_rrd <= count_down(t_rrd);
+      t_ccd <= count_down(t_ccd);
+      t_rtw <= count_down(t_rtw);
+      for (int b = 0; b < 4; b++) begin
+        t_act[b] <= count_down(t_act[b]);
+        t_cas[b] <= count_down(t_cas[b]);
+        t_pre[b] <= count_down(t_pre[b]);
+      end
+
+      if (issue_act) begin
+        bank_open[target_bank] <= 1'b1;
+        bank_row[target_bank] <= target_row;
+        t_act[target_bank] <= timer_t'(TRC - 1);
+        t_cas[target_bank] <= timer_t'(TRCD - 1);
+        t_pre[target_bank] <= timer_t'(TRAS - 1);
+        t_rrd <= timer_t'(TRRD - 1);
+      end
+
+      if (issue_pre) begin
+        bank_open[target_bank] <= 1'b0;
+        t_act[target_bank] <= hold_off(t_act[target_bank], TRP);
+      end
+
+      if (issue_pre_all) begin
+        bank_open <= '0;
+        for (int b = 0; b < 4; b++) t_act[b] <= hold_off(t_act[b], TRP);
+      end
+
+      if (issue_ref)
+        for (int b = 0; b < 4; b++) t_act[b] <= timer_t'(TRFC - 1);
+
+      if (issue_cas) begin
+        t_ccd <= timer_t'(BURST - 1);
+        if (head.write) begin
+          t_pre[head.bank] <= hold_off(t_pre[head.bank], WRITE_TO_PRE);
+        end else begin
+          t_pre[head.bank] <= hold_off(t_pre[head.bank], READ_TO_PRE);
+          t_rtw <= timer_t'(READ_TO_WRITE - 1);
+        end
+      end
+    end
+  end
+
+  // write data
+  logic       write_active;
+  logic [2:0] write_count;
+  logic [1:0] write_port;
+  logic [7:0] write_mask;
+  logic       write_start;
+  logic       wd_active;
+  logic       word_masked;
+
+  assign write_start = issue_cas && head.write;
+  assign wd_active = write_start || write_active;
+  assign wd_index = write_start ? 3'd0 : write_count;
+  assign wd_port = write_start ? head.port : write_port;
+  assign word_masked = write_start ? head.mask[0] : write_mask[write_count];
+  assign wd_done = wd_active && wd_index == 3'd7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_active <= 1'b0;
+      write_count <= '0;
+      write_port <= '0;
+      write_mask <= '0;
+    end else if (write_start) begin
+      write_active <= 1'b1;
+      write_count <= 3'd1;
+      write_port <= head.port;
+      write_mask <= head.mask;
+    end else if (write_active) begin
+      write_count <= write_count + 1'b1;
+      if (write_count == 3'd7) write_active <= 1'b0;
+    end
+  end
+
+  // pin registers
+  logic [3:0] cmd_q;
+  assign {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} = cmd_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_q <= CMD_INHIBIT;
+      sd_cke <= 1'b0;
+      sd_addr <= '0;
+      sd_ba <= '0;
+      sd_dqm <= 4'b1111;
+      sd_dq_oe <= 1'b0;
+    end else begin
+      cmd_q <= cmd;
+      sd_cke <= 1'b1;
+      sd_addr <= cmd_addr;
+      sd_ba <= cmd_bank;
+      sd_dqm <= !init_done ? 4'b1111 : {4{wd_active && word_masked}};
+      sd_dq_oe <= wd_active;
+    end
+  end
+
+  always_ff @(posedge clk) sd_dq_o <= wd_data;
+
+  // read return, first word on sd_dq_i CAPTURE_DELAY cycles after the command is on sd_*
+  logic [CAPTURE_DELAY:0] read_pipe;
+  logic [1:0] read_pipe_port [CAPTURE_DELAY + 1];
+  logic       read_active;
+  logic [2:0] read_count;
+  logic [1:0] read_port;
+  logic       read_first;
+
+  assign read_first = read_pipe[CAPTURE_DELAY];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pipe <= '0;
+      read_active <= 1'b0;
+      read_count <= '0;
+      read_port <= '0;
+      for (int k = 0; k <= CAPTURE_DELAY; k++) read_pipe_port[k] <= '0;
+    end else begin
+      read_pipe <= {read_pipe[CAPTURE_DELAY-1:0], issue_cas && !head.write};
+      read_pipe_port[0] <= head.port;
+      for (int k = 1; k <= CAPTURE_DELAY; k++) read_pipe_port[k] <= read_pipe_port[k - 1];
+      if (read_first) begin
+        read_active <= 1'b1;
+        read_count <= 3'd1;
+        read_port <= read_pipe_port[CAPTURE_DELAY];
+      end else if (read_active) begin
+        read_count <= read_count + 1'b1;
+        if (read_count == 3'd7) read_active <= 1'b0;
+      end
+    end
+  end
+
+  assign rd_valid = read_first || read_active;
+  assign rd_index = read_first ? 3'd0 : read_count;
+  assign rd_port = read_first ? read_pipe_port[CAPTURE_DELAY] : read_port;
+  assign rd_data = sd_dq_i;
+  assign rd_last = rd_valid && rd_index == 3'd7;
+
+  assign busy_cycle = (cmd_q != CMD_NOP && !sd_cs_n) || sd_dq_oe || rd_valid;
+
+endmodule

@@ -1,0 +1,117 @@
+module sdram_dma_read #(
+  parameter int DEPTH_LOG2 = 5
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic [24:0] start_addr,
+  input  logic [16:0] start_len,
+  output logic        busy,
+
+  output logic        dma_rdata_valid,
+  input  logic        dma_rdata_ready,
+  output logic [31:0] dma_rdata,
+
+  output logic        done_valid,
+  output logic [16:0] done_count,
+
+  output logic        req_valid,
+  input  logic        req_grant,
+  output logic [21:0] req_burst,
+
+  input  logic        rd_valid,
+  input  logic [2:0]  rd_index,
+  input  logic [31:0] rd_data,
+  input  logic        rd_last
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  logic [16:0] length;
+
+  // issue side
+  logic [21:0] issue_burst;
+  logic [2:0] issue_offset;
+  logic [16:0] issue_left;
+  logic [3:0] burst_words;
+  logic [DEPTH_LOG2:0] reserved;
+
+  always_comb begin
+    burst_words = 4'd8 - {1'b0, issue_offset};
+    if (issue_left < 17'(burst_words)) burst_words = issue_left[3:0];
+  end
+
+  assign req_valid = busy && issue_left != '0
+                     && (DEPTH_LOG2 + 1)'(DEPTH) - reserved >= (DEPTH_LOG2 + 1)'(burst_words);
+  assign req_burst = issue_burst;
+
+  // return side, words outside the range are dropped
+  logic [2:0] return_skip;
+  logic [16:0] return_left;
+  logic keep;
+  assign keep = rd_valid && rd_index >= return_skip && return_left != '0;
+
+  logic [31:0] fifo [DEPTH];
+  logic [DEPTH_LOG2-1:0] fifo_write, fifo_read;
+  logic [DEPTH_LOG2:0] fifo_count;
+  logic pop;
+
+  assign dma_rdata_valid = fifo_count != '0;
+  assign dma_rdata = fifo[fifo_read];
+  assign pop = dma_rdata_valid && dma_rdata_ready;
+
+  always_ff @(posedge clk) if (keep) fifo[fifo_write] <= rd_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      length <= '0;
+      issue_burst <= '0;
+      issue_offset <= '0;
+      issue_left <= '0;
+      reserved <= '0;
+      return_skip <= '0;
+      return_left <= '0;
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+      done_valid <= 1'b0;
+      done_count <= '0;
+    end else begin
+      done_valid <= 1'b0;
+
+      if (start && !busy) begin
+        busy <= 1'b1;
+        length <= start_len;
+        issue_burst <= start_addr[24:3];
+        issue_offset <= start_addr[2:0];
+        issue_left <= start_len;
+        return_skip <= start_addr[2:0];
+        return_left <= start_len;
+      end
+
+      if (req_grant) begin
+        issue_burst <= issue_burst + 1'b1;
+        issue_offset <= '0;
+        issue_left <= issue_left - 17'(burst_words);
+      end
+      reserved <= reserved + (req_grant ? (DEPTH_LOG2 + 1)'(burst_words) : '0) - (DEPTH_LOG2 + 1)'(pop);
+
+      if (keep) begin
+        fifo_write <= fifo_write + 1'b1;
+        return_left <= return_left - 1'b1;
+      end
+      if (rd_last) return_skip <= '0;
+      if (pop) fifo_read <= fifo_read + 1'b1;
+      fifo_count <= fifo_count + (DEPTH_LOG2 + 1)'(keep) - (DEPTH_LOG2 + 1)'(pop);
+
+      if (busy && issue_left == '0 && return_left == '0 && fifo_count == '0 && !start) begin
+        busy <= 1'b0;
+        done_valid <= 1'b1;
+        done_count <= length;
+      end
+    end
+  end
+
+endmodule

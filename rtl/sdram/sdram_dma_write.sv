@@ -1,0 +1,147 @@
+module sdram_dma_write (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic [24:0] start_addr,
+  input  logic [16:0] start_len,
+  output logic        busy,
+
+  input  logic        dma_wdata_valid,
+  output logic        dma_wdata_ready,
+  input  logic [31:0] dma_wdata,
+  input  logic        link_lost,
+
+  output logic        done_valid,
+  output logic [1:0]  done_status,
+  output logic [16:0] done_count,
+
+  output logic        req_valid,
+  input  logic        req_grant,
+  output logic [21:0] req_burst,
+  output logic [7:0]  req_mask,
+
+  input  logic [2:0]  wd_index,
+  output logic [31:0] wd_data,
+  input  logic        wd_done
+);
+
+  typedef enum logic [1:0] {IDLE, COLLECT, DRAIN} state_t;
+  state_t state;
+
+  logic [31:0] buffer [16];
+  logic [21:0] slot_burst [2];
+  logic [7:0] slot_mask [2];
+  logic [1:0] slot_full, slot_queued;
+  logic fill_slot, request_slot, drain_slot;
+
+  logic [21:0] fill_burst;
+  logic [2:0] fill_position;
+  logic [7:0] fill_mask;
+  logic [16:0] remaining, taken;
+  logic aborted;
+
+  logic take, close_burst, abort;
+  assign dma_wdata_ready = state == COLLECT && !slot_full[fill_slot];
+  assign take = dma_wdata_valid && dma_wdata_ready;
+  assign close_burst = take && (fill_position == 3'd7 || remaining == 17'd1);
+
+  // the bridge clock has stopped for over a microsecond before link_lost rises, so an empty fifo is final
+  assign abort = state == COLLECT && !dma_wdata_valid && link_lost;
+
+  assign busy = state != IDLE;
+  assign req_valid = slot_full[request_slot] && !slot_queued[request_slot];
+  assign req_burst = slot_burst[request_slot];
+  assign req_mask = slot_mask[request_slot];
+  assign wd_data = buffer[{drain_slot, wd_index}];
+
+  always_ff @(posedge clk) if (take) buffer[{fill_slot, fill_position}] <= dma_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      slot_full <= '0;
+      slot_queued <= '0;
+      slot_burst[0] <= '0;
+      slot_burst[1] <= '0;
+      slot_mask[0] <= '0;
+      slot_mask[1] <= '0;
+      fill_slot <= 1'b0;
+      request_slot <= 1'b0;
+      drain_slot <= 1'b0;
+      fill_burst <= '0;
+      fill_position <= '0;
+      fill_mask <= '1;
+      remaining <= '0;
+      taken <= '0;
+      aborted <= 1'b0;
+      done_valid <= 1'b0;
+      done_status <= '0;
+      done_count <= '0;
+    end else begin
+      done_valid <= 1'b0;
+
+      unique case (state)
+        IDLE: if (start) begin
+          state <= start_len == '0 ? DRAIN : COLLECT;
+          fill_burst <= start_addr[24:3];
+          fill_position <= start_addr[2:0];
+          fill_mask <= '1;
+          remaining <= start_len;
+          taken <= '0;
+          aborted <= 1'b0;
+        end
+
+        COLLECT: begin
+          if (take) begin
+            remaining <= remaining - 1'b1;
+            taken <= taken + 1'b1;
+            fill_position <= fill_position + 1'b1;
+            fill_mask[fill_position] <= 1'b0;
+            if (close_burst) begin
+              slot_full[fill_slot] <= 1'b1;
+              slot_burst[fill_slot] <= fill_burst;
+              slot_mask[fill_slot] <= fill_mask & ~(8'd1 << fill_position);
+              fill_slot <= !fill_slot;
+              fill_burst <= fill_burst + 1'b1;
+              fill_position <= '0;
+              fill_mask <= '1;
+              if (remaining == 17'd1) state <= DRAIN;
+            end
+          end else if (abort) begin
+            // write what was collected, the rest of the burst stays masked
+            if (fill_mask != '1) begin
+              slot_full[fill_slot] <= 1'b1;
+              slot_burst[fill_slot] <= fill_burst;
+              slot_mask[fill_slot] <= fill_mask;
+              fill_slot <= !fill_slot;
+            end
+            aborted <= 1'b1;
+            state <= DRAIN;
+          end
+        end
+
+        DRAIN: if (slot_full == '0) begin
+          state <= IDLE;
+          done_valid <= 1'b1;
+          done_status <= aborted ? 2'd1 : 2'd0;
+          done_count <= taken;
+        end
+
+        default: state <= IDLE;
+      endcase
+
+      if (req_grant) begin
+        slot_queued[request_slot] <= 1'b1;
+        request_slot <= !request_slot;
+      end
+
+      if (wd_done) begin
+        slot_full[drain_slot] <= 1'b0;
+        slot_queued[drain_slot] <= 1'b0;
+        drain_slot <= !drain_slot;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,235 @@
+module sdram_subsystem #(
+  parameter int CLOCK_PERIOD_PS = 8000,
+  parameter int INIT_WAIT_PS = 100_000_000,
+  parameter int INIT_REFRESHES = 16,
+  parameter int CAPTURE_DELAY = 5,
+  parameter int FREE_LAG = 2,
+  parameter int DMA_READ_DEPTH_LOG2 = 5
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  output logic [12:0] sd_addr,
+  output logic [1:0]  sd_ba,
+  output logic        sd_cke,
+  output logic        sd_cs_n,
+  output logic        sd_ras_n,
+  output logic        sd_cas_n,
+  output logic        sd_we_n,
+  output logic [3:0]  sd_dqm,
+  output logic [31:0] sd_dq_o,
+  output logic        sd_dq_oe,
+  input  logic [31:0] sd_dq_i,
+
+  input  logic        wreq_valid,
+  output logic        wreq_ready,
+  input  logic [24:0] wreq_addr,
+  input  logic [15:0] wreq_tag,
+  output logic        wrsp_valid,
+  output logic [31:0] wrsp_data,
+  output logic [15:0] wrsp_tag,
+  output logic        wrsp_err,
+  input  logic [8:0]  wrsp_free,
+
+  input  logic        wb_valid,
+  output logic        wb_ready,
+  input  logic [32:0] wb_word,
+  output logic        wb_ack_valid,
+  output logic        wb_ack_err,
+
+  input  logic        dma_cmd_valid,
+  output logic        dma_cmd_ready,
+  input  logic        dma_cmd_write,
+  input  logic [24:0] dma_cmd_addr,
+  input  logic [16:0] dma_cmd_len,
+  input  logic        dma_wdata_valid,
+  output logic        dma_wdata_ready,
+  input  logic [31:0] dma_wdata,
+  output logic        dma_rdata_valid,
+  input  logic        dma_rdata_ready_space,
+  output logic [31:0] dma_rdata,
+  output logic        dma_done_valid,
+  output logic [1:0]  dma_done_status,
+  output logic [16:0] dma_done_count,
+  input  logic        link_lost,
+
+  output logic        init_done,
+  output logic        error_sticky,
+  output logic [31:0] cnt_busy_cycles,
+  output logic [31:0] cnt_total_cycles
+);
+
+  localparam logic [1:0] PORT_WINDOW = 2'd0;
+  localparam logic [1:0] PORT_WRITEBACK = 2'd1;
+  localparam logic [1:0] PORT_DMA_WRITE = 2'd2;
+  localparam logic [1:0] PORT_DMA_READ = 2'd3;
+
+  logic        req_valid, req_ready, req_write;
+  logic [1:0]  req_port;
+  logic [21:0] req_burst;
+  logic [7:0]  req_mask;
+  logic        wd_done;
+  logic [1:0]  wd_port;
+  logic [2:0]  wd_index;
+  logic [31:0] wd_data;
+  logic        rd_valid, rd_last;
+  logic [1:0]  rd_port;
+  logic [2:0]  rd_index;
+  logic [31:0] rd_data;
+  logic        busy_cycle, refresh_late;
+
+  sdram_ctrl #(
+    .CLOCK_PERIOD_PS(CLOCK_PERIOD_PS),
+    .INIT_WAIT_PS(INIT_WAIT_PS),
+    .INIT_REFRESHES(INIT_REFRESHES),
+    .CAPTURE_DELAY(CAPTURE_DELAY)
+  ) ctrl (
+    .clk, .rst_n,
+    .sd_addr, .sd_ba, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n,
+    .sd_dqm, .sd_dq_o, .sd_dq_oe, .sd_dq_i,
+    .init_done,
+    .req_valid, .req_ready, .req_write, .req_port, .req_burst, .req_mask,
+    .wd_port, .wd_index, .wd_data, .wd_done,
+    .rd_valid, .rd_port, .rd_index, .rd_data, .rd_last,
+    .busy_cycle, .refresh_late
+  );
+
+  // port 1, window read
+  logic        window_req, window_grant, window_misaligned;
+  logic [21:0] window_burst;
+
+  sdram_window_port #(.FREE_LAG(FREE_LAG)) window_port (
+    .clk, .rst_n, .init_done,
+    .wreq_valid, .wreq_ready, .wreq_addr, .wreq_tag,
+    .wrsp_valid, .wrsp_data, .wrsp_tag, .wrsp_err, .wrsp_free,
+    .req_valid(window_req), .req_grant(window_grant), .req_burst(window_burst),
+    .rd_valid(rd_valid && rd_port == PORT_WINDOW), .rd_data, .rd_last(rd_last && rd_port == PORT_WINDOW),
+    .misaligned(window_misaligned)
+  );
+
+  // port 2, write-back
+  logic        writeback_req, writeback_grant, writeback_error;
+  logic [21:0] writeback_burst;
+  logic [31:0] writeback_data;
+
+  sdram_writeback_port writeback_port (
+    .clk, .rst_n, .init_done,
+    .wb_valid, .wb_ready, .wb_word, .wb_ack_valid, .wb_ack_err,
+    .req_valid(writeback_req), .req_grant(writeback_grant), .req_burst(writeback_burst),
+    .wd_index, .wd_data(writeback_data), .wd_done(wd_done && wd_port == PORT_WRITEBACK),
+    .format_error(writeback_error)
+  );
+
+  // dma command, one transfer at a time
+  logic dma_notice_pending;
+  logic dma_write_busy, dma_read_busy;
+  logic dma_start;
+
+  assign dma_cmd_ready = init_done && !dma_notice_pending && !dma_write_busy && !dma_read_busy;
+  assign dma_start = dma_cmd_valid && dma_cmd_ready;
+
+  // port 3, dma write
+  logic        dma_write_req, dma_write_grant;
+  logic [21:0] dma_write_burst;
+  logic [7:0]  dma_write_mask;
+  logic [31:0] dma_write_data;
+  logic        dma_write_done;
+  logic [1:0]  dma_write_status;
+  logic [16:0] dma_write_count;
+
+  sdram_dma_write dma_write (
+    .clk, .rst_n,
+    .start(dma_start && dma_cmd_write), .start_addr(dma_cmd_addr), .start_len(dma_cmd_len),
+    .busy(dma_write_busy),
+    .dma_wdata_valid, .dma_wdata_ready, .dma_wdata, .link_lost,
+    .done_valid(dma_write_done), .done_status(dma_write_status), .done_count(dma_write_count),
+    .req_valid(dma_write_req), .req_grant(dma_write_grant), .req_burst(dma_write_burst),
+    .req_mask(dma_write_mask),
+    .wd_index, .wd_data(dma_write_data), .wd_done(wd_done && wd_port == PORT_DMA_WRITE)
+  );
+
+  // port 4, dma read
+  logic        dma_read_req, dma_read_grant;
+  logic [21:0] dma_read_burst;
+  logic        dma_read_done;
+  logic [16:0] dma_read_count;
+
+  sdram_dma_read #(.DEPTH_LOG2(DMA_READ_DEPTH_LOG2)) dma_read (
+    .clk, .rst_n,
+    .start(dma_start && !dma_cmd_write), .start_addr(dma_cmd_addr), .start_len(dma_cmd_len),
+    .busy(dma_read_busy),
+    .dma_rdata_valid, .dma_rdata_ready(dma_rdata_ready_space), .dma_rdata,
+    .done_valid(dma_read_done), .done_count(dma_read_count),
+    .req_valid(dma_read_req), .req_grant(dma_read_grant), .req_burst(dma_read_burst),
+    .rd_valid(rd_valid && rd_port == PORT_DMA_READ), .rd_index, .rd_data,
+    .rd_last(rd_last && rd_port == PORT_DMA_READ)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dma_notice_pending <= 1'b1;
+      dma_done_valid <= 1'b0;
+      dma_done_status <= '0;
+      dma_done_count <= '0;
+    end else begin
+      dma_done_valid <= dma_write_done || dma_read_done;
+      dma_done_status <= dma_write_done ? dma_write_status : 2'd0;
+      dma_done_count <= dma_write_done ? dma_write_count : dma_read_count;
+      if (init_done && dma_notice_pending) begin
+        dma_notice_pending <= 1'b0;
+        dma_done_valid <= 1'b1;
+        dma_done_status <= 2'd2;
+        dma_done_count <= '0;
+      end
+    end
+  end
+
+  // fixed priority
+  always_comb begin
+    window_grant = 1'b0;
+    writeback_grant = 1'b0;
+    dma_write_grant = 1'b0;
+    dma_read_grant = 1'b0;
+    req_valid = 1'b1;
+    req_write = 1'b0;
+    req_port = PORT_WINDOW;
+    req_burst = window_burst;
+    req_mask = '0;
+    if (window_req) begin
+      window_grant = req_ready;
+    end else if (writeback_req) begin
+      writeback_grant = req_ready;
+      req_write = 1'b1;
+      req_port = PORT_WRITEBACK;
+      req_burst = writeback_burst;
+    end else if (dma_write_req) begin
+      dma_write_grant = req_ready;
+      req_write = 1'b1;
+      req_port = PORT_DMA_WRITE;
+      req_burst = dma_write_burst;
+      req_mask = dma_write_mask;
+    end else if (dma_read_req) begin
+      dma_read_grant = req_ready;
+      req_port = PORT_DMA_READ;
+      req_burst = dma_read_burst;
+    end else begin
+      req_valid = 1'b0;
+    end
+  end
+
+  assign wd_data = wd_port == PORT_DMA_WRITE ? dma_write_data : writeback_data;
+
+  // status
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_sticky <= 1'b0;
+      cnt_busy_cycles <= '0;
+      cnt_total_cycles <= '0;
+    end else begin
+      if (refresh_late || writeback_error || window_misaligned) error_sticky <= 1'b1;
+      cnt_total_cycles <= cnt_total_cycles + 1'b1;
+      if (busy_cycle) cnt_busy_cycles <= cnt_busy_cycles + 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,615 @@
+module sdram_tb;
+
+  import sdram_tb_pkg::*;
+
+  localparam int INIT_WAIT_CYCLES = 250;
+  localparam int REFRESH_INTERVAL = 976;
+  localparam int REFRESH_GRACE = 32;
+  localparam int STEP_CYCLES = 20_480;
+  localparam int BUDGET_CYCLES = STEP_CYCLES * 70 / 100;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #4 clk = !clk;
+
+  // dut
+  logic [12:0] sd_addr;
+  logic [1:0]  sd_ba;
+  logic        sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n;
+  logic [3:0]  sd_dqm;
+  logic [31:0] sd_dq_o, sd_dq_i;
+  logic        sd_dq_oe;
+
+  logic        wreq_valid = 1'b0, wreq_ready;
+  logic [24:0] wreq_addr = '0;
+  logic [15:0] wreq_tag = '0;
+  logic        wrsp_valid, wrsp_err;
+  logic [31:0] wrsp_data;
+  logic [15:0] wrsp_tag;
+  logic [8:0]  wrsp_free;
+
+  logic        wb_valid = 1'b0, wb_ready;
+  logic [32:0] wb_word = '0;
+  logic        wb_ack_valid, wb_ack_err;
+
+  logic        dma_cmd_valid = 1'b0, dma_cmd_ready, dma_cmd_write = 1'b0;
+  logic [24:0] dma_cmd_addr = '0;
+  logic [16:0] dma_cmd_len = '0;
+  logic        dma_wdata_valid = 1'b0, dma_wdata_ready;
+  logic [31:0] dma_wdata = '0;
+  logic        dma_rdata_valid, dma_rdata_ready = 1'b0;
+  logic [31:0] dma_rdata;
+  logic        dma_done_valid;
+  logic [1:0]  dma_done_status;
+  logic [16:0] dma_done_count;
+  logic        link_lost = 1'b0;
+
+  logic        init_done, error_sticky;
+  logic [31:0] cnt_busy_cycles, cnt_total_cycles;
+
+  sdram_subsystem #(.INIT_WAIT_PS(INIT_WAIT_CYCLES * 8000)) dut (.*, .dma_rdata_ready_space(dma_rdata_ready));
+
+  // i/o cell registers of the top level
+  logic [12:0] pin_addr;
+  logic [1:0]  pin_ba;
+  logic        pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_dq_oe;
+  logic [3:0]  pin_dqm;
+  logic [31:0] pin_dq_o, pin_dq_from_part;
+  logic        pin_part_drives;
+
+  always_ff @(posedge clk) begin
+    {pin_addr, pin_ba, pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} <=
+      {sd_addr, sd_ba, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n};
+    {pin_dqm, pin_dq_o, pin_dq_oe} <= {sd_dqm, sd_dq_o, sd_dq_oe};
+    sd_dq_i <= pin_part_drives ? pin_dq_from_part : (pin_dq_oe ? pin_dq_o : 32'h0);
+  end
+
+  sdram_model #(.INIT_WAIT_CYCLES(INIT_WAIT_CYCLES)) part (
+    .clk, .cke(pin_cke), .cs_n(pin_cs_n), .ras_n(pin_ras_n), .cas_n(pin_cas_n), .we_n(pin_we_n),
+    .ba(pin_ba), .addr(pin_addr), .dqm(pin_dqm), .dq_in(pin_dq_o), .dq_in_oe(pin_dq_oe),
+    .dq_out(pin_dq_from_part), .dq_out_drive(pin_part_drives)
+  );
+
+  // window response fifo of the integrator, only its fill level is modelled
+  int wrsp_depth = 256;
+  int wrsp_level = 0;
+  int wrsp_pop_percent = 100;
+  int wrsp_overflows = 0;
+  typedef struct { logic [31:0] data; logic [15:0] tag; logic err; } response_t;
+  response_t responses[$];
+
+  always @(posedge clk) begin
+    int level;
+    level = wrsp_level;
+    if (wrsp_valid) begin
+      if (level >= wrsp_depth) wrsp_overflows++;
+      else level++;
+      responses.push_back('{wrsp_data, wrsp_tag, wrsp_err});
+    end
+    if (level > 0 && $urandom_range(99) < wrsp_pop_percent) level--;
+    wrsp_level <= level;
+  end
+  assign wrsp_free = 9'(wrsp_depth - wrsp_level);
+
+  // acknowledgements and completions
+  int wb_acks = 0, wb_ack_errors = 0;
+  int dma_dones = 0;
+  logic [1:0] last_status;
+  logic [16:0] last_count;
+
+  always @(negedge clk) begin
+    if (wb_ack_valid) begin
+      wb_acks++;
+      if (wb_ack_err) wb_ack_errors++;
+    end
+    if (dma_done_valid) begin
+      dma_dones++;
+      last_status = dma_done_status;
+      last_count = dma_done_count;
+    end
+  end
+
+  // no port may accept while the controller initialises
+  int early_accepts = 0;
+  always @(negedge clk)
+    if (!init_done && (wreq_ready || wb_ready || dma_cmd_ready || dma_wdata_ready)) early_accepts++;
+
+  // bookkeeping
+  int passed = 0, failed = 0;
+  logic stop_traffic = 1'b0;
+  logic [31:0] shadow [int unsigned];
+
+  task automatic check(string name, logic ok, string detail = "");
+    if (ok) begin
+      passed++;
+      $display("pass  %s %s", name, detail);
+    end else begin
+      failed++;
+      $display("FAIL  %s %s", name, detail);
+    end
+  endtask
+
+  function automatic logic [31:0] expected(logic [24:0] word);
+    return shadow.exists(int'(word)) ? shadow[int'(word)] : fill_word(word);
+  endfunction
+
+  task automatic cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_init(int limit, output logic seen);
+    int count = 0;
+    while (!init_done && count < limit) begin
+      @(negedge clk);
+      count++;
+    end
+    seen = init_done;
+  endtask
+
+  // dma write; supply < len stops the data after that many words and raises link_lost
+  task automatic dma_write(logic [24:0] addr, int len, int gap_percent, int supply,
+                           output logic [1:0] status, output int count);
+    logic [31:0] data [$];
+    int done_before;
+    int sent;
+    for (int i = 0; i < len; i++) data.push_back($urandom);
+    done_before = dma_dones;
+
+    dma_cmd_valid = 1'b1;
+    dma_cmd_write = 1'b1;
+    dma_cmd_addr = addr;
+    dma_cmd_len = 17'(len);
+    #1;
+    while (!dma_cmd_ready && !stop_traffic) begin
+      @(negedge clk);
+      #1;
+    end
+    @(negedge clk);
+    dma_cmd_valid = 1'b0;
+
+    sent = 0;
+    while (sent < len && sent < supply && !stop_traffic) begin
+      logic taken;
+      dma_wdata_valid = $urandom_range(99) >= gap_percent;
+      dma_wdata = data[sent];
+      #1;
+      taken = dma_wdata_valid && dma_wdata_ready;
+      @(negedge clk);
+      if (taken) sent++;
+    end
+    dma_wdata_valid = 1'b0;
+    if (sent < len) begin
+      cycles(3);
+      link_lost = 1'b1;
+    end
+
+    while (dma_dones == done_before && !stop_traffic) @(negedge clk);
+    link_lost = 1'b0;
+    status = last_status;
+    count = int'(last_count);
+    for (int i = 0; i < count; i++) shadow[int'(addr) + i] = data[i];
+  endtask
+
+  task automatic dma_read(logic [24:0] addr, int len, int ready_percent, output int mismatches,
+                          output logic [1:0] status, output int count);
+    int done_before;
+    int got;
+    done_before = dma_dones;
+    mismatches = 0;
+
+    dma_cmd_valid = 1'b1;
+    dma_cmd_write = 1'b0;
+    dma_cmd_addr = addr;
+    dma_cmd_len = 17'(len);
+    #1;
+    while (!dma_cmd_ready && !stop_traffic) begin
+      @(negedge clk);
+      #1;
+    end
+    @(negedge clk);
+    dma_cmd_valid = 1'b0;
+
+    got = 0;
+    while (dma_dones == done_before && !stop_traffic) begin
+      dma_rdata_ready = $urandom_range(99) < ready_percent;
+      #1;
+      if (dma_rdata_valid && dma_rdata_ready) begin
+        if (got >= len || dma_rdata !== expected(addr + 25'(got))) begin
+          if (mismatches < 4)
+            $display("  dma read %h: got %h expected %h", addr + 25'(got), dma_rdata, expected(addr + 25'(got)));
+          mismatches++;
+        end
+        got++;
+      end
+      @(negedge clk);
+    end
+    dma_rdata_ready = 1'b0;
+    if (got != len) mismatches++;
+    status = last_status;
+    count = int'(last_count);
+  endtask
+
+  // window reads, one bl8 burst per address, tags count up from tag_base
+  task automatic window_issue(logic [24:0] bursts[$], logic [15:0] tag_base);
+    int i = 0;
+    while (i < bursts.size() && !stop_traffic) begin
+      logic taken;
+      wreq_valid = 1'b1;
+      wreq_addr = bursts[i];
+      wreq_tag = tag_base + 16'(i);
+      #1;
+      taken = wreq_ready;
+      @(negedge clk);
+      if (taken) i++;
+    end
+    wreq_valid = 1'b0;
+  endtask
+
+  task automatic window_collect(logic [24:0] bursts[$], logic [15:0] tag_base, int limit,
+                                output int mismatches);
+    int count = 0;
+    mismatches = 0;
+    for (int b = 0; b < bursts.size(); b++) begin
+      for (int w = 0; w < 8; w++) begin
+        response_t r;
+        while (responses.size() == 0 && count < limit && !stop_traffic) begin
+          @(negedge clk);
+          count++;
+        end
+        if (responses.size() == 0) begin
+          mismatches++;
+          return;
+        end
+        r = responses.pop_front();
+        if (r.err || r.tag != tag_base + 16'(b) || r.data !== expected(bursts[b] + 25'(w))) begin
+          if (mismatches < 4)
+            $display("  window %h: got %h tag %h err %b expected %h", bursts[b] + 25'(w), r.data, r.tag,
+                     r.err, expected(bursts[b] + 25'(w)));
+          mismatches++;
+        end
+      end
+    end
+  endtask
+
+  task automatic writeback(logic [24:0] burst_addr, int gap_percent);
+    logic [31:0] data [8];
+    int w;
+    for (int i = 0; i < 8; i++) data[i] = $urandom;
+    w = -1;
+    while (w < 8 && !stop_traffic) begin
+      logic taken;
+      wb_valid = $urandom_range(99) >= gap_percent;
+      wb_word = w < 0 ? {1'b1, 7'b0, burst_addr} : {1'b0, data[w]};
+      #1;
+      taken = wb_valid && wb_ready;
+      @(negedge clk);
+      if (taken) w++;
+    end
+    wb_valid = 1'b0;
+    for (int i = 0; i < 8; i++) shadow[int'(burst_addr) + i] = data[i];
+  endtask
+
+  task automatic wait_acks(int target, int limit, output logic ok);
+    int count = 0;
+    while (wb_acks < target && count < limit) begin
+      @(negedge clk);
+      count++;
+    end
+    ok = wb_acks >= target;
+  endtask
+
+  // engine-like window pattern: 8 windows x 32 rows x 5 bursts
+  function automatic void window_pattern(int group, ref logic [24:0] bursts[$]);
+    for (int lane = 0; lane < 8; lane++) begin
+      int view = 8 * group + lane;
+      int v_org = 97 + 3 * lane;
+      int first_burst = 2 + lane % 3;
+      for (int r = 0; r < 32; r++)
+        for (int b = 0; b < 5; b++)
+          bursts.push_back(25'(32'h8000 * (view + 1) + 128 * (v_org + r) + 8 * (first_burst + b)));
+    end
+  endfunction
+
+  function automatic void random_bursts(int count, logic [24:0] base, int span,
+                                        ref logic [24:0] bursts[$]);
+    for (int i = 0; i < count; i++) bursts.push_back(base + 25'($urandom_range(span / 8 - 1) * 8));
+  endfunction
+
+  initial begin
+    logic ok;
+    logic [1:0] status;
+    int count, mismatches, total_mismatches;
+    int start_cycle;
+
+    // reset and init, with every port asking from the first cycle after reset
+    cycles(5);
+    wreq_valid = 1'b1;
+    wreq_addr = 25'h0010000;
+    wb_valid = 1'b1;
+    wb_word = {1'b1, 7'b0, 25'h1400000};
+    dma_cmd_valid = 1'b1;
+    dma_cmd_write = 1'b0;
+    dma_cmd_addr = 25'h0020000;
+    dma_cmd_len = 17'd1;
+    rst_n = 1'b1;
+    wait_init(20_000, ok);
+    #1;
+    check("init_done", ok, $sformatf("after %0d cycles", cnt_total_cycles));
+    check("ports closed during init", early_accepts == 0, $sformatf("%0d early accepts", early_accepts));
+    check("init sequence", part.inits == 1 && part.errors == 0,
+          $sformatf("%0d inits, %0d refreshes", part.inits, part.refreshes));
+    wreq_valid = 1'b0;
+    wb_valid = 1'b0;
+    dma_cmd_valid = 1'b0;
+    cycles(4);
+    check("reset notices", responses.size() == 1 && responses[0].err && wb_ack_errors == 1
+          && dma_dones == 1 && last_status == 2'd2,
+          $sformatf("%0d responses, %0d ack errors, %0d dma dones", responses.size(), wb_ack_errors, dma_dones));
+    responses.delete();
+
+    // dma writes then reads, random alignment and length
+    total_mismatches = 0;
+    for (int i = 0; i < 24; i++) begin
+      automatic logic [24:0] addr = 25'h0100000 + 25'($urandom_range(4000));
+      automatic int len = (i == 0) ? 2000 : (i < 4 ? $urandom_range(1, 7) : $urandom_range(1, 300));
+      dma_write(addr, len, 20, len, status, count);
+      if (status != 0 || count != len) total_mismatches++;
+      dma_read(addr - 25'($urandom_range(8)), len + $urandom_range(16), 80, mismatches, status, count);
+      total_mismatches += mismatches;
+    end
+    check("dma write and read", total_mismatches == 0 && part.errors == 0,
+          $sformatf("%0d mismatches", total_mismatches));
+
+    // dqm masking: short writes inside a filled region leave the neighbours intact
+    dma_write(25'h0180000, 64, 0, 64, status, count);
+    total_mismatches = 0;
+    for (int i = 0; i < 16; i++) begin
+      dma_write(25'h0180000 + 25'(4 * i + 1), 1 + i % 7, 0, 1 + i % 7, status, count);
+      if (count != 1 + i % 7) total_mismatches++;
+    end
+    dma_read(25'h0180000, 72, 100, mismatches, status, count);
+    check("dqm masking", total_mismatches + mismatches == 0, $sformatf("%0d mismatches", mismatches));
+
+    // window reads of written and fresh memory
+    begin
+      logic [24:0] bursts[$];
+      random_bursts(200, 25'h0100000, 4096, bursts);
+      random_bursts(56, 25'h0200000, 65536, bursts);
+      fork
+        window_issue(bursts, 16'h0100);
+        window_collect(bursts, 16'h0100, 20_000, mismatches);
+      join
+      check("window read", mismatches == 0 && responses.size() == 0, $sformatf("%0d mismatches", mismatches));
+    end
+
+    // write-back, then read back through both read ports
+    begin
+      logic [24:0] bursts[$];
+      automatic int acks_before = wb_acks;
+      for (int i = 0; i < 24; i++) begin
+        bursts.push_back(25'h1400000 + 25'(i * 8 + (i / 4) * 4096));
+        writeback(bursts[i], 30);
+      end
+      wait_acks(acks_before + 24, 2000, ok);
+      dma_read(25'h1400000, 64, 100, mismatches, status, count);
+      total_mismatches = mismatches;
+      fork
+        window_issue(bursts, 16'h0200);
+        window_collect(bursts, 16'h0200, 20_000, mismatches);
+      join
+      check("write-back", ok && wb_ack_errors == 1 && total_mismatches + mismatches == 0,
+            $sformatf("%0d acks, %0d mismatches", wb_acks - acks_before, total_mismatches + mismatches));
+    end
+
+    // all four ports at once on separate regions, with slow consumers
+    begin
+      logic [24:0] bursts[$];
+      automatic int acks_before = wb_acks;
+      automatic int write_status_errors = 0;
+      wrsp_depth = 40;
+      wrsp_pop_percent = 30;
+      random_bursts(300, 25'h0300000, 200_000, bursts);
+      fork
+        begin
+          window_issue(bursts, 16'h1000);
+        end
+        window_collect(bursts, 16'h1000, 100_000, mismatches);
+        for (int i = 0; i < 40; i++) writeback(25'h1500000 + 25'(64 * i), 50);
+        begin
+          for (int i = 0; i < 12; i++) begin
+            automatic logic [24:0] addr = 25'h0400000 + 25'($urandom_range(100_000));
+            automatic int len = $urandom_range(1, 400);
+            int read_mismatches;
+            dma_write(addr, len, 40, len, status, count);
+            if (status != 0 || count != len) write_status_errors++;
+            dma_read(addr + 25'($urandom_range(4)), len, 20, read_mismatches, status, count);
+            write_status_errors += read_mismatches;
+          end
+        end
+      join
+      wait_acks(acks_before + 40, 5000, ok);
+      check("four ports at once", ok && mismatches == 0 && write_status_errors == 0 && wrsp_overflows == 0,
+            $sformatf("window %0d, dma %0d mismatches, %0d fifo overflows", mismatches, write_status_errors,
+                      wrsp_overflows));
+      wrsp_depth = 256;
+      wrsp_pop_percent = 100;
+      dma_read(25'h1500000, 40 * 64, 100, mismatches, status, count);
+      check("write-back under load", mismatches == 0, $sformatf("%0d mismatches", mismatches));
+    end
+
+    // bandwidth: one step's window fetch with its share of write-back
+    for (int run = 0; run < 2; run++) begin
+      logic [24:0] bursts[$];
+      int busy_before, fetch_cycles;
+      automatic int acks_before = wb_acks;
+      automatic logic background_done = 1'b0;
+      bursts.delete();
+      window_pattern(3 + run, bursts);
+      busy_before = int'(cnt_busy_cycles);
+      start_cycle = int'(cnt_total_cycles);
+      fork
+        window_issue(bursts, 16'h2000);
+        begin
+          window_collect(bursts, 16'h2000, 40_000, mismatches);
+          fetch_cycles = int'(cnt_total_cycles) - start_cycle;
+          background_done = 1'b1;
+        end
+        for (int i = 0; i < 27; i++) begin
+          writeback(25'h1600000 + 25'(run * 4096 + 8 * i), 0);
+          cycles(370);
+        end
+        if (run == 1) begin
+          while (!background_done) begin
+            dma_write(25'h0500000 + 25'($urandom_range(100_000)), 256, 0, 256, status, count);
+            dma_read(25'h0500000 + 25'($urandom_range(100_000)), 256, 100, count, status, count);
+          end
+        end
+      join
+      wait_acks(acks_before + 27, 2000, ok);
+      $display("  window fetch %0d words in %0d cycles, %.1f %% of the bus, %.0f MB/s, bus busy %0d cycles",
+               bursts.size() * 8, fetch_cycles, 100.0 * bursts.size() * 8 / fetch_cycles,
+               4.0 * bursts.size() * 8 * 125.0 / fetch_cycles, int'(cnt_busy_cycles) - busy_before);
+      if (run == 0)
+        check("step fetch within 70 % of a step", mismatches == 0 && ok && fetch_cycles <= BUDGET_CYCLES,
+              $sformatf("%0d cycles, budget %0d", fetch_cycles, BUDGET_CYCLES));
+      else
+        check("step fetch with dma traffic", mismatches == 0 && ok && fetch_cycles <= STEP_CYCLES,
+              $sformatf("%0d cycles, limit %0d", fetch_cycles, STEP_CYCLES));
+    end
+
+    check("refresh under load", part.max_refresh_gap <= 64'(REFRESH_INTERVAL + REFRESH_GRACE)
+          && part.refreshes >= cnt_total_cycles / REFRESH_INTERVAL && !error_sticky,
+          $sformatf("%0d refreshes in %0d cycles, longest gap %0d", part.refreshes, cnt_total_cycles,
+                    part.max_refresh_gap));
+
+    // dma write abort on link loss
+    begin
+      automatic int errors = 0;
+      dma_write(25'h0600000, 64, 0, 64, status, count);
+      dma_write(25'h0600003, 50, 30, 21, status, count);
+      if (status != 2'd1 || count != 21) errors++;
+      $display("  abort mid-burst: status %0d count %0d", status, count);
+      dma_write(25'h0600040, 40, 0, 16, status, count);
+      if (status != 2'd1 || count != 16) errors++;
+      $display("  abort on a burst boundary: status %0d count %0d", status, count);
+      dma_write(25'h0600070, 5, 0, 0, status, count);
+      if (status != 2'd1 || count != 0) errors++;
+      $display("  abort before data: status %0d count %0d", status, count);
+      dma_read(25'h0600000, 128, 100, mismatches, status, count);
+      check("dma write abort", errors == 0 && mismatches == 0, $sformatf("%0d mismatches", mismatches));
+    end
+
+    // controller reset in mid-traffic, ports asking again from the first cycle after it
+    begin
+      logic [24:0] bursts[$];
+      automatic int inits_before = part.inits;
+      automatic int notice_errors = 0;
+      int acks_before;
+      int dones_before;
+      random_bursts(400, 25'h0700000, 100_000, bursts);
+      fork
+        window_issue(bursts, 16'h3000);
+        for (int i = 0; i < 20; i++) writeback(25'h1700000 + 25'(8 * i), 20);
+        dma_write(25'h0710000, 3000, 10, 3000, status, count);
+        begin
+          cycles(900);
+          rst_n = 1'b0;
+          stop_traffic = 1'b1;
+        end
+      join
+      cycles(3);
+      stop_traffic = 1'b0;
+      responses.delete();
+      acks_before = wb_acks;
+      dones_before = dma_dones;
+      early_accepts = 0;
+      wreq_valid = 1'b1;
+      wreq_addr = 25'h0100000;
+      wreq_tag = 16'h4000;
+      wb_valid = 1'b1;
+      wb_word = {1'b1, 7'b0, 25'h1780000};
+      dma_cmd_valid = 1'b1;
+      dma_cmd_write = 1'b0;
+      dma_cmd_addr = 25'h0100000;
+      dma_cmd_len = 17'd8;
+      dma_wdata_valid = 1'b0;
+      link_lost = 1'b0;
+      rst_n = 1'b1;
+      wait_init(20_000, ok);
+      #1;
+      while (!wreq_ready) begin
+        @(negedge clk);
+        #1;
+      end
+      @(negedge clk);
+      wreq_valid = 1'b0;
+      wb_valid = 1'b0;
+      dma_cmd_valid = 1'b0;
+      cycles(40);
+      if (responses.size() != 9 || !responses[0].err) notice_errors++;
+      else for (int w = 0; w < 8; w++)
+        if (responses[w + 1].err || responses[w + 1].tag != 16'h4000
+            || responses[w + 1].data !== expected(25'h0100000 + 25'(w))) notice_errors++;
+      if (wb_acks != acks_before + 1 || wb_ack_errors != 2) notice_errors++;
+      responses.delete();
+      check("controller reset", ok && early_accepts == 0 && part.inits == inits_before + 1 && notice_errors == 0,
+            $sformatf("%0d inits, %0d early accepts, %0d notice errors", part.inits - inits_before, early_accepts,
+                      notice_errors));
+      begin
+        automatic int errors = 0;
+        automatic int got = 0;
+        // the dma read asked for at reset release follows the notice
+        dma_rdata_ready = 1'b1;
+        for (int i = 0; i < 200 && dma_dones < dones_before + 2; i++) begin
+          #1;
+          if (dma_rdata_valid) begin
+            if (dma_rdata !== expected(25'h0100000 + 25'(got))) errors++;
+            got++;
+          end
+          @(negedge clk);
+        end
+        dma_rdata_ready = 1'b0;
+        if (got != 8 || last_status != 2'd0 || last_count != 17'd8) errors++;
+        // finish the write-back burst whose header was accepted first after the reset
+        for (int w = 0; w < 8; w++) begin
+          wb_valid = 1'b1;
+          wb_word = {1'b0, 32'(w)};
+          #1;
+          while (!wb_ready) begin
+            @(negedge clk);
+            #1;
+          end
+          @(negedge clk);
+          shadow[32'h1780000 + w] = 32'(w);
+        end
+        wb_valid = 1'b0;
+        wait_acks(acks_before + 2, 2000, ok);
+        if (!ok) errors++;
+        dma_read(25'h1780000, 8, 100, mismatches, status, count);
+        check("first access after reset", errors == 0 && mismatches == 0 && last_status == 2'd0,
+              $sformatf("%0d mismatches", mismatches));
+      end
+      dma_write(25'h0800005, 777, 10, 777, status, count);
+      dma_read(25'h0800000, 790, 70, mismatches, status, count);
+      check("traffic after reset", mismatches == 0 && status == 0, $sformatf("%0d mismatches", mismatches));
+    end
+
+    cycles(50);
+    check("sdram model rules", part.errors == 0, $sformatf("%0d violations", part.errors));
+    check("no sticky error", !error_sticky);
+    $display("bus busy %0d of %0d cycles, %0d reads, %0d writes", cnt_busy_cycles, cnt_total_cycles,
+             part.reads, part.writes);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "sdram unit test failed");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL  timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "sdram unit test timed out");
+  end
+
+endmodule
