@@ -127,3 +127,23 @@ placement-png:
 
 crossing-check:
 	@python3 scripts/crossing_check.py $(PNR_DIR)/seed$(FPGA_SEED)/routed.json $(PNR_DIR)/seed$(FPGA_SEED)/report.json
+
+# primitive stand-ins for simulation, in both simulators
+STANDIN_DIR := $(FPGA_DIR)/standin
+STANDIN_SOURCES := $(sort $(wildcard tb/standin/*.sv)) tb/standin/check/standin_tb.sv
+
+.PHONY: standin-check
+standin-check:
+	@mkdir -p $(STANDIN_DIR)
+	@iverilog -g2012 -o $(STANDIN_DIR)/icarus.vvp $(STANDIN_SOURCES)
+	@vvp -n $(STANDIN_DIR)/icarus.vvp >$(STANDIN_DIR)/icarus.log
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module standin_tb \
+	    -Mdir $(STANDIN_DIR)/verilator -o standin_tb $(STANDIN_SOURCES) >$(STANDIN_DIR)/verilator.log 2>&1 \
+	    || { tail -n 30 $(STANDIN_DIR)/verilator.log; exit 1; }
+	@$(STANDIN_DIR)/verilator/standin_tb >$(STANDIN_DIR)/verilator_run.log
+	@status=0; for simulator in icarus verilator_run; do \
+	    line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(STANDIN_DIR)/$$simulator.log | tail -n 1); \
+	    grep FAIL $(STANDIN_DIR)/$$simulator.log; \
+	    echo "$${simulator%_run}: $${line:-no result line}"; \
+	    case "$$line" in *" 0 failed") ;; *) status=1;; esac; \
+	done; exit $$status
