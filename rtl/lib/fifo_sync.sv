@@ -1,0 +1,46 @@
+module fifo_sync #(
+  parameter int WIDTH      = 32,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                flush,
+  input  logic                in_valid,
+  output logic                in_ready,
+  input  logic [WIDTH-1:0]    in_data,
+  output logic                out_valid,
+  input  logic                out_ready,
+  output logic [WIDTH-1:0]    out_data,
+  output logic [DEPTH_LOG2:0] count
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  logic [WIDTH-1:0]    store [DEPTH];
+  logic [DEPTH_LOG2:0] write_pointer, read_pointer;
+  logic                push, pop;
+
+  assign count     = write_pointer - read_pointer;
+  assign in_ready  = count != (DEPTH_LOG2 + 1)'(DEPTH);
+  assign out_valid = count != '0;
+  assign out_data  = store[read_pointer[DEPTH_LOG2-1:0]];
+  assign push      = in_valid && in_ready;
+  assign pop       = out_valid && out_ready;
+
+  always_ff @(posedge clk) begin
+    if (push) store[write_pointer[DEPTH_LOG2-1:0]] <= in_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end else if (flush) begin
+      read_pointer <= write_pointer;
+    end else begin
+      if (push) write_pointer <= write_pointer + 1'b1;
+      if (pop)  read_pointer  <= read_pointer + 1'b1;
+    end
+  end
+
+endmodule

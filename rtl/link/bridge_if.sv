@@ -1,0 +1,228 @@
+module bridge_if #(
+  parameter int RX_DEPTH_LOG2 = 4,
+  parameter int TX_DEPTH_LOG2 = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   lost,
+
+  input  logic [31:0]            bd_data_i,
+  input  logic                   bd_rxf_n_i,
+  input  logic                   bd_txe_n_i,
+  output logic [31:0]            bd_data_o,
+  output logic [3:0]             bd_be_o,
+  output logic                   bd_data_oe,
+  output logic                   bd_rd_n_o,
+  output logic                   bd_wr_n_o,
+  output logic                   bd_oe_n_o,
+  output logic                   bd_siwu_n_o,
+
+  input  logic                   rx_grant_valid,
+  input  logic [16:0]            rx_grant_words,
+  output logic                   rx_valid,
+  input  logic                   rx_ready,
+  output logic [31:0]            rx_data,
+  output logic [RX_DEPTH_LOG2:0] rx_count,
+  output logic                   rx_final,
+
+  input  logic                   tx_valid,
+  output logic                   tx_ready,
+  input  logic [31:0]            tx_data,
+  output logic                   tx_empty,
+  output logic                   tx_dropped,
+  output logic                   tx_order_error
+);
+
+  localparam int RX_DEPTH = 1 << RX_DEPTH_LOG2;
+  localparam int TX_DEPTH = 1 << TX_DEPTH_LOG2;
+  localparam int TX_PTR   = TX_DEPTH_LOG2 + 1;
+
+  typedef enum logic [1:0] {BUS_IDLE, BUS_RX, BUS_TX} bus_mode_e;
+
+  bus_mode_e   mode;
+  logic        oe_n_q, rd_n_q, wr_n_q, data_oe_q;
+  logic [31:0] data_q;
+
+  // A pin sampled by the chip at edge E was set by this logic at edge E-2, and what the chip did
+  // at edge E is seen here during the cycle after E. The pipelines below follow the output
+  // registers, so the word resolved now belongs to the strobe in rd_d2 or wr_d2.
+  logic rd_d1, rd_d2, wr_d1, wr_d2;
+
+  // Pins that were on the bus before the loss resolve one cycle after lost rises. Anything
+  // resolved after that belongs to whatever the chip does once its clock is back.
+  logic lost_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) lost_seen <= 1'b0;
+    else        lost_seen <= lost;
+  end
+
+  // strobes are gated at once because the output registers hold their last value across a clock stop
+  assign bd_rd_n_o   = rd_n_q | lost;
+  assign bd_wr_n_o   = wr_n_q | lost;
+  assign bd_oe_n_o   = oe_n_q;
+  assign bd_data_o   = data_q;
+  assign bd_data_oe  = data_oe_q;
+  assign bd_be_o     = 4'hF;
+  assign bd_siwu_n_o = 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_d1 <= 1'b1;
+      rd_d2 <= 1'b1;
+      wr_d1 <= 1'b1;
+      wr_d2 <= 1'b1;
+    end else begin
+      rd_d1 <= bd_rd_n_o;
+      rd_d2 <= rd_d1;
+      wr_d1 <= bd_wr_n_o;
+      wr_d2 <= wr_d1;
+    end
+  end
+
+  // receive
+  logic [17:0]          budget;
+  logic [1:0]           rx_inflight;
+  logic                 rx_taken, rx_refused, rx_push, rx_issue;
+  logic [RX_DEPTH_LOG2:0] rx_free;
+
+  // space is reserved before every read strobe, so the receive FIFO never refuses a word
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                 rx_in_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                 tx_pending;
+
+  assign rx_taken    = !rd_d2 && !bd_rxf_n_i;
+  assign rx_refused  = !rd_d2 && bd_rxf_n_i;
+  assign rx_push     = rx_taken && !lost_seen;
+  assign rx_inflight = 2'(!bd_rd_n_o) + 2'(!rd_d1) + 2'(!rd_d2);
+  assign rx_free     = (RX_DEPTH_LOG2 + 1)'(RX_DEPTH) - rx_count;
+  assign rx_issue    = (mode == BUS_RX) && !oe_n_q && !lost && !tx_pending && (budget != '0)
+                       && (rx_free > (RX_DEPTH_LOG2 + 1)'(rx_inflight));
+  assign rx_final    = lost && bd_rd_n_o && rd_d1 && rd_d2;
+
+  fifo_sync #(.WIDTH(32), .DEPTH_LOG2(RX_DEPTH_LOG2)) u_rx_fifo (
+    .clk(clk), .rst_n(rst_n), .flush(1'b0),
+    .in_valid(rx_push), .in_ready(rx_in_ready), .in_data(bd_data_i),
+    .out_valid(rx_valid), .out_ready(rx_ready), .out_data(rx_data), .count(rx_count));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      budget <= '0;
+      rd_n_q <= 1'b1;
+    end else begin
+      budget <= budget + (rx_grant_valid ? 18'(rx_grant_words) : 18'd0)
+                       + 18'(rx_refused) - 18'(rx_issue);
+      rd_n_q <= !rx_issue;
+    end
+  end
+
+  // transmit queue with replay of refused words
+  logic [31:0]       tx_store [TX_DEPTH];
+  logic [TX_PTR-1:0] tx_write, tx_confirm, tx_drive, drive_next;
+  logic [TX_PTR-1:0] index_q, index_d1, index_d2;
+  logic              live_q, live_d1, live_d2;
+  logic              tx_push, tx_accepted, tx_rewind, tx_drive_now;
+
+  assign tx_pending   = tx_write != tx_confirm;
+  assign tx_ready     = lost_seen || (tx_write - tx_confirm) != TX_PTR'(TX_DEPTH);
+  assign tx_push      = tx_valid && tx_ready && !lost_seen;
+  assign tx_accepted  = !wr_d2 && !bd_txe_n_i && !lost_seen;
+  assign tx_rewind    = !wr_d2 && live_d2 && bd_txe_n_i && !lost_seen;
+  assign drive_next   = tx_rewind ? index_d2 : tx_drive;
+  assign tx_drive_now = (mode == BUS_TX) && data_oe_q && !lost && (drive_next != tx_write);
+  assign tx_empty     = !tx_pending && !live_q && !live_d1 && !live_d2;
+
+  always_ff @(posedge clk) begin
+    if (tx_push) tx_store[tx_write[TX_DEPTH_LOG2-1:0]] <= tx_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_write       <= '0;
+      tx_confirm     <= '0;
+      tx_drive       <= '0;
+      index_q        <= '0;
+      index_d1       <= '0;
+      index_d2       <= '0;
+      live_q         <= 1'b0;
+      live_d1        <= 1'b0;
+      live_d2        <= 1'b0;
+      wr_n_q         <= 1'b1;
+      data_q         <= '0;
+      tx_dropped     <= 1'b0;
+      tx_order_error <= 1'b0;
+    end else if (lost_seen) begin
+      // after a loss nothing more is sent, and whatever was not confirmed is lost
+      if (tx_pending || live_q || live_d1 || live_d2 || tx_valid) tx_dropped <= 1'b1;
+      tx_confirm <= tx_write;
+      tx_drive   <= tx_write;
+      live_q     <= 1'b0;
+      live_d1    <= 1'b0;
+      live_d2    <= 1'b0;
+      wr_n_q     <= 1'b1;
+    end else begin
+      if (tx_push) tx_write <= tx_write + 1'b1;
+
+      // a word driven after a refused one must itself have been refused, or the chip has them out of order
+      if (tx_accepted && live_d2)  tx_confirm <= index_d2 + 1'b1;
+      if (tx_accepted && !live_d2) tx_order_error <= 1'b1;
+
+      index_d1 <= index_q;
+      index_d2 <= index_d1;
+      live_d1  <= live_q && !tx_rewind;
+      live_d2  <= live_d1 && !tx_rewind;
+
+      if (tx_drive_now) begin
+        data_q   <= tx_store[drive_next[TX_DEPTH_LOG2-1:0]];
+        wr_n_q   <= 1'b0;
+        index_q  <= drive_next;
+        live_q   <= 1'b1;
+        tx_drive <= drive_next + 1'b1;
+      end else begin
+        wr_n_q   <= 1'b1;
+        live_q   <= 1'b0;
+        tx_drive <= drive_next;
+      end
+    end
+  end
+
+  // bus direction, with one idle cycle between the chip driving and the card driving
+  logic rx_busy, tx_busy;
+
+  assign rx_busy = !bd_rd_n_o || !rd_d1 || !rd_d2;
+  assign tx_busy = tx_pending || live_q || live_d1 || live_d2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode      <= BUS_IDLE;
+      oe_n_q    <= 1'b1;
+      data_oe_q <= 1'b0;
+    end else begin
+      case (mode)
+        BUS_IDLE: begin
+          if (!lost && tx_pending) begin
+            mode      <= BUS_TX;
+            data_oe_q <= 1'b1;
+          end else if (!lost && budget != '0) begin
+            mode   <= BUS_RX;
+            oe_n_q <= 1'b0;
+          end
+        end
+        BUS_RX: begin
+          if ((tx_pending || lost) && !rx_busy) begin
+            mode   <= BUS_IDLE;
+            oe_n_q <= 1'b1;
+          end
+        end
+        default: begin
+          if ((!tx_busy && budget != '0) || lost) begin
+            mode      <= BUS_IDLE;
+            data_oe_q <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,399 @@
+module ctrl_regs
+  import link_pkg::*;
+#(
+  parameter int RECOVER_HOLD = 16
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+
+  input  logic           req_valid,
+  output logic           req_ready,
+  input  link_request_t  req_data,
+  output logic           rsp_valid,
+  input  logic           rsp_ready,
+  output link_response_t rsp_data,
+  output logic           startup_valid,
+  input  logic           startup_ready,
+  output link_startup_t  startup_data,
+  input  logic           startup_open,
+
+  input  logic           clock_present,
+  input  logic           clock_lost,
+  input  logic           write_cut,
+  output logic           bridge_hold,
+  output logic           bridge_recover,
+  output logic           link_lost,
+
+  output logic           engine_reset,
+  output logic           sdram_reset,
+  input  logic           core_ready,
+  input  logic           sdram_ready,
+  input  logic           sdram_init_done,
+  input  logic           sdram_error,
+
+  output logic           cmd_valid,
+  input  logic           cmd_ready,
+  output logic [24:0]    cmd_base,
+  output logic [1:0]     cmd_run,
+  input  logic           done_valid,
+  input  logic [1:0]     done_error,
+  input  logic           engine_busy,
+
+  input  logic [31:0]    window_miss_count,
+  input  logic [31:0]    step_count,
+  input  logic [31:0]    run_cycles,
+  input  logic [31:0]    stall_cycles,
+  input  logic           core_counters_valid,
+  input  logic [31:0]    sdram_busy_cycles,
+  input  logic [31:0]    sdram_total_cycles,
+  input  logic           sdram_counters_valid,
+
+  output logic [31:0]    status_word
+);
+
+  // ownership
+  logic [1:0]  buffer_state [2];
+  logic [1:0]  incomplete;
+  logic [31:0] drop_lo [2];
+  logic [31:0] drop_hi [2];
+  logic [1:0]  volume_state;
+  logic        start_pending, pending_buffer;
+  logic        run_active, run_buffer;
+  logic [1:0]  run_number, last_error;
+
+  // counters and sticky bits
+  logic [31:0] run_count, loss_count, window_miss_seen;
+  logic        sticky_run_error, sticky_link_loss, sticky_sdram_error, sticky_window_miss;
+
+  // memory transfer admitted by the last check
+  logic        check_active, check_write;
+  logic [1:0]  check_region;
+  logic [32:0] check_lo, check_hi;
+
+  // loss recovery
+  typedef enum logic [1:0] {LINK_UP, LINK_LOST, LINK_RESET, LINK_EVENT} link_state_e;
+  link_state_e link_state;
+  logic        report_seen, event_pending, startup_due, startup_open_seen;
+  loss_info_t  event_info;
+  logic [4:0]  recover_timer;
+  logic [15:0] sync_sequence;
+
+  logic sdram_usable;
+  assign sdram_usable = sdram_ready && sdram_init_done;
+
+  always_comb begin
+    status_word = '0;
+    status_word[BIT_BUF0_STATE +: 2]   = buffer_state[0];
+    status_word[BIT_BUF0_INCOMPLETE]   = incomplete[0];
+    status_word[BIT_BUF1_STATE +: 2]   = buffer_state[1];
+    status_word[BIT_BUF1_INCOMPLETE]   = incomplete[1];
+    status_word[BIT_VOLUME_STATE +: 2] = volume_state;
+    status_word[BIT_START_PENDING]     = start_pending;
+    status_word[BIT_PENDING_BUFFER]    = pending_buffer;
+    status_word[BIT_RUN_ACTIVE]        = run_active;
+    status_word[BIT_ENGINE_BUSY]       = engine_busy;
+    status_word[BIT_CORE_READY]        = core_ready;
+    status_word[BIT_SDRAM_READY]       = sdram_usable;
+    status_word[BIT_CLOCK_PRESENT]     = clock_present;
+    status_word[BIT_LAST_ERROR +: 2]   = last_error;
+    status_word[BIT_RUN_ERROR]         = sticky_run_error;
+    status_word[BIT_LINK_LOSS]         = sticky_link_loss;
+    status_word[BIT_SDRAM_ERROR]       = sticky_sdram_error;
+    status_word[BIT_WINDOW_MISS]       = sticky_window_miss;
+    status_word[BIT_LAST_RUN +: 2]     = run_number;
+  end
+
+  // address range of a memory transfer: 0 and 1 scan buffers, 2 volume, 3 outside the map
+  function automatic logic [1:0] region_of(input logic [32:0] word_address);
+    if (word_address < {1'b0, BUFFER1_BASE})     return 2'd0;
+    else if (word_address < {1'b0, VOLUME_BASE}) return 2'd1;
+    else if (word_address < {1'b0, MEMORY_END})  return 2'd2;
+    else                                         return 2'd3;
+  endfunction
+
+  logic [32:0] range_lo, range_hi;
+  logic [1:0]  range_region;
+  logic        range_bad;
+
+  assign range_lo     = {1'b0, req_data.address};
+  assign range_hi     = range_lo + {17'd0, req_data.data[15:0]};
+  assign range_region = region_of(range_lo);
+  assign range_bad    = (range_region == 2'd3) || (region_of(range_hi - 1'b1) != range_region);
+
+  // engine start once the engine is idle, the volume free and no host transfer touches the volume
+  logic start_now;
+
+  assign start_now = start_pending && !run_active && volume_state == VOLUME_FREE
+                     && !(check_active && check_region == 2'd2) && core_ready;
+  assign cmd_valid = start_now;
+  assign cmd_base  = pending_buffer ? BUFFER1_BASE[24:0] : 25'd0;
+  assign cmd_run   = run_number + 1'b1;
+
+  assign req_ready = !rsp_valid;
+  assign link_lost = bridge_hold && write_cut;
+
+  assign startup_valid = startup_due && startup_open && (link_state == LINK_UP || link_state == LINK_EVENT);
+  assign startup_data  = '{loss: event_pending, info: event_info, sequence_number: sync_sequence};
+
+  logic [7:0] index;
+  logic       index_valid;
+  logic [31:0] write_data;
+
+  assign index       = req_data.address[7:0];
+  assign index_valid = req_data.address[31:8] == '0;
+  assign write_data  = req_data.data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_state[0]    <= BUFFER_HOST;
+      buffer_state[1]    <= BUFFER_HOST;
+      incomplete         <= '0;
+      drop_lo[0]         <= '0;
+      drop_lo[1]         <= '0;
+      drop_hi[0]         <= '0;
+      drop_hi[1]         <= '0;
+      volume_state       <= VOLUME_FREE;
+      start_pending      <= 1'b0;
+      pending_buffer     <= 1'b0;
+      run_active         <= 1'b0;
+      run_buffer         <= 1'b0;
+      run_number         <= '0;
+      last_error         <= '0;
+      run_count          <= '0;
+      loss_count         <= '0;
+      window_miss_seen   <= '0;
+      sticky_run_error   <= 1'b0;
+      sticky_link_loss   <= 1'b0;
+      sticky_sdram_error <= 1'b0;
+      sticky_window_miss <= 1'b0;
+      check_active       <= 1'b0;
+      check_write        <= 1'b0;
+      check_region       <= '0;
+      check_lo           <= '0;
+      check_hi           <= '0;
+      rsp_valid          <= 1'b0;
+      rsp_data           <= '0;
+      engine_reset       <= 1'b0;
+      sdram_reset        <= 1'b0;
+      link_state         <= LINK_UP;
+      bridge_hold        <= 1'b0;
+      bridge_recover     <= 1'b0;
+      report_seen        <= 1'b0;
+      event_pending      <= 1'b0;
+      event_info         <= '0;
+      startup_due        <= 1'b0;
+      startup_open_seen  <= 1'b0;
+      recover_timer      <= '0;
+      sync_sequence      <= '0;
+    end else begin
+      engine_reset <= 1'b0;
+      sdram_reset  <= 1'b0;
+
+      if (rsp_valid && rsp_ready) rsp_valid <= 1'b0;
+
+      // engine start and run end
+      if (cmd_valid && cmd_ready) begin
+        start_pending                <= 1'b0;
+        run_active                   <= 1'b1;
+        run_buffer                   <= pending_buffer;
+        buffer_state[pending_buffer] <= BUFFER_ACTIVE;
+        volume_state                 <= VOLUME_ENGINE;
+        run_number                   <= run_number + 1'b1;
+        run_count                    <= run_count + 1'b1;
+      end
+
+      if (done_valid && run_active) begin
+        run_active               <= 1'b0;
+        buffer_state[run_buffer] <= BUFFER_HOST;
+        volume_state             <= VOLUME_HOST;
+        last_error               <= done_error;
+        if (done_error != 2'd0) sticky_run_error <= 1'b1;
+      end
+
+      if (core_counters_valid && window_miss_count != window_miss_seen) begin
+        window_miss_seen <= window_miss_count;
+        if (window_miss_count != '0) sticky_window_miss <= 1'b1;
+      end
+      if (sdram_error) sticky_sdram_error <= 1'b1;
+
+      // requests from the bridge, one at a time
+      if (req_valid && req_ready) begin
+        rsp_valid <= 1'b1;
+        rsp_data  <= '{status: STATUS_OK, data: '0};
+
+        case (req_data.kind)
+          MSG_REG_WRITE: begin
+            if (!index_valid) begin
+              rsp_data.status <= STATUS_BAD_ADDRESS;
+            end else begin
+              case (index)
+                REG_ERROR_CLEAR: begin
+                  if (write_data[BIT_RUN_ERROR])   sticky_run_error   <= 1'b0;
+                  if (write_data[BIT_LINK_LOSS])   sticky_link_loss   <= 1'b0;
+                  if (write_data[BIT_SDRAM_ERROR]) sticky_sdram_error <= 1'b0;
+                  if (write_data[BIT_WINDOW_MISS]) sticky_window_miss <= 1'b0;
+                end
+                REG_COMMIT: begin
+                  if (buffer_state[write_data[0]] != BUFFER_HOST) rsp_data.status <= STATUS_REFUSED;
+                  else if (incomplete[write_data[0]])             rsp_data.status <= STATUS_INCOMPLETE;
+                  else buffer_state[write_data[0]] <= BUFFER_COMMITTED;
+                end
+                REG_START: begin
+                  if (!core_ready) begin
+                    rsp_data.status <= STATUS_NOT_READY;
+                  end else if (buffer_state[write_data[0]] != BUFFER_COMMITTED || start_pending) begin
+                    rsp_data.status <= STATUS_REFUSED;
+                  end else begin
+                    start_pending  <= 1'b1;
+                    pending_buffer <= write_data[0];
+                  end
+                end
+                REG_RELEASE: begin
+                  if (volume_state == VOLUME_HOST) volume_state <= VOLUME_FREE;
+                end
+                // the engine reset ends the run here at once, and any late completion is ignored
+                REG_ENGINE_RESET: begin
+                  engine_reset  <= 1'b1;
+                  start_pending <= 1'b0;
+                  if (run_active) begin
+                    run_active               <= 1'b0;
+                    buffer_state[run_buffer] <= BUFFER_HOST;
+                    volume_state             <= VOLUME_HOST;
+                  end
+                end
+                REG_SDRAM_RESET: sdram_reset <= 1'b1;
+                default: rsp_data.status <= STATUS_BAD_ADDRESS;
+              endcase
+            end
+          end
+
+          MSG_REG_READ: begin
+            if (!index_valid) begin
+              rsp_data.status <= STATUS_BAD_ADDRESS;
+            end else begin
+              case (index)
+                REG_ID:         rsp_data.data <= ID_VALUE;
+                REG_VERSION:    rsp_data.data <= VERSION_VALUE;
+                REG_STATUS:     rsp_data.data <= status_word;
+                REG_LOSS_COUNT: rsp_data.data <= loss_count;
+                REG_RUN_COUNT:  rsp_data.data <= run_count;
+                REG_WINDOW_MISS_COUNT, REG_STEP_COUNT, REG_RUN_CYCLES, REG_STALL_CYCLES: begin
+                  if (!core_counters_valid || !core_ready) rsp_data.status <= STATUS_NOT_READY;
+                  else case (index)
+                    REG_WINDOW_MISS_COUNT: rsp_data.data <= window_miss_count;
+                    REG_STEP_COUNT:        rsp_data.data <= step_count;
+                    REG_RUN_CYCLES:        rsp_data.data <= run_cycles;
+                    default:               rsp_data.data <= stall_cycles;
+                  endcase
+                end
+                REG_SDRAM_BUSY_CYCLES, REG_SDRAM_TOTAL_CYCLES: begin
+                  if (!sdram_counters_valid || !sdram_ready) rsp_data.status <= STATUS_NOT_READY;
+                  else rsp_data.data <= (index == REG_SDRAM_BUSY_CYCLES) ? sdram_busy_cycles : sdram_total_cycles;
+                end
+                REG_BUF0_DROP_LO: rsp_data.data <= incomplete[0] ? drop_lo[0] : 32'd0;
+                REG_BUF0_DROP_HI: rsp_data.data <= incomplete[0] ? drop_hi[0] : 32'd0;
+                REG_BUF1_DROP_LO: rsp_data.data <= incomplete[1] ? drop_lo[1] : 32'd0;
+                REG_BUF1_DROP_HI: rsp_data.data <= incomplete[1] ? drop_hi[1] : 32'd0;
+                default: rsp_data.status <= STATUS_BAD_ADDRESS;
+              endcase
+            end
+          end
+
+          MSG_CHECK_WRITE, MSG_CHECK_READ: begin
+            if (range_bad) begin
+              rsp_data.status <= STATUS_BAD_ADDRESS;
+            end else if (!sdram_usable) begin
+              rsp_data.status <= STATUS_NOT_READY;
+            end else if (range_region == 2'd2 ? volume_state == VOLUME_ENGINE
+                         : (req_data.kind == MSG_CHECK_WRITE && buffer_state[range_region[0]] != BUFFER_HOST)) begin
+              rsp_data.status <= STATUS_REFUSED;
+            end else begin
+              check_active <= 1'b1;
+              check_write  <= req_data.kind == MSG_CHECK_WRITE;
+              check_region <= range_region;
+              check_lo     <= range_lo;
+              check_hi     <= range_hi;
+            end
+          end
+
+          MSG_MEM_DONE: begin
+            check_active <= 1'b0;
+            if (req_data.data[1:0] == RESULT_ERROR) sticky_sdram_error <= 1'b1;
+            if (check_active && check_write && check_region != 2'd2) begin
+              case (req_data.data[1:0])
+                RESULT_OK: begin
+                  // one whole write over the marked range clears the mark
+                  if (check_lo <= {1'b0, drop_lo[check_region[0]]} && check_hi >= {1'b0, drop_hi[check_region[0]]})
+                    incomplete[check_region[0]] <= 1'b0;
+                end
+                RESULT_DROPPED, RESULT_ERROR: begin
+                  incomplete[check_region[0]] <= 1'b1;
+                  if (!incomplete[check_region[0]] || check_lo < {1'b0, drop_lo[check_region[0]]})
+                    drop_lo[check_region[0]] <= check_lo[31:0];
+                  if (!incomplete[check_region[0]] || check_hi > {1'b0, drop_hi[check_region[0]]})
+                    drop_hi[check_region[0]] <= check_hi[31:0];
+                end
+                default: ;
+              endcase
+            end
+          end
+
+          MSG_LOSS_REPORT: begin
+            report_seen <= 1'b1;
+            if (!event_pending) event_info <= req_data.data[$bits(loss_info_t)-1:0];
+            event_pending <= 1'b1;
+          end
+
+          default: rsp_data.status <= STATUS_BAD_FRAME;
+        endcase
+      end
+
+      // loss and recovery of the bridge link
+      startup_open_seen <= startup_open;
+      if (startup_open && !startup_open_seen) startup_due <= 1'b1;
+      if (startup_valid && startup_ready) begin
+        startup_due   <= 1'b0;
+        event_pending <= 1'b0;
+        sync_sequence <= sync_sequence + 1'b1;
+      end
+
+      case (link_state)
+        LINK_UP: begin
+          if (clock_lost) begin
+            link_state       <= LINK_LOST;
+            bridge_hold      <= 1'b1;
+            loss_count       <= loss_count + 1'b1;
+            sticky_link_loss <= 1'b1;
+          end
+        end
+        LINK_LOST: begin
+          if (report_seen && clock_present) begin
+            link_state     <= LINK_RESET;
+            bridge_recover <= 1'b1;
+            report_seen    <= 1'b0;
+            recover_timer  <= '0;
+          end
+        end
+        LINK_RESET: begin
+          bridge_hold   <= 1'b0;
+          recover_timer <= recover_timer + 1'b1;
+          if (recover_timer == 5'(RECOVER_HOLD - 1)) begin
+            bridge_recover <= 1'b0;
+            link_state     <= LINK_EVENT;
+          end
+        end
+        default: begin
+          if (clock_lost) begin
+            link_state       <= LINK_LOST;
+            bridge_hold      <= 1'b1;
+            loss_count       <= loss_count + 1'b1;
+            sticky_link_loss <= 1'b1;
+          end else if (startup_valid && startup_ready) begin
+            link_state <= LINK_UP;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,530 @@
+module link_parser
+  import link_pkg::*;
+#(
+  parameter int RX_DEPTH_LOG2 = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   lost,
+
+  output logic                   rx_grant_valid,
+  output logic [16:0]            rx_grant_words,
+  input  logic                   rx_valid,
+  output logic                   rx_ready,
+  input  logic [31:0]            rx_data,
+  input  logic [RX_DEPTH_LOG2:0] rx_count,
+  input  logic                   rx_final,
+
+  output logic                   tx_valid,
+  input  logic                   tx_ready,
+  output logic [31:0]            tx_data,
+  input  logic                   tx_empty,
+  input  logic                   tx_dropped,
+
+  output logic                   req_valid,
+  input  logic                   req_ready,
+  output link_request_t          req_data,
+  input  logic                   req_open,
+  input  logic                   rsp_valid,
+  output logic                   rsp_ready,
+  input  link_response_t         rsp_data,
+  input  logic                   startup_valid,
+  output logic                   startup_ready,
+  input  link_startup_t          startup_data,
+
+  output logic                   dma_cmd_valid,
+  input  logic                   dma_cmd_ready,
+  output logic                   dma_cmd_write,
+  output logic [24:0]            dma_cmd_addr,
+  output logic [16:0]            dma_cmd_len,
+  output logic                   dma_wdata_valid,
+  input  logic                   dma_wdata_ready,
+  output logic [31:0]            dma_wdata,
+  input  logic                   dma_rdata_valid,
+  output logic                   dma_rdata_ready,
+  input  logic [31:0]            dma_rdata,
+  input  logic                   dma_done_valid,
+  output logic                   dma_done_ready,
+  input  logic [1:0]             dma_done_status,
+  input  logic [16:0]            dma_done_count,
+  input  logic                   dma_open,
+
+  output logic                   write_cut,
+  output logic                   hunting,
+  output logic                   reported
+);
+
+  typedef enum logic [4:0] {
+    S_STARTUP, S_SYNC_TX, S_HUNT, S_IDLE, S_HEADER, S_ADDRESS, S_DECODE, S_REG_DATA,
+    S_CTRL_REQ, S_CTRL_WAIT, S_DISCARD, S_DMA_CMD, S_WRITE_DATA, S_READ_HEADER, S_READ_DATA,
+    S_DMA_DONE, S_MEM_DONE, S_MEM_DONE_WAIT, S_RESPOND, S_RESPOND_DATA, S_TX_WAIT,
+    S_REPORT, S_REPORT_WAIT, S_DEAD
+  } parser_state_e;
+
+  parser_state_e state;
+
+  // transfer in progress
+  logic [3:0]  op;
+  logic [7:0]  tag;
+  logic [15:0] len;
+  logic [31:0] address;
+  logic        in_progress;
+  logic [16:0] remaining;
+  logic [2:0]  status;
+  logic [31:0] read_word;
+  logic        need_mem_done;
+  logic [1:0]  mem_result;
+  logic        hunt_after;
+  logic        cut;
+
+  // memory read completion
+  logic        done_seen;
+  logic [1:0]  done_status;
+  logic [16:0] done_count;
+  logic [16:0] moved;
+
+  // sync hunt and startup
+  logic [2:0]  matched, hunt_open, hunt_grant;
+  logic [31:0] sync0;
+  logic [2:0]  script_index;
+  link_startup_t startup;
+  loss_info_t  loss_info;
+
+  // cut short: after a loss, the words still needed will never arrive
+  logic [16:0] need;
+  logic        starved;
+
+  always_comb begin
+    case (state)
+      S_HEADER:                need = 17'd2;
+      S_ADDRESS, S_REG_DATA:   need = 17'd1;
+      S_DISCARD, S_WRITE_DATA: need = remaining;
+      default:                 need = 17'd0;
+    endcase
+  end
+
+  assign starved = lost && rx_final && (17'(rx_count) < need);
+
+  // the hunt never asks for a word past the end of a sync frame
+  assign hunt_grant = 3'd4 - hunt_open - matched;
+
+  // memory read words, padded when the SDRAM side fails part way
+  logic pad, read_word_ready;
+
+  assign pad             = done_seen && (done_status != 2'd0) && (moved >= done_count);
+  assign read_word_ready = pad || dma_rdata_valid;
+
+  // sync frame, then the loss event when there was one
+  logic [31:0] script_word;
+  logic [2:0]  script_last;
+
+  always_comb begin
+    case (script_index)
+      3'd0, 3'd3: script_word = {SYNC0_HIGH, startup.sequence_number};
+      3'd1:       script_word = SYNC1;
+      3'd2:       script_word = SYNC2;
+      3'd4:       script_word = {OP_EVENT, 4'h0, 8'h00, 16'd2};
+      3'd5:       script_word = {startup.info.executed_missing, 23'd0, startup.info.executed_tag};
+      default:    script_word = {startup.info.delivered_missing, 23'd0, startup.info.delivered_tag};
+    endcase
+  end
+
+  assign script_last = startup.loss ? 3'd6 : 3'd3;
+
+  // handshakes
+  always_comb begin
+    rx_ready        = 1'b0;
+    tx_valid        = 1'b0;
+    tx_data         = '0;
+    req_valid       = 1'b0;
+    req_data        = '{kind: MSG_REG_READ, address: address, data: '0};
+    rsp_ready       = 1'b0;
+    startup_ready   = 1'b0;
+    dma_cmd_valid   = 1'b0;
+    dma_wdata_valid = 1'b0;
+    dma_rdata_ready = 1'b0;
+    dma_done_ready  = 1'b0;
+
+    case (state)
+      S_STARTUP: startup_ready = 1'b1;
+      S_SYNC_TX: begin
+        tx_valid = 1'b1;
+        tx_data  = script_word;
+      end
+      S_HUNT, S_HEADER, S_ADDRESS, S_REG_DATA, S_DISCARD: rx_ready = 1'b1;
+      S_CTRL_REQ: begin
+        req_valid = req_open;
+        case (op)
+          OP_REG_WRITE: req_data = '{kind: MSG_REG_WRITE,   address: address, data: read_word};
+          OP_REG_READ:  req_data = '{kind: MSG_REG_READ,    address: address, data: '0};
+          OP_MEM_WRITE: req_data = '{kind: MSG_CHECK_WRITE, address: address, data: {16'd0, len}};
+          default:      req_data = '{kind: MSG_CHECK_READ,  address: address, data: {16'd0, len}};
+        endcase
+      end
+      S_MEM_DONE: begin
+        req_valid = req_open;
+        req_data  = '{kind: MSG_MEM_DONE, address: address, data: {30'd0, mem_result}};
+      end
+      S_REPORT: begin
+        req_valid = req_open;
+        req_data  = '{kind: MSG_LOSS_REPORT, address: '0, data: {14'd0, loss_info}};
+      end
+      S_CTRL_WAIT, S_MEM_DONE_WAIT, S_REPORT_WAIT: rsp_ready = 1'b1;
+      S_DMA_CMD: dma_cmd_valid = dma_open;
+      S_WRITE_DATA: begin
+        dma_wdata_valid = rx_valid && dma_open && !starved;
+        rx_ready        = dma_wdata_ready && dma_open && !starved;
+      end
+      S_READ_HEADER: begin
+        tx_valid = 1'b1;
+        tx_data  = {OP_MEM_READ, 1'b0, STATUS_OK, tag, len};
+      end
+      S_READ_DATA: begin
+        tx_valid        = read_word_ready || !dma_open;
+        tx_data         = (pad || !dma_open) ? 32'd0 : dma_rdata;
+        dma_rdata_ready = tx_ready && !pad && dma_open;
+        dma_done_ready  = !done_seen;
+      end
+      S_DMA_DONE: dma_done_ready = 1'b1;
+      S_RESPOND: begin
+        tx_valid = 1'b1;
+        tx_data  = {op, 1'b0, status, tag,
+                    (op == OP_REG_READ && status == STATUS_OK) ? 16'd1 : 16'd0};
+      end
+      S_RESPOND_DATA: begin
+        tx_valid = 1'b1;
+        tx_data  = read_word;
+      end
+      default: ;
+    endcase
+  end
+
+  assign dma_cmd_write = (op == OP_MEM_WRITE);
+  assign dma_cmd_addr  = address[24:0];
+  assign dma_cmd_len   = {1'b0, len};
+  assign dma_wdata     = rx_data;
+  assign hunting       = (state == S_HUNT);
+  assign reported      = (state == S_DEAD);
+
+  // receive grants
+  always_comb begin
+    rx_grant_valid = 1'b0;
+    rx_grant_words = '0;
+    if (!lost) begin
+      case (state)
+        S_IDLE: begin
+          rx_grant_valid = 1'b1;
+          rx_grant_words = 17'd2;
+        end
+        S_HUNT: begin
+          rx_grant_valid = (hunt_open + matched) < 3'd4;
+          rx_grant_words = {14'd0, hunt_grant};
+        end
+        S_DECODE: begin
+          rx_grant_valid = (op == OP_REG_WRITE) || (op == OP_MEM_WRITE);
+          rx_grant_words = (op == OP_MEM_WRITE) ? {1'b0, len} : 17'd1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  function automatic logic bad_frame(input logic [3:0] code, input logic [15:0] words);
+    case (code)
+      OP_REG_WRITE, OP_REG_READ: return words != 16'd1;
+      OP_MEM_WRITE, OP_MEM_READ: return words == 16'd0;
+      default:                   return 1'b1;
+    endcase
+  endfunction
+
+  function automatic logic is_sync0(input logic [15:0] high);
+    return high == SYNC0_HIGH;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= S_STARTUP;
+      op            <= '0;
+      tag           <= '0;
+      len           <= '0;
+      address       <= '0;
+      in_progress   <= 1'b0;
+      remaining     <= '0;
+      status        <= STATUS_OK;
+      read_word     <= '0;
+      need_mem_done <= 1'b0;
+      mem_result    <= RESULT_OK;
+      hunt_after    <= 1'b0;
+      cut           <= 1'b0;
+      write_cut     <= 1'b0;
+      done_seen     <= 1'b0;
+      done_status   <= '0;
+      done_count    <= '0;
+      moved         <= '0;
+      matched       <= '0;
+      hunt_open     <= '0;
+      sync0         <= '0;
+      script_index  <= '0;
+      startup       <= '0;
+      loss_info     <= '0;
+    end else begin
+      if (rx_grant_valid && state == S_HUNT) hunt_open <= hunt_open + 3'(rx_grant_words);
+
+      // a transfer cut short by the loss is dropped, and the host is told it was not executed
+      if (starved && !cut) begin
+        cut       <= 1'b1;
+        loss_info <= '{executed_missing: in_progress, executed_tag: tag,
+                       delivered_missing: in_progress, delivered_tag: tag};
+        if (state == S_WRITE_DATA) begin
+          write_cut  <= 1'b1;
+          mem_result <= RESULT_DROPPED;
+          state      <= S_DMA_DONE;
+        end else if (need_mem_done) begin
+          mem_result <= RESULT_DROPPED;
+          state      <= S_MEM_DONE;
+        end else begin
+          state <= S_REPORT;
+        end
+      end else begin
+        case (state)
+          S_STARTUP: begin
+            if (lost) begin
+              state <= S_REPORT;
+            end else if (startup_valid) begin
+              startup      <= startup_data;
+              script_index <= '0;
+              state        <= S_SYNC_TX;
+            end
+          end
+
+          S_SYNC_TX: begin
+            if (tx_ready) begin
+              script_index <= script_index + 1'b1;
+              if (script_index == script_last) state <= lost ? S_REPORT : S_HUNT;
+            end
+          end
+
+          S_HUNT: begin
+            if (lost) begin
+              state <= S_REPORT;
+            end else if (rx_valid) begin
+              hunt_open <= hunt_open + (rx_grant_valid ? 3'(rx_grant_words) : 3'd0) - 3'd1;
+              case (matched)
+                3'd0: begin
+                  matched <= is_sync0(rx_data[31:16]) ? 3'd1 : 3'd0;
+                  sync0   <= rx_data;
+                end
+                3'd1: if (rx_data == SYNC1) matched <= 3'd2;
+                      else begin matched <= is_sync0(rx_data[31:16]) ? 3'd1 : 3'd0; sync0 <= rx_data; end
+                3'd2: if (rx_data == SYNC2) matched <= 3'd3;
+                      else begin matched <= is_sync0(rx_data[31:16]) ? 3'd1 : 3'd0; sync0 <= rx_data; end
+                default: begin
+                  if (rx_data == sync0) begin
+                    matched <= '0;
+                    state   <= S_IDLE;
+                  end else begin
+                    matched <= is_sync0(rx_data[31:16]) ? 3'd1 : 3'd0;
+                    sync0   <= rx_data;
+                  end
+                end
+              endcase
+            end
+          end
+
+          S_IDLE: begin
+            in_progress   <= 1'b0;
+            need_mem_done <= 1'b0;
+            done_seen     <= 1'b0;
+            moved         <= '0;
+            hunt_after    <= 1'b0;
+            state         <= lost ? S_REPORT : S_HEADER;
+          end
+
+          S_HEADER: begin
+            if (rx_valid) begin
+              op          <= rx_data[31:28];
+              tag         <= rx_data[23:16];
+              len         <= rx_data[15:0];
+              in_progress <= 1'b1;
+              state       <= S_ADDRESS;
+            end
+          end
+
+          S_ADDRESS: begin
+            if (rx_valid) begin
+              address <= rx_data;
+              state   <= S_DECODE;
+            end
+          end
+
+          S_DECODE: begin
+            remaining <= {1'b0, len};
+            if (bad_frame(op, len)) begin
+              status     <= STATUS_BAD_FRAME;
+              hunt_after <= 1'b1;
+              state      <= S_RESPOND;
+            end else if (op == OP_REG_WRITE) begin
+              state <= S_REG_DATA;
+            end else if ((op == OP_MEM_WRITE || op == OP_MEM_READ) && !dma_open) begin
+              status <= STATUS_NOT_READY;
+              state  <= (op == OP_MEM_WRITE) ? S_DISCARD : S_RESPOND;
+            end else begin
+              state <= S_CTRL_REQ;
+            end
+          end
+
+          S_REG_DATA: begin
+            if (rx_valid) begin
+              read_word <= rx_data;
+              state     <= S_CTRL_REQ;
+            end
+          end
+
+          S_CTRL_REQ: begin
+            if (!req_open) begin
+              status <= STATUS_NOT_READY;
+              state  <= (op == OP_MEM_WRITE) ? S_DISCARD : S_RESPOND;
+            end else if (req_ready) begin
+              state <= S_CTRL_WAIT;
+            end
+          end
+
+          S_CTRL_WAIT: begin
+            if (!req_open || rsp_valid) begin
+              status    <= req_open ? rsp_data.status : STATUS_NOT_READY;
+              read_word <= rsp_data.data;
+              if (req_open && rsp_data.status == STATUS_OK
+                  && (op == OP_MEM_WRITE || op == OP_MEM_READ)) begin
+                need_mem_done <= 1'b1;
+                state         <= S_DMA_CMD;
+              end else begin
+                state <= (op == OP_MEM_WRITE) ? S_DISCARD : S_RESPOND;
+              end
+            end
+          end
+
+          S_DISCARD: begin
+            if (rx_valid) remaining <= remaining - 1'b1;
+            if (remaining == '0 || (remaining == 17'd1 && rx_valid)) begin
+              state <= need_mem_done ? S_MEM_DONE : S_RESPOND;
+            end
+          end
+
+          S_DMA_CMD: begin
+            if (!dma_open) begin
+              status     <= STATUS_NOT_READY;
+              mem_result <= RESULT_NOT_STARTED;
+              state      <= (op == OP_MEM_WRITE) ? S_DISCARD : S_MEM_DONE;
+            end else if (dma_cmd_ready) begin
+              state <= (op == OP_MEM_WRITE) ? S_WRITE_DATA : S_READ_HEADER;
+            end
+          end
+
+          S_WRITE_DATA: begin
+            if (!dma_open) begin
+              status     <= STATUS_SDRAM_ERROR;
+              mem_result <= RESULT_ERROR;
+              state      <= S_DISCARD;
+            end else if (rx_valid && dma_wdata_ready) begin
+              remaining <= remaining - 1'b1;
+              if (remaining == 17'd1) state <= S_DMA_DONE;
+            end
+          end
+
+          S_READ_HEADER: begin
+            if (tx_ready) state <= S_READ_DATA;
+          end
+
+          S_READ_DATA: begin
+            if (dma_done_valid && !done_seen) begin
+              done_seen   <= 1'b1;
+              done_status <= dma_done_status;
+              done_count  <= dma_done_count;
+            end
+            if (!dma_open && !done_seen) begin
+              done_seen   <= 1'b1;
+              done_status <= 2'd2;
+              done_count  <= '0;
+            end
+            if (tx_valid && tx_ready) begin
+              moved     <= moved + 1'b1;
+              remaining <= remaining - 1'b1;
+              if (remaining == 17'd1) state <= (done_seen || dma_done_valid || !dma_open) ? S_MEM_DONE : S_DMA_DONE;
+            end
+            if (dma_done_valid && !done_seen)
+              mem_result <= (dma_done_status == 2'd0) ? RESULT_OK : RESULT_ERROR;
+            if (!dma_open) mem_result <= RESULT_ERROR;
+          end
+
+          S_DMA_DONE: begin
+            if (!dma_open) begin
+              status     <= STATUS_SDRAM_ERROR;
+              mem_result <= cut ? RESULT_DROPPED : RESULT_ERROR;
+              state      <= S_MEM_DONE;
+            end else if (dma_done_valid) begin
+              if (cut) begin
+                mem_result <= RESULT_DROPPED;
+              end else if (dma_done_status == 2'd0) begin
+                mem_result <= RESULT_OK;
+              end else begin
+                mem_result <= RESULT_ERROR;
+                status     <= STATUS_SDRAM_ERROR;
+              end
+              state <= S_MEM_DONE;
+            end
+          end
+
+          S_MEM_DONE: begin
+            if (!req_open)      state <= cut ? S_REPORT : (op == OP_MEM_READ ? S_TX_WAIT : S_RESPOND);
+            else if (req_ready) state <= S_MEM_DONE_WAIT;
+          end
+
+          S_MEM_DONE_WAIT: begin
+            if (rsp_valid || !req_open) begin
+              if (cut)                     state <= S_REPORT;
+              else if (op == OP_MEM_READ && status == STATUS_OK) state <= S_TX_WAIT;
+              else                         state <= S_RESPOND;
+            end
+          end
+
+          S_RESPOND: begin
+            if (tx_ready) begin
+              state <= (op == OP_REG_READ && status == STATUS_OK) ? S_RESPOND_DATA : S_TX_WAIT;
+            end
+          end
+
+          S_RESPOND_DATA: begin
+            if (tx_ready) state <= S_TX_WAIT;
+          end
+
+          // a transfer is complete when the chip has taken the last word of its response
+          S_TX_WAIT: begin
+            if (tx_empty) begin
+              if (lost) begin
+                if (tx_dropped)
+                  loss_info <= '{executed_missing: 1'b0, executed_tag: tag,
+                                 delivered_missing: 1'b1, delivered_tag: tag};
+                state <= S_REPORT;
+              end else begin
+                state <= hunt_after ? S_HUNT : S_IDLE;
+              end
+              in_progress <= 1'b0;
+            end
+          end
+
+          S_REPORT: begin
+            if (!req_open)      state <= S_DEAD;
+            else if (req_ready) state <= S_REPORT_WAIT;
+          end
+
+          S_REPORT_WAIT: begin
+            if (rsp_valid || !req_open) state <= S_DEAD;
+          end
+
+          default: ;
+        endcase
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,124 @@
+package link_pkg;
+
+  // transfer opcodes
+  localparam logic [3:0] OP_REG_WRITE = 4'd1;
+  localparam logic [3:0] OP_REG_READ  = 4'd2;
+  localparam logic [3:0] OP_MEM_WRITE = 4'd3;
+  localparam logic [3:0] OP_MEM_READ  = 4'd4;
+  localparam logic [3:0] OP_EVENT     = 4'hE;
+
+  // response status
+  localparam logic [2:0] STATUS_OK          = 3'd0;
+  localparam logic [2:0] STATUS_REFUSED     = 3'd1;
+  localparam logic [2:0] STATUS_INCOMPLETE  = 3'd2;
+  localparam logic [2:0] STATUS_BAD_ADDRESS = 3'd3;
+  localparam logic [2:0] STATUS_SDRAM_ERROR = 3'd4;
+  localparam logic [2:0] STATUS_BAD_FRAME   = 3'd5;
+  localparam logic [2:0] STATUS_NOT_READY   = 3'd6;
+
+  // sync frame
+  localparam logic [15:0] SYNC0_HIGH = 16'hF5EC;
+  localparam logic [31:0] SYNC1      = 32'h0FDC5EC5;
+  localparam logic [31:0] SYNC2      = 32'hF023A13A;
+
+  // registers
+  localparam logic [31:0] ID_VALUE      = 32'h46444B31;
+  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+
+  localparam logic [7:0] REG_ID                = 8'h00;
+  localparam logic [7:0] REG_VERSION           = 8'h01;
+  localparam logic [7:0] REG_STATUS            = 8'h02;
+  localparam logic [7:0] REG_ERROR_CLEAR       = 8'h03;
+  localparam logic [7:0] REG_COMMIT            = 8'h04;
+  localparam logic [7:0] REG_START             = 8'h05;
+  localparam logic [7:0] REG_RELEASE           = 8'h06;
+  localparam logic [7:0] REG_ENGINE_RESET      = 8'h07;
+  localparam logic [7:0] REG_SDRAM_RESET       = 8'h08;
+  localparam logic [7:0] REG_LOSS_COUNT        = 8'h10;
+  localparam logic [7:0] REG_WINDOW_MISS_COUNT = 8'h11;
+  localparam logic [7:0] REG_STEP_COUNT        = 8'h12;
+  localparam logic [7:0] REG_RUN_CYCLES        = 8'h13;
+  localparam logic [7:0] REG_STALL_CYCLES      = 8'h14;
+  localparam logic [7:0] REG_SDRAM_BUSY_CYCLES = 8'h15;
+  localparam logic [7:0] REG_SDRAM_TOTAL_CYCLES = 8'h16;
+  localparam logic [7:0] REG_RUN_COUNT         = 8'h17;
+  localparam logic [7:0] REG_BUF0_DROP_LO      = 8'h18;
+  localparam logic [7:0] REG_BUF0_DROP_HI      = 8'h19;
+  localparam logic [7:0] REG_BUF1_DROP_LO      = 8'h1A;
+  localparam logic [7:0] REG_BUF1_DROP_HI      = 8'h1B;
+
+  // STATUS bits
+  localparam int BIT_BUF0_STATE    = 0;   // 2 bits
+  localparam int BIT_BUF0_INCOMPLETE = 2;
+  localparam int BIT_BUF1_STATE    = 3;   // 2 bits
+  localparam int BIT_BUF1_INCOMPLETE = 5;
+  localparam int BIT_VOLUME_STATE  = 6;   // 2 bits
+  localparam int BIT_START_PENDING = 8;
+  localparam int BIT_PENDING_BUFFER = 9;
+  localparam int BIT_RUN_ACTIVE    = 10;
+  localparam int BIT_ENGINE_BUSY   = 11;
+  localparam int BIT_CORE_READY    = 12;
+  localparam int BIT_SDRAM_READY   = 13;
+  localparam int BIT_CLOCK_PRESENT = 14;
+  localparam int BIT_LAST_ERROR    = 15;  // 2 bits
+  localparam int BIT_RUN_ERROR     = 17;
+  localparam int BIT_LINK_LOSS     = 18;
+  localparam int BIT_SDRAM_ERROR   = 19;
+  localparam int BIT_WINDOW_MISS   = 20;
+  localparam int BIT_LAST_RUN      = 22;  // 2 bits
+  localparam logic [31:0] STICKY_MASK = (32'd1 << BIT_RUN_ERROR) | (32'd1 << BIT_LINK_LOSS)
+                                      | (32'd1 << BIT_SDRAM_ERROR) | (32'd1 << BIT_WINDOW_MISS);
+
+  // ownership states
+  localparam logic [1:0] BUFFER_HOST      = 2'd0;
+  localparam logic [1:0] BUFFER_COMMITTED = 2'd1;
+  localparam logic [1:0] BUFFER_ACTIVE    = 2'd2;
+  localparam logic [1:0] VOLUME_FREE      = 2'd0;
+  localparam logic [1:0] VOLUME_ENGINE    = 2'd1;
+  localparam logic [1:0] VOLUME_HOST      = 2'd2;
+
+  // memory map in 32-bit words
+  localparam logic [31:0] BUFFER1_BASE = 32'h0A00000;
+  localparam logic [31:0] VOLUME_BASE  = 32'h1400000;
+  localparam logic [31:0] MEMORY_END   = 32'h1C00000;
+
+  // bridge to ctrl messages
+  localparam logic [2:0] MSG_REG_WRITE   = 3'd0;
+  localparam logic [2:0] MSG_REG_READ    = 3'd1;
+  localparam logic [2:0] MSG_CHECK_WRITE = 3'd2;
+  localparam logic [2:0] MSG_CHECK_READ  = 3'd3;
+  localparam logic [2:0] MSG_MEM_DONE    = 3'd4;
+  localparam logic [2:0] MSG_LOSS_REPORT = 3'd5;
+
+  // memory transfer results carried by MSG_MEM_DONE
+  localparam logic [1:0] RESULT_OK          = 2'd0;
+  localparam logic [1:0] RESULT_DROPPED     = 2'd1;
+  localparam logic [1:0] RESULT_ERROR       = 2'd2;
+  localparam logic [1:0] RESULT_NOT_STARTED = 2'd3;
+
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [31:0] address;
+    logic [31:0] data;
+  } link_request_t;
+
+  typedef struct packed {
+    logic [2:0]  status;
+    logic [31:0] data;
+  } link_response_t;
+
+  // what the card tells the host after a loss
+  typedef struct packed {
+    logic       executed_missing;
+    logic [7:0] executed_tag;
+    logic       delivered_missing;
+    logic [7:0] delivered_tag;
+  } loss_info_t;
+
+  typedef struct packed {
+    logic        loss;
+    loss_info_t  info;
+    logic [15:0] sequence_number;
+  } link_startup_t;
+
+endpackage

@@ -1,0 +1,284 @@
+module link_subsystem
+  import link_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        clk_sdram,
+  input  logic        clk_ctrl,
+  input  logic        clk_bridge,
+  input  logic        pll_lock,
+  input  logic        board_rst_n,
+  input  logic        bridge_rst_n,
+  // reset_ctrl also samples these as data to tell when each domain has left reset
+  /* verilator lint_off SYNCASYNCNET */
+  output logic        rst_core_n,
+  output logic        rst_sdram_n,
+  /* verilator lint_on SYNCASYNCNET */
+  output logic        rst_ctrl_n,
+  output logic        rst_bridge_n,
+
+  // bridge pins (bridge)
+  input  logic [31:0] bd_data_i,
+  input  logic        bd_rxf_n_i,
+  input  logic        bd_txe_n_i,
+  output logic [31:0] bd_data_o,
+  output logic [3:0]  bd_be_o,
+  output logic        bd_data_oe,
+  output logic        bd_rd_n_o,
+  output logic        bd_wr_n_o,
+  output logic        bd_oe_n_o,
+  output logic        bd_siwu_n_o,
+
+  // dma streams (bridge)
+  output logic        dma_cmd_valid,
+  input  logic        dma_cmd_ready,
+  output logic        dma_cmd_write,
+  output logic [24:0] dma_cmd_addr,
+  output logic [16:0] dma_cmd_len,
+  output logic        dma_wdata_valid,
+  input  logic        dma_wdata_ready,
+  output logic [31:0] dma_wdata,
+  input  logic        dma_rdata_valid,
+  output logic        dma_rdata_ready,
+  input  logic [31:0] dma_rdata,
+  input  logic        dma_done_valid,
+  output logic        dma_done_ready,
+  input  logic [1:0]  dma_done_status,
+  input  logic [16:0] dma_done_count,
+  input  logic        dma_open,
+
+  // engine (core)
+  output logic        cmd_start,
+  output logic [24:0] cmd_base,
+  output logic [1:0]  cmd_run,
+  input  logic        engine_busy,
+  input  logic        engine_done_pulse,
+  input  logic [1:0]  engine_done_error,
+  input  logic [31:0] cnt_window_miss,
+  input  logic [31:0] cnt_steps,
+  input  logic [31:0] cnt_run_cycles,
+  input  logic [31:0] cnt_stall_cycles,
+
+  // sdram status (sdram)
+  input  logic        sdram_init_done,
+  input  logic        sdram_error_sticky,
+  input  logic [31:0] cnt_busy_cycles,
+  input  logic [31:0] cnt_total_cycles,
+
+  // ctrl
+  output logic        link_lost,
+
+  // board
+  output logic [3:0]  led,
+  output logic [3:0]  test_point
+);
+
+  // resets
+  logic engine_reset, sdram_reset, bridge_recover, core_ready, sdram_ready;
+
+  reset_ctrl u_reset_ctrl (
+    .clk_core, .clk_sdram, .clk_ctrl, .clk_bridge, .pll_lock, .board_rst_n, .bridge_rst_n,
+    .engine_reset, .sdram_reset, .bridge_recover,
+    .rst_core_n, .rst_sdram_n, .rst_ctrl_n, .rst_bridge_n, .core_ready, .sdram_ready);
+
+  // bridge clock monitor
+  logic monitor_toggle, clock_present, clock_lost;
+
+  clock_monitor u_clock_monitor (
+    .clk_bridge, .toggle(monitor_toggle),
+    .clk_ctrl, .rst_ctrl_n, .present(clock_present), .lost_pulse(clock_lost));
+
+  // The hold from the ctrl side sets lost asynchronously, so the bridge logic already sees it on
+  // the first edge after its clock comes back. It is released through two flops.
+  logic       bridge_hold;
+  logic [1:0] lost_chain;
+  logic       lost;
+
+  always_ff @(posedge clk_bridge or posedge bridge_hold) begin
+    if (bridge_hold) lost_chain <= 2'b11;
+    else             lost_chain <= {lost_chain[0], 1'b0};
+  end
+
+  assign lost = lost_chain[1];
+
+  // Open flags that nothing here waits on: the engine and counter crossings are gated by the
+  // domain ready levels from reset_ctrl instead.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0] spare_open;
+  logic       rsp_open_c, req_open_c, rsp_open_b, startup_open_b, reported_b;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // pin layer and parser (bridge)
+  logic        rx_grant_valid, rx_valid, rx_ready, rx_final;
+  logic [16:0] rx_grant_words;
+  logic [31:0] rx_data;
+  logic [4:0]  rx_count;
+  logic        tx_valid, tx_ready, tx_empty, tx_dropped, tx_order_error;
+  logic [31:0] tx_data;
+
+  bridge_if #(.RX_DEPTH_LOG2(4), .TX_DEPTH_LOG2(4)) u_bridge_if (
+    .clk(clk_bridge), .rst_n(rst_bridge_n), .lost,
+    .bd_data_i, .bd_rxf_n_i, .bd_txe_n_i, .bd_data_o, .bd_be_o, .bd_data_oe,
+    .bd_rd_n_o, .bd_wr_n_o, .bd_oe_n_o, .bd_siwu_n_o,
+    .rx_grant_valid, .rx_grant_words, .rx_valid, .rx_ready, .rx_data, .rx_count, .rx_final,
+    .tx_valid, .tx_ready, .tx_data, .tx_empty, .tx_dropped, .tx_order_error);
+
+  logic           req_valid_b, req_ready_b, req_open_b, rsp_valid_b, rsp_ready_b;
+  logic           startup_valid_b, startup_ready_b;
+  link_request_t  req_data_b;
+  link_response_t rsp_data_b;
+  link_startup_t  startup_data_b;
+  logic           write_cut_b, hunting_b;
+
+  link_parser #(.RX_DEPTH_LOG2(4)) u_parser (
+    .clk(clk_bridge), .rst_n(rst_bridge_n), .lost,
+    .rx_grant_valid, .rx_grant_words, .rx_valid, .rx_ready, .rx_data, .rx_count, .rx_final,
+    .tx_valid, .tx_ready, .tx_data, .tx_empty, .tx_dropped,
+    .req_valid(req_valid_b), .req_ready(req_ready_b), .req_data(req_data_b), .req_open(req_open_b),
+    .rsp_valid(rsp_valid_b), .rsp_ready(rsp_ready_b), .rsp_data(rsp_data_b),
+    .startup_valid(startup_valid_b), .startup_ready(startup_ready_b), .startup_data(startup_data_b),
+    .dma_cmd_valid, .dma_cmd_ready, .dma_cmd_write, .dma_cmd_addr, .dma_cmd_len,
+    .dma_wdata_valid, .dma_wdata_ready, .dma_wdata,
+    .dma_rdata_valid, .dma_rdata_ready, .dma_rdata,
+    .dma_done_valid, .dma_done_ready, .dma_done_status, .dma_done_count, .dma_open,
+    .write_cut(write_cut_b), .hunting(hunting_b), .reported(reported_b));
+
+  // bridge and ctrl crossings
+  logic           req_valid_c, req_ready_c, rsp_valid_c, rsp_ready_c;
+  logic           startup_valid_c, startup_ready_c, startup_open_c;
+  link_request_t  req_data_c;
+  link_response_t rsp_data_c;
+  link_startup_t  startup_data_c;
+
+  handshake_xing #(.WIDTH($bits(link_request_t))) u_request_xing (
+    .src_clk(clk_bridge), .src_rst_n(rst_bridge_n),
+    .src_valid(req_valid_b), .src_ready(req_ready_b), .src_data(req_data_b), .src_open(req_open_b),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n),
+    .dst_valid(req_valid_c), .dst_ready(req_ready_c), .dst_data(req_data_c), .dst_open(req_open_c));
+
+  handshake_xing #(.WIDTH($bits(link_response_t))) u_response_xing (
+    .src_clk(clk_ctrl), .src_rst_n(rst_ctrl_n),
+    .src_valid(rsp_valid_c), .src_ready(rsp_ready_c), .src_data(rsp_data_c), .src_open(rsp_open_c),
+    .dst_clk(clk_bridge), .dst_rst_n(rst_bridge_n),
+    .dst_valid(rsp_valid_b), .dst_ready(rsp_ready_b), .dst_data(rsp_data_b), .dst_open(rsp_open_b));
+
+  handshake_xing #(.WIDTH($bits(link_startup_t))) u_startup_xing (
+    .src_clk(clk_ctrl), .src_rst_n(rst_ctrl_n),
+    .src_valid(startup_valid_c), .src_ready(startup_ready_c), .src_data(startup_data_c), .src_open(startup_open_c),
+    .dst_clk(clk_bridge), .dst_rst_n(rst_bridge_n),
+    .dst_valid(startup_valid_b), .dst_ready(startup_ready_b), .dst_data(startup_data_b), .dst_open(startup_open_b));
+
+  logic write_cut_c;
+
+  sync_bits u_write_cut (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(write_cut_b), .q(write_cut_c));
+
+  // engine crossings
+  logic        cmd_valid_c, cmd_ready_c, cmd_valid_k;
+  logic [26:0] cmd_data_k;
+  logic [24:0] cmd_base_c;
+  logic [1:0]  cmd_run_c;
+
+  handshake_xing #(.WIDTH(27)) u_command_xing (
+    .src_clk(clk_ctrl), .src_rst_n(rst_ctrl_n),
+    .src_valid(cmd_valid_c), .src_ready(cmd_ready_c), .src_data({cmd_base_c, cmd_run_c}), .src_open(spare_open[0]),
+    .dst_clk(clk_core), .dst_rst_n(rst_core_n),
+    .dst_valid(cmd_valid_k), .dst_ready(1'b1), .dst_data(cmd_data_k), .dst_open(spare_open[8]));
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cmd_start <= 1'b0;
+      cmd_base  <= '0;
+      cmd_run   <= '0;
+    end else begin
+      cmd_start <= cmd_valid_k;
+      if (cmd_valid_k) {cmd_base, cmd_run} <= cmd_data_k;
+    end
+  end
+
+  // a completion waits here until the crossing takes it
+  logic       done_pending, done_ready_k, done_valid_c;
+  logic [1:0] done_error_k, done_error_c;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      done_pending <= 1'b0;
+      done_error_k <= '0;
+    end else if (engine_done_pulse) begin
+      done_pending <= 1'b1;
+      done_error_k <= engine_done_error;
+    end else if (done_ready_k) begin
+      done_pending <= 1'b0;
+    end
+  end
+
+  handshake_xing #(.WIDTH(2)) u_done_xing (
+    .src_clk(clk_core), .src_rst_n(rst_core_n),
+    .src_valid(done_pending), .src_ready(done_ready_k), .src_data(done_error_k), .src_open(spare_open[1]),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n),
+    .dst_valid(done_valid_c), .dst_ready(1'b1), .dst_data(done_error_c), .dst_open(spare_open[9]));
+
+  logic engine_busy_c;
+
+  sync_bits u_engine_busy (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(engine_busy), .q(engine_busy_c));
+
+  // counter snapshots
+  logic [31:0] window_miss_c, steps_c, run_cycles_c, stall_cycles_c, busy_cycles_c, total_cycles_c;
+  logic [3:0]  core_snapshot_valid;
+  logic [1:0]  sdram_snapshot_valid;
+
+  snapshot_xing u_window_miss_snapshot (
+    .src_clk(clk_core), .src_rst_n(rst_core_n), .src_value(cnt_window_miss), .src_open(spare_open[2]),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n), .dst_value(window_miss_c), .dst_valid(core_snapshot_valid[0]));
+  snapshot_xing u_steps_snapshot (
+    .src_clk(clk_core), .src_rst_n(rst_core_n), .src_value(cnt_steps), .src_open(spare_open[3]),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n), .dst_value(steps_c), .dst_valid(core_snapshot_valid[1]));
+  snapshot_xing u_run_cycles_snapshot (
+    .src_clk(clk_core), .src_rst_n(rst_core_n), .src_value(cnt_run_cycles), .src_open(spare_open[4]),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n), .dst_value(run_cycles_c), .dst_valid(core_snapshot_valid[2]));
+  snapshot_xing u_stall_cycles_snapshot (
+    .src_clk(clk_core), .src_rst_n(rst_core_n), .src_value(cnt_stall_cycles), .src_open(spare_open[5]),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n), .dst_value(stall_cycles_c), .dst_valid(core_snapshot_valid[3]));
+  snapshot_xing u_busy_cycles_snapshot (
+    .src_clk(clk_sdram), .src_rst_n(rst_sdram_n), .src_value(cnt_busy_cycles), .src_open(spare_open[6]),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n), .dst_value(busy_cycles_c), .dst_valid(sdram_snapshot_valid[0]));
+  snapshot_xing u_total_cycles_snapshot (
+    .src_clk(clk_sdram), .src_rst_n(rst_sdram_n), .src_value(cnt_total_cycles), .src_open(spare_open[7]),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n), .dst_value(total_cycles_c), .dst_valid(sdram_snapshot_valid[1]));
+
+  logic init_done_c, sdram_error_c;
+
+  sync_bits u_init_done   (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(sdram_init_done),    .q(init_done_c));
+  sync_bits u_sdram_error (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(sdram_error_sticky), .q(sdram_error_c));
+
+  // registers, ownership and sequencing (ctrl)
+  logic [31:0] status_word;
+
+  ctrl_regs u_ctrl_regs (
+    .clk(clk_ctrl), .rst_n(rst_ctrl_n),
+    .req_valid(req_valid_c), .req_ready(req_ready_c), .req_data(req_data_c),
+    .rsp_valid(rsp_valid_c), .rsp_ready(rsp_ready_c), .rsp_data(rsp_data_c),
+    .startup_valid(startup_valid_c), .startup_ready(startup_ready_c), .startup_data(startup_data_c),
+    .startup_open(startup_open_c),
+    .clock_present, .clock_lost, .write_cut(write_cut_c),
+    .bridge_hold, .bridge_recover, .link_lost,
+    .engine_reset, .sdram_reset, .core_ready, .sdram_ready,
+    .sdram_init_done(init_done_c), .sdram_error(sdram_error_c),
+    .cmd_valid(cmd_valid_c), .cmd_ready(cmd_ready_c), .cmd_base(cmd_base_c), .cmd_run(cmd_run_c),
+    .done_valid(done_valid_c), .done_error(done_error_c), .engine_busy(engine_busy_c),
+    .window_miss_count(window_miss_c), .step_count(steps_c), .run_cycles(run_cycles_c),
+    .stall_cycles(stall_cycles_c), .core_counters_valid(&core_snapshot_valid),
+    .sdram_busy_cycles(busy_cycles_c), .sdram_total_cycles(total_cycles_c),
+    .sdram_counters_valid(&sdram_snapshot_valid),
+    .status_word);
+
+  // board indicators
+  assign led[0] = clock_present;
+  assign led[1] = status_word[BIT_ENGINE_BUSY];
+  assign led[2] = |(status_word & STICKY_MASK);
+  assign led[3] = bridge_hold;
+
+  assign test_point[0] = monitor_toggle;
+  assign test_point[1] = lost;
+  assign test_point[2] = hunting_b;
+  assign test_point[3] = tx_order_error;
+
+endmodule
