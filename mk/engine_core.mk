@@ -1,0 +1,39 @@
+ENGINE_CORE_DIR := $(BUILD)/engine_core
+
+ENGINE_CORE_RTL := rtl/engine/engine_pkg.sv rtl/engine/seed_table.sv rtl/engine/column_math.sv \
+                   rtl/engine/term_store.sv rtl/engine/window_bound.sv rtl/engine/fetch_engine.sv \
+                   rtl/engine/window_broadcast.sv rtl/engine/engine_seq.sv rtl/engine/output_scaler.sv \
+                   rtl/engine/writeback.sv rtl/engine/engine_core.sv
+
+# lanes and accumulators, replaceable by behavioural models for a run without them
+ENGINE_CORE_LANES ?= rtl/engine/coord_unit.sv rtl/engine/gather_unit.sv rtl/engine/lane.sv \
+                     rtl/engine/acc_tree.sv
+
+ENGINE_CORE_TB := tb/unit/engine_core_tb.sv
+
+.PHONY: engine-core-lint engine-core-unit-test
+
+engine-core-lint:
+	@for file in $(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES); do \
+	    [ -f $$file ] || { echo "engine-core-lint: missing $$file"; exit 1; }; done
+	verilator --lint-only -Wall --top-module engine_core $(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES)
+
+$(ENGINE_CORE_DIR)/sim/engine_core_tb: $(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES) $(ENGINE_CORE_TB)
+	@mkdir -p $(ENGINE_CORE_DIR)/sim
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 3 -CFLAGS -O1 --top-module engine_core_tb \
+	    -Mdir $(ENGINE_CORE_DIR)/sim/obj -o ../engine_core_tb $^ >$(ENGINE_CORE_DIR)/sim/build.log 2>&1 \
+	    || { tail -n 30 $(ENGINE_CORE_DIR)/sim/build.log; exit 1; }
+
+# the run with a flipped expected word must fail, or the volume compare proves nothing
+engine-core-unit-test: $(ENGINE_CORE_DIR)/sim/engine_core_tb cases
+	@$< +smoke=$(BUILD)/cases/smoke +flip=1000 >$(ENGINE_CORE_DIR)/sim/negative.log 2>&1; status=$$?; \
+	    if [ $$status != 0 ] && grep -q '^FAIL  smoke with a flipped expected word' $(ENGINE_CORE_DIR)/sim/negative.log; \
+	    then echo "negative run: flipped expected word caught"; \
+	    else echo "engine-core-unit-test: a corrupted expected volume was not caught"; \
+	         tail -n 20 $(ENGINE_CORE_DIR)/sim/negative.log; exit 1; fi
+	@args="+smoke=$(BUILD)/cases/smoke"; index=0; \
+	    for name in $(filter-out smoke,$(CASE_NAMES)); do \
+	        args="$$args +case$$index=$(BUILD)/cases/$$name"; index=$$((index + 1)); done; \
+	    $< $$args >$(ENGINE_CORE_DIR)/sim/run.log 2>&1; \
+	    grep -E '^(pass|FAIL|  )|passed, ' $(ENGINE_CORE_DIR)/sim/run.log; \
+	    grep -qE '^[0-9]+ passed, 0 failed$$' $(ENGINE_CORE_DIR)/sim/run.log

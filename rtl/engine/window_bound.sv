@@ -1,0 +1,283 @@
+module window_bound
+  import engine_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic abort,
+
+  // one step: group and tile corner bases
+  input  logic start,
+  input  logic [5:0] group,
+  input  logic signed [9:0] x2_base,
+  input  logic signed [9:0] y2_base,
+  input  logic signed [9:0] z2_base,
+  input  logic [8:0] n_views,
+  input  logic [17:0] r6,
+  input  logic signed [31:0] u0,
+  input  logic signed [31:0] v0,
+
+  // term table read, one cycle latency
+  output logic term_read,
+  output logic [8:0] term_view,
+  input  logic signed [17:0] term_cos,
+  input  logic signed [17:0] term_sin,
+
+  // one result per lane, in lane order
+  output logic result_valid,
+  output logic [2:0] result_lane,
+  output logic result_view_valid,
+  output logic signed [17:0] result_cos,
+  output logic signed [17:0] result_sin,
+  output logic signed [23:0] result_u_org,
+  output logic signed [23:0] result_v_org,
+  output logic [1:0] result_status,
+  output logic done
+);
+
+  localparam logic signed [33:0] MARGIN = 34'sd32;
+
+  // feed: term read, then the four corner columns of the lane
+  logic feeding;
+  logic [2:0] feed_lane;
+  logic [2:0] feed_phase;
+  logic [5:0] feed_group;
+  logic signed [9:0] x2_first, y2_first, z2_first;
+  logic feed_view_valid;
+  logic signed [17:0] feed_cos, feed_sin;
+  logic [8:0] view;
+
+  assign view = {feed_group, feed_lane};
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      feed_group <= group;
+      x2_first <= x2_base;
+      y2_first <= y2_base;
+      z2_first <= z2_base;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feeding <= 1'b0;
+      feed_lane <= '0;
+      feed_phase <= '0;
+    end else if (abort) begin
+      feeding <= 1'b0;
+      feed_lane <= '0;
+      feed_phase <= '0;
+    end else if (start) begin
+      feeding <= 1'b1;
+      feed_lane <= '0;
+      feed_phase <= '0;
+    end else if (feeding) begin
+      feed_phase <= feed_phase == 3'd4 ? 3'd0 : feed_phase + 3'd1;
+      if (feed_phase == 3'd4) begin
+        feed_lane <= feed_lane + 3'd1;
+        if (feed_lane == 3'd7) feeding <= 1'b0;
+      end
+    end
+  end
+
+  assign term_read = feeding && feed_phase == 3'd0;
+  assign term_view = view;
+
+  always_ff @(posedge clk) begin
+    if (feeding && feed_phase == 3'd0) feed_view_valid <= view < n_views;
+    if (feeding && feed_phase == 3'd1) begin
+      feed_cos <= term_cos;
+      feed_sin <= term_sin;
+    end
+  end
+
+  // corner columns, cx fastest
+  logic column_valid;
+  logic [5:0] column_tag;
+  logic signed [9:0] column_x2, column_y2;
+  logic signed [17:0] column_cos, column_sin;
+  logic [1:0] corner;
+  logic corner_view_valid;
+
+  assign corner = 2'(feed_phase - 3'd1);
+  assign corner_view_valid = feed_view_valid;
+  assign column_valid = feeding && feed_phase != 3'd0;
+  assign column_tag = {corner_view_valid, feed_lane, corner};
+  assign column_x2 = corner[0] ? x2_first + 10'sd62 : x2_first;
+  assign column_y2 = corner[1] ? y2_first + 10'sd62 : y2_first;
+  assign column_cos = feed_phase == 3'd1 ? term_cos : feed_cos;
+  assign column_sin = feed_phase == 3'd1 ? term_sin : feed_sin;
+
+  // cos and sin ride along per lane for the lanes' own step parameters
+  logic signed [17:0] lane_cos [8];
+  logic signed [17:0] lane_sin [8];
+
+  always_ff @(posedge clk)
+    if (column_valid && corner == 2'd0) begin
+      lane_cos[feed_lane] <= term_cos;
+      lane_sin[feed_lane] <= term_sin;
+    end
+
+  logic out_valid;
+  logic [5:0] out_tag;
+  logic signed [U_Q_WIDTH-1:0] u_q;
+  // the weight plays no part in the bound
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [W16_WIDTH-1:0] w16;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [V18_WIDTH-1:0] v18_first;
+  logic [M17_WIDTH:0] v18_step;
+  logic geometry_error;
+
+  column_math #(.TAG_WIDTH(6)) u_column (
+    .clk(clk),
+    .rst_n(rst_n),
+    .r6(r6),
+    .u0(u0),
+    .v0(v0),
+    .in_valid(column_valid),
+    .in_tag(column_tag),
+    .x2(column_x2),
+    .y2(column_y2),
+    .z2_first(z2_first),
+    .cos_term(column_cos),
+    .sin_term(column_sin),
+    .out_valid(out_valid),
+    .out_tag(out_tag),
+    .u_q(u_q),
+    .w16(w16),
+    .v18_first(v18_first),
+    .v18_step(v18_step),
+    .geometry_error(geometry_error)
+  );
+
+  // active from start until the last result, so returns after an abort are ignored
+  logic active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) active <= 1'b0;
+    else if (abort) active <= 1'b0;
+    else if (start) active <= 1'b1;
+    else if (done) active <= 1'b0;
+  end
+
+  // v at the top and bottom voxel of the corner column
+  logic corner_valid;
+  logic [5:0] corner_tag;
+  logic signed [33:0] corner_u;
+  logic signed [V18_WIDTH:0] corner_v18_top, corner_v18_bottom;
+  logic corner_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) corner_valid <= 1'b0;
+    else corner_valid <= out_valid && active && !abort;
+  end
+
+  always_ff @(posedge clk) begin
+    corner_tag <= out_tag;
+    corner_u <= 34'(u_q);
+    corner_v18_top <= (V18_WIDTH+1)'(v18_first);
+    corner_v18_bottom <= (V18_WIDTH+1)'(v18_first) + (V18_WIDTH+1)'({v18_step, 4'd0}) - (V18_WIDTH+1)'(v18_step);
+    corner_error <= geometry_error;
+  end
+
+  logic signed [33:0] corner_v_top, corner_v_bottom, corner_v_low, corner_v_high;
+
+  assign corner_v_top = 34'(corner_v18_top >>> 6);
+  assign corner_v_bottom = 34'(corner_v18_bottom >>> 6);
+  assign corner_v_low = corner_v_top < corner_v_bottom ? corner_v_top : corner_v_bottom;
+  assign corner_v_high = corner_v_top < corner_v_bottom ? corner_v_bottom : corner_v_top;
+
+  // hull of the four corners
+  logic signed [33:0] u_min, u_max, v_min, v_max;
+  logic any_error;
+  logic hull_valid;
+  logic [2:0] hull_lane;
+  logic hull_view_valid;
+  logic hull_error;
+  logic signed [33:0] hull_u_min, hull_u_max, hull_v_min, hull_v_max;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) hull_valid <= 1'b0;
+    else hull_valid <= corner_valid && corner_tag[1:0] == 2'd3;
+  end
+
+  always_ff @(posedge clk) begin
+    if (corner_valid) begin
+      if (corner_tag[1:0] == 2'd0) begin
+        u_min <= corner_u;
+        u_max <= corner_u;
+        v_min <= corner_v_low;
+        v_max <= corner_v_high;
+        any_error <= corner_error;
+      end else begin
+        if (corner_u < u_min) u_min <= corner_u;
+        if (corner_u > u_max) u_max <= corner_u;
+        if (corner_v_low < v_min) v_min <= corner_v_low;
+        if (corner_v_high > v_max) v_max <= corner_v_high;
+        if (corner_error) any_error <= 1'b1;
+      end
+    end
+    if (corner_valid && corner_tag[1:0] == 2'd3) begin
+      hull_lane <= corner_tag[4:2];
+      hull_view_valid <= corner_tag[5];
+      hull_error <= any_error || corner_error;
+      hull_u_min <= corner_u < u_min ? corner_u : u_min;
+      hull_u_max <= corner_u > u_max ? corner_u : u_max;
+      hull_v_min <= corner_v_low < v_min ? corner_v_low : v_min;
+      hull_v_max <= corner_v_high > v_max ? corner_v_high : v_max;
+    end
+  end
+
+  // origin, end and fit
+  logic signed [33:0] u_start, u_stop, v_start, v_stop;
+
+  assign u_start = hull_u_min - MARGIN;
+  assign u_stop = hull_u_max + MARGIN;
+  assign v_start = hull_v_min - MARGIN;
+  assign v_stop = hull_v_max + MARGIN;
+
+  logic signed [23:0] u_org, u_end, v_org, v_end;
+  logic edge_valid;
+  logic [2:0] edge_lane;
+  logic edge_view_valid;
+  logic edge_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) edge_valid <= 1'b0;
+    else edge_valid <= hull_valid && active && !abort;
+  end
+
+  always_ff @(posedge clk) begin
+    edge_lane <= hull_lane;
+    edge_view_valid <= hull_view_valid;
+    edge_error <= hull_error;
+    u_org <= 24'({u_start >>> 13, 1'b0});
+    u_end <= 24'(u_stop >>> 12) + 24'sd1;
+    v_org <= 24'(v_start >>> 12);
+    v_end <= 24'(v_stop >>> 12) + 24'sd1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      result_valid <= edge_valid && active && !abort;
+      done <= edge_valid && active && !abort && edge_lane == 3'd7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_lane <= edge_lane;
+    result_view_valid <= edge_view_valid;
+    result_cos <= edge_view_valid ? lane_cos[edge_lane] : 18'sd0;
+    result_sin <= edge_view_valid ? lane_sin[edge_lane] : 18'sd0;
+    result_u_org <= edge_view_valid ? u_org : 24'sd0;
+    result_v_org <= edge_view_valid ? v_org : 24'sd0;
+    if (!edge_view_valid) result_status <= 2'd0;
+    else if (edge_error) result_status <= 2'd2;
+    else if (u_end - u_org > 24'sd63 || v_end - v_org > 24'sd31) result_status <= 2'd1;
+    else result_status <= 2'd0;
+  end
+
+endmodule
