@@ -5,3 +5,7 @@ CI_CHECKS = model-test cases pin-check pin-check-negative -- \
 .PHONY: ci
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
+
+.PHONY: mutants
+mutants:
+	python3 scripts/mutants.py run --build $(BUILD)
