@@ -81,7 +81,8 @@ module engine_core_tb;
       request.stale = 1'b0;
       requests.push_back(request);
       if ($urandom_range(99) < stale_percent) begin
-        request.tag = {wreq_tag[15:14] + 2'd1 + 2'($urandom_range(2)), 14'($urandom)};
+        // an older run, one or two back; three back would alias the next run's number
+        request.tag = {wreq_tag[15:14] - 2'd1 - 2'($urandom_range(1)), 14'($urandom)};
         request.stale = 1'b1;
         requests.push_back(request);
       end
