@@ -2,7 +2,7 @@ module sdram_ctrl #(
   parameter int CLOCK_PERIOD_PS = 8000,
   parameter int INIT_WAIT_PS = 100_000_000,
   parameter int INIT_REFRESHES = 16,
-  parameter int CAPTURE_DELAY = 5,
+  parameter int CAPTURE_DELAY = 6,
   parameter int QUEUE_DEPTH = 4,
   parameter int TRCD_PS = 20_000,
   parameter int TRP_PS = 20_000,
@@ -69,8 +69,9 @@ module sdram_ctrl #(
   localparam int BURST = 8;
   localparam int READ_TO_PRE = BURST;
   localparam int WRITE_TO_PRE = BURST - 1 + TWR;
-  // one idle cycle between the last read word and the first write word at the pins
-  localparam int READ_TO_WRITE = CAS_LATENCY + BURST + 1;
+  // two idle cycles between the last read word and the first write word at the pins
+  localparam int READ_TO_WRITE = CAS_LATENCY + BURST + 2;
+  localparam int LOOKAHEAD = 3;
 
   localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_011;
 
@@ -84,7 +85,7 @@ module sdram_ctrl #(
   localparam logic [3:0] CMD_LMR = 4'b0000;
 
   localparam int TW = 6;
-  localparam int WAIT_WIDTH = $clog2(INIT_WAIT + REFRESH_INTERVAL + 2);
+  localparam int WAIT_WIDTH = $clog2(INIT_WAIT + 2);
 
   typedef logic [TW-1:0] timer_t;
 
@@ -115,7 +116,7 @@ module sdram_ctrl #(
   logic [WAIT_WIDTH-1:0] wait_count;
   logic [4:0] refreshes_left;
 
-  // request queue
+  // request queue, the head is the only entry that takes a column command
   entry_t queue [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count;
@@ -133,6 +134,37 @@ module sdram_ctrl #(
   logic refresh_due;
   logic [$clog2(REFRESH_GRACE+2)-1:0] refresh_age;
 
+  // Commands are chosen from a snapshot of the queue and bank state registered one cycle earlier,
+  // so a command is never issued in the cycle right after another one. The snapshot then always
+  // holds the effect of the previous command, and a column command every eight cycles still fits.
+  logic [LOOKAHEAD-1:0] s_want_pre, s_want_act;
+  logic s_head_ready, s_head_write, s_rtw_ok, s_any_open, s_all_closable, s_all_idle;
+  logic cooldown;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      logic shadowed;
+      shadowed = 1'b0;
+      for (int j = 0; j < i; j++)
+        if (queue_valid[j] && queue[j].bank == queue[i].bank) shadowed = 1'b1;
+      s_want_pre[i] <= queue_valid[i] && !shadowed && bank_open[queue[i].bank]
+                       && bank_row[queue[i].bank] != queue[i].row && t_pre[queue[i].bank] <= timer_t'(1);
+      s_want_act[i] <= queue_valid[i] && !shadowed && !bank_open[queue[i].bank]
+                       && t_act[queue[i].bank] <= timer_t'(1) && t_rrd <= timer_t'(1);
+    end
+    s_head_ready <= queue_valid[0] && bank_open[queue[0].bank] && bank_row[queue[0].bank] == queue[0].row
+                    && t_cas[queue[0].bank] <= timer_t'(1) && t_ccd <= timer_t'(1);
+    s_head_write <= queue[0].write;
+    s_rtw_ok <= t_rtw <= timer_t'(1);
+    s_any_open <= bank_open != '0;
+    s_all_closable <= 1'b1;
+    s_all_idle <= 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      if (bank_open[b] && t_pre[b] > timer_t'(1)) s_all_closable <= 1'b0;
+      if (bank_open[b] || t_act[b] > timer_t'(1)) s_all_idle <= 1'b0;
+    end
+  end
+
   // command choice
   logic [3:0]  cmd;
   logic [12:0] cmd_addr;
@@ -140,32 +172,6 @@ module sdram_ctrl #(
   logic issue_act, issue_pre, issue_pre_all, issue_ref, issue_cas;
   logic [1:0] target_bank;
   logic [12:0] target_row;
-
-  entry_t head;
-  assign head = queue[0];
-
-  logic all_closable, all_idle;
-  always_comb begin
-    all_closable = 1'b1;
-    all_idle = 1'b1;
-    for (int b = 0; b < 4; b++) begin
-      if (bank_open[b] && t_pre[b] != '0) all_closable = 1'b0;
-      if (bank_open[b] || t_act[b] != '0) all_idle = 1'b0;
-    end
-  end
-
-  // an entry waits while an earlier entry still needs the same bank
-  logic [QUEUE_DEPTH-1:0] shadowed;
-  always_comb begin
-    shadowed = '0;
-    for (int i = 1; i < QUEUE_DEPTH; i++)
-      for (int j = 0; j < i; j++)
-        if (queue_valid[j] && queue[j].bank == queue[i].bank) shadowed[i] = 1'b1;
-  end
-
-  logic head_ready;
-  assign head_ready = queue_valid[0] && bank_open[head.bank] && bank_row[head.bank] == head.row
-                      && t_cas[head.bank] == '0 && t_ccd == '0 && (!head.write || t_rtw == '0);
 
   always_comb begin
     cmd = CMD_NOP;
@@ -194,42 +200,42 @@ module sdram_ctrl #(
         cmd_addr = MODE_WORD;
       end
 
-      S_RUN: begin
+      S_RUN: if (!cooldown) begin
         if (refresh_due) begin
           // close every bank, then refresh
-          if (bank_open != '0) begin
-            if (all_closable) begin
+          if (s_any_open) begin
+            if (s_all_closable) begin
               cmd = CMD_PRE;
               cmd_addr[10] = 1'b1;
               issue_pre_all = 1'b1;
             end
-          end else if (all_idle) begin
+          end else if (s_all_idle) begin
             cmd = CMD_REF;
             issue_ref = 1'b1;
           end
-        end else if (head_ready) begin
-          cmd = head.write ? CMD_WRITE : CMD_READ;
-          cmd_addr = {3'b000, head.column, 3'b000};
-          cmd_bank = head.bank;
+        end else if (s_head_ready && (!s_head_write || s_rtw_ok)) begin
+          cmd = s_head_write ? CMD_WRITE : CMD_READ;
+          cmd_addr = {3'b000, queue[0].column, 3'b000};
+          cmd_bank = queue[0].bank;
           issue_cas = 1'b1;
         end else begin
-          // open rows ahead of the head, one bank per entry
-          for (int i = 0; i < QUEUE_DEPTH; i++) begin
-            if (queue_valid[i] && !shadowed[i] && !issue_act && !issue_pre) begin
-              if (bank_open[queue[i].bank] && bank_row[queue[i].bank] != queue[i].row
-                  && t_pre[queue[i].bank] == '0) begin
-                cmd = CMD_PRE;
-                cmd_bank = queue[i].bank;
-                issue_pre = 1'b1;
-                target_bank = queue[i].bank;
-              end else if (!bank_open[queue[i].bank] && t_act[queue[i].bank] == '0 && t_rrd == '0) begin
-                cmd = CMD_ACT;
-                cmd_bank = queue[i].bank;
-                cmd_addr = queue[i].row;
-                issue_act = 1'b1;
-                target_bank = queue[i].bank;
-                target_row = queue[i].row;
-              end
+          // open rows ahead of the head, the earliest entry first
+          for (int i = LOOKAHEAD - 1; i >= 0; i--) begin
+            if (s_want_pre[i]) begin
+              cmd = CMD_PRE;
+              cmd_addr = '0;
+              cmd_bank = queue[i].bank;
+              issue_pre = 1'b1;
+              issue_act = 1'b0;
+              target_bank = queue[i].bank;
+            end else if (s_want_act[i]) begin
+              cmd = CMD_ACT;
+              cmd_addr = queue[i].row;
+              cmd_bank = queue[i].bank;
+              issue_pre = 1'b0;
+              issue_act = 1'b1;
+              target_bank = queue[i].bank;
+              target_row = queue[i].row;
             end
           end
         end
@@ -239,7 +245,7 @@ module sdram_ctrl #(
     endcase
   end
 
-  // init sequence and refresh
+  // init sequence and refresh timing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_WAIT;
@@ -295,12 +301,28 @@ module sdram_ctrl #(
 
   // bank machine
   logic queue_pop, queue_push;
+  logic [$clog2(QUEUE_DEPTH)-1:0] push_slot;
   assign queue_pop = issue_cas;
   assign req_ready = init_done && queue_count < ($bits(queue_count))'(QUEUE_DEPTH);
   assign queue_push = req_valid && req_ready;
-
-  logic [$clog2(QUEUE_DEPTH)-1:0] push_slot;
   assign push_slot = ($bits(push_slot))'(queue_count - queue_pop);
+
+  // per-bank selects and the timer values they load, computed beside the choice
+  logic [3:0] act_bank, pre_bank, cas_bank;
+  timer_t act_after_pre [4];
+  timer_t pre_after_read [4];
+  timer_t pre_after_write [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      act_bank[b] = issue_act && target_bank == 2'(b);
+      pre_bank[b] = issue_pre && target_bank == 2'(b);
+      cas_bank[b] = issue_cas && queue[0].bank == 2'(b);
+      act_after_pre[b] = hold_off(t_act[b], TRP);
+      pre_after_read[b] = hold_off(t_pre[b], READ_TO_PRE);
+      pre_after_write[b] = hold_off(t_pre[b], WRITE_TO_PRE);
+    end
+  end
 
   entry_t incoming;
   always_comb begin
@@ -317,6 +339,7 @@ module sdram_ctrl #(
       queue_valid <= '0;
       queue_count <= '0;
       bank_open <= '0;
+      cooldown <= 1'b0;
       t_rrd <= '0;
       t_ccd <= '0;
       t_rtw <= '0;
@@ -340,76 +363,72 @@ module sdram_ctrl #(
       end
       queue_count <= queue_count + queue_push - queue_pop;
 
-      t_rrd <= count_down(t_rrd);
-      t_ccd <= count_down(t_ccd);
-      t_rtw <= count_down(t_rtw);
+      cooldown <= cmd != CMD_NOP;
+
+      t_rrd <= issue_act ? timer_t'(TRRD - 1) : count_down(t_rrd);
+      t_ccd <= issue_cas ? timer_t'(BURST - 1) : count_down(t_ccd);
+      t_rtw <= issue_cas && !s_head_write ? timer_t'(READ_TO_WRITE - 1) : count_down(t_rtw);
+
       for (int b = 0; b < 4; b++) begin
-        t_act[b] <= count_down(t_act[b]);
-        t_cas[b] <= count_down(t_cas[b]);
-        t_pre[b] <= count_down(t_pre[b]);
-      end
+        if (issue_ref) t_act[b] <= timer_t'(TRFC - 1);
+        else if (act_bank[b]) t_act[b] <= timer_t'(TRC - 1);
+        else if (pre_bank[b] || issue_pre_all) t_act[b] <= act_after_pre[b];
+        else t_act[b] <= count_down(t_act[b]);
 
-      if (issue_act) begin
-        bank_open[target_bank] <= 1'b1;
-        bank_row[target_bank] <= target_row;
-        t_act[target_bank] <= timer_t'(TRC - 1);
-        t_cas[target_bank] <= timer_t'(TRCD - 1);
-        t_pre[target_bank] <= timer_t'(TRAS - 1);
-        t_rrd <= timer_t'(TRRD - 1);
-      end
+        if (act_bank[b]) t_cas[b] <= timer_t'(TRCD - 1);
+        else t_cas[b] <= count_down(t_cas[b]);
 
-      if (issue_pre) begin
-        bank_open[target_bank] <= 1'b0;
-        t_act[target_bank] <= hold_off(t_act[target_bank], TRP);
-      end
+        if (act_bank[b]) t_pre[b] <= timer_t'(TRAS - 1);
+        else if (cas_bank[b]) t_pre[b] <= s_head_write ? pre_after_write[b] : pre_after_read[b];
+        else t_pre[b] <= count_down(t_pre[b]);
 
-      if (issue_pre_all) begin
-        bank_open <= '0;
-        for (int b = 0; b < 4; b++) t_act[b] <= hold_off(t_act[b], TRP);
-      end
-
-      if (issue_ref)
-        for (int b = 0; b < 4; b++) t_act[b] <= timer_t'(TRFC - 1);
-
-      if (issue_cas) begin
-        t_ccd <= timer_t'(BURST - 1);
-        if (head.write) begin
-          t_pre[head.bank] <= hold_off(t_pre[head.bank], WRITE_TO_PRE);
-        end else begin
-          t_pre[head.bank] <= hold_off(t_pre[head.bank], READ_TO_PRE);
-          t_rtw <= timer_t'(READ_TO_WRITE - 1);
+        if (act_bank[b]) begin
+          bank_open[b] <= 1'b1;
+          bank_row[b] <= target_row;
+        end else if (pre_bank[b] || issue_pre_all) begin
+          bank_open[b] <= 1'b0;
         end
       end
+    end
+  end
+
+  // The command waits one cycle in a register, so that the write data can be read from the port
+  // buffers in that cycle and meet the command at the pins.
+  logic [3:0]  cmd_stage;
+  logic [12:0] addr_stage;
+  logic [1:0]  bank_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_stage <= CMD_INHIBIT;
+      addr_stage <= '0;
+      bank_stage <= '0;
+    end else begin
+      cmd_stage <= cmd;
+      addr_stage <= cmd_addr;
+      bank_stage <= cmd_bank;
     end
   end
 
   // write data
   logic       write_active;
   logic [2:0] write_count;
-  logic [1:0] write_port;
   logic [7:0] write_mask;
-  logic       write_start;
-  logic       wd_active;
-  logic       word_masked;
 
-  assign write_start = issue_cas && head.write;
-  assign wd_active = write_start || write_active;
-  assign wd_index = write_start ? 3'd0 : write_count;
-  assign wd_port = write_start ? head.port : write_port;
-  assign word_masked = write_start ? head.mask[0] : write_mask[write_count];
-  assign wd_done = wd_active && wd_index == 3'd7;
+  assign wd_index = write_count;
+  assign wd_done = write_active && write_count == 3'd7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_active <= 1'b0;
       write_count <= '0;
-      write_port <= '0;
+      wd_port <= '0;
       write_mask <= '0;
-    end else if (write_start) begin
+    end else if (issue_cas && s_head_write) begin
       write_active <= 1'b1;
-      write_count <= 3'd1;
-      write_port <= head.port;
-      write_mask <= head.mask;
+      write_count <= '0;
+      wd_port <= queue[0].port;
+      write_mask <= queue[0].mask;
     end else if (write_active) begin
       write_count <= write_count + 1'b1;
       if (write_count == 3'd7) write_active <= 1'b0;
@@ -429,26 +448,28 @@ module sdram_ctrl #(
       sd_dqm <= 4'b1111;
       sd_dq_oe <= 1'b0;
     end else begin
-      cmd_q <= cmd;
+      cmd_q <= cmd_stage;
       sd_cke <= 1'b1;
-      sd_addr <= cmd_addr;
-      sd_ba <= cmd_bank;
-      sd_dqm <= !init_done ? 4'b1111 : {4{wd_active && word_masked}};
-      sd_dq_oe <= wd_active;
+      sd_addr <= addr_stage;
+      sd_ba <= bank_stage;
+      sd_dqm <= !init_done ? 4'b1111 : {4{write_active && write_mask[write_count]}};
+      sd_dq_oe <= write_active;
     end
   end
 
   always_ff @(posedge clk) sd_dq_o <= wd_data;
 
   // read return, first word on sd_dq_i CAPTURE_DELAY cycles after the command is on sd_*
-  logic [CAPTURE_DELAY:0] read_pipe;
-  logic [1:0] read_pipe_port [CAPTURE_DELAY + 1];
+  localparam int READ_STAGES = CAPTURE_DELAY + 2;
+
+  logic [READ_STAGES-1:0] read_pipe;
+  logic [1:0] read_pipe_port [READ_STAGES];
   logic       read_active;
   logic [2:0] read_count;
   logic [1:0] read_port;
   logic       read_first;
 
-  assign read_first = read_pipe[CAPTURE_DELAY];
+  assign read_first = read_pipe[READ_STAGES-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -456,15 +477,15 @@ module sdram_ctrl #(
       read_active <= 1'b0;
       read_count <= '0;
       read_port <= '0;
-      for (int k = 0; k <= CAPTURE_DELAY; k++) read_pipe_port[k] <= '0;
+      for (int k = 0; k < READ_STAGES; k++) read_pipe_port[k] <= '0;
     end else begin
-      read_pipe <= {read_pipe[CAPTURE_DELAY-1:0], issue_cas && !head.write};
-      read_pipe_port[0] <= head.port;
-      for (int k = 1; k <= CAPTURE_DELAY; k++) read_pipe_port[k] <= read_pipe_port[k - 1];
+      read_pipe <= {read_pipe[READ_STAGES-2:0], issue_cas && !s_head_write};
+      read_pipe_port[0] <= queue[0].port;
+      for (int k = 1; k < READ_STAGES; k++) read_pipe_port[k] <= read_pipe_port[k - 1];
       if (read_first) begin
         read_active <= 1'b1;
         read_count <= 3'd1;
-        read_port <= read_pipe_port[CAPTURE_DELAY];
+        read_port <= read_pipe_port[READ_STAGES-1];
       end else if (read_active) begin
         read_count <= read_count + 1'b1;
         if (read_count == 3'd7) read_active <= 1'b0;
@@ -474,7 +495,7 @@ module sdram_ctrl #(
 
   assign rd_valid = read_first || read_active;
   assign rd_index = read_first ? 3'd0 : read_count;
-  assign rd_port = read_first ? read_pipe_port[CAPTURE_DELAY] : read_port;
+  assign rd_port = read_first ? read_pipe_port[READ_STAGES-1] : read_port;
   assign rd_data = sd_dq_i;
   assign rd_last = rd_valid && rd_index == 3'd7;
 

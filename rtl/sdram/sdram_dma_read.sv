@@ -36,14 +36,25 @@ module sdram_dma_read #(
   logic [16:0] issue_left;
   logic [3:0] burst_words;
   logic [DEPTH_LOG2:0] reserved;
+  logic room, words_left, granted;
 
-  always_comb begin
-    burst_words = 4'd8 - {1'b0, issue_offset};
-    if (issue_left < 17'(burst_words)) burst_words = issue_left[3:0];
+  // words and room are registered, so the cycle after a grant asks for nothing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_words <= '0;
+      room <= 1'b0;
+      words_left <= 1'b0;
+      granted <= 1'b0;
+    end else begin
+      burst_words <= (issue_left < 17'(4'd8 - {1'b0, issue_offset})) ? issue_left[3:0]
+                                                                     : 4'd8 - {1'b0, issue_offset};
+      room <= (DEPTH_LOG2 + 1)'(DEPTH) - reserved >= (DEPTH_LOG2 + 1)'(8);
+      words_left <= issue_left != '0;
+      granted <= req_grant;
+    end
   end
 
-  assign req_valid = busy && issue_left != '0
-                     && (DEPTH_LOG2 + 1)'(DEPTH) - reserved >= (DEPTH_LOG2 + 1)'(burst_words);
+  assign req_valid = busy && words_left && room && !granted;
   assign req_burst = issue_burst;
 
   // return side, words outside the range are dropped

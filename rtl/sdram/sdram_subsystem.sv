@@ -2,7 +2,7 @@ module sdram_subsystem #(
   parameter int CLOCK_PERIOD_PS = 8000,
   parameter int INIT_WAIT_PS = 100_000_000,
   parameter int INIT_REFRESHES = 16,
-  parameter int CAPTURE_DELAY = 5,
+  parameter int CAPTURE_DELAY = 6,
   parameter int FREE_LAG = 2,
   parameter int DMA_READ_DEPTH_LOG2 = 5
 ) (

@@ -43,8 +43,12 @@ module sdram_window_port #(
   logic [FREE_LAG:0] release_pipe;
   logic credit;
 
-  assign credit = {1'b0, wrsp_free} >= {3'b000, promised} + 10'd8;
-  assign req_valid = open && wreq_valid && credit && tag_count != 4'(TAG_DEPTH);
+  // credit is a cycle old, so it keeps room for a burst granted in that cycle as well
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) credit <= 1'b0;
+    else credit <= {1'b0, wrsp_free} >= {3'b000, promised} + 10'd16;
+
+  assign req_valid = open && wreq_valid && credit && tag_count < 4'(TAG_DEPTH - 1);
   assign req_burst = wreq_addr[24:3];
   assign wreq_ready = req_grant;
   assign misaligned = req_grant && wreq_addr[2:0] != 3'b000;

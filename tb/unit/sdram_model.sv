@@ -1,6 +1,7 @@
 module sdram_model #(
   parameter int CLOCK_PERIOD_NS = 8,
-  parameter int INIT_WAIT_CYCLES = 250
+  parameter int INIT_WAIT_CYCLES = 250,
+  parameter int ROUND_TRIP = 1
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -170,7 +171,7 @@ module sdram_model #(
             last_read[ba] = cycle;
             reads++;
             for (int i = 0; i < 8; i++) begin
-              slot = 4'(CAS_LATENCY + i);
+              slot = 4'(CAS_LATENCY + ROUND_TRIP + i);
               out_word[slot] = peek({location[24:3], 3'(i)});
               out_valid[slot] = 1'b1;
             end

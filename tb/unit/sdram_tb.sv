@@ -1,4 +1,8 @@
-module sdram_tb;
+module sdram_tb #(
+  parameter int CAPTURE_DELAY = 6,
+  parameter int ROUND_TRIP = 1,
+  parameter int INIT_REFRESHES = 16
+);
 
   import sdram_tb_pkg::*;
 
@@ -47,7 +51,11 @@ module sdram_tb;
   logic        init_done, error_sticky;
   logic [31:0] cnt_busy_cycles, cnt_total_cycles;
 
-  sdram_subsystem #(.INIT_WAIT_PS(INIT_WAIT_CYCLES * 8000)) dut (.*, .dma_rdata_ready_space(dma_rdata_ready));
+  sdram_subsystem #(
+    .INIT_WAIT_PS(INIT_WAIT_CYCLES * 8000),
+    .INIT_REFRESHES(INIT_REFRESHES),
+    .CAPTURE_DELAY(CAPTURE_DELAY)
+  ) dut (.*, .dma_rdata_ready_space(dma_rdata_ready));
 
   // i/o cell registers of the top level
   logic [12:0] pin_addr;
@@ -64,7 +72,7 @@ module sdram_tb;
     sd_dq_i <= pin_part_drives ? pin_dq_from_part : (pin_dq_oe ? pin_dq_o : 32'h0);
   end
 
-  sdram_model #(.INIT_WAIT_CYCLES(INIT_WAIT_CYCLES)) part (
+  sdram_model #(.INIT_WAIT_CYCLES(INIT_WAIT_CYCLES), .ROUND_TRIP(ROUND_TRIP)) part (
     .clk, .cke(pin_cke), .cs_n(pin_cs_n), .ras_n(pin_ras_n), .cas_n(pin_cas_n), .we_n(pin_we_n),
     .ba(pin_ba), .addr(pin_addr), .dqm(pin_dqm), .dq_in(pin_dq_o), .dq_in_oe(pin_dq_oe),
     .dq_out(pin_dq_from_part), .dq_out_drive(pin_part_drives)
@@ -336,12 +344,12 @@ module sdram_tb;
     #1;
     check("init_done", ok, $sformatf("after %0d cycles", cnt_total_cycles));
     check("ports closed during init", early_accepts == 0, $sformatf("%0d early accepts", early_accepts));
-    check("init sequence", part.inits == 1 && part.errors == 0,
-          $sformatf("%0d inits, %0d refreshes", part.inits, part.refreshes));
     wreq_valid = 1'b0;
     wb_valid = 1'b0;
     dma_cmd_valid = 1'b0;
     cycles(4);
+    check("init sequence", part.inits == 1 && part.errors == 0,
+          $sformatf("%0d inits, %0d refreshes", part.inits, part.refreshes));
     check("reset notices", responses.size() == 1 && responses[0].err && wb_ack_errors == 1
           && dma_dones == 1 && last_status == 2'd2,
           $sformatf("%0d responses, %0d ack errors, %0d dma dones", responses.size(), wb_ack_errors, dma_dones));
