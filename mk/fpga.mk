@@ -13,8 +13,9 @@ IODB := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 
 # the i/o register primitives come from the simulation library as black boxes, the rest
 # from the black-box library, which read_slang must parse itself to see their parameters
+FPGA_SLANG_FLAGS ?=
 FPGA_READ = read_verilog -lib -specify +/ecp5/cells_sim.v; \
-            read_slang -v $(YOSYS_SHARE)/ecp5/cells_bb.v --ignore-assertions
+            read_slang -v $(YOSYS_SHARE)/ecp5/cells_bb.v --ignore-assertions $(FPGA_SLANG_FLAGS)
 
 .PHONY: synth pack pin-check pin-check-negative ooc pnr pnr-report placement-png crossing-check
 

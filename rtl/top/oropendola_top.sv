@@ -27,9 +27,9 @@ module oropendola_top (
   inout  wire  [31:0] sd_dq
 );
 
-  // input delay taps on the bridge data and flags, about 25 ps each, so 108 is about 2.7 ns.
+  // input delay on the bridge data and flags, about 25 ps per step, so 108 is about 2.7 ns.
   // the bridge clock reaches the input registers through the global network with no pll,
-  // and without this delay the hold time at the input register is missed by about 2.4 ns.
+  // and without this delay they miss their hold time by up to 2 ns.
   localparam int BRIDGE_INPUT_DELAY = 108;
 
   logic clk_core;
