@@ -145,7 +145,7 @@ module acc_tree
   logic                      write_valid_7, write_bank_7;
   logic [ACC_ADDR_WIDTH-1:0] write_address_7;
   logic [ACC_WIDTH-1:0]      write_data_7;
-  logic [ACC_WIDTH-1:0]      bank_data_6 [BANKS];
+  logic [BANKS-1:0][ACC_WIDTH-1:0] bank_data_6;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,15 +168,15 @@ module acc_tree
 
   // banks
   for (genvar bank_index = 0; bank_index < BANKS; bank_index++) begin : accumulator_bank
-    logic [ACC_WIDTH-1:0] group_data_4 [GROUPS];
-    logic [ACC_WIDTH-1:0] half_data_5 [2];
+    logic [GROUPS-1:0][ACC_WIDTH-1:0] group_data_4;
+    logic [1:0][ACC_WIDTH-1:0]        half_data_5;
 
     for (genvar group = 0; group < GROUPS; group++) begin : block_group
       logic                  read_hit, write_hit;
       logic [WORD_BITS-1:0]  read_word_2, write_word_8;
       logic [GROUP_SIZE-1:0] read_select_2, write_select_8;
       logic [ACC_WIDTH-1:0]  write_data_8;
-      logic [ACC_WIDTH-1:0]  block_data_3 [GROUP_SIZE];
+      logic [GROUP_SIZE-1:0][ACC_WIDTH-1:0] block_data_3;
 
       assign read_hit = port_valid_1[bank_index] && port_address_1[bank_index][13:11] == 3'(group);
       assign write_hit = write_valid_7 && write_bank_7 == 1'(bank_index) && write_address_7[13:11] == 3'(group);
@@ -204,6 +204,7 @@ module acc_tree
       // blocks, output cleared when not read
       for (genvar block = 0; block < GROUP_SIZE; block++) begin : block_ram
         (* no_rw_check *) logic [ACC_WIDTH-1:0] memory [512];
+        logic [ACC_WIDTH-1:0] read_data;
 
         always_ff @(posedge clk)
           if (write_select_8[block])
@@ -211,9 +212,11 @@ module acc_tree
 
         always_ff @(posedge clk)
           if (read_select_2[block])
-            block_data_3[block] <= memory[read_word_2];
+            read_data <= memory[read_word_2];
           else
-            block_data_3[block] <= '0;
+            read_data <= '0;
+
+        assign block_data_3[block] = read_data;
       end
 
       always_ff @(posedge clk)

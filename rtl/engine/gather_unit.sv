@@ -166,22 +166,25 @@ module gather_unit
   end
 
   // window banks, index {vpar, upar}
-  logic [15:0] bank_data_3 [4];
-  logic [15:0] bank_data_4 [4];
+  logic [3:0][15:0] bank_data_3;
+  logic [3:0][15:0] bank_data_4;
 
   for (genvar bank = 0; bank < 4; bank++) begin : window_bank
     (* no_rw_check *) logic [15:0] memory [1024];
+    logic [15:0] read_data;
 
     always_ff @(posedge clk)
       if (win_we && win_vpar == bank[1])
         memory[{win_half, win_rowpair, win_colpair}] <= bank[0] ? win_data[31:16] : win_data[15:0];
 
     always_ff @(posedge clk)
-      bank_data_3[bank] <= memory[{half, row_pair[bank / 2], column_pair[bank % 2]}];
+      read_data <= memory[{half, row_pair[bank / 2], column_pair[bank % 2]}];
 
-    always_ff @(posedge clk)
-      bank_data_4[bank] <= bank_data_3[bank];
+    assign bank_data_3[bank] = read_data;
   end
+
+  always_ff @(posedge clk)
+    bank_data_4 <= bank_data_3;
 
   // stage 5: taps in place, masked
   logic signed [15:0] tap [4];
