@@ -2,19 +2,48 @@ SDRAM_RTL := rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_window_port.sv rtl/sdram/sd
              rtl/sdram/sdram_dma_write.sv rtl/sdram/sdram_dma_read.sv rtl/sdram/sdram_subsystem.sv
 SDRAM_TB := tb/unit/sdram_tb_pkg.sv tb/unit/sdram_model.sv tb/unit/sdram_tb.sv
 SDRAM_BUILD := $(BUILD)/sdram
+SDRAM_SEEDS := 1 2 3 4 5
 
-.PHONY: sdram-lint sdram-unit-test sdram-ooc
+.PHONY: sdram-lint sdram-unit-test sdram-unit-negative sdram-ooc
 test: sdram-unit-test
 
 sdram-lint:
 	verilator --lint-only -Wall --top-module sdram_subsystem $(SDRAM_RTL)
 
-$(SDRAM_BUILD)/unit/Vsdram_tb: $(SDRAM_RTL) $(SDRAM_TB)
-	verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -j 3 --top-module sdram_tb \
-	  --Mdir $(SDRAM_BUILD)/unit -o Vsdram_tb $(SDRAM_TB) $(SDRAM_RTL)
+# testbench builds: the default, a capture one cycle earlier with an in-phase part, and three
+# planted faults that the testbench must catch
+SDRAM_VARIANT_unit :=
+SDRAM_VARIANT_in_phase := -GCAPTURE_DELAY=5 -GROUND_TRIP=0
+SDRAM_VARIANT_bad_capture := -GCAPTURE_DELAY=5
+SDRAM_VARIANT_bad_init := -GINIT_REFRESHES=1
+SDRAM_VARIANT_bad_refresh := -GREFRESH_INTERVAL_PS=9000000
 
-sdram-unit-test: sdram-lint $(SDRAM_BUILD)/unit/Vsdram_tb
-	$(SDRAM_BUILD)/unit/Vsdram_tb
+$(SDRAM_BUILD)/%/Vsdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram_unit.mk
+	verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -j 3 \
+	  --top-module sdram_tb $(SDRAM_VARIANT_$*) --Mdir $(SDRAM_BUILD)/$* -o Vsdram_tb \
+	  $(SDRAM_TB) $(SDRAM_RTL) >$(SDRAM_BUILD)/$*.build.log 2>&1 || { tail -n 30 $(SDRAM_BUILD)/$*.build.log; exit 1; }
+
+sdram-unit-test: sdram-lint $(SDRAM_BUILD)/unit/Vsdram_tb $(SDRAM_BUILD)/in_phase/Vsdram_tb sdram-unit-negative
+	for seed in $(SDRAM_SEEDS); do \
+	  echo "seed $$seed"; $(SDRAM_BUILD)/unit/Vsdram_tb +verilator+seed+$$seed || exit 1; \
+	done
+	$(SDRAM_BUILD)/in_phase/Vsdram_tb
+
+sdram-unit-negative: $(SDRAM_BUILD)/bad_capture/Vsdram_tb $(SDRAM_BUILD)/bad_init/Vsdram_tb \
+                     $(SDRAM_BUILD)/bad_refresh/Vsdram_tb
+	@failed=0; \
+	for case in "bad_capture:FAIL  dma write and read" "bad_init:FAIL  init sequence" \
+	            "bad_refresh:FAIL  refresh under load"; do \
+	  variant=$${case%%:*}; expected=$${case#*:}; \
+	  if $(SDRAM_BUILD)/$$variant/Vsdram_tb >$(SDRAM_BUILD)/$$variant.out 2>&1; then \
+	    echo "FAIL $$variant passed the unit test"; failed=1; \
+	  elif grep -q "$$expected" $(SDRAM_BUILD)/$$variant.out; then \
+	    echo "pass $$variant caught: $$expected"; \
+	  else \
+	    echo "FAIL $$variant failed without '$$expected'"; tail -n 5 $(SDRAM_BUILD)/$$variant.out; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # out of context, a third above the 125 MHz clock
 sdram-ooc: $(SDRAM_RTL)

@@ -1,4 +1,6 @@
-module sdram_dma_write (
+module sdram_dma_write #(
+  parameter int SLOT_BITS = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -29,11 +31,13 @@ module sdram_dma_write (
   typedef enum logic [1:0] {IDLE, COLLECT, DRAIN} state_t;
   state_t state;
 
-  logic [31:0] buffer [16];
-  logic [21:0] slot_burst [2];
-  logic [7:0] slot_mask [2];
-  logic [1:0] slot_full, slot_queued;
-  logic fill_slot, request_slot, drain_slot;
+  localparam int SLOTS = 1 << SLOT_BITS;
+
+  logic [31:0] buffer [8 * SLOTS];
+  logic [21:0] slot_burst [SLOTS];
+  logic [7:0] slot_mask [SLOTS];
+  logic [SLOTS-1:0] slot_full, slot_queued;
+  logic [SLOT_BITS-1:0] fill_slot, request_slot, drain_slot;
 
   logic [21:0] fill_burst;
   logic [2:0] fill_position;
@@ -62,13 +66,13 @@ module sdram_dma_write (
       state <= IDLE;
       slot_full <= '0;
       slot_queued <= '0;
-      slot_burst[0] <= '0;
-      slot_burst[1] <= '0;
-      slot_mask[0] <= '0;
-      slot_mask[1] <= '0;
-      fill_slot <= 1'b0;
-      request_slot <= 1'b0;
-      drain_slot <= 1'b0;
+      for (int i = 0; i < SLOTS; i++) begin
+        slot_burst[i] <= '0;
+        slot_mask[i] <= '0;
+      end
+      fill_slot <= '0;
+      request_slot <= '0;
+      drain_slot <= '0;
       fill_burst <= '0;
       fill_position <= '0;
       fill_mask <= '1;
@@ -102,7 +106,7 @@ module sdram_dma_write (
               slot_full[fill_slot] <= 1'b1;
               slot_burst[fill_slot] <= fill_burst;
               slot_mask[fill_slot] <= fill_mask & ~(8'd1 << fill_position);
-              fill_slot <= !fill_slot;
+              fill_slot <= fill_slot + 1'b1;
               fill_burst <= fill_burst + 1'b1;
               fill_position <= '0;
               fill_mask <= '1;
@@ -114,7 +118,7 @@ module sdram_dma_write (
               slot_full[fill_slot] <= 1'b1;
               slot_burst[fill_slot] <= fill_burst;
               slot_mask[fill_slot] <= fill_mask;
-              fill_slot <= !fill_slot;
+              fill_slot <= fill_slot + 1'b1;
             end
             aborted <= 1'b1;
             state <= DRAIN;
@@ -133,13 +137,13 @@ module sdram_dma_write (
 
       if (req_grant) begin
         slot_queued[request_slot] <= 1'b1;
-        request_slot <= !request_slot;
+        request_slot <= request_slot + 1'b1;
       end
 
       if (wd_done) begin
         slot_full[drain_slot] <= 1'b0;
         slot_queued[drain_slot] <= 1'b0;
-        drain_slot <= !drain_slot;
+        drain_slot <= drain_slot + 1'b1;
       end
     end
   end

@@ -2,6 +2,7 @@ module sdram_subsystem #(
   parameter int CLOCK_PERIOD_PS = 8000,
   parameter int INIT_WAIT_PS = 100_000_000,
   parameter int INIT_REFRESHES = 16,
+  parameter int REFRESH_INTERVAL_PS = 7_812_500,
   parameter int CAPTURE_DELAY = 6,
   parameter int FREE_LAG = 2,
   parameter int DMA_READ_DEPTH_LOG2 = 5
@@ -82,6 +83,7 @@ module sdram_subsystem #(
     .CLOCK_PERIOD_PS(CLOCK_PERIOD_PS),
     .INIT_WAIT_PS(INIT_WAIT_PS),
     .INIT_REFRESHES(INIT_REFRESHES),
+    .REFRESH_INTERVAL_PS(REFRESH_INTERVAL_PS),
     .CAPTURE_DELAY(CAPTURE_DELAY)
   ) ctrl (
     .clk, .rst_n,

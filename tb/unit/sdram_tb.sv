@@ -1,4 +1,5 @@
 module sdram_tb #(
+  parameter int REFRESH_INTERVAL_PS = 7_812_500,
   parameter int CAPTURE_DELAY = 6,
   parameter int ROUND_TRIP = 1,
   parameter int INIT_REFRESHES = 16
@@ -54,6 +55,7 @@ module sdram_tb #(
   sdram_subsystem #(
     .INIT_WAIT_PS(INIT_WAIT_CYCLES * 8000),
     .INIT_REFRESHES(INIT_REFRESHES),
+    .REFRESH_INTERVAL_PS(REFRESH_INTERVAL_PS),
     .CAPTURE_DELAY(CAPTURE_DELAY)
   ) dut (.*, .dma_rdata_ready_space(dma_rdata_ready));
 
@@ -323,7 +325,7 @@ module sdram_tb #(
     for (int i = 0; i < count; i++) bursts.push_back(base + 25'($urandom_range(span / 8 - 1) * 8));
   endfunction
 
-  initial begin
+  task automatic run_tests();
     logic ok;
     logic [1:0] status;
     int count, mismatches, total_mismatches;
@@ -358,8 +360,8 @@ module sdram_tb #(
     // dma writes then reads, random alignment and length
     total_mismatches = 0;
     for (int i = 0; i < 24; i++) begin
-      automatic logic [24:0] addr = 25'h0100000 + 25'($urandom_range(4000));
-      automatic int len = (i == 0) ? 2000 : (i < 4 ? $urandom_range(1, 7) : $urandom_range(1, 300));
+      logic [24:0] addr = 25'h0100000 + 25'($urandom_range(4000));
+      int len = (i == 0) ? 2000 : (i < 4 ? $urandom_range(1, 7) : $urandom_range(1, 300));
       dma_write(addr, len, 20, len, status, count);
       if (status != 0 || count != len) total_mismatches++;
       dma_read(addr - 25'($urandom_range(8)), len + $urandom_range(16), 80, mismatches, status, count);
@@ -393,7 +395,7 @@ module sdram_tb #(
     // write-back, then read back through both read ports
     begin
       logic [24:0] bursts[$];
-      automatic int acks_before = wb_acks;
+      int acks_before = wb_acks;
       for (int i = 0; i < 24; i++) begin
         bursts.push_back(25'h1400000 + 25'(i * 8 + (i / 4) * 4096));
         writeback(bursts[i], 30);
@@ -412,8 +414,8 @@ module sdram_tb #(
     // all four ports at once on separate regions, with slow consumers
     begin
       logic [24:0] bursts[$];
-      automatic int acks_before = wb_acks;
-      automatic int write_status_errors = 0;
+      int acks_before = wb_acks;
+      int write_status_errors = 0;
       wrsp_depth = 40;
       wrsp_pop_percent = 30;
       random_bursts(300, 25'h0300000, 200_000, bursts);
@@ -425,8 +427,8 @@ module sdram_tb #(
         for (int i = 0; i < 40; i++) writeback(25'h1500000 + 25'(64 * i), 50);
         begin
           for (int i = 0; i < 12; i++) begin
-            automatic logic [24:0] addr = 25'h0400000 + 25'($urandom_range(100_000));
-            automatic int len = $urandom_range(1, 400);
+            logic [24:0] addr = 25'h0400000 + 25'($urandom_range(100_000));
+            int len = $urandom_range(1, 400);
             int read_mismatches;
             dma_write(addr, len, 40, len, status, count);
             if (status != 0 || count != len) write_status_errors++;
@@ -445,12 +447,12 @@ module sdram_tb #(
       check("write-back under load", mismatches == 0, $sformatf("%0d mismatches", mismatches));
     end
 
-    // bandwidth: one step's window fetch with its share of write-back
+    // bandwidth: one step's window fetch with its share of write-back, bunched or spread
     for (int run = 0; run < 2; run++) begin
       logic [24:0] bursts[$];
-      int busy_before, fetch_cycles;
-      automatic int acks_before = wb_acks;
-      automatic logic background_done = 1'b0;
+      int busy_before, fetch_cycles, writeback_cycles, all_cycles;
+      int acks_before = wb_acks;
+      logic background_done = 1'b0;
       bursts.delete();
       window_pattern(3 + run, bursts);
       busy_before = int'(cnt_busy_cycles);
@@ -462,9 +464,13 @@ module sdram_tb #(
           fetch_cycles = int'(cnt_total_cycles) - start_cycle;
           background_done = 1'b1;
         end
-        for (int i = 0; i < 27; i++) begin
-          writeback(25'h1600000 + 25'(run * 4096 + 8 * i), 0);
-          cycles(370);
+        begin
+          for (int i = 0; i < 27; i++) begin
+            writeback(25'h1600000 + 25'(run * 4096 + 8 * i), 0);
+            if (run == 1) cycles(370);
+          end
+          wait_acks(acks_before + 27, 40_000, ok);
+          writeback_cycles = int'(cnt_total_cycles) - start_cycle;
         end
         if (run == 1) begin
           while (!background_done) begin
@@ -473,13 +479,12 @@ module sdram_tb #(
           end
         end
       join
-      wait_acks(acks_before + 27, 2000, ok);
-      $display("  window fetch %0d words in %0d cycles, %.1f %% of the bus, %.0f MB/s, bus busy %0d cycles",
-               bursts.size() * 8, fetch_cycles, 100.0 * bursts.size() * 8 / fetch_cycles,
-               4.0 * bursts.size() * 8 * 125.0 / fetch_cycles, int'(cnt_busy_cycles) - busy_before);
+      all_cycles = fetch_cycles > writeback_cycles ? fetch_cycles : writeback_cycles;
+      $display("  %0d window words in %0d cycles, %0d write-back words done at %0d cycles, bus busy %0d cycles",
+               bursts.size() * 8, fetch_cycles, 27 * 8, writeback_cycles, int'(cnt_busy_cycles) - busy_before);
       if (run == 0)
-        check("step fetch within 70 % of a step", mismatches == 0 && ok && fetch_cycles <= BUDGET_CYCLES,
-              $sformatf("%0d cycles, budget %0d", fetch_cycles, BUDGET_CYCLES));
+        check("step fetch and write-back within 70 % of a step", mismatches == 0 && ok && all_cycles <= BUDGET_CYCLES,
+              $sformatf("%0d cycles, budget %0d", all_cycles, BUDGET_CYCLES));
       else
         check("step fetch with dma traffic", mismatches == 0 && ok && fetch_cycles <= STEP_CYCLES,
               $sformatf("%0d cycles, limit %0d", fetch_cycles, STEP_CYCLES));
@@ -490,9 +495,23 @@ module sdram_tb #(
           $sformatf("%0d refreshes in %0d cycles, longest gap %0d", part.refreshes, cnt_total_cycles,
                     part.max_refresh_gap));
 
+    // dma rates with the bus otherwise idle, against the bridge's 100 M words/s
+    begin
+      int write_cycles, read_cycles;
+      start_cycle = int'(cnt_total_cycles);
+      dma_write(25'h0900003, 8192, 0, 8192, status, count);
+      write_cycles = int'(cnt_total_cycles) - start_cycle;
+      start_cycle = int'(cnt_total_cycles);
+      dma_read(25'h0900003, 8192, 100, mismatches, status, count);
+      read_cycles = int'(cnt_total_cycles) - start_cycle;
+      $display("  dma write %.2f, read %.2f words per cycle", 8192.0 / write_cycles, 8192.0 / read_cycles);
+      check("dma rates", mismatches == 0 && 8192.0 / write_cycles >= 0.8 && 8192.0 / read_cycles >= 0.8,
+            $sformatf("%0d and %0d cycles for 8192 words", write_cycles, read_cycles));
+    end
+
     // dma write abort on link loss
     begin
-      automatic int errors = 0;
+      int errors = 0;
       dma_write(25'h0600000, 64, 0, 64, status, count);
       dma_write(25'h0600003, 50, 30, 21, status, count);
       if (status != 2'd1 || count != 21) errors++;
@@ -510,8 +529,8 @@ module sdram_tb #(
     // controller reset in mid-traffic, ports asking again from the first cycle after it
     begin
       logic [24:0] bursts[$];
-      automatic int inits_before = part.inits;
-      automatic int notice_errors = 0;
+      int inits_before = part.inits;
+      int notice_errors = 0;
       int acks_before;
       int dones_before;
       random_bursts(400, 25'h0700000, 100_000, bursts);
@@ -564,8 +583,8 @@ module sdram_tb #(
             $sformatf("%0d inits, %0d early accepts, %0d notice errors", part.inits - inits_before, early_accepts,
                       notice_errors));
       begin
-        automatic int errors = 0;
-        automatic int got = 0;
+        int errors = 0;
+        int got = 0;
         // the dma read asked for at reset release follows the notice
         dma_rdata_ready = 1'b1;
         for (int i = 0; i < 200 && dma_dones < dones_before + 2; i++) begin
@@ -611,7 +630,9 @@ module sdram_tb #(
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "sdram unit test failed");
     $finish;
-  end
+  endtask
+
+  initial run_tests();
 
   initial begin
     #20ms;
