@@ -11,17 +11,22 @@ ENGINE_CORE_LANES ?= rtl/engine/coord_unit.sv rtl/engine/gather_unit.sv rtl/engi
 
 ENGINE_CORE_TB := tb/unit/engine_core_tb.sv
 
-.PHONY: engine-core-lint engine-core-unit-test
+.PHONY: engine-core-lint engine-core-unit-test FORCE
 
 engine-core-lint:
 	@for file in $(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES); do \
 	    [ -f $$file ] || { echo "engine-core-lint: missing $$file"; exit 1; }; done
 	verilator --lint-only -Wall --top-module engine_core $(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES)
 
-$(ENGINE_CORE_DIR)/sim/engine_core_tb: $(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES) $(ENGINE_CORE_TB)
-	@mkdir -p $(ENGINE_CORE_DIR)/sim
+# rebuilt whenever the source list changes, for example to behavioural lanes and back
+$(ENGINE_CORE_DIR)/sim/sources: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES) $(ENGINE_CORE_TB)" | cmp -s - $@ \
+	    || echo "$(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES) $(ENGINE_CORE_TB)" >$@
+
+$(ENGINE_CORE_DIR)/sim/engine_core_tb: $(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES) $(ENGINE_CORE_TB) $(ENGINE_CORE_DIR)/sim/sources
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 3 -CFLAGS -O1 --top-module engine_core_tb \
-	    -Mdir $(ENGINE_CORE_DIR)/sim/obj -o ../engine_core_tb $^ >$(ENGINE_CORE_DIR)/sim/build.log 2>&1 \
+	    -Mdir $(ENGINE_CORE_DIR)/sim/obj -o ../engine_core_tb $(filter %.sv,$^) >$(ENGINE_CORE_DIR)/sim/build.log 2>&1 \
 	    || { tail -n 30 $(ENGINE_CORE_DIR)/sim/build.log; exit 1; }
 
 # the run with a flipped expected word must fail, or the volume compare proves nothing

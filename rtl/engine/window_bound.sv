@@ -160,82 +160,91 @@ module window_bound
     else if (done) active <= 1'b0;
   end
 
-  // v at the top and bottom voxel of the corner column
-  logic corner_valid;
-  logic [5:0] corner_tag;
-  logic signed [33:0] corner_u;
-  logic signed [V18_WIDTH:0] corner_v18_top, corner_v18_bottom;
-  logic corner_error;
+  // v at the top and bottom voxel of each corner column, over three stages to keep one carry
+  // chain per stage
+  logic valid_a, valid_b, valid_c;
+  logic [5:0] tag_a, tag_b, tag_c;
+  logic error_a, error_b, error_c;
+  logic signed [33:0] u_a, u_b, u_c;
+  logic signed [V18_WIDTH:0] v18_top_a;
+  logic signed [23:0] v18_span_a;
+  logic signed [33:0] v_top_b;
+  logic signed [V18_WIDTH:0] v18_bottom_b;
+  logic signed [33:0] v_bottom_b;
+  logic signed [33:0] v_low_c, v_high_c;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) corner_valid <= 1'b0;
-    else corner_valid <= out_valid && active && !abort;
+    if (!rst_n) begin
+      valid_a <= 1'b0;
+      valid_b <= 1'b0;
+      valid_c <= 1'b0;
+    end else begin
+      valid_a <= out_valid && active && !abort;
+      valid_b <= valid_a && !abort;
+      valid_c <= valid_b && !abort;
+    end
   end
+
+  assign v_bottom_b = 34'(v18_bottom_b >>> 6);
 
   always_ff @(posedge clk) begin
-    corner_tag <= out_tag;
-    corner_u <= 34'(u_q);
-    corner_v18_top <= (V18_WIDTH+1)'(v18_first);
-    corner_v18_bottom <= (V18_WIDTH+1)'(v18_first) + (V18_WIDTH+1)'({v18_step, 4'd0}) - (V18_WIDTH+1)'(v18_step);
-    corner_error <= geometry_error;
+    tag_a <= out_tag;
+    error_a <= geometry_error;
+    u_a <= 34'(u_q);
+    v18_top_a <= (V18_WIDTH+1)'(v18_first);
+    v18_span_a <= $signed({1'b0, v18_step, 4'd0}) - $signed({5'd0, v18_step});
+
+    tag_b <= tag_a;
+    error_b <= error_a;
+    u_b <= u_a;
+    v_top_b <= 34'(v18_top_a >>> 6);
+    v18_bottom_b <= v18_top_a + (V18_WIDTH+1)'(v18_span_a);
+
+    tag_c <= tag_b;
+    error_c <= error_b;
+    u_c <= u_b;
+    v_low_c <= v_top_b < v_bottom_b ? v_top_b : v_bottom_b;
+    v_high_c <= v_top_b < v_bottom_b ? v_bottom_b : v_top_b;
   end
 
-  logic signed [33:0] corner_v_top, corner_v_bottom, corner_v_low, corner_v_high;
-
-  assign corner_v_top = 34'(corner_v18_top >>> 6);
-  assign corner_v_bottom = 34'(corner_v18_bottom >>> 6);
-  assign corner_v_low = corner_v_top < corner_v_bottom ? corner_v_top : corner_v_bottom;
-  assign corner_v_high = corner_v_top < corner_v_bottom ? corner_v_bottom : corner_v_top;
-
-  // hull of the four corners
+  // hull of the four corners; the next lane's first corner comes two cycles after the last one
   logic signed [33:0] u_min, u_max, v_min, v_max;
   logic any_error;
   logic hull_valid;
   logic [2:0] hull_lane;
   logic hull_view_valid;
-  logic hull_error;
-  logic signed [33:0] hull_u_min, hull_u_max, hull_v_min, hull_v_max;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) hull_valid <= 1'b0;
-    else hull_valid <= corner_valid && corner_tag[1:0] == 2'd3;
+    else hull_valid <= valid_c && tag_c[1:0] == 2'd3 && !abort;
   end
 
   always_ff @(posedge clk) begin
-    if (corner_valid) begin
-      if (corner_tag[1:0] == 2'd0) begin
-        u_min <= corner_u;
-        u_max <= corner_u;
-        v_min <= corner_v_low;
-        v_max <= corner_v_high;
-        any_error <= corner_error;
+    if (valid_c) begin
+      if (tag_c[1:0] == 2'd0) begin
+        u_min <= u_c;
+        u_max <= u_c;
+        v_min <= v_low_c;
+        v_max <= v_high_c;
+        any_error <= error_c;
       end else begin
-        if (corner_u < u_min) u_min <= corner_u;
-        if (corner_u > u_max) u_max <= corner_u;
-        if (corner_v_low < v_min) v_min <= corner_v_low;
-        if (corner_v_high > v_max) v_max <= corner_v_high;
-        if (corner_error) any_error <= 1'b1;
+        if (u_c < u_min) u_min <= u_c;
+        if (u_c > u_max) u_max <= u_c;
+        if (v_low_c < v_min) v_min <= v_low_c;
+        if (v_high_c > v_max) v_max <= v_high_c;
+        if (error_c) any_error <= 1'b1;
       end
     end
-    if (corner_valid && corner_tag[1:0] == 2'd3) begin
-      hull_lane <= corner_tag[4:2];
-      hull_view_valid <= corner_tag[5];
-      hull_error <= any_error || corner_error;
-      hull_u_min <= corner_u < u_min ? corner_u : u_min;
-      hull_u_max <= corner_u > u_max ? corner_u : u_max;
-      hull_v_min <= corner_v_low < v_min ? corner_v_low : v_min;
-      hull_v_max <= corner_v_high > v_max ? corner_v_high : v_max;
-    end
+    hull_lane <= tag_c[4:2];
+    hull_view_valid <= tag_c[5];
   end
 
-  // origin, end and fit
+  // margins, then origin and end
+  logic margin_valid;
+  logic [2:0] margin_lane;
+  logic margin_view_valid;
+  logic margin_error;
   logic signed [33:0] u_start, u_stop, v_start, v_stop;
-
-  assign u_start = hull_u_min - MARGIN;
-  assign u_stop = hull_u_max + MARGIN;
-  assign v_start = hull_v_min - MARGIN;
-  assign v_stop = hull_v_max + MARGIN;
-
   logic signed [23:0] u_org, u_end, v_org, v_end;
   logic edge_valid;
   logic [2:0] edge_lane;
@@ -243,14 +252,27 @@ module window_bound
   logic edge_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) edge_valid <= 1'b0;
-    else edge_valid <= hull_valid && active && !abort;
+    if (!rst_n) begin
+      margin_valid <= 1'b0;
+      edge_valid <= 1'b0;
+    end else begin
+      margin_valid <= hull_valid && active && !abort;
+      edge_valid <= margin_valid && active && !abort;
+    end
   end
 
   always_ff @(posedge clk) begin
-    edge_lane <= hull_lane;
-    edge_view_valid <= hull_view_valid;
-    edge_error <= hull_error;
+    margin_lane <= hull_lane;
+    margin_view_valid <= hull_view_valid;
+    margin_error <= any_error;
+    u_start <= u_min - MARGIN;
+    u_stop <= u_max + MARGIN;
+    v_start <= v_min - MARGIN;
+    v_stop <= v_max + MARGIN;
+
+    edge_lane <= margin_lane;
+    edge_view_valid <= margin_view_valid;
+    edge_error <= margin_error;
     u_org <= 24'({u_start >>> 13, 1'b0});
     u_end <= 24'(u_stop >>> 12) + 24'sd1;
     v_org <= 24'(v_start >>> 12);
