@@ -421,13 +421,19 @@ module fetch_engine (
   logic [2:0] index_2;
   logic signed [9:0] origin_2;
 
+  // an error word counts whatever its tag, because a controller reset answers with a single
+  // word tagged zero in place of the bursts it lost
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) valid_2 <= 1'b0;
-    else valid_2 <= valid_1 && busy && tag_1[15:14] == run_number && !run_clear;
+    if (!rst_n) begin
+      valid_2 <= 1'b0;
+      error_2 <= 1'b0;
+    end else begin
+      valid_2 <= valid_1 && !error_1 && busy && tag_1[15:14] == run_number && !run_clear;
+      error_2 <= valid_1 && error_1 && busy && !run_clear;
+    end
   end
 
   always_ff @(posedge clk) begin
-    error_2 <= error_1;
     data_2 <= data_1;
     table_2 <= tag_1[13];
     field_2 <= tag_1[12:0];
@@ -439,7 +445,7 @@ module fetch_engine (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) sdram_error <= 1'b0;
-    else sdram_error <= valid_2 && error_2 && !run_clear;
+    else sdram_error <= error_2 && !run_clear;
   end
 
   // stage 3: header words, term table, window bus
@@ -462,10 +468,10 @@ module fetch_engine (
       term_write <= 1'b0;
       win_we <= '0;
     end else begin
-      header_valid <= valid_2 && !error_2 && table_2 && table_word < 11'd64;
-      term_write <= valid_2 && !error_2 && table_2 && table_word >= 11'h100 && term_word[1:0] == 2'd1;
+      header_valid <= valid_2 && table_2 && table_word < 11'd64;
+      term_write <= valid_2 && table_2 && table_word >= 11'h100 && term_word[1:0] == 2'd1;
       win_we <= '0;
-      if (valid_2 && !error_2 && !table_2 && window_keep) win_we[field_2[12:10]] <= 1'b1;
+      if (valid_2 && !table_2 && window_keep) win_we[field_2[12:10]] <= 1'b1;
     end
   end
 

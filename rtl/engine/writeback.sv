@@ -113,6 +113,8 @@ module writeback #(
     end
   end
 
-  assign idle = !sending && !wb_valid && unacked == '0 && (halt || address_count == '0);
+  // after an error the count of acks means nothing, since a controller reset loses the bursts
+  // in flight and answers with one error ack
+  assign idle = !sending && !wb_valid && (halt || (unacked == '0 && address_count == '0));
 
 endmodule

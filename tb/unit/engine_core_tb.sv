@@ -57,6 +57,7 @@ module engine_core_tb;
   int ack_error_burst = -1;
   int bursts_returned = 0;
   int acks_sent = 0;
+  bit controller_reset = 1'b0;
 
   typedef struct {
     logic [24:0] address;
@@ -95,7 +96,14 @@ module engine_core_tb;
   always @(posedge clk) begin
     wrsp_valid <= 1'b0;
     wrsp_err <= 1'b0;
-    if (requests.size() > 0 && requests[0].due <= cycle && $urandom_range(99) >= gap_percent) begin
+    if (controller_reset) begin
+      requests.delete();
+      word_index = 0;
+      wrsp_valid <= 1'b1;
+      wrsp_err <= 1'b1;
+      wrsp_tag <= '0;
+      wrsp_data <= '0;
+    end else if (requests.size() > 0 && requests[0].due <= cycle && $urandom_range(99) >= gap_percent) begin
       wrsp_valid <= 1'b1;
       wrsp_tag <= requests[0].tag;
       wrsp_data <= requests[0].stale ? $urandom : memory_read(requests[0].address + 25'(word_index));
@@ -144,7 +152,12 @@ module engine_core_tb;
   always @(posedge clk) begin
     wb_ack_valid <= 1'b0;
     wb_ack_err <= 1'b0;
-    if (acks.size() > 0 && acks[0] <= cycle) begin
+    if (controller_reset) begin
+      acks.delete();
+      stream_state = 0;
+      wb_ack_valid <= 1'b1;
+      wb_ack_err <= 1'b1;
+    end else if (acks.size() > 0 && acks[0] <= cycle) begin
       wb_ack_valid <= 1'b1;
       wb_ack_err <= acks_sent == ack_error_burst;
       acks_sent++;
@@ -318,6 +331,14 @@ module engine_core_tb;
     wait_done(limit, finished);
     check(finished && done_error == 2'd3, "write-back error: run ends with error 3");
     ack_error_burst = -1;
+
+    // a controller reset loses everything in flight and answers each port with one error word
+    start_run();
+    repeat (60000) @(posedge clk);
+    @(negedge clk) controller_reset = 1'b1;
+    @(negedge clk) controller_reset = 1'b0;
+    wait_done(limit, finished);
+    check(finished && done_error == 2'd3, "controller reset: run ends with error 3");
 
     // and the engine still works afterwards
     clear_volume();
