@@ -1,9 +1,12 @@
 module column_math_tb;
   import engine_pkg::*;
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic clk;
+  logic rst_n;
+  logic checking;
+  int   cycle;
 
+  initial clk = 1'b0;
   always #5 clk = ~clk;
 
   logic [17:0]                 r6;
@@ -23,43 +26,44 @@ module column_math_tb;
   column_math #(.TAG_WIDTH(16)) dut (.*);
 
   typedef struct {
-    longint u_q, w16, v18_first, v18_step;
-    int     error;
+    logic [31:0] u_q;
+    logic [47:0] w16;
+    logic [39:0] v18_first;
+    logic [31:0] v18_step;
+    logic        error;
+    int          issued;
   } expected_t;
 
   expected_t expected [$];
-  int passed = 0;
-  int failed = 0;
-  int issued = 0;
-  int latency_errors = 0;
-  int cycle = 0;
-  int issue_cycle [$];
+  int passed;
+  int failed;
+  int latency_errors;
 
-  always @(posedge clk) cycle <= cycle + 1;
+  // outputs in order of issue
+  always @(posedge clk)
+    cycle <= cycle + 1;
 
-  // compare in order of issue
-  always @(posedge clk) begin
-    if (rst_n && out_valid) begin
-      expected_t want;
-      bit ok;
+  initial forever begin
+    @(posedge clk);
+    if (checking && out_valid) begin
       if (expected.size() == 0) begin
         $display("FAIL output with nothing expected");
         failed++;
       end else begin
-        want = expected.pop_front();
-        if (cycle - issue_cycle.pop_front() != COLUMN_MATH_LATENCY)
+        automatic expected_t want = expected.pop_front();
+        automatic bit ok = geometry_error == want.error && u_q[32] == u_q[31];
+        if (cycle - want.issued != COLUMN_MATH_LATENCY)
           latency_errors++;
-        ok = int'(geometry_error) == want.error;
-        if (want.error == 0)
-          ok = ok && longint'(u_q) == want.u_q && longint'(w16) == want.w16 &&
-               longint'(v18_first) == want.v18_first && longint'(v18_step) == want.v18_step;
+        if (!want.error)
+          ok = ok && u_q[31:0] == want.u_q && 48'(w16) == want.w16 && 40'(v18_first) == want.v18_first &&
+               32'(v18_step) == want.v18_step;
         if (ok)
           passed++;
         else begin
           failed++;
           if (failed <= 10)
-            $display("FAIL tag %0d: u_q %0d/%0d w16 %0d/%0d v18_first %0d/%0d v18_step %0d/%0d error %0d/%0d",
-                     out_tag, u_q, want.u_q, w16, want.w16, v18_first, want.v18_first,
+            $display("FAIL vector %0d: u_q %h/%h w16 %h/%h v18_first %h/%h v18_step %h/%h error %0d/%0d",
+                     out_tag, u_q[31:0], want.u_q, w16, want.w16, 40'(v18_first), want.v18_first,
                      v18_step, want.v18_step, geometry_error, want.error);
         end
       end
@@ -67,12 +71,24 @@ module column_math_tb;
   end
 
   initial begin
-    string path;
-    int file, count;
-    int vx2, vy2, vz2, vc, vs, vu0, vv0;
-    longint vr6;
-    expected_t want;
+    string path, line;
+    int file, count, vectors;
+    logic [9:0]  vector_x2, vector_y2, vector_z2;
+    logic [17:0] vector_cos, vector_sin, vector_r6;
+    logic [31:0] vector_u0, vector_v0;
+    // intermediate fields of the vector line, covered by the outputs
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] depth, lateral, distance, exponent, normal, seed, factor, reciprocal, m17;
+    /* verilator lint_on UNUSEDSIGNAL */
+    expected_t   want;
 
+    passed = 0;
+    failed = 0;
+    latency_errors = 0;
+    cycle = 0;
+    vectors = 0;
+    rst_n = 1'b0;
+    checking = 1'b0;
     in_valid = 1'b0;
     in_tag = '0;
     {x2, y2, z2_first, cos_term, sin_term, r6, u0, v0} = '0;
@@ -82,43 +98,45 @@ module column_math_tb;
     if (file == 0)
       $fatal(1, "cannot open %s", path);
 
-    repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
-    @(posedge clk);
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    checking = 1'b1;
 
     // one column per cycle, draining whenever the run constants change
-    while (!$feof(file)) begin
-      count = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d\n", vx2, vy2, vz2, vc, vs, vr6, vu0, vv0,
-                      want.u_q, want.w16, want.v18_first, want.v18_step, want.error);
-      if (count != 13) begin
-        if (count > 0)
-          $fatal(1, "unparsed vector line after %0d vectors", issued);
-        break;
+    while ($fgets(line, file) != 0) begin
+      count = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                      vector_x2, vector_y2, vector_z2, vector_cos, vector_sin, vector_r6, vector_u0, vector_v0,
+                      depth, lateral, distance, exponent, normal, seed, factor, reciprocal, m17,
+                      want.w16, want.u_q, want.v18_first, want.v18_step, want.error);
+      if (count != 22)
+        $fatal(1, "unparsed vector line %0d: %s", vectors + 1, line);
+      if (vectors > 0 && (vector_r6 != r6 || vector_u0 != u0 || vector_v0 != v0)) begin
+        @(negedge clk);
+        in_valid = 1'b0;
+        repeat (COLUMN_MATH_LATENCY + 2) @(negedge clk);
+      end else begin
+        @(negedge clk);
       end
-      if (issued > 0 && (18'(vr6) != r6 || vu0 != u0 || vv0 != v0)) begin
-        in_valid <= 1'b0;
-        repeat (COLUMN_MATH_LATENCY + 2) @(posedge clk);
-      end
-      r6 <= 18'(vr6);
-      u0 <= vu0;
-      v0 <= vv0;
-      x2 <= 10'(vx2);
-      y2 <= 10'(vy2);
-      z2_first <= 10'(vz2);
-      cos_term <= 18'(vc);
-      sin_term <= 18'(vs);
-      in_valid <= 1'b1;
-      in_tag <= 16'(issued);
+      r6 = vector_r6;
+      u0 = vector_u0;
+      v0 = vector_v0;
+      x2 = vector_x2;
+      y2 = vector_y2;
+      z2_first = vector_z2;
+      cos_term = vector_cos;
+      sin_term = vector_sin;
+      in_valid = 1'b1;
+      in_tag = 16'(vectors);
+      want.issued = cycle;
       expected.push_back(want);
-      issue_cycle.push_back(cycle);
-      issued++;
-      @(posedge clk);
+      vectors++;
     end
-    in_valid <= 1'b0;
-    repeat (COLUMN_MATH_LATENCY + 4) @(posedge clk);
+    @(negedge clk);
+    in_valid = 1'b0;
+    repeat (COLUMN_MATH_LATENCY + 4) @(negedge clk);
 
-    if (issued == 0) begin
-      $display("FAIL no vectors read from %s", path);
+    if (vectors == 0) begin
+      $display("FAIL no vectors in %s", path);
       failed++;
     end
     if (expected.size() != 0) begin

@@ -5,6 +5,7 @@ module lane_acc_tree_tb;
 
   logic clk;
   logic rst_n;
+  logic checking;
   int   cycle;
 
   initial clk = 1'b0;
@@ -55,8 +56,9 @@ module lane_acc_tree_tb;
   bit read_history_valid [BANKS][ACC_LOOP_LATENCY];
   int hazards;
 
-  always @(posedge clk) begin
-    if (rst_n && dut.write_valid_7) begin
+  initial forever begin
+    @(posedge clk);
+    if (checking && dut.write_valid_7) begin
       for (int age = 0; age < ACC_LOOP_LATENCY - 1; age++) begin
         if (read_history_valid[dut.write_bank_7][age] &&
             read_history_address[dut.write_bank_7][age] == int'(dut.write_address_7)) begin
@@ -81,7 +83,7 @@ module lane_acc_tree_tb;
         read_history_valid[bank][age] = read_history_valid[bank][age-1];
         read_history_address[bank][age] = read_history_address[bank][age-1];
       end
-      read_history_valid[bank][0] = rst_n && dut.port_valid_1[bank];
+      read_history_valid[bank][0] = checking && dut.port_valid_1[bank];
       read_history_address[bank][0] = int'(dut.port_address_1[bank]);
     end
   end
@@ -94,14 +96,17 @@ module lane_acc_tree_tb;
   int read_latency_errors;
   int reads_done;
 
-  always @(posedge clk) begin
+  always @(posedge clk)
     cycle <= cycle + 1;
-    if (rst_n && rd_en) begin
+
+  initial forever begin
+    @(posedge clk);
+    if (checking && rd_en) begin
       read_issue_cycle.push_back(cycle);
       read_expect_bank.push_back(int'(rd_bank));
       read_expect_address.push_back(int'(rd_addr));
     end
-    if (rst_n && rd_valid) begin
+    if (checking && rd_valid) begin
       if (read_issue_cycle.size() == 0)
         read_errors++;
       else begin
@@ -124,17 +129,19 @@ module lane_acc_tree_tb;
   int done_pulses;
   int last_done_cycle;
 
-  always @(posedge clk)
-    if (rst_n && step_done) begin
+  initial forever begin
+    @(posedge clk);
+    if (checking && step_done) begin
       done_pulses++;
       last_done_cycle = cycle;
     end
+  end
 
   // one step of voxels, kinds: 0 random, 1 full-scale extremes, 2 model contributions
   logic [CONTRIB_WIDTH:0] model_contrib [LANES][STEP_VOXELS];
 
-  function automatic logic signed [CONTRIB_WIDTH-1:0] voxel_contrib(input int kind, input int lane_index,
-                                                                   input int voxel);
+  function automatic logic signed [CONTRIB_WIDTH-1:0] voxel_contrib(input int kind, input logic [2:0] lane_index,
+                                                                   input logic [13:0] voxel);
     case (kind)
       0: return CONTRIB_WIDTH'($urandom);
       1: return ($urandom_range(0, 1) == 0) ? -(24'sd1 <<< 23) : (24'sd1 <<< 23) - 24'sd1;
@@ -148,7 +155,7 @@ module lane_acc_tree_tb;
       sum = '0;
       in_valid = 1'b1;
       for (int index = 0; index < LANES; index++) begin
-        contrib[index] = voxel_contrib(kind, index, voxel);
+        contrib[index] = voxel_contrib(kind, 3'(index), 14'(voxel));
         sum += ACC_WIDTH'(contrib[index]);
       end
       expected[bank][voxel] = (first ? '0 : expected[bank][voxel]) + sum;
@@ -210,6 +217,7 @@ module lane_acc_tree_tb;
     reads_done = 0;
     done_pulses = 0;
     rst_n = 1'b0;
+    checking = 1'b0;
     step_start = 1'b0;
     step_first = 1'b0;
     step_bank = 1'b0;
@@ -223,6 +231,7 @@ module lane_acc_tree_tb;
       read_history_valid[bank][age] = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    checking = 1'b1;
     repeat (2) @(negedge clk);
 
     // first group into each bank, then two more groups at full scale so the words wrap
@@ -313,10 +322,24 @@ module lane_acc_tree_tb;
       settle();
     end
 
+    // an address sequence that steps back is a hazard the checker must see
+    if ($test$plusargs("rewind_address")) begin
+      announce(1'b0, 1'b1);
+      fork
+        run_voxels(0, 1'b0, 1'b1);
+        begin
+          repeat (300) @(negedge clk);
+          dut.next_address = dut.next_address - 14'd2;
+        end
+      join
+      settle();
+    end
+
     check(hazards == 0, $sformatf("%0d reads inside a write window", hazards));
     check(read_errors == 0, $sformatf("%0d wrong read words", read_errors));
     check(read_latency_errors == 0, $sformatf("%0d reads at the wrong latency", read_latency_errors));
-    check(done_pulses == 6 + ($test$plusargs("read_accumulating_bank") ? 1 : 0),
+    check(done_pulses == 6 + ($test$plusargs("read_accumulating_bank") ? 1 : 0) +
+                         ($test$plusargs("rewind_address") ? 1 : 0),
           $sformatf("%0d step_done pulses", done_pulses));
 
     $display("acc_tree: %0d passed, %0d failed", passed, failed);

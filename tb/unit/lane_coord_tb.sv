@@ -5,6 +5,7 @@ module lane_coord_tb;
 
   logic clk;
   logic rst_n;
+  logic checking;
 
   initial clk = 1'b0;
   always #5 clk = ~clk;
@@ -72,8 +73,11 @@ module lane_coord_tb;
   int first_column_cycle;
   int last_column_cycle;
 
-  always @(posedge clk) begin
+  always @(posedge clk)
     cycle <= cycle + 1;
+
+  initial forever begin
+    @(posedge clk);
     if (reference_valid) begin
       want_u_q[reference_tag] = reference_u_q;
       want_w16[reference_tag] = reference_w16;
@@ -81,7 +85,7 @@ module lane_coord_tb;
       want_v18_step[reference_tag] = reference_v18_step;
       want_error[reference_tag] = reference_error;
     end
-    if (rst_n && column_valid) begin
+    if (checking && column_valid) begin
       if (columns_seen == 0)
         first_column_cycle = cycle;
       else if (cycle - last_column_cycle != COLUMN_VOXELS)
@@ -117,6 +121,7 @@ module lane_coord_tb;
     failed = 0;
     cycle = 0;
     rst_n = 1'b0;
+    checking = 1'b0;
     step_start = 1'b0;
     reference_in_valid = 1'b0;
     reference_in_tag = '0;
@@ -125,6 +130,7 @@ module lane_coord_tb;
     {cos_term, sin_term, x2_base, y2_base, z2_base, r6, u0, v0} = '0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    checking = 1'b1;
 
     for (int step = 0; step < STEPS; step++) begin
       // step inputs, the later steps with random bases and angles over the whole circle

@@ -1,11 +1,12 @@
 module lane_tb;
   import engine_pkg::*;
 
-  localparam int GROUPS = 2;
+  localparam int RUNS = 2;
   localparam int SAMPLES = WINDOW_COLUMNS * WINDOW_ROWS;
 
   logic clk;
   logic rst_n;
+  logic checking;
   int   cycle;
 
   initial clk = 1'b0;
@@ -17,6 +18,11 @@ module lane_tb;
   logic [8:0]         nu, nv;
   logic               step_start, step_first, step_bank;
   logic               view_valid [LANES];
+  logic               lane_valid [LANES];
+  logic signed [17:0] lane_cos [LANES];
+  logic signed [17:0] lane_sin [LANES];
+  logic signed [9:0]  lane_u_org [LANES];
+  logic signed [9:0]  lane_v_org [LANES];
   logic signed [17:0] cos_term [LANES];
   logic signed [17:0] sin_term [LANES];
   logic signed [9:0]  x2_base, y2_base, z2_base;
@@ -96,16 +102,14 @@ module lane_tb;
     .rd_data    (rd_data)
   );
 
-  // vectors
-  int          window_sample [GROUPS][LANES][SAMPLES];
-  int          expected_contrib [GROUPS][LANES][STEP_VOXELS];
-  bit          expected_miss [GROUPS][LANES][STEP_VOXELS];
-  bit          group_valid [GROUPS][LANES];
-  int          group_cos [GROUPS][LANES];
-  int          group_sin [GROUPS][LANES];
-  int          group_u_org [GROUPS][LANES];
-  int          group_v_org [GROUPS][LANES];
-  int unsigned expected_acc [GROUPS][STEP_VOXELS];
+  // model step
+  logic [31:0] params [9 + 5 * LANES];
+  logic [15:0] window_sample [LANES][SAMPLES];
+  logic [24:0] expected_voxel [LANES][STEP_VOXELS];
+  logic [31:0] acc_in [STEP_VOXELS];
+  logic [31:0] acc_out [STEP_VOXELS];
+  logic [31:0] expected_acc [RUNS][STEP_VOXELS];
+  bit          model_first;
 
   int passed;
   int failed;
@@ -120,54 +124,59 @@ module lane_tb;
     end
   endtask
 
-  task automatic read_vectors(input string path);
-    int file, count, value, miss, first_valid;
-    int unsigned word;
-    int h_r6, h_u0, h_v0, h_nu, h_nv, h_x2, h_y2, h_z2;
-    file = $fopen(path, "r");
-    if (file == 0)
-      $fatal(1, "cannot open %s", path);
-    count = $fscanf(file, "%d %d %d %d %d %d %d %d\n", h_r6, h_u0, h_v0, h_nu, h_nv, h_x2, h_y2, h_z2);
-    if (count != 8)
-      $fatal(1, "unparsed header in %s", path);
-    r6 = 18'(h_r6);
-    u0 = h_u0;
-    v0 = h_v0;
-    nu = 9'(h_nu);
-    nv = 9'(h_nv);
-    x2_base = 10'(h_x2);
-    y2_base = 10'(h_y2);
-    z2_base = 10'(h_z2);
-    for (int group = 0; group < GROUPS; group++) begin
-      for (int index = 0; index < LANES; index++) begin
-        count = $fscanf(file, "%d %d %d %d %d\n", first_valid, group_cos[group][index], group_sin[group][index],
-                        group_u_org[group][index], group_v_org[group][index]);
-        if (count != 5)
-          $fatal(1, "unparsed lane line in %s", path);
-        group_valid[group][index] = first_valid != 0;
-        for (int sample = 0; sample < SAMPLES; sample++) begin
-          if ($fscanf(file, "%d\n", value) != 1)
-            $fatal(1, "unparsed window sample in %s", path);
-          window_sample[group][index][sample] = value;
-        end
-        for (int voxel = 0; voxel < STEP_VOXELS; voxel++) begin
-          if ($fscanf(file, "%d %d\n", value, miss) != 2)
-            $fatal(1, "unparsed contribution in %s", path);
-          expected_contrib[group][index][voxel] = value;
-          expected_miss[group][index][voxel] = miss != 0;
-        end
-      end
-      for (int voxel = 0; voxel < STEP_VOXELS; voxel++) begin
-        if ($fscanf(file, "%d\n", word) != 1)
-          $fatal(1, "unparsed accumulator word in %s", path);
-        expected_acc[group][voxel] = word;
-      end
+  task automatic read_step(input string directory);
+    logic [31:0] words [STEP_VOXELS];
+    logic [15:0] samples [SAMPLES];
+    for (int index = 0; index < 9 + 5 * LANES; index++)
+      params[index] = 'x;
+    $readmemh({directory, "/params.memh"}, params);
+    $readmemh({directory, "/acc_in.memh"}, acc_in);
+    $readmemh({directory, "/acc_out.memh"}, acc_out);
+    for (int index = 0; index < LANES; index++) begin
+      $readmemh({directory, $sformatf("/window%0d.memh", index)}, samples);
+      for (int sample = 0; sample < SAMPLES; sample++)
+        window_sample[index][sample] = samples[sample];
+      $readmemh({directory, $sformatf("/contrib%0d.memh", index)}, words);
+      for (int voxel = 0; voxel < STEP_VOXELS; voxel++)
+        expected_voxel[index][voxel] = words[voxel][24:0];
     end
-    $fclose(file);
+    r6 = params[0][17:0];
+    u0 = params[1];
+    v0 = params[2];
+    nu = params[3][8:0];
+    nv = params[4][8:0];
+    x2_base = params[5][9:0];
+    y2_base = params[6][9:0];
+    z2_base = params[7][9:0];
+    model_first = params[8][0];
+    for (int index = 0; index < LANES; index++) begin
+      lane_valid[index] = params[9 + 5 * index][0];
+      lane_cos[index] = params[10 + 5 * index][17:0];
+      lane_sin[index] = params[11 + 5 * index][17:0];
+      lane_u_org[index] = params[12 + 5 * index][9:0];
+      lane_v_org[index] = params[13 + 5 * index][9:0];
+    end
+    for (int voxel = 0; voxel < STEP_VOXELS; voxel++) begin
+      expected_acc[0][voxel] = acc_out[voxel];
+      expected_acc[1][voxel] = acc_out[voxel] + (acc_out[voxel] - (model_first ? 32'd0 : acc_in[voxel]));
+    end
   endtask
 
+  // backdoor load of the accumulating bank with the words of the earlier groups
+  logic [31:0] preload [STEP_VOXELS];
+  event        preload_bank;
+
+  for (genvar group = 0; group < 8; group++) begin : backdoor_group
+    for (genvar block = 0; block < 4; block++) begin : backdoor_block
+      always @(preload_bank)
+        for (int word = 0; word < 512; word++)
+          accumulator.accumulator_bank[1].block_group[group].block_ram[block].memory[word] =
+            preload[(4 * group + block) * 512 + word];
+    end
+  end
+
   // one lane's window into one half, as the fetch broadcast writes it
-  task automatic write_window(input int group, input int index, input bit half);
+  task automatic write_window(input int index, input bit half, input bit scramble);
     for (int row = 0; row < WINDOW_ROWS; row++) begin
       for (int pair = 0; pair < WINDOW_COLUMNS / 2; pair++) begin
         @(negedge clk);
@@ -177,8 +186,8 @@ module lane_tb;
         win_vpar = row[0];
         win_rowpair = 4'(row >> 1);
         win_colpair = 5'(pair);
-        win_data = {16'(window_sample[group][index][row * WINDOW_COLUMNS + 2 * pair + 1]),
-                    16'(window_sample[group][index][row * WINDOW_COLUMNS + 2 * pair])};
+        win_data = scramble ? $urandom : {window_sample[index][row * WINDOW_COLUMNS + 2 * pair + 1],
+                                          window_sample[index][row * WINDOW_COLUMNS + 2 * pair]};
       end
     end
     @(negedge clk);
@@ -188,77 +197,112 @@ module lane_tb;
 
   int steps_done;
 
-  always @(posedge clk)
-    if (rst_n && step_done)
+  initial forever begin
+    @(posedge clk);
+    if (checking && step_done)
       steps_done++;
+  end
 
   // per-lane stream checks
-  int start_cycle [GROUPS];
+  int start_cycle [RUNS];
   int stream_count [LANES];
-  int stream_group [LANES];
-  int stream_first [LANES];
   int stream_last [LANES];
   int contrib_errors [LANES];
   int miss_errors [LANES];
   int gap_errors [LANES];
+  int latency_errors [LANES];
 
-  always @(posedge clk) begin
+  always @(posedge clk)
     cycle <= cycle + 1;
+
+  initial forever begin
+    @(posedge clk);
     for (int index = 0; index < LANES; index++) begin
-      if (rst_n && contrib_valid[index]) begin
-        automatic int group = stream_group[index];
+      if (checking && contrib_valid[index]) begin
+        automatic int run = stream_count[index] / STEP_VOXELS;
         automatic int voxel = stream_count[index] % STEP_VOXELS;
-        if (voxel == 0)
-          stream_first[index] = cycle;
-        else if (stream_last[index] != cycle - 1)
+        if (voxel == 0) begin
+          if (run >= RUNS || cycle - start_cycle[run] != LANE_LATENCY)
+            latency_errors[index]++;
+        end else if (stream_last[index] != cycle - 1)
           gap_errors[index]++;
         stream_last[index] = cycle;
-        if (group < GROUPS) begin
-          if (int'(contrib[index]) != expected_contrib[group][index][voxel]) begin
-            contrib_errors[index]++;
-            if (contrib_errors[index] <= 3)
-              $display("FAIL group %0d lane %0d voxel %0d contrib %0d expected %0d", group, index, voxel,
-                       contrib[index], expected_contrib[group][index][voxel]);
-          end
-          if (window_miss[index] != expected_miss[group][index][voxel])
-            miss_errors[index]++;
+        if (contrib[index] != expected_voxel[index][voxel][23:0]) begin
+          contrib_errors[index]++;
+          if (contrib_errors[index] <= 3)
+            $display("FAIL run %0d lane %0d voxel %0d contrib %0d expected %0d", run, index, voxel,
+                     contrib[index], $signed(expected_voxel[index][voxel][23:0]));
         end
+        if (window_miss[index] != expected_voxel[index][voxel][24])
+          miss_errors[index]++;
         stream_count[index]++;
-        if (voxel == STEP_VOXELS - 1)
-          stream_group[index]++;
       end
     end
   end
 
   // one step on all lanes
-  task automatic start_step(input int group, input bit half);
+  task automatic start_step(input bit run, input bit half, input bit first);
     wait (idle[0]);
     @(negedge clk);
     for (int index = 0; index < LANES; index++) begin
-      view_valid[index] = group_valid[group][index];
-      cos_term[index] = 18'(group_cos[group][index]);
-      sin_term[index] = 18'(group_sin[group][index]);
-      u_org[index] = 10'(group_u_org[group][index]);
-      v_org[index] = 10'(group_v_org[group][index]);
+      view_valid[index] = lane_valid[index];
+      cos_term[index] = lane_cos[index];
+      sin_term[index] = lane_sin[index];
+      u_org[index] = lane_u_org[index];
+      v_org[index] = lane_v_org[index];
     end
     step_half = half;
-    step_first = group == 0;
+    step_first = first;
     step_bank = 1'b1;
     step_start = 1'b1;
-    start_cycle[group] = cycle;
+    start_cycle[run] = cycle;
     @(negedge clk);
     step_start = 1'b0;
   endtask
 
-  initial begin
-    string path;
+  // read the bank back through the scaler port
+  task automatic read_back(input int run);
     int acc_errors, acc_reads;
+    acc_errors = 0;
+    acc_reads = 0;
+    fork
+      begin
+        for (int voxel = 0; voxel < STEP_VOXELS; voxel++) begin
+          @(negedge clk);
+          rd_en = 1'b1;
+          rd_bank = 1'b1;
+          rd_addr = 14'(voxel);
+        end
+        @(negedge clk);
+        rd_en = 1'b0;
+      end
+      begin
+        while (acc_reads < STEP_VOXELS) begin
+          @(posedge clk);
+          if (rd_valid) begin
+            if (rd_data != expected_acc[run][acc_reads]) begin
+              acc_errors++;
+              if (acc_errors <= 3)
+                $display("FAIL run %0d accumulator %0d: %h expected %h", run, acc_reads, rd_data,
+                         expected_acc[run][acc_reads]);
+            end
+            acc_reads++;
+          end
+        end
+      end
+    join
+    check(acc_errors == 0, $sformatf("run %0d has %0d wrong accumulator words", run, acc_errors));
+  endtask
+
+  initial begin
+    string directory;
 
     passed = 0;
     failed = 0;
     cycle = 0;
     steps_done = 0;
     rst_n = 1'b0;
+    checking = 1'b0;
     step_start = 1'b0;
     step_first = 1'b0;
     step_bank = 1'b0;
@@ -279,68 +323,50 @@ module lane_tb;
       u_org[index] = '0;
       v_org[index] = '0;
       stream_count[index] = 0;
-      stream_group[index] = 0;
       contrib_errors[index] = 0;
       miss_errors[index] = 0;
       gap_errors[index] = 0;
+      latency_errors[index] = 0;
     end
-    if (!$value$plusargs("vectors=%s", path))
-      $fatal(1, "no +vectors= file given");
-    read_vectors(path);
+    if (!$value$plusargs("step=%s", directory))
+      $fatal(1, "no +step= directory given");
+    read_step(directory);
+    if ($isunknown(params[9 + 5 * LANES - 1]))
+      $fatal(1, "params.memh in %s is short", directory);
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    checking = 1'b1;
     repeat (2) @(negedge clk);
+    for (int voxel = 0; voxel < STEP_VOXELS; voxel++)
+      preload[voxel] = model_first ? $urandom : acc_in[voxel];
+    ->preload_bank;
 
-    // first windows, then the second windows written while the first step runs
+    // the model step from half 0 while random words go into half 1, then the real window into half 1
+    // and the same step again from there, accumulating onto the first
     for (int index = 0; index < LANES; index++)
-      write_window(0, index, 1'b0);
-    start_step(0, 1'b0);
+      write_window(index, 1'b0, 1'b0);
+    start_step(0, 1'b0, model_first);
     for (int index = 0; index < LANES; index++)
-      write_window(1, index, 1'b1);
-    start_step(1, 1'b1);
-    wait (steps_done == GROUPS);
+      write_window(index, 1'b1, 1'b1);
+    for (int index = 0; index < LANES; index++)
+      write_window(index, 1'b1, 1'b0);
+    wait (steps_done == 1);
+    read_back(0);
+    start_step(1, 1'b1, 1'b0);
+    wait (steps_done == RUNS);
     repeat (LANE_LATENCY + 40) @(negedge clk);
+    read_back(1);
 
     for (int index = 0; index < LANES; index++) begin
-      check(stream_count[index] == GROUPS * STEP_VOXELS,
+      check(stream_count[index] == RUNS * STEP_VOXELS,
             $sformatf("lane %0d gave %0d contributions", index, stream_count[index]));
       check(contrib_errors[index] == 0, $sformatf("lane %0d has %0d wrong contributions", index, contrib_errors[index]));
       check(miss_errors[index] == 0, $sformatf("lane %0d has %0d wrong miss flags", index, miss_errors[index]));
       check(gap_errors[index] == 0, $sformatf("lane %0d stream has %0d gaps", index, gap_errors[index]));
-      check(stream_first[index] - start_cycle[1] == LANE_LATENCY,
-            $sformatf("lane %0d latency %0d", index, stream_first[index] - start_cycle[1]));
+      check(latency_errors[index] == 0, $sformatf("lane %0d started %0d steps off LANE_LATENCY", index,
+                                                  latency_errors[index]));
     end
-
-    // read the bank back and compare with the model
-    acc_errors = 0;
-    acc_reads = 0;
-    fork
-      begin
-        for (int voxel = 0; voxel < STEP_VOXELS; voxel++) begin
-          @(negedge clk);
-          rd_en = 1'b1;
-          rd_bank = 1'b1;
-          rd_addr = 14'(voxel);
-        end
-        @(negedge clk);
-        rd_en = 1'b0;
-      end
-      begin
-        while (acc_reads < STEP_VOXELS) begin
-          @(posedge clk);
-          if (rd_valid) begin
-            if (rd_data != expected_acc[GROUPS-1][acc_reads]) begin
-              acc_errors++;
-              if (acc_errors <= 3)
-                $display("FAIL accumulator %0d: %0d expected %0d", acc_reads, rd_data, expected_acc[GROUPS-1][acc_reads]);
-            end
-            acc_reads++;
-          end
-        end
-      end
-    join
-    check(acc_errors == 0, $sformatf("%0d wrong accumulator words", acc_errors));
 
     $display("lane: %0d passed, %0d failed", passed, failed);
     if (failed != 0)

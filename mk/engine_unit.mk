@@ -1,0 +1,61 @@
+ENGINE_UNIT_DIR := $(BUILD)/engine_lane/unit
+ENGINE_UNIT_VECTORS := $(ENGINE_UNIT_DIR)/vectors
+
+ENGINE_UNIT_RTL := rtl/engine/engine_pkg.sv rtl/engine/seed_table.sv rtl/engine/column_math.sv \
+                   rtl/engine/coord_unit.sv rtl/engine/gather_unit.sv rtl/engine/lane.sv rtl/engine/acc_tree.sv
+ENGINE_UNIT_BENCHES := column_math_tb lane_coord_tb lane_tb lane_acc_tree_tb
+
+# model steps as case:tile:group, a first group, a last group with idle lanes, a second geometry
+ENGINE_UNIT_STEPS := smoke:0:0 smoke:3:2 second_geometry:6:1
+
+.PHONY: engine-unit-lint engine-unit-test
+
+engine-unit-lint:
+	@for top in column_math lane acc_tree; do \
+	    verilator --lint-only --quiet -Wall --top-module $$top $(ENGINE_UNIT_RTL) || exit 1; \
+	    echo "lint $$top: clean"; done
+
+$(ENGINE_UNIT_BENCHES:%=$(ENGINE_UNIT_DIR)/%): $(ENGINE_UNIT_DIR)/%: tb/unit/%.sv $(ENGINE_UNIT_RTL)
+	@mkdir -p $(ENGINE_UNIT_DIR)/obj_$*
+	@verilator --binary --timing --timescale 1ns/1ps -Wall -j 3 -CFLAGS -O1 --top-module $* \
+	    -Mdir $(ENGINE_UNIT_DIR)/obj_$* -o ../$* $(ENGINE_UNIT_RTL) $< >$(ENGINE_UNIT_DIR)/$*.build.log 2>&1 \
+	    || { tail -n 30 $(ENGINE_UNIT_DIR)/$*.build.log; exit 1; }
+
+# every run must end as listed, the three corrupted inputs with their own failure message
+engine-unit-test: engine-unit-lint $(ENGINE_UNIT_BENCHES:%=$(ENGINE_UNIT_DIR)/%) $(BUILD)/model/fdk_vectors
+	@rm -rf $(ENGINE_UNIT_VECTORS) && mkdir -p $(ENGINE_UNIT_VECTORS)
+	@$(BUILD)/model/fdk_vectors column $(ENGINE_UNIT_VECTORS)/column_math.hex 4096 1 >/dev/null
+	@for step in $(ENGINE_UNIT_STEPS); do \
+	    set -- $$(echo $$step | tr : ' '); \
+	    $(BUILD)/model/fdk_vectors step tests/cases/$$1.cfg $(ENGINE_UNIT_VECTORS)/$$1_$$2_$$3 $$2 $$3 >/dev/null || exit 1; \
+	done
+	@awk 'NR == 100 { $$22 = ($$22 == "0") ? "1" : "0" } { print }' $(ENGINE_UNIT_VECTORS)/column_math.hex \
+	    >$(ENGINE_UNIT_VECTORS)/column_math_bad.hex
+	@cp -r $(ENGINE_UNIT_VECTORS)/smoke_3_2 $(ENGINE_UNIT_VECTORS)/smoke_3_2_bad
+	@python3 -c "import sys; path = sys.argv[1]; lines = open(path).read().split(); \
+	    lines[5000] = '%07x' % (int(lines[5000], 16) ^ 1); open(path, 'w').write('\n'.join(lines) + '\n')" \
+	    $(ENGINE_UNIT_VECTORS)/smoke_3_2_bad/contrib1.memh
+	@passed=0; failed=0; \
+	run() { expect=$$1; name=$$2; message=$$3; shift 3; \
+	    "$$@" >$(ENGINE_UNIT_DIR)/$$name.log 2>&1; status=$$?; \
+	    if [ $$expect = pass ] && [ $$status = 0 ] && grep -qE '^[a-z_]+: [1-9][0-9]* passed, 0 failed$$' $(ENGINE_UNIT_DIR)/$$name.log; then \
+	        echo "pass  $$name"; passed=$$((passed + 1)); \
+	    elif [ $$expect = fail ] && [ $$status != 0 ] && grep -q "$$message" $(ENGINE_UNIT_DIR)/$$name.log; then \
+	        echo "pass  $$name (rejected as it must be)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$name"; tail -n 12 $(ENGINE_UNIT_DIR)/$$name.log; failed=$$((failed + 1)); \
+	    fi; }; \
+	run pass column_math - $(ENGINE_UNIT_DIR)/column_math_tb +vectors=$(ENGINE_UNIT_VECTORS)/column_math.hex; \
+	run pass coord_unit - $(ENGINE_UNIT_DIR)/lane_coord_tb; \
+	for step in $(ENGINE_UNIT_STEPS); do \
+	    name=$$(echo $$step | tr : _); \
+	    run pass lane_$$name - $(ENGINE_UNIT_DIR)/lane_tb +step=$(ENGINE_UNIT_VECTORS)/$$name; \
+	done; \
+	run pass acc_tree - $(ENGINE_UNIT_DIR)/lane_acc_tree_tb +step=$(ENGINE_UNIT_VECTORS)/smoke_3_2; \
+	run fail column_math_bad_vector "FAIL vector 99" \
+	    $(ENGINE_UNIT_DIR)/column_math_tb +vectors=$(ENGINE_UNIT_VECTORS)/column_math_bad.hex; \
+	run fail lane_bad_contribution "lane 1 has 2 wrong contributions" \
+	    $(ENGINE_UNIT_DIR)/lane_tb +step=$(ENGINE_UNIT_VECTORS)/smoke_3_2_bad; \
+	run fail acc_tree_rewound_address "reads inside a write window" \
+	    $(ENGINE_UNIT_DIR)/lane_acc_tree_tb +step=$(ENGINE_UNIT_VECTORS)/smoke_3_2 +rewind_address; \
+	echo "engine-unit-test: $$passed passed, $$failed failed"; [ $$failed = 0 ]
