@@ -38,7 +38,7 @@ $(FPGA_DIR)/packed.json: $(FPGA_DIR)/synth.json $(FPGA_LPF)
 	@nextpnr-ecp5 $(FPGA_DEVICE) --json $< --lpf $(FPGA_LPF) --pack-only --write $@.partial \
 	    -q -l $(FPGA_DIR)/pack.log >/dev/null 2>&1 \
 	    || { grep -E 'ERROR|Warning' $(FPGA_DIR)/pack.log | head -n 30; exit 1; }
-	@python3 scripts/check_iologic.py $@.partial
+	@python3 scripts/check_pack.py $@.partial $(FPGA_DIR)/pack.log
 	@mv $@.partial $@
 
 # pins
