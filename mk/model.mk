@@ -7,7 +7,7 @@ MODEL_LIB_SOURCES := model/fdk_fixed.cpp model/scan.cpp model/phantom.cpp model/
 MODEL_LIB_OBJECTS := $(MODEL_LIB_SOURCES:model/%.cpp=$(MODEL_BUILD)/%.o)
 MODEL_HEADERS := $(wildcard model/*.h)
 MODEL_LIB := $(MODEL_BUILD)/libfdkmodel.a
-MODEL_TOOLS := model_test fdk_vectors fdk_cases fdk_envelope
+MODEL_TOOLS := model_test fdk_vectors fdk_cases fdk_envelope fdk_ablation
 
 .PHONY: model-lib model-test model-vectors
 

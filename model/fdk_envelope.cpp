@@ -7,6 +7,7 @@
 #include <chrono>
 #include <cmath>
 #include <cstdio>
+#include <climits>
 #include <cstdlib>
 #include <cstring>
 #include <mutex>
@@ -32,8 +33,8 @@ struct Envelope {
     Worst columns, rows;
     Worst exact_columns, exact_rows;
     Worst bare_columns, bare_rows;
-    int64_t u_excursion = 0;
-    int64_t v_excursion = 0;
+    int64_t u_excursion = INT64_MIN;
+    int64_t v_excursion = INT64_MIN;
     uint64_t interior_flags = 0;
 };
 
@@ -165,23 +166,86 @@ std::string where(const Header& h, const Worst& worst)
     return text;
 }
 
+struct Outcome {
+    Envelope envelope;
+    bool ran = false;
+    RunResult result;
+};
+
+Outcome examine(CaseConfig config, double radius, double shift_u, double shift_v, bool full_run, int threads)
+{
+    if (radius > 0)
+        config.values["radius"] = std::to_string(radius);
+    const double u0 = config.number("u0", (config.integer("nu", 64) - 1) / 2.0) + shift_u;
+    const double v0 = config.number("v0", (config.integer("nv", 64) - 1) / 2.0) + shift_v;
+    char text[32];
+    std::snprintf(text, sizeof text, "%.6f", u0);
+    config.values["u0"] = text;
+    std::snprintf(text, sizeof text, "%.6f", v0);
+    config.values["v0"] = text;
+
+    // window bounds do not depend on the samples
+    if (!full_run)
+        config.values["phantom"] = "noise";
+
+    ScanGeometry exact;
+    const Scan scan = build_scan(config, threads, &exact);
+    const Header& h = scan.header;
+    std::printf("%s: R %.3f (R6 %u), u0 %.3f, v0 %.3f, %ux%ux%u voxels, %u views, %ux%u detector\n",
+                config.name.c_str(), exact.radius, h.r6, exact.u0, exact.v0, h.nx, h.ny, h.nz, h.n_views, h.nu,
+                h.nv);
+
+    Outcome outcome;
+    const Envelope& e = outcome.envelope = survey(scan, exact, threads);
+    std::printf("  tile-view windows %llu, fit %llu, window errors %llu, geometry errors %llu\n",
+                (unsigned long long)e.windows, (unsigned long long)e.fit, (unsigned long long)e.window_errors,
+                (unsigned long long)e.geometry_errors);
+    std::printf("  worst window after bounding %d x %d, columns%s, rows%s\n", e.columns.size, e.rows.size,
+                where(h, e.columns).c_str(), where(h, e.rows).c_str());
+    std::printf("  worst tap span, fixed point, no margin %d x %d\n", e.bare_columns.size, e.bare_rows.size);
+    std::printf("  worst tap span, double precision, no margin %d x %d\n", e.exact_columns.size,
+                e.exact_rows.size);
+    std::printf("  largest interior excursion beyond the corner hull: u %lld, v %lld (2^-12 sample, margin %lld)\n",
+                (long long)e.u_excursion, (long long)e.v_excursion, (long long)kMargin);
+    std::printf("  interior geometry flags %llu\n", (unsigned long long)e.interior_flags);
+
+    if (full_run) {
+        outcome.ran = true;
+        outcome.result = reconstruct(scan, threads);
+        std::printf("  full run: error %d, steps %llu of %llu, window misses %llu\n", int(outcome.result.error),
+                    (unsigned long long)outcome.result.steps,
+                    (unsigned long long)tile_count(h) * group_count(h),
+                    (unsigned long long)outcome.result.window_misses);
+    }
+    std::fflush(stdout);
+    return outcome;
+}
+
+int failures = 0;
+
+void expect(bool condition, const std::string& what)
+{
+    std::printf("  %s: %s\n", condition ? "pass" : "FAIL", what.c_str());
+    failures += !condition;
+}
+
 }
 
 int main(int argc, char** argv)
 {
-    std::string config_path;
+    std::string config_path, expected;
     int threads = 1;
     bool full_run = false;
-    double radius = 0, shift_u = 0, shift_v = 0;
+    double radius = 0, shifts = 0;
     for (int a = 1; a < argc; a++) {
         if (!std::strcmp(argv[a], "--threads") && a + 1 < argc)
             threads = std::atoi(argv[++a]);
         else if (!std::strcmp(argv[a], "--radius") && a + 1 < argc)
             radius = std::atof(argv[++a]);
-        else if (!std::strcmp(argv[a], "--shift-u") && a + 1 < argc)
-            shift_u = std::atof(argv[++a]);
-        else if (!std::strcmp(argv[a], "--shift-v") && a + 1 < argc)
-            shift_v = std::atof(argv[++a]);
+        else if (!std::strcmp(argv[a], "--shifts") && a + 1 < argc)
+            shifts = std::atof(argv[++a]);
+        else if (!std::strcmp(argv[a], "--expect") && a + 1 < argc)
+            expected = argv[++a];
         else if (!std::strcmp(argv[a], "--full-run"))
             full_run = true;
         else if (config_path.empty() && argv[a][0] != '-')
@@ -191,61 +255,47 @@ int main(int argc, char** argv)
             break;
         }
     }
-    if (config_path.empty()) {
-        std::fprintf(stderr, "usage: fdk_envelope <case.cfg> [--radius R] [--shift-u du] [--shift-v dv] "
-                             "[--threads n] [--full-run]\n");
+    if (config_path.empty() || (expected != "" && expected != "fit" && expected != "window-error")) {
+        std::fprintf(stderr, "usage: fdk_envelope <case.cfg> [--radius R] [--shifts d] [--threads n] [--full-run] "
+                             "[--expect fit|window-error]\n");
         return 2;
     }
 
     try {
         const auto start = std::chrono::steady_clock::now();
-        CaseConfig config = load_config(config_path);
-        if (radius > 0)
-            config.values["radius"] = std::to_string(radius);
-        const double u0 = config.number("u0", (config.integer("nu", 64) - 1) / 2.0) + shift_u;
-        const double v0 = config.number("v0", (config.integer("nv", 64) - 1) / 2.0) + shift_v;
-        char text[32];
-        std::snprintf(text, sizeof text, "%.6f", u0);
-        config.values["u0"] = text;
-        std::snprintf(text, sizeof text, "%.6f", v0);
-        config.values["v0"] = text;
-        if (!full_run)
-            config.values["phantom"] = "noise";
+        const CaseConfig config = load_config(config_path);
+        const Outcome base = examine(config, radius, 0, 0, full_run, threads);
+        const Envelope& e = base.envelope;
 
-        ScanGeometry exact;
-        const Scan scan = build_scan(config, threads, &exact);
-        const Header& h = scan.header;
-        std::printf("%s: R %.3f (R6 %u), u0 %.3f, v0 %.3f, %ux%ux%u voxels, %u views, %ux%u detector\n",
-                    config.name.c_str(), exact.radius, h.r6, exact.u0, exact.v0, h.nx, h.ny, h.nz, h.n_views,
-                    h.nu, h.nv);
-
-        const Envelope envelope = survey(scan, exact, threads);
-        std::printf("tile-view windows %llu, fit %llu, window errors %llu, geometry errors %llu\n",
-                    (unsigned long long)envelope.windows, (unsigned long long)envelope.fit,
-                    (unsigned long long)envelope.window_errors, (unsigned long long)envelope.geometry_errors);
-        std::printf("worst window after bounding %d x %d%s%s\n", envelope.columns.size, envelope.rows.size,
-                    where(h, envelope.columns).c_str(), where(h, envelope.rows).c_str());
-        std::printf("worst tap span, fixed point, no margin %d x %d\n", envelope.bare_columns.size,
-                    envelope.bare_rows.size);
-        std::printf("worst tap span, double precision, no margin %d x %d%s%s\n", envelope.exact_columns.size,
-                    envelope.exact_rows.size, where(h, envelope.exact_columns).c_str(),
-                    where(h, envelope.exact_rows).c_str());
-        std::printf("largest interior excursion beyond the corner hull: u %lld, v %lld (2^-12 sample, margin %lld)\n",
-                    (long long)envelope.u_excursion, (long long)envelope.v_excursion, (long long)kMargin);
-        std::printf("interior geometry flags %llu\n", (unsigned long long)envelope.interior_flags);
-
-        if (full_run) {
-            const RunResult result = reconstruct(scan, threads);
-            std::printf("full run: error %d, steps %llu of %llu, window misses %llu\n", int(result.error),
-                        (unsigned long long)result.steps,
-                        (unsigned long long)tile_count(h) * group_count(h),
-                        (unsigned long long)result.window_misses);
+        if (expected == "fit") {
+            expect(e.geometry_errors == 0 && e.window_errors == 0, "every window fits 64 x 32");
+            expect(e.interior_flags == 0, "no interior geometry flag");
+            expect(e.u_excursion <= kMargin && e.v_excursion <= kMargin, "interior excursion within the margin");
+            if (base.ran)
+                expect(base.result.error == kRunOk && base.result.window_misses == 0,
+                       "full run ends without error and without window misses");
+        } else if (expected == "window-error") {
+            expect(e.geometry_errors == 0 && e.window_errors > 0, "some windows do not fit, no geometry error");
+            if (base.ran)
+                expect(base.result.error == kRunWindowError, "full run ends with the window error");
         }
-        std::printf("time %.1f s\n",
-                    std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count());
+
+        // shifted detector, the windows move by whole samples and keep their size
+        if (shifts != 0) {
+            const double moves[4][2] = {{shifts, 0}, {-shifts, 0}, {0, shifts}, {0, -shifts}};
+            for (const auto& move : moves) {
+                const Outcome shifted = examine(config, radius, move[0], move[1], false, threads);
+                const Envelope& s = shifted.envelope;
+                expect(s.columns.size == e.columns.size && s.rows.size == e.rows.size &&
+                           s.window_errors == e.window_errors && s.geometry_errors == e.geometry_errors,
+                       "worst window and error counts unchanged by the shift");
+            }
+        }
+        std::printf("time %.1f s, %d failed\n",
+                    std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count(), failures);
     } catch (const std::exception& error) {
         std::fprintf(stderr, "fdk_envelope: %s\n", error.what());
         return 1;
     }
-    return 0;
+    return failures == 0 ? 0 : 1;
 }
