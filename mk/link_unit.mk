@@ -3,16 +3,22 @@ LINK_VERILATOR ?= verilator
 LINK_VFLAGS := --binary --timing -j 3 -Wno-fatal -Wno-ZERODLY
 
 LIB_SOURCES := rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv rtl/lib/xing_reset.sv \
-               rtl/lib/async_fifo.sv rtl/lib/handshake_xing.sv rtl/lib/snapshot_xing.sv
+               rtl/lib/async_fifo.sv rtl/lib/handshake_xing.sv rtl/lib/snapshot_xing.sv \
+               rtl/lib/fifo_sync.sv
+LINK_SOURCES := $(LIB_SOURCES) rtl/link/link_pkg.sv rtl/link/bridge_if.sv rtl/link/link_parser.sv \
+                rtl/link/ctrl_regs.sv rtl/link/clock_monitor.sv rtl/link/reset_ctrl.sv \
+                rtl/link/link_subsystem.sv
+LINK_TB := tb/unit/link_chip_model.sv tb/unit/link_subsystem_tb.sv
 
-.PHONY: link-unit-test link-lint lib-fifo-test lib-fifo-negative
+.PHONY: link-unit-test link-lint lib-fifo-test lib-fifo-negative link-subsystem-test link-subsystem-negative
 
-link-unit-test: link-lint lib-fifo-test lib-fifo-negative
+link-unit-test: link-lint lib-fifo-test lib-fifo-negative link-subsystem-test link-subsystem-negative
 
 link-lint:
 	$(LINK_VERILATOR) --lint-only -Wall $(LIB_SOURCES) --top-module async_fifo
 	$(LINK_VERILATOR) --lint-only -Wall $(LIB_SOURCES) --top-module handshake_xing
 	$(LINK_VERILATOR) --lint-only -Wall $(LIB_SOURCES) --top-module snapshot_xing
+	$(LINK_VERILATOR) --lint-only -Wall $(LINK_SOURCES) --top-module link_subsystem
 
 $(LINK_BUILD)/fifo/Vlib_async_fifo_tb: tb/unit/lib_async_fifo_tb.sv $(LIB_SOURCES)
 	@mkdir -p $(LINK_BUILD)
@@ -37,4 +43,28 @@ lib-fifo-negative: $(LINK_BUILD)/fifo_bad/Vlib_async_fifo_tb
 	else \
 	    grep -E "stale word|passed," $(LINK_BUILD)/fifo_bad.log | head -3; \
 	    echo "lib-fifo-negative: separately reset crossing caught"; \
+	fi
+
+$(LINK_BUILD)/subsystem/Vlink_subsystem_tb: $(LINK_SOURCES) $(LINK_TB)
+	@mkdir -p $(LINK_BUILD)
+	$(LINK_VERILATOR) $(LINK_VFLAGS) --timescale 1ns/1ps --top-module link_subsystem_tb -Mdir $(LINK_BUILD)/subsystem $^
+
+link-subsystem-test: $(LINK_BUILD)/subsystem/Vlink_subsystem_tb
+	timeout 600 $<
+
+# a cut write that is never marked incomplete must fail the subsystem test
+$(LINK_BUILD)/subsystem_bad/Vlink_subsystem_tb: $(LINK_SOURCES) $(LINK_TB)
+	@mkdir -p $(LINK_BUILD)/subsystem_bad_src
+	sed -e 's/incomplete\[check_region\[0\]\] <= 1.b1;/incomplete[check_region[0]] <= 1'"'"'b0;/' \
+	    rtl/link/ctrl_regs.sv > $(LINK_BUILD)/subsystem_bad_src/ctrl_regs.sv
+	! cmp -s rtl/link/ctrl_regs.sv $(LINK_BUILD)/subsystem_bad_src/ctrl_regs.sv
+	$(LINK_VERILATOR) $(LINK_VFLAGS) --timescale 1ns/1ps --top-module link_subsystem_tb -Mdir $(LINK_BUILD)/subsystem_bad \
+	    $(filter-out rtl/link/ctrl_regs.sv,$^) $(LINK_BUILD)/subsystem_bad_src/ctrl_regs.sv
+
+link-subsystem-negative: $(LINK_BUILD)/subsystem_bad/Vlink_subsystem_tb
+	@if timeout 600 $< > $(LINK_BUILD)/subsystem_bad.log 2>&1; then \
+	    echo "link-subsystem-negative: unmarked cut write passed the test"; exit 1; \
+	else \
+	    grep -E "FAIL|passed," $(LINK_BUILD)/subsystem_bad.log | head -3; \
+	    echo "link-subsystem-negative: unmarked cut write caught"; \
 	fi

@@ -130,7 +130,15 @@ module bridge_if #(
   assign tx_accepted  = !wr_d2 && !bd_txe_n_i && !lost_seen;
   assign tx_rewind    = !wr_d2 && live_d2 && bd_txe_n_i && !lost_seen;
   assign drive_next   = tx_rewind ? index_d2 : tx_drive;
-  assign tx_drive_now = (mode == BUS_TX) && data_oe_q && !lost && (drive_next != tx_write);
+  // A refusal is seen three edges after the word was on the pins, so two more words are already
+  // out. That is safe only while TXE_N, once high, stays high for five edges and every burst
+  // starts with a probe word sent alone. A probe is sent after a refusal and after three edges
+  // without a word, and streaming resumes once the chip has taken it.
+  logic probing, start_probe;
+
+  assign start_probe  = tx_rewind || (bd_wr_n_o && wr_d1 && wr_d2);
+  assign tx_drive_now = (mode == BUS_TX) && data_oe_q && !lost && (drive_next != tx_write)
+                        && (!probing || tx_rewind || (!live_q && !live_d1));
   assign tx_empty     = !tx_pending && !live_q && !live_d1 && !live_d2;
 
   always_ff @(posedge clk) begin
@@ -149,6 +157,7 @@ module bridge_if #(
       live_d1        <= 1'b0;
       live_d2        <= 1'b0;
       wr_n_q         <= 1'b1;
+      probing        <= 1'b0;
       data_q         <= '0;
       tx_dropped     <= 1'b0;
       tx_order_error <= 1'b0;
@@ -161,8 +170,12 @@ module bridge_if #(
       live_d1    <= 1'b0;
       live_d2    <= 1'b0;
       wr_n_q     <= 1'b1;
+      probing    <= 1'b0;
     end else begin
       if (tx_push) tx_write <= tx_write + 1'b1;
+
+      if (tx_drive_now && start_probe) probing <= 1'b1;
+      else if (tx_accepted && live_d2) probing <= 1'b0;
 
       // a word driven after a refused one must itself have been refused, or the chip has them out of order
       if (tx_accepted && live_d2)  tx_confirm <= index_d2 + 1'b1;

@@ -1,0 +1,702 @@
+`timescale 1ns/1ps
+
+module link_subsystem_tb;
+
+  import link_pkg::*;
+
+  // clocks: core, sdram and ctrl from the board oscillator, the bridge clock free-running with drift
+  logic clk_core = 0, clk_sdram = 0, clk_ctrl = 0, clk_bridge = 0;
+  real  bridge_ppm = 200.0;
+  bit   bridge_run = 1;
+  int   bridge_jitter_ps = 100;
+
+  always #5.0 clk_core = ~clk_core;
+  always #4.0 clk_sdram = ~clk_sdram;
+  always #10.0 clk_ctrl = ~clk_ctrl;
+
+  function automatic real bridge_half();
+    int offset;
+    offset = $urandom_range(0, 2 * bridge_jitter_ps);
+    return 5.0 * (1.0 + bridge_ppm * 1.0e-6) + real'(offset - bridge_jitter_ps) / 1000.0;
+  endfunction
+
+  initial forever begin
+    #(bridge_half());
+    if (bridge_run) clk_bridge = ~clk_bridge;
+  end
+
+  logic pll_lock = 0, board_rst_n = 0, bridge_rst_n = 0;
+  logic rst_core_n, rst_sdram_n, rst_ctrl_n, rst_bridge_n;
+
+  // pins and the top level's i/o registers
+  logic [31:0] bd_data_i, bd_data_o, bus, pin_data_o;
+  logic        bd_rxf_n_i, bd_txe_n_i, bd_data_oe, bd_rd_n_o, bd_wr_n_o, bd_oe_n_o, bd_siwu_n_o;
+  logic [3:0]  bd_be_o;
+  logic        pin_rd_n = 1, pin_wr_n = 1, pin_oe_n = 1, pin_data_oe = 0;
+  logic        chip_rxf_n, chip_txe_n;
+
+  always @(posedge clk_bridge) begin
+    bd_data_i   <= bus;
+    bd_rxf_n_i  <= chip_rxf_n;
+    bd_txe_n_i  <= chip_txe_n;
+    pin_rd_n    <= bd_rd_n_o;
+    pin_wr_n    <= bd_wr_n_o;
+    pin_oe_n    <= bd_oe_n_o;
+    pin_data_o  <= bd_data_o;
+    pin_data_oe <= bd_data_oe;
+  end
+
+  link_chip_model chip (
+    .clk(clk_bridge), .rd_n(pin_rd_n), .wr_n(pin_wr_n), .oe_n(pin_oe_n),
+    .card_data(pin_data_o), .card_data_oe(pin_data_oe), .bus(bus), .rxf_n(chip_rxf_n), .txe_n(chip_txe_n));
+
+  // dma streams through the same kind of crossings as the card
+  logic        dma_cmd_valid, dma_cmd_ready, dma_cmd_write, dma_wdata_valid, dma_wdata_ready;
+  logic        dma_rdata_valid, dma_rdata_ready, dma_done_valid, dma_done_ready, dma_open;
+  logic [24:0] dma_cmd_addr;
+  logic [16:0] dma_cmd_len, dma_done_count;
+  logic [31:0] dma_wdata, dma_rdata;
+  logic [1:0]  dma_done_status;
+  logic        link_lost;
+
+  logic        cmd_start, engine_busy = 0, engine_done_pulse = 0;
+  logic [24:0] cmd_base;
+  logic [1:0]  cmd_run, engine_done_error = 0;
+  logic [31:0] cnt_window_miss = 0, cnt_steps = 0, cnt_run_cycles = 0, cnt_stall_cycles = 0;
+  logic        sdram_init_done = 0;
+  logic [31:0] cnt_busy_cycles = 0, cnt_total_cycles = 0;
+  logic [3:0]  led, test_point;
+
+  link_subsystem dut (
+    .clk_core, .clk_sdram, .clk_ctrl, .clk_bridge, .pll_lock, .board_rst_n, .bridge_rst_n,
+    .rst_core_n, .rst_sdram_n, .rst_ctrl_n, .rst_bridge_n,
+    .bd_data_i, .bd_rxf_n_i, .bd_txe_n_i, .bd_data_o, .bd_be_o, .bd_data_oe,
+    .bd_rd_n_o, .bd_wr_n_o, .bd_oe_n_o, .bd_siwu_n_o,
+    .dma_cmd_valid, .dma_cmd_ready, .dma_cmd_write, .dma_cmd_addr, .dma_cmd_len,
+    .dma_wdata_valid, .dma_wdata_ready, .dma_wdata,
+    .dma_rdata_valid, .dma_rdata_ready, .dma_rdata,
+    .dma_done_valid, .dma_done_ready, .dma_done_status, .dma_done_count, .dma_open,
+    .cmd_start, .cmd_base, .cmd_run, .engine_busy, .engine_done_pulse, .engine_done_error,
+    .cnt_window_miss, .cnt_steps, .cnt_run_cycles, .cnt_stall_cycles,
+    .sdram_init_done, .sdram_error_sticky(1'b0), .cnt_busy_cycles, .cnt_total_cycles,
+    .link_lost, .led, .test_point);
+
+  logic        s_cmd_valid, s_cmd_ready, s_wdata_valid, s_wdata_ready, s_rdata_valid, s_rdata_ready;
+  logic        s_done_valid, s_done_ready;
+  logic [42:0] s_cmd;
+  logic [31:0] s_wdata, s_rdata;
+  logic [18:0] s_done;
+  logic [3:0]  bridge_open;
+  logic [9:0]  spare_free_cmd, spare_count_cmd, spare_free_done, spare_count_done;
+  logic [9:0]  spare_free_w, spare_count_w, spare_free_r, spare_count_r;
+  logic [3:0]  sdram_open;
+
+  async_fifo #(.WIDTH(43), .DEPTH_LOG2(2)) cmd_fifo (
+    .wr_clk(clk_bridge), .wr_rst_n(rst_bridge_n), .wr_valid(dma_cmd_valid), .wr_ready(dma_cmd_ready),
+    .wr_data({dma_cmd_write, dma_cmd_addr, dma_cmd_len}), .wr_free(spare_free_cmd[2:0]), .wr_open(bridge_open[0]),
+    .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n), .rd_valid(s_cmd_valid), .rd_ready(s_cmd_ready),
+    .rd_data(s_cmd), .rd_count(spare_count_cmd[2:0]), .rd_open(sdram_open[0]));
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) wdata_fifo (
+    .wr_clk(clk_bridge), .wr_rst_n(rst_bridge_n), .wr_valid(dma_wdata_valid), .wr_ready(dma_wdata_ready),
+    .wr_data(dma_wdata), .wr_free(spare_free_w), .wr_open(bridge_open[1]),
+    .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n), .rd_valid(s_wdata_valid), .rd_ready(s_wdata_ready),
+    .rd_data(s_wdata), .rd_count(spare_count_w), .rd_open(sdram_open[1]));
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) rdata_fifo (
+    .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n), .wr_valid(s_rdata_valid), .wr_ready(s_rdata_ready),
+    .wr_data(s_rdata), .wr_free(spare_free_r), .wr_open(sdram_open[2]),
+    .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n), .rd_valid(dma_rdata_valid), .rd_ready(dma_rdata_ready),
+    .rd_data(dma_rdata), .rd_count(spare_count_r), .rd_open(bridge_open[2]));
+  async_fifo #(.WIDTH(19), .DEPTH_LOG2(2)) done_fifo (
+    .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n), .wr_valid(s_done_valid), .wr_ready(s_done_ready),
+    .wr_data(s_done), .wr_free(spare_free_done[2:0]), .wr_open(sdram_open[3]),
+    .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n), .rd_valid(dma_done_valid), .rd_ready(dma_done_ready),
+    .rd_data({dma_done_status, dma_done_count}), .rd_count(spare_count_done[2:0]), .rd_open(bridge_open[3]));
+
+  assign dma_open = &bridge_open;
+
+  // behavioural sdram side of the dma
+  logic [31:0] memory [logic [24:0]];
+  logic [1:0]  lost_at_sdram;
+  bit          dma_busy = 0, dma_write = 0, done_waiting = 0;
+  logic [24:0] dma_address;
+  int          dma_length = 0, dma_count = 0, dma_words_written = 0, dma_stall_percent = 20;
+  int          dry_cycles = 0;
+
+  always @(posedge clk_sdram) lost_at_sdram <= {lost_at_sdram[0], link_lost};
+
+  assign s_cmd_ready   = rst_sdram_n && !dma_busy && !done_waiting;
+  assign s_done_valid  = done_waiting;
+  assign s_wdata_ready = dma_busy && dma_write && ($urandom_range(0, 99) >= dma_stall_percent);
+
+  always @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      dma_busy      <= 0;
+      done_waiting  <= 0;
+      s_rdata_valid <= 0;
+    end else begin
+      if (s_cmd_valid && s_cmd_ready) begin
+        dma_busy    <= 1;
+        dma_write   <= s_cmd[42];
+        dma_address <= s_cmd[41:17];
+        dma_length  <= int'(s_cmd[16:0]);
+        dma_count   <= 0;
+        dry_cycles  <= 0;
+      end
+      if (dma_busy && dma_write) begin
+        if (s_wdata_valid && s_wdata_ready) begin
+          memory[dma_address + 25'(dma_count)] = s_wdata;
+          dma_words_written++;
+          dma_count <= dma_count + 1;
+          dry_cycles <= 0;
+          if (dma_count + 1 == dma_length) begin
+            dma_busy     <= 0;
+            done_waiting <= 1;
+            s_done       <= {2'd0, 17'(dma_length)};
+          end
+        end else if (!s_wdata_valid && lost_at_sdram[1]) begin
+          // a write whose data runs dry while the link is lost is aborted
+          dry_cycles <= dry_cycles + 1;
+          if (dry_cycles > 8) begin
+            dma_busy     <= 0;
+            done_waiting <= 1;
+            s_done       <= {2'd1, 17'(dma_count)};
+          end
+        end
+      end
+      if (dma_busy && !dma_write) begin
+        if (s_rdata_valid && s_rdata_ready) begin
+          s_rdata_valid <= 0;
+          if (dma_count + 1 == dma_length) begin
+            dma_busy     <= 0;
+            done_waiting <= 1;
+            s_done       <= {2'd0, 17'(dma_length)};
+          end
+          dma_count <= dma_count + 1;
+        end else if (!s_rdata_valid && $urandom_range(0, 99) >= dma_stall_percent) begin
+          s_rdata_valid <= 1;
+          s_rdata       <= memory.exists(dma_address + 25'(dma_count)) ? memory[dma_address + 25'(dma_count)] : 32'h0BAD_0BAD;
+        end
+      end
+      if (done_waiting && s_done_ready) done_waiting <= 0;
+    end
+  end
+
+  // sdram status and counters
+  int sdram_up_cycles = 0;
+  always @(posedge clk_sdram) begin
+    if (!rst_sdram_n) begin
+      sdram_up_cycles  = 0;
+      sdram_init_done <= 0;
+    end else begin
+      sdram_up_cycles++;
+      sdram_init_done  <= sdram_up_cycles > 200;
+      cnt_total_cycles <= cnt_total_cycles + 1;
+      if (dma_busy) cnt_busy_cycles <= cnt_busy_cycles + 1;
+    end
+  end
+
+  // engine stand-in
+  int engine_cycles = 0, engine_length = 3000, starts_seen = 0;
+  logic [24:0] last_base;
+  logic [1:0]  last_run;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      engine_busy       <= 0;
+      engine_done_pulse <= 0;
+      engine_cycles      = 0;
+      cnt_steps         <= 0;
+      cnt_run_cycles    <= 0;
+    end else begin
+      engine_done_pulse <= 0;
+      if (cmd_start) begin
+        engine_busy   <= 1;
+        engine_cycles  = 0;
+        last_base     <= cmd_base;
+        last_run      <= cmd_run;
+        starts_seen++;
+      end else if (engine_busy) begin
+        engine_cycles++;
+        cnt_run_cycles <= cnt_run_cycles + 1;
+        if (engine_cycles % 100 == 0) cnt_steps <= cnt_steps + 1;
+        if (engine_cycles == engine_length) begin
+          engine_busy       <= 0;
+          engine_done_pulse <= 1;
+        end
+      end
+    end
+  end
+
+  // host side
+  int   passed = 0, failed = 0, errors = 0;
+  logic [7:0] next_tag = 8'd1;
+  int   host_sequence = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    $display("  error at %0t ns: %s", $time, what);
+  endtask
+
+  task automatic check(input string name);
+    if (errors == 0) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s (%0d errors)", name, errors);
+    end
+    errors = 0;
+  endtask
+
+  task automatic send(input logic [31:0] word);
+    chip.host_to_card.push_back(word);
+  endtask
+
+  task automatic receive(output logic [31:0] word, output bit ok, input int timeout_ns = 200000);
+    int waited = 0;
+    while (chip.card_to_host.size() == 0 && waited < timeout_ns) begin
+      #10;
+      waited += 10;
+    end
+    ok = chip.card_to_host.size() != 0;
+    word = ok ? chip.card_to_host.pop_front() : 32'hxxxx_xxxx;
+  endtask
+
+  task automatic response(input logic [3:0] op, input logic [7:0] tag, output logic [2:0] status,
+                          output logic [15:0] len);
+    logic [31:0] word;
+    bit ok;
+    receive(word, ok);
+    status = 3'd7;
+    len    = '0;
+    if (!ok) begin
+      fail($sformatf("no response to op %0d tag %0d", op, tag));
+    end else if (word[31:28] != op || word[23:16] != tag) begin
+      fail($sformatf("response %08x does not match op %0d tag %0d", word, op, tag));
+    end else begin
+      status = word[26:24];
+      len    = word[15:0];
+    end
+  endtask
+
+  task automatic reg_write(input logic [7:0] index, input logic [31:0] value, output logic [2:0] status);
+    logic [15:0] len;
+    logic [7:0]  tag = next_tag++;
+    send({OP_REG_WRITE, 4'd0, tag, 16'd1});
+    send({24'd0, index});
+    send(value);
+    response(OP_REG_WRITE, tag, status, len);
+    if (len != 0) fail("register write response carries data");
+  endtask
+
+  task automatic reg_read(input logic [7:0] index, output logic [2:0] status, output logic [31:0] value);
+    logic [15:0] len;
+    logic [7:0]  tag = next_tag++;
+    bit ok;
+    send({OP_REG_READ, 4'd0, tag, 16'd1});
+    send({24'd0, index});
+    response(OP_REG_READ, tag, status, len);
+    value = 'x;
+    if (status == STATUS_OK) begin
+      if (len != 1) fail("register read response length");
+      receive(value, ok);
+      if (!ok) fail("register read data missing");
+    end
+  endtask
+
+  task automatic expect_write(input logic [7:0] index, input logic [31:0] value, input logic [2:0] expected,
+                              input string what);
+    logic [2:0] status;
+    reg_write(index, value, status);
+    if (status !== expected) fail($sformatf("%s: status %0d, expected %0d", what, status, expected));
+  endtask
+
+  task automatic expect_read(input logic [7:0] index, input logic [31:0] expected, input string what);
+    logic [2:0]  status;
+    logic [31:0] value;
+    reg_read(index, status, value);
+    if (status !== STATUS_OK || value !== expected)
+      fail($sformatf("%s: status %0d value %08x, expected %08x", what, status, value, expected));
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    logic [2:0] status;
+    reg_read(REG_STATUS, status, value);
+    if (status !== STATUS_OK) fail("STATUS read refused");
+  endtask
+
+  task automatic mem_write(input logic [31:0] address, input logic [31:0] words [$], output logic [2:0] status,
+                           output logic [7:0] tag);
+    logic [15:0] len;
+    tag = next_tag++;
+    send({OP_MEM_WRITE, 4'd0, tag, 16'(words.size())});
+    send(address);
+    foreach (words[i]) send(words[i]);
+    response(OP_MEM_WRITE, tag, status, len);
+  endtask
+
+  task automatic mem_read(input logic [31:0] address, input int count, output logic [2:0] status,
+                          output logic [31:0] words [$]);
+    logic [15:0] len;
+    logic [31:0] word;
+    logic [7:0]  tag = next_tag++;
+    bit ok;
+    send({OP_MEM_READ, 4'd0, tag, 16'(count)});
+    send(address);
+    response(OP_MEM_READ, tag, status, len);
+    words.delete();
+    if (status == STATUS_OK) begin
+      if (int'(len) != count) fail("memory read response length");
+      for (int i = 0; i < count; i++) begin
+        receive(word, ok);
+        if (!ok) begin
+          fail("memory read data missing");
+          break;
+        end
+        words.push_back(word);
+      end
+    end
+  endtask
+
+  function automatic void pattern(output logic [31:0] words [$], input int count, input logic [31:0] seed);
+    words.delete();
+    for (int i = 0; i < count; i++) words.push_back(seed ^ (32'(i) * 32'h9E3779B1));
+  endfunction
+
+  task automatic expect_memory(input logic [31:0] address, input logic [31:0] expected [$], input string what);
+    logic [2:0]  status;
+    logic [31:0] words [$];
+    mem_read(address, expected.size(), status, words);
+    if (status !== STATUS_OK) fail($sformatf("%s: read status %0d", what, status));
+    else if (words != expected) begin
+      foreach (expected[i]) if (words[i] !== expected[i]) begin
+        fail($sformatf("%s: word %0d is %08x, expected %08x", what, i, words[i], expected[i]));
+        break;
+      end
+    end
+  endtask
+
+  // the card's sync frame, and the loss event when one follows
+  task automatic hunt_card_sync(output bit got_sync, output bit got_event, output logic [31:0] executed,
+                                output logic [31:0] delivered);
+    logic [31:0] word, first;
+    bit ok;
+    int matched = 0, discarded = 0;
+    got_sync  = 0;
+    got_event = 0;
+    executed  = '0;
+    delivered = '0;
+    while (!got_sync && discarded < 64) begin
+      receive(word, ok);
+      if (!ok) break;
+      case (matched)
+        0: if (word[31:16] == SYNC0_HIGH) begin first = word; matched = 1; end else discarded++;
+        1: matched = (word == SYNC1) ? 2 : 0;
+        2: matched = (word == SYNC2) ? 3 : 0;
+        default: begin
+          if (word == first) got_sync = 1;
+          matched = 0;
+        end
+      endcase
+    end
+    if (got_sync) begin
+      receive(word, ok, 5000);
+      if (ok) begin
+        if (word != {OP_EVENT, 4'h0, 8'h00, 16'd2}) fail($sformatf("word %08x after the sync frame", word));
+        got_event = 1;
+        receive(executed, ok);
+        receive(delivered, ok);
+      end
+    end
+  endtask
+
+  task automatic host_sync();
+    send({SYNC0_HIGH, 16'(host_sequence)});
+    send(SYNC1);
+    send(SYNC2);
+    send({SYNC0_HIGH, 16'(host_sequence)});
+    host_sequence++;
+  endtask
+
+  task automatic stop_bridge_clock(input int gap_ns);
+    bridge_run = 0;
+    #(gap_ns);
+    chip.flush();
+    bridge_run = 1;
+  endtask
+
+  // loss detection time
+  realtime stop_time = 0, hold_time = 0;
+  always @(posedge dut.bridge_hold) hold_time = $realtime;
+  always @(negedge bridge_run) stop_time = $realtime;
+
+  task automatic wait_volume(input logic [1:0] state, input string what);
+    logic [31:0] value;
+    for (int i = 0; i < 200; i++) begin
+      read_status(value);
+      if (value[BIT_VOLUME_STATE +: 2] == state) return;
+      #2000;
+    end
+    fail($sformatf("%s: volume never reached state %0d", what, state));
+  endtask
+
+  initial begin
+    logic [31:0] words [$], other [$], value, executed, delivered;
+    logic [2:0]  status;
+    logic [7:0]  tag, other_tag;
+    bit          got_sync, got_event;
+
+    void'($urandom(7));
+    chip.rx_gap_percent   = 10;
+    chip.tx_stall_percent = 3;
+
+    #100 pll_lock = 1;
+    #50  board_rst_n = 1;
+    #30  bridge_rst_n = 1;
+
+    // power-up: the card sends its sync frame and no event
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync) fail("no sync frame from the card after power-up");
+    if (got_event) fail("loss event after power-up");
+    host_sync();
+    expect_read(REG_ID, ID_VALUE, "ID");
+    expect_read(REG_VERSION, VERSION_VALUE, "VERSION");
+    check("power-up sync and identification");
+
+    // registers
+    read_status(value);
+    if (value[BIT_CORE_READY] !== 1'b1 || value[BIT_SDRAM_READY] !== 1'b1)
+      fail($sformatf("domains not ready after power-up, STATUS %08x", value));
+    if (value[BIT_CLOCK_PRESENT] !== 1'b1) fail("bridge clock not present");
+    expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "ERROR_CLEAR");
+    expect_write(REG_ID, 32'd0, STATUS_BAD_ADDRESS, "write to ID");
+    expect_write(8'h30, 32'd0, STATUS_BAD_ADDRESS, "write to index 0x30");
+    reg_read(REG_COMMIT, status, value);
+    if (status !== STATUS_BAD_ADDRESS) fail("read of COMMIT accepted");
+    expect_read(REG_LOSS_COUNT, 32'd0, "LOSS_COUNT");
+    expect_read(REG_RUN_COUNT, 32'd0, "RUN_COUNT");
+    reg_read(REG_SDRAM_TOTAL_CYCLES, status, value);
+    if (status !== STATUS_OK || value == 0) fail("SDRAM_TOTAL_CYCLES snapshot");
+    check("register read and write");
+
+    // memory write and read back, short and long, with chip pacing
+    pattern(words, 37, 32'h1111_0000);
+    mem_write(32'h100, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("short write status %0d", status));
+    expect_memory(32'h100, words, "short read back");
+    chip.tx_stall_percent = 10;
+    pattern(words, 3000, 32'h2222_0000);
+    mem_write(32'h8000, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("long write status %0d", status));
+    expect_memory(32'h8000, words, "long read back");
+    pattern(words, 1, 32'h3333_0000);
+    mem_write(VOLUME_BASE + 32'h7FFFFF, words, status, tag);
+    if (status !== STATUS_OK) fail("write of the last volume word");
+    chip.tx_stall_percent = 3;
+    if (chip.contention != 0) fail($sformatf("%0d cycles of bus contention", chip.contention));
+    check("memory write and read");
+
+    // memory map
+    pattern(words, 4, 32'h4444_0000);
+    mem_write(MEMORY_END, words, status, tag);
+    if (status !== STATUS_BAD_ADDRESS) fail($sformatf("write past the map: status %0d", status));
+    mem_write(BUFFER1_BASE - 2, words, status, tag);
+    if (status !== STATUS_BAD_ADDRESS) fail($sformatf("write across two buffers: status %0d", status));
+    mem_read(VOLUME_BASE + 32'h7FFFFE, 4, status, other);
+    if (status !== STATUS_BAD_ADDRESS) fail($sformatf("read past the map: status %0d", status));
+    expect_read(REG_ID, ID_VALUE, "ID after refused transfers");
+    check("memory map refusals");
+
+    // ownership: commit, start, run, release
+    pattern(words, 64, 32'h4644_4B31);
+    mem_write(32'h0, words, status, tag);
+    expect_write(REG_START, 32'd0, STATUS_REFUSED, "start of an uncommitted buffer");
+    expect_write(REG_COMMIT, 32'd0, STATUS_OK, "commit buffer 0");
+    expect_write(REG_COMMIT, 32'd0, STATUS_REFUSED, "second commit of buffer 0");
+    pattern(other, 8, 32'h5555_0000);
+    mem_write(32'h200, other, status, tag);
+    if (status !== STATUS_REFUSED) fail($sformatf("write into a committed buffer: status %0d", status));
+    expect_read(REG_ID, ID_VALUE, "ID after a refused write");
+    expect_memory(32'h0, words, "committed buffer unchanged");
+    engine_length = 4000;
+    expect_write(REG_START, 32'd0, STATUS_OK, "start buffer 0");
+    expect_write(REG_START, 32'd0, STATUS_REFUSED, "second start");
+    read_status(value);
+    if (value[BIT_BUF0_STATE +: 2] !== BUFFER_ACTIVE || value[BIT_VOLUME_STATE +: 2] !== VOLUME_ENGINE)
+      fail($sformatf("run not under way, STATUS %08x", value));
+    mem_read(VOLUME_BASE, 4, status, other);
+    if (status !== STATUS_REFUSED) fail($sformatf("volume read during a run: status %0d", status));
+    pattern(other, 8, 32'h5656_0000);
+    mem_write(VOLUME_BASE, other, status, tag);
+    if (status !== STATUS_REFUSED) fail($sformatf("volume write during a run: status %0d", status));
+    mem_write(32'h10, other, status, tag);
+    if (status !== STATUS_REFUSED) fail($sformatf("write into the active buffer: status %0d", status));
+    mem_read(32'h0, 4, status, other);
+    if (status !== STATUS_OK) fail("read of the active buffer refused");
+    wait_volume(VOLUME_HOST, "first run");
+    if (last_base !== 25'd0) fail("engine got the wrong buffer base");
+    read_status(value);
+    if (value[BIT_BUF0_STATE +: 2] !== BUFFER_HOST || value[BIT_RUN_ACTIVE]) fail("run end not handled");
+    expect_read(REG_RUN_COUNT, 32'd1, "RUN_COUNT after one run");
+    reg_read(REG_STEP_COUNT, status, value);
+    if (status !== STATUS_OK || value != 32'd40) fail($sformatf("STEP_COUNT %0d status %0d", value, status));
+    mem_read(VOLUME_BASE, 4, status, other);
+    if (status !== STATUS_OK) fail("volume read after the run refused");
+
+    // a start that finds the volume unreleased waits for the release
+    mem_write(BUFFER1_BASE, words, status, tag);
+    expect_write(REG_COMMIT, 32'd1, STATUS_OK, "commit buffer 1");
+    expect_write(REG_START, 32'd1, STATUS_OK, "start buffer 1");
+    #5000;
+    read_status(value);
+    if (!value[BIT_START_PENDING] || value[BIT_RUN_ACTIVE]) fail($sformatf("start not held, STATUS %08x", value));
+    expect_write(REG_RELEASE, 32'd0, STATUS_OK, "release");
+    #2000;
+    read_status(value);
+    if (value[BIT_START_PENDING] || !value[BIT_RUN_ACTIVE]) fail($sformatf("start not taken after release, STATUS %08x", value));
+    if (last_base !== BUFFER1_BASE[24:0] || last_run !== 2'd2) fail("second run command");
+    wait_volume(VOLUME_HOST, "second run");
+    expect_write(REG_RELEASE, 32'd0, STATUS_OK, "release after the second run");
+    check("ownership, commit, start and release");
+
+    // engine reset mid-run, and a start in the first transfer after it
+    expect_write(REG_COMMIT, 32'd0, STATUS_OK, "commit buffer 0 again");
+    engine_length = 100000;
+    expect_write(REG_START, 32'd0, STATUS_OK, "start for the engine reset");
+    #3000;
+    expect_write(REG_ENGINE_RESET, 32'd1, STATUS_OK, "ENGINE_RESET");
+    read_status(value);
+    if (value[BIT_RUN_ACTIVE] || value[BIT_VOLUME_STATE +: 2] !== VOLUME_HOST || value[BIT_BUF0_STATE +: 2] !== BUFFER_HOST)
+      fail($sformatf("engine reset did not end the run, STATUS %08x", value));
+    expect_write(REG_COMMIT, 32'd0, STATUS_OK, "commit after the engine reset");
+    expect_write(REG_RELEASE, 32'd0, STATUS_OK, "release after the engine reset");
+    reg_write(REG_START, 32'd0, status);
+    if (status !== STATUS_OK && status !== STATUS_NOT_READY) fail($sformatf("start after engine reset: status %0d", status));
+    if (status == STATUS_NOT_READY) begin
+      #3000;
+      expect_write(REG_START, 32'd0, STATUS_OK, "start once the core is out of reset");
+    end
+    engine_length = 2000;
+    expect_write(REG_ENGINE_RESET, 32'd1, STATUS_OK, "second ENGINE_RESET");
+    #3000;
+    expect_write(REG_RELEASE, 32'd0, STATUS_OK, "release after the second engine reset");
+    check("engine reset in mid-run");
+
+    // sdram reset: memory transfers refused until the domain is back
+    expect_write(REG_SDRAM_RESET, 32'd1, STATUS_OK, "SDRAM_RESET");
+    pattern(words, 16, 32'h6666_0000);
+    mem_write(32'h300, words, status, tag);
+    if (status !== STATUS_NOT_READY) fail($sformatf("write during the sdram reset: status %0d", status));
+    mem_read(32'h300, 4, status, other);
+    if (status !== STATUS_NOT_READY) fail($sformatf("read during the sdram reset: status %0d", status));
+    for (int i = 0; i < 100; i++) begin
+      read_status(value);
+      if (value[BIT_SDRAM_READY]) break;
+    end
+    mem_write(32'h300, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("first write after the sdram reset: status %0d", status));
+    expect_memory(32'h300, words, "read back after the sdram reset");
+    check("sdram reset");
+
+    // bad frame, then sync hunt
+    send({4'd9, 4'd0, 8'd200, 16'd1});
+    send(32'h0);
+    response(4'd9, 8'd200, status, value[15:0]);
+    if (status !== STATUS_BAD_FRAME) fail($sformatf("bad frame status %0d", status));
+    send(32'h1234_5678);
+    send({SYNC0_HIGH, 16'd99});
+    send(32'h0);
+    send({OP_REG_READ, 4'd0, 8'd7, 16'd1});
+    host_sync();
+    expect_read(REG_ID, ID_VALUE, "ID after resync");
+    send({OP_REG_READ, 4'd0, 8'd201, 16'd0});
+    send(32'h0);
+    response(OP_REG_READ, 8'd201, status, value[15:0]);
+    if (status !== STATUS_BAD_FRAME) fail($sformatf("zero-length frame status %0d", status));
+    host_sync();
+    expect_read(REG_ID, ID_VALUE, "ID after the second resync");
+    check("bad frame and sync hunt");
+
+    // drifting bridge clock: no false loss
+    bridge_ppm = -200.0;
+    bridge_jitter_ps = 300;
+    pattern(words, 2000, 32'h7777_0000);
+    mem_write(32'h20000, words, status, tag);
+    expect_memory(32'h20000, words, "read back at -200 ppm");
+    #100000;
+    bridge_ppm = 200.0;
+    expect_read(REG_LOSS_COUNT, 32'd0, "LOSS_COUNT with drift and jitter");
+    check("no false loss with drift and jitter");
+
+    // clock stop in the middle of a memory write
+    pattern(words, 3000, 32'h8888_0000);
+    tag = next_tag;
+    fork
+      mem_write(BUFFER1_BASE + 32'h8000, words, status, other_tag);
+      begin
+        automatic int start_count = dma_words_written;
+        wait (dma_words_written >= start_count + 700);
+        stop_bridge_clock(6000);
+      end
+    join_any
+    disable fork;
+    if (hold_time - stop_time > 1400.0 || hold_time < stop_time)
+      fail($sformatf("loss seen %0.1f ns after the stop", hold_time - stop_time));
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync || !got_event) fail("no sync frame and loss event after the write was cut");
+    if (executed !== {1'b1, 23'd0, tag}) fail($sformatf("event names %08x as not executed, expected tag %0d", executed, tag));
+    if (delivered !== {1'b1, 23'd0, tag}) fail($sformatf("event names %08x as not delivered, expected tag %0d", delivered, tag));
+    send({OP_REG_READ, 4'd0, 8'd250, 16'd1});
+    send({24'd0, REG_ID});
+    host_sync();
+    expect_read(REG_LOSS_COUNT, 32'd1, "LOSS_COUNT after the stop");
+    read_status(value);
+    if (!value[BIT_BUF1_INCOMPLETE] || !value[BIT_LINK_LOSS]) fail($sformatf("cut write not marked, STATUS %08x", value));
+    expect_read(REG_BUF1_DROP_LO, BUFFER1_BASE + 32'h8000, "BUF1_DROP_LO");
+    expect_read(REG_BUF1_DROP_HI, BUFFER1_BASE + 32'h8000 + 32'd3000, "BUF1_DROP_HI");
+    expect_write(REG_COMMIT, 32'd1, STATUS_INCOMPLETE, "commit of the incomplete buffer");
+    mem_write(BUFFER1_BASE + 32'h8000, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("resent write: status %0d", status));
+    read_status(value);
+    if (value[BIT_BUF1_INCOMPLETE]) fail("mark not cleared by the resent write");
+    expect_memory(BUFFER1_BASE + 32'h8000, words, "resent write read back");
+    expect_write(REG_COMMIT, 32'd1, STATUS_OK, "commit after the resend");
+    check("clock stop mid-write, loss event and resend");
+
+    // clock stop in the middle of a memory read
+    tag = next_tag;
+    fork
+      mem_read(BUFFER1_BASE + 32'h8000, 3000, status, other);
+      begin
+        automatic int start_count = chip.sent;
+        wait (chip.sent >= start_count + 900);
+        stop_bridge_clock(6000);
+      end
+    join_any
+    disable fork;
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync || !got_event) fail("no sync frame and loss event after the read was cut");
+    if (executed[31]) fail($sformatf("the read is named as not executed (%08x)", executed));
+    if (delivered !== {1'b1, 23'd0, tag}) fail($sformatf("event names %08x as not delivered, expected tag %0d", delivered, tag));
+    host_sync();
+    expect_read(REG_LOSS_COUNT, 32'd2, "LOSS_COUNT after the second stop");
+    expect_memory(BUFFER1_BASE + 32'h8000, words, "resent read");
+    check("clock stop mid-read, loss event and resend");
+
+    if (chip.contention != 0) fail($sformatf("%0d cycles of bus contention", chip.contention));
+    if (test_point[3]) fail("transmit order error flagged");
+    check("bus turnaround and transmit order");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1);
+  end
+
+endmodule
