@@ -43,6 +43,8 @@ module async_fifo #(
     .a_side_rst_n(wr_side_rst_n), .b_side_rst_n(rd_side_rst_n),
     .a_open(wr_open), .b_open(rd_open));
 
+  logic [PTR-1:0] rd_bin, rd_gray;
+
   // write side
   logic [PTR-1:0] wr_bin, wr_gray, rd_gray_at_wr, rd_bin_at_wr;
   logic [PTR-1:0] wr_used;
@@ -72,7 +74,7 @@ module async_fifo #(
   end
 
   // read side
-  logic [PTR-1:0] rd_bin, rd_gray, wr_gray_at_rd, wr_bin_at_rd;
+  logic [PTR-1:0] wr_gray_at_rd, wr_bin_at_rd;
   logic           out_valid, fetch;
   logic [WIDTH-1:0] ram_q;
 

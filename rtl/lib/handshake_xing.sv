@@ -23,6 +23,8 @@ module handshake_xing #(
     .a_side_rst_n(src_side_rst_n), .b_side_rst_n(dst_side_rst_n),
     .a_open(src_open), .b_open(dst_open));
 
+  logic ack;
+
   // source side
   logic             request, ack_at_src;
   logic [WIDTH-1:0] hold;
@@ -44,7 +46,7 @@ module handshake_xing #(
   sync_bits u_ack (.clk(src_clk), .rst_n(src_side_rst_n), .d(ack), .q(ack_at_src));
 
   // destination side
-  logic request_at_dst, ack;
+  logic request_at_dst;
 
   sync_bits u_request (.clk(dst_clk), .rst_n(dst_side_rst_n), .d(request), .q(request_at_dst));
 
