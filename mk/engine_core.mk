@@ -10,6 +10,7 @@ ENGINE_CORE_LANES ?= rtl/engine/coord_unit.sv rtl/engine/gather_unit.sv rtl/engi
                      rtl/engine/acc_tree.sv
 
 ENGINE_CORE_TB := tb/unit/engine_core_tb.sv
+ENGINE_CORE_SEEDS ?= 1 2 3
 
 .PHONY: engine-core-lint engine-core-unit-test FORCE
 
@@ -39,6 +40,8 @@ engine-core-unit-test: $(ENGINE_CORE_DIR)/sim/engine_core_tb cases
 	@args="+smoke=$(BUILD)/cases/smoke"; index=0; \
 	    for name in $(filter-out smoke,$(CASE_NAMES)); do \
 	        args="$$args +case$$index=$(BUILD)/cases/$$name"; index=$$((index + 1)); done; \
-	    $< $$args >$(ENGINE_CORE_DIR)/sim/run.log 2>&1; \
-	    grep -E '^(pass|FAIL|  )|passed, ' $(ENGINE_CORE_DIR)/sim/run.log; \
-	    grep -qE '^[0-9]+ passed, 0 failed$$' $(ENGINE_CORE_DIR)/sim/run.log
+	    status=0; for seed in $(ENGINE_CORE_SEEDS); do \
+	        $< +verilator+seed+$$seed $$args >$(ENGINE_CORE_DIR)/sim/run$$seed.log 2>&1; \
+	        echo "seed $$seed"; grep -E '^(pass|FAIL|  )|passed, ' $(ENGINE_CORE_DIR)/sim/run$$seed.log; \
+	        grep -qE '^[0-9]+ passed, 0 failed$$' $(ENGINE_CORE_DIR)/sim/run$$seed.log || status=1; \
+	    done; exit $$status

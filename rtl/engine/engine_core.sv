@@ -250,7 +250,11 @@ module engine_core (
     );
   end
 
-  assign lanes_idle = &idle;
+  // registered once, the lanes sit around the die
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) lanes_idle <= 1'b0;
+    else lanes_idle <= &idle;
+  end
 
   // accumulators
   logic rd_en, rd_bank, rd_valid;

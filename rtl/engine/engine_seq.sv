@@ -110,7 +110,11 @@ module engine_seq (
   logic bank_free;
   logic can_start;
 
-  assign bank_free = cur_group != 6'd0 || cur_tile < 11'd2 || tiles_scaled + 11'd1 >= cur_tile;
+  // a cycle late, which the holdoff after every start covers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) bank_free <= 1'b0;
+    else bank_free <= cur_group != 6'd0 || cur_tile < 11'd2 || tiles_scaled + 11'd1 >= cur_tile;
+  end
   assign can_start = state == S_RUN && fetch_state == F_READY && !stopped && lanes_idle &&
                      holdoff == 3'd0 && bank_free;
 

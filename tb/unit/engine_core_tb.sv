@@ -121,6 +121,7 @@ module engine_core_tb;
   int stream_state = 0;
   logic [24:0] stream_address;
   int stream_errors = 0;
+  bit cut_burst = 1'b0;
   longint acks[$];
 
   always @(posedge clk) wb_ready <= $urandom_range(99) < ready_percent;
@@ -130,7 +131,10 @@ module engine_core_tb;
       stream_state = 0;
       acks.delete();
     end else if (wb_valid && wb_ready) begin
-      if (stream_state == 0) begin
+      // like the port, drop the tail of a burst cut by a controller reset
+      if (stream_state == 0 && !wb_word[32] && cut_burst) begin
+      end else if (stream_state == 0) begin
+        cut_burst = 1'b0;
         if (!wb_word[32] || wb_word[31:25] != 7'd0 || wb_word[2:0] != 3'd0 || wb_word[24:0] < VOLUME_BASE) begin
           stream_errors++;
           $display("write-back: bad header word %h", wb_word);
@@ -154,6 +158,7 @@ module engine_core_tb;
     wb_ack_err <= 1'b0;
     if (controller_reset) begin
       acks.delete();
+      if (stream_state != 0) cut_burst = 1'b1;
       stream_state = 0;
       wb_ack_valid <= 1'b1;
       wb_ack_err <= 1'b1;
