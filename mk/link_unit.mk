@@ -10,7 +10,7 @@ LINK_SOURCES := $(LIB_SOURCES) rtl/link/link_pkg.sv rtl/link/bridge_if.sv rtl/li
                 rtl/link/link_subsystem.sv
 LINK_TB := tb/unit/link_chip_model.sv tb/unit/link_subsystem_tb.sv
 
-.PHONY: link-unit-test link-lint lib-fifo-test lib-fifo-negative link-subsystem-test link-subsystem-negative
+.PHONY: link-unit-test link-lint lib-fifo-test lib-fifo-negative link-subsystem-test link-subsystem-negative link-ooc
 
 link-unit-test: link-lint lib-fifo-test lib-fifo-negative link-subsystem-test link-subsystem-negative
 
@@ -68,3 +68,21 @@ link-subsystem-negative: $(LINK_BUILD)/subsystem_bad/Vlink_subsystem_tb
 	    grep -E "FAIL|passed," $(LINK_BUILD)/subsystem_bad.log | head -3; \
 	    echo "link-subsystem-negative: unmarked cut write caught"; \
 	fi
+
+# out of context: bridge side at 133 MHz, ctrl side at 66 MHz
+LINK_OOC_DIR := $(LINK_BUILD)/ooc
+LINK_OOC_SEED ?= 1
+
+link-ooc: $(LINK_SOURCES)
+	@mkdir -p $(LINK_OOC_DIR)
+	yosys -q -l $(LINK_OOC_DIR)/synth.log -p "read_slang $(LINK_SOURCES) --top link_subsystem; \
+	    synth_ecp5 -top link_subsystem -abc9 -json $(LINK_OOC_DIR)/synth.json; \
+	    tee -q -o $(LINK_OOC_DIR)/utilization.txt stat"
+	printf '%s\n' 'ctx.addClock("clk_bridge", 133)' 'ctx.addClock("clk_ctrl", 66)' \
+	    'ctx.addClock("clk_core", 133)' 'ctx.addClock("clk_sdram", 166)' > $(LINK_OOC_DIR)/clocks.py
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --threads 1 \
+	    --seed $(LINK_OOC_SEED) --pre-pack $(LINK_OOC_DIR)/clocks.py --json $(LINK_OOC_DIR)/synth.json \
+	    --write $(LINK_OOC_DIR)/routed.json --report $(LINK_OOC_DIR)/report.json \
+	    -l $(LINK_OOC_DIR)/nextpnr.log > /dev/null 2>&1
+	grep -E "Max frequency for clock|Max delay|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW|TRELLIS_IO)" \
+	    $(LINK_OOC_DIR)/nextpnr.log | tail -n 20

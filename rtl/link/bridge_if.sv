@@ -82,9 +82,8 @@ module bridge_if #(
 
   // receive
   logic [17:0]          budget;
-  logic [1:0]           rx_inflight;
-  logic                 rx_taken, rx_refused, rx_push, rx_issue;
-  logic [RX_DEPTH_LOG2:0] rx_free;
+  logic                 rx_taken, rx_refused, rx_push, rx_issue, rx_pop;
+  logic [RX_DEPTH_LOG2:0] rx_reserved;
 
   // space is reserved before every read strobe, so the receive FIFO never refuses a word
   /* verilator lint_off UNUSEDSIGNAL */
@@ -95,16 +94,25 @@ module bridge_if #(
   assign rx_taken    = !rd_d2 && !bd_rxf_n_i;
   assign rx_refused  = !rd_d2 && bd_rxf_n_i;
   assign rx_push     = rx_taken && !lost_seen;
-  assign rx_inflight = 2'(!bd_rd_n_o) + 2'(!rd_d1) + 2'(!rd_d2);
-  assign rx_free     = (RX_DEPTH_LOG2 + 1)'(RX_DEPTH) - rx_count;
+  assign rx_pop      = rx_valid && rx_ready;
   assign rx_issue    = (mode == BUS_RX) && !oe_n_q && !lost && !tx_pending && (budget != '0)
-                       && (rx_free > (RX_DEPTH_LOG2 + 1)'(rx_inflight));
+                       && (rx_reserved < (RX_DEPTH_LOG2 + 1)'(RX_DEPTH - 1));
   assign rx_final    = lost && bd_rd_n_o && rd_d1 && rd_d2;
 
   fifo_sync #(.WIDTH(32), .DEPTH_LOG2(RX_DEPTH_LOG2)) u_rx_fifo (
     .clk(clk), .rst_n(rst_n), .flush(1'b0),
     .in_valid(rx_push), .in_ready(rx_in_ready), .in_data(bd_data_i),
     .out_valid(rx_valid), .out_ready(rx_ready), .out_data(rx_data), .count(rx_count));
+
+  // a slot is reserved for every read strobe from issue until its word is popped or fails to come
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_reserved <= '0;
+    end else begin
+      rx_reserved <= rx_reserved + (RX_DEPTH_LOG2 + 1)'(rx_issue)
+                     - (RX_DEPTH_LOG2 + 1)'(!rd_d2 && !rx_push) - (RX_DEPTH_LOG2 + 1)'(rx_pop);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

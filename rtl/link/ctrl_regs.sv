@@ -133,7 +133,7 @@ module ctrl_regs
   assign link_lost = bridge_hold && write_cut;
 
   assign startup_valid = startup_due && startup_open && (link_state == LINK_UP || link_state == LINK_EVENT);
-  assign startup_data  = '{loss: event_pending, info: event_info, sequence_number: sync_sequence};
+  assign startup_data  = {event_pending, event_info, sync_sequence};
 
   logic [7:0] index;
   logic       index_valid;
@@ -219,7 +219,7 @@ module ctrl_regs
       // requests from the bridge, one at a time
       if (req_valid && req_ready) begin
         rsp_valid <= 1'b1;
-        rsp_data  <= '{status: STATUS_OK, data: '0};
+        rsp_data  <= {STATUS_OK, 32'd0};
 
         case (req_data.kind)
           MSG_REG_WRITE: begin

@@ -54,14 +54,32 @@ module link_parser
   output logic                   reported
 );
 
-  typedef enum logic [4:0] {
-    S_STARTUP, S_SYNC_TX, S_HUNT, S_IDLE, S_HEADER, S_ADDRESS, S_DECODE, S_REG_DATA,
-    S_CTRL_REQ, S_CTRL_WAIT, S_DISCARD, S_DMA_CMD, S_WRITE_DATA, S_READ_HEADER, S_READ_DATA,
-    S_DMA_DONE, S_MEM_DONE, S_MEM_DONE_WAIT, S_RESPOND, S_RESPOND_DATA, S_TX_WAIT,
-    S_REPORT, S_REPORT_WAIT, S_DEAD
-  } parser_state_e;
+  localparam logic [4:0] S_STARTUP        = 5'd0;
+  localparam logic [4:0] S_SYNC_TX        = 5'd1;
+  localparam logic [4:0] S_HUNT           = 5'd2;
+  localparam logic [4:0] S_IDLE           = 5'd3;
+  localparam logic [4:0] S_HEADER         = 5'd4;
+  localparam logic [4:0] S_ADDRESS        = 5'd5;
+  localparam logic [4:0] S_DECODE         = 5'd6;
+  localparam logic [4:0] S_REG_DATA       = 5'd7;
+  localparam logic [4:0] S_CTRL_REQ       = 5'd8;
+  localparam logic [4:0] S_CTRL_WAIT      = 5'd9;
+  localparam logic [4:0] S_DISCARD        = 5'd10;
+  localparam logic [4:0] S_DMA_CMD        = 5'd11;
+  localparam logic [4:0] S_WRITE_DATA     = 5'd12;
+  localparam logic [4:0] S_READ_HEADER    = 5'd13;
+  localparam logic [4:0] S_READ_DATA      = 5'd14;
+  localparam logic [4:0] S_DMA_DONE       = 5'd15;
+  localparam logic [4:0] S_MEM_DONE       = 5'd16;
+  localparam logic [4:0] S_MEM_DONE_WAIT  = 5'd17;
+  localparam logic [4:0] S_RESPOND        = 5'd18;
+  localparam logic [4:0] S_RESPOND_DATA   = 5'd19;
+  localparam logic [4:0] S_TX_WAIT        = 5'd20;
+  localparam logic [4:0] S_REPORT         = 5'd21;
+  localparam logic [4:0] S_REPORT_WAIT    = 5'd22;
+  localparam logic [4:0] S_DEAD           = 5'd23;
 
-  parser_state_e state;
+  logic [4:0] state;
 
   // transfer in progress
   logic [3:0]  op;
@@ -103,7 +121,11 @@ module link_parser
     endcase
   end
 
-  assign starved = lost && rx_final && (17'(rx_count) < need);
+  // registered, which is safe because after the loss the count and the need fall together
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) starved <= 1'b0;
+    else        starved <= lost && rx_final && (17'(rx_count) < need) && (need != '0);
+  end
 
   // the hunt never asks for a word past the end of a sync frame
   assign hunt_grant = 3'd4 - hunt_open - matched;
@@ -137,7 +159,7 @@ module link_parser
     tx_valid        = 1'b0;
     tx_data         = '0;
     req_valid       = 1'b0;
-    req_data        = '{kind: MSG_REG_READ, address: address, data: '0};
+    req_data        = {MSG_REG_READ, address, 32'd0};
     rsp_ready       = 1'b0;
     startup_ready   = 1'b0;
     dma_cmd_valid   = 1'b0;
@@ -155,25 +177,25 @@ module link_parser
       S_CTRL_REQ: begin
         req_valid = req_open;
         case (op)
-          OP_REG_WRITE: req_data = '{kind: MSG_REG_WRITE,   address: address, data: read_word};
-          OP_REG_READ:  req_data = '{kind: MSG_REG_READ,    address: address, data: '0};
-          OP_MEM_WRITE: req_data = '{kind: MSG_CHECK_WRITE, address: address, data: {16'd0, len}};
-          default:      req_data = '{kind: MSG_CHECK_READ,  address: address, data: {16'd0, len}};
+          OP_REG_WRITE: req_data = {MSG_REG_WRITE,   address, read_word};
+          OP_REG_READ:  req_data = {MSG_REG_READ,    address, 32'd0};
+          OP_MEM_WRITE: req_data = {MSG_CHECK_WRITE, address, 16'd0, len};
+          default:      req_data = {MSG_CHECK_READ,  address, 16'd0, len};
         endcase
       end
       S_MEM_DONE: begin
         req_valid = req_open;
-        req_data  = '{kind: MSG_MEM_DONE, address: address, data: {30'd0, mem_result}};
+        req_data  = {MSG_MEM_DONE, address, 30'd0, mem_result};
       end
       S_REPORT: begin
         req_valid = req_open;
-        req_data  = '{kind: MSG_LOSS_REPORT, address: '0, data: {14'd0, loss_info}};
+        req_data  = {MSG_LOSS_REPORT, 32'd0, 14'd0, loss_info};
       end
       S_CTRL_WAIT, S_MEM_DONE_WAIT, S_REPORT_WAIT: rsp_ready = 1'b1;
       S_DMA_CMD: dma_cmd_valid = dma_open;
       S_WRITE_DATA: begin
-        dma_wdata_valid = rx_valid && dma_open && !starved;
-        rx_ready        = dma_wdata_ready && dma_open && !starved;
+        dma_wdata_valid = rx_valid && dma_open;
+        rx_ready        = dma_wdata_ready && dma_open;
       end
       S_READ_HEADER: begin
         tx_valid = 1'b1;
@@ -271,10 +293,9 @@ module link_parser
       if (rx_grant_valid && state == S_HUNT) hunt_open <= hunt_open + 3'(rx_grant_words);
 
       // a transfer cut short by the loss is dropped, and the host is told it was not executed
-      if (starved && !cut) begin
+      if (starved && !cut && need != '0) begin
         cut       <= 1'b1;
-        loss_info <= '{executed_missing: in_progress, executed_tag: tag,
-                       delivered_missing: in_progress, delivered_tag: tag};
+        loss_info <= {in_progress, tag, in_progress, tag};
         if (state == S_WRITE_DATA) begin
           write_cut  <= 1'b1;
           mem_result <= RESULT_DROPPED;
@@ -502,8 +523,7 @@ module link_parser
             if (tx_empty) begin
               if (lost) begin
                 if (tx_dropped)
-                  loss_info <= '{executed_missing: 1'b0, executed_tag: tag,
-                                 delivered_missing: 1'b1, delivered_tag: tag};
+                  loss_info <= {1'b0, tag, 1'b1, tag};
                 state <= S_REPORT;
               end else begin
                 state <= hunt_after ? S_HUNT : S_IDLE;

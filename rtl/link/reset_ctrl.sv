@@ -1,6 +1,7 @@
 module reset_ctrl #(
   parameter int CORE_DELAY  = 64,
-  parameter int ENGINE_HOLD = 64,
+  // 20 us, longer than the SDRAM controller takes to return the 64 window bursts it may hold
+  parameter int ENGINE_HOLD = 1024,
   parameter int SDRAM_HOLD  = 64
 ) (
   input  logic clk_core,
@@ -29,18 +30,18 @@ module reset_ctrl #(
 
   // release order and the single-domain resets, timed in the ctrl domain
   logic       sdram_run, core_run;
-  logic [7:0] sdram_timer, core_timer;
+  logic [10:0] sdram_timer, core_timer;
 
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
     if (!rst_ctrl_n) begin
       sdram_run   <= 1'b0;
       core_run    <= 1'b0;
       sdram_timer <= '0;
-      core_timer  <= 8'(CORE_DELAY);
+      core_timer  <= 11'(CORE_DELAY);
     end else begin
       if (sdram_reset) begin
         sdram_run   <= 1'b0;
-        sdram_timer <= 8'(SDRAM_HOLD);
+        sdram_timer <= 11'(SDRAM_HOLD);
       end else if (sdram_timer != '0) begin
         sdram_timer <= sdram_timer - 1'b1;
       end else begin
@@ -49,7 +50,7 @@ module reset_ctrl #(
 
       if (engine_reset) begin
         core_run   <= 1'b0;
-        core_timer <= 8'(ENGINE_HOLD);
+        core_timer <= 11'(ENGINE_HOLD);
       end else if (core_timer != '0) begin
         core_timer <= core_timer - 1'b1;
       end else begin

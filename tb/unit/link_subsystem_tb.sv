@@ -570,16 +570,24 @@ module link_subsystem_tb;
       fail($sformatf("engine reset did not end the run, STATUS %08x", value));
     expect_write(REG_COMMIT, 32'd0, STATUS_OK, "commit after the engine reset");
     expect_write(REG_RELEASE, 32'd0, STATUS_OK, "release after the engine reset");
-    reg_write(REG_START, 32'd0, status);
-    if (status !== STATUS_OK && status !== STATUS_NOT_READY) fail($sformatf("start after engine reset: status %0d", status));
-    if (status == STATUS_NOT_READY) begin
-      #3000;
-      expect_write(REG_START, 32'd0, STATUS_OK, "start once the core is out of reset");
+    expect_write(REG_START, 32'd0, STATUS_NOT_READY, "start while the core is in reset");
+    reg_read(REG_STEP_COUNT, status, value);
+    if (status !== STATUS_NOT_READY) fail($sformatf("core counter read during the engine reset: status %0d", status));
+    for (int i = 0; i < 200; i++) begin
+      read_status(value);
+      if (value[BIT_CORE_READY]) break;
     end
+    if (!value[BIT_CORE_READY]) fail("core never left reset");
+    expect_write(REG_START, 32'd0, STATUS_OK, "start in the first transfer after the core is back");
     engine_length = 2000;
+    #2000;
+    if (starts_seen != 4) fail($sformatf("engine saw %0d starts, expected 4", starts_seen));
     expect_write(REG_ENGINE_RESET, 32'd1, STATUS_OK, "second ENGINE_RESET");
-    #3000;
     expect_write(REG_RELEASE, 32'd0, STATUS_OK, "release after the second engine reset");
+    for (int i = 0; i < 200; i++) begin
+      read_status(value);
+      if (value[BIT_CORE_READY]) break;
+    end
     check("engine reset in mid-run");
 
     // sdram reset: memory transfers refused until the domain is back
