@@ -9,12 +9,13 @@ test: sdram-unit-test
 
 sdram-lint:
 	verilator --lint-only -Wall --top-module sdram_subsystem $(SDRAM_RTL)
+	yosys -q -p "read_slang $(SDRAM_RTL) --top sdram_subsystem"
 
-# testbench builds: the default, a capture one cycle earlier with an in-phase part, and three
+# testbench builds: the default, a capture one edge later with a slower round trip, and three
 # planted faults that the testbench must catch
 SDRAM_VARIANT_unit :=
-SDRAM_VARIANT_in_phase := -GCAPTURE_DELAY=5 -GROUND_TRIP=0
-SDRAM_VARIANT_bad_capture := -GCAPTURE_DELAY=5
+SDRAM_VARIANT_late_capture := -GCAPTURE_DELAY=6 -GROUND_TRIP=1
+SDRAM_VARIANT_bad_capture := -GCAPTURE_DELAY=6
 SDRAM_VARIANT_bad_init := -GINIT_REFRESHES=1
 SDRAM_VARIANT_bad_refresh := -GREFRESH_INTERVAL_PS=9000000
 
@@ -23,11 +24,11 @@ $(SDRAM_BUILD)/%/Vsdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram_unit.mk
 	  --top-module sdram_tb $(SDRAM_VARIANT_$*) --Mdir $(SDRAM_BUILD)/$* -o Vsdram_tb \
 	  $(SDRAM_TB) $(SDRAM_RTL) >$(SDRAM_BUILD)/$*.build.log 2>&1 || { tail -n 30 $(SDRAM_BUILD)/$*.build.log; exit 1; }
 
-sdram-unit-test: sdram-lint $(SDRAM_BUILD)/unit/Vsdram_tb $(SDRAM_BUILD)/in_phase/Vsdram_tb sdram-unit-negative
+sdram-unit-test: sdram-lint $(SDRAM_BUILD)/unit/Vsdram_tb $(SDRAM_BUILD)/late_capture/Vsdram_tb sdram-unit-negative
 	for seed in $(SDRAM_SEEDS); do \
 	  echo "seed $$seed"; $(SDRAM_BUILD)/unit/Vsdram_tb +verilator+seed+$$seed || exit 1; \
 	done
-	$(SDRAM_BUILD)/in_phase/Vsdram_tb
+	$(SDRAM_BUILD)/late_capture/Vsdram_tb
 
 sdram-unit-negative: $(SDRAM_BUILD)/bad_capture/Vsdram_tb $(SDRAM_BUILD)/bad_init/Vsdram_tb \
                      $(SDRAM_BUILD)/bad_refresh/Vsdram_tb
@@ -47,6 +48,7 @@ sdram-unit-negative: $(SDRAM_BUILD)/bad_capture/Vsdram_tb $(SDRAM_BUILD)/bad_ini
 
 # out of context, a third above the 125 MHz clock
 sdram-ooc: $(SDRAM_RTL)
+	rm -rf $(SDRAM_BUILD)/ooc
 	mkdir -p $(SDRAM_BUILD)/ooc
 	yosys -q -l $(SDRAM_BUILD)/ooc/yosys.log -p "read_slang $(SDRAM_RTL); synth_ecp5 -top sdram_subsystem -json $(SDRAM_BUILD)/ooc/sdram_subsystem.json"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 166 --placer static --seed 1 \

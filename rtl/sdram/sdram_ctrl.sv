@@ -2,7 +2,7 @@ module sdram_ctrl #(
   parameter int CLOCK_PERIOD_PS = 8000,
   parameter int INIT_WAIT_PS = 100_000_000,
   parameter int INIT_REFRESHES = 16,
-  parameter int CAPTURE_DELAY = 6,
+  parameter int CAPTURE_DELAY = 5,
   parameter int QUEUE_DEPTH = 4,
   parameter int TRCD_PS = 20_000,
   parameter int TRP_PS = 20_000,
@@ -69,8 +69,8 @@ module sdram_ctrl #(
   localparam int BURST = 8;
   localparam int READ_TO_PRE = BURST;
   localparam int WRITE_TO_PRE = BURST - 1 + TWR;
-  // two idle cycles between the last read word and the first write word at the pins
-  localparam int READ_TO_WRITE = CAS_LATENCY + BURST + 2;
+  // one idle cycle between the last read word and the first write word at the pins
+  localparam int READ_TO_WRITE = CAS_LATENCY + BURST + 1;
   localparam int LOOKAHEAD = 3;
 
   localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_011;
@@ -300,12 +300,34 @@ module sdram_ctrl #(
   end
 
   // bank machine
-  logic queue_pop, queue_push;
+  logic queue_pop, queue_push, queue_space;
   logic [$clog2(QUEUE_DEPTH)-1:0] push_slot;
   assign queue_pop = issue_cas;
-  assign req_ready = init_done && queue_count < ($bits(queue_count))'(QUEUE_DEPTH);
-  assign queue_push = req_valid && req_ready;
+  assign queue_space = queue_count < ($bits(queue_count))'(QUEUE_DEPTH);
   assign push_slot = ($bits(push_slot))'(queue_count - queue_pop);
+
+  // a granted request waits one cycle in a register before it enters the queue
+  entry_t incoming;
+  logic incoming_valid;
+  assign req_ready = init_done && (!incoming_valid || queue_space);
+  assign queue_push = incoming_valid && queue_space;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      incoming <= '0;
+      incoming_valid <= 1'b0;
+    end else if (req_valid && req_ready) begin
+      incoming.write <= req_write;
+      incoming.port <= req_port;
+      incoming.mask <= req_mask;
+      incoming.row <= req_burst[21:9];
+      incoming.bank <= req_burst[8:7];
+      incoming.column <= req_burst[6:0];
+      incoming_valid <= 1'b1;
+    end else if (queue_push) begin
+      incoming_valid <= 1'b0;
+    end
+  end
 
   // per-bank selects and the timer values they load, computed beside the choice
   logic [3:0] act_bank, pre_bank, cas_bank;
@@ -322,16 +344,6 @@ module sdram_ctrl #(
       pre_after_read[b] = hold_off(t_pre[b], READ_TO_PRE);
       pre_after_write[b] = hold_off(t_pre[b], WRITE_TO_PRE);
     end
-  end
-
-  entry_t incoming;
-  always_comb begin
-    incoming.write = req_write;
-    incoming.port = req_port;
-    incoming.mask = req_mask;
-    incoming.row = req_burst[21:9];
-    incoming.bank = req_burst[8:7];
-    incoming.column = req_burst[6:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -68,9 +68,15 @@ module sdram_dma_read #(
   logic [DEPTH_LOG2:0] fifo_count;
   logic pop;
 
-  assign dma_rdata_valid = fifo_count != '0;
+  // valid only with room downstream, so every valid cycle is a transfer
+  assign dma_rdata_valid = fifo_count != '0 && dma_rdata_ready;
   assign dma_rdata = fifo[fifo_read];
-  assign pop = dma_rdata_valid && dma_rdata_ready;
+  assign pop = dma_rdata_valid;
+
+  // both sums ahead of the grant, which arrives late through the arbiter
+  logic [DEPTH_LOG2:0] reserved_granted, reserved_kept;
+  assign reserved_kept = reserved - (DEPTH_LOG2 + 1)'(pop);
+  assign reserved_granted = reserved_kept + (DEPTH_LOG2 + 1)'(burst_words);
 
   always_ff @(posedge clk) if (keep) fifo[fifo_write] <= rd_data;
 
@@ -107,7 +113,7 @@ module sdram_dma_read #(
         issue_offset <= '0;
         issue_left <= issue_left - 17'(burst_words);
       end
-      reserved <= reserved + (req_grant ? (DEPTH_LOG2 + 1)'(burst_words) : '0) - (DEPTH_LOG2 + 1)'(pop);
+      reserved <= req_grant ? reserved_granted : reserved_kept;
 
       if (keep) begin
         fifo_write <= fifo_write + 1'b1;

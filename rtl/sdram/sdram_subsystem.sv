@@ -3,7 +3,7 @@ module sdram_subsystem #(
   parameter int INIT_WAIT_PS = 100_000_000,
   parameter int INIT_REFRESHES = 16,
   parameter int REFRESH_INTERVAL_PS = 7_812_500,
-  parameter int CAPTURE_DELAY = 6,
+  parameter int CAPTURE_DELAY = 5,
   parameter int FREE_LAG = 2,
   parameter int DMA_READ_DEPTH_LOG2 = 5
 ) (

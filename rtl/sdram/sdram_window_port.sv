@@ -42,6 +42,9 @@ module sdram_window_port #(
   logic [6:0] promised;
   logic [FREE_LAG:0] release_pipe;
   logic credit;
+  logic [6:0] promised_kept, promised_granted;
+  assign promised_kept = promised - (release_pipe[FREE_LAG] ? 7'd8 : 7'd0);
+  assign promised_granted = promised_kept + 7'd8;
 
   // credit is a cycle old, so it keeps room for a burst granted in that cycle as well
   always_ff @(posedge clk or negedge rst_n)
@@ -73,7 +76,7 @@ module sdram_window_port #(
       tag_count <= tag_count + req_grant - rd_last;
 
       release_pipe <= {release_pipe[FREE_LAG-1:0], rd_last};
-      promised <= promised + (req_grant ? 7'd8 : 7'd0) - (release_pipe[FREE_LAG] ? 7'd8 : 7'd0);
+      promised <= req_grant ? promised_granted : promised_kept;
 
       // one error response after every reset, before the port opens
       wrsp_valid <= rd_valid;

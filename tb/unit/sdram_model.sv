@@ -1,7 +1,7 @@
 module sdram_model #(
   parameter int CLOCK_PERIOD_NS = 8,
   parameter int INIT_WAIT_CYCLES = 250,
-  parameter int ROUND_TRIP = 1
+  parameter int ROUND_TRIP = 0
 ) (
   input  logic        clk,
   input  logic        cke,

@@ -1,7 +1,7 @@
 module sdram_tb #(
   parameter int REFRESH_INTERVAL_PS = 7_812_500,
-  parameter int CAPTURE_DELAY = 6,
-  parameter int ROUND_TRIP = 1,
+  parameter int CAPTURE_DELAY = 5,
+  parameter int ROUND_TRIP = 0,
   parameter int INIT_REFRESHES = 16
 );
 

@@ -1,0 +1,398 @@
+SDRAM subsystem
+===============
+
+``sdram_subsystem`` runs in the sdram domain (``clk_sdram``, 125 MHz) and owns the 32-bit SDRAM
+rank. It contains the controller (init, refresh and bank machine), a fixed-priority arbiter over
+four ports, the port adapters for window reads and write-back, and the two DMA channels. Every
+access is one BL8 burst of eight 32-bit words at an address aligned to eight words.
+
+.. list-table:: Files
+   :header-rows: 1
+
+   * - Module
+     - Content
+   * - ``sdram_subsystem``
+     - arbiter, DMA command dispatch, write data select, status counters
+   * - ``sdram_ctrl``
+     - init sequence, refresh timer, request queue, bank machine, pin registers, read return
+   * - ``sdram_window_port``
+     - port 1, window reads, response credit, tags of bursts in flight
+   * - ``sdram_writeback_port``
+     - port 2, write-back stream, two burst buffers, acknowledgements
+   * - ``sdram_dma_write``
+     - port 3, DMA write, four burst buffers, masking, abort on link loss
+   * - ``sdram_dma_read``
+     - port 4, DMA read, 32-word output buffer, dropping of words outside the range
+
+Memory organisation
+-------------------
+
+Two x16 512 Mbit parts share address, bank and command lines and form one 32-bit rank of 4 banks
+of 8,192 rows of 1,024 columns (128 MiB). A word address A[24:0] maps to column A[9:0], bank
+A[11:10] and row A[24:12], so consecutive 1,024-word pages rotate through the four banks. The
+mode register holds 0x033: burst length 8, sequential, CAS latency 3, programmed burst writes.
+
+Part timing
+-----------
+
+Every part figure below is assumed (a 512 Mbit x16 SDR part rated for 133 MHz at CAS latency 3)
+and must be checked against the parts that are fitted. The controller takes the figures in
+picoseconds as parameters of ``sdram_ctrl`` and rounds each up to whole cycles of 8 ns, except the
+refresh interval, which is rounded down.
+
+.. list-table:: Timing parameters
+   :header-rows: 1
+
+   * - Figure
+     - Assumed value
+     - Cycles at 125 MHz
+   * - tRCD, ACTIVE to READ or WRITE
+     - 20 ns
+     - 3
+   * - tRP, PRECHARGE to ACTIVE or REFRESH
+     - 20 ns
+     - 3
+   * - tRAS, ACTIVE to PRECHARGE
+     - 44 ns
+     - 6
+   * - tRC, ACTIVE to ACTIVE in one bank
+     - 66 ns
+     - 9
+   * - tRRD, ACTIVE to ACTIVE in different banks
+     - 15 ns
+     - 2
+   * - tWR, last write word to PRECHARGE
+     - 15 ns
+     - 2
+   * - tRFC, REFRESH to any command
+     - 66 ns
+     - 9
+   * - tMRD, LOAD MODE to any command
+     - 2 clocks
+     - 2
+   * - tREFI, 8,192 rows in 64 ms
+     - 7.8125 us
+     - 976
+   * - Power-up wait
+     - 100 us
+     - 12,500
+
+Rows are closed by explicit PRECHARGE commands, never by auto precharge, so the extra clock that
+the part adds to tWR for auto precharge does not apply. The controller derives these command
+spacings from the table:
+
+.. list-table:: Derived spacings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+     - Reason
+   * - READ or WRITE
+     - READ or WRITE
+     - 8
+     - a burst is never interrupted
+   * - READ
+     - PRECHARGE of its bank
+     - 8
+     - an earlier PRECHARGE cuts the burst short
+   * - WRITE
+     - PRECHARGE of its bank
+     - 7 + tWR = 9
+     - write recovery after the eighth word
+   * - READ
+     - WRITE
+     - CL + 8 + 1 = 12
+     - DQ turn-around, see Pin timing
+   * - WRITE
+     - READ
+     - 8
+     - the read data follows the write data with no overlap
+
+Init sequence
+-------------
+
+After ``rst_n`` is released, ``sd_cke`` goes high with NOP commands and the controller waits
+INIT_WAIT_PS (100 us by default, a parameter so that a testbench can shorten it). It then issues
+PRECHARGE ALL, waits tRP, issues INIT_REFRESHES auto refreshes tRFC apart, loads the mode register
+and raises ``init_done`` tMRD later. While ``rst_n`` is low, ``sd_cke`` is low, ``sd_cs_n`` is high
+and ``sd_dqm`` is all ones. The part needs only two refreshes here. The controller issues 16,
+because the same sequence runs after a reset of the sdram domain alone, when the part holds data
+and refresh has stopped for the reset and the 100 us wait. The 14 extra refreshes advance the
+part's row counter by 14 intervals, so the rows refreshed late are caught up. With the 36.9 us of
+slack in the refresh schedule (see Refresh), every row stays within 64 ms as long as ``rst_n`` is
+held low for less than 53 us.
+
+Refresh
+-------
+
+A refresh timer starts at ``init_done`` and marks a refresh due every 976 cycles, whether the
+previous refresh was issued early or late, so lateness never accumulates. A due refresh has
+priority over every request. The bank machine issues no further ACTIVE or column command, waits
+until every open bank may be precharged (tRAS, the read burst and write recovery), issues
+PRECHARGE ALL, waits tRP and issues REFRESH. Requests stay in the queue and reopen their rows
+afterwards.
+
+A refresh waits at most the 9 cycles of write recovery plus tRP and the alternate-cycle rule
+below, about 14 cycles. The schedule issues 8,192 refreshes in 8,192 x 976 = 7,995,392 cycles
+(63.963 ms), which leaves 4,608 cycles for lateness within the part's 64 ms. If a due refresh has
+waited more than 32 cycles, or a second refresh falls due before the first is issued,
+``error_sticky`` is set.
+
+Command scheduling
+------------------
+
+Requests enter a queue of four bursts in the order the arbiter grants them. Only the head of the
+queue receives a column command, so every port sees its reads and writes complete in order, and
+a write is visible to every later read. Rows stay open after an access (open-page policy). The
+bank machine looks at the first three entries and, in a cycle in which the head cannot take its
+column command, issues the PRECHARGE or ACTIVE that the earliest of them needs, provided no earlier
+entry still needs the same bank. The ACTIVE for the next page is therefore issued under the
+bursts of the current page, and the reads of a window stream back to back with one column command
+every eight cycles.
+
+Commands are chosen from flags (row hit, row miss, bank ready, timers expired) registered one cycle
+earlier. To keep those flags exact, no command is issued in the cycle directly after another one.
+This costs nothing when bursts stream, because a column command every eight cycles leaves three
+free command slots between two of them, and it keeps the choice logic short enough for timing.
+
+Pin timing
+----------
+
+The ``sd_*`` outputs of ``sdram_subsystem`` are registers, and the top level loads them into the
+I/O-cell output registers on the next ``clk_sdram`` edge. The SDRAM clock pins are driven from
+``clk_sdram_shift``, and ``sd_dq_i`` comes from the I/O-cell input registers. A command and its
+write data leave ``sdram_subsystem`` in the same cycle, so the first write word is on the pins with
+the WRITE command. ``sd_dq_oe`` is high only in the eight cycles of write data, and ``sd_dqm`` is
+all ones on a write word that is masked and zero otherwise, reads included.
+
+The read capture delay CAPTURE_DELAY counts cycles from the cycle in which a READ is on the
+``sd_*`` outputs to the cycle in which its first word is on ``sd_dq_i``. Its default of 5 is CAS
+latency 3, plus one cycle in the output register, plus one cycle in the input register. It holds
+for the SDRAM clock phase of 4.0 ns chosen in the I/O timing budget (see the clocks and I/O timing
+section), under which the READ is sampled by the part about 6.7 ns after it leaves the output
+register, and the first word, valid at the third clock edge of the part after that, is captured
+by the input registers on the fifth ``clk_sdram`` edge after the READ left ``sdram_subsystem``. If
+the budget is changed so that the capture falls one edge later, CAPTURE_DELAY must be set to 6;
+the unit testbench runs both settings.
+
+The READ to WRITE spacing of 12 cycles leaves one idle cycle on DQ. The part releases DQ at most
+tHZ (5.4 ns, assumed) after the clock edge that ends the last read word, which comes 10 cycles and
+about 6.7 ns after the READ leaves the output register. The first write word leaves its output
+register 12 cycles after the READ did and reaches the pin at least 1.9 ns later, so DQ is free for
+at least 5 ns between the two.
+
+Ports and arbitration
+---------------------
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Priority
+     - Requester
+     - Access
+   * - refresh
+     - highest
+     - refresh timer
+     - PRECHARGE ALL and REFRESH
+   * - 1, window read
+     - 1
+     - fetch engine
+     - one BL8 read per request
+   * - 2, write-back
+     - 2
+     - output scaler
+     - one BL8 write per header and eight words
+   * - 3, DMA write
+     - 3
+     - bridge, memory write
+     - BL8 writes, words outside the range masked
+   * - 4, DMA read
+     - 4
+     - bridge, memory read
+     - BL8 reads, words outside the range dropped
+
+The arbiter grants one burst per cycle to the highest-priority port that requests one, whenever
+the queue has room. A granted burst waits one cycle in a register and then enters the queue. A
+port requests a burst only when it can complete it without waiting: write ports hold all eight
+words in their own buffer, and read ports have room for all eight response words. A lower port
+can therefore never stall a higher one for longer than the bursts already in the queue. Each port
+sees its own bursts complete in order.
+
+Port 1, window read
+~~~~~~~~~~~~~~~~~~~
+
+A request (``wreq_valid``, ``wreq_ready``) carries a word address and a 16-bit tag. The address
+must be aligned to eight words; the controller ignores ``wreq_addr[2:0]`` and sets
+``error_sticky`` when they are not zero. The eight words of the burst follow in order on
+``wrsp_valid``, ``wrsp_data``, each with the tag of its request and ``wrsp_err`` low.
+``wrsp_valid`` has no ready. The port issues a burst only while ``wrsp_free`` is at least 16 more
+than the words it has promised and not yet seen leave through ``wrsp_free``. A burst stays
+promised until three cycles after its last word was on ``wrsp_valid``, so ``wrsp_free`` must count
+a word within three cycles of its ``wrsp_valid``, which a FIFO whose free count follows its write
+pointer does. At most seven bursts are in flight.
+
+Port 2, write-back
+~~~~~~~~~~~~~~~~~~
+
+``wb_word`` carries a header ``{1, 7'b0, addr[24:0]}`` and then eight data words ``{0, data}``,
+with ``wb_valid`` and ``wb_ready``. The port has two burst buffers. It requests the bus when a
+buffer holds all eight words, and pulses ``wb_ack_valid`` with ``wb_ack_err`` low when the last
+word of that burst has left for the pins. A header whose bits 31:25 or 2:0 are not zero, a header
+before the eighth data word of the previous burst, or a data word without a header sets
+``error_sticky``. A data word without a header is dropped, a new header discards the partial
+burst, and neither is acknowledged.
+
+Ports 3 and 4, DMA
+~~~~~~~~~~~~~~~~~~
+
+A command (``dma_cmd_valid``, ``dma_cmd_ready``) gives the direction ``dma_cmd_write``, the word
+address ``dma_cmd_addr`` and the length ``dma_cmd_len`` in words, at any alignment. One command
+runs at a time, and ``dma_cmd_ready`` is low while one runs. The transfer is split into bursts
+aligned to eight words, and the address wraps at the top of the 32M-word space. Every command
+ends with one ``dma_done_valid`` pulse.
+
+.. list-table:: DMA completion
+   :header-rows: 1
+
+   * - ``dma_done_status``
+     - Meaning
+     - ``dma_done_count``
+   * - 0
+     - complete, every burst has left for the pins (write) or every word has been delivered (read)
+     - the length
+   * - 1
+     - DMA write aborted on link loss
+     - words written
+   * - 2
+     - reset notice, see Reset
+     - 0
+
+A DMA write takes words on ``dma_wdata_valid`` and ``dma_wdata_ready`` into four burst buffers and
+writes each burst once it holds every word of the range that falls into it. Words of the burst
+outside the range are masked with ``sd_dqm``, so their SDRAM contents do not change. A length of
+zero completes at once with status 0.
+
+A DMA write is aborted when its data runs dry while ``link_lost`` is high: in a cycle with
+``dma_wdata_valid`` low and ``link_lost`` high, the burst being filled is written with the words it
+has and the rest masked, and the command completes with status 1 and the number of words written.
+The link declares the bridge clock lost only after it has been stopped for over a microsecond, so
+every word that the bridge side wrote into the crossing has reached ``dma_wdata_valid`` by then,
+and an empty crossing is final. While ``dma_wdata_valid`` is high, words are taken as usual, and a
+transfer received whole completes normally even while ``link_lost`` is high.
+
+A DMA read requests a burst only when its 32-word output buffer has room for eight words besides
+those it holds and those it has already requested. Words of a burst outside the range are dropped on return.
+``dma_rdata_valid`` is high only while ``dma_rdata_ready_space`` is high and a word is buffered,
+and every cycle with ``dma_rdata_valid`` high delivers one word, so ``dma_rdata_ready_space`` may be
+a free-space flag of the FIFO that takes the words (for example at least 16 entries free) as well
+as a plain ready. The command completes when the last word has been delivered.
+
+Bandwidth
+---------
+
+The bus peaks at 4 bytes per cycle at 125 MHz, 500 MB/s. Window reads and write-backs together
+must stay within 70 % of it, which is 14,336 of the 20,480 sdram cycles of one step (16,384 core
+cycles at 100 MHz). The largest step fetch of the plan is eight windows of 32 rows of five bursts,
+1,280 bursts or 10,240 words, read back to back.
+
+.. list-table:: Worst step
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - window data, 10,240 words
+     - 10,240
+   * - page changes, one ACTIVE every 40 bursts and one PRECHARGE for a reused bank
+     - 0, issued under the current page
+   * - refresh, 21 per step, each stopping the column commands for about 18 cycles (PRECHARGE ALL
+       8 cycles after the last READ, REFRESH tRP later, ACTIVE tRFC later, READ tRCD later, each
+       rounded to the alternate-cycle rule)
+     - 378
+   * - write-back, 8,192 words per tile over 38 steps, 27 bursts per step
+     - 216
+   * - write-back overheads, READ to WRITE turn-around of 4 extra cycles and at worst a row change
+       of 8 cycles in a bank being read, per burst
+     - 324
+   * - total
+     - 11,158, 54.5 % of the step
+
+The total stays within 14,336 cycles with a margin of 3,178 cycles, and the window fetch alone
+within the 20,480 cycles of the step. DMA bursts take what is left at lower priority, so an upload
+during a reconstruction slows the link, never the engine.
+
+Reset
+-----
+
+``rst_n`` resets the whole sdram domain, asynchronously asserted and synchronously released. The
+integrator drives it from the PLL lock, the board reset and the SDRAM_RESET register, and resets
+every crossing of the domain as a whole. A reset reruns the init sequence (about 100 us). State of
+requests in flight is lost, and the words of an interrupted write burst may or may not have
+reached the SDRAM.
+
+.. list-table:: Ports during and after a reset
+   :header-rows: 1
+
+   * - Port
+     - While ``rst_n`` is low and until ``init_done``
+     - In the cycle after ``init_done`` rises
+     - From the next cycle
+   * - 1, window read
+     - ``wreq_ready`` low, no ``wrsp_valid``
+     - one notice: ``wrsp_valid`` with ``wrsp_err`` high, ``wrsp_tag`` and ``wrsp_data`` zero,
+       sent once ``wrsp_free`` is not zero
+     - requests accepted
+   * - 2, write-back
+     - ``wb_ready`` low, no ``wb_ack_valid``
+     - one notice: ``wb_ack_valid`` with ``wb_ack_err`` high
+     - words accepted
+   * - 3 and 4, DMA
+     - ``dma_cmd_ready`` and ``dma_wdata_ready`` low, no ``dma_rdata_valid``
+     - one notice: ``dma_done_valid`` with status 2 and count 0
+     - commands accepted
+
+The notice follows every reset, the first one after power-up included, and always precedes the
+response to any request accepted after that reset. A requester fails every request that it issued
+before the reset and has not seen complete, and discards the notice when it had none. A request
+that enters the crossing between the reset and the notice is served normally after the notice, so
+a requester that cannot tell such a request from an older one must hold its requests from the
+moment its crossing closes until the notice arrives. A notice that meets a closed crossing (the
+other domain in reset) is lost, which is harmless because the requester is then in reset itself.
+
+Status
+------
+
+.. list-table:: Status outputs
+   :header-rows: 1
+
+   * - Output
+     - Meaning
+   * - ``init_done``
+     - the init sequence has completed since the last reset
+   * - ``error_sticky``
+     - set by a refresh waiting more than 32 cycles or overtaken by the next one, a malformed
+       write-back stream, or a window address not aligned to eight words; cleared only by ``rst_n``
+   * - ``cnt_busy_cycles``
+     - cycles in which the ``sd_*`` outputs carry a command other than NOP or deselect, or
+       ``sd_dq_oe`` is high, or a read word is taken from ``sd_dq_i``; a cycle counts once
+   * - ``cnt_total_cycles``
+     - every cycle since ``rst_n`` was released
+
+Both counters are 32 bits wide, wrap, and restart at zero after a reset. Their ratio over a
+window of time is the bus occupancy. Read words are counted in the cycle in which they are taken,
+CAPTURE_DELAY cycles after their READ, so a READ and an unrelated read word in the same cycle
+count once.
+
+Verification
+------------
+
+``make sdram-unit-test`` lints the RTL with ``verilator -Wall`` and runs the unit testbench
+(``tb/unit/sdram_tb.sv``) in Verilator against a behavioural model of the part
+(``tb/unit/sdram_model.sv``). The model keeps the data, applies the CAS latency and ``sd_dqm``,
+and checks the init order, the mode word, every spacing of the timing tables above, that reads
+and writes address an open row, and that DQ is never driven from both sides or turned around
+without an idle cycle. The testbench runs five seeds with the default capture delay and once with
+a capture delay of 6 against a model whose data arrive one cycle later. It then builds three
+faulty configurations (a capture delay that does not match the model, a single init refresh, a
+refresh interval of 9 us) and fails unless the unit test reports the expected failure for each.
