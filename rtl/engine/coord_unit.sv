@@ -123,13 +123,26 @@ module coord_unit
 
   assign term = 29'(recip_product[26:0]);
 
+  logic signed [28:0] signed_term;
+  logic               negative;
+
+  always_comb begin
+    case (phase)
+      4'd3:    negative = x2_step[9] ^ cos_step[17];
+      4'd4:    negative = y2_step[9] ^ sin_step[17];
+      4'd5:    negative = y2_step[9] ^ cos_step[17];
+      default: negative = x2_step[9] ^ sin_step[17];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
+    signed_term <= negative ? -term : term;
     if (prologue) begin
       case (phase)
-        4'd3: depth_sum <= (x2_step[9] ^ cos_step[17]) ? -term : term;
-        4'd4: depth_sum <= depth_sum + ((y2_step[9] ^ sin_step[17]) ? -term : term);
-        4'd5: lateral_sum <= (y2_step[9] ^ cos_step[17]) ? -term : term;
-        4'd6: lateral_sum <= lateral_sum - ((x2_step[9] ^ sin_step[17]) ? -term : term);
+        4'd4: depth_sum <= signed_term;
+        4'd5: depth_sum <= depth_sum + signed_term;
+        4'd6: lateral_sum <= signed_term;
+        4'd7: lateral_sum <= lateral_sum - signed_term;
         default: ;
       endcase
     end
@@ -137,7 +150,7 @@ module coord_unit
 
   // column walk
   always_ff @(posedge clk) begin
-    if (prologue && phase == 4'd7) begin
+    if (prologue && phase == 4'd8) begin
       depth_row <= depth_sum;
       lateral_row <= lateral_sum;
       depth_next <= depth_sum;
