@@ -124,25 +124,35 @@ module fetch_engine (
     .done(bound_done)
   );
 
-  // fetch plan per lane
-  logic plan_valid;
+  // fetch plan per lane, in two stages
+  logic [8:0] nu_last, nv_last;
+  logic plan_valid, plan_late_valid;
   logic [2:0] plan_lane;
   logic plan_view_valid;
   logic [1:0] plan_status;
-  logic signed [23:0] plan_u_org, plan_v_org;
+  logic signed [9:0] plan_u_org, plan_v_org;
   logic signed [17:0] plan_cos, plan_sin;
   logic plan_rows_ok, plan_columns_ok;
   logic [4:0] plan_row_first;
-  logic [4:0] plan_row_last;
+  logic [7:0] plan_row_index;
   logic [3:0] plan_burst_first;
-  logic [3:0] plan_burst_last;
   logic [8:0] plan_view_next;
-  logic signed [23:0] row_top;
-  logic signed [23:0] column_end;
+  logic signed [23:0] plan_row_top;
+  logic signed [23:0] plan_column_end;
+
+  always_ff @(posedge clk) begin
+    nu_last <= nu - 9'd1;
+    nv_last <= nv - 9'd1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) plan_valid <= 1'b0;
-    else plan_valid <= bound_valid && !run_clear && !halt;
+    if (!rst_n) begin
+      plan_valid <= 1'b0;
+      plan_late_valid <= 1'b0;
+    end else begin
+      plan_valid <= bound_valid && !run_clear && !halt;
+      plan_late_valid <= plan_valid && !run_clear && !halt;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -150,25 +160,49 @@ module fetch_engine (
       plan_lane <= bound_lane;
       plan_view_valid <= bound_view_valid;
       plan_status <= bound_status;
-      plan_u_org <= bound_u_org;
-      plan_v_org <= bound_v_org;
+      plan_u_org <= bound_u_org[9:0];
+      plan_v_org <= bound_v_org[9:0];
       plan_cos <= bound_cos;
       plan_sin <= bound_sin;
       plan_view_next <= {group, bound_lane} + 9'd1;
-      plan_rows_ok <= bound_v_org <= $signed({15'd0, nv}) - 24'sd1 && bound_v_org >= -24'sd31;
-      plan_columns_ok <= bound_u_org <= $signed({15'd0, nu}) - 24'sd1 && bound_u_org >= -24'sd63;
+      plan_rows_ok <= bound_v_org <= $signed({15'd0, nv_last}) && bound_v_org >= -24'sd31;
+      plan_columns_ok <= bound_u_org <= $signed({15'd0, nu_last}) && bound_u_org >= -24'sd63;
       plan_row_first <= bound_v_org < 0 ? 5'(-bound_v_org) : 5'd0;
+      plan_row_index <= bound_v_org < 0 ? 8'd0 : bound_v_org[7:0];
       plan_burst_first <= bound_u_org < 0 ? 4'd0 : bound_u_org[7:4];
+      plan_row_top <= $signed({15'd0, nv_last}) - bound_v_org;
+      plan_column_end <= bound_u_org + 24'sd63;
     end
   end
 
-  assign row_top = $signed({15'd0, nv}) - 24'sd1 - plan_v_org;
-  assign column_end = plan_u_org + 24'sd63;
+  logic [2:0] late_lane;
+  logic late_view_valid;
+  logic [1:0] late_status;
+  logic signed [9:0] late_u_org, late_v_org;
+  logic signed [17:0] late_cos, late_sin;
+  logic late_empty;
+  logic [4:0] late_row_first, late_row_last;
+  logic [3:0] late_burst_first, late_burst_last;
+  logic [7:0] late_row_index;
+  logic [24:0] late_view_base;
 
-  always_comb begin
-    plan_row_last = row_top > 24'sd31 ? 5'd31 : row_top[4:0];
-    if (column_end > $signed({15'd0, nu}) - 24'sd1) plan_burst_last = 4'((nu - 9'd1) >> 4);
-    else plan_burst_last = column_end[7:4];
+  always_ff @(posedge clk) begin
+    if (plan_valid) begin
+      late_lane <= plan_lane;
+      late_view_valid <= plan_view_valid;
+      late_status <= plan_status;
+      late_u_org <= plan_u_org;
+      late_v_org <= plan_v_org;
+      late_cos <= plan_cos;
+      late_sin <= plan_sin;
+      late_empty <= !plan_view_valid || !plan_rows_ok || !plan_columns_ok;
+      late_row_first <= plan_row_first;
+      late_row_last <= plan_row_top > 24'sd31 ? 5'd31 : plan_row_top[4:0];
+      late_burst_first <= plan_burst_first;
+      late_burst_last <= plan_column_end > $signed({15'd0, nu_last}) ? nu_last[7:4] : plan_column_end[7:4];
+      late_row_index <= plan_row_index;
+      late_view_base <= run_base + {1'b0, plan_view_next, 15'd0};
+    end
   end
 
   logic [7:0] lane_planned;
@@ -202,29 +236,28 @@ module fetch_engine (
       step_status <= 2'd0;
       group <= fetch_group;
       half <= fetch_half;
-    end else if (plan_valid) begin
-      lane_planned[plan_lane] <= 1'b1;
-      lane_empty[plan_lane] <= !plan_view_valid || !plan_rows_ok || !plan_columns_ok;
-      lane_error[plan_lane] <= plan_status != 2'd0;
-      lane_view_valid[plan_lane] <= plan_view_valid;
-      lane_cos[plan_lane] <= plan_cos;
-      lane_sin[plan_lane] <= plan_sin;
-      lane_u_org[plan_lane] <= plan_u_org[9:0];
-      lane_v_org[plan_lane] <= plan_v_org[9:0];
-      if (plan_status == 2'd2) step_status <= 2'd2;
-      else if (plan_status == 2'd1 && step_status == 2'd0) step_status <= 2'd1;
+    end else if (plan_late_valid) begin
+      lane_planned[late_lane] <= 1'b1;
+      lane_empty[late_lane] <= late_empty;
+      lane_error[late_lane] <= late_status != 2'd0;
+      lane_view_valid[late_lane] <= late_view_valid;
+      lane_cos[late_lane] <= late_cos;
+      lane_sin[late_lane] <= late_sin;
+      lane_u_org[late_lane] <= late_u_org;
+      lane_v_org[late_lane] <= late_v_org;
+      if (late_status == 2'd2) step_status <= 2'd2;
+      else if (late_status == 2'd1 && step_status == 2'd0) step_status <= 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (plan_valid) begin
-      lane_row_first[plan_lane] <= plan_row_first;
-      lane_row_last[plan_lane] <= plan_row_last;
-      lane_burst_first[plan_lane] <= plan_burst_first;
-      lane_burst_last[plan_lane] <= plan_burst_last;
-      lane_row_address[plan_lane] <= run_base + {1'b0, plan_view_next, 15'd0} +
-                                     {10'd0, 8'(plan_v_org[7:0] + {3'd0, plan_row_first}), 7'd0};
-      lane_word_origin[plan_lane] <= plan_u_org[10:1];
+    if (plan_late_valid) begin
+      lane_row_first[late_lane] <= late_row_first;
+      lane_row_last[late_lane] <= late_row_last;
+      lane_burst_first[late_lane] <= late_burst_first;
+      lane_burst_last[late_lane] <= late_burst_last;
+      lane_row_address[late_lane] <= late_view_base + {10'd0, late_row_index, 7'd0};
+      lane_word_origin[late_lane] <= {late_u_org[9], late_u_org[9:1]};
     end
   end
 
@@ -374,7 +407,7 @@ module fetch_engine (
       end else begin
         if (bound_done) bound_finished <= 1'b1;
         if (fetch_active && bound_finished && gen_finished && !wreq_valid && outstanding == 12'd0 &&
-            !plan_valid) begin
+            !plan_valid && !plan_late_valid) begin
           fetch_active <= 1'b0;
           fetch_done <= 1'b1;
           fetch_status <= step_status;
