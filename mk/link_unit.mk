@@ -83,6 +83,7 @@ link-ooc: $(LINK_SOURCES)
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --threads 1 \
 	    --seed $(LINK_OOC_SEED) --pre-pack $(LINK_OOC_DIR)/clocks.py --json $(LINK_OOC_DIR)/synth.json \
 	    --write $(LINK_OOC_DIR)/routed.json --report $(LINK_OOC_DIR)/report.json \
-	    -l $(LINK_OOC_DIR)/nextpnr.log > /dev/null 2>&1
-	grep -E "Max frequency for clock|Max delay|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW|TRELLIS_IO)" \
-	    $(LINK_OOC_DIR)/nextpnr.log | tail -n 20
+	    -l $(LINK_OOC_DIR)/nextpnr.log > /dev/null 2>&1; echo $$? > $(LINK_OOC_DIR)/nextpnr.rc
+	grep -E "Max frequency for clock|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" \
+	    $(LINK_OOC_DIR)/nextpnr.log | tail -n 8
+	test "$$(cat $(LINK_OOC_DIR)/nextpnr.rc)" = 0

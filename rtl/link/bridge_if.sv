@@ -114,14 +114,19 @@ module bridge_if #(
     end
   end
 
+  // a refused strobe returns to the budget a cycle late, which keeps the pins out of the adder
+  logic refused_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      budget <= '0;
-      rd_n_q <= 1'b1;
+      budget    <= '0;
+      refused_q <= 1'b0;
+      rd_n_q    <= 1'b1;
     end else begin
-      budget <= budget + (rx_grant_valid ? 18'(rx_grant_words) : 18'd0)
-                       + 18'(rx_refused) - 18'(rx_issue);
-      rd_n_q <= !rx_issue;
+      refused_q <= rx_refused;
+      budget    <= budget + (rx_grant_valid ? 18'(rx_grant_words) : 18'd0)
+                          + 18'(refused_q) - 18'(rx_issue);
+      rd_n_q    <= !rx_issue;
     end
   end
 

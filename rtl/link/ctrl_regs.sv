@@ -130,7 +130,12 @@ module ctrl_regs
   assign cmd_run   = run_number + 1'b1;
 
   assign req_ready = !rsp_valid;
-  assign link_lost = bridge_hold && write_cut;
+
+  // A bridge reset cuts off any memory write without a drain, so the DMA side is told for a while
+  // after the crossing reopens that no more data will come.
+  logic [6:0] reset_stretch;
+
+  assign link_lost = (bridge_hold && write_cut) || !startup_open || (reset_stretch != '0);
 
   assign startup_valid = startup_due && startup_open && (link_state == LINK_UP || link_state == LINK_EVENT);
   assign startup_data  = {event_pending, event_info, sync_sequence};
@@ -185,6 +190,7 @@ module ctrl_regs
       startup_open_seen  <= 1'b0;
       recover_timer      <= '0;
       sync_sequence      <= '0;
+      reset_stretch      <= '0;
     end else begin
       engine_reset <= 1'b0;
       sdram_reset  <= 1'b0;
@@ -351,6 +357,21 @@ module ctrl_regs
       // loss and recovery of the bridge link
       startup_open_seen <= startup_open;
       if (startup_open && !startup_open_seen) startup_due <= 1'b1;
+
+      if (!startup_open)          reset_stretch <= '1;
+      else if (reset_stretch != '0) reset_stretch <= reset_stretch - 1'b1;
+
+      // a transfer cut off by a reset of the bridge side never reports, and its write is marked here
+      if (!startup_open && startup_open_seen && check_active) begin
+        check_active <= 1'b0;
+        if (check_write && check_region != 2'd2) begin
+          incomplete[check_region[0]] <= 1'b1;
+          if (!incomplete[check_region[0]] || check_lo < {1'b0, drop_lo[check_region[0]]})
+            drop_lo[check_region[0]] <= check_lo[31:0];
+          if (!incomplete[check_region[0]] || check_hi > {1'b0, drop_hi[check_region[0]]})
+            drop_hi[check_region[0]] <= check_hi[31:0];
+        end
+      end
       if (startup_valid && startup_ready) begin
         startup_due   <= 1'b0;
         event_pending <= 1'b0;

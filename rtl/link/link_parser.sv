@@ -167,6 +167,12 @@ module link_parser
     dma_rdata_ready = 1'b0;
     dma_done_ready  = 1'b0;
 
+    // DMA words and completions seen between transfers belong to one cut off by a bridge reset
+    if (state == S_STARTUP || state == S_SYNC_TX || state == S_HUNT || state == S_IDLE) begin
+      dma_rdata_ready = 1'b1;
+      dma_done_ready  = 1'b1;
+    end
+
     case (state)
       S_STARTUP: startup_ready = 1'b1;
       S_SYNC_TX: begin

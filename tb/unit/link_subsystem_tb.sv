@@ -691,6 +691,64 @@ module link_subsystem_tb;
     expect_memory(BUFFER1_BASE + 32'h8000, words, "resent read");
     check("clock stop mid-read, loss event and resend");
 
+    // bridge reset pin in the middle of a memory write
+    pattern(words, 3000, 32'h9999_0000);
+    fork
+      mem_write(32'h40000, words, status, other_tag);
+      begin
+        automatic int start_count = dma_words_written;
+        wait (dma_words_written >= start_count + 500);
+        #37 bridge_rst_n = 0;
+        #200 bridge_rst_n = 1;
+      end
+    join_any
+    disable fork;
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync) fail("no sync frame after the bridge reset");
+    if (got_event) fail("loss event after a bridge reset");
+    host_sync();
+    read_status(value);
+    if (!value[BIT_BUF0_INCOMPLETE]) fail($sformatf("write cut by the bridge reset not marked, STATUS %08x", value));
+    expect_read(REG_BUF0_DROP_LO, 32'h40000, "BUF0_DROP_LO");
+    expect_read(REG_BUF0_DROP_HI, 32'h40000 + 32'd3000, "BUF0_DROP_HI");
+    mem_write(32'h40000, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("write after the bridge reset: status %0d", status));
+    expect_memory(32'h40000, words, "read back after the bridge reset");
+    read_status(value);
+    if (value[BIT_BUF0_INCOMPLETE]) fail("mark not cleared after the bridge reset");
+    check("bridge reset pin mid-write");
+
+    // clock stop just after a register write was taken whole: executed, response lost
+    tag = next_tag;
+    fork
+      reg_write(REG_COMMIT, 32'd0, status);
+      begin
+        automatic int start_count = chip.taken;
+        wait (chip.taken >= start_count + 3);
+        stop_bridge_clock(6000);
+      end
+    join_any
+    disable fork;
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync || !got_event) fail("no sync frame and loss event after the register write");
+    if (executed[31]) fail($sformatf("the whole register write is named as not executed (%08x)", executed));
+    if (delivered !== {1'b1, 23'd0, tag}) fail($sformatf("event names %08x as not delivered, expected tag %0d", delivered, tag));
+    host_sync();
+    read_status(value);
+    if (value[BIT_BUF0_STATE +: 2] !== BUFFER_COMMITTED) fail($sformatf("commit received whole was not executed, STATUS %08x", value));
+    expect_read(REG_LOSS_COUNT, 32'd3, "LOSS_COUNT after the third stop");
+    check("clock stop after a whole register write");
+
+    // clock stop with no transfer in progress
+    #3000;
+    stop_bridge_clock(4000);
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync || !got_event) fail("no sync frame and loss event after an idle stop");
+    if (executed[31] || delivered[31]) fail($sformatf("idle stop names a transfer (%08x %08x)", executed, delivered));
+    host_sync();
+    expect_read(REG_LOSS_COUNT, 32'd4, "LOSS_COUNT after the idle stop");
+    check("clock stop while idle");
+
     if (chip.contention != 0) fail($sformatf("%0d cycles of bus contention", chip.contention));
     if (test_point[3]) fail("transmit order error flagged");
     check("bus turnaround and transmit order");
