@@ -170,6 +170,17 @@ module engine_core_tb;
     end
   end
 
+  // step to step period, the lanes' own drain included
+  longint last_start = -1;
+  longint longest_period = 0;
+
+  always @(posedge clk) begin
+    if (dut.step_start) begin
+      if (last_start >= 0 && cycle - last_start > longest_period) longest_period = cycle - last_start;
+      last_start = cycle;
+    end
+  end
+
   // checks
   int passed = 0;
   int failed = 0;
@@ -212,6 +223,8 @@ module engine_core_tb;
   endtask
 
   task automatic start_run();
+    last_start = -1;
+    longest_period = 0;
     @(posedge clk);
     cmd_run <= cmd_run + 2'd1;
     cmd_start <= 1'b1;
@@ -251,8 +264,8 @@ module engine_core_tb;
     check(finished, {name, ": run ends"});
     if (finished) begin
       steps = (nx / 32) * (ny / 32) * (nz / 16) * ((int'(expect_words[5]) + 7) / 8);
-      $display("  error %0d, misses %0d, steps %0d, run cycles %0d, stall cycles %0d", done_error,
-               cnt_window_miss, cnt_steps, cnt_run_cycles, cnt_stall_cycles);
+      $display("  error %0d, misses %0d, steps %0d, run cycles %0d, stall cycles %0d, longest step period %0d",
+               done_error, cnt_window_miss, cnt_steps, cnt_run_cycles, cnt_stall_cycles, longest_period);
       check(32'(done_error) == expect_words[1], {name, ": error code"});
       check(cnt_window_miss == expect_words[0], {name, ": window misses"});
       if (expect_words[1] == 0) check(cnt_steps == 32'(steps), {name, ": step count"});
@@ -289,6 +302,7 @@ module engine_core_tb;
 
     // smoke case end to end, then again with slow memory
     run_case("smoke", smoke, limit);
+    check(longest_period > 0 && longest_period <= 16384 + 1581, "smoke: every step within the stall allowance");
     ready_percent = 30;
     gap_percent = 40;
     latency_spread = 200;
