@@ -103,7 +103,7 @@ spacings from the table:
    * - READ
      - WRITE
      - CL + 8 + 1 = 12
-     - DQ turn-around, see Pin timing
+     - DQ turn-around, see Pin timing, one more for each cycle that CAPTURE_DELAY exceeds 5
    * - WRITE
      - READ
      - 8
@@ -173,8 +173,9 @@ for the SDRAM clock phase of 4.0 ns chosen in the I/O timing budget (see the clo
 section), under which the READ is sampled by the part about 6.7 ns after it leaves the output
 register, and the first word, valid at the third clock edge of the part after that, is captured
 by the input registers on the fifth ``clk_sdram`` edge after the READ left ``sdram_subsystem``. If
-the budget is changed so that the capture falls one edge later, CAPTURE_DELAY must be set to 6;
-the unit testbench runs both settings.
+the budget is changed so that the capture falls one edge later, CAPTURE_DELAY must be set to 6,
+which also delays the first write after a read by one cycle, because the read data then occupy DQ
+one cycle later. The unit testbench runs both settings.
 
 The READ to WRITE spacing of 12 cycles leaves one idle cycle on DQ. The part releases DQ at most
 tHZ (5.4 ns, assumed) after the clock edge that ends the last read word, which comes 10 cycles and

@@ -69,8 +69,10 @@ module sdram_ctrl #(
   localparam int BURST = 8;
   localparam int READ_TO_PRE = BURST;
   localparam int WRITE_TO_PRE = BURST - 1 + TWR;
-  // one idle cycle between the last read word and the first write word at the pins
-  localparam int READ_TO_WRITE = CAS_LATENCY + BURST + 1;
+  // one idle cycle between the last read word and the first write word at the pins, and one more
+  // for every cycle that the read data return later than CAS latency and the two i/o registers
+  localparam int LATE_RETURN = CAPTURE_DELAY - CAS_LATENCY - 2;
+  localparam int READ_TO_WRITE = CAS_LATENCY + LATE_RETURN + BURST + 1;
   localparam int LOOKAHEAD = 3;
 
   localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_011;
