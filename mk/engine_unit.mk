@@ -56,6 +56,8 @@ engine-unit-test: engine-unit-lint $(ENGINE_UNIT_BENCHES:%=$(ENGINE_UNIT_DIR)/%)
 	    $(ENGINE_UNIT_DIR)/column_math_tb +vectors=$(ENGINE_UNIT_VECTORS)/column_math_bad.hex; \
 	run fail lane_bad_contribution "lane 1 has 2 wrong contributions" \
 	    $(ENGINE_UNIT_DIR)/lane_tb +step=$(ENGINE_UNIT_VECTORS)/smoke_3_2_bad; \
+	run fail lane_window_moved_too_little "lane 0 has [1-9][0-9]* wrong contributions" \
+	    $(ENGINE_UNIT_DIR)/lane_tb +step=$(ENGINE_UNIT_VECTORS)/second_geometry_6_1 +shift_columns=2; \
 	run fail acc_tree_rewound_address "reads inside a write window" \
 	    $(ENGINE_UNIT_DIR)/lane_acc_tree_tb +step=$(ENGINE_UNIT_VECTORS)/smoke_3_2 +rewind_address; \
 	echo "engine-unit-test: $$passed passed, $$failed failed"; [ $$failed = 0 ]

@@ -1,7 +1,8 @@
 module lane_tb;
   import engine_pkg::*;
 
-  localparam int RUNS = 2;
+  localparam int RUNS = 3;
+  localparam int SHIFT_RUN = 2;
   localparam int SAMPLES = WINDOW_COLUMNS * WINDOW_ROWS;
 
   logic clk;
@@ -227,21 +228,35 @@ module lane_tb;
         end else if (stream_last[index] != cycle - 1)
           gap_errors[index]++;
         stream_last[index] = cycle;
-        if (contrib[index] != expected_voxel[index][voxel][23:0]) begin
+        if (run == SHIFT_RUN && shifted[index]) begin
+          if (contrib[index] != '0)
+            contrib_errors[index]++;
+          if (expected_voxel[index][voxel][23:0] != '0) begin
+            shifted_misses++;
+            if (!window_miss[index])
+              miss_errors[index]++;
+          end
+        end else if (contrib[index] != expected_voxel[index][voxel][23:0]) begin
           contrib_errors[index]++;
           if (contrib_errors[index] <= 3)
             $display("FAIL run %0d lane %0d voxel %0d contrib %0d expected %0d", run, index, voxel,
                      contrib[index], $signed(expected_voxel[index][voxel][23:0]));
         end
-        if (window_miss[index] != expected_voxel[index][voxel][24])
+        if (!(run == SHIFT_RUN && shifted[index]) && window_miss[index] != expected_voxel[index][voxel][24])
           miss_errors[index]++;
         stream_count[index]++;
       end
     end
   end
 
+  // A window moved by its own size turns every tap on the detector into a miss, so the lane must
+  // give zeros and flag every voxel whose model contribution is not zero.
+  bit shifted [LANES];
+  int shifted_misses;
+  logic [9:0] shift_columns;
+
   // one step on all lanes
-  task automatic start_step(input bit run, input bit half, input bit first);
+  task automatic start_step(input int run, input bit half, input bit first);
     wait (idle[0]);
     @(negedge clk);
     for (int index = 0; index < LANES; index++) begin
@@ -250,6 +265,14 @@ module lane_tb;
       sin_term[index] = lane_sin[index];
       u_org[index] = lane_u_org[index];
       v_org[index] = lane_v_org[index];
+      if (run == SHIFT_RUN && shifted[index]) begin
+        case (index % 4)
+          0: u_org[index] = lane_u_org[index] + shift_columns;
+          1: u_org[index] = lane_u_org[index] - shift_columns;
+          2: v_org[index] = lane_v_org[index] + 10'sd32;
+          default: v_org[index] = lane_v_org[index] - 10'sd32;
+        endcase
+      end
     end
     step_half = half;
     step_first = first;
@@ -301,6 +324,7 @@ module lane_tb;
     failed = 0;
     cycle = 0;
     steps_done = 0;
+    shifted_misses = 0;
     rst_n = 1'b0;
     checking = 1'b0;
     step_start = 1'b0;
@@ -327,7 +351,10 @@ module lane_tb;
       miss_errors[index] = 0;
       gap_errors[index] = 0;
       latency_errors[index] = 0;
+      shifted[index] = 1'b0;
     end
+    if (!$value$plusargs("shift_columns=%d", shift_columns))
+      shift_columns = 10'(WINDOW_COLUMNS);
     if (!$value$plusargs("step=%s", directory))
       $fatal(1, "no +step= directory given");
     read_step(directory);
@@ -354,9 +381,18 @@ module lane_tb;
     wait (steps_done == 1);
     read_back(0);
     start_step(1, 1'b1, 1'b0);
-    wait (steps_done == RUNS);
+    wait (steps_done == 2);
     repeat (LANE_LATENCY + 40) @(negedge clk);
     read_back(1);
+
+    // the first four lanes again with their windows moved away
+    for (int index = 0; index < LANES; index++)
+      shifted[index] = index < 4 && lane_valid[index];
+    start_step(SHIFT_RUN, 1'b0, 1'b0);
+    wait (steps_done == RUNS);
+    repeat (LANE_LATENCY + 40) @(negedge clk);
+    check(shifted_misses > 0, "the moved windows produced no voxel to check for a miss");
+    $display("moved windows: %0d voxels checked for a miss", shifted_misses);
 
     for (int index = 0; index < LANES; index++) begin
       check(stream_count[index] == RUNS * STEP_VOXELS,
