@@ -104,13 +104,17 @@ module bridge_if #(
     .in_valid(rx_push), .in_ready(rx_in_ready), .in_data(bd_data_i),
     .out_valid(rx_valid), .out_ready(rx_ready), .out_data(rx_data), .count(rx_count));
 
-  // a slot is reserved for every read strobe from issue until its word is popped or fails to come
+  // A slot is reserved for every read strobe from issue until its word is popped or fails to
+  // come. Slots are given back a cycle late, which only errs on the safe side.
+  logic [1:0] rx_release;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_reserved <= '0;
+      rx_release  <= '0;
     end else begin
-      rx_reserved <= rx_reserved + (RX_DEPTH_LOG2 + 1)'(rx_issue)
-                     - (RX_DEPTH_LOG2 + 1)'(!rd_d2 && !rx_push) - (RX_DEPTH_LOG2 + 1)'(rx_pop);
+      rx_release  <= 2'(!rd_d2 && !rx_push) + 2'(rx_pop);
+      rx_reserved <= rx_reserved + (RX_DEPTH_LOG2 + 1)'(rx_issue) - (RX_DEPTH_LOG2 + 1)'(rx_release);
     end
   end
 

@@ -133,7 +133,12 @@ module link_parser
   // memory read words, padded when the SDRAM side fails part way
   logic pad, read_word_ready;
 
-  assign pad             = done_seen && (done_status != 2'd0) && (moved >= done_count);
+  // pad rises a cycle late, which only holds the response back for that cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) pad <= 1'b0;
+    else        pad <= done_seen && (done_status != 2'd0) && (moved >= done_count);
+  end
+
   assign read_word_ready = pad || dma_rdata_valid;
 
   // sync frame, then the loss event when there was one

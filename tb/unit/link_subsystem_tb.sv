@@ -119,8 +119,9 @@ module link_subsystem_tb;
   logic [1:0]  lost_at_sdram;
   bit          dma_busy = 0, dma_write = 0, done_waiting = 0;
   logic [24:0] dma_address;
-  int          dma_length = 0, dma_count = 0, dma_words_written = 0, dma_stall_percent = 20;
+  int          dma_length = 0, dma_count = 0, dma_issued = 0, dma_words_written = 0, dma_stall_percent = 20;
   int          dry_cycles = 0;
+  int          dma_fail_after = -1;
 
   always @(posedge clk_sdram) lost_at_sdram <= {lost_at_sdram[0], link_lost};
 
@@ -140,9 +141,15 @@ module link_subsystem_tb;
         dma_address <= s_cmd[41:17];
         dma_length  <= int'(s_cmd[16:0]);
         dma_count   <= 0;
+        dma_issued  <= 0;
         dry_cycles  <= 0;
       end
-      if (dma_busy && dma_write) begin
+      // an sdram error part way through a transfer
+      if (dma_busy && dma_fail_after >= 0 && dma_count == dma_fail_after && !(s_rdata_valid && !dma_write)) begin
+        dma_busy     <= 0;
+        done_waiting <= 1;
+        s_done       <= {2'd2, 17'(dma_count)};
+      end else if (dma_busy && dma_write) begin
         if (s_wdata_valid && s_wdata_ready) begin
           memory[dma_address + 25'(dma_count)] = s_wdata;
           dma_words_written++;
@@ -163,18 +170,22 @@ module link_subsystem_tb;
           end
         end
       end
-      if (dma_busy && !dma_write) begin
+      if (dma_busy && !dma_write && !(dma_fail_after >= 0 && dma_issued == dma_fail_after && !s_rdata_valid)) begin
         if (s_rdata_valid && s_rdata_ready) begin
-          s_rdata_valid <= 0;
           if (dma_count + 1 == dma_length) begin
             dma_busy     <= 0;
             done_waiting <= 1;
             s_done       <= {2'd0, 17'(dma_length)};
           end
           dma_count <= dma_count + 1;
-        end else if (!s_rdata_valid && $urandom_range(0, 99) >= dma_stall_percent) begin
+        end
+        if ((!s_rdata_valid || s_rdata_ready) && dma_issued < dma_length
+            && $urandom_range(0, 99) >= dma_stall_percent) begin
           s_rdata_valid <= 1;
-          s_rdata       <= memory.exists(dma_address + 25'(dma_count)) ? memory[dma_address + 25'(dma_count)] : 32'h0BAD_0BAD;
+          s_rdata       <= memory.exists(dma_address + 25'(dma_issued)) ? memory[dma_address + 25'(dma_issued)] : 32'h0BAD_0BAD;
+          dma_issued    <= dma_issued + 1;
+        end else if (s_rdata_ready) begin
+          s_rdata_valid <= 0;
         end
       end
       if (done_waiting && s_done_ready) done_waiting <= 0;
@@ -495,6 +506,53 @@ module link_subsystem_tb;
     chip.tx_stall_percent = 3;
     if (chip.contention != 0) fail($sformatf("%0d cycles of bus contention", chip.contention));
     check("memory write and read");
+
+    // streaming rate with an unpaced chip, in words per bridge clock
+    begin
+      automatic int taken_before, sent_before;
+      automatic realtime start_time;
+      automatic real write_rate, read_rate;
+      chip.rx_gap_percent   = 0;
+      chip.tx_stall_percent = 0;
+      dma_stall_percent     = 0;
+      pattern(words, 8000, 32'hABCD_0000);
+      taken_before = chip.taken;
+      start_time   = $realtime;
+      mem_write(32'h10000, words, status, tag);
+      write_rate = real'(chip.taken - taken_before) / (($realtime - start_time) / 10.0);
+      sent_before = chip.sent;
+      start_time  = $realtime;
+      expect_memory(32'h10000, words, "streamed read back");
+      read_rate = real'(chip.sent - sent_before) / (($realtime - start_time) / 10.0);
+      $display("  stream rates: write %0.3f, read %0.3f words per clock", write_rate, read_rate);
+      if (write_rate < 0.9 || read_rate < 0.9) fail("streaming below 0.9 words per clock");
+      chip.rx_gap_percent   = 10;
+      chip.tx_stall_percent = 3;
+      dma_stall_percent     = 20;
+    end
+    check("streaming rate");
+
+    // sdram error part way through a read and a write
+    pattern(words, 100, 32'hE0E0_0000);
+    mem_write(32'h50000, words, status, tag);
+    dma_fail_after = 40;
+    mem_read(32'h50000, 100, status, other);
+    if (status !== STATUS_OK || other.size() != 100) fail($sformatf("read with an sdram error: status %0d", status));
+    else begin
+      for (int i = 0; i < 40; i++) if (other[i] !== words[i]) begin
+        fail($sformatf("word %0d before the error is %08x", i, other[i]));
+        break;
+      end
+      for (int i = 40; i < 100; i++) if (other[i] !== 32'd0) begin
+        fail($sformatf("padding word %0d is %08x", i, other[i]));
+        break;
+      end
+    end
+    read_status(value);
+    if (!value[BIT_SDRAM_ERROR]) fail("sdram error during a read not flagged");
+    expect_write(REG_ERROR_CLEAR, 32'd1 << BIT_SDRAM_ERROR, STATUS_OK, "clear the sdram error");
+    dma_fail_after = -1;
+    check("sdram error during a memory read");
 
     // memory map
     pattern(words, 4, 32'h4444_0000);
