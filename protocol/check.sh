@@ -1,0 +1,42 @@
+#!/bin/sh
+# usage: check.sh BUILD_DIR NAME SCENARIO BUG EXPECT
+# EXPECT is "pass", or a fragment of the error that the run must stop on
+set -u
+build=$1 name=$2 scenario=$3 bug=$4 expect=$5
+source=$(dirname "$0")/link_messages.m
+work=$build/$name
+mkdir -p "$build"
+
+for tool in rumur cc timeout; do
+  command -v $tool >/dev/null || { echo "FAIL $name: $tool not found"; exit 1; }
+done
+
+sed -e "s/^  SCENARIO : 0;/  SCENARIO : $scenario;/" -e "s/^  BUG : 0;/  BUG : $bug;/" \
+  "$source" > "$work.m"
+grep -q "^  SCENARIO : $scenario;" "$work.m" && grep -q "^  BUG : $bug;" "$work.m" \
+  || { echo "FAIL $name: could not set scenario and bug"; exit 1; }
+
+rumur --quiet --deadlock-detection stuck --threads 3 --counterexample-trace diff \
+  "$work.m" --output "$work.c" || { echo "FAIL $name: rumur"; exit 1; }
+cc -std=gnu11 -O2 -mcx16 "$work.c" -o "$work" -lpthread || { echo "FAIL $name: cc"; exit 1; }
+
+timeout 300 "$work" > "$work.log" 2>&1
+rc=$?
+states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$work.log" | tail -n 1)
+[ $rc -eq 124 ] && { echo "FAIL $name: stopped after 300 s"; exit 1; }
+
+if [ "$expect" = pass ]; then
+  if [ $rc -eq 0 ] && grep -q 'No error found' "$work.log" && [ -n "$states" ]; then
+    echo "pass $name: scenario $scenario, $states states, no error, liveness proved"
+    exit 0
+  fi
+  echo "FAIL $name: $(grep -m1 -A2 'error trace for' "$work.log" | tail -n 1 | sed 's/^[[:space:]]*//')"
+  exit 1
+fi
+
+if [ $rc -ne 0 ] && grep -A2 'error trace for' "$work.log" | grep -q -- "$expect"; then
+  echo "pass $name: planted bug $bug caught in scenario $scenario ($expect)"
+  exit 0
+fi
+echo "FAIL $name: planted bug $bug not caught as \"$expect\" (exit $rc)"
+exit 1

@@ -1,0 +1,1221 @@
+-- bridge link protocol, message level
+
+const
+  SCENARIO : 0;
+  BUG : 0;
+
+  NTAG : 12;
+  NW : 2;
+  MAXVAL : 2;
+  MAXRUN : 2;
+  MAXLOSS : 2;
+  RXDEPTH : 2;
+  TXDEPTH : 2;
+  WINDOW : 3;
+
+type
+  tag_t : 0..NTAG;
+  off_t : 0..NW-1;
+  len_t : 1..NW;
+  pos_t : 0..NW;
+  val_t : 0..MAXVAL;
+  buf_t : 0..1;
+  run_t : 0..MAXRUN;
+  loss_t : 0..MAXLOSS;
+
+  op_t : enum { OP_MW, OP_MR, OP_RW, OP_RR };
+  reg_t : enum { REG_STATUS, REG_COMMIT, REG_START, REG_RELEASE };
+  region_t : enum { RG_BUF0, RG_BUF1, RG_VOL };
+  status_t : enum { ST_OK, ST_REFUSED, ST_INCOMPLETE, ST_ANY };
+  kind_t : enum { K_HDR, K_ADDR, K_DATA, K_S0, K_S1, K_S2,
+                  K_EVT, K_EVTA, K_EVTB, K_RHDR, K_RDATA };
+  bstate_t : enum { BS_HOST, BS_COMMITTED, BS_ACTIVE };
+  vstate_t : enum { VS_FREE, VS_ENGINE, VS_HOST };
+
+  word_t : record
+    kind : kind_t;
+    op : op_t;
+    tag : tag_t;
+    len : len_t;
+    status : status_t;
+    region : region_t;
+    off : off_t;
+    reg : reg_t;
+    value : val_t;
+    seq : loss_t;
+    none : boolean;
+    cut : boolean;
+    vol : vstate_t;
+    runs : run_t;
+    pend : boolean;
+  end;
+
+  entry_t : record
+    op : op_t;
+    reg : reg_t;
+    region : region_t;
+    off : off_t;
+    len : len_t;
+    value : val_t;
+    expect : status_t;
+    check : boolean;
+    data : array [off_t] of val_t;
+    poll : boolean;
+    nostart : boolean;
+    runs : run_t;
+  end;
+
+  hstate_t : enum { HT_IDLE, HT_SENT, HT_DONE };
+  hrx_t : enum { HR_NORMAL, HR_HUNT, HR_EVENT };
+
+  phase_t : enum { PH_HUNT, PH_HDR, PH_ADDR, PH_WDATA, PH_PAY, PH_EXEC,
+                   PH_RESP, PH_RESET, PH_SYNC };
+
+var
+  -- scenario, fixed at start
+  script : array [tag_t] of entry_t;
+  length : tag_t;
+  maxloss : loss_t;
+  lazy : boolean;
+  host_rule : boolean;
+
+  -- chip fifos
+  rxf : array [0..RXDEPTH-1] of word_t;
+  rxn : 0..RXDEPTH;
+  txf : array [0..TXDEPTH-1] of word_t;
+  txn : 0..TXDEPTH;
+
+  -- host
+  hst : array [tag_t] of hstate_t;
+  inflight : array [0..WINDOW-1] of tag_t;
+  nin : 0..WINDOW;
+  sending : boolean;
+  hcur : tag_t;
+  hpos : 0..NW+2;
+  notice : boolean;
+  need_sync : boolean;
+  syncing : boolean;
+  hspos : 0..3;
+  hseq : loss_t;
+  hsync_seq : loss_t;
+  hrx : hrx_t;
+  hhunt : 0..3;
+  hrpos : 0..NW+1;
+  hstatus : status_t;
+  hdata : array [off_t] of val_t;
+  hpend : boolean;
+  hevpos : 0..2;
+  hevnone : boolean;
+  hevcut : boolean;
+  hevtag : tag_t;
+
+  -- card bridge side
+  ph : phase_t;
+  chunt : 0..3;
+  cseq : loss_t;
+  cop : op_t;
+  ctag : tag_t;
+  clen : len_t;
+  cregion : region_t;
+  coff : off_t;
+  creg : reg_t;
+  cvalue : val_t;
+  accept : boolean;
+  cstatus : status_t;
+  rcount : pos_t;
+  whole : boolean;
+  rpos : 0..NW+1;
+  spos : 0..6;
+  taken : boolean;
+  last_tag : tag_t;
+  ev_pending : boolean;
+  evnone : boolean;
+  evcut : boolean;
+  evtag : tag_t;
+  evrnone : boolean;
+  evrcut : boolean;
+  evrtag : tag_t;
+  trail : boolean;
+  trail_left : pos_t;
+
+  -- crossings
+  req_pending : boolean;
+  rsp_ready : boolean;
+  rsp_vol : vstate_t;
+  rsp_runs : run_t;
+  rsp_pend : boolean;
+  wfifo_full : boolean;
+  wfifo_val : val_t;
+  dma_w_active : boolean;
+  dma_done : boolean;
+  written : pos_t;
+  rd_active : boolean;
+  rd_count : pos_t;
+  rd_region : region_t;
+  rd_off : off_t;
+  rd_len : len_t;
+  rfifo_full : boolean;
+  rfifo_val : val_t;
+
+  -- ctrl, sdram and engine
+  bufst : array [buf_t] of bstate_t;
+  mark : array [buf_t] of boolean;
+  mlo : array [buf_t] of pos_t;
+  mhi : array [buf_t] of pos_t;
+  mem : array [buf_t] of array [off_t] of val_t;
+  vol : vstate_t;
+  vmem : array [off_t] of val_t;
+  pending : boolean;
+  pbuf : buf_t;
+  eng_busy : boolean;
+  eng_buf : buf_t;
+  eng_step : pos_t;
+  runs : run_t;
+
+  -- clock and monitor
+  clk_run : boolean;
+  mon_lost : boolean;
+  in_reset : boolean;
+  losses : loss_t;
+
+  -- ghosts
+  stopped : boolean;
+  committed : array [buf_t] of array [off_t] of val_t;
+  hole : array [buf_t] of array [off_t] of boolean;
+  wexec : array [tag_t] of boolean;
+  abandoned : array [tag_t] of boolean;
+
+
+-- script helpers
+
+procedure set_entry(t : tag_t; op : op_t; reg : reg_t; region : region_t; off : off_t;
+              len : len_t; value : val_t; expect : status_t);
+begin
+  script[t].op := op;
+  script[t].reg := reg;
+  script[t].region := region;
+  script[t].off := off;
+  script[t].len := len;
+  script[t].value := value;
+  script[t].expect := expect;
+  script[t].check := false;
+  script[t].poll := false;
+  script[t].nostart := false;
+  script[t].runs := 0;
+  for i : off_t do script[t].data[i] := 0; end;
+end;
+
+procedure mw(t : tag_t; region : region_t; off : off_t; len : len_t; value : val_t;
+             expect : status_t);
+begin
+  set_entry(t, OP_MW, REG_STATUS, region, off, len, value, expect);
+end;
+
+procedure rw(t : tag_t; reg : reg_t; value : val_t; expect : status_t);
+begin
+  set_entry(t, OP_RW, reg, RG_BUF0, 0, 1, value, expect);
+end;
+
+procedure expect_data(t : tag_t; d0 : val_t; d1 : val_t);
+begin
+  script[t].check := true;
+  script[t].data[0] := d0;
+  script[t].data[1] := d1;
+end;
+
+procedure poll(t : tag_t; r : run_t);
+begin
+  set_entry(t, OP_RR, REG_STATUS, RG_BUF0, 0, 1, 0, ST_OK);
+  script[t].poll := true;
+  script[t].runs := r;
+end;
+
+procedure wait_start_taken(t : tag_t);
+begin
+  poll(t, 0);
+  script[t].nostart := true;
+end;
+
+procedure read_volume(t : tag_t; expect : status_t);
+begin
+  set_entry(t, OP_MR, REG_STATUS, RG_VOL, 0, 2, 0, expect);
+end;
+
+function is_write(t : tag_t) : boolean;
+begin
+  return script[t].op = OP_MW | script[t].op = OP_RW;
+end;
+
+function is_read(t : tag_t) : boolean;
+begin
+  return script[t].op = OP_MR | script[t].op = OP_RR;
+end;
+
+function buf_of(r : region_t) : buf_t;
+begin
+  if r = RG_BUF1 then return 1; else return 0; endif;
+end;
+
+function nwords(t : tag_t) : 0..NW+2;
+begin
+  switch script[t].op
+  case OP_MW: return 2 + script[t].len;
+  case OP_RW: return 3;
+  else return 2;
+  endswitch;
+end;
+
+function toggle_alive() : boolean;
+begin
+  -- bug 5 puts the monitor toggle inside the bridge reset
+  return clk_run & !(BUG = 5 & in_reset);
+end;
+
+function hold() : boolean;
+begin
+  -- bug 9 lets the pin side run on between the clock return and the reset
+  return (BUG != 9 & mon_lost) | in_reset;
+end;
+
+function drained() : boolean;
+begin
+  return !req_pending & !dma_w_active & !wfifo_full & !rd_active & !trail;
+end;
+
+function finished() : boolean;
+begin
+  if sending | syncing | need_sync | notice | nin != 0 | hrx != HR_NORMAL then
+    return false;
+  endif;
+  for t : tag_t do
+    if t < length & hst[t] != HT_DONE then return false; endif;
+  endfor;
+  return true;
+end;
+
+
+-- ordering checks at the point a write takes effect
+
+procedure order_check(t : tag_t);
+begin
+  assert !wexec[t] "a write took effect twice";
+  for u : tag_t do
+    if u < t & is_write(u) then
+      assert wexec[u] | abandoned[u] "a write took effect before an earlier write";
+    endif;
+  endfor;
+  wexec[t] := true;
+end;
+
+
+
+-- fifo helpers
+
+procedure rx_push(w : word_t);
+begin
+  rxf[rxn] := w;
+  rxn := rxn + 1;
+end;
+
+procedure tx_push(w : word_t);
+begin
+  txf[txn] := w;
+  txn := txn + 1;
+end;
+
+function rx_pop() : word_t;
+var w : word_t;
+begin
+  w := rxf[0];
+  for i := 0 to RXDEPTH-2 do
+    if i + 1 < rxn then rxf[i] := rxf[i+1]; else undefine rxf[i]; endif;
+  endfor;
+  undefine rxf[RXDEPTH-1];
+  rxn := rxn - 1;
+  return w;
+end;
+
+function tx_pop() : word_t;
+var w : word_t;
+begin
+  w := txf[0];
+  for i := 0 to TXDEPTH-2 do
+    if i + 1 < txn then txf[i] := txf[i+1]; else undefine txf[i]; endif;
+  endfor;
+  undefine txf[TXDEPTH-1];
+  txn := txn - 1;
+  return w;
+end;
+
+procedure clear_transfer();
+begin
+  undefine cop; undefine ctag; undefine clen; undefine cregion; undefine coff;
+  undefine creg; undefine cvalue; undefine accept; undefine cstatus;
+  undefine rcount; undefine whole; undefine rpos;
+end;
+
+
+-- start
+
+startstate "scenario"
+begin
+  undefine script;
+  undefine rxf; rxn := 0;
+  undefine txf; txn := 0;
+  lazy := false;
+  host_rule := true;
+  maxloss := 2;
+
+  switch SCENARIO
+  case 0:
+    -- one scan, losses anywhere
+    mw(0, RG_BUF0, 0, 2, 1, ST_OK);
+    rw(1, REG_COMMIT, 0, ST_OK); expect_data(1, 1, 1);
+    rw(2, REG_START, 0, ST_OK);
+    poll(3, 1);
+    read_volume(4, ST_OK); expect_data(4, 1, 1);
+    rw(5, REG_RELEASE, 0, ST_OK);
+    length := 6;
+  case 1, 4:
+    -- next scan loaded and started during a run
+    mw(0, RG_BUF0, 0, 2, 1, ST_OK);
+    rw(1, REG_COMMIT, 0, ST_OK); expect_data(1, 1, 1);
+    rw(2, REG_START, 0, ST_OK);
+    mw(3, RG_BUF1, 0, 2, 2, ST_OK);
+    rw(4, REG_COMMIT, 1, ST_OK); expect_data(4, 2, 2);
+    wait_start_taken(5);
+    rw(6, REG_START, 1, ST_OK);
+    poll(7, 1);
+    read_volume(8, ST_OK); expect_data(8, 1, 1);
+    rw(9, REG_RELEASE, 0, ST_OK);
+    poll(10, 2);
+    read_volume(11, ST_OK); expect_data(11, 2, 2);
+    length := 12;
+    maxloss := (SCENARIO = 1) ? 2 : 0;
+    -- scenario 4 pipelines the release behind the read, which only a loss can break
+    host_rule := (SCENARIO = 1);
+  case 2:
+    -- collisions on buffers and the volume
+    mw(0, RG_BUF0, 0, 1, 1, ST_OK);
+    rw(1, REG_COMMIT, 0, ST_OK); expect_data(1, 1, 0);
+    rw(2, REG_COMMIT, 0, ST_REFUSED);
+    rw(3, REG_START, 0, ST_OK);
+    mw(4, RG_BUF0, 0, 1, 2, ST_ANY);
+    rw(5, REG_COMMIT, 1, ST_OK); expect_data(5, 0, 0);
+    rw(6, REG_START, 1, ST_ANY);
+    rw(7, REG_RELEASE, 0, ST_OK);
+    mw(8, RG_VOL, 0, 1, 2, ST_ANY);
+    read_volume(9, ST_ANY);
+    length := 10;
+    maxloss := 2;
+  case 3:
+    -- incomplete marks, host that does not resend a cut write
+    mw(0, RG_BUF0, 0, 2, 1, ST_OK);
+    mw(1, RG_BUF0, 0, 1, 2, ST_OK);
+    rw(2, REG_COMMIT, 0, ST_ANY);
+    mw(3, RG_BUF0, 0, 2, 2, ST_ANY);
+    rw(4, REG_COMMIT, 0, ST_ANY);
+    length := 5;
+    lazy := true;
+  endswitch;
+
+  -- planted bug 2 is the host pipelining the release, with a loss allowed
+  if BUG = 2 then
+    host_rule := false;
+    if maxloss = 0 then maxloss := 1; endif;
+  endif;
+
+  for t : tag_t do
+    hst[t] := HT_IDLE;
+    wexec[t] := false;
+    abandoned[t] := false;
+  endfor;
+  undefine inflight; nin := 0;
+  sending := false; undefine hcur; undefine hpos;
+  notice := false; need_sync := false; syncing := false;
+  undefine hspos; undefine hseq; undefine hsync_seq;
+  hrx := HR_NORMAL; undefine hhunt; hrpos := 0; undefine hstatus; undefine hdata; undefine hpend;
+  undefine hevpos; undefine hevnone; undefine hevcut; undefine hevtag;
+
+  ph := PH_HDR; undefine chunt; cseq := 0;
+  clear_transfer();
+  taken := false; undefine last_tag; ev_pending := false;
+  undefine spos; undefine evnone; undefine evcut; undefine evtag;
+  undefine evrnone; undefine evrcut; undefine evrtag;
+  trail := false; undefine trail_left;
+
+  req_pending := false; rsp_ready := false; undefine rsp_vol; undefine rsp_runs; undefine rsp_pend;
+  wfifo_full := false; undefine wfifo_val;
+  dma_w_active := false; dma_done := false; undefine written;
+  rd_active := false; undefine rd_count;
+  undefine rd_region; undefine rd_off; undefine rd_len;
+  rfifo_full := false; undefine rfifo_val;
+
+  for b : buf_t do
+    bufst[b] := BS_HOST;
+    mark[b] := false;
+    undefine mlo[b]; undefine mhi[b];
+    for i : off_t do mem[b][i] := 0; endfor;
+    undefine committed[b];
+    for i : off_t do hole[b][i] := false; endfor;
+  endfor;
+  vol := VS_FREE;
+  for i : off_t do vmem[i] := 0; endfor;
+  pending := false; undefine pbuf;
+  eng_busy := false; undefine eng_buf; undefine eng_step;
+  runs := 0;
+
+  clk_run := true; mon_lost := false; in_reset := false; losses := 0;
+  stopped := false;
+end;
+
+
+-- host sends
+
+ruleset t : tag_t do
+  rule "host starts a transfer"
+    t < length & hst[t] = HT_IDLE & !sending & !notice & !need_sync & !syncing
+    & hrx = HR_NORMAL & nin < WINDOW
+    & forall u : tag_t do u < t -> hst[u] != HT_IDLE end
+    & forall u : tag_t do (u < t & script[u].poll) -> hst[u] = HT_DONE end
+    & (!host_rule | script[t].op != OP_RW | script[t].reg != REG_RELEASE
+       | forall u : tag_t do (u < t & script[u].op = OP_MR & script[u].region = RG_VOL)
+                              -> hst[u] = HT_DONE end)
+  ==>
+  begin
+    hst[t] := HT_SENT;
+    inflight[nin] := t;
+    nin := nin + 1;
+    sending := true;
+    hcur := t;
+    hpos := 0;
+  end;
+end;
+
+rule "host pushes a word"
+  sending & clk_run & rxn < RXDEPTH
+==>
+var w : word_t;
+begin
+  undefine w;
+  if hpos = 0 then
+    w.kind := K_HDR;
+    w.op := script[hcur].op;
+    w.tag := hcur;
+    w.len := script[hcur].len;
+  elsif hpos = 1 then
+    w.kind := K_ADDR;
+    if script[hcur].op = OP_RW | script[hcur].op = OP_RR then
+      w.reg := script[hcur].reg;
+    else
+      w.region := script[hcur].region;
+      w.off := script[hcur].off;
+    endif;
+  else
+    w.kind := K_DATA;
+    w.value := script[hcur].value;
+  endif;
+  rx_push(w);
+  hpos := hpos + 1;
+  if hpos = nwords(hcur) then
+    sending := false;
+    undefine hcur;
+    undefine hpos;
+  endif;
+end;
+
+rule "host starts its sync frame"
+  need_sync & !sending & !syncing
+==>
+begin
+  need_sync := false;
+  syncing := true;
+  hspos := 0;
+  hsync_seq := hseq;
+end;
+
+rule "host pushes a sync word"
+  syncing & clk_run & rxn < RXDEPTH
+==>
+var w : word_t;
+begin
+  undefine w;
+  switch hspos
+  case 0, 3: w.kind := K_S0; w.seq := hsync_seq;
+  case 1: w.kind := K_S1;
+  case 2: w.kind := K_S2;
+  endswitch;
+  rx_push(w);
+  if hspos = 3 then
+    syncing := false;
+    undefine hspos;
+    undefine hsync_seq;
+  else
+    hspos := hspos + 1;
+  endif;
+end;
+
+
+-- host receives
+
+procedure host_complete();
+var t : tag_t;
+begin
+  t := inflight[0];
+  if script[t].op = OP_MR & hstatus = ST_OK & script[t].check then
+    for i : off_t do
+      assert hdata[i] = script[t].data[i] "volume read returned data of another reconstruction";
+    endfor;
+  endif;
+  if script[t].poll then
+    if (script[t].nostart & !hpend) | (!script[t].nostart & hdata[0] = script[t].runs) then
+      hst[t] := HT_DONE;
+    else
+      hst[t] := HT_IDLE;
+    endif;
+  else
+    hst[t] := HT_DONE;
+  endif;
+  for i := 0 to WINDOW-2 do
+    if i + 1 < nin then inflight[i] := inflight[i+1]; else undefine inflight[i]; endif;
+  endfor;
+  undefine inflight[WINDOW-1];
+  nin := nin - 1;
+  hrpos := 0;
+  undefine hstatus;
+  undefine hdata;
+  undefine hpend;
+end;
+
+procedure host_event();
+var k : 0..WINDOW;
+var t : tag_t;
+begin
+  -- position of the named transfer in send order, nin when it is not outstanding
+  k := nin;
+  if !hevnone then
+    for i := 0 to WINDOW-1 do
+      if i < nin & k = nin then
+        if inflight[i] = hevtag then k := i; endif;
+      endif;
+    endfor;
+  endif;
+  for i := 0 to WINDOW-1 do
+    if i < nin then
+      t := inflight[i];
+      if k < nin & (i < k | (i = k & !hevcut)) then
+        -- taken before the loss, so a write is not sent again
+        if is_read(t) then hst[t] := HT_IDLE; else hst[t] := HT_DONE; endif;
+      elsif lazy & script[t].op = OP_MW & i = k then
+        hst[t] := HT_DONE;
+        abandoned[t] := true;
+      else
+        hst[t] := HT_IDLE;
+      endif;
+    endif;
+  endfor;
+  undefine inflight;
+  nin := 0;
+  notice := false;
+  need_sync := true;
+  hrx := HR_NORMAL;
+  hrpos := 0;
+  undefine hevpos; undefine hevnone; undefine hevcut; undefine hevtag;
+end;
+
+rule "host takes a word"
+  txn > 0
+==>
+var w : word_t;
+var t : tag_t;
+var n : pos_t;
+begin
+  w := tx_pop();
+  switch hrx
+  case HR_HUNT:
+    -- hunt for S0 S1 S2 S0 with one sequence number
+    if hhunt = 3 & w.kind = K_S0 & w.seq = hseq then
+      hrx := HR_EVENT;
+      hevpos := 0;
+      undefine hhunt;
+    elsif hhunt = 1 & w.kind = K_S1 then
+      hhunt := 2;
+    elsif hhunt = 2 & w.kind = K_S2 then
+      hhunt := 3;
+    elsif w.kind = K_S0 then
+      hhunt := 1;
+      hseq := w.seq;
+    else
+      hhunt := 0;
+      undefine hseq;
+    endif;
+  case HR_EVENT:
+    switch hevpos
+    case 0:
+      assert w.kind = K_EVT "the host took something other than the loss event after a loss";
+      hevpos := 1;
+    case 1:
+      assert w.kind = K_EVTA "loss event malformed";
+      hevnone := w.none;
+      if !w.none then hevcut := w.cut; hevtag := w.tag; endif;
+      hevpos := 2;
+    case 2:
+      assert w.kind = K_EVTB "loss event malformed";
+      assert w.none = hevnone & (w.none | w.tag = hevtag) "loss event words name different transfers";
+      host_event();
+    endswitch;
+  case HR_NORMAL:
+    assert nin > 0 "the host received a word it did not ask for";
+    t := inflight[0];
+    if hrpos = 0 then
+      assert w.kind = K_RHDR "the host expected a response header";
+      assert w.tag = t & w.op = script[t].op "response out of order";
+      assert script[t].expect = ST_ANY | w.status = script[t].expect "unexpected response status";
+      hstatus := w.status;
+      hrpos := 1;
+      if script[t].op = OP_RR | (script[t].op = OP_MR & w.status = ST_OK) then
+        undefine hdata;
+      else
+        host_complete();
+      endif;
+    else
+      assert w.kind = K_RDATA "the host expected response data";
+      if script[t].op = OP_RR then
+        -- status word: count the run only once the volume is the host's
+        hdata[0] := (w.vol = VS_HOST) ? w.runs : 0;
+        hpend := w.pend;
+        host_complete();
+      else
+        n := hrpos - 1;
+        hdata[n] := w.value;
+        if hrpos = script[t].len then
+          host_complete();
+        else
+          hrpos := hrpos + 1;
+        endif;
+      endif;
+    endif;
+  endswitch;
+end;
+
+
+-- card receives
+
+rule "card takes a word"
+  clk_run & !hold() & rxn > 0
+  & (ph = PH_HUNT | ph = PH_HDR | ph = PH_ADDR | ph = PH_WDATA
+     | (ph = PH_PAY & (!accept | !wfifo_full)))
+==>
+var w : word_t;
+var b : buf_t;
+begin
+  w := rx_pop();
+  switch ph
+  case PH_HUNT:
+    if chunt = 3 & w.kind = K_S0 & (BUG = 8 | w.seq = cseq) then
+      ph := PH_HDR;
+      undefine chunt;
+      ev_pending := false;
+      undefine evnone; undefine evcut; undefine evtag;
+      undefine evrnone; undefine evrcut; undefine evrtag;
+    elsif chunt = 1 & w.kind = K_S1 then
+      chunt := 2;
+    elsif chunt = 2 & w.kind = K_S2 then
+      chunt := 3;
+    elsif w.kind = K_S0 & (BUG = 8 | w.seq = cseq) then
+      chunt := 1;
+    else
+      chunt := 0;
+    endif;
+  case PH_HDR:
+    assert w.kind = K_HDR "bad frame: the card lost the frame boundary";
+    cop := w.op;
+    ctag := w.tag;
+    taken := true;
+    last_tag := w.tag;
+    clen := w.len;
+    whole := false;
+    ph := PH_ADDR;
+  case PH_ADDR:
+    assert w.kind = K_ADDR "bad frame: address expected";
+    if cop = OP_RW then
+      creg := w.reg;
+      ph := PH_WDATA;
+    elsif cop = OP_RR then
+      creg := w.reg;
+      whole := true;
+      req_pending := true;
+      ph := PH_EXEC;
+    else
+      cregion := w.region;
+      coff := w.off;
+      -- ownership is checked once, before any data moves
+      if cregion = RG_VOL then
+        accept := vol != VS_ENGINE;
+      elsif cop = OP_MW then
+        accept := bufst[buf_of(cregion)] = BS_HOST;
+      else
+        accept := true;
+      endif;
+      cstatus := accept ? ST_OK : ST_REFUSED;
+      if cop = OP_MW then
+        rcount := 0;
+        if accept then
+          dma_w_active := true;
+          written := 0;
+        endif;
+        ph := PH_PAY;
+      else
+        whole := true;
+          if accept then
+          rd_active := true;
+          rd_count := 0;
+          rd_region := cregion;
+          rd_off := coff;
+          rd_len := clen;
+        endif;
+        rpos := 0;
+        ph := PH_RESP;
+      endif;
+    endif;
+  case PH_WDATA:
+    assert w.kind = K_DATA "bad frame: register data expected";
+    cvalue := w.value;
+    whole := true;
+    req_pending := true;
+    ph := PH_EXEC;
+  case PH_PAY:
+    assert w.kind = K_DATA "bad frame: payload expected";
+    if accept then
+      wfifo_full := true;
+      wfifo_val := w.value;
+    endif;
+    rcount := rcount + 1;
+    if rcount = clen then
+      whole := true;
+      if accept then
+        ph := PH_EXEC;
+      else
+        -- a refused write moves no data, so it is complete here
+        order_check(ctag);
+        rpos := 0;
+        ph := PH_RESP;
+      endif;
+    endif;
+  endswitch;
+end;
+
+rule "card response ready"
+  clk_run & !hold() & ph = PH_EXEC
+  & ((cop = OP_MW & dma_done) | (cop != OP_MW & rsp_ready))
+==>
+begin
+  dma_done := false;
+  rsp_ready := false;
+  rpos := 0;
+  ph := PH_RESP;
+end;
+
+rule "card sends a response word"
+  clk_run & !hold() & ph = PH_RESP & txn < TXDEPTH & !trail
+  & (rpos = 0 | cop != OP_MR | rfifo_full)
+==>
+var w : word_t;
+var last : boolean;
+begin
+  undefine w;
+  if rpos = 0 then
+    w.kind := K_RHDR;
+    w.op := cop;
+    w.tag := ctag;
+    w.len := clen;
+    w.status := cstatus;
+    last := !(cop = OP_RR | (cop = OP_MR & cstatus = ST_OK));
+    if BUG = 1 & cop = OP_MR & cstatus = ST_OK then
+      -- planted: next transfer is taken while the read still runs
+      trail := true;
+      trail_left := clen;
+      last := true;
+    endif;
+  else
+    w.kind := K_RDATA;
+    if cop = OP_RR then
+      w.vol := rsp_vol;
+      w.runs := rsp_runs;
+      w.pend := rsp_pend;
+      last := true;
+    else
+      w.value := rfifo_val;
+      rfifo_full := false;
+      undefine rfifo_val;
+      last := rpos = clen;
+      if last then
+        rd_active := false;
+        undefine rd_count; undefine rd_region; undefine rd_off; undefine rd_len;
+      endif;
+    endif;
+  endif;
+  tx_push(w);
+  if last then
+    ph := PH_HDR;
+    clear_transfer();
+    undefine rsp_vol; undefine rsp_runs; undefine rsp_pend;
+  else
+    rpos := rpos + 1;
+  endif;
+end;
+
+rule "card sends trailing read data"
+  trail & clk_run & !hold() & txn < TXDEPTH & rfifo_full
+==>
+var w : word_t;
+begin
+  undefine w;
+  w.kind := K_RDATA;
+  w.value := rfifo_val;
+  rfifo_full := false;
+  undefine rfifo_val;
+  tx_push(w);
+  trail_left := trail_left - 1;
+  if trail_left = 0 then
+    trail := false;
+    undefine trail_left;
+    rd_active := false;
+    undefine rd_count;
+    undefine rd_region; undefine rd_off; undefine rd_len;
+  endif;
+end;
+
+
+-- ctrl register side
+
+rule "ctrl executes a register request"
+  req_pending
+  & !(BUG = 3 & creg = REG_START & cop = OP_RW & (vol != VS_FREE | eng_busy))
+==>
+var b : buf_t;
+begin
+  req_pending := false;
+  rsp_ready := true;
+  cstatus := ST_OK;
+  if cop = OP_RR then
+    rsp_vol := vol;
+    rsp_runs := runs;
+    rsp_pend := pending;
+  else
+    assert !dma_w_active & !wfifo_full & !rd_active & !trail
+      "register write took effect with an earlier SDRAM access in flight";
+    order_check(ctag);
+    b := cvalue;
+    switch creg
+    case REG_COMMIT:
+      if bufst[b] = BS_HOST & !mark[b] then
+        if script[ctag].check then
+          for i : off_t do
+            assert mem[b][i] = script[ctag].data[i] "committed buffer differs from the host's last write";
+          endfor;
+        endif;
+        for i : off_t do
+          assert !hole[b][i] "committed buffer holds a word that a cut write left behind";
+        endfor;
+        bufst[b] := BS_COMMITTED;
+        committed[b] := mem[b];
+      elsif bufst[b] = BS_HOST then
+        cstatus := ST_INCOMPLETE;
+      else
+        cstatus := ST_REFUSED;
+      endif;
+    case REG_START:
+      if bufst[b] = BS_COMMITTED & !pending then
+        pending := true;
+        pbuf := b;
+      else
+        cstatus := ST_REFUSED;
+      endif;
+    case REG_RELEASE:
+      if vol = VS_HOST then vol := VS_FREE; endif;
+    endswitch;
+  endif;
+end;
+
+
+-- dma
+
+rule "dma writes a word"
+  wfifo_full
+==>
+var b : buf_t;
+begin
+  assert dma_w_active & accept "payload of a refused write moved";
+  if cregion = RG_VOL then
+    assert vol != VS_ENGINE "memory write landed in the engine's volume";
+    vmem[coff + written] := wfifo_val;
+  else
+    b := buf_of(cregion);
+    assert bufst[b] = BS_HOST "memory write landed in a committed or active buffer";
+    mem[b][coff + written] := wfifo_val;
+    hole[b][coff + written] := false;
+  endif;
+  written := written + 1;
+  wfifo_full := false;
+  undefine wfifo_val;
+end;
+
+rule "dma write done"
+  dma_w_active & !wfifo_full & whole & written = clen
+==>
+var b : buf_t;
+begin
+  if cregion != RG_VOL then
+    b := buf_of(cregion);
+    -- the mark clears only when one whole write covers the dropped range
+    if mark[b] & (BUG = 6 | (coff <= mlo[b] & coff + clen >= mhi[b])) then
+      mark[b] := false;
+      undefine mlo[b];
+      undefine mhi[b];
+    endif;
+  endif;
+  order_check(ctag);
+  dma_w_active := false;
+  undefine written;
+  dma_done := true;
+end;
+
+rule "dma write aborted after a loss"
+  dma_w_active & !wfifo_full & !whole & mon_lost
+==>
+var b : buf_t;
+begin
+  if cregion != RG_VOL then
+    b := buf_of(cregion);
+    for i : off_t do
+      if coff + written <= i & i < coff + clen then hole[b][i] := true; endif;
+    endfor;
+    -- the mark records the whole range of the cut write
+    if mark[b] then
+      if coff < mlo[b] then mlo[b] := coff; endif;
+      if coff + clen > mhi[b] then mhi[b] := coff + clen; endif;
+    else
+      mark[b] := true;
+      mlo[b] := coff;
+      mhi[b] := coff + clen;
+    endif;
+  endif;
+  dma_w_active := false;
+  undefine written;
+end;
+
+rule "dma reads a word"
+  rd_active & rd_count < rd_len & !rfifo_full
+==>
+begin
+  if rd_region = RG_VOL then
+    assert vol != VS_ENGINE "memory read of the engine's volume";
+    rfifo_val := vmem[rd_off + rd_count];
+  else
+    rfifo_val := mem[buf_of(rd_region)][rd_off + rd_count];
+  endif;
+  rfifo_full := true;
+  rd_count := rd_count + 1;
+end;
+
+rule "dma read stopped after a loss"
+  rd_active & mon_lost
+==>
+begin
+  rd_active := false;
+  undefine rd_count;
+  undefine rd_region; undefine rd_off; undefine rd_len;
+  rfifo_full := false;
+  undefine rfifo_val;
+  trail := false;
+  undefine trail_left;
+end;
+
+
+-- sequencer and engine
+
+rule "sequencer starts the engine"
+  pending & vol = VS_FREE & !eng_busy
+  -- bug 7 drops the wait for a host transfer on the volume
+  & (BUG = 7 | !((dma_w_active & cregion = RG_VOL) | (rd_active & rd_region = RG_VOL)))
+==>
+begin
+  assert bufst[pbuf] = BS_COMMITTED & !mark[pbuf] "engine started on an incomplete buffer";
+  bufst[pbuf] := BS_ACTIVE;
+  vol := VS_ENGINE;
+  eng_busy := true;
+  eng_buf := pbuf;
+  eng_step := 0;
+  pending := false;
+  undefine pbuf;
+end;
+
+rule "engine writes a volume word"
+  eng_busy & eng_step < NW
+==>
+begin
+  assert mem[eng_buf][eng_step] = committed[eng_buf][eng_step] "scan changed under the engine";
+  vmem[eng_step] := mem[eng_buf][eng_step];
+  eng_step := eng_step + 1;
+end;
+
+rule "engine run ends"
+  eng_busy & eng_step = NW
+==>
+begin
+  vol := VS_HOST;
+  bufst[eng_buf] := BS_HOST;
+  undefine committed[eng_buf];
+  eng_busy := false;
+  undefine eng_buf;
+  undefine eng_step;
+  if runs < MAXRUN then runs := runs + 1; endif;
+end;
+
+
+-- clock loss and recovery
+
+rule "bridge clock stops"
+  clk_run & losses < maxloss
+==>
+begin
+  clk_run := false;
+  losses := losses + 1;
+  stopped := true;
+  undefine rxf; rxn := 0;
+  undefine txf; txn := 0;
+  -- the host driver reports the device gone
+  notice := true;
+  need_sync := false;
+  hrx := HR_HUNT;
+  hhunt := 0;
+  undefine hseq;
+  hrpos := 0;
+  undefine hstatus; undefine hdata; undefine hpend;
+  undefine hevpos; undefine hevnone; undefine hevcut; undefine hevtag;
+end;
+
+rule "monitor declares the clock lost"
+  !mon_lost & !toggle_alive()
+==>
+begin
+  assert stopped "clock declared lost while it ran";
+  mon_lost := true;
+end;
+
+rule "bridge clock returns"
+  !clk_run & mon_lost
+==>
+begin
+  clk_run := true;
+end;
+
+rule "bridge domain reset asserted"
+  mon_lost & toggle_alive() & !in_reset & (drained() | BUG = 4)
+==>
+var held : boolean;
+begin
+  held := ph = PH_ADDR | ph = PH_WDATA | ph = PH_PAY | ph = PH_EXEC | ph = PH_RESP;
+  -- an event the host has not answered with its sync frame is kept
+  if ev_pending & BUG != 11 then
+  elsif taken then
+    evnone := false;
+    evcut := held & !whole;
+    evtag := last_tag;
+    evrnone := false;
+    evrcut := held;
+    evrtag := last_tag;
+  elsif BUG = 10 then
+    -- planted: a parser reset leaves tag 0 named as executed
+    evnone := false; evcut := false; evtag := 0;
+    evrnone := false; evrcut := false; evrtag := 0;
+  else
+    evnone := true; undefine evcut; undefine evtag;
+    evrnone := true; undefine evrcut; undefine evrtag;
+  endif;
+  ev_pending := true;
+
+  -- crossings are reset as a whole
+  req_pending := false;
+  rsp_ready := false; undefine rsp_vol; undefine rsp_runs; undefine rsp_pend;
+  wfifo_full := false; undefine wfifo_val;
+  dma_w_active := false; dma_done := false; undefine written;
+  rd_active := false; undefine rd_count;
+  undefine rd_region; undefine rd_off; undefine rd_len;
+  rfifo_full := false; undefine rfifo_val;
+  trail := false; undefine trail_left;
+
+  ph := PH_RESET;
+  undefine chunt;
+  clear_transfer();
+  taken := false;
+  undefine last_tag;
+  in_reset := true;
+  mon_lost := false;
+  stopped := false;
+end;
+
+rule "bridge domain reset released"
+  in_reset & clk_run
+==>
+begin
+  in_reset := false;
+  ph := PH_SYNC;
+  spos := 0;
+  cseq := losses;
+end;
+
+rule "card sends sync frame and loss event"
+  ph = PH_SYNC & clk_run & !hold() & txn < TXDEPTH
+==>
+var w : word_t;
+begin
+  undefine w;
+  switch spos
+  case 0, 3: w.kind := K_S0; w.seq := cseq;
+  case 1: w.kind := K_S1;
+  case 2: w.kind := K_S2;
+  case 4: w.kind := K_EVT;
+  case 5:
+    w.kind := K_EVTA;
+    w.none := evnone;
+    if !evnone then w.cut := evcut; w.tag := evtag; endif;
+  case 6:
+    w.kind := K_EVTB;
+    w.none := evrnone;
+    if !evrnone then w.cut := evrcut; w.tag := evrtag; endif;
+  endswitch;
+  tx_push(w);
+  if spos = 6 then
+    ph := PH_HUNT;
+    chunt := 0;
+    undefine spos;
+    if BUG = 11 then
+      -- planted: the event counts as delivered once it is sent
+      ev_pending := false;
+      undefine evnone; undefine evcut; undefine evtag;
+      undefine evrnone; undefine evrcut; undefine evrtag;
+    endif;
+  else
+    spos := spos + 1;
+  endif;
+end;
+
+rule "idle after the script"
+  finished()
+==>
+begin
+end;
+
+
+-- properties
+
+invariant "an engine-owned buffer is never marked incomplete"
+  forall b : buf_t do bufst[b] != BS_HOST -> !mark[b] end;
+
+invariant "the volume is the engine's exactly while it runs"
+  (vol = VS_ENGINE) = eng_busy;
+
+liveness "the host always completes its transfers"
+  finished();
