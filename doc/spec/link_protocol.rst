@@ -1,0 +1,424 @@
+Link protocol
+=============
+
+The host and the card exchange 32-bit words over the bridge. The host sends transfers (register
+write, register read, memory write, memory read), each framed by a header with an 8-bit tag, and
+the card answers each with a response that carries the same tag. Framing, status codes and the
+register map are given in the interface description. This section fixes the rules that order
+transfers, protect the scan buffers and the volume, and recover the link after the bridge clock
+stops. The rules were checked with the message model described below before the bridge RTL
+settled, and every counterexample found on the way is listed as a testbench case.
+
+Normal operation
+----------------
+
+Order
+~~~~~
+
+The card handles one transfer at a time. It takes the header of a transfer only after the chip
+has taken the last word of the previous response. A transfer therefore takes effect after every
+earlier transfer has finished its SDRAM accesses (a memory read has finished when its last word
+has left SDRAM) and after its response was handed to the chip, whatever the host's pacing. The
+host may send ahead of the responses, and transfers take effect in the order sent.
+
+A memory write or read is checked against the memory map and the ownership states when its
+address word arrives, before any data moves. A refused write still consumes its payload. The
+outcome of the check stays valid until the transfer ends, because during a transfer only the
+engine and the sequencer change ownership, and they move a scan buffer or the volume towards the
+host (run end) or take a free volume (engine start). The sequencer holds an engine start while a
+host memory transfer into the volume region is between its check and its completion, so a
+transfer admitted on a free volume never meets a running engine.
+
+Ownership
+~~~~~~~~~
+
+.. list-table:: Scan buffer states
+   :header-rows: 1
+
+   * - State
+     - Entered by
+     - Host memory write
+     - Left by
+   * - host
+     - reset, run end (ok or error), engine reset
+     - accepted
+     - COMMIT of a complete buffer
+   * - committed
+     - COMMIT
+     - refused (status 1)
+     - engine start on this buffer
+   * - active
+     - engine start
+     - refused (status 1)
+     - run end or engine reset
+
+.. list-table:: Volume states
+   :header-rows: 1
+
+   * - State
+     - Entered by
+     - Host memory access
+     - Left by
+   * - free
+     - reset, RELEASE while host
+     - accepted (engine start waits for it)
+     - engine start
+   * - engine
+     - engine start
+     - refused (status 1)
+     - run end or engine reset
+   * - host
+     - run end, engine reset
+     - accepted
+     - RELEASE
+
+COMMIT of a buffer in the host state without an incomplete mark succeeds. COMMIT of a marked
+buffer answers status 2 and of a committed or active buffer status 1. START of a committed buffer
+completes at once with status 0 and sets the start-pending flag with the buffer number, unless a
+start is already pending, which answers status 1. The sequencer starts the engine when a start is
+pending, the engine is idle, the volume is free and no host transfer touches the volume. RELEASE
+frees the volume in the host state and does nothing in the others.
+
+A START never waits for the volume. A start that waited would hold the parser, and the RELEASE
+that it waits for sits behind it, so the link would stop for good. A host that wants to queue a
+second START must first see the start-pending bit clear in STATUS, or retry after status 1.
+
+Host rules
+~~~~~~~~~~
+
+The host must observe these rules, and the testbench host model does.
+
+* Tags of transfers that have no response yet are distinct.
+* RELEASE is sent only after the host holds the whole response of every volume read that it
+  still needs. The ordering rule keeps a queued RELEASE behind the read however the host paces
+  the link, but a response that the card has handed to the chip can still be lost when the clock
+  stops, and by then the RELEASE and a pending START may have let the engine overwrite the volume.
+* A START is sent while another start is pending only if status 1 is acceptable.
+* After a loss the host resends as described under Recovery, and sends nothing else until its own
+  sync frame has gone out.
+
+Clock loss
+----------
+
+Detection
+~~~~~~~~~
+
+The bridge domain toggles a flag every eighth bridge clock edge. The monitor in the ctrl domain
+declares the clock lost when the flag has not changed for 64 ctrl cycles (1.28 us), and back after
+16 clean changes in a row. The toggle and its divider are outside every bridge-domain reset,
+because a toggle held in reset during recovery or by a long assertion of ``bd_rst_n`` reads as a
+lost clock with the clock running. A stop shorter than the detection time is ridden through, and
+it is assumed that the bridge chip keeps its FIFOs across such a stop.
+
+Drain
+~~~~~
+
+When the loss is declared, the ctrl domain asserts a hold on the bridge pin logic (``RD_N``,
+``OE_N`` and ``WR_N`` high). The hold is set asynchronously, so it is in force at the first edge
+of a returning clock, and it is released only at the end of the bridge reset. A word that the
+chip hands over at the first edges after the return is ignored. Without the hold, a parser that
+resumes where it stopped takes the rest of a cut transfer, or the next words, as if nothing had
+happened.
+
+While the clock is away, the other domains finish what the card had received:
+
+* a transfer received whole is executed, a held register write included, and a memory write's
+  payload already in the crossing is written to SDRAM;
+* a memory write cut short is dropped; the DMA writes the words it holds and stops, the words
+  already written stay, and the buffer is marked incomplete (see below);
+* a register access or memory read cut short has no effect, and a memory read in progress stops;
+* the response of the transfer in progress, and any response not handed to the chip whole, is
+  discarded.
+
+The ctrl domain records which transfer was cut and which response was lost before anything is
+reset, because the parser's registers are cleared by the reset that follows.
+
+Reset and restart
+~~~~~~~~~~~~~~~~~
+
+When the work above has drained and the clock is back, the bridge domain and every crossing into
+it are reset as a whole. Resetting earlier would clear payload that must still be written or a
+register write that must still take effect, while the loss event would report them as executed.
+The engine and SDRAM refresh run on throughout. An assertion of ``bd_rst_n`` is handled exactly
+like a clock loss (hold, drain, reset, sync frame and event), so that it never cuts a transfer
+without telling the host.
+
+After the reset the card sends its sync frame and the loss event, then hunts for the host's sync
+frame and discards every other word. The sync frame is four words S0, S1, S2, S3 with
+S0 = S3 = 0xF5EC0000 | seq, S1 = 0x0FDC5EC5 and S2 = 0xF023A13A. The card's seq counts the sync
+frames it has sent. The card accepts only a host sync frame whose seq equals that of its own last
+sync frame. A host sync frame left over from before a second loss carries the old seq and is
+ignored; accepted, it would lock the card on a stale boundary, and the host's next sync frame
+would then be parsed as a header.
+
+Loss event
+~~~~~~~~~~
+
+The event follows the card's sync frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - E0
+     - 0xE0000002 (op 0xE, length 2)
+   * - E1
+     - bit 31 cut, bit 30 none, bits 7:0 tag of the last transfer whose header the card took
+   * - E2
+     - bit 31 not sent, bit 30 none, bits 7:0 the same tag
+
+Bit 31 of E1 is set when that transfer was cut short and not executed, and clear when it was
+executed. Bit 31 of E2 is set when its response was not handed to the chip whole. Bit 30 (none)
+is set in both words when the card has taken no header since it last accepted a host sync frame
+(or since power-up). The other bits are zero. Naming the last transfer taken, rather than the next
+one expected, lets the host find it among its own outstanding transfers without assuming
+consecutive tags.
+
+An event stays pending until the card accepts the host's sync frame. If the clock stops again
+before that, the card sends the same E1 and E2 after the next recovery, because no transfer can
+have been taken in between. Clearing the event when it is sent is not enough: the chip may drop
+the event itself, and the next event would then say none while the host still holds an unexecuted
+and an executed transfer.
+
+Recovery by the host
+~~~~~~~~~~~~~~~~~~~~
+
+The host learns of the loss from its driver (the device is reset or goes away). It discards any
+partial response and hunts for a sync frame (S0, S1, S2 and an S3 equal to S0). The first thing
+it accepts after the sync frame is the loss event. It then works through its outstanding
+transfers in send order. If bit 30 is set, or the named tag is not among them, none of them was
+executed. Otherwise every transfer sent before the named one was executed, the named one was
+executed unless bit 31 of E1 is set, and the later ones were not. The host sends its sync frame,
+echoing the card's seq, after any words of a transfer already committed to its driver, and then
+resends in the original order every outstanding read and every write that was not executed. A
+write that was executed but whose response was lost is not resent. Its outcome is read from
+STATUS (buffer states, incomplete marks, sticky bits).
+
+Incomplete mark
+~~~~~~~~~~~~~~~
+
+A memory write cut short after its address word marks its scan buffer incomplete with the whole
+address range of the write. A second cut write in a marked buffer widens the range to the hull of
+both. The mark is cleared only by one memory write that completes with status 0 and covers the
+whole range. Two writes that cover it piecewise leave it set. COMMIT of a marked buffer answers
+status 2, and the range can be read from BUFn_DROP_LO and BUFn_DROP_HI. A cut of a memory write
+between its header and its address leaves no mark, because no data moved and the card does not
+know the target. The buffer then holds exactly what the executed writes put there, and the host
+must resend the write that the event names. Cut writes into the volume region are not marked.
+
+Message model
+-------------
+
+The message model (``protocol/link_messages.m``, run by ``make model``) contains the host with its
+resend rules and driver, the two chip FIFOs of two words each, the card's parser with the
+one-transfer rule, the register side with two scan buffers of two words, the volume of two words,
+the sequencer and an abstract engine that copies the active buffer into the volume one word at a
+time, the DMA write and read channels with one-word crossings, the clock monitor, the hold, the
+drain, the bridge reset, the sync frames in both directions and the loss event. The bridge clock
+can stop at any point, up to twice per run. A stop empties both chip FIFOs, while the host's
+driver keeps sending the rest of the transfer it was writing. A word that a state does not expect
+is an error.
+
+Each run checks these properties:
+
+* ownership: no memory write lands in a committed or active buffer or in the volume while the
+  engine owns it, no memory read touches the engine's volume, the engine starts only on a
+  committed buffer without a mark, and a buffer the engine owns is never marked;
+* data: every volume read that the host accepts holds the reconstruction it waited for, a
+  committed buffer holds what the host wrote, and a commit never succeeds while a word left behind
+  by a cut write has not been rewritten;
+* order: every write takes effect exactly once and after every earlier write, and a register write
+  takes effect with no SDRAM access of an earlier transfer in flight;
+* recovery: the loss event is the first thing the host accepts after a loss, and the clock is
+  never declared lost while it runs;
+* progress: from every reachable state the host can still complete all its transfers (a liveness
+  property), and no state is stuck.
+
+.. list-table:: Scenarios
+   :header-rows: 1
+
+   * - Run
+     - Host sequence
+     - Stops
+     - States
+   * - ``one_scan``
+     - write buffer 0, COMMIT, START, poll for the run end, read the volume, RELEASE
+     - 2
+     - 66,604
+   * - ``next_scan_during_run``
+     - as above, with buffer 1 written, committed and started during run 0, and its volume read
+       after the RELEASE
+     - 2
+     - 261,369
+   * - ``collisions``
+     - second COMMIT, write into a committed or active buffer, COMMIT and START of the other
+       buffer, RELEASE, a write and a read of the volume at any point of the runs
+     - 2
+     - 647,942
+   * - ``incomplete_buffer``
+     - a host that does not resend a cut write: two writes, COMMIT, rewrite, COMMIT
+     - 2
+     - 69,009
+   * - ``pipelined_release_no_loss``
+     - the sequence of ``next_scan_during_run`` with RELEASE queued behind the read
+     - 0
+     - 1,884
+
+Every run ends with no error and the liveness property proved. ``make model`` took 5 min 51 s for
+all sixteen runs, most of it compiling the generated verifiers. Every run also has a copy with a
+protocol bug planted, which must stop on the expected error. All eleven are caught.
+
+.. list-table:: Planted bugs
+   :header-rows: 1
+
+   * - Bug
+     - Run
+     - Caught as
+   * - the parser takes the next transfer while a memory read still reads SDRAM
+     - pipelined release
+     - register write with an SDRAM access in flight
+   * - the host queues RELEASE behind a volume read, one stop allowed
+     - next scan during run
+     - resent volume read refused
+   * - START waits for the volume
+     - next scan during run
+     - deadlock
+   * - bridge reset before the drain
+     - one scan
+     - a write reported executed never took effect
+   * - monitor toggle inside the bridge reset
+     - one scan
+     - clock declared lost while it runs
+   * - mark cleared by any write into the buffer
+     - incomplete buffer
+     - commit with a word left behind by a cut write
+   * - engine start not held for a host transfer on the volume
+     - collisions
+     - memory write lands in the engine's volume
+   * - host sync frame accepted with any seq
+     - one scan
+     - bad frame
+   * - pin logic runs between the clock return and the reset
+     - one scan
+     - bad frame
+   * - no none bit, tag 0 reported after a parser reset
+     - one scan
+     - a write skipped
+   * - event cleared when sent instead of when the host answers
+     - one scan
+     - a write executed twice
+
+The model leaves out tag wrap (tags are distinct script positions), the engine and SDRAM resets,
+SDRAM errors, bad addresses, bad frames sent by the host, ``bd_rst_n`` (handled as a loss, but not
+modelled separately), stops shorter than the detection time, and data words that happen to equal
+a sync word. Payload words are distinct from sync words in the model. A payload that contains a
+whole sync frame with the card's current seq, left over from a cut write, would be taken as the
+host's sync frame. The echo of the seq makes this need four chosen words, and the risk is accepted.
+The host is assumed to hear of every loss from its driver. Without that notice the host cannot
+tell a cut read response from the sync frame that follows it.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+No cycle model of the bridge pipeline was written. The parser checks ownership in the ctrl domain
+and the DMA writes later, but with one transfer at a time no other host transfer can change an
+ownership state in between. The only changes in that window come from the sequencer and the
+engine, and the message model already lets them fire between any two steps of a transfer, with
+the check taken at the address word and the ownership asserted again at every word that lands. A
+commit cannot arrive during a write, because it is a later transfer. The one race found this way
+(an engine start on a volume that a host transfer was admitted to) is closed by the start hold
+above, and planted bug 7 shows that the model sees it.
+
+Cases raised against the plan
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Settled by
+   * - Clock loss during volume read-back with RELEASE and START queued behind the read
+     - A rule change. The ordering rules cannot help, because the card cannot know whether a
+       response handed to the chip reached the host. The host sends RELEASE only after it holds
+       the whole read response. Planted bug 2 shows the failure without this rule.
+   * - Frame boundary after a loss, including the rest of a cut memory write arriving after the
+       return
+     - Sync frames in both directions, the hold on the pin logic from detection to the end of the
+       reset, and a host sync frame that must echo the card's seq. The card discards everything,
+       the rest of a cut write included, until that frame. The hold and the seq check were added
+       (planted bugs 8 and 9).
+   * - A START held for the volume blocking the RELEASE it waits for
+     - Already handled: START completes at once and sets the pending flag. Planted bug 3 deadlocks.
+       The model also found that a second START is refused while the first is pending, so the
+       host waits for the pending bit to clear.
+   * - Bridge reset on loss corrupting transfers that must still be executed, and the monitor
+       toggle
+     - The reset waits for the drain and for the clock, and the toggle is outside every bridge
+       reset (planted bugs 4 and 5). ``bd_rst_n`` is handled as a loss for the same reason.
+   * - Clearing the incomplete mark
+     - One write that completes whole and covers the recorded range clears it, and the range is
+       the hull of the cut writes' whole ranges. Planted bug 6 shows the failure of a weaker rule.
+       A write cut before its address word leaves no mark, and the host must resend it.
+
+Two more rules came out of the model. The loss event names the last transfer taken with a none
+bit, and it stays pending until the host's sync frame arrives (planted bugs 10 and 11).
+
+Testbench cases
+---------------
+
+Each case starts from a card after power-up with the sync frames exchanged, uses short transfers
+and checks every response word, the loss event, STATUS and LOSS_COUNT. "Stop" means the bridge
+clock stops for at least 2 us and the bridge chip model empties both FIFOs.
+
+1. ``start_before_release``. Write and commit buffer 0, START 0, wait for the run end. Write and
+   commit buffer 1, START 1: status 0, STATUS shows start pending on buffer 1 and the volume host.
+   RELEASE: status 0, the run starts, pending clears. Read the volume after the run: it matches
+   the model for buffer 1.
+2. ``start_while_start_pending``. With run 0 finished and its volume not released, START 1
+   (pending), then START 0 after recommitting buffer 0: status 1, pending still names buffer 1.
+3. ``release_behind_read``. After a run, send a volume read, RELEASE and START of the other
+   buffer back to back, and stop draining the link for 3 ms halfway through the read data. The
+   read returns the first run's volume whole, and the second run starts only after it.
+4. ``clock_stop_mid_read``. Read the volume and stop the clock after the chip has taken the whole
+   response but before the host has read it. The event names the read (bits 31 and 30 of E1
+   clear). The host resends the read and gets the same data, then sends RELEASE.
+5. ``clock_stop_after_write_header``. Stop the clock after the card has taken the header of a
+   memory write and before its address word. E1 names the write with bit 31 set. No mark is set.
+   The host resends the write, and COMMIT succeeds.
+6. ``clock_stop_mid_write``. Stop the clock after half the payload of a 64-word write into buffer
+   0. E1 names it with bit 31 set, STATUS shows buffer 0 incomplete, BUF0_DROP_LO and BUF0_DROP_HI
+   give the write's range, COMMIT answers status 2. Resending the whole write clears the mark and
+   COMMIT succeeds.
+7. ``resync_after_cut``. As case 6, but the chip model delivers the rest of the cut write and one
+   more header after the clock returns. The card answers nothing until the host's sync frame,
+   then executes the resent write.
+8. ``clock_stop_after_write_received``. Stop the clock when the last payload word of a write has
+   been taken and the DMA is still writing. E1 names the write with bit 31 clear and E2 with bit
+   31 set. The data in SDRAM is complete, no mark is set, and COMMIT succeeds without a resend.
+9. ``clock_stop_register``. Stop the clock once inside each part of a COMMIT (header, address,
+   data, response). A cut COMMIT is not executed, a COMMIT received whole is executed once, and
+   STATUS agrees with E1 in every case.
+10. ``clock_stop_twice_before_host_sync``. Stop the clock mid-write, let the card send its sync
+    frame and event, and stop it again before the host's sync frame. The second event repeats E1
+    and E2 of the first. LOSS_COUNT rises by two.
+11. ``clock_stop_before_first_header``. After recovery, queue one memory write in the chip and
+    stop the clock before the card takes its header. E1 and E2 have bit 30 set. The host resends
+    the write and it executes once.
+12. ``stale_host_sync``. After a stop, send a host sync frame with the seq of an older card sync
+    frame, then a valid header. The card ignores both. A sync frame with the right seq is
+    accepted.
+13. ``volume_write_during_engine_start``. With a start pending and the volume host, send RELEASE
+    and at once a memory write of 1,024 words into the volume region. The write is accepted, the
+    engine starts only after its response, and the run result matches the model.
+14. ``ownership_refusals``. A memory write into a committed and into an active buffer answers
+    status 1 and consumes its payload, and the next transfer is parsed normally. A memory read
+    and write of the volume during a run answer status 1.
+15. ``commit_twice``. A second COMMIT of a committed buffer answers status 1.
+16. ``partial_rewrite_keeps_mark``. After case 6, rewrite the dropped range in two halves.
+    COMMIT still answers status 2. One write over the whole range clears it.
+17. ``bridge_reset_mid_write``. Assert ``bd_rst_n`` for 2 us during the payload of a memory write.
+    The card handles it as case 6, with LOSS_COUNT raised by one and no second loss declared.
+18. ``clock_drift``. Run a long transfer with the bridge clock 200 ppm fast, then 200 ppm slow, with
+    cycle jitter. No loss is declared. A real stop is declared within 1.28 us plus two synchronizer
+    stages.
