@@ -344,6 +344,8 @@ module ctrl_regs
             end
           end
 
+          MSG_SYNCED: event_pending <= 1'b0;
+
           MSG_LOSS_REPORT: begin
             report_seen <= 1'b1;
             if (!event_pending) event_info <= req_data.data[$bits(loss_info_t)-1:0];
@@ -372,9 +374,9 @@ module ctrl_regs
             drop_hi[check_region[0]] <= check_hi[31:0];
         end
       end
+      // an event stays pending, and is sent again after a later reset, until the host has synced
       if (startup_valid && startup_ready) begin
         startup_due   <= 1'b0;
-        event_pending <= 1'b0;
         sync_sequence <= sync_sequence + 1'b1;
       end
 

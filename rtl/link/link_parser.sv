@@ -78,6 +78,8 @@ module link_parser
   localparam logic [4:0] S_REPORT         = 5'd21;
   localparam logic [4:0] S_REPORT_WAIT    = 5'd22;
   localparam logic [4:0] S_DEAD           = 5'd23;
+  localparam logic [4:0] S_SYNCED         = 5'd24;
+  localparam logic [4:0] S_SYNCED_WAIT    = 5'd25;
 
   logic [4:0] state;
 
@@ -86,7 +88,7 @@ module link_parser
   logic [7:0]  tag;
   logic [15:0] len;
   logic [31:0] address;
-  logic        in_progress;
+  logic        in_progress, taken, response_lost;
   logic [16:0] remaining;
   logic [2:0]  status;
   logic [31:0] read_word;
@@ -107,6 +109,8 @@ module link_parser
   logic [2:0]  script_index;
   link_startup_t startup;
   loss_info_t  loss_info;
+
+  assign loss_info = {taken, cut && in_progress, (cut && in_progress) || response_lost, tag};
 
   // cut short: after a loss, the words still needed will never arrive
   logic [16:0] need;
@@ -151,8 +155,8 @@ module link_parser
       3'd1:       script_word = SYNC1;
       3'd2:       script_word = SYNC2;
       3'd4:       script_word = {OP_EVENT, 4'h0, 8'h00, 16'd2};
-      3'd5:       script_word = {startup.info.executed_missing, 23'd0, startup.info.executed_tag};
-      default:    script_word = {startup.info.delivered_missing, 23'd0, startup.info.delivered_tag};
+      3'd5:       script_word = {startup.info.named, startup.info.not_executed, 22'd0, startup.info.tag};
+      default:    script_word = {startup.info.named, startup.info.not_delivered, 22'd0, startup.info.tag};
     endcase
   end
 
@@ -200,9 +204,13 @@ module link_parser
       end
       S_REPORT: begin
         req_valid = req_open;
-        req_data  = {MSG_LOSS_REPORT, 32'd0, 14'd0, loss_info};
+        req_data  = {MSG_LOSS_REPORT, 32'd0, 21'd0, loss_info};
       end
-      S_CTRL_WAIT, S_MEM_DONE_WAIT, S_REPORT_WAIT: rsp_ready = 1'b1;
+      S_SYNCED: begin
+        req_valid = req_open;
+        req_data  = {MSG_SYNCED, 32'd0, 32'd0};
+      end
+      S_CTRL_WAIT, S_MEM_DONE_WAIT, S_REPORT_WAIT, S_SYNCED_WAIT: rsp_ready = 1'b1;
       S_DMA_CMD: dma_cmd_valid = dma_open;
       S_WRITE_DATA: begin
         dma_wdata_valid = rx_valid && dma_open;
@@ -270,9 +278,6 @@ module link_parser
     endcase
   endfunction
 
-  function automatic logic is_sync0(input logic [15:0] high);
-    return high == SYNC0_HIGH;
-  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,6 +287,8 @@ module link_parser
       len           <= '0;
       address       <= '0;
       in_progress   <= 1'b0;
+      taken         <= 1'b0;
+      response_lost <= 1'b0;
       remaining     <= '0;
       status        <= STATUS_OK;
       read_word     <= '0;
@@ -299,14 +306,12 @@ module link_parser
       sync0         <= '0;
       script_index  <= '0;
       startup       <= '0;
-      loss_info     <= '0;
     end else begin
       if (rx_grant_valid && state == S_HUNT) hunt_open <= hunt_open + 3'(rx_grant_words);
 
       // a transfer cut short by the loss is dropped, and the host is told it was not executed
       if (starved && !cut && need != '0) begin
-        cut       <= 1'b1;
-        loss_info <= {in_progress, tag, in_progress, tag};
+        cut <= 1'b1;
         if (state == S_WRITE_DATA) begin
           write_cut  <= 1'b1;
           mem_result <= RESULT_DROPPED;
@@ -324,6 +329,7 @@ module link_parser
               state <= S_REPORT;
             end else if (startup_valid) begin
               startup      <= startup_data;
+              sync0        <= {SYNC0_HIGH, startup_data.sequence_number};
               script_index <= '0;
               state        <= S_SYNC_TX;
             end
@@ -336,31 +342,28 @@ module link_parser
             end
           end
 
+          // the host answers with the sequence number of the card's own sync frame
           S_HUNT: begin
             if (lost) begin
               state <= S_REPORT;
             end else if (rx_valid) begin
               hunt_open <= hunt_open + (rx_grant_valid ? 3'(rx_grant_words) : 3'd0) - 3'd1;
-              case (matched)
-                3'd0: begin
-                  matched <= is_sync0(rx_data[31:16]) ? 3'd1 : 3'd0;
-                  sync0   <= rx_data;
-                end
-                3'd1: if (rx_data == SYNC1) matched <= 3'd2;
-                      else begin matched <= is_sync0(rx_data[31:16]) ? 3'd1 : 3'd0; sync0 <= rx_data; end
-                3'd2: if (rx_data == SYNC2) matched <= 3'd3;
-                      else begin matched <= is_sync0(rx_data[31:16]) ? 3'd1 : 3'd0; sync0 <= rx_data; end
-                default: begin
-                  if (rx_data == sync0) begin
-                    matched <= '0;
-                    state   <= S_IDLE;
-                  end else begin
-                    matched <= is_sync0(rx_data[31:16]) ? 3'd1 : 3'd0;
-                    sync0   <= rx_data;
-                  end
-                end
-              endcase
+              if (matched == 3'd1 && rx_data == SYNC1)      matched <= 3'd2;
+              else if (matched == 3'd2 && rx_data == SYNC2) matched <= 3'd3;
+              else if (matched == 3'd3 && rx_data == sync0) begin
+                matched <= '0;
+                state   <= S_SYNCED;
+              end else matched <= (rx_data == sync0) ? 3'd1 : 3'd0;
             end
+          end
+
+          S_SYNCED: begin
+            if (!req_open)      state <= S_IDLE;
+            else if (req_ready) state <= S_SYNCED_WAIT;
+          end
+
+          S_SYNCED_WAIT: begin
+            if (rsp_valid || !req_open) state <= S_IDLE;
           end
 
           S_IDLE: begin
@@ -378,6 +381,7 @@ module link_parser
               tag         <= rx_data[23:16];
               len         <= rx_data[15:0];
               in_progress <= 1'b1;
+              taken       <= 1'b1;
               state       <= S_ADDRESS;
             end
           end
@@ -533,9 +537,8 @@ module link_parser
           S_TX_WAIT: begin
             if (tx_empty) begin
               if (lost) begin
-                if (tx_dropped)
-                  loss_info <= {1'b0, tag, 1'b1, tag};
-                state <= S_REPORT;
+                response_lost <= tx_dropped;
+                state         <= S_REPORT;
               end else begin
                 state <= hunt_after ? S_HUNT : S_IDLE;
               end

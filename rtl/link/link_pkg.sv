@@ -89,6 +89,7 @@ package link_pkg;
   localparam logic [2:0] MSG_CHECK_READ  = 3'd3;
   localparam logic [2:0] MSG_MEM_DONE    = 3'd4;
   localparam logic [2:0] MSG_LOSS_REPORT = 3'd5;
+  localparam logic [2:0] MSG_SYNCED      = 3'd6;
 
   // memory transfer results carried by MSG_MEM_DONE
   localparam logic [1:0] RESULT_OK          = 2'd0;
@@ -107,12 +108,12 @@ package link_pkg;
     logic [31:0] data;
   } link_response_t;
 
-  // what the card tells the host after a loss
+  // the last transfer taken before a loss, and what became of it
   typedef struct packed {
-    logic       executed_missing;
-    logic [7:0] executed_tag;
-    logic       delivered_missing;
-    logic [7:0] delivered_tag;
+    logic       named;
+    logic       not_executed;
+    logic       not_delivered;
+    logic [7:0] tag;
   } loss_info_t;
 
   typedef struct packed {

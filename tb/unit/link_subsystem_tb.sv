@@ -145,7 +145,7 @@ module link_subsystem_tb;
         dry_cycles  <= 0;
       end
       // an sdram error part way through a transfer
-      if (dma_busy && dma_fail_after >= 0 && dma_count == dma_fail_after && !(s_rdata_valid && !dma_write)) begin
+      if (dma_busy && dma_fail_after >= 0 && dma_count == dma_fail_after) begin
         dma_busy     <= 0;
         done_waiting <= 1;
         s_done       <= {2'd2, 17'(dma_count)};
@@ -170,7 +170,7 @@ module link_subsystem_tb;
           end
         end
       end
-      if (dma_busy && !dma_write && !(dma_fail_after >= 0 && dma_issued == dma_fail_after && !s_rdata_valid)) begin
+      if (dma_busy && !dma_write && !(dma_fail_after >= 0 && dma_count == dma_fail_after)) begin
         if (s_rdata_valid && s_rdata_ready) begin
           if (dma_count + 1 == dma_length) begin
             dma_busy     <= 0;
@@ -180,6 +180,7 @@ module link_subsystem_tb;
           dma_count <= dma_count + 1;
         end
         if ((!s_rdata_valid || s_rdata_ready) && dma_issued < dma_length
+            && !(dma_fail_after >= 0 && dma_issued >= dma_fail_after)
             && $urandom_range(0, 99) >= dma_stall_percent) begin
           s_rdata_valid <= 1;
           s_rdata       <= memory.exists(dma_address + 25'(dma_issued)) ? memory[dma_address + 25'(dma_issued)] : 32'h0BAD_0BAD;
@@ -241,7 +242,7 @@ module link_subsystem_tb;
   // host side
   int   passed = 0, failed = 0, errors = 0;
   logic [7:0] next_tag = 8'd1;
-  int   host_sequence = 0;
+  logic [15:0] card_sequence = '0;
 
   task automatic fail(input string what);
     errors++;
@@ -405,7 +406,10 @@ module link_subsystem_tb;
         1: matched = (word == SYNC1) ? 2 : 0;
         2: matched = (word == SYNC2) ? 3 : 0;
         default: begin
-          if (word == first) got_sync = 1;
+          if (word == first) begin
+            got_sync      = 1;
+            card_sequence = first[15:0];
+          end
           matched = 0;
         end
       endcase
@@ -421,13 +425,17 @@ module link_subsystem_tb;
     end
   endtask
 
+  // the host answers with the sequence number of the card's last sync frame
   task automatic host_sync();
-    send({SYNC0_HIGH, 16'(host_sequence)});
+    send({SYNC0_HIGH, card_sequence});
     send(SYNC1);
     send(SYNC2);
-    send({SYNC0_HIGH, 16'(host_sequence)});
-    host_sequence++;
+    send({SYNC0_HIGH, card_sequence});
   endtask
+
+  function automatic logic [31:0] event_word(input bit named, input bit flag, input logic [7:0] tag);
+    return {named, flag, 22'd0, tag};
+  endfunction
 
   task automatic stop_bridge_clock(input int gap_ns);
     bridge_run = 0;
@@ -670,8 +678,10 @@ module link_subsystem_tb;
     response(4'd9, 8'd200, status, value[15:0]);
     if (status !== STATUS_BAD_FRAME) fail($sformatf("bad frame status %0d", status));
     send(32'h1234_5678);
-    send({SYNC0_HIGH, 16'd99});
-    send(32'h0);
+    send({SYNC0_HIGH, card_sequence + 16'd1});
+    send(SYNC1);
+    send(SYNC2);
+    send({SYNC0_HIGH, card_sequence + 16'd1});
     send({OP_REG_READ, 4'd0, 8'd7, 16'd1});
     host_sync();
     expect_read(REG_ID, ID_VALUE, "ID after resync");
@@ -710,8 +720,8 @@ module link_subsystem_tb;
       fail($sformatf("loss seen %0.1f ns after the stop", hold_time - stop_time));
     hunt_card_sync(got_sync, got_event, executed, delivered);
     if (!got_sync || !got_event) fail("no sync frame and loss event after the write was cut");
-    if (executed !== {1'b1, 23'd0, tag}) fail($sformatf("event names %08x as not executed, expected tag %0d", executed, tag));
-    if (delivered !== {1'b1, 23'd0, tag}) fail($sformatf("event names %08x as not delivered, expected tag %0d", delivered, tag));
+    if (executed !== event_word(1, 1, tag)) fail($sformatf("first event word %08x, expected tag %0d not executed", executed, tag));
+    if (delivered !== event_word(1, 1, tag)) fail($sformatf("second event word %08x, expected tag %0d not delivered", delivered, tag));
     send({OP_REG_READ, 4'd0, 8'd250, 16'd1});
     send({24'd0, REG_ID});
     host_sync();
@@ -742,8 +752,8 @@ module link_subsystem_tb;
     disable fork;
     hunt_card_sync(got_sync, got_event, executed, delivered);
     if (!got_sync || !got_event) fail("no sync frame and loss event after the read was cut");
-    if (executed[31]) fail($sformatf("the read is named as not executed (%08x)", executed));
-    if (delivered !== {1'b1, 23'd0, tag}) fail($sformatf("event names %08x as not delivered, expected tag %0d", delivered, tag));
+    if (executed !== event_word(1, 0, tag)) fail($sformatf("first event word %08x, expected tag %0d executed", executed, tag));
+    if (delivered !== event_word(1, 1, tag)) fail($sformatf("second event word %08x, expected tag %0d not delivered", delivered, tag));
     host_sync();
     expect_read(REG_LOSS_COUNT, 32'd2, "LOSS_COUNT after the second stop");
     expect_memory(BUFFER1_BASE + 32'h8000, words, "resent read");
@@ -789,23 +799,54 @@ module link_subsystem_tb;
     disable fork;
     hunt_card_sync(got_sync, got_event, executed, delivered);
     if (!got_sync || !got_event) fail("no sync frame and loss event after the register write");
-    if (executed[31]) fail($sformatf("the whole register write is named as not executed (%08x)", executed));
-    if (delivered !== {1'b1, 23'd0, tag}) fail($sformatf("event names %08x as not delivered, expected tag %0d", delivered, tag));
+    if (executed !== event_word(1, 0, tag)) fail($sformatf("first event word %08x, expected tag %0d executed", executed, tag));
+    if (delivered !== event_word(1, 1, tag)) fail($sformatf("second event word %08x, expected tag %0d not delivered", delivered, tag));
     host_sync();
     read_status(value);
     if (value[BIT_BUF0_STATE +: 2] !== BUFFER_COMMITTED) fail($sformatf("commit received whole was not executed, STATUS %08x", value));
     expect_read(REG_LOSS_COUNT, 32'd3, "LOSS_COUNT after the third stop");
     check("clock stop after a whole register write");
 
-    // clock stop with no transfer in progress
+    // clock stop with no transfer in progress: the last transfer is named as done
+    tag = next_tag - 1;
     #3000;
     stop_bridge_clock(4000);
     hunt_card_sync(got_sync, got_event, executed, delivered);
     if (!got_sync || !got_event) fail("no sync frame and loss event after an idle stop");
-    if (executed[31] || delivered[31]) fail($sformatf("idle stop names a transfer (%08x %08x)", executed, delivered));
+    if (executed !== event_word(1, 0, tag) || delivered !== event_word(1, 0, tag))
+      fail($sformatf("idle stop event %08x %08x, expected tag %0d complete", executed, delivered, tag));
     host_sync();
     expect_read(REG_LOSS_COUNT, 32'd4, "LOSS_COUNT after the idle stop");
     check("clock stop while idle");
+
+    // a second stop before the host has answered the event: the same event comes again
+    pattern(words, 3000, 32'hAAAA_0000);
+    tag = next_tag;
+    fork
+      mem_write(VOLUME_BASE + 32'h1000, words, status, other_tag);
+      begin
+        automatic int start_count = dma_words_written;
+        wait (dma_words_written >= start_count + 300);
+        stop_bridge_clock(6000);
+      end
+    join_any
+    disable fork;
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_event || executed !== event_word(1, 1, tag))
+      fail($sformatf("first event of the pair %08x (sync %0d, event %0d, tag %0d)", executed, got_sync, got_event, tag));
+    #2000;
+    stop_bridge_clock(6000);
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync || !got_event) fail("no sync frame and event after the second stop");
+    if (executed !== event_word(1, 1, tag) || delivered !== event_word(1, 1, tag))
+      fail($sformatf("event after the second stop %08x %08x, expected the first one again (tag %0d)", executed, delivered, tag));
+    host_sync();
+    expect_read(REG_LOSS_COUNT, 32'd6, "LOSS_COUNT after the double stop");
+    mem_write(VOLUME_BASE + 32'h1000, words, status, tag);
+    if (status !== STATUS_OK) fail("resend after the double stop");
+    expect_memory(VOLUME_BASE + 32'h1000, words, "read back after the double stop");
+    expect_read(REG_ID, ID_VALUE, "ID after the double stop");
+    check("event repeated until the host syncs");
 
     if (chip.contention != 0) fail($sformatf("%0d cycles of bus contention", chip.contention));
     if (test_point[3]) fail("transmit order error flagged");
