@@ -32,45 +32,9 @@ transfer admitted on a free volume never meets a running engine.
 Ownership
 ~~~~~~~~~
 
-.. list-table:: Scan buffer states
-   :header-rows: 1
-
-   * - State
-     - Entered by
-     - Host memory write
-     - Left by
-   * - host
-     - reset, run end (ok or error), engine reset
-     - accepted
-     - COMMIT of a complete buffer
-   * - committed
-     - COMMIT
-     - refused (status 1)
-     - engine start on this buffer
-   * - active
-     - engine start
-     - refused (status 1)
-     - run end or engine reset
-
-.. list-table:: Volume states
-   :header-rows: 1
-
-   * - State
-     - Entered by
-     - Host memory access
-     - Left by
-   * - free
-     - reset, RELEASE while host
-     - accepted (engine start waits for it)
-     - engine start
-   * - engine
-     - engine start
-     - refused (status 1)
-     - run end or engine reset
-   * - host
-     - run end, engine reset
-     - accepted
-     - RELEASE
+The states of the two scan buffers (host, committed, active) and of the volume (free, engine,
+host), with the transitions between them, are tabled under Ownership in the card interface
+description.
 
 COMMIT of a buffer in the host state without an incomplete mark succeeds. COMMIT of a marked
 buffer answers status 2 and of a committed or active buffer status 1. START of a committed buffer
@@ -144,42 +108,27 @@ like a clock loss (hold, drain, reset, sync frame and event), so that it never c
 without telling the host.
 
 After the reset the card sends its sync frame and the loss event, then hunts for the host's sync
-frame and discards every other word. The sync frame is four words S0, S1, S2, S3 with
-S0 = S3 = 0xF5EC0000 | seq, S1 = 0x0FDC5EC5 and S2 = 0xF023A13A. The card's seq counts the sync
-frames it has sent. The card accepts only a host sync frame whose seq equals that of its own last
-sync frame. A host sync frame left over from before a second loss carries the old seq and is
+frame and discards every other word. The word formats are given in the card interface
+description. The card accepts only a host sync frame whose seq equals that of its own last sync
+frame. A host sync frame left over from before a second loss carries the old seq and is
 ignored; accepted, it would lock the card on a stale boundary, and the host's next sync frame
 would then be parsed as a header.
 
 Loss event
 ~~~~~~~~~~
 
-The event follows the card's sync frame.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Content
-   * - E0
-     - 0xE0000002 (op 0xE, length 2)
-   * - E1
-     - bit 31 cut, bit 30 none, bits 7:0 tag of the last transfer whose header the card took
-   * - E2
-     - bit 31 not sent, bit 30 none, bits 7:0 the same tag
-
-Bit 31 of E1 is set when that transfer was cut short and not executed, and clear when it was
-executed. Bit 31 of E2 is set when its response was not handed to the chip whole. Bit 30 (none)
-is set in both words when the card has taken no header since it last accepted a host sync frame
-(or since power-up). The other bits are zero. Naming the last transfer taken, rather than the next
-one expected, lets the host find it among its own outstanding transfers without assuming
-consecutive tags.
+The event follows the card's sync frame. Word E1 names the last transfer whose header the card
+took, with a cut bit that is set when that transfer was not executed, and E2 names the same
+transfer with a bit that is set when its response was not handed to the chip whole. Both carry a
+none bit for a card that has taken no header since it last accepted a host sync frame. Naming
+the last transfer taken, rather than the next one expected, lets the host find it among its own
+outstanding transfers without assuming consecutive tags.
 
 An event stays pending until the card accepts the host's sync frame. If the clock stops again
 before that, the card sends the same E1 and E2 after the next recovery, because no transfer can
-have been taken in between. Clearing the event when it is sent is not enough: the chip may drop
-the event itself, and the next event would then say none while the host still holds an unexecuted
-and an executed transfer.
+have been taken in between. Clearing the event when it is sent is not enough, because the chip
+may drop the event itself. The next event would then say none, and the host would resend a write
+that was already executed.
 
 Recovery by the host
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,576 @@
+==============
+Card interface
+==============
+
+The card is seen from outside through three interfaces: the 32-bit USB 3 FIFO bridge, which
+carries every host transfer and the register bus, the 32-bit SDR SDRAM rank of two x16 parts, and
+the board signals. This document describes what can be observed at the ports and through the
+registers. The ordering and recovery rules behind it, and the model that checked them, are in the
+link protocol section of the specification. Pin numbers, banks and I/O standards are in the pin
+and bank plan.
+
+Ports
+=====
+
+Top level
+---------
+
+``oropendola_top`` carries the package pins. Every bridge and SDRAM pin is registered in its I/O
+cell, so the logic sees an input one cycle after the pin and drives an output one cycle before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk25``
+     - in
+     - 1
+     - 
+     - 25 MHz board oscillator, PLL reference
+   * - ``board_rst_n``
+     - in
+     - 1
+     - async
+     - board reset, resets the core, sdram and ctrl domains together
+   * - ``bd_clk``
+     - in
+     - 1
+     - 
+     - 100 MHz bridge clock, unrelated to ``clk25``
+   * - ``bd_data``
+     - inout
+     - 32
+     - ``bd_clk``
+     - bridge data
+   * - ``bd_be``
+     - inout
+     - 4
+     - ``bd_clk``
+     - byte enables, driven all ones on transmit, ignored on receive
+   * - ``bd_rxf_n``
+     - in
+     - 1
+     - ``bd_clk``
+     - low while the chip holds a word for the card
+   * - ``bd_txe_n``
+     - in
+     - 1
+     - ``bd_clk``
+     - low while the chip has space for a word from the card
+   * - ``bd_rd_n``
+     - out
+     - 1
+     - ``bd_clk``
+     - read strobe
+   * - ``bd_wr_n``
+     - out
+     - 1
+     - ``bd_clk``
+     - write strobe
+   * - ``bd_oe_n``
+     - out
+     - 1
+     - ``bd_clk``
+     - low to let the chip drive ``bd_data`` and ``bd_be``
+   * - ``bd_siwu_n``
+     - out
+     - 1
+     - ``bd_clk``
+     - held high
+   * - ``bd_rst_n``
+     - in
+     - 1
+     - async
+     - bridge reset, handled as a clock loss
+   * - ``sd_clk``
+     - out
+     - 2
+     - ``clk_sdram_shift``
+     - one SDRAM clock per part, from ODDRX1F
+   * - ``sd_cke``, ``sd_cs_n``, ``sd_ras_n``, ``sd_cas_n``, ``sd_we_n``
+     - out
+     - 1 each
+     - ``clk_sdram``
+     - SDRAM command
+   * - ``sd_ba``
+     - out
+     - 2
+     - ``clk_sdram``
+     - bank address
+   * - ``sd_addr``
+     - out
+     - 13
+     - ``clk_sdram``
+     - row and column address
+   * - ``sd_dqm``
+     - out
+     - 4
+     - ``clk_sdram``
+     - byte masks
+   * - ``sd_dq``
+     - inout
+     - 32
+     - ``clk_sdram``
+     - SDRAM data
+   * - ``led``
+     - out
+     - 4
+     - 
+     - bridge clock present, engine busy, any sticky error, link held after a loss
+   * - ``test_point``
+     - out
+     - 4
+     - 
+     - monitor toggle, link lost, card hunting for a sync frame, transmit order error
+
+Card core
+---------
+
+``card_core`` holds the four subsystems and their crossings. The top level drives it with the PLL
+clocks and the registered pins. Its bridge ports are ``bd_data_i``, ``bd_rxf_n_i`` and
+``bd_txe_n_i`` from the input registers, and ``bd_data_o``, ``bd_be_o``, ``bd_data_oe``,
+``bd_rd_n_o``, ``bd_wr_n_o``, ``bd_oe_n_o`` and ``bd_siwu_n_o`` to the output registers. The SDRAM
+ports carry the names of the pins, with ``sd_dq_o``, ``sd_dq_oe`` and ``sd_dq_i`` for the data.
+The clocks are ``clk_core`` (100 MHz), ``clk_sdram`` (125 MHz), ``clk_ctrl`` (50 MHz) and
+``clk_bridge`` (``bd_clk``). The resets come in as ``pll_lock``, ``board_rst_n`` and
+``bridge_rst_n``.
+
+Bridge pin protocol
+-------------------
+
+The bridge runs in 245 synchronous FIFO mode, and every signal is sampled at the rising edge of
+``bd_clk``. To receive, the card drives ``bd_oe_n`` low and then ``bd_rd_n`` low while
+``bd_rxf_n`` is low, and one word moves at each edge where ``bd_rd_n`` and ``bd_rxf_n`` are both
+low. To transmit, the card drives ``bd_data`` with ``bd_oe_n`` high, and a word moves at each edge
+where ``bd_wr_n`` and ``bd_txe_n`` are both low. A word driven while ``bd_txe_n`` is high is not
+taken and is driven again.
+
+Transfers
+=========
+
+Framing
+-------
+
+The host sends transfers made of a header, an address word and a payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+   * - header
+     - op [31:28], zero [27:24], tag [23:16], length [15:0]
+   * - address
+     - register index, or SDRAM word address
+   * - payload
+     - one word for a register write, length words for a memory write, none otherwise
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Transfer
+     - Length
+     - Response data
+   * - 1
+     - register write
+     - 1
+     - none
+   * - 2
+     - register read
+     - 1
+     - one word when the status is 0
+   * - 3
+     - memory write
+     - 1 to 65,535
+     - none
+   * - 4
+     - memory read
+     - 1 to 65,535
+     - length words when the status is 0
+
+The response header is op [31:28], status [27:24], tag [23:16], length [15:0], with the op, tag
+and length of the transfer. The card answers every transfer exactly once and in order, and takes
+the next header only after the chip has taken the last word of the previous response. A memory
+transfer must lie inside one region of the memory map (scan buffer 0, scan buffer 1, volume).
+Memory above word address 0x1BFFFFF is refused.
+
+A memory read answers its header before the data leaves SDRAM. If the SDRAM fails part way, the
+remaining words are sent as zero and the SDRAM error bit of STATUS is set, so a host that needs
+to know reads STATUS after the read.
+
+Status codes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - ok
+   * - 1
+     - refused, because the engine owns the target or the state does not allow it
+   * - 2
+     - refused, the scan buffer is marked incomplete
+   * - 3
+     - bad address, region boundary or register index
+   * - 4
+     - SDRAM error
+   * - 5
+     - bad frame (unknown op, length 0); the card then hunts for a host sync frame
+   * - 6
+     - not ready, the logic behind the port is in reset
+
+Sync frame and loss event
+-------------------------
+
+Both sides send a sync frame of four words after power-up and after every loss, and the card also
+after a bad frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Value
+   * - S0
+     - 0xF5EC0000 | seq
+   * - S1
+     - 0x0FDC5EC5
+   * - S2
+     - 0xF023A13A
+   * - S3
+     - equal to S0
+
+The card's seq counts the sync frames it has sent, modulo 2^16. The host's sync frame repeats the
+seq of the card's last one, and the card ignores a host sync frame with another seq.
+
+After a loss, the card's sync frame is followed by the loss event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+   * - E0
+     - 0xE0000002
+   * - E1
+     - cut [31], none [30], zero [29:8], tag [7:0] of the last transfer whose header the card took
+   * - E2
+     - not sent [31], none [30], zero [29:8], the same tag [7:0]
+
+Cut is set when the named transfer was cut short and not executed. Not sent is set when its
+response was not handed to the chip whole. None is set in both words when the card has taken no
+header since it last accepted a host sync frame. The event is repeated, unchanged, after every
+further loss until the card accepts the host's sync frame.
+
+Registers
+=========
+
+Register map
+------------
+
+Registers are 32 bits wide and are addressed by the index in the address word of a register
+transfer. An index that is not listed answers status 3. Counters that live in the core or sdram
+domain answer status 6 while that domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Content
+   * - 0x00
+     - ID
+     - R
+     - 0x46444B31
+   * - 0x01
+     - VERSION
+     - R
+     - 0x00010000
+   * - 0x02
+     - STATUS
+     - R
+     - see below
+   * - 0x03
+     - ERROR_CLEAR
+     - W
+     - a one clears the sticky STATUS bit at the same position
+   * - 0x04
+     - COMMIT
+     - W
+     - data bit 0 selects the buffer
+   * - 0x05
+     - START
+     - W
+     - data bit 0 selects the buffer
+   * - 0x06
+     - RELEASE
+     - W
+     - frees the volume when the host holds it
+   * - 0x07
+     - ENGINE_RESET
+     - W
+     - resets the core domain alone
+   * - 0x08
+     - SDRAM_RESET
+     - W
+     - resets the sdram domain alone
+   * - 0x10
+     - LOSS_COUNT
+     - R
+     - clock losses and bridge resets since power-up
+   * - 0x11
+     - WINDOW_MISS_COUNT
+     - R
+     - voxels with a tap outside the window
+   * - 0x12
+     - STEP_COUNT
+     - R
+     - steps of the current or last run
+   * - 0x13
+     - RUN_CYCLES
+     - R
+     - core cycles of the current or last run
+   * - 0x14
+     - STALL_CYCLES
+     - R
+     - core cycles between steps spent waiting for windows
+   * - 0x15
+     - SDRAM_BUSY_CYCLES
+     - R
+     - sdram cycles with the bus busy
+   * - 0x16
+     - SDRAM_TOTAL_CYCLES
+     - R
+     - sdram cycles counted
+   * - 0x17
+     - RUN_COUNT
+     - R
+     - runs started since power-up
+   * - 0x18, 0x19
+     - BUF0_DROP_LO, BUF0_DROP_HI
+     - R
+     - incomplete range of buffer 0, word addresses [lo, hi), zero when not marked
+   * - 0x1A, 0x1B
+     - BUF1_DROP_LO, BUF1_DROP_HI
+     - R
+     - the same for buffer 1
+
+STATUS
+------
+
+Sticky bits are set by their event and cleared only by ERROR_CLEAR or a reset of the ctrl domain.
+The other bits show the current state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Content
+   * - 1:0
+     - BUF0_STATE
+     - scan buffer 0: 0 host, 1 committed, 2 active
+   * - 2
+     - BUF0_INCOMPLETE
+     - buffer 0 marked incomplete
+   * - 4:3
+     - BUF1_STATE
+     - scan buffer 1, as BUF0_STATE
+   * - 5
+     - BUF1_INCOMPLETE
+     - buffer 1 marked incomplete
+   * - 7:6
+     - VOLUME_STATE
+     - 0 free, 1 engine, 2 host
+   * - 8
+     - START_PENDING
+     - a START waits for the engine and the volume
+   * - 9
+     - PENDING_BUFFER
+     - buffer of the pending start
+   * - 10
+     - RUN_ACTIVE
+     - the sequencer has started a run that has not ended
+   * - 11
+     - ENGINE_BUSY
+     - the engine reports busy
+   * - 12
+     - CORE_READY
+     - the core domain is out of reset
+   * - 13
+     - SDRAM_READY
+     - the sdram domain is out of reset and the SDRAM init sequence is done
+   * - 14
+     - CLOCK_PRESENT
+     - the monitor sees the bridge clock
+   * - 16:15
+     - LAST_ERROR
+     - end code of the last run: 0 ok, 1 window, 2 geometry or header, 3 SDRAM
+   * - 17
+     - RUN_ERROR
+     - sticky, a run ended with a non-zero code
+   * - 18
+     - LINK_LOSS
+     - sticky, a clock loss or bridge reset
+   * - 19
+     - SDRAM_ERROR
+     - sticky, an SDRAM request failed (controller reset, DMA status 2, run end code 3)
+   * - 20
+     - WINDOW_MISS
+     - sticky, WINDOW_MISS_COUNT became non-zero
+   * - 21
+     - ACTIVE_BUFFER
+     - buffer of the run in progress, or of the last run when none is
+   * - 23:22
+     - LAST_RUN
+     - run number of the last run started, modulo 4
+   * - 24
+     - WINDOW_ERROR
+     - sticky, a run ended with the window error
+   * - 25
+     - GEOMETRY_ERROR
+     - sticky, a run ended with the geometry or header error
+   * - 31:26
+     - 
+     - zero
+
+Ownership
+=========
+
+.. list-table:: Scan buffer states
+   :header-rows: 1
+
+   * - State
+     - Entered by
+     - Host memory write
+     - Left by
+   * - host
+     - reset, run end (ok or error), engine reset
+     - accepted
+     - COMMIT of a buffer without an incomplete mark
+   * - committed
+     - COMMIT
+     - status 1
+     - engine start on this buffer
+   * - active
+     - engine start
+     - status 1
+     - run end, engine reset
+
+Host memory reads of a scan buffer are accepted in every state.
+
+.. list-table:: Volume states
+   :header-rows: 1
+
+   * - State
+     - Entered by
+     - Host memory access
+     - Left by
+   * - free
+     - reset, RELEASE in the host state
+     - accepted, and an engine start waits until the transfer ends
+     - engine start
+   * - engine
+     - engine start
+     - status 1
+     - run end, engine reset
+   * - host
+     - run end, engine reset
+     - accepted
+     - RELEASE
+
+The engine starts when a start is pending, the engine is idle, the core domain is ready, the
+volume is free and no host memory transfer into the volume region is between its check and its
+end. The start makes the pending buffer active and the volume engine-owned, and clears the pending
+flag.
+
+Where requests meet
+===================
+
+Two host transfers never meet, because the card handles one at a time. The table lists every
+place where a host request meets another request, a run, a reset or a loss on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - memory write into a committed or active buffer
+     - status 1, payload consumed, no word written
+   * - memory write or read of the volume while the engine owns it
+     - status 1, payload of a write consumed
+   * - memory transfer into a free volume while a start is pending
+     - the transfer completes, then the engine starts
+   * - memory write into a buffer whose run ends during the payload
+     - the outcome of the check at the address word holds for the whole transfer
+   * - COMMIT of a committed or active buffer (two commits)
+     - status 1, state unchanged
+   * - COMMIT of a buffer marked incomplete
+     - status 2, state unchanged
+   * - START of a buffer that is not committed
+     - status 1
+   * - START while the volume is engine-owned or not released
+     - status 0, start pending; the run starts after the run end or RELEASE
+   * - START while a start is pending
+     - status 1, the pending start is kept
+   * - START while the core domain is in reset
+     - status 6
+   * - RELEASE queued behind a volume read
+     - takes effect after the last word of the read has left SDRAM and its response went to the
+       chip; a host must send it only after the whole read response has arrived (a loss can drop
+       a response the chip already holds)
+   * - RELEASE with the volume free or engine-owned
+     - status 0, no effect
+   * - STATUS read against a run start or end
+     - order free, STATUS shows the state before or after
+   * - host DMA and engine SDRAM traffic
+     - order free, they never share an address while the ownership rules hold; the arbiter serves
+       refresh, window read, write-back, DMA write, DMA read in that priority
+   * - ENGINE_RESET during a run
+     - run abandoned, its buffer and the volume go to the host with the volume partly written,
+       the pending start is cleared, the link and SDRAM go on
+   * - transfer in the first cycles after an engine reset is released
+     - START and core counters answer status 6 until CORE_READY is set, then normally
+   * - SDRAM_RESET during a memory write
+     - the write ends with status 4, and a scan buffer is marked incomplete over its range
+   * - SDRAM_RESET during a memory read
+     - header already sent with status 0, the remaining words are zero, SDRAM_ERROR is set
+   * - SDRAM_RESET during a run
+     - the run ends with code 3, buffer and volume go to the host
+   * - memory transfer while the sdram domain is in reset
+     - status 6 until SDRAM_READY is set
+   * - ``bd_rst_n`` during a transfer
+     - handled exactly as a clock loss in the same phase
+   * - reset of the ctrl domain
+     - only with PLL lock loss or ``board_rst_n``, which reset core, sdram and ctrl together; no
+       transfer survives and the card restarts with a sync frame without an event
+   * - clock loss with no transfer in progress
+     - E1 names the last transfer taken with cut clear, or none
+   * - clock loss after the header, before the address word
+     - transfer dropped, E1 cut set, no incomplete mark
+   * - clock loss after the address word of a register read or memory read
+     - the read counts as executed and is not answered; E1 cut clear, E2 not sent set; the host
+       reads again
+   * - clock loss in the data word of a register write
+     - transfer dropped, E1 cut set
+   * - clock loss in the payload of a memory write
+     - the words received are written, the rest dropped, the buffer marked incomplete over the
+       write's whole range, E1 cut set
+   * - clock loss after the last payload word of a memory write or the data word of a register
+       write
+     - executed in full while the clock is away, response discarded, E1 cut clear, E2 not sent set
+   * - clock loss in the response
+     - executed, response discarded, E1 cut clear, E2 not sent set
+   * - clock loss after the response was handed to the chip
+     - executed, E2 not sent clear; the chip may still drop the response, so the host decides from
+       what it received
+   * - second clock loss before the host's sync frame was accepted
+     - the same E1 and E2 are sent again
