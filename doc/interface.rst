@@ -259,14 +259,14 @@ After a loss, the card's sync frame is followed by the loss event.
    * - E0
      - 0xE0000002
    * - E1
-     - cut [31], none [30], zero [29:8], tag [7:0] of the last transfer whose header the card took
+     - named [31], cut [30], zero [29:8], tag [7:0] of the last transfer whose header the card took
    * - E2
-     - not sent [31], none [30], zero [29:8], the same tag [7:0]
+     - named [31], not sent [30], zero [29:8], the same tag [7:0]
 
-Cut is set when the named transfer was cut short and not executed. Not sent is set when its
-response was not handed to the chip whole. None is set in both words when the card has taken no
-header since it last accepted a host sync frame. The event is repeated, unchanged, after every
-further loss until the card accepts the host's sync frame.
+Named is clear in both words, and the rest of each word zero, when the card has taken no header
+since it last accepted a host sync frame. Cut is set when the named transfer was cut short and not
+executed. Not sent is set when its response was not handed to the chip whole. The event is
+repeated, unchanged, after every further loss until the card accepts the host's sync frame.
 
 Registers
 =========
@@ -553,7 +553,7 @@ resource.
      - only with PLL lock loss or ``board_rst_n``, which reset core, sdram and ctrl together; no
        transfer survives and the card restarts with a sync frame without an event
    * - clock loss with no transfer in progress
-     - E1 names the last transfer taken with cut clear, or none
+     - E1 names the last transfer taken with cut clear, or has named clear
    * - clock loss after the header, before the address word
      - transfer dropped, E1 cut set, no incomplete mark
    * - clock loss after the address word of a register read or memory read

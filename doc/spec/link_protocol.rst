@@ -119,16 +119,17 @@ Loss event
 
 The event follows the card's sync frame. Word E1 names the last transfer whose header the card
 took, with a cut bit that is set when that transfer was not executed, and E2 names the same
-transfer with a bit that is set when its response was not handed to the chip whole. Both carry a
-none bit for a card that has taken no header since it last accepted a host sync frame. Naming
+transfer with a bit that is set when its response was not handed to the chip whole. A named bit
+in both words is clear when the card has taken no header since it last accepted a host sync
+frame. Naming
 the last transfer taken, rather than the next one expected, lets the host find it among its own
 outstanding transfers without assuming consecutive tags.
 
 An event stays pending until the card accepts the host's sync frame. If the clock stops again
 before that, the card sends the same E1 and E2 after the next recovery, because no transfer can
 have been taken in between. Clearing the event when it is sent is not enough, because the chip
-may drop the event itself. The next event would then say none, and the host would resend a write
-that was already executed.
+may drop the event itself. The next event would then name no transfer, and the host would resend a
+write that was already executed.
 
 Recovery by the host
 ~~~~~~~~~~~~~~~~~~~~
@@ -136,9 +137,9 @@ Recovery by the host
 The host learns of the loss from its driver (the device is reset or goes away). It discards any
 partial response and hunts for a sync frame (S0, S1, S2 and an S3 equal to S0). The first thing
 it accepts after the sync frame is the loss event. It then works through its outstanding
-transfers in send order. If bit 30 is set, or the named tag is not among them, none of them was
-executed. Otherwise every transfer sent before the named one was executed, the named one was
-executed unless bit 31 of E1 is set, and the later ones were not. The host sends its sync frame,
+transfers in send order. If the named bit is clear, or the named tag is not among them, none of
+them was executed. Otherwise every transfer sent before the named one was executed, the named one
+was executed unless the cut bit of E1 is set, and the later ones were not. The host sends its sync frame,
 echoing the card's seq, after any words of a transfer already committed to its driver, and then
 resends in the original order every outstanding read and every write that was not executed. A
 write that was executed but whose response was lost is not resent. Its outcome is read from
@@ -251,7 +252,7 @@ protocol bug planted, which must stop on the expected error. All eleven are caug
    * - pin logic runs between the clock return and the reset
      - one scan
      - bad frame
-   * - no none bit, tag 0 reported after a parser reset
+   * - no named bit, tag 0 reported after a parser reset
      - one scan
      - a write skipped
    * - event cleared when sent instead of when the host answers
@@ -310,7 +311,7 @@ Cases raised against the plan
        the hull of the cut writes' whole ranges. Planted bug 6 shows the failure of a weaker rule.
        A write cut before its address word leaves no mark, and the host must resend it.
 
-Two more rules came out of the model. The loss event names the last transfer taken with a none
+Two more rules came out of the model. The loss event names the last transfer taken with a named
 bit, and it stays pending until the host's sync frame arrives (planted bugs 10 and 11).
 
 Testbench cases
@@ -330,21 +331,20 @@ clock stops for at least 2 us and the bridge chip model empties both FIFOs.
    buffer back to back, and stop draining the link for 3 ms halfway through the read data. The
    read returns the first run's volume whole, and the second run starts only after it.
 4. ``clock_stop_mid_read``. Read the volume and stop the clock after the chip has taken the whole
-   response but before the host has read it. The event names the read (bits 31 and 30 of E1
-   clear). The host resends the read and gets the same data, then sends RELEASE.
+   response but before the host has read it. E1 names the read with cut clear. The host resends the read and gets the same data, then sends RELEASE.
 5. ``clock_stop_after_write_header``. Stop the clock after the card has taken the header of a
-   memory write and before its address word. E1 names the write with bit 31 set. No mark is set.
+   memory write and before its address word. E1 names the write with cut set. No mark is set.
    The host resends the write, and COMMIT succeeds.
 6. ``clock_stop_mid_write``. Stop the clock after half the payload of a 64-word write into buffer
-   0. E1 names it with bit 31 set, STATUS shows buffer 0 incomplete, BUF0_DROP_LO and BUF0_DROP_HI
+   0. E1 names it with cut set, STATUS shows buffer 0 incomplete, BUF0_DROP_LO and BUF0_DROP_HI
    give the write's range, COMMIT answers status 2. Resending the whole write clears the mark and
    COMMIT succeeds.
 7. ``resync_after_cut``. As case 6, but the chip model delivers the rest of the cut write and one
    more header after the clock returns. The card answers nothing until the host's sync frame,
    then executes the resent write.
 8. ``clock_stop_after_write_received``. Stop the clock when the last payload word of a write has
-   been taken and the DMA is still writing. E1 names the write with bit 31 clear and E2 with bit
-   31 set. The data in SDRAM is complete, no mark is set, and COMMIT succeeds without a resend.
+   been taken and the DMA is still writing. E1 names the write with cut clear, and E2 has not
+   sent set. The data in SDRAM is complete, no mark is set, and COMMIT succeeds without a resend.
 9. ``clock_stop_register``. Stop the clock once inside each part of a COMMIT (header, address,
    data, response). A cut COMMIT is not executed, a COMMIT received whole is executed once, and
    STATUS agrees with E1 in every case.
@@ -352,7 +352,7 @@ clock stops for at least 2 us and the bridge chip model empties both FIFOs.
     frame and event, and stop it again before the host's sync frame. The second event repeats E1
     and E2 of the first. LOSS_COUNT rises by two.
 11. ``clock_stop_before_first_header``. After recovery, queue one memory write in the chip and
-    stop the clock before the card takes its header. E1 and E2 have bit 30 set. The host resends
+    stop the clock before the card takes its header. E1 and E2 have named clear. The host resends
     the write and it executes once.
 12. ``stale_host_sync``. After a stop, send a host sync frame with the seq of an older card sync
     frame, then a valid header. The card ignores both. A sync frame with the right seq is

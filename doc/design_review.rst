@@ -1,0 +1,301 @@
+=============
+Design review
+=============
+
+The architecture was reviewed before design work by readers who had no part in it and worked
+only from the requirements and the plan. Each of them worked concrete cases through it and
+recomputed its budgets, and reported only faults that they could show with a failing case. The
+bridge link protocol was then reviewed again by model checking (see the link protocol section of
+the specification), and its findings are listed here in the same way. Every fix below is part of
+the architecture or the specification.
+
+A row stays open until the test or run that covers it exists and passes. Serious means that the
+card would give a wrong volume, hang or lose host data in a case that normal use reaches. Minor
+means a wrong figure or a misleading counter.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With the source at 5 reconstruction radii, the worst window over every tile and view is
+       61 x 31 samples, 63 x 33 with a margin of one sample each side. 128 of 298,880 tile-view
+       windows need more than 32 rows, so every scan at that geometry stops with the window error.
+     - serious
+     - The 32 row buffers stay and the geometry is fitted to them. Windows are bounded from the
+       lanes' own fixed-point corner values with a margin of 32/4096 sample. The supported
+       geometry is where the worst unclipped window fits 64 x 32 (source at 6 radii or more at
+       unit pitch), and the reference geometry is 6.5 radii.
+     - ``fdk_envelope`` over the reference geometry, tb cases ``window_error``, ``smoke_pacing_a``
+       (window miss count zero)
+     - open
+   * - R2
+     - Without clipping, the worst window at 5 radii is 61 x 37, so a detector shift of 6 samples
+       in the later release already needs 33 rows.
+     - serious
+     - The envelope is defined on the unclipped window, so any supported shift fits.
+     - ``fdk_envelope`` on unclipped windows, later release run ``detector_shift_16``
+     - open
+   * - R3
+     - The host reads the volume, then writes RELEASE and START, and stops draining the link for
+       3 s. RELEASE took effect because only earlier writes were ordered, and about 480 tiles of
+       the next run overwrite data not yet read.
+     - serious
+     - A transfer starts only after the previous response has been taken by the chip, so a
+       register write takes effect after every earlier SDRAM access, reads included.
+     - tb case ``release_behind_read``, model run ``pipelined_release_no_loss``
+     - open
+   * - R4
+     - The geometry lived in registers. A host preparing scan N+1 during scan N changes u0, and
+       the rest of volume N uses the new value.
+     - serious
+     - Every per-scan parameter is in the scan header inside the scan buffer, under commit and
+       ownership. Registers hold only control and status.
+     - tb case ``commit_during_run``
+     - open
+   * - R5
+     - The bridge clock stops with 700 words written and 456 read in the DMA write FIFO. Only the
+       bridge side is reset, the sdram side sees 568 words, and the resent write lands behind
+       stale ones. The same holds for the read FIFO, the engine FIFOs and toggle handshakes.
+     - serious
+     - Every crossing is reset as a whole. Both sides are cleared, and the side whose clock runs
+       stays closed until the other side reports that it has left reset.
+     - tb cases ``clock_stop_mid_write``, ``clock_stop_mid_read``, ``reset_each_domain``
+     - open
+   * - R6
+     - An engine reset followed by a start 1 us later receives up to 64 us of window rows of the
+       old run. A controller reset alone drops a window read, and the fetch engine waits forever.
+     - serious
+     - The engine reset is released only after every request in flight has returned or been
+       discarded, window reads carry a run number, and a controller reset fails every request in
+       flight with an error status.
+     - tb cases ``reset_engine_mid_fetch``, ``reset_sdram_mid_fetch``
+     - open
+   * - R7
+     - A memory write received whole (tag 10) is aborted at a clock loss, while the COMMIT (11)
+       and START (12) behind it either stick or run on a hole. The event has room for one tag,
+       and a queued response goes out before it.
+     - serious
+     - Every transfer received whole is executed, the one cut short is dropped, responses not
+       sent whole are discarded, and a cut write marks its buffer. The loss event follows the
+       card's sync frame and names the last transfer taken and what became of it.
+     - ``make model``, tb cases ``clock_stop_register``, ``clock_stop_mid_write``,
+       ``clock_stop_mid_read``
+     - model passes, tb open
+   * - R8
+     - A monitor toggle that flips on every bridge edge is a 50 MHz square wave sampled at 50 MHz.
+       With 100 ppm offset it looks constant for 100 us, so a loss is declared at every phase
+       slip.
+     - serious
+     - The toggle changes every eighth bridge edge (80 ns). Loss after 64 ctrl cycles without a
+       change, return after 16 clean changes.
+     - tb case ``clock_drift``
+     - open
+   * - R9
+     - Window misses counted in the ctrl domain through a toggle cancel in pairs and read zero
+       after 16 misses in 160 ns.
+     - minor
+     - Counters count in the domain of their events, and only snapshots cross.
+     - tb case ``window_miss_count``
+     - open
+   * - R10
+     - The SDRAM budget of 36 % ignored burst alignment, activates and refresh. With them it is
+       about 55 %.
+     - minor
+     - Budget restated with overheads, still inside the 70 % cap.
+     - full-length run ``full_scan``, SDRAM busy and total cycle counters
+     - open
+   * - C1
+     - A clock loss during volume read-back: the chip holds the whole read response when the clock
+       stops, RELEASE and START behind it have executed, and the engine overwrites the volume
+       before the host has the data. The resent read is refused.
+     - serious
+     - Host rule: RELEASE is sent only after the whole response of every volume read the host
+       still needs has arrived. The card cannot know whether a response handed to the chip
+       reached the host.
+     - model run ``bug_release_queued_behind_read`` (must fail), tb case ``clock_stop_mid_read``
+     - model passes, tb open
+   * - C2
+     - After a loss neither side can find a frame boundary: the rest of a cut memory write
+       arrives after the clock returns and is parsed as a header, and a host sync frame left over
+       from before a second loss locks the card on a stale boundary.
+     - serious
+     - Sync frames both ways. The card holds its pin logic from the loss until the bridge reset
+       ends, discards every word until the host sync frame, and accepts it only with the seq of
+       its own last sync frame.
+     - model runs ``bug_pins_run_before_reset`` and ``bug_hunt_ignores_sequence`` (must fail), tb
+       cases ``resync_after_cut``, ``stale_host_sync``
+     - model passes, tb open
+   * - C3
+     - A START held until the volume is released keeps the parser busy, and the RELEASE it waits
+       for sits behind it, so the link stops for good.
+     - serious
+     - START completes at once and sets the start-pending flag. A second START while one is
+       pending answers status 1, and the host waits for the pending bit to clear.
+     - model run ``bug_start_blocks`` (must deadlock), tb cases ``start_before_release``,
+       ``start_while_start_pending``
+     - model passes, tb open
+   * - C4
+     - Resetting the bridge domain at the loss clears payload of a write received whole and a
+       register write not yet executed, which the event reports as executed. A monitor toggle
+       inside that reset reads as a lost clock while the clock runs.
+     - serious
+     - The bridge domain and its crossings are reset only after the drain and the clock return.
+       The toggle and its divider are outside every bridge reset, and ``bd_rst_n`` is handled as a
+       clock loss.
+     - model runs ``bug_reset_before_drain`` and ``bug_toggle_in_bridge_reset`` (must fail), tb
+       cases ``clock_stop_after_write_received``, ``bridge_reset_mid_write``
+     - model passes, tb open
+   * - C5
+     - A Gray pointer whose bits arrive with a routed skew larger than one source-clock period can
+       be sampled with two bits in transition and read as a value the pointer never had.
+     - serious
+     - The crossing check bounds the routed skew between the bits of every Gray pointer to less
+       than one source-clock period, besides bounding each path against the destination period.
+     - ``make crossing-check`` on the routed design
+     - open
+   * - C6
+     - A cut write marks its buffer incomplete. A mark cleared by any later write into the buffer
+       lets a commit through with words that the cut write never wrote.
+     - serious
+     - The mark records the hull of the cut writes' whole ranges and is cleared only by one write
+       that completes with status 0 and covers it. A write cut before its address word leaves no
+       mark, and the host resends it.
+     - model run ``bug_mark_cleared_by_any_write`` (must fail), tb cases ``clock_stop_mid_write``,
+       ``partial_rewrite_keeps_mark``, ``clock_stop_after_write_header``
+     - model passes, tb open
+   * - M1
+     - The loss event named the first transfer not executed. After a parser reset the card has no
+       tag and reports tag 0 as executed, and a host whose outstanding write has tag 0 skips it.
+     - serious
+     - E1 and E2 name the last transfer taken, with a named bit that is clear when none was taken
+       since the last host sync frame.
+     - model run ``bug_event_without_none_flag`` (must fail), tb case
+       ``clock_stop_before_first_header``
+     - model passes, tb open
+   * - M2
+     - The event was cleared once sent. The chip drops it in a second loss, the next event names
+       nothing, and the host resends a write that was already executed.
+     - serious
+     - The event stays pending until the card accepts the host sync frame, and is repeated after
+       every loss before that.
+     - model run ``bug_event_cleared_when_sent`` (must fail), tb case
+       ``clock_stop_twice_before_host_sync``
+     - model passes, tb open
+   * - M3
+     - A host memory write into a free volume is admitted, the sequencer then starts a pending
+       run, and the rest of the write lands in the engine's volume.
+     - serious
+     - The sequencer holds an engine start while a host memory transfer into the volume region is
+       between its check and its end.
+     - model run ``bug_start_during_volume_transfer`` (must fail), tb case
+       ``volume_write_during_engine_start``
+     - model passes, tb open
+
+Tests and runs
+==============
+
+These are the names under which the testbench and the flow implement the checks above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Content
+   * - ``smoke_pacing_a``
+     - tb case
+     - one reconstruction with host stalls, volume equal to the model, window miss count zero
+   * - ``window_error``
+     - tb case
+     - geometry outside the envelope ends the run with the window error
+   * - ``release_behind_read``
+     - tb case
+     - volume read, RELEASE and START back to back, host stalls halfway through the read
+   * - ``commit_during_run``
+     - tb case
+     - next scan with another geometry loaded and committed during a run, both volumes checked
+   * - ``clock_stop_mid_write``
+     - tb case
+     - stop in the payload of a memory write, mark, status 2, resend clears the mark
+   * - ``clock_stop_mid_read``
+     - tb case
+     - stop with a volume read response in the chip, resend of the read before RELEASE
+   * - ``clock_stop_register``
+     - tb case
+     - stop in each part of a COMMIT, STATUS agrees with the event
+   * - ``clock_stop_after_write_header``
+     - tb case
+     - stop between the header and the address of a memory write
+   * - ``clock_stop_after_write_received``
+     - tb case
+     - stop after the last payload word with the DMA still writing
+   * - ``clock_stop_twice_before_host_sync``
+     - tb case
+     - second stop before the host sync frame, the event is repeated
+   * - ``clock_stop_before_first_header``
+     - tb case
+     - stop with no header taken since the host sync frame, named bit clear
+   * - ``resync_after_cut``
+     - tb case
+     - rest of a cut write arrives after the clock returns and is discarded
+   * - ``stale_host_sync``
+     - tb case
+     - host sync frame with an old seq is ignored
+   * - ``start_before_release``
+     - tb case
+     - START held as pending until RELEASE
+   * - ``start_while_start_pending``
+     - tb case
+     - second START while one is pending answers status 1
+   * - ``volume_write_during_engine_start``
+     - tb case
+     - RELEASE with a start pending, then a volume write, engine start waits for it
+   * - ``ownership_refusals``
+     - tb case
+     - writes into committed and active buffers and volume access during a run answer status 1
+   * - ``partial_rewrite_keeps_mark``
+     - tb case
+     - piecewise rewrite leaves the mark, one covering write clears it
+   * - ``bridge_reset_mid_write``
+     - tb case
+     - ``bd_rst_n`` in the payload of a write handled as a loss
+   * - ``reset_each_domain``
+     - tb case
+     - each domain reset alone in mid-traffic, then an access in the first cycle after release
+   * - ``reset_engine_mid_fetch``
+     - tb case
+     - engine reset during window reads, immediate start, volume equal to the model
+   * - ``reset_sdram_mid_fetch``
+     - tb case
+     - controller reset during window reads ends the run with the SDRAM error, no hang
+   * - ``clock_drift``
+     - tb case
+     - bridge clock at +200 and -200 ppm with jitter, no false loss, real stop detected in time
+   * - ``window_miss_count``
+     - tb case
+     - a forced window miss reads back as a non-zero count
+   * - ``make model``
+     - run
+     - the link protocol model, five scenarios and eleven planted bugs
+   * - ``fdk_envelope``
+     - run
+     - worst window over every tile and view of a geometry, unclipped
+   * - ``make crossing-check``
+     - run
+     - routed delay of every crossing and skew between the bits of every Gray pointer
+   * - ``detector_shift_16``
+     - run
+     - later release, envelope and testbench with detector shifts of at least 16 samples
+   * - ``full_scan``
+     - run
+     - full 256^3 x 300 reconstruction in Verilator with the SDRAM occupancy counters
