@@ -10,9 +10,9 @@ LINK_SOURCES := $(LIB_SOURCES) rtl/link/link_pkg.sv rtl/link/bridge_if.sv rtl/li
                 rtl/link/link_subsystem.sv
 LINK_TB := tb/unit/link_chip_model.sv tb/unit/link_subsystem_tb.sv
 
-.PHONY: link-unit-test link-lint lib-fifo-test lib-fifo-negative link-subsystem-test link-subsystem-negative link-ooc
+.PHONY: link-unit-test link-lint lib-fifo-test lib-fifo-negative link-subsystem-test link-subsystem-negative link-ooc link-xcheck
 
-link-unit-test: link-lint lib-fifo-test lib-fifo-negative link-subsystem-test link-subsystem-negative
+link-unit-test: link-lint lib-fifo-test lib-fifo-negative link-subsystem-test link-subsystem-negative link-xcheck
 
 link-lint:
 	$(LINK_VERILATOR) --lint-only -Wall $(LIB_SOURCES) --top-module async_fifo
@@ -87,3 +87,21 @@ link-ooc: $(LINK_SOURCES)
 	grep -E "Max frequency for clock|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" \
 	    $(LINK_OOC_DIR)/nextpnr.log | tail -n 8
 	test "$$(cat $(LINK_OOC_DIR)/nextpnr.rc)" = 0
+
+# four-state run: no unknown control output after reset, and a planted unreset flop is caught
+LINK_IVERILOG ?= iverilog
+LINK_XCHECK_TOP := -s link_xcheck_tb tb/unit/link_xcheck_tb.sv
+
+link-xcheck: $(LINK_SOURCES) tb/unit/link_xcheck_tb.sv
+	@mkdir -p $(LINK_BUILD)/xcheck_bad
+	$(LINK_IVERILOG) -g2012 -o $(LINK_BUILD)/xcheck.vvp $(LINK_SOURCES) $(LINK_XCHECK_TOP) 2>&1 | { grep -v sorry || true; }
+	timeout 300 vvp -n $(LINK_BUILD)/xcheck.vvp | grep -E "PASS|FAIL|passed"
+	sed "/      bridge_hold        <= 1'b0;/d" rtl/link/ctrl_regs.sv > $(LINK_BUILD)/xcheck_bad/ctrl_regs.sv
+	! cmp -s rtl/link/ctrl_regs.sv $(LINK_BUILD)/xcheck_bad/ctrl_regs.sv
+	$(LINK_IVERILOG) -g2012 -o $(LINK_BUILD)/xcheck_bad.vvp $(filter-out rtl/link/ctrl_regs.sv,$(LINK_SOURCES)) \
+	    $(LINK_BUILD)/xcheck_bad/ctrl_regs.sv $(LINK_XCHECK_TOP) 2>&1 | { grep -v sorry || true; }
+	@if timeout 300 vvp -n $(LINK_BUILD)/xcheck_bad.vvp > $(LINK_BUILD)/xcheck_bad.log 2>&1; then \
+	    echo "link-xcheck: unreset hold flop passed"; exit 1; \
+	else \
+	    grep -E "FAIL" $(LINK_BUILD)/xcheck_bad.log | head -2; echo "link-xcheck: unreset hold flop caught"; \
+	fi

@@ -149,9 +149,27 @@ module link_subsystem
   link_response_t rsp_data_c;
   link_startup_t  startup_data_c;
 
+  // a register slice keeps the parser's next-state logic off the crossing's capture enable
+  logic          req_slice_valid, req_slice_ready;
+  link_request_t req_slice_data;
+
+  assign req_ready_b = !req_slice_valid;
+
+  always_ff @(posedge clk_bridge or negedge rst_bridge_n) begin
+    if (!rst_bridge_n) begin
+      req_slice_valid <= 1'b0;
+      req_slice_data  <= '0;
+    end else if (!req_slice_valid) begin
+      req_slice_valid <= req_valid_b;
+      req_slice_data  <= req_data_b;
+    end else if (req_slice_ready || !req_open_b) begin
+      req_slice_valid <= 1'b0;
+    end
+  end
+
   handshake_xing #(.WIDTH($bits(link_request_t))) u_request_xing (
     .src_clk(clk_bridge), .src_rst_n(rst_bridge_n),
-    .src_valid(req_valid_b), .src_ready(req_ready_b), .src_data(req_data_b), .src_open(req_open_b),
+    .src_valid(req_slice_valid), .src_ready(req_slice_ready), .src_data(req_slice_data), .src_open(req_open_b),
     .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n),
     .dst_valid(req_valid_c), .dst_ready(req_ready_c), .dst_data(req_data_c), .dst_open(req_open_c));
 
