@@ -21,8 +21,8 @@ module fifo_sync #(
   logic                push, pop;
 
   assign count     = write_pointer - read_pointer;
-  assign in_ready  = count != (DEPTH_LOG2 + 1)'(DEPTH);
-  assign out_valid = count != '0;
+  assign in_ready  = write_pointer != {~read_pointer[DEPTH_LOG2], read_pointer[DEPTH_LOG2-1:0]};
+  assign out_valid = write_pointer != read_pointer;
   assign out_data  = store[read_pointer[DEPTH_LOG2-1:0]];
   assign push      = in_valid && in_ready;
   assign pop       = out_valid && out_ready;

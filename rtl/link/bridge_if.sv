@@ -43,13 +43,13 @@ module bridge_if #(
   logic        oe_n_q, rd_n_q, wr_n_q, data_oe_q;
   logic [31:0] data_q;
 
-  // A pin sampled by the chip at edge E was set by this logic at edge E-2, and what the chip did
-  // at edge E is seen here during the cycle after E. The pipelines below follow the output
-  // registers, so the word resolved now belongs to the strobe in rd_d2 or wr_d2.
+  // a pin sampled by the chip at edge e was set here at edge e-2, and what the chip did at edge e
+  // is seen here in the cycle after it. the pipelines below follow the output registers, so the
+  // word resolved now belongs to the strobe in rd_d2 or wr_d2
   logic rd_d1, rd_d2, wr_d1, wr_d2;
 
-  // Pins that were on the bus before the loss resolve one cycle after lost rises. Anything
-  // resolved after that belongs to whatever the chip does once its clock is back.
+  // pins that were on the bus before the loss resolve one cycle after lost rises, and anything
+  // resolved after that belongs to whatever the chip does once its clock is back
   logic lost_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -85,7 +85,7 @@ module bridge_if #(
   logic                 rx_taken, rx_refused, rx_push, rx_issue, rx_pop;
   logic [RX_DEPTH_LOG2:0] rx_reserved;
 
-  // space is reserved before every read strobe, so the receive FIFO never refuses a word
+  // space is reserved before every read strobe, so the receive fifo never refuses a word
   /* verilator lint_off UNUSEDSIGNAL */
   logic                 rx_in_ready;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -104,8 +104,8 @@ module bridge_if #(
     .in_valid(rx_push), .in_ready(rx_in_ready), .in_data(bd_data_i),
     .out_valid(rx_valid), .out_ready(rx_ready), .out_data(rx_data), .count(rx_count));
 
-  // A slot is reserved for every read strobe from issue until its word is popped or fails to
-  // come. Slots are given back a cycle late, which only errs on the safe side.
+  // a slot is reserved for every read strobe from issue until its word is popped or fails to
+  // come, and slots are given back a cycle late, which only errs on the safe side
   logic [1:0] rx_release;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,21 +142,36 @@ module bridge_if #(
   logic              tx_push, tx_accepted, tx_rewind, tx_drive_now;
 
   assign tx_pending   = tx_write != tx_confirm;
-  assign tx_ready     = lost_seen || (tx_write - tx_confirm) != TX_PTR'(TX_DEPTH);
+
+  // ready and empty are registered and err on the safe side: one queue slot stays unused, and
+  // empty shows a cycle late
+  logic tx_space, tx_empty_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_space   <= 1'b1;
+      tx_empty_q <= 1'b1;
+    end else begin
+      tx_space   <= (tx_write - tx_confirm) < TX_PTR'(TX_DEPTH - 1);
+      tx_empty_q <= !tx_push && !tx_pending && !live_q && !live_d1 && !live_d2;
+    end
+  end
+
+  assign tx_ready     = lost_seen || tx_space;
+  assign tx_empty     = tx_empty_q;
   assign tx_push      = tx_valid && tx_ready && !lost_seen;
   assign tx_accepted  = !wr_d2 && !bd_txe_n_i && !lost_seen;
   assign tx_rewind    = !wr_d2 && live_d2 && bd_txe_n_i && !lost_seen;
   assign drive_next   = tx_rewind ? index_d2 : tx_drive;
-  // A refusal is seen three edges after the word was on the pins, so two more words are already
-  // out. That is safe only while TXE_N, once high, stays high for five edges and every burst
-  // starts with a probe word sent alone. A probe is sent after a refusal and after three edges
-  // without a word, and streaming resumes once the chip has taken it.
+  // a refusal is seen three edges after its word was on the pins, when two more words are out.
+  // that is safe only while TXE_N, once high, stays high for five edges and every burst starts
+  // with a probe word sent alone. a probe follows a refusal and any three edges without a word,
+  // and streaming resumes once the chip has taken it
   logic probing, start_probe;
 
   assign start_probe  = tx_rewind || (bd_wr_n_o && wr_d1 && wr_d2);
   assign tx_drive_now = (mode == BUS_TX) && data_oe_q && !lost && (drive_next != tx_write)
                         && (!probing || tx_rewind || (!live_q && !live_d1));
-  assign tx_empty     = !tx_pending && !live_q && !live_d1 && !live_d2;
 
   always_ff @(posedge clk) begin
     if (tx_push) tx_store[tx_write[TX_DEPTH_LOG2-1:0]] <= tx_data;

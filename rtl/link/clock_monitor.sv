@@ -13,8 +13,8 @@ module clock_monitor #(
   output logic lost_pulse
 );
 
-  // Toggle every eighth bridge edge. These flops have no reset, only their power-up value, so the
-  // toggle keeps running through a clock-loss reset of the bridge domain and the return is seen.
+  // toggle every eighth bridge edge. these flops have no reset, only their power-up value, so the
+  // toggle keeps running through a clock-loss reset of the bridge domain and the return is seen
   /* verilator lint_off PROCASSINIT */
   logic [2:0] divide = '0;
   logic       flag   = 1'b0;

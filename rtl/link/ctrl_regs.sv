@@ -131,8 +131,8 @@ module ctrl_regs
 
   assign req_ready = !rsp_valid;
 
-  // A bridge reset cuts off any memory write without a drain, so the DMA side is told for a while
-  // after the crossing reopens that no more data will come.
+  // a bridge reset cuts off any memory write without a drain, so the dma side is told for a while
+  // after the crossing reopens that no more data will come
   logic [6:0] reset_stretch;
 
   assign link_lost = (bridge_hold && write_cut) || !startup_open || (reset_stretch != '0);

@@ -134,7 +134,7 @@ module link_parser
   // the hunt never asks for a word past the end of a sync frame
   assign hunt_grant = 3'd4 - hunt_open - matched;
 
-  // memory read words, padded when the SDRAM side fails part way
+  // memory read words, padded when the sdram side fails part way
   logic pad, read_word_ready;
 
   // pad rises a cycle late, which only holds the response back for that cycle
@@ -176,7 +176,7 @@ module link_parser
     dma_rdata_ready = 1'b0;
     dma_done_ready  = 1'b0;
 
-    // DMA words and completions seen between transfers belong to one cut off by a bridge reset
+    // dma words and completions seen between transfers belong to one cut off by a bridge reset
     if (state == S_STARTUP || state == S_SYNC_TX || state == S_HUNT || state == S_IDLE) begin
       dma_rdata_ready = 1'b1;
       dma_done_ready  = 1'b1;

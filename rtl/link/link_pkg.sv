@@ -47,7 +47,7 @@ package link_pkg;
   localparam logic [7:0] REG_BUF1_DROP_LO      = 8'h1A;
   localparam logic [7:0] REG_BUF1_DROP_HI      = 8'h1B;
 
-  // STATUS bits
+  // status bits
   localparam int BIT_BUF0_STATE    = 0;   // 2 bits
   localparam int BIT_BUF0_INCOMPLETE = 2;
   localparam int BIT_BUF1_STATE    = 3;   // 2 bits

@@ -87,8 +87,8 @@ module link_subsystem
     .clk_bridge, .toggle(monitor_toggle),
     .clk_ctrl, .rst_ctrl_n, .present(clock_present), .lost_pulse(clock_lost));
 
-  // The hold from the ctrl side sets lost asynchronously, so the bridge logic already sees it on
-  // the first edge after its clock comes back. It is released through two flops.
+  // the hold from the ctrl side sets lost asynchronously, so the bridge logic already sees it on
+  // the first edge after its clock comes back. it is released through two flops
   logic       bridge_hold;
   logic [1:0] lost_chain;
   logic       lost;
@@ -100,8 +100,8 @@ module link_subsystem
 
   assign lost = lost_chain[1];
 
-  // Open flags that nothing here waits on: the engine and counter crossings are gated by the
-  // domain ready levels from reset_ctrl instead.
+  // open flags that nothing here waits on, because the engine and counter crossings are gated
+  // by the domain ready levels from reset_ctrl instead
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0] spare_open;
   logic       rsp_open_c, req_open_c, rsp_open_b, startup_open_b, reported_b;

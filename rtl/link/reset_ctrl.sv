@@ -1,6 +1,6 @@
 module reset_ctrl #(
   parameter int CORE_DELAY  = 64,
-  // 20 us, longer than the SDRAM controller takes to return the 64 window bursts it may hold
+  // 20 us, longer than the sdram controller takes to return the 64 window bursts it may hold
   parameter int ENGINE_HOLD = 1024,
   parameter int SDRAM_HOLD  = 64
 ) (
@@ -62,7 +62,7 @@ module reset_ctrl #(
   reset_sync #(.STAGES(3)) u_sdram (.clk(clk_sdram), .rst_n_in(system_rst_n & sdram_run), .rst_n_out(rst_sdram_n));
   reset_sync #(.STAGES(3)) u_core  (.clk(clk_core),  .rst_n_in(system_rst_n & core_run),  .rst_n_out(rst_core_n));
 
-  // the bridge domain is not reset by the board reset or PLL lock, only by power-up, its pin and recovery
+  // the bridge domain is not reset by the board reset or pll lock, only by power-up, its pin and recovery
   reset_sync #(.STAGES(3)) u_bridge (.clk(clk_bridge), .rst_n_in(bridge_rst_n & !bridge_recover), .rst_n_out(rst_bridge_n));
 
   // a domain counts as ready only once its released reset is seen back in the ctrl domain
