@@ -64,6 +64,7 @@ module ctrl_regs
   // counters and sticky bits
   logic [31:0] run_count, loss_count, window_miss_seen;
   logic        sticky_run_error, sticky_link_loss, sticky_sdram_error, sticky_window_miss;
+  logic        sticky_window_error, sticky_geometry_error;
 
   // memory transfer admitted by the last check
   logic        check_active, check_write;
@@ -100,6 +101,9 @@ module ctrl_regs
     status_word[BIT_LINK_LOSS]         = sticky_link_loss;
     status_word[BIT_SDRAM_ERROR]       = sticky_sdram_error;
     status_word[BIT_WINDOW_MISS]       = sticky_window_miss;
+    status_word[BIT_ACTIVE_BUFFER]     = run_buffer;
+    status_word[BIT_WINDOW_ERROR]      = sticky_window_error;
+    status_word[BIT_GEOMETRY_ERROR]    = sticky_geometry_error;
     status_word[BIT_LAST_RUN +: 2]     = run_number;
   end
 
@@ -135,7 +139,7 @@ module ctrl_regs
   // after the crossing reopens that no more data will come
   logic [6:0] reset_stretch;
 
-  assign link_lost = (bridge_hold && write_cut) || !startup_open || (reset_stretch != '0);
+  assign link_lost = write_cut || !startup_open || (reset_stretch != '0);
 
   assign startup_valid = startup_due && startup_open && (link_state == LINK_UP || link_state == LINK_EVENT);
   assign startup_data  = {event_pending, event_info, sync_sequence};
@@ -171,6 +175,8 @@ module ctrl_regs
       sticky_link_loss   <= 1'b0;
       sticky_sdram_error <= 1'b0;
       sticky_window_miss <= 1'b0;
+      sticky_window_error   <= 1'b0;
+      sticky_geometry_error <= 1'b0;
       check_active       <= 1'b0;
       check_write        <= 1'b0;
       check_region       <= '0;
@@ -213,7 +219,10 @@ module ctrl_regs
         buffer_state[run_buffer] <= BUFFER_HOST;
         volume_state             <= VOLUME_HOST;
         last_error               <= done_error;
-        if (done_error != 2'd0) sticky_run_error <= 1'b1;
+        if (done_error != 2'd0) sticky_run_error      <= 1'b1;
+        if (done_error == 2'd1) sticky_window_error   <= 1'b1;
+        if (done_error == 2'd2) sticky_geometry_error <= 1'b1;
+        if (done_error == 2'd3) sticky_sdram_error    <= 1'b1;
       end
 
       if (core_counters_valid && window_miss_count != window_miss_seen) begin
@@ -238,6 +247,8 @@ module ctrl_regs
                   if (write_data[BIT_LINK_LOSS])   sticky_link_loss   <= 1'b0;
                   if (write_data[BIT_SDRAM_ERROR]) sticky_sdram_error <= 1'b0;
                   if (write_data[BIT_WINDOW_MISS]) sticky_window_miss <= 1'b0;
+                  if (write_data[BIT_WINDOW_ERROR])   sticky_window_error   <= 1'b0;
+                  if (write_data[BIT_GEOMETRY_ERROR]) sticky_geometry_error <= 1'b0;
                 end
                 REG_COMMIT: begin
                   if (buffer_state[write_data[0]] != BUFFER_HOST) rsp_data.status <= STATUS_REFUSED;
@@ -344,7 +355,10 @@ module ctrl_regs
             end
           end
 
-          MSG_SYNCED: event_pending <= 1'b0;
+          MSG_SYNCED: begin
+            event_pending <= 1'b0;
+            sync_sequence <= req_data.data[15:0] + 1'b1;
+          end
 
           MSG_LOSS_REPORT: begin
             report_seen <= 1'b1;
@@ -382,7 +396,7 @@ module ctrl_regs
 
       case (link_state)
         LINK_UP: begin
-          if (clock_lost) begin
+          if (clock_lost || (req_valid && req_ready && req_data.kind == MSG_LOSS_REPORT)) begin
             link_state       <= LINK_LOST;
             bridge_hold      <= 1'b1;
             loss_count       <= loss_count + 1'b1;

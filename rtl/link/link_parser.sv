@@ -49,6 +49,8 @@ module link_parser
   input  logic [16:0]            dma_done_count,
   input  logic                   dma_open,
 
+  input  logic                   report_hold,
+  output logic                   started,
   output logic                   write_cut,
   output logic                   hunting,
   output logic                   reported
@@ -107,10 +109,12 @@ module link_parser
   logic [2:0]  matched, hunt_open, hunt_grant;
   logic [31:0] sync0;
   logic [2:0]  script_index;
-  link_startup_t startup;
-  loss_info_t  loss_info;
+  logic [15:0] sequence_number;
+  logic        send_event;
+  loss_info_t  event_info, loss_info;
 
-  assign loss_info = {taken, cut && in_progress, (cut && in_progress) || response_lost, tag};
+  // nothing is named when no header was taken since the host's last sync frame
+  assign loss_info = taken ? {1'b1, cut && in_progress, (cut && in_progress) || response_lost, tag} : '0;
 
   // cut short: after a loss, the words still needed will never arrive
   logic [16:0] need;
@@ -151,16 +155,17 @@ module link_parser
 
   always_comb begin
     case (script_index)
-      3'd0, 3'd3: script_word = {SYNC0_HIGH, startup.sequence_number};
+      3'd0, 3'd3: script_word = sync0;
       3'd1:       script_word = SYNC1;
       3'd2:       script_word = SYNC2;
       3'd4:       script_word = {OP_EVENT, 4'h0, 8'h00, 16'd2};
-      3'd5:       script_word = {startup.info.named, startup.info.not_executed, 22'd0, startup.info.tag};
-      default:    script_word = {startup.info.named, startup.info.not_delivered, 22'd0, startup.info.tag};
+      3'd5:       script_word = {event_info.named, event_info.not_executed, 22'd0, event_info.tag};
+      default:    script_word = {event_info.named, event_info.not_delivered, 22'd0, event_info.tag};
     endcase
   end
 
-  assign script_last = startup.loss ? 3'd6 : 3'd3;
+  assign script_last = send_event ? 3'd6 : 3'd3;
+  assign started     = (state != S_STARTUP) && (state != S_SYNC_TX);
 
   // handshakes
   always_comb begin
@@ -203,12 +208,12 @@ module link_parser
         req_data  = {MSG_MEM_DONE, address, 30'd0, mem_result};
       end
       S_REPORT: begin
-        req_valid = req_open;
+        req_valid = req_open && !report_hold;
         req_data  = {MSG_LOSS_REPORT, 32'd0, 21'd0, loss_info};
       end
       S_SYNCED: begin
         req_valid = req_open;
-        req_data  = {MSG_SYNCED, 32'd0, 32'd0};
+        req_data  = {MSG_SYNCED, 32'd0, 16'd0, sequence_number};
       end
       S_CTRL_WAIT, S_MEM_DONE_WAIT, S_REPORT_WAIT, S_SYNCED_WAIT: rsp_ready = 1'b1;
       S_DMA_CMD: dma_cmd_valid = dma_open;
@@ -305,7 +310,9 @@ module link_parser
       hunt_open     <= '0;
       sync0         <= '0;
       script_index  <= '0;
-      startup       <= '0;
+      sequence_number <= '0;
+      send_event    <= 1'b0;
+      event_info    <= '0;
     end else begin
       if (rx_grant_valid && state == S_HUNT) hunt_open <= hunt_open + 3'(rx_grant_words);
 
@@ -328,10 +335,12 @@ module link_parser
             if (lost) begin
               state <= S_REPORT;
             end else if (startup_valid) begin
-              startup      <= startup_data;
-              sync0        <= {SYNC0_HIGH, startup_data.sequence_number};
-              script_index <= '0;
-              state        <= S_SYNC_TX;
+              sequence_number <= startup_data.sequence_number;
+              sync0           <= {SYNC0_HIGH, startup_data.sequence_number};
+              send_event      <= startup_data.loss;
+              event_info      <= startup_data.info;
+              script_index    <= '0;
+              state           <= S_SYNC_TX;
             end
           end
 
@@ -352,6 +361,7 @@ module link_parser
               else if (matched == 3'd2 && rx_data == SYNC2) matched <= 3'd3;
               else if (matched == 3'd3 && rx_data == sync0) begin
                 matched <= '0;
+                taken   <= 1'b0;
                 state   <= S_SYNCED;
               end else matched <= (rx_data == sync0) ? 3'd1 : 3'd0;
             end
@@ -539,16 +549,24 @@ module link_parser
               if (lost) begin
                 response_lost <= tx_dropped;
                 state         <= S_REPORT;
+              end else if (hunt_after) begin
+                // a bad frame is followed by a fresh sync frame of the card's own, then the hunt
+                sequence_number <= sequence_number + 1'b1;
+                sync0           <= {SYNC0_HIGH, sequence_number + 1'b1};
+                send_event      <= 1'b0;
+                script_index    <= '0;
+                state           <= S_SYNC_TX;
               end else begin
-                state <= hunt_after ? S_HUNT : S_IDLE;
+                state <= S_IDLE;
               end
               in_progress <= 1'b0;
             end
           end
 
+          // a drain started by the reset pin reports once the pin is released
           S_REPORT: begin
-            if (!req_open)      state <= S_DEAD;
-            else if (req_ready) state <= S_REPORT_WAIT;
+            if (!req_open)                       state <= S_DEAD;
+            else if (req_ready && !report_hold)  state <= S_REPORT_WAIT;
           end
 
           S_REPORT_WAIT: begin

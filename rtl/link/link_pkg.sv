@@ -65,9 +65,13 @@ package link_pkg;
   localparam int BIT_LINK_LOSS     = 18;
   localparam int BIT_SDRAM_ERROR   = 19;
   localparam int BIT_WINDOW_MISS   = 20;
+  localparam int BIT_ACTIVE_BUFFER = 21;
   localparam int BIT_LAST_RUN      = 22;  // 2 bits
+  localparam int BIT_WINDOW_ERROR  = 24;
+  localparam int BIT_GEOMETRY_ERROR = 25;
   localparam logic [31:0] STICKY_MASK = (32'd1 << BIT_RUN_ERROR) | (32'd1 << BIT_LINK_LOSS)
-                                      | (32'd1 << BIT_SDRAM_ERROR) | (32'd1 << BIT_WINDOW_MISS);
+                                      | (32'd1 << BIT_SDRAM_ERROR) | (32'd1 << BIT_WINDOW_MISS)
+                                      | (32'd1 << BIT_WINDOW_ERROR) | (32'd1 << BIT_GEOMETRY_ERROR);
 
   // ownership states
   localparam logic [1:0] BUFFER_HOST      = 2'd0;

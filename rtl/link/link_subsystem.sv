@@ -76,7 +76,7 @@ module link_subsystem
   logic engine_reset, sdram_reset, bridge_recover, core_ready, sdram_ready;
 
   reset_ctrl u_reset_ctrl (
-    .clk_core, .clk_sdram, .clk_ctrl, .clk_bridge, .pll_lock, .board_rst_n, .bridge_rst_n,
+    .clk_core, .clk_sdram, .clk_ctrl, .clk_bridge, .pll_lock, .board_rst_n,
     .engine_reset, .sdram_reset, .bridge_recover,
     .rst_core_n, .rst_sdram_n, .rst_ctrl_n, .rst_bridge_n, .core_ready, .sdram_ready);
 
@@ -98,7 +98,19 @@ module link_subsystem
     else             lost_chain <= {lost_chain[0], 1'b0};
   end
 
-  assign lost = lost_chain[1];
+  // the bridge reset pin starts the same hold, drain and recovery as a clock loss, from inside the
+  // bridge domain so that the running clock sees it synchronously
+  logic pin_reset, pin_hold, parser_started;
+
+  sync_bits #(.RESET_VALUE(1'b0)) u_pin_reset (
+    .clk(clk_bridge), .rst_n(rst_bridge_n), .d(!bridge_rst_n), .q(pin_reset));
+
+  always_ff @(posedge clk_bridge or negedge rst_bridge_n) begin
+    if (!rst_bridge_n)                     pin_hold <= 1'b0;
+    else if (pin_reset && parser_started)  pin_hold <= 1'b1;
+  end
+
+  assign lost = lost_chain[1] | pin_hold;
 
   // open flags that nothing here waits on, because the engine and counter crossings are gated
   // by the domain ready levels from reset_ctrl instead
@@ -140,6 +152,7 @@ module link_subsystem
     .dma_wdata_valid, .dma_wdata_ready, .dma_wdata,
     .dma_rdata_valid, .dma_rdata_ready, .dma_rdata,
     .dma_done_valid, .dma_done_ready, .dma_done_status, .dma_done_count, .dma_open,
+    .report_hold(pin_reset), .started(parser_started),
     .write_cut(write_cut_b), .hunting(hunting_b), .reported(reported_b));
 
   // bridge and ctrl crossings

@@ -10,7 +10,6 @@ module reset_ctrl #(
   input  logic clk_bridge,
   input  logic pll_lock,
   input  logic board_rst_n,
-  input  logic bridge_rst_n,
   input  logic engine_reset,
   input  logic sdram_reset,
   input  logic bridge_recover,
@@ -62,8 +61,8 @@ module reset_ctrl #(
   reset_sync #(.STAGES(3)) u_sdram (.clk(clk_sdram), .rst_n_in(system_rst_n & sdram_run), .rst_n_out(rst_sdram_n));
   reset_sync #(.STAGES(3)) u_core  (.clk(clk_core),  .rst_n_in(system_rst_n & core_run),  .rst_n_out(rst_core_n));
 
-  // the bridge domain is not reset by the board reset or pll lock, only by power-up, its pin and recovery
-  reset_sync #(.STAGES(3)) u_bridge (.clk(clk_bridge), .rst_n_in(bridge_rst_n & !bridge_recover), .rst_n_out(rst_bridge_n));
+  // the bridge pin is handled as a clock loss, so only power-up, the board reset and recovery reset the bridge domain
+  reset_sync #(.STAGES(3)) u_bridge (.clk(clk_bridge), .rst_n_in(system_rst_n & !bridge_recover), .rst_n_out(rst_bridge_n));
 
   // a domain counts as ready only once its released reset is seen back in the ctrl domain
   logic core_released, sdram_released;

@@ -677,6 +677,8 @@ module link_subsystem_tb;
     send(32'h0);
     response(4'd9, 8'd200, status, value[15:0]);
     if (status !== STATUS_BAD_FRAME) fail($sformatf("bad frame status %0d", status));
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync || got_event) fail("no sync frame, or an event, after the bad frame");
     send(32'h1234_5678);
     send({SYNC0_HIGH, card_sequence + 16'd1});
     send(SYNC1);
@@ -689,6 +691,8 @@ module link_subsystem_tb;
     send(32'h0);
     response(OP_REG_READ, 8'd201, status, value[15:0]);
     if (status !== STATUS_BAD_FRAME) fail($sformatf("zero-length frame status %0d", status));
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync) fail("no sync frame after the second bad frame");
     host_sync();
     expect_read(REG_ID, ID_VALUE, "ID after the second resync");
     check("bad frame and sync hunt");
@@ -759,22 +763,26 @@ module link_subsystem_tb;
     expect_memory(BUFFER1_BASE + 32'h8000, words, "resent read");
     check("clock stop mid-read, loss event and resend");
 
-    // bridge reset pin in the middle of a memory write
+    // bridge reset pin in the middle of a memory write, handled as a clock loss
     pattern(words, 3000, 32'h9999_0000);
+    tag = next_tag;
     fork
       mem_write(32'h40000, words, status, other_tag);
       begin
         automatic int start_count = dma_words_written;
         wait (dma_words_written >= start_count + 500);
         #37 bridge_rst_n = 0;
-        #200 bridge_rst_n = 1;
+        chip.flush();
+        #2000 bridge_rst_n = 1;
       end
     join_any
     disable fork;
     hunt_card_sync(got_sync, got_event, executed, delivered);
-    if (!got_sync) fail("no sync frame after the bridge reset");
-    if (got_event) fail("loss event after a bridge reset");
+    if (!got_sync || !got_event) fail("no sync frame and event after the bridge reset");
+    if (executed !== event_word(1, 1, tag) || delivered !== event_word(1, 1, tag))
+      fail($sformatf("event after the bridge reset %08x %08x, expected tag %0d cut", executed, delivered, tag));
     host_sync();
+    expect_read(REG_LOSS_COUNT, 32'd3, "LOSS_COUNT after the bridge reset");
     read_status(value);
     if (!value[BIT_BUF0_INCOMPLETE]) fail($sformatf("write cut by the bridge reset not marked, STATUS %08x", value));
     expect_read(REG_BUF0_DROP_LO, 32'h40000, "BUF0_DROP_LO");
@@ -804,7 +812,7 @@ module link_subsystem_tb;
     host_sync();
     read_status(value);
     if (value[BIT_BUF0_STATE +: 2] !== BUFFER_COMMITTED) fail($sformatf("commit received whole was not executed, STATUS %08x", value));
-    expect_read(REG_LOSS_COUNT, 32'd3, "LOSS_COUNT after the third stop");
+    expect_read(REG_LOSS_COUNT, 32'd4, "LOSS_COUNT after the stop after a register write");
     check("clock stop after a whole register write");
 
     // clock stop with no transfer in progress: the last transfer is named as done
@@ -816,7 +824,7 @@ module link_subsystem_tb;
     if (executed !== event_word(1, 0, tag) || delivered !== event_word(1, 0, tag))
       fail($sformatf("idle stop event %08x %08x, expected tag %0d complete", executed, delivered, tag));
     host_sync();
-    expect_read(REG_LOSS_COUNT, 32'd4, "LOSS_COUNT after the idle stop");
+    expect_read(REG_LOSS_COUNT, 32'd5, "LOSS_COUNT after the idle stop");
     check("clock stop while idle");
 
     // a second stop before the host has answered the event: the same event comes again
@@ -841,7 +849,7 @@ module link_subsystem_tb;
     if (executed !== event_word(1, 1, tag) || delivered !== event_word(1, 1, tag))
       fail($sformatf("event after the second stop %08x %08x, expected the first one again (tag %0d)", executed, delivered, tag));
     host_sync();
-    expect_read(REG_LOSS_COUNT, 32'd6, "LOSS_COUNT after the double stop");
+    expect_read(REG_LOSS_COUNT, 32'd7, "LOSS_COUNT after the double stop");
     mem_write(VOLUME_BASE + 32'h1000, words, status, tag);
     if (status !== STATUS_OK) fail("resend after the double stop");
     expect_memory(VOLUME_BASE + 32'h1000, words, "read back after the double stop");
