@@ -61,3 +61,31 @@ engine-unit-test: engine-unit-lint $(ENGINE_UNIT_BENCHES:%=$(ENGINE_UNIT_DIR)/%)
 	run fail acc_tree_rewound_address "reads inside a write window" \
 	    $(ENGINE_UNIT_DIR)/lane_acc_tree_tb +step=$(ENGINE_UNIT_VECTORS)/smoke_3_2 +rewind_address; \
 	echo "engine-unit-test: $$passed passed, $$failed failed"; [ $$failed = 0 ]
+
+# the lane as yosys elaborates it, in gates with behavioural memories, against the same model steps
+# (outside CI, the build takes about five minutes)
+ENGINE_UNIT_NETLIST := $(ENGINE_UNIT_DIR)/netlist
+
+.PHONY: engine-unit-netlist
+
+engine-unit-netlist: $(BUILD)/model/fdk_vectors
+	@mkdir -p $(ENGINE_UNIT_NETLIST) $(ENGINE_UNIT_VECTORS)
+	@yosys -q -l $(ENGINE_UNIT_NETLIST)/yosys.log -p "read_slang $(filter-out rtl/engine/acc_tree.sv,$(ENGINE_UNIT_RTL)) --top lane; \
+	    hierarchy -top lane; proc; flatten; opt; memory -nomap; opt; techmap; opt -fast; \
+	    write_verilog -noattr $(ENGINE_UNIT_NETLIST)/lane.v" >/dev/null 2>&1 \
+	    || { tail -n 30 $(ENGINE_UNIT_NETLIST)/yosys.log; exit 1; }
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 -CFLAGS -O1 \
+	    --top-module lane_tb -Mdir $(ENGINE_UNIT_NETLIST)/obj -o ../lane_tb rtl/engine/engine_pkg.sv \
+	    $(ENGINE_UNIT_NETLIST)/lane.v rtl/engine/acc_tree.sv tb/unit/lane_tb.sv >$(ENGINE_UNIT_NETLIST)/build.log 2>&1 \
+	    || { tail -n 30 $(ENGINE_UNIT_NETLIST)/build.log; exit 1; }
+	@passed=0; failed=0; \
+	for step in $(ENGINE_UNIT_STEPS); do \
+	    set -- $$(echo $$step | tr : ' '); name=$$1_$$2_$$3; \
+	    [ -f $(ENGINE_UNIT_VECTORS)/$$name/acc_out.memh ] \
+	        || $(BUILD)/model/fdk_vectors step tests/cases/$$1.cfg $(ENGINE_UNIT_VECTORS)/$$name $$2 $$3 >/dev/null; \
+	    if $(ENGINE_UNIT_NETLIST)/lane_tb +step=$(ENGINE_UNIT_VECTORS)/$$name >$(ENGINE_UNIT_NETLIST)/$$name.log 2>&1 \
+	        && grep -qE '^lane: [1-9][0-9]* passed, 0 failed$$' $(ENGINE_UNIT_NETLIST)/$$name.log; then \
+	        echo "pass  netlist $$name"; passed=$$((passed + 1)); \
+	    else echo "FAIL  netlist $$name"; tail -n 12 $(ENGINE_UNIT_NETLIST)/$$name.log; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "engine-unit-netlist: $$passed passed, $$failed failed"; [ $$failed = 0 ]

@@ -19,10 +19,10 @@ module acc_tree
   output logic [ACC_WIDTH-1:0]            rd_data
 );
 
-  // Each bank is 32 EBRs of 512 words, EBR = address[13:9], four EBRs to a group. Address and
-  // write data reach a group through its own register, loaded only when that group is addressed.
-  // The distinct enables keep synthesis from merging the copies, and the EBR outputs are cleared
-  // when not selected so the read data can be gathered with OR trees.
+  // each bank is 32 EBRs of 512 words (EBR = address[13:9]), four EBRs to a group. address and write
+  // data reach a group through its own register, loaded only when that group is addressed, because
+  // synthesis merges plain copies of one register. EBR outputs are cleared when not read, so the
+  // read data is gathered with OR trees
   localparam int BANKS = 2;
   localparam int GROUPS = 8;
   localparam int GROUP_SIZE = 4;

@@ -23,9 +23,9 @@ module coord_unit
   output logic [M17_WIDTH:0]          v18_step
 );
 
-  // A column enters every 16 cycles and its chain takes 28, so each register below loads once per
-  // column at a fixed phase and holds for the next 16 cycles. The two multipliers are shared by
-  // phase. Values needed after the next column enters are copied to the late registers at phase 15.
+  // a column enters every 16 cycles and its chain takes 28, so each register below loads once per
+  // column at a fixed phase and holds for the next 16 cycles, and the two multipliers are shared by
+  // phase. values still needed after the next column enters are copied to late registers at phase 15
   localparam int OUTPUT_DELAY = 28;
 
   // step registers

@@ -249,8 +249,8 @@ module lane_tb;
     end
   end
 
-  // A window moved by its own size turns every tap on the detector into a miss, so the lane must
-  // give zeros and flag every voxel whose model contribution is not zero.
+  // a window moved by its own size turns every tap on the detector into a miss, so the lane must
+  // give zeros and flag every voxel whose model contribution is not zero
   bit shifted [LANES];
   int shifted_misses;
   logic [9:0] shift_columns;
