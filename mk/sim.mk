@@ -1,17 +1,55 @@
 SIM_DIR := $(BUILD)/tb
 SIM_JOBS ?= 4
 VERILATOR ?= verilator
-VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -j $(SIM_JOBS) \
-                   -CFLAGS -O1 --x-initial unique --x-assign unique
+
+SIM_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv'))
+SIM_RTL := $(SIM_PACKAGES) $(filter-out $(SIM_PACKAGES),$(sort $(shell find rtl -name '*.sv')))
+SIM_STANDIN := $(sort $(wildcard tb/standin/*.sv))
+SIM_TB := tb/tb_pkg.sv tb/sdram_model.sv tb/bridge_host.sv tb/tb_top.sv
+SIM_HEADERS := tb/host.svh tb/bench.svh tb/tests.svh
+
+SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOBS) \
+             --x-assign unique --x-initial unique -Itb -CFLAGS -O1 --top-module tb_top
+
+SIM_CI_TESTS := smoke_pacing_a smoke_pacing_b release_behind_read commit_during_run start_before_release \
+                start_while_start_pending volume_write_during_engine_start ownership_refusals commit_twice \
+                clock_stop_mid_write partial_rewrite_keeps_mark clock_stop_after_write_header \
+                clock_stop_after_write_received clock_stop_mid_read clock_stop_register resync_after_cut \
+                clock_stop_twice_before_host_sync clock_stop_before_first_header stale_host_sync \
+                bridge_reset_mid_write clock_drift reset_engine_mid_fetch reset_sdram_mid_fetch reset_each_domain \
+                window_error geometry_error geometry_error_source_inside
+SIM_TESTS ?= $(SIM_CI_TESTS)
+SIM_TIMEOUT ?= 900
+
+# full design
+$(SIM_DIR)/obj/Vtb_top: $(SIM_RTL) $(SIM_STANDIN) $(SIM_TB) $(SIM_HEADERS)
+	@mkdir -p $(SIM_DIR)
+	$(VERILATOR) $(SIM_FLAGS) -Mdir $(SIM_DIR)/obj $(SIM_STANDIN) $(SIM_RTL) $(SIM_TB) \
+	    >$(SIM_DIR)/build.log 2>&1 || { grep -E '%Error' $(SIM_DIR)/build.log | head -n 30; exit 1; }
+
+.PHONY: sim-build sim-test sim-run
+sim-build: $(SIM_DIR)/obj/Vtb_top
+
+# a build or case failure fails every test
+sim-test: cases
+	@if ! $(MAKE) --no-print-directory sim-build; then \
+	    for test in $(SIM_TESTS); do echo "FAIL $$test: the testbench did not build"; done; \
+	    echo "0 passed, $(words $(SIM_TESTS)) failed"; exit 1; fi
+	python3 tb/run_tests.py --binary $(SIM_DIR)/obj/Vtb_top --log-dir $(SIM_DIR)/logs --jobs $(SIM_JOBS) \
+	    --timeout $(SIM_TIMEOUT) --plusarg +cases=$(BUILD)/cases $(SIM_TESTS)
+
+TEST ?= smoke_pacing_a
+sim-run: cases sim-build
+	$(SIM_DIR)/obj/Vtb_top +test=$(TEST) +cases=$(BUILD)/cases
 
 # sdram model against its own violations
 SDRAM_CHECK_CASES := none trcd trp tras trc trrd twr trfc tmrd closed_bank open_bank mode_open \
                      refresh_open cas_latency refresh_interval setup power_up init_order
 SDRAM_CHECK_SOURCES := tb/tb_pkg.sv tb/sdram_model.sv tb/sdram_model_check.sv
 
-$(SIM_DIR)/sdram_check/sdram_check: $(SDRAM_CHECK_SOURCES)
+$(SIM_DIR)/sdram_check/sdram_check: $(SDRAM_CHECK_SOURCES) $(SIM_HEADERS)
 	@mkdir -p $(SIM_DIR)
-	$(VERILATOR) --binary $(VERILATOR_FLAGS) --top-module sdram_model_check \
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(SIM_JOBS) -Itb --top-module sdram_model_check \
 	    -Mdir $(SIM_DIR)/sdram_check -o sdram_check $(SDRAM_CHECK_SOURCES) >$(SIM_DIR)/sdram_check.log 2>&1 \
 	    || { tail -n 30 $(SIM_DIR)/sdram_check.log; exit 1; }
 

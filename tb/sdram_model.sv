@@ -19,20 +19,45 @@ module sdram_model #(
   parameter real T_IS = 1.5,
   parameter real T_IH = 0.8,
   parameter int EXPECT_CAS_LATENCY = 3,
-  parameter int EXPECT_BURST_LENGTH = 8
+  parameter int EXPECT_BURST_LENGTH = 8,
+  // board: card pins to the part, and read data back to the card pins
+  parameter real T_BOARD_IN = 0.0,
+  parameter real T_BOARD_OUT = 0.0
 ) (
-  input logic clk,
-  input logic cke,
-  input logic cs_n,
-  input logic ras_n,
-  input logic cas_n,
-  input logic we_n,
-  input logic [1:0] ba,
-  input logic [12:0] addr,
-  input logic [1:0] dqm,
+  input logic clk_pin,
+  input logic cke_pin,
+  input logic cs_n_pin,
+  input logic ras_n_pin,
+  input logic cas_n_pin,
+  input logic we_n_pin,
+  input logic [1:0] ba_pin,
+  input logic [12:0] addr_pin,
+  input logic [1:0] dqm_pin,
   inout wire [15:0] dq
 );
   import tb_pkg::*;
+
+  // transport delay of the board, an assign delay would swallow clock pulses shorter than it
+  logic clk = 0, cke = 0, cs_n = 1, ras_n = 1, cas_n = 1, we_n = 1;
+  logic [1:0] ba = 0;
+  logic [12:0] addr = 0;
+  logic [1:0] dqm = 0;
+  logic [15:0] dq_in = 0;
+  always @(clk_pin) clk <= #(T_BOARD_IN) clk_pin;
+  always @(cke_pin) cke <= #(T_BOARD_IN) cke_pin;
+  always @(cs_n_pin) cs_n <= #(T_BOARD_IN) cs_n_pin;
+  always @(ras_n_pin) ras_n <= #(T_BOARD_IN) ras_n_pin;
+  always @(cas_n_pin) cas_n <= #(T_BOARD_IN) cas_n_pin;
+  always @(we_n_pin) we_n <= #(T_BOARD_IN) we_n_pin;
+  always @(ba_pin) ba <= #(T_BOARD_IN) ba_pin;
+  always @(addr_pin) addr <= #(T_BOARD_IN) addr_pin;
+  always @(dqm_pin) dqm <= #(T_BOARD_IN) dqm_pin;
+  always @(dq) dq_in <= #(T_BOARD_IN) dq;
+  initial begin
+    #0;
+    {clk, cke, cs_n, ras_n, cas_n, we_n} = {clk_pin, cke_pin, cs_n_pin, ras_n_pin, cas_n_pin, we_n_pin};
+    {ba, addr, dqm} = {ba_pin, addr_pin, dqm_pin};
+  end
 
   localparam int BANKS = 4;
 
@@ -149,8 +174,8 @@ module sdram_model #(
   function automatic void store_beat(int slot);
     logic [24:0] location = write_address[slot];
     logic [15:0] word = memory.exists(location) ? memory[location] : unwritten(location);
-    if (!dqm[0]) word[7:0] = dq[7:0];
-    if (!dqm[1]) word[15:8] = dq[15:8];
+    if (!dqm[0]) word[7:0] = dq_in[7:0];
+    if (!dqm[1]) word[15:8] = dq_in[15:8];
     memory[location] = word;
     last_write_time[write_bank[slot]] = $realtime;
   endfunction
@@ -399,7 +424,7 @@ module sdram_model #(
   // read data drive, valid from tAC after the edge before it is due until tOH after the edge
   always @(posedge clk) begin
     int due_slot;
-    #(T_OH);
+    #(T_OH + T_BOARD_OUT);
     due_slot = int'((edge_count + 1) % PIPE);
     if (!read_due[due_slot]) begin
       drive_low = 0;
@@ -422,7 +447,7 @@ module sdram_model #(
     last_input_change = $realtime;
   end
 
-  always @(dq) begin
+  always @(dq_in) begin
     if (!drive_low && !drive_high && write_due_at_last_edge && $realtime - last_edge_time < T_IH - 0.001)
       tb_error($sformatf("%s: write data changed %.3f ns after the clock edge, tIH is %.1f ns",
                          NAME, $realtime - last_edge_time, T_IH));

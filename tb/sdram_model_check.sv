@@ -20,8 +20,8 @@ module sdram_model_check;
   always #4 clk = ~clk;
 
   sdram_model #(.NAME("part")) part (
-    .clk(clk), .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n),
-    .ba(ba), .addr(addr), .dqm(dqm), .dq(dq));
+    .clk_pin(clk), .cke_pin(cke), .cs_n_pin(cs_n), .ras_n_pin(ras_n), .cas_n_pin(cas_n), .we_n_pin(we_n),
+    .ba_pin(ba), .addr_pin(addr), .dqm_pin(dqm), .dq(dq));
 
   // commands change halfway between sdram clock edges
   task automatic command(input logic [2:0] code, input logic [1:0] bank, input logic [12:0] address);

@@ -20,6 +20,9 @@ package tb_pkg;
     $display("[%0.1f ns] %s", $realtime, message);
   endfunction
 
+  typedef logic [31:0] word_array_t [];
+  typedef logic [31:0] word_queue_t [$];
+
   // link framing
   localparam logic [3:0] OP_REG_WRITE = 4'd1;
   localparam logic [3:0] OP_REG_READ = 4'd2;
@@ -69,5 +72,59 @@ package tb_pkg;
   localparam logic [24:0] SCAN_BUFFER_1 = 25'h0A00000;
   localparam logic [24:0] VOLUME_BASE = 25'h1400000;
   localparam logic [24:0] UNUSED_BASE = 25'h1C00000;
+
+class Transfer;
+  logic [3:0] op;
+  logic [7:0] tag;
+  logic [31:0] address;
+  int length;
+  logic [31:0] payload [];
+  int serial;
+
+  bit done = 0;
+  logic [3:0] status = 4'hF;
+  logic [31:0] data [$];
+  bit response_lost = 0;
+  int sends = 0;
+  real sent_time;
+  real done_time;
+
+  function new(logic [3:0] op, logic [31:0] address, int length);
+    this.op = op;
+    this.address = address;
+    this.length = length;
+  endfunction
+
+  function string describe();
+    string name;
+    case (op)
+      1: name = "register write";
+      2: name = "register read";
+      3: name = "memory write";
+      4: name = "memory read";
+      default: name = $sformatf("op %0d", op);
+    endcase
+    return $sformatf("%s tag %0d at 0x%0h length %0d", name, tag, address, length);
+  endfunction
+endclass
+
+typedef struct {
+  int rx_rate;
+  int rx_min;
+  int rx_max;
+  int tx_rate;
+  int tx_min;
+  int tx_max;
+  int feed_rate;
+  int feed_min;
+  int feed_max;
+  int drain_rate;
+  int drain_max;
+  int drain_min;
+} pacing_t;
+
+
+`include "host.svh"
+`include "bench.svh"
 
 endpackage

@@ -1,0 +1,407 @@
+  typedef struct {
+    string name;
+    logic [31:0] upload [$];
+    logic [31:0] volume [$];
+    int window_misses;
+    int run_error;
+    int nx, ny, nz, views;
+    bit loaded;
+  } scan_case_t;
+
+  typedef struct {
+    logic [31:0] offset;
+    logic [31:0] words [$];
+  } record_t;
+
+  localparam pacing_t PACING_A = '{default: 0};
+  localparam pacing_t PACING_B = '{rx_rate: 20, rx_min: 1, rx_max: 64, tx_rate: 20, tx_min: 1, tx_max: 64,
+                                   feed_rate: 5, feed_min: 10, feed_max: 300,
+                                   drain_rate: 3, drain_min: 100, drain_max: 3000};
+
+  class Bench;
+    string case_root = "build/cases";
+    int runs_requested = 0;
+    bit board_reset_n = 0;
+    Host host;
+
+    function new(Host host);
+      this.host = host;
+    endfunction
+
+    function word_array_t one_word(logic [31:0] value);
+      word_array_t words = new[1];
+      words[0] = value;
+      return words;
+    endfunction
+
+    // scan cases
+
+    task read_memh(input string path, output logic [31:0] words [$], output bit ok);
+      int file;
+      string line;
+      logic [31:0] value;
+      words = {};
+      ok = 0;
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        tb_error($sformatf("cannot open %s", path));
+        return;
+      end
+      while ($fgets(line, file) > 0) begin
+        if (line.len() == 0 || line[0] == "\n" || line[0] == "/" || line[0] == "#") continue;
+        if ($sscanf(line, "%h", value) != 1) begin
+          tb_error($sformatf("%s: unparsed line '%s'", path, line));
+          $fclose(file);
+          return;
+        end
+        words.push_back(value);
+      end
+      $fclose(file);
+      ok = 1;
+    endtask
+
+    task load_case(input string name, output scan_case_t scan);
+      logic [31:0] expect_words [$];
+      bit ok_upload, ok_volume, ok_expect;
+      scan.name = name;
+      scan.loaded = 0;
+      read_memh({case_root, "/", name, "/upload.memh"}, scan.upload, ok_upload);
+      read_memh({case_root, "/", name, "/volume.memh"}, scan.volume, ok_volume);
+      read_memh({case_root, "/", name, "/expect.memh"}, expect_words, ok_expect);
+      if (!(ok_upload && ok_volume && ok_expect)) return;
+      if (expect_words.size() < 6) begin
+        tb_error($sformatf("case %s: expect.memh has %0d lines, 6 expected", name, expect_words.size()));
+        return;
+      end
+      scan.window_misses = int'(expect_words[0]);
+      scan.run_error = int'(expect_words[1]);
+      scan.nx = int'(expect_words[2]);
+      scan.ny = int'(expect_words[3]);
+      scan.nz = int'(expect_words[4]);
+      scan.views = int'(expect_words[5]);
+      if (scan.volume.size() != scan.nx * scan.ny * scan.nz / 2)
+        tb_error($sformatf("case %s: volume.memh has %0d words, %0d expected", name, scan.volume.size(),
+                           scan.nx * scan.ny * scan.nz / 2));
+      scan.loaded = 1;
+      tb_note($sformatf("case %s: %0d x %0d x %0d voxels, %0d views, %0d upload words, run error %0d, %0d window misses",
+                        name, scan.nx, scan.ny, scan.nz, scan.views, scan.upload.size(), scan.run_error,
+                        scan.window_misses));
+    endtask
+
+    // memory writes of the upload, merged up to max_words when the gap between records is at most max_gap
+
+    function void upload_records(input scan_case_t scan, int max_words, int max_gap,
+                                           output record_t records [$]);
+      int position = 0;
+      records = {};
+      while (position < scan.upload.size() && scan.upload[position] != 32'hFFFFFFFF) begin
+        logic [31:0] offset = scan.upload[position];
+        int length = int'(scan.upload[position + 1]);
+        int last;
+        record_t record;
+        position += 2;
+        if (records.size() > 0) begin
+          last = records.size() - 1;
+          if (offset >= records[last].offset + records[last].words.size() &&
+              offset - (records[last].offset + records[last].words.size()) <= max_gap &&
+              offset + length - records[last].offset <= max_words) begin
+            while (records[last].offset + records[last].words.size() < offset) records[last].words.push_back(0);
+            for (int i = 0; i < length; i++) records[last].words.push_back(scan.upload[position + i]);
+            position += length;
+            continue;
+          end
+        end
+        record.offset = offset;
+        for (int i = 0; i < length; i++) record.words.push_back(scan.upload[position + i]);
+        records.push_back(record);
+        position += length;
+      end
+    endfunction
+
+    task upload(input scan_case_t scan, input logic [24:0] base, input int max_words, input int max_gap);
+      record_t records [$];
+      Transfer transfers [$];
+      int window = 8;
+      upload_records(scan, max_words, max_gap, records);
+      tb_note($sformatf("upload %s to 0x%07h in %0d memory writes", scan.name, base, records.size()));
+      // a few writes are kept in flight so that the link never waits on the host
+      foreach (records[i]) begin
+        logic [31:0] payload [] = new[records[i].words.size()];
+        foreach (records[i].words[j]) payload[j] = records[i].words[j];
+        transfers.push_back(host.start(OP_MEM_WRITE, 32'(base) + records[i].offset, payload.size(), payload));
+        if (transfers.size() >= window) begin
+          host.finish(transfers[0]);
+          expect_status(transfers[0], ST_OK);
+          void'(transfers.pop_front());
+        end
+      end
+      foreach (transfers[i]) begin
+        host.finish(transfers[i]);
+        expect_status(transfers[i], ST_OK);
+      end
+    endtask
+
+    function void expect_status(Transfer transfer, logic [3:0] status);
+      if (transfer.response_lost) return;
+      if (transfer.status !== status)
+        tb_error($sformatf("%s: status %0d, %0d expected", transfer.describe(), transfer.status, status));
+    endfunction
+
+    // registers
+
+    task write_register(input logic [31:0] index, input logic [31:0] value, input logic [3:0] expected);
+      logic [3:0] status;
+      host.reg_write(index, value, status);
+      if (status !== expected)
+        tb_error($sformatf("register write 0x%02h = 0x%0h: status %0d, %0d expected", index, value, status, expected));
+    endtask
+
+    task read_register(input logic [31:0] index, output logic [31:0] value);
+      logic [3:0] status;
+      host.reg_read(index, value, status);
+      if (status !== ST_OK) tb_error($sformatf("register read 0x%02h: status %0d", index, status));
+    endtask
+
+    task read_status(output logic [31:0] value);
+      read_register(REG_STATUS, value);
+    endtask
+
+    // STATUS fields
+    function int buffer_state(logic [31:0] status, int buffer);
+      return buffer == 0 ? int'(status[1:0]) : int'(status[4:3]);
+    endfunction
+
+    function bit incomplete(logic [31:0] status, int buffer);
+      return buffer == 0 ? status[2] : status[5];
+    endfunction
+
+    function int volume_state(logic [31:0] status);
+      return int'(status[7:6]);
+    endfunction
+
+    function bit start_pending(logic [31:0] status);
+      return status[8];
+    endfunction
+
+    function int pending_buffer(logic [31:0] status);
+      return int'(status[9]);
+    endfunction
+
+    function bit run_active(logic [31:0] status);
+      return status[10];
+    endfunction
+
+    function int last_error(logic [31:0] status);
+      return int'(status[16:15]);
+    endfunction
+
+    function bit link_loss(logic [31:0] status);
+      return status[18];
+    endfunction
+
+    function bit sdram_error(logic [31:0] status);
+      return status[19];
+    endfunction
+
+    function int last_run(logic [31:0] status);
+      return int'(status[23:22]);
+    endfunction
+
+    localparam int HOST = 0, COMMITTED = 1, ACTIVE = 2;
+    localparam int VOLUME_FREE = 0, VOLUME_ENGINE = 1, VOLUME_HOST = 2;
+
+    task expect_buffer(input int buffer, input int state, input bit marked, input string when);
+      logic [31:0] status;
+      read_status(status);
+      if (buffer_state(status, buffer) != state || incomplete(status, buffer) != marked)
+        tb_error($sformatf("%s: buffer %0d state %0d incomplete %0d, %0d and %0d expected (STATUS 0x%08h)", when,
+                           buffer, buffer_state(status, buffer), incomplete(status, buffer), state, marked, status));
+    endtask
+
+    task loss_count(output int count);
+      logic [31:0] value;
+      read_register(REG_LOSS_COUNT, value);
+      count = int'(value);
+    endtask
+
+    // power-up: the card sends a sync frame without an event, the host answers with the same seq
+    task power_up();
+      logic [31:0] value;
+      logic [3:0] status;
+      host.reset_n = 1;
+      host.expect_sync = 1;
+      board_reset_n = 0;
+      #1000;
+      board_reset_n = 1;
+      host.await_sync();
+      host.send_sync(host.card_seq);
+      host.expect_sync = 0;
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        host.reg_read(REG_ID, value, status);
+        if (status == ST_OK) begin
+          if (value != CARD_ID) tb_error($sformatf("ID reads 0x%08h", value));
+          break;
+        end
+        if (status != ST_NOT_READY) tb_error($sformatf("ID read after power-up: status %0d", status));
+        #2000;
+      end
+      // the card is ready for a scan once SDRAM is initialized
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        read_status(value);
+        if (value[13] && value[12]) return;
+        #2000;
+      end
+      tb_error($sformatf("SDRAM_READY and CORE_READY not set 400 us after reset, STATUS 0x%08h", value));
+    endtask
+
+    // run control
+
+    task commit(input int buffer);
+      write_register(REG_COMMIT, buffer, ST_OK);
+    endtask
+
+    task start(input int buffer, output int run);
+      write_register(REG_START, buffer, ST_OK);
+      runs_requested++;
+      run = runs_requested;
+    endtask
+
+    task wait_run_end(input scan_case_t scan, input int run, output int run_error, input int limit_us = 30000);
+      logic [31:0] status, runs;
+      real started = $realtime;
+      run_error = -1;
+      forever begin
+        read_register(REG_RUN_COUNT, runs);
+        read_status(status);
+        if (int'(runs) >= run && last_run(status) == run % 4 && !run_active(status)) begin
+          run_error = last_error(status);
+          tb_note($sformatf("run %0d of %s ended after %.1f us, STATUS 0x%08h", run, scan.name,
+                            ($realtime - started) / 1000.0, status));
+          return;
+        end
+        if ($realtime - started > limit_us * 1000.0) begin
+          tb_error($sformatf("run %0d of %s has not ended after %.0f us, RUN_COUNT %0d, STATUS 0x%08h", run,
+                             scan.name, ($realtime - started) / 1000.0, runs, status));
+          return;
+        end
+        #20000;
+      end
+    endtask
+
+    task check_run(input scan_case_t scan, input int run_error);
+      logic [31:0] misses, status;
+      if (run_error != scan.run_error)
+        tb_error($sformatf("run of %s ended with code %0d, %0d expected", scan.name, run_error, scan.run_error));
+      read_register(REG_WINDOW_MISS_COUNT, misses);
+      if (int'(misses) != scan.window_misses)
+        tb_error($sformatf("WINDOW_MISS_COUNT is %0d after %s, %0d expected", misses, scan.name, scan.window_misses));
+      read_status(status);
+      if (status[17] != (scan.run_error != 0) || status[24] != (scan.run_error == 1) ||
+          status[25] != (scan.run_error == 2) || status[20] != (scan.window_misses != 0))
+        tb_error($sformatf("sticky bits of STATUS 0x%08h disagree with run code %0d and %0d misses", status,
+                           scan.run_error, scan.window_misses));
+    endtask
+
+    // volume read back and comparison
+
+    task read_volume(input scan_case_t scan, input int chunk, output logic [31:0] words [$]);
+      int total = scan.volume.size();
+      Transfer transfers [$];
+      words = {};
+      for (int position = 0; position < total; position += chunk) begin
+        int length = total - position < chunk ? total - position : chunk;
+        transfers.push_back(host.start(OP_MEM_READ, 32'(VOLUME_BASE) + 32'(position), length));
+      end
+      foreach (transfers[i]) begin
+        host.finish(transfers[i]);
+        expect_status(transfers[i], ST_OK);
+        foreach (transfers[i].data[j]) words.push_back(transfers[i].data[j]);
+      end
+    endtask
+
+    function int compare_volume(input scan_case_t scan, input logic [31:0] words [$], string what);
+      int mismatches = 0;
+      if (words.size() != scan.volume.size()) begin
+        tb_error($sformatf("%s: %0d volume words read, %0d expected", what, words.size(), scan.volume.size()));
+        return -1;
+      end
+      foreach (words[index]) begin
+        if (words[index] !== scan.volume[index]) begin
+          if (mismatches < 8) begin
+            int voxel = index * 2;
+            int i = voxel % scan.nx;
+            int j = (voxel / scan.nx) % scan.ny;
+            int k = voxel / (scan.nx * scan.ny);
+            tb_note($sformatf("%s: word %0d (voxels %0d-%0d, %0d, %0d) reads 0x%08h, model 0x%08h",
+                              what, index, i, i + 1, j, k, words[index], scan.volume[index]));
+          end
+          mismatches++;
+        end
+      end
+      if (mismatches > 0)
+        tb_error($sformatf("%s: %0d of %0d volume words differ from the model", what, mismatches, words.size()));
+      else
+        tb_note($sformatf("%s: %0d volume words equal the model", what, words.size()));
+      return mismatches;
+    endfunction
+
+    task check_volume(input scan_case_t scan, input int chunk, input string what);
+      logic [31:0] words [$];
+      read_volume(scan, chunk, words);
+      void'(compare_volume(scan, words, what));
+    endtask
+
+    task reconstruct(input scan_case_t scan, input int buffer, input int max_words, input int max_gap,
+                     input int chunk);
+      int run_error, run;
+      upload(scan, buffer == 0 ? SCAN_BUFFER_0 : SCAN_BUFFER_1, max_words, max_gap);
+      commit(buffer);
+      start(buffer, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      if (scan.run_error == 0) check_volume(scan, chunk, scan.name);
+    endtask
+
+    // short transfers with known data
+
+    function word_array_t pattern(int length, logic [31:0] seed);
+      word_array_t words = new[length];
+      foreach (words[i]) words[i] = seed ^ (32'(i) * 32'h9E3779B9);
+      return words;
+    endfunction
+
+    task expect_memory(input logic [31:0] address, input word_array_t words, input string what);
+      logic [31:0] data [$];
+      logic [3:0] status;
+      host.mem_read(address, words.size(), data, status);
+      if (status != ST_OK) begin
+        tb_error($sformatf("%s: read back status %0d", what, status));
+        return;
+      end
+      foreach (words[i]) begin
+        if (data[i] !== words[i]) begin
+          tb_error($sformatf("%s: word %0d at 0x%07h reads 0x%08h, 0x%08h written", what, i, address + 32'(i),
+                             data[i], words[i]));
+          return;
+        end
+      end
+    endtask
+
+    // stop the clock once the card has taken count more words
+    task stop_after_words(input longint count, input real duration = 3000.0);
+      host.wait_words_to_card(host.words_to_card + count);
+      host.stop_clock(duration);
+    endtask
+
+    // not_sent -1 accepts either value
+    function void expect_event(bit cut, int not_sent, bit none, Transfer named, string what);
+      logic [31:0] first = host.loss_not_executed;
+      logic [31:0] second = host.loss_not_delivered;
+      if (first[31] != cut || (not_sent >= 0 && second[31] != not_sent) || first[30] != none || second[30] != none ||
+          (!none && named != null && first[7:0] != named.tag))
+        tb_error($sformatf("%s: loss event 0x%08h 0x%08h, cut %0d not sent %0d none %0d%s expected", what, first,
+                           second, cut, not_sent, none, named != null ? $sformatf(" tag %0d", named.tag) : ""));
+    endfunction
+
+    `include "tests.svh"
+  endclass

@@ -1,0 +1,157 @@
+`timescale 1ns / 1ps
+
+module bridge_host #(
+  parameter int RX_DEPTH = 1024,
+  parameter int TX_DEPTH = 1024,
+  // chip output delay after CLK, and the card's pin delay seen by the chip
+  parameter real T_CHIP_OUT = 1.5,
+  parameter real T_CARD_OUT = 3.0
+) (
+  output logic bd_clk,
+  inout wire [31:0] bd_data,
+  inout wire [3:0] bd_be,
+  output logic bd_rxf_n,
+  output logic bd_txe_n,
+  input logic bd_rd_n,
+  input logic bd_wr_n,
+  input logic bd_oe_n,
+  input logic bd_siwu_n,
+  output logic bd_rst_n
+);
+  import tb_pkg::*;
+
+  Host host = new;
+
+  initial fork
+    host.run_parser();
+  join_none
+
+  logic host_clk = 0;
+  always #5 host_clk = ~host_clk;
+
+  // bridge clock, stopped after a falling edge so that the card never sees a runt pulse
+  longint bridge_edges = 0;
+
+  function automatic real half_period();
+    real jitter = 0.0;
+    if (host.clock_jitter != 0.0) jitter = host.clock_jitter * (real'($urandom_range(2000)) / 1000.0 - 1.0) / 2.0;
+    return host.clock_period / 2.0 * (1.0 + host.clock_ppm * 1.0e-6) + jitter;
+  endfunction
+
+  initial begin
+    bd_clk = 0;
+    forever begin
+      if (host.stop_request) begin
+        host.clock_stopped = 1;
+        while (host.stop_request) #1;
+        host.clock_stopped = 0;
+      end
+      #(half_period());
+      bd_clk = 1;
+      bridge_edges++;
+      #(half_period());
+      bd_clk = 0;
+    end
+  end
+
+  always @(posedge host_clk) bd_rst_n <= host.reset_n;
+
+  // the card's outputs as the chip sees them
+  logic rd_n_seen = 1, wr_n_seen = 1, oe_n_seen = 1;
+  logic [31:0] data_seen;
+  logic [3:0] be_seen;
+  always @(bd_rd_n) rd_n_seen <= #(T_CARD_OUT) bd_rd_n;
+  always @(bd_wr_n) wr_n_seen <= #(T_CARD_OUT) bd_wr_n;
+  always @(bd_oe_n) oe_n_seen <= #(T_CARD_OUT) bd_oe_n;
+  always @(bd_data) data_seen <= #(T_CARD_OUT) bd_data;
+  always @(bd_be) be_seen <= #(T_CARD_OUT) bd_be;
+
+  // chip drive
+  logic [31:0] chip_data = 32'h0;
+  logic [3:0] chip_be = 4'h0;
+  assign bd_data = oe_n_seen ? 32'bz : chip_data;
+  assign bd_be = oe_n_seen ? 4'bz : chip_be;
+
+  logic [31:0] rx_fifo [$];
+  logic [31:0] tx_fifo [$];
+
+  function automatic int stretch(int rate, int low, int high);
+    if (rate == 0 || $urandom_range(999) >= rate) return 0;
+    return $urandom_range(high, low);
+  endfunction
+
+  initial begin
+    bd_rxf_n = 1;
+    bd_txe_n = 1;
+    bd_rst_n = 0;
+  end
+
+  // pin side of the chip
+  // the device's configuration values do not exist in simulation, so the first edges are not judged
+  int settle_edges = 4;
+
+  always @(posedge bd_clk) begin
+    bit take, give;
+    logic [31:0] word;
+    logic [3:0] be;
+    take = !rd_n_seen && !bd_rxf_n;
+    give = !wr_n_seen && !bd_txe_n;
+    word = data_seen;
+    be = be_seen;
+
+    if (settle_edges > 0) begin
+      settle_edges--;
+      give = 0;
+    end else begin
+      if (!rd_n_seen && oe_n_seen) tb_error("bridge: RD_N low while OE_N is high");
+      if (!wr_n_seen && !oe_n_seen) tb_error("bridge: WR_N and OE_N low together, both sides drive DATA");
+    end
+    if (take) begin
+      if (rx_fifo.size() == 0) tb_error("bridge: read from an empty receive FIFO");
+      else void'(rx_fifo.pop_front());
+      host.words_to_card++;
+    end
+    if (give) begin
+      if (be !== 4'hF) tb_error($sformatf("bridge: BE %b on a transmitted word, all ones expected", be));
+      if (tx_fifo.size() >= TX_DEPTH) tb_error("bridge: write into a full transmit FIFO");
+      tx_fifo.push_back(word);
+      host.words_from_card++;
+    end
+
+    if (host.rx_stall > 0) host.rx_stall--;
+    else host.rx_stall = stretch(host.pacing.rx_rate, host.pacing.rx_min, host.pacing.rx_max);
+    if (host.tx_stall > 0) host.tx_stall--;
+    else host.tx_stall = stretch(host.pacing.tx_rate, host.pacing.tx_min, host.pacing.tx_max);
+
+    #(T_CHIP_OUT);
+    // the chip offers nothing while it holds the bridge reset
+    bd_rxf_n = rx_fifo.size() == 0 || host.rx_stall > 0 || !host.reset_n;
+    bd_txe_n = tx_fifo.size() >= TX_DEPTH || host.tx_stall > 0 || !host.reset_n;
+    chip_data = rx_fifo.size() > 0 ? rx_fifo[0] : 32'hDEAD0BAD;
+    // received BE is ignored by the card, so it carries noise
+    chip_be = 4'($urandom);
+  end
+
+  // usb side, one word each way per host clock
+  always @(posedge host_clk) begin
+    if (host.feed_stall > 0) host.feed_stall--;
+    else host.feed_stall = stretch(host.pacing.feed_rate, host.pacing.feed_min, host.pacing.feed_max);
+    if (host.drain_stall > 0) host.drain_stall--;
+    else host.drain_stall = stretch(host.pacing.drain_rate, host.pacing.drain_min, host.pacing.drain_max);
+
+    if (host.flush_request) begin
+      rx_fifo = {};
+      tx_fifo = {};
+      host.flush_request = 0;
+    end
+    if (!host.feed_hold && host.feed_budget != 0 && host.feed_stall == 0 && host.outgoing.size() > 0 &&
+        rx_fifo.size() < RX_DEPTH) begin
+      rx_fifo.push_back(host.outgoing.pop_front());
+      host.words_fed++;
+      if (host.feed_budget > 0) host.feed_budget--;
+    end
+    host.chip_rx_words = rx_fifo.size();
+    if (host.drain_stall == 0 && tx_fifo.size() > 0) host.incoming.push_back(tx_fifo.pop_front());
+  end
+
+endmodule

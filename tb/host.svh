@@ -1,0 +1,425 @@
+  // the host and its driver; bridge_host moves the words between these queues and the chip
+  class Host;
+    // driver buffers
+    logic [31:0] outgoing [$];
+    logic [31:0] incoming [$];
+    bit feed_hold = 0;
+    int feed_budget = -1;
+    int chip_rx_words = 0;
+    bit send_rest_of_cut = 0;
+
+    // chip counters, kept by bridge_host
+    longint words_to_card = 0;
+    longint words_from_card = 0;
+    longint words_fed = 0;
+    longint words_queued = 0;
+    longint boundaries [$];
+    bit flush_request = 0;
+
+    // pacing
+    pacing_t pacing = '{default: 0};
+    int rx_stall = 0;
+    int tx_stall = 0;
+    int feed_stall = 0;
+    int drain_stall = 0;
+
+    // bridge clock and reset pin, acted on by bridge_host
+    real clock_period = 10.0;
+    real clock_ppm = 0.0;
+    real clock_jitter = 0.0;
+    bit stop_request = 0;
+    bit clock_stopped = 0;
+    bit reset_n = 0;
+
+    // transfers
+    Transfer pending [$];
+    Transfer lost [$];
+    logic [7:0] next_tag = 8'd1;
+    int next_serial = 0;
+    int response_timeout_us = 20000;
+
+    // response stream
+    bit expect_sync = 0;
+    int syncs_seen = 0;
+    int loss_events = 0;
+    int truncated_responses = 0;
+    int responses = 0;
+    bit length_reported = 0;
+    logic [31:0] loss_not_executed = 0;
+    logic [31:0] loss_not_delivered = 0;
+    logic [31:0] history [4] = '{default: 0};
+
+    task tick(int count = 1);
+      repeat (count) #10;
+    endtask
+
+    function void send(Transfer transfer);
+      while (boundaries.size() > 0 && boundaries[0] <= words_fed) void'(boundaries.pop_front());
+      transfer.tag = next_tag;
+      next_tag++;
+      transfer.sends++;
+      transfer.sent_time = $realtime;
+      outgoing.push_back({transfer.op, 4'h0, transfer.tag, 16'(transfer.length)});
+      outgoing.push_back(transfer.address);
+      if (transfer.op == OP_REG_WRITE || transfer.op == OP_MEM_WRITE) begin
+        foreach (transfer.payload[i]) outgoing.push_back(transfer.payload[i]);
+      end
+      pending.push_back(transfer);
+      words_queued = words_queued + 2 + ((transfer.op == OP_REG_WRITE || transfer.op == OP_MEM_WRITE) ?
+                                         transfer.payload.size() : 0);
+      boundaries.push_back(words_queued);
+    endfunction
+
+    function void send_sync(logic [15:0] seq);
+      logic [31:0] first = {SYNC0_HIGH, seq};
+      outgoing.push_back(first);
+      outgoing.push_back(SYNC1);
+      outgoing.push_back(SYNC2);
+      outgoing.push_back(first);
+      words_queued += 4;
+      boundaries.push_back(words_queued);
+    endfunction
+
+    function Transfer start(logic [3:0] op, logic [31:0] address, int length, word_array_t payload = {});
+      Transfer transfer = new(op, address, length);
+      transfer.payload = payload;
+      transfer.serial = next_serial++;
+      send(transfer);
+      return transfer;
+    endfunction
+
+    task finish(Transfer transfer);
+      int waited = 0;
+      while (!transfer.done) begin
+        tick(100);
+        waited++;
+        if (waited == response_timeout_us) begin
+          tb_error($sformatf("host: no response to %s within %0d us", transfer.describe(), response_timeout_us));
+          transfer.done = 1;
+        end
+      end
+    endtask
+
+    task reg_write(logic [31:0] index, logic [31:0] value, output logic [3:0] status);
+      word_array_t payload = new[1];
+      Transfer transfer;
+      payload[0] = value;
+      transfer = start(OP_REG_WRITE, index, 1, payload);
+      finish(transfer);
+      status = transfer.status;
+    endtask
+
+    task reg_read(logic [31:0] index, output logic [31:0] value, output logic [3:0] status);
+      Transfer transfer = start(OP_REG_READ, index, 1);
+      finish(transfer);
+      status = transfer.status;
+      value = transfer.data.size() > 0 ? transfer.data[0] : 32'hFFFFFFFF;
+    endtask
+
+    task mem_write(logic [31:0] address, word_array_t words, output logic [3:0] status);
+      Transfer transfer = start(OP_MEM_WRITE, address, words.size(), words);
+      finish(transfer);
+      status = transfer.status;
+    endtask
+
+    task mem_read(logic [31:0] address, int length, output word_queue_t words, output logic [3:0] status);
+      Transfer transfer = start(OP_MEM_READ, address, length);
+      finish(transfer);
+      status = transfer.status;
+      words = transfer.data;
+    endtask
+
+    task wait_words_to_card(longint count);
+      int waited = 0;
+      while (words_to_card < count) begin
+        tick();
+        if (++waited == response_timeout_us * 100) begin
+          tb_error($sformatf("host: the card took %0d words, %0d awaited", words_to_card, count));
+          return;
+        end
+      end
+    endtask
+
+    task wait_drained();
+      int waited = 0;
+      while (outgoing.size() > 0 || chip_rx_words > 0) begin
+        tick();
+        if (++waited == response_timeout_us * 100) begin
+          tb_error("host: the card does not take the words in the chip");
+          return;
+        end
+      end
+    endtask
+
+    task wait_words_from_card(longint count);
+      int waited = 0;
+      while (words_from_card < count) begin
+        tick();
+        if (++waited == response_timeout_us * 100) begin
+          tb_error($sformatf("host: the card sent %0d words, %0d awaited", words_from_card, count));
+          return;
+        end
+      end
+    endtask
+
+    // response parser, one word at a time; after a loss it hunts for the card's sync frame
+    typedef enum {HEADER, DATA, SYNC, EVENT, HUNT} parse_state_t;
+    parse_state_t parse_state = HUNT;
+    Transfer receiving;
+    logic [3:0] receiving_status;
+    int sync_position = 0;
+    logic [31:0] sync_first;
+    int event_position = 0;
+    bit event_expected = 0;
+    logic [15:0] card_seq = 0;
+    bit card_seq_valid = 0;
+    bit in_hunt_for_loss = 0;
+
+    function void sync_accepted(logic [31:0] first);
+      syncs_seen++;
+      card_seq = first[15:0];
+      card_seq_valid = 1;
+      tb_note($sformatf("host: sync frame from the card, seq %0d", card_seq));
+      if (!expect_sync) tb_error("host: sync frame from the card with no loss of the link");
+      event_expected = in_hunt_for_loss;
+      parse_state = HEADER;
+    endfunction
+
+    function void take_event_word(logic [31:0] word);
+      if (event_position == 0) begin
+        loss_not_executed = word;
+      end else begin
+        loss_not_delivered = word;
+        loss_events++;
+        tb_note($sformatf("host: loss event 0x%08h 0x%08h", loss_not_executed, loss_not_delivered));
+        if (loss_not_executed[29:8] != 0 || loss_not_delivered[29:8] != 0)
+          tb_error($sformatf("host: loss event words 0x%08h 0x%08h have reserved bits set",
+                             loss_not_executed, loss_not_delivered));
+        if (loss_not_executed[30] != loss_not_delivered[30] || loss_not_executed[7:0] != loss_not_delivered[7:0])
+          tb_error($sformatf("host: loss event words 0x%08h 0x%08h disagree on none or tag",
+                             loss_not_executed, loss_not_delivered));
+        parse_state = HEADER;
+      end
+      event_position++;
+    endfunction
+
+    function void complete(Transfer transfer, logic [3:0] status);
+      void'(pending.pop_front());
+      transfer.status = status;
+      transfer.done_time = $realtime;
+      transfer.done = 1;
+      responses++;
+    endfunction
+
+    function void consume(logic [31:0] word);
+      history[0] = history[1];
+      history[1] = history[2];
+      history[2] = history[3];
+      history[3] = word;
+      case (parse_state)
+        HUNT: begin
+          if (sync_in_history()) sync_accepted(word);
+        end
+
+        SYNC: begin
+          sync_position++;
+          if ((sync_position == 1 && word != SYNC1) || (sync_position == 2 && word != SYNC2) ||
+              (sync_position == 3 && word != sync_first)) begin
+            tb_error($sformatf("host: word %0d of a sync frame is 0x%08h (frame starts 0x%08h)",
+                               sync_position, word, sync_first));
+            parse_state = HUNT;
+          end else if (sync_position == 3) begin
+            sync_accepted(word);
+          end
+        end
+
+        EVENT: take_event_word(word);
+
+        DATA: begin
+          receiving.data.push_back(word);
+          if (receiving.data.size() == receiving.length) complete(receiving, receiving_status);
+          if (receiving.data.size() >= receiving.length) parse_state = HEADER;
+        end
+
+        HEADER: begin
+          logic [3:0] op = word[31:28];
+          logic [3:0] status = word[27:24];
+          logic [7:0] tag = word[23:16];
+          if (word[31:16] == SYNC0_HIGH) begin
+            sync_first = word;
+            sync_position = 0;
+            parse_state = SYNC;
+          end else if (op == OP_LOSS_EVENT) begin
+            if (word != 32'hE0000002) tb_error($sformatf("host: loss event header 0x%08h", word));
+            if (!event_expected) tb_error("host: loss event with no loss of the link");
+            event_expected = 0;
+            event_position = 0;
+            parse_state = EVENT;
+          end else begin
+            Transfer transfer;
+            if (event_expected) begin
+              tb_error($sformatf("host: 0x%08h follows the card's sync frame, the loss event expected", word));
+              event_expected = 0;
+            end
+            if (pending.size() == 0) begin
+              tb_error($sformatf("host: response 0x%08h without a request", word));
+              return;
+            end
+            transfer = pending[0];
+            if (tag != transfer.tag || op != transfer.op) begin
+              tb_error($sformatf("host: response 0x%08h, the next one expected is for %s", word, transfer.describe()));
+              return;
+            end
+            // a wrong length is reported once and the response taken, so that the test goes on
+            if (word[15:0] != 16'(transfer.length) && !length_reported) begin
+              length_reported = 1;
+              tb_error($sformatf("host: response 0x%08h to %s carries length %0d", word, transfer.describe(),
+                                 word[15:0]));
+            end
+            transfer.data = {};
+            if ((op == OP_REG_READ || op == OP_MEM_READ) && status == ST_OK) begin
+              receiving = transfer;
+              receiving_status = status;
+              parse_state = DATA;
+            end else begin
+              complete(transfer, status);
+            end
+          end
+        end
+      endcase
+    endfunction
+
+    function bit sync_in_history();
+      return history[0][31:16] == SYNC0_HIGH && history[1] == SYNC1 && history[2] == SYNC2 &&
+             history[3] == history[0];
+    endfunction
+
+    task run_parser();
+      forever begin
+        while (incoming.size() == 0) tick();
+        consume(incoming.pop_front());
+      end
+    endtask
+
+    // the driver hears of a loss at once: words already received count, a partial response is dropped
+    function void lose_link();
+      while (incoming.size() > 0) consume(incoming.pop_front());
+      if (parse_state == DATA) begin
+        truncated_responses++;
+        tb_note($sformatf("host: response to %s cut short after %0d words", receiving.describe(),
+                          receiving.data.size()));
+        receiving.data = {};
+      end
+      parse_state = HUNT;
+      in_hunt_for_loss = 1;
+      expect_sync = 1;
+      card_seq_valid = 0;
+      flush_request = 1;
+      keep_committed_words();
+    endfunction
+
+    // words of the transfer being written stay with the driver when send_rest_of_cut is set
+    function void keep_committed_words();
+      longint keep = 0;
+      if (send_rest_of_cut) begin
+        foreach (boundaries[i]) begin
+          if (boundaries[i] > words_fed) begin
+            keep = boundaries[i] - words_fed;
+            // and the next header
+            if (i + 1 < boundaries.size()) keep++;
+            break;
+          end
+        end
+      end
+      while (outgoing.size() > keep) void'(outgoing.pop_back());
+      boundaries = {};
+      words_queued = words_fed + outgoing.size();
+    endfunction
+
+    // clock stop and the host's side of the loss
+
+    task stop_clock(real duration);
+      stop_request = 1;
+      while (!clock_stopped) #1;
+      tb_note($sformatf("host: bridge clock stopped for %.2f us", duration / 1000.0));
+      // the chip keeps its FIFOs across a stop shorter than the detection time
+      if (duration > 1280.0) lose_link();
+      #(duration);
+      stop_request = 0;
+      while (clock_stopped) #1;
+    endtask
+
+    task pulse_reset(real duration);
+      tb_note($sformatf("host: bridge reset for %.2f us", duration / 1000.0));
+      reset_n = 0;
+      lose_link();
+      #(duration);
+      reset_n = 1;
+    endtask
+
+    task await_loss_event();
+      int waited = 0;
+      int events_before = loss_events;
+      while (loss_events == events_before) begin
+        tick();
+        if (++waited == 1000000) begin
+          tb_error("host: no loss event within 10 ms");
+          return;
+        end
+      end
+      tb_note($sformatf("host: loss event %.2f us after the link came back", real'(waited) / 100.0));
+    endtask
+
+    task await_sync();
+      int waited = 0;
+      while (!card_seq_valid) begin
+        tick();
+        if (++waited == 1000000) begin
+          tb_error("host: no sync frame from the card within 10 ms");
+          return;
+        end
+      end
+    endtask
+
+    // after the card's sync frame and event: the host's sync frame, and the transfers to resend
+    function void resync();
+      Transfer waiting [$];
+      bit none = loss_not_executed[30];
+      bit cut = loss_not_executed[31];
+      logic [7:0] tag = loss_not_executed[7:0];
+      int named = -1;
+      send_sync(card_seq);
+      expect_sync = 0;
+      in_hunt_for_loss = 0;
+
+      waiting = pending;
+      pending = {};
+      lost = {};
+      if (!none) begin
+        foreach (waiting[i]) if (waiting[i].tag == tag) named = i;
+      end
+      foreach (waiting[i]) begin
+        Transfer transfer = waiting[i];
+        bit executed = named >= 0 && (i < named || (i == named && !cut));
+        if (transfer.op == OP_REG_READ || transfer.op == OP_MEM_READ || !executed) begin
+          tb_note($sformatf("host: %s %s, resent", transfer.describe(), executed ? "executed" : "not executed"));
+          lost.push_back(transfer);
+        end else begin
+          tb_note($sformatf("host: %s executed, its response was lost", transfer.describe()));
+          transfer.response_lost = 1;
+          transfer.done = 1;
+        end
+      end
+    endfunction
+
+    task recover(bit resend_now);
+      await_loss_event();
+      resync();
+      if (resend_now) resend_lost();
+    endtask
+
+    function void resend_lost();
+      foreach (lost[i]) send(lost[i]);
+      lost = {};
+    endfunction
+  endclass

@@ -1,0 +1,811 @@
+    // reconstructions
+
+    task test_smoke_pacing_a();
+      scan_case_t scan;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+      // one memory write per detector row
+      reconstruct(scan, 0, 1, 0, 4096);
+      write_register(REG_RELEASE, 1, ST_OK);
+    endtask
+
+    task test_smoke_pacing_b();
+      scan_case_t scan;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_B;
+      // sixteen rows per memory write, odd read sizes
+      reconstruct(scan, 1, 16 * 128, 128, 1000);
+      write_register(REG_RELEASE, 1, ST_OK);
+    endtask
+
+    task test_release_behind_read();
+      scan_case_t first, second;
+      int run_error, run, second_run;
+      Transfer reads [$];
+      Transfer release_write, start_write;
+      logic [31:0] words [$];
+      logic [31:0] status;
+      load_case("smoke", first);
+      load_case("second_geometry", second);
+      if (!first.loaded || !second.loaded) return;
+      host.pacing = PACING_B;
+
+      upload(first, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      upload(second, SCAN_BUFFER_1, 4096, 128);
+      commit(1);
+      wait_run_end(first, run, run_error);
+      check_run(first, run_error);
+
+      // the read, the release and the start are queued back to back
+      for (int position = 0; position < first.volume.size(); position += 8192)
+        reads.push_back(host.start(OP_MEM_READ, 32'(VOLUME_BASE) + 32'(position), 8192));
+      release_write = host.start(OP_REG_WRITE, REG_RELEASE, 1, one_word(1));
+      start_write = host.start(OP_REG_WRITE, REG_START, 1, one_word(1));
+      runs_requested++;
+      second_run = runs_requested;
+
+      // the host stops draining for 3 ms halfway through the read data
+      host.wait_words_from_card(host.words_from_card + longint'(first.volume.size() / 2));
+      host.pacing.drain_rate = 0;
+      host.drain_stall = 300000;
+      while (host.drain_stall > 0) host.tick(100);
+      host.pacing = PACING_B;
+      foreach (reads[i]) begin
+        host.finish(reads[i]);
+        expect_status(reads[i], ST_OK);
+        foreach (reads[i].data[j]) words.push_back(reads[i].data[j]);
+      end
+      host.finish(release_write);
+      expect_status(release_write, ST_OK);
+      host.finish(start_write);
+      expect_status(start_write, ST_OK);
+      void'(compare_volume(first, words, "first volume read behind a stalled host"));
+
+      wait_run_end(second, second_run, run_error);
+      check_run(second, run_error);
+      check_volume(second, 4096, "second volume");
+    endtask
+
+    task test_commit_during_run();
+      scan_case_t first, second;
+      int run_error, run, second_run;
+      logic [31:0] status;
+      load_case("smoke", first);
+      load_case("second_geometry", second);
+      if (!first.loaded || !second.loaded) return;
+      host.pacing = PACING_B;
+
+      upload(first, SCAN_BUFFER_0, 2048, 128);
+      commit(0);
+      start(0, run);
+
+      // the second scan loads, commits and starts while the first runs
+      upload(second, SCAN_BUFFER_1, 128, 0);
+      commit(1);
+      read_status(status);
+      if (!run_active(status) || buffer_state(status, 0) != ACTIVE || buffer_state(status, 1) != COMMITTED)
+        tb_error($sformatf("the second scan was not committed during the first run, STATUS 0x%08h", status));
+      start(1, second_run);
+
+      wait_run_end(first, run, run_error);
+      check_run(first, run_error);
+      check_volume(first, 4096, "first volume");
+      write_register(REG_RELEASE, 1, ST_OK);
+      wait_run_end(second, second_run, run_error);
+      check_run(second, run_error);
+      check_volume(second, 4096, "second volume");
+    endtask
+
+    task test_start_before_release();
+      scan_case_t first, second;
+      int run_error, run, second_run;
+      logic [31:0] status;
+      load_case("smoke", first);
+      load_case("second_geometry", second);
+      if (!first.loaded || !second.loaded) return;
+      host.pacing = PACING_A;
+
+      upload(first, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      wait_run_end(first, run, run_error);
+      check_run(first, run_error);
+      upload(second, SCAN_BUFFER_1, 4096, 128);
+      commit(1);
+      start(1, second_run);
+
+      // the start waits for the release while the link goes on
+      read_status(status);
+      if (!start_pending(status) || pending_buffer(status) != 1 || volume_state(status) != VOLUME_HOST ||
+          run_active(status))
+        tb_error($sformatf("STATUS 0x%08h after START 1 with the volume held, pending start on buffer 1 expected",
+                           status));
+      check_volume(first, 4096, "first volume");
+      read_status(status);
+      if (run_active(status)) tb_error($sformatf("a run started before the release, STATUS 0x%08h", status));
+      write_register(REG_RELEASE, 1, ST_OK);
+      read_status(status);
+      if (start_pending(status) && volume_state(status) != VOLUME_ENGINE)
+        tb_error($sformatf("the pending start did not follow the release, STATUS 0x%08h", status));
+      wait_run_end(second, second_run, run_error);
+      check_run(second, run_error);
+      check_volume(second, 4096, "second volume");
+    endtask
+
+    task test_start_while_start_pending();
+      scan_case_t scan;
+      int run_error, run, second_run;
+      logic [31:0] status;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      upload(scan, SCAN_BUFFER_1, 4096, 128);
+      commit(1);
+      start(1, second_run);
+      commit(0);
+      write_register(REG_START, 0, ST_REFUSED);
+      read_status(status);
+      if (!start_pending(status) || pending_buffer(status) != 1)
+        tb_error($sformatf("STATUS 0x%08h, the pending start on buffer 1 expected to be kept", status));
+      write_register(REG_RELEASE, 1, ST_OK);
+      wait_run_end(scan, second_run, run_error);
+      check_run(scan, run_error);
+    endtask
+
+    task test_volume_write_during_engine_start();
+      scan_case_t scan;
+      int run_error, run, second_run;
+      Transfer release_write, volume_write;
+      logic [31:0] status;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      upload(scan, SCAN_BUFFER_1, 4096, 128);
+      commit(1);
+      start(1, second_run);
+      release_write = host.start(OP_REG_WRITE, REG_RELEASE, 1, one_word(1));
+      volume_write = host.start(OP_MEM_WRITE, VOLUME_BASE, 1024, pattern(1024, 32'h70000000));
+      host.finish(release_write);
+      expect_status(release_write, ST_OK);
+      host.finish(volume_write);
+      expect_status(volume_write, ST_OK);
+      wait_run_end(scan, second_run, run_error);
+      check_run(scan, run_error);
+      check_volume(scan, 4096, "volume after a write during the engine start");
+    endtask
+
+    // ownership and refusals
+
+    task test_ownership_refusals();
+      scan_case_t scan;
+      int run_error, run;
+      logic [31:0] value, status;
+      logic [3:0] code;
+      logic [31:0] words [$];
+      word_array_t payload = pattern(300, 32'hA5A50000);
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+
+      // a write into a committed buffer is refused and its payload consumed
+      host.mem_write(32'(SCAN_BUFFER_0) + 32'h8000, payload, code);
+      if (code != ST_REFUSED) tb_error($sformatf("memory write into a committed buffer: status %0d, 1 expected", code));
+      read_register(REG_ID, value);
+      if (value != CARD_ID) tb_error($sformatf("ID after a refused write reads 0x%08h", value));
+
+      // the memory map
+      host.mem_write(32'(UNUSED_BASE), payload, code);
+      if (code != ST_BAD_ADDRESS) tb_error($sformatf("memory write to unused space: status %0d, 3 expected", code));
+      host.mem_read(32'(UNUSED_BASE) + 32'h100, 16, words, code);
+      if (code != ST_BAD_ADDRESS) tb_error($sformatf("memory read of unused space: status %0d, 3 expected", code));
+      host.mem_write(32'(SCAN_BUFFER_1) - 32'd100, payload, code);
+      if (code != ST_BAD_ADDRESS) tb_error($sformatf("memory write across a region boundary: status %0d, 3 expected", code));
+      host.reg_read(32'h3F, value, code);
+      if (code != ST_BAD_ADDRESS) tb_error($sformatf("read of register 0x3F: status %0d, 3 expected", code));
+
+      // while the engine owns the buffer and the volume
+      start(0, run);
+      host.mem_write(32'(SCAN_BUFFER_0) + 32'h100, payload, code);
+      if (code != ST_REFUSED) tb_error($sformatf("memory write into the active buffer: status %0d, 1 expected", code));
+      host.mem_write(32'(VOLUME_BASE) + 32'h40, payload, code);
+      if (code != ST_REFUSED) tb_error($sformatf("memory write into the engine's volume: status %0d, 1 expected", code));
+      host.mem_read(32'(VOLUME_BASE), 64, words, code);
+      if (code != ST_REFUSED) tb_error($sformatf("memory read of the engine's volume: status %0d, 1 expected", code));
+      read_register(REG_ID, value);
+      if (value != CARD_ID) tb_error($sformatf("ID after refused transfers reads 0x%08h", value));
+      write_register(REG_START, 0, ST_REFUSED);
+
+      // a buffer cut by a clock stop is incomplete and its commit refused
+      begin
+        Transfer cut;
+        cut = host.start(OP_MEM_WRITE, 32'(SCAN_BUFFER_1) + 32'h20000, 8192, pattern(8192, 32'h1));
+        stop_after_words(3000);
+        host.recover(0);
+        write_register(REG_COMMIT, 1, ST_INCOMPLETE);
+        host.resend_lost();
+        host.finish(cut);
+        expect_status(cut, ST_OK);
+        commit(1);
+      end
+
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      check_volume(scan, 4096, "volume after refused transfers");
+    endtask
+
+    task test_commit_twice();
+      logic [3:0] code;
+      host.mem_write(SCAN_BUFFER_0, pattern(64, 32'h3), code);
+      commit(0);
+      write_register(REG_COMMIT, 0, ST_REFUSED);
+      expect_buffer(0, COMMITTED, 0, "after two commits");
+    endtask
+
+    // clock stops and bridge resets
+
+    task check_drop_range(input int buffer, input logic [31:0] low, input logic [31:0] high);
+      logic [31:0] drop_low, drop_high;
+      read_register(buffer == 0 ? REG_BUF0_DROP_LO : REG_BUF1_DROP_LO, drop_low);
+      read_register(buffer == 0 ? REG_BUF0_DROP_HI : REG_BUF1_DROP_HI, drop_high);
+      if (drop_low != low || drop_high != high)
+        tb_error($sformatf("buffer %0d dropped range [0x%07h, 0x%07h), [0x%07h, 0x%07h) expected", buffer,
+                           drop_low, drop_high, low, high));
+    endtask
+
+    task test_clock_stop_mid_write();
+      scan_case_t scan;
+      int run_error, run, count_before, count_after;
+      record_t records [$];
+      Transfer transfers [$];
+      int cut_index;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+      loss_count(count_before);
+
+      upload_records(scan, 8192, 128, records);
+      cut_index = records.size() / 2;
+      foreach (records[i]) begin
+        word_array_t payload = new[records[i].words.size()];
+        Transfer transfer;
+        foreach (records[i].words[j]) payload[j] = records[i].words[j];
+        // the cut write is alone in flight, stopped with half its payload taken
+        if (i == cut_index) foreach (transfers[t]) host.finish(transfers[t]);
+        transfer = host.start(OP_MEM_WRITE, records[i].offset, payload.size(), payload);
+        transfers.push_back(transfer);
+        if (i == cut_index) begin
+          stop_after_words(2 + payload.size() / 2);
+          host.recover(0);
+          expect_event(1, 1, 0, transfer, "write cut mid-payload");
+          expect_buffer(0, HOST, 1, "after the cut write");
+          check_drop_range(0, records[i].offset, records[i].offset + payload.size());
+          write_register(REG_COMMIT, 0, ST_INCOMPLETE);
+          host.resend_lost();
+          host.finish(transfer);
+          expect_status(transfer, ST_OK);
+          expect_buffer(0, HOST, 0, "after the whole write was resent");
+          check_drop_range(0, 0, 0);
+        end
+      end
+      foreach (transfers[i]) begin
+        host.finish(transfers[i]);
+        expect_status(transfers[i], ST_OK);
+      end
+      loss_count(count_after);
+      if (count_after != count_before + 1)
+        tb_error($sformatf("LOSS_COUNT rose from %0d to %0d after one clock stop", count_before, count_after));
+      commit(0);
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      check_volume(scan, 4096, "volume after a cut write");
+    endtask
+
+    task test_partial_rewrite_keeps_mark();
+      Transfer cut;
+      logic [3:0] code;
+      word_array_t words = pattern(64, 32'h16);
+      word_array_t half = new[32];
+      cut = host.start(OP_MEM_WRITE, 32'(SCAN_BUFFER_1) + 32'h9000, 64, words);
+      stop_after_words(2 + 32);
+      host.recover(0);
+      expect_event(1, 1, 0, cut, "write cut mid-payload");
+      cut.done = 1;
+      check_drop_range(1, 32'(SCAN_BUFFER_1) + 32'h9000, 32'(SCAN_BUFFER_1) + 32'h9040);
+      for (int i = 0; i < 32; i++) half[i] = words[i];
+      host.mem_write(32'(SCAN_BUFFER_1) + 32'h9000, half, code);
+      for (int i = 0; i < 32; i++) half[i] = words[32 + i];
+      host.mem_write(32'(SCAN_BUFFER_1) + 32'h9020, half, code);
+      write_register(REG_COMMIT, 1, ST_INCOMPLETE);
+      host.mem_write(32'(SCAN_BUFFER_1) + 32'h9000, words, code);
+      if (code != ST_OK) tb_error($sformatf("whole rewrite: status %0d", code));
+      check_drop_range(1, 0, 0);
+      commit(1);
+      expect_memory(32'(SCAN_BUFFER_1) + 32'h9000, words, "rewritten range");
+    endtask
+
+    task test_clock_stop_after_write_header();
+      Transfer write;
+      word_array_t words = pattern(64, 32'h5);
+      host.feed_hold = 0;
+      host.feed_budget = 1;
+      write = host.start(OP_MEM_WRITE, SCAN_BUFFER_0, 64, words);
+      stop_after_words(1);
+      host.feed_budget = -1;
+      host.recover(1);
+      expect_event(1, 1, 0, write, "write cut after its header");
+      host.finish(write);
+      expect_status(write, ST_OK);
+      expect_buffer(0, HOST, 0, "after a write cut before its address");
+      commit(0);
+      expect_memory(SCAN_BUFFER_0, words, "resent write");
+    endtask
+
+    task test_clock_stop_after_write_received();
+      Transfer write;
+      word_array_t words = pattern(64, 32'h8);
+      host.tx_stall = 1000000;
+      write = host.start(OP_MEM_WRITE, SCAN_BUFFER_0, 64, words);
+      stop_after_words(2 + 64);
+      host.tx_stall = 0;
+      host.recover(1);
+      expect_event(0, 1, 0, write, "write received whole");
+      if (!write.response_lost) tb_error("a write received whole was not reported executed");
+      expect_buffer(0, HOST, 0, "after a write received whole");
+      commit(0);
+      expect_memory(SCAN_BUFFER_0, words, "write executed during the stop");
+    endtask
+
+    task test_clock_stop_mid_read();
+      Transfer read;
+      word_array_t words = pattern(20000, 32'h4);
+      logic [3:0] code;
+      logic [31:0] data [$];
+      host.mem_write(VOLUME_BASE, words, code);
+      if (code != ST_OK) tb_error($sformatf("volume pattern write: status %0d", code));
+
+      // stopped with the response half sent and data in the card's FIFOs
+      read = host.start(OP_MEM_READ, VOLUME_BASE, words.size());
+      host.wait_words_from_card(host.words_from_card + 10000);
+      host.stop_clock(3000.0);
+      host.recover(1);
+      expect_event(0, 1, 0, read, "read cut mid-response");
+      host.finish(read);
+      expect_status(read, ST_OK);
+      foreach (words[i]) begin
+        if (read.data.size() != words.size() || read.data[i] != words[i]) begin
+          tb_error($sformatf("read repeated after a stop differs at word %0d", i));
+          break;
+        end
+      end
+      if (host.truncated_responses != 1)
+        tb_error($sformatf("%0d responses cut short, one expected", host.truncated_responses));
+
+      // stopped with the whole response in the chip and none of it read by the host
+      host.drain_stall = 1000000;
+      read = host.start(OP_MEM_READ, VOLUME_BASE, 512);
+      host.wait_words_from_card(host.words_from_card + 513);
+      host.stop_clock(3000.0);
+      host.drain_stall = 0;
+      host.recover(1);
+      expect_event(0, 0, 0, read, "read handed to the chip whole");
+      host.finish(read);
+      expect_status(read, ST_OK);
+      for (int i = 0; i < 512; i++) begin
+        if (read.data.size() != 512 || read.data[i] != words[i]) begin
+          tb_error($sformatf("read repeated after a stop differs at word %0d", i));
+          break;
+        end
+      end
+      write_register(REG_RELEASE, 1, ST_OK);
+    endtask
+
+    // a commit cut in each of its parts
+    task test_clock_stop_register();
+      logic [3:0] code;
+      logic [31:0] status;
+      int run, run_error;
+      scan_case_t empty;
+      empty.name = "empty header";
+      for (int part = 0; part < 4; part++) begin
+        Transfer commit_write;
+        int buffer = part % 2;
+        bit executed = part >= 2;
+        host.mem_write(buffer == 0 ? SCAN_BUFFER_0 : SCAN_BUFFER_1, pattern(64, 32'h0), code);
+        // header, address and data word, then a response that the chip does not take
+        if (part == 3) host.tx_stall = 1000000;
+        else host.feed_budget = part + 1;
+        commit_write = host.start(OP_REG_WRITE, REG_COMMIT, 1, one_word(buffer));
+        stop_after_words(part == 3 ? 3 : part + 1);
+        host.feed_budget = -1;
+        host.tx_stall = 0;
+        host.recover(1);
+        // a response to a write received whole may or may not have reached the chip before the stop
+        expect_event(!executed, part == 2 ? -1 : 1, 0, commit_write, $sformatf("commit cut in part %0d", part));
+        host.finish(commit_write);
+        if (executed != commit_write.response_lost)
+          tb_error($sformatf("commit cut in part %0d: executed %0d, the host resent it %0d", part, executed,
+                             !commit_write.response_lost));
+        if (!executed) expect_status(commit_write, ST_OK);
+        expect_buffer(buffer, COMMITTED, 0, $sformatf("commit cut in part %0d", part));
+        // a run on a header of zeros ends at once and gives the buffer back
+        start(buffer, run);
+        wait_run_end(empty, run, run_error);
+        if (run_error != 2) tb_error($sformatf("run on a zero header ended with code %0d, 2 expected", run_error));
+        write_register(REG_RELEASE, 1, ST_OK);
+        write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
+      end
+      read_status(status);
+      if (link_loss(status)) tb_error($sformatf("ERROR_CLEAR left LINK_LOSS set, STATUS 0x%08h", status));
+    endtask
+
+    task test_resync_after_cut();
+      Transfer cut, next;
+      word_array_t words = pattern(4096, 32'h7);
+      host.send_rest_of_cut = 1;
+      cut = host.start(OP_MEM_WRITE, SCAN_BUFFER_0, words.size(), words);
+      next = host.start(OP_REG_READ, REG_ID, 1);
+      stop_after_words(2 + 1000);
+      host.recover(1);
+      host.send_rest_of_cut = 0;
+      expect_event(1, 1, 0, cut, "write cut, its rest delivered after the return");
+      host.finish(cut);
+      expect_status(cut, ST_OK);
+      host.finish(next);
+      expect_status(next, ST_OK);
+      expect_buffer(0, HOST, 0, "after the resync");
+      expect_memory(SCAN_BUFFER_0, words, "write resent after a resync");
+    endtask
+
+    task test_clock_stop_twice_before_host_sync();
+      Transfer cut;
+      logic [31:0] first_event, second_event;
+      int count_before, count_after;
+      word_array_t words = pattern(2048, 32'h10);
+      loss_count(count_before);
+      cut = host.start(OP_MEM_WRITE, SCAN_BUFFER_0, words.size(), words);
+      stop_after_words(2 + 1000);
+      host.await_loss_event();
+      first_event = host.loss_not_executed;
+      second_event = host.loss_not_delivered;
+      host.stop_clock(3000.0);
+      host.await_loss_event();
+      if (host.loss_not_executed != first_event || host.loss_not_delivered != second_event)
+        tb_error($sformatf("second loss event 0x%08h 0x%08h differs from the first 0x%08h 0x%08h",
+                           host.loss_not_executed, host.loss_not_delivered, first_event, second_event));
+      host.resync();
+      host.resend_lost();
+      host.finish(cut);
+      expect_status(cut, ST_OK);
+      loss_count(count_after);
+      if (count_after != count_before + 2)
+        tb_error($sformatf("LOSS_COUNT rose from %0d to %0d after two stops", count_before, count_after));
+      commit(0);
+      expect_memory(SCAN_BUFFER_0, words, "write resent after two stops");
+    endtask
+
+    task test_clock_stop_before_first_header();
+      Transfer write, read;
+      word_array_t words = pattern(64, 32'h11);
+      logic [31:0] value;
+      read = host.start(OP_REG_READ, REG_ID, 1);
+      host.finish(read);
+      host.stop_clock(3000.0);
+      host.recover(1);
+      // the next write waits in the chip, after the host's sync frame, while the clock stops again
+      host.wait_drained();
+      host.rx_stall = 1000000;
+      write = host.start(OP_MEM_WRITE, SCAN_BUFFER_0, 64, words);
+      host.tick(200);
+      host.stop_clock(3000.0);
+      host.rx_stall = 0;
+      host.recover(1);
+      expect_event(0, 0, 1, null, "no header since the host's sync frame");
+      host.finish(write);
+      expect_status(write, ST_OK);
+      expect_memory(SCAN_BUFFER_0, words, "write resent once");
+    endtask
+
+    task test_stale_host_sync();
+      logic [15:0] stale;
+      logic [31:0] value;
+      host.stop_clock(3000.0);
+      host.await_loss_event();
+      // a sync frame with the seq of the card's previous frame, and a header behind it, are ignored
+      stale = host.card_seq - 16'd1;
+      host.send_sync(stale);
+      host.outgoing.push_back({OP_REG_READ, 4'h0, 8'hEE, 16'd1});
+      host.outgoing.push_back(REG_ID);
+      host.words_queued += 2;
+      // the parser fails the test on any response to the ignored header
+      host.tick(500);
+      host.resync();
+      host.resend_lost();
+      read_register(REG_ID, value);
+      if (value != CARD_ID) tb_error($sformatf("ID after a resync reads 0x%08h", value));
+    endtask
+
+    task test_bridge_reset_mid_write();
+      Transfer cut;
+      int count_before, count_after;
+      word_array_t words = pattern(4096, 32'h17);
+      loss_count(count_before);
+      cut = host.start(OP_MEM_WRITE, SCAN_BUFFER_1, words.size(), words);
+      host.wait_words_to_card(host.words_to_card + 2 + 2000);
+      host.pulse_reset(2000.0);
+      host.recover(0);
+      expect_event(1, 1, 0, cut, "write cut by the bridge reset");
+      expect_buffer(1, HOST, 1, "after the bridge reset");
+      check_drop_range(1, SCAN_BUFFER_1, 32'(SCAN_BUFFER_1) + 32'd4096);
+      host.resend_lost();
+      host.finish(cut);
+      expect_status(cut, ST_OK);
+      loss_count(count_after);
+      if (count_after != count_before + 1)
+        tb_error($sformatf("LOSS_COUNT rose from %0d to %0d after one bridge reset", count_before, count_after));
+      commit(1);
+    endtask
+
+    task test_clock_drift();
+      logic [31:0] words [$];
+      word_array_t payload = pattern(60000, 32'h18);
+      logic [3:0] code;
+      real drift [2] = '{200.0, -200.0};
+      int count;
+      foreach (drift[i]) begin
+        host.clock_ppm = drift[i];
+        host.clock_jitter = 0.4;
+        host.mem_write(32'(SCAN_BUFFER_1) + 32'h10000, payload, code);
+        if (code != ST_OK) tb_error($sformatf("long write at %.0f ppm: status %0d", drift[i], code));
+        expect_memory(32'(SCAN_BUFFER_1) + 32'h10000, payload, $sformatf("long read at %.0f ppm", drift[i]));
+        loss_count(count);
+        if (count != 0) tb_error($sformatf("LOSS_COUNT is %0d at %.0f ppm", count, drift[i]));
+      end
+
+      // a stop shorter than the limit is ridden through, one longer than it plus the synchronizer is a loss
+      host.clock_ppm = 0.0;
+      host.clock_jitter = 0.0;
+      host.stop_clock(1000.0);
+      host.tick(500);
+      loss_count(count);
+      if (count != 0) tb_error($sformatf("a 1.0 us stop counts as a loss (LOSS_COUNT %0d)", count));
+      host.stop_clock(1280.0 + 2 * 20.0 + 40.0);
+      host.recover(1);
+      loss_count(count);
+      if (count != 1) tb_error($sformatf("a 1.36 us stop is not a loss (LOSS_COUNT %0d)", count));
+    endtask
+
+    // domain resets
+
+    task test_reset_engine_mid_fetch();
+      scan_case_t scan;
+      int run_error, run;
+      logic [31:0] status;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      #300000;
+      write_register(REG_ENGINE_RESET, 1, ST_OK);
+      read_status(status);
+      if (buffer_state(status, 0) != HOST || volume_state(status) != VOLUME_HOST || run_active(status))
+        tb_error($sformatf("STATUS 0x%08h after an engine reset, buffer and volume with the host expected", status));
+      // started again at once, refused only while the core domain is in reset
+      write_register(REG_RELEASE, 1, ST_OK);
+      commit(0);
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        logic [3:0] code;
+        host.reg_write(REG_START, 0, code);
+        if (code == ST_OK) break;
+        if (code != ST_NOT_READY) begin
+          tb_error($sformatf("START right after an engine reset: status %0d", code));
+          break;
+        end
+      end
+      runs_requested++;
+      wait_run_end(scan, runs_requested, run_error);
+      check_run(scan, run_error);
+      check_volume(scan, 4096, "volume after an engine reset");
+    endtask
+
+    task test_reset_sdram_mid_fetch();
+      scan_case_t scan;
+      int run_error, run;
+      logic [31:0] status;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      #300000;
+      write_register(REG_SDRAM_RESET, 1, ST_OK);
+      wait_run_end(scan, run, run_error);
+      if (run_error != 3) tb_error($sformatf("run cut by an SDRAM reset ended with code %0d, 3 expected", run_error));
+      read_status(status);
+      if (!sdram_error(status)) tb_error($sformatf("STATUS 0x%08h has no SDRAM_ERROR after an SDRAM reset", status));
+      write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
+      write_register(REG_RELEASE, 1, ST_OK);
+      commit(0);
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      check_volume(scan, 4096, "volume after an SDRAM reset");
+    endtask
+
+    // back-to-back accesses across a reset: each is served correctly or refused with status 6
+    int served = 0;
+    int refused = 0;
+
+    task hammer(input real duration, input logic [31:0] address, input word_array_t words);
+      real end_time = $realtime + duration;
+      while ($realtime < end_time && error_count == 0) begin
+        Transfer id_read, step_read, memory_read;
+        logic [31:0] status;
+        id_read = host.start(OP_REG_READ, REG_ID, 1);
+        step_read = host.start(OP_REG_READ, REG_STEP_COUNT, 1);
+        memory_read = host.start(OP_MEM_READ, address, words.size());
+        host.finish(id_read);
+        host.finish(step_read);
+        host.finish(memory_read);
+        if (id_read.status != ST_OK || id_read.data[0] != CARD_ID)
+          tb_error($sformatf("ID read across a reset: status %0d", id_read.status));
+        if (step_read.status == ST_OK) served++;
+        else if (step_read.status == ST_NOT_READY) refused++;
+        else tb_error($sformatf("STEP_COUNT read across a reset: status %0d", step_read.status));
+        if (memory_read.status == ST_NOT_READY) refused++;
+        else if (memory_read.status != ST_OK) tb_error($sformatf("memory read across a reset: status %0d", memory_read.status));
+        else begin
+          int first_bad = -1;
+          served++;
+          foreach (words[i]) if (first_bad < 0 && memory_read.data[i] != words[i]) first_bad = i;
+          if (first_bad >= 0) begin
+            // words after an SDRAM reset are sent as zero, and SDRAM_ERROR tells
+            bit zeros = 1;
+            for (int i = first_bad; i < words.size(); i++) if (memory_read.data[i] != 0) zeros = 0;
+            read_status(status);
+            if (!zeros || !sdram_error(status))
+              tb_error($sformatf("memory read across a reset returns 0x%08h at word %0d, 0x%08h written (STATUS 0x%08h)",
+                                 memory_read.data[first_bad], first_bad, words[first_bad], status));
+          end
+        end
+      end
+    endtask
+
+    task test_reset_each_domain();
+      scan_case_t scan;
+      int run_error, run;
+      word_array_t words = pattern(64, 32'h5EED0000);
+      logic [3:0] code;
+      logic [31:0] status;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+      host.mem_write(32'(SCAN_BUFFER_1) + 32'h40000, words, code);
+      if (code != ST_OK) tb_error($sformatf("pattern write: status %0d", code));
+
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      #100000;
+
+      // engine alone
+      served = 0;
+      refused = 0;
+      fork
+        write_register(REG_ENGINE_RESET, 1, ST_OK);
+        hammer(30000.0, 32'(SCAN_BUFFER_1) + 32'h40000, words);
+      join
+      tb_note($sformatf("engine reset: %0d accesses served, %0d refused", served, refused));
+      write_register(REG_RELEASE, 1, ST_OK);
+
+      // sdram alone
+      served = 0;
+      refused = 0;
+      fork
+        write_register(REG_SDRAM_RESET, 1, ST_OK);
+        hammer(250000.0, 32'(SCAN_BUFFER_1) + 32'h40000, words);
+      join
+      tb_note($sformatf("sdram reset: %0d accesses served, %0d refused", served, refused));
+      if (refused == 0) tb_error("no access was refused during the 100 us of SDRAM init");
+      write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
+
+      // bridge pin reset, with a register read waiting in the chip for the first cycles after it
+      begin
+        Transfer first_read;
+        host.pulse_reset(2000.0);
+        host.await_loss_event();
+        host.resync();
+        first_read = host.start(OP_REG_READ, REG_ID, 1);
+        host.finish(first_read);
+        if (first_read.status != ST_OK || first_read.data[0] != CARD_ID)
+          tb_error($sformatf("ID read right after the bridge reset: status %0d", first_read.status));
+      end
+      served = 0;
+      refused = 0;
+      hammer(20000.0, 32'(SCAN_BUFFER_1) + 32'h40000, words);
+
+      // a whole run afterwards
+      write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
+      commit(0);
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      check_volume(scan, 4096, "volume after the domain resets");
+    endtask
+
+    // run errors
+    task test_error_case(input string name, input int expected);
+      scan_case_t scan;
+      int run_error, run;
+      load_case(name, scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+      if (scan.run_error != expected)
+        tb_error($sformatf("case %s expects run code %0d, the test is written for %0d", name, scan.run_error, expected));
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      // the buffer and the volume are back with the host
+      expect_buffer(0, HOST, 0, "after the run error");
+      write_register(REG_RELEASE, 1, ST_OK);
+      commit(0);
+    endtask
+
+    task run_test(input string name, output bit known);
+      known = 1;
+      case (name)
+        "smoke_pacing_a": test_smoke_pacing_a();
+        "smoke_pacing_b": test_smoke_pacing_b();
+        "release_behind_read": test_release_behind_read();
+        "commit_during_run": test_commit_during_run();
+        "start_before_release": test_start_before_release();
+        "start_while_start_pending": test_start_while_start_pending();
+        "volume_write_during_engine_start": test_volume_write_during_engine_start();
+        "ownership_refusals": test_ownership_refusals();
+        "commit_twice": test_commit_twice();
+        "clock_stop_mid_write": test_clock_stop_mid_write();
+        "partial_rewrite_keeps_mark": test_partial_rewrite_keeps_mark();
+        "clock_stop_after_write_header": test_clock_stop_after_write_header();
+        "clock_stop_after_write_received": test_clock_stop_after_write_received();
+        "clock_stop_mid_read": test_clock_stop_mid_read();
+        "clock_stop_register": test_clock_stop_register();
+        "resync_after_cut": test_resync_after_cut();
+        "clock_stop_twice_before_host_sync": test_clock_stop_twice_before_host_sync();
+        "clock_stop_before_first_header": test_clock_stop_before_first_header();
+        "stale_host_sync": test_stale_host_sync();
+        "bridge_reset_mid_write": test_bridge_reset_mid_write();
+        "clock_drift": test_clock_drift();
+        "reset_engine_mid_fetch": test_reset_engine_mid_fetch();
+        "reset_sdram_mid_fetch": test_reset_sdram_mid_fetch();
+        "reset_each_domain": test_reset_each_domain();
+        "window_error": test_error_case("window_error", 1);
+        "geometry_error": test_error_case("geometry_error", 2);
+        "geometry_error_source_inside": test_error_case("source_inside", 2);
+        default: known = 0;
+      endcase
+    endtask
