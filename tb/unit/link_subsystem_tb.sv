@@ -735,6 +735,16 @@ module link_subsystem_tb;
     expect_read(REG_BUF1_DROP_LO, BUFFER1_BASE + 32'h8000, "BUF1_DROP_LO");
     expect_read(REG_BUF1_DROP_HI, BUFFER1_BASE + 32'h8000 + 32'd3000, "BUF1_DROP_HI");
     expect_write(REG_COMMIT, 32'd1, STATUS_INCOMPLETE, "commit of the incomplete buffer");
+    // two halves over the range leave the mark, one whole write clears it
+    begin
+      automatic logic [31:0] half [$];
+      half = words[0:1499];
+      mem_write(BUFFER1_BASE + 32'h8000, half, status, other_tag);
+      half = words[1500:2999];
+      mem_write(BUFFER1_BASE + 32'h8000 + 32'd1500, half, status, other_tag);
+      read_status(value);
+      if (!value[BIT_BUF1_INCOMPLETE]) fail("mark cleared by two partial writes");
+    end
     mem_write(BUFFER1_BASE + 32'h8000, words, status, tag);
     if (status !== STATUS_OK) fail($sformatf("resent write: status %0d", status));
     read_status(value);
@@ -794,6 +804,50 @@ module link_subsystem_tb;
     if (value[BIT_BUF0_INCOMPLETE]) fail("mark not cleared after the bridge reset");
     check("bridge reset pin mid-write");
 
+    // clock stop after the header of a memory write, before its address word
+    pattern(words, 64, 32'hBBBB_0000);
+    tag = next_tag;
+    fork
+      mem_write(32'h70000, words, status, other_tag);
+      begin
+        automatic int start_count = chip.taken;
+        wait (chip.taken >= start_count + 1);
+        stop_bridge_clock(4000);
+      end
+    join_any
+    disable fork;
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (executed !== event_word(1, 1, tag) || delivered !== event_word(1, 1, tag))
+      fail($sformatf("event after a cut header %08x %08x, expected tag %0d cut", executed, delivered, tag));
+    host_sync();
+    read_status(value);
+    if (value[BIT_BUF0_INCOMPLETE]) fail("a write cut before its address left a mark");
+    mem_write(32'h70000, words, status, tag);
+    if (status !== STATUS_OK) fail("resend of the write cut after its header");
+    expect_memory(32'h70000, words, "read back of the resent write");
+    check("clock stop after a write header");
+
+    // clock stop once the whole payload was taken: executed, response lost
+    pattern(words, 200, 32'hCCCC_0000);
+    tag = next_tag;
+    fork
+      mem_write(32'h71000, words, status, other_tag);
+      begin
+        automatic int start_count = chip.taken;
+        wait (chip.taken >= start_count + 202);
+        stop_bridge_clock(4000);
+      end
+    join_any
+    disable fork;
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (executed !== event_word(1, 0, tag) || delivered !== event_word(1, 1, tag))
+      fail($sformatf("event after a whole write %08x %08x, expected tag %0d executed, not sent", executed, delivered, tag));
+    host_sync();
+    read_status(value);
+    if (value[BIT_BUF0_INCOMPLETE]) fail("a write received whole left a mark");
+    expect_memory(32'h71000, words, "write received whole before the stop");
+    check("clock stop after a whole memory write");
+
     // clock stop just after a register write was taken whole: executed, response lost
     tag = next_tag;
     fork
@@ -812,7 +866,7 @@ module link_subsystem_tb;
     host_sync();
     read_status(value);
     if (value[BIT_BUF0_STATE +: 2] !== BUFFER_COMMITTED) fail($sformatf("commit received whole was not executed, STATUS %08x", value));
-    expect_read(REG_LOSS_COUNT, 32'd4, "LOSS_COUNT after the stop after a register write");
+    expect_read(REG_LOSS_COUNT, 32'd6, "LOSS_COUNT after the stop after a register write");
     check("clock stop after a whole register write");
 
     // clock stop with no transfer in progress: the last transfer is named as done
@@ -824,7 +878,7 @@ module link_subsystem_tb;
     if (executed !== event_word(1, 0, tag) || delivered !== event_word(1, 0, tag))
       fail($sformatf("idle stop event %08x %08x, expected tag %0d complete", executed, delivered, tag));
     host_sync();
-    expect_read(REG_LOSS_COUNT, 32'd5, "LOSS_COUNT after the idle stop");
+    expect_read(REG_LOSS_COUNT, 32'd7, "LOSS_COUNT after the idle stop");
     check("clock stop while idle");
 
     // a second stop before the host has answered the event: the same event comes again
@@ -849,7 +903,7 @@ module link_subsystem_tb;
     if (executed !== event_word(1, 1, tag) || delivered !== event_word(1, 1, tag))
       fail($sformatf("event after the second stop %08x %08x, expected the first one again (tag %0d)", executed, delivered, tag));
     host_sync();
-    expect_read(REG_LOSS_COUNT, 32'd7, "LOSS_COUNT after the double stop");
+    expect_read(REG_LOSS_COUNT, 32'd9, "LOSS_COUNT after the double stop");
     mem_write(VOLUME_BASE + 32'h1000, words, status, tag);
     if (status !== STATUS_OK) fail("resend after the double stop");
     expect_memory(VOLUME_BASE + 32'h1000, words, "read back after the double stop");
