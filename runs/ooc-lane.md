@@ -42,6 +42,23 @@ In run 1 the read registers of the window banks and of the accumulator blocks we
 
 After that fix the lane was limited by the prologue of `coord_unit`, where the product was negated and added in one cycle (29 carry levels, 6.62 ns). The signed term now has its own register. The prologue still ends within its 16 cycles, so `LANE_LATENCY` did not change. The lane is now limited by a multiplier with its input and output registers in the fabric, which is the floor for this flow.
 
+## Seeds
+
+The same netlists were placed and routed again with seeds 2 and 3. Every run passed with no hold violation.
+
+| Unit | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| `lane` | 168.6 MHz | 173.2 MHz | 168.7 MHz |
+| `acc_tree` | 166.2 MHz | 150.9 MHz | 163.9 MHz |
+
+The slowest run (`acc_tree`, seed 2) has the same path as seed 1 with a longer route.
+
+```
+Info:   clk-to-q  4.26  4.26 Source accumulator_bank[1].block_group[0].block_ram[0].memory.0.0.DOB11
+Info:    routing  2.06  6.33 Net accumulator_bank[1].block_group[0].block_data_3[29] (87,46) -> (87,69)
+Info:      logic  0.18  6.51 Source accumulator_bank[1].group_data_4_TRELLIS_FF_Q_54_DI_LUT4_Z_29.F
+```
+
 ## Spread accumulator banks
 
 The out-of-context placer packs the 64 EBRs together, which hides the distances of the full device. For one run the 64 EBR cells of `acc_tree` were fixed by BEL attributes in the netlist to every third four-EBR block of the die, over all four EBR rows, the two banks interleaved. The run reached 165.3 MHz at 133 MHz. The critical path stayed the EBR read port (4.26 ns) with 1.49 ns of routing to its group register, so the registered trees absorb the distance. The script that wrote the attributes was a one-off and is not part of the repository.
@@ -50,4 +67,4 @@ The accumulator trees are built from group registers that load only when their g
 
 ## Not checked
 
-Only seed 1 was run for each unit, and the spread run is the only test of placement across the die. Congestion with the other units around the lanes is not measured. The EBR output register is not used, so the 4.26 ns clock to out of the DP16KD remains the limit of `acc_tree`. Enabling it would add one cycle to the read-modify-write loop and to the read port latency.
+`column_math` was run with seed 1 only, and the spread run is the only test of placement across the die. Congestion with the other units around the lanes is not measured. The EBR output register is not used, so the 4.26 ns clock to out of the DP16KD remains the limit of `acc_tree`. Yosys maps these memories with REGMODE NOREG only, so the register would need a DP16KD instantiated by hand, or a fabric register next to each EBR (2,048 flip-flops). Either adds one cycle to the read-modify-write loop and to the read port latency.
