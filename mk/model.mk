@@ -41,3 +41,24 @@ cases: $(CASE_NAMES:%=$(BUILD)/cases/%/expect.memh)
 $(BUILD)/cases/%/expect.memh: tests/cases/%.cfg $(MODEL_BUILD)/fdk_cases
 	@mkdir -p $(BUILD)/cases
 	$(MODEL_BUILD)/fdk_cases $< --out $(BUILD)/cases/$* --accuracy
+
+.PHONY: accuracy envelope accuracy-budget
+MODEL_RUNS := $(MODEL_BUILD)/runs
+
+accuracy: $(MODEL_BUILD)/fdk_cases
+	@mkdir -p $(MODEL_RUNS)
+	$(MODEL_BUILD)/fdk_cases model/full_size.cfg --threads $(MODEL_THREADS) --require 99.5 \
+	  > $(MODEL_RUNS)/accuracy.txt; status=$$?; cat $(MODEL_RUNS)/accuracy.txt; exit $$status
+
+envelope: $(MODEL_BUILD)/fdk_envelope
+	@mkdir -p $(MODEL_RUNS)
+	$(MODEL_BUILD)/fdk_envelope model/full_size.cfg --threads $(MODEL_THREADS) --expect fit --full-run \
+	  --shifts 16 > $(MODEL_RUNS)/envelope_832.txt; status=$$?; cat $(MODEL_RUNS)/envelope_832.txt; exit $$status
+	$(MODEL_BUILD)/fdk_envelope model/full_size.cfg --threads $(MODEL_THREADS) --radius 640 \
+	  --expect window-error --full-run --shifts 16 > $(MODEL_RUNS)/envelope_640.txt; \
+	  status=$$?; cat $(MODEL_RUNS)/envelope_640.txt; exit $$status
+
+accuracy-budget: $(MODEL_BUILD)/fdk_ablation
+	@mkdir -p $(MODEL_RUNS)
+	$(MODEL_BUILD)/fdk_ablation model/full_size.cfg $(MODEL_THREADS) 8 > $(MODEL_RUNS)/accuracy_budget.txt; \
+	  status=$$?; cat $(MODEL_RUNS)/accuracy_budget.txt; exit $$status

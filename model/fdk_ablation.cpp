@@ -15,10 +15,6 @@
 #include <string>
 #include <thread>
 
-// A copy of the voxel arithmetic in double precision in which any single rounding can be replaced by
-// the exact value, to find which step limits the accuracy. With nothing exact it must agree with the
-// fixed-point model bit for bit, which is checked on every run.
-
 using namespace fdk;
 
 namespace {
@@ -37,6 +33,8 @@ struct Variant {
     bool exact[kSteps] = {};
 };
 
+// the voxel arithmetic again in double precision, each rounding replaceable by the exact value; with
+// none replaced it must match the model bit for bit, which every run checks
 double voxel_sum(const Scan& scan, const ScanGeometry& exact_geometry, const Variant& variant, int i, int j,
                  int k)
 {
@@ -163,13 +161,14 @@ double voxel_sum_widths(const Scan& scan, const Widths& widths, int i, int j, in
 
 // a bit-exact candidate for wider arithmetic: angle terms with `angle` fraction bits, the depth normalized
 // to `normal` bits, the 1024-entry seed followed by `newton` Newton steps, m with `magnification` fraction
-// bits and detector positions with `position` fraction bits, v rounded to nearest
+// bits and detector positions with `position` fraction bits
 struct Candidate {
     int angle = 23;
     int normal = 24;
     int newton = 2;
     int magnification = 24;
     int position = 16;
+    bool round_v = true;
 };
 
 using Wide = __int128;
@@ -218,7 +217,8 @@ double voxel_sum_candidate(const Scan& scan, const Candidate& w, int i, int j, i
         const Wide w16 = wide_rnd(m * m, 2 * w.magnification - 16);
         const Wide u_q = (Wide(h.u0) << (w.position - 12)) + wide_rnd(m * tq, w.magnification + w.angle + 1 - w.position);
         const Wide v_m = (Wide(h.v0) << (w.magnification + 1 - 12)) + m * z2_first + 2 * m * kz;
-        const Wide v_q = wide_rnd(v_m, w.magnification + 1 - w.position);
+        const Wide v_q = w.round_v ? wide_rnd(v_m, w.magnification + 1 - w.position)
+                                   : v_m >> (w.magnification + 1 - w.position);
 
         // gather and blend with position fraction bits
         const Wide mask = (Wide(1) << w.position) - 1;
@@ -250,7 +250,8 @@ struct Outcome {
 int main(int argc, char** argv)
 {
     if (argc < 2) {
-        std::fprintf(stderr, "usage: fdk_ablation <case.cfg> [threads] [slice stride] [angle,m,position,round_v,blend ...]\n");
+        std::fprintf(stderr, "usage: fdk_ablation <case.cfg> [threads] [slice stride] "
+                             "[angle,m,position,round_v,blend | c:angle,normal,newton,m,position,round_v ...]\n");
         return 2;
     }
     const int threads = argc > 2 ? std::atoi(argv[2]) : 1;
@@ -314,14 +315,16 @@ int main(int argc, char** argv)
                                 }});
         }
 
-        // bit-exact candidates, given as c:angle,normal,newton,m,position
+        // bit-exact candidates, given as c:angle,normal,newton,m,position,round_v
         for (int a = 4; a < argc; a++) {
             if (argv[a][0] != 'c')
                 continue;
             Candidate candidate;
-            if (std::sscanf(argv[a], "c:%d,%d,%d,%d,%d", &candidate.angle, &candidate.normal, &candidate.newton,
-                            &candidate.magnification, &candidate.position) != 5)
+            int round_v = 1;
+            if (std::sscanf(argv[a], "c:%d,%d,%d,%d,%d,%d", &candidate.angle, &candidate.normal, &candidate.newton,
+                            &candidate.magnification, &candidate.position, &round_v) != 6)
                 throw std::runtime_error(std::string("bad candidate ") + argv[a]);
+            candidate.round_v = round_v != 0;
             variants.push_back({std::string("candidate ") + argv[a], [&scan, candidate](int i, int j, int k) {
                                     return voxel_sum_candidate(scan, candidate, i, j, k);
                                 }});

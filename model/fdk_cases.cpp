@@ -18,7 +18,7 @@ static double seconds_since(std::chrono::steady_clock::time_point start)
     return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
 }
 
-static void report_accuracy(const Scan& scan, const ScanGeometry& exact, const RunResult& result, int threads)
+static double report_accuracy(const Scan& scan, const ScanGeometry& exact, const RunResult& result, int threads)
 {
     const auto start = std::chrono::steady_clock::now();
     const Header& h = scan.header;
@@ -38,6 +38,7 @@ static void report_accuracy(const Scan& scan, const ScanGeometry& exact, const R
     for (int b = 0; b < 7; b++)
         std::printf("  |difference| %-10s %10zu  %8.4f %%\n", kHistogramLabels[b], accuracy.histogram[b],
                     100.0 * double(accuracy.histogram[b]) / double(accuracy.inside));
+    return 100.0 * accuracy.fraction();
 }
 
 int main(int argc, char** argv)
@@ -45,6 +46,7 @@ int main(int argc, char** argv)
     std::string config_path, directory;
     int threads = 1;
     bool accuracy = false;
+    double required = -1;
     for (int a = 1; a < argc; a++) {
         if (!std::strcmp(argv[a], "--threads") && a + 1 < argc)
             threads = std::atoi(argv[++a]);
@@ -52,13 +54,15 @@ int main(int argc, char** argv)
             directory = argv[++a];
         else if (!std::strcmp(argv[a], "--accuracy"))
             accuracy = true;
+        else if (!std::strcmp(argv[a], "--require") && a + 1 < argc)
+            accuracy = true, required = std::atof(argv[++a]);
         else if (config_path.empty() && argv[a][0] != '-')
             config_path = argv[a];
         else
             config_path.clear(), a = argc;
     }
     if (config_path.empty()) {
-        std::fprintf(stderr, "usage: fdk_cases <case.cfg> [--out directory] [--threads n] [--accuracy]\n");
+        std::fprintf(stderr, "usage: fdk_cases <case.cfg> [--out directory] [--threads n] [--accuracy] [--require percent]\n");
         return 2;
     }
 
@@ -102,9 +106,18 @@ int main(int argc, char** argv)
             write_memh(directory + "/expect.memh",
                        {uint32_t(result.window_misses), uint32_t(result.error), h.nx, h.ny, h.nz, h.n_views});
         }
+        double within = -1;
         if (accuracy && result.error == kRunOk)
-            report_accuracy(scan, exact, result, threads);
+            within = report_accuracy(scan, exact, result, threads);
         std::printf("total %.1f s\n", seconds_since(start));
+        if (required >= 0) {
+            const bool met = result.error == kRunOk && result.window_misses == 0 && within >= required;
+            std::printf("%s: %.4f %% within one step against %.4f %% required, run error %d, window misses %llu\n",
+                        met ? "pass" : "FAIL", within, required, int(result.error),
+                        (unsigned long long)result.window_misses);
+            if (!met)
+                return 1;
+        }
     } catch (const std::exception& error) {
         std::fprintf(stderr, "fdk_cases: %s\n", error.what());
         return 1;
