@@ -222,15 +222,15 @@ Status codes
    * - 4
      - SDRAM error
    * - 5
-     - bad frame (unknown op, length 0); the card then hunts for a host sync frame
+     - bad frame (unknown op, length 0), after which the card hunts for a host sync frame
    * - 6
      - not ready, the logic behind the port is in reset
 
 Sync frame and loss event
 -------------------------
 
-Both sides send a sync frame of four words after power-up and after every loss, and the card also
-after a bad frame.
+Both sides send a sync frame of four words after power-up and after every loss. After a bad frame
+the card sends no new sync frame and hunts for a host sync frame with the seq of its last one.
 
 .. list-table::
    :header-rows: 1

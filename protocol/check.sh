@@ -27,7 +27,7 @@ states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$work.log" | tail -
 
 if [ "$expect" = pass ]; then
   if [ $rc -eq 0 ] && grep -q 'No error found' "$work.log" && [ -n "$states" ]; then
-    echo "pass $name: scenario $scenario, $states states, no error, liveness proved"
+    echo "pass $name: scenario $scenario, $states states, no error, liveness proved, every cover reached"
     exit 0
   fi
   echo "FAIL $name: $(grep -m1 -A2 'error trace for' "$work.log" | tail -n 1 | sed 's/^[[:space:]]*//')"

@@ -1219,3 +1219,36 @@ invariant "the volume is the engine's exactly while it runs"
 
 liveness "the host always completes its transfers"
   finished();
+
+-- each scenario must reach the situations it exists for
+
+cover "a loss cuts a memory write in its payload"
+  SCENARIO = 2 | SCENARIO = 4 | (mon_lost & ph = PH_PAY & !whole);
+
+cover "a loss finds a memory write received whole and still writing"
+  SCENARIO = 2 | SCENARIO = 3 | SCENARIO = 4 | (mon_lost & dma_w_active & whole);
+
+cover "a second loss before the host sync frame"
+  SCENARIO = 4 | (ev_pending & mon_lost);
+
+cover "the card discards a leftover payload word while hunting"
+  SCENARIO = 2 | SCENARIO = 4 | (ph = PH_HUNT & rxn > 0 & rxf[0].kind = K_DATA);
+
+cover "a loss with a volume read in flight"
+  SCENARIO > 1 | (mon_lost & rd_active & rd_region = RG_VOL);
+
+cover "a start pending while the host holds the volume"
+  SCENARIO = 0 | SCENARIO = 3 | (pending & vol = VS_HOST);
+
+cover "an engine start held for a host transfer on the volume"
+  SCENARIO != 2 | (pending & vol = VS_FREE & !eng_busy
+                   & ((dma_w_active & cregion = RG_VOL) | (rd_active & rd_region = RG_VOL)));
+
+cover "a write refused because the engine owns the buffer"
+  SCENARIO != 2 | (ph = PH_PAY & !accept & bufst[0] = BS_ACTIVE);
+
+cover "a start refused while another is pending"
+  SCENARIO != 2 | (rsp_ready & cop = OP_RW & creg = REG_START & cstatus = ST_REFUSED);
+
+cover "a commit refused on an incomplete buffer"
+  SCENARIO != 3 | (rsp_ready & cop = OP_RW & creg = REG_COMMIT & cstatus = ST_INCOMPLETE);

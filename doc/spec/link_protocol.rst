@@ -50,7 +50,7 @@ second START must first see the start-pending bit clear in STATUS, or retry afte
 Host rules
 ~~~~~~~~~~
 
-The host must observe these rules, and the testbench host model does.
+The host, and so the testbench host model, must observe these rules.
 
 * Tags of transfers that have no response yet are distinct.
 * RELEASE is sent only after the host holds the whole response of every volume read that it
@@ -77,9 +77,9 @@ it is assumed that the bridge chip keeps its FIFOs across such a stop.
 Drain
 ~~~~~
 
-When the loss is declared, the ctrl domain asserts a hold on the bridge pin logic (``RD_N``,
-``OE_N`` and ``WR_N`` high). The hold is set asynchronously, so it is in force at the first edge
-of a returning clock, and it is released only at the end of the bridge reset. A word that the
+When the loss is declared, the ctrl domain asserts a hold on the bridge pin logic (``bd_rd_n``,
+``bd_oe_n`` and ``bd_wr_n`` high). The hold is set asynchronously, so it is in force at the first
+edge of a returning clock, and it is released only at the end of the bridge reset. A word that the
 chip hands over at the first edges after the return is ignored. Without the hold, a parser that
 resumes where it stopped takes the rest of a cut transfer, or the next words, as if nothing had
 happened.
@@ -119,31 +119,30 @@ Loss event
 
 The event follows the card's sync frame. Word E1 names the last transfer whose header the card
 took, with a cut bit that is set when that transfer was not executed, and E2 names the same
-transfer with a bit that is set when its response was not handed to the chip whole. A named bit
-in both words is clear when the card has taken no header since it last accepted a host sync
-frame. Naming
-the last transfer taken, rather than the next one expected, lets the host find it among its own
-outstanding transfers without assuming consecutive tags.
+transfer with a bit that is set when its response was not handed to the chip whole. A named bit in
+both words is clear when the card has taken no header since it last accepted a host sync frame.
+Naming the last transfer taken, rather than the next one expected, lets the host find it among its
+own outstanding transfers without assuming consecutive tags.
 
 An event stays pending until the card accepts the host's sync frame. If the clock stops again
 before that, the card sends the same E1 and E2 after the next recovery, because no transfer can
-have been taken in between. Clearing the event when it is sent is not enough, because the chip
-may drop the event itself. The next event would then name no transfer, and the host would resend a
+have been taken in between. Clearing the event when it is sent is not enough, because the chip may
+drop the event itself. The next event would then name no transfer, and the host would resend a
 write that was already executed.
 
 Recovery by the host
 ~~~~~~~~~~~~~~~~~~~~
 
 The host learns of the loss from its driver (the device is reset or goes away). It discards any
-partial response and hunts for a sync frame (S0, S1, S2 and an S3 equal to S0). The first thing
-it accepts after the sync frame is the loss event. It then works through its outstanding
-transfers in send order. If the named bit is clear, or the named tag is not among them, none of
-them was executed. Otherwise every transfer sent before the named one was executed, the named one
-was executed unless the cut bit of E1 is set, and the later ones were not. The host sends its sync frame,
-echoing the card's seq, after any words of a transfer already committed to its driver, and then
-resends in the original order every outstanding read and every write that was not executed. A
-write that was executed but whose response was lost is not resent. Its outcome is read from
-STATUS (buffer states, incomplete marks, sticky bits).
+partial response and hunts for a sync frame (S0, S1, S2 and an S3 equal to S0). The first thing it
+accepts after the sync frame is the loss event. It then works through its outstanding transfers in
+send order. If the named bit is clear, or the named tag is not among them, none of them was
+executed. Otherwise every transfer sent before the named one was executed, the named one was
+executed unless the cut bit of E1 is set, and the later ones were not. The host sends its sync
+frame, echoing the card's seq, after any words of a transfer already committed to its driver, and
+then resends in the original order every outstanding read and every write that was not executed. A
+write that was executed but whose response was lost is not resent. Its outcome is read from STATUS
+(buffer states, incomplete marks, sticky bits).
 
 Incomplete mark
 ~~~~~~~~~~~~~~~
@@ -185,6 +184,13 @@ Each run checks these properties:
 * progress: from every reachable state the host can still complete all its transfers (a liveness
   property), and no state is stuck.
 
+A scenario must also reach the situations it exists for, written as cover properties: a loss in
+the payload of a write, a loss while a write received whole is still being written, a second loss
+before the host's sync frame, a leftover payload word discarded by the hunting card, a loss with
+a volume read in flight, a start pending while the host holds the volume, an engine start held
+for a host transfer on the volume, and the refusals of a write, a START and a COMMIT. A cover that
+is not reached fails the run.
+
 .. list-table:: Scenarios
    :header-rows: 1
 
@@ -215,9 +221,10 @@ Each run checks these properties:
      - 0
      - 1,884
 
-Every run ends with no error and the liveness property proved. ``make model`` took 5 min 51 s for
-all sixteen runs, most of it compiling the generated verifiers. Every run also has a copy with a
-protocol bug planted, which must stop on the expected error. All eleven are caught.
+Every run ends with no error, the liveness property proved and every cover reached. Eleven more
+runs each plant one protocol bug in a copy of the model and must stop on the expected error, and
+all eleven are caught. ``make model`` took 5 min 53 s for the sixteen runs on three threads, most
+of it compiling the generated verifiers.
 
 .. list-table:: Planted bugs
    :header-rows: 1
@@ -331,7 +338,8 @@ clock stops for at least 2 us and the bridge chip model empties both FIFOs.
    buffer back to back, and stop draining the link for 3 ms halfway through the read data. The
    read returns the first run's volume whole, and the second run starts only after it.
 4. ``clock_stop_mid_read``. Read the volume and stop the clock after the chip has taken the whole
-   response but before the host has read it. E1 names the read with cut clear. The host resends the read and gets the same data, then sends RELEASE.
+   response but before the host has read it. E1 names the read with cut clear. The host resends
+   the read and gets the same data, then sends RELEASE.
 5. ``clock_stop_after_write_header``. Stop the clock after the card has taken the header of a
    memory write and before its address word. E1 names the write with cut set. No mark is set.
    The host resends the write, and COMMIT succeeds.
