@@ -29,6 +29,13 @@ def clock_name(text):
     return re.sub(r"\$TRELLIS_IO_IN$", "", name)
 
 
+def _number(value):
+    if value is None:
+        return None
+    text = str(value).strip()
+    return int(text, 2) if set(text) <= {"0", "1"} and len(text) > 8 else int(text)
+
+
 def bus_base(name):
     return re.sub(r"\[\d+\]$", "", name)
 
@@ -58,13 +65,26 @@ class Netlist:
 
     def clock_of(self, cell_name, port):
         cell = self.cells[cell_name]
-        mapping = CLOCKED_OUTPUTS.get(cell["type"])
+        kind = cell["type"]
+        mapping = CLOCKED_OUTPUTS.get(kind)
         if mapping is None:
             return None
         clock_port = mapping.get("*")
         for prefix, candidate in mapping.items():
             if prefix != "*" and port.startswith(prefix):
                 clock_port = candidate
+        parameters = cell.get("parameters", {})
+        # a 36-bit wide block ram reads all 36 bits on port b
+        if kind == "DP16KD" and any(_number(parameters.get(width)) == 36
+                                    for width in ("DATA_WIDTH_A", "DATA_WIDTH_B")):
+            clock_port = "CLKB"
+        # a multiplier is clocked only through its register clock parameters
+        if kind in ("MULT18X18D", "ALU54B"):
+            clocks = [str(value).strip() for name, value in sorted(parameters.items())
+                      if name.startswith("REG_") and name.endswith("_CLK") and str(value).strip() != "NONE"]
+            if not clocks:
+                return None
+            clock_port = clocks[0]
         bits = cell["connections"].get(clock_port, [])
         if not bits or not isinstance(bits[0], int):
             return None
