@@ -159,7 +159,7 @@ def print_seed(result, label):
         if path["launch"] != path["capture"]:
             continue
         print(f"  worst {path['launch']}: {path['delay']:.2f} ns ({path['logic']:.2f} logic, "
-              f"{path['levels']} levels) {path['source']} [{unit_of(path['source'])}] -> "
+              f"{path['levels']} logic cells) {path['source']} [{unit_of(path['source'])}] -> "
               f"{path['sink']} [{unit_of(path['sink'])}]")
 
 
