@@ -1,6 +1,4 @@
 #!/bin/sh
-# usage: check.sh BUILD_DIR NAME SCENARIO BUG EXPECT
-# EXPECT is "pass", or a fragment of the error that the run must stop on
 set -u
 build=$1 name=$2 scenario=$3 bug=$4 expect=$5
 source=$(dirname "$0")/link_messages.m
@@ -25,6 +23,7 @@ rc=$?
 states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$work.log" | tail -n 1)
 [ $rc -eq 124 ] && { echo "FAIL $name: stopped after 300 s"; exit 1; }
 
+# anything other than pass is a fragment of the error that a planted bug must stop on
 if [ "$expect" = pass ]; then
   if [ $rc -eq 0 ] && grep -q 'No error found' "$work.log" && [ -n "$states" ]; then
     echo "pass $name: scenario $scenario, $states states, no error, liveness proved, every cover reached"

@@ -1,6 +1,5 @@
--- bridge link protocol, message level
-
 const
+  -- check.sh rewrites these two lines for each run, so their form must stay as it is
   SCENARIO : 0;
   BUG : 0;
 
