@@ -69,7 +69,7 @@ def parse_seed(directory, expect_clocks=True, ooc_freq=None):
     exit_code = int(text)
 
     errors = re.findall(r"^ERROR: (.*)$", log, re.M)
-    timing_errors = [e for e in errors if e.startswith("Max frequency for clock")]
+    timing_errors = [e for e in errors if e.startswith(("Max frequency for clock", "Hold"))]
     other_errors = [e for e in errors if e not in timing_errors]
     if other_errors:
         raise ReportError(f"{log_path}: nextpnr failed: {other_errors[0]}")
@@ -119,8 +119,11 @@ def parse_seed(directory, expect_clocks=True, ooc_freq=None):
     result["clocks"] = clocks
     result["problems"] = problems
 
+    # nextpnr prints hold figures only for violations
     hold = re.findall(r"(\d+) Hold/min time violations", log)
     result["hold_violations"] = sum(int(count) for count in hold[-1:])
+    if not hold and any(e.startswith("Hold") for e in errors):
+        result["hold_violations"] = len([e for e in errors if e.startswith("Hold")])
     hold_lines = re.findall(r"Hold/min time violation for (?:path|clock) '([^']*)'.*?(-?[\d.]+) ns", log)
     result["hold_worst"] = hold_lines[:3]
 
