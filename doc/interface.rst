@@ -35,7 +35,7 @@ cell, so the logic sees an input one cycle after the pin and drives an output on
      - in
      - 1
      - async
-     - board reset, resets the core, sdram and ctrl domains together
+     - board reset, resets every domain
    * - ``bd_clk``
      - in
      - 1
@@ -222,15 +222,16 @@ Status codes
    * - 4
      - SDRAM error
    * - 5
-     - bad frame (unknown op, length 0), after which the card hunts for a host sync frame
+     - bad frame (unknown op, length 0), after which the card sends a sync frame and hunts for the
+       host's
    * - 6
      - not ready, the logic behind the port is in reset
 
 Sync frame and loss event
 -------------------------
 
-Both sides send a sync frame of four words after power-up and after every loss. After a bad frame
-the card sends no new sync frame and hunts for a host sync frame with the seq of its last one.
+Both sides send a sync frame of four words after power-up and after every loss. The card also
+sends one, without a loss event, after the response to a bad frame.
 
 .. list-table::
    :header-rows: 1
@@ -550,8 +551,8 @@ resource.
    * - ``bd_rst_n`` during a transfer
      - handled exactly as a clock loss in the same phase
    * - reset of the ctrl domain
-     - only with PLL lock loss or ``board_rst_n``, which reset core, sdram and ctrl together; no
-       transfer survives and the card restarts with a sync frame without an event
+     - only with PLL lock loss or ``board_rst_n``, which reset every domain; no transfer survives
+       and the card restarts with a sync frame without an event
    * - clock loss with no transfer in progress
      - E1 names the last transfer taken with cut clear, or has named clear
    * - clock loss after the header, before the address word
