@@ -181,6 +181,33 @@ module engine_core_tb;
     end
   end
 
+  // fetch duration and size per step
+  longint fetch_began = -1;
+  longint first_request = -1;
+  longint longest_fetch = 0;
+  longint latest_first_request = 0;
+  int fetch_bursts = 0;
+  int most_bursts = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_fetch.fetch_start) begin
+      fetch_began = cycle;
+      first_request = -1;
+      fetch_bursts = 0;
+    end else if (fetch_began >= 0) begin
+      if (wreq_valid && wreq_ready) begin
+        if (first_request < 0) first_request = cycle - fetch_began;
+        fetch_bursts++;
+      end
+      if (dut.u_fetch.fetch_done) begin
+        if (cycle - fetch_began > longest_fetch) longest_fetch = cycle - fetch_began;
+        if (first_request > latest_first_request) latest_first_request = first_request;
+        if (fetch_bursts > most_bursts) most_bursts = fetch_bursts;
+        fetch_began = -1;
+      end
+    end
+  end
+
   // checks
   int passed = 0;
   int failed = 0;
@@ -225,6 +252,9 @@ module engine_core_tb;
   task automatic start_run();
     last_start = -1;
     longest_period = 0;
+    longest_fetch = 0;
+    latest_first_request = 0;
+    most_bursts = 0;
     @(posedge clk);
     cmd_run <= cmd_run + 2'd1;
     cmd_start <= 1'b1;
@@ -266,6 +296,8 @@ module engine_core_tb;
       steps = (nx / 32) * (ny / 32) * (nz / 16) * ((int'(expect_words[5]) + 7) / 8);
       $display("  error %0d, misses %0d, steps %0d, run cycles %0d, stall cycles %0d, longest step period %0d",
                done_error, cnt_window_miss, cnt_steps, cnt_run_cycles, cnt_stall_cycles, longest_period);
+      $display("  longest fetch %0d cycles, first request after %0d cycles at most, at most %0d bursts per step",
+               longest_fetch, latest_first_request, most_bursts);
       check(32'(done_error) == expect_words[1], {name, ": error code"});
       check(cnt_window_miss == expect_words[0], {name, ": window misses"});
       if (expect_words[1] == 0) check(cnt_steps == 32'(steps), {name, ": step count"});
