@@ -86,13 +86,26 @@ module sdram_ctrl #(
   localparam logic [3:0] CMD_REF = 4'b0001;
   localparam logic [3:0] CMD_LMR = 4'b0000;
 
-  localparam int TW = 6;
+  function automatic int largest(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  localparam int TIMER_MAX = largest(largest(largest(TRC, TRFC), largest(TRAS, TRCD)),
+                                     largest(largest(READ_TO_WRITE, WRITE_TO_PRE), largest(TRRD, BURST)));
+  localparam int TW = $clog2(TIMER_MAX);
   localparam int WAIT_WIDTH = $clog2(INIT_WAIT + 2);
 
   typedef logic [TW-1:0] timer_t;
 
   function automatic timer_t count_down(timer_t value);
     return (value == '0) ? '0 : value - 1'b1;
+  endfunction
+
+  // timer compares against constants as small look-up tables rather than carry chains
+  function automatic logic at_most(timer_t value, int limit);
+    logic [(1 << TW) - 1:0] table_bits;
+    for (int v = 0; v < (1 << TW); v++) table_bits[v] = v <= limit;
+    return table_bits[value];
   endfunction
 
   function automatic timer_t hold_off(timer_t value, int cycles);
@@ -136,60 +149,112 @@ module sdram_ctrl #(
   logic refresh_due;
   logic [$clog2(REFRESH_GRACE+2)-1:0] refresh_age;
 
-  // Commands are chosen from a snapshot of the queue and bank state registered one cycle earlier,
-  // so a command is never issued in the cycle right after another one. The snapshot then always
-  // holds the effect of the previous command, and a column command every eight cycles still fits.
-  logic [LOOKAHEAD-1:0] s_want_pre, s_want_act;
-  logic s_head_ready, s_head_write, s_rtw_ok, s_any_open, s_all_closable, s_all_idle;
-  logic cooldown;
+  // Commands are chosen from flags registered in two stages from the queue and bank state, so
+  // they are two cycles old and no command may follow another within two cycles. The flags then
+  // always hold the effect of the previous command. Timers are compared two cycles ahead, and the
+  // part's 3-cycle tRCD and tRP fit this spacing exactly.
+  localparam int AHEAD = 2;
+
+  logic [LOOKAHEAD-1:0] a_valid, a_open, a_row_equal, a_pre_ok, a_act_ok, a_shadowed;
+  logic [3:0] a_bank_select [LOOKAHEAD];
+  logic a_cas_ok, a_write, a_rrd_ok, a_ccd_ok, a_ccd_far, a_rtw_ok;
+  logic a_any_open, a_all_closable, a_all_idle;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LOOKAHEAD; i++) begin
-      logic shadowed;
-      shadowed = 1'b0;
+      a_valid[i] <= queue_valid[i];
+      a_open[i] <= bank_open[queue[i].bank];
+      a_row_equal[i] <= bank_row[queue[i].bank] == queue[i].row;
+      a_pre_ok[i] <= at_most(t_pre[queue[i].bank], AHEAD);
+      a_act_ok[i] <= at_most(t_act[queue[i].bank], AHEAD);
+      a_bank_select[i] <= 4'b0001 << queue[i].bank;
+      a_shadowed[i] <= 1'b0;
       for (int j = 0; j < i; j++)
-        if (queue_valid[j] && queue[j].bank == queue[i].bank) shadowed = 1'b1;
-      s_want_pre[i] <= queue_valid[i] && !shadowed && bank_open[queue[i].bank]
-                       && bank_row[queue[i].bank] != queue[i].row && t_pre[queue[i].bank] <= timer_t'(1);
-      s_want_act[i] <= queue_valid[i] && !shadowed && !bank_open[queue[i].bank]
-                       && t_act[queue[i].bank] <= timer_t'(1) && t_rrd <= timer_t'(1);
+        if (queue_valid[j] && queue[j].bank == queue[i].bank) a_shadowed[i] <= 1'b1;
     end
-    s_head_ready <= queue_valid[0] && bank_open[queue[0].bank] && bank_row[queue[0].bank] == queue[0].row
-                    && t_cas[queue[0].bank] <= timer_t'(1) && t_ccd <= timer_t'(1);
-    s_head_write <= queue[0].write;
-    s_rtw_ok <= t_rtw <= timer_t'(1);
-    s_any_open <= bank_open != '0;
-    s_all_closable <= 1'b1;
-    s_all_idle <= 1'b1;
+    a_cas_ok <= at_most(t_cas[queue[0].bank], AHEAD);
+    a_write <= queue[0].write;
+    a_rrd_ok <= at_most(t_rrd, AHEAD);
+    a_ccd_ok <= at_most(t_ccd, AHEAD);
+    a_ccd_far <= !at_most(t_ccd, 2 * AHEAD);
+    a_rtw_ok <= at_most(t_rtw, AHEAD);
+    a_any_open <= bank_open != '0;
+    a_all_closable <= 1'b1;
+    a_all_idle <= 1'b1;
     for (int b = 0; b < 4; b++) begin
-      if (bank_open[b] && t_pre[b] > timer_t'(1)) s_all_closable <= 1'b0;
-      if (bank_open[b] || t_act[b] > timer_t'(1)) s_all_idle <= 1'b0;
+      if (bank_open[b] && !at_most(t_pre[b], AHEAD)) a_all_closable <= 1'b0;
+      if (bank_open[b] || !at_most(t_act[b], AHEAD)) a_all_idle <= 1'b0;
     end
   end
+
+  // A row command is held back when it would delay the column command of a head that hits its
+  // open row, so the bursts keep streaming.
+  logic [LOOKAHEAD-1:0] s_first_pre, s_first_act;
+  logic [3:0] s_pre_bank, s_act_bank, a_bank_select_head;
+  logic s_cas_ready, s_write, s_any_open, s_all_closable, s_all_idle;
+
+  always_ff @(posedge clk) begin
+    logic taken, head_hit;
+    logic [LOOKAHEAD-1:0] want_pre, want_act;
+    head_hit = a_valid[0] && a_open[0] && a_row_equal[0];
+    taken = head_hit && !a_ccd_far;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      want_pre[i] = a_valid[i] && !a_shadowed[i] && a_open[i] && !a_row_equal[i] && a_pre_ok[i];
+      want_act[i] = a_valid[i] && !a_shadowed[i] && !a_open[i] && a_act_ok[i] && a_rrd_ok;
+      s_first_pre[i] <= !taken && want_pre[i];
+      s_first_act[i] <= !taken && want_act[i];
+      taken = taken || want_pre[i] || want_act[i];
+    end
+    taken = head_hit && !a_ccd_far;
+    s_pre_bank <= '0;
+    s_act_bank <= '0;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      if (!taken && want_pre[i]) s_pre_bank <= a_bank_select[i];
+      if (!taken && want_act[i]) s_act_bank <= a_bank_select[i];
+      taken = taken || want_pre[i] || want_act[i];
+    end
+    s_cas_ready <= head_hit && a_cas_ok && a_ccd_ok && (!a_write || a_rtw_ok);
+    s_write <= a_write;
+    a_bank_select_head <= a_bank_select[0];
+    s_any_open <= a_any_open;
+    s_all_closable <= a_all_closable;
+    s_all_idle <= a_all_idle;
+  end
+
+  logic [1:0] cooldown;
 
   // command choice
   logic [3:0]  cmd;
   logic [12:0] cmd_addr;
   logic [1:0]  cmd_bank;
   logic issue_act, issue_pre, issue_pre_all, issue_ref, issue_cas;
-  logic [1:0] target_bank;
   logic [12:0] target_row;
+  logic [3:0] act_bank, pre_bank, cas_bank;
 
   always_comb begin
+    logic run, look;
+    run = state == S_RUN && cooldown == '0;
+    issue_pre_all = run && refresh_due && s_any_open && s_all_closable;
+    issue_ref = run && refresh_due && !s_any_open && s_all_idle;
+    issue_cas = run && !refresh_due && s_cas_ready;
+    look = run && !refresh_due && !s_cas_ready;
+    issue_pre = look && s_first_pre != '0;
+    issue_act = look && s_first_act != '0;
+    act_bank = look ? s_act_bank : '0;
+    pre_bank = look ? s_pre_bank : '0;
+    cas_bank = issue_cas ? a_bank_select_head : '0;
+
+    target_row = '0;
+    cmd_bank = '0;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      if (s_first_act[i]) target_row = queue[i].row;
+      if (s_first_pre[i] || s_first_act[i]) cmd_bank = queue[i].bank;
+    end
+    if (s_cas_ready) cmd_bank = queue[0].bank;
+
     cmd = CMD_NOP;
     cmd_addr = '0;
-    cmd_bank = '0;
-    issue_act = 1'b0;
-    issue_pre = 1'b0;
-    issue_pre_all = 1'b0;
-    issue_ref = 1'b0;
-    issue_cas = 1'b0;
-    target_bank = '0;
-    target_row = '0;
-
     unique case (state)
-      S_WAIT: cmd = CMD_NOP;
-
       S_PRECHARGE: if (wait_count == '0) begin
         cmd = CMD_PRE;
         cmd_addr[10] = 1'b1;
@@ -202,44 +267,20 @@ module sdram_ctrl #(
         cmd_addr = MODE_WORD;
       end
 
-      S_RUN: if (!cooldown) begin
-        if (refresh_due) begin
-          // close every bank, then refresh
-          if (s_any_open) begin
-            if (s_all_closable) begin
-              cmd = CMD_PRE;
-              cmd_addr[10] = 1'b1;
-              issue_pre_all = 1'b1;
-            end
-          end else if (s_all_idle) begin
-            cmd = CMD_REF;
-            issue_ref = 1'b1;
-          end
-        end else if (s_head_ready && (!s_head_write || s_rtw_ok)) begin
-          cmd = s_head_write ? CMD_WRITE : CMD_READ;
+      S_RUN: begin
+        if (issue_pre_all) begin
+          cmd = CMD_PRE;
+          cmd_addr[10] = 1'b1;
+        end else if (issue_ref) begin
+          cmd = CMD_REF;
+        end else if (issue_cas) begin
+          cmd = s_write ? CMD_WRITE : CMD_READ;
           cmd_addr = {3'b000, queue[0].column, 3'b000};
-          cmd_bank = queue[0].bank;
-          issue_cas = 1'b1;
-        end else begin
-          // open rows ahead of the head, the earliest entry first
-          for (int i = LOOKAHEAD - 1; i >= 0; i--) begin
-            if (s_want_pre[i]) begin
-              cmd = CMD_PRE;
-              cmd_addr = '0;
-              cmd_bank = queue[i].bank;
-              issue_pre = 1'b1;
-              issue_act = 1'b0;
-              target_bank = queue[i].bank;
-            end else if (s_want_act[i]) begin
-              cmd = CMD_ACT;
-              cmd_addr = queue[i].row;
-              cmd_bank = queue[i].bank;
-              issue_pre = 1'b0;
-              issue_act = 1'b1;
-              target_bank = queue[i].bank;
-              target_row = queue[i].row;
-            end
-          end
+        end else if (issue_pre) begin
+          cmd = CMD_PRE;
+        end else if (issue_act) begin
+          cmd = CMD_ACT;
+          cmd_addr = target_row;
         end
       end
 
@@ -318,30 +359,26 @@ module sdram_ctrl #(
     if (!rst_n) begin
       incoming <= '0;
       incoming_valid <= 1'b0;
-    end else if (req_valid && req_ready) begin
+    end else if (req_ready) begin
       incoming.write <= req_write;
       incoming.port <= req_port;
       incoming.mask <= req_mask;
       incoming.row <= req_burst[21:9];
       incoming.bank <= req_burst[8:7];
       incoming.column <= req_burst[6:0];
-      incoming_valid <= 1'b1;
+      incoming_valid <= req_valid;
     end else if (queue_push) begin
       incoming_valid <= 1'b0;
     end
   end
 
-  // per-bank selects and the timer values they load, computed beside the choice
-  logic [3:0] act_bank, pre_bank, cas_bank;
+  // timer values that a command loads, computed beside the choice
   timer_t act_after_pre [4];
   timer_t pre_after_read [4];
   timer_t pre_after_write [4];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      act_bank[b] = issue_act && target_bank == 2'(b);
-      pre_bank[b] = issue_pre && target_bank == 2'(b);
-      cas_bank[b] = issue_cas && queue[0].bank == 2'(b);
       act_after_pre[b] = hold_off(t_act[b], TRP);
       pre_after_read[b] = hold_off(t_pre[b], READ_TO_PRE);
       pre_after_write[b] = hold_off(t_pre[b], WRITE_TO_PRE);
@@ -353,7 +390,7 @@ module sdram_ctrl #(
       queue_valid <= '0;
       queue_count <= '0;
       bank_open <= '0;
-      cooldown <= 1'b0;
+      cooldown <= '0;
       t_rrd <= '0;
       t_ccd <= '0;
       t_rtw <= '0;
@@ -377,11 +414,11 @@ module sdram_ctrl #(
       end
       queue_count <= queue_count + queue_push - queue_pop;
 
-      cooldown <= cmd != CMD_NOP;
+      cooldown <= cmd != CMD_NOP ? 2'(AHEAD) : (cooldown == '0 ? '0 : cooldown - 1'b1);
 
       t_rrd <= issue_act ? timer_t'(TRRD - 1) : count_down(t_rrd);
       t_ccd <= issue_cas ? timer_t'(BURST - 1) : count_down(t_ccd);
-      t_rtw <= issue_cas && !s_head_write ? timer_t'(READ_TO_WRITE - 1) : count_down(t_rtw);
+      t_rtw <= issue_cas && !s_write ? timer_t'(READ_TO_WRITE - 1) : count_down(t_rtw);
 
       for (int b = 0; b < 4; b++) begin
         if (issue_ref) t_act[b] <= timer_t'(TRFC - 1);
@@ -393,7 +430,7 @@ module sdram_ctrl #(
         else t_cas[b] <= count_down(t_cas[b]);
 
         if (act_bank[b]) t_pre[b] <= timer_t'(TRAS - 1);
-        else if (cas_bank[b]) t_pre[b] <= s_head_write ? pre_after_write[b] : pre_after_read[b];
+        else if (cas_bank[b]) t_pre[b] <= s_write ? pre_after_write[b] : pre_after_read[b];
         else t_pre[b] <= count_down(t_pre[b]);
 
         if (act_bank[b]) begin
@@ -438,7 +475,7 @@ module sdram_ctrl #(
       write_count <= '0;
       wd_port <= '0;
       write_mask <= '0;
-    end else if (issue_cas && s_head_write) begin
+    end else if (issue_cas && s_write) begin
       write_active <= 1'b1;
       write_count <= '0;
       wd_port <= queue[0].port;
@@ -493,7 +530,7 @@ module sdram_ctrl #(
       read_port <= '0;
       for (int k = 0; k < READ_STAGES; k++) read_pipe_port[k] <= '0;
     end else begin
-      read_pipe <= {read_pipe[READ_STAGES-2:0], issue_cas && !s_head_write};
+      read_pipe <= {read_pipe[READ_STAGES-2:0], issue_cas && !s_write};
       read_pipe_port[0] <= queue[0].port;
       for (int k = 1; k < READ_STAGES; k++) read_pipe_port[k] <= read_pipe_port[k - 1];
       if (read_first) begin

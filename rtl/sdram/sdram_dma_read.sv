@@ -30,12 +30,18 @@ module sdram_dma_read #(
 
   logic [16:0] length;
 
+  // output buffer
+  logic [31:0] fifo [DEPTH];
+  logic [DEPTH_LOG2-1:0] fifo_write, fifo_read;
+  logic [DEPTH_LOG2:0] fifo_count;
+  logic pop;
+
   // issue side
   logic [21:0] issue_burst;
   logic [2:0] issue_offset;
   logic [16:0] issue_left;
   logic [3:0] burst_words;
-  logic [DEPTH_LOG2:0] reserved;
+  logic [DEPTH_LOG2:0] requested, returned;
   logic room, words_left, granted;
 
   // words and room are registered, so the cycle after a grant asks for nothing
@@ -48,7 +54,7 @@ module sdram_dma_read #(
     end else begin
       burst_words <= (issue_left < 17'(4'd8 - {1'b0, issue_offset})) ? issue_left[3:0]
                                                                      : 4'd8 - {1'b0, issue_offset};
-      room <= (DEPTH_LOG2 + 1)'(DEPTH) - reserved >= (DEPTH_LOG2 + 1)'(8);
+      room <= (DEPTH_LOG2 + 1)'(DEPTH) - (requested - returned) - fifo_count >= (DEPTH_LOG2 + 1)'(8);
       words_left <= issue_left != '0;
       granted <= req_grant;
     end
@@ -63,20 +69,15 @@ module sdram_dma_read #(
   logic keep;
   assign keep = rd_valid && rd_index >= return_skip && return_left != '0;
 
-  logic [31:0] fifo [DEPTH];
-  logic [DEPTH_LOG2-1:0] fifo_write, fifo_read;
-  logic [DEPTH_LOG2:0] fifo_count;
-  logic pop;
 
   // valid only with room downstream, so every valid cycle is a transfer
   assign dma_rdata_valid = fifo_count != '0 && dma_rdata_ready;
   assign dma_rdata = fifo[fifo_read];
   assign pop = dma_rdata_valid;
 
-  // both sums ahead of the grant, which arrives late through the arbiter
-  logic [DEPTH_LOG2:0] reserved_granted, reserved_kept;
-  assign reserved_kept = reserved - (DEPTH_LOG2 + 1)'(pop);
-  assign reserved_granted = reserved_kept + (DEPTH_LOG2 + 1)'(burst_words);
+  // words requested and words returned, counted apart so that neither sum waits for the other
+  logic [DEPTH_LOG2:0] requested_granted;
+  assign requested_granted = requested + (DEPTH_LOG2 + 1)'(burst_words);
 
   always_ff @(posedge clk) if (keep) fifo[fifo_write] <= rd_data;
 
@@ -87,7 +88,8 @@ module sdram_dma_read #(
       issue_burst <= '0;
       issue_offset <= '0;
       issue_left <= '0;
-      reserved <= '0;
+      requested <= '0;
+      returned <= '0;
       return_skip <= '0;
       return_left <= '0;
       fifo_write <= '0;
@@ -113,7 +115,8 @@ module sdram_dma_read #(
         issue_offset <= '0;
         issue_left <= issue_left - 17'(burst_words);
       end
-      reserved <= req_grant ? reserved_granted : reserved_kept;
+      if (req_grant) requested <= requested_granted;
+      if (keep) returned <= returned + 1'b1;
 
       if (keep) begin
         fifo_write <= fifo_write + 1'b1;

@@ -78,6 +78,10 @@ module sdram_subsystem #(
   logic [2:0]  rd_index;
   logic [31:0] rd_data;
   logic        busy_cycle, refresh_late;
+  logic        read_valid, read_last;
+  logic [1:0]  read_port;
+  logic [2:0]  read_index;
+  logic [31:0] read_data;
 
   sdram_ctrl #(
     .CLOCK_PERIOD_PS(CLOCK_PERIOD_PS),
@@ -92,9 +96,28 @@ module sdram_subsystem #(
     .init_done,
     .req_valid, .req_ready, .req_write, .req_port, .req_burst, .req_mask,
     .wd_port, .wd_index, .wd_data, .wd_done,
-    .rd_valid, .rd_port, .rd_index, .rd_data, .rd_last,
+    .rd_valid(read_valid), .rd_port(read_port), .rd_index(read_index), .rd_data(read_data),
+    .rd_last(read_last),
     .busy_cycle, .refresh_late
   );
+
+  // read words pass one register before they reach the ports
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      rd_last <= 1'b0;
+      rd_port <= '0;
+      rd_index <= '0;
+    end else begin
+      rd_valid <= read_valid;
+      rd_last <= read_last;
+      rd_port <= read_port;
+      rd_index <= read_index;
+    end
+  end
+
+  always_ff @(posedge clk) rd_data <= read_data;
 
   // port 1, window read
   logic        window_req, window_grant, window_misaligned;
