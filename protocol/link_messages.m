@@ -1095,6 +1095,26 @@ begin
   undefine hevpos; undefine hevnone; undefine hevcut; undefine hevtag;
 end;
 
+rule "bridge reset pin asserted"
+  clk_run & !mon_lost & !in_reset & losses < maxloss
+==>
+begin
+  -- handled as a loss that is seen at once, with the clock running
+  losses := losses + 1;
+  stopped := true;
+  mon_lost := true;
+  undefine rxf; rxn := 0;
+  undefine txf; txn := 0;
+  notice := true;
+  need_sync := false;
+  hrx := HR_HUNT;
+  hhunt := 0;
+  undefine hseq;
+  hrpos := 0;
+  undefine hstatus; undefine hdata; undefine hpend;
+  undefine hevpos; undefine hevnone; undefine hevcut; undefine hevtag;
+end;
+
 rule "monitor declares the clock lost"
   !mon_lost & !toggle_alive()
 ==>

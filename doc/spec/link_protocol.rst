@@ -165,7 +165,7 @@ one-transfer rule, the register side with two scan buffers of two words, the vol
 the sequencer and an abstract engine that copies the active buffer into the volume one word at a
 time, the DMA write and read channels with one-word crossings, the clock monitor, the hold, the
 drain, the bridge reset, the sync frames in both directions and the loss event. The bridge clock
-can stop at any point, up to twice per run. A stop empties both chip FIFOs, while the host's
+can stop, or the bridge reset pin be asserted, at any point and up to twice per run. A stop empties both chip FIFOs, while the host's
 driver keeps sending the rest of the transfer it was writing. A word that a state does not expect
 is an error.
 
@@ -266,14 +266,15 @@ of it compiling the generated verifiers.
      - one scan
      - a write executed twice
 
-The model leaves out tag wrap (tags are distinct script positions), the engine and SDRAM resets,
-SDRAM errors, bad addresses, bad frames sent by the host, ``bd_rst_n`` (handled as a loss, but not
-modelled separately), stops shorter than the detection time, and data words that happen to equal
-a sync word. Payload words are distinct from sync words in the model. A payload that contains a
-whole sync frame with the card's current seq, left over from a cut write, would be taken as the
-host's sync frame. The echo of the seq makes this need four chosen words, and the risk is accepted.
-The host is assumed to hear of every loss from its driver. Without that notice the host cannot
-tell a cut read response from the sync frame that follows it.
+The bridge reset pin is modelled as a loss that the card sees at once while the clock runs. It
+reaches no state that a stop does not reach, and the state counts are unchanged by it. The model
+leaves out tag wrap (tags are distinct script positions), the engine and SDRAM resets, SDRAM
+errors, bad addresses, bad frames sent by the host, stops shorter than the detection time, and data
+words that happen to equal a sync word. Payload words are distinct from sync words in the model. A
+payload that contains a whole sync frame with the card's current seq, left over from a cut write,
+would be taken as the host's sync frame. The echo of the seq makes this need four chosen words, and
+the risk is accepted. The host is assumed to hear of every loss from its driver. Without that
+notice the host cannot tell a cut read response from the sync frame that follows it.
 
 Pipeline model
 ~~~~~~~~~~~~~~
