@@ -133,8 +133,8 @@ until every open bank may be precharged (tRAS, the read burst and write recovery
 PRECHARGE ALL, waits tRP and issues REFRESH. Requests stay in the queue and reopen their rows
 afterwards.
 
-A refresh waits at most the 9 cycles of write recovery plus tRP and the alternate-cycle rule
-below, about 14 cycles. The schedule issues 8,192 refreshes in 8,192 x 976 = 7,995,392 cycles
+A refresh waits at most the 9 cycles of write recovery plus tRP and the command spacing below,
+about 14 cycles. The schedule issues 8,192 refreshes in 8,192 x 976 = 7,995,392 cycles
 (63.963 ms), which leaves 4,608 cycles for lateness within the part's 64 ms. If a due refresh has
 waited more than 32 cycles, or a second refresh falls due before the first is issued,
 ``error_sticky`` is set.
@@ -151,10 +151,13 @@ entry still needs the same bank. The ACTIVE for the next page is therefore issue
 bursts of the current page, and the reads of a window stream back to back with one column command
 every eight cycles.
 
-Commands are chosen from flags (row hit, row miss, bank ready, timers expired) registered one cycle
-earlier. To keep those flags exact, no command is issued in the cycle directly after another one.
-This costs nothing when bursts stream, because a column command every eight cycles leaves three
-free command slots between two of them, and it keeps the choice logic short enough for timing.
+Commands are chosen from flags (row hit, row miss, bank ready, timers expired) that are registered
+in two stages and so are two cycles old. To keep those flags exact, a command is never issued
+within two cycles of the previous one, and the timers are compared two cycles ahead. The part's
+tRCD and tRP of three cycles fit this spacing exactly, and a column command every eight cycles
+still leaves room for a PRECHARGE and an ACTIVE between two of them. A row command for a later
+entry is held back when it would delay the column command of a head that hits its open row, so
+the bursts keep streaming. This keeps the choice logic a few LUT levels deep.
 
 Pin timing
 ----------
@@ -309,7 +312,7 @@ cycles at 100 MHz). The largest step fetch of the plan is eight windows of 32 ro
      - 0, issued under the current page
    * - refresh, 21 per step, each stopping the column commands for about 18 cycles (PRECHARGE ALL
        8 cycles after the last READ, REFRESH tRP later, ACTIVE tRFC later, READ tRCD later, each
-       rounded to the alternate-cycle rule)
+       subject to the command spacing)
      - 378
    * - write-back, 8,192 words per tile over 38 steps, 27 bursts per step
      - 216
