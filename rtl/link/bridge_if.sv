@@ -82,6 +82,7 @@ module bridge_if #(
 
   // receive
   logic [17:0]          budget;
+  logic                 budget_left;
   logic                 rx_taken, rx_refused, rx_push, rx_issue, rx_pop;
   logic [RX_DEPTH_LOG2:0] rx_reserved;
 
@@ -95,7 +96,7 @@ module bridge_if #(
   assign rx_refused  = !rd_d2 && bd_rxf_n_i;
   assign rx_push     = rx_taken && !lost_seen;
   assign rx_pop      = rx_valid && rx_ready;
-  assign rx_issue    = (mode == BUS_RX) && !oe_n_q && !lost && !tx_pending && (budget != '0)
+  assign rx_issue    = (mode == BUS_RX) && !oe_n_q && !lost && !tx_pending && budget_left
                        && (rx_reserved < (RX_DEPTH_LOG2 + 1)'(RX_DEPTH - 1));
   assign rx_final    = lost && bd_rd_n_o && rd_d1 && rd_d2;
 
@@ -118,19 +119,25 @@ module bridge_if #(
     end
   end
 
-  // a refused strobe returns to the budget a cycle late, which keeps the pins out of the adder
-  logic refused_q;
+  // a refused strobe returns to the budget a cycle late, which keeps the pins out of the adder,
+  // and the budget's zero test is registered from the adder output
+  logic        refused_q;
+  logic [17:0] budget_next;
+
+  assign budget_next = budget + (rx_grant_valid ? 18'(rx_grant_words) : 18'd0)
+                              + 18'(refused_q) - 18'(rx_issue);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      budget    <= '0;
-      refused_q <= 1'b0;
-      rd_n_q    <= 1'b1;
+      budget      <= '0;
+      budget_left <= 1'b0;
+      refused_q   <= 1'b0;
+      rd_n_q      <= 1'b1;
     end else begin
-      refused_q <= rx_refused;
-      budget    <= budget + (rx_grant_valid ? 18'(rx_grant_words) : 18'd0)
-                          + 18'(refused_q) - 18'(rx_issue);
-      rd_n_q    <= !rx_issue;
+      refused_q   <= rx_refused;
+      budget      <= budget_next;
+      budget_left <= budget_next != '0;
+      rd_n_q      <= !rx_issue;
     end
   end
 
@@ -249,7 +256,7 @@ module bridge_if #(
           if (!lost && tx_pending) begin
             mode      <= BUS_TX;
             data_oe_q <= 1'b1;
-          end else if (!lost && budget != '0) begin
+          end else if (!lost && budget_left) begin
             mode   <= BUS_RX;
             oe_n_q <= 1'b0;
           end
@@ -261,7 +268,7 @@ module bridge_if #(
           end
         end
         default: begin
-          if ((!tx_busy && budget != '0) || lost) begin
+          if ((!tx_busy && budget_left) || lost) begin
             mode      <= BUS_IDLE;
             data_oe_q <= 1'b0;
           end

@@ -83,7 +83,7 @@ module link_parser
   localparam logic [4:0] S_SYNCED         = 5'd24;
   localparam logic [4:0] S_SYNCED_WAIT    = 5'd25;
 
-  logic [4:0] state;
+  (* fsm_encoding = "one-hot" *) logic [4:0] state;
 
   // transfer in progress
   logic [3:0]  op;
