@@ -364,6 +364,39 @@ static void test_tiled_equals_loop()
     CHECK_EQ(reconstruct(bad, 1).error, kRunGeometryError);
 }
 
+static void test_window_error_run()
+{
+    CaseConfig config;
+    config.name = "tall";
+    config.values = {{"nx", "64"}, {"ny", "64"}, {"nz", "128"}, {"nu", "64"}, {"nv", "128"},
+                     {"views", "20"}, {"radius", "208"}, {"phantom", "noise"}, {"seed", "2"}};
+    const Scan scan = build_scan(config, 1);
+    const Header& h = scan.header;
+
+    // first failing step by a plain search in run order
+    const int groups = group_count(h);
+    int64_t first = -1;
+    for (int tile = 0; tile < tile_count(h) && first < 0; tile++) {
+        const int tx = tile % 2, ty = (tile / 2) % 2, tz = tile / 4;
+        for (int g = 0; g < groups && first < 0; g++)
+            for (int lane = 0; lane < kLanes; lane++) {
+                const int view = kLanes * g + lane;
+                if (view < int(h.n_views) &&
+                    bound_window(h, scan.terms[view], tile_base(h, tx, ty, tz)).status != kRunOk)
+                    first = int64_t(tile) * groups + g;
+            }
+    }
+    const RunResult result = reconstruct(scan, 2);
+    CHECK_EQ(first >= 0, true);
+    CHECK_EQ(result.error, kRunWindowError);
+    CHECK_EQ(result.failed_step, first);
+    CHECK_EQ(result.steps, uint64_t(first));
+    size_t written = 0;
+    for (uint8_t done : result.tile_done)
+        written += done;
+    CHECK_EQ(written, size_t(first / groups));
+}
+
 int main()
 {
     test_rounding();
@@ -375,6 +408,7 @@ int main()
     test_window_rule();
     test_upload_layout();
     test_tiled_equals_loop();
+    test_window_error_run();
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? EXIT_SUCCESS : EXIT_FAILURE;
 }

@@ -259,6 +259,132 @@ window misses are counted over those steps only. A geometry flag raised by an in
 with every corner clear, has no effect on the run. The model counts such flags separately, and
 none occurs in the runs below.
 
+Geometry envelope
+-----------------
+
+The supported geometry is the set for which every unclipped window fits 64 x 32. Over all 1,024 tiles
+and 300 views of the reference geometry (256^3 voxels, 256 x 256 detector, R = 832, u0 = v0 = 127.5)
+the results are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source distance
+     - Windows that fit
+     - Worst window
+     - Full fixed-point run
+   * - 832 (6.5 radii)
+     - 307,200 of 307,200
+     - 56 x 31
+     - no error, 0 window misses
+   * - 640 (5 radii)
+     - 305,472 of 307,200
+     - 62 x 37
+     - window error after 20 steps
+
+The worst window at R = 832 equals the span of the bilinear taps computed from exact corners, so the
+margin and the even origin cost nothing there. No interior column reaches beyond the corner values.
+Shifting u0 or v0 by 16 samples in either direction moves every window by 16 samples and leaves the
+worst sizes and the error counts unchanged, so the detector shifts of the later release fit at
+R = 832 as long as the window is not clipped. Only one row of the 32 is spare at R = 832.
+
+Accuracy
+--------
+
+The model is judged against a double-precision backprojection of the same int16 samples. It sums
+W * bilinear(I, u, v) * 2^6 over the views with exact cos and sin, the exact R, u0 and v0, and the
+same rule for taps off the detector. The result is scaled to out_double = A_double * out_mul /
+2^out_shift without rounding. A voxel passes when abs(out - out_double) <= 1, and only voxels inside
+the reconstruction circle (x^2 + y^2 <= (nx / 2)^2) count. The specification requires at least 99.5 %.
+
+The test input is the modified 3D Shepp-Logan phantom (ten ellipsoids, scaled so that its unit length
+is half the volume in each axis), projected analytically along the cone-beam rays to a flat detector
+through the axis. Each view is weighted by R / sqrt(R^2 + u^2 + v^2), filtered along u with the Ram-Lak
+kernel at unit pitch (h(0) = 1/4, h(n) = -1 / (pi^2 n^2) for odd n), multiplied by pi / n_views and
+quantized to int16 with the largest magnitude at 30,000. The output scale maps the largest
+accumulator to 24,576, with out_mul in [2^17, 2^18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arithmetic
+     - Voxels within one step
+     - Largest difference
+   * - As specified above, every voxel
+     - 87.25 %
+     - 11.17
+   * - Proposed wider column math, every eighth slice
+     - 99.93 %
+     - 1.72
+
+The arithmetic as specified misses the requirement, and this is a known issue. The loss comes from
+the magnification (m17), the angle terms (c, s) and the floor of v_q. A column math with 22 fraction
+bits for the angle terms and the magnification, one Newton step from the same seed table, and v
+rounded instead of floored meets it, with the gather, the weight, the accumulators and the window
+rule unchanged. The run record "Accuracy of the fixed-point arithmetic" gives the measurements and the
+exact proposed steps.
+
+Test cases
+----------
+
+``make cases`` turns every ``tests/cases/<name>.cfg`` into ``upload.memh``, ``volume.memh`` and
+``expect.memh`` under ``build/cases/<name>/``. A case file holds ``key = value`` lines, and ``#``
+starts a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Meaning
+     - Default
+   * - nx, ny, nz, nu, nv, views
+     - sizes and view count
+     - 64, 64, 32, 64, 64, 20
+   * - radius, u0, v0
+     - source distance in voxel pitches, axis position in samples
+     - 6.5 nx / 2, (nu - 1) / 2, (nv - 1) / 2
+   * - phantom
+     - ``shepp_logan`` or ``noise`` (uniform int16 samples)
+     - shepp_logan
+   * - seed, noise_amplitude
+     - noise generator seed and amplitude
+     - 1, 30000
+   * - out_mul, out_shift
+     - output scale, chosen from the largest accumulator when absent
+     -
+   * - du, dv
+     - detector shifts in samples, written to the term table only
+     - 0
+   * - magic
+     - header magic word
+     - 0x46444B31
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+     - Expected end
+   * - smoke
+     - 64 x 64 x 32 voxels, 20 views (last group half full), 64 x 64 detector, R = 208
+     - ok
+   * - second_geometry
+     - as smoke with R = 240, u0 = 33.25, v0 = 29.625 and 27 views
+     - ok
+   * - window_error
+     - 64 x 64 x 128 voxels, 64 x 128 detector, R = 208, the top and bottom tiles need 34 rows
+     - window error after one step
+   * - geometry_error
+     - nx = 48 fails the header check
+     - geometry error before any step
+   * - source_inside
+     - R = 40, the first corner column fails the column math
+     - geometry error before any step
+
+``expect.memh`` holds the window miss count, the run error code, nx, ny, nz and n_views. For a run
+that ends with an error only the tiles written back before the failing step are defined, and
+``volume.memh`` holds them with zero elsewhere. The five cases are generated in about one second.
+
 Test vectors
 ------------
 
