@@ -153,7 +153,10 @@ crossing. Its arrival time from the launch edge (clock to output, logic and rout
 nextpnr detailed timing report) must be below the period of the destination clock. For every
 gray pointer (a crossing driven by a net whose name contains ``gray``), the arrival of its
 slowest bit minus that of its fastest bit must be below one period of the source clock. Endpoints
-whose report entries mix several launch clocks are judged by their worst entry.
+whose report entries mix several launch clocks are judged by their worst entry. nextpnr does not
+time the path from the write clock through the LUT RAM of the small FIFOs to their read register.
+That data is read only after its write pointer has passed the two-register synchronizer, at least
+two destination cycles after the write.
 
 Resets
 ------
