@@ -4,7 +4,7 @@ SDRAM_TB := tb/unit/sdram_tb_pkg.sv tb/unit/sdram_model.sv tb/unit/sdram_tb.sv
 SDRAM_BUILD := $(BUILD)/sdram
 SDRAM_SEEDS := 1 2 3 4 5
 
-.PHONY: sdram-lint sdram-unit-test sdram-unit-negative sdram-ooc
+.PHONY: sdram-lint sdram-unit-test sdram-unit-negative sdram-ooc sdram-unit-coverage
 test: sdram-unit-test
 
 sdram-lint:
@@ -54,3 +54,15 @@ sdram-ooc: $(SDRAM_RTL)
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 166 --placer static --seed 1 \
 	  --json $(SDRAM_BUILD)/ooc/sdram_subsystem.json --report $(SDRAM_BUILD)/ooc/report.json \
 	  --log $(SDRAM_BUILD)/ooc/nextpnr.log
+
+# line coverage of rtl/sdram by the unit testbench, below 90 % fails
+sdram-unit-coverage: $(SDRAM_RTL) $(SDRAM_TB)
+	rm -rf $(SDRAM_BUILD)/coverage
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --coverage-line -j 3 --top-module sdram_tb \
+	  --Mdir $(SDRAM_BUILD)/coverage -o Vsdram_tb $(SDRAM_TB) $(SDRAM_RTL) >$(SDRAM_BUILD)/coverage.build.log 2>&1
+	cd $(SDRAM_BUILD)/coverage && ./Vsdram_tb >run.log
+	verilator_coverage --write-info $(SDRAM_BUILD)/coverage/lines.info $(SDRAM_BUILD)/coverage/coverage.dat
+	awk -F'[:,]' '/^SF:/ { rtl = $$2 ~ /^rtl\/sdram\// } rtl && /^DA:/ { total++; hit += ($$3 > 0) } \
+	  END { if (!total) { print "no rtl/sdram lines in the coverage data"; exit 1 } \
+	        printf "rtl/sdram line coverage %d of %d, %.1f %%\n", hit, total, 100 * hit / total; \
+	        exit (100 * hit < 90 * total) }' $(SDRAM_BUILD)/coverage/lines.info

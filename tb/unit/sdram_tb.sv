@@ -119,6 +119,13 @@ module sdram_tb #(
     end
   end
 
+  // sources of error_sticky, seen inside the subsystem
+  int format_errors = 0, misaligned_requests = 0;
+  always @(negedge clk) begin
+    if (dut.writeback_error) format_errors++;
+    if (dut.window_misaligned) misaligned_requests++;
+  end
+
   // no port may accept while the controller initialises
   int early_accepts = 0;
   always @(negedge clk)
@@ -197,7 +204,11 @@ module sdram_tb #(
     link_lost = 1'b0;
     status = last_status;
     count = int'(last_count);
-    for (int i = 0; i < count; i++) shadow[int'(addr) + i] = data[i];
+    for (int i = 0; i < count; i++) begin
+      logic [24:0] location;
+      location = addr + 25'(i);
+      shadow[int'(location)] = data[i];
+    end
   endtask
 
   task automatic dma_read(logic [24:0] addr, int len, int ready_percent, output int mismatches,
@@ -513,8 +524,8 @@ module sdram_tb #(
     begin
       int errors = 0;
       dma_write(25'h0600000, 64, 0, 64, status, count);
-      dma_write(25'h0600003, 50, 30, 21, status, count);
-      if (status != 2'd1 || count != 21) errors++;
+      dma_write(25'h0600003, 50, 30, 23, status, count);
+      if (status != 2'd1 || count != 23) errors++;
       $display("  abort mid-burst: status %0d count %0d", status, count);
       dma_write(25'h0600040, 40, 0, 16, status, count);
       if (status != 2'd1 || count != 16) errors++;
@@ -524,6 +535,55 @@ module sdram_tb #(
       $display("  abort before data: status %0d count %0d", status, count);
       dma_read(25'h0600000, 128, 100, mismatches, status, count);
       check("dma write abort", errors == 0 && mismatches == 0, $sformatf("%0d mismatches", mismatches));
+    end
+
+    // edge cases: an empty command, a transfer across the top of memory
+    begin
+      int errors = 0;
+      dma_write(25'h0a00000, 0, 0, 0, status, count);
+      if (status != 2'd0 || count != 0) errors++;
+      dma_read(25'h0a00000, 0, 100, mismatches, status, count);
+      if (status != 2'd0 || count != 0 || mismatches != 0) errors++;
+      dma_write(25'h1fffffb, 12, 20, 12, status, count);
+      if (status != 2'd0 || count != 12) errors++;
+      dma_read(25'h1fffff8, 24, 100, mismatches, status, count);
+      check("dma edge cases", errors == 0 && mismatches == 0,
+            $sformatf("%0d status errors, %0d mismatches", errors, mismatches));
+    end
+
+    // malformed requests raise error_sticky, which only a reset clears
+    begin
+      int errors = 0;
+      int acks_before = wb_acks;
+      if (error_sticky) errors++;
+      wb_valid = 1'b1;
+      wb_word = {1'b0, 32'h12345678};
+      #1;
+      while (!wb_ready) begin
+        @(negedge clk);
+        #1;
+      end
+      @(negedge clk);
+      wb_valid = 1'b0;
+      cycles(3);
+      if (!error_sticky) errors++;
+      writeback(25'h1710000, 0);
+      wait_acks(acks_before + 1, 2000, ok);
+      if (!ok) errors++;
+      begin
+        logic [24:0] bursts[$];
+        bursts.push_back(25'h0100003);
+        fork
+          window_issue(bursts, 16'h3f00);
+          begin
+            cycles(40);
+            while (responses.size() != 0) void'(responses.pop_front());
+          end
+        join
+      end
+      check("error flags", errors == 0 && error_sticky && format_errors == 1 && misaligned_requests == 1,
+            $sformatf("%0d errors, %0d format errors, %0d misaligned requests", errors, format_errors,
+                      misaligned_requests));
     end
 
     // controller reset in mid-traffic, ports asking again from the first cycle after it
