@@ -149,10 +149,8 @@ module sdram_ctrl #(
   logic refresh_due;
   logic [$clog2(REFRESH_GRACE+2)-1:0] refresh_age;
 
-  // Commands are chosen from flags registered in two stages from the queue and bank state, so
-  // they are two cycles old and no command may follow another within two cycles. The flags then
-  // always hold the effect of the previous command. Timers are compared two cycles ahead, and the
-  // part's 3-cycle tRCD and tRP fit this spacing exactly.
+  // commands are chosen from flags registered in two stages, so no command may follow another
+  // within two cycles, or the flags would miss it. timers are compared two cycles ahead.
   localparam int AHEAD = 2;
 
   logic [LOOKAHEAD-1:0] a_valid, a_open, a_row_equal, a_pre_ok, a_act_ok, a_shadowed;
@@ -187,8 +185,8 @@ module sdram_ctrl #(
     end
   end
 
-  // A row command is held back when it would delay the column command of a head that hits its
-  // open row, so the bursts keep streaming.
+  // a row command is held back when it would delay the column command of a head that hits its
+  // open row, to keep the bursts streaming
   logic [LOOKAHEAD-1:0] s_first_pre, s_first_act;
   logic [3:0] s_pre_bank, s_act_bank, a_bank_select_head;
   logic s_cas_ready, s_write, s_any_open, s_all_closable, s_all_idle;
@@ -443,8 +441,8 @@ module sdram_ctrl #(
     end
   end
 
-  // The command waits one cycle in a register, so that the write data can be read from the port
-  // buffers in that cycle and meet the command at the pins.
+  // the command waits one cycle here while the write data are read from the port buffers, so
+  // both reach the pins together
   logic [3:0]  cmd_stage;
   logic [12:0] addr_stage;
   logic [1:0]  bank_stage;
