@@ -1,4 +1,6 @@
 #include "fdk_fixed.h"
+#include "phantom.h"
+#include "reference.h"
 #include "scan.h"
 
 #include <cmath>
@@ -397,6 +399,37 @@ static void test_window_error_run()
     CHECK_EQ(written, size_t(first / groups));
 }
 
+static void test_phantom_reconstructs()
+{
+    CaseConfig config;
+    config.name = "density";
+    config.values = {{"nx", "64"}, {"ny", "64"}, {"nz", "32"}, {"nu", "96"}, {"nv", "64"}, {"views", "120"}};
+    ScanGeometry exact;
+    double scale = 0;
+    const Scan scan = build_scan(config, 2, &exact, &scale);
+    const std::vector<double> a_double = backproject_double(scan, exact, 2);
+
+    // reconstruction in density units against the phantom, thousandths
+    ConeGeometry geometry;
+    geometry.nx = 64;
+    geometry.ny = 64;
+    geometry.nz = 32;
+    double error = 0;
+    int points = 0;
+    for (int k = 2; k < 32; k += 5)
+        for (int j = 1; j < 64; j += 4)
+            for (int i = 1; i < 64; i += 4) {
+                const double density = phantom_density(geometry, i - 31.5, j - 31.5, k - 15.5);
+                error += std::fabs(a_double[voxel_index(scan.header, i, j, k)] / (64 * scale) - density);
+                points++;
+            }
+    const double centre = a_double[voxel_index(scan.header, 32, 32, 16)] / (64 * scale);
+    check(error / points < 0.05, "mean density error, 1/1000", std::llround(1000 * error / points), 50);
+    check(std::fabs(centre - 0.2) < 0.02, "centre density, 1/1000", std::llround(1000 * centre), 200);
+    std::printf("note: phantom density error %.3f on average, %.3f at the centre against 0.2\n", error / points,
+                centre);
+}
+
 int main()
 {
     test_rounding();
@@ -409,6 +442,7 @@ int main()
     test_upload_layout();
     test_tiled_equals_loop();
     test_window_error_run();
+    test_phantom_reconstructs();
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? EXIT_SUCCESS : EXIT_FAILURE;
 }
