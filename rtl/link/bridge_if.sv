@@ -120,7 +120,7 @@ module bridge_if #(
   end
 
   // a refused strobe returns to the budget a cycle late, which keeps the pins out of the adder,
-  // and the budget's zero test is registered from the adder output
+  // and the budget's zero test is registered and taken beside the adder, not after it
   logic        refused_q;
   logic [17:0] budget_next;
 
@@ -136,7 +136,7 @@ module bridge_if #(
     end else begin
       refused_q   <= rx_refused;
       budget      <= budget_next;
-      budget_left <= budget_next != '0;
+      budget_left <= rx_grant_valid || refused_q || (|budget[17:1]) || (budget[0] && !rx_issue);
       rd_n_q      <= !rx_issue;
     end
   end

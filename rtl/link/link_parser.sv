@@ -267,7 +267,7 @@ module link_parser
           rx_grant_words = {14'd0, hunt_grant};
         end
         S_DECODE: begin
-          rx_grant_valid = (op == OP_REG_WRITE) || (op == OP_MEM_WRITE);
+          rx_grant_valid = ((op == OP_REG_WRITE) || (op == OP_MEM_WRITE)) && !bad_frame(op, len);
           rx_grant_words = (op == OP_MEM_WRITE) ? {1'b0, len} : 17'd1;
         end
         default: ;

@@ -695,6 +695,18 @@ module link_subsystem_tb;
     if (!got_sync) fail("no sync frame after the second bad frame");
     host_sync();
     expect_read(REG_ID, ID_VALUE, "ID after the second resync");
+
+    // a host sync frame queued right behind a bad frame is found
+    send({OP_REG_WRITE, 4'd0, 8'd202, 16'd2});
+    send(32'h0);
+    send({SYNC0_HIGH, card_sequence + 16'd1});
+    send(SYNC1);
+    send(SYNC2);
+    send({SYNC0_HIGH, card_sequence + 16'd1});
+    response(OP_REG_WRITE, 8'd202, status, value[15:0]);
+    if (status !== STATUS_BAD_FRAME) fail($sformatf("register write of length 2: status %0d", status));
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    expect_read(REG_ID, ID_VALUE, "ID after a sync frame queued behind a bad frame");
     check("bad frame and sync hunt");
 
     // drifting bridge clock: no false loss
