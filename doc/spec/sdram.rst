@@ -393,7 +393,7 @@ Verification
 
 ``make sdram-unit-test`` lints the RTL with ``verilator -Wall`` and runs the unit testbench
 (``tb/unit/sdram_tb.sv``) in Verilator against a behavioural model of the part
-(``tb/unit/sdram_model.sv``). The model keeps the data, applies the CAS latency and ``sd_dqm``,
+(``tb/unit/sdram_part.sv``). The model keeps the data, applies the CAS latency and ``sd_dqm``,
 and checks the init order, the mode word, every spacing of the timing tables above, that reads
 and writes address an open row, and that DQ is never driven from both sides or turned around
 without an idle cycle. The testbench runs five seeds with the default capture delay and once with

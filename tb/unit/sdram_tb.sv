@@ -74,7 +74,7 @@ module sdram_tb #(
     sd_dq_i <= pin_part_drives ? pin_dq_from_part : (pin_dq_oe ? pin_dq_o : 32'h0);
   end
 
-  sdram_model #(.INIT_WAIT_CYCLES(INIT_WAIT_CYCLES), .ROUND_TRIP(ROUND_TRIP)) part (
+  sdram_part #(.INIT_WAIT_CYCLES(INIT_WAIT_CYCLES), .ROUND_TRIP(ROUND_TRIP)) part (
     .clk, .cke(pin_cke), .cs_n(pin_cs_n), .ras_n(pin_ras_n), .cas_n(pin_cas_n), .we_n(pin_we_n),
     .ba(pin_ba), .addr(pin_addr), .dqm(pin_dqm), .dq_in(pin_dq_o), .dq_in_oe(pin_dq_oe),
     .dq_out(pin_dq_from_part), .dq_out_drive(pin_part_drives)
@@ -682,7 +682,7 @@ module sdram_tb #(
     end
 
     cycles(50);
-    check("sdram model rules", part.errors == 0, $sformatf("%0d violations", part.errors));
+    check("part model rules", part.errors == 0, $sformatf("%0d violations", part.errors));
     check("no sticky error", !error_sticky);
     $display("bus busy %0d of %0d cycles, %0d reads, %0d writes", cnt_busy_cycles, cnt_total_cycles,
              part.reads, part.writes);

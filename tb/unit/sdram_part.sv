@@ -1,4 +1,4 @@
-module sdram_model #(
+module sdram_part #(
   parameter int CLOCK_PERIOD_NS = 8,
   parameter int INIT_WAIT_CYCLES = 250,
   parameter int ROUND_TRIP = 0
@@ -85,7 +85,7 @@ module sdram_model #(
 
   task automatic fail(string what);
     errors++;
-    if (errors <= 20) $display("sdram model: cycle %0d: %s", cycle, what);
+    if (errors <= 20) $display("sdram part: cycle %0d: %s", cycle, what);
   endtask
 
   task automatic need(longint since, int cycles, string what);

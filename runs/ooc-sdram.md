@@ -76,7 +76,7 @@ parameter changed:
 | Fault | First failing check |
 |---|---|
 | capture delay 6 against a part with the default return | `FAIL  dma write and read 4934 mismatches` |
-| one refresh in the init sequence | `sdram model: cycle 270: mode register load out of order` |
+| one refresh in the init sequence | `sdram part: cycle 270: mode register load out of order` |
 | refresh interval 9 us | `FAIL  refresh under load 82 refreshes in 74132 cycles, longest gap 1134` |
 
 ## Not checked
