@@ -1,0 +1,72 @@
+# Link subsystem out of context
+
+`link_subsystem` was placed and routed alone with `make link-ooc` (yosys `read_slang`, `synth_ecp5 -abc9`,
+nextpnr-ecp5 `--85k --package CABGA381 --speed 8 --out-of-context --placer static`). The bridge clock
+was constrained to 133 MHz and the ctrl clock to 66 MHz, a third above their 100 MHz and 50 MHz.
+The core and sdram clocks reach only the crossing flops here and were set to 133 MHz and 166 MHz.
+Seeds 1, 2 and 3 were run on each version that mattered.
+
+## Result
+
+The final version (commit 8c52782) meets every clock on all three seeds.
+
+| seed | clk_bridge | clk_ctrl | clk_core | clk_sdram |
+| --- | --- | --- | --- | --- |
+| 1 | 144.13 MHz | 142.49 MHz | 325.41 MHz | 413.22 MHz |
+| 2 | 148.92 MHz | 139.06 MHz | 338.52 MHz | 358.42 MHz |
+| 3 | 143.35 MHz | 131.96 MHz | 332.23 MHz | 381.10 MHz |
+
+```
+Info: Max frequency for clock   'clk_ctrl': 131.96 MHz (PASS at 66.00 MHz)
+Info: Max frequency for clock 'clk_bridge': 143.35 MHz (PASS at 133.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_bridge_if.u_rx_fifo.out_data_TRELLIS_FF_Q_9.Q
+Info:      setup  0.00  6.98 Source u_bridge_if.tx_dropped_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.DI
+Info: 1.84 ns logic, 5.14 ns routing
+Info: 	          TRELLIS_FF:    1529/  83640     1%
+Info: 	        TRELLIS_COMB:    2683/  83640     3%
+Info: 	        TRELLIS_RAMW:      16/  10455     0%
+```
+
+Synthesis gives 1,921 LUT4, 256 CCU2C, 115 PFUMX, 16 TRELLIS_DPR16X4 and 1,529 flops, and no
+EBR. The two small FIFOs of the pin layer are LUT RAM. The DMA FIFOs are not part of this unit.
+
+## How it got there
+
+| step | change | bridge, seed 1 / 2 / 3 (MHz) |
+| --- | --- | --- |
+| 1 | first version | 109.3 fail / - / - |
+| 2 | receive slots and the cut-short test registered | 130.6 fail / - / - |
+| 3 | refused read strobes enter the budget a cycle late | 133.1 / - / - |
+| 4 | slots released a cycle late, read padding registered | 137.6 / 130.6 fail / 138.9 |
+| 5 | register slice before the request crossing | 141.6 / 128.8 fail / 144.1 |
+| 6 | transmit ready and empty registered, FIFO flags from pointer compares | 142.7 / 149.3 / 142.7 |
+| 7 | protocol changes (reset pin as a loss, sync after a bad frame, sequence check) | 124.3 fail / 138.2 / 133.4 |
+| 8 | receive FIFO output registered | 133.9 / 139.7 / 128.5 fail |
+| 9 | parser state forced one-hot | 137.5 / 149.0 / 152.7 |
+| 10 | budget zero test registered after the adder | 132.2 fail / 139.1 / 138.1 |
+| 11 | budget zero test taken beside the adder instead | 144.1 / 148.9 / 143.4 |
+
+The first failure ran from the input register of RXF# through the free-space subtraction of the
+receive FIFO, the read-strobe decision and the 18-bit budget adder. The budget and the slot count
+now take the pin outcome one cycle late, which only delays a re-issued strobe, and the slot count
+is a register that errs on the side of fewer strobes.
+
+The parser was the next limit. Its 26-state FSM was left in binary by yosys ("Users of register
+don't seem to benefit from recoding"), and every state decode sat behind the LUT RAM read of the
+receive FIFO and the 32-bit sync-word compares. The FIFO output became a register, the state
+got `fsm_encoding = "one-hot"`, and the request to the ctrl side passes a register slice, so the
+capture enable of the crossing no longer hangs off the parser's next-state logic.
+
+Step 7 shows how close the margin was. The protocol changes added only a few terms, but seed 1
+lost 18 MHz. Step 10 put the budget's zero test behind the adder's carry chain and failed seed 1
+again. Step 11 builds the same flag from the old budget, the grant and the strobe, and raised the
+worst seed to 143 MHz, 8 % above the target.
+
+## Not checked here
+
+nextpnr does not time paths between unrelated clocks, so the cross-domain lines of these reports
+carry no weight. The crossings of this unit (request, response, start-up, engine command and
+completion, six counter snapshots, the write-cut, busy, init-done and error levels, the reset
+released levels, the clock monitor flag and the asynchronous loss hold into the bridge domain)
+must be bounded in the routed top level by the crossing check. Hold was not examined out of
+context. The bridge I/O registers are in the top level and were not part of this run.
