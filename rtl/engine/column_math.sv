@@ -3,211 +3,263 @@ module column_math
 #(
   parameter int TAG_WIDTH = 1
 ) (
-  input  logic                        clk,
-  input  logic                        rst_n,
+  input  logic                          clk,
+  input  logic                          rst_n,
 
   // run constants, held while any column is in flight
-  input  logic [17:0]                 r6,
-  input  logic signed [31:0]          u0,
-  input  logic signed [31:0]          v0,
+  input  logic [17:0]                   r6,
+  input  logic signed [31:0]            u0,
+  input  logic signed [31:0]            v0,
 
-  input  logic                        in_valid,
-  input  logic [TAG_WIDTH-1:0]        in_tag,
-  input  logic signed [9:0]           x2,
-  input  logic signed [9:0]           y2,
-  input  logic signed [9:0]           z2_first,
-  input  logic signed [17:0]          cos_term,
-  input  logic signed [17:0]          sin_term,
+  // at most one column in any COLUMN_CYCLES cycles
+  input  logic                          in_valid,
+  input  logic [TAG_WIDTH-1:0]          in_tag,
+  input  logic signed [9:0]             x2,
+  input  logic signed [9:0]             y2,
+  input  logic signed [9:0]             z2_first,
+  input  logic signed [TERM_WIDTH-1:0]  cos_term,
+  input  logic signed [TERM_WIDTH-1:0]  sin_term,
 
-  output logic                        out_valid,
-  output logic [TAG_WIDTH-1:0]        out_tag,
-  output logic signed [U_Q_WIDTH-1:0] u_q,
-  output logic [W16_WIDTH-1:0]        w16,
-  output logic signed [V18_WIDTH-1:0] v18_first,
-  output logic [M17_WIDTH:0]          v18_step,
-  output logic                        geometry_error
+  output logic                          out_valid,
+  output logic [TAG_WIDTH-1:0]          out_tag,
+  output logic signed [U_Q_WIDTH-1:0]   u_q,
+  output logic [W16_WIDTH-1:0]          w16,
+  output logic signed [V23_WIDTH-1:0]   v23_first,
+  output logic [M22_WIDTH:0]            v23_step,
+  output logic                          geometry_error
 );
 
-  localparam int LAST = COLUMN_MATH_LATENCY - 1;
+  // The chain is time-multiplexed over three multipliers, one for the projections, one for the
+  // reciprocal and one for the products of m22. Every register loads in exactly one stage of a column
+  // and is read at most 16 stages later, so a new column every 16 cycles never overwrites a live value.
+  // Values needed later than that are copied forward (the _mid and _late registers).
+  localparam int LAST = COLUMN_MATH_LATENCY - 2;
 
-  // valid and tag
-  logic [LAST:0]          valid;
-  logic [TAG_WIDTH-1:0]   tag [LAST+1];
+  logic [LAST:0] at;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      valid <= '0;
+      at <= '0;
     else
-      valid <= {valid[LAST-1:0], in_valid};
+      at <= {at[LAST-1:0], in_valid};
   end
-
-  always_ff @(posedge clk) begin
-    tag[0] <= in_tag;
-    for (int stage = 1; stage <= LAST; stage++)
-      tag[stage] <= tag[stage-1];
-  end
-
-  assign out_valid = valid[LAST];
-  assign out_tag = tag[LAST];
 
   // input
-  logic signed [9:0]  x2_0, y2_0;
-  logic signed [17:0] cos_0, sin_0;
-  logic signed [9:0]  z2 [16];
+  logic signed [9:0]            x2_in, y2_in, z2_in, z2_mid, z2_late;
+  logic signed [TERM_WIDTH-1:0] cos_in, sin_in;
+  logic [TAG_WIDTH-1:0]         tag_in, tag_mid, tag_late;
 
   always_ff @(posedge clk) begin
-    x2_0 <= x2;
-    y2_0 <= y2;
-    cos_0 <= cos_term;
-    sin_0 <= sin_term;
-    z2[0] <= z2_first;
-    for (int stage = 1; stage < 16; stage++)
-      z2[stage] <= z2[stage-1];
-  end
-
-  // projection products
-  logic signed [27:0] x_cos_1, y_sin_1, y_cos_1, x_sin_1;
-
-  always_ff @(posedge clk) begin
-    x_cos_1 <= x2_0 * cos_0;
-    y_sin_1 <= y2_0 * sin_0;
-    y_cos_1 <= y2_0 * cos_0;
-    x_sin_1 <= x2_0 * sin_0;
-  end
-
-  // depth and lateral
-  logic signed [28:0] depth_2;
-  logic signed [28:0] lateral [2:15];
-
-  always_ff @(posedge clk) begin
-    depth_2 <= 29'(x_cos_1) + 29'(y_sin_1);
-    lateral[2] <= 29'(y_cos_1) - 29'(x_sin_1);
-    for (int stage = 3; stage < 16; stage++)
-      lateral[stage] <= lateral[stage-1];
-  end
-
-  // distance
-  logic signed [31:0] distance_3;
-
-  always_ff @(posedge clk)
-    distance_3 <= $signed({2'b00, r6, 12'd0}) - 32'(depth_2);
-
-  // exponent
-  logic [30:0] distance_4;
-  logic [3:0]  shift [4:14];
-  logic        low [4:18];
-
-  always_ff @(posedge clk) begin
-    distance_4 <= distance_3[30:0];
-    low[4] <= distance_3[31] || distance_3[30:17] == '0;
-    shift[4] <= '0;
-    for (int bit_index = 17; bit_index <= 30; bit_index++)
-      if (distance_3[bit_index])
-        shift[4] <= 4'(bit_index - 17);
-    for (int stage = 5; stage < 15; stage++)
-      shift[stage] <= shift[stage-1];
-    for (int stage = 5; stage < 19; stage++)
-      low[stage] <= low[stage-1];
-  end
-
-  // normalize
-  logic [17:0] normal [5:7];
-
-  always_ff @(posedge clk) begin
-    normal[5] <= 18'(distance_4 >> shift[4]);
-    normal[6] <= normal[5];
-    normal[7] <= normal[6];
-  end
-
-  // seed lookup
-  logic [16:0] seed_6;
-  logic [16:0] seed [7:9];
-
-  seed_table seed_rom (
-    .clk   (clk),
-    .index (normal[5][16:7]),
-    .seed  (seed_6)
-  );
-
-  always_ff @(posedge clk) begin
-    seed[7] <= seed_6;
-    seed[8] <= seed[7];
-    seed[9] <= seed[8];
-  end
-
-  // newton step
-  logic [34:0] newton_product_8;
-  logic [17:0] newton_factor_9;
-  logic [34:0] refined_product_10;
-  logic [20:0] reciprocal_11;
-
-  always_ff @(posedge clk) begin
-    newton_product_8 <= normal[7] * seed[7];
-    newton_factor_9 <= 18'(((36'd1 << 35) - 36'(newton_product_8) + 36'd65536) >> 17);
-    refined_product_10 <= seed[9] * newton_factor_9;
-    reciprocal_11 <= 21'((36'(refined_product_10) + 36'd8192) >> 14);
-  end
-
-  // magnification
-  logic [34:0] scaled_low_12;
-  logic [21:0] scaled_high_12;
-  logic [38:0] scaled_13;
-  logic [38:0] scaled_rounded_14;
-  logic [M17_WIDTH-1:0] m17 [15:18];
-  logic        big [15:18];
-
-  always_ff @(posedge clk) begin
-    scaled_low_12 <= r6 * reciprocal_11[16:0];
-    scaled_high_12 <= r6 * reciprocal_11[20:17];
-    scaled_13 <= {scaled_high_12, 17'd0} + 39'(scaled_low_12);
-    scaled_rounded_14 <= scaled_13 + (39'd1 << (5'(shift[13]) + 5'd7));
-    m17[15] <= M17_WIDTH'(scaled_rounded_14 >> (5'(shift[14]) + 5'd8));
-    big[15] <= (scaled_rounded_14 >> (5'(shift[14]) + 5'd8)) >= 39'(1 << M17_WIDTH);
-    for (int stage = 16; stage < 19; stage++) begin
-      m17[stage] <= m17[stage-1];
-      big[stage] <= big[stage-1];
+    if (in_valid) begin
+      x2_in <= x2;
+      y2_in <= y2;
+      z2_in <= z2_first;
+      cos_in <= cos_term;
+      sin_in <= sin_term;
+      tag_in <= in_tag;
+    end
+    if (at[12]) begin
+      z2_mid <= z2_in;
+      tag_mid <= tag_in;
+    end
+    if (at[26]) begin
+      z2_late <= z2_mid;
+      tag_late <= tag_mid;
     end
   end
 
-  // m17 products
-  logic [35:0]        square_16;
-  logic [34:0]        lateral_low_16;
-  logic signed [30:0] lateral_high_16;
-  logic signed [28:0] column_z_16;
+  // projection multiplier, terms split into 17 low bits and a signed high part
+  logic signed [9:0]  project_a;
+  logic signed [17:0] project_b;
+  logic signed [27:0] project_product;
+
+  logic signed [17:0] cos_low, cos_high, sin_low, sin_high;
+
+  assign cos_low = $signed({1'b0, cos_in[16:0]});
+  assign cos_high = 18'(cos_in >>> 17);
+  assign sin_low = $signed({1'b0, sin_in[16:0]});
+  assign sin_high = 18'(sin_in >>> 17);
 
   always_ff @(posedge clk) begin
-    square_16 <= m17[15] * m17[15];
-    lateral_low_16 <= m17[15] * lateral[15][16:0];
-    lateral_high_16 <= $signed({1'b0, m17[15]}) * $signed(lateral[15][28:17]);
-    column_z_16 <= $signed({1'b0, m17[15]}) * z2[15];
+    if (at[0])      begin project_a <= x2_in; project_b <= cos_low;  end
+    else if (at[1]) begin project_a <= x2_in; project_b <= cos_high; end
+    else if (at[2]) begin project_a <= y2_in; project_b <= sin_low;  end
+    else if (at[3]) begin project_a <= y2_in; project_b <= sin_high; end
+    else if (at[4]) begin project_a <= y2_in; project_b <= cos_low;  end
+    else if (at[5]) begin project_a <= y2_in; project_b <= cos_high; end
+    else if (at[6]) begin project_a <= x2_in; project_b <= sin_low;  end
+    else if (at[7]) begin project_a <= x2_in; project_b <= sin_high; end
+    project_product <= project_a * project_b;
+  end
+
+  // depth and lateral
+  logic signed [35:0] depth, lateral, lateral_late;
+
+  always_ff @(posedge clk) begin
+    if (at[2]) depth <= 36'(project_product);
+    if (at[3]) depth <= depth + (36'(project_product) <<< 17);
+    if (at[4]) depth <= depth + 36'(project_product);
+    if (at[5]) depth <= depth + (36'(project_product) <<< 17);
+    if (at[6]) lateral <= 36'(project_product);
+    if (at[7]) lateral <= lateral + (36'(project_product) <<< 17);
+    if (at[8]) lateral <= lateral - 36'(project_product);
+    if (at[9]) lateral <= lateral - (36'(project_product) <<< 17);
+    if (at[20]) lateral_late <= lateral;
+  end
+
+  // distance, exponent and normalize
+  logic signed [36:0] distance;
+  logic [3:0]         shift, shift_late;
+  logic               low, low_late;
+  logic [23:0]        normal;
+
+  always_ff @(posedge clk) begin
+    if (at[6])
+      distance <= $signed({2'b00, r6, 17'd0}) - 37'(depth);
+    if (at[7]) begin
+      low <= distance[36] || distance[35:22] == '0;
+      shift <= '0;
+      for (int bit_index = 23; bit_index <= 35; bit_index++)
+        if (distance[bit_index])
+          shift <= 4'(bit_index - 22);
+    end
+    if (at[8])
+      normal <= 24'({distance[35:0], 1'b0} >> shift);
+    if (at[20]) begin
+      shift_late <= shift;
+      low_late <= low;
+    end
+  end
+
+  // seed
+  logic [16:0] seed_raw, seed;
+
+  seed_table seed_rom (
+    .clk   (clk),
+    .index (normal[22:13]),
+    .seed  (seed_raw)
+  );
+
+  always_ff @(posedge clk)
+    if (at[10])
+      seed <= seed_raw;
+
+  // reciprocal multiplier: dn y0, then y0 e1, then R6 y1, each as two partial products
+  logic [16:0] recip_a, recip_b;
+  logic [33:0] recip_product;
+  logic [31:0] newton_factor, reciprocal;
+  logic [33:0] recip_low;
+  logic [40:0] newton_product;
+  logic [48:0] refined_product;
+  logic [48:0] r6_top;
+  logic [49:0] scaled_partial, scaled;
+  logic [50:0] scaled_rounded;
+  logic [37:0] magnification;
+
+  always_ff @(posedge clk) begin
+    if (at[11])      begin recip_a <= normal[16:0];               recip_b <= seed;        end
+    else if (at[12]) begin recip_a <= 17'(normal[23:17]);         recip_b <= seed;        end
+    else if (at[16]) begin recip_a <= newton_factor[16:0];        recip_b <= seed;        end
+    else if (at[17]) begin recip_a <= 17'(newton_factor[31:17]);  recip_b <= seed;        end
+    else if (at[21]) begin recip_a <= reciprocal[16:0];           recip_b <= r6[16:0];    end
+    else if (at[22]) begin recip_a <= 17'(reciprocal[31:17]);     recip_b <= r6[16:0];    end
+    recip_product <= recip_a * recip_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (at[13] || at[18])
+      recip_low <= recip_product;
+    if (at[14])
+      newton_product <= 41'(recip_low) + (41'(recip_product) << 17);
+    if (at[15])
+      newton_factor <= 32'(((42'd1 << 41) + 42'd512 - 42'(newton_product)) >> 10);
+    if (at[19])
+      refined_product <= 49'(recip_low) + (49'(recip_product) << 17);
+    if (at[20])
+      reciprocal <= 32'((50'(refined_product) + 50'd65536) >> 17);
+    if (at[21])
+      r6_top <= r6[17] ? 49'(reciprocal) << 17 : '0;
+    if (at[23])
+      scaled_partial <= 50'(recip_product) + 50'(r6_top);
+    if (at[24])
+      scaled <= scaled_partial + (50'(recip_product) << 17);
+    if (at[25])
+      scaled_rounded <= 51'(scaled) + (51'd1 << (6'(shift_late) + 6'd12));
+    if (at[26])
+      magnification <= 38'(scaled_rounded >> (6'(shift_late) + 6'd13));
+  end
+
+  // m22 products: square, lateral and z, m22 and lateral split at bit 17
+  logic [M22_WIDTH-1:0] m22;
+  logic signed [17:0]   m22_low, m22_high, lateral_low, lateral_high;
+  logic signed [17:0]   output_a, output_b;
+  logic signed [35:0]   output_product;
+  logic                 big;
+
+  assign m22 = magnification[M22_WIDTH-1:0];
+  assign m22_low = $signed({1'b0, m22[16:0]});
+  assign m22_high = $signed(18'(m22[M22_WIDTH-1:17]));
+  assign lateral_low = $signed({1'b0, lateral_late[16:0]});
+  assign lateral_high = 18'(lateral_late >>> 17);
+
+  always_ff @(posedge clk) begin
+    if (at[27])      begin output_a <= m22_low;  output_b <= m22_low;             end
+    else if (at[28]) begin output_a <= m22_low;  output_b <= m22_high;            end
+    else if (at[29]) begin output_a <= m22_high; output_b <= m22_high;            end
+    else if (at[30]) begin output_a <= m22_low;  output_b <= lateral_low;         end
+    else if (at[31]) begin output_a <= m22_low;  output_b <= lateral_high;        end
+    else if (at[32]) begin output_a <= m22_high; output_b <= lateral_low;         end
+    else if (at[33]) begin output_a <= m22_high; output_b <= lateral_high;        end
+    else if (at[34]) begin output_a <= m22_low;  output_b <= 18'(z2_late);        end
+    else if (at[35]) begin output_a <= m22_high; output_b <= 18'(z2_late);        end
+    output_product <= output_a * output_b;
+    if (at[27])
+      big <= low_late || magnification[37:M22_WIDTH] != '0;
   end
 
   // weight, u and v
-  logic [18:0]                 weight_17;
-  logic [W16_WIDTH-1:0]        weight_18;
-  logic                        heavy_18;
-  logic signed [47:0]          u_product_17;
-  logic signed [24:0]          u_offset_18;
-  logic signed [V18_WIDTH-1:0] v18_first_17, v18_first_18;
+  logic [46:0]                 square;
+  logic [18:0]                 weight;
+  logic signed [57:0]          u_product;
+  logic signed [24:0]          u_offset;
+  logic signed [U_Q_WIDTH-1:0] u_sum;
+  logic signed [V23_WIDTH-1:0] v_sum;
 
   always_ff @(posedge clk) begin
-    weight_17 <= 19'((37'(square_16) + 37'd131072) >> 18);
-    u_product_17 <= {lateral_high_16, 17'd0} + 48'($signed({1'b0, lateral_low_16}));
-    v18_first_17 <= ($signed(V18_WIDTH'(v0)) <<< 6) + V18_WIDTH'(column_z_16);
+    if (at[29]) square <= 47'(output_product);
+    if (at[30]) square <= square + (47'(output_product) << 18);
+    if (at[31]) square <= square + (47'(output_product) << 34);
+    if (at[32]) weight <= 19'((48'(square) + 48'd134217728) >> 28);
 
-    weight_18 <= weight_17[W16_WIDTH-1:0];
-    heavy_18 <= weight_17[18:17] != '0;
-    u_offset_18 <= 25'((u_product_17 + 48'sd4194304) >>> 23);
-    v18_first_18 <= v18_first_17;
+    if (at[32]) u_product <= 58'(output_product);
+    if (at[33]) u_product <= u_product + (58'(output_product) <<< 17);
+    if (at[34]) u_product <= u_product + (58'(output_product) <<< 17);
+    if (at[35]) u_product <= u_product + (58'(output_product) <<< 34);
+    if (at[36]) u_offset <= 25'((u_product + 58'sd4294967296) >>> 33);
+    if (at[37]) u_sum <= U_Q_WIDTH'(u0) + U_Q_WIDTH'(u_offset);
+
+    // the 2^10 below the shifted v0 rounds v_q to nearest
+    if (at[36]) v_sum <= $signed({v0[31], v0, 11'h400}) + V23_WIDTH'(output_product);
+    if (at[37]) v_sum <= v_sum + (V23_WIDTH'(output_product) <<< 17);
   end
 
   // output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= at[LAST];
+  end
+
   always_ff @(posedge clk) begin
-    u_q <= U_Q_WIDTH'(u0) + U_Q_WIDTH'(u_offset_18);
-    w16 <= weight_18;
-    v18_first <= v18_first_18;
-    v18_step <= {m17[18], 1'b0};
-    geometry_error <= low[18] || big[18] || heavy_18;
+    if (at[LAST]) begin
+      out_tag <= tag_late;
+      u_q <= u_sum;
+      w16 <= weight[W16_WIDTH-1:0];
+      v23_first <= v_sum;
+      v23_step <= {m22, 1'b0};
+      geometry_error <= big || weight[18:17] != '0;
+    end
   end
 
 endmodule

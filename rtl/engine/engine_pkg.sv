@@ -10,10 +10,11 @@ package engine_pkg;
   localparam int STEP_VOXELS = TILE_COLUMNS * COLUMN_VOXELS;
 
   // word widths
-  localparam int M17_WIDTH = 18;
+  localparam int TERM_WIDTH = 23;
+  localparam int M22_WIDTH = 23;
   localparam int W16_WIDTH = 17;
   localparam int U_Q_WIDTH = 33;
-  localparam int V18_WIDTH = 39;
+  localparam int V23_WIDTH = 44;
   localparam int CONTRIB_WIDTH = 24;
   localparam int ACC_WIDTH = 32;
   localparam int ACC_ADDR_WIDTH = 14;
@@ -23,8 +24,9 @@ package engine_pkg;
   localparam int WINDOW_ROWS = 32;
 
   // latencies in core cycles
-  localparam int COLUMN_MATH_LATENCY = 20;
-  localparam int COORD_LATENCY = 45;
+  localparam int COLUMN_CYCLES = 16;
+  localparam int COLUMN_MATH_LATENCY = 40;
+  localparam int COORD_LATENCY = 41;
   localparam int GATHER_LATENCY = 15;
   localparam int LANE_LATENCY = COORD_LATENCY + GATHER_LATENCY;
   localparam int ACC_READ_LATENCY = 8;

@@ -17,8 +17,8 @@ module gather_unit
   input  logic                        column_valid,
   input  logic signed [U_Q_WIDTH-1:0] u_q,
   input  logic [W16_WIDTH-1:0]        w16,
-  input  logic signed [V18_WIDTH-1:0] v18_first,
-  input  logic [M17_WIDTH:0]          v18_step,
+  input  logic signed [V23_WIDTH-1:0] v23_first,
+  input  logic [M22_WIDTH:0]          v23_step,
 
   input  logic                        win_we,
   input  logic                        win_half,
@@ -73,21 +73,21 @@ module gather_unit
   assign busy = walking || valid != '0 || contrib_valid;
 
   // stage 0: v and column values
-  logic signed [V18_WIDTH-1:0] v18;
-  logic [M17_WIDTH:0]          v_increment;
+  logic signed [V23_WIDTH-1:0] v23;
+  logic [M22_WIDTH:0]          v_increment;
   logic signed [20:0]          column_0;
   logic [11:0]                 fraction_u [0:6];
   logic [W16_WIDTH-1:0]        weight [0:12];
 
   always_ff @(posedge clk) begin
     if (column_valid) begin
-      v18 <= v18_first;
-      v_increment <= v18_step;
+      v23 <= v23_first;
+      v_increment <= v23_step;
       column_0 <= u_q[U_Q_WIDTH-1:12];
       fraction_u[0] <= u_q[11:0];
       weight[0] <= w16;
     end else begin
-      v18 <= v18 + V18_WIDTH'(v_increment);
+      v23 <= v23 + V23_WIDTH'(v_increment);
     end
     for (int stage = 1; stage < 7; stage++)
       fraction_u[stage] <= fraction_u[stage-1];
@@ -103,7 +103,7 @@ module gather_unit
   logic [11:0]        fraction_v [1:9];
   logic signed [20:0] row_0;
 
-  assign row_0 = v18[V18_WIDTH-1:18];
+  assign row_0 = v23[V23_WIDTH-1:23];
 
   always_ff @(posedge clk) begin
     column_off_1[0] <= column_0 < 0 || column_0 >= $signed({12'd0, nu});
@@ -114,7 +114,7 @@ module gather_unit
     column_offset_1[1] <= 22'(column_0) - 22'(u_origin) + 22'sd1;
     row_offset_1[0] <= 22'(row_0) - 22'(v_origin);
     row_offset_1[1] <= 22'(row_0) - 22'(v_origin) + 22'sd1;
-    fraction_v[1] <= v18[17:6];
+    fraction_v[1] <= v23[22:11];
     for (int stage = 2; stage <= 9; stage++)
       fraction_v[stage] <= fraction_v[stage-1];
   end

@@ -14,8 +14,8 @@ module lane
   // step
   input  logic                            step_start,
   input  logic                            step_view_valid,
-  input  logic signed [17:0]              cos_term,
-  input  logic signed [17:0]              sin_term,
+  input  logic signed [TERM_WIDTH-1:0]    cos_term,
+  input  logic signed [TERM_WIDTH-1:0]    sin_term,
   input  logic signed [9:0]               x2_base,
   input  logic signed [9:0]               y2_base,
   input  logic signed [9:0]               z2_base,
@@ -63,8 +63,8 @@ module lane
   logic                        coord_busy, column_valid;
   logic signed [U_Q_WIDTH-1:0] u_q;
   logic [W16_WIDTH-1:0]        w16;
-  logic signed [V18_WIDTH-1:0] v18_first;
-  logic [M17_WIDTH:0]          v18_step;
+  logic signed [V23_WIDTH-1:0] v23_first;
+  logic [M22_WIDTH:0]          v23_step;
 
   coord_unit coordinates (
     .clk          (clk),
@@ -82,8 +82,8 @@ module lane
     .column_valid (column_valid),
     .u_q          (u_q),
     .w16          (w16),
-    .v18_first    (v18_first),
-    .v18_step     (v18_step)
+    .v23_first    (v23_first),
+    .v23_step     (v23_step)
   );
 
   // gather, interpolate, weight
@@ -103,8 +103,8 @@ module lane
     .column_valid    (column_valid),
     .u_q             (u_q),
     .w16             (w16),
-    .v18_first       (v18_first),
-    .v18_step        (v18_step),
+    .v23_first       (v23_first),
+    .v23_step        (v23_step),
     .win_we          (write_enable),
     .win_half        (write_half),
     .win_rowpair     (write_rowpair),

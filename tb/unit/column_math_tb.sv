@@ -14,13 +14,13 @@ module column_math_tb;
   logic                        in_valid;
   logic [15:0]                 in_tag;
   logic signed [9:0]           x2, y2, z2_first;
-  logic signed [17:0]          cos_term, sin_term;
+  logic signed [TERM_WIDTH-1:0] cos_term, sin_term;
   logic                        out_valid;
   logic [15:0]                 out_tag;
   logic signed [U_Q_WIDTH-1:0] u_q;
   logic [W16_WIDTH-1:0]        w16;
-  logic signed [V18_WIDTH-1:0] v18_first;
-  logic [M17_WIDTH:0]          v18_step;
+  logic signed [V23_WIDTH-1:0] v23_first;
+  logic [M22_WIDTH:0]          v23_step;
   logic                        geometry_error;
 
   column_math #(.TAG_WIDTH(16)) dut (.*);
@@ -28,8 +28,8 @@ module column_math_tb;
   typedef struct {
     logic [31:0] u_q;
     logic [47:0] w16;
-    logic [39:0] v18_first;
-    logic [31:0] v18_step;
+    logic [63:0] v23_first;
+    logic [63:0] v23_step;
     logic        error;
     int          issued;
   } expected_t;
@@ -55,16 +55,16 @@ module column_math_tb;
         if (cycle - want.issued != COLUMN_MATH_LATENCY)
           latency_errors++;
         if (!want.error)
-          ok = ok && u_q[31:0] == want.u_q && 48'(w16) == want.w16 && 40'(v18_first) == want.v18_first &&
-               32'(v18_step) == want.v18_step;
+          ok = ok && u_q[31:0] == want.u_q && 48'(w16) == want.w16 &&
+               v23_first == want.v23_first[V23_WIDTH-1:0] && 64'(v23_step) == want.v23_step;
         if (ok)
           passed++;
         else begin
           failed++;
           if (failed <= 10)
-            $display("FAIL vector %0d: u_q %h/%h w16 %h/%h v18_first %h/%h v18_step %h/%h error %0d/%0d",
-                     out_tag, u_q[31:0], want.u_q, w16, want.w16, 40'(v18_first), want.v18_first,
-                     v18_step, want.v18_step, geometry_error, want.error);
+            $display("FAIL vector %0d: u_q %h/%h w16 %h/%h v23_first %h/%h v23_step %h/%h error %0d/%0d",
+                     out_tag, u_q[31:0], want.u_q, w16, want.w16, v23_first, want.v23_first[V23_WIDTH-1:0],
+                     v23_step, want.v23_step, geometry_error, want.error);
         end
       end
     end
@@ -74,11 +74,12 @@ module column_math_tb;
     string path, line;
     int file, count, vectors;
     logic [9:0]  vector_x2, vector_y2, vector_z2;
-    logic [17:0] vector_cos, vector_sin, vector_r6;
+    logic [TERM_WIDTH-1:0] vector_cos, vector_sin;
+    logic [17:0] vector_r6;
     logic [31:0] vector_u0, vector_v0;
     // intermediate fields of the vector line, covered by the outputs
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [63:0] depth, lateral, distance, exponent, normal, seed, factor, reciprocal, m17;
+    logic [63:0] depth, lateral, distance, exponent, normal, seed, factor, reciprocal, m22;
     /* verilator lint_on UNUSEDSIGNAL */
     expected_t   want;
 
@@ -102,12 +103,12 @@ module column_math_tb;
     rst_n = 1'b1;
     checking = 1'b1;
 
-    // one column per cycle, draining whenever the run constants change
+    // one column every COLUMN_CYCLES, draining whenever the run constants change
     while ($fgets(line, file) != 0) begin
       count = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                       vector_x2, vector_y2, vector_z2, vector_cos, vector_sin, vector_r6, vector_u0, vector_v0,
-                      depth, lateral, distance, exponent, normal, seed, factor, reciprocal, m17,
-                      want.w16, want.u_q, want.v18_first, want.v18_step, want.error);
+                      depth, lateral, distance, exponent, normal, seed, factor, reciprocal, m22,
+                      want.w16, want.u_q, want.v23_first, want.v23_step, want.error);
       if (count != 22)
         $fatal(1, "unparsed vector line %0d: %s", vectors + 1, line);
       if (vectors > 0 && (vector_r6 != r6 || vector_u0 != u0 || vector_v0 != v0)) begin
@@ -116,6 +117,8 @@ module column_math_tb;
         repeat (COLUMN_MATH_LATENCY + 2) @(negedge clk);
       end else begin
         @(negedge clk);
+        in_valid = 1'b0;
+        repeat (COLUMN_CYCLES - 1) @(negedge clk);
       end
       r6 = vector_r6;
       u0 = vector_u0;

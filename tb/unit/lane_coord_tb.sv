@@ -10,59 +10,62 @@ module lane_coord_tb;
   initial clk = 1'b0;
   always #5 clk = ~clk;
 
-  logic [17:0]                 r6;
-  logic signed [31:0]          u0, v0;
-  logic                        step_start;
-  logic signed [17:0]          cos_term, sin_term;
-  logic signed [9:0]           x2_base, y2_base, z2_base;
-  logic                        busy;
-  logic                        column_valid;
-  logic signed [U_Q_WIDTH-1:0] u_q;
-  logic [W16_WIDTH-1:0]        w16;
-  logic signed [V18_WIDTH-1:0] v18_first;
-  logic [M17_WIDTH:0]          v18_step;
+  logic [17:0]                  r6;
+  logic signed [31:0]           u0, v0;
+  logic                         step_start;
+  logic signed [TERM_WIDTH-1:0] cos_term, sin_term;
+  logic signed [9:0]            x2_base, y2_base, z2_base;
+  logic                         busy;
+  logic                         column_valid;
+  logic signed [U_Q_WIDTH-1:0]  u_q;
+  logic [W16_WIDTH-1:0]         w16;
+  logic signed [V23_WIDTH-1:0]  v23_first;
+  logic [M22_WIDTH:0]           v23_step;
 
   coord_unit dut (.*);
 
-  // the pipelined column_math as reference, one column per cycle
-  logic                        reference_in_valid;
-  logic [9:0]                  reference_in_tag;
-  logic signed [9:0]           reference_x2, reference_y2;
-  logic                        reference_valid;
-  logic [9:0]                  reference_tag;
-  logic signed [U_Q_WIDTH-1:0] reference_u_q;
-  logic [W16_WIDTH-1:0]        reference_w16;
-  logic signed [V18_WIDTH-1:0] reference_v18_first;
-  logic [M17_WIDTH:0]          reference_v18_step;
-  logic                        reference_error;
+  // the column arithmetic written out again in 64-bit integers, apart from the unit's own column_math
+  typedef struct {
+    longint u_q;
+    longint w16;
+    longint v23_first;
+    longint v23_step;
+    bit     error;
+  } column_t;
 
-  column_math #(.TAG_WIDTH(10)) reference (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .r6             (r6),
-    .u0             (u0),
-    .v0             (v0),
-    .in_valid       (reference_in_valid),
-    .in_tag         (reference_in_tag),
-    .x2             (reference_x2),
-    .y2             (reference_y2),
-    .z2_first       (z2_base),
-    .cos_term       (cos_term),
-    .sin_term       (sin_term),
-    .out_valid      (reference_valid),
-    .out_tag        (reference_tag),
-    .u_q            (reference_u_q),
-    .w16            (reference_w16),
-    .v18_first      (reference_v18_first),
-    .v18_step       (reference_v18_step),
-    .geometry_error (reference_error)
-  );
+  function automatic longint seed_value(int entry);
+    longint q = 64'(2049 + 2 * entry);
+    return ((64'sd1 <<< 29) + q) / (2 * q);
+  endfunction
 
-  logic signed [U_Q_WIDTH-1:0] want_u_q [TILE_COLUMNS];
-  logic [W16_WIDTH-1:0]        want_w16 [TILE_COLUMNS];
-  logic signed [V18_WIDTH-1:0] want_v18_first [TILE_COLUMNS];
-  logic [M17_WIDTH:0]          want_v18_step [TILE_COLUMNS];
-  bit                          want_error [TILE_COLUMNS];
+  function automatic column_t reference_column(int x2, int y2, int z2_first);
+    column_t column;
+    longint dq, tq, distance, normal, y0, e1, y1, m22;
+    int     exponent;
+    dq = longint'(x2) * longint'(cos_term) + longint'(y2) * longint'(sin_term);
+    tq = longint'(y2) * longint'(cos_term) - longint'(x2) * longint'(sin_term);
+    distance = (longint'(r6) <<< 17) - dq;
+    column.error = distance < (64'sd1 <<< 22);
+    if (column.error)
+      return column;
+    exponent = 22;
+    for (int bit_index = 23; bit_index < 40; bit_index++)
+      if (distance >= (64'sd1 <<< bit_index))
+        exponent = bit_index;
+    normal = exponent >= 23 ? distance >>> (exponent - 23) : distance <<< 1;
+    y0 = seed_value(int'((normal >>> 13) & 1023));
+    e1 = ((64'sd1 <<< 41) - normal * y0 + 512) >>> 10;
+    y1 = (y0 * e1 + 65536) >>> 17;
+    m22 = (longint'(r6) * y1 + (64'sd1 <<< (exponent - 10))) >>> (exponent - 9);
+    column.w16 = (m22 * m22 + (64'sd1 <<< 27)) >>> 28;
+    column.error = m22 >= (64'sd1 <<< 23) || column.w16 >= (64'sd1 <<< 17);
+    column.u_q = longint'(u0) + ((m22 * tq + (64'sd1 <<< 32)) >>> 33);
+    column.v23_first = (longint'(v0) <<< 11) + m22 * z2_first + 1024;
+    column.v23_step = 2 * m22;
+    return column;
+  endfunction
+
+  column_t want [TILE_COLUMNS];
 
   int passed;
   int failed;
@@ -78,27 +81,21 @@ module lane_coord_tb;
 
   initial forever begin
     @(posedge clk);
-    if (reference_valid) begin
-      want_u_q[reference_tag] = reference_u_q;
-      want_w16[reference_tag] = reference_w16;
-      want_v18_first[reference_tag] = reference_v18_first;
-      want_v18_step[reference_tag] = reference_v18_step;
-      want_error[reference_tag] = reference_error;
-    end
     if (checking && column_valid) begin
       if (columns_seen == 0)
         first_column_cycle = cycle;
       else if (cycle - last_column_cycle != COLUMN_VOXELS)
         spacing_errors++;
       last_column_cycle = cycle;
-      if (!want_error[columns_seen] &&
-          (u_q != want_u_q[columns_seen] || w16 != want_w16[columns_seen] ||
-           v18_first != want_v18_first[columns_seen] || v18_step != want_v18_step[columns_seen])) begin
+      if (!want[columns_seen].error &&
+          (longint'(u_q) != want[columns_seen].u_q || longint'(w16) != want[columns_seen].w16 ||
+           longint'(v23_first) != want[columns_seen].v23_first ||
+           longint'(v23_step) != want[columns_seen].v23_step)) begin
         column_errors++;
         if (column_errors <= 5)
-          $display("FAIL column %0d: u_q %0d/%0d w16 %0d/%0d v18_first %0d/%0d v18_step %0d/%0d", columns_seen,
-                   u_q, want_u_q[columns_seen], w16, want_w16[columns_seen], v18_first,
-                   want_v18_first[columns_seen], v18_step, want_v18_step[columns_seen]);
+          $display("FAIL column %0d: u_q %0d/%0d w16 %0d/%0d v23_first %0d/%0d v23_step %0d/%0d", columns_seen,
+                   u_q, want[columns_seen].u_q, w16, want[columns_seen].w16, v23_first,
+                   want[columns_seen].v23_first, v23_step, want[columns_seen].v23_step);
       end
       columns_seen++;
     end
@@ -123,10 +120,6 @@ module lane_coord_tb;
     rst_n = 1'b0;
     checking = 1'b0;
     step_start = 1'b0;
-    reference_in_valid = 1'b0;
-    reference_in_tag = '0;
-    reference_x2 = '0;
-    reference_y2 = '0;
     {cos_term, sin_term, x2_base, y2_base, z2_base, r6, u0, v0} = '0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -139,12 +132,12 @@ module lane_coord_tb;
       r6 = 18'($rtoi(radius * 64.0));
       u0 = 32'($urandom_range(0, 2000000)) - 32'sd500000;
       v0 = 32'($urandom_range(0, 2000000)) - 32'sd500000;
-      cos_term = 18'($rtoi($cos(angle) * 131071.0));
-      sin_term = 18'($rtoi($sin(angle) * 131071.0));
+      cos_term = TERM_WIDTH'($rtoi($cos(angle) * 4194303.0));
+      sin_term = TERM_WIDTH'($rtoi($sin(angle) * 4194303.0));
       if (step == 1)
-        sin_term = 18'sd0;
+        sin_term = '0;
       if (step == 2)
-        cos_term = -18'sd131071;
+        cos_term = -(TERM_WIDTH'(1) <<< 22) + TERM_WIDTH'(1);
       x2_base = 10'(2 * 32 * $urandom_range(0, 7) - 255);
       y2_base = 10'(2 * 32 * $urandom_range(0, 7) - 255);
       z2_base = 10'(2 * 16 * $urandom_range(0, 15) - 255);
@@ -154,16 +147,10 @@ module lane_coord_tb;
       end
 
       // reference columns
-      for (int column = 0; column < TILE_COLUMNS; column++) begin
-        @(negedge clk);
-        reference_in_valid = 1'b1;
-        reference_in_tag = 10'(column);
-        reference_x2 = x2_base + 10'(2 * (column % 32));
-        reference_y2 = y2_base + 10'(2 * (column / 32));
-      end
+      for (int column = 0; column < TILE_COLUMNS; column++)
+        want[column] = reference_column(int'(x2_base) + 2 * (column % 32), int'(y2_base) + 2 * (column / 32),
+                                        int'(z2_base));
       @(negedge clk);
-      reference_in_valid = 1'b0;
-      repeat (COLUMN_MATH_LATENCY + 2) @(negedge clk);
 
       // the unit under test
       columns_seen = 0;

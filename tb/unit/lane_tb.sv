@@ -20,12 +20,12 @@ module lane_tb;
   logic               step_start, step_first, step_bank;
   logic               view_valid [LANES];
   logic               lane_valid [LANES];
-  logic signed [17:0] lane_cos [LANES];
-  logic signed [17:0] lane_sin [LANES];
+  logic signed [TERM_WIDTH-1:0] lane_cos [LANES];
+  logic signed [TERM_WIDTH-1:0] lane_sin [LANES];
   logic signed [9:0]  lane_u_org [LANES];
   logic signed [9:0]  lane_v_org [LANES];
-  logic signed [17:0] cos_term [LANES];
-  logic signed [17:0] sin_term [LANES];
+  logic signed [TERM_WIDTH-1:0] cos_term [LANES];
+  logic signed [TERM_WIDTH-1:0] sin_term [LANES];
   logic signed [9:0]  x2_base, y2_base, z2_base;
   logic signed [9:0]  u_org [LANES];
   logic signed [9:0]  v_org [LANES];
@@ -152,8 +152,8 @@ module lane_tb;
     model_first = params[8][0];
     for (int index = 0; index < LANES; index++) begin
       lane_valid[index] = params[9 + 5 * index][0];
-      lane_cos[index] = params[10 + 5 * index][17:0];
-      lane_sin[index] = params[11 + 5 * index][17:0];
+      lane_cos[index] = params[10 + 5 * index][TERM_WIDTH-1:0];
+      lane_sin[index] = params[11 + 5 * index][TERM_WIDTH-1:0];
       lane_u_org[index] = params[12 + 5 * index][9:0];
       lane_v_org[index] = params[13 + 5 * index][9:0];
     end
