@@ -125,8 +125,8 @@ module engine_core (
 
   // window fetch
   logic [7:0] lane_view_valid;
-  logic signed [17:0] lane_cos [8];
-  logic signed [17:0] lane_sin [8];
+  logic signed [22:0] lane_cos [8];
+  logic signed [22:0] lane_sin [8];
   logic signed [9:0] lane_u_org [8];
   logic signed [9:0] lane_v_org [8];
   logic [7:0] bus_we;

@@ -38,8 +38,8 @@ module fetch_engine (
 
   // lane parameters of the fetched step
   output logic [7:0] lane_view_valid,
-  output logic signed [17:0] lane_cos [8],
-  output logic signed [17:0] lane_sin [8],
+  output logic signed [22:0] lane_cos [8],
+  output logic signed [22:0] lane_sin [8],
   output logic signed [9:0] lane_u_org [8],
   output logic signed [9:0] lane_v_org [8],
 
@@ -68,10 +68,10 @@ module fetch_engine (
   // term table
   logic term_write;
   logic [8:0] term_write_view;
-  logic signed [17:0] term_write_cos, term_write_sin;
+  logic signed [22:0] term_write_cos, term_write_sin;
   logic term_read;
   logic [8:0] term_read_view;
-  logic signed [17:0] term_read_cos, term_read_sin;
+  logic signed [22:0] term_read_cos, term_read_sin;
 
   term_store u_terms (
     .clk(clk),
@@ -89,7 +89,7 @@ module fetch_engine (
   logic bound_valid;
   logic [2:0] bound_lane;
   logic bound_view_valid;
-  logic signed [17:0] bound_cos, bound_sin;
+  logic signed [22:0] bound_cos, bound_sin;
   logic signed [23:0] bound_u_org, bound_v_org;
   logic [1:0] bound_status;
   logic bound_done;
@@ -131,7 +131,7 @@ module fetch_engine (
   logic plan_view_valid;
   logic [1:0] plan_status;
   logic signed [9:0] plan_u_org, plan_v_org;
-  logic signed [17:0] plan_cos, plan_sin;
+  logic signed [22:0] plan_cos, plan_sin;
   logic plan_rows_ok, plan_columns_ok;
   logic [4:0] plan_row_first;
   logic [7:0] plan_row_index;
@@ -179,7 +179,7 @@ module fetch_engine (
   logic late_view_valid;
   logic [1:0] late_status;
   logic signed [9:0] late_u_org, late_v_org;
-  logic signed [17:0] late_cos, late_sin;
+  logic signed [22:0] late_cos, late_sin;
   logic late_empty;
   logic [4:0] late_row_first, late_row_last;
   logic [3:0] late_burst_first, late_burst_last;
@@ -487,7 +487,7 @@ module fetch_engine (
   logic [6:0] window_word;
   logic signed [9:0] window_column;
   logic window_keep;
-  logic signed [17:0] held_cos;
+  logic signed [22:0] held_cos;
 
   assign table_word = {field_2[7:0], index_2};
   assign term_word = table_word - 11'h100;
@@ -511,10 +511,10 @@ module fetch_engine (
   always_ff @(posedge clk) begin
     header_index <= table_word[5:0];
     header_data <= data_2;
-    if (valid_2 && table_2 && term_word[1:0] == 2'd0) held_cos <= data_2[17:0];
+    if (valid_2 && table_2 && term_word[1:0] == 2'd0) held_cos <= data_2[22:0];
     term_write_view <= term_word[10:2];
     term_write_cos <= held_cos;
-    term_write_sin <= data_2[17:0];
+    term_write_sin <= data_2[22:0];
     win_half <= field_2[9];
     win_rowpair <= field_2[8:5];
     win_vpar <= field_2[4];

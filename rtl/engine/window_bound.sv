@@ -19,15 +19,15 @@ module window_bound
   // term table read, one cycle latency
   output logic term_read,
   output logic [8:0] term_view,
-  input  logic signed [17:0] term_cos,
-  input  logic signed [17:0] term_sin,
+  input  logic signed [TERM_WIDTH-1:0] term_cos,
+  input  logic signed [TERM_WIDTH-1:0] term_sin,
 
   // one result per lane, in lane order
   output logic result_valid,
   output logic [2:0] result_lane,
   output logic result_view_valid,
-  output logic signed [17:0] result_cos,
-  output logic signed [17:0] result_sin,
+  output logic signed [TERM_WIDTH-1:0] result_cos,
+  output logic signed [TERM_WIDTH-1:0] result_sin,
   output logic signed [23:0] result_u_org,
   output logic signed [23:0] result_v_org,
   output logic [1:0] result_status,
@@ -36,14 +36,14 @@ module window_bound
 
   localparam logic signed [33:0] MARGIN = 34'sd32;
 
-  // feed: term read, then the four corner columns of the lane
+  // feed: term read, then the four corner columns of the lane, one every COLUMN_CYCLES
   logic feeding;
   logic [2:0] feed_lane;
-  logic [2:0] feed_phase;
+  logic [5:0] feed_phase;
   logic [5:0] feed_group;
   logic signed [9:0] x2_first, y2_first, z2_first;
   logic feed_view_valid;
-  logic signed [17:0] feed_cos, feed_sin;
+  logic signed [TERM_WIDTH-1:0] feed_cos, feed_sin;
   logic [8:0] view;
 
   assign view = {feed_group, feed_lane};
@@ -71,20 +71,20 @@ module window_bound
       feed_lane <= '0;
       feed_phase <= '0;
     end else if (feeding) begin
-      feed_phase <= feed_phase == 3'd4 ? 3'd0 : feed_phase + 3'd1;
-      if (feed_phase == 3'd4) begin
+      feed_phase <= feed_phase + 6'd1;
+      if (feed_phase == 6'd63) begin
         feed_lane <= feed_lane + 3'd1;
         if (feed_lane == 3'd7) feeding <= 1'b0;
       end
     end
   end
 
-  assign term_read = feeding && feed_phase == 3'd0;
+  assign term_read = feeding && feed_phase == 6'd0;
   assign term_view = view;
 
   always_ff @(posedge clk) begin
-    if (feeding && feed_phase == 3'd0) feed_view_valid <= view < n_views;
-    if (feeding && feed_phase == 3'd1) begin
+    if (feeding && feed_phase == 6'd0) feed_view_valid <= view < n_views;
+    if (feeding && feed_phase == 6'd1) begin
       feed_cos <= term_cos;
       feed_sin <= term_sin;
     end
@@ -94,22 +94,22 @@ module window_bound
   logic column_valid;
   logic [5:0] column_tag;
   logic signed [9:0] column_x2, column_y2;
-  logic signed [17:0] column_cos, column_sin;
+  logic signed [TERM_WIDTH-1:0] column_cos, column_sin;
   logic [1:0] corner;
   logic corner_view_valid;
 
-  assign corner = 2'(feed_phase - 3'd1);
+  assign corner = feed_phase[5:4];
   assign corner_view_valid = feed_view_valid;
-  assign column_valid = feeding && feed_phase != 3'd0;
+  assign column_valid = feeding && feed_phase[3:0] == 4'd1;
   assign column_tag = {corner_view_valid, feed_lane, corner};
   assign column_x2 = corner[0] ? x2_first + 10'sd62 : x2_first;
   assign column_y2 = corner[1] ? y2_first + 10'sd62 : y2_first;
-  assign column_cos = feed_phase == 3'd1 ? term_cos : feed_cos;
-  assign column_sin = feed_phase == 3'd1 ? term_sin : feed_sin;
+  assign column_cos = feed_phase == 6'd1 ? term_cos : feed_cos;
+  assign column_sin = feed_phase == 6'd1 ? term_sin : feed_sin;
 
   // cos and sin ride along per lane for the lanes' own step parameters
-  logic signed [17:0] lane_cos [8];
-  logic signed [17:0] lane_sin [8];
+  logic signed [TERM_WIDTH-1:0] lane_cos [8];
+  logic signed [TERM_WIDTH-1:0] lane_sin [8];
 
   always_ff @(posedge clk)
     if (column_valid && corner == 2'd0) begin
@@ -124,8 +124,8 @@ module window_bound
   /* verilator lint_off UNUSEDSIGNAL */
   logic [W16_WIDTH-1:0] w16;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [V18_WIDTH-1:0] v18_first;
-  logic [M17_WIDTH:0] v18_step;
+  logic signed [V23_WIDTH-1:0] v23_first;
+  logic [M22_WIDTH:0] v23_step;
   logic geometry_error;
 
   column_math #(.TAG_WIDTH(6)) u_column (
@@ -145,8 +145,8 @@ module window_bound
     .out_tag(out_tag),
     .u_q(u_q),
     .w16(w16),
-    .v18_first(v18_first),
-    .v18_step(v18_step),
+    .v23_first(v23_first),
+    .v23_step(v23_step),
     .geometry_error(geometry_error)
   );
 
@@ -166,10 +166,10 @@ module window_bound
   logic [5:0] tag_a, tag_b, tag_c;
   logic error_a, error_b, error_c;
   logic signed [33:0] u_a, u_b, u_c;
-  logic signed [V18_WIDTH:0] v18_top_a;
-  logic signed [23:0] v18_span_a;
+  logic signed [V23_WIDTH:0] v23_top_a;
+  logic signed [28:0] v23_span_a;
   logic signed [33:0] v_top_b;
-  logic signed [V18_WIDTH:0] v18_bottom_b;
+  logic signed [V23_WIDTH:0] v23_bottom_b;
   logic signed [33:0] v_bottom_b;
   logic signed [33:0] v_low_c, v_high_c;
 
@@ -185,20 +185,20 @@ module window_bound
     end
   end
 
-  assign v_bottom_b = 34'(v18_bottom_b >>> 6);
+  assign v_bottom_b = 34'(v23_bottom_b >>> 11);
 
   always_ff @(posedge clk) begin
     tag_a <= out_tag;
     error_a <= geometry_error;
     u_a <= 34'(u_q);
-    v18_top_a <= (V18_WIDTH+1)'(v18_first);
-    v18_span_a <= $signed({1'b0, v18_step, 4'd0}) - $signed({5'd0, v18_step});
+    v23_top_a <= (V23_WIDTH+1)'(v23_first);
+    v23_span_a <= $signed({1'b0, v23_step, 4'd0}) - $signed({5'd0, v23_step});
 
     tag_b <= tag_a;
     error_b <= error_a;
     u_b <= u_a;
-    v_top_b <= 34'(v18_top_a >>> 6);
-    v18_bottom_b <= v18_top_a + (V18_WIDTH+1)'(v18_span_a);
+    v_top_b <= 34'(v23_top_a >>> 11);
+    v23_bottom_b <= v23_top_a + (V23_WIDTH+1)'(v23_span_a);
 
     tag_c <= tag_b;
     error_c <= error_b;
@@ -207,7 +207,7 @@ module window_bound
     v_high_c <= v_top_b < v_bottom_b ? v_bottom_b : v_top_b;
   end
 
-  // hull of the four corners; the next lane's first corner comes two cycles after the last one
+  // hull of the four corners; the next lane's first corner comes COLUMN_CYCLES after the last one
   logic signed [33:0] u_min, u_max, v_min, v_max;
   logic any_error;
   logic hull_valid;
@@ -292,8 +292,8 @@ module window_bound
   always_ff @(posedge clk) begin
     result_lane <= edge_lane;
     result_view_valid <= edge_view_valid;
-    result_cos <= edge_view_valid ? lane_cos[edge_lane] : 18'sd0;
-    result_sin <= edge_view_valid ? lane_sin[edge_lane] : 18'sd0;
+    result_cos <= edge_view_valid ? lane_cos[edge_lane] : '0;
+    result_sin <= edge_view_valid ? lane_sin[edge_lane] : '0;
     result_u_org <= edge_view_valid ? u_org : 24'sd0;
     result_v_org <= edge_view_valid ? v_org : 24'sd0;
     if (!edge_view_valid) result_status <= 2'd0;
