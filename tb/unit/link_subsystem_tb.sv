@@ -922,6 +922,35 @@ module link_subsystem_tb;
     expect_read(REG_ID, ID_VALUE, "ID after the double stop");
     check("event repeated until the host syncs");
 
+    // board reset in the middle of a memory write: everything restarts, with a sync frame and no event
+    pattern(words, 3000, 32'hDDDD_0000);
+    fork
+      mem_write(VOLUME_BASE + 32'h20000, words, status, other_tag);
+      begin
+        automatic int start_count = dma_words_written;
+        wait (dma_words_written >= start_count + 400);
+        #13 board_rst_n = 0;
+        chip.flush();
+        #500 board_rst_n = 1;
+      end
+    join_any
+    disable fork;
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync) fail("no sync frame after the board reset");
+    if (got_event) fail("loss event after a board reset");
+    host_sync();
+    read_status(value);
+    if (value[BIT_BUF1_STATE +: 2] !== BUFFER_HOST || value[BIT_LINK_LOSS]) fail($sformatf("STATUS after the board reset %08x", value));
+    expect_read(REG_LOSS_COUNT, 32'd0, "LOSS_COUNT after the board reset");
+    for (int i = 0; i < 100; i++) begin
+      read_status(value);
+      if (value[BIT_SDRAM_READY] && value[BIT_CORE_READY]) break;
+    end
+    mem_write(BUFFER1_BASE + 32'h20000, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("first write once the domains are back: status %0d", status));
+    expect_memory(BUFFER1_BASE + 32'h20000, words, "read back after the board reset");
+    check("board reset in mid-write");
+
     if (chip.contention != 0) fail($sformatf("%0d cycles of bus contention", chip.contention));
     if (test_point[3]) fail("transmit order error flagged");
     check("bus turnaround and transmit order");
