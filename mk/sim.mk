@@ -64,3 +64,33 @@ sim-sdram-check: $(SIM_DIR)/sdram_check/sdram_check
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
+
+# lint of the whole design, every warning on
+.PHONY: sim-lint
+sim-lint:
+	$(VERILATOR) --lint-only -Wall --timing --top-module oropendola_top tb/lint_standin.vlt $(SIM_STANDIN) $(SIM_RTL)
+
+# line coverage of rtl/ over the CI set
+SIM_COV_DIR := $(SIM_DIR)/coverage
+
+$(SIM_DIR)/cov_obj/Vtb_top: $(SIM_RTL) $(SIM_STANDIN) $(SIM_TB) $(SIM_HEADERS)
+	@mkdir -p $(SIM_DIR)
+	$(VERILATOR) $(SIM_FLAGS) --coverage-line -Mdir $(SIM_DIR)/cov_obj $(SIM_STANDIN) $(SIM_RTL) $(SIM_TB) \
+	    >$(SIM_DIR)/cov_build.log 2>&1 || { grep -E '%Error' $(SIM_DIR)/cov_build.log | head -n 30; exit 1; }
+
+.PHONY: sim-cov
+sim-cov: cases $(SIM_DIR)/cov_obj/Vtb_top
+	rm -rf $(SIM_COV_DIR) && mkdir -p $(SIM_COV_DIR)
+	python3 tb/run_tests.py --binary $(SIM_DIR)/cov_obj/Vtb_top --log-dir $(SIM_COV_DIR) --jobs $(SIM_JOBS) \
+	    --timeout $(SIM_TIMEOUT) --plusarg +cases=$(BUILD)/cases --coverage-dir $(SIM_COV_DIR) $(SIM_TESTS) \
+	    || echo "some tests failed, their coverage is counted all the same"
+	verilator_coverage --write-info $(SIM_COV_DIR)/merged.info $(SIM_COV_DIR)/*.dat
+	python3 tb/coverage_summary.py --under rtl/ --target 90 $(SIM_COV_DIR)/merged.info
+
+# four-state run of reset and a register read
+.PHONY: sim-4state
+sim-4state:
+	@mkdir -p $(SIM_DIR)
+	iverilog -g2012 -o $(SIM_DIR)/tb_4state.vvp -s tb_4state $(SIM_STANDIN) $(SIM_RTL) tb/tb_4state.sv
+	vvp -n $(SIM_DIR)/tb_4state.vvp | tee $(SIM_DIR)/tb_4state.log
+	grep -q '^PASS' $(SIM_DIR)/tb_4state.log

@@ -21,6 +21,8 @@
   class Bench;
     string case_root = "build/cases";
     int runs_requested = 0;
+    pacing_t pacing_b = PACING_B;
+    int read_chunk = 0;
     bit board_reset_n = 0;
     Host host;
 
@@ -246,12 +248,7 @@
         #2000;
       end
       // the card is ready for a scan once SDRAM is initialized
-      for (int attempt = 0; attempt < 200; attempt++) begin
-        read_status(value);
-        if (value[13] && value[12]) return;
-        #2000;
-      end
-      tb_error($sformatf("SDRAM_READY and CORE_READY not set 400 us after reset, STATUS 0x%08h", value));
+      wait_ready();
     endtask
 
     // run control
@@ -338,8 +335,17 @@
           mismatches++;
         end
       end
-      if (mismatches > 0)
+      if (mismatches > 0) begin
+        string map = "";
+        for (int block = 0; block < words.size(); block += 4096) begin
+          int bad = 0;
+          for (int index = block; index < block + 4096 && index < words.size(); index++)
+            if (words[index] !== scan.volume[index]) bad++;
+          map = {map, $sformatf(" %0d", bad)};
+        end
+        tb_note($sformatf("%s: differing words in each 4,096:%s", what, map));
         tb_error($sformatf("%s: %0d of %0d volume words differ from the model", what, mismatches, words.size()));
+      end
       else
         tb_note($sformatf("%s: %0d volume words equal the model", what, words.size()));
       return mismatches;
@@ -359,7 +365,7 @@
       start(buffer, run);
       wait_run_end(scan, run, run_error);
       check_run(scan, run_error);
-      if (scan.run_error == 0) check_volume(scan, chunk, scan.name);
+      if (scan.run_error == 0) check_volume(scan, read_chunk > 0 ? read_chunk : chunk, scan.name);
     endtask
 
     // short transfers with known data
@@ -387,10 +393,21 @@
       end
     endtask
 
-    // stop the clock once the card has taken count more words
-    task stop_after_words(input longint count, input real duration = 3000.0);
+    // stop the clock once the card has taken count more words, and settle edges later
+    task stop_after_words(input longint count, input int settle = 0);
       host.wait_words_to_card(host.words_to_card + count);
-      host.stop_clock(duration);
+      host.tick(settle);
+      host.stop_clock(3000.0);
+    endtask
+
+    task wait_ready();
+      logic [31:0] status;
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        read_status(status);
+        if (status[13] && status[12]) return;
+        #2000;
+      end
+      tb_error($sformatf("SDRAM_READY and CORE_READY not set within 400 us, STATUS 0x%08h", status));
     endtask
 
     // not_sent -1 accepts either value

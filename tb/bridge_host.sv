@@ -26,8 +26,12 @@ module bridge_host #(
     host.run_parser();
   join_none
 
+  // the host clock is offset from the bridge clock so that the two never share an edge
   logic host_clk = 0;
-  always #5 host_clk = ~host_clk;
+  initial begin
+    #2.5;
+    forever #5 host_clk = ~host_clk;
+  end
 
   // bridge clock, stopped after a falling edge so that the card never sees a runt pulse
   longint bridge_edges = 0;
@@ -139,9 +143,12 @@ module bridge_host #(
     if (host.drain_stall > 0) host.drain_stall--;
     else host.drain_stall = stretch(host.pacing.drain_rate, host.pacing.drain_min, host.pacing.drain_max);
 
+    // a chip that empties its FIFOs shows it at once, without waiting for a bridge clock edge
     if (host.flush_request) begin
       rx_fifo = {};
       tx_fifo = {};
+      bd_rxf_n = 1;
+      bd_txe_n = 1;
       host.flush_request = 0;
     end
     if (!host.feed_hold && host.feed_budget != 0 && host.feed_stall == 0 && host.outgoing.size() > 0 &&

@@ -2,14 +2,18 @@
 import argparse
 import concurrent.futures
 import os
+import shutil
 import subprocess
 import sys
 import time
 
 
-def run_one(binary, test, extra, log_dir, timeout):
+def run_one(binary, test, extra, log_dir, timeout, coverage_dir):
     log_path = os.path.join(log_dir, f"{test}.log")
-    command = [binary, f"+test={test}"] + extra
+    # line buffering keeps the log of a test that is killed on its time-out
+    command = ["stdbuf", "-oL", binary, f"+test={test}"] + extra
+    if coverage_dir:
+        command.append(f"+verilator+coverage+file+{os.path.join(coverage_dir, test + '.dat')}")
     start = time.monotonic()
     try:
         with open(log_path, "w") as log:
@@ -42,20 +46,22 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--coverage-dir")
     parser.add_argument("tests", nargs="+")
     args = parser.parse_args()
 
     os.makedirs(args.log_dir, exist_ok=True)
     passed = 0
     failed = 0
-    if not os.access(args.binary, os.X_OK):
+    if not os.access(args.binary, os.X_OK) or shutil.which("stdbuf") is None:
         for test in args.tests:
-            print(f"FAIL {test}: no simulator at {args.binary}")
+            print(f"FAIL {test}: no simulator at {args.binary}, or no stdbuf")
         print(f"0 passed, {len(args.tests)} failed")
         return 1
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run_one, args.binary, test, args.plusarg, args.log_dir, args.timeout): test
+        futures = {pool.submit(run_one, args.binary, test, args.plusarg, args.log_dir, args.timeout,
+                               args.coverage_dir): test
                    for test in args.tests}
         results = {}
         for future in concurrent.futures.as_completed(futures):

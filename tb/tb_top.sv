@@ -59,6 +59,10 @@ module tb_top;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke_pacing_a";
     void'($value$plusargs("cases=%s", bench.case_root));
     void'($value$plusargs("seed=%d", seed));
+    // pacing overrides, for diagnosis
+    void'($value$plusargs("tx_min=%d", bench.pacing_b.tx_min));
+    void'($value$plusargs("rx_min=%d", bench.pacing_b.rx_min));
+    void'($value$plusargs("read_chunk=%d", bench.read_chunk));
     void'($urandom(seed));
     tb_note($sformatf("test %s, seed %0d", test_name, seed));
     bench.power_up();

@@ -14,7 +14,7 @@
       scan_case_t scan;
       load_case("smoke", scan);
       if (!scan.loaded) return;
-      host.pacing = PACING_B;
+      host.pacing = pacing_b;
       // sixteen rows per memory write, odd read sizes
       reconstruct(scan, 1, 16 * 128, 128, 1000);
       write_register(REG_RELEASE, 1, ST_OK);
@@ -30,7 +30,7 @@
       load_case("smoke", first);
       load_case("second_geometry", second);
       if (!first.loaded || !second.loaded) return;
-      host.pacing = PACING_B;
+      host.pacing = pacing_b;
 
       upload(first, SCAN_BUFFER_0, 4096, 128);
       commit(0);
@@ -53,7 +53,7 @@
       host.pacing.drain_rate = 0;
       host.drain_stall = 300000;
       while (host.drain_stall > 0) host.tick(100);
-      host.pacing = PACING_B;
+      host.pacing = pacing_b;
       foreach (reads[i]) begin
         host.finish(reads[i]);
         expect_status(reads[i], ST_OK);
@@ -77,14 +77,16 @@
       load_case("smoke", first);
       load_case("second_geometry", second);
       if (!first.loaded || !second.loaded) return;
-      host.pacing = PACING_B;
+      host.pacing = pacing_b;
 
       upload(first, SCAN_BUFFER_0, 2048, 128);
       commit(0);
       start(0, run);
 
       // the second scan loads, commits and starts while the first runs
-      upload(second, SCAN_BUFFER_1, 128, 0);
+      host.pacing = PACING_A;
+      upload(second, SCAN_BUFFER_1, 4096, 128);
+      host.pacing = pacing_b;
       commit(1);
       read_status(status);
       if (!run_active(status) || buffer_state(status, 0) != ACTIVE || buffer_state(status, 1) != COMMITTED)
@@ -348,7 +350,7 @@
       host.feed_hold = 0;
       host.feed_budget = 1;
       write = host.start(OP_MEM_WRITE, SCAN_BUFFER_0, 64, words);
-      stop_after_words(1);
+      stop_after_words(1, 20);
       host.feed_budget = -1;
       host.recover(1);
       expect_event(1, 1, 0, write, "write cut after its header");
@@ -364,7 +366,7 @@
       word_array_t words = pattern(64, 32'h8);
       host.tx_stall = 1000000;
       write = host.start(OP_MEM_WRITE, SCAN_BUFFER_0, 64, words);
-      stop_after_words(2 + 64);
+      stop_after_words(2 + 64, 20);
       host.tx_stall = 0;
       host.recover(1);
       expect_event(0, 1, 0, write, "write received whole");
@@ -434,7 +436,7 @@
         if (part == 3) host.tx_stall = 1000000;
         else host.feed_budget = part + 1;
         commit_write = host.start(OP_REG_WRITE, REG_COMMIT, 1, one_word(buffer));
-        stop_after_words(part == 3 ? 3 : part + 1);
+        stop_after_words(part == 3 ? 3 : part + 1, 20);
         host.feed_budget = -1;
         host.tx_stall = 0;
         host.recover(1);
@@ -661,7 +663,7 @@
 
     task hammer(input real duration, input logic [31:0] address, input word_array_t words);
       real end_time = $realtime + duration;
-      while ($realtime < end_time && error_count == 0) begin
+      while ($realtime < end_time) begin
         Transfer id_read, step_read, memory_read;
         logic [31:0] status;
         id_read = host.start(OP_REG_READ, REG_ID, 1);
@@ -748,6 +750,7 @@
       hammer(20000.0, 32'(SCAN_BUFFER_1) + 32'h40000, words);
 
       // a whole run afterwards
+      wait_ready();
       write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
       commit(0);
       start(0, run);
