@@ -10,9 +10,11 @@ LINK_SOURCES := $(LIB_SOURCES) rtl/link/link_pkg.sv rtl/link/bridge_if.sv rtl/li
                 rtl/link/link_subsystem.sv
 LINK_TB := tb/unit/link_chip_model.sv tb/unit/link_subsystem_tb.sv
 
-.PHONY: link-unit-test link-lint lib-fifo-test lib-fifo-negative link-subsystem-test link-subsystem-negative link-ooc link-xcheck
+.PHONY: link-unit-test link-lint lib-fifo-test lib-fifo-negative lib-handshake-test lib-handshake-negative \
+        link-subsystem-test link-subsystem-negative link-ooc link-xcheck
 
-link-unit-test: link-lint lib-fifo-test lib-fifo-negative link-subsystem-test link-subsystem-negative link-xcheck
+link-unit-test: link-lint lib-fifo-test lib-fifo-negative lib-handshake-test lib-handshake-negative \
+                link-subsystem-test link-subsystem-negative link-xcheck
 
 link-lint:
 	$(LINK_VERILATOR) --lint-only -Wall $(LIB_SOURCES) --top-module async_fifo
@@ -43,6 +45,31 @@ lib-fifo-negative: $(LINK_BUILD)/fifo_bad/Vlib_async_fifo_tb
 	else \
 	    grep -E "stale word|passed," $(LINK_BUILD)/fifo_bad.log | head -3; \
 	    echo "lib-fifo-negative: separately reset crossing caught"; \
+	fi
+
+HANDSHAKE_SOURCES := rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv rtl/lib/xing_reset.sv \
+                     rtl/lib/handshake_xing.sv rtl/lib/snapshot_xing.sv
+
+$(LINK_BUILD)/handshake/Vlib_handshake_tb: tb/unit/lib_handshake_tb.sv $(HANDSHAKE_SOURCES)
+	@mkdir -p $(LINK_BUILD)
+	$(LINK_VERILATOR) $(LINK_VFLAGS) --top-module lib_handshake_tb -Mdir $(LINK_BUILD)/handshake $^
+
+lib-handshake-test: $(LINK_BUILD)/handshake/Vlib_handshake_tb
+	timeout 300 $<
+
+# the separately reset crossing from the fifo check must fail here too
+$(LINK_BUILD)/handshake_bad/Vlib_handshake_tb: tb/unit/lib_handshake_tb.sv $(HANDSHAKE_SOURCES) \
+        $(LINK_BUILD)/fifo_bad/Vlib_async_fifo_tb
+	$(LINK_VERILATOR) $(LINK_VFLAGS) --top-module lib_handshake_tb -Mdir $(LINK_BUILD)/handshake_bad \
+	    $(filter-out rtl/lib/xing_reset.sv $(LINK_BUILD)/fifo_bad/Vlib_async_fifo_tb,$^) \
+	    $(LINK_BUILD)/fifo_bad_src/xing_reset.sv
+
+lib-handshake-negative: $(LINK_BUILD)/handshake_bad/Vlib_handshake_tb
+	@if timeout 300 $< > $(LINK_BUILD)/handshake_bad.log 2>&1; then \
+	    echo "lib-handshake-negative: separately reset crossing passed the test"; exit 1; \
+	else \
+	    grep -E "stale|FAIL" $(LINK_BUILD)/handshake_bad.log | head -3; \
+	    echo "lib-handshake-negative: separately reset crossing caught"; \
 	fi
 
 $(LINK_BUILD)/subsystem/Vlink_subsystem_tb: $(LINK_SOURCES) $(LINK_TB)
