@@ -22,7 +22,7 @@ module async_fifo #(
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int PTR   = DEPTH_LOG2 + 1;
 
-  // below this depth the store is LUT RAM, above it EBR
+  // up to this depth the store is lut ram, above it ebr
   localparam int LUT_RAM_MAX_LOG2 = 5;
 
   function automatic logic [PTR-1:0] to_gray(input logic [PTR-1:0] value);
