@@ -60,7 +60,7 @@ module bridge_if #(
   // strobes are gated at once because the output registers hold their last value across a clock stop
   assign bd_rd_n_o   = rd_n_q | lost;
   assign bd_wr_n_o   = wr_n_q | lost;
-  assign bd_oe_n_o   = oe_n_q;
+  assign bd_oe_n_o   = oe_n_q | lost;
   assign bd_data_o   = data_q;
   assign bd_data_oe  = data_oe_q;
   assign bd_be_o     = 4'hF;
