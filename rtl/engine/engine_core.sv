@@ -59,8 +59,7 @@ module engine_core (
 
   // step
   logic lanes_idle;
-  logic step_start, step_half, step_first, step_bank, step_done;
-  logic signed [9:0] step_x2, step_y2, step_z2;
+  logic step_start, step_first, step_bank, step_done;
 
   // read-out
   logic scale_start, scale_bank, scale_done, scaler_idle, writeback_idle;
@@ -110,10 +109,6 @@ module engine_core (
     .halt(halt),
     .lanes_idle(lanes_idle),
     .step_start(step_start),
-    .step_x2(step_x2),
-    .step_y2(step_y2),
-    .step_z2(step_z2),
-    .step_half(step_half),
     .step_first(step_first),
     .step_bank(step_bank),
     .step_done(step_done),
@@ -129,6 +124,15 @@ module engine_core (
   logic signed [22:0] lane_sin [8];
   logic signed [9:0] lane_u_org [8];
   logic signed [9:0] lane_v_org [8];
+  logic signed [9:0] lane_x2 [8];
+  logic signed [9:0] lane_y2 [8];
+  logic signed [9:0] lane_z2 [8];
+  logic [7:0] lane_half;
+  logic [17:0] lane_r6 [8];
+  logic signed [31:0] lane_u0 [8];
+  logic signed [31:0] lane_v0 [8];
+  logic [8:0] lane_nu [8];
+  logic [8:0] lane_nv [8];
   logic [7:0] bus_we;
   logic bus_half, bus_vpar;
   logic [3:0] bus_rowpair;
@@ -171,6 +175,15 @@ module engine_core (
     .lane_sin(lane_sin),
     .lane_u_org(lane_u_org),
     .lane_v_org(lane_v_org),
+    .lane_x2(lane_x2),
+    .lane_y2(lane_y2),
+    .lane_z2(lane_z2),
+    .lane_half(lane_half),
+    .lane_r6(lane_r6),
+    .lane_u0(lane_u0),
+    .lane_v0(lane_v0),
+    .lane_nu(lane_nu),
+    .lane_nv(lane_nv),
     .win_we(bus_we),
     .win_half(bus_half),
     .win_rowpair(bus_rowpair),
@@ -222,21 +235,21 @@ module engine_core (
     lane u_lane (
       .clk(clk),
       .rst_n(rst_n),
-      .r6(r6),
-      .u0(u0),
-      .v0(v0),
-      .nu(nu),
-      .nv(nv),
+      .r6(lane_r6[index]),
+      .u0(lane_u0[index]),
+      .v0(lane_v0[index]),
+      .nu(lane_nu[index]),
+      .nv(lane_nv[index]),
       .step_start(step_start),
       .step_view_valid(lane_view_valid[index]),
       .cos_term(lane_cos[index]),
       .sin_term(lane_sin[index]),
-      .x2_base(step_x2),
-      .y2_base(step_y2),
-      .z2_base(step_z2),
+      .x2_base(lane_x2[index]),
+      .y2_base(lane_y2[index]),
+      .z2_base(lane_z2[index]),
       .u_org(lane_u_org[index]),
       .v_org(lane_v_org[index]),
-      .step_half(step_half),
+      .step_half(lane_half[index]),
       .idle(idle[index]),
       .win_we(win_we[index]),
       .win_half(win_half[index]),

@@ -51,10 +51,6 @@ module engine_seq (
   // lanes and accumulator tree
   input  logic lanes_idle,
   output logic step_start,
-  output logic signed [9:0] step_x2,
-  output logic signed [9:0] step_y2,
-  output logic signed [9:0] step_z2,
-  output logic step_half,
   output logic step_first,
   output logic step_bank,
   input  logic step_done,
@@ -192,10 +188,6 @@ module engine_seq (
       load_terms <= 1'b0;
       fetch_start <= 1'b0;
       step_start <= 1'b0;
-      step_x2 <= '0;
-      step_y2 <= '0;
-      step_z2 <= '0;
-      step_half <= 1'b0;
       step_first <= 1'b0;
       step_bank <= 1'b0;
       cur_half <= 1'b0;
@@ -302,10 +294,6 @@ module engine_seq (
           // start it once the lanes are free
           if (can_start) begin
             step_start <= 1'b1;
-            step_x2 <= fetch_x2;
-            step_y2 <= fetch_y2;
-            step_z2 <= fetch_z2;
-            step_half <= cur_half;
             step_first <= cur_group == 6'd0;
             step_bank <= cur_tile[0];
             holdoff <= 3'd4;

@@ -36,12 +36,21 @@ module fetch_engine (
   output logic fetch_idle,
   output logic sdram_error,
 
-  // lane parameters of the fetched step
+  // lane parameters of the fetched step, and a copy of the run constants for each lane
   output logic [7:0] lane_view_valid,
   output logic signed [22:0] lane_cos [8],
   output logic signed [22:0] lane_sin [8],
   output logic signed [9:0] lane_u_org [8],
   output logic signed [9:0] lane_v_org [8],
+  output logic signed [9:0] lane_x2 [8],
+  output logic signed [9:0] lane_y2 [8],
+  output logic signed [9:0] lane_z2 [8],
+  output logic [7:0] lane_half,
+  output logic [17:0] lane_r6 [8],
+  output logic signed [31:0] lane_u0 [8],
+  output logic signed [31:0] lane_v0 [8],
+  output logic [8:0] lane_nu [8],
+  output logic [8:0] lane_nv [8],
 
   // window write bus
   output logic [7:0] win_we,
@@ -95,6 +104,7 @@ module fetch_engine (
   logic bound_done;
   logic [5:0] group;
   logic half;
+  logic signed [9:0] x2_base, y2_base, z2_base;
 
   window_bound u_bound (
     .clk(clk),
@@ -225,6 +235,9 @@ module fetch_engine (
       step_status <= 2'd0;
       group <= '0;
       half <= 1'b0;
+      x2_base <= '0;
+      y2_base <= '0;
+      z2_base <= '0;
       for (int lane = 0; lane < 8; lane++) begin
         lane_cos[lane] <= '0;
         lane_sin[lane] <= '0;
@@ -236,6 +249,9 @@ module fetch_engine (
       step_status <= 2'd0;
       group <= fetch_group;
       half <= fetch_half;
+      x2_base <= fetch_x2;
+      y2_base <= fetch_y2;
+      z2_base <= fetch_z2;
     end else if (plan_late_valid) begin
       lane_planned[late_lane] <= 1'b1;
       lane_empty[late_lane] <= late_empty;
@@ -247,6 +263,36 @@ module fetch_engine (
       lane_v_org[late_lane] <= late_v_org;
       if (late_status == 2'd2) step_status <= 2'd2;
       else if (late_status == 2'd1 && step_status == 2'd0) step_status <= 2'd1;
+    end
+  end
+
+  // Every lane gets its own copy of the shared values, loaded with its plan. Synthesis merges
+  // identical logic fed from one shared register across the lanes, which then spans the die;
+  // copies loaded under distinct enables stay apart. The run constants do not change in a run, so
+  // reloading them while the lane works on the previous step is harmless.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_half <= '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_x2[lane] <= '0;
+        lane_y2[lane] <= '0;
+        lane_z2[lane] <= '0;
+        lane_r6[lane] <= '0;
+        lane_u0[lane] <= '0;
+        lane_v0[lane] <= '0;
+        lane_nu[lane] <= '0;
+        lane_nv[lane] <= '0;
+      end
+    end else if (plan_late_valid) begin
+      lane_half[late_lane] <= half;
+      lane_x2[late_lane] <= x2_base;
+      lane_y2[late_lane] <= y2_base;
+      lane_z2[late_lane] <= z2_base;
+      lane_r6[late_lane] <= r6;
+      lane_u0[late_lane] <= u0;
+      lane_v0[late_lane] <= v0;
+      lane_nu[late_lane] <= nu;
+      lane_nv[late_lane] <= nv;
     end
   end
 
@@ -519,7 +565,10 @@ module fetch_engine (
     win_rowpair <= field_2[8:5];
     win_vpar <= field_2[4];
     win_colpair <= window_column[4:0];
-    win_data <= data_2;
   end
+
+  // loaded only for window words, so synthesis keeps it apart from the header copy of the same word
+  always_ff @(posedge clk)
+    if (valid_2 && !table_2) win_data <= data_2;
 
 endmodule

@@ -40,6 +40,7 @@ module engine_core_tb;
   logic [31:0] upload [UPLOAD_WORDS];
   logic [31:0] expected [VOLUME_WORDS];
   logic [31:0] expect_words [6];
+  logic [31:0] first_volume [VOLUME_WORDS];
 
   function automatic logic [31:0] memory_read(logic [24:0] address);
     if (address >= SCAN_BASE && address < SCAN_BASE + 25'(SCAN_WORDS)) return scan[address - SCAN_BASE];
@@ -274,6 +275,13 @@ module engine_core_tb;
     end
   endtask
 
+  function automatic int first_run_mismatches();
+    int count = 0;
+    for (int word = 0; word < volume_words; word++)
+      if (volume[word] !== first_volume[word]) count++;
+    return count;
+  endfunction
+
   function automatic int volume_mismatches();
     int count = 0;
     for (int word = 0; word < volume_words; word++)
@@ -334,16 +342,19 @@ module engine_core_tb;
 
     // smoke case end to end, then again with slow memory
     run_case("smoke", smoke, limit);
+    for (int word = 0; word < VOLUME_WORDS; word++) first_volume[word] = volume[word];
     check(longest_period > 0 && longest_period <= 16384 + 1581, "smoke: every step within the stall allowance");
     ready_percent = 30;
     gap_percent = 40;
     latency_spread = 200;
     run_case("smoke, slow memory", smoke, 3 * limit);
+    check(first_run_mismatches() == 0, "smoke, slow memory: same volume as the first run");
 
     // memory too slow for a step, so the lanes wait between steps
     gap_percent = 75;
     run_case("smoke, starved memory", smoke, 6 * limit);
     check(cnt_stall_cycles > 0, "smoke, starved memory: stall cycles counted");
+    check(first_run_mismatches() == 0, "smoke, starved memory: same volume as the first run");
     ready_percent = 80;
     gap_percent = 10;
     latency_spread = 40;
@@ -368,6 +379,7 @@ module engine_core_tb;
     wait_done(limit, finished);
     check(finished && done_error == 2'd0, "engine reset: next run ends without error");
     check(finished && volume_mismatches() == 0, "engine reset: next run volume");
+    check(finished && first_run_mismatches() == 0, "engine reset: next run, same volume as the first run");
 
     // a window read error ends the run with the sdram error
     error_burst = bursts_returned + 500;
