@@ -955,6 +955,15 @@ module link_subsystem_tb;
     if (test_point[3]) fail("transmit order error flagged");
     check("bus turnaround and transmit order");
 
+    // a chip that lifts TXE_N for single edges breaks the rule the card relies on, and the card flags it
+    chip.tx_stall_min     = 1;
+    chip.tx_stall_percent = 30;
+    send({OP_MEM_READ, 4'd0, next_tag++, 16'd2000});
+    send(BUFFER1_BASE + 32'h20000);
+    #60000;
+    if (!test_point[3]) fail("single-edge TXE_N refusals not flagged");
+    check("transmit order error detected");
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
     $finish;
