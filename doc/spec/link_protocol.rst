@@ -223,7 +223,7 @@ is not reached fails the run.
 
 Every run ends with no error, the liveness property proved and every cover reached. Eleven more
 runs each plant one protocol bug in a copy of the model and must stop on the expected error, and
-all eleven are caught. ``make model`` took 5 min 53 s for the sixteen runs on three threads, most
+all eleven are caught. ``make model`` takes about six minutes for the sixteen runs on three threads, most
 of it compiling the generated verifiers.
 
 .. list-table:: Planted bugs
