@@ -42,7 +42,7 @@ $(BUILD)/cases/%/expect.memh: tests/cases/%.cfg $(MODEL_BUILD)/fdk_cases
 	@mkdir -p $(BUILD)/cases
 	$(MODEL_BUILD)/fdk_cases $< --out $(BUILD)/cases/$* --accuracy
 
-.PHONY: accuracy envelope accuracy-budget
+.PHONY: accuracy envelope accuracy-budget accuracy-proposed
 MODEL_RUNS := $(MODEL_BUILD)/runs
 
 accuracy: $(MODEL_BUILD)/fdk_cases
@@ -62,3 +62,8 @@ accuracy-budget: $(MODEL_BUILD)/fdk_ablation
 	@mkdir -p $(MODEL_RUNS)
 	$(MODEL_BUILD)/fdk_ablation model/full_size.cfg $(MODEL_THREADS) 8 > $(MODEL_RUNS)/accuracy_budget.txt; \
 	  status=$$?; cat $(MODEL_RUNS)/accuracy_budget.txt; exit $$status
+
+accuracy-proposed: $(MODEL_BUILD)/fdk_ablation
+	@mkdir -p $(MODEL_RUNS)
+	$(MODEL_BUILD)/fdk_ablation model/full_size.cfg $(MODEL_THREADS) 1 c:22,24,1,22,12,1 \
+	  > $(MODEL_RUNS)/accuracy_proposed.txt; status=$$?; cat $(MODEL_RUNS)/accuracy_proposed.txt; exit $$status

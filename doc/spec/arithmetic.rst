@@ -313,9 +313,9 @@ accumulator to 24,576, with out_mul in [2^17, 2^18).
    * - As specified above, every voxel
      - 87.25 %
      - 11.17
-   * - Proposed wider column math, every eighth slice
+   * - Proposed wider column math, every voxel
      - 99.93 %
-     - 1.72
+     - 1.91
 
 The arithmetic as specified misses the requirement, and this is a known issue. The loss comes from
 the magnification (m17), the angle terms (c, s) and the floor of v_q. A column math with 22 fraction

@@ -5,8 +5,8 @@ the voxels inside the reconstruction circle are within one output step of the do
 backprojection, against the 99.5 % required. The loss comes from the geometry path (the 17 fraction
 bits of the magnification and of the angle terms, and the floor of v), not from interpolation or
 accumulation. A wider column arithmetic that leaves the gather unit, the window rule and the
-accumulators as they are reaches 99.93 % on every eighth slice. The change is proposed below and is not
-yet in the model, because the RTL is being built against the current arithmetic.
+accumulators as they are reaches 99.925 % over the whole volume. The change is proposed below and is
+not yet in the model, because the RTL is being built against the current arithmetic.
 
 ## Run
 
@@ -122,10 +122,21 @@ specified.
     takes v_q = (v23_first + kz v23_step) >> 11, so the added 2^10 turns the floor into rounding to
     nearest.
 
-Measured on the same every-eighth-slice set, bit-exact as listed: 99.93 % within one step, largest
-difference 1.72. The same with two Newton steps gives no gain (99.02 % against 99.01 % with v
-floored), and one Newton step from the existing seed table is as good as the exact reciprocal at 22
-bits. With 14 position bits (which would touch the gather and the window margin) it reaches 99.9999 %.
+Measured bit-exact as listed over the whole volume (`make accuracy-proposed`, 16 min 32 s with 4
+threads on a loaded machine, from commit 16155fc): 99.925 % of the voxels inside the circle within one
+step, largest difference 1.910. The same run reproduced the specified arithmetic's 87.2527 % with no
+voxel differing from the fixed-point model, which checks the copy. On every eighth slice two Newton
+steps give no gain (99.017 % against 99.014 %, both with v floored), so one Newton step from the
+existing seed table is as good as the exact reciprocal at 22 bits. With 14 position bits (which would
+touch the gather and the window margin) every-eighth-slice accuracy reaches 99.9999 %.
+
+| arithmetic | voxels | within one step | largest |
+|---|---|---|---|
+| specified | whole volume | 87.2527 % | 11.168 |
+| proposed (22-bit angle and m, one Newton step, v rounded, 12 position bits) | whole volume | 99.9250 % | 1.910 |
+| proposed, v floored | every eighth slice | 99.014 % | 3.82 |
+| proposed, 20-bit angle and m | every eighth slice | 99.876 % | 1.69 |
+| proposed, 14 position bits | every eighth slice | 99.9999 % | 1.04 |
 
 The lane ports cos_term and sin_term grow from 18 to 23 bits. A column then needs about 24
 MULT18X18 partial products instead of about 12 (the widest are m22 tq at 23 x 33 bits and m22 m22 at
@@ -135,6 +146,7 @@ These counts are estimates and have not been synthesized.
 
 ## Not checked
 
-The proposed arithmetic was measured on every eighth slice only. The full-volume figure for it is in
-the accuracy section of the specification if it has been run. The window envelope was not rerun with
-the proposed arithmetic. Only the modified Shepp-Logan contrasts were tried.
+The width sweeps and the variants other than the proposal were run on every eighth slice only, with
+`build/model/fdk_ablation model/full_size.cfg 4 8 <widths>` by hand. The window envelope was not rerun
+with the proposed arithmetic, and no RTL of it exists. Only the modified Shepp-Logan contrasts and the
+reference geometry were tried.
