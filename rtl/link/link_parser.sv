@@ -234,8 +234,7 @@ module link_parser
       S_DMA_DONE: dma_done_ready = 1'b1;
       S_RESPOND: begin
         tx_valid = 1'b1;
-        tx_data  = {op, 1'b0, status, tag,
-                    (op == OP_REG_READ && status == STATUS_OK) ? 16'd1 : 16'd0};
+        tx_data  = {op, 1'b0, status, tag, len};
       end
       S_RESPOND_DATA: begin
         tx_valid = 1'b1;
