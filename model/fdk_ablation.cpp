@@ -282,7 +282,7 @@ int main(int argc, char** argv)
                                     return voxel_sum(scan, exact, variant, i, j, k);
                                 }});
         };
-        add_steps("contract arithmetic", Variant());
+        add_steps("specified arithmetic", Variant());
         if (argc <= 4) {
             for (int step = 0; step < kSteps; step++) {
                 Variant variant;

@@ -54,15 +54,20 @@ int main(int argc, char** argv)
             directory = argv[++a];
         else if (!std::strcmp(argv[a], "--accuracy"))
             accuracy = true;
-        else if (!std::strcmp(argv[a], "--require") && a + 1 < argc)
-            accuracy = true, required = std::atof(argv[++a]);
+        else if (!std::strcmp(argv[a], "--require") && a + 1 < argc) {
+            accuracy = true;
+            required = std::atof(argv[++a]);
+        }
         else if (config_path.empty() && argv[a][0] != '-')
             config_path = argv[a];
-        else
-            config_path.clear(), a = argc;
+        else {
+            config_path.clear();
+            break;
+        }
     }
     if (config_path.empty()) {
-        std::fprintf(stderr, "usage: fdk_cases <case.cfg> [--out directory] [--threads n] [--accuracy] [--require percent]\n");
+        std::fprintf(stderr, "usage: fdk_cases <case.cfg> [--out directory] [--threads n] [--accuracy] "
+                             "[--require percent]\n");
         return 2;
     }
 
@@ -78,8 +83,7 @@ int main(int argc, char** argv)
         RunResult result = reconstruct(scan, threads);
         const double run_time = seconds_since(run_start);
 
-        OutputScale scale;
-        scale = choose_output_scale(result.acc);
+        const OutputScale scale = choose_output_scale(result.acc);
         if (!config.has("out_mul") && !config.has("out_shift")) {
             h.out_mul = scale.out_mul;
             h.out_shift = scale.out_shift;
