@@ -14,8 +14,11 @@ module sdram_tb #(
   localparam int BUDGET_CYCLES = STEP_CYCLES * 70 / 100;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   always #4 clk = !clk;
+
+  // an edge on rst_n before the first clock edge, so that no flop starts from its initial value
+  initial #1 rst_n = 1'b0;
 
   // dut
   logic [12:0] sd_addr;
@@ -60,10 +63,12 @@ module sdram_tb #(
   ) dut (.*, .dma_rdata_ready_space(dma_rdata_ready));
 
   // i/o cell registers of the top level
-  logic [12:0] pin_addr;
-  logic [1:0]  pin_ba;
-  logic        pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_dq_oe;
-  logic [3:0]  pin_dqm;
+  // i/o registers start from their configuration values, as on the device
+  logic [12:0] pin_addr = '0;
+  logic [1:0]  pin_ba = '0;
+  logic        pin_cke = 1'b0, pin_cs_n = 1'b1, pin_ras_n = 1'b1, pin_cas_n = 1'b1, pin_we_n = 1'b1;
+  logic        pin_dq_oe = 1'b0;
+  logic [3:0]  pin_dqm = '1;
   logic [31:0] pin_dq_o, pin_dq_from_part;
   logic        pin_part_drives;
 
