@@ -298,7 +298,7 @@ module link_subsystem_tb;
     send({24'd0, index});
     send(value);
     response(OP_REG_WRITE, tag, status, len);
-    if (len != 0) fail("register write response carries data");
+    if (len != 1) fail("register write response does not echo its length");
   endtask
 
   task automatic reg_read(input logic [7:0] index, output logic [2:0] status, output logic [31:0] value);
