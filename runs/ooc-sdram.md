@@ -79,12 +79,33 @@ parameter changed:
 | one refresh in the init sequence | `sdram part: cycle 270: mode register load out of order` |
 | refresh interval 9 us | `FAIL  refresh under load 82 refreshes in 74132 cycles, longest gap 1134` |
 
+## Inside the top-level testbench
+
+The top-level testbench was built from the working tree of the time into the SDRAM build folder
+(`make sim-build SIM_DIR=build/sdram/tb`) and run on six of its tests. None passes, each for a
+reason outside `sdram_subsystem`: every memory write is answered with length 0 where the host
+expects the transfer length, and the clock-stop tests disagree on the loss event. Against the
+testbench's own SDRAM model, with its board delays and every part rule, the subsystem raised no
+violation, the smoke volume (65,536 words) matched the model, and the run cut by SDRAM_RESET
+ended with the SDRAM error and was followed by a correct run.
+
+In `reset_each_domain`, the host reads a written pattern across an SDRAM_RESET and gets wrong words
+with status OK for about 45 us after the init ends:
+
+```
+[1979580.0 ns] ERROR memory read across a reset returns 0x2630e6e4 at word 0, 0x5eed0000 written (STATUS 0x00487000)
+```
+
+A monitor bound to `sdram_subsystem` (not committed) shows the subsystem taking every one of these
+reads at the right address and delivering the right words (`dma_rdata` 0x5eed0000, 0xc0da79b9,
+and so on) with status 0. The wrong words are therefore made between `dma_rdata` and the host, in
+the DMA read crossing or the link. This is reported to the integrator.
+
 ## Not checked
 
 nextpnr reports no hold slack here, and the I/O paths are outside this run because the I/O
 registers are in the top level. The behavioural part model in `tb/unit` checks the spacings of
 the specification but not every rule of a real part (no tHZ or analogue timing, no power-down
 rules). A controller reset that falls within tRFC of a REFRESH takes CKE low during the refresh,
-which the model accepts and which was not checked against a datasheet. The subsystem has not yet
-been simulated inside `card_core` or against the independent timing-checking SDRAM model of the
-top-level testbench.
+which the model accepts and which was not checked against a datasheet. The top-level runs above
+used uncommitted files of other units and are not a result of the committed tree.
