@@ -226,10 +226,11 @@ MARGIN = 32 (units of 2^-12 sample):
 
 The window is never clipped to the detector. In exact arithmetic the projection of the tile lies
 inside the hull of its projected corners, so only rounding can put an interior tap past a corner
-value. The rounding of m17 moves u_q by at most a few units of 2^-12 at the edge of the volume and
-v_q by a few more at the top and bottom, so a margin of 32 units (1/128 sample) covers the interior
-columns with room to spare, while a whole-sample margin would cost a row and two columns of every
-window. The model counts every tap that falls outside its window, and the count must stay at zero.
+value. An m17 error of 2.1 LSB (the largest measured) moves u_q by 12 units of 2^-12 at 181 voxels
+from the axis and v_q by 9 units at 128 voxels from the centre plane, including the floor. A corner
+and an interior column can therefore disagree by about 24 units, which the margin of 32 units
+(1/128 sample) covers, while a whole-sample margin would cost a row and two columns of every window.
+The model counts every tap that falls outside its window, and the count must stay at zero.
 
 Run errors
 ----------
