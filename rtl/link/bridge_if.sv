@@ -119,25 +119,30 @@ module bridge_if #(
     end
   end
 
-  // a refused strobe returns to the budget a cycle late, which keeps the pins out of the adder,
-  // and the budget's zero test is registered and taken beside the adder, not after it
-  logic        refused_q;
+  // grants and refused strobes reach the budget a cycle late, which keeps the parser and the pins
+  // out of the adder, and the budget's zero test is registered beside the adder, not after it
+  logic        refused_q, grant_valid_q;
+  logic [16:0] grant_words_q;
   logic [17:0] budget_next;
 
-  assign budget_next = budget + (rx_grant_valid ? 18'(rx_grant_words) : 18'd0)
+  assign budget_next = budget + (grant_valid_q ? 18'(grant_words_q) : 18'd0)
                               + 18'(refused_q) - 18'(rx_issue);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      budget      <= '0;
-      budget_left <= 1'b0;
-      refused_q   <= 1'b0;
-      rd_n_q      <= 1'b1;
+      budget        <= '0;
+      budget_left   <= 1'b0;
+      refused_q     <= 1'b0;
+      grant_valid_q <= 1'b0;
+      grant_words_q <= '0;
+      rd_n_q        <= 1'b1;
     end else begin
-      refused_q   <= rx_refused;
-      budget      <= budget_next;
-      budget_left <= rx_grant_valid || refused_q || (|budget[17:1]) || (budget[0] && !rx_issue);
-      rd_n_q      <= !rx_issue;
+      refused_q     <= rx_refused;
+      grant_valid_q <= rx_grant_valid && (rx_grant_words != '0);
+      grant_words_q <= rx_grant_words;
+      budget        <= budget_next;
+      budget_left   <= grant_valid_q || refused_q || (|budget[17:1]) || (budget[0] && !rx_issue);
+      rd_n_q        <= !rx_issue;
     end
   end
 
