@@ -24,7 +24,8 @@ $(SDRAM_BUILD)/%/Vsdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram_unit.mk
 	  --x-assign unique --x-initial unique --top-module sdram_tb $(SDRAM_VARIANT_$*) --Mdir $(SDRAM_BUILD)/$* -o Vsdram_tb \
 	  $(SDRAM_TB) $(SDRAM_RTL) >$(SDRAM_BUILD)/$*.build.log 2>&1 || { tail -n 30 $(SDRAM_BUILD)/$*.build.log; exit 1; }
 
-sdram-unit-test: sdram-lint $(SDRAM_BUILD)/unit/Vsdram_tb $(SDRAM_BUILD)/late_capture/Vsdram_tb sdram-unit-negative
+sdram-unit-test: sdram-lint $(SDRAM_BUILD)/unit/Vsdram_tb $(SDRAM_BUILD)/late_capture/Vsdram_tb sdram-unit-negative \
+                 sdram-unit-coverage
 	for seed in $(SDRAM_SEEDS); do \
 	  echo "seed $$seed"; $(SDRAM_BUILD)/unit/Vsdram_tb +verilator+seed+$$seed +verilator+rand+reset+2 || exit 1; \
 	done

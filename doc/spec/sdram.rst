@@ -396,7 +396,9 @@ Verification
 (``tb/unit/sdram_part.sv``). The model keeps the data, applies the CAS latency and ``sd_dqm``,
 and checks the init order, the mode word, every spacing of the timing tables above, that reads
 and writes address an open row, and that DQ is never driven from both sides or turned around
-without an idle cycle. The testbench runs five seeds with the default capture delay and once with
-a capture delay of 6 against a model whose data arrive one cycle later. It then builds three
-faulty configurations (a capture delay that does not match the model, a single init refresh, a
-refresh interval of 9 us) and fails unless the unit test reports the expected failure for each.
+without an idle cycle. The testbench runs five seeds with the default capture delay, each with
+random initial values in every register and memory, and once with a capture delay of 6 against a
+model whose data arrive one cycle later. It then builds three faulty configurations (a capture
+delay that does not match the model, a single init refresh, a refresh interval of 9 us) and fails
+unless the unit test reports the expected failure for each. The same target fails when the
+testbench covers less than 90 % of the lines of ``rtl/sdram``.
