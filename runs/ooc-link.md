@@ -8,27 +8,29 @@ Seeds 1, 2 and 3 were run on each version that mattered.
 
 ## Result
 
-The final version (commit 8c52782) meets every clock on all three seeds.
+The final version (commit bd49a7d) meets every clock on all three seeds.
 
 | seed | clk_bridge | clk_ctrl | clk_core | clk_sdram |
 | --- | --- | --- | --- | --- |
-| 1 | 144.13 MHz | 142.49 MHz | 325.41 MHz | 413.22 MHz |
-| 2 | 148.92 MHz | 139.06 MHz | 338.52 MHz | 358.42 MHz |
-| 3 | 143.35 MHz | 131.96 MHz | 332.23 MHz | 381.10 MHz |
+| 1 | 145.90 MHz | 142.23 MHz | 293.34 MHz | 416.49 MHz |
+| 2 | 156.86 MHz | 136.13 MHz | 330.47 MHz | 375.80 MHz |
+| 3 | 136.02 MHz | 142.98 MHz | 315.96 MHz | 378.50 MHz |
 
 ```
-Info: Max frequency for clock   'clk_ctrl': 131.96 MHz (PASS at 66.00 MHz)
-Info: Max frequency for clock 'clk_bridge': 143.35 MHz (PASS at 133.01 MHz)
-Info:   clk-to-q  0.40  0.40 Source u_bridge_if.u_rx_fifo.out_data_TRELLIS_FF_Q_9.Q
-Info:      setup  0.00  6.98 Source u_bridge_if.tx_dropped_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.DI
-Info: 1.84 ns logic, 5.14 ns routing
-Info: 	          TRELLIS_FF:    1529/  83640     1%
-Info: 	        TRELLIS_COMB:    2683/  83640     3%
+Info: Max frequency for clock   'clk_ctrl': 142.98 MHz (PASS at 66.00 MHz)
+Info: Max frequency for clock 'clk_bridge': 136.02 MHz (PASS at 133.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source dma_wdata_ready_LUT4_C_D_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  7.35 Source u_response_xing.ack_LUT4_C_Z_TRELLIS_FF_Q.DI
+Info: 1.84 ns logic, 5.52 ns routing
+Info: 	          TRELLIS_FF:    1546/  83640     1%
+Info: 	        TRELLIS_COMB:    2732/  83640     3%
 Info: 	        TRELLIS_RAMW:      16/  10455     0%
 ```
 
-Synthesis gives 1,921 LUT4, 256 CCU2C, 115 PFUMX, 16 TRELLIS_DPR16X4 and 1,529 flops, and no
+Synthesis gives 1,970 LUT4, 256 CCU2C, 180 PFUMX, 16 TRELLIS_DPR16X4 and 1,546 flops, and no
 EBR. The two small FIFOs of the pin layer are LUT RAM. The DMA FIFOs are not part of this unit.
+The worst seed has 2 % margin, and its path (parser state to the capture of a crossing) is
+three quarters routing.
 
 ## How it got there
 
@@ -45,6 +47,8 @@ EBR. The two small FIFOs of the pin layer are LUT RAM. The DMA FIFOs are not par
 | 9 | parser state forced one-hot | 137.5 / 149.0 / 152.7 |
 | 10 | budget zero test registered after the adder | 132.2 fail / 139.1 / 138.1 |
 | 11 | budget zero test taken beside the adder instead | 144.1 / 148.9 / 143.4 |
+| 12 | OE_N gated by the loss hold, one more output term | 142.0 / 148.6 / 132.9 fail |
+| 13 | receive grants registered before the budget adder | 145.9 / 156.9 / 136.0 |
 
 The first failure ran from the input register of RXF# through the free-space subtraction of the
 receive FIFO, the read-strobe decision and the 18-bit budget adder. The budget and the slot count
@@ -59,8 +63,9 @@ capture enable of the crossing no longer hangs off the parser's next-state logic
 
 Step 7 shows how close the margin was. The protocol changes added only a few terms, but seed 1
 lost 18 MHz. Step 10 put the budget's zero test behind the adder's carry chain and failed seed 1
-again. Step 11 builds the same flag from the old budget, the grant and the strobe, and raised the
-worst seed to 143 MHz, 8 % above the target.
+again. Step 11 builds the same flag from the old budget, the grant and the strobe. Step 12 failed
+seed 3 by 0.1 MHz on a path from the parser's length register through the bad-frame test into the
+budget adder, and step 13 registers the grant before the adder.
 
 ## Not checked here
 
