@@ -188,7 +188,7 @@ module sdram_ctrl #(
   // a row command is held back when it would delay the column command of a head that hits its
   // open row, to keep the bursts streaming
   logic [LOOKAHEAD-1:0] s_first_pre, s_first_act;
-  logic [3:0] s_pre_bank, s_act_bank, a_bank_select_head;
+  logic [3:0] s_pre_bank, s_act_bank, s_head_bank;
   logic s_cas_ready, s_write, s_any_open, s_all_closable, s_all_idle;
 
   always_ff @(posedge clk) begin
@@ -213,7 +213,7 @@ module sdram_ctrl #(
     end
     s_cas_ready <= head_hit && a_cas_ok && a_ccd_ok && (!a_write || a_rtw_ok);
     s_write <= a_write;
-    a_bank_select_head <= a_bank_select[0];
+    s_head_bank <= a_bank_select[0];
     s_any_open <= a_any_open;
     s_all_closable <= a_all_closable;
     s_all_idle <= a_all_idle;
@@ -240,7 +240,7 @@ module sdram_ctrl #(
     issue_act = look && s_first_act != '0;
     act_bank = look ? s_act_bank : '0;
     pre_bank = look ? s_pre_bank : '0;
-    cas_bank = issue_cas ? a_bank_select_head : '0;
+    cas_bank = issue_cas ? s_head_bank : '0;
 
     target_row = '0;
     cmd_bank = '0;
