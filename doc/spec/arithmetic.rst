@@ -375,6 +375,9 @@ starts a comment.
    * - window_error
      - 64 x 64 x 128 voxels, 64 x 128 detector, R = 208, the top and bottom tiles need 34 rows
      - window error after one step
+   * - window_error_late
+     - 64 x 64 x 96 voxels, 8 views, R = 180, v0 = 64.25, only the top layer of tiles needs 33 rows
+     - window error after 20 steps, 20 of 24 tiles written back
    * - geometry_error
      - nx = 48 fails the header check
      - geometry error before any step
