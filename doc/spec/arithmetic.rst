@@ -387,7 +387,7 @@ starts a comment.
 
 ``expect.memh`` holds the window miss count, the run error code, nx, ny, nz and n_views. For a run
 that ends with an error only the tiles written back before the failing step are defined, and
-``volume.memh`` holds them with zero elsewhere. The five cases are generated in about one second.
+``volume.memh`` holds them with zero elsewhere. The six cases are generated in about one second.
 
 Test vectors
 ------------
