@@ -30,8 +30,7 @@ Info: 	        TRELLIS_RAMW:      16/  10455     0%
 Synthesis gives 1,970 LUT4, 256 CCU2C, 180 PFUMX, 16 TRELLIS_DPR16X4 and 1,546 flops, and no
 EBR. The two small FIFOs of the pin layer are LUT RAM. The DMA FIFOs are not part of this unit.
 The worst seed has 2 % margin, and its path (parser state to the acknowledge of the response
-crossing) is
-three quarters routing.
+crossing) is three quarters routing.
 
 ## How it got there
 
