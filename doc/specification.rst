@@ -153,8 +153,8 @@ second. The reconstruction holds 256^3 x 300 = 5,033,164,800 updates, so it must
 figures sit inside the eight-second limit, so the requirements do not contradict each other here.
 
 The fetch engine loads the next step's eight windows while the current step runs. The worst
-window of the reference geometry is 57 x 30 samples before margins, and a row of the 64-sample
-window costs at most five BL8 bursts, so a step reads at most 8 x 32 x 5 x 8 = 10,240 words in the
+window of the reference geometry is 56 x 31 samples after bounding (envelope run), and a row of
+the 64-sample window costs at most five BL8 bursts, so a step reads at most 8 x 32 x 5 x 8 = 10,240 words in the
 20,480 sdram cycles of a step. The SDRAM section derives the bus occupancy with activates,
 refresh and write-back.
 
