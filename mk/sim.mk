@@ -9,10 +9,10 @@ SIM_TB := tb/tb_pkg.sv tb/sdram_model.sv tb/bridge_host.sv tb/tb_top.sv
 SIM_HEADERS := tb/host.svh tb/bench.svh tb/tests.svh
 
 SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOBS) \
-             --x-assign unique --x-initial unique -Itb -CFLAGS -O1 --top-module tb_top
+             --x-assign unique --x-initial unique -Itb -CFLAGS -O2 --top-module tb_top
 
 SIM_CI_TESTS := smoke_pacing_a smoke_pacing_b release_behind_read commit_during_run start_before_release \
-                start_while_start_pending volume_write_during_engine_start ownership_refusals commit_twice \
+                start_while_start_pending volume_write_during_engine_start memory_lengths ownership_refusals commit_twice \
                 clock_stop_mid_write partial_rewrite_keeps_mark clock_stop_after_write_header \
                 clock_stop_after_write_received clock_stop_mid_read clock_stop_register resync_after_cut \
                 clock_stop_twice_before_host_sync clock_stop_before_first_header stale_host_sync \

@@ -310,9 +310,21 @@
         transfers.push_back(host.start(OP_MEM_READ, 32'(VOLUME_BASE) + 32'(position), length));
       end
       foreach (transfers[i]) begin
+        int bad = 0;
+        int first_bad = -1;
         host.finish(transfers[i]);
         expect_status(transfers[i], ST_OK);
-        foreach (transfers[i].data[j]) words.push_back(transfers[i].data[j]);
+        foreach (transfers[i].data[j]) begin
+          int index = words.size();
+          if (index < scan.volume.size() && transfers[i].data[j] !== scan.volume[index]) begin
+            if (first_bad < 0) first_bad = j;
+            bad++;
+          end
+          words.push_back(transfers[i].data[j]);
+        end
+        if (bad > 0)
+          tb_note($sformatf("%s: %0d of its words differ from the model, the first at word %0d",
+                            transfers[i].describe(), bad, first_bad));
       end
     endtask
 

@@ -22,10 +22,6 @@ module bridge_host #(
 
   Host host = new;
 
-  initial fork
-    host.run_parser();
-  join_none
-
   // the host clock is offset from the bridge clock so that the two never share an edge
   logic host_clk = 0;
   initial begin
@@ -158,7 +154,7 @@ module bridge_host #(
       if (host.feed_budget > 0) host.feed_budget--;
     end
     host.chip_rx_words = rx_fifo.size();
-    if (host.drain_stall == 0 && tx_fifo.size() > 0) host.incoming.push_back(tx_fifo.pop_front());
+    if (host.drain_stall == 0 && tx_fifo.size() > 0) host.consume(tx_fifo.pop_front());
   end
 
 endmodule

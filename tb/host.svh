@@ -2,7 +2,6 @@
   class Host;
     // driver buffers
     logic [31:0] outgoing [$];
-    logic [31:0] incoming [$];
     bit feed_hold = 0;
     int feed_budget = -1;
     int chip_rx_words = 0;
@@ -294,16 +293,8 @@
              history[3] == history[0];
     endfunction
 
-    task run_parser();
-      forever begin
-        while (incoming.size() == 0) tick();
-        consume(incoming.pop_front());
-      end
-    endtask
-
     // the driver hears of a loss at once: words already received count, a partial response is dropped
     function void lose_link();
-      while (incoming.size() > 0) consume(incoming.pop_front());
       if (parse_state == DATA) begin
         truncated_responses++;
         tb_note($sformatf("host: response to %s cut short after %0d words", receiving.describe(),

@@ -44,14 +44,9 @@ module sdram_model #(
   logic [1:0] dqm = 0;
   logic [15:0] dq_in = 0;
   always @(clk_pin) clk <= #(T_BOARD_IN) clk_pin;
-  always @(cke_pin) cke <= #(T_BOARD_IN) cke_pin;
-  always @(cs_n_pin) cs_n <= #(T_BOARD_IN) cs_n_pin;
-  always @(ras_n_pin) ras_n <= #(T_BOARD_IN) ras_n_pin;
-  always @(cas_n_pin) cas_n <= #(T_BOARD_IN) cas_n_pin;
-  always @(we_n_pin) we_n <= #(T_BOARD_IN) we_n_pin;
-  always @(ba_pin) ba <= #(T_BOARD_IN) ba_pin;
-  always @(addr_pin) addr <= #(T_BOARD_IN) addr_pin;
-  always @(dqm_pin) dqm <= #(T_BOARD_IN) dqm_pin;
+  always @(cke_pin, cs_n_pin, ras_n_pin, cas_n_pin, we_n_pin, ba_pin, addr_pin, dqm_pin)
+    {cke, cs_n, ras_n, cas_n, we_n, ba, addr, dqm} <= #(T_BOARD_IN)
+        {cke_pin, cs_n_pin, ras_n_pin, cas_n_pin, we_n_pin, ba_pin, addr_pin, dqm_pin};
   always @(dq) dq_in <= #(T_BOARD_IN) dq;
   initial begin
     #0;

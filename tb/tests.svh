@@ -191,6 +191,68 @@
       check_volume(scan, 4096, "volume after a write during the engine start");
     endtask
 
+    // memory transfers of many lengths and alignments against a shadow copy
+    task test_memory_lengths();
+      int lengths [] = '{1, 7, 8, 9, 13, 64, 100, 999, 1000, 1024, 4095, 4096, 8191};
+      int offsets [] = '{0, 1, 3, 8, 13, 500, 1000};
+      logic [31:0] shadow [int];
+      logic [3:0] code;
+      logic [31:0] base = VOLUME_BASE;
+      word_array_t words = pattern(20000, 32'h19);
+      host.mem_write(base, words, code);
+      if (code != ST_OK) tb_error($sformatf("pattern write: status %0d", code));
+      foreach (words[i]) shadow[i] = words[i];
+
+      // writes of every length at every offset, each followed by a read of the same range
+      foreach (lengths[l]) begin
+        foreach (offsets[o]) begin
+          int start_word = offsets[o] + 32 * l;
+          word_array_t update = pattern(lengths[l], 32'h1900 + 32'(l * 16 + o));
+          host.mem_write(base + 32'(start_word), update, code);
+          if (code != ST_OK) tb_error($sformatf("write of %0d words at +%0d: status %0d", lengths[l], start_word, code));
+          foreach (update[i]) shadow[start_word + i] = update[i];
+        end
+      end
+      foreach (lengths[l]) begin
+        foreach (offsets[o]) begin
+          logic [31:0] data [$];
+          int start_word = offsets[o] * 3 + l;
+          host.mem_read(base + 32'(start_word), lengths[l], data, code);
+          if (code != ST_OK) begin
+            tb_error($sformatf("read of %0d words at +%0d: status %0d", lengths[l], start_word, code));
+            continue;
+          end
+          foreach (data[i]) begin
+            if (data[i] !== shadow[start_word + i]) begin
+              tb_error($sformatf("read of %0d words at +%0d: word %0d is 0x%08h, 0x%08h expected", lengths[l],
+                                 start_word, i, data[i], shadow[start_word + i]));
+              break;
+            end
+          end
+        end
+      end
+
+      // reads queued back to back, as a host reads a volume
+      foreach (lengths[l]) begin
+        Transfer reads [$];
+        if (lengths[l] < 64) continue;
+        for (int position = 0; position + lengths[l] <= 20000 && reads.size() < 24; position += lengths[l])
+          reads.push_back(host.start(OP_MEM_READ, base + 32'(position), lengths[l]));
+        foreach (reads[r]) begin
+          int start_word = int'(reads[r].address - base);
+          host.finish(reads[r]);
+          expect_status(reads[r], ST_OK);
+          foreach (reads[r].data[i]) begin
+            if (reads[r].data[i] !== shadow[start_word + i]) begin
+              tb_error($sformatf("queued read %0d of %0d words at +%0d: word %0d is 0x%08h, 0x%08h expected", r,
+                                 lengths[l], start_word, i, reads[r].data[i], shadow[start_word + i]));
+              break;
+            end
+          end
+        end
+      end
+    endtask
+
     // ownership and refusals
 
     task test_ownership_refusals();
@@ -789,6 +851,7 @@
         "start_before_release": test_start_before_release();
         "start_while_start_pending": test_start_while_start_pending();
         "volume_write_during_engine_start": test_volume_write_during_engine_start();
+        "memory_lengths": test_memory_lengths();
         "ownership_refusals": test_ownership_refusals();
         "commit_twice": test_commit_twice();
         "clock_stop_mid_write": test_clock_stop_mid_write();
