@@ -4,7 +4,6 @@ module fifo_sync #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                flush,
   input  logic                in_valid,
   output logic                in_ready,
   input  logic [WIDTH-1:0]    in_data,
@@ -40,9 +39,6 @@ module fifo_sync #(
       write_pointer <= '0;
       read_pointer  <= '0;
       out_valid     <= 1'b0;
-    end else if (flush) begin
-      read_pointer <= write_pointer;
-      out_valid    <= 1'b0;
     end else begin
       if (push)  write_pointer <= write_pointer + 1'b1;
       if (fetch) read_pointer  <= read_pointer + 1'b1;

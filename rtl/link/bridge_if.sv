@@ -101,7 +101,7 @@ module bridge_if #(
   assign rx_final    = lost && bd_rd_n_o && rd_d1 && rd_d2;
 
   fifo_sync #(.WIDTH(32), .DEPTH_LOG2(RX_DEPTH_LOG2)) u_rx_fifo (
-    .clk(clk), .rst_n(rst_n), .flush(1'b0),
+    .clk(clk), .rst_n(rst_n),
     .in_valid(rx_push), .in_ready(rx_in_ready), .in_data(bd_data_i),
     .out_valid(rx_valid), .out_ready(rx_ready), .out_data(rx_data), .count(rx_count));
 
