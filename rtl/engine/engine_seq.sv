@@ -76,12 +76,21 @@ module engine_seq (
   // tile counts
   logic [8:0] nx, ny, nz;
   logic [4:0] tiles_z;
-  logic [5:0] groups;
+  logic [5:0] last_group;
+  logic [2:0] last_tx, last_ty;
+  logic [3:0] last_tz;
 
   assign tiles_x = nx[8:5];
   assign tiles_y = ny[8:5];
   assign tiles_z = nz[8:4];
-  assign groups = 6'((n_views + 9'd7) >> 3);
+
+  // last indices, constant through a run
+  always_ff @(posedge clk) begin
+    last_group <= 6'(((n_views + 9'd7) >> 3) - 9'd1);
+    last_tx <= 3'(tiles_x - 4'd1);
+    last_ty <= 3'(tiles_y - 4'd1);
+    last_tz <= 4'(tiles_z - 5'd1);
+  end
 
   // step cursor, fetched and then started
   logic [5:0] cur_group;
@@ -92,8 +101,7 @@ module engine_seq (
   logic cursor_end;
   logic cursor_last;
 
-  assign cursor_last = cur_group == groups - 6'd1 && {1'b0, cur_tx} == tiles_x - 4'd1 &&
-                       {1'b0, cur_ty} == tiles_y - 4'd1 && {1'b0, cur_tz} == tiles_z - 5'd1;
+  assign cursor_last = cur_group == last_group && cur_tx == last_tx && cur_ty == last_ty && cur_tz == last_tz;
 
   // completion side
   logic [1:0] steps_in_flight;
@@ -324,14 +332,14 @@ module engine_seq (
       if (can_start) begin
         cur_half <= !cur_half;
         if (cursor_last) cursor_end <= 1'b1;
-        if (cur_group != groups - 6'd1) cur_group <= cur_group + 6'd1;
+        if (cur_group != last_group) cur_group <= cur_group + 6'd1;
         else begin
           cur_group <= '0;
           cur_tile <= cur_tile + 11'd1;
-          if ({1'b0, cur_tx} != tiles_x - 4'd1) cur_tx <= cur_tx + 3'd1;
+          if (cur_tx != last_tx) cur_tx <= cur_tx + 3'd1;
           else begin
             cur_tx <= '0;
-            if ({1'b0, cur_ty} != tiles_y - 4'd1) cur_ty <= cur_ty + 3'd1;
+            if (cur_ty != last_ty) cur_ty <= cur_ty + 3'd1;
             else begin
               cur_ty <= '0;
               cur_tz <= cur_tz + 4'd1;
@@ -348,7 +356,7 @@ module engine_seq (
       endcase
       if (step_done) begin
         cnt_steps <= cnt_steps + 32'd1;
-        if (done_group != groups - 6'd1) done_group <= done_group + 6'd1;
+        if (done_group != last_group) done_group <= done_group + 6'd1;
         else begin
           done_group <= '0;
           tiles_accumulated <= tiles_accumulated + 11'd1;
