@@ -25,19 +25,21 @@ grant.
 | plus four DMA write buffers (arbiter to queue path) | 163.1 MHz | | | |
 | plus request register, split read credit sums | 173.6 MHz | 162.4 MHz | 164.5 MHz | |
 | two-stage flags, table compares, read return register | 185.2 MHz | 183.0 MHz | 188.6 MHz | 178.6 MHz |
+| same, one signal renamed (committed tree) | 189.2 MHz | 182.5 MHz | 183.5 MHz | 193.9 MHz |
 
 Final run, seed 1:
 
 ```
-Info: Max frequency for clock 'clk': 185.15 MHz (PASS at 166.00 MHz)
-Info: 1.12 ns logic, 4.29 ns routing
+Info: Max frequency for clock 'clk': 189.18 MHz (PASS at 166.00 MHz)
+Info: 1.60 ns logic, 3.69 ns routing
 Info:     Total LUT4s:      2252/83640     2%
 Info: 	          TRELLIS_FF:    1116/  83640     1%
 Info: 	        TRELLIS_RAMW:      44/  10455     0%
 ```
 
-The critical path now runs from the window request through the arbiter priority to the clock
-enables of the DMA read address counters, and is mostly routing. Synthesis gives 1,714 LUT4, 137
+The critical paths now run through the arbiter priority, between the port state and the request
+register of the controller, and are mostly routing. A rename alone moves the result by several MHz, which is the spread to expect between
+seeds and small edits. Synthesis gives 1,714 LUT4, 137
 CCU2C, 44 DPR16X4 and 1,116 flip-flops, well inside the 4,800 LUTs planned for the controller and
 both DMA channels. The port buffers are LUT RAM, so the subsystem uses none of the 12 block RAMs
 that the plan set aside for it.
