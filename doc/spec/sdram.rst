@@ -298,7 +298,7 @@ Bandwidth
 
 The bus peaks at 4 bytes per cycle at 125 MHz, 500 MB/s. Window reads and write-backs together
 must stay within 70 % of it, which is 14,336 of the 20,480 sdram cycles of one step (16,384 core
-cycles at 100 MHz). The largest step fetch of the plan is eight windows of 32 rows of five bursts,
+cycles at 100 MHz). The largest step fetch is eight windows of 32 rows of five bursts,
 1,280 bursts or 10,240 words, read back to back.
 
 .. list-table:: Worst step

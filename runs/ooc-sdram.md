@@ -40,9 +40,9 @@ Info: 	        TRELLIS_RAMW:      44/  10455     0%
 The critical paths now run through the arbiter priority, between the port state and the request
 register of the controller, and are mostly routing. A rename alone moves the result by several MHz, which is the spread to expect between
 seeds and small edits. Synthesis gives 1,714 LUT4, 137
-CCU2C, 44 DPR16X4 and 1,116 flip-flops, well inside the 4,800 LUTs planned for the controller and
-both DMA channels. The port buffers are LUT RAM, so the subsystem uses none of the 12 block RAMs
-that the plan set aside for it.
+CCU2C, 44 DPR16X4 and 1,116 flip-flops, well inside the estimate of 4,800 LUTs for the controller
+and both DMA channels. The port buffers are LUT RAM, so the subsystem uses none of the 12 block
+RAMs estimated for it.
 
 ## Bus rate
 
