@@ -76,8 +76,15 @@ $(LINK_BUILD)/subsystem/Vlink_subsystem_tb: $(LINK_SOURCES) $(LINK_TB)
 	@mkdir -p $(LINK_BUILD)
 	$(LINK_VERILATOR) $(LINK_VFLAGS) --timescale 1ns/1ps --top-module link_subsystem_tb -Mdir $(LINK_BUILD)/subsystem $^
 
-link-subsystem-test: $(LINK_BUILD)/subsystem/Vlink_subsystem_tb
-	timeout 600 $<
+link-subsystem-test: $(LINK_BUILD)/subsystem/Vlink_subsystem_tb $(LINK_BUILD)/subsystem_one/Vlink_subsystem_tb
+	timeout 600 $(LINK_BUILD)/subsystem/Vlink_subsystem_tb
+	timeout 600 $(LINK_BUILD)/subsystem_one/Vlink_subsystem_tb
+
+# the same cases with one transmit word in flight, against a chip that refuses for single edges
+$(LINK_BUILD)/subsystem_one/Vlink_subsystem_tb: $(LINK_SOURCES) $(LINK_TB)
+	@mkdir -p $(LINK_BUILD)
+	$(LINK_VERILATOR) $(LINK_VFLAGS) --timescale 1ns/1ps --top-module link_subsystem_tb -GONE_WORD_TX=1 \
+	    -Mdir $(LINK_BUILD)/subsystem_one $^
 
 # a cut write that is never marked incomplete must fail the subsystem test
 $(LINK_BUILD)/subsystem_bad/Vlink_subsystem_tb: $(LINK_SOURCES) $(LINK_TB)

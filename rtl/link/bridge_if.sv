@@ -1,6 +1,8 @@
 module bridge_if #(
   parameter int RX_DEPTH_LOG2 = 4,
-  parameter int TX_DEPTH_LOG2 = 4
+  parameter int TX_DEPTH_LOG2 = 4,
+  // one word on the pins at a time, a third of the rate, for a chip that may lift TXE_N for one edge
+  parameter bit TX_ONE_IN_FLIGHT = 1'b0
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -183,7 +185,7 @@ module bridge_if #(
 
   assign start_probe  = tx_rewind || (bd_wr_n_o && wr_d1 && wr_d2);
   assign tx_drive_now = (mode == BUS_TX) && data_oe_q && !lost && (drive_next != tx_write)
-                        && (!probing || tx_rewind || (!live_q && !live_d1));
+                        && (!(probing || TX_ONE_IN_FLIGHT) || tx_rewind || (!live_q && !live_d1));
 
   always_ff @(posedge clk) begin
     if (tx_push) tx_store[tx_write[TX_DEPTH_LOG2-1:0]] <= tx_data;

@@ -1,6 +1,8 @@
 module link_subsystem
   import link_pkg::*;
-(
+#(
+  parameter bit TX_ONE_IN_FLIGHT = 1'b0
+) (
   input  logic        clk_core,
   input  logic        clk_sdram,
   input  logic        clk_ctrl,
@@ -127,7 +129,7 @@ module link_subsystem
   logic        tx_valid, tx_ready, tx_empty, tx_dropped, tx_order_error;
   logic [31:0] tx_data;
 
-  bridge_if #(.RX_DEPTH_LOG2(4), .TX_DEPTH_LOG2(4)) u_bridge_if (
+  bridge_if #(.RX_DEPTH_LOG2(4), .TX_DEPTH_LOG2(4), .TX_ONE_IN_FLIGHT(TX_ONE_IN_FLIGHT)) u_bridge_if (
     .clk(clk_bridge), .rst_n(rst_bridge_n), .lost,
     .bd_data_i, .bd_rxf_n_i, .bd_txe_n_i, .bd_data_o, .bd_be_o, .bd_data_oe,
     .bd_rd_n_o, .bd_wr_n_o, .bd_oe_n_o, .bd_siwu_n_o,

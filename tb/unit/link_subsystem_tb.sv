@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module link_subsystem_tb;
+module link_subsystem_tb #(
+  parameter bit ONE_WORD_TX = 1'b0
+);
 
   import link_pkg::*;
 
@@ -67,7 +69,7 @@ module link_subsystem_tb;
   logic [31:0] cnt_busy_cycles = 0, cnt_total_cycles = 0;
   logic [3:0]  led, test_point;
 
-  link_subsystem dut (
+  link_subsystem #(.TX_ONE_IN_FLIGHT(ONE_WORD_TX)) dut (
     .clk_core, .clk_sdram, .clk_ctrl, .clk_bridge, .pll_lock, .board_rst_n, .bridge_rst_n,
     .rst_core_n, .rst_sdram_n, .rst_ctrl_n, .rst_bridge_n,
     .bd_data_i, .bd_rxf_n_i, .bd_txe_n_i, .bd_data_o, .bd_be_o, .bd_data_oe,
@@ -468,6 +470,7 @@ module link_subsystem_tb;
     void'($urandom(7));
     chip.rx_gap_percent   = 10;
     chip.tx_stall_percent = 3;
+    if (ONE_WORD_TX) chip.tx_stall_min = 1;
 
     #100 pll_lock = 1;
     #50  board_rst_n = 1;
@@ -533,7 +536,7 @@ module link_subsystem_tb;
       expect_memory(32'h10000, words, "streamed read back");
       read_rate = real'(chip.sent - sent_before) / (($realtime - start_time) / 10.0);
       $display("  stream rates: write %0.3f, read %0.3f words per clock", write_rate, read_rate);
-      if (write_rate < 0.9 || read_rate < 0.9) fail("streaming below 0.9 words per clock");
+      if (write_rate < 0.9 || read_rate < (ONE_WORD_TX ? 0.3 : 0.9)) fail("streaming below the expected rate");
       chip.rx_gap_percent   = 10;
       chip.tx_stall_percent = 3;
       dma_stall_percent     = 20;
@@ -958,11 +961,19 @@ module link_subsystem_tb;
     // a chip that lifts TXE_N for single edges breaks the rule the card relies on, and the card flags it
     chip.tx_stall_min     = 1;
     chip.tx_stall_percent = 30;
-    send({OP_MEM_READ, 4'd0, next_tag++, 16'd2000});
-    send(BUFFER1_BASE + 32'h20000);
-    #60000;
-    if (!test_point[3]) fail("single-edge TXE_N refusals not flagged");
-    check("transmit order error detected");
+    if (ONE_WORD_TX) begin
+      pattern(words, 2000, 32'hEEEE_0000);
+      mem_write(BUFFER1_BASE + 32'h30000, words, status, tag);
+      expect_memory(BUFFER1_BASE + 32'h30000, words, "read back with single-edge refusals");
+      if (test_point[3]) fail("transmit order error with one word in flight");
+      check("single-edge TXE_N refusals with one word in flight");
+    end else begin
+      send({OP_MEM_READ, 4'd0, next_tag++, 16'd2000});
+      send(BUFFER1_BASE + 32'h20000);
+      #60000;
+      if (!test_point[3]) fail("single-edge TXE_N refusals not flagged");
+      check("transmit order error detected");
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
