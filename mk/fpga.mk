@@ -6,6 +6,8 @@ FPGA_EXTRA_SOURCES ?=
 FPGA_SEED := 1
 FPGA_SEEDS := $(FPGA_SEED) 2 3 4
 FPGA_DEVICE := --85k --package CABGA381 --speed 8
+# synth_ecp5 maps with abc9 and pfu muxes by default, and both are kept
+FPGA_SYNTH_FLAGS ?=
 
 YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)
 TRELLIS_DB := $(abspath $(dir $(shell command -v ecppack))/../share/trellis/database)
@@ -25,7 +27,7 @@ synth: $(FPGA_DIR)/synth.json
 $(FPGA_DIR)/synth.json: $(FPGA_SOURCES) $(FPGA_EXTRA_SOURCES) mk/fpga.mk
 	@mkdir -p $(FPGA_DIR)
 	@yosys -q -l $(FPGA_DIR)/synth.log -p "$(FPGA_READ) $(FPGA_SOURCES) $(FPGA_EXTRA_SOURCES) --top $(FPGA_TOP); \
-	    synth_ecp5 -top $(FPGA_TOP) -abc9 -json $@.partial; \
+	    synth_ecp5 -top $(FPGA_TOP) $(FPGA_SYNTH_FLAGS) -json $@.partial; \
 	    tee -q -o $(FPGA_DIR)/utilization.txt stat" >/dev/null 2>&1 \
 	    || { tail -n 30 $(FPGA_DIR)/synth.log; exit 1; }
 	@mv $@.partial $@
@@ -87,13 +89,13 @@ pin-check-negative: $(FPGA_DIR)/top_ports.json
 
 # one unit out of context, for example make ooc UNIT=lane FREQ=133
 FREQ ?= 133
-OOC_DIR = $(FPGA_DIR)/ooc/$(UNIT)
+OOC_DIR ?= $(FPGA_DIR)/ooc/$(UNIT)
 
 ooc:
 	@[ -n "$(UNIT)" ] || { echo "ooc: set UNIT to a module name"; exit 1; }
 	@mkdir -p $(OOC_DIR)
 	@yosys -q -l $(OOC_DIR)/synth.log -p "$(FPGA_READ) $(FPGA_SOURCES) $(FPGA_EXTRA_SOURCES) --top $(UNIT); \
-	    synth_ecp5 -top $(UNIT) -abc9 -json $(OOC_DIR)/synth.json; \
+	    synth_ecp5 -top $(UNIT) $(FPGA_SYNTH_FLAGS) -json $(OOC_DIR)/synth.json; \
 	    tee -q -o $(OOC_DIR)/utilization.txt stat" >/dev/null 2>&1 \
 	    || { tail -n 30 $(OOC_DIR)/synth.log; exit 1; }
 	@python3 scripts/synth_summary.py $(OOC_DIR)/utilization.txt $(UNIT)
