@@ -538,6 +538,10 @@ module sdram_tb #(
       dma_write(25'h0600070, 5, 0, 0, status, count);
       if (status != 2'd1 || count != 0) errors++;
       $display("  abort before data: status %0d count %0d", status, count);
+      link_lost = 1'b1;
+      dma_write(25'h0600050, 20, 0, 20, status, count);
+      if (status != 2'd0 || count != 20) errors++;
+      $display("  whole transfer while the link is lost: status %0d count %0d", status, count);
       dma_read(25'h0600000, 128, 100, mismatches, status, count);
       check("dma write abort", errors == 0 && mismatches == 0, $sformatf("%0d mismatches", mismatches));
     end
