@@ -267,14 +267,14 @@ Pin check
 ``make pin-check`` elaborates the top level, reads its port list as yosys JSON and fails unless
 all of the following hold:
 
-* every port bit has exactly one LOCATE and exactly one IOBUF with an IO_TYPE, and every LOCATE
-  and IOBUF names a port of the top level;
-* every pin exists in CABGA381 and no pin is used twice;
-* bridge ports (``bd_*``) are in bank 6 or 7 on the left side, SDRAM ports (``sd_*``) in bank 2
-  or 3 on the right side, ``board_rst_n``, ``led`` and ``test_point`` in bank 0 or 1 on the top
-  side;
-* ``bd_clk`` is on a PCLKT pin of bank 6 or 7, and ``clk25`` is on LRC_GPLL0T_IN;
-* the I/O standards of each bank need one VCCIO, and it matches the bank's BANK VCCIO statement;
+* Every port bit has exactly one LOCATE and exactly one IOBUF with an IO_TYPE, and every LOCATE
+  and IOBUF names a port of the top level.
+* Every pin exists in CABGA381 and no pin is used twice.
+* Bridge ports (``bd_*``) are in bank 6 or 7 on the left side, SDRAM ports (``sd_*``) in bank 2
+  or 3 on the right side, and ``board_rst_n``, ``led`` and ``test_point`` in bank 0 or 1 on the
+  top side.
+* ``bd_clk`` is on a PCLKT pin of bank 6 or 7, and ``clk25`` is on LRC_GPLL0T_IN.
+* The I/O standards of each bank need one VCCIO, and it matches the bank's BANK VCCIO statement.
 * ``clk25`` and ``bd_clk`` have a FREQUENCY constraint.
 
 ``make pin-check-negative`` runs the same check on ``tests/cases/bad_pins.lpf`` (a data pin moved

@@ -292,8 +292,8 @@ The two output paths differ by -0.275 ns (slow) or -0.167 ns (fast), which is -0
 with 0.10 ns of mismatch. The traces differ by -0.4 to +0.2 ns. So d lies between p - 1.075 ns and
 p + 0.433 ns.
 
-* setup: p - 1.075 >= tIS = 1.5, so p >= 2.575 ns;
-* hold: 8.0 - (p + 0.433) >= tIH = 0.8, so p <= 6.767 ns.
+* Setup at the SDRAM needs p - 1.075 >= tIS = 1.5, so p >= 2.575 ns.
+* Hold at the SDRAM needs 8.0 - (p + 0.433) >= tIH = 0.8, so p <= 6.767 ns.
 
 Write data has the shorter DQ traces and lies inside the same bounds.
 
@@ -304,9 +304,9 @@ The SDRAM drives a read word tAC after an edge of ``sd_clk`` and holds it until 
 edge. The input registers capture it on ``clk_sdram``. Relative to the ``clk_sdram`` edge whose
 shifted copy made that SDRAM edge, the word is valid at the input register
 
-* slow corner: from p + 0.30 + 2.94 + 0.6 + 5.4 + 0.6 + 0.97 = p + 10.81 ns to
-  p - 0.30 + 2.94 + 0.4 + 8.0 + 2.7 + 0.4 + 0.97 = p + 15.11 ns;
-* fast corner: from p + 0.30 + 1.54 + 0.6 + 5.4 + 0.6 + 0.55 = p + 8.99 ns to
+* At the slow corner it is valid from p + 0.30 + 2.94 + 0.6 + 5.4 + 0.6 + 0.97 = p + 10.81 ns to
+  p - 0.30 + 2.94 + 0.4 + 8.0 + 2.7 + 0.4 + 0.97 = p + 15.11 ns.
+* At the fast corner it is valid from p + 0.30 + 1.54 + 0.6 + 5.4 + 0.6 + 0.55 = p + 8.99 ns to
   p - 0.30 + 1.54 + 0.4 + 8.0 + 2.7 + 0.4 + 0.55 = p + 13.29 ns.
 
 The capture edge two periods later (16 ns) needs 16 - 0.317 >= p + 10.81 at the slow corner and
@@ -350,9 +350,9 @@ registers capture them on the next rising edge of ``clk_bridge``. The bridge clo
 the input registers see it after the global network, 1.5 ns to 3.5 ns after the pin. Relative to
 the bridge clock edge, with an input delay D:
 
-* the clock reaches the registers 3.9 ns to 4.1 ns after the bridge clock edge at the slow
-  corner and 1.9 ns to 2.1 ns at the fast corner;
-* the data reaches them no earlier than 1.0 + 0.4 + 0.97 + D = 2.37 ns + D (slow) or
+* The clock reaches the registers 3.9 ns to 4.1 ns after the bridge clock edge at the slow
+  corner and 1.9 ns to 2.1 ns at the fast corner.
+* The data reaches them no earlier than 1.0 + 0.4 + 0.97 + D = 2.37 ns + D (slow) or
   1.95 ns + D (fast), and no later than 7.0 + 0.6 + 0.97 + D = 8.57 ns + D (slow) or
   8.15 ns + D (fast).
 
@@ -376,9 +376,11 @@ Bridge outputs
 DATA, BE, RD#, WR#, OE# and SIWU# leave their output registers on ``clk_bridge`` and are sampled by
 the bridge on its next clock edge.
 
-* setup: 0.6 + 3.5 + 3.21 + 0.6 = 7.91 ns (slow) against 10 - 1.0 = 9.0 ns, margin 1.09 ns;
-* hold: 0.4 + 1.5 + 1.70 + 0.4 = 4.00 ns (fast) against 0 ns, margin 4.00 ns;
-* the data bus is enabled or released 0.6 + 3.5 + 3.31 + 0.6 = 8.01 ns after a bridge clock edge at
+* For setup they arrive 0.6 + 3.5 + 3.21 + 0.6 = 7.91 ns after the edge (slow corner), against
+  10 - 1.0 = 9.0 ns, a margin of 1.09 ns.
+* For hold they change no earlier than 0.4 + 1.5 + 1.70 + 0.4 = 4.00 ns after the edge (fast
+  corner), against 0 ns, a margin of 4.00 ns.
+* The data bus is enabled or released 0.6 + 3.5 + 3.31 + 0.6 = 8.01 ns after a bridge clock edge at
   the slow corner, within the cycle.
 
 The turn-around of the data bus between the bridge and the card is set by the pin protocol (OE#
