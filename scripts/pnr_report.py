@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-# net driving each clock, the frequency it must carry, and the name used in the documents
+# timed clocks and their constraints in MHz
 CLOCKS = {
     "clk_core": 100.0,
     "clk_sdram": 125.0,
