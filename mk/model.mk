@@ -26,6 +26,10 @@ model-lib: $(MODEL_LIB)
 
 model-test: $(MODEL_BUILD)/model_test
 	$(MODEL_BUILD)/model_test
+	@$(MODEL_BUILD)/model_test --plant >$(MODEL_BUILD)/model_test_planted.txt; status=$$?; \
+	  if [ $$status = 1 ] && grep -q '^FAIL out.m22: got 4196826, expected 4196827$$' $(MODEL_BUILD)/model_test_planted.txt; then \
+	    echo "planted wrong m22 expectation: rejected as it must be"; \
+	  else echo "FAIL planted wrong m22 expectation was not caught (status $$status)"; exit 1; fi
 
 model-vectors: $(MODEL_BUILD)/fdk_vectors
 	@mkdir -p $(MODEL_BUILD)/vectors
@@ -42,7 +46,7 @@ $(BUILD)/cases/%/expect.memh: tests/cases/%.cfg $(MODEL_BUILD)/fdk_cases
 	@mkdir -p $(BUILD)/cases
 	$(MODEL_BUILD)/fdk_cases $< --out $(BUILD)/cases/$* --accuracy
 
-.PHONY: accuracy envelope accuracy-budget accuracy-proposed
+.PHONY: accuracy envelope accuracy-budget
 MODEL_RUNS := $(MODEL_BUILD)/runs
 
 accuracy: $(MODEL_BUILD)/fdk_cases
@@ -62,8 +66,3 @@ accuracy-budget: $(MODEL_BUILD)/fdk_ablation
 	@mkdir -p $(MODEL_RUNS)
 	$(MODEL_BUILD)/fdk_ablation model/full_size.cfg $(MODEL_THREADS) 8 > $(MODEL_RUNS)/accuracy_budget.txt; \
 	  status=$$?; cat $(MODEL_RUNS)/accuracy_budget.txt; exit $$status
-
-accuracy-proposed: $(MODEL_BUILD)/fdk_ablation
-	@mkdir -p $(MODEL_RUNS)
-	$(MODEL_BUILD)/fdk_ablation model/full_size.cfg $(MODEL_THREADS) 1 c:22,24,1,22,12,1 \
-	  > $(MODEL_RUNS)/accuracy_proposed.txt; status=$$?; cat $(MODEL_RUNS)/accuracy_proposed.txt; exit $$status

@@ -21,7 +21,7 @@ namespace {
 
 enum Step { kAngle, kReciprocal, kWeight, kU, kV, kRows, kBlend, kContrib, kSteps };
 
-const char* const kStepNames[kSteps] = {"angle terms c, s", "reciprocal m17", "weight W16", "u_q", "v_q",
+const char* const kStepNames[kSteps] = {"angle terms c, s", "reciprocal m22", "weight W16", "u_q", "v_q",
                                         "r0, r1",           "val",            "contrib"};
 
 double round_half_up(double x)
@@ -33,8 +33,19 @@ struct Variant {
     bool exact[kSteps] = {};
 };
 
-// the voxel arithmetic again in double precision, each rounding replaceable by the exact value; with
-// none replaced it must match the model bit for bit, which every run checks
+// the fixed reciprocal of a depth Dq in 2^-23 voxel, m * 2^22
+int64_t fixed_magnification(int64_t r6, int64_t Dq)
+{
+    const int e = most_significant_bit(Dq);
+    const int64_t dn = e >= 23 ? Dq >> (e - 23) : Dq << 1;
+    const int64_t y0 = seed(int((dn >> 13) & 1023));
+    const int64_t e1 = rnd((int64_t(1) << 41) - dn * y0, 10);
+    const int64_t y1 = rnd(y0 * e1, 17);
+    return rnd(r6 * y1, e - 9);
+}
+
+// the voxel arithmetic again, each rounding replaceable by the exact value; with none replaced it must
+// match the model bit for bit, which every run checks
 double voxel_sum(const Scan& scan, const ScanGeometry& exact_geometry, const Variant& variant, int i, int j,
                  int k)
 {
@@ -45,11 +56,11 @@ double voxel_sum(const Scan& scan, const ScanGeometry& exact_geometry, const Var
     double sum = 0;
 
     for (int view = 0; view < int(h.n_views); view++) {
-        // angle terms and the column projections in 2^-18 voxel
+        // angle terms and the column projections in 2^-23 voxel
         double c, s;
         if (variant.exact[kAngle]) {
-            c = std::cos(view_angle(view, int(h.n_views))) * 131072.0;
-            s = std::sin(view_angle(view, int(h.n_views))) * 131072.0;
+            c = std::cos(view_angle(view, int(h.n_views))) * 4194304.0;
+            s = std::sin(view_angle(view, int(h.n_views))) * 4194304.0;
         } else {
             c = scan.terms[view].c;
             s = scan.terms[view].s;
@@ -57,37 +68,29 @@ double voxel_sum(const Scan& scan, const ScanGeometry& exact_geometry, const Var
         const double dq = x2 * c + y2 * s;
         const double tq = y2 * c - x2 * s;
 
-        // magnification in 2^-17
-        double m17;
+        // magnification in 2^-22
+        double m22;
         if (variant.exact[kReciprocal]) {
             const double radius = variant.exact[kAngle] ? exact_geometry.radius : h.r6 / 64.0;
-            m17 = radius / (radius - dq / 262144.0) * 131072.0;
+            m22 = radius / (radius - dq / 8388608.0) * 4194304.0;
         } else {
-            ColumnInput in;
-            in.c = int32_t(std::llround(c));
-            in.s = int32_t(std::llround(s));
-            in.r6 = h.r6;
-            in.x2 = x2;
-            in.y2 = y2;
-            const ColumnOutput column = column_math(in);
-            m17 = double(column.m17);
-            if (variant.exact[kAngle]) {
-                // the fixed reciprocal of an exact depth
-                const int64_t Dq = std::llround(double(int64_t(h.r6) << 12) - dq);
-                const int e = most_significant_bit(Dq);
-                const int64_t dn = Dq >> (e - 17);
-                const int64_t y0 = seed(int((dn >> 7) & 1023));
-                const int64_t e1 = rnd((int64_t(1) << 35) - dn * y0, 17);
-                const int64_t y1 = rnd(y0 * e1, 14);
-                m17 = double(rnd(int64_t(h.r6) * y1, e - 9));
-            }
+            const int64_t Dq = std::llround(double(int64_t(h.r6) << 17) - dq);
+            m22 = double(fixed_magnification(h.r6, Dq));
         }
+        const bool integral = !variant.exact[kAngle] && !variant.exact[kReciprocal];
 
-        const double w16 = variant.exact[kWeight] ? m17 * m17 / 262144.0 : round_half_up(m17 * m17 / 262144.0);
-        const double u_offset = m17 * tq / 8388608.0;
-        const double u_q = h.u0 + (variant.exact[kU] ? u_offset : round_half_up(u_offset));
-        const double v18 = double(int64_t(h.v0) << 6) + m17 * z2_first + kz * 2.0 * m17;
-        const double v_q = variant.exact[kV] ? v18 / 64.0 : std::floor(v18 / 64.0);
+        // m22 tq reaches 2^55, beyond the exact range of a double, so it is rounded in integers
+        const double w16 = variant.exact[kWeight] ? m22 * m22 / 268435456.0 : round_half_up(m22 * m22 / 268435456.0);
+        double u_offset;
+        if (variant.exact[kU])
+            u_offset = m22 * tq / 8589934592.0;
+        else if (integral)
+            u_offset = double(rnd(int64_t(m22) * int64_t(tq), 33));
+        else
+            u_offset = round_half_up(m22 * tq / 8589934592.0);
+        const double u_q = h.u0 + u_offset;
+        const double v23 = double(int64_t(h.v0) << 11) + m22 * z2_first + kz * 2.0 * m22;
+        const double v_q = variant.exact[kV] ? v23 / 2048.0 : std::floor((v23 + 1024.0) / 2048.0);
 
         // taps and blend
         const double ui = std::floor(u_q / 4096.0), vi = std::floor(v_q / 4096.0);

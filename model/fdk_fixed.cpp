@@ -44,28 +44,29 @@ ColumnOutput column_math(const ColumnInput& in)
     out.dq = int64_t(in.x2) * in.c + int64_t(in.y2) * in.s;
     out.tq = int64_t(in.y2) * in.c - int64_t(in.x2) * in.s;
 
-    out.Dq = (int64_t(in.r6) << 12) - out.dq;
-    if (out.Dq < (int64_t(1) << 17)) {
+    out.Dq = (int64_t(in.r6) << 17) - out.dq;
+    if (out.Dq < (int64_t(1) << 22)) {
         out.geometry_error = true;
         return out;
     }
 
+    // normalize to 24 bits, a left shift only at the lowest exponent
     out.e = most_significant_bit(out.Dq);
-    out.dn = out.Dq >> (out.e - 17);
+    out.dn = out.e >= 23 ? out.Dq >> (out.e - 23) : out.Dq << 1;
 
-    out.y0 = seed(static_cast<int>((out.dn >> 7) & 1023));
-    const int64_t p = out.dn * out.y0;
-    out.e1 = rnd((int64_t(1) << 35) - p, 17);
-    out.y1 = rnd(out.y0 * out.e1, 14);
+    out.y0 = seed(static_cast<int>((out.dn >> 13) & 1023));
+    out.e1 = rnd((int64_t(1) << 41) - out.dn * out.y0, 10);
+    out.y1 = rnd(out.y0 * out.e1, 17);
 
-    out.m17 = rnd(int64_t(in.r6) * out.y1, out.e - 9);
-    out.w16 = rnd(out.m17 * out.m17, 18);
-    if (out.m17 >= (int64_t(1) << 18) || out.w16 >= (int64_t(1) << 17))
+    out.m22 = rnd(int64_t(in.r6) * out.y1, out.e - 9);
+    out.w16 = rnd(out.m22 * out.m22, 28);
+    if (out.m22 >= (int64_t(1) << 23) || out.w16 >= (int64_t(1) << 17))
         out.geometry_error = true;
 
-    out.u_q = in.u0 + rnd(out.m17 * out.tq, 23);
-    out.v18_first = (int64_t(in.v0) << 6) + out.m17 * in.z2_first;
-    out.v18_step = 2 * out.m17;
+    // the added 2^10 makes the walk's shift by 11 round to nearest
+    out.u_q = in.u0 + rnd(out.m22 * out.tq, 33);
+    out.v23_first = (int64_t(in.v0) << 11) + out.m22 * in.z2_first + (int64_t(1) << 10);
+    out.v23_step = 2 * out.m22;
     return out;
 }
 
@@ -74,9 +75,12 @@ bool header_valid(const Header& h)
     auto multiple_in = [](uint32_t value, uint32_t step, uint32_t low, uint32_t high) {
         return value % step == 0 && value >= low && value <= high;
     };
+    // the axis must project onto the detector, so that every window origin fits the lanes' 10 bits
+    const bool axis_on_detector = h.u0 >= 0 && int64_t(h.u0) < int64_t(h.nu) << 12 && h.v0 >= 0 &&
+                                  int64_t(h.v0) < int64_t(h.nv) << 12;
     return h.magic == kMagic && multiple_in(h.nx, 32, 32, 256) && multiple_in(h.ny, 32, 32, 256) &&
-           multiple_in(h.nz, 16, 32, 256) && h.n_views >= 1 && h.n_views <= 300 && h.nu >= 2 &&
-           h.nu <= 256 && h.nv >= 2 && h.nv <= 256 && h.out_shift >= 1 && h.out_shift <= 48;
+           multiple_in(h.nz, 16, 32, 256) && h.n_views >= 1 && h.n_views <= 300 && multiple_in(h.nu, 2, 2, 256) &&
+           h.nv >= 2 && h.nv <= 256 && h.out_shift >= 1 && h.out_shift <= 48 && axis_on_detector;
 }
 
 TileBase tile_base(const Header& header, int tx, int ty, int tz)

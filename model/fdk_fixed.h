@@ -37,7 +37,7 @@ struct ColumnInput {
     int32_t v0 = 0;
 };
 
-// every field after Dq is zero when Dq < 2^17, because the exponent search has no answer there
+// every field after Dq is zero when Dq < 2^22, because the exponent search has no answer there
 struct ColumnOutput {
     int64_t dq = 0;
     int64_t tq = 0;
@@ -47,11 +47,11 @@ struct ColumnOutput {
     int64_t y0 = 0;
     int64_t e1 = 0;
     int64_t y1 = 0;
-    int64_t m17 = 0;
+    int64_t m22 = 0;
     int64_t w16 = 0;
     int64_t u_q = 0;
-    int64_t v18_first = 0;
-    int64_t v18_step = 0;
+    int64_t v23_first = 0;
+    int64_t v23_step = 0;
     bool geometry_error = false;
 };
 
@@ -59,7 +59,7 @@ ColumnOutput column_math(const ColumnInput& in);
 
 inline int64_t v_q_at(const ColumnOutput& column, int kz)
 {
-    return floor_shift(column.v18_first + kz * column.v18_step, 6);
+    return floor_shift(column.v23_first + kz * column.v23_step, 11);
 }
 
 struct Header {

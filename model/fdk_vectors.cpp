@@ -26,10 +26,10 @@ static void write_column_vector(FILE* file, const ColumnInput& in)
 {
     const ColumnOutput out = column_math(in);
     const Field fields[] = {
-        {in.x2, 10}, {in.y2, 10}, {in.z2_first, 10}, {in.c, 18}, {in.s, 18}, {in.r6, 18},
-        {in.u0, 32}, {in.v0, 32}, {out.dq, 28}, {out.tq, 28}, {out.Dq, 32}, {out.e, 8},
-        {out.dn, 20}, {out.y0, 20}, {out.e1, 20}, {out.y1, 24}, {out.m17, 32}, {out.w16, 48},
-        {out.u_q, 32}, {out.v18_first, 40}, {out.v18_step, 32}, {out.geometry_error, 4},
+        {in.x2, 10}, {in.y2, 10}, {in.z2_first, 10}, {in.c, 23}, {in.s, 23}, {in.r6, 18},
+        {in.u0, 32}, {in.v0, 32}, {out.dq, 36}, {out.tq, 36}, {out.Dq, 36}, {out.e, 8},
+        {out.dn, 24}, {out.y0, 20}, {out.e1, 32}, {out.y1, 32}, {out.m22, 24}, {out.w16, 20},
+        {out.u_q, 32}, {out.v23_first, 44}, {out.v23_step, 24}, {out.geometry_error, 4},
     };
     bool first = true;
     for (const Field& f : fields) {
@@ -48,8 +48,10 @@ static int column_vectors(const std::string& path, int count, uint64_t seed_valu
 
     // corners of the input ranges
     const int32_t x_values[] = {-255, -1, 1, 255};
-    const int32_t terms[][2] = {{131071, 0}, {0, 131071}, {-131071, 0}, {0, -131071},
-                                {92682, 92682}, {-92682, 92682}, {92682, -92682}, {-92682, -92682}};
+    const int32_t one = (1 << 22) - 1, diagonal = 2965821;
+    const int32_t terms[][2] = {{one, 0}, {0, one}, {-one, 0}, {0, -one},
+                                {diagonal, diagonal}, {-diagonal, diagonal}, {diagonal, -diagonal},
+                                {-diagonal, -diagonal}};
     const uint32_t radii[] = {1 << 12, 640 * 64, 832 * 64, (1 << 18) - 1};
     int written = 0;
     for (int32_t x2 : x_values)
@@ -69,17 +71,19 @@ static int column_vectors(const std::string& path, int count, uint64_t seed_valu
                     written++;
                 }
 
-    // exponent boundaries and seed segment edges
-    for (int e = 18; e <= 29; e++) {
-        for (int64_t offset : {-1, 0, 1, 127, 128}) {
-            const int64_t wanted_Dq = (int64_t(1) << e) + offset * (int64_t(1) << (e - 17));
+    // exponent boundaries and seed segment edges, in steps of one lsb of dn
+    for (int e = 22; e <= 34; e++) {
+        const int64_t unit = e >= 23 ? int64_t(1) << (e - 23) : 1;
+        const int64_t segment = e >= 23 ? 8192 : 4096;
+        for (int64_t offset : {int64_t(-1), int64_t(0), int64_t(1), segment - 1, segment}) {
+            const int64_t wanted_Dq = (int64_t(1) << e) + offset * unit;
             ColumnInput in;
             in.x2 = 1;
             in.y2 = 1;
             in.z2_first = 255;
-            in.r6 = uint32_t((wanted_Dq >> 12) + 32);
-            const int64_t dq = (int64_t(in.r6) << 12) - wanted_Dq;
-            in.c = int32_t(std::min<int64_t>(dq, 131071));
+            in.r6 = uint32_t((wanted_Dq >> 17) + 32);
+            const int64_t dq = (int64_t(in.r6) << 17) - wanted_Dq;
+            in.c = int32_t(std::min<int64_t>(dq, one));
             in.s = int32_t(dq - in.c);
             in.u0 = -(1 << 20);
             in.v0 = (300 << 12) - 1;
@@ -88,14 +92,14 @@ static int column_vectors(const std::string& path, int count, uint64_t seed_valu
         }
     }
 
-    // geometry errors
-    const uint32_t small_radii[] = {0, 1, 32, 33, 64, 90, 91, 2000};
+    // geometry errors and the edges around them
+    const uint32_t small_radii[] = {0, 1, 32, 33, 63, 64, 65, 90, 91, 2000};
     for (uint32_t r6 : small_radii) {
         ColumnInput in;
         in.x2 = 1;
         in.y2 = 1;
         in.z2_first = 1;
-        in.c = 131071;
+        in.c = one;
         in.s = 0;
         in.r6 = r6;
         write_column_vector(file, in);

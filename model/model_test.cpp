@@ -7,11 +7,13 @@
 #include <cstdio>
 #include <cstdlib>
 #include <random>
+#include <string>
 
 using namespace fdk;
 
 static int passed = 0;
 static int failed = 0;
+static int planted = 0;
 
 static void check(bool condition, const char* what, long long got, long long expected)
 {
@@ -74,13 +76,15 @@ static void test_seed()
     CHECK_EQ(worst, 0);
 }
 
+constexpr int32_t kOne = (1 << 22) - 1;
+
 static ColumnInput reference_column()
 {
     ColumnInput in;
     in.x2 = 1;
     in.y2 = -1;
     in.z2_first = -255;
-    in.c = 131071;
+    in.c = kOne;
     in.s = 0;
     in.r6 = 832 * 64;
     in.u0 = 522240;
@@ -90,23 +94,24 @@ static ColumnInput reference_column()
 
 static void test_column_by_hand()
 {
+    // exact values: m = 4196826.13, W = 65614.84, u = 520190.77, v = -314.03 and 61162.91
     const ColumnOutput out = column_math(reference_column());
-    CHECK_EQ(out.dq, 131071);
-    CHECK_EQ(out.tq, -131071);
-    CHECK_EQ(out.Dq, 217972737);
-    CHECK_EQ(out.e, 27);
-    CHECK_EQ(out.dn, 212864);
+    CHECK_EQ(out.dq, 4194303);
+    CHECK_EQ(out.tq, -4194303);
+    CHECK_EQ(out.Dq, 6975127553);
+    CHECK_EQ(out.e, 32);
+    CHECK_EQ(out.dn, 13623296);
     CHECK_EQ(out.y0, 80684);
-    CHECK_EQ(out.e1, 131111);
-    CHECK_EQ(out.y1, 645664);
-    CHECK_EQ(out.m17, 131151);
+    CHECK_EQ(out.e1, 1074063712);
+    CHECK_EQ(out.y1, 661161473);
+    CHECK_EQ(out.m22, 4196826 + planted);
     CHECK_EQ(out.w16, 65615);
     CHECK_EQ(out.u_q, 520191);
-    CHECK_EQ(out.v18_first, -20145);
-    CHECK_EQ(out.v18_step, 262302);
+    CHECK_EQ(out.v23_first, -642086);
+    CHECK_EQ(out.v23_step, 8393652);
     CHECK_EQ(out.geometry_error, false);
-    CHECK_EQ(v_q_at(out, 0), -315);
-    CHECK_EQ(v_q_at(out, 15), 61162);
+    CHECK_EQ(v_q_at(out, 0), -314);
+    CHECK_EQ(v_q_at(out, 15), 61163);
 }
 
 static void test_column_errors()
@@ -120,38 +125,53 @@ static void test_column_errors()
     ColumnOutput out = column_math(in);
     CHECK_EQ(out.Dq, 1);
     CHECK_EQ(out.geometry_error, true);
+    CHECK_EQ(out.m22, 0);
 
-    // Dq exactly 2^17 is allowed
+    // Dq exactly 2^22 is allowed and is normalized by a left shift
     in.c = 0;
     out = column_math(in);
-    CHECK_EQ(out.Dq, 1 << 17);
-    CHECK_EQ(out.e, 17);
-    CHECK_EQ(out.dn, 1 << 17);
+    CHECK_EQ(out.Dq, 1 << 22);
+    CHECK_EQ(out.e, 22);
+    CHECK_EQ(out.dn, 1 << 23);
+    CHECK_EQ(out.m22, (1 << 22) - 1);
+    CHECK_EQ(out.w16, 1 << 16);
+    CHECK_EQ(out.v23_first, (int64_t(in.v0) << 11) - 255 * int64_t((1 << 22) - 1) + 1024);
+    CHECK_EQ(out.geometry_error, false);
 
-    // magnification exactly 2
+    // magnification 2 less one lsb trips the weight limit
     in.r6 = 64;
-    in.c = 131071;
+    in.c = kOne;
     in.s = 1;
     out = column_math(in);
-    CHECK_EQ(out.Dq, 1 << 17);
-    CHECK_EQ(out.m17, 1 << 18);
+    CHECK_EQ(out.Dq, 1 << 22);
+    CHECK_EQ(out.m22, (1 << 23) - 2);
+    CHECK_EQ(out.w16, 1 << 18);
     CHECK_EQ(out.geometry_error, true);
-    CHECK_EQ(out.m17 >= (1 << 18), true);
 
-    // magnification near 1.45 trips the weight limit first
+    // magnification near 256 trips both limits
+    in.r6 = 8192;
+    in.x2 = 255;
+    in.y2 = 0;
+    in.s = 0;
+    out = column_math(in);
+    CHECK_EQ(out.Dq, (1 << 22) + 255);
+    CHECK_EQ(out.m22 >= (1 << 23), true);
+    CHECK_EQ(out.geometry_error, true);
+
+    // magnification near 1.46 trips the weight limit alone
     in.r6 = 64 * 100;
     in.x2 = 63;
-    in.y2 = 0;
+    in.s = 1;
     out = column_math(in);
-    CHECK_EQ(out.m17 < (1 << 18), true);
-    CHECK_EQ(out.w16 >= (1 << 17), true);
+    CHECK_EQ(out.m22, 6123070);
+    CHECK_EQ(out.w16, 139669);
     CHECK_EQ(out.geometry_error, true);
 }
 
 static void test_column_against_double()
 {
     std::mt19937_64 random(7);
-    long long worst_m = 0, worst_u = 0;
+    long long worst_m = 0, worst_u = 0, worst_v = 0;
     for (int n = 0; n < 200000; n++) {
         ColumnInput in;
         in.x2 = int32_t(random() % 256) * 2 - 255;
@@ -166,17 +186,22 @@ static void test_column_against_double()
         const ColumnOutput out = column_math(in);
         if (out.geometry_error)
             continue;
-        const double d = out.dq / 262144.0;
+        const double d = out.dq / 8388608.0;
         const double m = (in.r6 / 64.0) / (in.r6 / 64.0 - d);
-        worst_m = std::max(worst_m, (long long)std::llround(std::fabs(out.m17 - m * 131072.0) * 100));
-        const double u = in.u0 + out.m17 * double(out.tq) / 8388608.0;
+        worst_m = std::max(worst_m, (long long)std::llround(std::fabs(out.m22 - m * 4194304.0) * 100));
+        const double u = in.u0 + double(out.m22) * double(out.tq) / 8589934592.0;
         worst_u = std::max(worst_u, (long long)std::llround(std::fabs(out.u_q - u) * 100));
+        for (int kz : {0, 7, 15}) {
+            const double v = in.v0 + double(out.m22) * (in.z2_first + 2 * kz) / 2048.0;
+            worst_v = std::max(worst_v, (long long)std::llround(std::fabs(v_q_at(out, kz) - v) * 100));
+        }
     }
 
-    // hundredths of an lsb, the m17 bound from the truncation of dn, e1, y1 and m17 itself
-    check(worst_m <= 350, "m17 error against double, 1/100 lsb", worst_m, 350);
+    // hundredths of an lsb; m22 is off by the truncation of dn, e1, y1 and its own rounding
+    check(worst_m <= 150, "m22 error against double, 1/100 lsb", worst_m, 150);
     check(worst_u <= 50, "u_q rounding, 1/100 lsb", worst_u, 50);
-    std::printf("note: worst m17 error %.2f lsb over 200000 random columns\n", worst_m / 100.0);
+    check(worst_v <= 50, "v_q rounding, 1/100 lsb", worst_v, 50);
+    std::printf("note: worst m22 error %.2f lsb over 200000 random columns\n", worst_m / 100.0);
 }
 
 static void test_voxel_by_hand()
@@ -231,7 +256,7 @@ static void test_window_rule()
     header.r6 = 832 * 64;
     header.u0 = header.v0 = 522240;
     ViewTerms terms;
-    terms.c = 131071;
+    terms.c = kOne;
     const Window window = bound_window(header, terms, tile_base(header, 4, 4, 8));
     CHECK_EQ(window.status, kRunOk);
     CHECK_EQ(window.u_org % 2, 0);
@@ -318,7 +343,7 @@ static void test_upload_layout()
     CHECK_EQ(words[9], 104 * 64);
     CHECK_EQ(words[66], 0x100);
     CHECK_EQ(words[67], 8);
-    CHECK_EQ(words[68], 131071);
+    CHECK_EQ(words[68], kOne);
     CHECK_EQ(words[69], 0);
     const size_t last_row = words.size() - 1 - 5;
     CHECK_EQ(words[last_row], 0x8000 * 2 + 128 * 2);
@@ -326,6 +351,74 @@ static void test_upload_layout()
     CHECK_EQ(words[last_row + 2] & 0xFFFF, uint16_t(scan.sample(1, 0, 2)));
     CHECK_EQ(words[last_row + 4] >> 16, uint16_t(scan.sample(1, 5, 2)));
     CHECK_EQ(words.back(), 0xFFFFFFFF);
+
+    // an odd nu fails the header check and still uploads nu / 2 words a row
+    config.values["nu"] = "7";
+    const Scan odd = build_scan(config, 1);
+    CHECK_EQ(header_valid(odd.header), false);
+    CHECK_EQ(upload_words(odd).size(), words.size());
+    CHECK_EQ(reconstruct(odd, 1).error, kRunGeometryError);
+}
+
+static void test_axis_rule()
+{
+    Header header;
+    header.nx = header.ny = header.nz = 64;
+    header.nu = header.nv = 64;
+    header.n_views = 20;
+    header.r6 = 208 * 64;
+    header.u0 = header.v0 = 0;
+    CHECK_EQ(header_valid(header), true);
+    header.u0 = 64 * 4096 - 1;
+    header.v0 = 64 * 4096 - 1;
+    CHECK_EQ(header_valid(header), true);
+    header.u0 = 64 * 4096;
+    CHECK_EQ(header_valid(header), false);
+    header.u0 = 0;
+    header.v0 = -1;
+    CHECK_EQ(header_valid(header), false);
+}
+
+// window origins outside [-512, 511] over every tile and 64 views, windows with a geometry error skipped
+static long long origins_outside(uint32_t r6, int32_t u0, int32_t v0)
+{
+    Header header;
+    header.nx = header.ny = header.nz = 256;
+    header.nu = header.nv = 256;
+    header.n_views = 64;
+    header.r6 = r6;
+    header.u0 = u0;
+    header.v0 = v0;
+    long long outside = 0;
+    for (int view = 0; view < 64; view++) {
+        ViewTerms terms;
+        terms.c = angle_term(std::cos(view_angle(view, 64)));
+        terms.s = angle_term(std::sin(view_angle(view, 64)));
+        for (int tz = 0; tz < 16; tz++)
+            for (int ty = 0; ty < 8; ty++)
+                for (int tx = 0; tx < 8; tx++) {
+                    const Window window = bound_window(header, terms, tile_base(header, tx, ty, tz));
+                    if (window.status != kRunGeometryError)
+                        outside += window.u_org < -512 || window.u_org > 511 || window.v_org < -512 ||
+                                   window.v_org > 511;
+                }
+    }
+    return outside;
+}
+
+static void test_window_origin_range()
+{
+    // magnification at the corners up to the weight limit, axis at either edge of the detector
+    const int32_t top = 256 * 4096 - 1;
+    for (uint32_t r6 : {616u * 64, 700u * 64, 832u * 64})
+        for (int32_t u0 : {0, top})
+            for (int32_t v0 : {0, top})
+                check(origins_outside(r6, u0, v0) == 0, "window origins outside 10 bits",
+                      origins_outside(r6, u0, v0), 0);
+
+    // the same count must see an axis far off the detector
+    check(origins_outside(616 * 64, -400 * 4096, 0) > 0, "origins outside 10 bits with the axis off the detector",
+          origins_outside(616 * 64, -400 * 4096, 0), 1);
 }
 
 static void test_tiled_equals_loop()
@@ -430,8 +523,16 @@ static void test_phantom_reconstructs()
                 centre);
 }
 
-int main()
+int main(int argc, char** argv)
 {
+    // a wrong hand-checked value, which must make the run fail
+    if (argc == 2 && std::string(argv[1]) == "--plant")
+        planted = 1;
+    else if (argc != 1) {
+        std::fprintf(stderr, "usage: model_test [--plant]\n");
+        return 2;
+    }
+
     test_rounding();
     test_seed();
     test_column_by_hand();
@@ -440,6 +541,8 @@ int main()
     test_voxel_by_hand();
     test_window_rule();
     test_upload_layout();
+    test_axis_rule();
+    test_window_origin_range();
     test_tiled_equals_loop();
     test_window_error_run();
     test_phantom_reconstructs();

@@ -85,7 +85,8 @@ CaseConfig load_config(const std::string& path)
 
 int32_t angle_term(double value)
 {
-    return static_cast<int32_t>(std::clamp<long long>(std::llround(value * 131072.0), -131071, 131071));
+    const long long limit = (1 << 22) - 1;
+    return static_cast<int32_t>(std::clamp<long long>(std::llround(value * 4194304.0), -limit, limit));
 }
 
 ScanGeometry scan_geometry(const Header& header)
@@ -247,15 +248,15 @@ std::vector<uint32_t> upload_words(const Scan& scan)
         words.push_back(uint32_t(terms.dv));
     }
 
-    // detector rows, an odd last sample padded with zero
-    const uint32_t row_words = (h.nu + 1) / 2;
+    // detector rows; an odd nu fails the header check, and its last sample is not uploaded
+    const uint32_t row_words = h.nu / 2;
     for (uint32_t n = 0; n < h.n_views; n++) {
         for (uint32_t v = 0; v < h.nv; v++) {
             words.push_back(0x8000 * (n + 1) + 128 * v);
             words.push_back(row_words);
             for (uint32_t w = 0; w < row_words; w++) {
                 const uint32_t even = uint16_t(scan.sample(int(n), int(2 * w), int(v)));
-                const uint32_t odd = 2 * w + 1 < h.nu ? uint16_t(scan.sample(int(n), int(2 * w + 1), int(v))) : 0;
+                const uint32_t odd = uint16_t(scan.sample(int(n), int(2 * w + 1), int(v)));
                 words.push_back(even | odd << 16);
             }
         }
