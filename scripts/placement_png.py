@@ -101,6 +101,8 @@ def main():
     parser.add_argument("--title", default=None)
     args = parser.parse_args()
 
+    if not os.path.exists(args.routed):
+        sys.exit(f"placement_png: {args.routed} missing, run make pnr first")
     with open(args.routed) as handle:
         design = json.load(handle)
     modules = design.get("modules", {})
