@@ -46,14 +46,25 @@ module async_fifo #(
   logic [PTR-1:0] rd_bin, rd_gray;
 
   // write side
-  logic [PTR-1:0] wr_bin, wr_gray, rd_gray_at_wr, rd_bin_at_wr;
-  logic [PTR-1:0] wr_used;
-  logic           wr_push;
+  logic [PTR-1:0] wr_bin, wr_gray, rd_gray_at_wr;
+  logic [PTR-1:0] wr_used_next, wr_free_q;
+  logic           wr_push, wr_not_full;
 
-  assign wr_used  = wr_bin - rd_bin_at_wr;
-  assign wr_ready = wr_open && (wr_used != PTR'(DEPTH));
-  assign wr_push  = wr_valid && wr_ready;
-  assign wr_free  = PTR'(DEPTH) - wr_used;
+  // fill state registered from its next value, so the consumer's push logic starts at a flop
+  assign wr_used_next = wr_bin + PTR'(wr_push) - from_gray(rd_gray_at_wr);
+  assign wr_ready     = wr_open && wr_not_full;
+  assign wr_push      = wr_valid && wr_ready;
+  assign wr_free      = wr_free_q;
+
+  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+    if (!wr_side_rst_n) begin
+      wr_not_full <= 1'b1;
+      wr_free_q   <= PTR'(DEPTH);
+    end else begin
+      wr_not_full <= wr_used_next != PTR'(DEPTH);
+      wr_free_q   <= PTR'(DEPTH) - wr_used_next;
+    end
+  end
 
   // the gray pointer is a plain register bank feeding its synchronizer, so its bits skew only by routing
   always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
@@ -67,11 +78,6 @@ module async_fifo #(
   end
 
   sync_bits #(.WIDTH(PTR)) u_rd_gray (.clk(wr_clk), .rst_n(wr_side_rst_n), .d(rd_gray), .q(rd_gray_at_wr));
-
-  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
-    if (!wr_side_rst_n) rd_bin_at_wr <= '0;
-    else                rd_bin_at_wr <= from_gray(rd_gray_at_wr);
-  end
 
   // read side
   logic [PTR-1:0] wr_gray_at_rd, wr_bin_at_rd;
