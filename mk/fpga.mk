@@ -150,3 +150,8 @@ standin-check:
 	    echo "$${simulator%_run}: $${line:-no result line}"; \
 	    case "$$line" in *" 0 failed") ;; *) status=1;; esac; \
 	done; exit $$status
+
+# the report, crossing and packing checks against good and bad inputs of their own
+.PHONY: fpga-check-selftest
+fpga-check-selftest:
+	@python3 scripts/test_fpga_checks.py
