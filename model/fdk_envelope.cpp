@@ -36,6 +36,8 @@ struct Envelope {
     int64_t u_excursion = INT64_MIN;
     int64_t v_excursion = INT64_MIN;
     uint64_t interior_flags = 0;
+    int32_t origin_low = INT32_MAX;
+    int32_t origin_high = INT32_MIN;
 };
 
 void keep(Worst& worst, int size, int tile, int view)
@@ -78,6 +80,8 @@ Envelope survey(const Scan& scan, const ScanGeometry& exact, int threads)
                 local.window_errors += window.status == kRunWindowError;
                 keep(local.columns, window.columns(), tile, view);
                 keep(local.rows, window.rows(), tile, view);
+                local.origin_low = std::min({local.origin_low, window.u_org, window.v_org});
+                local.origin_high = std::max({local.origin_high, window.u_org, window.v_org});
 
                 // fixed-point span of the bilinear taps without margin
                 keep(local.bare_columns, int(floor_shift(window.umax, 12) + 2 - floor_shift(window.umin, 12)),
@@ -143,6 +147,8 @@ Envelope survey(const Scan& scan, const ScanGeometry& exact, int threads)
         merge(total.bare_rows, local.bare_rows);
         total.u_excursion = std::max(total.u_excursion, local.u_excursion);
         total.v_excursion = std::max(total.v_excursion, local.v_excursion);
+        total.origin_low = std::min(total.origin_low, local.origin_low);
+        total.origin_high = std::max(total.origin_high, local.origin_high);
     };
     std::vector<std::thread> pool;
     for (int t = 1; t < std::max(threads, 1); t++)
@@ -208,6 +214,8 @@ Outcome examine(CaseConfig config, double radius, double shift_u, double shift_v
     std::printf("  largest interior excursion beyond the corner hull: u %lld, v %lld (2^-12 sample, margin %lld)\n",
                 (long long)e.u_excursion, (long long)e.v_excursion, (long long)kMargin);
     std::printf("  interior geometry flags %llu\n", (unsigned long long)e.interior_flags);
+    std::printf("  window origins u_org, v_org from %d to %d (lane ports take -512 to 511)\n", e.origin_low,
+                e.origin_high);
 
     if (full_run) {
         outcome.ran = true;
@@ -271,11 +279,13 @@ int main(int argc, char** argv)
             expect(e.geometry_errors == 0 && e.window_errors == 0, "every window fits 64 x 32");
             expect(e.interior_flags == 0, "no interior geometry flag");
             expect(e.u_excursion <= kMargin && e.v_excursion <= kMargin, "interior excursion within the margin");
+            expect(e.origin_low >= -512 && e.origin_high <= 511, "window origins fit 10 bits signed");
             if (base.ran)
                 expect(base.result.error == kRunOk && base.result.window_misses == 0,
                        "full run ends without error and without window misses");
         } else if (expected == "window-error") {
             expect(e.geometry_errors == 0 && e.window_errors > 0, "some windows do not fit, no geometry error");
+            expect(e.origin_low >= -512 && e.origin_high <= 511, "window origins fit 10 bits signed");
             if (base.ran)
                 expect(base.result.error == kRunWindowError, "full run ends with the window error");
         }
@@ -289,6 +299,7 @@ int main(int argc, char** argv)
                 expect(s.columns.size == e.columns.size && s.rows.size == e.rows.size &&
                            s.window_errors == e.window_errors && s.geometry_errors == e.geometry_errors,
                        "worst window and error counts unchanged by the shift");
+                expect(s.origin_low >= -512 && s.origin_high <= 511, "shifted window origins fit 10 bits signed");
             }
         }
         std::printf("time %.1f s, %d failed\n",
