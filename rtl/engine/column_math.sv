@@ -29,10 +29,9 @@ module column_math
   output logic                          geometry_error
 );
 
-  // The chain is time-multiplexed over three multipliers, one for the projections, one for the
-  // reciprocal and one for the products of m22. Every register loads in exactly one stage of a column
-  // and is read at most 16 stages later, so a new column every 16 cycles never overwrites a live value.
-  // Values needed later than that are copied forward (the _mid and _late registers).
+  // time-multiplexed over three multipliers (projections, reciprocal, products of m22). each register
+  // loads in fixed stages of a column and is read within 16 stages of its last load, so a new column
+  // every 16 cycles never overwrites a live value. later uses read the _mid and _late copies
   localparam int LAST = COLUMN_MATH_LATENCY - 2;
 
   logic [LAST:0] at;
