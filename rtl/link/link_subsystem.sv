@@ -1,7 +1,8 @@
 module link_subsystem
   import link_pkg::*;
 #(
-  parameter bit TX_ONE_IN_FLIGHT = 1'b0
+  // streaming needs a chip that, once it refuses a word, keeps TXE_N high for five edges
+  parameter bit TX_ONE_IN_FLIGHT = 1'b1
 ) (
   input  logic        clk_core,
   input  logic        clk_sdram,
