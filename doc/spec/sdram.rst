@@ -288,10 +288,12 @@ transfer received whole completes normally even while ``link_lost`` is high.
 
 A DMA read requests a burst only when its 32-word output buffer has room for eight words besides
 those it holds and those it has already requested. Words of a burst outside the range are dropped on return.
-``dma_rdata_valid`` is high only while ``dma_rdata_ready_space`` is high and a word is buffered,
-and every cycle with ``dma_rdata_valid`` high delivers one word, so ``dma_rdata_ready_space`` may be
-a free-space flag of the FIFO that takes the words (for example at least 16 entries free) as well
-as a plain ready. The command completes when the last word has been delivered.
+Every cycle with ``dma_rdata_valid`` high delivers one word, and there is no ready.
+``dma_rdata_ready_space`` is a room flag of the FIFO that takes the words (for example at least 16
+entries free). The subsystem registers it and drives ``dma_rdata_valid`` only while the registered
+flag is high and a word is buffered, so the flag must fall while the FIFO can still take two more
+words. A plain ready does not meet this. The command completes when the last word has been
+delivered.
 
 Bandwidth
 ---------

@@ -44,6 +44,9 @@ module sdram_dma_read #(
   logic [DEPTH_LOG2:0] requested, returned;
   logic room, words_left, granted;
 
+  // bursts still returning, so that the tail of the last burst never reaches the next command
+  logic [3:0] bursts_out;
+
   // words and room are registered, so the cycle after a grant asks for nothing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,8 +73,10 @@ module sdram_dma_read #(
   assign keep = rd_valid && rd_index >= return_skip && return_left != '0;
 
 
-  // valid only with room downstream, so every valid cycle is a transfer
-  assign dma_rdata_valid = fifo_count != '0 && dma_rdata_ready;
+  // every valid cycle is a transfer; the room flag is taken a cycle late, so it must fall while
+  // there is still room for two more words
+  logic room_downstream;
+  assign dma_rdata_valid = fifo_count != '0 && room_downstream;
   assign dma_rdata = fifo[fifo_read];
   assign pop = dma_rdata_valid;
 
@@ -80,6 +85,10 @@ module sdram_dma_read #(
   assign requested_granted = requested + (DEPTH_LOG2 + 1)'(burst_words);
 
   always_ff @(posedge clk) if (keep) fifo[fifo_write] <= rd_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) room_downstream <= 1'b0;
+    else room_downstream <= dma_rdata_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,6 +99,7 @@ module sdram_dma_read #(
       issue_left <= '0;
       requested <= '0;
       returned <= '0;
+      bursts_out <= '0;
       return_skip <= '0;
       return_left <= '0;
       fifo_write <= '0;
@@ -116,6 +126,7 @@ module sdram_dma_read #(
         issue_left <= issue_left - 17'(burst_words);
       end
       if (req_grant) requested <= requested_granted;
+      bursts_out <= bursts_out + 4'(req_grant) - 4'(rd_last);
       if (keep) returned <= returned + 1'b1;
 
       if (keep) begin
@@ -126,7 +137,7 @@ module sdram_dma_read #(
       if (pop) fifo_read <= fifo_read + 1'b1;
       fifo_count <= fifo_count + (DEPTH_LOG2 + 1)'(keep) - (DEPTH_LOG2 + 1)'(pop);
 
-      if (busy && issue_left == '0 && return_left == '0 && fifo_count == '0 && !start) begin
+      if (busy && issue_left == '0 && return_left == '0 && fifo_count == '0 && bursts_out == '0 && !start) begin
         busy <= 1'b0;
         done_valid <= 1'b1;
         done_count <= length;

@@ -45,7 +45,7 @@ module sdram_tb #(
   logic [16:0] dma_cmd_len = '0;
   logic        dma_wdata_valid = 1'b0, dma_wdata_ready;
   logic [31:0] dma_wdata = '0;
-  logic        dma_rdata_valid, dma_rdata_ready = 1'b0;
+  logic        dma_rdata_valid, dma_rdata_ready;
   logic [31:0] dma_rdata;
   logic        dma_done_valid;
   logic [1:0]  dma_done_status;
@@ -105,6 +105,26 @@ module sdram_tb #(
     wrsp_level <= level;
   end
   assign wrsp_free = 9'(wrsp_depth - wrsp_level);
+
+  // dma read fifo of the integrator: every valid cycle is a push, and the space flag means 16 free
+  int rdata_depth = 64;
+  int rdata_level = 0;
+  int rdata_drain_percent = 100;
+  int rdata_overflows = 0;
+  logic [31:0] rdata_words[$];
+
+  always @(posedge clk) begin
+    int level;
+    level = rdata_level;
+    if (dma_rdata_valid) begin
+      if (level >= rdata_depth) rdata_overflows++;
+      else level++;
+      rdata_words.push_back(dma_rdata);
+    end
+    if (level > 0 && $urandom_range(99) < rdata_drain_percent) level--;
+    rdata_level <= level;
+  end
+  assign dma_rdata_ready = rdata_depth - rdata_level >= 16;
 
   // acknowledgements and completions
   int wb_acks = 0, wb_ack_errors = 0;
@@ -216,12 +236,17 @@ module sdram_tb #(
     end
   endtask
 
-  task automatic dma_read(logic [24:0] addr, int len, int ready_percent, output int mismatches,
+  task automatic dma_read(logic [24:0] addr, int len, int drain_percent, output int mismatches,
                           output logic [1:0] status, output int count);
     int done_before;
     int got;
     done_before = dma_dones;
     mismatches = 0;
+    if (rdata_words.size() != 0) begin
+      $display("  dma read %h: %0d words before the command, at %0t", addr, rdata_words.size(), $time);
+      mismatches += rdata_words.size();
+      rdata_words.delete();
+    end
 
     dma_cmd_valid = 1'b1;
     dma_cmd_write = 1'b0;
@@ -236,20 +261,24 @@ module sdram_tb #(
     dma_cmd_valid = 1'b0;
 
     got = 0;
-    while (dma_dones == done_before && !stop_traffic) begin
-      dma_rdata_ready = $urandom_range(99) < ready_percent;
-      #1;
-      if (dma_rdata_valid && dma_rdata_ready) begin
-        if (got >= len || dma_rdata !== expected(addr + 25'(got))) begin
+    rdata_drain_percent = drain_percent;
+    while (!stop_traffic) begin
+      logic finished;
+      finished = dma_dones != done_before;
+      while (rdata_words.size() != 0) begin
+        logic [31:0] word;
+        word = rdata_words.pop_front();
+        if (got >= len || word !== expected(addr + 25'(got))) begin
           if (mismatches < 4)
-            $display("  dma read %h: got %h expected %h", addr + 25'(got), dma_rdata, expected(addr + 25'(got)));
+            $display("  dma read %h: got %h expected %h", addr + 25'(got), word, expected(addr + 25'(got)));
           mismatches++;
         end
         got++;
       end
+      if (finished) break;
       @(negedge clk);
     end
-    dma_rdata_ready = 1'b0;
+    rdata_drain_percent = 100;
     if (got != len) mismatches++;
     status = last_status;
     count = int'(last_count);
@@ -386,6 +415,14 @@ module sdram_tb #(
     check("dma write and read", total_mismatches == 0 && part.errors == 0,
           $sformatf("%0d mismatches", total_mismatches));
 
+    // short reads back to back, each ending early in its burst
+    total_mismatches = 0;
+    for (int i = 0; i < 20; i++) begin
+      dma_read(25'h0100000 + 25'(8 * $urandom_range(400)), 1 + i % 3, 100, mismatches, status, count);
+      total_mismatches += mismatches;
+    end
+    check("short dma reads back to back", total_mismatches == 0, $sformatf("%0d mismatches", total_mismatches));
+
     // dqm masking: short writes inside a filled region leave the neighbours intact
     dma_write(25'h0180000, 64, 0, 64, status, count);
     total_mismatches = 0;
@@ -454,9 +491,10 @@ module sdram_tb #(
         end
       join
       wait_acks(acks_before + 40, 5000, ok);
-      check("four ports at once", ok && mismatches == 0 && write_status_errors == 0 && wrsp_overflows == 0,
-            $sformatf("window %0d, dma %0d mismatches, %0d fifo overflows", mismatches, write_status_errors,
-                      wrsp_overflows));
+      check("four ports at once", ok && mismatches == 0 && write_status_errors == 0 && wrsp_overflows == 0
+            && rdata_overflows == 0,
+            $sformatf("window %0d, dma %0d mismatches, %0d and %0d fifo overflows", mismatches,
+                      write_status_errors, wrsp_overflows, rdata_overflows));
       wrsp_depth = 256;
       wrsp_pop_percent = 100;
       dma_read(25'h1500000, 40 * 64, 100, mismatches, status, count);
@@ -615,6 +653,7 @@ module sdram_tb #(
       join
       cycles(3);
       stop_traffic = 1'b0;
+      rdata_words.delete();
       responses.delete();
       acks_before = wb_acks;
       dones_before = dma_dones;
@@ -655,16 +694,11 @@ module sdram_tb #(
         int errors = 0;
         int got = 0;
         // the dma read asked for at reset release follows the notice
-        dma_rdata_ready = 1'b1;
-        for (int i = 0; i < 200 && dma_dones < dones_before + 2; i++) begin
-          #1;
-          if (dma_rdata_valid) begin
-            if (dma_rdata !== expected(25'h0100000 + 25'(got))) errors++;
-            got++;
-          end
-          @(negedge clk);
+        for (int i = 0; i < 200 && dma_dones < dones_before + 2; i++) @(negedge clk);
+        while (rdata_words.size() != 0) begin
+          if (rdata_words.pop_front() !== expected(25'h0100000 + 25'(got))) errors++;
+          got++;
         end
-        dma_rdata_ready = 1'b0;
         if (got != 8 || last_status != 2'd0 || last_count != 17'd8) errors++;
         // finish the write-back burst whose header was accepted first after the reset
         for (int w = 0; w < 8; w++) begin
