@@ -1,4 +1,4 @@
-CI_CHECKS = model-test cases pin-check pin-check-negative -- \
+CI_CHECKS = model-test cases pin-check pin-check-negative pin-plan-check pin-plan-check-negative -- \
             sim-lint engine-unit-test engine-core-unit-test sdram-unit-test link-unit-test sim-test pack -- \
             mutants
 
@@ -9,3 +9,15 @@ ci:
 .PHONY: mutants
 mutants:
 	python3 scripts/mutants.py run --build $(BUILD)
+
+# the lpf against the pin tables of the pin and bank plan, and a moved pin that must be caught
+.PHONY: pin-plan-check pin-plan-check-negative
+pin-plan-check:
+	python3 scripts/check_pin_plan.py --plan doc/pinout.rst --lpf constraints/oropendola.lpf
+
+pin-plan-check-negative:
+	@mkdir -p $(BUILD)/checks
+	sed 's/"sd_cke" SITE "L18"/"sd_cke" SITE "L20"/' constraints/oropendola.lpf >$(BUILD)/checks/moved_pin.lpf
+	@if python3 scripts/check_pin_plan.py --plan doc/pinout.rst --lpf $(BUILD)/checks/moved_pin.lpf; then \
+	    echo "FAIL a moved sd_cke pin passed the pin plan check"; exit 1; fi
+	@echo "PASS a moved sd_cke pin was caught"
