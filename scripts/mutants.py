@@ -186,7 +186,7 @@ def run(args):
             continue
         log = copy / "check.log"
         with log.open("w") as output:
-            result = subprocess.run(["make", "--no-print-directory", row["check"],
+            result = subprocess.run(["make", "--no-print-directory", *row["check"].split(),
                                      f"BUILD={(copy / 'build').resolve()}"],
                                     cwd=copy / "src", stdout=output, stderr=subprocess.STDOUT,
                                     timeout=args.timeout)
