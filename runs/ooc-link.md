@@ -8,13 +8,18 @@ Seeds 1, 2 and 3 were run on each version that mattered.
 
 ## Result
 
-The final version (commit bd49a7d) meets every clock on all three seeds.
+The subsystem's default keeps one transmit word on the pins at a time (`TX_ONE_IN_FLIGHT = 1`),
+because the team's bridge host model may refuse a word for a single edge. Both settings meet
+every clock on all three seeds.
 
-| seed | clk_bridge | clk_ctrl | clk_core | clk_sdram |
+| seed | clk_bridge, one in flight (15e39f4) | clk_ctrl | clk_bridge, streaming (bd49a7d) | clk_ctrl |
 | --- | --- | --- | --- | --- |
-| 1 | 145.90 MHz | 142.23 MHz | 293.34 MHz | 416.49 MHz |
-| 2 | 156.86 MHz | 136.13 MHz | 330.47 MHz | 375.80 MHz |
-| 3 | 136.02 MHz | 142.98 MHz | 315.96 MHz | 378.50 MHz |
+| 1 | 142.96 MHz | 133.99 MHz | 145.90 MHz | 142.23 MHz |
+| 2 | 149.79 MHz | 135.98 MHz | 156.86 MHz | 136.13 MHz |
+| 3 | 157.43 MHz | 135.52 MHz | 136.02 MHz | 142.98 MHz |
+
+The core and sdram clocks, which reach only crossing flops here, stay above 290 MHz and 318 MHz.
+The lines below are from the streaming build, seed 3, the worst of all six runs.
 
 ```
 Info: Max frequency for clock   'clk_ctrl': 142.98 MHz (PASS at 66.00 MHz)
@@ -27,10 +32,11 @@ Info: 	        TRELLIS_COMB:    2732/  83640     3%
 Info: 	        TRELLIS_RAMW:      16/  10455     0%
 ```
 
-Synthesis gives 1,970 LUT4, 256 CCU2C, 180 PFUMX, 16 TRELLIS_DPR16X4 and 1,546 flops, and no
-EBR. The two small FIFOs of the pin layer are LUT RAM. The DMA FIFOs are not part of this unit.
-The worst seed has 2 % margin, and its path (parser state to the acknowledge of the response
-crossing) is three quarters routing.
+Synthesis of the streaming build gives 1,970 LUT4, 256 CCU2C, 180 PFUMX, 16 TRELLIS_DPR16X4
+and 1,546 flops, and no EBR (the default build 2,003 LUT4 and 1,545 flops). The two small FIFOs
+of the pin layer are LUT RAM. The DMA FIFOs are not part of this unit. The worst seed has 2 %
+margin, and its path (parser state to the acknowledge of the response crossing) is three
+quarters routing.
 
 ## How it got there
 
@@ -49,6 +55,7 @@ crossing) is three quarters routing.
 | 11 | budget zero test taken beside the adder instead | 144.1 / 148.9 / 143.4 |
 | 12 | OE_N gated by the loss hold, one more output term | 142.0 / 148.6 / 132.9 fail |
 | 13 | receive grants registered before the budget adder | 145.9 / 156.9 / 136.0 |
+| 14 | one transmit word in flight made the default | 143.0 / 149.8 / 157.4 |
 
 The first failure ran from the input register of RXF# through the free-space subtraction of the
 receive FIFO, the read-strobe decision and the 18-bit budget adder. The budget and the slot count
