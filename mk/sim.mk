@@ -2,9 +2,13 @@ SIM_DIR := $(BUILD)/tb
 SIM_JOBS ?= 4
 VERILATOR ?= verilator
 
-SIM_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv'))
-SIM_RTL := $(SIM_PACKAGES) $(filter-out $(SIM_PACKAGES),$(sort $(shell find rtl -name '*.sv')))
-SIM_STANDIN := $(sort $(wildcard tb/standin/*.sv))
+# SIM_ROOT=$(SIM_DIR)/snapshot builds the design of the last commit, see sim-snapshot
+SIM_ROOT ?= .
+SIM_PACKAGES := $(sort $(shell find $(SIM_ROOT)/rtl -name '*_pkg.sv'))
+SIM_RTL := $(SIM_PACKAGES) $(filter-out $(SIM_PACKAGES),$(sort $(shell find $(SIM_ROOT)/rtl -name '*.sv')))
+SIM_STANDIN := $(sort $(wildcard $(SIM_ROOT)/tb/standin/*.sv))
+SIM_OBJ := $(SIM_DIR)/obj$(if $(filter .,$(SIM_ROOT)),,_snapshot)
+SIM_COV_OBJ := $(SIM_DIR)/cov_obj$(if $(filter .,$(SIM_ROOT)),,_snapshot)
 SIM_TB := tb/tb_pkg.sv tb/sdram_model.sv tb/bridge_host.sv tb/tb_top.sv
 SIM_HEADERS := tb/host.svh tb/bench.svh tb/tests.svh
 
@@ -17,30 +21,37 @@ SIM_CI_TESTS := smoke_pacing_a smoke_pacing_b release_behind_read commit_during_
                 clock_stop_after_write_received clock_stop_mid_read clock_stop_register resync_after_cut \
                 clock_stop_twice_before_host_sync clock_stop_before_first_header stale_host_sync \
                 bridge_reset_mid_write clock_drift reset_engine_mid_fetch reset_sdram_mid_fetch reset_each_domain \
-                window_error geometry_error geometry_error_source_inside
+                window_error window_error_late geometry_error geometry_error_source_inside
 SIM_TESTS ?= $(SIM_CI_TESTS)
 SIM_TIMEOUT ?= 900
 
 # full design
-$(SIM_DIR)/obj/Vtb_top: $(SIM_RTL) $(SIM_STANDIN) $(SIM_TB) $(SIM_HEADERS)
+$(SIM_OBJ)/Vtb_top: $(SIM_RTL) $(SIM_STANDIN) $(SIM_TB) $(SIM_HEADERS)
 	@mkdir -p $(SIM_DIR)
-	$(VERILATOR) $(SIM_FLAGS) -Mdir $(SIM_DIR)/obj $(SIM_STANDIN) $(SIM_RTL) $(SIM_TB) \
+	$(VERILATOR) $(SIM_FLAGS) -Mdir $(SIM_OBJ) $(SIM_STANDIN) $(SIM_RTL) $(SIM_TB) \
 	    >$(SIM_DIR)/build.log 2>&1 || { grep -E '%Error' $(SIM_DIR)/build.log | head -n 30; exit 1; }
 
+# the committed rtl/ and stand-ins, away from edits in progress in a shared tree
+.PHONY: sim-snapshot
+sim-snapshot:
+	rm -rf $(SIM_DIR)/snapshot && mkdir -p $(SIM_DIR)/snapshot
+	git archive HEAD rtl tb/standin | tar -x -C $(SIM_DIR)/snapshot
+	git rev-parse HEAD > $(SIM_DIR)/snapshot/commit
+
 .PHONY: sim-build sim-test sim-run
-sim-build: $(SIM_DIR)/obj/Vtb_top
+sim-build: $(SIM_OBJ)/Vtb_top
 
 # a build or case failure fails every test
 sim-test: cases
 	@if ! $(MAKE) --no-print-directory sim-build; then \
 	    for test in $(SIM_TESTS); do echo "FAIL $$test: the testbench did not build"; done; \
 	    echo "0 passed, $(words $(SIM_TESTS)) failed"; exit 1; fi
-	python3 tb/run_tests.py --binary $(SIM_DIR)/obj/Vtb_top --log-dir $(SIM_DIR)/logs --jobs $(SIM_JOBS) \
+	python3 tb/run_tests.py --binary $(SIM_OBJ)/Vtb_top --log-dir $(SIM_DIR)/logs --jobs $(SIM_JOBS) \
 	    --timeout $(SIM_TIMEOUT) --plusarg +cases=$(BUILD)/cases $(SIM_TESTS)
 
 TEST ?= smoke_pacing_a
 sim-run: cases sim-build
-	$(SIM_DIR)/obj/Vtb_top +test=$(TEST) +cases=$(BUILD)/cases
+	$(SIM_OBJ)/Vtb_top +test=$(TEST) +cases=$(BUILD)/cases
 
 # sdram model against its own violations
 SDRAM_CHECK_CASES := none trcd trp tras trc trrd twr trfc tmrd closed_bank open_bank mode_open \
@@ -73,15 +84,15 @@ sim-lint:
 # line coverage of rtl/ over the CI set
 SIM_COV_DIR := $(SIM_DIR)/coverage
 
-$(SIM_DIR)/cov_obj/Vtb_top: $(SIM_RTL) $(SIM_STANDIN) $(SIM_TB) $(SIM_HEADERS)
+$(SIM_COV_OBJ)/Vtb_top: $(SIM_RTL) $(SIM_STANDIN) $(SIM_TB) $(SIM_HEADERS)
 	@mkdir -p $(SIM_DIR)
-	$(VERILATOR) $(SIM_FLAGS) --coverage-line -Mdir $(SIM_DIR)/cov_obj $(SIM_STANDIN) $(SIM_RTL) $(SIM_TB) \
+	$(VERILATOR) $(SIM_FLAGS) --coverage-line -Mdir $(SIM_COV_OBJ) $(SIM_STANDIN) $(SIM_RTL) $(SIM_TB) \
 	    >$(SIM_DIR)/cov_build.log 2>&1 || { grep -E '%Error' $(SIM_DIR)/cov_build.log | head -n 30; exit 1; }
 
 .PHONY: sim-cov
-sim-cov: cases $(SIM_DIR)/cov_obj/Vtb_top
+sim-cov: cases $(SIM_COV_OBJ)/Vtb_top
 	rm -rf $(SIM_COV_DIR) && mkdir -p $(SIM_COV_DIR)
-	python3 tb/run_tests.py --binary $(SIM_DIR)/cov_obj/Vtb_top --log-dir $(SIM_COV_DIR) --jobs $(SIM_JOBS) \
+	python3 tb/run_tests.py --binary $(SIM_COV_OBJ)/Vtb_top --log-dir $(SIM_COV_DIR) --jobs $(SIM_JOBS) \
 	    --timeout $(SIM_TIMEOUT) --plusarg +cases=$(BUILD)/cases --coverage-dir $(SIM_COV_DIR) $(SIM_TESTS) \
 	    || echo "some tests failed, their coverage is counted all the same"
 	verilator_coverage --write-info $(SIM_COV_DIR)/merged.info $(SIM_COV_DIR)/*.dat

@@ -422,14 +422,15 @@
       tb_error($sformatf("SDRAM_READY and CORE_READY not set within 400 us, STATUS 0x%08h", status));
     endtask
 
-    // not_sent -1 accepts either value
+    // not_sent -1 accepts either value; a transfer resent since the loss is named by its old tag
     function void expect_event(bit cut, int not_sent, bit none, Transfer named, string what);
       logic [31:0] first = host.loss_not_executed;
       logic [31:0] second = host.loss_not_delivered;
+      logic [7:0] tag = named == null ? 8'h0 : named.sends > 1 ? named.tag_at_loss : named.tag;
       if (first[31] != cut || (not_sent >= 0 && second[31] != not_sent) || first[30] != none || second[30] != none ||
-          (!none && named != null && first[7:0] != named.tag))
+          (!none && named != null && first[7:0] != tag))
         tb_error($sformatf("%s: loss event 0x%08h 0x%08h, cut %0d not sent %0d none %0d%s expected", what, first,
-                           second, cut, not_sent, none, named != null ? $sformatf(" tag %0d", named.tag) : ""));
+                           second, cut, not_sent, none, named != null ? $sformatf(" tag %0d", tag) : ""));
     endfunction
 
     `include "tests.svh"

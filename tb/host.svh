@@ -35,7 +35,7 @@
     Transfer lost [$];
     logic [7:0] next_tag = 8'd1;
     int next_serial = 0;
-    int response_timeout_us = 20000;
+    int response_timeout_us = 10000;
 
     // response stream
     bit expect_sync = 0;
@@ -92,10 +92,8 @@
       while (!transfer.done) begin
         tick(100);
         waited++;
-        if (waited == response_timeout_us) begin
-          tb_error($sformatf("host: no response to %s within %0d us", transfer.describe(), response_timeout_us));
-          transfer.done = 1;
-        end
+        if (waited == response_timeout_us)
+          tb_fatal($sformatf("host: no response to %s within %0d us", transfer.describe(), response_timeout_us));
       end
     endtask
 
@@ -386,6 +384,7 @@
       waiting = pending;
       pending = {};
       lost = {};
+      foreach (waiting[i]) waiting[i].tag_at_loss = waiting[i].tag;
       if (!none) begin
         foreach (waiting[i]) if (waiting[i].tag == tag) named = i;
       end

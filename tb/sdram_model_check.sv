@@ -116,6 +116,7 @@ module sdram_model_check;
 
   initial begin
     if (!$value$plusargs("violation=%s", violation)) violation = "none";
+    test_name = {"sdram model, violation ", violation};
     initialize();
 
     command(ACTIVE, 1, 13'd77);

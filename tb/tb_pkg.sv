@@ -5,15 +5,23 @@ package tb_pkg;
   int error_count = 0;
   int error_limit = 20;
   string first_error = "";
+  string test_name = "";
 
   function automatic void tb_error(string message);
     if (error_count == 0) first_error = message;
     error_count++;
     $display("[%0.1f ns] ERROR %s", $realtime, message);
     if (error_count == error_limit) begin
-      $display("FAIL %s", first_error);
+      $display("FAIL %s: %s", test_name, first_error);
       $finish;
     end
+  endfunction
+
+  // a hung link ends the test at once, later transfers would only time out one after another
+  function automatic void tb_fatal(string message);
+    tb_error(message);
+    $display("FAIL %s: %s", test_name, first_error);
+    $finish;
   endfunction
 
   function automatic void tb_note(string message);
@@ -86,6 +94,7 @@ class Transfer;
   logic [31:0] data [$];
   bit response_lost = 0;
   int sends = 0;
+  logic [7:0] tag_at_loss;
   real sent_time;
   real done_time;
 

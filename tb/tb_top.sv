@@ -49,7 +49,6 @@ module tb_top;
   Bench bench;
   always #10 if (bench != null) board_rst_n = bench.board_reset_n;
 
-  string test_name;
   int seed = 1;
 
   initial begin

@@ -870,6 +870,7 @@
         "reset_sdram_mid_fetch": test_reset_sdram_mid_fetch();
         "reset_each_domain": test_reset_each_domain();
         "window_error": test_error_case("window_error", 1);
+        "window_error_late": test_error_case("window_error_late", 1);
         "geometry_error": test_error_case("geometry_error", 2);
         "geometry_error_source_inside": test_error_case("source_inside", 2);
         default: known = 0;
