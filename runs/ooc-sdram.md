@@ -25,22 +25,23 @@ grant.
 | plus four DMA write buffers (arbiter to queue path) | 163.1 MHz | | | |
 | plus request register, split read credit sums | 173.6 MHz | 162.4 MHz | 164.5 MHz | |
 | two-stage flags, table compares, read return register | 185.2 MHz | 183.0 MHz | 188.6 MHz | 178.6 MHz |
-| same, one signal renamed (committed tree) | 189.2 MHz | 182.5 MHz | 183.5 MHz | 193.9 MHz |
+| same, one signal renamed | 189.2 MHz | 182.5 MHz | 183.5 MHz | 193.9 MHz |
+| DMA read burst count and registered room flag (committed tree) | 187.5 MHz | 173.0 MHz | 188.4 MHz | 186.4 MHz |
 
 Final run, seed 1:
 
 ```
-Info: Max frequency for clock 'clk': 189.18 MHz (PASS at 166.00 MHz)
-Info: 1.60 ns logic, 3.69 ns routing
-Info:     Total LUT4s:      2252/83640     2%
-Info: 	          TRELLIS_FF:    1116/  83640     1%
+Info: Max frequency for clock 'clk': 187.51 MHz (PASS at 166.00 MHz)
+Info: 1.60 ns logic, 3.73 ns routing
+Info:     Total LUT4s:      2198/83640     2%
+Info: 	          TRELLIS_FF:    1121/  83640     1%
 Info: 	        TRELLIS_RAMW:      44/  10455     0%
 ```
 
 The critical paths now run through the arbiter priority, between the port state and the request
-register of the controller, and are mostly routing. A rename alone moves the result by several MHz, which is the spread to expect between
-seeds and small edits. Synthesis gives 1,714 LUT4, 137
-CCU2C, 44 DPR16X4 and 1,116 flip-flops, well inside the estimate of 4,800 LUTs for the controller
+register of the controller, and are mostly routing. A rename alone moves the result by several
+MHz, which is the spread to expect between seeds and small edits. Synthesis gives 1,660 LUT4, 137
+CCU2C, 44 DPR16X4 and 1,121 flip-flops, well inside the estimate of 4,800 LUTs for the controller
 and both DMA channels. The port buffers are LUT RAM, so the subsystem uses none of the 12 block
 RAMs estimated for it.
 
@@ -54,16 +55,18 @@ is 256 deep and drained every cycle.
 
 | Measurement | Cycles | Limit |
 |---|---|---|
-| window fetch, 10,240 words | 10,445 | 20,480 |
-| window fetch and 216 write-back words | 10,736 (52.4 % of a step) | 14,336 (70 %) |
-| window fetch with DMA writes and reads of 256 words running beside it | 10,448 | 20,480 |
-| DMA write, 8,192 words, bus otherwise idle | 8,345 (0.98 words per cycle) | 10,240 (0.8) |
-| DMA read, 8,192 words, bus otherwise idle | 8,354 (0.98 words per cycle) | 10,240 (0.8) |
+| window fetch, 10,240 words | 10,430 to 10,448 | 20,480 |
+| window fetch and 216 write-back words | 10,732 to 10,739 (52.4 % of a step) | 14,336 (70 %) |
+| window fetch with DMA writes and reads of 256 words running beside it | 10,433 to 10,449 | 20,480 |
+| DMA write, 8,192 words, bus otherwise idle | 8,345 to 8,364 (0.98 words per cycle) | 10,240 (0.8) |
+| DMA read, 8,192 words, bus otherwise idle | 8,343 to 8,359 (0.98 words per cycle) | 10,240 (0.8) |
 
-The fetch reaches 98.0 % of the bus (490 MB/s). The 205 lost cycles are the latency to the first
+The ranges cover the five seeds and the late-capture build of the final tree. The fetch reaches
+98.0 % of the bus (490 MB/s). The 190 to 208 lost cycles are the latency to the first
 word and ten or eleven refreshes of about 18 cycles each. The budget in the SDRAM section of the
 specification allows 11,158 cycles for the same step with a worse write-back case.
-The longest gap between two refreshes under load was 983 cycles against the 976-cycle interval.
+The longest gap between two refreshes under load was 983 to 987 cycles against the 976-cycle
+interval.
 
 ## Failures on the way
 
@@ -71,6 +74,14 @@ The first build with a capture delay of 6 and a part whose data arrive one cycle
 model rules with 53 violations ("fpga drives dq in the cycle after read data"). The READ to WRITE
 spacing was fixed at 12 cycles and did not move with the capture delay. It is now derived from
 it, and both builds pass.
+
+The same build later lost two words of a DMA read: a read of 2,560 words started with the last two
+words of the burst that ended the previous read. A DMA read completed as soon as its last wanted
+word was delivered, while the rest of its last burst was still returning, and the next command
+took those words as its own. A read now completes only when every burst it requested has
+returned. A test of short reads back to back was added, and it fails on the old read channel
+(38 mismatches) in the default build as well. The testbench also counts words that arrive before
+a read command.
 
 The unit test is shown to fail on three planted faults, each built from the same sources with one
 parameter changed:
