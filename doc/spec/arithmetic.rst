@@ -43,9 +43,9 @@ coordinates are integers in the units below.
      - 10 signed
      - half voxel
    * - c, s
-     - round(cos beta * 2^17), round(sin beta * 2^17), clamped to +-131071, ties away from zero
-     - 18 signed
-     - 2^-17
+     - round(cos beta * 2^22), round(sin beta * 2^22), clamped to +-(2^22 - 1), ties away from zero
+     - 23 signed
+     - 2^-22
    * - beta
      - 2 pi n / n_views for view n
      -
@@ -55,9 +55,11 @@ coordinates are integers in the units below.
      - 18 unsigned
      - 2^-6 voxel
    * - u0, v0
-     - detector position of the axis, in sample index space
+     - detector position of the axis, in sample index space, 0 <= u0 < nu 2^12 and 0 <= v0 < nv 2^12
      - 32 signed
      - 2^-12 sample
+
+The angle terms sit in the low bits of their 32-bit words in the term table, sign-extended.
 
 Column math
 -----------
@@ -75,70 +77,75 @@ same function on the corner columns of a tile to bound the window, so both are b
      - Operation
    * - 1
      - dq = X2 c + Y2 s, tq = Y2 c - X2 s
-     - 27 signed
-     - 2^-18 voxel
+     - 33 signed
+     - 2^-23 voxel
      - exact
    * - 2
-     - Dq = (R6 << 12) - dq
-     - 31 unsigned
-     - 2^-18 voxel
-     - exact, geometry error if Dq < 2^17
+     - Dq = (R6 << 17) - dq
+     - 36 unsigned
+     - 2^-23 voxel
+     - exact, geometry error if Dq < 2^22
    * - 3
-     - e = index of the leading one of Dq, dn = Dq >> (e - 17)
-     - 5, 18 unsigned
+     - e = index of the leading one of Dq, dn = Dq >> (e - 23) for e >= 23, dn = Dq << 1 for e = 22
+     - 6, 24 unsigned
      -
-     - 17 <= e <= 30, 2^17 <= dn < 2^18, truncation
+     - 22 <= e <= 35, 2^23 <= dn < 2^24, truncation
    * - 4
-     - y0 = SEED[dn[16:7]]
+     - y0 = SEED[dn[22:13]]
      - 17 unsigned
      - 2^-17
      - table lookup
    * - 5
-     - e1 = rnd(2^35 - dn y0, 17)
-     - 18 unsigned
-     - 2^-17
+     - e1 = rnd(2^41 - dn y0, 10)
+     - 31 unsigned
+     - 2^-30
      - round
    * - 6
-     - y1 = rnd(y0 e1, 14)
-     - 21 unsigned
-     - 2^-20
+     - y1 = rnd(y0 e1, 17)
+     - 31 unsigned
+     - 2^-30
      - round
    * - 7
-     - m17 = rnd(R6 y1, e - 9)
-     - 18 unsigned
-     - 2^-17
-     - round, geometry error if m17 >= 2^18
+     - m22 = rnd(R6 y1, e - 9)
+     - 23 unsigned
+     - 2^-22
+     - round, geometry error if m22 >= 2^23
    * - 8
-     - W16 = rnd(m17 m17, 18)
+     - W16 = rnd(m22 m22, 28)
      - 17 unsigned
      - 2^-16
      - round, geometry error if W16 >= 2^17
    * - 9
-     - u_q = u0 + rnd(m17 tq, 23)
+     - u_q = u0 + rnd(m22 tq, 33)
      - 32 signed
      - 2^-12 sample
      - round
    * - 10
-     - v18_first = (v0 << 6) + m17 Z2_first, v18_step = 2 m17
-     - 39 signed, 19 unsigned
-     - 2^-18 sample
+     - v23_first = (v0 << 11) + m22 Z2_first + 2^10, v23_step = 2 m22
+     - 44 signed, 24 unsigned
+     - 2^-23 sample
      - exact
 
-Z2_first is the Z2 of the first voxel of the column in the tile (k = 16 tz). When Dq < 2^17 the
-later steps have no defined result and only the flag counts. The reciprocal 1/dn is a seed followed
-by one Newton step. The seed table has 1024 entries, SEED[i] = (2^29 + q) div (2q) with
-q = 2049 + 2i, which is 2^17 divided by the centre of segment i of [1, 2), rounded to nearest.
-Entry 0 is 131008 and entry 1023 is 65552.
+Z2_first is the Z2 of the first voxel of the column in the tile (k = 16 tz). When Dq < 2^22 the
+later steps have no defined result and only the flag counts. The widest products are R6 y1 (49
+bits), m22 tq (56 bits) and m22 m22 (46 bits). The reciprocal 1/dn is a seed followed by one Newton
+step. The seed table has 1024 entries, SEED[i] = (2^29 + q) div (2q) with q = 2049 + 2i, which is
+2^17 divided by the centre of segment i of [1, 2), rounded to nearest. Entry 0 is 131008 and entry
+1023 is 65552. A second Newton step was measured to gain nothing at these widths.
 
-Over 200,000 random columns the largest difference between m17 and the exact m * 2^17 is 2.10 LSB.
-The truncation of Dq to the 18 bits of dn contributes most of it (up to 2^-17 relative), the
-rounding of e1 next (2^-18 relative).
+Over 200,000 random columns the largest difference between m22 and the exact m * 2^22 is 1.46 LSB
+(3.5 x 10^-7 relative). At 181 voxels from the axis this moves u by less than 0.4 units of 2^-12
+sample, so u_q and v_q are within about one unit of their exact values.
 
 Voxel walk, gather and weight
 -----------------------------
 
-For the 16 voxels of a column (kz = 0..15) the lane forms v18 = v18_first + kz v18_step exactly and
-v_q = v18 >> 6 (floor, 2^-12 sample). Each voxel then takes these steps.
+For the 16 voxels of a column (kz = 0..15) the lane forms v23 = v23_first + kz v23_step exactly and
+v_q = v23 >> 11 (2^-12 sample). The 2^10 added once in v23_first makes this shift round to nearest
+instead of truncating. A truncated v_q is low by half an LSB on average in every view, and because
+that bias has the same sign in all 300 views it does not average out. On its own it cost about one
+percent of the voxels in the accuracy run. Adding the offset to the first value keeps the walk a
+plain adder with no rounding per voxel. Each voxel then takes these steps.
 
 .. list-table::
    :header-rows: 1
@@ -226,11 +233,19 @@ MARGIN = 32 (units of 2^-12 sample):
 
 The window is never clipped to the detector. In exact arithmetic the projection of the tile lies
 inside the hull of its projected corners, so only rounding can put an interior tap past a corner
-value. An m17 error of 2.1 LSB (the largest measured) moves u_q by 12 units of 2^-12 at 181 voxels
-from the axis and v_q by 9 units at 128 voxels from the centre plane, including the floor. A corner
-and an interior column can therefore disagree by about 24 units, which the margin of 32 units
-(1/128 sample) covers, while a whole-sample margin would cost a row and two columns of every window.
-The model counts every tap that falls outside its window, and the count must stay at zero.
+value. With m22 within 1.5 LSB, u_q and v_q of any column are within about one unit of 2^-12 sample
+of their exact values, so a corner and an interior column can disagree by two or three units. The
+margin of 32 units (1/128 sample) covers that with room to spare, while a whole-sample margin would
+cost a row and two columns of every window. The model counts every tap that falls outside its
+window, and the count must stay at zero.
+
+The lanes take u_org and v_org as 10-bit signed values (-512 to 511). The header rule that puts the
+axis on the detector (0 <= u0 < nu 2^12, 0 <= v0 < nv 2^12) keeps every origin inside that range.
+A window is used only when its four corners pass the weight limit, so m < sqrt(2) there. A corner
+column is at most 127.5 sqrt(2) = 180.3 voxels from the axis and at most 127.5 voxels from the centre
+plane, so m t stays within 255 samples and m z within 181. With nu and nv at most 256 this gives
+u_org in [-256, 510] and v_org in [-182, 437]. The later per-view detector shifts must keep u0 + du
+and v0 + dv under the same rule.
 
 Run errors
 ----------
@@ -252,11 +267,15 @@ Run errors
      - the header check fails, or a corner column of a step has a geometry error
 
 The header check accepts the magic 0x46444B31, nx and ny multiples of 32 and nz a multiple of 16,
-each in 32..256, n_views in 1..300, nu and nv in 2..256 and out_shift in 1..48. It fails before any
-step. Otherwise the run ends at the first step, in run order, for which any lane's bounding fails.
-A geometry error in any lane of that step takes precedence over a window error in another lane.
-The steps before it are complete, every tile whose last step is among them is written back, and
-window misses are counted over those steps only. A geometry flag raised by an interior column,
+each in 32..256, n_views in 1..300, nu even and in 2..256, nv in 2..256, out_shift in 1..48,
+0 <= u0 < nu 2^12 and 0 <= v0 < nv 2^12. It fails before any step. The rule on nu matches the scan
+buffer, whose rows hold nu / 2 words with two samples each. The rule on u0 and v0 keeps the window
+origins inside the lane ports (see Windows).
+
+Once the header has passed, the run ends at the first step, in run order, for which any lane's
+bounding fails. A geometry error in any lane of that step takes precedence over a window error in
+another lane. The steps before it are complete, every tile whose last step is among them is written
+back, and window misses are counted over those steps only. A geometry flag raised by an interior column,
 with every corner clear, has no effect on the run. The model counts such flags separately, and
 none occurs in the runs below.
 
@@ -283,8 +302,10 @@ the results are these.
      - 62 x 37
      - window error after 20 steps
 
-The worst window at R = 832 equals the span of the bilinear taps computed from exact corners, so the
-margin and the even origin cost nothing there. No interior column reaches beyond the corner values.
+These figures are from the column math above and equal those of the first, narrower version. Every
+origin of these surveys lies between -78 and 286, inside the 10-bit ports. The worst window at
+R = 832 equals the span of the bilinear taps computed from exact corners, so the margin and the even
+origin cost nothing there. No interior column reaches beyond the corner values.
 Shifting u0 or v0 by 16 samples in either direction moves every window by 16 samples and leaves the
 worst sizes and the error counts unchanged, so the detector shifts of the later release fit at
 R = 832 as long as the window is not clipped. Only one row of the 32 is spare at R = 832.
@@ -305,25 +326,27 @@ kernel at unit pitch (h(0) = 1/4, h(n) = -1 / (pi^2 n^2) for odd n), multiplied 
 quantized to int16 with the largest magnitude at 30,000. The output scale maps the largest
 accumulator to 24,576, with out_mul in [2^17, 2^18).
 
+The full-size run (``make accuracy``, 256^3 voxels, 300 views, 256 x 256 detector, R = 832) meets the
+requirement with the column math above.
+
 .. list-table::
    :header-rows: 1
 
-   * - Arithmetic
+   * - Column math
      - Voxels within one step
      - Largest difference
-   * - As specified above, every voxel
+   * - 17-bit angle terms and magnification, v truncated (first version)
      - 87.25 %
      - 11.17
-   * - Proposed wider column math, every voxel
-     - 99.93 %
-     - 1.91
+   * - 22-bit angle terms and magnification, v rounded (as specified)
+     - 99.93 % (13,165,938 of 13,175,808)
+     - 1.96
 
-The arithmetic as specified misses the requirement, and this is a known issue. The loss comes from
-the magnification (m17), the angle terms (c, s) and the floor of v_q. A column math with 22 fraction
-bits for the angle terms and the magnification, one Newton step from the same seed table, and v
-rounded instead of floored meets it, with the gather, the weight, the accumulators and the window
-rule unchanged. The run record "Accuracy of the fixed-point arithmetic" gives the measurements and the
-exact proposed steps.
+No voxel differs by more than 2 output steps, and 0.075 % differ by more than one. The first version
+lost its accuracy in the 17-bit magnification, the 17-bit angle terms and the truncation of v_q,
+each of which missed the requirement on its own. The gather, the weight, the accumulators, the
+output scaler and the window rule did not change. The run record "Accuracy of the fixed-point
+arithmetic" gives the figures, the cause and the run.
 
 Test cases
 ----------
@@ -384,10 +407,16 @@ starts a comment.
    * - source_inside
      - R = 40, the first corner column fails the column math
      - geometry error before any step
+   * - odd_detector
+     - nu = 63 fails the header check, rows upload 31 words
+     - geometry error before any step
+   * - axis_off_detector
+     - u0 = 64 on a 64-column detector fails the header check
+     - geometry error before any step
 
 ``expect.memh`` holds the window miss count, the run error code, nx, ny, nz and n_views. For a run
 that ends with an error only the tiles written back before the failing step are defined, and
-``volume.memh`` holds them with zero elsewhere. The six cases are generated in about one second.
+``volume.memh`` holds them with zero elsewhere. The eight cases are generated in a few seconds.
 
 Test vectors
 ------------
@@ -405,36 +434,38 @@ Every value is hexadecimal two's complement, masked to the width given.
      - Bits
    * - x2, y2, z2_first
      - 10 each
-   * - c, s, r6
-     - 18 each
+   * - c, s
+     - 23 each
+   * - r6
+     - 18
    * - u0, v0
      - 32 each
-   * - dq, tq
-     - 28 each
-   * - Dq
-     - 32
+   * - dq, tq, Dq
+     - 36 each
    * - e
      - 8
-   * - dn, y0, e1
-     - 20 each
-   * - y1
+   * - dn
      - 24
-   * - m17
-     - 32
+   * - y0
+     - 20
+   * - e1, y1
+     - 32 each
+   * - m22
+     - 24
    * - w16
-     - 48
+     - 20
    * - u_q
      - 32
-   * - v18_first
-     - 40
-   * - v18_step
-     - 32
+   * - v23_first
+     - 44
+   * - v23_step
+     - 24
    * - geometry error flag
      - 4
 
 The file starts with the corners of the input ranges, then Dq at and beside each exponent boundary
-and seed segment edge, then inputs with a geometry error, then random columns. When the flag is set
-only the fields up to the failing step are defined (all later fields are 0 when Dq < 2^17).
+(e = 22 to 34) and seed segment edge, then inputs with a geometry error, then random columns. When the flag is set
+only the fields up to the failing step are defined (all later fields are 0 when Dq < 2^22).
 
 ``fdk_vectors step <case.cfg> <directory> [tile group]`` runs the case and writes the chosen step
 as ``$readmemh`` files, one word per line:
