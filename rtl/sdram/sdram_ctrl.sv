@@ -365,8 +365,6 @@ module sdram_ctrl #(
       incoming.bank <= req_burst[8:7];
       incoming.column <= req_burst[6:0];
       incoming_valid <= req_valid;
-    end else if (queue_push) begin
-      incoming_valid <= 1'b0;
     end
   end
 
