@@ -10,6 +10,7 @@ ENGINE_CORE_LANES ?= rtl/engine/coord_unit.sv rtl/engine/gather_unit.sv rtl/engi
                      rtl/engine/acc_tree.sv
 
 ENGINE_CORE_TB := tb/unit/engine_core_tb.sv
+ENGINE_CORE_SCALER := rtl/engine/output_scaler.sv rtl/engine/writeback.sv tb/unit/engine_core_scaler_tb.sv
 ENGINE_CORE_SEEDS ?= 1 2 3
 
 .PHONY: engine-core-lint engine-core-unit-test FORCE
@@ -30,8 +31,22 @@ $(ENGINE_CORE_DIR)/sim/engine_core_tb: $(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES) $
 	    -Mdir $(ENGINE_CORE_DIR)/sim/obj -o ../engine_core_tb $(filter %.sv,$^) >$(ENGINE_CORE_DIR)/sim/build.log 2>&1 \
 	    || { tail -n 30 $(ENGINE_CORE_DIR)/sim/build.log; exit 1; }
 
-# the run with a flipped expected word must fail, or the volume compare proves nothing
-engine-core-unit-test: $(ENGINE_CORE_DIR)/sim/engine_core_tb cases
+$(ENGINE_CORE_DIR)/scaler/engine_core_scaler_tb: $(ENGINE_CORE_SCALER)
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 3 -CFLAGS -O1 --top-module engine_core_scaler_tb \
+	    -Mdir $(@D)/obj -o ../engine_core_scaler_tb $^ >$(@D)/build.log 2>&1 \
+	    || { tail -n 30 $(@D)/build.log; exit 1; }
+
+# the scaler against a reference without rounding must fail, and the run with a flipped expected
+# word likewise, or the compares prove nothing
+engine-core-unit-test: $(ENGINE_CORE_DIR)/sim/engine_core_tb $(ENGINE_CORE_DIR)/scaler/engine_core_scaler_tb cases
+	@$(ENGINE_CORE_DIR)/scaler/engine_core_scaler_tb +floor >$(ENGINE_CORE_DIR)/scaler/negative.log 2>&1; status=$$?; \
+	    if [ $$status != 0 ] && grep -q '^FAIL  smoke case scale: scaled words' $(ENGINE_CORE_DIR)/scaler/negative.log; \
+	    then echo "negative scaler run: rounding dropped from the reference, caught"; \
+	    else echo "engine-core-unit-test: the scaler compare did not catch a wrong reference"; exit 1; fi
+	@echo "output scaler"; $(ENGINE_CORE_DIR)/scaler/engine_core_scaler_tb >$(ENGINE_CORE_DIR)/scaler/run.log 2>&1; \
+	    grep -E '^(pass|FAIL)|passed, ' $(ENGINE_CORE_DIR)/scaler/run.log; \
+	    grep -qE '^[0-9]+ passed, 0 failed$$' $(ENGINE_CORE_DIR)/scaler/run.log
 	@$< +smoke=$(BUILD)/cases/smoke +flip=1000 >$(ENGINE_CORE_DIR)/sim/negative.log 2>&1; status=$$?; \
 	    if [ $$status != 0 ] && grep -q '^FAIL  smoke with a flipped expected word' $(ENGINE_CORE_DIR)/sim/negative.log; \
 	    then echo "negative run: flipped expected word caught"; \

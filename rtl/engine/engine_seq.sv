@@ -130,6 +130,13 @@ module engine_seq (
   assign half_free = steps_in_flight <= 2'd1;
   assign busy = state != S_IDLE;
 
+  // the axis must project onto the detector; checked from the stored words, which are in place
+  // bursts before the header load ends
+  logic axis_on_detector;
+
+  always_ff @(posedge clk)
+    axis_on_detector <= u0 >= 0 && u0 < $signed({11'd0, nu, 12'd0}) && v0 >= 0 && v0 < $signed({11'd0, nv, 12'd0});
+
   // header words as they arrive
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,6 +168,7 @@ module engine_seq (
         end
         6'd4, 6'd5: begin
           if (header_data < 32'd2 || header_data > 32'd256) header_bad <= 1'b1;
+          if (header_index == 6'd4 && header_data[0]) header_bad <= 1'b1;
           if (header_index == 6'd4) nu <= header_data[8:0];
           else nv <= header_data[8:0];
         end
@@ -268,7 +276,7 @@ module engine_seq (
         S_HEADER: begin
           if (halt || (busy && sdram_error)) state <= S_FINISH;
           else if (load_done) begin
-            if (header_bad) begin
+            if (header_bad || !axis_on_detector) begin
               error_code <= 2'd2;
               stopped <= 1'b1;
               state <= S_FINISH;
