@@ -26,21 +26,22 @@ grant.
 | plus request register, split read credit sums | 173.6 MHz | 162.4 MHz | 164.5 MHz | |
 | two-stage flags, table compares, read return register | 185.2 MHz | 183.0 MHz | 188.6 MHz | 178.6 MHz |
 | same, one signal renamed | 189.2 MHz | 182.5 MHz | 183.5 MHz | 193.9 MHz |
-| DMA read burst count and registered room flag (committed tree) | 187.5 MHz | 173.0 MHz | 188.4 MHz | 186.4 MHz |
+| DMA read burst count and registered room flag | 187.5 MHz | 173.0 MHz | 188.4 MHz | 186.4 MHz |
+| unreachable request-register branch removed (committed tree) | 196.1 MHz | 191.4 MHz | 173.2 MHz | 190.9 MHz |
 
 Final run, seed 1:
 
 ```
-Info: Max frequency for clock 'clk': 187.51 MHz (PASS at 166.00 MHz)
-Info: 1.60 ns logic, 3.73 ns routing
-Info:     Total LUT4s:      2198/83640     2%
+Info: Max frequency for clock 'clk': 196.08 MHz (PASS at 166.00 MHz)
+Info: 1.31 ns logic, 3.79 ns routing
+Info:     Total LUT4s:      2206/83640     2%
 Info: 	          TRELLIS_FF:    1121/  83640     1%
 Info: 	        TRELLIS_RAMW:      44/  10455     0%
 ```
 
 The critical paths now run through the arbiter priority, between the port state and the request
 register of the controller, and are mostly routing. A rename alone moves the result by several
-MHz, which is the spread to expect between seeds and small edits. Synthesis gives 1,660 LUT4, 137
+MHz, which is the spread to expect between seeds and small edits. Synthesis gives 1,668 LUT4, 137
 CCU2C, 44 DPR16X4 and 1,121 flip-flops, well inside the estimate of 4,800 LUTs for the controller
 and both DMA channels. The port buffers are LUT RAM, so the subsystem uses none of the 12 block
 RAMs estimated for it.
