@@ -13,10 +13,10 @@ The first cut chose each command in one cycle from the whole queue and bank stat
 entries, a row compare through a bank multiplexer, the timers, a priority chain, then the bank and
 timer updates, about 30 LUT levels. It routed at 68.8 MHz. The choice now runs from flags that are
 registered in two stages, so no command may follow another within two cycles. The part's tRCD and
-tRP of three cycles fit that spacing, and the step fetch went from 10,428 to 10,445 cycles. The other fixes were a register between the arbiter and the
-queue, 4-bit timers compared by small tables instead of carry chains, a register on the read
-return, and counters in the DMA read and window ports that no longer chain two adders behind the
-grant.
+tRP of three cycles fit that spacing, and the step fetch went from 10,428 to 10,445 cycles. The
+other fixes were a register between the arbiter and the queue, 4-bit timers compared by small
+tables instead of carry chains, a register on the read return, and counters in the DMA read and
+window ports that no longer chain two adders behind the grant.
 
 | Design state | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
