@@ -39,8 +39,9 @@ Info: 	          TRELLIS_FF:    1121/  83640     1%
 Info: 	        TRELLIS_RAMW:      44/  10455     0%
 ```
 
-The critical paths now run through the arbiter priority, between the port state and the request
-register of the controller, and are mostly routing. A rename alone moves the result by several
+The critical paths now run either through the arbiter priority, between the port state and the
+request register of the controller, or from the registered flags through the command choice into
+the bank timers (seed 1 of the final tree), and are mostly routing. A rename alone moves the result by several
 MHz, which is the spread to expect between seeds and small edits. Synthesis gives 1,668 LUT4, 137
 CCU2C, 44 DPR16X4 and 1,121 flip-flops, well inside the estimate of 4,800 LUTs for the controller
 and both DMA channels. The port buffers are LUT RAM, so the subsystem uses none of the 12 block
