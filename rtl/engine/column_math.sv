@@ -31,7 +31,7 @@ module column_math
 
   // time-multiplexed over three multipliers (projections, reciprocal, products of m22). each register
   // loads in fixed stages of a column and is read within 16 stages of its last load, so a new column
-  // every 16 cycles never overwrites a live value. later uses read the _mid and _late copies
+  // every 16 cycles never overwrites a live value. later uses read the _mid, _late and _end copies
   localparam int LAST = COLUMN_MATH_LATENCY - 2;
 
   logic [LAST:0] at;
@@ -46,7 +46,7 @@ module column_math
   // input
   logic signed [9:0]            x2_in, y2_in, z2_in, z2_mid, z2_late;
   logic signed [TERM_WIDTH-1:0] cos_in, sin_in;
-  logic [TAG_WIDTH-1:0]         tag_in, tag_mid, tag_late;
+  logic [TAG_WIDTH-1:0]         tag_in, tag_mid, tag_late, tag_end;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -57,20 +57,26 @@ module column_math
       sin_in <= sin_term;
       tag_in <= in_tag;
     end
-    if (at[12]) begin
+    if (at[15]) begin
       z2_mid <= z2_in;
       tag_mid <= tag_in;
     end
-    if (at[26]) begin
+    if (at[31]) begin
       z2_late <= z2_mid;
       tag_late <= tag_mid;
     end
+    if (at[47])
+      tag_end <= tag_late;
   end
 
+  // Every multiplier has two registers on each side, so that one of each pair can be placed next to
+  // the DSP site. In the full engine the sites of a lane can lie 30 rows away from its logic, and
+  // one register per side left 5.5 ns of routing on the multiplier path.
+
   // projection multiplier, terms split into 17 low bits and a signed high part
-  logic signed [9:0]  project_a;
-  logic signed [17:0] project_b;
-  logic signed [27:0] project_product;
+  logic signed [9:0]  project_a, project_a_near;
+  logic signed [17:0] project_b, project_b_near;
+  logic signed [27:0] project_product, project_product_near;
 
   logic signed [17:0] cos_low, cos_high, sin_low, sin_high;
 
@@ -88,22 +94,26 @@ module column_math
     else if (at[5]) begin project_a <= y2_in; project_b <= cos_high; end
     else if (at[6]) begin project_a <= x2_in; project_b <= sin_low;  end
     else if (at[7]) begin project_a <= x2_in; project_b <= sin_high; end
-    project_product <= project_a * project_b;
+    project_a_near <= project_a;
+    project_b_near <= project_b;
+    project_product_near <= project_a_near * project_b_near;
+    project_product <= project_product_near;
   end
 
   // depth and lateral
-  logic signed [35:0] depth, lateral, lateral_late;
+  logic signed [35:0] depth, lateral, lateral_mid, lateral_late;
 
   always_ff @(posedge clk) begin
-    if (at[2]) depth <= 36'(project_product);
-    if (at[3]) depth <= depth + (36'(project_product) <<< 17);
-    if (at[4]) depth <= depth + 36'(project_product);
+    if (at[4]) depth <= 36'(project_product);
     if (at[5]) depth <= depth + (36'(project_product) <<< 17);
-    if (at[6]) lateral <= 36'(project_product);
-    if (at[7]) lateral <= lateral + (36'(project_product) <<< 17);
-    if (at[8]) lateral <= lateral - 36'(project_product);
-    if (at[9]) lateral <= lateral - (36'(project_product) <<< 17);
-    if (at[20]) lateral_late <= lateral;
+    if (at[6]) depth <= depth + 36'(project_product);
+    if (at[7]) depth <= depth + (36'(project_product) <<< 17);
+    if (at[8]) lateral <= 36'(project_product);
+    if (at[9]) lateral <= lateral + (36'(project_product) <<< 17);
+    if (at[10]) lateral <= lateral - 36'(project_product);
+    if (at[11]) lateral <= lateral - (36'(project_product) <<< 17);
+    if (at[22]) lateral_mid <= lateral;
+    if (at[34]) lateral_late <= lateral_mid;
   end
 
   // distance, exponent and normalize
@@ -113,18 +123,18 @@ module column_math
   logic [23:0]        normal;
 
   always_ff @(posedge clk) begin
-    if (at[6])
+    if (at[8])
       distance <= $signed({2'b00, r6, 17'd0}) - 37'(depth);
-    if (at[7]) begin
+    if (at[9]) begin
       low <= distance[36] || distance[35:22] == '0;
       shift <= '0;
       for (int bit_index = 23; bit_index <= 35; bit_index++)
         if (distance[bit_index])
           shift <= 4'(bit_index - 22);
     end
-    if (at[8])
+    if (at[10])
       normal <= 24'({distance[35:0], 1'b0} >> shift);
-    if (at[20]) begin
+    if (at[22]) begin
       shift_late <= shift;
       low_late <= low;
     end
@@ -140,12 +150,12 @@ module column_math
   );
 
   always_ff @(posedge clk)
-    if (at[10])
+    if (at[12])
       seed <= seed_raw;
 
   // reciprocal multiplier: dn y0, then y0 e1, then R6 y1, each as two partial products
-  logic [16:0] recip_a, recip_b;
-  logic [33:0] recip_product;
+  logic [16:0] recip_a, recip_b, recip_a_near, recip_b_near;
+  logic [33:0] recip_product, recip_product_near;
   logic [31:0] newton_factor, reciprocal;
   logic [33:0] recip_low;
   logic [40:0] newton_product;
@@ -156,43 +166,46 @@ module column_math
   logic [37:0] magnification;
 
   always_ff @(posedge clk) begin
-    if (at[11])      begin recip_a <= normal[16:0];               recip_b <= seed;        end
-    else if (at[12]) begin recip_a <= 17'(normal[23:17]);         recip_b <= seed;        end
-    else if (at[16]) begin recip_a <= newton_factor[16:0];        recip_b <= seed;        end
-    else if (at[17]) begin recip_a <= 17'(newton_factor[31:17]);  recip_b <= seed;        end
-    else if (at[21]) begin recip_a <= reciprocal[16:0];           recip_b <= r6[16:0];    end
-    else if (at[22]) begin recip_a <= 17'(reciprocal[31:17]);     recip_b <= r6[16:0];    end
-    recip_product <= recip_a * recip_b;
+    if (at[13])      begin recip_a <= normal[16:0];               recip_b <= seed;        end
+    else if (at[14]) begin recip_a <= 17'(normal[23:17]);         recip_b <= seed;        end
+    else if (at[20]) begin recip_a <= newton_factor[16:0];        recip_b <= seed;        end
+    else if (at[21]) begin recip_a <= 17'(newton_factor[31:17]);  recip_b <= seed;        end
+    else if (at[27]) begin recip_a <= reciprocal[16:0];           recip_b <= r6[16:0];    end
+    else if (at[28]) begin recip_a <= 17'(reciprocal[31:17]);     recip_b <= r6[16:0];    end
+    recip_a_near <= recip_a;
+    recip_b_near <= recip_b;
+    recip_product_near <= recip_a_near * recip_b_near;
+    recip_product <= recip_product_near;
   end
 
   always_ff @(posedge clk) begin
-    if (at[13] || at[18])
+    if (at[17] || at[24])
       recip_low <= recip_product;
-    if (at[14])
+    if (at[18])
       newton_product <= 41'(recip_low) + (41'(recip_product) << 17);
-    if (at[15])
-      newton_factor <= 32'(((42'd1 << 41) + 42'd512 - 42'(newton_product)) >> 10);
     if (at[19])
-      refined_product <= 49'(recip_low) + (49'(recip_product) << 17);
-    if (at[20])
-      reciprocal <= 32'((50'(refined_product) + 50'd65536) >> 17);
-    if (at[21])
-      r6_top <= r6[17] ? 49'(reciprocal) << 17 : '0;
-    if (at[23])
-      scaled_partial <= 50'(recip_product) + 50'(r6_top);
-    if (at[24])
-      scaled <= scaled_partial + (50'(recip_product) << 17);
+      newton_factor <= 32'(((42'd1 << 41) + 42'd512 - 42'(newton_product)) >> 10);
     if (at[25])
-      scaled_rounded <= 51'(scaled) + (51'd1 << (6'(shift_late) + 6'd12));
+      refined_product <= 49'(recip_low) + (49'(recip_product) << 17);
     if (at[26])
+      reciprocal <= 32'((50'(refined_product) + 50'd65536) >> 17);
+    if (at[27])
+      r6_top <= r6[17] ? 49'(reciprocal) << 17 : '0;
+    if (at[31])
+      scaled_partial <= 50'(recip_product) + 50'(r6_top);
+    if (at[32])
+      scaled <= scaled_partial + (50'(recip_product) << 17);
+    if (at[33])
+      scaled_rounded <= 51'(scaled) + (51'd1 << (6'(shift_late) + 6'd12));
+    if (at[34])
       magnification <= 38'(scaled_rounded >> (6'(shift_late) + 6'd13));
   end
 
   // m22 products: square, lateral and z, m22 and lateral split at bit 17
   logic [M22_WIDTH-1:0] m22;
   logic signed [17:0]   m22_low, m22_high, lateral_low, lateral_high;
-  logic signed [17:0]   output_a, output_b;
-  logic signed [35:0]   output_product;
+  logic signed [17:0]   output_a, output_b, output_a_near, output_b_near;
+  logic signed [35:0]   output_product, output_product_near;
   logic                 big;
 
   assign m22 = magnification[M22_WIDTH-1:0];
@@ -202,17 +215,20 @@ module column_math
   assign lateral_high = 18'(lateral_late >>> 17);
 
   always_ff @(posedge clk) begin
-    if (at[27])      begin output_a <= m22_low;  output_b <= m22_low;             end
-    else if (at[28]) begin output_a <= m22_low;  output_b <= m22_high;            end
-    else if (at[29]) begin output_a <= m22_high; output_b <= m22_high;            end
-    else if (at[30]) begin output_a <= m22_low;  output_b <= lateral_low;         end
-    else if (at[31]) begin output_a <= m22_low;  output_b <= lateral_high;        end
-    else if (at[32]) begin output_a <= m22_high; output_b <= lateral_low;         end
-    else if (at[33]) begin output_a <= m22_high; output_b <= lateral_high;        end
-    else if (at[34]) begin output_a <= m22_low;  output_b <= 18'(z2_late);        end
-    else if (at[35]) begin output_a <= m22_high; output_b <= 18'(z2_late);        end
-    output_product <= output_a * output_b;
-    if (at[27])
+    if (at[35])      begin output_a <= m22_low;  output_b <= m22_low;             end
+    else if (at[36]) begin output_a <= m22_low;  output_b <= m22_high;            end
+    else if (at[37]) begin output_a <= m22_high; output_b <= m22_high;            end
+    else if (at[38]) begin output_a <= m22_low;  output_b <= lateral_low;         end
+    else if (at[39]) begin output_a <= m22_low;  output_b <= lateral_high;        end
+    else if (at[40]) begin output_a <= m22_high; output_b <= lateral_low;         end
+    else if (at[41]) begin output_a <= m22_high; output_b <= lateral_high;        end
+    else if (at[42]) begin output_a <= m22_low;  output_b <= 18'(z2_late);        end
+    else if (at[43]) begin output_a <= m22_high; output_b <= 18'(z2_late);        end
+    output_a_near <= output_a;
+    output_b_near <= output_b;
+    output_product_near <= output_a_near * output_b_near;
+    output_product <= output_product_near;
+    if (at[35])
       big <= low_late || magnification[37:M22_WIDTH] != '0;
   end
 
@@ -225,21 +241,21 @@ module column_math
   logic signed [V23_WIDTH-1:0] v_sum;
 
   always_ff @(posedge clk) begin
-    if (at[29]) square <= 47'(output_product);
-    if (at[30]) square <= square + (47'(output_product) << 18);
-    if (at[31]) square <= square + (47'(output_product) << 34);
-    if (at[32]) weight <= 19'((48'(square) + 48'd134217728) >> 28);
+    if (at[39]) square <= 47'(output_product);
+    if (at[40]) square <= square + (47'(output_product) << 18);
+    if (at[41]) square <= square + (47'(output_product) << 34);
+    if (at[42]) weight <= 19'((48'(square) + 48'd134217728) >> 28);
 
-    if (at[32]) u_product <= 58'(output_product);
-    if (at[33]) u_product <= u_product + (58'(output_product) <<< 17);
-    if (at[34]) u_product <= u_product + (58'(output_product) <<< 17);
-    if (at[35]) u_product <= u_product + (58'(output_product) <<< 34);
-    if (at[36]) u_offset <= 25'((u_product + 58'sd4294967296) >>> 33);
-    if (at[37]) u_sum <= U_Q_WIDTH'(u0) + U_Q_WIDTH'(u_offset);
+    if (at[42]) u_product <= 58'(output_product);
+    if (at[43]) u_product <= u_product + (58'(output_product) <<< 17);
+    if (at[44]) u_product <= u_product + (58'(output_product) <<< 17);
+    if (at[45]) u_product <= u_product + (58'(output_product) <<< 34);
+    if (at[46]) u_offset <= 25'((u_product + 58'sd4294967296) >>> 33);
+    if (at[47]) u_sum <= U_Q_WIDTH'(u0) + U_Q_WIDTH'(u_offset);
 
     // the 2^10 below the shifted v0 rounds v_q to nearest
-    if (at[36]) v_sum <= $signed({v0[31], v0, 11'h400}) + V23_WIDTH'(output_product);
-    if (at[37]) v_sum <= v_sum + (V23_WIDTH'(output_product) <<< 17);
+    if (at[46]) v_sum <= $signed({v0[31], v0, 11'h400}) + V23_WIDTH'(output_product);
+    if (at[47]) v_sum <= v_sum + (V23_WIDTH'(output_product) <<< 17);
   end
 
   // output
@@ -252,7 +268,7 @@ module column_math
 
   always_ff @(posedge clk) begin
     if (at[LAST]) begin
-      out_tag <= tag_late;
+      out_tag <= tag_end;
       u_q <= u_sum;
       w16 <= weight[W16_WIDTH-1:0];
       v23_first <= v_sum;

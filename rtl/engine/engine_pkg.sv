@@ -25,8 +25,8 @@ package engine_pkg;
 
   // latencies in core cycles
   localparam int COLUMN_CYCLES = 16;
-  localparam int COLUMN_MATH_LATENCY = 40;
-  localparam int COORD_LATENCY = 41;
+  localparam int COLUMN_MATH_LATENCY = 50;
+  localparam int COORD_LATENCY = 51;
   localparam int GATHER_LATENCY = 15;
   localparam int LANE_LATENCY = COORD_LATENCY + GATHER_LATENCY;
   localparam int ACC_READ_LATENCY = 8;
