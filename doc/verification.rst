@@ -311,3 +311,75 @@ Targets
 
 Plusargs ``+seed``, ``+tx_min``, ``+rx_min`` and ``+read_chunk`` change the random seed, the
 shortest stall of pacing B and the read size, for diagnosis.
+
+Results
+=======
+
+The results below are from commit ``fe43c17``, built from the committed ``rtl/`` and stand-ins
+(``make sim-snapshot`` and ``SIM_ROOT``) on a machine shared with other jobs. ``make sim-test``
+took 7 min 3 s with four tests in parallel.
+
+.. list-table:: CI set
+   :header-rows: 1
+
+   * - Test
+     - Result
+     - Cause of the failure, as far as found
+   * - ``smoke_pacing_a``, ``smoke_pacing_b``, ``release_behind_read``, ``commit_during_run``,
+       ``start_before_release``, ``start_while_start_pending``, ``memory_lengths``,
+       ``commit_twice``, ``stale_host_sync``, ``clock_drift``, ``reset_engine_mid_fetch``,
+       ``reset_sdram_mid_fetch``, ``window_error``, ``window_error_late``, ``geometry_error``,
+       ``geometry_error_source_inside``
+     - pass
+     -
+   * - ``clock_stop_mid_write``, ``clock_stop_mid_read``, ``resync_after_cut``,
+       ``partial_rewrite_keeps_mark``, ``bridge_reset_mid_write``,
+       ``clock_stop_after_write_received``, ``clock_stop_register``
+     - fail
+     - The loss event words do not have the layout of the interface description. The card sends
+       bit 31 set when it names a transfer and the cut or not-sent flag in bit 30, where bit 31 is
+       the flag and bit 30 is none (for example 0xC0000031 for a write cut mid-payload, where
+       0x80000031 is expected), and a host that follows the description misjudges what was
+       executed. A diagnostic build of the same commit that translated the card's layout passed
+       all seven, with the marks, the dropped ranges, the resends and the volume.
+   * - ``clock_stop_after_write_header``, ``clock_stop_before_first_header``
+     - fail
+     - the event layout as above, and the write resent after the loss answers status 4 with
+       SDRAM_ERROR set although no DMA was in flight at the loss; after a cut between header and
+       address BUF0_INCOMPLETE is set, where no mark is specified
+   * - ``ownership_refusals``, ``clock_stop_twice_before_host_sync``
+     - fail
+     - after a memory write cut mid-payload (during a run, or followed by a second stop before the
+       host's sync frame) the card accepts the host's sync frame but never answers the resent
+       write, and the link stays hung
+   * - ``reset_each_domain``
+     - fail
+     - after SDRAM_RESET with memory reads in flight, every later 64-word read returns the written
+       data shifted by four more words than the one before (from word 4, 8, 12 and on), so words
+       are left over in the DMA read path across the reset
+   * - ``volume_write_during_engine_start``
+     - fail
+     - the write behind RELEASE answers status 1, because the engine starts as soon as RELEASE
+       frees the volume, before the next transfer is checked; the outcome that the link protocol
+       section gives for its case 13 cannot follow from its own start rule
+
+.. list-table:: Other checks
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make sim-sdram-check``
+     - 18 passed, 0 failed: the legal sequence and each of 17 broken rules caught by its own message
+   * - ``make sim-lint``
+     - fails on four PINCONNECTEMPTY warnings in ``oropendola_top`` (the unused INTLOCK, REFCLK and
+       CLKINTFB outputs of the PLL and the unused O output of the byte-enable pads); the rest of
+       ``rtl/`` is clean under ``-Wall``
+   * - ``make sim-4state``
+     - fails, because Icarus Verilog 13 cannot compile four constructs: ``'{default: '0}`` in a
+       nonblocking assignment (``window_broadcast``, syntax error), a whole unpacked array
+       assigned from an input port (``acc_tree``, type mismatch), a member select on an element of
+       an unpacked array of packed structs (``sdram_ctrl``, ``queue[i].bank``, Icarus aborts on an
+       internal assertion) and an enum assigned from a conditional of two of its constants
+       (``sdram_dma_write``, explicit cast required). With those four lines rewritten in a copy
+       under ``build/``, the run passes (no unknown or floating control output after reset, ID
+       read answered) and a planted unknown on ``sd_cs_n`` fails it.

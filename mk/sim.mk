@@ -15,13 +15,14 @@ SIM_HEADERS := tb/host.svh tb/bench.svh tb/tests.svh
 SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOBS) \
              --x-assign unique --x-initial unique -Itb -CFLAGS -O2 --top-module tb_top
 
-SIM_CI_TESTS := smoke_pacing_a smoke_pacing_b release_behind_read commit_during_run start_before_release \
-                start_while_start_pending volume_write_during_engine_start memory_lengths ownership_refusals commit_twice \
-                clock_stop_mid_write partial_rewrite_keeps_mark clock_stop_after_write_header \
-                clock_stop_after_write_received clock_stop_mid_read clock_stop_register resync_after_cut \
-                clock_stop_twice_before_host_sync clock_stop_before_first_header stale_host_sync \
-                bridge_reset_mid_write clock_drift reset_engine_mid_fetch reset_sdram_mid_fetch reset_each_domain \
-                window_error window_error_late geometry_error geometry_error_source_inside
+# longest first, so that four workers finish together
+SIM_CI_TESTS := release_behind_read commit_during_run start_before_release smoke_pacing_b \
+                start_while_start_pending volume_write_during_engine_start smoke_pacing_a ownership_refusals \
+                memory_lengths clock_stop_mid_write reset_each_domain reset_engine_mid_fetch reset_sdram_mid_fetch \
+                clock_stop_twice_before_host_sync window_error_late clock_drift window_error geometry_error \
+                clock_stop_mid_read geometry_error_source_inside clock_stop_register resync_after_cut \
+                partial_rewrite_keeps_mark clock_stop_after_write_header clock_stop_after_write_received \
+                clock_stop_before_first_header stale_host_sync bridge_reset_mid_write commit_twice
 SIM_TESTS ?= $(SIM_CI_TESTS)
 SIM_TIMEOUT ?= 900
 

@@ -505,9 +505,10 @@
         // a response to a write received whole may or may not have reached the chip before the stop
         expect_event(!executed, part == 2 ? -1 : 1, 0, commit_write, $sformatf("commit cut in part %0d", part));
         host.finish(commit_write);
-        if (executed != commit_write.response_lost)
-          tb_error($sformatf("commit cut in part %0d: executed %0d, the host resent it %0d", part, executed,
-                             !commit_write.response_lost));
+        // an executed commit is never sent again, a cut one exactly once more
+        if (commit_write.sends != (executed ? 1 : 2))
+          tb_error($sformatf("commit cut in part %0d: executed %0d, sent %0d times", part, executed,
+                             commit_write.sends));
         if (!executed) expect_status(commit_write, ST_OK);
         expect_buffer(buffer, COMMITTED, 0, $sformatf("commit cut in part %0d", part));
         // a run on a header of zeros ends at once and gives the buffer back
