@@ -5,8 +5,6 @@ SDRAM_BUILD := $(BUILD)/sdram
 SDRAM_SEEDS := 1 2 3 4 5
 
 .PHONY: sdram-lint sdram-unit-test sdram-unit-negative sdram-ooc sdram-unit-coverage
-test: sdram-unit-test
-
 sdram-lint:
 	verilator --lint-only -Wall --top-module sdram_subsystem $(SDRAM_RTL)
 	yosys -q -p "read_slang $(SDRAM_RTL) --top sdram_subsystem"
@@ -20,6 +18,7 @@ SDRAM_VARIANT_bad_init := -GINIT_REFRESHES=1
 SDRAM_VARIANT_bad_refresh := -GREFRESH_INTERVAL_PS=9000000
 
 $(SDRAM_BUILD)/%/Vsdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram_unit.mk
+	@mkdir -p $(SDRAM_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -j 3 \
 	  --x-assign unique --x-initial unique --top-module sdram_tb $(SDRAM_VARIANT_$*) --Mdir $(SDRAM_BUILD)/$* -o Vsdram_tb \
 	  $(SDRAM_TB) $(SDRAM_RTL) >$(SDRAM_BUILD)/$*.build.log 2>&1 || { tail -n 30 $(SDRAM_BUILD)/$*.build.log; exit 1; }
