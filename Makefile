@@ -3,6 +3,6 @@ BUILD ?= build
 export BUILD
 
 .PHONY: all test
-all: test
+all: ci
 
 include $(wildcard mk/*.mk)
