@@ -90,9 +90,11 @@ module oropendola_top (
     .CLKOS2(clk_sdram_shift),
     .CLKOS3(clk_ctrl),
     .LOCK(pll_lock),
+    /* verilator lint_off PINCONNECTEMPTY */
     .INTLOCK(),
     .REFCLK(),
     .CLKINTFB()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   assign clk_bridge = bd_clk;
@@ -186,7 +188,10 @@ module oropendola_top (
       .SCLK(clk_bridge), .SP(1'b1), .PD(1'b0), .D(bd_be_o[bit_index]), .Q(drive));
     OFS1P3BX tristate_register (
       .SCLK(clk_bridge), .SP(1'b1), .PD(1'b0), .D(~bd_data_oe), .Q(tristate));
+    // the received byte enables are ignored
+    /* verilator lint_off PINCONNECTEMPTY */
     BB pad (.I(drive), .T(tristate), .O(), .B(bd_be[bit_index]));
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   // bridge flags
