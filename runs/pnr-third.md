@@ -31,7 +31,7 @@ design on every seed:
 - `clk_sdram`: the synchronized link-lost level (`lost_sync` in the card core) drives the fill
   logic of the DMA write channel through 9 logic cells, 8.92 ns on seed 1 with 6.9 ns of it in
   routing. The synchronizer sits about 30 columns from the DMA write channel, and the path
-  crosses that distance four times between its logic cells. A register on `link_lost` at the
+  runs back and forth over it, about 70 columns in all. A register on `link_lost` at the
   entry of `sdram_subsystem` takes the long route out of the path. On seed 2
   the ready logic of the DMA read channel (14 logic cells, 8.09 ns) comes next.
 - `clk_core`: the block RAM of `window_response_fifo` feeds the fetch engine's `index_1`
