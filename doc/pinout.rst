@@ -84,7 +84,8 @@ Clock pins
      - 6
      - PCLKT6_0
      - Primary clock input on the left side, next to the bridge pins. It reaches the global
-       network without a PLL so that a stopped bridge clock cannot disturb the other domains.
+       network through its dedicated path to the left DCCA (LDCC0) without a PLL, so that a
+       stopped bridge clock cannot disturb the other domains.
    * - ``clk25``
      - U16
      - 3
