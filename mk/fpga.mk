@@ -4,7 +4,7 @@ FPGA_LPF := constraints/oropendola.lpf
 FPGA_SOURCES := $(sort $(shell find rtl -name '*.sv'))
 FPGA_EXTRA_SOURCES ?=
 FPGA_SEED := 1
-FPGA_SEEDS := $(FPGA_SEED) 2 3 4
+FPGA_SEEDS := $(wordlist 1,4,$(FPGA_SEED) $(filter-out $(FPGA_SEED),1 2 3 4))
 FPGA_DEVICE := --85k --package CABGA381 --speed 8
 # synth_ecp5 maps with abc9 and pfu muxes by default, and both are kept
 FPGA_SYNTH_FLAGS ?=
