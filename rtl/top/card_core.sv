@@ -171,14 +171,27 @@ module card_core (
     .rd_data({mem_wreq_tag, mem_wreq_addr}), .rd_count(), .rd_open());
 
   // sdram to core: window data, popped every cycle because the engine never stalls it
+  logic        fifo_wrsp_valid;
+  logic [48:0] fifo_wrsp_word;
+
   async_fifo #(.WIDTH(49), .DEPTH_LOG2(8)) window_response_fifo (
     .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n),
     .wr_valid(mem_wrsp_valid), .wr_ready(),
     .wr_data({mem_wrsp_err, mem_wrsp_tag, mem_wrsp_data}), .wr_free(mem_wrsp_free),
     .wr_open(),
     .rd_clk(clk_core), .rd_rst_n(rst_core_n),
-    .rd_valid(core_wrsp_valid), .rd_ready(1'b1),
-    .rd_data({core_wrsp_err, core_wrsp_tag, core_wrsp_data}), .rd_count(), .rd_open());
+    .rd_valid(fifo_wrsp_valid), .rd_ready(1'b1),
+    .rd_data(fifo_wrsp_word), .rd_count(), .rd_open());
+
+  // one register after the block RAM, whose clock to output leaves no room for the tag decode
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) core_wrsp_valid <= 1'b0;
+    else             core_wrsp_valid <= fifo_wrsp_valid;
+  end
+
+  always_ff @(posedge clk_core) begin
+    {core_wrsp_err, core_wrsp_tag, core_wrsp_data} <= fifo_wrsp_word;
+  end
 
   // core to sdram: write-back words
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(5)) writeback_fifo (
@@ -228,9 +241,19 @@ module card_core (
   // a read burst is issued only with room for all of it
   assign mem_rdata_space = mem_rdata_free >= 10'd16;
 
+  // the first completion after an sdram reset is the init notice, sent before any command is
+  // taken. it is dropped here, because a transfer admitted as init ends would take it for its own
+  // completion, and the link already fails a transfer cut by the reset when the crossing closes
+  logic dma_notice_due;
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n)        dma_notice_due <= 1'b1;
+    else if (mem_done_valid) dma_notice_due <= 1'b0;
+  end
+
   async_fifo #(.WIDTH(19), .DEPTH_LOG2(2)) dma_done_fifo (
     .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n),
-    .wr_valid(mem_done_valid), .wr_ready(),
+    .wr_valid(mem_done_valid && !dma_notice_due), .wr_ready(),
     .wr_data({mem_done_status, mem_done_count}), .wr_free(), .wr_open(),
     .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n),
     .rd_valid(link_done_valid), .rd_ready(link_done_ready),
@@ -239,8 +262,16 @@ module card_core (
   assign link_dma_open = dma_command_open && dma_write_open && dma_read_open && dma_done_open;
 
   // link loss into the sdram domain for the dma write abort
+  logic link_lost_sdram;
+
   sync_bits #(.WIDTH(1)) lost_sync (
-    .clk(clk_sdram), .rst_n(rst_sdram_n), .d(link_lost), .q(mem_link_lost));
+    .clk(clk_sdram), .rst_n(rst_sdram_n), .d(link_lost), .q(link_lost_sdram));
+
+  // a free register after the synchronizer, so the placer can put it beside the dma channels
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) mem_link_lost <= 1'b0;
+    else              mem_link_lost <= link_lost_sdram;
+  end
 
   /* verilator lint_on PINCONNECTEMPTY */
 
