@@ -6,6 +6,7 @@ must catch it. The line is found by its text, so a row follows its line when the
 whose line is gone no longer applies and fails the run until the row is carried over by hand.
 """
 import argparse
+import concurrent.futures
 import random
 import re
 import shutil
@@ -96,7 +97,7 @@ def read_table():
         return []
     rows = []
     for number, raw in enumerate(TABLE.read_text().splitlines(), 1):
-        if not raw or raw.startswith("#"):
+        if not raw or raw.startswith("#") or raw.split("\t")[0] == "id":
             continue
         fields = raw.split("\t")
         if len(fields) != len(COLUMNS):
@@ -164,40 +165,43 @@ def apply_row(row, root):
     return None
 
 
-def run(args):
-    rows = read_table()
-    if not rows:
-        sys.exit(f"{TABLE} has no rows")
-    work = Path(args.build) / "mutants"
-    caught = missed = 0
-    for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
-        copy = work / row["id"]
-        shutil.rmtree(copy, ignore_errors=True)
-        for path in tracked_files("."):
-            target = copy / "src" / path
-            target.parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy2(path, target)
-        problem = apply_row(row, copy / "src")
-        if problem:
-            print(f"FAIL  {row['id']}: {problem}")
-            missed += 1
-            continue
-        log = copy / "check.log"
+def run_row(row, work, timeout):
+    copy = work / row["id"]
+    shutil.rmtree(copy, ignore_errors=True)
+    for path in tracked_files("."):
+        target = copy / "src" / path
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(path, target)
+    problem = apply_row(row, copy / "src")
+    if problem:
+        return False, f"FAIL  {row['id']}: {problem}"
+    log = copy / "check.log"
+    try:
         with log.open("w") as output:
             result = subprocess.run(["make", "--no-print-directory", *row["check"].split(),
                                      f"BUILD={(copy / 'build').resolve()}"],
                                     cwd=copy / "src", stdout=output, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout)
-        if result.returncode != 0:
-            print(f"pass  {row['id']}: {row['operator']} in {row['file']} caught by {row['check']}")
-            caught += 1
-        else:
-            print(f"FAIL  {row['id']}: {row['operator']} in {row['file']} not caught by {row['check']}")
-            missed += 1
-    print(f"{caught} passed, {missed} failed")
-    return 1 if missed else 0
+                                    timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return False, f"FAIL  {row['id']}: {row['check']} timed out, see {log}"
+    what = f"{row['operator']} in {row['file']}"
+    if result.returncode != 0:
+        return True, f"pass  {row['id']}: {what} caught by {row['check']}"
+    return False, f"FAIL  {row['id']}: {what} not caught by {row['check']}, see {log}"
+
+
+def run(args):
+    rows = [row for row in read_table() if not args.only or row["id"] in args.only]
+    if not rows:
+        sys.exit(f"{TABLE} has no rows to run")
+    work = Path(args.build).resolve() / "mutants"
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda row: run_row(row, work, args.timeout), rows))
+    for _, line in results:
+        print(line)
+    caught = sum(1 for ok, _ in results if ok)
+    print(f"{caught} passed, {len(results) - caught} failed")
+    return 0 if caught == len(results) else 1
 
 
 def main():
@@ -212,6 +216,7 @@ def main():
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--build", default="build")
     run_parser.add_argument("--timeout", type=int, default=1800)
+    run_parser.add_argument("--jobs", type=int, default=4)
     run_parser.add_argument("only", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":
