@@ -60,3 +60,21 @@ engine-core-unit-test: $(ENGINE_CORE_DIR)/sim/engine_core_tb $(ENGINE_CORE_DIR)/
 	        echo "seed $$seed"; grep -E '^(pass|FAIL|  )|passed, ' $(ENGINE_CORE_DIR)/sim/run$$seed.log; \
 	        grep -qE '^[0-9]+ passed, 0 failed$$' $(ENGINE_CORE_DIR)/sim/run$$seed.log || status=1; \
 	    done; exit $$status
+
+# out of context with register shells in place of the lanes and the accumulator tree; the whole
+# engine with its lanes is make ooc UNIT=engine_core
+ENGINE_CORE_OOC := $(ENGINE_CORE_DIR)/ooc
+ENGINE_CORE_SEED ?= 1
+
+.PHONY: engine-core-ooc-shell
+engine-core-ooc-shell:
+	@mkdir -p $(ENGINE_CORE_OOC)
+	@yosys -q -l $(ENGINE_CORE_OOC)/synth.log -p "read_slang $(ENGINE_CORE_RTL) tb/unit/engine_core_shells.sv \
+	    --top engine_core; synth_ecp5 -top engine_core -abc9 -json $(ENGINE_CORE_OOC)/synth.json; \
+	    tee -q -o $(ENGINE_CORE_OOC)/utilization.txt stat" >/dev/null 2>&1 \
+	    || { tail -n 30 $(ENGINE_CORE_OOC)/synth.log; exit 1; }
+	@nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 133 --placer static --threads 1 \
+	    --seed $(ENGINE_CORE_SEED) --json $(ENGINE_CORE_OOC)/synth.json --report $(ENGINE_CORE_OOC)/report.json \
+	    --detailed-timing-report -q -l $(ENGINE_CORE_OOC)/nextpnr.log >/dev/null 2>&1; \
+	    echo $$? >$(ENGINE_CORE_OOC)/nextpnr.rc
+	@python3 scripts/pnr_report.py --ooc --freq 133 $(ENGINE_CORE_OOC)

@@ -146,11 +146,26 @@ module output_scaler #(
     end
   end
 
-  // buffer space reserved for bursts being read
+  // buffer space reserved for bursts being read; a word taken is released a cycle late, which
+  // keeps the write-back handshake off this counter and only ever underestimates the space
+  logic word_popped;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) reserved <= '0;
-    else if (run_clear) reserved <= '0;
-    else reserved <= reserved + (burst_push ? 8'd8 : 8'd0) - {7'd0, word_pop};
+    if (!rst_n) begin
+      word_popped <= 1'b0;
+      reserved <= '0;
+    end else if (run_clear) begin
+      word_popped <= 1'b0;
+      reserved <= '0;
+    end else begin
+      word_popped <= word_pop;
+      case ({burst_push, word_popped})
+        2'b10: reserved <= reserved + 8'd8;
+        2'b11: reserved <= reserved + 8'd7;
+        2'b01: reserved <= reserved - 8'd1;
+        default: ;
+      endcase
+    end
   end
 
   // reads returned; the bank is free once the last one is back

@@ -99,22 +99,32 @@ module writeback #(
     end
   end
 
-  // one ack per burst
+  // one ack per burst; the header is counted a cycle late, off the path from wb_ready, which is
+  // safe because the ack follows the whole burst
+  logic header_sent;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      header_sent <= 1'b0;
       unacked <= '0;
       sdram_error <= 1'b0;
     end else if (run_clear) begin
+      header_sent <= 1'b0;
       unacked <= '0;
       sdram_error <= 1'b0;
     end else begin
-      unacked <= unacked + {11'd0, header_pop} - {11'd0, wb_ack_valid};
+      header_sent <= header_pop;
+      case ({header_sent, wb_ack_valid})
+        2'b10: unacked <= unacked + 12'd1;
+        2'b01: unacked <= unacked - 12'd1;
+        default: ;
+      endcase
       sdram_error <= wb_ack_valid && wb_ack_err;
     end
   end
 
   // after an error the count of acks means nothing, since a controller reset loses the bursts
   // in flight and answers with one error ack
-  assign idle = !sending && !wb_valid && (halt || (unacked == '0 && address_count == '0));
+  assign idle = !sending && !wb_valid && !header_sent && (halt || (unacked == '0 && address_count == '0));
 
 endmodule

@@ -2,8 +2,8 @@
 
 `engine_core` holds the run start, the tile and group sequencer, the window bound and fetch, the window broadcast into the lanes, the output scaler and the write-back. It was synthesized with yosys 0.69 (`read_slang`, `synth_ecp5 -abc9`) and placed and routed with nextpnr-ecp5 for the LFE5U-85F, speed grade 8, CABGA381, out of context at 133 MHz with the static placer. Two configurations were run.
 
-- With register shells in place of `lane` and `acc_tree`. Every shell input ends in a kept flip-flop and every output starts at one, so the figures are those of the engine's own logic. The shells lived in the build folder for these runs only and are not part of the repository.
-- With the real lanes and accumulators, which is `make ooc UNIT=engine_core`. These runs also carry `--detailed-timing-report` so that the broadcast nets can be read from the report.
+- With register shells in place of `lane` and `acc_tree` (`make engine-core-ooc-shell`). Every shell input ends in a kept flip-flop and every output starts at one, so the figures are those of the engine's own logic.
+- With the real lanes and accumulators, which is `make ooc UNIT=engine_core`. These runs were repeated with `--detailed-timing-report` so that the broadcast nets could be read from the report, by a one-off script that is not part of the repository.
 
 ## Results
 
@@ -17,8 +17,9 @@
 | 6 | full, seed 2 | as run 4 | 132.8, fails | `gather_unit` row check of lane 4, merged with lane 6 |
 | 7 | shells | second column arithmetic, per-lane constant copies | 146.2 | view count through the group count into the completion counters |
 | 8 | shells | last group and last tile indices registered | 154.8 | running minimum of v in the window hull |
+| 9 | full, seed 1 | as run 7 | 111.7, fails | projection multiplier of the time-shared `column_math` in lane 5 |
 
-Every run ended with no hold violation. Runs 5 and 6 are the first column arithmetic, before the lanes moved to the second one.
+Every run ended with no hold violation. Runs 5 and 6 are the first column arithmetic, before the lanes moved to the second one. Run 9 has the second arithmetic and the per-lane copies but not the change of run 8.
 
 Run 1 was limited inside `window_bound`. The v of the bottom voxel of a corner column, its order against the top voxel and the running minimum were computed in one cycle, which chained a 40-bit add and two 34-bit compares. The bound now spends a stage on each carry chain (span, bottom, low and high, hull, margin, edges). The bound has 64 cycles per lane, so the extra stages cost nothing.
 
@@ -36,18 +37,20 @@ Info: Max frequency for clock 'clk': 145.58 MHz (PASS at 133.00 MHz)
 
 Run 5 failed on the read port of an accumulator EBR, which the placer put 48 columns away from its group register (4.10 ns clock to out and 3.66 ns of routing). That path belongs to `acc_tree`, whose own record names the missing EBR output register as its limit.
 
-Run 6 failed by 0.2 MHz on a path from lane 6 into lane 4. Yosys had merged logic that depends only on signals shared by all eight lanes (here `nv - 1` in the row check of `gather_unit`), so one copy fed lanes on both sides of the ring. The engine now hands every lane its own copy of the run constants and the tile bases, loaded with the lane's window plan. The copies are loaded under distinct enables because plain copies of one register are merged as well. This costs 1,048 flip-flops. The full design has not yet been routed with this change (see below).
+Run 6 failed by 0.2 MHz on a path from lane 6 into lane 4. Yosys had merged logic that depends only on signals shared by all eight lanes (here `nv - 1` in the row check of `gather_unit`), so one copy fed lanes on both sides of the ring. The engine now hands every lane its own copy of the run constants and the tile bases, loaded with the lane's window plan. The copies are loaded under distinct enables because plain copies of one register are merged as well. This costs 1,048 flip-flops.
 
-The window broadcast is the hard place that belongs to this unit. It runs from the routing stage of the fetch engine through one register per side of the lane ring, one register per lane and the lane's own register into the four window EBRs. Each hop is a single net between registers, except the last, which passes one LUT in the lane. The worst net delays of each hop in runs 5 and 6 were as follows, against a period of 7.52 ns.
+Run 9 fails at 111.7 MHz inside the coordinate unit of lane 5, on the projection multiplier of the time-shared `column_math` (8.95 ns, 3.46 ns of it logic). That path belongs to the lane. The engine's own logic reached 154.8 MHz alone (run 8), but a full run reports only its worst path, so the slack of the engine's paths inside the full design is not known beyond the broadcast nets below.
 
-| Hop | Run 5 (ns) | Run 6 (ns) |
-|---|---|---|
-| fetch engine to side register | 4.22 | 3.38 |
-| side register to lane register | 2.89 | 3.97 |
-| lane register to the lane's own register | 2.35 | 2.26 |
-| lane's own register to window EBR | 4.82 | 2.90 |
+The window broadcast is the hard place that belongs to this unit. It runs from the routing stage of the fetch engine through one register per side of the lane ring, one register per lane and the lane's own register into the four window EBRs. Each hop is a single net between registers, except the last, which passes one LUT in the lane. The worst net delays of each hop were as follows, against a period of 7.52 ns, to which a clock to out of 0.40 ns and at most one LUT of 0.2 to 0.35 ns are added.
 
-The 4.22 ns net also fed the header registers, because yosys had merged the window data register with the header data register. The window copy now loads only on window words, so the two stay apart.
+| Hop | Run 5 (ns) | Run 6 (ns) | Run 9 (ns) |
+|---|---|---|---|
+| fetch engine to side register | 4.22 | 3.38 | 2.50 |
+| side register to lane register | 2.89 | 3.97 | 4.22 |
+| lane register to the lane's own register | 2.35 | 2.26 | 1.79 |
+| lane's own register to window EBR | 4.82 | 2.90 | 3.41 |
+
+In run 5 the first net also fed the header registers, because yosys had merged the window data register with the header data register. The window copy now loads only on window words, so the two stay apart (run 9). The broadcast keeps at least 2.5 ns of slack in every run.
 
 ## Resources
 
@@ -78,4 +81,4 @@ The lanes drain between steps, because a lane reports idle only when its gather 
 
 ## Not checked
 
-The full design has not been placed and routed with the second column arithmetic and the per-lane copies. The behaviour of the fetch against the real SDRAM controller, with refresh and write-back competing, was not simulated here, so the fetch time above is derived and not measured. No full-size run was made. Only seeds 1 and 2 were run for the full design and only seed 1 for the shells.
+The full design has not been placed and routed with the change of run 8, and it fails 133 MHz in every full run on paths inside `acc_tree` and the lanes. The behaviour of the fetch against the real SDRAM controller, with refresh and write-back competing, was not simulated here, so the fetch time above is derived and not measured. No full-size run was made. Seeds 1 and 2 were run for the first full design and seed 1 for the second, and only seed 1 for the shells. Runs 1 to 8 used an earlier copy of the shells from the build folder, whose lane shell still took 18-bit angle terms in runs 7 and 8, so the upper five bits of each term copy were trimmed there.
