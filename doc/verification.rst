@@ -303,6 +303,12 @@ Targets
    * - ``make sim-cov``
      - the CI set built with ``--coverage-line``, and the line coverage of each file of ``rtl/``;
        fails below 90 %
+   * - ``make sim-cov``
+     - 97.0 % of the 2,581 lines that Verilator instruments in ``rtl/`` (2,503 hit) over the CI set,
+       failing tests included; the least covered files are ``ctrl_regs`` (88.0 %) and
+       ``link_parser`` (88.1 %). ``oropendola_top`` and ``card_core`` hold only instances and
+       assignments and have no instrumented lines. The run took 11 min 20 s with three tests in
+       parallel.
    * - ``make sim-4state``
      - Icarus Verilog run of reset and an ID read; fails on an unknown or floating control output
        after reset, on the ID read, and when Icarus cannot compile the design
@@ -374,6 +380,12 @@ took 7 min 3 s with four tests in parallel.
      - fails on four PINCONNECTEMPTY warnings in ``oropendola_top`` (the unused INTLOCK, REFCLK and
        CLKINTFB outputs of the PLL and the unused O output of the byte-enable pads); the rest of
        ``rtl/`` is clean under ``-Wall``
+   * - ``make sim-cov``
+     - 97.0 % of the 2,581 lines that Verilator instruments in ``rtl/`` (2,503 hit) over the CI set,
+       failing tests included; the least covered files are ``ctrl_regs`` (88.0 %) and
+       ``link_parser`` (88.1 %). ``oropendola_top`` and ``card_core`` hold only instances and
+       assignments and have no instrumented lines. The run took 11 min 20 s with three tests in
+       parallel.
    * - ``make sim-4state``
      - fails, because Icarus Verilog 13 cannot compile four constructs: ``'{default: '0}`` in a
        nonblocking assignment (``window_broadcast``, syntax error), a whole unpacked array
@@ -383,3 +395,30 @@ took 7 min 3 s with four tests in parallel.
        (``sdram_dma_write``, explicit cast required). With those four lines rewritten in a copy
        under ``build/``, the run passes (no unknown or floating control output after reset, ID
        read answered) and a planted unknown on ``sd_cs_n`` fails it.
+
+Seeds 2 and 3 of ``smoke_pacing_b``, ``release_behind_read`` and ``commit_during_run`` (seed 3
+only for the last) also passed on the same commit. The CI set runs seed 1 alone.
+
+Limits
+======
+
+The following is not checked, or checked more weakly than the plan asks.
+
+* A non-zero WINDOW_MISS_COUNT is never produced. Every case either fits its windows or ends with
+  the window error before a tap misses, and the testbench reaches no signal inside the card to
+  force a miss, so the count crossing of the design review (finding R9) is not covered here.
+* The SDRAM model checks the average refresh rate (at most eight refreshes outstanding), not the
+  interval of each row. The SDRAM section of the specification reruns the 100 us power-up wait
+  after SDRAM_RESET and counts on 14 extra refreshes to catch up. By the average rule this
+  passes. By the interval of one row it does not: the schedule leaves 36.9 us of slack in 64 ms,
+  so the rows that fall due during a gap of about 100 us are refreshed some 63 us later than 64 ms
+  after their previous refresh. This needs a decision in the specification, not a change of the
+  model.
+* Setup and hold at the SDRAM balls are judged with the fixed board delays of the testbench,
+  not with routed delays, and the bridge input delay element has no delay in its stand-in.
+* The bridge clock stops only after a falling edge, at any bridge clock cycle of a transfer but
+  not at an arbitrary phase.
+* Verilator 5.046 with ``-Wall`` reports no warning for a signal that is declared and neither
+  driven nor used. A planted width truncation in ``oropendola_top`` fails ``make sim-lint`` as it
+  should.
+* The full-size reconstruction (256^3 voxels, 300 views) is not part of this testbench's CI set.
