@@ -100,6 +100,7 @@ module sdram_model #(
   longint count_write = 0;
   longint count_refresh = 0;
   longint count_mode = 0;
+  real longest_refresh_gap = 0.0;
 
   // burst state, indexed by the edge at which a data word is due
   localparam int PIPE = 64;
@@ -364,6 +365,8 @@ module sdram_model #(
         end
         if (!precharged_all)
           tb_error($sformatf("%s: AUTO REFRESH before the first PRECHARGE ALL", NAME));
+        if (count_refresh > 1 && now - last_refresh_time > longest_refresh_gap)
+          longest_refresh_gap = now - last_refresh_time;
         last_refresh_time = now;
         if (!init_done) init_refreshes++;
         if (!refresh_clock_running) begin
@@ -449,8 +452,9 @@ module sdram_model #(
   end
 
   function automatic void report();
-    $display("%s: %0d activates, %0d reads, %0d writes, %0d refreshes, %0d mode sets, %0d words stored",
-             NAME, count_activate, count_read, count_write, count_refresh, count_mode, memory.num());
+    $display("%s: %0d activates, %0d reads, %0d writes, %0d refreshes (longest gap %.2f us), %0d mode sets, %0d words stored",
+             NAME, count_activate, count_read, count_write, count_refresh, longest_refresh_gap / 1000.0, count_mode,
+             memory.num());
   endfunction
 
   function automatic logic [15:0] peek(logic [24:0] location);
