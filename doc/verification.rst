@@ -44,8 +44,8 @@ grew to 6 MB and took ten minutes to compile. Class methods are compiled once ea
 
 Every check reports through ``tb_error``. A test prints ``PASS <name>`` only when no error was
 reported, and otherwise ``FAIL <name>: <first error>``. Twenty errors end the simulation at once.
-A whole-test limit of 200 ms of simulated time, a 20 ms limit on every response and a 30 ms limit
-on every run catch a hung card.
+A response that has not come within 10 ms of simulated time also ends it, because every later
+transfer would wait behind it. A run may take 30 ms and a whole test 200 ms.
 
 Clocks and board
 ----------------
