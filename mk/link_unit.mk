@@ -1,6 +1,6 @@
 LINK_BUILD := $(BUILD)/link
 LINK_VERILATOR ?= verilator
-LINK_VFLAGS := --binary --timing -j 3 -Wno-fatal -Wno-ZERODLY
+LINK_VFLAGS := --binary --timing -j 3 -Wno-fatal -Wno-ZERODLY --output-split-cfuncs 0
 
 LIB_SOURCES := rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv rtl/lib/xing_reset.sv \
                rtl/lib/async_fifo.sv rtl/lib/handshake_xing.sv rtl/lib/snapshot_xing.sv \
@@ -11,10 +11,10 @@ LINK_SOURCES := $(LIB_SOURCES) rtl/link/link_pkg.sv rtl/link/bridge_if.sv rtl/li
 LINK_TB := tb/unit/link_chip_model.sv tb/unit/link_subsystem_tb.sv
 
 .PHONY: link-unit-test link-lint lib-fifo-test lib-fifo-negative lib-handshake-test lib-handshake-negative \
-        link-subsystem-test link-subsystem-negative link-ooc link-xcheck
+        link-subsystem-test link-subsystem-negative link-subsystem-negative-resend link-ooc link-xcheck
 
 link-unit-test: link-lint lib-fifo-test lib-fifo-negative lib-handshake-test lib-handshake-negative \
-                link-subsystem-test link-subsystem-negative link-xcheck
+                link-subsystem-test link-subsystem-negative link-subsystem-negative-resend link-xcheck
 
 link-lint:
 	$(LINK_VERILATOR) --lint-only -Wall $(LIB_SOURCES) --top-module async_fifo
@@ -101,6 +101,23 @@ link-subsystem-negative: $(LINK_BUILD)/subsystem_bad/Vlink_subsystem_tb
 	else \
 	    grep -E "FAIL|passed," $(LINK_BUILD)/subsystem_bad.log | head -3; \
 	    echo "link-subsystem-negative: unmarked cut write caught"; \
+	fi
+
+# a write checked while link_lost is still high after a recovery must fail the subsystem test
+$(LINK_BUILD)/subsystem_resend/Vlink_subsystem_tb: $(LINK_SOURCES) $(LINK_TB)
+	@mkdir -p $(LINK_BUILD)/subsystem_resend_src
+	sed -e 's/ && !(req_data.kind == MSG_CHECK_WRITE && link_lost);/;/' \
+	    rtl/link/ctrl_regs.sv > $(LINK_BUILD)/subsystem_resend_src/ctrl_regs.sv
+	! cmp -s rtl/link/ctrl_regs.sv $(LINK_BUILD)/subsystem_resend_src/ctrl_regs.sv
+	$(LINK_VERILATOR) $(LINK_VFLAGS) --timescale 1ns/1ps --top-module link_subsystem_tb -Mdir $(LINK_BUILD)/subsystem_resend \
+	    $(filter-out rtl/link/ctrl_regs.sv,$^) $(LINK_BUILD)/subsystem_resend_src/ctrl_regs.sv
+
+link-subsystem-negative-resend: $(LINK_BUILD)/subsystem_resend/Vlink_subsystem_tb
+	@if timeout 600 $< > $(LINK_BUILD)/subsystem_resend.log 2>&1; then \
+	    echo "link-subsystem-negative-resend: early write check passed the test"; exit 1; \
+	else \
+	    grep -E "FAIL|passed," $(LINK_BUILD)/subsystem_resend.log | head -3; \
+	    echo "link-subsystem-negative-resend: early write check caught"; \
 	fi
 
 # out of context: bridge side at 133 MHz, ctrl side at 66 MHz

@@ -133,13 +133,15 @@ module ctrl_regs
   assign cmd_base  = pending_buffer ? BUFFER1_BASE[24:0] : 25'd0;
   assign cmd_run   = run_number + 1'b1;
 
-  assign req_ready = !rsp_valid;
-
   // a bridge reset cuts off any memory write without a drain, so the dma side is told for a while
   // after the crossing reopens that no more data will come
   logic [6:0] reset_stretch;
 
   assign link_lost = write_cut || !startup_open || (reset_stretch != '0);
+
+  // the dma aborts a write that runs dry while link_lost is high, so a write resent soon after a
+  // recovery is checked only once link_lost has fallen
+  assign req_ready = !rsp_valid && !(req_data.kind == MSG_CHECK_WRITE && link_lost);
 
   assign startup_valid = startup_due && startup_open && (link_state == LINK_UP || link_state == LINK_EVENT);
   assign startup_data  = {event_pending, event_info, sync_sequence};

@@ -122,10 +122,13 @@ module link_subsystem_tb #(
   bit          dma_busy = 0, dma_write = 0, done_waiting = 0;
   logic [24:0] dma_address;
   int          dma_length = 0, dma_count = 0, dma_issued = 0, dma_words_written = 0, dma_stall_percent = 20;
-  int          dry_cycles = 0;
   int          dma_fail_after = -1;
 
   always @(posedge clk_sdram) lost_at_sdram <= {lost_at_sdram[0], link_lost};
+
+  // the sdram side takes link_lost to mean that no more write data will come
+  int late_words = 0;
+  always @(posedge clk_bridge) if (dma_wdata_valid && dma_wdata_ready && link_lost) late_words++;
 
   assign s_cmd_ready   = rst_sdram_n && !dma_busy && !done_waiting;
   assign s_done_valid  = done_waiting;
@@ -144,7 +147,6 @@ module link_subsystem_tb #(
         dma_length  <= int'(s_cmd[16:0]);
         dma_count   <= 0;
         dma_issued  <= 0;
-        dry_cycles  <= 0;
       end
       // an sdram error part way through a transfer
       if (dma_busy && dma_fail_after >= 0 && dma_count == dma_fail_after) begin
@@ -156,20 +158,16 @@ module link_subsystem_tb #(
           memory[dma_address + 25'(dma_count)] = s_wdata;
           dma_words_written++;
           dma_count <= dma_count + 1;
-          dry_cycles <= 0;
           if (dma_count + 1 == dma_length) begin
             dma_busy     <= 0;
             done_waiting <= 1;
             s_done       <= {2'd0, 17'(dma_length)};
           end
         end else if (!s_wdata_valid && lost_at_sdram[1]) begin
-          // a write whose data runs dry while the link is lost is aborted
-          dry_cycles <= dry_cycles + 1;
-          if (dry_cycles > 8) begin
-            dma_busy     <= 0;
-            done_waiting <= 1;
-            s_done       <= {2'd1, 17'(dma_count)};
-          end
+          // a write whose data runs dry while the link is lost is aborted at once, as in the sdram dma
+          dma_busy     <= 0;
+          done_waiting <= 1;
+          s_done       <= {2'd1, 17'(dma_count)};
         end
       end
       if (dma_busy && !dma_write && !(dma_fail_after >= 0 && dma_count == dma_fail_after)) begin
@@ -252,6 +250,8 @@ module link_subsystem_tb #(
   endtask
 
   task automatic check(input string name);
+    if (late_words != 0) fail($sformatf("%0d write words pushed while link_lost was high", late_words));
+    late_words = 0;
     if (errors == 0) begin
       passed++;
       $display("PASS %s", name);
@@ -924,6 +924,29 @@ module link_subsystem_tb #(
     expect_memory(VOLUME_BASE + 32'h1000, words, "read back after the double stop");
     expect_read(REG_ID, ID_VALUE, "ID after the double stop");
     check("event repeated until the host syncs");
+
+    // a cut write resent in the first transfer after the host sync, while the reopened crossings are young
+    pattern(words, 3000, 32'hA5A5_0000);
+    tag = next_tag++;
+    begin
+      automatic int start_count = dma_words_written;
+      send({OP_MEM_WRITE, 4'd0, tag, 16'd3000});
+      send(VOLUME_BASE + 32'h40000);
+      foreach (words[i]) send(words[i]);
+      wait (dma_words_written >= start_count + 600);
+      stop_bridge_clock(6000);
+    end
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_event || executed !== event_word(1, 1, tag))
+      fail($sformatf("event before the prompt resend %08x, expected tag %0d cut", executed, tag));
+    host_sync();
+    mem_write(VOLUME_BASE + 32'h40000, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("write resent at once after the host sync: status %0d", status));
+    expect_memory(VOLUME_BASE + 32'h40000, words, "read back of the write resent at once");
+    read_status(value);
+    if (value[BIT_SDRAM_ERROR]) fail($sformatf("sdram error after the prompt resend, STATUS %08x", value));
+    expect_read(REG_LOSS_COUNT, 32'd10, "LOSS_COUNT after the prompt resend");
+    check("cut write resent at once after the host sync");
 
     // board reset in the middle of a memory write: everything restarts, with a sync frame and no event
     pattern(words, 3000, 32'hDDDD_0000);
