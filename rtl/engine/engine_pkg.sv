@@ -27,7 +27,7 @@ package engine_pkg;
   localparam int COLUMN_CYCLES = 16;
   localparam int COLUMN_MATH_LATENCY = 50;
   localparam int COORD_LATENCY = 51;
-  localparam int GATHER_LATENCY = 15;
+  localparam int GATHER_LATENCY = 21;
   localparam int LANE_LATENCY = COORD_LATENCY + GATHER_LATENCY;
   localparam int ACC_READ_LATENCY = 8;
   localparam int ACC_LOOP_LATENCY = 6;

@@ -77,7 +77,7 @@ module gather_unit
   logic [M22_WIDTH:0]          v_increment;
   logic signed [20:0]          column_0;
   logic [11:0]                 fraction_u [0:6];
-  logic [W16_WIDTH-1:0]        weight [0:12];
+  logic [W16_WIDTH-1:0]        weight [0:16];
 
   always_ff @(posedge clk) begin
     if (column_valid) begin
@@ -91,7 +91,7 @@ module gather_unit
     end
     for (int stage = 1; stage < 7; stage++)
       fraction_u[stage] <= fraction_u[stage-1];
-    for (int stage = 1; stage < 13; stage++)
+    for (int stage = 1; stage < 17; stage++)
       weight[stage] <= weight[stage-1];
   end
 
@@ -100,7 +100,7 @@ module gather_unit
   logic               row_off_1 [2];
   logic signed [21:0] column_offset_1 [2];
   logic signed [21:0] row_offset_1 [2];
-  logic [11:0]        fraction_v [1:9];
+  logic [11:0]        fraction_v [1:11];
   logic signed [20:0] row_0;
 
   assign row_0 = v23[V23_WIDTH-1:23];
@@ -115,7 +115,7 @@ module gather_unit
     row_offset_1[0] <= 22'(row_0) - 22'(v_origin);
     row_offset_1[1] <= 22'(row_0) - 22'(v_origin) + 22'sd1;
     fraction_v[1] <= v23[22:11];
-    for (int stage = 2; stage <= 9; stage++)
+    for (int stage = 2; stage <= 11; stage++)
       fraction_v[stage] <= fraction_v[stage-1];
   end
 
@@ -147,7 +147,7 @@ module gather_unit
 
   // tap zero and miss flags
   logic [3:0] zero [3:4];
-  logic       miss [3:13];
+  logic       miss [3:19];
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
@@ -161,7 +161,7 @@ module gather_unit
                (!column_off_2[1] && !row_off_2[1] && (column_out_2[1] || row_out_2[1]));
     for (int stage = 4; stage <= 4; stage++)
       zero[stage] <= zero[stage-1];
-    for (int stage = 4; stage <= 13; stage++)
+    for (int stage = 4; stage <= 19; stage++)
       miss[stage] <= miss[stage-1];
   end
 
@@ -198,47 +198,68 @@ module gather_unit
     end
   end
 
+  // Every multiplier has two registers on each side, so that one of each pair can be placed next to
+  // the DSP site. In the full engine the sites of a lane can lie 30 rows away from its logic.
+
   // u interpolation
   logic signed [16:0] u_difference_6 [2];
-  logic signed [15:0] u_base_6 [2];
-  logic signed [15:0] u_base_7 [2];
-  logic signed [29:0] u_product_7 [2];
-  logic signed [17:0] row_value_8 [2];
+  logic signed [16:0] u_difference_7 [2];
+  logic [11:0]        fraction_u_7;
+  logic signed [15:0] u_base [6:9][2];
+  logic signed [29:0] u_product_8 [2];
+  logic signed [29:0] u_product_9 [2];
+  logic signed [17:0] row_value_10 [2];
 
   always_ff @(posedge clk) begin
+    fraction_u_7 <= fraction_u[6];
     for (int b = 0; b < 2; b++) begin
       u_difference_6[b] <= 17'(tap[2*b+1]) - 17'(tap[2*b]);
-      u_base_6[b] <= tap[2*b];
-      u_base_7[b] <= u_base_6[b];
-      u_product_7[b] <= $signed({1'b0, fraction_u[6]}) * u_difference_6[b];
-      row_value_8[b] <= 18'((30'($signed({u_base_7[b], 12'd1024})) + u_product_7[b]) >>> 11);
+      u_difference_7[b] <= u_difference_6[b];
+      u_base[6][b] <= tap[2*b];
+      for (int stage = 7; stage <= 9; stage++)
+        u_base[stage][b] <= u_base[stage-1][b];
+      u_product_8[b] <= $signed({1'b0, fraction_u_7}) * u_difference_7[b];
+      u_product_9[b] <= u_product_8[b];
+      row_value_10[b] <= 18'((30'($signed({u_base[9][b], 12'd1024})) + u_product_9[b]) >>> 11);
     end
   end
 
   // v interpolation, the odd bit of the 19-bit difference added outside the multiplier
-  logic signed [18:0] v_difference_9;
-  logic signed [17:0] v_base [9:11];
-  logic signed [30:0] v_product_10;
-  logic [12:0]        v_extra_10;
-  logic signed [31:0] v_term_11;
-  logic signed [17:0] value_12;
+  logic signed [18:0] v_difference_11;
+  logic signed [17:0] v_difference_12;
+  logic [11:0]        fraction_v_12;
+  logic signed [17:0] v_base [11:15];
+  logic signed [30:0] v_product_13, v_product_14;
+  logic [12:0]        v_extra [12:14];
+  logic signed [31:0] v_term_15;
+  logic signed [17:0] value_16;
 
   always_ff @(posedge clk) begin
-    v_difference_9 <= 19'(row_value_8[1]) - 19'(row_value_8[0]);
-    v_base[9] <= row_value_8[0];
-    v_base[10] <= v_base[9];
-    v_base[11] <= v_base[10];
-    v_product_10 <= $signed({1'b0, fraction_v[9]}) * $signed(v_difference_9[18:1]);
-    v_extra_10 <= (v_difference_9[0] ? 13'(fraction_v[9]) : 13'd0) + 13'd2048;
-    v_term_11 <= (32'(v_product_10) <<< 1) + 32'($signed({1'b0, v_extra_10}));
-    value_12 <= v_base[11] + 18'(v_term_11 >>> 12);
+    v_difference_11 <= 19'(row_value_10[1]) - 19'(row_value_10[0]);
+    v_base[11] <= row_value_10[0];
+    for (int stage = 12; stage <= 15; stage++)
+      v_base[stage] <= v_base[stage-1];
+    v_difference_12 <= v_difference_11[18:1];
+    fraction_v_12 <= fraction_v[11];
+    v_extra[12] <= (v_difference_11[0] ? 13'(fraction_v[11]) : 13'd0) + 13'd2048;
+    v_extra[13] <= v_extra[12];
+    v_extra[14] <= v_extra[13];
+    v_product_13 <= $signed({1'b0, fraction_v_12}) * v_difference_12;
+    v_product_14 <= v_product_13;
+    v_term_15 <= (32'(v_product_14) <<< 1) + 32'($signed({1'b0, v_extra[14]}));
+    value_16 <= v_base[15] + 18'(v_term_15 >>> 12);
   end
 
   // weight and output
-  logic signed [35:0] weighted_13;
+  logic signed [17:0]  value_17;
+  logic [W16_WIDTH-1:0] weight_17;
+  logic signed [35:0]  weighted_18, weighted_19;
 
   always_ff @(posedge clk) begin
-    weighted_13 <= value_12 * $signed({1'b0, weight[12]});
+    value_17 <= value_16;
+    weight_17 <= weight[16];
+    weighted_18 <= value_17 * $signed({1'b0, weight_17});
+    weighted_19 <= weighted_18;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -248,8 +269,8 @@ module gather_unit
       window_miss <= 1'b0;
     end else begin
       contrib_valid <= valid[LAST-1];
-      contrib <= view_valid ? CONTRIB_WIDTH'((weighted_13 + 36'sd1024) >>> 11) : '0;
-      window_miss <= valid[LAST-1] && view_valid && miss[13];
+      contrib <= view_valid ? CONTRIB_WIDTH'((weighted_19 + 36'sd1024) >>> 11) : '0;
+      window_miss <= valid[LAST-1] && view_valid && miss[19];
     end
   end
 
