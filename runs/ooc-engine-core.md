@@ -18,6 +18,8 @@
 | 7 | shells | second column arithmetic, per-lane constant copies | 146.2 | view count through the group count into the completion counters |
 | 8 | shells | last group and last tile indices registered | 154.8 | running minimum of v in the window hull |
 | 9 | full, seed 1 | as run 7 | 111.7, fails | projection multiplier of the time-shared `column_math` in lane 5 |
+| 10 | shells | shells committed with 23-bit terms, header check widened | 136.2 | write-back stream handshake into the ack count |
+| 11 | shells | ack count and scaler credit a cycle after the handshake | 149.2 | term table EBR read port into the bound's per-lane terms |
 
 Every run ended with no hold violation. Runs 5 and 6 are the first column arithmetic, before the lanes moved to the second one. Run 9 has the second arithmetic and the per-lane copies but not the change of run 8.
 
@@ -25,7 +27,7 @@ Run 1 was limited inside `window_bound`. The v of the bottom voxel of a corner c
 
 Run 2 ran from the scaler's tile count through the bank-free compare and the start condition into the registers of the step cursor. Bank-free changes only when a tile is read out or the cursor moves, and every start is followed by four cycles of holdoff, so it is now registered. The idle flags of the eight lanes are gathered through one register for the same reason.
 
-Run 3 ended in the lane plan memories, where the last row of a window was computed from `nv` and the window origin and compared with 31 in the same cycle as the memory write. The plan now takes two registered stages (row and burst limits, then the view base and the row address). Run 7 went from the view count through the group count and its compare into the completion counters, and the last group and last tile indices are now registered once per run. Run 8 is limited by the running minimum of the hull, a 34-bit compare and select that must close in one cycle because it feeds itself.
+Run 3 ended in the lane plan memories, where the last row of a window was computed from `nv` and the window origin and compared with 31 in the same cycle as the memory write. The plan now takes two registered stages (row and burst limits, then the view base and the row address). Run 7 went from the view count through the group count and its compare into the completion counters, and the last group and last tile indices are now registered once per run. Run 8 is limited by the running minimum of the hull, a 34-bit compare and select that must close in one cycle because it feeds itself. In run 10 `wb_ready` went through the header pop into the count of unacknowledged bursts, and the scaler's buffer credit had the same shape. Both now count the handshake a cycle later with one adder. The ack always follows the whole burst, and the credit only ever underestimates the free space, so neither can go wrong. Run 11 ends on the read port of the term table EBR (4.28 ns clock to out, no output register), which leaves 0.8 ns.
 
 ```
 Info: Max frequency for clock 'clk': 88.20 MHz (FAIL at 133.00 MHz)
@@ -50,18 +52,18 @@ The window broadcast is the hard place that belongs to this unit. It runs from t
 | lane register to the lane's own register | 2.35 | 2.26 | 1.79 |
 | lane's own register to window EBR | 4.82 | 2.90 | 3.41 |
 
-In run 5 the first net also fed the header registers, because yosys had merged the window data register with the header data register. The window copy now loads only on window words, so the two stay apart (run 9). The broadcast keeps at least 2.5 ns of slack in every run.
+In run 5 the first net also fed the header registers, because yosys had merged the window data register with the header data register. The window copy now loads only on window words, so the two stay apart (run 9). No run had its worst path in the broadcast. The last hop includes the write decode of the lane, whose input net is not separated out in this table.
 
 ## Resources
 
-From the shell run 8, less the shells (110 LUT4 and 261 flip-flops per lane shell, 90 and 247 for the accumulator shell, each synthesized alone). The figures are approximate, since yosys may merge a few shell registers that sample shared inputs.
+From the shell run 11, less the shells (112 LUT4 and 271 flip-flops per lane shell, 90 and 247 for the accumulator shell, each synthesized alone). The figures are approximate, since yosys may merge a few shell registers that sample shared inputs.
 
 | Cells | engine_core |
 |---|---|
-| LUT4 | about 2,760 |
-| CCU2C | 1,102 |
-| TRELLIS_FF | about 6,000 |
-| TRELLIS_DPR16X4 | 49 |
+| LUT4 | about 2,740 |
+| CCU2C | 1,134 |
+| TRELLIS_FF | about 6,360 |
+| TRELLIS_DPR16X4 | 51 |
 | DP16KD | 3 |
 | MULT18X18D | 5 |
 
@@ -77,8 +79,8 @@ The response FIFO is read one word per core cycle, so the words take at least 10
 
 With the behavioural memory of the unit testbench (one word on 90 % of the cycles) and a 256 x 256 detector at the reference geometry (R = 832), every step read 1,280 bursts and the longest fetch took 11,709 cycles. That run used the first column arithmetic.
 
-The lanes drain between steps, because a lane reports idle only when its gather has finished. On the smoke case the step-to-step period is 16,442 cycles, 58 over the ideal, against the allowance of 1,581. At full size that is 1,024 x 38 steps of 16,442 cycles, 639.8 M cycles, 6.40 s at 100 MHz if no fetch outlasts its step.
+The lanes drain between steps, because a lane reports idle only when its gather has finished. On the smoke case the step-to-step period is 16,452 cycles, 68 over the ideal, against the allowance of 1,581. At full size that is 1,024 x 38 steps of 16,452 cycles, 640.2 M cycles, 6.40 s at 100 MHz if no fetch outlasts its step.
 
 ## Not checked
 
-The full design has not been placed and routed with the change of run 8, and it fails 133 MHz in every full run on paths inside `acc_tree` and the lanes. The behaviour of the fetch against the real SDRAM controller, with refresh and write-back competing, was not simulated here, so the fetch time above is derived and not measured. No full-size run was made. Seeds 1 and 2 were run for the first full design and seed 1 for the second, and only seed 1 for the shells. Runs 1 to 8 used an earlier copy of the shells from the build folder, whose lane shell still took 18-bit angle terms in runs 7 and 8, so the upper five bits of each term copy were trimmed there.
+The full design has not been placed and routed with the changes of runs 8, 10 and 11, and it fails 133 MHz in every full run on paths inside `acc_tree` and the lanes. The behaviour of the fetch against the real SDRAM controller, with refresh and write-back competing, was not simulated here, so the fetch time above is derived and not measured. No full-size run was made. Seeds 1 and 2 were run for the first full design and seed 1 for the second, and only seed 1 for the shells. Runs 1 to 8 used an earlier copy of the shells from the build folder, whose lane shell still took 18-bit angle terms in runs 7 and 8, so the upper five bits of each term copy were trimmed there.
