@@ -83,4 +83,4 @@ The lanes drain between steps, because a lane reports idle only when its gather 
 
 ## Not checked
 
-The full design has not been placed and routed with the changes of runs 8, 10 and 11, and it fails 133 MHz in every full run on paths inside `acc_tree` and the lanes. The behaviour of the fetch against the real SDRAM controller, with refresh and write-back competing, was not simulated here, so the fetch time above is derived and not measured. No full-size run was made. Seeds 1 and 2 were run for the first full design and seed 1 for the second, and only seed 1 for the shells. Runs 1 to 8 used an earlier copy of the shells from the build folder, whose lane shell still took 18-bit angle terms in runs 7 and 8, so the upper five bits of each term copy were trimmed there.
+The full design has not been placed and routed with the changes of runs 8, 10 and 11, and it fails 133 MHz in every full run on paths inside `acc_tree` and the lanes. The behaviour of the fetch against the real SDRAM controller, with refresh and write-back competing, was not simulated here, so the fetch time above is derived and not measured. No full-size run was made. Seeds 1 and 2 were run for the first full design. For the second, seed 2 was still routing after 4,000 s with about 2,600 congested wires left and was stopped, so only seed 1 is reported. The shells were run with seed 1 only. Runs 1 to 8 used an earlier copy of the shells from the build folder, whose lane shell still took 18-bit angle terms in runs 7 and 8, so the upper five bits of each term copy were trimmed there.
