@@ -15,7 +15,7 @@ import sys
 from pathlib import Path
 
 TABLE = Path("tests/mutants.tsv")
-COLUMNS = ["id", "file", "line", "operator", "check"]
+COLUMNS = ["id", "file", "line", "operator", "check", "status"]
 
 
 def negate_condition(text):
@@ -132,7 +132,7 @@ def draw(args):
     next_id = max([int(row["id"][1:]) for row in rows] + [0]) + 1
     for path, text, applicable in generator.sample(candidates, min(args.count, len(candidates))):
         row = {"id": f"M{next_id}", "file": path, "line": text,
-               "operator": generator.choice(applicable), "check": args.check}
+               "operator": generator.choice(applicable), "check": args.check, "status": "active"}
         added.append(row)
         next_id += 1
     with TABLE.open("a") as table:
@@ -192,6 +192,11 @@ def run_row(row, work, timeout):
 
 def run(args):
     rows = [row for row in read_table() if not args.only or row["id"] in args.only]
+    # a fault argued equivalent stays listed and is not run
+    for row in rows:
+        if row["status"] != "active":
+            print(f"listed {row['id']}: {row['operator']} in {row['file']}, {row['status']}")
+    rows = [row for row in rows if row["status"] == "active"]
     if not rows:
         sys.exit(f"{TABLE} has no rows to run")
     work = Path(args.build).resolve() / "mutants"
