@@ -79,7 +79,7 @@ The response FIFO is read one word per core cycle, so the words take at least 10
 
 With the behavioural memory of the unit testbench (one word on 90 % of the cycles) and a 256 x 256 detector at the reference geometry (R = 832), every step read 1,280 bursts and the longest fetch took 11,709 cycles. That run used the first column arithmetic.
 
-The lanes drain between steps, because a lane reports idle only when its gather has finished. On the smoke case the step-to-step period is 16,452 cycles, 68 over the ideal, against the allowance of 1,581. At full size that is 1,024 x 38 steps of 16,452 cycles, 640.2 M cycles, 6.40 s at 100 MHz if no fetch outlasts its step.
+The lanes drain between steps, because a lane reports idle only when its gather has finished. On the smoke case the step-to-step period is 16,458 cycles, 74 over the ideal, against the allowance of 1,581. At full size that is 1,024 x 38 steps of 16,458 cycles, 640.4 M cycles, 6.40 s at 100 MHz if no fetch outlasts its step. With only three groups per tile a step can also wait for the accumulator bank, whose previous tile is still being written back. The late window-error case shows this at 17,429 cycles for its longest step. At 38 groups per tile the write-back has 37 steps to finish.
 
 ## Not checked
 
