@@ -56,6 +56,7 @@ quarters routing.
 | 12 | OE_N gated by the loss hold, one more output term | 142.0 / 148.6 / 132.9 fail |
 | 13 | receive grants registered before the budget adder | 145.9 / 156.9 / 136.0 |
 | 14 | one transmit word in flight made the default | 143.0 / 149.8 / 157.4 |
+| 15 | memory write check held while link_lost is high | 151.3 / 151.0 / 135.4 |
 
 The first failure ran from the input register of RXF# through the free-space subtraction of the
 receive FIFO, the read-strobe decision and the 18-bit budget adder. The budget and the slot count
@@ -73,6 +74,25 @@ lost 18 MHz. Step 10 put the budget's zero test behind the adder's carry chain a
 again. Step 11 builds the same flag from the old budget, the grant and the strobe. Step 12 failed
 seed 3 by 0.1 MHz on a path from the parser's length register through the bad-frame test into the
 budget adder, and step 13 registers the grant before the adder.
+
+## Write check held for link_lost
+
+Step 15 holds the ctrl side's acknowledge of a memory write check while link_lost is high, so that
+a write resent soon after a recovery cannot meet a DMA channel that still takes an empty FIFO as a
+cut. All three seeds still meet both clocks. The ctrl clock lost some of its margin, because its
+worst path now runs from the write-cut synchronizer through the link_lost terms into the request
+acknowledge and the range compare of the check (2.0 ns logic, 6.7 ns routing on seed 1).
+
+| seed | clk_bridge, 15e39f4 | clk_bridge, held check | clk_ctrl, 15e39f4 | clk_ctrl, held check |
+| --- | --- | --- | --- | --- |
+| 1 | 142.96 MHz | 151.31 MHz | 133.99 MHz | 114.48 MHz |
+| 2 | 149.79 MHz | 151.03 MHz | 135.98 MHz | 120.86 MHz |
+| 3 | 157.43 MHz | 135.35 MHz | 135.52 MHz | 127.65 MHz |
+
+```
+Info: Max frequency for clock   'clk_ctrl': 114.48 MHz (PASS at 66.00 MHz)
+Info: Max frequency for clock 'clk_bridge': 151.31 MHz (PASS at 133.01 MHz)
+```
 
 ## Not checked here
 
