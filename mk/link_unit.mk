@@ -1,5 +1,7 @@
 LINK_BUILD := $(BUILD)/link
 LINK_VERILATOR ?= verilator
+# no function splitting, because verilator 5.046 loses a fork's sync variable when it splits the
+# subsystem test's long initial block
 LINK_VFLAGS := --binary --timing -j 3 -Wno-fatal -Wno-ZERODLY --output-split-cfuncs 0
 
 LIB_SOURCES := rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv rtl/lib/xing_reset.sv \
