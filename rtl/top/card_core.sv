@@ -34,7 +34,7 @@ module card_core (
   output logic [3:0]  test_point
 );
 
-  logic rst_core_n, rst_sdram_n, rst_bridge_n;
+  logic rst_core_n, rst_sdram_n, rst_ctrl_n, rst_bridge_n;
 
   // fill counts and open flags that nothing here needs stay unconnected
   /* verilator lint_off PINCONNECTEMPTY */
@@ -114,7 +114,7 @@ module card_core (
   link_subsystem link (
     .clk_core(clk_core), .clk_sdram(clk_sdram), .clk_ctrl(clk_ctrl), .clk_bridge(clk_bridge),
     .pll_lock(pll_lock), .board_rst_n(board_rst_n), .bridge_rst_n(bridge_rst_n),
-    .rst_core_n(rst_core_n), .rst_sdram_n(rst_sdram_n), .rst_ctrl_n(),
+    .rst_core_n(rst_core_n), .rst_sdram_n(rst_sdram_n), .rst_ctrl_n(rst_ctrl_n),
     .rst_bridge_n(rst_bridge_n),
     .bd_data_i(bd_data_i), .bd_rxf_n_i(bd_rxf_n_i), .bd_txe_n_i(bd_txe_n_i),
     .bd_data_o(bd_data_o), .bd_be_o(bd_be_o), .bd_data_oe(bd_data_oe),
@@ -262,10 +262,16 @@ module card_core (
   assign link_dma_open = dma_command_open && dma_write_open && dma_read_open && dma_done_open;
 
   // link loss into the sdram domain for the dma write abort
-  logic link_lost_sdram;
+  logic link_lost_ctrl, link_lost_sdram;
+
+  // the level leaves the ctrl domain from one flop, because it is an or of several there
+  always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
+    if (!rst_ctrl_n) link_lost_ctrl <= 1'b0;
+    else             link_lost_ctrl <= link_lost;
+  end
 
   sync_bits #(.WIDTH(1)) lost_sync (
-    .clk(clk_sdram), .rst_n(rst_sdram_n), .d(link_lost), .q(link_lost_sdram));
+    .clk(clk_sdram), .rst_n(rst_sdram_n), .d(link_lost_ctrl), .q(link_lost_sdram));
 
   // a free register after the synchronizer, so the placer can put it beside the dma channels
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
