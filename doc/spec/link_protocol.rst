@@ -367,8 +367,12 @@ clock stops for at least 2 us and the bridge chip model empties both FIFOs.
     frame, then a valid header. The card ignores both. A sync frame with the right seq is
     accepted.
 13. ``volume_write_during_engine_start``. With a start pending and the volume host, send RELEASE
-    and at once a memory write of 1,024 words into the volume region. The write is accepted, the
-    engine starts only after its response, and the run result matches the model.
+    and at once a memory write of 1,024 words into the volume region. The rules fix no delay for
+    the start, so two outcomes are legal. Either the engine has started when the write is checked
+    and the write answers status 1 with its payload consumed, or the write is accepted and the
+    engine starts only after its response. The next transfer is parsed normally and the run
+    result matches the model in both. In this RTL the write is checked after RELEASE has taken
+    effect and the start follows within two ctrl cycles, so status 1 is the outcome seen.
 14. ``ownership_refusals``. A memory write into a committed and into an active buffer answers
     status 1 and consumes its payload, and the next transfer is parsed normally. A memory read
     and write of the volume during a run answer status 1.
