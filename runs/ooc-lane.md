@@ -64,7 +64,7 @@ Every multiplier of `column_math` and then of `gather_unit` now has two register
 
 The first-arithmetic runs of the full engine reached 124.1 and 132.8 MHz on seeds 1 and 2, limited by an accumulator EBR read port and a merged row check.
 
-Run 3 is above the 100 MHz core clock but still misses the 133 MHz target. The static placer left both registers of the pair with the lane logic in row 84, 26 rows from the DSP site in row 58, so the second register shortened the path only where the placer moved it. Every run ended with no hold violation.
+Run 3 is above the 100 MHz core clock but still misses the 133 MHz target. The static placer left the register meant to sit beside the multiplier (`u_difference_7`) in row 84, 26 rows from the DSP site in row 58, and its product register in the same row, so the extra register helps only where the placer moves it. Every run ended with no hold violation.
 
 ```
 Info:    routing  2.06  2.46 Net g_lane[2].u_lane.gather.u_difference_7[0][3] (69,84) -> (69,58)
