@@ -232,7 +232,8 @@ numbers refer to the testbench cases of the link protocol section.
      - case 2: a second START answers status 1 and the pending start keeps buffer 1
    * - ``volume_write_during_engine_start``
      - case 13: RELEASE with a start pending and a 1,024-word write into the volume behind it;
-       the write is accepted and the run's volume matches
+       the write answers status 0 or 1, the next transfer is parsed normally and the run's volume
+       matches
    * - ``memory_lengths``
      - writes and reads of 1 to 8,191 words at offsets 0 to 1,000 against a shadow copy, and up
        to 24 reads queued back to back

@@ -180,12 +180,18 @@
       upload(scan, SCAN_BUFFER_1, 4096, 128);
       commit(1);
       start(1, second_run);
+      // the write meets either a free volume or the started engine, and both are legal
       release_write = host.start(OP_REG_WRITE, REG_RELEASE, 1, one_word(1));
       volume_write = host.start(OP_MEM_WRITE, VOLUME_BASE, 1024, pattern(1024, 32'h70000000));
       host.finish(release_write);
       expect_status(release_write, ST_OK);
       host.finish(volume_write);
-      expect_status(volume_write, ST_OK);
+      if (volume_write.status != ST_OK && volume_write.status != ST_REFUSED)
+        tb_error($sformatf("%s: status %0d, 0 or 1 expected", volume_write.describe(), volume_write.status));
+      tb_note($sformatf("the volume write behind RELEASE answered status %0d", volume_write.status));
+      read_status(status);
+      if (volume_state(status) != VOLUME_ENGINE && !(volume_state(status) == VOLUME_HOST && !run_active(status)))
+        tb_error($sformatf("STATUS 0x%08h after the volume write, the engine's volume expected", status));
       wait_run_end(scan, second_run, run_error);
       check_run(scan, run_error);
       check_volume(scan, 4096, "volume after a write during the engine start");
