@@ -190,7 +190,7 @@
         tb_error($sformatf("%s: status %0d, 0 or 1 expected", volume_write.describe(), volume_write.status));
       tb_note($sformatf("the volume write behind RELEASE answered status %0d", volume_write.status));
       read_status(status);
-      if (volume_state(status) != VOLUME_ENGINE && !(volume_state(status) == VOLUME_HOST && !run_active(status)))
+      if (volume_state(status) != VOLUME_ENGINE)
         tb_error($sformatf("STATUS 0x%08h after the volume write, the engine's volume expected", status));
       wait_run_end(scan, second_run, run_error);
       check_run(scan, run_error);
