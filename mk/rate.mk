@@ -1,0 +1,47 @@
+RATE_DIR := $(BUILD)/rate
+RATE_CASE := $(RATE_DIR)/case
+RATE_OBJ := $(RATE_DIR)/obj
+RATE_STEPS ?= 304
+RATE_JOBS ?= 4
+
+RATE_RTL := rtl/engine/engine_pkg.sv $(filter-out rtl/engine/engine_pkg.sv,$(sort $(wildcard rtl/engine/*.sv))) \
+            $(sort $(wildcard rtl/sdram/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
+RATE_STANDIN := $(addprefix tb/standin/,ODDRX1F.sv OFS1P3DX.sv OFS1P3BX.sv IFS1P3DX.sv BB.sv)
+RATE_TB := tb/tb_pkg.sv tb/sdram_model.sv tb/rate/rate_top.sv
+
+.PHONY: rate-case rate-build rate-run rate-check
+
+# the full-size case is large, so it stays out of tests/cases and the CI case set
+$(RATE_CASE)/expect.memh: model/full_size.cfg $(MODEL_BUILD)/fdk_cases
+	@mkdir -p $(RATE_CASE)
+	$(MODEL_BUILD)/fdk_cases model/full_size.cfg --threads $(RATE_JOBS) --out $(RATE_CASE) > $(RATE_DIR)/case.txt
+
+rate-case: $(RATE_CASE)/expect.memh
+
+$(RATE_OBJ)/Vrate_top: $(RATE_RTL) $(RATE_STANDIN) $(RATE_TB)
+	@mkdir -p $(RATE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(RATE_JOBS) \
+	    --x-assign unique --x-initial unique -Itb -CFLAGS -O2 --top-module rate_top -Mdir $(RATE_OBJ) \
+	    $(RATE_STANDIN) $(RATE_RTL) $(RATE_TB) >$(RATE_DIR)/build.log 2>&1 \
+	    || { grep -E '%Error' $(RATE_DIR)/build.log | head -n 30; exit 1; }
+
+rate-build: $(RATE_OBJ)/Vrate_top
+
+# full-size rate run, outside CI
+rate-run: rate-case rate-build
+	$(RATE_OBJ)/Vrate_top +case=$(RATE_CASE) +steps=$(RATE_STEPS) +report=$(RATE_DIR)/steps_$(RATE_STEPS).txt \
+	    > $(RATE_DIR)/run_$(RATE_STEPS).log 2>&1; status=$$?; \
+	  grep -v '^\[' $(RATE_DIR)/run_$(RATE_STEPS).log; \
+	  grep -q '^PASS rate run$$' $(RATE_DIR)/run_$(RATE_STEPS).log && [ $$status = 0 ]
+
+# one tile with every sample of view 0 disturbed and both limits set below the figures of that
+# tile: each of the three checks must fail
+rate-check: rate-case rate-build
+	$(RATE_OBJ)/Vrate_top +case=$(RATE_CASE) +steps=38 +corrupt_view=0 +cycle_limit=640000000 +busy_limit=15 \
+	    > $(RATE_DIR)/check.log 2>&1; \
+	  missed=0; \
+	  for check in volume rate 'sdram occupancy'; do \
+	    if grep -q "^FAIL $$check:" $(RATE_DIR)/check.log; then echo "planted fault caught by the $$check check"; \
+	    else echo "FAIL planted fault not caught by the $$check check"; missed=1; fi; \
+	  done; \
+	  [ $$missed = 0 ]
