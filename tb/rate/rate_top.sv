@@ -492,6 +492,8 @@ module rate_top;
                         step_stall[last] - step_stall[first],
                         100.0 * (step_busy[last] - step_busy[first]) / (step_total[last] - step_total[first]),
                         tiles_done));
+      // a long run is often cut short, so its progress must reach the log as it goes
+      $fflush();
     end
   end
 
