@@ -41,7 +41,7 @@ module sdram_dma_read #(
   logic [2:0] issue_offset;
   logic [16:0] issue_left;
   logic [3:0] burst_words;
-  logic [DEPTH_LOG2:0] requested, returned;
+  logic [DEPTH_LOG2:0] space;
   logic room, words_left, granted;
 
   // bursts still returning, so that the tail of the last burst never reaches the next command
@@ -57,7 +57,7 @@ module sdram_dma_read #(
     end else begin
       burst_words <= (issue_left < 17'(4'd8 - {1'b0, issue_offset})) ? issue_left[3:0]
                                                                      : 4'd8 - {1'b0, issue_offset};
-      room <= (DEPTH_LOG2 + 1)'(DEPTH) - (requested - returned) - fifo_count >= (DEPTH_LOG2 + 1)'(8);
+      room <= space >= (DEPTH_LOG2 + 1)'(8);
       words_left <= issue_left != '0;
       granted <= req_grant;
     end
@@ -80,10 +80,6 @@ module sdram_dma_read #(
   assign dma_rdata = fifo[fifo_read];
   assign pop = dma_rdata_valid;
 
-  // words requested and words returned, counted apart so that neither sum waits for the other
-  logic [DEPTH_LOG2:0] requested_granted;
-  assign requested_granted = requested + (DEPTH_LOG2 + 1)'(burst_words);
-
   always_ff @(posedge clk) if (keep) fifo[fifo_write] <= rd_data;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -97,8 +93,7 @@ module sdram_dma_read #(
       issue_burst <= '0;
       issue_offset <= '0;
       issue_left <= '0;
-      requested <= '0;
-      returned <= '0;
+      space <= (DEPTH_LOG2 + 1)'(DEPTH);
       bursts_out <= '0;
       return_skip <= '0;
       return_left <= '0;
@@ -125,9 +120,9 @@ module sdram_dma_read #(
         issue_offset <= '0;
         issue_left <= issue_left - 17'(burst_words);
       end
-      if (req_grant) requested <= requested_granted;
+      // buffer places not yet promised: a grant promises its words, a pop frees one
+      space <= space - (req_grant ? (DEPTH_LOG2 + 1)'(burst_words) : '0) + (DEPTH_LOG2 + 1)'(pop);
       bursts_out <= bursts_out + 4'(req_grant) - 4'(rd_last);
-      if (keep) returned <= returned + 1'b1;
 
       if (keep) begin
         fifo_write <= fifo_write + 1'b1;
