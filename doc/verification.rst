@@ -322,9 +322,9 @@ shortest stall of pacing B and the read size, for diagnosis.
 Results
 =======
 
-The results below are from commit ``fe43c17``, built from the committed ``rtl/`` and stand-ins
+The results below are from commit ``cf09e0b``, built from the committed ``rtl/`` and stand-ins
 (``make sim-snapshot`` and ``SIM_ROOT``) on a machine shared with other jobs. ``make sim-test``
-took 7 min 3 s with four tests in parallel.
+took 6 min 1 s with four tests in parallel and ended with 20 passed, 9 failed.
 
 .. list-table:: CI set
    :header-rows: 1
@@ -333,42 +333,26 @@ took 7 min 3 s with four tests in parallel.
      - Result
      - Cause of the failure, as far as found
    * - ``smoke_pacing_a``, ``smoke_pacing_b``, ``release_behind_read``, ``commit_during_run``,
-       ``start_before_release``, ``start_while_start_pending``, ``memory_lengths``,
-       ``commit_twice``, ``stale_host_sync``, ``clock_drift``, ``reset_engine_mid_fetch``,
-       ``reset_sdram_mid_fetch``, ``window_error``, ``window_error_late``, ``geometry_error``,
+       ``start_before_release``, ``start_while_start_pending``,
+       ``volume_write_during_engine_start``, ``memory_lengths``, ``ownership_refusals``,
+       ``commit_twice``, ``clock_stop_twice_before_host_sync``, ``stale_host_sync``,
+       ``clock_drift``, ``reset_engine_mid_fetch``, ``reset_sdram_mid_fetch``,
+       ``reset_each_domain``, ``window_error``, ``window_error_late``, ``geometry_error``,
        ``geometry_error_source_inside``
      - pass
      -
-   * - ``clock_stop_mid_write``, ``clock_stop_mid_read``, ``resync_after_cut``,
-       ``partial_rewrite_keeps_mark``, ``bridge_reset_mid_write``,
-       ``clock_stop_after_write_received``, ``clock_stop_register``
+   * - ``clock_stop_mid_write``, ``clock_stop_mid_read``, ``clock_stop_register``,
+       ``resync_after_cut``, ``partial_rewrite_keeps_mark``, ``clock_stop_after_write_header``,
+       ``clock_stop_after_write_received``, ``clock_stop_before_first_header``,
+       ``bridge_reset_mid_write``
      - fail
-     - The loss event words do not have the layout of the interface description. The card sends
-       bit 31 set when it names a transfer and the cut or not-sent flag in bit 30, where bit 31 is
-       the flag and bit 30 is none (for example 0xC0000031 for a write cut mid-payload, where
-       0x80000031 is expected), and a host that follows the description misjudges what was
+     - The loss event words do not have the layout of the interface description. The card sets
+       bit 31 when it names a transfer and puts the cut or not-sent flag in bit 30, where the
+       description has the flag in bit 31 and none in bit 30. A write cut mid-payload gives
+       0xC0000031 where 0x80000031 is expected, and a loss with no header taken gives 0x00000000
+       where 0x40000000 is expected. A host that follows the description misjudges what was
        executed. A diagnostic build of the same commit that translated the card's layout passed
-       all seven, with the marks, the dropped ranges, the resends and the volume.
-   * - ``clock_stop_after_write_header``, ``clock_stop_before_first_header``
-     - fail
-     - the event layout as above, and the write resent after the loss answers status 4 with
-       SDRAM_ERROR set although no DMA was in flight at the loss; after a cut between header and
-       address BUF0_INCOMPLETE is set, where no mark is specified
-   * - ``ownership_refusals``, ``clock_stop_twice_before_host_sync``
-     - fail
-     - after a memory write cut mid-payload (during a run, or followed by a second stop before the
-       host's sync frame) the card accepts the host's sync frame but never answers the resent
-       write, and the link stays hung
-   * - ``reset_each_domain``
-     - fail
-     - after SDRAM_RESET with memory reads in flight, every later 64-word read returns the written
-       data shifted by four more words than the one before (from word 4, 8, 12 and on), so words
-       are left over in the DMA read path across the reset
-   * - ``volume_write_during_engine_start``
-     - fail
-     - the write behind RELEASE answers status 1, because the engine starts as soon as RELEASE
-       frees the volume, before the next transfer is checked; the outcome that the link protocol
-       section gives for its case 13 cannot follow from its own start rule
+       all nine, with the marks, the dropped ranges, the resends and the volume.
 
 .. list-table:: Other checks
    :header-rows: 1
@@ -376,16 +360,16 @@ took 7 min 3 s with four tests in parallel.
    * - Check
      - Result
    * - ``make sim-sdram-check``
-     - 18 passed, 0 failed: the legal sequence and each of 17 broken rules caught by its own message
+     - 18 passed, 0 failed: the legal sequence, and each of 17 broken rules caught by its own
+       message
    * - ``make sim-lint``
-     - fails on four PINCONNECTEMPTY warnings in ``oropendola_top`` (the unused INTLOCK, REFCLK and
-       CLKINTFB outputs of the PLL and the unused O output of the byte-enable pads); the rest of
-       ``rtl/`` is clean under ``-Wall``
+     - clean under ``-Wall``; the same target on a copy with a width truncation planted in
+       ``oropendola_top`` fails
    * - ``make sim-cov``
-     - 97.0 % of the 2,581 lines that Verilator instruments in ``rtl/`` (2,503 hit) over the CI set,
-       failing tests included; the least covered files are ``ctrl_regs`` (88.0 %) and
-       ``link_parser`` (88.1 %). ``oropendola_top`` and ``card_core`` hold only instances and
-       assignments and have no instrumented lines. The run took 11 min 20 s with three tests in
+     - 97.0 % of the 2,636 lines that Verilator instruments in ``rtl/`` (2,556 hit) over the CI set,
+       failing tests included; the least covered files are ``link_parser`` (87.1 %) and
+       ``ctrl_regs`` (88.0 %), and every other file is above 95 %. ``oropendola_top`` holds only
+       instances and has no instrumented lines. The run took 7 min 27 s with four tests in
        parallel.
    * - ``make sim-4state``
      - fails, because Icarus Verilog 13 cannot compile four constructs: ``'{default: '0}`` in a
@@ -397,8 +381,38 @@ took 7 min 3 s with four tests in parallel.
        under ``build/``, the run passes (no unknown or floating control output after reset, ID
        read answered) and a planted unknown on ``sd_cs_n`` fails it.
 
-Seeds 2 and 3 of ``smoke_pacing_b``, ``release_behind_read`` and ``commit_during_run`` (seed 3
-only for the last) also passed on the same commit. The CI set runs seed 1 alone.
+After SDRAM_RESET the longest gap between two refreshes seen by the SDRAM model was 108.06 us,
+against 7.89 us in a run without it.
+
+Earlier runs
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Passed
+     - Failed
+     - Causes
+   * - ``fe43c17``
+     - 16
+     - 13
+     - the event layout (nine tests); a resent write after a loss answered status 4 or was never
+       answered (four tests); every memory read after SDRAM_RESET shifted by four more words;
+       a volume write behind RELEASE answered status 1 where the link protocol section then
+       required status 0
+   * - ``cf09e0b``
+     - 20
+     - 9
+     - the event layout
+
+Before ``fe43c17`` the runs were made on the shared working tree, not on a commit. They found
+memory write responses with length 0 (the interface gives the transfer's length), words
+reordered or repeated on transmit when ``bd_txe_n`` rose for fewer than five edges, and volumes
+that differed from the model while the cases still held the previous column arithmetic. Each was
+fixed by its owner before ``fe43c17``. The status 4 and the hang came from a memory write checked
+while the link-lost level was still high after a recovery, and were fixed with the write check
+held until it falls. The link protocol section now allows both outcomes of its case 13.
 
 Limits
 ======
@@ -423,3 +437,5 @@ The following is not checked, or checked more weakly than the plan asks.
   driven nor used. A planted width truncation in ``oropendola_top`` fails ``make sim-lint`` as it
   should.
 * The full-size reconstruction (256^3 voxels, 300 views) is not part of this testbench's CI set.
+* The CI set runs seed 1 alone. Seeds 2 and 3 of ``smoke_pacing_b`` and ``release_behind_read``,
+  and seed 3 of ``commit_during_run``, passed on ``fe43c17``.
