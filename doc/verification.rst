@@ -37,6 +37,8 @@ Testbench
      - Icarus Verilog run of reset and one register read
    * - ``tb/coverage_summary.py``
      - line coverage of ``rtl/`` from the merged Verilator coverage
+   * - ``tb/lint_standin.vlt``
+     - turns lint off for the stand-ins, which lie outside the linted ``rtl/``
 
 The host, the tests and the case handling are class methods in ``tb_pkg``. Verilator inlines every
 module task into its caller, and with the tests written as module tasks the C++ of the testbench
@@ -53,8 +55,8 @@ Clocks and board
 The 25 MHz oscillator is ideal. The bridge clock is made by the chip model, 10 ns nominal, with an
 offset in ppm and a uniform cycle jitter that a test sets, and it can be stopped and restarted. It
 stops only after a falling edge, so the card never sees a runt pulse. The host side of the chip
-runs on its own 100 MHz clock, offset by 2.5 ns so that it never shares an edge with the bridge
-clock, and keeps running while the bridge clock is stopped.
+runs on its own 100 MHz clock, offset by 2.5 ns from the nominal bridge clock so that the two do
+not share edges, and keeps running while the bridge clock is stopped.
 
 The stand-ins of the I/O primitives have no delay, so the board delays are added by the models.
 The SDRAM parts see the card's pins 3.0 ns late and drive read data 1.0 ns late. These are the

@@ -422,7 +422,7 @@
       tb_error($sformatf("SDRAM_READY and CORE_READY not set within 400 us, STATUS 0x%08h", status));
     endtask
 
-    // not_sent -1 accepts either value; a transfer resent since the loss is named by its old tag
+    // not_sent -1 accepts either value, and a transfer resent since the loss is named by its old tag
     function void expect_event(bit cut, int not_sent, bit none, Transfer named, string what);
       logic [31:0] first = host.loss_not_executed;
       logic [31:0] second = host.loss_not_delivered;

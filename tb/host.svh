@@ -1,4 +1,4 @@
-  // the host and its driver; bridge_host moves the words between these queues and the chip
+  // host and driver
   class Host;
     // driver buffers
     logic [31:0] outgoing [$];
@@ -159,7 +159,7 @@
       end
     endtask
 
-    // response parser, one word at a time; after a loss it hunts for the card's sync frame
+    // response parser, one word at a time, hunting for the card's sync frame after a loss
     typedef enum {HEADER, DATA, SYNC, EVENT, HUNT} parse_state_t;
     parse_state_t parse_state = HUNT;
     Transfer receiving;
