@@ -427,7 +427,7 @@
       logic [31:0] first = host.loss_not_executed;
       logic [31:0] second = host.loss_not_delivered;
       logic [7:0] tag = named == null ? 8'h0 : named.sends > 1 ? named.tag_at_loss : named.tag;
-      if (first[31] != cut || (not_sent >= 0 && second[31] != not_sent) || first[30] != none || second[30] != none ||
+      if (first[30] != cut || (not_sent >= 0 && second[30] != not_sent) || first[31] == none || second[31] == none ||
           (!none && named != null && first[7:0] != tag))
         tb_error($sformatf("%s: loss event 0x%08h 0x%08h, cut %0d not sent %0d none %0d%s expected", what, first,
                            second, cut, not_sent, none, named != null ? $sformatf(" tag %0d", tag) : ""));

@@ -192,8 +192,9 @@
         if (loss_not_executed[29:8] != 0 || loss_not_delivered[29:8] != 0)
           tb_error($sformatf("host: loss event words 0x%08h 0x%08h have reserved bits set",
                              loss_not_executed, loss_not_delivered));
-        if (loss_not_executed[30] != loss_not_delivered[30] || loss_not_executed[7:0] != loss_not_delivered[7:0])
-          tb_error($sformatf("host: loss event words 0x%08h 0x%08h disagree on none or tag",
+        // named [31], cut or not sent [30], tag [7:0], as the interface defines the two words
+        if (loss_not_executed[31] != loss_not_delivered[31] || loss_not_executed[7:0] != loss_not_delivered[7:0])
+          tb_error($sformatf("host: loss event words 0x%08h 0x%08h disagree on named or tag",
                              loss_not_executed, loss_not_delivered));
         parse_state = HEADER;
       end
@@ -373,8 +374,8 @@
     // after the card's sync frame and event: the host's sync frame, and the transfers to resend
     function void resync();
       Transfer waiting [$];
-      bit none = loss_not_executed[30];
-      bit cut = loss_not_executed[31];
+      bit none = !loss_not_executed[31];
+      bit cut = loss_not_executed[30];
       logic [7:0] tag = loss_not_executed[7:0];
       int named = -1;
       send_sync(card_seq);
