@@ -203,6 +203,7 @@ module rate_top;
   localparam int GROUPS = 38;
   localparam int TILES_X = NX / 32;
   localparam int TILES_Y = NY / 32;
+  localparam int TILES = 1024;
   localparam int TILE_BURSTS = 32 * 32 * 16 / 2 / 8;
   localparam int TOTAL_STEPS = 1024 * GROUPS;
   localparam longint IDEAL_STEP = 16384;
@@ -293,18 +294,18 @@ module rate_top;
   bit engine_started = 0;
 
   // tile completion in core cycles of the run
-  longint tile_last_step_done [64];
-  longint tile_last_ack [64];
+  longint tile_last_step_done [TILES];
+  longint tile_last_ack [TILES];
   int tiles_done = 0;
 
   always @(posedge clk_core) begin
-    if (engine.step_done && (core_steps + 1) % GROUPS == 0 && (core_steps + 1) / GROUPS <= 64)
+    if (engine.step_done && (core_steps + 1) % GROUPS == 0 && (core_steps + 1) / GROUPS <= TILES)
       tile_last_step_done[(core_steps + 1) / GROUPS - 1] = longint'(core_run_cycles);
     // the notice that follows the sdram init arrives before the start and is not counted
     if (core_wb_ack_valid && engine_started) begin
       wb_acks++;
       if (core_wb_ack_err) wb_ack_errors++;
-      if (wb_acks % TILE_BURSTS == 0 && wb_acks / TILE_BURSTS <= 64) begin
+      if (wb_acks % TILE_BURSTS == 0 && wb_acks / TILE_BURSTS <= TILES) begin
         tile_last_ack[wb_acks / TILE_BURSTS - 1] = longint'(core_run_cycles);
         tiles_done = int'(wb_acks / TILE_BURSTS);
       end
