@@ -73,7 +73,7 @@ module acc_tree
       bank_0 <= step_start ? step_bank : pending_bank;
     end
     address_0 <= next_address;
-    contrib_0 <= contrib;
+    for (int lane = 0; lane < LANES; lane++) contrib_0[lane] <= contrib[lane];
     read_bank_0 <= rd_bank;
     read_address_0 <= rd_addr;
   end

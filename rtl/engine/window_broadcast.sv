@@ -27,7 +27,7 @@ module window_broadcast (
   logic [31:0] side_data [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) side_we <= '{default: '0};
+    if (!rst_n) for (int side = 0; side < 2; side++) side_we[side] <= '0;
     else for (int side = 0; side < 2; side++) side_we[side] <= we[4*side +: 4];
   end
 

@@ -132,7 +132,7 @@ module sdram_ctrl #(
   logic [4:0] refreshes_left;
 
   // request queue, the head is the only entry that takes a column command
-  entry_t queue [QUEUE_DEPTH];
+  entry_t [QUEUE_DEPTH-1:0] queue;
   logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count;
 

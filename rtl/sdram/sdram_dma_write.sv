@@ -87,7 +87,7 @@ module sdram_dma_write #(
 
       unique case (state)
         IDLE: if (start) begin
-          state <= start_len == '0 ? DRAIN : COLLECT;
+          state <= state_t'(start_len == '0 ? DRAIN : COLLECT);
           fill_burst <= start_addr[24:3];
           fill_position <= start_addr[2:0];
           fill_mask <= '1;
