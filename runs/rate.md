@@ -1,0 +1,84 @@
+# Rate run at full size
+
+The rate testbench (`tb/rate/rate_top.sv`) runs the real `engine_core` and `sdram_subsystem` in Verilator, joined by the four core and sdram crossings exactly as `card_core` builds them: the same `async_fifo` widths and depths and the register after the window response FIFO. The SDRAM pins pass through the I/O-cell registers of the top level, built from the stand-ins in `tb/standin/`, with the two clocks from `ODDRX1F` on the shifted clock. Two instances of `tb/sdram_model.sv` sit behind them with the board delays of the top-level testbench (3.0 ns in, 1.0 ns out), and check every part rule. `clk_core` runs at 100 MHz, `clk_sdram` at 125 MHz, and the shifted clock 4.0 ns after `clk_sdram`. The DMA ports are idle and the link is not present.
+
+The scan is the reference geometry (`model/full_size.cfg`: 256^3 voxels, 300 views, 256 x 256 detector, R = 832). `fdk_cases` writes its upload and volume files into `build/rate/case/`, and the testbench writes the upload words into the storage of both models by hierarchical assignment before reset (`memory`, indexed by bank, row and column, low half-word to one part and high half-word to the other). The model needs no edit for this. The SDRAM init runs in full, 100 us of power-up wait included. The engine is started with `cmd_start` at buffer base 0 100 core cycles after `init_done`.
+
+## Measurement
+
+At every `step_start` the testbench samples `cnt_run_cycles` and `cnt_stall_cycles` of the engine and `cnt_busy_cycles` and `cnt_total_cycles` of the subsystem. A step's period and stall are the differences between its start and the next, and its bus occupancy is the busy share of the same interval. Note that the interval of step s carries the window fetch of step s + 1 and any write-back that is in progress. `cnt_stall_cycles` counts only cycles in which the lanes are idle and the next step cannot start, so the drain of the lanes between steps is not in it. The period over 16,384 is therefore the figure that is compared with the allowance.
+
+When the steps are in and the last finished tile has been acknowledged, every volume word of the finished tiles is read back from the models and compared with the model's `volume.memh`, bit for bit. The run fails if any word differs, if a model reports a rule violation, if the projection exceeds 699,050,667 cycles, or if the occupancy exceeds 70 % over the run or in any single step interval.
+
+## Runs
+
+```
+make rate-run                      # 304 steps, tiles 0 to 7
+make rate-run RATE_STEPS=2432      # 64 tiles, the whole slab tz 0
+make rate-check                    # planted faults
+```
+
+The 2,432-step run was made on commit 49f0ba4. The 304-step run and the check were repeated on 28c58e6 with the same figures, step for step. Between the two commits `rtl/` changed only in the DMA read channel, which is idle here, and `tb/rate/` only in how the progress is logged and how many tiles it can record. Each run is single-threaded and takes about 1 GB.
+
+| Figure | 304 steps | 2,432 steps |
+|---|---|---|
+| tiles finished and compared | 0 to 7 (tz 0, ty 0) | 0 to 63 (all of tz 0) |
+| run time | 189 s | 1,374 s |
+| core cycles from start to the first step | 11,450 | 11,450 |
+| step period, every step | 16,458 | 16,458 |
+| cycles over the ideal 16,384 per step | 74 | 74 |
+| `cnt_stall_cycles` per step | 0 | 0 |
+| worst step | 16,458 (all equal) | 16,458 (all equal) |
+| window read bursts, most in one step | 1,280 | 1,280 |
+| SDRAM occupancy over the run | 27.27 % | 34.99 % |
+| SDRAM occupancy, busiest step | 71.39 % (step 114) | 71.49 % (step 1,558) |
+| step intervals above 70 % | 3 | 16 |
+| write-back bursts and data words | 8,192 and 65,536 | 65,536 and 524,288 |
+| longest write-back of a tile after its last step | 31,924 cycles | 32,164 cycles |
+| volume words differing from the model | 0 of 65,536 | 0 of 524,288 |
+| part rule violations | 0 | 0 |
+
+The 304 steps include tile 6 (x 192, y 0, z 0), which has the widest window in columns. The 2,432 steps also include tile 56 (x 0, y 224, z 0), which has the widest window in rows. The slab tz 0 lies at the lower edge of the detector, so many of its windows are partly off the detector and read fewer rows. The busiest steps still read the full 1,280 bursts, the most that any step can read.
+
+```
+steps measured 2432 (whole tiles 0 to 63, tz outer, ty, tx inner), core cycles from start to first step 11450
+mean step period 16458.0 cycles, 74.0 over the ideal 16384
+sdram busy 17506932 of 50032320 cycles over the measured steps, 34.99 %; busiest step 1558 at 71.49 %
+projected full run: 11450 + 38912 x 16458.0 + 32164 = 640457310 core cycles, 6.4046 s at 100 MHz, limit 699050667
+PASS volume: 64 tiles, 524288 words compared with the model, 0 differ
+FAIL sdram occupancy: 34.99 % mean, 71.49 % busiest step, limit 70.0 %
+```
+
+## Projection
+
+This is a projection from a partial run, not a measurement of the full run. The full reconstruction is 1,024 tiles of 38 steps. With the measured start of 11,450 cycles, the measured period of 16,458 cycles for each of the 38,912 steps and the longest measured tile write-back of 32,164 cycles at the end, it takes 640,457,310 core cycles, 6.405 s at 100 MHz. That is 7.86 updates per cycle, 98.2 % of the peak of eight, against the 699,050,667 cycles (90 %) allowed. The 74 cycles per step over the ideal compare with 1,581 allowed. The period was the same for every one of the 2,432 steps measured, and `cnt_stall_cycles` stayed at zero, so no step waited for its windows. Slabs nearer the middle of the detector read full windows in more of their steps (2,062,880 bursts in 2,432 steps here, 848 on average against the 1,280 of a full fetch). A full fetch did not delay any step of this run, but the projection assumes that this holds for every slab.
+
+## Bus occupancy above 70 %
+
+The occupancy over the run stays far below the limit, but in 16 of the 2,432 step intervals it exceeds 70 % of the step's 20,480 sdram cycles, the per-step reading of the limit in the SDRAM section of the specification. Each is the first step of a tile (group 0) in which a full window fetch of 1,280 bursts meets the write-back of the tile before. The write-back does not spread over the tile's 38 steps as the budget assumed (27 bursts per step). It drains the whole tile in about two steps at the priority below window reads, about 4,300 words in the first interval and 3,800 in the second. The worst interval has 10,240 read words, 4,296 write words and the commands.
+
+| Step intervals, 2,432 steps | Largest occupancy |
+|---|---|
+| group 0 (64 intervals) | 71.49 %, mean 60.18 % |
+| group 1 | 69.70 % |
+| every other group | below 69.70 % |
+
+No step was delayed by it. The check reports it as a failure, so `make rate-run` fails. Pacing the write-back to a fixed number of bursts per step would spread it as the budget assumes. That change belongs to the engine or the SDRAM subsystem and was not made here, so the figure stays a missed target until either the write-back is paced or a run shows the limit met.
+
+## Check of the testbench
+
+`make rate-check` runs one tile with three planted faults: one bit of every sample of view 0 flipped in the preload, a cycle limit of 640,000,000 and an occupancy limit of 15 %. Each of the three checks must report its failure, and the target fails otherwise.
+
+```
+FAIL volume: 1 tiles, 8192 words compared with the model, 8192 differ
+FAIL rate: projected 640457034 cycles against 640000000, mean 74.0 cycles per step over the ideal
+FAIL sdram occupancy: 18.68 % mean, 51.33 % busiest step, limit 15.0 %
+```
+
+## Not covered
+
+- Only the slab tz 0 was run in full (64 of 1,024 tiles, 6.25 % of the steps). The full run of 38,912 steps would take about 6 hours in this testbench and was not made.
+- The link, the ctrl domain and the DMA channels were not present, so no host upload or volume read competed with the engine. The DMA ports rank below window reads and write-back, which was not measured here.
+- The PLL stand-in was not used. The clocks are ideal, with no jitter and no drift, and the phase between `clk_core` and `clk_sdram` is fixed.
+- The engine was started by `cmd_start` directly, not by a START register write over the link.
+- The end of a reconstruction (the write-back of the last tile and the done pulse) was not reached. The projection takes the final drain from the longest tile write-back measured.
