@@ -3,8 +3,9 @@ CI_CHECKS = model-test cases pin-check pin-check-negative pin-plan-check pin-pla
             mutants
 
 .PHONY: ci
+# one seed of the engine bench in CI, the other two stay with the unit's own target
 ci:
-	scripts/run_checks.sh $(CI_CHECKS)
+	ENGINE_CORE_SEEDS=1 scripts/run_checks.sh $(CI_CHECKS)
 
 .PHONY: mutants
 mutants:

@@ -50,8 +50,10 @@ module async_fifo #(
   logic [PTR-1:0] wr_used_next, wr_free_q;
   logic           wr_push, wr_not_full;
 
-  // fill state registered from its next value, so the consumer's push logic starts at a flop
-  assign wr_used_next = wr_bin + PTR'(wr_push) - from_gray(rd_gray_at_wr);
+  // fill state registered from an upper bound of its next value that counts a push in every
+  // cycle, so the producer's push logic is not on the path. the bound can reach DEPTH + 1 when the
+  // fifo is full, which the top bit catches, and one place of capacity is lost near full
+  assign wr_used_next = wr_bin + PTR'(1) - from_gray(rd_gray_at_wr);
   assign wr_ready     = wr_open && wr_not_full;
   assign wr_push      = wr_valid && wr_ready;
   assign wr_free      = wr_free_q;
@@ -61,8 +63,8 @@ module async_fifo #(
       wr_not_full <= 1'b1;
       wr_free_q   <= PTR'(DEPTH);
     end else begin
-      wr_not_full <= wr_used_next != PTR'(DEPTH);
-      wr_free_q   <= PTR'(DEPTH) - wr_used_next;
+      wr_not_full <= !wr_used_next[PTR-1];
+      wr_free_q   <= wr_used_next[PTR-1] ? '0 : PTR'(DEPTH) - wr_used_next;
     end
   end
 
