@@ -14,60 +14,69 @@ When the steps are in and the last finished tile has been acknowledged, every vo
 
 ```
 make rate-run                      # 304 steps, tiles 0 to 7
-make rate-run RATE_STEPS=2432      # 64 tiles, the whole slab tz 0
+make rate-run RATE_STEPS=3496      # 92 tiles, the slab tz 0 and tiles 64 to 91 of tz 1
 make rate-check                    # planted faults
 ```
 
-The 2,432-step run was made on commit 49f0ba4. The 304-step run and the check were repeated on 28c58e6 with the same figures, step for step. Between the two commits `rtl/` changed only in the DMA read channel, which is idle here, and `tb/rate/` only in how the progress is logged and how many tiles it can record. Each run is single-threaded and takes about 1 GB.
+The 304-step run, the 3,496-step run and the check were made on commit 28c58e6. A 2,432-step run (the slab tz 0) made earlier on 49f0ba4 gave the same per-step figures, line for line, as the first 2,432 steps of the longer run. Between the two commits `rtl/` changed only in the DMA read channel, which is idle here, and `tb/rate/` only in how the progress is logged and how many tiles it can record. Each run is single-threaded and takes about 1 GB.
 
-| Figure | 304 steps | 2,432 steps |
-|---|---|---|
-| tiles finished and compared | 0 to 7 (tz 0, ty 0) | 0 to 63 (all of tz 0) |
-| run time | 189 s | 1,374 s |
-| core cycles from start to the first step | 11,450 | 11,450 |
-| step period, every step | 16,458 | 16,458 |
-| cycles over the ideal 16,384 per step | 74 | 74 |
-| `cnt_stall_cycles` per step | 0 | 0 |
-| worst step | 16,458 (all equal) | 16,458 (all equal) |
-| window read bursts, most in one step | 1,280 | 1,280 |
-| SDRAM occupancy over the run | 27.27 % | 34.99 % |
-| SDRAM occupancy, busiest step | 71.39 % (step 114) | 71.49 % (step 1,558) |
-| step intervals above 70 % | 3 | 16 |
-| write-back bursts and data words | 8,192 and 65,536 | 65,536 and 524,288 |
-| longest write-back of a tile after its last step | 31,924 cycles | 32,164 cycles |
-| volume words differing from the model | 0 of 65,536 | 0 of 524,288 |
-| part rule violations | 0 | 0 |
+| Figure | 304 steps | 2,432 steps | 3,496 steps |
+|---|---|---|---|
+| tiles finished and compared | 0 to 7 | 0 to 63 | 0 to 91 |
+| run time | 172 s | 1,374 s | 1,651 s |
+| core cycles from start to the first step | 11,450 | 11,450 | 11,450 |
+| step period, every step | 16,458 | 16,458 | 16,458 |
+| cycles over the ideal 16,384 per step | 74 | 74 | 74 |
+| `cnt_stall_cycles` per step | 0 | 0 | 0 |
+| window read bursts, mean and most per step | 658 and 1,280 | 848 and 1,280 | 915 and 1,280 |
+| step intervals with a full fetch of 1,280 bursts | 12 | 216 | 441 |
+| SDRAM occupancy over the run | 27.27 % | 34.99 % | 37.66 % |
+| SDRAM occupancy, busiest step | 71.39 % (step 114) | 71.49 % (step 1,558) | 71.49 % (step 1,558) |
+| step intervals above 70 % | 3 | 16 | 32 |
+| write-back data words | 65,536 | 524,288 | 753,664 |
+| longest write-back of a tile after its last step | 31,924 cycles | 32,164 cycles | 32,220 cycles |
+| volume words differing from the model | 0 of 65,536 | 0 of 524,288 | 0 of 753,664 |
+| part rule violations | 0 | 0 | 0 |
 
-The 304 steps include tile 6 (x 192, y 0, z 0), which has the widest window in columns. The 2,432 steps also include tile 56 (x 0, y 224, z 0), which has the widest window in rows. The slab tz 0 lies at the lower edge of the detector, so many of its windows are partly off the detector and read fewer rows. The busiest steps still read the full 1,280 bursts, the most that any step can read.
+The 304 steps include tile 6 (x 192, y 0, z 0), which has the widest window in columns, and the 2,432 steps tile 56 (x 0, y 224, z 0), which has the widest window in rows. The slab tz 0 lies at the lower edge of the detector, so many of its windows are partly off the detector and read fewer rows. The 28 tiles of tz 1 read more (43.77 % occupancy over their 1,064 steps). Every step took 16,458 cycles and none waited for its windows, including the 441 whose fetch was the full 1,280 bursts that a step can read.
 
 ```
-steps measured 2432 (whole tiles 0 to 63, tz outer, ty, tx inner), core cycles from start to first step 11450
+steps measured 3496 (whole tiles 0 to 91, tz outer, ty, tx inner), core cycles from start to first step 11450
 mean step period 16458.0 cycles, 74.0 over the ideal 16384
-sdram busy 17506932 of 50032320 cycles over the measured steps, 34.99 %; busiest step 1558 at 71.49 %
-projected full run: 11450 + 38912 x 16458.0 + 32164 = 640457310 core cycles, 6.4046 s at 100 MHz, limit 699050667
-PASS volume: 64 tiles, 524288 words compared with the model, 0 differ
-FAIL sdram occupancy: 34.99 % mean, 71.49 % busiest step, limit 70.0 %
+sdram busy 27087727 of 71921460 cycles over the measured steps, 37.66 %; busiest step 1558 at 71.49 %
+projected full run: 11450 + 38912 x 16458.0 + 32220 = 640457366 core cycles, 6.4046 s at 100 MHz, limit 699050667
+PASS volume: 92 tiles, 753664 words compared with the model, 0 differ
+FAIL sdram occupancy: 37.66 % mean, 71.49 % busiest step, limit 70.0 %
 ```
 
 ## Projection
 
-This is a projection from a partial run, not a measurement of the full run. The full reconstruction is 1,024 tiles of 38 steps. With the measured start of 11,450 cycles, the measured period of 16,458 cycles for each of the 38,912 steps and the longest measured tile write-back of 32,164 cycles at the end, it takes 640,457,310 core cycles, 6.405 s at 100 MHz. That is 7.86 updates per cycle, 98.2 % of the peak of eight, against the 699,050,667 cycles (90 %) allowed. The 74 cycles per step over the ideal compare with 1,581 allowed. The period was the same for every one of the 2,432 steps measured, and `cnt_stall_cycles` stayed at zero, so no step waited for its windows. Slabs nearer the middle of the detector read full windows in more of their steps (2,062,880 bursts in 2,432 steps here, 848 on average against the 1,280 of a full fetch). A full fetch did not delay any step of this run, but the projection assumes that this holds for every slab.
+This is a projection from a partial run (3,496 of 38,912 steps, 9.0 %), not a measurement of the full run. With the measured start of 11,450 cycles, the measured period of 16,458 cycles for each of the 38,912 steps and the longest measured tile write-back of 32,220 cycles at the end, the reconstruction takes 640,457,366 core cycles, 6.405 s at 100 MHz. That is 7.86 updates per cycle, 98.2 % of the peak of eight, against the 699,050,667 cycles (90 %) allowed. The 74 cycles per step over the ideal compare with 1,581 allowed. The period was the same in every step measured, and a full fetch never delayed a step, but the projection assumes that this holds for the slabs that were not run.
 
 ## Bus occupancy above 70 %
 
-The occupancy over the run stays far below the limit, but in 16 of the 2,432 step intervals it exceeds 70 % of the step's 20,480 sdram cycles, the per-step reading of the limit in the SDRAM section of the specification. Each is the first step of a tile (group 0) in which a full window fetch of 1,280 bursts meets the write-back of the tile before. The write-back does not spread over the tile's 38 steps as the budget assumed (27 bursts per step). It drains the whole tile in about two steps at the priority below window reads, about 4,300 words in the first interval and 3,800 in the second. The worst interval has 10,240 read words, 4,296 write words and the commands.
+The occupancy over the run stays far below the limit, but in 32 of the 3,496 step intervals it exceeds 70 % of the step's 20,480 sdram cycles, the per-step reading of the limit in the SDRAM section of the specification. Each is the first step of a tile (group 0) in which a full window fetch of 1,280 bursts meets the write-back of the tile before. The write-back does not spread over the tile's 38 steps as the budget assumed (27 bursts per step). It drains the whole tile in about two steps at the priority below window reads, about 4,300 words in the first interval and 3,800 in the second. The worst interval has 10,240 read words, 4,296 write words and the commands.
 
-| Step intervals, 2,432 steps | Largest occupancy |
+| Step intervals, 3,496 steps | Largest occupancy |
 |---|---|
-| group 0 (64 intervals) | 71.49 %, mean 60.18 % |
-| group 1 | 69.70 % |
-| every other group | below 69.70 % |
+| group 0 (92 intervals) | 71.49 %, mean 62.55 % |
+| every other group | 69.83 % (group 1) |
+
+The steps around the busiest interval of the 304-step run (`build/rate/steps_304.txt`, one line per step):
+
+```
+step tile group cycles over_ideal stall_counted sdram_busy sdram_total busy_percent window_bursts writeback_words
+113 2 37 16458 74 0 9499 20572 46.17 1152 0
+114 3 0 16458 74 0 14687 20573 71.39 1280 4288
+115 3 1 16458 74 0 14068 20572 68.38 1248 3904
+116 3 2 16458 74 0 10288 20573 50.01 1248 0
+```
 
 No step was delayed by it. The check reports it as a failure, so `make rate-run` fails. Pacing the write-back to a fixed number of bursts per step would spread it as the budget assumes. That change belongs to the engine or the SDRAM subsystem and was not made here, so the figure stays a missed target until either the write-back is paced or a run shows the limit met.
 
 ## Check of the testbench
 
-`make rate-check` runs one tile with three planted faults: one bit of every sample of view 0 flipped in the preload, a cycle limit of 640,000,000 and an occupancy limit of 15 %. Each of the three checks must report its failure, and the target fails otherwise.
+`make rate-check` runs one tile with three planted faults: one bit of every sample of view 0 flipped in the preload, a cycle limit of 640,000,000 and an occupancy limit of 15 %. Each of the three checks must report its failure, and the target fails otherwise. The part rules are the model's own and are shown to fail by `make sim-sdram-check`, not here.
 
 ```
 FAIL volume: 1 tiles, 8192 words compared with the model, 8192 differ
@@ -77,8 +86,8 @@ FAIL sdram occupancy: 18.68 % mean, 51.33 % busiest step, limit 15.0 %
 
 ## Not covered
 
-- Only the slab tz 0 was run in full (64 of 1,024 tiles, 6.25 % of the steps). The full run of 38,912 steps would take about 6 hours in this testbench and was not made.
-- The link, the ctrl domain and the DMA channels were not present, so no host upload or volume read competed with the engine. The DMA ports rank below window reads and write-back, which was not measured here.
+- Only 92 of the 1,024 tiles were run (the slab tz 0 and the first 28 tiles of tz 1), none of them from the middle slabs. The full run of 38,912 steps would take about 5 hours in this testbench and was not made.
+- The link, the ctrl domain and the DMA channels were not present, so no host upload or volume read competed with the engine. The DMA ports rank below window reads and write-back, so they should not slow the engine, but that was not measured here.
 - The PLL stand-in was not used. The clocks are ideal, with no jitter and no drift, and the phase between `clk_core` and `clk_sdram` is fixed.
 - The engine was started by `cmd_start` directly, not by a START register write over the link.
 - The end of a reconstruction (the write-back of the last tile and the done pulse) was not reached. The projection takes the final drain from the longest tile write-back measured.
