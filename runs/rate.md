@@ -20,6 +20,8 @@ make rate-check                    # planted faults
 
 The 304-step run, the 3,496-step run and the check were made on commit 28c58e6. A 2,432-step run (the slab tz 0) made earlier on 49f0ba4 gave the same per-step figures, line for line, as the first 2,432 steps of the longer run. Between the two commits `rtl/` changed only in the DMA read channel, which is idle here, and `tb/rate/` only in how the progress is logged and how many tiles it can record. Each run is single-threaded and takes about 1 GB.
 
+After these runs the write side of `async_fifo` was changed (commit 3916bda). The 304-step run and the check were repeated on e2b977d. The period stayed at 16,458 cycles in every step, the volume matched and the busiest interval was again step 114 at 71.39 %. The busy counts moved by a few cycles per step (1,705,453 busy cycles against 1,705,546), and the longest tile write-back became 31,912 cycles, so the projection is 640,457,058 cycles. The longer runs were not repeated on that tree.
+
 | Figure | 304 steps | 2,432 steps | 3,496 steps |
 |---|---|---|---|
 | tiles finished and compared | 0 to 7 | 0 to 63 | 0 to 91 |
