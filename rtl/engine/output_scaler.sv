@@ -33,6 +33,10 @@ module output_scaler #(
 
   localparam logic [24:0] VOLUME_BASE = 25'h1400000;
 
+  // one burst every 48 cycles at most spreads a tile's write-back over three steps, so it adds
+  // at most 13 % of the bus to the step that also fetches a full set of windows
+  localparam int BURST_SPACING = 48;
+
   // volume strides in words
   logic [24:0] row_words;
   logic [24:0] plane_words;
@@ -56,8 +60,17 @@ module output_scaler #(
   logic [7:0] reserved;
   logic [14:0] returned;
   logic [4:0] in_flight;
+  logic [5:0] spacing;
 
   assign rd_bank = bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) spacing <= '0;
+    else if (run_clear) spacing <= '0;
+    else if (!start && reading && !in_burst && !halt && reserved <= 8'(BUFFER_WORDS - 8) && spacing == '0)
+      spacing <= 6'(BURST_SPACING - 1);
+    else if (spacing != '0) spacing <= spacing - 6'd1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,7 +112,7 @@ module output_scaler #(
       end else if (reading) begin
         if (!in_burst) begin
           if (halt) reading <= 1'b0;
-          else if (reserved <= 8'(BUFFER_WORDS - 8)) begin
+          else if (reserved <= 8'(BUFFER_WORDS - 8) && spacing == '0) begin
             in_burst <= 1'b1;
             burst_read <= '0;
             burst_push <= 1'b1;
