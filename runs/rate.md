@@ -93,3 +93,28 @@ FAIL sdram occupancy: 18.68 % mean, 51.33 % busiest step, limit 15.0 %
 - The PLL stand-in was not used. The clocks are ideal, with no jitter and no drift, and the phase between `clk_core` and `clk_sdram` is fixed.
 - The engine was started by `cmd_start` directly, not by a START register write over the link.
 - The end of a reconstruction (the write-back of the last tile and the done pulse) was not reached. The projection takes the final drain from the longest tile write-back measured.
+
+## Write-back paced
+
+The steps above 70 % were the first steps of a tile, in which the next full window fetch met the
+previous tile's write-back. The output scaler sent its bursts as fast as the write-back FIFO took
+them and drained a tile in about two steps. It now starts at most one burst every 48 core cycles,
+so a tile's 1,024 bursts spread over three steps (commit 2a8f791). The 304-step run was repeated
+on that commit.
+
+| figure, 304 steps | before (e2b977d) | after (2a8f791) |
+|---|---|---|
+| step period, every step | 16,458 | 16,458 |
+| SDRAM occupancy over the run | 27.27 % | 27.25 % |
+| SDRAM occupancy, busiest step | 71.39 % | 62.15 % (step 40) |
+| longest write-back of a tile after its last step | 31,912 cycles | 57,772 cycles |
+| projected full run | 640,457,058 cycles | 640,482,918 cycles, 6.405 s |
+| volume words differing from the model | 0 of 65,536 | 0 of 65,536 |
+
+```
+sdram busy 1704005 of 6254040 cycles over the measured steps, 27.25 %; busiest step 40 at 62.15 %
+PASS sdram occupancy: 27.25 % mean, 62.15 % busiest step, limit 70.0 %
+PASS rate run
+```
+
+The 2,432-step and 3,496-step runs were not repeated with the paced write-back.
