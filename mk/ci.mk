@@ -1,5 +1,8 @@
-CI_CHECKS = model-test cases pin-check pin-check-negative pin-plan-check pin-plan-check-negative -- \
-            standin-check fpga-check-selftest sim-4state sim-sdram-check sim-lint engine-unit-test engine-core-unit-test sdram-unit-test link-unit-test sim-test pack -- \
+# the case generator first, because the model library it builds is shared by later checks
+CI_CHECKS = cases -- \
+            model-test pin-check pin-check-negative pin-plan-check pin-plan-check-negative \
+            standin-check fpga-check-selftest sim-4state sim-sdram-check sim-lint engine-unit-test \
+            engine-core-unit-test sdram-unit-test link-unit-test sim-test pack -- \
             mutants
 
 .PHONY: ci
