@@ -1,6 +1,7 @@
-# the case generator first, because the model library it builds is shared by later checks
-CI_CHECKS = cases -- \
-            model-test pin-check pin-check-negative pin-plan-check pin-plan-check-negative \
+# the case generator and the pin check first, because the model library and the port list they
+# build are shared by later checks
+CI_CHECKS = cases pin-check -- \
+            model-test pin-check-negative pin-plan-check pin-plan-check-negative \
             standin-check fpga-check-selftest sim-4state sim-sdram-check sim-lint engine-unit-test \
             engine-core-unit-test sdram-unit-test link-unit-test sim-test pack -- \
             mutants
