@@ -9,7 +9,8 @@ bridge link protocol was then reviewed again by model checking (see the link pro
 the specification), and its findings are listed here in the same way. Every fix below is part of
 the architecture or the specification.
 
-A row stays open until the test or run that covers it exists and passes. Serious means that the
+A row stays open until the test or run that covers it exists and passes. The status column gives
+the result of the CI set and the runs in the run records at the commit named in the README. Serious means that the
 card would give a wrong volume, hang or lose host data in a case that normal use reaches. Minor
 means a wrong figure or a misleading counter.
 
@@ -37,14 +38,14 @@ Findings
        unit pitch), and the reference geometry is 6.5 radii.
      - ``fdk_envelope`` over the reference geometry, tb cases ``window_error``, ``smoke_pacing_a``
        (window miss count zero)
-     - open
+     - passes: envelope run (worst 56 x 31, no tap outside its window), ``window_error``, ``smoke_pacing_a``
    * - R2
      - Without clipping, the worst window at 5 radii is 61 x 37, so a detector shift of 6 samples
        in the later release already needs 33 rows.
      - serious
      - The envelope is defined on the unclipped window, so any supported shift fits.
      - ``fdk_envelope`` on unclipped windows, later release run ``detector_shift_16``
-     - open
+     - envelope part passes (shifts of +-16 samples leave the worst window unchanged); the later release run is open
    * - R3
      - The host reads the volume, then writes RELEASE and START, and stops draining the link for
        3 s. RELEASE took effect because only earlier writes were ordered, and about 480 tiles of
@@ -53,7 +54,7 @@ Findings
      - A transfer starts only after the previous response has been taken by the chip, so a
        register write takes effect after every earlier SDRAM access, reads included.
      - tb case ``release_behind_read``, model run ``pipelined_release_no_loss``
-     - open
+     - passes
    * - R4
      - The geometry lived in registers. A host preparing scan N+1 during scan N changes u0, and
        the rest of volume N uses the new value.
@@ -61,7 +62,7 @@ Findings
      - Every per-scan parameter is in the scan header inside the scan buffer, under commit and
        ownership. Registers hold only control and status.
      - tb case ``commit_during_run``
-     - open
+     - passes
    * - R5
      - The bridge clock stops with 700 words written and 456 read in the DMA write FIFO. Only the
        bridge side is reset, the sdram side sees 568 words, and the resent write lands behind
@@ -70,7 +71,7 @@ Findings
      - Every crossing is reset as a whole. Both sides are cleared, and the side whose clock runs
        stays closed until the other side reports that it has left reset.
      - tb cases ``clock_stop_mid_write``, ``clock_stop_mid_read``, ``reset_each_domain``
-     - open
+     - passes
    * - R6
      - An engine reset followed by a start 1 us later receives up to 64 us of window rows of the
        old run. A controller reset alone drops a window read, and the fetch engine waits forever.
@@ -79,7 +80,7 @@ Findings
        discarded, window reads carry a run number, and a controller reset fails every request in
        flight with an error status.
      - tb cases ``reset_engine_mid_fetch``, ``reset_sdram_mid_fetch``
-     - open
+     - passes; the engine reset is held for a fixed 20 us rather than until the returns are counted
    * - R7
      - A memory write received whole (tag 10) is aborted at a clock loss, while the COMMIT (11)
        and START (12) behind it either stick or run on a hole. The event has room for one tag,
@@ -90,7 +91,7 @@ Findings
        card's sync frame and names the last transfer taken and what became of it.
      - ``make model``, tb cases ``clock_stop_register``, ``clock_stop_mid_write``,
        ``clock_stop_mid_read``
-     - model passes, tb open
+     - model and tb pass
    * - R8
      - A monitor toggle that flips on every bridge edge is a 50 MHz square wave sampled at 50 MHz.
        With 100 ppm offset it looks constant for 100 us, so a loss is declared at every phase
@@ -99,21 +100,21 @@ Findings
      - The toggle changes every eighth bridge edge (80 ns). Loss after 64 ctrl cycles without a
        change, return after 16 clean changes.
      - tb case ``clock_drift``
-     - open
+     - passes
    * - R9
      - Window misses counted in the ctrl domain through a toggle cancel in pairs and read zero
        after 16 misses in 160 ns.
      - minor
      - Counters count in the domain of their events, and only snapshots cross.
      - tb case ``window_miss_count``
-     - open
+     - open at the top level: no tb case forces a miss; the lane bench checks miss flags with moved windows
    * - R10
      - The SDRAM budget of 36 % ignored burst alignment, activates and refresh. With them it is
        about 55 %.
      - minor
      - Budget restated with overheads, still inside the 70 % cap.
      - full-length run ``full_scan``, SDRAM busy and total cycle counters
-     - open
+     - partial: counters built and read in the rate run, full-length run open
    * - C1
      - A clock loss during volume read-back: the chip holds the whole read response when the clock
        stops, RELEASE and START behind it have executed, and the engine overwrites the volume
@@ -123,7 +124,7 @@ Findings
        still needs has arrived. The card cannot know whether a response handed to the chip
        reached the host.
      - model run ``bug_release_queued_behind_read`` (must fail), tb case ``clock_stop_mid_read``
-     - model passes, tb open
+     - model and tb pass
    * - C2
      - After a loss neither side can find a frame boundary: the rest of a cut memory write
        arrives after the clock returns and is parsed as a header, and a host sync frame left over
@@ -134,7 +135,7 @@ Findings
        its own last sync frame.
      - model runs ``bug_pins_run_before_reset`` and ``bug_hunt_ignores_sequence`` (must fail), tb
        cases ``resync_after_cut``, ``stale_host_sync``
-     - model passes, tb open
+     - model and tb pass
    * - C3
      - A START held until the volume is released keeps the parser busy, and the RELEASE it waits
        for sits behind it, so the link stops for good.
@@ -143,7 +144,7 @@ Findings
        pending answers status 1, and the host waits for the pending bit to clear.
      - model run ``bug_start_blocks`` (must deadlock), tb cases ``start_before_release``,
        ``start_while_start_pending``
-     - model passes, tb open
+     - model and tb pass
    * - C4
      - Resetting the bridge domain at the loss clears payload of a write received whole and a
        register write not yet executed, which the event reports as executed. A monitor toggle
@@ -154,7 +155,7 @@ Findings
        clock loss.
      - model runs ``bug_reset_before_drain`` and ``bug_toggle_in_bridge_reset`` (must fail), tb
        cases ``clock_stop_after_write_received``, ``bridge_reset_mid_write``
-     - model passes, tb open
+     - model and tb pass
    * - C5
      - A Gray pointer whose bits arrive with a routed skew larger than one source-clock period can
        be sampled with two bits in transition and read as a value the pointer never had.
@@ -162,7 +163,7 @@ Findings
      - The crossing check bounds the routed skew between the bits of every Gray pointer to less
        than one source-clock period, besides bounding each path against the destination period.
      - ``make crossing-check`` on the routed design
-     - open
+     - passes on the routed design (16 Gray pointers, largest skew 0.65 ns)
    * - C6
      - A cut write marks its buffer incomplete. A mark cleared by any later write into the buffer
        lets a commit through with words that the cut write never wrote.
@@ -172,7 +173,7 @@ Findings
        mark, and the host resends it.
      - model run ``bug_mark_cleared_by_any_write`` (must fail), tb cases ``clock_stop_mid_write``,
        ``partial_rewrite_keeps_mark``, ``clock_stop_after_write_header``
-     - model passes, tb open
+     - model and tb pass
    * - M1
      - The loss event named the first transfer not executed. After a parser reset the card has no
        tag and reports tag 0 as executed, and a host whose outstanding write has tag 0 skips it.
@@ -181,7 +182,7 @@ Findings
        since the last host sync frame.
      - model run ``bug_event_without_none_flag`` (must fail), tb case
        ``clock_stop_before_first_header``
-     - model passes, tb open
+     - model and tb pass
    * - M2
      - The event was cleared once sent. The chip drops it in a second loss, the next event names
        nothing, and the host resends a write that was already executed.
@@ -190,7 +191,7 @@ Findings
        every loss before that.
      - model run ``bug_event_cleared_when_sent`` (must fail), tb case
        ``clock_stop_twice_before_host_sync``
-     - model passes, tb open
+     - model and tb pass
    * - M3
      - A host memory write into a free volume is admitted, the sequencer then starts a pending
        run, and the rest of the write lands in the engine's volume.
@@ -199,7 +200,7 @@ Findings
        between its check and its end.
      - model run ``bug_start_during_volume_transfer`` (must fail), tb case
        ``volume_write_during_engine_start``
-     - model passes, tb open
+     - model and tb pass
 
 Tests and runs
 ==============

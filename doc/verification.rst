@@ -324,37 +324,25 @@ shortest stall of pacing B and the read size, for diagnosis.
 Results
 =======
 
-The results below are from commit ``cf09e0b``, built from the committed ``rtl/`` and stand-ins
-(``make sim-snapshot`` and ``SIM_ROOT``) on a machine shared with other jobs. ``make sim-test``
-took 6 min 1 s with four tests in parallel and ended with 20 passed, 9 failed.
+The CI set was run by ``make ci`` on commit ``b3ecba4`` on a machine shared with other jobs.
+``make sim-test`` took 7 min with four tests in parallel and ended with 29 passed, 0 failed.
 
 .. list-table:: CI set
    :header-rows: 1
 
    * - Test
      - Result
-     - Cause of the failure, as far as found
    * - ``smoke_pacing_a``, ``smoke_pacing_b``, ``release_behind_read``, ``commit_during_run``,
        ``start_before_release``, ``start_while_start_pending``,
        ``volume_write_during_engine_start``, ``memory_lengths``, ``ownership_refusals``,
-       ``commit_twice``, ``clock_stop_twice_before_host_sync``, ``stale_host_sync``,
+       ``commit_twice``, ``clock_stop_mid_write``, ``clock_stop_mid_read``, ``clock_stop_register``,
+       ``resync_after_cut``, ``partial_rewrite_keeps_mark``, ``clock_stop_after_write_header``,
+       ``clock_stop_after_write_received``, ``clock_stop_before_first_header``,
+       ``clock_stop_twice_before_host_sync``, ``stale_host_sync``, ``bridge_reset_mid_write``,
        ``clock_drift``, ``reset_engine_mid_fetch``, ``reset_sdram_mid_fetch``,
        ``reset_each_domain``, ``window_error``, ``window_error_late``, ``geometry_error``,
        ``geometry_error_source_inside``
      - pass
-     -
-   * - ``clock_stop_mid_write``, ``clock_stop_mid_read``, ``clock_stop_register``,
-       ``resync_after_cut``, ``partial_rewrite_keeps_mark``, ``clock_stop_after_write_header``,
-       ``clock_stop_after_write_received``, ``clock_stop_before_first_header``,
-       ``bridge_reset_mid_write``
-     - fail
-     - The loss event words do not have the layout of the interface description. The card sets
-       bit 31 when it names a transfer and puts the cut or not-sent flag in bit 30, where the
-       description has the flag in bit 31 and none in bit 30. A write cut mid-payload gives
-       0xC0000031 where 0x80000031 is expected, and a loss with no header taken gives 0x00000000
-       where 0x40000000 is expected. A host that follows the description misjudges what was
-       executed. A diagnostic build of the same commit that translated the card's layout passed
-       all nine, with the marks, the dropped ranges, the resends and the volume.
 
 .. list-table:: Other checks
    :header-rows: 1
@@ -363,25 +351,18 @@ took 6 min 1 s with four tests in parallel and ended with 20 passed, 9 failed.
      - Result
    * - ``make sim-sdram-check``
      - 18 passed, 0 failed: the legal sequence, and each of 17 broken rules caught by its own
-       message
+       message (commit ``b3ecba4``)
    * - ``make sim-lint``
-     - clean under ``-Wall``; the same target on a copy with a width truncation planted in
-       ``oropendola_top`` fails
+     - clean under ``-Wall`` (commit ``b3ecba4``); the same target on a copy with a width
+       truncation planted in ``oropendola_top`` fails
    * - ``make sim-cov``
-     - 97.0 % of the 2,636 lines that Verilator instruments in ``rtl/`` (2,556 hit) over the CI set,
-       failing tests included; the least covered files are ``link_parser`` (87.1 %) and
-       ``ctrl_regs`` (88.0 %), and every other file is above 95 %. ``oropendola_top`` holds only
-       instances and has no instrumented lines. The run took 7 min 27 s with four tests in
-       parallel.
+     - 97.0 % of the 2,636 lines that Verilator instruments in ``rtl/`` (2,556 hit) over the CI set
+       on commit ``cf09e0b``, failing tests included; the least covered files are
+       ``link_parser`` (87.1 %) and ``ctrl_regs`` (88.0 %). It was not rerun on the final tree.
    * - ``make sim-4state``
-     - fails, because Icarus Verilog 13 cannot compile four constructs: ``'{default: '0}`` in a
-       nonblocking assignment (``window_broadcast``, syntax error), a whole unpacked array
-       assigned from an input port (``acc_tree``, type mismatch), a member select on an element of
-       an unpacked array of packed structs (``sdram_ctrl``, ``queue[i].bank``, Icarus aborts on an
-       internal assertion) and an enum assigned from a conditional of two of its constants
-       (``sdram_dma_write``, explicit cast required). With those four lines rewritten in a copy
-       under ``build/``, the run passes (no unknown or floating control output after reset, ID
-       read answered) and a planted unknown on ``sd_cs_n`` fails it.
+     - passes on commit ``b3ecba4``: no unknown or floating control output after reset, ID read
+       answered; a planted unknown on ``sd_cs_n`` fails it. Four constructs that Icarus Verilog 13
+       could not compile were rewritten in the RTL for this.
 
 After SDRAM_RESET the longest gap between two refreshes seen by the SDRAM model was 108.06 us,
 against 7.89 us in a run without it.
@@ -406,7 +387,9 @@ Earlier runs
    * - ``cf09e0b``
      - 20
      - 9
-     - the event layout
+     - the testbench decoded the loss event words with the layout of an earlier draft of the
+       interface description (flag in bit 31); the testbench now decodes named in bit 31 and cut
+       or not sent in bit 30, as the interface defines them
 
 Before ``fe43c17`` the runs were made on the shared working tree, not on a commit. They found
 memory write responses with length 0 (the interface gives the transfer's length), words
