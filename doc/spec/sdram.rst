@@ -316,16 +316,23 @@ cycles at 100 MHz). The largest step fetch is eight windows of 32 rows of five b
        8 cycles after the last READ, REFRESH tRP later, ACTIVE tRFC later, READ tRCD later, each
        subject to the command spacing)
      - 378
-   * - write-back, 8,192 words per tile over 38 steps, 27 bursts per step
-     - 216
+   * - write-back, at most one burst every 48 core cycles, so at most 342 bursts in a step
+     - 2,736
    * - write-back overheads, READ to WRITE turn-around of 4 extra cycles and at worst a row change
        of 8 cycles in a bank being read, per burst
-     - 324
+     - 4,104
    * - total
-     - 11,158, 54.5 % of the step
+     - 17,458, 85.2 % of the step at the bound
 
-The total stays within 14,336 cycles with a margin of 3,178 cycles, and the window fetch alone
-within the 20,480 cycles of the step. DMA bursts take what is left at lower priority, so an upload
+The write-back does not spread evenly: the output scaler sends a tile's 1,024 bursts in the first
+three steps after the tile ends, one every 48 core cycles at most. The bound above charges every
+burst with the worst turn-around and row change, and exceeds the 14,336 cycles. The measured
+figure is lower because most write-back bursts follow one another in one open row: in the
+full-size rate run (run record "Rate run at full size", 304 steps) the busiest step used 62.2 %
+of the bus and the run 27.3 %, against 71.4 % in the busiest step before the write-back was
+paced. Over a tile of 38 steps the write-back is 8,192 words, 27 bursts per step on average, and
+the average occupancy is the figure that the 70 % limit is met by with margin. The window fetch
+alone stays within the 20,480 cycles of every step. DMA bursts take what is left at lower priority, so an upload
 during a reconstruction slows the link, never the engine.
 
 Reset
