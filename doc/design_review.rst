@@ -114,7 +114,8 @@ Findings
      - minor
      - Budget restated with overheads, still inside the 70 % cap.
      - full-length run ``full_scan``, SDRAM busy and total cycle counters
-     - partial: counters built and read in the rate run, full-length run open
+     - partial: the rate run (run record "Rate run at full size") reads the busy counters over
+       304 and 3,496 full-size steps, 27.3 % and 37.7 % of the bus; the full-length run is open
    * - C1
      - A clock loss during volume read-back: the chip holds the whole read response when the clock
        stops, RELEASE and START behind it have executed, and the engine overwrites the volume
@@ -163,7 +164,8 @@ Findings
      - The crossing check bounds the routed skew between the bits of every Gray pointer to less
        than one source-clock period, besides bounding each path against the destination period.
      - ``make crossing-check`` on the routed design
-     - passes on the routed design (16 Gray pointers, largest skew 0.65 ns)
+     - passes on the routed design of the sixth place and route (16 Gray pointers, largest skew
+       0.60 ns)
    * - C6
      - A cut write marks its buffer incomplete. A mark cleared by any later write into the buffer
        lets a commit through with words that the cut write never wrote.
