@@ -339,7 +339,7 @@ Reset
 -----
 
 ``rst_n`` resets the whole sdram domain, asynchronously asserted and synchronously released. The
-integrator drives it from the PLL lock, the board reset and the SDRAM_RESET register, and resets
+card core drives it from the PLL lock, the board reset and the SDRAM_RESET register, and resets
 every crossing of the domain as a whole. A reset reruns the init sequence (about 100 us). State of
 requests in flight is lost, and the words of an interrupted write burst may or may not have
 reached the SDRAM.
