@@ -85,7 +85,7 @@ module sdram_tb #(
     .dq_out(pin_dq_from_part), .dq_out_drive(pin_part_drives)
   );
 
-  // window response fifo of the integrator, only its fill level is modelled
+  // window response fifo of the card core, only its fill level is modelled
   int wrsp_depth = 256;
   int wrsp_level = 0;
   int wrsp_pop_percent = 100;
@@ -106,7 +106,7 @@ module sdram_tb #(
   end
   assign wrsp_free = 9'(wrsp_depth - wrsp_level);
 
-  // dma read fifo of the integrator: every valid cycle is a push, and the space flag means 16 free
+  // dma read fifo of the card core: every valid cycle is a push, and the space flag means 16 free
   int rdata_depth = 64;
   int rdata_level = 0;
   int rdata_drain_percent = 100;

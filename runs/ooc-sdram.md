@@ -114,7 +114,9 @@ with status OK for about 45 us after the init ends:
 A monitor bound to `sdram_subsystem` (not committed) shows the subsystem taking every one of these
 reads at the right address and delivering the right words (`dma_rdata` 0x5eed0000, 0xc0da79b9,
 and so on) with status 0. The wrong words are therefore made between `dma_rdata` and the host, in
-the DMA read crossing or the link. This is reported to the integrator.
+the DMA read crossing or the link. The cause was later found in the card core, where a memory read
+admitted as init ended took the subsystem's reset notice as its own completion; the first
+completion after each SDRAM reset is now dropped there, and `reset_each_domain` passes.
 
 ## Not checked
 
