@@ -121,9 +121,9 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
 
 The status table above takes its figures from these runs: the accuracy and envelope runs at
 55e6354 and 5ad0f19, the partial full-size rate run at 28c58e6 and 2a8f791, the sixth place and
-route at 2a8f791, and the CI set (29 of 29 top-level tests, every unit bench, the four-state run
-and the planted faults) at b3ecba4. Later commits change documents, records and the order of the
-CI checks only.
+route at 2a8f791, and `make ci` at 5d34c65 (18 of 18 checks: 29 of 29 top-level tests, every unit
+bench, the four-state run, synthesis and packing, and the planted faults, in 19 minutes). The RTL
+has not changed since 2a8f791; later commits change documents, records and test comments only.
 
 ## Layout
 
