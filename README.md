@@ -72,9 +72,12 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
 5. I/O timing is checked by no tool. The SDRAM and bridge budgets rest on assumed part, board and
    I/O-cell figures, marked as assumed in the specification, and the bridge input delay of 108
    steps must be confirmed on a board.
-6. Planted fault M2 (look-ahead shadowing in the SDRAM bank machine) is listed as equivalent in
-   function by argument, not by proof. It changes only which row commands are issued ahead, and
-   no check measures look-ahead efficiency with two requests on one bank.
+6. Two planted faults are listed as equivalent in function by argument, not by proof. M2
+   (look-ahead shadowing in the SDRAM bank machine) changes only which row commands are issued
+   ahead, and no check measures look-ahead efficiency with two requests on one bank. M3 (the clear
+   of the held response in the register block) was caught when drawn but not after the link's
+   write-check change, because the next response is never raised before the previous response
+   handshake has completed. Replacements M5 and M6 were drawn and are caught.
 7. The engine reset is held for a fixed 20 µs and relies on the 2-bit run number to drop late
    window returns, instead of waiting until every request in flight has returned. A return from
    three runs back would alias the next run number.
