@@ -51,7 +51,6 @@ module card_core (
   logic [1:0]  link_done_status;
   logic [16:0] link_done_count;
   logic        link_dma_open, link_lost;
-  logic        dma_command_open, dma_write_open, dma_read_open, dma_done_open;
 
   // engine, core domain
   logic        core_start;
@@ -104,7 +103,6 @@ module card_core (
   logic [31:0] mem_wdata;
   logic        mem_rdata_valid, mem_rdata_space;
   logic [31:0] mem_rdata;
-  logic [9:0]  mem_rdata_free;
   logic        mem_done_valid;
   logic [1:0]  mem_done_status;
   logic [16:0] mem_done_count;
@@ -161,123 +159,40 @@ module card_core (
     .init_done(mem_init_done), .error_sticky(mem_error),
     .cnt_busy_cycles(mem_busy_cycles), .cnt_total_cycles(mem_total_cycles));
 
-  // core to sdram: window requests
-  async_fifo #(.WIDTH(41), .DEPTH_LOG2(4)) window_request_fifo (
-    .wr_clk(clk_core), .wr_rst_n(rst_core_n),
-    .wr_valid(core_wreq_valid), .wr_ready(core_wreq_ready),
-    .wr_data({core_wreq_tag, core_wreq_addr}), .wr_free(), .wr_open(),
-    .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n),
-    .rd_valid(mem_wreq_valid), .rd_ready(mem_wreq_ready),
-    .rd_data({mem_wreq_tag, mem_wreq_addr}), .rd_count(), .rd_open());
-
-  // sdram to core: window data, popped every cycle because the engine never stalls it
-  logic        fifo_wrsp_valid;
-  logic [48:0] fifo_wrsp_word;
-
-  async_fifo #(.WIDTH(49), .DEPTH_LOG2(8)) window_response_fifo (
-    .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n),
-    .wr_valid(mem_wrsp_valid), .wr_ready(),
-    .wr_data({mem_wrsp_err, mem_wrsp_tag, mem_wrsp_data}), .wr_free(mem_wrsp_free),
-    .wr_open(),
-    .rd_clk(clk_core), .rd_rst_n(rst_core_n),
-    .rd_valid(fifo_wrsp_valid), .rd_ready(1'b1),
-    .rd_data(fifo_wrsp_word), .rd_count(), .rd_open());
-
-  // one register after the block RAM, whose clock to output leaves no room for the tag decode
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) core_wrsp_valid <= 1'b0;
-    else             core_wrsp_valid <= fifo_wrsp_valid;
-  end
-
-  always_ff @(posedge clk_core) begin
-    {core_wrsp_err, core_wrsp_tag, core_wrsp_data} <= fifo_wrsp_word;
-  end
-
-  // core to sdram: write-back words
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(5)) writeback_fifo (
-    .wr_clk(clk_core), .wr_rst_n(rst_core_n),
-    .wr_valid(core_wb_valid), .wr_ready(core_wb_ready), .wr_data(core_wb_word),
-    .wr_free(), .wr_open(),
-    .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n),
-    .rd_valid(mem_wb_valid), .rd_ready(mem_wb_ready), .rd_data(mem_wb_word),
-    .rd_count(), .rd_open());
-
-  // sdram to core: write-back acks
-  async_fifo #(.WIDTH(1), .DEPTH_LOG2(5)) writeback_ack_fifo (
-    .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n),
-    .wr_valid(mem_wb_ack_valid), .wr_ready(), .wr_data(mem_wb_ack_err),
-    .wr_free(), .wr_open(),
-    .rd_clk(clk_core), .rd_rst_n(rst_core_n),
-    .rd_valid(core_wb_ack_valid), .rd_ready(1'b1), .rd_data(core_wb_ack_err),
-    .rd_count(), .rd_open());
-
-  // bridge to sdram: dma commands and write data
-  async_fifo #(.WIDTH(43), .DEPTH_LOG2(2)) dma_command_fifo (
-    .wr_clk(clk_bridge), .wr_rst_n(rst_bridge_n),
-    .wr_valid(link_cmd_valid), .wr_ready(link_cmd_ready),
-    .wr_data({link_cmd_write, link_cmd_len, link_cmd_addr}), .wr_free(),
-    .wr_open(dma_command_open),
-    .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n),
-    .rd_valid(mem_cmd_valid), .rd_ready(mem_cmd_ready),
-    .rd_data({mem_cmd_write, mem_cmd_len, mem_cmd_addr}), .rd_count(), .rd_open());
-
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) dma_write_fifo (
-    .wr_clk(clk_bridge), .wr_rst_n(rst_bridge_n),
-    .wr_valid(link_wdata_valid), .wr_ready(link_wdata_ready), .wr_data(link_wdata),
-    .wr_free(), .wr_open(dma_write_open),
-    .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n),
-    .rd_valid(mem_wdata_valid), .rd_ready(mem_wdata_ready), .rd_data(mem_wdata),
-    .rd_count(), .rd_open());
-
-  // sdram to bridge: dma read data and completions
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) dma_read_fifo (
-    .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n),
-    .wr_valid(mem_rdata_valid), .wr_ready(), .wr_data(mem_rdata),
-    .wr_free(mem_rdata_free), .wr_open(),
-    .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n),
-    .rd_valid(link_rdata_valid), .rd_ready(link_rdata_ready), .rd_data(link_rdata),
-    .rd_count(), .rd_open(dma_read_open));
-
-  // a read burst is issued only with room for all of it
-  assign mem_rdata_space = mem_rdata_free >= 10'd16;
-
-  // the first completion after an sdram reset is the init notice, sent before any command is
-  // taken. it is dropped here, because a transfer admitted as init ends would take it for its own
-  // completion, and the link already fails a transfer cut by the reset when the crossing closes
-  logic dma_notice_due;
-
-  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-    if (!rst_sdram_n)        dma_notice_due <= 1'b1;
-    else if (mem_done_valid) dma_notice_due <= 1'b0;
-  end
-
-  async_fifo #(.WIDTH(19), .DEPTH_LOG2(2)) dma_done_fifo (
-    .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n),
-    .wr_valid(mem_done_valid && !dma_notice_due), .wr_ready(),
-    .wr_data({mem_done_status, mem_done_count}), .wr_free(), .wr_open(),
-    .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n),
-    .rd_valid(link_done_valid), .rd_ready(link_done_ready),
-    .rd_data({link_done_status, link_done_count}), .rd_count(), .rd_open(dma_done_open));
-
-  assign link_dma_open = dma_command_open && dma_write_open && dma_read_open && dma_done_open;
-
-  // link loss into the sdram domain for the dma write abort
-  logic link_lost_ctrl, link_lost_sdram;
-
-  // the level leaves the ctrl domain from one flop, because it is an or of several there
-  always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
-    if (!rst_ctrl_n) link_lost_ctrl <= 1'b0;
-    else             link_lost_ctrl <= link_lost;
-  end
-
-  sync_bits #(.WIDTH(1)) lost_sync (
-    .clk(clk_sdram), .rst_n(rst_sdram_n), .d(link_lost_ctrl), .q(link_lost_sdram));
-
-  // a free register after the synchronizer, so the placer can put it beside the dma channels
-  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-    if (!rst_sdram_n) mem_link_lost <= 1'b0;
-    else              mem_link_lost <= link_lost_sdram;
-  end
+  memory_crossings crossings (
+    .clk_core(clk_core), .clk_sdram(clk_sdram), .clk_ctrl(clk_ctrl), .clk_bridge(clk_bridge),
+    .rst_core_n(rst_core_n), .rst_sdram_n(rst_sdram_n), .rst_ctrl_n(rst_ctrl_n),
+    .rst_bridge_n(rst_bridge_n),
+    .core_wreq_valid(core_wreq_valid), .core_wreq_ready(core_wreq_ready),
+    .core_wreq_addr(core_wreq_addr), .core_wreq_tag(core_wreq_tag),
+    .core_wrsp_valid(core_wrsp_valid), .core_wrsp_data(core_wrsp_data),
+    .core_wrsp_tag(core_wrsp_tag), .core_wrsp_err(core_wrsp_err),
+    .core_wb_valid(core_wb_valid), .core_wb_ready(core_wb_ready), .core_wb_word(core_wb_word),
+    .core_wb_ack_valid(core_wb_ack_valid), .core_wb_ack_err(core_wb_ack_err),
+    .link_cmd_valid(link_cmd_valid), .link_cmd_ready(link_cmd_ready),
+    .link_cmd_write(link_cmd_write), .link_cmd_addr(link_cmd_addr), .link_cmd_len(link_cmd_len),
+    .link_wdata_valid(link_wdata_valid), .link_wdata_ready(link_wdata_ready),
+    .link_wdata(link_wdata),
+    .link_rdata_valid(link_rdata_valid), .link_rdata_ready(link_rdata_ready),
+    .link_rdata(link_rdata),
+    .link_done_valid(link_done_valid), .link_done_ready(link_done_ready),
+    .link_done_status(link_done_status), .link_done_count(link_done_count),
+    .link_dma_open(link_dma_open), .link_lost(link_lost),
+    .mem_wreq_valid(mem_wreq_valid), .mem_wreq_ready(mem_wreq_ready),
+    .mem_wreq_addr(mem_wreq_addr), .mem_wreq_tag(mem_wreq_tag),
+    .mem_wrsp_valid(mem_wrsp_valid), .mem_wrsp_data(mem_wrsp_data),
+    .mem_wrsp_tag(mem_wrsp_tag), .mem_wrsp_err(mem_wrsp_err), .mem_wrsp_free(mem_wrsp_free),
+    .mem_wb_valid(mem_wb_valid), .mem_wb_ready(mem_wb_ready), .mem_wb_word(mem_wb_word),
+    .mem_wb_ack_valid(mem_wb_ack_valid), .mem_wb_ack_err(mem_wb_ack_err),
+    .mem_cmd_valid(mem_cmd_valid), .mem_cmd_ready(mem_cmd_ready),
+    .mem_cmd_write(mem_cmd_write), .mem_cmd_addr(mem_cmd_addr), .mem_cmd_len(mem_cmd_len),
+    .mem_wdata_valid(mem_wdata_valid), .mem_wdata_ready(mem_wdata_ready),
+    .mem_wdata(mem_wdata),
+    .mem_rdata_valid(mem_rdata_valid), .mem_rdata_space(mem_rdata_space),
+    .mem_rdata(mem_rdata),
+    .mem_done_valid(mem_done_valid), .mem_done_status(mem_done_status),
+    .mem_done_count(mem_done_count),
+    .mem_link_lost(mem_link_lost));
 
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -217,53 +217,12 @@ module oropendola_top (
   OFS1P3BX siwu_register (
     .SCLK(clk_bridge), .SP(1'b1), .PD(1'b0), .D(bd_siwu_n_o), .Q(bd_siwu_n));
 
-  // sdram clocks
-  for (genvar part = 0; part < 2; part++) begin : sdram_clock
-    ODDRX1F output_ddr (
-      .SCLK(clk_sdram_shift), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sd_clk[part]));
-  end
-
-  // sdram address and bank
-  for (genvar bit_index = 0; bit_index < 13; bit_index++) begin : sdram_address
-    OFS1P3DX output_register (
-      .SCLK(clk_sdram), .SP(1'b1), .CD(1'b0), .D(sd_addr_o[bit_index]), .Q(sd_addr[bit_index]));
-  end
-
-  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : sdram_bank
-    OFS1P3DX output_register (
-      .SCLK(clk_sdram), .SP(1'b1), .CD(1'b0), .D(sd_ba_o[bit_index]), .Q(sd_ba[bit_index]));
-  end
-
-  // sdram command, cke low and the rest deselected until the controller drives them
-  OFS1P3DX cke_register (
-    .SCLK(clk_sdram), .SP(1'b1), .CD(1'b0), .D(sd_cke_o), .Q(sd_cke));
-  OFS1P3BX cs_register (
-    .SCLK(clk_sdram), .SP(1'b1), .PD(1'b0), .D(sd_cs_n_o), .Q(sd_cs_n));
-  OFS1P3BX ras_register (
-    .SCLK(clk_sdram), .SP(1'b1), .PD(1'b0), .D(sd_ras_n_o), .Q(sd_ras_n));
-  OFS1P3BX cas_register (
-    .SCLK(clk_sdram), .SP(1'b1), .PD(1'b0), .D(sd_cas_n_o), .Q(sd_cas_n));
-  OFS1P3BX we_register (
-    .SCLK(clk_sdram), .SP(1'b1), .PD(1'b0), .D(sd_we_n_o), .Q(sd_we_n));
-
-  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : sdram_mask
-    OFS1P3BX output_register (
-      .SCLK(clk_sdram), .SP(1'b1), .PD(1'b0), .D(sd_dqm_o[bit_index]), .Q(sd_dqm[bit_index]));
-  end
-
-  // sdram data
-  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : sdram_data
-    logic pin_in;
-    logic drive;
-    logic tristate;
-
-    IFS1P3DX input_register (
-      .SCLK(clk_sdram), .SP(1'b1), .CD(1'b0), .D(pin_in), .Q(sd_dq_i[bit_index]));
-    OFS1P3DX output_register (
-      .SCLK(clk_sdram), .SP(1'b1), .CD(1'b0), .D(sd_dq_o[bit_index]), .Q(drive));
-    OFS1P3BX tristate_register (
-      .SCLK(clk_sdram), .SP(1'b1), .PD(1'b0), .D(~sd_dq_oe), .Q(tristate));
-    BB pad (.I(drive), .T(tristate), .O(pin_in), .B(sd_dq[bit_index]));
-  end
+  sdram_pads memory_pads (
+    .clk_sdram(clk_sdram), .clk_sdram_shift(clk_sdram_shift),
+    .sd_addr_o(sd_addr_o), .sd_ba_o(sd_ba_o), .sd_cke_o(sd_cke_o), .sd_cs_n_o(sd_cs_n_o),
+    .sd_ras_n_o(sd_ras_n_o), .sd_cas_n_o(sd_cas_n_o), .sd_we_n_o(sd_we_n_o), .sd_dqm_o(sd_dqm_o),
+    .sd_dq_o(sd_dq_o), .sd_dq_oe(sd_dq_oe), .sd_dq_i(sd_dq_i),
+    .sd_clk(sd_clk), .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n),
+    .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_addr(sd_addr), .sd_dqm(sd_dqm), .sd_dq(sd_dq));
 
 endmodule
