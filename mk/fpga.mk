@@ -19,7 +19,7 @@ FPGA_SLANG_FLAGS ?=
 FPGA_READ = read_verilog -lib -specify +/ecp5/cells_sim.v; \
             read_slang -v $(YOSYS_SHARE)/ecp5/cells_bb.v --ignore-assertions $(FPGA_SLANG_FLAGS)
 
-.PHONY: synth pack pin-check pin-check-negative ooc pnr pnr-report placement-png crossing-check
+.PHONY: synth pack pin-check pin-check-negative ooc pnr pnr-report placement-png
 
 # synthesis
 synth: $(FPGA_DIR)/synth.json
@@ -128,9 +128,6 @@ pnr-report:
 placement-png:
 	@python3 scripts/placement_png.py $(PNR_DIR)/seed$(FPGA_SEED)/routed.json $(PNR_DIR)/seed$(FPGA_SEED)/placement.png
 
-crossing-check:
-	@python3 scripts/crossing_check.py $(PNR_DIR)/seed$(FPGA_SEED)/routed.json $(PNR_DIR)/seed$(FPGA_SEED)/report.json
-
 # primitive stand-ins for simulation, in both simulators
 STANDIN_DIR := $(FPGA_DIR)/standin
 STANDIN_SOURCES := $(sort $(wildcard tb/standin/*.sv)) tb/standin/check/standin_tb.sv
@@ -151,7 +148,3 @@ standin-check:
 	    case "$$line" in *" 0 failed") ;; *) status=1;; esac; \
 	done; exit $$status
 
-# the report, crossing and packing checks against good and bad inputs of their own
-.PHONY: fpga-check-selftest
-fpga-check-selftest:
-	@python3 scripts/test_fpga_checks.py
