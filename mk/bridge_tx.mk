@@ -56,3 +56,26 @@ bridge-tx-model:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+BRIDGE_TX_VERILATOR ?= verilator
+BRIDGE_TX_SOURCES := rtl/lib/fifo_sync.sv rtl/link/bridge_if.sv tb/unit/link_chip_model.sv tb/unit/bridge_tx_tb.sv
+BRIDGE_TX_VFLAGS := --binary --timing -j 3 -Wno-fatal -Wno-ZERODLY --timescale 1ns/1ps --top-module bridge_tx_tb
+
+$(BRIDGE_TX_BUILD)/one/Vbridge_tx_tb: $(BRIDGE_TX_SOURCES)
+	@mkdir -p $(BRIDGE_TX_BUILD)
+	$(BRIDGE_TX_VERILATOR) $(BRIDGE_TX_VFLAGS) -GTX_ONE_IN_FLIGHT=1 -Mdir $(BRIDGE_TX_BUILD)/one $^ \
+	    > $(BRIDGE_TX_BUILD)/one.build.log 2>&1 || { grep -E '%Error' $(BRIDGE_TX_BUILD)/one.build.log | head -20; exit 1; }
+
+$(BRIDGE_TX_BUILD)/stream/Vbridge_tx_tb: $(BRIDGE_TX_SOURCES)
+	@mkdir -p $(BRIDGE_TX_BUILD)
+	$(BRIDGE_TX_VERILATOR) $(BRIDGE_TX_VFLAGS) -GTX_ONE_IN_FLIGHT=0 -Mdir $(BRIDGE_TX_BUILD)/stream $^ \
+	    > $(BRIDGE_TX_BUILD)/stream.build.log 2>&1 || { grep -E '%Error' $(BRIDGE_TX_BUILD)/stream.build.log | head -20; exit 1; }
+
+# one word in flight against single-edge refusals, which must keep order at a third of the rate
+.PHONY: bridge-tx-test bridge-tx-stream
+bridge-tx-test: $(BRIDGE_TX_BUILD)/one/Vbridge_tx_tb
+	timeout 600 $< +verilator+seed+1 $(BRIDGE_TX_ARGS)
+
+# streaming as bridge_if has it today, against the same chip
+bridge-tx-stream: $(BRIDGE_TX_BUILD)/stream/Vbridge_tx_tb
+	timeout 600 $< +verilator+seed+1 $(BRIDGE_TX_ARGS)

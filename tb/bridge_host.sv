@@ -5,7 +5,11 @@ module bridge_host #(
   parameter int TX_DEPTH = 1024,
   // chip output delay after CLK, and the card's pin delay seen by the chip
   parameter real T_CHIP_OUT = 1.5,
-  parameter real T_CARD_OUT = 3.0
+  parameter real T_CARD_OUT = 3.0,
+  // TXE_N refusals of one edge and longer ones, per thousand edges, also set by
+  // +bridge_tx_blip= and +bridge_tx_long=
+  parameter int TX_BLIP_PER_MILLE = 0,
+  parameter int TX_LONG_PER_MILLE = 0
 ) (
   output logic bd_clk,
   inout wire [31:0] bd_data,
@@ -86,12 +90,27 @@ module bridge_host #(
     bd_rst_n = 0;
   end
 
+  // refusal pacing and its counters
+  int tx_blip_per_mille = TX_BLIP_PER_MILLE;
+  int tx_long_per_mille = TX_LONG_PER_MILLE;
+  int tx_long_min = 2;
+  int tx_long_max = 40;
+  int refusal_left = 0;
+  longint tx_words = 0;
+  longint tx_refusals = 0;
+  longint tx_words_refused = 0;
+
+  initial begin
+    void'($value$plusargs("bridge_tx_blip=%d", tx_blip_per_mille));
+    void'($value$plusargs("bridge_tx_long=%d", tx_long_per_mille));
+  end
+
   // pin side of the chip
   // the device's configuration values do not exist in simulation, so the first edges are not judged
   int settle_edges = 4;
 
   always @(posedge bd_clk) begin
-    bit take, give;
+    bit take, give, refuse;
     logic [31:0] word;
     logic [3:0] be;
     take = !rd_n_seen && !bd_rxf_n;
@@ -116,17 +135,26 @@ module bridge_host #(
       if (tx_fifo.size() >= TX_DEPTH) tb_error("bridge: write into a full transmit FIFO");
       tx_fifo.push_back(word);
       host.words_from_card++;
+      tx_words++;
     end
+    if (!wr_n_seen && bd_txe_n) tx_words_refused++;
 
     if (host.rx_stall > 0) host.rx_stall--;
     else host.rx_stall = stretch(host.pacing.rx_rate, host.pacing.rx_min, host.pacing.rx_max);
     if (host.tx_stall > 0) host.tx_stall--;
     else host.tx_stall = stretch(host.pacing.tx_rate, host.pacing.tx_min, host.pacing.tx_max);
+    if (refusal_left > 0) refusal_left--;
+    else if (tx_long_per_mille != 0 && $urandom_range(999) < tx_long_per_mille)
+      refusal_left = $urandom_range(tx_long_max, tx_long_min);
+    else if (tx_blip_per_mille != 0 && $urandom_range(999) < tx_blip_per_mille)
+      refusal_left = 1;
 
     #(T_CHIP_OUT);
     // the chip offers nothing while it holds the bridge reset
     bd_rxf_n = rx_fifo.size() == 0 || host.rx_stall > 0 || !host.reset_n;
-    bd_txe_n = tx_fifo.size() >= TX_DEPTH || host.tx_stall > 0 || !host.reset_n;
+    refuse = tx_fifo.size() >= TX_DEPTH || host.tx_stall > 0 || refusal_left > 0 || !host.reset_n;
+    if (refuse && !bd_txe_n && host.reset_n) tx_refusals++;
+    bd_txe_n = refuse;
     chip_data = rx_fifo.size() > 0 ? rx_fifo[0] : 32'hDEAD0BAD;
     // received BE is ignored by the card, so it carries noise
     chip_be = 4'($urandom);

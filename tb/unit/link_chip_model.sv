@@ -2,7 +2,9 @@
 
 // FT601-style 245 synchronous FIFO stand-in, seen from the card's pins
 module link_chip_model #(
-  parameter int TX_CAPACITY = 64
+  parameter int TX_CAPACITY = 64,
+  parameter int TX_BLIP_PER_MILLE = 0,
+  parameter int TX_LONG_PER_MILLE = 0
 ) (
   input  logic        clk,
   input  logic        rd_n,
@@ -25,6 +27,19 @@ module link_chip_model #(
   int contention = 0;
   int taken = 0;
   int sent = 0;
+
+  // refusals of one edge, and longer ones, on top of the stalls above
+  int tx_blip_per_mille = TX_BLIP_PER_MILLE;
+  int tx_long_per_mille = TX_LONG_PER_MILLE;
+  int tx_long_min = 2;
+  int tx_long_max = 40;
+  int refusals = 0;
+  int words_refused = 0;
+
+  initial begin
+    void'($value$plusargs("chip_tx_blip=%d", tx_blip_per_mille));
+    void'($value$plusargs("chip_tx_long=%d", tx_long_per_mille));
+  end
 
   logic [31:0] head;
   int          tx_stall_left = 0;
@@ -54,6 +69,7 @@ module link_chip_model #(
       card_to_host.push_back(card_data);
       sent++;
     end
+    if (!wr_n && txe_n) words_refused++;
 
     rx_gap = ($urandom_range(0, 99) < rx_gap_percent);
     rxf_n <= (host_to_card.size() == 0) || rx_gap;
@@ -64,7 +80,12 @@ module link_chip_model #(
       tx_stall_left--;
     end else if (card_to_host.size() >= TX_CAPACITY || $urandom_range(0, 99) < tx_stall_percent) begin
       tx_stall_left = tx_stall_min + $urandom_range(0, 4);
+    end else if (tx_long_per_mille != 0 && $urandom_range(0, 999) < tx_long_per_mille) begin
+      tx_stall_left = $urandom_range(tx_long_max, tx_long_min);
+    end else if (tx_blip_per_mille != 0 && $urandom_range(0, 999) < tx_blip_per_mille) begin
+      tx_stall_left = 1;
     end
+    if (tx_stall_left > 0 && !txe_n) refusals++;
     txe_n <= (tx_stall_left > 0);
   end
 
