@@ -1,7 +1,8 @@
 module ctrl_regs
   import link_pkg::*;
 #(
-  parameter int RECOVER_HOLD = 16
+  parameter int RECOVER_HOLD = 16,
+  parameter int FREEZE_DELAY = 6
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -21,6 +22,8 @@ module ctrl_regs
   input  logic           clock_lost,
   input  logic           write_cut,
   output logic           bridge_hold,
+  output logic           bridge_freeze,
+  input  logic           hold_echo,
   output logic           bridge_recover,
   output logic           link_lost,
 
@@ -78,6 +81,7 @@ module ctrl_regs
   loss_info_t  event_info;
   logic [4:0]  recover_timer;
   logic [15:0] sync_sequence;
+  logic [2:0]  freeze_timer;
 
   logic sdram_usable;
   assign sdram_usable = sdram_ready && sdram_init_done;
@@ -190,6 +194,8 @@ module ctrl_regs
       sdram_reset        <= 1'b0;
       link_state         <= LINK_UP;
       bridge_hold        <= 1'b0;
+      bridge_freeze      <= 1'b0;
+      freeze_timer       <= '0;
       bridge_recover     <= 1'b0;
       report_seen        <= 1'b0;
       event_pending      <= 1'b0;
@@ -396,6 +402,12 @@ module ctrl_regs
         sync_sequence <= sync_sequence + 1'b1;
       end
 
+      // a hold that the bridge side has not echoed after FREEZE_DELAY cycles has met a stopped
+      // clock, and only then is it also applied through the asynchronous preset
+      if (!bridge_hold || hold_echo) freeze_timer <= '0;
+      else if (freeze_timer != '1)   freeze_timer <= freeze_timer + 1'b1;
+      bridge_freeze <= bridge_hold && !hold_echo && freeze_timer >= 3'(FREEZE_DELAY - 1);
+
       case (link_state)
         LINK_UP: begin
           if (clock_lost || (req_valid && req_ready && req_data.kind == MSG_LOSS_REPORT)) begin
@@ -406,7 +418,7 @@ module ctrl_regs
           end
         end
         LINK_LOST: begin
-          if (report_seen && clock_present) begin
+          if (report_seen && clock_present && hold_echo) begin
             link_state     <= LINK_RESET;
             bridge_recover <= 1'b1;
             report_seen    <= 1'b0;

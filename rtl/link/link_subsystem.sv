@@ -90,30 +90,40 @@ module link_subsystem
     .clk_bridge, .toggle(monitor_toggle),
     .clk_ctrl, .rst_ctrl_n, .present(clock_present), .lost_pulse(clock_lost));
 
-  // the hold from the ctrl side sets lost asynchronously, so the bridge logic already sees it on
-  // the first edge after its clock comes back. it is released through two flops
-  logic       bridge_hold;
-  logic [1:0] lost_chain;
-  logic       lost;
+  // loss hold into the bridge domain
+  logic bridge_hold, bridge_freeze, hold_bridge, hold_echo, frozen, lost;
 
-  always_ff @(posedge clk_bridge or posedge bridge_hold) begin
-    if (bridge_hold) lost_chain <= 2'b11;
-    else             lost_chain <= {lost_chain[0], 1'b0};
+  sync_bits u_hold_sync (.clk(clk_bridge), .rst_n(rst_bridge_n), .d(bridge_hold), .q(hold_bridge));
+  sync_bits u_hold_echo (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(hold_bridge), .q(hold_echo));
+
+  // the ctrl side raises bridge_freeze only when the synchronized hold has not come back, so the
+  // preset meets a stopped clock and the logic sees the loss on the first edge after its return.
+  // the freeze falls only once the hold is echoed, with d already high, so the release cannot
+  // change the flop
+  always_ff @(posedge clk_bridge or posedge bridge_freeze) begin
+    if (bridge_freeze) frozen <= 1'b1;
+    else               frozen <= hold_bridge;
   end
 
-  // the bridge reset pin starts the same hold, drain and recovery as a clock loss, from inside the
-  // bridge domain so that the running clock sees it synchronously
-  logic pin_reset, pin_hold, parser_started;
+  // the bridge reset pin starts the same hold, drain and recovery as a clock loss. a low pulse of
+  // any width sets pin_seen, with the bridge clock running or stopped, and pin_seen is then
+  // synchronized and cleared once the bridge domain has seen it
+  logic pin_seen, pin_reset, pin_hold, parser_started;
+
+  always_ff @(posedge clk_bridge or negedge bridge_rst_n) begin
+    if (!bridge_rst_n) pin_seen <= 1'b1;
+    else               pin_seen <= pin_seen && !pin_reset;
+  end
 
   sync_bits #(.RESET_VALUE(1'b0)) u_pin_reset (
-    .clk(clk_bridge), .rst_n(rst_bridge_n), .d(!bridge_rst_n), .q(pin_reset));
+    .clk(clk_bridge), .rst_n(rst_bridge_n), .d(pin_seen), .q(pin_reset));
 
   always_ff @(posedge clk_bridge or negedge rst_bridge_n) begin
     if (!rst_bridge_n)                     pin_hold <= 1'b0;
     else if (pin_reset && parser_started)  pin_hold <= 1'b1;
   end
 
-  assign lost = lost_chain[1] | pin_hold;
+  assign lost = hold_bridge | frozen | pin_hold;
 
   // open flags that nothing here waits on, because the engine and counter crossings are gated
   // by the domain ready levels from reset_ctrl instead
@@ -293,7 +303,7 @@ module link_subsystem
     .startup_valid(startup_valid_c), .startup_ready(startup_ready_c), .startup_data(startup_data_c),
     .startup_open(startup_open_c),
     .clock_present, .clock_lost, .write_cut(write_cut_c),
-    .bridge_hold, .bridge_recover, .link_lost,
+    .bridge_hold, .bridge_freeze, .hold_echo, .bridge_recover, .link_lost,
     .engine_reset, .sdram_reset, .core_ready, .sdram_ready,
     .sdram_init_done(init_done_c), .sdram_error(sdram_error_c),
     .cmd_valid(cmd_valid_c), .cmd_ready(cmd_ready_c), .cmd_base(cmd_base_c), .cmd_run(cmd_run_c),

@@ -444,7 +444,26 @@ module link_subsystem_tb #(
     #(gap_ns);
     chip.flush();
     bridge_run = 1;
+    @(posedge clk_bridge);
+    if (!dut.lost) fail("the first bridge clock edge after a stop ran without the loss hold");
   endtask
+
+  // with the bridge clock running, the hold may change only at a bridge clock edge
+  realtime bridge_edge_time = 0;
+  int      lost_off_edge = 0;
+  bit      hold_while_running = 0;
+
+  always @(posedge clk_bridge) bridge_edge_time = $realtime;
+
+  always @(dut.lost) begin
+    if (bridge_run && rst_bridge_n && $realtime != bridge_edge_time) begin
+      lost_off_edge++;
+      $display("  lost changed to %b at %0t ns, off the bridge clock edge at %0t ns", dut.lost, $time,
+               bridge_edge_time);
+    end
+  end
+
+  always @(posedge dut.bridge_hold) hold_while_running = bridge_run;
 
   // loss detection time
   realtime stop_time = 0, hold_time = 0;
@@ -977,6 +996,69 @@ module link_subsystem_tb #(
     expect_memory(BUFFER1_BASE + 32'h20000, words, "read back after the board reset");
     check("board reset in mid-write");
 
+    // the monitor declares a loss just after the clock has come back, so the hold meets a running clock
+    tag = next_tag - 1;
+    #3000;
+    bridge_run = 0;
+    wait (dut.u_clock_monitor.quiet >= 7'd62);
+    bridge_run = 1;
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!hold_while_running) fail("the loss was not declared with the clock running");
+    if (!got_sync || !got_event) fail("no sync frame and loss event after a loss declared with the clock running");
+    if (executed !== event_word(1, 0, tag) || delivered !== event_word(1, 0, tag))
+      fail($sformatf("event %08x %08x, expected tag %0d complete", executed, delivered, tag));
+    if (lost_off_edge != 0) fail($sformatf("the hold reached the bridge logic off a clock edge %0d times", lost_off_edge));
+    host_sync();
+    expect_read(REG_LOSS_COUNT, 32'd1, "LOSS_COUNT after a loss declared with the clock running");
+    expect_read(REG_ID, ID_VALUE, "ID after a loss declared with the clock running");
+    check("loss declared with the bridge clock running");
+
+    // a bridge reset pulse shorter than a bridge clock period, between two edges, during a write
+    pattern(words, 3000, 32'h5A5A_0000);
+    tag = next_tag;
+    fork
+      mem_write(32'h60000, words, status, other_tag);
+      begin
+        automatic int start_count = dma_words_written;
+        wait (dma_words_written >= start_count + 500);
+        @(posedge clk_bridge);
+        #2 bridge_rst_n = 0;
+        #3 bridge_rst_n = 1;
+        chip.flush();
+      end
+    join_any
+    disable fork;
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync || !got_event) fail("no sync frame and event after a 3 ns bridge reset pulse");
+    if (executed !== event_word(1, 1, tag) || delivered !== event_word(1, 1, tag))
+      fail($sformatf("event after a short bridge reset %08x %08x, expected tag %0d cut", executed, delivered, tag));
+    host_sync();
+    expect_read(REG_LOSS_COUNT, 32'd2, "LOSS_COUNT after a short bridge reset pulse");
+    expect_read(REG_BUF0_DROP_LO, 32'h60000, "BUF0_DROP_LO after a short bridge reset pulse");
+    expect_read(REG_BUF0_DROP_HI, 32'h60000 + 32'd3000, "BUF0_DROP_HI after a short bridge reset pulse");
+    mem_write(32'h60000, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("resend after a short bridge reset pulse: status %0d", status));
+    expect_memory(32'h60000, words, "read back after a short bridge reset pulse");
+    check("bridge reset pulse shorter than a clock period");
+
+    // a bridge reset pulse while the bridge clock is stopped for less than the detection time
+    tag = next_tag - 1;
+    #3000;
+    bridge_run = 0;
+    #300 bridge_rst_n = 0;
+    #20  bridge_rst_n = 1;
+    chip.flush();
+    #300 bridge_run = 1;
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync || !got_event) fail("no sync frame and event after a bridge reset pulse with the clock stopped");
+    if (executed !== event_word(1, 0, tag) || delivered !== event_word(1, 0, tag))
+      fail($sformatf("event after a bridge reset with the clock stopped %08x %08x, expected tag %0d complete",
+                     executed, delivered, tag));
+    host_sync();
+    expect_read(REG_LOSS_COUNT, 32'd3, "LOSS_COUNT after a bridge reset pulse with the clock stopped");
+    check("bridge reset pulse with the bridge clock stopped");
+
+    if (lost_off_edge != 0) fail($sformatf("the hold reached the bridge logic off a clock edge %0d times", lost_off_edge));
     if (chip.contention != 0) fail($sformatf("%0d cycles of bus contention", chip.contention));
     if (test_point[3]) fail("transmit order error flagged");
     check("bus turnaround and transmit order");
