@@ -71,11 +71,30 @@ $(BRIDGE_TX_BUILD)/stream/Vbridge_tx_tb: $(BRIDGE_TX_SOURCES)
 	$(BRIDGE_TX_VERILATOR) $(BRIDGE_TX_VFLAGS) -GTX_ONE_IN_FLIGHT=0 -Mdir $(BRIDGE_TX_BUILD)/stream $^ \
 	    > $(BRIDGE_TX_BUILD)/stream.build.log 2>&1 || { grep -E '%Error' $(BRIDGE_TX_BUILD)/stream.build.log | head -20; exit 1; }
 
-# one word in flight against single-edge refusals, which must keep order at a third of the rate
-.PHONY: bridge-tx-test bridge-tx-stream
+# one word in flight against single-edge and longer refusals, which must keep order at a third of the rate
+.PHONY: bridge-tx-test bridge-tx-stream bridge-tx-stream-5 bridge-tx-stream-4-negative
 bridge-tx-test: $(BRIDGE_TX_BUILD)/one/Vbridge_tx_tb
 	timeout 600 $< +verilator+seed+1 $(BRIDGE_TX_ARGS)
 
 # streaming as bridge_if has it today, against the same chip
 bridge-tx-stream: $(BRIDGE_TX_BUILD)/stream/Vbridge_tx_tb
 	timeout 600 $< +verilator+seed+1 $(BRIDGE_TX_ARGS)
+
+# streaming against a chip that holds TXE_N high for five edges or more, with many source gaps
+BRIDGE_TX_LONG_ONLY := +chip_tx_blip=0 +chip_tx_long=30 +chip_tx_long_max=40 +gap_percent=30
+
+bridge-tx-stream-5: $(BRIDGE_TX_BUILD)/stream/Vbridge_tx_tb
+	timeout 600 $< +verilator+seed+1 $(BRIDGE_TX_LONG_ONLY) +chip_tx_long_min=5
+
+# refusals of exactly four edges break streaming order, and the bench must say so
+bridge-tx-stream-4-negative: $(BRIDGE_TX_BUILD)/stream/Vbridge_tx_tb
+	@if timeout 600 $< +verilator+seed+1 $(BRIDGE_TX_LONG_ONLY) +chip_tx_long_min=4 +chip_tx_long_max=4 \
+	    > $(BRIDGE_TX_BUILD)/stream_4.log 2>&1; then \
+	    echo "bridge-tx-stream-4-negative: four-edge refusals passed the bench"; exit 1; \
+	elif grep -q "transmit order lost" $(BRIDGE_TX_BUILD)/stream_4.log; then \
+	    grep -m2 "^ERROR" $(BRIDGE_TX_BUILD)/stream_4.log; \
+	    echo "bridge-tx-stream-4-negative: order loss caught"; \
+	else \
+	    tail -n 3 $(BRIDGE_TX_BUILD)/stream_4.log; \
+	    echo "bridge-tx-stream-4-negative: bench failed without an order loss"; exit 1; \
+	fi

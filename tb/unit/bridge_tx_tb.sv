@@ -153,16 +153,19 @@ module bridge_tx_tb #(
 
   int blip = BLIP_PER_MILLE;
   int long_refusal = LONG_PER_MILLE;
+  int gaps = GAP_PERCENT;
+  string mode = TX_ONE_IN_FLIGHT ? "one word in flight" : "streaming";
 
   initial begin
     void'($value$plusargs("chip_tx_blip=%d", blip));
     void'($value$plusargs("chip_tx_long=%d", long_refusal));
+    void'($value$plusargs("gap_percent=%d", gaps));
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
 
     run_phase("clean", CLEAN_WORDS, 0, 0, 0, TX_ONE_IN_FLIGHT ? 0.33 : 0.95);
-    if (errors == 0) run_phase("refusals", PACED_WORDS, blip, long_refusal, GAP_PERCENT, 0.0);
+    if (errors == 0) run_phase("refusals", PACED_WORDS, blip, long_refusal, gaps, 0.0);
 
     if (tx_order_error) $display("bridge_if flagged a transmit order error");
     if (tx_dropped) begin
@@ -170,10 +173,10 @@ module bridge_tx_tb #(
       $display("ERROR bridge_if dropped words without a loss");
     end
     if (errors != 0) begin
-      $display("FAIL bridge_tx_tb with %s: %0d errors", TX_ONE_IN_FLIGHT ? "one word in flight" : "streaming", errors);
+      $display("FAIL bridge_tx_tb with %s: %0d errors", mode, errors);
       $fatal(1);
     end
-    $display("PASS bridge_tx_tb with %s: %0d words in order", TX_ONE_IN_FLIGHT ? "one word in flight" : "streaming", received);
+    $display("PASS bridge_tx_tb with %s: %0d words in order", mode, received);
     $finish;
   end
 

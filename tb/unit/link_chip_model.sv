@@ -39,6 +39,8 @@ module link_chip_model #(
   initial begin
     void'($value$plusargs("chip_tx_blip=%d", tx_blip_per_mille));
     void'($value$plusargs("chip_tx_long=%d", tx_long_per_mille));
+    void'($value$plusargs("chip_tx_long_min=%d", tx_long_min));
+    void'($value$plusargs("chip_tx_long_max=%d", tx_long_max));
   end
 
   logic [31:0] head;
