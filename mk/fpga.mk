@@ -1,6 +1,7 @@
 FPGA_DIR := $(BUILD)/fpga
 FPGA_TOP := oropendola_top
 FPGA_LPF := constraints/oropendola.lpf
+FPGA_FLOORPLAN := constraints/floorplan.py
 FPGA_SOURCES := $(sort $(shell find rtl -name '*.sv'))
 FPGA_EXTRA_SOURCES ?=
 FPGA_SEED := 1
@@ -107,14 +108,16 @@ ooc:
 # full place and route, the committed seed and three others side by side
 PNR_DIR := $(FPGA_DIR)/pnr
 
-pnr: $(FPGA_DIR)/synth.json $(FPGA_LPF)
+pnr: $(FPGA_DIR)/synth.json $(FPGA_LPF) $(FPGA_FLOORPLAN)
 	@rm -rf $(PNR_DIR)
 	@for seed in $(FPGA_SEEDS); do \
 	    run=$(PNR_DIR)/seed$$seed; mkdir -p $$run; \
-	    ( nextpnr-ecp5 $(FPGA_DEVICE) --json $< --lpf $(FPGA_LPF) --placer static --threads 1 --seed $$seed \
+	    ( FLOORPLAN_REPORT=$$run/floorplan.json \
+	      nextpnr-ecp5 $(FPGA_DEVICE) --json $< --lpf $(FPGA_LPF) --pre-place $(FPGA_FLOORPLAN) \
+	        --placer static --threads 1 --seed $$seed \
 	        --write $$run/routed.json --textcfg $$run/routed.config \
 	        --report $$run/report.json --detailed-timing-report \
-	        -q -l $$run/nextpnr.log >/dev/null 2>&1; echo $$? >$$run/nextpnr.rc ) & \
+	        -q -l $$run/nextpnr.log >$$run/nextpnr.out 2>&1; echo $$? >$$run/nextpnr.rc ) & \
 	done; wait
 	@if [ -f $(PNR_DIR)/seed$(FPGA_SEED)/routed.config ]; then \
 	    ecppack --compress $(PNR_DIR)/seed$(FPGA_SEED)/routed.config $(PNR_DIR)/seed$(FPGA_SEED)/oropendola.bit \
