@@ -105,6 +105,12 @@ module bridge_host #(
     void'($value$plusargs("bridge_tx_long=%d", tx_long_per_mille));
   end
 
+  final begin
+    if (tx_blip_per_mille != 0 || tx_long_per_mille != 0)
+      $display("bridge: %0d words to the host, %0d refusals, %0d words refused", tx_words, tx_refusals,
+               tx_words_refused);
+  end
+
   // pin side of the chip
   // the device's configuration values do not exist in simulation, so the first edges are not judged
   int settle_edges = 4;
