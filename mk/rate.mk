@@ -5,7 +5,8 @@ RATE_STEPS ?= 304
 RATE_JOBS ?= 4
 
 RATE_RTL := rtl/engine/engine_pkg.sv $(filter-out rtl/engine/engine_pkg.sv,$(sort $(wildcard rtl/engine/*.sv))) \
-            $(sort $(wildcard rtl/sdram/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
+            $(sort $(wildcard rtl/sdram/*.sv)) $(sort $(wildcard rtl/lib/*.sv)) \
+            rtl/top/memory_crossings.sv rtl/top/sdram_pads.sv
 RATE_STANDIN := $(addprefix tb/standin/,ODDRX1F.sv OFS1P3DX.sv OFS1P3BX.sv IFS1P3DX.sv BB.sv)
 RATE_TB := tb/tb_pkg.sv tb/sdram_model.sv tb/rate/rate_top.sv
 
@@ -27,20 +28,25 @@ $(RATE_OBJ)/Vrate_top: $(RATE_RTL) $(RATE_STANDIN) $(RATE_TB)
 
 rate-build: $(RATE_OBJ)/Vrate_top
 
+# the next scan is uploaded from this step on, none when empty
+RATE_UPLOAD_STEP ?=
+RATE_UPLOAD := $(if $(RATE_UPLOAD_STEP),+upload_step=$(RATE_UPLOAD_STEP))
+
 # full-size rate run, outside CI
 rate-run: rate-case rate-build
-	$(RATE_OBJ)/Vrate_top +case=$(RATE_CASE) +steps=$(RATE_STEPS) +report=$(RATE_DIR)/steps_$(RATE_STEPS).txt \
+	$(RATE_OBJ)/Vrate_top +case=$(RATE_CASE) +steps=$(RATE_STEPS) $(RATE_UPLOAD) +report=$(RATE_DIR)/steps_$(RATE_STEPS).txt \
 	    > $(RATE_DIR)/run_$(RATE_STEPS).log 2>&1; status=$$?; \
 	  grep -v '^\[' $(RATE_DIR)/run_$(RATE_STEPS).log; \
 	  grep -q '^PASS rate run$$' $(RATE_DIR)/run_$(RATE_STEPS).log && [ $$status = 0 ]
 
-# one tile with every sample of view 0 disturbed and both limits set below the figures of that
-# tile: each of the three checks must fail
+# one tile with every sample of view 0 disturbed, one uploaded word flipped, the read words of the
+# bus attribution misplaced and both limits set below the figures of that tile: each check must fail
 rate-check: rate-case rate-build
 	$(RATE_OBJ)/Vrate_top +case=$(RATE_CASE) +steps=38 +corrupt_view=0 +cycle_limit=640000000 +busy_limit=15 \
+	    +upload_step=0 +upload_views=2 +corrupt_upload=32800 +shadow_capture=0 \
 	    > $(RATE_DIR)/check.log 2>&1; \
 	  missed=0; \
-	  for check in volume rate 'sdram occupancy'; do \
+	  for check in volume rate 'sdram occupancy' upload 'bus attribution'; do \
 	    if grep -q "^FAIL $$check:" $(RATE_DIR)/check.log; then echo "planted fault caught by the $$check check"; \
 	    else echo "FAIL planted fault not caught by the $$check check"; missed=1; fi; \
 	  done; \

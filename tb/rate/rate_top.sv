@@ -7,14 +7,33 @@ module rate_top;
   logic clk_core = 0;
   logic clk_sdram = 0;
   logic clk_sdram_shift;
+  logic clk_ctrl = 0;
+  logic clk_bridge = 0;
   logic rst_core_n = 0;
   logic rst_sdram_n = 0;
+  logic rst_ctrl_n = 0;
+  logic rst_bridge_n = 0;
 
   always #5 clk_core = ~clk_core;
   always #4 clk_sdram = ~clk_sdram;
+  always #10 clk_ctrl = ~clk_ctrl;
 
   // the shifted clock runs 4.0 ns after clk_sdram, which at 8 ns is the inverse
   assign clk_sdram_shift = ~clk_sdram;
+
+  // The bridge clock runs 200 ppm fast (9.998 ns) from its own phase, so its edges walk through
+  // every position against clk_core and clk_sdram once every 50 us. It is stopped low while the
+  // bridge side has nothing to do, because its edges cost about a fifth of the simulation time.
+  bit bridge_clock_on = 1;
+  bit bridge_clock_always = 0;
+
+  initial begin
+    #2.345;
+    forever begin
+      if (!bridge_clock_on && !bridge_clock_always && !clk_bridge) wait (bridge_clock_on);
+      #4.999 clk_bridge = ~clk_bridge;
+    end
+  end
 
   // engine, core domain
   logic        core_start = 0;
@@ -35,7 +54,7 @@ module rate_top;
 
   engine_core engine (
     .clk(clk_core), .rst_n(rst_core_n),
-    .cmd_start(core_start), .cmd_base(25'h0000000), .cmd_run(2'd1),
+    .cmd_start(core_start), .cmd_base(SCAN_BUFFER_0), .cmd_run(2'd1),
     .busy(core_busy), .done_pulse(core_done), .done_error(core_done_error),
     .cnt_window_miss(core_window_miss), .cnt_steps(core_steps),
     .cnt_run_cycles(core_run_cycles), .cnt_stall_cycles(core_stall_cycles),
@@ -46,7 +65,22 @@ module rate_top;
     .wb_valid(core_wb_valid), .wb_ready(core_wb_ready), .wb_word(core_wb_word),
     .wb_ack_valid(core_wb_ack_valid), .wb_ack_err(core_wb_ack_err));
 
-  // memory, sdram domain, dma ports idle
+  // upload source, bridge domain
+  logic        link_cmd_valid = 0;
+  logic        link_cmd_ready;
+  logic [24:0] link_cmd_addr = '0;
+  logic [16:0] link_cmd_len = '0;
+  logic        link_wdata_valid = 0;
+  logic        link_wdata_ready;
+  logic [31:0] link_wdata = '0;
+  logic        link_rdata_valid;
+  logic [31:0] link_rdata;
+  logic        link_done_valid;
+  logic [1:0]  link_done_status;
+  logic [16:0] link_done_count;
+  logic        link_dma_open;
+
+  // memory, sdram domain
   logic [12:0] sd_addr_o;
   logic [1:0]  sd_ba_o;
   logic        sd_cke_o, sd_cs_n_o, sd_ras_n_o, sd_cas_n_o, sd_we_n_o;
@@ -65,10 +99,18 @@ module rate_top;
   logic        mem_wb_valid, mem_wb_ready;
   logic [32:0] mem_wb_word;
   logic        mem_wb_ack_valid, mem_wb_ack_err;
-  logic        mem_init_done, mem_error;
+  logic        mem_cmd_valid, mem_cmd_ready, mem_cmd_write;
+  logic [24:0] mem_cmd_addr;
+  logic [16:0] mem_cmd_len;
+  logic        mem_wdata_valid, mem_wdata_ready;
+  logic [31:0] mem_wdata;
+  logic        mem_rdata_valid, mem_rdata_space;
+  logic [31:0] mem_rdata;
+  logic        mem_done_valid;
+  logic [1:0]  mem_done_status;
+  logic [16:0] mem_done_count;
+  logic        mem_link_lost, mem_init_done, mem_error;
   logic [31:0] mem_busy_cycles, mem_total_cycles;
-
-  /* verilator lint_off PINCONNECTEMPTY */
 
   sdram_subsystem memory (
     .clk(clk_sdram), .rst_n(rst_sdram_n),
@@ -81,63 +123,54 @@ module rate_top;
     .wrsp_tag(mem_wrsp_tag), .wrsp_err(mem_wrsp_err), .wrsp_free(mem_wrsp_free),
     .wb_valid(mem_wb_valid), .wb_ready(mem_wb_ready), .wb_word(mem_wb_word),
     .wb_ack_valid(mem_wb_ack_valid), .wb_ack_err(mem_wb_ack_err),
-    .dma_cmd_valid(1'b0), .dma_cmd_ready(), .dma_cmd_write(1'b0), .dma_cmd_addr('0),
-    .dma_cmd_len('0), .dma_wdata_valid(1'b0), .dma_wdata_ready(), .dma_wdata('0),
-    .dma_rdata_valid(), .dma_rdata_ready_space(1'b1), .dma_rdata(),
-    .dma_done_valid(), .dma_done_status(), .dma_done_count(),
-    .link_lost(1'b0),
+    .dma_cmd_valid(mem_cmd_valid), .dma_cmd_ready(mem_cmd_ready),
+    .dma_cmd_write(mem_cmd_write), .dma_cmd_addr(mem_cmd_addr), .dma_cmd_len(mem_cmd_len),
+    .dma_wdata_valid(mem_wdata_valid), .dma_wdata_ready(mem_wdata_ready),
+    .dma_wdata(mem_wdata),
+    .dma_rdata_valid(mem_rdata_valid), .dma_rdata_ready_space(mem_rdata_space),
+    .dma_rdata(mem_rdata),
+    .dma_done_valid(mem_done_valid), .dma_done_status(mem_done_status),
+    .dma_done_count(mem_done_count),
+    .link_lost(mem_link_lost),
     .init_done(mem_init_done), .error_sticky(mem_error),
     .cnt_busy_cycles(mem_busy_cycles), .cnt_total_cycles(mem_total_cycles));
 
-  // crossings between the two, as card_core has them
-  async_fifo #(.WIDTH(41), .DEPTH_LOG2(4)) window_request_fifo (
-    .wr_clk(clk_core), .wr_rst_n(rst_core_n),
-    .wr_valid(core_wreq_valid), .wr_ready(core_wreq_ready),
-    .wr_data({core_wreq_tag, core_wreq_addr}), .wr_free(), .wr_open(),
-    .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n),
-    .rd_valid(mem_wreq_valid), .rd_ready(mem_wreq_ready),
-    .rd_data({mem_wreq_tag, mem_wreq_addr}), .rd_count(), .rd_open());
+  // crossings of the card
+  memory_crossings crossings (
+    .clk_core(clk_core), .clk_sdram(clk_sdram), .clk_ctrl(clk_ctrl), .clk_bridge(clk_bridge),
+    .rst_core_n(rst_core_n), .rst_sdram_n(rst_sdram_n), .rst_ctrl_n(rst_ctrl_n),
+    .rst_bridge_n(rst_bridge_n),
+    .core_wreq_valid(core_wreq_valid), .core_wreq_ready(core_wreq_ready),
+    .core_wreq_addr(core_wreq_addr), .core_wreq_tag(core_wreq_tag),
+    .core_wrsp_valid(core_wrsp_valid), .core_wrsp_data(core_wrsp_data),
+    .core_wrsp_tag(core_wrsp_tag), .core_wrsp_err(core_wrsp_err),
+    .core_wb_valid(core_wb_valid), .core_wb_ready(core_wb_ready), .core_wb_word(core_wb_word),
+    .core_wb_ack_valid(core_wb_ack_valid), .core_wb_ack_err(core_wb_ack_err),
+    .link_cmd_valid(link_cmd_valid), .link_cmd_ready(link_cmd_ready),
+    .link_cmd_write(1'b1), .link_cmd_addr(link_cmd_addr), .link_cmd_len(link_cmd_len),
+    .link_wdata_valid(link_wdata_valid), .link_wdata_ready(link_wdata_ready),
+    .link_wdata(link_wdata),
+    .link_rdata_valid(link_rdata_valid), .link_rdata_ready(1'b1), .link_rdata(link_rdata),
+    .link_done_valid(link_done_valid), .link_done_ready(1'b1),
+    .link_done_status(link_done_status), .link_done_count(link_done_count),
+    .link_dma_open(link_dma_open), .link_lost(1'b0),
+    .mem_wreq_valid(mem_wreq_valid), .mem_wreq_ready(mem_wreq_ready),
+    .mem_wreq_addr(mem_wreq_addr), .mem_wreq_tag(mem_wreq_tag),
+    .mem_wrsp_valid(mem_wrsp_valid), .mem_wrsp_data(mem_wrsp_data),
+    .mem_wrsp_tag(mem_wrsp_tag), .mem_wrsp_err(mem_wrsp_err), .mem_wrsp_free(mem_wrsp_free),
+    .mem_wb_valid(mem_wb_valid), .mem_wb_ready(mem_wb_ready), .mem_wb_word(mem_wb_word),
+    .mem_wb_ack_valid(mem_wb_ack_valid), .mem_wb_ack_err(mem_wb_ack_err),
+    .mem_cmd_valid(mem_cmd_valid), .mem_cmd_ready(mem_cmd_ready),
+    .mem_cmd_write(mem_cmd_write), .mem_cmd_addr(mem_cmd_addr), .mem_cmd_len(mem_cmd_len),
+    .mem_wdata_valid(mem_wdata_valid), .mem_wdata_ready(mem_wdata_ready),
+    .mem_wdata(mem_wdata),
+    .mem_rdata_valid(mem_rdata_valid), .mem_rdata_space(mem_rdata_space),
+    .mem_rdata(mem_rdata),
+    .mem_done_valid(mem_done_valid), .mem_done_status(mem_done_status),
+    .mem_done_count(mem_done_count),
+    .mem_link_lost(mem_link_lost));
 
-  logic        fifo_wrsp_valid;
-  logic [48:0] fifo_wrsp_word;
-
-  async_fifo #(.WIDTH(49), .DEPTH_LOG2(8)) window_response_fifo (
-    .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n),
-    .wr_valid(mem_wrsp_valid), .wr_ready(),
-    .wr_data({mem_wrsp_err, mem_wrsp_tag, mem_wrsp_data}), .wr_free(mem_wrsp_free),
-    .wr_open(),
-    .rd_clk(clk_core), .rd_rst_n(rst_core_n),
-    .rd_valid(fifo_wrsp_valid), .rd_ready(1'b1),
-    .rd_data(fifo_wrsp_word), .rd_count(), .rd_open());
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) core_wrsp_valid <= 1'b0;
-    else             core_wrsp_valid <= fifo_wrsp_valid;
-  end
-
-  always_ff @(posedge clk_core) begin
-    {core_wrsp_err, core_wrsp_tag, core_wrsp_data} <= fifo_wrsp_word;
-  end
-
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(5)) writeback_fifo (
-    .wr_clk(clk_core), .wr_rst_n(rst_core_n),
-    .wr_valid(core_wb_valid), .wr_ready(core_wb_ready), .wr_data(core_wb_word),
-    .wr_free(), .wr_open(),
-    .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n),
-    .rd_valid(mem_wb_valid), .rd_ready(mem_wb_ready), .rd_data(mem_wb_word),
-    .rd_count(), .rd_open());
-
-  async_fifo #(.WIDTH(1), .DEPTH_LOG2(5)) writeback_ack_fifo (
-    .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n),
-    .wr_valid(mem_wb_ack_valid), .wr_ready(), .wr_data(mem_wb_ack_err),
-    .wr_free(), .wr_open(),
-    .rd_clk(clk_core), .rd_rst_n(rst_core_n),
-    .rd_valid(core_wb_ack_valid), .rd_ready(1'b1), .rd_data(core_wb_ack_err),
-    .rd_count(), .rd_open());
-
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  // i/o cells of the top level
+  // i/o cells of the card
   wire [1:0]  sd_clk;
   wire        sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n;
   wire [1:0]  sd_ba;
@@ -145,45 +178,14 @@ module rate_top;
   wire [3:0]  sd_dqm;
   wire [31:0] sd_dq;
 
-  for (genvar part = 0; part < 2; part++) begin : sdram_clock
-    ODDRX1F output_ddr (
-      .SCLK(clk_sdram_shift), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sd_clk[part]));
-  end
-
-  for (genvar bit_index = 0; bit_index < 13; bit_index++) begin : sdram_address
-    OFS1P3DX output_register (
-      .SCLK(clk_sdram), .SP(1'b1), .CD(1'b0), .D(sd_addr_o[bit_index]), .Q(sd_addr[bit_index]));
-  end
-
-  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : sdram_bank
-    OFS1P3DX output_register (
-      .SCLK(clk_sdram), .SP(1'b1), .CD(1'b0), .D(sd_ba_o[bit_index]), .Q(sd_ba[bit_index]));
-  end
-
-  OFS1P3DX cke_register (.SCLK(clk_sdram), .SP(1'b1), .CD(1'b0), .D(sd_cke_o), .Q(sd_cke));
-  OFS1P3BX cs_register (.SCLK(clk_sdram), .SP(1'b1), .PD(1'b0), .D(sd_cs_n_o), .Q(sd_cs_n));
-  OFS1P3BX ras_register (.SCLK(clk_sdram), .SP(1'b1), .PD(1'b0), .D(sd_ras_n_o), .Q(sd_ras_n));
-  OFS1P3BX cas_register (.SCLK(clk_sdram), .SP(1'b1), .PD(1'b0), .D(sd_cas_n_o), .Q(sd_cas_n));
-  OFS1P3BX we_register (.SCLK(clk_sdram), .SP(1'b1), .PD(1'b0), .D(sd_we_n_o), .Q(sd_we_n));
-
-  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : sdram_mask
-    OFS1P3BX output_register (
-      .SCLK(clk_sdram), .SP(1'b1), .PD(1'b0), .D(sd_dqm_o[bit_index]), .Q(sd_dqm[bit_index]));
-  end
-
-  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : sdram_data
-    logic pin_in;
-    logic drive;
-    logic tristate;
-
-    IFS1P3DX input_register (
-      .SCLK(clk_sdram), .SP(1'b1), .CD(1'b0), .D(pin_in), .Q(sd_dq_i[bit_index]));
-    OFS1P3DX output_register (
-      .SCLK(clk_sdram), .SP(1'b1), .CD(1'b0), .D(sd_dq_o[bit_index]), .Q(drive));
-    OFS1P3BX tristate_register (
-      .SCLK(clk_sdram), .SP(1'b1), .PD(1'b0), .D(~sd_dq_oe), .Q(tristate));
-    BB pad (.I(drive), .T(tristate), .O(pin_in), .B(sd_dq[bit_index]));
-  end
+  sdram_pads pads (
+    .clk_sdram(clk_sdram), .clk_sdram_shift(clk_sdram_shift),
+    .sd_addr_o(sd_addr_o), .sd_ba_o(sd_ba_o), .sd_cke_o(sd_cke_o), .sd_cs_n_o(sd_cs_n_o),
+    .sd_ras_n_o(sd_ras_n_o), .sd_cas_n_o(sd_cas_n_o), .sd_we_n_o(sd_we_n_o),
+    .sd_dqm_o(sd_dqm_o), .sd_dq_o(sd_dq_o), .sd_dq_oe(sd_dq_oe), .sd_dq_i(sd_dq_i),
+    .sd_clk(sd_clk), .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n),
+    .sd_cas_n(sd_cas_n), .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_addr(sd_addr),
+    .sd_dqm(sd_dqm), .sd_dq(sd_dq));
 
   // two x16 parts, board delays as in the top-level testbench
   localparam real SDRAM_BOARD_IN = 3.0;
@@ -205,20 +207,37 @@ module rate_top;
   localparam int TILES_Y = NY / 32;
   localparam int TILES = 1024;
   localparam int TILE_BURSTS = 32 * 32 * 16 / 2 / 8;
-  localparam int TOTAL_STEPS = 1024 * GROUPS;
+  localparam int TOTAL_STEPS = TILES * GROUPS;
   localparam longint IDEAL_STEP = 16384;
-  localparam int VOLUME_BASE = 25'h1400000;
-  localparam int MAX_STEPS = 4096;
+  localparam longint IDEAL_RUN = longint'(TOTAL_STEPS) * IDEAL_STEP;
+  localparam longint PEAK_UPDATES = longint'(NX) * NY * 256 * 300;
+
+  // scan buffer layout
+  localparam int TERM_BASE = 32'h100;
+  localparam int VIEW_STRIDE = 32'h8000;
+  localparam int IMAGE_WORDS = VIEW_STRIDE * 301;
 
   // case files, read whole
   localparam int UPLOAD_WORDS = 10_240_000;
   localparam int VOLUME_WORDS = NX * NY * 256 / 2;
   logic [31:0] upload [UPLOAD_WORDS];
   logic [31:0] expected [VOLUME_WORDS];
+  logic [31:0] image [IMAGE_WORDS];
+  int views = 0;
 
   function automatic logic [24:0] location(logic [24:0] address);
     return {address[11:10], address[24:12], address[9:0]};
   endfunction
+
+  // upload commands, offsets from the buffer base
+  int command_offset [$];
+  int command_length [$];
+  longint upload_total = 0;
+
+  int upload_step = -1;
+  int upload_limit = 65535;
+  int upload_views = 300;
+  int corrupt_upload = -1;
 
   task automatic preload(string case_dir, int corrupt_view);
     int index = 0;
@@ -231,37 +250,304 @@ module rate_top;
       int length;
       offset = upload[index][24:0];
       length = int'(upload[index + 1]);
-      if ($isunknown(upload[index]) || length <= 0 || index + 2 + length >= UPLOAD_WORDS)
+      if ($isunknown(upload[index]) || length <= 0 || index + 2 + length >= UPLOAD_WORDS ||
+          int'(offset) + length > IMAGE_WORDS)
         tb_fatal($sformatf("upload.memh is malformed at line %0d", index + 1));
       for (int n = 0; n < length; n++) begin
         logic [24:0] address;
         logic [31:0] word;
         address = offset + 25'(n);
         word = upload[index + 2 + n];
+        image[address] = word;
         // planted fault: one bit of every sample of a view is flipped
-        if (corrupt_view >= 0 && address >= 25'(32'h8000 * (corrupt_view + 1)) &&
-            address < 25'(32'h8000 * (corrupt_view + 2))) begin
+        if (corrupt_view >= 0 && address >= 25'(VIEW_STRIDE * (corrupt_view + 1)) &&
+            address < 25'(VIEW_STRIDE * (corrupt_view + 2))) begin
           word ^= 32'h01000100;
           corrupted++;
         end
         sdram_low.memory[location(address)] = word[15:0];
         sdram_high.memory[location(address)] = word[31:16];
       end
+
+      // the next scan is written in the longest commands a memory write can carry
+      if (offset < 25'(VIEW_STRIDE * (upload_views + 1))) begin
+        int last = command_offset.size() - 1;
+        if (last >= 0 && command_offset[last] + command_length[last] == int'(offset)) begin
+          int room = upload_limit - command_length[last];
+          int taken = length < room ? length : room;
+          command_length[last] += taken;
+          if (taken < length) begin
+            command_offset.push_back(int'(offset) + taken);
+            command_length.push_back(length - taken);
+          end
+        end else begin
+          command_offset.push_back(int'(offset));
+          command_length.push_back(length);
+        end
+        upload_total += length;
+      end
+
       words += length;
       transfers++;
       index += 2 + length;
     end
+    views = int'(image[6]);
     $readmemh({case_dir, "/volume.memh"}, expected);
     tb_note($sformatf("preloaded %0d words in %0d transfers, %0d of them corrupted", words, transfers, corrupted));
   endtask
 
-  // per-step records, taken at each step start
-  longint step_run [MAX_STEPS];
-  longint step_stall [MAX_STEPS];
-  longint step_busy [MAX_STEPS];
-  longint step_total [MAX_STEPS];
-  longint step_wb_words [MAX_STEPS];
-  longint step_window_bursts [MAX_STEPS];
+  // The next scan is the current one with its views and angle terms moved by one place, so that
+  // its words differ from those at the same offsets of the running scan.
+  function automatic logic [31:0] next_scan_word(int offset);
+    int source = offset;
+    if (offset >= VIEW_STRIDE)
+      source = VIEW_STRIDE * ((offset / VIEW_STRIDE) % views + 1) + offset % VIEW_STRIDE;
+    else if (offset >= TERM_BASE && offset < TERM_BASE + 4 * views)
+      source = TERM_BASE + 4 * (((offset - TERM_BASE) / 4 + 1) % views) + offset % 4;
+    return image[source];
+  endfunction
+
+  // upload state
+  typedef enum {UPLOAD_IDLE, UPLOAD_COMMAND, UPLOAD_DATA, UPLOAD_DONE, UPLOAD_FINISHED} upload_state_t;
+  upload_state_t upload_state = UPLOAD_IDLE;
+  bit upload_go = 0;
+  int command_index = 0;
+  int word_index = 0;
+  longint bridge_cycle = 0;
+  longint upload_words_sent = 0;
+  longint upload_first_cycle = 0;
+  longint upload_last_cycle = 0;
+  real upload_first_time = 0.0;
+  real upload_last_time = 0.0;
+  longint upload_command_wait = 0;
+  longint upload_backpressure = 0;
+  longint upload_longest_hold = 0;
+  longint upload_hold = 0;
+  longint upload_done_wait = 0;
+  longint upload_data_cycles = 0;
+  int upload_done_errors = 0;
+  int upload_start_step = -1;
+  int upload_end_step = -1;
+  longint upload_core_start = 0;
+  longint upload_core_end = 0;
+
+  always @(posedge clk_bridge) begin
+    bridge_cycle++;
+    if (link_dma_open && !upload_go) bridge_clock_on = 0;
+
+    // completions are drained at every edge, as the link does between transfers
+    if (link_done_valid) begin
+      if (upload_state != UPLOAD_DONE) begin
+        tb_error($sformatf("dma completion (status %0d, count %0d) with no write waiting for it",
+                           link_done_status, link_done_count));
+      end else begin
+        if (link_done_status != 2'd0 || int'(link_done_count) != command_length[command_index]) begin
+          tb_error($sformatf("dma write %0d at offset 0x%06x ended with status %0d and count %0d, length %0d",
+                             command_index, command_offset[command_index], link_done_status,
+                             link_done_count, command_length[command_index]));
+          upload_done_errors++;
+        end
+        command_index++;
+        if (command_index == command_offset.size()) begin
+          upload_state = UPLOAD_FINISHED;
+          upload_last_cycle = bridge_cycle;
+          upload_last_time = $realtime;
+          bridge_clock_on = 0;
+          tb_note($sformatf("upload finished: %0d words in %0d writes, %0d bridge cycles",
+                            upload_words_sent, command_index, upload_last_cycle - upload_first_cycle));
+        end else begin
+          upload_state = UPLOAD_COMMAND;
+          link_cmd_valid <= 1'b1;
+          link_cmd_addr <= SCAN_BUFFER_1 + 25'(command_offset[command_index]);
+          link_cmd_len <= 17'(command_length[command_index]);
+        end
+      end
+    end
+
+    case (upload_state)
+      UPLOAD_IDLE: begin
+        if (upload_go && link_dma_open && command_offset.size() > 0) begin
+          upload_state = UPLOAD_COMMAND;
+          upload_first_cycle = bridge_cycle;
+          upload_first_time = $realtime;
+          link_cmd_valid <= 1'b1;
+          link_cmd_addr <= SCAN_BUFFER_1 + 25'(command_offset[0]);
+          link_cmd_len <= 17'(command_length[0]);
+          tb_note($sformatf("upload of the next scan started: %0d words in %0d writes to 0x%07x",
+                            upload_total, command_offset.size(), SCAN_BUFFER_1));
+        end
+      end
+
+      UPLOAD_COMMAND: begin
+        if (link_cmd_valid && link_cmd_ready) begin
+          upload_state = UPLOAD_DATA;
+          word_index = 0;
+          link_cmd_valid <= 1'b0;
+          link_wdata_valid <= 1'b1;
+          link_wdata <= upload_word(command_offset[command_index]);
+        end else begin
+          upload_command_wait++;
+        end
+      end
+
+      UPLOAD_DATA: begin
+        if (link_wdata_valid) upload_data_cycles++;
+        if (link_wdata_valid && link_wdata_ready) begin
+          word_index++;
+          upload_words_sent++;
+          upload_hold = 0;
+          if (word_index == command_length[command_index]) begin
+            upload_state = UPLOAD_DONE;
+            link_wdata_valid <= 1'b0;
+          end else begin
+            link_wdata <= upload_word(command_offset[command_index] + word_index);
+          end
+        end else if (link_wdata_valid) begin
+          upload_backpressure++;
+          upload_hold++;
+          if (upload_hold > upload_longest_hold) upload_longest_hold = upload_hold;
+        end
+      end
+
+      UPLOAD_DONE: upload_done_wait++;
+
+      default: ;
+    endcase
+
+    if (upload_state != UPLOAD_IDLE && upload_state != UPLOAD_FINISHED &&
+        bridge_cycle - upload_first_cycle > 100_000_000)
+      tb_fatal("upload has not finished after 100,000,000 bridge cycles");
+  end
+
+  // planted fault: one uploaded word is sent with a bit flipped
+  function automatic logic [31:0] upload_word(int offset);
+    logic [31:0] word = next_scan_word(offset);
+    if (offset == corrupt_upload) word ^= 32'h00010000;
+    return word;
+  endfunction
+
+  function automatic int check_upload();
+    int mismatches = 0;
+    for (int c = 0; c < command_offset.size(); c++) begin
+      for (int n = 0; n < command_length[c]; n++) begin
+        int offset = command_offset[c] + n;
+        logic [24:0] address = SCAN_BUFFER_1 + 25'(offset);
+        logic [31:0] got = {sdram_high.peek(location(address)), sdram_low.peek(location(address))};
+        if (got !== next_scan_word(offset)) begin
+          if (mismatches < 5)
+            tb_note($sformatf("next scan word 0x%07x (offset 0x%06x): 0x%08x, uploaded 0x%08x",
+                              address, offset, got, next_scan_word(offset)));
+          mismatches++;
+        end
+      end
+    end
+    return mismatches;
+  endfunction
+
+  // Bus attribution from the subsystem's pin outputs. A cycle is counted as the subsystem's busy
+  // counter counts it, and charged to the engine when any command, data or read word in it belongs
+  // to the engine. Refresh, mode and precharge-all are charged to the engine, a precharge to the
+  // owner of the row it closes, and a column command and its data to the owner of the open row.
+  localparam int SHADOW_PIPE = 32;
+  int shadow_capture = 5;
+  int bank_region [4];
+  bit read_due [SHADOW_PIPE];
+  bit read_dma [SHADOW_PIPE];
+  int write_left = 0;
+  bit write_dma = 0;
+  longint sdram_cycle = 0;
+  longint shadow_busy = 0;
+  longint shadow_engine = 0;
+  longint shadow_dma_only = 0;
+  longint buffer0_writes = 0;
+  longint dma_bursts = 0;
+  longint dma_words = 0;
+
+  // 0 scan buffer 0, 1 scan buffer 1, 2 volume and above
+  function automatic int region_of(logic [12:0] row);
+    if (row < 13'h0A00) return 0;
+    if (row < 13'h1400) return 1;
+    return 2;
+  endfunction
+
+  always @(posedge clk_sdram) begin
+    bit engine_part, dma_part;
+    int slot;
+    logic [2:0] command;
+    sdram_cycle++;
+    slot = int'(sdram_cycle % SHADOW_PIPE);
+    engine_part = 0;
+    dma_part = 0;
+    command = {sd_ras_n_o, sd_cas_n_o, sd_we_n_o};
+
+    if (rst_sdram_n && !sd_cs_n_o && command != 3'b111) begin
+      case (command)
+        // active
+        3'b011: begin
+          bank_region[sd_ba_o] = region_of(sd_addr_o);
+          if (bank_region[sd_ba_o] == 1) dma_part = 1;
+          else engine_part = 1;
+        end
+        // read
+        3'b101: begin
+          for (int beat = 0; beat < 8; beat++) begin
+            read_due[int'((sdram_cycle + shadow_capture + beat) % SHADOW_PIPE)] = 1;
+            read_dma[int'((sdram_cycle + shadow_capture + beat) % SHADOW_PIPE)] = bank_region[sd_ba_o] == 1;
+          end
+          if (bank_region[sd_ba_o] == 1) dma_part = 1;
+          else engine_part = 1;
+        end
+        // write, whose first data word is in the same cycle
+        3'b100: begin
+          write_dma = bank_region[sd_ba_o] == 1;
+          write_left = 8;
+          if (write_dma) begin
+            dma_part = 1;
+            dma_bursts++;
+          end else begin
+            engine_part = 1;
+          end
+          if (bank_region[sd_ba_o] == 0) buffer0_writes++;
+        end
+        // precharge, one bank or all
+        3'b010: begin
+          if (!sd_addr_o[10] && bank_region[sd_ba_o] == 1) dma_part = 1;
+          else engine_part = 1;
+        end
+        default: engine_part = 1;
+      endcase
+    end
+
+    if (rst_sdram_n && sd_dq_oe) begin
+      if (write_left == 0) tb_error("bus attribution: write data with no WRITE before it");
+      if (write_dma) dma_part = 1;
+      else engine_part = 1;
+    end
+    if (write_left > 0) write_left--;
+
+    if (read_due[slot]) begin
+      if (read_dma[slot]) dma_part = 1;
+      else engine_part = 1;
+      read_due[slot] = 0;
+    end
+
+    if (engine_part || dma_part) shadow_busy++;
+    if (engine_part) shadow_engine++;
+    else if (dma_part) shadow_dma_only++;
+
+    if (mem_wdata_valid && mem_wdata_ready) dma_words++;
+  end
+
+  // per-step records, taken at each step start and at the end of the run
+  longint step_run [TOTAL_STEPS + 1];
+  longint step_stall [TOTAL_STEPS + 1];
+  longint step_busy [TOTAL_STEPS + 1];
+  longint step_total [TOTAL_STEPS + 1];
+  longint step_engine [TOTAL_STEPS + 1];
+  longint step_dma_only [TOTAL_STEPS + 1];
+  longint step_dma_words [TOTAL_STEPS + 1];
+  longint step_wb_words [TOTAL_STEPS + 1];
+  longint step_window_bursts [TOTAL_STEPS + 1];
   int steps_started = 0;
 
   // sdram side counts
@@ -279,15 +565,41 @@ module rate_top;
     end
   end
 
+  function automatic void take_record(int index);
+    step_run[index] = longint'(core_run_cycles);
+    step_stall[index] = longint'(core_stall_cycles);
+    step_busy[index] = longint'(mem_busy_cycles);
+    step_total[index] = longint'(mem_total_cycles);
+    step_engine[index] = shadow_engine;
+    step_dma_only[index] = shadow_dma_only;
+    step_dma_words[index] = dma_words;
+    step_wb_words[index] = wb_words;
+    step_window_bursts[index] = window_bursts;
+  endfunction
+
+  bit run_done = 0;
+  longint run_cycles_at_done = 0;
+
   always @(posedge clk_core) begin
-    if (engine.step_start && steps_started < MAX_STEPS) begin
-      step_run[steps_started] = longint'(core_run_cycles);
-      step_stall[steps_started] = longint'(core_stall_cycles);
-      step_busy[steps_started] = longint'(mem_busy_cycles);
-      step_total[steps_started] = longint'(mem_total_cycles);
-      step_wb_words[steps_started] = wb_words;
-      step_window_bursts[steps_started] = window_bursts;
+    if (engine.step_start && steps_started < TOTAL_STEPS) begin
+      take_record(steps_started);
+      if (steps_started == upload_step) begin
+        upload_go = 1;
+        bridge_clock_on = 1;
+        upload_start_step = steps_started;
+        upload_core_start = longint'(core_run_cycles);
+      end
+      if (upload_state == UPLOAD_FINISHED && upload_end_step < 0) begin
+        upload_end_step = steps_started;
+        upload_core_end = longint'(core_run_cycles);
+      end
       steps_started++;
+    end
+    // the end of the run closes the last step's interval
+    if (core_done && !run_done) begin
+      run_done = 1;
+      run_cycles_at_done = longint'(core_run_cycles);
+      if (steps_started == TOTAL_STEPS) take_record(TOTAL_STEPS);
     end
   end
 
@@ -350,85 +662,168 @@ module rate_top;
   task automatic summarize();
     int tiles = run_steps / GROUPS;
     int steps = run_steps;
+    bit full = run_steps == TOTAL_STEPS;
     longint period, stall, worst_period = 0, worst_stall = 0, bursts, most_bursts = 0;
     int worst_step = 0;
-    longint start_cycles, measured_cycles, busy, total, drain = 0;
-    real mean_period, mean_stall, mean_counted_stall, busy_share, worst_busy_share = 0.0, projection;
-    int worst_busy_step = 0;
-    int mismatches;
+    longint start_cycles, measured_cycles, busy, total, engine_busy, drain = 0, total_cycles;
+    real mean_period, mean_stall, mean_counted_stall, busy_share, engine_share;
+    real worst_busy_share = 0.0, worst_engine_share = 0.0, share, projection;
+    int worst_busy_step = 0, worst_engine_step = 0, engine_over = 0;
+    int upload_steps_over = 0;
+    longint upload_period_min = 0, upload_period_max = 0, other_period_min = 0, other_period_max = 0;
+    int mismatches, upload_mismatches = 0;
     int rule_errors;
     int report = 0;
-    bit rate_met, busy_met;
+    bit rate_met, busy_met, upload_met = 1, attribution_met;
+    real upload_ns, upload_rate;
+
+    // errors raised by the part models and the monitors during the run
+    rule_errors = error_count;
 
     if (report_path != "") report = $fopen(report_path, "w");
-    if (report != 0) $fdisplay(report, "step tile group cycles over_ideal stall_counted sdram_busy sdram_total busy_percent window_bursts writeback_words");
+    if (report != 0)
+      $fdisplay(report, "step tile group cycles over_ideal stall_counted sdram_busy sdram_total busy_percent engine_percent window_bursts writeback_words dma_words");
     for (int s = 0; s < steps; s++) begin
+      bit in_upload;
       period = step_run[s + 1] - step_run[s];
       stall = step_stall[s + 1] - step_stall[s];
       busy = step_busy[s + 1] - step_busy[s];
       total = step_total[s + 1] - step_total[s];
+      engine_busy = step_engine[s + 1] - step_engine[s];
       if (period > worst_period) begin
         worst_period = period;
         worst_step = s;
       end
       if (stall > worst_stall) worst_stall = stall;
-      if (100.0 * busy / total > worst_busy_share) begin
-        worst_busy_share = 100.0 * busy / total;
+      share = 100.0 * busy / total;
+      if (share > worst_busy_share) begin
+        worst_busy_share = share;
         worst_busy_step = s;
       end
+      share = 100.0 * engine_busy / total;
+      if (share > worst_engine_share) begin
+        worst_engine_share = share;
+        worst_engine_step = s;
+      end
+      if (share > busy_limit) engine_over++;
+
+      // the last interval of a whole run ends at done and holds the last drain, so it is not a step
+      if (!(full && s == steps - 1)) begin
+        in_upload = step_dma_words[s + 1] != step_dma_words[s];
+        if (in_upload) begin
+          if (upload_period_min == 0 || period < upload_period_min) upload_period_min = period;
+          if (period > upload_period_max) upload_period_max = period;
+        end else begin
+          if (other_period_min == 0 || period < other_period_min) other_period_min = period;
+          if (period > other_period_max) other_period_max = period;
+        end
+      end
+
       bursts = step_window_bursts[s + 1] - step_window_bursts[s];
       if (bursts > most_bursts) most_bursts = bursts;
       if (report != 0)
-        $fdisplay(report, "%0d %0d %0d %0d %0d %0d %0d %0d %.2f %0d %0d", s, s / GROUPS, s % GROUPS, period,
-                  period - IDEAL_STEP, stall, busy, total, 100.0 * busy / total, bursts,
-                  step_wb_words[s + 1] - step_wb_words[s]);
+        $fdisplay(report, "%0d %0d %0d %0d %0d %0d %0d %0d %.2f %.2f %0d %0d %0d", s, s / GROUPS, s % GROUPS,
+                  period, period - IDEAL_STEP, stall, busy, total, 100.0 * busy / total,
+                  100.0 * engine_busy / total, bursts, step_wb_words[s + 1] - step_wb_words[s],
+                  step_dma_words[s + 1] - step_dma_words[s]);
     end
     if (report != 0) $fclose(report);
 
     start_cycles = step_run[0];
     measured_cycles = step_run[steps] - step_run[0];
-    mean_period = real'(measured_cycles) / steps;
-    mean_stall = mean_period - IDEAL_STEP;
-    mean_counted_stall = real'(step_stall[steps] - step_stall[0]) / steps;
     busy = step_busy[steps] - step_busy[0];
     total = step_total[steps] - step_total[0];
+    engine_busy = step_engine[steps] - step_engine[0];
     busy_share = 100.0 * busy / total;
+    engine_share = 100.0 * engine_busy / total;
     for (int t = 0; t < tiles; t++)
       if (tile_last_ack[t] - tile_last_step_done[t] > drain) drain = tile_last_ack[t] - tile_last_step_done[t];
-    projection = start_cycles + TOTAL_STEPS * mean_period + drain;
 
-    $display("steps measured %0d (whole tiles 0 to %0d, tz outer, ty, tx inner), core cycles from start to first step %0d",
-             steps, tiles - 1, start_cycles);
+    if (full) begin
+      // period and stall over the steps whose interval ends at the next start
+      mean_period = real'(step_run[steps - 1] - step_run[0]) / (steps - 1);
+      mean_stall = mean_period - IDEAL_STEP;
+      mean_counted_stall = real'(step_stall[steps] - step_stall[0]) / steps;
+      total_cycles = run_cycles_at_done;
+      projection = real'(total_cycles);
+      $display("whole run: %0d steps, %0d tiles, core cycles from start to done %0d, %.4f s at 100 MHz, limit %0d",
+               steps, tiles, total_cycles, total_cycles / 1.0e8, cycle_limit);
+      $display("updates per cycle %.4f (%.2f %% of the peak of 8), %.1f M updates per second at 100 MHz",
+               real'(PEAK_UPDATES) / total_cycles, 100.0 * PEAK_UPDATES / total_cycles / 8.0,
+               real'(PEAK_UPDATES) / total_cycles * 100.0);
+      $display("core cycles from start to the first step %0d; last step start to done %0d",
+               start_cycles, step_run[steps] - step_run[steps - 1]);
+    end else begin
+      mean_period = real'(measured_cycles) / steps;
+      mean_stall = mean_period - IDEAL_STEP;
+      mean_counted_stall = real'(step_stall[steps] - step_stall[0]) / steps;
+      projection = start_cycles + TOTAL_STEPS * mean_period + drain;
+      $display("steps measured %0d (whole tiles 0 to %0d, tz outer, ty, tx inner), core cycles from start to first step %0d",
+               steps, tiles - 1, start_cycles);
+    end
     $display("mean step period %.1f cycles, %.1f over the ideal %0d", mean_period, mean_stall, IDEAL_STEP);
-    $display("stall counted by cnt_stall_cycles: mean %.1f, largest %0d per step", mean_counted_stall, worst_stall);
+    $display("step period: %0d to %0d cycles in steps with upload traffic, %0d to %0d in the others",
+             upload_period_min, upload_period_max, other_period_min, other_period_max);
+    $display("stall counted by cnt_stall_cycles: mean %.1f, largest %0d per step, %0d in all", mean_counted_stall,
+             worst_stall, step_stall[steps] - step_stall[0]);
     $display("worst step %0d (tile %0d, group %0d): %0d cycles, %0d over the ideal", worst_step,
              worst_step / GROUPS, worst_step % GROUPS, worst_period, worst_period - IDEAL_STEP);
     $display("sdram busy %0d of %0d cycles over the measured steps, %.2f %%; busiest step %0d at %.2f %%",
              busy, total, busy_share, worst_busy_step, worst_busy_share);
+    $display("engine share (window reads, write-back, refresh) %0d cycles, %.2f %%; busiest step %0d at %.2f %%; %0d intervals above %.1f %%",
+             engine_busy, engine_share, worst_engine_step, worst_engine_share, engine_over, busy_limit);
     $display("window reads: %0d bursts over the measured steps, at most %0d in one step interval",
              step_window_bursts[steps] - step_window_bursts[0], most_bursts);
     $display("write-back: %0d bursts, %0d data words, %0d acks (%0d with error); longest tile drain %0d cycles",
              wb_bursts, wb_words, wb_acks, wb_ack_errors, drain);
-    $display("sdram low: %0d activates, %0d reads, %0d writes, %0d refreshes", sdram_low.count_activate,
-             sdram_low.count_read, sdram_low.count_write, sdram_low.count_refresh);
-    $display("projected full run: %0d + 38912 x %.1f + %0d = %.0f core cycles, %.4f s at 100 MHz, limit %0d",
-             start_cycles, mean_period, drain, projection, projection / 1.0e8, cycle_limit);
+    $display("sdram low: %0d activates, %0d reads, %0d writes, %0d refreshes, longest refresh gap %.2f us",
+             sdram_low.count_activate, sdram_low.count_read, sdram_low.count_write, sdram_low.count_refresh,
+             sdram_low.longest_refresh_gap / 1000.0);
+    if (!full)
+      $display("projected full run: %0d + 38912 x %.1f + %0d = %.0f core cycles, %.4f s at 100 MHz, limit %0d",
+               start_cycles, mean_period, drain, projection, projection / 1.0e8, cycle_limit);
 
-    rule_errors = error_count;
+    // upload
+    if (upload_step >= 0) begin
+      upload_ns = upload_last_time - upload_first_time;
+      upload_rate = upload_ns > 0.0 ? 4.0 * upload_words_sent / upload_ns * 1000.0 : 0.0;
+      $display("upload: %0d words in %0d writes of up to %0d words, steps %0d to %0d, core cycles %0d to %0d",
+               upload_words_sent, command_index, upload_limit, upload_start_step, upload_end_step,
+               upload_core_start, upload_core_end);
+      $display("upload time %.3f ms (%0d bridge cycles), %.1f MB/s against 400 MB/s; %0d sdram-side dma words, %0d dma bursts",
+               upload_ns / 1.0e6, upload_last_cycle - upload_first_cycle, upload_rate, dma_words, dma_bursts);
+      $display("upload waits in bridge cycles: %0d with write data held back (longest %0d in a row), %0d for a command to be taken, %0d for completions; %0d data cycles",
+               upload_backpressure, upload_longest_hold, upload_command_wait, upload_done_wait, upload_data_cycles);
+      upload_mismatches = check_upload();
+      upload_met = upload_state == UPLOAD_FINISHED && upload_done_errors == 0 && upload_mismatches == 0 &&
+                   upload_words_sent == upload_total;
+      $display("%s upload: %0d of %0d words written, %0d completions in error, %0d words in the models differ",
+               upload_met ? "PASS" : "FAIL", upload_words_sent, upload_total, upload_done_errors, upload_mismatches);
+      if (!upload_met) tb_error("uploaded scan differs or did not complete");
+    end
+    $display("sdram writes into rows of the running scan: %0d", buffer0_writes);
+    if (buffer0_writes != 0) tb_error("a write reached the running scan");
+
+    // the reconstructed busy count lags the counter by at most the cycle in flight
+    attribution_met = shadow_busy - longint'(mem_busy_cycles) <= 1 && shadow_busy - longint'(mem_busy_cycles) >= -1;
+    $display("%s bus attribution: %0d busy cycles rebuilt from the pins, %0d counted by the subsystem",
+             attribution_met ? "PASS" : "FAIL", shadow_busy, mem_busy_cycles);
+    if (!attribution_met) tb_error("bus attribution does not rebuild the busy count");
+
     mismatches = compare_tiles(tiles);
     $display("%s volume: %0d tiles, %0d words compared with the model, %0d differ",
              mismatches == 0 ? "PASS" : "FAIL", tiles, tiles * TILE_BURSTS * 8, mismatches);
     if (mismatches != 0) tb_error("volume differs from the model");
 
     rate_met = projection <= cycle_limit;
-    $display("%s rate: projected %.0f cycles against %0d, mean %.1f cycles per step over the ideal",
-             rate_met ? "PASS" : "FAIL", projection, cycle_limit, mean_stall);
-    busy_met = busy_share <= busy_limit && worst_busy_share <= busy_limit;
+    $display("%s rate: %s %.0f cycles against %0d, mean %.1f cycles per step over the ideal",
+             rate_met ? "PASS" : "FAIL", full ? "measured" : "projected", projection, cycle_limit, mean_stall);
+    busy_met = engine_share <= busy_limit && worst_engine_share <= busy_limit;
     $display("%s sdram occupancy: %.2f %% mean, %.2f %% busiest step, limit %.1f %%",
-             busy_met ? "PASS" : "FAIL", busy_share, worst_busy_share, busy_limit);
+             busy_met ? "PASS" : "FAIL", engine_share, worst_engine_share, busy_limit);
     if (rule_errors == 0) $display("PASS sdram rules: no error");
     else $display("FAIL sdram rules: %0d errors, first: %s", rule_errors, first_error);
-    if (error_count == 0 && rate_met && busy_met) $display("PASS rate run");
+    if (error_count == 0 && rate_met && busy_met && upload_met && attribution_met) $display("PASS rate run");
     else $display("FAIL rate run");
   endtask
 
@@ -436,18 +831,29 @@ module rate_top;
     void'($value$plusargs("steps=%d", run_steps));
     void'($value$plusargs("case=%s", case_dir));
     void'($value$plusargs("report=%s", report_path));
+    void'($value$plusargs("upload_step=%d", upload_step));
+    void'($value$plusargs("upload_words=%d", upload_limit));
+    void'($value$plusargs("upload_views=%d", upload_views));
+    bridge_clock_always = $test$plusargs("bridge_clock_always");
     // planted faults for the check of this testbench
     void'($value$plusargs("corrupt_view=%d", corrupt_view));
+    void'($value$plusargs("corrupt_upload=%d", corrupt_upload));
+    void'($value$plusargs("shadow_capture=%d", shadow_capture));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     void'($value$plusargs("busy_limit=%f", busy_limit));
     test_name = "rate";
-    if (run_steps < GROUPS || run_steps >= MAX_STEPS) tb_fatal($sformatf("+steps=%0d is out of range", run_steps));
+    if (run_steps < GROUPS || run_steps > TOTAL_STEPS)
+      tb_fatal($sformatf("+steps=%0d is out of range", run_steps));
+    if (upload_step >= run_steps) tb_fatal($sformatf("+upload_step=%0d is not inside the measured steps", upload_step));
+    if (upload_limit < 1 || upload_limit > 65535) tb_fatal($sformatf("+upload_words=%0d is not a memory write length", upload_limit));
 
     preload(case_dir, corrupt_view);
 
     // sdram released first, as the reset controller does
     #200 rst_sdram_n = 1;
     #1000 rst_core_n = 1;
+    rst_ctrl_n = 1;
+    #300 rst_bridge_n = 1;
     wait (mem_init_done);
     repeat (100) @(posedge clk_core);
     core_start <= 1'b1;
@@ -456,8 +862,12 @@ module rate_top;
     core_start <= 1'b0;
     tb_note("engine started");
 
-    // every measured step needs the start of the next, and the finished tiles their last ack
-    wait (steps_started > run_steps && tiles_done >= run_steps / GROUPS);
+    // every measured step needs the start of the next (or the end of a whole run), the finished
+    // tiles their last ack, and a started upload its last completion
+    if (run_steps == TOTAL_STEPS) wait (run_done);
+    else wait (steps_started > run_steps);
+    wait (tiles_done >= run_steps / GROUPS);
+    if (upload_step >= 0) wait (upload_state == UPLOAD_FINISHED);
     tb_note($sformatf("%0d steps started, %0d tiles written back", steps_started, tiles_done));
     summarize();
     $finish;
@@ -465,7 +875,8 @@ module rate_top;
 
   // the run must not end, stop or hang before the measured steps are in
   always @(posedge clk_core) begin
-    if (core_done) tb_fatal($sformatf("engine ended the run early, error %0d", core_done_error));
+    if (core_done && (core_done_error != 2'd0 || steps_started < TOTAL_STEPS))
+      tb_fatal($sformatf("engine ended the run after %0d steps, error %0d", steps_started, core_done_error));
     if (mem_error) tb_fatal("sdram subsystem raised error_sticky");
   end
 
@@ -479,8 +890,10 @@ module rate_top;
       last_started = steps_started;
       last_progress = core_cycle;
     end
-    if (core_busy && core_cycle - last_progress > 200_000)
+    if (core_busy && steps_started < TOTAL_STEPS && core_cycle - last_progress > 200_000)
       tb_fatal($sformatf("no step started for 200,000 cycles after step %0d", steps_started));
+    if (core_busy && core_cycle - last_progress > 2_000_000)
+      tb_fatal("the run did not end within 2,000,000 cycles of its last step");
   end
 
   // progress, one line per tile so that a cut run still tells something
@@ -488,11 +901,12 @@ module rate_top;
     if (engine.step_start && steps_started % GROUPS == 1 && steps_started > GROUPS) begin
       automatic int last = steps_started - 1;
       automatic int first = last - GROUPS;
-      tb_note($sformatf("tile %0d: %0d cycles in %0d steps, %0d stall counted, sdram busy %.2f %%, %0d tiles written back",
+      tb_note($sformatf("tile %0d: %0d cycles in %0d steps, %0d stall counted, sdram busy %.2f %%, engine %.2f %%, dma words %0d, %0d tiles written back",
                         first / GROUPS, step_run[last] - step_run[first], GROUPS,
                         step_stall[last] - step_stall[first],
                         100.0 * (step_busy[last] - step_busy[first]) / (step_total[last] - step_total[first]),
-                        tiles_done));
+                        100.0 * (step_engine[last] - step_engine[first]) / (step_total[last] - step_total[first]),
+                        step_dma_words[last] - step_dma_words[first], tiles_done));
       // a long run is often cut short, so its progress must reach the log as it goes
       $fflush();
     end
