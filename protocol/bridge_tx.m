@@ -5,9 +5,9 @@ const
   MIN_REFUSAL : 3;
   BUG : 0;
 
-  WORDS : 6;
-  DEPTH : 4;
-  CHIP_DEPTH : 2;
+  WORDS : 24;
+  DEPTH : 16;
+  CHIP_DEPTH : 4;
 
   -- designs
   ONE_IN_FLIGHT : 0;
@@ -147,8 +147,8 @@ begin
   case REPLAY_PROBE:
     drive_now := drive_now & (!probing | rewind | quiet);
   case REPLAY_GATED:
-    -- stream only while the last TXE_N seen was low, so that a refusal that reaches a word in
-    -- flight began after it and also reaches the words behind it
+    -- stream only while the last TXE_N seen was low. a refusal that reaches a word in flight then
+    -- began no earlier than that word, so if it lasts three edges it reaches the words behind it
     if BUG = 4 then
       drive_now := drive_now & (!refused_last | rewind | quiet);
     else
@@ -172,7 +172,7 @@ begin
   endif;
 
   if rewind then replayed := true; endif;
-  refused_last := txe_in;
+  if BUG = 4 then refused_last := txe_in; endif;
 
   -- pipeline
   past_wr := pin_wr;
