@@ -2,7 +2,9 @@ BRIDGE_TX_BUILD := $(BUILD)/bridge_tx
 
 # name:design:shortest refusal in edges:planted bug:outcome, where the outcome is pass or a word of
 # the error that the run must stop on. designs: 0 one word in flight, 1 replay, 2 replay with
-# probe words (bridge_if today), 3 replay gated by the last TXE_N seen
+# probe words (bridge_if today), 3 replay gated by the last TXE_N seen.
+# gated_replay_any_refusal fails and is kept: against a chip that may refuse single edges, no
+# design keeps order while it drives two words less than three edges apart
 BRIDGE_TX_RUNS := \
   one_in_flight_any_refusal:0:1:0:pass \
   gated_replay_any_refusal:3:1:0:pass \
