@@ -17,9 +17,11 @@ SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-sty
 
 # longest first, so that four workers finish together
 SIM_CI_TESTS := release_behind_read commit_during_run start_before_release smoke_pacing_b \
-                start_while_start_pending volume_write_during_engine_start smoke_pacing_a ownership_refusals \
-                memory_lengths clock_stop_mid_write reset_each_domain reset_engine_mid_fetch reset_sdram_mid_fetch \
+                start_while_start_pending volume_write_during_engine_start smoke_pacing_a window_miss_count \
+                ownership_refusals memory_lengths clock_stop_mid_write reset_each_domain reset_engine_mid_fetch \
+                reset_engine_with_sdram_reset reset_engine_during_sdram_reset reset_sdram_mid_fetch \
                 clock_stop_twice_before_host_sync window_error_late clock_drift window_error geometry_error \
+                geometry_error_r6_range geometry_error_out_mul_range \
                 clock_stop_mid_read geometry_error_source_inside clock_stop_register resync_after_cut \
                 partial_rewrite_keeps_mark clock_stop_after_write_header clock_stop_after_write_received \
                 clock_stop_before_first_header stale_host_sync bridge_reset_mid_write commit_twice

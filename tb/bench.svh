@@ -26,6 +26,15 @@
     bit board_reset_n = 0;
     Host host;
 
+    // window miss injection and count, acted on by tb_top
+    bit miss_inject = 0;
+    bit miss_watch = 0;
+    int miss_x2, miss_y2, miss_z2;
+    int miss_nx, miss_ny, miss_nz;
+    int miss_windows = 0;
+    int miss_expected = 0;
+    bit missed_voxels [int];
+
     function new(Host host);
       this.host = host;
     endfunction

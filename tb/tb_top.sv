@@ -49,6 +49,71 @@ module tb_top;
   Bench bench;
   always #10 if (bench != null) board_rst_n = bench.board_reset_n;
 
+  // window miss injection: the bound of every window of one tile is moved one row down at the
+  // fetch engine's input, so the fetch and the lanes agree on the moved origin and the taps in
+  // the top row of the true window fall outside it
+  logic signed [23:0] moved_v_org;
+
+  always @(posedge dut.clk_core) begin
+    #1;
+    if (bench != null && bench.miss_inject && dut.card.engine.u_fetch.bound_valid &&
+        dut.card.engine.u_fetch.bound_view_valid &&
+        int'(dut.card.engine.u_fetch.x2_base) == bench.miss_x2 &&
+        int'(dut.card.engine.u_fetch.y2_base) == bench.miss_y2 &&
+        int'(dut.card.engine.u_fetch.z2_base) == bench.miss_z2) begin
+      moved_v_org = dut.card.engine.u_fetch.bound_v_org + 24'sd1;
+      force dut.card.engine.u_fetch.bound_v_org = moved_v_org;
+      bench.miss_windows++;
+      @(posedge dut.clk_core);
+      #1;
+      release dut.card.engine.u_fetch.bound_v_org;
+    end
+  end
+
+  // independent count of the voxels with an on-detector tap outside the lane's window
+  for (genvar lane = 0; lane < 8; lane++) begin : g_miss
+    int column;
+    longint u_q, v23_first, v23_step, tap_u, tap_v;
+    int u_origin, v_origin, nu, nv, i, j, k0;
+    bit miss;
+
+    always @(posedge dut.clk_core) begin
+      #1;
+      if (bench != null && bench.miss_watch) begin
+        if (dut.card.engine.g_lane[lane].u_lane.gather.step_start) column = 0;
+        if (dut.card.engine.g_lane[lane].u_lane.gather.column_valid &&
+            dut.card.engine.g_lane[lane].u_lane.gather.view_valid) begin
+          u_q = longint'(dut.card.engine.g_lane[lane].u_lane.gather.u_q);
+          v23_first = longint'(dut.card.engine.g_lane[lane].u_lane.gather.v23_first);
+          v23_step = longint'({1'b0, dut.card.engine.g_lane[lane].u_lane.gather.v23_step});
+          u_origin = int'(dut.card.engine.g_lane[lane].u_lane.gather.u_origin);
+          v_origin = int'(dut.card.engine.g_lane[lane].u_lane.gather.v_origin);
+          nu = int'(dut.card.engine.g_lane[lane].u_lane.gather.nu);
+          nv = int'(dut.card.engine.g_lane[lane].u_lane.gather.nv);
+          i = (int'(dut.card.engine.g_lane[lane].u_lane.coordinates.x2_step) + bench.miss_nx - 1) / 2 + column % 32;
+          j = (int'(dut.card.engine.g_lane[lane].u_lane.coordinates.y2_step) + bench.miss_ny - 1) / 2 + column / 32;
+          k0 = (int'(dut.card.engine.g_lane[lane].u_lane.coordinates.z2_step) + bench.miss_nz - 1) / 2;
+          for (int kz = 0; kz < 16; kz++) begin
+            miss = 0;
+            for (int a = 0; a < 2; a++)
+              for (int b = 0; b < 2; b++) begin
+                tap_u = (u_q >>> 12) + a;
+                tap_v = ((v23_first + longint'(kz) * v23_step) >>> 23) + b;
+                if (tap_u >= 0 && tap_u < nu && tap_v >= 0 && tap_v < nv &&
+                    (tap_u - u_origin < 0 || tap_u - u_origin > 63 || tap_v - v_origin < 0 || tap_v - v_origin > 31))
+                  miss = 1;
+              end
+            if (miss) begin
+              bench.miss_expected++;
+              bench.missed_voxels[((k0 + kz) * bench.miss_ny + j) * bench.miss_nx + i] = 1;
+            end
+          end
+          column++;
+        end
+      end
+    end
+  end
+
   int seed = 1;
 
   initial begin

@@ -666,6 +666,29 @@
 
     // domain resets
 
+    // START repeated until it is taken, refused only while the core domain is in reset
+    task start_at_once(input int buffer, output int run, input real since = -1.0);
+      logic [3:0] code;
+      real first_try = $realtime;
+      run = 0;
+      for (int attempt = 0; attempt < 5000; attempt++) begin
+        host.reg_write(REG_START, buffer, code);
+        if (code == ST_OK) begin
+          runs_requested++;
+          run = runs_requested;
+          tb_note($sformatf("START taken after %0d refusals, %.1f us after the first try%s", attempt,
+                            ($realtime - first_try) / 1000.0,
+                            since < 0 ? "" : $sformatf(", %.1f us after the reset", ($realtime - since) / 1000.0)));
+          return;
+        end
+        if (code != ST_NOT_READY) begin
+          tb_error($sformatf("START after a reset: status %0d, 0 or 6 expected", code));
+          return;
+        end
+      end
+      tb_error("START still refused with status 6 after 5,000 tries");
+    endtask
+
     task test_reset_engine_mid_fetch();
       scan_case_t scan;
       int run_error, run;
@@ -682,20 +705,10 @@
       read_status(status);
       if (buffer_state(status, 0) != HOST || volume_state(status) != VOLUME_HOST || run_active(status))
         tb_error($sformatf("STATUS 0x%08h after an engine reset, buffer and volume with the host expected", status));
-      // started again at once, refused only while the core domain is in reset
       write_register(REG_RELEASE, 1, ST_OK);
       commit(0);
-      for (int attempt = 0; attempt < 1000; attempt++) begin
-        logic [3:0] code;
-        host.reg_write(REG_START, 0, code);
-        if (code == ST_OK) break;
-        if (code != ST_NOT_READY) begin
-          tb_error($sformatf("START right after an engine reset: status %0d", code));
-          break;
-        end
-      end
-      runs_requested++;
-      wait_run_end(scan, runs_requested, run_error);
+      start_at_once(0, run);
+      wait_run_end(scan, run, run_error);
       check_run(scan, run_error);
       check_volume(scan, 4096, "volume after an engine reset");
     endtask
@@ -724,6 +737,79 @@
       wait_run_end(scan, run, run_error);
       check_run(scan, run_error);
       check_volume(scan, 4096, "volume after an SDRAM reset");
+    endtask
+
+    // the engine reset must wait for window bursts that the SDRAM side fails only when its init ends
+    task test_reset_engine_with_sdram_reset();
+      scan_case_t scan;
+      int run_error, run;
+      Transfer engine_write, sdram_write;
+      logic [31:0] status;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      #300000;
+
+      // both resets queued back to back, so the second lands while the first is still held
+      engine_write = host.start(OP_REG_WRITE, REG_ENGINE_RESET, 1, one_word(1));
+      sdram_write = host.start(OP_REG_WRITE, REG_SDRAM_RESET, 1, one_word(1));
+      host.finish(engine_write);
+      expect_status(engine_write, ST_OK);
+      host.finish(sdram_write);
+      expect_status(sdram_write, ST_OK);
+      tb_note($sformatf("SDRAM_RESET answered %.2f us after ENGINE_RESET",
+                        (sdram_write.done_time - engine_write.done_time) / 1000.0));
+      read_status(status);
+      if (buffer_state(status, 0) != HOST || volume_state(status) != VOLUME_HOST || run_active(status))
+        tb_error($sformatf("STATUS 0x%08h after an engine reset, buffer and volume with the host expected", status));
+
+      write_register(REG_RELEASE, 1, ST_OK);
+      write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
+      commit(0);
+      start_at_once(0, run, engine_write.done_time);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      read_status(status);
+      if (sdram_error(status))
+        tb_error($sformatf("STATUS 0x%08h: the run after the resets met an SDRAM error", status));
+      check_volume(scan, 4096, "volume after an engine reset overlapped by an SDRAM reset");
+    endtask
+
+    task test_reset_engine_during_sdram_reset();
+      scan_case_t scan;
+      int run_error, run;
+      real engine_reset_time;
+      logic [31:0] status;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      #300000;
+
+      // the engine reset lands 5 us into the SDRAM's 100 us init
+      write_register(REG_SDRAM_RESET, 1, ST_OK);
+      #5000;
+      write_register(REG_ENGINE_RESET, 1, ST_OK);
+      engine_reset_time = $realtime;
+      read_status(status);
+      if (buffer_state(status, 0) != HOST || volume_state(status) != VOLUME_HOST || run_active(status))
+        tb_error($sformatf("STATUS 0x%08h after an engine reset, buffer and volume with the host expected", status));
+      if (status[13]) tb_error($sformatf("STATUS 0x%08h shows SDRAM_READY during the SDRAM init", status));
+
+      write_register(REG_RELEASE, 1, ST_OK);
+      write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
+      commit(0);
+      start_at_once(0, run, engine_reset_time);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      check_volume(scan, 4096, "volume after an engine reset during an SDRAM reset");
     endtask
 
     // back-to-back accesses across a reset: each is served correctly or refused with status 6
@@ -848,6 +934,109 @@
       commit(0);
     endtask
 
+    // header fields above their ranges; the case generator writes them, the check is the specification's
+    task test_header_range(input string name, input int word, input string field);
+      scan_case_t scan;
+      int run_error, run;
+      logic [31:0] value;
+      load_case(name, scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+
+      // the header is the first record of the upload, at offset 0
+      value = scan.upload.size() > 2 + word ? scan.upload[2 + word] : 32'h0;
+      if (scan.upload[0] != 0 || value < 32'h40000)
+        tb_error($sformatf("case %s: header word %0d is 0x%08h, not above the %s range", name, word, value, field));
+      if (scan.run_error != 2)
+        tb_note($sformatf("case %s: the model expects run code %0d; the header check gives the geometry error",
+                          name, scan.run_error));
+      scan.run_error = 2;
+      scan.window_misses = 0;
+
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      expect_buffer(0, HOST, 0, $sformatf("after a header with %s 0x%0h", field, value));
+      read_status(value);
+      if (volume_state(value) != VOLUME_HOST)
+        tb_error($sformatf("STATUS 0x%08h after the geometry error, the volume with the host expected", value));
+      write_register(REG_RELEASE, 1, ST_OK);
+    endtask
+
+    // window misses forced at the window bound of one tile, counted by tb_top from the lanes' coordinates
+    task test_window_miss_count();
+      scan_case_t scan;
+      int run_error, run, differing, compared;
+      logic [31:0] misses, status;
+      logic [31:0] words [$];
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+
+      // tile x 32-63, y 0-31, z 16-31
+      miss_nx = scan.nx;
+      miss_ny = scan.ny;
+      miss_nz = scan.nz;
+      miss_x2 = 64 - (scan.nx - 1);
+      miss_y2 = -(scan.ny - 1);
+      miss_z2 = 32 - (scan.nz - 1);
+      miss_windows = 0;
+      miss_expected = 0;
+      missed_voxels.delete();
+      miss_watch = 1;
+      miss_inject = 1;
+
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      miss_inject = 0;
+      miss_watch = 0;
+      tb_note($sformatf("%0d windows moved one row down, %0d voxels counted outside them by the bench (%0d distinct)",
+                        miss_windows, miss_expected, missed_voxels.num()));
+      if (miss_windows == 0) tb_error("no window of the chosen tile was moved");
+      if (miss_expected == 0) tb_error("the moved windows put no tap outside the window");
+      if (run_error != 0) tb_error($sformatf("run with moved windows ended with code %0d, 0 expected", run_error));
+
+      read_register(REG_WINDOW_MISS_COUNT, misses);
+      if (misses != 32'(miss_expected))
+        tb_error($sformatf("WINDOW_MISS_COUNT is %0d, the bench counted %0d", misses, miss_expected));
+      read_status(status);
+      if (!status[20] || status[17] || status[24] || status[25])
+        tb_error($sformatf("STATUS 0x%08h after a run with window misses, WINDOW_MISS alone expected", status));
+
+      // every voxel without a miss equals the model, bit for bit
+      read_volume(scan, 4096, words);
+      differing = 0;
+      compared = 0;
+      if (words.size() != scan.volume.size()) begin
+        tb_error($sformatf("%0d volume words read, %0d expected", words.size(), scan.volume.size()));
+        return;
+      end
+      foreach (words[index]) begin
+        for (int half = 0; half < 2; half++) begin
+          int voxel = 2 * index + half;
+          logic [15:0] seen = half ? words[index][31:16] : words[index][15:0];
+          logic [15:0] model = half ? scan.volume[index][31:16] : scan.volume[index][15:0];
+          if (missed_voxels.exists(voxel)) begin
+            if (seen !== model) differing++;
+          end else begin
+            compared++;
+            if (seen !== model) begin
+              tb_error($sformatf("voxel %0d without a window miss reads 0x%04h, model 0x%04h", voxel, seen, model));
+              return;
+            end
+          end
+        end
+      end
+      tb_note($sformatf("%0d voxels without a miss equal the model, %0d of %0d voxels with a miss differ from it",
+                        compared, differing, missed_voxels.num()));
+      if (differing == 0) tb_error("every voxel with a miss equals the model, so no missed tap was dropped");
+      write_register(REG_RELEASE, 1, ST_OK);
+    endtask
+
     task run_test(input string name, output bit known);
       known = 1;
       case (name)
@@ -876,6 +1065,11 @@
         "reset_engine_mid_fetch": test_reset_engine_mid_fetch();
         "reset_sdram_mid_fetch": test_reset_sdram_mid_fetch();
         "reset_each_domain": test_reset_each_domain();
+        "reset_engine_with_sdram_reset": test_reset_engine_with_sdram_reset();
+        "reset_engine_during_sdram_reset": test_reset_engine_during_sdram_reset();
+        "geometry_error_r6_range": test_header_range("r6_range", 7, "R6");
+        "geometry_error_out_mul_range": test_header_range("out_mul_range", 10, "out_mul");
+        "window_miss_count": test_window_miss_count();
         "window_error": test_error_case("window_error", 1);
         "window_error_late": test_error_case("window_error_late", 1);
         "geometry_error": test_error_case("geometry_error", 2);
