@@ -25,9 +25,9 @@ type
   op_t : enum { OP_MW, OP_MR, OP_RW, OP_RR };
   reg_t : enum { REG_STATUS, REG_COMMIT, REG_START, REG_RELEASE };
   region_t : enum { RG_BUF0, RG_BUF1, RG_VOL };
-  status_t : enum { ST_OK, ST_REFUSED, ST_INCOMPLETE, ST_ANY };
+  status_t : enum { ST_OK, ST_REFUSED, ST_INCOMPLETE, ST_SDRAM, ST_ANY };
   kind_t : enum { K_HDR, K_ADDR, K_DATA, K_S0, K_S1, K_S2,
-                  K_EVT, K_EVTA, K_EVTB, K_RHDR, K_RDATA };
+                  K_EVT, K_EVTA, K_EVTB, K_RHDR, K_RDATA, K_RTRL };
   bstate_t : enum { BS_HOST, BS_COMMITTED, BS_ACTIVE };
   vstate_t : enum { VS_FREE, VS_ENGINE, VS_HOST };
 
@@ -47,6 +47,7 @@ type
     vol : vstate_t;
     runs : run_t;
     pend : boolean;
+    count : pos_t;
   end;
 
   entry_t : record
@@ -62,6 +63,7 @@ type
     poll : boolean;
     nostart : boolean;
     runs : run_t;
+    barrier : boolean;
   end;
 
   hstate_t : enum { HT_IDLE, HT_SENT, HT_DONE };
@@ -77,6 +79,7 @@ var
   maxloss : loss_t;
   lazy : boolean;
   host_rule : boolean;
+  maxfault : 0..1;
 
   -- chip fifos
   rxf : array [0..RXDEPTH-1] of word_t;
@@ -127,6 +130,7 @@ var
   spos : 0..6;
   taken : boolean;
   last_tag : tag_t;
+  last_failed : boolean;
   ev_pending : boolean;
   evnone : boolean;
   evcut : boolean;
@@ -135,7 +139,9 @@ var
   evrcut : boolean;
   evrtag : tag_t;
   trail : boolean;
-  trail_left : pos_t;
+  trail_left : 0..NW+1;
+  trail_tag : tag_t;
+  cerr : boolean;
 
   -- crossings
   req_pending : boolean;
@@ -148,6 +154,7 @@ var
   dma_w_active : boolean;
   dma_done : boolean;
   written : pos_t;
+  dma_err : boolean;
   rd_active : boolean;
   rd_count : pos_t;
   rd_region : region_t;
@@ -155,6 +162,8 @@ var
   rd_len : len_t;
   rfifo_full : boolean;
   rfifo_val : val_t;
+  rd_err : boolean;
+  rd_good : pos_t;
 
   -- ctrl, sdram and engine
   bufst : array [buf_t] of bstate_t;
@@ -176,6 +185,7 @@ var
   mon_lost : boolean;
   in_reset : boolean;
   losses : loss_t;
+  faults : 0..1;
 
   -- ghosts
   stopped : boolean;
@@ -201,6 +211,7 @@ begin
   script[t].poll := false;
   script[t].nostart := false;
   script[t].runs := 0;
+  script[t].barrier := false;
   for i : off_t do script[t].data[i] := 0; end;
 end;
 
@@ -308,6 +319,34 @@ end;
 
 
 
+-- incomplete mark over the whole range of a write that was cut or failed
+
+procedure mark_range(b : buf_t; lo : pos_t; hi : pos_t);
+begin
+  if mark[b] then
+    if lo < mlo[b] then mlo[b] := lo; endif;
+    if hi > mhi[b] then mhi[b] := hi; endif;
+  else
+    mark[b] := true;
+    mlo[b] := lo;
+    mhi[b] := hi;
+  endif;
+end;
+
+
+-- a failed write has not taken effect, and its buffer is marked like that of a cut write
+
+procedure fail_write();
+begin
+  wexec[ctag] := false;
+  abandoned[ctag] := true;
+  last_failed := true;
+  if cregion != RG_VOL & BUG != 15 then
+    mark_range(buf_of(cregion), coff, coff + clen);
+  endif;
+end;
+
+
 -- fifo helpers
 
 procedure rx_push(w : word_t);
@@ -351,6 +390,7 @@ begin
   undefine cop; undefine ctag; undefine clen; undefine cregion; undefine coff;
   undefine creg; undefine cvalue; undefine accept; undefine cstatus;
   undefine rcount; undefine whole; undefine rpos;
+  cerr := false;
 end;
 
 
@@ -364,6 +404,7 @@ begin
   lazy := false;
   host_rule := true;
   maxloss := 2;
+  maxfault := 0;
 
   switch SCENARIO
   case 0:
@@ -416,6 +457,17 @@ begin
     rw(4, REG_COMMIT, 0, ST_ANY);
     length := 5;
     lazy := true;
+    maxfault := 1;
+  case 5:
+    -- sdram errors and resets in a write and a read
+    mw(0, RG_BUF0, 0, 2, 1, ST_OK);
+    set_entry(1, OP_MR, REG_STATUS, RG_BUF0, 0, 2, 0, ST_OK); expect_data(1, 1, 1);
+    rw(2, REG_COMMIT, 0, ST_OK); expect_data(2, 1, 1);
+    -- the read and the commit wait for the write, which may fail and be sent again
+    script[1].barrier := true;
+    script[2].barrier := true;
+    length := 3;
+    maxfault := 1;
   endswitch;
 
   -- planted bug 2 is the host pipelining the release, with a loss allowed
@@ -438,17 +490,18 @@ begin
 
   ph := PH_HDR; undefine chunt; cseq := 0;
   clear_transfer();
-  taken := false; undefine last_tag; ev_pending := false;
+  taken := false; undefine last_tag; last_failed := false; ev_pending := false;
   undefine spos; undefine evnone; undefine evcut; undefine evtag;
   undefine evrnone; undefine evrcut; undefine evrtag;
-  trail := false; undefine trail_left;
+  trail := false; undefine trail_left; undefine trail_tag;
 
   req_pending := false; rsp_ready := false; undefine rsp_vol; undefine rsp_runs; undefine rsp_pend;
   wfifo_full := false; undefine wfifo_val;
-  dma_w_active := false; dma_done := false; undefine written;
+  dma_w_active := false; dma_done := false; undefine written; dma_err := false;
   rd_active := false; undefine rd_count;
   undefine rd_region; undefine rd_off; undefine rd_len;
   rfifo_full := false; undefine rfifo_val;
+  rd_err := false; undefine rd_good;
 
   for b : buf_t do
     bufst[b] := BS_HOST;
@@ -464,7 +517,7 @@ begin
   eng_busy := false; undefine eng_buf; undefine eng_step;
   runs := 0;
 
-  clk_run := true; mon_lost := false; in_reset := false; losses := 0;
+  clk_run := true; mon_lost := false; in_reset := false; losses := 0; faults := 0;
   stopped := false;
 end;
 
@@ -476,7 +529,7 @@ ruleset t : tag_t do
     t < length & hst[t] = HT_IDLE & !sending & !notice & !need_sync & !syncing
     & hrx = HR_NORMAL & nin < WINDOW
     & forall u : tag_t do u < t -> hst[u] != HT_IDLE end
-    & forall u : tag_t do (u < t & script[u].poll) -> hst[u] = HT_DONE end
+    & forall u : tag_t do (u < t & (script[u].poll | script[t].barrier)) -> hst[u] = HT_DONE end
     & (!host_rule | script[t].op != OP_RW | script[t].reg != REG_RELEASE
        | forall u : tag_t do (u < t & script[u].op = OP_MR & script[u].region = RG_VOL)
                               -> hst[u] = HT_DONE end)
@@ -563,7 +616,7 @@ begin
   t := inflight[0];
   if script[t].op = OP_MR & hstatus = ST_OK & script[t].check then
     for i : off_t do
-      assert hdata[i] = script[t].data[i] "volume read returned data of another reconstruction";
+      assert hdata[i] = script[t].data[i] "a memory read accepted by the host returned wrong data";
     endfor;
   endif;
   if script[t].poll then
@@ -669,29 +722,51 @@ begin
     if hrpos = 0 then
       assert w.kind = K_RHDR "the host expected a response header";
       assert w.tag = t & w.op = script[t].op "response out of order";
-      assert script[t].expect = ST_ANY | w.status = script[t].expect "unexpected response status";
+      assert script[t].expect = ST_ANY | w.status = script[t].expect
+             | (w.status = ST_SDRAM & maxfault > 0 & script[t].op = OP_MW) "unexpected response status";
       hstatus := w.status;
       hrpos := 1;
       if script[t].op = OP_RR | (script[t].op = OP_MR & w.status = ST_OK) then
         undefine hdata;
       else
         host_complete();
+        if w.status = ST_SDRAM & script[t].op = OP_MW then
+          -- a failed write is sent again, or left by a host that does not resend
+          if lazy then abandoned[t] := true; else hst[t] := HT_IDLE; endif;
+        endif;
       endif;
-    else
+    elsif script[t].op = OP_RR then
       assert w.kind = K_RDATA "the host expected response data";
-      if script[t].op = OP_RR then
-        -- status word: count the run only once the volume is the host's
-        hdata[0] := (w.vol = VS_HOST) ? w.runs : 0;
-        hpend := w.pend;
+      -- status word: count the run only once the volume is the host's
+      hdata[0] := (w.vol = VS_HOST) ? w.runs : 0;
+      hpend := w.pend;
+      host_complete();
+    elsif hrpos <= script[t].len then
+      assert w.kind = K_RDATA "the host expected response data";
+      n := hrpos - 1;
+      hdata[n] := w.value;
+      hrpos := hrpos + 1;
+    else
+      -- the trailer decides whether the data can be used
+      assert w.kind = K_RTRL & w.tag = t "the host expected the read trailer";
+      if w.status = ST_OK then
+        assert w.count = script[t].len "trailer count of a good read";
         host_complete();
       else
-        n := hrpos - 1;
-        hdata[n] := w.value;
-        if hrpos = script[t].len then
-          host_complete();
-        else
-          hrpos := hrpos + 1;
-        endif;
+        assert w.status = ST_SDRAM & maxfault > 0 "unexpected trailer status";
+        for i : off_t do
+          if i < script[t].len then
+            if i < w.count then
+              assert !script[t].check | hdata[i] = script[t].data[i]
+                     "a failed read reported a word as good that SDRAM did not deliver";
+            else
+              assert hdata[i] = 0 "a failed read holds a non-zero word past its good count";
+            endif;
+          endif;
+        endfor;
+        hstatus := ST_SDRAM;
+        host_complete();
+        hst[t] := HT_IDLE;
       endif;
     endif;
   endswitch;
@@ -703,7 +778,7 @@ end;
 rule "card takes a word"
   clk_run & !hold() & rxn > 0
   & (ph = PH_HUNT | ph = PH_HDR | ph = PH_ADDR | ph = PH_WDATA
-     | (ph = PH_PAY & (!accept | !wfifo_full)))
+     | (ph = PH_PAY & (!accept | cerr | !wfifo_full)))
 ==>
 var w : word_t;
 var b : buf_t;
@@ -732,6 +807,7 @@ begin
     ctag := w.tag;
     taken := true;
     last_tag := w.tag;
+    last_failed := false;
     clen := w.len;
     whole := false;
     ph := PH_ADDR;
@@ -785,7 +861,8 @@ begin
     ph := PH_EXEC;
   case PH_PAY:
     assert w.kind = K_DATA "bad frame: payload expected";
-    if accept then
+    -- after the sdram crossing has closed, the rest of the payload is taken and dropped here
+    if accept & !cerr then
       wfifo_full := true;
       wfifo_val := w.value;
     endif;
@@ -806,10 +883,16 @@ end;
 
 rule "card response ready"
   clk_run & !hold() & ph = PH_EXEC
-  & ((cop = OP_MW & dma_done) | (cop != OP_MW & rsp_ready))
+  & ((cop = OP_MW & (dma_done | cerr)) | (cop != OP_MW & rsp_ready))
 ==>
 begin
+  if cop = OP_MW & (cerr | dma_err) then
+    -- a failed write is answered with the error and marks its buffer like a cut write
+    cstatus := ST_SDRAM;
+    fail_write();
+  endif;
   dma_done := false;
+  dma_err := false;
   rsp_ready := false;
   rpos := 0;
   ph := PH_RESP;
@@ -817,7 +900,7 @@ end;
 
 rule "card sends a response word"
   clk_run & !hold() & ph = PH_RESP & txn < TXDEPTH & !trail
-  & (rpos = 0 | cop != OP_MR | rfifo_full)
+  & (rpos = 0 | cop != OP_MR | rpos > clen | rfifo_full | rd_err)
 ==>
 var w : word_t;
 var last : boolean;
@@ -833,26 +916,45 @@ begin
     if BUG = 1 & cop = OP_MR & cstatus = ST_OK then
       -- planted: next transfer is taken while the read still runs
       trail := true;
-      trail_left := clen;
+      trail_left := clen + 1;
+      trail_tag := ctag;
       last := true;
     endif;
-  else
+  elsif cop = OP_RR then
     w.kind := K_RDATA;
-    if cop = OP_RR then
-      w.vol := rsp_vol;
-      w.runs := rsp_runs;
-      w.pend := rsp_pend;
-      last := true;
-    else
+    w.vol := rsp_vol;
+    w.runs := rsp_runs;
+    w.pend := rsp_pend;
+    last := true;
+  elsif rpos <= clen then
+    w.kind := K_RDATA;
+    if rfifo_full then
       w.value := rfifo_val;
       rfifo_full := false;
       undefine rfifo_val;
-      last := rpos = clen;
-      if last then
-        rd_active := false;
-        undefine rd_count; undefine rd_region; undefine rd_off; undefine rd_len;
-      endif;
+    else
+      -- the header went out before the data was read, so a failed read is padded
+      w.value := 0;
     endif;
+    if rpos = clen then
+      rd_active := false;
+      undefine rd_count; undefine rd_region; undefine rd_off; undefine rd_len;
+    endif;
+    last := false;
+  else
+    -- the trailer carries the outcome of the read and its count of good words
+    w.kind := K_RTRL;
+    w.tag := ctag;
+    if rd_err & BUG != 12 then
+      w.status := ST_SDRAM;
+      w.count := (BUG = 13 & rd_good < clen) ? rd_good + 1 : rd_good;
+    else
+      w.status := ST_OK;
+      w.count := clen;
+    endif;
+    rd_err := false;
+    undefine rd_good;
+    last := true;
   endif;
   tx_push(w);
   if last then
@@ -865,24 +967,32 @@ begin
 end;
 
 rule "card sends trailing read data"
-  trail & clk_run & !hold() & txn < TXDEPTH & rfifo_full
+  trail & clk_run & !hold() & txn < TXDEPTH & (rfifo_full | trail_left = 1)
 ==>
 var w : word_t;
 begin
   undefine w;
-  w.kind := K_RDATA;
-  w.value := rfifo_val;
-  rfifo_full := false;
-  undefine rfifo_val;
-  tx_push(w);
-  trail_left := trail_left - 1;
-  if trail_left = 0 then
+  if trail_left = 1 then
+    w.kind := K_RTRL;
+    w.tag := trail_tag;
+    w.status := ST_OK;
+    w.count := rd_len;
     trail := false;
     undefine trail_left;
-    rd_active := false;
-    undefine rd_count;
+    undefine trail_tag;
     undefine rd_region; undefine rd_off; undefine rd_len;
+  else
+    w.kind := K_RDATA;
+    w.value := rfifo_val;
+    rfifo_full := false;
+    undefine rfifo_val;
+    trail_left := trail_left - 1;
+    if trail_left = 1 then
+      rd_active := false;
+      undefine rd_count;
+    endif;
   endif;
+  tx_push(w);
 end;
 
 
@@ -941,12 +1051,17 @@ end;
 -- dma
 
 rule "dma writes a word"
-  wfifo_full
+  wfifo_full & dma_w_active & !(BUG = 17 & dma_err)
 ==>
 var b : buf_t;
 begin
-  assert dma_w_active & accept "payload of a refused write moved";
-  if cregion = RG_VOL then
+  assert accept "payload of a refused write moved";
+  if dma_err then
+    -- after an error the rest of the payload is taken from the crossing and dropped
+    if cregion != RG_VOL then
+      hole[buf_of(cregion)][coff + written] := true;
+    endif;
+  elsif cregion = RG_VOL then
     assert vol != VS_ENGINE "memory write landed in the engine's volume";
     vmem[coff + written] := wfifo_val;
   else
@@ -960,12 +1075,20 @@ begin
   undefine wfifo_val;
 end;
 
+procedure dma_write_ends();
+begin
+  assert whole | mon_lost "a write completion arrived while the parser still forwarded the payload";
+  dma_w_active := false;
+  undefine written;
+  dma_done := true;
+end;
+
 rule "dma write done"
   dma_w_active & !wfifo_full & whole & written = clen
 ==>
 var b : buf_t;
 begin
-  if cregion != RG_VOL then
+  if cregion != RG_VOL & !dma_err then
     b := buf_of(cregion);
     -- the mark clears only when one whole write covers the dropped range
     if mark[b] & (BUG = 6 | (coff <= mlo[b] & coff + clen >= mhi[b])) then
@@ -974,10 +1097,62 @@ begin
       undefine mhi[b];
     endif;
   endif;
-  order_check(ctag);
-  dma_w_active := false;
-  undefine written;
-  dma_done := true;
+  if !dma_err then order_check(ctag); endif;
+  dma_write_ends();
+end;
+
+rule "sdram error in a write"
+  dma_w_active & !dma_err & faults < maxfault
+==>
+begin
+  faults := faults + 1;
+  dma_err := true;
+  if BUG = 14 then
+    -- planted: the dma reports the error at once instead of taking the rest of the payload
+    if cregion != RG_VOL then
+      for i : off_t do
+        if coff + written <= i & i < coff + clen then hole[buf_of(cregion)][i] := true; endif;
+      endfor;
+    endif;
+    dma_write_ends();
+  endif;
+end;
+
+rule "sdram error in a read"
+  rd_active & !rd_err & faults < maxfault
+==>
+begin
+  faults := faults + 1;
+  rd_err := true;
+  rd_good := rd_count;
+end;
+
+rule "sdram reset"
+  faults < maxfault & (dma_w_active | dma_done | rd_active | (ph = PH_PAY & accept))
+==>
+begin
+  -- both sides of the dma crossings are cleared, and the parser sees the crossing close
+  faults := faults + 1;
+  if dma_w_active & cregion != RG_VOL then
+    for i : off_t do
+      if coff + written <= i & i < coff + clen then hole[buf_of(cregion)][i] := true; endif;
+    endfor;
+  endif;
+  if dma_w_active | dma_done | (ph = PH_PAY & accept) then
+    cerr := true;
+    if BUG = 16 & ph = PH_PAY then
+      -- planted: the parser answers at once and leaves the rest of the payload in the chip
+      rpos := 0;
+      ph := PH_EXEC;
+    endif;
+  endif;
+  dma_w_active := false; dma_done := false; undefine written; dma_err := false;
+  wfifo_full := false; undefine wfifo_val;
+  if rd_active then
+    rd_err := true;
+    rd_good := (ph = PH_RESP & rpos > 0) ? rpos - 1 : 0;
+  endif;
+  rfifo_full := false; undefine rfifo_val;
 end;
 
 rule "dma write aborted after a loss"
@@ -1002,10 +1177,11 @@ begin
   endif;
   dma_w_active := false;
   undefine written;
+  dma_err := false;
 end;
 
 rule "dma reads a word"
-  rd_active & rd_count < rd_len & !rfifo_full
+  rd_active & !rd_err & rd_count < rd_len & !rfifo_full
 ==>
 begin
   if rd_region = RG_VOL then
@@ -1027,8 +1203,11 @@ begin
   undefine rd_region; undefine rd_off; undefine rd_len;
   rfifo_full := false;
   undefine rfifo_val;
+  rd_err := false;
+  undefine rd_good;
   trail := false;
   undefine trail_left;
+  undefine trail_tag;
 end;
 
 
@@ -1134,13 +1313,22 @@ rule "bridge domain reset asserted"
   mon_lost & toggle_alive() & !in_reset & (drained() | BUG = 4)
 ==>
 var held : boolean;
+var failed : boolean;
 begin
   held := ph = PH_ADDR | ph = PH_WDATA | ph = PH_PAY | ph = PH_EXEC | ph = PH_RESP;
+  -- a write that met an sdram error is reported as not executed, so the host sends it again
+  failed := false;
+  if held & ph != PH_ADDR & ph != PH_WDATA then
+    if cop = OP_MW then
+      failed := cerr | dma_err | cstatus = ST_SDRAM;
+    endif;
+  endif;
+  if failed & ph != PH_RESP then fail_write(); endif;
   -- an event the host has not answered with its sync frame is kept
   if ev_pending & BUG != 11 then
   elsif taken then
     evnone := false;
-    evcut := held & !whole;
+    evcut := (held & (!whole | failed)) | (BUG != 18 & last_failed);
     evtag := last_tag;
     evrnone := false;
     evrcut := held;
@@ -1159,17 +1347,19 @@ begin
   req_pending := false;
   rsp_ready := false; undefine rsp_vol; undefine rsp_runs; undefine rsp_pend;
   wfifo_full := false; undefine wfifo_val;
-  dma_w_active := false; dma_done := false; undefine written;
+  dma_w_active := false; dma_done := false; undefine written; dma_err := false;
   rd_active := false; undefine rd_count;
   undefine rd_region; undefine rd_off; undefine rd_len;
   rfifo_full := false; undefine rfifo_val;
-  trail := false; undefine trail_left;
+  rd_err := false; undefine rd_good;
+  trail := false; undefine trail_left; undefine trail_tag;
 
   ph := PH_RESET;
   undefine chunt;
   clear_transfer();
   taken := false;
   undefine last_tag;
+  last_failed := false;
   in_reset := true;
   mon_lost := false;
   stopped := false;
@@ -1257,7 +1447,7 @@ cover "a loss with a volume read in flight"
   SCENARIO > 1 | (mon_lost & rd_active & rd_region = RG_VOL);
 
 cover "a start pending while the host holds the volume"
-  SCENARIO = 0 | SCENARIO = 3 | (pending & vol = VS_HOST);
+  SCENARIO = 0 | SCENARIO = 3 | SCENARIO = 5 | (pending & vol = VS_HOST);
 
 cover "an engine start held for a host transfer on the volume"
   SCENARIO != 2 | (pending & vol = VS_FREE & !eng_busy
@@ -1271,3 +1461,24 @@ cover "a start refused while another is pending"
 
 cover "a commit refused on an incomplete buffer"
   SCENARIO != 3 | (rsp_ready & cop = OP_RW & creg = REG_COMMIT & cstatus = ST_INCOMPLETE);
+
+cover "an sdram error in the payload of a write"
+  (SCENARIO != 3 & SCENARIO != 5) | (dma_err & ph = PH_PAY & !whole);
+
+cover "an sdram reset in the payload of a write"
+  (SCENARIO != 3 & SCENARIO != 5) | (cerr & ph = PH_PAY & !whole);
+
+cover "a write answered with the sdram error"
+  (SCENARIO != 3 & SCENARIO != 5) | (ph = PH_RESP & cop = OP_MW & cstatus = ST_SDRAM);
+
+cover "a read padded after good words"
+  SCENARIO != 5 | (rd_err & rd_good > 0 & ph = PH_RESP & rpos > rd_good & rpos <= clen & !rfifo_full);
+
+cover "a read failed before any data word"
+  SCENARIO != 5 | (rd_err & rd_good = 0 & ph = PH_RESP & rpos <= 1);
+
+cover "a loss with a buffer read in flight"
+  SCENARIO != 5 | (mon_lost & rd_active & rd_region != RG_VOL);
+
+cover "a loss after the read data, before the trailer"
+  SCENARIO != 5 | (mon_lost & ph = PH_RESP & cop = OP_MR & rpos = clen + 1);
