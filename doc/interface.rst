@@ -85,7 +85,7 @@ cell, so the logic sees an input one cycle after the pin and drives an output on
      - in
      - 1
      - async
-     - bridge reset, handled as a clock loss
+     - bridge reset, handled as a clock loss, captured at any pulse width
    * - ``sd_clk``
      - out
      - 2
@@ -191,7 +191,7 @@ The host sends transfers made of a header, an address word and a payload.
    * - 4
      - memory read
      - 1 to 65,535
-     - length words when the status is 0
+     - length words and a trailer when the status is 0
 
 The response header is op [31:28], status [27:24], tag [23:16], length [15:0], with the op, tag
 and length of the transfer. The card answers every transfer exactly once and in order, and takes
@@ -199,9 +199,126 @@ the next header only after the chip has taken the last word of the previous resp
 transfer must lie inside one region of the memory map (scan buffer 0, scan buffer 1, volume).
 Memory above word address 0x1BFFFFF is refused.
 
-A memory read answers its header before the data leaves SDRAM. If the SDRAM fails part way, the
-remaining words are sent as zero and the SDRAM error bit of STATUS is set, so a host that needs
-to know reads STATUS after the read.
+Memory read trailer
+-------------------
+
+A memory read sends its header before the data leaves SDRAM, so the header status 0 only says
+that the read was admitted. The outcome follows the data in a trailer word, which is the last word
+of every memory read response with header status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:28
+     - marker
+     - 0xD
+   * - 27:24
+     - status
+     - 0 ok, 4 SDRAM error
+   * - 23:16
+     - tag
+     - tag of the read
+   * - 15:0
+     - good count
+     - number of leading data words that hold memory contents
+
+The data words below the good count hold the contents of SDRAM. The words from the good count up
+to the length are zero and hold nothing. With status 0 the good count equals the length. With
+status 4 it is smaller, except when the SDRAM domain is reset after the last word has left SDRAM
+and before the read has completed, in which case every word is good and status 4 only reports
+the reset. The marker 0xD is used by no header, event or sync word, so a host that checks the
+marker and the tag of the word after the data also checks its own word count.
+
+A host uses the data of a read only after it has received the whole trailer. A response that
+stops before its trailer was cut by a loss, and the read is sent again (see the loss event). The
+trailer is part of the response, so a loss after the last data word and before the trailer was
+handed to the chip gives the same event as a loss in the data.
+
+.. list-table:: What the host receives for a memory read
+   :header-rows: 1
+
+   * - Case
+     - Response
+     - Also
+   * - no error
+     - header status 0, length data words, trailer status 0 with good count = length
+     -
+   * - sdram domain in reset or not initialized when the read is checked, or its crossing closed
+       before the read was started
+     - header status 6, nothing else
+     -
+   * - SDRAM error or SDRAM_RESET after the header, before any data word left SDRAM
+     - header status 0, length zero words, trailer status 4 with good count 0
+     - SDRAM_ERROR set
+   * - SDRAM error or SDRAM_RESET after n words
+     - header status 0, n data words, length - n zero words, trailer status 4 with good count n
+     - SDRAM_ERROR set. After a reset, n counts the words that the bridge side had taken from
+       the read crossing, because the reset clears the crossing.
+   * - bridge clock loss or ``bd_rst_n`` in the data or before the trailer was handed to the chip
+     - the words sent so far, then the card's sync frame
+     - event E1 names the read with cut clear, E2 with not sent set. The host sends the read again.
+   * - bridge clock loss after the trailer was handed to the chip
+     - the whole response, unless the chip drops it
+     - E2 not sent clear. A host that has not received the trailer sends the read again.
+
+Memory write errors
+-------------------
+
+Every memory write takes exactly its length of payload words from the host, whatever its outcome,
+and answers with one response header. The next header is parsed normally after it. A write that
+fails after data has moved marks its scan buffer incomplete over the write's whole range, as a
+cut write does (see Incomplete mark in the link protocol section of the specification), so the buffer cannot be committed until
+one write covering the range has completed with status 0. A write into the volume region is never
+marked, and the host learns of its failure from the status and from SDRAM_ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Status
+     - Payload
+     - Mark
+   * - range outside the memory map or across two regions
+     - 3
+     - taken and dropped by the card
+     - none
+   * - target owned by the engine
+     - 1
+     - taken and dropped by the card
+     - none
+   * - sdram domain in reset or not initialized when the write is checked, or the crossing closed
+       before the write was started
+     - 6
+     - taken and dropped by the card
+     - none
+   * - SDRAM error reported by the SDRAM side during the write, without an SDRAM reset
+     - 4
+     - forwarded whole, the words after the error are dropped by the SDRAM side
+     - set
+   * - SDRAM_RESET during the payload
+     - 4
+     - the rest is taken and dropped by the card once the crossing has closed
+     - set
+   * - SDRAM_RESET after the last payload word, before the write has completed
+     - 4
+     - forwarded whole, some words may not have been written
+     - set
+   * - bridge clock loss or ``bd_rst_n`` in the payload
+     - no response, see the loss event
+     - the rest never reaches the card
+     - set
+
+A write that answered status 4 has not taken effect as far as the ordering rules are concerned,
+and the host sends it again. A host that pipelines a COMMIT or a read behind a write must expect
+status 2 from the COMMIT, or stale data in the read, when that write fails, and sends them again
+after the write has succeeded.
+
+The card follows these rules from VERSION 0x00020000 on. A card that reports VERSION 0x00010000
+sends no trailer, pads a failed read with zeros behind its status 0 header and reports the error
+only in STATUS, and can stop taking words when the SDRAM side ends a write early.
 
 Status codes
 ------------
@@ -265,9 +382,11 @@ After a loss, the card's sync frame is followed by the loss event.
      - named [31], not sent [30], zero [29:8], the same tag [7:0]
 
 Named is clear in both words, and the rest of each word zero, when the card has taken no header
-since it last accepted a host sync frame. Cut is set when the named transfer was cut short and not
-executed. Not sent is set when its response was not handed to the chip whole. The event is
-repeated, unchanged, after every further loss until the card accepts the host's sync frame.
+since it last accepted a host sync frame. Cut is set when the named transfer did not take effect,
+because it was cut short or because it is a memory write that ended with status 4. Not sent is set
+when its response was not handed to the chip whole. A memory read response is whole only with its
+trailer. The event is repeated, unchanged, after every further loss until the card accepts the
+host's sync frame.
 
 Registers
 =========
@@ -293,7 +412,7 @@ domain answer status 6 while that domain is in reset.
    * - 0x01
      - VERSION
      - R
-     - 0x00010000
+     - 0x00020000 with the read trailer and the write error rules
    * - 0x02
      - STATUS
      - R
@@ -541,9 +660,16 @@ resource.
    * - transfer in the first cycles after an engine reset is released
      - START and core counters answer status 6 until CORE_READY is set, then normally
    * - SDRAM_RESET during a memory write
-     - the write ends with status 4, and a scan buffer is marked incomplete over its range
-   * - SDRAM_RESET during a memory read
-     - header already sent with status 0, the remaining words are zero, SDRAM_ERROR is set
+     - the write ends with status 4, the rest of its payload is taken and dropped, a scan buffer
+       is marked incomplete over its range, and the next transfer is parsed normally
+   * - SDRAM error during a memory write, without a reset
+     - the SDRAM side drops the words it cannot write and takes the rest of the payload, the
+       write ends with status 4 and a scan buffer is marked incomplete over its range
+   * - SDRAM_RESET or SDRAM error during a memory read
+     - header already sent with status 0, the remaining words are zero, the trailer has status 4
+       and the good count, SDRAM_ERROR is set
+   * - memory write ended with status 4, then a clock loss before its response reached the host
+     - E1 names the write with cut set, so the host sends it again
    * - SDRAM_RESET during a run
      - the run ends with code 3, buffer and volume go to the host
    * - memory transfer while the sdram domain is in reset
@@ -557,9 +683,9 @@ resource.
      - E1 names the last transfer taken with cut clear, or has named clear
    * - clock loss after the header, before the address word
      - transfer dropped, E1 cut set, no incomplete mark
-   * - clock loss after the address word of a register read or memory read
-     - the read counts as executed and is not answered; E1 cut clear, E2 not sent set; the host
-       reads again
+   * - clock loss after the address word of a register read or memory read, up to the trailer
+     - the read counts as executed and is not answered whole; E1 cut clear, E2 not sent set; the
+       host reads again
    * - clock loss in the data word of a register write
      - transfer dropped, E1 cut set
    * - clock loss in the payload of a memory write

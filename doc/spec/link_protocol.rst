@@ -78,11 +78,22 @@ Drain
 ~~~~~
 
 When the loss is declared, the ctrl domain asserts a hold on the bridge pin logic (``bd_rd_n``,
-``bd_oe_n`` and ``bd_wr_n`` high). The hold is set asynchronously, so it is in force at the first
-edge of a returning clock, and it is released only at the end of the bridge reset. A word that the
-chip hands over at the first edges after the return is ignored. Without the hold, a parser that
-resumes where it stopped takes the rest of a cut transfer, or the next words, as if nothing had
-happened.
+``bd_oe_n`` and ``bd_wr_n`` high), and it is released only at the end of the bridge reset. A word
+that the chip hands over at the first edges after the return is ignored. Without the hold, a
+parser that resumes where it stopped takes the rest of a cut transfer, or the next words, as if
+nothing had happened.
+
+The hold reaches the bridge domain through a two-register synchronizer, and the bridge side
+echoes it back to the ctrl domain through another. With the bridge clock running, the echo
+returns within about three ctrl cycles, and the bridge logic sees the hold only at a clock edge.
+When the echo has not returned after six ctrl cycles, the clock is taken to be stopped, and the
+ctrl domain also sets the hold flop through its asynchronous preset, so the hold is in force at the
+first edge of the returning clock. The preset is released only after the echo has returned, when
+the flop's input is already high, so the release cannot change the flop. The preset can meet a
+running clock only when the clock returns within two bridge clock periods before the six cycles
+expire. A clock that returns after the loss was declared and before the six cycles expire runs
+for at most two edges before the synchronized hold arrives, which extends by about 120 ns the
+stops that are assumed to leave the chip's FIFOs intact (see Detection).
 
 While the clock is away, the other domains finish what the card had received:
 
@@ -105,7 +116,10 @@ it are reset as a whole. Resetting earlier would clear payload that must still b
 register write that must still take effect, while the loss event would report them as executed.
 The engine and SDRAM refresh run on throughout. An assertion of ``bd_rst_n`` is handled exactly
 like a clock loss (hold, drain, reset, sync frame and event), so that it never cuts a transfer
-without telling the host.
+without telling the host. A low pulse of any width sets a capture flop asynchronously, with the
+bridge clock running or stopped, and the flop is synchronized into the bridge domain and cleared
+once the bridge domain has seen it. A pulse that ends while the card is still sending its sync
+frame after a reset or a recovery is ignored, because the link is being restarted already.
 
 After the reset the card sends its sync frame and the loss event, then hunts for the host's sync
 frame and discards every other word. The word formats are given in the card interface
@@ -156,6 +170,61 @@ between its header and its address leaves no mark, because no data moved and the
 know the target. The buffer then holds exactly what the executed writes put there, and the host
 must resend the write that the event names. Cut writes into the volume region are not marked.
 
+SDRAM errors
+------------
+
+An SDRAM error or an SDRAM_RESET can meet a memory transfer after its check, when the host has
+already been told that the transfer was admitted. The link then answers the host from the
+transfer itself and keeps running. The formats and every outcome seen by the host are tabled in
+the card interface description, under Memory read trailer and Memory write errors.
+
+Reads
+~~~~~
+
+The read header goes out before the first word leaves SDRAM, because holding it until the whole
+read had completed would need a buffer as long as the longest read. The outcome is therefore
+sent after the data, in a trailer that carries the status and the number of good words. A status
+in the last data word was not chosen, because the data words are full 32-bit samples with no
+spare bit. A second transfer (a STATUS read after every memory read) was not chosen, because it
+halves the rate of short reads and cannot say which words were good.
+
+The bridge sends the trailer only after the DMA read has completed, so its status covers every
+word. After an SDRAM error the words that the SDRAM side no longer delivers are sent as zero, so
+the response keeps its length and the host can count the words without reading them. After an
+SDRAM_RESET the read crossing is cleared as a whole and the bridge pads from the word after the
+last one it took. A read cut by a loss has no trailer, which is how the host tells it from a read
+that failed, and the trailer belongs to the response for the not-sent bit of the loss event.
+
+Writes
+~~~~~~
+
+Each DMA write command is answered by the SDRAM side with one completion (status 0 ok, 1 aborted,
+2 SDRAM error, and the count of words written). Without a loss, the SDRAM side sends it only
+after it has taken the whole payload from the write crossing, also after an error, in which case
+it drops the words it can no longer write. The parser therefore forwards every payload word it
+has admitted, never finds a completion while it is still forwarding, and the write crossing is
+empty when the next write starts. Only the abort on a loss ends a write with words still to come,
+and the crossing is then reset as a whole before the link reopens. A completion that arrives
+while the parser still forwards the payload is an error of the model.
+
+When the SDRAM crossing closes during a write (SDRAM_RESET), nothing is forwarded any more. The
+parser takes the rest of the payload from the chip and drops it, then answers status 4. A parser
+that answered at once would read the rest of the payload as the next header. A write that ends
+with status 4 marks its scan buffer like a cut write, does not count as executed, and is named
+with the cut bit set by a loss event that follows, also when its status 4 response was already
+handed to the chip. Without that, a host that loses the response believes the write executed and
+commits a buffer whose data never landed.
+
+Host rules for SDRAM errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The data of a memory read is used only after its trailer has arrived with status 0, or up to
+  the good count when the trailer has status 4. A read whose trailer does not arrive, or that ends
+  with status 4, is sent again.
+* A memory write that answers status 4 is sent again, whole.
+* A COMMIT or a read that depends on a write is sent after that write has answered status 0, or
+  is sent again after the write has been resent.
+
 Message model
 -------------
 
@@ -165,18 +234,21 @@ one-transfer rule, the register side with two scan buffers of two words, the vol
 the sequencer and an abstract engine that copies the active buffer into the volume one word at a
 time, the DMA write and read channels with one-word crossings, the clock monitor, the hold, the
 drain, the bridge reset, the sync frames in both directions and the loss event. The bridge clock
-can stop, or the bridge reset pin be asserted, at any point and up to twice per run. A stop empties both chip FIFOs, while the host's
-driver keeps sending the rest of the transfer it was writing. A word that a state does not expect
-is an error.
+can stop, or the bridge reset pin be asserted, at any point and up to twice per run. A stop
+empties both chip FIFOs, while the host's driver keeps sending the rest of the transfer it was
+writing. In two scenarios the SDRAM side can also fail once per run: an SDRAM error in a DMA write
+or read, or an SDRAM reset that clears both DMA crossings while a memory transfer is under way. A
+word or a completion that a state does not expect is an error.
 
 Each run checks these properties:
 
 * ownership: no memory write lands in a committed or active buffer or in the volume while the
   engine owns it, no memory read touches the engine's volume, the engine starts only on a
   committed buffer without a mark, and a buffer the engine owns is never marked;
-* data: every volume read that the host accepts holds the reconstruction it waited for, a
-  committed buffer holds what the host wrote, and a commit never succeeds while a word left behind
-  by a cut write has not been rewritten;
+* data: every memory read that the host accepts holds what it waited for, the words of a failed
+  read below its good count hold memory contents and the others are zero, a committed buffer holds
+  what the host wrote, and a commit never succeeds while a word left behind by a cut or failed
+  write has not been rewritten;
 * order: every write takes effect exactly once and after every earlier write, and a register write
   takes effect with no SDRAM access of an earlier transfer in flight;
 * recovery: the loss event is the first thing the host accepts after a loss, and the clock is
@@ -188,8 +260,11 @@ A scenario must also reach the situations it exists for, written as cover proper
 the payload of a write, a loss while a write received whole is still being written, a second loss
 before the host's sync frame, a leftover payload word discarded by the hunting card, a loss with
 a volume read in flight, a start pending while the host holds the volume, an engine start held
-for a host transfer on the volume, and the refusals of a write, a START and a COMMIT. A cover that
-is not reached fails the run.
+for a host transfer on the volume, and the refusals of a write, a START and a COMMIT. The SDRAM
+error scenarios must also reach an SDRAM error and an SDRAM reset in the payload of a write, a
+write answered with status 4, a read padded after good words, a read failed before any data word,
+a loss with a buffer read in flight and a loss between the last data word and the trailer. A
+cover that is not reached fails the run.
 
 .. list-table:: Scenarios
    :header-rows: 1
@@ -201,30 +276,37 @@ is not reached fails the run.
    * - ``one_scan``
      - write buffer 0, COMMIT, START, poll for the run end, read the volume, RELEASE
      - 2
-     - 66,604
+     - 66,621
    * - ``next_scan_during_run``
      - as above, with buffer 1 written, committed and started during run 0, and its volume read
        after the RELEASE
      - 2
-     - 261,369
+     - 261,403
    * - ``collisions``
      - second COMMIT, write into a committed or active buffer, COMMIT and START of the other
        buffer, RELEASE, a write and a read of the volume at any point of the runs
      - 2
-     - 647,942
+     - 648,326
    * - ``incomplete_buffer``
-     - a host that does not resend a cut write: two writes, COMMIT, rewrite, COMMIT
+     - a host that resends neither a cut nor a failed write: two writes, COMMIT, rewrite, COMMIT,
+       with one SDRAM error or SDRAM reset allowed
      - 2
-     - 69,009
+     - 263,000
    * - ``pipelined_release_no_loss``
      - the sequence of ``next_scan_during_run`` with RELEASE queued behind the read
      - 0
-     - 1,884
+     - 1,899
+   * - ``sdram_errors``
+     - write buffer 0, read it back, COMMIT, each sent after the one before has been answered,
+       with one SDRAM error or SDRAM reset allowed in the write or the read
+     - 2
+     - 44,582
 
-Every run ends with no error, the liveness property proved and every cover reached. Eleven more
+Every run ends with no error, the liveness property proved and every cover reached. Eighteen more
 runs each plant one protocol bug in a copy of the model and must stop on the expected error, and
-all eleven are caught. ``make model`` takes about six minutes for the sixteen runs on three threads, most
-of it compiling the generated verifiers.
+all eighteen are caught. ``make model`` takes about ten minutes for the twenty-four runs on three
+threads, most of it compiling the generated verifiers. The largest run (``collisions``) explores
+its states in 21 s.
 
 .. list-table:: Planted bugs
    :header-rows: 1
@@ -265,12 +347,36 @@ of it compiling the generated verifiers.
    * - event cleared when sent instead of when the host answers
      - one scan
      - a write executed twice
+   * - trailer of a failed read reports status 0
+     - SDRAM errors
+     - a read accepted by the host returns wrong data
+   * - good count of a failed read one too high
+     - SDRAM errors
+     - a padded word reported as good
+   * - DMA write sends its completion at the error, before the rest of the payload
+     - SDRAM errors
+     - completion while the parser still forwards the payload
+   * - write answered with status 4 leaves no mark
+     - incomplete buffer
+     - commit with a word left behind by a failed write
+   * - parser answers at once when the SDRAM crossing closes, leaving the rest of the payload
+     - SDRAM errors
+     - bad frame
+   * - DMA write stops taking words after an error
+     - SDRAM errors
+     - deadlock
+   * - failed write named as executed once its response was handed to the chip
+     - SDRAM errors
+     - a read accepted by the host returns wrong data
 
 The bridge reset pin is modelled as a loss that the card sees at once while the clock runs. It
 reaches no state that a stop does not reach, and the state counts are unchanged by it. The model
-leaves out tag wrap (tags are distinct script positions), the engine and SDRAM resets, SDRAM
-errors, bad addresses, bad frames sent by the host, stops shorter than the detection time, and data
-words that happen to equal a sync word. Payload words are distinct from sync words in the model. A
+leaves out tag wrap (tags are distinct script positions), the engine reset, the effect of an
+SDRAM reset on the engine (the run end with code 3), refusals with status 6, bad addresses, bad
+frames sent by the host, stops shorter than the detection time, and data words that happen to
+equal a sync word. SDRAM errors and resets are modelled in two scenarios only, once per run, and
+only on scan buffer 0. The model has no completion of a read separate from its last data word, so
+an SDRAM reset between the two (status 4 with a whole good count) is argued, not checked. Payload words are distinct from sync words in the model. A
 payload that contains a whole sync frame with the card's current seq, left over from a cut write,
 would be taken as the host's sync frame. The echo of the seq makes this need four chosen words, and
 the risk is accepted. The host is assumed to hear of every loss from its driver. Without that
@@ -321,6 +427,13 @@ Cases raised against the plan
 
 Two more rules came out of the model. The loss event names the last transfer taken with a named
 bit, and it stays pending until the host's sync frame arrives (planted bugs 10 and 11).
+
+The SDRAM error scenarios gave two more. A write that failed after its data had all been written
+(an SDRAM_RESET between its last word and its response) was first named as executed by a loss
+event that followed, and the host committed a marked buffer. The cut bit now covers a write that
+ended with status 4, also after its response was handed to the chip (planted bug 18). The order
+check then had to treat a write answered with status 4 as not executed, because a host may
+already have sent the next transfer.
 
 Testbench cases
 ---------------
@@ -384,3 +497,26 @@ clock stops for at least 2 us and the bridge chip model empties both FIFOs.
 18. ``clock_drift``. Run a long transfer with the bridge clock 200 ppm fast, then 200 ppm slow, with
     cycle jitter. No loss is declared. A real stop is declared within 1.28 us plus two synchronizer
     stages.
+19. ``read_sdram_reset_mid_read``. Write 3,000 words, read them back and assert SDRAM_RESET after
+    about 1,000 words have reached the host. The response has its header with status 0, 3,000
+    data words and a trailer with status 4 and a good count n. Words below n match what was
+    written and the others are zero. STATUS shows SDRAM_ERROR. Once SDRAM_READY is set again, the
+    read is resent and returns every word with a trailer of status 0 and count 3,000.
+20. ``read_sdram_reset_before_data``. Assert SDRAM_RESET between the read's header and its first
+    data word (the test holds the sdram side's first burst). The trailer has status 4 and good
+    count 0, and every data word is zero.
+21. ``write_sdram_reset_mid_write``. Assert SDRAM_RESET during the payload of a 3,000-word write
+    into buffer 0. The write answers status 4, the next transfer (an ID read) is answered
+    normally, STATUS shows buffer 0 incomplete with the write's range in BUF0_DROP_LO and
+    BUF0_DROP_HI, and COMMIT answers status 2. The resent write answers status 0 and COMMIT
+    succeeds.
+22. ``write_failed_then_stop``. As case 21, but stop the bridge clock after the card has handed the
+    status 4 response to the chip and before the host has read it. E1 names the write with cut
+    set and E2 with not sent clear. The host resends the write.
+23. ``read_stop_before_trailer``. Stop the bridge clock after the last data word of a read has
+    reached the host and before the trailer. E1 names the read with cut clear and E2 with not
+    sent set. The host discards the data and reads again.
+24. ``write_error_drained``. In the SDRAM unit bench, end a DMA write with status 2 part way
+    through its payload without a reset. The channel takes the rest of the payload, sends one
+    completion after the last word with the count of words written, and the next write receives
+    none of the dropped words.
