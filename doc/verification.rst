@@ -4,7 +4,8 @@ Verification
 
 The top-level testbench runs the whole card in Verilator: ``oropendola_top`` with its PLL, I/O-cell
 registers and ``card_core``, every file under ``rtl/``, and the behavioural stand-ins of the ECP5
-primitives. The testbench drives only the package pins. A model of the bridge chip and of the host
+primitives. The testbench drives only the package pins, except in ``window_miss_count``, which
+forces one signal inside the fetch engine (see Window misses). A model of the bridge chip and of the host
 sits on the bridge pins, and two models of the x16 SDRAM parts sit on the SDRAM pins. Every test
 uploads its data over the link, and every volume is read back over the link and compared word for
 word with the volume that the fixed-point model wrote for the same case.
@@ -284,6 +285,43 @@ numbers refer to the testbench cases of the link protocol section.
        and a memory read cut by the SDRAM reset ends in zeros with SDRAM_ERROR; then a whole run
    * - ``window_error``, ``geometry_error``, ``geometry_error_source_inside``
      - the run ends with the case's code and miss count, and buffer and volume return to the host
+   * - ``reset_engine_with_sdram_reset``
+     - ENGINE_RESET and SDRAM_RESET queued back to back 300 us into a run, so that the window
+       bursts in flight are failed only when the SDRAM init ends about 100 us later; START again
+       at once (status 6 accepted until it is taken), the run ends with code 0 and no SDRAM error,
+       volume
+   * - ``reset_engine_during_sdram_reset``
+     - SDRAM_RESET 300 us into a run, ENGINE_RESET 5 us later while SDRAM_READY is clear, START
+       again at once, the run ends with code 0, volume
+   * - ``geometry_error_r6_range``, ``geometry_error_out_mul_range``
+     - a header with R6 = 2^18 + 13,312 (case ``r6_range``) or out_mul = 2^18 + 220,200 (case
+       ``out_mul_range``), whose low 18 bits alone make a valid scan; the run ends with the
+       geometry error (LAST_ERROR 2, RUN_ERROR and GEOMETRY_ERROR set), buffer and volume return
+       to the host
+   * - ``window_miss_count``
+     - windows of one tile moved one row down (see Window misses); WINDOW_MISS_COUNT read over the
+       link equals the bench's count and is not zero, WINDOW_MISS is the only sticky bit set,
+       every voxel without a miss equals the model and at least one voxel with a miss differs
+
+Window misses
+-------------
+
+No scan that the header check accepts puts a tap outside its window, because the bound contains
+every tap by construction. ``window_miss_count`` therefore moves the windows of the smoke case's
+tile at x 32 to 63, y 0 to 31, z 16 to 31 one row down. The testbench forces the window bound's
+output ``bound_v_org`` in ``fetch_engine`` to one more than its value for the cycle in which each
+of that tile's 20 windows is taken. The fetch and the lane both use the moved origin, so the
+taps in rows of the moved window read the right samples, and the taps in the top row of the true
+window fall outside it.
+
+The expected count does not come from the model, which has no way to move a window. A monitor in
+``tb_top`` follows each lane's coordinate unit output (``u_q``, ``v23_first``, ``v23_step``) and
+the origin that the gather unit holds for the step, applies the tap and miss rule of the
+arithmetic section to the 16 voxels of every column, and counts the voxels with a tap on the
+detector and outside the window, once per lane. The count is independent of the gather unit's miss
+logic, the lane sum, the counter and its crossing, but it takes the coordinates from the RTL,
+which the volume comparisons of the other tests check against the model. The missed voxels are
+excluded from the comparison with the model, and the rest of the volume must equal it.
 
 Targets
 =======
@@ -367,6 +405,42 @@ The CI set was run by ``make ci`` on commit ``b3ecba4`` on a machine shared with
 After SDRAM_RESET the longest gap between two refreshes seen by the SDRAM model was 108.06 us,
 against 7.89 us in a run without it.
 
+Tests added on 49d3e36
+----------------------
+
+The five tests below were run on the RTL of commit ``49d3e36`` (``make sim-snapshot``), before
+the counted engine reset release and the header range check had landed. The four failures are
+the expected ones and stay in the CI set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+     - Seen
+   * - ``reset_engine_with_sdram_reset``
+     - fail
+     - START taken 21.7 us after ENGINE_RESET, at the end of the fixed hold; the new run waits for
+       the SDRAM init and ends 90 us later with code 3, when the SDRAM side's failure notice for
+       the old run's bursts arrives; the volume holds the unwritten pattern
+   * - ``reset_engine_during_sdram_reset``
+     - fail
+     - the same, START taken 21.0 us after ENGINE_RESET, run code 3
+   * - ``geometry_error_r6_range``
+     - fail
+     - the run ends with code 0, because R6 is cut to its low 18 bits
+   * - ``geometry_error_out_mul_range``
+     - fail
+     - the run ends with code 0, because out_mul is cut to its low 18 bits
+   * - ``window_miss_count``
+     - pass
+     - 20 windows moved, WINDOW_MISS_COUNT 9,838 equal to the bench's count, 1,024 voxels with a
+       miss of which 1,012 differ from the model, the other 130,048 equal to it
+
+The check of ``window_miss_count`` was seen to fail on a copy of the same RTL in which the miss
+flag of lane 7 was left out of the lane sum in ``engine_core``: WINDOW_MISS_COUNT read 8,814
+against the bench's 9,838.
+
 Earlier runs
 ------------
 
@@ -404,9 +478,18 @@ Limits
 
 The following is not checked, or checked more weakly than the plan asks.
 
-* A non-zero WINDOW_MISS_COUNT is never produced. Every case either fits its windows or ends with
-  the window error before a tap misses, and the testbench reaches no signal inside the card to
-  force a miss, so the count crossing of the design review (finding R9) is not covered here.
+* A window miss is produced only by a force on an internal signal (``window_miss_count``). The
+  test names ``fetch_engine``'s ``bound_v_org``, the gather unit's ``step_start``, ``column_valid``,
+  ``view_valid``, ``u_origin`` and ``v_origin`` and the coordinate unit's step registers, and
+  must follow them when they are renamed.
+* Window returns can be delayed past the fixed engine reset hold only by an SDRAM reset. The SDRAM
+  model returns read data at the CAS latency and has no way to hold a response, and the window
+  response path has no ready, so a force on a handshake would drop bursts rather than delay them.
+  The two engine reset tests therefore overlap the engine reset with an SDRAM reset, and a run of
+  bursts held inside the controller's queue is not tested.
+* The case generator's header check does not test R6 and out_mul against 2^18, so the model
+  expects a normal run for ``r6_range`` and ``out_mul_range``. The two tests take the geometry
+  error from the specification and print the model's expectation.
 * The SDRAM model checks the average refresh rate (at most eight refreshes outstanding), not the
   interval of each row. The SDRAM section of the specification reruns the 100 us power-up wait
   after SDRAM_RESET and counts on 14 extra refreshes to catch up. By the average rule this
