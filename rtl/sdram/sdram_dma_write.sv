@@ -50,8 +50,17 @@ module sdram_dma_write #(
   assign take = dma_wdata_valid && dma_wdata_ready;
   assign close_burst = take && (fill_position == 3'd7 || remaining == 17'd1);
 
-  // the bridge clock has stopped for over a microsecond before link_lost rises, so an empty fifo is final
-  assign abort = state == COLLECT && !dma_wdata_valid && link_lost;
+  // the bridge clock has stopped for over a microsecond before link_lost rises, so an empty fifo
+  // is final and the abort may act a cycle after it was seen. the register keeps the fifo's
+  // output off the paths into the slot state
+  logic lost_and_dry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) lost_and_dry <= 1'b0;
+    else        lost_and_dry <= link_lost && !dma_wdata_valid;
+  end
+
+  assign abort = state == COLLECT && lost_and_dry;
 
   assign busy = state != IDLE;
   assign req_valid = slot_full[request_slot] && !slot_queued[request_slot];

@@ -149,8 +149,16 @@ module sdram_subsystem #(
   logic dma_notice_pending;
   logic dma_write_busy, dma_read_busy;
   logic dma_start;
+  logic dma_init_done;
 
-  assign dma_cmd_ready = init_done && !dma_notice_pending && !dma_write_busy && !dma_read_busy;
+  // a local copy of init_done, because the controller's flop is a long route from the dma
+  // channels. the notice keeps the port closed in the cycle that the copy lags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) dma_init_done <= 1'b0;
+    else        dma_init_done <= init_done;
+  end
+
+  assign dma_cmd_ready = dma_init_done && !dma_notice_pending && !dma_write_busy && !dma_read_busy;
   assign dma_start = dma_cmd_valid && dma_cmd_ready;
 
   // port 3, dma write
