@@ -17,24 +17,30 @@ SDRAM_VARIANT_bad_capture := -GCAPTURE_DELAY=6
 SDRAM_VARIANT_bad_init := -GINIT_REFRESHES=1
 SDRAM_VARIANT_bad_refresh := -GREFRESH_INTERVAL_PS=9000000
 
+# over 64 ms with the full power-up wait and resets of the domain alone, and the same with every
+# reset taken as a power-up, which must lose rows
+SDRAM_VARIANT_retention := -GRETENTION=1 -GINIT_WAIT_CYCLES=12500
+SDRAM_VARIANT_bad_retention := -GRETENTION=1 -GINIT_WAIT_CYCLES=12500 -GCOLD_RESETS=1
+
 $(SDRAM_BUILD)/%/Vsdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram_unit.mk
 	@mkdir -p $(SDRAM_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -j 3 \
 	  --x-assign unique --x-initial unique --top-module sdram_tb $(SDRAM_VARIANT_$*) --Mdir $(SDRAM_BUILD)/$* -o Vsdram_tb \
 	  $(SDRAM_TB) $(SDRAM_RTL) >$(SDRAM_BUILD)/$*.build.log 2>&1 || { tail -n 30 $(SDRAM_BUILD)/$*.build.log; exit 1; }
 
-sdram-unit-test: sdram-lint $(SDRAM_BUILD)/unit/Vsdram_tb $(SDRAM_BUILD)/late_capture/Vsdram_tb sdram-unit-negative \
-                 sdram-unit-coverage
+sdram-unit-test: sdram-lint $(SDRAM_BUILD)/unit/Vsdram_tb $(SDRAM_BUILD)/late_capture/Vsdram_tb \
+                 $(SDRAM_BUILD)/retention/Vsdram_tb sdram-unit-negative sdram-unit-coverage
 	for seed in $(SDRAM_SEEDS); do \
 	  echo "seed $$seed"; $(SDRAM_BUILD)/unit/Vsdram_tb +verilator+seed+$$seed +verilator+rand+reset+2 || exit 1; \
 	done
 	$(SDRAM_BUILD)/late_capture/Vsdram_tb
+	$(SDRAM_BUILD)/retention/Vsdram_tb
 
 sdram-unit-negative: $(SDRAM_BUILD)/bad_capture/Vsdram_tb $(SDRAM_BUILD)/bad_init/Vsdram_tb \
-                     $(SDRAM_BUILD)/bad_refresh/Vsdram_tb
+                     $(SDRAM_BUILD)/bad_refresh/Vsdram_tb $(SDRAM_BUILD)/bad_retention/Vsdram_tb
 	@failed=0; \
 	for case in "bad_capture:FAIL  dma write and read" "bad_init:FAIL  init sequence" \
-	            "bad_refresh:FAIL  refresh under load"; do \
+	            "bad_refresh:FAIL  refresh under load" "bad_retention:FAIL  every row restored within 64 ms"; do \
 	  variant=$${case%%:*}; expected=$${case#*:}; \
 	  if $(SDRAM_BUILD)/$$variant/Vsdram_tb >$(SDRAM_BUILD)/$$variant.out 2>&1; then \
 	    echo "FAIL $$variant passed the unit test"; failed=1; \

@@ -14,6 +14,8 @@ module sdram_model #(
   parameter real T_POWER_UP = 100000.0,
   parameter real T_REFI = 7812.5,
   parameter int REFRESH_POSTPONE = 8,
+  parameter int REFRESH_ROWS = 8192,
+  parameter real T_RETENTION = 64.0e6,
   parameter real T_AC = 5.4,
   parameter real T_OH = 2.7,
   parameter real T_IS = 1.5,
@@ -93,6 +95,13 @@ module sdram_model #(
   bit refresh_clock_running = 0;
   real refresh_origin = 0.0;
   longint refreshes = 0;
+
+  // row retention, from the part's refresh row counter and the rows that ACTIVE opens,
+  // tracked from the first completed init on
+  real row_restored [BANKS][REFRESH_ROWS];
+  int refresh_row = 0;
+  bit rows_tracked = 0;
+  real oldest_restore_age = 0.0;
 
   // activity counters
   longint count_activate = 0;
@@ -174,6 +183,17 @@ module sdram_model #(
     if (!dqm[1]) word[15:8] = dq_in[15:8];
     memory[location] = word;
     last_write_time[write_bank[slot]] = $realtime;
+  endfunction
+
+  function automatic void restore_row(int bank, int row, string how, real now);
+    real age;
+    if (!rows_tracked) return;
+    age = now - row_restored[bank][row];
+    if (age > oldest_restore_age) oldest_restore_age = age;
+    if (age > T_RETENTION)
+      tb_error($sformatf("%s: row %0d %s %.3f ms after its last restore, retention is %.1f ms",
+                         at_bank(bank), row, how, age / 1.0e6, T_RETENTION / 1.0e6));
+    row_restored[bank][row] = now;
   endfunction
 
   function automatic bit all_banks_idle();
@@ -267,6 +287,7 @@ module sdram_model #(
         bank_row[bank] = addr;
         activate_time[bank] = now;
         last_activate_any = now;
+        restore_row(bank, int'(addr), "opened", now);
       end
 
       CMD_READ, CMD_WRITE: begin
@@ -369,6 +390,8 @@ module sdram_model #(
           longest_refresh_gap = now - last_refresh_time;
         last_refresh_time = now;
         if (!init_done) init_refreshes++;
+        for (int index = 0; index < BANKS; index++) restore_row(index, refresh_row, "refreshed", now);
+        refresh_row = (refresh_row + 1) % REFRESH_ROWS;
         if (!refresh_clock_running) begin
           refresh_clock_running = 1;
           refresh_origin = now;
@@ -416,7 +439,12 @@ module sdram_model #(
     endcase
 
     read_due[slot] = 0;
-    if (!init_done && precharged_all && init_refreshes >= 2 && mode_set) init_done = 1;
+    if (!init_done && precharged_all && init_refreshes >= 2 && mode_set) begin
+      init_done = 1;
+      for (int index = 0; index < BANKS; index++)
+        for (int row = 0; row < REFRESH_ROWS; row++) row_restored[index][row] = now;
+      rows_tracked = 1;
+    end
   end
 
   // read data drive, valid from tAC after the edge before it is due until tOH after the edge
@@ -452,9 +480,9 @@ module sdram_model #(
   end
 
   function automatic void report();
-    $display("%s: %0d activates, %0d reads, %0d writes, %0d refreshes (longest gap %.2f us), %0d mode sets, %0d words stored",
+    $display("%s: %0d activates, %0d reads, %0d writes, %0d refreshes (longest gap %.2f us), %0d mode sets, %0d words stored, oldest row restore %.3f ms",
              NAME, count_activate, count_read, count_write, count_refresh, longest_refresh_gap / 1000.0, count_mode,
-             memory.num());
+             memory.num(), oldest_restore_age / 1.0e6);
   endfunction
 
   function automatic logic [15:0] peek(logic [24:0] location);

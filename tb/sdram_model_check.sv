@@ -107,6 +107,7 @@ module sdram_model_check;
       "refresh_open": return "AUTO REFRESH with a bank open";
       "cas_latency": return "CAS latency 2";
       "refresh_interval": return "no AUTO REFRESH";
+      "row_retention": return "after its last restore";
       "setup": return "tIS";
       "power_up": return "power-up wait";
       "init_order": return "before the init sequence completed";
@@ -150,6 +151,22 @@ module sdram_model_check;
       "refresh_open": begin command(ACTIVE, 2, 5); nop(8); command(REFRESH, 0, 0); end
       "cas_latency": command(MODE, 0, 13'h023);
       "refresh_interval": #100000;
+      "row_retention": begin
+        // eight refreshes pulled in allow a pause of up to 16 intervals, so after a whole turn of
+        // the row counter a pause of 14 is seen only by the row check
+        repeat (8) begin
+          command(REFRESH, 0, 0);
+          nop(8);
+        end
+        repeat (8192) begin
+          command(REFRESH, 0, 0);
+          nop(1);
+          #7796;
+        end
+        #109375;
+        command(REFRESH, 0, 0);
+        nop(8);
+      end
       "power_up", "init_order": ;
       "setup": begin
         @(posedge clk);

@@ -112,16 +112,13 @@ spacings from the table:
 Init sequence
 -------------
 
-After ``rst_n`` is released, ``sd_cke`` goes high with NOP commands and the controller waits
-INIT_WAIT_PS (100 us by default, a parameter so that a testbench can shorten it). It then issues
-PRECHARGE ALL, waits tRP, issues INIT_REFRESHES auto refreshes tRFC apart, loads the mode register
-and raises ``init_done`` tMRD later. While ``rst_n`` is low, ``sd_cke`` is low, ``sd_cs_n`` is high
-and ``sd_dqm`` is all ones. The part needs only two refreshes here. The controller issues 16,
-because the same sequence runs after a reset of the sdram domain alone, when the part holds data
-and refresh has stopped for the reset and the 100 us wait. The 14 extra refreshes advance the
-part's row counter by 14 intervals, so the rows refreshed late are caught up. With the 36.9 us of
-slack in the refresh schedule (see Refresh), every row stays within 64 ms as long as ``rst_n`` is
-held low for less than 53 us.
+After ``rst_n`` is released, ``sd_cke`` goes high with NOP commands and the controller waits. After
+power-up the wait is INIT_WAIT_PS (100 us by default, a parameter so that a testbench can shorten
+it), and after a reset of the sdram domain alone it is WARM_WAIT cycles (see Reset). The controller
+then issues PRECHARGE ALL, waits tRP, issues INIT_REFRESHES auto refreshes tRFC apart, loads the
+mode register and raises ``init_done`` tMRD later. While ``rst_n`` is low, ``sd_cke`` is low,
+``sd_cs_n`` is high and ``sd_dqm`` is all ones. The part needs only two refreshes here. The
+controller issues 16, which only advance the part's row counter early and cost 1.2 us.
 
 Refresh
 -------
@@ -340,9 +337,51 @@ Reset
 
 ``rst_n`` resets the whole sdram domain, asynchronously asserted and synchronously released. The
 card core drives it from the PLL lock, the board reset and the SDRAM_RESET register, and resets
-every crossing of the domain as a whole. A reset reruns the init sequence (about 100 us). State of
-requests in flight is lost, and the words of an interrupted write burst may or may not have
-reached the SDRAM.
+every crossing of the domain as a whole. A reset reruns the init sequence. State of requests in
+flight is lost, and the words of an interrupted write burst may or may not have reached the SDRAM.
+
+After power-up (PLL lock or board reset) the init sequence waits the full 100 us, and the SDRAM
+contents are not kept. After a reset of the sdram domain alone the part is still powered and
+holds its data, so the controller skips the power-up wait and keeps every row within 64 ms.
+
+Reset of the sdram domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two cases are told apart by ``power_rst_n``, a second reset input of ``sdram_subsystem`` on
+``clk_sdram``. The card core makes it from the ctrl domain reset, which follows only the PLL lock
+and the board reset, through a three-register reset synchronizer on ``clk_sdram``
+(``power_reset`` in ``memory_crossings``), so SDRAM_RESET never asserts it. Inside the subsystem a
+flag on ``power_rst_n`` is set two cycles after ``init_done`` rises and is read by the init
+sequence after every release of ``rst_n``. Flag and reader share ``clk_sdram``, so nothing crosses
+a clock. ``init_done`` is registered before the flag because ``rst_n`` clears it asynchronously
+in any cycle. A clear that lands in that register's setup window can leave either value, and both
+are safe, because ``init_done`` was high only after a complete init. With ``power_rst_n`` tied low
+(its default) every reset takes the full wait.
+
+With the flag set, the controller waits WARM_WAIT = 14 cycles after the release of ``rst_n`` (the
+largest command spacing, READ to WRITE, plus two), so that a command cut by the reset has
+completed even if ``rst_n`` was low for a single cycle. It then runs the rest of the init sequence
+as after power-up: PRECHARGE ALL, 16 refreshes and the mode register. While ``rst_n`` is low,
+``sd_cke`` is low and the part is in power-down, or suspends a burst in progress. Write beats that
+resume when ``sd_cke`` rises are masked by ``sd_dqm``, and read beats that resume end at the
+PRECHARGE ALL, before the controller drives DQ.
+
+Refresh stops while ``rst_n`` is low and restarts with the init refreshes. The time G from the
+last refresh before the reset to the first refresh after it is at most
+
+* one refresh interval and its 32 cycles of grace, 1,008 cycles, because the reset can fall just
+  before a due refresh,
+* the time ``rst_n`` is low, 64 ``clk_ctrl`` cycles of the SDRAM_RESET hold and three
+  ``clk_sdram`` cycles of the synchronizer, about 163 cycles,
+* the warm wait, the command pipeline and tRP before the first init refresh, about 22 cycles,
+
+so G is at most about 1,193 cycles (9.5 us). The init refreshes and the refresh due at
+``init_done`` only advance the row counter early. A row is therefore restored at most
+8,191 x 976 + 32 + G cycles after its previous restore, which is 7,995,641 cycles (63.965 ms)
+against the 8,000,000 cycles (64 ms) of the part, and stays within them as long as G is below
+5,552 cycles (44.4 us). Two resets back to back add the second hold to G when the second comes
+before the first refresh of the first init, so the rows are kept as long as the domain spends no
+more than 36 us in reset and warm wait in all between two refreshes.
 
 .. list-table:: Ports during and after a reset
    :header-rows: 1
@@ -402,12 +441,21 @@ Verification
 
 ``make sdram-unit-test`` lints the RTL with ``verilator -Wall`` and runs the unit testbench
 (``tb/unit/sdram_tb.sv``) in Verilator against a behavioural model of the part
-(``tb/unit/sdram_part.sv``). The model keeps the data, applies the CAS latency and ``sd_dqm``,
-and checks the init order, the mode word, every spacing of the timing tables above, that reads
-and writes address an open row, and that DQ is never driven from both sides or turned around
-without an idle cycle. The testbench runs five seeds with the default capture delay, each with
-random initial values in every register and memory, and once with a capture delay of 6 against a
-model whose data arrive one cycle later. It then builds three faulty configurations (a capture
-delay that does not match the model, a single init refresh, a refresh interval of 9 us) and fails
-unless the unit test reports the expected failure for each. The same target fails when the
-testbench covers less than 90 % of the lines of ``rtl/sdram``.
+(``tb/unit/sdram_part.sv``). The model keeps the data, applies the CAS latency and ``sd_dqm``, and
+checks the init order, the mode word, every spacing of the timing tables above, that reads and
+writes address an open row, and that DQ is never driven from both sides or turned around without an
+idle cycle. It also keeps the restore time of each of the 8,192 rows of every bank from the first
+completed init on. Each REFRESH restores the row that the part's refresh counter points to in all
+four banks and advances the counter, and each ACTIVE restores its row. A row restored more than 64
+ms after its previous restore is a violation. The top-level SDRAM model keeps the same check. The
+testbench runs five seeds with the default capture delay, each with random initial values in every
+register and memory, and once with a capture delay of 6 against a model whose data arrive one cycle
+later. A retention run with the full 100 us power-up wait spans about 66 ms: it writes 18,432 words,
+resets the sdram domain once early on, waits past 64 ms, then resets it in mid-traffic (window
+reads, write-back and DMA reads) once alone, twice back to back with the second reset one cycle
+after ``init_done``, and twice with the second reset inside the warm init, and finally reads every
+word back. It fails on a row violation, a data mismatch or any other rule of the model. The
+testbench then builds four faulty configurations (a capture delay that does not match the model, a
+single init refresh, a refresh interval of 9 us, and the retention run with every reset taken as a
+power-up) and fails unless the unit test reports the expected failure for each. The same target
+fails when the testbench covers less than 90 % of the lines of ``rtl/sdram``.

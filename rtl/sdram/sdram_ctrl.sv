@@ -17,6 +17,7 @@ module sdram_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        warm_start,
 
   output logic [12:0] sd_addr,
   output logic [1:0]  sd_ba,
@@ -94,6 +95,10 @@ module sdram_ctrl #(
                                      largest(largest(READ_TO_WRITE, WRITE_TO_PRE), largest(TRRD, BURST)));
   localparam int TW = $clog2(TIMER_MAX);
   localparam int WAIT_WIDTH = $clog2(INIT_WAIT + 2);
+
+  // after a reset of this domain alone the part is powered and holds data, so only the spacing
+  // of a command cut by the reset is waited out, and refresh stops for microseconds, not 100 us
+  localparam int WARM_WAIT = TIMER_MAX + 2;
 
   typedef logic [TW-1:0] timer_t;
 
@@ -301,7 +306,11 @@ module sdram_ctrl #(
       if (wait_count != '0) wait_count <= wait_count - 1'b1;
 
       unique case (state)
-        S_WAIT: if (wait_count == '0) state <= S_PRECHARGE;
+        S_WAIT: if (wait_count == '0) begin
+          state <= S_PRECHARGE;
+        end else if (warm_start && wait_count > WAIT_WIDTH'(WARM_WAIT)) begin
+          wait_count <= WAIT_WIDTH'(WARM_WAIT);
+        end
 
         S_PRECHARGE: if (wait_count == '0) begin
           state <= S_REFRESH;

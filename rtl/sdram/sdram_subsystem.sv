@@ -9,6 +9,8 @@ module sdram_subsystem #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  // the power-up part of rst_n, released on clk; tied low, every reset is taken as a power-up
+  input  logic        power_rst_n = 1'b0,
 
   output logic [12:0] sd_addr,
   output logic [1:0]  sd_ba,
@@ -83,6 +85,21 @@ module sdram_subsystem #(
   logic [2:0]  read_index;
   logic [31:0] read_data;
 
+  // the part has completed an init since power-up. only power_rst_n clears the flag, so a reset
+  // of this domain alone finds it set. init_done is registered first because rst_n may clear it
+  // asynchronously in any cycle, and either value that a late clear leaves is safe
+  logic init_seen, warm_start;
+
+  always_ff @(posedge clk or negedge power_rst_n) begin
+    if (!power_rst_n) begin
+      init_seen <= 1'b0;
+      warm_start <= 1'b0;
+    end else begin
+      init_seen <= init_done;
+      if (init_seen) warm_start <= 1'b1;
+    end
+  end
+
   sdram_ctrl #(
     .CLOCK_PERIOD_PS(CLOCK_PERIOD_PS),
     .INIT_WAIT_PS(INIT_WAIT_PS),
@@ -90,7 +107,7 @@ module sdram_subsystem #(
     .REFRESH_INTERVAL_PS(REFRESH_INTERVAL_PS),
     .CAPTURE_DELAY(CAPTURE_DELAY)
   ) ctrl (
-    .clk, .rst_n,
+    .clk, .rst_n, .warm_start,
     .sd_addr, .sd_ba, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n,
     .sd_dqm, .sd_dq_o, .sd_dq_oe, .sd_dq_i,
     .init_done,

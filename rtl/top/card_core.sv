@@ -106,7 +106,7 @@ module card_core (
   logic        mem_done_valid;
   logic [1:0]  mem_done_status;
   logic [16:0] mem_done_count;
-  logic        mem_link_lost, mem_init_done, mem_error;
+  logic        mem_link_lost, mem_init_done, mem_error, mem_power_rst_n;
   logic [31:0] mem_busy_cycles, mem_total_cycles;
 
   link_subsystem link (
@@ -137,7 +137,7 @@ module card_core (
     .led(led), .test_point(test_point));
 
   sdram_subsystem memory (
-    .clk(clk_sdram), .rst_n(rst_sdram_n),
+    .clk(clk_sdram), .rst_n(rst_sdram_n), .power_rst_n(mem_power_rst_n),
     .sd_addr(sd_addr), .sd_ba(sd_ba), .sd_cke(sd_cke), .sd_cs_n(sd_cs_n),
     .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n), .sd_we_n(sd_we_n), .sd_dqm(sd_dqm),
     .sd_dq_o(sd_dq_o), .sd_dq_oe(sd_dq_oe), .sd_dq_i(sd_dq_i),
@@ -192,7 +192,7 @@ module card_core (
     .mem_rdata(mem_rdata),
     .mem_done_valid(mem_done_valid), .mem_done_status(mem_done_status),
     .mem_done_count(mem_done_count),
-    .mem_link_lost(mem_link_lost));
+    .mem_link_lost(mem_link_lost), .mem_power_rst_n(mem_power_rst_n));
 
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -71,7 +71,8 @@ module memory_crossings (
   input  logic        mem_done_valid,
   input  logic [1:0]  mem_done_status,
   input  logic [16:0] mem_done_count,
-  output logic        mem_link_lost
+  output logic        mem_link_lost,
+  output logic        mem_power_rst_n
 );
 
   // fill counts and open flags that nothing here needs stay unconnected
@@ -198,6 +199,10 @@ module memory_crossings (
     if (!rst_sdram_n) mem_link_lost <= 1'b0;
     else              mem_link_lost <= link_lost_sdram;
   end
+
+  // the power-up reset on the sdram clock, which a reset of the sdram domain alone leaves
+  // released. rst_ctrl_n follows only the pll lock and the board reset
+  reset_sync #(.STAGES(3)) power_reset (.clk(clk_sdram), .rst_n_in(rst_ctrl_n), .rst_n_out(mem_power_rst_n));
 
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -32,7 +32,12 @@ module sdram_part #(
   localparam int TMRD = 2;
   localparam longint NEVER = -1000;
 
+  // every row of every bank must be restored within 64 ms
+  localparam int ROWS = 8192;
+  localparam longint RETENTION_CYCLES = 64_000_000 / longint'(CLOCK_PERIOD_NS);
+
   int unsigned errors = 0;
+  int unsigned row_violations = 0;
   int unsigned inits = 0;
   int unsigned refreshes = 0;
   longint max_refresh_gap = 0;
@@ -64,6 +69,12 @@ module sdram_part #(
   logic [15:0] out_valid = '0;
   logic [3:0] dqm_history [3];
 
+  // row restore times, tracked from the first completed init on
+  longint row_restored [4][ROWS];
+  logic [12:0] refresh_row = '0;
+  logic rows_tracked = 1'b0;
+  longint oldest_restore_age = 0;
+
   // write burst in progress
   int write_left = 0;
   logic drove_previous = 1'b0;
@@ -92,6 +103,19 @@ module sdram_part #(
     if (cycle - since < longint'(cycles)) fail($sformatf("%s: %0d cycles, need %0d", what, cycle - since, cycles));
   endtask
 
+  task automatic restore_row(logic [1:0] b, logic [12:0] row, string how);
+    longint age;
+    if (!rows_tracked) return;
+    age = cycle - row_restored[b][row];
+    if (age > oldest_restore_age) oldest_restore_age = age;
+    if (age > RETENTION_CYCLES) begin
+      row_violations++;
+      fail($sformatf("bank %0d row %0d %s %0d cycles after its last restore, retention is %0d",
+                     b, row, how, age, RETENTION_CYCLES));
+    end
+    row_restored[b][row] = cycle;
+  endtask
+
   task automatic close_bank(logic [1:0] b);
     if (bank_active[b]) begin
       need(last_act[b], TRAS, "tRAS");
@@ -115,7 +139,8 @@ module sdram_part #(
     if (dq_out_drive && dq_in_oe) fail("both sides drive dq");
     if (drove_previous && dq_in_oe) fail("fpga drives dq in the cycle after read data");
 
-    // power-down or controller reset
+    // power-up, or the exit from power-down after a controller reset. the power-up wait applies
+    // only until the part has been initialised once
     if (cke && !cke_last) begin
       cke_rise = cycle;
       init_phase = 1;
@@ -157,6 +182,7 @@ module sdram_part #(
           bank_row[ba] = addr;
           last_act[ba] = cycle;
           last_act_any = cycle;
+          restore_row(ba, addr, "activated");
         end
 
         4'b0101, 4'b0100: begin
@@ -194,7 +220,8 @@ module sdram_part #(
           if (addr[10]) begin
             for (int b = 0; b < 4; b++) close_bank(2'(b));
             if (init_phase == 1) begin
-              if (cycle - cke_rise < longint'(INIT_WAIT_CYCLES)) fail("power-up wait too short");
+              if (inits == 0 && cycle - cke_rise < longint'(INIT_WAIT_CYCLES)) fail("power-up wait too short");
+              if (inits != 0 && cycle - cke_rise < 2) fail("command less than two cycles after power-down exit");
               init_phase = 2;
             end
           end else begin
@@ -207,6 +234,8 @@ module sdram_part #(
           for (int b = 0; b < 4; b++) need(last_pre[b], TRP, "tRP before refresh");
           last_ref = cycle;
           refreshes++;
+          for (int b = 0; b < 4; b++) restore_row(2'(b), refresh_row, "refreshed");
+          refresh_row = refresh_row + 13'd1;
           if (init_phase == 2) init_refreshes++;
           if (init_phase == 3) begin
             if (last_ready_ref != NEVER && cycle - last_ready_ref > max_refresh_gap)
@@ -221,6 +250,11 @@ module sdram_part #(
           if (init_phase != 2 || init_refreshes < 2) fail("mode register load out of order");
           init_phase = 3;
           inits++;
+          if (!rows_tracked) begin
+            for (int b = 0; b < 4; b++)
+              for (int r = 0; r < ROWS; r++) row_restored[b][r] = cycle;
+            rows_tracked = 1'b1;
+          end
           last_ready_ref = NEVER;
           last_lmr = cycle;
         end

@@ -2,12 +2,14 @@ module sdram_tb #(
   parameter int REFRESH_INTERVAL_PS = 7_812_500,
   parameter int CAPTURE_DELAY = 5,
   parameter int ROUND_TRIP = 0,
-  parameter int INIT_REFRESHES = 16
+  parameter int INIT_REFRESHES = 16,
+  parameter int INIT_WAIT_CYCLES = 250,
+  parameter bit RETENTION = 1'b0,
+  parameter bit COLD_RESETS = 1'b0
 );
 
   import sdram_tb_pkg::*;
 
-  localparam int INIT_WAIT_CYCLES = 250;
   localparam int REFRESH_INTERVAL = 976;
   localparam int REFRESH_GRACE = 32;
   localparam int STEP_CYCLES = 20_480;
@@ -15,10 +17,15 @@ module sdram_tb #(
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
+  logic power_rst_n = 1'b1;
   always #4 clk = !clk;
 
   // an edge on rst_n before the first clock edge, so that no flop starts from its initial value
-  initial #1 rst_n = 1'b0;
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    power_rst_n = 1'b0;
+  end
 
   // dut
   logic [12:0] sd_addr;
@@ -386,8 +393,9 @@ module sdram_tb #(
     dma_cmd_write = 1'b0;
     dma_cmd_addr = 25'h0020000;
     dma_cmd_len = 17'd1;
+    power_rst_n = 1'b1;
     rst_n = 1'b1;
-    wait_init(20_000, ok);
+    wait_init(INIT_WAIT_CYCLES + 20_000, ok);
     #1;
     check("init_done", ok, $sformatf("after %0d cycles", cnt_total_cycles));
     check("ports closed during init", early_accepts == 0, $sformatf("%0d early accepts", early_accepts));
@@ -638,6 +646,7 @@ module sdram_tb #(
       logic [24:0] bursts[$];
       int inits_before = part.inits;
       int notice_errors = 0;
+      int ack_errors_before = wb_ack_errors;
       int acks_before;
       int dones_before;
       random_bursts(400, 25'h0700000, 100_000, bursts);
@@ -685,7 +694,7 @@ module sdram_tb #(
       else for (int w = 0; w < 8; w++)
         if (responses[w + 1].err || responses[w + 1].tag != 16'h4000
             || responses[w + 1].data !== expected(25'h0100000 + 25'(w))) notice_errors++;
-      if (wb_acks != acks_before + 1 || wb_ack_errors != 2) notice_errors++;
+      if (wb_acks != acks_before + 1 || wb_ack_errors != ack_errors_before + 1) notice_errors++;
       responses.delete();
       check("controller reset", ok && early_accepts == 0 && part.inits == inits_before + 1 && notice_errors == 0,
             $sformatf("%0d inits, %0d early accepts, %0d notice errors", part.inits - inits_before, early_accepts,
@@ -735,10 +744,155 @@ module sdram_tb #(
     $finish;
   endtask
 
-  initial run_tests();
+  // data kept across resets of the sdram domain alone for more than the 64 ms retention time
+  localparam int KEPT_REGIONS = 12;
+  localparam int KEPT_WORDS = 1536;
+  localparam int RESET_HOLD = 180;
+
+  function automatic logic [24:0] kept_base(int region);
+    return 25'h0040000 + 25'(region * 32'h2a6c3);
+  endfunction
+
+  task automatic kept_check(string name);
+    int mismatches, total, count;
+    logic [1:0] status;
+    total = 0;
+    for (int region = 0; region < KEPT_REGIONS; region++) begin
+      dma_read(kept_base(region), KEPT_WORDS, 100, mismatches, status, count);
+      total += mismatches + int'(status != 2'd0 || count != KEPT_WORDS);
+    end
+    check(name, total == 0, $sformatf("%0d mismatches in %0d words", total, KEPT_REGIONS * KEPT_WORDS));
+  endtask
+
+  // reads of the kept data and write-back into a scratch region, until stop_traffic
+  task automatic background_traffic(logic [15:0] tag_base);
+    logic [24:0] bursts[$];
+    for (int region = 0; region < KEPT_REGIONS; region++)
+      random_bursts(20, kept_base(region), KEPT_WORDS, bursts);
+    fork
+      window_issue(bursts, tag_base);
+      for (int i = 0; i < 30 && !stop_traffic; i++) writeback(25'h1800000 + 25'(8 * i), 20);
+      begin
+        int mismatches, count;
+        logic [1:0] status;
+        for (int i = 0; i < 4 && !stop_traffic; i++) begin
+          dma_read(kept_base(i), KEPT_WORDS, 60, mismatches, status, count);
+          if (!stop_traffic && (mismatches != 0 || status != 2'd0 || count != KEPT_WORDS))
+            check("kept data under traffic", 1'b0, $sformatf("%0d mismatches", mismatches));
+        end
+      end
+    join
+  endtask
+
+  task automatic quiet_ports();
+    wreq_valid = 1'b0;
+    wb_valid = 1'b0;
+    dma_cmd_valid = 1'b0;
+    dma_wdata_valid = 1'b0;
+  endtask
+
+  // one reset after `after` cycles of traffic, and a second one `gap` cycles after init_done
+  // rises again (negative: that many cycles after the release, inside the init)
+  task automatic reset_in_traffic(int after, bit twice, int gap, logic [15:0] tag_base, output int init_cycles);
+    logic ok;
+    int released;
+    fork
+      background_traffic(tag_base);
+      begin
+        cycles(after);
+        rst_n = 1'b0;
+        stop_traffic = 1'b1;
+      end
+    join
+    quiet_ports();
+    cycles(RESET_HOLD);
+    rst_n = 1'b1;
+    if (twice) begin
+      if (gap >= 0) begin
+        wait_init(INIT_WAIT_CYCLES + 2_000, ok);
+        if (!ok) check("init between two resets", 1'b0);
+        cycles(gap);
+      end else begin
+        cycles(-gap);
+      end
+      rst_n = 1'b0;
+      cycles(RESET_HOLD);
+      rst_n = 1'b1;
+    end
+    cycles(2);
+    released = int'(cnt_total_cycles);
+    wait_init(INIT_WAIT_CYCLES + 2_000, ok);
+    if (!ok) check("init after a reset", 1'b0);
+    init_cycles = int'(cnt_total_cycles) - released;
+    stop_traffic = 1'b0;
+    cycles(60);
+    responses.delete();
+    rdata_words.delete();
+  endtask
+
+  task automatic run_retention();
+    logic ok;
+    logic [1:0] status;
+    int count, init_cycles;
+    longint quiet_end;
+
+    cycles(5);
+    power_rst_n = !COLD_RESETS;
+    rst_n = 1'b1;
+    wait_init(INIT_WAIT_CYCLES + 2_000, ok);
+    check("init_done", ok, $sformatf("after %0d cycles", cnt_total_cycles));
+    cycles(4);
+    responses.delete();
+
+    for (int region = 0; region < KEPT_REGIONS; region++) begin
+      dma_write(kept_base(region), KEPT_WORDS, 10, KEPT_WORDS, status, count);
+      if (status != 0 || count != KEPT_WORDS) check("kept data written", 1'b0);
+    end
+
+    // a reset early on, then quiet time with a read of the data every millisecond
+    reset_in_traffic(700, 1'b0, 0, 16'h5000, init_cycles);
+    $display("  reset at %.3f ms: init %0d cycles", $realtime / 1.0e6, init_cycles);
+    quiet_end = 64'd64_300_000;
+    while ($time < quiet_end) begin
+      int mismatches;
+      #1ms;
+      dma_read(kept_base(int'($time / 1_000_000) % KEPT_REGIONS), 256, 100, mismatches, status, count);
+      if (mismatches != 0) check("kept data during the wait", 1'b0, $sformatf("%0d mismatches", mismatches));
+    end
+
+    // past the retention time, resets in mid-traffic: one alone, two back to back after the
+    // first init, two back to back with the second inside the first init
+    reset_in_traffic(900, 1'b0, 0, 16'h5100, init_cycles);
+    $display("  reset at %.3f ms: init %0d cycles", $realtime / 1.0e6, init_cycles);
+    cycles(40_000);
+    reset_in_traffic(1100, 1'b1, 1, 16'h5200, init_cycles);
+    $display("  two resets back to back at %.3f ms: init %0d cycles", $realtime / 1.0e6, init_cycles);
+    cycles(40_000);
+    reset_in_traffic(600, 1'b1, -40, 16'h5300, init_cycles);
+    $display("  second reset inside the init at %.3f ms: init %0d cycles", $realtime / 1.0e6, init_cycles);
+    cycles(60_000);
+
+    kept_check("data kept across resets");
+    $display("  oldest row restore %0d cycles, %0d refreshes, %0d inits", part.oldest_restore_age, part.refreshes,
+             part.inits);
+    check("every row restored within 64 ms", part.row_violations == 0 && part.oldest_restore_age <= 8_000_000,
+          $sformatf("%0d violations, oldest %.3f ms", part.row_violations, real'(part.oldest_restore_age) * 8.0e-6));
+    check("part model rules", part.errors == 0, $sformatf("%0d violations", part.errors));
+    check("span over the retention time", $time > 64'd64_000_000, $sformatf("%.3f ms", $realtime / 1.0e6));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "sdram retention test failed");
+    $finish;
+  endtask
 
   initial begin
-    #20ms;
+    if (RETENTION) run_retention();
+    else run_tests();
+  end
+
+  initial begin
+    if (RETENTION) #70ms;
+    else #20ms;
     $display("FAIL  timeout");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "sdram unit test timed out");
