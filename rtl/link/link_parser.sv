@@ -82,6 +82,7 @@ module link_parser
   localparam logic [4:0] S_DEAD           = 5'd23;
   localparam logic [4:0] S_SYNCED         = 5'd24;
   localparam logic [4:0] S_SYNCED_WAIT    = 5'd25;
+  localparam logic [4:0] S_TRAILER        = 5'd26;
 
   (* fsm_encoding = "one-hot" *) logic [4:0] state;
 
@@ -98,11 +99,12 @@ module link_parser
   logic [1:0]  mem_result;
   logic        hunt_after;
   logic        cut;
+  logic        write_failed;
 
-  // memory read completion
+  // memory read outcome
   logic        done_seen;
-  logic [1:0]  done_status;
-  logic [16:0] done_count;
+  logic        read_failed;
+  logic [16:0] good_count;
   logic [16:0] moved;
 
   // sync hunt and startup
@@ -113,8 +115,11 @@ module link_parser
   logic        send_event;
   loss_info_t  event_info, loss_info;
 
-  // nothing is named when no header was taken since the host's last sync frame
-  assign loss_info = taken ? {1'b1, cut && in_progress, (cut && in_progress) || response_lost, tag} : '0;
+  // nothing is named when no header was taken since the host's last sync frame. a write answered
+  // with status 4 is named as not executed even once its response has reached the chip, because
+  // a host that lost that response would otherwise commit a buffer whose data never landed
+  assign loss_info = taken ? {1'b1, (cut && in_progress) || write_failed, (cut && in_progress) || response_lost, tag}
+                           : '0;
 
   // cut short: after a loss, the words still needed will never arrive
   logic [16:0] need;
@@ -138,13 +143,13 @@ module link_parser
   // the hunt never asks for a word past the end of a sync frame
   assign hunt_grant = 3'd4 - hunt_open - matched;
 
-  // memory read words, padded when the sdram side fails part way
+  // memory read words, padded with zeros past the good count
   logic pad, read_word_ready;
 
   // pad rises a cycle late, which only holds the response back for that cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) pad <= 1'b0;
-    else        pad <= done_seen && (done_status != 2'd0) && (moved >= done_count);
+    else        pad <= read_failed && (moved >= good_count);
   end
 
   assign read_word_ready = pad || dma_rdata_valid;
@@ -240,6 +245,11 @@ module link_parser
         tx_valid = 1'b1;
         tx_data  = read_word;
       end
+      S_TRAILER: begin
+        tx_valid = 1'b1;
+        tx_data  = read_failed ? {TRAILER_MARKER, 1'b0, STATUS_SDRAM_ERROR, tag, good_count[15:0]}
+                               : {TRAILER_MARKER, 1'b0, STATUS_OK, tag, len};
+      end
       default: ;
     endcase
   end
@@ -300,10 +310,11 @@ module link_parser
       mem_result    <= RESULT_OK;
       hunt_after    <= 1'b0;
       cut           <= 1'b0;
+      write_failed  <= 1'b0;
       write_cut     <= 1'b0;
       done_seen     <= 1'b0;
-      done_status   <= '0;
-      done_count    <= '0;
+      read_failed   <= 1'b0;
+      good_count    <= '0;
       moved         <= '0;
       matched       <= '0;
       hunt_open     <= '0;
@@ -379,6 +390,7 @@ module link_parser
             in_progress   <= 1'b0;
             need_mem_done <= 1'b0;
             done_seen     <= 1'b0;
+            read_failed   <= 1'b0;
             moved         <= '0;
             hunt_after    <= 1'b0;
             state         <= lost ? S_REPORT : S_HEADER;
@@ -386,12 +398,13 @@ module link_parser
 
           S_HEADER: begin
             if (rx_valid) begin
-              op          <= rx_data[31:28];
-              tag         <= rx_data[23:16];
-              len         <= rx_data[15:0];
-              in_progress <= 1'b1;
-              taken       <= 1'b1;
-              state       <= S_ADDRESS;
+              op           <= rx_data[31:28];
+              tag          <= rx_data[23:16];
+              len          <= rx_data[15:0];
+              in_progress  <= 1'b1;
+              taken        <= 1'b1;
+              write_failed <= 1'b0;
+              state        <= S_ADDRESS;
             end
           end
 
@@ -465,11 +478,13 @@ module link_parser
             end
           end
 
+          // the sdram crossing closed, so the rest of the payload is taken from the chip and dropped
           S_WRITE_DATA: begin
             if (!dma_open) begin
-              status     <= STATUS_SDRAM_ERROR;
-              mem_result <= RESULT_ERROR;
-              state      <= S_DISCARD;
+              status       <= STATUS_SDRAM_ERROR;
+              mem_result   <= RESULT_ERROR;
+              write_failed <= 1'b1;
+              state        <= S_DISCARD;
             end else if (rx_valid && dma_wdata_ready) begin
               remaining <= remaining - 1'b1;
               if (remaining == 17'd1) state <= S_DMA_DONE;
@@ -477,59 +492,82 @@ module link_parser
           end
 
           S_READ_HEADER: begin
-            if (tx_ready) state <= S_READ_DATA;
+            if (tx_ready) begin
+              mem_result <= RESULT_OK;
+              state      <= S_READ_DATA;
+            end
           end
 
+          // a failed completion gives the good count. a closed crossing has lost every word not yet
+          // taken, so the count is then the words taken so far, also after an ok completion
           S_READ_DATA: begin
             if (dma_done_valid && !done_seen) begin
-              done_seen   <= 1'b1;
-              done_status <= dma_done_status;
-              done_count  <= dma_done_count;
+              done_seen <= 1'b1;
+              if (dma_done_status != 2'd0) begin
+                read_failed <= 1'b1;
+                good_count  <= dma_done_count;
+                mem_result  <= RESULT_ERROR;
+              end
             end
-            if (!dma_open && !done_seen) begin
+            if (!dma_open && (!read_failed || moved < good_count)) begin
               done_seen   <= 1'b1;
-              done_status <= 2'd2;
-              done_count  <= '0;
+              read_failed <= 1'b1;
+              good_count  <= moved;
+              mem_result  <= RESULT_ERROR;
             end
             if (tx_valid && tx_ready) begin
               moved     <= moved + 1'b1;
               remaining <= remaining - 1'b1;
               if (remaining == 17'd1) state <= (done_seen || dma_done_valid || !dma_open) ? S_MEM_DONE : S_DMA_DONE;
             end
-            if (dma_done_valid && !done_seen)
-              mem_result <= (dma_done_status == 2'd0) ? RESULT_OK : RESULT_ERROR;
-            if (!dma_open) mem_result <= RESULT_ERROR;
           end
 
+          // a write completion, or a read whose words have all gone out before its completion
           S_DMA_DONE: begin
-            if (!dma_open) begin
-              status     <= STATUS_SDRAM_ERROR;
-              mem_result <= cut ? RESULT_DROPPED : RESULT_ERROR;
-              state      <= S_MEM_DONE;
+            if (op == OP_MEM_READ) begin
+              if (!dma_open || (dma_done_valid && dma_done_status != 2'd0)) begin
+                read_failed <= 1'b1;
+                good_count  <= moved;
+                mem_result  <= RESULT_ERROR;
+                state       <= S_MEM_DONE;
+              end else if (dma_done_valid) begin
+                state <= S_MEM_DONE;
+              end
+            end else if (!dma_open) begin
+              status       <= STATUS_SDRAM_ERROR;
+              mem_result   <= cut ? RESULT_DROPPED : RESULT_ERROR;
+              write_failed <= !cut;
+              state        <= S_MEM_DONE;
             end else if (dma_done_valid) begin
               if (cut) begin
                 mem_result <= RESULT_DROPPED;
               end else if (dma_done_status == 2'd0) begin
                 mem_result <= RESULT_OK;
               end else begin
-                mem_result <= RESULT_ERROR;
-                status     <= STATUS_SDRAM_ERROR;
+                mem_result   <= RESULT_ERROR;
+                status       <= STATUS_SDRAM_ERROR;
+                write_failed <= 1'b1;
               end
               state <= S_MEM_DONE;
             end
           end
 
           S_MEM_DONE: begin
-            if (!req_open)      state <= cut ? S_REPORT : (op == OP_MEM_READ ? S_TX_WAIT : S_RESPOND);
+            if (!req_open)      state <= cut ? S_REPORT : (op == OP_MEM_READ && status == STATUS_OK ? S_TRAILER : S_RESPOND);
             else if (req_ready) state <= S_MEM_DONE_WAIT;
           end
 
+          // the trailer follows the completion, so that its status covers every word of the read
           S_MEM_DONE_WAIT: begin
             if (rsp_valid || !req_open) begin
-              if (cut)                     state <= S_REPORT;
-              else if (op == OP_MEM_READ && status == STATUS_OK) state <= S_TX_WAIT;
-              else                         state <= S_RESPOND;
+              if (cut)                                           state <= S_REPORT;
+              else if (op == OP_MEM_READ && status == STATUS_OK) state <= S_TRAILER;
+              else                                               state <= S_RESPOND;
             end
+          end
+
+          S_TRAILER: begin
+            if (tx_ready) state <= S_TX_WAIT;
           end
 
           S_RESPOND: begin

@@ -7,6 +7,9 @@ package link_pkg;
   localparam logic [3:0] OP_MEM_READ  = 4'd4;
   localparam logic [3:0] OP_EVENT     = 4'hE;
 
+  // marker of the word that ends every admitted memory read
+  localparam logic [3:0] TRAILER_MARKER = 4'hD;
+
   // response status
   localparam logic [2:0] STATUS_OK          = 3'd0;
   localparam logic [2:0] STATUS_REFUSED     = 3'd1;
@@ -23,7 +26,7 @@ package link_pkg;
 
   // registers
   localparam logic [31:0] ID_VALUE      = 32'h46444B31;
-  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00020000;
 
   localparam logic [7:0] REG_ID                = 8'h00;
   localparam logic [7:0] REG_VERSION           = 8'h01;
