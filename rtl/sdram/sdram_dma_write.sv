@@ -13,6 +13,8 @@ module sdram_dma_write #(
   output logic        dma_wdata_ready,
   input  logic [31:0] dma_wdata,
   input  logic        link_lost,
+  // the sdram side can no longer write this transfer
+  input  logic        fault = 1'b0,
 
   output logic        done_valid,
   output logic [1:0]  done_status,
@@ -45,10 +47,15 @@ module sdram_dma_write #(
   logic [16:0] remaining, taken;
   logic aborted;
 
+  // after a fault the rest of the payload is taken and dropped, so the write crossing is empty
+  // when the completion goes out. the registered fault closes the open burst, and the port is shut
+  // in that cycle
+  logic fault_due, failed;
+
   logic take, close_burst, abort;
-  assign dma_wdata_ready = state == COLLECT && !slot_full[fill_slot];
+  assign dma_wdata_ready = state == COLLECT && !fault_due && (failed || !slot_full[fill_slot]);
   assign take = dma_wdata_valid && dma_wdata_ready;
-  assign close_burst = take && (fill_position == 3'd7 || remaining == 17'd1);
+  assign close_burst = take && !failed && (fill_position == 3'd7 || remaining == 17'd1);
 
   // the bridge clock has stopped for over a microsecond before link_lost rises, so an empty fifo
   // is final and the abort may act a cycle after it was seen. the register keeps the fifo's
@@ -62,13 +69,18 @@ module sdram_dma_write #(
 
   assign abort = state == COLLECT && lost_and_dry;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) fault_due <= 1'b0;
+    else        fault_due <= fault && busy && !failed && !fault_due;
+  end
+
   assign busy = state != IDLE;
   assign req_valid = slot_full[request_slot] && !slot_queued[request_slot];
   assign req_burst = slot_burst[request_slot];
   assign req_mask = slot_mask[request_slot];
   assign wd_data = buffer[{drain_slot, wd_index}];
 
-  always_ff @(posedge clk) if (take) buffer[{fill_slot, fill_position}] <= dma_wdata;
+  always_ff @(posedge clk) if (take && !failed) buffer[{fill_slot, fill_position}] <= dma_wdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,6 +100,7 @@ module sdram_dma_write #(
       remaining <= '0;
       taken <= '0;
       aborted <= 1'b0;
+      failed <= 1'b0;
       done_valid <= 1'b0;
       done_status <= '0;
       done_count <= '0;
@@ -103,10 +116,22 @@ module sdram_dma_write #(
           remaining <= start_len;
           taken <= '0;
           aborted <= 1'b0;
+          failed <= 1'b0;
         end
 
         COLLECT: begin
-          if (take) begin
+          if (fault_due) begin
+            if (fill_mask != '1) begin
+              slot_full[fill_slot] <= 1'b1;
+              slot_burst[fill_slot] <= fill_burst;
+              slot_mask[fill_slot] <= fill_mask;
+              fill_slot <= fill_slot + 1'b1;
+            end
+            failed <= 1'b1;
+          end else if (take && failed) begin
+            remaining <= remaining - 1'b1;
+            if (remaining == 17'd1) state <= DRAIN;
+          end else if (take) begin
             remaining <= remaining - 1'b1;
             taken <= taken + 1'b1;
             fill_position <= fill_position + 1'b1;
@@ -134,11 +159,14 @@ module sdram_dma_write #(
           end
         end
 
-        DRAIN: if (slot_full == '0) begin
-          state <= IDLE;
-          done_valid <= 1'b1;
-          done_status <= aborted ? 2'd1 : 2'd0;
-          done_count <= taken;
+        DRAIN: begin
+          if (fault_due) failed <= 1'b1;
+          if (slot_full == '0) begin
+            state <= IDLE;
+            done_valid <= 1'b1;
+            done_status <= aborted ? 2'd1 : (failed || fault_due) ? 2'd2 : 2'd0;
+            done_count <= taken;
+          end
         end
 
         default: state <= IDLE;
