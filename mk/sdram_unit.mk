@@ -28,13 +28,27 @@ $(SDRAM_BUILD)/%/Vsdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram_unit.mk
 	  --x-assign unique --x-initial unique --top-module sdram_tb $(SDRAM_VARIANT_$*) --Mdir $(SDRAM_BUILD)/$* -o Vsdram_tb \
 	  $(SDRAM_TB) $(SDRAM_RTL) >$(SDRAM_BUILD)/$*.build.log 2>&1 || { tail -n 30 $(SDRAM_BUILD)/$*.build.log; exit 1; }
 
+# engine reset against window reads in flight, with the card's reset control and crossings
+ENGINE_RESET_RTL := rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv rtl/lib/xing_reset.sv rtl/lib/async_fifo.sv \
+                    rtl/link/reset_ctrl.sv rtl/top/memory_crossings.sv $(SDRAM_RTL)
+ENGINE_RESET_TB := tb/unit/sdram_tb_pkg.sv tb/unit/sdram_part.sv tb/unit/engine_reset_tb.sv
+
+$(SDRAM_BUILD)/engine_reset/Vengine_reset_tb: $(ENGINE_RESET_RTL) $(ENGINE_RESET_TB) mk/sdram_unit.mk
+	@mkdir -p $(SDRAM_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
+	  --x-assign unique --x-initial unique --top-module engine_reset_tb --Mdir $(SDRAM_BUILD)/engine_reset \
+	  -o Vengine_reset_tb $(ENGINE_RESET_TB) $(ENGINE_RESET_RTL) >$(SDRAM_BUILD)/engine_reset.build.log 2>&1 \
+	  || { tail -n 30 $(SDRAM_BUILD)/engine_reset.build.log; exit 1; }
+
 sdram-unit-test: sdram-lint $(SDRAM_BUILD)/unit/Vsdram_tb $(SDRAM_BUILD)/late_capture/Vsdram_tb \
-                 $(SDRAM_BUILD)/retention/Vsdram_tb sdram-unit-negative sdram-unit-coverage
+                 $(SDRAM_BUILD)/retention/Vsdram_tb $(SDRAM_BUILD)/engine_reset/Vengine_reset_tb \
+                 sdram-unit-negative sdram-unit-coverage
 	for seed in $(SDRAM_SEEDS); do \
 	  echo "seed $$seed"; $(SDRAM_BUILD)/unit/Vsdram_tb +verilator+seed+$$seed +verilator+rand+reset+2 || exit 1; \
 	done
 	$(SDRAM_BUILD)/late_capture/Vsdram_tb
 	$(SDRAM_BUILD)/retention/Vsdram_tb
+	$(SDRAM_BUILD)/engine_reset/Vengine_reset_tb
 
 sdram-unit-negative: $(SDRAM_BUILD)/bad_capture/Vsdram_tb $(SDRAM_BUILD)/bad_init/Vsdram_tb \
                      $(SDRAM_BUILD)/bad_refresh/Vsdram_tb $(SDRAM_BUILD)/bad_retention/Vsdram_tb

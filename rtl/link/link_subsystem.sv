@@ -11,6 +11,8 @@ module link_subsystem
   input  logic        pll_lock,
   input  logic        board_rst_n,
   input  logic        bridge_rst_n,
+  // benches of the link alone have no window requests
+  input  logic        window_idle = 1'b1,
   // reset_ctrl also samples these as data to tell when each domain has left reset
   /* verilator lint_off SYNCASYNCNET */
   output logic        rst_core_n,
@@ -80,7 +82,7 @@ module link_subsystem
 
   reset_ctrl u_reset_ctrl (
     .clk_core, .clk_sdram, .clk_ctrl, .clk_bridge, .pll_lock, .board_rst_n,
-    .engine_reset, .sdram_reset, .bridge_recover,
+    .engine_reset, .sdram_reset, .bridge_recover, .window_idle,
     .rst_core_n, .rst_sdram_n, .rst_ctrl_n, .rst_bridge_n, .core_ready, .sdram_ready);
 
   // bridge clock monitor

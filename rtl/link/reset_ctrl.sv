@@ -1,7 +1,7 @@
 module reset_ctrl #(
   parameter int CORE_DELAY  = 64,
-  // 20 us, longer than the sdram controller takes to return the 64 window bursts it may hold
-  parameter int ENGINE_HOLD = 1024,
+  // least hold, longer than a window grant takes to show through the idle synchronizer
+  parameter int ENGINE_HOLD = 16,
   parameter int SDRAM_HOLD  = 64
 ) (
   input  logic clk_core,
@@ -13,6 +13,7 @@ module reset_ctrl #(
   input  logic engine_reset,
   input  logic sdram_reset,
   input  logic bridge_recover,
+  input  logic window_idle,
   output logic rst_core_n,
   output logic rst_sdram_n,
   output logic rst_ctrl_n,
@@ -26,6 +27,11 @@ module reset_ctrl #(
   assign system_rst_n = pll_lock & board_rst_n;
 
   reset_sync #(.STAGES(3)) u_ctrl (.clk(clk_ctrl), .rst_n_in(system_rst_n), .rst_n_out(rst_ctrl_n));
+
+  // window requests in flight, counted in the sdram domain
+  logic window_idle_ctrl;
+
+  sync_bits #(.RESET_VALUE(1'b1)) u_window_idle (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(window_idle), .q(window_idle_ctrl));
 
   // release order and the single-domain resets, timed in the ctrl domain
   logic       sdram_run, core_run;
@@ -52,7 +58,7 @@ module reset_ctrl #(
         core_timer <= 11'(ENGINE_HOLD);
       end else if (core_timer != '0) begin
         core_timer <= core_timer - 1'b1;
-      end else begin
+      end else if (window_idle_ctrl) begin
         core_run <= 1'b1;
       end
     end

@@ -106,12 +106,13 @@ module card_core (
   logic        mem_done_valid;
   logic [1:0]  mem_done_status;
   logic [16:0] mem_done_count;
-  logic        mem_link_lost, mem_init_done, mem_error, mem_power_rst_n;
+  logic        mem_link_lost, mem_init_done, mem_error, mem_power_rst_n, mem_window_idle;
   logic [31:0] mem_busy_cycles, mem_total_cycles;
 
   link_subsystem link (
     .clk_core(clk_core), .clk_sdram(clk_sdram), .clk_ctrl(clk_ctrl), .clk_bridge(clk_bridge),
     .pll_lock(pll_lock), .board_rst_n(board_rst_n), .bridge_rst_n(bridge_rst_n),
+    .window_idle(mem_window_idle),
     .rst_core_n(rst_core_n), .rst_sdram_n(rst_sdram_n), .rst_ctrl_n(rst_ctrl_n),
     .rst_bridge_n(rst_bridge_n),
     .bd_data_i(bd_data_i), .bd_rxf_n_i(bd_rxf_n_i), .bd_txe_n_i(bd_txe_n_i),
@@ -192,7 +193,8 @@ module card_core (
     .mem_rdata(mem_rdata),
     .mem_done_valid(mem_done_valid), .mem_done_status(mem_done_status),
     .mem_done_count(mem_done_count),
-    .mem_link_lost(mem_link_lost), .mem_power_rst_n(mem_power_rst_n));
+    .mem_link_lost(mem_link_lost), .mem_power_rst_n(mem_power_rst_n),
+    .mem_window_idle(mem_window_idle));
 
   /* verilator lint_on PINCONNECTEMPTY */
 

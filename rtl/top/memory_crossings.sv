@@ -72,7 +72,8 @@ module memory_crossings (
   input  logic [1:0]  mem_done_status,
   input  logic [16:0] mem_done_count,
   output logic        mem_link_lost,
-  output logic        mem_power_rst_n
+  output logic        mem_power_rst_n,
+  output logic        mem_window_idle
 );
 
   // fill counts and open flags that nothing here needs stay unconnected
@@ -99,6 +100,23 @@ module memory_crossings (
     .rd_clk(clk_core), .rd_rst_n(rst_core_n),
     .rd_valid(fifo_wrsp_valid), .rd_ready(1'b1),
     .rd_data(fifo_wrsp_word), .rd_count(), .rd_open());
+
+  // window words owed by the sdram side, eight for each request taken and one off for each word
+  // answered. an sdram reset fails every request in flight, so it clears the count too
+  logic [6:0] window_words_owed, window_words_next;
+
+  assign window_words_next = window_words_owed + (mem_wreq_valid && mem_wreq_ready ? 7'd8 : 7'd0)
+                             - 7'(mem_wrsp_valid && !mem_wrsp_err);
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      window_words_owed <= '0;
+      mem_window_idle   <= 1'b1;
+    end else begin
+      window_words_owed <= window_words_next;
+      mem_window_idle   <= window_words_next == '0;
+    end
+  end
 
   // one register after the block RAM, whose clock to output leaves no room for the tag decode
   always_ff @(posedge clk_core or negedge rst_core_n) begin
