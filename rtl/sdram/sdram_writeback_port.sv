@@ -31,10 +31,20 @@ module sdram_writeback_port (
   logic fill_slot, request_slot, drain_slot;
   logic [3:0] fill_count;
 
+  // malformed bursts are answered with an error ack instead of being written: a burst with a
+  // bad header, a burst cut short by the next header, and the first of a run of data words
+  // without a header
+  logic fill_bad, stray;
+  logic [3:0] error_acks;
+  logic error_event;
+
   logic take, is_header;
   assign wb_ready = open && !slot_full[fill_slot];
   assign take = wb_valid && wb_ready;
   assign is_header = wb_word[32];
+
+  assign error_event = take && (is_header ? fill_count != '0
+                                           : (fill_count == '0 && !stray) || (fill_count == 4'd8 && fill_bad));
 
   assign req_valid = slot_full[request_slot] && !slot_queued[request_slot];
   assign req_burst = slot_burst[request_slot];
@@ -55,23 +65,31 @@ module sdram_writeback_port (
       request_slot <= 1'b0;
       drain_slot <= 1'b0;
       fill_count <= '0;
+      fill_bad <= 1'b0;
+      stray <= 1'b0;
+      error_acks <= '0;
       wb_ack_valid <= 1'b0;
       wb_ack_err <= 1'b0;
       format_error <= 1'b0;
     end else begin
       format_error <= 1'b0;
 
-      // a header cuts short any partial burst, a data word without a header is dropped
+      // a header cuts short any partial burst, data words without a header are dropped
       if (take) begin
         if (is_header) begin
           if (fill_count != '0 || wb_word[31:25] != '0 || wb_word[2:0] != '0) format_error <= 1'b1;
           slot_burst[fill_slot] <= wb_word[24:3];
           fill_count <= 4'd1;
+          fill_bad <= wb_word[31:25] != '0 || wb_word[2:0] != '0;
+          stray <= 1'b0;
         end else if (fill_count == '0) begin
           format_error <= 1'b1;
+          stray <= 1'b1;
         end else if (fill_count == 4'd8) begin
-          slot_full[fill_slot] <= 1'b1;
-          fill_slot <= !fill_slot;
+          if (!fill_bad) begin
+            slot_full[fill_slot] <= 1'b1;
+            fill_slot <= !fill_slot;
+          end
           fill_count <= '0;
         end else begin
           fill_count <= fill_count + 1'b1;
@@ -89,8 +107,17 @@ module sdram_writeback_port (
         drain_slot <= !drain_slot;
       end
 
+      // an error ack waits for a cycle without a burst ack, so it may overtake the ack of an
+      // earlier burst still waiting for the bus
       wb_ack_valid <= wd_done;
       wb_ack_err <= 1'b0;
+      if (!wd_done && (error_acks != '0 || error_event)) begin
+        wb_ack_valid <= 1'b1;
+        wb_ack_err <= 1'b1;
+        error_acks <= error_acks - 4'(!error_event);
+      end else begin
+        error_acks <= error_acks + 4'(error_event);
+      end
       if (init_done && notice_pending) begin
         notice_pending <= 1'b0;
         wb_ack_valid <= 1'b1;

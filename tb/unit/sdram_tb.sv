@@ -351,6 +351,20 @@ module sdram_tb #(
     for (int i = 0; i < 8; i++) shadow[int'(burst_addr) + i] = data[i];
   endtask
 
+  task automatic wb_raw(logic [32:0] words[$], int gap_percent);
+    int w = 0;
+    while (w < words.size()) begin
+      logic taken;
+      wb_valid = $urandom_range(99) >= gap_percent;
+      wb_word = words[w];
+      #1;
+      taken = wb_valid && wb_ready;
+      @(negedge clk);
+      if (taken) w++;
+    end
+    wb_valid = 1'b0;
+  endtask
+
   task automatic wait_acks(int target, int limit, output logic ok);
     int count = 0;
     while (wb_acks < target && count < limit) begin
@@ -623,8 +637,8 @@ module sdram_tb #(
       cycles(3);
       if (!error_sticky) errors++;
       writeback(25'h1710000, 0);
-      wait_acks(acks_before + 1, 2000, ok);
-      if (!ok) errors++;
+      wait_acks(acks_before + 2, 2000, ok);
+      if (!ok || wb_ack_errors != 2) errors++;
       begin
         logic [24:0] bursts[$];
         bursts.push_back(25'h0100003);
@@ -639,6 +653,32 @@ module sdram_tb #(
       check("error flags", errors == 0 && error_sticky && format_errors == 1 && misaligned_requests == 1,
             $sformatf("%0d errors, %0d format errors, %0d misaligned requests", errors, format_errors,
                       misaligned_requests));
+    end
+
+    // malformed write-back bursts: each is answered with one error ack and none is written
+    begin
+      logic [32:0] words[$];
+      logic [31:0] data[8];
+      int acks_before = wb_acks;
+      int errors_before = wb_ack_errors;
+      int format_before = format_errors;
+      for (int i = 0; i < 8; i++) data[i] = $urandom;
+      words.push_back({1'b1, 7'b0, 25'h1720003});
+      for (int i = 0; i < 8; i++) words.push_back({1'b0, data[i]});
+      words.push_back({1'b1, 7'b0, 25'h1720010});
+      for (int i = 0; i < 3; i++) words.push_back({1'b0, data[i]});
+      words.push_back({1'b1, 7'b0, 25'h1720020});
+      for (int i = 0; i < 8; i++) words.push_back({1'b0, data[i]});
+      for (int i = 0; i < 3; i++) words.push_back({1'b0, data[i]});
+      wb_raw(words, 30);
+      for (int i = 0; i < 8; i++) shadow[32'h1720020 + i] = data[i];
+      wait_acks(acks_before + 4, 2000, ok);
+      cycles(20);
+      dma_read(25'h1720000, 48, 100, mismatches, status, count);
+      check("malformed write-back bursts", ok && wb_acks == acks_before + 4 && wb_ack_errors == errors_before + 3
+            && format_errors == format_before + 5 && mismatches == 0,
+            $sformatf("%0d acks, %0d of them errors, %0d format errors, %0d mismatches", wb_acks - acks_before,
+                      wb_ack_errors - errors_before, format_errors - format_before, mismatches));
     end
 
     // controller reset in mid-traffic, ports asking again from the first cycle after it
