@@ -24,7 +24,9 @@ SIM_CI_TESTS := release_behind_read commit_during_run start_before_release smoke
                 geometry_error_r6_range geometry_error_out_mul_range \
                 clock_stop_mid_read geometry_error_source_inside clock_stop_register resync_after_cut \
                 partial_rewrite_keeps_mark clock_stop_after_write_header clock_stop_after_write_received \
-                clock_stop_before_first_header stale_host_sync bridge_reset_mid_write commit_twice
+                clock_stop_before_first_header stale_host_sync bridge_reset_mid_write commit_twice \
+                write_sdram_reset_mid_write write_failed_then_stop read_sdram_reset_mid_read \
+                read_sdram_reset_before_data read_stop_before_trailer
 SIM_TESTS ?= $(SIM_CI_TESTS)
 SIM_TIMEOUT ?= 900
 

@@ -35,6 +35,23 @@
     int miss_expected = 0;
     bit missed_voxels [int];
 
+    // sdram reset raised inside the card and the dma read hold, acted on by tb_top
+    bit sdram_reset_request = 0;
+    bit dma_read_hold = 0;
+
+    // window bursts of a run abandoned by an engine reset, followed by tb_top at the sdram side
+    bit return_watch = 0;
+    real engine_reset_time = -1.0;
+    real core_release_time = -1.0;
+    real old_last_return = -1.0;
+    real fetch_phase_start = -1.0;
+    bit old_run_open = 0;
+    int old_bursts = 0;
+    int old_bursts_at_reset = 0;
+    int old_bursts_failed = 0;
+    bit old_notice_due = 0;
+    int old_returns_after_release = 0;
+
     function new(Host host);
       this.host = host;
     endfunction
@@ -154,9 +171,17 @@
 
     function void expect_status(Transfer transfer, logic [3:0] status);
       if (transfer.response_lost) return;
-      if (transfer.status !== status)
-        tb_error($sformatf("%s: status %0d, %0d expected", transfer.describe(), transfer.status, status));
+      if (transfer.outcome() !== status)
+        tb_error($sformatf("%s: status %0d, %0d expected", transfer.describe(), transfer.outcome(), status));
     endfunction
+
+    task write_memory(input logic [31:0] address, input word_array_t words, input logic [3:0] expected);
+      logic [3:0] status;
+      host.mem_write(address, words, status);
+      if (status !== expected)
+        tb_error($sformatf("memory write of %0d words at 0x%07h: status %0d, %0d expected", words.size(), address,
+                           status, expected));
+    endtask
 
     // registers
 
@@ -400,7 +425,8 @@
     task expect_memory(input logic [31:0] address, input word_array_t words, input string what);
       logic [31:0] data [$];
       logic [3:0] status;
-      host.mem_read(address, words.size(), data, status);
+      int good_count;
+      host.mem_read(address, words.size(), data, status, good_count);
       if (status != ST_OK) begin
         tb_error($sformatf("%s: read back status %0d", what, status));
         return;
@@ -419,6 +445,54 @@
       host.wait_words_to_card(host.words_to_card + count);
       host.tick(settle);
       host.stop_clock(3000.0);
+    endtask
+
+    task expect_version();
+      logic [31:0] value;
+      read_register(REG_VERSION, value);
+      if (value != CARD_VERSION)
+        tb_error($sformatf("VERSION reads 0x%08h, 0x%08h expected for the read trailer and write error rules", value,
+                           CARD_VERSION));
+    endtask
+
+    // an sdram reset in the middle of a transfer, which a register write cannot give because the
+    // card takes one transfer at a time; tb_top raises reset_ctrl's request for one ctrl cycle
+    task pulse_sdram_reset();
+      tb_note("sdram reset raised inside the card");
+      sdram_reset_request = 1;
+      while (sdram_reset_request) #1;
+    endtask
+
+    // SDRAM_RESET written again and again, so the sdram domain stays in reset until the given time
+    task hold_sdram_reset(input real end_time);
+      Transfer writes [$];
+      int count = 0;
+      while ($realtime < end_time) begin
+        writes.push_back(host.start(OP_REG_WRITE, REG_SDRAM_RESET, 1, one_word(1)));
+        count++;
+        if (writes.size() >= 2) begin
+          host.finish(writes[0]);
+          expect_status(writes[0], ST_OK);
+          void'(writes.pop_front());
+        end
+      end
+      foreach (writes[i]) begin
+        host.finish(writes[i]);
+        expect_status(writes[i], ST_OK);
+      end
+      tb_note($sformatf("SDRAM_RESET written %0d times", count));
+    endtask
+
+    // a window burst granted after at least 2 us without one
+    task wait_fetch_phase();
+      real called = $realtime;
+      while (fetch_phase_start < called) begin
+        #100;
+        if ($realtime - called > 1.0e6) begin
+          tb_error("no window fetch began within 1 ms");
+          return;
+        end
+      end
     endtask
 
     task wait_ready();

@@ -142,6 +142,7 @@ module bridge_host #(
       tx_fifo.push_back(word);
       host.words_from_card++;
       tx_words++;
+      if (host.tx_budget > 0) host.tx_budget--;
     end
     if (!wr_n_seen && bd_txe_n) tx_words_refused++;
 
@@ -158,7 +159,8 @@ module bridge_host #(
     #(T_CHIP_OUT);
     // the chip offers nothing while it holds the bridge reset
     bd_rxf_n = rx_fifo.size() == 0 || host.rx_stall > 0 || !host.reset_n;
-    refuse = tx_fifo.size() >= TX_DEPTH || host.tx_stall > 0 || refusal_left > 0 || !host.reset_n;
+    refuse = tx_fifo.size() >= TX_DEPTH || host.tx_stall > 0 || refusal_left > 0 || !host.reset_n ||
+             host.tx_budget == 0;
     if (refuse && !bd_txe_n && host.reset_n) tx_refusals++;
     bd_txe_n = refuse;
     chip_data = rx_fifo.size() > 0 ? rx_fifo[0] : 32'hDEAD0BAD;

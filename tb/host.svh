@@ -4,6 +4,7 @@
     logic [31:0] outgoing [$];
     bit feed_hold = 0;
     int feed_budget = -1;
+    int tx_budget = -1;
     int chip_rx_words = 0;
     bit send_rest_of_cut = 0;
 
@@ -36,6 +37,7 @@
     logic [7:0] next_tag = 8'd1;
     int next_serial = 0;
     int response_timeout_us = 10000;
+    bit sdram_errors_allowed = 0;
 
     // response stream
     bit expect_sync = 0;
@@ -82,6 +84,7 @@
     function Transfer start(logic [3:0] op, logic [31:0] address, int length, word_array_t payload = {});
       Transfer transfer = new(op, address, length);
       transfer.payload = payload;
+      transfer.sdram_error_allowed = sdram_errors_allowed;
       transfer.serial = next_serial++;
       send(transfer);
       return transfer;
@@ -119,10 +122,12 @@
       status = transfer.status;
     endtask
 
-    task mem_read(logic [31:0] address, int length, output word_queue_t words, output logic [3:0] status);
+    task mem_read(logic [31:0] address, int length, output word_queue_t words, output logic [3:0] status,
+                  output int good_count);
       Transfer transfer = start(OP_MEM_READ, address, length);
       finish(transfer);
-      status = transfer.status;
+      status = transfer.outcome();
+      good_count = transfer.good_count;
       words = transfer.data;
     endtask
 
@@ -160,7 +165,7 @@
     endtask
 
     // response parser, one word at a time, hunting for the card's sync frame after a loss
-    typedef enum {HEADER, DATA, SYNC, EVENT, HUNT} parse_state_t;
+    typedef enum {HEADER, DATA, TRAILER, SYNC, EVENT, HUNT} parse_state_t;
     parse_state_t parse_state = HUNT;
     Transfer receiving;
     logic [3:0] receiving_status;
@@ -207,6 +212,45 @@
       transfer.done_time = $realtime;
       transfer.done = 1;
       responses++;
+      if (transfer.outcome() == ST_SDRAM_ERROR && !transfer.sdram_error_allowed)
+        tb_error($sformatf("host: %s ended with an SDRAM error%s", transfer.describe(),
+                           transfer.op == OP_MEM_READ ? $sformatf(", good count %0d", transfer.good_count) : ""));
+    endfunction
+
+    function bit awaiting_trailer();
+      return parse_state == TRAILER;
+    endfunction
+
+    // the trailer closes every memory read admitted with status 0
+    function void take_trailer(logic [31:0] word);
+      Transfer transfer = receiving;
+      logic [3:0] status = word[27:24];
+      int count = int'(word[15:0]);
+      parse_state = HEADER;
+      if (word[31:28] != TRAILER_MARKER || word[23:16] != transfer.tag) begin
+        // taken as the next header, so that a card without trailers fails on every read
+        tb_error($sformatf("host: 0x%08h follows the %0d data words of %s, its trailer expected", word,
+                           transfer.data.size(), transfer.describe()));
+        transfer.good_count = -1;
+        complete(transfer, ST_OK);
+        consume_header(word);
+        return;
+      end
+      transfer.read_status = status;
+      transfer.good_count = count;
+      if (status != ST_OK && status != ST_SDRAM_ERROR)
+        tb_error($sformatf("host: trailer 0x%08h of %s has status %0d", word, transfer.describe(), status));
+      if (count > transfer.length || (status == ST_OK && count != transfer.length))
+        tb_error($sformatf("host: trailer 0x%08h of %s has status %0d and good count %0d", word,
+                           transfer.describe(), status, count));
+      for (int i = count; i < transfer.data.size(); i++) begin
+        if (transfer.data[i] !== 32'h0) begin
+          tb_error($sformatf("host: %s word %0d is 0x%08h, beyond the good count %0d and not zero",
+                             transfer.describe(), i, transfer.data[i], count));
+          break;
+        end
+      end
+      complete(transfer, ST_OK);
     endfunction
 
     function void consume(logic [31:0] word);
@@ -235,56 +279,68 @@
 
         DATA: begin
           receiving.data.push_back(word);
-          if (receiving.data.size() == receiving.length) complete(receiving, receiving_status);
-          if (receiving.data.size() >= receiving.length) parse_state = HEADER;
-        end
-
-        HEADER: begin
-          logic [3:0] op = word[31:28];
-          logic [3:0] status = word[27:24];
-          logic [7:0] tag = word[23:16];
-          if (word[31:16] == SYNC0_HIGH) begin
-            sync_first = word;
-            sync_position = 0;
-            parse_state = SYNC;
-          end else if (op == OP_LOSS_EVENT) begin
-            if (word != 32'hE0000002) tb_error($sformatf("host: loss event header 0x%08h", word));
-            if (!event_expected) tb_error("host: loss event with no loss of the link");
-            event_expected = 0;
-            event_position = 0;
-            parse_state = EVENT;
-          end else begin
-            Transfer transfer;
-            if (event_expected) begin
-              tb_error($sformatf("host: 0x%08h follows the card's sync frame, the loss event expected", word));
-              event_expected = 0;
-            end
-            if (pending.size() == 0) begin
-              tb_error($sformatf("host: response 0x%08h without a request", word));
-              return;
-            end
-            transfer = pending[0];
-            if (tag != transfer.tag || op != transfer.op) begin
-              tb_error($sformatf("host: response 0x%08h, the next one expected is for %s", word, transfer.describe()));
-              return;
-            end
-            // a wrong length is reported once and the response taken, so that the test goes on
-            if (word[15:0] != 16'(transfer.length) && !length_reported) begin
-              length_reported = 1;
-              tb_error($sformatf("host: response 0x%08h to %s carries length %0d", word, transfer.describe(),
-                                 word[15:0]));
-            end
-            transfer.data = {};
-            if ((op == OP_REG_READ || op == OP_MEM_READ) && status == ST_OK) begin
-              receiving = transfer;
-              receiving_status = status;
-              parse_state = DATA;
+          if (receiving.data.size() == receiving.length) begin
+            if (receiving.op == OP_MEM_READ) begin
+              parse_state = TRAILER;
             end else begin
-              complete(transfer, status);
+              complete(receiving, receiving_status);
+              parse_state = HEADER;
             end
           end
         end
+
+        TRAILER: take_trailer(word);
+
+        HEADER: consume_header(word);
       endcase
+    endfunction
+
+    function void consume_header(logic [31:0] word);
+      logic [3:0] op = word[31:28];
+      logic [3:0] status = word[27:24];
+      logic [7:0] tag = word[23:16];
+      if (word[31:16] == SYNC0_HIGH) begin
+        sync_first = word;
+        sync_position = 0;
+        parse_state = SYNC;
+      end else if (op == OP_LOSS_EVENT) begin
+        if (word != 32'hE0000002) tb_error($sformatf("host: loss event header 0x%08h", word));
+        if (!event_expected) tb_error("host: loss event with no loss of the link");
+        event_expected = 0;
+        event_position = 0;
+        parse_state = EVENT;
+      end else begin
+        Transfer transfer;
+        if (event_expected) begin
+          tb_error($sformatf("host: 0x%08h follows the card's sync frame, the loss event expected", word));
+          event_expected = 0;
+        end
+        if (pending.size() == 0) begin
+          tb_error($sformatf("host: response 0x%08h without a request", word));
+          return;
+        end
+        transfer = pending[0];
+        if (tag != transfer.tag || op != transfer.op) begin
+          tb_error($sformatf("host: response 0x%08h, the next one expected is for %s", word, transfer.describe()));
+          return;
+        end
+        // a wrong length is reported once and the response taken, so that the test goes on
+        if (word[15:0] != 16'(transfer.length) && !length_reported) begin
+          length_reported = 1;
+          tb_error($sformatf("host: response 0x%08h to %s carries length %0d", word, transfer.describe(),
+                             word[15:0]));
+        end
+        transfer.data = {};
+        transfer.read_status = 4'hF;
+        transfer.good_count = -1;
+        if ((op == OP_REG_READ || op == OP_MEM_READ) && status == ST_OK) begin
+          receiving = transfer;
+          receiving_status = status;
+          parse_state = DATA;
+        end else begin
+          complete(transfer, status);
+        end
+      end
     endfunction
 
     function bit sync_in_history();
@@ -294,7 +350,7 @@
 
     // the driver hears of a loss at once: words already received count, a partial response is dropped
     function void lose_link();
-      if (parse_state == DATA) begin
+      if (parse_state == DATA || parse_state == TRAILER) begin
         truncated_responses++;
         tb_note($sformatf("host: response to %s cut short after %0d words", receiving.describe(),
                           receiving.data.size()));

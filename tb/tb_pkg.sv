@@ -37,6 +37,7 @@ package tb_pkg;
   localparam logic [3:0] OP_MEM_WRITE = 4'd3;
   localparam logic [3:0] OP_MEM_READ = 4'd4;
   localparam logic [3:0] OP_LOSS_EVENT = 4'hE;
+  localparam logic [3:0] TRAILER_MARKER = 4'hD;
 
   localparam logic [3:0] ST_OK = 4'd0;
   localparam logic [3:0] ST_REFUSED = 4'd1;
@@ -74,6 +75,7 @@ package tb_pkg;
   localparam logic [31:0] REG_BUF1_DROP_HI = 32'h1B;
 
   localparam logic [31:0] CARD_ID = 32'h46444B31;
+  localparam logic [31:0] CARD_VERSION = 32'h00020000;
 
   // memory map, 32-bit word addresses
   localparam logic [24:0] SCAN_BUFFER_0 = 25'h0000000;
@@ -92,6 +94,10 @@ class Transfer;
   bit done = 0;
   logic [3:0] status = 4'hF;
   logic [31:0] data [$];
+  // memory read trailer
+  logic [3:0] read_status = 4'hF;
+  int good_count = -1;
+  bit sdram_error_allowed = 0;
   bit response_lost = 0;
   int sends = 0;
   logic [7:0] tag_at_loss;
@@ -114,6 +120,11 @@ class Transfer;
       default: name = $sformatf("op %0d", op);
     endcase
     return $sformatf("%s tag %0d at 0x%0h length %0d", name, tag, address, length);
+  endfunction
+
+  // a memory read admitted with status 0 ends with the status of its trailer
+  function logic [3:0] outcome();
+    return op == OP_MEM_READ && status == 4'd0 ? read_status : status;
   endfunction
 endclass
 

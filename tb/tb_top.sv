@@ -114,6 +114,97 @@ module tb_top;
     end
   end
 
+  // sdram reset request for one ctrl cycle, as the SDRAM_RESET register gives it
+  always @(posedge dut.card.clk_ctrl) begin
+    #1;
+    if (bench != null && bench.sdram_reset_request) begin
+      force dut.card.link.u_reset_ctrl.sdram_reset = 1'b1;
+      @(posedge dut.card.clk_ctrl);
+      #1;
+      release dut.card.link.u_reset_ctrl.sdram_reset;
+      bench.sdram_reset_request = 0;
+    end
+  end
+
+  // no room in the read crossing, so the dma read channel sends it no word
+  bit read_held = 0;
+
+  always @(posedge dut.card.clk_sdram) begin
+    if (bench != null && bench.dma_read_hold != read_held) begin
+      read_held = bench.dma_read_hold;
+      if (read_held) force dut.card.crossings.mem_rdata_space = 1'b0;
+      else release dut.card.crossings.mem_rdata_space;
+    end
+  end
+
+  // window bursts at the sdram side of the crossing. a reset of the sdram domain fails those in
+  // flight, and they count as returned only with the notice that follows the reset
+  int bursts_out = 0;
+  int burst_words = 0;
+  int bursts_failed = 0;
+  bit notice_pending = 0;
+  real last_grant = 0.0;
+
+  always @(posedge dut.card.clk_sdram) begin
+    #1;
+    if (bench != null && bench.return_watch) begin
+      if (!dut.card.rst_sdram_n) begin
+        bursts_failed += bursts_out;
+        notice_pending = 1;
+        bench.old_bursts_failed += bench.old_bursts;
+        if (bench.old_bursts > 0 || bench.old_run_open) bench.old_notice_due = 1;
+        bench.old_bursts = 0;
+        bursts_out = 0;
+        burst_words = 0;
+      end else begin
+        if (dut.card.mem_wreq_valid && dut.card.mem_wreq_ready) begin
+          bursts_out++;
+          if ($realtime - last_grant > 2000.0) bench.fetch_phase_start = $realtime;
+          last_grant = $realtime;
+        end
+        if (dut.card.mem_wrsp_valid && dut.card.mem_wrsp_err) begin
+          if (bench.old_notice_due) begin
+            bench.old_notice_due = 0;
+            bench.old_last_return = $realtime;
+          end
+          bursts_failed = 0;
+          notice_pending = 0;
+        end else if (dut.card.mem_wrsp_valid) begin
+          burst_words++;
+        end
+        if (burst_words == 8) begin
+          burst_words = 0;
+          bursts_out--;
+          if (bench.old_bursts > 0) begin
+            bench.old_bursts--;
+            bench.old_last_return = $realtime;
+            if (bench.core_release_time >= 0.0) bench.old_returns_after_release++;
+          end
+        end
+      end
+    end
+  end
+
+  // the engine reset and its release, with what the abandoned run still has in flight
+  always @(negedge dut.card.rst_core_n) begin
+    if (bench != null && bench.return_watch) begin
+      bench.engine_reset_time = $realtime;
+      bench.core_release_time = -1.0;
+      bench.old_run_open = 1;
+      bench.old_bursts = bursts_out;
+      bench.old_bursts_at_reset = bursts_out;
+      bench.old_bursts_failed = bursts_failed;
+      bench.old_notice_due = notice_pending;
+      bench.old_last_return = $realtime;
+      bench.old_returns_after_release = 0;
+    end
+  end
+
+  always @(posedge dut.card.rst_core_n) begin
+    if (bench != null && bench.return_watch && bench.engine_reset_time >= 0.0 && bench.core_release_time < 0.0)
+      bench.core_release_time = $realtime;
+  end
+
   int seed = 1;
 
   initial begin

@@ -222,8 +222,9 @@
       foreach (lengths[l]) begin
         foreach (offsets[o]) begin
           logic [31:0] data [$];
+          int good_count;
           int start_word = offsets[o] * 3 + l;
-          host.mem_read(base + 32'(start_word), lengths[l], data, code);
+          host.mem_read(base + 32'(start_word), lengths[l], data, code, good_count);
           if (code != ST_OK) begin
             tb_error($sformatf("read of %0d words at +%0d: status %0d", lengths[l], start_word, code));
             continue;
@@ -267,6 +268,7 @@
       logic [31:0] value, status;
       logic [3:0] code;
       logic [31:0] words [$];
+      int good_count;
       word_array_t payload = pattern(300, 32'hA5A50000);
       load_case("smoke", scan);
       if (!scan.loaded) return;
@@ -284,7 +286,7 @@
       // the memory map
       host.mem_write(32'(UNUSED_BASE), payload, code);
       if (code != ST_BAD_ADDRESS) tb_error($sformatf("memory write to unused space: status %0d, 3 expected", code));
-      host.mem_read(32'(UNUSED_BASE) + 32'h100, 16, words, code);
+      host.mem_read(32'(UNUSED_BASE) + 32'h100, 16, words, code, good_count);
       if (code != ST_BAD_ADDRESS) tb_error($sformatf("memory read of unused space: status %0d, 3 expected", code));
       host.mem_write(32'(SCAN_BUFFER_1) - 32'd100, payload, code);
       if (code != ST_BAD_ADDRESS) tb_error($sformatf("memory write across a region boundary: status %0d, 3 expected", code));
@@ -297,7 +299,7 @@
       if (code != ST_REFUSED) tb_error($sformatf("memory write into the active buffer: status %0d, 1 expected", code));
       host.mem_write(32'(VOLUME_BASE) + 32'h40, payload, code);
       if (code != ST_REFUSED) tb_error($sformatf("memory write into the engine's volume: status %0d, 1 expected", code));
-      host.mem_read(32'(VOLUME_BASE), 64, words, code);
+      host.mem_read(32'(VOLUME_BASE), 64, words, code, good_count);
       if (code != ST_REFUSED) tb_error($sformatf("memory read of the engine's volume: status %0d, 1 expected", code));
       read_register(REG_ID, value);
       if (value != CARD_ID) tb_error($sformatf("ID after refused transfers reads 0x%08h", value));
@@ -323,7 +325,7 @@
 
     task test_commit_twice();
       logic [3:0] code;
-      host.mem_write(SCAN_BUFFER_0, pattern(64, 32'h3), code);
+      write_memory(SCAN_BUFFER_0, pattern(64, 32'h3), ST_OK);
       commit(0);
       write_register(REG_COMMIT, 0, ST_REFUSED);
       expect_buffer(0, COMMITTED, 0, "after two commits");
@@ -401,9 +403,9 @@
       cut.done = 1;
       check_drop_range(1, 32'(SCAN_BUFFER_1) + 32'h9000, 32'(SCAN_BUFFER_1) + 32'h9040);
       for (int i = 0; i < 32; i++) half[i] = words[i];
-      host.mem_write(32'(SCAN_BUFFER_1) + 32'h9000, half, code);
+      write_memory(32'(SCAN_BUFFER_1) + 32'h9000, half, ST_OK);
       for (int i = 0; i < 32; i++) half[i] = words[32 + i];
-      host.mem_write(32'(SCAN_BUFFER_1) + 32'h9020, half, code);
+      write_memory(32'(SCAN_BUFFER_1) + 32'h9020, half, ST_OK);
       write_register(REG_COMMIT, 1, ST_INCOMPLETE);
       host.mem_write(32'(SCAN_BUFFER_1) + 32'h9000, words, code);
       if (code != ST_OK) tb_error($sformatf("whole rewrite: status %0d", code));
@@ -472,7 +474,7 @@
       // stopped with the whole response in the chip and none of it read by the host
       host.drain_stall = 1000000;
       read = host.start(OP_MEM_READ, VOLUME_BASE, 512);
-      host.wait_words_from_card(host.words_from_card + 513);
+      host.wait_words_from_card(host.words_from_card + 514);
       host.stop_clock(3000.0);
       host.drain_stall = 0;
       host.recover(1);
@@ -499,7 +501,7 @@
         Transfer commit_write;
         int buffer = part % 2;
         bit executed = part >= 2;
-        host.mem_write(buffer == 0 ? SCAN_BUFFER_0 : SCAN_BUFFER_1, pattern(64, 32'h0), code);
+        write_memory(buffer == 0 ? SCAN_BUFFER_0 : SCAN_BUFFER_1, pattern(64, 32'h0), ST_OK);
         // header, address and data word, then a response that the chip does not take
         if (part == 3) host.tx_stall = 1000000;
         else host.feed_budget = part + 1;
@@ -664,12 +666,180 @@
       if (count != 1) tb_error($sformatf("a 1.36 us stop is not a loss (LOSS_COUNT %0d)", count));
     endtask
 
+    // sdram errors met by memory transfers
+
+    task test_read_sdram_reset_mid_read();
+      Transfer read;
+      logic [31:0] status;
+      logic [31:0] address = 32'(SCAN_BUFFER_1) + 32'h30000;
+      word_array_t words = pattern(3000, 32'h19000000);
+      expect_version();
+      write_memory(address, words, ST_OK);
+
+      host.sdram_errors_allowed = 1;
+      read = host.start(OP_MEM_READ, address, words.size());
+      host.sdram_errors_allowed = 0;
+      host.wait_words_from_card(host.words_from_card + 1 + 1000);
+      pulse_sdram_reset();
+      host.finish(read);
+      tb_note($sformatf("read cut after 1,000 words: status %0d, trailer status %0d, good count %0d", read.status,
+                        read.read_status, read.good_count));
+      if (read.status != ST_OK || read.read_status != ST_SDRAM_ERROR || read.good_count < 1000 ||
+          read.good_count >= words.size())
+        tb_error($sformatf("%s: status %0d, trailer status %0d, good count %0d; 0, 4 and 1,000 to 2,999 expected",
+                           read.describe(), read.status, read.read_status, read.good_count));
+      check_pattern_read(read, words, "read cut by an sdram reset");
+      read_status(status);
+      if (!sdram_error(status)) tb_error($sformatf("STATUS 0x%08h has no SDRAM_ERROR after a cut read", status));
+
+      wait_ready();
+      read = host.start(OP_MEM_READ, address, words.size());
+      host.finish(read);
+      expect_status(read, ST_OK);
+      if (read.good_count != words.size())
+        tb_error($sformatf("resent read: good count %0d, %0d expected", read.good_count, words.size()));
+      check_pattern_read(read, words, "read resent after an sdram reset");
+    endtask
+
+    // the sdram side's first burst is held out of the read crossing until the reset has come
+    task test_read_sdram_reset_before_data();
+      Transfer read;
+      logic [31:0] status;
+      logic [31:0] address = 32'(SCAN_BUFFER_1) + 32'h31000;
+      word_array_t words = pattern(256, 32'h20000000);
+      expect_version();
+      write_memory(address, words, ST_OK);
+
+      dma_read_hold = 1;
+      host.sdram_errors_allowed = 1;
+      read = host.start(OP_MEM_READ, address, words.size());
+      host.sdram_errors_allowed = 0;
+      host.wait_words_from_card(host.words_from_card + 1);
+      host.tick(200);
+      if (read.data.size() != 0)
+        tb_error($sformatf("%0d data words left the card while the read crossing was held", read.data.size()));
+      pulse_sdram_reset();
+      host.tick(100);
+      dma_read_hold = 0;
+      host.finish(read);
+      tb_note($sformatf("read with its first burst held: status %0d, trailer status %0d, good count %0d", read.status,
+                        read.read_status, read.good_count));
+      if (read.status != ST_OK || read.read_status != ST_SDRAM_ERROR || read.good_count != 0)
+        tb_error($sformatf("%s: status %0d, trailer status %0d, good count %0d; 0, 4 and 0 expected",
+                           read.describe(), read.status, read.read_status, read.good_count));
+      foreach (read.data[i]) begin
+        if (read.data[i] !== 32'h0) begin
+          tb_error($sformatf("word %0d of a read failed before its data is 0x%08h", i, read.data[i]));
+          break;
+        end
+      end
+      read_status(status);
+      if (!sdram_error(status)) tb_error($sformatf("STATUS 0x%08h has no SDRAM_ERROR after a failed read", status));
+      wait_ready();
+      expect_memory(address, words, "read after the failed one");
+    endtask
+
+    // a write of 3,000 words into buffer 0 cut by an sdram reset after half its payload
+    task cut_write_by_sdram_reset(output Transfer write, input word_array_t words, input logic [31:0] address);
+      host.sdram_errors_allowed = 1;
+      write = host.start(OP_MEM_WRITE, address, words.size(), words);
+      host.sdram_errors_allowed = 0;
+      host.wait_words_to_card(host.words_to_card + 2 + words.size() / 2);
+      pulse_sdram_reset();
+    endtask
+
+    task test_write_sdram_reset_mid_write();
+      Transfer write, id_read;
+      logic [31:0] status;
+      logic [31:0] address = 32'(SCAN_BUFFER_0) + 32'h2000;
+      word_array_t words = pattern(3000, 32'h21000000);
+      expect_version();
+
+      cut_write_by_sdram_reset(write, words, address);
+      id_read = host.start(OP_REG_READ, REG_ID, 1);
+      host.finish(write);
+      expect_status(write, ST_SDRAM_ERROR);
+      host.finish(id_read);
+      if (id_read.status != ST_OK || id_read.data[0] != CARD_ID)
+        tb_error($sformatf("ID read behind the failed write: status %0d, 0x%08h", id_read.status,
+                           id_read.data.size() > 0 ? id_read.data[0] : 32'hX));
+      read_status(status);
+      if (!sdram_error(status)) tb_error($sformatf("STATUS 0x%08h has no SDRAM_ERROR after a failed write", status));
+      expect_buffer(0, HOST, 1, "after a write failed by an sdram reset");
+      check_drop_range(0, address, address + 32'(words.size()));
+      write_register(REG_COMMIT, 0, ST_INCOMPLETE);
+
+      wait_ready();
+      write_memory(address, words, ST_OK);
+      expect_buffer(0, HOST, 0, "after the failed write was resent");
+      commit(0);
+      expect_memory(address, words, "resent write");
+    endtask
+
+    task test_write_failed_then_stop();
+      Transfer write;
+      logic [31:0] address = 32'(SCAN_BUFFER_0) + 32'h2000;
+      word_array_t words = pattern(3000, 32'h22000000);
+      longint words_before;
+      expect_version();
+
+      // the status 4 response is handed to the chip, and lost with the chip's FIFOs
+      host.drain_stall = 1000000;
+      words_before = host.words_from_card;
+      cut_write_by_sdram_reset(write, words, address);
+      host.wait_words_from_card(words_before + 1);
+      host.tick(20);
+      host.stop_clock(3000.0);
+      host.drain_stall = 0;
+      host.recover(0);
+      expect_event(1, 0, 0, write, "write failed by an sdram reset, response in the chip");
+      if (host.lost.size() != 1 || host.lost[0] != write)
+        tb_error($sformatf("%0d transfers to resend after the loss, the failed write alone expected", host.lost.size()));
+      expect_buffer(0, HOST, 1, "after a failed write and a stop");
+      wait_ready();
+      host.resend_lost();
+      host.finish(write);
+      expect_status(write, ST_OK);
+      expect_buffer(0, HOST, 0, "after the failed write was resent");
+      commit(0);
+      expect_memory(address, words, "write resent after the stop");
+    endtask
+
+    // the chip takes the header and the data of a read and refuses its trailer
+    task test_read_stop_before_trailer();
+      Transfer read;
+      logic [31:0] address = 32'(SCAN_BUFFER_1) + 32'h32000;
+      word_array_t words = pattern(512, 32'h23000000);
+      expect_version();
+      write_memory(address, words, ST_OK);
+
+      host.tx_budget = 1 + words.size();
+      read = host.start(OP_MEM_READ, address, words.size());
+      while (!host.awaiting_trailer()) host.tick();
+      host.tick(200);
+      if (!host.awaiting_trailer() || read.data.size() != words.size())
+        tb_error("the host did not hold the data of the read without its trailer");
+      host.stop_clock(3000.0);
+      host.tx_budget = -1;
+      host.recover(1);
+      expect_event(0, 1, 0, read, "read stopped before its trailer");
+      if (host.truncated_responses != 1)
+        tb_error($sformatf("%0d responses cut short, one expected", host.truncated_responses));
+      host.finish(read);
+      expect_status(read, ST_OK);
+      if (read.sends != 2) tb_error($sformatf("read sent %0d times, twice expected", read.sends));
+      check_pattern_read(read, words, "read resent after a stop before its trailer");
+    endtask
+
     // domain resets
 
     // START repeated until it is taken, refused only while the core domain is in reset
+    real first_start_try = -1.0;
+
     task start_at_once(input int buffer, output int run, input real since = -1.0);
       logic [3:0] code;
-      real first_try = $realtime;
+      first_start_try = $realtime;
+      old_run_open = 0;
       run = 0;
       for (int attempt = 0; attempt < 5000; attempt++) begin
         host.reg_write(REG_START, buffer, code);
@@ -677,7 +847,7 @@
           runs_requested++;
           run = runs_requested;
           tb_note($sformatf("START taken after %0d refusals, %.1f us after the first try%s", attempt,
-                            ($realtime - first_try) / 1000.0,
+                            ($realtime - first_start_try) / 1000.0,
                             since < 0 ? "" : $sformatf(", %.1f us after the reset", ($realtime - since) / 1000.0)));
           return;
         end
@@ -689,25 +859,74 @@
       tb_error("START still refused with status 6 after 5,000 tries");
     endtask
 
+    // register writes queued back to back, with an SDRAM_RESET behind each when the sdram domain is held
+    task queue_writes(input logic [31:0] indexes [$], input logic [31:0] values [$], input bit sdram_held);
+      Transfer writes [$];
+      foreach (indexes[i]) begin
+        writes.push_back(host.start(OP_REG_WRITE, indexes[i], 1, one_word(values[i])));
+        if (sdram_held) writes.push_back(host.start(OP_REG_WRITE, REG_SDRAM_RESET, 1, one_word(1)));
+      end
+      foreach (writes[i]) begin
+        host.finish(writes[i]);
+        expect_status(writes[i], ST_OK);
+      end
+    endtask
+
+    task expect_engine_reset_state();
+      logic [31:0] status;
+      read_status(status);
+      if (buffer_state(status, 0) != HOST || volume_state(status) != VOLUME_HOST || run_active(status))
+        tb_error($sformatf("STATUS 0x%08h after an engine reset, buffer and volume with the host expected", status));
+    endtask
+
+    // what the abandoned run had in flight at the engine reset, and when the last of it came back
+    task check_window_returns(input bit late, input bit in_flight, input string what);
+      real returned = (old_last_return - engine_reset_time) / 1000.0;
+      real released = (core_release_time - engine_reset_time) / 1000.0;
+      tb_note($sformatf("%s: %0d window bursts in flight at the engine reset, %0d failed by an sdram reset; last return %.2f us, core released %.2f us, first START %.2f us after the engine reset",
+                        what, old_bursts_at_reset, old_bursts_failed, returned, released,
+                        (first_start_try - engine_reset_time) / 1000.0));
+      if (engine_reset_time < 0.0 || core_release_time < 0.0) begin
+        tb_error($sformatf("%s: the core domain was not seen to enter and leave reset", what));
+        return;
+      end
+      if (in_flight && old_bursts_at_reset == 0)
+        tb_error($sformatf("%s: no window burst was in flight at the engine reset", what));
+      if (old_bursts > 0 || old_notice_due)
+        tb_error($sformatf("%s: %0d window bursts of the abandoned run never returned%s", what, old_bursts,
+                           old_notice_due ? ", and the notice of the sdram reset that failed them never came" : ""));
+      if (old_returns_after_release > 0)
+        tb_error($sformatf("%s: %0d window bursts of the abandoned run returned after the core domain left reset",
+                           what, old_returns_after_release));
+      if (late) begin
+        if (returned <= 20.0)
+          tb_error($sformatf("%s: the last window return came %.2f us after the engine reset, over 20 us intended",
+                             what, returned));
+        if (first_start_try >= old_last_return)
+          tb_error($sformatf("%s: the first START came after the last window return, so it met none", what));
+      end
+    endtask
+
     task test_reset_engine_mid_fetch();
       scan_case_t scan;
       int run_error, run;
-      logic [31:0] status;
       load_case("smoke", scan);
       if (!scan.loaded) return;
       host.pacing = PACING_A;
+      return_watch = 1;
 
       upload(scan, SCAN_BUFFER_0, 4096, 128);
       commit(0);
       start(0, run);
       #300000;
+      wait_fetch_phase();
       write_register(REG_ENGINE_RESET, 1, ST_OK);
-      read_status(status);
-      if (buffer_state(status, 0) != HOST || volume_state(status) != VOLUME_HOST || run_active(status))
-        tb_error($sformatf("STATUS 0x%08h after an engine reset, buffer and volume with the host expected", status));
+      expect_engine_reset_state();
       write_register(REG_RELEASE, 1, ST_OK);
       commit(0);
-      start_at_once(0, run);
+      start_at_once(0, run, engine_reset_time);
+      check_window_returns(0, 1, "engine reset alone");
+      return_watch = 0;
       wait_run_end(scan, run, run_error);
       check_run(scan, run_error);
       check_volume(scan, 4096, "volume after an engine reset");
@@ -739,75 +958,66 @@
       check_volume(scan, 4096, "volume after an SDRAM reset");
     endtask
 
-    // the engine reset must wait for window bursts that the SDRAM side fails only when its init ends
+    // the sdram domain is held in reset by SDRAM_RESET written again and again, so the window
+    // bursts that the reset fails return, as its notice, more than 20 us after the engine reset
+    localparam real RETURN_DELAY = 22000.0;
+
     task test_reset_engine_with_sdram_reset();
       scan_case_t scan;
       int run_error, run;
-      Transfer engine_write, sdram_write;
-      logic [31:0] status;
       load_case("smoke", scan);
       if (!scan.loaded) return;
       host.pacing = PACING_A;
+      return_watch = 1;
 
       upload(scan, SCAN_BUFFER_0, 4096, 128);
       commit(0);
       start(0, run);
       #300000;
+      wait_fetch_phase();
 
-      // both resets queued back to back, so the second lands while the first is still held
-      engine_write = host.start(OP_REG_WRITE, REG_ENGINE_RESET, 1, one_word(1));
-      sdram_write = host.start(OP_REG_WRITE, REG_SDRAM_RESET, 1, one_word(1));
-      host.finish(engine_write);
-      expect_status(engine_write, ST_OK);
-      host.finish(sdram_write);
-      expect_status(sdram_write, ST_OK);
-      tb_note($sformatf("SDRAM_RESET answered %.2f us after ENGINE_RESET",
-                        (sdram_write.done_time - engine_write.done_time) / 1000.0));
-      read_status(status);
-      if (buffer_state(status, 0) != HOST || volume_state(status) != VOLUME_HOST || run_active(status))
-        tb_error($sformatf("STATUS 0x%08h after an engine reset, buffer and volume with the host expected", status));
-
-      write_register(REG_RELEASE, 1, ST_OK);
-      write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
-      commit(0);
-      start_at_once(0, run, engine_write.done_time);
+      // the sdram reset lands behind the engine reset
+      queue_writes('{REG_ENGINE_RESET, REG_RELEASE, REG_ERROR_CLEAR, REG_COMMIT}, '{1, 1, 32'hFFFFFFFF, 0}, 1);
+      hold_sdram_reset(engine_reset_time + RETURN_DELAY);
+      start_at_once(0, run, engine_reset_time);
       wait_run_end(scan, run, run_error);
+      check_window_returns(1, 1, "engine reset, then sdram reset");
+      return_watch = 0;
       check_run(scan, run_error);
-      read_status(status);
-      if (sdram_error(status))
-        tb_error($sformatf("STATUS 0x%08h: the run after the resets met an SDRAM error", status));
       check_volume(scan, 4096, "volume after an engine reset overlapped by an SDRAM reset");
     endtask
 
     task test_reset_engine_during_sdram_reset();
       scan_case_t scan;
       int run_error, run;
-      real engine_reset_time;
+      real sdram_reset_time;
       logic [31:0] status;
       load_case("smoke", scan);
       if (!scan.loaded) return;
       host.pacing = PACING_A;
+      return_watch = 1;
 
       upload(scan, SCAN_BUFFER_0, 4096, 128);
       commit(0);
       start(0, run);
       #300000;
 
-      // the engine reset lands 5 us into the SDRAM's 100 us init
+      // the engine reset lands 2 us into the sdram reset
+      wait_fetch_phase();
       write_register(REG_SDRAM_RESET, 1, ST_OK);
-      #5000;
-      write_register(REG_ENGINE_RESET, 1, ST_OK);
-      engine_reset_time = $realtime;
+      sdram_reset_time = $realtime;
+      hold_sdram_reset(sdram_reset_time + 2000.0);
+      queue_writes('{REG_ENGINE_RESET, REG_RELEASE, REG_ERROR_CLEAR, REG_COMMIT}, '{1, 1, 32'hFFFFFFFF, 0}, 1);
       read_status(status);
-      if (buffer_state(status, 0) != HOST || volume_state(status) != VOLUME_HOST || run_active(status))
-        tb_error($sformatf("STATUS 0x%08h after an engine reset, buffer and volume with the host expected", status));
-      if (status[13]) tb_error($sformatf("STATUS 0x%08h shows SDRAM_READY during the SDRAM init", status));
-
-      write_register(REG_RELEASE, 1, ST_OK);
-      write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
-      commit(0);
+      if (status[13]) tb_error($sformatf("STATUS 0x%08h shows SDRAM_READY while the sdram domain is held in reset", status));
+      tb_note($sformatf("engine reset %.2f us into the sdram reset", (engine_reset_time - sdram_reset_time) / 1000.0));
+      hold_sdram_reset(engine_reset_time + RETURN_DELAY);
       start_at_once(0, run, engine_reset_time);
       wait_run_end(scan, run, run_error);
+      check_window_returns(1, 0, "engine reset during an sdram reset");
+      if (old_bursts_failed == 0)
+        tb_error("no window burst of the abandoned run was failed by the sdram reset");
+      return_watch = 0;
       check_run(scan, run_error);
       check_volume(scan, 4096, "volume after an engine reset during an SDRAM reset");
     endtask
@@ -815,12 +1025,27 @@
     // back-to-back accesses across a reset: each is served correctly or refused with status 6
     int served = 0;
     int refused = 0;
+    int cut_reads = 0;
+
+    function void check_pattern_read(Transfer read, word_array_t words, string what);
+      int good = read.outcome() == ST_SDRAM_ERROR ? read.good_count : words.size();
+      if (read.data.size() != words.size()) begin
+        tb_error($sformatf("%s: %0d words, %0d expected", what, read.data.size(), words.size()));
+        return;
+      end
+      for (int i = 0; i < good; i++) begin
+        if (read.data[i] !== words[i]) begin
+          tb_error($sformatf("%s: word %0d reads 0x%08h, 0x%08h written, good count %0d", what, i, read.data[i],
+                             words[i], good));
+          return;
+        end
+      end
+    endfunction
 
     task hammer(input real duration, input logic [31:0] address, input word_array_t words);
       real end_time = $realtime + duration;
       while ($realtime < end_time) begin
         Transfer id_read, step_read, memory_read;
-        logic [31:0] status;
         id_read = host.start(OP_REG_READ, REG_ID, 1);
         step_read = host.start(OP_REG_READ, REG_STEP_COUNT, 1);
         memory_read = host.start(OP_MEM_READ, address, words.size());
@@ -832,36 +1057,32 @@
         if (step_read.status == ST_OK) served++;
         else if (step_read.status == ST_NOT_READY) refused++;
         else tb_error($sformatf("STEP_COUNT read across a reset: status %0d", step_read.status));
-        if (memory_read.status == ST_NOT_READY) refused++;
-        else if (memory_read.status != ST_OK) tb_error($sformatf("memory read across a reset: status %0d", memory_read.status));
-        else begin
-          int first_bad = -1;
-          served++;
-          foreach (words[i]) if (first_bad < 0 && memory_read.data[i] != words[i]) first_bad = i;
-          if (first_bad >= 0) begin
-            // words after an SDRAM reset are sent as zero, and SDRAM_ERROR tells
-            bit zeros = 1;
-            for (int i = first_bad; i < words.size(); i++) if (memory_read.data[i] != 0) zeros = 0;
-            read_status(status);
-            if (!zeros || !sdram_error(status))
-              tb_error($sformatf("memory read across a reset returns 0x%08h at word %0d, 0x%08h written (STATUS 0x%08h)",
-                                 memory_read.data[first_bad], first_bad, words[first_bad], status));
+        case (memory_read.outcome())
+          ST_NOT_READY: refused++;
+          ST_OK: begin
+            served++;
+            check_pattern_read(memory_read, words, "memory read across a reset");
           end
-        end
+          ST_SDRAM_ERROR: begin
+            cut_reads++;
+            check_pattern_read(memory_read, words, "memory read cut by a reset");
+          end
+          default: tb_error($sformatf("memory read across a reset: status %0d", memory_read.outcome()));
+        endcase
       end
     endtask
 
     task test_reset_each_domain();
       scan_case_t scan;
       int run_error, run;
-      word_array_t words = pattern(64, 32'h5EED0000);
-      logic [3:0] code;
+      word_array_t words = pattern(1024, 32'h5EED0000);
+      word_array_t head = pattern(64, 32'h5EED0000);
+      logic [31:0] address = 32'(SCAN_BUFFER_1) + 32'h40000;
       logic [31:0] status;
       load_case("smoke", scan);
       if (!scan.loaded) return;
       host.pacing = PACING_A;
-      host.mem_write(32'(SCAN_BUFFER_1) + 32'h40000, words, code);
-      if (code != ST_OK) tb_error($sformatf("pattern write: status %0d", code));
+      write_memory(address, words, ST_OK);
 
       upload(scan, SCAN_BUFFER_0, 4096, 128);
       commit(0);
@@ -873,21 +1094,51 @@
       refused = 0;
       fork
         write_register(REG_ENGINE_RESET, 1, ST_OK);
-        hammer(30000.0, 32'(SCAN_BUFFER_1) + 32'h40000, words);
+        hammer(30000.0, address, head);
       join
       tb_note($sformatf("engine reset: %0d accesses served, %0d refused", served, refused));
       write_register(REG_RELEASE, 1, ST_OK);
 
-      // sdram alone
+      // sdram alone, through the register
       served = 0;
       refused = 0;
+      cut_reads = 0;
       fork
         write_register(REG_SDRAM_RESET, 1, ST_OK);
-        hammer(250000.0, 32'(SCAN_BUFFER_1) + 32'h40000, words);
+        hammer(50000.0, address, head);
       join
-      tb_note($sformatf("sdram reset: %0d accesses served, %0d refused", served, refused));
-      if (refused == 0) tb_error("no access was refused during the 100 us of SDRAM init");
+      tb_note($sformatf("sdram reset: %0d accesses served, %0d refused, %0d reads cut", served, refused, cut_reads));
+      if (refused == 0) tb_error("no access was refused while the sdram domain was in reset");
+      if (cut_reads != 0) tb_error("a memory read was cut by an SDRAM_RESET taken between transfers");
       write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
+
+      // sdram alone, raised inside the card a third of the way through a read
+      begin
+        Transfer cut;
+        host.sdram_errors_allowed = 1;
+        cut = host.start(OP_MEM_READ, address, words.size());
+        host.sdram_errors_allowed = 0;
+        host.wait_words_from_card(host.words_from_card + 1 + words.size() / 3);
+        pulse_sdram_reset();
+        host.finish(cut);
+        tb_note($sformatf("read cut by the sdram reset: status %0d, trailer status %0d, good count %0d", cut.status,
+                          cut.read_status, cut.good_count));
+        if (cut.status != ST_OK || cut.read_status != ST_SDRAM_ERROR || cut.good_count < words.size() / 3 ||
+            cut.good_count >= words.size())
+          tb_error($sformatf("read cut by an sdram reset after %0d words: status %0d, trailer status %0d, good count %0d; 0, 4 and a count from %0d to %0d expected",
+                             words.size() / 3, cut.status, cut.read_status, cut.good_count, words.size() / 3,
+                             words.size() - 1));
+        check_pattern_read(cut, words, "read cut by the sdram reset");
+        read_status(status);
+        if (!sdram_error(status)) tb_error($sformatf("STATUS 0x%08h has no SDRAM_ERROR after a cut read", status));
+        served = 0;
+        refused = 0;
+        cut_reads = 0;
+        hammer(20000.0, address, head);
+        if (cut_reads != 0) tb_error($sformatf("%0d memory reads after the cut read ended with an SDRAM error", cut_reads));
+        wait_ready();
+        write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
+      end
 
       // bridge pin reset, with a register read waiting in the chip for the first cycles after it
       begin
@@ -902,7 +1153,7 @@
       end
       served = 0;
       refused = 0;
-      hammer(20000.0, 32'(SCAN_BUFFER_1) + 32'h40000, words);
+      hammer(20000.0, address, head);
 
       // a whole run afterwards
       wait_ready();
@@ -1062,6 +1313,11 @@
         "stale_host_sync": test_stale_host_sync();
         "bridge_reset_mid_write": test_bridge_reset_mid_write();
         "clock_drift": test_clock_drift();
+        "read_sdram_reset_mid_read": test_read_sdram_reset_mid_read();
+        "read_sdram_reset_before_data": test_read_sdram_reset_before_data();
+        "write_sdram_reset_mid_write": test_write_sdram_reset_mid_write();
+        "write_failed_then_stop": test_write_failed_then_stop();
+        "read_stop_before_trailer": test_read_stop_before_trailer();
         "reset_engine_mid_fetch": test_reset_engine_mid_fetch();
         "reset_sdram_mid_fetch": test_reset_sdram_mid_fetch();
         "reset_each_domain": test_reset_each_domain();
