@@ -4,13 +4,17 @@ RATE_OBJ := $(RATE_DIR)/obj
 RATE_STEPS ?= 304
 RATE_JOBS ?= 4
 
+# Single-threaded was the fastest build measured. --threads 2 took more than twice as long per step
+# and --threads 4 longer still, because the delayed events of the SDRAM models run on one thread.
+RATE_VERILATOR_OPT ?= --threads 1 -O3 -CFLAGS -O3
+
 RATE_RTL := rtl/engine/engine_pkg.sv $(filter-out rtl/engine/engine_pkg.sv,$(sort $(wildcard rtl/engine/*.sv))) \
             $(sort $(wildcard rtl/sdram/*.sv)) $(sort $(wildcard rtl/lib/*.sv)) \
             rtl/top/memory_crossings.sv rtl/top/sdram_pads.sv
 RATE_STANDIN := $(addprefix tb/standin/,ODDRX1F.sv OFS1P3DX.sv OFS1P3BX.sv IFS1P3DX.sv BB.sv)
 RATE_TB := tb/tb_pkg.sv tb/sdram_model.sv tb/rate/rate_top.sv
 
-.PHONY: rate-case rate-build rate-run rate-check
+.PHONY: rate-case rate-build rate-run rate-check rate-full
 
 # the full-size case is large, so it stays out of tests/cases and the CI case set
 $(RATE_CASE)/expect.memh: model/full_size.cfg $(MODEL_BUILD)/fdk_cases
@@ -22,7 +26,7 @@ rate-case: $(RATE_CASE)/expect.memh
 $(RATE_OBJ)/Vrate_top: $(RATE_RTL) $(RATE_STANDIN) $(RATE_TB)
 	@mkdir -p $(RATE_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(RATE_JOBS) \
-	    --x-assign unique --x-initial unique -Itb -CFLAGS -O2 --top-module rate_top -Mdir $(RATE_OBJ) \
+	    --x-assign unique --x-initial unique $(RATE_VERILATOR_OPT) -Itb --top-module rate_top -Mdir $(RATE_OBJ) \
 	    $(RATE_STANDIN) $(RATE_RTL) $(RATE_TB) >$(RATE_DIR)/build.log 2>&1 \
 	    || { grep -E '%Error' $(RATE_DIR)/build.log | head -n 30; exit 1; }
 
@@ -39,14 +43,27 @@ rate-run: rate-case rate-build
 	  grep -v '^\[' $(RATE_DIR)/run_$(RATE_STEPS).log; \
 	  grep -q '^PASS rate run$$' $(RATE_DIR)/run_$(RATE_STEPS).log && [ $$status = 0 ]
 
+# Whole reconstruction, with the next scan uploaded from the first step of the busiest 40 tiles by
+# the window estimate, which lie in the slabs with the widest windows. It takes hours and stays out
+# of CI.
+rate-full: rate-case rate-build
+	@step=$$(python3 tb/rate/fetch_estimate.py --step $(RATE_CASE)/upload.memh) || exit 1; \
+	  echo "rate-full: upload from step $$step, log $(RATE_DIR)/run_full.log, started $$(date -u '+%F %T') UTC"; \
+	  $(RATE_OBJ)/Vrate_top +case=$(RATE_CASE) +steps=38912 +upload_step=$$step +report=$(RATE_DIR)/steps_full.txt \
+	    > $(RATE_DIR)/run_full.log 2>&1; status=$$?; \
+	  grep -v '^\[' $(RATE_DIR)/run_full.log > $(RATE_DIR)/report_full.txt; \
+	  cat $(RATE_DIR)/report_full.txt; \
+	  grep -q '^PASS rate run$$' $(RATE_DIR)/report_full.txt && [ $$status = 0 ]
+
 # one tile with every sample of view 0 disturbed, one uploaded word flipped, the read words of the
-# bus attribution misplaced and both limits set below the figures of that tile: each check must fail
+# bus attribution misplaced, both limits set below the figures of that tile and no slack for the
+# step period during the upload: each check must fail
 rate-check: rate-case rate-build
 	$(RATE_OBJ)/Vrate_top +case=$(RATE_CASE) +steps=38 +corrupt_view=0 +cycle_limit=640000000 +busy_limit=15 \
-	    +upload_step=0 +upload_views=2 +corrupt_upload=32800 +shadow_capture=0 \
+	    +upload_step=0 +upload_views=2 +corrupt_upload=32800 +shadow_capture=0 +period_slack=-1 \
 	    > $(RATE_DIR)/check.log 2>&1; \
 	  missed=0; \
-	  for check in volume rate 'sdram occupancy' upload 'bus attribution'; do \
+	  for check in volume rate 'sdram occupancy' upload 'upload period' 'bus attribution'; do \
 	    if grep -q "^FAIL $$check:" $(RATE_DIR)/check.log; then echo "planted fault caught by the $$check check"; \
 	    else echo "FAIL planted fault not caught by the $$check check"; missed=1; fi; \
 	  done; \

@@ -23,15 +23,24 @@ module rate_top;
 
   // The bridge clock runs 200 ppm fast (9.998 ns) from its own phase, so its edges walk through
   // every position against clk_core and clk_sdram once every 50 us. It is stopped low while the
-  // bridge side has nothing to do, because its edges cost about a fifth of the simulation time.
+  // bridge side has nothing to do, because its edges cost about a fifth of the simulation time,
+  // and restarts on its own grid of edges.
   bit bridge_clock_on = 1;
   bit bridge_clock_always = 0;
+  localparam real BRIDGE_PHASE = 2.345;
+  localparam real BRIDGE_HALF = 4.999;
 
   initial begin
-    #2.345;
+    longint edges = 0;
+    #(BRIDGE_PHASE);
     forever begin
-      if (!bridge_clock_on && !bridge_clock_always && !clk_bridge) wait (bridge_clock_on);
-      #4.999 clk_bridge = ~clk_bridge;
+      if (!bridge_clock_on && !bridge_clock_always && !clk_bridge) begin
+        while (!bridge_clock_on) @(posedge clk_core);
+        edges = longint'(($realtime - BRIDGE_PHASE) / BRIDGE_HALF - 0.5);
+      end
+      #(BRIDGE_PHASE + (edges + 1) * BRIDGE_HALF - $realtime);
+      clk_bridge = ~clk_bridge;
+      edges++;
     end
   end
 
@@ -658,6 +667,7 @@ module rate_top;
   int corrupt_view = -1;
   longint cycle_limit = 699_050_667;
   real busy_limit = 70.0;
+  longint period_slack = 0;
 
   task automatic summarize();
     int tiles = run_steps / GROUPS;
@@ -671,10 +681,11 @@ module rate_top;
     int worst_busy_step = 0, worst_engine_step = 0, engine_over = 0;
     int upload_steps_over = 0;
     longint upload_period_min = 0, upload_period_max = 0, other_period_min = 0, other_period_max = 0;
+    longint upload_step_count = 0, upload_bursts = 0, upload_most_bursts = 0;
     int mismatches, upload_mismatches = 0;
     int rule_errors;
     int report = 0;
-    bit rate_met, busy_met, upload_met = 1, attribution_met;
+    bit rate_met, busy_met, upload_met = 1, period_met = 1, attribution_met;
     real upload_ns, upload_rate;
 
     // errors raised by the part models and the monitors during the run
@@ -707,20 +718,23 @@ module rate_top;
       end
       if (share > busy_limit) engine_over++;
 
+      bursts = step_window_bursts[s + 1] - step_window_bursts[s];
+      if (bursts > most_bursts) most_bursts = bursts;
+
       // the last interval of a whole run ends at done and holds the last drain, so it is not a step
       if (!(full && s == steps - 1)) begin
         in_upload = step_dma_words[s + 1] != step_dma_words[s];
         if (in_upload) begin
           if (upload_period_min == 0 || period < upload_period_min) upload_period_min = period;
           if (period > upload_period_max) upload_period_max = period;
+          upload_step_count++;
+          upload_bursts += bursts;
+          if (bursts > upload_most_bursts) upload_most_bursts = bursts;
         end else begin
           if (other_period_min == 0 || period < other_period_min) other_period_min = period;
           if (period > other_period_max) other_period_max = period;
         end
       end
-
-      bursts = step_window_bursts[s + 1] - step_window_bursts[s];
-      if (bursts > most_bursts) most_bursts = bursts;
       if (report != 0)
         $fdisplay(report, "%0d %0d %0d %0d %0d %0d %0d %0d %.2f %.2f %0d %0d %0d", s, s / GROUPS, s % GROUPS,
                   period, period - IDEAL_STEP, stall, busy, total, 100.0 * busy / total,
@@ -794,12 +808,22 @@ module rate_top;
                upload_ns / 1.0e6, upload_last_cycle - upload_first_cycle, upload_rate, dma_words, dma_bursts);
       $display("upload waits in bridge cycles: %0d with write data held back (longest %0d in a row), %0d for a command to be taken, %0d for completions; %0d data cycles",
                upload_backpressure, upload_longest_hold, upload_command_wait, upload_done_wait, upload_data_cycles);
+      $display("window reads in the %0d steps with upload traffic: mean %.0f, at most %0d bursts per step",
+               upload_step_count, upload_step_count > 0 ? real'(upload_bursts) / upload_step_count : 0.0,
+               upload_most_bursts);
       upload_mismatches = check_upload();
       upload_met = upload_state == UPLOAD_FINISHED && upload_done_errors == 0 && upload_mismatches == 0 &&
                    upload_words_sent == upload_total;
       $display("%s upload: %0d of %0d words written, %0d completions in error, %0d words in the models differ",
                upload_met ? "PASS" : "FAIL", upload_words_sent, upload_total, upload_done_errors, upload_mismatches);
       if (!upload_met) tb_error("uploaded scan differs or did not complete");
+
+      // A step with upload traffic may not be longer than the longest step without it. With no
+      // step of either kind there is nothing to compare, and that is a failure too.
+      period_met = upload_step_count > 0 && other_period_max > 0 &&
+                   upload_period_max <= other_period_max + period_slack;
+      $display("%s upload period: %0d cycles at most in %0d steps with upload traffic, %0d at most in the others",
+               period_met ? "PASS" : "FAIL", upload_period_max, upload_step_count, other_period_max);
     end
     $display("sdram writes into rows of the running scan: %0d", buffer0_writes);
     if (buffer0_writes != 0) tb_error("a write reached the running scan");
@@ -823,7 +847,8 @@ module rate_top;
              busy_met ? "PASS" : "FAIL", engine_share, worst_engine_share, busy_limit);
     if (rule_errors == 0) $display("PASS sdram rules: no error");
     else $display("FAIL sdram rules: %0d errors, first: %s", rule_errors, first_error);
-    if (error_count == 0 && rate_met && busy_met && upload_met && attribution_met) $display("PASS rate run");
+    if (error_count == 0 && rate_met && busy_met && upload_met && period_met && attribution_met)
+      $display("PASS rate run");
     else $display("FAIL rate run");
   endtask
 
@@ -841,6 +866,7 @@ module rate_top;
     void'($value$plusargs("shadow_capture=%d", shadow_capture));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     void'($value$plusargs("busy_limit=%f", busy_limit));
+    void'($value$plusargs("period_slack=%d", period_slack));
     test_name = "rate";
     if (run_steps < GROUPS || run_steps > TOTAL_STEPS)
       tb_fatal($sformatf("+steps=%0d is out of range", run_steps));
@@ -854,7 +880,7 @@ module rate_top;
     #1000 rst_core_n = 1;
     rst_ctrl_n = 1;
     #300 rst_bridge_n = 1;
-    wait (mem_init_done);
+    while (!mem_init_done) @(posedge clk_core);
     repeat (100) @(posedge clk_core);
     core_start <= 1'b1;
     engine_started = 1;
@@ -862,12 +888,13 @@ module rate_top;
     core_start <= 1'b0;
     tb_note("engine started");
 
-    // every measured step needs the start of the next (or the end of a whole run), the finished
-    // tiles their last ack, and a started upload its last completion
-    if (run_steps == TOTAL_STEPS) wait (run_done);
-    else wait (steps_started > run_steps);
-    wait (tiles_done >= run_steps / GROUPS);
-    if (upload_step >= 0) wait (upload_state == UPLOAD_FINISHED);
+    // Every measured step needs the start of the next (or the end of a whole run), the finished
+    // tiles their last ack, and a started upload its last completion. These are polled at clk_core
+    // rather than waited on, so that Verilator does not evaluate their expressions at every time
+    // slot of the run.
+    while (!(run_steps == TOTAL_STEPS ? run_done : steps_started > run_steps)) @(posedge clk_core);
+    while (tiles_done < run_steps / GROUPS) @(posedge clk_core);
+    while (upload_step >= 0 && upload_state != UPLOAD_FINISHED) @(posedge clk_core);
     tb_note($sformatf("%0d steps started, %0d tiles written back", steps_started, tiles_done));
     summarize();
     $finish;
