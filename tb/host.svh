@@ -96,7 +96,9 @@
         tick(100);
         waited++;
         if (waited == response_timeout_us)
-          tb_fatal($sformatf("host: no response to %s within %0d us", transfer.describe(), response_timeout_us));
+          tb_fatal($sformatf("host: %s %s within %0d us",
+                             parse_state == TRAILER && receiving == transfer ? "no trailer after the data of" :
+                             "no response to", transfer.describe(), response_timeout_us));
       end
     endtask
 
