@@ -63,6 +63,7 @@ module engine_core (
 
   // read-out
   logic scale_start, scale_bank, scale_done, scaler_idle, writeback_idle;
+  logic [9:0] scale_spacing;
 
   engine_seq u_seq (
     .clk(clk),
@@ -114,6 +115,7 @@ module engine_core (
     .step_done(step_done),
     .scale_start(scale_start),
     .scale_bank(scale_bank),
+    .scale_spacing(scale_spacing),
     .scale_done(scale_done),
     .drain_idle(scaler_idle && writeback_idle)
   );
@@ -306,6 +308,7 @@ module engine_core (
     .out_shift(out_shift),
     .start(scale_start),
     .bank(scale_bank),
+    .burst_spacing(scale_spacing),
     .done(scale_done),
     .idle(scaler_idle),
     .rd_en(rd_en),

@@ -58,11 +58,16 @@ module engine_seq (
   // output scaler and write-back
   output logic scale_start,
   output logic scale_bank,
+  output logic [9:0] scale_spacing,
   input  logic scale_done,
   input  logic drain_idle
 );
 
   localparam logic [31:0] MAGIC = 32'h46444B31;
+
+  // a write-back burst is eight words of two voxels
+  localparam int TILE_BURSTS = engine_pkg::STEP_VOXELS / 16;
+  localparam int STEP_CYCLES = engine_pkg::TILE_COLUMNS * engine_pkg::COLUMN_CYCLES;
 
   typedef enum logic [2:0] {S_IDLE, S_HEADER, S_TERMS, S_RUN, S_FINISH} state_t;
   typedef enum logic [1:0] {F_NEED, F_BUSY, F_READY} fetch_state_t;
@@ -176,10 +181,16 @@ module engine_seq (
           if (header_data < 32'd1 || header_data > 32'd300) header_bad <= 1'b1;
           n_views <= header_data[8:0];
         end
-        6'd7: r6 <= header_data[17:0];
+        6'd7: begin
+          if (header_data[31:18] != '0) header_bad <= 1'b1;
+          r6 <= header_data[17:0];
+        end
         6'd8: u0 <= header_data;
         6'd9: v0 <= header_data;
-        6'd10: out_mul <= header_data[17:0];
+        6'd10: begin
+          if (header_data[31:18] != '0) header_bad <= 1'b1;
+          out_mul <= header_data[17:0];
+        end
         6'd11: begin
           if (header_data < 32'd1 || header_data > 32'd48) header_bad <= 1'b1;
           out_shift <= header_data[5:0];
@@ -384,5 +395,15 @@ module engine_seq (
   end
 
   assign scale_bank = tiles_scaled[0];
+
+  // The bursts of a finished tile are spread over all but two steps of the next tile, which
+  // frees its bank about two steps before the tile after that starts. Tiles of one or two steps
+  // leave nothing to spread over, and once the last step has started or the run has stopped no
+  // window read is left, so these drain at full speed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) scale_spacing <= '0;
+    else if (cursor_end || stopped || last_group < 6'd2) scale_spacing <= '0;
+    else scale_spacing <= 10'(last_group - 6'd1) * 10'(STEP_CYCLES / TILE_BURSTS);
+  end
 
 endmodule

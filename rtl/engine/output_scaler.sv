@@ -1,5 +1,6 @@
 module output_scaler #(
-  parameter int BUFFER_WORDS = 32
+  parameter int BUFFER_WORDS = 32,
+  parameter int PACE_CREDITS = 8
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -13,6 +14,7 @@ module output_scaler #(
   // one finished tile, in run order
   input  logic start,
   input  logic bank,
+  input  logic [9:0] burst_spacing,
   output logic done,
   output logic idle,
 
@@ -32,10 +34,6 @@ module output_scaler #(
 );
 
   localparam logic [24:0] VOLUME_BASE = 25'h1400000;
-
-  // one burst every 48 cycles at most spreads a tile's write-back over three steps, so it adds
-  // at most 13 % of the bus to the step that also fetches a full set of windows
-  localparam int BURST_SPACING = 48;
 
   // volume strides in words
   logic [24:0] row_words;
@@ -60,16 +58,38 @@ module output_scaler #(
   logic [7:0] reserved;
   logic [14:0] returned;
   logic [4:0] in_flight;
-  logic [5:0] spacing;
 
   assign rd_bank = bank;
 
+  // A credit falls due every burst_spacing cycles and each burst spends one. Up to PACE_CREDITS
+  // are banked, so that bursts held back by a full write-back path are made up later and do not
+  // delay the rest of the tile.
+  logic [9:0] pace_timer;
+  logic [3:0] credits;
+  logic credit_due, credit_add, credit_spend;
+  logic paced;
+
+  assign credit_due = pace_timer == '0;
+  assign credit_spend = burst_push && credits != '0;
+  assign credit_add = credit_due && (credits != 4'(PACE_CREDITS) || credit_spend);
+  assign paced = burst_spacing == '0 || credits != '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) spacing <= '0;
-    else if (run_clear) spacing <= '0;
-    else if (!start && reading && !in_burst && !halt && reserved <= 8'(BUFFER_WORDS - 8) && spacing == '0)
-      spacing <= 6'(BURST_SPACING - 1);
-    else if (spacing != '0) spacing <= spacing - 6'd1;
+    if (!rst_n) begin
+      pace_timer <= '0;
+      credits <= '0;
+    end else if (run_clear) begin
+      pace_timer <= '0;
+      credits <= '0;
+    end else begin
+      if (!credit_due) pace_timer <= pace_timer - 10'd1;
+      else if (burst_spacing != '0) pace_timer <= burst_spacing - 10'd1;
+      case ({credit_add, credit_spend})
+        2'b10: credits <= credits + 4'd1;
+        2'b01: credits <= credits - 4'd1;
+        default: ;
+      endcase
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,7 +132,7 @@ module output_scaler #(
       end else if (reading) begin
         if (!in_burst) begin
           if (halt) reading <= 1'b0;
-          else if (reserved <= 8'(BUFFER_WORDS - 8) && spacing == '0) begin
+          else if (reserved <= 8'(BUFFER_WORDS - 8) && paced) begin
             in_burst <= 1'b1;
             burst_read <= '0;
             burst_push <= 1'b1;
