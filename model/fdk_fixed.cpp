@@ -80,7 +80,8 @@ bool header_valid(const Header& h)
                                   int64_t(h.v0) < int64_t(h.nv) << 12;
     return h.magic == kMagic && multiple_in(h.nx, 32, 32, 256) && multiple_in(h.ny, 32, 32, 256) &&
            multiple_in(h.nz, 16, 32, 256) && h.n_views >= 1 && h.n_views <= 300 && multiple_in(h.nu, 2, 2, 256) &&
-           h.nv >= 2 && h.nv <= 256 && h.out_shift >= 1 && h.out_shift <= 48 && axis_on_detector;
+           h.nv >= 2 && h.nv <= 256 && h.r6 < (1u << 18) && h.out_mul < (1u << 18) && h.out_shift >= 1 &&
+           h.out_shift <= 48 && axis_on_detector;
 }
 
 TileBase tile_base(const Header& header, int tx, int ty, int tz)

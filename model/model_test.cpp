@@ -379,6 +379,22 @@ static void test_axis_rule()
     CHECK_EQ(header_valid(header), false);
 }
 
+static void test_header_field_range()
+{
+    Header header;
+    header.nx = header.ny = header.nz = 64;
+    header.nu = header.nv = 64;
+    header.n_views = 20;
+    header.r6 = (1u << 18) - 1;
+    header.out_mul = (1u << 18) - 1;
+    CHECK_EQ(header_valid(header), true);
+    header.r6 = 1u << 18;
+    CHECK_EQ(header_valid(header), false);
+    header.r6 = (1u << 18) - 1;
+    header.out_mul = 1u << 18;
+    CHECK_EQ(header_valid(header), false);
+}
+
 // window origins outside [-512, 511] over every tile and 64 views, windows with a geometry error skipped
 static long long origins_outside(uint32_t r6, int32_t u0, int32_t v0)
 {
@@ -542,6 +558,7 @@ int main(int argc, char** argv)
     test_window_rule();
     test_upload_layout();
     test_axis_rule();
+    test_header_field_range();
     test_window_origin_range();
     test_tiled_equals_loop();
     test_window_error_run();
