@@ -11,6 +11,7 @@ ENGINE_CORE_LANES ?= rtl/engine/coord_unit.sv rtl/engine/gather_unit.sv rtl/engi
 
 ENGINE_CORE_TB := tb/unit/engine_core_tb.sv
 ENGINE_CORE_SCALER := rtl/engine/output_scaler.sv rtl/engine/writeback.sv tb/unit/engine_core_scaler_tb.sv
+ENGINE_CORE_INCLUDE := tb/unit/volume_compare.svh
 ENGINE_CORE_SEEDS ?= 1 2 3
 
 .PHONY: engine-core-lint engine-core-unit-test FORCE
@@ -26,15 +27,16 @@ $(ENGINE_CORE_DIR)/sim/sources: FORCE
 	@echo "$(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES) $(ENGINE_CORE_TB)" | cmp -s - $@ \
 	    || echo "$(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES) $(ENGINE_CORE_TB)" >$@
 
-$(ENGINE_CORE_DIR)/sim/engine_core_tb: $(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES) $(ENGINE_CORE_TB) $(ENGINE_CORE_DIR)/sim/sources
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 3 -CFLAGS -O1 --top-module engine_core_tb \
+$(ENGINE_CORE_DIR)/sim/engine_core_tb: $(ENGINE_CORE_RTL) $(ENGINE_CORE_LANES) $(ENGINE_CORE_TB) $(ENGINE_CORE_INCLUDE) \
+                                      $(ENGINE_CORE_DIR)/sim/sources
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 3 -CFLAGS -O1 -Itb/unit --top-module engine_core_tb \
 	    -Mdir $(ENGINE_CORE_DIR)/sim/obj -o ../engine_core_tb $(filter %.sv,$^) >$(ENGINE_CORE_DIR)/sim/build.log 2>&1 \
 	    || { tail -n 30 $(ENGINE_CORE_DIR)/sim/build.log; exit 1; }
 
-$(ENGINE_CORE_DIR)/scaler/engine_core_scaler_tb: $(ENGINE_CORE_SCALER)
+$(ENGINE_CORE_DIR)/scaler/engine_core_scaler_tb: $(ENGINE_CORE_SCALER) $(ENGINE_CORE_INCLUDE)
 	@mkdir -p $(@D)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 3 -CFLAGS -O1 --top-module engine_core_scaler_tb \
-	    -Mdir $(@D)/obj -o ../engine_core_scaler_tb $^ >$(@D)/build.log 2>&1 \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 3 -CFLAGS -O1 -Itb/unit --top-module engine_core_scaler_tb \
+	    -Mdir $(@D)/obj -o ../engine_core_scaler_tb $(filter %.sv,$^) >$(@D)/build.log 2>&1 \
 	    || { tail -n 30 $(@D)/build.log; exit 1; }
 
 # the scaler against a reference without rounding must fail, and the run with a flipped expected

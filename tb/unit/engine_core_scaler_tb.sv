@@ -3,7 +3,12 @@
 module engine_core_scaler_tb;
 
   localparam int READ_LATENCY = 8;
+  localparam int PACE_CREDITS = 8;
+  localparam int TILE_WORDS = 8192;
   localparam logic [24:0] VOLUME_BASE = 25'h1400000;
+  localparam int COMPARE_WORDS = TILE_WORDS;
+
+  `include "volume_compare.svh"
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -17,6 +22,7 @@ module engine_core_scaler_tb;
   logic [5:0] out_shift;
   logic start = 1'b0;
   logic bank = 1'b0;
+  logic [9:0] burst_spacing = '0;
   logic done, idle;
   logic rd_en, rd_bank, rd_valid;
   logic [13:0] rd_addr;
@@ -29,9 +35,10 @@ module engine_core_scaler_tb;
   logic wb_ack_valid = 1'b0;
   logic writeback_idle, sdram_error;
 
-  output_scaler u_scaler (
+  output_scaler #(.PACE_CREDITS(PACE_CREDITS)) u_scaler (
     .clk(clk), .rst_n(rst_n), .run_clear(run_clear), .halt(1'b0), .tiles_x(tiles_x), .tiles_y(tiles_y),
-    .out_mul(out_mul), .out_shift(out_shift), .start(start), .bank(bank), .done(done), .idle(idle),
+    .out_mul(out_mul), .out_shift(out_shift), .start(start), .bank(bank),
+    .burst_spacing(burst_spacing), .done(done), .idle(idle),
     .rd_en(rd_en), .rd_bank(rd_bank), .rd_addr(rd_addr), .rd_valid(rd_valid), .rd_data(rd_data),
     .burst_push(burst_push), .burst_address(burst_address), .word_push(word_push), .word_data(word_data),
     .word_pop(word_pop));
@@ -74,7 +81,9 @@ module engine_core_scaler_tb;
   int format_errors = 0;
   int acks_due = 0;
 
-  always @(posedge clk) wb_ready <= $urandom_range(99) < 70;
+  bit hold_ready = 1'b0;
+
+  always @(posedge clk) wb_ready <= $urandom_range(99) < 70 && !hold_ready;
 
   always @(posedge clk) begin
     wb_ack_valid <= 1'b0;
@@ -96,6 +105,24 @@ module engine_core_scaler_tb;
     end
   end
 
+  // burst push times of the current tile
+  longint cycle = 0;
+  longint pushes[$];
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (burst_push) pushes.push_back(cycle);
+  end
+
+  // no more bursts than the credits banked and due: j - i <= PACE_CREDITS + (t_j - t_i) / spacing
+  function automatic int pace_violations(input logic [9:0] spacing);
+    int count = 0;
+    for (int j = 0; j < pushes.size(); j++)
+      for (int i = 0; i < j; i++)
+        if (j - i > PACE_CREDITS + int'((pushes[j] - pushes[i]) / longint'(spacing))) count++;
+    return count;
+  endfunction
+
   int passed = 0;
   int failed = 0;
 
@@ -109,15 +136,18 @@ module engine_core_scaler_tb;
     end
   endtask
 
-  // one tile (tx 1, ty 0, tz 0 of a 64 x 32 plane) from the given bank and scale
+  // one tile (tx 1, ty 0, tz 0 of a 64 x 32 plane) from the given bank and scale; with hold set,
+  // the write-back stream stops for that many cycles after the 100th burst
   task automatic scale_tile(input logic [17:0] multiplier, input logic [5:0] shift, input logic which,
-                            input string name);
-    int mismatches = 0;
+                            input logic [9:0] spacing, input int hold, input string name);
     int missing = 0;
+    longint began;
+    words_t tile_words, tile_expected;
     written.delete();
     out_mul = multiplier;
     out_shift = shift;
     bank = which;
+    burst_spacing = spacing;
     @(posedge clk) run_clear <= 1'b1;
     @(posedge clk) run_clear <= 1'b0;
     repeat (4) @(posedge clk);
@@ -125,8 +155,16 @@ module engine_core_scaler_tb;
     // the first tile after a clear sits at tx 0; read it out and discard, then the one at tx 1
     for (int tile = 0; tile < 2; tile++) begin
       if (tile == 1) written.delete();
+      pushes.delete();
       @(posedge clk) start <= 1'b1;
+      began = cycle;
       @(posedge clk) start <= 1'b0;
+      if (tile == 1 && hold > 0) begin
+        wait (pushes.size() == 100);
+        hold_ready = 1'b1;
+        repeat (hold) @(posedge clk);
+        hold_ready = 1'b0;
+      end
       wait (done);
       wait (idle && writeback_idle && acks_due == 0);
       @(posedge clk);
@@ -135,17 +173,25 @@ module engine_core_scaler_tb;
     for (int kz = 0; kz < 16; kz++)
       for (int cy = 0; cy < 32; cy++)
         for (int pair = 0; pair < 16; pair++) begin
+          int index = kz * 512 + cy * 16 + pair;
           int address = int'(VOLUME_BASE) + kz * 32 * 32 + cy * 32 + 16 + pair;
-          logic [31:0] expect_word = {scaled(banks[which][(cy * 32 + 2 * pair + 1) * 16 + kz], multiplier, shift),
-                                      scaled(banks[which][(cy * 32 + 2 * pair) * 16 + kz], multiplier, shift)};
-          if (!written.exists(address)) missing++;
-          else if (written[address] !== expect_word) begin
-            if (mismatches < 4) $display("  word %h: %h, expected %h", address, written[address], expect_word);
-            mismatches++;
+          tile_expected[index] = {scaled(banks[which][(cy * 32 + 2 * pair + 1) * 16 + kz], multiplier, shift),
+                                  scaled(banks[which][(cy * 32 + 2 * pair) * 16 + kz], multiplier, shift)};
+          if (written.exists(address)) tile_words[index] = written[address];
+          else begin
+            tile_words[index] = ~tile_expected[index];
+            missing++;
           end
         end
-    check(missing == 0 && written.size() == 8192, {name, ": every word of the tile written once"});
-    check(mismatches == 0, {name, ": scaled words"});
+    check(missing == 0 && written.size() == TILE_WORDS, {name, ": every word of the tile written once"});
+    check(volume_mismatches(tile_words, tile_expected, TILE_WORDS) == 0, {name, ": scaled words"});
+
+    // paced tiles: the credit rule, and the tile done within its share of cycles even after a hold
+    if (spacing > 10'd17) begin
+      check(pushes.size() == 1024 && pace_violations(spacing) == 0, {name, ": bursts within the pacing credits"});
+      $display("  last burst %0d cycles after start, %0d at the spacing", pushes[$] - began, 1024 * int'(spacing));
+      check(pushes[$] - began <= 1024 * longint'(spacing), {name, ": tile within 1024 spacings"});
+    end
   endtask
 
   initial begin
@@ -169,11 +215,12 @@ module engine_core_scaler_tb;
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
 
-    scale_tile(18'd1, 6'd1, 1'b0, "out_mul 1, out_shift 1");
-    scale_tile(18'h3ffff, 6'd48, 1'b1, "largest out_mul, out_shift 48");
-    scale_tile(18'h3ffff, 6'd20, 1'b0, "largest out_mul, out_shift 20, saturating");
-    scale_tile(18'd253137, 6'd26, 1'b1, "smoke case scale");
-    scale_tile(18'($urandom), 6'(1 + $urandom_range(47)), 1'b0, "random scale");
+    scale_tile(18'd1, 6'd1, 1'b0, 10'd0, 0, "out_mul 1, out_shift 1");
+    scale_tile(18'h3ffff, 6'd48, 1'b1, 10'd16, 0, "largest out_mul, out_shift 48");
+    scale_tile(18'h3ffff, 6'd20, 1'b0, 10'd48, 0, "largest out_mul, out_shift 20, saturating");
+    scale_tile(18'd253137, 6'd26, 1'b1, 10'd0, 0, "smoke case scale");
+    scale_tile(18'($urandom), 6'(1 + $urandom_range(47)), 1'b0, 10'd576, 0, "random scale, full-size spacing");
+    scale_tile(18'd253137, 6'd26, 1'b1, 10'd576, 10 * 576, "full-size spacing, stream held for ten spacings");
     check(format_errors == 0, "write-back stream format");
 
     for (int address = 0; address < 16384; address++)

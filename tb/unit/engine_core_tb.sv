@@ -7,6 +7,9 @@ module engine_core_tb;
   localparam int SCAN_WORDS = 'h968000;
   localparam int VOLUME_WORDS = 'h800000;
   localparam int UPLOAD_WORDS = 1 << 22;
+  localparam int COMPARE_WORDS = VOLUME_WORDS;
+
+  `include "volume_compare.svh"
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -36,11 +39,11 @@ module engine_core_tb;
 
   // memory behind the two ports
   logic [31:0] scan [SCAN_WORDS];
-  logic [31:0] volume [VOLUME_WORDS];
+  words_t volume;
   logic [31:0] upload [UPLOAD_WORDS];
-  logic [31:0] expected [VOLUME_WORDS];
+  words_t expected;
   logic [31:0] expect_words [6];
-  logic [31:0] first_volume [VOLUME_WORDS];
+  words_t first_volume;
 
   function automatic logic [31:0] memory_read(logic [24:0] address);
     if (address >= SCAN_BASE && address < SCAN_BASE + 25'(SCAN_WORDS)) return scan[address - SCAN_BASE];
@@ -125,7 +128,9 @@ module engine_core_tb;
   bit cut_burst = 1'b0;
   longint acks[$];
 
-  always @(posedge clk) wb_ready <= $urandom_range(99) < ready_percent;
+  int writeback_percent = 100;
+
+  always @(posedge clk) wb_ready <= $urandom_range(99) < ready_percent && $urandom_range(99) < writeback_percent;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -181,6 +186,14 @@ module engine_core_tb;
       last_start = cycle;
     end
   end
+
+  // a step ready to start and held only because its bank is still being written back
+  longint bank_waits = 0;
+
+  always @(posedge clk)
+    if (dut.u_seq.state == 3'd3 && dut.u_seq.fetch_state == 2'd2 && !dut.u_seq.stopped && dut.u_seq.lanes_idle &&
+        dut.u_seq.holdoff == 3'd0 && !dut.u_seq.bank_free)
+      bank_waits++;
 
   // fetch duration and size per step
   longint fetch_began = -1;
@@ -251,6 +264,7 @@ module engine_core_tb;
   endtask
 
   task automatic start_run();
+    bank_waits = 0;
     last_start = -1;
     longest_period = 0;
     longest_fetch = 0;
@@ -275,21 +289,12 @@ module engine_core_tb;
     end
   endtask
 
-  function automatic int first_run_mismatches();
-    int count = 0;
-    for (int word = 0; word < volume_words; word++)
-      if (volume[word] !== first_volume[word]) count++;
-    return count;
+  function automatic int volume_errors();
+    return volume_mismatches(volume, expected, volume_words);
   endfunction
 
-  function automatic int volume_mismatches();
-    int count = 0;
-    for (int word = 0; word < volume_words; word++)
-      if (volume[word] !== expected[word]) begin
-        if (count < 4) $display("  volume word %0d: %h, expected %h", word, volume[word], expected[word]);
-        count++;
-      end
-    return count;
+  function automatic int first_run_mismatches();
+    return volume_mismatches(volume, first_volume, volume_words);
   endfunction
 
   task automatic run_case(input string name, input string directory, input longint limit);
@@ -306,10 +311,11 @@ module engine_core_tb;
                done_error, cnt_window_miss, cnt_steps, cnt_run_cycles, cnt_stall_cycles, longest_period);
       $display("  longest fetch %0d cycles, first request after %0d cycles at most, at most %0d bursts per step",
                longest_fetch, latest_first_request, most_bursts);
+      $display("  %0d cycles waiting for a bank in write-back", bank_waits);
       check(32'(done_error) == expect_words[1], {name, ": error code"});
       check(cnt_window_miss == expect_words[0], {name, ": window misses"});
       if (expect_words[1] == 0) check(cnt_steps == 32'(steps), {name, ": step count"});
-      check(volume_mismatches() == 0, {name, ": volume"});
+      check(volume_errors() == 0, {name, ": volume"});
       check(stream_errors == 0, {name, ": write-back stream format"});
     end
   endtask
@@ -335,7 +341,7 @@ module engine_core_tb;
       clear_volume();
       start_run();
       wait_done(limit, finished);
-      check(finished && volume_mismatches() == 0, "smoke with a flipped expected word");
+      check(finished && volume_errors() == 0, "smoke with a flipped expected word");
       $display("%0d passed, %0d failed", passed, failed);
       $fatal(1, "negative run");
     end
@@ -344,6 +350,7 @@ module engine_core_tb;
     run_case("smoke", smoke, limit);
     for (int word = 0; word < VOLUME_WORDS; word++) first_volume[word] = volume[word];
     check(longest_period > 0 && longest_period <= 16384 + 1581, "smoke: every step within the stall allowance");
+    check(bank_waits == 0, "smoke: no step waits for its bank");
     ready_percent = 30;
     gap_percent = 40;
     latency_spread = 200;
@@ -358,6 +365,14 @@ module engine_core_tb;
     ready_percent = 80;
     gap_percent = 10;
     latency_spread = 40;
+
+    // write-back slower than a tile, so the next tile but one must wait for its bank
+    writeback_percent = 4;
+    run_case("smoke, slow write-back", smoke, 6 * limit);
+    check(bank_waits > 0, "smoke, slow write-back: steps wait for their bank");
+    check(cnt_stall_cycles >= 32'(bank_waits), "smoke, slow write-back: bank waits counted as stall cycles");
+    check(first_run_mismatches() == 0, "smoke, slow write-back: same volume as the first run");
+    writeback_percent = 100;
 
     // the other committed cases
     for (int index = 0; $value$plusargs($sformatf("case%0d=%%s", index), directory); index++)
@@ -378,7 +393,7 @@ module engine_core_tb;
     start_run();
     wait_done(limit, finished);
     check(finished && done_error == 2'd0, "engine reset: next run ends without error");
-    check(finished && volume_mismatches() == 0, "engine reset: next run volume");
+    check(finished && volume_errors() == 0, "engine reset: next run volume");
     check(finished && first_run_mismatches() == 0, "engine reset: next run, same volume as the first run");
 
     // a window read error ends the run with the sdram error
@@ -407,7 +422,7 @@ module engine_core_tb;
     clear_volume();
     start_run();
     wait_done(limit, finished);
-    check(finished && done_error == 2'd0 && volume_mismatches() == 0, "run after errors: volume");
+    check(finished && done_error == 2'd0 && volume_errors() == 0, "run after errors: volume");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "engine_core unit test failed");
