@@ -28,10 +28,10 @@ module reset_ctrl #(
 
   reset_sync #(.STAGES(3)) u_ctrl (.clk(clk_ctrl), .rst_n_in(system_rst_n), .rst_n_out(rst_ctrl_n));
 
-  // window requests in flight, counted in the sdram domain
+  // no window request in flight and the sdram side open, from the sdram domain
   logic window_idle_ctrl;
 
-  sync_bits #(.RESET_VALUE(1'b1)) u_window_idle (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(window_idle), .q(window_idle_ctrl));
+  sync_bits u_window_idle (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(window_idle), .q(window_idle_ctrl));
 
   // release order and the single-domain resets, timed in the ctrl domain
   logic       sdram_run, core_run;

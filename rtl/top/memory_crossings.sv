@@ -108,13 +108,19 @@ module memory_crossings (
   assign window_words_next = window_words_owed + (mem_wreq_valid && mem_wreq_ready ? 7'd8 : 7'd0)
                              - 7'(mem_wrsp_valid && !mem_wrsp_err);
 
+  // the window port sends its error notice after every sdram reset. idle stays low until it has
+  // gone, so an engine held in reset meets it at the closed crossing and a new run never sees it
+  logic window_notice_due;
+
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
       window_words_owed <= '0;
-      mem_window_idle   <= 1'b1;
+      window_notice_due <= 1'b1;
+      mem_window_idle   <= 1'b0;
     end else begin
       window_words_owed <= window_words_next;
-      mem_window_idle   <= window_words_next == '0;
+      if (mem_wrsp_valid && mem_wrsp_err) window_notice_due <= 1'b0;
+      mem_window_idle   <= window_words_next == '0 && !window_notice_due;
     end
   end
 

@@ -293,7 +293,8 @@ module engine_reset_tb;
                       received[3] - received_before));
     end
 
-    // engine reset during a reset of the sdram domain, which counts as idle
+    // engine reset during a reset of the sdram domain, held until that domain is back and its
+    // window notice has met the closed crossing
     begin
       int notices_before = notices;
       ctrl_pulse(sdram_reset);
@@ -301,14 +302,15 @@ module engine_reset_tb;
       reset_at = $realtime;
       ctrl_pulse(engine_reset);
       while (!rst_core_n || released_at < reset_at) @(posedge clk_ctrl);
-      check("engine released while the sdram domain is in reset", !rst_sdram_n || !mem_init_done,
+      check("engine released after the sdram domain is back", rst_sdram_n && mem_init_done && notices == notices_before,
             $sformatf("released %.2f us after the reset", (released_at - reset_at) / 1000.0));
       wait_ready(50us, ok);
       received_before = received[1];
       issue(2'd1, 8, 6);
       wait_for(1, received_before + 64, 50us, ok);
       received_before = received[1];
-      check("fetch after both resets", ok && bad_words == 0, $sformatf("%0d notices", notices - notices_before));
+      check("fetch after both resets", ok && bad_words == 0 && notices == notices_before,
+            $sformatf("%0d notices", notices - notices_before));
     end
 
     // an sdram reset while an engine reset waits for slow returns fails them and releases it
