@@ -1,18 +1,17 @@
 RELEASE_DIR := $(BUILD)/release
 RELEASE_TREE := $(RELEASE_DIR)/tree
 RELEASE_BUILD := $(abspath $(RELEASE_DIR))/build
+RELEASE_STATUS := $(RELEASE_DIR)/status
 RELEASE_TIMEOUT ?= 36000
 RELEASE_RATE_TARGET ?= rate-run RATE_STEPS=38912
+RELEASE_SCRIPT ?= $(RELEASE_TREE)/scripts/release_summary.py
 RELEASE_DRY ?=
 
-# Schedule on 15 cores. synth and cases run first, side by side, because every later item reads
-# the netlist or the model tools and two makes must never build them at once. Then five chains run
-# side by side: the rate run (one simulation thread, about 5 h, so it sets the length of the
-# release); synth's netlist through pnr (four seeds on four cores, about 20 min) and then the
-# crossing check, placement picture and bitstream; the netlist smoke test (three compile jobs,
-# then one simulation); accuracy, envelope and the protocol models (four, four and three threads,
-# about 20 min together); the four-state run and then sim-cov (three tests at a time, about
-# 15 min). At most 15 threads are busy.
+# synth and cases go first, because every later item reads the netlist or the model tools and two
+# makes must never build them at once in one build folder. The rate run is the longest chain. Beside
+# it run pnr and then the crossing check, picture and bitstream, the netlist smoke test, accuracy
+# and then envelope and the protocol models, and the four-state run and then sim-cov. The settings
+# below keep at most 15 threads busy.
 RELEASE_SETTINGS := SIM_JOBS=3 NETLIST_JOBS=3 MODEL_THREADS=4 RATE_JOBS=3
 RELEASE_MAKE := env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(RELEASE_TREE) \
                 BUILD=$(RELEASE_BUILD) $(RELEASE_SETTINGS)
@@ -34,11 +33,10 @@ release_rate := $(RELEASE_MAKE) $(RELEASE_RATE_TARGET)
 release_bitstream := ecppack --compress $(RELEASE_BUILD)/fpga/pnr/seed$(FPGA_SEED)/routed.config \
                      $(RELEASE_DIR)/oropendola.bit && stat -c 'bitstream: %n, %s bytes' $(RELEASE_DIR)/oropendola.bit
 
-# the dry run replaces every item by a stub that prints what the target prints when it passes
-release_command = $(if $(RELEASE_DRY),python3 scripts/release_summary.py $(RELEASE_DIR) --stub $(1),$(release_$(1)))
+# a dry run replaces every item by a stub that prints what the target prints when it passes
+release_command = $(if $(RELEASE_DRY),python3 $(RELEASE_SCRIPT) $(RELEASE_DIR) --stub $(1),$(release_$(1)))
 
-RELEASE_STATUS := $(RELEASE_DIR)/status
-
+# each item leaves its exit code and seconds, whatever the outcome, and the summary judges them
 $(RELEASE_STATUS)/%:
 	@mkdir -p $(RELEASE_STATUS) $(RELEASE_DIR)/logs
 	@echo "release: $* started $$(date -u +%H:%M:%S)"
@@ -47,18 +45,40 @@ $(RELEASE_STATUS)/%:
 	echo "$$code $$(( $$(date +%s) - start ))" >$@; \
 	echo "release: $* ended $$(date -u +%H:%M:%S) with exit $$code"
 
-$(addprefix $(RELEASE_STATUS)/,accuracy sim-4state rate): $(RELEASE_STATUS)/cases $(RELEASE_STATUS)/synth
-$(addprefix $(RELEASE_STATUS)/,pnr netlist-smoke): $(RELEASE_STATUS)/cases $(RELEASE_STATUS)/synth
+$(addprefix $(RELEASE_STATUS)/,accuracy sim-4state rate pnr netlist-smoke): $(RELEASE_STATUS)/cases $(RELEASE_STATUS)/synth
 $(RELEASE_STATUS)/envelope: $(RELEASE_STATUS)/accuracy
 $(RELEASE_STATUS)/model: $(RELEASE_STATUS)/envelope
 $(RELEASE_STATUS)/sim-cov: $(RELEASE_STATUS)/sim-4state
 $(addprefix $(RELEASE_STATUS)/,crossing-check placement-png bitstream): $(RELEASE_STATUS)/pnr
 
-.PHONY: release
-# every item from an export of the last commit, so that edits in the working tree never reach it
+.PHONY: release release-selftest
+
+# Every item runs in an export of the last commit, so edits in the working tree never reach it.
+# The schedule may stop early, and the summary then fails on the items that did not run.
 release:
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_TREE)
 	git archive HEAD | tar -x -C $(RELEASE_TREE)
 	git rev-parse --short HEAD >$(RELEASE_DIR)/commit
-	@$(MAKE) --no-print-directory -j 8 $(addprefix $(RELEASE_STATUS)/,$(RELEASE_ITEMS))
-	@python3 scripts/release_summary.py $(RELEASE_DIR) --rate-target '$(RELEASE_RATE_TARGET)' $(if $(RELEASE_DRY),--dry)
+	touch $(RELEASE_DIR)/started
+	-@$(MAKE) --no-print-directory -j 8 $(addprefix $(RELEASE_STATUS)/,$(RELEASE_ITEMS))
+	@python3 $(RELEASE_SCRIPT) $(RELEASE_DIR) --rate-target '$(RELEASE_RATE_TARGET)' $(if $(RELEASE_DRY),--dry)
+
+# summary logic, then two dry runs through the schedule with this tree's script
+RELEASE_SELFTEST_DIR := $(BUILD)/release_selftest
+RELEASE_DRY_MAKE := $(MAKE) --no-print-directory release RELEASE_DRY=1 RELEASE_SCRIPT=scripts/release_summary.py
+
+release-selftest:
+	@python3 scripts/release_summary.py --self-test
+	@rm -rf $(RELEASE_SELFTEST_DIR) && mkdir -p $(RELEASE_SELFTEST_DIR)
+	@if $(RELEASE_DRY_MAKE) RELEASE_DIR=$(RELEASE_SELFTEST_DIR)/clean >$(RELEASE_SELFTEST_DIR)/clean.log 2>&1 \
+	    && grep -q '^$(words $(RELEASE_ITEMS)) passed, 0 failed$$' $(RELEASE_SELFTEST_DIR)/clean.log; then \
+	    echo "PASS dry run with every stub passing"; \
+	else echo "FAIL dry run with every stub passing:"; tail -n 20 $(RELEASE_SELFTEST_DIR)/clean.log; exit 1; fi
+	@if RELEASE_DRY_FAIL=pnr RELEASE_DRY_HANG=rate $(RELEASE_DRY_MAKE) RELEASE_TIMEOUT=5 \
+	        RELEASE_DIR=$(RELEASE_SELFTEST_DIR)/planted >$(RELEASE_SELFTEST_DIR)/planted.log 2>&1; then \
+	    echo "FAIL dry run with pnr failing and rate hanging passed"; exit 1; \
+	elif grep -q '^| pnr | .* | FAIL |' $(RELEASE_SELFTEST_DIR)/planted.log \
+	    && grep -q '^| rate | .* | FAIL | timed out' $(RELEASE_SELFTEST_DIR)/planted.log \
+	    && grep -q '^$(words $(filter-out pnr rate,$(RELEASE_ITEMS))) passed, 2 failed$$' $(RELEASE_SELFTEST_DIR)/planted.log; then \
+	    echo "PASS dry run with pnr failing and rate hanging fails on exactly those two"; \
+	else echo "FAIL dry run with pnr failing and rate hanging:"; tail -n 20 $(RELEASE_SELFTEST_DIR)/planted.log; exit 1; fi

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import os
 import re
 import sys
+import tempfile
 import time
 
 
@@ -17,104 +19,119 @@ def last(pattern, log):
     return matches[-1]
 
 
-def judge_synth(log, tree):
-    cells = last(r"^synth: oropendola_top: (.*)$", log)
-    return True, cells
+def case_names(directory):
+    return sorted(os.path.basename(path)[:-4] for path in glob.glob(os.path.join(directory, "tree/tests/cases/*.cfg")))
 
 
-def judge_cases(log, tree):
-    configs = sorted(name[:-4] for name in os.listdir(os.path.join(tree, "tests/cases")) if name.endswith(".cfg"))
-    lines = re.findall(r"fdk_cases tests/cases/(\S+)\.cfg", log)
-    if not lines:
+def judge_synth(log, directory):
+    return True, last(r"^synth: oropendola_top: (.*)$", log)
+
+
+def judge_cases(log, directory):
+    names = case_names(directory)
+    if not names:
+        raise Missing("no case configuration in the exported tree")
+    logged = set(re.findall(r"fdk_cases tests/cases/(\S+)\.cfg", log))
+    if not logged:
         raise Missing("no fdk_cases command, the cases were not written by this run")
-    return True, f"{len(configs)} cases, model tools built"
+    written = [name for name in names
+               if name in logged and os.path.exists(os.path.join(directory, "build/cases", name, "expect.memh"))]
+    missing = sorted(set(names) - set(written))
+    figure = f"{len(written)} of {len(names)} cases written"
+    if missing:
+        figure += ", missing " + ", ".join(missing)
+    return not missing, figure
 
 
-def judge_accuracy(log, tree):
+def judge_accuracy(log, directory):
     verdict, percent, required = last(r"^(pass|FAIL): ([\d.]+) % within one step against ([\d.]+) % required", log)
-    largest = re.findall(r"largest difference ([\d.]+)", log)
-    figure = f"{percent} % of voxels within one step against {required} %"
-    if largest:
-        figure += f", largest difference {largest[-1]} steps"
-    return verdict == "pass", figure
+    largest = last(r"^largest \|out - out_double\| ([\d.]+)", log)
+    return verdict == "pass", f"{percent} % of voxels within one step against {required} %, largest difference {largest} steps"
 
 
-def judge_envelope(log, tree):
-    totals = re.findall(r"^time ([\d.]+) s, (\d+) failed$", log, re.M)
+def judge_envelope(log, directory):
+    totals = re.findall(r"^time [\d.]+ s, (\d+) failed$", log, re.M)
     if len(totals) != 2:
         raise Missing(f"{len(totals)} envelope runs ended with a tally, 2 expected")
-    failed = sum(int(count) for _, count in totals)
-    worst = last(r"worst window after bounding (\d+ x \d+)", log)
+    failed = sum(int(count) for count in totals)
+    worst = re.findall(r"worst window after bounding (\d+ x \d+)", log)
+    if not worst:
+        raise Missing("no worst window")
     checks = len(re.findall(r"^\s+pass: ", log, re.M))
-    return failed == 0, f"both radii, {checks} checks passed, {failed} failed, worst window {worst}"
+    return failed == 0, f"{checks} checks passed, {failed} failed, worst window {worst[0]} at the reference geometry"
 
 
-def judge_model(log, tree):
-    with open(os.path.join(tree, "protocol/runs.list")) as runs:
-        expected = sum(1 for line in runs if line.strip())
-    passed = re.findall(r"^pass (\S+):", log, re.M)
-    failed = re.findall(r"^FAIL (\S+):", log, re.M)
-    if len(passed) + len(failed) != expected:
-        raise Missing(f"{len(passed) + len(failed)} verdicts for {expected} runs")
-    return not failed, f"{len(passed)} of {expected} model runs pass"
+def judge_model(log, directory):
+    with open(os.path.join(directory, "tree/protocol/runs.list")) as runs:
+        expected = [line.split(":")[0] for line in runs if line.strip()]
+    passed = set(re.findall(r"^pass (\S+):", log, re.M))
+    failed = set(re.findall(r"^FAIL (\S+):", log, re.M))
+    unjudged = [name for name in expected if name not in passed | failed]
+    if unjudged:
+        raise Missing(f"no verdict for {', '.join(unjudged)}")
+    bad = [name for name in expected if name in failed]
+    figure = f"{len(expected) - len(bad)} of {len(expected)} model runs pass"
+    if bad:
+        figure += ", failed " + ", ".join(bad)
+    return not bad, figure
 
 
-def judge_sim_4state(log, tree):
-    line = last(r"^((?:PASS|FAIL).*)$", log)
-    return line.startswith("PASS"), line
+def judge_sim_4state(log, directory):
+    line = last(r"^((?:PASS|FAIL) .*)$", log)
+    return line.startswith("PASS "), line
 
 
-def judge_sim_cov(log, tree):
+def judge_sim_cov(log, directory):
     percent, target = last(r"^line coverage of rtl/: ([\d.]+) % \(target (\d+) %\)", log)
     passed, failed = last(r"^(\d+) passed, (\d+) failed$", log)
     met = float(percent) >= float(target) and int(failed) == 0
     return met, f"{percent} % of the lines of rtl/ against {target} %, CI tests {passed} passed, {failed} failed"
 
 
-def judge_pnr(log, tree):
-    seed, state, others_met, others = last(
-        r"^pnr: committed seed (\d+) (meets|misses) timing, (\d+) of (\d+) other seeds meet it", log)
+def judge_pnr(log, directory):
+    committed, state, others_met, others = last(
+        r"^pnr: committed seed (\d+) (meets|misses) timing, (\d+) of (\d+) other seeds meet it$", log)
     seeds = re.findall(r"^seed (\d+): (pass|FAIL)", log, re.M)
     if len(seeds) != int(others) + 1:
         raise Missing(f"{len(seeds)} seeds reported, {int(others) + 1} expected")
+    report = re.search(rf"^seed {committed}: .*?\n((?:  .*\n?)*)", log, re.M)
+    clocks = re.findall(r"^  (\S+)\s+([\d.]+) MHz against", report.group(1) if report else "", re.M)
+    if not clocks:
+        raise Missing(f"no clock figures for seed {committed}")
     met = state == "meets" and int(others_met) >= 1
     listing = ", ".join(f"seed {number} {verdict.lower()}" for number, verdict in seeds)
-    return met, f"committed seed {seed} {state} timing, {others_met} of {others} others meet it ({listing})"
+    frequencies = ", ".join(f"{name} {value}" for name, value in clocks)
+    return met, f"{listing}; seed {committed} in MHz: {frequencies}"
 
 
-def judge_crossing_check(log, tree):
-    line = last(r"^crossing check: (pass|FAIL), (.*)$", log)
-    return line[0] == "pass", line[1]
+def judge_crossing_check(log, directory):
+    verdict, figure = last(r"^crossing check: (pass|FAIL), (.*)$", log)
+    return verdict == "pass", figure
 
 
-def judge_placement_png(log, tree):
+def judge_placement_png(log, directory):
     path, width, height = last(r"^placement: (\S+), (\d+) x (\d+) pixels", log)
     return os.path.getsize(path) > 0, f"{os.path.basename(path)}, {width} x {height} pixels"
 
 
-def judge_bitstream(log, tree):
+def judge_bitstream(log, directory):
     path, size = last(r"^bitstream: (\S+), (\d+) bytes$", log)
-    return int(size) > 0, f"{os.path.basename(path)}, {int(size):,} bytes"
+    return int(size) > 0 and os.path.getsize(path) == int(size), f"{os.path.basename(path)}, {int(size):,} bytes"
 
 
-def judge_netlist_smoke(log, tree):
+def judge_netlist_smoke(log, directory):
     line = last(r"^((?:PASS|FAIL) smoke\S*.*)$", log)
     passed, failed = last(r"^(\d+) passed, (\d+) failed$", log)
-    return line.startswith("PASS") and int(failed) == 0, re.sub(r" \(\d+ s\)$", "", line)
+    return line.startswith("PASS") and int(failed) == 0 and int(passed) > 0, line
 
 
-def judge_rate(log, tree):
+def judge_rate(log, directory):
     verdict = last(r"^(PASS|FAIL) rate run$", log)
-    figures = []
-    for pattern in (r"^whole run: (.*)$", r"^(?:PASS|FAIL) sdram occupancy: (.*)$", r"^(?:PASS|FAIL) volume: (.*)$"):
-        found = re.findall(pattern, log, re.M)
-        if not found:
-            raise Missing(f"no line matching '{pattern}'")
-        figures.append(found[-1])
+    figures = [last(pattern, log) for pattern in
+               (r"^whole run: (.*)$", r"^(?:PASS|FAIL) volume: (.*)$", r"^(?:PASS|FAIL) sdram occupancy: (.*)$")]
     return verdict == "PASS", "; ".join(figures)
 
 
-# order of the summary, make target and judge
 ITEMS = [
     ("synth", "make synth", judge_synth),
     ("cases", "make cases", judge_cases),
@@ -131,104 +148,214 @@ ITEMS = [
     ("rate", "make rate-run", judge_rate),
 ]
 
-# what each target prints when it passes, for the dry run
-STUBS = {
-    "synth": ["synth: oropendola_top: LUT4 16799, PFUMX 1524, CCU2C 6171, TRELLIS_FF 37740, DP16KD 111"],
-    "cases": ["build/model/fdk_cases tests/cases/smoke.cfg --out build/cases/smoke --accuracy"],
-    "accuracy": ["largest difference 1.958 steps",
+# The passing logs are in the format of each target's own output, and the failing ones are what
+# the target prints on a failure that still exits 0 or that leaves its result line out.
+PASSING = {
+    "synth": ["synth: oropendola_top: LUT4 16886, PFUMX 1557, CCU2C 6171, TRELLIS_FF 37755, DP16KD 111, MULT18X18D 61"],
+    "cases": [],
+    "accuracy": ["largest |out - out_double| 1.958 at voxel (196, 56, 108), out 5375, out_double 5373.042",
+                 "total 2412.0 s",
                  "pass: 99.9251 % within one step against 99.5000 % required, run error 0, window misses 0"],
-    "envelope": ["  worst window after bounding 56 x 31, columns (view 262, tile x 192, y 0, z 0)",
-                 "  pass: every window fits 64 x 32", "time 136.8 s, 0 failed",
-                 "  worst window after bounding 61 x 31, columns (view 31, tile x 192, y 224, z 32)",
-                 "  pass: the run ends with the window error", "time 142.4 s, 0 failed"],
+    "envelope": ["  worst window after bounding 56 x 31, columns (view 262, tile x 192, y 0, z 0), rows (view 108, tile x 0, y 224, z 0)",
+                 "  pass: every tile-view window fits 64 x 32", "time 136.8 s, 0 failed",
+                 "  worst window after bounding 62 x 37, columns (view 189, tile x 0, y 0, z 32), rows (view 187, tile x 0, y 0, z 0)",
+                 "  pass: some windows do not fit, no geometry error", "time 142.4 s, 0 failed"],
     "model": [],
-    "sim-4state": ["PASS tb_4state: no unknown control output after reset, ID read"],
-    "sim-cov": ["29 passed, 0 failed", "line coverage of rtl/: 97.0 % (target 90 %)"],
-    "pnr": ["seed 1: pass (nextpnr exit 0, 0 hold violations)", "seed 2: FAIL", "seed 3: pass", "seed 4: FAIL",
+    "sim-4state": ["PASS four-state reset and register read"],
+    "sim-cov": ["34 passed, 0 failed", "total                                                2636   2556   97.0",
+                "line coverage of rtl/: 97.0 % (target 90 %)"],
+    "pnr": ["seed 1: pass (nextpnr exit 0, 0 hold violations)",
+            "  clk_core             117.83 MHz against 100.00 MHz  pass",
+            "  clk_sdram            136.43 MHz against 125.00 MHz  pass",
+            "seed 2: FAIL (nextpnr exit 0, 0 hold violations)",
+            "  clk_sdram            107.76 MHz against 125.00 MHz  FAIL",
+            "seed 3: pass (nextpnr exit 0, 0 hold violations)", "seed 4: FAIL (nextpnr exit 0, 0 hold violations)",
             "pnr: committed seed 1 meets timing, 1 of 3 other seeds meet it"],
-    "crossing-check": ["crossing check: pass, 1027 crossing endpoints in 10 clock pairs"],
-    "placement-png": ["placement: {dir}/placement.png, 1128 x 1156 pixels, 90 KB"],
-    "bitstream": ["bitstream: {dir}/oropendola.bit, 1170000 bytes"],
-    "netlist-smoke": ["PASS smoke_pacing_a (600 s)", "1 passed, 0 failed"],
-    "rate": ["whole run: 38912 steps, 1024 tiles, core cycles from start to done 640457366, 6.4046 s at 100 MHz",
+    "crossing-check": ["crossing check: pass, 1027 crossing endpoints in 10 clock pairs, 16 gray pointers, 0 violations"],
+    "placement-png": ["placement: {build}/fpga/pnr/seed1/placement.png, 1128 x 1156 pixels, 90 KB, 9 units, 70000 placed cells"],
+    "bitstream": ["bitstream: {directory}/oropendola.bit, 16 bytes"],
+    "netlist-smoke": ["PASS smoke_pacing_a (900 s)", "1 passed, 0 failed"],
+    "rate": ["whole run: 38912 steps, 1024 tiles, core cycles from start to done 640482918, 6.4048 s at 100 MHz, limit 699050667",
              "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
+             "PASS rate: measured 640482918 cycles against 699050667, mean 74.0 cycles per step over the ideal",
              "PASS sdram occupancy: 27.30 % mean, 62.20 % busiest step, limit 70.0 %", "PASS rate run"],
 }
 
+FAILING = {
+    "synth": ["ERROR: Module `card_core' referenced in module `oropendola_top' is not part of the design."],
+    "cases": ["fdk_cases: cannot open tests/cases/smoke.cfg"],
+    "accuracy": ["largest |out - out_double| 2.410 at voxel (12, 56, 108), out 5375, out_double 5372.590",
+                 "FAIL: 99.4100 % within one step against 99.5000 % required, run error 0, window misses 0"],
+    "envelope": ["  worst window after bounding 56 x 31, columns (view 262, tile x 192, y 0, z 0)",
+                 "  FAIL: every tile-view window fits 64 x 32", "time 136.8 s, 1 failed",
+                 "  worst window after bounding 62 x 37, columns (view 189, tile x 0, y 0, z 32)",
+                 "  pass: some windows do not fit, no geometry error", "time 142.4 s, 0 failed"],
+    "model": [],
+    "sim-4state": ["ERROR sd_cs_n is x after reset", "FAIL four-state reset and register read, 1 errors"],
+    "sim-cov": ["FAIL clock_drift: loss declared during drift (410 s)", "33 passed, 1 failed",
+                "some tests failed, their coverage is counted all the same",
+                "line coverage of rtl/: 97.0 % (target 90 %)"],
+    "pnr": ["seed 1: FAIL (nextpnr exit 0, 0 hold violations)",
+            "  clk_sdram            118.30 MHz against 125.00 MHz  FAIL",
+            "seed 2: pass (nextpnr exit 0, 0 hold violations)",
+            "  clk_sdram            136.04 MHz against 125.00 MHz  pass",
+            "seed 3: pass (nextpnr exit 0, 0 hold violations)", "seed 4: pass (nextpnr exit 0, 0 hold violations)",
+            "pnr: committed seed 1 misses timing, 3 of 3 other seeds meet it"],
+    "crossing-check": ["crossing check: FAIL, 1027 crossing endpoints in 10 clock pairs, 16 gray pointers, 2 violations"],
+    "placement-png": ["placement_png: no placed cell in {build}/fpga/pnr/seed1/routed.json"],
+    "bitstream": ["ecppack: cannot open {build}/fpga/pnr/seed1/routed.config"],
+    "netlist-smoke": ["FAIL smoke_pacing_a: smoke: 65536 of 65536 volume words differ from the model (900 s)",
+                      "0 passed, 1 failed"],
+    "rate": ["whole run: 38912 steps, 1024 tiles, core cycles from start to done 640482918, 6.4048 s at 100 MHz, limit 699050667",
+             "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
+             "FAIL sdram occupancy: 27.30 % mean, 71.49 % busiest step, limit 70.0 %", "FAIL rate run"],
+}
+
+
+def sample(item, directory, lines, failing=False):
+    # the files that a passing item leaves behind, and the model runs of the exported tree
+    build = os.path.join(directory, "build")
+    if item == "cases" and not failing:
+        lines = [f"{build}/model/fdk_cases tests/cases/{name}.cfg --out {build}/cases/{name} --accuracy"
+                 for name in case_names(directory)]
+    if item == "model":
+        with open(os.path.join(directory, "tree/protocol/runs.list")) as runs:
+            names = [line.split(":")[0] for line in runs if line.strip()]
+        return [f"{'FAIL' if failing and index == 0 else 'pass'} {name}: sample" for index, name in enumerate(names)]
+    if not failing:
+        if item == "cases":
+            for name in case_names(directory):
+                os.makedirs(os.path.join(build, "cases", name), exist_ok=True)
+                open(os.path.join(build, "cases", name, "expect.memh"), "w").close()
+        if item in ("placement-png", "bitstream"):
+            path = os.path.join(build, "fpga/pnr/seed1/placement.png") if item == "placement-png" \
+                else os.path.join(directory, "oropendola.bit")
+            os.makedirs(os.path.dirname(path), exist_ok=True)
+            with open(path, "wb") as output:
+                output.write(b"\0" * 16)
+    return [line.format(build=build, directory=directory) for line in lines]
+
 
 def stub(item, directory):
-    # a planted failure, a missing result line or a hang, chosen by item name
+    # dry-run stand-in of one item: a planted failure, no result line or a hang, chosen by item name
     time.sleep(1)
     if item in os.environ.get("RELEASE_DRY_HANG", "").split():
         time.sleep(3600)
     if item in os.environ.get("RELEASE_DRY_SILENT", "").split():
         print(f"{item}: stub prints no result line")
         return 0
-    if item in ("placement-png", "bitstream"):
-        with open(os.path.join(directory, "placement.png" if item == "placement-png" else "oropendola.bit"), "wb") as out:
-            out.write(b"\0" * 16)
-    lines = [line.format(dir=directory) for line in STUBS[item]]
-    if item == "model":
-        with open(os.path.join(directory, "tree/protocol/runs.list")) as runs:
-            lines = [f"pass {line.split(':')[0]}: stub" for line in runs if line.strip()]
-    if item in os.environ.get("RELEASE_DRY_FAIL", "").split():
-        print(f"{item}: stub fails as planted")
-        return 1
-    print("\n".join(lines))
+    failing = item in os.environ.get("RELEASE_DRY_FAIL", "").split()
+    print("\n".join(sample(item, directory, (FAILING if failing else PASSING)[item], failing)))
     return 0
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("directory")
-    parser.add_argument("--stub")
-    parser.add_argument("--dry", action="store_true")
-    parser.add_argument("--rate-target", default="make rate-run RATE_STEPS=38912")
-    args = parser.parse_args()
-
-    if args.stub:
-        return stub(args.stub, args.directory)
-
-    tree = os.path.join(args.directory, "tree")
-    commit_path = os.path.join(args.directory, "commit")
+def summarize(directory, rate_target, dry):
+    commit_path = os.path.join(directory, "commit")
     commit = open(commit_path).read().strip() if os.path.exists(commit_path) else "unknown"
     rows = []
     failures = 0
     for item, target, judge in ITEMS:
         if item == "rate":
-            target = f"make {args.rate_target}"
-        log_path = os.path.join(args.directory, "logs", f"{item}.log")
-        status_path = os.path.join(args.directory, "status", item)
-        seconds = ""
+            target = f"make {rate_target}"
+        status_path = os.path.join(directory, "status", item)
+        code = seconds = ""
         try:
             if not os.path.exists(status_path):
                 raise Missing("did not run")
             code, seconds = open(status_path).read().split()
-            with open(log_path, errors="replace") as handle:
+            with open(os.path.join(directory, "logs", f"{item}.log"), errors="replace") as handle:
                 log = handle.read()
-            passed, figure = judge(log, tree)
-            if code == "124":
-                passed, figure = False, f"timed out; {figure}"
-            elif code != "0":
-                passed, figure = False, f"exit {code}; {figure}"
+            passed, figure = judge(log, directory)
         except Missing as problem:
             passed, figure = False, str(problem)
-            if seconds and code == "124":
-                figure = f"timed out; {figure}"
-            elif seconds and code != "0":
-                figure = f"exit {code}; {figure}"
-        except (OSError, ValueError) as problem:
+        except (OSError, ValueError, AttributeError) as problem:
             passed, figure = False, f"cannot judge: {problem}"
+        if code == "124":
+            passed, figure = False, f"timed out; {figure}"
+        elif code not in ("", "0"):
+            passed, figure = False, f"exit {code}; {figure}"
         failures += not passed
-        minutes = f"{int(seconds) / 60:.1f}" if seconds else ""
+        minutes = f"{int(seconds) / 60:.1f}" if seconds.isdigit() else ""
+        figure = figure.replace("|", "\\|")
         rows.append(f"| {item} | {target} | {'pass' if passed else 'FAIL'} | {figure} | {minutes} | logs/{item}.log |")
 
-    title = "Release dry run" if args.dry else "Release"
+    title = "Release dry run" if dry else "Release"
     text = [f"# {title} of {commit}", "",
-            "| item | run | result | figure | minutes | log |", "|---|---|---|---|---|---|"] + rows
-    text += ["", f"{len(ITEMS) - failures} passed, {failures} failed"]
-    with open(os.path.join(args.directory, "summary.md"), "w") as summary:
+            "| item | run | result | figure | minutes | log |", "|---|---|---|---|---|---|"] + rows + [""]
+    started = os.path.join(directory, "started")
+    if os.path.exists(started):
+        text.append(f"wall time {(time.time() - os.path.getmtime(started)) / 60:.0f} min")
+    text.append(f"{len(ITEMS) - failures} passed, {failures} failed")
+    with open(os.path.join(directory, "summary.md"), "w") as summary:
         summary.write("\n".join(text) + "\n")
+    return failures, text
+
+
+def self_test():
+    # every item alone failed, missing, silent, crashed or timed out must fail the summary
+    errors = []
+    cases = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        def release(name, broken=None, fault=None):
+            directory = os.path.join(scratch, name)
+            os.makedirs(os.path.join(directory, "tree/tests/cases"))
+            os.makedirs(os.path.join(directory, "tree/protocol"))
+            os.makedirs(os.path.join(directory, "status"))
+            os.makedirs(os.path.join(directory, "logs"))
+            for case in ("smoke", "window_error"):
+                open(os.path.join(directory, f"tree/tests/cases/{case}.cfg"), "w").close()
+            with open(os.path.join(directory, "tree/protocol/runs.list"), "w") as runs:
+                runs.write("one_scan:0:0:pass\ncollisions:2:0:pass\nlost_ack:2:3:invariant\n")
+            for item, _, _ in ITEMS:
+                if item == broken and fault == "not run":
+                    continue
+                failing = item == broken and fault == "failed"
+                lines = sample(item, directory, (FAILING if failing else PASSING)[item], failing)
+                if item == broken and fault == "silent":
+                    lines = [f"make: *** [{item}] Killed"]
+                code = {"crashed": 2, "timed out": 124}.get(fault, 0) if item == broken else 0
+                with open(os.path.join(directory, "status", item), "w") as status:
+                    status.write(f"{code} 60\n")
+                if item == broken and fault == "no log":
+                    continue
+                with open(os.path.join(directory, "logs", f"{item}.log"), "w") as log:
+                    log.write("\n".join(lines) + "\n")
+            return summarize(directory, "rate-run RATE_STEPS=38912", False)
+
+        failures, text = release("clean")
+        cases += 1
+        if failures:
+            errors.append("clean release judged failed:\n" + "\n".join(line for line in text if "| FAIL |" in line))
+        for item, _, _ in ITEMS:
+            for fault in ("failed", "not run", "silent", "no log", "crashed", "timed out"):
+                failures, text = release(f"{item}-{fault.replace(' ', '_')}", item, fault)
+                cases += 1
+                rows = [line for line in text if line.startswith(f"| {item} |")]
+                if failures != 1 or not rows or "| FAIL |" not in rows[0] or text[-1] != f"{len(ITEMS) - 1} passed, 1 failed":
+                    errors.append(f"{item} {fault}: judged {text[-1]}, row {rows[0] if rows else 'missing'}")
+    for error in errors:
+        print(f"FAIL {error}")
+    print(f"release summary self-test: {cases - len(errors)} of {cases} cases judged as expected")
+    return 1 if errors else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("directory", nargs="?")
+    parser.add_argument("--stub")
+    parser.add_argument("--dry", action="store_true")
+    parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--rate-target", default="rate-run RATE_STEPS=38912")
+    args = parser.parse_args()
+
+    if args.self_test:
+        return self_test()
+    if not args.directory:
+        parser.error("the release directory is needed")
+    if args.stub:
+        return stub(args.stub, args.directory)
+
+    failures, text = summarize(args.directory, args.rate_target, args.dry)
     print("\n".join(text))
     return 1 if failures else 0
 
