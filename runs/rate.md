@@ -1,6 +1,6 @@
 # Rate run at full size
 
-The rate testbench (`tb/rate/rate_top.sv`) runs the real `engine_core` and `sdram_subsystem` in Verilator, joined by the four core and sdram crossings exactly as `card_core` builds them: the same `async_fifo` widths and depths and the register after the window response FIFO. The SDRAM pins pass through the I/O-cell registers of the top level, built from the stand-ins in `tb/standin/`, with the two clocks from `ODDRX1F` on the shifted clock. Two instances of `tb/sdram_model.sv` sit behind them with the board delays of the top-level testbench (3.0 ns in, 1.0 ns out), and check every part rule. `clk_core` runs at 100 MHz, `clk_sdram` at 125 MHz, and the shifted clock 4.0 ns after `clk_sdram`. The DMA ports are idle and the link is not present.
+The rate testbench (`tb/rate/rate_top.sv`) runs the real `engine_core` and `sdram_subsystem` in Verilator, joined by the four core and sdram crossings exactly as `card_core` builds them: the same `async_fifo` widths and depths and the register after the window response FIFO. The SDRAM pins pass through the I/O-cell registers of the top level, built from the stand-ins in `tb/standin/`, with the two clocks from `ODDRX1F` on the shifted clock. Two instances of `tb/sdram_model.sv` sit behind them with the board delays of the top-level testbench (3.0 ns in, 1.0 ns out), and check every part rule. `clk_core` runs at 100 MHz, `clk_sdram` at 125 MHz, and the shifted clock 4.0 ns after `clk_sdram`. The link is not present. From commit 4b569aa on, a source in the testbench can write the next scan through the DMA write channel of `memory_crossings` from its own bridge clock (9.998 ns), and the DMA read channel stays idle. The runs below that name no upload were made without it.
 
 The scan is the reference geometry (`model/full_size.cfg`: 256^3 voxels, 300 views, 256 x 256 detector, R = 832). `fdk_cases` writes its upload and volume files into `build/rate/case/`, and the testbench writes the upload words into the storage of both models by hierarchical assignment before reset (`memory`, indexed by bank, row and column, low half-word to one part and high half-word to the other). The model needs no edit for this. The SDRAM init runs in full, 100 us of power-up wait included. The engine is started with `cmd_start` at buffer base 0 100 core cycles after `init_done`.
 
@@ -118,3 +118,77 @@ PASS rate run
 ```
 
 The 2,432-step and 3,496-step runs were not repeated with the paced write-back.
+
+## Full run
+
+`make rate-full` runs the whole reconstruction at the reference geometry, 38,912 steps from `cmd_start` to the write-back of the last tile and `done_pulse`. All 8,388,608 words of the volume are then read back from the two models and compared with the model's `volume.memh`.
+
+While the engine runs, the next scan is written into scan buffer 1 through the DMA write channel. It holds the whole upload file of the case (9,831,664 words: header, angle terms and 300 views), with views and angle terms moved by one place so that a word landing at the wrong offset is seen. The source offers one word at every edge of the bridge clock (400 MB/s) in memory writes of up to 65,535 words, and it sends the next write once the completion of the last one has arrived. The rate actually reached is set by the SDRAM bus, because DMA traffic ranks below window reads and write-back. In the first tile of the planted-fault run it was 204.7 MB/s.
+
+The upload starts at the first step of the 40 consecutive tiles with the most window reads. `tb/rate/fetch_estimate.py` finds them from the header and angle terms of the case. It applies the window rule of the fetch engine in double precision at the corners of every tile and counts the bursts that the window reads. For the slab tz 0 it gives 848 bursts per step, which is the mean measured in the 2,432-step run. Slabs tz 2 to 13 have the widest windows (1,111 bursts per step), and the busiest 40 tiles begin at tile 144 (tz 2, ty 2, tx 0), which is step 5,472 (1,169 bursts per step). At about 200 MB/s the upload takes about 200 ms, or 30 tiles, so it ends inside slab tz 2.
+
+| Check | The run fails when |
+|---|---|
+| volume | any volume word differs from the model |
+| rate | more than 699,050,667 core cycles pass from the start to `done_pulse` |
+| sdram occupancy | the engine's share of the bus (window reads, write-back, refresh) is above 70 % over the run or in any step interval |
+| upload | a word of the next scan differs in the models, a completion reports an error, or the upload does not finish |
+| upload period | a step with upload traffic takes longer than the longest step without it |
+| bus attribution | the busy cycles rebuilt from the pins and `cnt_busy_cycles` differ by more than one |
+| sdram rules | a part model reports a rule violation, or a write reaches the rows of the running scan |
+
+The run also stops with a failure if the engine ends early or with an error, if `error_sticky` is asserted, if no step starts for 200,000 core cycles, or if the upload has not finished after 100,000,000 bridge cycles. The 70 % limit is applied to the engine's share and not to the whole bus, because the upload takes whatever the engine leaves. In the planted-fault run the busiest step used 90.14 % of the bus, of which the engine used 50.40 %.
+
+The summary gives the core cycles from the start to `done_pulse` and their time at 100 MHz, the updates per cycle, the mean step period and the stall, the largest step period with and without upload traffic, the bus share of all traffic and of the engine over the run and in the busiest step, and the upload's duration, rate and waits. `steps_full.txt` has one line per step.
+
+`make rate-check` plants one fault for each of the six checks that a short run can fail. For the step period it sets `+period_slack=-1`, so that a step with upload traffic may take one cycle less than the longest other step. On b9e30ba every planted fault was caught:
+
+```
+FAIL upload: 66800 of 66800 words written, 0 completions in error, 1 words in the models differ
+FAIL upload period: 16458 cycles at most in 8 steps with upload traffic, 16458 at most in the others
+FAIL bus attribution: 269847 busy cycles rebuilt from the pins, 270774 counted by the subsystem
+FAIL volume: 1 tiles, 8192 words compared with the model, 8192 differ
+FAIL rate: projected 640482825 cycles against 640000000, mean 74.0 cycles per step over the ideal
+FAIL sdram occupancy: 18.37 % mean, 50.40 % busiest step, limit 15.0 %
+```
+
+The 304-step run passes on b9e30ba with the figures of 2a8f791 (16,458 cycles in every step, 27.25 % of the bus, bit-exact volume). The busiest step moved from step 40 (62.15 %) to step 154 (62.17 %), because the engine is now started from a poll at `clk_core`, which moves the start against the sdram clock (11,453 core cycles to the first step instead of 11,450).
+
+## Simulation speed
+
+Every build was timed on the 304-step run, from the progress line of tile 0 to that of tile 7 (266 steps). The machine was shared and its load average stayed between 11 and 17, so only builds that ran side by side in one round are compared.
+
+| Round | Build | Seconds per step | Against the first build of the round |
+|---|---|---|---|
+| 1 | `--threads 2` | 1.240 | |
+| 1 | `--threads 4` | stopped after tile 0, which it reached 62 s after the 2-thread build started beside it | |
+| 2 | single-threaded, `-CFLAGS -O2` (as committed before) | 0.459 | 1.00 |
+| 2 | `-O3 -CFLAGS -O3` | 0.443 | 0.97 |
+| 2 | `--x-assign fast` | 0.492 | 1.07 |
+| 2 | `-O3 -CFLAGS -O3 --x-assign fast` | 0.504 | 1.10 |
+| 3 | single-threaded, `-CFLAGS -O2` | 0.423 | 1.00 |
+| 3 | `-O3 -CFLAGS -O3` | 0.384 | 0.91 |
+| 3 | `-O3 -CFLAGS -O3`, profile-guided (trained on 76 steps) | 0.369 | 0.87 |
+| 4 | single-threaded, `-CFLAGS -O2` | 0.387 | 1.00 |
+| 4 | `-O3`, testbench polling at `clk_core` | 0.317 | 0.82 |
+| 5 | `-O3 -CFLAGS -O3`, polling | 0.344 | 1.00 |
+| 5 | `-O3 -CFLAGS -O2`, polling | 0.348 | 1.01 |
+| 5 | `-O3 -CFLAGS -O3`, polling every microsecond by delay | 0.340 | 0.99 |
+
+More threads made the run slower. With `--timing` the delayed events of the SDRAM models and the clock processes run on the main thread, and the model is evaluated in many short time slots, which probably leaves the other threads waiting. `--threads-dpi none` was therefore not tried. `--no-timing` is not possible, because the clocks, the SDRAM models and the I/O-cell stand-ins use delays. The gain that remained came from the testbench. Its waits on design signals (`wait (steps_started > run_steps)` and four more) were replaced by loops that poll at `clk_core`. Together with `-O3` this took about a fifth off the time per step (round 4), where `-O3` alone gave 3 to 9 % (rounds 2 and 3). Profile-guided compilation gave a few percent more and was left out to keep the build in one step.
+
+`make rate-full` and the other targets now build with `--threads 1 -O3 -CFLAGS -O3`. On b9e30ba the 304-step run took 0.309 s per step (108 s in all). The time per step grows with the bus traffic. Tiles 17 to 35 of the insurance run, at 39.7 % of the bus, took 0.35 s per step. The middle slabs read about 4 % more bursts per step than the first 28 tiles of tz 1, which used 43.77 % of the bus, so the whole run is projected at 0.35 to 0.42 s per step, 3.8 to 4.5 hours on the shared machine. That is more than the three hours aimed at.
+
+A profile of the polling build shows 17 % of the time in the evaluation of the active region and 12 % in computing its triggers. Verilator places 62,241 of its scheduled nodes in the active region and 15,651 in the NBA region (`--stats`), the engine lanes among them. Changing the testbench waits did not change that split. Moving the lanes out of the active region is the most promising way to a faster run, but it was not found here.
+
+## Insurance run
+
+The run was started on b9e30ba in a worktree of that commit, so that only committed files are simulated:
+
+```
+git worktree add --detach /var/cache/oropendola-fdk/rate-b9e30ba b9e30ba
+cd /var/cache/oropendola-fdk/rate-b9e30ba
+nohup make rate-full BUILD=/var/cache/oropendola-fdk/rate-b9e30ba/build RATE_JOBS=4 > build/rate_full_make.log 2>&1 &
+```
+
+The simulation started at 14:05:36 UTC on 2026-12-21 with the upload from step 5,472. Its log is `build/rate/run_full.log` in the worktree, the summary is written to `build/rate/report_full.txt` and the per-step figures to `build/rate/steps_full.txt`. Its results are not in this record yet.
