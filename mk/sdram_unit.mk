@@ -49,6 +49,7 @@ sdram-unit-test: sdram-lint $(SDRAM_BUILD)/unit/Vsdram_tb $(SDRAM_BUILD)/late_ca
 	$(SDRAM_BUILD)/late_capture/Vsdram_tb
 	$(SDRAM_BUILD)/retention/Vsdram_tb
 	$(SDRAM_BUILD)/engine_reset/Vengine_reset_tb
+	$(SDRAM_BUILD)/unit/Vsdram_tb +write_error_drained
 
 sdram-unit-negative: $(SDRAM_BUILD)/bad_capture/Vsdram_tb $(SDRAM_BUILD)/bad_init/Vsdram_tb \
                      $(SDRAM_BUILD)/bad_refresh/Vsdram_tb $(SDRAM_BUILD)/bad_retention/Vsdram_tb

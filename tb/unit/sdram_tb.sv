@@ -784,6 +784,137 @@ module sdram_tb #(
     $finish;
   endtask
 
+  // a dma write that the sdram side fails part way through its payload, without a reset. the
+  // payload words of both writes are offered back to back, as the write crossing would hold them
+  task automatic run_write_error();
+    logic ok;
+    logic [24:0] first_addr = 25'h0900003, second_addr = 25'h0901005;
+    int first_len = 64, second_len = 32, error_at = 20, limit = 20_000;
+    logic [31:0] stream[$], first_data[$], second_data[$];
+    int taken = 0, taken_at_first_done = -1, dones_before, first_dones = 0, write_dones;
+    logic [1:0] first_status, second_status, read_status;
+    int first_count, second_count, read_count, mismatches, first_mismatches, second_mismatches;
+    logic error_raised = 1'b0;
+
+    cycles(5);
+    power_rst_n = 1'b1;
+    rst_n = 1'b1;
+    wait_init(INIT_WAIT_CYCLES + 20_000, ok);
+    cycles(10);
+    responses.delete();
+    check("init_done", ok, $sformatf("after %0d cycles", cnt_total_cycles));
+
+    for (int i = 0; i < first_len; i++) first_data.push_back($urandom);
+    for (int i = 0; i < second_len; i++) second_data.push_back($urandom);
+    stream = {first_data, second_data};
+    dones_before = dma_dones;
+
+    fork
+      // commands, the second only after the completion of the first
+      begin
+        int waited = 0;
+        dma_cmd_valid = 1'b1;
+        dma_cmd_write = 1'b1;
+        dma_cmd_addr = first_addr;
+        dma_cmd_len = 17'(first_len);
+        #1;
+        while (!dma_cmd_ready) begin
+          @(negedge clk);
+          #1;
+        end
+        @(negedge clk);
+        dma_cmd_valid = 1'b0;
+        while (dma_dones == dones_before && waited < limit) begin
+          @(negedge clk);
+          waited++;
+        end
+        taken_at_first_done = taken;
+        first_status = last_status;
+        first_count = int'(last_count);
+        cycles(100);
+        first_dones = dma_dones - dones_before;
+
+        dma_cmd_valid = 1'b1;
+        dma_cmd_addr = second_addr;
+        dma_cmd_len = 17'(second_len);
+        #1;
+        while (!dma_cmd_ready && waited < limit) begin
+          @(negedge clk);
+          #1;
+          waited++;
+        end
+        @(negedge clk);
+        dma_cmd_valid = 1'b0;
+        while (dma_dones == dones_before + first_dones && waited < limit) begin
+          @(negedge clk);
+          waited++;
+        end
+        second_status = last_status;
+        second_count = int'(last_count);
+      end
+
+      // payload stream
+      begin
+        int waited = 0;
+        while (stream.size() != 0 && waited < limit) begin
+          logic taken_now;
+          dma_wdata_valid = $urandom_range(99) >= 10;
+          dma_wdata = stream[0];
+          #1;
+          taken_now = dma_wdata_valid && dma_wdata_ready;
+          @(negedge clk);
+          if (taken_now) begin
+            void'(stream.pop_front());
+            taken++;
+          end
+          waited++;
+        end
+        dma_wdata_valid = 1'b0;
+      end
+
+      // error part way through the first payload: a write-back data word without a header, one
+      // of the events that set error_sticky
+      begin
+        while (taken < error_at) @(negedge clk);
+        wb_valid = 1'b1;
+        wb_word = {1'b0, 32'h5eed0bad};
+        #1;
+        while (!wb_ready) begin
+          @(negedge clk);
+          #1;
+        end
+        @(negedge clk);
+        wb_valid = 1'b0;
+        error_raised = 1'b1;
+      end
+    join
+
+    cycles(200);
+    write_dones = dma_dones - dones_before;
+    for (int i = 0; i < first_count && i < first_len; i++) shadow[int'(first_addr) + i] = first_data[i];
+    for (int i = 0; i < second_len; i++) shadow[int'(second_addr) + i] = second_data[i];
+    dma_read(first_addr, first_count, 100, first_mismatches, read_status, read_count);
+    if (read_status != 2'd0 || read_count != first_count) first_mismatches++;
+    dma_read(second_addr, second_len, 100, second_mismatches, read_status, read_count);
+    if (read_status != 2'd0 || read_count != second_len) second_mismatches++;
+    mismatches = first_mismatches + second_mismatches;
+
+    $display("  first write: status %0d, count %0d, %0d payload words taken at its completion",
+             first_status, first_count, taken_at_first_done);
+    $display("  second write: status %0d, count %0d, %0d completions in all, %0d payload words left",
+             second_status, second_count, write_dones, stream.size());
+    check("write error drained", error_raised && first_status == 2'd2 && first_count < first_len
+          && taken_at_first_done == first_len && first_dones == 1 && second_status == 2'd0
+          && second_count == second_len && write_dones == 2 && stream.size() == 0
+          && mismatches == 0,
+          $sformatf("%0d mismatches", mismatches));
+    check("part model rules", part.errors == 0, $sformatf("%0d violations", part.errors));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "sdram unit test failed");
+    $finish;
+  endtask
+
   // data kept across resets of the sdram domain alone for more than the 64 ms retention time
   localparam int KEPT_REGIONS = 12;
   localparam int KEPT_WORDS = 1536;
@@ -927,6 +1058,7 @@ module sdram_tb #(
 
   initial begin
     if (RETENTION) run_retention();
+    else if ($test$plusargs("write_error_drained")) run_write_error();
     else run_tests();
   end
 
