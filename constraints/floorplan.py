@@ -6,17 +6,16 @@ from collections import Counter, defaultdict
 
 # placement regions in tile coordinates (x to the right, y down), corners inclusive
 REGIONS = {
-    "sdram": (108, 28, 124, 64),
-    "bridge": (2, 28, 20, 66),
+    "sdram": (100, 20, 124, 72),
 }
 
 # a region whose own cells would fill more than this share of its slices is too tight
-FILL_LIMIT = 0.65
+FILL_LIMIT = 0.40
 
-SIDE_OF_CLOCK = {"clk_sdram": "sdram", "bd_clk": "bridge", "clk_ctrl": "bridge", "clk_core": "core"}
+SIDE_OF_CLOCK = {"clk_sdram": "sdram", "bd_clk": "bridge", "clk_ctrl": "ctrl", "clk_core": "core"}
 
 # at least this many cells must land in each region, so a renamed instance fails here
-MINIMUM_CELLS = {"sdram": 2000, "bridge": 2000}
+MINIMUM_CELLS = {"sdram": 2000}
 
 DEDICATED_INPUTS = {"FCI", "F1", "FXA", "FXB", "WD", "WAD0", "WAD1", "WAD2", "WAD3"}
 EBR_PORT = re.compile(r"^(?:DI|AD|CS|CE|OCE|WE|RST|CLK)([AB])\d*$")
@@ -107,33 +106,26 @@ def output_sides(name, memo, active):
     return sides
 
 
-def candidate(name, source):
-    if source.startswith("rtl/"):
-        if source.startswith(("rtl/sdram/", "rtl/link/")):
-            return True
-        if source in ("rtl/top/memory_crossings.sv", "rtl/top/sdram_pads.sv"):
-            return True
-        return source.startswith("rtl/lib/") and name.startswith(("card.crossings.", "card.link."))
-    return name.startswith(("card.memory.", "card.crossings.", "card.link.", "memory_pads."))
+def in_subsystem(name, source):
+    if source.startswith("rtl/sdram/") or source == "rtl/top/sdram_pads.sv":
+        return True
+    return name.startswith(("card.memory.", "memory_pads."))
 
 
-# region of each cell by its clock domain, sdram to the right and bridge and ctrl to the left.
-# a cell without a clock goes where its outputs are registered, so a block ram sits with its read
-# side and a lut ram with the register that samples it. core cells stay unconstrained.
+# the sdram subsystem goes beside its pins. a cell that also feeds another clock domain is left
+# free, because a shared lut pinned to one side stretches the other side's path across the die.
 memo = {}
 region_of = {}
 for name, cell in cells.items():
     if cell["type"] in ("TRELLIS_IO", "DCCA", "EHXPLLL") or cell["type"].endswith("IOLOGIC"):
         continue
-    if not candidate(name, cell["source"]):
+    if not in_subsystem(name, cell["source"]):
         continue
     if cell["type"] == "TRELLIS_FF":
         sides = {SIDE_OF_CLOCK.get(port_clock(name, "CLK"), "other")}
     else:
         sides = output_sides(name, memo, set())
-    if len(sides) == 1 and next(iter(sides)) in REGIONS:
-        region_of[name] = next(iter(sides))
-    elif cell["source"].startswith("rtl/sdram/") and sides <= {"sdram", "other"}:
+    if sides == {"sdram"} or (cell["source"].startswith("rtl/sdram/") and sides <= {"sdram", "other"}):
         region_of[name] = "sdram"
 
 # carry chains, wide muxes and lut ram are placed as one cluster, so they share one region
@@ -170,6 +162,10 @@ for group in members.values():
         for name in group:
             region_of.pop(name, None)
 
+# block rams stay free, because the static placer's legaliser can leave one outside a small region
+for name in [name for name in region_of if cells[name]["type"] == "DP16KD"]:
+    del region_of[name]
+
 # capacity of each region
 capacity = {region: Counter() for region in REGIONS}
 for bel in ctx.getBels():
@@ -187,8 +183,7 @@ for region, counts in used.items():
         fail(f"region {region} holds only {sum(counts.values())} cells, is the hierarchy renamed?")
     for kind, count in counts.items():
         available = capacity[region][kind]
-        limit = available if kind in ("DP16KD", "MULT18X18D") else FILL_LIMIT * available
-        if count > limit:
+        if count > FILL_LIMIT * available:
             fail(f"region {region} needs {count} {kind} against {available} sites")
 
 # regions
