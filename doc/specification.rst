@@ -158,6 +158,39 @@ the 64-sample window costs at most five BL8 bursts, so a step reads at most 8 x 
 20,480 sdram cycles of a step. The SDRAM section derives the bus occupancy with activates,
 refresh and write-back.
 
+Tile write-back
+===============
+
+The two accumulator banks alternate between tiles. While a tile accumulates in one bank, the
+output scaler reads the tile before it out of the other bank, scales it to int16 and sends it to
+the write-back port as 1,024 bursts of eight words. The first step of a tile starts only when the
+tile two before it has been read out of its bank completely, and a step held back for this reason
+counts in STALL_CYCLES.
+
+The output scaler paces its bursts by credits. A credit falls due every S core cycles and every
+burst spends one. Up to eight credits are banked, so that bursts held back by a full write-back
+path are made up later and the tile still ends on time. With G steps per tile (G = ceil(n_views /
+8)) the sequencer sets S as follows.
+
+.. list-table:: Burst spacing
+   :header-rows: 1
+
+   * - Condition
+     - S in core cycles
+   * - G of 3 or more
+     - 16 (G - 2)
+   * - G of 1 or 2
+     - 0, full speed
+   * - the last step of the run has started, or the run has stopped
+     - 0, full speed
+
+At S = 16 (G - 2) the 1,024 bursts of a tile take G - 2 steps of 16,384 cycles, so the bank is
+free about two steps before the tile after next needs it. At 300 views (G = 38) S is 576 cycles.
+At full speed a burst starts at most every 17 cycles, because it takes 16 accumulator reads. A
+tile of one step therefore cannot be written back within the next step, and with eight views or
+fewer the engine waits for its bank at every tile. After the last step has started, no window
+read is left to share the bus with, and the last tiles drain at full speed.
+
 .. include:: spec/arithmetic.rst
 
 .. include:: spec/clocks_io.rst
