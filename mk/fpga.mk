@@ -108,16 +108,22 @@ ooc:
 # full place and route, the committed seed and three others side by side
 PNR_DIR := $(FPGA_DIR)/pnr
 
+# a seed takes 20 to 40 min on a shared machine. the static placer's legaliser has been seen to
+# spin without end under region constraints, so a seed is stopped after two hours and fails.
+PNR_TIMEOUT ?= 7200
+
 pnr: $(FPGA_DIR)/synth.json $(FPGA_LPF) $(FPGA_FLOORPLAN)
 	@rm -rf $(PNR_DIR)
 	@for seed in $(FPGA_SEEDS); do \
 	    run=$(PNR_DIR)/seed$$seed; mkdir -p $$run; \
-	    ( FLOORPLAN_REPORT=$$run/floorplan.json \
+	    ( start=$$(date +%s); \
+	      FLOORPLAN_REPORT=$$run/floorplan.json timeout $(PNR_TIMEOUT) \
 	      nextpnr-ecp5 $(FPGA_DEVICE) --json $< --lpf $(FPGA_LPF) --pre-place $(FPGA_FLOORPLAN) \
 	        --placer static --threads 1 --seed $$seed \
 	        --write $$run/routed.json --textcfg $$run/routed.config \
 	        --report $$run/report.json --detailed-timing-report \
-	        -q -l $$run/nextpnr.log >$$run/nextpnr.out 2>&1; echo $$? >$$run/nextpnr.rc ) & \
+	        -q -l $$run/nextpnr.log >$$run/nextpnr.out 2>&1; echo $$? >$$run/nextpnr.rc; \
+	      echo $$(( $$(date +%s) - start )) >$$run/seconds ) & \
 	done; wait
 	@if [ -f $(PNR_DIR)/seed$(FPGA_SEED)/routed.config ]; then \
 	    ecppack --compress $(PNR_DIR)/seed$(FPGA_SEED)/routed.config $(PNR_DIR)/seed$(FPGA_SEED)/oropendola.bit \
@@ -126,10 +132,11 @@ pnr: $(FPGA_DIR)/synth.json $(FPGA_LPF) $(FPGA_FLOORPLAN)
 	@$(MAKE) --no-print-directory pnr-report
 
 pnr-report:
-	@python3 scripts/pnr_report.py --committed $(FPGA_SEED) $(addprefix $(PNR_DIR)/seed,$(FPGA_SEEDS))
+	@python3 scripts/pnr_report.py --committed $(FPGA_SEED) --floorplan $(addprefix $(PNR_DIR)/seed,$(FPGA_SEEDS))
 
 placement-png:
-	@python3 scripts/placement_png.py $(PNR_DIR)/seed$(FPGA_SEED)/routed.json $(PNR_DIR)/seed$(FPGA_SEED)/placement.png
+	@python3 scripts/placement_png.py $(PNR_DIR)/seed$(FPGA_SEED)/routed.json $(PNR_DIR)/seed$(FPGA_SEED)/placement.png \
+	    --group card.memory --group card.crossings --group card.link
 
 # primitive stand-ins for simulation, in both simulators
 STANDIN_DIR := $(FPGA_DIR)/standin

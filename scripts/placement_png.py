@@ -35,7 +35,7 @@ BASE = [(255, 255, 255), (232, 232, 232), (205, 218, 232), (232, 220, 200), (190
 UNIT_COLOURS = [
     (228, 26, 28), (55, 126, 184), (77, 175, 74), (152, 78, 163), (255, 127, 0), (166, 86, 40),
     (247, 129, 191), (0, 150, 150), (150, 150, 0), (0, 0, 140), (120, 0, 0), (0, 100, 0),
-    (90, 90, 90),
+    (0, 200, 255), (255, 215, 0), (140, 60, 255), (90, 90, 90),
 ]
 
 
@@ -51,7 +51,10 @@ def tile_class(tile_type):
     return 0
 
 
-def unit_of(name, attributes, depth):
+def unit_of(name, attributes, depth, groups=()):
+    for group in groups:
+        if name.startswith(group + "."):
+            return group
     parts = name.split(".")
     if len(parts) > 1:
         if parts[0] != "card":
@@ -99,6 +102,10 @@ def main():
     parser.add_argument("--tilegrid", default=None)
     parser.add_argument("--depth", type=int, default=3, help="hierarchy levels that name a unit")
     parser.add_argument("--title", default=None)
+    parser.add_argument("--group", action="append", default=[],
+                        help="hierarchy prefix drawn as one unit, for example card.memory")
+    parser.add_argument("--floorplan", default=None,
+                        help="region file written by the floorplan script, default floorplan.json beside routed")
     args = parser.parse_args()
 
     if not os.path.exists(args.routed):
@@ -144,7 +151,7 @@ def main():
             sys.exit(f"placement_png: cannot parse bel {bel} of {name}")
         x, y, site = int(match.group(1)), int(match.group(2)), match.group(3)
         quadrant = "ABCD".index(site[5]) if site.startswith("SLICE") and len(site) > 5 else None
-        unit = unit_of(name, cell.get("attributes", {}), args.depth)
+        unit = unit_of(name, cell.get("attributes", {}), args.depth, args.group)
         placed[(x, y, quadrant)][unit] += 1
         unit_counts[unit] += 1
     if unplaced:
@@ -171,6 +178,23 @@ def main():
             top = y * SCALE + (quadrant // 2) * half
             left = x * SCALE + (quadrant % 2) * half
             image[top:top + half, left:left + half] = colour
+
+    # region outlines
+    floorplan_path = args.floorplan or os.path.join(os.path.dirname(os.path.abspath(args.routed)), "floorplan.json")
+    if os.path.exists(floorplan_path):
+        with open(floorplan_path) as handle:
+            regions = json.load(handle).get("regions")
+        if not regions:
+            sys.exit(f"placement_png: {floorplan_path} has no regions")
+        for x0, y0, x1, y1 in regions.values():
+            top, bottom = y0 * SCALE, (y1 + 1) * SCALE - 1
+            left_edge, right_edge = x0 * SCALE, (x1 + 1) * SCALE - 1
+            image[top, left_edge:right_edge + 1] = 5
+            image[bottom, left_edge:right_edge + 1] = 5
+            image[top:bottom + 1, left_edge] = 5
+            image[top:bottom + 1, right_edge] = 5
+    elif args.floorplan:
+        sys.exit(f"placement_png: {args.floorplan} missing")
 
     left = columns * SCALE + 10
     title = args.title or os.path.basename(os.path.dirname(os.path.abspath(args.routed)))

@@ -15,6 +15,13 @@ CLOCKS = {
 # drives only the sdram clock pins, so nextpnr times nothing on it
 UNTIMED_CLOCKS = {"clk_sdram_shift": 125.0}
 
+# the core's three hard places, by the cells at either end of a routed net
+HARD_PLACES = {
+    "accumulator": re.compile(r"^card\.engine\.u_acc\."),
+    "window broadcast": re.compile(r"^card\.engine\.u_broadcast\."),
+    "coordinate units": re.compile(r"^card\.engine\.g_lane\[\d+\]\.u_lane\.coordinates\."),
+}
+
 UTILIZATION = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B",
                "TRELLIS_IO", "IOLOGIC", "EHXPLLL", "DCCA"]
 
@@ -56,7 +63,57 @@ def parse_utilization(log, path):
     return used
 
 
-def parse_seed(directory, expect_clocks=True, ooc_freq=None):
+def check_floorplan(directory):
+    path = os.path.join(directory, "floorplan.json")
+    if not os.path.exists(path):
+        raise ReportError(f"{path} missing, the floorplan script did not run")
+    with open(path) as handle:
+        floorplan = json.load(handle)
+    if "error" in floorplan:
+        raise ReportError(f"{path}: {floorplan['error']}")
+    for key in ("regions", "cells", "used", "capacity"):
+        if key not in floorplan:
+            raise ReportError(f"{path}: no '{key}' section")
+
+    routed_path = os.path.join(directory, "routed.json")
+    if not os.path.exists(routed_path):
+        raise ReportError(f"{routed_path} missing")
+    with open(routed_path) as handle:
+        modules = json.load(handle).get("modules", {})
+    if len(modules) != 1:
+        raise ReportError(f"{routed_path}: expected one module, found {len(modules)}")
+    cells = next(iter(modules.values()))["cells"]
+
+    regions = {}
+    for region, box in floorplan["regions"].items():
+        x0, y0, x1, y1 = box
+        names = floorplan["cells"].get(region, [])
+        if not names:
+            raise ReportError(f"{path}: region {region} constrains no cell")
+        outside, missing = [], []
+        xs, ys = [], []
+        for name in names:
+            if name not in cells:
+                missing.append(name)
+                continue
+            match = re.match(r"X(\d+)/Y(\d+)/", cells[name].get("attributes", {}).get("NEXTPNR_BEL", ""))
+            if not match:
+                raise ReportError(f"{routed_path}: cannot parse the bel of {name}")
+            x, y = int(match.group(1)), int(match.group(2))
+            xs.append(x)
+            ys.append(y)
+            if not (x0 <= x <= x1 and y0 <= y <= y1):
+                outside.append(f"{name} at X{x}/Y{y}")
+        if missing:
+            raise ReportError(f"{routed_path}: {len(missing)} cells of region {region} not found, "
+                              f"first {missing[0]}")
+        regions[region] = {"box": box, "cells": len(names), "outside": outside,
+                           "placed": (min(xs), min(ys), max(xs), max(ys)),
+                           "used": floorplan["used"][region], "capacity": floorplan["capacity"][region]}
+    return regions
+
+
+def parse_seed(directory, expect_clocks=True, ooc_freq=None, floorplan=False):
     log_path = os.path.join(directory, "nextpnr.log")
     log = read_log(log_path)
     rc_path = os.path.join(directory, "nextpnr.rc")
@@ -67,6 +124,8 @@ def parse_seed(directory, expect_clocks=True, ooc_freq=None):
     if not text.isdigit():
         raise ReportError(f"{rc_path}: cannot parse exit status '{text}'")
     exit_code = int(text)
+    if exit_code == 124:
+        raise ReportError(f"{rc_path}: nextpnr stopped by the time-out")
 
     errors = re.findall(r"^ERROR: (.*)$", log, re.M)
     timing_errors = [e for e in errors if e.startswith(("Max frequency for clock", "Hold"))]
@@ -139,6 +198,33 @@ def parse_seed(directory, expect_clocks=True, ooc_freq=None):
                       "source": first["from"]["cell"], "sink": last["to"]["cell"],
                       "levels": sum(1 for segment in path["path"] if segment["type"] == "logic")})
     result["paths"] = paths
+
+    result["hard_places"] = None
+    if "detailed_net_timings" in report:
+        worst = {place: (0.0, "") for place in HARD_PLACES}
+        for net in report["detailed_net_timings"]:
+            for endpoint in net["endpoints"]:
+                delay = max(endpoint["delay"])
+                for place, pattern in HARD_PLACES.items():
+                    if delay > worst[place][0] and (pattern.match(net["driver"]) or pattern.match(endpoint["cell"])):
+                        worst[place] = (delay, net["net"])
+        result["hard_places"] = worst
+
+    seconds_path = os.path.join(directory, "seconds")
+    result["seconds"] = None
+    if os.path.exists(seconds_path):
+        with open(seconds_path) as handle:
+            text = handle.read().strip()
+        if not text.isdigit():
+            raise ReportError(f"{seconds_path}: cannot parse run time '{text}'")
+        result["seconds"] = int(text)
+    if floorplan:
+        result["floorplan"] = check_floorplan(directory)
+        for region, figures in result["floorplan"].items():
+            for cell in figures["outside"][:3]:
+                problems.append(f"region {region}: {cell} outside {figures['box']}")
+            if figures["outside"]:
+                problems.append(f"region {region}: {len(figures['outside'])} cells outside the region")
     result["passed"] = (not problems and result["hold_violations"] == 0 and exit_code == 0 and
                         all(achieved >= constraint for achieved, constraint in clocks.values()))
     return result
@@ -147,13 +233,25 @@ def parse_seed(directory, expect_clocks=True, ooc_freq=None):
 def print_seed(result, label):
     print(f"{label}: {'pass' if result['passed'] else 'FAIL'} (nextpnr exit {result['exit']}, "
           f"{result['hold_violations']} hold violations)")
+    if result["seconds"] is not None:
+        print(f"  run time: {result['seconds'] / 60:.1f} min")
     used = result["utilization"]
     print("  utilisation: " + ", ".join(
         f"{name} {used[name][0]}/{used[name][1]}" for name in UTILIZATION if name in used))
     for name in sorted(result["clocks"]):
         achieved, constraint = result["clocks"][name]
         verdict = "pass" if achieved >= constraint else "FAIL"
-        print(f"  {name:<18} {achieved:8.2f} MHz against {constraint:6.2f} MHz  {verdict}")
+        slack = 1000.0 / constraint - 1000.0 / achieved
+        print(f"  {name:<18} {achieved:8.2f} MHz against {constraint:6.2f} MHz, slack {slack:6.2f} ns  {verdict}")
+    for region, figures in result.get("floorplan", {}).items():
+        x0, y0, x1, y1 = figures["placed"]
+        comb = figures["used"].get("TRELLIS_COMB", 0)
+        print(f"  region {region:<8} {figures['cells']} cells, {comb} of {figures['capacity'].get('TRELLIS_COMB', 0)} "
+              f"TRELLIS_COMB, placed in X{x0}-{x1} Y{y0}-{y1} of X{figures['box'][0]}-{figures['box'][2]} "
+              f"Y{figures['box'][1]}-{figures['box'][3]}, {len(figures['outside'])} outside")
+    if result["hard_places"] is not None:
+        print("  longest net: " + ", ".join(f"{place} {delay:.2f} ns"
+                                            for place, (delay, _) in result["hard_places"].items()))
     for problem in result["problems"]:
         print(f"  FAIL {problem}")
     for path, slack in result["hold_worst"]:
@@ -172,6 +270,7 @@ def main():
     parser.add_argument("--committed", help="seed that must pass")
     parser.add_argument("--ooc", action="store_true")
     parser.add_argument("--freq", type=float)
+    parser.add_argument("--floorplan", action="store_true", help="check every region of the floorplan")
     args = parser.parse_args()
 
     if args.ooc:
@@ -189,7 +288,7 @@ def main():
     for directory in args.directories:
         seed = re.sub(r"^seed", "", os.path.basename(os.path.normpath(directory)))
         try:
-            results[seed] = parse_seed(directory)
+            results[seed] = parse_seed(directory, floorplan=args.floorplan)
         except ReportError as error:
             results[seed] = None
             print(f"seed {seed}: FAIL {error}")
