@@ -169,8 +169,8 @@ counts in STALL_CYCLES.
 
 The output scaler paces its bursts by credits. A credit falls due every S core cycles and every
 burst spends one. Up to eight credits are banked, so that bursts held back by a full write-back
-path are made up later and the tile still ends on time. With G steps per tile (G = ceil(n_views /
-8)) the sequencer sets S as follows.
+path are made up later. With G steps per tile (G = ceil(n_views / 8)) the sequencer sets S as
+follows.
 
 .. list-table:: Burst spacing
    :header-rows: 1
