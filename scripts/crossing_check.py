@@ -15,9 +15,43 @@ CLOCKED_OUTPUTS = {
     "MULT18X18D": {"*": "CLK0"},
     "ALU54B": {"*": "CLK0"},
 }
-COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_RAMW", "CCU2C", "LUT4", "PFUMX", "L6MUX21"}
-SOURCES = {"TRELLIS_IO", "EHXPLLL", "DCCA", "GSR", "$PACKER_GND", "$PACKER_VCC", "VCC", "GND"}
-GRAY = re.compile(r"gray", re.I)
+COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_RAMW", "CCU2C", "LUT4", "PFUMX", "L6MUX21", "DELAYG", "DCCA"}
+CONSTANTS = {"$PACKER_GND", "$PACKER_VCC", "VCC", "GND"}
+SOURCES = {"TRELLIS_IO", "EHXPLLL", "GSR"} | CONSTANTS
+CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK", "ECLK", "SCLK"}
+PIN = "<pin>"
+# a register takes its data on DI from its own slice, or on M from elsewhere
+DATA_PORTS = ("DI", "M")
+
+# a dpram slice is written on WCK from these ports and read combinationally from its address
+RAM_WRITE_PORTS = re.compile(r"^(WD\d*|WAD\d*|WRE)$")
+
+KINDS = ("async_fifo", "handshake_xing", "snapshot_xing", "sync_bits", "reset_sync", "asynchronous preset")
+
+# synchronizers inside each kind, and whether they carry From to To or back
+SYNCHRONIZERS = {
+    "async_fifo": {".u_wr_gray": ("gray pointer", True), ".u_rd_gray": ("gray pointer", False),
+                   ".u_reset.u_a_alive": ("synchronizer", True), ".u_reset.u_b_alive": ("synchronizer", False)},
+    "handshake_xing": {".u_request": ("synchronizer", True), ".u_ack": ("synchronizer", False),
+                       ".u_reset.u_a_alive": ("synchronizer", True), ".u_reset.u_b_alive": ("synchronizer", False)},
+    "snapshot_xing": {".u_xing.u_request": ("synchronizer", True), ".u_xing.u_ack": ("synchronizer", False),
+                      ".u_xing.u_reset.u_a_alive": ("synchronizer", True),
+                      ".u_xing.u_reset.u_b_alive": ("synchronizer", False)},
+    "sync_bits": {"": ("synchronizer", True)},
+}
+RESET_SYNCHRONIZERS = {
+    "async_fifo": (".u_reset.u_a_reset", ".u_reset.u_b_reset"),
+    "handshake_xing": (".u_reset.u_a_reset", ".u_reset.u_b_reset"),
+    "snapshot_xing": (".u_xing.u_reset.u_a_reset", ".u_xing.u_reset.u_b_reset"),
+    "reset_sync": ("",),
+}
+# data held at the source until a synchronizer has passed its flag: the source side is found by its
+# reset net or its reset synchronizer, and the second entry is the synchronizer of the flag
+HELD_DATA = {"handshake_xing": ((".src_side_rst_n", ".u_reset.u_a_reset"), ".u_request"),
+             "snapshot_xing": ((".u_xing.src_side_rst_n", ".u_xing.u_reset.u_a_reset"), ".u_xing.u_request")}
+FIFO_QUALIFIER = ".u_wr_gray"
+
+MAX_STAGES = 8
 
 
 class CheckError(Exception):
@@ -36,34 +70,216 @@ def _number(value):
     return int(text, 2) if set(text) <= {"0", "1"} and len(text) > 8 else int(text)
 
 
-def bus_base(name):
-    return re.sub(r"\[\d+\]$", "", name)
+def integers(bits):
+    return [bit for bit in bits if isinstance(bit, int)]
+
+
+def base_name(name):
+    return re.sub(r"(\[\d+\])+$", "", name)
+
+
+def load_json(path, what):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except OSError as error:
+        raise CheckError(f"{what} {path}: {error.strerror}")
+    except json.JSONDecodeError as error:
+        raise CheckError(f"{what} {path}: cannot parse, {error}")
+
+
+def read_crossing_list(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CheckError(f"crossing list {path}: {error.strerror}")
+
+    start = next((index for index, line in enumerate(lines)
+                  if line.startswith(".. list-table:: Crossing list")), None)
+    if start is None:
+        raise CheckError(f"{path}: no list-table titled 'Crossing list'")
+
+    rows, row = [], None
+    for number, line in enumerate(lines[start + 1:], start=start + 2):
+        if not line.strip() or re.match(r"^   :[a-z-]+:", line):
+            continue
+        if not line.startswith("   "):
+            break
+        match = re.match(r"^   \* - (.*)$", line)
+        if match:
+            row = [(number, match.group(1).strip())]
+            rows.append(row)
+            continue
+        match = re.match(r"^     - (.*)$", line)
+        if match and row is not None:
+            row.append((number, match.group(1).strip()))
+            continue
+        match = re.match(r"^       (\S.*)$", line)
+        if match and row is not None:
+            last_number, last_text = row[-1]
+            row[-1] = (last_number, f"{last_text} {match.group(1).strip()}")
+            continue
+        raise CheckError(f"{path}:{number}: cannot parse crossing list line '{line.strip()}'")
+
+    if not rows or [text for _, text in rows[0]][:4] != ["Instance", "Kind", "From", "To"]:
+        raise CheckError(f"{path}: the crossing list must start with the header Instance, Kind, From, To")
+    entries = []
+    for row in rows[1:]:
+        number = row[0][0]
+        if len(row) != 5:
+            raise CheckError(f"{path}:{number}: crossing list row has {len(row)} cells, not 5")
+        instance, kind, source, destination = (text.strip("`") for _, text in row[:4])
+        if kind not in KINDS:
+            raise CheckError(f"{path}:{number}: unknown kind '{kind}'")
+        entries.append({"instance": instance, "kind": kind, "from": source, "to": destination,
+                        "line": number, "matched": 0})
+    if not entries:
+        raise CheckError(f"{path}: the crossing list is empty")
+    return entries
+
+
+def read_cell_timing(path):
+    database = load_json(path, "timing database")
+    try:
+        write = [max(entry["rising"] + entry["falling"]) for entry in database["SDPRAME"]
+                 if entry["type"] == "IOPath" and entry["from_pin"] == "WCK"]
+        register = [entry for entry in database["SLOGICB"]
+                    if entry["type"] == "SetupHold" and entry["pin"].startswith("DI")]
+        setup = max(max(entry["setup"]) for entry in register)
+        hold = max(max(entry["hold"]) for entry in register)
+    except (KeyError, TypeError, ValueError) as error:
+        raise CheckError(f"{path}: cannot read the SDPRAME and SLOGICB figures ({error})")
+    if not write:
+        raise CheckError(f"{path}: SDPRAME has no WCK to F delay")
+    return {"write": max(write) / 1000.0, "setup": setup / 1000.0, "hold": hold / 1000.0}
+
+
+def synthesized_names(path, top):
+    """every name yosys gave each net, keyed by the name nextpnr kept for it"""
+    design = load_json(path, "synthesized design")
+    modules = design.get("modules", {})
+    module = modules.get(top)
+    if module is None:
+        tops = [module for module in modules.values()
+                if _number(module.get("attributes", {}).get("top", "0") or "0")]
+        module = tops[0] if len(tops) == 1 else None
+    if module is None or "netnames" not in module:
+        raise CheckError(f"{path}: no top module with netnames")
+    names_of_bit = defaultdict(list)
+    bit_of_name = {}
+    for name, net in module["netnames"].items():
+        bits = net.get("bits", [])
+        for index, bit in enumerate(bits):
+            if not isinstance(bit, int):
+                continue
+            position = len(bits) - 1 - index if net.get("upto") else index
+            key = name if len(bits) == 1 else f"{name}[{position + net.get('offset', 0)}]"
+            names_of_bit[bit].append(key)
+            bit_of_name[key] = bit
+    return {key: names_of_bit[bit] for key, bit in bit_of_name.items()}
 
 
 class Netlist:
-    def __init__(self, path):
-        with open(path) as handle:
-            design = json.load(handle)
+    def __init__(self, path, synthesized):
+        design = load_json(path, "routed design")
         modules = design.get("modules", {})
         if len(modules) != 1:
             raise CheckError(f"{path}: expected one module, found {len(modules)}")
-        module = next(iter(modules.values()))
+        top, module = next(iter(modules.items()))
+        if "cells" not in module or "netnames" not in module:
+            raise CheckError(f"{path}: module has no cells or netnames")
         self.cells = module["cells"]
-        self.net_name = {}
-        for name, net in module["netnames"].items():
-            for bit in net["bits"]:
-                if isinstance(bit, int) and (bit not in self.net_name or name.startswith("$glbnet$")):
-                    self.net_name[bit] = name
-        self.driver = {}
-        for cell_name, cell in self.cells.items():
-            for port, direction in cell.get("port_directions", {}).items():
-                if direction == "output":
-                    for bit in cell["connections"].get(port, []):
-                        if isinstance(bit, int):
-                            self.driver[bit] = (cell_name, port)
-        self._domains = {}
 
-    def clock_of(self, cell_name, port):
+        # nextpnr keeps one name a net, so the other names come from the synthesized netlist
+        aliases = synthesized_names(synthesized, top)
+        self.names = defaultdict(list)
+        for name, net in module["netnames"].items():
+            for bit in integers(net.get("bits", [])):
+                self.names[bit].append(name)
+                self.names[bit].extend(alias for alias in aliases.get(name, []) if alias != name)
+        self.driver = {}
+        self.sinks = defaultdict(list)
+        for cell_name, cell in self.cells.items():
+            if "type" not in cell or "port_directions" not in cell or "connections" not in cell:
+                raise CheckError(f"{path}: cell {cell_name} has no type, ports or connections")
+            for port, direction in cell["port_directions"].items():
+                for bit in integers(cell["connections"].get(port, [])):
+                    if direction == "output":
+                        self.driver[bit] = (cell_name, port)
+                    else:
+                        self.sinks[bit].append((cell_name, port))
+        self._launches = {}
+        self._reach = {}
+
+    def bit(self, cell_name, port):
+        bits = self.cells[cell_name]["connections"].get(port, [])
+        if len(bits) != 1 or not isinstance(bits[0], int):
+            return None
+        return bits[0]
+
+    def net_name(self, bit):
+        names = self.names.get(bit)
+        if not names:
+            return f"net{bit}"
+        glbnet = [name for name in names if name.startswith("$glbnet$")]
+        if glbnet:
+            return glbnet[0]
+        return min(names, key=lambda name: (name.count("$"), len(name), name))
+
+    def register_names(self, cell_name):
+        bit = self.bit(cell_name, "Q")
+        return {base_name(name) for name in self.names.get(bit, [])} if bit is not None else set()
+
+    def reset_names(self, cell_name):
+        """names of the reset net of a register, and of the reset synchronizer that drives it"""
+        bit = self.bit(cell_name, "LSR")
+        names = set()
+        for _ in range(4):
+            if bit is None:
+                break
+            names |= {base_name(name) for name in self.names.get(bit, [])}
+            driver = self.driver.get(bit)
+            if driver is not None and self.cells[driver[0]]["type"] == "TRELLIS_FF":
+                names |= self.chain_instances(driver[0])
+                for port in DATA_PORTS:
+                    names |= self.chain_instances(driver[0], port)
+            if driver is None or self.cells[driver[0]]["type"] not in COMBINATIONAL:
+                break
+            cell = self.cells[driver[0]]
+            inputs = [input_bit for port, direction in cell["port_directions"].items() if direction == "input"
+                      for input_bit in integers(cell["connections"].get(port, []))]
+            bit = inputs[0] if len(inputs) == 1 else None
+        return names
+
+    def register_label(self, cell_name):
+        bit = self.bit(cell_name, "Q")
+        return self.net_name(bit) if bit is not None else cell_name
+
+    def chain_instances(self, cell_name, port="Q"):
+        bit = self.bit(cell_name, port)
+        names = {base_name(name) for name in self.names.get(bit, [])} if bit is not None else set()
+        return {name[:-len(".chain")] for name in names if name.endswith(".chain")}
+
+    def clock_at(self, cell_name, clock_port):
+        bit = self.bit(cell_name, clock_port)
+        if bit is None:
+            return None
+        return clock_name(self.net_name(bit))
+
+    def is_lut_ram(self, cell):
+        return cell["type"] == "TRELLIS_COMB" and str(cell.get("parameters", {}).get("MODE", "")).strip() == "DPRAM"
+
+    def _wide_ram(self, cell):
+        parameters = cell.get("parameters", {})
+        return any(_number(parameters.get(width)) == 36 for width in ("DATA_WIDTH_A", "DATA_WIDTH_B"))
+
+    def _multiplier_clock(self, cell):
+        clocks = [str(value).strip() for name, value in sorted(cell.get("parameters", {}).items())
+                  if name.startswith("REG_") and name.endswith("_CLK") and str(value).strip() != "NONE"]
+        return clocks[0] if clocks else None
+
+    def output_clock(self, cell_name, port):
         cell = self.cells[cell_name]
         kind = cell["type"]
         mapping = CLOCKED_OUTPUTS.get(kind)
@@ -73,151 +289,377 @@ class Netlist:
         for prefix, candidate in mapping.items():
             if prefix != "*" and port.startswith(prefix):
                 clock_port = candidate
-        parameters = cell.get("parameters", {})
         # a 36-bit wide block ram reads all 36 bits on port b
-        if kind == "DP16KD" and any(_number(parameters.get(width)) == 36
-                                    for width in ("DATA_WIDTH_A", "DATA_WIDTH_B")):
+        if kind == "DP16KD" and self._wide_ram(cell):
             clock_port = "CLKB"
-        # a multiplier is clocked only through its register clock parameters
         if kind in ("MULT18X18D", "ALU54B"):
-            clocks = [str(value).strip() for name, value in sorted(parameters.items())
-                      if name.startswith("REG_") and name.endswith("_CLK") and str(value).strip() != "NONE"]
-            if not clocks:
-                return None
-            clock_port = clocks[0]
-        bits = cell["connections"].get(clock_port, [])
-        if not bits or not isinstance(bits[0], int):
+            clock_port = self._multiplier_clock(cell)
+        if clock_port is None:
             return None
-        return clock_name(self.net_name.get(bits[0], f"net{bits[0]}"))
+        return self.clock_at(cell_name, clock_port)
 
-    def launch_domains(self, bit, depth=0):
-        if bit in self._domains:
-            return self._domains[bit]
-        if depth > 200:
-            raise CheckError(f"combinational path deeper than 200 cells at net {self.net_name.get(bit, bit)}")
-        self._domains[bit] = set()
+    def input_clock(self, cell_name, port):
+        cell = self.cells[cell_name]
+        kind = cell["type"]
+        if port in CLOCK_PORTS:
+            return None
+        if kind in ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC"):
+            return self.clock_at(cell_name, "CLK")
+        if kind == "DP16KD":
+            # a 36-bit wide block ram writes all 36 bits on port a
+            if self._wide_ram(cell) and port.startswith("DI"):
+                return self.clock_at(cell_name, "CLKA")
+            match = re.match(r"^[A-Z]+?([AB])\d*$", port)
+            return self.clock_at(cell_name, f"CLK{match.group(1)}") if match else None
+        if kind in ("MULT18X18D", "ALU54B"):
+            clock_port = self._multiplier_clock(cell)
+            return self.clock_at(cell_name, clock_port) if clock_port else None
+        if self.is_lut_ram(cell) and RAM_WRITE_PORTS.match(port):
+            return self.clock_at(cell_name, "WCK")
+        return None
+
+    def launches(self, bit):
+        """registers (clock, cell, port, through lut ram) whose output reaches this net"""
+        if bit in self._launches:
+            return self._launches[bit]
+        self._launches[bit] = frozenset()
         found = set()
         if bit in self.driver:
             cell_name, port = self.driver[bit]
             cell = self.cells[cell_name]
             kind = cell["type"]
-            clock = self.clock_of(cell_name, port)
+            clock = self.output_clock(cell_name, port)
             if clock is not None:
-                found.add(clock)
+                found.add((clock, cell_name, port, False))
             elif kind in COMBINATIONAL or kind in CLOCKED_OUTPUTS:
-                for input_port, direction in cell.get("port_directions", {}).items():
-                    if direction != "input":
+                ram = self.is_lut_ram(cell)
+                for input_port, direction in cell["port_directions"].items():
+                    if direction != "input" or input_port in CLOCK_PORTS:
                         continue
-                    for input_bit in cell["connections"].get(input_port, []):
-                        if isinstance(input_bit, int):
-                            found |= self.launch_domains(input_bit, depth + 1)
+                    if ram and RAM_WRITE_PORTS.match(input_port):
+                        continue
+                    for input_bit in integers(cell["connections"].get(input_port, [])):
+                        found |= self.launches(input_bit)
+                if ram:
+                    write_clock = self.clock_at(cell_name, "WCK")
+                    if write_clock is None:
+                        raise CheckError(f"lut ram {cell_name} has no write clock")
+                    found.add((write_clock, cell_name, "WCK", True))
             elif kind in SOURCES:
-                found.add("<pin>")
+                found.add((PIN, cell_name, port, False))
             else:
                 raise CheckError(f"cell {cell_name} of type {kind} is not known to the crossing check")
-        self._domains[bit] = found
-        return found
+        self._launches[bit] = frozenset(found)
+        return self._launches[bit]
+
+    def registers_reached(self, cell_name):
+        """clocked cells whose inputs the output of this register reaches through logic alone"""
+        if cell_name in self._reach:
+            return self._reach[cell_name]
+        reached = set()
+        pending = [bit for port, direction in self.cells[cell_name]["port_directions"].items()
+                   if direction == "output" for bit in integers(self.cells[cell_name]["connections"][port])]
+        seen = set(pending)
+        while pending:
+            bit = pending.pop()
+            for sink, port in self.sinks.get(bit, []):
+                if port in CLOCK_PORTS:
+                    continue
+                if self.input_clock(sink, port) is not None:
+                    reached.add(sink)
+                elif self.cells[sink]["type"] in COMBINATIONAL:
+                    for output, direction in self.cells[sink]["port_directions"].items():
+                        if direction != "output":
+                            continue
+                        for next_bit in integers(self.cells[sink]["connections"].get(output, [])):
+                            if next_bit not in seen:
+                                seen.add(next_bit)
+                                pending.append(next_bit)
+        self._reach[cell_name] = reached
+        return reached
+
+    def stages(self, first_stages, endpoint, clock):
+        """least number of registers in this clock from a synchronizer first stage to the endpoint"""
+        depth = {cell: 0 for cell in first_stages}
+        frontier = list(first_stages)
+        for level in range(1, MAX_STAGES + 1):
+            following = []
+            for cell in frontier:
+                for reached in self.registers_reached(cell):
+                    if reached in depth:
+                        continue
+                    if reached != endpoint and (self.cells[reached]["type"] != "TRELLIS_FF"
+                                                or self.clock_at(reached, "CLK") != clock):
+                        continue
+                    depth[reached] = level
+                    following.append(reached)
+            if endpoint in depth:
+                return depth[endpoint]
+            frontier = following
+        return None
+
+
+def read_report(path):
+    report = load_json(path, "timing report")
+    if "detailed_net_timings" not in report:
+        raise CheckError(f"{path}: no detailed_net_timings, run nextpnr with --detailed-timing-report")
+    if "fmax" not in report:
+        raise CheckError(f"{path}: no fmax section")
+    period = {}
+    for net, figures in report["fmax"].items():
+        try:
+            period[clock_name(net)] = 1000.0 / float(figures["constraint"])
+        except (KeyError, TypeError, ValueError, ZeroDivisionError):
+            raise CheckError(f"{path}: cannot parse the fmax entry of {net}")
+    arrivals = defaultdict(list)
+    for net in report["detailed_net_timings"]:
+        if not isinstance(net, dict) or "endpoints" not in net:
+            raise CheckError(f"{path}: cannot parse net timing entry {str(net)[:80]}")
+        for sink in net["endpoints"]:
+            try:
+                cell, port, event, delay = sink["cell"], sink["port"], sink["event"], sink["delay"]
+            except (KeyError, TypeError):
+                raise CheckError(f"{path}: cannot parse endpoint {str(sink)[:80]} of net {net.get('net')}")
+            if isinstance(delay, (int, float)) and not isinstance(delay, bool):
+                delay = [delay, delay]
+            if (not isinstance(delay, list) or len(delay) != 2
+                    or not all(isinstance(value, (int, float)) and not isinstance(value, bool) for value in delay)):
+                raise CheckError(f"{path}: cannot parse delay {delay} at {cell}.{port}")
+            if event == "<async>":
+                continue
+            arrivals[(cell, port)].append((min(delay), max(delay)))
+    if not arrivals:
+        raise CheckError(f"{path}: no timed endpoints")
+    return period, arrivals
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed")
     parser.add_argument("report")
-    parser.add_argument("--listing", help="file for the list of every crossing endpoint")
+    parser.add_argument("--synth", required=True, help="synthesized netlist that nextpnr read")
+    parser.add_argument("--list", default="doc/spec/clocks_io.rst", help="document holding the crossing list")
+    parser.add_argument("--timing", required=True, help="Trellis cells.json of the speed grade")
+    parser.add_argument("--listing", help="file for the list of every crossing path")
     args = parser.parse_args()
+    sys.setrecursionlimit(100000)
 
+    failures = []
+    crossings = []
     try:
-        netlist = Netlist(args.routed)
-        with open(args.report) as handle:
-            report = json.load(handle)
-        if "detailed_net_timings" not in report:
-            raise CheckError(f"{args.report}: no detailed_net_timings, run nextpnr with --detailed-timing-report")
-        if "fmax" not in report:
-            raise CheckError(f"{args.report}: no fmax section")
-        period = {clock_name(net): 1000.0 / figures["constraint"] for net, figures in report["fmax"].items()}
+        entries = read_crossing_list(args.list)
+        cell_timing = read_cell_timing(args.timing)
+        netlist = Netlist(args.routed, args.synth)
+        period, arrivals = read_report(args.report)
 
-        # one entry per endpoint and launch domain, all under the net that drives the endpoint
-        endpoints = defaultdict(list)
-        net_of = {}
-        for net in report["detailed_net_timings"]:
-            for sink in net["endpoints"]:
-                if sink["event"] == "<async>":
+        # what the list names, by instance path
+        synchronizer_of, reset_of, preset_of, fifo_of, held_of = {}, {}, {}, {}, {}
+        for entry in entries:
+            instance, kind = entry["instance"], entry["kind"]
+            for suffix, (label, forward) in SYNCHRONIZERS.get(kind, {}).items():
+                synchronizer_of[instance + suffix] = (entry, label, forward)
+            for suffix in RESET_SYNCHRONIZERS.get(kind, ()):
+                reset_of[instance + suffix] = entry
+            if kind == "asynchronous preset":
+                preset_of[instance] = entry
+            if kind == "async_fifo":
+                fifo_of[instance + ".ram_q"] = entry
+            if kind in HELD_DATA:
+                resets, flag = HELD_DATA[kind]
+                for suffix in resets:
+                    held_of[instance + suffix] = (entry, instance + flag)
+
+        first_stages = defaultdict(set)
+        paths = []
+        for cell_name, cell in sorted(netlist.cells.items()):
+            for port, direction in sorted(cell["port_directions"].items()):
+                if direction != "input":
                     continue
-                delay = sink["delay"]
-                if len(delay) != 2 or not all(isinstance(value, (int, float)) for value in delay):
-                    raise CheckError(f"{args.report}: cannot parse delay {delay} at {sink['cell']}.{sink['port']}")
-                key = (sink["cell"], sink["port"], clock_name(sink["event"]))
-                endpoints[key].append((min(delay), max(delay)))
-                net_of[key] = net["net"]
-        if not endpoints:
-            raise CheckError(f"{args.report}: no timed endpoints")
-
-        crossings = []
-        for (cell_name, port, capture), delays in sorted(endpoints.items()):
-            if cell_name not in netlist.cells:
-                raise CheckError(f"endpoint cell {cell_name} not in {args.routed}")
-            bits = netlist.cells[cell_name]["connections"].get(port, [])
-            if len(bits) != 1 or not isinstance(bits[0], int):
-                raise CheckError(f"endpoint {cell_name}.{port} has no single net in {args.routed}")
-            launches = netlist.launch_domains(bits[0]) - {"<pin>", capture}
-            if not launches:
-                continue
-            if capture not in period:
-                raise CheckError(f"capture clock {capture} has no constraint in {args.report}")
-            # with several launch domains the report does not say which entry is which, so take the worst
-            crossings.append({
-                "cell": cell_name, "port": port, "capture": capture, "launch": sorted(launches),
-                "net": net_of[(cell_name, port, capture)],
-                "min": min(low for low, _ in delays), "max": max(high for _, high in delays),
-                "limit": period[capture]})
-        if not crossings:
+                capture = netlist.input_clock(cell_name, port)
+                if capture is None:
+                    continue
+                bit = netlist.bit(cell_name, port)
+                if bit is None:
+                    continue
+                launches = netlist.launches(bit)
+                by_source = defaultdict(list)
+                for launch in launches:
+                    if launch[0] not in (PIN, capture):
+                        by_source[launch[0]].append(launch)
+                for source, group in sorted(by_source.items()):
+                    paths.append((cell_name, port, capture, source, group, launches))
+                    if port in DATA_PORTS:
+                        for instance in netlist.chain_instances(cell_name):
+                            first_stages[instance].add(cell_name)
+        if not paths:
             raise CheckError("no clock crossing found in the routed design")
-    except (CheckError, OSError, json.JSONDecodeError, KeyError) as error:
+
+        def arrival(cell_name, port):
+            entries_here = arrivals.get((cell_name, port))
+            if not entries_here:
+                raise CheckError(f"no timing for crossing endpoint {cell_name}.{port} in {args.report}")
+            return min(low for low, _ in entries_here), max(high for _, high in entries_here)
+
+        def limit_of(clock):
+            if clock not in period:
+                raise CheckError(f"clock {clock} has no constraint in {args.report}")
+            return period[clock]
+
+        def launch_names(group):
+            names = sorted({cell if through_ram or netlist.bit(cell, port) is None
+                            else netlist.net_name(netlist.bit(cell, port)) for _, cell, port, through_ram in group})
+            return ", ".join(names[:3]) + (f" and {len(names) - 3} more" if len(names) > 3 else "")
+
+        window = cell_timing["setup"] + cell_timing["hold"]
+        for cell_name, port, capture, source, group, launches in paths:
+            endpoint = f"{netlist.register_label(cell_name)}.{port}"
+            record = {"endpoint": endpoint, "source": source, "capture": capture, "from": launch_names(group)}
+            # yosys merges equal synchronizers and reset chains, so a register can carry several names
+            chains = netlist.chain_instances(cell_name)
+            synchronizers = sorted(instance for instance in chains if instance in synchronizer_of)
+            inputs = set().union(*(netlist.chain_instances(cell_name, data) for data in DATA_PORTS))
+            resets = sorted(instance for instance in chains | inputs if instance in reset_of)
+            fifo = next((name for name in netlist.register_names(cell_name) if name in fifo_of), None)
+            reset_net = netlist.names.get(netlist.bit(cell_name, port), []) if port == "LSR" else []
+            preset = next((base_name(name) for name in reset_net if base_name(name) in preset_of), None)
+
+            def direction_of(entry, forward):
+                return (entry["from"], entry["to"]) if forward else (entry["to"], entry["from"])
+
+            # a source side named by the reset of every launching register and listed for this direction
+            sides = None
+            for _, launch_cell, _, through_ram in group:
+                names = set() if through_ram else netlist.reset_names(launch_cell)
+                found = {name for name in names if name in held_of
+                         and direction_of(held_of[name][0], True) == (source, capture)}
+                sides = found if sides is None else sides & found
+
+            if port in DATA_PORTS and synchronizers:
+                agreeing = [instance for instance in synchronizers
+                            if direction_of(synchronizer_of[instance][0], synchronizer_of[instance][2])
+                            == (source, capture)]
+                if not agreeing:
+                    entry, _, forward = synchronizer_of[synchronizers[0]]
+                    expected = direction_of(entry, forward)
+                    failures.append(f"{endpoint}: {source} -> {capture}, but row {entry['instance']} "
+                                    f"(line {entry['line']}) gives {expected[0]} -> {expected[1]}")
+                    agreeing = synchronizers[:1]
+                for instance in agreeing:
+                    synchronizer_of[instance][0]["matched"] += 1
+                instance = agreeing[0]
+                record.update(rule=synchronizer_of[instance][1], instance=instance)
+                feeding = [launch for launch in launches if netlist.cells[launch[1]]["type"] not in CONSTANTS]
+                if len(feeding) != 1:
+                    failures.append(f"{endpoint}: first stage of {instance} is fed through logic from "
+                                    f"{len(feeding)} sources ({launch_names(feeding)})")
+                strays = [sink for sink, sink_port in netlist.sinks.get(netlist.bit(cell_name, "Q"), [])
+                          if sink_port not in DATA_PORTS or netlist.cells[sink]["type"] != "TRELLIS_FF"
+                          or netlist.clock_at(sink, "CLK") != capture]
+                if strays:
+                    failures.append(f"{endpoint}: first stage of {instance} also drives {strays[0]}")
+                low, high = arrival(cell_name, port)
+                record.update(low=low, high=high, limit=limit_of(capture), figure=high)
+            elif port == "LSR" and resets:
+                for instance in resets:
+                    reset_of[instance]["matched"] += 1
+                record.update(rule="reset synchronizer", instance=resets[0])
+            elif port == "LSR" and preset is not None:
+                preset_of[preset]["matched"] += 1
+                record.update(rule="asynchronous preset", instance=preset)
+            elif fifo is not None and all(launch[3] for launch in group):
+                entry = fifo_of[fifo]
+                entry["matched"] += 1
+                if direction_of(entry, True) != (source, capture):
+                    failures.append(f"{endpoint}: {source} -> {capture}, but row {entry['instance']} "
+                                    f"(line {entry['line']}) gives {entry['from']} -> {entry['to']}")
+                qualifier = entry["instance"] + FIFO_QUALIFIER
+                stages = netlist.stages(first_stages.get(qualifier, ()), cell_name, capture)
+                record.update(rule="lut ram read", instance=entry["instance"], stages=stages)
+                if stages is None:
+                    failures.append(f"{endpoint}: not reached from the first stage of {qualifier} "
+                                    f"within {MAX_STAGES} registers")
+                else:
+                    _, high = arrival(cell_name, port)
+                    record.update(figure=cell_timing["write"] + high,
+                                  limit=stages * limit_of(capture) - window)
+            elif sides:
+                # the tightest bound among the instances the source registers could belong to
+                reached = []
+                for side in sorted(sides):
+                    entry, qualifier = held_of[side]
+                    stages = netlist.stages(first_stages.get(qualifier, ()), cell_name, capture)
+                    if stages is not None:
+                        reached.append((stages, entry))
+                if not reached:
+                    entry, qualifier = held_of[sorted(sides)[0]]
+                    record.update(rule="held data", instance=entry["instance"])
+                    failures.append(f"{endpoint}: not reached from the first stage of {qualifier} "
+                                    f"within {MAX_STAGES} registers")
+                else:
+                    stages, entry = min(reached, key=lambda item: item[0])
+                    entry["matched"] += 1
+                    _, high = arrival(cell_name, port)
+                    record.update(rule="held data", instance=entry["instance"], stages=stages, figure=high,
+                                  limit=stages * limit_of(capture) - window)
+            else:
+                record.update(rule="unsynchronized")
+                failures.append(f"unsynchronized crossing {source} -> {capture} into {endpoint} "
+                                f"from {record['from']}")
+            if "figure" in record and record["figure"] >= record["limit"]:
+                failures.append(f"{endpoint}: {record['rule']} {record['figure']:.2f} ns against "
+                                f"{record['limit']:.2f} ns")
+            crossings.append(record)
+
+        # bits of one gray pointer must not arrive further apart than a source period
+        pointers = defaultdict(list)
+        for record in crossings:
+            if record.get("rule") == "gray pointer":
+                pointers[record["instance"]].append(record)
+        skews = []
+        for instance, members in sorted(pointers.items()):
+            skew = max(member["high"] for member in members) - min(member["low"] for member in members)
+            limit = limit_of(members[0]["source"])
+            skews.append((instance, len(members), skew, limit))
+            if skew >= limit:
+                failures.append(f"gray pointer {instance}: skew {skew:.2f} ns against {limit:.2f} ns "
+                                f"of {members[0]['source']}")
+
+        for entry in entries:
+            if entry["matched"] == 0:
+                failures.append(f"row {entry['instance']} ({entry['kind']}, line {entry['line']}) "
+                                f"matches no crossing in the routed design")
+    except CheckError as error:
         print(f"crossing check: FAIL, {error}")
         return 1
 
-    failures = []
-    pairs = defaultdict(list)
-    for crossing in crossings:
-        for launch in crossing["launch"]:
-            pairs[(launch, crossing["capture"])].append(crossing)
-        if crossing["max"] > crossing["limit"]:
-            failures.append(f"{crossing['net']} -> {crossing['cell']}.{crossing['port']}: {crossing['max']:.2f} ns "
-                            f"against {crossing['limit']:.2f} ns of {crossing['capture']}")
-
-    gray_groups = defaultdict(list)
-    for crossing in crossings:
-        if GRAY.search(crossing["net"]) and len(crossing["launch"]) == 1:
-            gray_groups[(bus_base(crossing["net"]), crossing["launch"][0], crossing["capture"])].append(crossing)
-    gray_lines = []
-    for (base, launch, capture), members in sorted(gray_groups.items()):
-        if launch not in period:
-            failures.append(f"gray pointer {base}: launch clock {launch} has no constraint")
-            continue
-        skew = max(m["max"] for m in members) - min(m["min"] for m in members)
-        gray_lines.append((base, launch, capture, len(members), skew, period[launch]))
-        if skew >= period[launch]:
-            failures.append(f"gray pointer {base}: skew {skew:.2f} ns against {period[launch]:.2f} ns of {launch}")
-
-    print(f"{'launch':<12} {'capture':<12} {'endpoints':>9} {'worst ns':>9} {'limit ns':>9}")
-    for (launch, capture), members in sorted(pairs.items()):
-        worst = max(m["max"] for m in members)
-        print(f"{launch:<12} {capture:<12} {len(members):>9} {worst:>9.2f} {period[capture]:>9.2f}")
+    rules = defaultdict(list)
+    for record in crossings:
+        rules[record["rule"]].append(record)
+    print(f"{'rule':<22} {'paths':>6} {'worst ns':>9} {'limit ns':>9}")
+    for rule, members in sorted(rules.items()):
+        timed = [member for member in members if "figure" in member]
+        if timed:
+            worst = min(timed, key=lambda member: member["limit"] - member["figure"])
+            print(f"{rule:<22} {len(members):>6} {worst['figure']:>9.2f} {worst['limit']:>9.2f}")
+        else:
+            print(f"{rule:<22} {len(members):>6} {'-':>9} {'-':>9}")
     print(f"{'gray pointer':<52} {'bits':>4} {'skew ns':>8} {'limit ns':>9}")
-    for base, launch, capture, count, skew, limit in gray_lines:
-        print(f"{base[-52:]:<52} {count:>4} {skew:>8.2f} {limit:>9.2f}")
+    for instance, count, skew, limit in skews:
+        print(f"{instance[-52:]:<52} {count:>4} {skew:>8.2f} {limit:>9.2f}")
 
     listing = args.listing or os.path.join(os.path.dirname(args.routed), "crossings.txt")
     with open(listing, "w") as handle:
-        for crossing in crossings:
-            handle.write(f"{','.join(crossing['launch'])} -> {crossing['capture']} {crossing['max']:.3f} "
-                         f"{crossing['min']:.3f} {crossing['net']} {crossing['cell']}.{crossing['port']}\n")
+        for record in crossings:
+            figure = f"{record['figure']:.3f} {record['limit']:.3f}" if "figure" in record else "- -"
+            handle.write(f"{record['rule']} {record['source']} -> {record['capture']} {figure} "
+                         f"{record.get('instance', '-')} {record['endpoint']} from {record['from']}\n")
 
     for failure in failures:
         print(f"crossing check: {failure}", file=sys.stderr)
-    print(f"crossing check: {'FAIL' if failures else 'pass'}, {len(crossings)} crossing endpoints in "
-          f"{len(pairs)} clock pairs, {len(gray_lines)} gray pointers, {len(failures)} violations, "
-          f"list in {listing}")
+    matched = sum(1 for entry in entries if entry["matched"])
+    print(f"crossing check: {'FAIL' if failures else 'pass'}, {len(crossings)} crossing paths, "
+          f"{matched} of {len(entries)} list rows matched, {len(skews)} gray pointers, "
+          f"{len(failures)} violations, list in {listing}")
     return 1 if failures else 0
 
 

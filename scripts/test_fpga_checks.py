@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-import copy
 import json
 import os
 import subprocess
@@ -23,50 +22,180 @@ def run(script, *arguments):
     return result.returncode, result.stdout + result.stderr
 
 
-# crossing check inputs: two gray bits and one status bit from clk_a to clk_b
-def routed_design():
-    cells = {}
-    netnames = {"$glbnet$clk_a": {"bits": [1]}, "$glbnet$clk_b": {"bits": [2]}}
-    bit = 10
-    for index in range(2):
-        netnames[f"fifo.wr_gray[{index}]"] = {"bits": [bit]}
-        cells[f"fifo.wr_gray_TRELLIS_FF_Q_{index}"] = {
-            "type": "TRELLIS_FF", "port_directions": {"CLK": "input", "DI": "input", "Q": "output"},
-            "connections": {"CLK": [1], "DI": ["0"], "Q": [bit]}}
-        cells[f"fifo.sync_TRELLIS_FF_Q_{index}"] = {
-            "type": "TRELLIS_FF", "port_directions": {"CLK": "input", "DI": "input", "Q": "output"},
-            "connections": {"CLK": [2], "DI": [bit], "Q": [bit + 1]}}
-        bit += 2
-    netnames["status"] = {"bits": [30]}
-    cells["status_TRELLIS_FF_Q"] = {
-        "type": "TRELLIS_FF", "port_directions": {"CLK": "input", "DI": "input", "Q": "output"},
-        "connections": {"CLK": [1], "DI": ["0"], "Q": [30]}}
-    cells["status_LUT4"] = {
-        "type": "TRELLIS_COMB", "port_directions": {"A": "input", "F": "output"},
-        "connections": {"A": [30], "F": [31]}}
-    netnames["status_decoded"] = {"bits": [31]}
-    cells["status_sync_TRELLIS_FF_Q"] = {
-        "type": "TRELLIS_FF", "port_directions": {"CLK": "input", "DI": "input", "Q": "output"},
-        "connections": {"CLK": [2], "DI": [31], "Q": [32]}}
-    return {"modules": {"top": {"cells": cells, "netnames": netnames}}}
+# crossing check inputs: a lut ram fifo, a handshake, a reset synchronizer and a status bit from
+# clk_a to clk_b, each as the routed netlist shows it
+CROSSING_LIST = """Clock crossings
+---------------
+
+.. list-table:: Crossing list
+   :header-rows: 1
+
+   * - Instance
+     - Kind
+     - From
+     - To
+     - Content
+   * - ``fifo``
+     - async_fifo
+     - clk_a
+     - clk_b
+     - words
+   * - ``hs``
+     - handshake_xing
+     - clk_a
+     - clk_b
+     - requests
+   * - ``rs``
+     - reset_sync
+     - clk_a
+     - clk_b
+     - run level as a reset
+   * - ``freeze``
+     - asynchronous preset
+     - clk_a
+     - clk_b
+     - hold preset
+   * - ``status_sync``
+     - sync_bits
+     - clk_a
+     - clk_b
+     - status level, a line long enough
+       to wrap
+
+The end.
+"""
+
+CELL_TIMING = {
+    "SDPRAME": [{"type": "IOPath", "from_pin": "WCK", "to_pin": "F0", "rising": [706, 710, 714],
+                 "falling": [706, 710, 714]}],
+    "SLOGICB": [{"type": "SetupHold", "clock": ["posedge", "CLK"], "pin": "DI0", "setup": [0, 0, 0],
+                 "hold": [213, 222, 232]}],
+}
 
 
-def timing_report(gray_delays=((1.0, 1.2), (1.1, 1.4)), status_delay=(2.0, 2.5)):
-    nets = []
+class Design:
+    def __init__(self):
+        self.cells = {}
+        self.netnames = {"$glbnet$clk_a": {"bits": [1]}, "$glbnet$clk_b": {"bits": [2]},
+                         "$glbnet$clk_c": {"bits": [3]}}
+        self.next_bit = 10
+        self.timing = {}
+
+    def net(self, *names):
+        bit = self.next_bit
+        self.next_bit += 1
+        for name in names:
+            self.netnames.setdefault(name, {"bits": []})["bits"].append(bit)
+        return bit
+
+    def register(self, name, clock, data, reset=None, enable=None, delay=None, alias=None):
+        q = self.net(*(alias or [name]))
+        ports = {"CLK": "input", "DI": "input", "Q": "output"}
+        connections = {"CLK": [clock], "DI": [data], "Q": [q]}
+        if reset is not None:
+            ports["LSR"], connections["LSR"] = "input", [reset]
+        if enable is not None:
+            ports["CE"], connections["CE"] = "input", [enable]
+        self.cells[name] = {"type": "TRELLIS_FF", "port_directions": ports, "connections": connections}
+        if delay is not None:
+            self.timing[(name, "DI")] = delay
+        return q
+
+    def logic(self, name, *inputs, mode="LOGIC", write=None, write_clock=None):
+        f = self.net(name)
+        ports = {"F": "output"}
+        connections = {"F": [f]}
+        for port, bit in zip("ABCD", inputs):
+            ports[port], connections[port] = "input", [bit]
+        if mode == "DPRAM":
+            ports.update(WCK="input", WD0="input")
+            connections.update(WCK=[write_clock], WD0=[write])
+        self.cells[name] = {"type": "TRELLIS_COMB", "parameters": {"MODE": mode},
+                            "port_directions": ports, "connections": connections}
+        return f
+
+    # nextpnr keeps one name a net, the synthesized netlist has them all
+    def routed(self):
+        kept = {}
+        for name, net in self.netnames.items():
+            for index, bit in enumerate(net["bits"]):
+                if bit not in kept:
+                    kept[bit] = name if len(net["bits"]) == 1 else f"{name}[{index}]"
+        netnames = {name: {"bits": [bit]} for bit, name in kept.items()}
+        return {"modules": {"top": {"cells": self.cells, "netnames": netnames}}}
+
+    def synthesized(self):
+        return {"modules": {"top": {"netnames": self.netnames}}}
+
+    def report(self):
+        nets = [{"net": cell, "driver": "", "port": "", "event": "posedge $glbnet$clk_a",
+                 "endpoints": [{"cell": cell, "port": port, "event": "posedge $glbnet$clk_b",
+                                "delay": list(delay)}]}
+                for (cell, port), delay in sorted(self.timing.items())]
+        return {"fmax": {"$glbnet$clk_a": {"achieved": 200.0, "constraint": 100.0},
+                         "$glbnet$clk_b": {"achieved": 200.0, "constraint": 125.0},
+                         "$glbnet$clk_c": {"achieved": 200.0, "constraint": 50.0}},
+                "critical_paths": [], "utilization": {}, "detailed_net_timings": nets}
+
+
+def crossing_design(gray_delays=((1.0, 1.2), (1.1, 1.4)), status_delay=(2.0, 2.5), ram_delay=(1.0, 2.0),
+                    held_delay=(1.0, 3.0), stray=False, status_logic=False, third_clock=False,
+                    tapped_stage=False, unqualified_read=False):
+    design = Design()
+    reset_a = design.net("reset_a")
+    reset_b = design.net("reset_b")
+
+    # fifo: gray pointer, its synchronizer, the pointer stage and the read register behind lut ram
+    wr_reset = design.net("fifo.wr_side_rst_n", "fifo.u_reset.a_side_rst_n")
+    chain = []
     for index, delay in enumerate(gray_delays):
-        nets.append({"net": f"fifo.wr_gray[{index}]", "driver": f"fifo.wr_gray_TRELLIS_FF_Q_{index}",
-                     "port": "Q", "event": "posedge $glbnet$clk_a", "sources": [],
-                     "endpoints": [{"cell": f"fifo.sync_TRELLIS_FF_Q_{index}", "port": "DI",
-                                    "event": "posedge $glbnet$clk_b", "delay": list(delay)}]})
-    nets.append({"net": "status_decoded", "driver": "status_LUT4", "port": "F",
-                 "event": "posedge $glbnet$clk_a", "sources": [],
-                 "endpoints": [{"cell": "status_sync_TRELLIS_FF_Q", "port": "DI",
-                                "event": "posedge $glbnet$clk_b", "delay": list(status_delay)}]})
-    return {"fmax": {"$glbnet$clk_a": {"achieved": 200.0, "constraint": 100.0},
-                     "$glbnet$clk_b": {"achieved": 200.0, "constraint": 125.0}},
-            "critical_paths": [], "utilization": {}, "detailed_net_timings": nets}
+        gray = design.register(f"fifo.wr_gray_{index}", 1, reset_a, wr_reset, alias=[f"fifo.wr_gray[{index}]"])
+        first = design.register(f"fifo.u_wr_gray.first_{index}", 2, gray, reset_b, delay=delay,
+                                alias=["fifo.u_wr_gray.chain[0]"])
+        chain.append(design.register(f"fifo.u_wr_gray.second_{index}", 2, first, reset_b,
+                                     alias=["fifo.u_wr_gray.chain[1]", "fifo.wr_gray_at_rd"]))
+    pointer = design.register("fifo.wr_bin_at_rd", 2, design.logic("fifo.from_gray", *chain), reset_b)
+    read_address = design.register("fifo.rd_bin", 2, reset_b, reset_b)
+    fetch = design.logic("fifo.fetch", read_address if unqualified_read else pointer, read_address)
+    write_data = design.register("fifo.wr_data", 1, reset_a, wr_reset)
+    ram = design.logic("fifo.store", read_address, mode="DPRAM", write=write_data, write_clock=1)
+    design.register("fifo.ram_q", 2, ram, reset_b, enable=fetch, delay=ram_delay)
 
+    # handshake: request synchronizer and a destination register loading the held data
+    # the source-side reset keeps no name of its own, only its reset synchronizer does
+    reset_chain = design.register("hs.reset_last", 1, design.net("hs.u_reset.u_a_reset.chain[0]"), reset_a)
+    src_reset = design.logic("hs.reset_inverted", reset_chain)
+    request = design.register("hs.request", 1, reset_a, src_reset)
+    hold = design.register("hs.hold", 1, reset_a, src_reset)
+    first = design.register("hs.u_request.first", 2, request, reset_b, delay=(1.0, 1.5),
+                            alias=["hs.u_request.chain[0]"])
+    request_at_dst = design.register("hs.u_request.second", 2, first, reset_b, alias=["hs.u_request.chain[1]"])
+    inputs = [hold]
+    if third_clock:
+        inputs.append(design.register("other.level", 3, reset_a))
+    design.register("regs.value", 2, design.logic("regs.value_next", *inputs), reset_b,
+                    enable=design.logic("hs.dst_valid", request_at_dst), delay=held_delay)
 
+    # reset synchronizer of the clk_b side, cleared from a clk_a register
+    run = design.register("control.run", 1, reset_a, reset_a)
+    clear = design.logic("rs.rst_n_in", run)
+    design.register("rs.chain_0", 2, reset_b, clear, alias=["rs.chain[0]"])
+
+    # hold register preset from a clk_a register
+    freeze = design.register("control.freeze", 1, reset_a, reset_a, alias=["freeze"])
+    design.register("hold_flop", 2, reset_b, freeze)
+
+    # status level through its synchronizer
+    status = design.register("status", 1, reset_a, reset_a)
+    if status_logic:
+        status = design.logic("status_decoded", status, design.register("status_other", 1, reset_a, reset_a))
+    first = design.register("status_sync.first", 2, status, reset_b, delay=status_delay,
+                            alias=["status_sync.chain[0]"])
+    if tapped_stage:
+        design.register("status_early", 2, design.logic("status_early_next", first), reset_b)
+    if stray:
+        design.register("stray", 2, status, reset_b, delay=(1.0, 1.0))
+    return design
 # pnr report inputs: one seed directory
 def seed_files(clocks=None, hold=0, utilisation=True, rc=0):
     clocks = clocks or {"clk_core": (110.0, 100.0), "clk_sdram": (130.0, 125.0),
@@ -111,34 +240,74 @@ def main():
                   f"with '{message}'):\n{output}")
 
     with tempfile.TemporaryDirectory() as work:
-        routed = os.path.join(work, "routed.json")
-        with open(routed, "w") as handle:
-            json.dump(routed_design(), handle)
+        timing = os.path.join(work, "cells.json")
+        with open(timing, "w") as handle:
+            json.dump(CELL_TIMING, handle)
 
-        def crossing(name, report, should_pass, message="", design=None):
-            path = os.path.join(work, f"{name}.json")
-            with open(path, "w") as handle:
-                json.dump(report, handle)
-            target = routed
-            if design is not None:
-                target = os.path.join(work, f"{name}_routed.json")
-                with open(target, "w") as handle:
-                    json.dump(design, handle)
-            code, output = run("crossing_check.py", target, path, "--listing", os.path.join(work, "list.txt"))
+        def crossing(name, should_pass, message="", design=None, report=None, listing=CROSSING_LIST,
+                     cell_timing=timing, synth=None):
+            design = design or crossing_design()
+            stem = os.path.join(work, name.replace(" ", "_"))
+            with open(f"{stem}_routed.json", "w") as handle:
+                json.dump(design.routed(), handle)
+            with open(f"{stem}_synth.json", "w") as handle:
+                json.dump(design.synthesized(), handle)
+            if report != "absent":
+                with open(f"{stem}_report.json", "w") as handle:
+                    json.dump(report if report is not None else design.report(), handle)
+            with open(f"{stem}.rst", "w") as handle:
+                handle.write(listing)
+            code, output = run("crossing_check.py", f"{stem}_routed.json", f"{stem}_report.json",
+                               "--synth", synth or f"{stem}_synth.json", "--list", f"{stem}.rst",
+                               "--timing", cell_timing, "--listing", os.path.join(work, "list.txt"))
             expect(f"crossing check, {name}", code, output, should_pass, message)
 
-        crossing("good", timing_report(), True, "3 crossing endpoints")
-        crossing("slow status bit", timing_report(status_delay=(2.0, 8.5)), False, "against 8.00 ns")
-        crossing("gray skew", timing_report(gray_delays=((0.5, 0.6), (10.2, 10.6))), False, "skew")
-        report = timing_report()
+        crossing("good", True, "8 crossing paths, 5 of 5 list rows matched")
+        crossing("slow status bit", False, "against 8.00 ns", crossing_design(status_delay=(2.0, 8.5)))
+        crossing("gray skew", False, "skew", crossing_design(gray_delays=((0.5, 0.6), (10.2, 10.6))))
+        report = crossing_design().report()
         del report["detailed_net_timings"]
-        crossing("no net timing", report, False, "no detailed_net_timings")
-        report = timing_report()
+        crossing("no net timing", False, "no detailed_net_timings", report=report)
+        report = crossing_design().report()
         report["detailed_net_timings"][0]["endpoints"][0]["delay"] = ["x"]
-        crossing("unparsed delay", report, False, "cannot parse delay")
-        design = routed_design()
-        design["modules"]["top"]["cells"]["status_LUT4"]["type"] = "MYSTERY"
-        crossing("unknown cell", timing_report(), False, "not known", design)
+        crossing("unparsed delay", False, "cannot parse delay", report=report)
+        design = crossing_design()
+        design.cells["fifo.fetch"]["type"] = "MYSTERY"
+        crossing("unknown cell", False, "not known", design)
+
+        # every crossing ends in a listed synchronizer, gray pointer or read register
+        crossing("unsynchronized register", False, "unsynchronized crossing clk_a -> clk_b into stray.DI",
+                 crossing_design(stray=True))
+        crossing("synchronizer behind logic", False, "fed through logic from 2 sources",
+                 crossing_design(status_logic=True))
+        crossing("preset not listed", False, "unsynchronized crossing clk_a -> clk_b into hold_flop.LSR",
+                 listing=CROSSING_LIST.replace("``freeze``", "``thaw``"))
+        crossing("first stage tapped", False, "first stage of status_sync also drives status_early_next",
+                 crossing_design(tapped_stage=True))
+        crossing("lut ram read without the pointer", False, "not reached from the first stage of fifo.u_wr_gray",
+                 crossing_design(unqualified_read=True))
+        crossing("row without a crossing", False, "row ghost (sync_bits, line",
+                 listing=CROSSING_LIST.replace("The end.", "").rstrip() + "\n   * - ``ghost``\n     - sync_bits"
+                 "\n     - clk_a\n     - clk_b\n     - nothing\n\nThe end.\n")
+        crossing("row with the wrong direction", False, "gives clk_b -> clk_a",
+                 listing=CROSSING_LIST.replace("   * - ``status_sync``\n     - sync_bits\n     - clk_a\n     - clk_b",
+                                               "   * - ``status_sync``\n     - sync_bits\n     - clk_b\n     - clk_a"))
+        crossing("no crossing list", False, "no list-table titled", listing="Clock crossings\n")
+        crossing("unparsed list line", False, "cannot parse crossing list line",
+                 listing=CROSSING_LIST.replace("     - words", "    - words"))
+        crossing("missing report", False, "timing report", report="absent")
+        crossing("missing synthesized netlist", False, "synthesized design",
+                 synth=os.path.join(work, "absent_synth.json"))
+        crossing("missing timing database", False, "timing database",
+                 cell_timing=os.path.join(work, "absent.json"))
+
+        # lut ram data from the write clock, held data, and each source clock on its own
+        crossing("lut ram read late", False, "lut ram read 24.71 ns against 23.77 ns",
+                 crossing_design(ram_delay=(1.0, 24.0)))
+        crossing("held data late", False, "held data 16.00 ns against 15.77 ns",
+                 crossing_design(held_delay=(1.0, 16.0)))
+        crossing("second source clock", False, "unsynchronized crossing clk_c -> clk_b into regs.value.DI",
+                 crossing_design(third_clock=True))
 
         def pnr(name, seeds, should_pass, message=""):
             directories = []

@@ -89,74 +89,284 @@ Clock crossings
 Every crossing is asynchronous. Data crosses in gray-pointer FIFOs (``async_fifo``), requests and
 responses in four-phase handshakes (``handshake_xing``), counters as snapshots
 (``snapshot_xing``) and single status levels through two-register synchronizers (``sync_bits``).
+A domain reset driven from another domain enters through a reset synchronizer (``reset_sync``).
 Every FIFO and handshake is reset as a whole from both sides.
 
-.. list-table::
+The crossing list names every crossing instance by its path in the netlist, with the clock that
+sends its data (From) and the clock that receives it (To). The bridge clock is named by its net,
+``bd_clk``. ``make crossing-check`` reads this table and fails on a row that matches no crossing
+of the routed design.
+
+.. list-table:: Crossing list
    :header-rows: 1
 
-   * - From
+   * - Instance
+     - Kind
+     - From
      - To
      - Content
-     - Carried by
-   * - core
-     - sdram
-     - window read requests, write-back words
-     - ``window_request_fifo``, ``writeback_fifo``
-   * - sdram
-     - core
-     - window read data, write-back acknowledgements
-     - ``window_response_fifo``, ``writeback_ack_fifo``
-   * - bridge
-     - sdram
-     - DMA commands, DMA write data
-     - ``dma_command_fifo``, ``dma_write_fifo``
-   * - sdram
-     - bridge
-     - DMA read data, DMA completions
-     - ``dma_read_fifo``, ``dma_done_fifo``
-   * - bridge
-     - sdram
+   * - ``card.crossings.window_request_fifo``
+     - async_fifo
+     - clk_core
+     - clk_sdram
+     - window read requests (LUT RAM)
+   * - ``card.crossings.window_response_fifo``
+     - async_fifo
+     - clk_sdram
+     - clk_core
+     - window read data (block RAM)
+   * - ``card.crossings.writeback_fifo``
+     - async_fifo
+     - clk_core
+     - clk_sdram
+     - write-back words (LUT RAM)
+   * - ``card.crossings.writeback_ack_fifo``
+     - async_fifo
+     - clk_sdram
+     - clk_core
+     - write-back acknowledgements (LUT RAM)
+   * - ``card.crossings.dma_command_fifo``
+     - async_fifo
+     - bd_clk
+     - clk_sdram
+     - DMA commands (LUT RAM)
+   * - ``card.crossings.dma_write_fifo``
+     - async_fifo
+     - bd_clk
+     - clk_sdram
+     - DMA write data (block RAM)
+   * - ``card.crossings.dma_read_fifo``
+     - async_fifo
+     - clk_sdram
+     - bd_clk
+     - DMA read data (block RAM)
+   * - ``card.crossings.dma_done_fifo``
+     - async_fifo
+     - clk_sdram
+     - bd_clk
+     - DMA completions (LUT RAM)
+   * - ``card.crossings.lost_sync``
+     - sync_bits
+     - clk_ctrl
+     - clk_sdram
      - link lost level
-     - ``lost_sync``
-   * - bridge
-     - ctrl
-     - register requests, write cut-off level, clock monitor flag
-     - ``u_request_xing``, ``u_write_cut``, ``clock_monitor`` flag synchronizer
-   * - ctrl
-     - bridge
-     - responses, start-up and loss event
-     - ``u_response_xing``, ``u_startup_xing``
-   * - ctrl
-     - core
+   * - ``card.crossings.power_reset``
+     - reset_sync
+     - clk_ctrl
+     - clk_sdram
+     - power-up reset of the sdram domain
+   * - ``card.link.u_request_xing``
+     - handshake_xing
+     - bd_clk
+     - clk_ctrl
+     - register requests
+   * - ``card.link.u_response_xing``
+     - handshake_xing
+     - clk_ctrl
+     - bd_clk
+     - register responses
+   * - ``card.link.u_startup_xing``
+     - handshake_xing
+     - clk_ctrl
+     - bd_clk
+     - start-up and loss event
+   * - ``card.link.u_write_cut``
+     - sync_bits
+     - bd_clk
+     - clk_ctrl
+     - write cut-off level
+   * - ``card.link.u_clock_monitor.u_flag``
+     - sync_bits
+     - bd_clk
+     - clk_ctrl
+     - clock monitor flag
+   * - ``card.link.u_hold_sync``
+     - sync_bits
+     - clk_ctrl
+     - bd_clk
+     - loss hold
+   * - ``card.link.u_hold_echo``
+     - sync_bits
+     - bd_clk
+     - clk_ctrl
+     - loss hold echoed back
+   * - ``card.link.bridge_freeze``
+     - asynchronous preset
+     - clk_ctrl
+     - bd_clk
+     - preset of the loss hold register ``frozen``
+   * - ``card.link.u_command_xing``
+     - handshake_xing
+     - clk_ctrl
+     - clk_core
      - run commands
-     - ``u_command_xing``
-   * - core
-     - ctrl
-     - run end and error, busy level, counter snapshots
-     - ``u_done_xing``, ``u_engine_busy``, four ``snapshot_xing``
-   * - sdram
-     - ctrl
-     - init done, error, busy and total cycle snapshots
-     - ``u_init_done``, ``u_sdram_error``, two ``snapshot_xing``
-   * - every domain
-     - ctrl
-     - reset released levels
-     - ``sync_bits`` in ``reset_ctrl``
+   * - ``card.link.u_done_xing``
+     - handshake_xing
+     - clk_core
+     - clk_ctrl
+     - run end and error
+   * - ``card.link.u_engine_busy``
+     - sync_bits
+     - clk_core
+     - clk_ctrl
+     - engine busy level
+   * - ``card.link.u_window_miss_snapshot``
+     - snapshot_xing
+     - clk_core
+     - clk_ctrl
+     - window miss count
+   * - ``card.link.u_steps_snapshot``
+     - snapshot_xing
+     - clk_core
+     - clk_ctrl
+     - step count
+   * - ``card.link.u_run_cycles_snapshot``
+     - snapshot_xing
+     - clk_core
+     - clk_ctrl
+     - run cycle count
+   * - ``card.link.u_stall_cycles_snapshot``
+     - snapshot_xing
+     - clk_core
+     - clk_ctrl
+     - stall cycle count
+   * - ``card.link.u_busy_cycles_snapshot``
+     - snapshot_xing
+     - clk_sdram
+     - clk_ctrl
+     - SDRAM busy cycle count
+   * - ``card.link.u_total_cycles_snapshot``
+     - snapshot_xing
+     - clk_sdram
+     - clk_ctrl
+     - SDRAM total cycle count
+   * - ``card.link.u_init_done``
+     - sync_bits
+     - clk_sdram
+     - clk_ctrl
+     - SDRAM init done
+   * - ``card.link.u_sdram_error``
+     - sync_bits
+     - clk_sdram
+     - clk_ctrl
+     - SDRAM error
+   * - ``card.link.u_reset_ctrl.u_window_idle``
+     - sync_bits
+     - clk_sdram
+     - clk_ctrl
+     - window reads idle level
+   * - ``card.link.u_reset_ctrl.u_core_released``
+     - sync_bits
+     - clk_core
+     - clk_ctrl
+     - core reset released
+   * - ``card.link.u_reset_ctrl.u_sdram_released``
+     - sync_bits
+     - clk_sdram
+     - clk_ctrl
+     - sdram reset released
+   * - ``card.link.u_reset_ctrl.u_core``
+     - reset_sync
+     - clk_ctrl
+     - clk_core
+     - core domain reset
+   * - ``card.link.u_reset_ctrl.u_sdram``
+     - reset_sync
+     - clk_ctrl
+     - clk_sdram
+     - sdram domain reset
+   * - ``card.link.u_reset_ctrl.u_bridge``
+     - reset_sync
+     - clk_ctrl
+     - bd_clk
+     - bridge domain reset after a clock loss
 
 The clock monitor flag changes every eighth bridge clock edge (80 ns). The ctrl domain declares
 the bridge clock lost after 64 ``clk_ctrl`` cycles (1.28 us) without a change.
 
-nextpnr times no path between unrelated clocks, so ``make crossing-check`` bounds the crossings in
-the routed design. It traces every timed endpoint back through combinational cells of the routed
-netlist to the clocks that launch it. An endpoint with a launch clock other than its own is a
-crossing. Its arrival time from the launch edge (clock to output, logic and routing, from the
-nextpnr detailed timing report) must be below the period of the destination clock. For every
-gray pointer (a crossing driven by a net whose name contains ``gray``), the arrival of its
-slowest bit minus that of its fastest bit must be below one period of the source clock. Endpoints
-whose report entries mix several launch clocks are judged by their worst entry. nextpnr does not
-time the path from the write clock through the LUT RAM of the small FIFOs to their read register.
-That data is read only after its write pointer has passed the two-register synchronizer, at least
-two destination cycles after the write.
+The preset ``bridge_freeze`` of the loss hold register ``frozen`` is asynchronous because it must
+take effect while the bridge clock is stopped. It is raised only when the synchronized hold has
+not come back, and it falls only after the hold is echoed with the register input already high,
+so its release never changes the register. While the bridge clock still runs, the preset can meet
+a clock edge and the register can go metastable. The row names the preset net, because the
+register keeps no name of its own in the netlist.
+
+Crossing check
+~~~~~~~~~~~~~~
+
+nextpnr does not time paths between unrelated clocks, and ``set_false_path`` has no effect in
+it, so ``make crossing-check`` traces the routed netlist itself. Every input of a clocked cell is
+followed back through combinational cells to the registers that launch it. A path whose launching
+clock is not the clock of its endpoint is a crossing. Pins and the PLL lock output launch no
+crossing. An endpoint reached from several clocks is judged once for each source clock, and every
+crossing path must end in one of the structures below, inside an instance of the crossing list
+whose From and To clocks match the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of the path
+     - Structure required
+     - Bound
+   * - Synchronizer first stage: the first ``chain`` register of a ``sync_bits``, or of the
+       request, acknowledge and alive synchronizers inside the FIFOs and handshakes
+     - fed by exactly one register and nothing else, and drives only its own synchronizer
+     - arrival below one destination period
+   * - Gray pointer: the first stage of ``u_wr_gray`` or ``u_rd_gray`` in an ``async_fifo``
+     - as a synchronizer first stage
+     - as a synchronizer, and the arrivals of all bits of the pointer within one source period
+   * - FIFO read register: ``ram_q`` of an ``async_fifo`` built on LUT RAM
+     - reached from the write clock only through the LUT RAM
+     - write clock to RAM output plus the routed arrival below k destination periods less the
+       register window
+   * - Held data: any destination register reached from the source side of a ``handshake_xing``
+       or ``snapshot_xing``
+     - every launching register of that clock is reset by the source-side reset synchronizer of
+       the instance
+     - routed arrival below k destination periods less the register window
+   * - Reset synchronizer: the reset input of a ``reset_sync`` chain, or of the reset
+       synchronizers inside the FIFOs and handshakes
+     - none
+     - none, because the chain releases the reset on its own clock
+   * - Asynchronous preset: a reset input driven by the listed net
+     - none
+     - none, see ``frozen`` above
+
+nextpnr keeps one name for each net, so the check takes every other name of a net from the
+synthesized netlist that nextpnr read. Synthesis also drops names and merges synchronizers and
+reset chains that have the same input and clock. The check therefore finds an instance by the
+names that survive on the register's own output, its input or its reset synchronizer, and a
+merged register stands for every row whose direction it matches.
+
+The arrival of a path is its routed arrival time from the launching clock edge (clock to output,
+logic and routing) in the nextpnr detailed timing report. The report gives one arrival for each
+launching clock of an endpoint but does not say which is which. Where a source clock is the only
+one that reaches the endpoint, the figure is exact. Where the endpoint is also reached from its
+own clock, the check takes the largest arrival at the endpoint, which bounds the crossing path
+from above.
+
+LUT RAM and held data rely on the synchronizer that passes their flag. A word written at a write
+clock edge t0 is joined by the new write pointer at that edge. The first stage of the pointer
+synchronizer can capture the new pointer no earlier than the read clock edge e1 >= t0 - t_hold,
+and the read register loads the word no earlier than e1 + k T, where T is the destination period
+and k is the least number of destination registers from the first stage to the read register, as
+traced in the netlist. The word must therefore be settled at the read register within
+k T - t_setup - t_hold of t0. In ``async_fifo`` k is 3 (two synchronizer stages and the pointer
+register), and in ``handshake_xing`` k is 2 (two synchronizer stages, then the destination
+register loads on ``dst_valid``). nextpnr does not time the path from the write clock through the
+LUT RAM, so the check adds the write clock to output delay of the RAM (SDPRAME WCK to F, 0.717 ns)
+to the routed arrival at the read register. The register window t_setup + t_hold is 0.232 ns
+(SLOGICB DI). Both figures are taken from the Trellis database for LFE5U-85F speed 8 when the check
+runs. The FIFOs on block RAM read their data out of the RAM on the read clock, so their read
+register is not a crossing in the netlist and the same pointer latency covers them.
+
+The check fails when the routed or synthesized netlist, the timing report, this list or the
+timing database is missing, when a line of any of them cannot be parsed, when a cell type is
+unknown to it, and when an endpoint that needs a figure has no arrival in the report.
+``make crossing-check-planted`` places and routes the committed RTL with one unsynchronized
+crossing added and passes only when the check fails on that path. The Gray coding of the
+pointer registers is not visible in the netlist and is taken from ``async_fifo``. No check or
+testbench asserts it.
 
 Resets
 ------
