@@ -413,11 +413,53 @@ Every input and output register of the two external interfaces is in the I/O cel
 interface has a fixed budget that placement cannot change. nextpnr does not time these paths, so
 the budgets below rest on the listed figures.
 
-The FPGA figures come from the Trellis speed-8 timing database that nextpnr uses. It gives one
-corner, which is taken as the slow corner. The fast corner is assumed to be 60 % of it. Each budget
-is closed at both corners, because the clock network, the input buffer and the delay element of
-one device move together. Every other figure is assumed and must be checked against the parts and
-the board that are built.
+The I/O cell figures are taken from the Trellis database for LFE5U-85F speed 8, the cell timing
+that nextpnr-ecp5 uses for this grade. It gives a minimum, typical and maximum delay for each path
+and has no fast-process corner. The slow corner takes the maximum, and the fast corner is assumed
+to be 60 % of the minimum. Each budget is closed at both corners, because the clock network, the
+input buffer and the delay element of one device move together. Every other figure is assumed and
+must be checked against the parts and the board that are built. The input delay of the bridge
+inputs (DELAYG, 108 steps) stays open until a board confirms it.
+
+.. list-table:: I/O cell figures (Trellis database for LFE5U-85F speed 8)
+   :header-rows: 1
+
+   * - Trellis cell
+     - Path
+     - Minimum
+     - Maximum
+   * - ``IOLOGIC:MODE=OREG``
+     - CLK to IOLDO
+     - 1.018 ns
+     - 1.018 ns
+   * - ``IOLOGIC:MODE=ODDRX1F``
+     - CLK to IOLDO
+     - 0.739 ns
+     - 0.743 ns
+   * - ``IOLOGIC:MODE=TSREG``
+     - CLK to IOLTO
+     - 0.763 ns
+     - 0.763 ns
+   * - ``IOLOGIC:MODE=IREG``
+     - DI setup to CLK, hold after CLK
+     - 0.317 ns, 0.258 ns
+     - 0.317 ns, 0.258 ns
+   * - ``PIO:IOTYPE=LVCMOS33``
+     - PADDO to PAD (output buffer)
+     - 1.819 ns
+     - 2.193 ns
+   * - ``PIO:IOTYPE=LVCMOS33``
+     - PADDT to PAD (output enable)
+     - 2.113 ns
+     - 2.542 ns
+   * - ``PIO:IOTYPE=LVCMOS33``
+     - PAD to PADDI (input buffer)
+     - 0.921 ns
+     - 0.970 ns
+
+The database has no figure for the wire between the buffer and the register inside the I/O cell,
+which is taken as zero, nor for the global clock network and the delay element, which are assumed
+below.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -426,26 +468,26 @@ the board that are built.
      - Slow
      - Fast
      - Source
-   * - Output register clock to pad (OREG 1.018 ns, LVCMOS33 buffer 2.193 ns)
+   * - Output register clock to pad (OREG and LVCMOS33 output buffer)
      - 3.21 ns
      - 1.70 ns
-     - Trellis, fast assumed
-   * - ODDRX1F clock to pad (0.743 ns and buffer)
+     - Trellis database, fast assumed
+   * - ODDRX1F clock to pad (ODDRX1F and LVCMOS33 output buffer)
      - 2.94 ns
      - 1.54 ns
-     - Trellis, fast assumed
-   * - Tristate register clock to pad (0.763 ns, buffer enable 2.542 ns)
+     - Trellis database, fast assumed
+   * - Tristate register clock to pad (TSREG and LVCMOS33 output enable)
      - 3.31 ns
      - 1.73 ns
-     - Trellis, fast assumed
-   * - Pad to input register
+     - Trellis database, fast assumed
+   * - Pad to input register (LVCMOS33 input buffer)
      - 0.97 ns
      - 0.55 ns
-     - Trellis, fast assumed
-   * - Input register setup, hold
+     - Trellis database, fast assumed
+   * - Input register setup, hold (IREG)
      - 0.317 ns, 0.258 ns
      - same
-     - Trellis
+     - Trellis database
    * - Skew of ``clk_sdram_shift`` against ``clk_sdram`` at the I/O cells, with PLL phase error
        and jitter
      - +-0.30 ns
