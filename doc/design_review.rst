@@ -79,8 +79,11 @@ Findings
      - The engine reset is released only after every request in flight has returned or been
        discarded, window reads carry a run number, and a controller reset fails every request in
        flight with an error status.
-     - tb cases ``reset_engine_mid_fetch``, ``reset_sdram_mid_fetch``
-     - passes; the engine reset is held for a fixed 20 us rather than until the returns are counted
+     - tb cases ``reset_engine_mid_fetch``, ``reset_sdram_mid_fetch``,
+       ``reset_engine_with_sdram_reset``, ``reset_engine_during_sdram_reset``, engine reset unit
+       testbench
+     - passes; the engine reset is released when the window words owed by the sdram side have
+       been counted back to zero and the sdram side has sent its reset notice, with no time-out
    * - R7
      - A memory write received whole (tag 10) is aborted at a clock loss, while the COMMIT (11)
        and START (12) behind it either stick or run on a hole. The event has room for one tag,

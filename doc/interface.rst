@@ -436,7 +436,8 @@ domain answer status 6 while that domain is in reset.
    * - 0x07
      - ENGINE_RESET
      - W
-     - resets the core domain alone
+     - resets the core domain alone, which stays in reset until every window read in flight has
+       returned or been failed by an SDRAM_RESET, and the sdram domain has completed its init
    * - 0x08
      - SDRAM_RESET
      - W
@@ -672,6 +673,9 @@ resource.
      - E1 names the write with cut set, so the host sends it again
    * - SDRAM_RESET during a run
      - the run ends with code 3, buffer and volume go to the host
+   * - malformed write-back burst from the engine (not sent by a correct engine)
+     - the burst is not written, the run ends with code 3 (LAST_ERROR 3, RUN_ERROR and SDRAM_ERROR
+       set), buffer and volume go to the host
    * - memory transfer while the sdram domain is in reset
      - status 6 until SDRAM_READY is set
    * - ``bd_rst_n`` during a transfer
