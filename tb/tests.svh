@@ -739,7 +739,7 @@
       expect_memory(address, words, "read after the failed one");
     endtask
 
-    // a write of 3,000 words into buffer 0 cut by an sdram reset after half its payload
+    // a memory write cut by an sdram reset after half its payload
     task cut_write_by_sdram_reset(output Transfer write, input word_array_t words, input logic [31:0] address);
       host.sdram_errors_allowed = 1;
       write = host.start(OP_MEM_WRITE, address, words.size(), words);
