@@ -44,6 +44,10 @@ With the level high during the SDRAM reset, the core was released 0.49 us and 0.
 engine reset in the two overlapped cases, inside the 22 us for which the testbench holds the sdram
 domain in reset.
 
+Because the core domain now also waits for the SDRAM init at power-up, the whole top-level CI set
+was run afterwards with `make sim-test SIM_JOBS=3` on an export of 7b864f5, which contains
+2f3aa00. It passed 39 of 39.
+
 ## Unit testbench
 
 `tb/unit/engine_reset_tb.sv` was run by `make sdram-unit-test` on the export of b9e30ba with the
