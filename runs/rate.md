@@ -191,4 +191,17 @@ cd /var/cache/oropendola-fdk/rate-b9e30ba
 nohup make rate-full BUILD=/var/cache/oropendola-fdk/rate-b9e30ba/build RATE_JOBS=4 > build/rate_full_make.log 2>&1 &
 ```
 
-The simulation started at 14:05:36 UTC on 2026-12-21 with the upload from step 5,472. Its log is `build/rate/run_full.log` in the worktree, the summary is written to `build/rate/report_full.txt` and the per-step figures to `build/rate/steps_full.txt`. Its results are not in this record yet.
+The simulation started at 14:05:36 UTC on 2026-12-21 with the upload from step 5,472. Its log is `build/rate/run_full.log` in the worktree, the summary is written to `build/rate/report_full.txt` and the per-step figures to `build/rate/steps_full.txt`. Its results are not in this record yet. The progress lines of its log show the following by 14:45 UTC, 39.5 minutes into the simulation.
+
+- 176 of 1,024 tiles were done, 13.5 s per tile (0.35 s per step) on average and 15.6 s per tile during the upload. This projects the whole run at 3.7 to 4.0 hours, ending at about 18:00 UTC.
+- The upload ran from step 5,472 to the end of tile 173, that is over tiles 144 to 173 of slab tz 2. It wrote 9,831,664 words in 153 writes within 18,744,274 bridge cycles (187.4 ms, 209.8 MB/s).
+- Every tile took 625,404 cycles (16,458 per step), with and without upload traffic, and no stall was counted.
+- During the upload the whole bus was 88 to 90 % busy and the engine's share of a tile stayed at or below 50.3 %.
+
+```
+[900798716.6 ns] upload of the next scan started: 9831664 words in 153 writes to 0x0a00000
+[1069822365.0 ns] tile 170: 625404 cycles in 38 steps, 0 stall counted, sdram busy 90.23 %, engine 50.22 %, dma words 315595, 170 tiles written back
+[1088203968.0 ns] upload finished: 9831664 words in 153 writes, 18744274 bridge cycles
+```
+
+The per-step occupancy, the volume compare and the upload readback are decided only at the end of the run.
