@@ -651,8 +651,9 @@ def main():
     with open(listing, "w") as handle:
         for record in crossings:
             figure = f"{record['figure']:.3f} {record['limit']:.3f}" if "figure" in record else "- -"
+            stages = f" after {record['stages']} stages" if record.get("stages") else ""
             handle.write(f"{record['rule']} {record['source']} -> {record['capture']} {figure} "
-                         f"{record.get('instance', '-')} {record['endpoint']} from {record['from']}\n")
+                         f"{record.get('instance', '-')}{stages} {record['endpoint']} from {record['from']}\n")
 
     for failure in failures:
         print(f"crossing check: {failure}", file=sys.stderr)
