@@ -417,12 +417,16 @@ module ctrl_regs
             sticky_link_loss <= 1'b1;
           end
         end
+        // the answer to the loss report may still wait for the response crossing, which the bridge
+        // reset clears. it is dropped here, because kept it would answer the first request after
+        // the restart and put every later response one behind
         LINK_LOST: begin
           if (report_seen && clock_present && hold_echo) begin
             link_state     <= LINK_RESET;
             bridge_recover <= 1'b1;
             report_seen    <= 1'b0;
             recover_timer  <= '0;
+            rsp_valid      <= 1'b0;
           end
         end
         LINK_RESET: begin
