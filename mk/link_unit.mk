@@ -13,10 +13,12 @@ LINK_SOURCES := $(LIB_SOURCES) rtl/link/link_pkg.sv rtl/link/bridge_if.sv rtl/li
 LINK_TB := tb/unit/link_chip_model.sv tb/unit/link_subsystem_tb.sv
 
 .PHONY: link-unit-test link-lint lib-fifo-test lib-fifo-negative lib-handshake-test lib-handshake-negative \
-        link-subsystem-test link-subsystem-negative link-subsystem-negative-resend link-ooc link-xcheck
+        link-subsystem-test link-subsystem-negative link-subsystem-negative-resend \
+        link-subsystem-negative-trailer link-dma-write-test link-dma-write-negative link-ooc link-xcheck
 
 link-unit-test: link-lint lib-fifo-test lib-fifo-negative lib-handshake-test lib-handshake-negative \
-                link-subsystem-test link-subsystem-negative link-subsystem-negative-resend link-xcheck
+                link-subsystem-test link-subsystem-negative link-subsystem-negative-resend \
+                link-subsystem-negative-trailer link-dma-write-test link-dma-write-negative link-xcheck
 
 link-lint:
 	$(LINK_VERILATOR) --lint-only -Wall $(LIB_SOURCES) --top-module async_fifo
@@ -120,6 +122,48 @@ link-subsystem-negative-resend: $(LINK_BUILD)/subsystem_resend/Vlink_subsystem_t
 	else \
 	    grep -E "FAIL|passed," $(LINK_BUILD)/subsystem_resend.log | head -3; \
 	    echo "link-subsystem-negative-resend: early write check caught"; \
+	fi
+
+# a trailer whose good count is one too high must fail the subsystem test
+$(LINK_BUILD)/subsystem_trailer/Vlink_subsystem_tb: $(LINK_SOURCES) $(LINK_TB)
+	@mkdir -p $(LINK_BUILD)/subsystem_trailer_src
+	sed -e 's/tag, good_count\[15:0\]}/tag, good_count[15:0] + 16'"'"'d1}/' \
+	    rtl/link/link_parser.sv > $(LINK_BUILD)/subsystem_trailer_src/link_parser.sv
+	! cmp -s rtl/link/link_parser.sv $(LINK_BUILD)/subsystem_trailer_src/link_parser.sv
+	$(LINK_VERILATOR) $(LINK_VFLAGS) --timescale 1ns/1ps --top-module link_subsystem_tb -Mdir $(LINK_BUILD)/subsystem_trailer \
+	    $(filter-out rtl/link/link_parser.sv,$^) $(LINK_BUILD)/subsystem_trailer_src/link_parser.sv
+
+link-subsystem-negative-trailer: $(LINK_BUILD)/subsystem_trailer/Vlink_subsystem_tb
+	@if timeout 600 $< > $(LINK_BUILD)/subsystem_trailer.log 2>&1; then \
+	    echo "link-subsystem-negative-trailer: good count one too high passed the test"; exit 1; \
+	else \
+	    grep -E "FAIL|passed," $(LINK_BUILD)/subsystem_trailer.log | head -3; \
+	    echo "link-subsystem-negative-trailer: good count one too high caught"; \
+	fi
+
+# dma write channel alone: a fault part way through a write
+$(LINK_BUILD)/dma_write/Vdma_write_fault_tb: rtl/sdram/sdram_dma_write.sv tb/unit/dma_write_fault_tb.sv
+	@mkdir -p $(LINK_BUILD)
+	$(LINK_VERILATOR) $(LINK_VFLAGS) --timescale 1ns/1ps --top-module dma_write_fault_tb -Mdir $(LINK_BUILD)/dma_write $^
+
+link-dma-write-test: $(LINK_BUILD)/dma_write/Vdma_write_fault_tb
+	timeout 120 $<
+
+# a channel that stops taking words after the fault must fail
+$(LINK_BUILD)/dma_write_bad/Vdma_write_fault_tb: rtl/sdram/sdram_dma_write.sv tb/unit/dma_write_fault_tb.sv
+	@mkdir -p $(LINK_BUILD)/dma_write_bad_src
+	sed -e 's/(failed || !slot_full\[fill_slot\])/(!failed \&\& !slot_full[fill_slot])/' \
+	    rtl/sdram/sdram_dma_write.sv > $(LINK_BUILD)/dma_write_bad_src/sdram_dma_write.sv
+	! cmp -s rtl/sdram/sdram_dma_write.sv $(LINK_BUILD)/dma_write_bad_src/sdram_dma_write.sv
+	$(LINK_VERILATOR) $(LINK_VFLAGS) --timescale 1ns/1ps --top-module dma_write_fault_tb -Mdir $(LINK_BUILD)/dma_write_bad \
+	    $(LINK_BUILD)/dma_write_bad_src/sdram_dma_write.sv tb/unit/dma_write_fault_tb.sv
+
+link-dma-write-negative: $(LINK_BUILD)/dma_write_bad/Vdma_write_fault_tb
+	@if timeout 120 $< > $(LINK_BUILD)/dma_write_bad.log 2>&1; then \
+	    echo "link-dma-write-negative: channel that stops after a fault passed the test"; exit 1; \
+	else \
+	    grep -E "FAIL|passed," $(LINK_BUILD)/dma_write_bad.log | head -3; \
+	    echo "link-dma-write-negative: channel that stops after a fault caught"; \
 	fi
 
 # out of context: bridge side at 133 MHz, ctrl side at 66 MHz

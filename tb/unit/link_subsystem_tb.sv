@@ -28,6 +28,7 @@ module link_subsystem_tb #(
   end
 
   logic pll_lock = 0, board_rst_n = 0, bridge_rst_n = 0;
+  logic window_idle = 1;
   logic rst_core_n, rst_sdram_n, rst_ctrl_n, rst_bridge_n;
 
   // pins and the top level's i/o registers
@@ -70,7 +71,7 @@ module link_subsystem_tb #(
   logic [3:0]  led, test_point;
 
   link_subsystem #(.TX_ONE_IN_FLIGHT(ONE_WORD_TX)) dut (
-    .clk_core, .clk_sdram, .clk_ctrl, .clk_bridge, .pll_lock, .board_rst_n, .bridge_rst_n,
+    .clk_core, .clk_sdram, .clk_ctrl, .clk_bridge, .pll_lock, .board_rst_n, .bridge_rst_n, .window_idle,
     .rst_core_n, .rst_sdram_n, .rst_ctrl_n, .rst_bridge_n,
     .bd_data_i, .bd_rxf_n_i, .bd_txe_n_i, .bd_data_o, .bd_be_o, .bd_data_oe,
     .bd_rd_n_o, .bd_wr_n_o, .bd_oe_n_o, .bd_siwu_n_o,
@@ -122,7 +123,8 @@ module link_subsystem_tb #(
   bit          dma_busy = 0, dma_write = 0, done_waiting = 0;
   logic [24:0] dma_address;
   int          dma_length = 0, dma_count = 0, dma_issued = 0, dma_words_written = 0, dma_stall_percent = 20;
-  int          dma_fail_after = -1;
+  int          dma_fail_after = -1, dma_words_dropped = 0;
+  bit          dma_failed = 0, hold_done = 0;
 
   always @(posedge clk_sdram) lost_at_sdram <= {lost_at_sdram[0], link_lost};
 
@@ -131,7 +133,7 @@ module link_subsystem_tb #(
   always @(posedge clk_bridge) if (dma_wdata_valid && dma_wdata_ready && link_lost) late_words++;
 
   assign s_cmd_ready   = rst_sdram_n && !dma_busy && !done_waiting;
-  assign s_done_valid  = done_waiting;
+  assign s_done_valid  = done_waiting && !hold_done;
   assign s_wdata_ready = dma_busy && dma_write && ($urandom_range(0, 99) >= dma_stall_percent);
 
   always @(posedge clk_sdram or negedge rst_sdram_n) begin
@@ -147,12 +149,29 @@ module link_subsystem_tb #(
         dma_length  <= int'(s_cmd[16:0]);
         dma_count   <= 0;
         dma_issued  <= 0;
+        dma_failed  <= 0;
       end
-      // an sdram error part way through a transfer
-      if (dma_busy && dma_fail_after >= 0 && dma_count == dma_fail_after) begin
+      // an sdram error part way through a transfer. a write takes and drops the rest of its
+      // payload and completes after the last word, as the sdram dma write does
+      if (dma_busy && !dma_write && dma_fail_after >= 0 && dma_count == dma_fail_after) begin
         dma_busy     <= 0;
         done_waiting <= 1;
         s_done       <= {2'd2, 17'(dma_count)};
+      end else if (dma_busy && dma_write && (dma_failed || (dma_fail_after >= 0 && dma_count == dma_fail_after))) begin
+        dma_failed <= 1;
+        if (s_wdata_valid && s_wdata_ready) begin
+          dma_words_dropped++;
+          dma_issued <= dma_issued + 1;
+          if (dma_count + dma_issued + 1 == dma_length) begin
+            dma_busy     <= 0;
+            done_waiting <= 1;
+            s_done       <= {2'd2, 17'(dma_count)};
+          end
+        end else if (!s_wdata_valid && lost_at_sdram[1]) begin
+          dma_busy     <= 0;
+          done_waiting <= 1;
+          s_done       <= {2'd1, 17'(dma_count)};
+        end
       end else if (dma_busy && dma_write) begin
         if (s_wdata_valid && s_wdata_ready) begin
           memory[dma_address + 25'(dma_count)] = s_wdata;
@@ -189,7 +208,7 @@ module link_subsystem_tb #(
           s_rdata_valid <= 0;
         end
       end
-      if (done_waiting && s_done_ready) done_waiting <= 0;
+      if (s_done_valid && s_done_ready) done_waiting <= 0;
     end
   end
 
@@ -349,6 +368,10 @@ module link_subsystem_tb #(
     response(OP_MEM_WRITE, tag, status, len);
   endtask
 
+  // outcome of the last memory read with status 0, from its trailer
+  logic [2:0]  read_outcome;
+  logic [15:0] read_good;
+
   task automatic mem_read(input logic [31:0] address, input int count, output logic [2:0] status,
                           output logic [31:0] words [$]);
     logic [15:0] len;
@@ -359,6 +382,8 @@ module link_subsystem_tb #(
     send(address);
     response(OP_MEM_READ, tag, status, len);
     words.delete();
+    read_outcome = 3'd7;
+    read_good    = '0;
     if (status == STATUS_OK) begin
       if (int'(len) != count) fail("memory read response length");
       for (int i = 0; i < count; i++) begin
@@ -368,6 +393,38 @@ module link_subsystem_tb #(
           break;
         end
         words.push_back(word);
+      end
+      receive(word, ok);
+      if (!ok) begin
+        fail("memory read trailer missing");
+      end else if (word[31:28] != TRAILER_MARKER || word[27] || word[23:16] != tag) begin
+        fail($sformatf("word %08x after the read data is not the trailer of tag %0d", word, tag));
+      end else begin
+        read_outcome = word[26:24];
+        read_good    = word[15:0];
+        if (read_outcome == STATUS_OK && int'(read_good) != count)
+          fail($sformatf("trailer status 0 with good count %0d of %0d", read_good, count));
+      end
+    end
+  endtask
+
+  // the trailer of a failed read and the words on both sides of its good count
+  task automatic expect_failed_read(input logic [31:0] words [$], input logic [31:0] expected [$],
+                                    input int lowest, input int highest, input string what);
+    if (read_outcome !== STATUS_SDRAM_ERROR) begin
+      fail($sformatf("%s: trailer status %0d", what, read_outcome));
+      return;
+    end
+    if (int'(read_good) < lowest || int'(read_good) > highest)
+      fail($sformatf("%s: good count %0d outside %0d to %0d", what, read_good, lowest, highest));
+    foreach (words[i]) begin
+      if (i < int'(read_good) && words[i] !== expected[i]) begin
+        fail($sformatf("%s: good word %0d is %08x, expected %08x", what, i, words[i], expected[i]));
+        break;
+      end
+      if (i >= int'(read_good) && words[i] !== 32'd0) begin
+        fail($sformatf("%s: padding word %0d is %08x", what, i, words[i]));
+        break;
       end
     end
   endtask
@@ -382,6 +439,7 @@ module link_subsystem_tb #(
     logic [31:0] words [$];
     mem_read(address, expected.size(), status, words);
     if (status !== STATUS_OK) fail($sformatf("%s: read status %0d", what, status));
+    else if (read_outcome !== STATUS_OK) fail($sformatf("%s: trailer status %0d", what, read_outcome));
     else if (words != expected) begin
       foreach (expected[i]) if (words[i] !== expected[i]) begin
         fail($sformatf("%s: word %0d is %08x, expected %08x", what, i, words[i], expected[i]));
@@ -469,6 +527,23 @@ module link_subsystem_tb #(
   realtime stop_time = 0, hold_time = 0;
   always @(posedge dut.bridge_hold) hold_time = $realtime;
   always @(negedge bridge_run) stop_time = $realtime;
+
+  // SDRAM_RESET in the middle of a transfer, which the host cannot send while the link is busy
+  task automatic sdram_reset_pulse();
+    @(posedge clk_ctrl);
+    force dut.u_ctrl_regs.sdram_reset = 1'b1;
+    @(posedge clk_ctrl);
+    release dut.u_ctrl_regs.sdram_reset;
+  endtask
+
+  task automatic wait_sdram_ready(input string what);
+    logic [31:0] value;
+    for (int i = 0; i < 100; i++) begin
+      read_status(value);
+      if (value[BIT_SDRAM_READY]) return;
+    end
+    fail($sformatf("%s: SDRAM_READY never set", what));
+  endtask
 
   task automatic wait_volume(input logic [1:0] state, input string what);
     logic [31:0] value;
@@ -568,21 +643,39 @@ module link_subsystem_tb #(
     dma_fail_after = 40;
     mem_read(32'h50000, 100, status, other);
     if (status !== STATUS_OK || other.size() != 100) fail($sformatf("read with an sdram error: status %0d", status));
-    else begin
-      for (int i = 0; i < 40; i++) if (other[i] !== words[i]) begin
-        fail($sformatf("word %0d before the error is %08x", i, other[i]));
-        break;
-      end
-      for (int i = 40; i < 100; i++) if (other[i] !== 32'd0) begin
-        fail($sformatf("padding word %0d is %08x", i, other[i]));
-        break;
-      end
-    end
+    else expect_failed_read(other, words, 40, 40, "read with an sdram error");
+    dma_fail_after = -1;
     read_status(value);
     if (!value[BIT_SDRAM_ERROR]) fail("sdram error during a read not flagged");
     expect_write(REG_ERROR_CLEAR, 32'd1 << BIT_SDRAM_ERROR, STATUS_OK, "clear the sdram error");
-    dma_fail_after = -1;
+    expect_memory(32'h50000, words, "read again after the sdram error");
     check("sdram error during a memory read");
+
+    // sdram error part way through a write, without a reset: the sdram side drops the rest
+    begin
+      automatic int dropped_before = dma_words_dropped;
+      pattern(words, 300, 32'hE1E1_0000);
+      dma_fail_after = 120;
+      mem_write(32'h52000, words, status, tag);
+      dma_fail_after = -1;
+      if (status !== STATUS_SDRAM_ERROR) fail($sformatf("write with an sdram error: status %0d", status));
+      if (dma_words_dropped - dropped_before != 180)
+        fail($sformatf("sdram side dropped %0d words, expected 180", dma_words_dropped - dropped_before));
+      expect_read(REG_ID, ID_VALUE, "ID after the failed write");
+      read_status(value);
+      if (!value[BIT_BUF0_INCOMPLETE] || !value[BIT_SDRAM_ERROR])
+        fail($sformatf("write with an sdram error not marked, STATUS %08x", value));
+      expect_read(REG_BUF0_DROP_LO, 32'h52000, "BUF0_DROP_LO after the failed write");
+      expect_read(REG_BUF0_DROP_HI, 32'h52000 + 32'd300, "BUF0_DROP_HI after the failed write");
+      expect_write(REG_COMMIT, 32'd0, STATUS_INCOMPLETE, "commit after the failed write");
+      mem_write(32'h52000, words, status, tag);
+      if (status !== STATUS_OK) fail($sformatf("resent write: status %0d", status));
+      read_status(value);
+      if (value[BIT_BUF0_INCOMPLETE]) fail("mark not cleared by the resent write");
+      expect_memory(32'h52000, words, "read back of the resent write");
+      expect_write(REG_ERROR_CLEAR, 32'd1 << BIT_SDRAM_ERROR, STATUS_OK, "clear the sdram error");
+    end
+    check("sdram error during a memory write");
 
     // memory map
     pattern(words, 4, 32'h4444_0000);
@@ -652,6 +745,8 @@ module link_subsystem_tb #(
     engine_length = 100000;
     expect_write(REG_START, 32'd0, STATUS_OK, "start for the engine reset");
     #3000;
+    // window returns still owed keep the core domain in reset until they are in
+    window_idle = 0;
     expect_write(REG_ENGINE_RESET, 32'd1, STATUS_OK, "ENGINE_RESET");
     read_status(value);
     if (value[BIT_RUN_ACTIVE] || value[BIT_VOLUME_STATE +: 2] !== VOLUME_HOST || value[BIT_BUF0_STATE +: 2] !== BUFFER_HOST)
@@ -661,6 +756,9 @@ module link_subsystem_tb #(
     expect_write(REG_START, 32'd0, STATUS_NOT_READY, "start while the core is in reset");
     reg_read(REG_STEP_COUNT, status, value);
     if (status !== STATUS_NOT_READY) fail($sformatf("core counter read during the engine reset: status %0d", status));
+    read_status(value);
+    if (value[BIT_CORE_READY]) fail("core left reset with window returns owed");
+    window_idle = 1;
     for (int i = 0; i < 200; i++) begin
       read_status(value);
       if (value[BIT_CORE_READY]) break;
@@ -693,6 +791,97 @@ module link_subsystem_tb #(
     if (status !== STATUS_OK) fail($sformatf("first write after the sdram reset: status %0d", status));
     expect_memory(32'h300, words, "read back after the sdram reset");
     check("sdram reset");
+
+    // sdram reset in the payload of a write: status 4, the rest taken and dropped, buffer marked
+    pattern(words, 3000, 32'hE2E2_0000);
+    fork
+      mem_write(32'h54000, words, status, tag);
+      begin
+        automatic int start_count = dma_words_written;
+        wait (dma_words_written >= start_count + 700);
+        sdram_reset_pulse();
+      end
+    join
+    if (status !== STATUS_SDRAM_ERROR) fail($sformatf("write cut by an sdram reset: status %0d", status));
+    expect_read(REG_ID, ID_VALUE, "ID after the write cut by an sdram reset");
+    read_status(value);
+    if (!value[BIT_BUF0_INCOMPLETE] || !value[BIT_SDRAM_ERROR])
+      fail($sformatf("write cut by an sdram reset not marked, STATUS %08x", value));
+    expect_read(REG_BUF0_DROP_LO, 32'h54000, "BUF0_DROP_LO after the sdram reset");
+    expect_read(REG_BUF0_DROP_HI, 32'h54000 + 32'd3000, "BUF0_DROP_HI after the sdram reset");
+    expect_write(REG_COMMIT, 32'd0, STATUS_INCOMPLETE, "commit after the write cut by an sdram reset");
+    wait_sdram_ready("write cut by an sdram reset");
+    mem_write(32'h54000, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("write resent after the sdram reset: status %0d", status));
+    read_status(value);
+    if (value[BIT_BUF0_INCOMPLETE]) fail("mark not cleared by the write resent after the sdram reset");
+    expect_memory(32'h54000, words, "read back of the write resent after the sdram reset");
+    expect_write(REG_ERROR_CLEAR, 32'd1 << BIT_SDRAM_ERROR, STATUS_OK, "clear the sdram error");
+    check("sdram reset during a memory write");
+
+    // sdram reset once the whole payload has been written, before the completion
+    pattern(words, 600, 32'hE3E3_0000);
+    hold_done = 1;
+    fork
+      mem_write(32'h58000, words, status, tag);
+      begin
+        automatic int start_count = dma_words_written;
+        wait (dma_words_written >= start_count + 600);
+        #200;
+        sdram_reset_pulse();
+        hold_done = 0;
+      end
+    join
+    if (status !== STATUS_SDRAM_ERROR) fail($sformatf("write completed by an sdram reset: status %0d", status));
+    read_status(value);
+    if (!value[BIT_BUF0_INCOMPLETE]) fail($sformatf("write completed by an sdram reset not marked, STATUS %08x", value));
+    wait_sdram_ready("write completed by an sdram reset");
+    mem_write(32'h58000, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("write resent after the late sdram reset: status %0d", status));
+    read_status(value);
+    if (value[BIT_BUF0_INCOMPLETE]) fail("mark not cleared after the late sdram reset");
+    expect_write(REG_ERROR_CLEAR, 32'd1 << BIT_SDRAM_ERROR, STATUS_OK, "clear the sdram error");
+    check("sdram reset after the last payload word");
+
+    // sdram reset part way through a read: zeros from the word after the last one taken
+    pattern(words, 3000, 32'hE4E4_0000);
+    mem_write(32'h5C000, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("write before the read cut by an sdram reset: status %0d", status));
+    fork
+      mem_read(32'h5C000, 3000, status, other);
+      begin
+        automatic int start_count = chip.sent;
+        wait (chip.sent >= start_count + 1000);
+        sdram_reset_pulse();
+      end
+    join
+    if (status !== STATUS_OK || other.size() != 3000) fail($sformatf("read cut by an sdram reset: status %0d", status));
+    else expect_failed_read(other, words, 999, 2999, "read cut by an sdram reset");
+    $display("  read cut by an sdram reset: good count %0d", read_good);
+    read_status(value);
+    if (!value[BIT_SDRAM_ERROR]) fail("sdram reset during a read not flagged");
+    expect_write(REG_ERROR_CLEAR, 32'd1 << BIT_SDRAM_ERROR, STATUS_OK, "clear the sdram error");
+    wait_sdram_ready("read cut by an sdram reset");
+    expect_memory(32'h5C000, words, "read again after the sdram reset");
+    check("sdram reset during a memory read");
+
+    // sdram reset between the read header and the first data word
+    dma_stall_percent = 100;
+    fork
+      mem_read(32'h5C000, 64, status, other);
+      begin
+        automatic int start_count = chip.sent;
+        wait (chip.sent >= start_count + 1);
+        #200;
+        sdram_reset_pulse();
+      end
+    join
+    dma_stall_percent = 20;
+    if (status !== STATUS_OK || other.size() != 64) fail($sformatf("read failed before its data: status %0d", status));
+    else expect_failed_read(other, words, 0, 0, "read failed before its data");
+    expect_write(REG_ERROR_CLEAR, 32'd1 << BIT_SDRAM_ERROR, STATUS_OK, "clear the sdram error");
+    wait_sdram_ready("read failed before its data");
+    check("sdram reset before the read data");
 
     // bad frame, then sync hunt
     send({4'd9, 4'd0, 8'd200, 16'd1});
@@ -839,17 +1028,13 @@ module link_subsystem_tb #(
     check("bridge reset pin mid-write");
 
     // clock stop after the header of a memory write, before its address word
+    // the header goes alone and the stop follows the parser taking it, because a stop in the two
+    // edges between the chip handing the word over and the parser taking it is a loss before the header
     pattern(words, 64, 32'hBBBB_0000);
-    tag = next_tag;
-    fork
-      mem_write(32'h70000, words, status, other_tag);
-      begin
-        automatic int start_count = chip.taken;
-        wait (chip.taken >= start_count + 1);
-        stop_bridge_clock(4000);
-      end
-    join_any
-    disable fork;
+    tag = next_tag++;
+    send({OP_MEM_WRITE, 4'd0, tag, 16'd64});
+    @(posedge dut.u_parser.in_progress);
+    stop_bridge_clock(4000);
     hunt_card_sync(got_sync, got_event, executed, delivered);
     if (executed !== event_word(1, 1, tag) || delivered !== event_word(1, 1, tag))
       fail($sformatf("event after a cut header %08x %08x, expected tag %0d cut", executed, delivered, tag));
@@ -1057,6 +1242,60 @@ module link_subsystem_tb #(
     host_sync();
     expect_read(REG_LOSS_COUNT, 32'd3, "LOSS_COUNT after a bridge reset pulse with the clock stopped");
     check("bridge reset pulse with the bridge clock stopped");
+
+    // a write answered with status 4 is named as not executed by a later loss, whose event also
+    // says that its response was handed to the chip
+    pattern(words, 200, 32'hE5E5_0000);
+    tag = next_tag++;
+    dma_fail_after = 50;
+    begin
+      automatic int start_count = chip.sent;
+      send({OP_MEM_WRITE, 4'd0, tag, 16'd200});
+      send(BUFFER1_BASE + 32'h40000);
+      foreach (words[i]) send(words[i]);
+      wait (chip.sent >= start_count + 1);
+      dma_fail_after = -1;
+      #300;
+      stop_bridge_clock(4000);
+    end
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync || !got_event) fail("no sync frame and loss event after the failed write");
+    if (executed !== event_word(1, 1, tag) || delivered !== event_word(1, 0, tag))
+      fail($sformatf("event after a failed write %08x %08x, expected tag %0d not executed, sent", executed, delivered, tag));
+    host_sync();
+    expect_read(REG_LOSS_COUNT, 32'd4, "LOSS_COUNT after the failed write");
+    read_status(value);
+    if (!value[BIT_BUF1_INCOMPLETE]) fail($sformatf("failed write not marked, STATUS %08x", value));
+    mem_write(BUFFER1_BASE + 32'h40000, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("failed write resent: status %0d", status));
+    expect_memory(BUFFER1_BASE + 32'h40000, words, "read back of the resent failed write");
+    expect_write(REG_ERROR_CLEAR, 32'd1 << BIT_SDRAM_ERROR, STATUS_OK, "clear the sdram error");
+    check("clock stop after a failed write was answered");
+
+    // a loss after the last data word of a read and before its trailer: not sent
+    tag = next_tag;
+    hold_done = 1;
+    fork
+      mem_read(BUFFER1_BASE + 32'h40000, 200, status, other);
+      begin
+        automatic int start_count = chip.sent;
+        wait (chip.sent >= start_count + 201);
+        #500;
+        stop_bridge_clock(4000);
+        hold_done = 0;
+      end
+    join_any
+    disable fork;
+    hold_done = 0;
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync || !got_event) fail("no sync frame and loss event after the stop before the trailer");
+    if (executed !== event_word(1, 0, tag) || delivered !== event_word(1, 1, tag))
+      fail($sformatf("event after a stop before the trailer %08x %08x, expected tag %0d executed, not sent",
+                     executed, delivered, tag));
+    host_sync();
+    expect_read(REG_LOSS_COUNT, 32'd5, "LOSS_COUNT after the stop before the trailer");
+    expect_memory(BUFFER1_BASE + 32'h40000, words, "read resent after the stop before the trailer");
+    check("clock stop before the read trailer");
 
     if (lost_off_edge != 0) fail($sformatf("the hold reached the bridge logic off a clock edge %0d times", lost_off_edge));
     if (chip.contention != 0) fail($sformatf("%0d cycles of bus contention", chip.contention));
