@@ -65,14 +65,14 @@ def judge_model(log, directory):
     with open(os.path.join(directory, "tree/protocol/runs.list")) as runs:
         expected = [line.split(":")[0] for line in runs if line.strip()]
     passed = set(re.findall(r"^pass (\S+):", log, re.M))
-    failed = set(re.findall(r"^FAIL (\S+):", log, re.M))
-    unjudged = [name for name in expected if name not in passed | failed]
+    failed = dict(re.findall(r"^FAIL (\S+): (.*)$", log, re.M))
+    unjudged = [name for name in expected if name not in passed and name not in failed]
     if unjudged:
         raise Missing(f"no verdict for {', '.join(unjudged)}")
     bad = [name for name in expected if name in failed]
     figure = f"{len(expected) - len(bad)} of {len(expected)} model runs pass"
     if bad:
-        figure += ", failed " + ", ".join(bad)
+        figure += f", first failure {bad[0]}: {failed[bad[0]]}"
     return not bad, figure
 
 
