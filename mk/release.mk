@@ -7,11 +7,11 @@ RELEASE_RATE_TARGET ?= rate-run RATE_STEPS=38912
 RELEASE_SCRIPT ?= $(RELEASE_TREE)/scripts/release_summary.py
 RELEASE_DRY ?=
 
-# synth and cases go first, because every later item reads the netlist or the model tools and two
-# makes must never build them at once in one build folder. The rate run is the longest chain. Beside
-# it run pnr and then the crossing check, picture and bitstream, the netlist smoke test, accuracy
-# and then envelope and the protocol models, and the four-state run and then sim-cov. The settings
-# below keep at most 15 threads busy.
+# cases goes first, because the later items read the model tools and two makes must never build
+# them at once in one build folder, and pnr and the netlist smoke test also wait for synth. The rate
+# run is the longest chain. Beside it run pnr and then the crossing check, picture and bitstream,
+# the netlist smoke test, accuracy and then envelope and the protocol models, and the four-state
+# run and then sim-cov. The settings below keep at most 15 threads busy.
 RELEASE_SETTINGS := SIM_JOBS=3 NETLIST_JOBS=3 MODEL_THREADS=4 RATE_JOBS=3
 RELEASE_MAKE := env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(RELEASE_TREE) \
                 BUILD=$(RELEASE_BUILD) $(RELEASE_SETTINGS)
@@ -45,7 +45,8 @@ $(RELEASE_STATUS)/%:
 	echo "$$code $$(( $$(date +%s) - start ))" >$@; \
 	echo "release: $* ended $$(date -u +%H:%M:%S) with exit $$code"
 
-$(addprefix $(RELEASE_STATUS)/,accuracy sim-4state rate pnr netlist-smoke): $(RELEASE_STATUS)/cases $(RELEASE_STATUS)/synth
+$(addprefix $(RELEASE_STATUS)/,accuracy sim-4state rate): $(RELEASE_STATUS)/cases
+$(addprefix $(RELEASE_STATUS)/,pnr netlist-smoke): $(RELEASE_STATUS)/cases $(RELEASE_STATUS)/synth
 $(RELEASE_STATUS)/envelope: $(RELEASE_STATUS)/accuracy
 $(RELEASE_STATUS)/model: $(RELEASE_STATUS)/envelope
 $(RELEASE_STATUS)/sim-cov: $(RELEASE_STATUS)/sim-4state
