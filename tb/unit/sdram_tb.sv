@@ -195,6 +195,20 @@ module sdram_tb #(
     seen = init_done;
   endtask
 
+  task automatic dma_command(logic write, logic [24:0] addr, logic [16:0] len);
+    dma_cmd_valid = 1'b1;
+    dma_cmd_write = write;
+    dma_cmd_addr = addr;
+    dma_cmd_len = len;
+    #1;
+    while (!dma_cmd_ready && !stop_traffic) begin
+      @(negedge clk);
+      #1;
+    end
+    @(negedge clk);
+    dma_cmd_valid = 1'b0;
+  endtask
+
   // dma write; supply < len stops the data after that many words and raises link_lost
   task automatic dma_write(logic [24:0] addr, int len, int gap_percent, int supply,
                            output logic [1:0] status, output int count);
@@ -204,17 +218,7 @@ module sdram_tb #(
     for (int i = 0; i < len; i++) data.push_back($urandom);
     done_before = dma_dones;
 
-    dma_cmd_valid = 1'b1;
-    dma_cmd_write = 1'b1;
-    dma_cmd_addr = addr;
-    dma_cmd_len = 17'(len);
-    #1;
-    while (!dma_cmd_ready && !stop_traffic) begin
-      @(negedge clk);
-      #1;
-    end
-    @(negedge clk);
-    dma_cmd_valid = 1'b0;
+    dma_command(1'b1, addr, 17'(len));
 
     sent = 0;
     while (sent < len && sent < supply && !stop_traffic) begin
@@ -255,17 +259,7 @@ module sdram_tb #(
       rdata_words.delete();
     end
 
-    dma_cmd_valid = 1'b1;
-    dma_cmd_write = 1'b0;
-    dma_cmd_addr = addr;
-    dma_cmd_len = 17'(len);
-    #1;
-    while (!dma_cmd_ready && !stop_traffic) begin
-      @(negedge clk);
-      #1;
-    end
-    @(negedge clk);
-    dma_cmd_valid = 1'b0;
+    dma_command(1'b0, addr, 17'(len));
 
     got = 0;
     rdata_drain_percent = drain_percent;
@@ -813,17 +807,7 @@ module sdram_tb #(
       // commands, the second only after the completion of the first
       begin
         int waited = 0;
-        dma_cmd_valid = 1'b1;
-        dma_cmd_write = 1'b1;
-        dma_cmd_addr = first_addr;
-        dma_cmd_len = 17'(first_len);
-        #1;
-        while (!dma_cmd_ready) begin
-          @(negedge clk);
-          #1;
-        end
-        @(negedge clk);
-        dma_cmd_valid = 1'b0;
+        dma_command(1'b1, first_addr, 17'(first_len));
         while (dma_dones == dones_before && waited < limit) begin
           @(negedge clk);
           waited++;
@@ -834,17 +818,7 @@ module sdram_tb #(
         cycles(100);
         first_dones = dma_dones - dones_before;
 
-        dma_cmd_valid = 1'b1;
-        dma_cmd_addr = second_addr;
-        dma_cmd_len = 17'(second_len);
-        #1;
-        while (!dma_cmd_ready && waited < limit) begin
-          @(negedge clk);
-          #1;
-          waited++;
-        end
-        @(negedge clk);
-        dma_cmd_valid = 1'b0;
+        dma_command(1'b1, second_addr, 17'(second_len));
         while (dma_dones == dones_before + first_dones && waited < limit) begin
           @(negedge clk);
           waited++;
