@@ -88,17 +88,17 @@ class Design:
             self.netnames.setdefault(name, {"bits": []})["bits"].append(bit)
         return bit
 
-    def register(self, name, clock, data, reset=None, enable=None, delay=None, alias=None):
+    def register(self, name, clock, data, reset=None, enable=None, delay=None, alias=None, port="DI"):
         q = self.net(*(alias or [name]))
-        ports = {"CLK": "input", "DI": "input", "Q": "output"}
-        connections = {"CLK": [clock], "DI": [data], "Q": [q]}
+        ports = {"CLK": "input", port: "input", "Q": "output"}
+        connections = {"CLK": [clock], port: [data], "Q": [q]}
         if reset is not None:
             ports["LSR"], connections["LSR"] = "input", [reset]
         if enable is not None:
             ports["CE"], connections["CE"] = "input", [enable]
         self.cells[name] = {"type": "TRELLIS_FF", "port_directions": ports, "connections": connections}
         if delay is not None:
-            self.timing[(name, "DI")] = delay
+            self.timing[(name, port)] = delay
         return q
 
     def logic(self, name, *inputs, mode="LOGIC", write=None, write_clock=None):
@@ -189,13 +189,16 @@ def crossing_design(gray_delays=((1.0, 1.2), (1.1, 1.4)), status_delay=(2.0, 2.5
     status = design.register("status", 1, reset_a, reset_a)
     if status_logic:
         status = design.logic("status_decoded", status, design.register("status_other", 1, reset_a, reset_a))
+    # nextpnr feeds a register from outside its slice on M
     first = design.register("status_sync.first", 2, status, reset_b, delay=status_delay,
-                            alias=["status_sync.chain[0]"])
+                            alias=["status_sync.chain[0]"], port="M")
     if tapped_stage:
         design.register("status_early", 2, design.logic("status_early_next", first), reset_b)
     if stray:
         design.register("stray", 2, status, reset_b, delay=(1.0, 1.0))
     return design
+
+
 # pnr report inputs: one seed directory
 def seed_files(clocks=None, hold=0, utilisation=True, rc=0):
     clocks = clocks or {"clk_core": (110.0, 100.0), "clk_sdram": (130.0, 125.0),
