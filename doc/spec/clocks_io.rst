@@ -310,7 +310,8 @@ whose From and To clocks match the path.
      - Bound
    * - Synchronizer first stage: the first ``chain`` register of a ``sync_bits``, or of the
        request, acknowledge and alive synchronizers inside the FIFOs and handshakes
-     - fed by exactly one register and nothing else, and drives only its own synchronizer
+     - fed by exactly one register and no other source except constants, and drives only data
+       inputs of registers on its own clock
      - arrival below one destination period
    * - Gray pointer: the first stage of ``u_wr_gray`` or ``u_rd_gray`` in an ``async_fifo``
      - as a synchronizer first stage
@@ -387,8 +388,8 @@ Each domain has its own synchronizer, with asynchronous assertion and synchronou
      - first, so that refresh starts before anything else
    * - core
      - PLL lock low, ``board_rst_n`` low, ENGINE_RESET register
-     - after sdram, and after an engine reset only once every request in flight has returned or
-       been discarded
+     - after sdram has completed its init sequence, and after an engine reset only once every
+       window read in flight has returned or been failed by an SDRAM_RESET
    * - bridge
      - power-up, ``bd_rst_n`` low, recovery from bridge clock loss
      - on its own clock
@@ -400,8 +401,34 @@ ENGINE_RESET abandons the reconstruction and keeps SDRAM and the link alive. SDR
 init sequence and fails every request in flight with the error status. A crossing is always reset
 as a whole: both sides are cleared, and the side whose clock runs stays closed until the other
 side reports through a synchronized handshake that it has left reset. While a domain is in reset,
-every port into it refuses transfers (status 6 on the link). Window reads carry a run number, so a
-late return from an abandoned run is dropped.
+every port into it refuses transfers (status 6 on the link).
+
+The core domain is released only when no window read is in flight and the window port of the
+sdram domain is open. ``memory_crossings`` counts the window words owed in the sdram domain. The
+count rises by eight when the window port takes a request from ``window_request_fifo`` and falls
+by one for every word that the port answers with ``wrsp_err`` low. A register holds the level
+``mem_window_idle`` high while the count is zero and the port has sent its error notice since the
+last reset of the sdram domain. ``reset_ctrl`` brings the level into the ctrl domain through
+``u_window_idle`` and releases the core domain once the engine reset hold of 16 ``clk_ctrl``
+cycles (320 ns) has passed and the synchronized level is high. The hold covers a request that the
+sdram side took just before the engine reset cleared ``window_request_fifo``, which reaches the
+synchronized level within three ``clk_ctrl`` cycles. There is no time-out, so a read that never
+returns keeps the core domain in reset. The words that return while the core domain is in reset
+meet the closed ``window_response_fifo`` and are dropped, so no word of an abandoned run reaches
+the engine.
+
+An SDRAM_RESET fails every request in flight and clears the count with the rest of the sdram
+domain. The level stays low until the window port has sent its notice after the init sequence.
+An engine reset that waits for returns is therefore released shortly after an SDRAM_RESET
+completes, and an engine reset during an SDRAM_RESET is released only after it. In both cases the
+notice meets the closed crossing and is lost, because the engine would otherwise take it for a
+failure of the run started after the release. At power-up the core domain is released after the
+SDRAM init sequence in the same way.
+
+Window reads still carry a 2-bit run number. A run that ends on an SDRAM error (code 3) abandons
+the window reads it has in flight without a reset, and the run number drops their words when the
+next run has already started.
+
 
 The I/O registers have no reset. They take their configuration values (listed in the pin and bank
 plan) when the device configures, and they follow the core logic from the first clock edge on.
