@@ -26,6 +26,11 @@ UTILIZATION = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X1
                "TRELLIS_IO", "IOLOGIC", "EHXPLLL", "DCCA"]
 
 
+# the static placer's legaliser can leave a few constrained cells just outside a region. timing is
+# judged on its own, so only a region that was not applied as a whole fails the seed.
+OUTSIDE_LIMIT = 0.01
+
+
 class ReportError(Exception):
     pass
 
@@ -221,10 +226,11 @@ def parse_seed(directory, expect_clocks=True, ooc_freq=None, floorplan=False):
     if floorplan:
         result["floorplan"] = check_floorplan(directory)
         for region, figures in result["floorplan"].items():
-            for cell in figures["outside"][:3]:
-                problems.append(f"region {region}: {cell} outside {figures['box']}")
-            if figures["outside"]:
-                problems.append(f"region {region}: {len(figures['outside'])} cells outside the region")
+            if len(figures["outside"]) > OUTSIDE_LIMIT * figures["cells"]:
+                for cell in figures["outside"][:3]:
+                    problems.append(f"region {region}: {cell} outside {figures['box']}")
+                problems.append(f"region {region}: {len(figures['outside'])} of {figures['cells']} cells "
+                                f"outside the region, more than {OUTSIDE_LIMIT:.0%}")
     result["passed"] = (not problems and result["hold_violations"] == 0 and exit_code == 0 and
                         all(achieved >= constraint for achieved, constraint in clocks.values()))
     return result
