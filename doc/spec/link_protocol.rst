@@ -111,15 +111,17 @@ reset, because the parser's registers are cleared by the reset that follows.
 Reset and restart
 ~~~~~~~~~~~~~~~~~
 
-When the work above has drained and the clock is back, the bridge domain and every crossing into
-it are reset as a whole. Resetting earlier would clear payload that must still be written or a
-register write that must still take effect, while the loss event would report them as executed.
-The engine and SDRAM refresh run on throughout. An assertion of ``bd_rst_n`` is handled exactly
-like a clock loss (hold, drain, reset, sync frame and event), so that it never cuts a transfer
-without telling the host. A low pulse of any width sets a capture flop asynchronously, with the
-bridge clock running or stopped, and the flop is synchronized into the bridge domain and cleared
-once the bridge domain has seen it. A pulse that ends while the card is still sending its sync
-frame after a reset or a recovery is ignored, because the link is being restarted already.
+When the work above has drained and the clock is back, the bridge domain and every crossing into it
+are reset as a whole. Resetting earlier would clear payload that must still be written or a register
+write that must still take effect, while the loss event would report them as executed. The engine
+and SDRAM refresh run on throughout. An answer of the ctrl domain that still waits for the response
+crossing when the reset starts is dropped, because it would otherwise answer the first request after
+the restart. An assertion of ``bd_rst_n`` is handled exactly like a clock loss (hold, drain, reset,
+sync frame and event), so that it never cuts a transfer without telling the host. A low pulse of any
+width sets a capture flop asynchronously, with the bridge clock running or stopped, and the flop is
+synchronized into the bridge domain and cleared once the bridge domain has seen it. A pulse that
+ends while the card is still sending its sync frame after a reset or a recovery is ignored, because
+the link is being restarted already.
 
 After the reset the card sends its sync frame and the loss event, then hunts for the host's sync
 frame and discards every other word. The word formats are given in the card interface
@@ -385,14 +387,124 @@ notice the host cannot tell a cut read response from the sync frame that follows
 Pipeline model
 ~~~~~~~~~~~~~~
 
-No cycle model of the bridge pipeline was written. The parser checks ownership in the ctrl domain
-and the DMA writes later, but with one transfer at a time no other host transfer can change an
-ownership state in between. The only changes in that window come from the sequencer and the
-engine, and the message model already lets them fire between any two steps of a transfer, with
-the check taken at the address word and the ownership asserted again at every word that lands. A
-commit cannot arrive during a write, because it is a later transfer. The one race found this way
-(an engine start on a volume that a host transfer was admitted to) is closed by the start hold
-above, and planted bug 7 shows that the model sees it.
+No cycle model of the parser and its crossings was written. The parser checks ownership in the ctrl
+domain and the DMA writes later, but with one transfer at a time no other host transfer can change
+an ownership state in between. The only changes in that window come from the sequencer and the
+engine, and the message model already lets them fire between any two steps of a transfer, with the
+check taken at the address word and the ownership asserted again at every word that lands. A commit
+cannot arrive during a write, because it is a later transfer. The one race found this way (an engine
+start on a volume that a host transfer was admitted to) is closed by the start hold above, and
+planted bug 7 shows that the model sees it.
+
+Transmit pipeline
+-----------------
+
+Every bridge pin passes an I/O register. A word that ``bridge_if`` chooses at one edge is driven
+on ``bd_data`` with ``bd_wr_n`` low from the next edge, the chip samples it with its own
+``bd_txe_n`` at the edge after that, and that ``bd_txe_n`` reaches the logic through its input
+register one edge later. The card therefore learns whether a word was taken three edges after
+choosing it. A chip that may raise ``bd_txe_n`` for a single edge can refuse one word and take the
+next, and a transmitter that has already driven the next word then delivers the two out of order.
+No transmitter is order-safe against single-edge refusals at more than one word per three edges.
+
+The card keeps one word in flight (parameter ``TX_ONE_IN_FLIGHT`` of ``link_subsystem``, 1 by
+default). ``bridge_if`` drives a word, waits until it sees whether the chip took it, and then
+drives the next word or the refused one again. The transmit bench sends 66,000 words through
+``bridge_if`` alone and modelled I/O registers, and checks order and count.
+
+.. list-table:: Transmit rate with one word in flight
+   :header-rows: 1
+
+   * - Chip
+     - Words per clock
+     - Volume read-back
+   * - no refusals (6,000 words)
+     - 0.333
+     - 252 ms
+   * - single-edge and longer refusals (60,000 words, 7,806 refusals)
+     - 0.299
+     - 281 ms
+
+The volume holds 0x800000 words, which would take 84 ms at one word per clock of 100 MHz. The whole
+scan stays within the specification's 8 s, with 0.10 s for the upload (301 x 32,768 words at the
+0.993 words per clock that the link unit bench measures for writes), 6.40 s for the reconstruction
+(run record "Rate run at full size") and 0.25 s to 0.28 s for the read-back, 6.78 s at most. The
+rates were measured by ``make bridge-tx-test`` at commit abed791 (run record "Transmit pipeline
+runs").
+
+Streaming (``TX_ONE_IN_FLIGHT`` = 0) drives a word at every edge and, after a refusal, drives again
+from the first word not taken, out of a store of 16 words. It keeps order against a chip that
+holds ``bd_txe_n`` high for at least five edges once it refuses, and it loses order with refusals
+of four edges. It is meant only for a chip whose refusals are known to last that long.
+
+.. list-table:: Transmit bench runs
+   :header-rows: 1
+
+   * - Target
+     - Transmitter and chip
+     - Outcome
+   * - ``bridge-tx-test``
+     - one word in flight, single-edge and longer refusals
+     - order kept, rates above
+   * - ``bridge-tx-stream-5``
+     - streaming, refusals of 5 to 40 edges, 30 % source gaps
+     - order kept
+   * - ``bridge-tx-stream-4-negative``
+     - streaming, refusals of exactly 4 edges
+     - order lost, which the target requires
+
+The transmit model (``protocol/bridge_tx.m``, run by ``make bridge-tx-model``) steps the store, the
+logic and I/O registers and a chip FIFO of four words one rising edge per rule, and sends 24 words
+from a store of 16. The chip refuses for a chosen shortest number of edges. Each run checks that
+the chip receives the words in order, that every word is delivered (a liveness property) and that
+no state is stuck, and must reach a replayed word, two words taken on consecutive edges and, where
+allowed, a refusal of one edge.
+
+.. list-table:: Transmit model runs at commit abed791
+   :header-rows: 1
+
+   * - Run
+     - Transmitter
+     - Shortest refusal (edges)
+     - Outcome
+     - States
+   * - ``one_in_flight_any_refusal``
+     - one word in flight
+     - 1
+     - pass
+     - 48,351
+   * - ``gated_replay_any_refusal``
+     - replay gated by ``bd_txe_n``
+     - 1
+     - fails, a word lost (kept)
+     - 303
+   * - ``gated_replay_refusal_3``
+     - replay gated by ``bd_txe_n``
+     - 3
+     - pass
+     - 78,139
+   * - ``probe_replay_refusal_5``
+     - replay with probe words (streaming ``bridge_if``)
+     - 5
+     - pass
+     - 109,752
+   * - ``limit_gated_replay_refusal_2``, ``limit_probe_replay_refusal_4``,
+       ``limit_replay_refusal_8``
+     - the three replay designs
+     - 2, 4, 8
+     - a word lost, as required
+     - 205, 1,222, 256
+   * - six ``bug`` runs
+     - one planted fault each
+     - 3 or 1
+     - caught, as required
+     - 272 to 40,147
+
+``make bridge-tx-model`` reports 12 passed and 1 failed. The failing run,
+``gated_replay_any_refusal``, is kept in the list. Against single-edge refusals even the replay
+gated by the last ``bd_txe_n`` seen drives two words less than three edges apart, which is the
+limit stated above. The ``limit`` runs show the longest refusal that each replay design cannot
+survive.
 
 Cases raised against the plan
 -----------------------------
@@ -516,7 +628,8 @@ clock stops for at least 2 us and the bridge chip model empties both FIFOs.
 23. ``read_stop_before_trailer``. Stop the bridge clock after the last data word of a read has
     reached the host and before the trailer. E1 names the read with cut clear and E2 with not
     sent set. The host discards the data and reads again.
-24. ``write_error_drained``. In the SDRAM unit bench, end a DMA write with status 2 part way
-    through its payload without a reset. The channel takes the rest of the payload, sends one
-    completion after the last word with the count of words written, and the next write receives
-    none of the dropped words.
+24. ``write_error_drained``. In the bench of the DMA write channel alone (``make
+    link-dma-write-test``), raise the channel's fault input part way through the payload of a
+    200-word write. The channel takes the rest of the payload, sends one completion with status 2
+    after the last word with the count of words written, and the next write receives none of the
+    dropped words.
