@@ -94,6 +94,10 @@ the previous transfer. It now waits for the parser to take the header.
 - `sdram_subsystem` drives no DMA write fault, and the DMA read has none, so an SDRAM error
   without a reset is not reachable in the card. The SDRAM unit bench case `write_error_drained`
   raises an error through `error_sticky` and still fails on the committed RTL until the
-  subsystem connects the channel's fault input.
+  subsystem connects the channel's fault input. In a copy of `sdram_subsystem` in the build folder
+  only, with `.fault(refresh_late || writeback_error || window_misaligned)` added to the DMA write
+  instance, that case passed 3 of 3 (status 2 with count 22 after all 64 payload words, then the
+  next write status 0 with count 32) and seed 1 of the default SDRAM unit run passed 24 of 24.
+  The other seeds and the planted faults of `make sdram-unit-test` were not run with it.
 - `make model` was not rerun, because `protocol/link_messages.m` did not change.
 - The top-level tests were not run with the transmit streaming mode.
