@@ -1,0 +1,176 @@
+=========
+Floorplan
+=========
+
+The design is placed with one placement region. The SDRAM subsystem (``card.memory``: the SDRAM
+controller, the DMA read and write channels, the window port and the write-back port) is held in a
+box at the right edge of the die, beside the SDRAM pins of banks 2 and 3. Every other cell is
+placed by nextpnr without a constraint, including the engine, the link and both sides of every
+clock crossing. The region is created by ``constraints/floorplan.py``, which ``make pnr`` passes to
+nextpnr-ecp5 as its pre-place script, so every seed of every run is placed with it.
+
+Coordinates are nextpnr tile coordinates. X runs from 0 at the left edge to 126 at the right edge
+and Y from 0 at the top to 95 at the bottom. The I/O of banks 2 and 3 are in column 126 and those
+of banks 6 and 7 in column 0.
+
+Regions
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Tiles
+     - Logic sites (TRELLIS_COMB)
+     - Contents
+   * - ``sdram``
+     - X 100 to 124, Y 20 to 72
+     - 9,600
+     - SDRAM subsystem cells whose outputs reach only ``clk_sdram`` registers
+
+The SDRAM pins take column 126 from Y 11 to Y 89. The address, bank, command and clock pins lie
+between Y 29 and Y 53. The box covers them with 9 rows to spare above and 19 below, so the
+controller's command logic sits next to the output registers in the I/O cells. The box is 25
+columns wide and 53 rows high. At commit 95c5a76 the region holds 3,126 cells (1,925 TRELLIS_COMB,
+1,157 TRELLIS_FF and 44 TRELLIS_RAMW), about a fifth of its sites. The box is left this loose on
+purpose, because the static placer's legaliser handles a full region badly (see below), and
+because the subsystem then packs toward the pins by itself. In the seventh place and route run its
+cells occupy Y 23 to 72 on the four seeds.
+
+Membership
+----------
+
+The pre-place script reads the packed netlist and decides each cell as follows:
+
+* A cell belongs to the SDRAM subsystem when its source is in ``rtl/sdram/`` or is
+  ``rtl/top/sdram_pads.sv``, or when its name begins with ``card.memory.`` or ``memory_pads.``.
+* A register of the subsystem is placed in the region when it is clocked by ``clk_sdram``.
+* A LUT, LUT RAM or carry cell of the subsystem is placed in the region when every register its
+  outputs reach through logic is clocked by ``clk_sdram``. A cell of ``rtl/sdram/`` is also placed
+  there when its outputs reach no register, or only registers on no timed clock.
+* A cell whose outputs reach a register of another domain is left free. Such a cell is shared by
+  two clocks, and pinning it to one side stretches the other side's path across the die.
+* Carry chains, wide multiplexers and LUT RAM are placed as one cluster, so a cluster takes the
+  region of its members. A cluster with members bound for different regions is left free.
+* Block RAMs are left free, because the static placer's legaliser has placed a block RAM outside
+  the region that was meant to hold it.
+* I/O cells and I/O registers follow the pin constraints, and the PLL and clock buffers are left to
+  nextpnr.
+
+The script fails, and nextpnr with it, when a region would hold fewer than 2,000 cells (a renamed
+instance would otherwise empty it silently) or when its cells would fill more than 40 % of the
+region's sites of any type.
+
+Placement
+=========
+
+.. figure:: ../runs/pnr-seventh.png
+
+   Placement of seed 1 in the seventh place and route run (commit 95c5a76). The black box is the
+   ``sdram`` region. Each colour is the unit with the most cells in a slice.
+
+The table gives where nextpnr puts each large unit on seed 1 of the seventh run, as the median
+tile of its cells and the range that holds the middle 80 % of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Median tile
+     - Middle 80 %
+   * - Fetch engine (``u_fetch``)
+     - 7,545
+     - X 81, Y 57
+     - X 62 to 98, Y 43 to 68
+   * - Accumulator banks and adder tree (``u_acc``)
+     - 3,837
+     - X 95, Y 32
+     - X 83 to 104, Y 20 to 66
+   * - Eight lanes (``g_lane``)
+     - 44,432
+     - X 51, Y 43
+     - X 21 to 85, Y 12 to 80
+   * - SDRAM subsystem (``card.memory``)
+     - 3,082
+     - X 116, Y 59
+     - X 108 to 123, Y 42 to 69
+   * - Crossings (``card.crossings``)
+     - 1,842
+     - X 109, Y 52
+     - X 103 to 120, Y 36 to 68
+   * - Link without the bridge interface (``card.link``)
+     - 3,308
+     - X 113, Y 32
+     - X 100 to 122, Y 26 to 41
+   * - Bridge interface (``card.link.u_bridge_if``)
+     - 712
+     - X 94, Y 37
+     - X 65 to 102, Y 32 to 43
+   * - Output scaler and write-back
+     - 1,529
+     - X 108, Y 48
+     - X 86 to 114, Y 17 to 57
+
+The lanes lie around the fetch engine and the accumulator banks on the three sides away from the
+SDRAM region, as planned. The link, however, is not placed near the bridge pins on the left edge.
+nextpnr puts it at the right, above the SDRAM subsystem and the DMA FIFOs it exchanges data with,
+and stretches the bridge interface between the pins and the link. The bridge paths from the input
+registers in column 0 therefore cross most of the die within one ``bd_clk`` period. They meet it
+with at least 1.05 ns of slack on the four seeds. The other tight ``bd_clk`` path runs from the DMA
+read FIFO's block RAM, whose output is not registered, to the transmit store.
+
+Hard places
+-----------
+
+The region holds no engine cell, so the three hard places of the core (the lane-to-accumulator
+fan-in and accumulator loop, the window broadcast into the row buffers, and the multiplier chains of
+the coordinate units) are placed as the placer chooses. ``make pnr-report`` prints the longest
+routed net that starts or ends in each of them. On the four seeds of the seventh run these are
+7.23 to 8.33 ns for the accumulator, 4.97 to 5.83 ns for the window broadcast and 7.81 to 8.67 ns
+for the coordinate units, and the worst ``clk_core`` path on every seed has at least 1.19 ns of
+slack.
+
+Regions not used
+================
+
+An earlier floorplan used two tight boxes. One held the SDRAM subsystem and the sdram side of every
+crossing (X 108 to 124, Y 28 to 64), the other the link and the bridge and ctrl sides of every
+crossing (X 2 to 20, Y 28 to 66). It was placed and routed in the first pass of the seventh run and
+lowered ``clk_core`` to 87.6 to 91.2 MHz and ``clk_sdram`` to 115.5 to 118.7 MHz on seeds 2 to 4.
+Two effects caused this:
+
+* The reset of a crossing is the AND of both domains' resets, and that one LUT drives the reset
+  synchronizers of both sides. It was left free and was placed in the bridge box, so the path from
+  the ``clk_sdram`` reset register through it to the sdram-side synchronizer crossed the die twice
+  (8.66 ns against 8 ns).
+* With the ctrl side of the link held at the left edge, the engine's busy level and the sequencer
+  logic around it were pulled toward the synchronizers there. The worst ``clk_core`` path (11.42 ns,
+  of which 0.94 ns was logic) crossed the die four times, through the LUT of the busy level placed
+  beside its synchronizer in the bridge box and through sequencer logic pulled after it.
+
+The static placer also left one to three of the constrained cells outside the 17-column box on each
+seed, and on seed 1 its legaliser did not finish. A region therefore holds only the cells that
+belong to one clock domain and have room to spare, and no crossing or link cell is constrained.
+
+A second region for the bridge side alone (the ``bd_clk`` cells of the bridge interface and of the
+crossings, X 2 to 30, Y 24 to 72) was tried on seed 4 of the netlist of a1532ae. It raised
+``bd_clk`` on that seed from 108.6 to 136.6 MHz, but ``clk_sdram`` fell to 106.9 MHz on a 9.35 ns
+path from the DMA read FIFO's write side into the DMA read channel, and the legaliser left 13 of the
+region's 1,069 cells and 4 cells of the ``sdram`` region outside their boxes. It is not used.
+
+Without any region, the same netlist misses ``clk_sdram`` on seed 3 (124.78 MHz, from the
+controller's ``init_done`` register into the DMA read channel) and keeps only 0.32 ns of
+``clk_core`` slack on seed 2, where the ``sdram`` region gives at least 140 MHz and 1.29 ns on all
+four seeds.
+
+Checks
+======
+
+``make pnr-report`` fails a seed when its floorplan report is missing or carries an error, when a
+region constrains no cell, or when more than 1 % of a region's cells are placed outside its box. A
+few cells just beyond the edge are tolerated because the legaliser leaves them there and timing is
+judged on its own. The report prints, for each region, the number of cells, the logic sites used,
+the tiles the cells actually occupy and the number of cells outside.
+``make pnr`` stops a seed that runs longer than two hours, and the report then fails that seed,
+because the legaliser has been seen to run without end under region constraints.
