@@ -108,7 +108,7 @@ ooc:
 # full place and route, the committed seed and three others side by side
 PNR_DIR := $(FPGA_DIR)/pnr
 
-# a seed takes 20 to 40 min on a shared machine. the static placer's legaliser has been seen to
+# a seed takes 15 to 30 min on a shared machine. the static placer's legaliser has been seen to
 # spin without end under region constraints, so a seed is stopped after two hours and fails.
 PNR_TIMEOUT ?= 7200
 
