@@ -232,6 +232,11 @@ and before the read has completed, in which case every word is good and status 4
 the reset. The marker 0xD is used by no header, event or sync word, so a host that checks the
 marker and the tag of the word after the data also checks its own word count.
 
+Other SDRAM errors (a refresh issued late, a malformed write-back burst, a misaligned window
+request) do not end a read. It returns what the SDRAM holds with trailer status 0, and the error is
+seen in SDRAM_ERROR. A host that needs to know that no such error happened during a read checks
+SDRAM_ERROR after the trailer.
+
 A host uses the data of a read only after it has received the whole trailer. A response that
 stops before its trailer was cut by a loss, and the read is sent again (see the loss event). The
 trailer is part of the response, so a loss after the last data word and before the trailer was
@@ -250,10 +255,10 @@ handed to the chip gives the same event as a loss in the data.
        before the read was started
      - header status 6, nothing else
      -
-   * - SDRAM error or SDRAM_RESET after the header, before any data word left SDRAM
+   * - SDRAM_RESET after the header, before any data word left SDRAM
      - header status 0, length zero words, trailer status 4 with good count 0
      - SDRAM_ERROR set
-   * - SDRAM error or SDRAM_RESET after n words
+   * - SDRAM_RESET after n words
      - header status 0, n data words, length - n zero words, trailer status 4 with good count n
      - SDRAM_ERROR set. After a reset, n counts the words that the bridge side had taken from
        the read crossing, because the reset clears the crossing.
@@ -294,7 +299,8 @@ marked, and the host learns of its failure from the status and from SDRAM_ERROR.
      - 6
      - taken and dropped by the card
      - none
-   * - SDRAM error reported by the SDRAM side during the write, without an SDRAM reset
+   * - SDRAM error (a refresh issued late, a malformed write-back burst, a misaligned window
+       request) during the write, without an SDRAM reset
      - 4
      - forwarded whole, the words after the error are dropped by the SDRAM side
      - set

@@ -242,8 +242,25 @@ with ``wb_valid`` and ``wb_ready``. The port has two burst buffers. It requests 
 buffer holds all eight words, and pulses ``wb_ack_valid`` with ``wb_ack_err`` low when the last
 word of that burst has left for the pins. A header whose bits 31:25 or 2:0 are not zero, a header
 before the eighth data word of the previous burst, or a data word without a header sets
-``error_sticky``. A data word without a header is dropped, a new header discards the partial
-burst, and neither is acknowledged.
+``error_sticky``. A malformed burst is not written. It is answered with one ``wb_ack_valid``
+with ``wb_ack_err`` high, so the requester does not wait for it.
+
+.. list-table:: Malformed write-back bursts
+   :header-rows: 1
+
+   * - Burst
+     - Error acknowledgement for
+   * - header with bits 31:25 or 2:0 not zero
+     - its eighth data word, or the next header if that comes first
+   * - cut short by the next header
+     - that header, which starts a new burst
+   * - data words without a header
+     - the first word of the run, the rest are dropped without one
+
+An error acknowledgement is sent in the first cycle without a burst acknowledgement, so it can
+overtake the acknowledgement of an earlier burst that still waits for the bus. The engine ends its
+run with code 3 on the first error acknowledgement and no longer counts acknowledgements, so the
+order does not matter to it.
 
 Ports 3 and 4, DMA
 ~~~~~~~~~~~~~~~~~~
@@ -267,13 +284,20 @@ ends with one ``dma_done_valid`` pulse.
      - DMA write aborted on link loss
      - words written
    * - 2
-     - reset notice, see Reset
-     - 0
+     - reset notice, see Reset, or a DMA write ended by an SDRAM error
+     - 0 for the notice, words written for the write
 
 A DMA write takes words on ``dma_wdata_valid`` and ``dma_wdata_ready`` into four burst buffers and
 writes each burst once it holds every word of the range that falls into it. Words of the burst
 outside the range are masked with ``sd_dqm``, so their SDRAM contents do not change. A length of
 zero completes at once with status 0.
+
+An SDRAM error (a refresh issued late, a malformed write-back burst or a misaligned window request,
+the events that set ``error_sticky``) ends a DMA write in progress. The burst being filled is
+written with the words it has, the rest of the payload is taken and dropped, and the command
+completes with status 2 after the last payload word, with the count of words written. A DMA read
+is not ended by these errors. It returns what the SDRAM holds, and the host sees the error in
+SDRAM_ERROR.
 
 A DMA write is aborted when its data runs dry while ``link_lost`` is high: in a cycle with
 ``dma_wdata_valid`` low and ``link_lost`` high, the burst being filled is written with the words it
@@ -300,7 +324,15 @@ must stay within 70 % of it, which is 14,336 of the 20,480 sdram cycles of one s
 cycles at 100 MHz). The largest step fetch is eight windows of 32 rows of five bursts,
 1,280 bursts or 10,240 words, read back to back.
 
-.. list-table:: Worst step
+The output scaler paces the write-back by credits, one every S core cycles with up to eight
+banked (see Tile write-back). In any interval of one step it starts at most
+8 + floor(16,384 / S) + 1 bursts, the banked credits and those that fall due. Up to 12 bursts started earlier can still
+be on their way to the bus: four reserved in the engine's write-back buffer, one in its output
+register, parts of up to five in the 32-word crossing FIFO and two in the port's burst buffers. At
+300 views S is 576 cycles, so at most 8 + 28 + 1 + 12 = 49 write-back bursts reach the bus in a
+step.
+
+.. list-table:: Worst step at 300 views
    :header-rows: 1
 
    * - Item
@@ -313,24 +345,32 @@ cycles at 100 MHz). The largest step fetch is eight windows of 32 rows of five b
        8 cycles after the last READ, REFRESH tRP later, ACTIVE tRFC later, READ tRCD later, each
        subject to the command spacing)
      - 378
-   * - write-back, at most one burst every 48 core cycles, so at most 342 bursts in a step
-     - 2,736
+   * - write-back data, 49 bursts
+     - 392
    * - write-back overheads, READ to WRITE turn-around of 4 extra cycles and at worst a row change
        of 8 cycles in a bank being read, per burst
-     - 4,104
+     - 588
    * - total
-     - 17,458, 85.2 % of the step at the bound
+     - 11,598, 56.6 % of the step
 
-The write-back does not spread evenly: the output scaler sends a tile's 1,024 bursts in the first
-three steps after the tile ends, one every 48 core cycles at most. The bound above charges every
-burst with the worst turn-around and row change, and exceeds the 14,336 cycles. The measured
-figure is lower because most write-back bursts follow one another in one open row: in the
-full-size rate run (run record "Rate run at full size", 304 steps) the busiest step used 62.2 %
-of the bus and the run 27.3 %, against 71.4 % in the busiest step before the write-back was
-paced. Over a tile of 38 steps the write-back is 8,192 words, 27 bursts per step on average, and
-the average occupancy is the figure that the 70 % limit is met by with margin. The window fetch
-alone stays within the 20,480 cycles of every step. DMA bursts take what is left at lower priority, so an upload
-during a reconstruction slows the link, never the engine.
+The bound stays within 14,336 cycles while a step holds at most 185 write-back bursts, which needs
+S of at least 100 cycles, so tiles of nine steps or more (65 views or more). Scans with fewer views
+have fewer steps to spread a tile over, and the bound exceeds 70 % (70.5 % at eight steps per tile,
+where S is 96). For them the limit is not met by this bound.
+
+Once the last step of a run has started, no window read is left and the write-back drains at full
+speed. A burst then starts at most every 17 core cycles, which with the 12 buffered bursts is 976
+bursts or 7,808 cycles of data in a step. In the full-size volume the stream changes page every 16
+bursts, into the next bank. Charged at 8 cycles each, these changes and refresh bring the step to
+8,674 cycles (42.4 %).
+
+The bound charges every write-back burst with a turn-around and a row change, which few of them
+meet, so the measured figures are lower. In the full-size rate run on 3c23f60 (run record
+"Write-back pacing", 304 steps) the busiest step used 52.7 % of the bus and the run 27.4 %, and
+no step carried more than 37 write-back bursts.
+
+DMA bursts take what is left at lower priority, so an upload during a reconstruction slows the
+link, never the engine.
 
 Reset
 -----
@@ -459,3 +499,19 @@ testbench then builds four faulty configurations (a capture delay that does not 
 single init refresh, a refresh interval of 9 us, and the retention run with every reset taken as a
 power-up) and fails unless the unit test reports the expected failure for each. The same target
 fails when the testbench covers less than 90 % of the lines of ``rtl/sdram``.
+
+The unit testbench also sends malformed write-back bursts (a bad header, a burst cut short, a run
+of data words without a header, with a good burst between them) and checks that each is answered
+with exactly one error acknowledgement and that only the good burst is written. A separate run of
+the same build (``+write_error_drained``) raises an SDRAM error part way through the payload of a
+DMA write with a write-back data word without a header. It checks that the write takes its whole
+payload and then ends with one completion of status 2 and the count of words written, and that
+the next write, whose payload follows in the same stream, receives none of the dropped words.
+
+The engine reset testbench (``tb/unit/engine_reset_tb.sv``, also run by ``make sdram-unit-test``)
+builds ``reset_ctrl``, ``memory_crossings``, the subsystem and the part model, and slows
+``clk_sdram`` 60 times at times so that window returns outlast a fixed hold. It checks that the
+core domain is released only after the last word of every window read in flight has been
+pushed, that no word of the abandoned reads reaches the engine side, that an engine reset during
+an SDRAM_RESET is released only after the sdram domain is back and without the window notice
+reaching the engine, and that an SDRAM_RESET ends the wait of an engine reset.

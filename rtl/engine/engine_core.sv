@@ -64,6 +64,7 @@ module engine_core (
   // read-out
   logic scale_start, scale_bank, scale_done, scaler_idle, writeback_idle;
   logic [9:0] scale_spacing;
+  logic sequencer_busy;
 
   engine_seq u_seq (
     .clk(clk),
@@ -71,7 +72,7 @@ module engine_core (
     .cmd_start(cmd_start),
     .cmd_base(cmd_base),
     .cmd_run(cmd_run),
-    .busy(busy),
+    .busy(sequencer_busy),
     .done_pulse(done_pulse),
     .done_error(done_error),
     .cnt_steps(cnt_steps),
@@ -145,7 +146,7 @@ module engine_core (
     .clk(clk),
     .rst_n(rst_n),
     .run_clear(run_clear),
-    .busy(busy),
+    .busy(sequencer_busy),
     .halt(halt),
     .run_base(run_base),
     .run_number(run_number),
@@ -263,6 +264,12 @@ module engine_core (
       .contrib(contrib[index]),
       .window_miss(window_miss[index])
     );
+  end
+
+  // busy leaves for the ctrl domain, so it must come from one register, not the state decode
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) busy <= 1'b0;
+    else busy <= sequencer_busy;
   end
 
   // registered once, the lanes sit around the die

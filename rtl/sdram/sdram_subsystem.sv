@@ -187,11 +187,16 @@ module sdram_subsystem #(
   logic [1:0]  dma_write_status;
   logic [16:0] dma_write_count;
 
+  // an SDRAM error ends a DMA write in progress with status 2
+  logic error_event;
+  assign error_event = refresh_late || writeback_error || window_misaligned;
+
   sdram_dma_write dma_write (
     .clk, .rst_n,
     .start(dma_start && dma_cmd_write), .start_addr(dma_cmd_addr), .start_len(dma_cmd_len),
     .busy(dma_write_busy),
     .dma_wdata_valid, .dma_wdata_ready, .dma_wdata, .link_lost,
+    .fault(error_event),
     .done_valid(dma_write_done), .done_status(dma_write_status), .done_count(dma_write_count),
     .req_valid(dma_write_req), .req_grant(dma_write_grant), .req_burst(dma_write_burst),
     .req_mask(dma_write_mask),
@@ -276,7 +281,7 @@ module sdram_subsystem #(
       cnt_busy_cycles <= '0;
       cnt_total_cycles <= '0;
     end else begin
-      if (refresh_late || writeback_error || window_misaligned) error_sticky <= 1'b1;
+      if (error_event) error_sticky <= 1'b1;
       cnt_total_cycles <= cnt_total_cycles + 1'b1;
       if (busy_cycle) cnt_busy_cycles <= cnt_busy_cycles + 1'b1;
     end
