@@ -6,7 +6,7 @@ models of `tb/netlist/`. The first runs were made on commit 1465735 in a worktre
 because the shared tree held uncommitted RTL edits. At that commit the link RTL and the testbench
 agree, and the same test in the RTL testbench (`make sim-test SIM_TESTS=smoke_pacing_a`) was run
 beside it for comparison. The test was repeated on 31e1717, after the read trailer had landed in
-both. Yosys 0.69, Verilator 5.046.
+both, and on 3f130cc. Yosys 0.69, Verilator 5.046.
 
 ## First build
 
@@ -47,28 +47,29 @@ PASS smoke_pacing_a
 - Verilator: $finish at 8ms; walltime 541.800 s; speed 15.015 us/s
 ```
 
-## Run on 31e1717
+## Runs on 31e1717 and 3f130cc
 
 The link trailer after memory read data and the host's check of it landed in 11bbe91 and 79e7a4b.
-The test was run again on 31e1717 through the release target (`make release` with the items
-synth, cases, sim-4state and netlist-smoke, in an export of that commit), and the RTL test on the
-same export.
+The test was run again on 31e1717 and on 3f130cc through the release target (`make release` with
+only the items synth, cases and netlist-smoke, plus sim-4state on 31e1717, each in an export of
+its commit), and the RTL test was run on the same exports. Between the two commits the link
+registers changed (3a59c47).
 
-| Figure | RTL | netlist |
-|---|---|---|
-| synthesis | | 3 min 8 s |
-| testbench build | 1 min 43 s (1 job) | 11 min 27 s (2 jobs) |
-| wall time of the test | 39 s | 524 s |
-| simulation speed | | 14.4 us/s |
-| run end | 4,204.0 us after START, STATUS 0x00407080 | the same |
-| volume | 65,536 words equal the model | 65,536 words equal the model |
-| result | PASS | PASS |
+| Figure | RTL, 31e1717 | netlist, 31e1717 | RTL, 3f130cc | netlist, 3f130cc |
+|---|---|---|---|---|
+| synthesis | | 3 min 8 s | | 3 min 18 s |
+| testbench build | 1 min 43 s (1 job) | 11 min 27 s (2 jobs) | 1 min 53 s (1 job) | 8 min 54 s (3 jobs) |
+| wall time of the test | 39 s | 524 s | 52 s | 547 s |
+| simulation speed | | 14.4 us/s | | 13.8 us/s |
+| run end | 4,204.0 us after START, STATUS 0x00407080 | the same | the same | the same |
+| volume | 65,536 words equal the model | the same | the same | the same |
+| result | PASS | PASS | PASS | PASS |
 
 ```
 [5570610.0 ns] run 1 of smoke ended after 4204.0 us, STATUS 0x00407080
 [7547610.0 ns] smoke: 65536 volume words equal the model
 PASS smoke_pacing_a
-| netlist-smoke | make netlist-smoke | pass | PASS smoke_pacing_a (524 s) | 20.3 | logs/netlist-smoke.log |
+| netlist-smoke | make netlist-smoke | pass | PASS smoke_pacing_a (547 s) | 18.1 | logs/netlist-smoke.log |
 ```
 
 ## Seed tables
