@@ -46,6 +46,19 @@ report scripts of e840135 were committed, and every seed met every clock there t
 | `clk_ctrl` | 132.80 | 121.91 | 139.39 | 132.70 |
 | `bd_clk` | 116.35 | 120.08 | 122.20 | 108.58 |
 
+Seeds 5 to 8 of the same netlist and floorplan, placed afterwards from a script in the build folder
+with the nextpnr command line of `make pnr` (without the text configuration output), also meet
+every clock with no hold violation. Over all eight seeds the least slack is 1.19 ns on `clk_core`,
+0.87 ns on `clk_sdram` and 0.77 ns on `bd_clk`.
+
+| clock | seed 5 | seed 6 | seed 7 | seed 8 |
+|---|---|---|---|---|
+| `clk_core` | 119.65 | 117.48 | 125.11 | 121.05 |
+| `clk_sdram` | 146.58 | 142.07 | 142.53 | 141.36 |
+| `clk_ctrl` | 136.17 | 139.98 | 137.57 | 137.70 |
+| `bd_clk` | 119.53 | 108.28 | 118.89 | 113.79 |
+| run time | 19.7 min | 14.9 min | 18.9 min | 16.5 min |
+
 | figure | sixth run (2a8f791) | first pass, two tight regions (5d2b4cd) | seventh run (95c5a76) |
 |---|---|---|---|
 | worst `clk_core` over the seeds | 117.83 MHz | 87.60 MHz | 113.52 MHz |
@@ -124,12 +137,13 @@ crossing check: FAIL, 1035 crossing paths, 35 of 35 list rows matched, 16 gray p
 ## What is left
 
 The engine busy crossing needs a register in the core domain in front of the synchronizer, which is
-an RTL change outside the floorplan. `bd_clk` now has the least margin after `clk_sdram` (1.05 ns
-on seed 3). The link is placed at the right beside the SDRAM region, so the paths from the bridge
-input registers in column 0 cross most of the die, and the path from the DMA read FIFO's block RAM
-starts with its unregistered output (4.10 ns clock to output). Hold was checked only by nextpnr's
-own report, which prints nothing when there is no violation, and no I/O path is timed by nextpnr.
-The region check of `make pnr-report` was seen to fail on the first pass and on a copy of seed 1
-with its box moved, and the time-out of `make pnr` on a seed stopped after 15 s.
+an RTL change outside the floorplan. `bd_clk` now has the least margin (0.77 ns on seed 6, 1.05 ns
+on the four seeds of `make pnr`). The link is placed at the right beside the SDRAM region, so the
+paths from the bridge input registers in column 0 cross most of the die, and the path from the DMA
+read FIFO's block RAM starts with its unregistered output (4.10 ns clock to output). Hold was
+checked only by nextpnr's own report, which prints nothing when there is no violation, and no I/O
+path is timed by nextpnr. The region check of `make pnr-report` was seen to fail on the first pass
+and on a copy of seed 1 with its box moved, and the time-out of `make pnr` on a seed stopped after
+15 s.
 
 ![placement of seed 1](pnr-seventh.png)
