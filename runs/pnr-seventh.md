@@ -74,7 +74,8 @@ subsystem and the sdram side of every crossing in X108-124 Y28-64, and the link 
 ctrl sides in X2-20 Y28-66. Seeds 2 to 4 missed `clk_core` (87.6 to 91.2 MHz) and `clk_sdram`
 (115.5 to 118.7 MHz). Seed 1 spent 20 min in the static placer's final strict legalisation and was
 stopped by hand. The legaliser also left the constrained block RAM of the DMA write FIFO, and on
-seed 2 two more cells, outside the sdram box.
+seed 2 two more cells, outside the sdram box. The report of that time failed a seed on any cell
+outside its region, and the lines below come from it.
 
 ```
 seed 3: FAIL (nextpnr exit 1, 0 hold violations)
@@ -142,8 +143,8 @@ on the four seeds of `make pnr`). The link is placed at the right beside the SDR
 paths from the bridge input registers in column 0 cross most of the die, and the path from the DMA
 read FIFO's block RAM starts with its unregistered output (4.10 ns clock to output). Hold was
 checked only by nextpnr's own report, which prints nothing when there is no violation, and no I/O
-path is timed by nextpnr. The region check of `make pnr-report` was seen to fail on the first pass
-and on a copy of seed 1 with its box moved, and the time-out of `make pnr` on a seed stopped after
-15 s.
+path is timed by nextpnr. The region check of `make pnr-report` was seen to fail on the bridge-region
+trial (13 of 1,069 cells outside) and on a copy of seed 1 with its box moved, and the time-out of
+`make pnr` on a seed stopped after 15 s.
 
 ![placement of seed 1](pnr-seventh.png)
