@@ -92,8 +92,8 @@ def judge_pnr(log, directory):
     committed, state, others_met, others = last(
         r"^pnr: committed seed (\d+) (meets|misses) timing, (\d+) of (\d+) other seeds meet it$", log)
     seeds = re.findall(r"^seed (\d+): (pass|FAIL)", log, re.M)
-    if len(seeds) != int(others) + 1:
-        raise Missing(f"{len(seeds)} seeds reported, {int(others) + 1} expected")
+    if len(seeds) != 4 or int(others) != 3:
+        raise Missing(f"{len(seeds)} seeds reported, the committed seed and three others expected")
     report = re.search(rf"^seed {committed}: .*?\n((?:  .*\n?)*)", log, re.M)
     clocks = re.findall(r"^  (\S+)\s+([\d.]+) MHz against", report.group(1) if report else "", re.M)
     if not clocks:
