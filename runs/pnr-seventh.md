@@ -1,10 +1,10 @@
 # Seventh full place and route
 
-The tree at commit 95c5a76 was synthesized and placed and routed on seeds 1 to 4 side by side
-(`make pnr`, nextpnr-ecp5 0.11.1, static placer, one thread per seed, no allow-fail or
-allow-unconstrained option), then `make crossing-check` and `make placement-png` ran on the
-committed seed. The floorplan is the single `sdram` region of a1532ae. Every seed meets every clock
-with no hold violation, so the release rule is met with all four seeds.
+The tree at commit 95c5a76 was synthesized and placed and routed on seeds 1 to 4 side by side (`make
+pnr`, nextpnr-ecp5 0.11.1, static placer, one thread per seed, no allow-fail or allow-unconstrained
+option), then `make crossing-check` and `make placement-png` ran on the committed seed. The
+floorplan is the single `sdram` region of a1532ae. Every seed meets every clock with no hold
+violation, so the release rule is met with all four seeds.
 
 | clock | constraint | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
@@ -29,12 +29,11 @@ seed 3: pass (nextpnr exit 0, 0 hold violations)
 pnr: committed seed 1 meets timing, 3 of 3 other seeds meet it
 ```
 
-Utilisation on every seed: 32,453 TRELLIS_COMB of 83,640, 37,557 TRELLIS_FF, 158 TRELLIS_RAMW,
-111 DP16KD of 208, 61 MULT18X18D of 156, 112 TRELLIS_IO, 100 IOLOGIC, 1 EHXPLLL. The whole target
-took 22.2 min (synthesis 2.8 min, the four seeds at most 19.0 min) on a machine whose load average
-stayed at 13 to 15 on its 15 cores. Each seed peaked at 1.6 to 1.8 GB of memory in the comparison
-runs below. `ecppack` packed the bitstream of seed 1 (1,169,531 bytes, under `build/`, not
-committed).
+Utilisation on every seed: 32,453 TRELLIS_COMB of 83,640, 37,557 TRELLIS_FF, 158 TRELLIS_RAMW, 111
+DP16KD of 208, 61 MULT18X18D of 156, 112 TRELLIS_IO, 100 IOLOGIC, 1 EHXPLLL. The whole target took
+22.2 min (synthesis 2.8 min, the four seeds at most 19.0 min) on a machine whose load average stayed
+at 13 to 15 on its 15 cores. Each seed peaked at 1.6 to 1.8 GB of memory in the comparison runs
+below. `ecppack` packed the bitstream of seed 1 (1,169,531 bytes, under `build/`, not committed).
 
 The same floorplan was placed and routed with `make pnr` at a1532ae (RTL of e40b6ac) before the
 report scripts of e840135 were committed, and every seed met every clock there too.
@@ -47,9 +46,9 @@ report scripts of e840135 were committed, and every seed met every clock there t
 | `bd_clk` | 116.35 | 120.08 | 122.20 | 108.58 |
 
 Seeds 5 to 8 of the same netlist and floorplan, placed afterwards from a script in the build folder
-with the nextpnr command line of `make pnr` (without the text configuration output), also meet
-every clock with no hold violation. Over all eight seeds the least slack is 1.19 ns on `clk_core`,
-0.87 ns on `clk_sdram` and 0.77 ns on `bd_clk`.
+with the nextpnr command line of `make pnr` (without the text configuration output), also meet every
+clock with no hold violation. Over all eight seeds the least slack is 1.19 ns on `clk_core`, 0.87 ns
+on `clk_sdram` and 0.77 ns on `bd_clk`.
 
 | clock | seed 5 | seed 6 | seed 7 | seed 8 |
 |---|---|---|---|---|
@@ -71,11 +70,11 @@ every clock with no hold violation. Over all eight seeds the least slack is 1.19
 
 The first pass ran `make pnr` on 5d2b4cd with the floorplan of b08e22d, which held the SDRAM
 subsystem and the sdram side of every crossing in X108-124 Y28-64, and the link and the bridge and
-ctrl sides in X2-20 Y28-66. Seeds 2 to 4 missed `clk_core` (87.6 to 91.2 MHz) and `clk_sdram`
-(115.5 to 118.7 MHz). Seed 1 spent 20 min in the static placer's final strict legalisation and was
-stopped by hand. The legaliser also left the constrained block RAM of the DMA write FIFO, and on
-seed 2 two more cells, outside the sdram box. The report of that time failed a seed on any cell
-outside its region, and the lines below come from it.
+ctrl sides in X2-20 Y28-66. Seeds 2 to 4 missed `clk_core` (87.6 to 91.2 MHz) and `clk_sdram` (115.5
+to 118.7 MHz). Seed 1 was still in the static placer's final strict legalisation after 20 min and
+was stopped. The legaliser also left the constrained block RAM of the DMA write FIFO, and on seed 2
+two more cells, outside the sdram box. The report of that time failed a seed on any cell outside its
+region, and the lines below come from it.
 
 ```
 seed 3: FAIL (nextpnr exit 1, 0 hold violations)
@@ -84,22 +83,23 @@ seed 3: FAIL (nextpnr exit 1, 0 hold violations)
   worst clk_sdram: 8.66 ns (0.86 logic, 1 logic cells) card.crossings.dma_command_fifo.rd_rst_n_TRELLIS_FF_Q -> card.crossings.dma_done_fifo.u_reset.u_a_reset.chain_TRELLIS_FF_Q
 ```
 
-The `clk_sdram` path runs from the sdram reset register at X109 to X18 and back to X111, through
-the LUT that ANDs both domains' resets for the two reset synchronizers of a crossing. The script
-left that LUT free and the placer put it in the bridge box. The `clk_core` path crosses the die four
+The `clk_sdram` path runs from the sdram reset register at X109 to X18 and back to X111, through the
+LUT that ANDs both domains' resets for the two reset synchronizers of a crossing. The script left
+that LUT free and the placer put it in the bridge box. The `clk_core` path crosses the die four
 times, through the LUT of the engine's busy level, which sat at X19 beside its ctrl-domain
 synchronizer in the bridge box.
 
 The same netlist placed with no region met every clock on all four seeds (`clk_sdram` 125.79 to
 140.49 MHz), so the regions were the cause. The sixth run's failing paths did not recur there,
 although `init_done` into the DMA read channel is still the worst `clk_sdram` path of one seed
-without a region at a1532ae (below). The new floorplan (a1532ae) keeps one loose region for the SDRAM subsystem only and leaves every crossing,
-the link and every block RAM free. On seed 1 of that netlist it gave `clk_sdram` 151.65 MHz.
+without a region at a1532ae (below). The new floorplan (a1532ae) keeps one loose region for the
+SDRAM subsystem only and leaves every crossing, the link and every block RAM free. On seed 1 of that
+netlist it gave `clk_sdram` 151.65 MHz.
 
 ## Comparison runs
 
-These ran from a script in the build folder with the nextpnr command line of `make pnr` (without
-the text configuration output) on the netlists that `make synth` wrote for the two commits.
+These ran from a script in the build folder with the nextpnr command line of `make pnr` (without the
+text configuration output) on the netlists that `make synth` wrote for the two commits.
 
 | netlist | placement | seed | `clk_core` | `clk_sdram` | `clk_ctrl` | `bd_clk` |
 |---|---|---|---|---|---|---|
@@ -115,20 +115,20 @@ the text configuration output) on the netlists that `make synth` wrote for the t
 | a1532ae | `sdram` and a bridge region | 4 | 123.78 | **106.91** | 127.23 | 136.61 |
 
 Without the region, the netlist of a1532ae misses `clk_sdram` on seed 3 (`init_done` of the
-controller into the DMA read channel, 8.01 ns) and keeps 0.32 ns of `clk_core` slack on seed 2.
-A second region for the `bd_clk` cells of the bridge interface and the crossings (X2-30 Y24-72)
-lifted `bd_clk` on seed 4 from 108.58 to 136.61 MHz, but the legaliser left 13 of its 1,069 cells
-and 4 cells of the `sdram` region outside their boxes, and `clk_sdram` fell to 106.91 MHz on a
-9.35 ns path from the DMA read FIFO's write side into the DMA read channel. It was dropped.
+controller into the DMA read channel, 8.01 ns) and keeps 0.32 ns of `clk_core` slack on seed 2. A
+second region for the `bd_clk` cells of the bridge interface and the crossings (X2-30 Y24-72) lifted
+`bd_clk` on seed 4 from 108.58 to 136.61 MHz, but the legaliser left 13 of its 1,069 cells and 4
+cells of the `sdram` region outside their boxes, and `clk_sdram` fell to 106.91 MHz on a 9.35 ns
+path from the DMA read FIFO's write side into the DMA read channel. It was dropped.
 
 ## Clock crossings
 
 `make crossing-check` on seed 1 fails on one crossing, as recorded for 4ffa5d6: the engine's busy
-level reaches the first register of `card.link.u_engine_busy` through a LUT that decodes three
-state registers of the sequencer, so a state change can glitch the level that the ctrl domain
-samples. Every other crossing passes, and the 16 Gray pointers have at most 0.47 ns of bit skew.
-The delay-bound check of a1532ae passed on seed 1 of that run (1,032 crossing endpoints, at most
-0.44 ns of Gray skew).
+level reaches the first register of `card.link.u_engine_busy` through a LUT that decodes three state
+registers of the sequencer, so a state change can glitch the level that the ctrl domain samples.
+Every other crossing passes, and the 16 Gray pointers have at most 0.47 ns of bit skew. The delay-
+bound check of a1532ae passed on seed 1 of that run (1,032 crossing endpoints, at most 0.44 ns of
+Gray skew).
 
 ```
 crossing check: card.link.u_engine_busy.chain[1].DI: first stage of card.link.u_engine_busy is fed through logic from 3 sources (card.engine.u_seq.axis_on_detector_LUT4_C_Z[0], ...)
@@ -143,8 +143,8 @@ on the four seeds of `make pnr`). The link is placed at the right beside the SDR
 paths from the bridge input registers in column 0 cross most of the die, and the path from the DMA
 read FIFO's block RAM starts with its unregistered output (4.10 ns clock to output). Hold was
 checked only by nextpnr's own report, which prints nothing when there is no violation, and no I/O
-path is timed by nextpnr. The region check of `make pnr-report` was seen to fail on the bridge-region
-trial (13 of 1,069 cells outside) and on a copy of seed 1 with its box moved, and the time-out of
-`make pnr` on a seed stopped after 15 s.
+path is timed by nextpnr. The region check of `make pnr-report` was seen to fail on the bridge-
+region trial (13 of 1,069 cells outside) and on a copy of seed 1 with its box moved, and the time-
+out of `make pnr` on a seed stopped after 15 s.
 
 ![placement of seed 1](pnr-seventh.png)
