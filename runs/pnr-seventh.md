@@ -66,6 +66,31 @@ on `clk_sdram` and 0.77 ns on `bd_clk`.
 | seeds meeting every clock | 1, 3 | none (seed 1 did not finish) | 1, 2, 3, 4 |
 | TRELLIS_COMB | 32,329 | 32,400 | 32,453 |
 
+## Rerun at 243b195
+
+After 2c19ba9 took the engine busy level from a register and ended DMA writes on SDRAM errors,
+`make pnr` and `make crossing-check` ran again on the tree at 243b195 with the same floorplan. Every
+seed meets every clock with no hold violation, and the crossing check passes on seed 1 (1,035
+crossing paths, 35 of 35 list rows matched, 16 Gray pointers with at most 0.63 ns of bit skew, no
+violation). The region holds 3,270 cells there. On seed 2 three of them were placed just outside
+the box, which the report counts and, at under 1 %, does not fail. The target took 21.2 min with
+synthesis.
+
+| clock | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| `clk_core` | 121.46 | 119.80 | 116.31 | 118.29 |
+| `clk_sdram` | 148.19 | 147.43 | 152.07 | 148.19 |
+| `clk_ctrl` | 130.41 | 138.56 | 124.84 | 138.26 |
+| `bd_clk` | 117.55 | 116.43 | 109.27 | 116.54 |
+| run time | 14.8 min | 14.4 min | 18.1 min | 17.1 min |
+
+```
+seed 2: pass (nextpnr exit 0, 0 hold violations)
+  region sdram    3270 cells, 2081 of 9600 TRELLIS_COMB, placed in X100-124 Y19-56 of X100-124 Y20-72, 3 outside
+pnr: committed seed 1 meets timing, 3 of 3 other seeds meet it
+crossing check: pass, 1035 crossing paths, 35 of 35 list rows matched, 16 gray pointers, 0 violations
+```
+
 ## Cause and fix
 
 The first pass ran `make pnr` on 5d2b4cd with the floorplan of b08e22d, which held the SDRAM
@@ -137,14 +162,13 @@ crossing check: FAIL, 1035 crossing paths, 35 of 35 list rows matched, 16 gray p
 
 ## What is left
 
-The engine busy crossing needs a register in the core domain in front of the synchronizer, which is
-an RTL change outside the floorplan. `bd_clk` now has the least margin (0.77 ns on seed 6, 1.05 ns
-on the four seeds of `make pnr`). The link is placed at the right beside the SDRAM region, so the
-paths from the bridge input registers in column 0 cross most of the die, and the path from the DMA
-read FIFO's block RAM starts with its unregistered output (4.10 ns clock to output). Hold was
-checked only by nextpnr's own report, which prints nothing when there is no violation, and no I/O
-path is timed by nextpnr. The region check of `make pnr-report` was seen to fail on the bridge-
-region trial (13 of 1,069 cells outside) and on a copy of seed 1 with its box moved, and the time-
-out of `make pnr` on a seed stopped after 15 s.
+The engine busy crossing that failed the check at 95c5a76 passes at 243b195. `bd_clk` now has the
+least margin (0.77 ns on seed 6 of 95c5a76, 0.85 ns on seed 3 of 243b195). The link is placed at the
+right beside the SDRAM region, so the paths from the bridge input registers in column 0 cross most
+of the die, and the path from the DMA read FIFO's block RAM starts with its unregistered output
+(4.10 ns clock to output). Hold was checked only by nextpnr's own report, which prints nothing when
+there is no violation, and no I/O path is timed by nextpnr. The region check of `make pnr-report`
+was seen to fail on the bridge-region trial (13 of 1,069 cells outside) and on a copy of seed 1 with
+its box moved, and the time-out of `make pnr` on a seed stopped after 15 s.
 
 ![placement of seed 1](pnr-seventh.png)
