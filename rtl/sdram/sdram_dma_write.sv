@@ -120,42 +120,41 @@ module sdram_dma_write #(
         end
 
         COLLECT: begin
-          if (fault_due) begin
+          if (fault_due || (abort && !take)) begin
+            // write what was collected, the rest of the burst stays masked. the mask is closed
+            // so that an abort while a failed write drains does not write the burst again
             if (fill_mask != '1) begin
               slot_full[fill_slot] <= 1'b1;
               slot_burst[fill_slot] <= fill_burst;
               slot_mask[fill_slot] <= fill_mask;
               fill_slot <= fill_slot + 1'b1;
+              fill_mask <= '1;
             end
-            failed <= 1'b1;
-          end else if (take && failed) begin
-            remaining <= remaining - 1'b1;
-            if (remaining == 17'd1) state <= DRAIN;
+            if (fault_due) begin
+              failed <= 1'b1;
+            end else begin
+              aborted <= 1'b1;
+              state <= DRAIN;
+            end
           end else if (take) begin
             remaining <= remaining - 1'b1;
-            taken <= taken + 1'b1;
-            fill_position <= fill_position + 1'b1;
-            fill_mask[fill_position] <= 1'b0;
-            if (close_burst) begin
-              slot_full[fill_slot] <= 1'b1;
-              slot_burst[fill_slot] <= fill_burst;
-              slot_mask[fill_slot] <= fill_mask & ~(8'd1 << fill_position);
-              fill_slot <= fill_slot + 1'b1;
-              fill_burst <= fill_burst + 1'b1;
-              fill_position <= '0;
-              fill_mask <= '1;
+            if (failed) begin
               if (remaining == 17'd1) state <= DRAIN;
+            end else begin
+              taken <= taken + 1'b1;
+              fill_position <= fill_position + 1'b1;
+              fill_mask[fill_position] <= 1'b0;
+              if (close_burst) begin
+                slot_full[fill_slot] <= 1'b1;
+                slot_burst[fill_slot] <= fill_burst;
+                slot_mask[fill_slot] <= fill_mask & ~(8'd1 << fill_position);
+                fill_slot <= fill_slot + 1'b1;
+                fill_burst <= fill_burst + 1'b1;
+                fill_position <= '0;
+                fill_mask <= '1;
+                if (remaining == 17'd1) state <= DRAIN;
+              end
             end
-          end else if (abort) begin
-            // write what was collected, the rest of the burst stays masked
-            if (fill_mask != '1) begin
-              slot_full[fill_slot] <= 1'b1;
-              slot_burst[fill_slot] <= fill_burst;
-              slot_mask[fill_slot] <= fill_mask;
-              fill_slot <= fill_slot + 1'b1;
-            end
-            aborted <= 1'b1;
-            state <= DRAIN;
           end
         end
 
