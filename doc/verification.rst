@@ -5,7 +5,8 @@ Verification
 The top-level testbench runs the whole card in Verilator: ``oropendola_top`` with its PLL, I/O-cell
 registers and ``card_core``, every file under ``rtl/``, and the behavioural stand-ins of the ECP5
 primitives. The testbench drives only the package pins, except in ``window_miss_count``, which
-forces one signal inside the fetch engine (see Window misses). A model of the bridge chip and of the host
+forces one signal inside the fetch engine (see Window misses), and in the tests that meet a memory
+transfer with an SDRAM reset (see SDRAM errors on the link). A model of the bridge chip and of the host
 sits on the bridge pins, and two models of the x16 SDRAM parts sit on the SDRAM pins. Every test
 uploads its data over the link, and every volume is read back over the link and compared word for
 word with the volume that the fixed-point model wrote for the same case.
@@ -195,6 +196,20 @@ After the card's sync frame and loss event the host sends its own sync frame and
 original order, every outstanding read and every write that the event shows was not executed. A
 write that was executed but whose response was lost is not resent.
 
+Every memory read answered with header status 0 ends with a trailer, and the host takes the word
+after the data as that trailer. It fails the test when the marker is not 0xD, the tag is not the
+read's, the status is neither 0 nor 4, the good count exceeds the length, status 0 comes with a good
+count other than the length, or a data word from the good count on is not zero. A word that fails
+the marker or tag check is then parsed as the next header, so a card without trailers fails every
+read. The outcome of a read is its header status, or its trailer status when the header status is
+0, and the test receives it with the good count. A read or a write whose outcome is status 4 fails
+the test unless the test allowed that transfer to fail. A response that stops before its trailer
+counts as cut by the loss, and the read is sent again. The tests of cases 19 to 23 first check that
+VERSION reads 0x00020000.
+
+The chip can be given a number of words to take from the card, after which it holds ``bd_txe_n``
+high. ``read_stop_before_trailer`` uses it to keep a trailer in the card.
+
 Test inputs
 -----------
 
@@ -257,7 +272,7 @@ numbers refer to the testbench cases of the link protocol section.
      - case 8
    * - ``clock_stop_mid_read``
      - case 4: a 20,000-word volume read stopped halfway, and a 512-word read stopped with its
-       whole response in the chip; both repeated and compared
+       whole response and trailer in the chip; both repeated and compared
    * - ``clock_stop_register``
      - case 9: COMMIT stopped after its header, its address, its data word and in its response
    * - ``resync_after_cut``
@@ -275,33 +290,61 @@ numbers refer to the testbench cases of the link protocol section.
        0; a 1.0 us stop is not a loss and a 1.36 us stop (1.28 us, two 20 ns synchronizer stages
        and 40 ns) is
    * - ``reset_engine_mid_fetch``
-     - ENGINE_RESET 300 us into a run, buffer and volume back with the host, START again at once
-       (status 6 accepted until the core is ready), volume
+     - ENGINE_RESET at the start of a window fetch 300 us into a run, with window bursts in flight
+       that must all return before the core domain leaves reset (see Window returns after an engine
+       reset); buffer and volume back with the host, START again at once (status 6 accepted until
+       the core is ready), volume
    * - ``reset_sdram_mid_fetch``
      - SDRAM_RESET 300 us into a run ends it with code 3 and SDRAM_ERROR, a new run's volume
    * - ``reset_each_domain``
-     - engine reset, SDRAM reset and bridge reset, each alone during traffic, with register and
-       memory reads back to back across it; each is served correctly or refused with status 6,
-       and a memory read cut by the SDRAM reset ends in zeros with SDRAM_ERROR; then a whole run
+     - engine reset, SDRAM reset and bridge reset, each alone during traffic, with register reads
+       and 64-word memory reads back to back across it; each is served correctly or refused
+       with status 6, and an SDRAM_RESET written between transfers cuts no read. An SDRAM reset
+       raised a third of the way through a 1,024-word read gives header status 0, trailer status
+       4 and a good count from 341 to 1,023, the words below it as written and zeros after it,
+       and SDRAM_ERROR; then a whole run
    * - ``window_error``, ``geometry_error``, ``geometry_error_source_inside``
      - the run ends with the case's code and miss count, and buffer and volume return to the host
    * - ``reset_engine_with_sdram_reset``
-     - ENGINE_RESET and SDRAM_RESET queued back to back 300 us into a run, so that the window
-       bursts in flight are failed only when the SDRAM init ends about 100 us later; START again
-       at once (status 6 accepted until it is taken), the run ends with code 0 and no SDRAM error,
-       volume
+     - ENGINE_RESET at the start of a window fetch with SDRAM_RESET behind it, and SDRAM_RESET
+       written again until 22 us after the engine reset; the notice that fails the bursts in flight
+       comes more than 20 us after the engine reset and after the first START; START again at once
+       (status 6 accepted until it is taken), the run ends with code 0, volume
    * - ``reset_engine_during_sdram_reset``
-     - SDRAM_RESET 300 us into a run, ENGINE_RESET 5 us later while SDRAM_READY is clear, START
-       again at once, the run ends with code 0, volume
+     - SDRAM_RESET at the start of a window fetch, so that bursts in flight are failed, and
+       ENGINE_RESET about 2 us later while SDRAM_READY is clear; the sdram domain held in reset and
+       START sent as above, the run ends with code 0, volume
    * - ``geometry_error_r6_range``, ``geometry_error_out_mul_range``
      - a header with R6 = 2^18 + 13,312 (case ``r6_range``) or out_mul = 2^18 + 220,200 (case
        ``out_mul_range``), whose low 18 bits alone make a valid scan; the run ends with the
        geometry error (LAST_ERROR 2, RUN_ERROR and GEOMETRY_ERROR set), buffer and volume return
        to the host
    * - ``window_miss_count``
-     - windows of one tile moved one row down (see Window misses); WINDOW_MISS_COUNT read over the
-       link equals the bench's count and is not zero, WINDOW_MISS is the only sticky bit set,
-       every voxel without a miss equals the model and at least one voxel with a miss differs
+     - the miss is forced in the testbench, which moves the window bound of one tile one row down
+       (see Window misses); WINDOW_MISS_COUNT read over the link equals the bench's count and is
+       not zero, WINDOW_MISS is the only sticky bit set, every voxel without a miss equals the
+       model and at least one voxel with a miss differs
+   * - ``read_sdram_reset_mid_read``
+     - case 19: SDRAM reset after 1,000 words of a 3,000-word read have reached the chip; header
+       status 0, trailer status 4 with a good count from 1,000 to 2,999, the words below it as
+       written and zeros after it, SDRAM_ERROR; the read sent again once SDRAM_READY is set returns
+       every word with trailer status 0 and count 3,000
+   * - ``read_sdram_reset_before_data``
+     - case 20: a 256-word read whose data is held out of the read crossing until the SDRAM reset;
+       header status 0, 256 zero words, trailer status 4 with good count 0, SDRAM_ERROR
+   * - ``write_sdram_reset_mid_write``
+     - case 21: SDRAM reset after 1,500 words of a 3,000-word write into buffer 0; status 4, the ID
+       read behind it answered, SDRAM_ERROR, buffer 0 incomplete with the write's range in
+       BUF0_DROP_LO and BUF0_DROP_HI, COMMIT status 2; the resent write answers status 0 and clears
+       the mark, COMMIT succeeds and the data reads back
+   * - ``write_failed_then_stop``
+     - case 22: as case 21, with the status 4 response held in the chip and lost with a clock stop;
+       E1 names the write with cut set, E2 with not sent clear, the write alone is resent and
+       clears the mark
+   * - ``read_stop_before_trailer``
+     - case 23: the chip takes the header and the 512 data words of a read and refuses its trailer,
+       then the clock stops; E1 names the read with cut clear, E2 with not sent set, the cut
+       response is dropped and the read sent again returns whole
 
 Window misses
 -------------
@@ -322,6 +365,39 @@ detector and outside the window, once per lane. The count is independent of the 
 logic, the lane sum, the counter and its crossing, but it takes the coordinates from the RTL,
 which the volume comparisons of the other tests check against the model. The missed voxels are
 excluded from the comparison with the model, and the rest of the volume must equal it.
+
+SDRAM errors on the link
+------------------------
+
+The card takes one transfer at a time, so an SDRAM_RESET written over the link never meets a memory
+transfer in progress. The tests of cases 19 to 22 and the cut read of ``reset_each_domain`` raise
+the reset inside the card instead. ``tb_top`` forces the ``sdram_reset`` input of ``reset_ctrl``
+high for one ``clk_ctrl`` cycle, which is the pulse that the register write gives. To hold the first
+burst of a read, ``read_sdram_reset_before_data`` also forces ``mem_rdata_space`` in
+``memory_crossings`` low from before the read until 1 us after the reset. The DMA read channel then
+passes no word into the read crossing while the read's header goes out.
+
+Window returns after an engine reset
+------------------------------------
+
+A monitor in ``tb_top`` follows the window port at the sdram side of the crossing. A burst is taken
+with ``mem_wreq_valid`` and ``mem_wreq_ready`` high, returns with eight words of ``mem_wrsp_valid``,
+and is failed by a reset of the sdram domain, after which it counts as returned with the notice
+(``mem_wrsp_err``). When the core domain's reset falls, the monitor records the bursts in flight.
+The returns of the abandoned run are the words of those bursts and the notice of every sdram reset
+raised before the test sends its first START. The test fails when a word of an abandoned burst
+arrives after the core domain has left reset. A test that must delay the returns also fails when
+the last of them comes less than 20 us after the engine reset or before the first START.
+
+The engine fetches its windows in bursts of activity, and between them no window read may be in
+flight. Each engine reset test therefore issues its reset at the first window burst after a gap of
+at least 2 us. The SDRAM model returns read data at the CAS latency and the window response path
+has no ready, so only an SDRAM reset holds the returns back. ``reset_engine_with_sdram_reset`` and
+``reset_engine_during_sdram_reset`` write SDRAM_RESET behind every register write and then again
+and again until 22 us after the engine reset. Each write restarts the SDRAM_RESET hold of 64
+``clk_ctrl`` cycles (1.28 us), so the sdram domain stays in reset and its notice comes about 25 us
+after the engine reset. The domain is held in reset for at most about 25 us, inside the 36 us that
+the SDRAM section of the specification allows between two refreshes.
 
 Targets
 =======
@@ -405,6 +481,104 @@ The CI set was run by ``make ci`` on commit ``b3ecba4`` on a machine shared with
 After SDRAM_RESET the longest gap between two refreshes seen by the SDRAM model was 108.06 us,
 against 7.89 us in a run without it.
 
+CI set on 992fbfa and abed791
+-----------------------------
+
+The CI set of 39 tests was run by ``make sim-test`` with three tests in parallel on commit
+``992fbfa``, whose ``rtl/`` had no uncommitted change, and the testbench of ``b8c02fd``. It ended
+with 39 passed, 0 failed, and the tests took 6.5 min after the build. The same run on ``abed791``,
+after the link register fix of ``3a59c47``, also ended with 39 passed, 0 failed, with the figures
+below unchanged. The cases were generated from the model before
+``284dd03`` was committed, and ``r6_range`` and ``out_mul_range`` already expected the geometry
+error. Seeds 2 and 3 of the nine SDRAM error and reset tests below also passed. These tests run
+with pacing A, so the seed changes little in them.
+
+.. list-table:: Tests added or changed
+   :header-rows: 1
+
+   * - Test
+     - Result
+     - Seen
+   * - ``read_sdram_reset_mid_read``
+     - pass
+     - reset raised when 1,000 words had reached the chip, trailer status 4 with good count 1,014,
+       the read sent again returns all 3,000 words with count 3,000
+   * - ``read_sdram_reset_before_data``
+     - pass
+     - 256 zero words, trailer status 4 with good count 0
+   * - ``write_sdram_reset_mid_write``
+     - pass
+     - status 4, the ID read answered, BUF0_DROP_LO and BUF0_DROP_HI 0x0002000 and 0x0002BB8,
+       COMMIT status 2, the resent write clears the mark
+   * - ``write_failed_then_stop``
+     - pass
+     - loss event 0xC0000026 0x80000026, the write alone resent
+   * - ``read_stop_before_trailer``
+     - pass
+     - loss event 0x80000027 0xC0000027, one response cut, the read sent twice
+   * - ``reset_each_domain``
+     - pass
+     - SDRAM_RESET between transfers: 2 accesses refused, no read cut; reset raised after 341 words
+       of the 1,024-word read: trailer status 4, good count 356
+   * - ``reset_engine_mid_fetch``
+     - pass
+     - 7 window bursts in flight, the last back 0.42 us and the core domain released 0.51 us after
+       the engine reset, START taken at the first try
+   * - ``reset_engine_with_sdram_reset``
+     - pass
+     - 7 bursts in flight, 1 of them failed by the SDRAM reset, notice 25.06 us and core released
+       25.15 us after the engine reset; START first sent at 22.75 us, refused three times with
+       status 6 and taken at 26.8 us; run code 0, volume equal to the model
+   * - ``reset_engine_during_sdram_reset``
+     - pass
+     - engine reset 2.25 us into the SDRAM reset, 7 bursts failed by it, notice 25.06 us and core
+       released 25.15 us after the engine reset, START taken at 26.8 us; run code 0, volume equal
+       to the model
+   * - ``window_miss_count``
+     - pass
+     - 20 windows moved, WINDOW_MISS_COUNT 9,838 equal to the bench's count, 1,012 of the 1,024
+       voxels with a miss differ from the model, the other 130,048 equal it
+
+The same set on the RTL of ``f70ef5c`` ended with 35 passed and 4 failed. ``geometry_error_r6_range``
+and ``geometry_error_out_mul_range`` failed because the engine still cut R6 and out_mul to 18 bits
+(fixed in ``7e2512d``). ``reset_engine_with_sdram_reset`` and ``reset_engine_during_sdram_reset``
+ended their runs with code 3. The core domain left reset 0.49 us and 0.37 us after the engine
+reset, START was taken at 23.8 us, and the notice of the SDRAM reset came at 25.06 us and ended the
+new run (fixed in ``2f3aa00``, which keeps the core domain in reset until the notice has gone).
+
+Each new check was seen to fail on a copy of the RTL with one change, built with the testbench of
+``b8c02fd`` or its predecessor ``79e7a4b``.
+
+.. list-table:: Checks against planted faults
+   :header-rows: 1
+
+   * - RTL
+     - Test
+     - First error
+   * - ``1465735``, before the trailer (VERSION 0x00010000)
+     - ``read_sdram_reset_mid_read``, ``write_sdram_reset_mid_write``, ``read_stop_before_trailer``
+     - VERSION reads 0x00010000
+   * - the same
+     - ``memory_lengths``
+     - no trailer after the data of the first read
+   * - ``284dd03`` with the good count of a failed read one too high
+     - ``read_sdram_reset_mid_read``
+     - word 1,014 reads 0 with good count 1,015
+   * - the same
+     - ``read_sdram_reset_before_data``
+     - good count 1, 0 expected
+   * - ``284dd03`` with status 4 in the trailer of every good read and the response of every good
+       write
+     - ``commit_twice``, ``memory_lengths``
+     - memory write ended with an SDRAM error
+   * - ``284dd03`` with the core domain released after the 16-cycle hold alone
+     - ``reset_engine_mid_fetch``
+     - 1 window burst of the abandoned run returned after the core domain left reset
+
+The check that the last return comes more than 20 us after the engine reset failed in a draft of
+the two SDRAM reset tests that sent the resets at a fixed time 300 us into the run, when no burst
+was in flight and the last return was recorded at the engine reset itself.
+
 Tests added on 49d3e36
 ----------------------
 
@@ -473,6 +647,101 @@ fixed by its owner before ``fe43c17``. The status 4 and the hang came from a mem
 while the link-lost level was still high after a recovery, and were fixed with the write check
 held until it falls. The link protocol section now allows both outcomes of its case 13.
 
+Netlist smoke test
+==================
+
+The smoke test also runs on the netlist that synthesis writes for the whole design. ``make
+netlist-smoke`` takes the ``synth_ecp5`` result of ``make synth``, writes it as Verilog with
+``write_verilog -noattr`` and builds the top-level testbench around it in Verilator. No file of
+``rtl/`` is compiled. The bridge chip, the host and the SDRAM models are those of the RTL runs, and
+the test is ``smoke_pacing_a``. It passes only when the volume read back over the link equals the
+model's volume bit for bit and no other check of the testbench has failed.
+
+.. list-table:: Cell models
+   :header-rows: 1
+
+   * - Cells of the netlist
+     - Simulated by
+   * - ``LUT4``, ``PFUMX``, ``L6MUX21``, ``CCU2C``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``
+     - the ECP5 simulation library of yosys (``ecp5/cells_sim.v`` under ``yosys-config --datdir``),
+       read where it is installed
+   * - ``DP16KD``
+     - ``tb/netlist/DP16KD.sv``
+   * - ``MULT18X18D``
+     - ``tb/netlist/MULT18X18D.sv``
+   * - ``TRELLIS_IO``
+     - ``tb/netlist/TRELLIS_IO.sv``, which hands each bidirectional pad to the ``BB`` stand-in
+   * - ``EHXPLLL``, ``DELAYG``, ``ODDRX1F``
+     - the stand-ins of ``tb/standin/``, as in the RTL runs
+
+Yosys 0.69 installs ``DP16KD`` only as an empty black box and ``MULT18X18D`` only in its black-box
+library, so the project models both. The models cover the modes that ``synth_ecp5`` produces and
+stop the simulation at time zero on any other. The block RAM has no output register and is either
+a 36-bit pseudo dual port, written on port A with byte enables on ``ADA[3:0]`` and read on port B
+into ``DOA`` and ``DOB``, or an 18-bit true dual port. Narrow words and ``INITVAL`` are laid out as
+yosys lays them out when it maps a memory. The multiplier is modelled without its input, pipeline
+and output registers.
+The cell files come before the yosys library on the Verilator command line, and Verilator keeps
+the first definition of a module, so the ``DP16KD`` and ``TRELLIS_IO`` of the library are ignored
+(the ``MODDUP`` warnings of the build log). Synthesis maps the I/O-cell registers to
+``TRELLIS_FF``, so in this run they are simulated by the yosys model, not by the stand-ins.
+
+The monitors and forces in ``tb_top`` that name signals inside ``card_core`` have no target in a
+flat netlist. The build therefore compiles a copy of ``tb_top`` without the lines from the comment
+``window miss injection`` up to the declaration ``int seed = 1;``, and fails if the copy still
+contains ``dut.``. A new monitor of that kind must be placed inside that range. The tests that use
+them cannot run on the netlist.
+
+``make netlist-fault`` checks the test itself. It copies the netlist with the truth table of one
+``LUT4`` complemented, the one that drives bit 3 of the scaled voxel in the output scaler
+(``card.engine.u_scaler.voxel[3]``), builds the testbench on the copy and runs the same test. The
+target passes only when the test fails with the volume comparison as its first error. It fails
+when no single ``LUT4`` drives that net.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``make netlist``
+     - the synthesis netlist as Verilog in ``build/netlist/oropendola_top.v``
+   * - ``make netlist-smoke``
+     - builds the testbench on the netlist and runs ``NETLIST_TEST`` (``smoke_pacing_a``);
+       prints ``PASS`` or ``FAIL`` and ``N passed, N failed``, and fails on a failed test, a build
+       error or a time-out of ``NETLIST_TIMEOUT`` (10,800 s)
+   * - ``make netlist-fault``
+     - the planted fault above
+
+Neither target is part of ``make ci``. The build compiles with ``-O1`` and three jobs
+(``NETLIST_CFLAGS``, ``NETLIST_JOBS``).
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Commit
+     - Target
+     - Result
+   * - ``1465735``
+     - ``make netlist-smoke``
+     - pass: 65,536 volume words equal the model, and the run ends at the same time with the same
+       STATUS as in the RTL run; 8.1 ms simulated in 542 s, nine times slower than the RTL
+   * - ``1465735``
+     - ``make netlist-fault``
+     - pass: the test fails with 65,536 of 65,536 volume words different from the model
+   * - ``31e1717``, ``3f130cc``
+     - ``make netlist-smoke``
+     - pass on both, with the read trailer in the link and the testbench; the run ends at the same
+       time with the same STATUS as in the RTL run
+
+The runs and their times are in the run record of the netlist smoke test.
+
+The netlist run has no cell or routing delays, so it shows the function of the synthesized design
+and says nothing about timing, which is judged by the place and route reports. Every flip-flop
+starts at its reset value and every block RAM at its ``INITVAL``, as after configuration. The
+netlist is the one that place and route reads, not the routed design. A mapping error that the
+block RAM model shares with yosys, for example in the layout of narrow words, would not be seen,
+because the model follows the layout that yosys assumes.
+
 Limits
 ======
 
@@ -482,21 +751,20 @@ The following is not checked, or checked more weakly than the plan asks.
   test names ``fetch_engine``'s ``bound_v_org``, the gather unit's ``step_start``, ``column_valid``,
   ``view_valid``, ``u_origin`` and ``v_origin`` and the coordinate unit's step registers, and
   must follow them when they are renamed.
-* Window returns can be delayed past the fixed engine reset hold only by an SDRAM reset. The SDRAM
-  model returns read data at the CAS latency and has no way to hold a response, and the window
-  response path has no ready, so a force on a handshake would drop bursts rather than delay them.
-  The two engine reset tests therefore overlap the engine reset with an SDRAM reset, and a run of
-  bursts held inside the controller's queue is not tested.
-* The case generator's header check does not test R6 and out_mul against 2^18, so the model
-  expects a normal run for ``r6_range`` and ``out_mul_range``. The two tests take the geometry
-  error from the specification and print the model's expectation.
-* The SDRAM model checks the average refresh rate (at most eight refreshes outstanding), not the
-  interval of each row. The SDRAM section of the specification reruns the 100 us power-up wait
-  after SDRAM_RESET and counts on 14 extra refreshes to catch up. By the average rule this
-  passes. By the interval of one row it does not: the schedule leaves 36.9 us of slack in 64 ms,
-  so the rows that fall due during a gap of about 100 us are refreshed some 63 us later than 64 ms
-  after their previous refresh. This needs a decision in the specification, not a change of the
-  model.
+* An SDRAM reset meets a memory transfer only through a force on ``reset_ctrl``'s ``sdram_reset``
+  input, and the first burst of a read is held by a force on ``mem_rdata_space``. The window
+  return monitor reads ``rst_core_n``, ``rst_sdram_n`` and the ``mem_wreq`` and ``mem_wrsp``
+  signals of ``card_core``. These tests must follow those names.
+* The core domain now leaves reset about 0.5 us after an engine reset alone, so the register and
+  memory reads of ``reset_each_domain`` around the engine reset are all served, and none meets the
+  status 6 of a core counter.
+* At the top level only an SDRAM reset holds window returns back, so a late return is always the
+  notice of that reset and never a data word. The monitor checks that no data word of an abandoned
+  burst arrives after the core domain has left reset, but no top-level test can delay one that
+  long. A run of bursts held inside the controller's queue is not tested.
+* Both SDRAM models check each row against 64 ms from the refresh row counter. The 66 ms
+  retention run of the SDRAM unit testbench is the only run long enough to reach that limit, so
+  the top-level cases check the average refresh rate only.
 * Setup and hold at the SDRAM balls are judged with the fixed board delays of the testbench,
   not with routed delays, and the bridge input delay element has no delay in its stand-in.
 * The bridge clock stops only after a falling edge, at any bridge clock cycle of a transfer but
