@@ -1,6 +1,7 @@
 # the case generator and the pin check first, because the model library and the port list they
 # build are shared by later checks
 CI_CHECKS = cases pin-check -- \
+            release-selftest \
             model-test pin-check-negative pin-plan-check pin-plan-check-negative \
             standin-check fpga-check-selftest sim-4state sim-sdram-check sim-lint engine-unit-test \
             bridge-tx-test bridge-tx-stream-5 bridge-tx-stream-4-negative \
