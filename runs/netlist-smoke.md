@@ -101,3 +101,17 @@ clock or force signals inside the design were not run, and those with monitors i
 cannot be. The netlist has no cell or routing delay. The block RAM and multiplier models are the
 project's own, written to the modes and the word layout that yosys uses, so a mapping error
 shared by yosys and the model would pass.
+
+## Run on 1a6bfff
+
+The test was run once more on the RTL of 1a6bfff (`make netlist-smoke` in a worktree of that
+commit), after the engine's busy level was registered and the DMA write channel was changed to end
+a write on an SDRAM error. The run ended at 4,204.0 us after START with STATUS 0x00407080, as on
+3f130cc, and every volume word equalled the model. It passed in 511 s of simulation (14.8 us/s), 20 min 21 s with
+synthesis and the testbench build on a loaded machine.
+
+```
+[5570610.0 ns] run 1 of smoke ended after 4204.0 us, STATUS 0x00407080
+[7547610.0 ns] smoke: 65536 volume words equal the model
+PASS smoke_pacing_a (511 s)
+```
