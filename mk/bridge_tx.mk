@@ -100,3 +100,11 @@ bridge-tx-stream-4-negative: $(BRIDGE_TX_BUILD)/stream/Vbridge_tx_tb
 	    tail -n 3 $(BRIDGE_TX_BUILD)/stream_4.log; \
 	    echo "bridge-tx-stream-4-negative: bench failed without an order loss"; exit 1; \
 	fi
+
+# the CI set runs the three in one make, because the two streaming checks share one binary and
+# would race to build it side by side
+.PHONY: bridge-tx-checks
+bridge-tx-checks:
+	@$(MAKE) --no-print-directory bridge-tx-test
+	@$(MAKE) --no-print-directory bridge-tx-stream-5
+	@$(MAKE) --no-print-directory bridge-tx-stream-4-negative

@@ -4,7 +4,7 @@ CI_CHECKS = cases pin-check -- \
             release-selftest \
             model-test pin-check-negative pin-plan-check pin-plan-check-negative \
             standin-check fpga-check-selftest sim-4state sim-sdram-check sim-lint engine-unit-test \
-            bridge-tx-test bridge-tx-stream-5 bridge-tx-stream-4-negative \
+            bridge-tx-checks \
             engine-core-unit-test sdram-unit-test link-unit-test sim-test pack -- \
             mutants
 
