@@ -91,6 +91,35 @@ pnr: committed seed 1 meets timing, 3 of 3 other seeds meet it
 crossing check: pass, 1035 crossing paths, 35 of 35 list rows matched, 16 gray pointers, 0 violations
 ```
 
+## Final run at 1a6bfff
+
+`make pnr`, `make crossing-check` and `make placement-png` ran once more in a worktree of 1a6bfff,
+the RTL at the end of the open findings (585509b changed the DMA write channel's flush after
+243b195). Every seed meets every clock with no hold violation, and the crossing check passes on
+seed 1 (1,035 crossing paths, 35 of 35 list rows matched, 16 Gray pointers with at most 0.55 ns of
+bit skew, no violation). No region cell was placed outside its box. Seed 1 took 45.5 min, most of
+it in routing congestion while the machine also ran CI, the netlist smoke test and the rate run.
+The placement picture of this document and of the floorplan is seed 1 of this run.
+
+| clock | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| `clk_core` | 119.55 | 120.96 | 116.78 | 117.56 |
+| `clk_sdram` | 140.75 | 141.22 | 149.37 | 135.48 |
+| `clk_ctrl` | 126.14 | 113.05 | 123.49 | 131.72 |
+| `bd_clk` | 109.66 | 122.74 | 117.00 | 117.11 |
+| run time | 45.5 min | 18.1 min | 13.8 min | 21.2 min |
+
+```
+seed 1: pass (nextpnr exit 0, 0 hold violations)
+  utilisation: TRELLIS_COMB 32574/83640, TRELLIS_FF 37561/83640, TRELLIS_RAMW 158/10455, DP16KD 111/208, MULT18X18D 61/156
+  region sdram    3109 cells, 1919 of 9600 TRELLIS_COMB, placed in X100-124 Y28-66 of X100-124 Y20-72, 0 outside
+  longest net: accumulator 8.36 ns, window broadcast 5.50 ns, coordinate units 8.11 ns
+pnr: committed seed 1 meets timing, 3 of 3 other seeds meet it
+crossing check: pass, 1035 crossing paths, 35 of 35 list rows matched, 16 gray pointers, 0 violations
+```
+
+The least slack is 0.62 ns on `clk_sdram` of seed 4 and 0.88 ns on `bd_clk` of seed 1.
+
 ## Cause and fix
 
 The first pass ran `make pnr` on 5d2b4cd with the floorplan of b08e22d, which held the SDRAM
