@@ -66,10 +66,10 @@ Placement
 
 .. figure:: ../runs/pnr-seventh.png
 
-   Placement of seed 1 in the seventh place and route run (commit 95c5a76). The black box is the
+   Placement of seed 1 in the final run of the seventh place and route (commit 1a6bfff). The black box is the
    ``sdram`` region. Each colour is the unit with the most cells in a slice.
 
-The table gives where nextpnr puts each large unit on seed 1 of the seventh run, as the median
+The table gives where nextpnr puts each large unit on seed 1 of the seventh run at 95c5a76, as the median
 tile of its cells and the range that holds the middle 80 % of them.
 
 .. list-table::
