@@ -177,31 +177,63 @@ Every build was timed on the 304-step run, from the progress line of tile 0 to t
 
 More threads made the run slower. With `--timing` the delayed events of the SDRAM models and the clock processes run on the main thread, and the model is evaluated in many short time slots, which probably leaves the other threads waiting. `--threads-dpi none` was therefore not tried. `--no-timing` is not possible, because the clocks, the SDRAM models and the I/O-cell stand-ins use delays. The gain that remained came from the testbench. Its waits on design signals (`wait (steps_started > run_steps)` and four more) were replaced by loops that poll at `clk_core`. Together with `-O3` this took about a fifth off the time per step (round 4), where `-O3` alone gave 3 to 9 % (rounds 2 and 3). Profile-guided compilation gave a few percent more and was left out to keep the build in one step.
 
-`make rate-full` and the other targets now build with `--threads 1 -O3 -CFLAGS -O3`. On b9e30ba the 304-step run took 0.309 s per step (108 s in all). The time per step grows with the bus traffic. Tiles 17 to 35 of the insurance run, at 39.7 % of the bus, took 0.35 s per step. The middle slabs read about 4 % more bursts per step than the first 28 tiles of tz 1, which used 43.77 % of the bus, so the whole run is projected at 0.35 to 0.42 s per step, 3.8 to 4.5 hours on the shared machine. That is more than the three hours aimed at.
+`make rate-full` and the other targets now build with `--threads 1 -O3 -CFLAGS -O3`. On b9e30ba the 304-step run took 0.309 s per step (108 s in all). The time per step grows with the bus traffic. Tiles 17 to 35 of the first full run on b9e30ba, at 39.7 % of the bus, took 0.35 s per step. The middle slabs read about 4 % more bursts per step than the first 28 tiles of tz 1, which used 43.77 % of the bus, so the whole run is projected at 0.35 to 0.42 s per step, 3.8 to 4.5 hours on the shared machine. The full run on 3236da3 took 0.325 s per step, 3 h 31 min, which is more than the three hours aimed at.
 
 A profile of the polling build shows 17 % of the time in the evaluation of the active region and 12 % in computing its triggers. Verilator places 62,241 of its scheduled nodes in the active region and 15,651 in the NBA region (`--stats`), the engine lanes among them. Changing the testbench waits did not change that split. Moving the lanes out of the active region is the most promising way to a faster run, but it was not found here.
 
-## Insurance run
+## Full-length run on 3236da3
 
-The run was started on b9e30ba in a worktree of that commit, so that only committed files are simulated:
-
-```
-git worktree add --detach /var/cache/oropendola-fdk/rate-b9e30ba b9e30ba
-cd /var/cache/oropendola-fdk/rate-b9e30ba
-nohup make rate-full BUILD=/var/cache/oropendola-fdk/rate-b9e30ba/build RATE_JOBS=4 > build/rate_full_make.log 2>&1 &
-```
-
-The simulation started at 14:05:36 UTC on 2026-12-21 with the upload from step 5,472. Its log is `build/rate/run_full.log` in the worktree, the summary is written to `build/rate/report_full.txt` and the per-step figures to `build/rate/steps_full.txt`. Its results are not in this record yet. The progress lines of its log show the following by 14:45 UTC, 39.5 minutes into the simulation.
-
-- 176 of 1,024 tiles were done, 13.5 s per tile (0.35 s per step) on average and 15.6 s per tile during the upload. This projects the whole run at 3.7 to 4.0 hours, ending at about 18:00 UTC.
-- The upload ran from step 5,472 to the end of tile 173, that is over tiles 144 to 173 of slab tz 2. It wrote 9,831,664 words in 153 writes within 18,744,274 bridge cycles (187.4 ms, 209.8 MB/s).
-- Every tile took 625,404 cycles (16,458 per step), with and without upload traffic, and no stall was counted.
-- During the upload the whole bus was 88 to 90 % busy and the engine's share of a tile stayed at or below 50.3 %.
+The full run was made on 3236da3, the first commit with the counted engine reset, the paced
+write-back and the SDRAM fixes, in a worktree of that commit so that only committed files were
+simulated (`make rate-full BUILD=build` in the worktree). The simulation started at 14:20:43 UTC
+and took 12,642 s (3 h 31 min) on one core of a machine that was running place and route, CI and
+other testbenches at the same time. It passed every check.
 
 ```
-[900798716.6 ns] upload of the next scan started: 9831664 words in 153 writes to 0x0a00000
-[1069822365.0 ns] tile 170: 625404 cycles in 38 steps, 0 stall counted, sdram busy 90.23 %, engine 50.22 %, dma words 315595, 170 tiles written back
-[1088203968.0 ns] upload finished: 9831664 words in 153 writes, 18744274 bridge cycles
+whole run: 38912 steps, 1024 tiles, core cycles from start to done 640442613, 6.4044 s at 100 MHz, limit 699050667
+updates per cycle 7.8589 (98.24 % of the peak of 8), 785.9 M updates per second at 100 MHz
+mean step period 16458.0 cycles, 74.0 over the ideal 16384
+step period: 16458 to 16458 cycles in steps with upload traffic, 16458 to 16458 in the others
+stall counted by cnt_stall_cycles: mean 0.0, largest 0 per step, 0 in all
+worst step 38911 (tile 1023, group 37): 33922 cycles, 17538 over the ideal
+sdram busy 357505032 of 800538950 cycles over the measured steps, 44.66 %; busiest step 5615 at 90.86 %
+engine share (window reads, write-back, refresh) 347749574 cycles, 43.44 %; busiest step 10716 at 52.79 %; 0 intervals above 70.0 %
+upload time 186.784 ms (18682154 bridge cycles), 210.5 MB/s against 400 MB/s; 9831664 sdram-side dma words, 1229090 dma bursts
+PASS upload: 9831664 of 9831664 words written, 0 completions in error, 0 words in the models differ
+PASS upload period: 16458 cycles at most in 1135 steps with upload traffic, 16458 at most in the others
+PASS bus attribution: 357516600 busy cycles rebuilt from the pins, 357516600 counted by the subsystem
+PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ
+PASS rate:  measured 640442613 cycles against 699050667, mean 74.0 cycles per step over the ideal
+PASS sdram occupancy: 43.44 % mean, 52.79 % busiest step, limit 70.0 %
+PASS rate run
 ```
 
-The per-step occupancy, the volume compare and the upload readback are decided only at the end of the run.
+| Figure | Full run, 3236da3 |
+|---|---|
+| steps and tiles | 38,912 and 1,024 |
+| core cycles from the start to `done_pulse` | 640,442,613 (6.404 s at 100 MHz), limit 699,050,667 |
+| updates per cycle | 7.859, 98.24 % of the peak of eight |
+| step period | 16,458 cycles in every step but the last, with and without upload traffic |
+| stall cycles counted | 0 |
+| last step to `done_pulse` (full-speed drain of the last tile) | 33,922 cycles |
+| engine's bus share over the run, busiest step | 43.44 %, 52.79 % (step 10,716) |
+| whole bus with the upload, busiest step | 44.66 % over the run, 90.86 % (step 5,615) |
+| window read bursts | 41,137,692, at most 1,280 in one step interval |
+| write-back | 1,048,576 bursts, 8,388,608 words, no error acknowledgement |
+| refresh | 820,256 refreshes, longest gap 7.90 us |
+| upload of the next scan | 9,831,664 words in 186.8 ms, 210.5 MB/s, steps 5,472 to 6,607 |
+| volume words differing from the model | 0 of 8,388,608 |
+| wall time | 3 h 31 min |
+
+The upload reached 210.5 MB/s of the 400 MB/s that the source offered, because DMA traffic ranks
+below the engine and the engine's window reads take about half of the bus in these slabs. The step
+period did not change in any of the 1,135 steps with upload traffic.
+
+A first full run on b9e30ba, started at 14:05 UTC before the write-back pacing had landed, was
+stopped after tile 185. Up to then it had the same step period and
+upload figures (209.8 MB/s over tiles 144 to 173).
+
+The RTL changed after 3236da3 in ways that the rate testbench builds: the engine's busy output is
+registered (2c19ba9), a DMA write is ended by an SDRAM error (2c19ba9), and the DMA write channel's
+flush was rewritten (585509b). None of them changes the engine's schedule or the order of SDRAM
+commands when no SDRAM error occurs, and the full run was not repeated on them.
