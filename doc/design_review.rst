@@ -6,7 +6,9 @@ The architecture was reviewed before design work by readers who had no part in i
 only from the requirements and the plan. Each of them worked concrete cases through it and
 recomputed its budgets, and reported only faults that they could show with a failing case. The
 bridge link protocol was then reviewed again by model checking (see the link protocol section of
-the specification), and its findings are listed here in the same way. Every fix below is part of
+the specification), and its findings are listed here in the same way. Rows F1 to F10 were found
+after integration, by reading the code, by probes in the testbenches and by the structural
+crossing check. Every fix below is part of
 the architecture or the specification.
 
 A row stays open until the test or run that covers it exists and passes. The status column gives
@@ -110,15 +112,17 @@ Findings
      - minor
      - Counters count in the domain of their events, and only snapshots cross.
      - tb case ``window_miss_count``
-     - open at the top level: no tb case forces a miss; the lane bench checks miss flags with moved windows
+     - passes: the testbench moves one tile's window bound so that taps fall outside it, and
+       WINDOW_MISS_COUNT read over the link (9,838) equals the count taken from the lanes'
+       coordinates
    * - R10
      - The SDRAM budget of 36 % ignored burst alignment, activates and refresh. With them it is
        about 55 %.
      - minor
      - Budget restated with overheads, still inside the 70 % cap.
-     - full-length run ``full_scan``, SDRAM busy and total cycle counters
-     - partial: the rate run (run record "Rate run at full size") reads the busy counters over
-       304 and 3,496 full-size steps, 27.3 % and 37.7 % of the bus; the full-length run is open
+     - full-length run ``make rate-full``, SDRAM busy and total cycle counters
+     - passes: 43.4 % of the bus over the full-length run and 52.8 % in the busiest step, no step
+       above 70 % (run record "Rate run at full size", commit 3236da3)
    * - C1
      - A clock loss during volume read-back: the chip holds the whole read response when the clock
        stops, RELEASE and START behind it have executed, and the engine overwrites the volume
@@ -164,11 +168,15 @@ Findings
      - A Gray pointer whose bits arrive with a routed skew larger than one source-clock period can
        be sampled with two bits in transition and read as a value the pointer never had.
      - serious
-     - The crossing check bounds the routed skew between the bits of every Gray pointer to less
-       than one source-clock period, besides bounding each path against the destination period.
-     - ``make crossing-check`` on the routed design
-     - passes on the routed design of the sixth place and route (16 Gray pointers, largest skew
-       0.60 ns)
+     - The crossing check traces every path between clocks in the routed netlist and requires it
+       to end in a listed synchronizer first stage fed by one register, a Gray pointer whose bits
+       arrive within one source period of each other, a LUT RAM read register bounded from the
+       write clock, or data held behind a handshake request. Each source clock of an endpoint is
+       judged on its own.
+     - ``make crossing-check`` on the routed design, ``make crossing-check-planted``
+     - passes on seed 1 of the final place and route at 1a6bfff (1,035 paths, 16 Gray pointers,
+       largest skew 0.55 ns); fails as it must on the planted path (run record of the planted
+       crossing, commit 4ffa5d6)
    * - C6
      - A cut write marks its buffer incomplete. A mark cleared by any later write into the buffer
        lets a commit through with words that the cut write never wrote.
@@ -206,6 +214,92 @@ Findings
      - model run ``bug_start_during_volume_transfer`` (must fail), tb case
        ``volume_write_during_engine_start``
      - model and tb pass
+
+   * - F1
+     - A memory read meets an SDRAM_RESET after its status-0 header has gone out. The rest of the
+       response is padded with zeros and the error is seen only in STATUS, so a host that does
+       not poll STATUS takes zeros for volume data.
+     - serious
+     - Every memory read with header status 0 ends with a trailer word that gives the status and
+       the number of good words. The host uses the data only after the trailer.
+     - tb cases ``read_sdram_reset_mid_read``, ``read_sdram_reset_before_data``,
+       ``read_stop_before_trailer``, ``reset_each_domain``, link unit testbench, ``make model``
+     - passes
+   * - F2
+     - A DMA write that ends in error without an SDRAM reset leaves the rest of its payload in the
+       link, and the parser waits for a completion that never comes.
+     - serious
+     - The DMA write channel takes and drops the rest of the payload and completes after the last
+       word. The write answers status 4 and marks its scan buffer, and the next header is parsed
+       normally. An SDRAM error (late refresh, malformed write-back burst, misaligned window
+       request) ends a write in progress in this way.
+     - tb cases ``write_sdram_reset_mid_write``, ``write_failed_then_stop``, SDRAM unit testbench
+       run ``write_error_drained``, link unit testbench
+     - passes. The SDRAM errors other than a reset are raised in the unit testbenches only.
+   * - F3
+     - A loss declared while the bridge clock still runs sets a bridge-domain hold register
+       through its asynchronous preset, which can go metastable.
+     - serious
+     - The loss reaches the bridge logic through a synchronizer. The asynchronous preset is kept
+       for a stopped clock only.
+     - link unit testbench, crossing list
+     - passes
+   * - F4
+     - A ``bd_rst_n`` pulse shorter than about two bridge clocks can be missed.
+     - minor
+     - A pulse of any width is captured and handled as a clock loss.
+     - link unit testbench
+     - passes
+   * - F5
+     - The SDRAM subsystem drops a malformed write-back burst without an acknowledgement, so the
+       engine waits for it forever.
+     - minor
+     - A malformed burst is not written and is answered with one error acknowledgement. The engine
+       ends its run with code 3.
+     - SDRAM unit testbench, malformed bursts
+     - passes in the unit testbench. No top-level case sends one, because the engine never does.
+   * - F6
+     - After an SDRAM_RESET refresh stops for about 108 us of power-up wait, and rows due in the
+       gap are refreshed about 63 us past their 64 ms.
+     - serious
+     - A reset of the sdram domain alone skips the power-up wait, so refresh stops for about
+       1.5 us.
+     - SDRAM unit testbench retention run (66 ms, SDRAM resets in traffic, two back to back),
+       per-row 64 ms check in both SDRAM models
+     - passes: oldest row 63.963 ms, 64.061 ms on the earlier controller
+   * - F7
+     - With one write-back burst every 48 core cycles, the worst-case step bound of the SDRAM
+       section is 85 % of the bus against the 70 % limit.
+     - serious
+     - A finished tile's write-back is spread over all but two steps of the next tile by credits,
+       one every 16 (G - 2) core cycles. The bound is 56.6 % at 300 views.
+     - scaler unit testbench, ``make rate-full``
+     - passes at 300 views: busiest step 52.8 % in the full-length run at 3236da3, no step above
+       70 %. Open below 65 views, where the bound exceeds 70 %.
+   * - F8
+     - One word in flight to the bridge reads the volume back at a third of the link rate.
+     - minor
+     - None possible. With I/O registers on TXE_N, WR_N and the data, the card learns a word's
+       fate three edges after choosing it, so no transmitter is order-safe against single-edge
+       refusals at more than one word per three edges. One word in flight is kept.
+     - ``make bridge-tx-model``, ``bridge-tx-test``, ``bridge-tx-stream-5``,
+       ``bridge-tx-stream-4-negative``
+     - open, not met: 0.333 words per clock, 0.299 with refusals, volume read back in 252 to
+       281 ms against 84 ms. The whole scan stays within 8 s.
+   * - F9
+     - Header words R6 and out_mul at or above 2^18 are cut to 18 bits and run with a wrong
+       geometry.
+     - minor
+     - Both end the run with the geometry error, in the engine and in the model.
+     - tb cases ``geometry_error_r6_range``, ``geometry_error_out_mul_range``, model test
+     - passes
+   * - F10
+     - The engine's busy level reaches its ctrl-domain synchronizer from a decode of three state
+       registers, which can glitch.
+     - minor
+     - Busy leaves the engine from one register.
+     - ``make crossing-check``
+     - passes at 1a6bfff; failed at 95c5a76 on ``u_engine_busy``
 
 Tests and runs
 ==============
@@ -289,7 +383,39 @@ These are the names under which the testbench and the flow implement the checks 
      - bridge clock at +200 and -200 ppm with jitter, no false loss, real stop detected in time
    * - ``window_miss_count``
      - tb case
-     - a forced window miss reads back as a non-zero count
+     - a window bound moved in the testbench gives misses, read back over the link and equal to the
+       testbench's own count
+   * - ``reset_engine_with_sdram_reset``, ``reset_engine_during_sdram_reset``
+     - tb cases
+     - engine reset with window returns held past 20 us by an SDRAM reset, in both orders, then
+       START at once
+   * - ``read_sdram_reset_mid_read``, ``read_sdram_reset_before_data``
+     - tb cases
+     - read trailer with status 4 and the good count after an SDRAM reset in a read
+   * - ``write_sdram_reset_mid_write``, ``write_failed_then_stop``
+     - tb cases
+     - status 4, mark and resend of a write failed by an SDRAM reset, and a loss after its answer
+   * - ``read_stop_before_trailer``
+     - tb case
+     - loss after the last data word of a read and before its trailer
+   * - ``geometry_error_r6_range``, ``geometry_error_out_mul_range``
+     - tb cases
+     - header words above their range end the run with the geometry error
+   * - ``write_error_drained``
+     - SDRAM unit testbench run
+     - an SDRAM error in the payload of a DMA write, payload drained, one completion with status 2
+   * - engine reset testbench
+     - unit testbench
+     - the core domain is released only after every window word owed has come back
+   * - ``make bridge-tx-model``, ``bridge-tx-test``
+     - model and unit testbench
+     - transmit to the bridge against single-edge TXE_N refusals
+   * - ``make crossing-check-planted``
+     - run
+     - the crossing check fails on an unsynchronized path planted in the RTL and routed
+   * - ``make netlist-smoke``
+     - run
+     - ``smoke_pacing_a`` on the synthesized netlist with the ECP5 cell models
    * - ``make model``
      - run
      - the link protocol model, five scenarios and eleven planted bugs
@@ -302,6 +428,7 @@ These are the names under which the testbench and the flow implement the checks 
    * - ``detector_shift_16``
      - run
      - later release, envelope and testbench with detector shifts of at least 16 samples
-   * - ``full_scan``
+   * - ``make rate-full``
      - run
-     - full 256^3 x 300 reconstruction in Verilator with the SDRAM occupancy counters
+     - full 256^3 x 300 reconstruction in Verilator with the SDRAM occupancy counters and an
+       upload of the next scan
