@@ -173,5 +173,5 @@ since 1a6bfff.
 | `scripts/` | flow and check scripts |
 | `mk/` | make rules per area |
 | `tests/cases/` | test-case configurations, a bad LPF, and the planted-fault table (`tests/mutants.tsv`) |
-| `doc/` | specification, interface, pin plan, design review, verification |
+| `doc/` | specification, interface, pin plan, floorplan, design review, verification |
 | `runs/` | run records and placement pictures |
