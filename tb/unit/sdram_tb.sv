@@ -850,15 +850,7 @@ module sdram_tb #(
       // of the events that set error_sticky
       begin
         while (taken < error_at) @(negedge clk);
-        wb_valid = 1'b1;
-        wb_word = {1'b0, 32'h5eed0bad};
-        #1;
-        while (!wb_ready) begin
-          @(negedge clk);
-          #1;
-        end
-        @(negedge clk);
-        wb_valid = 1'b0;
+        wb_raw('{{1'b0, 32'h5eed0bad}}, 0);
         error_raised = 1'b1;
       end
     join
