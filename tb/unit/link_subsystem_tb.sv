@@ -136,6 +136,17 @@ module link_subsystem_tb #(
   assign s_done_valid  = done_waiting && !hold_done;
   assign s_wdata_ready = dma_busy && dma_write && ($urandom_range(0, 99) >= dma_stall_percent);
 
+  // the transfer meets its sdram error at this word
+  bit dma_fail_here;
+  assign dma_fail_here = dma_fail_after >= 0 && dma_count == dma_fail_after;
+
+  // one completion, sent once the link side takes it
+  task automatic dma_finish(logic [1:0] status, int count);
+    dma_busy     <= 0;
+    done_waiting <= 1;
+    s_done       <= {status, 17'(count)};
+  endtask
+
   always @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
       dma_busy      <= 0;
@@ -153,24 +164,18 @@ module link_subsystem_tb #(
       end
       // an sdram error part way through a transfer. a write takes and drops the rest of its
       // payload and completes after the last word, as the sdram dma write does
-      if (dma_busy && !dma_write && dma_fail_after >= 0 && dma_count == dma_fail_after) begin
-        dma_busy     <= 0;
-        done_waiting <= 1;
-        s_done       <= {2'd2, 17'(dma_count)};
-      end else if (dma_busy && dma_write && (dma_failed || (dma_fail_after >= 0 && dma_count == dma_fail_after))) begin
+      if (dma_busy && !dma_write && dma_fail_here) begin
+        dma_finish(2'd2, dma_count);
+      end else if (dma_busy && dma_write && (dma_failed || dma_fail_here)) begin
         dma_failed <= 1;
         if (s_wdata_valid && s_wdata_ready) begin
           dma_words_dropped++;
           dma_issued <= dma_issued + 1;
           if (dma_count + dma_issued + 1 == dma_length) begin
-            dma_busy     <= 0;
-            done_waiting <= 1;
-            s_done       <= {2'd2, 17'(dma_count)};
+            dma_finish(2'd2, dma_count);
           end
         end else if (!s_wdata_valid && lost_at_sdram[1]) begin
-          dma_busy     <= 0;
-          done_waiting <= 1;
-          s_done       <= {2'd1, 17'(dma_count)};
+          dma_finish(2'd1, dma_count);
         end
       end else if (dma_busy && dma_write) begin
         if (s_wdata_valid && s_wdata_ready) begin
@@ -178,23 +183,17 @@ module link_subsystem_tb #(
           dma_words_written++;
           dma_count <= dma_count + 1;
           if (dma_count + 1 == dma_length) begin
-            dma_busy     <= 0;
-            done_waiting <= 1;
-            s_done       <= {2'd0, 17'(dma_length)};
+            dma_finish(2'd0, dma_length);
           end
         end else if (!s_wdata_valid && lost_at_sdram[1]) begin
           // a write whose data runs dry while the link is lost is aborted at once, as in the sdram dma
-          dma_busy     <= 0;
-          done_waiting <= 1;
-          s_done       <= {2'd1, 17'(dma_count)};
+          dma_finish(2'd1, dma_count);
         end
       end
-      if (dma_busy && !dma_write && !(dma_fail_after >= 0 && dma_count == dma_fail_after)) begin
+      if (dma_busy && !dma_write && !dma_fail_here) begin
         if (s_rdata_valid && s_rdata_ready) begin
           if (dma_count + 1 == dma_length) begin
-            dma_busy     <= 0;
-            done_waiting <= 1;
-            s_done       <= {2'd0, 17'(dma_length)};
+            dma_finish(2'd0, dma_length);
           end
           dma_count <= dma_count + 1;
         end
