@@ -155,10 +155,9 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
 The status table takes its figures from these runs: the accuracy and envelope runs at 55e6354 and
 5ad0f19, the full-length rate run at 3236da3, the final place and route, crossing check, line
 coverage and netlist smoke test at 1a6bfff, the protocol model at d9a9629 (its files unchanged
-since 1c21d9b), the transmit runs at abed791, and `make ci` at 5c12504 (20 of 20 checks: 39 of 39 top-level tests, every unit testbench, the
+since 1c21d9b), the transmit runs at abed791, and `make ci` at e60d545 (20 of 20 checks: 39 of 39 top-level tests, every unit testbench, the
 transmit checks, the release summary self-test, the four-state run, synthesis and packing, and the
-planted faults, in 16 minutes from an empty build folder). Later commits change documents and run
-records only. The RTL has not changed
+planted faults, in 15 minutes from an empty build folder). The RTL has not changed
 since 1a6bfff.
 
 ## Layout
