@@ -128,7 +128,8 @@ def judge_netlist_smoke(log, directory):
 def judge_rate(log, directory):
     verdict = last(r"^(PASS|FAIL) rate run$", log)
     figures = [last(pattern, log) for pattern in
-               (r"^whole run: (.*)$", r"^(?:PASS|FAIL) volume: (.*)$", r"^(?:PASS|FAIL) sdram occupancy: (.*)$")]
+               (r"^whole run: (.*)$", r"^(?:PASS|FAIL) volume: (.*)$", r"^(?:PASS|FAIL) sdram occupancy: (.*)$",
+                r"^(upload time .*)$")]
     return verdict == "PASS", "; ".join(figures)
 
 
@@ -145,7 +146,7 @@ ITEMS = [
     ("placement-png", "make placement-png", judge_placement_png),
     ("bitstream", "ecppack on the committed seed", judge_bitstream),
     ("netlist-smoke", "make netlist-smoke", judge_netlist_smoke),
-    ("rate", "make rate-run", judge_rate),
+    ("rate", "make rate-full", judge_rate),
 ]
 
 # The passing logs are in the format of each target's own output, and the failing ones are what
@@ -178,7 +179,8 @@ PASSING = {
     "rate": ["whole run: 38912 steps, 1024 tiles, core cycles from start to done 640482918, 6.4048 s at 100 MHz, limit 699050667",
              "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
              "PASS rate: measured 640482918 cycles against 699050667, mean 74.0 cycles per step over the ideal",
-             "PASS sdram occupancy: 27.30 % mean, 62.20 % busiest step, limit 70.0 %", "PASS rate run"],
+             "PASS sdram occupancy: 27.30 % mean, 62.20 % busiest step, limit 70.0 %",
+             "upload time 186.784 ms (18682154 bridge cycles), 210.5 MB/s against 400 MB/s", "PASS rate run"],
 }
 
 FAILING = {
@@ -208,7 +210,8 @@ FAILING = {
                       "0 passed, 1 failed"],
     "rate": ["whole run: 38912 steps, 1024 tiles, core cycles from start to done 640482918, 6.4048 s at 100 MHz, limit 699050667",
              "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
-             "FAIL sdram occupancy: 27.30 % mean, 71.49 % busiest step, limit 70.0 %", "FAIL rate run"],
+             "FAIL sdram occupancy: 27.30 % mean, 71.49 % busiest step, limit 70.0 %",
+             "upload time 186.784 ms (18682154 bridge cycles), 210.5 MB/s against 400 MB/s", "FAIL rate run"],
 }
 
 
@@ -320,7 +323,7 @@ def self_test():
                     continue
                 with open(os.path.join(directory, "logs", f"{item}.log"), "w") as log:
                     log.write("\n".join(lines) + "\n")
-            return summarize(directory, "rate-run RATE_STEPS=38912", False)
+            return summarize(directory, "rate-full", False)
 
         failures, text = release("clean")
         cases += 1
@@ -345,7 +348,7 @@ def main():
     parser.add_argument("--stub")
     parser.add_argument("--dry", action="store_true")
     parser.add_argument("--self-test", action="store_true")
-    parser.add_argument("--rate-target", default="rate-run RATE_STEPS=38912")
+    parser.add_argument("--rate-target", default="rate-full")
     args = parser.parse_args()
 
     if args.self_test:
