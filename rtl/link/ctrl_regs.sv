@@ -132,7 +132,7 @@ module ctrl_regs
   logic start_now;
 
   assign start_now = start_pending && !run_active && volume_state == VOLUME_FREE
-                     && !(check_active && check_region == 2'd2) && core_ready;
+                     && !(check_active && check_region == 2'd2) && core_ready && sdram_usable;
   assign cmd_valid = start_now;
   assign cmd_base  = pending_buffer ? BUFFER1_BASE[24:0] : 25'd0;
   assign cmd_run   = run_number + 1'b1;
@@ -157,6 +157,10 @@ module ctrl_regs
   assign index       = req_data.address[7:0];
   assign index_valid = req_data.address[31:8] == '0;
   assign write_data  = req_data.data;
+
+  logic [31:0] error_clear;
+  assign error_clear = (req_valid && req_ready && req_data.kind == MSG_REG_WRITE && index_valid
+                        && index == REG_ERROR_CLEAR) ? write_data : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,6 +215,14 @@ module ctrl_regs
 
       if (rsp_valid && rsp_ready) rsp_valid <= 1'b0;
 
+      // error clear ahead of the events below, so an event in the same cycle wins
+      if (error_clear[BIT_RUN_ERROR])      sticky_run_error      <= 1'b0;
+      if (error_clear[BIT_LINK_LOSS])      sticky_link_loss      <= 1'b0;
+      if (error_clear[BIT_SDRAM_ERROR])    sticky_sdram_error    <= 1'b0;
+      if (error_clear[BIT_WINDOW_MISS])    sticky_window_miss    <= 1'b0;
+      if (error_clear[BIT_WINDOW_ERROR])   sticky_window_error   <= 1'b0;
+      if (error_clear[BIT_GEOMETRY_ERROR]) sticky_geometry_error <= 1'b0;
+
       // engine start and run end
       if (cmd_valid && cmd_ready) begin
         start_pending                <= 1'b0;
@@ -250,21 +262,14 @@ module ctrl_regs
               rsp_data.status <= STATUS_BAD_ADDRESS;
             end else begin
               case (index)
-                REG_ERROR_CLEAR: begin
-                  if (write_data[BIT_RUN_ERROR])   sticky_run_error   <= 1'b0;
-                  if (write_data[BIT_LINK_LOSS])   sticky_link_loss   <= 1'b0;
-                  if (write_data[BIT_SDRAM_ERROR]) sticky_sdram_error <= 1'b0;
-                  if (write_data[BIT_WINDOW_MISS]) sticky_window_miss <= 1'b0;
-                  if (write_data[BIT_WINDOW_ERROR])   sticky_window_error   <= 1'b0;
-                  if (write_data[BIT_GEOMETRY_ERROR]) sticky_geometry_error <= 1'b0;
-                end
+                REG_ERROR_CLEAR: ;
                 REG_COMMIT: begin
                   if (buffer_state[write_data[0]] != BUFFER_HOST) rsp_data.status <= STATUS_REFUSED;
                   else if (incomplete[write_data[0]])             rsp_data.status <= STATUS_INCOMPLETE;
                   else buffer_state[write_data[0]] <= BUFFER_COMMITTED;
                 end
                 REG_START: begin
-                  if (!core_ready) begin
+                  if (!core_ready || !sdram_usable) begin
                     rsp_data.status <= STATUS_NOT_READY;
                   end else if (buffer_state[write_data[0]] != BUFFER_COMMITTED || start_pending) begin
                     rsp_data.status <= STATUS_REFUSED;

@@ -34,6 +34,7 @@ module sdram_subsystem #(
   output logic        wrsp_err,
   input  logic [8:0]  wrsp_free,
 
+  input  logic        wb_open,
   input  logic        wb_valid,
   output logic        wb_ready,
   input  logic [32:0] wb_word,
@@ -156,7 +157,7 @@ module sdram_subsystem #(
 
   sdram_writeback_port writeback_port (
     .clk, .rst_n, .init_done,
-    .wb_valid, .wb_ready, .wb_word, .wb_ack_valid, .wb_ack_err,
+    .wb_open, .wb_valid, .wb_ready, .wb_word, .wb_ack_valid, .wb_ack_err,
     .req_valid(writeback_req), .req_grant(writeback_grant), .req_burst(writeback_burst),
     .wd_index, .wd_data(writeback_data), .wd_done(wd_done && wd_port == PORT_WRITEBACK),
     .format_error(writeback_error)

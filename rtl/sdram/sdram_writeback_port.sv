@@ -3,6 +3,7 @@ module sdram_writeback_port (
   input  logic        rst_n,
   input  logic        init_done,
 
+  input  logic        wb_open,
   input  logic        wb_valid,
   output logic        wb_ready,
   input  logic [32:0] wb_word,
@@ -73,6 +74,14 @@ module sdram_writeback_port (
       format_error <= 1'b0;
     end else begin
       format_error <= 1'b0;
+
+      // A core reset clears the crossing in the middle of a burst. The partial burst is dropped
+      // here without an error ack, or the next run's first header would be taken as malformed.
+      if (!wb_open) begin
+        fill_count <= '0;
+        fill_bad   <= 1'b0;
+        stray      <= 1'b0;
+      end
 
       // a header cuts short any partial burst, data words without a header are dropped
       if (take) begin

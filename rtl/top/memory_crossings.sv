@@ -52,6 +52,7 @@ module memory_crossings (
   input  logic [15:0] mem_wrsp_tag,
   input  logic        mem_wrsp_err,
   output logic [8:0]  mem_wrsp_free,
+  output logic        mem_wb_open,
   output logic        mem_wb_valid,
   input  logic        mem_wb_ready,
   output logic [32:0] mem_wb_word,
@@ -141,7 +142,7 @@ module memory_crossings (
     .wr_free(), .wr_open(),
     .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n),
     .rd_valid(mem_wb_valid), .rd_ready(mem_wb_ready), .rd_data(mem_wb_word),
-    .rd_count(), .rd_open());
+    .rd_count(), .rd_open(mem_wb_open));
 
   // sdram to core: write-back acks
   async_fifo #(.WIDTH(1), .DEPTH_LOG2(5)) writeback_ack_fifo (
