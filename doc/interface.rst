@@ -85,7 +85,8 @@ cell, so the logic sees an input one cycle after the pin and drives an output on
      - in
      - 1
      - async
-     - bridge reset, handled as a clock loss, captured at any pulse width
+     - bridge reset, handled as a clock loss, captured at any pulse width except while the card
+       sends its sync frame after a reset or recovery
    * - ``sd_clk``
      - out
      - 2
@@ -120,7 +121,7 @@ cell, so the logic sees an input one cycle after the pin and drives an output on
      - out
      - 4
      - 
-     - bridge clock present, engine busy, any sticky error, link held after a loss
+     - bridge clock present, engine busy, any sticky error, link held after a loss (lit when high)
    * - ``test_point``
      - out
      - 4
@@ -143,9 +144,9 @@ Bridge pin protocol
 -------------------
 
 The bridge runs in 245 synchronous FIFO mode, and every signal is sampled at the rising edge of
-``bd_clk``. To receive, the card drives ``bd_oe_n`` low and then ``bd_rd_n`` low while
-``bd_rxf_n`` is low, and one word moves at each edge where ``bd_rd_n`` and ``bd_rxf_n`` are both
-low. To transmit, the card drives ``bd_data`` with ``bd_oe_n`` high, and a word moves at each edge
+``bd_clk``. To receive, the card drives ``bd_oe_n`` low and then ``bd_rd_n`` low, and one word
+moves at each edge where ``bd_rd_n`` and ``bd_rxf_n`` are both low. The card can hold ``bd_rd_n``
+low while ``bd_rxf_n`` is high, and no word moves then. To transmit, the card drives ``bd_data`` with ``bd_oe_n`` high, and a word moves at each edge
 where ``bd_wr_n`` and ``bd_txe_n`` are both low. A word driven while ``bd_txe_n`` is high is not
 taken and is driven again.
 
@@ -345,10 +346,15 @@ Status codes
    * - 4
      - SDRAM error
    * - 5
-     - bad frame (unknown op, length 0), after which the card sends a sync frame and hunts for the
-       host's
+     - bad frame (unknown op, memory transfer of length 0, register transfer of another length
+       than 1), after which the card sends a sync frame and hunts for the host's
    * - 6
      - not ready, the logic behind the port is in reset
+
+When several causes apply, a memory transfer is answered by the first of these: bad frame (5),
+SDRAM crossing closed (6), bad address or region boundary (3), SDRAM not initialized (6), owner
+(1). START answers 6 while the core or sdram domain is not ready, and 1 otherwise when the buffer
+is not committed or a start is pending.
 
 Sync frame and loss event
 -------------------------
@@ -401,8 +407,10 @@ Register map
 ------------
 
 Registers are 32 bits wide and are addressed by the index in the address word of a register
-transfer. An index that is not listed answers status 3. Counters that live in the core or sdram
-domain answer status 6 while that domain is in reset.
+transfer. An index that is not listed answers status 3, and so does a read of a W register or a
+write of an R register. Counters that live in the core or sdram domain answer status 6 while that
+domain is in reset, and the core counters for a few ctrl cycles after CORE_READY is set, until
+their crossing has sent a fresh copy.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +434,8 @@ domain answer status 6 while that domain is in reset.
    * - 0x03
      - ERROR_CLEAR
      - W
-     - a one clears the sticky STATUS bit at the same position
+     - a one clears the sticky STATUS bit at the same position, except that an event in the same
+       ctrl cycle keeps its bit set
    * - 0x04
      - COMMIT
      - W
@@ -451,7 +460,7 @@ domain answer status 6 while that domain is in reset.
    * - 0x10
      - LOSS_COUNT
      - R
-     - clock losses and bridge resets since power-up
+     - clock losses and bridge resets since the last reset of the ctrl domain
    * - 0x11
      - WINDOW_MISS_COUNT
      - R
@@ -479,7 +488,7 @@ domain answer status 6 while that domain is in reset.
    * - 0x17
      - RUN_COUNT
      - R
-     - runs started since power-up
+     - runs started since the last reset of the ctrl domain
    * - 0x18, 0x19
      - BUF0_DROP_LO, BUF0_DROP_HI
      - R
@@ -548,7 +557,9 @@ The other bits show the current state.
      - sticky, a clock loss or bridge reset
    * - 19
      - SDRAM_ERROR
-     - sticky, an SDRAM request failed (controller reset, DMA status 2, run end code 3)
+     - sticky, an SDRAM request failed (controller reset, DMA status 2, run end code 3); an error
+       of the controller itself (late refresh, misaligned window request, malformed write-back
+       burst) holds it set until an SDRAM_RESET, so ERROR_CLEAR clears it only after one
    * - 20
      - WINDOW_MISS
      - sticky, WINDOW_MISS_COUNT became non-zero
@@ -648,8 +659,10 @@ resource.
      - status 0, start pending; the run starts after the run end or RELEASE
    * - START while a start is pending
      - status 1, the pending start is kept
-   * - START while the core domain is in reset
-     - status 6
+   * - START while the core domain is in reset, or while SDRAM_READY is clear
+     - status 6, no start pending
+   * - start pending when an SDRAM_RESET is written
+     - the run starts only after SDRAM_READY is set again
    * - RELEASE queued behind a volume read
      - takes effect after the last word of the read has left SDRAM and its response went to the
        chip; a host must send it only after the whole read response has arrived (a loss can drop
@@ -664,6 +677,13 @@ resource.
    * - ENGINE_RESET during a run
      - run abandoned, its buffer and the volume go to the host with the volume partly written,
        the pending start is cleared, the link and SDRAM go on
+   * - ENGINE_RESET with a start pending and no run
+     - the pending start is cleared, buffer and volume keep their states
+   * - ENGINE_RESET in the middle of a write-back burst
+     - the bursts already taken whole by the SDRAM side are written, the part of the cut burst is
+       dropped without an error, and the next run is not affected
+   * - ERROR_CLEAR in the same ctrl cycle as the event of a sticky bit
+     - the bit stays set
    * - transfer in the first cycles after an engine reset is released
      - START and core counters answer status 6 until CORE_READY is set, then normally
    * - SDRAM_RESET during a memory write

@@ -100,8 +100,18 @@ Clock pins
        beside its own data pins.
 
 F2 (PCLKT7_0) is the other primary clock input on the left side and is left free as the
-alternative pin for the bridge clock. G1 and T17, the complements of H2 and U16, are left unused so
-that no switching output sits in the same pair as a clock input.
+alternative pin for the bridge clock. Its complement E2 carries ``bd_rd_n``, which must move to a
+free bank 7 pin if F2 is used. G1 and T17, the complements of H2 and U16, are left unused so that
+no switching output sits in the same pair as a clock input.
+
+Configuration and unused pins
+=============================
+
+Bank 8 holds the configuration pins and the SPI flash interface and carries no user I/O, so its
+VCCIO follows the flash chosen for the board. The packed bitstream sets no configuration option,
+so the mode is set by the board on the CFG pins. The constraints say nothing about the 93 unused
+pins. Their state in the packed bitstream was not checked, so the board should leave them
+unconnected or pull them to a defined level through resistors.
 
 I/O cell registers
 ==================

@@ -382,16 +382,17 @@ Each domain has its own synchronizer, with asynchronous assertion and synchronou
      - Release
    * - ctrl
      - PLL lock low, ``board_rst_n`` low
-     - with core and sdram
+     - first, because the release timers of the other domains run on ``clk_ctrl``
    * - sdram
      - PLL lock low, ``board_rst_n`` low, SDRAM_RESET register
-     - first, so that refresh starts before anything else
+     - after ctrl and before core, so that refresh starts before the engine
    * - core
      - PLL lock low, ``board_rst_n`` low, ENGINE_RESET register
      - after sdram has completed its init sequence, and after an engine reset only once every
        window read in flight has returned or been failed by an SDRAM_RESET
    * - bridge
-     - power-up, ``bd_rst_n`` low, recovery from bridge clock loss
+     - PLL lock low, ``board_rst_n`` low, recovery after a bridge clock loss or a ``bd_rst_n``
+       pulse (the pin itself starts a recovery and resets nothing directly)
      - on its own clock
    * - ``clk_sdram_shift``
      - none

@@ -245,6 +245,11 @@ before the eighth data word of the previous burst, or a data word without a head
 ``error_sticky``. A malformed burst is not written. It is answered with one ``wb_ack_valid``
 with ``wb_ack_err`` high, so the requester does not wait for it.
 
+A reset of the core domain clears ``writeback_fifo`` in the middle of a burst. While its read
+side is closed (``wb_open`` low) the port drops the partial burst without an error, so the first
+header of the next run starts a clean burst. Bursts already held whole in the two buffers are
+still written.
+
 .. list-table:: Malformed write-back bursts
    :header-rows: 1
 
