@@ -27,6 +27,7 @@ SIM_CI_TESTS := release_behind_read commit_during_run start_before_release smoke
                 clock_stop_before_first_header stale_host_sync bridge_reset_mid_write commit_twice \
                 write_sdram_reset_mid_write write_failed_then_stop read_sdram_reset_mid_read \
                 read_sdram_reset_before_data read_stop_before_trailer
+SIM_CI_TESTS += reset_engine_mid_writeback start_during_sdram_reset start_pending_across_sdram_reset
 SIM_TESTS ?= $(SIM_CI_TESTS)
 SIM_TIMEOUT ?= 900
 

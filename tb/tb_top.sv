@@ -137,6 +137,26 @@ module tb_top;
     end
   end
 
+  // write-back burst held part way at the sdram side. The port's valid input is forced low as
+  // soon as it holds 1 to 6 data words, and released only once the core reset has closed the
+  // crossing, so the port still holds the partial burst when the crossing closes. The words the
+  // crossing hands out meanwhile belong to the abandoned run.
+  always @(posedge dut.card.clk_sdram) begin
+    #1;
+    if (bench != null && bench.writeback_hold && dut.card.memory.writeback_port.fill_count inside {[2:7]}) begin
+      bench.writeback_hold = 0;
+      bench.writeback_fill_held = int'(dut.card.memory.writeback_port.fill_count);
+      force dut.card.memory.writeback_port.wb_valid = 1'b0;
+      bench.writeback_held = 1;
+      wait (!dut.card.crossings.writeback_fifo.rd_open);
+      bench.writeback_fill_at_close = int'(dut.card.memory.writeback_port.fill_count);
+      @(posedge dut.card.clk_sdram);
+      #1;
+      release dut.card.memory.writeback_port.wb_valid;
+      bench.writeback_held = 0;
+    end
+  end
+
   // window bursts at the sdram side of the crossing. a reset of the sdram domain fails those in
   // flight, and they count as returned only with the notice that follows the reset
   int bursts_out = 0;

@@ -1022,6 +1022,157 @@
       check_volume(scan, 4096, "volume after an engine reset during an SDRAM reset");
     endtask
 
+    // write-back burst held part way at the sdram side across an engine reset, by tb_top
+    bit writeback_hold = 0;
+    bit writeback_held = 0;
+    int writeback_fill_held = -1;
+    int writeback_fill_at_close = -1;
+
+    task test_reset_engine_mid_writeback();
+      scan_case_t scan;
+      int run_error, run;
+      logic [31:0] status;
+      real armed;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      writeback_fill_at_close = -1;
+      writeback_hold = 1;
+      armed = $realtime;
+      while (!writeback_held) begin
+        #100;
+        if ($realtime - armed > 4.0e6) begin
+          writeback_hold = 0;
+          tb_error("no write-back burst was taken part way within 4 ms of the start");
+          return;
+        end
+      end
+      tb_note($sformatf("write-back burst held with %0d data words at the sdram side, %.1f us after the start",
+                        writeback_fill_held - 1, ($realtime - armed) / 1000.0));
+
+      write_register(REG_ENGINE_RESET, 1, ST_OK);
+      expect_engine_reset_state();
+      while (writeback_held) #100;
+      if (writeback_fill_at_close < 2 || writeback_fill_at_close > 7)
+        tb_error($sformatf("the write-back port held %0d words of a burst when the crossing closed, 2 to 7 intended",
+                           writeback_fill_at_close));
+      read_status(status);
+      tb_note($sformatf("STATUS 0x%08h after the engine reset", status));
+
+      write_register(REG_RELEASE, 1, ST_OK);
+      commit(0);
+      start_at_once(0, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      read_status(status);
+      if (sdram_error(status))
+        tb_error($sformatf("STATUS 0x%08h shows SDRAM_ERROR after the run that followed the engine reset", status));
+      check_volume(scan, 4096, "volume after an engine reset in a write-back burst");
+    endtask
+
+    // START while the sdram domain initializes after SDRAM_RESET
+    task test_start_during_sdram_reset();
+      scan_case_t scan;
+      int run_error, run;
+      Transfer sdram_reset, first_status, start_write, second_status;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      sdram_reset = host.start(OP_REG_WRITE, REG_SDRAM_RESET, 1, one_word(1));
+      first_status = host.start(OP_REG_READ, REG_STATUS, 1);
+      start_write = host.start(OP_REG_WRITE, REG_START, 1, one_word(0));
+      second_status = host.start(OP_REG_READ, REG_STATUS, 1);
+      host.finish(sdram_reset);
+      expect_status(sdram_reset, ST_OK);
+      host.finish(first_status);
+      expect_status(first_status, ST_OK);
+      host.finish(start_write);
+      host.finish(second_status);
+      expect_status(second_status, ST_OK);
+      if (first_status.status == ST_OK && second_status.status == ST_OK) begin
+        tb_note($sformatf("START between STATUS 0x%08h and 0x%08h: status %0d", first_status.data[0],
+                          second_status.data[0], start_write.status));
+        if (first_status.data[0][13] || second_status.data[0][13])
+          tb_error($sformatf("SDRAM_READY set around the START (STATUS 0x%08h, 0x%08h), clear intended",
+                             first_status.data[0], second_status.data[0]));
+        if (start_pending(second_status.data[0]) || run_active(second_status.data[0]))
+          tb_error($sformatf("STATUS 0x%08h after START during the sdram reset, no pending start and no run expected",
+                             second_status.data[0]));
+      end
+      expect_status(start_write, ST_NOT_READY);
+      if (start_write.status == ST_OK) runs_requested++;
+
+      wait_ready();
+      write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
+      expect_buffer(0, COMMITTED, 0, "after the refused START");
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      check_volume(scan, 4096, "volume of the run started after the sdram reset");
+    endtask
+
+    // a start pending behind the volume, then SDRAM_RESET and RELEASE back to back
+    task test_start_pending_across_sdram_reset();
+      scan_case_t scan;
+      int run_error, run, polls;
+      Transfer writes [$];
+      logic [31:0] status;
+      bit ready_seen;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      commit(0);
+      start(0, run);
+      read_status(status);
+      if (!start_pending(status) || run_active(status) || volume_state(status) != VOLUME_HOST)
+        tb_error($sformatf("STATUS 0x%08h, a start pending behind the held volume expected", status));
+
+      writes.push_back(host.start(OP_REG_WRITE, REG_SDRAM_RESET, 1, one_word(1)));
+      writes.push_back(host.start(OP_REG_WRITE, REG_RELEASE, 1, one_word(1)));
+      foreach (writes[i]) begin
+        host.finish(writes[i]);
+        expect_status(writes[i], ST_OK);
+      end
+
+      // the run may start only once SDRAM_READY is set
+      ready_seen = 0;
+      polls = 0;
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        read_status(status);
+        polls++;
+        if (polls == 1 && status[13])
+          tb_error($sformatf("STATUS 0x%08h, SDRAM_READY already set at the first read after the release", status));
+        if (status[13]) ready_seen = 1;
+        if (run_active(status) && !status[13]) begin
+          tb_error($sformatf("STATUS 0x%08h, the pending start ran before SDRAM_READY", status));
+          break;
+        end
+        if (run_active(status) || last_run(status) == run % 4) break;
+        if (!ready_seen && !start_pending(status))
+          tb_error($sformatf("STATUS 0x%08h, the pending start was lost in the sdram reset", status));
+        #1000;
+      end
+      tb_note($sformatf("pending start followed for %0d STATUS reads, SDRAM_READY %0sseen before the run",
+                        polls, ready_seen ? "" : "not "));
+      if (!ready_seen) tb_error("SDRAM_READY clear at every STATUS read up to the start of the run");
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      check_volume(scan, 4096, "volume of the start held across the sdram reset");
+    endtask
+
     // back-to-back accesses across a reset: each is served correctly or refused with status 6
     int served = 0;
     int refused = 0;
@@ -1323,6 +1474,9 @@
         "reset_each_domain": test_reset_each_domain();
         "reset_engine_with_sdram_reset": test_reset_engine_with_sdram_reset();
         "reset_engine_during_sdram_reset": test_reset_engine_during_sdram_reset();
+        "reset_engine_mid_writeback": test_reset_engine_mid_writeback();
+        "start_during_sdram_reset": test_start_during_sdram_reset();
+        "start_pending_across_sdram_reset": test_start_pending_across_sdram_reset();
         "geometry_error_r6_range": test_header_range("r6_range", 7, "R6");
         "geometry_error_out_mul_range": test_header_range("out_mul_range", 10, "out_mul");
         "window_miss_count": test_window_miss_count();
