@@ -41,7 +41,7 @@ module engine_reset_tb;
   logic [31:0] mem_wrsp_data;
   logic [15:0] mem_wrsp_tag;
   logic [8:0]  mem_wrsp_free;
-  logic        mem_wb_valid, mem_wb_ready, mem_wb_ack_valid, mem_wb_ack_err;
+  logic        mem_wb_open, mem_wb_valid, mem_wb_ready, mem_wb_ack_valid, mem_wb_ack_err;
   logic [32:0] mem_wb_word;
   logic        mem_cmd_valid, mem_cmd_ready, mem_cmd_write;
   logic [24:0] mem_cmd_addr;
@@ -72,7 +72,7 @@ module engine_reset_tb;
     .link_dma_open, .link_lost(1'b0),
     .mem_wreq_valid, .mem_wreq_ready, .mem_wreq_addr, .mem_wreq_tag,
     .mem_wrsp_valid, .mem_wrsp_data, .mem_wrsp_tag, .mem_wrsp_err, .mem_wrsp_free,
-    .mem_wb_valid, .mem_wb_ready, .mem_wb_word, .mem_wb_ack_valid, .mem_wb_ack_err,
+    .mem_wb_open, .mem_wb_valid, .mem_wb_ready, .mem_wb_word, .mem_wb_ack_valid, .mem_wb_ack_err,
     .mem_cmd_valid, .mem_cmd_ready, .mem_cmd_write, .mem_cmd_addr, .mem_cmd_len,
     .mem_wdata_valid, .mem_wdata_ready, .mem_wdata,
     .mem_rdata_valid, .mem_rdata_space, .mem_rdata,
@@ -91,7 +91,7 @@ module engine_reset_tb;
     .wreq_valid(mem_wreq_valid), .wreq_ready(mem_wreq_ready), .wreq_addr(mem_wreq_addr), .wreq_tag(mem_wreq_tag),
     .wrsp_valid(mem_wrsp_valid), .wrsp_data(mem_wrsp_data), .wrsp_tag(mem_wrsp_tag), .wrsp_err(mem_wrsp_err),
     .wrsp_free(mem_wrsp_free),
-    .wb_valid(mem_wb_valid), .wb_ready(mem_wb_ready), .wb_word(mem_wb_word),
+    .wb_open(mem_wb_open), .wb_valid(mem_wb_valid), .wb_ready(mem_wb_ready), .wb_word(mem_wb_word),
     .wb_ack_valid(mem_wb_ack_valid), .wb_ack_err(mem_wb_ack_err),
     .dma_cmd_valid(mem_cmd_valid), .dma_cmd_ready(mem_cmd_ready), .dma_cmd_write(mem_cmd_write),
     .dma_cmd_addr(mem_cmd_addr), .dma_cmd_len(mem_cmd_len),

@@ -43,7 +43,7 @@ module sdram_tb #(
   logic [15:0] wrsp_tag;
   logic [8:0]  wrsp_free;
 
-  logic        wb_valid = 1'b0, wb_ready;
+  logic        wb_open = 1'b1, wb_valid = 1'b0, wb_ready;
   logic [32:0] wb_word = '0;
   logic        wb_ack_valid, wb_ack_err;
 
@@ -765,6 +765,48 @@ module sdram_tb #(
       dma_write(25'h0800005, 777, 10, 777, status, count);
       dma_read(25'h0800000, 790, 70, mismatches, status, count);
       check("traffic after reset", mismatches == 0 && status == 0, $sformatf("%0d mismatches", mismatches));
+    end
+
+    // partial bursts dropped when the write-back crossing closes: a whole burst, a burst cut after
+    // three data words, a closed crossing, a good burst, a header alone, a closed crossing and a
+    // good burst; only the three whole bursts are written and acked, none with an error
+    begin
+      logic [32:0] words[$];
+      logic [31:0] data[3][8];
+      logic [24:0] bursts[3] = '{25'h1790000, 25'h1790010, 25'h1790020};
+      int acks_before = wb_acks;
+      int errors_before = wb_ack_errors;
+      int format_before = format_errors;
+      foreach (data[b, i]) data[b][i] = $urandom;
+      words.push_back({1'b1, 7'b0, bursts[0]});
+      for (int i = 0; i < 8; i++) words.push_back({1'b0, data[0][i]});
+      words.push_back({1'b1, 7'b0, 25'h1790008});
+      for (int i = 0; i < 3; i++) words.push_back({1'b0, 32'hdead0000 | 32'(i)});
+      wb_raw(words, 0);
+      wb_open = 1'b0;
+      cycles(4);
+      wb_open = 1'b1;
+      words.delete();
+      words.push_back({1'b1, 7'b0, bursts[1]});
+      for (int i = 0; i < 8; i++) words.push_back({1'b0, data[1][i]});
+      words.push_back({1'b1, 7'b0, 25'h1790018});
+      wb_raw(words, 20);
+      wb_open = 1'b0;
+      @(negedge clk);
+      wb_open = 1'b1;
+      words.delete();
+      words.push_back({1'b1, 7'b0, bursts[2]});
+      for (int i = 0; i < 8; i++) words.push_back({1'b0, data[2][i]});
+      wb_raw(words, 20);
+      foreach (data[b, i]) shadow[int'(bursts[b]) + i] = data[b][i];
+      wait_acks(acks_before + 3, 2000, ok);
+      cycles(20);
+      dma_read(25'h1790000, 40, 100, mismatches, status, count);
+      check("partial write-back burst dropped at the crossing close",
+            ok && wb_acks == acks_before + 3 && wb_ack_errors == errors_before && format_errors == format_before
+            && !error_sticky && mismatches == 0 && status == 0,
+            $sformatf("%0d acks, %0d of them errors, %0d format errors, %0d mismatches", wb_acks - acks_before,
+                      wb_ack_errors - errors_before, format_errors - format_before, mismatches));
     end
 
     cycles(50);
