@@ -229,6 +229,8 @@ module link_subsystem_tb #(
   int engine_cycles = 0, engine_length = 3000, starts_seen = 0;
   logic [24:0] last_base;
   logic [1:0]  last_run;
+  bit          end_request = 0;
+  logic [1:0]  end_code = 2'd0;
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -249,9 +251,11 @@ module link_subsystem_tb #(
         engine_cycles++;
         cnt_run_cycles <= cnt_run_cycles + 1;
         if (engine_cycles % 100 == 0) cnt_steps <= cnt_steps + 1;
-        if (engine_cycles == engine_length) begin
+        if (engine_cycles == engine_length || end_request) begin
           engine_busy       <= 0;
           engine_done_pulse <= 1;
+          engine_done_error <= end_request ? end_code : 2'd0;
+          end_request        = 0;
         end
       end
     end
@@ -527,6 +531,31 @@ module link_subsystem_tb #(
   always @(posedge dut.bridge_hold) hold_time = $realtime;
   always @(negedge bridge_run) stop_time = $realtime;
 
+  // An ERROR_CLEAR write is held at ctrl_regs' request port, by a low ready that the parser sees
+  // too, until the sticky event it is meant to meet is at the ctrl_regs inputs, so both are taken
+  // at the same ctrl edge. Event 0 is a run end with end_code, event 1 a new window miss count.
+  bit clear_lineup = 0;
+  int lineup_event = 0;
+  int lineups = 0;
+
+  always @(negedge clk_ctrl) begin
+    if (clear_lineup && dut.u_ctrl_regs.req_valid && dut.u_ctrl_regs.req_data.kind == MSG_REG_WRITE
+        && dut.u_ctrl_regs.req_data.address == 32'(REG_ERROR_CLEAR)) begin
+      clear_lineup = 0;
+      force dut.u_ctrl_regs.req_ready = 1'b0;
+      if (lineup_event == 0) end_request = 1;
+      else cnt_window_miss = cnt_window_miss + 1;
+      while (lineup_event == 0 ? !(dut.u_ctrl_regs.done_valid && dut.u_ctrl_regs.run_active)
+                               : !(dut.u_ctrl_regs.core_counters_valid
+                                   && dut.u_ctrl_regs.window_miss_count != dut.u_ctrl_regs.window_miss_seen))
+        @(negedge clk_ctrl);
+      release dut.u_ctrl_regs.req_ready;
+      #1;
+      if (dut.u_ctrl_regs.req_valid && dut.u_ctrl_regs.req_ready) lineups++;
+      else $display("  ERROR_CLEAR not taken in the cycle of its event at %0t ns", $time);
+    end
+  end
+
   // SDRAM_RESET in the middle of a transfer, which the host cannot send while the link is busy
   task automatic sdram_reset_pulse();
     @(posedge clk_ctrl);
@@ -774,6 +803,45 @@ module link_subsystem_tb #(
       if (value[BIT_CORE_READY]) break;
     end
     check("engine reset in mid-run");
+
+    // ERROR_CLEAR taken in the ctrl cycle of a sticky event, which wins. codes 1 to 3 end a run,
+    // 4 stands for a window miss
+    for (int code = 1; code <= 4; code++) begin
+      automatic int sticky_bit = code == 1 ? BIT_WINDOW_ERROR : code == 2 ? BIT_GEOMETRY_ERROR
+                               : code == 3 ? BIT_SDRAM_ERROR : BIT_WINDOW_MISS;
+      automatic int lineups_before = lineups;
+      if (code <= 3) begin
+        expect_write(REG_COMMIT, 32'd0, STATUS_OK, "commit for the run end under ERROR_CLEAR");
+        engine_length = 1000000;
+        expect_write(REG_START, 32'd0, STATUS_OK, "start for the run end under ERROR_CLEAR");
+        wait (engine_busy);
+        end_code = 2'(code);
+        lineup_event = 0;
+      end else begin
+        lineup_event = 1;
+      end
+      clear_lineup = 1;
+      expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "ERROR_CLEAR against the event");
+      if (clear_lineup) begin
+        clear_lineup = 0;
+        fail("ERROR_CLEAR never reached ctrl_regs");
+      end
+      if (lineups != lineups_before + 1) fail($sformatf("ERROR_CLEAR %0d not lined up with its event", code));
+      read_status(value);
+      $display("  ERROR_CLEAR against %s: STATUS %08x", code <= 3 ? $sformatf("run end code %0d", code)
+                                                                  : "a window miss", value);
+      if (code <= 3 && (!value[BIT_RUN_ERROR] || value[BIT_LAST_ERROR +: 2] != 2'(code) || value[BIT_RUN_ACTIVE]))
+        fail($sformatf("run end code %0d under ERROR_CLEAR: STATUS %08x, RUN_ERROR and LAST_ERROR %0d expected",
+                       code, value, code));
+      if (!value[sticky_bit])
+        fail($sformatf("STATUS %08x lost bit %0d to an ERROR_CLEAR in the cycle of its event", value, sticky_bit));
+      expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "ERROR_CLEAR after the event");
+      read_status(value);
+      if ((value & STICKY_MASK) != 0) fail($sformatf("sticky bits left after ERROR_CLEAR, STATUS %08x", value));
+      if (code <= 3) expect_write(REG_RELEASE, 32'd0, STATUS_OK, "release after the run end under ERROR_CLEAR");
+    end
+    cnt_window_miss = 0;
+    check("ERROR_CLEAR in the cycle of a sticky event");
 
     // sdram reset: memory transfers refused until the domain is back
     expect_write(REG_SDRAM_RESET, 32'd1, STATUS_OK, "SDRAM_RESET");
