@@ -314,6 +314,18 @@ numbers refer to the testbench cases of the link protocol section.
      - SDRAM_RESET at the start of a window fetch, so that bursts in flight are failed, and
        ENGINE_RESET about 2 us later while SDRAM_READY is clear; the sdram domain held in reset and
        START sent as above, the run ends with code 0, volume
+   * - ``reset_engine_mid_writeback``
+     - ENGINE_RESET while the write-back port holds a burst with one to six of its data words (see
+       Write-back burst cut by an engine reset); buffer and volume back with the host, START again
+       at once, the run ends with code 0, SDRAM_ERROR clear, volume
+   * - ``start_during_sdram_reset``
+     - SDRAM_RESET, STATUS, START of the committed buffer 0 and STATUS back to back; both STATUS
+       reads show SDRAM_READY clear, START answers status 6 and leaves no pending start and no run;
+       START once SDRAM_READY is set, the run ends with code 0, volume
+   * - ``start_pending_across_sdram_reset``
+     - START pending behind the held volume, then SDRAM_RESET and RELEASE back to back; STATUS
+       read every microsecond shows SDRAM_READY clear at the first read, the start pending until
+       SDRAM_READY is set and no run while it is clear; the run ends with code 0, volume
    * - ``geometry_error_r6_range``, ``geometry_error_out_mul_range``
      - a header with R6 = 2^18 + 13,312 (case ``r6_range``) or out_mul = 2^18 + 220,200 (case
        ``out_mul_range``), whose low 18 bits alone make a valid scan; the run ends with the
@@ -376,6 +388,18 @@ high for one ``clk_ctrl`` cycle, which is the pulse that the register write give
 burst of a read, ``read_sdram_reset_before_data`` also forces ``mem_rdata_space`` in
 ``memory_crossings`` low from before the read until 1 us after the reset. The DMA read channel then
 passes no word into the read crossing while the read's header goes out.
+
+Write-back burst cut by an engine reset
+---------------------------------------
+
+The engine sends a write-back burst through the crossing as a header and eight data words, and
+the write-back port takes it one word a cycle when the bus is free, so a burst is seldom left
+part way at the port. ``reset_engine_mid_writeback`` therefore arms a monitor in ``tb_top``
+after START. At the first ``clk_sdram`` edge at which ``fill_count`` of the card's
+``sdram_writeback_port`` is from 2 to 7, the monitor forces the port's ``wb_valid`` input low.
+The port then keeps its partial burst while the test writes ENGINE_RESET, and the force is
+released one cycle after the read side of ``writeback_fifo`` has closed. Words that the crossing
+hands out meanwhile belong to the abandoned run and are lost with it. The test fails unless the port still held 2 to 7 words when the crossing closed.
 
 Window returns after an engine reset
 ------------------------------------
@@ -614,6 +638,51 @@ the expected ones and stay in the CI set.
 The check of ``window_miss_count`` was seen to fail on a copy of the same RTL in which the miss
 flag of lane 7 was left out of the lane sum in ``engine_core``: WINDOW_MISS_COUNT read 8,814
 against the bench's 9,838.
+
+Interface corrections of 0fe9677
+--------------------------------
+
+Three tests of the top-level set and two unit cases check the corrections of ``0fe9677``: a
+partial write-back burst dropped when the crossing closes, START refused with status 6 while
+SDRAM_READY is clear, and a sticky event that wins over ERROR_CLEAR in the same ``clk_ctrl``
+cycle. Each was run with the testbench of this commit on the RTL of ``1a575be``, exported with
+``git archive``, and on the RTL of ``0fe9677``. The unit cases on the older RTL were built with
+the commands of the unit targets and ``-Wno-fatal``, because the testbench's ``wb_open`` has no
+port to drive there. The top-level tests and the older RTL ran with seed 1 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - ``1a575be``
+     - ``0fe9677``
+   * - ``reset_engine_mid_writeback``
+     - fail: run code 3, STATUS 0x008BF080 (RUN_ERROR and SDRAM_ERROR set), 65,528 of 65,536 volume
+       words differ from the model
+     - pass: burst held with one data word 563.5 us after the start, STATUS 0x00407080 after the
+       engine reset, run code 0, SDRAM_ERROR clear, volume equal to the model
+   * - ``start_during_sdram_reset``
+     - fail: START answers status 0 between two STATUS reads with SDRAM_READY clear, and the run
+       starts at once (STATUS 0x00405C42)
+     - pass: START answers status 6 between STATUS reads of 0x00005001, run code 0, volume equal
+   * - ``start_pending_across_sdram_reset``
+     - fail: STATUS 0x00805C42 at the first read after the release, run active with SDRAM_READY
+       clear; run code 3
+     - pass: the first read shows SDRAM_READY clear with the start pending, run code 0, volume
+       equal
+   * - ``sdram-unit-test``, case ``partial write-back burst dropped at the crossing close``
+     - fail: 5 acks, 2 of them errors, 2 format errors
+     - pass for seeds 1 to 5: 3 acks, none an error, the cut bursts not written
+   * - ``link-unit-test``, case ``ERROR_CLEAR in the cycle of a sticky event``
+     - fail: RUN_ERROR, WINDOW_ERROR, GEOMETRY_ERROR, SDRAM_ERROR (from run code 3) and
+       WINDOW_MISS all cleared
+     - pass: each bit set after the clear
+
+On ``1a575be`` the SDRAM_ERROR set by a run end with code 3 was also lost to the clear.
+``reset_engine_mid_fetch`` and ``reset_each_domain`` passed on ``0fe9677`` in the same run, and
+``sdram-unit-test`` passed whole, with the engine reset testbench (11 of 11) driving ``wb_open``
+from its write-back crossing. The pending-start test saw SDRAM_READY clear at one STATUS read
+only, because the sdram domain was ready again by the second read.
 
 Earlier runs
 ------------
