@@ -300,6 +300,29 @@ Findings
      - Busy leaves the engine from one register.
      - ``make crossing-check``
      - passes at 1a6bfff; failed at 95c5a76 on ``u_engine_busy``
+   * - F11
+     - An ENGINE_RESET while the SDRAM side holds part of a write-back burst clears the crossing
+       but not the partial burst. The next run's first header is taken as a malformed burst, the
+       run ends with code 3, and SDRAM_ERROR stays set until an SDRAM_RESET.
+     - serious
+     - The write-back port drops its partial burst while the write-back crossing is closed.
+     - tb case ``reset_engine_mid_writeback``, SDRAM unit testbench case with bursts cut by the
+       crossing
+     - passes; both fail on 1a575be
+   * - F12
+     - START is taken while the sdram domain is in reset or still initializing, and the run takes
+       the controller's init notice as an error and ends with code 3.
+     - minor
+     - START answers status 6 while SDRAM_READY is clear, and a pending start waits for it.
+     - tb cases ``start_during_sdram_reset``, ``start_pending_across_sdram_reset``
+     - passes; both fail on 1a575be
+   * - F13
+     - An ERROR_CLEAR in the same ctrl cycle as a run end with an error clears RUN_ERROR and the
+       code's own bit, so the host never sees the error.
+     - minor
+     - The clear is applied ahead of the events of its cycle, so the event wins.
+     - link unit testbench, ERROR_CLEAR held until a run end or window miss arrives in its cycle
+     - passes; fails on 1a575be with every sticky bit cleared
 
 Tests and runs
 ==============

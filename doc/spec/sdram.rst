@@ -507,7 +507,9 @@ fails when the testbench covers less than 90 % of the lines of ``rtl/sdram``.
 
 The unit testbench also sends malformed write-back bursts (a bad header, a burst cut short, a run
 of data words without a header, with a good burst between them) and checks that each is answered
-with exactly one error acknowledgement and that only the good burst is written. A separate run of
+with exactly one error acknowledgement and that only the good burst is written. It also closes
+``wb_open`` while partial bursts are held and requires that they are dropped without an error
+acknowledgement and that the good bursts around them are written and acknowledged. A separate run of
 the same build (``+write_error_drained``) raises an SDRAM error part way through the payload of a
 DMA write with a write-back data word without a header. It checks that the write takes its whole
 payload and then ends with one completion of status 2 and the count of words written, and that
