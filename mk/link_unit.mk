@@ -90,56 +90,42 @@ $(LINK_BUILD)/subsystem_one/Vlink_subsystem_tb: $(LINK_SOURCES) $(LINK_TB)
 	$(LINK_VERILATOR) $(LINK_VFLAGS) --timescale 1ns/1ps --top-module link_subsystem_tb -GONE_WORD_TX=1 \
 	    -Mdir $(LINK_BUILD)/subsystem_one $^
 
-# a cut write that is never marked incomplete must fail the subsystem test
-$(LINK_BUILD)/subsystem_bad/Vlink_subsystem_tb: $(LINK_SOURCES) $(LINK_TB)
-	@mkdir -p $(LINK_BUILD)/subsystem_bad_src
-	sed -e 's/incomplete\[check_region\[0\]\] <= 1.b1;/incomplete[check_region[0]] <= 1'"'"'b0;/' \
-	    rtl/link/ctrl_regs.sv > $(LINK_BUILD)/subsystem_bad_src/ctrl_regs.sv
-	! cmp -s rtl/link/ctrl_regs.sv $(LINK_BUILD)/subsystem_bad_src/ctrl_regs.sv
-	$(LINK_VERILATOR) $(LINK_VFLAGS) --timescale 1ns/1ps --top-module link_subsystem_tb -Mdir $(LINK_BUILD)/subsystem_bad \
-	    $(filter-out rtl/link/ctrl_regs.sv,$^) $(LINK_BUILD)/subsystem_bad_src/ctrl_regs.sv
+# planted faults that the subsystem test must catch: target, build name, file, sed edit, fault
+LINK_FAULT_negative_build := subsystem_bad
+LINK_FAULT_negative_file  := rtl/link/ctrl_regs.sv
+LINK_FAULT_negative_edit  := s/incomplete\[check_region\[0\]\] <= 1.b1;/incomplete[check_region[0]] <= 1'"'"'b0;/
+LINK_FAULT_negative_what  := unmarked cut write
 
-link-subsystem-negative: $(LINK_BUILD)/subsystem_bad/Vlink_subsystem_tb
-	@if timeout 600 $< > $(LINK_BUILD)/subsystem_bad.log 2>&1; then \
-	    echo "link-subsystem-negative: unmarked cut write passed the test"; exit 1; \
+LINK_FAULT_negative-resend_build := subsystem_resend
+LINK_FAULT_negative-resend_file  := rtl/link/ctrl_regs.sv
+LINK_FAULT_negative-resend_edit  := s/ && !(req_data.kind == MSG_CHECK_WRITE && link_lost);/;/
+LINK_FAULT_negative-resend_what  := early write check
+
+LINK_FAULT_negative-trailer_build := subsystem_trailer
+LINK_FAULT_negative-trailer_file  := rtl/link/link_parser.sv
+LINK_FAULT_negative-trailer_edit  := s/tag, good_count\[15:0\]}/tag, good_count[15:0] + 16'"'"'d1}/
+LINK_FAULT_negative-trailer_what  := good count one too high
+
+define link_fault
+$$(LINK_BUILD)/$$(LINK_FAULT_$(1)_build)/Vlink_subsystem_tb: $$(LINK_SOURCES) $$(LINK_TB)
+	@mkdir -p $$(LINK_BUILD)/$$(LINK_FAULT_$(1)_build)_src
+	sed -e '$$(LINK_FAULT_$(1)_edit)' $$(LINK_FAULT_$(1)_file) \
+	    > $$(LINK_BUILD)/$$(LINK_FAULT_$(1)_build)_src/$$(notdir $$(LINK_FAULT_$(1)_file))
+	! cmp -s $$(LINK_FAULT_$(1)_file) $$(LINK_BUILD)/$$(LINK_FAULT_$(1)_build)_src/$$(notdir $$(LINK_FAULT_$(1)_file))
+	$$(LINK_VERILATOR) $$(LINK_VFLAGS) --timescale 1ns/1ps --top-module link_subsystem_tb \
+	    -Mdir $$(LINK_BUILD)/$$(LINK_FAULT_$(1)_build) $$(filter-out $$(LINK_FAULT_$(1)_file),$$^) \
+	    $$(LINK_BUILD)/$$(LINK_FAULT_$(1)_build)_src/$$(notdir $$(LINK_FAULT_$(1)_file))
+
+link-subsystem-$(1): $$(LINK_BUILD)/$$(LINK_FAULT_$(1)_build)/Vlink_subsystem_tb
+	@if timeout 600 $$< > $$(LINK_BUILD)/$$(LINK_FAULT_$(1)_build).log 2>&1; then \
+	    echo "link-subsystem-$(1): $$(LINK_FAULT_$(1)_what) passed the test"; exit 1; \
 	else \
-	    grep -E "FAIL|passed," $(LINK_BUILD)/subsystem_bad.log | head -3; \
-	    echo "link-subsystem-negative: unmarked cut write caught"; \
+	    grep -E "FAIL|passed," $$(LINK_BUILD)/$$(LINK_FAULT_$(1)_build).log | head -3; \
+	    echo "link-subsystem-$(1): $$(LINK_FAULT_$(1)_what) caught"; \
 	fi
+endef
 
-# a write checked while link_lost is still high after a recovery must fail the subsystem test
-$(LINK_BUILD)/subsystem_resend/Vlink_subsystem_tb: $(LINK_SOURCES) $(LINK_TB)
-	@mkdir -p $(LINK_BUILD)/subsystem_resend_src
-	sed -e 's/ && !(req_data.kind == MSG_CHECK_WRITE && link_lost);/;/' \
-	    rtl/link/ctrl_regs.sv > $(LINK_BUILD)/subsystem_resend_src/ctrl_regs.sv
-	! cmp -s rtl/link/ctrl_regs.sv $(LINK_BUILD)/subsystem_resend_src/ctrl_regs.sv
-	$(LINK_VERILATOR) $(LINK_VFLAGS) --timescale 1ns/1ps --top-module link_subsystem_tb -Mdir $(LINK_BUILD)/subsystem_resend \
-	    $(filter-out rtl/link/ctrl_regs.sv,$^) $(LINK_BUILD)/subsystem_resend_src/ctrl_regs.sv
-
-link-subsystem-negative-resend: $(LINK_BUILD)/subsystem_resend/Vlink_subsystem_tb
-	@if timeout 600 $< > $(LINK_BUILD)/subsystem_resend.log 2>&1; then \
-	    echo "link-subsystem-negative-resend: early write check passed the test"; exit 1; \
-	else \
-	    grep -E "FAIL|passed," $(LINK_BUILD)/subsystem_resend.log | head -3; \
-	    echo "link-subsystem-negative-resend: early write check caught"; \
-	fi
-
-# a trailer whose good count is one too high must fail the subsystem test
-$(LINK_BUILD)/subsystem_trailer/Vlink_subsystem_tb: $(LINK_SOURCES) $(LINK_TB)
-	@mkdir -p $(LINK_BUILD)/subsystem_trailer_src
-	sed -e 's/tag, good_count\[15:0\]}/tag, good_count[15:0] + 16'"'"'d1}/' \
-	    rtl/link/link_parser.sv > $(LINK_BUILD)/subsystem_trailer_src/link_parser.sv
-	! cmp -s rtl/link/link_parser.sv $(LINK_BUILD)/subsystem_trailer_src/link_parser.sv
-	$(LINK_VERILATOR) $(LINK_VFLAGS) --timescale 1ns/1ps --top-module link_subsystem_tb -Mdir $(LINK_BUILD)/subsystem_trailer \
-	    $(filter-out rtl/link/link_parser.sv,$^) $(LINK_BUILD)/subsystem_trailer_src/link_parser.sv
-
-link-subsystem-negative-trailer: $(LINK_BUILD)/subsystem_trailer/Vlink_subsystem_tb
-	@if timeout 600 $< > $(LINK_BUILD)/subsystem_trailer.log 2>&1; then \
-	    echo "link-subsystem-negative-trailer: good count one too high passed the test"; exit 1; \
-	else \
-	    grep -E "FAIL|passed," $(LINK_BUILD)/subsystem_trailer.log | head -3; \
-	    echo "link-subsystem-negative-trailer: good count one too high caught"; \
-	fi
+$(foreach fault,negative negative-resend negative-trailer,$(eval $(call link_fault,$(fault))))
 
 # dma write channel alone: a fault part way through a write
 $(LINK_BUILD)/dma_write/Vdma_write_fault_tb: rtl/sdram/sdram_dma_write.sv tb/unit/dma_write_fault_tb.sv
