@@ -64,10 +64,13 @@ region's sites of any type.
 Placement
 =========
 
-.. figure:: ../runs/pnr-seventh.png
+.. figure:: ../runs/release.png
 
-   Placement of seed 1 in the final run of the seventh place and route (commit 1a6bfff). The black box is the
-   ``sdram`` region. Each colour is the unit with the most cells in a slice.
+   Placement of seed 1 in the release run (commit 1b7fb51). The black box is the ``sdram``
+   region. Each colour is the unit with the most cells in a slice.
+
+In the release run the region holds 3,083 cells (1,894 TRELLIS_COMB) on every seed, none outside
+the box, and they occupy Y 21 to 72.
 
 The table gives where nextpnr puts each large unit on seed 1 of the seventh run at 95c5a76, as the median
 tile of its cells and the range that holds the middle 80 % of them.
