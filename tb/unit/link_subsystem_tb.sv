@@ -166,19 +166,15 @@ module link_subsystem_tb #(
       // payload and completes after the last word, as the sdram dma write does
       if (dma_busy && !dma_write && dma_fail_here) begin
         dma_finish(2'd2, dma_count);
-      end else if (dma_busy && dma_write && (dma_failed || dma_fail_here)) begin
-        dma_failed <= 1;
-        if (s_wdata_valid && s_wdata_ready) begin
+      end else if (dma_busy && dma_write) begin
+        if (dma_fail_here) dma_failed <= 1;
+        if (s_wdata_valid && s_wdata_ready && (dma_failed || dma_fail_here)) begin
           dma_words_dropped++;
           dma_issued <= dma_issued + 1;
           if (dma_count + dma_issued + 1 == dma_length) begin
             dma_finish(2'd2, dma_count);
           end
-        end else if (!s_wdata_valid && lost_at_sdram[1]) begin
-          dma_finish(2'd1, dma_count);
-        end
-      end else if (dma_busy && dma_write) begin
-        if (s_wdata_valid && s_wdata_ready) begin
+        end else if (s_wdata_valid && s_wdata_ready) begin
           memory[dma_address + 25'(dma_count)] = s_wdata;
           dma_words_written++;
           dma_count <= dma_count + 1;
