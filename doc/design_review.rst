@@ -12,9 +12,9 @@ crossing check. Every fix below is part of
 the architecture or the specification.
 
 A row stays open until the test or run that covers it exists and passes. The status column gives
-the result of the CI set and the runs in the run records at the commit named in the README. Serious means that the
-card would give a wrong volume, hang or lose host data in a case that normal use reaches. Minor
-means a wrong figure or a misleading counter.
+the state at release 1.0 (commit 1b7fb51): the full-size runs of its release run, and the CI set
+as the README names it. Serious means that the card would give a wrong volume, hang or lose host
+data in a case that normal use reaches. Minor means a wrong figure or a misleading counter.
 
 Findings
 ========
@@ -174,9 +174,9 @@ Findings
        write clock, or data held behind a handshake request. Each source clock of an endpoint is
        judged on its own.
      - ``make crossing-check`` on the routed design, ``make crossing-check-planted``
-     - passes on seed 1 of the final place and route at 1a6bfff (1,035 paths, 16 Gray pointers,
-       largest skew 0.55 ns); fails as it must on the planted path (run record of the planted
-       crossing, commit 4ffa5d6)
+     - passes on seed 1 of the release run (1,035 paths, 16 Gray pointers, largest skew 0.70 ns
+       against 8 ns); fails as it must on the planted path (run record of the planted crossing,
+       commit 4ffa5d6)
    * - C6
      - A cut write marks its buffer incomplete. A mark cleared by any later write into the buffer
        lets a commit through with words that the cut write never wrote.
@@ -299,7 +299,7 @@ Findings
      - minor
      - Busy leaves the engine from one register.
      - ``make crossing-check``
-     - passes at 1a6bfff; failed at 95c5a76 on ``u_engine_busy``
+     - passes in the release run; failed at 95c5a76 on ``u_engine_busy``
    * - F11
      - An ENGINE_RESET while the SDRAM side holds part of a write-back burst clears the crossing
        but not the partial burst. The next run's first header is taken as a malformed burst, the
