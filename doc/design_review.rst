@@ -122,7 +122,7 @@ Findings
      - Budget restated with overheads, still inside the 70 % cap.
      - full-length run ``make rate-full``, SDRAM busy and total cycle counters
      - passes: 43.4 % of the bus over the full-length run and 52.8 % in the busiest step, no step
-       above 70 % (run record "Rate run at full size", commit 3236da3)
+       above 70 % (release run)
    * - C1
      - A clock loss during volume read-back: the chip holds the whole read response when the clock
        stops, RELEASE and START behind it have executed, and the engine overwrites the volume
@@ -274,7 +274,7 @@ Findings
      - A finished tile's write-back is spread over all but two steps of the next tile by credits,
        one every 16 (G - 2) core cycles. The bound is 56.6 % at 300 views.
      - scaler unit testbench, ``make rate-full``
-     - passes at 300 views: busiest step 52.8 % in the full-length run at 3236da3, no step above
+     - passes at 300 views: busiest step 52.8 % in the full-length run of the release, no step above
        70 %. Open below 65 views, where the bound exceeds 70 %.
    * - F8
      - One word in flight to the bridge reads the volume back at a third of the link rate.

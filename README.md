@@ -40,24 +40,55 @@ runs. It ends with a line `N passed, N failed`.
 `make model`, `make bridge-tx-model` and `make release` need the Debian package rumur, which
 `.ci/run` does not install because no CI check uses it. Without it they fail.
 
+## Release 1.0
+
+Release 1.0 is commit 1b7fb51. `make release` ran from a clean clone of that commit and passed
+all 13 items in 188 minutes (runs/release.md).
+
+| item | result at 1b7fb51 |
+|---|---|
+| accuracy | 99.9251 % of voxels within one output step of double precision, largest difference 1.958 steps |
+| envelope | 24 checks pass, worst window 56 x 31 at the reference geometry |
+| protocol model | 24 of 24 runs as expected (6 scenarios, 18 planted bugs) |
+| four-state run | no unknown control output after reset |
+| line coverage | 96.9 % of `rtl/` by the 39 top-level tests of CI at that commit |
+| place and route | seeds 1 to 4 meet every clock with no hold violation |
+| crossing check | 1,035 paths between clocks, 35 of 35 listed crossings, 16 Gray pointers, no violation |
+| placement picture | runs/release.png |
+| bitstream | packed from seed 1, 1,171,917 bytes |
+| netlist smoke test | `smoke_pacing_a` passes on the synthesized netlist |
+| full-length rate run | 38,912 steps in 640,442,613 core cycles (6.40 s at 100 MHz, limit 699,050,667), 7.86 updates per cycle, whole volume equal to the model, next scan uploaded in 186.8 ms |
+
+The commits after 1b7fb51 change no RTL, constraint or flow script. They add the top-level tests
+and unit cases of design review rows F11 to F13, fold three planted-fault rules of the link unit
+tests into one make template and a repeated branch of the link unit testbench into one, and bring
+the documents to the release figures. The SDRAM and engine reset unit testbenches of 1b7fb51 do
+not yet drive the write-back port's new `wb_open` input, which they do from b6d683a on, so
+`make ci` was not run on 1b7fb51 itself. It passes on 5894ff9 (see Figures and commits).
+
 ## Status
 
-Figures name the run record in `runs/` and the commit they came from.
+Every figure comes from the release run at 1b7fb51 (runs/release.md) unless another run is named.
 
 | requirement | state | figure and run |
 |---|---|---|
-| Volume bit-identical to the fixed-point model, whatever the host pacing | met | the testbench cases compare the volume read back over the link with the model bit for bit under both host pacings, resets, clock stops and errors (`doc/verification.rst`); the full-length run compares the whole 256³ volume (8,388,608 words, none differing, runs/rate.md, commit 3236da3) |
-| Model within one output step of double precision on at least 99.5 % of voxels | met | 99.9251 %, largest difference 1.958 steps, full size (runs/accuracy.md, commit 55e6354) |
-| 256³ from 300 views within 8 s, 90 % of the peak of eight updates per cycle | met | full-length run: 38,912 steps in 640,442,613 core cycles, 6.40 s at 100 MHz against the 699,050,667 cycles that 90 % of the peak allows, 7.86 updates per cycle (98.2 % of the peak), 16,458 cycles in every step, no stall; with the next scan's upload (0.19 s) and the volume read-back (0.25 to 0.28 s) the scan takes about 6.9 s (runs/rate.md, commit 3236da3) |
-| Window reads and write-backs within 70 % of the SDRAM's 500 MB/s | met | 43.4 % of the bus over the full-length run, 52.8 % in the busiest step, no step above 70 % (runs/rate.md, commit 3236da3); worst-case bound 56.6 % of a step at 300 views, above 70 % below 65 views (`doc/spec/sdram.rst`, known issue 14) |
-| Every clock met, hold too, on the committed seed and on one of three others | met on all four seeds | seeds 1 to 4 meet all four clocks with no hold violation; on seed 1 `clk_core` 119.6 MHz, `clk_sdram` 140.8 MHz, `clk_ctrl` 126.1 MHz, `bd_clk` 109.7 MHz; least slack 0.62 ns (`clk_sdram`, seed 4) (runs/pnr-seventh.md, commit 1a6bfff); floorplan in `doc/floorplan.rst` |
-| Every port has its pin and I/O standard | met | 112 of 205 I/O, `make pin-check` and `make pin-plan-check` in CI (`doc/pinout.rst`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | `make crossing-check` on seed 1: 1,035 paths between clocks, each ending in one of the 35 listed crossings, 16 Gray pointers with at most 0.55 ns of bit skew, no violation (runs/pnr-seventh.md, commit 1a6bfff); the check fails on a planted unsynchronized path (runs/crossing-planted.md, commit 4ffa5d6); crossings listed in `doc/spec/clocks_io.rst` |
-| External interfaces have timing budgets with assumed figures marked | met, one figure open | `doc/spec/clocks_io.rst`: I/O cell figures from the Trellis database for LFE5U-85F speed 8, part and board figures marked as assumed; the bridge input delay of 108 steps must be confirmed on a board (known issue 5) |
-| Link protocol model-checked | met | `make model`: 6 scenarios and 18 planted bugs, 24 of 24 runs as expected, on d9a9629 (`doc/spec/link_protocol.rst`); `make bridge-tx-model`: 12 of 13, the failing run kept (known issue 8) |
-| Testbench covers 90 % of the RTL lines; smoke test on the synthesized netlist; four-state run | met | 96.9 % of the lines of `rtl/` by the CI tests (`make sim-cov` on 1a6bfff); `make netlist-smoke` passes on 1a6bfff, and `make netlist-fault` fails as it must on 1465735 (runs/netlist-smoke.md); `make sim-4state` passes in CI |
-| Bitstream packs | met | `ecppack` on seed 1 of the final place and route (commit 1a6bfff); CI packs the design with `nextpnr-ecp5 --pack-only` |
-| Link at the bridge's full rate | not met for read-back | one word in flight: 0.333 words per clock, 0.299 with single-edge refusals, volume read back in 252 to 281 ms against 84 ms; the whole scan stays within 8 s (runs/bridge-tx.md, known issue 8) |
+| Volume bit-identical to the fixed-point model, whatever the host pacing | met | the top-level tests compare the volume read back over the link with the model bit for bit under both host pacings, clock stops, resets and errors (`doc/verification.rst`); the full-length run compares the whole 256³ volume, 8,388,608 words with none differing (runs/release.md) |
+| Model within one output step of double precision on at least 99.5 % of voxels | met | 99.9251 %, largest difference 1.958 steps, 256³ from 300 Shepp-Logan views (runs/release.md, method in runs/accuracy.md) |
+| 256³ from 300 views within 8 s, 90 % of the peak of eight updates per cycle | met | full-length run: 38,912 steps in 640,442,613 core cycles, 6.40 s at 100 MHz against the 699,050,667 cycles that 90 % of the peak allows, 7.86 updates per cycle (98.2 % of the peak), 16,458 cycles in every step with and without upload traffic, no stall; the run and the volume read-back (0.25 to 0.28 s) take about 6.7 s, and the next scan's upload (0.19 s) overlaps the run (runs/release.md) |
+| Window reads and write-backs within 70 % of the SDRAM's 500 MB/s | met | engine traffic 43.4 % of the bus over the full-length run and 52.8 % in the busiest step, no step above 70 % (runs/release.md); worst-case bound 56.6 % of a step at 300 views, above 70 % below 65 views (`doc/spec/sdram.rst`, known issue 13) |
+| Every clock met, hold too, on the committed seed and on one of three others | met on all four seeds | on seed 1 `clk_core` 127.2 MHz (100), `clk_sdram` 141.1 MHz (125), `clk_ctrl` 130.2 MHz (50), `bd_clk` 121.7 MHz (100); least slack 0.90 ns (`clk_sdram`, seed 4); no hold violation on any seed; floorplan in `doc/floorplan.rst` |
+| Pinout by side, every port with its pin and I/O standard | met | bridge on banks 6 and 7 (left), SDRAM on banks 2 and 3 (right), all LVCMOS33 at 3.3 V, `bd_clk` and `clk25` on primary clock pins, SDRAM clocks from ODDRX1F; 112 of 205 I/O; `make pin-check` and `make pin-plan-check` in CI (`doc/pinout.rst`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | `make crossing-check` on seed 1: 1,035 paths, each ending in one of the 35 listed crossings, Gray pointer bit skew at most 0.70 ns against 8 ns; the check fails on a planted unsynchronized path (runs/crossing-planted.md, commit 4ffa5d6); list in `doc/spec/clocks_io.rst` |
+| External interfaces have timing budgets with assumed figures marked | met, one figure open | `doc/spec/clocks_io.rst`: I/O cell figures from the Trellis database for LFE5U-85F speed 8, part and board figures marked as assumed; the bridge input delay must be confirmed on a board (known issue 5) |
+| Bridge clock stop: transfer dropped, reconstruction and refresh go on, loss reported on reconnect without a reset | met | top-level tests `clock_stop_*`, `resync_after_cut`, `stale_host_sync`, `bridge_reset_mid_write`, `clock_drift` in CI |
+| Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met | `reset_each_domain`, `reset_engine_mid_fetch`, `reset_engine_mid_writeback`, `reset_sdram_mid_fetch`, `reset_engine_with_sdram_reset`, `reset_engine_during_sdram_reset`, `start_during_sdram_reset` in CI; the engine reset unit testbench |
+| Link protocol model-checked | met | `make model` 24 of 24; `make bridge-tx-model` 12 of 13 with the failing run kept (known issue 8, runs/bridge-tx.md, commit abed791) |
+| Testbench covers 90 % of the RTL lines; smoke test on the synthesized netlist; four-state run | met | 96.9 % of the lines of `rtl/`; `make netlist-smoke` passes, and `make netlist-fault` fails as it must (runs/netlist-smoke.md, commit 1465735); `make sim-4state` passes |
+| Bitstream packs | met | `ecppack` on seed 1, 1,171,917 bytes |
+| CI plants bugs and catches each, one in the constraints | met | `tests/mutants.tsv`: M1, M4 (constraints), M5 and M6 caught in CI; M2 and M3 listed as equivalent (known issue 6) |
+| Design review table with a test or run per finding | met | `doc/design_review.rst`: rows R1 to R10, C1 to C6, M1 to M3 and F1 to F13; F8 open (read-back rate), R2's later-release run open |
+| Link at the bridge's full rate | not met for read-back | one word in flight: 0.333 words per clock, 0.299 with single-edge refusals, volume read back in 252 to 281 ms against 84 ms; the whole scan stays within 8 s (runs/bridge-tx.md, commit abed791, known issue 8) |
+| Per-view detector shifts, closed again at the same clocks | open | planned after release 1.0; the shift terms are reserved and the envelope run covers shifts of up to 16 samples (known issue 20) |
 
 ## Known issues
 
@@ -66,22 +97,23 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
 1. Place and route regions are hard for nextpnr's static placer. Two tight regions left cells
    outside their boxes and hung one seed in legalisation (runs/pnr-seventh.md), so the floorplan
    keeps one loose region for the SDRAM subsystem only, and each seed is stopped after two hours.
-   `bd_clk` has the least margin (0.85 ns on seed 3 of the final run): the link is placed at the
-   right beside the SDRAM region, away from the bridge pins on the left, and the DMA read FIFO's
-   block RAM output is not registered.
-2. The full-length rate run was made on 3236da3. The RTL changed after it in the engine's busy
-   output, in a DMA write ended by an SDRAM error and in the DMA write channel's flush (2c19ba9,
-   585509b), none of which changes the schedule without an SDRAM error, and the run was not
-   repeated.
-3. The window miss of `window_miss_count` is produced by forcing internal signals of the fetch
+   `bd_clk` has 1.27 ns of slack on seed 4 of the release run: the link is placed at the right
+   beside the SDRAM region, away from the bridge pins on the left, and the block RAM output of
+   the DMA read FIFO is not registered.
+2. The window miss of `window_miss_count` is produced by forcing internal signals of the fetch
    engine and the lanes; no scan that the header check accepts produces one.
-4. The netlist smoke test runs `smoke_pacing_a` only, without cell or routing delays. The block
+3. The netlist smoke test runs `smoke_pacing_a` only, without cell or routing delays. The block
    RAM and multiplier models are the project's own (`tb/netlist/`), because the installed yosys
    has none that simulate, so an error shared by yosys's memory mapping and these models would
    pass. Tests that force or probe signals inside `card_core` cannot run on the netlist.
+4. `reset_engine_mid_writeback` holds a partial write-back burst at the SDRAM side by forcing the
+   port's `wb_valid` low, because a burst is normally part-taken for only a few cycles, and the
+   words that the crossing hands out during the hold are lost. It does not check that whole
+   bursts taken before the reset are written; only the SDRAM unit case does.
+   `start_pending_across_sdram_reset` sees SDRAM_READY clear in one STATUS read only.
 5. I/O timing is checked by no tool. The SDRAM and bridge budgets use the Trellis I/O cell
-   figures and assumed part and board figures, and the bridge input delay of 108 steps must be
-   confirmed on a board.
+   figures and assumed part and board figures, and the bridge input delay must be confirmed on a
+   board. The state of the 93 unused pins in the packed bitstream was not checked.
 6. Two planted faults are listed as equivalent in function by argument, not by proof. M2
    (look-ahead shadowing in the SDRAM bank machine) changes only which row commands are issued
    ahead, and no check measures look-ahead efficiency with two requests on one bank. M3 (the clear
@@ -91,10 +123,9 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
 7. The engine reset has no time-out. The core domain leaves reset only when every window read in
    flight has returned or been failed by an SDRAM_RESET and the sdram domain has completed its
    init, so a read that never returns holds the engine in reset until an SDRAM_RESET, and
-   repeated SDRAM_RESETs hold it as long as they last. The 2-bit run number now guards only the
+   repeated SDRAM_RESETs hold it as long as they last. The 2-bit run number guards only the
    reads abandoned by a run that ends on an SDRAM error, and a return from three such runs back
-   would alias. At the top level only an SDRAM reset delays window returns, so a late return is
-   always the reset's notice and never a data word.
+   would alias.
 8. Transmit at the bridge's full rate is not achievable against a chip that lifts TXE_N for
    single edges. With I/O registers on TXE_N, WR_N and the data, the card learns a word's fate
    three edges after choosing it, so no transmitter keeps order at more than one word per three
@@ -114,51 +145,47 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
 12. Link weaknesses found by reasoning: a sync frame with the current sequence number inside a
     payload would be taken as the host's sync frame (accepted risk); after a loss, a parser that
     waits for a DMA completion that never comes blocks recovery, because it has no time-out (seen
-    only with a faulty testbench).
-13. An incomplete mark is cleared only by one write that covers its whole range; rewriting it
-    piecewise leaves it set, so the host must resend the cut write whole.
-14. Scans of fewer than 65 views spread a tile's write-back over fewer steps, and the worst-case
+    only with a faulty testbench). An incomplete mark is cleared only by one write that covers its
+    whole range, so the host must resend a cut write whole.
+13. Scans of fewer than 65 views spread a tile's write-back over fewer steps, and the worst-case
     per-step bound of the SDRAM section then exceeds 70 % (70.5 % at 57 to 64 views). With eight
     views or fewer the engine also waits for its accumulator bank at every tile. Neither was run
     at full size.
-15. SDRAM errors other than a reset (a late refresh, a malformed write-back burst, a misaligned
+14. SDRAM errors other than a reset (a late refresh, a malformed write-back burst, a misaligned
     window request) end a DMA write with status 4 but do not end a DMA read, which returns what
-    the SDRAM holds with trailer status 0; the host sees them in SDRAM_ERROR. They are raised
-    only in the unit testbenches, because the RTL never produces them in normal use. An error
-    acknowledgement for a malformed write-back burst can overtake a pending burst
-    acknowledgement, and the next run's count of unacknowledged bursts could then go wrong; only
-    an engine fault would send such a burst.
-16. The small test cases score about 92 % on the accuracy criterion with 20 or 27 views; they are
+    the SDRAM holds with trailer status 0. The host sees them in SDRAM_ERROR, which stays set
+    until an SDRAM_RESET. They are raised only in the unit testbenches, because the RTL never
+    produces them in normal use. An error acknowledgement for a malformed write-back burst can
+    overtake a pending burst acknowledgement.
+15. The small test cases score about 92 % on the accuracy criterion with 20 or 27 views; they are
     not judged against the target, which applies to the full-size run.
-17. The top-level cases 19 to 22 of the link protocol section and the cut read of
+16. The top-level cases 19 to 22 of the link protocol section and the cut read of
     `reset_each_domain` raise the SDRAM reset by a force on `reset_ctrl`'s input, because the
     card handles one transfer at a time and an SDRAM_RESET written over the link never lands
     inside another transfer.
-18. Resources are below the plan's estimate: 32,702 logic cells against about 44,500 LUTs, 61
+17. Resources are below the plan's estimate: 32,500 logic cells against about 44,500 LUTs, 61
     multipliers against 94 (the coordinate units time-share three each), 111 block RAMs against
     134. Nothing was added to reach a size.
-19. The next scan is uploaded at 210.5 MB/s, not at the bridge's 400 MB/s, while the engine
+18. The next scan is uploaded at 210.5 MB/s, not at the bridge's 400 MB/s, while the engine
     runs: DMA traffic ranks below the engine, and the window reads of the widest slabs leave about
     half of the SDRAM bus. The whole scan took 186.8 ms with the step period unchanged
-    (runs/rate.md).
-20. The full-length rate run takes 3 h 31 min of wall time against the three hours aimed at.
-    Threads made the simulation slower, and most of the design is evaluated in Verilator's active
-    region for a reason not yet found (runs/rate.md).
-21. The per-view detector shifts of the later release are reserved in the term table and not
+    (runs/release.md).
+19. The full-length rate run took 3 h 7 min of wall time in the release run (3 h 31 min at
+    3236da3), against the three hours aimed at. Threads made the simulation slower, and most of the
+    design is evaluated in Verilator's active region for a reason not yet found (runs/rate.md).
+20. The per-view detector shifts of the later release are reserved in the term table and not
     applied.
-22. No release has been made. `make release` is built and its summary is self-tested in CI, but it
-    has not been run from a clean checkout. The figures above come from the separate runs named
-    in the table, on the commits given there.
 
 ## Figures and commits
 
-The status table takes its figures from these runs: the accuracy and envelope runs at 55e6354 and
-5ad0f19, the full-length rate run at 3236da3, the final place and route, crossing check, line
-coverage and netlist smoke test at 1a6bfff, the protocol model at d9a9629 (its files unchanged
-since 1c21d9b), the transmit runs at abed791, and `make ci` at e60d545 (20 of 20 checks: 39 of 39 top-level tests, every unit testbench, the
-transmit checks, the release summary self-test, the four-state run, synthesis and packing, and the
-planted faults, in 15 minutes from an empty build folder). The RTL has not changed
-since 1a6bfff.
+Release 1.0 figures come from `make release` at 1b7fb51 (runs/release.md): accuracy, envelope,
+protocol model, four-state run, line coverage, place and route on four seeds, crossing check,
+placement picture, bitstream, netlist smoke test and the full-length rate run. Earlier runs named
+in the status table: the transmit runs at abed791, the planted crossing at 4ffa5d6 and the
+planted netlist fault at 1465735. `make ci` at 5894ff9, through `.ci/run` with an empty HOME from
+a fresh clone: 20 of 20 checks, 42 of 42 top-level tests, every unit testbench, the transmit
+checks, the release summary self-test, the four-state run, synthesis and packing, and the planted
+faults, in 15 minutes.
 
 ## Layout
 
