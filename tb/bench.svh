@@ -227,6 +227,14 @@
       return status[10];
     endfunction
 
+    function bit core_ready(logic [31:0] status);
+      return status[12];
+    endfunction
+
+    function bit sdram_ready(logic [31:0] status);
+      return status[13];
+    endfunction
+
     function int last_error(logic [31:0] status);
       return int'(status[16:15]);
     endfunction
@@ -499,7 +507,7 @@
       logic [31:0] status;
       for (int attempt = 0; attempt < 200; attempt++) begin
         read_status(status);
-        if (status[13] && status[12]) return;
+        if (sdram_ready(status) && core_ready(status)) return;
         #2000;
       end
       tb_error($sformatf("SDRAM_READY and CORE_READY not set within 400 us, STATUS 0x%08h", status));

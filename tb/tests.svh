@@ -1009,7 +1009,7 @@
       hold_sdram_reset(sdram_reset_time + 2000.0);
       queue_writes('{REG_ENGINE_RESET, REG_RELEASE, REG_ERROR_CLEAR, REG_COMMIT}, '{1, 1, 32'hFFFFFFFF, 0}, 1);
       read_status(status);
-      if (status[13]) tb_error($sformatf("STATUS 0x%08h shows SDRAM_READY while the sdram domain is held in reset", status));
+      if (sdram_ready(status)) tb_error($sformatf("STATUS 0x%08h shows SDRAM_READY while the sdram domain is held in reset", status));
       tb_note($sformatf("engine reset %.2f us into the sdram reset", (engine_reset_time - sdram_reset_time) / 1000.0));
       hold_sdram_reset(engine_reset_time + RETURN_DELAY);
       start_at_once(0, run, engine_reset_time);
@@ -1099,7 +1099,7 @@
       if (first_status.status == ST_OK && second_status.status == ST_OK) begin
         tb_note($sformatf("START between STATUS 0x%08h and 0x%08h: status %0d", first_status.data[0],
                           second_status.data[0], start_write.status));
-        if (first_status.data[0][13] || second_status.data[0][13])
+        if (sdram_ready(first_status.data[0]) || sdram_ready(second_status.data[0]))
           tb_error($sformatf("SDRAM_READY set around the START (STATUS 0x%08h, 0x%08h), clear intended",
                              first_status.data[0], second_status.data[0]));
         if (start_pending(second_status.data[0]) || run_active(second_status.data[0]))
@@ -1153,10 +1153,10 @@
       for (int attempt = 0; attempt < 400; attempt++) begin
         read_status(status);
         polls++;
-        if (polls == 1 && status[13])
+        if (polls == 1 && sdram_ready(status))
           tb_error($sformatf("STATUS 0x%08h, SDRAM_READY already set at the first read after the release", status));
-        if (status[13]) ready_seen = 1;
-        if (run_active(status) && !status[13]) begin
+        if (sdram_ready(status)) ready_seen = 1;
+        if (run_active(status) && !sdram_ready(status)) begin
           tb_error($sformatf("STATUS 0x%08h, the pending start ran before SDRAM_READY", status));
           break;
         end
