@@ -52,11 +52,17 @@ $(RELEASE_STATUS)/model: $(RELEASE_STATUS)/envelope
 $(RELEASE_STATUS)/sim-cov: $(RELEASE_STATUS)/sim-4state
 $(addprefix $(RELEASE_STATUS)/,crossing-check placement-png bitstream): $(RELEASE_STATUS)/pnr
 
-.PHONY: release release-selftest
+.PHONY: release release-selftest release-packages
+
+# The protocol models need rumur, a Debian package that no CI check uses, so .ci/run leaves it out
+# and a release on a fresh machine installs it here.
+release-packages:
+	@command -v rumur >/dev/null || { apt-get update && DEBIAN_FRONTEND=noninteractive apt-get install -y rumur; }
+	@command -v rumur >/dev/null || { echo "release: rumur is not installed"; exit 1; }
 
 # Every item runs in an export of the last commit, so edits in the working tree never reach it.
 # The schedule may stop early, and the summary then fails on the items that did not run.
-release:
+release: $(if $(RELEASE_DRY),,release-packages)
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_TREE)
 	git archive HEAD | tar -x -C $(RELEASE_TREE)
 	git rev-parse --short HEAD >$(RELEASE_DIR)/commit
