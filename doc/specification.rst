@@ -97,8 +97,8 @@ ownership rules. Word offsets are relative to the buffer's first word.
    * - 0x00000
      - header, 64 words (below)
    * - 0x00100 + 4n
-     - view terms of view n: c, s, du, dv (du and dv are the detector shifts of the later release,
-       written as zero and not read by this release)
+     - view terms of view n: c, s, du, dv (c and s in the low 23 bits, sign-extended, du and dv
+       the detector shifts, signed 32-bit in units of 2^-12 sample)
    * - 0x08000 (n + 1)
      - view n: detector row v at +128 v, sample u at word u >> 1, even u in bits 15:0
 
@@ -136,7 +136,10 @@ ownership rules. Word offsets are relative to the buffer's first word.
      - zero
      -
 
-A header that fails these checks ends the run with the geometry error. The volume voxel (i, j, k)
+Every view n below n_views must also meet the header rule on its shifted axis,
+0 <= u0 + du(n) < nu 2^12 and 0 <= v0 + dv(n) < nv 2^12, taken on the whole 32-bit words. A header
+or a term table that fails these checks ends the run with the geometry error before the first
+step. The entries of views at n_views and above are read but not used. The volume voxel (i, j, k)
 is at word 0x1400000 + ((k ny + j) nx + i) / 2, even i in bits 15:0.
 
 Throughput budget
