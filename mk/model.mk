@@ -8,6 +8,7 @@ MODEL_LIB_OBJECTS := $(MODEL_LIB_SOURCES:model/%.cpp=$(MODEL_BUILD)/%.o)
 MODEL_HEADERS := $(wildcard model/*.h)
 MODEL_LIB := $(MODEL_BUILD)/libfdkmodel.a
 MODEL_TOOLS := model_test fdk_vectors fdk_cases fdk_envelope fdk_ablation
+MODEL_PLANTS := outward inward low24 fraction offset
 
 .PHONY: model-lib model-test model-vectors
 
@@ -24,12 +25,44 @@ $(MODEL_TOOLS:%=$(MODEL_BUILD)/%): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.o $(MODEL_
 
 model-lib: $(MODEL_LIB)
 
-model-test: $(MODEL_BUILD)/model_test
+model-test: $(MODEL_BUILD)/model_test $(MODEL_PLANTS:%=model-plant-%)
 	$(MODEL_BUILD)/model_test
 	@$(MODEL_BUILD)/model_test --plant >$(MODEL_BUILD)/model_test_planted.txt; status=$$?; \
 	  if [ $$status = 1 ] && grep -q '^FAIL out.m22: got 4196826, expected 4196827$$' $(MODEL_BUILD)/model_test_planted.txt; then \
 	    echo "planted wrong m22 expectation: rejected as it must be"; \
 	  else echo "FAIL planted wrong m22 expectation was not caught (status $$status)"; exit 1; fi
+
+# planted model faults, each an edit of fdk_fixed.cpp that the unit tests must report with every listed line
+MODEL_PLANT_outward_edit := s/u >= 0 && u < int64_t(h.nu) << 12 && v >= 0 && v < int64_t(h.nv) << 12/u >= -1 \&\& u <= int64_t(h.nu) << 12 \&\& v >= -1 \&\& v <= int64_t(h.nv) << 12/
+MODEL_PLANT_outward_fails := u origin -1 refused|u origin nu 2^12 refused|v origin -1 refused|v origin nv 2^12 refused
+MODEL_PLANT_inward_edit := s/u >= 0 && u < int64_t(h.nu) << 12 && v >= 0 && v < int64_t(h.nv) << 12/u > 0 \&\& u < (int64_t(h.nu) << 12) - 1 \&\& v > 0 \&\& v < (int64_t(h.nv) << 12) - 1/
+MODEL_PLANT_inward_fails := u origin 0 accepted|u origin nu 2^12 - 1 accepted|v origin 0 accepted|v origin nv 2^12 - 1 accepted
+MODEL_PLANT_low24_edit := s/const int64_t u = u_origin(h, terms), v = v_origin(h, terms);/const int64_t u = h.u0 + (terms.du << 8 >> 8), v = h.v0 + (terms.dv << 8 >> 8);/
+MODEL_PLANT_low24_fails := du 0x01000800 refused before the first step|dv 0xFF000800 refused before the first step
+MODEL_PLANT_fraction_edit := s/out.u_q = in.u_origin + /out.u_q = (in.u_origin >> 1 << 1) + /; s/(in.v_origin << 11)/(in.v_origin >> 1 << 12)/
+MODEL_PLANT_fraction_fails := columns whose u_q moves by other than du|voxels whose v_q moves by other than dv
+MODEL_PLANT_offset_edit := s/(int64_t(1) << 10)/(int64_t(1) << 9)/
+MODEL_PLANT_offset_fails := zero shifts give the release 1.0 accumulators
+
+define model_plant
+$$(MODEL_BUILD)/plant_$(1)/model_test: model/fdk_fixed.cpp $$(MODEL_LIB_SOURCES) model/model_test.cpp $$(MODEL_HEADERS)
+	@mkdir -p $$(MODEL_BUILD)/plant_$(1)
+	sed -e '$$(MODEL_PLANT_$(1)_edit)' model/fdk_fixed.cpp >$$(MODEL_BUILD)/plant_$(1)/fdk_fixed.cpp
+	! cmp -s model/fdk_fixed.cpp $$(MODEL_BUILD)/plant_$(1)/fdk_fixed.cpp
+	$$(MODEL_CXX) -O1 -std=c++20 -pthread -Imodel -o $$@ model/model_test.cpp $$(MODEL_BUILD)/plant_$(1)/fdk_fixed.cpp \
+	    $$(filter-out model/fdk_fixed.cpp,$$(MODEL_LIB_SOURCES))
+
+.PHONY: model-plant-$(1)
+model-plant-$(1): $$(MODEL_BUILD)/plant_$(1)/model_test
+	@$$< >$$(MODEL_BUILD)/plant_$(1)/result.txt; status=$$$$?; missing=0; \
+	  echo '$$(MODEL_PLANT_$(1)_fails)' | tr '|' '\n' >$$(MODEL_BUILD)/plant_$(1)/expected.txt; \
+	  while IFS= read -r line; do \
+	    grep -qF "FAIL $$$$line:" $$(MODEL_BUILD)/plant_$(1)/result.txt || { echo "plant $(1): no failure of $$$$line"; missing=1; }; \
+	  done <$$(MODEL_BUILD)/plant_$(1)/expected.txt; \
+	  if [ $$$$status = 1 ] && [ $$$$missing = 0 ]; then echo "planted model fault $(1): caught"; \
+	  else echo "FAIL planted model fault $(1) not caught (status $$$$status)"; exit 1; fi
+endef
+$(foreach plant,$(MODEL_PLANTS),$(eval $(call model_plant,$(plant))))
 
 model-vectors: $(MODEL_BUILD)/fdk_vectors
 	@mkdir -p $(MODEL_BUILD)/vectors
@@ -66,3 +99,4 @@ accuracy-budget: $(MODEL_BUILD)/fdk_ablation
 	@mkdir -p $(MODEL_RUNS)
 	$(MODEL_BUILD)/fdk_ablation model/full_size.cfg $(MODEL_THREADS) 8 > $(MODEL_RUNS)/accuracy_budget.txt; \
 	  status=$$?; cat $(MODEL_RUNS)/accuracy_budget.txt; exit $$status
+

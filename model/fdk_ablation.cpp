@@ -88,8 +88,8 @@ double voxel_sum(const Scan& scan, const ScanGeometry& exact_geometry, const Var
             u_offset = double(rnd(int64_t(m22) * int64_t(tq), 33));
         else
             u_offset = round_half_up(m22 * tq / 8589934592.0);
-        const double u_q = h.u0 + u_offset;
-        const double v23 = double(int64_t(h.v0) << 11) + m22 * z2_first + kz * 2.0 * m22;
+        const double u_q = double(u_origin(h, scan.terms[view])) + u_offset;
+        const double v23 = double(v_origin(h, scan.terms[view]) << 11) + m22 * z2_first + kz * 2.0 * m22;
         const double v_q = variant.exact[kV] ? v23 / 2048.0 : std::floor((v23 + 1024.0) / 2048.0);
 
         // taps and blend
@@ -133,7 +133,7 @@ double voxel_sum_widths(const Scan& scan, const Widths& widths, int i, int j, in
     const Header& h = scan.header;
     const double x = (2 * i - int(h.nx - 1)) / 2.0, y = (2 * j - int(h.ny - 1)) / 2.0;
     const double z = (2 * k - int(h.nz - 1)) / 2.0;
-    const double radius = h.r6 / 64.0, u0 = h.u0 / 4096.0, v0 = h.v0 / 4096.0;
+    const double radius = h.r6 / 64.0;
     const double grid = std::ldexp(1.0, widths.position);
     double sum = 0;
 
@@ -142,6 +142,7 @@ double voxel_sum_widths(const Scan& scan, const Widths& widths, int i, int j, in
         const double s = round_to(std::sin(view_angle(view, int(h.n_views))), widths.angle);
         const double m = round_to(radius / (radius - (x * c + y * s)), widths.magnification);
         const double w = round_to(m * m, 16);
+        const double u0 = u_origin(h, scan.terms[view]) / 4096.0, v0 = v_origin(h, scan.terms[view]) / 4096.0;
         const double u = u0 + round_to(m * (y * c - x * s), widths.position);
         const double v = widths.round_v ? round_to(v0 + m * z, widths.position)
                                         : std::floor((v0 + m * z) * grid) / grid;
@@ -218,8 +219,8 @@ double voxel_sum_candidate(const Scan& scan, const Candidate& w, int i, int j, i
         const int shift = fraction + 5 + e - w.angle - w.magnification;
         const Wide m = wide_rnd(Wide(h.r6) * y, shift);
         const Wide w16 = wide_rnd(m * m, 2 * w.magnification - 16);
-        const Wide u_q = (Wide(h.u0) << (w.position - 12)) + wide_rnd(m * tq, w.magnification + w.angle + 1 - w.position);
-        const Wide v_m = (Wide(h.v0) << (w.magnification + 1 - 12)) + m * z2_first + 2 * m * kz;
+        const Wide u_q = (Wide(u_origin(h, scan.terms[view])) << (w.position - 12)) + wide_rnd(m * tq, w.magnification + w.angle + 1 - w.position);
+        const Wide v_m = (Wide(v_origin(h, scan.terms[view])) << (w.magnification + 1 - 12)) + m * z2_first + 2 * m * kz;
         const Wide v_q = w.round_v ? wide_rnd(v_m, w.magnification + 1 - w.position)
                                    : v_m >> (w.magnification + 1 - w.position);
 

@@ -36,8 +36,10 @@ struct Envelope {
     int64_t u_excursion = INT64_MIN;
     int64_t v_excursion = INT64_MIN;
     uint64_t interior_flags = 0;
-    int32_t origin_low = INT32_MAX;
-    int32_t origin_high = INT32_MIN;
+    int32_t u_low = INT32_MAX, u_high = INT32_MIN;
+    int32_t v_low = INT32_MAX, v_high = INT32_MIN;
+
+    bool origins_fit() const { return u_low >= -512 && u_high <= 511 && v_low >= -512 && v_high <= 511; }
 };
 
 void keep(Worst& worst, int size, int tile, int view)
@@ -80,8 +82,10 @@ Envelope survey(const Scan& scan, const ScanGeometry& exact, int threads)
                 local.window_errors += window.status == kRunWindowError;
                 keep(local.columns, window.columns(), tile, view);
                 keep(local.rows, window.rows(), tile, view);
-                local.origin_low = std::min({local.origin_low, window.u_org, window.v_org});
-                local.origin_high = std::max({local.origin_high, window.u_org, window.v_org});
+                local.u_low = std::min(local.u_low, window.u_org);
+                local.u_high = std::max(local.u_high, window.u_org);
+                local.v_low = std::min(local.v_low, window.v_org);
+                local.v_high = std::max(local.v_high, window.v_org);
 
                 // fixed-point span of the bilinear taps without margin
                 keep(local.bare_columns, int(floor_shift(window.umax, 12) + 2 - floor_shift(window.umin, 12)),
@@ -92,16 +96,17 @@ Envelope survey(const Scan& scan, const ScanGeometry& exact, int threads)
                 // the same span from the exact corners
                 const double beta = view_angle(view, int(h.n_views));
                 const double c = std::cos(beta), s = std::sin(beta);
+                const double u0 = exact.u0 + terms.du / 4096.0, v0 = exact.v0 + terms.dv / 4096.0;
                 double umin = 1e30, umax = -1e30, vmin = 1e30, vmax = -1e30;
                 for (int cy : {0, kTileY - 1}) {
                     for (int cx : {0, kTileX - 1}) {
                         const double x = (base.x2 + 2 * cx) / 2.0, y = (base.y2 + 2 * cy) / 2.0;
                         const double m = exact.radius / (exact.radius - (x * c + y * s));
-                        const double u = exact.u0 + m * (y * c - x * s);
+                        const double u = u0 + m * (y * c - x * s);
                         umin = std::min(umin, u);
                         umax = std::max(umax, u);
                         for (int kz : {0, kTileZ - 1}) {
-                            const double v = exact.v0 + m * (base.z2 + 2 * kz) / 2.0;
+                            const double v = v0 + m * (base.z2 + 2 * kz) / 2.0;
                             vmin = std::min(vmin, v);
                             vmax = std::max(vmax, v);
                         }
@@ -120,8 +125,8 @@ Envelope survey(const Scan& scan, const ScanGeometry& exact, int threads)
                         in.c = terms.c;
                         in.s = terms.s;
                         in.r6 = h.r6;
-                        in.u0 = h.u0;
-                        in.v0 = h.v0;
+                        in.u_origin = u_origin(h, terms);
+                        in.v_origin = v_origin(h, terms);
                         const ColumnOutput column = column_math(in);
                         local.interior_flags += column.geometry_error;
                         local.u_excursion = std::max({local.u_excursion, window.umin - column.u_q,
@@ -147,8 +152,10 @@ Envelope survey(const Scan& scan, const ScanGeometry& exact, int threads)
         merge(total.bare_rows, local.bare_rows);
         total.u_excursion = std::max(total.u_excursion, local.u_excursion);
         total.v_excursion = std::max(total.v_excursion, local.v_excursion);
-        total.origin_low = std::min(total.origin_low, local.origin_low);
-        total.origin_high = std::max(total.origin_high, local.origin_high);
+        total.u_low = std::min(total.u_low, local.u_low);
+        total.u_high = std::max(total.u_high, local.u_high);
+        total.v_low = std::min(total.v_low, local.v_low);
+        total.v_high = std::max(total.v_high, local.v_high);
     };
     std::vector<std::thread> pool;
     for (int t = 1; t < std::max(threads, 1); t++)
@@ -173,6 +180,7 @@ std::string where(const Header& h, const Worst& worst)
 }
 
 struct Outcome {
+    bool valid = false;
     Envelope envelope;
     bool ran = false;
     RunResult result;
@@ -202,6 +210,17 @@ Outcome examine(CaseConfig config, double radius, double shift_u, double shift_v
                 h.nv);
 
     Outcome outcome;
+    int32_t du_low = INT32_MAX, du_high = INT32_MIN, dv_low = INT32_MAX, dv_high = INT32_MIN;
+    for (const ViewTerms& terms : scan.terms) {
+        du_low = std::min(du_low, terms.du);
+        du_high = std::max(du_high, terms.du);
+        dv_low = std::min(dv_low, terms.dv);
+        dv_high = std::max(dv_high, terms.dv);
+    }
+    outcome.valid = scan.valid();
+    std::printf("  shifts du from %.4f to %.4f, dv from %.4f to %.4f samples, header and shifted axis rules %s\n",
+                du_low / 4096.0, du_high / 4096.0, dv_low / 4096.0, dv_high / 4096.0,
+                outcome.valid ? "pass" : "fail");
     const Envelope& e = outcome.envelope = survey(scan, exact, threads);
     std::printf("  tile-view windows %llu, fit %llu, window errors %llu, geometry errors %llu\n",
                 (unsigned long long)e.windows, (unsigned long long)e.fit, (unsigned long long)e.window_errors,
@@ -214,8 +233,8 @@ Outcome examine(CaseConfig config, double radius, double shift_u, double shift_v
     std::printf("  largest interior excursion beyond the corner hull: u %lld, v %lld (2^-12 sample, margin %lld)\n",
                 (long long)e.u_excursion, (long long)e.v_excursion, (long long)kMargin);
     std::printf("  interior geometry flags %llu\n", (unsigned long long)e.interior_flags);
-    std::printf("  window origins u_org, v_org from %d to %d (lane ports take -512 to 511)\n", e.origin_low,
-                e.origin_high);
+    std::printf("  window origins u_org from %d to %d, v_org from %d to %d (lane ports take -512 to 511)\n",
+                e.u_low, e.u_high, e.v_low, e.v_high);
 
     if (full_run) {
         outcome.ran = true;
@@ -276,16 +295,17 @@ int main(int argc, char** argv)
         const Envelope& e = base.envelope;
 
         if (expected == "fit") {
+            expect(base.valid, "scan passes the header and shifted axis rules");
             expect(e.geometry_errors == 0 && e.window_errors == 0, "every window fits 64 x 32");
             expect(e.interior_flags == 0, "no interior geometry flag");
             expect(e.u_excursion <= kMargin && e.v_excursion <= kMargin, "interior excursion within the margin");
-            expect(e.origin_low >= -512 && e.origin_high <= 511, "window origins fit 10 bits signed");
+            expect(e.origins_fit(), "window origins fit 10 bits signed");
             if (base.ran)
                 expect(base.result.error == kRunOk && base.result.window_misses == 0,
                        "full run ends without error and without window misses");
         } else if (expected == "window-error") {
             expect(e.geometry_errors == 0 && e.window_errors > 0, "some windows do not fit, no geometry error");
-            expect(e.origin_low >= -512 && e.origin_high <= 511, "window origins fit 10 bits signed");
+            expect(e.origins_fit(), "window origins fit 10 bits signed");
             if (base.ran)
                 expect(base.result.error == kRunWindowError, "full run ends with the window error");
         }
@@ -299,7 +319,7 @@ int main(int argc, char** argv)
                 expect(s.columns.size == e.columns.size && s.rows.size == e.rows.size &&
                            s.window_errors == e.window_errors && s.geometry_errors == e.geometry_errors,
                        "worst window and error counts unchanged by the shift");
-                expect(s.origin_low >= -512 && s.origin_high <= 511, "shifted window origins fit 10 bits signed");
+                expect(s.origins_fit(), "shifted window origins fit 10 bits signed");
             }
         }
         std::printf("time %.1f s, %d failed\n",

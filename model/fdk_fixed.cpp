@@ -64,8 +64,8 @@ ColumnOutput column_math(const ColumnInput& in)
         out.geometry_error = true;
 
     // the added 2^10 makes the walk's shift by 11 round to nearest
-    out.u_q = in.u0 + rnd(out.m22 * out.tq, 33);
-    out.v23_first = (int64_t(in.v0) << 11) + out.m22 * in.z2_first + (int64_t(1) << 10);
+    out.u_q = in.u_origin + rnd(out.m22 * out.tq, 33);
+    out.v23_first = (in.v_origin << 11) + out.m22 * in.z2_first + (int64_t(1) << 10);
     out.v23_step = 2 * out.m22;
     return out;
 }
@@ -82,6 +82,23 @@ bool header_valid(const Header& h)
            multiple_in(h.nz, 16, 32, 256) && h.n_views >= 1 && h.n_views <= 300 && multiple_in(h.nu, 2, 2, 256) &&
            h.nv >= 2 && h.nv <= 256 && h.r6 < (1u << 18) && h.out_mul < (1u << 18) && h.out_shift >= 1 &&
            h.out_shift <= 48 && axis_on_detector;
+}
+
+// the sums are taken in 64 bits on the whole words, so that no shift wraps into range
+bool shifts_valid(const Header& h, const ViewTerms& terms)
+{
+    const int64_t u = u_origin(h, terms), v = v_origin(h, terms);
+    return u >= 0 && u < int64_t(h.nu) << 12 && v >= 0 && v < int64_t(h.nv) << 12;
+}
+
+bool Scan::valid() const
+{
+    if (!header_valid(header))
+        return false;
+    for (uint32_t n = 0; n < header.n_views; n++)
+        if (!shifts_valid(header, terms.at(n)))
+            return false;
+    return true;
 }
 
 TileBase tile_base(const Header& header, int tx, int ty, int tz)
@@ -103,8 +120,8 @@ static ColumnInput column_input(const Header& header, const ViewTerms& terms, in
     in.c = terms.c;
     in.s = terms.s;
     in.r6 = header.r6;
-    in.u0 = header.u0;
-    in.v0 = header.v0;
+    in.u_origin = u_origin(header, terms);
+    in.v_origin = v_origin(header, terms);
     return in;
 }
 
@@ -345,7 +362,7 @@ RunResult reconstruct(const Scan& scan, int threads, StepCapture* capture)
 {
     RunResult result;
     const Header& header = scan.header;
-    if (!header_valid(header)) {
+    if (!scan.valid()) {
         result.error = kRunGeometryError;
         result.failed_step = 0;
         return result;

@@ -33,8 +33,8 @@ struct ColumnInput {
     int32_t c = 0;
     int32_t s = 0;
     uint32_t r6 = 0;
-    int32_t u0 = 0;
-    int32_t v0 = 0;
+    int64_t u_origin = 0;
+    int64_t v_origin = 0;
 };
 
 // every field after Dq is zero when Dq < 2^22, because the exponent search has no answer there
@@ -82,10 +82,26 @@ struct ViewTerms {
     int32_t dv = 0;
 };
 
+// the view's detector origins u0 + du and v0 + dv, in 2^-12 sample
+inline int64_t u_origin(const Header& header, const ViewTerms& terms)
+{
+    return int64_t(header.u0) + terms.du;
+}
+
+inline int64_t v_origin(const Header& header, const ViewTerms& terms)
+{
+    return int64_t(header.v0) + terms.dv;
+}
+
+bool shifts_valid(const Header& header, const ViewTerms& terms);
+
 struct Scan {
     Header header;
     std::vector<ViewTerms> terms;
     std::vector<int16_t> samples;
+
+    // header rule and shifted axis rule of every view
+    bool valid() const;
 
     int16_t sample(int view, int column, int row) const
     {

@@ -27,7 +27,7 @@ static void write_column_vector(FILE* file, const ColumnInput& in)
     const ColumnOutput out = column_math(in);
     const Field fields[] = {
         {in.x2, 10}, {in.y2, 10}, {in.z2_first, 10}, {in.c, 23}, {in.s, 23}, {in.r6, 18},
-        {in.u0, 32}, {in.v0, 32}, {out.dq, 36}, {out.tq, 36}, {out.Dq, 36}, {out.e, 8},
+        {in.u_origin, 32}, {in.v_origin, 32}, {out.dq, 36}, {out.tq, 36}, {out.Dq, 36}, {out.e, 8},
         {out.dn, 24}, {out.y0, 20}, {out.e1, 32}, {out.y1, 32}, {out.m22, 24}, {out.w16, 20},
         {out.u_q, 32}, {out.v23_first, 44}, {out.v23_step, 24}, {out.geometry_error, 4},
     };
@@ -65,8 +65,8 @@ static int column_vectors(const std::string& path, int count, uint64_t seed_valu
                     in.c = cs[0];
                     in.s = cs[1];
                     in.r6 = r6;
-                    in.u0 = 127 * 4096 + 2048;
-                    in.v0 = 127 * 4096 + 2048;
+                    in.u_origin = 127 * 4096 + 2048;
+                    in.v_origin = 127 * 4096 + 2048;
                     write_column_vector(file, in);
                     written++;
                 }
@@ -85,8 +85,8 @@ static int column_vectors(const std::string& path, int count, uint64_t seed_valu
             const int64_t dq = (int64_t(in.r6) << 17) - wanted_Dq;
             in.c = int32_t(std::min<int64_t>(dq, one));
             in.s = int32_t(dq - in.c);
-            in.u0 = -(1 << 20);
-            in.v0 = (300 << 12) - 1;
+            in.u_origin = (e & 1) ? 0 : (1 << 20) - 1;
+            in.v_origin = (e & 1) ? (1 << 20) - 1 : 0;
             write_column_vector(file, in);
             written++;
         }
@@ -117,8 +117,8 @@ static int column_vectors(const std::string& path, int count, uint64_t seed_valu
         in.c = angle_term(std::cos(beta));
         in.s = angle_term(std::sin(beta));
         in.r6 = uint32_t(random() % 4 == 0 ? random() % (1 << 18) : 64 * 400 + random() % (64 * 2000));
-        in.u0 = int32_t(random() % (512 * 4096)) - 128 * 4096;
-        in.v0 = int32_t(random() % (512 * 4096)) - 128 * 4096;
+        in.u_origin = int64_t(random() % (1 << 20));
+        in.v_origin = int64_t(random() % (1 << 20));
         write_column_vector(file, in);
         written++;
     }
@@ -153,6 +153,8 @@ static int step_vectors(const std::string& config_path, const std::string& direc
         params.push_back(uint32_t(lane.terms.s));
         params.push_back(uint32_t(lane.window.u_org));
         params.push_back(uint32_t(lane.window.v_org));
+        params.push_back(lane.view_valid ? uint32_t(u_origin(h, lane.terms)) : 0u);
+        params.push_back(lane.view_valid ? uint32_t(v_origin(h, lane.terms)) : 0u);
     }
     write_memh(directory + "/params.memh", params);
 

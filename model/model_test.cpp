@@ -3,6 +3,7 @@
 #include "reference.h"
 #include "scan.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -87,8 +88,8 @@ static ColumnInput reference_column()
     in.c = kOne;
     in.s = 0;
     in.r6 = 832 * 64;
-    in.u0 = 522240;
-    in.v0 = 522240;
+    in.u_origin = 522240;
+    in.v_origin = 522240;
     return in;
 }
 
@@ -135,7 +136,7 @@ static void test_column_errors()
     CHECK_EQ(out.dn, 1 << 23);
     CHECK_EQ(out.m22, (1 << 22) - 1);
     CHECK_EQ(out.w16, 1 << 16);
-    CHECK_EQ(out.v23_first, (int64_t(in.v0) << 11) - 255 * int64_t((1 << 22) - 1) + 1024);
+    CHECK_EQ(out.v23_first, (in.v_origin << 11) - 255 * int64_t((1 << 22) - 1) + 1024);
     CHECK_EQ(out.geometry_error, false);
 
     // magnification 2 less one lsb trips the weight limit
@@ -181,18 +182,18 @@ static void test_column_against_double()
         in.c = angle_term(std::cos(beta));
         in.s = angle_term(std::sin(beta));
         in.r6 = uint32_t(64 * 500 + random() % (64 * 3000));
-        in.u0 = int32_t(random() % (256 * 4096));
-        in.v0 = int32_t(random() % (256 * 4096));
+        in.u_origin = int64_t(random() % (256 * 4096));
+        in.v_origin = int64_t(random() % (256 * 4096));
         const ColumnOutput out = column_math(in);
         if (out.geometry_error)
             continue;
         const double d = out.dq / 8388608.0;
         const double m = (in.r6 / 64.0) / (in.r6 / 64.0 - d);
         worst_m = std::max(worst_m, (long long)std::llround(std::fabs(out.m22 - m * 4194304.0) * 100));
-        const double u = in.u0 + double(out.m22) * double(out.tq) / 8589934592.0;
+        const double u = in.u_origin + double(out.m22) * double(out.tq) / 8589934592.0;
         worst_u = std::max(worst_u, (long long)std::llround(std::fabs(out.u_q - u) * 100));
         for (int kz : {0, 7, 15}) {
-            const double v = in.v0 + double(out.m22) * (in.z2_first + 2 * kz) / 2048.0;
+            const double v = in.v_origin + double(out.m22) * (in.z2_first + 2 * kz) / 2048.0;
             worst_v = std::max(worst_v, (long long)std::llround(std::fabs(v_q_at(out, kz) - v) * 100));
         }
     }
@@ -290,8 +291,8 @@ static std::vector<uint32_t> per_voxel_loop(const Scan& scan, bool use_window)
                     in.c = terms.c;
                     in.s = terms.s;
                     in.r6 = h.r6;
-                    in.u0 = h.u0;
-                    in.v0 = h.v0;
+                    in.u_origin = u_origin(h, terms);
+                    in.v_origin = v_origin(h, terms);
                     const ColumnOutput column = column_math(in);
                     const int64_t v_q = v_q_at(column, k % kTileZ);
                     int32_t contrib;
@@ -395,8 +396,9 @@ static void test_header_field_range()
     CHECK_EQ(header_valid(header), false);
 }
 
-// window origins outside [-512, 511] over every tile and 64 views, windows with a geometry error skipped
-static long long origins_outside(uint32_t r6, int32_t u0, int32_t v0)
+// window origins outside u_org in [-256, 510] or v_org in [-181, 436] over every tile and 64 views, windows
+// with a geometry error skipped
+static long long origins_outside(uint32_t r6, int32_t u0, int32_t v0, int32_t du = 0, int32_t dv = 0)
 {
     Header header;
     header.nx = header.ny = header.nz = 256;
@@ -410,13 +412,15 @@ static long long origins_outside(uint32_t r6, int32_t u0, int32_t v0)
         ViewTerms terms;
         terms.c = angle_term(std::cos(view_angle(view, 64)));
         terms.s = angle_term(std::sin(view_angle(view, 64)));
+        terms.du = du;
+        terms.dv = dv;
         for (int tz = 0; tz < 16; tz++)
             for (int ty = 0; ty < 8; ty++)
                 for (int tx = 0; tx < 8; tx++) {
                     const Window window = bound_window(header, terms, tile_base(header, tx, ty, tz));
                     if (window.status != kRunGeometryError)
-                        outside += window.u_org < -512 || window.u_org > 511 || window.v_org < -512 ||
-                                   window.v_org > 511;
+                        outside += window.u_org < -256 || window.u_org > 510 || window.v_org < -181 ||
+                                   window.v_org > 436;
                 }
     }
     return outside;
@@ -429,11 +433,19 @@ static void test_window_origin_range()
     for (uint32_t r6 : {616u * 64, 700u * 64, 832u * 64})
         for (int32_t u0 : {0, top})
             for (int32_t v0 : {0, top})
-                check(origins_outside(r6, u0, v0) == 0, "window origins outside 10 bits",
+                check(origins_outside(r6, u0, v0) == 0, "window origins outside their ranges",
                       origins_outside(r6, u0, v0), 0);
 
+    // shifted origins at either edge, axis at the centre
+    const int32_t centre = 522240;
+    for (uint32_t r6 : {616u * 64, 832u * 64})
+        for (int32_t du : {-centre, top - centre})
+            for (int32_t dv : {-centre, top - centre})
+                check(origins_outside(r6, centre, centre, du, dv) == 0, "shifted window origins outside their ranges",
+                      origins_outside(r6, centre, centre, du, dv), 0);
+
     // the same count must see an axis far off the detector
-    check(origins_outside(616 * 64, -400 * 4096, 0) > 0, "origins outside 10 bits with the axis off the detector",
+    check(origins_outside(616 * 64, -400 * 4096, 0) > 0, "origins outside their ranges with the axis off the detector",
           origins_outside(616 * 64, -400 * 4096, 0), 1);
 }
 
@@ -539,6 +551,216 @@ static void test_phantom_reconstructs()
                 centre);
 }
 
+// accumulators of the scan of test_tiled_equals_loop, FNV-1a over the words
+static uint64_t accumulator_hash(const std::vector<uint32_t>& acc)
+{
+    uint64_t hash = 1469598103934665603ull;
+    for (uint32_t word : acc) {
+        hash ^= word;
+        hash *= 1099511628211ull;
+    }
+    return hash;
+}
+
+static CaseConfig small_noise_case()
+{
+    CaseConfig config;
+    config.name = "unit";
+    config.values = {{"nx", "64"}, {"ny", "32"}, {"nz", "32"}, {"nu", "64"}, {"nv", "48"},
+                     {"views", "11"}, {"radius", "200"}, {"u0", "30.25"}, {"v0", "22.75"},
+                     {"phantom", "noise"}, {"seed", "5"}};
+    return config;
+}
+
+static void test_zero_shifts_as_release_1_0()
+{
+    // the hash was taken from the release 1.0 model (1b7fb51) on the same scan
+    const Scan scan = build_scan(small_noise_case(), 1);
+    const RunResult result = reconstruct(scan, 3);
+    CHECK_EQ(result.error, kRunOk);
+    check(accumulator_hash(result.acc) == 0xe9c5255d274b2709ull, "zero shifts give the release 1.0 accumulators",
+          (long long)accumulator_hash(result.acc), (long long)0xe9c5255d274b2709ull);
+
+    // explicit zero words change nothing
+    CaseConfig config = small_noise_case();
+    config.values["du_word.0"] = "0";
+    config.values["dv_word.10"] = "0x0";
+    config.values["shift_profile"] = "none";
+    CHECK_EQ(accumulator_hash(reconstruct(build_scan(config, 1), 2).acc), accumulator_hash(result.acc));
+}
+
+static bool refused_before_first_step(const Scan& scan)
+{
+    const RunResult result = reconstruct(scan, 2);
+    return result.error == kRunGeometryError && result.steps == 0 && result.failed_step == 0 &&
+           result.window_misses == 0 && result.acc.empty();
+}
+
+static void test_shift_rule()
+{
+    const Scan base = build_scan(small_noise_case(), 1);
+    const int64_t u0 = base.header.u0, v0 = base.header.v0;
+    const int64_t u_top = int64_t(base.header.nu) << 12, v_top = int64_t(base.header.nv) << 12;
+
+    struct Edge {
+        const char* name;
+        bool u;
+        int64_t origin;
+        bool accepted;
+    };
+    const Edge edges[] = {
+        {"u origin 0 accepted", true, 0, true},
+        {"u origin -1 refused", true, -1, false},
+        {"u origin nu 2^12 - 1 accepted", true, u_top - 1, true},
+        {"u origin nu 2^12 refused", true, u_top, false},
+        {"v origin 0 accepted", false, 0, true},
+        {"v origin -1 refused", false, -1, false},
+        {"v origin nv 2^12 - 1 accepted", false, v_top - 1, true},
+        {"v origin nv 2^12 refused", false, v_top, false},
+    };
+    for (const Edge& edge : edges) {
+        for (int view : {3, 10}) {
+            Scan scan = base;
+            int32_t& word = edge.u ? scan.terms[view].du : scan.terms[view].dv;
+            word = int32_t(edge.origin - (edge.u ? u0 : v0));
+            const bool accepted = scan.valid();
+            const RunResult result = reconstruct(scan, 2);
+            const bool as_expected = edge.accepted ? accepted && result.error == kRunOk
+                                                   : !accepted && refused_before_first_step(scan);
+            check(as_expected, edge.name, result.error, edge.accepted ? kRunOk : kRunGeometryError);
+        }
+    }
+
+    // words past the view count are not checked
+    Scan longer = base;
+    longer.terms.push_back(ViewTerms());
+    longer.terms.back().du = INT32_MIN;
+    CHECK_EQ(longer.valid(), true);
+
+    // a check on the low 24 bits would take 0x01000800 for 0x000800, half a sample
+    const int32_t wide = 0x01000800;
+    const int32_t low24 = int32_t(uint32_t(wide) << 8) >> 8;
+    CHECK_EQ(low24, 0x800);
+    Scan scan = base;
+    scan.terms[5].du = low24;
+    CHECK_EQ(scan.valid(), true);
+    scan.terms[5].du = wide;
+    check(refused_before_first_step(scan), "du 0x01000800 refused before the first step", scan.valid(), 0);
+    scan = base;
+    scan.terms[5].dv = int32_t(0xFF000800u);
+    check(refused_before_first_step(scan), "dv 0xFF000800 refused before the first step", scan.valid(), 0);
+
+    // u0 + du wraps in 32 bits but not in the rule
+    scan = base;
+    scan.terms[0].du = INT32_MAX;
+    check(refused_before_first_step(scan), "du 0x7FFFFFFF refused before the first step", scan.valid(), 0);
+}
+
+static void test_shift_adds_exactly()
+{
+    std::mt19937_64 random(11);
+    long long u_wrong = 0, v_wrong = 0, other_wrong = 0;
+    for (int n = 0; n < 50000; n++) {
+        ColumnInput in;
+        in.x2 = int32_t(random() % 256) * 2 - 255;
+        in.y2 = int32_t(random() % 256) * 2 - 255;
+        in.z2_first = int32_t(random() % 256) * 2 - 255;
+        const double beta = (random() % 1000000) * 2 * M_PI / 1e6;
+        in.c = angle_term(std::cos(beta));
+        in.s = angle_term(std::sin(beta));
+        in.r6 = uint32_t(64 * 500 + random() % (64 * 3000));
+        in.u_origin = int64_t(random() % (1 << 20));
+        in.v_origin = int64_t(random() % (1 << 20));
+        const ColumnOutput out = column_math(in);
+
+        // any shift that keeps the shifted origin in [0, 2^20)
+        ColumnInput shifted = in;
+        shifted.u_origin = int64_t(random() % (1 << 20));
+        shifted.v_origin = int64_t(random() % (1 << 20));
+        const int64_t du = shifted.u_origin - in.u_origin, dv = shifted.v_origin - in.v_origin;
+        const ColumnOutput moved = column_math(shifted);
+        other_wrong += moved.m22 != out.m22 || moved.w16 != out.w16 || moved.geometry_error != out.geometry_error;
+        if (out.geometry_error)
+            continue;
+        u_wrong += moved.u_q != out.u_q + du;
+        for (int kz = 0; kz < kTileZ; kz++)
+            v_wrong += v_q_at(moved, kz) != v_q_at(out, kz) + dv;
+    }
+    check(u_wrong == 0, "columns whose u_q moves by other than du", u_wrong, 0);
+    check(v_wrong == 0, "voxels whose v_q moves by other than dv", v_wrong, 0);
+    CHECK_EQ(other_wrong, 0);
+}
+
+static void test_shift_case_keys()
+{
+    CaseConfig config = small_noise_case();
+    config.values["du"] = "0.5";
+    config.values["dv"] = "-0.25";
+    config.values["du_word.3"] = "0x01000800";
+    config.values["dv_word.4"] = "-5";
+    config.values["du_word.10"] = "0xFFFFFFFF";
+    Scan scan = build_scan(config, 1);
+    CHECK_EQ(scan.terms[0].du, 2048);
+    CHECK_EQ(scan.terms[0].dv, -1024);
+    CHECK_EQ(scan.terms[3].du, 0x01000800);
+    CHECK_EQ(scan.terms[3].dv, -1024);
+    CHECK_EQ(scan.terms[4].dv, -5);
+    CHECK_EQ(scan.terms[10].du, -1);
+    const std::vector<uint32_t> words = upload_words(scan);
+    CHECK_EQ(words[68 + 4 * 3 + 2], 0x01000800u);
+    CHECK_EQ(words[68 + 4 * 4 + 3], 0xFFFFFFFBu);
+    CHECK_EQ(words[68 + 4 * 10 + 2], 0xFFFFFFFFu);
+    CHECK_EQ(refused_before_first_step(scan), true);
+
+    // profiles on the 2^-12 grid, added to the constant shift
+    config = small_noise_case();
+    config.values["views"] = "300";
+    config.values["shift_profile"] = "extreme";
+    scan = build_scan(config, 1);
+    int32_t low = INT32_MAX, high = INT32_MIN;
+    int distinct = 0;
+    for (uint32_t n = 0; n < 300; n++) {
+        low = std::min({low, scan.terms[n].du, scan.terms[n].dv});
+        high = std::max({high, scan.terms[n].du, scan.terms[n].dv});
+        distinct += scan.terms[n].du != scan.terms[n].dv && (n == 0 || scan.terms[n].du != scan.terms[n - 1].du);
+    }
+    check(low >= -65536 && low < -60000, "lowest extreme shift, 2^-12 sample", low, -65536);
+    check(high <= 65536 && high > 60000, "highest extreme shift, 2^-12 sample", high, 65536);
+    CHECK_EQ(distinct > 290, true);
+    config.values["shift_seed"] = "2";
+    CHECK_EQ(build_scan(config, 1).terms[7].du != scan.terms[7].du, true);
+
+    config = small_noise_case();
+    config.values["shift_profile"] = "calibration";
+    config.values["du"] = "1";
+    scan = build_scan(config, 1);
+    const double beta = view_angle(2, 11);
+    CHECK_EQ(scan.terms[2].du, 4096 + std::llround((2.5 * std::sin(beta + 0.4) + 0.6 * std::cos(2 * beta)) * 4096));
+    CHECK_EQ(scan.terms[2].dv, std::llround((-1.75 * std::cos(beta - 0.3) + 0.4 * std::sin(3 * beta)) * 4096));
+}
+
+static void test_shifted_tiled_equals_loop()
+{
+    CaseConfig config = small_noise_case();
+    config.values["shift_profile"] = "extreme";
+    config.values["u0"] = "31.5";
+    const Scan scan = build_scan(config, 1);
+    CHECK_EQ(scan.valid(), true);
+    const RunResult tiled = reconstruct(scan, 3);
+    CHECK_EQ(tiled.error, kRunOk);
+    CHECK_EQ(tiled.window_misses, 0);
+
+    const std::vector<uint32_t> windowed = per_voxel_loop(scan, true);
+    const std::vector<uint32_t> direct = per_voxel_loop(scan, false);
+    size_t differ_windowed = 0, differ_direct = 0;
+    for (size_t i = 0; i < windowed.size(); i++) {
+        differ_windowed += windowed[i] != tiled.acc[i];
+        differ_direct += direct[i] != tiled.acc[i];
+    }
+    CHECK_EQ(differ_windowed, 0);
+    CHECK_EQ(differ_direct, 0);
+}
+
 int main(int argc, char** argv)
 {
     // a wrong hand-checked value, which must make the run fail
@@ -561,6 +783,11 @@ int main(int argc, char** argv)
     test_header_field_range();
     test_window_origin_range();
     test_tiled_equals_loop();
+    test_zero_shifts_as_release_1_0();
+    test_shift_rule();
+    test_shift_adds_exactly();
+    test_shift_case_keys();
+    test_shifted_tiled_equals_loop();
     test_window_error_run();
     test_phantom_reconstructs();
     std::printf("%d passed, %d failed\n", passed, failed);

@@ -38,14 +38,16 @@ std::vector<double> backproject_double(const Scan& scan, const ScanGeometry& exa
                 const double x = (2 * i - (nx - 1)) / 2.0;
                 for (uint32_t n = 0; n < h.n_views; n++) {
                     const double c = cosines[n], s = sines[n];
+                    const double u0 = exact.u0 + scan.terms[n].du / 4096.0;
+                    const double v0 = exact.v0 + scan.terms[n].dv / 4096.0;
                     const double m = exact.radius / (exact.radius - (x * c + y * s));
-                    const double u = exact.u0 + m * (y * c - x * s);
+                    const double u = u0 + m * (y * c - x * s);
                     const double weight = m * m * 64.0;
                     const double ui = std::floor(u);
                     const double fu = u - ui;
                     for (int k = 0; k < nz; k++) {
                         const double z = (2 * k - (nz - 1)) / 2.0;
-                        const double v = exact.v0 + m * z;
+                        const double v = v0 + m * z;
                         const double vi = std::floor(v);
                         const double fv = v - vi;
                         const long a = long(ui), b = long(vi);

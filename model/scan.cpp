@@ -4,6 +4,7 @@
 
 #include <algorithm>
 #include <atomic>
+#include <climits>
 #include <cmath>
 #include <cstdio>
 #include <fstream>
@@ -100,12 +101,75 @@ ScanGeometry scan_geometry(const Header& header)
 
 static const char* const kKeys[] = {"nx", "ny", "nz", "nu", "nv", "views", "radius", "u0", "v0",
                                     "phantom", "seed", "noise_amplitude", "out_mul", "out_shift",
-                                    "du", "dv", "magic", "description"};
+                                    "du", "dv", "shift_profile", "shift_seed", "magic", "description"};
+
+// view number of a du_word.<n> or dv_word.<n> key, or -1
+static long word_key_view(const std::string& key)
+{
+    for (const char* prefix : {"du_word.", "dv_word."}) {
+        const std::string head = prefix;
+        if (key.compare(0, head.size(), head) != 0 || key.size() == head.size())
+            continue;
+        const std::string digits = key.substr(head.size());
+        if (digits.find_first_not_of("0123456789") != std::string::npos || digits.size() > 3)
+            return -1;
+        return std::stol(digits);
+    }
+    return -1;
+}
+
+static int32_t shift_word(const CaseConfig& config, const std::string& key)
+{
+    const long long value = config.integer(key, 0);
+    if (value < INT32_MIN || value > int64_t(UINT32_MAX))
+        throw std::runtime_error(config.name + ": " + key + " does not fit 32 bits");
+    return int32_t(uint32_t(value));
+}
+
+// du and dv words of every view, in 2^-12 sample
+static void set_shifts(const CaseConfig& config, std::vector<ViewTerms>& terms)
+{
+    const int64_t du = std::llround(config.number("du", 0) * 4096.0);
+    const int64_t dv = std::llround(config.number("dv", 0) * 4096.0);
+    const std::string profile = config.text("shift_profile", "none");
+    std::mt19937_64 random(uint64_t(config.integer("shift_seed", 1)));
+    const int views = int(terms.size());
+
+    for (int n = 0; n < views; n++) {
+        int64_t u = du, v = dv;
+        if (profile == "calibration") {
+            const double beta = view_angle(n, views);
+            u += std::llround((2.5 * std::sin(beta + 0.4) + 0.6 * std::cos(2 * beta)) * 4096.0);
+            v += std::llround((-1.75 * std::cos(beta - 0.3) + 0.4 * std::sin(3 * beta)) * 4096.0);
+        } else if (profile == "extreme") {
+            // uniform over [-16, 16] samples on the 2^-12 grid, from the generator's raw words
+            u += int64_t(random() % (32 * 4096 + 1)) - 16 * 4096;
+            v += int64_t(random() % (32 * 4096 + 1)) - 16 * 4096;
+        } else if (profile != "none") {
+            throw std::runtime_error(config.name + ": unknown shift_profile " + profile);
+        }
+        if (u < INT32_MIN || u > INT32_MAX || v < INT32_MIN || v > INT32_MAX)
+            throw std::runtime_error(config.name + ": shift does not fit 32 bits");
+        terms[n].du = int32_t(u);
+        terms[n].dv = int32_t(v);
+    }
+
+    // exact words override everything else for their view
+    for (const auto& entry : config.values) {
+        const long n = word_key_view(entry.first);
+        if (n < 0)
+            continue;
+        if (n >= views)
+            throw std::runtime_error(config.name + ": " + entry.first + " names a view beyond the scan");
+        (entry.first[1] == 'u' ? terms[n].du : terms[n].dv) = shift_word(config, entry.first);
+    }
+}
 
 Scan build_scan(const CaseConfig& config, int threads, ScanGeometry* exact, double* filtered_scale)
 {
     for (const auto& entry : config.values)
-        if (std::find(std::begin(kKeys), std::end(kKeys), entry.first) == std::end(kKeys))
+        if (std::find(std::begin(kKeys), std::end(kKeys), entry.first) == std::end(kKeys) &&
+            word_key_view(entry.first) < 0)
             throw std::runtime_error(config.name + ": unknown key " + entry.first);
 
     Scan scan;
@@ -136,15 +200,12 @@ Scan build_scan(const CaseConfig& config, int threads, ScanGeometry* exact, doub
 
     // view terms
     scan.terms.resize(h.n_views);
-    const int32_t du = int32_t(std::llround(config.number("du", 0) * 4096.0));
-    const int32_t dv = int32_t(std::llround(config.number("dv", 0) * 4096.0));
     for (uint32_t n = 0; n < h.n_views; n++) {
         const double beta = view_angle(int(n), int(h.n_views));
         scan.terms[n].c = angle_term(std::cos(beta));
         scan.terms[n].s = angle_term(std::sin(beta));
-        scan.terms[n].du = du;
-        scan.terms[n].dv = dv;
     }
+    set_shifts(config, scan.terms);
 
     const size_t view_size = size_t(h.nu) * h.nv;
     scan.samples.assign(view_size * h.n_views, 0);
@@ -176,8 +237,11 @@ Scan build_scan(const CaseConfig& config, int threads, ScanGeometry* exact, doub
     std::atomic<int> next{0};
     auto work = [&]() {
         for (int view = next++; view < int(h.n_views); view = next++) {
-            filtered[view] = project_shepp_logan(geometry, view);
-            weight_and_filter(geometry, filtered[view]);
+            ConeGeometry shifted = geometry;
+            shifted.u0 += scan.terms[view].du / 4096.0;
+            shifted.v0 += scan.terms[view].dv / 4096.0;
+            filtered[view] = project_shepp_logan(shifted, view);
+            weight_and_filter(shifted, filtered[view]);
         }
     };
     std::vector<std::thread> pool;
