@@ -100,3 +100,53 @@ accuracy-budget: $(MODEL_BUILD)/fdk_ablation
 	$(MODEL_BUILD)/fdk_ablation model/full_size.cfg $(MODEL_THREADS) 8 > $(MODEL_RUNS)/accuracy_budget.txt; \
 	  status=$$?; cat $(MODEL_RUNS)/accuracy_budget.txt; exit $$status
 
+# case volumes of release 1.0, which zero shifts must reproduce bit for bit
+RELEASE_1_0 := 1b7fb51
+RELEASE_1_0_DIR := $(MODEL_BUILD)/release_1_0
+RELEASE_1_0_SUMS := tests/cases/release_1_0_volumes.txt
+
+.PHONY: release-1-0-volumes zero-shift-check zero-shift-check-planted
+release-1-0-volumes:
+	rm -rf $(RELEASE_1_0_DIR) && mkdir -p $(RELEASE_1_0_DIR)/src $(RELEASE_1_0_DIR)/cases
+	git archive $(RELEASE_1_0) model tests/cases | tar -x -C $(RELEASE_1_0_DIR)/src
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -o $(RELEASE_1_0_DIR)/fdk_cases $(RELEASE_1_0_DIR)/src/model/fdk_cases.cpp \
+	    $(MODEL_LIB_SOURCES:%=$(RELEASE_1_0_DIR)/src/%)
+	for config in $(RELEASE_1_0_DIR)/src/tests/cases/*.cfg; do \
+	    name=$$(basename $$config .cfg); \
+	    $(RELEASE_1_0_DIR)/fdk_cases $$config --out $(RELEASE_1_0_DIR)/cases/$$name >$(RELEASE_1_0_DIR)/$$name.log || exit 1; \
+	done
+	{ echo "# sha256 of volume.memh and expect.memh of every case of release 1.0 ($(RELEASE_1_0)), written by"; \
+	  echo "# make release-1-0-volumes from the model and tests/cases/*.cfg of that commit"; \
+	  cd $(RELEASE_1_0_DIR)/cases && sha256sum */volume.memh */expect.memh | LC_ALL=C sort -k 2; } >$(RELEASE_1_0_SUMS)
+
+# the current case writer on the same case files, every listed checksum must match
+define zero_shift_run
+	rm -rf $(2) && mkdir -p $(2)
+	@cases=$$(sed -n 's|^[0-9a-f]\{64\}  \(.*\)/volume.memh$$|\1|p' $(RELEASE_1_0_SUMS)); \
+	  listed=$$(grep -vc '^#' $(RELEASE_1_0_SUMS)); \
+	  if [ -z "$$cases" ] || [ $$listed != $$((2 * $$(echo $$cases | wc -w))) ]; then \
+	    echo "FAIL $(RELEASE_1_0_SUMS) does not list a volume and an expectation for every case"; exit 1; fi; \
+	  for name in $$cases; do \
+	    $(1) tests/cases/$$name.cfg --out $(2)/$$name >$(2)/$$name.log 2>&1 || { echo "FAIL case $$name not written"; exit 1; }; \
+	  done
+	cd $(2) && grep -v '^#' $(CURDIR)/$(RELEASE_1_0_SUMS) | sha256sum --strict -c -
+endef
+
+zero-shift-check: $(MODEL_BUILD)/fdk_cases
+	$(call zero_shift_run,$(MODEL_BUILD)/fdk_cases,$(MODEL_BUILD)/zero_shift)
+
+$(MODEL_BUILD)/plant_offset/fdk_cases: model/fdk_fixed.cpp $(MODEL_LIB_SOURCES) model/fdk_cases.cpp $(MODEL_HEADERS)
+	@mkdir -p $(MODEL_BUILD)/plant_offset
+	sed -e '$(MODEL_PLANT_offset_edit)' model/fdk_fixed.cpp >$(MODEL_BUILD)/plant_offset/fdk_fixed.cpp
+	! cmp -s model/fdk_fixed.cpp $(MODEL_BUILD)/plant_offset/fdk_fixed.cpp
+	$(MODEL_CXX) -O1 -std=c++20 -pthread -Imodel -o $@ model/fdk_cases.cpp $(MODEL_BUILD)/plant_offset/fdk_fixed.cpp \
+	    $(filter-out model/fdk_fixed.cpp,$(MODEL_LIB_SOURCES))
+
+zero-shift-check-planted: $(MODEL_BUILD)/plant_offset/fdk_cases
+	@if $(MAKE) --no-print-directory zero-shift-run-planted >$(MODEL_BUILD)/plant_offset/zero_shift.txt 2>&1; then \
+	    echo "FAIL zero-shift-check passed the model with the rounding offset of v halved"; exit 1; fi
+	@grep -c ': FAILED$$' $(MODEL_BUILD)/plant_offset/zero_shift.txt | sed 's/^/zero-shift-check on the planted model: /; s/$$/ checksums differ, caught/'
+
+.PHONY: zero-shift-run-planted
+zero-shift-run-planted:
+	$(call zero_shift_run,$(MODEL_BUILD)/plant_offset/fdk_cases,$(MODEL_BUILD)/plant_offset/zero_shift)
