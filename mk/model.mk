@@ -95,6 +95,20 @@ envelope: $(MODEL_BUILD)/fdk_envelope
 	  --expect window-error --full-run --shifts 16 > $(MODEL_RUNS)/envelope_640.txt; \
 	  status=$$?; cat $(MODEL_RUNS)/envelope_640.txt; exit $$status
 
+# the same runs with per-view detector shifts
+.PHONY: accuracy-shift envelope-shift
+accuracy-shift: $(MODEL_BUILD)/fdk_cases
+	@mkdir -p $(MODEL_RUNS)
+	$(MODEL_BUILD)/fdk_cases model/full_size_calibration.cfg --threads $(MODEL_THREADS) --require 99.5 \
+	  > $(MODEL_RUNS)/accuracy_calibration.txt; status=$$?; cat $(MODEL_RUNS)/accuracy_calibration.txt; exit $$status
+	$(MODEL_BUILD)/fdk_cases model/full_size_extreme.cfg --threads $(MODEL_THREADS) --require 99.5 \
+	  > $(MODEL_RUNS)/accuracy_extreme.txt; status=$$?; cat $(MODEL_RUNS)/accuracy_extreme.txt; exit $$status
+
+envelope-shift: $(MODEL_BUILD)/fdk_envelope
+	@mkdir -p $(MODEL_RUNS)
+	$(MODEL_BUILD)/fdk_envelope model/full_size_extreme.cfg --threads $(MODEL_THREADS) --expect fit --full-run \
+	  > $(MODEL_RUNS)/envelope_extreme.txt; status=$$?; cat $(MODEL_RUNS)/envelope_extreme.txt; exit $$status
+
 accuracy-budget: $(MODEL_BUILD)/fdk_ablation
 	@mkdir -p $(MODEL_RUNS)
 	$(MODEL_BUILD)/fdk_ablation model/full_size.cfg $(MODEL_THREADS) 8 > $(MODEL_RUNS)/accuracy_budget.txt; \
