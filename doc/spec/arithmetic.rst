@@ -11,7 +11,9 @@ defines every bit of it. The formulation is that of "An FPGA-based Computing Pla
    d = x\cos\beta + y\sin\beta,\quad t = y\cos\beta - x\sin\beta,\quad
    m = \frac{R}{R - d},\quad u = u_0 + m\,t,\quad v = v_0 + m\,z,\quad W = m^2
 
-and the voxel receives W times the bilinear interpolation of the filtered view at (u, v). All
+and the voxel receives W times the bilinear interpolation of the filtered view at (u, v). The
+detector of view n is shifted by its own calibration offsets du(n) and dv(n), so the engine uses
+u = u0 + du + m t and v = v0 + dv + m z for that view. All
 lengths are in voxel pitches, and the detector sample pitch projected onto the axis equals the
 voxel pitch. Along a column of voxels (fixed x, y) the values d, t, m, u and W are constant and v
 is linear in z, so the reciprocal is taken once per column and the column is walked by addition.
@@ -58,14 +60,32 @@ coordinates are integers in the units below.
      - detector position of the axis, in sample index space, 0 <= u0 < nu 2^12 and 0 <= v0 < nv 2^12
      - 32 signed
      - 2^-12 sample
+   * - du, dv
+     - detector shift of view n
+     - 32 signed
+     - 2^-12 sample
+   * - u_origin, v_origin
+     - u0 + du, v0 + dv for view n, 0 <= u_origin < nu 2^12 and 0 <= v_origin < nv 2^12
+     - 20 unsigned
+     - 2^-12 sample
 
-The angle terms sit in the low bits of their 32-bit words in the term table, sign-extended.
+The term table holds four words per view (c, s, du, dv). The angle terms sit in the low bits of
+their words, sign-extended. The shift words are used whole, as 32-bit two's complement values, and
+a host without calibration data writes them as zero.
+
+The rule on u_origin and v_origin is the shifted axis rule. It is evaluated on the full words with
+signed sums of at least 33 bits for every view n < n_views, so no 32-bit wrap and no truncated copy
+of a word can bring an out-of-range shift into range. A shift word of 0x01000800 (about 4096.5
+samples) is refused with any u0 on the detector, although its low 24 bits alone are half a sample.
+Once the rule has passed, u_origin and v_origin are below 2^20 because nu and nv are at most 256,
+and the term store keeps them in 20 bits each beside c and s (86 bits per view).
 
 Column math
 -----------
 
-Once per (view, column) a coordinate unit evaluates the ten steps below. The fetch engine uses the
-same function on the corner columns of a tile to bound the window, so both are bit-identical.
+Once per (view, column) a coordinate unit evaluates the ten steps below, with the shifted origins
+of the column's view. The fetch engine uses the same function on the corner columns of a tile to
+bound the window, with the origins of the window's view, so both are bit-identical.
 
 .. list-table::
    :header-rows: 1
@@ -116,12 +136,12 @@ same function on the corner columns of a tile to bound the window, so both are b
      - 2^-16
      - round, geometry error if W16 >= 2^17
    * - 9
-     - u_q = u0 + rnd(m22 tq, 33)
+     - u_q = u_origin + rnd(m22 tq, 33)
      - 32 signed
      - 2^-12 sample
      - round
    * - 10
-     - v23_first = (v0 << 11) + m22 Z2_first + 2^10, v23_step = 2 m22
+     - v23_first = (v_origin << 11) + m22 Z2_first + 2^10, v23_step = 2 m22
      - 44 signed, 24 unsigned
      - 2^-23 sample
      - exact
@@ -132,6 +152,15 @@ bits), m22 tq (56 bits) and m22 m22 (46 bits). The reciprocal 1/dn is a seed fol
 step. The seed table has 1024 entries, SEED[i] = (2^29 + q) div (2q) with q = 2049 + 2i, which is
 2^17 divided by the centre of segment i of [1, 2), rounded to nearest. Entry 0 is 131008 and entry
 1023 is 65552. A second Newton step was measured to gain nothing at these widths.
+
+A shift moves u_q and every v_q of a column by exactly du and dv. It enters step 9 after the
+rounding, and in step 10 it adds dv 2^11, a multiple of the 2^11 that the walk shifts out, so
+floor((v23 + dv 2^11) / 2^11) = floor(v23 / 2^11) + dv at every kz with the rounding offset kept.
+The origin can therefore be added at any stage of the column pipeline with the same result, and
+with all shifts zero every value is that of release 1.0 (commit 1b7fb51). ``make zero-shift-check``
+writes the release 1.0 test cases with the current model and compares the checksums of their
+``volume.memh`` and ``expect.memh`` with those that the release 1.0 model wrote
+(``tests/cases/release_1_0_volumes.txt``).
 
 Over 200,000 random columns the largest difference between m22 and the exact m * 2^22 is 1.46 LSB
 (3.5 x 10^-7 relative). At 181 voxels from the axis this moves u by less than 0.4 units of 2^-12
@@ -239,13 +268,16 @@ margin of 32 units (1/128 sample) covers that with room to spare, while a whole-
 cost a row and two columns of every window. The model counts every tap that falls outside its
 window, and the count must stay at zero.
 
-The lanes take u_org and v_org as 10-bit signed values (-512 to 511). The header rule that puts the
-axis on the detector (0 <= u0 < nu 2^12, 0 <= v0 < nv 2^12) keeps every origin inside that range.
-A window is used only when its four corners pass the weight limit, so m < sqrt(2) there. A corner
-column is at most 127.5 sqrt(2) = 180.3 voxels from the axis and at most 127.5 voxels from the centre
-plane, so m t stays within 255 samples and m z within 181. With nu and nv at most 256 this gives
-u_org in [-256, 510] and v_org in [-182, 437]. The later per-view detector shifts must keep u0 + du
-and v0 + dv under the same rule.
+The lanes take u_org and v_org as 10-bit signed values (-512 to 511). The shifted axis rule keeps
+every origin inside that range, whatever the shifts. A window is used only when its four corners
+pass the weight limit, so m < sqrt(2) there. A corner column is at most 127.5 sqrt(2) = 180.3
+voxels from the axis and at most 127.5 voxels from the centre plane, so abs(m t) < 255 samples and
+abs(m z) < 180.4 samples. With u_origin and v_origin in [0, 256) samples, umin lies in (-255, 511)
+and vmin in (-180.4, 436.4), apart from the rounding of u_q and v_q by about one unit of 2^-12
+sample. Taking off the margin and rounding down gives u_org in [-256, 510] and v_org in
+[-181, 436]. ``make model-test`` bounds every window of 64 views over 256^3 voxels with the axis,
+or the shifted origins, at each edge of a 256 x 256 detector, down to R = 616, and finds no origin
+outside these ranges.
 
 Run errors
 ----------
@@ -264,19 +296,26 @@ Run errors
      - a lane's window does not fit 64 x 32
    * - 2
      - geometry error
-     - the header check fails, or a corner column of a step has a geometry error
+     - the header check or the term-load check fails, or a corner column of a step has a geometry
+       error
 
 The header check accepts the magic 0x46444B31, nx and ny multiples of 32 and nz a multiple of 16,
 each in 32..256, n_views in 1..300, nu even and in 2..256, nv in 2..256, out_shift in 1..48,
 0 <= u0 < nu 2^12 and 0 <= v0 < nv 2^12. It fails before any step. The rule on nu matches the scan
-buffer, whose rows hold nu / 2 words with two samples each. The rule on u0 and v0 keeps the window
-origins inside the lane ports (see Windows).
+buffer, whose rows hold nu / 2 words with two samples each. The rule on u0 and v0 is that of
+release 1.0. The shifted axis rule, checked at term load, keeps the window origins inside the lane
+ports (see Windows).
 
-Once the header has passed, the run ends at the first step, in run order, for which any lane's
-bounding fails. A geometry error in any lane of that step takes precedence over a window error in
-another lane. The steps before it are complete, every tile whose last step is among them is written
-back, and window misses are counted over those steps only. A geometry flag raised by an interior column,
-with every corner clear, has no effect on the run. The model counts such flags separately, and
+The term-load check applies the shifted axis rule to the du and dv words of every view n < n_views
+as they arrive, on the full 32-bit words. The words of views at or past n_views are not used and
+not checked. A scan that fails ends the run with code 2 at the end of the term load, exactly as a
+failed header check does: no step is run, no tile is written back and the window miss count is 0.
+
+Once the header and the terms have passed, the run ends at the first step, in run order, for which
+any lane's bounding fails. A geometry error in any lane of that step takes precedence over a window
+error in another lane. The steps before it are complete, every tile whose last step is among them is
+written back, and window misses are counted over those steps only. A geometry flag raised by an
+interior column, with every corner clear, has no effect on the run. The model counts such flags separately, and
 none occurs in the runs below.
 
 Geometry envelope
@@ -301,27 +340,47 @@ the results are these.
      - 305,472 of 307,200
      - 62 x 37
      - window error after 20 steps
+   * - 832, extreme shifts
+     - 307,200 of 307,200
+     - 58 x 31
+     - no error, 0 window misses
+   * - 640, extreme shifts
+     - 305,358 of 307,200
+     - 62 x 37
+     - not run
 
-These figures are from the column math above and equal those of the first, narrower version. Every
-origin of these surveys lies between -78 and 286, inside the 10-bit ports. The worst window at
+The unshifted figures are from the column math above and equal those of the first, narrower
+version. Every origin of the unshifted surveys lies between -78 and 286, inside the 10-bit ports. The worst window at
 R = 832 equals the span of the bilinear taps computed from exact corners, so the margin and the even
 origin cost nothing there. No interior column reaches beyond the corner values.
 Shifting u0 or v0 by 16 samples in either direction moves every window by 16 samples and leaves the
-worst sizes and the error counts unchanged, so the detector shifts of the later release fit at
-R = 832 as long as the window is not clipped. Only one row of the 32 is spare at R = 832.
+worst sizes and the error counts unchanged.
+
+A fractional shift can widen a window by one column or one row, because its fraction moves the
+corner taps across sample boundaries and u_org is even. The envelope is therefore also surveyed with
+the ``extreme`` shift profile, in which du and dv of every view are drawn independently from
+[-16, 16] samples (``make envelope-shift``). At R = 832 every window still fits, the worst is
+58 x 31 (the taps span 57 x 31 both in fixed point and from exact corners, so the even origin costs
+one column there), no interior column
+reaches past the corner values, the origins lie in [-72, 280] for u_org and [-52, 277] for v_org,
+and the whole run ends without error or window miss. Only one row of the 32 is spare at R = 832,
+and the supported geometry is the same with and without shifts. The row for R = 640 with shifts comes
+from the survey alone, run outside the target. These figures come from commit cc2b06a (run
+record "Window envelope").
 
 Accuracy
 --------
 
 The model is judged against a double-precision backprojection of the same int16 samples. It sums
-W * bilinear(I, u, v) * 2^6 over the views with exact cos and sin, the exact R, u0 and v0, and the
-same rule for taps off the detector. The result is scaled to out_double = A_double * out_mul /
+W * bilinear(I, u, v) * 2^6 over the views with exact cos and sin, the exact R, u0 + du(n) and
+v0 + dv(n) (the exact values of the uploaded words), and the same rule for taps off the detector. The result is scaled to out_double = A_double * out_mul /
 2^out_shift without rounding. A voxel passes when abs(out - out_double) <= 1, and only voxels inside
 the reconstruction circle (x^2 + y^2 <= (nx / 2)^2) count. The specification requires at least 99.5 %.
 
 The test input is the modified 3D Shepp-Logan phantom (ten ellipsoids, scaled so that its unit length
 is half the volume in each axis), projected analytically along the cone-beam rays to a flat detector
-through the axis. Each view is weighted by R / sqrt(R^2 + u^2 + v^2), filtered along u with the Ram-Lak
+through the axis. A shifted view is projected onto its shifted detector (axis at u0 + du, v0 + dv),
+so a shifted scan reconstructs the same phantom. Each view is weighted by R / sqrt(R^2 + u^2 + v^2), filtered along u with the Ram-Lak
 kernel at unit pitch (h(0) = 1/4, h(n) = -1 / (pi^2 n^2) for odd n), multiplied by pi / n_views and
 quantized to int16 with the largest magnitude at 30,000. The output scale maps the largest
 accumulator to 24,576, with out_mul in [2^17, 2^18).
@@ -341,12 +400,20 @@ requirement with the column math above.
    * - 22-bit angle terms and magnification, v rounded (as specified)
      - 99.93 % (13,165,938 of 13,175,808)
      - 1.96
+   * - as specified, ``calibration`` shifts
+     - 99.93 % (13,166,422 of 13,175,808)
+     - 1.99
+   * - as specified, ``extreme`` shifts
+     - 99.84 % (13,155,241 of 13,175,808)
+     - 1.94
 
-No voxel differs by more than 2 output steps, and 0.075 % differ by more than one. The first version
+No voxel differs by more than 2 output steps, and without shifts 0.075 % differ by more than one. The first version
 lost its accuracy in the 17-bit magnification, the 17-bit angle terms and the truncation of v_q,
 each of which missed the requirement on its own. The gather, the weight, the accumulators, the
 output scaler and the window rule did not change. The run record "Accuracy of the fixed-point
-arithmetic" gives the figures, the cause and the run.
+arithmetic" gives the figures, the cause and the run. The two runs with shifts (``make
+accuracy-shift``, commit cc2b06a) use the reference geometry with the ``calibration`` and the
+``extreme`` shift profile.
 
 Test cases
 ----------
@@ -377,8 +444,21 @@ starts a comment.
      - output scale, chosen from the largest accumulator when absent
      -
    * - du, dv
-     - detector shifts in samples, written to the term table only
+     - shift in samples added to every view, rounded to 2^-12 sample
      - 0
+   * - shift_profile
+     - ``none``, ``calibration`` (du = 2.5 sin(beta + 0.4) + 0.6 cos(2 beta), dv = -1.75 cos(beta - 0.3)
+       + 0.4 sin(3 beta)) or ``extreme`` (du and dv of every view drawn independently and uniformly
+       from the multiples of 2^-12 in [-16, 16]), in samples, added to du and dv
+     - none
+   * - shift_seed
+     - seed of the ``extreme`` profile (``mt19937_64``, du then dv of each view, each the raw word
+       modulo 131,073 less 65,536)
+     - 1
+   * - du_word.<n>, dv_word.<n>
+     - exact 32-bit word for view n (decimal, negative decimal or hexadecimal with 0x), in place of
+       every other shift of that view
+     -
    * - magic
      - header magic word
      - 0x46444B31
@@ -414,7 +494,9 @@ starts a comment.
      - u0 = 64 on a 64-column detector fails the header check
      - geometry error before any step
 
-``expect.memh`` holds the window miss count, the run error code, nx, ny, nz and n_views. For a run
+The projections of a view are taken on its shifted detector (axis at u0 + du, v0 + dv), and the
+model and the reference use the words exactly as uploaded. ``expect.memh`` holds the window miss
+count, the run error code, nx, ny, nz and n_views. For a run
 that ends with an error only the tiles written back before the failing step are defined, and
 ``volume.memh`` holds them with zero elsewhere. The eight cases are generated in a few seconds.
 
@@ -438,8 +520,8 @@ Every value is hexadecimal two's complement, masked to the width given.
      - 23 each
    * - r6
      - 18
-   * - u0, v0
-     - 32 each
+   * - u_origin, v_origin
+     - 32 each, values in [0, 2^20)
    * - dq, tq, Dq
      - 36 each
    * - e
@@ -464,7 +546,7 @@ Every value is hexadecimal two's complement, masked to the width given.
      - 4
 
 The file starts with the corners of the input ranges, then Dq at and beside each exponent boundary
-(e = 22 to 34) and seed segment edge, then inputs with a geometry error, then random columns. When the flag is set
+(e = 22 to 34) and seed segment edge with the origins at 0 and 2^20 - 1, then inputs with a geometry error, then random columns. When the flag is set
 only the fields up to the failing step are defined (all later fields are 0 when Dq < 2^22).
 
 ``fdk_vectors step <case.cfg> <directory> [tile group]`` runs the case and writes the chosen step
@@ -477,9 +559,9 @@ as ``$readmemh`` files, one word per line:
      - Words
      - Content
    * - params.memh
-     - 49 of 32 bits
+     - 65 of 32 bits
      - r6, u0, v0, nu, nv, x2_base, y2_base, z2_base, first group flag, then for lanes 0..7:
-       view valid, c, s, u_org, v_org
+       view valid, c, s, u_org, v_org, u_origin, v_origin
    * - window<L>.memh
      - 2048 of 16 bits
      - window of lane L, index r * 64 + q (r = row - v_org, q = column - u_org)
@@ -491,4 +573,4 @@ as ``$readmemh`` files, one word per line:
      - accumulator words before and after the step
 
 Window places that lie off the detector hold 0x5A5A, because the fetch engine never writes them and
-the gather must mask them. An idle lane has an all-zero window and all-zero terms.
+the gather must mask them. An idle lane has an all-zero window and all-zero terms and origins.

@@ -121,3 +121,47 @@ Shepp-Logan contrasts and the reference geometry were tried at full size, and th
 because one output step is worth far fewer sample units with so few views. The multiplier count of
 the wider column math (about 24 MULT18X18 partial products a column instead of about 12) is an
 estimate and has not been synthesized here.
+
+## Detector shifts
+
+The figure also holds with per-view detector shifts. `make accuracy-shift` ran at commit cc2b06a
+from an export of that commit with 6 threads, and `make accuracy` ran beside it on the same export.
+The geometry and the phantom are those above. Each view is projected onto its shifted detector, and
+the double-precision reference uses u0 + du(n) and v0 + dv(n) with the exact values of the words.
+The `calibration` profile gives du from -3.003 to 2.330 samples and dv from -1.765 to 1.765, and
+the `extreme` profile (seed 1) du from -15.821 to 15.982 and dv from -15.930 to 15.857.
+
+```
+full_size_calibration: 256x256x256 voxels, 300 views, 256x256 detector, R6 53248, u0 522240, v0 522240
+run error 0, steps 38912, window misses 0, interior geometry flags 0
+pass: 99.9288 % within one step against 99.5000 % required, run error 0, window misses 0
+full_size_extreme: 256x256x256 voxels, 300 views, 256x256 detector, R6 53248, u0 522240, v0 522240
+run error 0, steps 38912, window misses 0, interior geometry flags 0
+pass: 99.8439 % within one step against 99.5000 % required, run error 0, window misses 0
+```
+
+| item | no shifts | calibration | extreme |
+|---|---|---|---|
+| within one output step | 99.9251 % (13,165,938) | 99.9288 % (13,166,422) | 99.8439 % (13,155,241) |
+| largest difference | 1.958 | 1.994 | 1.939 |
+| mean out - out_double | 0.0048 | 0.0052 | 0.0068 |
+| 0 to 0.5 | 89.356 % | 89.462 % | 86.690 % |
+| 0.5 to 1 | 10.569 % | 10.467 % | 13.154 % |
+| 1 to 1.5 | 0.0745 % | 0.0707 % (9,320) | 0.1553 % (20,457) |
+| 1.5 to 2 | 0.0004 % | 0.0005 % (66) | 0.0008 % (110) |
+| above 2 | 0 | 0 | 0 |
+| largest accumulator | 45,899,291 | 46,302,103 | 30,501,197 |
+| output scale | 143,729 / 2^28 | 142,479 / 2^28 | 216,289 / 2^28 |
+| run time (projections, fixed point, double) | 25.8 s (1.5, 14.2, 10.0) | 26.4 s (1.5, 15.5, 9.4) | 35.0 s (1.4, 20.1, 13.3) |
+
+The unshifted run at cc2b06a repeats the figures of 55e6354 and of the release to the last digit,
+as it must with zero shifts. The extreme profile loses 0.08 % against the unshifted scan. Its
+largest accumulator is a third lower, so the output scale, which maps that value to 24,576, is 1.5
+times larger, and the same arithmetic error weighs 1.5 times more in output steps. Why the largest
+value falls was not analysed. A one-off check outside the targets, the density comparison of
+model-test (64 x 64 x 32 voxels, 120 views, 96 x 64 detector) run with each profile, gave mean
+density errors of 0.033, 0.039 and 0.041 and a centre density of 0.201, 0.198 and 0.205 against
+0.2, so the shifted scans reconstruct the phantom.
+
+Not run with shifts: `make accuracy-budget`, whose copy of the voxel arithmetic now takes the
+shifted origins but was only compiled, and any geometry other than the reference one.

@@ -66,6 +66,47 @@ reports that failure and exits with status 1.
 ## Not checked
 
 The full fixed-point run was not repeated for the shifted detectors, because a whole-sample shift moves
-every tap and window origin by the same amount. Shifts that are not whole samples were not surveyed.
+every tap and window origin by the same amount. Fractional shifts, different for every view, are
+surveyed in the next section.
 Origins near the limits of the ports are covered only by the bound in the specification and by the
 unit test over extreme axis positions, not by a full-size survey.
+
+## Detector shifts
+
+A fractional shift can widen a window by one column or row, so `make envelope-shift` surveys the
+reference geometry with the `extreme` profile: du and dv of every view drawn independently from
+[-16, 16] samples on the 2^-12 grid (seed 1, du from -15.821 to 15.982, dv from -15.930 to 15.857).
+It ran at commit cc2b06a from an export of that commit with 6 threads in 17.6 s and passes. The
+zero-shift `make envelope` passed on the same export.
+
+```
+full_size_extreme: R 832.000 (R6 53248), u0 127.500, v0 127.500, 256x256x256 voxels, 300 views, 256x256 detector
+  shifts du from -15.8213 to 15.9817, dv from -15.9299 to 15.8569 samples, header and shifted axis rules pass
+  tile-view windows 307200, fit 307200, window errors 0, geometry errors 0
+  worst window after bounding 58 x 31, columns (view 262, tile x 224, y 0, z 0), rows (view 260, tile x 224, y 0, z 0)
+  worst tap span, fixed point, no margin 57 x 31
+  worst tap span, double precision, no margin 57 x 31
+  largest interior excursion beyond the corner hull: u 0, v 0 (2^-12 sample, margin 32)
+  window origins u_org from -72 to 280, v_org from -52 to 277 (lane ports take -512 to 511)
+  full run: error 0, steps 38912 of 38912, window misses 0
+```
+
+| geometry | windows that fit | worst window | tap span, fixed / double | u_org | v_org | full run |
+|---|---|---|---|---|---|---|
+| R = 832, no shifts | 307,200 | 56 x 31 | 56 x 31 / 56 x 31 | -58 to 264 | -36 to 262 | ok, 0 window misses |
+| R = 832, extreme | 307,200 | 58 x 31 | 57 x 31 / 57 x 31 | -72 to 280 | -52 to 277 | ok, 0 window misses |
+| R = 832, calibration | 307,200 | 58 x 31 | 57 x 31 / 57 x 31 | -60 to 268 | -37 to 263 | not run |
+| R = 640, no shifts | 305,472 | 62 x 37 | 61 x 37 / 61 x 37 | | | window error after 20 steps |
+| R = 640, extreme | 305,358 | 62 x 37 | | | | not run |
+
+The shifts cost one column of the worst window through the tap span and a second through the even
+u_org, and no row: the worst window still has one spare row of the 32. No interior column went past
+the corner values. The target fails unless the scan passes the header and shifted axis rules, every
+window fits, no interior column passes the margin, the origins fit the lane ports and the full run
+ends without error or window miss. Its new rule check was seen to fail on the smoke case with
+du_word.3 = 0x01000800 (origins up to 4,128, full run ending with code 2, three checks failing,
+exit status 1), and the survey with `--radius 640 --expect fit` on the extreme profile fails its fit
+check as it must.
+
+The calibration and R = 640 rows come from surveys of the same binary run outside the target, without
+the full run. The place printed for a worst window is whichever one the threads met first.
