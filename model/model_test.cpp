@@ -169,21 +169,27 @@ static void test_column_errors()
     CHECK_EQ(out.geometry_error, true);
 }
 
+static ColumnInput random_column(std::mt19937_64& random)
+{
+    ColumnInput in;
+    in.x2 = int32_t(random() % 256) * 2 - 255;
+    in.y2 = int32_t(random() % 256) * 2 - 255;
+    in.z2_first = int32_t(random() % 256) * 2 - 255;
+    const double beta = (random() % 1000000) * 2 * M_PI / 1e6;
+    in.c = angle_term(std::cos(beta));
+    in.s = angle_term(std::sin(beta));
+    in.r6 = uint32_t(64 * 500 + random() % (64 * 3000));
+    in.u_origin = int64_t(random() % (1 << 20));
+    in.v_origin = int64_t(random() % (1 << 20));
+    return in;
+}
+
 static void test_column_against_double()
 {
     std::mt19937_64 random(7);
     long long worst_m = 0, worst_u = 0, worst_v = 0;
     for (int n = 0; n < 200000; n++) {
-        ColumnInput in;
-        in.x2 = int32_t(random() % 256) * 2 - 255;
-        in.y2 = int32_t(random() % 256) * 2 - 255;
-        in.z2_first = int32_t(random() % 256) * 2 - 255;
-        const double beta = (random() % 1000000) * 2 * M_PI / 1e6;
-        in.c = angle_term(std::cos(beta));
-        in.s = angle_term(std::sin(beta));
-        in.r6 = uint32_t(64 * 500 + random() % (64 * 3000));
-        in.u_origin = int64_t(random() % (256 * 4096));
-        in.v_origin = int64_t(random() % (256 * 4096));
+        const ColumnInput in = random_column(random);
         const ColumnOutput out = column_math(in);
         if (out.geometry_error)
             continue;
@@ -449,19 +455,19 @@ static void test_window_origin_range()
           origins_outside(616 * 64, -400 * 4096, 0), 1);
 }
 
-static void test_tiled_equals_loop()
+static CaseConfig small_noise_case()
 {
     CaseConfig config;
     config.name = "unit";
     config.values = {{"nx", "64"}, {"ny", "32"}, {"nz", "32"}, {"nu", "64"}, {"nv", "48"},
                      {"views", "11"}, {"radius", "200"}, {"u0", "30.25"}, {"v0", "22.75"},
                      {"phantom", "noise"}, {"seed", "5"}};
-    const Scan scan = build_scan(config, 1);
-    const RunResult tiled = reconstruct(scan, 3);
-    CHECK_EQ(tiled.error, kRunOk);
-    CHECK_EQ(tiled.window_misses, 0);
-    CHECK_EQ(tiled.steps, 2 * 1 * 2 * 2);
+    return config;
+}
 
+// the tiled run against the per-voxel loops, with and without windows
+static void check_against_loops(const Scan& scan, const RunResult& tiled)
+{
     const std::vector<uint32_t> windowed = per_voxel_loop(scan, true);
     const std::vector<uint32_t> direct = per_voxel_loop(scan, false);
     size_t differ_windowed = 0, differ_direct = 0;
@@ -471,6 +477,16 @@ static void test_tiled_equals_loop()
     }
     CHECK_EQ(differ_windowed, 0);
     CHECK_EQ(differ_direct, 0);
+}
+
+static void test_tiled_equals_loop()
+{
+    const Scan scan = build_scan(small_noise_case(), 1);
+    const RunResult tiled = reconstruct(scan, 3);
+    CHECK_EQ(tiled.error, kRunOk);
+    CHECK_EQ(tiled.window_misses, 0);
+    CHECK_EQ(tiled.steps, 2 * 1 * 2 * 2);
+    check_against_loops(scan, tiled);
 
     // a geometry error at the first corner ends the run before any step
     Scan close = scan;
@@ -551,7 +567,7 @@ static void test_phantom_reconstructs()
                 centre);
 }
 
-// accumulators of the scan of test_tiled_equals_loop, FNV-1a over the words
+// FNV-1a over the accumulator words
 static uint64_t accumulator_hash(const std::vector<uint32_t>& acc)
 {
     uint64_t hash = 1469598103934665603ull;
@@ -560,16 +576,6 @@ static uint64_t accumulator_hash(const std::vector<uint32_t>& acc)
         hash *= 1099511628211ull;
     }
     return hash;
-}
-
-static CaseConfig small_noise_case()
-{
-    CaseConfig config;
-    config.name = "unit";
-    config.values = {{"nx", "64"}, {"ny", "32"}, {"nz", "32"}, {"nu", "64"}, {"nv", "48"},
-                     {"views", "11"}, {"radius", "200"}, {"u0", "30.25"}, {"v0", "22.75"},
-                     {"phantom", "noise"}, {"seed", "5"}};
-    return config;
 }
 
 static void test_zero_shifts_as_release_1_0()
@@ -661,16 +667,7 @@ static void test_shift_adds_exactly()
     std::mt19937_64 random(11);
     long long u_wrong = 0, v_wrong = 0, other_wrong = 0;
     for (int n = 0; n < 50000; n++) {
-        ColumnInput in;
-        in.x2 = int32_t(random() % 256) * 2 - 255;
-        in.y2 = int32_t(random() % 256) * 2 - 255;
-        in.z2_first = int32_t(random() % 256) * 2 - 255;
-        const double beta = (random() % 1000000) * 2 * M_PI / 1e6;
-        in.c = angle_term(std::cos(beta));
-        in.s = angle_term(std::sin(beta));
-        in.r6 = uint32_t(64 * 500 + random() % (64 * 3000));
-        in.u_origin = int64_t(random() % (1 << 20));
-        in.v_origin = int64_t(random() % (1 << 20));
+        const ColumnInput in = random_column(random);
         const ColumnOutput out = column_math(in);
 
         // any shift that keeps the shifted origin in [0, 2^20)
@@ -749,16 +746,7 @@ static void test_shifted_tiled_equals_loop()
     const RunResult tiled = reconstruct(scan, 3);
     CHECK_EQ(tiled.error, kRunOk);
     CHECK_EQ(tiled.window_misses, 0);
-
-    const std::vector<uint32_t> windowed = per_voxel_loop(scan, true);
-    const std::vector<uint32_t> direct = per_voxel_loop(scan, false);
-    size_t differ_windowed = 0, differ_direct = 0;
-    for (size_t i = 0; i < windowed.size(); i++) {
-        differ_windowed += windowed[i] != tiled.acc[i];
-        differ_direct += direct[i] != tiled.acc[i];
-    }
-    CHECK_EQ(differ_windowed, 0);
-    CHECK_EQ(differ_direct, 0);
+    check_against_loops(scan, tiled);
 }
 
 int main(int argc, char** argv)
