@@ -149,18 +149,20 @@ endef
 zero-shift-check: $(MODEL_BUILD)/fdk_cases
 	$(call zero_shift_run,$(MODEL_BUILD)/fdk_cases,$(MODEL_BUILD)/zero_shift)
 
-$(MODEL_BUILD)/plant_offset/fdk_cases: model/fdk_fixed.cpp $(MODEL_LIB_SOURCES) model/fdk_cases.cpp $(MODEL_HEADERS)
-	@mkdir -p $(MODEL_BUILD)/plant_offset
-	sed -e '$(MODEL_PLANT_offset_edit)' model/fdk_fixed.cpp >$(MODEL_BUILD)/plant_offset/fdk_fixed.cpp
-	! cmp -s model/fdk_fixed.cpp $(MODEL_BUILD)/plant_offset/fdk_fixed.cpp
-	$(MODEL_CXX) -O1 -std=c++20 -pthread -Imodel -o $@ model/fdk_cases.cpp $(MODEL_BUILD)/plant_offset/fdk_fixed.cpp \
+$(MODEL_BUILD)/zero_shift_planted/fdk_cases: model/fdk_fixed.cpp $(MODEL_LIB_SOURCES) model/fdk_cases.cpp $(MODEL_HEADERS)
+	@mkdir -p $(MODEL_BUILD)/zero_shift_planted
+	sed -e '$(MODEL_PLANT_offset_edit)' model/fdk_fixed.cpp >$(MODEL_BUILD)/zero_shift_planted/fdk_fixed.cpp
+	! cmp -s model/fdk_fixed.cpp $(MODEL_BUILD)/zero_shift_planted/fdk_fixed.cpp
+	$(MODEL_CXX) -O1 -std=c++20 -pthread -Imodel -o $@ model/fdk_cases.cpp $(MODEL_BUILD)/zero_shift_planted/fdk_fixed.cpp \
 	    $(filter-out model/fdk_fixed.cpp,$(MODEL_LIB_SOURCES))
 
-zero-shift-check-planted: $(MODEL_BUILD)/plant_offset/fdk_cases
-	@if $(MAKE) --no-print-directory zero-shift-run-planted >$(MODEL_BUILD)/plant_offset/zero_shift.txt 2>&1; then \
+zero-shift-check-planted: $(MODEL_BUILD)/zero_shift_planted/fdk_cases
+	@if $(MAKE) --no-print-directory zero-shift-run-planted >$(MODEL_BUILD)/zero_shift_planted/zero_shift.txt 2>&1; then \
 	    echo "FAIL zero-shift-check passed the model with the rounding offset of v halved"; exit 1; fi
-	@grep -c ': FAILED$$' $(MODEL_BUILD)/plant_offset/zero_shift.txt | sed 's/^/zero-shift-check on the planted model: /; s/$$/ checksums differ, caught/'
+	@differ=$$(grep -c ': FAILED$$' $(MODEL_BUILD)/zero_shift_planted/zero_shift.txt); \
+	  if [ $$differ -gt 0 ]; then echo "zero-shift-check on the planted model: $$differ checksums differ, caught"; \
+	  else echo "FAIL zero-shift-check failed on the planted model without a differing checksum"; exit 1; fi
 
 .PHONY: zero-shift-run-planted
 zero-shift-run-planted:
-	$(call zero_shift_run,$(MODEL_BUILD)/plant_offset/fdk_cases,$(MODEL_BUILD)/plant_offset/zero_shift)
+	$(call zero_shift_run,$(MODEL_BUILD)/zero_shift_planted/fdk_cases,$(MODEL_BUILD)/zero_shift_planted/zero_shift)
