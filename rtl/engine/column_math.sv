@@ -8,8 +8,6 @@ module column_math
 
   // run constants, held while any column is in flight
   input  logic [17:0]                   r6,
-  input  logic signed [31:0]            u0,
-  input  logic signed [31:0]            v0,
 
   // at most one column in any COLUMN_CYCLES cycles
   input  logic                          in_valid,
@@ -19,6 +17,8 @@ module column_math
   input  logic signed [9:0]             z2_first,
   input  logic signed [TERM_WIDTH-1:0]  cos_term,
   input  logic signed [TERM_WIDTH-1:0]  sin_term,
+  input  logic [19:0]                   u_origin,
+  input  logic [19:0]                   v_origin,
 
   output logic                          out_valid,
   output logic [TAG_WIDTH-1:0]          out_tag,
@@ -47,6 +47,8 @@ module column_math
   logic signed [9:0]            x2_in, y2_in, z2_in, z2_mid, z2_late;
   logic signed [TERM_WIDTH-1:0] cos_in, sin_in;
   logic [TAG_WIDTH-1:0]         tag_in, tag_mid, tag_late, tag_end;
+  logic [19:0]                  u_origin_in, u_origin_mid, u_origin_late;
+  logic [19:0]                  v_origin_in, v_origin_mid, v_origin_late;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -56,14 +58,20 @@ module column_math
       cos_in <= cos_term;
       sin_in <= sin_term;
       tag_in <= in_tag;
+      u_origin_in <= u_origin;
+      v_origin_in <= v_origin;
     end
     if (at[15]) begin
       z2_mid <= z2_in;
       tag_mid <= tag_in;
+      u_origin_mid <= u_origin_in;
+      v_origin_mid <= v_origin_in;
     end
     if (at[31]) begin
       z2_late <= z2_mid;
       tag_late <= tag_mid;
+      u_origin_late <= u_origin_mid;
+      v_origin_late <= v_origin_mid;
     end
     if (at[47])
       tag_end <= tag_late;
@@ -251,10 +259,10 @@ module column_math
     if (at[44]) u_product <= u_product + (58'(output_product) <<< 17);
     if (at[45]) u_product <= u_product + (58'(output_product) <<< 34);
     if (at[46]) u_offset <= 25'((u_product + 58'sd4294967296) >>> 33);
-    if (at[47]) u_sum <= U_Q_WIDTH'(u0) + U_Q_WIDTH'(u_offset);
+    if (at[47]) u_sum <= $signed(U_Q_WIDTH'(u_origin_late)) + U_Q_WIDTH'(u_offset);
 
-    // the 2^10 below the shifted v0 rounds v_q to nearest
-    if (at[46]) v_sum <= $signed({v0[31], v0, 11'h400}) + V23_WIDTH'(output_product);
+    // the 2^10 below the shifted v origin rounds v_q to nearest
+    if (at[46]) v_sum <= $signed({13'd0, v_origin_late, 11'h400}) + V23_WIDTH'(output_product);
     if (at[47]) v_sum <= v_sum + (V23_WIDTH'(output_product) <<< 17);
   end
 

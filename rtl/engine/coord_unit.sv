@@ -5,12 +5,12 @@ module coord_unit
   input  logic                         rst_n,
 
   input  logic [17:0]                  r6,
-  input  logic signed [31:0]           u0,
-  input  logic signed [31:0]           v0,
 
   input  logic                         step_start,
   input  logic signed [TERM_WIDTH-1:0] cos_term,
   input  logic signed [TERM_WIDTH-1:0] sin_term,
+  input  logic [19:0]                  u_origin,
+  input  logic [19:0]                  v_origin,
   input  logic signed [9:0]            x2_base,
   input  logic signed [9:0]            y2_base,
   input  logic signed [9:0]            z2_base,
@@ -26,11 +26,16 @@ module coord_unit
   // step registers
   logic signed [TERM_WIDTH-1:0] cos_step, sin_step;
   logic signed [9:0]            x2_step, y2_step, z2_step;
+  logic [19:0]                  u_origin_step, v_origin_step;
 
+  // the fetch engine reloads its per-lane origin while this step still runs, so only the step
+  // registers may feed the columns
   always_ff @(posedge clk) begin
     if (step_start) begin
       cos_step <= cos_term;
       sin_step <= sin_term;
+      u_origin_step <= u_origin;
+      v_origin_step <= v_origin;
       x2_step <= x2_base;
       y2_step <= y2_base;
       z2_step <= z2_base;
@@ -83,8 +88,6 @@ module coord_unit
     .clk            (clk),
     .rst_n          (rst_n),
     .r6             (r6),
-    .u0             (u0),
-    .v0             (v0),
     .in_valid       (issue),
     .in_tag         (1'b0),
     .x2             (column_x2),
@@ -92,6 +95,8 @@ module coord_unit
     .z2_first       (z2_step),
     .cos_term       (cos_step),
     .sin_term       (sin_step),
+    .u_origin       (u_origin_step),
+    .v_origin       (v_origin_step),
     .out_valid      (column_valid),
     .out_tag        (out_tag),
     .u_q            (u_q),

@@ -44,7 +44,7 @@ module engine_core (
   logic halt;
 
   // sequencer to fetch engine
-  logic load_header, load_terms, load_done;
+  logic load_header, load_terms, load_done, shift_error;
   logic header_valid;
   logic [5:0] header_index;
   logic [31:0] header_data;
@@ -94,6 +94,7 @@ module engine_core (
     .load_header(load_header),
     .load_terms(load_terms),
     .load_done(load_done),
+    .shift_error(shift_error),
     .header_valid(header_valid),
     .header_index(header_index),
     .header_data(header_data),
@@ -125,6 +126,8 @@ module engine_core (
   logic [7:0] lane_view_valid;
   logic signed [22:0] lane_cos [8];
   logic signed [22:0] lane_sin [8];
+  logic [19:0] lane_u_origin [8];
+  logic [19:0] lane_v_origin [8];
   logic signed [9:0] lane_u_org [8];
   logic signed [9:0] lane_v_org [8];
   logic signed [9:0] lane_x2 [8];
@@ -132,8 +135,6 @@ module engine_core (
   logic signed [9:0] lane_z2 [8];
   logic [7:0] lane_half;
   logic [17:0] lane_r6 [8];
-  logic signed [31:0] lane_u0 [8];
-  logic signed [31:0] lane_v0 [8];
   logic [8:0] lane_nu [8];
   logic [8:0] lane_nv [8];
   logic [7:0] bus_we;
@@ -159,6 +160,7 @@ module engine_core (
     .load_header(load_header),
     .load_terms(load_terms),
     .load_done(load_done),
+    .shift_error(shift_error),
     .header_valid(header_valid),
     .header_index(header_index),
     .header_data(header_data),
@@ -176,6 +178,8 @@ module engine_core (
     .lane_view_valid(lane_view_valid),
     .lane_cos(lane_cos),
     .lane_sin(lane_sin),
+    .lane_u_origin(lane_u_origin),
+    .lane_v_origin(lane_v_origin),
     .lane_u_org(lane_u_org),
     .lane_v_org(lane_v_org),
     .lane_x2(lane_x2),
@@ -183,8 +187,6 @@ module engine_core (
     .lane_z2(lane_z2),
     .lane_half(lane_half),
     .lane_r6(lane_r6),
-    .lane_u0(lane_u0),
-    .lane_v0(lane_v0),
     .lane_nu(lane_nu),
     .lane_nv(lane_nv),
     .win_we(bus_we),
@@ -239,14 +241,14 @@ module engine_core (
       .clk(clk),
       .rst_n(rst_n),
       .r6(lane_r6[index]),
-      .u0(lane_u0[index]),
-      .v0(lane_v0[index]),
       .nu(lane_nu[index]),
       .nv(lane_nv[index]),
       .step_start(step_start),
       .step_view_valid(lane_view_valid[index]),
       .cos_term(lane_cos[index]),
       .sin_term(lane_sin[index]),
+      .u_origin(lane_u_origin[index]),
+      .v_origin(lane_v_origin[index]),
       .x2_base(lane_x2[index]),
       .y2_base(lane_y2[index]),
       .z2_base(lane_z2[index]),

@@ -32,6 +32,7 @@ module engine_seq (
   output logic load_header,
   output logic load_terms,
   input  logic load_done,
+  input  logic shift_error,
   input  logic header_valid,
   input  logic [5:0] header_index,
   input  logic [31:0] header_data,
@@ -300,7 +301,15 @@ module engine_seq (
 
         S_TERMS: begin
           if (halt || (busy && sdram_error)) state <= S_FINISH;
-          else if (load_done) state <= S_RUN;
+          else if (load_done) begin
+            if (shift_error) begin
+              error_code <= 2'd2;
+              stopped <= 1'b1;
+              state <= S_FINISH;
+            end else begin
+              state <= S_RUN;
+            end
+          end
         end
 
         S_RUN: begin

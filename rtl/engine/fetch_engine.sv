@@ -19,6 +19,7 @@ module fetch_engine (
   input  logic load_header,
   input  logic load_terms,
   output logic load_done,
+  output logic shift_error,
   output logic header_valid,
   output logic [5:0] header_index,
   output logic [31:0] header_data,
@@ -40,6 +41,8 @@ module fetch_engine (
   output logic [7:0] lane_view_valid,
   output logic signed [22:0] lane_cos [8],
   output logic signed [22:0] lane_sin [8],
+  output logic [19:0] lane_u_origin [8],
+  output logic [19:0] lane_v_origin [8],
   output logic signed [9:0] lane_u_org [8],
   output logic signed [9:0] lane_v_org [8],
   output logic signed [9:0] lane_x2 [8],
@@ -47,8 +50,6 @@ module fetch_engine (
   output logic signed [9:0] lane_z2 [8],
   output logic [7:0] lane_half,
   output logic [17:0] lane_r6 [8],
-  output logic signed [31:0] lane_u0 [8],
-  output logic signed [31:0] lane_v0 [8],
   output logic [8:0] lane_nu [8],
   output logic [8:0] lane_nv [8],
 
@@ -78,9 +79,12 @@ module fetch_engine (
   logic term_write;
   logic [8:0] term_write_view;
   logic signed [22:0] term_write_cos, term_write_sin;
+  logic [19:0] term_write_u_origin, term_write_v_origin;
   logic term_read;
   logic [8:0] term_read_view;
   logic signed [22:0] term_read_cos, term_read_sin;
+  logic [19:0] term_read_u_origin, term_read_v_origin;
+  logic origin_valid, check_valid;
 
   term_store u_terms (
     .clk(clk),
@@ -88,10 +92,14 @@ module fetch_engine (
     .write_view(term_write_view),
     .write_cos(term_write_cos),
     .write_sin(term_write_sin),
+    .write_u_origin(term_write_u_origin),
+    .write_v_origin(term_write_v_origin),
     .read_enable(term_read),
     .read_view(term_read_view),
     .read_cos(term_read_cos),
-    .read_sin(term_read_sin)
+    .read_sin(term_read_sin),
+    .read_u_origin(term_read_u_origin),
+    .read_v_origin(term_read_v_origin)
   );
 
   // window bounds, one lane at a time
@@ -99,6 +107,7 @@ module fetch_engine (
   logic [2:0] bound_lane;
   logic bound_view_valid;
   logic signed [22:0] bound_cos, bound_sin;
+  logic [19:0] bound_u_origin, bound_v_origin;
   logic signed [23:0] bound_u_org, bound_v_org;
   logic [1:0] bound_status;
   logic bound_done;
@@ -117,17 +126,19 @@ module fetch_engine (
     .z2_base(fetch_z2),
     .n_views(n_views),
     .r6(r6),
-    .u0(u0),
-    .v0(v0),
     .term_read(term_read),
     .term_view(term_read_view),
     .term_cos(term_read_cos),
     .term_sin(term_read_sin),
+    .term_u_origin(term_read_u_origin),
+    .term_v_origin(term_read_v_origin),
     .result_valid(bound_valid),
     .result_lane(bound_lane),
     .result_view_valid(bound_view_valid),
     .result_cos(bound_cos),
     .result_sin(bound_sin),
+    .result_u_origin(bound_u_origin),
+    .result_v_origin(bound_v_origin),
     .result_u_org(bound_u_org),
     .result_v_org(bound_v_org),
     .result_status(bound_status),
@@ -142,6 +153,7 @@ module fetch_engine (
   logic [1:0] plan_status;
   logic signed [9:0] plan_u_org, plan_v_org;
   logic signed [22:0] plan_cos, plan_sin;
+  logic [19:0] plan_u_origin, plan_v_origin;
   logic plan_rows_ok, plan_columns_ok;
   logic [4:0] plan_row_first;
   logic [7:0] plan_row_index;
@@ -174,6 +186,8 @@ module fetch_engine (
       plan_v_org <= bound_v_org[9:0];
       plan_cos <= bound_cos;
       plan_sin <= bound_sin;
+      plan_u_origin <= bound_u_origin;
+      plan_v_origin <= bound_v_origin;
       plan_view_next <= {group, bound_lane} + 9'd1;
       plan_rows_ok <= bound_v_org <= $signed({15'd0, nv_last}) && bound_v_org >= -24'sd31;
       plan_columns_ok <= bound_u_org <= $signed({15'd0, nu_last}) && bound_u_org >= -24'sd63;
@@ -190,6 +204,7 @@ module fetch_engine (
   logic [1:0] late_status;
   logic signed [9:0] late_u_org, late_v_org;
   logic signed [22:0] late_cos, late_sin;
+  logic [19:0] late_u_origin, late_v_origin;
   logic late_empty;
   logic [4:0] late_row_first, late_row_last;
   logic [3:0] late_burst_first, late_burst_last;
@@ -205,6 +220,8 @@ module fetch_engine (
       late_v_org <= plan_v_org;
       late_cos <= plan_cos;
       late_sin <= plan_sin;
+      late_u_origin <= plan_u_origin;
+      late_v_origin <= plan_v_origin;
       late_empty <= !plan_view_valid || !plan_rows_ok || !plan_columns_ok;
       late_row_first <= plan_row_first;
       late_row_last <= plan_row_top > 24'sd31 ? 5'd31 : plan_row_top[4:0];
@@ -241,6 +258,8 @@ module fetch_engine (
       for (int lane = 0; lane < 8; lane++) begin
         lane_cos[lane] <= '0;
         lane_sin[lane] <= '0;
+        lane_u_origin[lane] <= '0;
+        lane_v_origin[lane] <= '0;
         lane_u_org[lane] <= '0;
         lane_v_org[lane] <= '0;
       end
@@ -259,6 +278,8 @@ module fetch_engine (
       lane_view_valid[late_lane] <= late_view_valid;
       lane_cos[late_lane] <= late_cos;
       lane_sin[late_lane] <= late_sin;
+      lane_u_origin[late_lane] <= late_u_origin;
+      lane_v_origin[late_lane] <= late_v_origin;
       lane_u_org[late_lane] <= late_u_org;
       lane_v_org[late_lane] <= late_v_org;
       if (late_status == 2'd2) step_status <= 2'd2;
@@ -278,8 +299,6 @@ module fetch_engine (
         lane_y2[lane] <= '0;
         lane_z2[lane] <= '0;
         lane_r6[lane] <= '0;
-        lane_u0[lane] <= '0;
-        lane_v0[lane] <= '0;
         lane_nu[lane] <= '0;
         lane_nv[lane] <= '0;
       end
@@ -289,8 +308,6 @@ module fetch_engine (
       lane_y2[late_lane] <= y2_base;
       lane_z2[late_lane] <= z2_base;
       lane_r6[late_lane] <= r6;
-      lane_u0[late_lane] <= u0;
-      lane_v0[late_lane] <= v0;
       lane_nu[late_lane] <= nu;
       lane_nv[late_lane] <= nv;
     end
@@ -443,7 +460,8 @@ module fetch_engine (
       load_done <= 1'b0;
       fetch_done <= 1'b0;
       if (load_header || load_terms) load_active <= 1'b1;
-      else if (load_active && gen_finished && !wreq_valid && outstanding == 12'd0) begin
+      else if (load_active && gen_finished && !wreq_valid && outstanding == 12'd0 && !origin_valid &&
+               !check_valid) begin
         load_active <= 1'b0;
         load_done <= 1'b1;
       end
@@ -530,13 +548,14 @@ module fetch_engine (
   // stage 3: header words, term table, window bus
   logic [10:0] table_word;
   logic [10:0] term_word;
+  logic term_valid;
   logic [6:0] window_word;
   logic signed [9:0] window_column;
   logic window_keep;
-  logic signed [22:0] held_cos;
 
   assign table_word = {field_2[7:0], index_2};
   assign term_word = table_word - 11'h100;
+  assign term_valid = valid_2 && table_2 && table_word >= 11'h100;
   assign window_word = {field_2[3:0], index_2};
   assign window_column = $signed({3'd0, window_word}) - origin_2;
   assign window_keep = window_column >= 0 && window_column <= 10'sd31 && {2'd0, window_word} <= (nu - 9'd1) >> 1;
@@ -544,11 +563,9 @@ module fetch_engine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_valid <= 1'b0;
-      term_write <= 1'b0;
       win_we <= '0;
     end else begin
       header_valid <= valid_2 && table_2 && table_word < 11'd64;
-      term_write <= valid_2 && table_2 && table_word >= 11'h100 && term_word[1:0] == 2'd1;
       win_we <= '0;
       if (valid_2 && !table_2 && window_keep) win_we[field_2[12:10]] <= 1'b1;
     end
@@ -557,14 +574,59 @@ module fetch_engine (
   always_ff @(posedge clk) begin
     header_index <= table_word[5:0];
     header_data <= data_2;
-    if (valid_2 && table_2 && term_word[1:0] == 2'd0) held_cos <= data_2[22:0];
-    term_write_view <= term_word[10:2];
-    term_write_cos <= held_cos;
-    term_write_sin <= data_2[22:0];
     win_half <= field_2[9];
     win_rowpair <= field_2[8:5];
     win_vpar <= field_2[4];
     win_colpair <= window_column[4:0];
+  end
+
+  // term words of a view (c, s, du, dv). The shifted axis is formed from the full 32-bit du and dv
+  // words, because a check on the stored 20 bits would pass a shift that wraps into range.
+  logic signed [22:0] held_cos, held_sin;
+  logic signed [32:0] u_shifted, v_shifted;
+  logic [8:0] origin_view;
+  logic origin_used;
+  logic check_used;
+  logic u_inside, v_inside;
+
+  always_ff @(posedge clk) begin
+    if (term_valid) begin
+      case (term_word[1:0])
+        2'd0: held_cos <= data_2[22:0];
+        2'd1: held_sin <= data_2[22:0];
+        2'd2: u_shifted <= 33'(u0) + 33'($signed(data_2));
+        default: begin
+          v_shifted <= 33'(v0) + 33'($signed(data_2));
+          origin_view <= term_word[10:2];
+          origin_used <= term_word[10:2] < n_views;
+        end
+      endcase
+    end
+
+    term_write_view <= origin_view;
+    term_write_cos <= held_cos;
+    term_write_sin <= held_sin;
+    term_write_u_origin <= u_shifted[19:0];
+    term_write_v_origin <= v_shifted[19:0];
+    u_inside <= u_shifted[32:20] == '0 && {1'b0, u_shifted[19:12]} < nu;
+    v_inside <= v_shifted[32:20] == '0 && {1'b0, v_shifted[19:12]} < nv;
+    check_used <= origin_used;
+  end
+
+  // views at or beyond n_views are loaded with the last burst but never checked
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      origin_valid <= 1'b0;
+      check_valid <= 1'b0;
+      term_write <= 1'b0;
+      shift_error <= 1'b0;
+    end else begin
+      origin_valid <= term_valid && term_word[1:0] == 2'd3;
+      check_valid <= origin_valid;
+      term_write <= origin_valid;
+      if (run_clear) shift_error <= 1'b0;
+      else if (check_valid && check_used && !(u_inside && v_inside)) shift_error <= 1'b1;
+    end
   end
 
   // loaded only for window words, so synthesis keeps it apart from the header copy of the same word

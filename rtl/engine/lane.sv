@@ -6,8 +6,6 @@ module lane
 
   // run constants
   input  logic [17:0]                     r6,
-  input  logic signed [31:0]              u0,
-  input  logic signed [31:0]              v0,
   input  logic [8:0]                      nu,
   input  logic [8:0]                      nv,
 
@@ -16,6 +14,8 @@ module lane
   input  logic                            step_view_valid,
   input  logic signed [TERM_WIDTH-1:0]    cos_term,
   input  logic signed [TERM_WIDTH-1:0]    sin_term,
+  input  logic [19:0]                     u_origin,
+  input  logic [19:0]                     v_origin,
   input  logic signed [9:0]               x2_base,
   input  logic signed [9:0]               y2_base,
   input  logic signed [9:0]               z2_base,
@@ -70,11 +70,11 @@ module lane
     .clk          (clk),
     .rst_n        (rst_n),
     .r6           (r6),
-    .u0           (u0),
-    .v0           (v0),
     .step_start   (step_start),
     .cos_term     (cos_term),
     .sin_term     (sin_term),
+    .u_origin     (u_origin),
+    .v_origin     (v_origin),
     .x2_base      (x2_base),
     .y2_base      (y2_base),
     .z2_base      (z2_base),

@@ -13,14 +13,14 @@ module window_bound
   input  logic signed [9:0] z2_base,
   input  logic [8:0] n_views,
   input  logic [17:0] r6,
-  input  logic signed [31:0] u0,
-  input  logic signed [31:0] v0,
 
   // term table read, one cycle latency
   output logic term_read,
   output logic [8:0] term_view,
   input  logic signed [TERM_WIDTH-1:0] term_cos,
   input  logic signed [TERM_WIDTH-1:0] term_sin,
+  input  logic [19:0] term_u_origin,
+  input  logic [19:0] term_v_origin,
 
   // one result per lane, in lane order
   output logic result_valid,
@@ -28,6 +28,8 @@ module window_bound
   output logic result_view_valid,
   output logic signed [TERM_WIDTH-1:0] result_cos,
   output logic signed [TERM_WIDTH-1:0] result_sin,
+  output logic [19:0] result_u_origin,
+  output logic [19:0] result_v_origin,
   output logic signed [23:0] result_u_org,
   output logic signed [23:0] result_v_org,
   output logic [1:0] result_status,
@@ -44,6 +46,7 @@ module window_bound
   logic signed [9:0] x2_first, y2_first, z2_first;
   logic feed_view_valid;
   logic signed [TERM_WIDTH-1:0] feed_cos, feed_sin;
+  logic [19:0] feed_u_origin, feed_v_origin;
   logic [8:0] view;
 
   assign view = {feed_group, feed_lane};
@@ -87,6 +90,8 @@ module window_bound
     if (feeding && feed_phase == 6'd1) begin
       feed_cos <= term_cos;
       feed_sin <= term_sin;
+      feed_u_origin <= term_u_origin;
+      feed_v_origin <= term_v_origin;
     end
   end
 
@@ -95,6 +100,7 @@ module window_bound
   logic [5:0] column_tag;
   logic signed [9:0] column_x2, column_y2;
   logic signed [TERM_WIDTH-1:0] column_cos, column_sin;
+  logic [19:0] column_u_origin, column_v_origin;
   logic [1:0] corner;
   logic corner_view_valid;
 
@@ -107,14 +113,23 @@ module window_bound
   assign column_cos = feed_phase == 6'd1 ? term_cos : feed_cos;
   assign column_sin = feed_phase == 6'd1 ? term_sin : feed_sin;
 
-  // cos and sin ride along per lane for the lanes' own step parameters
+  // the origin is added at the last stages of the shared pipeline, where the previous view's
+  // columns may still be, so every corner column carries its own view's origin
+  assign column_u_origin = feed_phase == 6'd1 ? term_u_origin : feed_u_origin;
+  assign column_v_origin = feed_phase == 6'd1 ? term_v_origin : feed_v_origin;
+
+  // terms and origins ride along per lane for the lanes' own step parameters
   logic signed [TERM_WIDTH-1:0] lane_cos [8];
   logic signed [TERM_WIDTH-1:0] lane_sin [8];
+  logic [19:0] lane_u_origin [8];
+  logic [19:0] lane_v_origin [8];
 
   always_ff @(posedge clk)
     if (column_valid && corner == 2'd0) begin
       lane_cos[feed_lane] <= term_cos;
       lane_sin[feed_lane] <= term_sin;
+      lane_u_origin[feed_lane] <= term_u_origin;
+      lane_v_origin[feed_lane] <= term_v_origin;
     end
 
   logic out_valid;
@@ -132,8 +147,6 @@ module window_bound
     .clk(clk),
     .rst_n(rst_n),
     .r6(r6),
-    .u0(u0),
-    .v0(v0),
     .in_valid(column_valid),
     .in_tag(column_tag),
     .x2(column_x2),
@@ -141,6 +154,8 @@ module window_bound
     .z2_first(z2_first),
     .cos_term(column_cos),
     .sin_term(column_sin),
+    .u_origin(column_u_origin),
+    .v_origin(column_v_origin),
     .out_valid(out_valid),
     .out_tag(out_tag),
     .u_q(u_q),
@@ -294,6 +309,8 @@ module window_bound
     result_view_valid <= edge_view_valid;
     result_cos <= edge_view_valid ? lane_cos[edge_lane] : '0;
     result_sin <= edge_view_valid ? lane_sin[edge_lane] : '0;
+    result_u_origin <= edge_view_valid ? lane_u_origin[edge_lane] : '0;
+    result_v_origin <= edge_view_valid ? lane_v_origin[edge_lane] : '0;
     result_u_org <= edge_view_valid ? u_org : 24'sd0;
     result_v_org <= edge_view_valid ? v_org : 24'sd0;
     if (!edge_view_valid) result_status <= 2'd0;

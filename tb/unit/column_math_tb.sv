@@ -10,11 +10,11 @@ module column_math_tb;
   always #5 clk = ~clk;
 
   logic [17:0]                 r6;
-  logic signed [31:0]          u0, v0;
   logic                        in_valid;
   logic [15:0]                 in_tag;
   logic signed [9:0]           x2, y2, z2_first;
   logic signed [TERM_WIDTH-1:0] cos_term, sin_term;
+  logic [19:0]                 u_origin, v_origin;
   logic                        out_valid;
   logic [15:0]                 out_tag;
   logic signed [U_Q_WIDTH-1:0] u_q;
@@ -92,7 +92,7 @@ module column_math_tb;
     checking = 1'b0;
     in_valid = 1'b0;
     in_tag = '0;
-    {x2, y2, z2_first, cos_term, sin_term, r6, u0, v0} = '0;
+    {x2, y2, z2_first, cos_term, sin_term, r6, u_origin, v_origin} = '0;
     if (!$value$plusargs("vectors=%s", path))
       $fatal(1, "no +vectors= file given");
     file = $fopen(path, "r");
@@ -103,7 +103,7 @@ module column_math_tb;
     rst_n = 1'b1;
     checking = 1'b1;
 
-    // one column every COLUMN_CYCLES, draining whenever the run constants change
+    // one column every COLUMN_CYCLES, draining only when r6 changes
     while ($fgets(line, file) != 0) begin
       count = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                       vector_x2, vector_y2, vector_z2, vector_cos, vector_sin, vector_r6, vector_u0, vector_v0,
@@ -111,7 +111,9 @@ module column_math_tb;
                       want.w16, want.u_q, want.v23_first, want.v23_step, want.error);
       if (count != 22)
         $fatal(1, "unparsed vector line %0d: %s", vectors + 1, line);
-      if (vectors > 0 && (vector_r6 != r6 || vector_u0 != u0 || vector_v0 != v0)) begin
+      if (vector_u0 >= 32'h100000 || vector_v0 >= 32'h100000)
+        $fatal(1, "vector line %0d has an origin outside [0, 2^20): %h %h", vectors + 1, vector_u0, vector_v0);
+      if (vectors > 0 && vector_r6 != r6) begin
         @(negedge clk);
         in_valid = 1'b0;
         repeat (COLUMN_MATH_LATENCY + 2) @(negedge clk);
@@ -121,8 +123,8 @@ module column_math_tb;
         repeat (COLUMN_CYCLES - 1) @(negedge clk);
       end
       r6 = vector_r6;
-      u0 = vector_u0;
-      v0 = vector_v0;
+      u_origin = vector_u0[19:0];
+      v_origin = vector_v0[19:0];
       x2 = vector_x2;
       y2 = vector_y2;
       z2_first = vector_z2;

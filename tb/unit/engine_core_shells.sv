@@ -2,9 +2,9 @@
 // input and start every output, so only the engine's own paths are timed
 module lane (
   input  logic clk, rst_n,
-  input  logic [17:0] r6, input logic signed [31:0] u0, v0, input logic [8:0] nu, nv,
+  input  logic [17:0] r6, input logic [8:0] nu, nv,
   input  logic step_start, input logic step_view_valid,
-  input  logic signed [22:0] cos_term, sin_term,
+  input  logic signed [22:0] cos_term, sin_term, input logic [19:0] u_origin, v_origin,
   input  logic signed [9:0] x2_base, y2_base, z2_base,
   input  logic signed [9:0] u_org, v_org, input logic step_half,
   output logic idle,
@@ -13,11 +13,12 @@ module lane (
   output logic contrib_valid, output logic signed [23:0] contrib, output logic window_miss);
   (* keep *) logic [43:0] window_q;
   (* keep *) logic [162:0] step_q;
-  (* keep *) logic [100:0] run_q;
+  (* keep *) logic [36:0] run_q;
   always_ff @(posedge clk) begin
     window_q <= {win_we, win_half, win_rowpair, win_vpar, win_colpair, win_data};
-    step_q <= {step_start, step_view_valid, cos_term, sin_term, x2_base, y2_base, z2_base, u_org, v_org, step_half, 64'd0};
-    run_q <= {r6, u0, v0, nu, nv, rst_n};
+    step_q <= {step_start, step_view_valid, cos_term, sin_term, x2_base, y2_base, z2_base, u_org, v_org, step_half,
+               u_origin, v_origin, 24'd0};
+    run_q <= {r6, nu, nv, rst_n};
     idle <= ^step_q;
     contrib_valid <= ^window_q;
     contrib <= window_q[23:0] ^ step_q[162:139] ^ run_q[23:0];

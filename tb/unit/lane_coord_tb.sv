@@ -11,9 +11,9 @@ module lane_coord_tb;
   always #5 clk = ~clk;
 
   logic [17:0]                  r6;
-  logic signed [31:0]           u0, v0;
   logic                         step_start;
   logic signed [TERM_WIDTH-1:0] cos_term, sin_term;
+  logic [19:0]                  u_origin, v_origin;
   logic signed [9:0]            x2_base, y2_base, z2_base;
   logic                         busy;
   logic                         column_valid;
@@ -59,8 +59,8 @@ module lane_coord_tb;
     m22 = (longint'(r6) * y1 + (64'sd1 <<< (exponent - 10))) >>> (exponent - 9);
     column.w16 = (m22 * m22 + (64'sd1 <<< 27)) >>> 28;
     column.error = m22 >= (64'sd1 <<< 23) || column.w16 >= (64'sd1 <<< 17);
-    column.u_q = longint'(u0) + ((m22 * tq + (64'sd1 <<< 32)) >>> 33);
-    column.v23_first = (longint'(v0) <<< 11) + m22 * z2_first + 1024;
+    column.u_q = longint'(u_origin) + ((m22 * tq + (64'sd1 <<< 32)) >>> 33);
+    column.v23_first = (longint'(v_origin) <<< 11) + m22 * z2_first + 1024;
     column.v23_step = 2 * m22;
     return column;
   endfunction
@@ -120,7 +120,7 @@ module lane_coord_tb;
     rst_n = 1'b0;
     checking = 1'b0;
     step_start = 1'b0;
-    {cos_term, sin_term, x2_base, y2_base, z2_base, r6, u0, v0} = '0;
+    {cos_term, sin_term, x2_base, y2_base, z2_base, r6, u_origin, v_origin} = '0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     checking = 1'b1;
@@ -130,8 +130,12 @@ module lane_coord_tb;
       angle = 2.0 * 3.14159265358979 * $urandom_range(0, 9999) / 10000.0;
       radius = step < 4 ? 832.0 : 200.0 + $urandom_range(0, 1800);
       r6 = 18'($rtoi(radius * 64.0));
-      u0 = 32'($urandom_range(0, 2000000)) - 32'sd500000;
-      v0 = 32'($urandom_range(0, 2000000)) - 32'sd500000;
+      u_origin = 20'($urandom_range(0, (1 << 20) - 1));
+      v_origin = 20'($urandom_range(0, (1 << 20) - 1));
+      if (step == 4) begin
+        u_origin = '1;
+        v_origin = '1;
+      end
       cos_term = TERM_WIDTH'($rtoi($cos(angle) * 4194303.0));
       sin_term = TERM_WIDTH'($rtoi($sin(angle) * 4194303.0));
       if (step == 1)
@@ -160,6 +164,15 @@ module lane_coord_tb;
       start_cycle = cycle;
       @(negedge clk);
       step_start = 1'b0;
+
+      // the fetch engine loads the next view's inputs while a step runs, and the unit must not see them
+      cos_term = TERM_WIDTH'($urandom);
+      sin_term = TERM_WIDTH'($urandom);
+      x2_base = 10'($urandom);
+      y2_base = 10'($urandom);
+      z2_base = 10'($urandom);
+      u_origin = 20'($urandom);
+      v_origin = 20'($urandom);
       @(negedge clk);
       while (busy)
         @(negedge clk);

@@ -15,7 +15,6 @@ module lane_tb;
 
   // run constants and step inputs
   logic [17:0]        r6;
-  logic signed [31:0] u0, v0;
   logic [8:0]         nu, nv;
   logic               step_start, step_first, step_bank;
   logic               view_valid [LANES];
@@ -24,11 +23,15 @@ module lane_tb;
   logic signed [TERM_WIDTH-1:0] lane_sin [LANES];
   logic signed [9:0]  lane_u_org [LANES];
   logic signed [9:0]  lane_v_org [LANES];
+  logic [19:0]        lane_u_origin [LANES];
+  logic [19:0]        lane_v_origin [LANES];
   logic signed [TERM_WIDTH-1:0] cos_term [LANES];
   logic signed [TERM_WIDTH-1:0] sin_term [LANES];
   logic signed [9:0]  x2_base, y2_base, z2_base;
   logic signed [9:0]  u_org [LANES];
   logic signed [9:0]  v_org [LANES];
+  logic [19:0]        u_origin [LANES];
+  logic [19:0]        v_origin [LANES];
   logic               step_half;
   logic               idle [LANES];
 
@@ -49,14 +52,14 @@ module lane_tb;
       .clk             (clk),
       .rst_n           (rst_n),
       .r6              (r6),
-      .u0              (u0),
-      .v0              (v0),
       .nu              (nu),
       .nv              (nv),
       .step_start      (step_start),
       .step_view_valid (view_valid[index]),
       .cos_term        (cos_term[index]),
       .sin_term        (sin_term[index]),
+      .u_origin        (u_origin[index]),
+      .v_origin        (v_origin[index]),
       .x2_base         (x2_base),
       .y2_base         (y2_base),
       .z2_base         (z2_base),
@@ -104,7 +107,7 @@ module lane_tb;
   );
 
   // model step
-  logic [31:0] params [9 + 5 * LANES];
+  logic [31:0] params [9 + 7 * LANES];
   logic [15:0] window_sample [LANES][SAMPLES];
   logic [24:0] expected_voxel [LANES][STEP_VOXELS];
   logic [31:0] acc_in [STEP_VOXELS];
@@ -128,7 +131,7 @@ module lane_tb;
   task automatic read_step(input string directory);
     logic [31:0] words [STEP_VOXELS];
     logic [15:0] samples [SAMPLES];
-    for (int index = 0; index < 9 + 5 * LANES; index++)
+    for (int index = 0; index < 9 + 7 * LANES; index++)
       params[index] = 'x;
     $readmemh({directory, "/params.memh"}, params);
     $readmemh({directory, "/acc_in.memh"}, acc_in);
@@ -142,8 +145,6 @@ module lane_tb;
         expected_voxel[index][voxel] = words[voxel][24:0];
     end
     r6 = params[0][17:0];
-    u0 = params[1];
-    v0 = params[2];
     nu = params[3][8:0];
     nv = params[4][8:0];
     x2_base = params[5][9:0];
@@ -151,11 +152,13 @@ module lane_tb;
     z2_base = params[7][9:0];
     model_first = params[8][0];
     for (int index = 0; index < LANES; index++) begin
-      lane_valid[index] = params[9 + 5 * index][0];
-      lane_cos[index] = params[10 + 5 * index][TERM_WIDTH-1:0];
-      lane_sin[index] = params[11 + 5 * index][TERM_WIDTH-1:0];
-      lane_u_org[index] = params[12 + 5 * index][9:0];
-      lane_v_org[index] = params[13 + 5 * index][9:0];
+      lane_valid[index] = params[9 + 7 * index][0];
+      lane_cos[index] = params[10 + 7 * index][TERM_WIDTH-1:0];
+      lane_sin[index] = params[11 + 7 * index][TERM_WIDTH-1:0];
+      lane_u_org[index] = params[12 + 7 * index][9:0];
+      lane_v_org[index] = params[13 + 7 * index][9:0];
+      lane_u_origin[index] = params[14 + 7 * index][19:0];
+      lane_v_origin[index] = params[15 + 7 * index][19:0];
     end
     for (int voxel = 0; voxel < STEP_VOXELS; voxel++) begin
       expected_acc[0][voxel] = acc_out[voxel];
@@ -265,6 +268,8 @@ module lane_tb;
       sin_term[index] = lane_sin[index];
       u_org[index] = lane_u_org[index];
       v_org[index] = lane_v_org[index];
+      u_origin[index] = lane_u_origin[index];
+      v_origin[index] = lane_v_origin[index];
       if (run == SHIFT_RUN && shifted[index]) begin
         case (index % 4)
           0: u_org[index] = lane_u_org[index] + shift_columns;
@@ -281,6 +286,12 @@ module lane_tb;
     start_cycle[run] = cycle;
     @(negedge clk);
     step_start = 1'b0;
+
+    // the fetch engine reloads the origins for the next step while this one runs
+    for (int index = 0; index < LANES; index++) begin
+      u_origin[index] = ~lane_u_origin[index];
+      v_origin[index] = ~lane_v_origin[index];
+    end
   endtask
 
   // read the bank back through the scaler port
@@ -346,6 +357,8 @@ module lane_tb;
       sin_term[index] = '0;
       u_org[index] = '0;
       v_org[index] = '0;
+      u_origin[index] = '0;
+      v_origin[index] = '0;
       stream_count[index] = 0;
       contrib_errors[index] = 0;
       miss_errors[index] = 0;
@@ -358,7 +371,7 @@ module lane_tb;
     if (!$value$plusargs("step=%s", directory))
       $fatal(1, "no +step= directory given");
     read_step(directory);
-    if ($isunknown(params[9 + 5 * LANES - 1]))
+    if ($isunknown(params[9 + 7 * LANES - 1]))
       $fatal(1, "params.memh in %s is short", directory);
 
     repeat (4) @(negedge clk);
