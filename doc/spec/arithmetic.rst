@@ -498,7 +498,7 @@ The projections of a view are taken on its shifted detector (axis at u0 + du, v0
 model and the reference use the words exactly as uploaded. ``expect.memh`` holds the window miss
 count, the run error code, nx, ny, nz and n_views. For a run
 that ends with an error only the tiles written back before the failing step are defined, and
-``volume.memh`` holds them with zero elsewhere. The eight cases are generated in a few seconds.
+``volume.memh`` holds them with zero elsewhere. Every case is generated in about a second.
 
 Test vectors
 ------------
