@@ -2,7 +2,8 @@
 # build are shared by later checks
 CI_CHECKS = cases pin-check -- \
             release-selftest \
-            model-test pin-check-negative pin-plan-check pin-plan-check-negative \
+            model-test zero-shift-check zero-shift-check-planted pin-check-negative pin-plan-check \
+            pin-plan-check-negative \
             standin-check fpga-check-selftest sim-4state sim-sdram-check sim-lint engine-unit-test \
             bridge-tx-checks \
             engine-core-unit-test sdram-unit-test link-unit-test sim-test pack -- \
