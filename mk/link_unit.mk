@@ -12,16 +12,17 @@ LINK_SOURCES := $(LIB_SOURCES) rtl/link/link_pkg.sv rtl/link/bridge_if.sv rtl/li
                 rtl/link/link_subsystem.sv
 LINK_TB := tb/unit/link_chip_model.sv tb/unit/link_subsystem_tb.sv
 
-.PHONY: link-unit-test link-lint lib-fifo-test lib-fifo-negative lib-handshake-test lib-handshake-negative \
+.PHONY: link-unit-test link-lint lib-fifo-test lib-fifo-negative lib-fifo-negative-queue lib-handshake-test lib-handshake-negative \
         link-subsystem-test link-subsystem-negative link-subsystem-negative-resend \
         link-subsystem-negative-trailer link-dma-write-test link-dma-write-negative link-ooc link-xcheck
 
-link-unit-test: link-lint lib-fifo-test lib-fifo-negative lib-handshake-test lib-handshake-negative \
+link-unit-test: link-lint lib-fifo-test lib-fifo-negative lib-fifo-negative-queue lib-handshake-test lib-handshake-negative \
                 link-subsystem-test link-subsystem-negative link-subsystem-negative-resend \
                 link-subsystem-negative-trailer link-dma-write-test link-dma-write-negative link-xcheck
 
 link-lint:
 	$(LINK_VERILATOR) --lint-only -Wall $(LIB_SOURCES) --top-module async_fifo
+	$(LINK_VERILATOR) --lint-only -Wall $(LIB_SOURCES) --top-module async_fifo -GDEPTH_LOG2=9 -GOUTPUT_QUEUE=1
 	$(LINK_VERILATOR) --lint-only -Wall $(LIB_SOURCES) --top-module handshake_xing
 	$(LINK_VERILATOR) --lint-only -Wall $(LIB_SOURCES) --top-module snapshot_xing
 	$(LINK_VERILATOR) --lint-only -Wall $(LINK_SOURCES) --top-module link_subsystem
@@ -49,6 +50,24 @@ lib-fifo-negative: $(LINK_BUILD)/fifo_bad/Vlib_async_fifo_tb
 	else \
 	    grep -E "stale word|passed," $(LINK_BUILD)/fifo_bad.log | head -3; \
 	    echo "lib-fifo-negative: separately reset crossing caught"; \
+	fi
+
+# an output queue fetched one word too far ahead overruns its three places and must fail
+$(LINK_BUILD)/fifo_overrun/Vlib_async_fifo_tb: tb/unit/lib_async_fifo_tb.sv $(LIB_SOURCES)
+	@mkdir -p $(LINK_BUILD)/fifo_overrun_src
+	sed -e "s/<= 3'd2;/<= 3'd3;/" rtl/lib/async_fifo.sv > $(LINK_BUILD)/fifo_overrun_src/async_fifo.sv
+	! cmp -s rtl/lib/async_fifo.sv $(LINK_BUILD)/fifo_overrun_src/async_fifo.sv
+	$(LINK_VERILATOR) $(LINK_VFLAGS) --top-module lib_async_fifo_tb -Mdir $(LINK_BUILD)/fifo_overrun \
+	    $(filter-out rtl/lib/async_fifo.sv,$^) $(LINK_BUILD)/fifo_overrun_src/async_fifo.sv
+
+lib-fifo-negative-queue: $(LINK_BUILD)/fifo_overrun/Vlib_async_fifo_tb
+	@if timeout 300 $< > $(LINK_BUILD)/fifo_overrun.log 2>&1; then \
+	    echo "lib-fifo-negative-queue: overrun output queue passed the test"; exit 1; \
+	elif grep -q "FAIL fifo9 queued" $(LINK_BUILD)/fifo_overrun.log; then \
+	    grep -E "FAIL|passed," $(LINK_BUILD)/fifo_overrun.log | head -3; \
+	    echo "lib-fifo-negative-queue: overrun output queue caught"; \
+	else \
+	    echo "lib-fifo-negative-queue: test failed without a queued fifo failure"; exit 1; \
 	fi
 
 HANDSHAKE_SOURCES := rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv rtl/lib/xing_reset.sv \

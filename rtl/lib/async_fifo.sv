@@ -1,6 +1,7 @@
 module async_fifo #(
   parameter int WIDTH      = 32,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit OUTPUT_QUEUE = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
@@ -83,7 +84,7 @@ module async_fifo #(
 
   // read side
   logic [PTR-1:0] wr_gray_at_rd, wr_bin_at_rd;
-  logic           out_valid, fetch;
+  logic           ram_valid, ram_taken, room, fetch;
   logic [WIDTH-1:0] ram_q;
 
   sync_bits #(.WIDTH(PTR)) u_wr_gray (.clk(rd_clk), .rst_n(rd_side_rst_n), .d(wr_gray), .q(wr_gray_at_rd));
@@ -93,26 +94,57 @@ module async_fifo #(
     else                wr_bin_at_rd <= from_gray(wr_gray_at_rd);
   end
 
-  assign fetch = rd_open && (wr_bin_at_rd != rd_bin) && (!out_valid || rd_ready);
+  assign fetch = rd_open && (wr_bin_at_rd != rd_bin) && room;
 
   always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
     if (!rd_side_rst_n) begin
       rd_bin    <= '0;
       rd_gray   <= '0;
-      out_valid <= 1'b0;
+      ram_valid <= 1'b0;
     end else begin
       if (fetch) begin
         rd_bin  <= rd_bin + 1'b1;
         rd_gray <= to_gray(rd_bin + 1'b1);
       end
-      if (fetch)         out_valid <= 1'b1;
-      else if (rd_ready) out_valid <= 1'b0;
+      if (fetch)          ram_valid <= 1'b1;
+      else if (ram_taken) ram_valid <= 1'b0;
     end
   end
 
-  assign rd_valid = out_valid;
-  assign rd_data  = ram_q;
-  assign rd_count = (wr_bin_at_rd - rd_bin) + PTR'(out_valid);
+  if (!OUTPUT_QUEUE) begin : g_direct_output
+    assign room      = !ram_valid || rd_ready;
+    assign ram_taken = rd_ready;
+    assign rd_valid  = ram_valid;
+    assign rd_data   = ram_q;
+    assign rd_count  = (wr_bin_at_rd - rd_bin) + PTR'(ram_valid);
+  end else begin : g_output_queue
+    // the store's output goes through registers before the reader, and the fetch is decided from
+    // registers alone. three places keep one word per cycle with the fetch a cycle ahead of the pop
+    logic [WIDTH-1:0] queue [3];
+    logic [1:0]       queue_count, queue_tail;
+    logic             pop;
+
+    assign pop        = rd_ready && (queue_count != 2'd0);
+    assign queue_tail = queue_count - 2'(pop);
+    assign room       = (3'(queue_count) + 3'(ram_valid)) <= 3'd2;
+    assign ram_taken  = 1'b1;
+
+    always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+      if (!rd_side_rst_n) queue_count <= '0;
+      else                queue_count <= queue_tail + 2'(ram_valid);
+    end
+
+    always_ff @(posedge rd_clk) begin
+      for (int i = 0; i < 3; i++) begin
+        if (ram_valid && queue_tail == 2'(i)) queue[i] <= ram_q;
+        else if (pop && i < 2)                queue[i] <= queue[i+1];
+      end
+    end
+
+    assign rd_valid = queue_count != 2'd0;
+    assign rd_data  = queue[0];
+    assign rd_count = (wr_bin_at_rd - rd_bin) + PTR'(ram_valid) + PTR'(queue_count);
+  end
 
   // store
   if (DEPTH_LOG2 <= LUT_RAM_MAX_LOG2) begin : g_lut_ram

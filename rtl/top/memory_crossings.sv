@@ -176,7 +176,8 @@ module memory_crossings (
   // sdram to bridge: dma read data and completions
   logic [9:0] mem_rdata_free;
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) dma_read_fifo (
+  // the block ram output is registered before the long route to the bridge's transmit store
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .OUTPUT_QUEUE(1'b1)) dma_read_fifo (
     .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n),
     .wr_valid(mem_rdata_valid), .wr_ready(), .wr_data(mem_rdata),
     .wr_free(mem_rdata_free), .wr_open(),

@@ -4,7 +4,8 @@ module lib_fifo_harness #(
   parameter int    DEPTH_LOG2 = 4,
   parameter real   WR_HALF    = 5.0,
   parameter real   RD_HALF    = 4.0,
-  parameter int    SEED       = 1
+  parameter int    SEED       = 1,
+  parameter bit    QUEUE      = 1'b0
 ) (
   output int passed,
   output int failed,
@@ -12,6 +13,9 @@ module lib_fifo_harness #(
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int HELD  = QUEUE ? 3 : 1;
+
+  string tag = QUEUE ? $sformatf("fifo%0d queued", DEPTH_LOG2) : $sformatf("fifo%0d", DEPTH_LOG2);
 
   logic wr_clk = 0, rd_clk = 0;
   logic wr_rst_n = 0, rd_rst_n = 0;
@@ -19,7 +23,7 @@ module lib_fifo_harness #(
   logic [31:0] wr_data = 0, rd_data;
   logic [DEPTH_LOG2:0] wr_free, rd_count;
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2), .OUTPUT_QUEUE(QUEUE)) dut (.*);
 
   // clocks with jitter, and a write clock that can be stopped
   bit  wr_clock_run = 1;
@@ -50,6 +54,8 @@ module lib_fifo_harness #(
   int  wr_epoch = 0, wr_seq = 0, rd_epoch = 0, rd_seq = 0;
   int  barrier = 0;
   int  errors = 0, words_read = 0;
+  bit  draining = 0;
+  int  drain_cycles = 0;
   longint written_in_epoch = 0, read_in_epoch = 0;
   logic [31:0] fired_data;
 
@@ -61,10 +67,10 @@ module lib_fifo_harness #(
       wr_seq++;
       written_in_epoch++;
     end
-    // the output register holds one word beyond the store
-    if (wr_open && int'(wr_free) > DEPTH + 1 - int'(written_in_epoch - read_in_epoch) + int'(rd_fire)) begin
+    // the output register, or the read register and the output queue, hold words beyond the store
+    if (wr_open && int'(wr_free) > DEPTH + HELD - int'(written_in_epoch - read_in_epoch) + int'(rd_fire)) begin
       errors++;
-      $display("fifo%0d: wr_free %0d above true free space", DEPTH_LOG2, wr_free);
+      $display("%s: wr_free %0d above true free space", tag, wr_free);
     end
     wr_valid = traffic && ($urandom_range(0, 99) < wr_rate);
     wr_data  = {wr_epoch[7:0], wr_seq[23:0]};
@@ -77,17 +83,17 @@ module lib_fifo_harness #(
       read_in_epoch++;
       if (int'(fired_data[31:24]) < barrier) begin
         errors++;
-        $display("fifo%0d: stale word %08x read after a reset (barrier epoch %0d)", DEPTH_LOG2, fired_data, barrier);
+        $display("%s: stale word %08x read after a reset (barrier epoch %0d)", tag, fired_data, barrier);
       end else if (int'(fired_data[31:24]) != rd_epoch) begin
         if (fired_data[23:0] != 0) begin
           errors++;
-          $display("fifo%0d: new epoch starts at %08x", DEPTH_LOG2, fired_data);
+          $display("%s: new epoch starts at %08x", tag, fired_data);
         end
         rd_epoch = int'(fired_data[31:24]);
         rd_seq   = 1;
       end else if (int'(fired_data[23:0]) != rd_seq) begin
         errors++;
-        $display("fifo%0d: read %08x, expected sequence %0d", DEPTH_LOG2, fired_data, rd_seq);
+        $display("%s: read %08x, expected sequence %0d", tag, fired_data, rd_seq);
         rd_seq = int'(fired_data[23:0]) + 1;
       end else begin
         rd_seq++;
@@ -96,7 +102,16 @@ module lib_fifo_harness #(
     // a word pushed just before the write clock stopped is counted at its next falling edge
     if (rd_open && int'(rd_count) > int'(written_in_epoch - read_in_epoch) + int'(wr_fire)) begin
       errors++;
-      $display("fifo%0d: rd_count %0d above true fill", DEPTH_LOG2, rd_count);
+      $display("%s: rd_count %0d above true fill", tag, rd_count);
+    end
+    // a reader that takes every cycle must get a word in every cycle while words are held, once the
+    // last written word has passed the pointer synchronizer
+    if (draining) begin
+      drain_cycles++;
+      if (drain_cycles > 8 && rd_open && rd_count != 0 && !rd_valid) begin
+        errors++;
+        $display("%s: no word offered with %0d held in a full-rate drain", tag, rd_count);
+      end
     end
     rd_ready   = $urandom_range(0, 99) < rd_rate;
     rd_fire    = rd_valid && rd_ready;
@@ -122,10 +137,10 @@ module lib_fifo_harness #(
   task automatic check(input string name);
     if (errors == 0) begin
       passed++;
-      $display("PASS fifo%0d %s", DEPTH_LOG2, name);
+      $display("PASS %s %s", tag, name);
     end else begin
       failed++;
-      $display("FAIL fifo%0d %s (%0d errors)", DEPTH_LOG2, name, errors);
+      $display("FAIL %s %s (%0d errors)", tag, name, errors);
     end
     errors = 0;
   endtask
@@ -133,10 +148,13 @@ module lib_fifo_harness #(
   task automatic drain(input int limit_ns);
     traffic = 0;
     rd_rate = 100;
+    drain_cycles = 0;
+    draining = 1;
     for (int t = 0; t < limit_ns && (rd_valid || rd_count != 0 || written_in_epoch != read_in_epoch); t += 10) #10;
+    draining = 0;
     if (written_in_epoch != read_in_epoch) begin
       errors++;
-      $display("fifo%0d: %0d words written, %0d read in the last epoch", DEPTH_LOG2, written_in_epoch, read_in_epoch);
+      $display("%s: %0d words written, %0d read in the last epoch", tag, written_in_epoch, read_in_epoch);
     end
   endtask
 
@@ -197,11 +215,11 @@ module lib_fifo_harness #(
     #2000;
     if (rd_open) begin
       errors++;
-      $display("fifo%0d: read side open while the write side has no clock", DEPTH_LOG2);
+      $display("%s: read side open while the write side has no clock", tag);
     end
     if (rd_valid) begin
       errors++;
-      $display("fifo%0d: read side offers data while the write side has no clock", DEPTH_LOG2);
+      $display("%s: read side offers data while the write side has no clock", tag);
     end
     wr_clock_run = 1;
     #3000;
@@ -215,26 +233,29 @@ endmodule
 
 module lib_async_fifo_tb;
 
-  int passed_lut, failed_lut, passed_ebr, failed_ebr;
-  bit done_lut, done_ebr;
+  int passed_lut, failed_lut, passed_ebr, failed_ebr, passed_queued, failed_queued;
+  bit done_lut, done_ebr, done_queued;
 
   lib_fifo_harness #(.DEPTH_LOG2(4), .WR_HALF(5.0),  .RD_HALF(3.9), .SEED(11)) lut_fifo (
     .passed(passed_lut), .failed(failed_lut), .done(done_lut));
   lib_fifo_harness #(.DEPTH_LOG2(9), .WR_HALF(4.0),  .RD_HALF(10.1), .SEED(23)) ebr_fifo (
     .passed(passed_ebr), .failed(failed_ebr), .done(done_ebr));
+  lib_fifo_harness #(.DEPTH_LOG2(9), .WR_HALF(4.0),  .RD_HALF(5.1), .SEED(37), .QUEUE(1'b1)) queued_fifo (
+    .passed(passed_queued), .failed(failed_queued), .done(done_queued));
 
   initial begin
     fork
-      wait (done_lut && done_ebr);
+      wait (done_lut && done_ebr && done_queued);
       #5ms;
     join_any
-    if (!(done_lut && done_ebr)) begin
+    if (!(done_lut && done_ebr && done_queued)) begin
       $display("time-out");
-      $display("%0d passed, %0d failed", passed_lut + passed_ebr, failed_lut + failed_ebr + 1);
+      $display("%0d passed, %0d failed", passed_lut + passed_ebr + passed_queued, failed_lut + failed_ebr + failed_queued + 1);
       $fatal(1);
     end
-    $display("%0d passed, %0d failed", passed_lut + passed_ebr, failed_lut + failed_ebr);
-    if (failed_lut + failed_ebr != 0) $fatal(1);
+    $display("%0d passed, %0d failed", passed_lut + passed_ebr + passed_queued,
+             failed_lut + failed_ebr + failed_queued);
+    if (failed_lut + failed_ebr + failed_queued != 0) $fatal(1);
     $finish;
   end
 

@@ -104,7 +104,7 @@ module link_subsystem_tb #(
     .wr_data(dma_wdata), .wr_free(spare_free_w), .wr_open(bridge_open[1]),
     .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n), .rd_valid(s_wdata_valid), .rd_ready(s_wdata_ready),
     .rd_data(s_wdata), .rd_count(spare_count_w), .rd_open(sdram_open[1]));
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) rdata_fifo (
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .OUTPUT_QUEUE(1'b1)) rdata_fifo (
     .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n), .wr_valid(s_rdata_valid), .wr_ready(s_rdata_ready),
     .wr_data(s_rdata), .wr_free(spare_free_r), .wr_open(sdram_open[2]),
     .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n), .rd_valid(dma_rdata_valid), .rd_ready(dma_rdata_ready),
