@@ -8,12 +8,15 @@ module sdram_dma_read #(
   input  logic [24:0] start_addr,
   input  logic [16:0] start_len,
   output logic        busy,
+  // an sdram error ends this transfer
+  input  logic        fault = 1'b0,
 
   output logic        dma_rdata_valid,
   input  logic        dma_rdata_ready,
   output logic [31:0] dma_rdata,
 
   output logic        done_valid,
+  output logic [1:0]  done_status,
   output logic [16:0] done_count,
 
   output logic        req_valid,
@@ -28,7 +31,16 @@ module sdram_dma_read #(
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
 
-  logic [16:0] length;
+  logic [16:0] delivered;
+
+  // after a fault nothing more is requested or delivered. bursts in flight still return and are
+  // dropped with the buffered words, so none of them reaches the next command
+  logic fault_due, failed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) fault_due <= 1'b0;
+    else        fault_due <= fault && (busy ? !failed : start);
+  end
 
   // output buffer
   logic [31:0] fifo [DEPTH];
@@ -63,7 +75,7 @@ module sdram_dma_read #(
     end
   end
 
-  assign req_valid = busy && words_left && room && !granted;
+  assign req_valid = busy && words_left && room && !granted && !failed && !fault_due;
   assign req_burst = issue_burst;
 
   // return side, words outside the range are dropped
@@ -76,9 +88,9 @@ module sdram_dma_read #(
   // every valid cycle is a transfer; the room flag is taken a cycle late, so it must fall while
   // there is still room for two more words
   logic room_downstream;
-  assign dma_rdata_valid = fifo_count != '0 && room_downstream;
+  assign dma_rdata_valid = fifo_count != '0 && room_downstream && !failed;
   assign dma_rdata = fifo[fifo_read];
-  assign pop = dma_rdata_valid;
+  assign pop = dma_rdata_valid || (failed && fifo_count != '0);
 
   always_ff @(posedge clk) if (keep) fifo[fifo_write] <= rd_data;
 
@@ -89,7 +101,8 @@ module sdram_dma_read #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      length <= '0;
+      delivered <= '0;
+      failed <= 1'b0;
       issue_burst <= '0;
       issue_offset <= '0;
       issue_left <= '0;
@@ -101,13 +114,15 @@ module sdram_dma_read #(
       fifo_read <= '0;
       fifo_count <= '0;
       done_valid <= 1'b0;
+      done_status <= '0;
       done_count <= '0;
     end else begin
       done_valid <= 1'b0;
 
       if (start && !busy) begin
         busy <= 1'b1;
-        length <= start_len;
+        delivered <= '0;
+        failed <= 1'b0;
         issue_burst <= start_addr[24:3];
         issue_offset <= start_addr[2:0];
         issue_left <= start_len;
@@ -120,6 +135,13 @@ module sdram_dma_read #(
         issue_offset <= '0;
         issue_left <= issue_left - 17'(burst_words);
       end
+      if (dma_rdata_valid) delivered <= delivered + 1'b1;
+
+      if (fault_due && busy) begin
+        failed <= 1'b1;
+        issue_left <= '0;
+      end
+
       // buffer places not yet promised: a grant promises its words, a pop frees one
       space <= space - (req_grant ? (DEPTH_LOG2 + 1)'(burst_words) : '0) + (DEPTH_LOG2 + 1)'(pop);
       bursts_out <= bursts_out + 4'(req_grant) - 4'(rd_last);
@@ -132,10 +154,12 @@ module sdram_dma_read #(
       if (pop) fifo_read <= fifo_read + 1'b1;
       fifo_count <= fifo_count + (DEPTH_LOG2 + 1)'(keep) - (DEPTH_LOG2 + 1)'(pop);
 
-      if (busy && issue_left == '0 && return_left == '0 && fifo_count == '0 && bursts_out == '0 && !start) begin
+      if (busy && fifo_count == '0 && bursts_out == '0 && !start
+          && (failed || (issue_left == '0 && return_left == '0))) begin
         busy <= 1'b0;
         done_valid <= 1'b1;
-        done_count <= length;
+        done_status <= (failed || fault_due) ? 2'd2 : 2'd0;
+        done_count <= delivered;
       end
     end
   end

@@ -188,7 +188,7 @@ module sdram_subsystem #(
   logic [1:0]  dma_write_status;
   logic [16:0] dma_write_count;
 
-  // an SDRAM error ends a DMA write in progress with status 2
+  // an SDRAM error ends the DMA transfer in progress with status 2
   logic error_event;
   assign error_event = refresh_late || writeback_error || window_misaligned;
 
@@ -208,14 +208,15 @@ module sdram_subsystem #(
   logic        dma_read_req, dma_read_grant;
   logic [21:0] dma_read_burst;
   logic        dma_read_done;
+  logic [1:0]  dma_read_status;
   logic [16:0] dma_read_count;
 
   sdram_dma_read #(.DEPTH_LOG2(DMA_READ_DEPTH_LOG2)) dma_read (
     .clk, .rst_n,
     .start(dma_start && !dma_cmd_write), .start_addr(dma_cmd_addr), .start_len(dma_cmd_len),
-    .busy(dma_read_busy),
+    .busy(dma_read_busy), .fault(error_event),
     .dma_rdata_valid, .dma_rdata_ready(dma_rdata_ready_space), .dma_rdata,
-    .done_valid(dma_read_done), .done_count(dma_read_count),
+    .done_valid(dma_read_done), .done_status(dma_read_status), .done_count(dma_read_count),
     .req_valid(dma_read_req), .req_grant(dma_read_grant), .req_burst(dma_read_burst),
     .rd_valid(rd_valid && rd_port == PORT_DMA_READ), .rd_index, .rd_data,
     .rd_last(rd_last && rd_port == PORT_DMA_READ)
@@ -229,7 +230,7 @@ module sdram_subsystem #(
       dma_done_count <= '0;
     end else begin
       dma_done_valid <= dma_write_done || dma_read_done;
-      dma_done_status <= dma_write_done ? dma_write_status : 2'd0;
+      dma_done_status <= dma_write_done ? dma_write_status : dma_read_status;
       dma_done_count <= dma_write_done ? dma_write_count : dma_read_count;
       if (init_done && dma_notice_pending) begin
         dma_notice_pending <= 1'b0;
