@@ -36,11 +36,13 @@ module sdram_writeback_port (
   // bad header, a burst cut short by the next header, and the first of a run of data words
   // without a header
   logic fill_bad, stray;
-  logic [3:0] error_acks;
+  logic error_owed;
   logic error_event;
 
+  // The port takes no word while an error ack is owed, and sends that ack only when both burst
+  // buffers are empty, so it follows the ack of every burst taken before the malformed one.
   logic take, is_header;
-  assign wb_ready = open && !slot_full[fill_slot];
+  assign wb_ready = open && !slot_full[fill_slot] && !error_owed;
   assign take = wb_valid && wb_ready;
   assign is_header = wb_word[32];
 
@@ -68,7 +70,7 @@ module sdram_writeback_port (
       fill_count <= '0;
       fill_bad <= 1'b0;
       stray <= 1'b0;
-      error_acks <= '0;
+      error_owed <= 1'b0;
       wb_ack_valid <= 1'b0;
       wb_ack_err <= 1'b0;
       format_error <= 1'b0;
@@ -77,10 +79,12 @@ module sdram_writeback_port (
 
       // A core reset clears the crossing in the middle of a burst. The partial burst is dropped
       // here without an error ack, or the next run's first header would be taken as malformed.
+      // An error ack still owed is dropped too, or it could reach the next run.
       if (!wb_open) begin
         fill_count <= '0;
         fill_bad   <= 1'b0;
         stray      <= 1'b0;
+        error_owed <= 1'b0;
       end
 
       // a header cuts short any partial burst, data words without a header are dropped
@@ -116,16 +120,13 @@ module sdram_writeback_port (
         drain_slot <= !drain_slot;
       end
 
-      // an error ack waits for a cycle without a burst ack, so it may overtake the ack of an
-      // earlier burst still waiting for the bus
       wb_ack_valid <= wd_done;
       wb_ack_err <= 1'b0;
-      if (!wd_done && (error_acks != '0 || error_event)) begin
+      if (error_event) error_owed <= 1'b1;
+      if (error_owed && slot_full == '0) begin
+        error_owed <= 1'b0;
         wb_ack_valid <= 1'b1;
         wb_ack_err <= 1'b1;
-        error_acks <= error_acks - 4'(!error_event);
-      end else begin
-        error_acks <= error_acks + 4'(error_event);
       end
       if (init_done && notice_pending) begin
         notice_pending <= 1'b0;
