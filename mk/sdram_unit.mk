@@ -22,9 +22,11 @@ SDRAM_VARIANT_bad_refresh := -GREFRESH_INTERVAL_PS=9000000
 SDRAM_VARIANT_retention := -GRETENTION=1 -GINIT_WAIT_CYCLES=12500
 SDRAM_VARIANT_bad_retention := -GRETENTION=1 -GINIT_WAIT_CYCLES=12500 -GCOLD_RESETS=1
 
+# the late refresh case forces a controller flop, and verilator reports the force logic as
+# SYNCASYNCNET. sdram-lint still lints the RTL alone with every warning
 $(SDRAM_BUILD)/%/Vsdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram_unit.mk
 	@mkdir -p $(SDRAM_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -j 3 \
+	verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-SYNCASYNCNET -j 3 \
 	  --x-assign unique --x-initial unique --top-module sdram_tb $(SDRAM_VARIANT_$*) --Mdir $(SDRAM_BUILD)/$* -o Vsdram_tb \
 	  $(SDRAM_TB) $(SDRAM_RTL) >$(SDRAM_BUILD)/$*.build.log 2>&1 || { tail -n 30 $(SDRAM_BUILD)/$*.build.log; exit 1; }
 
@@ -45,6 +47,7 @@ sdram-unit-test: sdram-lint $(SDRAM_BUILD)/unit/Vsdram_tb $(SDRAM_BUILD)/late_ca
                  sdram-unit-negative sdram-unit-coverage
 	for seed in $(SDRAM_SEEDS); do \
 	  echo "seed $$seed"; $(SDRAM_BUILD)/unit/Vsdram_tb +verilator+seed+$$seed +verilator+rand+reset+2 || exit 1; \
+	  $(SDRAM_BUILD)/unit/Vsdram_tb +verilator+seed+$$seed +verilator+rand+reset+2 +dma_read_errors || exit 1; \
 	done
 	$(SDRAM_BUILD)/late_capture/Vsdram_tb
 	$(SDRAM_BUILD)/retention/Vsdram_tb

@@ -118,6 +118,7 @@ module sdram_tb #(
   int rdata_level = 0;
   int rdata_drain_percent = 100;
   int rdata_overflows = 0;
+  int rdata_total = 0;
   logic [31:0] rdata_words[$];
 
   always @(posedge clk) begin
@@ -127,6 +128,7 @@ module sdram_tb #(
       if (level >= rdata_depth) rdata_overflows++;
       else level++;
       rdata_words.push_back(dma_rdata);
+      rdata_total++;
     end
     if (level > 0 && $urandom_range(99) < rdata_drain_percent) level--;
     rdata_level <= level;
@@ -135,6 +137,7 @@ module sdram_tb #(
 
   // acknowledgements and completions
   int wb_acks = 0, wb_ack_errors = 0;
+  logic ack_order[$];
   int dma_dones = 0;
   logic [1:0] last_status;
   logic [16:0] last_count;
@@ -143,6 +146,7 @@ module sdram_tb #(
     if (wb_ack_valid) begin
       wb_acks++;
       if (wb_ack_err) wb_ack_errors++;
+      ack_order.push_back(wb_ack_err);
     end
     if (dma_done_valid) begin
       dma_dones++;
@@ -247,8 +251,9 @@ module sdram_tb #(
     end
   endtask
 
+  // may_fail accepts a completion with status 2 whose count is the number of words delivered
   task automatic dma_read(logic [24:0] addr, int len, int drain_percent, output int mismatches,
-                          output logic [1:0] status, output int count);
+                          output logic [1:0] status, output int count, input bit may_fail = 1'b0);
     int done_before;
     int got;
     done_before = dma_dones;
@@ -280,9 +285,9 @@ module sdram_tb #(
       @(negedge clk);
     end
     rdata_drain_percent = 100;
-    if (got != len) mismatches++;
     status = last_status;
     count = int'(last_count);
+    if (got != (may_fail && status == 2'd2 ? count : len)) mismatches++;
   endtask
 
   // window reads, one bl8 burst per address, tags count up from tag_base
@@ -923,6 +928,119 @@ module sdram_tb #(
     $finish;
   endtask
 
+  // sdram errors during a dma read: the read ends with status 2 and the count of words delivered,
+  // and the bursts it abandoned never reach the next read
+  localparam int ERROR_READ_LEN = 1500;
+
+  task automatic read_with_error(string name, int source, logic [24:0] addr, output int errors);
+    logic [1:0] status, next_status;
+    int count, mismatches, next_count, next_mismatches;
+    int total_before = rdata_total;
+    logic raised = 1'b0;
+    errors = 0;
+
+    fork
+      dma_read(addr, ERROR_READ_LEN, 30, mismatches, status, count, 1'b1);
+      begin
+        while (rdata_total - total_before < 100) @(negedge clk);
+        case (source)
+          0: begin
+            logic [24:0] bursts[$];
+            bursts.push_back(25'h0a20005);
+            window_issue(bursts, 16'h6000);
+          end
+          1: wb_raw('{{1'b0, 32'h0bad0bad}}, 0);
+          default: begin
+            // the due refresh is held back by forcing the banks' idle flag low, so the
+            // controller's own lateness check fires
+            while (!dut.ctrl.refresh_due) @(negedge clk);
+            force dut.ctrl.s_all_idle = 1'b0;
+            cycles(REFRESH_GRACE + 8);
+            release dut.ctrl.s_all_idle;
+          end
+        endcase
+        raised = 1'b1;
+      end
+    join
+    cycles(100);
+    responses.delete();
+
+    $display("  %s: status %0d, count %0d of %0d, %0d words received", name, status, count, ERROR_READ_LEN,
+             rdata_total - total_before);
+    if (!raised || !error_sticky || status != 2'd2 || count == 0 || count >= ERROR_READ_LEN
+        || count != rdata_total - total_before || mismatches != 0 || rdata_words.size() != 0) errors++;
+
+    // the next read after a single event is served normally, and nothing of the abandoned bursts
+    // reaches it; after a late refresh, which stands until a reset, it fails at once
+    dma_read(addr + 25'd7, 300, 100, next_mismatches, next_status, next_count, 1'b1);
+    $display("  read after it: status %0d, count %0d, %0d mismatches", next_status, next_count, next_mismatches);
+    if (next_mismatches != 0) errors++;
+    if (source < 2 ? (next_status != 2'd0 || next_count != 300) : (next_status != 2'd2 || next_count != 0))
+      errors++;
+  endtask
+
+  task automatic run_read_errors();
+    logic ok;
+    logic [1:0] status;
+    int count, errors, mismatches;
+
+    cycles(5);
+    power_rst_n = 1'b1;
+    rst_n = 1'b1;
+    wait_init(INIT_WAIT_CYCLES + 20_000, ok);
+    cycles(10);
+    responses.delete();
+    check("init_done", ok, $sformatf("after %0d cycles", cnt_total_cycles));
+
+    dma_write(25'h0a00003, 4000, 10, 4000, status, count);
+    check("data written", status == 2'd0 && count == 4000);
+
+    read_with_error("misaligned window request", 0, 25'h0a00003, errors);
+    check("dma read ended by a misaligned window request", errors == 0);
+    read_with_error("malformed write-back burst", 1, 25'h0a00105, errors);
+    check("dma read ended by a malformed write-back burst", errors == 0);
+
+    // the error ack of a malformed burst follows the ack of the good burst taken before it
+    begin
+      logic [32:0] words[$];
+      logic [31:0] data[8];
+      int acks_before = wb_acks;
+      for (int i = 0; i < 8; i++) data[i] = $urandom;
+      words.push_back({1'b1, 7'b0, 25'h1730000});
+      for (int i = 0; i < 8; i++) words.push_back({1'b0, data[i]});
+      words.push_back({1'b0, 32'h0bad0bad});
+      ack_order.delete();
+      wb_raw(words, 0);
+      for (int i = 0; i < 8; i++) shadow[32'h1730000 + i] = data[i];
+      wait_acks(acks_before + 2, 2000, ok);
+      dma_read(25'h1730000, 8, 100, mismatches, status, count);
+      $display("  acks in order: %p", ack_order);
+      check("error ack after the pending burst ack", ok && ack_order.size() == 2 && !ack_order[0] && ack_order[1]
+            && mismatches == 0, $sformatf("%0d acks", ack_order.size()));
+    end
+
+    read_with_error("late refresh", 2, 25'h0a00207, errors);
+    dma_write(25'h0a01003, 16, 0, 16, status, count);
+    $display("  write after it: status %0d, count %0d", status, count);
+    check("dma read ended by a late refresh", errors == 0 && dut.ctrl.refresh_late && status == 2'd2);
+
+    // only a reset clears the late refresh
+    rst_n = 1'b0;
+    cycles(20);
+    rst_n = 1'b1;
+    wait_init(20_000, ok);
+    cycles(10);
+    responses.delete();
+    dma_read(25'h0a00003, 4000, 100, mismatches, status, count);
+    check("dma read after the reset", ok && mismatches == 0 && status == 2'd0 && count == 4000 && !error_sticky,
+          $sformatf("%0d mismatches", mismatches));
+    check("part model rules", part.errors == 0, $sformatf("%0d violations", part.errors));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "sdram unit test failed");
+    $finish;
+  endtask
+
   // data kept across resets of the sdram domain alone for more than the 64 ms retention time
   localparam int KEPT_REGIONS = 12;
   localparam int KEPT_WORDS = 1536;
@@ -943,11 +1061,12 @@ module sdram_tb #(
     check(name, total == 0, $sformatf("%0d mismatches in %0d words", total, KEPT_REGIONS * KEPT_WORDS));
   endtask
 
-  // reads of the kept data and write-back into a scratch region, until stop_traffic
+  // reads of the kept data and write-back into a scratch region, until stop_traffic. window
+  // addresses are aligned, because a misaligned one is an sdram error that ends the dma reads
   task automatic background_traffic(logic [15:0] tag_base);
     logic [24:0] bursts[$];
     for (int region = 0; region < KEPT_REGIONS; region++)
-      random_bursts(20, kept_base(region), KEPT_WORDS, bursts);
+      random_bursts(20, kept_base(region) & ~25'd7, KEPT_WORDS, bursts);
     fork
       window_issue(bursts, tag_base);
       for (int i = 0; i < 30 && !stop_traffic; i++) writeback(25'h1800000 + 25'(8 * i), 20);
@@ -1067,6 +1186,7 @@ module sdram_tb #(
   initial begin
     if (RETENTION) run_retention();
     else if ($test$plusargs("write_error_drained")) run_write_error();
+    else if ($test$plusargs("dma_read_errors")) run_read_errors();
     else run_tests();
   end
 
