@@ -228,15 +228,17 @@ of every memory read response with header status 0.
 
 The data words below the good count hold the contents of SDRAM. The words from the good count up
 to the length are zero and hold nothing. With status 0 the good count equals the length. With
-status 4 it is smaller, except when the SDRAM domain is reset after the last word has left SDRAM
-and before the read has completed, in which case every word is good and status 4 only reports
-the reset. The marker 0xD is used by no header, event or sync word, so a host that checks the
-marker and the tag of the word after the data also checks its own word count.
+status 4 it is smaller, except when the error comes after the last word has left SDRAM and before
+the read has completed, in which case every word is good and status 4 only reports the error. The
+marker 0xD is used by no header, event or sync word, so a host that checks the marker and the tag
+of the word after the data also checks its own word count.
 
-Other SDRAM errors (a refresh issued late, a malformed write-back burst, a misaligned window
-request) do not end a read. It returns what the SDRAM holds with trailer status 0, and the error is
-seen in SDRAM_ERROR. A host that needs to know that no such error happened during a read checks
-SDRAM_ERROR after the trailer.
+A read ends with status 4 on an SDRAM_RESET and on every SDRAM error that sets SDRAM_ERROR
+without a reset (a refresh issued late, a malformed write-back burst, a misaligned window
+request). After such an error the SDRAM side delivers no further word and drops the bursts still
+on their way, so the good count is the number of words delivered before the error. A late refresh
+is an error of the controller itself and stands until an SDRAM_RESET, so every memory read and
+write started after it also ends with status 4, a read with good count 0.
 
 A host uses the data of a read only after it has received the whole trailer. A response that
 stops before its trailer was cut by a loss, and the read is sent again (see the loss event). The
@@ -263,6 +265,13 @@ handed to the chip gives the same event as a loss in the data.
      - header status 0, n data words, length - n zero words, trailer status 4 with good count n
      - SDRAM_ERROR set. After a reset, n counts the words that the bridge side had taken from
        the read crossing, because the reset clears the crossing.
+   * - SDRAM error without a reset after n words (late refresh, malformed write-back burst,
+       misaligned window request)
+     - header status 0, n data words, length - n zero words, trailer status 4 with good count n
+     - SDRAM_ERROR set, n counts the words that the SDRAM side delivered before the error
+   * - read started after a late refresh and before the next SDRAM_RESET
+     - header status 0, length zero words, trailer status 4 with good count 0
+     - SDRAM_ERROR stays set
    * - bridge clock loss or ``bd_rst_n`` in the data or before the trailer was handed to the chip
      - the words sent so far, then the card's sync frame
      - event E1 names the read with cut clear, E2 with not sent set. The host sends the read again.
@@ -301,7 +310,8 @@ marked, and the host learns of its failure from the status and from SDRAM_ERROR.
      - taken and dropped by the card
      - none
    * - SDRAM error (a refresh issued late, a malformed write-back burst, a misaligned window
-       request) during the write, without an SDRAM reset
+       request) during the write without an SDRAM reset, or a late refresh since the last
+       SDRAM_RESET
      - 4
      - forwarded whole, the words after the error are dropped by the SDRAM side
      - set
@@ -700,8 +710,9 @@ resource.
    * - SDRAM_RESET during a run
      - the run ends with code 3, buffer and volume go to the host
    * - malformed write-back burst from the engine (not sent by a correct engine)
-     - the burst is not written, the run ends with code 3 (LAST_ERROR 3, RUN_ERROR and SDRAM_ERROR
-       set), buffer and volume go to the host
+     - the burst is not written, and the run ends with code 3 (LAST_ERROR 3, RUN_ERROR and
+       SDRAM_ERROR set) only after every burst taken before it has been written. Buffer and
+       volume go to the host.
    * - memory transfer while the sdram domain is in reset
      - status 6 until SDRAM_READY is set
    * - ``bd_rst_n`` during a transfer
