@@ -262,10 +262,11 @@ still written.
    * - data words without a header
      - the first word of the run, the rest are dropped without one
 
-An error acknowledgement is sent in the first cycle without a burst acknowledgement, so it can
-overtake the acknowledgement of an earlier burst that still waits for the bus. The engine ends its
-run with code 3 on the first error acknowledgement and no longer counts acknowledgements, so the
-order does not matter to it.
+After a malformed burst the port takes no word until its error acknowledgement has been sent, and
+sends it only when both burst buffers are empty. The error acknowledgement therefore follows the
+acknowledgement of every burst taken before the malformed one, and the engine, which ends its run
+with code 3 on the first error acknowledgement, ends it only after those bursts have left for the
+pins. An error acknowledgement still owed when ``wb_open`` falls is dropped with the partial burst.
 
 Ports 3 and 4, DMA
 ~~~~~~~~~~~~~~~~~~
@@ -289,8 +290,8 @@ ends with one ``dma_done_valid`` pulse.
      - DMA write aborted on link loss
      - words written
    * - 2
-     - reset notice, see Reset, or a DMA write ended by an SDRAM error
-     - 0 for the notice, words written for the write
+     - reset notice, see Reset, or a DMA transfer ended by an SDRAM error
+     - 0 for the notice, words written for a write, words delivered for a read
 
 A DMA write takes words on ``dma_wdata_valid`` and ``dma_wdata_ready`` into four burst buffers and
 writes each burst once it holds every word of the range that falls into it. Words of the burst
@@ -298,11 +299,14 @@ outside the range are masked with ``sd_dqm``, so their SDRAM contents do not cha
 zero completes at once with status 0.
 
 An SDRAM error (a refresh issued late, a malformed write-back burst or a misaligned window request,
-the events that set ``error_sticky``) ends a DMA write in progress. The burst being filled is
-written with the words it has, the rest of the payload is taken and dropped, and the command
-completes with status 2 after the last payload word, with the count of words written. A DMA read
-is not ended by these errors. It returns what the SDRAM holds, and the host sees the error in
-SDRAM_ERROR.
+the events that set ``error_sticky``) ends the DMA transfer in progress. For a write, the burst
+being filled is written with the words it has, the rest of the payload is taken and dropped, and
+the command completes with status 2 after the last payload word, with the count of words written.
+A read requests no further burst from the cycle after the error and delivers no further word from
+the cycle after that. Its bursts still in flight return and are dropped with the words in its
+output buffer, so none of them reaches the next command, and the command completes with status 2
+and the count of words delivered. ``refresh_late`` stays set until ``rst_n``, so every DMA command
+started after a late refresh also completes with status 2, and a read then completes with count 0.
 
 A DMA write is aborted when its data runs dry while ``link_lost`` is high: in a cycle with
 ``dma_wdata_valid`` low and ``link_lost`` high, the burst being filled is written with the words it
@@ -514,6 +518,13 @@ the same build (``+write_error_drained``) raises an SDRAM error part way through
 DMA write with a write-back data word without a header. It checks that the write takes its whole
 payload and then ends with one completion of status 2 and the count of words written, and that
 the next write, whose payload follows in the same stream, receives none of the dropped words.
+A third run of the same build (``+dma_read_errors``), on every seed, raises a misaligned window
+request, a write-back data word without a header and a refresh held back by a force until it is
+late, each after about 100 words of a 1,500-word DMA read. Each read must complete with status 2
+and the count of words delivered, and the next read must be whole, except after the late refresh,
+where the next read must complete at once with status 2 and count 0 and the next write with status
+2. The run also requires the error acknowledgement of a data word without a header to follow the
+acknowledgement of the good burst before it.
 
 The engine reset testbench (``tb/unit/engine_reset_tb.sv``, also run by ``make sdram-unit-test``)
 builds ``reset_ctrl``, ``memory_crossings``, the subsystem and the part model, and slows
