@@ -558,7 +558,7 @@ The other bits show the current state.
      - the monitor sees the bridge clock
    * - 16:15
      - LAST_ERROR
-     - end code of the last run: 0 ok, 1 window, 2 geometry or header, 3 SDRAM
+     - end code of the last run: 0 ok, 1 window, 2 geometry, header or detector shift, 3 SDRAM
    * - 17
      - RUN_ERROR
      - sticky, a run ended with a non-zero code
@@ -584,7 +584,7 @@ The other bits show the current state.
      - sticky, a run ended with the window error
    * - 25
      - GEOMETRY_ERROR
-     - sticky, a run ended with the geometry or header error
+     - sticky, a run ended with the geometry error (header, detector shift or column math)
    * - 31:26
      - 
      - zero
