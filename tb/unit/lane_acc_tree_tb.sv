@@ -203,7 +203,7 @@ module lane_acc_tree_tb;
   initial begin
     string step_directory;
     int pulses_before;
-    logic [31:0] params [49];
+    logic [31:0] params [65];
     logic [31:0] model_acc_in [STEP_VOXELS];
     logic [31:0] model_acc_out [STEP_VOXELS];
     logic [31:0] lane_words [STEP_VOXELS];
@@ -281,7 +281,7 @@ module lane_acc_tree_tb;
         foreach (lane_words[voxel])
           model_contrib[index][voxel] = lane_words[voxel][CONTRIB_WIDTH:0];
       end
-      check(!$isunknown(model_acc_out[STEP_VOXELS-1]) && !$isunknown(params[48]), "model step files complete");
+      check(!$isunknown(model_acc_out[STEP_VOXELS-1]) && !$isunknown(params[64]), "model step files complete");
       for (int voxel = 0; voxel < STEP_VOXELS; voxel++) begin
         preload[voxel] = model_acc_in[voxel];
         expected[0][voxel] = model_acc_in[voxel];
