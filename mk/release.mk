@@ -10,18 +10,20 @@ RELEASE_DRY ?=
 # cases goes first, because the later items read the model tools and two makes must never build
 # them at once in one build folder, and pnr and the netlist smoke test also wait for synth. The rate
 # run is the longest chain. Beside it run pnr and then the crossing check, picture and bitstream,
-# the netlist smoke test, accuracy and then envelope and the protocol models, and the four-state
+# the netlist smoke test, the model's full-size runs and then the protocol models, and the four-state
 # run and then sim-cov. The settings below keep at most 15 threads busy.
 RELEASE_SETTINGS := SIM_JOBS=3 NETLIST_JOBS=3 MODEL_THREADS=4 RATE_JOBS=3
 RELEASE_MAKE := env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(RELEASE_TREE) \
                 BUILD=$(RELEASE_BUILD) $(RELEASE_SETTINGS)
-RELEASE_ITEMS := synth cases accuracy envelope model sim-4state sim-cov pnr crossing-check placement-png \
-                 bitstream netlist-smoke rate
+RELEASE_ITEMS := synth cases accuracy envelope accuracy-shift envelope-shift model sim-4state sim-cov pnr \
+                 crossing-check placement-png bitstream netlist-smoke rate
 
 release_synth := $(RELEASE_MAKE) synth
 release_cases := $(RELEASE_MAKE) cases $(RELEASE_BUILD)/model/fdk_envelope
 release_accuracy := $(RELEASE_MAKE) accuracy
 release_envelope := $(RELEASE_MAKE) envelope
+release_accuracy-shift := $(RELEASE_MAKE) accuracy-shift
+release_envelope-shift := $(RELEASE_MAKE) envelope-shift
 release_model := $(RELEASE_MAKE) model
 release_sim-4state := $(RELEASE_MAKE) sim-4state
 release_sim-cov := $(RELEASE_MAKE) sim-cov
@@ -48,7 +50,9 @@ $(RELEASE_STATUS)/%:
 $(addprefix $(RELEASE_STATUS)/,accuracy sim-4state rate): $(RELEASE_STATUS)/cases
 $(addprefix $(RELEASE_STATUS)/,pnr netlist-smoke): $(RELEASE_STATUS)/cases $(RELEASE_STATUS)/synth
 $(RELEASE_STATUS)/envelope: $(RELEASE_STATUS)/accuracy
-$(RELEASE_STATUS)/model: $(RELEASE_STATUS)/envelope
+$(RELEASE_STATUS)/accuracy-shift: $(RELEASE_STATUS)/envelope
+$(RELEASE_STATUS)/envelope-shift: $(RELEASE_STATUS)/accuracy-shift
+$(RELEASE_STATUS)/model: $(RELEASE_STATUS)/envelope-shift
 $(RELEASE_STATUS)/sim-cov: $(RELEASE_STATUS)/sim-4state
 $(addprefix $(RELEASE_STATUS)/,crossing-check placement-png bitstream): $(RELEASE_STATUS)/pnr
 

@@ -49,6 +49,17 @@ def judge_accuracy(log, directory):
     return verdict == "pass", f"{percent} % of voxels within one step against {required} %, largest difference {largest} steps"
 
 
+def judge_accuracy_shift(log, directory):
+    runs = re.findall(r"^full_size_(\w+): .*?^(pass|FAIL): ([\d.]+) % within one step against ([\d.]+) % required"
+                      r".*?$", log, re.M | re.S)
+    largest = re.findall(r"^largest \|out - out_double\| ([\d.]+)", log, re.M)
+    if len(runs) != 2 or len(largest) != 2:
+        raise Missing(f"{len(runs)} shift profiles judged, 2 expected")
+    figure = "; ".join(f"{name} {percent} % against {required} %, largest {difference} steps"
+                       for (name, _, percent, required), difference in zip(runs, largest))
+    return all(verdict == "pass" for _, verdict, _, _ in runs), figure
+
+
 def judge_envelope(log, directory):
     totals = re.findall(r"^time [\d.]+ s, (\d+) failed$", log, re.M)
     if len(totals) != 2:
@@ -59,6 +70,15 @@ def judge_envelope(log, directory):
         raise Missing("no worst window")
     checks = len(re.findall(r"^\s+pass: ", log, re.M))
     return failed == 0, f"{checks} checks passed, {failed} failed, worst window {worst[0]} at the reference geometry"
+
+
+def judge_envelope_shift(log, directory):
+    failed = int(last(r"^time [\d.]+ s, (\d+) failed$", log))
+    worst = last(r"worst window after bounding (\d+ x \d+)", log)
+    misses = last(r"full run: error (\d+), steps \d+ of \d+, window misses (\d+)", log)
+    checks = len(re.findall(r"^\s+pass: ", log, re.M))
+    return failed == 0, (f"{checks} checks passed, {failed} failed, worst window {worst} with shifts of up to "
+                         f"16 samples, full run error {misses[0]}, {misses[1]} window misses")
 
 
 def judge_model(log, directory):
@@ -119,10 +139,21 @@ def judge_bitstream(log, directory):
     return int(size) > 0 and os.path.getsize(path) == int(size), f"{os.path.basename(path)}, {int(size):,} bytes"
 
 
+def netlist_tests(directory):
+    with open(os.path.join(directory, "tree/mk/netlist.mk")) as rules:
+        return last(r"^NETLIST_TEST \?= (.+)$", rules.read()).split()
+
+
 def judge_netlist_smoke(log, directory):
-    line = last(r"^((?:PASS|FAIL) smoke\S*.*)$", log)
+    tests = netlist_tests(directory)
+    verdicts = dict((name, verdict) for verdict, name in re.findall(r"^(PASS|FAIL) (\w+)", log, re.M))
+    unjudged = [name for name in tests if name not in verdicts]
+    if unjudged:
+        raise Missing(f"no verdict for {', '.join(unjudged)}")
     passed, failed = last(r"^(\d+) passed, (\d+) failed$", log)
-    return line.startswith("PASS") and int(failed) == 0 and int(passed) > 0, line
+    lines = [last(rf"^((?:PASS|FAIL) {name}\b.*)$", log) for name in tests]
+    met = all(verdicts[name] == "PASS" for name in tests) and int(failed) == 0 and int(passed) == len(tests)
+    return met, "; ".join(lines)
 
 
 def judge_rate(log, directory):
@@ -138,6 +169,8 @@ ITEMS = [
     ("cases", "make cases", judge_cases),
     ("accuracy", "make accuracy", judge_accuracy),
     ("envelope", "make envelope", judge_envelope),
+    ("accuracy-shift", "make accuracy-shift", judge_accuracy_shift),
+    ("envelope-shift", "make envelope-shift", judge_envelope_shift),
     ("model", "make model", judge_model),
     ("sim-4state", "make sim-4state", judge_sim_4state),
     ("sim-cov", "make sim-cov", judge_sim_cov),
@@ -161,6 +194,15 @@ PASSING = {
                  "  pass: every tile-view window fits 64 x 32", "time 136.8 s, 0 failed",
                  "  worst window after bounding 62 x 37, columns (view 189, tile x 0, y 0, z 32), rows (view 187, tile x 0, y 0, z 0)",
                  "  pass: some windows do not fit, no geometry error", "time 142.4 s, 0 failed"],
+    "accuracy-shift": ["full_size_calibration: 256x256x256 voxels, 300 views, 256x256 detector",
+                       "largest |out - out_double| 1.994 at voxel (215, 117, 150), out -615, out_double -616.994",
+                       "pass: 99.9288 % within one step against 99.5000 % required, run error 0, window misses 0",
+                       "full_size_extreme: 256x256x256 voxels, 300 views, 256x256 detector",
+                       "largest |out - out_double| 1.939 at voxel (47, 109, 166), out 15090, out_double 15088.061",
+                       "pass: 99.8439 % within one step against 99.5000 % required, run error 0, window misses 0"],
+    "envelope-shift": ["  worst window after bounding 58 x 31, columns (view 262, tile x 224, y 0, z 0)",
+                       "  full run: error 0, steps 38912 of 38912, window misses 0",
+                       "  pass: every window fits 64 x 32", "time 17.6 s, 0 failed"],
     "model": [],
     "sim-4state": ["PASS four-state reset and register read"],
     "sim-cov": ["34 passed, 0 failed", "total                                                2636   2556   97.0",
@@ -175,7 +217,7 @@ PASSING = {
     "crossing-check": ["crossing check: pass, 1027 crossing endpoints in 10 clock pairs, 16 gray pointers, 0 violations"],
     "placement-png": ["placement: {build}/fpga/pnr/seed1/placement.png, 1128 x 1156 pixels, 90 KB, 9 units, 70000 placed cells"],
     "bitstream": ["bitstream: {directory}/oropendola.bit, 16 bytes"],
-    "netlist-smoke": ["PASS smoke_pacing_a (900 s)", "1 passed, 0 failed"],
+    "netlist-smoke": ["PASS {test} (900 s)", "{count} passed, 0 failed"],
     "rate": ["whole run: 38912 steps, 1024 tiles, core cycles from start to done 640482918, 6.4048 s at 100 MHz, limit 699050667",
              "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
              "PASS rate: measured 640482918 cycles against 699050667, mean 74.0 cycles per step over the ideal",
@@ -192,6 +234,15 @@ FAILING = {
                  "  FAIL: every tile-view window fits 64 x 32", "time 136.8 s, 1 failed",
                  "  worst window after bounding 62 x 37, columns (view 189, tile x 0, y 0, z 32)",
                  "  pass: some windows do not fit, no geometry error", "time 142.4 s, 0 failed"],
+    "accuracy-shift": ["full_size_calibration: 256x256x256 voxels, 300 views, 256x256 detector",
+                       "largest |out - out_double| 1.994 at voxel (215, 117, 150), out -615, out_double -616.994",
+                       "pass: 99.9288 % within one step against 99.5000 % required, run error 0, window misses 0",
+                       "full_size_extreme: 256x256x256 voxels, 300 views, 256x256 detector",
+                       "largest |out - out_double| 3.102 at voxel (47, 109, 166), out 15090, out_double 15086.898",
+                       "FAIL: 99.3100 % within one step against 99.5000 % required, run error 0, window misses 0"],
+    "envelope-shift": ["  worst window after bounding 65 x 31, columns (view 262, tile x 224, y 0, z 0)",
+                       "  full run: error 1, steps 12 of 38912, window misses 0",
+                       "  FAIL: every window fits 64 x 32", "time 17.6 s, 2 failed"],
     "model": [],
     "sim-4state": ["ERROR sd_cs_n is x after reset", "FAIL four-state reset and register read, 1 errors"],
     "sim-cov": ["FAIL clock_drift: loss declared during drift (410 s)", "33 passed, 1 failed",
@@ -206,8 +257,8 @@ FAILING = {
     "crossing-check": ["crossing check: FAIL, 1027 crossing endpoints in 10 clock pairs, 16 gray pointers, 2 violations"],
     "placement-png": ["placement_png: no placed cell in {build}/fpga/pnr/seed1/routed.json"],
     "bitstream": ["ecppack: cannot open {build}/fpga/pnr/seed1/routed.config"],
-    "netlist-smoke": ["FAIL smoke_pacing_a: smoke: 65536 of 65536 volume words differ from the model (900 s)",
-                      "0 passed, 1 failed"],
+    "netlist-smoke": ["FAIL {test}: 65536 of 65536 volume words differ from the model (900 s)",
+                      "0 passed, {count} failed"],
     "rate": ["whole run: 38912 steps, 1024 tiles, core cycles from start to done 640482918, 6.4048 s at 100 MHz, limit 699050667",
              "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
              "FAIL sdram occupancy: 27.30 % mean, 71.49 % busiest step, limit 70.0 %",
@@ -236,6 +287,10 @@ def sample(item, directory, lines, failing=False):
             os.makedirs(os.path.dirname(path), exist_ok=True)
             with open(path, "wb") as output:
                 output.write(b"\0" * 16)
+    if item == "netlist-smoke":
+        tests = netlist_tests(directory)
+        return [line.format(test=test, count=len(tests)) for line in lines[:1] for test in tests] + \
+            [line.format(count=len(tests)) for line in lines[1:]]
     return [line.format(build=build, directory=directory) for line in lines]
 
 
@@ -303,6 +358,9 @@ def self_test():
             directory = os.path.join(scratch, name)
             os.makedirs(os.path.join(directory, "tree/tests/cases"))
             os.makedirs(os.path.join(directory, "tree/protocol"))
+            os.makedirs(os.path.join(directory, "tree/mk"))
+            with open(os.path.join(directory, "tree/mk/netlist.mk"), "w") as rules:
+                rules.write("NETLIST_TEST ?= smoke_pacing_a shift_pacing_a\n")
             os.makedirs(os.path.join(directory, "status"))
             os.makedirs(os.path.join(directory, "logs"))
             for case in ("smoke", "window_error"):
