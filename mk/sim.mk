@@ -28,6 +28,8 @@ SIM_CI_TESTS := release_behind_read commit_during_run start_before_release smoke
                 write_sdram_reset_mid_write write_failed_then_stop read_sdram_reset_mid_read \
                 read_sdram_reset_before_data read_stop_before_trailer
 SIM_CI_TESTS += reset_engine_mid_writeback start_during_sdram_reset start_pending_across_sdram_reset
+SIM_CI_TESTS := shift_commit_during_run shift_rule_edges $(SIM_CI_TESTS) shift_calibration_pacing_b \
+                shift_reset_engine_mid_fetch shift_off_detector shift_calibration_pacing_a
 SIM_TESTS ?= $(SIM_CI_TESTS)
 SIM_TIMEOUT ?= 900
 
@@ -54,6 +56,32 @@ sim-test: cases
 	    echo "0 passed, $(words $(SIM_TESTS)) failed"; exit 1; fi
 	python3 tb/run_tests.py --binary $(SIM_OBJ)/Vtb_top --log-dir $(SIM_DIR)/logs --jobs $(SIM_JOBS) \
 	    --timeout $(SIM_TIMEOUT) --plusarg +cases=$(BUILD)/cases $(SIM_TESTS)
+
+# planted fault: the coordinate unit reads the fetch engine's live per-lane origin instead of the
+# one latched at step_start, which shift_calibration_pacing_a must catch in the run's result
+SHIFT_FAULT_DIR := $(SIM_DIR)/shift_fault
+SHIFT_FAULT_FILE := rtl/engine/coord_unit.sv
+SHIFT_FAULT_EDIT := s/\.u_origin *(u_origin_step)/.u_origin(u_origin)/; s/\.v_origin *(v_origin_step)/.v_origin(v_origin)/
+SHIFT_FAULT_SEEN := \.[uv]_origin *([uv]_origin)
+SHIFT_FAULT_TEST := shift_calibration_pacing_a
+
+.PHONY: sim-shift-fault
+sim-shift-fault: cases
+	rm -rf $(SHIFT_FAULT_DIR) && mkdir -p $(SHIFT_FAULT_DIR)/src
+	git archive HEAD rtl tb/standin | tar -x -C $(SHIFT_FAULT_DIR)/src
+	sed -e '$(SHIFT_FAULT_EDIT)' $(SHIFT_FAULT_DIR)/src/$(SHIFT_FAULT_FILE) > $(SHIFT_FAULT_DIR)/fault.sv
+	! cmp -s $(SHIFT_FAULT_DIR)/src/$(SHIFT_FAULT_FILE) $(SHIFT_FAULT_DIR)/fault.sv
+	test $$(grep -c '$(SHIFT_FAULT_SEEN)' $(SHIFT_FAULT_DIR)/fault.sv) = 2
+	mv $(SHIFT_FAULT_DIR)/fault.sv $(SHIFT_FAULT_DIR)/src/$(SHIFT_FAULT_FILE)
+	$(MAKE) --no-print-directory SIM_ROOT=$(SHIFT_FAULT_DIR)/src SIM_OBJ=$(SHIFT_FAULT_DIR)/obj \
+	    SIM_DIR=$(SHIFT_FAULT_DIR) sim-build
+	@if ! timeout $(SIM_TIMEOUT) $(SHIFT_FAULT_DIR)/obj/Vtb_top +test=$(SHIFT_FAULT_TEST) +cases=$(BUILD)/cases \
+	        > $(SHIFT_FAULT_DIR)/test.log 2>&1 || grep -q '^PASS' $(SHIFT_FAULT_DIR)/test.log; then \
+	    echo "sim-shift-fault: the live origin passed $(SHIFT_FAULT_TEST) or the test did not run"; exit 1; fi
+	@grep -E '^FAIL|ERROR' $(SHIFT_FAULT_DIR)/test.log | head -n 4
+	@grep -qE 'ERROR .*(volume words differ from the model|WINDOW_MISS_COUNT is)' $(SHIFT_FAULT_DIR)/test.log \
+	    || { echo "sim-shift-fault: the test failed, but not on the volume or the miss count"; exit 1; }
+	@echo "sim-shift-fault: the live origin caught"
 
 TEST ?= smoke_pacing_a
 sim-run: cases sim-build

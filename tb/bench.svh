@@ -35,6 +35,10 @@
     int miss_expected = 0;
     bit missed_voxels [int];
 
+    // voxel updates with a tap off the detector, counted by tb_top
+    bit off_watch = 0;
+    int off_detector_updates = 0;
+
     // sdram reset raised inside the card and the dma read hold, acted on by tb_top
     bit sdram_reset_request = 0;
     bit dma_read_hold = 0;
@@ -148,10 +152,33 @@
 
     task upload(input scan_case_t scan, input logic [24:0] base, input int max_words, input int max_gap);
       record_t records [$];
-      Transfer transfers [$];
-      int window = 8;
       upload_records(scan, max_words, max_gap, records);
       tb_note($sformatf("upload %s to 0x%07h in %0d memory writes", scan.name, base, records.size()));
+      send_records(records, base);
+    endtask
+
+    // only the writes that differ from those of the scan already in the buffer
+    task upload_changes(input scan_case_t scan, input scan_case_t previous, input logic [24:0] base);
+      record_t records [$], old_records [$], changed [$];
+      upload_records(scan, 4096, 128, records);
+      upload_records(previous, 4096, 128, old_records);
+      foreach (records[i])
+        if (records.size() != old_records.size() || !same_record(records[i], old_records[i]))
+          changed.push_back(records[i]);
+      tb_note($sformatf("upload %s over %s to 0x%07h in %0d of %0d memory writes", scan.name, previous.name, base,
+                        changed.size(), records.size()));
+      send_records(changed, base);
+    endtask
+
+    function bit same_record(input record_t a, input record_t b);
+      if (a.offset != b.offset || a.words.size() != b.words.size()) return 0;
+      foreach (a.words[i]) if (a.words[i] !== b.words[i]) return 0;
+      return 1;
+    endfunction
+
+    task send_records(input record_t records [$], input logic [24:0] base);
+      Transfer transfers [$];
+      int window = 8;
       // a few writes are kept in flight so that the link never waits on the host
       foreach (records[i]) begin
         logic [31:0] payload [] = new[records[i].words.size()];

@@ -70,16 +70,17 @@ module tb_top;
     end
   end
 
-  // independent count of the voxels with an on-detector tap outside the lane's window
+  // independent count of the voxels with an on-detector tap outside the lane's window, and of the
+  // voxel updates with a tap off the detector
   for (genvar lane = 0; lane < 8; lane++) begin : g_miss
     int column;
     longint u_q, v23_first, v23_step, tap_u, tap_v;
     int u_origin, v_origin, nu, nv, i, j, k0;
-    bit miss;
+    bit miss, off;
 
     always @(posedge dut.clk_core) begin
       #1;
-      if (bench != null && bench.miss_watch) begin
+      if (bench != null && (bench.miss_watch || bench.off_watch)) begin
         if (dut.card.engine.g_lane[lane].u_lane.gather.step_start) column = 0;
         if (dut.card.engine.g_lane[lane].u_lane.gather.column_valid &&
             dut.card.engine.g_lane[lane].u_lane.gather.view_valid) begin
@@ -95,18 +96,21 @@ module tb_top;
           k0 = (int'(dut.card.engine.g_lane[lane].u_lane.coordinates.z2_step) + bench.miss_nz - 1) / 2;
           for (int kz = 0; kz < 16; kz++) begin
             miss = 0;
+            off = 0;
             for (int a = 0; a < 2; a++)
               for (int b = 0; b < 2; b++) begin
                 tap_u = (u_q >>> 12) + a;
                 tap_v = ((v23_first + longint'(kz) * v23_step) >>> 23) + b;
-                if (tap_u >= 0 && tap_u < nu && tap_v >= 0 && tap_v < nv &&
-                    (tap_u - u_origin < 0 || tap_u - u_origin > 63 || tap_v - v_origin < 0 || tap_v - v_origin > 31))
+                if (tap_u < 0 || tap_u >= nu || tap_v < 0 || tap_v >= nv)
+                  off = 1;
+                else if (tap_u - u_origin < 0 || tap_u - u_origin > 63 || tap_v - v_origin < 0 || tap_v - v_origin > 31)
                   miss = 1;
               end
-            if (miss) begin
+            if (miss && bench.miss_watch) begin
               bench.miss_expected++;
               bench.missed_voxels[((k0 + kz) * bench.miss_ny + j) * bench.miss_nx + i] = 1;
             end
+            if (off && bench.off_watch) bench.off_detector_updates++;
           end
           column++;
         end

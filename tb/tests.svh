@@ -70,12 +70,12 @@
       check_volume(second, 4096, "second volume");
     endtask
 
-    task test_commit_during_run();
+    task test_commit_during_run(input string first_name = "smoke", input string second_name = "second_geometry");
       scan_case_t first, second;
       int run_error, run, second_run;
       logic [31:0] status;
-      load_case("smoke", first);
-      load_case("second_geometry", second);
+      load_case(first_name, first);
+      load_case(second_name, second);
       if (!first.loaded || !second.loaded) return;
       host.pacing = pacing_b;
 
@@ -907,10 +907,10 @@
       end
     endtask
 
-    task test_reset_engine_mid_fetch();
+    task test_reset_engine_mid_fetch(input string name = "smoke");
       scan_case_t scan;
       int run_error, run;
-      load_case("smoke", scan);
+      load_case(name, scan);
       if (!scan.loaded) return;
       host.pacing = PACING_A;
       return_watch = 1;
@@ -1439,6 +1439,199 @@
       write_register(REG_RELEASE, 1, ST_OK);
     endtask
 
+    // per-view detector shifts
+
+    localparam int TERM_TABLE = 'h100;
+
+    // du and dv of every view as the upload writes them, in 2^-12 sample
+    function void uploaded_shifts(input scan_case_t scan, output int du [$], output int dv [$]);
+      logic [31:0] term [int];
+      int position = 0;
+      du = {};
+      dv = {};
+      while (position < scan.upload.size() && scan.upload[position] != 32'hFFFFFFFF) begin
+        int offset = int'(scan.upload[position]);
+        int length = int'(scan.upload[position + 1]);
+        for (int i = 0; i < length; i++)
+          if (offset + i >= TERM_TABLE && offset + i < TERM_TABLE + 4 * scan.views)
+            term[offset + i - TERM_TABLE] = scan.upload[position + 2 + i];
+        position += 2 + length;
+      end
+      for (int n = 0; n < scan.views; n++) begin
+        if (!term.exists(4 * n + 2) || !term.exists(4 * n + 3)) begin
+          tb_error($sformatf("case %s: the upload has no du or dv word for view %0d", scan.name, n));
+          return;
+        end
+        du.push_back(int'(term[4 * n + 2]));
+        dv.push_back(int'(term[4 * n + 3]));
+      end
+    endfunction
+
+    // a case that must run to the end, with a fractional shift of both signs in u and in v and
+    // every view's pair of shifts its own
+    function void expect_shifted_case(input scan_case_t scan);
+      int du [$], dv [$];
+      int u_low = 0, u_high = 0, v_low = 0, v_high = 0, u_fraction = 0, v_fraction = 0;
+      int repeats = 0, same_in_u_and_v = 0;
+      int u_min = 0, u_max = 0, v_min = 0, v_max = 0;
+      if (scan.run_error != 0 || scan.window_misses != 0)
+        tb_error($sformatf("case %s expects run code %0d and %0d window misses, the test is written for a whole run",
+                           scan.name, scan.run_error, scan.window_misses));
+      uploaded_shifts(scan, du, dv);
+      if (du.size() != scan.views) return;
+      foreach (du[n]) begin
+        if (n == 0 || du[n] < u_min) u_min = du[n];
+        if (n == 0 || du[n] > u_max) u_max = du[n];
+        if (n == 0 || dv[n] < v_min) v_min = dv[n];
+        if (n == 0 || dv[n] > v_max) v_max = dv[n];
+        if (du[n] < 0) u_low++;
+        if (du[n] > 0) u_high++;
+        if (dv[n] < 0) v_low++;
+        if (dv[n] > 0) v_high++;
+        if (du[n] % 4096 != 0) u_fraction++;
+        if (dv[n] % 4096 != 0) v_fraction++;
+        if (du[n] == dv[n]) same_in_u_and_v++;
+        for (int m = 0; m < n; m++)
+          if (du[m] == du[n] && dv[m] == dv[n]) repeats++;
+      end
+      tb_note($sformatf("case %s: du from %.3f to %.3f, dv from %.3f to %.3f samples", scan.name, u_min / 4096.0,
+                        u_max / 4096.0, v_min / 4096.0, v_max / 4096.0));
+      if (u_low == 0 || u_high == 0 || v_low == 0 || v_high == 0 || u_fraction == 0 || v_fraction == 0 ||
+          repeats != 0 || same_in_u_and_v == scan.views)
+        tb_error($sformatf("case %s: du has %0d negative, %0d positive and %0d fractional views, dv %0d, %0d and %0d, %0d pairs of views share their shifts, %0d views have du = dv",
+                           scan.name, u_low, u_high, u_fraction, v_low, v_high, v_fraction, repeats,
+                           same_in_u_and_v));
+    endfunction
+
+    // every tile and group of a whole run, none after a geometry error
+    task expect_steps(input scan_case_t scan);
+      logic [31:0] steps;
+      int expected = scan.run_error == 2 ? 0 :
+                     scan.nx / 32 * (scan.ny / 32) * (scan.nz / 16) * ((scan.views + 7) / 8);
+      if (scan.run_error == 1) tb_error($sformatf("case %s: no step count is derived for a window error", scan.name));
+      read_register(REG_STEP_COUNT, steps);
+      if (int'(steps) != expected)
+        tb_error($sformatf("STEP_COUNT is %0d after %s, %0d expected", steps, scan.name, expected));
+    endtask
+
+    task test_shift_pacing(input string name, input bit paced);
+      scan_case_t scan;
+      load_case(name, scan);
+      if (!scan.loaded) return;
+      expect_shifted_case(scan);
+      if (paced) begin
+        host.pacing = pacing_b;
+        reconstruct(scan, 1, 16 * 128, 128, 1000);
+      end else begin
+        host.pacing = PACING_A;
+        reconstruct(scan, 0, 1, 0, 4096);
+      end
+      expect_steps(scan);
+      write_register(REG_RELEASE, 1, ST_OK);
+    endtask
+
+    // the shifts take windows past the detector edges, and the taps there must read zero
+    task test_shift_off_detector();
+      scan_case_t scan;
+      load_case("shift_off_detector", scan);
+      if (!scan.loaded) return;
+      expect_shifted_case(scan);
+      host.pacing = PACING_A;
+      off_detector_updates = 0;
+      off_watch = 1;
+      reconstruct(scan, 0, 4096, 128, 4096);
+      off_watch = 0;
+      tb_note($sformatf("%0d voxel updates with a tap off the detector", off_detector_updates));
+      if (off_detector_updates == 0) tb_error("no tap fell off the detector");
+      expect_steps(scan);
+      write_register(REG_RELEASE, 1, ST_OK);
+    endtask
+
+    // one scan of the sequence below: run it from buffer 0 and check the end, and for a geometry
+    // error that the volume still holds the words of the last whole run
+    task shift_rule_run(input scan_case_t scan, input scan_case_t previous, input scan_case_t last_whole);
+      int run_error, run;
+      logic [31:0] words [$];
+      logic [3:0] code;
+      int good_count, bad;
+      word_array_t past_views = new[2];
+      if (previous.loaded) upload_changes(scan, previous, SCAN_BUFFER_0);
+      else upload(scan, SCAN_BUFFER_0, 4096, 128);
+      if (!previous.loaded) begin
+        // bad words in the term table past the scan's views, which the check must ignore
+        past_views[0] = 32'h01000800;
+        past_views[1] = 32'hFFF00800;
+        write_memory(32'(SCAN_BUFFER_0) + 32'(TERM_TABLE + 4 * scan.views + 2), past_views, ST_OK);
+        past_views[0] = 32'h80000000;
+        past_views[1] = 32'h7FFFFFFF;
+        write_memory(32'(SCAN_BUFFER_0) + 32'(TERM_TABLE + 4 * 299 + 2), past_views, ST_OK);
+      end
+      write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
+      commit(0);
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      expect_steps(scan);
+      if (scan.run_error == 0) begin
+        check_volume(scan, 4096, scan.name);
+      end else begin
+        expect_buffer(0, HOST, 0, $sformatf("after the geometry error of %s", scan.name));
+        if (last_whole.loaded) begin
+          host.mem_read(VOLUME_BASE, 4096, words, code, good_count);
+          bad = 0;
+          foreach (words[i]) if (words[i] !== last_whole.volume[i]) bad++;
+          if (code != ST_OK || bad != 0)
+            tb_error($sformatf("after the geometry error of %s, %0d of the first 4,096 volume words differ from %s (read status %0d)",
+                               scan.name, bad, last_whole.name, code));
+        end
+      end
+      write_register(REG_RELEASE, 1, ST_OK);
+    endtask
+
+    // a geometry error first, so that the accepted scan after it shows the check's flag cleared
+    task test_shift_rule_edges();
+      string names [] = '{"shift_past_u_low", "shift_edges", "shift_past_u_high", "shift_past_v_low",
+                          "shift_past_v_high", "shift_wrap_u", "shift_wrap_v"};
+      scan_case_t scans [7];
+      scan_case_t previous, last_whole;
+      previous.loaded = 0;
+      last_whole.loaded = 0;
+      foreach (names[i]) begin
+        load_case(names[i], scans[i]);
+        if (!scans[i].loaded) return;
+        if (scans[i].run_error != (names[i] == "shift_edges" ? 0 : 2) || scans[i].window_misses != 0)
+          tb_error($sformatf("case %s expects run code %0d with %0d window misses, the test is written for %0d",
+                             names[i], scans[i].run_error, scans[i].window_misses,
+                             names[i] == "shift_edges" ? 0 : 2));
+      end
+      host.pacing = PACING_A;
+      foreach (scans[i]) begin
+        shift_rule_run(scans[i], previous, last_whole);
+        previous = scans[i];
+        if (scans[i].run_error == 0) last_whole = scans[i];
+      end
+    endtask
+
+    task test_shift_commit_during_run();
+      scan_case_t first, second;
+      load_case("shift_calibration", first);
+      load_case("shift_second", second);
+      if (!first.loaded || !second.loaded) return;
+      expect_shifted_case(first);
+      expect_shifted_case(second);
+      test_commit_during_run(first.name, second.name);
+      expect_steps(second);
+    endtask
+
+    task test_shift_reset_engine_mid_fetch();
+      scan_case_t scan;
+      load_case("shift_off_detector", scan);
+      if (!scan.loaded) return;
+      expect_shifted_case(scan);
+      test_reset_engine_mid_fetch(scan.name);
+      expect_steps(scan);
+    endtask
+
     task run_test(input string name, output bit known);
       known = 1;
       case (name)
@@ -1484,6 +1677,12 @@
         "window_error_late": test_error_case("window_error_late", 1);
         "geometry_error": test_error_case("geometry_error", 2);
         "geometry_error_source_inside": test_error_case("source_inside", 2);
+        "shift_calibration_pacing_a": test_shift_pacing("shift_calibration", 0);
+        "shift_calibration_pacing_b": test_shift_pacing("shift_calibration", 1);
+        "shift_off_detector": test_shift_off_detector();
+        "shift_rule_edges": test_shift_rule_edges();
+        "shift_commit_during_run": test_shift_commit_during_run();
+        "shift_reset_engine_mid_fetch": test_shift_reset_engine_mid_fetch();
         default: known = 0;
       endcase
     endtask
