@@ -357,6 +357,22 @@ numbers refer to the testbench cases of the link protocol section.
      - case 23: the chip takes the header and the 512 data words of a read and refuses its trailer,
        then the clock stops; E1 names the read with cut clear, E2 with not sent set, the cut
        response is dropped and the read sent again returns whole
+   * - ``shift_calibration_pacing_a``, ``shift_calibration_pacing_b``
+     - ``shift_calibration`` (a different fractional shift on every view) uploaded and read as
+       ``smoke_pacing_a`` and ``smoke_pacing_b`` do; run code 0, no window miss, STEP_COUNT 24,
+       volume
+   * - ``shift_off_detector``
+     - ``shift_off_detector``, whose shifts take windows past the detector edges; at least one voxel
+       update with a tap off the detector, run code 0, no window miss, STEP_COUNT 24, volume
+   * - ``shift_rule_edges``
+     - seven scans in turn, each shifted axis exactly at an edge of the rule (accepted, volume) or
+       one unit past it, and two shifts whose low bits alone are in range (geometry error before
+       the first step); out-of-range words at views past n_views are ignored (see Detector shifts)
+   * - ``shift_commit_during_run``
+     - as ``commit_during_run`` with ``shift_calibration`` and ``shift_second``; both volumes,
+       STEP_COUNT 32 after the second run
+   * - ``shift_reset_engine_mid_fetch``
+     - as ``reset_engine_mid_fetch`` with ``shift_off_detector``; STEP_COUNT 24 after the new run
 
 Window misses
 -------------
@@ -423,6 +439,81 @@ and again until 22 us after the engine reset. Each write restarts the SDRAM_RESE
 after the engine reset. The domain is held in reset for at most about 25 us, inside the 36 us that
 the SDRAM section of the specification allows between two refreshes.
 
+Detector shifts
+---------------
+
+The shift tests use the cases below. Each view's du and dv are taken from the term table of the
+case's upload, and a case that must run to the end is refused by its test unless every view has
+its own pair (du, dv) and both du and dv take both signs and a fraction of a sample somewhere. A
+case writer that drops the shifts therefore fails these tests instead of passing them on zero
+shifts. After each run of a shift test STEP_COUNT must equal the number of tiles times the number
+of groups of eight views, or zero after a geometry error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Shifts
+     - Expected end
+   * - ``shift_calibration``
+     - smoke frame, calibration profile (du from -2.976 to 2.326, dv from -1.754 to 1.754 samples)
+     - ok
+   * - ``shift_off_detector``
+     - smoke volume on a 100 x 64 detector with u0 = 49.5, extreme profile with seed 2 (du from
+       -14.406 to 15.828, dv from -15.780 to 13.713 samples)
+     - ok
+   * - ``shift_second``
+     - ``second_geometry`` (27 views), extreme profile with seed 5
+     - ok
+   * - ``shift_edges``
+     - smoke frame with 21 views and noise samples, u0 + du = 0 on view 0, u0 + du = nu 2^12 - 1
+       on views 1 and 20, v0 + dv = 0 on views 2 and 20, v0 + dv = nv 2^12 - 1 on view 3, no shift
+       elsewhere
+     - ok
+   * - ``shift_past_u_low``, ``shift_past_u_high``
+     - as ``shift_edges`` with u0 + du = -1 on view 20, or u0 + du = nu 2^12 on view 7
+     - geometry error
+   * - ``shift_past_v_low``, ``shift_past_v_high``
+     - as ``shift_edges`` with v0 + dv = -1 on view 8, or v0 + dv = nv 2^12 on view 0
+     - geometry error
+   * - ``shift_wrap_u``
+     - as ``shift_edges`` with du = 0x01000800 on view 13, which is half a sample in its low 24 bits
+     - geometry error
+   * - ``shift_wrap_v``
+     - as ``shift_edges`` with dv = 0xFFF00800 on view 5, which is half a sample in its low 20 bits
+     - geometry error
+
+The smoke frame already puts half of its windows past the left or right detector edge, so
+``shift_off_detector`` uses a wider detector on which every window of the unshifted scan lies. The
+window bound of the model places the 160 tile-view windows of the unshifted scan within columns 2
+to 96 and rows 11 to 52, and with the shifts 26 of them reach past an edge (columns -8 to 109, rows
+-4 to 65). While
+the test runs, the monitor of ``tb_top`` that counts window misses also counts every voxel update of
+a valid view with one of its four taps off the detector, from the lane's coordinates, and the test
+fails when the count is zero. Such a tap reads zero in the model, so the volume shows whether the
+window fetch gives zero there.
+
+``shift_rule_edges`` runs ``shift_past_u_low``, ``shift_edges`` and the other five failing cases in
+this order from buffer 0 with pacing A. The first upload is whole. The cases share their geometry
+and samples, so each later upload sends only the memory writes that differ from the scan before.
+These are the term table and, where the model chose another output scale, the header. Before the
+first commit the test writes out-of-range shifts into the term table at view 21 (0x01000800,
+0xFFF00800) and view 299 (0x80000000, 0x7FFFFFFF). The term load reads two views a burst, so with
+the odd view count of these cases the engine reads view 21 with view 20 and must not check it. The
+accepted scan therefore also shows that views past n_views are ignored. ERROR_CLEAR precedes every
+run, so the sticky bits belong to that run. A failing case must end with LAST_ERROR 2, RUN_ERROR
+and GEOMETRY_ERROR set, WINDOW_MISS_COUNT and STEP_COUNT 0, buffer 0 back with the host, and the
+first 4,096 volume words still those of ``shift_edges``, so no tile was written back.
+``shift_edges`` follows a geometry error, so its run also shows that the check's flag of the failed
+scan was cleared.
+
+``make sim-shift-fault`` plants the fault of row D1 of the Design review in a copy of the committed
+RTL. The ``u_origin`` and ``v_origin`` connections of the ``column_math`` instance in
+``coord_unit`` are moved from the step registers to the ports fed by the fetch engine's per-lane
+origins, which are reloaded while the step still runs. The target checks that the edit took,
+builds the testbench on the copy and runs ``shift_calibration_pacing_a``, and it passes only when
+the test fails on the volume or on WINDOW_MISS_COUNT.
+
 Targets
 =======
 
@@ -455,6 +546,8 @@ Targets
        after reset, on the ID read, and when Icarus cannot compile the design
    * - ``make sim-sdram-check``
      - the check of the SDRAM model above
+   * - ``make sim-shift-fault``
+     - the planted fault of Detector shifts; not part of ``make ci``
 
 Plusargs ``+seed``, ``+tx_min``, ``+rx_min`` and ``+read_chunk`` change the random seed, the
 shortest stall of pacing B and the read size, for diagnosis.
@@ -684,6 +777,74 @@ On ``1a575be`` the SDRAM_ERROR set by a run end with code 3 was also lost to the
 from its write-back crossing. The pending-start test saw SDRAM_READY clear at one STATUS read
 only, because the sdram domain was ready again by the second read.
 
+Detector shifts on c74f0ad
+--------------------------
+
+The CI set of 48 tests was run by ``make sim-test`` with four tests in parallel, the testbench of
+``cb23aac`` and the RTL of ``c74f0ad`` (``make sim-snapshot``), which holds the shift RTL of
+``0d849e6``. It ended with 48 passed, 0 failed, and the tests took 6 min 26 s after the build. The
+six shift tests add about 5.4 min of test time to the set, or 80 s with four workers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+     - Time
+     - Seen
+   * - ``shift_calibration_pacing_a``
+     - pass
+     - 38 s
+     - 1,282 memory writes, run code 0, STEP_COUNT 24, 65,536 volume words equal to the model
+   * - ``shift_calibration_pacing_b``
+     - pass
+     - 54 s
+     - 82 memory writes into buffer 1 under pacing B, the same results
+   * - ``shift_off_detector``
+     - pass
+     - 42 s
+     - 23,780 voxel updates with a tap off the detector, run code 0, no window miss, volume equal
+   * - ``shift_rule_edges``
+     - pass
+     - 47 s
+     - the run of each failing case ends after 24 us with LAST_ERROR 2 and STEP_COUNT 0, and its
+       upload is one or two memory writes; ``shift_edges`` runs to the end with its volume equal
+   * - ``shift_commit_during_run``
+     - pass
+     - 98 s
+     - ``shift_second`` uploaded and committed during the first run, both volumes equal
+   * - ``shift_reset_engine_mid_fetch``
+     - pass
+     - 42 s
+     - 7 window bursts in flight at the engine reset, START taken at the first try, volume equal
+
+On the RTL of ``cc2b06a``, from before the shift RTL, the six tests failed as they should. The
+volumes differed in 64,841 (``shift_calibration``) or 65,536 of 65,536 words, the first failing
+case of ``shift_rule_edges`` ran to the end with code 0 and 24 steps, and ``shift_off_detector``
+counted no tap off the detector. ``shift_calibration_pacing_a`` also failed on a copy of
+``shift_calibration`` with zero shifts, at the check of the case's shifts.
+
+.. list-table:: Checks against planted faults on c74f0ad
+   :header-rows: 1
+
+   * - RTL
+     - Test
+     - First error
+   * - live per-lane origin in ``coord_unit`` (``make sim-shift-fault``)
+     - ``shift_calibration_pacing_a``
+     - WINDOW_MISS_COUNT is 218,060, 0 expected; 65,097 of 65,536 volume words differ from the
+       model
+   * - ``fetch_engine`` checks every view of the term load, ``n_views`` and beyond
+     - ``shift_rule_edges``
+     - ``shift_edges`` ends with code 2 and STEP_COUNT 0
+   * - ``fetch_engine`` checks only the low 20 bits of the shifted axis
+     - ``shift_rule_edges``
+     - ``shift_wrap_u`` ends with code 0 and 24 steps, and so does ``shift_wrap_v``
+
+The last two faults were edited by hand into copies of the same RTL and have no make target.
+With the live origin the lanes' windows no longer hold every tap, so the miss count is the first
+error in the smoke frame, although the failing case of row D1 of the Design review has none.
+
 Earlier runs
 ------------
 
@@ -842,5 +1003,10 @@ The following is not checked, or checked more weakly than the plan asks.
   driven nor used. A planted width truncation in ``oropendola_top`` fails ``make sim-lint`` as it
   should.
 * The full-size reconstruction (256^3 voxels, 300 views) is not part of this testbench's CI set.
+* Shifts past n_views are written only at view 21 of a 21-view scan, which the engine reads with
+  view 20, and at view 299, which it does not read.
+* No test isolates the three columns of a step that are still in the column pipeline at the next
+  step's start. A fault that gives them the next view's origin would change the volume of the
+  shift tests, but it was not planted.
 * The CI set runs seed 1 alone. Seeds 2 and 3 of ``smoke_pacing_b`` and ``release_behind_read``,
   and seed 3 of ``commit_during_run``, passed on ``fe43c17``.
