@@ -8,7 +8,8 @@ recomputed its budgets, and reported only faults that they could show with a fai
 bridge link protocol was then reviewed again by model checking (see the link protocol section of
 the specification), and its findings are listed here in the same way. Rows F1 to F10 were found
 after integration, by reading the code, by probes in the testbenches and by the structural
-crossing check. Every fix below is part of
+crossing check. Rows D1 and D2 come from a review of the per-view detector shifts of release 1.1,
+made in the same way before their design work. Every fix below is part of
 the architecture or the specification.
 
 A row stays open until the test or run that covers it exists and passes. The status column gives
@@ -46,8 +47,10 @@ Findings
        in the later release already needs 33 rows.
      - serious
      - The envelope is defined on the unclipped window, so any supported shift fits.
-     - ``fdk_envelope`` on unclipped windows, later release run ``detector_shift_16``
-     - envelope part passes (shifts of +-16 samples leave the worst window unchanged); the later release run is open
+     - ``fdk_envelope`` on unclipped windows, ``make envelope-shift`` (every view its own fractional
+       shift of up to 16 samples in u and v)
+     - passes: ``make envelope-shift`` at cc2b06a, every one of 307,200 windows fits, worst 58 x 31,
+       no tap outside its window, full run without a window miss
    * - R3
      - The host reads the volume, then writes RELEASE and START, and stops draining the link for
        3 s. RELEASE took effect because only earlier writes were ordered, and about 480 tiles of
@@ -323,6 +326,37 @@ Findings
      - The clear is applied ahead of the events of its cycle, so the event wins.
      - link unit testbench, ERROR_CLEAR held until a run end or window miss arrives in its cycle
      - passes; fails on 1a575be with every sticky bit cleared
+   * - D1
+     - Per-view detector shifts loaded into the fetch engine's per-lane origin copies are reloaded
+       about 111 cycles after step_start, while the lane still computes the step, and the column
+       pipeline adds the origin at stages 46 and 47. With du(0) = 0 and du(8) = 0.5 sample, lane 0
+       computes 1,020 of the 1,024 columns of its step with view 8's shift. The windows were bounded
+       with the right shift, so no tap leaves its window and the volume is silently wrong.
+     - serious
+     - The term store keeps each view's checked shifted origins beside c and s. The coordinate
+       unit latches its view's origins at step_start with c and s, and every column carries its own
+       origins down the column pipeline. The window bound gives each corner column its own view's
+       origins in the same way. The per-lane copies are never read after step_start.
+     - tb cases ``shift_calibration_pacing_a``, ``shift_calibration_pacing_b``,
+       ``shift_commit_during_run``, ``shift_reset_engine_mid_fetch``; ``make sim-shift-fault``;
+       ``lane_coord_tb`` and ``lane_tb`` change the live origin inputs after step_start; full-length
+       run with calibration-like shifts
+     - tb cases pass on the RTL of c74f0ad; with the live origin planted ``shift_calibration_pacing_a``
+       fails (218,060 window misses, 65,097 of 65,536 volume words differ), because the lanes also
+       pick up the next step's window origins and idle lanes' zero origins, so the fault is not silent
+       in this testbench
+   * - D2
+     - With du and dv stored in 24 bits, a check made on the stored value passes du = 0x01000800
+       (about 4,096.5 samples) as 0x000800 (0.5 sample), while the model refuses the scan with the
+       geometry error.
+     - minor
+     - The full 32-bit words are checked as they arrive at the term load, with 33-bit sums, and the
+       term store keeps only the checked 20-bit origins. A failing view ends the run with the
+       geometry error before the first step.
+     - tb case ``shift_rule_edges``, ``model-test``
+     - passes: each edge of the shifted axis rule accepted, one unit past each edge and the words
+       0x01000800 and 0xFFF00800 end with code 2 and no step; a check of the low 20 bits alone runs
+       both wrap cases to the end with code 0
 
 Tests and runs
 ==============
@@ -448,9 +482,16 @@ These are the names under which the testbench and the flow implement the checks 
    * - ``make crossing-check``
      - run
      - routed delay of every crossing and skew between the bits of every Gray pointer
-   * - ``detector_shift_16``
+   * - ``make envelope-shift``, ``make accuracy-shift``
      - run
-     - later release, envelope and testbench with detector shifts of at least 16 samples
+     - envelope with every view its own shift of up to 16 samples, accuracy with calibration-like
+       and extreme shifts
+   * - ``shift_calibration_pacing_a``, ``shift_rule_edges`` and the other ``shift_`` tests
+     - tb cases
+     - per-view detector shifts against the model, the shifted axis rule at its edges
+   * - ``make sim-shift-fault``
+     - run
+     - ``shift_calibration_pacing_a`` on RTL whose coordinate units read the live per-lane origins
    * - ``make rate-full``
      - run
      - full 256^3 x 300 reconstruction in Verilator with the SDRAM occupancy counters and an
