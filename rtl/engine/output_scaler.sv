@@ -1,6 +1,7 @@
 module output_scaler #(
   parameter int BUFFER_WORDS = 32,
-  parameter int PACE_CREDITS = 8
+  parameter int PACE_CREDITS = 8,
+  parameter int LEAST_SPACING = 100
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -69,21 +70,36 @@ module output_scaler #(
   logic credit_due, credit_add, credit_spend;
   logic paced;
 
+  // The spacing never falls below LEAST_SPACING while window reads can share the bus, because a
+  // step can then carry no more write-back bursts than the specification's bus limit leaves room
+  // for. The sequencer sends a zero spacing both for the drain after the last step and for tiles
+  // of one or two steps, so a zero means full speed only after a tile of the run has started
+  // with a spacing.
+  logic run_paced;
+  logic full_speed;
+  logic [9:0] spacing;
+
+  assign full_speed = burst_spacing == '0 && run_paced;
+  assign spacing = burst_spacing > 10'(LEAST_SPACING) ? burst_spacing : 10'(LEAST_SPACING);
+
   assign credit_due = pace_timer == '0;
   assign credit_spend = burst_push && credits != '0;
   assign credit_add = credit_due && (credits != 4'(PACE_CREDITS) || credit_spend);
-  assign paced = burst_spacing == '0 || credits != '0;
+  assign paced = full_speed || credits != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pace_timer <= '0;
       credits <= '0;
+      run_paced <= 1'b0;
     end else if (run_clear) begin
       pace_timer <= '0;
       credits <= '0;
+      run_paced <= 1'b0;
     end else begin
+      if (start && burst_spacing != '0) run_paced <= 1'b1;
       if (!credit_due) pace_timer <= pace_timer - 10'd1;
-      else if (burst_spacing != '0) pace_timer <= burst_spacing - 10'd1;
+      else if (!full_speed) pace_timer <= spacing - 10'd1;
       case ({credit_add, credit_spend})
         2'b10: credits <= credits + 4'd1;
         2'b01: credits <= credits - 4'd1;

@@ -4,6 +4,7 @@ module engine_core_scaler_tb;
 
   localparam int READ_LATENCY = 8;
   localparam int PACE_CREDITS = 8;
+  localparam int LEAST_SPACING = 100;
   localparam int TILE_WORDS = 8192;
   localparam logic [24:0] VOLUME_BASE = 25'h1400000;
   localparam int COMPARE_WORDS = TILE_WORDS;
@@ -136,25 +137,31 @@ module engine_core_scaler_tb;
     end
   endtask
 
-  // one tile (tx 1, ty 0, tz 0 of a 64 x 32 plane) from the given bank and scale; with hold set,
-  // the write-back stream stops for that many cycles after the 100th burst
+  // one tile (tx 1, ty 0, tz 0 of a 64 x 32 plane) from the given bank and scale; the tile before
+  // it is read out at first_spacing, and with hold set the write-back stream stops for that many
+  // cycles after the 100th burst
   task automatic scale_tile(input logic [17:0] multiplier, input logic [5:0] shift, input logic which,
-                            input logic [9:0] spacing, input int hold, input string name);
+                            input logic [9:0] spacing, input int hold, input string name,
+                            input logic [9:0] first_spacing = spacing);
     int missing = 0;
+    int paced_at;
     longint began;
     words_t tile_words, tile_expected;
     written.delete();
     out_mul = multiplier;
     out_shift = shift;
     bank = which;
-    burst_spacing = spacing;
+    burst_spacing = first_spacing;
     @(posedge clk) run_clear <= 1'b1;
     @(posedge clk) run_clear <= 1'b0;
     repeat (4) @(posedge clk);
 
     // the first tile after a clear sits at tx 0; read it out and discard, then the one at tx 1
     for (int tile = 0; tile < 2; tile++) begin
-      if (tile == 1) written.delete();
+      if (tile == 1) begin
+        written.delete();
+        burst_spacing = spacing;
+      end
       pushes.delete();
       @(posedge clk) start <= 1'b1;
       began = cycle;
@@ -186,11 +193,18 @@ module engine_core_scaler_tb;
     check(missing == 0 && written.size() == TILE_WORDS, {name, ": every word of the tile written once"});
     check(volume_mismatches(tile_words, tile_expected, TILE_WORDS) == 0, {name, ": scaled words"});
 
-    // paced tiles: the credit rule, and the tile done within its share of cycles even after a hold
-    if (spacing > 10'd17) begin
-      check(pushes.size() == 1024 && pace_violations(spacing) == 0, {name, ": bursts within the pacing credits"});
-      $display("  last burst %0d cycles after start, %0d at the spacing", pushes[$] - began, 1024 * int'(spacing));
-      check(pushes[$] - began <= 1024 * longint'(spacing), {name, ": tile within 1024 spacings"});
+    // A zero spacing drains at full speed only after a paced tile of the same run. Every other
+    // spacing is raised to the least one, so that no step carries more bursts than the bus limit
+    // allows at any view count.
+    if (spacing == 10'd0 && first_spacing != 10'd0) begin
+      $display("  last burst %0d cycles after start, full-speed drain", pushes[$] - began);
+      check(pushes.size() == 1024 && pushes[$] - began <= 1024 * 20, {name, ": full-speed drain"});
+    end else begin
+      paced_at = int'(spacing) > LEAST_SPACING ? int'(spacing) : LEAST_SPACING;
+      check(pushes.size() == 1024 && pace_violations(10'(paced_at)) == 0,
+            $sformatf("%s: bursts within the pacing credits at %0d cycles", name, paced_at));
+      $display("  last burst %0d cycles after start, %0d at the spacing", pushes[$] - began, 1024 * paced_at);
+      check(pushes[$] - began <= 1024 * longint'(paced_at), {name, ": tile within 1024 spacings"});
     end
   endtask
 
@@ -215,12 +229,15 @@ module engine_core_scaler_tb;
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
 
-    scale_tile(18'd1, 6'd1, 1'b0, 10'd0, 0, "out_mul 1, out_shift 1");
-    scale_tile(18'h3ffff, 6'd48, 1'b1, 10'd16, 0, "largest out_mul, out_shift 48");
+    scale_tile(18'd1, 6'd1, 1'b0, 10'd0, 0, "out_mul 1, out_shift 1, tiles of one step");
+    scale_tile(18'h3ffff, 6'd48, 1'b1, 10'd16, 0, "largest out_mul, out_shift 48, three steps a tile");
     scale_tile(18'h3ffff, 6'd20, 1'b0, 10'd48, 0, "largest out_mul, out_shift 20, saturating");
     scale_tile(18'd253137, 6'd26, 1'b1, 10'd0, 0, "smoke case scale");
+    scale_tile(18'd253137, 6'd26, 1'b0, 10'd96, 0, "eight steps a tile");
+    scale_tile(18'd253137, 6'd26, 1'b1, 10'd112, 0, "nine steps a tile");
     scale_tile(18'($urandom), 6'(1 + $urandom_range(47)), 1'b0, 10'd576, 0, "random scale, full-size spacing");
     scale_tile(18'd253137, 6'd26, 1'b1, 10'd576, 10 * 576, "full-size spacing, stream held for ten spacings");
+    scale_tile(18'd253137, 6'd26, 1'b0, 10'd0, 0, "drain after a paced tile", 10'd112);
     check(format_errors == 0, "write-back stream format");
 
     for (int address = 0; address < 16384; address++)
