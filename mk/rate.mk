@@ -1,3 +1,4 @@
+RATE_CFG ?= model/full_size.cfg
 RATE_DIR := $(BUILD)/rate
 RATE_CASE := $(RATE_DIR)/case
 RATE_OBJ := $(RATE_DIR)/obj
@@ -14,12 +15,12 @@ RATE_RTL := rtl/engine/engine_pkg.sv $(filter-out rtl/engine/engine_pkg.sv,$(sor
 RATE_STANDIN := $(addprefix tb/standin/,ODDRX1F.sv OFS1P3DX.sv OFS1P3BX.sv IFS1P3DX.sv BB.sv)
 RATE_TB := tb/tb_pkg.sv tb/sdram_model.sv tb/rate/rate_top.sv
 
-.PHONY: rate-case rate-build rate-run rate-check rate-full
+.PHONY: rate-case rate-build rate-run rate-check rate-full rate-full-shift rate-views
 
 # the full-size case is large, so it stays out of tests/cases and the CI case set
-$(RATE_CASE)/expect.memh: model/full_size.cfg $(MODEL_BUILD)/fdk_cases
+$(RATE_CASE)/expect.memh: $(RATE_CFG) $(MODEL_BUILD)/fdk_cases
 	@mkdir -p $(RATE_CASE)
-	$(MODEL_BUILD)/fdk_cases model/full_size.cfg --threads $(RATE_JOBS) --out $(RATE_CASE) > $(RATE_DIR)/case.txt
+	$(MODEL_BUILD)/fdk_cases $(RATE_CFG) --threads $(RATE_JOBS) --out $(RATE_CASE) > $(RATE_DIR)/case.txt
 
 rate-case: $(RATE_CASE)/expect.memh
 
@@ -68,3 +69,25 @@ rate-check: rate-case rate-build
 	    else echo "FAIL planted fault not caught by the $$check check"; missed=1; fi; \
 	  done; \
 	  [ $$missed = 0 ]
+
+# the whole reconstruction of a scan with per-view detector shifts, in folders of its own so that
+# it can run beside rate-full
+rate-full-shift:
+	$(MAKE) rate-full RATE_CFG=model/full_size_calibration.cfg RATE_DIR=$(BUILD)/rate_shift
+
+# Whole reconstruction of a scan with VIEWS views (model/full_size_views_<VIEWS>.cfg), no upload.
+# The runs share the simulator of rate-full, so make rate-build first when several are started
+# side by side.
+VIEWS ?= 8
+RATE_VIEWS_DIR := $(BUILD)/rate_views_$(VIEWS)
+
+rate-views: rate-build
+	$(MAKE) RATE_CFG=model/full_size_views_$(VIEWS).cfg RATE_DIR=$(RATE_VIEWS_DIR) RATE_OBJ=$(RATE_OBJ) \
+	    $(RATE_VIEWS_DIR)/case/expect.memh
+	@steps=$$((1024 * (($(VIEWS) + 7) / 8))); \
+	  echo "rate-views: $(VIEWS) views, $$steps steps, log $(RATE_VIEWS_DIR)/run.log, started $$(date -u '+%F %T') UTC"; \
+	  $(RATE_OBJ)/Vrate_top +case=$(RATE_VIEWS_DIR)/case +steps=$$steps +report=$(RATE_VIEWS_DIR)/steps.txt \
+	    > $(RATE_VIEWS_DIR)/run.log 2>&1; status=$$?; \
+	  grep -v '^\[' $(RATE_VIEWS_DIR)/run.log > $(RATE_VIEWS_DIR)/report.txt; \
+	  cat $(RATE_VIEWS_DIR)/report.txt; \
+	  grep -q '^PASS rate run$$' $(RATE_VIEWS_DIR)/report.txt && [ $$status = 0 ]

@@ -211,15 +211,18 @@ module rate_top;
   // geometry of the reference case
   localparam int NX = 256;
   localparam int NY = 256;
-  localparam int GROUPS = 38;
+  localparam int MOST_GROUPS = 38;
   localparam int TILES_X = NX / 32;
   localparam int TILES_Y = NY / 32;
   localparam int TILES = 1024;
   localparam int TILE_BURSTS = 32 * 32 * 16 / 2 / 8;
-  localparam int TOTAL_STEPS = TILES * GROUPS;
+  localparam int MOST_STEPS = TILES * MOST_GROUPS;
   localparam longint IDEAL_STEP = 16384;
-  localparam longint IDEAL_RUN = longint'(TOTAL_STEPS) * IDEAL_STEP;
-  localparam longint PEAK_UPDATES = longint'(NX) * NY * 256 * 300;
+
+  // set from the view count of the case
+  int groups = MOST_GROUPS;
+  int total_steps = MOST_STEPS;
+  longint peak_updates = 0;
 
   // scan buffer layout
   localparam int TERM_BASE = 32'h100;
@@ -301,6 +304,10 @@ module rate_top;
       index += 2 + length;
     end
     views = int'(image[6]);
+    if (views < 1 || views > 300) tb_fatal($sformatf("the case has %0d views", views));
+    groups = (views + 7) / 8;
+    total_steps = TILES * groups;
+    peak_updates = longint'(NX) * NY * 256 * views;
     $readmemh({case_dir, "/volume.memh"}, expected);
     tb_note($sformatf("preloaded %0d words in %0d transfers, %0d of them corrupted", words, transfers, corrupted));
   endtask
@@ -472,6 +479,22 @@ module rate_top;
   longint dma_bursts = 0;
   longint dma_words = 0;
 
+  bit engine_started = 0;
+  bit run_done = 0;
+  longint run_cycles_at_done = 0;
+
+  // The engine's share is also taken over every window of one step (20,480 sdram cycles) from the
+  // start to the end of the run, because a step that waits for its bank is longer than that.
+  localparam int WINDOW_CYCLES = 20480;
+  bit window_engine [WINDOW_CYCLES];
+  int window_slot = 0;
+  int window_busy = 0;
+  int window_limit = 14336;
+  longint window_cycles = 0;
+  int busiest_window = 0;
+  longint busiest_window_end = 0;
+  longint windows_over = 0;
+
   // 0 scan buffer 0, 1 scan buffer 1, 2 volume and above
   function automatic int region_of(logic [12:0] row);
     if (row < 13'h0A00) return 0;
@@ -540,6 +563,20 @@ module rate_top;
       read_due[slot] = 0;
     end
 
+    if (engine_started && !run_done) begin
+      window_busy += int'(engine_part) - int'(window_engine[window_slot]);
+      window_engine[window_slot] = engine_part;
+      window_slot = window_slot == WINDOW_CYCLES - 1 ? 0 : window_slot + 1;
+      window_cycles++;
+      if (window_cycles >= WINDOW_CYCLES) begin
+        if (window_busy > busiest_window) begin
+          busiest_window = window_busy;
+          busiest_window_end = window_cycles;
+        end
+        if (window_busy > window_limit) windows_over++;
+      end
+    end
+
     if (engine_part || dma_part) shadow_busy++;
     if (engine_part) shadow_engine++;
     else if (dma_part) shadow_dma_only++;
@@ -548,15 +585,15 @@ module rate_top;
   end
 
   // per-step records, taken at each step start and at the end of the run
-  longint step_run [TOTAL_STEPS + 1];
-  longint step_stall [TOTAL_STEPS + 1];
-  longint step_busy [TOTAL_STEPS + 1];
-  longint step_total [TOTAL_STEPS + 1];
-  longint step_engine [TOTAL_STEPS + 1];
-  longint step_dma_only [TOTAL_STEPS + 1];
-  longint step_dma_words [TOTAL_STEPS + 1];
-  longint step_wb_words [TOTAL_STEPS + 1];
-  longint step_window_bursts [TOTAL_STEPS + 1];
+  longint step_run [MOST_STEPS + 1];
+  longint step_stall [MOST_STEPS + 1];
+  longint step_busy [MOST_STEPS + 1];
+  longint step_total [MOST_STEPS + 1];
+  longint step_engine [MOST_STEPS + 1];
+  longint step_dma_only [MOST_STEPS + 1];
+  longint step_dma_words [MOST_STEPS + 1];
+  longint step_wb_words [MOST_STEPS + 1];
+  longint step_window_bursts [MOST_STEPS + 1];
   int steps_started = 0;
 
   // sdram side counts
@@ -586,11 +623,8 @@ module rate_top;
     step_window_bursts[index] = window_bursts;
   endfunction
 
-  bit run_done = 0;
-  longint run_cycles_at_done = 0;
-
   always @(posedge clk_core) begin
-    if (engine.step_start && steps_started < TOTAL_STEPS) begin
+    if (engine.step_start && steps_started < total_steps) begin
       take_record(steps_started);
       if (steps_started == upload_step) begin
         upload_go = 1;
@@ -608,11 +642,9 @@ module rate_top;
     if (core_done && !run_done) begin
       run_done = 1;
       run_cycles_at_done = longint'(core_run_cycles);
-      if (steps_started == TOTAL_STEPS) take_record(TOTAL_STEPS);
+      if (steps_started == total_steps) take_record(total_steps);
     end
   end
-
-  bit engine_started = 0;
 
   // tile completion in core cycles of the run
   longint tile_last_step_done [TILES];
@@ -620,8 +652,8 @@ module rate_top;
   int tiles_done = 0;
 
   always @(posedge clk_core) begin
-    if (engine.step_done && (core_steps + 1) % GROUPS == 0 && (core_steps + 1) / GROUPS <= TILES)
-      tile_last_step_done[(core_steps + 1) / GROUPS - 1] = longint'(core_run_cycles);
+    if (engine.step_done && (core_steps + 1) % groups == 0 && (core_steps + 1) / groups <= TILES)
+      tile_last_step_done[(core_steps + 1) / groups - 1] = longint'(core_run_cycles);
     // the notice that follows the sdram init arrives before the start and is not counted
     if (core_wb_ack_valid && engine_started) begin
       wb_acks++;
@@ -670,9 +702,9 @@ module rate_top;
   longint period_slack = 0;
 
   task automatic summarize();
-    int tiles = run_steps / GROUPS;
+    int tiles = run_steps / groups;
     int steps = run_steps;
-    bit full = run_steps == TOTAL_STEPS;
+    bit full = run_steps == total_steps;
     longint period, stall, worst_period = 0, worst_stall = 0, bursts, most_bursts = 0;
     int worst_step = 0;
     longint start_cycles, measured_cycles, busy, total, engine_busy, drain = 0, total_cycles;
@@ -736,7 +768,7 @@ module rate_top;
         end
       end
       if (report != 0)
-        $fdisplay(report, "%0d %0d %0d %0d %0d %0d %0d %0d %.2f %.2f %0d %0d %0d", s, s / GROUPS, s % GROUPS,
+        $fdisplay(report, "%0d %0d %0d %0d %0d %0d %0d %0d %.2f %.2f %0d %0d %0d", s, s / groups, s % groups,
                   period, period - IDEAL_STEP, stall, busy, total, 100.0 * busy / total,
                   100.0 * engine_busy / total, bursts, step_wb_words[s + 1] - step_wb_words[s],
                   step_dma_words[s + 1] - step_dma_words[s]);
@@ -763,15 +795,15 @@ module rate_top;
       $display("whole run: %0d steps, %0d tiles, core cycles from start to done %0d, %.4f s at 100 MHz, limit %0d",
                steps, tiles, total_cycles, total_cycles / 1.0e8, cycle_limit);
       $display("updates per cycle %.4f (%.2f %% of the peak of 8), %.1f M updates per second at 100 MHz",
-               real'(PEAK_UPDATES) / total_cycles, 100.0 * PEAK_UPDATES / total_cycles / 8.0,
-               real'(PEAK_UPDATES) / total_cycles * 100.0);
+               real'(peak_updates) / total_cycles, 100.0 * peak_updates / total_cycles / 8.0,
+               real'(peak_updates) / total_cycles * 100.0);
       $display("core cycles from start to the first step %0d; last step start to done %0d",
                start_cycles, step_run[steps] - step_run[steps - 1]);
     end else begin
       mean_period = real'(measured_cycles) / steps;
       mean_stall = mean_period - IDEAL_STEP;
       mean_counted_stall = real'(step_stall[steps] - step_stall[0]) / steps;
-      projection = start_cycles + TOTAL_STEPS * mean_period + drain;
+      projection = start_cycles + total_steps * mean_period + drain;
       $display("steps measured %0d (whole tiles 0 to %0d, tz outer, ty, tx inner), core cycles from start to first step %0d",
                steps, tiles - 1, start_cycles);
     end
@@ -781,7 +813,7 @@ module rate_top;
     $display("stall counted by cnt_stall_cycles: mean %.1f, largest %0d per step, %0d in all", mean_counted_stall,
              worst_stall, step_stall[steps] - step_stall[0]);
     $display("worst step %0d (tile %0d, group %0d): %0d cycles, %0d over the ideal", worst_step,
-             worst_step / GROUPS, worst_step % GROUPS, worst_period, worst_period - IDEAL_STEP);
+             worst_step / groups, worst_step % groups, worst_period, worst_period - IDEAL_STEP);
     $display("sdram busy %0d of %0d cycles over the measured steps, %.2f %%; busiest step %0d at %.2f %%",
              busy, total, busy_share, worst_busy_step, worst_busy_share);
     $display("engine share (window reads, write-back, refresh) %0d cycles, %.2f %%; busiest step %0d at %.2f %%; %0d intervals above %.1f %%",
@@ -794,8 +826,8 @@ module rate_top;
              sdram_low.count_activate, sdram_low.count_read, sdram_low.count_write, sdram_low.count_refresh,
              sdram_low.longest_refresh_gap / 1000.0);
     if (!full)
-      $display("projected full run: %0d + 38912 x %.1f + %0d = %.0f core cycles, %.4f s at 100 MHz, limit %0d",
-               start_cycles, mean_period, drain, projection, projection / 1.0e8, cycle_limit);
+      $display("projected full run: %0d + %0d x %.1f + %0d = %.0f core cycles, %.4f s at 100 MHz, limit %0d",
+               start_cycles, total_steps, mean_period, drain, projection, projection / 1.0e8, cycle_limit);
 
     // upload
     if (upload_step >= 0) begin
@@ -842,9 +874,14 @@ module rate_top;
     rate_met = projection <= cycle_limit;
     $display("%s rate: %s %.0f cycles against %0d, mean %.1f cycles per step over the ideal",
              rate_met ? "PASS" : "FAIL", full ? "measured" : "projected", projection, cycle_limit, mean_stall);
-    busy_met = engine_share <= busy_limit && worst_engine_share <= busy_limit;
-    $display("%s sdram occupancy: %.2f %% mean, %.2f %% busiest step, limit %.1f %%",
-             busy_met ? "PASS" : "FAIL", engine_share, worst_engine_share, busy_limit);
+    $display("busiest window of %0d sdram cycles: %0d engine cycles, %.2f %%, ending %0d cycles after the start; %0d windows above %.1f %%",
+             WINDOW_CYCLES, busiest_window, 100.0 * busiest_window / WINDOW_CYCLES, busiest_window_end,
+             windows_over, busy_limit);
+    busy_met = engine_share <= busy_limit && worst_engine_share <= busy_limit && window_cycles >= WINDOW_CYCLES &&
+               windows_over == 0;
+    $display("%s sdram occupancy: %.2f %% mean, %.2f %% busiest step, %.2f %% busiest window, limit %.1f %%",
+             busy_met ? "PASS" : "FAIL", engine_share, worst_engine_share, 100.0 * busiest_window / WINDOW_CYCLES,
+             busy_limit);
     if (rule_errors == 0) $display("PASS sdram rules: no error");
     else $display("FAIL sdram rules: %0d errors, first: %s", rule_errors, first_error);
     if (error_count == 0 && rate_met && busy_met && upload_met && period_met && attribution_met)
@@ -868,12 +905,13 @@ module rate_top;
     void'($value$plusargs("busy_limit=%f", busy_limit));
     void'($value$plusargs("period_slack=%d", period_slack));
     test_name = "rate";
-    if (run_steps < GROUPS || run_steps > TOTAL_STEPS)
-      tb_fatal($sformatf("+steps=%0d is out of range", run_steps));
-    if (upload_step >= run_steps) tb_fatal($sformatf("+upload_step=%0d is not inside the measured steps", upload_step));
     if (upload_limit < 1 || upload_limit > 65535) tb_fatal($sformatf("+upload_words=%0d is not a memory write length", upload_limit));
 
     preload(case_dir, corrupt_view);
+    if (run_steps < groups || run_steps > total_steps)
+      tb_fatal($sformatf("+steps=%0d is out of range for %0d views", run_steps, views));
+    if (upload_step >= run_steps) tb_fatal($sformatf("+upload_step=%0d is not inside the measured steps", upload_step));
+    window_limit = int'(busy_limit / 100.0 * WINDOW_CYCLES);
 
     // sdram released first, as the reset controller does
     #200 rst_sdram_n = 1;
@@ -892,8 +930,8 @@ module rate_top;
     // tiles their last ack, and a started upload its last completion. These are polled at clk_core
     // rather than waited on, so that Verilator does not evaluate their expressions at every time
     // slot of the run.
-    while (!(run_steps == TOTAL_STEPS ? run_done : steps_started > run_steps)) @(posedge clk_core);
-    while (tiles_done < run_steps / GROUPS) @(posedge clk_core);
+    while (!(run_steps == total_steps ? run_done : steps_started > run_steps)) @(posedge clk_core);
+    while (tiles_done < run_steps / groups) @(posedge clk_core);
     while (upload_step >= 0 && upload_state != UPLOAD_FINISHED) @(posedge clk_core);
     tb_note($sformatf("%0d steps started, %0d tiles written back", steps_started, tiles_done));
     summarize();
@@ -902,7 +940,7 @@ module rate_top;
 
   // the run must not end, stop or hang before the measured steps are in
   always @(posedge clk_core) begin
-    if (core_done && (core_done_error != 2'd0 || steps_started < TOTAL_STEPS))
+    if (core_done && (core_done_error != 2'd0 || steps_started < total_steps))
       tb_fatal($sformatf("engine ended the run after %0d steps, error %0d", steps_started, core_done_error));
     if (mem_error) tb_fatal("sdram subsystem raised error_sticky");
   end
@@ -917,7 +955,7 @@ module rate_top;
       last_started = steps_started;
       last_progress = core_cycle;
     end
-    if (core_busy && steps_started < TOTAL_STEPS && core_cycle - last_progress > 200_000)
+    if (core_busy && steps_started < total_steps && core_cycle - last_progress > 200_000)
       tb_fatal($sformatf("no step started for 200,000 cycles after step %0d", steps_started));
     if (core_busy && core_cycle - last_progress > 2_000_000)
       tb_fatal("the run did not end within 2,000,000 cycles of its last step");
@@ -925,11 +963,11 @@ module rate_top;
 
   // progress, one line per tile so that a cut run still tells something
   always @(posedge clk_core) begin
-    if (engine.step_start && steps_started % GROUPS == 1 && steps_started > GROUPS) begin
+    if (engine.step_start && (steps_started - 1) % groups == 0 && steps_started > groups) begin
       automatic int last = steps_started - 1;
-      automatic int first = last - GROUPS;
+      automatic int first = last - groups;
       tb_note($sformatf("tile %0d: %0d cycles in %0d steps, %0d stall counted, sdram busy %.2f %%, engine %.2f %%, dma words %0d, %0d tiles written back",
-                        first / GROUPS, step_run[last] - step_run[first], GROUPS,
+                        first / groups, step_run[last] - step_run[first], groups,
                         step_stall[last] - step_stall[first],
                         100.0 * (step_busy[last] - step_busy[first]) / (step_total[last] - step_total[first]),
                         100.0 * (step_engine[last] - step_engine[first]) / (step_total[last] - step_total[first]),
