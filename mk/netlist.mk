@@ -1,6 +1,6 @@
 NETLIST_DIR := $(BUILD)/netlist
 NETLIST_JOBS ?= 3
-NETLIST_TEST ?= smoke_pacing_a
+NETLIST_TEST ?= smoke_pacing_a shift_calibration_pacing_a
 NETLIST_TIMEOUT ?= 10800
 NETLIST_CFLAGS ?= -O1
 
@@ -46,8 +46,9 @@ netlist-build: $(NETLIST_DIR)/obj/Vtb_top
 
 netlist-smoke: cases
 	@if ! $(MAKE) --no-print-directory netlist-build; then \
-	    echo "FAIL $(NETLIST_TEST): the netlist testbench did not build"; echo "0 passed, 1 failed"; exit 1; fi
-	python3 tb/run_tests.py --binary $(NETLIST_DIR)/obj/Vtb_top --log-dir $(NETLIST_DIR)/logs --jobs 1 \
+	    for test in $(NETLIST_TEST); do echo "FAIL $$test: the netlist testbench did not build"; done; \
+	    echo "0 passed, $(words $(NETLIST_TEST)) failed"; exit 1; fi
+	python3 tb/run_tests.py --binary $(NETLIST_DIR)/obj/Vtb_top --log-dir $(NETLIST_DIR)/logs --jobs 2 \
 	    --timeout $(NETLIST_TIMEOUT) --plusarg +cases=$(BUILD)/cases $(NETLIST_TEST)
 
 # planted fault: the lut of bit 3 of the scaled voxel inverted, which the volume compare must catch
