@@ -206,7 +206,13 @@ module memory_crossings (
     .rd_valid(link_done_valid), .rd_ready(link_done_ready),
     .rd_data({link_done_status, link_done_count}), .rd_count(), .rd_open(dma_done_open));
 
-  assign link_dma_open = dma_command_open && dma_write_open && dma_read_open && dma_done_open;
+  // the open level reaches the link from one flop. the crossings' open logic sits beside their
+  // sdram sides and the parser beside the bridge pins, and the level only gates handshakes that
+  // the closed crossings refuse by themselves, so a cycle of delay is harmless
+  always_ff @(posedge clk_bridge or negedge rst_bridge_n) begin
+    if (!rst_bridge_n) link_dma_open <= 1'b0;
+    else               link_dma_open <= dma_command_open && dma_write_open && dma_read_open && dma_done_open;
+  end
 
   // link loss into the sdram domain for the dma write abort
   logic link_lost_ctrl, link_lost_sdram;
