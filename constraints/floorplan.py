@@ -19,7 +19,7 @@ SIDE_OF_CLOCK = {"clk_sdram": "sdram", "bd_clk": "bridge", "clk_ctrl": "ctrl", "
 MINIMUM_CELLS = {"sdram": 2000, "bridge": 500}
 
 # crossings whose sdram side is held in the sdram region
-DMA_DATA_CROSSINGS = ("card.crossings.dma_read_fifo.", "card.crossings.dma_write_fifo.")
+SDRAM_SIDE_CROSSINGS = ("card.crossings.dma_read_fifo.",)
 
 # the clock side that a region's cells must serve
 SIDE_OF_REGION = {"sdram": "sdram", "bridge": "bridge"}
@@ -120,9 +120,9 @@ def in_crossing(name, source):
 def subsystem_of(name, source):
     if source.startswith(("rtl/sdram/", "rtl/top/sdram_pads.sv")) or name.startswith(("card.memory.", "memory_pads.")):
         return "sdram"
-    # with the bridge side held at the left, a free dma data crossing is pulled there whole, and its
-    # sdram side logic then reaches the dma channels across the die within one clk_sdram period
-    if name.startswith(DMA_DATA_CROSSINGS):
+    # with the bridge side held at the left, a free dma read crossing is pulled there whole, and its
+    # fill count then reaches the dma read channel across the die within one clk_sdram period
+    if name.startswith(SDRAM_SIDE_CROSSINGS):
         return "sdram"
     # crossings are left free, so that neither side of one is pulled across the die
     if in_crossing(name, source):
