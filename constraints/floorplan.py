@@ -7,7 +7,6 @@ from collections import Counter, defaultdict
 # placement regions in tile coordinates (x to the right, y down), corners inclusive
 REGIONS = {
     "sdram": (100, 20, 124, 72),
-    "bridge": (2, 14, 40, 88),
 }
 
 # a region whose own cells would fill more than this share of its slices is too tight
@@ -16,13 +15,7 @@ FILL_LIMIT = 0.40
 SIDE_OF_CLOCK = {"clk_sdram": "sdram", "bd_clk": "bridge", "clk_ctrl": "ctrl", "clk_core": "core"}
 
 # at least this many cells must land in each region, so a renamed instance fails here
-MINIMUM_CELLS = {"sdram": 2000, "bridge": 500}
-
-# crossings whose sdram side is held in the sdram region
-SDRAM_SIDE_CROSSINGS = ("card.crossings.dma_read_fifo.",)
-
-# the clock side that a region's cells must serve
-SIDE_OF_REGION = {"sdram": "sdram", "bridge": "bridge"}
+MINIMUM_CELLS = {"sdram": 2000}
 
 DEDICATED_INPUTS = {"FCI", "F1", "FXA", "FXB", "WD", "WAD0", "WAD1", "WAD2", "WAD3"}
 EBR_PORT = re.compile(r"^(?:DI|AD|CS|CE|OCE|WE|RST|CLK)([AB])\d*$")
@@ -113,41 +106,27 @@ def output_sides(name, memo, active):
     return sides
 
 
-def in_crossing(name, source):
-    return source.startswith("rtl/lib/") or name.startswith("card.crossings.")
+def in_subsystem(name, source):
+    if source.startswith("rtl/sdram/") or source == "rtl/top/sdram_pads.sv":
+        return True
+    return name.startswith(("card.memory.", "memory_pads."))
 
 
-def subsystem_of(name, source):
-    if source.startswith(("rtl/sdram/", "rtl/top/sdram_pads.sv")) or name.startswith(("card.memory.", "memory_pads.")):
-        return "sdram"
-    # with the bridge side held at the left, a free dma read crossing is pulled there whole, and its
-    # fill count then reaches the dma read channel across the die within one clk_sdram period
-    if name.startswith(SDRAM_SIDE_CROSSINGS):
-        return "sdram"
-    # crossings are left free, so that neither side of one is pulled across the die
-    if in_crossing(name, source):
-        return None
-    return "bridge"
-
-
-# the sdram subsystem goes beside its pins, and the rest of the bridge clock domain beside its own.
-# a cell that also feeds another clock domain is left free, because a shared lut pinned to one side
-# stretches the other side's path across the die.
+# the sdram subsystem goes beside its pins. a cell that also feeds another clock domain is left
+# free, because a shared lut pinned to one side stretches the other side's path across the die.
 memo = {}
 region_of = {}
 for name, cell in cells.items():
     if cell["type"] in ("TRELLIS_IO", "DCCA", "EHXPLLL") or cell["type"].endswith("IOLOGIC"):
         continue
-    region = subsystem_of(name, cell["source"])
-    if region is None:
+    if not in_subsystem(name, cell["source"]):
         continue
-    side = SIDE_OF_REGION[region]
     if cell["type"] == "TRELLIS_FF":
         sides = {SIDE_OF_CLOCK.get(port_clock(name, "CLK"), "other")}
     else:
         sides = output_sides(name, memo, set())
-    if sides == {side} or (cell["source"].startswith("rtl/sdram/") and sides <= {side, "other"}):
-        region_of[name] = region
+    if sides == {"sdram"} or (cell["source"].startswith("rtl/sdram/") and sides <= {"sdram", "other"}):
+        region_of[name] = "sdram"
 
 # carry chains, wide muxes and lut ram are placed as one cluster, so they share one region
 parent = {}
@@ -174,16 +153,14 @@ for name in parent:
 conflicts = 0
 for group in members.values():
     regions = {region_of[name] for name in group if name in region_of}
-    # a cluster that holds a crossing cell stays out of the bridge region
-    held = regions == {"bridge"} and any(in_crossing(name, cells[name]["source"]) for name in group if name in cells)
-    if len(regions) > 1 or held:
-        conflicts += 1
-        for name in group:
-            region_of.pop(name, None)
-    elif len(regions) == 1:
+    if len(regions) == 1:
         region = regions.pop()
         for name in group:
             region_of[name] = region
+    elif len(regions) > 1:
+        conflicts += 1
+        for name in group:
+            region_of.pop(name, None)
 
 # block rams stay free, because the static placer's legaliser can leave one outside a small region
 for name in [name for name in region_of if cells[name]["type"] == "DP16KD"]:
