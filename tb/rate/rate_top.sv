@@ -495,6 +495,11 @@ module rate_top;
   longint busiest_window_end = 0;
   longint windows_over = 0;
 
+  // the same, apart for the windows that begin before the first step starts
+  longint first_step_cycle = -1;
+  int busiest_early = 0;
+  longint early_over = 0;
+
   // 0 scan buffer 0, 1 scan buffer 1, 2 volume and above
   function automatic int region_of(logic [12:0] row);
     if (row < 13'h0A00) return 0;
@@ -569,11 +574,16 @@ module rate_top;
       window_slot = window_slot == WINDOW_CYCLES - 1 ? 0 : window_slot + 1;
       window_cycles++;
       if (window_cycles >= WINDOW_CYCLES) begin
-        if (window_busy > busiest_window) begin
-          busiest_window = window_busy;
-          busiest_window_end = window_cycles;
+        if (first_step_cycle < 0 || window_cycles - WINDOW_CYCLES < first_step_cycle) begin
+          if (window_busy > busiest_early) busiest_early = window_busy;
+          if (window_busy > window_limit) early_over++;
+        end else begin
+          if (window_busy > busiest_window) begin
+            busiest_window = window_busy;
+            busiest_window_end = window_cycles;
+          end
+          if (window_busy > window_limit) windows_over++;
         end
-        if (window_busy > window_limit) windows_over++;
       end
     end
 
@@ -625,6 +635,7 @@ module rate_top;
 
   always @(posedge clk_core) begin
     if (engine.step_start && steps_started < total_steps) begin
+      if (steps_started == 0) first_step_cycle = window_cycles;
       take_record(steps_started);
       if (steps_started == upload_step) begin
         upload_go = 1;
@@ -874,11 +885,14 @@ module rate_top;
     rate_met = projection <= cycle_limit;
     $display("%s rate: %s %.0f cycles against %0d, mean %.1f cycles per step over the ideal",
              rate_met ? "PASS" : "FAIL", full ? "measured" : "projected", projection, cycle_limit, mean_stall);
-    $display("busiest window of %0d sdram cycles: %0d engine cycles, %.2f %%, ending %0d cycles after the start; %0d windows above %.1f %%",
+    $display("windows of %0d sdram cycles that begin before the first step (%0d cycles after the start): busiest %.2f %%, %0d above %.1f %%",
+             WINDOW_CYCLES, first_step_cycle, 100.0 * busiest_early / WINDOW_CYCLES, early_over, busy_limit);
+    $display("busiest window of %0d sdram cycles from the first step on: %0d engine cycles, %.2f %%, ending %0d cycles after the start; %0d windows above %.1f %%",
              WINDOW_CYCLES, busiest_window, 100.0 * busiest_window / WINDOW_CYCLES, busiest_window_end,
              windows_over, busy_limit);
+    if (busiest_early > busiest_window) busiest_window = busiest_early;
     busy_met = engine_share <= busy_limit && worst_engine_share <= busy_limit && window_cycles >= WINDOW_CYCLES &&
-               windows_over == 0;
+               windows_over == 0 && early_over == 0;
     $display("%s sdram occupancy: %.2f %% mean, %.2f %% busiest step, %.2f %% busiest window, limit %.1f %%",
              busy_met ? "PASS" : "FAIL", engine_share, worst_engine_share, 100.0 * busiest_window / WINDOW_CYCLES,
              busy_limit);
