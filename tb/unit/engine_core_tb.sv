@@ -349,8 +349,10 @@ module engine_core_tb;
     // smoke case end to end, then again with slow memory
     run_case("smoke", smoke, limit);
     for (int word = 0; word < VOLUME_WORDS; word++) first_volume[word] = volume[word];
-    check(longest_period > 0 && longest_period <= 16384 + 1581, "smoke: every step within the stall allowance");
-    check(bank_waits == 0, "smoke: no step waits for its bank");
+    // three steps a tile, so the write-back at the least spacing of 100 cycles outlasts the next tile
+    check(bank_waits > 0, "smoke: steps wait for the paced write-back");
+    check(longest_period > 0 && longest_period <= 16384 + 1581 + 1024 * 100,
+          "smoke: no step longer than the stall allowance and one paced tile write-back");
     ready_percent = 30;
     gap_percent = 40;
     latency_spread = 200;
