@@ -57,6 +57,10 @@ The pre-place script reads the packed netlist and decides each cell as follows:
 * I/O cells and I/O registers follow the pin constraints, and the PLL and clock buffers are left to
   nextpnr.
 
+Note that yosys names some cells of a clock crossing after a net of the subsystem, and such a cell
+is taken into the region by its name. The fill register of the DMA read crossing, for example, is
+named after the DMA read channel's ready input (``card.memory.dma_read.dma_rdata_ready_...``).
+
 The script fails, and nextpnr with it, when a region would hold fewer than 2,000 cells (a renamed
 instance would otherwise empty it silently) or when its cells would fill more than 40 % of the
 region's sites of any type.
@@ -118,10 +122,20 @@ tile of its cells and the range that holds the middle 80 % of them.
 The lanes lie around the fetch engine and the accumulator banks on the three sides away from the
 SDRAM region, as planned. The link, however, is not placed near the bridge pins on the left edge.
 nextpnr puts it at the right, above the SDRAM subsystem and the DMA FIFOs it exchanges data with,
-and stretches the bridge interface between the pins and the link. The bridge paths from the input
-registers in column 0 therefore cross most of the die within one ``bd_clk`` period. They meet it
-with at least 1.05 ns of slack on the four seeds. The other tight ``bd_clk`` path runs from the DMA
-read FIFO's block RAM, whose output is not registered, to the transmit store.
+and stretches the bridge interface between the pins and the link. In the release run the bridge
+clock domain outside the crossings has 76 nets to its pins but 354 nets into clock crossings whose
+other sides lie at the right, in the SDRAM region or in the ctrl side of the link beside the engine
+sequencer. Paths between clocks are not timed, so the placer weighs those nets by length alone and
+draws the bridge side toward them. The bridge paths from the input registers in column 0 therefore
+cross most of the die within one ``bd_clk`` period. They meet it with at least 1.05 ns of slack on
+the four seeds.
+
+In the release run the tightest ``bd_clk`` path ran from the DMA read crossing's block RAM, whose
+output was not registered, through the parser into the transmit store (8.22 to 8.73 ns). The
+crossing now passes the block RAM output through an output queue of registers first. At commit
+74593d4 the worst ``bd_clk`` path runs from the parser's request logic into the drop flag of the
+bridge interface instead, 8.38 to 8.83 ns on the four seeds, so the bridge margin is about what it
+was (run record Bridge clock margin).
 
 Hard places
 -----------
@@ -162,7 +176,21 @@ crossings, X 2 to 30, Y 24 to 72) was tried on seed 4 of the netlist of a1532ae.
 path from the DMA read FIFO's write side into the DMA read channel, and the legaliser left 13 of the
 region's 1,069 cells and 4 cells of the ``sdram`` region outside their boxes. It is not used.
 
-Without any region, the same netlist misses ``clk_sdram`` on seed 3 (124.78 MHz, from the
+Three bridge regions were placed and routed on seeds 1 to 4 at commits 293ceb4, c22a97f and
+80cef3a (run record Bridge clock margin), each with a box at X 2 to 40, Y 14 to 88 for every cell
+outside the crossings whose outputs reach only ``bd_clk`` registers (about 1,500 cells). The box held its cells with at most 3 outside and every seed
+finished in 11 to 17 minutes. With the crossings free, ``bd_clk`` rose to 125.8 to 137.4 MHz, but
+nextpnr placed the DMA read crossing whole beside the box, and ``clk_sdram`` missed on three seeds
+on the path into the crossing's fill register, which carries a name of the DMA read channel and
+was therefore held in the ``sdram`` region. Holding the sdram side of the DMA read crossing, or of
+the DMA read and write crossings, in the ``sdram`` region moved the long route into ``bd_clk``
+paths from the crossings' bridge-side reset logic instead (up to 9.11 and 10.15 ns). With both
+crossings held, seed 2 missed ``clk_sdram`` on another path, and with the read crossing alone,
+seed 3 missed ``bd_clk``. A crossing between two held regions is stretched across the die, and its
+long route then lands in whichever timed path its free cells leave it in. None of the three is
+used.
+
+Without any region, the netlist of a1532ae misses ``clk_sdram`` on seed 3 (124.78 MHz, from the
 controller's ``init_done`` register into the DMA read channel) and keeps only 0.32 ns of
 ``clk_core`` slack on seed 2, where the ``sdram`` region gives at least 140 MHz and 1.29 ns on all
 four seeds.
