@@ -157,9 +157,9 @@ tests after c74f0ad (3cdc273 changes no file they build) and `make ci` were not 
 tests ran on 80cef3a, whose RTL equals that of 74593d4.
 
 Every run after the release includes RTL that other commits changed in the meantime: the per-view
-detector shifts of the engine (0d849e6) in all of them, and from c22a97f on also the DMA read
-channel's error handling (7d15251) and the write-back port (cbd72a4). No row above therefore
-differs from the release by the crossing and floorplan changes alone. A one-seed run of be4d453,
-the tree just before c74f0ad, has the engine shifts but neither these changes nor the two SDRAM
-commits. Its seed 1 gives `bd_clk` 119.80 MHz on the same block RAM path (8.35 ns), `clk_sdram`
+detector shifts of the engine (0d849e6) in all of them, from c22a97f on also the DMA read
+channel's error handling (7d15251) and the write-back port (cbd72a4), and from 80cef3a on the
+output scaler's write-back spacing (281a287). No row above therefore differs from the release by
+the crossing and floorplan changes alone. A one-seed run of be4d453, the tree just before c74f0ad,
+has the engine shifts but none of the later changes. Its seed 1 gives `bd_clk` 119.80 MHz on the same block RAM path (8.35 ns), `clk_sdram`
 141.08, `clk_core` 117.18 and `clk_ctrl` 129.23 MHz, with no hold violation.
