@@ -3,7 +3,7 @@ RELEASE_TREE := $(RELEASE_DIR)/tree
 RELEASE_BUILD := $(abspath $(RELEASE_DIR))/build
 RELEASE_STATUS := $(RELEASE_DIR)/status
 RELEASE_TIMEOUT ?= 36000
-RELEASE_RATE_TARGET ?= rate-full
+RELEASE_RATE_TARGET ?= rate-full-shift
 RELEASE_SCRIPT ?= $(RELEASE_TREE)/scripts/release_summary.py
 RELEASE_DRY ?=
 
@@ -11,12 +11,13 @@ RELEASE_DRY ?=
 # them at once in one build folder, and pnr and the netlist smoke test also wait for synth. The rate
 # run is the longest chain. Beside it run pnr and then the crossing check, picture and bitstream,
 # the netlist smoke test, the model's full-size runs and then the protocol models, and the four-state
-# run and then sim-cov. The settings below keep at most 15 threads busy.
+# run and then sim-cov. The three runs at few views follow pnr on its cores. The settings below keep
+# at most 15 threads busy.
 RELEASE_SETTINGS := SIM_JOBS=3 NETLIST_JOBS=3 MODEL_THREADS=4 RATE_JOBS=3
 RELEASE_MAKE := env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(RELEASE_TREE) \
                 BUILD=$(RELEASE_BUILD) $(RELEASE_SETTINGS)
 RELEASE_ITEMS := synth cases accuracy envelope accuracy-shift envelope-shift model sim-4state sim-cov pnr \
-                 crossing-check placement-png bitstream netlist-smoke rate
+                 crossing-check placement-png bitstream netlist-smoke rate rate-views
 
 release_synth := $(RELEASE_MAKE) synth
 release_cases := $(RELEASE_MAKE) cases $(RELEASE_BUILD)/model/fdk_envelope
@@ -32,6 +33,7 @@ release_crossing-check := $(RELEASE_MAKE) crossing-check
 release_placement-png := $(RELEASE_MAKE) placement-png
 release_netlist-smoke := $(RELEASE_MAKE) netlist-smoke
 release_rate := $(RELEASE_MAKE) $(RELEASE_RATE_TARGET)
+release_rate-views := $(RELEASE_MAKE) rate-views-release
 release_bitstream := ecppack --compress $(RELEASE_BUILD)/fpga/pnr/seed$(FPGA_SEED)/routed.config \
                      $(RELEASE_DIR)/oropendola.bit && stat -c 'bitstream: %n, %s bytes' $(RELEASE_DIR)/oropendola.bit
 
@@ -54,7 +56,16 @@ $(RELEASE_STATUS)/accuracy-shift: $(RELEASE_STATUS)/envelope
 $(RELEASE_STATUS)/envelope-shift: $(RELEASE_STATUS)/accuracy-shift
 $(RELEASE_STATUS)/model: $(RELEASE_STATUS)/envelope-shift
 $(RELEASE_STATUS)/sim-cov: $(RELEASE_STATUS)/sim-4state
-$(addprefix $(RELEASE_STATUS)/,crossing-check placement-png bitstream): $(RELEASE_STATUS)/pnr
+$(addprefix $(RELEASE_STATUS)/,crossing-check placement-png bitstream rate-views): $(RELEASE_STATUS)/pnr
+$(RELEASE_STATUS)/rate-views: $(RELEASE_STATUS)/cases
+
+# the view counts of the bus bound side by side once the simulator is built, each report kept whole
+.PHONY: rate-views-release
+rate-views-release: rate-build
+	@$(MAKE) --no-print-directory -j 3 -Otarget rate-views-8 rate-views-57 rate-views-64
+
+rate-views-%:
+	@$(MAKE) --no-print-directory rate-views VIEWS=$*
 
 .PHONY: release release-selftest release-packages
 

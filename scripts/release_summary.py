@@ -164,6 +164,27 @@ def judge_rate(log, directory):
     return verdict == "PASS", "; ".join(figures)
 
 
+def judge_rate_views(log, directory):
+    blocks = re.split(r"^(?=rate-views: \d+ views)", log, flags=re.M)
+    runs = {}
+    for block in blocks:
+        views = re.match(r"rate-views: (\d+) views", block)
+        if views:
+            runs[int(views.group(1))] = block
+    if sorted(runs) != [8, 57, 64]:
+        raise Missing(f"runs for {sorted(runs)} views, 8, 57 and 64 expected")
+    met = True
+    figures = []
+    for views, block in sorted(runs.items()):
+        verdict = last(r"^(PASS|FAIL) rate run$", block)
+        occupancy = last(r"^(?:PASS|FAIL) sdram occupancy: (.*)$", block)
+        volume = last(r"^(?:PASS|FAIL) volume: (.*)$", block)
+        steps, cycles = last(r"^whole run: (\d+) steps, \d+ tiles, core cycles from start to done (\d+)", block)
+        met = met and verdict == "PASS"
+        figures.append(f"{views} views: {steps} steps in {cycles} cycles, {occupancy}, {volume}")
+    return met, "; ".join(figures)
+
+
 ITEMS = [
     ("synth", "make synth", judge_synth),
     ("cases", "make cases", judge_cases),
@@ -180,6 +201,7 @@ ITEMS = [
     ("bitstream", "ecppack on the committed seed", judge_bitstream),
     ("netlist-smoke", "make netlist-smoke", judge_netlist_smoke),
     ("rate", "make rate-full", judge_rate),
+    ("rate-views", "make rate-views-release", judge_rate_views),
 ]
 
 # The passing logs are in the format of each target's own output, and the failing ones are what
@@ -223,6 +245,21 @@ PASSING = {
              "PASS rate: measured 640482918 cycles against 699050667, mean 74.0 cycles per step over the ideal",
              "PASS sdram occupancy: 27.30 % mean, 62.20 % busiest step, limit 70.0 %",
              "upload time 186.784 ms (18682154 bridge cycles), 210.5 MB/s against 400 MB/s", "PASS rate run"],
+    "rate-views": ["rate-views: 8 views, 1024 steps, log run.log",
+                   "whole run: 1024 steps, 1024 tiles, core cycles from start to done 104877457, 1.0488 s at 100 MHz",
+                   "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
+                   "PASS sdram occupancy: 13.44 % mean, 26.81 % busiest step, 56.37 % busiest window, limit 70.0 %",
+                   "PASS rate run",
+                   "rate-views: 57 views, 8192 steps, log run.log",
+                   "whole run: 8192 steps, 1024 tiles, core cycles from start to done 134851877, 1.3485 s at 100 MHz",
+                   "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
+                   "PASS sdram occupancy: 42.97 % mean, 57.65 % busiest step, 60.10 % busiest window, limit 70.0 %",
+                   "PASS rate run",
+                   "rate-views: 64 views, 8192 steps, log run.log",
+                   "whole run: 8192 steps, 1024 tiles, core cycles from start to done 134851901, 1.3485 s at 100 MHz",
+                   "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
+                   "PASS sdram occupancy: 47.51 % mean, 57.65 % busiest step, 60.10 % busiest window, limit 70.0 %",
+                   "PASS rate run"],
 }
 
 FAILING = {
@@ -263,6 +300,21 @@ FAILING = {
              "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
              "FAIL sdram occupancy: 27.30 % mean, 71.49 % busiest step, limit 70.0 %",
              "upload time 186.784 ms (18682154 bridge cycles), 210.5 MB/s against 400 MB/s", "FAIL rate run"],
+    "rate-views": ["rate-views: 8 views, 1024 steps, log run.log",
+                   "whole run: 1024 steps, 1024 tiles, core cycles from start to done 104877457, 1.0488 s at 100 MHz",
+                   "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
+                   "PASS sdram occupancy: 13.44 % mean, 26.81 % busiest step, 56.37 % busiest window, limit 70.0 %",
+                   "PASS rate run",
+                   "rate-views: 57 views, 8192 steps, log run.log",
+                   "whole run: 8192 steps, 1024 tiles, core cycles from start to done 134851877, 1.3485 s at 100 MHz",
+                   "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
+                   "FAIL sdram occupancy: 42.97 % mean, 57.65 % busiest step, 82.71 % busiest window, limit 70.0 %",
+                   "FAIL rate run",
+                   "rate-views: 64 views, 8192 steps, log run.log",
+                   "whole run: 8192 steps, 1024 tiles, core cycles from start to done 134851901, 1.3485 s at 100 MHz",
+                   "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
+                   "PASS sdram occupancy: 47.51 % mean, 57.65 % busiest step, 60.10 % busiest window, limit 70.0 %",
+                   "PASS rate run"],
 }
 
 
