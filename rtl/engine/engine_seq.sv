@@ -118,6 +118,11 @@ module engine_seq (
   logic steps_begun;
   logic [2:0] holdoff;
   logic bank_free;
+
+  // Window fetches start at least one step apart. Without the gap the first two fetches of a run
+  // follow each other within a step, and the bus would carry two windows' reads in one step.
+  logic [14:0] fetch_gap;
+
   logic can_start;
 
   // a cycle late, which the holdoff after every start covers
@@ -235,6 +240,7 @@ module engine_seq (
       scale_start <= 1'b0;
       steps_begun <= 1'b0;
       holdoff <= '0;
+      fetch_gap <= '0;
       cnt_steps <= '0;
       cnt_run_cycles <= '0;
       cnt_stall_cycles <= '0;
@@ -247,6 +253,7 @@ module engine_seq (
       scale_start <= 1'b0;
       done_pulse <= 1'b0;
       if (holdoff != 3'd0) holdoff <= holdoff - 3'd1;
+      if (fetch_gap != '0) fetch_gap <= fetch_gap - 15'd1;
 
       if (busy) cnt_run_cycles <= cnt_run_cycles + 32'd1;
 
@@ -314,9 +321,10 @@ module engine_seq (
 
         S_RUN: begin
           // fetch of the step under the cursor
-          if (fetch_state == F_NEED && !stopped && !cursor_end && !halt) begin
+          if (fetch_state == F_NEED && !stopped && !cursor_end && !halt && fetch_gap == '0) begin
             fetch_start <= 1'b1;
             fetch_state <= F_BUSY;
+            fetch_gap <= 15'(STEP_CYCLES - 1);
           end
           if (fetch_done && fetch_state == F_BUSY) begin
             if (fetch_status == 2'd0) fetch_state <= F_READY;
