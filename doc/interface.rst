@@ -335,7 +335,9 @@ after the write has succeeded.
 
 The card follows these rules from VERSION 0x00020000 on. A card that reports VERSION 0x00010000
 sends no trailer, pads a failed read with zeros behind its status 0 header and reports the error
-only in STATUS, and can stop taking words when the SDRAM side ends a write early.
+only in STATUS, and can stop taking words when the SDRAM side ends a write early. A card that
+reports 0x00020000 ignores the detector shifts of the term table and ends a read with an error
+trailer only on an SDRAM_RESET.
 
 Status codes
 ------------
@@ -436,7 +438,7 @@ their crossing has sent a fresh copy.
    * - 0x01
      - VERSION
      - R
-     - 0x00020000 with the read trailer and the write error rules
+     - 0x00030000 with the per-view detector shifts and reads ended by any SDRAM error
    * - 0x02
      - STATUS
      - R

@@ -486,8 +486,8 @@
       logic [31:0] value;
       read_register(REG_VERSION, value);
       if (value != CARD_VERSION)
-        tb_error($sformatf("VERSION reads 0x%08h, 0x%08h expected for the read trailer and write error rules", value,
-                           CARD_VERSION));
+        tb_error($sformatf("VERSION reads 0x%08h, 0x%08h expected for the detector shifts and the read error rules",
+                           value, CARD_VERSION));
     endtask
 
     // an sdram reset in the middle of a transfer, which a register write cannot give because the

@@ -26,7 +26,7 @@ package link_pkg;
 
   // registers
   localparam logic [31:0] ID_VALUE      = 32'h46444B31;
-  localparam logic [31:0] VERSION_VALUE = 32'h00020000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00030000;
 
   localparam logic [7:0] REG_ID                = 8'h00;
   localparam logic [7:0] REG_VERSION           = 8'h01;
