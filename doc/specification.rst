@@ -172,27 +172,34 @@ counts in STALL_CYCLES.
 
 The output scaler paces its bursts by credits. A credit falls due every S core cycles and every
 burst spends one. Up to eight credits are banked, so that bursts held back by a full write-back
-path are made up later. With G steps per tile (G = ceil(n_views / 8)) the sequencer sets S as
-follows.
+path are made up later. With G steps per tile (G = ceil(n_views / 8)) of 3 or more the sequencer
+asks for a spacing of 16 (G - 2) cycles, and the scaler raises any spacing below 100 cycles to 100,
+which is the least spacing that keeps a step within the bus limit (see the Bandwidth section of
+the SDRAM subsystem).
 
 .. list-table:: Burst spacing
    :header-rows: 1
 
    * - Condition
      - S in core cycles
-   * - G of 3 or more
+   * - G of 9 or more (65 views or more)
      - 16 (G - 2)
-   * - G of 1 or 2
-     - 0, full speed
-   * - the last step of the run has started, or the run has stopped
-     - 0, full speed
+   * - G of 1 to 8
+     - 100
+   * - the last step of the run has started, or the run has stopped, after a tile of the run was
+       paced at a spacing from the sequencer
+     - full speed
 
 At S = 16 (G - 2) the 1,024 bursts of a tile take G - 2 steps of 16,384 cycles, so the bank is
 free about two steps before the tile after next needs it. At 300 views (G = 38) S is 576 cycles.
-At full speed a burst starts at most every 17 cycles, because it takes 16 accumulator reads. A
-tile of one step therefore cannot be written back within the next step, and with eight views or
-fewer the engine waits for its bank at every tile. After the last step has started, no window
-read is left to share the bus with, and the last tiles drain at full speed.
+At S = 100 the write-back of a tile takes up to 1,024 spacings, 102,400 cycles, which is longer
+than six steps (98,748 cycles at the step period of 16,458), so with 48 views or fewer the engine
+waits for its bank at every tile. At full speed a burst starts at most every 17 cycles, because
+it takes 16 accumulator reads. After the last step has started, no window read is left to share
+the bus with, and the last tiles drain at full speed. The sequencer asks for a zero spacing for
+tiles of one or two steps as well, so the scaler takes a zero as full speed only after a tile of
+the same run has started with a spacing. The last tile of a scan of up to 16 views, or of a
+volume of one tile, is therefore written back at S = 100.
 
 .. include:: spec/arithmetic.rst
 

@@ -362,10 +362,59 @@ step.
    * - total
      - 11,598, 56.6 % of the step
 
-The bound stays within 14,336 cycles while a step holds at most 185 write-back bursts, which needs
-S of at least 100 cycles, so tiles of nine steps or more (65 views or more). Scans with fewer views
-have fewer steps to spread a tile over, and the bound exceeds 70 % (70.5 % at eight steps per tile,
-where S is 96). For them the limit is not met by this bound.
+Each write-back burst adds 20 cycles to the 10,618 of window data and refresh, so the step stays
+within 14,336 cycles while it holds at most 185 write-back bursts. That allows
+8 + floor(16,384 / S) + 1 to be at most 173, which S of 100 core cycles meets (172) and 99 does
+not (174). The scaler therefore never spaces its credits closer than 100 cycles, whatever spacing
+the sequencer asks for, and tiles of one or two steps no longer drain at full speed. With G steps
+per tile and S = max(100, 16 (G - 2)) the worst step is 10,618 + 20 (21 + floor(16,384 / S))
+cycles. It falls as G grows, so the highest bound is 69.8 %, reached at every view count up to 64.
+
+.. list-table:: Worst step by view count
+   :header-rows: 1
+
+   * - Views
+     - G
+     - S
+     - Write-back bursts
+     - Cycles
+     - Share of the step
+   * - 1 to 64
+     - 1 to 8
+     - 100
+     - 184
+     - 14,298
+     - 69.8 %
+   * - 65 to 72
+     - 9
+     - 112
+     - 167
+     - 13,958
+     - 68.2 %
+   * - 73 to 80
+     - 10
+     - 128
+     - 149
+     - 13,598
+     - 66.4 %
+   * - 89 to 96
+     - 12
+     - 160
+     - 123
+     - 13,078
+     - 63.9 %
+   * - 145 to 152
+     - 19
+     - 272
+     - 81
+     - 12,238
+     - 59.8 %
+   * - 297 to 300
+     - 38
+     - 576
+     - 49
+     - 11,598
+     - 56.6 %
 
 Once the last step of a run has started, no window read is left and the write-back drains at full
 speed. A burst then starts at most every 17 core cycles, which with the 12 buffered bursts is 976
@@ -376,7 +425,15 @@ bursts, into the next bank. Charged at 8 cycles each, these changes and refresh 
 The bound charges every write-back burst with a turn-around and a row change, which few of them
 meet, so the measured figures are lower. In the full-size rate run on 3c23f60 (run record
 "Write-back pacing", 304 steps) the busiest step used 52.7 % of the bus and the run 27.4 %, and
-no step carried more than 37 write-back bursts.
+no step carried more than 37 write-back bursts. In the whole-volume runs at 57 and 64 views on
+42a961c (run record "Write-back at low view counts") the busiest interval of 20,480 sdram cycles
+from the first step on used 57.91 %, and at 8 views on ef29953 the busiest of the whole run used
+56.37 %.
+
+The limit is not met at the start of a run. The first fetch is read before the first step, and
+the fetch of the second step starts with the first step, so two full fetches share about one
+step of the bus. In the 57 and 64 view runs the intervals that begin before the first step reach
+82.7 %. Later fetches start a step period apart.
 
 DMA bursts take what is left at lower priority, so an upload during a reconstruction slows the
 link, never the engine.
