@@ -430,10 +430,11 @@ no step carried more than 37 write-back bursts. In the whole-volume runs at 57 a
 from the first step on used 57.91 %, and at 8 views on ef29953 the busiest of the whole run used
 56.37 %.
 
-The limit is not met at the start of a run. The first fetch is read before the first step, and
-the fetch of the second step starts with the first step, so two full fetches share about one
-step of the bus. In the 57 and 64 view runs the intervals that begin before the first step reach
-82.7 %. Later fetches start a step period apart.
+The sequencer starts window fetches at least one step (16,384 core cycles) apart. The first
+fetch of a run is read before the first step, and without this rule the fetch of the second step
+would start with the first step, so that two full fetches share about one step of the bus. In the
+57 and 64 view runs on 42a961c, made before the rule, the intervals that begin before the first
+step reached 82.7 %.
 
 DMA bursts take what is left at lower priority, so an upload during a reconstruction slows the
 link, never the engine.

@@ -63,14 +63,21 @@ windows of 20480 sdram cycles that begin before the first step (13097 cycles aft
 busiest window of 20480 sdram cycles from the first step on: 11860 engine cycles, 57.91 %, ending 56319961 cycles after the start; 0 windows above 70.0 %
 ```
 
-The cause is in the sequencer, not the write-back. The first fetch of a run is read before the
-first step starts, and the fetch of the second step starts with the first step, so two full
-fetches of up to 1,280 bursts share about one step of the bus. Later fetches start one step period
-apart. The step interval figures never saw it, because the first fetch lies before the first
-recorded step. A fix would hold each fetch start until a step (16,384 core cycles) after the
-previous fetch started, which costs nothing once steps run at their period and delays the second
-step of a run by at most one fetch. It is not made here, and the 57 and 64 view runs stay failed.
-The same start applies at 300 views, where no run measured it.
+The cause was in the sequencer, not the write-back. The first fetch of a run is read before the
+first step starts, and the fetch of the second step started with the first step, so two full
+fetches of up to 1,280 bursts shared about one step of the bus. Later fetches start one step
+period apart. The step interval figures never saw it, because the first fetch lies before the
+first recorded step. The sequencer now starts each fetch at least a step after the previous one
+(2eac7ed). The whole-volume runs were not repeated on it. Runs of the first 80 steps (ten tiles)
+at 57 and 64 views on an export of 5aac63d, which holds that change and this one, pass:
+
+| Figure, 80 steps | 57 views | 64 views |
+|---|---|---|
+| step period | 16,458 | 16,458 |
+| busiest one-step window before the first step | 51.71 % | 51.81 % |
+| busiest one-step window from the first step on | 57.96 % | 57.63 % |
+| one-step windows above 70 % | 0 | 0 |
+| volume words differing from the model, of 81,920 | 0 | 0 |
 
 ## Unit tests
 
@@ -95,6 +102,8 @@ The new scaler checks were each seen to fail on a planted copy of the scaler:
 
 ## Not covered
 
+- The whole-volume runs at 57 and 64 views were not repeated with the fetch spacing of 2eac7ed,
+  so a whole-volume pass at those view counts is not shown.
 - No run at 300 views was made with this change. The scaler paces 300-view tiles as before
   (S = 576, full speed after the last step has started), so the release figures should hold, but
   no run shows it.
