@@ -88,7 +88,8 @@ allowance and that no step waits for its bank. The smoke case has 20 views (thre
 so its tiles now wait for their bank (317,337 cycles in 24 steps, longest step period 69,484).
 The same bench with those two checks taken without the bank waits (the longest step period less
 its bank waits within 16,384 + 1,581 cycles, and bank waits counted as stall cycles) passes 140 of
-140 on seeds 1 to 3.
+140 on seeds 1 to 3. The engine bench's smoke checks have since been changed to expect the bank
+waits (5cbcc80), which this record did not run.
 
 The new scaler checks were each seen to fail on a planted copy of the scaler:
 
