@@ -493,6 +493,29 @@ starts a comment.
    * - axis_off_detector
      - u0 = 64 on a 64-column detector fails the header check
      - geometry error before any step
+   * - r6_range, out_mul_range
+     - R6 or out_mul above 2^18, whose low 18 bits alone would be usable
+     - geometry error before any step
+   * - shift_calibration
+     - smoke frame with the calibration profile
+     - ok
+   * - shift_second
+     - second_geometry with the extreme profile (seed 5)
+     - ok
+   * - shift_off_detector
+     - extreme profile (seed 2) on a 100 x 64 detector, where only the shifts take 26 of the 160
+       windows past an edge of the detector
+     - ok
+   * - shift_edges
+     - 21 views of noise, u0 + du and v0 + dv exactly at 0 and at n 2^12 - 1 on views 0 to 3 and 20
+     - ok
+   * - shift_past_u_low, shift_past_u_high, shift_past_v_low, shift_past_v_high
+     - as shift_edges with one view one unit past an edge of the rule
+     - geometry error before any step
+   * - shift_wrap_u, shift_wrap_v
+     - as shift_edges with du = 0x01000800 or dv = 0xFFF00800 on one view, whose low 24 or 20 bits
+       alone would be in range
+     - geometry error before any step
 
 The projections of a view are taken on its shifted detector (axis at u0 + du, v0 + dv), and the
 model and the reference use the words exactly as uploaded. ``expect.memh`` holds the window miss
