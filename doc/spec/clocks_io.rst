@@ -139,7 +139,7 @@ of the routed design.
      - async_fifo
      - clk_sdram
      - bd_clk
-     - DMA read data (block RAM)
+     - DMA read data (block RAM, read through a three-word register queue on bd_clk)
    * - ``card.crossings.dma_done_fifo``
      - async_fifo
      - clk_sdram
