@@ -825,17 +825,9 @@ module sdram_tb #(
     $finish;
   endtask
 
-  // a dma write that the sdram side fails part way through its payload, without a reset. the
-  // payload words of both writes are offered back to back, as the write crossing would hold them
-  task automatic run_write_error();
+  // power-up release and a complete init, with the init's responses dropped
+  task automatic power_up();
     logic ok;
-    logic [24:0] first_addr = 25'h0900003, second_addr = 25'h0901005;
-    int first_len = 64, second_len = 32, error_at = 20, limit = 20_000;
-    logic [31:0] stream[$], first_data[$], second_data[$];
-    int taken = 0, taken_at_first_done = -1, dones_before, first_dones = 0, write_dones;
-    logic [1:0] first_status, second_status, read_status;
-    int first_count, second_count, read_count, mismatches, first_mismatches, second_mismatches;
-    logic error_raised = 1'b0;
 
     cycles(5);
     power_rst_n = 1'b1;
@@ -844,6 +836,20 @@ module sdram_tb #(
     cycles(10);
     responses.delete();
     check("init_done", ok, $sformatf("after %0d cycles", cnt_total_cycles));
+  endtask
+
+  // a dma write that the sdram side fails part way through its payload, without a reset. the
+  // payload words of both writes are offered back to back, as the write crossing would hold them
+  task automatic run_write_error();
+    logic [24:0] first_addr = 25'h0900003, second_addr = 25'h0901005;
+    int first_len = 64, second_len = 32, error_at = 20, limit = 20_000;
+    logic [31:0] stream[$], first_data[$], second_data[$];
+    int taken = 0, taken_at_first_done = -1, dones_before, first_dones = 0, write_dones;
+    logic [1:0] first_status, second_status, read_status;
+    int first_count, second_count, read_count, mismatches, first_mismatches, second_mismatches;
+    logic error_raised = 1'b0;
+
+    power_up();
 
     for (int i = 0; i < first_len; i++) first_data.push_back($urandom);
     for (int i = 0; i < second_len; i++) second_data.push_back($urandom);
@@ -984,13 +990,7 @@ module sdram_tb #(
     logic [1:0] status;
     int count, errors, mismatches;
 
-    cycles(5);
-    power_rst_n = 1'b1;
-    rst_n = 1'b1;
-    wait_init(INIT_WAIT_CYCLES + 20_000, ok);
-    cycles(10);
-    responses.delete();
-    check("init_done", ok, $sformatf("after %0d cycles", cnt_total_cycles));
+    power_up();
 
     dma_write(25'h0a00003, 4000, 10, 4000, status, count);
     check("data written", status == 2'd0 && count == 4000);
