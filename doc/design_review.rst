@@ -6,15 +6,15 @@ The architecture was reviewed before design work by readers who had no part in i
 only from the requirements and the plan. Each of them worked concrete cases through it and
 recomputed its budgets, and reported only faults that they could show with a failing case. The
 bridge link protocol was then reviewed again by model checking (see the link protocol section of
-the specification), and its findings are listed here in the same way. Rows F1 to F10 were found
-after integration, by reading the code, by probes in the testbenches and by the structural
-crossing check. Rows D1 and D2 come from a review of the per-view detector shifts of release 1.1,
-made in the same way before their design work. Every fix below is part of
-the architecture or the specification.
+the specification), and its findings are listed here in the same way. Rows F1 to F18 were found
+after integration, by reading the code, by probes in the testbenches, by the structural crossing
+check and by the full-size runs. Rows D1 and D2 come from a review of the per-view detector shifts
+of release 1.1, made in the same way before their design work. Every fix below is part of the
+architecture or the specification.
 
 A row stays open until the test or run that covers it exists and passes. The status column gives
-the state at release 1.0 (commit 1b7fb51): the full-size runs of its release run, and the CI set
-as the README names it. Serious means that the card would give a wrong volume, hang or lose host
+the state at release 1.1 (commit 92c068f): the full-size runs of its release run, and the CI set
+as the README names it. Figures from earlier runs name their commit. Serious means that the card would give a wrong volume, hang or lose host
 data in a case that normal use reaches. Minor means a wrong figure or a misleading counter.
 
 Findings
@@ -123,9 +123,9 @@ Findings
        about 55 %.
      - minor
      - Budget restated with overheads, still inside the 70 % cap.
-     - full-length run ``make rate-full``, SDRAM busy and total cycle counters
-     - passes: 43.4 % of the bus over the full-length run and 52.8 % in the busiest step, no step
-       above 70 % (release run)
+     - full-length run ``make rate-full-shift``, SDRAM busy and total cycle counters
+     - passes: 43.5 % of the bus over the full-length run with shifts and 52.8 % in the busiest
+       step, no step above 70 % (release 1.1 run)
    * - C1
      - A clock loss during volume read-back: the chip holds the whole read response when the clock
        stops, RELEASE and START behind it have executed, and the engine overwrites the volume
@@ -177,7 +177,7 @@ Findings
        write clock, or data held behind a handshake request. Each source clock of an endpoint is
        judged on its own.
      - ``make crossing-check`` on the routed design, ``make crossing-check-planted``
-     - passes on seed 1 of the release run (1,035 paths, 16 Gray pointers, largest skew 0.70 ns
+     - passes on seed 1 of the release 1.1 run (1,035 paths, 16 Gray pointers, largest skew 0.62 ns
        against 8 ns); fails as it must on the planted path (run record of the planted crossing,
        commit 4ffa5d6)
    * - C6
@@ -275,10 +275,12 @@ Findings
        section is 85 % of the bus against the 70 % limit.
      - serious
      - A finished tile's write-back is spread over all but two steps of the next tile by credits,
-       one every 16 (G - 2) core cycles. The bound is 56.6 % at 300 views.
-     - scaler unit testbench, ``make rate-full``
-     - passes at 300 views: busiest step 52.8 % in the full-length run of the release, no step above
-       70 %. Open below 65 views, where the bound exceeds 70 %.
+       one every max(100, 16 (G - 2)) core cycles. The bound is 56.6 % at 300 views and 69.8 % at
+       64 views or fewer, where the engine waits for its bank at 48 views or fewer.
+     - scaler unit testbench, ``make rate-full-shift``, ``make rate-views`` at 8, 57 and 64 views
+     - passes in the release 1.1 run (92c068f): at 300 views with shifts the busiest step takes
+       52.8 % and the busiest one-step window 56.4 %, at 8, 57 and 64 views the busiest window takes
+       56.4 %, 58.0 % and 57.9 %, none above 70 %
    * - F8
      - One word in flight to the bridge reads the volume back at a third of the link rate.
      - minor
@@ -302,7 +304,7 @@ Findings
      - minor
      - Busy leaves the engine from one register.
      - ``make crossing-check``
-     - passes in the release run; failed at 95c5a76 on ``u_engine_busy``
+     - passes in the release 1.1 run; failed at 95c5a76 on ``u_engine_busy``
    * - F11
      - An ENGINE_RESET while the SDRAM side holds part of a write-back burst clears the crossing
        but not the partial burst. The next run's first header is taken as a malformed burst, the
@@ -326,6 +328,62 @@ Findings
      - The clear is applied ahead of the events of its cycle, so the event wins.
      - link unit testbench, ERROR_CLEAR held until a run end or window miss arrives in its cycle
      - passes; fails on 1a575be with every sticky bit cleared
+   * - F14
+     - Below 65 views a tile has fewer than nine steps, the credit spacing 16 (G - 2) falls below
+       100 cycles, and the worst-case step bound reaches 70.5 % at 57 to 64 views. Tiles of one or
+       two steps drained at full speed while window reads were running.
+     - serious
+     - The scaler never spaces bursts closer than 100 cycles while window reads can share the bus,
+       and takes a zero spacing as full speed only after a paced tile of the same run.
+     - scaler unit testbench (least spacing, full-speed drain), engine bench smoke case waiting
+       for its bank, ``make rate-views`` at 8, 57 and 64 views
+     - passes in the release 1.1 run (92c068f): whole volume at 8, 57 and 64 views, busiest
+       one-step window 56.37 %, 57.96 % and 57.91 %, none above 70 %, volume equal; with the
+       scaler of release 1.0 the 8-view run reached 71.03 %
+   * - F15
+     - The first fetch of a run is read before the first step, and the second started with the
+       first step, so two fetches of up to 1,280 bursts shared one step of the bus: 82.7 % of a
+       window of 20,480 sdram cycles at the start of every run at 57 and 64 views.
+     - minor
+     - The sequencer starts each window fetch at least one step (16,384 core cycles) after the
+       previous one. Later fetches are a step period apart, so only the start of a run changes.
+     - rate bench occupancy over every window of 20,480 sdram cycles, ``make rate-views``,
+       ``make rate-full-shift``
+     - passes in the release 1.1 run: busiest window before the first step 51.71 % and 51.81 % at
+       57 and 64 views (82.71 % and 82.70 % before the change) and 56.40 % at 300 views; the second
+       step of a run now takes 99 cycles more
+   * - F16
+     - A late refresh, a malformed write-back burst or a misaligned window request during a DMA
+       read returned the data with trailer status 0, so a host that did not read SDRAM_ERROR took
+       words that may be wrong.
+     - serious
+     - Such an error ends the read with DMA status 2 and the count of words delivered, which the
+       link sends as trailer status 4 with that good count, as after an SDRAM_RESET.
+     - SDRAM unit run ``+dma_read_errors`` (each source in a 1,500-word read), link unit case
+       ``dma_fail_after``
+     - passes on seeds 1 to 5; fails on 8a46edb with status 0 and count 1,500 of 1,500
+   * - F17
+     - The error acknowledgement of a malformed write-back burst was sent in the first cycle
+       without a burst acknowledgement, so it could overtake the acknowledgement of an earlier
+       burst still waiting for the bus, and the engine ended its run before that burst was written.
+     - minor
+     - After a malformed burst the port takes no word until its error acknowledgement is sent, and
+       sends it only when both burst buffers are empty.
+     - SDRAM unit run ``+dma_read_errors``, acknowledgement order
+     - passes; fails on 8a46edb with the error acknowledgement first
+   * - F18
+     - ``bd_clk`` kept about 1.3 ns of slack: the DMA read crossing's block RAM output fed the
+       transmit store unregistered (8.22 to 8.73 ns of 10 ns on every seed of release 1.0), and the
+       link is placed at the right of the die, away from its pins.
+     - minor
+     - The DMA read crossing passes its block RAM output through a three-word register queue, and
+       the DMA open level reaches the link from one flop. The link stays at the right, because 354
+       nets into crossings pull its bridge side there against 76 to its pins. Three loose bridge
+       regions each missed a clock on one seed or more and were not kept.
+     - ``make pnr`` on four seeds, run record "Bridge clock margin"
+     - partly: the block RAM path is gone, and ``bd_clk`` reaches 119.3 to 123.9 MHz on the four
+       seeds of the release 1.1 run against 114.6 to 121.7 MHz at release 1.0; the link stays at
+       the right
    * - D1
      - Per-view detector shifts loaded into the fetch engine's per-lane origin copies are reloaded
        about 111 cycles after step_start, while the lane still computes the step, and the column
@@ -344,7 +402,8 @@ Findings
      - tb cases pass on the RTL of c74f0ad; with the live origin planted ``shift_calibration_pacing_a``
        fails (218,060 window misses, 65,097 of 65,536 volume words differ), because the lanes also
        pick up the next step's window origins and idle lanes' zero origins, so the fault is not silent
-       in this testbench
+       in this testbench; the full-length run with calibration-like shifts of the release 1.1 run
+       (92c068f) compares 8,388,608 words with none differing
    * - D2
      - With du and dv stored in 24 bits, a check made on the stored value passes du = 0x01000800
        (about 4,096.5 samples) as 0x000800 (0.5 sample), while the model refuses the scan with the

@@ -68,13 +68,13 @@ region's sites of any type.
 Placement
 =========
 
-.. figure:: ../runs/release.png
+.. figure:: ../runs/release-1-1.png
 
-   Placement of seed 1 in the release run (commit 1b7fb51). The black box is the ``sdram``
-   region. Each colour is the unit with the most cells in a slice.
+   Placement of seed 1 in the release run of release 1.1 (commit 92c068f). The black box is the
+   ``sdram`` region. Each colour is the unit with the most cells in a slice.
 
-In the release run the region holds 3,083 cells (1,894 TRELLIS_COMB) on every seed, none outside
-the box, and they occupy Y 21 to 72.
+In the release run of release 1.1 the region holds 3,202 cells (2,004 TRELLIS_COMB) on every seed,
+none outside the box, and they occupy Y 20 to 72 (3,083 cells at release 1.0).
 
 The table gives where nextpnr puts each large unit on seed 1 of the seventh run at 95c5a76, as the median
 tile of its cells and the range that holds the middle 80 % of them.
@@ -135,7 +135,9 @@ output was not registered, through the parser into the transmit store (8.22 to 8
 crossing now passes the block RAM output through an output queue of registers first. At commit
 74593d4 the worst ``bd_clk`` path runs from the parser's request logic into the drop flag of the
 bridge interface instead, 8.38 to 8.83 ns on the four seeds, so the bridge margin is about what it
-was (run record Bridge clock margin).
+was (run record Bridge clock margin). In the release run of release 1.1 the worst ``bd_clk`` paths
+take 8.07 to 8.39 ns, from the parser's request logic, the bridge's output enable or TXE_N into
+the bridge interface, and ``bd_clk`` reaches 119.3 to 123.9 MHz on the four seeds.
 
 Hard places
 -----------

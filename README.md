@@ -26,9 +26,11 @@ runs. It ends with a line `N passed, N failed`.
 | target | what it does |
 |---|---|
 | `make release` | every full-size run below from an export of the last commit, side by side where independent, with one summary that fails on any failed or unrunnable item |
-| `make accuracy` | full-size fixed-point run against the double-precision backprojection (256³, 300 views) |
-| `make envelope` | worst window over every tile and view, at the reference geometry and at 5 radii |
-| `make rate-full` | the whole reconstruction at the reference geometry in Verilator (38,912 steps) with the next scan uploaded during the busiest tiles; `make rate-check` plants its faults |
+| `make accuracy`, `make accuracy-shift` | full-size fixed-point run against the double-precision backprojection (256³, 300 views), without detector shifts and with the calibration-like and the extreme shift profiles |
+| `make envelope`, `make envelope-shift` | worst window over every tile and view, at the reference geometry and at 5 radii, and with every view its own shift of up to 16 samples |
+| `make rate-full`, `make rate-full-shift` | the whole reconstruction at the reference geometry in Verilator (38,912 steps) with the next scan uploaded during the busiest tiles, without shifts and with calibration-like shifts; `make rate-check` plants its faults |
+| `make rate-views VIEWS=<n>` | the whole 256³ volume with 8, 57 or 64 views, against the 70 % bus limit |
+| `make sim-shift-fault` | `shift_calibration_pacing_a` on RTL whose coordinate units read the live per-lane origins, which it must fail |
 | `make model`, `make bridge-tx-model` | link protocol message model and transmit pipeline model (Murphi, Debian package rumur) |
 | `make pnr` | place and route of the whole design on seeds 1 to 4 side by side, with the floorplan |
 | `make pnr-report`, `make crossing-check`, `make placement-png` | timing summary, structural clock-crossing check on the routed netlist, placement picture |
@@ -37,58 +39,58 @@ runs. It ends with a line `N passed, N failed`.
 | `make ooc UNIT=<module> FREQ=<MHz>` | one unit alone, out of context |
 | `make sim-cov`, `make sim-4state` | line coverage of the CI tests, four-state Icarus run after reset |
 
-`make model`, `make bridge-tx-model` and `make release` need the Debian package rumur, which
-`.ci/run` does not install because no CI check uses it. Without it they fail.
+`make model` and `make bridge-tx-model` need the Debian package rumur, which `.ci/run` does not
+install because no CI check uses it. `make release` installs it when it is missing.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 1b7fb51. `make release` ran from a clean clone of that commit and passed
-all 13 items in 188 minutes (runs/release.md).
+Release 1.1 is commit 92c068f. It adds the per-view detector shifts of the scanner's geometric
+calibration, keeps window reads and write-backs within 70 % of the SDRAM bus at every view count
+from 1 to 300, ends a DMA read on any SDRAM error with an error trailer, registers the DMA read
+crossing's block RAM output, and reports VERSION 0x00030000. `make release` ran from a clean clone
+of that commit and passed all 16 items in 195 minutes (runs/release-1-1.md).
 
-| item | result at 1b7fb51 |
+| item | result at 92c068f |
 |---|---|
-| accuracy | 99.9251 % of voxels within one output step of double precision, largest difference 1.958 steps |
-| envelope | 24 checks pass, worst window 56 x 31 at the reference geometry |
+| accuracy | 99.9251 % of voxels within one output step of double precision without shifts, 99.9288 % with calibration-like shifts and 99.8439 % with extreme shifts (up to 16 samples, every view its own) |
+| envelope | worst window 56 x 31 at the reference geometry, 58 x 31 with the extreme shifts, every window fits 64 x 32 and no tap leaves its window |
 | protocol model | 24 of 24 runs as expected (6 scenarios, 18 planted bugs) |
 | four-state run | no unknown control output after reset |
-| line coverage | 96.9 % of `rtl/` by the 39 top-level tests of CI at that commit |
+| line coverage | 96.9 % of `rtl/` by the 48 top-level tests of CI |
 | place and route | seeds 1 to 4 meet every clock with no hold violation |
-| crossing check | 1,035 paths between clocks, 35 of 35 listed crossings, 16 Gray pointers, no violation |
-| placement picture | runs/release.png |
-| bitstream | packed from seed 1, 1,171,917 bytes |
-| netlist smoke test | `smoke_pacing_a` passes on the synthesized netlist |
-| full-length rate run | 38,912 steps in 640,442,613 core cycles (6.40 s at 100 MHz, limit 699,050,667), 7.86 updates per cycle, whole volume equal to the model, next scan uploaded in 186.8 ms |
+| crossing check | 1,035 paths between clocks, 35 of 35 listed crossings, 16 Gray pointers, largest bit skew 0.62 ns against 8 ns |
+| placement picture | runs/release-1-1.png |
+| bitstream | packed from seed 1, 1,186,894 bytes |
+| netlist smoke test | `smoke_pacing_a` and `shift_calibration_pacing_a` pass on the synthesized netlist |
+| full-length rate run with shifts | 38,912 steps in 640,442,713 core cycles (6.40 s at 100 MHz, limit 699,050,667), 7.86 updates per cycle, whole volume equal to the model, next scan uploaded in 187.6 ms; 16,458 cycles in every step but the second of the run, which takes 16,557 because the second fetch now waits a step after the first |
+| whole volume at 8, 57 and 64 views | 1,024 steps in 104,877,457 core cycles at 8 views, where the engine waits for its bank at every tile, and 8,192 steps in 134,851,877 and 134,851,901 cycles at 57 and 64 views with the step period of 16,458; busiest one-step window of the bus 56.37 %, 57.96 % and 57.91 %, none above 70 %; whole volume equal to the model in all three |
 
-The commits after 1b7fb51 change no RTL, constraint or flow script. They add the top-level tests
-and unit cases of design review rows F11 to F13, fold three planted-fault rules of the link unit
-tests into one make template and a repeated branch of the link unit testbench into one, and bring
-the documents to the release figures. The SDRAM and engine reset unit testbenches of 1b7fb51 do
-not yet drive the write-back port's new `wb_open` input, which they do from b6d683a on, so
-`make ci` was not run on 1b7fb51 itself. It passes on 5894ff9 (see Figures and commits).
+Release 1.0 is commit 1b7fb51 (runs/release.md). The commits after 92c068f change documents only.
 
 ## Status
 
-Every figure comes from the release run at 1b7fb51 (runs/release.md) unless another run is named.
+Every figure comes from the release run at 92c068f (runs/release-1-1.md) unless another run is
+named.
 
 | requirement | state | figure and run |
 |---|---|---|
-| Volume bit-identical to the fixed-point model, whatever the host pacing | met | the top-level tests compare the volume read back over the link with the model bit for bit under both host pacings, clock stops, resets and errors (`doc/verification.rst`); the full-length run compares the whole 256³ volume, 8,388,608 words with none differing (runs/release.md) |
-| Model within one output step of double precision on at least 99.5 % of voxels | met | 99.9251 %, largest difference 1.958 steps, 256³ from 300 Shepp-Logan views (runs/release.md, method in runs/accuracy.md) |
-| 256³ from 300 views within 8 s, 90 % of the peak of eight updates per cycle | met | full-length run: 38,912 steps in 640,442,613 core cycles, 6.40 s at 100 MHz against the 699,050,667 cycles that 90 % of the peak allows, 7.86 updates per cycle (98.2 % of the peak), 16,458 cycles in every step with and without upload traffic, no stall; the run and the volume read-back (0.25 to 0.28 s) take about 6.7 s, and the next scan's upload (0.19 s) overlaps the run (runs/release.md) |
-| Window reads and write-backs within 70 % of the SDRAM's 500 MB/s | met | engine traffic 43.4 % of the bus over the full-length run and 52.8 % in the busiest step, no step above 70 % (runs/release.md); worst-case bound 56.6 % of a step at 300 views, above 70 % below 65 views (`doc/spec/sdram.rst`, known issue 13) |
-| Every clock met, hold too, on the committed seed and on one of three others | met on all four seeds | on seed 1 `clk_core` 127.2 MHz (100), `clk_sdram` 141.1 MHz (125), `clk_ctrl` 130.2 MHz (50), `bd_clk` 121.7 MHz (100); least slack 0.90 ns (`clk_sdram`, seed 4); no hold violation on any seed; floorplan in `doc/floorplan.rst` |
+| Volume bit-identical to the fixed-point model, whatever the host pacing | met | the top-level tests compare the volume read back over the link with the model bit for bit under both host pacings, clock stops, resets, errors and per-view detector shifts (`doc/verification.rst`); the full-length run compares the whole 256³ volume of a scan with calibration-like shifts, 8,388,608 words with none differing |
+| Model within one output step of double precision on at least 99.5 % of voxels | met | 99.9251 % without shifts, 99.9288 % with calibration-like and 99.8439 % with extreme shifts, 256³ from 300 Shepp-Logan views (method in runs/accuracy.md) |
+| 256³ from 300 views within 8 s, 90 % of the peak of eight updates per cycle | met | full-length run with calibration-like shifts: 38,912 steps in 640,442,713 core cycles, 6.40 s at 100 MHz against the 699,050,667 cycles that 90 % of the peak allows, 7.86 updates per cycle (98.2 % of the peak), 16,458 cycles in every step with and without upload traffic except the second step of the run (16,557, 99 stall cycles); the run and the volume read-back (0.25 to 0.28 s) take about 6.7 s, and the next scan's upload (0.19 s) overlaps the run |
+| Window reads and write-backs within 70 % of the SDRAM's 500 MB/s | met | engine traffic 43.5 % of the bus over the full-length run with shifts, 52.8 % in the busiest step and 56.4 % in the busiest window of one step; whole volume at 8, 57 and 64 views with the busiest window at 56.4 %, 58.0 % and 57.9 %, none above 70 %; worst-case bound 69.8 % of a step at 64 views or fewer and 56.6 % at 300 (`doc/spec/sdram.rst`) |
+| Every clock met, hold too, on the committed seed and on one of three others | met on all four seeds | on seed 1 `clk_core` 115.3 MHz (100), `clk_sdram` 154.7 MHz (125), `clk_ctrl` 139.8 MHz (50), `bd_clk` 119.3 MHz (100); least slack 1.01 ns (`clk_core`, seed 3); no hold violation on any seed; floorplan in `doc/floorplan.rst` |
 | Pinout by side, every port with its pin and I/O standard | met | bridge on banks 6 and 7 (left), SDRAM on banks 2 and 3 (right), all LVCMOS33 at 3.3 V, `bd_clk` and `clk25` on primary clock pins, SDRAM clocks from ODDRX1F; 112 of 205 I/O; `make pin-check` and `make pin-plan-check` in CI (`doc/pinout.rst`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | `make crossing-check` on seed 1: 1,035 paths, each ending in one of the 35 listed crossings, Gray pointer bit skew at most 0.70 ns against 8 ns; the check fails on a planted unsynchronized path (runs/crossing-planted.md, commit 4ffa5d6); list in `doc/spec/clocks_io.rst` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | `make crossing-check` on seed 1: 1,035 paths, each ending in one of the 35 listed crossings, Gray pointer bit skew at most 0.62 ns against 8 ns; the check fails on a planted unsynchronized path (runs/crossing-planted.md, commit 4ffa5d6); list in `doc/spec/clocks_io.rst` |
 | External interfaces have timing budgets with assumed figures marked | met, one figure open | `doc/spec/clocks_io.rst`: I/O cell figures from the Trellis database for LFE5U-85F speed 8, part and board figures marked as assumed; the bridge input delay must be confirmed on a board (known issue 5) |
 | Bridge clock stop: transfer dropped, reconstruction and refresh go on, loss reported on reconnect without a reset | met | top-level tests `clock_stop_*`, `resync_after_cut`, `stale_host_sync`, `bridge_reset_mid_write`, `clock_drift` in CI |
-| Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met | `reset_each_domain`, `reset_engine_mid_fetch`, `reset_engine_mid_writeback`, `reset_sdram_mid_fetch`, `reset_engine_with_sdram_reset`, `reset_engine_during_sdram_reset`, `start_during_sdram_reset` in CI; the engine reset unit testbench |
+| Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met | `reset_each_domain`, `reset_engine_mid_fetch`, `reset_engine_mid_writeback`, `reset_sdram_mid_fetch`, `reset_engine_with_sdram_reset`, `reset_engine_during_sdram_reset`, `start_during_sdram_reset`, `shift_reset_engine_mid_fetch` in CI; the engine reset unit testbench |
 | Link protocol model-checked | met | `make model` 24 of 24; `make bridge-tx-model` 12 of 13 with the failing run kept (known issue 8, runs/bridge-tx.md, commit abed791) |
-| Testbench covers 90 % of the RTL lines; smoke test on the synthesized netlist; four-state run | met | 96.9 % of the lines of `rtl/`; `make netlist-smoke` passes, and `make netlist-fault` fails as it must (runs/netlist-smoke.md, commit 1465735); `make sim-4state` passes |
-| Bitstream packs | met | `ecppack` on seed 1, 1,171,917 bytes |
+| Testbench covers 90 % of the RTL lines; smoke test on the synthesized netlist; four-state run | met | 96.9 % of the lines of `rtl/`; `make netlist-smoke` passes with `smoke_pacing_a` and `shift_calibration_pacing_a`, and `make netlist-fault` fails as it must (runs/netlist-smoke.md, commit 1465735); `make sim-4state` passes |
+| Bitstream packs | met | `ecppack` on seed 1, 1,186,894 bytes |
 | CI plants bugs and catches each, one in the constraints | met | `tests/mutants.tsv`: M1, M4 (constraints), M5 and M6 caught in CI; M2 and M3 listed as equivalent (known issue 6) |
-| Design review table with a test or run per finding | met | `doc/design_review.rst`: rows R1 to R10, C1 to C6, M1 to M3 and F1 to F13; F8 open (read-back rate), R2's later-release run open |
+| Design review table with a test or run per finding | met | `doc/design_review.rst`: rows R1 to R10, C1 to C6, M1 to M3, F1 to F18, D1 and D2; F8 open (read-back rate), F18 partly (bridge margin) |
 | Link at the bridge's full rate | not met for read-back | one word in flight: 0.333 words per clock, 0.299 with single-edge refusals, volume read back in 252 to 281 ms against 84 ms; the whole scan stays within 8 s (runs/bridge-tx.md, commit abed791, known issue 8) |
-| Per-view detector shifts, closed again at the same clocks | open | planned after release 1.0; the shift terms are reserved and the envelope run covers shifts of up to 16 samples (known issue 20) |
+| Per-view detector shifts in u and v, applied in each lane's coordinate unit, closed again at the same clocks | met | shifts from the term table checked on the whole 32-bit words at term load and carried by every column down the coordinate units' pipelines; six top-level shift tests in CI equal to the model, the live-origin fault caught by `make sim-shift-fault`; zero shifts give the release 1.0 case volumes (`make zero-shift-check` in CI); the four clocks met on all four seeds above |
 
 ## Known issues
 
@@ -97,12 +99,17 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
 1. Place and route regions are hard for nextpnr's static placer. Two tight regions left cells
    outside their boxes and hung one seed in legalisation (runs/pnr-seventh.md), so the floorplan
    keeps one loose region for the SDRAM subsystem only, and each seed is stopped after two hours.
-   `bd_clk` has 1.27 ns of slack on seed 4 of the release run: the link is placed at the right
-   beside the SDRAM region, away from the bridge pins on the left, and the block RAM output of
-   the DMA read FIFO is not registered.
+   The link is still placed at the right beside the SDRAM region, because 354 nets into clock
+   crossings pull its bridge side there against 76 to its pins. Three loose bridge regions each
+   missed a clock on one seed or more (runs/bridge-margin.md). The DMA read crossing's block RAM
+   output is registered since c74f0ad, and the worst `bd_clk` path now runs from the parser's
+   request logic into the transmit drop flag. In the release run of release 1.1 `bd_clk` reaches
+   119.3 to 123.9 MHz on the four seeds, at least 1.61 ns of slack, against 114.6 to 121.7 MHz at
+   release 1.0, so the margin is about what it was.
 2. The window miss of `window_miss_count` is produced by forcing internal signals of the fetch
    engine and the lanes; no scan that the header check accepts produces one.
-3. The netlist smoke test runs `smoke_pacing_a` only, without cell or routing delays. The block
+3. The netlist smoke test runs `smoke_pacing_a` and `shift_calibration_pacing_a` only, without
+   cell or routing delays. The block
    RAM and multiplier models are the project's own (`tb/netlist/`), because the installed yosys
    has none that simulate, so an error shared by yosys's memory mapping and these models would
    pass. Tests that force or probe signals inside `card_core` cannot run on the netlist.
@@ -147,45 +154,63 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     waits for a DMA completion that never comes blocks recovery, because it has no time-out (seen
     only with a faulty testbench). An incomplete mark is cleared only by one write that covers its
     whole range, so the host must resend a cut write whole.
-13. Scans of fewer than 65 views spread a tile's write-back over fewer steps, and the worst-case
-    per-step bound of the SDRAM section then exceeds 70 % (70.5 % at 57 to 64 views). With eight
-    views or fewer the engine also waits for its accumulator bank at every tile. Neither was run
-    at full size.
+13. At 48 views or fewer the paced write-back of a tile (102,400 core cycles) outlasts the next
+    tile, so the engine waits for its bank at every tile: the whole volume takes 1.05 s at 8 views
+    (runs/writeback-views.md). The 20-view frames of CI wait too, so a reconstruction of the
+    smoke frame takes about 738,000 core cycles instead of about 400,000. The last tile of a scan
+    of 16 views or fewer is paced at 100 cycles, because the scaler takes the sequencer's zero
+    spacing as full speed only after a paced tile of the run, a rule that infers the end of the
+    window reads instead of reading it from the sequencer.
 14. SDRAM errors other than a reset (a late refresh, a malformed write-back burst, a misaligned
-    window request) end a DMA write with status 4 but do not end a DMA read, which returns what
-    the SDRAM holds with trailer status 0. The host sees them in SDRAM_ERROR, which stays set
-    until an SDRAM_RESET. They are raised only in the unit testbenches, because the RTL never
-    produces them in normal use. An error acknowledgement for a malformed write-back burst can
-    overtake a pending burst acknowledgement.
+    window request) are raised only in the SDRAM unit testbench, because the RTL never produces
+    them in normal use, and the link unit testbench checks the trailer with a behavioural SDRAM
+    side, so no top-level test ends a read with one. After the error acknowledgement of a
+    malformed write-back burst the port reopens, so bursts of a faulty engine already in the
+    crossing can still be written after the run has ended (found by reasoning). A write after a
+    late refresh fails with status 4 but writes one word.
 15. The small test cases score about 92 % on the accuracy criterion with 20 or 27 views; they are
     not judged against the target, which applies to the full-size run.
 16. The top-level cases 19 to 22 of the link protocol section and the cut read of
     `reset_each_domain` raise the SDRAM reset by a force on `reset_ctrl`'s input, because the
     card handles one transfer at a time and an SDRAM_RESET written over the link never lands
     inside another transfer.
-17. Resources are below the plan's estimate: 32,500 logic cells against about 44,500 LUTs, 61
-    multipliers against 94 (the coordinate units time-share three each), 111 block RAMs against
+17. Resources are below the plan's estimate: 32,734 logic cells against about 44,500 LUTs, 61
+    multipliers against 94 (the coordinate units time-share three each), 112 block RAMs against
     134. Nothing was added to reach a size.
-18. The next scan is uploaded at 210.5 MB/s, not at the bridge's 400 MB/s, while the engine
+18. The next scan is uploaded at 209.7 MB/s, not at the bridge's 400 MB/s, while the engine
     runs: DMA traffic ranks below the engine, and the window reads of the widest slabs leave about
-    half of the SDRAM bus. The whole scan took 186.8 ms with the step period unchanged
-    (runs/release.md).
-19. The full-length rate run took 3 h 7 min of wall time in the release run (3 h 31 min at
-    3236da3), against the three hours aimed at. Threads made the simulation slower, and most of the
+    half of the SDRAM bus. The whole scan took 187.6 ms with the step period unchanged
+    (runs/release-1-1.md).
+19. The full-length rate run took 3 h 14 min of wall time in the release run of release 1.1
+    (3 h 7 min at release 1.0, 3 h 31 min at 3236da3), against the three hours aimed at, and the
+    release as a whole 3 h 15 min. Threads made the simulation slower, and most of the
     design is evaluated in Verilator's active region for a reason not yet found (runs/rate.md).
-20. The per-view detector shifts of the later release are reserved in the term table and not
-    applied.
+20. Detector shift weaknesses: no fault was planted for the last columns of a step that are still
+    in the column pipeline when the next step starts; the planted live-origin fault is caught by
+    the window miss count before the volume compare, because the lanes then also take the next
+    step's window origins; the shift cases' taps off the detector are counted from the RTL's own
+    lane coordinates; a view that fails the shifted axis rule still writes its cut 20-bit origins
+    to the term store, which the run never reads because it ends first. The zero-shift check
+    compares case volumes whose phantom projections depend on the compiler and maths library,
+    and 7 of its 10 release 1.0 cases end in an error with an empty volume.
+21. The term store's read port limits the fetch engine out of context at 150.6 MHz and the engine
+    core with register shells at 144.9 MHz (runs/ooc-shifts.md), and `clk_core` fell from 116 to
+    127 MHz at release 1.0 to 111 to 121 MHz on the full device with the shifts, at least 1.01 ns
+    of slack (runs/release-1-1.md).
 
 ## Figures and commits
 
-Release 1.0 figures come from `make release` at 1b7fb51 (runs/release.md): accuracy, envelope,
-protocol model, four-state run, line coverage, place and route on four seeds, crossing check,
-placement picture, bitstream, netlist smoke test and the full-length rate run. Earlier runs named
-in the status table: the transmit runs at abed791, the planted crossing at 4ffa5d6 and the
-planted netlist fault at 1465735. `make ci` at 5894ff9, through `.ci/run` with an empty HOME from
-a fresh clone: 20 of 20 checks, 42 of 42 top-level tests, every unit testbench, the transmit
-checks, the release summary self-test, the four-state run, synthesis and packing, and the planted
-faults, in 15 minutes.
+Release 1.1 figures come from `make release` at 92c068f (runs/release-1-1.md): accuracy and
+envelope with and without shifts, protocol model, four-state run, line coverage, place and route on
+four seeds, crossing check, placement picture, bitstream, netlist smoke test, the full-length rate
+run with shifts and the whole-volume runs at 8, 57 and 64 views. Earlier runs named in the status
+table: the transmit runs at abed791, the planted crossing at 4ffa5d6 and the planted netlist fault
+at 1465735; the out-of-context figures of the shift units at 0d849e6 (runs/ooc-shifts.md), the
+bridge regions at 293ceb4 to 74593d4 (runs/bridge-margin.md) and the write-back runs at ef29953 to
+5aac63d (runs/writeback-views.md). `make ci` at 9ffd9e4, through `.ci/run` with an empty HOME from
+a fresh clone: 22 of 22 checks, 48 of 48 top-level tests, every unit testbench, the transmit checks,
+the zero-shift check, the release summary self-test, the four-state run, synthesis and packing, and
+the planted faults, in 17 minutes beside the release's rate run. The commits after 9ffd9e4 change documents and run records only.
 
 ## Layout
 
