@@ -65,7 +65,8 @@ of that commit and passed all 16 items in 195 minutes (runs/release-1-1.md).
 | full-length rate run with shifts | 38,912 steps in 640,442,713 core cycles (6.40 s at 100 MHz, limit 699,050,667), 7.86 updates per cycle, whole volume equal to the model, next scan uploaded in 187.6 ms; 16,458 cycles in every step but the second of the run, which takes 16,557 because the second fetch now waits a step after the first |
 | whole volume at 8, 57 and 64 views | 1,024 steps in 104,877,457 core cycles at 8 views, where the engine waits for its bank at every tile, and 8,192 steps in 134,851,877 and 134,851,901 cycles at 57 and 64 views with the step period of 16,458; busiest one-step window of the bus 56.37 %, 57.96 % and 57.91 %, none above 70 %; whole volume equal to the model in all three |
 
-Release 1.0 is commit 1b7fb51 (runs/release.md). The commits after 92c068f change documents only.
+Release 1.0 is commit 1b7fb51 (runs/release.md). The commits after 92c068f change documents and
+run records, and fold a repeated task of the SDRAM unit testbench into one (9ffd9e4).
 
 ## Status
 
