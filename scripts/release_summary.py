@@ -300,22 +300,15 @@ FAILING = {
              "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
              "FAIL sdram occupancy: 27.30 % mean, 71.49 % busiest step, limit 70.0 %",
              "upload time 186.784 ms (18682154 bridge cycles), 210.5 MB/s against 400 MB/s", "FAIL rate run"],
-    "rate-views": ["rate-views: 8 views, 1024 steps, log run.log",
-                   "whole run: 1024 steps, 1024 tiles, core cycles from start to done 104877457, 1.0488 s at 100 MHz",
-                   "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
-                   "PASS sdram occupancy: 13.44 % mean, 26.81 % busiest step, 56.37 % busiest window, limit 70.0 %",
-                   "PASS rate run",
-                   "rate-views: 57 views, 8192 steps, log run.log",
-                   "whole run: 8192 steps, 1024 tiles, core cycles from start to done 134851877, 1.3485 s at 100 MHz",
-                   "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
-                   "FAIL sdram occupancy: 42.97 % mean, 57.65 % busiest step, 82.71 % busiest window, limit 70.0 %",
-                   "FAIL rate run",
-                   "rate-views: 64 views, 8192 steps, log run.log",
-                   "whole run: 8192 steps, 1024 tiles, core cycles from start to done 134851901, 1.3485 s at 100 MHz",
-                   "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
-                   "PASS sdram occupancy: 47.51 % mean, 57.65 % busiest step, 60.10 % busiest window, limit 70.0 %",
-                   "PASS rate run"],
 }
+
+
+# the failing rate-views log is the passing one with the 57-view run over the limit at its start
+FAILING["rate-views"] = list(PASSING["rate-views"])
+failed_run = FAILING["rate-views"].index("rate-views: 57 views, 8192 steps, log run.log")
+FAILING["rate-views"][failed_run + 3:failed_run + 5] = [
+    "FAIL sdram occupancy: 42.97 % mean, 57.65 % busiest step, 82.71 % busiest window, limit 70.0 %",
+    "FAIL rate run"]
 
 
 def sample(item, directory, lines, failing=False):
