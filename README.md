@@ -211,7 +211,8 @@ bridge regions at 293ceb4 to 74593d4 (runs/bridge-margin.md) and the write-back 
 5aac63d (runs/writeback-views.md). `make ci` at 9ffd9e4, through `.ci/run` with an empty HOME from
 a fresh clone: 22 of 22 checks, 48 of 48 top-level tests, every unit testbench, the transmit checks,
 the zero-shift check, the release summary self-test, the four-state run, synthesis and packing, and
-the planted faults, in 17 minutes beside the release's rate run. The commits after 9ffd9e4 change documents and run records only.
+the planted faults, in 17 minutes beside the release's rate run. The commits after 9ffd9e4 change documents and run records, and
+build one test sample of the release summary from another (3e6b029, `make release-selftest` passes).
 
 ## Layout
 
