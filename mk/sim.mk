@@ -10,7 +10,7 @@ SIM_STANDIN := $(sort $(wildcard $(SIM_ROOT)/tb/standin/*.sv))
 SIM_OBJ := $(SIM_DIR)/obj$(if $(filter .,$(SIM_ROOT)),,_snapshot)
 SIM_COV_OBJ := $(SIM_DIR)/cov_obj$(if $(filter .,$(SIM_ROOT)),,_snapshot)
 SIM_TB := tb/tb_pkg.sv tb/sdram_model.sv tb/bridge_host.sv tb/tb_top.sv
-SIM_HEADERS := tb/host.svh tb/bench.svh tb/tests.svh
+SIM_HEADERS := tb/host.svh tb/bench.svh tb/tests.svh tb/tests_faults.svh
 
 SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOBS) \
              --x-assign unique --x-initial unique -Itb -CFLAGS -O2 --top-module tb_top

@@ -101,12 +101,16 @@ int main(int argc, char** argv)
         std::printf("largest accumulator %d, out_mul %u, out_shift %u, largest output %d\n", scale.acc_max,
                     h.out_mul, h.out_shift,
                     int(scale_output(uint32_t(scale.acc_max), h.out_mul, h.out_shift)));
+        const VolumeChecksum checksum = volume_checksum(h, result);
+        std::printf("volume checksum 0x%08x over %u words\n", checksum.crc, checksum.words);
         std::printf("projections %.1f s, fixed-point run %.1f s\n", projection_time, run_time);
 
         if (!directory.empty()) {
             mkdir(directory.c_str(), 0777);
             write_memh(directory + "/upload.memh", upload_words(scan));
             write_memh(directory + "/volume.memh", volume_words(result.volume));
+            const VolumeChecksum checksum = volume_checksum(h, result);
+            write_memh(directory + "/checksum.memh", {checksum.crc, checksum.words});
             write_memh(directory + "/expect.memh",
                        {uint32_t(result.window_misses), uint32_t(result.error), h.nx, h.ny, h.nz, h.n_views});
         }

@@ -439,4 +439,40 @@ std::vector<uint32_t> volume_words(const std::vector<int16_t>& volume)
     return words;
 }
 
+uint32_t crc32_update(uint32_t state, uint32_t word)
+{
+    state ^= word;
+    for (int bit = 0; bit < 32; bit++)
+        state = (state >> 1) ^ ((state & 1u) ? 0xEDB88320u : 0u);
+    return state;
+}
+
+VolumeChecksum volume_checksum(const Header& header, const RunResult& result)
+{
+    VolumeChecksum checksum;
+    uint32_t state = 0xFFFFFFFFu;
+    const int tiles_x = int(header.nx) / kTileX;
+    const int tiles_y = int(header.ny) / kTileY;
+
+    // tiles with x fastest, then bursts by z, row and half row
+    for (size_t tile = 0; tile < result.tile_done.size(); tile++) {
+        if (!result.tile_done[tile])
+            continue;
+        const int x0 = kTileX * (int(tile) % tiles_x);
+        const int y0 = kTileY * ((int(tile) / tiles_x) % tiles_y);
+        const int z0 = kTileZ * (int(tile) / (tiles_x * tiles_y));
+        for (int k = z0; k < z0 + kTileZ; k++)
+            for (int j = y0; j < y0 + kTileY; j++)
+                for (int i = x0; i < x0 + kTileX; i += 2) {
+                    const size_t index = voxel_index(header, i, j, k);
+                    const uint32_t word = uint16_t(result.volume[index])
+                                        | uint32_t(uint16_t(result.volume[index + 1])) << 16;
+                    state = crc32_update(state, word);
+                    checksum.words++;
+                }
+    }
+    checksum.crc = ~state;
+    return checksum;
+}
+
 }

@@ -189,6 +189,17 @@ void scale_volume(const Header& header, RunResult& result);
 
 std::vector<uint32_t> volume_words(const std::vector<int16_t>& volume);
 
+// CRC-32 of IEEE 802.3 over 32-bit words, least significant bit first
+uint32_t crc32_update(uint32_t state, uint32_t word);
+
+struct VolumeChecksum {
+    uint32_t crc = 0;
+    uint32_t words = 0;
+};
+
+// the words of the completed tiles in write-back order
+VolumeChecksum volume_checksum(const Header& header, const RunResult& result);
+
 inline size_t voxel_index(const Header& header, int i, int j, int k)
 {
     return (static_cast<size_t>(k) * header.ny + j) * header.nx + i;

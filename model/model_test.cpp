@@ -749,6 +749,33 @@ static void test_shifted_tiled_equals_loop()
     check_against_loops(scan, tiled);
 }
 
+// check values of the frame and volume CRC, as zlib gives them for the little-endian bytes
+static void test_crc32()
+{
+    CHECK_EQ(~crc32_update(0xFFFFFFFFu, 0x00000000u), 0x2144DF1Cu);
+    CHECK_EQ(~crc32_update(0xFFFFFFFFu, 0x04030201u), 0xB63CFBCDu);
+
+    Header header{};
+    header.nx = 32;
+    header.ny = 32;
+    header.nz = 32;
+    RunResult result;
+    result.volume.assign(32 * 32 * 32, 0);
+    result.tile_done = {1, 0};
+    for (size_t index = 0; index < result.volume.size(); index++)
+        result.volume[index] = int16_t(index * 7);
+    uint32_t state = 0xFFFFFFFFu;
+    for (int k = 0; k < 16; k++)
+        for (int j = 0; j < 32; j++)
+            for (int i = 0; i < 32; i += 2) {
+                const size_t index = voxel_index(header, i, j, k);
+                state = crc32_update(state, uint16_t(result.volume[index]) | uint32_t(uint16_t(result.volume[index + 1])) << 16);
+            }
+    const VolumeChecksum checksum = volume_checksum(header, result);
+    CHECK_EQ(checksum.words, 8192u);
+    CHECK_EQ(checksum.crc, ~state);
+}
+
 int main(int argc, char** argv)
 {
     // a wrong hand-checked value, which must make the run fail
@@ -778,6 +805,7 @@ int main(int argc, char** argv)
     test_shifted_tiled_equals_loop();
     test_window_error_run();
     test_phantom_reconstructs();
+    test_crc32();
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? EXIT_SUCCESS : EXIT_FAILURE;
 }

@@ -552,4 +552,5 @@
     endfunction
 
     `include "tests.svh"
+    `include "tests_faults.svh"
   endclass

@@ -147,4 +147,18 @@ typedef struct {
 `include "host.svh"
 `include "bench.svh"
 
+  // frame check, CRC-32 of IEEE 802.3, reflected, word fed least significant bit first
+  function automatic logic [31:0] crc32_update(logic [31:0] state, logic [31:0] word);
+    logic [31:0] next = state ^ word;
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      next = (next >> 1) ^ (next[0] ? 32'hEDB88320 : 32'd0);
+    return next;
+  endfunction
+
+  function automatic logic [31:0] crc32_words(word_queue_t words);
+    logic [31:0] state = '1;
+    foreach (words[index]) state = crc32_update(state, words[index]);
+    return ~state;
+  endfunction
+
 endpackage

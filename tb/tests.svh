@@ -1683,6 +1683,6 @@
         "shift_rule_edges": test_shift_rule_edges();
         "shift_commit_during_run": test_shift_commit_during_run();
         "shift_reset_engine_mid_fetch": test_shift_reset_engine_mid_fetch();
-        default: known = 0;
+        default: run_fault_test(name, known);
       endcase
     endtask

@@ -13,6 +13,8 @@ module engine_core (
   output logic [31:0] cnt_steps,
   output logic [31:0] cnt_run_cycles,
   output logic [31:0] cnt_stall_cycles,
+  output logic [31:0] volume_crc,
+  output logic [31:0] volume_words,
 
   // window read port
   output logic wreq_valid,
@@ -329,7 +331,9 @@ module engine_core (
     .burst_address(burst_address),
     .word_push(word_push),
     .word_data(word_data),
-    .word_pop(word_pop)
+    .word_pop(word_pop),
+    .volume_crc(volume_crc),
+    .volume_words(volume_words)
   );
 
   writeback u_writeback (

@@ -31,7 +31,11 @@ module output_scaler #(
   output logic [24:0] burst_address,
   output logic word_push,
   output logic [31:0] word_data,
-  input  logic word_pop
+  input  logic word_pop,
+
+  // volume checksum
+  output logic [31:0] volume_crc,
+  output logic [31:0] volume_words
 );
 
   localparam logic [24:0] VOLUME_BASE = 25'h1400000;
@@ -321,6 +325,26 @@ module output_scaler #(
       end
     end
   end
+
+  // volume checksum over the words handed on, fed from word_data
+  logic [31:0] crc_state, crc_next;
+
+  crc32_word u_crc (.crc(crc_state), .data(word_data), .next(crc_next));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_state <= '1;
+      volume_words <= '0;
+    end else if (run_clear) begin
+      crc_state <= '1;
+      volume_words <= '0;
+    end else if (word_push) begin
+      crc_state <= crc_next;
+      volume_words <= volume_words + 32'd1;
+    end
+  end
+
+  assign volume_crc = ~crc_state;
 
   // nothing read, in the pipeline or waiting to be packed
   always_ff @(posedge clk or negedge rst_n) begin

@@ -60,6 +60,7 @@ module rate_top;
   logic        core_wb_valid, core_wb_ready;
   logic [32:0] core_wb_word;
   logic        core_wb_ack_valid, core_wb_ack_err;
+  logic [31:0] core_volume_crc, core_volume_words;
 
   engine_core engine (
     .clk(clk_core), .rst_n(rst_core_n),
@@ -67,6 +68,7 @@ module rate_top;
     .busy(core_busy), .done_pulse(core_done), .done_error(core_done_error),
     .cnt_window_miss(core_window_miss), .cnt_steps(core_steps),
     .cnt_run_cycles(core_run_cycles), .cnt_stall_cycles(core_stall_cycles),
+    .volume_crc(core_volume_crc), .volume_words(core_volume_words),
     .wreq_valid(core_wreq_valid), .wreq_ready(core_wreq_ready),
     .wreq_addr(core_wreq_addr), .wreq_tag(core_wreq_tag),
     .wrsp_valid(core_wrsp_valid), .wrsp_data(core_wrsp_data),
@@ -235,6 +237,7 @@ module rate_top;
   logic [31:0] upload [UPLOAD_WORDS];
   logic [31:0] expected [VOLUME_WORDS];
   logic [31:0] image [IMAGE_WORDS];
+  logic [31:0] model_checksum [2];
   int views = 0;
 
   function automatic logic [24:0] location(logic [24:0] address);
@@ -309,6 +312,9 @@ module rate_top;
     total_steps = TILES * groups;
     peak_updates = longint'(NX) * NY * 256 * views;
     $readmemh({case_dir, "/volume.memh"}, expected);
+    $readmemh({case_dir, "/checksum.memh"}, model_checksum);
+    if ($isunknown(model_checksum[0]) || $isunknown(model_checksum[1]))
+      tb_fatal("checksum.memh is missing or malformed");
     tb_note($sformatf("preloaded %0d words in %0d transfers, %0d of them corrupted", words, transfers, corrupted));
   endtask
 
@@ -652,6 +658,8 @@ module rate_top;
     // the end of the run closes the last step's interval
     if (core_done && !run_done) begin
       run_done = 1;
+      done_crc = core_volume_crc;
+      done_words = core_volume_words;
       run_cycles_at_done = longint'(core_run_cycles);
       if (steps_started == total_steps) take_record(total_steps);
     end
@@ -676,6 +684,11 @@ module rate_top;
     end
   end
 
+  // the volume checksum at run end, and the one of the words read back in write-back order
+  logic [31:0] done_crc = '0, done_words = '0;
+  logic [31:0] readback_state = '1;
+  int readback_words = 0;
+
   function automatic int compare_tiles(int tiles);
     int mismatches = 0;
     for (int tile = 0; tile < tiles; tile++) begin
@@ -691,6 +704,8 @@ module rate_top;
             offset = ((k * NY + j) * NX + i) / 2;
             address = 25'(VOLUME_BASE + offset);
             got = {sdram_high.peek(location(address)), sdram_low.peek(location(address))};
+            readback_state = crc32_update(readback_state, got);
+            readback_words++;
             if (got !== expected[offset]) begin
               if (mismatches < 5)
                 tb_note($sformatf("volume word 0x%07x (voxel %0d, %0d, %0d): 0x%08x, model 0x%08x",
@@ -881,6 +896,18 @@ module rate_top;
     $display("%s volume: %0d tiles, %0d words compared with the model, %0d differ",
              mismatches == 0 ? "PASS" : "FAIL", tiles, tiles * TILE_BURSTS * 8, mismatches);
     if (mismatches != 0) tb_error("volume differs from the model");
+
+    // only a whole run has a final checksum
+    if (full) begin
+      bit checksum_met = done_crc == model_checksum[0] && done_words == model_checksum[1] &&
+                         ~readback_state == model_checksum[0] && readback_words == int'(model_checksum[1]);
+      $display("%s volume checksum: 0x%08x over %0d words at run end, model 0x%08x over %0d, read back 0x%08x over %0d",
+               checksum_met ? "PASS" : "FAIL", done_crc, done_words, model_checksum[0], model_checksum[1],
+               ~readback_state, readback_words);
+      if (!checksum_met) tb_error("volume checksum differs from the model");
+    end else begin
+      $display("volume checksum: not compared, the run was stopped after %0d of %0d steps", steps, total_steps);
+    end
 
     rate_met = projection <= cycle_limit;
     $display("%s rate: %s %.0f cycles against %0d, mean %.1f cycles per step over the ideal",
