@@ -2,7 +2,7 @@ ENGINE_CORE_DIR := $(BUILD)/engine_core
 
 ENGINE_CORE_RTL := rtl/engine/engine_pkg.sv rtl/engine/seed_table.sv rtl/engine/column_math.sv \
                    rtl/engine/term_store.sv rtl/engine/window_bound.sv rtl/engine/fetch_engine.sv \
-                   rtl/engine/window_broadcast.sv rtl/engine/engine_seq.sv rtl/engine/output_scaler.sv \
+                   rtl/engine/window_broadcast.sv rtl/engine/engine_seq.sv rtl/lib/crc32_word.sv rtl/engine/output_scaler.sv \
                    rtl/engine/writeback.sv rtl/engine/engine_core.sv
 
 # lanes and accumulators, replaceable by behavioural models for a run without them
@@ -10,7 +10,7 @@ ENGINE_CORE_LANES ?= rtl/engine/coord_unit.sv rtl/engine/gather_unit.sv rtl/engi
                      rtl/engine/acc_tree.sv
 
 ENGINE_CORE_TB := tb/unit/engine_core_tb.sv
-ENGINE_CORE_SCALER := rtl/engine/output_scaler.sv rtl/engine/writeback.sv tb/unit/engine_core_scaler_tb.sv
+ENGINE_CORE_SCALER := rtl/lib/crc32_word.sv rtl/engine/output_scaler.sv rtl/engine/writeback.sv tb/unit/engine_core_scaler_tb.sv
 ENGINE_CORE_INCLUDE := tb/unit/volume_compare.svh
 ENGINE_CORE_SEEDS ?= 1 2 3
 

@@ -23,6 +23,7 @@ module engine_core_tb;
   logic busy, done_pulse;
   logic [1:0] done_error;
   logic [31:0] cnt_window_miss, cnt_steps, cnt_run_cycles, cnt_stall_cycles;
+  logic [31:0] volume_crc, checksum_words;
   logic wreq_valid, wreq_ready;
   logic [24:0] wreq_addr;
   logic [15:0] wreq_tag;
@@ -35,7 +36,7 @@ module engine_core_tb;
   logic wb_ack_valid = 1'b0;
   logic wb_ack_err = 1'b0;
 
-  engine_core dut (.*);
+  engine_core dut (.*, .volume_words(checksum_words));
 
   // memory behind the two ports
   logic [31:0] scan [SCAN_WORDS];
@@ -43,6 +44,7 @@ module engine_core_tb;
   logic [31:0] upload [UPLOAD_WORDS];
   words_t expected;
   logic [31:0] expect_words [6];
+  logic [31:0] expect_checksum [2];
   words_t first_volume;
 
   function automatic logic [31:0] memory_read(logic [24:0] address);
@@ -257,6 +259,8 @@ module engine_core_tb;
     nz = int'(expect_words[4]);
     volume_words = nx * ny * nz / 2;
     $readmemh({directory, "/volume.memh"}, expected, 0, volume_words - 1);
+    expect_checksum = '{default: 'x};
+    $readmemh({directory, "/checksum.memh"}, expect_checksum);
   endtask
 
   task automatic clear_volume();
@@ -316,6 +320,7 @@ module engine_core_tb;
       check(cnt_window_miss == expect_words[0], {name, ": window misses"});
       if (expect_words[1] == 0) check(cnt_steps == 32'(steps), {name, ": step count"});
       check(volume_errors() == 0, {name, ": volume"});
+      check(volume_crc === expect_checksum[0] && checksum_words === expect_checksum[1], {name, ": volume checksum"});
       check(stream_errors == 0, {name, ": write-back stream format"});
     end
   endtask
