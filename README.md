@@ -199,6 +199,16 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     127 MHz at release 1.0 to 111 to 121 MHz on the full device with the shifts, at least 1.01 ns
     of slack (runs/release-1-1.md).
 
+22. The integrity and recovery work of release 1.2 is begun but not built. The output scaler
+    keeps the volume checksum (CRC-32 and word count in write-back order), the model writes it
+    per case, and the engine core unit bench and the full-length rate run compare it with the
+    model. Not yet in the image: the frame check on requests and responses and VERSION
+    0x00040000, the checksum registers, the read-back mode register, the link bound with
+    command numbers and channel abort, the engine reset bound, the run-start wait, the write-back
+    drain, the Gray pointer assertion, the listing of unused pins from the bitstream, and the
+    top-level tests and message model runs for them. `doc/interface.rst` still describes the
+    release 1.1 interface, which is what the card does.
+
 ## Figures and commits
 
 Release 1.1 figures come from `make release` at 92c068f (runs/release-1-1.md): accuracy and
@@ -213,6 +223,9 @@ a fresh clone: 22 of 22 checks, 48 of 48 top-level tests, every unit testbench, 
 the zero-shift check, the release summary self-test, the four-state run, synthesis and packing, and
 the planted faults, in 17 minutes beside the release's rate run. The commits after 9ffd9e4 change documents and run records, and
 build one test sample of the release summary from another (3e6b029, `make release-selftest` passes).
+The commits from 941e29f on add the volume checksum in the output scaler and the model (known issue
+22), which the release 1.1 figures above do not cover; `make model-test` passes with the checksum
+test at 941e29f.
 
 ## Layout
 
