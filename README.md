@@ -202,7 +202,9 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
 22. The integrity and recovery work of release 1.2 is begun but not built. The output scaler
     keeps the volume checksum (CRC-32 and word count in write-back order), the model writes it
     per case, and the engine core unit bench and the full-length rate run compare it with the
-    model. Not yet in the image: the frame check on requests and responses and VERSION
+    model. The full-length run with calibration-like shifts at 941e29f ends with the checksum
+    0xd15207e9 over 8,388,608 words, equal to the model's and to the volume read back, in
+    640,442,713 cycles as at release 1.1 (runs/volume-checksum.md). Not yet in the image: the frame check on requests and responses and VERSION
     0x00040000, the checksum registers, the read-back mode register, the link bound with
     command numbers and channel abort, the engine reset bound, the run-start wait, the write-back
     drain, the Gray pointer assertion, the listing of unused pins from the bitstream, and the
