@@ -77,6 +77,7 @@ module card_core (
     .busy(core_busy), .done_pulse(core_done), .done_error(core_done_error),
     .cnt_window_miss(core_window_miss), .cnt_steps(core_steps),
     .cnt_run_cycles(core_run_cycles), .cnt_stall_cycles(core_stall_cycles),
+    .volume_crc(), .volume_words(),
     .wreq_valid(core_wreq_valid), .wreq_ready(core_wreq_ready),
     .wreq_addr(core_wreq_addr), .wreq_tag(core_wreq_tag),
     .wrsp_valid(core_wrsp_valid), .wrsp_data(core_wrsp_data),
