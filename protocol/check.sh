@@ -14,7 +14,11 @@ sed -e "s/^  SCENARIO : 0;/  SCENARIO : $scenario;/" -e "s/^  BUG : 0;/  BUG : $
 grep -q "^  SCENARIO : $scenario;" "$work.m" && grep -q "^  BUG : $bug;" "$work.m" \
   || { echo "FAIL $name: could not set scenario and bug"; exit 1; }
 
-rumur --quiet --deadlock-detection stuck --threads 3 --counterexample-trace diff \
+# a planted bug can break more than one property, and with several threads the one reported first
+# changes from run to run, so bug runs search with one thread
+threads=3
+[ "$expect" = pass ] || threads=1
+rumur --quiet --deadlock-detection stuck --threads $threads --counterexample-trace diff \
   "$work.m" --output "$work.c" || { echo "FAIL $name: rumur"; exit 1; }
 cc -std=gnu11 -O2 -mcx16 "$work.c" -o "$work" -lpthread || { echo "FAIL $name: cc"; exit 1; }
 

@@ -5,12 +5,14 @@ const
 
   NTAG : 12;
   NW : 2;
-  MAXVAL : 2;
+  MAXVAL : 3;
   MAXRUN : 2;
   MAXLOSS : 2;
-  RXDEPTH : 2;
+  RXDEPTH : 4;
   TXDEPTH : 2;
   WINDOW : 3;
+  MAXSEQ : 4;
+  GARBAGE : 3;
 
 type
   tag_t : 0..NTAG;
@@ -21,13 +23,14 @@ type
   buf_t : 0..1;
   run_t : 0..MAXRUN;
   loss_t : 0..MAXLOSS;
+  seq_t : 0..MAXSEQ;
 
   op_t : enum { OP_MW, OP_MR, OP_RW, OP_RR };
   reg_t : enum { REG_STATUS, REG_COMMIT, REG_START, REG_RELEASE };
   region_t : enum { RG_BUF0, RG_BUF1, RG_VOL };
   status_t : enum { ST_OK, ST_REFUSED, ST_INCOMPLETE, ST_SDRAM, ST_ANY };
-  kind_t : enum { K_HDR, K_ADDR, K_DATA, K_S0, K_S1, K_S2,
-                  K_EVT, K_EVTA, K_EVTB, K_RHDR, K_RDATA, K_RTRL };
+  kind_t : enum { K_HDR, K_ADDR, K_DATA, K_CRC, K_S0, K_S1, K_S2,
+                  K_EVT, K_EVTA, K_EVTB, K_EVTC, K_RHDR, K_RDATA, K_RTRL, K_RCRC };
   bstate_t : enum { BS_HOST, BS_COMMITTED, BS_ACTIVE };
   vstate_t : enum { VS_FREE, VS_ENGINE, VS_HOST };
 
@@ -41,9 +44,11 @@ type
     off : off_t;
     reg : reg_t;
     value : val_t;
-    seq : loss_t;
+    seq : seq_t;
     none : boolean;
     cut : boolean;
+    frame : boolean;
+    bad : boolean;
     vol : vstate_t;
     runs : run_t;
     pend : boolean;
@@ -69,8 +74,8 @@ type
   hstate_t : enum { HT_IDLE, HT_SENT, HT_DONE };
   hrx_t : enum { HR_NORMAL, HR_HUNT, HR_EVENT };
 
-  phase_t : enum { PH_HUNT, PH_HDR, PH_ADDR, PH_WDATA, PH_PAY, PH_EXEC,
-                   PH_RESP, PH_RESET, PH_SYNC };
+  phase_t : enum { PH_HUNT, PH_HDR, PH_ADDR, PH_WDATA, PH_PAY, PH_CRC, PH_EXEC,
+                   PH_RESP, PH_RCRC, PH_RESET, PH_SYNC };
 
 var
   -- scenario, fixed at start
@@ -80,6 +85,9 @@ var
   lazy : boolean;
   host_rule : boolean;
   maxfault : 0..1;
+  rxdepth : 2..RXDEPTH;
+  maxcorrupt : 0..1;
+  maxrcorrupt : 0..1;
 
   -- chip fifos
   rxf : array [0..RXDEPTH-1] of word_t;
@@ -93,28 +101,33 @@ var
   nin : 0..WINDOW;
   sending : boolean;
   hcur : tag_t;
-  hpos : 0..NW+2;
+  hpos : 0..NW+3;
   notice : boolean;
   need_sync : boolean;
   syncing : boolean;
   hspos : 0..3;
-  hseq : loss_t;
-  hsync_seq : loss_t;
+  hseq : seq_t;
+  hsync_seq : seq_t;
   hrx : hrx_t;
   hhunt : 0..3;
-  hrpos : 0..NW+1;
+  hrpos : 0..NW+2;
+  hbad : boolean;
+  htstatus : status_t;
+  htcount : pos_t;
   hstatus : status_t;
   hdata : array [off_t] of val_t;
   hpend : boolean;
-  hevpos : 0..2;
+  hevpos : 0..3;
   hevnone : boolean;
   hevcut : boolean;
   hevtag : tag_t;
+  hevframe : boolean;
 
   -- card bridge side
   ph : phase_t;
   chunt : 0..3;
-  cseq : loss_t;
+  cseq : seq_t;
+  resets : seq_t;
   cop : op_t;
   ctag : tag_t;
   clen : len_t;
@@ -127,7 +140,7 @@ var
   rcount : pos_t;
   whole : boolean;
   rpos : 0..NW+1;
-  spos : 0..6;
+  spos : 0..7;
   taken : boolean;
   last_tag : tag_t;
   last_failed : boolean;
@@ -139,9 +152,12 @@ var
   evrcut : boolean;
   evrtag : tag_t;
   trail : boolean;
-  trail_left : 0..NW+1;
+  trail_left : 0..NW+2;
   trail_tag : tag_t;
   cerr : boolean;
+  cbad : boolean;
+  cframe : boolean;
+  evframe : boolean;
 
   -- crossings
   req_pending : boolean;
@@ -186,6 +202,8 @@ var
   in_reset : boolean;
   losses : loss_t;
   faults : 0..1;
+  corrupt : 0..1;
+  rcorrupt : 0..1;
 
   -- ghosts
   stopped : boolean;
@@ -193,6 +211,11 @@ var
   hole : array [buf_t] of array [off_t] of boolean;
   wexec : array [tag_t] of boolean;
   abandoned : array [tag_t] of boolean;
+  rejected_read : boolean;
+  rejected_write : boolean;
+  rejected_event : boolean;
+  framed : boolean;
+  framed_tag : tag_t;
 
 
 -- script helpers
@@ -266,12 +289,12 @@ begin
   if r = RG_BUF1 then return 1; else return 0; endif;
 end;
 
-function nwords(t : tag_t) : 0..NW+2;
+function nwords(t : tag_t) : 0..NW+3;
 begin
   switch script[t].op
-  case OP_MW: return 2 + script[t].len;
-  case OP_RW: return 3;
-  else return 2;
+  case OP_MW: return 3 + script[t].len;
+  case OP_RW: return 4;
+  else return 3;
   endswitch;
 end;
 
@@ -391,6 +414,8 @@ begin
   undefine creg; undefine cvalue; undefine accept; undefine cstatus;
   undefine rcount; undefine whole; undefine rpos;
   cerr := false;
+  cbad := false;
+  cframe := false;
 end;
 
 
@@ -405,9 +430,14 @@ begin
   host_rule := true;
   maxloss := 2;
   maxfault := 0;
+  -- scenario 6 corrupts one request word, scenario 7 one word that the card sends
+  maxcorrupt := (SCENARIO = 6) ? 1 : 0;
+  -- a COMMIT and a START can only be pipelined behind a write when the chip holds a whole COMMIT
+  rxdepth := (SCENARIO = 6) ? 4 : 2;
+  maxrcorrupt := (SCENARIO = 7) ? 1 : 0;
 
   switch SCENARIO
-  case 0:
+  case 0, 6, 7:
     -- one scan, losses anywhere
     mw(0, RG_BUF0, 0, 2, 1, ST_OK);
     rw(1, REG_COMMIT, 0, ST_OK); expect_data(1, 1, 1);
@@ -416,6 +446,8 @@ begin
     read_volume(4, ST_OK); expect_data(4, 1, 1);
     rw(5, REG_RELEASE, 0, ST_OK);
     length := 6;
+    -- one loss on top of the corrupted word
+    if SCENARIO != 0 then maxloss := 1; endif;
   case 1, 4:
     -- next scan loaded and started during a run
     mw(0, RG_BUF0, 0, 2, 1, ST_OK);
@@ -486,12 +518,13 @@ begin
   notice := false; need_sync := false; syncing := false;
   undefine hspos; undefine hseq; undefine hsync_seq;
   hrx := HR_NORMAL; undefine hhunt; hrpos := 0; undefine hstatus; undefine hdata; undefine hpend;
-  undefine hevpos; undefine hevnone; undefine hevcut; undefine hevtag;
+  undefine hbad; undefine htstatus; undefine htcount;
+  undefine hevpos; undefine hevnone; undefine hevcut; undefine hevtag; undefine hevframe;
 
-  ph := PH_HDR; undefine chunt; cseq := 0;
+  ph := PH_HDR; undefine chunt; cseq := 0; resets := 0;
   clear_transfer();
   taken := false; undefine last_tag; last_failed := false; ev_pending := false;
-  undefine spos; undefine evnone; undefine evcut; undefine evtag;
+  undefine spos; undefine evnone; undefine evcut; undefine evtag; undefine evframe;
   undefine evrnone; undefine evrcut; undefine evrtag;
   trail := false; undefine trail_left; undefine trail_tag;
 
@@ -518,6 +551,9 @@ begin
   runs := 0;
 
   clk_run := true; mon_lost := false; in_reset := false; losses := 0; faults := 0;
+  corrupt := 0; rcorrupt := 0;
+  rejected_read := false; rejected_write := false; rejected_event := false;
+  framed := false; undefine framed_tag;
   stopped := false;
 end;
 
@@ -545,11 +581,12 @@ ruleset t : tag_t do
 end;
 
 rule "host pushes a word"
-  sending & clk_run & rxn < RXDEPTH
+  sending & clk_run & rxn < rxdepth
 ==>
 var w : word_t;
 begin
   undefine w;
+  w.bad := false;
   if hpos = 0 then
     w.kind := K_HDR;
     w.op := script[hcur].op;
@@ -563,6 +600,8 @@ begin
       w.region := script[hcur].region;
       w.off := script[hcur].off;
     endif;
+  elsif hpos + 1 = nwords(hcur) then
+    w.kind := K_CRC;
   else
     w.kind := K_DATA;
     w.value := script[hcur].value;
@@ -587,11 +626,12 @@ begin
 end;
 
 rule "host pushes a sync word"
-  syncing & clk_run & rxn < RXDEPTH
+  syncing & clk_run & rxn < rxdepth
 ==>
 var w : word_t;
 begin
   undefine w;
+  w.bad := false;
   switch hspos
   case 0, 3: w.kind := K_S0; w.seq := hsync_seq;
   case 1: w.kind := K_S1;
@@ -605,6 +645,28 @@ begin
   else
     hspos := hspos + 1;
   endif;
+end;
+
+
+-- bridge reset pin, handled as a loss that is seen at once
+
+procedure pin_reset();
+begin
+  if !mon_lost & !in_reset then
+    stopped := true;
+    mon_lost := true;
+  endif;
+  undefine rxf; rxn := 0;
+  undefine txf; txn := 0;
+  notice := true;
+  need_sync := false;
+  hrx := HR_HUNT;
+  hhunt := 0;
+  undefine hseq;
+  hrpos := 0;
+  undefine hstatus; undefine hdata; undefine hpend;
+  undefine hbad; undefine htstatus; undefine htcount;
+  undefine hevpos; undefine hevnone; undefine hevcut; undefine hevtag; undefine hevframe;
 end;
 
 
@@ -637,12 +699,18 @@ begin
   undefine hstatus;
   undefine hdata;
   undefine hpend;
+  undefine hbad;
+  undefine htstatus;
+  undefine htcount;
 end;
 
 procedure host_event();
 var k : 0..WINDOW;
 var t : tag_t;
 begin
+  assert hevframe = framed & (!framed | (!hevnone & hevcut & hevtag = framed_tag))
+    "the loss event does not name the request that failed its CRC with FRAME set";
+
   -- position of the named transfer in send order, nin when it is not outstanding
   k := nin;
   if !hevnone then
@@ -672,7 +740,69 @@ begin
   need_sync := true;
   hrx := HR_NORMAL;
   hrpos := 0;
-  undefine hevpos; undefine hevnone; undefine hevcut; undefine hevtag;
+  undefine hbad;
+  undefine hevpos; undefine hevnone; undefine hevcut; undefine hevtag; undefine hevframe;
+end;
+
+function response_words(t : tag_t) : 0..NW+2;
+begin
+  -- position of the response CRC
+  if script[t].op = OP_RR then
+    return 2;
+  elsif script[t].op = OP_MR & hstatus = ST_OK then
+    return script[t].len + 2;
+  else
+    return 1;
+  endif;
+end;
+
+procedure host_rejects();
+begin
+  -- the frame is discarded and the host pulses the bridge reset pin
+  if hrx = HR_EVENT then
+    rejected_event := true;
+  elsif script[inflight[0]].op = OP_MR then
+    rejected_read := true;
+  elsif is_write(inflight[0]) then
+    rejected_write := true;
+  endif;
+  pin_reset();
+end;
+
+procedure host_accepts(t : tag_t);
+begin
+  if script[t].op = OP_RR then
+    host_complete();
+  elsif script[t].op = OP_MR & hstatus = ST_OK then
+    -- the trailer decides whether the data can be used
+    if htstatus = ST_OK then
+      assert htcount = script[t].len "trailer count of a good read";
+      host_complete();
+    else
+      assert htstatus = ST_SDRAM & maxfault > 0 "unexpected trailer status";
+      for i : off_t do
+        if i < script[t].len then
+          if i < htcount then
+            assert !script[t].check | hdata[i] = script[t].data[i]
+                   "a failed read reported a word as good that SDRAM did not deliver";
+          else
+            assert hdata[i] = 0 "a failed read holds a non-zero word past its good count";
+          endif;
+        endif;
+      endfor;
+      hstatus := ST_SDRAM;
+      host_complete();
+      hst[t] := HT_IDLE;
+    endif;
+  else
+    if hstatus = ST_SDRAM & script[t].op = OP_MW then
+      host_complete();
+      -- a failed write is sent again, or left by a host that does not resend
+      if lazy then abandoned[t] := true; else hst[t] := HT_IDLE; endif;
+    else
+      host_complete();
+    endif;
+  endif;
 end;
 
 rule "host takes a word"
@@ -705,68 +835,74 @@ begin
     switch hevpos
     case 0:
       assert w.kind = K_EVT "the host took something other than the loss event after a loss";
+      hbad := w.bad;
       hevpos := 1;
     case 1:
       assert w.kind = K_EVTA "loss event malformed";
+      hbad := hbad | w.bad;
       hevnone := w.none;
+      hevframe := w.frame;
       if !w.none then hevcut := w.cut; hevtag := w.tag; endif;
       hevpos := 2;
     case 2:
       assert w.kind = K_EVTB "loss event malformed";
+      hbad := hbad | w.bad;
       assert w.none = hevnone & (w.none | w.tag = hevtag) "loss event words name different transfers";
-      host_event();
+      hevpos := 3;
+    case 3:
+      assert w.kind = K_EVTC "loss event without its CRC";
+      -- bug 20 lets the host take a frame whose CRC failed
+      if (hbad | w.bad) & BUG != 20 then
+        host_rejects();
+      else
+        host_event();
+      endif;
     endswitch;
   case HR_NORMAL:
-    assert nin > 0 "the host received a word it did not ask for";
-    t := inflight[0];
-    if hrpos = 0 then
-      assert w.kind = K_RHDR "the host expected a response header";
-      assert w.tag = t & w.op = script[t].op "response out of order";
-      assert script[t].expect = ST_ANY | w.status = script[t].expect
-             | (w.status = ST_SDRAM & maxfault > 0 & script[t].op = OP_MW) "unexpected response status";
-      hstatus := w.status;
-      hrpos := 1;
-      if script[t].op = OP_RR | (script[t].op = OP_MR & w.status = ST_OK) then
-        undefine hdata;
-      else
-        host_complete();
-        if w.status = ST_SDRAM & script[t].op = OP_MW then
-          -- a failed write is sent again, or left by a host that does not resend
-          if lazy then abandoned[t] := true; else hst[t] := HT_IDLE; endif;
-        endif;
-      endif;
-    elsif script[t].op = OP_RR then
-      assert w.kind = K_RDATA "the host expected response data";
-      -- status word: count the run only once the volume is the host's
-      hdata[0] := (w.vol = VS_HOST) ? w.runs : 0;
-      hpend := w.pend;
-      host_complete();
-    elsif hrpos <= script[t].len then
-      assert w.kind = K_RDATA "the host expected response data";
-      n := hrpos - 1;
-      hdata[n] := w.value;
-      hrpos := hrpos + 1;
+    if hrpos = 0 & w.kind = K_S0 then
+      -- the card refused a request on its CRC and restarts with its sync frame
+      hrx := HR_HUNT;
+      hhunt := 1;
+      hseq := w.seq;
+      notice := true;
     else
-      -- the trailer decides whether the data can be used
-      assert w.kind = K_RTRL & w.tag = t "the host expected the read trailer";
-      if w.status = ST_OK then
-        assert w.count = script[t].len "trailer count of a good read";
-        host_complete();
+      assert nin > 0 "the host received a word it did not ask for";
+      t := inflight[0];
+      if hrpos = 0 then
+        assert w.kind = K_RHDR "the host expected a response header";
+        assert w.tag = t & w.op = script[t].op "response out of order";
+        assert script[t].expect = ST_ANY | w.status = script[t].expect
+               | (w.status = ST_SDRAM & maxfault > 0 & script[t].op = OP_MW) "unexpected response status";
+        hstatus := w.status;
+        hbad := w.bad;
+        hrpos := 1;
+        undefine hdata;
+      elsif hrpos = response_words(t) then
+        assert w.kind = K_RCRC "the host expected the response CRC";
+        if (hbad | w.bad) & BUG != 20 then
+          host_rejects();
+        else
+          host_accepts(t);
+        endif;
+      elsif script[t].op = OP_RR then
+        assert w.kind = K_RDATA "the host expected response data";
+        hbad := hbad | w.bad;
+        -- status word: count the run only once the volume is the host's
+        hdata[0] := (w.vol = VS_HOST) ? w.runs : 0;
+        hpend := w.pend;
+        hrpos := hrpos + 1;
+      elsif hrpos <= script[t].len then
+        assert w.kind = K_RDATA "the host expected response data";
+        hbad := hbad | w.bad;
+        n := hrpos - 1;
+        hdata[n] := w.value;
+        hrpos := hrpos + 1;
       else
-        assert w.status = ST_SDRAM & maxfault > 0 "unexpected trailer status";
-        for i : off_t do
-          if i < script[t].len then
-            if i < w.count then
-              assert !script[t].check | hdata[i] = script[t].data[i]
-                     "a failed read reported a word as good that SDRAM did not deliver";
-            else
-              assert hdata[i] = 0 "a failed read holds a non-zero word past its good count";
-            endif;
-          endif;
-        endfor;
-        hstatus := ST_SDRAM;
-        host_complete();
-        hst[t] := HT_IDLE;
+        assert w.kind = K_RTRL & w.tag = t "the host expected the read trailer";
+        hbad := hbad | w.bad;
+        htstatus := w.status;
+        htcount := w.count;
+        hrpos := hrpos + 1;
       endif;
     endif;
   endswitch;
@@ -775,23 +911,36 @@ end;
 
 -- card receives
 
+procedure frame_error();
+begin
+  -- refused on its CRC, the transfer is cut and the parser reports a loss as the reset pin does
+  cframe := true;
+  framed := true;
+  framed_tag := ctag;
+  stopped := true;
+  mon_lost := true;
+end;
+
 rule "card takes a word"
   clk_run & !hold() & rxn > 0
-  & (ph = PH_HUNT | ph = PH_HDR | ph = PH_ADDR | ph = PH_WDATA
+  & (ph = PH_HUNT | ph = PH_HDR | ph = PH_ADDR | ph = PH_WDATA | ph = PH_CRC
      | (ph = PH_PAY & (!accept | cerr | !wfifo_full)))
 ==>
 var w : word_t;
 var b : buf_t;
 begin
   w := rx_pop();
+  if ph != PH_HUNT & w.bad then cbad := true; endif;
   switch ph
   case PH_HUNT:
     if chunt = 3 & w.kind = K_S0 & (BUG = 8 | w.seq = cseq) then
       ph := PH_HDR;
       undefine chunt;
       ev_pending := false;
-      undefine evnone; undefine evcut; undefine evtag;
+      undefine evnone; undefine evcut; undefine evtag; undefine evframe;
       undefine evrnone; undefine evrcut; undefine evrtag;
+      framed := false;
+      undefine framed_tag;
     elsif chunt = 1 & w.kind = K_S1 then
       chunt := 2;
     elsif chunt = 2 & w.kind = K_S2 then
@@ -818,47 +967,32 @@ begin
       ph := PH_WDATA;
     elsif cop = OP_RR then
       creg := w.reg;
-      whole := true;
-      req_pending := true;
-      ph := PH_EXEC;
+      ph := PH_CRC;
+    elsif cop = OP_MR then
+      cregion := w.region;
+      coff := w.off;
+      ph := PH_CRC;
     else
       cregion := w.region;
       coff := w.off;
       -- ownership is checked once, before any data moves
       if cregion = RG_VOL then
         accept := vol != VS_ENGINE;
-      elsif cop = OP_MW then
-        accept := bufst[buf_of(cregion)] = BS_HOST;
       else
-        accept := true;
+        accept := bufst[buf_of(cregion)] = BS_HOST;
       endif;
       cstatus := accept ? ST_OK : ST_REFUSED;
-      if cop = OP_MW then
-        rcount := 0;
-        if accept then
-          dma_w_active := true;
-          written := 0;
-        endif;
-        ph := PH_PAY;
-      else
-        whole := true;
-          if accept then
-          rd_active := true;
-          rd_count := 0;
-          rd_region := cregion;
-          rd_off := coff;
-          rd_len := clen;
-        endif;
-        rpos := 0;
-        ph := PH_RESP;
+      rcount := 0;
+      if accept then
+        dma_w_active := true;
+        written := 0;
       endif;
+      ph := PH_PAY;
     endif;
   case PH_WDATA:
     assert w.kind = K_DATA "bad frame: register data expected";
     cvalue := w.value;
-    whole := true;
-    req_pending := true;
-    ph := PH_EXEC;
+    ph := PH_CRC;
   case PH_PAY:
     assert w.kind = K_DATA "bad frame: payload expected";
     -- after the sdram crossing has closed, the rest of the payload is taken and dropped here
@@ -867,16 +1001,41 @@ begin
       wfifo_val := w.value;
     endif;
     rcount := rcount + 1;
-    if rcount = clen then
+    if rcount = clen then ph := PH_CRC; endif;
+  case PH_CRC:
+    assert w.kind = K_CRC "bad frame: request CRC expected";
+    -- bug 19 executes the request although its CRC failed
+    if cbad & BUG != 19 then
+      frame_error();
+    else
+      -- the transfer takes effect only now
       whole := true;
-      if accept then
+      switch cop
+      case OP_RW, OP_RR:
+        req_pending := true;
         ph := PH_EXEC;
-      else
-        -- a refused write moves no data, so it is complete here
-        order_check(ctag);
+      case OP_MR:
+        if cregion = RG_VOL then accept := vol != VS_ENGINE; else accept := true; endif;
+        cstatus := accept ? ST_OK : ST_REFUSED;
+        if accept then
+          rd_active := true;
+          rd_count := 0;
+          rd_region := cregion;
+          rd_off := coff;
+          rd_len := clen;
+        endif;
         rpos := 0;
         ph := PH_RESP;
-      endif;
+      case OP_MW:
+        if accept then
+          ph := PH_EXEC;
+        else
+          -- a refused write moves no data, so it is complete here
+          order_check(ctag);
+          rpos := 0;
+          ph := PH_RESP;
+        endif;
+      endswitch;
     endif;
   endswitch;
 end;
@@ -906,6 +1065,7 @@ var w : word_t;
 var last : boolean;
 begin
   undefine w;
+  w.bad := false;
   if rpos = 0 then
     w.kind := K_RHDR;
     w.op := cop;
@@ -916,7 +1076,7 @@ begin
     if BUG = 1 & cop = OP_MR & cstatus = ST_OK then
       -- planted: next transfer is taken while the read still runs
       trail := true;
-      trail_left := clen + 1;
+      trail_left := clen + 2;
       trail_tag := ctag;
       last := true;
     endif;
@@ -957,29 +1117,49 @@ begin
     last := true;
   endif;
   tx_push(w);
-  if last then
+  if last & trail then
     ph := PH_HDR;
     clear_transfer();
     undefine rsp_vol; undefine rsp_runs; undefine rsp_pend;
+  elsif last then
+    ph := PH_RCRC;
   else
     rpos := rpos + 1;
   endif;
 end;
 
-rule "card sends trailing read data"
-  trail & clk_run & !hold() & txn < TXDEPTH & (rfifo_full | trail_left = 1)
+rule "card sends the response CRC"
+  clk_run & !hold() & ph = PH_RCRC & txn < TXDEPTH
 ==>
 var w : word_t;
 begin
   undefine w;
+  w.bad := false;
+  w.kind := K_RCRC;
+  tx_push(w);
+  ph := PH_HDR;
+  clear_transfer();
+  undefine rsp_vol; undefine rsp_runs; undefine rsp_pend;
+end;
+
+rule "card sends trailing read data"
+  trail & clk_run & !hold() & txn < TXDEPTH & (rfifo_full | trail_left <= 2)
+==>
+var w : word_t;
+begin
+  undefine w;
+  w.bad := false;
   if trail_left = 1 then
+    w.kind := K_RCRC;
+    trail := false;
+    undefine trail_left;
+    undefine trail_tag;
+  elsif trail_left = 2 then
     w.kind := K_RTRL;
     w.tag := trail_tag;
     w.status := ST_OK;
     w.count := rd_len;
-    trail := false;
-    undefine trail_left;
-    undefine trail_tag;
+    trail_left := 1;
     undefine rd_region; undefine rd_off; undefine rd_len;
   else
     w.kind := K_RDATA;
@@ -987,7 +1167,7 @@ begin
     rfifo_full := false;
     undefine rfifo_val;
     trail_left := trail_left - 1;
-    if trail_left = 1 then
+    if trail_left = 2 then
       rd_active := false;
       undefine rd_count;
     endif;
@@ -1068,7 +1248,8 @@ begin
     b := buf_of(cregion);
     assert bufst[b] = BS_HOST "memory write landed in a committed or active buffer";
     mem[b][coff + written] := wfifo_val;
-    hole[b][coff + written] := false;
+    -- a corrupted payload word is forwarded before the CRC, and stays a hole until rewritten
+    hole[b][coff + written] := wfifo_val = GARBAGE;
   endif;
   written := written + 1;
   wfifo_full := false;
@@ -1252,6 +1433,38 @@ begin
 end;
 
 
+-- corrupted words
+
+-- a corrupted word keeps its kind, length and address, so every frame keeps its boundary
+ruleset i : 0..RXDEPTH-1 do
+  rule "a request word is corrupted"
+    i < rxn & corrupt < maxcorrupt & !rxf[i].bad
+    & (rxf[i].kind = K_HDR | rxf[i].kind = K_ADDR | rxf[i].kind = K_DATA | rxf[i].kind = K_CRC)
+  ==>
+  begin
+    corrupt := corrupt + 1;
+    rxf[i].bad := true;
+    if rxf[i].kind = K_DATA then rxf[i].value := GARBAGE; endif;
+  end;
+end;
+
+ruleset i : 0..TXDEPTH-1 do
+  rule "a word sent by the card is corrupted"
+    i < txn & rcorrupt < maxrcorrupt & !txf[i].bad
+    & txf[i].kind != K_S0 & txf[i].kind != K_S1 & txf[i].kind != K_S2
+  ==>
+  begin
+    rcorrupt := rcorrupt + 1;
+    txf[i].bad := true;
+    if txf[i].kind = K_RDATA & !isundefined(txf[i].value) then
+      txf[i].value := GARBAGE;
+    elsif txf[i].kind = K_EVTA & !txf[i].none then
+      txf[i].cut := !txf[i].cut;
+    endif;
+  end;
+end;
+
+
 -- clock loss and recovery
 
 rule "bridge clock stops"
@@ -1278,20 +1491,8 @@ rule "bridge reset pin asserted"
   clk_run & !mon_lost & !in_reset & losses < maxloss
 ==>
 begin
-  -- handled as a loss that is seen at once, with the clock running
   losses := losses + 1;
-  stopped := true;
-  mon_lost := true;
-  undefine rxf; rxn := 0;
-  undefine txf; txn := 0;
-  notice := true;
-  need_sync := false;
-  hrx := HR_HUNT;
-  hhunt := 0;
-  undefine hseq;
-  hrpos := 0;
-  undefine hstatus; undefine hdata; undefine hpend;
-  undefine hevpos; undefine hevnone; undefine hevcut; undefine hevtag;
+  pin_reset();
 end;
 
 rule "monitor declares the clock lost"
@@ -1315,7 +1516,8 @@ rule "bridge domain reset asserted"
 var held : boolean;
 var failed : boolean;
 begin
-  held := ph = PH_ADDR | ph = PH_WDATA | ph = PH_PAY | ph = PH_EXEC | ph = PH_RESP;
+  held := ph = PH_ADDR | ph = PH_WDATA | ph = PH_PAY | ph = PH_CRC | ph = PH_EXEC | ph = PH_RESP
+          | ph = PH_RCRC;
   -- a write that met an sdram error is reported as not executed, so the host sends it again
   failed := false;
   if held & ph != PH_ADDR & ph != PH_WDATA then
@@ -1324,21 +1526,27 @@ begin
     endif;
   endif;
   if failed & ph != PH_RESP then fail_write(); endif;
+  if cframe & cop = OP_MW then
+    if accept & cregion != RG_VOL then
+      assert mark[buf_of(cregion)] "a memory write that failed its CRC left its buffer unmarked";
+    endif;
+  endif;
   -- an event the host has not answered with its sync frame is kept
   if ev_pending & BUG != 11 then
   elsif taken then
     evnone := false;
     evcut := (held & (!whole | failed)) | (BUG != 18 & last_failed);
     evtag := last_tag;
+    evframe := cframe;
     evrnone := false;
     evrcut := held;
     evrtag := last_tag;
   elsif BUG = 10 then
     -- planted: a parser reset leaves tag 0 named as executed
-    evnone := false; evcut := false; evtag := 0;
+    evnone := false; evcut := false; evtag := 0; evframe := false;
     evrnone := false; evrcut := false; evrtag := 0;
   else
-    evnone := true; undefine evcut; undefine evtag;
+    evnone := true; undefine evcut; undefine evtag; evframe := false;
     evrnone := true; undefine evrcut; undefine evrtag;
   endif;
   ev_pending := true;
@@ -1354,6 +1562,8 @@ begin
   rd_err := false; undefine rd_good;
   trail := false; undefine trail_left; undefine trail_tag;
 
+  assert resets < MAXSEQ "more bridge resets than the model allows for";
+  resets := resets + 1;
   ph := PH_RESET;
   undefine chunt;
   clear_transfer();
@@ -1372,7 +1582,7 @@ begin
   in_reset := false;
   ph := PH_SYNC;
   spos := 0;
-  cseq := losses;
+  cseq := resets;
 end;
 
 rule "card sends sync frame and loss event"
@@ -1381,6 +1591,7 @@ rule "card sends sync frame and loss event"
 var w : word_t;
 begin
   undefine w;
+  w.bad := false;
   switch spos
   case 0, 3: w.kind := K_S0; w.seq := cseq;
   case 1: w.kind := K_S1;
@@ -1389,21 +1600,24 @@ begin
   case 5:
     w.kind := K_EVTA;
     w.none := evnone;
+    w.frame := evframe;
     if !evnone then w.cut := evcut; w.tag := evtag; endif;
   case 6:
     w.kind := K_EVTB;
     w.none := evrnone;
     if !evrnone then w.cut := evrcut; w.tag := evrtag; endif;
+  case 7:
+    w.kind := K_EVTC;
   endswitch;
   tx_push(w);
-  if spos = 6 then
+  if spos = 7 then
     ph := PH_HUNT;
     chunt := 0;
     undefine spos;
     if BUG = 11 then
       -- planted: the event counts as delivered once it is sent
       ev_pending := false;
-      undefine evnone; undefine evcut; undefine evtag;
+      undefine evnone; undefine evcut; undefine evtag; undefine evframe;
       undefine evrnone; undefine evrcut; undefine evrtag;
     endif;
   else
@@ -1426,6 +1640,9 @@ invariant "an engine-owned buffer is never marked incomplete"
 invariant "the volume is the engine's exactly while it runs"
   (vol = VS_ENGINE) = eng_busy;
 
+invariant "a request that failed its CRC went on to be executed"
+  !(cbad & (req_pending | rsp_ready | ph = PH_EXEC | ph = PH_RESP | ph = PH_RCRC));
+
 liveness "the host always completes its transfers"
   finished();
 
@@ -1447,7 +1664,7 @@ cover "a loss with a volume read in flight"
   SCENARIO > 1 | (mon_lost & rd_active & rd_region = RG_VOL);
 
 cover "a start pending while the host holds the volume"
-  SCENARIO = 0 | SCENARIO = 3 | SCENARIO = 5 | (pending & vol = VS_HOST);
+  SCENARIO = 0 | SCENARIO = 3 | SCENARIO >= 5 | (pending & vol = VS_HOST);
 
 cover "an engine start held for a host transfer on the volume"
   SCENARIO != 2 | (pending & vol = VS_FREE & !eng_busy
@@ -1482,3 +1699,27 @@ cover "a loss with a buffer read in flight"
 
 cover "a loss after the read data, before the trailer"
   SCENARIO != 5 | (mon_lost & ph = PH_RESP & cop = OP_MR & rpos = clen + 1);
+
+cover "a write fails its CRC with a COMMIT and a START pipelined behind it"
+  SCENARIO != 6 | (cframe & ctag = 0 & hst[1] = HT_SENT & hst[2] = HT_SENT);
+
+cover "a memory write fails its CRC after forwarding a corrupted word"
+  SCENARIO != 6 | (cframe & cop = OP_MW & exists i : off_t do mem[0][i] = GARBAGE end);
+
+cover "a register write fails its CRC"
+  SCENARIO != 6 | (cframe & cop = OP_RW);
+
+cover "a memory read fails its CRC"
+  SCENARIO != 6 | (cframe & cop = OP_MR);
+
+cover "a clock stop before the host has answered a CRC failure"
+  SCENARIO != 6 | (framed & !clk_run);
+
+cover "the host rejects a read response"
+  SCENARIO != 7 | rejected_read;
+
+cover "the host rejects a write response"
+  SCENARIO != 7 | rejected_write;
+
+cover "the host rejects a loss event"
+  SCENARIO != 7 | rejected_event;

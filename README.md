@@ -208,7 +208,12 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     0x00040000, the checksum registers, the read-back mode register, the link bound with
     command numbers and channel abort, the engine reset bound, the run-start wait, the write-back
     drain, the Gray pointer assertion, the listing of unused pins from the bitstream, and the
-    top-level tests and message model runs for them. `doc/interface.rst` still describes the
+    top-level tests for them. The link protocol message model has the frame check: a request
+    whose CRC fails is a loss at that transfer, with a COMMIT and a START behind it, and a
+    corrupted response is rejected by the host; `make model` passes 28 of 28 runs, the planted
+    bug of a request executed although its CRC failed among them (runs/protocol-crc.md). In a
+    trial outside the runs, a write whose address word was corrupted wrote its payload before
+    the CRC failed, because the payload is forwarded as it arrives. `doc/interface.rst` still describes the
     release 1.1 interface, which is what the card does.
 
 ## Figures and commits
