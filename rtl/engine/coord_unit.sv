@@ -84,6 +84,14 @@ module coord_unit
   logic out_tag;
   /* verilator lint_on UNUSEDSIGNAL */
 
+`ifdef PLANT_NEXT_ORIGIN
+  // planted fault: the last three columns of a step take the fetch engine's live origin, which by
+  // then holds the next step's
+  logic late_column;
+
+  assign late_column = column >= 10'(TILE_COLUMNS - 3);
+`endif
+
   column_math #(.TAG_WIDTH(1)) arithmetic (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -95,8 +103,13 @@ module coord_unit
     .z2_first       (z2_step),
     .cos_term       (cos_step),
     .sin_term       (sin_step),
+`ifdef PLANT_NEXT_ORIGIN
+    .u_origin       (late_column ? u_origin : u_origin_step),
+    .v_origin       (late_column ? v_origin : v_origin_step),
+`else
     .u_origin       (u_origin_step),
     .v_origin       (v_origin_step),
+`endif
     .out_valid      (column_valid),
     .out_tag        (out_tag),
     .u_q            (u_q),

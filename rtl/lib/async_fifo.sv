@@ -69,6 +69,12 @@ module async_fifo #(
     end
   end
 
+`ifdef PLANT_BINARY_POINTER
+  // planted fault: the dma write crossing (32 bits, 512 deep, no output queue) sends its write
+  // pointer in binary, which reads back right in simulation and only the gray check can see
+  localparam bit BINARY_POINTER = WIDTH == 32 && DEPTH_LOG2 == 9 && !OUTPUT_QUEUE;
+`endif
+
   // the gray pointer is a plain register bank feeding its synchronizer, so its bits skew only by routing
   always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
     if (!wr_side_rst_n) begin
@@ -76,7 +82,11 @@ module async_fifo #(
       wr_gray <= '0;
     end else if (wr_push) begin
       wr_bin  <= wr_bin + 1'b1;
+`ifdef PLANT_BINARY_POINTER
+      wr_gray <= BINARY_POINTER ? wr_bin + 1'b1 : to_gray(wr_bin + 1'b1);
+`else
       wr_gray <= to_gray(wr_bin + 1'b1);
+`endif
     end
   end
 
@@ -91,7 +101,11 @@ module async_fifo #(
 
   always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
     if (!rd_side_rst_n) wr_bin_at_rd <= '0;
+`ifdef PLANT_BINARY_POINTER
+    else                wr_bin_at_rd <= BINARY_POINTER ? wr_gray_at_rd : from_gray(wr_gray_at_rd);
+`else
     else                wr_bin_at_rd <= from_gray(wr_gray_at_rd);
+`endif
   end
 
   assign fetch = rd_open && (wr_bin_at_rd != rd_bin) && room;
@@ -145,6 +159,42 @@ module async_fifo #(
     assign rd_data  = queue[0];
     assign rd_count = (wr_bin_at_rd - rd_bin) + PTR'(ram_valid) + PTR'(queue_count);
   end
+
+`ifndef SYNTHESIS
+  // gray check: at most one pointer bit changes per edge of the pointer's own clock. the pointer
+  // seen at the previous edge is forgotten while either side is in reset, because the
+  // asynchronous clear may move any number of bits. kept out of the rtl line coverage
+  /* verilator coverage_off */
+  logic           check_rst_n, wr_gray_known, rd_gray_known;
+  logic [PTR-1:0] wr_gray_seen, rd_gray_seen, wr_gray_step, rd_gray_step;
+
+  assign check_rst_n  = wr_side_rst_n && rd_side_rst_n;
+  assign wr_gray_step = wr_gray ^ wr_gray_seen;
+  assign rd_gray_step = rd_gray ^ rd_gray_seen;
+
+  always @(posedge wr_clk or negedge check_rst_n) begin
+    if (!check_rst_n) begin
+      wr_gray_known <= 1'b0;
+    end else begin
+      if (wr_gray_known && (wr_gray_step & (wr_gray_step - 1'b1)) != '0)
+        $error("async_fifo %m: write gray pointer %b to %b changes more than one bit", wr_gray_seen, wr_gray);
+      wr_gray_known <= 1'b1;
+      wr_gray_seen  <= wr_gray;
+    end
+  end
+
+  always @(posedge rd_clk or negedge check_rst_n) begin
+    if (!check_rst_n) begin
+      rd_gray_known <= 1'b0;
+    end else begin
+      if (rd_gray_known && (rd_gray_step & (rd_gray_step - 1'b1)) != '0)
+        $error("async_fifo %m: read gray pointer %b to %b changes more than one bit", rd_gray_seen, rd_gray);
+      rd_gray_known <= 1'b1;
+      rd_gray_seen  <= rd_gray;
+    end
+  end
+  /* verilator coverage_on */
+`endif
 
   // store
   if (DEPTH_LOG2 <= LUT_RAM_MAX_LOG2) begin : g_lut_ram

@@ -7,9 +7,12 @@ module sdram_dma_read #(
   input  logic        start,
   input  logic [24:0] start_addr,
   input  logic [16:0] start_len,
+  input  logic [3:0]  start_number = 4'd0,
   output logic        busy,
   // an sdram error ends this transfer
   input  logic        fault = 1'b0,
+  // the link gave up on this command
+  input  logic        abort_request = 1'b0,
 
   output logic        dma_rdata_valid,
   input  logic        dma_rdata_ready,
@@ -18,6 +21,7 @@ module sdram_dma_read #(
   output logic        done_valid,
   output logic [1:0]  done_status,
   output logic [16:0] done_count,
+  output logic [3:0]  done_number,
 
   output logic        req_valid,
   input  logic        req_grant,
@@ -40,6 +44,14 @@ module sdram_dma_read #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) fault_due <= 1'b0;
     else        fault_due <= fault && (busy ? !failed : start);
+  end
+
+  // an abort ends the transfer as a fault does, with status 1
+  logic abort_held, aborted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) abort_held <= 1'b0;
+    else        abort_held <= abort_request;
   end
 
   // output buffer
@@ -116,6 +128,8 @@ module sdram_dma_read #(
       done_valid <= 1'b0;
       done_status <= '0;
       done_count <= '0;
+      done_number <= '0;
+      aborted <= 1'b0;
     end else begin
       done_valid <= 1'b0;
 
@@ -123,6 +137,8 @@ module sdram_dma_read #(
         busy <= 1'b1;
         delivered <= '0;
         failed <= 1'b0;
+        aborted <= 1'b0;
+        done_number <= start_number;
         issue_burst <= start_addr[24:3];
         issue_offset <= start_addr[2:0];
         issue_left <= start_len;
@@ -142,6 +158,12 @@ module sdram_dma_read #(
         issue_left <= '0;
       end
 
+      if (abort_held && busy && !failed && !fault_due) begin
+        failed <= 1'b1;
+        aborted <= 1'b1;
+        issue_left <= '0;
+      end
+
       // buffer places not yet promised: a grant promises its words, a pop frees one
       space <= space - (req_grant ? (DEPTH_LOG2 + 1)'(burst_words) : '0) + (DEPTH_LOG2 + 1)'(pop);
       bursts_out <= bursts_out + 4'(req_grant) - 4'(rd_last);
@@ -158,7 +180,7 @@ module sdram_dma_read #(
           && (failed || (issue_left == '0 && return_left == '0))) begin
         busy <= 1'b0;
         done_valid <= 1'b1;
-        done_status <= (failed || fault_due) ? 2'd2 : 2'd0;
+        done_status <= aborted ? 2'd1 : (failed || fault_due) ? 2'd2 : 2'd0;
         done_count <= delivered;
       end
     end

@@ -7,18 +7,22 @@ module sdram_dma_write #(
   input  logic        start,
   input  logic [24:0] start_addr,
   input  logic [16:0] start_len,
+  input  logic [3:0]  start_number = 4'd0,
   output logic        busy,
 
   input  logic        dma_wdata_valid,
   output logic        dma_wdata_ready,
   input  logic [31:0] dma_wdata,
   input  logic        link_lost,
+  // the link gave up on this command
+  input  logic        abort_request = 1'b0,
   // the sdram side can no longer write this transfer
   input  logic        fault = 1'b0,
 
   output logic        done_valid,
   output logic [1:0]  done_status,
   output logic [16:0] done_count,
+  output logic [3:0]  done_number,
 
   output logic        req_valid,
   input  logic        req_grant,
@@ -52,8 +56,16 @@ module sdram_dma_write #(
   // in that cycle
   logic fault_due, failed;
 
+  // an abort from the link stops the intake a cycle later, whatever the crossing still holds
+  logic abort_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) abort_held <= 1'b0;
+    else        abort_held <= abort_request;
+  end
+
   logic take, close_burst, abort;
-  assign dma_wdata_ready = state == COLLECT && !fault_due && (failed || !slot_full[fill_slot]);
+  assign dma_wdata_ready = state == COLLECT && !fault_due && !abort_held && (failed || !slot_full[fill_slot]);
   assign take = dma_wdata_valid && dma_wdata_ready;
   assign close_burst = take && !failed && (fill_position == 3'd7 || remaining == 17'd1);
 
@@ -67,7 +79,7 @@ module sdram_dma_write #(
     else        lost_and_dry <= link_lost && !dma_wdata_valid;
   end
 
-  assign abort = state == COLLECT && lost_and_dry;
+  assign abort = state == COLLECT && (lost_and_dry || abort_held);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) fault_due <= 1'b0;
@@ -104,6 +116,7 @@ module sdram_dma_write #(
       done_valid <= 1'b0;
       done_status <= '0;
       done_count <= '0;
+      done_number <= '0;
     end else begin
       done_valid <= 1'b0;
 
@@ -116,7 +129,10 @@ module sdram_dma_write #(
           remaining <= start_len;
           taken <= '0;
           aborted <= 1'b0;
-          failed <= 1'b0;
+          // a fault standing at the start, such as a late refresh, fails the write before its
+          // first word, so none is written
+          failed <= fault;
+          done_number <= start_number;
         end
 
         COLLECT: begin

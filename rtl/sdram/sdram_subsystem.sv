@@ -35,6 +35,7 @@ module sdram_subsystem #(
   input  logic [8:0]  wrsp_free,
 
   input  logic        wb_open,
+  input  logic        run_start = 1'b0,
   input  logic        wb_valid,
   output logic        wb_ready,
   input  logic [32:0] wb_word,
@@ -46,6 +47,8 @@ module sdram_subsystem #(
   input  logic        dma_cmd_write,
   input  logic [24:0] dma_cmd_addr,
   input  logic [16:0] dma_cmd_len,
+  input  logic [3:0]  dma_cmd_number = 4'd0,
+  input  logic        dma_abort = 1'b0,
   input  logic        dma_wdata_valid,
   output logic        dma_wdata_ready,
   input  logic [31:0] dma_wdata,
@@ -55,6 +58,7 @@ module sdram_subsystem #(
   output logic        dma_done_valid,
   output logic [1:0]  dma_done_status,
   output logic [16:0] dma_done_count,
+  output logic [3:0]  dma_done_number,
   input  logic        link_lost,
 
   output logic        init_done,
@@ -157,7 +161,7 @@ module sdram_subsystem #(
 
   sdram_writeback_port writeback_port (
     .clk, .rst_n, .init_done,
-    .wb_open, .wb_valid, .wb_ready, .wb_word, .wb_ack_valid, .wb_ack_err,
+    .wb_open, .run_start, .wb_valid, .wb_ready, .wb_word, .wb_ack_valid, .wb_ack_err,
     .req_valid(writeback_req), .req_grant(writeback_grant), .req_burst(writeback_burst),
     .wd_index, .wd_data(writeback_data), .wd_done(wd_done && wd_port == PORT_WRITEBACK),
     .format_error(writeback_error)
@@ -187,6 +191,7 @@ module sdram_subsystem #(
   logic        dma_write_done;
   logic [1:0]  dma_write_status;
   logic [16:0] dma_write_count;
+  logic [3:0]  dma_write_number;
 
   // an SDRAM error ends the DMA transfer in progress with status 2
   logic error_event;
@@ -195,10 +200,11 @@ module sdram_subsystem #(
   sdram_dma_write dma_write (
     .clk, .rst_n,
     .start(dma_start && dma_cmd_write), .start_addr(dma_cmd_addr), .start_len(dma_cmd_len),
-    .busy(dma_write_busy),
-    .dma_wdata_valid, .dma_wdata_ready, .dma_wdata, .link_lost,
+    .start_number(dma_cmd_number), .busy(dma_write_busy),
+    .dma_wdata_valid, .dma_wdata_ready, .dma_wdata, .link_lost, .abort_request(dma_abort),
     .fault(error_event),
     .done_valid(dma_write_done), .done_status(dma_write_status), .done_count(dma_write_count),
+    .done_number(dma_write_number),
     .req_valid(dma_write_req), .req_grant(dma_write_grant), .req_burst(dma_write_burst),
     .req_mask(dma_write_mask),
     .wd_index, .wd_data(dma_write_data), .wd_done(wd_done && wd_port == PORT_DMA_WRITE)
@@ -210,13 +216,16 @@ module sdram_subsystem #(
   logic        dma_read_done;
   logic [1:0]  dma_read_status;
   logic [16:0] dma_read_count;
+  logic [3:0]  dma_read_number;
 
   sdram_dma_read #(.DEPTH_LOG2(DMA_READ_DEPTH_LOG2)) dma_read (
     .clk, .rst_n,
     .start(dma_start && !dma_cmd_write), .start_addr(dma_cmd_addr), .start_len(dma_cmd_len),
-    .busy(dma_read_busy), .fault(error_event),
+    .start_number(dma_cmd_number), .busy(dma_read_busy), .fault(error_event),
+    .abort_request(dma_abort),
     .dma_rdata_valid, .dma_rdata_ready(dma_rdata_ready_space), .dma_rdata,
     .done_valid(dma_read_done), .done_status(dma_read_status), .done_count(dma_read_count),
+    .done_number(dma_read_number),
     .req_valid(dma_read_req), .req_grant(dma_read_grant), .req_burst(dma_read_burst),
     .rd_valid(rd_valid && rd_port == PORT_DMA_READ), .rd_index, .rd_data,
     .rd_last(rd_last && rd_port == PORT_DMA_READ)
@@ -228,15 +237,18 @@ module sdram_subsystem #(
       dma_done_valid <= 1'b0;
       dma_done_status <= '0;
       dma_done_count <= '0;
+      dma_done_number <= '0;
     end else begin
       dma_done_valid <= dma_write_done || dma_read_done;
       dma_done_status <= dma_write_done ? dma_write_status : dma_read_status;
       dma_done_count <= dma_write_done ? dma_write_count : dma_read_count;
+      dma_done_number <= dma_write_done ? dma_write_number : dma_read_number;
       if (init_done && dma_notice_pending) begin
         dma_notice_pending <= 1'b0;
         dma_done_valid <= 1'b1;
         dma_done_status <= 2'd2;
         dma_done_count <= '0;
+        dma_done_number <= '0;
       end
     end
   end

@@ -4,6 +4,7 @@ module sdram_writeback_port (
   input  logic        init_done,
 
   input  logic        wb_open,
+  input  logic        run_start,
   input  logic        wb_valid,
   output logic        wb_ready,
   input  logic [32:0] wb_word,
@@ -39,22 +40,28 @@ module sdram_writeback_port (
   logic error_owed;
   logic error_event;
 
+  // After the error ack every word of the crossing is taken and dropped until the next run starts.
+  // The engine halts at the ack but still finishes the burst it is sending, and a closed port would
+  // leave that burst, and the run, stuck behind a full crossing.
+  logic draining;
+
   // The port takes no word while an error ack is owed, and sends that ack only when both burst
   // buffers are empty, so it follows the ack of every burst taken before the malformed one.
-  logic take, is_header;
-  assign wb_ready = open && !slot_full[fill_slot] && !error_owed;
+  logic take, keep, is_header;
+  assign wb_ready = open && (draining || (!slot_full[fill_slot] && !error_owed));
   assign take = wb_valid && wb_ready;
+  assign keep = take && !draining;
   assign is_header = wb_word[32];
 
-  assign error_event = take && (is_header ? fill_count != '0
-                                           : (fill_count == '0 && !stray) || (fill_count == 4'd8 && fill_bad));
+  assign error_event = keep && (is_header ? fill_count != '0
+                                          : (fill_count == '0 && !stray) || (fill_count == 4'd8 && fill_bad));
 
   assign req_valid = slot_full[request_slot] && !slot_queued[request_slot];
   assign req_burst = slot_burst[request_slot];
   assign wd_data = buffer[{drain_slot, wd_index}];
 
   always_ff @(posedge clk)
-    if (take && !is_header && fill_count != '0)
+    if (keep && !is_header && fill_count != '0)
       buffer[{fill_slot, fill_count[2:0] - 3'd1}] <= wb_word[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -71,6 +78,7 @@ module sdram_writeback_port (
       fill_bad <= 1'b0;
       stray <= 1'b0;
       error_owed <= 1'b0;
+      draining <= 1'b0;
       wb_ack_valid <= 1'b0;
       wb_ack_err <= 1'b0;
       format_error <= 1'b0;
@@ -88,7 +96,7 @@ module sdram_writeback_port (
       end
 
       // a header cuts short any partial burst, data words without a header are dropped
-      if (take) begin
+      if (keep) begin
         if (is_header) begin
           if (fill_count != '0 || wb_word[31:25] != '0 || wb_word[2:0] != '0) format_error <= 1'b1;
           slot_burst[fill_slot] <= wb_word[24:3];
@@ -125,9 +133,18 @@ module sdram_writeback_port (
       if (error_event) error_owed <= 1'b1;
       if (error_owed && slot_full == '0) begin
         error_owed <= 1'b0;
+        draining <= 1'b1;
         wb_ack_valid <= 1'b1;
         wb_ack_err <= 1'b1;
       end
+
+      // drain ends at the next run start, which comes long before that run's first header
+      if (draining) begin
+        fill_count <= '0;
+        fill_bad <= 1'b0;
+        stray <= 1'b0;
+      end
+      if (run_start) draining <= 1'b0;
       if (init_done && notice_pending) begin
         notice_pending <= 1'b0;
         wb_ack_valid <= 1'b1;

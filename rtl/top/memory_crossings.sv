@@ -22,6 +22,7 @@ module memory_crossings (
   input  logic [32:0] core_wb_word,
   output logic        core_wb_ack_valid,
   output logic        core_wb_ack_err,
+  input  logic        core_run_start = 1'b0,
 
   // link side, bridge and ctrl domains
   input  logic        link_cmd_valid,
@@ -29,6 +30,7 @@ module memory_crossings (
   input  logic        link_cmd_write,
   input  logic [24:0] link_cmd_addr,
   input  logic [16:0] link_cmd_len,
+  input  logic [3:0]  link_cmd_number = 4'd0,
   input  logic        link_wdata_valid,
   output logic        link_wdata_ready,
   input  logic [31:0] link_wdata,
@@ -39,7 +41,10 @@ module memory_crossings (
   input  logic        link_done_ready,
   output logic [1:0]  link_done_status,
   output logic [16:0] link_done_count,
+  output logic [3:0]  link_done_number,
   output logic        link_dma_open,
+  input  logic        link_abort = 1'b0,
+  input  logic        link_flush = 1'b0,
   input  logic        link_lost,
 
   // memory side, sdram domain
@@ -58,11 +63,14 @@ module memory_crossings (
   output logic [32:0] mem_wb_word,
   input  logic        mem_wb_ack_valid,
   input  logic        mem_wb_ack_err,
+  output logic        mem_run_start,
   output logic        mem_cmd_valid,
   input  logic        mem_cmd_ready,
   output logic        mem_cmd_write,
   output logic [24:0] mem_cmd_addr,
   output logic [16:0] mem_cmd_len,
+  output logic [3:0]  mem_cmd_number,
+  output logic        mem_abort,
   output logic        mem_wdata_valid,
   input  logic        mem_wdata_ready,
   output logic [31:0] mem_wdata,
@@ -72,6 +80,7 @@ module memory_crossings (
   input  logic        mem_done_valid,
   input  logic [1:0]  mem_done_status,
   input  logic [16:0] mem_done_count,
+  input  logic [3:0]  mem_done_number = 4'd0,
   output logic        mem_link_lost,
   output logic        mem_power_rst_n,
   output logic        mem_window_idle
@@ -153,20 +162,59 @@ module memory_crossings (
     .rd_valid(core_wb_ack_valid), .rd_ready(1'b1), .rd_data(core_wb_ack_err),
     .rd_count(), .rd_open());
 
+  // run start into the sdram domain, as a toggle. a reset of either side can show one extra start,
+  // which is harmless because the write-back crossing is reset with it and holds no word
+  logic run_toggle, run_toggle_sdram, run_toggle_seen;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)         run_toggle <= 1'b0;
+    else if (core_run_start) run_toggle <= !run_toggle;
+  end
+
+  sync_bits #(.WIDTH(1)) run_sync (
+    .clk(clk_sdram), .rst_n(rst_sdram_n), .d(run_toggle), .q(run_toggle_sdram));
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      run_toggle_seen <= 1'b0;
+      mem_run_start   <= 1'b0;
+    end else begin
+      run_toggle_seen <= run_toggle_sdram;
+      mem_run_start   <= run_toggle_sdram != run_toggle_seen;
+    end
+  end
+
+  // link flush. the four dma crossings are reset from their bridge side, which resets both sides
+  // of each, and reopen on their own. the reset is a flop, so it never glitches, and is held for
+  // four bridge cycles
+  logic [1:0] flush_count;
+  logic       dma_bridge_rst_n;
+
+  always_ff @(posedge clk_bridge or negedge rst_bridge_n) begin
+    if (!rst_bridge_n) begin
+      flush_count      <= '0;
+      dma_bridge_rst_n <= 1'b0;
+    end else begin
+      if (link_flush)               flush_count <= 2'd3;
+      else if (flush_count != '0)   flush_count <= flush_count - 2'd1;
+      dma_bridge_rst_n <= !link_flush && flush_count == '0;
+    end
+  end
+
   // bridge to sdram: dma commands and write data
   logic dma_command_open, dma_write_open, dma_read_open, dma_done_open;
 
-  async_fifo #(.WIDTH(43), .DEPTH_LOG2(2)) dma_command_fifo (
-    .wr_clk(clk_bridge), .wr_rst_n(rst_bridge_n),
+  async_fifo #(.WIDTH(47), .DEPTH_LOG2(2)) dma_command_fifo (
+    .wr_clk(clk_bridge), .wr_rst_n(dma_bridge_rst_n),
     .wr_valid(link_cmd_valid), .wr_ready(link_cmd_ready),
-    .wr_data({link_cmd_write, link_cmd_len, link_cmd_addr}), .wr_free(),
+    .wr_data({link_cmd_number, link_cmd_write, link_cmd_len, link_cmd_addr}), .wr_free(),
     .wr_open(dma_command_open),
     .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n),
     .rd_valid(mem_cmd_valid), .rd_ready(mem_cmd_ready),
-    .rd_data({mem_cmd_write, mem_cmd_len, mem_cmd_addr}), .rd_count(), .rd_open());
+    .rd_data({mem_cmd_number, mem_cmd_write, mem_cmd_len, mem_cmd_addr}), .rd_count(), .rd_open());
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) dma_write_fifo (
-    .wr_clk(clk_bridge), .wr_rst_n(rst_bridge_n),
+    .wr_clk(clk_bridge), .wr_rst_n(dma_bridge_rst_n),
     .wr_valid(link_wdata_valid), .wr_ready(link_wdata_ready), .wr_data(link_wdata),
     .wr_free(), .wr_open(dma_write_open),
     .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n),
@@ -181,7 +229,7 @@ module memory_crossings (
     .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n),
     .wr_valid(mem_rdata_valid), .wr_ready(), .wr_data(mem_rdata),
     .wr_free(mem_rdata_free), .wr_open(),
-    .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n),
+    .rd_clk(clk_bridge), .rd_rst_n(dma_bridge_rst_n),
     .rd_valid(link_rdata_valid), .rd_ready(link_rdata_ready), .rd_data(link_rdata),
     .rd_count(), .rd_open(dma_read_open));
 
@@ -198,13 +246,13 @@ module memory_crossings (
     else if (mem_done_valid) dma_notice_due <= 1'b0;
   end
 
-  async_fifo #(.WIDTH(19), .DEPTH_LOG2(2)) dma_done_fifo (
+  async_fifo #(.WIDTH(23), .DEPTH_LOG2(2)) dma_done_fifo (
     .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n),
     .wr_valid(mem_done_valid && !dma_notice_due), .wr_ready(),
-    .wr_data({mem_done_status, mem_done_count}), .wr_free(), .wr_open(),
-    .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n),
+    .wr_data({mem_done_number, mem_done_status, mem_done_count}), .wr_free(), .wr_open(),
+    .rd_clk(clk_bridge), .rd_rst_n(dma_bridge_rst_n),
     .rd_valid(link_done_valid), .rd_ready(link_done_ready),
-    .rd_data({link_done_status, link_done_count}), .rd_count(), .rd_open(dma_done_open));
+    .rd_data({link_done_number, link_done_status, link_done_count}), .rd_count(), .rd_open(dma_done_open));
 
   // the open level reaches the link from one flop. the crossings' open logic sits beside their
   // sdram sides and the parser beside the bridge pins, and the level only gates handshakes that
@@ -212,6 +260,25 @@ module memory_crossings (
   always_ff @(posedge clk_bridge or negedge rst_bridge_n) begin
     if (!rst_bridge_n) link_dma_open <= 1'b0;
     else               link_dma_open <= dma_command_open && dma_write_open && dma_read_open && dma_done_open;
+  end
+
+  // link abort into the sdram domain, as a level. the flush resets the synchronizer, and the link
+  // drops the level before it flushes, so no abort outlives the flush and meets the next command
+  logic abort_bridge, abort_sdram, abort_rst_n;
+
+  always_ff @(posedge clk_bridge or negedge rst_bridge_n) begin
+    if (!rst_bridge_n) abort_bridge <= 1'b0;
+    else               abort_bridge <= link_abort;
+  end
+
+  reset_sync abort_reset (.clk(clk_sdram), .rst_n_in(rst_sdram_n & dma_bridge_rst_n), .rst_n_out(abort_rst_n));
+
+  sync_bits #(.WIDTH(1)) abort_sync (
+    .clk(clk_sdram), .rst_n(abort_rst_n), .d(abort_bridge), .q(abort_sdram));
+
+  always_ff @(posedge clk_sdram or negedge abort_rst_n) begin
+    if (!abort_rst_n) mem_abort <= 1'b0;
+    else              mem_abort <= abort_sdram;
   end
 
   // link loss into the sdram domain for the dma write abort

@@ -172,6 +172,11 @@ module lib_fifo_harness #(
     wr_rate = 30; rd_rate = 95;
     #4000;
     drain(20000);
+    // the gray check in the fifo has compared both pointers across edges
+    if (!(dut.wr_gray_known && dut.rd_gray_known)) begin
+      errors++;
+      $display("%s: gray pointer check not armed", tag);
+    end
     check("traffic with backpressure");
 
     // write side reset in mid traffic

@@ -43,13 +43,15 @@ module sdram_tb #(
   logic [15:0] wrsp_tag;
   logic [8:0]  wrsp_free;
 
-  logic        wb_open = 1'b1, wb_valid = 1'b0, wb_ready;
+  logic        wb_open = 1'b1, run_start = 1'b0, wb_valid = 1'b0, wb_ready;
   logic [32:0] wb_word = '0;
   logic        wb_ack_valid, wb_ack_err;
 
   logic        dma_cmd_valid = 1'b0, dma_cmd_ready, dma_cmd_write = 1'b0;
   logic [24:0] dma_cmd_addr = '0;
   logic [16:0] dma_cmd_len = '0;
+  logic [3:0]  dma_cmd_number = '0;
+  logic        dma_abort = 1'b0;
   logic        dma_wdata_valid = 1'b0, dma_wdata_ready;
   logic [31:0] dma_wdata = '0;
   logic        dma_rdata_valid, dma_rdata_ready;
@@ -57,6 +59,7 @@ module sdram_tb #(
   logic        dma_done_valid;
   logic [1:0]  dma_done_status;
   logic [16:0] dma_done_count;
+  logic [3:0]  dma_done_number;
   logic        link_lost = 1'b0;
 
   logic        init_done, error_sticky;
@@ -141,6 +144,7 @@ module sdram_tb #(
   int dma_dones = 0;
   logic [1:0] last_status;
   logic [16:0] last_count;
+  logic [3:0] last_number;
 
   always @(negedge clk) begin
     if (wb_ack_valid) begin
@@ -152,6 +156,7 @@ module sdram_tb #(
       dma_dones++;
       last_status = dma_done_status;
       last_count = dma_done_count;
+      last_number = dma_done_number;
     end
   end
 
@@ -199,11 +204,16 @@ module sdram_tb #(
     seen = init_done;
   endtask
 
+  // every command takes the next number, and its completion must echo it
+  int commands = 0, number_errors = 0;
+
   task automatic dma_command(logic write, logic [24:0] addr, logic [16:0] len);
     dma_cmd_valid = 1'b1;
     dma_cmd_write = write;
     dma_cmd_addr = addr;
     dma_cmd_len = len;
+    dma_cmd_number = 4'(commands);
+    commands++;
     #1;
     while (!dma_cmd_ready && !stop_traffic) begin
       @(negedge clk);
@@ -244,6 +254,7 @@ module sdram_tb #(
     link_lost = 1'b0;
     status = last_status;
     count = int'(last_count);
+    if (!stop_traffic && last_number != dma_cmd_number) number_errors++;
     for (int i = 0; i < count; i++) begin
       logic [24:0] location;
       location = addr + 25'(i);
@@ -251,7 +262,7 @@ module sdram_tb #(
     end
   endtask
 
-  // may_fail accepts a completion with status 2 whose count is the number of words delivered
+  // may_fail accepts a failed or aborted completion whose count is the number of words delivered
   task automatic dma_read(logic [24:0] addr, int len, int drain_percent, output int mismatches,
                           output logic [1:0] status, output int count, input bit may_fail = 1'b0);
     int done_before;
@@ -287,7 +298,15 @@ module sdram_tb #(
     rdata_drain_percent = 100;
     status = last_status;
     count = int'(last_count);
-    if (got != (may_fail && status == 2'd2 ? count : len)) mismatches++;
+    if (!stop_traffic && last_number != dma_cmd_number) number_errors++;
+    if (got != (may_fail && status != 2'd0 ? count : len)) mismatches++;
+  endtask
+
+  // the next run start, which reopens the write-back port after an error ack
+  task automatic next_run();
+    run_start = 1'b1;
+    @(negedge clk);
+    run_start = 1'b0;
   endtask
 
   // window reads, one bl8 burst per address, tags count up from tag_base
@@ -635,6 +654,8 @@ module sdram_tb #(
       wb_valid = 1'b0;
       cycles(3);
       if (!error_sticky) errors++;
+      wait_acks(acks_before + 1, 2000, ok);
+      next_run();
       writeback(25'h1710000, 0);
       wait_acks(acks_before + 2, 2000, ok);
       if (!ok || wb_ack_errors != 2) errors++;
@@ -654,30 +675,82 @@ module sdram_tb #(
                       misaligned_requests));
     end
 
-    // malformed write-back bursts: each is answered with one error ack and none is written
+    // malformed write-back bursts: each is answered with one error ack and none is written. every
+    // error ack is followed by a run start, which reopens the port: a misaligned header, a burst
+    // cut short by the next header, and three data words without a header behind a good burst,
+    // the last two of which are dropped by the drain
     begin
       logic [32:0] words[$];
       logic [31:0] data[8];
       int acks_before = wb_acks;
       int errors_before = wb_ack_errors;
       int format_before = format_errors;
+      logic ok_each = 1'b1;
       for (int i = 0; i < 8; i++) data[i] = $urandom;
       words.push_back({1'b1, 7'b0, 25'h1720003});
       for (int i = 0; i < 8; i++) words.push_back({1'b0, data[i]});
+      wb_raw(words, 30);
+      wait_acks(acks_before + 1, 2000, ok);
+      ok_each &= ok;
+      next_run();
+      words.delete();
       words.push_back({1'b1, 7'b0, 25'h1720010});
       for (int i = 0; i < 3; i++) words.push_back({1'b0, data[i]});
+      words.push_back({1'b1, 7'b0, 25'h1720020});
+      wb_raw(words, 30);
+      wait_acks(acks_before + 2, 2000, ok);
+      ok_each &= ok;
+      next_run();
+      words.delete();
       words.push_back({1'b1, 7'b0, 25'h1720020});
       for (int i = 0; i < 8; i++) words.push_back({1'b0, data[i]});
       for (int i = 0; i < 3; i++) words.push_back({1'b0, data[i]});
       wb_raw(words, 30);
       for (int i = 0; i < 8; i++) shadow[32'h1720020 + i] = data[i];
       wait_acks(acks_before + 4, 2000, ok);
+      next_run();
       cycles(20);
       dma_read(25'h1720000, 48, 100, mismatches, status, count);
-      check("malformed write-back bursts", ok && wb_acks == acks_before + 4 && wb_ack_errors == errors_before + 3
-            && format_errors == format_before + 5 && mismatches == 0,
+      check("malformed write-back bursts", ok && ok_each && wb_acks == acks_before + 4
+            && wb_ack_errors == errors_before + 3 && format_errors == format_before + 3 && mismatches == 0,
             $sformatf("%0d acks, %0d of them errors, %0d format errors, %0d mismatches", wb_acks - acks_before,
                       wb_ack_errors - errors_before, format_errors - format_before, mismatches));
+    end
+
+    // after the error ack of a malformed burst the port takes every word at once and drops it
+    // until the run start, as a full crossing would offer them; none is written or acked
+    begin
+      logic [32:0] words[$];
+      int acks_before = wb_acks;
+      int errors_before = wb_ack_errors;
+      int format_before = format_errors;
+      int start, drain_cycles, acks_in_drain;
+      logic ack_ok;
+      words.push_back({1'b1, 7'b0, 25'h1740000});
+      for (int i = 0; i < 4; i++) words.push_back({1'b0, 32'hdd000000 | 32'(i)});
+      words.push_back({1'b1, 7'b0, 25'h1740008});
+      wb_raw(words, 0);
+      wait_acks(acks_before + 1, 2000, ack_ok);
+      words.delete();
+      for (int b = 0; b < 4; b++) begin
+        words.push_back({1'b1, 7'b0, 25'h1740000 + 25'(8 * b)});
+        for (int i = 0; i < 8; i++) words.push_back({1'b0, 32'hdd000000 | 32'(8 * b + i)});
+      end
+      start = int'(cnt_total_cycles);
+      wb_raw(words, 0);
+      drain_cycles = int'(cnt_total_cycles) - start;
+      cycles(50);
+      acks_in_drain = wb_acks - acks_before - 1;
+      next_run();
+      writeback(25'h1740040, 0);
+      wait_acks(acks_before + 2, 2000, ok);
+      cycles(20);
+      dma_read(25'h1740000, 80, 100, mismatches, status, count);
+      check("write-back drain until the run start", ack_ok && ok && acks_in_drain == 0
+            && wb_acks == acks_before + 2 && wb_ack_errors == errors_before + 1
+            && format_errors == format_before + 1 && drain_cycles <= words.size() + 2 && mismatches == 0,
+            $sformatf("%0d words dropped in %0d cycles, %0d acks in the drain, %0d mismatches", words.size(),
+                      drain_cycles, acks_in_drain, mismatches));
     end
 
     // controller reset in mid-traffic, ports asking again from the first cycle after it
@@ -813,6 +886,95 @@ module sdram_tb #(
             $sformatf("%0d acks, %0d of them errors, %0d format errors, %0d mismatches", wb_acks - acks_before,
                       wb_ack_errors - errors_before, format_errors - format_before, mismatches));
     end
+
+    // link abort of a write whose payload is still offered: the intake stops a cycle after the
+    // abort, the words taken are written and the completion echoes the command number
+    begin
+      logic [31:0] data[$];
+      logic [24:0] addr = 25'h0b00005;
+      int len = 300, abort_at = 45, taken = 0, after_abort = 0, waited = 0;
+      int done_before = dma_dones;
+      logic [3:0] number;
+      logic [1:0] abort_status;
+      int abort_count;
+      for (int i = 0; i < len; i++) data.push_back($urandom);
+      number = 4'(commands);
+      dma_command(1'b1, addr, 17'(len));
+      while (dma_dones == done_before && waited < 5000) begin
+        logic taken_now;
+        dma_wdata_valid = taken < len;
+        dma_wdata = data[taken < len ? taken : 0];
+        #1;
+        taken_now = dma_wdata_valid && dma_wdata_ready;
+        @(negedge clk);
+        if (taken_now) begin
+          taken++;
+          if (dma_abort) after_abort++;
+        end
+        if (taken == abort_at) dma_abort = 1'b1;
+        waited++;
+      end
+      dma_wdata_valid = 1'b0;
+      cycles(20);
+      dma_abort = 1'b0;
+      abort_status = last_status;
+      abort_count = int'(last_count);
+      if (last_number != number) number_errors++;
+      for (int i = 0; i < abort_count; i++) shadow[int'(addr) + i] = data[i];
+      $display("  write abort: status %0d, count %0d, %0d words taken, %0d of them after the abort", abort_status,
+               abort_count, taken, after_abort);
+      dma_read(addr - 25'd5, len + 10, 100, mismatches, status, count);
+      check("dma write aborted by the link", dma_dones == done_before + 2 && abort_status == 2'd1
+            && abort_count == taken && taken >= abort_at && after_abort <= 1 && mismatches == 0,
+            $sformatf("status %0d, count %0d, %0d mismatches", abort_status, abort_count, mismatches));
+    end
+
+    // link abort of a read: no burst is requested two cycles after the abort, the completion
+    // counts the words delivered, and nothing of the read reaches the next one
+    begin
+      logic [24:0] addr = 25'h0b00003;
+      int len = 3000, total_before = rdata_total, grants_after = 0, done_before = dma_dones;
+      int next_mismatches, next_count, received;
+      logic [1:0] next_status;
+      logic [3:0] number;
+      number = 4'(commands);
+      fork
+        dma_read(addr, len, 30, mismatches, status, count, 1'b1);
+        begin
+          while (rdata_total - total_before < 400) @(negedge clk);
+          dma_abort = 1'b1;
+          cycles(2);
+          while (dma_dones == done_before) begin
+            @(negedge clk);
+            if (dut.dma_read_grant) grants_after++;
+          end
+          dma_abort = 1'b0;
+        end
+      join
+      received = rdata_total - total_before;
+      if (last_number != number) number_errors++;
+      $display("  read abort: status %0d, count %0d of %0d, %0d words received, %0d grants after the abort",
+               status, count, len, received, grants_after);
+      dma_read(addr + 25'd4, 300, 100, next_mismatches, next_status, next_count);
+      check("dma read aborted by the link", status == 2'd1 && count < len && count == received
+            && grants_after == 0 && mismatches == 0 && next_mismatches == 0 && next_status == 2'd0
+            && next_count == 300, $sformatf("%0d and %0d mismatches", mismatches, next_mismatches));
+    end
+
+    // an abort with no command in progress is ignored, and one that ends with the transfer leaves
+    // the next command alone
+    begin
+      int done_before = dma_dones;
+      dma_abort = 1'b1;
+      cycles(30);
+      dma_abort = 1'b0;
+      cycles(3);
+      dma_write(25'h0b01000, 20, 0, 20, status, count);
+      check("abort with no command in progress", dma_dones == done_before + 1 && status == 2'd0 && count == 20);
+    end
+
+    check("completion numbers", number_errors == 0 && commands > 32,
+          $sformatf("%0d commands, %0d wrong numbers", commands, number_errors));
 
     cycles(50);
     check("part model rules", part.errors == 0, $sformatf("%0d violations", part.errors));
@@ -999,6 +1161,7 @@ module sdram_tb #(
     check("dma read ended by a misaligned window request", errors == 0);
     read_with_error("malformed write-back burst", 1, 25'h0a00105, errors);
     check("dma read ended by a malformed write-back burst", errors == 0);
+    next_run();
 
     // the error ack of a malformed burst follows the ack of the good burst taken before it
     begin
@@ -1020,9 +1183,16 @@ module sdram_tb #(
     end
 
     read_with_error("late refresh", 2, 25'h0a00207, errors);
-    dma_write(25'h0a01003, 16, 0, 16, status, count);
-    $display("  write after it: status %0d, count %0d", status, count);
-    check("dma read ended by a late refresh", errors == 0 && dut.ctrl.refresh_late && status == 2'd2);
+    check("dma read ended by a late refresh", errors == 0 && dut.ctrl.refresh_late);
+
+    // a write that starts with the late refresh standing takes its payload and writes no word
+    begin
+      longint writes_before = part.writes;
+      dma_write(25'h0a01003, 16, 0, 16, status, count);
+      $display("  write after it: status %0d, count %0d, %0d write bursts", status, count, part.writes - writes_before);
+      check("dma write after a late refresh writes no word", status == 2'd2 && count == 0
+            && part.writes == writes_before, $sformatf("%0d bursts written", part.writes - writes_before));
+    end
 
     // only a reset clears the late refresh
     rst_n = 1'b0;
@@ -1033,6 +1203,9 @@ module sdram_tb #(
     responses.delete();
     dma_read(25'h0a00003, 4000, 100, mismatches, status, count);
     check("dma read after the reset", ok && mismatches == 0 && status == 2'd0 && count == 4000 && !error_sticky,
+          $sformatf("%0d mismatches", mismatches));
+    dma_read(25'h0a01000, 32, 100, mismatches, status, count);
+    check("region of the failed write unchanged", mismatches == 0 && status == 2'd0,
           $sformatf("%0d mismatches", mismatches));
     check("part model rules", part.errors == 0, $sformatf("%0d violations", part.errors));
 
