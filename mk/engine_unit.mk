@@ -17,12 +17,12 @@ engine-unit-lint:
 
 $(ENGINE_UNIT_BENCHES:%=$(ENGINE_UNIT_DIR)/%): $(ENGINE_UNIT_DIR)/%: tb/unit/%.sv $(ENGINE_UNIT_RTL)
 	@mkdir -p $(ENGINE_UNIT_DIR)/obj_$*
-	@verilator --binary --timing --timescale 1ns/1ps -Wall -j 3 -CFLAGS -O1 --top-module $* \
+	@verilator --binary --timing --timescale 1ns/1ps -Wall -j 2 -CFLAGS -O1 --top-module $* \
 	    -Mdir $(ENGINE_UNIT_DIR)/obj_$* -o ../$* $(ENGINE_UNIT_RTL) $< >$(ENGINE_UNIT_DIR)/$*.build.log 2>&1 \
 	    || { tail -n 30 $(ENGINE_UNIT_DIR)/$*.build.log; exit 1; }
 
 # every run must end as listed, the three corrupted inputs with their own failure message
-engine-unit-test: engine-unit-lint $(ENGINE_UNIT_BENCHES:%=$(ENGINE_UNIT_DIR)/%) $(BUILD)/model/fdk_vectors
+engine-unit-test: engine-unit-lint engine-reset-test $(ENGINE_UNIT_BENCHES:%=$(ENGINE_UNIT_DIR)/%) $(BUILD)/model/fdk_vectors
 	@rm -rf $(ENGINE_UNIT_VECTORS) && mkdir -p $(ENGINE_UNIT_VECTORS)
 	@$(BUILD)/model/fdk_vectors column $(ENGINE_UNIT_VECTORS)/column_math.hex 4096 1 >/dev/null
 	@for step in $(ENGINE_UNIT_STEPS); do \
@@ -74,7 +74,7 @@ engine-unit-netlist: $(BUILD)/model/fdk_vectors
 	    hierarchy -top lane; proc; flatten; opt; memory -nomap; opt; techmap; opt -fast; \
 	    write_verilog -noattr $(ENGINE_UNIT_NETLIST)/lane.v" >/dev/null 2>&1 \
 	    || { tail -n 30 $(ENGINE_UNIT_NETLIST)/yosys.log; exit 1; }
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 -CFLAGS -O1 \
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 -CFLAGS -O1 \
 	    --top-module lane_tb -Mdir $(ENGINE_UNIT_NETLIST)/obj -o ../lane_tb rtl/engine/engine_pkg.sv \
 	    $(ENGINE_UNIT_NETLIST)/lane.v rtl/engine/acc_tree.sv tb/unit/lane_tb.sv >$(ENGINE_UNIT_NETLIST)/build.log 2>&1 \
 	    || { tail -n 30 $(ENGINE_UNIT_NETLIST)/build.log; exit 1; }
@@ -89,3 +89,59 @@ engine-unit-netlist: $(BUILD)/model/fdk_vectors
 	    else echo "FAIL  netlist $$name"; tail -n 12 $(ENGINE_UNIT_NETLIST)/$$name.log; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "engine-unit-netlist: $$passed passed, $$failed failed"; [ $$failed = 0 ]
+
+# engine reset and run-start waits against window reads in flight, with the card's reset control,
+# crossings and sdram side, and two planted faults in reset_ctrl that the bench must catch
+ENGINE_RESET_DIR := $(BUILD)/engine_reset
+ENGINE_RESET_SOURCES := tb/unit/sdram_tb_pkg.sv tb/unit/sdram_part.sv tb/unit/engine_reset_tb.sv \
+                        rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv rtl/lib/xing_reset.sv rtl/lib/async_fifo.sv \
+                        rtl/top/memory_crossings.sv rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_window_port.sv \
+                        rtl/sdram/sdram_writeback_port.sv rtl/sdram/sdram_dma_write.sv rtl/sdram/sdram_dma_read.sv \
+                        rtl/sdram/sdram_subsystem.sv
+ENGINE_RESET_VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+                       --x-assign unique --x-initial unique --top-module engine_reset_tb
+
+# planted faults: build name, sed edit of reset_ctrl, the check that must fail
+ENGINE_RESET_FAULT_counts_init_edit := s/if (!sdram_settled || window_idle_ctrl/if (!sdram_ready || window_idle_ctrl/
+ENGINE_RESET_FAULT_counts_init_check := engine reset in the power-up init, no bound
+ENGINE_RESET_FAULT_no_sdram_reset_edit := s/if (sdram_reset || link_sdram_reset || bound_fire)/if (sdram_reset || link_sdram_reset)/
+ENGINE_RESET_FAULT_no_sdram_reset_check := bound fires on a lost window read
+ENGINE_RESET_FAULTS := counts_init no_sdram_reset
+
+.PHONY: engine-reset-test engine-reset-negative
+
+$(ENGINE_RESET_DIR)/good/Vengine_reset_tb: $(ENGINE_RESET_SOURCES) rtl/link/reset_ctrl.sv
+	@mkdir -p $(ENGINE_RESET_DIR)
+	@verilator $(ENGINE_RESET_VFLAGS) -Mdir $(ENGINE_RESET_DIR)/good -o Vengine_reset_tb $^ \
+	    >$(ENGINE_RESET_DIR)/good.build.log 2>&1 || { tail -n 30 $(ENGINE_RESET_DIR)/good.build.log; exit 1; }
+
+$(ENGINE_RESET_FAULTS:%=$(ENGINE_RESET_DIR)/%/Vengine_reset_tb): $(ENGINE_RESET_DIR)/%/Vengine_reset_tb: \
+        $(ENGINE_RESET_SOURCES) rtl/link/reset_ctrl.sv
+	@mkdir -p $(ENGINE_RESET_DIR)/$*_src
+	@sed -e '$(ENGINE_RESET_FAULT_$*_edit)' rtl/link/reset_ctrl.sv >$(ENGINE_RESET_DIR)/$*_src/reset_ctrl.sv
+	@! cmp -s rtl/link/reset_ctrl.sv $(ENGINE_RESET_DIR)/$*_src/reset_ctrl.sv \
+	    || { echo "engine-reset-negative: the $* edit no longer matches reset_ctrl.sv"; exit 1; }
+	@verilator $(ENGINE_RESET_VFLAGS) -Mdir $(ENGINE_RESET_DIR)/$* -o Vengine_reset_tb $(ENGINE_RESET_SOURCES) \
+	    $(ENGINE_RESET_DIR)/$*_src/reset_ctrl.sv >$(ENGINE_RESET_DIR)/$*.build.log 2>&1 \
+	    || { tail -n 30 $(ENGINE_RESET_DIR)/$*.build.log; exit 1; }
+
+engine-reset-test: $(ENGINE_RESET_DIR)/good/Vengine_reset_tb engine-reset-negative
+	@timeout 300 $< >$(ENGINE_RESET_DIR)/good.log 2>&1; status=$$?; grep -E '^(pass|FAIL) |passed' $(ENGINE_RESET_DIR)/good.log; \
+	[ $$status = 0 ] && grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(ENGINE_RESET_DIR)/good.log
+
+engine-reset-negative: $(ENGINE_RESET_FAULTS:%=$(ENGINE_RESET_DIR)/%/Vengine_reset_tb)
+	@failed=0; \
+	for fault in $(ENGINE_RESET_FAULTS); do \
+	    case $$fault in \
+	        counts_init) check='$(ENGINE_RESET_FAULT_counts_init_check)';; \
+	        no_sdram_reset) check='$(ENGINE_RESET_FAULT_no_sdram_reset_check)';; \
+	    esac; \
+	    if timeout 300 $(ENGINE_RESET_DIR)/$$fault/Vengine_reset_tb >$(ENGINE_RESET_DIR)/$$fault.log 2>&1; then \
+	        echo "FAIL  $$fault passed the engine reset bench"; failed=1; \
+	    elif grep -q "^FAIL  $$check" $(ENGINE_RESET_DIR)/$$fault.log; then \
+	        grep "^FAIL  $$check" $(ENGINE_RESET_DIR)/$$fault.log; echo "pass  $$fault caught"; \
+	    else \
+	        echo "FAIL  $$fault failed without '$$check'"; tail -n 5 $(ENGINE_RESET_DIR)/$$fault.log; failed=1; \
+	    fi; \
+	done; \
+	[ $$failed = 0 ]

@@ -1,24 +1,31 @@
 LINK_BUILD := $(BUILD)/link
 LINK_VERILATOR ?= verilator
 # no function splitting, because verilator 5.046 loses a fork's sync variable when it splits the
-# subsystem test's long initial block
-LINK_VFLAGS := --binary --timing -j 3 -Wno-fatal -Wno-ZERODLY --output-split-cfuncs 0
+# subsystem test's long initial block. the one function is then too large for gcc's optimizer
+# (over an hour at -Os), so the benches are compiled at -O0 and take 2.5 min to build
+LINK_VFLAGS := --binary --timing -j 3 -Wno-fatal -Wno-ZERODLY --output-split-cfuncs 0 \
+               -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 LIB_SOURCES := rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv rtl/lib/xing_reset.sv \
                rtl/lib/async_fifo.sv rtl/lib/handshake_xing.sv rtl/lib/snapshot_xing.sv \
                rtl/lib/fifo_sync.sv
-LINK_SOURCES := $(LIB_SOURCES) rtl/link/link_pkg.sv rtl/link/bridge_if.sv rtl/link/link_parser.sv \
+LINK_SOURCES := $(LIB_SOURCES) rtl/lib/crc32_word.sv rtl/link/link_pkg.sv rtl/link/bridge_if.sv rtl/link/link_parser.sv \
                 rtl/link/ctrl_regs.sv rtl/link/clock_monitor.sv rtl/link/reset_ctrl.sv \
                 rtl/link/link_subsystem.sv
 LINK_TB := tb/unit/link_chip_model.sv tb/unit/link_subsystem_tb.sv
 
 .PHONY: link-unit-test link-lint lib-fifo-test lib-fifo-negative lib-fifo-negative-queue lib-handshake-test lib-handshake-negative \
         link-subsystem-test link-subsystem-negative link-subsystem-negative-resend \
-        link-subsystem-negative-trailer link-dma-write-test link-dma-write-negative link-ooc link-xcheck
+        link-subsystem-negative-trailer link-subsystem-negative-crc link-dma-write-test link-dma-write-negative link-ooc link-xcheck
 
-link-unit-test: link-lint lib-fifo-test lib-fifo-negative lib-fifo-negative-queue lib-handshake-test lib-handshake-negative \
-                link-subsystem-test link-subsystem-negative link-subsystem-negative-resend \
-                link-subsystem-negative-trailer link-dma-write-test link-dma-write-negative link-xcheck
+LINK_UNIT_PARTS := link-lint lib-fifo-test lib-fifo-negative lib-fifo-negative-queue lib-handshake-test \
+                   lib-handshake-negative link-subsystem-test link-subsystem-negative link-subsystem-negative-resend \
+                   link-subsystem-negative-trailer link-subsystem-negative-crc link-dma-write-test \
+                   link-dma-write-negative link-xcheck
+
+# the subsystem benches build one large file each, so they are built side by side
+link-unit-test:
+	$(MAKE) --no-print-directory -j 4 -O $(LINK_UNIT_PARTS)
 
 link-lint:
 	$(LINK_VERILATOR) --lint-only -Wall $(LIB_SOURCES) --top-module async_fifo
@@ -125,6 +132,11 @@ LINK_FAULT_negative-trailer_file  := rtl/link/link_parser.sv
 LINK_FAULT_negative-trailer_edit  := s/tag, good_count\[15:0\]}/tag, good_count[15:0] + 16'"'"'d1}/
 LINK_FAULT_negative-trailer_what  := good count one too high
 
+LINK_FAULT_negative-crc_build := subsystem_crc
+LINK_FAULT_negative-crc_file  := rtl/link/link_parser.sv
+LINK_FAULT_negative-crc_edit  := 1i `define PLANT_CRC_IGNORED
+LINK_FAULT_negative-crc_what  := request executed despite its crc
+
 define link_fault
 $$(LINK_BUILD)/$$(LINK_FAULT_$(1)_build)/Vlink_subsystem_tb: $$(LINK_SOURCES) $$(LINK_TB)
 	@mkdir -p $$(LINK_BUILD)/$$(LINK_FAULT_$(1)_build)_src
@@ -144,7 +156,7 @@ link-subsystem-$(1): $$(LINK_BUILD)/$$(LINK_FAULT_$(1)_build)/Vlink_subsystem_tb
 	fi
 endef
 
-$(foreach fault,negative negative-resend negative-trailer,$(eval $(call link_fault,$(fault))))
+$(foreach fault,negative negative-resend negative-trailer negative-crc,$(eval $(call link_fault,$(fault))))
 
 # dma write channel alone: a fault part way through a write
 $(LINK_BUILD)/dma_write/Vdma_write_fault_tb: rtl/sdram/sdram_dma_write.sv tb/unit/dma_write_fault_tb.sv

@@ -1,8 +1,6 @@
 module bridge_if #(
   parameter int RX_DEPTH_LOG2 = 4,
-  parameter int TX_DEPTH_LOG2 = 4,
-  // one word on the pins at a time, a third of the rate, for a chip that may lift TXE_N for one edge
-  parameter bit TX_ONE_IN_FLIGHT = 1'b0
+  parameter int TX_DEPTH_LOG2 = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -32,7 +30,11 @@ module bridge_if #(
   input  logic [31:0]            tx_data,
   output logic                   tx_empty,
   output logic                   tx_dropped,
-  output logic                   tx_order_error
+  output logic                   tx_order_error,
+  output logic                   tx_order_event,
+  // one word per edge with replay; low keeps one word on the pins at a time, a third of the rate,
+  // for a chip that may lift TXE_N for one edge. it may change only while the store is empty
+  input  logic                   tx_stream
 );
 
   localparam int RX_DEPTH = 1 << RX_DEPTH_LOG2;
@@ -185,7 +187,7 @@ module bridge_if #(
 
   assign start_probe  = tx_rewind || (bd_wr_n_o && wr_d1 && wr_d2);
   assign tx_drive_now = (mode == BUS_TX) && data_oe_q && !lost && (drive_next != tx_write)
-                        && (!(probing || TX_ONE_IN_FLIGHT) || tx_rewind || (!live_q && !live_d1));
+                        && (!(probing || !tx_stream) || tx_rewind || (!live_q && !live_d1));
 
   always_ff @(posedge clk) begin
     if (tx_push) tx_store[tx_write[TX_DEPTH_LOG2-1:0]] <= tx_data;
@@ -207,7 +209,9 @@ module bridge_if #(
       data_q         <= '0;
       tx_dropped     <= 1'b0;
       tx_order_error <= 1'b0;
+      tx_order_event <= 1'b0;
     end else if (lost_seen) begin
+      tx_order_event <= 1'b0;
       // after a loss nothing more is sent, and whatever was not confirmed is lost
       if (tx_pending || live_q || live_d1 || live_d2 || tx_valid) tx_dropped <= 1'b1;
       tx_confirm <= tx_write;
@@ -226,6 +230,7 @@ module bridge_if #(
       // a word driven after a refused one must itself have been refused, or the chip has them out of order
       if (tx_accepted && live_d2)  tx_confirm <= index_d2 + 1'b1;
       if (tx_accepted && !live_d2) tx_order_error <= 1'b1;
+      tx_order_event <= tx_accepted && !live_d2;
 
       index_d1 <= index_q;
       index_d2 <= index_d1;

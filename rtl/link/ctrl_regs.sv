@@ -29,6 +29,10 @@ module ctrl_regs
 
   output logic           engine_reset,
   output logic           sdram_reset,
+  output logic           link_sdram_reset,
+  output logic           run_ended,
+  input  logic           start_allowed,
+  input  logic           engine_timeout,
   input  logic           core_ready,
   input  logic           sdram_ready,
   input  logic           sdram_init_done,
@@ -40,7 +44,12 @@ module ctrl_regs
   output logic [1:0]     cmd_run,
   input  logic           done_valid,
   input  logic [1:0]     done_error,
+  input  logic [31:0]    done_crc,
+  input  logic [31:0]    done_words,
   input  logic           engine_busy,
+
+  output logic           stream,
+  input  logic           order_error,
 
   input  logic [31:0]    window_miss_count,
   input  logic [31:0]    step_count,
@@ -66,8 +75,13 @@ module ctrl_regs
 
   // counters and sticky bits
   logic [31:0] run_count, loss_count, window_miss_seen;
+  logic [31:0] frame_error_count, link_timeout_count, engine_timeout_count;
   logic        sticky_run_error, sticky_link_loss, sticky_sdram_error, sticky_window_miss;
   logic        sticky_window_error, sticky_geometry_error;
+  logic        sticky_link_timeout, sticky_engine_timeout, sticky_frame_error, sticky_order_error;
+
+  // checksum of the last run that the engine ended
+  logic [31:0] volume_crc, volume_words, volume_run;
 
   // memory transfer admitted by the last check
   logic        check_active, check_write;
@@ -108,6 +122,10 @@ module ctrl_regs
     status_word[BIT_ACTIVE_BUFFER]     = run_buffer;
     status_word[BIT_WINDOW_ERROR]      = sticky_window_error;
     status_word[BIT_GEOMETRY_ERROR]    = sticky_geometry_error;
+    status_word[BIT_LINK_TIMEOUT]      = sticky_link_timeout;
+    status_word[BIT_ENGINE_TIMEOUT]    = sticky_engine_timeout;
+    status_word[BIT_FRAME_ERROR]       = sticky_frame_error;
+    status_word[BIT_ORDER_ERROR]       = sticky_order_error;
     status_word[BIT_LAST_RUN +: 2]     = run_number;
   end
 
@@ -132,7 +150,7 @@ module ctrl_regs
   logic start_now;
 
   assign start_now = start_pending && !run_active && volume_state == VOLUME_FREE
-                     && !(check_active && check_region == 2'd2) && core_ready && sdram_usable;
+                     && !(check_active && check_region == 2'd2) && core_ready && sdram_usable && start_allowed;
   assign cmd_valid = start_now;
   assign cmd_base  = pending_buffer ? BUFFER1_BASE[24:0] : 25'd0;
   assign cmd_run   = run_number + 1'b1;
@@ -157,6 +175,15 @@ module ctrl_regs
   assign index       = req_data.address[7:0];
   assign index_valid = req_data.address[31:8] == '0;
   assign write_data  = req_data.data;
+
+  // a loss report raised by a request's crc word counts as a frame error, not as a loss
+  /* verilator lint_off UNUSEDSIGNAL */
+  loss_info_t reported;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       frame_report;
+
+  assign reported     = req_data.data[$bits(loss_info_t)-1:0];
+  assign frame_report = req_data.kind == MSG_LOSS_REPORT && reported.frame;
 
   logic [31:0] error_clear;
   assign error_clear = (req_valid && req_ready && req_data.kind == MSG_REG_WRITE && index_valid
@@ -187,6 +214,19 @@ module ctrl_regs
       sticky_window_miss <= 1'b0;
       sticky_window_error   <= 1'b0;
       sticky_geometry_error <= 1'b0;
+      sticky_link_timeout   <= 1'b0;
+      sticky_engine_timeout <= 1'b0;
+      sticky_frame_error    <= 1'b0;
+      sticky_order_error    <= 1'b0;
+      frame_error_count     <= '0;
+      link_timeout_count    <= '0;
+      engine_timeout_count  <= '0;
+      volume_crc         <= '0;
+      volume_words       <= '0;
+      volume_run         <= '0;
+      stream             <= 1'b0;
+      run_ended          <= 1'b0;
+      link_sdram_reset   <= 1'b0;
       check_active       <= 1'b0;
       check_write        <= 1'b0;
       check_region       <= '0;
@@ -210,8 +250,10 @@ module ctrl_regs
       sync_sequence      <= '0;
       reset_stretch      <= '0;
     end else begin
-      engine_reset <= 1'b0;
-      sdram_reset  <= 1'b0;
+      engine_reset     <= 1'b0;
+      sdram_reset      <= 1'b0;
+      link_sdram_reset <= 1'b0;
+      run_ended        <= 1'b0;
 
       if (rsp_valid && rsp_ready) rsp_valid <= 1'b0;
 
@@ -222,6 +264,10 @@ module ctrl_regs
       if (error_clear[BIT_WINDOW_MISS])    sticky_window_miss    <= 1'b0;
       if (error_clear[BIT_WINDOW_ERROR])   sticky_window_error   <= 1'b0;
       if (error_clear[BIT_GEOMETRY_ERROR]) sticky_geometry_error <= 1'b0;
+      if (error_clear[BIT_LINK_TIMEOUT])   sticky_link_timeout   <= 1'b0;
+      if (error_clear[BIT_ENGINE_TIMEOUT]) sticky_engine_timeout <= 1'b0;
+      if (error_clear[BIT_FRAME_ERROR])    sticky_frame_error    <= 1'b0;
+      if (error_clear[BIT_ORDER_ERROR])    sticky_order_error    <= 1'b0;
 
       // engine start and run end
       if (cmd_valid && cmd_ready) begin
@@ -243,7 +289,17 @@ module ctrl_regs
         if (done_error == 2'd1) sticky_window_error   <= 1'b1;
         if (done_error == 2'd2) sticky_geometry_error <= 1'b1;
         if (done_error == 2'd3) sticky_sdram_error    <= 1'b1;
+        volume_crc   <= done_crc;
+        volume_words <= done_words;
+        volume_run   <= run_count;
+        run_ended    <= 1'b1;
       end
+
+      if (engine_timeout) begin
+        sticky_engine_timeout <= 1'b1;
+        engine_timeout_count  <= engine_timeout_count + 1'b1;
+      end
+      if (order_error) sticky_order_error <= 1'b1;
 
       if (core_counters_valid && window_miss_count != window_miss_seen) begin
         window_miss_seen <= window_miss_count;
@@ -292,6 +348,7 @@ module ctrl_regs
                   end
                 end
                 REG_SDRAM_RESET: sdram_reset <= 1'b1;
+                REG_CONTROL:     stream <= write_data[BIT_STREAM];
                 default: rsp_data.status <= STATUS_BAD_ADDRESS;
               endcase
             end
@@ -307,6 +364,13 @@ module ctrl_regs
                 REG_STATUS:     rsp_data.data <= status_word;
                 REG_LOSS_COUNT: rsp_data.data <= loss_count;
                 REG_RUN_COUNT:  rsp_data.data <= run_count;
+                REG_CONTROL:    rsp_data.data <= 32'(stream);
+                REG_VOLUME_CRC:   rsp_data.data <= volume_crc;
+                REG_VOLUME_WORDS: rsp_data.data <= volume_words;
+                REG_VOLUME_RUN:   rsp_data.data <= volume_run;
+                REG_FRAME_ERROR_COUNT:    rsp_data.data <= frame_error_count;
+                REG_LINK_TIMEOUT_COUNT:   rsp_data.data <= link_timeout_count;
+                REG_ENGINE_TIMEOUT_COUNT: rsp_data.data <= engine_timeout_count;
                 REG_WINDOW_MISS_COUNT, REG_STEP_COUNT, REG_RUN_CYCLES, REG_STALL_CYCLES: begin
                   if (!core_counters_valid || !core_ready) rsp_data.status <= STATUS_NOT_READY;
                   else case (index)
@@ -373,6 +437,18 @@ module ctrl_regs
             sync_sequence <= req_data.data[15:0] + 1'b1;
           end
 
+          // the second bound of a transfer resets the sdram, as SDRAM_RESET does, and sets
+          // SDRAM_ERROR, because LINK_TIMEOUT alone does not tell the host that a reset was raised
+          MSG_LINK_BOUND: begin
+            if (req_data.data[BOUND_SDRAM_RESET]) begin
+              link_sdram_reset   <= 1'b1;
+              sticky_sdram_error <= 1'b1;
+            end else begin
+              sticky_link_timeout <= 1'b1;
+              link_timeout_count  <= link_timeout_count + 1'b1;
+            end
+          end
+
           MSG_LOSS_REPORT: begin
             report_seen <= 1'b1;
             if (!event_pending) event_info <= req_data.data[$bits(loss_info_t)-1:0];
@@ -413,13 +489,22 @@ module ctrl_regs
       else if (freeze_timer != '1)   freeze_timer <= freeze_timer + 1'b1;
       bridge_freeze <= bridge_hold && !hold_echo && freeze_timer >= 3'(FREEZE_DELAY - 1);
 
+      // a frame report counts in any link state, because the bridge clock may stop while the
+      // report is still in the request crossing
+      if (req_valid && req_ready && frame_report) begin
+        frame_error_count  <= frame_error_count + 1'b1;
+        sticky_frame_error <= 1'b1;
+      end
+
       case (link_state)
         LINK_UP: begin
           if (clock_lost || (req_valid && req_ready && req_data.kind == MSG_LOSS_REPORT)) begin
-            link_state       <= LINK_LOST;
-            bridge_hold      <= 1'b1;
-            loss_count       <= loss_count + 1'b1;
-            sticky_link_loss <= 1'b1;
+            link_state  <= LINK_LOST;
+            bridge_hold <= 1'b1;
+            if (clock_lost || !frame_report) begin
+              loss_count       <= loss_count + 1'b1;
+              sticky_link_loss <= 1'b1;
+            end
           end
         end
         // the answer to the loss report may still wait for the response crossing, which the bridge

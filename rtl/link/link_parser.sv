@@ -1,7 +1,9 @@
 module link_parser
   import link_pkg::*;
 #(
-  parameter int RX_DEPTH_LOG2 = 4
+  parameter int RX_DEPTH_LOG2   = 4,
+  // a wait on another domain ends after 2**LINK_BOUND_LOG2 bridge cycles
+  parameter int LINK_BOUND_LOG2 = 17
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -20,6 +22,9 @@ module link_parser
   output logic [31:0]            tx_data,
   input  logic                   tx_empty,
   input  logic                   tx_dropped,
+  input  logic                   tx_order_event,
+  output logic                   tx_stream,
+  input  logic                   stream_request,
 
   output logic                   req_valid,
   input  logic                   req_ready,
@@ -37,6 +42,7 @@ module link_parser
   output logic                   dma_cmd_write,
   output logic [24:0]            dma_cmd_addr,
   output logic [16:0]            dma_cmd_len,
+  output logic [3:0]             dma_cmd_number,
   output logic                   dma_wdata_valid,
   input  logic                   dma_wdata_ready,
   output logic [31:0]            dma_wdata,
@@ -47,7 +53,10 @@ module link_parser
   output logic                   dma_done_ready,
   input  logic [1:0]             dma_done_status,
   input  logic [16:0]            dma_done_count,
+  input  logic [3:0]             dma_done_number,
   input  logic                   dma_open,
+  output logic                   dma_abort,
+  output logic                   dma_flush,
 
   input  logic                   report_hold,
   output logic                   started,
@@ -56,35 +65,45 @@ module link_parser
   output logic                   reported
 );
 
-  localparam logic [4:0] S_STARTUP        = 5'd0;
-  localparam logic [4:0] S_SYNC_TX        = 5'd1;
-  localparam logic [4:0] S_HUNT           = 5'd2;
-  localparam logic [4:0] S_IDLE           = 5'd3;
-  localparam logic [4:0] S_HEADER         = 5'd4;
-  localparam logic [4:0] S_ADDRESS        = 5'd5;
-  localparam logic [4:0] S_DECODE         = 5'd6;
-  localparam logic [4:0] S_REG_DATA       = 5'd7;
-  localparam logic [4:0] S_CTRL_REQ       = 5'd8;
-  localparam logic [4:0] S_CTRL_WAIT      = 5'd9;
-  localparam logic [4:0] S_DISCARD        = 5'd10;
-  localparam logic [4:0] S_DMA_CMD        = 5'd11;
-  localparam logic [4:0] S_WRITE_DATA     = 5'd12;
-  localparam logic [4:0] S_READ_HEADER    = 5'd13;
-  localparam logic [4:0] S_READ_DATA      = 5'd14;
-  localparam logic [4:0] S_DMA_DONE       = 5'd15;
-  localparam logic [4:0] S_MEM_DONE       = 5'd16;
-  localparam logic [4:0] S_MEM_DONE_WAIT  = 5'd17;
-  localparam logic [4:0] S_RESPOND        = 5'd18;
-  localparam logic [4:0] S_RESPOND_DATA   = 5'd19;
-  localparam logic [4:0] S_TX_WAIT        = 5'd20;
-  localparam logic [4:0] S_REPORT         = 5'd21;
-  localparam logic [4:0] S_REPORT_WAIT    = 5'd22;
-  localparam logic [4:0] S_DEAD           = 5'd23;
-  localparam logic [4:0] S_SYNCED         = 5'd24;
-  localparam logic [4:0] S_SYNCED_WAIT    = 5'd25;
-  localparam logic [4:0] S_TRAILER        = 5'd26;
+  localparam logic [5:0] S_STARTUP        = 6'd0;
+  localparam logic [5:0] S_SYNC_TX        = 6'd1;
+  localparam logic [5:0] S_HUNT           = 6'd2;
+  localparam logic [5:0] S_IDLE           = 6'd3;
+  localparam logic [5:0] S_HEADER         = 6'd4;
+  localparam logic [5:0] S_ADDRESS        = 6'd5;
+  localparam logic [5:0] S_DECODE         = 6'd6;
+  localparam logic [5:0] S_REG_DATA       = 6'd7;
+  localparam logic [5:0] S_CTRL_REQ       = 6'd8;
+  localparam logic [5:0] S_CTRL_WAIT      = 6'd9;
+  localparam logic [5:0] S_DISCARD        = 6'd10;
+  localparam logic [5:0] S_DMA_CMD        = 6'd11;
+  localparam logic [5:0] S_WRITE_DATA     = 6'd12;
+  localparam logic [5:0] S_READ_HEADER    = 6'd13;
+  localparam logic [5:0] S_READ_DATA      = 6'd14;
+  localparam logic [5:0] S_DMA_DONE       = 6'd15;
+  localparam logic [5:0] S_MEM_DONE       = 6'd16;
+  localparam logic [5:0] S_MEM_DONE_WAIT  = 6'd17;
+  localparam logic [5:0] S_RESPOND        = 6'd18;
+  localparam logic [5:0] S_RESPOND_DATA   = 6'd19;
+  localparam logic [5:0] S_TX_WAIT        = 6'd20;
+  localparam logic [5:0] S_REPORT         = 6'd21;
+  localparam logic [5:0] S_REPORT_WAIT    = 6'd22;
+  localparam logic [5:0] S_DEAD           = 6'd23;
+  localparam logic [5:0] S_SYNCED         = 6'd24;
+  localparam logic [5:0] S_SYNCED_WAIT    = 6'd25;
+  localparam logic [5:0] S_TRAILER        = 6'd26;
+  localparam logic [5:0] S_CHECK          = 6'd27;
+  localparam logic [5:0] S_VERDICT        = 6'd28;
+  localparam logic [5:0] S_RESPOND_CRC    = 6'd29;
+  localparam logic [5:0] S_BOUND          = 6'd30;
+  localparam logic [5:0] S_BOUND_WAIT     = 6'd31;
+  localparam logic [5:0] S_ABORT_WAIT     = 6'd32;
+  localparam logic [5:0] S_FLUSH          = 6'd33;
+  localparam logic [5:0] S_CLOSE_WAIT     = 6'd34;
+  localparam logic [5:0] S_REOPEN         = 6'd35;
+  localparam logic [5:0] S_COMPARE        = 6'd36;
 
-  (* fsm_encoding = "one-hot" *) logic [4:0] state;
+  (* fsm_encoding = "one-hot" *) logic [5:0] state;
 
   // transfer in progress
   logic [3:0]  op;
@@ -93,19 +112,37 @@ module link_parser
   logic [31:0] address;
   logic        in_progress, taken, response_lost;
   logic [16:0] remaining;
-  logic [2:0]  status;
+  logic [3:0]  status;
   logic [31:0] read_word;
   logic        need_mem_done;
   logic [1:0]  mem_result;
   logic        hunt_after;
   logic        cut;
   logic        write_failed;
+  logic        frame_failed;
+  logic        payload_sent;
 
   // memory read outcome
   logic        done_seen;
   logic        read_failed;
+  logic        pad, read_word_ready;
   logic [16:0] good_count;
   logic [16:0] moved;
+
+  // link bound and the abort that follows it
+  logic [3:0]  cmd_number;
+  logic        timed_out, second_bound, abort;
+
+  // where a transfer goes once the crossings are open again. a code, not a state, so that the
+  // state register keeps constant next values and stays one-hot
+  localparam logic [1:0] RESUME_MEM_DONE  = 2'd0;
+  localparam logic [1:0] RESUME_DISCARD   = 2'd1;
+  localparam logic [1:0] RESUME_READ_DATA = 2'd2;
+
+  logic [1:0]  resume;
+
+  // transmit order in streaming mode
+  logic        order_failed, response_open;
 
   // sync hunt and startup
   logic [2:0]  matched, hunt_open, hunt_grant;
@@ -118,8 +155,60 @@ module link_parser
   // nothing is named when no header was taken since the host's last sync frame. a write answered
   // with status 4 is named as not executed even once its response has reached the chip, because
   // a host that lost that response would otherwise commit a buffer whose data never landed
-  assign loss_info = taken ? {1'b1, (cut && in_progress) || write_failed, (cut && in_progress) || response_lost, tag}
+  assign loss_info = taken ? {1'b1, (cut && in_progress) || write_failed, (cut && in_progress) || response_lost,
+                              frame_failed, tag}
                            : '0;
+
+  // request check, over every word taken from the receive fifo since the last idle state. a word
+  // taken is captured and folded in a cycle later, so in the cycle after the crc word the register
+  // holds the crc of the words before it, and the check compares two registers
+  logic [31:0] rx_crc, rx_crc_next, rx_word;
+  logic        rx_fold, rx_first, crc_ok;
+
+  crc32_word u_rx_crc (.crc(rx_crc), .data(rx_word), .next(rx_crc_next));
+
+  // response check. a word handed to the transmit store is captured and folded in a cycle later,
+  // so the crc logic sits between two registers and never on the transmit store's write port
+  logic [31:0] tx_crc, tx_crc_next, crc_load_word;
+  logic        crc_load_valid, tx_first, tx_push, tx_crc_slot, tx_covered;
+
+  crc32_word u_tx_crc (.crc(tx_crc), .data(crc_load_word), .next(tx_crc_next));
+
+  assign tx_push     = tx_valid && tx_ready;
+  assign tx_crc_slot = (state == S_RESPOND_CRC) || (state == S_SYNC_TX && script_index == 3'd7);
+  assign tx_covered  = !tx_crc_slot && !(state == S_SYNC_TX && !script_index[2]);
+
+  // link bound: consecutive cycles of waiting on the sdram side with the host side ready, and
+  // after the first bound every cycle until the crossings are open again
+  logic [LINK_BOUND_LOG2:0] bound_count;
+  logic waiting, abort_phase, bound_due, bound_fire;
+  logic done_take, done_match;
+
+  assign done_take  = dma_done_valid && dma_done_ready;
+  assign done_match = done_take && (dma_done_number == cmd_number);
+
+  always_comb begin
+    case (state)
+      S_DMA_CMD:    waiting = dma_open && !dma_cmd_ready;
+      S_WRITE_DATA: waiting = dma_open && rx_valid && !dma_wdata_ready;
+      S_READ_DATA:  waiting = dma_open && !read_word_ready && tx_ready;
+      S_DMA_DONE:   waiting = dma_open && !done_match;
+      default:      waiting = 1'b0;
+    endcase
+  end
+
+  // the bound acts a cycle after the count is reached, and in that cycle the four waiting states
+  // hold every handshake, so the wait cannot end under it and the count alone decides
+  assign abort_phase = (state == S_ABORT_WAIT) || (state == S_CLOSE_WAIT) || (state == S_REOPEN);
+  assign bound_due   = bound_count[LINK_BOUND_LOG2];
+  assign bound_fire  = bound_due && ((state == S_DMA_CMD) || (state == S_WRITE_DATA) || (state == S_READ_DATA)
+                                     || (state == S_DMA_DONE));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                             bound_count <= '0;
+    else if ((waiting && !lost) || abort_phase) bound_count <= bound_count + 1'b1;
+    else                                    bound_count <= '0;
+  end
 
   // cut short: after a loss, the words still needed will never arrive
   logic [16:0] need;
@@ -127,8 +216,8 @@ module link_parser
 
   always_comb begin
     case (state)
-      S_HEADER:                need = 17'd2;
-      S_ADDRESS, S_REG_DATA:   need = 17'd1;
+      S_HEADER, S_REG_DATA:    need = 17'd2;
+      S_ADDRESS, S_CHECK:      need = 17'd1;
       S_DISCARD, S_WRITE_DATA: need = remaining;
       default:                 need = 17'd0;
     endcase
@@ -144,7 +233,6 @@ module link_parser
   assign hunt_grant = 3'd4 - hunt_open - matched;
 
   // memory read words, padded with zeros past the good count
-  logic pad, read_word_ready;
 
   // pad rises a cycle late, which only holds the response back for that cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,13 +252,26 @@ module link_parser
       3'd1:       script_word = SYNC1;
       3'd2:       script_word = SYNC2;
       3'd4:       script_word = {OP_EVENT, 4'h0, 8'h00, 16'd2};
-      3'd5:       script_word = {event_info.named, event_info.not_executed, 22'd0, event_info.tag};
-      default:    script_word = {event_info.named, event_info.not_delivered, 22'd0, event_info.tag};
+      3'd5:       script_word = {event_info.named, event_info.not_executed, event_info.frame, 21'd0,
+                                 event_info.tag};
+      3'd6:       script_word = {event_info.named, event_info.not_delivered, 22'd0, event_info.tag};
+      default:    script_word = ~tx_crc;
     endcase
   end
 
-  assign script_last = send_event ? 3'd6 : 3'd3;
+  assign script_last = send_event ? 3'd7 : 3'd3;
   assign started     = (state != S_STARTUP) && (state != S_SYNC_TX);
+
+  // the trailer covers every word of the read, so in streaming mode it waits until the chip has
+  // taken them all and any order error is known
+  logic [3:0] trailer_status;
+
+  always_comb begin
+    if (order_failed)     trailer_status = STATUS_ORDER_ERROR;
+    else if (timed_out)   trailer_status = STATUS_LINK_TIMEOUT;
+    else if (read_failed) trailer_status = STATUS_SDRAM_ERROR;
+    else                  trailer_status = STATUS_OK;
+  end
 
   // handshakes
   always_comb begin
@@ -185,6 +286,7 @@ module link_parser
     dma_wdata_valid = 1'b0;
     dma_rdata_ready = 1'b0;
     dma_done_ready  = 1'b0;
+    dma_flush       = 1'b0;
 
     // dma words and completions seen between transfers belong to one cut off by a bridge reset
     if (state == S_STARTUP || state == S_SYNC_TX || state == S_HUNT || state == S_IDLE) begin
@@ -195,10 +297,10 @@ module link_parser
     case (state)
       S_STARTUP: startup_ready = 1'b1;
       S_SYNC_TX: begin
-        tx_valid = 1'b1;
+        tx_valid = !(tx_crc_slot && crc_load_valid);
         tx_data  = script_word;
       end
-      S_HUNT, S_HEADER, S_ADDRESS, S_REG_DATA, S_DISCARD: rx_ready = 1'b1;
+      S_HUNT, S_HEADER, S_ADDRESS, S_REG_DATA, S_DISCARD, S_CHECK: rx_ready = 1'b1;
       S_CTRL_REQ: begin
         req_valid = req_open;
         case (op)
@@ -214,41 +316,51 @@ module link_parser
       end
       S_REPORT: begin
         req_valid = req_open && !report_hold;
-        req_data  = {MSG_LOSS_REPORT, 32'd0, 21'd0, loss_info};
+        req_data  = {MSG_LOSS_REPORT, 32'd0, (32 - $bits(loss_info_t))'(0), loss_info};
       end
       S_SYNCED: begin
         req_valid = req_open;
         req_data  = {MSG_SYNCED, 32'd0, 16'd0, sequence_number};
       end
-      S_CTRL_WAIT, S_MEM_DONE_WAIT, S_REPORT_WAIT, S_SYNCED_WAIT: rsp_ready = 1'b1;
-      S_DMA_CMD: dma_cmd_valid = dma_open;
+      S_BOUND: begin
+        req_valid = req_open;
+        req_data  = {MSG_LINK_BOUND, address, 31'd0, second_bound};
+      end
+      S_CTRL_WAIT, S_MEM_DONE_WAIT, S_REPORT_WAIT, S_SYNCED_WAIT, S_BOUND_WAIT: rsp_ready = 1'b1;
+      S_DMA_CMD: dma_cmd_valid = dma_open && !bound_due;
       S_WRITE_DATA: begin
-        dma_wdata_valid = rx_valid && dma_open;
-        rx_ready        = dma_wdata_ready && dma_open;
+        dma_wdata_valid = rx_valid && dma_open && !bound_due;
+        rx_ready        = dma_wdata_ready && dma_open && !bound_due;
       end
       S_READ_HEADER: begin
         tx_valid = 1'b1;
-        tx_data  = {OP_MEM_READ, 1'b0, STATUS_OK, tag, len};
+        tx_data  = {OP_MEM_READ, STATUS_OK, tag, len};
       end
       S_READ_DATA: begin
-        tx_valid        = read_word_ready || !dma_open;
+        tx_valid        = (read_word_ready || !dma_open) && !bound_due;
         tx_data         = (pad || !dma_open) ? 32'd0 : dma_rdata;
-        dma_rdata_ready = tx_ready && !pad && dma_open;
-        dma_done_ready  = !done_seen;
+        dma_rdata_ready = tx_ready && !pad && dma_open && !bound_due;
+        dma_done_ready  = !done_seen && !bound_due;
       end
-      S_DMA_DONE: dma_done_ready = 1'b1;
+      S_DMA_DONE:   dma_done_ready = !bound_due;
+      S_ABORT_WAIT: dma_done_ready = 1'b1;
+      S_FLUSH: dma_flush = 1'b1;
       S_RESPOND: begin
         tx_valid = 1'b1;
-        tx_data  = {op, 1'b0, status, tag, len};
+        tx_data  = {op, status, tag, len};
       end
       S_RESPOND_DATA: begin
         tx_valid = 1'b1;
         tx_data  = read_word;
       end
       S_TRAILER: begin
-        tx_valid = 1'b1;
-        tx_data  = read_failed ? {TRAILER_MARKER, 1'b0, STATUS_SDRAM_ERROR, tag, good_count[15:0]}
-                               : {TRAILER_MARKER, 1'b0, STATUS_OK, tag, len};
+        tx_valid = !tx_stream || tx_empty;
+        tx_data  = read_failed ? {TRAILER_MARKER, trailer_status, tag, good_count[15:0]}
+                               : {TRAILER_MARKER, trailer_status, tag, len};
+      end
+      S_RESPOND_CRC: begin
+        tx_valid = !crc_load_valid;
+        tx_data  = ~tx_crc;
       end
       default: ;
     endcase
@@ -257,6 +369,8 @@ module link_parser
   assign dma_cmd_write = (op == OP_MEM_WRITE);
   assign dma_cmd_addr  = address[24:0];
   assign dma_cmd_len   = {1'b0, len};
+  assign dma_cmd_number = cmd_number;
+  assign dma_abort     = abort;
   assign dma_wdata     = rx_data;
   assign hunting       = (state == S_HUNT);
   assign reported      = (state == S_DEAD);
@@ -275,9 +389,10 @@ module link_parser
           rx_grant_valid = (hunt_open + matched) < 3'd4;
           rx_grant_words = {14'd0, hunt_grant};
         end
+        // the rest of the request, its crc word included
         S_DECODE: begin
-          rx_grant_valid = ((op == OP_REG_WRITE) || (op == OP_MEM_WRITE)) && !bad_frame(op, len);
-          rx_grant_words = (op == OP_MEM_WRITE) ? {1'b0, len} : 17'd1;
+          rx_grant_valid = !bad_frame(op, len);
+          rx_grant_words = (op == OP_MEM_WRITE) ? {1'b0, len} + 17'd1 : (op == OP_REG_WRITE) ? 17'd2 : 17'd1;
         end
         default: ;
       endcase
@@ -292,6 +407,60 @@ module link_parser
     endcase
   endfunction
 
+  function automatic logic [5:0] resume_target(input logic [1:0] code);
+    case (code)
+      RESUME_DISCARD:   return S_DISCARD;
+      RESUME_READ_DATA: return S_READ_DATA;
+      default:          return S_MEM_DONE;
+    endcase
+  endfunction
+
+  // check words, mode and order flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_crc         <= '1;
+      rx_word        <= '0;
+      rx_fold        <= 1'b0;
+      rx_first       <= 1'b1;
+      tx_crc         <= '1;
+      crc_load_valid <= 1'b0;
+      tx_first       <= 1'b1;
+      crc_load_word  <= '0;
+      crc_ok         <= 1'b0;
+      response_open  <= 1'b0;
+      tx_stream      <= 1'b0;
+      order_failed   <= 1'b0;
+    end else begin
+      // no restart in the fold: the first word of a request is captured xor the complement of the
+      // settled crc, so that it folds as if the register held all ones
+      rx_word <= rx_first ? rx_data ^ ~rx_crc : rx_data;
+      rx_fold <= rx_valid && rx_ready;
+      if (rx_fold) rx_crc <= rx_crc_next;
+      if (state == S_IDLE)           rx_first <= 1'b1;
+      else if (rx_valid && rx_ready) rx_first <= 1'b0;
+`ifdef PLANT_CRC_IGNORED
+      crc_ok <= 1'b1;
+`else
+      crc_ok <= rx_word == ~rx_crc;
+`endif
+
+      // the word is captured every cycle, so the push decode does not reach 32 enables. the first
+      // word after a crc word restarts the crc the same way as on the receive side
+      crc_load_valid <= tx_push && tx_covered;
+      crc_load_word  <= tx_first ? tx_data ^ ~tx_crc : tx_data;
+      if (crc_load_valid) tx_crc <= tx_crc_next;
+      if (tx_push && tx_crc_slot)     tx_first <= 1'b1;
+      else if (tx_push && tx_covered) tx_first <= 1'b0;
+
+      // the mode changes only while no response is open and the transmit store is empty
+      if (tx_push) response_open <= 1'b1;
+      else if ((state == S_TX_WAIT && tx_empty) || state == S_HUNT || state == S_IDLE) response_open <= 1'b0;
+      if (!response_open && tx_empty) tx_stream <= stream_request;
+
+      if (tx_order_event)                             order_failed <= 1'b1;
+      else if (state == S_READ_HEADER && tx_push)     order_failed <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -311,11 +480,18 @@ module link_parser
       hunt_after    <= 1'b0;
       cut           <= 1'b0;
       write_failed  <= 1'b0;
+      frame_failed  <= 1'b0;
+      payload_sent  <= 1'b0;
       write_cut     <= 1'b0;
       done_seen     <= 1'b0;
       read_failed   <= 1'b0;
       good_count    <= '0;
       moved         <= '0;
+      cmd_number    <= '0;
+      timed_out     <= 1'b0;
+      second_bound  <= 1'b0;
+      abort         <= 1'b0;
+      resume        <= RESUME_MEM_DONE;
       matched       <= '0;
       hunt_open     <= '0;
       sync0         <= '0;
@@ -333,12 +509,37 @@ module link_parser
           write_cut  <= 1'b1;
           mem_result <= RESULT_DROPPED;
           state      <= S_DMA_DONE;
+        end else if (state == S_CHECK && payload_sent) begin
+          mem_result <= RESULT_DROPPED;
+          state      <= S_DMA_DONE;
         end else if (need_mem_done) begin
           mem_result <= RESULT_DROPPED;
           state      <= S_MEM_DONE;
         end else begin
           state <= S_REPORT;
         end
+
+      // first bound: the command is aborted, and the transfer ends with status 7 once the
+      // crossings have been flushed
+      end else if (bound_fire) begin
+        timed_out    <= 1'b1;
+        second_bound <= 1'b0;
+        abort        <= 1'b1;
+        mem_result   <= RESULT_DROPPED;
+        if (op == OP_MEM_WRITE || state == S_DMA_CMD) status <= STATUS_LINK_TIMEOUT;
+        if (op == OP_MEM_READ && state != S_DMA_CMD) begin
+          read_failed <= 1'b1;
+          good_count  <= moved;
+          done_seen   <= 1'b1;
+        end
+        case (state)
+          S_DMA_CMD:    resume <= (op == OP_MEM_WRITE) ? RESUME_DISCARD : RESUME_MEM_DONE;
+          S_WRITE_DATA: resume <= RESUME_DISCARD;
+          S_READ_DATA:  resume <= RESUME_READ_DATA;
+          default:      resume <= RESUME_MEM_DONE;
+        endcase
+        state <= S_BOUND;
+
       end else begin
         case (state)
           S_STARTUP: begin
@@ -355,7 +556,7 @@ module link_parser
           end
 
           S_SYNC_TX: begin
-            if (tx_ready) begin
+            if (tx_push) begin
               script_index <= script_index + 1'b1;
               if (script_index == script_last) state <= lost ? S_REPORT : S_HUNT;
             end
@@ -391,6 +592,8 @@ module link_parser
             need_mem_done <= 1'b0;
             done_seen     <= 1'b0;
             read_failed   <= 1'b0;
+            timed_out     <= 1'b0;
+            payload_sent  <= 1'b0;
             moved         <= '0;
             hunt_after    <= 1'b0;
             state         <= lost ? S_REPORT : S_HEADER;
@@ -404,6 +607,7 @@ module link_parser
               in_progress  <= 1'b1;
               taken        <= 1'b1;
               write_failed <= 1'b0;
+              frame_failed <= 1'b0;
               state        <= S_ADDRESS;
             end
           end
@@ -415,26 +619,60 @@ module link_parser
             end
           end
 
+          // reads and register writes are checked before they act; a memory write is checked
+          // after its payload, which is forwarded as it arrives
           S_DECODE: begin
-            remaining <= {1'b0, len};
+            remaining <= (op == OP_MEM_WRITE) ? {1'b0, len} + 17'd1 : {1'b0, len};
             if (bad_frame(op, len)) begin
               status     <= STATUS_BAD_FRAME;
               hunt_after <= 1'b1;
               state      <= S_RESPOND;
             end else if (op == OP_REG_WRITE) begin
               state <= S_REG_DATA;
-            end else if ((op == OP_MEM_WRITE || op == OP_MEM_READ) && !dma_open) begin
+            end else if (op == OP_MEM_WRITE && !dma_open) begin
               status <= STATUS_NOT_READY;
-              state  <= (op == OP_MEM_WRITE) ? S_DISCARD : S_RESPOND;
-            end else begin
+              state  <= S_DISCARD;
+            end else if (op == OP_MEM_WRITE) begin
               state <= S_CTRL_REQ;
+            end else begin
+              state <= S_CHECK;
             end
           end
 
           S_REG_DATA: begin
             if (rx_valid) begin
               read_word <= rx_data;
-              state     <= S_CTRL_REQ;
+              state     <= S_CHECK;
+            end
+          end
+
+          S_CHECK: begin
+            if (rx_valid) state <= S_COMPARE;
+          end
+
+          S_COMPARE: state <= S_VERDICT;
+
+          // a failed check is a loss at this transfer, reported as the bridge reset pin would
+          S_VERDICT: begin
+            if (!crc_ok) begin
+              cut          <= 1'b1;
+              frame_failed <= 1'b1;
+              if (payload_sent) begin
+                mem_result <= RESULT_DROPPED;
+                state      <= S_DMA_DONE;
+              end else if (need_mem_done) begin
+                mem_result <= RESULT_DROPPED;
+                state      <= S_MEM_DONE;
+              end else begin
+                state <= S_REPORT;
+              end
+            end else if (op == OP_MEM_WRITE) begin
+              state <= payload_sent ? S_DMA_DONE : need_mem_done ? S_MEM_DONE : S_RESPOND;
+            end else if (op == OP_MEM_READ && !dma_open) begin
+              status <= STATUS_NOT_READY;
+              state  <= S_RESPOND;
+            end else begin
+              state <= S_CTRL_REQ;
             end
           end
 
@@ -454,6 +692,7 @@ module link_parser
               if (req_open && rsp_data.status == STATUS_OK
                   && (op == OP_MEM_WRITE || op == OP_MEM_READ)) begin
                 need_mem_done <= 1'b1;
+                cmd_number    <= cmd_number + 1'b1;
                 state         <= S_DMA_CMD;
               end else begin
                 state <= (op == OP_MEM_WRITE) ? S_DISCARD : S_RESPOND;
@@ -461,10 +700,11 @@ module link_parser
             end
           end
 
+          // the last word dropped is the crc word
           S_DISCARD: begin
-            if (rx_valid) remaining <= remaining - 1'b1;
-            if (remaining == '0 || (remaining == 17'd1 && rx_valid)) begin
-              state <= need_mem_done ? S_MEM_DONE : S_RESPOND;
+            if (rx_valid) begin
+              remaining <= remaining - 1'b1;
+              if (remaining == 17'd1) state <= S_COMPARE;
             end
           end
 
@@ -487,7 +727,10 @@ module link_parser
               state        <= S_DISCARD;
             end else if (rx_valid && dma_wdata_ready) begin
               remaining <= remaining - 1'b1;
-              if (remaining == 17'd1) state <= S_DMA_DONE;
+              if (remaining == 17'd2) begin
+                payload_sent <= 1'b1;
+                state        <= S_CHECK;
+              end
             end
           end
 
@@ -501,7 +744,7 @@ module link_parser
           // a failed completion gives the good count. a closed crossing has lost every word not yet
           // taken, so the count is then the words taken so far, also after an ok completion
           S_READ_DATA: begin
-            if (dma_done_valid && !done_seen) begin
+            if (done_match && !done_seen) begin
               done_seen <= 1'b1;
               if (dma_done_status != 2'd0) begin
                 read_failed <= 1'b1;
@@ -518,19 +761,19 @@ module link_parser
             if (tx_valid && tx_ready) begin
               moved     <= moved + 1'b1;
               remaining <= remaining - 1'b1;
-              if (remaining == 17'd1) state <= (done_seen || dma_done_valid || !dma_open) ? S_MEM_DONE : S_DMA_DONE;
+              if (remaining == 17'd1) state <= (done_seen || done_match || !dma_open) ? S_MEM_DONE : S_DMA_DONE;
             end
           end
 
           // a write completion, or a read whose words have all gone out before its completion
           S_DMA_DONE: begin
             if (op == OP_MEM_READ) begin
-              if (!dma_open || (dma_done_valid && dma_done_status != 2'd0)) begin
+              if (!dma_open || (done_match && dma_done_status != 2'd0)) begin
                 read_failed <= 1'b1;
                 good_count  <= moved;
                 mem_result  <= RESULT_ERROR;
                 state       <= S_MEM_DONE;
-              end else if (dma_done_valid) begin
+              end else if (done_match) begin
                 state <= S_MEM_DONE;
               end
             end else if (!dma_open) begin
@@ -538,7 +781,7 @@ module link_parser
               mem_result   <= cut ? RESULT_DROPPED : RESULT_ERROR;
               write_failed <= !cut;
               state        <= S_MEM_DONE;
-            end else if (dma_done_valid) begin
+            end else if (done_match) begin
               if (cut) begin
                 mem_result <= RESULT_DROPPED;
               end else if (dma_done_status == 2'd0) begin
@@ -550,6 +793,40 @@ module link_parser
               end
               state <= S_MEM_DONE;
             end
+          end
+
+          S_BOUND: begin
+            if (!req_open)      state <= second_bound ? S_FLUSH : S_ABORT_WAIT;
+            else if (req_ready) state <= S_BOUND_WAIT;
+          end
+
+          S_BOUND_WAIT: begin
+            if (rsp_valid || !req_open) state <= second_bound ? S_FLUSH : S_ABORT_WAIT;
+          end
+
+          // the aborted command's own completion is dropped; any other is stale and ignored
+          S_ABORT_WAIT: begin
+            if (done_match || !dma_open) begin
+              abort <= 1'b0;
+              state <= S_FLUSH;
+            end else if (bound_due) begin
+              abort        <= 1'b0;
+              second_bound <= 1'b1;
+              state        <= S_BOUND;
+            end
+          end
+
+          S_FLUSH: state <= S_CLOSE_WAIT;
+
+          // the crossings are given one more bound to close and reopen, and the transfer ends
+          // either way
+          S_CLOSE_WAIT: begin
+            if (!dma_open)      state <= S_REOPEN;
+            else if (bound_due) state <= resume_target(resume);
+          end
+
+          S_REOPEN: begin
+            if (dma_open || bound_due) state <= resume_target(resume);
           end
 
           S_MEM_DONE: begin
@@ -567,17 +844,21 @@ module link_parser
           end
 
           S_TRAILER: begin
-            if (tx_ready) state <= S_TX_WAIT;
+            if (tx_push) state <= S_RESPOND_CRC;
           end
 
           S_RESPOND: begin
             if (tx_ready) begin
-              state <= (op == OP_REG_READ && status == STATUS_OK) ? S_RESPOND_DATA : S_TX_WAIT;
+              state <= (op == OP_REG_READ && status == STATUS_OK) ? S_RESPOND_DATA : S_RESPOND_CRC;
             end
           end
 
           S_RESPOND_DATA: begin
-            if (tx_ready) state <= S_TX_WAIT;
+            if (tx_ready) state <= S_RESPOND_CRC;
+          end
+
+          S_RESPOND_CRC: begin
+            if (tx_push) state <= S_TX_WAIT;
           end
 
           // a transfer is complete when the chip has taken the last word of its response

@@ -11,13 +11,15 @@ package link_pkg;
   localparam logic [3:0] TRAILER_MARKER = 4'hD;
 
   // response status
-  localparam logic [2:0] STATUS_OK          = 3'd0;
-  localparam logic [2:0] STATUS_REFUSED     = 3'd1;
-  localparam logic [2:0] STATUS_INCOMPLETE  = 3'd2;
-  localparam logic [2:0] STATUS_BAD_ADDRESS = 3'd3;
-  localparam logic [2:0] STATUS_SDRAM_ERROR = 3'd4;
-  localparam logic [2:0] STATUS_BAD_FRAME   = 3'd5;
-  localparam logic [2:0] STATUS_NOT_READY   = 3'd6;
+  localparam logic [3:0] STATUS_OK           = 4'd0;
+  localparam logic [3:0] STATUS_REFUSED      = 4'd1;
+  localparam logic [3:0] STATUS_INCOMPLETE   = 4'd2;
+  localparam logic [3:0] STATUS_BAD_ADDRESS  = 4'd3;
+  localparam logic [3:0] STATUS_SDRAM_ERROR  = 4'd4;
+  localparam logic [3:0] STATUS_BAD_FRAME    = 4'd5;
+  localparam logic [3:0] STATUS_NOT_READY    = 4'd6;
+  localparam logic [3:0] STATUS_LINK_TIMEOUT = 4'd7;
+  localparam logic [3:0] STATUS_ORDER_ERROR  = 4'd8;
 
   // sync frame
   localparam logic [15:0] SYNC0_HIGH = 16'hF5EC;
@@ -26,7 +28,7 @@ package link_pkg;
 
   // registers
   localparam logic [31:0] ID_VALUE      = 32'h46444B31;
-  localparam logic [31:0] VERSION_VALUE = 32'h00030000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00040000;
 
   localparam logic [7:0] REG_ID                = 8'h00;
   localparam logic [7:0] REG_VERSION           = 8'h01;
@@ -37,6 +39,7 @@ package link_pkg;
   localparam logic [7:0] REG_RELEASE           = 8'h06;
   localparam logic [7:0] REG_ENGINE_RESET      = 8'h07;
   localparam logic [7:0] REG_SDRAM_RESET       = 8'h08;
+  localparam logic [7:0] REG_CONTROL           = 8'h09;
   localparam logic [7:0] REG_LOSS_COUNT        = 8'h10;
   localparam logic [7:0] REG_WINDOW_MISS_COUNT = 8'h11;
   localparam logic [7:0] REG_STEP_COUNT        = 8'h12;
@@ -49,6 +52,15 @@ package link_pkg;
   localparam logic [7:0] REG_BUF0_DROP_HI      = 8'h19;
   localparam logic [7:0] REG_BUF1_DROP_LO      = 8'h1A;
   localparam logic [7:0] REG_BUF1_DROP_HI      = 8'h1B;
+  localparam logic [7:0] REG_VOLUME_CRC        = 8'h1C;
+  localparam logic [7:0] REG_VOLUME_WORDS      = 8'h1D;
+  localparam logic [7:0] REG_VOLUME_RUN        = 8'h1E;
+  localparam logic [7:0] REG_FRAME_ERROR_COUNT = 8'h1F;
+  localparam logic [7:0] REG_LINK_TIMEOUT_COUNT = 8'h20;
+  localparam logic [7:0] REG_ENGINE_TIMEOUT_COUNT = 8'h21;
+
+  // CONTROL bits
+  localparam int BIT_STREAM = 0;
 
   // status bits
   localparam int BIT_BUF0_STATE    = 0;   // 2 bits
@@ -72,9 +84,15 @@ package link_pkg;
   localparam int BIT_LAST_RUN      = 22;  // 2 bits
   localparam int BIT_WINDOW_ERROR  = 24;
   localparam int BIT_GEOMETRY_ERROR = 25;
+  localparam int BIT_LINK_TIMEOUT  = 26;
+  localparam int BIT_ENGINE_TIMEOUT = 27;
+  localparam int BIT_FRAME_ERROR   = 28;
+  localparam int BIT_ORDER_ERROR   = 29;
   localparam logic [31:0] STICKY_MASK = (32'd1 << BIT_RUN_ERROR) | (32'd1 << BIT_LINK_LOSS)
                                       | (32'd1 << BIT_SDRAM_ERROR) | (32'd1 << BIT_WINDOW_MISS)
-                                      | (32'd1 << BIT_WINDOW_ERROR) | (32'd1 << BIT_GEOMETRY_ERROR);
+                                      | (32'd1 << BIT_WINDOW_ERROR) | (32'd1 << BIT_GEOMETRY_ERROR)
+                                      | (32'd1 << BIT_LINK_TIMEOUT) | (32'd1 << BIT_ENGINE_TIMEOUT)
+                                      | (32'd1 << BIT_FRAME_ERROR) | (32'd1 << BIT_ORDER_ERROR);
 
   // ownership states
   localparam logic [1:0] BUFFER_HOST      = 2'd0;
@@ -97,6 +115,7 @@ package link_pkg;
   localparam logic [2:0] MSG_MEM_DONE    = 3'd4;
   localparam logic [2:0] MSG_LOSS_REPORT = 3'd5;
   localparam logic [2:0] MSG_SYNCED      = 3'd6;
+  localparam logic [2:0] MSG_LINK_BOUND  = 3'd7;
 
   // memory transfer results carried by MSG_MEM_DONE
   localparam logic [1:0] RESULT_OK          = 2'd0;
@@ -110,16 +129,21 @@ package link_pkg;
     logic [31:0] data;
   } link_request_t;
 
+  // MSG_LINK_BOUND data: the first bound of a transfer, or the second, which asks for an sdram reset
+  localparam int BOUND_SDRAM_RESET = 0;
+
   typedef struct packed {
-    logic [2:0]  status;
+    logic [3:0]  status;
     logic [31:0] data;
   } link_response_t;
 
-  // the last transfer taken before a loss, and what became of it
+  // the last transfer taken before a loss, and what became of it. frame marks a loss raised by
+  // the request's own CRC word
   typedef struct packed {
     logic       named;
     logic       not_executed;
     logic       not_delivered;
+    logic       frame;
     logic [7:0] tag;
   } loss_info_t;
 

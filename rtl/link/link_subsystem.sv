@@ -1,8 +1,8 @@
 module link_subsystem
   import link_pkg::*;
 #(
-  // streaming needs a chip that, once it refuses a word, keeps TXE_N high for five edges
-  parameter bit TX_ONE_IN_FLIGHT = 1'b1
+  // the link bound, shortened only by unit benches
+  parameter int LINK_BOUND_LOG2 = 17
 ) (
   input  logic        clk_core,
   input  logic        clk_sdram,
@@ -39,6 +39,7 @@ module link_subsystem
   output logic        dma_cmd_write,
   output logic [24:0] dma_cmd_addr,
   output logic [16:0] dma_cmd_len,
+  output logic [3:0]  dma_cmd_number,
   output logic        dma_wdata_valid,
   input  logic        dma_wdata_ready,
   output logic [31:0] dma_wdata,
@@ -49,7 +50,10 @@ module link_subsystem
   output logic        dma_done_ready,
   input  logic [1:0]  dma_done_status,
   input  logic [16:0] dma_done_count,
+  input  logic [3:0]  dma_done_number,
   input  logic        dma_open,
+  output logic        dma_abort,
+  output logic        dma_flush,
 
   // engine (core)
   output logic        cmd_start,
@@ -58,6 +62,8 @@ module link_subsystem
   input  logic        engine_busy,
   input  logic        engine_done_pulse,
   input  logic [1:0]  engine_done_error,
+  input  logic [31:0] engine_done_crc,
+  input  logic [31:0] engine_done_words,
   input  logic [31:0] cnt_window_miss,
   input  logic [31:0] cnt_steps,
   input  logic [31:0] cnt_run_cycles,
@@ -79,11 +85,13 @@ module link_subsystem
 
   // resets
   logic engine_reset, sdram_reset, bridge_recover, core_ready, sdram_ready;
+  logic link_sdram_reset, run_ended, start_allowed, engine_timeout;
 
   reset_ctrl u_reset_ctrl (
     .clk_core, .clk_sdram, .clk_ctrl, .clk_bridge, .pll_lock, .board_rst_n,
-    .engine_reset, .sdram_reset, .bridge_recover, .window_idle,
-    .rst_core_n, .rst_sdram_n, .rst_ctrl_n, .rst_bridge_n, .core_ready, .sdram_ready);
+    .engine_reset, .sdram_reset, .link_sdram_reset, .bridge_recover, .window_idle, .run_ended,
+    .rst_core_n, .rst_sdram_n, .rst_ctrl_n, .rst_bridge_n, .core_ready, .sdram_ready,
+    .start_allowed, .engine_timeout);
 
   // bridge clock monitor
   logic monitor_toggle, clock_present, clock_lost;
@@ -131,7 +139,8 @@ module link_subsystem
   // by the domain ready levels from reset_ctrl instead
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0] spare_open;
-  logic       rsp_open_c, req_open_c, rsp_open_b, startup_open_b, reported_b;
+  logic       rsp_open_c, req_open_c, rsp_open_b, startup_open_b, reported_b, order_open_b, order_open_c;
+  logic       spare_order_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // pin layer and parser (bridge)
@@ -139,15 +148,20 @@ module link_subsystem
   logic [16:0] rx_grant_words;
   logic [31:0] rx_data;
   logic [4:0]  rx_count;
-  logic        tx_valid, tx_ready, tx_empty, tx_dropped, tx_order_error;
+  logic        tx_valid, tx_ready, tx_empty, tx_dropped, tx_order_error, tx_order_event, tx_stream;
   logic [31:0] tx_data;
 
-  bridge_if #(.RX_DEPTH_LOG2(4), .TX_DEPTH_LOG2(4), .TX_ONE_IN_FLIGHT(TX_ONE_IN_FLIGHT)) u_bridge_if (
+  bridge_if #(.RX_DEPTH_LOG2(4), .TX_DEPTH_LOG2(4)) u_bridge_if (
     .clk(clk_bridge), .rst_n(rst_bridge_n), .lost,
     .bd_data_i, .bd_rxf_n_i, .bd_txe_n_i, .bd_data_o, .bd_be_o, .bd_data_oe,
     .bd_rd_n_o, .bd_wr_n_o, .bd_oe_n_o, .bd_siwu_n_o,
     .rx_grant_valid, .rx_grant_words, .rx_valid, .rx_ready, .rx_data, .rx_count, .rx_final,
-    .tx_valid, .tx_ready, .tx_data, .tx_empty, .tx_dropped, .tx_order_error);
+    .tx_valid, .tx_ready, .tx_data, .tx_empty, .tx_dropped, .tx_order_error, .tx_order_event, .tx_stream);
+
+  // transmit mode from CONTROL, a level that the parser applies between responses
+  logic stream_c, stream_b;
+
+  sync_bits u_stream (.clk(clk_bridge), .rst_n(rst_bridge_n), .d(stream_c), .q(stream_b));
 
   logic           req_valid_b, req_ready_b, req_open_b, rsp_valid_b, rsp_ready_b;
   logic           startup_valid_b, startup_ready_b;
@@ -156,17 +170,19 @@ module link_subsystem
   link_startup_t  startup_data_b;
   logic           write_cut_b, hunting_b;
 
-  link_parser #(.RX_DEPTH_LOG2(4)) u_parser (
+  link_parser #(.RX_DEPTH_LOG2(4), .LINK_BOUND_LOG2(LINK_BOUND_LOG2)) u_parser (
     .clk(clk_bridge), .rst_n(rst_bridge_n), .lost,
     .rx_grant_valid, .rx_grant_words, .rx_valid, .rx_ready, .rx_data, .rx_count, .rx_final,
-    .tx_valid, .tx_ready, .tx_data, .tx_empty, .tx_dropped,
+    .tx_valid, .tx_ready, .tx_data, .tx_empty, .tx_dropped, .tx_order_event, .tx_stream,
+    .stream_request(stream_b),
     .req_valid(req_valid_b), .req_ready(req_ready_b), .req_data(req_data_b), .req_open(req_open_b),
     .rsp_valid(rsp_valid_b), .rsp_ready(rsp_ready_b), .rsp_data(rsp_data_b),
     .startup_valid(startup_valid_b), .startup_ready(startup_ready_b), .startup_data(startup_data_b),
-    .dma_cmd_valid, .dma_cmd_ready, .dma_cmd_write, .dma_cmd_addr, .dma_cmd_len,
+    .dma_cmd_valid, .dma_cmd_ready, .dma_cmd_write, .dma_cmd_addr, .dma_cmd_len, .dma_cmd_number,
     .dma_wdata_valid, .dma_wdata_ready, .dma_wdata,
     .dma_rdata_valid, .dma_rdata_ready, .dma_rdata,
-    .dma_done_valid, .dma_done_ready, .dma_done_status, .dma_done_count, .dma_open,
+    .dma_done_valid, .dma_done_ready, .dma_done_status, .dma_done_count, .dma_done_number, .dma_open,
+    .dma_abort, .dma_flush,
     .report_hold(pin_reset), .started(parser_started),
     .write_cut(write_cut_b), .hunting(hunting_b), .reported(reported_b));
 
@@ -217,6 +233,21 @@ module link_subsystem
 
   sync_bits u_write_cut (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(write_cut_b), .q(write_cut_c));
 
+  // transmit order errors, each one reported once to the sticky bit
+  logic order_pending, order_ready_b, order_error_c;
+
+  always_ff @(posedge clk_bridge or negedge rst_bridge_n) begin
+    if (!rst_bridge_n)                       order_pending <= 1'b0;
+    else if (tx_order_event)                 order_pending <= 1'b1;
+    else if (order_pending && order_ready_b) order_pending <= 1'b0;
+  end
+
+  handshake_xing #(.WIDTH(1)) u_order_xing (
+    .src_clk(clk_bridge), .src_rst_n(rst_bridge_n),
+    .src_valid(order_pending), .src_ready(order_ready_b), .src_data(1'b1), .src_open(order_open_b),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n),
+    .dst_valid(order_error_c), .dst_ready(1'b1), .dst_data(spare_order_data), .dst_open(order_open_c));
+
   // engine crossings
   logic        cmd_valid_c, cmd_ready_c, cmd_valid_k;
   logic [26:0] cmd_data_k;
@@ -240,27 +271,31 @@ module link_subsystem
     end
   end
 
-  // a completion waits here until the crossing takes it
-  logic       done_pending, done_ready_k, done_valid_c;
-  logic [1:0] done_error_k, done_error_c;
+  // a completion waits here until the crossing takes it, with the run's volume checksum
+  logic        done_pending, done_ready_k, done_valid_c;
+  logic [65:0] done_k, done_c;
+  logic [1:0]  done_error_c;
+  logic [31:0] done_crc_c, done_words_c;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       done_pending <= 1'b0;
-      done_error_k <= '0;
+      done_k       <= '0;
     end else if (engine_done_pulse) begin
       done_pending <= 1'b1;
-      done_error_k <= engine_done_error;
+      done_k       <= {engine_done_error, engine_done_crc, engine_done_words};
     end else if (done_ready_k) begin
       done_pending <= 1'b0;
     end
   end
 
-  handshake_xing #(.WIDTH(2)) u_done_xing (
+  handshake_xing #(.WIDTH(66)) u_done_xing (
     .src_clk(clk_core), .src_rst_n(rst_core_n),
-    .src_valid(done_pending), .src_ready(done_ready_k), .src_data(done_error_k), .src_open(spare_open[1]),
+    .src_valid(done_pending), .src_ready(done_ready_k), .src_data(done_k), .src_open(spare_open[1]),
     .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n),
-    .dst_valid(done_valid_c), .dst_ready(1'b1), .dst_data(done_error_c), .dst_open(spare_open[9]));
+    .dst_valid(done_valid_c), .dst_ready(1'b1), .dst_data(done_c), .dst_open(spare_open[9]));
+
+  assign {done_error_c, done_crc_c, done_words_c} = done_c;
 
   logic engine_busy_c;
 
@@ -306,10 +341,12 @@ module link_subsystem
     .startup_open(startup_open_c),
     .clock_present, .clock_lost, .write_cut(write_cut_c),
     .bridge_hold, .bridge_freeze, .hold_echo, .bridge_recover, .link_lost,
-    .engine_reset, .sdram_reset, .core_ready, .sdram_ready,
+    .engine_reset, .sdram_reset, .link_sdram_reset, .run_ended, .start_allowed, .engine_timeout,
+    .core_ready, .sdram_ready,
     .sdram_init_done(init_done_c), .sdram_error(sdram_error_c),
     .cmd_valid(cmd_valid_c), .cmd_ready(cmd_ready_c), .cmd_base(cmd_base_c), .cmd_run(cmd_run_c),
-    .done_valid(done_valid_c), .done_error(done_error_c), .engine_busy(engine_busy_c),
+    .done_valid(done_valid_c), .done_error(done_error_c), .done_crc(done_crc_c), .done_words(done_words_c),
+    .engine_busy(engine_busy_c), .stream(stream_c), .order_error(order_error_c),
     .window_miss_count(window_miss_c), .step_count(steps_c), .run_cycles(run_cycles_c),
     .stall_cycles(stall_cycles_c), .core_counters_valid(&core_snapshot_valid),
     .sdram_busy_cycles(busy_cycles_c), .sdram_total_cycles(total_cycles_c),

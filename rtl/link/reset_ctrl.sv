@@ -2,7 +2,8 @@ module reset_ctrl #(
   parameter int CORE_DELAY  = 64,
   // least hold, longer than a window grant takes to show through the idle synchronizer
   parameter int ENGINE_HOLD = 16,
-  parameter int SDRAM_HOLD  = 64
+  parameter int SDRAM_HOLD  = 64,
+  parameter int ENGINE_BOUND = 2048
 ) (
   input  logic clk_core,
   input  logic clk_sdram,
@@ -12,6 +13,8 @@ module reset_ctrl #(
   input  logic board_rst_n,
   input  logic engine_reset,
   input  logic sdram_reset,
+  input  logic link_sdram_reset,
+  input  logic run_ended,
   input  logic bridge_recover,
   input  logic window_idle,
   output logic rst_core_n,
@@ -19,7 +22,9 @@ module reset_ctrl #(
   output logic rst_ctrl_n,
   output logic rst_bridge_n,
   output logic core_ready,
-  output logic sdram_ready
+  output logic sdram_ready,
+  output logic start_allowed,
+  output logic engine_timeout
 );
 
   logic system_rst_n;
@@ -34,17 +39,22 @@ module reset_ctrl #(
   sync_bits u_window_idle (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(window_idle), .q(window_idle_ctrl));
 
   // release order and the single-domain resets, timed in the ctrl domain
-  logic       sdram_run, core_run;
-  logic [10:0] sdram_timer, core_timer;
+  localparam int BOUND_BITS = $clog2(ENGINE_BOUND + 1);
+
+  logic        sdram_run, core_run, sdram_settled, bound_fire;
+  logic [10:0] sdram_timer, core_timer, start_timer;
+  logic [BOUND_BITS-1:0] bound_count;
 
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
     if (!rst_ctrl_n) begin
-      sdram_run   <= 1'b0;
-      core_run    <= 1'b0;
-      sdram_timer <= '0;
-      core_timer  <= 11'(CORE_DELAY);
+      sdram_run     <= 1'b0;
+      core_run      <= 1'b0;
+      start_allowed <= 1'b1;
+      sdram_timer   <= '0;
+      core_timer    <= 11'(CORE_DELAY);
+      start_timer   <= '0;
     end else begin
-      if (sdram_reset) begin
+      if (sdram_reset || link_sdram_reset || bound_fire) begin
         sdram_run   <= 1'b0;
         sdram_timer <= 11'(SDRAM_HOLD);
       end else if (sdram_timer != '0) begin
@@ -53,13 +63,53 @@ module reset_ctrl #(
         sdram_run <= 1'b1;
       end
 
-      if (engine_reset) begin
+      // the hold is restarted at the bound, because window_idle_ctrl still shows the sdram
+      // domain from before its reset for a few cycles
+      if (engine_reset || (bound_fire && !core_run)) begin
         core_run   <= 1'b0;
         core_timer <= 11'(ENGINE_HOLD);
       end else if (core_timer != '0) begin
         core_timer <= core_timer - 1'b1;
       end else if (window_idle_ctrl) begin
         core_run <= 1'b1;
+      end
+
+      // a request still in the request crossing at the run end is not yet counted in window_idle,
+      // so the start is held for ENGINE_HOLD before idle is believed
+      if (run_ended || (bound_fire && !start_allowed)) begin
+        start_allowed <= 1'b0;
+        start_timer   <= 11'(ENGINE_HOLD);
+      end else if (start_timer != '0) begin
+        start_timer <= start_timer - 1'b1;
+      end else if (window_idle_ctrl) begin
+        start_allowed <= 1'b1;
+      end
+    end
+  end
+
+  // engine bound over the waits for window reads in flight. window_idle rises after an sdram
+  // reset only once the init has finished and the window notice has gone, so the count is held
+  // at zero from the reset until idle is first seen and no init time is ever counted
+  always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
+    if (!rst_ctrl_n) begin
+      sdram_settled  <= 1'b0;
+      bound_count    <= '0;
+      bound_fire     <= 1'b0;
+      engine_timeout <= 1'b0;
+    end else begin
+      if (!sdram_ready)          sdram_settled <= 1'b0;
+      else if (window_idle_ctrl) sdram_settled <= 1'b1;
+
+      bound_fire     <= 1'b0;
+      engine_timeout <= 1'b0;
+      if (!sdram_settled || window_idle_ctrl || (core_run && start_allowed) || bound_fire) begin
+        bound_count <= '0;
+      end else if (bound_count == BOUND_BITS'(ENGINE_BOUND - 1)) begin
+        bound_count    <= '0;
+        bound_fire     <= 1'b1;
+        engine_timeout <= 1'b1;
+      end else begin
+        bound_count <= bound_count + 1'b1;
       end
     end
   end

@@ -50,7 +50,8 @@ module card_core (
   logic        link_done_valid, link_done_ready;
   logic [1:0]  link_done_status;
   logic [16:0] link_done_count;
-  logic        link_dma_open, link_lost;
+  logic [3:0]  link_cmd_number, link_done_number;
+  logic        link_dma_open, link_lost, link_abort, link_flush;
 
   // engine, core domain
   logic        core_start;
@@ -59,6 +60,8 @@ module card_core (
   logic        core_busy, core_done;
   logic [1:0]  core_done_error;
   logic [31:0] core_window_miss, core_steps, core_run_cycles, core_stall_cycles;
+  logic [31:0] core_volume_crc, core_volume_words;
+  logic        core_run_start;
 
   logic        core_wreq_valid, core_wreq_ready;
   logic [24:0] core_wreq_addr;
@@ -77,13 +80,16 @@ module card_core (
     .busy(core_busy), .done_pulse(core_done), .done_error(core_done_error),
     .cnt_window_miss(core_window_miss), .cnt_steps(core_steps),
     .cnt_run_cycles(core_run_cycles), .cnt_stall_cycles(core_stall_cycles),
-    .volume_crc(), .volume_words(),
+    .volume_crc(core_volume_crc), .volume_words(core_volume_words),
     .wreq_valid(core_wreq_valid), .wreq_ready(core_wreq_ready),
     .wreq_addr(core_wreq_addr), .wreq_tag(core_wreq_tag),
     .wrsp_valid(core_wrsp_valid), .wrsp_data(core_wrsp_data),
     .wrsp_tag(core_wrsp_tag), .wrsp_err(core_wrsp_err),
     .wb_valid(core_wb_valid), .wb_ready(core_wb_ready), .wb_word(core_wb_word),
     .wb_ack_valid(core_wb_ack_valid), .wb_ack_err(core_wb_ack_err));
+
+  // the engine takes a start only when idle, so this is exactly its run start
+  assign core_run_start = core_start && !core_busy;
 
   // memory, sdram domain
   logic        mem_wreq_valid, mem_wreq_ready;
@@ -107,6 +113,8 @@ module card_core (
   logic        mem_done_valid;
   logic [1:0]  mem_done_status;
   logic [16:0] mem_done_count;
+  logic [3:0]  mem_cmd_number, mem_done_number;
+  logic        mem_abort, mem_run_start;
   logic        mem_link_lost, mem_init_done, mem_error, mem_power_rst_n, mem_window_idle;
   logic [31:0] mem_busy_cycles, mem_total_cycles;
 
@@ -122,15 +130,18 @@ module card_core (
     .bd_siwu_n_o(bd_siwu_n_o),
     .dma_cmd_valid(link_cmd_valid), .dma_cmd_ready(link_cmd_ready),
     .dma_cmd_write(link_cmd_write), .dma_cmd_addr(link_cmd_addr), .dma_cmd_len(link_cmd_len),
+    .dma_cmd_number(link_cmd_number),
     .dma_wdata_valid(link_wdata_valid), .dma_wdata_ready(link_wdata_ready),
     .dma_wdata(link_wdata),
     .dma_rdata_valid(link_rdata_valid), .dma_rdata_ready(link_rdata_ready),
     .dma_rdata(link_rdata),
     .dma_done_valid(link_done_valid), .dma_done_ready(link_done_ready),
     .dma_done_status(link_done_status), .dma_done_count(link_done_count),
-    .dma_open(link_dma_open),
+    .dma_done_number(link_done_number),
+    .dma_open(link_dma_open), .dma_abort(link_abort), .dma_flush(link_flush),
     .cmd_start(core_start), .cmd_base(core_start_base), .cmd_run(core_start_run),
     .engine_busy(core_busy), .engine_done_pulse(core_done), .engine_done_error(core_done_error),
+    .engine_done_crc(core_volume_crc), .engine_done_words(core_volume_words),
     .cnt_window_miss(core_window_miss), .cnt_steps(core_steps),
     .cnt_run_cycles(core_run_cycles), .cnt_stall_cycles(core_stall_cycles),
     .sdram_init_done(mem_init_done), .sdram_error_sticky(mem_error),
@@ -147,16 +158,18 @@ module card_core (
     .wreq_addr(mem_wreq_addr), .wreq_tag(mem_wreq_tag),
     .wrsp_valid(mem_wrsp_valid), .wrsp_data(mem_wrsp_data),
     .wrsp_tag(mem_wrsp_tag), .wrsp_err(mem_wrsp_err), .wrsp_free(mem_wrsp_free),
-    .wb_open(mem_wb_open), .wb_valid(mem_wb_valid), .wb_ready(mem_wb_ready), .wb_word(mem_wb_word),
+    .wb_open(mem_wb_open), .run_start(mem_run_start),
+    .wb_valid(mem_wb_valid), .wb_ready(mem_wb_ready), .wb_word(mem_wb_word),
     .wb_ack_valid(mem_wb_ack_valid), .wb_ack_err(mem_wb_ack_err),
     .dma_cmd_valid(mem_cmd_valid), .dma_cmd_ready(mem_cmd_ready),
     .dma_cmd_write(mem_cmd_write), .dma_cmd_addr(mem_cmd_addr), .dma_cmd_len(mem_cmd_len),
+    .dma_cmd_number(mem_cmd_number), .dma_abort(mem_abort),
     .dma_wdata_valid(mem_wdata_valid), .dma_wdata_ready(mem_wdata_ready),
     .dma_wdata(mem_wdata),
     .dma_rdata_valid(mem_rdata_valid), .dma_rdata_ready_space(mem_rdata_space),
     .dma_rdata(mem_rdata),
     .dma_done_valid(mem_done_valid), .dma_done_status(mem_done_status),
-    .dma_done_count(mem_done_count),
+    .dma_done_count(mem_done_count), .dma_done_number(mem_done_number),
     .link_lost(mem_link_lost),
     .init_done(mem_init_done), .error_sticky(mem_error),
     .cnt_busy_cycles(mem_busy_cycles), .cnt_total_cycles(mem_total_cycles));
@@ -171,29 +184,35 @@ module card_core (
     .core_wrsp_tag(core_wrsp_tag), .core_wrsp_err(core_wrsp_err),
     .core_wb_valid(core_wb_valid), .core_wb_ready(core_wb_ready), .core_wb_word(core_wb_word),
     .core_wb_ack_valid(core_wb_ack_valid), .core_wb_ack_err(core_wb_ack_err),
+    .core_run_start(core_run_start),
     .link_cmd_valid(link_cmd_valid), .link_cmd_ready(link_cmd_ready),
     .link_cmd_write(link_cmd_write), .link_cmd_addr(link_cmd_addr), .link_cmd_len(link_cmd_len),
+    .link_cmd_number(link_cmd_number),
     .link_wdata_valid(link_wdata_valid), .link_wdata_ready(link_wdata_ready),
     .link_wdata(link_wdata),
     .link_rdata_valid(link_rdata_valid), .link_rdata_ready(link_rdata_ready),
     .link_rdata(link_rdata),
     .link_done_valid(link_done_valid), .link_done_ready(link_done_ready),
     .link_done_status(link_done_status), .link_done_count(link_done_count),
-    .link_dma_open(link_dma_open), .link_lost(link_lost),
+    .link_done_number(link_done_number),
+    .link_dma_open(link_dma_open), .link_abort(link_abort), .link_flush(link_flush),
+    .link_lost(link_lost),
     .mem_wreq_valid(mem_wreq_valid), .mem_wreq_ready(mem_wreq_ready),
     .mem_wreq_addr(mem_wreq_addr), .mem_wreq_tag(mem_wreq_tag),
     .mem_wrsp_valid(mem_wrsp_valid), .mem_wrsp_data(mem_wrsp_data),
     .mem_wrsp_tag(mem_wrsp_tag), .mem_wrsp_err(mem_wrsp_err), .mem_wrsp_free(mem_wrsp_free),
     .mem_wb_open(mem_wb_open), .mem_wb_valid(mem_wb_valid), .mem_wb_ready(mem_wb_ready), .mem_wb_word(mem_wb_word),
     .mem_wb_ack_valid(mem_wb_ack_valid), .mem_wb_ack_err(mem_wb_ack_err),
+    .mem_run_start(mem_run_start),
     .mem_cmd_valid(mem_cmd_valid), .mem_cmd_ready(mem_cmd_ready),
     .mem_cmd_write(mem_cmd_write), .mem_cmd_addr(mem_cmd_addr), .mem_cmd_len(mem_cmd_len),
+    .mem_cmd_number(mem_cmd_number), .mem_abort(mem_abort),
     .mem_wdata_valid(mem_wdata_valid), .mem_wdata_ready(mem_wdata_ready),
     .mem_wdata(mem_wdata),
     .mem_rdata_valid(mem_rdata_valid), .mem_rdata_space(mem_rdata_space),
     .mem_rdata(mem_rdata),
     .mem_done_valid(mem_done_valid), .mem_done_status(mem_done_status),
-    .mem_done_count(mem_done_count),
+    .mem_done_count(mem_done_count), .mem_done_number(mem_done_number),
     .mem_link_lost(mem_link_lost), .mem_power_rst_n(mem_power_rst_n),
     .mem_window_idle(mem_window_idle));
 

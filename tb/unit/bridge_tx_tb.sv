@@ -78,7 +78,7 @@ module bridge_tx_tb #(
     gap <= gap_percent != 0 && $urandom_range(99) < gap_percent;
   end
 
-  bridge_if #(.RX_DEPTH_LOG2(4), .TX_DEPTH_LOG2(4), .TX_ONE_IN_FLIGHT(TX_ONE_IN_FLIGHT)) dut (
+  bridge_if #(.RX_DEPTH_LOG2(4), .TX_DEPTH_LOG2(4)) dut (
     .clk(clk), .rst_n(rst_n), .lost(1'b0),
     .bd_data_i(data_i), .bd_rxf_n_i(rxf_n_i), .bd_txe_n_i(txe_n_i),
     .bd_data_o(data_o), .bd_be_o(be_o), .bd_data_oe(data_oe),
@@ -86,7 +86,8 @@ module bridge_tx_tb #(
     .rx_grant_valid(1'b0), .rx_grant_words('0), .rx_valid(), .rx_ready(1'b1), .rx_data(),
     .rx_count(), .rx_final(),
     .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_data(tx_data), .tx_empty(tx_empty),
-    .tx_dropped(tx_dropped), .tx_order_error(tx_order_error));
+    .tx_dropped(tx_dropped), .tx_order_error(tx_order_error), .tx_order_event(),
+    .tx_stream(!TX_ONE_IN_FLIGHT));
 
   // receiver
   int      received = 0;

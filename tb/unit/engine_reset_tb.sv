@@ -1,8 +1,12 @@
-module engine_reset_tb;
+module engine_reset_tb #(
+  parameter int ENGINE_BOUND = 2048
+);
 
   import sdram_tb_pkg::*;
 
-  localparam int INIT_WAIT_CYCLES = 250;
+  // the power-up wait outlasts the engine bound, as the 100 us of the part do
+  localparam int INIT_WAIT_CYCLES = 7500;
+  localparam realtime BOUND_TIME = ENGINE_BOUND * 20ns;
 
   // clocks, clk_sdram slowed at times so that window returns outlast any fixed hold
   logic clk_core = 1'b0, clk_sdram = 1'b0, clk_ctrl = 1'b0, clk_bridge = 1'b0;
@@ -19,10 +23,12 @@ module engine_reset_tb;
   // resets
   logic pll_lock = 1'b0, board_rst_n = 1'b0;
   logic engine_reset = 1'b0, sdram_reset = 1'b0, bridge_recover = 1'b0;
+  logic link_sdram_reset = 1'b0, run_ended = 1'b0;
   logic rst_core_n, rst_sdram_n, rst_ctrl_n, rst_bridge_n, core_ready, sdram_ready;
+  logic start_allowed, engine_timeout;
   logic window_idle;
 
-  reset_ctrl u_reset (.*);
+  reset_ctrl #(.ENGINE_BOUND(ENGINE_BOUND)) u_reset (.*);
 
   // engine side
   logic        core_wreq_valid = 1'b0, core_wreq_ready;
@@ -168,6 +174,35 @@ module engine_reset_tb;
   realtime released_at = 0.0;
   always @(posedge rst_core_n) released_at = $realtime;
 
+  // bound firings, sdram resets and inits, start permission
+  int timeouts = 0, sdram_resets = 0;
+  realtime timeout_at = 0.0, sdram_reset_seen_at = 0.0, init_done_at = 0.0, start_rose_at = 0.0;
+
+  always @(posedge clk_ctrl) begin
+    if (engine_timeout) begin
+      timeouts++;
+      timeout_at = $realtime;
+    end
+  end
+
+  always @(negedge rst_sdram_n) begin
+    sdram_resets++;
+    sdram_reset_seen_at = $realtime;
+  end
+
+  always @(posedge mem_init_done) init_done_at = $realtime;
+  always @(posedge start_allowed) start_rose_at = $realtime;
+
+  // one window word dropped on its way out of the sdram domain, so its read never returns
+  task automatic lose_word(int run, int after);
+    int target = pushed[run] + after;
+    while (pushed[run] < target) @(posedge clk_sdram);
+    @(negedge clk_sdram);
+    force mem_wrsp_valid = 1'b0;
+    @(negedge clk_sdram);
+    release mem_wrsp_valid;
+  endtask
+
   // bookkeeping
   int passed = 0, failed = 0;
 
@@ -222,16 +257,134 @@ module engine_reset_tb;
     ok = core_ready && mem_init_done && core_wreq_ready;
   endtask
 
+  // start permission after a run end, and the bound on a window read that never returns
+  task automatic bound_cases();
+    logic ok, held;
+    realtime reset_at, ended_at, fire_at;
+    int received_before, pushed_before, taken_before, resets_before, bad_before;
+
+    // a run end with nothing in flight holds the start only briefly
+    ctrl_pulse(run_ended);
+    ended_at = $realtime;
+    @(posedge clk_ctrl);
+    ok = !start_allowed;
+    while (!start_allowed && $realtime - ended_at < 5us) @(posedge clk_ctrl);
+    check("start after an idle run end", ok && start_allowed && timeouts == 0,
+          $sformatf("start held %.2f us", (start_rose_at - ended_at) / 1000.0));
+
+    // a run end with slow returns in flight holds the start until the last one
+    sdram_half = 120.0;
+    pushed_before = pushed[0];
+    taken_before = taken[0];
+    fork
+      issue(2'd0, 12, 9);
+      begin
+        while (taken[0] < taken_before + 7) @(posedge clk_sdram);
+        stop_issue = 1'b1;
+        ctrl_pulse(run_ended);
+        ended_at = $realtime;
+      end
+    join
+    stop_issue = 1'b0;
+    @(posedge clk_ctrl);
+    ok = !start_allowed;
+    while (!start_allowed && $realtime - ended_at < 200us) @(posedge clk_ctrl);
+    check("start waits for the reads of the ended run", ok && start_allowed && start_rose_at > last_push[0]
+          && pushed[0] - pushed_before == 8 * (taken[0] - taken_before) && timeouts == 0,
+          $sformatf("%0d words returned %.2f us after the run end, start %.2f us after the last",
+                    pushed[0] - pushed_before, (last_push[0] - ended_at) / 1000.0,
+                    (start_rose_at - last_push[0]) / 1000.0));
+    sdram_half = 4.0;
+
+    // an engine reset waiting on a read that never returns: the bound raises an sdram reset and
+    // the core is released after the init
+    wait_ready(50us, ok);
+    received_before = received[1];
+    resets_before = sdram_resets;
+    bad_before = bad_words;
+    fork
+      issue(2'd1, 8, 10);
+      lose_word(1, 3);
+    join
+    repeat (200) @(posedge clk_ctrl);
+    ok = !window_idle;
+    reset_at = $realtime;
+    ctrl_pulse(engine_reset);
+    while (!rst_core_n || released_at < reset_at) begin
+      @(posedge clk_ctrl);
+      if ($realtime - reset_at > 4 * BOUND_TIME) break;
+    end
+    fire_at = timeout_at;
+    // words behind the dropped one were counted bad before the core reset realigned the bench
+    bad_words = bad_before;
+    check("bound fires on a lost window read", ok && timeouts == 1 && fire_at - reset_at >= BOUND_TIME
+          && fire_at - reset_at < BOUND_TIME + 1us && sdram_resets == resets_before + 1
+          && sdram_reset_seen_at >= fire_at && released_at > init_done_at && init_done_at > fire_at,
+          $sformatf("fired %.2f us after the reset, bound %.2f us, released %.2f us after firing, %0d firings",
+                    (fire_at - reset_at) / 1000.0, BOUND_TIME / 1000.0, (released_at - fire_at) / 1000.0,
+                    timeouts));
+    wait_ready(50us, ok);
+    received_before = received[1];
+    issue(2'd1, 8, 11);
+    wait_for(1, received_before + 64, 50us, ok);
+    check("fetch after the bound", ok && bad_words == 0);
+
+    // a run end with a read that never returns: the start waits for the bound and the init, and
+    // the core is not reset
+    received_before = received[2];
+    resets_before = sdram_resets;
+    bad_before = bad_words;
+    fork
+      issue(2'd2, 8, 12);
+      lose_word(2, 5);
+    join
+    repeat (200) @(posedge clk_ctrl);
+    reset_at = released_at;
+    ctrl_pulse(run_ended);
+    ended_at = $realtime;
+    while (!start_allowed && $realtime - ended_at < 4 * BOUND_TIME) @(posedge clk_ctrl);
+    check("bound fires on the start wait", start_allowed && timeouts == 2 && timeout_at - ended_at >= BOUND_TIME
+          && sdram_resets == resets_before + 1 && start_rose_at > init_done_at && init_done_at > timeout_at
+          && released_at == reset_at,
+          $sformatf("fired %.2f us after the run end, start %.2f us after firing, %0d firings",
+                    (timeout_at - ended_at) / 1000.0, (start_rose_at - timeout_at) / 1000.0, timeouts));
+    word_in_burst = 0;
+    bad_words = bad_before;
+
+    // an sdram reset from the link is raised as SDRAM_RESET raises it
+    resets_before = sdram_resets;
+    ctrl_pulse(link_sdram_reset);
+    repeat (8) @(posedge clk_ctrl);
+    held = !rst_sdram_n && !sdram_ready;
+    wait_ready(50us, ok);
+    received_before = received[3];
+    issue(2'd3, 8, 13);
+    wait_for(3, received_before + 64, 50us, ok);
+    check("sdram reset from the link", ok && held && sdram_resets == resets_before + 1 && bad_words == 0
+          && timeouts == 2);
+  endtask
+
   task automatic run_tests();
-    logic ok;
+    logic ok, in_init;
     realtime reset_at;
     int received_before;
 
     #100;
     pll_lock = 1'b1;
     board_rst_n = 1'b1;
-    wait_ready(50us, ok);
+
+    // an engine reset in the power-up wait, which is longer than the bound
+    while (!rst_sdram_n) @(posedge clk_ctrl);
+    repeat (250) @(posedge clk_ctrl);
+    reset_at = $realtime;
+    in_init = !mem_init_done;
+    ctrl_pulse(engine_reset);
+    wait_ready(100us, ok);
     check("power-up", ok, $sformatf("core ready at %.2f us", $realtime / 1000.0));
+    check("engine reset in the power-up init, no bound", ok && in_init && timeouts == 0 && sdram_resets == 0
+          && released_at > init_done_at && init_done_at - reset_at > BOUND_TIME && start_allowed,
+          $sformatf("init done %.2f us after the reset, bound %.2f us, %0d firings, %0d sdram resets",
+                    (init_done_at - reset_at) / 1000.0, BOUND_TIME / 1000.0, timeouts, sdram_resets));
 
     // a plain fetch
     issue(2'd0, 32, 1);
@@ -302,7 +455,8 @@ module engine_reset_tb;
       reset_at = $realtime;
       ctrl_pulse(engine_reset);
       while (!rst_core_n || released_at < reset_at) @(posedge clk_ctrl);
-      check("engine released after the sdram domain is back", rst_sdram_n && mem_init_done && notices == notices_before,
+      check("engine released after the sdram domain is back", rst_sdram_n && mem_init_done && notices == notices_before
+            && timeouts == 0,
             $sformatf("released %.2f us after the reset", (released_at - reset_at) / 1000.0));
       wait_ready(50us, ok);
       received_before = received[1];
@@ -336,6 +490,10 @@ module engine_reset_tb;
             $sformatf("released %.2f us after the sdram reset, %0d of %0d words pushed",
                       (released_at - sdram_reset_at) / 1000.0, pushed[2] - pushed_before,
                       8 * taken[2] - pushed_before));
+      check("engine reset across an sdram reset init, no bound",
+            timeouts == 0 && init_done_at - sdram_reset_at > BOUND_TIME,
+            $sformatf("init done %.2f us after the sdram reset, bound %.2f us, %0d firings",
+                      (init_done_at - sdram_reset_at) / 1000.0, BOUND_TIME / 1000.0, timeouts));
     end
     sdram_half = 4.0;
     wait_ready(50us, ok);
@@ -343,6 +501,8 @@ module engine_reset_tb;
     issue(2'd3, 8, 8);
     wait_for(3, received_before + 64, 50us, ok);
     check("fetch at the end", ok && bad_words == 0);
+
+    bound_cases();
 
     check("part model rules", part.errors == 0, $sformatf("%0d violations", part.errors));
     $display("%0d passed, %0d failed", passed, failed);

@@ -1,7 +1,9 @@
 `timescale 1ns/1ps
 
 module link_subsystem_tb #(
-  parameter bit ONE_WORD_TX = 1'b0
+  parameter bit ONE_WORD_TX = 1'b0,
+  // a short link bound, still far above any wait of the cases before the bound cases
+  parameter int BOUND_LOG2 = 12
 );
 
   import link_pkg::*;
@@ -60,60 +62,76 @@ module link_subsystem_tb #(
   logic [16:0] dma_cmd_len, dma_done_count;
   logic [31:0] dma_wdata, dma_rdata;
   logic [1:0]  dma_done_status;
+  logic [3:0]  dma_cmd_number, dma_done_number;
+  logic        dma_abort, dma_flush;
   logic        link_lost;
 
   logic        cmd_start, engine_busy = 0, engine_done_pulse = 0;
   logic [24:0] cmd_base;
   logic [1:0]  cmd_run, engine_done_error = 0;
+  logic [31:0] engine_done_crc = 0, engine_done_words = 0;
   logic [31:0] cnt_window_miss = 0, cnt_steps = 0, cnt_run_cycles = 0, cnt_stall_cycles = 0;
   logic        sdram_init_done = 0;
   logic [31:0] cnt_busy_cycles = 0, cnt_total_cycles = 0;
   logic [3:0]  led, test_point;
 
-  link_subsystem #(.TX_ONE_IN_FLIGHT(ONE_WORD_TX)) dut (
+  link_subsystem #(.LINK_BOUND_LOG2(BOUND_LOG2)) dut (
     .clk_core, .clk_sdram, .clk_ctrl, .clk_bridge, .pll_lock, .board_rst_n, .bridge_rst_n, .window_idle,
     .rst_core_n, .rst_sdram_n, .rst_ctrl_n, .rst_bridge_n,
     .bd_data_i, .bd_rxf_n_i, .bd_txe_n_i, .bd_data_o, .bd_be_o, .bd_data_oe,
     .bd_rd_n_o, .bd_wr_n_o, .bd_oe_n_o, .bd_siwu_n_o,
-    .dma_cmd_valid, .dma_cmd_ready, .dma_cmd_write, .dma_cmd_addr, .dma_cmd_len,
+    .dma_cmd_valid, .dma_cmd_ready, .dma_cmd_write, .dma_cmd_addr, .dma_cmd_len, .dma_cmd_number,
     .dma_wdata_valid, .dma_wdata_ready, .dma_wdata,
     .dma_rdata_valid, .dma_rdata_ready, .dma_rdata,
-    .dma_done_valid, .dma_done_ready, .dma_done_status, .dma_done_count, .dma_open,
+    .dma_done_valid, .dma_done_ready, .dma_done_status, .dma_done_count, .dma_done_number, .dma_open,
+    .dma_abort, .dma_flush,
     .cmd_start, .cmd_base, .cmd_run, .engine_busy, .engine_done_pulse, .engine_done_error,
+    .engine_done_crc, .engine_done_words,
     .cnt_window_miss, .cnt_steps, .cnt_run_cycles, .cnt_stall_cycles,
     .sdram_init_done, .sdram_error_sticky(1'b0), .cnt_busy_cycles, .cnt_total_cycles,
     .link_lost, .led, .test_point);
 
   logic        s_cmd_valid, s_cmd_ready, s_wdata_valid, s_wdata_ready, s_rdata_valid, s_rdata_ready;
   logic        s_done_valid, s_done_ready;
-  logic [42:0] s_cmd;
+  logic [46:0] s_cmd;
   logic [31:0] s_wdata, s_rdata;
-  logic [18:0] s_done;
+  logic [22:0] s_done;
   logic [3:0]  bridge_open;
   logic [9:0]  spare_free_cmd, spare_count_cmd, spare_free_done, spare_count_done;
   logic [9:0]  spare_free_w, spare_count_w, spare_free_r, spare_count_r;
   logic [3:0]  sdram_open;
 
-  async_fifo #(.WIDTH(43), .DEPTH_LOG2(2)) cmd_fifo (
-    .wr_clk(clk_bridge), .wr_rst_n(rst_bridge_n), .wr_valid(dma_cmd_valid), .wr_ready(dma_cmd_ready),
-    .wr_data({dma_cmd_write, dma_cmd_addr, dma_cmd_len}), .wr_free(spare_free_cmd[2:0]), .wr_open(bridge_open[0]),
+  // a flush resets the four crossings as a whole from the bridge side
+  logic [3:0] flush_stretch = '0;
+  logic       bridge_side_rst_n;
+  int         flushes = 0;
+
+  always @(posedge clk_bridge) begin
+    flush_stretch <= {flush_stretch[2:0], dma_flush};
+    if (dma_flush) flushes++;
+  end
+  assign bridge_side_rst_n = rst_bridge_n && !(|flush_stretch);
+
+  async_fifo #(.WIDTH(47), .DEPTH_LOG2(2)) cmd_fifo (
+    .wr_clk(clk_bridge), .wr_rst_n(bridge_side_rst_n), .wr_valid(dma_cmd_valid), .wr_ready(dma_cmd_ready),
+    .wr_data({dma_cmd_number, dma_cmd_write, dma_cmd_addr, dma_cmd_len}), .wr_free(spare_free_cmd[2:0]), .wr_open(bridge_open[0]),
     .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n), .rd_valid(s_cmd_valid), .rd_ready(s_cmd_ready),
     .rd_data(s_cmd), .rd_count(spare_count_cmd[2:0]), .rd_open(sdram_open[0]));
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) wdata_fifo (
-    .wr_clk(clk_bridge), .wr_rst_n(rst_bridge_n), .wr_valid(dma_wdata_valid), .wr_ready(dma_wdata_ready),
+    .wr_clk(clk_bridge), .wr_rst_n(bridge_side_rst_n), .wr_valid(dma_wdata_valid), .wr_ready(dma_wdata_ready),
     .wr_data(dma_wdata), .wr_free(spare_free_w), .wr_open(bridge_open[1]),
     .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n), .rd_valid(s_wdata_valid), .rd_ready(s_wdata_ready),
     .rd_data(s_wdata), .rd_count(spare_count_w), .rd_open(sdram_open[1]));
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(9), .OUTPUT_QUEUE(1'b1)) rdata_fifo (
     .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n), .wr_valid(s_rdata_valid), .wr_ready(s_rdata_ready),
     .wr_data(s_rdata), .wr_free(spare_free_r), .wr_open(sdram_open[2]),
-    .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n), .rd_valid(dma_rdata_valid), .rd_ready(dma_rdata_ready),
+    .rd_clk(clk_bridge), .rd_rst_n(bridge_side_rst_n), .rd_valid(dma_rdata_valid), .rd_ready(dma_rdata_ready),
     .rd_data(dma_rdata), .rd_count(spare_count_r), .rd_open(bridge_open[2]));
-  async_fifo #(.WIDTH(19), .DEPTH_LOG2(2)) done_fifo (
+  async_fifo #(.WIDTH(23), .DEPTH_LOG2(2)) done_fifo (
     .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n), .wr_valid(s_done_valid), .wr_ready(s_done_ready),
     .wr_data(s_done), .wr_free(spare_free_done[2:0]), .wr_open(sdram_open[3]),
-    .rd_clk(clk_bridge), .rd_rst_n(rst_bridge_n), .rd_valid(dma_done_valid), .rd_ready(dma_done_ready),
-    .rd_data({dma_done_status, dma_done_count}), .rd_count(spare_count_done[2:0]), .rd_open(bridge_open[3]));
+    .rd_clk(clk_bridge), .rd_rst_n(bridge_side_rst_n), .rd_valid(dma_done_valid), .rd_ready(dma_done_ready),
+    .rd_data({dma_done_number, dma_done_status, dma_done_count}), .rd_count(spare_count_done[2:0]), .rd_open(bridge_open[3]));
 
   assign dma_open = &bridge_open;
 
@@ -126,6 +144,18 @@ module link_subsystem_tb #(
   int          dma_fail_after = -1, dma_words_dropped = 0;
   bit          dma_failed = 0, hold_done = 0;
 
+  // faults for the link bound: a channel that stops, one that also ignores the abort, a lost
+  // completion, and a stale completion with another command number ahead of the right one
+  bit          dma_stuck = 0, ignore_abort = 0, drop_done = 0, stale_done = 0;
+  int          stuck_after = 0;
+  logic [3:0]  dma_number;
+  logic [1:0]  abort_at_sdram;
+  logic [22:0] done_next;
+  bit          done_next_valid = 0;
+  int          aborts_seen = 0;
+
+  always @(posedge clk_sdram) abort_at_sdram <= {abort_at_sdram[0], dma_abort};
+
   always @(posedge clk_sdram) lost_at_sdram <= {lost_at_sdram[0], link_lost};
 
   // the sdram side takes link_lost to mean that no more write data will come
@@ -134,7 +164,8 @@ module link_subsystem_tb #(
 
   assign s_cmd_ready   = rst_sdram_n && !dma_busy && !done_waiting;
   assign s_done_valid  = done_waiting && !hold_done;
-  assign s_wdata_ready = dma_busy && dma_write && ($urandom_range(0, 99) >= dma_stall_percent);
+  assign s_wdata_ready = dma_busy && dma_write && !(dma_stuck && dma_count >= stuck_after) && !abort_at_sdram[1]
+                         && ($urandom_range(0, 99) >= dma_stall_percent);
 
   // the transfer meets its sdram error at this word
   bit dma_fail_here;
@@ -142,9 +173,19 @@ module link_subsystem_tb #(
 
   // one completion, sent once the link side takes it
   task automatic dma_finish(logic [1:0] status, int count);
-    dma_busy     <= 0;
-    done_waiting <= 1;
-    s_done       <= {status, 17'(count)};
+    dma_busy <= 0;
+    if (drop_done) begin
+      drop_done = 0;
+    end else if (stale_done) begin
+      stale_done = 0;
+      done_waiting    <= 1;
+      s_done          <= {dma_number ^ 4'h8, 2'd2, 17'(count)};
+      done_next_valid <= 1;
+      done_next       <= {dma_number, status, 17'(count)};
+    end else begin
+      done_waiting <= 1;
+      s_done       <= {dma_number, status, 17'(count)};
+    end
   endtask
 
   always @(posedge clk_sdram or negedge rst_sdram_n) begin
@@ -152,9 +193,11 @@ module link_subsystem_tb #(
       dma_busy      <= 0;
       done_waiting  <= 0;
       s_rdata_valid <= 0;
+      done_next_valid <= 0;
     end else begin
       if (s_cmd_valid && s_cmd_ready) begin
         dma_busy    <= 1;
+        dma_number  <= s_cmd[46:43];
         dma_write   <= s_cmd[42];
         dma_address <= s_cmd[41:17];
         dma_length  <= int'(s_cmd[16:0]);
@@ -164,7 +207,11 @@ module link_subsystem_tb #(
       end
       // an sdram error part way through a transfer. a write takes and drops the rest of its
       // payload and completes after the last word, as the sdram dma write does
-      if (dma_busy && !dma_write && dma_fail_here) begin
+      if (dma_busy && abort_at_sdram[1] && !ignore_abort) begin
+        aborts_seen++;
+        s_rdata_valid <= 0;
+        dma_finish(2'd1, dma_count);
+      end else if (dma_busy && !dma_write && dma_fail_here) begin
         dma_finish(2'd2, dma_count);
       end else if (dma_busy && dma_write) begin
         if (dma_fail_here) dma_failed <= 1;
@@ -186,7 +233,7 @@ module link_subsystem_tb #(
           dma_finish(2'd1, dma_count);
         end
       end
-      if (dma_busy && !dma_write && !dma_fail_here) begin
+      if (dma_busy && !dma_write && !dma_fail_here && !(abort_at_sdram[1] && !ignore_abort)) begin
         if (s_rdata_valid && s_rdata_ready) begin
           if (dma_count + 1 == dma_length) begin
             dma_finish(2'd0, dma_length);
@@ -194,7 +241,7 @@ module link_subsystem_tb #(
           dma_count <= dma_count + 1;
         end
         if ((!s_rdata_valid || s_rdata_ready) && dma_issued < dma_length
-            && !(dma_fail_after >= 0 && dma_issued >= dma_fail_after)
+            && !(dma_fail_after >= 0 && dma_issued >= dma_fail_after) && !(dma_stuck && dma_issued >= stuck_after)
             && $urandom_range(0, 99) >= dma_stall_percent) begin
           s_rdata_valid <= 1;
           s_rdata       <= memory.exists(dma_address + 25'(dma_issued)) ? memory[dma_address + 25'(dma_issued)] : 32'h0BAD_0BAD;
@@ -203,7 +250,14 @@ module link_subsystem_tb #(
           s_rdata_valid <= 0;
         end
       end
-      if (s_done_valid && s_done_ready) done_waiting <= 0;
+      if (s_done_valid && s_done_ready) begin
+        if (done_next_valid) begin
+          s_done          <= done_next;
+          done_next_valid <= 0;
+        end else begin
+          done_waiting <= 0;
+        end
+      end
     end
   end
 
@@ -227,6 +281,7 @@ module link_subsystem_tb #(
   logic [1:0]  last_run;
   bit          end_request = 0;
   logic [1:0]  end_code = 2'd0;
+  logic [31:0] volume_crc_next = 32'h5EED_0001;
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -251,6 +306,8 @@ module link_subsystem_tb #(
           engine_busy       <= 0;
           engine_done_pulse <= 1;
           engine_done_error <= end_request ? end_code : 2'd0;
+          engine_done_crc   <= volume_crc_next;
+          engine_done_words <= 32'(engine_cycles);
           end_request        = 0;
         end
       end
@@ -284,6 +341,34 @@ module link_subsystem_tb #(
     chip.host_to_card.push_back(word);
   endtask
 
+  // crc-32 as the card computes it, one word at a time, state kept un-inverted
+  function automatic logic [31:0] crc_update(input logic [31:0] state, input logic [31:0] word);
+    logic [31:0] next = state ^ word;
+    for (int i = 0; i < 32; i++) next = (next >> 1) ^ (next[0] ? 32'hEDB8_8320 : 32'd0);
+    return next;
+  endfunction
+
+  function automatic logic [31:0] request_header(input logic [3:0] op, input logic [7:0] tag, input logic [15:0] len);
+    return {op, 4'd0, tag, len};
+  endfunction
+
+  // a request with its crc word. flip_mask, when set, is applied to word flip_index of the next
+  // request on the pins only (index = words sent, crc word last), and cleared
+  int          flip_index = -1;
+  logic [31:0] flip_mask = '0;
+
+  task automatic send_frame(input logic [31:0] words [$]);
+    logic [31:0] state = '1;
+    foreach (words[i]) state = crc_update(state, words[i]);
+    words.push_back(~state);
+    foreach (words[i]) send(words[i] ^ ((i == flip_index) ? flip_mask : 32'd0));
+    flip_index = -1;
+    flip_mask  = '0;
+  endtask
+
+  // every word received is folded into card_crc, which a response header or an event restarts
+  logic [31:0] card_crc = '1;
+
   task automatic receive(output logic [31:0] word, output bit ok, input int timeout_ns = 200000);
     int waited = 0;
     while (chip.card_to_host.size() == 0 && waited < timeout_ns) begin
@@ -292,41 +377,51 @@ module link_subsystem_tb #(
     end
     ok = chip.card_to_host.size() != 0;
     word = ok ? chip.card_to_host.pop_front() : 32'hxxxx_xxxx;
+    if (ok) card_crc = crc_update(card_crc, word);
   endtask
 
-  task automatic response(input logic [3:0] op, input logic [7:0] tag, output logic [2:0] status,
+  // the crc word that ends a response or an event
+  task automatic expect_crc(input string what);
+    logic [31:0] word, expected;
+    bit ok;
+    expected = ~card_crc;
+    receive(word, ok);
+    if (!ok) fail($sformatf("%s: crc word missing", what));
+    else if (word !== expected) fail($sformatf("%s: crc word %08x, expected %08x", what, word, expected));
+  endtask
+
+  task automatic response(input logic [3:0] op, input logic [7:0] tag, output logic [3:0] status,
                           output logic [15:0] len);
     logic [31:0] word;
     bit ok;
+    card_crc = '1;
     receive(word, ok);
-    status = 3'd7;
+    status = 4'hF;
     len    = '0;
     if (!ok) begin
       fail($sformatf("no response to op %0d tag %0d", op, tag));
     end else if (word[31:28] != op || word[23:16] != tag) begin
       fail($sformatf("response %08x does not match op %0d tag %0d", word, op, tag));
     end else begin
-      status = word[26:24];
+      status = word[27:24];
       len    = word[15:0];
     end
   endtask
 
-  task automatic reg_write(input logic [7:0] index, input logic [31:0] value, output logic [2:0] status);
+  task automatic reg_write(input logic [7:0] index, input logic [31:0] value, output logic [3:0] status);
     logic [15:0] len;
     logic [7:0]  tag = next_tag++;
-    send({OP_REG_WRITE, 4'd0, tag, 16'd1});
-    send({24'd0, index});
-    send(value);
+    send_frame('{{OP_REG_WRITE, 4'd0, tag, 16'd1}, {24'd0, index}, value});
     response(OP_REG_WRITE, tag, status, len);
     if (len != 1) fail("register write response does not echo its length");
+    expect_crc("register write response");
   endtask
 
-  task automatic reg_read(input logic [7:0] index, output logic [2:0] status, output logic [31:0] value);
+  task automatic reg_read(input logic [7:0] index, output logic [3:0] status, output logic [31:0] value);
     logic [15:0] len;
     logic [7:0]  tag = next_tag++;
     bit ok;
-    send({OP_REG_READ, 4'd0, tag, 16'd1});
-    send({24'd0, index});
+    send_frame('{{OP_REG_READ, 4'd0, tag, 16'd1}, {24'd0, index}});
     response(OP_REG_READ, tag, status, len);
     value = 'x;
     if (status == STATUS_OK) begin
@@ -334,54 +429,61 @@ module link_subsystem_tb #(
       receive(value, ok);
       if (!ok) fail("register read data missing");
     end
+    expect_crc("register read response");
   endtask
 
-  task automatic expect_write(input logic [7:0] index, input logic [31:0] value, input logic [2:0] expected,
+  task automatic expect_write(input logic [7:0] index, input logic [31:0] value, input logic [3:0] expected,
                               input string what);
-    logic [2:0] status;
+    logic [3:0] status;
     reg_write(index, value, status);
     if (status !== expected) fail($sformatf("%s: status %0d, expected %0d", what, status, expected));
   endtask
 
   task automatic expect_read(input logic [7:0] index, input logic [31:0] expected, input string what);
-    logic [2:0]  status;
+    logic [3:0]  status;
     logic [31:0] value;
     reg_read(index, status, value);
     if (status !== STATUS_OK || value !== expected)
       fail($sformatf("%s: status %0d value %08x, expected %08x", what, status, value, expected));
   endtask
 
+  task automatic expect_counters_zero(input string what);
+    expect_read(REG_FRAME_ERROR_COUNT, 32'd0, {"FRAME_ERROR_COUNT ", what});
+    expect_read(REG_LINK_TIMEOUT_COUNT, 32'd0, {"LINK_TIMEOUT_COUNT ", what});
+    expect_read(REG_ENGINE_TIMEOUT_COUNT, 32'd0, {"ENGINE_TIMEOUT_COUNT ", what});
+  endtask
+
   task automatic read_status(output logic [31:0] value);
-    logic [2:0] status;
+    logic [3:0] status;
     reg_read(REG_STATUS, status, value);
     if (status !== STATUS_OK) fail("STATUS read refused");
   endtask
 
-  task automatic mem_write(input logic [31:0] address, input logic [31:0] words [$], output logic [2:0] status,
+  task automatic mem_write(input logic [31:0] address, input logic [31:0] words [$], output logic [3:0] status,
                            output logic [7:0] tag);
     logic [15:0] len;
+    logic [31:0] frame [$];
     tag = next_tag++;
-    send({OP_MEM_WRITE, 4'd0, tag, 16'(words.size())});
-    send(address);
-    foreach (words[i]) send(words[i]);
+    frame = {request_header(OP_MEM_WRITE, tag, 16'(words.size())), address, words};
+    send_frame(frame);
     response(OP_MEM_WRITE, tag, status, len);
+    expect_crc("memory write response");
   endtask
 
   // outcome of the last memory read with status 0, from its trailer
-  logic [2:0]  read_outcome;
+  logic [3:0]  read_outcome;
   logic [15:0] read_good;
 
-  task automatic mem_read(input logic [31:0] address, input int count, output logic [2:0] status,
+  task automatic mem_read(input logic [31:0] address, input int count, output logic [3:0] status,
                           output logic [31:0] words [$]);
     logic [15:0] len;
     logic [31:0] word;
     logic [7:0]  tag = next_tag++;
     bit ok;
-    send({OP_MEM_READ, 4'd0, tag, 16'(count)});
-    send(address);
+    send_frame('{{OP_MEM_READ, 4'd0, tag, 16'(count)}, address});
     response(OP_MEM_READ, tag, status, len);
     words.delete();
-    read_outcome = 3'd7;
+    read_outcome = 4'hF;
     read_good    = '0;
     if (status == STATUS_OK) begin
       if (int'(len) != count) fail("memory read response length");
@@ -396,15 +498,16 @@ module link_subsystem_tb #(
       receive(word, ok);
       if (!ok) begin
         fail("memory read trailer missing");
-      end else if (word[31:28] != TRAILER_MARKER || word[27] || word[23:16] != tag) begin
+      end else if (word[31:28] != TRAILER_MARKER || word[23:16] != tag) begin
         fail($sformatf("word %08x after the read data is not the trailer of tag %0d", word, tag));
       end else begin
-        read_outcome = word[26:24];
+        read_outcome = word[27:24];
         read_good    = word[15:0];
         if (read_outcome == STATUS_OK && int'(read_good) != count)
           fail($sformatf("trailer status 0 with good count %0d of %0d", read_good, count));
       end
     end
+    expect_crc("memory read response");
   endtask
 
   // the trailer of a failed read and the words on both sides of its good count
@@ -434,7 +537,7 @@ module link_subsystem_tb #(
   endfunction
 
   task automatic expect_memory(input logic [31:0] address, input logic [31:0] expected [$], input string what);
-    logic [2:0]  status;
+    logic [3:0]  status;
     logic [31:0] words [$];
     mem_read(address, expected.size(), status, words);
     if (status !== STATUS_OK) fail($sformatf("%s: read status %0d", what, status));
@@ -474,14 +577,36 @@ module link_subsystem_tb #(
       endcase
     end
     if (got_sync) begin
+      card_crc = '1;
       receive(word, ok, 5000);
       if (ok) begin
         if (word != {OP_EVENT, 4'h0, 8'h00, 16'd2}) fail($sformatf("word %08x after the sync frame", word));
         got_event = 1;
         receive(executed, ok);
         receive(delivered, ok);
+        expect_crc("loss event");
       end
     end
+  endtask
+
+  // a request whose crc failed: the card's sync frame and the event naming it, with FRAME set
+  task automatic expect_frame_loss(input logic [7:0] tag, input string what);
+    bit got_sync, got_event;
+    logic [31:0] executed, delivered;
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync || !got_event) fail($sformatf("%s: no sync frame and loss event", what));
+    else if (executed !== event_word(1, 1, tag, 1) || delivered !== event_word(1, 1, tag))
+      fail($sformatf("%s: event %08x %08x, expected tag %0d not executed with FRAME, not sent", what,
+                     executed, delivered, tag));
+    host_sync();
+  endtask
+
+  // a read back and its rate on the pins, from header to crc word
+  task automatic timed_read(input logic [31:0] address, input logic [31:0] expected [$], output real rate);
+    automatic int sent_before = chip.sent;
+    automatic realtime start_time = $realtime;
+    expect_memory(address, expected, "timed read");
+    rate = real'(chip.sent - sent_before) / (($realtime - start_time) / 10.0);
   endtask
 
   // the host answers with the sequence number of the card's last sync frame
@@ -492,8 +617,9 @@ module link_subsystem_tb #(
     send({SYNC0_HIGH, card_sequence});
   endtask
 
-  function automatic logic [31:0] event_word(input bit named, input bit flag, input logic [7:0] tag);
-    return {named, flag, 22'd0, tag};
+  function automatic logic [31:0] event_word(input bit named, input bit flag, input logic [7:0] tag,
+                                            input bit frame = 1'b0);
+    return {named, flag, frame, 21'd0, tag};
   endfunction
 
   task automatic stop_bridge_clock(input int gap_ns);
@@ -521,6 +647,20 @@ module link_subsystem_tb #(
   end
 
   always @(posedge dut.bridge_hold) hold_while_running = bridge_run;
+
+  // the transmit mode may change only with no word in the transmit path
+  int   mode_changes_in_response = 0;
+  logic mode_seen = 1'b0, busy_seen = 1'b0;
+
+  always @(posedge clk_bridge) begin
+    if (rst_bridge_n && dut.u_bridge_if.tx_stream !== mode_seen && busy_seen) mode_changes_in_response++;
+    mode_seen = dut.u_bridge_if.tx_stream;
+    busy_seen = dut.u_bridge_if.tx_busy;
+  end
+
+  // sdram resets raised by the link
+  int sdram_resets = 0;
+  always @(posedge dut.link_sdram_reset) sdram_resets++;
 
   // loss detection time
   realtime stop_time = 0, hold_time = 0;
@@ -581,7 +721,7 @@ module link_subsystem_tb #(
 
   initial begin
     logic [31:0] words [$], other [$], value, executed, delivered;
-    logic [2:0]  status;
+    logic [3:0]  status;
     logic [7:0]  tag, other_tag;
     bit          got_sync, got_event;
 
@@ -599,8 +739,11 @@ module link_subsystem_tb #(
     if (!got_sync) fail("no sync frame from the card after power-up");
     if (got_event) fail("loss event after power-up");
     host_sync();
+    if (~crc_update('1, 32'd0) !== 32'h2144_DF1C) fail("bench crc of the word 0 is not 2144DF1C");
     expect_read(REG_ID, ID_VALUE, "ID");
-    expect_read(REG_VERSION, VERSION_VALUE, "VERSION");
+    expect_read(REG_VERSION, 32'h0004_0000, "VERSION");
+    expect_read(REG_CONTROL, 32'd0, "CONTROL after power-up");
+    if (!ONE_WORD_TX) expect_write(REG_CONTROL, 32'd1 << BIT_STREAM, STATUS_OK, "CONTROL streaming");
     check("power-up sync and identification");
 
     // registers
@@ -617,6 +760,13 @@ module link_subsystem_tb #(
     expect_read(REG_RUN_COUNT, 32'd0, "RUN_COUNT");
     reg_read(REG_SDRAM_TOTAL_CYCLES, status, value);
     if (status !== STATUS_OK || value == 0) fail("SDRAM_TOTAL_CYCLES snapshot");
+    expect_read(REG_CONTROL, ONE_WORD_TX ? 32'd0 : 32'd1, "CONTROL read back");
+    expect_counters_zero("after power-up");
+    expect_read(REG_VOLUME_CRC, 32'd0, "VOLUME_CRC after power-up");
+    expect_read(REG_VOLUME_WORDS, 32'd0, "VOLUME_WORDS after power-up");
+    expect_read(REG_VOLUME_RUN, 32'd0, "VOLUME_RUN after power-up");
+    read_status(value);
+    if (value[31:30] !== 2'b00) fail($sformatf("STATUS bits 31:30 set, STATUS %08x", value));
     check("register read and write");
 
     // memory write and read back, short and long, with chip pacing
@@ -743,6 +893,10 @@ module link_subsystem_tb #(
     read_status(value);
     if (value[BIT_BUF0_STATE +: 2] !== BUFFER_HOST || value[BIT_RUN_ACTIVE]) fail("run end not handled");
     expect_read(REG_RUN_COUNT, 32'd1, "RUN_COUNT after one run");
+    expect_read(REG_VOLUME_CRC, 32'h5EED_0001, "VOLUME_CRC after one run");
+    expect_read(REG_VOLUME_WORDS, 32'd4000, "VOLUME_WORDS after one run");
+    expect_read(REG_VOLUME_RUN, 32'd1, "VOLUME_RUN after one run");
+    volume_crc_next = 32'h5EED_0002;
     reg_read(REG_STEP_COUNT, status, value);
     if (status !== STATUS_OK || value != 32'd40) fail($sformatf("STEP_COUNT %0d status %0d", value, status));
     mem_read(VOLUME_BASE, 4, status, other);
@@ -761,6 +915,9 @@ module link_subsystem_tb #(
     if (value[BIT_START_PENDING] || !value[BIT_RUN_ACTIVE]) fail($sformatf("start not taken after release, STATUS %08x", value));
     if (last_base !== BUFFER1_BASE[24:0] || last_run !== 2'd2) fail("second run command");
     wait_volume(VOLUME_HOST, "second run");
+    expect_read(REG_VOLUME_CRC, 32'h5EED_0002, "VOLUME_CRC after the second run");
+    expect_read(REG_VOLUME_RUN, 32'd2, "VOLUME_RUN after the second run");
+    volume_crc_next = 32'h5EED_0003;
     expect_write(REG_RELEASE, 32'd0, STATUS_OK, "release after the second run");
     check("ownership, commit, start and release");
 
@@ -798,6 +955,8 @@ module link_subsystem_tb #(
       read_status(value);
       if (value[BIT_CORE_READY]) break;
     end
+    expect_read(REG_VOLUME_CRC, 32'h5EED_0002, "VOLUME_CRC kept through two engine resets");
+    expect_read(REG_VOLUME_RUN, 32'd2, "VOLUME_RUN kept through two engine resets");
     check("engine reset in mid-run");
 
     // ERROR_CLEAR taken in the ctrl cycle of a sticky event, which wins. codes 1 to 3 end a run,
@@ -837,6 +996,9 @@ module link_subsystem_tb #(
       if (code <= 3) expect_write(REG_RELEASE, 32'd0, STATUS_OK, "release after the run end under ERROR_CLEAR");
     end
     cnt_window_miss = 0;
+    reg_read(REG_RUN_COUNT, status, value);
+    expect_read(REG_VOLUME_RUN, value, "VOLUME_RUN after runs ended with codes 1 to 3");
+    expect_read(REG_VOLUME_CRC, 32'h5EED_0003, "VOLUME_CRC after runs ended with codes 1 to 3");
     check("ERROR_CLEAR in the cycle of a sticky event");
 
     // sdram reset: memory transfers refused until the domain is back
@@ -951,6 +1113,7 @@ module link_subsystem_tb #(
     send(32'h0);
     response(4'd9, 8'd200, status, value[15:0]);
     if (status !== STATUS_BAD_FRAME) fail($sformatf("bad frame status %0d", status));
+    expect_crc("bad frame response");
     hunt_card_sync(got_sync, got_event, executed, delivered);
     if (!got_sync || got_event) fail("no sync frame, or an event, after the bad frame");
     send(32'h1234_5678);
@@ -965,6 +1128,7 @@ module link_subsystem_tb #(
     send(32'h0);
     response(OP_REG_READ, 8'd201, status, value[15:0]);
     if (status !== STATUS_BAD_FRAME) fail($sformatf("zero-length frame status %0d", status));
+    expect_crc("zero-length frame response");
     hunt_card_sync(got_sync, got_event, executed, delivered);
     if (!got_sync) fail("no sync frame after the second bad frame");
     host_sync();
@@ -979,6 +1143,7 @@ module link_subsystem_tb #(
     send({SYNC0_HIGH, card_sequence + 16'd1});
     response(OP_REG_WRITE, 8'd202, status, value[15:0]);
     if (status !== STATUS_BAD_FRAME) fail($sformatf("register write of length 2: status %0d", status));
+    expect_crc("register write of length 2 response");
     hunt_card_sync(got_sync, got_event, executed, delivered);
     expect_read(REG_ID, ID_VALUE, "ID after a sync frame queued behind a bad frame");
     check("bad frame and sync hunt");
@@ -1116,7 +1281,7 @@ module link_subsystem_tb #(
       mem_write(32'h71000, words, status, other_tag);
       begin
         automatic int start_count = chip.taken;
-        wait (chip.taken >= start_count + 202);
+        wait (chip.taken >= start_count + 203);
         stop_bridge_clock(4000);
       end
     join_any
@@ -1136,7 +1301,7 @@ module link_subsystem_tb #(
       reg_write(REG_COMMIT, 32'd0, status);
       begin
         automatic int start_count = chip.taken;
-        wait (chip.taken >= start_count + 3);
+        wait (chip.taken >= start_count + 4);
         stop_bridge_clock(6000);
       end
     join_any
@@ -1235,6 +1400,8 @@ module link_subsystem_tb #(
     read_status(value);
     if (value[BIT_BUF1_STATE +: 2] !== BUFFER_HOST || value[BIT_LINK_LOSS]) fail($sformatf("STATUS after the board reset %08x", value));
     expect_read(REG_LOSS_COUNT, 32'd0, "LOSS_COUNT after the board reset");
+    expect_read(REG_CONTROL, 32'd0, "CONTROL after the board reset");
+    if (!ONE_WORD_TX) expect_write(REG_CONTROL, 32'd1 << BIT_STREAM, STATUS_OK, "CONTROL streaming again");
     for (int i = 0; i < 100; i++) begin
       read_status(value);
       if (value[BIT_SDRAM_READY] && value[BIT_CORE_READY]) break;
@@ -1313,9 +1480,9 @@ module link_subsystem_tb #(
     dma_fail_after = 50;
     begin
       automatic int start_count = chip.sent;
-      send({OP_MEM_WRITE, 4'd0, tag, 16'd200});
-      send(BUFFER1_BASE + 32'h40000);
-      foreach (words[i]) send(words[i]);
+      automatic logic [31:0] frame [$];
+      frame = {request_header(OP_MEM_WRITE, tag, 16'd200), BUFFER1_BASE + 32'h40000, words};
+      send_frame(frame);
       wait (chip.sent >= start_count + 1);
       dma_fail_after = -1;
       #300;
@@ -1360,9 +1527,286 @@ module link_subsystem_tb #(
     expect_memory(BUFFER1_BASE + 32'h40000, words, "read resent after the stop before the trailer");
     check("clock stop before the read trailer");
 
+
+    // request crc failures: nothing executed, the loss event names the transfer with FRAME set,
+    // FRAME_ERROR_COUNT counts them and LOSS_COUNT does not
+    expect_counters_zero("before the crc cases");
+    expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "clear before the crc cases");
+    begin
+      automatic int frame_errors = 0;
+      automatic logic [31:0] control_now = ONE_WORD_TX ? 32'd0 : 32'd1;
+
+      // header: a reserved header bit, which only the crc can catch
+      tag = next_tag++;
+      flip_index = 0;
+      flip_mask  = 32'd1 << 24;
+      send_frame('{{OP_REG_WRITE, 4'd0, tag, 16'd1}, {24'd0, REG_CONTROL}, control_now ^ 32'd1});
+      expect_frame_loss(tag, "register write with a flipped header bit");
+      frame_errors++;
+      expect_read(REG_CONTROL, control_now, "CONTROL after a write with a bad header");
+
+      // address: ID would become VERSION
+      tag = next_tag++;
+      flip_index = 1;
+      flip_mask  = 32'd1;
+      send_frame('{{OP_REG_READ, 4'd0, tag, 16'd1}, {24'd0, REG_ID}});
+      expect_frame_loss(tag, "register read with a flipped address bit");
+      frame_errors++;
+
+      // register data: COMMIT of buffer 0 would commit buffer 1
+      tag = next_tag++;
+      flip_index = 2;
+      flip_mask  = 32'd1;
+      send_frame('{{OP_REG_WRITE, 4'd0, tag, 16'd1}, {24'd0, REG_COMMIT}, 32'd0});
+      expect_frame_loss(tag, "COMMIT with a flipped data bit");
+      frame_errors++;
+      read_status(value);
+      if (value[BIT_BUF0_STATE +: 2] !== BUFFER_HOST || value[BIT_BUF1_STATE +: 2] !== BUFFER_HOST)
+        fail($sformatf("COMMIT with a bad crc acted, STATUS %08x", value));
+
+      // crc word of a memory read, with a register write pipelined behind it
+      tag = next_tag++;
+      begin
+        automatic logic [31:0] frame [$];
+        frame = {request_header(OP_MEM_READ, tag, 16'd16), 32'h100};
+        flip_index = 2;
+        flip_mask  = 32'h8000_0000;
+        send_frame(frame);
+        frame = {request_header(OP_REG_WRITE, next_tag, 16'd1), 32'(REG_CONTROL), control_now ^ 32'd1};
+        next_tag++;
+        send_frame(frame);
+      end
+      expect_frame_loss(tag, "memory read with a flipped crc bit");
+      frame_errors++;
+      expect_read(REG_CONTROL, control_now, "CONTROL written behind a failed read");
+
+      // memory write payload, with COMMIT pipelined behind it: the words arrive, the range is
+      // marked incomplete and the COMMIT is never executed
+      pattern(words, 300, 32'hF0F0_0000);
+      tag = next_tag++;
+      begin
+        automatic logic [31:0] frame [$];
+        frame = {request_header(OP_MEM_WRITE, tag, 16'd300), 32'h66000, words};
+        flip_index = 2 + 100;
+        flip_mask  = 32'h0001_0000;
+        send_frame(frame);
+        frame = {request_header(OP_REG_WRITE, next_tag, 16'd1), 32'(REG_COMMIT), 32'd0};
+        next_tag++;
+        send_frame(frame);
+      end
+      expect_frame_loss(tag, "memory write with a flipped payload bit");
+      frame_errors++;
+      read_status(value);
+      if (value[BIT_BUF0_STATE +: 2] !== BUFFER_HOST) fail($sformatf("COMMIT behind a bad write acted, STATUS %08x", value));
+      if (!value[BIT_BUF0_INCOMPLETE]) fail($sformatf("write with a bad crc not marked, STATUS %08x", value));
+      expect_read(REG_BUF0_DROP_LO, 32'h66000, "BUF0_DROP_LO after a write with a bad crc");
+      expect_read(REG_BUF0_DROP_HI, 32'h66000 + 32'd300, "BUF0_DROP_HI after a write with a bad crc");
+      mem_write(32'h66000, words, status, other_tag);
+      if (status !== STATUS_OK) fail($sformatf("write resent after its crc failed: status %0d", status));
+      read_status(value);
+      if (value[BIT_BUF0_INCOMPLETE]) fail("mark not cleared by the write resent after its crc failed");
+      expect_memory(32'h66000, words, "read back of the write resent after its crc failed");
+
+      // a refused write is checked too, on the words it drops
+      tag = next_tag++;
+      flip_index = 3;
+      flip_mask  = 32'h4;
+      pattern(words, 8, 32'hF1F1_0000);
+      begin
+        automatic logic [31:0] frame [$];
+        frame = {request_header(OP_MEM_WRITE, tag, 16'd8), MEMORY_END, words};
+        send_frame(frame);
+      end
+      expect_frame_loss(tag, "refused write with a flipped payload bit");
+      frame_errors++;
+
+      expect_read(REG_FRAME_ERROR_COUNT, 32'(frame_errors), "FRAME_ERROR_COUNT after the crc cases");
+      expect_read(REG_LOSS_COUNT, 32'd5, "LOSS_COUNT unchanged by crc failures");
+      read_status(value);
+      if (!value[BIT_FRAME_ERROR] || value[BIT_LINK_LOSS])
+        fail($sformatf("crc failures: FRAME_ERROR and not LINK_LOSS expected, STATUS %08x", value));
+      expect_write(REG_ERROR_CLEAR, 32'd1 << BIT_FRAME_ERROR, STATUS_OK, "clear FRAME_ERROR");
+      read_status(value);
+      if (value[BIT_FRAME_ERROR]) fail("FRAME_ERROR not cleared");
+    end
+    check("request crc failures of every kind");
+
+    // transmit mode: CONTROL applies from the response after its own, never inside a response
+    begin
+      automatic real rate;
+      chip.rx_gap_percent   = 0;
+      chip.tx_stall_percent = 0;
+      dma_stall_percent     = 0;
+      pattern(words, 3000, 32'hC0DE_0000);
+      mem_write(32'h68000, words, status, tag);
+
+      expect_write(REG_CONTROL, 32'd0, STATUS_OK, "CONTROL one word in flight");
+      timed_read(32'h68000, words, rate);
+      $display("  read rate with one word in flight: %0.3f words per clock", rate);
+      if (rate > 0.4) fail($sformatf("one word in flight read at %0.3f words per clock", rate));
+
+      expect_write(REG_CONTROL, 32'd1, STATUS_OK, "CONTROL streaming");
+      timed_read(32'h68000, words, rate);
+      $display("  read rate streaming: %0.3f words per clock", rate);
+      if (rate < 0.85) fail($sformatf("streaming read at %0.3f words per clock", rate));
+
+      // the read pipelined right behind the CONTROL write already has the new mode
+      begin
+        automatic logic [31:0] frame [$];
+        automatic logic [15:0] len;
+        automatic logic [31:0] word;
+        automatic bit ok;
+        automatic int sent_before;
+        automatic realtime start_time;
+        automatic logic [7:0] write_tag = next_tag++, read_tag = next_tag++;
+        frame = {request_header(OP_REG_WRITE, write_tag, 16'd1), 32'(REG_CONTROL), 32'd0};
+        send_frame(frame);
+        frame = {request_header(OP_MEM_READ, read_tag, 16'd3000), 32'h68000};
+        send_frame(frame);
+        response(OP_REG_WRITE, write_tag, status, len);
+        expect_crc("pipelined CONTROL write");
+        sent_before = chip.sent;
+        start_time  = $realtime;
+        response(OP_MEM_READ, read_tag, status, len);
+        for (int i = 0; i < 3001; i++) receive(word, ok);
+        expect_crc("read pipelined behind CONTROL");
+        rate = real'(chip.sent - sent_before) / (($realtime - start_time) / 10.0);
+        $display("  read pipelined behind CONTROL = 0: %0.3f words per clock", rate);
+        if (rate > 0.4) fail($sformatf("read pipelined behind CONTROL = 0 streamed at %0.3f", rate));
+      end
+
+      // a mode change requested while a read waits for its data is held until the read has ended
+      dma_stall_percent = 100;
+      fork
+        mem_read(32'h68000, 3000, status, other);
+        begin
+          automatic int start_count = chip.sent;
+          wait (chip.sent >= start_count + 1);
+          #300;
+          force dut.u_ctrl_regs.stream = 1'b1;
+          #2000;
+          if (dut.u_bridge_if.tx_stream !== 1'b0) fail("the mode changed inside a read response");
+          dma_stall_percent = 0;
+        end
+      join
+      if (other != words) fail("read with a mode change held back returned wrong data");
+      #200;
+      if (dut.u_bridge_if.tx_stream !== 1'b1) fail("the held mode change was not applied after the read");
+      release dut.u_ctrl_regs.stream;
+      expect_write(REG_CONTROL, ONE_WORD_TX ? 32'd0 : 32'd1, STATUS_OK, "CONTROL back to the bench's mode");
+      if (mode_changes_in_response != 0)
+        fail($sformatf("%0d mode changes with words in the transmit path", mode_changes_in_response));
+      chip.rx_gap_percent   = 10;
+      chip.tx_stall_percent = 3;
+      dma_stall_percent     = 20;
+    end
+    check("transmit mode switch between responses");
+
+    // link bound: a channel that stops taking write words is aborted, the crossings flushed,
+    // and the write ends with status 7 and a marked range
+    expect_read(REG_LINK_TIMEOUT_COUNT, 32'd0, "LINK_TIMEOUT_COUNT before the bound cases");
+    expect_read(REG_ENGINE_TIMEOUT_COUNT, 32'd0, "ENGINE_TIMEOUT_COUNT before the bound cases");
+    begin
+      automatic int aborts_before = aborts_seen, flushes_before = flushes;
+      pattern(words, 300, 32'hB0B0_0000);
+      dma_stuck   = 1;
+      stuck_after = 100;
+      mem_write(32'h6A000, words, status, tag);
+      dma_stuck = 0;
+      if (status !== STATUS_LINK_TIMEOUT) fail($sformatf("write on a stopped channel: status %0d", status));
+      if (aborts_seen != aborts_before + 1 || flushes != flushes_before + 1)
+        fail($sformatf("write on a stopped channel: %0d aborts, %0d flushes", aborts_seen - aborts_before,
+                       flushes - flushes_before));
+      expect_read(REG_LINK_TIMEOUT_COUNT, 32'd1, "LINK_TIMEOUT_COUNT after a stopped write");
+      read_status(value);
+      if (!value[BIT_LINK_TIMEOUT] || !value[BIT_BUF0_INCOMPLETE] || value[BIT_SDRAM_ERROR])
+        fail($sformatf("stopped write: LINK_TIMEOUT and the mark expected, STATUS %08x", value));
+      expect_read(REG_BUF0_DROP_LO, 32'h6A000, "BUF0_DROP_LO after a stopped write");
+      expect_read(REG_BUF0_DROP_HI, 32'h6A000 + 32'd300, "BUF0_DROP_HI after a stopped write");
+      mem_write(32'h6A000, words, status, tag);
+      if (status !== STATUS_OK) fail($sformatf("write resent after the bound: status %0d", status));
+      expect_memory(32'h6A000, words, "read back after the bound");
+    end
+    check("link bound on a stopped write");
+
+    // a read whose data stop: zeros after the good count, trailer status 7
+    begin
+      dma_stuck   = 1;
+      stuck_after = 120;
+      mem_read(32'h6A000, 300, status, other);
+      dma_stuck = 0;
+      if (status !== STATUS_OK || other.size() != 300) fail($sformatf("read on a stopped channel: status %0d", status));
+      else begin
+        if (read_outcome !== STATUS_LINK_TIMEOUT || read_good != 16'd120)
+          fail($sformatf("read on a stopped channel: trailer status %0d good count %0d", read_outcome, read_good));
+        foreach (other[i]) if (other[i] !== (i < 120 ? words[i] : 32'd0)) begin
+          fail($sformatf("read on a stopped channel: word %0d is %08x", i, other[i]));
+          break;
+        end
+      end
+      expect_read(REG_LINK_TIMEOUT_COUNT, 32'd2, "LINK_TIMEOUT_COUNT after a stopped read");
+      expect_memory(32'h6A000, words, "read after the stopped read");
+    end
+    check("link bound on a stopped read");
+
+    // a lost completion: the abort finds nothing to end, so the second bound resets the sdram
+    begin
+      automatic int sdram_resets_before = sdram_resets;
+      pattern(words, 64, 32'hB1B1_0000);
+      drop_done = 1;
+      mem_write(32'h6C000, words, status, tag);
+      if (status !== STATUS_LINK_TIMEOUT) fail($sformatf("write with a lost completion: status %0d", status));
+      if (sdram_resets != sdram_resets_before + 1)
+        fail($sformatf("lost completion: %0d sdram resets, expected 1", sdram_resets - sdram_resets_before));
+      expect_read(REG_LINK_TIMEOUT_COUNT, 32'd3, "LINK_TIMEOUT_COUNT after a lost completion");
+      wait_sdram_ready("lost completion");
+      mem_write(32'h6C000, words, status, tag);
+      if (status !== STATUS_OK) fail($sformatf("write after the lost completion: status %0d", status));
+      expect_memory(32'h6C000, words, "read back after the lost completion");
+    end
+    check("lost completion and the second bound");
+
+    // a completion with another command number is ignored
+    pattern(words, 64, 32'hB2B2_0000);
+    stale_done = 1;
+    mem_write(32'h6C000, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("write behind a stale completion: status %0d", status));
+    if (stale_done) fail("no stale completion was sent");
+    expect_read(REG_LINK_TIMEOUT_COUNT, 32'd3, "LINK_TIMEOUT_COUNT after a stale completion");
+    expect_memory(32'h6C000, words, "read back after a stale completion");
+    check("stale completion ignored");
+
+    // a bridge clock stop longer than the bound while a completion is owed is a loss, not a time-out
+    pattern(words, 64, 32'hB3B3_0000);
+    tag = next_tag;
+    hold_done = 1;
+    fork
+      mem_write(32'h6E000, words, status, other_tag);
+      begin
+        automatic int start_count = dma_words_written;
+        wait (dma_words_written >= start_count + 64);
+        #300;
+        stop_bridge_clock(60000);
+        hold_done = 0;
+      end
+    join_any
+    disable fork;
+    hold_done = 0;
+    hunt_card_sync(got_sync, got_event, executed, delivered);
+    if (!got_sync || !got_event) fail("no sync frame and loss event after the long stop");
+    if (executed !== event_word(1, 0, tag) || delivered !== event_word(1, 1, tag))
+      fail($sformatf("event after the long stop %08x %08x, expected tag %0d executed, not sent", executed, delivered, tag));
+    host_sync();
+    expect_read(REG_LINK_TIMEOUT_COUNT, 32'd3, "LINK_TIMEOUT_COUNT after a long clock stop");
+    expect_read(REG_LOSS_COUNT, 32'd6, "LOSS_COUNT after the long stop");
+    expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "clear after the bound cases");
+    check("clock stop longer than the bound while a completion is owed");
+
     if (lost_off_edge != 0) fail($sformatf("the hold reached the bridge logic off a clock edge %0d times", lost_off_edge));
     if (chip.contention != 0) fail($sformatf("%0d cycles of bus contention", chip.contention));
     if (test_point[3]) fail("transmit order error flagged");
+    read_status(value);
+    if (value[BIT_ORDER_ERROR]) fail($sformatf("ORDER_ERROR set, STATUS %08x", value));
     check("bus turnaround and transmit order");
 
     // a chip that lifts TXE_N for single edges breaks the rule the card relies on, and the card flags it
@@ -1374,13 +1818,45 @@ module link_subsystem_tb #(
       expect_memory(BUFFER1_BASE + 32'h30000, words, "read back with single-edge refusals");
       if (test_point[3]) fail("transmit order error with one word in flight");
       check("single-edge TXE_N refusals with one word in flight");
-    end else begin
-      send({OP_MEM_READ, 4'd0, next_tag++, 16'd2000});
-      send(BUFFER1_BASE + 32'h20000);
-      #60000;
-      if (!test_point[3]) fail("single-edge TXE_N refusals not flagged");
-      check("transmit order error detected");
+      expect_write(REG_CONTROL, 32'd1, STATUS_OK, "CONTROL streaming for the order error");
     end
+
+    // the read's trailer says 8, the response crc no longer matches, and ORDER_ERROR is set
+    begin
+      automatic logic [7:0] read_tag = next_tag++;
+      automatic logic [31:0] frame [$];
+      automatic logic [31:0] trailer = '0;
+      automatic bit crc_seen = 0;
+      automatic logic [31:0] state = '1;
+      frame = {request_header(OP_MEM_READ, read_tag, 16'd2000), BUFFER1_BASE + 32'h20000};
+      send_frame(frame);
+      // the response is over once the pins have been quiet for 5 us
+      for (int quiet = 0, waited = 0, last = chip.sent; quiet < 5 && waited < 2000; waited++) begin
+        #1000;
+        quiet = (chip.sent == last) ? quiet + 1 : 0;
+        last  = chip.sent;
+      end
+      if (!test_point[3]) fail("single-edge TXE_N refusals not flagged");
+      foreach (chip.card_to_host[i]) begin
+        if (i > 0 && chip.card_to_host[i] == ~state) crc_seen = 1;
+        state = crc_update(state, chip.card_to_host[i]);
+        if (chip.card_to_host[i][31:28] == TRAILER_MARKER && chip.card_to_host[i][23:16] == read_tag)
+          trailer = chip.card_to_host[i];
+      end
+      $display("  read taken out of order: %0d words, trailer %08x", chip.card_to_host.size(), trailer);
+      if (trailer[27:24] !== STATUS_ORDER_ERROR) fail($sformatf("trailer %08x of a read out of order", trailer));
+      if (crc_seen) fail("the crc of a read taken out of order matched");
+      chip.card_to_host.delete();
+      chip.tx_stall_min     = 5;
+      chip.tx_stall_percent = 3;
+      expect_write(REG_CONTROL, 32'd0, STATUS_OK, "CONTROL one word in flight after the order error");
+      read_status(value);
+      if (!value[BIT_ORDER_ERROR]) fail($sformatf("ORDER_ERROR not set, STATUS %08x", value));
+      expect_write(REG_ERROR_CLEAR, 32'd1 << BIT_ORDER_ERROR, STATUS_OK, "clear ORDER_ERROR");
+      read_status(value);
+      if (value[BIT_ORDER_ERROR]) fail("ORDER_ERROR not cleared");
+    end
+    check("transmit order error: trailer status 8 and ORDER_ERROR");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);

@@ -15,6 +15,8 @@ module link_xcheck_tb;
   logic [3:0]  bd_be_o, led, test_point;
   logic        bd_data_oe, bd_rd_n_o, bd_wr_n_o, bd_oe_n_o, bd_siwu_n_o;
   logic        dma_cmd_valid, dma_cmd_write, dma_wdata_valid, dma_rdata_ready, dma_done_ready;
+  logic        dma_abort, dma_flush;
+  logic [3:0]  dma_cmd_number;
   logic [24:0] dma_cmd_addr, cmd_base;
   logic [16:0] dma_cmd_len;
   logic        cmd_start, link_lost;
@@ -25,19 +27,22 @@ module link_xcheck_tb;
     .rst_core_n, .rst_sdram_n, .rst_ctrl_n, .rst_bridge_n,
     .bd_data_i(32'd0), .bd_rxf_n_i(1'b1), .bd_txe_n_i(1'b1), .bd_data_o, .bd_be_o, .bd_data_oe,
     .bd_rd_n_o, .bd_wr_n_o, .bd_oe_n_o, .bd_siwu_n_o,
-    .dma_cmd_valid, .dma_cmd_ready(1'b1), .dma_cmd_write, .dma_cmd_addr, .dma_cmd_len,
+    .dma_cmd_valid, .dma_cmd_ready(1'b1), .dma_cmd_write, .dma_cmd_addr, .dma_cmd_len, .dma_cmd_number,
     .dma_wdata_valid, .dma_wdata_ready(1'b1), .dma_wdata,
     .dma_rdata_valid(1'b0), .dma_rdata_ready, .dma_rdata(32'd0),
-    .dma_done_valid(1'b0), .dma_done_ready, .dma_done_status(2'd0), .dma_done_count(17'd0), .dma_open(1'b1),
+    .dma_done_valid(1'b0), .dma_done_ready, .dma_done_status(2'd0), .dma_done_count(17'd0),
+    .dma_done_number(4'd0), .dma_open(1'b1), .dma_abort, .dma_flush,
     .cmd_start, .cmd_base, .cmd_run, .engine_busy(1'b0), .engine_done_pulse(1'b0), .engine_done_error(2'd0),
+    .engine_done_crc(32'd0), .engine_done_words(32'd0),
     .cnt_window_miss(32'd0), .cnt_steps(32'd0), .cnt_run_cycles(32'd0), .cnt_stall_cycles(32'd0),
     .sdram_init_done(1'b1), .sdram_error_sticky(1'b0), .cnt_busy_cycles(32'd0), .cnt_total_cycles(32'd0),
     .link_lost, .led, .test_point);
 
   // control outputs only; data buses may hold unknown values while their valid is low
-  wire [26:0] control = {rst_core_n, rst_sdram_n, rst_ctrl_n, rst_bridge_n, bd_data_oe, bd_rd_n_o,
+  wire [28:0] control = {rst_core_n, rst_sdram_n, rst_ctrl_n, rst_bridge_n, bd_data_oe, bd_rd_n_o,
                          bd_wr_n_o, bd_oe_n_o, bd_siwu_n_o, bd_be_o, dma_cmd_valid, dma_wdata_valid,
-                         dma_rdata_ready, dma_done_ready, cmd_start, link_lost, led, test_point};
+                         dma_rdata_ready, dma_done_ready, dma_abort, dma_flush, cmd_start, link_lost, led,
+                         test_point};
 
   int passed = 0, failed = 0;
 

@@ -69,6 +69,19 @@ From the shell run 11, less the shells (112 LUT4 and 271 flip-flops per lane she
 
 The EBRs are the term table (512 views of two 23-bit terms, two blocks) and the seed table of the bound's `column_math`. Three multipliers belong to that `column_math` and two to the output scaler. The distributed RAM holds the lane plans and the 32-word write-back buffer.
 
+## Output scaler alone
+
+With the volume checksum in place, `make ooc UNIT=output_scaler FREQ=133` (synthesis without
+`-abc9`) reaches 151.8, 152.7 and 150.4 MHz on seeds 1, 2 and 3, about 13 % over the 133 MHz target
+of the 100 MHz core clock, with no hold violation. On every seed the worst path is the checksum's
+own update, from the CRC register through `crc32_word` back into itself, with 7 to 11 logic cells.
+The scaler takes 1,043 LUT4, 190 CCU2C, 135 PFUMX, 29 L6MUX21, 2 MULT18X18D and 791 flops.
+
+```
+  clk                  150.40 MHz against 133.00 MHz, slack   0.87 ns  pass
+  worst clk: 6.65 ns (2.24 logic, 11 logic cells) volume_crc_LUT4_Z_13_D_TRELLIS_FF_Q [top] -> volume_crc_LUT4_Z_18_D_TRELLIS_FF_Q [top]
+```
+
 ## Fetch time per step
 
 For step s + 1 the fetch engine starts when step s starts. Its requests into the spare half wait until the accumulator tree reports step s - 1 done, which is a few tens of cycles into step s. The bound of lane 0 takes one term read and four corner columns at one every 16 cycles through the time-shared `column_math` (40 cycles of latency), then the hull, margin and plan stages. The simulation measured the first request 103 to 116 cycles after the fetch starts. The other lanes are bounded 64 cycles apart, well ahead of their requests.

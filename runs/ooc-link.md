@@ -102,3 +102,88 @@ completion, six counter snapshots, the write-cut, busy, init-done and error leve
 released levels, the clock monitor flag and the asynchronous loss hold into the bridge domain)
 must be bounded in the routed top level by the crossing check. Hold was not examined out of
 context. The bridge I/O registers are in the top level and were not part of this run.
+
+## Frame check, link bound and run-time transmit mode
+
+The link side of release 1.2 adds a CRC-32 update per direction in the bridge domain, the link
+bound with its abort and flush states, command numbers, the CONTROL register and the order-error
+crossing. Both units were run again at the same clocks: `make ooc UNIT=bridge_if FREQ=133` for the
+pin layer and `make link-ooc` for the subsystem, seeds 1, 2 and 3. The before figures of the pin
+layer are the released file run through the same target, and those of the subsystem are the held
+write check above.
+
+| unit and clock | before, seed 1 / 2 / 3 (MHz) | after, seed 1 / 2 / 3 (MHz) |
+| --- | --- | --- |
+| bridge_if, clk | 186.2 / 186.8 / 184.6 | 204.5 / 198.9 / 195.4 |
+| link_subsystem, clk_bridge | 151.3 / 151.0 / 135.4 | 139.1 / 139.1 / 137.7 |
+| link_subsystem, clk_ctrl | 114.5 / 120.9 / 127.7 | 132.9 / 126.8 / 124.2 |
+| link_subsystem, clk_core | | 292.3 / 287.9 / 252.7 |
+| link_subsystem, clk_sdram | | 399.7 / 404.7 / 422.1 |
+
+Every clock meets its target on all three seeds, the bridge clock by 3.5 % to 4.6 %. The pin layer
+keeps its margin. The transmit mode became an input, and the CRC never enters it, because the parser
+folds each word into the response CRC a cycle after it has entered the transmit store, from a
+register that captures every word pushed. Synthesis of the subsystem gives 2,836 LUT4, 334 CCU2C,
+247 PFUMX, 9 L6MUX21 and 2,107 flops (1,970 LUT4, 256 CCU2C, 180 PFUMX and 1,546 flops before).
+
+```
+Info: Max frequency for clock   'clk_ctrl': 124.19 MHz (PASS at 66.00 MHz)
+Info: Max frequency for clock 'clk_bridge': 137.68 MHz (PASS at 133.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source dma_cmd_len_TRELLIS_FF_Q_11.Q
+Info:      setup  0.00  7.26 Source u_bridge_if.rx_grant_words_LUT4_Z_13_C_LUT4_B_C_LUT4_C_Z_TRELLIS_FF_Q.M
+Info: 1.96 ns logic, 5.30 ns routing
+```
+
+| step | change | bridge, seed 1 / 2 / 3 (MHz) |
+| --- | --- | --- |
+| 16 | request CRC word compared with the running CRC on arrival | 132.7 fail / 135.0 / 130.1 fail |
+| 17 | residue compared a cycle later, transmit capture without enable | 132.2 fail / 127.0 fail / 130.4 fail |
+| 18 | link bound acts on its registered count | 130.8 fail / 126.9 fail / 127.9 fail |
+| 19 | parser state one-hot again | 123.3 fail / 129.6 fail / 133.9 |
+| 20 | received word captured before the request CRC | 138.0 / 134.2 / 133.4 |
+| 21 | no restart term in either CRC register | 139.1 / 139.1 / 137.7 |
+
+Run again before step 19, the parser of step 18 gave 132.6 fail / 131.6 fail / 134.4, so other
+files of the unit had changed since that run. The worst paths ran from the receive FIFO's output
+register through the request CRC into its register, and from the response CRC register back into
+itself.
+
+The one-hot state of step 9 had been lost. The link bound saved the state to return to in a 6-bit
+register and loaded the state from it, and yosys then gave up on the state machine ("unexpected
+cell type $adff ($driver$u_parser.resume_state) found in state selection tree"), so every state
+decode became a 6-bit compare. The return point is now a 2-bit code that selects one of three
+constant states, and the state is recoded one-hot again. On its own this left the worst paths on
+the two CRC updates, and seed 1 fell to 123.3 MHz.
+
+The request CRC took `rx_data` from the receive FIFO register under the pop decode, which in a write
+payload includes the DMA FIFO's ready. Every word taken is now captured without an enable and folded
+in a cycle later, as on the transmit side. In the cycle after the CRC word the register holds the
+CRC of the words before it, so the check compares the CRC word register with the complement of the
+CRC register instead of the residue, in the same state and cycle as before, and no pin or register
+moves.
+
+Step 20 kept only 0.3 % on seed 3, and a change to the ctrl registers made meanwhile (the second
+link bound sets SDRAM_ERROR) took it to 131.4 fail / 130.1 fail / 131.7 fail, with the same parser
+logic. The worst paths still ran from a CRC register through `crc32_word` and the restart to all
+ones back into itself. Step 21 takes the restart out of both loops. The first word of a request or
+response is captured xor the complement of the settled CRC, so that its fold gives the same bits as
+a fold from all ones. The CRC has settled by then, because the last fold lands before the idle
+state on the receive side and before the CRC word is sent on the transmit side.
+
+The worst paths of step 21 are the response CRC (seed 1) and the request CRC (seed 2), each eight
+logic levels from its register through `crc32_word` back into itself, and the decode of the request
+length into the parser state (seed 3, nine levels). All are three quarters routing. `crc32_word`
+unrolls 32 shift steps, which yosys maps to about eleven levels of LUTs and muxes: registered on both
+sides and placed alone it reaches 157.4 MHz (seed 1). Written as one parity of a fixed mask per
+output bit, the same function (equal on the 64 unit vectors and 200,000 random pairs) maps to three
+levels and reaches 268.4 MHz. With that form, on the parser of step 20, the subsystem gave 132.5 fail
+/ 140.5 / 141.6, limited by the same length decode. That form is not in the repository, because
+`crc32_word` is shared with the output scaler.
+
+## Not checked for release 1.2
+
+Cross-domain paths, hold and the bridge I/O registers were not examined, as before. The new
+crossings (order error into ctrl, CONTROL level into the bridge domain, the widened run-end
+crossing with checksum and word count) must be added to the crossing check of the routed top level.
+Only seeds 1 to 3 were run. The ctrl register change above moved the bridge clock by up to 6.6 MHz
+without touching a bridge path, so the 3.5 % left on seed 3 is not far above that spread.
