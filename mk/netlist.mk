@@ -1,6 +1,6 @@
 NETLIST_DIR := $(BUILD)/netlist
 NETLIST_JOBS ?= 3
-NETLIST_TEST ?= smoke_pacing_a shift_calibration_pacing_a
+NETLIST_TEST ?= smoke_pacing_a shift_calibration_pacing_a frame_error_register_data
 NETLIST_TIMEOUT ?= 10800
 NETLIST_CFLAGS ?= -O1
 
@@ -11,7 +11,7 @@ NETLIST_LIBRARY := $(YOSYS_SHARE)/ecp5/cells_sim.v
 NETLIST_CELLS := tb/netlist/TRELLIS_IO.sv tb/netlist/DP16KD.sv tb/netlist/MULT18X18D.sv \
                  $(addprefix tb/standin/,BB.sv EHXPLLL.sv DELAYG.sv ODDRX1F.sv)
 NETLIST_TB := tb/tb_pkg.sv tb/sdram_model.sv tb/bridge_host.sv $(NETLIST_DIR)/tb_top.sv
-NETLIST_HEADERS := tb/host.svh tb/bench.svh tb/tests.svh tb/tests_faults.svh
+NETLIST_HEADERS := tb/host.svh tb/bench.svh tb/tests.svh tb/tests_faults.svh tb/tests_full.svh
 
 NETLIST_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NETLIST_JOBS) \
                  --x-assign unique --x-initial unique -Itb -I$(YOSYS_SHARE)/ecp5 -CFLAGS $(NETLIST_CFLAGS) \

@@ -10,10 +10,11 @@ SIM_STANDIN := $(sort $(wildcard $(SIM_ROOT)/tb/standin/*.sv))
 SIM_OBJ := $(SIM_DIR)/obj$(if $(filter .,$(SIM_ROOT)),,_snapshot)
 SIM_COV_OBJ := $(SIM_DIR)/cov_obj$(if $(filter .,$(SIM_ROOT)),,_snapshot)
 SIM_TB := tb/tb_pkg.sv tb/sdram_model.sv tb/bridge_host.sv tb/tb_top.sv
-SIM_HEADERS := tb/host.svh tb/bench.svh tb/tests.svh tb/tests_faults.svh
+SIM_HEADERS := tb/host.svh tb/bench.svh tb/tests.svh tb/tests_faults.svh tb/tests_full.svh
 
+SIM_OPT ?= -CFLAGS -O2
 SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOBS) \
-             --x-assign unique --x-initial unique -Itb -CFLAGS -O2 --top-module tb_top
+             --x-assign unique --x-initial unique -Itb +define+CARD_PROBES $(SIM_OPT) --top-module tb_top
 
 # longest first, so that four workers finish together
 SIM_CI_TESTS := release_behind_read commit_during_run start_before_release smoke_pacing_b \
@@ -30,6 +31,13 @@ SIM_CI_TESTS := release_behind_read commit_during_run start_before_release smoke
 SIM_CI_TESTS += reset_engine_mid_writeback start_during_sdram_reset start_pending_across_sdram_reset
 SIM_CI_TESTS := shift_commit_during_run shift_rule_edges $(SIM_CI_TESTS) shift_calibration_pacing_b \
                 shift_reset_engine_mid_fetch shift_off_detector shift_calibration_pacing_a
+SIM_CI_TESTS := checksum_after_next_start stream_readback_pacing_b $(SIM_CI_TESTS) \
+                frame_error_header frame_error_address frame_error_register_data frame_error_payload_stop \
+                stream_readback_pacing_a lost_dma_completion lost_payload_word lost_read_word \
+                window_read_lost_engine_reset malformed_writeback_full run_start_after_error \
+                host_pause_mid_read host_pause_mid_write clock_stop_completion_owed stream_mode_switch \
+                stream_order_error engine_reset_during_sdram_reset engine_reset_during_init frame_error_crc \
+                frame_error_response
 SIM_TESTS ?= $(SIM_CI_TESTS)
 SIM_TIMEOUT ?= 900
 

@@ -1,7 +1,17 @@
+  // registers of the frame check, the volume checksum and the bounds
+  localparam logic [31:0] REG_CONTROL = 32'h09;
+  localparam logic [31:0] REG_VOLUME_CRC = 32'h1C;
+  localparam logic [31:0] REG_VOLUME_WORDS = 32'h1D;
+  localparam logic [31:0] REG_VOLUME_RUN = 32'h1E;
+  localparam logic [31:0] REG_FRAME_ERROR_COUNT = 32'h1F;
+  localparam logic [31:0] REG_LINK_TIMEOUT_COUNT = 32'h20;
+  localparam logic [31:0] REG_ENGINE_TIMEOUT_COUNT = 32'h21;
+
   typedef struct {
     string name;
     logic [31:0] upload [$];
     logic [31:0] volume [$];
+    logic [31:0] checksum [$];
     int window_misses;
     int run_error;
     int nx, ny, nz, views;
@@ -25,6 +35,12 @@
     int read_chunk = 0;
     bit board_reset_n = 0;
     Host host;
+
+    // the counts that the faults a test forces on purpose leave at its end
+    int frame_errors_forced = 0;
+    int link_timeouts_forced = 0;
+    int engine_timeouts_forced = 0;
+    int ended_run = -1;
 
     // window miss injection and count, acted on by tb_top
     bit miss_inject = 0;
@@ -94,13 +110,18 @@
 
     task load_case(input string name, output scan_case_t scan);
       logic [31:0] expect_words [$];
-      bit ok_upload, ok_volume, ok_expect;
+      bit ok_upload, ok_volume, ok_expect, ok_checksum;
       scan.name = name;
       scan.loaded = 0;
       read_memh({case_root, "/", name, "/upload.memh"}, scan.upload, ok_upload);
       read_memh({case_root, "/", name, "/volume.memh"}, scan.volume, ok_volume);
       read_memh({case_root, "/", name, "/expect.memh"}, expect_words, ok_expect);
-      if (!(ok_upload && ok_volume && ok_expect)) return;
+      read_memh({case_root, "/", name, "/checksum.memh"}, scan.checksum, ok_checksum);
+      if (!(ok_upload && ok_volume && ok_expect && ok_checksum)) return;
+      if (scan.checksum.size() != 2) begin
+        tb_error($sformatf("case %s: checksum.memh has %0d lines, 2 expected", name, scan.checksum.size()));
+        return;
+      end
       if (expect_words.size() < 6) begin
         tb_error($sformatf("case %s: expect.memh has %0d lines, 6 expected", name, expect_words.size()));
         return;
@@ -278,6 +299,22 @@
       return int'(status[23:22]);
     endfunction
 
+    function bit link_timeout(logic [31:0] status);
+      return status[26];
+    endfunction
+
+    function bit engine_timeout(logic [31:0] status);
+      return status[27];
+    endfunction
+
+    function bit frame_error(logic [31:0] status);
+      return status[28];
+    endfunction
+
+    function bit order_error(logic [31:0] status);
+      return status[29];
+    endfunction
+
     localparam int HOST = 0, COMMITTED = 1, ACTIVE = 2;
     localparam int VOLUME_FREE = 0, VOLUME_ENGINE = 1, VOLUME_HOST = 2;
 
@@ -341,6 +378,7 @@
         read_status(status);
         if (int'(runs) >= run && last_run(status) == run % 4 && !run_active(status)) begin
           run_error = last_error(status);
+          ended_run = run;
           tb_note($sformatf("run %0d of %s ended after %.1f us, STATUS 0x%08h", run, scan.name,
                             ($realtime - started) / 1000.0, status));
           return;
@@ -436,7 +474,55 @@
       logic [31:0] words [$];
       read_volume(scan, chunk, words);
       void'(compare_volume(scan, words, what));
+      check_checksum(scan, words, 1, what);
     endtask
+
+    // CRC of the volume words in write-back order: tiles with x fastest, then y, then z, and in a
+    // tile by z, row and half row
+    function logic [31:0] writeback_crc(input scan_case_t scan, input logic [31:0] words [$], output int count);
+      logic [31:0] state = '1;
+      count = 0;
+      if (words.size() != scan.nx * scan.ny * scan.nz / 2) return 32'h0;
+      for (int z0 = 0; z0 < scan.nz; z0 += 16)
+        for (int y0 = 0; y0 < scan.ny; y0 += 32)
+          for (int x0 = 0; x0 < scan.nx; x0 += 32)
+            for (int k = z0; k < z0 + 16; k++)
+              for (int j = y0; j < y0 + 32; j++)
+                for (int i = x0; i < x0 + 32; i += 2) begin
+                  state = crc32_update(state, words[((k * scan.ny + j) * scan.nx + i) / 2]);
+                  count++;
+                end
+      return ~state;
+    endfunction
+
+    // VOLUME_CRC, VOLUME_WORDS and VOLUME_RUN against the words read back, and against the model
+    // when the volume is the model's
+    task check_checksum(input scan_case_t scan, input logic [31:0] words [$], input bit model, input string what);
+      logic [31:0] crc, count, run;
+      logic [31:0] computed;
+      int computed_words;
+      computed = writeback_crc(scan, words, computed_words);
+      read_register(REG_VOLUME_CRC, crc);
+      read_register(REG_VOLUME_WORDS, count);
+      read_register(REG_VOLUME_RUN, run);
+      expect_checksum(scan, crc, count, run, computed, computed_words, model, what);
+    endtask
+
+    function void expect_checksum(input scan_case_t scan, input logic [31:0] crc, input logic [31:0] count,
+                                  input logic [31:0] run, input logic [31:0] computed, input int computed_words,
+                                  input bit model, input string what);
+      tb_note($sformatf("%s: VOLUME_CRC 0x%08h over %0d words in run %0d, read back 0x%08h over %0d, model 0x%08h over %0d",
+                        what, crc, count, run, computed, computed_words, scan.checksum[0], scan.checksum[1]));
+      if (crc !== computed || int'(count) != computed_words)
+        tb_error($sformatf("%s: VOLUME_CRC 0x%08h over %0d words, the volume read back gives 0x%08h over %0d", what,
+                           crc, count, computed, computed_words));
+      if (model && (crc !== scan.checksum[0] || count !== scan.checksum[1]))
+        tb_error($sformatf("%s: VOLUME_CRC 0x%08h over %0d words, the model's checksum is 0x%08h over %0d", what,
+                           crc, count, scan.checksum[0], scan.checksum[1]));
+      if (ended_run < 0) tb_error($sformatf("%s: no run was seen to end, VOLUME_RUN cannot be judged", what));
+      else if (int'(run) != ended_run)
+        tb_error($sformatf("%s: VOLUME_RUN is %0d, run %0d ended last", what, run, ended_run));
+    endfunction
 
     task reconstruct(input scan_case_t scan, input int buffer, input int max_words, input int max_gap,
                      input int chunk);
@@ -551,6 +637,22 @@
                            second, cut, not_sent, none, named != null ? $sformatf(" tag %0d", tag) : ""));
     endfunction
 
+    // every test ends with the frame error and time-out counts that its own faults explain
+    task check_fault_counters();
+      logic [31:0] frame_errors, link_timeouts, engine_timeouts;
+      read_register(REG_FRAME_ERROR_COUNT, frame_errors);
+      read_register(REG_LINK_TIMEOUT_COUNT, link_timeouts);
+      read_register(REG_ENGINE_TIMEOUT_COUNT, engine_timeouts);
+      tb_note($sformatf("FRAME_ERROR_COUNT %0d, LINK_TIMEOUT_COUNT %0d, ENGINE_TIMEOUT_COUNT %0d at the end",
+                        frame_errors, link_timeouts, engine_timeouts));
+      if (int'(frame_errors) != frame_errors_forced || int'(link_timeouts) != link_timeouts_forced ||
+          int'(engine_timeouts) != engine_timeouts_forced)
+        tb_error($sformatf("FRAME_ERROR_COUNT %0d, LINK_TIMEOUT_COUNT %0d, ENGINE_TIMEOUT_COUNT %0d at the end, %0d, %0d and %0d expected",
+                           frame_errors, link_timeouts, engine_timeouts, frame_errors_forced, link_timeouts_forced,
+                           engine_timeouts_forced));
+    endtask
+
     `include "tests.svh"
     `include "tests_faults.svh"
+    `include "tests_full.svh"
   endclass

@@ -5,11 +5,7 @@ module bridge_host #(
   parameter int TX_DEPTH = 1024,
   // chip output delay after CLK, and the card's pin delay seen by the chip
   parameter real T_CHIP_OUT = 1.5,
-  parameter real T_CARD_OUT = 3.0,
-  // TXE_N refusals of one edge and longer ones, per thousand edges, also set by
-  // +bridge_tx_blip= and +bridge_tx_long=
-  parameter int TX_BLIP_PER_MILLE = 0,
-  parameter int TX_LONG_PER_MILLE = 0
+  parameter real T_CARD_OUT = 3.0
 ) (
   output logic bd_clk,
   inout wire [31:0] bd_data,
@@ -90,25 +86,23 @@ module bridge_host #(
     bd_rst_n = 0;
   end
 
-  // refusal pacing and its counters
-  int tx_blip_per_mille = TX_BLIP_PER_MILLE;
-  int tx_long_per_mille = TX_LONG_PER_MILLE;
-  int tx_long_min = 2;
-  int tx_long_max = 40;
+  // TXE_N refusals of one edge and longer ones, per thousand edges, set by the tests or by
+  // +bridge_tx_blip= and +bridge_tx_long=
   int refusal_left = 0;
+  int refusal_run = 0;
   longint tx_words = 0;
-  longint tx_refusals = 0;
-  longint tx_words_refused = 0;
 
   initial begin
-    void'($value$plusargs("bridge_tx_blip=%d", tx_blip_per_mille));
-    void'($value$plusargs("bridge_tx_long=%d", tx_long_per_mille));
+    void'($value$plusargs("bridge_tx_blip=%d", host.tx_blip_per_mille));
+    void'($value$plusargs("bridge_tx_long=%d", host.tx_long_per_mille));
   end
 
+  initial host.supervise();
+
   final begin
-    if (tx_blip_per_mille != 0 || tx_long_per_mille != 0)
-      $display("bridge: %0d words to the host, %0d refusals, %0d words refused", tx_words, tx_refusals,
-               tx_words_refused);
+    if (host.refusals != 0)
+      $display("bridge: %0d words to the host, %0d refusals, %0d words refused, shortest refusal %0d edges",
+               tx_words, host.refusals, host.refused_words, host.shortest_refusal);
   end
 
   // pin side of the chip
@@ -139,21 +133,21 @@ module bridge_host #(
     if (give) begin
       if (be !== 4'hF) tb_error($sformatf("bridge: BE %b on a transmitted word, all ones expected", be));
       if (tx_fifo.size() >= TX_DEPTH) tb_error("bridge: write into a full transmit FIFO");
-      tx_fifo.push_back(word);
+      tx_fifo.push_back(host.chip_takes(word));
       host.words_from_card++;
       tx_words++;
       if (host.tx_budget > 0) host.tx_budget--;
     end
-    if (!wr_n_seen && bd_txe_n) tx_words_refused++;
+    if (!wr_n_seen && bd_txe_n && host.reset_n) host.refused_words++;
 
     if (host.rx_stall > 0) host.rx_stall--;
     else host.rx_stall = stretch(host.pacing.rx_rate, host.pacing.rx_min, host.pacing.rx_max);
     if (host.tx_stall > 0) host.tx_stall--;
     else host.tx_stall = stretch(host.pacing.tx_rate, host.pacing.tx_min, host.pacing.tx_max);
     if (refusal_left > 0) refusal_left--;
-    else if (tx_long_per_mille != 0 && $urandom_range(999) < tx_long_per_mille)
-      refusal_left = $urandom_range(tx_long_max, tx_long_min);
-    else if (tx_blip_per_mille != 0 && $urandom_range(999) < tx_blip_per_mille)
+    else if (host.tx_long_per_mille != 0 && $urandom_range(999) < host.tx_long_per_mille)
+      refusal_left = $urandom_range(host.tx_long_max, host.tx_long_min);
+    else if (host.tx_blip_per_mille != 0 && $urandom_range(999) < host.tx_blip_per_mille)
       refusal_left = 1;
 
     #(T_CHIP_OUT);
@@ -161,7 +155,18 @@ module bridge_host #(
     bd_rxf_n = rx_fifo.size() == 0 || host.rx_stall > 0 || !host.reset_n;
     refuse = tx_fifo.size() >= TX_DEPTH || host.tx_stall > 0 || refusal_left > 0 || !host.reset_n ||
              host.tx_budget == 0;
-    if (refuse && !bd_txe_n && host.reset_n) tx_refusals++;
+    if (bd_txe_n && refusal_run > 0 && refusal_run < host.refusal_edges) refuse = 1;
+
+    // length of every refusal while the link runs, the one cut by a reset not counted
+    if (refuse && host.reset_n) begin
+      if (!bd_txe_n) host.refusals++;
+      refusal_run++;
+    end else begin
+      if (bd_txe_n && refusal_run > 0 && host.reset_n &&
+          (host.shortest_refusal == 0 || refusal_run < host.shortest_refusal))
+        host.shortest_refusal = refusal_run;
+      refusal_run = 0;
+    end
     bd_txe_n = refuse;
     chip_data = rx_fifo.size() > 0 ? rx_fifo[0] : 32'hDEAD0BAD;
     // received BE is ignored by the card, so it carries noise

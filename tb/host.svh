@@ -1,3 +1,7 @@
+  // status codes of the frame check and the link bound
+  localparam logic [3:0] ST_LINK_TIMEOUT = 4'd7;
+  localparam logic [3:0] ST_ORDER_ERROR = 4'd8;
+
   // host and driver
   class Host;
     // driver buffers
@@ -23,6 +27,17 @@
     int feed_stall = 0;
     int drain_stall = 0;
 
+    // TXE_N refusals of the chip, acted on by bridge_host; once raised, TXE_N stays high for at
+    // least refusal_edges edges, and five is the board requirement of the streaming transmitter
+    int tx_blip_per_mille = 0;
+    int tx_long_per_mille = 0;
+    int tx_long_min = 2;
+    int tx_long_max = 40;
+    int refusal_edges = 1;
+    longint refusals = 0;
+    longint refused_words = 0;
+    int shortest_refusal = 0;
+
     // bridge clock and reset pin, acted on by bridge_host
     real clock_period = 10.0;
     real clock_ppm = 0.0;
@@ -38,6 +53,8 @@
     int next_serial = 0;
     int response_timeout_us = 10000;
     bit sdram_errors_allowed = 0;
+    bit link_timeouts_allowed = 0;
+    bit order_errors_allowed = 0;
 
     // response stream
     bit expect_sync = 0;
@@ -50,24 +67,103 @@
     logic [31:0] loss_not_delivered = 0;
     logic [31:0] history [4] = '{default: 0};
 
+    // frame check and recovery
+    localparam real RESPONSE_TIMEOUT = 50.0e6;
+    localparam int REQUEST_CRC = -1;
+    bit auto_resend = 1;
+    bit reset_due = 0;
+    bit card_loss = 0;
+    bit frame_error_expected = 0;
+    bit bad_frame_sync_due = 0;
+    int frame_recoveries = 0;
+    int reset_recoveries = 0;
+    int response_mismatches = 0;
+    int order_trailers = 0;
+    real last_word_time = 0.0;
+
+    // CRC word of every response taken, by transfer serial
+    logic [31:0] response_crc [int];
+
+    // one bit of the next request, flipped after its CRC is computed
+    bit request_flip_armed = 0;
+    int request_flip_word;
+    int request_flip_bit;
+    Transfer flipped_request;
+
+    // one bit of a response, flipped where the chip takes it from the card
+    bit response_flip_armed = 0;
+    bit response_flip_hit = 0;
+    logic [3:0] response_flip_op;
+    logic [7:0] response_flip_tag;
+    int response_flip_word;
+    int response_flip_bit;
+    int response_flip_position = -1;
+
     task tick(int count = 1);
       repeat (count) #10;
     endtask
 
+    function void flip_next_request(int word, int bit_index);
+      request_flip_armed = 1;
+      request_flip_word = word;
+      request_flip_bit = bit_index;
+    endfunction
+
+    function void flip_response(Transfer transfer, int word, int bit_index);
+      response_flip_armed = 1;
+      response_flip_hit = 0;
+      response_flip_op = transfer.op;
+      response_flip_tag = transfer.tag;
+      response_flip_word = word;
+      response_flip_bit = bit_index;
+      response_flip_position = -1;
+    endfunction
+
+    // every word the chip takes from the card passes here
+    function logic [31:0] chip_takes(logic [31:0] word);
+      if (!response_flip_armed) return word;
+      if (response_flip_position < 0 && word[31:28] == response_flip_op && word[23:16] == response_flip_tag &&
+          word[31:16] != SYNC0_HIGH)
+        response_flip_position = 0;
+      if (response_flip_position < 0) return word;
+      if (response_flip_position == response_flip_word) begin
+        tb_note($sformatf("chip: bit %0d of response word %0d flipped, 0x%08h taken as 0x%08h", response_flip_bit,
+                          response_flip_word, word, word ^ (32'd1 << response_flip_bit)));
+        word[response_flip_bit] = ~word[response_flip_bit];
+        response_flip_armed = 0;
+        response_flip_hit = 1;
+      end
+      response_flip_position++;
+      return word;
+    endfunction
+
     function void send(Transfer transfer);
+      logic [31:0] words [$];
       while (boundaries.size() > 0 && boundaries[0] <= words_fed) void'(boundaries.pop_front());
       transfer.tag = next_tag;
       next_tag++;
       transfer.sends++;
       transfer.sent_time = $realtime;
-      outgoing.push_back({transfer.op, 4'h0, transfer.tag, 16'(transfer.length)});
-      outgoing.push_back(transfer.address);
+      words.push_back({transfer.op, 4'h0, transfer.tag, 16'(transfer.length)});
+      words.push_back(transfer.address);
       if (transfer.op == OP_REG_WRITE || transfer.op == OP_MEM_WRITE) begin
-        foreach (transfer.payload[i]) outgoing.push_back(transfer.payload[i]);
+        foreach (transfer.payload[i]) words.push_back(transfer.payload[i]);
       end
+      words.push_back(crc32_words(words));
+
+      if (request_flip_armed) begin
+        int index = request_flip_word == REQUEST_CRC ? words.size() - 1 : request_flip_word;
+        tb_note($sformatf("host: bit %0d of word %0d of %s flipped, 0x%08h sent as 0x%08h", request_flip_bit, index,
+                          transfer.describe(), words[index], words[index] ^ (32'd1 << request_flip_bit)));
+        words[index][request_flip_bit] = ~words[index][request_flip_bit];
+        request_flip_armed = 0;
+        frame_error_expected = 1;
+        flipped_request = transfer;
+      end
+
+      foreach (words[i]) outgoing.push_back(words[i]);
       pending.push_back(transfer);
-      words_queued = words_queued + 2 + ((transfer.op == OP_REG_WRITE || transfer.op == OP_MEM_WRITE) ?
-                                         transfer.payload.size() : 0);
+      words_queued = words_queued + words.size();
       boundaries.push_back(words_queued);
     endfunction
 
@@ -166,11 +262,16 @@
       end
     endtask
 
-    // response parser, one word at a time, hunting for the card's sync frame after a loss
-    typedef enum {HEADER, DATA, TRAILER, SYNC, EVENT, HUNT} parse_state_t;
+    // response parser, one word at a time, hunting for the card's sync frame after a loss; a
+    // response is taken only once its CRC word has checked good
+    typedef enum {HEADER, DATA, TRAILER, CHECK, SYNC, EVENT, HUNT} parse_state_t;
     parse_state_t parse_state = HUNT;
     Transfer receiving;
     logic [3:0] receiving_status;
+    logic [31:0] receiving_header;
+    logic [31:0] receiving_trailer;
+    logic [31:0] frame_state;
+    bit checking_event = 0;
     int sync_position = 0;
     logic [31:0] sync_first;
     int event_position = 0;
@@ -184,28 +285,66 @@
       card_seq = first[15:0];
       card_seq_valid = 1;
       tb_note($sformatf("host: sync frame from the card, seq %0d", card_seq));
-      if (!expect_sync) tb_error("host: sync frame from the card with no loss of the link");
-      event_expected = in_hunt_for_loss;
       parse_state = HEADER;
+      if (expect_sync) begin
+        event_expected = in_hunt_for_loss;
+        return;
+      end
+
+      // after a bad frame the card hunts for the host's sync frame, with no event
+      if (bad_frame_sync_due) begin
+        bad_frame_sync_due = 0;
+        event_expected = 0;
+        loss_not_executed = 0;
+        drop_outgoing();
+        resync();
+        if (auto_resend) resend_lost();
+        return;
+      end
+
+      // a request that failed its CRC, the loss event follows
+      if (!frame_error_expected) tb_error("host: sync frame from the card with no loss of the link");
+      card_loss = 1;
+      event_expected = 1;
+      drop_outgoing();
+    endfunction
+
+    // the card drops everything up to the host's sync frame
+    function void drop_outgoing();
+      outgoing = {};
+      boundaries = {};
+      words_queued = words_fed;
     endfunction
 
     function void take_event_word(logic [31:0] word);
-      if (event_position == 0) begin
-        loss_not_executed = word;
-      end else begin
-        loss_not_delivered = word;
-        loss_events++;
-        tb_note($sformatf("host: loss event 0x%08h 0x%08h", loss_not_executed, loss_not_delivered));
-        if (loss_not_executed[29:8] != 0 || loss_not_delivered[29:8] != 0)
-          tb_error($sformatf("host: loss event words 0x%08h 0x%08h have reserved bits set",
-                             loss_not_executed, loss_not_delivered));
-        // named [31], cut or not sent [30], tag [7:0], as the interface defines the two words
-        if (loss_not_executed[31] != loss_not_delivered[31] || loss_not_executed[7:0] != loss_not_delivered[7:0])
-          tb_error($sformatf("host: loss event words 0x%08h 0x%08h disagree on named or tag",
-                             loss_not_executed, loss_not_delivered));
-        parse_state = HEADER;
-      end
+      frame_state = crc32_update(frame_state, word);
+      if (event_position == 0) loss_not_executed = word;
+      else loss_not_delivered = word;
       event_position++;
+      if (event_position == 2) begin
+        checking_event = 1;
+        parse_state = CHECK;
+      end
+    endfunction
+
+    function void event_checked();
+      loss_events++;
+      tb_note($sformatf("host: loss event 0x%08h 0x%08h", loss_not_executed, loss_not_delivered));
+      // FRAME [29] in E1 alone
+      if (loss_not_executed[28:8] != 0 || loss_not_delivered[29:8] != 0)
+        tb_error($sformatf("host: loss event words 0x%08h 0x%08h have reserved bits set",
+                           loss_not_executed, loss_not_delivered));
+      // named [31], cut or not sent [30], tag [7:0], as the interface defines the two words
+      if (loss_not_executed[31] != loss_not_delivered[31] || loss_not_executed[7:0] != loss_not_delivered[7:0])
+        tb_error($sformatf("host: loss event words 0x%08h 0x%08h disagree on named or tag",
+                           loss_not_executed, loss_not_delivered));
+      if (card_loss) begin
+        card_loss = 0;
+        frame_error_expected = 0;
+        frame_recoveries++;
+        resync();
+        if (auto_resend) resend_lost();
+      end
     endfunction
 
     function void complete(Transfer transfer, logic [3:0] status);
@@ -217,34 +356,54 @@
       if (transfer.outcome() == ST_SDRAM_ERROR && !transfer.sdram_error_allowed)
         tb_error($sformatf("host: %s ended with an SDRAM error%s", transfer.describe(),
                            transfer.op == OP_MEM_READ ? $sformatf(", good count %0d", transfer.good_count) : ""));
+      if (transfer.outcome() == ST_LINK_TIMEOUT && !link_timeouts_allowed)
+        tb_error($sformatf("host: %s ended with the link time-out%s", transfer.describe(),
+                           transfer.op == OP_MEM_READ ? $sformatf(", good count %0d", transfer.good_count) : ""));
     endfunction
 
     function bit awaiting_trailer();
       return parse_state == TRAILER;
     endfunction
 
-    // the trailer closes every memory read admitted with status 0
+    // a word that cannot belong to the response stream, or a response CRC that does not match, is
+    // treated as a loss: the host resets the bridge and recovers from the card's loss event
+    function void frame_failure(string reason);
+      bit expected = response_flip_hit || order_errors_allowed;
+      response_mismatches++;
+      if (expected) tb_note({"host: ", reason});
+      else tb_error({"host: ", reason});
+      response_flip_hit = 0;
+      parse_state = HUNT;
+      reset_due = 1;
+    endfunction
+
+    // the trailer closes every memory read admitted with status 0, its fields judged once its CRC
+    // has checked good
     function void take_trailer(logic [31:0] word);
+      if (word[31:28] != TRAILER_MARKER || word[23:16] != receiving.tag) begin
+        frame_failure($sformatf("0x%08h follows the %0d data words of %s, its trailer expected", word,
+                                receiving.data.size(), receiving.describe()));
+        return;
+      end
+      frame_state = crc32_update(frame_state, word);
+      receiving_trailer = word;
+      parse_state = CHECK;
+    endfunction
+
+    function void trailer_checked(logic [31:0] word);
       Transfer transfer = receiving;
       logic [3:0] status = word[27:24];
       int count = int'(word[15:0]);
-      parse_state = HEADER;
-      if (word[31:28] != TRAILER_MARKER || word[23:16] != transfer.tag) begin
-        // taken as the next header, so that a card without trailers fails on every read
-        tb_error($sformatf("host: 0x%08h follows the %0d data words of %s, its trailer expected", word,
-                           transfer.data.size(), transfer.describe()));
-        transfer.good_count = -1;
-        complete(transfer, ST_OK);
-        consume_header(word);
-        return;
-      end
       transfer.read_status = status;
       transfer.good_count = count;
-      if (status != ST_OK && status != ST_SDRAM_ERROR)
+      if (status == ST_ORDER_ERROR) order_trailers++;
+      if (!(status inside {ST_OK, ST_SDRAM_ERROR} || (status == ST_LINK_TIMEOUT && link_timeouts_allowed) ||
+            (status == ST_ORDER_ERROR && order_errors_allowed)))
         tb_error($sformatf("host: trailer 0x%08h of %s has status %0d", word, transfer.describe(), status));
       if (count > transfer.length || (status == ST_OK && count != transfer.length))
         tb_error($sformatf("host: trailer 0x%08h of %s has status %0d and good count %0d", word,
                            transfer.describe(), status, count));
+      if (status == ST_ORDER_ERROR) return;
       for (int i = count; i < transfer.data.size(); i++) begin
         if (transfer.data[i] !== 32'h0) begin
           tb_error($sformatf("host: %s word %0d is 0x%08h, beyond the good count %0d and not zero",
@@ -252,10 +411,33 @@
           break;
         end
       end
-      complete(transfer, ST_OK);
+    endfunction
+
+    function void take_check(logic [31:0] word);
+      logic [31:0] expected = ~frame_state;
+      if (word !== expected) begin
+        frame_failure($sformatf("CRC 0x%08h of the %s, 0x%08h computed", word,
+                                checking_event ? "loss event" : {"response to ", receiving.describe()}, expected));
+        return;
+      end
+      parse_state = HEADER;
+      if (checking_event) begin
+        checking_event = 0;
+        event_checked();
+      end else begin
+        if (receiving_header[15:0] != 16'(receiving.length) && !length_reported) begin
+          length_reported = 1;
+          tb_error($sformatf("host: response 0x%08h to %s carries length %0d", receiving_header,
+                             receiving.describe(), receiving_header[15:0]));
+        end
+        if (receiving.op == OP_MEM_READ && receiving_status == ST_OK) trailer_checked(receiving_trailer);
+        response_crc[receiving.serial] = word;
+        complete(receiving, receiving_status);
+      end
     endfunction
 
     function void consume(logic [31:0] word);
+      last_word_time = $realtime;
       history[0] = history[1];
       history[1] = history[2];
       history[2] = history[3];
@@ -280,18 +462,15 @@
         EVENT: take_event_word(word);
 
         DATA: begin
+          frame_state = crc32_update(frame_state, word);
           receiving.data.push_back(word);
-          if (receiving.data.size() == receiving.length) begin
-            if (receiving.op == OP_MEM_READ) begin
-              parse_state = TRAILER;
-            end else begin
-              complete(receiving, receiving_status);
-              parse_state = HEADER;
-            end
-          end
+          if (receiving.data.size() == receiving.length)
+            parse_state = receiving.op == OP_MEM_READ ? TRAILER : CHECK;
         end
 
         TRAILER: take_trailer(word);
+
+        CHECK: take_check(word);
 
         HEADER: consume_header(word);
       endcase
@@ -301,12 +480,16 @@
       logic [3:0] op = word[31:28];
       logic [3:0] status = word[27:24];
       logic [7:0] tag = word[23:16];
+      frame_state = crc32_update('1, word);
       if (word[31:16] == SYNC0_HIGH) begin
         sync_first = word;
         sync_position = 0;
         parse_state = SYNC;
       end else if (op == OP_LOSS_EVENT) begin
-        if (word != 32'hE0000002) tb_error($sformatf("host: loss event header 0x%08h", word));
+        if (word != 32'hE0000002) begin
+          frame_failure($sformatf("loss event header 0x%08h", word));
+          return;
+        end
         if (!event_expected) tb_error("host: loss event with no loss of the link");
         event_expected = 0;
         event_position = 0;
@@ -318,30 +501,25 @@
           event_expected = 0;
         end
         if (pending.size() == 0) begin
-          tb_error($sformatf("host: response 0x%08h without a request", word));
+          frame_failure($sformatf("response 0x%08h without a request", word));
           return;
         end
         transfer = pending[0];
         if (tag != transfer.tag || op != transfer.op) begin
-          tb_error($sformatf("host: response 0x%08h, the next one expected is for %s", word, transfer.describe()));
+          frame_failure($sformatf("response 0x%08h, the next one expected is for %s", word, transfer.describe()));
           return;
         end
         // a wrong length is reported once and the response taken, so that the test goes on
-        if (word[15:0] != 16'(transfer.length) && !length_reported) begin
-          length_reported = 1;
-          tb_error($sformatf("host: response 0x%08h to %s carries length %0d", word, transfer.describe(),
-                             word[15:0]));
-        end
+        receiving_header = word;
         transfer.data = {};
         transfer.read_status = 4'hF;
         transfer.good_count = -1;
-        if ((op == OP_REG_READ || op == OP_MEM_READ) && status == ST_OK) begin
-          receiving = transfer;
-          receiving_status = status;
-          parse_state = DATA;
-        end else begin
-          complete(transfer, status);
-        end
+        receiving = transfer;
+        receiving_status = status;
+        checking_event = 0;
+        if ((op == OP_REG_READ || op == OP_MEM_READ) && status == ST_OK) parse_state = DATA;
+        else parse_state = CHECK;
+        if (status == ST_BAD_FRAME) bad_frame_sync_due = 1;
       end
     endfunction
 
@@ -352,13 +530,18 @@
 
     // the driver hears of a loss at once: words already received count, a partial response is dropped
     function void lose_link();
-      if (parse_state == DATA || parse_state == TRAILER) begin
+      if (parse_state == DATA || parse_state == TRAILER ||
+          (parse_state == CHECK && !checking_event && receiving.data.size() > 0)) begin
         truncated_responses++;
         tb_note($sformatf("host: response to %s cut short after %0d words", receiving.describe(),
                           receiving.data.size()));
         receiving.data = {};
       end
       parse_state = HUNT;
+      checking_event = 0;
+      card_loss = 0;
+      frame_error_expected = 0;
+      bad_frame_sync_due = 0;
       in_hunt_for_loss = 1;
       expect_sync = 1;
       card_seq_valid = 0;
@@ -429,6 +612,20 @@
       end
     endtask
 
+    // the card's loss event after a request that failed its CRC, taken by the parser itself
+    task await_frame_recovery(int count = 1);
+      int waited = 0;
+      int target = frame_recoveries + count;
+      while (frame_recoveries < target) begin
+        tick(100);
+        if (++waited == 10000) begin
+          tb_error($sformatf("host: %0d of %0d loss events after a request frame error within 10 ms",
+                             count - (target - frame_recoveries), count));
+          return;
+        end
+      end
+    endtask
+
     // after the card's sync frame and event: the host's sync frame, and the transfers to resend
     function void resync();
       Transfer waiting [$];
@@ -471,4 +668,29 @@
       foreach (lost[i]) send(lost[i]);
       lost = {};
     endfunction
+
+    // a response CRC mismatch, or no word for 50 ms while a response is owed and the host drains,
+    // is answered with a bridge reset, as a loss
+    task supervise();
+      real quiet_since = 0.0;
+      forever begin
+        bit owed;
+        #1000;
+        owed = pending.size() > 0 && !expect_sync && reset_n && !stop_request && drain_stall == 0 &&
+               tx_stall == 0 && tx_budget != 0;
+        if (!owed || last_word_time > quiet_since) quiet_since = owed ? last_word_time : $realtime;
+        if (owed && $realtime - quiet_since >= RESPONSE_TIMEOUT) begin
+          tb_note($sformatf("host: no word from the card for %.1f ms with %s owed", RESPONSE_TIMEOUT / 1.0e6,
+                            pending[0].describe()));
+          reset_due = 1;
+        end
+        if (reset_due) begin
+          reset_due = 0;
+          reset_recoveries++;
+          pulse_reset(2000.0);
+          recover(auto_resend);
+          quiet_since = $realtime;
+        end
+      end
+    endtask
   endclass

@@ -75,7 +75,7 @@ package tb_pkg;
   localparam logic [31:0] REG_BUF1_DROP_HI = 32'h1B;
 
   localparam logic [31:0] CARD_ID = 32'h46444B31;
-  localparam logic [31:0] CARD_VERSION = 32'h00030000;
+  localparam logic [31:0] CARD_VERSION = 32'h00040000;
 
   // memory map, 32-bit word addresses
   localparam logic [24:0] SCAN_BUFFER_0 = 25'h0000000;

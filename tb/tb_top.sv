@@ -246,6 +246,7 @@ module tb_top;
     tb_note($sformatf("test %s, seed %0d", test_name, seed));
     bench.power_up();
     bench.run_test(test_name, known);
+    if (!known) bench.run_full_test(test_name, known);
     if (!known) tb_error($sformatf("unknown test %s", test_name));
     #2000;
     sdram_low.report();

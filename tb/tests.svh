@@ -25,8 +25,11 @@
       int run_error, run, second_run;
       Transfer reads [$];
       Transfer release_write, start_write;
+      Transfer checksum_reads [$];
       logic [31:0] words [$];
       logic [31:0] status;
+      int computed_words;
+      logic [31:0] computed;
       load_case("smoke", first);
       load_case("second_geometry", second);
       if (!first.loaded || !second.loaded) return;
@@ -47,6 +50,10 @@
       start_write = host.start(OP_REG_WRITE, REG_START, 1, one_word(1));
       runs_requested++;
       second_run = runs_requested;
+      // the second run has started, but not ended, when these are read
+      checksum_reads.push_back(host.start(OP_REG_READ, REG_VOLUME_CRC, 1));
+      checksum_reads.push_back(host.start(OP_REG_READ, REG_VOLUME_WORDS, 1));
+      checksum_reads.push_back(host.start(OP_REG_READ, REG_VOLUME_RUN, 1));
 
       // the host stops draining for 3 ms halfway through the read data
       host.wait_words_from_card(host.words_from_card + longint'(first.volume.size() / 2));
@@ -64,6 +71,15 @@
       host.finish(start_write);
       expect_status(start_write, ST_OK);
       void'(compare_volume(first, words, "first volume read behind a stalled host"));
+      foreach (checksum_reads[i]) begin
+        host.finish(checksum_reads[i]);
+        expect_status(checksum_reads[i], ST_OK);
+      end
+      computed = writeback_crc(first, words, computed_words);
+      if (checksum_reads[0].data.size() == 1 && checksum_reads[1].data.size() == 1 &&
+          checksum_reads[2].data.size() == 1)
+        expect_checksum(first, checksum_reads[0].data[0], checksum_reads[1].data[0], checksum_reads[2].data[0],
+                        computed, computed_words, 1, "first volume, checksum read behind the next START");
 
       wait_run_end(second, second_run, run_error);
       check_run(second, run_error);
@@ -436,7 +452,7 @@
       word_array_t words = pattern(64, 32'h8);
       host.tx_stall = 1000000;
       write = host.start(OP_MEM_WRITE, SCAN_BUFFER_0, 64, words);
-      stop_after_words(2 + 64, 20);
+      stop_after_words(2 + 64 + 1, 20);
       host.tx_stall = 0;
       host.recover(1);
       expect_event(0, 1, 0, write, "write received whole");
@@ -474,7 +490,7 @@
       // stopped with the whole response in the chip and none of it read by the host
       host.drain_stall = 1000000;
       read = host.start(OP_MEM_READ, VOLUME_BASE, 512);
-      host.wait_words_from_card(host.words_from_card + 514);
+      host.wait_words_from_card(host.words_from_card + 1 + 512 + 2);
       host.stop_clock(3000.0);
       host.drain_stall = 0;
       host.recover(1);
@@ -490,28 +506,28 @@
       write_register(REG_RELEASE, 1, ST_OK);
     endtask
 
-    // a commit cut in each of its parts
+    // a commit cut in each of its parts; without its CRC word it is not received whole
     task test_clock_stop_register();
       logic [3:0] code;
       logic [31:0] status;
       int run, run_error;
       scan_case_t empty;
       empty.name = "empty header";
-      for (int part = 0; part < 4; part++) begin
+      for (int part = 0; part < 5; part++) begin
         Transfer commit_write;
         int buffer = part % 2;
-        bit executed = part >= 2;
+        bit executed = part >= 3;
         write_memory(buffer == 0 ? SCAN_BUFFER_0 : SCAN_BUFFER_1, pattern(64, 32'h0), ST_OK);
-        // header, address and data word, then a response that the chip does not take
-        if (part == 3) host.tx_stall = 1000000;
+        // header, address, data word and CRC, then a response that the chip does not take
+        if (part == 4) host.tx_stall = 1000000;
         else host.feed_budget = part + 1;
         commit_write = host.start(OP_REG_WRITE, REG_COMMIT, 1, one_word(buffer));
-        stop_after_words(part == 3 ? 3 : part + 1, 20);
+        stop_after_words(part == 4 ? 4 : part + 1, 20);
         host.feed_budget = -1;
         host.tx_stall = 0;
         host.recover(1);
         // a response to a write received whole may or may not have reached the chip before the stop
-        expect_event(!executed, part == 2 ? -1 : 1, 0, commit_write, $sformatf("commit cut in part %0d", part));
+        expect_event(!executed, part == 3 ? -1 : 1, 0, commit_write, $sformatf("commit cut in part %0d", part));
         host.finish(commit_write);
         // an executed commit is never sent again, a cut one exactly once more
         if (commit_write.sends != (executed ? 1 : 2))
@@ -607,7 +623,8 @@
       host.send_sync(stale);
       host.outgoing.push_back({OP_REG_READ, 4'h0, 8'hEE, 16'd1});
       host.outgoing.push_back(REG_ID);
-      host.words_queued += 2;
+      host.outgoing.push_back(crc32_words('{{OP_REG_READ, 4'h0, 8'hEE, 16'd1}, REG_ID}));
+      host.words_queued += 3;
       // the parser fails the test on any response to the ignored header
       host.tick(500);
       host.resync();
@@ -787,7 +804,7 @@
       host.drain_stall = 1000000;
       words_before = host.words_from_card;
       cut_write_by_sdram_reset(write, words, address);
-      host.wait_words_from_card(words_before + 1);
+      host.wait_words_from_card(words_before + 2);
       host.tick(20);
       host.stop_clock(3000.0);
       host.drain_stall = 0;
@@ -1409,8 +1426,9 @@
       if (!status[20] || status[17] || status[24] || status[25])
         tb_error($sformatf("STATUS 0x%08h after a run with window misses, WINDOW_MISS alone expected", status));
 
-      // every voxel without a miss equals the model, bit for bit
+      // every voxel without a miss equals the model, bit for bit, and the checksum the words read
       read_volume(scan, 4096, words);
+      check_checksum(scan, words, 0, "volume with window misses");
       differing = 0;
       compared = 0;
       if (words.size() != scan.volume.size()) begin
@@ -1632,6 +1650,678 @@
       expect_steps(scan);
     endtask
 
+    // request frame check
+
+    function word_array_t record_payload(input record_t record);
+      word_array_t words = new[record.words.size()];
+      foreach (record.words[i]) words[i] = record.words[i];
+      return words;
+    endfunction
+
+    // the words the upload puts at an offset of the buffer, zero where it puts none
+    function word_array_t upload_image(input scan_case_t scan, input int offset, input int length);
+      word_array_t words = new[length];
+      int position = 0;
+      foreach (words[i]) words[i] = 32'h0;
+      while (position < scan.upload.size() && scan.upload[position] != 32'hFFFFFFFF) begin
+        int start_word = int'(scan.upload[position]);
+        int count = int'(scan.upload[position + 1]);
+        for (int i = 0; i < count; i++)
+          if (start_word + i >= offset && start_word + i < offset + length)
+            words[start_word + i - offset] = scan.upload[position + 2 + i];
+        position += 2 + count;
+      end
+      return words;
+    endfunction
+
+    // the scan uploaded but for one record, which the test sends itself
+    task upload_but(input scan_case_t scan, input record_t records [$], input int chosen);
+      record_t rest [$];
+      foreach (records[i]) if (i != chosen) rest.push_back(records[i]);
+      tb_note($sformatf("upload %s but the record at 0x%07h of %0d words", scan.name, records[chosen].offset,
+                        records[chosen].words.size()));
+      send_records(rest, SCAN_BUFFER_0);
+    endtask
+
+    // the card's own loss event after a request CRC failure names the request, with FRAME set,
+    // and only FRAME_ERROR and its count record it
+    task expect_frame_error(input Transfer named, input int losses_before, input string what);
+      logic [31:0] status, frame_errors;
+      int losses;
+      expect_event(1, 1, 0, named, what);
+      if (!host.loss_not_executed[29])
+        tb_error($sformatf("%s: loss event 0x%08h 0x%08h without FRAME", what, host.loss_not_executed,
+                           host.loss_not_delivered));
+      read_status(status);
+      if (!frame_error(status) || link_loss(status))
+        tb_error($sformatf("%s: STATUS 0x%08h, FRAME_ERROR set and LINK_LOSS clear expected", what, status));
+      read_register(REG_FRAME_ERROR_COUNT, frame_errors);
+      if (int'(frame_errors) != frame_errors_forced)
+        tb_error($sformatf("%s: FRAME_ERROR_COUNT is %0d, %0d expected", what, frame_errors, frame_errors_forced));
+      loss_count(losses);
+      if (losses != losses_before)
+        tb_error($sformatf("%s: LOSS_COUNT went from %0d to %0d", what, losses_before, losses));
+    endtask
+
+    // nothing behind the failed request took effect
+    task expect_no_start(input string what);
+      logic [31:0] status, runs;
+      read_status(status);
+      read_register(REG_RUN_COUNT, runs);
+      if (buffer_state(status, 0) != HOST || buffer_state(status, 1) != HOST || start_pending(status) ||
+          run_active(status) || int'(runs) != runs_requested)
+        tb_error($sformatf("%s: STATUS 0x%08h, RUN_COUNT %0d, both buffers with the host and no start expected",
+                           what, status, runs));
+    endtask
+
+    // a write, then COMMIT 0 and START 0 behind it, the write's header bit flipped by the caller
+    task pipelined_scan_end(input logic [31:0] address, input word_array_t payload, output Transfer write,
+                            output Transfer commit_write, output Transfer start_write);
+      write = host.start(OP_MEM_WRITE, address, payload.size(), payload);
+      commit_write = host.start(OP_REG_WRITE, REG_COMMIT, 1, one_word(0));
+      start_write = host.start(OP_REG_WRITE, REG_START, 1, one_word(0));
+    endtask
+
+    // the transfers end with status 0, one of them START
+    task resend_and_run(input scan_case_t scan, input Transfer transfers [$]);
+      int run, run_error;
+      host.auto_resend = 1;
+      host.resend_lost();
+      foreach (transfers[i]) begin
+        host.finish(transfers[i]);
+        expect_status(transfers[i], ST_OK);
+      end
+      runs_requested++;
+      run = runs_requested;
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      check_volume(scan, 4096, {scan.name, " after the frame error"});
+      write_register(REG_RELEASE, 1, ST_OK);
+    endtask
+
+    // a view write whose length loses its highest bit, so the card takes the CRC from the payload
+    task test_frame_error_header();
+      scan_case_t scan;
+      record_t records [$];
+      Transfer write, commit_write, start_write;
+      int chosen = -1, losses, flip_bit, received;
+      logic [31:0] address;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+      upload_records(scan, 4096, 128, records);
+      for (int i = records.size() / 2; i < records.size(); i++)
+        if ($countones(records[i].words.size()) >= 2) begin
+          chosen = i;
+          break;
+        end
+      if (chosen < 0) begin
+        tb_error("no record of the upload has a length with two bits set");
+        return;
+      end
+      upload_but(scan, records, chosen);
+      loss_count(losses);
+
+      flip_bit = $clog2(records[chosen].words.size() + 1) - 1;
+      received = records[chosen].words.size() - (1 << flip_bit);
+      address = 32'(SCAN_BUFFER_0) + records[chosen].offset;
+      frame_errors_forced = 1;
+      host.auto_resend = 0;
+      host.flip_next_request(0, flip_bit);
+      pipelined_scan_end(address, record_payload(records[chosen]), write, commit_write, start_write);
+      host.await_frame_recovery();
+      expect_frame_error(write, losses, "write with a flipped length bit");
+      expect_no_start("after the write with a flipped length bit");
+      expect_buffer(0, HOST, 1, "after the write with a flipped length bit");
+      check_drop_range(0, address, address + 32'(received));
+      resend_and_run(scan, '{write, commit_write, start_write});
+    endtask
+
+    // a view write moved by one view, which the card writes as it arrives and must mark
+    task test_frame_error_address();
+      scan_case_t scan;
+      record_t records [$];
+      Transfer write, commit_write, start_write;
+      int chosen = -1, losses, last_offset;
+      logic [31:0] address, moved;
+      logic [3:0] code;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+      upload_records(scan, 4096, 128, records);
+      last_offset = records[records.size() - 1].offset;
+      for (int i = records.size() / 4; i < records.size(); i++)
+        if (records[i].offset >= 32'h10000 && !records[i].offset[15] &&
+            records[i].offset + 32'h8000 + records[i].words.size() <= last_offset) begin
+          chosen = i;
+          break;
+        end
+      if (chosen < 0) begin
+        tb_error("no record of the upload can be moved by 0x8000 words onto another view");
+        return;
+      end
+      upload_but(scan, records, chosen);
+      loss_count(losses);
+
+      address = 32'(SCAN_BUFFER_0) + records[chosen].offset;
+      moved = address ^ 32'h8000;
+      frame_errors_forced = 1;
+      host.auto_resend = 0;
+      host.flip_next_request(1, 15);
+      pipelined_scan_end(address, record_payload(records[chosen]), write, commit_write, start_write);
+      host.await_frame_recovery();
+      expect_frame_error(write, losses, "write with a flipped address bit");
+      expect_no_start("after the write with a flipped address bit");
+      expect_buffer(0, HOST, 1, "after the write with a flipped address bit");
+      // the payload went to the address received, so that range is the one marked
+      check_drop_range(0, moved, moved + 32'(records[chosen].words.size()));
+
+      // the resent write leaves the moved range marked, so the host rewrites it
+      host.auto_resend = 1;
+      host.resend_lost();
+      host.finish(write);
+      expect_status(write, ST_OK);
+      host.finish(commit_write);
+      expect_status(commit_write, ST_INCOMPLETE);
+      host.finish(start_write);
+      expect_status(start_write, ST_REFUSED);
+      host.mem_write(moved, upload_image(scan, int'(moved - 32'(SCAN_BUFFER_0)), records[chosen].words.size()), code);
+      if (code != ST_OK) tb_error($sformatf("rewrite of the moved range: status %0d", code));
+      expect_buffer(0, HOST, 0, "after the moved range was rewritten");
+      commit_write = host.start(OP_REG_WRITE, REG_COMMIT, 1, one_word(0));
+      start_write = host.start(OP_REG_WRITE, REG_START, 1, one_word(0));
+      resend_and_run(scan, '{commit_write, start_write});
+    endtask
+
+    // COMMIT 0 read as COMMIT 1, with START 0 behind it
+    task test_frame_error_register_data();
+      scan_case_t scan;
+      Transfer commit_write, start_write, id_read;
+      int losses;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      loss_count(losses);
+
+      frame_errors_forced = 1;
+      host.auto_resend = 0;
+      host.flip_next_request(2, 0);
+      commit_write = host.start(OP_REG_WRITE, REG_COMMIT, 1, one_word(0));
+      start_write = host.start(OP_REG_WRITE, REG_START, 1, one_word(0));
+      id_read = host.start(OP_REG_READ, REG_ID, 1);
+      host.await_frame_recovery();
+      expect_frame_error(commit_write, losses, "COMMIT with a flipped data bit");
+      expect_no_start("after COMMIT with a flipped data bit");
+      expect_buffer(0, HOST, 0, "after COMMIT with a flipped data bit");
+      resend_and_run(scan, '{commit_write, start_write, id_read});
+    endtask
+
+    // a payload bit flipped and the bridge clock stopped before the card's answer reaches the chip
+    task test_frame_error_payload_stop();
+      scan_case_t scan;
+      record_t records [$];
+      Transfer write, commit_write, start_write;
+      int chosen, losses, syncs;
+      logic [31:0] address, status;
+      logic [31:0] frame_errors;
+      longint taken;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+      upload_records(scan, 4096, 128, records);
+      chosen = records.size() / 2;
+      upload_but(scan, records, chosen);
+      loss_count(losses);
+
+      address = 32'(SCAN_BUFFER_0) + records[chosen].offset;
+      frame_errors_forced = 1;
+      host.auto_resend = 0;
+      taken = host.words_to_card;
+      syncs = host.syncs_seen;
+      host.flip_next_request(2 + records[chosen].words.size() / 2, 7);
+      pipelined_scan_end(address, record_payload(records[chosen]), write, commit_write, start_write);
+      host.wait_words_to_card(taken + 3 + longint'(records[chosen].words.size()));
+      host.tick(5);
+      if (host.syncs_seen != syncs) tb_error("the card's sync frame reached the host before the clock stop");
+      host.stop_clock(3000.0);
+      host.recover(0);
+
+      // one frame error and one loss of the clock
+      expect_event(1, 1, 0, write, "write with a flipped payload bit, then a clock stop");
+      if (!host.loss_not_executed[29])
+        tb_error($sformatf("loss event 0x%08h 0x%08h without FRAME after a payload CRC failure and a clock stop",
+                           host.loss_not_executed, host.loss_not_delivered));
+      read_register(REG_FRAME_ERROR_COUNT, frame_errors);
+      if (frame_errors != 1) tb_error($sformatf("FRAME_ERROR_COUNT is %0d, 1 expected", frame_errors));
+      read_status(status);
+      if (!frame_error(status) || !link_loss(status))
+        tb_error($sformatf("STATUS 0x%08h, FRAME_ERROR and LINK_LOSS expected after a frame error and a clock stop",
+                           status));
+      begin
+        int losses_after;
+        loss_count(losses_after);
+        if (losses_after != losses + 1)
+          tb_error($sformatf("LOSS_COUNT went from %0d to %0d, the clock stop alone counts", losses, losses_after));
+      end
+      expect_no_start("after a payload CRC failure and a clock stop");
+      expect_buffer(0, HOST, 1, "after a payload CRC failure and a clock stop");
+      check_drop_range(0, address, address + 32'(records[chosen].words.size()));
+      resend_and_run(scan, '{write, commit_write, start_write});
+    endtask
+
+    // the CRC word itself flipped, in a memory write, a register write and a memory read
+    task test_frame_error_crc();
+      Transfer write, id_read, commit_write, read;
+      int losses;
+      logic [31:0] address = 32'(SCAN_BUFFER_1) + 32'h9000;
+      word_array_t words = pattern(64, 32'hC0C0_0000);
+      host.pacing = PACING_A;
+      loss_count(losses);
+
+      // memory write, its words already in SDRAM when the CRC fails
+      frame_errors_forced = 1;
+      host.auto_resend = 0;
+      host.flip_next_request(Host::REQUEST_CRC, 31);
+      write = host.start(OP_MEM_WRITE, address, words.size(), words);
+      id_read = host.start(OP_REG_READ, REG_ID, 1);
+      host.await_frame_recovery();
+      expect_frame_error(write, losses, "memory write with a flipped CRC bit");
+      expect_buffer(1, HOST, 1, "after a memory write with a flipped CRC bit");
+      check_drop_range(1, address, address + 32'(words.size()));
+      if (id_read.done) tb_error("the register read behind the failed write was answered");
+      host.auto_resend = 1;
+      host.resend_lost();
+      host.finish(write);
+      expect_status(write, ST_OK);
+      host.finish(id_read);
+      expect_status(id_read, ST_OK);
+      expect_buffer(1, HOST, 0, "after the failed write was resent");
+
+      // register write
+      frame_errors_forced = 2;
+      host.auto_resend = 0;
+      host.flip_next_request(Host::REQUEST_CRC, 0);
+      commit_write = host.start(OP_REG_WRITE, REG_COMMIT, 1, one_word(1));
+      host.await_frame_recovery();
+      expect_frame_error(commit_write, losses, "COMMIT with a flipped CRC bit");
+      expect_buffer(1, HOST, 0, "after COMMIT with a flipped CRC bit");
+      host.auto_resend = 1;
+      host.resend_lost();
+      host.finish(commit_write);
+      expect_status(commit_write, ST_OK);
+      expect_buffer(1, COMMITTED, 0, "after COMMIT was resent");
+
+      // memory read
+      frame_errors_forced = 3;
+      host.auto_resend = 0;
+      host.flip_next_request(Host::REQUEST_CRC, 16);
+      read = host.start(OP_MEM_READ, address, words.size());
+      host.await_frame_recovery();
+      expect_frame_error(read, losses, "memory read with a flipped CRC bit");
+      if (read.data.size() != 0) tb_error("the memory read with a flipped CRC bit was answered");
+      host.auto_resend = 1;
+      host.resend_lost();
+      host.finish(read);
+      expect_status(read, ST_OK);
+      check_pattern_read(read, words, "memory read resent after its CRC failed");
+    endtask
+
+    // one response bit flipped where the chip takes it, seen by the host, which resets and recovers
+    task test_frame_error_response();
+      Transfer read, id_read, commit_write;
+      int losses, losses_after;
+      word_array_t words = pattern(256, 32'hF11B0000);
+      logic [31:0] status;
+      host.pacing = PACING_A;
+      write_memory(VOLUME_BASE, words, ST_OK);
+      write_memory(SCAN_BUFFER_0, pattern(64, 32'h0), ST_OK);
+      loss_count(losses);
+
+      // memory read data word
+      read = host.start(OP_MEM_READ, VOLUME_BASE, words.size());
+      host.flip_response(read, 1 + 100, 3);
+      host.finish(read);
+      expect_status(read, ST_OK);
+      expect_event(0, 0, 0, read, "memory read with a flipped data bit");
+      check_pattern_read(read, words, "memory read after a flipped data bit");
+
+      // memory read trailer, its good count
+      read = host.start(OP_MEM_READ, VOLUME_BASE, words.size());
+      host.flip_response(read, 1 + words.size(), 0);
+      host.finish(read);
+      expect_status(read, ST_OK);
+      check_pattern_read(read, words, "memory read after a flipped trailer bit");
+
+      // register read data word, and its CRC word
+      id_read = host.start(OP_REG_READ, REG_ID, 1);
+      host.flip_response(id_read, 1, 0);
+      host.finish(id_read);
+      if (id_read.status != ST_OK || id_read.data[0] != CARD_ID)
+        tb_error($sformatf("ID read after a flipped data bit: status %0d", id_read.status));
+      id_read = host.start(OP_REG_READ, REG_ID, 1);
+      host.flip_response(id_read, 2, 31);
+      host.finish(id_read);
+      if (id_read.status != ST_OK || id_read.data[0] != CARD_ID)
+        tb_error($sformatf("ID read after a flipped CRC bit: status %0d", id_read.status));
+
+      // a COMMIT answered status 0 and seen as status 1; it took effect, so it is not resent
+      commit_write = host.start(OP_REG_WRITE, REG_COMMIT, 1, one_word(0));
+      host.flip_response(commit_write, 0, 24);
+      host.finish(commit_write);
+      if (!commit_write.response_lost || commit_write.sends != 1)
+        tb_error($sformatf("COMMIT with a flipped status bit: sent %0d times, response lost %0d, once and 1 expected",
+                           commit_write.sends, commit_write.response_lost));
+      expect_buffer(0, COMMITTED, 0, "after COMMIT with a flipped response status bit");
+
+      if (host.response_mismatches != 5 || host.reset_recoveries != 5)
+        tb_error($sformatf("%0d response mismatches and %0d bridge resets, 5 of each expected",
+                           host.response_mismatches, host.reset_recoveries));
+      loss_count(losses_after);
+      if (losses_after != losses + 5)
+        tb_error($sformatf("LOSS_COUNT went from %0d to %0d over five bridge resets", losses, losses_after));
+      read_status(status);
+      if (frame_error(status)) tb_error($sformatf("STATUS 0x%08h has FRAME_ERROR with no request flipped", status));
+    endtask
+
+    // host pauses and clock stops longer than the link bound
+
+    localparam int HOST_PAUSE_CLOCKS = 400000;
+
+    task expect_no_link_timeout(input string what);
+      logic [31:0] status, count;
+      read_status(status);
+      read_register(REG_LINK_TIMEOUT_COUNT, count);
+      if (link_timeout(status) || count != 0)
+        tb_error($sformatf("%s: STATUS 0x%08h, LINK_TIMEOUT_COUNT %0d", what, status, count));
+    endtask
+
+    task paused_read(input word_array_t words, input string what);
+      Transfer read;
+      read = host.start(OP_MEM_READ, VOLUME_BASE, words.size());
+      host.wait_words_from_card(host.words_from_card + 1 + words.size() / 4);
+      tb_note($sformatf("host stops draining for %.1f ms", HOST_PAUSE_CLOCKS / 1.0e5));
+      host.drain_stall = HOST_PAUSE_CLOCKS;
+      while (host.drain_stall > 0) host.tick(100);
+      if (read.done) tb_error($sformatf("%s: the read ended during the pause", what));
+      host.finish(read);
+      expect_status(read, ST_OK);
+      check_pattern_read(read, words, what);
+      expect_no_link_timeout(what);
+    endtask
+
+    task test_host_pause_mid_read();
+      word_array_t words = pattern(20000, 32'h9A05E000);
+      host.pacing = PACING_A;
+      write_memory(VOLUME_BASE, words, ST_OK);
+      paused_read(words, "read paused by the host");
+      write_register(REG_CONTROL, 1, ST_OK);
+      host.refusal_edges = 5;
+      paused_read(words, "streamed read paused by the host");
+      write_register(REG_CONTROL, 0, ST_OK);
+    endtask
+
+    task test_host_pause_mid_write();
+      Transfer write;
+      logic [31:0] address = 32'(SCAN_BUFFER_1) + 32'h10000;
+      word_array_t words = pattern(20000, 32'h9A05F000);
+      word_array_t short_words = pattern(64, 32'h9A05F100);
+      host.pacing = PACING_A;
+
+      // in the payload
+      write = host.start(OP_MEM_WRITE, address, words.size(), words);
+      host.wait_words_to_card(host.words_to_card + 2 + words.size() / 4);
+      tb_note($sformatf("host stops feeding for %.1f ms in the payload", HOST_PAUSE_CLOCKS / 1.0e5));
+      host.feed_hold = 1;
+      host.tick(HOST_PAUSE_CLOCKS);
+      host.feed_hold = 0;
+      if (write.done) tb_error("the write ended during the pause in its payload");
+      host.finish(write);
+      expect_status(write, ST_OK);
+      expect_no_link_timeout("write paused in its payload");
+      expect_memory(address, words, "write paused in its payload");
+
+      // between the last payload word and the CRC
+      host.wait_drained();
+      host.feed_budget = 2 + short_words.size();
+      write = host.start(OP_MEM_WRITE, address, short_words.size(), short_words);
+      tb_note($sformatf("host holds the CRC word for %.1f ms", HOST_PAUSE_CLOCKS / 1.0e5));
+      host.tick(HOST_PAUSE_CLOCKS);
+      if (write.done) tb_error("the write ended without its CRC word");
+      host.feed_budget = -1;
+      host.finish(write);
+      expect_status(write, ST_OK);
+      expect_no_link_timeout("write paused before its CRC");
+      expect_memory(address, short_words, "write paused before its CRC");
+    endtask
+
+    // the bridge clock stops for 2 ms once the card has taken a whole write, while its completion
+    // is owed; the released rules report it executed with its response not sent
+    task test_clock_stop_completion_owed();
+      Transfer write;
+      int losses, losses_after;
+      longint taken, sent;
+      logic [31:0] address = 32'(SCAN_BUFFER_1) + 32'h20000;
+      word_array_t words = pattern(4096, 32'hC0DE0000);
+      host.pacing = PACING_A;
+      loss_count(losses);
+      taken = host.words_to_card;
+      sent = host.words_from_card;
+      write = host.start(OP_MEM_WRITE, address, words.size(), words);
+      host.wait_words_to_card(taken + 3 + words.size());
+      host.tick(10);
+      if (host.words_from_card != sent) tb_error("the write's response reached the chip before the clock stop");
+      host.stop_clock(2.0e6);
+      host.recover(1);
+      expect_event(0, 1, 0, write, "write taken whole, clock stopped for 2 ms");
+      if (host.loss_not_executed[29]) tb_error("FRAME set in the loss event of a clock stop");
+      if (!write.response_lost) tb_error("the write taken whole was not reported executed");
+      expect_no_link_timeout("clock stopped for 2 ms with a completion owed");
+      loss_count(losses_after);
+      if (losses_after != losses + 1)
+        tb_error($sformatf("LOSS_COUNT went from %0d to %0d over one clock stop", losses, losses_after));
+      expect_buffer(1, HOST, 0, "after the clock stop");
+      expect_memory(address, words, "write executed during the clock stop");
+    endtask
+
+    // volume checksum
+
+    // the checksum registers read after RELEASE has let the next run start, which has cleared the
+    // scaler's own CRC by then
+    task test_checksum_after_next_start();
+      scan_case_t first, second;
+      int run, second_run, run_error, computed_words;
+      logic [31:0] words [$];
+      logic [31:0] status, steps, first_steps, runs, crc, count, volume_run, computed;
+      load_case("smoke", first);
+      load_case("shift_calibration", second);
+      if (!first.loaded || !second.loaded) return;
+      host.pacing = PACING_A;
+      if (first.checksum[0] == second.checksum[0])
+        tb_error("the two cases have the same volume checksum, so the test cannot tell their runs apart");
+
+      upload(first, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      upload(second, SCAN_BUFFER_1, 4096, 128);
+      commit(1);
+      start(1, second_run);
+      wait_run_end(first, run, run_error);
+      check_run(first, run_error);
+      read_volume(first, 4096, words);
+      void'(compare_volume(first, words, "first volume"));
+      read_register(REG_STEP_COUNT, first_steps);
+
+      write_register(REG_RELEASE, 1, ST_OK);
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        read_status(status);
+        read_register(REG_STEP_COUNT, steps);
+        read_register(REG_RUN_COUNT, runs);
+        if (run_active(status) && int'(runs) == second_run && steps != 0 && steps != first_steps) break;
+        #2000;
+      end
+      if (!run_active(status) || int'(runs) != second_run || steps == 0 || steps == first_steps)
+        tb_error($sformatf("the second run is not under way: STATUS 0x%08h, RUN_COUNT %0d, STEP_COUNT %0d", status,
+                           runs, steps));
+      read_register(REG_VOLUME_CRC, crc);
+      read_register(REG_VOLUME_WORDS, count);
+      read_register(REG_VOLUME_RUN, volume_run);
+      computed = writeback_crc(first, words, computed_words);
+      expect_checksum(first, crc, count, volume_run, computed, computed_words, 1,
+                      "first volume, checksum read during the next run");
+
+      wait_run_end(second, second_run, run_error);
+      check_run(second, run_error);
+      check_volume(second, 4096, "second volume");
+      write_register(REG_RELEASE, 1, ST_OK);
+    endtask
+
+    // streaming read-back
+
+    task set_stream(input bit on);
+      logic [31:0] value;
+      write_register(REG_CONTROL, on, ST_OK);
+      read_register(REG_CONTROL, value);
+      if (value !== 32'(on)) tb_error($sformatf("CONTROL reads 0x%08h after %0d was written", value, on));
+    endtask
+
+    // a chip that refuses for five edges or more, once in a while for long
+    function void board_refusals();
+      host.refusal_edges = 5;
+      host.tx_long_per_mille = 10;
+      host.tx_long_min = 5;
+      host.tx_long_max = 40;
+      host.refusals = 0;
+      host.refused_words = 0;
+      host.shortest_refusal = 0;
+    endfunction
+
+    task test_stream_readback(input bit paced);
+      scan_case_t scan;
+      int run, run_error;
+      logic [31:0] status;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = paced ? pacing_b : PACING_A;
+      upload(scan, SCAN_BUFFER_0, paced ? 16 * 128 : 4096, 128);
+      commit(0);
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+
+      set_stream(1);
+      board_refusals();
+      check_volume(scan, paced ? 1000 : 4096, paced ? "volume streamed, paced host" : "volume streamed");
+      tb_note($sformatf("%0d refusals during the read-back, %0d words refused, the shortest %0d edges",
+                        host.refusals, host.refused_words, host.shortest_refusal));
+      if (host.refused_words == 0) tb_error("the chip refused no word the card offered during the read-back");
+      if (host.shortest_refusal < 5)
+        tb_error($sformatf("a refusal of %0d edges, the chip model broke the board requirement", host.shortest_refusal));
+      read_status(status);
+      if (order_error(status)) tb_error($sformatf("STATUS 0x%08h has ORDER_ERROR against a chip within the rule", status));
+      set_stream(0);
+      write_register(REG_RELEASE, 1, ST_OK);
+    endtask
+
+    // CONTROL written between reads queued back to back, while a read response waits in the card
+    task test_stream_mode_switch();
+      Transfer reads [$], writes [$];
+      Transfer id_read, control_on, control_off;
+      int starts [] = '{0, 1000, 2000, 500, 0, 1500};
+      int lengths [] = '{1000, 1000, 1000, 1000, 3000, 1500};
+      word_array_t words = pattern(3000, 32'h5A170000);
+      host.pacing = pacing_b;
+      board_refusals();
+      write_memory(VOLUME_BASE, words, ST_OK);
+
+      host.drain_stall = 20000;
+      reads.push_back(host.start(OP_MEM_READ, 32'(VOLUME_BASE) + 32'(starts[0]), lengths[0]));
+      writes.push_back(host.start(OP_REG_WRITE, REG_CONTROL, 1, one_word(1)));
+      reads.push_back(host.start(OP_MEM_READ, 32'(VOLUME_BASE) + 32'(starts[1]), lengths[1]));
+      id_read = host.start(OP_REG_READ, REG_ID, 1);
+      reads.push_back(host.start(OP_MEM_READ, 32'(VOLUME_BASE) + 32'(starts[2]), lengths[2]));
+      writes.push_back(host.start(OP_REG_WRITE, REG_CONTROL, 1, one_word(0)));
+      reads.push_back(host.start(OP_MEM_READ, 32'(VOLUME_BASE) + 32'(starts[3]), lengths[3]));
+      writes.push_back(host.start(OP_REG_WRITE, REG_CONTROL, 1, one_word(1)));
+      control_on = host.start(OP_REG_READ, REG_CONTROL, 1);
+      reads.push_back(host.start(OP_MEM_READ, 32'(VOLUME_BASE) + 32'(starts[4]), lengths[4]));
+      writes.push_back(host.start(OP_REG_WRITE, REG_CONTROL, 1, one_word(0)));
+      reads.push_back(host.start(OP_MEM_READ, 32'(VOLUME_BASE) + 32'(starts[5]), lengths[5]));
+      control_off = host.start(OP_REG_READ, REG_CONTROL, 1);
+
+      foreach (reads[r]) begin
+        word_array_t expected = new[lengths[r]];
+        foreach (expected[i]) expected[i] = words[starts[r] + i];
+        host.finish(reads[r]);
+        expect_status(reads[r], ST_OK);
+        check_pattern_read(reads[r], expected, $sformatf("read %0d around the mode writes", r));
+      end
+      foreach (writes[i]) begin
+        host.finish(writes[i]);
+        expect_status(writes[i], ST_OK);
+      end
+      host.finish(id_read);
+      if (id_read.status != ST_OK || id_read.data[0] != CARD_ID)
+        tb_error($sformatf("ID read between the mode writes: status %0d", id_read.status));
+      host.finish(control_on);
+      host.finish(control_off);
+      if (control_on.status != ST_OK || control_on.data[0] != 32'd1 || control_off.status != ST_OK ||
+          control_off.data[0] != 32'd0)
+        tb_error($sformatf("CONTROL read %0d and %0d between the mode writes, 1 and 0 expected",
+                           control_on.data.size() > 0 ? control_on.data[0] : 32'hX,
+                           control_off.data.size() > 0 ? control_off.data[0] : 32'hX));
+      if (host.shortest_refusal < 5)
+        tb_error($sformatf("a refusal of %0d edges, the chip model broke the board requirement", host.shortest_refusal));
+    endtask
+
+    // single-edge refusals break the streaming rule: every read either ends whole and equal, or
+    // the host learns of it from the trailer or the response CRC
+    task test_stream_order_error();
+      Transfer reads [$];
+      int flagged = 0, resent = 0;
+      word_array_t words = pattern(2048, 32'h0BD30000);
+      logic [31:0] status;
+      host.pacing = PACING_A;
+      write_memory(VOLUME_BASE, words, ST_OK);
+      set_stream(1);
+
+      host.order_errors_allowed = 1;
+      host.tx_blip_per_mille = 100;
+      for (int r = 0; r < 8; r++) reads.push_back(host.start(OP_MEM_READ, VOLUME_BASE, words.size()));
+      fork
+        begin
+          while (host.response_mismatches == 0 && host.order_trailers == 0 && !reads[reads.size() - 1].done)
+            host.tick(10);
+          host.tx_blip_per_mille = 0;
+        end
+      join_none
+      foreach (reads[r]) begin
+        host.finish(reads[r]);
+        if (reads[r].sends > 1) resent++;
+        if (reads[r].outcome() == ST_ORDER_ERROR) flagged++;
+        else begin
+          expect_status(reads[r], ST_OK);
+          check_pattern_read(reads[r], words, $sformatf("streamed read %0d with single-edge refusals", r));
+        end
+      end
+      host.tx_blip_per_mille = 0;
+      tb_note($sformatf("%0d trailers with status 8, %0d response mismatches, %0d reads resent, %0d refusals",
+                        host.order_trailers, host.response_mismatches, resent, host.refusals));
+      if (flagged + host.response_mismatches == 0)
+        tb_error("no read ended with status 8 or a response mismatch under single-edge refusals");
+      read_status(status);
+      if (!order_error(status))
+        tb_error($sformatf("STATUS 0x%08h without ORDER_ERROR after single-edge refusals", status));
+      write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
+      read_status(status);
+      if (order_error(status)) tb_error($sformatf("ERROR_CLEAR left ORDER_ERROR set, STATUS 0x%08h", status));
+      host.order_errors_allowed = 0;
+
+      // memory is untouched and the one-word mode reads it whole
+      set_stream(0);
+      expect_memory(VOLUME_BASE, words, "read after the order errors");
+    endtask
+
     task run_test(input string name, output bit known);
       known = 1;
       case (name)
@@ -1683,6 +2373,21 @@
         "shift_rule_edges": test_shift_rule_edges();
         "shift_commit_during_run": test_shift_commit_during_run();
         "shift_reset_engine_mid_fetch": test_shift_reset_engine_mid_fetch();
+        "frame_error_header": test_frame_error_header();
+        "frame_error_address": test_frame_error_address();
+        "frame_error_register_data": test_frame_error_register_data();
+        "frame_error_payload_stop": test_frame_error_payload_stop();
+        "frame_error_crc": test_frame_error_crc();
+        "frame_error_response": test_frame_error_response();
+        "host_pause_mid_read": test_host_pause_mid_read();
+        "host_pause_mid_write": test_host_pause_mid_write();
+        "clock_stop_completion_owed": test_clock_stop_completion_owed();
+        "checksum_after_next_start": test_checksum_after_next_start();
+        "stream_readback_pacing_a": test_stream_readback(0);
+        "stream_readback_pacing_b": test_stream_readback(1);
+        "stream_mode_switch": test_stream_mode_switch();
+        "stream_order_error": test_stream_order_error();
         default: run_fault_test(name, known);
       endcase
+      if (known) check_fault_counters();
     endtask
