@@ -11,11 +11,11 @@ RATE_VERILATOR_OPT ?= --threads 1 -O3 -CFLAGS -O3
 
 RATE_RTL := rtl/engine/engine_pkg.sv $(filter-out rtl/engine/engine_pkg.sv,$(sort $(wildcard rtl/engine/*.sv))) \
             $(sort $(wildcard rtl/sdram/*.sv)) $(sort $(wildcard rtl/lib/*.sv)) \
-            rtl/top/memory_crossings.sv rtl/top/sdram_pads.sv
+            rtl/top/memory_crossings.sv rtl/top/sdram_pads.sv rtl/link/reset_ctrl.sv
 RATE_STANDIN := $(addprefix tb/standin/,ODDRX1F.sv OFS1P3DX.sv OFS1P3BX.sv IFS1P3DX.sv BB.sv)
 RATE_TB := tb/tb_pkg.sv tb/sdram_model.sv tb/rate/rate_top.sv
 
-.PHONY: rate-case rate-build rate-run rate-check rate-full rate-full-shift rate-views
+.PHONY: rate-case rate-build rate-run rate-check rate-check-engine rate-full rate-full-shift rate-views
 
 # the full-size case is large, so it stays out of tests/cases and the CI case set
 $(RATE_CASE)/expect.memh: $(RATE_CFG) $(MODEL_BUILD)/fdk_cases
@@ -57,18 +57,30 @@ rate-full: rate-case rate-build
 	  grep -q '^PASS rate run$$' $(RATE_DIR)/report_full.txt && [ $$status = 0 ]
 
 # one tile with every sample of view 0 disturbed, one uploaded word flipped, the read words of the
-# bus attribution misplaced, both limits set below the figures of that tile and no slack for the
-# step period during the upload: each check must fail
+# bus attribution misplaced, the three limits set below the figures of that tile and no slack for
+# the step period during the upload: each check must fail
 rate-check: rate-case rate-build
 	$(RATE_OBJ)/Vrate_top +case=$(RATE_CASE) +steps=38 +corrupt_view=0 +cycle_limit=640000000 +busy_limit=15 \
-	    +upload_step=0 +upload_views=2 +corrupt_upload=32800 +shadow_capture=0 +period_slack=-1 \
+	    +upload_step=0 +upload_views=2 +corrupt_upload=32800 +shadow_capture=0 +period_slack=-1 +link_limit=16 \
 	    > $(RATE_DIR)/check.log 2>&1; \
 	  missed=0; \
-	  for check in volume rate 'sdram occupancy' upload 'upload period' 'bus attribution'; do \
+	  for check in volume rate 'sdram occupancy' upload 'upload period' 'bus attribution' 'link wait'; do \
 	    if grep -q "^FAIL $$check:" $(RATE_DIR)/check.log; then echo "planted fault caught by the $$check check"; \
 	    else echo "FAIL planted fault not caught by the $$check check"; missed=1; fi; \
 	  done; \
 	  [ $$missed = 0 ]
+
+# One tile whose window reads in flight at the engine reset never return: the reset controller's
+# own bound must fire and fail the run. It is kept out of rate-check because the sdram reset that
+# the bound raises clears the subsystem's busy counter, which fails the bus attribution as well
+# and would hide whether that check catches its own planted fault.
+rate-check-engine: rate-case rate-build
+	$(RATE_OBJ)/Vrate_top +case=$(RATE_CASE) +steps=38 +withhold_idle > $(RATE_DIR)/check_engine.log 2>&1; \
+	  grep -v '^\[' $(RATE_DIR)/check_engine.log; \
+	  if grep -q '^FAIL engine bound:.* [1-9][0-9]* engine time-outs$$' $(RATE_DIR)/check_engine.log && \
+	     grep -q '^FAIL rate run$$' $(RATE_DIR)/check_engine.log; then \
+	    echo "planted fault caught by the engine bound check"; \
+	  else echo "FAIL planted fault not caught by the engine bound check"; exit 1; fi
 
 # the whole reconstruction of a scan with per-view detector shifts, in folders of its own so that
 # it can run beside rate-full

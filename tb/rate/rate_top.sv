@@ -9,10 +9,8 @@ module rate_top;
   logic clk_sdram_shift;
   logic clk_ctrl = 0;
   logic clk_bridge = 0;
-  logic rst_core_n = 0;
-  logic rst_sdram_n = 0;
-  logic rst_ctrl_n = 0;
-  logic rst_bridge_n = 0;
+  logic board_rst_n = 0;
+  logic rst_core_n, rst_sdram_n, rst_ctrl_n, rst_bridge_n;
 
   always #5 clk_core = ~clk_core;
   always #4 clk_sdram = ~clk_sdram;
@@ -61,6 +59,7 @@ module rate_top;
   logic [32:0] core_wb_word;
   logic        core_wb_ack_valid, core_wb_ack_err;
   logic [31:0] core_volume_crc, core_volume_words;
+  logic        core_run_start;
 
   engine_core engine (
     .clk(clk_core), .rst_n(rst_core_n),
@@ -76,11 +75,15 @@ module rate_top;
     .wb_valid(core_wb_valid), .wb_ready(core_wb_ready), .wb_word(core_wb_word),
     .wb_ack_valid(core_wb_ack_valid), .wb_ack_err(core_wb_ack_err));
 
+  // an idle engine takes every start, a busy one none, as in the card
+  assign core_run_start = core_start && !core_busy;
+
   // upload source, bridge domain
   logic        link_cmd_valid = 0;
   logic        link_cmd_ready;
   logic [24:0] link_cmd_addr = '0;
   logic [16:0] link_cmd_len = '0;
+  logic [3:0]  link_cmd_number = '0;
   logic        link_wdata_valid = 0;
   logic        link_wdata_ready;
   logic [31:0] link_wdata = '0;
@@ -89,6 +92,7 @@ module rate_top;
   logic        link_done_valid;
   logic [1:0]  link_done_status;
   logic [16:0] link_done_count;
+  logic [3:0]  link_done_number;
   logic        link_dma_open;
 
   // memory, sdram domain
@@ -120,11 +124,13 @@ module rate_top;
   logic        mem_done_valid;
   logic [1:0]  mem_done_status;
   logic [16:0] mem_done_count;
+  logic [3:0]  mem_cmd_number, mem_done_number;
+  logic        mem_abort, mem_run_start, mem_power_rst_n, mem_window_idle;
   logic        mem_link_lost, mem_init_done, mem_error;
   logic [31:0] mem_busy_cycles, mem_total_cycles;
 
   sdram_subsystem memory (
-    .clk(clk_sdram), .rst_n(rst_sdram_n),
+    .clk(clk_sdram), .rst_n(rst_sdram_n), .power_rst_n(mem_power_rst_n),
     .sd_addr(sd_addr_o), .sd_ba(sd_ba_o), .sd_cke(sd_cke_o), .sd_cs_n(sd_cs_n_o),
     .sd_ras_n(sd_ras_n_o), .sd_cas_n(sd_cas_n_o), .sd_we_n(sd_we_n_o), .sd_dqm(sd_dqm_o),
     .sd_dq_o(sd_dq_o), .sd_dq_oe(sd_dq_oe), .sd_dq_i(sd_dq_i),
@@ -132,16 +138,18 @@ module rate_top;
     .wreq_addr(mem_wreq_addr), .wreq_tag(mem_wreq_tag),
     .wrsp_valid(mem_wrsp_valid), .wrsp_data(mem_wrsp_data),
     .wrsp_tag(mem_wrsp_tag), .wrsp_err(mem_wrsp_err), .wrsp_free(mem_wrsp_free),
-    .wb_open(mem_wb_open), .wb_valid(mem_wb_valid), .wb_ready(mem_wb_ready), .wb_word(mem_wb_word),
+    .wb_open(mem_wb_open), .run_start(mem_run_start),
+    .wb_valid(mem_wb_valid), .wb_ready(mem_wb_ready), .wb_word(mem_wb_word),
     .wb_ack_valid(mem_wb_ack_valid), .wb_ack_err(mem_wb_ack_err),
     .dma_cmd_valid(mem_cmd_valid), .dma_cmd_ready(mem_cmd_ready),
     .dma_cmd_write(mem_cmd_write), .dma_cmd_addr(mem_cmd_addr), .dma_cmd_len(mem_cmd_len),
+    .dma_cmd_number(mem_cmd_number), .dma_abort(mem_abort),
     .dma_wdata_valid(mem_wdata_valid), .dma_wdata_ready(mem_wdata_ready),
     .dma_wdata(mem_wdata),
     .dma_rdata_valid(mem_rdata_valid), .dma_rdata_ready_space(mem_rdata_space),
     .dma_rdata(mem_rdata),
     .dma_done_valid(mem_done_valid), .dma_done_status(mem_done_status),
-    .dma_done_count(mem_done_count),
+    .dma_done_count(mem_done_count), .dma_done_number(mem_done_number),
     .link_lost(mem_link_lost),
     .init_done(mem_init_done), .error_sticky(mem_error),
     .cnt_busy_cycles(mem_busy_cycles), .cnt_total_cycles(mem_total_cycles));
@@ -157,29 +165,90 @@ module rate_top;
     .core_wrsp_tag(core_wrsp_tag), .core_wrsp_err(core_wrsp_err),
     .core_wb_valid(core_wb_valid), .core_wb_ready(core_wb_ready), .core_wb_word(core_wb_word),
     .core_wb_ack_valid(core_wb_ack_valid), .core_wb_ack_err(core_wb_ack_err),
+    .core_run_start(core_run_start),
     .link_cmd_valid(link_cmd_valid), .link_cmd_ready(link_cmd_ready),
     .link_cmd_write(1'b1), .link_cmd_addr(link_cmd_addr), .link_cmd_len(link_cmd_len),
+    .link_cmd_number(link_cmd_number),
     .link_wdata_valid(link_wdata_valid), .link_wdata_ready(link_wdata_ready),
     .link_wdata(link_wdata),
     .link_rdata_valid(link_rdata_valid), .link_rdata_ready(1'b1), .link_rdata(link_rdata),
     .link_done_valid(link_done_valid), .link_done_ready(1'b1),
     .link_done_status(link_done_status), .link_done_count(link_done_count),
-    .link_dma_open(link_dma_open), .link_lost(1'b0),
+    .link_done_number(link_done_number),
+    .link_dma_open(link_dma_open), .link_abort(1'b0), .link_flush(1'b0), .link_lost(1'b0),
     .mem_wreq_valid(mem_wreq_valid), .mem_wreq_ready(mem_wreq_ready),
     .mem_wreq_addr(mem_wreq_addr), .mem_wreq_tag(mem_wreq_tag),
     .mem_wrsp_valid(mem_wrsp_valid), .mem_wrsp_data(mem_wrsp_data),
     .mem_wrsp_tag(mem_wrsp_tag), .mem_wrsp_err(mem_wrsp_err), .mem_wrsp_free(mem_wrsp_free),
     .mem_wb_open(mem_wb_open), .mem_wb_valid(mem_wb_valid), .mem_wb_ready(mem_wb_ready), .mem_wb_word(mem_wb_word),
     .mem_wb_ack_valid(mem_wb_ack_valid), .mem_wb_ack_err(mem_wb_ack_err),
+    .mem_run_start(mem_run_start),
     .mem_cmd_valid(mem_cmd_valid), .mem_cmd_ready(mem_cmd_ready),
     .mem_cmd_write(mem_cmd_write), .mem_cmd_addr(mem_cmd_addr), .mem_cmd_len(mem_cmd_len),
+    .mem_cmd_number(mem_cmd_number), .mem_abort(mem_abort),
     .mem_wdata_valid(mem_wdata_valid), .mem_wdata_ready(mem_wdata_ready),
     .mem_wdata(mem_wdata),
     .mem_rdata_valid(mem_rdata_valid), .mem_rdata_space(mem_rdata_space),
     .mem_rdata(mem_rdata),
     .mem_done_valid(mem_done_valid), .mem_done_status(mem_done_status),
-    .mem_done_count(mem_done_count),
-    .mem_link_lost(mem_link_lost));
+    .mem_done_count(mem_done_count), .mem_done_number(mem_done_number),
+    .mem_link_lost(mem_link_lost), .mem_power_rst_n(mem_power_rst_n),
+    .mem_window_idle(mem_window_idle));
+
+  // Reset controller of the card. The run end reaches it through a toggle synchronizer, a few
+  // cycles before the card's done crossing would deliver it, so its wait is counted from earlier.
+  // A cut run is ended by an engine reset.
+  localparam int ENGINE_BOUND = 2048;
+
+  logic engine_reset = 0;
+  logic run_ended, core_ready, sdram_ready, start_allowed, engine_timeout;
+  logic idle_withheld = 0;
+  logic done_toggle = 0;
+  logic done_toggle_ctrl, done_toggle_seen;
+
+  always_ff @(posedge clk_core)
+    if (core_done) done_toggle <= !done_toggle;
+
+  sync_bits done_sync (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(done_toggle), .q(done_toggle_ctrl));
+
+  always_ff @(posedge clk_ctrl or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) done_toggle_seen <= 1'b0;
+    else             done_toggle_seen <= done_toggle_ctrl;
+
+  assign run_ended = done_toggle_ctrl != done_toggle_seen;
+
+  reset_ctrl #(.ENGINE_BOUND(ENGINE_BOUND)) resets (
+    .clk_core(clk_core), .clk_sdram(clk_sdram), .clk_ctrl(clk_ctrl), .clk_bridge(clk_bridge),
+    .pll_lock(1'b1), .board_rst_n(board_rst_n),
+    .engine_reset(engine_reset), .sdram_reset(1'b0), .link_sdram_reset(1'b0), .run_ended(run_ended),
+    .bridge_recover(1'b0), .window_idle(mem_window_idle && !idle_withheld),
+    .rst_core_n(rst_core_n), .rst_sdram_n(rst_sdram_n), .rst_ctrl_n(rst_ctrl_n), .rst_bridge_n(rst_bridge_n),
+    .core_ready(core_ready), .sdram_ready(sdram_ready), .start_allowed(start_allowed),
+    .engine_timeout(engine_timeout));
+
+  // Engine wait: ctrl cycles from the run end, or from the engine reset that cuts a run, until
+  // the reset controller lets the engine start again, and the highest count of its bound.
+  bit withhold_idle = 0;
+  bit end_seen = 0;
+  bit end_released = 0;
+  longint end_wait = 0;
+  int engine_timeouts = 0;
+  int engine_longest_count = 0;
+
+  always @(posedge clk_ctrl) begin
+    if (engine_timeout) engine_timeouts++;
+    if (int'(resets.bound_count) > engine_longest_count) engine_longest_count = int'(resets.bound_count);
+
+    if (run_ended || engine_reset) begin
+      end_seen = 1;
+      end_wait = 0;
+      // planted fault: the window reads in flight at the end never return
+      if (withhold_idle) idle_withheld <= 1'b1;
+    end else if (end_seen && !end_released) begin
+      end_wait++;
+      if (core_ready && start_allowed) end_released = 1;
+    end
+  end
 
   // i/o cells of the card
   wire [1:0]  sd_clk;
@@ -353,9 +422,39 @@ module rate_top;
   longint upload_core_start = 0;
   longint upload_core_end = 0;
 
+  // link wait limit, the parser's bound of 2**17 bridge cycles
+  longint link_limit = 1 << 17;
+  bit link_waiting;
+  longint link_wait = 0;
+  longint link_longest_wait = 0;
+  upload_state_t link_longest_state = UPLOAD_IDLE;
+  int link_longest_command = -1;
+
   always @(posedge clk_bridge) begin
     bridge_cycle++;
     if (link_dma_open && !upload_go) bridge_clock_on = 0;
+
+    // Link wait, taken before this edge moves the upload on. A cycle counts as the parser's bound
+    // counts it in S_DMA_CMD, S_WRITE_DATA and S_DMA_DONE, the host side always being ready here:
+    // a command not taken, a payload word refused, or no completion with the command's number.
+    // The completion wait starts right after the last payload word, a few cycles before the
+    // parser's would (it first takes the frame check word), so the figure is an upper bound.
+    case (upload_state)
+      UPLOAD_COMMAND: link_waiting = link_cmd_valid && !link_cmd_ready;
+      UPLOAD_DATA:    link_waiting = link_wdata_valid && !link_wdata_ready;
+      UPLOAD_DONE:    link_waiting = !(link_done_valid && link_done_number == link_cmd_number);
+      default:        link_waiting = 0;
+    endcase
+    if (link_dma_open && link_waiting) begin
+      link_wait++;
+      if (link_wait > link_longest_wait) begin
+        link_longest_wait = link_wait;
+        link_longest_state = upload_state;
+        link_longest_command = command_index;
+      end
+    end else begin
+      link_wait = 0;
+    end
 
     // completions are drained at every edge, as the link does between transfers
     if (link_done_valid) begin
@@ -363,10 +462,11 @@ module rate_top;
         tb_error($sformatf("dma completion (status %0d, count %0d) with no write waiting for it",
                            link_done_status, link_done_count));
       end else begin
-        if (link_done_status != 2'd0 || int'(link_done_count) != command_length[command_index]) begin
-          tb_error($sformatf("dma write %0d at offset 0x%06x ended with status %0d and count %0d, length %0d",
+        if (link_done_status != 2'd0 || int'(link_done_count) != command_length[command_index] ||
+            link_done_number != link_cmd_number) begin
+          tb_error($sformatf("dma write %0d at offset 0x%06x ended with status %0d, count %0d and number %0d, length %0d and number %0d",
                              command_index, command_offset[command_index], link_done_status,
-                             link_done_count, command_length[command_index]));
+                             link_done_count, link_done_number, command_length[command_index], link_cmd_number));
           upload_done_errors++;
         end
         command_index++;
@@ -382,6 +482,7 @@ module rate_top;
           link_cmd_valid <= 1'b1;
           link_cmd_addr <= SCAN_BUFFER_1 + 25'(command_offset[command_index]);
           link_cmd_len <= 17'(command_length[command_index]);
+          link_cmd_number <= link_cmd_number + 4'd1;
         end
       end
     end
@@ -395,6 +496,7 @@ module rate_top;
           link_cmd_valid <= 1'b1;
           link_cmd_addr <= SCAN_BUFFER_1 + 25'(command_offset[0]);
           link_cmd_len <= 17'(command_length[0]);
+          link_cmd_number <= link_cmd_number + 4'd1;
           tb_note($sformatf("upload of the next scan started: %0d words in %0d writes to 0x%07x",
                             upload_total, command_offset.size(), SCAN_BUFFER_1));
         end
@@ -440,6 +542,15 @@ module rate_top;
         bridge_cycle - upload_first_cycle > 100_000_000)
       tb_fatal("upload has not finished after 100,000,000 bridge cycles");
   end
+
+  function automatic string wait_name(upload_state_t state);
+    case (state)
+      UPLOAD_COMMAND: return "command not taken";
+      UPLOAD_DATA:    return "payload word refused";
+      UPLOAD_DONE:    return "completion owed";
+      default:        return "none";
+    endcase
+  endfunction
 
   // planted fault: one uploaded word is sent with a bit flipped
   function automatic logic [31:0] upload_word(int offset);
@@ -743,8 +854,9 @@ module rate_top;
     int mismatches, upload_mismatches = 0;
     int rule_errors;
     int report = 0;
-    bit rate_met, busy_met, upload_met = 1, period_met = 1, attribution_met;
+    bit rate_met, busy_met, upload_met = 1, period_met = 1, attribution_met, link_met = 1, engine_met;
     real upload_ns, upload_rate;
+    string release_state, end_event;
 
     // errors raised by the part models and the monitors during the run
     rule_errors = error_count;
@@ -882,6 +994,14 @@ module rate_top;
                    upload_period_max <= other_period_max + period_slack;
       $display("%s upload period: %0d cycles at most in %0d steps with upload traffic, %0d at most in the others",
                period_met ? "PASS" : "FAIL", upload_period_max, upload_step_count, other_period_max);
+
+      // a wait as long as the limit already fires the bound
+      link_met = upload_state == UPLOAD_FINISHED && link_longest_wait < link_limit;
+      $display("%s link wait: longest %0d bridge cycles, %s of write %0d, limit %0d",
+               link_met ? "PASS" : "FAIL", link_longest_wait, wait_name(link_longest_state), link_longest_command,
+               link_limit);
+    end else begin
+      $display("link wait: not measured, no upload in this run");
     end
     $display("sdram writes into rows of the running scan: %0d", buffer0_writes);
     if (buffer0_writes != 0) tb_error("a write reached the running scan");
@@ -923,9 +1043,21 @@ module rate_top;
     $display("%s sdram occupancy: %.2f %% mean, %.2f %% busiest step, %.2f %% busiest window, limit %.1f %%",
              busy_met ? "PASS" : "FAIL", engine_share, worst_engine_share, 100.0 * busiest_window / WINDOW_CYCLES,
              busy_limit);
+    engine_met = end_released && engine_timeouts == 0 && end_wait < ENGINE_BOUND;
+    if (end_released) release_state = "free";
+    else release_state = "still not free";
+    if (full) end_event = "run end";
+    else end_event = "engine reset that cut the run";
+    $display("%s engine bound: engine %s to start %0d ctrl cycles after the %s, bound count at most %0d of %0d, %0d engine time-outs",
+             engine_met ? "PASS" : "FAIL", release_state, end_wait, end_event, engine_longest_count, ENGINE_BOUND,
+             engine_timeouts);
+    if (!end_seen) tb_error("the reset controller saw no run end and no engine reset");
+    else if (!end_released) tb_error("the engine was not free to start again after the end");
+
     if (rule_errors == 0) $display("PASS sdram rules: no error");
     else $display("FAIL sdram rules: %0d errors, first: %s", rule_errors, first_error);
-    if (error_count == 0 && rate_met && busy_met && upload_met && period_met && attribution_met)
+    if (error_count == 0 && rate_met && busy_met && upload_met && period_met && attribution_met && link_met &&
+        engine_met)
       $display("PASS rate run");
     else $display("FAIL rate run");
   endtask
@@ -945,6 +1077,8 @@ module rate_top;
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     void'($value$plusargs("busy_limit=%f", busy_limit));
     void'($value$plusargs("period_slack=%d", period_slack));
+    void'($value$plusargs("link_limit=%d", link_limit));
+    withhold_idle = $test$plusargs("withhold_idle");
     test_name = "rate";
     if (upload_limit < 1 || upload_limit > 65535) tb_fatal($sformatf("+upload_words=%0d is not a memory write length", upload_limit));
 
@@ -954,13 +1088,10 @@ module rate_top;
     if (upload_step >= run_steps) tb_fatal($sformatf("+upload_step=%0d is not inside the measured steps", upload_step));
     window_limit = int'(busy_limit / 100.0 * WINDOW_CYCLES);
 
-    // sdram released first, as the reset controller does
-    #200 rst_sdram_n = 1;
-    #1000 rst_core_n = 1;
-    rst_ctrl_n = 1;
-    #300 rst_bridge_n = 1;
+    #200 board_rst_n = 1;
     while (!mem_init_done) @(posedge clk_core);
     repeat (100) @(posedge clk_core);
+    while (!(core_ready && start_allowed)) @(posedge clk_core);
     core_start <= 1'b1;
     engine_started = 1;
     @(posedge clk_core);
@@ -975,6 +1106,13 @@ module rate_top;
     while (tiles_done < run_steps / groups) @(posedge clk_core);
     while (upload_step >= 0 && upload_state != UPLOAD_FINISHED) @(posedge clk_core);
     tb_note($sformatf("%0d steps started, %0d tiles written back", steps_started, tiles_done));
+
+    // a cut run is ended by an engine reset, with the next step's window reads still in flight
+    if (run_steps != total_steps) begin
+      @(posedge clk_ctrl) engine_reset <= 1'b1;
+      @(posedge clk_ctrl) engine_reset <= 1'b0;
+    end
+    for (int n = 0; n < 4 * ENGINE_BOUND && !end_released && engine_timeouts == 0; n++) @(posedge clk_ctrl);
     summarize();
     $finish;
   end
