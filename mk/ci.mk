@@ -6,13 +6,13 @@ CI_CHECKS = cases pin-check -- \
             pin-plan-check-negative \
             standin-check fpga-check-selftest sim-4state sim-sdram-check sim-lint engine-unit-test \
             bridge-tx-checks \
-            engine-core-unit-test sdram-unit-test link-unit-test sim-test pack -- \
-            mutants
+            engine-core-unit-test sdram-unit-test link-unit-test lib-fifo-gray-fault sim-test pack -- \
+            mutants unused-pins unused-pins-negative
 
 .PHONY: ci
 # one seed of the engine bench in CI, the other two stay with the unit's own target
 ci:
-	ENGINE_CORE_SEEDS=1 scripts/run_checks.sh $(CI_CHECKS)
+	ENGINE_CORE_SEEDS=1 SIM_JOBS=6 scripts/run_checks.sh $(CI_CHECKS)
 
 .PHONY: mutants
 mutants:
