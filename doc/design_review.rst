@@ -9,13 +9,19 @@ bridge link protocol was then reviewed again by model checking (see the link pro
 the specification), and its findings are listed here in the same way. Rows F1 to F18 were found
 after integration, by reading the code, by probes in the testbenches, by the structural crossing
 check and by the full-size runs. Rows D1 and D2 come from a review of the per-view detector shifts
-of release 1.1, made in the same way before their design work. Every fix below is part of the
-architecture or the specification.
+of release 1.1, made in the same way before their design work, and rows E1 to E9 from a review of
+the integrity and recovery changes of release 1.2, worked through normal operation, limits,
+errors, mode changes and budgets. Every fix below is part of the architecture or the
+specification.
 
-A row stays open until the test or run that covers it exists and passes. The status column gives
-the state at release 1.1 (commit 92c068f): the full-size runs of its release run, and the CI set
-as the README names it. Figures from earlier runs name their commit. Serious means that the card would give a wrong volume, hang or lose host
-data in a case that normal use reaches. Minor means a wrong figure or a misleading counter.
+A row stays open until the test or run that covers it exists and passes. The status column gives the
+state at release 1.1 (commit 92c068f): the full-size runs of its release run, and the CI set as the
+README names it. Figures from earlier runs name their commit. The status of rows E1 to E9 is that
+of the release 1.2 test run, listed under Release 1.2 tests in the verification description, and
+of the run records that they name. The full-size runs ``make rate-full-shift`` and ``make
+readback-full`` have not been run on the release 1.2 RTL. Serious means that the card would give a wrong volume, hang
+or lose host data in a case that normal use reaches. Minor means a wrong figure or a misleading
+counter.
 
 Findings
 ========
@@ -176,7 +182,8 @@ Findings
        arrive within one source period of each other, a LUT RAM read register bounded from the
        write clock, or data held behind a handshake request. Each source clock of an endpoint is
        judged on its own.
-     - ``make crossing-check`` on the routed design, ``make crossing-check-planted``
+     - ``make crossing-check`` on the routed design, ``make crossing-check-planted``; from release
+       1.2 the Gray assertion in ``async_fifo`` and ``make sim-gray-fault``
      - passes on seed 1 of the release 1.1 run (1,035 paths, 16 Gray pointers, largest skew 0.62 ns
        against 8 ns); fails as it must on the planted path (run record of the planted crossing,
        commit 4ffa5d6)
@@ -288,9 +295,12 @@ Findings
        fate three edges after choosing it, so no transmitter is order-safe against single-edge
        refusals at more than one word per three edges. One word in flight is kept.
      - ``make bridge-tx-model``, ``bridge-tx-test``, ``bridge-tx-stream-5``,
-       ``bridge-tx-stream-4-negative``
+       ``bridge-tx-stream-4-negative``; from release 1.2 the streaming mode selected by
+       CONTROL.STREAM, tb cases ``stream_readback_pacing_a``, ``stream_readback_pacing_b``,
+       ``stream_mode_switch``, ``stream_order_error`` and ``make readback-full``
      - open, not met: 0.333 words per clock, 0.299 with refusals, volume read back in 252 to
-       281 ms against 84 ms. The whole scan stays within 8 s.
+       281 ms against 84 ms. The whole scan stays within 8 s. The four stream tb cases pass in the
+       release 1.2 test run, and ``make readback-full`` is pending.
    * - F9
      - Header words R6 and out_mul at or above 2^18 are cut to 18 bits and run with a wrong
        geometry.
@@ -398,7 +408,8 @@ Findings
      - tb cases ``shift_calibration_pacing_a``, ``shift_calibration_pacing_b``,
        ``shift_commit_during_run``, ``shift_reset_engine_mid_fetch``; ``make sim-shift-fault``;
        ``lane_coord_tb`` and ``lane_tb`` change the live origin inputs after step_start; full-length
-       run with calibration-like shifts
+       run with calibration-like shifts; from release 1.2 ``make sim-origin-fault`` (the next step's
+       origin in the last columns of a step)
      - tb cases pass on the RTL of c74f0ad; with the live origin planted ``shift_calibration_pacing_a``
        fails (218,060 window misses, 65,097 of 65,536 volume words differ), because the lanes also
        pick up the next step's window origins and idle lanes' zero origins, so the fault is not silent
@@ -416,6 +427,121 @@ Findings
      - passes: each edge of the shifted axis rule accepted, one unit past each edge and the words
        0x01000800 and 0xFFF00800 end with code 2 and no step; a check of the low 20 bits alone runs
        both wrap cases to the end with code 0
+   * - E1
+     - The host stops draining for 20 ms in the middle of a 65,535-word volume read. A link bound
+       counted in ``clk_ctrl`` cycles runs through the pause and ends a good read with an error. So
+       does a write paused in its payload, and a transfer waiting for its DMA completion across a
+       bridge clock stop longer than the bound.
+     - serious
+     - The link bound counts bridge clock cycles, so it stops with the clock, and only while the
+       parser waits for another domain with the host side ready. It is held at zero while the link
+       is lost. Longest legitimate wait about 115 us, bound 2^17 cycles (1.31 ms).
+     - tb cases ``host_pause_mid_read``, ``host_pause_mid_write``, ``clock_stop_completion_owed``,
+       each ending as the loss rules say with LINK_TIMEOUT_COUNT zero; the time-out counters at
+       zero at the end of every CI test that forces no fault and of the full-length run
+     - open: the three tb cases pass in the release 1.2 test run; the CI set has not been run with
+       the counters in its epilogue, and ``make rate-full-shift`` is pending
+   * - E2
+     - A 4,096-word write loses its last payload word between the crossing and the DMA channel. The
+       bound fires and the crossings are reset, but the channel still waits for one word. The next
+       write's first word completes the old write at the old address, the old completion is taken
+       for the new one, and every later write lands one word low with status 0.
+     - serious
+     - At the bound the channel's command is aborted in the sdram domain and its completion taken
+       and dropped before the crossings are reset as a whole. A second bound raises an SDRAM
+       reset. Every completion echoes its 4-bit command number, and the parser ignores any other.
+     - tb cases ``lost_dma_completion``, ``lost_payload_word``, ``lost_read_word``: status 7, then
+       writes, reads and a whole scan equal to the model
+     - open: in the release 1.2 test run each transfer ends with status 7 after one or two link
+       bounds and the next write, read and scan pass, but the three tests fail on checks of their
+       own testbench that are not finished
+   * - E3
+     - A connector flips a payload bit of a 32,768-word write, then the bridge clock stops before
+       the response reaches the chip. The loss event names the write as executed, the host never
+       sees a returned CRC, commits and starts, and the volume is wrong while its checksum matches.
+     - serious
+     - Every request ends with a CRC word. A register transfer or memory read takes effect only
+       after it has checked good, and a memory write's payload is written as it arrives and
+       checked at its CRC word. A failure is a loss at that transfer: not executed, range marked
+       incomplete, the rest dropped by the hunt, FRAME set in the event. The message model has
+       the CRC failure as a loss cause.
+     - model runs ``request_crc_failure``, ``response_crc_failure``, ``bug_failed_crc_executed``
+       and ``bug_host_takes_failed_frame`` (the last two must fail); tb case
+       ``frame_error_payload_stop``; ``make sim-crc-fault``
+     - passes: the four model runs end as required (run record "Message model with the frame
+       check", 605f4de); ``frame_error_payload_stop`` passes and ``make sim-crc-fault`` catches
+       its fault in the release 1.2 test run
+   * - E4
+     - A bit error in the address word of a scan write moves it by one view, and a payload CRC
+       alone would match with the volume wrong. A flipped data bit of COMMIT or START acts on the
+       other buffer.
+     - serious
+     - The CRC covers every word of every frame, requests and responses, register transfers and
+       the loss event included. Departure: a memory write is placed by its received address and
+       length, so a corrupted one writes its payload before the CRC fails. In a scan buffer the
+       range written is marked, and COMMIT is refused until it is rewritten. A write moved into a
+       free or host-held volume is not marked (see Payload written before its CRC word in the
+       card interface description).
+     - tb cases ``frame_error_header``, ``frame_error_address``, ``frame_error_register_data``,
+       ``frame_error_crc``, ``frame_error_response``
+     - passes: the five tb cases in the release 1.2 test run; a write moved into the volume is
+       not tested
+   * - E5
+     - A malformed write-back burst is forced while a window fetch holds the port. The write-back
+       crossing fills, the engine's writeback module stops mid-burst, the closed port takes no
+       word and the run never ends. With room in the crossing, the faulty run's whole bursts are
+       written into the next run's volume when the port reopens.
+     - serious
+     - After the error acknowledgement the port drains and drops every word of the crossing until
+       the next run start, so the run ends with code 3 and the crossing is empty. The port reopens
+       at the next run start, before its first header.
+     - tb case ``malformed_writeback_full``: run code 3, then the next run's volume equal to the
+       model
+     - open: the tb case did not end within the 900 s limit in the release 1.2 test run
+   * - E6
+     - A bit-serial volume CRC needs 32 cycles a word, but the scaler hands over a word every
+       second cycle, so it misses words or throttles the drain.
+     - minor
+     - The CRC takes a word per cycle in a parallel update. The final value and count travel with
+       the run end.
+     - VOLUME_CRC and VOLUME_WORDS against the model's ``checksum.memh`` and the host's CRC of the
+       volume read back, in every CI test that reads a volume and in the full-length run with
+       calibration-like shifts (``make rate-full-shift``)
+     - open: the registers equal the model's checksum and the read-back CRC in every passing tb
+       case of the release 1.2 test run that reads a volume; the scaler's checksum equalled the
+       model's over 8,388,608 words in the full-length run at 941e29f (run record "Volume checksum
+       in the full-length run with calibration-like shifts"), before the registers existed;
+       ``make rate-full-shift`` on the release 1.2 RTL is pending
+   * - E7
+     - A host reads the volume, then sends RELEASE with a START pending, then reads the checksum
+       registers, which the next run has already cleared.
+     - minor
+     - Checksum, word count and run number are latched at run end into ctrl registers that change
+       only at the next run end.
+     - tb case ``checksum_after_next_start``
+     - passes in the release 1.2 test run
+   * - E8
+     - A COMMIT pipelined behind a corrupted write succeeds, and the committed buffer refuses the
+       rewrite until a run has used the corrupted scan.
+     - minor
+     - The request CRC makes the corrupted write a loss, so the COMMIT behind it is dropped by the
+       hunt unexecuted.
+     - tb case ``frame_error_payload_stop``, with COMMIT and START pipelined behind the write;
+       model cover of a write failed on its CRC with COMMIT and START behind it
+     - passes: the tb case in the release 1.2 test run, and the cover in ``request_crc_failure``
+       (run record "Message model with the frame check", 605f4de)
+   * - E9
+     - An engine reset bound that counts through an SDRAM init fires during the 100 us power-up
+       wait, and the SDRAM reset it raises restarts the wait.
+     - minor
+     - The engine bound counts only once the SDRAM init has completed (from the first idle level
+       after the sdram domain's release).
+     - tb cases ``engine_reset_during_init``, ``engine_reset_during_sdram_reset``,
+       ``window_read_lost_engine_reset``, ``run_start_after_error``; ``make engine-reset-test`` and
+       ``engine-reset-negative``
+     - open: the first two tb cases pass in the release 1.2 test run, ``engine-reset-test`` passes
+       19 of 19 and ``engine-reset-negative`` catches both faults; the last two tb cases end as
+       required but fail in their epilogue on the engine time-out count that they forced
 
 Tests and runs
 ==============
@@ -534,7 +660,7 @@ These are the names under which the testbench and the flow implement the checks 
      - ``smoke_pacing_a`` on the synthesized netlist with the ECP5 cell models
    * - ``make model``
      - run
-     - the link protocol model, five scenarios and eleven planted bugs
+     - the link protocol model, eight scenarios and twenty planted bugs
    * - ``fdk_envelope``
      - run
      - worst window over every tile and view of a geometry, unclipped
@@ -555,3 +681,54 @@ These are the names under which the testbench and the flow implement the checks 
      - run
      - full 256^3 x 300 reconstruction in Verilator with the SDRAM occupancy counters and an
        upload of the next scan
+   * - ``make rate-full-shift``
+     - run
+     - the full-length run with calibration-like shifts, with the volume checksum compared with the
+       model and with the CRC of the volume read back, and the time-out counters at zero
+   * - ``make readback-full``
+     - run
+     - a whole 256^3 volume reconstructed on the card (the 8-view full-size case) and streamed
+       back over the link
+   * - ``frame_error_header``, ``frame_error_address``, ``frame_error_register_data``,
+       ``frame_error_crc``
+     - tb cases
+     - one bit flipped in a request word, the transfer not executed, the event names it with
+       frame set
+   * - ``frame_error_payload_stop``
+     - tb case
+     - payload bit flipped with COMMIT and START behind the write, then a clock stop, recovery and
+       a whole scan
+   * - ``frame_error_response``
+     - tb case
+     - one bit flipped in a response, host's check fails and it recovers through ``bd_rst_n``
+   * - ``host_pause_mid_read``, ``host_pause_mid_write``, ``clock_stop_completion_owed``
+     - tb cases
+     - host pauses and a clock stop longer than the link bound, no time-out
+   * - ``lost_dma_completion``, ``lost_payload_word``, ``lost_read_word``
+     - tb cases
+     - forced losses inside the card, the link bound ends the transfer with status 7
+   * - ``window_read_lost_engine_reset``, ``engine_reset_during_init``,
+       ``engine_reset_during_sdram_reset``, ``run_start_after_error``
+     - tb cases
+     - the engine bound fires on a lost window read and nowhere else
+   * - ``malformed_writeback_full``
+     - tb case
+     - malformed write-back burst with the crossing full, run code 3, next volume clean
+   * - ``checksum_after_next_start``
+     - tb case
+     - checksum registers read after the next run has started
+   * - ``stream_readback_pacing_a``, ``stream_readback_pacing_b``, ``stream_mode_switch``,
+       ``stream_order_error``
+     - tb cases
+     - streaming read-back, mode changes between reads, order error against single-edge refusals
+   * - ``make sim-gray-fault``, ``make sim-origin-fault``, ``make sim-crc-fault``
+     - runs
+     - binary pointer in the DMA write crossing, next step's origin in the last columns, request
+       executed after its CRC failed; each must fail its test
+   * - ``make engine-reset-test``, ``make engine-reset-negative``
+     - unit testbench
+     - the engine bound and the run-start wait, and two planted faults of ``reset_ctrl``
+   * - ``make unused-pins``
+     - run
+     - the state of every unused pin read back from the packed bitstream, listed per bank in the
+       pin and bank plan

@@ -156,7 +156,7 @@ Transfers
 Framing
 -------
 
-The host sends transfers made of a header, an address word and a payload.
+The host sends transfers made of a header, an address word, a payload and a CRC word.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +169,8 @@ The host sends transfers made of a header, an address word and a payload.
      - register index, or SDRAM word address
    * - payload
      - one word for a register write, length words for a memory write, none otherwise
+   * - CRC
+     - frame check over every earlier word of the transfer (see Frame check)
 
 .. list-table::
    :header-rows: 1
@@ -176,36 +178,87 @@ The host sends transfers made of a header, an address word and a payload.
    * - Op
      - Transfer
      - Length
+     - Request words
      - Response data
    * - 1
      - register write
      - 1
+     - 4
      - none
    * - 2
      - register read
      - 1
+     - 3
      - one word when the status is 0
    * - 3
      - memory write
      - 1 to 65,535
+     - length + 3
      - none
    * - 4
      - memory read
      - 1 to 65,535
+     - 3
      - length words and a trailer when the status is 0
 
-The response header is op [31:28], status [27:24], tag [23:16], length [15:0], with the op, tag
-and length of the transfer. The card answers every transfer exactly once and in order, and takes
-the next header only after the chip has taken the last word of the previous response. A memory
-transfer must lie inside one region of the memory map (scan buffer 0, scan buffer 1, volume).
-Memory above word address 0x1BFFFFF is refused.
+The response header is op [31:28], status [27:24], tag [23:16], length [15:0], with the op, tag and
+length of the transfer. The response data follow the header, and every response ends with a CRC
+word, a response that carries only its status included. The card answers every transfer exactly once
+and in order, and takes the next header only after the chip has taken the last word of the previous
+response. A memory transfer must lie inside one region of the memory map (scan buffer 0, scan buffer
+1, volume). Memory above word address 0x1BFFFFF is refused.
+
+Frame check
+-----------
+
+Every request, response and loss event ends with a CRC word. The CRC is CRC-32 with the IEEE 802.3
+polynomial in its reflected form (0xEDB88320), an initial value of all ones and a final XOR of all
+ones. Each 32-bit word is fed least significant bit first, which gives the same value as the
+common byte-wise CRC-32 over the word's four bytes in little-endian order. The CRC of the single
+word 0x00000000 is 0x2144DF1C.
+
+.. list-table:: Words covered by the CRC word
+   :header-rows: 1
+
+   * - Frame
+     - Covered words
+   * - register write
+     - header, address, data word
+   * - register read, memory read
+     - header, address
+   * - memory write
+     - header, address, every payload word
+   * - response with data
+     - header, register read data or memory read data, and the trailer of a memory read
+   * - response with a status only
+     - header
+   * - loss event
+     - E0, E1, E2
+   * - sync frame, either direction
+     - none, a sync frame carries no CRC word
+
+The card checks the CRC word of every request before the transfer takes effect. A register write,
+a register read and a memory read are executed only after their CRC word has checked good. A
+memory write is the exception. Its payload is forwarded to SDRAM as it arrives and is checked only
+at its CRC word, so a write whose CRC word fails has already written its payload (see Payload
+written before its CRC word). A request whose CRC word fails is handled as a loss at that transfer
+(see Request CRC failure). A bad frame (status 5) is answered as before, with a response header, its CRC word and
+the card's sync frame, and the card then hunts without looking for the request's CRC word.
+
+The host checks the CRC word of every response and of every loss event. It treats a response
+whose CRC word does not match, and a response owed that has not begun to arrive 50 ms after the
+last word from the card while the host drains the chip, as a loss. It pulses ``bd_rst_n`` and
+recovers from the card's loss event (see Host recovery procedure). The longest silence of a
+working card is a transfer ended at the second link bound and followed by an SDRAM reset, under
+2.7 ms (see Bounds), so the time-out leaves a margin of more than 18.
 
 Memory read trailer
 -------------------
 
 A memory read sends its header before the data leaves SDRAM, so the header status 0 only says
-that the read was admitted. The outcome follows the data in a trailer word, which is the last word
-of every memory read response with header status 0.
+that the read was admitted. The outcome follows the data in a trailer word, which comes after the
+last data word of every memory read response with header status 0 and is followed only by the
+response's CRC word.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +271,8 @@ of every memory read response with header status 0.
      - 0xD
    * - 27:24
      - status
-     - 0 ok, 4 SDRAM error
+     - 0 ok, 4 SDRAM error, 7 link time-out, 8 transmit order error (when several apply, 8 is
+       given before 7 and 7 before 4)
    * - 23:16
      - tag
      - tag of the read
@@ -226,24 +280,39 @@ of every memory read response with header status 0.
      - good count
      - number of leading data words that hold memory contents
 
-The data words below the good count hold the contents of SDRAM. The words from the good count up
+The data words below the good count hold the contents of SDRAM, except after status 7 (see
+below). The words from the good count up
 to the length are zero and hold nothing. With status 0 the good count equals the length. With
 status 4 it is smaller, except when the error comes after the last word has left SDRAM and before
 the read has completed, in which case every word is good and status 4 only reports the error. The
 marker 0xD is used by no header, event or sync word, so a host that checks the marker and the tag
 of the word after the data also checks its own word count.
 
-A read ends with status 4 on an SDRAM_RESET and on every SDRAM error that sets SDRAM_ERROR
+A read ends with status 4 on an SDRAM_RESET, on an SDRAM reset that the card raises at the
+engine bound (see Bounds), and on every SDRAM error that sets SDRAM_ERROR
 without a reset (a refresh issued late, a malformed write-back burst, a misaligned window
 request). After such an error the SDRAM side delivers no further word and drops the bursts still
 on their way, so the good count is the number of words delivered before the error. A late refresh
 is an error of the controller itself and stands until an SDRAM_RESET, so every memory read and
 write started after it also ends with status 4, a read with good count 0.
 
-A host uses the data of a read only after it has received the whole trailer. A response that
-stops before its trailer was cut by a loss, and the read is sent again (see the loss event). The
-trailer is part of the response, so a loss after the last data word and before the trailer was
-handed to the chip gives the same event as a loss in the data.
+A read ends with trailer status 7 when the link bound fires while the read waits for a data word
+or for its completion (see Bounds). The words from the good count on are zero, as after an SDRAM
+error. The good count of status 7 counts the words that reached the link, and a word lost inside
+the card cannot be located, so the host uses no data word of a read that ends with status 7. In the
+``lost_read_word`` run listed under Release 1.2 tests in the verification description, the trailer
+gave a good count of 399 of 400 words while the data differed from memory from word 99 on. A read whose DMA command the command crossing has not taken when the bound fires is
+answered with header status 7 and no data. Status 8 is given only
+in streaming mode, when the chip has taken a word of the response out of order (see Read-back
+mode). The data words then reach the host but not all in their places, so none of them is used,
+whatever the good count says. The CRC word is taken in the order sent, so it also fails on the host
+unless the words exchanged are equal.
+
+A host uses the data of a read only after it has received the whole trailer and the CRC word has
+matched. A response that stops before its trailer was cut by a loss, and the read is sent again
+(see the loss event). The trailer is part of the response, so a loss after the last data word and
+before the trailer was handed to the chip gives the same event as a loss in the data. The same
+holds for the CRC word.
 
 .. list-table:: What the host receives for a memory read
    :header-rows: 1
@@ -258,6 +327,21 @@ handed to the chip gives the same event as a loss in the data.
        before the read was started
      - header status 6, nothing else
      -
+   * - request CRC word failed
+     - nothing, then the card's sync frame and loss event
+     - E1 names the read with cut and frame set, E2 with not sent set, FRAME_ERROR set. The host
+       sends the read again.
+   * - link bound fired before the read's DMA command was taken by the command crossing
+     - header status 7, nothing else
+     - LINK_TIMEOUT set. No completion can come, so the second bound raises an SDRAM reset.
+   * - link bound fired after n words
+     - header status 0, n data words, length - n zero words, trailer status 7 with good count n
+     - LINK_TIMEOUT set. The read's DMA command was aborted, and SDRAM_ERROR is set as well when
+       the second bound raised an SDRAM reset.
+   * - streaming mode, a word taken out of order by the chip
+     - header status 0, length data words out of order, trailer status 8, a CRC word that does not
+       match what the host received
+     - ORDER_ERROR set. The host handles the CRC mismatch first.
    * - SDRAM_RESET after the header, before any data word left SDRAM
      - header status 0, length zero words, trailer status 4 with good count 0
      - SDRAM_ERROR set
@@ -272,18 +356,20 @@ handed to the chip gives the same event as a loss in the data.
    * - read started after a late refresh and before the next SDRAM_RESET
      - header status 0, length zero words, trailer status 4 with good count 0
      - SDRAM_ERROR stays set
-   * - bridge clock loss or ``bd_rst_n`` in the data or before the trailer was handed to the chip
+   * - bridge clock loss or ``bd_rst_n`` in the data or before the CRC word was handed to the chip
      - the words sent so far, then the card's sync frame
      - event E1 names the read with cut clear, E2 with not sent set. The host sends the read again.
-   * - bridge clock loss after the trailer was handed to the chip
+   * - bridge clock loss after the CRC word was handed to the chip
      - the whole response, unless the chip drops it
-     - E2 not sent clear. A host that has not received the trailer sends the read again.
+     - E2 not sent clear. A host that has not received the CRC word sends the read again.
 
 Memory write errors
 -------------------
 
-Every memory write takes exactly its length of payload words from the host, whatever its outcome,
-and answers with one response header. The next header is parsed normally after it. A write that
+Every memory write takes exactly its length of payload words and its CRC word from the host,
+whatever its outcome, and answers with one response header and its CRC word. The next header is
+parsed normally after it. A write whose own CRC word fails is the exception, because it is handled
+as a loss and gets no response. A write that
 fails after data has moved marks its scan buffer incomplete over the write's whole range, as a
 cut write does (see Incomplete mark in the link protocol section of the specification), so the buffer cannot be committed until
 one write covering the range has completed with status 0. A write into the volume region is never
@@ -323,13 +409,23 @@ marked, and the host learns of its failure from the status and from SDRAM_ERROR.
      - 4
      - forwarded whole, some words may not have been written
      - set
+   * - link bound fired while the write waited for the command crossing, the write crossing or
+       its completion
+     - 7
+     - the rest and the CRC word are taken and dropped by the card
+     - set
+   * - request CRC word failed
+     - no response, see the loss event
+     - forwarded as it arrived and written over the received range
+     - set over the received range
    * - bridge clock loss or ``bd_rst_n`` in the payload
      - no response, see the loss event
      - the rest never reaches the card
      - set
 
-A write that answered status 4 has not taken effect as far as the ordering rules are concerned,
-and the host sends it again. A host that pipelines a COMMIT or a read behind a write must expect
+A write that starts while a late refresh stands writes no word at all. A write that answered
+status 4 or 7 has not taken effect as far as the ordering rules are concerned, and the host sends
+it again. A host that pipelines a COMMIT or a read behind a write must expect
 status 2 from the COMMIT, or stale data in the read, when that write fails, and sends them again
 after the write has succeeded.
 
@@ -337,7 +433,9 @@ The card follows these rules from VERSION 0x00020000 on. A card that reports VER
 sends no trailer, pads a failed read with zeros behind its status 0 header and reports the error
 only in STATUS, and can stop taking words when the SDRAM side ends a write early. A card that
 reports 0x00020000 ignores the detector shifts of the term table and ends a read with an error
-trailer only on an SDRAM_RESET.
+trailer only on an SDRAM_RESET. A card that reports 0x00030000 sends and checks no CRC word, puts no
+bound on its waits for other domains, keeps one word in flight on every read and has neither
+CONTROL nor the registers from 0x1C on.
 
 Status codes
 ------------
@@ -362,17 +460,25 @@ Status codes
        than 1), after which the card sends a sync frame and hunts for the host's
    * - 6
      - not ready, the logic behind the port is in reset
+   * - 7
+     - link time-out, the link bound fired during this transfer (memory write response, memory
+       read trailer, or memory read header when the DMA command was never taken)
+   * - 8
+     - transmit order error, the chip took a word of this read out of order in streaming mode
+       (memory read trailer only)
 
 When several causes apply, a memory transfer is answered by the first of these: bad frame (5),
-SDRAM crossing closed (6), bad address or region boundary (3), SDRAM not initialized (6), owner
-(1). START answers 6 while the core or sdram domain is not ready, and 1 otherwise when the buffer
+a failed request CRC word (no response, a loss), SDRAM crossing closed (6), bad address or region
+boundary (3), SDRAM not initialized (6), owner (1). START answers 6 while the core or sdram domain is not ready, and 1 otherwise when the buffer
 is not committed or a start is pending.
 
 Sync frame and loss event
 -------------------------
 
-Both sides send a sync frame of four words after power-up and after every loss. The card also
-sends one, without a loss event, after the response to a bad frame.
+Both sides send a sync frame of four words after power-up and after every loss. A loss is a
+bridge clock loss, a pulse on ``bd_rst_n`` or a request whose CRC word failed. The card also sends
+a sync frame, without a loss event, after the response to a bad frame. Sync frames carry no CRC
+word.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +497,7 @@ sends one, without a loss event, after the response to a bad frame.
 The card's seq counts the sync frames it has sent, modulo 2^16. The host's sync frame repeats the
 seq of the card's last one, and the card ignores a host sync frame with another seq.
 
-After a loss, the card's sync frame is followed by the loss event.
+After a loss, the card's sync frame is followed by the loss event and its CRC word.
 
 .. list-table::
    :header-rows: 1
@@ -401,16 +507,69 @@ After a loss, the card's sync frame is followed by the loss event.
    * - E0
      - 0xE0000002
    * - E1
-     - named [31], cut [30], zero [29:8], tag [7:0] of the last transfer whose header the card took
+     - named [31], cut [30], frame [29], zero [28:8], tag [7:0] of the last transfer whose header
+       the card took
    * - E2
      - named [31], not sent [30], zero [29:8], the same tag [7:0]
+   * - CRC
+     - frame check over E0, E1 and E2
 
 Named is clear in both words, and the rest of each word zero, when the card has taken no header
 since it last accepted a host sync frame. Cut is set when the named transfer did not take effect,
 because it was cut short or because it is a memory write that ended with status 4. Not sent is set
-when its response was not handed to the chip whole. A memory read response is whole only with its
-trailer. The event is repeated, unchanged, after every further loss until the card accepts the
-host's sync frame.
+when its response was not handed to the chip whole. A response is whole only with its CRC word,
+and a memory read response only with its trailer as well. Frame is set when the named transfer was
+ended by a failed request CRC word, and cut and not sent are then set as well. The event is
+repeated, unchanged, after every further loss until the card accepts the host's sync frame.
+
+Request CRC failure
+-------------------
+
+A request whose CRC word fails is not executed. The card reports it as a loss at that transfer,
+through the same path as a pulse on ``bd_rst_n``. It holds the pins, drains, resets its bridge
+side, sends its sync frame and the loss event, and hunts for the host's sync frame. The transfer
+counts as cut and not sent. A register write does not take effect, and a memory read and a
+register read are not answered. An admitted memory write has already written its payload. It
+waits for its DMA completion and marks its range incomplete in a scan buffer, as a write cut by a
+loss does. Every word that the host sent behind the
+failed request is dropped by the hunt unexecuted, so a COMMIT or START sent behind a corrupted write
+never takes effect. FRAME_ERROR_COUNT counts up and FRAME_ERROR is set. LOSS_COUNT and LINK_LOSS do
+not change, so they keep counting clock losses and bridge resets alone.
+
+A bit error in a header can also change the length, so that the card looks for the CRC word at
+another word. A shorter length gives a CRC failure at a payload word. A longer length makes the card
+take the next words as payload and wait for more, and the host's response time-out then ends the
+transfer with a bridge reset, after which the event names the write with cut set and frame clear.
+An error that turns the op into an unknown one, or the length of a register transfer into another
+than 1, is answered as a bad frame (status 5).
+
+Payload written before its CRC word
+-----------------------------------
+
+A memory write is parsed with the op, address and length as received. The receive FIFO holds 16
+words and a payload can be 65,535 words, so the card cannot hold a payload until its CRC word has
+checked. This departs from the architecture (section Later release: integrity and recovery), which
+states that a corrupted length or address never moves data. The outcome of a write whose address,
+length or op was corrupted on the link is the following.
+
+* The range and ownership check runs on the received address and length before the first payload
+  word moves. A received range in a committed or active buffer, in the volume while the engine
+  owns it, across two regions or outside the memory map is refused, and no word is written.
+* Otherwise the payload is written over the received range, which can be another place in a
+  host-owned scan buffer (a flipped address bit 15 moves a view write by 0x8000 words). When the
+  CRC word then fails, the card marks that received range incomplete. BUFn_DROP_LO and
+  BUFn_DROP_HI give it, and COMMIT of the buffer answers status 2 until one write with status 0
+  covers the range. The range marked is where the words went, which the resend of the named write
+  need not cover.
+* A received range in the volume region while the volume is free or held by the host is written
+  and not marked, because the volume region has no mark. In a held volume the host finds it only
+  when the volume it reads back does not match VOLUME_CRC.
+
+``frame_error_address`` checks the second case. It flips address bit 15 of a scan write in buffer
+0 with COMMIT and START pipelined behind it, and requires the loss event with frame set, no start,
+buffer 0 marked over the moved range, status 0 for the resent write, status 2 for the resent COMMIT
+and status 1 for START, and, after the moved range is rewritten, a whole scan equal to the model.
+The refused and the volume cases are not tested.
 
 Registers
 =========
@@ -438,7 +597,8 @@ their crossing has sent a fresh copy.
    * - 0x01
      - VERSION
      - R
-     - 0x00030000 with the per-view detector shifts and reads ended by any SDRAM error
+     - 0x00040000 with the frame check, the bounded waits, the read-back mode and the volume
+       checksum
    * - 0x02
      - STATUS
      - R
@@ -464,15 +624,22 @@ their crossing has sent a fresh copy.
      - ENGINE_RESET
      - W
      - resets the core domain alone, which stays in reset until every window read in flight has
-       returned or been failed by an SDRAM_RESET, and the sdram domain has completed its init
+       returned or been failed by an SDRAM reset, and the sdram domain has completed its init
+       (see Bounds)
    * - 0x08
      - SDRAM_RESET
      - W
      - resets the sdram domain alone
+   * - 0x09
+     - CONTROL
+     - RW
+     - bit 0 STREAM: 1 sends memory read data with the streaming transmitter, 0 (after reset) with
+       one word in flight (see Read-back mode)
    * - 0x10
      - LOSS_COUNT
      - R
-     - clock losses and bridge resets since the last reset of the ctrl domain
+     - clock losses and bridge resets since the last reset of the ctrl domain, request CRC
+       failures not included
    * - 0x11
      - WINDOW_MISS_COUNT
      - R
@@ -509,6 +676,31 @@ their crossing has sent a fresh copy.
      - BUF1_DROP_LO, BUF1_DROP_HI
      - R
      - the same for buffer 1
+   * - 0x1C
+     - VOLUME_CRC
+     - R
+     - CRC of the volume words of the last run that ended (see Volume checksum)
+   * - 0x1D
+     - VOLUME_WORDS
+     - R
+     - number of volume words that VOLUME_CRC covers
+   * - 0x1E
+     - VOLUME_RUN
+     - R
+     - the RUN_COUNT value of the run that VOLUME_CRC belongs to, 0 when no run has ended
+   * - 0x1F
+     - FRAME_ERROR_COUNT
+     - R
+     - requests whose CRC word failed since the last reset of the ctrl domain
+   * - 0x20
+     - LINK_TIMEOUT_COUNT
+     - R
+     - transfers ended by the link bound since the last reset of the ctrl domain (a second bound
+       in the same transfer is not counted)
+   * - 0x21
+     - ENGINE_TIMEOUT_COUNT
+     - R
+     - firings of the engine bound since the last reset of the ctrl domain
 
 STATUS
 ------
@@ -569,9 +761,10 @@ The other bits show the current state.
      - sticky, a clock loss or bridge reset
    * - 19
      - SDRAM_ERROR
-     - sticky, an SDRAM request failed (controller reset, DMA status 2, run end code 3); an error
-       of the controller itself (late refresh, misaligned window request, malformed write-back
-       burst) holds it set until an SDRAM_RESET, so ERROR_CLEAR clears it only after one
+     - sticky, an SDRAM request failed (a memory transfer ended with status 4, a run ended with
+       code 3) or the controller reported an error; an error of the controller itself (late
+       refresh, misaligned window request, malformed write-back burst) holds it set until an
+       SDRAM reset, so ERROR_CLEAR clears it only after one
    * - 20
      - WINDOW_MISS
      - sticky, WINDOW_MISS_COUNT became non-zero
@@ -587,7 +780,19 @@ The other bits show the current state.
    * - 25
      - GEOMETRY_ERROR
      - sticky, a run ended with the geometry error (header, detector shift or column math)
-   * - 31:26
+   * - 26
+     - LINK_TIMEOUT
+     - sticky, the link bound fired
+   * - 27
+     - ENGINE_TIMEOUT
+     - sticky, the engine bound fired and the card raised an SDRAM reset
+   * - 28
+     - FRAME_ERROR
+     - sticky, a request's CRC word failed
+   * - 29
+     - ORDER_ERROR
+     - sticky, the chip took a word out of order in streaming mode
+   * - 31:30
      - 
      - zero
 
@@ -638,8 +843,137 @@ Host memory reads of a scan buffer are accepted in every state.
 
 The engine starts when a start is pending, the engine is idle, the core domain is ready, the
 volume is free and no host memory transfer into the volume region is between its check and its
-end. The start makes the pending buffer active and the volume engine-owned, and clears the pending
-flag.
+end. After a run end it also waits until the window reads of the ended run have returned or been
+failed (see Bounds). The start makes the pending buffer active and the volume engine-owned, and
+clears the pending flag.
+
+Integrity and bounds
+====================
+
+Read-back mode
+--------------
+
+By default the card keeps one word in flight towards the chip, which is order-safe against any
+refusal of the chip and reads the volume back at about a third of the link rate. CONTROL.STREAM
+selects the streaming transmitter for memory read data. It drives a word at every edge, keeps the
+last 16 words in a replay store and, after a refusal, drives again from the first word not taken.
+At one word per edge the volume of 0x800000 words takes 84 ms at 100 MHz. Both modes send the same
+words. The value written to CONTROL is applied in the bridge domain only between two responses,
+so every response is sent whole in one mode.
+
+Streaming keeps the order only against a chip that, once it raises ``bd_txe_n``, holds it high for
+at least five edges. This is a board requirement for every board that sets STREAM. The card learns
+whether the chip took a word three edges after driving it. When a word was taken after an earlier
+word of the same response had been refused, the card sets ORDER_ERROR, raises ``test_point[3]``
+and ends the read with trailer status 8. The response CRC word is taken as the words enter the
+transmit store, in the order sent, so the host's check of it fails as well.
+
+Volume checksum
+---------------
+
+The output scaler keeps a CRC of the volume words that it hands to the write-back port, with the
+definition of the frame check, and a count of those words. Burst headers are not included. Both
+are cleared at run start. The words are taken in write-back order: tile after tile with x fastest,
+then y, then z, and inside a tile for each of its 16 planes k, for each of its 32 rows j, the 16
+words of the row from i = 0 up in steps of two. Each word holds voxel i in bits 15:0 and voxel
+i + 1 in bits 31:16, so it equals the SDRAM word of the volume at
+0x1400000 + ((k ny + j) nx + i) / 2, where k, j and i are the voxel's coordinates in the volume.
+
+At every run end that the engine reports, whatever its end code, the ctrl domain latches the CRC
+into VOLUME_CRC, the count into VOLUME_WORDS and the RUN_COUNT value of the ended run into
+VOLUME_RUN. The three registers change only at the next run end. RELEASE, a START, the next run and
+an ENGINE_RESET leave them as they are, because a run abandoned by ENGINE_RESET does not end in
+this sense. A reset of the ctrl domain sets them to zero.
+
+A run that ends with code 0 covers nx ny nz / 2 words. The host reproduces the checksum from the
+volume it has read: it checks that VOLUME_RUN is the number of its own run, feeds the volume
+words to the CRC in write-back order and compares the result with VOLUME_CRC and the number of
+words with VOLUME_WORDS. The fixed-point model computes the same value. Every response is checked
+by its own CRC word, so a mismatch with matching responses points at the write-back crossing, the
+SDRAM or the DMA read.
+
+Bounds
+------
+
+The link parser's waits on the sdram domain and the waits of the reset controller for window
+reads are bounded by counters. Each bound is set well above the longest wait of a working card, so
+it never fires in normal operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Counts
+     - Value
+     - Longest legitimate wait
+   * - link bound
+     - bridge clock cycles in which the link parser waits for another domain with the host side
+       ready
+     - 2^17 cycles (``LINK_BOUND_LOG2`` = 17), 1.31 ms at 100 MHz
+     - a DMA burst behind the window reads and write-back of one step, about 115 us
+   * - engine bound
+     - ``clk_ctrl`` cycles in the engine reset wait and in the run-start wait, from the first idle
+       level seen after the sdram domain was last released
+     - ENGINE_BOUND = 2,048 cycles, 41 us at 50 MHz
+     - at most seven window bursts in flight, a few microseconds
+
+The link parser waits for the other domains at four places: a read word owed while the transmit
+store has room, the completion owed after the last payload word of a write, a payload word held
+by a full write crossing, and a command that the command crossing has not taken. The counter
+counts only cycles in these states. It restarts at every word or event that moves the transfer on,
+it stops with the bridge clock, and it is held at zero while the link is lost, when the loss rules
+take over the transfer. A host that stops draining the chip fills the transmit store, so a host
+pause of any length is never counted, and neither is a host that stops sending payload. A DMA
+burst has the lowest priority on the SDRAM bus. Window reads and write-back take at most 14,336 of
+the 20,480 sdram cycles of a step (see Bandwidth in the SDRAM section of the specification), so a
+burst waits at most about 115 us, and the bound is eleven times that.
+
+When the link bound fires, the card sets LINK_TIMEOUT, counts LINK_TIMEOUT_COUNT up once for the
+transfer and aborts the DMA command of the transfer in the sdram domain. Every DMA command carries a 4-bit number that the
+parser counts up per command and that its completion echoes. The parser waits for the completion
+with the aborted command's number and drops it, and only then resets the four DMA crossings as a
+whole and reopens them. A completion with another number is ignored, so no transfer ever takes the
+words or the completion of another command. The transfer ends with status 7. A memory write takes
+the rest of its payload and its CRC word and drops them, and its range is marked incomplete in a
+scan buffer. A memory read sends the rest of its data as zeros and a trailer with status 7 and the
+good count. A read whose command was never taken is answered with header status 7 alone. When
+the completion of the aborted command has not come within a second link bound, the card raises an
+SDRAM reset as SDRAM_RESET does, then resets the crossings and ends the transfer with status 7. A
+command that the command crossing never took has no completion, so its transfer always meets the
+second bound, and so does a read whose completion the parser had already taken before the bound.
+The second bound does not count in LINK_TIMEOUT_COUNT. It sets SDRAM_ERROR, so a host can tell a
+status 7 that came with an SDRAM reset from one that did not, and the first bound sets no
+SDRAM_ERROR. The crossings close and reopen within a few microseconds after the flush or
+the SDRAM reset, and a further link bound ends that wait too. A transfer therefore ends within two
+link bounds (2.62 ms) and those few microseconds.
+
+The engine bound covers two waits in the ctrl domain. After ENGINE_RESET the core domain stays in
+reset until every window read in flight has returned or been failed. After every run end a new run
+may start only when the window reads of the ended run have returned or been failed, so no word of
+an abandoned run reaches a later run, for any sequence of runs, resets and SDRAM errors. At most
+seven window bursts are in flight, and they return at the priority of window reads within a few
+microseconds, so 41 us leaves a margin of ten or more. The counter is held at zero from every
+reset of the sdram domain until the idle level is seen again, which happens only after the init
+and the window port's notice, so the 100 us power-up wait and the init after an SDRAM reset are
+never counted, and the bound never fires inside an init nor restarts one.
+
+When the engine bound fires, the card raises an SDRAM reset as SDRAM_RESET does, sets
+ENGINE_TIMEOUT and counts ENGINE_TIMEOUT_COUNT up. The reset fails the window reads still in
+flight, and the core domain is released, or the pending start taken, after the init as after an
+SDRAM_RESET. Every DMA transfer in progress ends with status 4, which sets SDRAM_ERROR. The refresh
+gap of one SDRAM reset is at most about 1,193 sdram cycles, far below the 5,552 that keep every row
+within the 64 ms of the part (see Reset in the SDRAM section of the specification), so the scan
+buffers and the volume keep their contents.
+
+Write-back drain
+----------------
+
+A malformed write-back burst is answered with an error acknowledgement. After it, the write-back
+port takes every word of the write-back crossing and drops it, until the next run start reaches
+the sdram domain. The engine's burst in progress therefore completes, even with the crossing full
+at the error, the run ends with code 3 and the crossing is left empty. The port reopens at the next
+run start, before that run's first header, so no word of the faulty run is written into the next
+volume.
 
 Where requests meet
 ===================
@@ -688,7 +1022,8 @@ resource.
        refresh, window read, write-back, DMA write, DMA read in that priority
    * - ENGINE_RESET during a run
      - run abandoned, its buffer and the volume go to the host with the volume partly written,
-       the pending start is cleared, the link and SDRAM go on
+       the pending start is cleared, the link and SDRAM go on, and VOLUME_CRC, VOLUME_WORDS and
+       VOLUME_RUN keep the values of the previous run end
    * - ENGINE_RESET with a start pending and no run
      - the pending start is cleared, buffer and volume keep their states
    * - ENGINE_RESET in the middle of a write-back burst
@@ -713,8 +1048,19 @@ resource.
      - the run ends with code 3, buffer and volume go to the host
    * - malformed write-back burst from the engine (not sent by a correct engine)
      - the burst is not written, and the run ends with code 3 (LAST_ERROR 3, RUN_ERROR and
-       SDRAM_ERROR set) only after every burst taken before it has been written. Buffer and
-       volume go to the host.
+       SDRAM_ERROR set) only after every burst taken before it has been written. The port drains
+       and drops the rest of the write-back crossing, also when it was full, until the next run
+       start. Buffer and volume go to the host, and the next run's volume is not affected.
+   * - run end with window reads of the run still in flight (code 3 after an SDRAM error), then a
+       pending start
+     - the next run starts only when those reads have returned or been failed, or after the SDRAM
+       reset raised by the engine bound and its init
+   * - ENGINE_RESET while window reads are held longer than the engine bound
+     - the card raises an SDRAM reset, ENGINE_TIMEOUT is set, the core domain is released after
+       the init; memory transfers in progress end with status 4
+   * - ENGINE_RESET during the power-up init or during an SDRAM reset
+     - the engine bound is not counted until the init has completed, so it does not fire, and the
+       core domain is released after the init
    * - memory transfer while the sdram domain is in reset
      - status 6 until SDRAM_READY is set
    * - ``bd_rst_n`` during a transfer
@@ -744,3 +1090,159 @@ resource.
        what it received
    * - second clock loss before the host's sync frame was accepted
      - the same E1 and E2 are sent again
+   * - request CRC word failed in a register write (COMMIT, START, RELEASE, ERROR_CLEAR, a reset or
+       CONTROL)
+     - not executed and not answered, E1 cut and frame set, E2 not sent set, FRAME_ERROR set,
+       LOSS_COUNT unchanged
+   * - request CRC word failed in a register read or memory read
+     - not answered, E1 cut and frame set, E2 not sent set; the host reads again
+   * - request CRC word failed in a memory write
+     - the words forwarded before the CRC word may be written, the SDRAM write is ended, a scan
+       buffer is marked incomplete over the write's whole range, E1 cut and frame set
+   * - COMMIT or START pipelined behind a memory write whose CRC word failed
+     - dropped unexecuted by the hunt; the host resends the write, then the COMMIT and START
+   * - memory write whose address or length word was corrupted on the link
+     - refused and nothing written when the received range is engine-owned or invalid; otherwise
+       the payload is written over the received range before the CRC word fails, a scan buffer is
+       marked over that range and its COMMIT answers status 2 until it is rewritten, and a free or
+       host-held volume is written without a mark (see Payload written before its CRC word)
+   * - bit error in a response on the way to the host
+     - the host's CRC check fails, and its ``bd_rst_n`` pulse is handled as a bridge reset in the
+       phase the card is in
+   * - link bound during a memory write (write crossing full or completion owed)
+     - command aborted, its completion dropped, DMA crossings reset, rest of the payload and the
+       CRC word taken and dropped, status 7, scan buffer marked incomplete, LINK_TIMEOUT set
+   * - link bound during a memory read (read word or completion owed)
+     - command aborted, the rest padded with zeros, trailer status 7 with the good count,
+       LINK_TIMEOUT set
+   * - link bound while the DMA command of a memory transfer waits for the command crossing
+     - no completion can come, so the second bound raises an SDRAM reset; a write takes and drops
+       its payload and CRC word, answers status 7 and marks its range although no word was
+       written; a read answers header status 7 with no data
+   * - completion of the aborted command after the link bound
+     - taken and dropped by the parser before the DMA crossings are reset; a completion with
+       another command number is ignored, and none survives the reset of the crossings
+   * - no completion within a second link bound
+     - the card raises an SDRAM reset and sets SDRAM_ERROR, the transfer ends with status 7, a run
+       in progress ends with code 3
+   * - host stops draining during a read, or stops sending during a write, for any time
+     - not counted by the link bound, the transfer completes normally
+   * - bridge clock stop while a completion is owed
+     - the link bound stops with the clock and is held at zero through the loss; the loss rules
+       apply
+   * - CONTROL write that changes STREAM while a read response is still in the transmit store
+     - applied in the bridge domain only when no response is open and the transmit store is empty,
+       so every response is sent whole in one mode
+   * - streaming mode with a chip that refuses for fewer than five edges
+     - a word can be taken out of order; trailer status 8, ORDER_ERROR set, the host's CRC check
+       fails
+   * - VOLUME_CRC, VOLUME_WORDS or VOLUME_RUN read after RELEASE and the start of the next run
+     - the values of the last run that ended, until the next run ends
+
+Host recovery procedure
+=======================
+
+A host driver recovers from every outcome below with three means: a pulse on ``bd_rst_n`` (bridge
+reset), ENGINE_RESET and SDRAM_RESET, each used only where the outcome table calls for it. When it
+needs more than one, it uses them in the order of the table below. The bridge reset comes first,
+because the other two are register writes that need a working link. ENGINE_RESET comes before
+SDRAM_RESET, so that the engine makes no further SDRAM request while the controller restarts, and
+the core domain is then released only after the SDRAM init.
+
+.. list-table:: What each recovery keeps
+   :header-rows: 1
+
+   * - Action
+     - Keeps
+     - Ends or changes
+   * - bridge reset
+     - every register (CONTROL included), the ownership states, incomplete marks, the run in
+       progress and the SDRAM contents; a transfer received whole is executed
+     - the transfer cut by it, every response not handed to the chip whole and the four DMA
+       crossings; LOSS_COUNT counts up and LINK_LOSS is set
+   * - ENGINE_RESET
+     - the SDRAM contents, the link, the SDRAM side, the checksum registers
+     - the run in progress (buffer and volume back with the host) and a pending start; when a
+       window read does not return within the engine bound, also what an SDRAM_RESET ends
+   * - SDRAM_RESET
+     - the SDRAM contents (every row stays within 64 ms), the link, the registers, a pending start
+     - every SDRAM request in flight: memory transfers end with status 4, a run ends with code 3
+       and latches its checksum registers, SDRAM_ERROR is set by those failures, a controller
+       error is cleared, and the write-back drain ends
+
+After a loss the host follows the recovery of the link protocol section of the specification: it
+drops any partial response, hunts for the card's sync frame, checks the loss event's CRC word,
+sends its own sync frame with the card's seq and resends, in the original order, every
+outstanding read and every write that the event shows was not executed.
+
+.. list-table:: Outcomes
+   :header-rows: 1
+
+   * - Outcome
+     - Host action, in order
+   * - response CRC word does not match
+     - drop the response, pulse ``bd_rst_n``, recover from the loss event; the transfer is resent
+       when the event shows it was not executed or was a read
+   * - no word for 50 ms while a response is owed and the chip is drained
+     - the same
+   * - loss event whose CRC word does not match
+     - pulse ``bd_rst_n`` again; the card repeats the same event until it accepts a host sync
+       frame
+   * - loss event with frame clear
+     - the loss recovery above
+   * - loss event with frame set
+     - the loss recovery above; the named transfer was not executed and is resent with every
+       later one. When the named tag is none of the host's own (a bit error in the header's tag),
+       the failed transfer is the oldest one still without a response. When it is a memory write,
+       read STATUS after the resend: a mark that the resend left lies where a corrupted address or
+       length put the payload, and is rewritten from the host's copy before COMMIT.
+   * - status 1
+     - wait for the state that the transfer needs (run end, RELEASE, pending bit clear in STATUS),
+       then send it again
+   * - status 2
+     - read BUFn_DROP_LO and BUFn_DROP_HI, rewrite that range in one write answered with status 0,
+       then COMMIT again
+   * - status 3
+     - an error of the host; correct the address, length or index, never resend it unchanged
+   * - status 4
+     - read STATUS; when ERROR_CLEAR does not clear SDRAM_ERROR (a controller error), write
+       SDRAM_RESET and wait for SDRAM_READY; resend the write whole, or the read; START again
+       when a run ended with code 3
+   * - status 5
+     - the card has sent its sync frame without an event: send the host sync frame with its seq
+       and resend the transfer answered with status 5 and every later one; none of them was
+       executed. A status 5 on a transfer the host built correctly points at a bit error in the
+       header.
+   * - status 6
+     - poll STATUS until CORE_READY and SDRAM_READY are set, then send the transfer again
+   * - status 7
+     - poll STATUS until SDRAM_READY is set, which is clear while the SDRAM reset of a second
+       bound is in progress. SDRAM_ERROR set with it means that the second bound raised that
+       reset, and a run in progress has then ended with code 3. Resend the write whole or the
+       read, then ERROR_CLEAR of LINK_TIMEOUT and SDRAM_ERROR. A second status 7 in a row calls
+       for SDRAM_RESET.
+   * - status 8, or ORDER_ERROR set
+     - the chip does not meet the board requirement of streaming: write CONTROL with STREAM clear,
+       ERROR_CLEAR of ORDER_ERROR, read the data again
+   * - LINK_LOSS, FRAME_ERROR
+     - already handled by the loss recovery; read the counters, then ERROR_CLEAR. FRAME_ERROR_COUNT
+       rising steadily points at the bridge signals of the board.
+   * - SDRAM_ERROR
+     - ERROR_CLEAR; when it stays set, SDRAM_RESET and wait for SDRAM_READY
+   * - RUN_ERROR, WINDOW_ERROR, GEOMETRY_ERROR, WINDOW_MISS
+     - the volume of that run is not valid; correct the scan or its geometry, ERROR_CLEAR, start
+       again; no reset is needed
+   * - LINK_TIMEOUT
+     - the transfer has ended with status 7 and is handled as above; ERROR_CLEAR
+   * - ENGINE_TIMEOUT
+     - the card has raised an SDRAM reset itself: wait for SDRAM_READY, resend every transfer
+       answered with status 4, START again when a run ended with code 3, then ERROR_CLEAR. A
+       repeated firing calls for ENGINE_RESET, then SDRAM_RESET.
+   * - volume checksum differs (VOLUME_RUN equal to the host's run, run code 0)
+     - read the volume again before RELEASE. The same wrong value again means that the SDRAM holds
+       a wrong volume: RELEASE, COMMIT and START the same buffer again, with SDRAM_RESET first when
+       SDRAM_ERROR is set. A right value means that the first read was corrupted on its way out of
+       SDRAM, and the second read is used.
+   * - VOLUME_RUN not the host's run
+     - the run has not ended yet or another run ended since; wait for the run end and read the
+       three registers again

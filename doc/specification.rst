@@ -13,7 +13,8 @@ For each tile, the views pass in groups of eight, one view per lane, and every l
 the same voxel in the same cycle. An adder tree sums the eight contributions into one
 read-modify-write of a 32-bit accumulator held in block RAM. When the last group has passed, the
 tile is scaled to 16 bits and written back to the volume region of SDRAM, from where the host
-reads it.
+reads it. Every frame on the link ends with a CRC word, the card reports a CRC of the volume it
+wrote back, and every wait of one domain on another is bounded.
 
 .. list-table:: Units
    :header-rows: 1
@@ -49,11 +50,12 @@ reads it.
    * - Bridge interface (``bridge_if``, ``link_parser``)
      - 1
      - bridge
-     - pin protocol, framing, responses, sync and loss event
+     - pin protocol, framing, frame check, responses, sync and loss event, link bound
    * - Registers, ownership, sequencer (``ctrl_regs``, ``clock_monitor``, ``reset_ctrl``)
      - 1
      - ctrl
-     - register file, scan buffer and volume ownership, run start, resets, clock monitor
+     - register file, scan buffer and volume ownership, run start, resets and the engine bound,
+       clock monitor
 
 Memory map
 ==========
@@ -200,6 +202,20 @@ the bus with, and the last tiles drain at full speed. The sequencer asks for a z
 tiles of one or two steps as well, so the scaler takes a zero as full speed only after a tile of
 the same run has started with a spacing. The last tile of a scan of up to 16 views, or of a
 volume of one tile, is therefore written back at S = 100.
+
+Volume checksum
+---------------
+
+The output scaler keeps a CRC-32 over the data words that it hands to the write-back port
+(``word_push``, ``word_data``), burst headers left out, and a 32-bit count of them. Both are
+cleared with ``run_clear`` at run start. A word leaves the scaler at most every second cycle, and
+the CRC takes a whole word per cycle in a parallel update (``crc32_word``), so it never holds the
+drain back. ``engine_core`` presents the final value and the count as ``volume_crc`` and
+``volume_words``. They travel to the ctrl domain with the run end in ``u_done_xing``, whose width
+grows by 64 bits, so they arrive with the end code of their own run, and ``ctrl_regs`` latches
+them there. The order of the words, the registers and the way a host reproduces the value are
+given under Volume checksum in the card interface description. The fixed-point model writes the
+same CRC and count for every case into ``checksum.memh`` beside ``volume.memh``.
 
 .. include:: spec/arithmetic.rst
 

@@ -5,8 +5,9 @@ Verification
 The top-level testbench runs the whole card in Verilator: ``oropendola_top`` with its PLL, I/O-cell
 registers and ``card_core``, every file under ``rtl/``, and the behavioural stand-ins of the ECP5
 primitives. The testbench drives only the package pins, except in ``window_miss_count``, which
-forces one signal inside the fetch engine (see Window misses), and in the tests that meet a memory
-transfer with an SDRAM reset (see SDRAM errors on the link). A model of the bridge chip and of the host
+forces one signal inside the fetch engine (see Window misses), in the tests that meet a memory
+transfer with an SDRAM reset (see SDRAM errors on the link), and in the forced fault tests (see
+Forced faults). A model of the bridge chip and of the host
 sits on the bridge pins, and two models of the x16 SDRAM parts sit on the SDRAM pins. Every test
 uploads its data over the link, and every volume is read back over the link and compared word for
 word with the volume that the fixed-point model wrote for the same case.
@@ -185,7 +186,9 @@ the last, and may keep many in flight. Every word that the chip hands over goes 
 response parser. It fails the test on a response that no transfer waits for, a response whose op
 or tag is not that of the oldest transfer in flight, a length other than the transfer's, a loss
 event or sync frame with no loss, a loss event that does not follow the card's sync frame, and
-reserved bits set in the event.
+reserved bits set in the event. It computes the CRC of every response and loss event with
+``crc32_words`` of ``tb_pkg`` and fails the test on a mismatch, unless the test flipped a word of
+that frame itself, in which case the host pulses ``bd_rst_n`` and recovers as after a loss.
 
 At power-up the host waits for the card's sync frame, answers with a sync frame that echoes its
 seq, and polls STATUS until CORE_READY and SDRAM_READY are set. When the host stops the bridge
@@ -205,7 +208,14 @@ read. The outcome of a read is its header status, or its trailer status when the
 0, and the test receives it with the good count. A read or a write whose outcome is status 4 fails
 the test unless the test allowed that transfer to fail. A response that stops before its trailer
 counts as cut by the loss, and the read is sent again. The tests of cases 19 to 23 first check that
-VERSION reads 0x00020000.
+VERSION reads the value of the interface description.
+
+Every test ends with a common epilogue. It requires LINK_TIMEOUT_COUNT and ENGINE_TIMEOUT_COUNT
+to read zero, and FRAME_ERROR_COUNT to equal the number of request CRC failures that the test
+caused itself, zero in every test that flips no bit. A test that sets ``fault_forced`` skips this
+check and reads the counters itself. A test that reads a volume compares
+VOLUME_CRC and VOLUME_WORDS with the model's ``checksum.memh`` and with the CRC that the host
+computes over the volume it read, taken in write-back order.
 
 The chip can be given a number of words to take from the card, after which it holds ``bd_txe_n``
 high. ``read_stop_before_trailer`` uses it to keep a trailer in the card.
@@ -223,8 +233,10 @@ bits RUN_ERROR, WINDOW_MISS, WINDOW_ERROR and GEOMETRY_ERROR against the case's 
 Tests
 =====
 
-The CI set is every test below. Each starts from power-up with the sync frames exchanged. The
-numbers refer to the testbench cases of the link protocol section.
+Each test starts from power-up with the sync frames exchanged. The numbers refer to the testbench
+cases of the link protocol section. The CI set (``SIM_CI_TESTS``) is every test of the table up to
+``shift_reset_engine_mid_fetch``. The tests of release 1.2, from ``frame_error_header`` on, are
+run with ``SIM_TESTS`` and are not yet in the CI set.
 
 .. list-table::
    :header-rows: 1
@@ -373,6 +385,75 @@ numbers refer to the testbench cases of the link protocol section.
        STEP_COUNT 32 after the second run
    * - ``shift_reset_engine_mid_fetch``
      - as ``reset_engine_mid_fetch`` with ``shift_off_detector``; STEP_COUNT 24 after the new run
+   * - ``frame_error_header``
+     - case 25, the top bit of a scan write's length flipped, COMMIT and START behind it; buffer 0
+       marked over the shortened range, then a whole scan
+   * - ``frame_error_address``
+     - case 25, address bit 15 of a scan write flipped, COMMIT and START behind it; buffer 0 marked
+       over the moved range, the resent COMMIT answers 2 until that range is rewritten, then a
+       whole scan
+   * - ``frame_error_register_data``
+     - case 25, bit 0 of COMMIT's data word flipped, START and an ID read behind it, then a whole
+       scan
+   * - ``frame_error_crc``
+     - case 25, one bit of the CRC word flipped in a memory write, a COMMIT and a memory read in
+       turn
+   * - ``frame_error_payload_stop``
+     - case 26, payload bit of a scan write flipped with COMMIT and START behind it, then a stop
+   * - ``frame_error_response``
+     - case 27, one bit of a response flipped, host recovery through ``bd_rst_n``
+   * - ``host_pause_mid_read``
+     - case 28, drain stopped halfway through a volume read for longer than two link bounds
+   * - ``host_pause_mid_write``
+     - case 28, payload held halfway through a memory write for longer than two link bounds
+   * - ``clock_stop_completion_owed``
+     - case 29, clock stop longer than the link bound with a write's completion owed
+   * - ``checksum_after_next_start``
+     - VOLUME_CRC, VOLUME_WORDS and VOLUME_RUN read after RELEASE and the next START still give the
+       first run's values
+   * - ``stream_readback_pacing_a``
+     - case 31, volume read with CONTROL.STREAM set, pacing A and chip refusals of five edges or
+       more
+   * - ``stream_readback_pacing_b``
+     - case 31, the same with pacing B and refusals of at least five edges
+   * - ``stream_mode_switch``
+     - case 31, CONTROL.STREAM changed between queued reads, every response whole
+   * - ``stream_order_error``
+     - case 32, streaming against single-edge refusals, ORDER_ERROR and the host's CRC mismatch
+   * - ``lost_dma_completion``
+     - case 30, a DMA write completion removed, status 7, then a whole scan
+   * - ``lost_payload_word``
+     - case 30, a payload word removed between the write crossing and the channel
+   * - ``lost_read_word``
+     - case 30, a DMA read word removed, trailer status 7 with the good count
+   * - ``window_read_lost_engine_reset``
+     - a window read lost in the sdram domain, ENGINE_RESET, the engine bound fires once and
+       raises an SDRAM reset, then a whole scan
+   * - ``engine_reset_during_init``
+     - ENGINE_RESET during the power-up init, released without the bound firing
+   * - ``engine_reset_during_sdram_reset``
+     - ENGINE_RESET during the init after an SDRAM_RESET, released without the bound firing
+   * - ``malformed_writeback_full``
+     - malformed write-back burst with the write-back crossing full, run code 3, the next run's
+       volume equal to the model
+   * - ``run_start_after_error``
+     - a window word lost and the next one flagged as an SDRAM error end the run with code 3;
+       ERROR_CLEAR, RELEASE, COMMIT and START queued behind the run end; the next run starts only
+       after the SDRAM reset of the engine bound, ENGINE_TIMEOUT_COUNT 1, volume equal to the model
+
+Forced faults
+-------------
+
+The faults that the link bound, the engine bound and the write-back drain guard against cannot be
+produced by an accepted scan or host sequence. The tests ``lost_dma_completion``,
+``lost_payload_word``, ``lost_read_word``, ``window_read_lost_engine_reset``,
+``malformed_writeback_full`` and ``run_start_after_error`` force them with ``force`` and
+``release`` on signals inside ``card_core`` (the push of a DMA crossing, the take of the DMA write
+channel, the read valid of the window port, the valid and a header bit of the write-back port, the
+error flag of a window word), and then run a whole scan and compare its volume with the model. The
+frame check tests need no force. The host model flips one bit of a request before it reaches the
+chip, and the chip model one bit of a response. The fault tests are found by ``run_fault_test`` in
+``tb/tests_faults.svh`` for every name that ``tb/tests.svh`` does not know.
 
 Window misses
 -------------
@@ -548,6 +629,18 @@ Targets
      - the check of the SDRAM model above
    * - ``make sim-shift-fault``
      - the planted fault of Detector shifts; not part of ``make ci``
+   * - ``make sim-gray-fault``
+     - ``smoke_pacing_a`` on RTL built with ``PLANT_BINARY_POINTER``; passes only when the Gray
+       assertion fails on the DMA write crossing
+   * - ``make sim-origin-fault``
+     - ``shift_calibration_pacing_a`` on RTL built with ``PLANT_NEXT_ORIGIN``; passes only when
+       the volume differs from the model
+   * - ``make sim-crc-fault``
+     - ``frame_error_register_data`` on RTL built with ``PLANT_CRC_IGNORED``; passes only when the
+       test fails
+   * - ``make lib-fifo-gray-fault``
+     - the FIFO bench with a binary pointer and with the Gray assertion left armed through reset;
+       passes only when both fail
 
 Plusargs ``+seed``, ``+tx_min``, ``+rx_min`` and ``+read_chunk`` change the random seed, the
 shortest stall of pacing B and the read size, for diagnosis.
@@ -845,6 +938,79 @@ The last two faults were edited by hand into copies of the same RTL and have no 
 With the live origin the lanes' windows no longer hold every tap, so the miss count is the first
 error in the smoke frame, although the failing case of row D1 of the Design review has none.
 
+Release 1.2 tests
+-----------------
+
+The 22 top-level tests of release 1.2 were run by ``make sim-test`` with ``SIM_TESTS`` set to them
+and six tests in parallel, on the RTL and testbench of the release 1.2 change before it was
+committed. 16 passed and 6 failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+     - Seen
+   * - ``frame_error_header``, ``frame_error_address``, ``frame_error_register_data``,
+       ``frame_error_payload_stop``, ``frame_error_crc``, ``frame_error_response``,
+       ``host_pause_mid_read``, ``host_pause_mid_write``, ``clock_stop_completion_owed``,
+       ``checksum_after_next_start``, ``stream_readback_pacing_a``, ``stream_readback_pacing_b``,
+       ``stream_mode_switch``, ``stream_order_error``, ``engine_reset_during_init``,
+       ``engine_reset_during_sdram_reset``
+     - pass
+     -
+   * - ``lost_dma_completion``
+     - fail
+     - status 7 after 2,626.5 us (two link bounds), LINK_TIMEOUT_COUNT 1, the next write, read and
+       scan pass; the host model counts status 7 as an error, and the check after the scan expects
+       LINK_TIMEOUT set although the test cleared it
+   * - ``lost_payload_word``
+     - fail
+     - status 7 after 1,317.5 us (one link bound), otherwise as ``lost_dma_completion``
+   * - ``lost_read_word``
+     - fail
+     - trailer status 7 after 2,635.3 us (two link bounds, because the read's completion had
+       already been taken), good count 399 of 400 with the data unlike memory from word 99 on,
+       otherwise as ``lost_dma_completion``
+   * - ``window_read_lost_engine_reset``
+     - fail
+     - core domain released 43.7 us after ENGINE_RESET, ENGINE_TIMEOUT_COUNT 1, volume and
+       VOLUME_CRC (0xbe7d864a) equal to the model; fails only in the epilogue, because the test
+       does not set ``fault_forced``
+   * - ``run_start_after_error``
+     - fail
+     - SDRAM reset 39.4 us and next run start 42.1 us after the run end, ENGINE_TIMEOUT_COUNT 1;
+       fails only in the epilogue, as above
+   * - ``malformed_writeback_full``
+     - fail
+     - stopped at the 900 s limit of wall time, its log ending at the upload of ``smoke`` at
+       105.6 us of simulated time
+
+.. list-table:: Planted faults and the engine bound bench, same tree
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - First error
+   * - ``make sim-gray-fault``
+     - caught
+     - ``smoke_pacing_a``: the Gray assertion of ``dma_write_fifo``, write pointer 0000000001 to
+       0000000010
+   * - ``make sim-origin-fault``
+     - caught
+     - ``shift_calibration_pacing_a``: WINDOW_MISS_COUNT 1,778, then 256 of 65,536 volume words
+       differ and VOLUME_CRC differs from the model's
+   * - ``make sim-crc-fault``
+     - caught
+     - ``frame_error_register_data``: no loss event within 10 ms after the flipped COMMIT
+   * - ``make engine-reset-test``
+     - pass
+     - 19 passed, 0 failed; the bound fired 41.00 us after the reset on a lost window read and
+       40.97 us after the run end on the start wait
+   * - ``make engine-reset-negative``
+     - caught
+     - both planted faults of ``reset_ctrl`` (``counts_init``, ``no_sdram_reset``)
+
 Earlier runs
 ------------
 
@@ -1006,7 +1172,14 @@ The following is not checked, or checked more weakly than the plan asks.
 * Shifts past n_views are written only at view 21 of a 21-view scan, which the engine reads with
   view 20, and at view 299, which it does not read.
 * No test isolates the three columns of a step that are still in the column pipeline at the next
-  step's start. A fault that gives them the next view's origin would change the volume of the
-  shift tests, but it was not planted.
+  step's start. ``make sim-origin-fault`` plants a fault that gives the last columns of a step the
+  next step's origin. ``shift_calibration_pacing_a`` fails on it, first on the window miss count,
+  so the fault is not silent in this testbench.
+* The bound and drain tests reach their faults only through forces on internal signals, and must
+  follow those signals when they are renamed. The link bound is never reached without a force.
+* The frame check tests flip single bits. The CRC's coverage of other error patterns is taken from
+  its definition, not tested.
+* Streaming is tested only against the chip model's refusals, whose shortest length the test sets.
+  Whether a real chip holds ``bd_txe_n`` high for five edges is a board requirement.
 * The CI set runs seed 1 alone. Seeds 2 and 3 of ``smoke_pacing_b`` and ``release_behind_read``,
   and seed 3 of ``commit_during_run``, passed on ``fe43c17``.

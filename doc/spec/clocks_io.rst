@@ -125,11 +125,16 @@ of the routed design.
      - clk_sdram
      - clk_core
      - write-back acknowledgements (LUT RAM)
+   * - ``card.crossings.run_sync``
+     - sync_bits
+     - clk_core
+     - clk_sdram
+     - run start toggle, which ends the write-back drain
    * - ``card.crossings.dma_command_fifo``
      - async_fifo
      - bd_clk
      - clk_sdram
-     - DMA commands (LUT RAM)
+     - DMA commands with their 4-bit command number (LUT RAM, 47 bits)
    * - ``card.crossings.dma_write_fifo``
      - async_fifo
      - bd_clk
@@ -144,7 +149,17 @@ of the routed design.
      - async_fifo
      - clk_sdram
      - bd_clk
-     - DMA completions (LUT RAM)
+     - DMA completions with the command number echoed (LUT RAM, 23 bits)
+   * - ``card.crossings.abort_sync``
+     - sync_bits
+     - bd_clk
+     - clk_sdram
+     - link abort level
+   * - ``card.crossings.abort_reset``
+     - reset_sync
+     - bd_clk
+     - clk_sdram
+     - flush reset of ``abort_sync``
    * - ``card.crossings.lost_sync``
      - sync_bits
      - clk_ctrl
@@ -204,7 +219,17 @@ of the routed design.
      - handshake_xing
      - clk_core
      - clk_ctrl
-     - run end and error
+     - run end and error, volume checksum and word count
+   * - ``card.link.u_stream``
+     - sync_bits
+     - clk_ctrl
+     - bd_clk
+     - read-back mode (CONTROL.STREAM)
+   * - ``card.link.u_order_xing``
+     - handshake_xing
+     - bd_clk
+     - clk_ctrl
+     - transmit order error
    * - ``card.link.u_engine_busy``
      - sync_bits
      - clk_core
@@ -291,6 +316,23 @@ so its release never changes the register. While the bridge clock still runs, th
 a clock edge and the register can go metastable. The row names the preset net, because the
 register keeps no name of its own in the netlist.
 
+The link flush resets the four DMA crossings from their bridge side. ``dma_bridge_rst_n`` is a
+``bd_clk`` register in ``memory_crossings`` that goes low for four bridge cycles (40 ns) after
+each ``dma_flush`` pulse of the parser. It is the write-side reset of ``dma_command_fifo`` and
+``dma_write_fifo`` and the read-side reset of ``dma_read_fifo`` and ``dma_done_fifo``. Inside each
+FIFO it is combined with the sdram-side reset and drives the reset synchronizers of both sides, so
+it reaches ``clk_sdram`` only at the reset input of a ``reset_sync`` chain, as it does through
+``abort_reset``. The check matches these paths to the four FIFO rows and to ``abort_reset`` as
+reset synchronizers. They need no timing bound, because the reset is asserted asynchronously and
+released on ``clk_sdram`` through the chain. A FIFO reopens only after each side has seen the
+other leave reset through its alive synchronizer, and the parser's waits for the crossings to
+close and to reopen are each ended by one link bound (see Bounded waits in the link protocol
+section).
+
+Two synchronizer instances cross no clock and are not listed. ``card.link.u_pin_reset``
+synchronizes a ``bd_clk`` register that ``bd_rst_n`` sets asynchronously, and
+``card.link.u_reset_ctrl.u_ctrl`` takes the PLL lock and ``board_rst_n``, which launch no crossing.
+
 Crossing check
 ~~~~~~~~~~~~~~
 
@@ -366,8 +408,12 @@ timing database is missing, when a line of any of them cannot be parsed, when a 
 unknown to it, and when an endpoint that needs a figure has no arrival in the report.
 ``make crossing-check-planted`` places and routes the committed RTL with one unsynchronized
 crossing added and passes only when the check fails on that path. The Gray coding of the
-pointer registers is not visible in the netlist and is taken from ``async_fifo``. No check or
-testbench asserts it.
+pointer registers is not visible in the netlist. It is checked in simulation instead, by an
+assertion in ``async_fifo`` that each Gray pointer changes by at most one bit per edge of its own
+clock. The assertion is disabled while either side of the FIFO is in reset, because the
+asynchronous clear may move any number of bits. Every testbench that builds a FIFO carries it, and
+``make sim-gray-fault`` must fail a top-level test on RTL in which the DMA write crossing sends a
+binary write pointer (define ``PLANT_BINARY_POINTER``).
 
 Resets
 ------
@@ -384,12 +430,13 @@ Each domain has its own synchronizer, with asynchronous assertion and synchronou
      - PLL lock low, ``board_rst_n`` low
      - first, because the release timers of the other domains run on ``clk_ctrl``
    * - sdram
-     - PLL lock low, ``board_rst_n`` low, SDRAM_RESET register
+     - PLL lock low, ``board_rst_n`` low, SDRAM_RESET register, the engine bound, the second link
+       bound
      - after ctrl and before core, so that refresh starts before the engine
    * - core
      - PLL lock low, ``board_rst_n`` low, ENGINE_RESET register
      - after sdram has completed its init sequence, and after an engine reset only once every
-       window read in flight has returned or been failed by an SDRAM_RESET
+       window read in flight has returned or been failed by an SDRAM reset
    * - bridge
      - PLL lock low, ``board_rst_n`` low, recovery after a bridge clock loss or a ``bd_rst_n``
        pulse (the pin itself starts a recovery and resets nothing directly)
@@ -413,10 +460,9 @@ last reset of the sdram domain. ``reset_ctrl`` brings the level into the ctrl do
 ``u_window_idle`` and releases the core domain once the engine reset hold of 16 ``clk_ctrl``
 cycles (320 ns) has passed and the synchronized level is high. The hold covers a request that the
 sdram side took just before the engine reset cleared ``window_request_fifo``, which reaches the
-synchronized level within three ``clk_ctrl`` cycles. There is no time-out, so a read that never
-returns keeps the core domain in reset. The words that return while the core domain is in reset
-meet the closed ``window_response_fifo`` and are dropped, so no word of an abandoned run reaches
-the engine.
+synchronized level within three ``clk_ctrl`` cycles. The words that return while the core domain
+is in reset meet the closed ``window_response_fifo`` and are dropped, so no word of an abandoned
+run reaches the engine.
 
 An SDRAM_RESET fails every request in flight and clears the count with the rest of the sdram
 domain. The level stays low until the window port has sent its notice after the init sequence.
@@ -426,13 +472,34 @@ notice meets the closed crossing and is lost, because the engine would otherwise
 failure of the run started after the release. At power-up the core domain is released after the
 SDRAM init sequence in the same way.
 
-Window reads still carry a 2-bit run number. A run that ends on an SDRAM error (code 3) abandons
-the window reads it has in flight without a reset, and the run number drops their words when the
-next run has already started.
-
+A run that ends on an SDRAM error (code 3) abandons the window reads it has in flight without a
+reset. ``reset_ctrl`` therefore also holds the next run after every run end (``run_ended`` in,
+``start_allowed`` out) until the same level shows that the ended run's window reads have returned
+or been failed. No word of an abandoned run then reaches a later run, whatever the sequence of
+runs, resets and SDRAM errors. Window reads still carry a 2-bit run number, which is no longer the
+only guard.
 
 The I/O registers have no reset. They take their configuration values (listed in the pin and bank
 plan) when the device configures, and they follow the core logic from the first clock edge on.
+
+Engine bound
+~~~~~~~~~~~~
+
+Both waits on ``u_window_idle``, the release after an engine reset and the run-start wait, are
+bounded by one counter of ``clk_ctrl`` cycles in ``reset_ctrl`` (parameter ``ENGINE_BOUND``). It is
+held at zero from every reset of the sdram domain until the idle level has been seen once after
+the release, which happens only after the SDRAM init and the window port's notice. The power-up
+wait and every SDRAM init are therefore left out, and the bound can neither fire inside an init
+nor restart one. At the bound ``reset_ctrl`` resets the
+sdram domain as for SDRAM_RESET, pulses ``engine_timeout`` (sticky ENGINE_TIMEOUT and
+ENGINE_TIMEOUT_COUNT in ``ctrl_regs``), and releases the core domain, or allows the start, once
+the SDRAM init has completed and the window port has sent its notice. The reset fails the window
+reads still in flight. After an engine reset their notice meets the closed crossing, and after a
+run end the idle engine discards it, as it discards the notice of any SDRAM_RESET between runs.
+``reset_ctrl`` also takes ``link_sdram_reset``, the pulse with which the link asks for an SDRAM
+reset at its second bound, and handles it as SDRAM_RESET. The value of the bound, the longest wait
+of a working card and the refresh gap of one automatic reset are derived under Bounds in the card
+interface description.
 
 I/O timing
 ----------

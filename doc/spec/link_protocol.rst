@@ -2,12 +2,13 @@ Link protocol
 =============
 
 The host and the card exchange 32-bit words over the bridge. The host sends transfers (register
-write, register read, memory write, memory read), each framed by a header with an 8-bit tag, and
-the card answers each with a response that carries the same tag. Framing, status codes and the
-register map are given in the interface description. This section fixes the rules that order
-transfers, protect the scan buffers and the volume, and recover the link after the bridge clock
-stops. The rules were checked with the message model described below before the bridge RTL
-settled, and every counterexample found on the way is listed as a testbench case.
+write, register read, memory write, memory read), each framed by a header with an 8-bit tag, and the
+card answers each with a response that carries the same tag. Framing, status codes and the register
+map are given in the interface description. This section fixes the rules that order transfers,
+protect the scan buffers and the volume, check every frame, bound every wait on another domain, and
+recover the link after the bridge clock stops or a frame fails its check. The rules were checked
+with the message model described below before the bridge RTL settled, and every counterexample found
+on the way is listed as a testbench case.
 
 Normal operation
 ----------------
@@ -28,6 +29,33 @@ engine and the sequencer change ownership, and they move a scan buffer or the vo
 host (run end) or take a free volume (engine start). The sequencer holds an engine start while a
 host memory transfer into the volume region is between its check and its completion, so a
 transfer admitted on a free volume never meets a running engine.
+
+Frame check
+~~~~~~~~~~~
+
+Every request, response and loss event ends with a CRC-32 word over the words before it. The CRC
+definition, its check value and the words that each frame covers are given under Frame check in
+the card interface description. Sync frames carry no CRC word, because the card finds them by
+their fixed words and the seq echo while it hunts.
+
+Both directions update their CRC in the bridge domain with ``crc32_word``, one 32-bit word per
+cycle, each output bit the parity of a fixed set of CRC and data bits (three LUT4 levels), and
+feed it from registers. The receive side captures each request word as the parser accepts it and
+folds it in a cycle later, so in the cycle after the CRC word the register holds the CRC of the
+words before it and the check compares the CRC word with its complement. The first word of a frame
+is captured with the complement of the settled CRC folded into it, which gives the same result as
+a register restarted at all ones and keeps the restart out of the CRC loop.
+The parser holds a register write, a register read and a memory read until the CRC word has
+checked good, and only then passes the request to the ctrl domain or the DMA command to the
+sdram domain. A memory write is the exception. It is checked against the memory map and the
+ownership states with its address and length as received, and its payload goes to the write
+crossing as it arrives. A write whose CRC word fails has therefore written its payload, and it is
+handled like a write cut by a loss. A corrupted address or length thus moves data, which departs
+from the architecture. The outcomes are given under Payload written before its CRC word in the
+card interface description. The transmit side takes each word as it enters the transmit store,
+so a word replayed after a refusal counts once, and the CRC stays out of the path from
+``bd_txe_n`` to the data output register. A memory read's trailer is composed after the
+completion has come back from the sdram domain, and the response CRC word follows it.
 
 Ownership
 ~~~~~~~~~
@@ -60,6 +88,9 @@ The host, and so the testbench host model, must observe these rules.
 * A START is sent while another start is pending only if status 1 is acceptable.
 * After a loss the host resends as described under Recovery, and sends nothing else until its own
   sync frame has gone out.
+* The host checks the CRC word of every response and loss event. A mismatch, and a response that
+  has not begun 50 ms after the last word from the card while the host drains the chip, are
+  answered with a pulse on ``bd_rst_n`` and the recovery after a loss.
 
 Clock loss
 ----------
@@ -130,15 +161,32 @@ frame. A host sync frame left over from before a second loss carries the old seq
 ignored; accepted, it would lock the card on a stale boundary, and the host's next sync frame
 would then be parsed as a header.
 
+Request CRC failure
+~~~~~~~~~~~~~~~~~~~
+
+A request whose CRC word fails is reported by the parser through its loss report path, the path
+of the ``bd_rst_n`` capture flop, so the card handles it as a loss at that transfer: hold, drain,
+bridge reset, sync frame and loss event, then the hunt for the host's sync frame. Nothing the host
+sent behind the failed request is parsed, so a COMMIT or START pipelined behind a corrupted write
+never takes effect. The failed transfer counts as cut and not sent, and E1 has its frame bit set.
+A memory write failed in this way ends its DMA write as a write cut by a loss does, and its scan
+buffer is marked incomplete over the write's range. A request CRC failure counts in
+FRAME_ERROR_COUNT and sets FRAME_ERROR. It leaves LOSS_COUNT and LINK_LOSS alone, so that those
+still count only clock losses and bridge resets.
+
+A bit error on the way to the host is found by the host's CRC check. The host then pulses
+``bd_rst_n``, which the card handles as any bridge reset in the phase it is in. The recovery is
+the same as after a clock loss, and the host takes what the event reports over what it received.
+
 Loss event
 ~~~~~~~~~~
 
-The event follows the card's sync frame. Word E1 names the last transfer whose header the card
-took, with a cut bit that is set when that transfer was not executed, and E2 names the same
-transfer with a bit that is set when its response was not handed to the chip whole. A named bit in
-both words is clear when the card has taken no header since it last accepted a host sync frame.
-Naming the last transfer taken, rather than the next one expected, lets the host find it among its
-own outstanding transfers without assuming consecutive tags.
+The event follows the card's sync frame and ends with its own CRC word. Word E1 names the last
+transfer whose header the card took, with a cut bit that is set when that transfer was not executed,
+and E2 names the same transfer with a bit that is set when its response was not handed to the chip
+whole. A named bit in both words is clear when the card has taken no header since it last accepted a
+host sync frame. Naming the last transfer taken, rather than the next one expected, lets the host
+find it among its own outstanding transfers without assuming consecutive tags.
 
 An event stays pending until the card accepts the host's sync frame. If the clock stops again
 before that, the card sends the same E1 and E2 after the next recovery, because no transfer can
@@ -149,7 +197,9 @@ write that was already executed.
 Recovery by the host
 ~~~~~~~~~~~~~~~~~~~~
 
-The host learns of the loss from its driver (the device is reset or goes away). It discards any
+The host learns of a clock loss from its driver (the device is reset or goes away), of a request
+CRC failure from the card's sync frame in place of a response, and of its own ``bd_rst_n`` pulse
+because it gave it. It discards any
 partial response and hunts for a sync frame (S0, S1, S2 and an S3 equal to S0). The first thing it
 accepts after the sync frame is the loss event. It then works through its outstanding transfers in
 send order. If the named bit is clear, or the named tag is not among them, none of them was
@@ -158,7 +208,9 @@ executed unless the cut bit of E1 is set, and the later ones were not. The host 
 frame, echoing the card's seq, after any words of a transfer already committed to its driver, and
 then resends in the original order every outstanding read and every write that was not executed. A
 write that was executed but whose response was lost is not resent. Its outcome is read from STATUS
-(buffer states, incomplete marks, sticky bits).
+(buffer states, incomplete marks, sticky bits). With the frame bit set, the named transfer
+failed its CRC word, was not executed and is resent with every later one. The steps for every other
+outcome are tabled under Host recovery procedure in the card interface description.
 
 Incomplete mark
 ~~~~~~~~~~~~~~~
@@ -170,7 +222,9 @@ whole range. Two writes that cover it piecewise leave it set. COMMIT of a marked
 status 2, and the range can be read from BUFn_DROP_LO and BUFn_DROP_HI. A cut of a memory write
 between its header and its address leaves no mark, because no data moved and the card does not
 know the target. The buffer then holds exactly what the executed writes put there, and the host
-must resend the write that the event names. Cut writes into the volume region are not marked.
+must resend the write that the event names. Cut writes into the volume region are not marked. A
+memory write whose CRC word failed and a write ended by the link bound (status 7) mark their
+buffer in the same way, over the range as received.
 
 SDRAM errors
 ------------
@@ -200,14 +254,14 @@ that failed, and the trailer belongs to the response for the not-sent bit of the
 Writes
 ~~~~~~
 
-Each DMA write command is answered by the SDRAM side with one completion (status 0 ok, 1 aborted,
-2 SDRAM error, and the count of words written). Without a loss, the SDRAM side sends it only
-after it has taken the whole payload from the write crossing, also after an error, in which case
-it drops the words it can no longer write. The parser therefore forwards every payload word it
-has admitted, never finds a completion while it is still forwarding, and the write crossing is
-empty when the next write starts. Only the abort on a loss ends a write with words still to come,
-and the crossing is then reset as a whole before the link reopens. A completion that arrives
-while the parser still forwards the payload is an error of the model.
+Each DMA write command is answered by the SDRAM side with one completion (status 0 ok, 1 aborted, 2
+SDRAM error, and the count of words written). Without a loss, the SDRAM side sends it only after it
+has taken the whole payload from the write crossing, also after an error, in which case it drops the
+words it can no longer write. The parser therefore forwards every payload word it has admitted,
+never finds a completion while it is still forwarding, and the write crossing is empty when the next
+write starts. Only the abort on a loss or at the link bound ends a write with words still to come,
+and the crossings are then reset as a whole before the link reopens. A completion that arrives while
+the parser still forwards the payload is an error of the model.
 
 When the SDRAM crossing closes during a write (SDRAM_RESET), nothing is forwarded any more. The
 parser takes the rest of the payload from the chip and drops it, then answers status 4. A parser
@@ -227,20 +281,63 @@ Host rules for SDRAM errors
 * A COMMIT or a read that depends on a write is sent after that write has answered status 0, or
   is sent again after the write has been resent.
 
+Bounded waits
+-------------
+
+The parser waits for the sdram domain at four places: a read word owed while the transmit store
+has room, the completion owed after the last payload word (``S_DMA_DONE``), a payload word held by
+a full write crossing, and a DMA command not yet taken by the command crossing. A counter in the
+bridge domain counts the consecutive cycles spent in these waits. It restarts at every step of
+progress and is held at zero while the link is lost, because the loss rules then decide the
+transfer. It runs on the bridge clock, so a stopped clock stops it, and a host that stops draining
+or sending never puts the parser in one of these waits. Its bound and the longest wait of a working
+card are derived under Bounds in the card interface description.
+
+At the bound the parser sets the link time-out (sticky LINK_TIMEOUT, LINK_TIMEOUT_COUNT) and
+raises ``dma_abort`` to the sdram domain, where the channel of the command in progress ends it. A
+write stops taking words and writes the burst it is filling with the words it has, as on a loss,
+and a read requests no further burst and drops what it has. Either completes with status 1. The
+parser takes completions until one carries the aborted command's number, drops it, and then
+pulses ``dma_flush``, which resets the four DMA crossings as a whole and reopens them. Resetting
+the crossings first would leave the channel waiting for words that never come, and its old
+completion would be taken for the next command's. The transfer then ends with status 7. A write
+takes the rest of its payload and its CRC word from the chip and drops them, and marks its buffer.
+A read sends zeros for the rest of its length and a trailer with status 7 and the good count.
+
+If the aborted command's completion has not come within a second bound, the card raises
+``link_sdram_reset``, a pulse to ``reset_ctrl``, which resets the sdram domain as SDRAM_RESET
+does. The parser sends this request to the ctrl domain as a second link bound message, and
+``ctrl_regs`` pulses ``link_sdram_reset``. The parser then flushes the crossings and ends the
+transfer with status 7. A command that the command crossing never took has no completion, so its
+transfer always reaches the second bound, and a read in that case is answered with header status 7
+and no data.
+
+Every DMA command carries a 4-bit number (``dma_cmd_number``), counted up by the parser for each
+command, and every completion echoes it (``dma_done_number``). The parser takes only the
+completion with the number of the command it waits for, so a completion that arrives after its
+transfer was given up cannot end a later one. Sixteen numbers are far more than can be in flight,
+because a command is given up only after its completion has been dropped or the sdram domain has
+been reset.
+
 Message model
 -------------
 
 The message model (``protocol/link_messages.m``, run by ``make model``) contains the host with its
-resend rules and driver, the two chip FIFOs of two words each, the card's parser with the
-one-transfer rule, the register side with two scan buffers of two words, the volume of two words,
+resend rules and driver, the two chip FIFOs of two words each (the receive FIFO holds four in
+``request_crc_failure``, so that a COMMIT and a START can follow a failed write), the card's parser
+with the one-transfer rule, the register side with two scan buffers of two words, the volume of two words,
 the sequencer and an abstract engine that copies the active buffer into the volume one word at a
 time, the DMA write and read channels with one-word crossings, the clock monitor, the hold, the
 drain, the bridge reset, the sync frames in both directions and the loss event. The bridge clock
 can stop, or the bridge reset pin be asserted, at any point and up to twice per run. A stop
 empties both chip FIFOs, while the host's driver keeps sending the rest of the transfer it was
 writing. In two scenarios the SDRAM side can also fail once per run: an SDRAM error in a DMA write
-or read, or an SDRAM reset that clears both DMA crossings while a memory transfer is under way. A
-word or a completion that a state does not expect is an error.
+or read, or an SDRAM reset that clears both DMA crossings while a memory transfer is under way.
+Every frame ends with its CRC word, and two scenarios corrupt one word per run, with one loss
+on top: a request word (header, address, register data, payload or CRC word) on its way to the
+card, or a response word or loss event word on its way to the host. The card's CRC failure
+follows the loss rules above, and the host answers a response or event that fails its check with
+a pulse on the bridge reset pin. A word or a completion that a state does not expect is an error.
 
 Each run checks these properties:
 
@@ -253,8 +350,8 @@ Each run checks these properties:
   write has not been rewritten;
 * order: every write takes effect exactly once and after every earlier write, and a register write
   takes effect with no SDRAM access of an earlier transfer in flight;
-* recovery: the loss event is the first thing the host accepts after a loss, and the clock is
-  never declared lost while it runs;
+* recovery: the loss event is the first thing the host accepts after a loss, the clock is
+  never declared lost while it runs, and a request that failed its CRC word is never executed;
 * progress: from every reachable state the host can still complete all its transfers (a liveness
   property), and no state is stuck.
 
@@ -265,8 +362,12 @@ a volume read in flight, a start pending while the host holds the volume, an eng
 for a host transfer on the volume, and the refusals of a write, a START and a COMMIT. The SDRAM
 error scenarios must also reach an SDRAM error and an SDRAM reset in the payload of a write, a
 write answered with status 4, a read padded after good words, a read failed before any data word,
-a loss with a buffer read in flight and a loss between the last data word and the trailer. A
-cover that is not reached fails the run.
+a loss with a buffer read in flight and a loss between the last data word and the trailer. The
+frame check scenarios must reach a write failed on its CRC word with a COMMIT and a START pipelined
+behind it, a write failed after forwarding a corrupted word, a register write and a memory read
+failed on their CRC words, a clock stop before the host has answered a CRC failure, and the host
+rejecting a read response, a write response and a loss event. A cover that is not reached fails
+the run.
 
 .. list-table:: Scenarios
    :header-rows: 1
@@ -274,41 +375,64 @@ cover that is not reached fails the run.
    * - Run
      - Host sequence
      - Stops
-     - States
+     - States at release 1.1
+     - States with the frame check
    * - ``one_scan``
      - write buffer 0, COMMIT, START, poll for the run end, read the volume, RELEASE
      - 2
      - 66,621
+     - 150,481
    * - ``next_scan_during_run``
      - as above, with buffer 1 written, committed and started during run 0, and its volume read
        after the RELEASE
      - 2
      - 261,403
+     - 602,272
    * - ``collisions``
      - second COMMIT, write into a committed or active buffer, COMMIT and START of the other
        buffer, RELEASE, a write and a read of the volume at any point of the runs
      - 2
      - 648,326
+     - 1,556,130
    * - ``incomplete_buffer``
      - a host that resends neither a cut nor a failed write: two writes, COMMIT, rewrite, COMMIT,
        with one SDRAM error or SDRAM reset allowed
      - 2
      - 263,000
+     - 598,911
    * - ``pipelined_release_no_loss``
      - the sequence of ``next_scan_during_run`` with RELEASE queued behind the read
      - 0
      - 1,899
+     - 2,852
    * - ``sdram_errors``
      - write buffer 0, read it back, COMMIT, each sent after the one before has been answered,
        with one SDRAM error or SDRAM reset allowed in the write or the read
      - 2
      - 44,582
+     - 101,283
+   * - ``request_crc_failure``
+     - the sequence of ``one_scan``, with one request word corrupted
+     - 1
+     - not a scenario then
+     - 158,027
+   * - ``response_crc_failure``
+     - the sequence of ``one_scan``, with one word sent by the card corrupted
+     - 1
+     - not a scenario then
+     - 148,683
 
-Every run ends with no error, the liveness property proved and every cover reached. Eighteen more
-runs each plant one protocol bug in a copy of the model and must stop on the expected error, and
-all eighteen are caught. ``make model`` takes about ten minutes for the twenty-four runs on three
-threads, most of it compiling the generated verifiers. The largest run (``collisions``) explores
-its states in 21 s.
+At release 1.1 every run ended with no error, the liveness property proved and every cover
+reached. Eighteen more runs each planted one protocol bug in a copy of the model and had to stop on
+the expected error, and all eighteen were caught. ``make model`` took about ten minutes for the
+twenty-four runs on three threads, most of it compiling the generated verifiers, and the largest
+run (``collisions``) explored its states in 21 s. The model with the frame check adds the two
+scenarios above and planted bugs 19 and 20. In the run record "Message model with the frame
+check" (commit 605f4de), every scenario ended with no error, the liveness property proved and
+every cover reached, and all twenty planted bugs were caught. ``make model`` ran the 28 runs one
+after the other in 8 min 32 s, and the slowest run (``collisions``) took 51.0 s with the
+translation and compile. The state counts of the older scenarios rose with the frame check,
+because every frame has one word more.
 
 .. list-table:: Planted bugs
    :header-rows: 1
@@ -370,6 +494,12 @@ its states in 21 s.
    * - failed write named as executed once its response was handed to the chip
      - SDRAM errors
      - a read accepted by the host returns wrong data
+   * - a request executed although its CRC word failed
+     - request CRC failure
+     - a request that failed its CRC went on to be executed
+   * - the host takes a response or event whose CRC word failed
+     - response CRC failure
+     - a write took effect before an earlier write
 
 The bridge reset pin is modelled as a loss that the card sees at once while the clock runs. It
 reaches no state that a stop does not reach, and the state counts are unchanged by it. The model
@@ -381,8 +511,31 @@ only on scan buffer 0. The model has no completion of a read separate from its l
 an SDRAM reset between the two (status 4 with a whole good count) is argued, not checked. Payload words are distinct from sync words in the model. A
 payload that contains a whole sync frame with the card's current seq, left over from a cut write,
 would be taken as the host's sync frame. The echo of the seq makes this need four chosen words, and
-the risk is accepted. The host is assumed to hear of every loss from its driver. Without that
-notice the host cannot tell a cut read response from the sync frame that follows it.
+the risk is accepted. The host is assumed to hear of every clock loss from its driver. Without
+that notice the host cannot tell a cut read response from the sync frame that follows it.
+
+The frame check scenarios leave out the following, which is argued here or in the card interface
+description and not checked by the model:
+
+* the error coverage of the CRC itself, which is assumed to catch every corrupted word (a
+  corrupted word in the model is marked bad and always fails its check);
+* a corrupted sync frame word in either direction, which carries no CRC word (the card keeps
+  hunting on a bad host sync frame, and the host's response time-out ends the wait);
+* a bit error that changes a header's op, length or tag, because a corrupted word in the model
+  keeps its kind, length and address (bad frames, a CRC word looked for at another word, and an
+  event that names a tag the host did not send are argued under Request CRC failure and Host
+  recovery procedure in the card interface description);
+* a corrupted address word that moves a write to another place, because a corrupted word keeps
+  its address; a changed copy of the model in which one address word of ``next_scan_during_run``
+  could change its region failed with "a memory read accepted by the host returned wrong data", a
+  buffer 1 write redirected into the volume being written unmarked (run record "Message model with
+  the frame check"), which is the outcome stated under Payload written before its CRC word in the
+  card interface description;
+* more than one corrupted word per run, a corrupted word together with an SDRAM error, and a
+  corrupted word in the scenarios other than ``one_scan``;
+* the host's response time-out, the link bound with its abort, command numbers and second bound,
+  and the engine bound, because the model has no time;
+* the streaming transmitter and its order error, which the transmit model covers.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -407,10 +560,11 @@ choosing it. A chip that may raise ``bd_txe_n`` for a single edge can refuse one
 next, and a transmitter that has already driven the next word then delivers the two out of order.
 No transmitter is order-safe against single-edge refusals at more than one word per three edges.
 
-The card keeps one word in flight (parameter ``TX_ONE_IN_FLIGHT`` of ``link_subsystem``, 1 by
-default). ``bridge_if`` drives a word, waits until it sees whether the chip took it, and then
-drives the next word or the refused one again. The transmit bench sends 66,000 words through
-``bridge_if`` alone and modelled I/O registers, and checks order and count.
+By default the card keeps one word in flight. ``bridge_if`` drives a word, waits until it sees
+whether the chip took it, and then drives the next word or the refused one again. The transmit
+bench sends 66,000 words through ``bridge_if`` alone and modelled I/O registers, and checks order
+and count. Its parameter ``TX_ONE_IN_FLIGHT`` drives the transmitter's ``tx_stream`` input, which
+CONTROL.STREAM drives in the card.
 
 .. list-table:: Transmit rate with one word in flight
    :header-rows: 1
@@ -432,10 +586,22 @@ scan stays within the specification's 8 s, with 0.10 s for the upload (301 x 32,
 rates were measured by ``make bridge-tx-test`` at commit abed791 (run record "Transmit pipeline
 runs").
 
-Streaming (``TX_ONE_IN_FLIGHT`` = 0) drives a word at every edge and, after a refusal, drives again
+Streaming (``tx_stream`` high) drives a word at every edge and, after a refusal, drives again
 from the first word not taken, out of a store of 16 words. It keeps order against a chip that
 holds ``bd_txe_n`` high for at least five edges once it refuses, and it loses order with refusals
-of four edges. It is meant only for a chip whose refusals are known to last that long.
+of four edges. It is meant only for a chip whose refusals are known to last that long, which is
+a board requirement for every board that sets CONTROL.STREAM. The host selects it for memory read
+data with CONTROL.STREAM. The value reaches the bridge domain through ``u_stream`` and is applied
+only between two responses, so no response changes mode part way.
+
+``bridge_if`` sees the fate of every word three edges after driving it. A word taken while a word
+driven before it was refused has overtaken that word, and ``bridge_if`` raises ``tx_order_event``
+and holds ``tx_order_error`` (``test_point[3]``). The event reaches the ctrl domain through
+``u_order_xing`` and sets ORDER_ERROR, and the read whose response was in flight ends with trailer
+status 8. Both detection and trailer come too late to stop the words from reaching the host out of
+order, so the host's CRC check is what keeps it from using them. A streamed read-back of the whole
+volume takes at least 84 ms, the time of 0x800000 words at one per clock, and its run is listed in
+the Design review.
 
 .. list-table:: Transmit bench runs
    :header-rows: 1
@@ -551,7 +717,9 @@ Testbench cases
 ---------------
 
 Each case starts from a card after power-up with the sync frames exchanged, uses short transfers
-and checks every response word, the loss event, STATUS and LOSS_COUNT. "Stop" means the bridge
+and checks every response word, the loss event, STATUS and LOSS_COUNT. Every response and event
+is checked against its CRC word, and a case that forces no fault ends with FRAME_ERROR_COUNT,
+LINK_TIMEOUT_COUNT and ENGINE_TIMEOUT_COUNT at zero. "Stop" means the bridge
 clock stops for at least 2 us and the bridge chip model empties both FIFOs.
 
 1. ``start_before_release``. Write and commit buffer 0, START 0, wait for the run end. Write and
@@ -633,3 +801,45 @@ clock stops for at least 2 us and the bridge chip model empties both FIFOs.
     200-word write. The channel takes the rest of the payload, sends one completion with status 2
     after the last word with the count of words written, and the next write receives none of the
     dropped words.
+25. ``frame_error_header``, ``frame_error_address``, ``frame_error_register_data``,
+    ``frame_error_crc``. One bit of a request's header, address word, register data word or CRC
+    word is flipped on its way to the card. The transfer is not executed and gets no response. The
+    card's sync frame and loss event follow, naming the transfer with cut, not sent and frame set.
+    FRAME_ERROR is set, FRAME_ERROR_COUNT counts each failure, and LOSS_COUNT and LINK_LOSS are
+    unchanged. The host resends the transfer, and it is executed once. A scan write whose length
+    loses its top bit marks buffer 0 over the shortened range. A scan write whose address bit 15 is
+    flipped marks buffer 0 over the range it was moved to, which the resend leaves marked, so the
+    resent COMMIT answers status 2 until that range is rewritten. In the header, address and
+    register data cases the START sent behind the failed request never takes effect, and a whole
+    scan then equals the model. The CRC case fails a memory write, a COMMIT and a memory
+    read in turn.
+26. ``frame_error_payload_stop``. One bit of a payload word of a scan buffer write is flipped, with
+    COMMIT and START sent behind the write, and the bridge clock stops before the host has answered
+    the card's event. The buffer is marked over the write's range, COMMIT and START never take
+    effect, and the event after the stop repeats E1 and E2. After the host's recovery and resend,
+    a whole scan gives the model's volume.
+27. ``frame_error_response``. One bit is flipped on its way to the host in a memory read data word,
+    a trailer, a register read data word, a response CRC word and the status of a COMMIT response.
+    Each time the host's check fails, it pulses ``bd_rst_n`` and recovers from the event. The reads
+    are sent again and return the memory contents, and the COMMIT, which took effect, is not sent
+    again. LOSS_COUNT rises by one for each of the five pulses and FRAME_ERROR stays clear.
+28. ``host_pause_mid_read``, ``host_pause_mid_write``. The host stops draining the chip for 4 ms
+    halfway through a 20,000-word read, once with one word in flight and once streamed, or stops
+    sending for 4 ms halfway through the payload of a 20,000-word write and before the CRC word of
+    a 64-word write. 4 ms is longer than two link bounds. Every transfer ends with status 0 and
+    its data, and LINK_TIMEOUT_COUNT stays 0.
+29. ``clock_stop_completion_owed``. The bridge clock stops for longer than the link bound after the
+    last payload word of a write, while its completion is owed. The loss rules decide the outcome,
+    as in case 8, and LINK_TIMEOUT_COUNT stays 0.
+30. ``lost_dma_completion``, ``lost_payload_word``, ``lost_read_word``. The testbench removes a DMA
+    completion, a payload word between the write crossing and the channel, or a read word. The
+    transfer ends with status 7 (in the trailer for the read), LINK_TIMEOUT is set and its count is
+    1, and the next writes and reads and a whole scan equal the model.
+31. ``stream_readback_pacing_a``, ``stream_readback_pacing_b``, ``stream_mode_switch``. The volume
+    is read with CONTROL.STREAM set against a chip whose refusals last at least five edges, and the
+    mode is switched between queued reads. Every response is whole with trailer status 0,
+    ORDER_ERROR stays clear and the volume equals the model.
+32. ``stream_order_error``. Eight streamed reads against a chip that refuses for single edges. At
+    least one read ends with trailer status 8 or a response CRC mismatch, every other read returns
+    its data, ORDER_ERROR is set and ERROR_CLEAR clears it, and with STREAM clear the memory reads
+    back whole.

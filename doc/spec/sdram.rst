@@ -18,11 +18,13 @@ access is one BL8 burst of eight 32-bit words at an address aligned to eight wor
    * - ``sdram_window_port``
      - port 1, window reads, response credit, tags of bursts in flight
    * - ``sdram_writeback_port``
-     - port 2, write-back stream, two burst buffers, acknowledgements
+     - port 2, write-back stream, two burst buffers, acknowledgements, drain after a malformed
+       burst
    * - ``sdram_dma_write``
-     - port 3, DMA write, four burst buffers, masking, abort on link loss
+     - port 3, DMA write, four burst buffers, masking, abort on link loss or link request
    * - ``sdram_dma_read``
-     - port 4, DMA read, 32-word output buffer, dropping of words outside the range
+     - port 4, DMA read, 32-word output buffer, dropping of words outside the range, abort on link
+       request
 
 Memory organisation
 -------------------
@@ -268,6 +270,14 @@ acknowledgement of every burst taken before the malformed one, and the engine, w
 with code 3 on the first error acknowledgement, ends it only after those bursts have left for the
 pins. An error acknowledgement still owed when ``wb_open`` falls is dropped with the partial burst.
 
+Once the error acknowledgement has been sent, the port takes every word of the write-back crossing
+and drops it, until the next run start reaches the sdram domain (``core_run_start``, carried by
+``memory_crossings``). The engine's write-back module may be stopped part way through a burst
+when the error comes, and with a closed port and a full crossing it would never finish the burst,
+so the run would never end. With the drain its burst completes, the run ends with code 3 and the
+crossing is left empty. The port reopens at the next run start, before that run's first header,
+so no whole burst of the faulty run is written into the next run's volume.
+
 Ports 3 and 4, DMA
 ~~~~~~~~~~~~~~~~~~
 
@@ -275,7 +285,9 @@ A command (``dma_cmd_valid``, ``dma_cmd_ready``) gives the direction ``dma_cmd_w
 address ``dma_cmd_addr`` and the length ``dma_cmd_len`` in words, at any alignment. One command
 runs at a time, and ``dma_cmd_ready`` is low while one runs. The transfer is split into bursts
 aligned to eight words, and the address wraps at the top of the 32M-word space. Every command
-ends with one ``dma_done_valid`` pulse.
+ends with one ``dma_done_valid`` pulse. A command carries a 4-bit number (``start_number`` at the
+channel), and its completion carries the same number (``done_number``), so the link can tell the
+completion of a command it has given up from that of the next one.
 
 .. list-table:: DMA completion
    :header-rows: 1
@@ -287,8 +299,8 @@ ends with one ``dma_done_valid`` pulse.
      - complete, every burst has left for the pins (write) or every word has been delivered (read)
      - the length
    * - 1
-     - DMA write aborted on link loss
-     - words written
+     - DMA write aborted on link loss, or DMA transfer aborted at the link's request
+     - words written or delivered
    * - 2
      - reset notice, see Reset, or a DMA transfer ended by an SDRAM error
      - 0 for the notice, words written for a write, words delivered for a read
@@ -307,6 +319,8 @@ the cycle after that. Its bursts still in flight return and are dropped with the
 output buffer, so none of them reaches the next command, and the command completes with status 2
 and the count of words delivered. ``refresh_late`` stays set until ``rst_n``, so every DMA command
 started after a late refresh also completes with status 2, and a read then completes with count 0.
+A write that starts while the fault stands writes no word, not even the first burst, and
+completes with count 0 after taking its payload.
 
 A DMA write is aborted when its data runs dry while ``link_lost`` is high: in a cycle with
 ``dma_wdata_valid`` low and ``link_lost`` high, the burst being filled is written with the words it
@@ -315,6 +329,13 @@ The link declares the bridge clock lost only after it has been stopped for over 
 every word that the bridge side wrote into the crossing has reached ``dma_wdata_valid`` by then,
 and an empty crossing is final. While ``dma_wdata_valid`` is high, words are taken as usual, and a
 transfer received whole completes normally even while ``link_lost`` is high.
+
+The link also aborts a DMA transfer when one of its waits reaches the link bound, through
+``abort_request`` of both channels. A write stops taking words at once, whatever the crossing still
+holds, writes the burst being filled with the words it has and masks the rest. A read requests no
+further burst, drops the bursts still in flight and the words in its output buffer, as after an
+SDRAM error. Either completes with status 1 and its count, and the link drops that completion and
+then resets the four DMA crossings as a whole.
 
 A DMA read requests a burst only when its 32-word output buffer has room for eight words besides
 those it holds and those it has already requested. Words of a burst outside the range are dropped on return.
@@ -590,4 +611,19 @@ builds ``reset_ctrl``, ``memory_crossings``, the subsystem and the part model, a
 core domain is released only after the last word of every window read in flight has been
 pushed, that no word of the abandoned reads reaches the engine side, that an engine reset during
 an SDRAM_RESET is released only after the sdram domain is back and without the window notice
-reaching the engine, and that an SDRAM_RESET ends the wait of an engine reset.
+reaching the engine, and that an SDRAM_RESET ends the wait of an engine reset. For the engine
+bound it loses a window word so that a wait never ends, and requires that the bound fires once,
+no earlier than ``ENGINE_BOUND`` cycles after the wait began, that the SDRAM reset it raises fails
+the lost read and that the next fetch is clean. It also requires that a start waits for the window
+reads of the ended run, that the bound ends a run-start wait that never ends, that
+``link_sdram_reset`` resets the sdram domain, and that an engine reset during the power-up init or
+during the init after an SDRAM reset is released without the bound firing. ``make
+engine-reset-test`` runs it, and ``make engine-reset-negative`` builds ``reset_ctrl`` once with a
+bound that counts during the init and once with a bound that raises no SDRAM reset, and passes
+only when the bench fails each.
+
+The faults that the link bound and the write-back drain guard against cannot be produced by an
+accepted scan or host sequence. The top-level tests of rows E2 and E5 of the Design review force
+them through the testbench (a lost DMA completion, payload word, read word and window read, and a
+malformed write-back burst with the crossing full) and then run a whole scan and compare its volume
+with the model.
