@@ -130,16 +130,21 @@ module tb_4state;
       to_card[1] = 32'h0FDC5EC5;
       to_card[2] = 32'hF023A13A;
       to_card[3] = received[sync_at];
+      // the CRC words are zlib.crc32 of the little-endian bytes of header and address, and of
+      // header and data of the answer
       to_card[4] = 32'h20070001;
       to_card[5] = 32'h00000000;
-      to_card_count = 6;
+      to_card[6] = 32'h754CC04B;
+      to_card_count = 7;
       response_at = received_count;
       #20000;
-      if (received_count < response_at + 2) begin
+      if (received_count < response_at + 3) begin
         $display("ERROR no response to the ID read (%0d words received)", received_count);
         failures = failures + 1;
-      end else if (received[response_at] !== 32'h20070001 || received[response_at + 1] !== 32'h46444B31) begin
-        $display("ERROR ID read answered %h %h", received[response_at], received[response_at + 1]);
+      end else if (received[response_at] !== 32'h20070001 || received[response_at + 1] !== 32'h46444B31
+                   || received[response_at + 2] !== 32'h4ABE530A) begin
+        $display("ERROR ID read answered %h %h %h", received[response_at], received[response_at + 1],
+                 received[response_at + 2]);
         failures = failures + 1;
       end
     end
