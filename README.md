@@ -30,7 +30,11 @@ runs. It ends with a line `N passed, N failed`.
 | `make envelope`, `make envelope-shift` | worst window over every tile and view, at the reference geometry and at 5 radii, and with every view its own shift of up to 16 samples |
 | `make rate-full`, `make rate-full-shift` | the whole reconstruction at the reference geometry in Verilator (38,912 steps) with the next scan uploaded during the busiest tiles, without shifts and with calibration-like shifts; `make rate-check` plants its faults |
 | `make rate-views VIEWS=<n>` | the whole 256³ volume with 8, 57 or 64 views, against the 70 % bus limit |
+| `make readback-full` | a whole 256³ volume from 8 views on the whole card, read back over the link in streaming mode, with every trailer and response CRC recorded and the volume checksum registers compared; `make readback-check` flips one word read back, which it must fail |
 | `make sim-shift-fault` | `shift_calibration_pacing_a` on RTL whose coordinate units read the live per-lane origins, which it must fail |
+| `make sim-gray-fault`, `make sim-origin-fault`, `make sim-crc-fault` | top-level tests on RTL with a binary pointer in the DMA write crossing, the next step's origin in the last columns of a step, and a request executed although its CRC failed, each of which must fail |
+| `make rate-check-engine` | the rate bench with the window idle level held low after the run end, which the engine bound check must catch |
+| `make unused-pins-doc` | the unused-pin check, with its per-bank table written into the pin and bank plan |
 | `make model`, `make bridge-tx-model` | link protocol message model and transmit pipeline model (Murphi, Debian package rumur) |
 | `make pnr` | place and route of the whole design on seeds 1 to 4 side by side, with the floorplan |
 | `make pnr-report`, `make crossing-check`, `make placement-png` | timing summary, structural clock-crossing check on the routed netlist, placement picture |
@@ -106,7 +110,10 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
    output is registered since c74f0ad, and the worst `bd_clk` path now runs from the parser's
    request logic into the transmit drop flag. In the release run of release 1.1 `bd_clk` reaches
    119.3 to 123.9 MHz on the four seeds, at least 1.61 ns of slack, against 114.6 to 121.7 MHz at
-   release 1.0, so the margin is about what it was.
+   release 1.0. With the frame check and the bounds at 9cf2315 it reaches 124.4, 123.8, 103.6 and
+   126.5 MHz, so seed 3 keeps only 0.35 ns, on a path from the loss flag into the transmit index
+   that has no CRC on it. `clk_sdram` meets on the committed seed with 0.01 ns of slack, on the DMA
+   read channel's space count, and `clk_core` keeps 0.30 ns on seed 4 (runs/pnr-integrity.md).
 2. The window miss of `window_miss_count` is produced by forcing internal signals of the fetch
    engine and the lanes; no scan that the header check accepts produces one.
 3. The netlist smoke test runs `smoke_pacing_a` and `shift_calibration_pacing_a` only, without
@@ -121,19 +128,20 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
    `start_pending_across_sdram_reset` sees SDRAM_READY clear in one STATUS read only.
 5. I/O timing is checked by no tool. The SDRAM and bridge budgets use the Trellis I/O cell
    figures and assumed part and board figures, and the bridge input delay must be confirmed on a
-   board. The state of the 93 unused pins in the packed bitstream was not checked.
+   board. The 93 unused pins are read back from the packed bitstream by `make unused-pins` (in
+   CI, from the I/O ring bitstream, and from the routed bitstream of seed 1 in
+   runs/pnr-integrity.md): every one is an input with no driver and a pull-down.
 6. Two planted faults are listed as equivalent in function by argument, not by proof. M2
    (look-ahead shadowing in the SDRAM bank machine) changes only which row commands are issued
    ahead, and no check measures look-ahead efficiency with two requests on one bank. M3 (the clear
    of the held response in the register block) was caught when drawn but not after the link's
    write-check change, because the next response is never raised before the previous response
    handshake has completed. Replacements M5 and M6 were drawn and are caught.
-7. The engine reset has no time-out. The core domain leaves reset only when every window read in
-   flight has returned or been failed by an SDRAM_RESET and the sdram domain has completed its
-   init, so a read that never returns holds the engine in reset until an SDRAM_RESET, and
-   repeated SDRAM_RESETs hold it as long as they last. The 2-bit run number guards only the
-   reads abandoned by a run that ends on an SDRAM error, and a return from three such runs back
-   would alias.
+7. The engine bound (2,048 `clk_ctrl` cycles, counted only while the SDRAM is ready) ends a wait
+   for window reads that never return with an SDRAM reset, and every run start waits for the
+   reads of the run before. Repeated SDRAM_RESETs still hold the engine in reset as long as they
+   last, because the init time is never counted. When the engine bound fires with no DMA transfer
+   in progress, SDRAM_ERROR stays clear and only ENGINE_TIMEOUT tells of the SDRAM reset.
 8. Transmit at the bridge's full rate is not achievable against a chip that lifts TXE_N for
    single edges. With I/O registers on TXE_N, WR_N and the data, the card learns a word's fate
    three edges after choosing it, so no transmitter keeps order at more than one word per three
@@ -146,15 +154,15 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
    distant multiplier site.
 10. The lanes drain between steps, about 74 cycles per step against the allowance of 1,581.
     `STALL_CYCLES` also counts waits for an accumulator bank still in write-back.
-11. Crossing check limits: no check or testbench asserts the Gray coding of the FIFO pointers;
-    for LUT RAM reads and held data the arrival is the largest at the endpoint, which may come
-    from the endpoint's own clock, so those figures are upper bounds; list rows are matched by
-    instance names that must survive synthesis.
+11. Crossing check limits: the Gray coding of the FIFO pointers is asserted in simulation only
+    (every asynchronous FIFO, off in reset; `make sim-gray-fault` and `lib-fifo-gray-fault`), not
+    in the netlist; for LUT RAM reads and held data the arrival is the largest at the endpoint,
+    which may come from the endpoint's own clock, so those figures are upper bounds; list rows
+    are matched by instance names that must survive synthesis. The flush of the four DMA crossings
+    reaches only reset synchronizer inputs, so the check gives it no timing bound.
 12. Link weaknesses found by reasoning: a sync frame with the current sequence number inside a
-    payload would be taken as the host's sync frame (accepted risk); after a loss, a parser that
-    waits for a DMA completion that never comes blocks recovery, because it has no time-out (seen
-    only with a faulty testbench). An incomplete mark is cleared only by one write that covers its
-    whole range, so the host must resend a cut write whole.
+    payload would be taken as the host's sync frame (accepted risk); an incomplete mark is cleared
+    only by one write that covers its whole range, so the host must resend a cut write whole.
 13. At 48 views or fewer the paced write-back of a tile (102,400 core cycles) outlasts the next
     tile, so the engine waits for its bank at every tile: the whole volume takes 1.05 s at 8 views
     (runs/writeback-views.md). The 20-view frames of CI wait too, so a reconstruction of the
@@ -162,13 +170,12 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     of 16 views or fewer is paced at 100 cycles, because the scaler takes the sequencer's zero
     spacing as full speed only after a paced tile of the run, a rule that infers the end of the
     window reads instead of reading it from the sequencer.
-14. SDRAM errors other than a reset (a late refresh, a malformed write-back burst, a misaligned
-    window request) are raised only in the SDRAM unit testbench, because the RTL never produces
-    them in normal use, and the link unit testbench checks the trailer with a behavioural SDRAM
-    side, so no top-level test ends a read with one. After the error acknowledgement of a
-    malformed write-back burst the port reopens, so bursts of a faulty engine already in the
-    crossing can still be written after the run has ended (found by reasoning). A write after a
-    late refresh fails with status 4 but writes one word.
+14. SDRAM errors other than a reset (a late refresh, a misaligned window request) are raised only
+    in the SDRAM unit testbench, because the RTL never produces them in normal use, and the
+    malformed write-back burst only by a force in `malformed_writeback_full`. No top-level test
+    ends a read with a controller error. After the error acknowledgement of a malformed burst the
+    write-back port drains the crossing until the next run start, and a write after a late refresh
+    writes no word (SDRAM unit testbench).
 15. The small test cases score about 92 % on the accuracy criterion with 20 or 27 views; they are
     not judged against the target, which applies to the full-size run.
 16. The top-level cases 19 to 22 of the link protocol section and the cut read of
@@ -186,8 +193,9 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     (3 h 7 min at release 1.0, 3 h 31 min at 3236da3), against the three hours aimed at, and the
     release as a whole 3 h 15 min. Threads made the simulation slower, and most of the
     design is evaluated in Verilator's active region for a reason not yet found (runs/rate.md).
-20. Detector shift weaknesses: no fault was planted for the last columns of a step that are still
-    in the column pipeline when the next step starts; the planted live-origin fault is caught by
+20. Detector shift weaknesses: the fault that gives the last three columns of a step the next
+    step's origin (`make sim-origin-fault`) is planted in the coordinate unit's origin select,
+    not in the column pipeline itself; the planted live-origin fault is caught by
     the window miss count before the volume compare, because the lanes then also take the next
     step's window origins; the shift cases' taps off the detector are counted from the RTL's own
     lane coordinates; a view that fails the shifted axis rule still writes its cut 20-bit origins
@@ -199,22 +207,33 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     127 MHz at release 1.0 to 111 to 121 MHz on the full device with the shifts, at least 1.01 ns
     of slack (runs/release-1-1.md).
 
-22. The integrity and recovery work of release 1.2 is begun but not built. The output scaler
-    keeps the volume checksum (CRC-32 and word count in write-back order), the model writes it
-    per case, and the engine core unit bench and the full-length rate run compare it with the
-    model. The full-length run with calibration-like shifts at 941e29f ends with the checksum
-    0xd15207e9 over 8,388,608 words, equal to the model's and to the volume read back, in
-    640,442,713 cycles as at release 1.1 (runs/volume-checksum.md). Not yet in the image: the frame check on requests and responses and VERSION
-    0x00040000, the checksum registers, the read-back mode register, the link bound with
-    command numbers and channel abort, the engine reset bound, the run-start wait, the write-back
-    drain, the Gray pointer assertion, the listing of unused pins from the bitstream, and the
-    top-level tests for them. The link protocol message model has the frame check: a request
-    whose CRC fails is a loss at that transfer, with a COMMIT and a START behind it, and a
-    corrupted response is rejected by the host; `make model` passes 28 of 28 runs, the planted
-    bug of a request executed although its CRC failed among them (runs/protocol-crc.md). In a
-    trial outside the runs, a write whose address word was corrupted wrote its payload before
-    the CRC failed, because the payload is forwarded as it arrives. `doc/interface.rst` still describes the
-    release 1.1 interface, which is what the card does.
+22. A memory write's payload is forwarded to the SDRAM as it arrives and checked only after its
+    CRC word, because the receive FIFO holds 16 words and a payload up to 65,535. A write whose
+    address or length word is corrupted therefore writes its payload over the range it names
+    before its CRC fails, which departs from the architecture's statement that a corrupted length
+    or address never moves data. In a scan buffer that range is marked incomplete, so COMMIT is
+    refused until it is rewritten (`frame_error_address`), and a range in a buffer the engine owns
+    is refused and moves nothing. In the volume region while the volume is free or held by the
+    host, the payload is written with no mark, and only the host's comparison with VOLUME_CRC
+    would show it; no test covers that case.
+23. Link bound weaknesses found by the fault tests and by reading the RTL: a read whose completion
+    the parser had taken before the bound fired, and a command that the command crossing never
+    took, always wait for the second bound and its SDRAM reset, which ends a run in progress with
+    code 3 although the SDRAM side had nothing to abort; a write of the second kind is marked
+    incomplete although no word was written. A word lost inside the DMA read channel shifts the
+    words after it, and the good count of the status 7 trailer then covers shifted data, so the
+    host must use no data word of a read that ends with status 7 (`doc/interface.rst`).
+24. Out of context, the link subsystem's `clk_bridge` reaches 131.6, 137.3 and 139.9 MHz on seeds 1
+    to 3 at 9cf2315 against 133 MHz, so seed 1 misses the unit target by 1 % on a path from the DMA
+    completion handshake through the transmit push decode (runs/ooc-link.md); the routed card
+    meets `bd_clk` on all four seeds.
+25. CI took 21 min 42 s at 9cf2315, above the twenty minutes aimed at. The longest checks are
+    the engine core unit bench (879 s), the top-level tests (787 s for 70 tests at six at a time)
+    and the link unit benches (640 s), whose subsystem bench compiles as one function at -O0 to
+    work around a Verilator fork bug, seven times with the planted faults.
+26. Code repeated by the integrity work and not folded: the DMA crossing bench repeats helper tasks
+    of the SDRAM and engine reset benches, the three hold timers of `reset_ctrl` share one shape,
+    and two loss branches of the parser repeat eight lines.
 
 ## Figures and commits
 

@@ -177,13 +177,27 @@ unrolls 32 shift steps, which yosys maps to about eleven levels of LUTs and muxe
 sides and placed alone it reaches 157.4 MHz (seed 1). Written as one parity of a fixed mask per
 output bit, the same function (equal on the 64 unit vectors and 200,000 random pairs) maps to three
 levels and reaches 268.4 MHz. With that form, on the parser of step 20, the subsystem gave 132.5 fail
-/ 140.5 / 141.6, limited by the same length decode. That form is not in the repository, because
-`crc32_word` is shared with the output scaler.
+/ 140.5 / 141.6, limited by the same length decode.
+
+`crc32_word` now has that form, for the parser and the output scaler alike. Both forms are linear
+maps of the 64 input bits, so their agreement on the 64 unit vectors proves them equal. Timed
+again from a clone of 9cf2315 (step 22), the subsystem gives the figures below, and the output
+scaler, whose worst path was the checksum's own update, rises from 151.8 / 152.7 / 150.4 to
+191.6 / 188.1 / 200.4 MHz against 133.
+
+| step | change | bridge, seed 1 / 2 / 3 (MHz) | ctrl, seed 1 / 2 / 3 (MHz) |
+| --- | --- | --- | --- |
+| 22 | `crc32_word` as one parity per output bit | 131.6 fail / 137.3 / 139.9 | 137.9 / 135.2 / 135.3 |
+
+Seed 1 misses the 133 MHz target by 1 %. Its worst path runs from the DMA completion handshake
+through the read word's valid and the transmit push decode, 1.81 ns of logic and 5.45 ns of
+routing. The DMA handshakes are module ports here, while in the card they come from FIFO
+registers, and the routed card meets `bd_clk` on all four seeds (runs/pnr-integrity.md).
 
 ## Not checked for release 1.2
 
-Cross-domain paths, hold and the bridge I/O registers were not examined, as before. The new
-crossings (order error into ctrl, CONTROL level into the bridge domain, the widened run-end
-crossing with checksum and word count) must be added to the crossing check of the routed top level.
-Only seeds 1 to 3 were run. The ctrl register change above moved the bridge clock by up to 6.6 MHz
-without touching a bridge path, so the 3.5 % left on seed 3 is not far above that spread.
+Cross-domain paths, hold and the bridge I/O registers were not examined out of context, as
+before. The new crossings are in the crossing list and were checked in the routed card
+(runs/pnr-integrity.md). Only seeds 1 to 3 were run. The ctrl register change above moved the
+bridge clock by up to 6.6 MHz without touching a bridge path, so the margins of a few percent are
+not far above that spread.
