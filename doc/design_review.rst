@@ -17,9 +17,9 @@ specification.
 A row stays open until the test or run that covers it exists and passes. The status column gives the
 state at release 1.1 (commit 92c068f): the full-size runs of its release run, and the CI set as the
 README names it. Figures from earlier runs name their commit. The status of rows E1 to E9 is that
-of the release 1.2 test run, listed under Release 1.2 tests in the verification description, and
-of the run records that they name. The full-size runs ``make rate-full-shift`` and ``make
-readback-full`` have not been run on the release 1.2 RTL. Serious means that the card would give a wrong volume, hang
+of the CI run at 9cf2315, in which the 22 tests of release 1.2 passed with the other 48 (run record
+"Tests and planted faults of integrity and recovery"), and of the run records that they name.
+Serious means that the card would give a wrong volume, hang
 or lose host data in a case that normal use reaches. Minor means a wrong figure or a misleading
 counter.
 
@@ -439,8 +439,8 @@ Findings
      - tb cases ``host_pause_mid_read``, ``host_pause_mid_write``, ``clock_stop_completion_owed``,
        each ending as the loss rules say with LINK_TIMEOUT_COUNT zero; the time-out counters at
        zero at the end of every CI test that forces no fault and of the full-length run
-     - open: the three tb cases pass in the release 1.2 test run; the CI set has not been run with
-       the counters in its epilogue, and ``make rate-full-shift`` is pending
+     - passes: the three tb cases, and every CI test ends with the counters compared, zero
+       unless it forced a fault (CI at 9cf2315); the full-length run is listed under E6
    * - E2
      - A 4,096-word write loses its last payload word between the crossing and the DMA channel. The
        bound fires and the crossings are reset, but the channel still waits for one word. The next
@@ -452,9 +452,8 @@ Findings
        reset. Every completion echoes its 4-bit command number, and the parser ignores any other.
      - tb cases ``lost_dma_completion``, ``lost_payload_word``, ``lost_read_word``: status 7, then
        writes, reads and a whole scan equal to the model
-     - open: in the release 1.2 test run each transfer ends with status 7 after one or two link
-       bounds and the next write, read and scan pass, but the three tests fail on checks of their
-       own testbench that are not finished
+     - passes: each transfer ends with status 7 after one or two link bounds, and the next write,
+       read and scan equal the model (CI at 9cf2315)
    * - E3
      - A connector flips a payload bit of a 32,768-word write, then the bridge clock stops before
        the response reaches the chip. The loss event names the write as executed, the host never
@@ -470,7 +469,7 @@ Findings
        ``frame_error_payload_stop``; ``make sim-crc-fault``
      - passes: the four model runs end as required (run record "Message model with the frame
        check", 605f4de); ``frame_error_payload_stop`` passes and ``make sim-crc-fault`` catches
-       its fault in the release 1.2 test run
+       its fault in CI at 9cf2315
    * - E4
      - A bit error in the address word of a scan write moves it by one view, and a payload CRC
        alone would match with the volume wrong. A flipped data bit of COMMIT or START acts on the
@@ -484,7 +483,7 @@ Findings
        card interface description).
      - tb cases ``frame_error_header``, ``frame_error_address``, ``frame_error_register_data``,
        ``frame_error_crc``, ``frame_error_response``
-     - passes: the five tb cases in the release 1.2 test run; a write moved into the volume is
+     - passes: the five tb cases in CI at 9cf2315; a write moved into the volume is
        not tested
    * - E5
      - A malformed write-back burst is forced while a window fetch holds the port. The write-back
@@ -497,7 +496,7 @@ Findings
        at the next run start, before its first header.
      - tb case ``malformed_writeback_full``: run code 3, then the next run's volume equal to the
        model
-     - open: the tb case did not end within the 900 s limit in the release 1.2 test run
+     - passes (CI at 9cf2315)
    * - E6
      - A bit-serial volume CRC needs 32 cycles a word, but the scaler hands over a word every
        second cycle, so it misses words or throttles the drain.
@@ -519,7 +518,7 @@ Findings
      - Checksum, word count and run number are latched at run end into ctrl registers that change
        only at the next run end.
      - tb case ``checksum_after_next_start``
-     - passes in the release 1.2 test run
+     - passes (CI at 9cf2315)
    * - E8
      - A COMMIT pipelined behind a corrupted write succeeds, and the committed buffer refuses the
        rewrite until a run has used the corrupted scan.
@@ -528,7 +527,7 @@ Findings
        hunt unexecuted.
      - tb case ``frame_error_payload_stop``, with COMMIT and START pipelined behind the write;
        model cover of a write failed on its CRC with COMMIT and START behind it
-     - passes: the tb case in the release 1.2 test run, and the cover in ``request_crc_failure``
+     - passes: the tb case in CI at 9cf2315, and the cover in ``request_crc_failure``
        (run record "Message model with the frame check", 605f4de)
    * - E9
      - An engine reset bound that counts through an SDRAM init fires during the 100 us power-up
@@ -539,9 +538,8 @@ Findings
      - tb cases ``engine_reset_during_init``, ``engine_reset_during_sdram_reset``,
        ``window_read_lost_engine_reset``, ``run_start_after_error``; ``make engine-reset-test`` and
        ``engine-reset-negative``
-     - open: the first two tb cases pass in the release 1.2 test run, ``engine-reset-test`` passes
-       19 of 19 and ``engine-reset-negative`` catches both faults; the last two tb cases end as
-       required but fail in their epilogue on the engine time-out count that they forced
+     - passes: the four tb cases (CI at 9cf2315), ``engine-reset-test`` 19 of 19, and
+       ``engine-reset-negative`` catches both faults
 
 Tests and runs
 ==============

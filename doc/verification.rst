@@ -941,52 +941,36 @@ error in the smoke frame, although the failing case of row D1 of the Design revi
 Release 1.2 tests
 -----------------
 
-The 22 top-level tests of release 1.2 were run by ``make sim-test`` with ``SIM_TESTS`` set to them
-and six tests in parallel, on the RTL and testbench of the release 1.2 change before it was
-committed. 16 passed and 6 failed.
+The 22 top-level tests of release 1.2 are in ``SIM_CI_TESTS``. In CI at 9cf2315 (``.ci/run`` on a
+fresh clone) all 70 top-level tests passed, six at a time, and the 22 new ones took 1 s to 184 s
+each (run record "Tests and planted faults of integrity and recovery").
 
 .. list-table::
    :header-rows: 1
 
    * - Test
-     - Result
-     - Seen
-   * - ``frame_error_header``, ``frame_error_address``, ``frame_error_register_data``,
-       ``frame_error_payload_stop``, ``frame_error_crc``, ``frame_error_response``,
-       ``host_pause_mid_read``, ``host_pause_mid_write``, ``clock_stop_completion_owed``,
-       ``checksum_after_next_start``, ``stream_readback_pacing_a``, ``stream_readback_pacing_b``,
-       ``stream_mode_switch``, ``stream_order_error``, ``engine_reset_during_init``,
-       ``engine_reset_during_sdram_reset``
-     - pass
-     -
+     - Seen in CI at 9cf2315
    * - ``lost_dma_completion``
-     - fail
-     - status 7 after 2,626.5 us (two link bounds), LINK_TIMEOUT_COUNT 1, the next write, read and
-       scan pass; the host model counts status 7 as an error, and the check after the scan expects
-       LINK_TIMEOUT set although the test cleared it
+     - status 7 after two link bounds, one SDRAM reset, LINK_TIMEOUT and SDRAM_ERROR set,
+       LINK_TIMEOUT_COUNT 1, the write resent and the next write, read and scan equal to the model
    * - ``lost_payload_word``
-     - fail
-     - status 7 after 1,317.5 us (one link bound), otherwise as ``lost_dma_completion``
+     - status 7 after one link bound, no SDRAM reset, LINK_TIMEOUT_COUNT 1, then as above
    * - ``lost_read_word``
-     - fail
-     - trailer status 7 after 2,635.3 us (two link bounds, because the read's completion had
-       already been taken), good count 399 of 400 with the data unlike memory from word 99 on,
-       otherwise as ``lost_dma_completion``
-   * - ``window_read_lost_engine_reset``
-     - fail
-     - core domain released 43.7 us after ENGINE_RESET, ENGINE_TIMEOUT_COUNT 1, volume and
-       VOLUME_CRC (0xbe7d864a) equal to the model; fails only in the epilogue, because the test
-       does not set ``fault_forced``
-   * - ``run_start_after_error``
-     - fail
-     - SDRAM reset 39.4 us and next run start 42.1 us after the run end, ENGINE_TIMEOUT_COUNT 1;
-       fails only in the epilogue, as above
+     - trailer status 7 after one link bound, no SDRAM reset, then as above
+   * - ``window_read_lost_engine_reset``, ``run_start_after_error``
+     - the engine bound fires once, ENGINE_TIMEOUT_COUNT 1, the next run's volume and VOLUME_CRC
+       equal to the model
    * - ``malformed_writeback_full``
-     - fail
-     - stopped at the 900 s limit of wall time, its log ending at the upload of ``smoke`` at
-       105.6 us of simulated time
+     - run code 3 with the write-back crossing full at the malformed header, the crossing drained,
+       the next run equal to the model
+   * - every other release 1.2 test
+     - pass, with the time-out counters at zero
 
-.. list-table:: Planted faults and the engine bound bench, same tree
+A first run of the same tests on the uncommitted tree passed 16 and failed 6, on checks of the
+testbench that were then finished and on the second link bound, which did not yet set
+SDRAM_ERROR.
+
+.. list-table:: Planted faults and the engine bound bench, on the uncommitted tree
    :header-rows: 1
 
    * - Target
