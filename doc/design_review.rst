@@ -298,9 +298,11 @@ Findings
        ``bridge-tx-stream-4-negative``; from release 1.2 the streaming mode selected by
        CONTROL.STREAM, tb cases ``stream_readback_pacing_a``, ``stream_readback_pacing_b``,
        ``stream_mode_switch``, ``stream_order_error`` and ``make readback-full``
-     - open, not met: 0.333 words per clock, 0.299 with refusals, volume read back in 252 to
-       281 ms against 84 ms. The whole scan stays within 8 s. The four stream tb cases pass in the
-       release 1.2 test run, and ``make readback-full`` is pending.
+     - passes in streaming mode: the whole volume read back in 106.05 ms, 0.791 words per clock
+       with the chip model's refusals of five edges or more (``make readback-full`` at 9cf2315, run
+       record "Streamed read-back of a whole volume"), and the four stream tb cases pass in CI at
+       9cf2315. The default of one word in flight stays at 0.333 words per clock for chips that
+       refuse for single edges.
    * - F9
      - Header words R6 and out_mul at or above 2^18 are cut to 18 bits and run with a wrong
        geometry.
@@ -440,7 +442,9 @@ Findings
        each ending as the loss rules say with LINK_TIMEOUT_COUNT zero; the time-out counters at
        zero at the end of every CI test that forces no fault and of the full-length run
      - passes: the three tb cases, and every CI test ends with the counters compared, zero
-       unless it forced a fault (CI at 9cf2315); the full-length run is listed under E6
+       unless it forced a fault (CI at 9cf2315); in the full-length run the longest link wait of
+       the upload is 4,712 bridge cycles against the bound of 131,072 and the engine bound never
+       fires, and ``make readback-full`` ends with the time-out counters at zero
    * - E2
      - A 4,096-word write loses its last payload word between the crossing and the DMA channel. The
        bound fires and the crossings are reset, but the channel still waits for one word. The next
@@ -506,11 +510,11 @@ Findings
      - VOLUME_CRC and VOLUME_WORDS against the model's ``checksum.memh`` and the host's CRC of the
        volume read back, in every CI test that reads a volume and in the full-length run with
        calibration-like shifts (``make rate-full-shift``)
-     - open: the registers equal the model's checksum and the read-back CRC in every passing tb
-       case of the release 1.2 test run that reads a volume; the scaler's checksum equalled the
-       model's over 8,388,608 words in the full-length run at 941e29f (run record "Volume checksum
-       in the full-length run with calibration-like shifts"), before the registers existed;
-       ``make rate-full-shift`` on the release 1.2 RTL is pending
+     - passes: the registers equal the model's checksum and the read-back CRC in every CI test that
+       reads a volume (CI at 9cf2315) and in ``make readback-full`` (0xd21b7964 over 8,388,608
+       words); in the full-length run the checksum at run end is 0xd15207e9 over 8,388,608 words,
+       equal to the model's and to the volume read back, with the step period of release 1.1 (run
+       record "Full-length run with the bounds and the volume checksum")
    * - E7
      - A host reads the volume, then sends RELEASE with a START pending, then reads the checksum
        registers, which the next run has already cleared.

@@ -72,10 +72,39 @@ of that commit and passed all 16 items in 195 minutes (runs/release-1-1.md).
 Release 1.0 is commit 1b7fb51 (runs/release.md). The commits after 92c068f change documents and
 run records, and fold a repeated task of the SDRAM unit testbench into one (9ffd9e4).
 
+## Integrity and recovery
+
+The commits from 941e29f on add the integrity and recovery work planned for release 1.2: a CRC-32
+frame check on every request and response (a request whose CRC fails is a loss at that transfer,
+counted in FRAME_ERROR_COUNT), the volume checksum, word count and run number latched at run end
+(VOLUME_CRC, VOLUME_WORDS, VOLUME_RUN), the streaming read-back mode (CONTROL.STREAM, order errors
+as status 8), the link bound with command numbers, channel abort and a second bound that resets
+the SDRAM (status 7, LINK_TIMEOUT_COUNT), the engine bound counted only while the SDRAM is ready
+(ENGINE_TIMEOUT_COUNT), the run-start wait, the write-back drain, a write that meets a late refresh
+writing no word, a Gray pointer check on every asynchronous FIFO and the unused-pin listing.
+VERSION reads 0x00040000. Release 1.2 is not made yet: its release run from a clean checkout has
+not been run.
+
+| item | result | run |
+|---|---|---|
+| CI | 25 of 25 checks in 25 min under the load of the full-size runs (21 min 42 s at 9cf2315), 70 of 70 top-level tests, the 22 new ones among them | `.ci/run` on a fresh clone of eb951d0 |
+| place and route | every clock and hold met on seeds 1 to 4, `bd_clk` 124.4, 123.8, 103.6 and 126.5 MHz against 119.3 to 123.9 at release 1.1; no worst `bd_clk` path through a CRC | 9cf2315, runs/pnr-integrity.md |
+| crossing check | 1,191 paths, 40 of 40 listed crossings, 16 Gray pointers, no violation | 9cf2315, runs/pnr-integrity.md |
+| unused pins | 93 of 205 pins unused, none driving, all with a pull-down, from the routed bitstream of seed 1 and in CI from the I/O ring bitstream | 9cf2315, runs/pnr-integrity.md |
+| bitstream | packed from seed 1, 1,200,114 bytes | 9cf2315 |
+| line coverage | 96.7 % of `rtl/` (3,033 of 3,138 lines) by the 70 CI tests | `make sim-cov` at 9cf2315 |
+| netlist smoke test | `smoke_pacing_a`, `shift_calibration_pacing_a` and `frame_error_register_data` pass on the synthesized netlist | `make netlist-smoke` at 9cf2315 |
+| four-state run | no unknown control output after reset | CI at eb951d0 |
+| out of context | link subsystem `clk_bridge` 131.6, 137.3 and 139.9 MHz against 133 (known issue 24), `bridge_if` 204.5, 198.9 and 195.4 MHz, output scaler 191.6, 188.1 and 200.4 MHz | runs/ooc-link.md, runs/ooc-engine-core.md |
+| message model | 28 of 28 runs, the planted bug of a request executed although its CRC failed caught | 605f4de, runs/protocol-crc.md |
+| planted faults | binary Gray pointer, next step's origin in the last columns, request executed despite its CRC: each caught by a top-level test | 9cf2315, runs/integrity-tests.md |
+| streamed read-back at full size | whole 256³ volume from 8 views read back in streaming mode in 106.05 ms (79.1 M words/s, 0.791 words per bridge clock) against a chip that refuses for 5 to 40 edges on 1 % of edges; 256 reads with trailer status 0, every response CRC recorded; volume equal to the model, VOLUME_CRC 0xd21b7964 equal to the model and to the host's walk; frame error and time-out counters 0 | `make readback-full` at 9cf2315, runs/readback-full.md |
+| full-length run with shifts | 640,442,713 core cycles and a step period of 16,458 as at release 1.1; volume checksum 0xd15207e9 over 8,388,608 words at run end, equal to the model and to the volume read back; longest link wait 4,712 bridge cycles against 131,072; engine bound never fired | `make rate-full-shift`, rate bench files equal to 9cf2315 but for the unrolled `crc32_word`, runs/rate-integrity.md |
+
 ## Status
 
 Every figure comes from the release run at 92c068f (runs/release-1-1.md) unless another run is
-named.
+named. The section above gives the figures of the integrity work.
 
 | requirement | state | figure and run |
 |---|---|---|
@@ -89,12 +118,12 @@ named.
 | External interfaces have timing budgets with assumed figures marked | met, one figure open | `doc/spec/clocks_io.rst`: I/O cell figures from the Trellis database for LFE5U-85F speed 8, part and board figures marked as assumed; the bridge input delay must be confirmed on a board (known issue 5) |
 | Bridge clock stop: transfer dropped, reconstruction and refresh go on, loss reported on reconnect without a reset | met | top-level tests `clock_stop_*`, `resync_after_cut`, `stale_host_sync`, `bridge_reset_mid_write`, `clock_drift` in CI |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met | `reset_each_domain`, `reset_engine_mid_fetch`, `reset_engine_mid_writeback`, `reset_sdram_mid_fetch`, `reset_engine_with_sdram_reset`, `reset_engine_during_sdram_reset`, `start_during_sdram_reset`, `shift_reset_engine_mid_fetch` in CI; the engine reset unit testbench |
-| Link protocol model-checked | met | `make model` 24 of 24; `make bridge-tx-model` 12 of 13 with the failing run kept (known issue 8, runs/bridge-tx.md, commit abed791) |
+| Link protocol model-checked | met | `make model` 24 of 24 at release 1.1 and 28 of 28 with the frame check (605f4de); `make bridge-tx-model` 12 of 13 with the failing run kept (known issue 8, runs/bridge-tx.md, commit abed791) |
 | Testbench covers 90 % of the RTL lines; smoke test on the synthesized netlist; four-state run | met | 96.9 % of the lines of `rtl/`; `make netlist-smoke` passes with `smoke_pacing_a` and `shift_calibration_pacing_a`, and `make netlist-fault` fails as it must (runs/netlist-smoke.md, commit 1465735); `make sim-4state` passes |
 | Bitstream packs | met | `ecppack` on seed 1, 1,186,894 bytes |
 | CI plants bugs and catches each, one in the constraints | met | `tests/mutants.tsv`: M1, M4 (constraints), M5 and M6 caught in CI; M2 and M3 listed as equivalent (known issue 6) |
-| Design review table with a test or run per finding | met | `doc/design_review.rst`: rows R1 to R10, C1 to C6, M1 to M3, F1 to F18, D1 and D2; F8 open (read-back rate), F18 partly (bridge margin) |
-| Link at the bridge's full rate | not met for read-back | one word in flight: 0.333 words per clock, 0.299 with single-edge refusals, volume read back in 252 to 281 ms against 84 ms; the whole scan stays within 8 s (runs/bridge-tx.md, commit abed791, known issue 8) |
+| Design review table with a test or run per finding | met | `doc/design_review.rst`: rows R1 to R10, C1 to C6, M1 to M3, F1 to F18, D1 and D2, and E1 to E9 of the integrity work, whose tests pass in CI at 9cf2315; F18 partly (bridge margin) |
+| Link at the bridge's full rate | met in streaming mode, for chips that refuse for five edges or more | CONTROL.STREAM: volume read back in 106.05 ms, 0.791 words per clock with the chip model's refusals (runs/readback-full.md, 9cf2315); the default of one word in flight stays at 0.333 words per clock, 252 to 281 ms, for chips that refuse for single edges (runs/bridge-tx.md, commit abed791, known issue 8) |
 | Per-view detector shifts in u and v, applied in each lane's coordinate unit, closed again at the same clocks | met | shifts from the term table checked on the whole 32-bit words at term load and carried by every column down the coordinate units' pipelines; six top-level shift tests in CI equal to the model, the live-origin fault caught by `make sim-shift-fault`; zero shifts give the release 1.0 case volumes (`make zero-shift-check` in CI); the four clocks met on all four seeds above |
 
 ## Known issues
@@ -145,10 +174,12 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
 8. Transmit at the bridge's full rate is not achievable against a chip that lifts TXE_N for
    single edges. With I/O registers on TXE_N, WR_N and the data, the card learns a word's fate
    three edges after choosing it, so no transmitter keeps order at more than one word per three
-   edges. The card keeps one word in flight (252 to 281 ms for the volume against 84 ms). The
-   streaming mode keeps order only against refusals of five edges or more: `make
-   bridge-tx-stream` (single-edge refusals) fails and is kept outside CI, and the model run
-   `gated_replay_any_refusal` fails and is kept (runs/bridge-tx.md).
+   edges. One word in flight stays the default (252 to 281 ms for the volume against 84 ms).
+   The streaming mode, selected by CONTROL.STREAM, keeps order only against refusals of five
+   edges or more, which is a board requirement: against single-edge refusals a word taken out of
+   order ends the read with status 8 and sets ORDER_ERROR (`stream_order_error`), and `make
+   bridge-tx-stream` (single-edge refusals) fails and is kept outside CI, as is the model run
+   `gated_replay_any_refusal` (runs/bridge-tx.md).
 9. `engine_core` with its real lanes reaches 128.0 MHz out of context against the 133 MHz unit
    target (the full device meets 100 MHz). The limit is the route from a lane's logic to a
    distant multiplier site.
@@ -249,9 +280,13 @@ a fresh clone: 22 of 22 checks, 48 of 48 top-level tests, every unit testbench, 
 the zero-shift check, the release summary self-test, the four-state run, synthesis and packing, and
 the planted faults, in 17 minutes beside the release's rate run. The commits after 9ffd9e4 change documents and run records, and
 build one test sample of the release summary from another (3e6b029, `make release-selftest` passes).
-The commits from 941e29f on add the volume checksum in the output scaler and the model (known issue
-22), which the release 1.1 figures above do not cover; `make model-test` passes with the checksum
-test at 941e29f.
+The commits from 941e29f on add the integrity and recovery work, which the release 1.1 figures
+above do not cover. Its figures come from 9cf2315, the last commit that changes the RTL: place and
+route, the crossing check, the unused pins, line coverage, the netlist smoke test, the
+out-of-context units and the streamed read-back run. The full-length rate run used the rate bench
+files of 9cf2315 with the earlier, equivalent `crc32_word` (runs/rate-integrity.md), and the message
+model ran at 605f4de. The commits after 9cf2315 change the four-state run's host (6d6c78b), run
+records and documents, and `.ci/run` from a fresh clone of eb951d0 passed 25 of 25 checks.
 
 ## Layout
 
