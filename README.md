@@ -87,7 +87,7 @@ not been run.
 
 | item | result | run |
 |---|---|---|
-| CI | 25 of 25 checks in 25 min under the load of the full-size runs (21 min 42 s at 9cf2315), 70 of 70 top-level tests, the 22 new ones among them | `.ci/run` on a fresh clone of eb951d0 |
+| CI | 25 of 25 checks in 17 min 41 s, 70 of 70 top-level tests, the 22 new ones among them | `.ci/run` with an empty HOME on a fresh clone of c868034 |
 | place and route | every clock and hold met on seeds 1 to 4, `bd_clk` 124.4, 123.8, 103.6 and 126.5 MHz against 119.3 to 123.9 at release 1.1; no worst `bd_clk` path through a CRC | 9cf2315, runs/pnr-integrity.md |
 | crossing check | 1,191 paths, 40 of 40 listed crossings, 16 Gray pointers, no violation | 9cf2315, runs/pnr-integrity.md |
 | unused pins | 93 of 205 pins unused, none driving, all with a pull-down, from the routed bitstream of seed 1 and in CI from the I/O ring bitstream | 9cf2315, runs/pnr-integrity.md |
@@ -258,9 +258,9 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     to 3 at 9cf2315 against 133 MHz, so seed 1 misses the unit target by 1 % on a path from the DMA
     completion handshake through the transmit push decode (runs/ooc-link.md); the routed card
     meets `bd_clk` on all four seeds.
-25. CI took 21 min 42 s at 9cf2315, above the twenty minutes aimed at. The longest checks are
-    the engine core unit bench (879 s), the top-level tests (787 s for 70 tests at six at a time)
-    and the link unit benches (640 s), whose subsystem bench compiles as one function at -O0 to
+25. CI took 17 min 41 s at c868034 on a quiet machine, and 21 to 25 min beside the full-size
+    runs. The longest checks are the engine core unit bench, the top-level tests (70 tests, six at
+    a time) and the link unit benches, whose subsystem bench compiles as one function at -O0 to
     work around a Verilator fork bug, seven times with the planted faults.
 26. Code repeated by the integrity work and not folded: the DMA crossing bench repeats helper tasks
     of the SDRAM and engine reset benches, the three hold timers of `reset_ctrl` share one shape,
@@ -286,7 +286,7 @@ route, the crossing check, the unused pins, line coverage, the netlist smoke tes
 out-of-context units and the streamed read-back run. The full-length rate run used the rate bench
 files of 9cf2315 with the earlier, equivalent `crc32_word` (runs/rate-integrity.md), and the message
 model ran at 605f4de. The commits after 9cf2315 change the four-state run's host (6d6c78b), run
-records and documents, and `.ci/run` from a fresh clone of eb951d0 passed 25 of 25 checks.
+records and documents, and `.ci/run` from a fresh clone of c868034 passed 25 of 25 checks.
 
 ## Layout
 
