@@ -229,6 +229,15 @@ module link_parser
     else        starved <= lost && rx_final && (17'(rx_count) < need) && (need != '0);
   end
 
+  // where a transfer goes after a loss or a failed check. a payload already sent waits for its
+  // write completion, and a granted command is closed on the ctrl side, both as dropped
+  logic       loss_sent, loss_drop;
+  logic [5:0] loss_next;
+
+  assign loss_sent = payload_sent && (state == S_CHECK || state == S_VERDICT);
+  assign loss_drop = loss_sent || need_mem_done;
+  assign loss_next = loss_sent ? S_DMA_DONE : need_mem_done ? S_MEM_DONE : S_REPORT;
+
   // the hunt never asks for a word past the end of a sync frame
   assign hunt_grant = 3'd4 - hunt_open - matched;
 
@@ -509,14 +518,9 @@ module link_parser
           write_cut  <= 1'b1;
           mem_result <= RESULT_DROPPED;
           state      <= S_DMA_DONE;
-        end else if (state == S_CHECK && payload_sent) begin
-          mem_result <= RESULT_DROPPED;
-          state      <= S_DMA_DONE;
-        end else if (need_mem_done) begin
-          mem_result <= RESULT_DROPPED;
-          state      <= S_MEM_DONE;
         end else begin
-          state <= S_REPORT;
+          if (loss_drop) mem_result <= RESULT_DROPPED;
+          state <= loss_next;
         end
 
       // first bound: the command is aborted, and the transfer ends with status 7 once the
@@ -657,15 +661,8 @@ module link_parser
             if (!crc_ok) begin
               cut          <= 1'b1;
               frame_failed <= 1'b1;
-              if (payload_sent) begin
-                mem_result <= RESULT_DROPPED;
-                state      <= S_DMA_DONE;
-              end else if (need_mem_done) begin
-                mem_result <= RESULT_DROPPED;
-                state      <= S_MEM_DONE;
-              end else begin
-                state <= S_REPORT;
-              end
+              if (loss_drop) mem_result <= RESULT_DROPPED;
+              state        <= loss_next;
             end else if (op == OP_MEM_WRITE) begin
               state <= payload_sent ? S_DMA_DONE : need_mem_done ? S_MEM_DONE : S_RESPOND;
             end else if (op == OP_MEM_READ && !dma_open) begin
