@@ -397,17 +397,19 @@ run with ``SIM_TESTS`` and are not yet in the CI set.
        scan
    * - ``frame_error_crc``
      - case 25, one bit of the CRC word flipped in a memory write, a COMMIT and a memory read in
-       turn
+       turn, then a whole scan
    * - ``frame_error_payload_stop``
      - case 26, payload bit of a scan write flipped with COMMIT and START behind it, then a stop
    * - ``frame_error_response``
-     - case 27, one bit of a response flipped, host recovery through ``bd_rst_n``
+     - case 27, one bit of a response flipped, host recovery through ``bd_rst_n``, then a whole
+       scan in buffer 1
    * - ``host_pause_mid_read``
      - case 28, drain stopped halfway through a volume read for longer than two link bounds
    * - ``host_pause_mid_write``
      - case 28, payload held halfway through a memory write for longer than two link bounds
    * - ``clock_stop_completion_owed``
-     - case 29, clock stop longer than the link bound with a write's completion owed
+     - case 29, clock stop longer than the link bound with a write's completion owed, then a whole
+       scan
    * - ``checksum_after_next_start``
      - VOLUME_CRC, VOLUME_WORDS and VOLUME_RUN read after RELEASE and the next START still give the
        first run's values
@@ -419,7 +421,9 @@ run with ``SIM_TESTS`` and are not yet in the CI set.
    * - ``stream_mode_switch``
      - case 31, CONTROL.STREAM changed between queued reads, every response whole
    * - ``stream_order_error``
-     - case 32, streaming against single-edge refusals, ORDER_ERROR and the host's CRC mismatch
+     - case 32, streaming against single-edge refusals, ORDER_ERROR and the host's CRC mismatch;
+       STREAM cleared, ORDER_ERROR cleared, the data read again, then a whole scan read back in
+       one-word mode
    * - ``lost_dma_completion``
      - case 30, a DMA write completion removed, status 7, then a whole scan
    * - ``lost_payload_word``
@@ -430,16 +434,22 @@ run with ``SIM_TESTS`` and are not yet in the CI set.
      - a window read lost in the sdram domain, ENGINE_RESET, the engine bound fires once and
        raises an SDRAM reset, then a whole scan
    * - ``engine_reset_during_init``
-     - ENGINE_RESET during the power-up init, released without the bound firing
+     - ENGINE_RESET during the power-up init, released without the bound firing, then a whole scan
    * - ``engine_reset_during_sdram_reset``
-     - ENGINE_RESET during the init after an SDRAM_RESET, released without the bound firing
+     - ENGINE_RESET during the init after an SDRAM_RESET, released without the bound firing, then
+       a whole scan
    * - ``malformed_writeback_full``
-     - malformed write-back burst with the write-back crossing full, run code 3, the next run's
-       volume equal to the model
+     - malformed write-back burst with the write-back crossing full, run code 3, SDRAM_ERROR held
+       through ERROR_CLEAR, SDRAM_RESET, the next run's volume equal to the model
    * - ``run_start_after_error``
      - a window word lost and the next one flagged as an SDRAM error end the run with code 3;
-       ERROR_CLEAR, RELEASE, COMMIT and START queued behind the run end; the next run starts only
-       after the SDRAM reset of the engine bound, ENGINE_TIMEOUT_COUNT 1, volume equal to the model
+       ERROR_CLEAR, a STATUS read, RELEASE, COMMIT and START queued behind the run end; RUN_ERROR
+       and SDRAM_ERROR clear in that read, the next run starts only after the SDRAM reset of the
+       engine bound, ENGINE_TIMEOUT_COUNT 1, volume equal to the model
+   * - ``volume_checksum_mismatch``
+     - one data word flipped after the DMA read channel: the read differs from VOLUME_CRC and the
+       second read equals it and the model; then one data word flipped at the write-back port:
+       two reads give the same wrong CRC, and the same buffer run again gives the model's volume
 
 Forced faults
 -------------
@@ -447,13 +457,70 @@ Forced faults
 The faults that the link bound, the engine bound and the write-back drain guard against cannot be
 produced by an accepted scan or host sequence. The tests ``lost_dma_completion``,
 ``lost_payload_word``, ``lost_read_word``, ``window_read_lost_engine_reset``,
-``malformed_writeback_full`` and ``run_start_after_error`` force them with ``force`` and
-``release`` on signals inside ``card_core`` (the push of a DMA crossing, the take of the DMA write
-channel, the read valid of the window port, the valid and a header bit of the write-back port, the
-error flag of a window word), and then run a whole scan and compare its volume with the model. The
+``malformed_writeback_full``, ``run_start_after_error`` and ``volume_checksum_mismatch`` force them
+with ``force`` and ``release`` on signals inside ``card_core`` (the push of a DMA crossing, the take
+of the DMA write channel, the read valid of the window port, the valid and a header bit of the
+write-back port, the error flag of a window word, a data word of the DMA read channel and of the
+write-back port), and then run a whole scan and compare its volume with the model. The
 frame check tests need no force. The host model flips one bit of a request before it reaches the
 chip, and the chip model one bit of a response. The fault tests are found by ``run_fault_test`` in
 ``tb/tests_faults.svh`` for every name that ``tb/tests.svh`` does not know.
+
+Host recovery procedure
+-----------------------
+
+Every test of a forced fault or frame error takes the steps that the host recovery procedure of
+the interface specification gives for its outcome, in that order, and then reaches a whole scan
+whose volume and VOLUME_CRC equal the model. It ends by reading FRAME_ERROR_COUNT,
+LINK_TIMEOUT_COUNT and ENGINE_TIMEOUT_COUNT, which must equal the faults it forced, then writes
+ERROR_CLEAR and requires every sticky bit of STATUS to be clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Tests
+     - Steps taken
+   * - response CRC word does not match
+     - ``frame_error_response``, ``stream_order_error``
+     - response dropped, ``bd_rst_n`` pulsed, loss recovery, the read resent
+   * - loss event with frame set
+     - ``frame_error_header``, ``frame_error_address``, ``frame_error_register_data``,
+       ``frame_error_crc``, ``frame_error_payload_stop``
+     - loss recovery, the named transfer and every later one resent; after a memory write, STATUS
+       read and a mark left by the resend rewritten before COMMIT (``frame_error_address``)
+   * - loss event with frame clear
+     - ``clock_stop_completion_owed``, ``frame_error_payload_stop``
+     - loss recovery; an executed write is not resent
+   * - status 2
+     - ``frame_error_address``
+     - BUF0_DROP_LO and BUF0_DROP_HI read, that range rewritten, COMMIT again
+   * - status 7, LINK_TIMEOUT
+     - ``lost_dma_completion``, ``lost_payload_word``, ``lost_read_word``
+     - SDRAM_READY awaited, the write or read resent, ERROR_CLEAR of LINK_TIMEOUT and SDRAM_ERROR
+   * - status 8, ORDER_ERROR
+     - ``stream_order_error``
+     - CONTROL with STREAM clear, ERROR_CLEAR of ORDER_ERROR, the data read again
+   * - SDRAM_ERROR held by a controller error
+     - ``malformed_writeback_full``
+     - ERROR_CLEAR, STATUS read, SDRAM_RESET, SDRAM_READY awaited, ERROR_CLEAR, START again
+   * - RUN_ERROR with SDRAM_ERROR that ERROR_CLEAR clears
+     - ``run_start_after_error``
+     - ERROR_CLEAR, STATUS read, START again
+   * - ENGINE_TIMEOUT
+     - ``window_read_lost_engine_reset``, ``run_start_after_error``
+     - SDRAM_READY awaited, START again, ERROR_CLEAR
+   * - volume checksum differs
+     - ``volume_checksum_mismatch``
+     - the volume read again before RELEASE; a right second read is used, the same wrong value
+       twice leads to RELEASE, COMMIT and START of the same buffer
+   * - ENGINE_RESET in the power-up init or in an SDRAM reset
+     - ``engine_reset_during_init``, ``engine_reset_during_sdram_reset``
+     - SDRAM_READY and CORE_READY awaited
+
+Not tested: a loss event whose own CRC word fails, after which the card must repeat the same event
+behind the next bridge reset, status 5 after a bit error in a header, a second status 7 in a row,
+and a repeated firing of the engine bound.
 
 Window misses
 -------------

@@ -1722,6 +1722,37 @@
       start_write = host.start(OP_REG_WRITE, REG_START, 1, one_word(0));
     endtask
 
+    // last steps of the host recovery procedure
+
+    localparam logic [31:0] STICKY_BITS = 32'h3F1E0000;
+
+    // smoke scan uploaded, run and read back, streamed unless the chip broke the streaming rule
+    task scan_after_fault(input string what, input bit stream = 1, input int buffer = 0);
+      scan_case_t scan;
+      int run, run_error;
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      upload(scan, buffer == 0 ? SCAN_BUFFER_0 : SCAN_BUFFER_1, 4096, 128);
+      commit(buffer);
+      start(buffer, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      set_stream(stream);
+      check_volume(scan, 4096, {"volume after the ", what});
+      set_stream(0);
+      write_register(REG_RELEASE, 1, ST_OK);
+    endtask
+
+    // counters read, then every sticky bit cleared, and none left set
+    task end_recovery(input string what);
+      logic [31:0] status;
+      check_fault_counters();
+      write_register(REG_ERROR_CLEAR, STICKY_BITS, ST_OK);
+      read_status(status);
+      if ((status & STICKY_BITS) != 32'd0)
+        tb_error($sformatf("%s: STATUS 0x%08h after ERROR_CLEAR, no sticky bit expected", what, status));
+    endtask
+
     // the transfers end with status 0, one of them START
     task resend_and_run(input scan_case_t scan, input Transfer transfers [$]);
       int run, run_error;
@@ -1737,6 +1768,7 @@
       check_run(scan, run_error);
       check_volume(scan, 4096, {scan.name, " after the frame error"});
       write_register(REG_RELEASE, 1, ST_OK);
+      end_recovery({scan.name, " after the frame error"});
     endtask
 
     // a view write whose length loses its highest bit, so the card takes the CRC from the payload
@@ -1965,6 +1997,8 @@
       host.finish(read);
       expect_status(read, ST_OK);
       check_pattern_read(read, words, "memory read resent after its CRC failed");
+      scan_after_fault("flipped CRC words");
+      end_recovery("flipped CRC words");
     endtask
 
     // one response bit flipped where the chip takes it, seen by the host, which resets and recovers
@@ -2022,6 +2056,8 @@
         tb_error($sformatf("LOSS_COUNT went from %0d to %0d over five bridge resets", losses, losses_after));
       read_status(status);
       if (frame_error(status)) tb_error($sformatf("STATUS 0x%08h has FRAME_ERROR with no request flipped", status));
+      scan_after_fault("flipped response bits", 1, 1);
+      end_recovery("flipped response bits");
     endtask
 
     // host pauses and clock stops longer than the link bound
@@ -2122,6 +2158,8 @@
         tb_error($sformatf("LOSS_COUNT went from %0d to %0d over one clock stop", losses, losses_after));
       expect_buffer(1, HOST, 0, "after the clock stop");
       expect_memory(address, words, "write executed during the clock stop");
+      scan_after_fault("clock stop with a completion owed");
+      end_recovery("clock stop with a completion owed");
     endtask
 
     // volume checksum
@@ -2312,14 +2350,16 @@
       read_status(status);
       if (!order_error(status))
         tb_error($sformatf("STATUS 0x%08h without ORDER_ERROR after single-edge refusals", status));
-      write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
+
+      // one-word mode, ORDER_ERROR cleared, and the data read again
+      set_stream(0);
+      write_register(REG_ERROR_CLEAR, 32'd1 << 29, ST_OK);
       read_status(status);
       if (order_error(status)) tb_error($sformatf("ERROR_CLEAR left ORDER_ERROR set, STATUS 0x%08h", status));
       host.order_errors_allowed = 0;
-
-      // memory is untouched and the one-word mode reads it whole
-      set_stream(0);
       expect_memory(VOLUME_BASE, words, "read after the order errors");
+      scan_after_fault("order errors", 0);
+      end_recovery("order errors");
     endtask
 
     task run_test(input string name, output bit known);

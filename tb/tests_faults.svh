@@ -7,7 +7,6 @@
     localparam real LINK_BOUND_NS = 1310720.0;
     localparam real ENGINE_BOUND_NS = 40960.0;
 
-    localparam logic [31:0] STICKY_BITS = 32'h3F1E0000;
     localparam logic [31:0] RUN_ERROR_BIT = 32'd1 << 17;
     localparam logic [31:0] SDRAM_ERROR_BIT = 32'd1 << 19;
     localparam logic [31:0] LINK_TIMEOUT_BIT = 32'd1 << 26;
@@ -68,36 +67,21 @@
         tb_error($sformatf("%s: %0d SDRAM resets raised, %0d expected", what, sdram_resets - earlier, count));
     endtask
 
-    // smoke scan uploaded, run and read back with the streaming transmitter
-    task scan_after_fault(input string what);
-      scan_case_t scan;
-      int run, run_error;
-      load_case("smoke", scan);
-      if (!scan.loaded) return;
-      upload(scan, SCAN_BUFFER_0, 4096, 128);
-      commit(0);
-      start(0, run);
-      wait_run_end(scan, run, run_error);
-      check_run(scan, run_error);
-      set_stream(1);
-      check_volume(scan, 4096, {"volume after the ", what});
-      set_stream(0);
-      write_register(REG_RELEASE, 1, ST_OK);
-    endtask
-
-    // after a link fault: the failed transfer again, a write and read beside it at another
-    // alignment, and a whole scan, with no further time-out and every sticky bit clear at the end
+    // status 7: SDRAM_READY awaited, the transfer resent, then ERROR_CLEAR of LINK_TIMEOUT and
+    // SDRAM_ERROR; then a write and read beside it at another alignment and a whole scan, with no
+    // further time-out and every sticky bit clear at the end
     task recover_link_fault(input logic [31:0] address, input word_array_t words, input bit written,
                             input string what);
       logic [31:0] beside = address + 32'(words.size()) + 32'd3;
       word_array_t other = pattern(517, 32'h5A5A0000 ^ address);
-      write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
+      wait_ready();
       if (written) begin
         write_memory(address, words, ST_OK);
         expect_buffer(1, HOST, 0, {what, ", after the write was resent"});
         check_drop_range(1, 0, 0);
       end
       expect_memory(address, words, {what, ", read again"});
+      write_register(REG_ERROR_CLEAR, LINK_TIMEOUT_BIT | SDRAM_ERROR_BIT, ST_OK);
       write_memory(beside, other, ST_OK);
       expect_memory(beside, other, {what, ", next write"});
       expect_memory(address, words, {what, ", read after the next write"});
@@ -326,6 +310,7 @@
       set_stream(0);
       write_register(REG_RELEASE, 1, ST_OK);
       expect_fault_state(ENGINE_TIMEOUT_BIT, SDRAM_ERROR_BIT, {what, ", at the end"});
+      end_recovery(what);
     endtask
 
     // the card restarted by the board reset, without the wait for SDRAM_READY
@@ -405,6 +390,8 @@
       wait_ready();
       expect_release_after_init(engine_reset, "engine reset during the power-up init");
       expect_fault_state(0, 0, "engine reset during the power-up init");
+      scan_after_fault("engine reset during the power-up init");
+      end_recovery("engine reset during the power-up init");
     endtask
 
     task test_engine_reset_during_sdram_reset();
@@ -436,6 +423,8 @@
       wait_ready();
       expect_release_after_init(engine_reset, "engine reset during an SDRAM reset");
       expect_fault_state(0, 0, "engine reset during an SDRAM reset");
+      scan_after_fault("engine reset during an SDRAM reset");
+      end_recovery("engine reset during an SDRAM reset");
     endtask
 
     // the first word the port takes from the full write-back crossing, a burst header, is taken
@@ -514,11 +503,18 @@
                            tb_top.dut.card.core_wb_valid ? "still offers a word" : "offers none"));
       expect_fault_state(RUN_ERROR_BIT | SDRAM_ERROR_BIT, 0, what);
 
-      // a controller error holds SDRAM_ERROR until an SDRAM reset, and the case has none
+      // a controller error holds SDRAM_ERROR through ERROR_CLEAR, so SDRAM_RESET follows
       write_register(REG_ERROR_CLEAR, 32'hFFFFFFFF, ST_OK);
       read_status(status);
       if ((status & STICKY_BITS) != SDRAM_ERROR_BIT)
         tb_error($sformatf("%s: STATUS 0x%08h after ERROR_CLEAR, SDRAM_ERROR alone expected", what, status));
+      write_register(REG_SDRAM_RESET, 1, ST_OK);
+      wait_ready();
+      write_register(REG_ERROR_CLEAR, SDRAM_ERROR_BIT, ST_OK);
+      read_status(status);
+      if ((status & STICKY_BITS) != 32'd0)
+        tb_error($sformatf("%s: STATUS 0x%08h after SDRAM_RESET and ERROR_CLEAR, no sticky bit expected", what,
+                           status));
 
       write_register(REG_RELEASE, 1, ST_OK);
       commit(0);
@@ -534,6 +530,7 @@
       check_volume(scan, 4096, "volume of the run after the malformed write-back burst");
       set_stream(0);
       write_register(REG_RELEASE, 1, ST_OK);
+      end_recovery(what);
     endtask
 
     // a window word lost at the sdram side is never counted as returned, so after the run ends on
@@ -545,6 +542,7 @@
       real limit, ended = -1.0, started = -1.0;
       logic [48:0] flagged;
       Transfer writes [$];
+      Transfer cleared;
       string what = "run start after a window error";
       load_case("smoke", scan);
       if (!scan.loaded) return;
@@ -588,8 +586,9 @@
         return;
       end
 
-      // the next start queued at once behind the run end
+      // ERROR_CLEAR, STATUS to see SDRAM_ERROR gone, and the next start queued at once behind them
       writes.push_back(host.start(OP_REG_WRITE, REG_ERROR_CLEAR, 1, one_word(32'hFFFFFFFF)));
+      cleared = host.start(OP_REG_READ, REG_STATUS, 1);
       writes.push_back(host.start(OP_REG_WRITE, REG_RELEASE, 1, one_word(1)));
       writes.push_back(host.start(OP_REG_WRITE, REG_COMMIT, 1, one_word(0)));
       writes.push_back(host.start(OP_REG_WRITE, REG_START, 1, one_word(0)));
@@ -597,6 +596,11 @@
         host.finish(writes[i]);
         expect_status(writes[i], ST_OK);
       end
+      host.finish(cleared);
+      expect_status(cleared, ST_OK);
+      if (cleared.data.size() == 0 || (cleared.data[0] & (RUN_ERROR_BIT | SDRAM_ERROR_BIT)) != 32'd0)
+        tb_error($sformatf("%s: STATUS 0x%08h after ERROR_CLEAR, RUN_ERROR and SDRAM_ERROR clear expected", what,
+                           cleared.data.size() > 0 ? cleared.data[0] : 32'hFFFFFFFF));
       runs_requested++;
       run = runs_requested;
       wait_run_end(scan, run, run_error);
@@ -621,6 +625,119 @@
       set_stream(0);
       write_register(REG_RELEASE, 1, ST_OK);
       expect_fault_state(ENGINE_TIMEOUT_BIT, SDRAM_ERROR_BIT, {what, ", at the end"});
+      end_recovery(what);
+    endtask
+
+    // a volume checksum that differs from the words read: one word flipped on its way out of SDRAM,
+    // then one on its way in, each followed by the recovery steps for that outcome
+
+    localparam int FLIPPED_WORD = 5000;
+
+    task flip_read_word(input int index);
+      int handed = 0;
+      logic [31:0] flipped;
+      real limit = $realtime + FORCE_WAIT_NS;
+      while ($realtime < limit) begin
+        sdram_edge();
+        if (tb_top.dut.card.memory.dma_read.dma_rdata_valid && tb_top.dut.card.memory.dma_read.dma_rdata_ready) begin
+          if (handed == index) break;
+          handed++;
+        end
+      end
+      if ($realtime >= limit) begin
+        tb_error($sformatf("the dma read channel handed out %0d words, %0d awaited", handed, index + 1));
+        return;
+      end
+      flipped = tb_top.dut.card.memory.dma_read.dma_rdata ^ 32'd1;
+      force tb_top.dut.card.memory.dma_read.dma_rdata = flipped;
+      sdram_edge();
+      release tb_top.dut.card.memory.dma_read.dma_rdata;
+      tb_note($sformatf("read word %0d flipped after the dma read channel", index));
+    endtask
+
+    task flip_writeback_word(input int index);
+      int kept = 0;
+      logic [32:0] flipped;
+      real limit = $realtime + FORCE_WAIT_NS;
+      while ($realtime < limit) begin
+        sdram_edge();
+        if (tb_top.dut.card.memory.writeback_port.keep && !tb_top.dut.card.memory.writeback_port.is_header) begin
+          if (kept == index) break;
+          kept++;
+        end
+      end
+      if ($realtime >= limit) begin
+        tb_error($sformatf("the write-back port kept %0d data words, %0d awaited", kept, index + 1));
+        return;
+      end
+      flipped = tb_top.dut.card.memory.writeback_port.wb_word ^ 33'd1;
+      force tb_top.dut.card.memory.writeback_port.wb_word = flipped;
+      sdram_edge();
+      release tb_top.dut.card.memory.writeback_port.wb_word;
+      tb_note($sformatf("write-back data word %0d flipped at the sdram side", index));
+    endtask
+
+    // the volume read whole, with VOLUME_CRC against the CRC of the words read
+    task read_checked_volume(input scan_case_t scan, output logic [31:0] words [$], output bit equal,
+                             output logic [31:0] computed);
+      logic [31:0] crc;
+      int computed_words;
+      read_volume(scan, 4096, words);
+      computed = writeback_crc(scan, words, computed_words);
+      read_register(REG_VOLUME_CRC, crc);
+      equal = computed == crc;
+      tb_note($sformatf("volume read: CRC 0x%08h, VOLUME_CRC 0x%08h", computed, crc));
+    endtask
+
+    task test_volume_checksum_mismatch();
+      scan_case_t scan;
+      int run, run_error;
+      logic [31:0] first [$], second [$];
+      logic [31:0] first_crc, second_crc, status;
+      bit first_equal, second_equal;
+      string what = "volume checksum mismatch";
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      commit(0);
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+
+      // corrupted on its way out: the second read is right and is used
+      fork
+        flip_read_word(FLIPPED_WORD);
+      join_none
+      read_checked_volume(scan, first, first_equal, first_crc);
+      if (first_equal) tb_error($sformatf("%s: the read with a flipped word matches VOLUME_CRC", what));
+      read_checked_volume(scan, second, second_equal, second_crc);
+      if (!second_equal) tb_error($sformatf("%s: the second read differs from VOLUME_CRC again", what));
+      void'(compare_volume(scan, second, "second read of the volume"));
+      check_checksum(scan, second, 1, "second read of the volume");
+      write_register(REG_RELEASE, 1, ST_OK);
+
+      // corrupted on its way in: the same wrong value twice, so the same buffer runs again
+      commit(0);
+      start(0, run);
+      flip_writeback_word(FLIPPED_WORD);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      read_checked_volume(scan, first, first_equal, first_crc);
+      read_checked_volume(scan, second, second_equal, second_crc);
+      if (first_equal || second_equal || first_crc != second_crc)
+        tb_error($sformatf("%s: reads of a wrong volume give 0x%08h and 0x%08h, one wrong value twice expected", what,
+                           first_crc, second_crc));
+      read_status(status);
+      if (sdram_error(status)) tb_error($sformatf("%s: STATUS 0x%08h has SDRAM_ERROR", what, status));
+      write_register(REG_RELEASE, 1, ST_OK);
+      commit(0);
+      start(0, run);
+      wait_run_end(scan, run, run_error);
+      check_run(scan, run_error);
+      check_volume(scan, 4096, "volume of the run made again");
+      write_register(REG_RELEASE, 1, ST_OK);
+      end_recovery(what);
     endtask
 
     task run_fault_test(input string name, output bit known);
@@ -634,6 +751,7 @@
         "engine_reset_during_sdram_reset": test_engine_reset_during_sdram_reset();
         "malformed_writeback_full": test_malformed_writeback_full();
         "run_start_after_error": test_run_start_after_error();
+        "volume_checksum_mismatch": test_volume_checksum_mismatch();
         default: known = 0;
       endcase
     endtask
