@@ -10,14 +10,14 @@ RELEASE_DRY ?=
 # cases goes first, because the later items read the model tools and two makes must never build
 # them at once in one build folder, and pnr and the netlist smoke test also wait for synth. The rate
 # run is the longest chain. Beside it run pnr and then the crossing check, picture and bitstream,
-# the netlist smoke test, the model's full-size runs and then the protocol models, and the four-state
-# run and then sim-cov. The three runs at few views follow pnr on its cores. The settings below keep
-# at most 15 threads busy.
+# the netlist smoke test and then the streamed read-back, the model's full-size runs and then the
+# protocol models, and the four-state run and then sim-cov. The three runs at few views follow pnr
+# on its cores. The settings below keep at most 15 threads busy.
 RELEASE_SETTINGS := SIM_JOBS=3 NETLIST_JOBS=3 MODEL_THREADS=4 RATE_JOBS=3
 RELEASE_MAKE := env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(RELEASE_TREE) \
                 BUILD=$(RELEASE_BUILD) $(RELEASE_SETTINGS)
 RELEASE_ITEMS := synth cases accuracy envelope accuracy-shift envelope-shift model sim-4state sim-cov pnr \
-                 crossing-check placement-png bitstream netlist-smoke rate rate-views
+                 crossing-check placement-png bitstream netlist-smoke rate rate-views readback
 
 release_synth := $(RELEASE_MAKE) synth
 release_cases := $(RELEASE_MAKE) cases $(RELEASE_BUILD)/model/fdk_envelope
@@ -34,6 +34,7 @@ release_placement-png := $(RELEASE_MAKE) placement-png
 release_netlist-smoke := $(RELEASE_MAKE) netlist-smoke
 release_rate := $(RELEASE_MAKE) $(RELEASE_RATE_TARGET)
 release_rate-views := $(RELEASE_MAKE) rate-views-release
+release_readback := $(RELEASE_MAKE) readback-full
 release_bitstream := ecppack --compress $(RELEASE_BUILD)/fpga/pnr/seed$(FPGA_SEED)/routed.config \
                      $(RELEASE_DIR)/oropendola.bit && stat -c 'bitstream: %n, %s bytes' $(RELEASE_DIR)/oropendola.bit
 
@@ -58,6 +59,7 @@ $(RELEASE_STATUS)/model: $(RELEASE_STATUS)/envelope-shift
 $(RELEASE_STATUS)/sim-cov: $(RELEASE_STATUS)/sim-4state
 $(addprefix $(RELEASE_STATUS)/,crossing-check placement-png bitstream rate-views): $(RELEASE_STATUS)/pnr
 $(RELEASE_STATUS)/rate-views: $(RELEASE_STATUS)/cases
+$(RELEASE_STATUS)/readback: $(RELEASE_STATUS)/netlist-smoke
 
 # the view counts of the bus bound side by side once the simulator is built, each report kept whole
 .PHONY: rate-views-release

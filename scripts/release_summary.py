@@ -161,6 +161,17 @@ def judge_rate(log, directory):
     figures = [last(pattern, log) for pattern in
                (r"^whole run: (.*)$", r"^(?:PASS|FAIL) volume: (.*)$", r"^(?:PASS|FAIL) sdram occupancy: (.*)$",
                 r"^(upload time .*)$")]
+    figures += [last(pattern, log) for pattern in
+                (r"^(?:PASS|FAIL) volume checksum: (.*)$", r"^(?:PASS|FAIL) link wait: (.*)$",
+                 r"^(?:PASS|FAIL) engine bound: (.*)$")]
+    return verdict == "PASS", "; ".join(figures)
+
+
+def judge_readback(log, directory):
+    verdict = last(r"^(PASS|FAIL) readback_full$", log)
+    figures = [last(pattern, log) for pattern in
+               (r"^readback: (\d+ words in .*)$", r"^readback: ([\d.]+ words per bridge clock, [\d.]+ M words/s)",
+                r"^readback: (VOLUME_CRC .*)$", r"^readback: (FRAME_ERROR_COUNT .*)$")]
     return verdict == "PASS", "; ".join(figures)
 
 
@@ -202,6 +213,7 @@ ITEMS = [
     ("netlist-smoke", "make netlist-smoke", judge_netlist_smoke),
     ("rate", "make rate-full", judge_rate),
     ("rate-views", "make rate-views-release", judge_rate_views),
+    ("readback", "make readback-full", judge_readback),
 ]
 
 # The passing logs are in the format of each target's own output, and the failing ones are what
@@ -244,7 +256,11 @@ PASSING = {
              "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
              "PASS rate: measured 640482918 cycles against 699050667, mean 74.0 cycles per step over the ideal",
              "PASS sdram occupancy: 27.30 % mean, 62.20 % busiest step, limit 70.0 %",
-             "upload time 186.784 ms (18682154 bridge cycles), 210.5 MB/s against 400 MB/s", "PASS rate run"],
+             "upload time 186.784 ms (18682154 bridge cycles), 210.5 MB/s against 400 MB/s",
+             "PASS link wait: longest 4712 bridge cycles, completion owed of write 90, limit 131072",
+             "PASS volume checksum: 0xd15207e9 over 8388608 words at run end, model 0xd15207e9 over 8388608, read back 0xd15207e9 over 8388608",
+             "PASS engine bound: engine free to start 18 ctrl cycles after the run end, bound count at most 0 of 2048, 0 engine time-outs",
+             "PASS rate run"],
     "rate-views": ["rate-views: 8 views, 1024 steps, log run.log",
                    "whole run: 1024 steps, 1024 tiles, core cycles from start to done 104877457, 1.0488 s at 100 MHz",
                    "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
@@ -260,6 +276,11 @@ PASSING = {
                    "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
                    "PASS sdram occupancy: 47.51 % mean, 57.65 % busiest step, 60.10 % busiest window, limit 70.0 %",
                    "PASS rate run"],
+    "readback": ["readback: 8388608 words in 256 reads of up to 32768, 106049.357 us from the first request to the last response, 10604936 bridge clocks",
+                 "readback: 0.7910 words per bridge clock, 79.10 M words/s, 86344 refusals, 846453 words refused, the shortest 5 edges",
+                 "readback: VOLUME_CRC 0xd21b7964 VOLUME_WORDS 8388608 VOLUME_RUN 1, model 0xd21b7964 over 8388608, host walk 0xd21b7964 over 8388608",
+                 "readback: FRAME_ERROR_COUNT 0 LINK_TIMEOUT_COUNT 0 ENGINE_TIMEOUT_COUNT 0",
+                 "PASS readback_full"],
 }
 
 FAILING = {
@@ -299,7 +320,17 @@ FAILING = {
     "rate": ["whole run: 38912 steps, 1024 tiles, core cycles from start to done 640482918, 6.4048 s at 100 MHz, limit 699050667",
              "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
              "FAIL sdram occupancy: 27.30 % mean, 71.49 % busiest step, limit 70.0 %",
-             "upload time 186.784 ms (18682154 bridge cycles), 210.5 MB/s against 400 MB/s", "FAIL rate run"],
+             "upload time 186.784 ms (18682154 bridge cycles), 210.5 MB/s against 400 MB/s",
+             "PASS link wait: longest 4712 bridge cycles, completion owed of write 90, limit 131072",
+             "PASS volume checksum: 0xd15207e9 over 8388608 words at run end, model 0xd15207e9 over 8388608, read back 0xd15207e9 over 8388608",
+             "PASS engine bound: engine free to start 18 ctrl cycles after the run end, bound count at most 0 of 2048, 0 engine time-outs",
+             "FAIL rate run"],
+    "readback": ["readback: 8388608 words in 256 reads of up to 32768, 106049.357 us from the first request to the last response, 10604936 bridge clocks",
+                 "readback: 0.7910 words per bridge clock, 79.10 M words/s, 86344 refusals, 846453 words refused, the shortest 5 edges",
+                 "readback: VOLUME_CRC 0xd21b7964 VOLUME_WORDS 8388608 VOLUME_RUN 1, model 0xd21b7964 over 8388608, host walk 0x2a1b7964 over 8388608",
+                 "ERROR host walk CRC 0x2a1b7964 differs from VOLUME_CRC 0xd21b7964",
+                 "readback: FRAME_ERROR_COUNT 0 LINK_TIMEOUT_COUNT 0 ENGINE_TIMEOUT_COUNT 0",
+                 "FAIL readback_full"],
 }
 
 
