@@ -139,6 +139,12 @@ was (run record Bridge clock margin). In the release run of release 1.1 the wors
 take 8.07 to 8.39 ns, from the parser's request logic, the bridge's output enable or TXE_N into
 the bridge interface, and ``bd_clk`` reaches 119.3 to 123.9 MHz on the four seeds.
 
+At commit 9cf2315, which adds the frame check and the bounds, the same region gives ``bd_clk``
+103.6 to 126.5 MHz on the four seeds. Seed 3 keeps only 0.35 ns of ``bd_clk`` slack, on a path
+from the loss flag of the bridge interface into its transmit index, and no worst ``bd_clk`` path
+passes through a CRC update. ``clk_sdram`` meets on seed 1 with 0.01 ns of slack, on the space
+count of the DMA read channel (run record Place and route with the frame check and the bounds).
+
 Hard places
 -----------
 

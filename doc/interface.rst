@@ -762,7 +762,8 @@ The other bits show the current state.
    * - 19
      - SDRAM_ERROR
      - sticky, an SDRAM request failed (a memory transfer ended with status 4, a run ended with
-       code 3) or the controller reported an error; an error of the controller itself (late
+       code 3), the second link bound of a transfer raised an SDRAM reset, or the controller
+       reported an error; an error of the controller itself (late
        refresh, misaligned window request, malformed write-back burst) holds it set until an
        SDRAM reset, so ERROR_CLEAR clears it only after one
    * - 20
@@ -1146,8 +1147,9 @@ A host driver recovers from every outcome below with three means: a pulse on ``b
 reset), ENGINE_RESET and SDRAM_RESET, each used only where the outcome table calls for it. When it
 needs more than one, it uses them in the order of the table below. The bridge reset comes first,
 because the other two are register writes that need a working link. ENGINE_RESET comes before
-SDRAM_RESET, so that the engine makes no further SDRAM request while the controller restarts, and
-the core domain is then released only after the SDRAM init.
+SDRAM_RESET, so that the engine makes no further SDRAM request while the controller restarts. The
+core domain can be released before the SDRAM_RESET arrives, so the host then waits until STATUS
+shows both CORE_READY and SDRAM_READY.
 
 .. list-table:: What each recovery keeps
    :header-rows: 1
@@ -1167,8 +1169,9 @@ the core domain is then released only after the SDRAM init.
    * - SDRAM_RESET
      - the SDRAM contents (every row stays within 64 ms), the link, the registers, a pending start
      - every SDRAM request in flight: memory transfers end with status 4, a run ends with code 3
-       and latches its checksum registers, SDRAM_ERROR is set by those failures, a controller
-       error is cleared, and the write-back drain ends
+       and latches its checksum registers, SDRAM_ERROR is set by those failures, the controller's
+       own error is cleared so that a later ERROR_CLEAR clears SDRAM_ERROR, and the write-back
+       drain ends
 
 After a loss the host follows the recovery of the link protocol section of the specification: it
 drops any partial response, hunts for the card's sync frame, checks the loss event's CRC word,
@@ -1206,8 +1209,8 @@ outstanding read and every write that the event shows was not executed.
      - an error of the host; correct the address, length or index, never resend it unchanged
    * - status 4
      - read STATUS; when ERROR_CLEAR does not clear SDRAM_ERROR (a controller error), write
-       SDRAM_RESET and wait for SDRAM_READY; resend the write whole, or the read; START again
-       when a run ended with code 3
+       SDRAM_RESET, wait for SDRAM_READY and write ERROR_CLEAR again; resend the write whole, or
+       the read; START again when a run ended with code 3
    * - status 5
      - the card has sent its sync frame without an event: send the host sync frame with its seq
        and resend the transfer answered with status 5 and every later one; none of them was
@@ -1228,7 +1231,7 @@ outstanding read and every write that the event shows was not executed.
      - already handled by the loss recovery; read the counters, then ERROR_CLEAR. FRAME_ERROR_COUNT
        rising steadily points at the bridge signals of the board.
    * - SDRAM_ERROR
-     - ERROR_CLEAR; when it stays set, SDRAM_RESET and wait for SDRAM_READY
+     - ERROR_CLEAR; when it stays set, SDRAM_RESET, wait for SDRAM_READY, then ERROR_CLEAR again
    * - RUN_ERROR, WINDOW_ERROR, GEOMETRY_ERROR, WINDOW_MISS
      - the volume of that run is not valid; correct the scan or its geometry, ERROR_CLEAR, start
        again; no reset is needed

@@ -31,7 +31,7 @@ bridge clock disturbs no other domain.
    * - ``clk_ctrl``
      - PLL CLKOS3
      - 50 MHz
-     - registers, ownership, sequencer, reset controller, clock monitor
+     - registers, ownership, run start and end, reset controller, clock monitor
    * - ``clk_bridge``
      - ``bd_clk`` pin H2
      - 100 MHz
@@ -474,10 +474,11 @@ SDRAM init sequence in the same way.
 
 A run that ends on an SDRAM error (code 3) abandons the window reads it has in flight without a
 reset. ``reset_ctrl`` therefore also holds the next run after every run end (``run_ended`` in,
-``start_allowed`` out) until the same level shows that the ended run's window reads have returned
-or been failed. No word of an abandoned run then reaches a later run, whatever the sequence of
-runs, resets and SDRAM errors. Window reads still carry a 2-bit run number, which is no longer the
-only guard.
+``start_allowed`` out) for the same hold of 16 ``clk_ctrl`` cycles, which covers a request still in
+``window_request_fifo``, and then until the same level shows that the ended run's window reads have
+returned or been failed. No word of an abandoned run then reaches a later run, whatever the sequence
+of runs, resets and SDRAM errors. Window reads still carry a 2-bit run number, which is no longer
+the only guard.
 
 The I/O registers have no reset. They take their configuration values (listed in the pin and bank
 plan) when the device configures, and they follow the core logic from the first clock edge on.
@@ -487,17 +488,17 @@ Engine bound
 
 Both waits on ``u_window_idle``, the release after an engine reset and the run-start wait, are
 bounded by one counter of ``clk_ctrl`` cycles in ``reset_ctrl`` (parameter ``ENGINE_BOUND``). It is
-held at zero from every reset of the sdram domain until the idle level has been seen once after
-the release, which happens only after the SDRAM init and the window port's notice. The power-up
-wait and every SDRAM init are therefore left out, and the bound can neither fire inside an init
-nor restart one. At the bound ``reset_ctrl`` resets the
-sdram domain as for SDRAM_RESET, pulses ``engine_timeout`` (sticky ENGINE_TIMEOUT and
-ENGINE_TIMEOUT_COUNT in ``ctrl_regs``), and releases the core domain, or allows the start, once
-the SDRAM init has completed and the window port has sent its notice. The reset fails the window
-reads still in flight. After an engine reset their notice meets the closed crossing, and after a
-run end the idle engine discards it, as it discards the notice of any SDRAM_RESET between runs.
-``reset_ctrl`` also takes ``link_sdram_reset``, the pulse with which the link asks for an SDRAM
-reset at its second bound, and handles it as SDRAM_RESET. The value of the bound, the longest wait
+held at zero from every reset of the sdram domain until the idle level has been seen once after the
+release, which happens only after the SDRAM init and the window port's notice. The power-up wait and
+every SDRAM init are therefore left out, and the bound can neither fire inside an init nor restart
+one. At the bound ``reset_ctrl`` resets the sdram domain as for SDRAM_RESET, pulses
+``engine_timeout`` (sticky ENGINE_TIMEOUT and ENGINE_TIMEOUT_COUNT in ``ctrl_regs``), and releases
+the core domain, or allows the start, once the SDRAM init has completed and the window port has sent
+its notice. The reset fails the window reads still in flight. After an engine reset their notice
+meets the closed crossing, and after a run end the idle engine discards it, as it discards the
+notice of any SDRAM_RESET between runs. ``reset_ctrl`` also takes ``link_sdram_reset`` and handles
+it as SDRAM_RESET. ``ctrl_regs`` raises this pulse, and sets the sticky SDRAM_ERROR, when the parser
+reports its second link bound through ``u_request_xing``. The value of the bound, the longest wait
 of a working card and the refresh gap of one automatic reset are derived under Bounds in the card
 interface description.
 
