@@ -201,3 +201,32 @@ before. The new crossings are in the crossing list and were checked in the route
 (runs/pnr-integrity.md). Only seeds 1 to 3 were run. The ctrl register change above moved the
 bridge clock by up to 6.6 MHz without touching a bridge path, so the margins of a few percent are
 not far above that spread.
+
+## At release 1.2 (3980c80)
+
+The parser's loss choice was written once at 818976c, a change that yosys proves equal by
+induction (run record "Host recovery procedure in the top-level tests, and the parser's loss
+choice"). Synthesis still maps the new text differently, and the subsystem placed alone on the
+RTL of 3980c80 gives:
+
+| seeds | bridge, seed 1 / 2 / 3 (MHz) | ctrl, seed 1 / 2 / 3 (MHz) |
+| --- | --- | --- |
+| 9cf2315 (step 22) | 131.6 fail / 137.3 / 139.9 | 137.9 / 135.2 / 135.3 |
+| 3980c80 | 141.5 / 122.8 fail / 135.5 | 125.3 / 131.1 / 125.3 |
+
+Seed 2 now misses the 133 MHz unit target by 8 %. Its worst path starts at the receive FIFO's read
+register in `bridge_if`, runs through the parser's payload and completion handshakes
+(`dma_wdata_ready`, `dma_done_ready`) and ends at the enable of the request data register, eight
+LUT levels with 6.31 ns of routing in 8.14 ns:
+
+```
+ERROR: Max frequency for clock 'clk_bridge': 122.82 MHz (FAIL at 133.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_bridge_if.rd_d1_LUT4_A_D_LUT4_Z_B_LUT4_Z_D_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.14 Source req_data_b_LUT4_Z_60_C_..._TRELLIS_FF_Q.CE
+Info: 1.84 ns logic, 6.31 ns routing
+```
+
+The same seeds of the whole card meet `bd_clk` at 100 MHz in the release run, with 0.36 ns of
+slack on seed 1 (runs/release-1-2.md). The path needs a register between the receive word's
+valid and the parser's handshake decode, which is an RTL change and was left for after release
+1.2.
