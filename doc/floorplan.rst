@@ -68,13 +68,14 @@ region's sites of any type.
 Placement
 =========
 
-.. figure:: ../runs/release-1-1.png
+.. figure:: ../runs/release-1-2.png
 
-   Placement of seed 1 in the release run of release 1.1 (commit 92c068f). The black box is the
+   Placement of seed 1 in the release run of release 1.2 (commit 3980c80). The black box is the
    ``sdram`` region. Each colour is the unit with the most cells in a slice.
 
-In the release run of release 1.1 the region holds 3,202 cells (2,004 TRELLIS_COMB) on every seed,
-none outside the box, and they occupy Y 20 to 72 (3,083 cells at release 1.0).
+In the release run of release 1.2 the region holds 3,214 cells (1,986 TRELLIS_COMB) on every seed,
+none outside the box. They occupy Y 20 to 72 on seed 1, Y 30 to 72 on seed 2, Y 26 to 72 on seed 3
+and Y 25 to 66 on seed 4 (3,202 cells at release 1.1 and 3,083 at release 1.0).
 
 The table gives where nextpnr puts each large unit on seed 1 of the seventh run at 95c5a76, as the median
 tile of its cells and the range that holds the middle 80 % of them.
@@ -139,11 +140,12 @@ was (run record Bridge clock margin). In the release run of release 1.1 the wors
 take 8.07 to 8.39 ns, from the parser's request logic, the bridge's output enable or TXE_N into
 the bridge interface, and ``bd_clk`` reaches 119.3 to 123.9 MHz on the four seeds.
 
-At commit 9cf2315, which adds the frame check and the bounds, the same region gives ``bd_clk``
-103.6 to 126.5 MHz on the four seeds. Seed 3 keeps only 0.35 ns of ``bd_clk`` slack, on a path
-from the loss flag of the bridge interface into its transmit index, and no worst ``bd_clk`` path
-passes through a CRC update. ``clk_sdram`` meets on seed 1 with 0.01 ns of slack, on the space
-count of the DMA read channel (run record Place and route with the frame check and the bounds).
+In the release run of release 1.2, with the frame check and the bounds, ``bd_clk`` reaches 103.8,
+120.2, 121.2 and 123.4 MHz. Seed 1 keeps only 0.36 ns of ``bd_clk`` slack, on a path from the parser's
+request data into the transmit drop flag, and no worst ``bd_clk`` path passes through a CRC
+update. ``clk_sdram`` keeps 0.54 to 0.90 ns (run record Release 1.2). At commit 9cf2315 the same
+seeds gave ``bd_clk`` 103.6 to 126.5 MHz and ``clk_sdram`` only 0.01 ns of slack on seed 1 (run
+record Place and route with the frame check and the bounds).
 
 Hard places
 -----------
