@@ -398,6 +398,11 @@ run with ``SIM_TESTS`` and are not yet in the CI set.
    * - ``frame_error_crc``
      - case 25, one bit of the CRC word flipped in a memory write, a COMMIT and a memory read in
        turn, then a whole scan
+   * - ``frame_error_event_crc``
+     - case 33, bit 0 of COMMIT's data word flipped with START and an ID read behind it; the chip
+       model flips a bit of the loss event and then of the repeated event's CRC word, the host
+       resets the bridge twice, the card sends the same event three times, and the third is
+       taken; LOSS_COUNT rises by 2, FRAME_ERROR_COUNT is 1, then a whole scan
    * - ``frame_error_payload_stop``
      - case 26, payload bit of a scan write flipped with COMMIT and START behind it, then a stop
    * - ``frame_error_response``
@@ -426,6 +431,9 @@ run with ``SIM_TESTS`` and are not yet in the CI set.
        one-word mode
    * - ``lost_dma_completion``
      - case 30, a DMA write completion removed, status 7, then a whole scan
+   * - ``link_timeout_twice``
+     - case 34, the completion removed from a write and again from its resend, two status 7 in a
+       row, SDRAM_RESET, the write resent, then a whole scan
    * - ``lost_payload_word``
      - case 30, a payload word removed between the write crossing and the channel
    * - ``lost_read_word``
@@ -457,7 +465,8 @@ Forced faults
 The faults that the link bound, the engine bound and the write-back drain guard against cannot be
 produced by an accepted scan or host sequence. The tests ``lost_dma_completion``,
 ``lost_payload_word``, ``lost_read_word``, ``window_read_lost_engine_reset``,
-``malformed_writeback_full``, ``run_start_after_error`` and ``volume_checksum_mismatch`` force them
+``malformed_writeback_full``, ``run_start_after_error``, ``volume_checksum_mismatch`` and
+``link_timeout_twice`` force them
 with ``force`` and ``release`` on signals inside ``card_core`` (the push of a DMA crossing, the take
 of the DMA write channel, the read valid of the window port, the valid and a header bit of the
 write-back port, the error flag of a window word, a data word of the DMA read channel and of the
@@ -484,6 +493,9 @@ ERROR_CLEAR and requires every sticky bit of STATUS to be clear.
    * - response CRC word does not match
      - ``frame_error_response``, ``stream_order_error``
      - response dropped, ``bd_rst_n`` pulsed, loss recovery, the read resent
+   * - loss event whose CRC word does not match
+     - ``frame_error_event_crc``
+     - ``bd_rst_n`` pulsed again until the repeated event checks good, then the loss recovery
    * - loss event with frame set
      - ``frame_error_header``, ``frame_error_address``, ``frame_error_register_data``,
        ``frame_error_crc``, ``frame_error_payload_stop``
@@ -498,6 +510,9 @@ ERROR_CLEAR and requires every sticky bit of STATUS to be clear.
    * - status 7, LINK_TIMEOUT
      - ``lost_dma_completion``, ``lost_payload_word``, ``lost_read_word``
      - SDRAM_READY awaited, the write or read resent, ERROR_CLEAR of LINK_TIMEOUT and SDRAM_ERROR
+   * - a second status 7 in a row
+     - ``link_timeout_twice``
+     - SDRAM_RESET, SDRAM_READY awaited, the write resent, ERROR_CLEAR
    * - status 8, ORDER_ERROR
      - ``stream_order_error``
      - CONTROL with STREAM clear, ERROR_CLEAR of ORDER_ERROR, the data read again
@@ -518,9 +533,8 @@ ERROR_CLEAR and requires every sticky bit of STATUS to be clear.
      - ``engine_reset_during_init``, ``engine_reset_during_sdram_reset``
      - SDRAM_READY and CORE_READY awaited
 
-Not tested: a loss event whose own CRC word fails, after which the card must repeat the same event
-behind the next bridge reset, status 5 after a bit error in a header, a second status 7 in a row,
-and a repeated firing of the engine bound.
+Not tested: status 5 after a bit error in a header, and a repeated firing of the engine bound.
+``frame_error_event_crc`` flips E1 and the CRC word of an event, not E0 or E2.
 
 Window misses
 -------------

@@ -34,10 +34,10 @@ SIM_CI_TESTS := shift_commit_during_run shift_rule_edges $(SIM_CI_TESTS) shift_c
 SIM_CI_TESTS := checksum_after_next_start stream_readback_pacing_b $(SIM_CI_TESTS) \
                 frame_error_header frame_error_address frame_error_register_data frame_error_payload_stop \
                 stream_readback_pacing_a lost_dma_completion lost_payload_word lost_read_word \
-                window_read_lost_engine_reset malformed_writeback_full run_start_after_error volume_checksum_mismatch \
+                window_read_lost_engine_reset malformed_writeback_full run_start_after_error volume_checksum_mismatch link_timeout_twice \
                 host_pause_mid_read host_pause_mid_write clock_stop_completion_owed stream_mode_switch \
                 stream_order_error engine_reset_during_sdram_reset engine_reset_during_init frame_error_crc \
-                frame_error_response
+                frame_error_response frame_error_event_crc
 SIM_TESTS ?= $(SIM_CI_TESTS)
 SIM_TIMEOUT ?= 900
 

@@ -99,6 +99,19 @@
     int response_flip_bit;
     int response_flip_position = -1;
 
+    // one bit of a loss event, flipped where the chip takes it, one entry per event
+    int event_flip_words [$];
+    int event_flip_bits [$];
+    bit event_flip_hit = 0;
+    int event_flip_position = -1;
+    int event_flip_word = -1;
+    int event_flip_bit;
+    int event_mismatches = 0;
+
+    // every loss event as the card sent it, four words each
+    logic [31:0] card_event_words [$];
+    logic [31:0] chip_recent [4] = '{default: 0};
+
     task tick(int count = 1);
       repeat (count) #10;
     endtask
@@ -119,8 +132,41 @@
       response_flip_position = -1;
     endfunction
 
+    function void flip_event(int word, int bit_index);
+      event_flip_words.push_back(word);
+      event_flip_bits.push_back(bit_index);
+    endfunction
+
     // every word the chip takes from the card passes here
     function logic [31:0] chip_takes(logic [31:0] word);
+      bit after_sync = chip_recent[0][31:16] == SYNC0_HIGH && chip_recent[1] == SYNC1 && chip_recent[2] == SYNC2 &&
+                       chip_recent[3] == chip_recent[0];
+      chip_recent[0] = chip_recent[1];
+      chip_recent[1] = chip_recent[2];
+      chip_recent[2] = chip_recent[3];
+      chip_recent[3] = word;
+
+      // loss event
+      if (after_sync && word == {OP_LOSS_EVENT, 28'h0000002}) begin
+        event_flip_position = 0;
+        event_flip_word = -1;
+        if (event_flip_words.size() > 0) begin
+          event_flip_word = event_flip_words.pop_front();
+          event_flip_bit = event_flip_bits.pop_front();
+        end
+      end
+      if (event_flip_position >= 0) begin
+        card_event_words.push_back(word);
+        if (event_flip_position == event_flip_word) begin
+          tb_note($sformatf("chip: bit %0d of loss event word %0d flipped, 0x%08h taken as 0x%08h", event_flip_bit,
+                            event_flip_position, word, word ^ (32'd1 << event_flip_bit)));
+          word[event_flip_bit] = ~word[event_flip_bit];
+          event_flip_hit = 1;
+        end
+        event_flip_position = event_flip_position == 3 ? -1 : event_flip_position + 1;
+        return word;
+      end
+
       if (!response_flip_armed) return word;
       if (response_flip_position < 0 && word[31:28] == response_flip_op && word[23:16] == response_flip_tag &&
           word[31:16] != SYNC0_HIGH)
@@ -368,11 +414,13 @@
     // a word that cannot belong to the response stream, or a response CRC that does not match, is
     // treated as a loss: the host resets the bridge and recovers from the card's loss event
     function void frame_failure(string reason);
-      bit expected = response_flip_hit || order_errors_allowed;
+      bit expected = response_flip_hit || event_flip_hit || order_errors_allowed;
       response_mismatches++;
+      if (in_hunt_for_loss || card_loss) event_mismatches++;
       if (expected) tb_note({"host: ", reason});
       else tb_error({"host: ", reason});
       response_flip_hit = 0;
+      event_flip_hit = 0;
       parse_state = HUNT;
       reset_due = 1;
     endfunction
@@ -591,8 +639,11 @@
     task await_loss_event();
       int waited = 0;
       int events_before = loss_events;
+      int mismatches_before = event_mismatches;
       while (loss_events == events_before) begin
         tick();
+        // an event that fails its CRC is answered by the supervisor with another bridge reset
+        if (event_mismatches != mismatches_before) return;
         if (++waited == 1000000) begin
           tb_error("host: no loss event within 10 ms");
           return;
@@ -659,7 +710,9 @@
     endfunction
 
     task recover(bit resend_now);
+      int mismatches_before = event_mismatches;
       await_loss_event();
+      if (event_mismatches != mismatches_before) return;
       resync();
       if (resend_now) resend_lost();
     endtask

@@ -2060,6 +2060,96 @@
       end_recovery("flipped response bits");
     endtask
 
+    // the loss event of a COMMIT with a flipped data bit corrupted on its way to the host, in E1 and
+    // then in the CRC word of the repeat, so the host resets the bridge twice before it takes one
+    task test_frame_error_event_crc();
+      scan_case_t scan;
+      Transfer commit_write, start_write, id_read;
+      Transfer transfers [$];
+      int losses, losses_after, first_word, events, waited = 0;
+      int mismatches, resets, loss_events;
+      logic [31:0] status, frame_errors;
+      string what = "COMMIT whose loss event was corrupted twice";
+      load_case("smoke", scan);
+      if (!scan.loaded) return;
+      host.pacing = PACING_A;
+      upload(scan, SCAN_BUFFER_0, 4096, 128);
+      loss_count(losses);
+      first_word = host.card_event_words.size();
+      mismatches = host.response_mismatches;
+      resets = host.reset_recoveries;
+      loss_events = host.loss_events;
+
+      frame_errors_forced = 1;
+      host.auto_resend = 0;
+      host.flip_next_request(2, 0);
+      host.flip_event(1, 30);
+      host.flip_event(3, 31);
+      commit_write = host.start(OP_REG_WRITE, REG_COMMIT, 1, one_word(0));
+      start_write = host.start(OP_REG_WRITE, REG_START, 1, one_word(0));
+      id_read = host.start(OP_REG_READ, REG_ID, 1);
+      transfers = '{commit_write, start_write, id_read};
+
+      // first event taken whole, and the host's sync frame queued
+      while (host.loss_events == loss_events || host.expect_sync) begin
+        host.tick(100);
+        if (++waited == 20000) begin
+          tb_error($sformatf("%s: no loss event passed its check within 20 ms", what));
+          return;
+        end
+      end
+
+      // the card sent the same event after each bridge reset
+      if (host.event_flip_words.size() != 0)
+        tb_error($sformatf("%s: %0d of the two event flips never reached the chip", what,
+                           host.event_flip_words.size()));
+      if (host.response_mismatches - mismatches != 2 || host.reset_recoveries - resets != 2 ||
+          host.loss_events - loss_events != 1)
+        tb_error($sformatf("%s: %0d CRC mismatches, %0d bridge resets and %0d events taken, 2, 2 and 1 expected",
+                           what, host.response_mismatches - mismatches, host.reset_recoveries - resets,
+                           host.loss_events - loss_events));
+      events = (host.card_event_words.size() - first_word) / 4;
+      if (events != 3)
+        tb_error($sformatf("%s: the card sent %0d loss events, 3 expected", what, events));
+      for (int i = first_word + 4; i + 4 <= host.card_event_words.size(); i++)
+        if (host.card_event_words[i] != host.card_event_words[first_word + (i - first_word) % 4])
+          tb_error($sformatf("%s: word %0d of event %0d is 0x%08h, the first event had 0x%08h", what,
+                             (i - first_word) % 4, (i - first_word) / 4, host.card_event_words[i],
+                             host.card_event_words[first_word + (i - first_word) % 4]));
+
+      // the event taken names the COMMIT, cut, not sent and with FRAME
+      expect_event(1, 1, 0, commit_write, what);
+      if (!host.loss_not_executed[29])
+        tb_error($sformatf("%s: loss event 0x%08h 0x%08h without FRAME", what, host.loss_not_executed,
+                           host.loss_not_delivered));
+      foreach (transfers[i])
+        if (transfers[i].done || transfers[i].sends != 1)
+          tb_error($sformatf("%s: %s answered %0d, sent %0d times before the resend, 0 and 1 expected", what,
+                             transfers[i].describe(), transfers[i].done, transfers[i].sends));
+
+      // one frame error, and one loss for each bridge reset
+      read_register(REG_FRAME_ERROR_COUNT, frame_errors);
+      if (frame_errors != 1) tb_error($sformatf("%s: FRAME_ERROR_COUNT is %0d, 1 expected", what, frame_errors));
+      loss_count(losses_after);
+      if (losses_after != losses + 2)
+        tb_error($sformatf("%s: LOSS_COUNT went from %0d to %0d over two bridge resets", what, losses, losses_after));
+      read_status(status);
+      if (!frame_error(status) || !link_loss(status))
+        tb_error($sformatf("%s: STATUS 0x%08h, FRAME_ERROR and LINK_LOSS expected", what, status));
+      expect_no_start({"after the ", what});
+      expect_buffer(0, HOST, 0, {"after the ", what});
+
+      // each transfer executed once after the resend
+      resend_and_run(scan, transfers);
+      foreach (transfers[i])
+        if (transfers[i].sends != 2)
+          tb_error($sformatf("%s: %s sent %0d times, twice expected", what, transfers[i].describe(),
+                             transfers[i].sends));
+      if (id_read.data.size() != 1 || id_read.data[0] != CARD_ID)
+        tb_error($sformatf("%s: the resent ID read returned %0d words, 0x%08h first", what, id_read.data.size(),
+                           id_read.data.size() > 0 ? id_read.data[0] : 32'h0));
+    endtask
+
     // host pauses and clock stops longer than the link bound
 
     localparam int HOST_PAUSE_CLOCKS = 400000;
@@ -2419,6 +2509,7 @@
         "frame_error_payload_stop": test_frame_error_payload_stop();
         "frame_error_crc": test_frame_error_crc();
         "frame_error_response": test_frame_error_response();
+        "frame_error_event_crc": test_frame_error_event_crc();
         "host_pause_mid_read": test_host_pause_mid_read();
         "host_pause_mid_write": test_host_pause_mid_write();
         "clock_stop_completion_owed": test_clock_stop_completion_owed();

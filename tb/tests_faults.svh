@@ -89,18 +89,11 @@
       expect_fault_state(0, 0, {what, ", at the end"});
     endtask
 
-    task test_lost_dma_completion();
-      logic [31:0] address = 32'(SCAN_BUFFER_1) + 32'h3000;
-      word_array_t words = pattern(300, 32'hC0DE0001);
-      Transfer write;
-      real limit, dropped = -1.0;
-      int resets;
-      host.pacing = PACING_A;
-      link_timeouts_forced = 1;
-      watch_sdram_resets();
-      resets = sdram_resets;
-
-      // the write's completion kept out of the done crossing
+    // a memory write whose completion is kept out of the done crossing, ended with status 7
+    task lost_completion_write(input logic [31:0] address, input word_array_t words, input string what,
+                               output Transfer write, output real dropped);
+      real limit;
+      dropped = -1.0;
       host.link_timeouts_allowed = 1;
       write = host.start(OP_MEM_WRITE, address, words.size(), words);
       limit = $realtime + FORCE_WAIT_NS;
@@ -116,15 +109,29 @@
       sdram_edge();
       release tb_top.dut.card.crossings.dma_done_fifo.wr_valid;
       if (dropped < 0.0) begin
-        tb_error("lost completion: the memory write sent no completion to drop");
+        tb_error($sformatf("%s: the memory write sent no completion to drop", what));
         return;
       end
       tb_note("completion of the memory write kept out of the done crossing");
 
       host.finish(write);
       host.link_timeouts_allowed = 0;
-      note_transfer(write, dropped, "lost completion");
+      note_transfer(write, dropped, what);
       expect_status(write, ST_LINK_TIMEOUT);
+    endtask
+
+    task test_lost_dma_completion();
+      logic [31:0] address = 32'(SCAN_BUFFER_1) + 32'h3000;
+      word_array_t words = pattern(300, 32'hC0DE0001);
+      Transfer write;
+      real dropped;
+      int resets;
+      host.pacing = PACING_A;
+      link_timeouts_forced = 1;
+      watch_sdram_resets();
+      resets = sdram_resets;
+      lost_completion_write(address, words, "lost completion", write, dropped);
+      if (dropped < 0.0) return;
 
       // the channel holds no command to abort, so only the second bound ends the wait
       if (write.done_time - dropped < 2.0 * LINK_BOUND_NS)
@@ -141,6 +148,35 @@
       check_drop_range(1, address, address + 32'(words.size()));
       recover_link_fault(address, words, 1, "lost completion");
       expect_sdram_resets(resets, 1, "lost completion, at the end");
+    endtask
+
+    // the resent write loses its completion too, and the second status 7 in a row calls for
+    // SDRAM_RESET before the next resend
+    task test_link_timeout_twice();
+      logic [31:0] address = 32'(SCAN_BUFFER_1) + 32'h4000;
+      word_array_t words = pattern(300, 32'hC0DE0004);
+      Transfer write;
+      real dropped;
+      int resets;
+      host.pacing = PACING_A;
+      link_timeouts_forced = 2;
+      watch_sdram_resets();
+      resets = sdram_resets;
+
+      lost_completion_write(address, words, "first lost completion", write, dropped);
+      if (dropped < 0.0) return;
+      wait_ready();
+      lost_completion_write(address, words, "lost completion of the resent write", write, dropped);
+      if (dropped < 0.0) return;
+      wait_ready();
+      expect_sdram_resets(resets, 2, "two lost completions");
+      expect_fault_state(LINK_TIMEOUT_BIT | SDRAM_ERROR_BIT, 0, "two lost completions");
+      expect_buffer(1, HOST, 1, "two lost completions");
+
+      write_register(REG_SDRAM_RESET, 1, ST_OK);
+      wait_ready();
+      recover_link_fault(address, words, 1, "two lost completions and SDRAM_RESET");
+      expect_sdram_resets(resets, 3, "two lost completions and SDRAM_RESET, at the end");
     endtask
 
     task test_lost_payload_word();
@@ -745,6 +781,7 @@
       case (name)
         "lost_dma_completion": test_lost_dma_completion();
         "lost_payload_word": test_lost_payload_word();
+        "link_timeout_twice": test_link_timeout_twice();
         "lost_read_word": test_lost_read_word();
         "window_read_lost_engine_reset": test_window_read_lost_engine_reset();
         "engine_reset_during_init": test_engine_reset_during_init();

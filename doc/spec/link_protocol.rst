@@ -843,3 +843,12 @@ clock stops for at least 2 us and the bridge chip model empties both FIFOs.
     least one read ends with trailer status 8 or a response CRC mismatch, every other read returns
     its data, ORDER_ERROR is set and ERROR_CLEAR clears it, and with STREAM clear the memory reads
     back whole.
+33. ``frame_error_event_crc``. As in case 25 a COMMIT's data bit is flipped, and then one bit of
+    the card's loss event and of the repeated event's CRC word is flipped on the way to the host.
+    The host pulses ``bd_rst_n`` after each failed event, and the card sends the same event again
+    behind each pulse until the host's sync frame follows a good one. FRAME_ERROR_COUNT is 1,
+    LOSS_COUNT rises by the two pulses, and the resent transfers end with a whole scan equal to
+    the model.
+34. ``link_timeout_twice``. The completion of a write and of its resend are both removed. Each
+    ends with status 7 after the second bound, LINK_TIMEOUT_COUNT is 2, and after SDRAM_RESET the
+    next resend, writes, reads and a whole scan equal the model.
