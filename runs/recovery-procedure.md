@@ -59,3 +59,26 @@ The loss branch's condition that the parser is in the CRC state could not be sho
 way, because dropping it leaves seven cells unproven, so it stays. The link unit benches passed on
 the new parser: FIFO 15 of 15, handshake 3 of 3, DMA write 4 of 4, crossing check 2 of 2,
 subsystem 41 of 41 and 42 of 42 with one word in flight, and all 9 planted faults caught.
+
+## Two outcomes reached after the release commit
+
+0851899 adds two tests on the RTL of release 1.2 (3980c80), for outcomes that no test had reached.
+
+`frame_error_event_crc` flips COMMIT's data bit 0, so the card sends a loss event, and the chip
+model flips bit 30 of that event's E1 word and then bit 31 of the repeated event's CRC word. The
+host's event check fails twice, it pulses `bd_rst_n` after each, and the card sends the same
+event (0xe0000050, 0xc0000050, CRC 0x80432010) behind each pulse, with card seq 1, 2 and 3. The
+third is taken, LOSS_COUNT rises by 2, FRAME_ERROR_COUNT is 1, and the resent COMMIT, START and ID
+read are followed by a whole scan equal to the model. The host model used to wait 10 ms and then
+resync on the corrupted event words, and now answers a failed event with another bridge reset.
+With the two flips removed the test fails on all four of its event checks.
+
+`link_timeout_twice` removes the completion of a write and then of its resend. Both end with
+status 7 after the second bound, 2,623.1 us after the fault, with one SDRAM reset each and
+LINK_TIMEOUT_COUNT 2. SDRAM_RESET, SDRAM_READY, the resend, ERROR_CLEAR, the writes and reads
+beside it and a whole scan follow as the procedure says. Built with the second removal replaced
+by a plain resend, it fails with `memory write of 300 words at 0x0a04000: status 0, 7 expected`.
+
+All 73 top-level tests passed on the working tree of 0851899, eight at a time. Still not reached
+by any test: status 5 after a header bit error, a repeated firing of the engine bound, and a flip
+in E0 or E2 of an event.
