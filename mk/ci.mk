@@ -1,13 +1,14 @@
-# the case generator and the pin check first, because the model library and the port list they
-# build are shared by later checks
+# The case generator and the pin check go first, because the model library and the port list they
+# build are shared by later checks. Four checks run at a time in list order, so the longest start
+# first, and the planted faults start once the unit benches have freed their slots.
 CI_CHECKS = cases pin-check -- \
+            sim-test engine-core-unit-test link-unit-test sdram-unit-test \
             release-selftest \
             model-test zero-shift-check zero-shift-check-planted pin-check-negative pin-plan-check \
             pin-plan-check-negative \
             standin-check fpga-check-selftest sim-4state sim-sdram-check sim-lint engine-unit-test \
-            bridge-tx-checks \
-            engine-core-unit-test sdram-unit-test link-unit-test lib-fifo-gray-fault sim-test pack -- \
-            mutants unused-pins unused-pins-negative
+            bridge-tx-checks lib-fifo-gray-fault pack mutants -- \
+            unused-pins unused-pins-negative
 
 .PHONY: ci
 # one seed of the engine bench in CI, the other two stay with the unit's own target
