@@ -15,10 +15,9 @@ errors, mode changes and budgets. Every fix below is part of the architecture or
 specification.
 
 A row stays open until the test or run that covers it exists and passes. The status column gives the
-state at release 1.1 (commit 92c068f): the full-size runs of its release run, and the CI set as the
-README names it. Figures from earlier runs name their commit. The status of rows E1 to E9 is that
-of the CI run at 9cf2315, in which the 22 tests of release 1.2 passed with the other 48 (run record
-"Tests and planted faults of integrity and recovery"), and of the run records that they name.
+state at release 1.2 (commit 3980c80): the full-size runs of its release run (run record "Release
+1.2"), in which the coverage run passed all 71 top-level tests of CI, and the unit testbenches of
+``.ci/run`` on the RTL and tests of 3980c80. Figures from other runs name their commit.
 Serious means that the card would give a wrong volume, hang
 or lose host data in a case that normal use reaches. Minor means a wrong figure or a misleading
 counter.
@@ -55,8 +54,8 @@ Findings
      - The envelope is defined on the unclipped window, so any supported shift fits.
      - ``fdk_envelope`` on unclipped windows, ``make envelope-shift`` (every view its own fractional
        shift of up to 16 samples in u and v)
-     - passes: ``make envelope-shift`` at cc2b06a, every one of 307,200 windows fits, worst 58 x 31,
-       no tap outside its window, full run without a window miss
+     - passes: ``make envelope-shift`` in the release 1.2 run, every window fits, worst 58 x 31, no
+       tap outside its window, full run of 38,912 steps without a window miss
    * - R3
      - The host reads the volume, then writes RELEASE and START, and stops draining the link for
        3 s. RELEASE took effect because only earlier writes were ordered, and about 480 tiles of
@@ -130,8 +129,8 @@ Findings
      - minor
      - Budget restated with overheads, still inside the 70 % cap.
      - full-length run ``make rate-full-shift``, SDRAM busy and total cycle counters
-     - passes: 43.5 % of the bus over the full-length run with shifts and 52.8 % in the busiest
-       step, no step above 70 % (release 1.1 run)
+     - passes: 43.50 % of the bus over the full-length run with shifts and 52.78 % in the busiest
+       step, no step above 70 % (release 1.2 run)
    * - C1
      - A clock loss during volume read-back: the chip holds the whole read response when the clock
        stops, RELEASE and START behind it have executed, and the engine overwrites the volume
@@ -184,8 +183,8 @@ Findings
        judged on its own.
      - ``make crossing-check`` on the routed design, ``make crossing-check-planted``; from release
        1.2 the Gray assertion in ``async_fifo`` and ``make sim-gray-fault``
-     - passes on seed 1 of the release 1.1 run (1,035 paths, 16 Gray pointers, largest skew 0.62 ns
-       against 8 ns); fails as it must on the planted path (run record of the planted crossing,
+     - passes on seed 1 of the release 1.2 run (1,191 paths, 40 of 40 list rows, 16 Gray pointers,
+       largest skew 0.52 ns); fails as it must on the planted path (run record of the planted crossing,
        commit 4ffa5d6)
    * - C6
      - A cut write marks its buffer incomplete. A mark cleared by any later write into the buffer
@@ -285,9 +284,9 @@ Findings
        one every max(100, 16 (G - 2)) core cycles. The bound is 56.6 % at 300 views and 69.8 % at
        64 views or fewer, where the engine waits for its bank at 48 views or fewer.
      - scaler unit testbench, ``make rate-full-shift``, ``make rate-views`` at 8, 57 and 64 views
-     - passes in the release 1.1 run (92c068f): at 300 views with shifts the busiest step takes
-       52.8 % and the busiest one-step window 56.4 %, at 8, 57 and 64 views the busiest window takes
-       56.4 %, 58.0 % and 57.9 %, none above 70 %
+     - passes in the release 1.2 run: at 300 views with shifts the busiest step takes 52.78 % and
+       the busiest one-step window 56.41 %, at 8, 57 and 64 views the busiest window takes 56.35 %,
+       58.00 % and 57.93 %, none above 70 %
    * - F8
      - One word in flight to the bridge reads the volume back at a third of the link rate.
      - minor
@@ -299,9 +298,8 @@ Findings
        CONTROL.STREAM, tb cases ``stream_readback_pacing_a``, ``stream_readback_pacing_b``,
        ``stream_mode_switch``, ``stream_order_error`` and ``make readback-full``
      - passes in streaming mode: the whole volume read back in 106.05 ms, 0.791 words per clock
-       with the chip model's refusals of five edges or more (``make readback-full`` at 9cf2315, run
-       record "Streamed read-back of a whole volume"), and the four stream tb cases pass in CI at
-       9cf2315. The default of one word in flight stays at 0.333 words per clock for chips that
+       with the chip model's refusals of five edges or more (``make readback-full`` in the release
+       1.2 run), and the four stream tb cases pass in the release 1.2 run. The default of one word in flight stays at 0.333 words per clock for chips that
        refuse for single edges.
    * - F9
      - Header words R6 and out_mul at or above 2^18 are cut to 18 bits and run with a wrong
@@ -316,7 +314,7 @@ Findings
      - minor
      - Busy leaves the engine from one register.
      - ``make crossing-check``
-     - passes in the release 1.1 run; failed at 95c5a76 on ``u_engine_busy``
+     - passes in the release 1.2 run; failed at 95c5a76 on ``u_engine_busy``
    * - F11
      - An ENGINE_RESET while the SDRAM side holds part of a write-back burst clears the crossing
        but not the partial burst. The next run's first header is taken as a malformed burst, the
@@ -349,9 +347,9 @@ Findings
        and takes a zero spacing as full speed only after a paced tile of the same run.
      - scaler unit testbench (least spacing, full-speed drain), engine bench smoke case waiting
        for its bank, ``make rate-views`` at 8, 57 and 64 views
-     - passes in the release 1.1 run (92c068f): whole volume at 8, 57 and 64 views, busiest
-       one-step window 56.37 %, 57.96 % and 57.91 %, none above 70 %, volume equal; with the
-       scaler of release 1.0 the 8-view run reached 71.03 %
+     - passes in the release 1.2 run: whole volume at 8, 57 and 64 views, busiest one-step window
+       56.35 %, 58.00 % and 57.93 %, none above 70 %, volume equal; with the scaler of release 1.0
+       the 8-view run reached 71.03 %
    * - F15
      - The first fetch of a run is read before the first step, and the second started with the
        first step, so two fetches of up to 1,280 bursts shared one step of the bus: 82.7 % of a
@@ -361,9 +359,9 @@ Findings
        previous one. Later fetches are a step period apart, so only the start of a run changes.
      - rate bench occupancy over every window of 20,480 sdram cycles, ``make rate-views``,
        ``make rate-full-shift``
-     - passes in the release 1.1 run: busiest window before the first step 51.71 % and 51.81 % at
-       57 and 64 views (82.71 % and 82.70 % before the change) and 56.40 % at 300 views; the second
-       step of a run now takes 99 cycles more
+     - passes in the release 1.2 run: busiest window before the first step 51.70 % and 51.80 % at
+       57 and 64 views (82.71 % and 82.70 % before the change) and 56.41 % at 300 views; the second
+       step of a run takes 99 cycles more
    * - F16
      - A late refresh, a malformed write-back burst or a misaligned window request during a DMA
        read returned the data with trailer status 0, so a host that did not read SDRAM_ERROR took
@@ -393,9 +391,9 @@ Findings
        nets into crossings pull its bridge side there against 76 to its pins. Three loose bridge
        regions each missed a clock on one seed or more and were not kept.
      - ``make pnr`` on four seeds, run record "Bridge clock margin"
-     - partly: the block RAM path is gone, and ``bd_clk`` reaches 119.3 to 123.9 MHz on the four
-       seeds of the release 1.1 run against 114.6 to 121.7 MHz at release 1.0; the link stays at
-       the right
+     - partly: the block RAM path is gone; ``bd_clk`` reaches 103.8, 120.2, 121.2 and 123.4 MHz on
+       the four seeds of the release 1.2 run (119.3 to 123.9 MHz at release 1.1, 114.6 to 121.7 MHz
+       at release 1.0), so seed 1 keeps only 0.36 ns; the link stays at the right
    * - D1
      - Per-view detector shifts loaded into the fetch engine's per-lane origin copies are reloaded
        about 111 cycles after step_start, while the lane still computes the step, and the column
@@ -415,8 +413,8 @@ Findings
      - tb cases pass on the RTL of c74f0ad; with the live origin planted ``shift_calibration_pacing_a``
        fails (218,060 window misses, 65,097 of 65,536 volume words differ), because the lanes also
        pick up the next step's window origins and idle lanes' zero origins, so the fault is not silent
-       in this testbench; the full-length run with calibration-like shifts of the release 1.1 run
-       (92c068f) compares 8,388,608 words with none differing
+       in this testbench; the full-length run with calibration-like shifts of the release 1.2 run
+       compares 8,388,608 words with none differing
    * - D2
      - With du and dv stored in 24 bits, a check made on the stored value passes du = 0x01000800
        (about 4,096.5 samples) as 0x000800 (0.5 sample), while the model refuses the scan with the
@@ -442,9 +440,10 @@ Findings
        each ending as the loss rules say with LINK_TIMEOUT_COUNT zero; the time-out counters at
        zero at the end of every CI test that forces no fault and of the full-length run
      - passes: the three tb cases, and every CI test ends with the counters compared, zero
-       unless it forced a fault (CI at 9cf2315); in the full-length run the longest link wait of
-       the upload is 4,712 bridge cycles against the bound of 131,072 and the engine bound never
-       fires, and ``make readback-full`` ends with the time-out counters at zero
+       unless it forced a fault (release 1.2 run); in the full-length run of the release 1.2 run
+       the longest link wait of the upload is 4,712 bridge cycles against the bound of 131,072 and
+       the engine bound never fires, and ``make readback-full`` ends with the time-out counters at
+       zero
    * - E2
      - A 4,096-word write loses its last payload word between the crossing and the DMA channel. The
        bound fires and the crossings are reset, but the channel still waits for one word. The next
@@ -457,7 +456,7 @@ Findings
      - tb cases ``lost_dma_completion``, ``lost_payload_word``, ``lost_read_word``: status 7, then
        writes, reads and a whole scan equal to the model
      - passes: each transfer ends with status 7 after one or two link bounds, and the next write,
-       read and scan equal the model (CI at 9cf2315)
+       read and scan equal the model (release 1.2 run)
    * - E3
      - A connector flips a payload bit of a 32,768-word write, then the bridge clock stops before
        the response reaches the chip. The loss event names the write as executed, the host never
@@ -473,7 +472,7 @@ Findings
        ``frame_error_payload_stop``; ``make sim-crc-fault``
      - passes: the four model runs end as required (run record "Message model with the frame
        check", 605f4de); ``frame_error_payload_stop`` passes and ``make sim-crc-fault`` catches
-       its fault in CI at 9cf2315
+       its fault in the release 1.2 run
    * - E4
      - A bit error in the address word of a scan write moves it by one view, and a payload CRC
        alone would match with the volume wrong. A flipped data bit of COMMIT or START acts on the
@@ -487,7 +486,7 @@ Findings
        card interface description).
      - tb cases ``frame_error_header``, ``frame_error_address``, ``frame_error_register_data``,
        ``frame_error_crc``, ``frame_error_response``
-     - passes: the five tb cases in CI at 9cf2315; a write moved into the volume is
+     - passes: the five tb cases in the release 1.2 run; a write moved into the volume is
        not tested
    * - E5
      - A malformed write-back burst is forced while a window fetch holds the port. The write-back
@@ -500,7 +499,7 @@ Findings
        at the next run start, before its first header.
      - tb case ``malformed_writeback_full``: run code 3, then the next run's volume equal to the
        model
-     - passes (CI at 9cf2315)
+     - passes (release 1.2 run)
    * - E6
      - A bit-serial volume CRC needs 32 cycles a word, but the scaler hands over a word every
        second cycle, so it misses words or throttles the drain.
@@ -511,10 +510,10 @@ Findings
        volume read back, in every CI test that reads a volume and in the full-length run with
        calibration-like shifts (``make rate-full-shift``)
      - passes: the registers equal the model's checksum and the read-back CRC in every CI test that
-       reads a volume (CI at 9cf2315) and in ``make readback-full`` (0xd21b7964 over 8,388,608
-       words); in the full-length run the checksum at run end is 0xd15207e9 over 8,388,608 words,
-       equal to the model's and to the volume read back, with the step period of release 1.1 (run
-       record "Full-length run with the bounds and the volume checksum")
+       reads a volume (release 1.2 run) and in ``make readback-full`` (0xd21b7964 over 8,388,608
+       words); in the full-length run of the release 1.2 run the checksum at run end is 0xd15207e9
+       over 8,388,608 words, equal to the model's and to the volume read back, with the step period
+       of release 1.1, and the runs at 8, 57 and 64 views give the model's checksums
    * - E7
      - A host reads the volume, then sends RELEASE with a START pending, then reads the checksum
        registers, which the next run has already cleared.
@@ -522,7 +521,7 @@ Findings
      - Checksum, word count and run number are latched at run end into ctrl registers that change
        only at the next run end.
      - tb case ``checksum_after_next_start``
-     - passes (CI at 9cf2315)
+     - passes (release 1.2 run)
    * - E8
      - A COMMIT pipelined behind a corrupted write succeeds, and the committed buffer refuses the
        rewrite until a run has used the corrupted scan.
@@ -531,7 +530,7 @@ Findings
        hunt unexecuted.
      - tb case ``frame_error_payload_stop``, with COMMIT and START pipelined behind the write;
        model cover of a write failed on its CRC with COMMIT and START behind it
-     - passes: the tb case in CI at 9cf2315, and the cover in ``request_crc_failure``
+     - passes: the tb case in the release 1.2 run, and the cover in ``request_crc_failure``
        (run record "Message model with the frame check", 605f4de)
    * - E9
      - An engine reset bound that counts through an SDRAM init fires during the 100 us power-up
@@ -542,7 +541,7 @@ Findings
      - tb cases ``engine_reset_during_init``, ``engine_reset_during_sdram_reset``,
        ``window_read_lost_engine_reset``, ``run_start_after_error``; ``make engine-reset-test`` and
        ``engine-reset-negative``
-     - passes: the four tb cases (CI at 9cf2315), ``engine-reset-test`` 19 of 19, and
+     - passes: the four tb cases (release 1.2 run), ``engine-reset-test`` 19 of 19, and
        ``engine-reset-negative`` catches both faults
 
 Tests and runs
@@ -716,6 +715,16 @@ These are the names under which the testbench and the flow implement the checks 
    * - ``malformed_writeback_full``
      - tb case
      - malformed write-back burst with the crossing full, run code 3, next volume clean
+   * - ``frame_error_event_crc``
+     - tb case
+     - a loss event's own CRC fails twice, the card repeats the same event behind each bridge reset
+   * - ``link_timeout_twice``
+     - tb case
+     - a write's completion lost twice in a row, SDRAM_RESET as the host recovery procedure says
+   * - ``volume_checksum_mismatch``
+     - tb case
+     - one word flipped on its way out of SDRAM and one on its way in, each recovered from as the
+       host recovery procedure says
    * - ``checksum_after_next_start``
      - tb case
      - checksum registers read after the next run has started

@@ -1022,9 +1022,13 @@ error in the smoke frame, although the failing case of row D1 of the Design revi
 Release 1.2 tests
 -----------------
 
-The 22 top-level tests of release 1.2 are in ``SIM_CI_TESTS``. In CI at 9cf2315 (``.ci/run`` on a
-fresh clone) all 70 top-level tests passed, six at a time, and the 22 new ones took 1 s to 184 s
-each (run record "Tests and planted faults of integrity and recovery").
+The 23 top-level tests of release 1.2 are in ``SIM_CI_TESTS``. In the coverage run of the release
+run at 3980c80 all 71 top-level tests passed (run record "Release 1.2"). The table gives what the
+22 first ones showed in CI at 9cf2315, where they took 1 s to 184 s each (run record "Tests and
+planted faults of integrity and recovery"). ``volume_checksum_mismatch`` and the changes that make
+the fault tests follow the host recovery procedure came after 9cf2315, and
+``frame_error_event_crc`` and ``link_timeout_twice`` after the release commit (run record "Host
+recovery procedure in the top-level tests, and the parser's loss choice"), so 73 tests are in CI.
 
 .. list-table::
    :header-rows: 1

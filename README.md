@@ -41,89 +41,79 @@ runs. It ends with a line `N passed, N failed`.
 | `make crossing-check-planted` | the crossing check on a routed RTL copy with one unsynchronized path, which it must fail |
 | `make netlist-smoke`, `make netlist-fault` | smoke test on the synthesized netlist with the ECP5 cell models, and with a planted netlist fault |
 | `make ooc UNIT=<module> FREQ=<MHz>` | one unit alone, out of context |
+| `make equiv-link-parser` | yosys proof that `link_parser` equals its version at e91e428; `EQUIV_PLANT=1` swaps two next states, which it must reject |
 | `make sim-cov`, `make sim-4state` | line coverage of the CI tests, four-state Icarus run after reset |
 
 `make model` and `make bridge-tx-model` need the Debian package rumur, which `.ci/run` does not
 install because no CI check uses it. `make release` installs it when it is missing.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 92c068f. It adds the per-view detector shifts of the scanner's geometric
-calibration, keeps window reads and write-backs within 70 % of the SDRAM bus at every view count
-from 1 to 300, ends a DMA read on any SDRAM error with an error trailer, registers the DMA read
-crossing's block RAM output, and reports VERSION 0x00030000. `make release` ran from a clean clone
-of that commit and passed all 16 items in 195 minutes (runs/release-1-1.md).
-
-| item | result at 92c068f |
-|---|---|
-| accuracy | 99.9251 % of voxels within one output step of double precision without shifts, 99.9288 % with calibration-like shifts and 99.8439 % with extreme shifts (up to 16 samples, every view its own) |
-| envelope | worst window 56 x 31 at the reference geometry, 58 x 31 with the extreme shifts, every window fits 64 x 32 and no tap leaves its window |
-| protocol model | 24 of 24 runs as expected (6 scenarios, 18 planted bugs) |
-| four-state run | no unknown control output after reset |
-| line coverage | 96.9 % of `rtl/` by the 48 top-level tests of CI |
-| place and route | seeds 1 to 4 meet every clock with no hold violation |
-| crossing check | 1,035 paths between clocks, 35 of 35 listed crossings, 16 Gray pointers, largest bit skew 0.62 ns against 8 ns |
-| placement picture | runs/release-1-1.png |
-| bitstream | packed from seed 1, 1,186,894 bytes |
-| netlist smoke test | `smoke_pacing_a` and `shift_calibration_pacing_a` pass on the synthesized netlist |
-| full-length rate run with shifts | 38,912 steps in 640,442,713 core cycles (6.40 s at 100 MHz, limit 699,050,667), 7.86 updates per cycle, whole volume equal to the model, next scan uploaded in 187.6 ms; 16,458 cycles in every step but the second of the run, which takes 16,557 because the second fetch now waits a step after the first |
-| whole volume at 8, 57 and 64 views | 1,024 steps in 104,877,457 core cycles at 8 views, where the engine waits for its bank at every tile, and 8,192 steps in 134,851,877 and 134,851,901 cycles at 57 and 64 views with the step period of 16,458; busiest one-step window of the bus 56.37 %, 57.96 % and 57.91 %, none above 70 %; whole volume equal to the model in all three |
-
-Release 1.0 is commit 1b7fb51 (runs/release.md). The commits after 92c068f change documents and
-run records, and fold a repeated task of the SDRAM unit testbench into one (9ffd9e4).
-
-## Integrity and recovery
-
-The commits from 941e29f on add the integrity and recovery work planned for release 1.2: a CRC-32
-frame check on every request and response (a request whose CRC fails is a loss at that transfer,
-counted in FRAME_ERROR_COUNT), the volume checksum, word count and run number latched at run end
+Release 1.2 is commit 3980c80. It adds integrity and recovery to release 1.1: a CRC-32 frame check
+on every request and response (a request whose CRC fails is a loss at that transfer, counted in
+FRAME_ERROR_COUNT), the volume checksum, word count and run number latched at run end
 (VOLUME_CRC, VOLUME_WORDS, VOLUME_RUN), the streaming read-back mode (CONTROL.STREAM, order errors
 as status 8), the link bound with command numbers, channel abort and a second bound that resets
 the SDRAM (status 7, LINK_TIMEOUT_COUNT), the engine bound counted only while the SDRAM is ready
 (ENGINE_TIMEOUT_COUNT), the run-start wait, the write-back drain, a write that meets a late refresh
-writing no word, a Gray pointer check on every asynchronous FIFO and the unused-pin listing.
-VERSION reads 0x00040000. Release 1.2 is not made yet: its release run from a clean checkout has
-not been run.
+writing no word, a Gray pointer check on every asynchronous FIFO, the unused-pin listing and a host
+recovery procedure in `doc/interface.rst` that the fault tests follow. VERSION reads 0x00040000.
+`make release` ran from a clean clone of 3980c80 and passed all 17 items in
+205 minutes (runs/release-1-2.md).
 
-| item | result | run |
-|---|---|---|
-| CI | 25 of 25 checks in 17 min 41 s, 70 of 70 top-level tests, the 22 new ones among them | `.ci/run` with an empty HOME on a fresh clone of c868034 |
-| place and route | every clock and hold met on seeds 1 to 4, `bd_clk` 124.4, 123.8, 103.6 and 126.5 MHz against 119.3 to 123.9 at release 1.1; no worst `bd_clk` path through a CRC | 9cf2315, runs/pnr-integrity.md |
-| crossing check | 1,191 paths, 40 of 40 listed crossings, 16 Gray pointers, no violation | 9cf2315, runs/pnr-integrity.md |
-| unused pins | 93 of 205 pins unused, none driving, all with a pull-down, from the routed bitstream of seed 1 and in CI from the I/O ring bitstream | 9cf2315, runs/pnr-integrity.md |
-| bitstream | packed from seed 1, 1,200,114 bytes | 9cf2315 |
-| line coverage | 96.7 % of `rtl/` (3,033 of 3,138 lines) by the 70 CI tests | `make sim-cov` at 9cf2315 |
-| netlist smoke test | `smoke_pacing_a`, `shift_calibration_pacing_a` and `frame_error_register_data` pass on the synthesized netlist | `make netlist-smoke` at 9cf2315 |
-| four-state run | no unknown control output after reset | CI at eb951d0 |
-| out of context | link subsystem `clk_bridge` 131.6, 137.3 and 139.9 MHz against 133 (known issue 24), `bridge_if` 204.5, 198.9 and 195.4 MHz, output scaler 191.6, 188.1 and 200.4 MHz | runs/ooc-link.md, runs/ooc-engine-core.md |
-| message model | 28 of 28 runs, the planted bug of a request executed although its CRC failed caught | 605f4de, runs/protocol-crc.md |
-| planted faults | binary Gray pointer, next step's origin in the last columns, request executed despite its CRC: each caught by a top-level test | 9cf2315, runs/integrity-tests.md |
-| streamed read-back at full size | whole 256³ volume from 8 views read back in streaming mode in 106.05 ms (79.1 M words/s, 0.791 words per bridge clock) against a chip that refuses for 5 to 40 edges on 1 % of edges; 256 reads with trailer status 0, every response CRC recorded; volume equal to the model, VOLUME_CRC 0xd21b7964 equal to the model and to the host's walk; frame error and time-out counters 0 | `make readback-full` at 9cf2315, runs/readback-full.md |
-| full-length run with shifts | 640,442,713 core cycles and a step period of 16,458 as at release 1.1; volume checksum 0xd15207e9 over 8,388,608 words at run end, equal to the model and to the volume read back; longest link wait 4,712 bridge cycles against 131,072; engine bound never fired | `make rate-full-shift`, rate bench files equal to 9cf2315 but for the unrolled `crc32_word`, runs/rate-integrity.md |
+| item | result at 3980c80 |
+|---|---|
+| accuracy | 99.9251 % of voxels within one output step of double precision without shifts, 99.9288 % with calibration-like shifts and 99.8439 % with extreme shifts, as at release 1.1 |
+| envelope | worst window 56 x 31 at the reference geometry, 58 x 31 with the extreme shifts, every window fits 64 x 32 and no tap leaves its window |
+| protocol model | 28 of 28 runs as expected: 8 scenarios with no error, liveness proved and every cover reached, and 20 planted bugs caught, the two scenarios and two bugs of the frame check among them |
+| four-state run | no unknown control output after reset |
+| line coverage | 96.9 % of `rtl/` (3,030 of 3,128 lines) by the 71 top-level tests of CI, all passing |
+| place and route | seeds 1 to 4 meet every clock with no hold violation; `bd_clk` 103.8, 120.2, 121.2 and 123.4 MHz against 119.3, 121.6, 121.7 and 123.9 at release 1.1, the least slack 0.36 ns on seed 1 |
+| crossing check | 1,191 paths between clocks, 40 of 40 listed crossings, 16 Gray pointers, largest bit skew 0.52 ns against 10 ns |
+| placement picture | runs/release-1-2.png |
+| bitstream | packed from seed 1, 1,201,031 bytes |
+| netlist smoke test | `smoke_pacing_a`, `shift_calibration_pacing_a` and `frame_error_register_data` pass on the synthesized netlist |
+| full-length rate run with shifts | 38,912 steps in 640,442,713 core cycles (6.40 s at 100 MHz, limit 699,050,667), 7.86 updates per cycle, as at release 1.1; 16,458 cycles in every step but the second (16,557); whole volume equal to the model, volume checksum 0xd15207e9 over 8,388,608 words equal to the model and to the volume read back; next scan uploaded in 187.5 ms with the longest link wait at 4,712 of 131,072 bridge cycles; the engine bound never fired; engine traffic 43.50 % of the bus, 52.78 % in the busiest step, 56.41 % in the busiest one-step window |
+| whole volume at 8, 57 and 64 views | 1,024 steps in 104,877,457 core cycles at 8 views, 8,192 steps in 134,851,876 and 134,851,900 cycles at 57 and 64 views; busiest one-step window of the bus 56.35 %, 58.00 % and 57.93 %, none above 70 %; whole volume and volume checksum equal to the model in all three |
+| streamed read-back of a whole volume | the whole 256³ volume from 8 views, reconstructed on the card, read back in streaming mode in 106.05 ms (79.1 M words/s, 0.791 words per bridge clock) against a chip that refuses for 5 to 40 edges on 1 % of edges; 256 reads with header and trailer status 0 and 256 different response CRC words; volume equal to the model, VOLUME_CRC 0xd21b7964 equal to the model and to the host's walk; frame error and time-out counters 0 |
+
+Other runs of release 1.2: `.ci/run` with an empty HOME on a fresh clone of 507cfbc (the RTL and
+tests of 3980c80) passed 25 of 25 checks and 71 of 71 top-level tests in 19 min 20 s, beside the
+release's rate and read-back runs, and on 8777ab0 (two tests more, see below) 25 of 25 checks and
+73 of 73 top-level tests in 18 min 12 s. Out of context at 3980c80 the link subsystem reaches `clk_bridge` 141.5,
+122.8 and 135.5 MHz against the 133 MHz unit target (known issue 24), and at 9cf2315 `bridge_if`
+204.5, 198.9 and 195.4 MHz and the output scaler 191.6, 188.1 and 200.4 MHz (runs/ooc-link.md,
+runs/ooc-engine-core.md). The planted top-level faults of the integrity work were caught at 9cf2315
+(runs/integrity-tests.md), and each recovery test added since fails with its fault removed
+(runs/recovery-procedure.md).
+
+Release 1.1 is commit 92c068f (runs/release-1-1.md), which added the per-view detector shifts and
+the 70 % bus bound at every view count, and release 1.0 is commit 1b7fb51 (runs/release.md).
 
 ## Status
 
-Every figure comes from the release run at 92c068f (runs/release-1-1.md) unless another run is
-named. The section above gives the figures of the integrity work.
+Every figure comes from the release run of release 1.2 at 3980c80 (runs/release-1-2.md) unless
+another run is named.
 
 | requirement | state | figure and run |
 |---|---|---|
-| Volume bit-identical to the fixed-point model, whatever the host pacing | met | the top-level tests compare the volume read back over the link with the model bit for bit under both host pacings, clock stops, resets, errors and per-view detector shifts (`doc/verification.rst`); the full-length run compares the whole 256³ volume of a scan with calibration-like shifts, 8,388,608 words with none differing |
+| Volume bit-identical to the fixed-point model, whatever the host pacing | met | the 71 top-level tests compare the volume read back over the link with the model bit for bit under both host pacings, clock stops, resets, errors, forced faults and per-view detector shifts (`doc/verification.rst`); the full-length run compares the whole 256³ volume of a scan with calibration-like shifts, 8,388,608 words with none differing and the volume checksum 0xd15207e9 equal to the model, and the streamed read-back compares a whole 8-view volume read over the link |
 | Model within one output step of double precision on at least 99.5 % of voxels | met | 99.9251 % without shifts, 99.9288 % with calibration-like and 99.8439 % with extreme shifts, 256³ from 300 Shepp-Logan views (method in runs/accuracy.md) |
-| 256³ from 300 views within 8 s, 90 % of the peak of eight updates per cycle | met | full-length run with calibration-like shifts: 38,912 steps in 640,442,713 core cycles, 6.40 s at 100 MHz against the 699,050,667 cycles that 90 % of the peak allows, 7.86 updates per cycle (98.2 % of the peak), 16,458 cycles in every step with and without upload traffic except the second step of the run (16,557, 99 stall cycles); the run and the volume read-back (0.25 to 0.28 s) take about 6.7 s, and the next scan's upload (0.19 s) overlaps the run |
-| Window reads and write-backs within 70 % of the SDRAM's 500 MB/s | met | engine traffic 43.5 % of the bus over the full-length run with shifts, 52.8 % in the busiest step and 56.4 % in the busiest window of one step; whole volume at 8, 57 and 64 views with the busiest window at 56.4 %, 58.0 % and 57.9 %, none above 70 %; worst-case bound 69.8 % of a step at 64 views or fewer and 56.6 % at 300 (`doc/spec/sdram.rst`) |
-| Every clock met, hold too, on the committed seed and on one of three others | met on all four seeds | on seed 1 `clk_core` 115.3 MHz (100), `clk_sdram` 154.7 MHz (125), `clk_ctrl` 139.8 MHz (50), `bd_clk` 119.3 MHz (100); least slack 1.01 ns (`clk_core`, seed 3); no hold violation on any seed; floorplan in `doc/floorplan.rst` |
-| Pinout by side, every port with its pin and I/O standard | met | bridge on banks 6 and 7 (left), SDRAM on banks 2 and 3 (right), all LVCMOS33 at 3.3 V, `bd_clk` and `clk25` on primary clock pins, SDRAM clocks from ODDRX1F; 112 of 205 I/O; `make pin-check` and `make pin-plan-check` in CI (`doc/pinout.rst`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | `make crossing-check` on seed 1: 1,035 paths, each ending in one of the 35 listed crossings, Gray pointer bit skew at most 0.62 ns against 8 ns; the check fails on a planted unsynchronized path (runs/crossing-planted.md, commit 4ffa5d6); list in `doc/spec/clocks_io.rst` |
+| 256³ from 300 views within 8 s, 90 % of the peak of eight updates per cycle | met | full-length run with calibration-like shifts: 38,912 steps in 640,442,713 core cycles, 6.40 s at 100 MHz against the 699,050,667 cycles that 90 % of the peak allows, 7.86 updates per cycle (98.2 % of the peak), 16,458 cycles in every step with and without upload traffic except the second step of the run (16,557, 99 stall cycles); with the volume read back the scan takes about 6.5 s in streaming mode (0.11 s for the read-back) and 6.7 s with one word in flight (0.25 to 0.28 s), and the next scan's upload (0.19 s) overlaps the run |
+| Window reads and write-backs within 70 % of the SDRAM's 500 MB/s | met | engine traffic 43.50 % of the bus over the full-length run with shifts, 52.78 % in the busiest step and 56.41 % in the busiest window of one step; whole volume at 8, 57 and 64 views with the busiest window at 56.35 %, 58.00 % and 57.93 %, none above 70 %; worst-case bound 69.8 % of a step at 64 views or fewer and 56.6 % at 300 (`doc/spec/sdram.rst`) |
+| Every clock met, hold too, on the committed seed and on one of three others | met on all four seeds | on seed 1 `clk_core` 114.1 MHz (100), `clk_sdram` 134.8 MHz (125), `clk_ctrl` 141.9 MHz (50), `bd_clk` 103.8 MHz (100); least slack 0.36 ns (`bd_clk`, seed 1); no hold violation on any seed; floorplan in `doc/floorplan.rst` |
+| Pinout by side, every port with its pin and I/O standard | met | bridge on banks 6 and 7 (left), SDRAM on banks 2 and 3 (right), all LVCMOS33 at 3.3 V, `bd_clk` and `clk25` on primary clock pins, SDRAM clocks from ODDRX1F; 112 of 205 I/O; the 93 unused pins undriven with a pull-down (`make unused-pins`); `make pin-check` and `make pin-plan-check` in CI (`doc/pinout.rst`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | `make crossing-check` on seed 1: 1,191 paths, each ending in one of the 40 listed crossings, Gray pointer bit skew at most 0.52 ns; the check fails on a planted unsynchronized path (runs/crossing-planted.md, commit 4ffa5d6); list in `doc/spec/clocks_io.rst` |
 | External interfaces have timing budgets with assumed figures marked | met, one figure open | `doc/spec/clocks_io.rst`: I/O cell figures from the Trellis database for LFE5U-85F speed 8, part and board figures marked as assumed; the bridge input delay must be confirmed on a board (known issue 5) |
-| Bridge clock stop: transfer dropped, reconstruction and refresh go on, loss reported on reconnect without a reset | met | top-level tests `clock_stop_*`, `resync_after_cut`, `stale_host_sync`, `bridge_reset_mid_write`, `clock_drift` in CI |
-| Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met | `reset_each_domain`, `reset_engine_mid_fetch`, `reset_engine_mid_writeback`, `reset_sdram_mid_fetch`, `reset_engine_with_sdram_reset`, `reset_engine_during_sdram_reset`, `start_during_sdram_reset`, `shift_reset_engine_mid_fetch` in CI; the engine reset unit testbench |
-| Link protocol model-checked | met | `make model` 24 of 24 at release 1.1 and 28 of 28 with the frame check (605f4de); `make bridge-tx-model` 12 of 13 with the failing run kept (known issue 8, runs/bridge-tx.md, commit abed791) |
-| Testbench covers 90 % of the RTL lines; smoke test on the synthesized netlist; four-state run | met | 96.9 % of the lines of `rtl/`; `make netlist-smoke` passes with `smoke_pacing_a` and `shift_calibration_pacing_a`, and `make netlist-fault` fails as it must (runs/netlist-smoke.md, commit 1465735); `make sim-4state` passes |
-| Bitstream packs | met | `ecppack` on seed 1, 1,186,894 bytes |
-| CI plants bugs and catches each, one in the constraints | met | `tests/mutants.tsv`: M1, M4 (constraints), M5 and M6 caught in CI; M2 and M3 listed as equivalent (known issue 6) |
-| Design review table with a test or run per finding | met | `doc/design_review.rst`: rows R1 to R10, C1 to C6, M1 to M3, F1 to F18, D1 and D2, and E1 to E9 of the integrity work, whose tests pass in CI at 9cf2315; F18 partly (bridge margin) |
-| Link at the bridge's full rate | met in streaming mode, for chips that refuse for five edges or more | CONTROL.STREAM: volume read back in 106.05 ms, 0.791 words per clock with the chip model's refusals (runs/readback-full.md, 9cf2315); the default of one word in flight stays at 0.333 words per clock, 252 to 281 ms, for chips that refuse for single edges (runs/bridge-tx.md, commit abed791, known issue 8) |
+| Bridge clock stop: transfer dropped, reconstruction and refresh go on, loss reported on reconnect without a reset | met | top-level tests `clock_stop_*`, `resync_after_cut`, `stale_host_sync`, `bridge_reset_mid_write`, `clock_drift`, `clock_stop_completion_owed` in CI |
+| Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met | `reset_each_domain`, `reset_engine_mid_fetch`, `reset_engine_mid_writeback`, `reset_sdram_mid_fetch`, `reset_engine_with_sdram_reset`, `reset_engine_during_sdram_reset`, `start_during_sdram_reset`, `shift_reset_engine_mid_fetch`, `engine_reset_during_init`, `engine_reset_during_sdram_reset` in CI; the engine reset unit testbench |
+| Interface specified fully enough to verify from, with the outcome wherever requests meet | met | `doc/interface.rst`: register map, frame check, bounds, streaming mode, the table of where requests meet and the host recovery procedure; every forced fault and frame error of the top-level tests is recovered from by that procedure's steps and ends in a whole scan equal to the model (`doc/verification.rst`, runs/recovery-procedure.md); three outcomes are not reached by any test (known issue 27) |
+| Link protocol model-checked | met | `make model` 28 of 28 with the frame check; `make bridge-tx-model` 12 of 13 with the failing run kept (known issue 8, runs/bridge-tx.md, commit abed791) |
+| Testbench covers 90 % of the RTL lines; smoke test on the synthesized netlist; four-state run | met | 96.9 % of the lines of `rtl/`; `make netlist-smoke` passes with `smoke_pacing_a`, `shift_calibration_pacing_a` and `frame_error_register_data`, and `make netlist-fault` fails as it must (runs/netlist-smoke.md, commit 1465735); `make sim-4state` passes |
+| Bitstream packs | met | `ecppack` on seed 1, 1,201,031 bytes |
+| CI plants bugs and catches each, one in the constraints | met | `tests/mutants.tsv`: M1, M4 (constraints), M5 and M6 caught in CI; M2 and M3 listed as equivalent (known issue 6); the integrity work adds planted faults for the frame check, the Gray check and the bounds (runs/integrity-tests.md) |
+| Design review table with a test or run per finding | met | `doc/design_review.rst`: rows R1 to R10, C1 to C6, M1 to M3, F1 to F18, D1 and D2, and E1 to E9, each with its status at 3980c80; F18 partly (bridge margin) |
+| Link at the bridge's full rate | met in streaming mode, for chips that refuse for five edges or more | CONTROL.STREAM: the whole volume read back in 106.05 ms, 0.791 words per clock with the chip model's refusals (`make readback-full` in the release run); the default of one word in flight stays at 0.333 words per clock, 252 to 281 ms, for chips that refuse for single edges (runs/bridge-tx.md, commit abed791, known issue 8) |
 | Per-view detector shifts in u and v, applied in each lane's coordinate unit, closed again at the same clocks | met | shifts from the term table checked on the whole 32-bit words at term load and carried by every column down the coordinate units' pipelines; six top-level shift tests in CI equal to the model, the live-origin fault caught by `make sim-shift-fault`; zero shifts give the release 1.0 case volumes (`make zero-shift-check` in CI); the four clocks met on all four seeds above |
 
 ## Known issues
@@ -139,14 +129,16 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
    output is registered since c74f0ad, and the worst `bd_clk` path now runs from the parser's
    request logic into the transmit drop flag. In the release run of release 1.1 `bd_clk` reaches
    119.3 to 123.9 MHz on the four seeds, at least 1.61 ns of slack, against 114.6 to 121.7 MHz at
-   release 1.0. With the frame check and the bounds at 9cf2315 it reaches 124.4, 123.8, 103.6 and
-   126.5 MHz, so seed 3 keeps only 0.35 ns, on a path from the loss flag into the transmit index
-   that has no CRC on it. `clk_sdram` meets on the committed seed with 0.01 ns of slack, on the DMA
-   read channel's space count, and `clk_core` keeps 0.30 ns on seed 4 (runs/pnr-integrity.md).
+   release 1.0. In the release run of release 1.2 it reaches 103.8, 120.2, 121.2 and 123.4 MHz, so
+   the committed seed 1 keeps only 0.36 ns, on a path from the parser's request data into the
+   transmit drop flag that has no CRC on it. `clk_sdram` keeps 0.54 to 0.90 ns and `clk_core` 1.14
+   to 1.52 ns (runs/release-1-2.md). At 9cf2315, before the parser's loss choice was written once,
+   the same seeds gave `bd_clk` 124.4, 123.8, 103.6 and 126.5 MHz and `clk_sdram` 0.01 ns of slack
+   on seed 1 (runs/pnr-integrity.md), so these margins move by several percent with any change.
 2. The window miss of `window_miss_count` is produced by forcing internal signals of the fetch
    engine and the lanes; no scan that the header check accepts produces one.
-3. The netlist smoke test runs `smoke_pacing_a` and `shift_calibration_pacing_a` only, without
-   cell or routing delays. The block
+3. The netlist smoke test runs `smoke_pacing_a`, `shift_calibration_pacing_a` and
+   `frame_error_register_data` only, without cell or routing delays. The block
    RAM and multiplier models are the project's own (`tb/netlist/`), because the installed yosys
    has none that simulate, so an error shared by yosys's memory mapping and these models would
    pass. Tests that force or probe signals inside `card_core` cannot run on the netlist.
@@ -220,9 +212,9 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     runs: DMA traffic ranks below the engine, and the window reads of the widest slabs leave about
     half of the SDRAM bus. The whole scan took 187.6 ms with the step period unchanged
     (runs/release-1-1.md).
-19. The full-length rate run took 3 h 14 min of wall time in the release run of release 1.1
-    (3 h 7 min at release 1.0, 3 h 31 min at 3236da3), against the three hours aimed at, and the
-    release as a whole 3 h 15 min. Threads made the simulation slower, and most of the
+19. The full-length rate run took 3 h 23 min of wall time in the release run of release 1.2
+    (3 h 14 min at release 1.1, 3 h 7 min at release 1.0), against the three hours aimed at, and the
+    release as a whole 3 h 25 min. Threads made the simulation slower, and most of the
     design is evaluated in Verilator's active region for a reason not yet found (runs/rate.md).
 20. Detector shift weaknesses: the fault that gives the last three columns of a step the next
     step's origin (`make sim-origin-fault`) is planted in the coordinate unit's origin select,
@@ -254,39 +246,48 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     incomplete although no word was written. A word lost inside the DMA read channel shifts the
     words after it, and the good count of the status 7 trailer then covers shifted data, so the
     host must use no data word of a read that ends with status 7 (`doc/interface.rst`).
-24. Out of context, the link subsystem's `clk_bridge` reaches 131.6, 137.3 and 139.9 MHz on seeds 1
-    to 3 at 9cf2315 against 133 MHz, so seed 1 misses the unit target by 1 % on a path from the DMA
-    completion handshake through the transmit push decode (runs/ooc-link.md); the routed card
-    meets `bd_clk` on all four seeds.
-25. CI took 17 min 41 s at c868034 on a quiet machine, and 21 to 25 min beside the full-size
-    runs. The longest checks are the engine core unit bench, the top-level tests (70 tests, six at
-    a time) and the link unit benches, whose subsystem bench compiles as one function at -O0 to
-    work around a Verilator fork bug, seven times with the planted faults.
+24. Out of context, the link subsystem's `clk_bridge` reaches 141.5, 122.8 and 135.5 MHz on seeds 1
+    to 3 at 3980c80 against the 133 MHz unit target, so seed 2 misses it by 8 % on a path from the
+    receive FIFO's read register through the parser's payload and completion handshakes into the
+    request data enable. At 9cf2315 seed 1 missed by 1 % (131.6, 137.3, 139.9 MHz) on a different
+    path (runs/ooc-link.md). The routed card meets `bd_clk` on all four seeds, seed 1 with 0.36 ns
+    (known issue 1). A register between the receive word's valid and the handshake decode would
+    remove the path and was not made for release 1.2.
+25. CI took 18 min 12 s at 8777ab0 beside the release run's rate simulation, after the four
+    longest checks were moved to the front of the schedule, against 23 min 6 s at 0164345 with the
+    old order. The longest checks are the top-level tests (73 tests, six at a time, 933 s), the
+    engine core unit bench (861 s), the planted faults (537 s) and the link unit benches (519 s),
+    whose subsystem bench compiles as one function at -O0 to work around a Verilator fork bug,
+    seven times with the planted faults. Beside other full-size runs CI can still pass 20 minutes.
 26. Code repeated by the integrity work and not folded: the DMA crossing bench repeats helper tasks
-    of the SDRAM and engine reset benches, the three hold timers of `reset_ctrl` share one shape,
-    and two loss branches of the parser repeat eight lines.
+    of the SDRAM and engine reset benches, and the three hold timers of `reset_ctrl` share one
+    shape, each with its own trigger and release. The parser's two loss branches were folded into
+    one choice at 818976c, proved equal to the version before by `make equiv-link-parser`.
+27. Outcomes of the host recovery procedure that no test reaches: status 5 after a bit error in a
+    header, a repeated firing of the engine bound, and a bit error in E0 or E2 of a loss event. The
+    procedure for them is derived from the RTL and the specification, not from a run
+    (`doc/verification.rst`). A loss event whose own CRC fails and a second status 7 in a row are
+    tested since 0851899 (`frame_error_event_crc`, `link_timeout_twice`), after the release commit
+    and so outside the release run.
 
 ## Figures and commits
 
-Release 1.1 figures come from `make release` at 92c068f (runs/release-1-1.md): accuracy and
-envelope with and without shifts, protocol model, four-state run, line coverage, place and route on
-four seeds, crossing check, placement picture, bitstream, netlist smoke test, the full-length rate
-run with shifts and the whole-volume runs at 8, 57 and 64 views. Earlier runs named in the status
-table: the transmit runs at abed791, the planted crossing at 4ffa5d6 and the planted netlist fault
-at 1465735; the out-of-context figures of the shift units at 0d849e6 (runs/ooc-shifts.md), the
-bridge regions at 293ceb4 to 74593d4 (runs/bridge-margin.md) and the write-back runs at ef29953 to
-5aac63d (runs/writeback-views.md). `make ci` at 9ffd9e4, through `.ci/run` with an empty HOME from
-a fresh clone: 22 of 22 checks, 48 of 48 top-level tests, every unit testbench, the transmit checks,
-the zero-shift check, the release summary self-test, the four-state run, synthesis and packing, and
-the planted faults, in 17 minutes beside the release's rate run. The commits after 9ffd9e4 change documents and run records, and
-build one test sample of the release summary from another (3e6b029, `make release-selftest` passes).
-The commits from 941e29f on add the integrity and recovery work, which the release 1.1 figures
-above do not cover. Its figures come from 9cf2315, the last commit that changes the RTL: place and
-route, the crossing check, the unused pins, line coverage, the netlist smoke test, the
-out-of-context units and the streamed read-back run. The full-length rate run used the rate bench
-files of 9cf2315 with the earlier, equivalent `crc32_word` (runs/rate-integrity.md), and the message
-model ran at 605f4de. The commits after 9cf2315 change the four-state run's host (6d6c78b), run
-records and documents, and `.ci/run` from a fresh clone of c868034 passed 25 of 25 checks.
+Release 1.2 figures come from `make release` at 3980c80 (runs/release-1-2.md): accuracy and
+envelope with and without shifts, protocol model, four-state run, line coverage with the 71 CI
+tests, place and route on four seeds, crossing check, placement picture, bitstream, netlist smoke
+test, the full-length rate run with shifts, the whole-volume runs at 8, 57 and 64 views and the
+streamed read-back of a whole volume. The RTL, constraints and flow of main are those of 3980c80.
+The commits after it change documents and run records, and 0851899 adds two top-level tests
+(`frame_error_event_crc`, `link_timeout_twice`) and the host model's answer to a loss event that
+fails its CRC; all 73 top-level tests passed on it (runs/recovery-procedure.md). 8777ab0 changes the
+order of the CI checks. `.ci/run` passed on fresh clones of 507cfbc, with the 71 tests of the
+release, and of 8777ab0, with 73. Earlier runs named in the tables: the
+message model with the frame check at 605f4de, the out-of-context units at 9cf2315 and 3980c80,
+the transmit runs at abed791, the planted crossing at 4ffa5d6, the planted netlist fault at
+1465735, the out-of-context shift units at 0d849e6 (runs/ooc-shifts.md), the bridge regions at
+293ceb4 to 74593d4 (runs/bridge-margin.md) and the write-back runs at ef29953 to 5aac63d
+(runs/writeback-views.md). The integrity runs before the release at 9cf2315 (runs/pnr-integrity.md,
+runs/rate-integrity.md, runs/readback-full.md, runs/integrity-tests.md) are kept as history.
 
 ## Layout
 
