@@ -160,10 +160,8 @@ def judge_rate(log, directory):
     verdict = last(r"^(PASS|FAIL) rate run$", log)
     figures = [last(pattern, log) for pattern in
                (r"^whole run: (.*)$", r"^(?:PASS|FAIL) volume: (.*)$", r"^(?:PASS|FAIL) sdram occupancy: (.*)$",
-                r"^(upload time .*)$")]
-    figures += [last(pattern, log) for pattern in
-                (r"^(?:PASS|FAIL) volume checksum: (.*)$", r"^(?:PASS|FAIL) link wait: (.*)$",
-                 r"^(?:PASS|FAIL) engine bound: (.*)$")]
+                r"^(upload time .*)$", r"^(?:PASS|FAIL) volume checksum: (.*)$", r"^(?:PASS|FAIL) link wait: (.*)$",
+                r"^(?:PASS|FAIL) engine bound: (.*)$")]
     return verdict == "PASS", "; ".join(figures)
 
 
@@ -216,6 +214,13 @@ ITEMS = [
     ("readback", "make readback-full", judge_readback),
 ]
 
+# the checksum and bound lines of a rate run, passing in both of its samples
+RATE_BOUND_LINES = [
+    "PASS link wait: longest 4712 bridge cycles, completion owed of write 90, limit 131072",
+    "PASS volume checksum: 0xd15207e9 over 8388608 words at run end, model 0xd15207e9 over 8388608, read back 0xd15207e9 over 8388608",
+    "PASS engine bound: engine free to start 18 ctrl cycles after the run end, bound count at most 0 of 2048, 0 engine time-outs",
+]
+
 # The passing logs are in the format of each target's own output, and the failing ones are what
 # the target prints on a failure that still exits 0 or that leaves its result line out.
 PASSING = {
@@ -257,9 +262,7 @@ PASSING = {
              "PASS rate: measured 640482918 cycles against 699050667, mean 74.0 cycles per step over the ideal",
              "PASS sdram occupancy: 27.30 % mean, 62.20 % busiest step, limit 70.0 %",
              "upload time 186.784 ms (18682154 bridge cycles), 210.5 MB/s against 400 MB/s",
-             "PASS link wait: longest 4712 bridge cycles, completion owed of write 90, limit 131072",
-             "PASS volume checksum: 0xd15207e9 over 8388608 words at run end, model 0xd15207e9 over 8388608, read back 0xd15207e9 over 8388608",
-             "PASS engine bound: engine free to start 18 ctrl cycles after the run end, bound count at most 0 of 2048, 0 engine time-outs",
+             *RATE_BOUND_LINES,
              "PASS rate run"],
     "rate-views": ["rate-views: 8 views, 1024 steps, log run.log",
                    "whole run: 1024 steps, 1024 tiles, core cycles from start to done 104877457, 1.0488 s at 100 MHz",
@@ -321,9 +324,7 @@ FAILING = {
              "PASS volume: 1024 tiles, 8388608 words compared with the model, 0 differ",
              "FAIL sdram occupancy: 27.30 % mean, 71.49 % busiest step, limit 70.0 %",
              "upload time 186.784 ms (18682154 bridge cycles), 210.5 MB/s against 400 MB/s",
-             "PASS link wait: longest 4712 bridge cycles, completion owed of write 90, limit 131072",
-             "PASS volume checksum: 0xd15207e9 over 8388608 words at run end, model 0xd15207e9 over 8388608, read back 0xd15207e9 over 8388608",
-             "PASS engine bound: engine free to start 18 ctrl cycles after the run end, bound count at most 0 of 2048, 0 engine time-outs",
+             *RATE_BOUND_LINES,
              "FAIL rate run"],
     "readback": ["readback: 8388608 words in 256 reads of up to 32768, 106049.357 us from the first request to the last response, 10604936 bridge clocks",
                  "readback: 0.7910 words per bridge clock, 79.10 M words/s, 86344 refusals, 846453 words refused, the shortest 5 edges",

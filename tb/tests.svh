@@ -1725,6 +1725,11 @@
     // last steps of the host recovery procedure
 
     localparam logic [31:0] STICKY_BITS = 32'h3F1E0000;
+    localparam logic [31:0] RUN_ERROR_BIT = 32'd1 << 17;
+    localparam logic [31:0] SDRAM_ERROR_BIT = 32'd1 << 19;
+    localparam logic [31:0] LINK_TIMEOUT_BIT = 32'd1 << 26;
+    localparam logic [31:0] ENGINE_TIMEOUT_BIT = 32'd1 << 27;
+    localparam logic [31:0] ORDER_ERROR_BIT = 32'd1 << 29;
 
     // smoke scan uploaded, run and read back, streamed unless the chip broke the streaming rule
     task scan_after_fault(input string what, input bit stream = 1, input int buffer = 0);
@@ -2443,7 +2448,7 @@
 
       // one-word mode, ORDER_ERROR cleared, and the data read again
       set_stream(0);
-      write_register(REG_ERROR_CLEAR, 32'd1 << 29, ST_OK);
+      write_register(REG_ERROR_CLEAR, ORDER_ERROR_BIT, ST_OK);
       read_status(status);
       if (order_error(status)) tb_error($sformatf("ERROR_CLEAR left ORDER_ERROR set, STATUS 0x%08h", status));
       host.order_errors_allowed = 0;

@@ -7,11 +7,6 @@
     localparam real LINK_BOUND_NS = 1310720.0;
     localparam real ENGINE_BOUND_NS = 40960.0;
 
-    localparam logic [31:0] RUN_ERROR_BIT = 32'd1 << 17;
-    localparam logic [31:0] SDRAM_ERROR_BIT = 32'd1 << 19;
-    localparam logic [31:0] LINK_TIMEOUT_BIT = 32'd1 << 26;
-    localparam logic [31:0] ENGINE_TIMEOUT_BIT = 32'd1 << 27;
-
     // a force waits at most this long for its moment
     localparam real FORCE_WAIT_NS = 4.0e6;
 
