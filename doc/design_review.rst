@@ -11,13 +11,15 @@ after integration, by reading the code, by probes in the testbenches, by the str
 check and by the full-size runs. Rows D1 and D2 come from a review of the per-view detector shifts
 of release 1.1, made in the same way before their design work, and rows E1 to E9 from a review of
 the integrity and recovery changes of release 1.2, worked through normal operation, limits,
-errors, mode changes and budgets. Every fix below is part of the architecture or the
-specification.
+errors, mode changes and budgets. Rows B1 to B10 come from a review of the board bring-up and
+margining of release 1.3, made in the same way before its design work, and are listed in a table
+of their own. Every fix below is part of the architecture or the specification.
 
 A row stays open until the test or run that covers it exists and passes. The status column gives the
 state at release 1.2 (commit 3980c80): the full-size runs of its release run (run record "Release
 1.2"), in which the coverage run passed all 71 top-level tests of CI, and the unit testbenches of
-``.ci/run`` on the RTL and tests of 3980c80. Figures from other runs name their commit.
+``.ci/run`` on the RTL and tests of 3980c80. Figures from other runs name their commit. Rows B1 to
+B10 are specified, and none of the tests or runs that cover them has been run yet.
 Serious means that the card would give a wrong volume, hang
 or lose host data in a case that normal use reaches. Minor means a wrong figure or a misleading
 counter.
@@ -192,7 +194,8 @@ Findings
      - serious
      - The mark records the hull of the cut writes' whole ranges and is cleared only by one write
        that completes with status 0 and covers it. A write cut before its address word leaves no
-       mark, and the host resends it.
+       mark, and the host resends it. From release 1.3 a status 0 write that starts at or below
+       the mark's low end also raises that end past its own last word (row B2).
      - model run ``bug_mark_cleared_by_any_write`` (must fail), tb cases ``clock_stop_mid_write``,
        ``partial_rewrite_keeps_mark``, ``clock_stop_after_write_header``
      - model and tb pass
@@ -482,8 +485,9 @@ Findings
        the loss event included. Departure: a memory write is placed by its received address and
        length, so a corrupted one writes its payload before the CRC fails. In a scan buffer the
        range written is marked, and COMMIT is refused until it is rewritten. A write moved into a
-       free or host-held volume is not marked (see Payload written before its CRC word in the
-       card interface description).
+       free or host-held volume is not marked. From release 1.3 a memory write carries a header
+       check word, which is checked before any payload word moves, so a corrupted address or
+       length writes nothing (see Header check in the card interface description).
      - tb cases ``frame_error_header``, ``frame_error_address``, ``frame_error_register_data``,
        ``frame_error_crc``, ``frame_error_response``
      - passes: the five tb cases in the release 1.2 run; a write moved into the volume is
@@ -543,6 +547,144 @@ Findings
        ``engine-reset-negative``
      - passes: the four tb cases (release 1.2 run), ``engine-reset-test`` 19 of 19, and
        ``engine-reset-negative`` catches both faults
+
+Board bring-up and margining
+----------------------------
+
+One reader of the requirements, the plan and the released specification worked through the
+release 1.3 changes at normal operation, limits, errors, mode changes and budgets. The full-size
+targets named below run outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - The host commits buffer 0 and then starts a memory test over the whole memory. A check of
+       only the run, a pending start and open DMA transfers accepts it, the test overwrites
+       buffer 0 and marks it, and START, which looks only at the committed state, starts the
+       engine on the test pattern. A START or a memory write sent during the 1.1 s test runs
+       beside it, and a phase change has the same gaps.
+     - serious
+     - A phase change and a memory test are accepted only with both scan buffers in the host
+       state, no start pending, no memory transfer open in the ctrl domain and no bring-up
+       operation running, and answer status 1 otherwise. While one runs, BRINGUP_BUSY is set and
+       COMMIT, START and every memory transfer answer status 1, the parser answering from a
+       synchronized copy of the bit ahead of its crossing check. START of a marked buffer answers
+       status 2.
+     - tb case ``bringup_interlock``
+     - specified, not yet run
+   * - B2
+     - A phase change marks both scan buffers whole, 10,485,760 words each. The released rule
+       clears a mark only with one status 0 write that covers it, and a write carries at most
+       65,535 words, so after a phase sweep neither buffer can be committed again.
+     - serious
+     - A status 0 write whose range starts at or below the mark's low end and reaches into it
+       raises the low end to the write's end, and the mark clears when it is empty. A sequential
+       upload thus clears a mark of any size, and a write that covers the mark still clears it.
+     - tb case ``bringup_phase_sweep_late`` (whole scan uploaded in ordinary writes, COMMIT with
+       status 0, volume equal to the model); a build with ``PLANT_MARK_RELEASED`` must fail it
+     - specified, not yet run
+   * - B3
+     - The PLL keeps its phase through a board reset. A phase register that a board reset sets to
+       0 reads 0 while CLKOS2 sits 3 steps early, and the host's stored -3 moves it to -6, where
+       p = 2.50 ns lies below the command setup bound of 2.575 ns. The DELAYF keeps its delay in
+       the same way.
+     - serious
+     - SDRAM_PHASE, the state machine that steps the PLL and the delay controller's current,
+       confirmed, trial and search registers have no reset. They take their values at
+       configuration, so each names the hardware's position through every card and board reset.
+       A board reset during a phase change lets the steps finish, and the sdram domain stays in
+       reset until they are done.
+     - tb case ``bringup_reset_keeps_settings``
+     - specified, not yet run
+   * - B4
+     - The DELAYF spans about 3.2 ns, as wide as the bridge input window with the bridge chip's
+       full output delay spread, and a real board is wider. On a late board whose hold edge lies
+       below step 0, the middle of the passing run is 57, which keeps 1.5 ns of setup margin where
+       0 keeps 2.9 ns, and the sweep reports a window of 2.9 ns that it never measured.
+     - serious
+     - A passing run that reaches 0 or 127 is open at that end. With one edge in range, the value
+       is set 40 steps (the budget's 1.0 ns) from it toward the open end, clamped to the range,
+       and the open side is reported as not measured. With both ends open, 63 is set.
+     - tb cases ``bringup_delay_sweep_early``, ``bringup_delay_sweep_late`` under both host
+       pacings; ``make delay-sweep-full``
+     - specified, not yet run
+   * - B5
+     - A board whose bridge data arrive 1.1 ns later than assumed fails setup at the build delay
+       of 108 (12.0 ns needed against 11.9 ns), although values of about 33 to 103 work. Every
+       request fails its check, no register can be reached, the delay register included, and the
+       board needs a new image.
+     - serious
+     - A hunt after power-up, a clock loss, a bridge reset or a trial revert counts the words it
+       receives without a host sync frame. At 2^17 words, more than the 65,539 words of the
+       longest transfer a host can still be sending and the chip's buffer, the card steps the
+       delay through all 128 values while the host repeats its sync frame. A value passes when 8
+       host sync frames are recognized in 64 words, the value is set by the B4 rule and offered as
+       a trial that the host confirms. The hunt after a failed request check or a bad frame is not
+       armed.
+     - tb cases ``bringup_delay_search``, ``bringup_frame_error_no_search``
+     - specified, not yet run
+   * - B6
+     - The crossing check knows DELAYG and not DELAYF, and delay controls driven from ``clk_ctrl``
+       would show as unsynchronized crossings into the 34 bridge input registers.
+     - minor
+     - The delay controller sits in the bridge domain, so MOVE and DIRECTION come from
+       bridge-domain registers and cross no clock. The crossing check learns DELAYF as a delay
+       element whose MOVE, DIRECTION and LOADN inputs are controls of the I/O cell.
+     - ``make crossing-check`` on the routed release image with DELAYF, no unknown cell and no
+       violation
+     - specified, not yet run
+   * - B7
+     - With the testbench delays that the I/O timing section documents, a read word is at the
+       input register from 29.4 ns to 34.7 ns around the capture edge at 32 ns. A board model
+       with 2 ns more round trip still passes at the build phase, so a sweep case on it proves
+       nothing about the sweep.
+     - minor
+     - The late board model has a read round trip long enough that the build phase fails, and the
+       case asserts that failure before the sweep.
+     - tb case ``bringup_phase_sweep_late``; ``make phase-sweep-full``
+     - specified, not yet run
+   * - B8
+     - The phase is a circle. A window centred at p = 0 ns passes steps 12 to 15 and -16 to -12.
+       A sweep that treats -16 to 15 as a line takes the run -16 to -12, sets -14 and reports
+       1.25 ns where the window is 2.25 ns wide.
+     - minor
+     - The longest passing run is joined across the wrap, and its middle is set (see Board
+       bring-up in the card interface description).
+     - tb case ``bringup_phase_sweep_wrap``; ``make phase-sweep-full``
+     - specified, not yet run
+   * - B9
+     - A range test of 8,192 words across rows 0x0FFF and 0x1000 passes at a phase where row line
+       A12 is sampled stale, because row 0x1000 then lands on row 0x0000, which the range never
+       touches.
+     - minor
+     - The ADDRESS_LINES test writes the bursts at 0 and at 8 x 2^k for k = 0 to 21, so every
+       bank, row and column line above the burst offset has a pair of bursts that differ only in
+       that line, and each word is split over both parts. The test reports the count of failing
+       words, the first failing address and word, and a mask of failing DQ lines.
+     - tb cases ``bringup_memtest_stuck_dq``, ``bringup_memtest_open_address``,
+       ``memtest_address_lines``; a build with ``PLANT_MEMTEST_MASK`` must fail
+       ``bringup_memtest_stuck_dq``; ``make memtest-full``
+     - specified, not yet run
+   * - B10
+     - The bridge clock stops after a BRIDGE_DELAY write has executed and before the chip takes
+       its response. The response is discarded, and the move either never starts or starts under
+       the host's next test.
+     - minor
+     - A move still pending at a loss is cancelled. A trial cut by a loss, or not confirmed within
+       its bound of 2^21 bridge cycles, moves back to the confirmed value and sets DELAY_REVERT.
+       The current and confirmed values are readable.
+     - tb cases ``bringup_delay_write_clock_stop``, ``bringup_trial_revert``,
+       ``bringup_trial_revert_clock_stop``; a build with ``PLANT_TRIAL_NO_REVERT`` must fail
+       ``bringup_trial_revert``
+     - specified, not yet run
 
 Tests and runs
 ==============
@@ -743,3 +885,60 @@ These are the names under which the testbench and the flow implement the checks 
      - run
      - the state of every unused pin read back from the packed bitstream, listed per bank in the
        pin and bank plan
+   * - ``memtest_address_lines``
+     - tb case
+     - nominal board, address-line memory test passes, result registers and BUILD_ID read back
+       (also the netlist smoke case of release 1.3)
+   * - ``bringup_phase_sweep_late``, ``bringup_phase_sweep_wrap``
+     - tb cases
+     - memory test fails at the build phase, 32-position sweep, middle of the longest run (joined
+       across the wrap), whole scan uploaded in ordinary writes, COMMIT, START, volume equal to
+       the model
+   * - ``bringup_delay_sweep_early``, ``bringup_delay_sweep_late``
+     - tb cases
+     - delay sweep on an early and a late board, one edge found, value by the rule, open side
+       reported, whole scan equal to the model under pacings a and b
+   * - ``bringup_delay_search``, ``bringup_frame_error_no_search``
+     - tb cases
+     - build delay fails outright, bridge reset and repeated sync frames, search, confirm, scan
+       equal to the model; a frame error with a long payload behind it starts no search
+   * - ``bringup_trial_revert``, ``bringup_trial_revert_clock_stop``,
+       ``bringup_delay_write_clock_stop``
+     - tb cases
+     - trial value at which nothing arrives intact reverts within its bound, also with a clock stop
+       in the trial; clock stop between a delay write and its response leaves the value unchanged
+   * - ``bringup_interlock``
+     - tb case
+     - memory test and phase write refused after COMMIT, during a run, with a start pending and
+       with a DMA transfer open; COMMIT, START and memory transfers answer 1 during either
+       operation
+   * - ``bringup_reset_keeps_settings``
+     - tb case
+     - phase and delay moved, each card reset and the board reset, registers unchanged, stored
+       values written again without a move, whole scan equal to the model
+   * - ``bringup_memtest_stuck_dq``, ``bringup_memtest_open_address``, ``bringup_memtest_resets``
+     - tb cases
+     - one DQ line stuck, one address line open, ENGINE_RESET and SDRAM_RESET during a test
+   * - ``header_check_scan_buffer``, ``header_check_free_volume``, ``header_check_held_volume``
+     - tb cases
+     - an address bit and a length bit of a write flipped, COMMIT and START behind it, nothing
+       written, event with frame set, recovery, whole scan equal to the model
+   * - ``link_bound_completion_taken``, ``link_bound_command_not_taken``
+     - tb cases
+     - second link bound with the completion taken and with the command never taken, no SDRAM
+       reset, no mark, the run in progress ends equal to the model
+   * - ``bad_frame_header_bit_error``, ``engine_bound_twice``, ``frame_error_event_e0``,
+       ``frame_error_event_e2``
+     - tb cases
+     - status 5 after a header bit error, the engine bound twice in a row, a bit error in E0 or E2
+       of a loss event, each recovered as the host recovery procedure says
+   * - builds with ``PLANT_MEMTEST_MASK``, ``PLANT_TRIAL_NO_REVERT``, ``PLANT_MARK_RELEASED``,
+       ``PLANT_HEADER_LATE``
+     - runs
+     - the compare ignores DQ bit 0, the trial bound never fires, only a covering write clears a
+       mark, the payload moves before the header check; each must fail its named test
+   * - ``make memtest-full``, ``make phase-sweep-full``, ``make delay-sweep-full``
+     - runs
+     - memory test over the whole 128 MB at the top level, the phase sweep over all 32 positions
+       and the delay sweep over all 128 values on the board models, each with its windows and run
+       time
