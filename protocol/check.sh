@@ -33,7 +33,9 @@ if [ "$expect" = pass ]; then
     echo "pass $name: scenario $scenario, $states states, no error, liveness proved, every cover reached"
     exit 0
   fi
-  echo "FAIL $name: $(grep -m1 -A2 'error trace for' "$work.log" | tail -n 1 | sed 's/^[[:space:]]*//')"
+  reason=$(grep -m1 -A2 'error trace for' "$work.log" | tail -n 1 | sed 's/^[[:space:]]*//')
+  [ -n "$reason" ] || reason=$(grep -m1 'not hit$' "$work.log" | sed 's/^[[:space:]]*//')
+  echo "FAIL $name: ${reason:-exit $rc, see $work.log}"
   exit 1
 fi
 

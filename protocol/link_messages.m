@@ -8,7 +8,7 @@ const
   MAXVAL : 3;
   MAXRUN : 2;
   MAXLOSS : 2;
-  RXDEPTH : 4;
+  RXDEPTH : 8;
   TXDEPTH : 2;
   WINDOW : 3;
   MAXSEQ : 4;
@@ -29,7 +29,7 @@ type
   reg_t : enum { REG_STATUS, REG_COMMIT, REG_START, REG_RELEASE };
   region_t : enum { RG_BUF0, RG_BUF1, RG_VOL };
   status_t : enum { ST_OK, ST_REFUSED, ST_INCOMPLETE, ST_SDRAM, ST_ANY };
-  kind_t : enum { K_HDR, K_ADDR, K_DATA, K_CRC, K_S0, K_S1, K_S2,
+  kind_t : enum { K_HDR, K_ADDR, K_HCHK, K_DATA, K_CRC, K_S0, K_S1, K_S2,
                   K_EVT, K_EVTA, K_EVTB, K_EVTC, K_RHDR, K_RDATA, K_RTRL, K_RCRC };
   bstate_t : enum { BS_HOST, BS_COMMITTED, BS_ACTIVE };
   vstate_t : enum { VS_FREE, VS_ENGINE, VS_HOST };
@@ -74,7 +74,7 @@ type
   hstate_t : enum { HT_IDLE, HT_SENT, HT_DONE };
   hrx_t : enum { HR_NORMAL, HR_HUNT, HR_EVENT };
 
-  phase_t : enum { PH_HUNT, PH_HDR, PH_ADDR, PH_WDATA, PH_PAY, PH_CRC, PH_EXEC,
+  phase_t : enum { PH_HUNT, PH_HDR, PH_ADDR, PH_HCHK, PH_WDATA, PH_PAY, PH_CRC, PH_EXEC,
                    PH_RESP, PH_RCRC, PH_RESET, PH_SYNC };
 
 var
@@ -101,7 +101,7 @@ var
   nin : 0..WINDOW;
   sending : boolean;
   hcur : tag_t;
-  hpos : 0..NW+3;
+  hpos : 0..NW+4;
   notice : boolean;
   need_sync : boolean;
   syncing : boolean;
@@ -158,6 +158,8 @@ var
   cbad : boolean;
   cframe : boolean;
   evframe : boolean;
+  hfail : boolean;
+  hlate : boolean;
 
   -- crossings
   req_pending : boolean;
@@ -216,6 +218,10 @@ var
   rejected_event : boolean;
   framed : boolean;
   framed_tag : tag_t;
+  framed_header : boolean;
+  hpass : boolean;
+  hmoved : boolean;
+  hmarked : boolean;
 
 
 -- script helpers
@@ -289,10 +295,10 @@ begin
   if r = RG_BUF1 then return 1; else return 0; endif;
 end;
 
-function nwords(t : tag_t) : 0..NW+3;
+function nwords(t : tag_t) : 0..NW+4;
 begin
   switch script[t].op
-  case OP_MW: return 3 + script[t].len;
+  case OP_MW: return 4 + script[t].len;
   case OP_RW: return 4;
   else return 3;
   endswitch;
@@ -416,6 +422,11 @@ begin
   cerr := false;
   cbad := false;
   cframe := false;
+  hfail := false;
+  undefine hlate;
+  undefine hpass;
+  hmoved := false;
+  hmarked := false;
 end;
 
 
@@ -430,14 +441,21 @@ begin
   host_rule := true;
   maxloss := 2;
   maxfault := 0;
-  -- scenario 6 corrupts one request word, scenario 7 one word that the card sends
-  maxcorrupt := (SCENARIO = 6) ? 1 : 0;
-  -- a COMMIT and a START can only be pipelined behind a write when the chip holds a whole COMMIT
-  rxdepth := (SCENARIO = 6) ? 4 : 2;
+  -- scenario 6 corrupts one request word, scenarios 8 and 9 one header word of a memory write,
+  -- scenario 7 one word that the card sends
+  maxcorrupt := (SCENARIO = 6 | SCENARIO = 8 | SCENARIO = 9) ? 1 : 0;
   maxrcorrupt := (SCENARIO = 7) ? 1 : 0;
 
+  -- a COMMIT and a START can only be pipelined behind a write when the chip holds a whole COMMIT,
+  -- and behind a header check failure also the rest of the write
   switch SCENARIO
-  case 0, 6, 7:
+  case 6, 9: rxdepth := 4;
+  case 8: rxdepth := 8;
+  else rxdepth := 2;
+  endswitch;
+
+  switch SCENARIO
+  case 0, 6, 7, 8:
     -- one scan, losses anywhere
     mw(0, RG_BUF0, 0, 2, 1, ST_OK);
     rw(1, REG_COMMIT, 0, ST_OK); expect_data(1, 1, 1);
@@ -500,6 +518,16 @@ begin
     script[2].barrier := true;
     length := 3;
     maxfault := 1;
+  case 9:
+    -- the host holds the volume of a finished run (see below) and writes into it and into buffer 1
+    mw(0, RG_VOL, 1, 1, 2, ST_OK);
+    mw(1, RG_BUF1, 0, 2, 2, ST_OK);
+    rw(2, REG_COMMIT, 1, ST_OK); expect_data(2, 2, 2);
+    rw(3, REG_START, 1, ST_OK);
+    read_volume(4, ST_OK); expect_data(4, 1, 2);
+    rw(5, REG_RELEASE, 0, ST_OK);
+    length := 6;
+    maxloss := 1;
   endswitch;
 
   -- planted bug 2 is the host pipelining the release, with a loss allowed
@@ -549,11 +577,16 @@ begin
   pending := false; undefine pbuf;
   eng_busy := false; undefine eng_buf; undefine eng_step;
   runs := 0;
+  if SCENARIO = 9 then
+    vol := VS_HOST;
+    for i : off_t do vmem[i] := 1; endfor;
+    runs := 1;
+  endif;
 
   clk_run := true; mon_lost := false; in_reset := false; losses := 0; faults := 0;
   corrupt := 0; rcorrupt := 0;
   rejected_read := false; rejected_write := false; rejected_event := false;
-  framed := false; undefine framed_tag;
+  framed := false; undefine framed_tag; framed_header := false;
   stopped := false;
 end;
 
@@ -600,6 +633,13 @@ begin
       w.region := script[hcur].region;
       w.off := script[hcur].off;
     endif;
+    -- kept only so that a corrupted address stays inside the model's memory
+    if script[hcur].op = OP_MW then
+      w.op := OP_MW;
+      w.len := script[hcur].len;
+    endif;
+  elsif hpos = 2 & script[hcur].op = OP_MW then
+    w.kind := K_HCHK;
   elsif hpos + 1 = nwords(hcur) then
     w.kind := K_CRC;
   else
@@ -921,9 +961,16 @@ begin
   mon_lost := true;
 end;
 
+procedure header_check_fails();
+begin
+  hfail := true;
+  framed_header := true;
+  frame_error();
+end;
+
 rule "card takes a word"
   clk_run & !hold() & rxn > 0
-  & (ph = PH_HUNT | ph = PH_HDR | ph = PH_ADDR | ph = PH_WDATA | ph = PH_CRC
+  & (ph = PH_HUNT | ph = PH_HDR | ph = PH_ADDR | ph = PH_HCHK | ph = PH_WDATA | ph = PH_CRC
      | (ph = PH_PAY & (!accept | cerr | !wfifo_full)))
 ==>
 var w : word_t;
@@ -941,6 +988,7 @@ begin
       undefine evrnone; undefine evrcut; undefine evrtag;
       framed := false;
       undefine framed_tag;
+      framed_header := false;
     elsif chunt = 1 & w.kind = K_S1 then
       chunt := 2;
     elsif chunt = 2 & w.kind = K_S2 then
@@ -975,6 +1023,16 @@ begin
     else
       cregion := w.region;
       coff := w.off;
+      hpass := false;
+      ph := PH_HCHK;
+    endif;
+  case PH_HCHK:
+    assert w.kind = K_HCHK "bad frame: header check word expected";
+    -- bug 21 acts on the header check only after the first payload word has moved
+    if cbad & BUG != 21 then
+      header_check_fails();
+    else
+      if BUG = 21 then hlate := cbad; else hpass := true; endif;
       -- ownership is checked once, before any data moves
       if cregion = RG_VOL then
         accept := vol != VS_ENGINE;
@@ -1002,6 +1060,10 @@ begin
     endif;
     rcount := rcount + 1;
     if rcount = clen then ph := PH_CRC; endif;
+    if BUG = 21 & rcount = 1 then
+      if hlate then header_check_fails(); else hpass := true; endif;
+      undefine hlate;
+    endif;
   case PH_CRC:
     assert w.kind = K_CRC "bad frame: request CRC expected";
     -- bug 19 executes the request although its CRC failed
@@ -1236,6 +1298,7 @@ rule "dma writes a word"
 var b : buf_t;
 begin
   assert accept "payload of a refused write moved";
+  if !hpass then hmoved := true; endif;
   if dma_err then
     -- after an error the rest of the payload is taken from the crossing and dropped
     if cregion != RG_VOL then
@@ -1271,11 +1334,14 @@ var b : buf_t;
 begin
   if cregion != RG_VOL & !dma_err then
     b := buf_of(cregion);
-    -- the mark clears only when one whole write covers the dropped range
-    if mark[b] & (BUG = 6 | (coff <= mlo[b] & coff + clen >= mhi[b])) then
-      mark[b] := false;
-      undefine mlo[b];
-      undefine mhi[b];
+    -- a write from at or below the low end raises it past its last word, and an empty mark clears
+    if mark[b] & (BUG = 6 | (coff <= mlo[b] & coff + clen > mlo[b])) then
+      mlo[b] := coff + clen;
+      if BUG = 6 | mlo[b] >= mhi[b] then
+        mark[b] := false;
+        undefine mlo[b];
+        undefine mhi[b];
+      endif;
     endif;
   endif;
   if !dma_err then order_check(ctag); endif;
@@ -1343,6 +1409,7 @@ var b : buf_t;
 begin
   if cregion != RG_VOL then
     b := buf_of(cregion);
+    if !hpass then hmarked := true; endif;
     for i : off_t do
       if coff + written <= i & i < coff + clen then hole[b][i] := true; endif;
     endfor;
@@ -1438,13 +1505,36 @@ end;
 -- a corrupted word keeps its kind, length and address, so every frame keeps its boundary
 ruleset i : 0..RXDEPTH-1 do
   rule "a request word is corrupted"
-    i < rxn & corrupt < maxcorrupt & !rxf[i].bad
-    & (rxf[i].kind = K_HDR | rxf[i].kind = K_ADDR | rxf[i].kind = K_DATA | rxf[i].kind = K_CRC)
+    i < rxn & corrupt < maxcorrupt & !rxf[i].bad & SCENARIO != 8 & SCENARIO != 9
+    & (rxf[i].kind = K_HDR | rxf[i].kind = K_ADDR | rxf[i].kind = K_HCHK | rxf[i].kind = K_DATA
+       | rxf[i].kind = K_CRC)
   ==>
   begin
     corrupt := corrupt + 1;
     rxf[i].bad := true;
     if rxf[i].kind = K_DATA then rxf[i].value := GARBAGE; endif;
+  end;
+end;
+
+-- scenarios 8 and 9 corrupt the header, address or header check word of a memory write, and a
+-- corrupted header or address may carry another length or target inside the model's memory
+ruleset i : 0..RXDEPTH-1; r : region_t; o : off_t; l : len_t do
+  rule "a memory write header word is corrupted"
+    i < rxn & corrupt < maxcorrupt & !rxf[i].bad & (SCENARIO = 8 | SCENARIO = 9)
+    & ((rxf[i].kind = K_HDR & rxf[i].op = OP_MW & r = RG_BUF0 & o = 0
+        & script[rxf[i].tag].off + l <= NW)
+       | (rxf[i].kind = K_ADDR & !isundefined(rxf[i].op) & l = 1 & o + rxf[i].len <= NW)
+       | (rxf[i].kind = K_HCHK & r = RG_BUF0 & o = 0 & l = 1))
+  ==>
+  begin
+    corrupt := corrupt + 1;
+    rxf[i].bad := true;
+    if rxf[i].kind = K_HDR then
+      rxf[i].len := l;
+    elsif rxf[i].kind = K_ADDR then
+      rxf[i].region := r;
+      rxf[i].off := o;
+    endif;
   end;
 end;
 
@@ -1516,17 +1606,20 @@ rule "bridge domain reset asserted"
 var held : boolean;
 var failed : boolean;
 begin
-  held := ph = PH_ADDR | ph = PH_WDATA | ph = PH_PAY | ph = PH_CRC | ph = PH_EXEC | ph = PH_RESP
-          | ph = PH_RCRC;
+  held := ph = PH_ADDR | ph = PH_HCHK | ph = PH_WDATA | ph = PH_PAY | ph = PH_CRC | ph = PH_EXEC
+          | ph = PH_RESP | ph = PH_RCRC;
   -- a write that met an sdram error is reported as not executed, so the host sends it again
   failed := false;
-  if held & ph != PH_ADDR & ph != PH_WDATA then
+  if held & ph != PH_ADDR & ph != PH_HCHK & ph != PH_WDATA then
     if cop = OP_MW then
       failed := cerr | dma_err | cstatus = ST_SDRAM;
     endif;
   endif;
   if failed & ph != PH_RESP then fail_write(); endif;
-  if cframe & cop = OP_MW then
+  if cframe & cop = OP_MW & hfail then
+    assert !hmoved "a memory write that failed its header check wrote a word";
+    assert !hmarked "a memory write that failed its header check marked its buffer";
+  elsif cframe & cop = OP_MW then
     if accept & cregion != RG_VOL then
       assert mark[buf_of(cregion)] "a memory write that failed its CRC left its buffer unmarked";
     endif;
@@ -1679,6 +1772,9 @@ cover "a start refused while another is pending"
 cover "a commit refused on an incomplete buffer"
   SCENARIO != 3 | (rsp_ready & cop = OP_RW & creg = REG_COMMIT & cstatus = ST_INCOMPLETE);
 
+cover "a write raises the low end of a mark without clearing it"
+  SCENARIO != 3 | (mark[0] & mlo[0] > 0);
+
 cover "an sdram error in the payload of a write"
   (SCENARIO != 3 & SCENARIO != 5) | (dma_err & ph = PH_PAY & !whole);
 
@@ -1723,3 +1819,28 @@ cover "the host rejects a write response"
 
 cover "the host rejects a loss event"
   SCENARIO != 7 | rejected_event;
+
+cover "a memory write fails its header check with a COMMIT and a START pipelined behind it"
+  SCENARIO != 8 | (framed_header & framed_tag = 0 & hst[1] = HT_SENT & hst[2] = HT_SENT);
+
+cover "a header check fails on a changed length"
+  (SCENARIO != 8 & SCENARIO != 9) | (hfail & clen != script[ctag].len);
+
+cover "a header check fails on an address moved into the other scan buffer"
+  SCENARIO != 8 | (hfail & cregion = RG_BUF1 & script[ctag].region = RG_BUF0);
+
+cover "a header check fails on an address moved into the free volume"
+  SCENARIO != 8 | (hfail & cregion = RG_VOL & vol = VS_FREE);
+
+cover "a header check fails on an address moved into the held volume"
+  SCENARIO != 9 | (hfail & cregion = RG_VOL & script[ctag].region != RG_VOL & vol = VS_HOST);
+
+cover "a header check fails on a write into the held volume"
+  SCENARIO != 9 | (hfail & script[ctag].region = RG_VOL & vol = VS_HOST);
+
+cover "a header check fails with its length and address unchanged"
+  (SCENARIO != 8 & SCENARIO != 9)
+  | (hfail & clen = script[ctag].len & cregion = script[ctag].region & coff = script[ctag].off);
+
+cover "a clock stop before the host has answered a header check failure"
+  (SCENARIO != 8 & SCENARIO != 9) | (framed_header & !clk_run);

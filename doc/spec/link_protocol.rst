@@ -323,21 +323,36 @@ Message model
 -------------
 
 The message model (``protocol/link_messages.m``, run by ``make model``) contains the host with its
-resend rules and driver, the two chip FIFOs of two words each (the receive FIFO holds four in
-``request_crc_failure``, so that a COMMIT and a START can follow a failed write), the card's parser
-with the one-transfer rule, the register side with two scan buffers of two words, the volume of two words,
-the sequencer and an abstract engine that copies the active buffer into the volume one word at a
-time, the DMA write and read channels with one-word crossings, the clock monitor, the hold, the
-drain, the bridge reset, the sync frames in both directions and the loss event. The bridge clock
-can stop, or the bridge reset pin be asserted, at any point and up to twice per run. A stop
-empties both chip FIFOs, while the host's driver keeps sending the rest of the transfer it was
-writing. In two scenarios the SDRAM side can also fail once per run: an SDRAM error in a DMA write
-or read, or an SDRAM reset that clears both DMA crossings while a memory transfer is under way.
-Every frame ends with its CRC word, and two scenarios corrupt one word per run, with one loss
-on top: a request word (header, address, register data, payload or CRC word) on its way to the
-card, or a response word or loss event word on its way to the host. The card's CRC failure
-follows the loss rules above, and the host answers a response or event that fails its check with
-a pulse on the bridge reset pin. A word or a completion that a state does not expect is an error.
+resend rules and driver, the two chip FIFOs, the card's parser with the one-transfer rule, the
+register side with two scan buffers of two words, the volume of two words, the sequencer and an
+abstract engine that copies the active buffer into the volume one word at a time, the DMA write and
+read channels with one-word crossings, the clock monitor, the hold, the drain, the bridge reset, the
+sync frames in both directions and the loss event. Both chip FIFOs hold two words. The receive FIFO
+holds four words in ``request_crc_failure`` and ``header_check_held_volume``, so that a COMMIT and a
+START can reach the chip behind a write that fails its CRC word, and eight in
+``header_check_scan_buffer``, because behind a failed header check the rest of the write must fit as
+well. The bridge clock can stop, or the bridge reset pin be asserted, at any point and up to twice
+per run. A stop empties both chip FIFOs, while the host's driver keeps sending the rest of the
+transfer it was writing. In two scenarios the SDRAM side can also fail once per run: an SDRAM error
+in a DMA write or read, or an SDRAM reset that clears both DMA crossings while a memory transfer is
+under way. A word or a completion that a state does not expect is an error.
+
+Every frame ends with its CRC word, and a memory write carries its header check word between the
+address and the first payload word. The parser checks the header check word before anything else
+happens for the write, and only then checks ownership, starts the DMA write and forwards payload.
+A failing header check is handled by the loss rules like a failing CRC word, but the write has
+moved nothing and sets no mark. A write whose CRC word fails after a good header check has written
+its payload, and its range is marked as received, which the header check has confirmed. Three
+scenarios corrupt one request word per run and one corrupts a word on its way to the host, each
+with one loss on top. In ``request_crc_failure`` the corrupted word keeps its kind, length and
+address. In the two header check scenarios it is the header, the address word or the header check
+word of a memory write, and a corrupted header may carry another length and a corrupted address
+another region and offset, as long as the range stays inside the model's memory. The host answers a
+response or event that fails its check with a pulse on the bridge reset pin.
+
+The incomplete mark follows the rule of release 1.3. A memory write with status 0 that starts at or
+below the low end of its buffer's mark and ends above it raises the low end to its own end, and the
+mark clears when it is empty.
 
 Each run checks these properties:
 
@@ -346,8 +361,9 @@ Each run checks these properties:
   committed buffer without a mark, and a buffer the engine owns is never marked;
 * data: every memory read that the host accepts holds what it waited for, the words of a failed
   read below its good count hold memory contents and the others are zero, a committed buffer holds
-  what the host wrote, and a commit never succeeds while a word left behind by a cut or failed
-  write has not been rewritten;
+  what the host wrote, a commit never succeeds while a word left behind by a cut or failed write
+  has not been rewritten, and a memory write that failed its header check has written no word and
+  set no mark;
 * order: every write takes effect exactly once and after every earlier write, and a register write
   takes effect with no SDRAM access of an earlier transfer in flight;
 * recovery: the loss event is the first thing the host accepts after a loss, the clock is
@@ -359,15 +375,19 @@ A scenario must also reach the situations it exists for, written as cover proper
 the payload of a write, a loss while a write received whole is still being written, a second loss
 before the host's sync frame, a leftover payload word discarded by the hunting card, a loss with
 a volume read in flight, a start pending while the host holds the volume, an engine start held
-for a host transfer on the volume, and the refusals of a write, a START and a COMMIT. The SDRAM
-error scenarios must also reach an SDRAM error and an SDRAM reset in the payload of a write, a
-write answered with status 4, a read padded after good words, a read failed before any data word,
-a loss with a buffer read in flight and a loss between the last data word and the trailer. The
-frame check scenarios must reach a write failed on its CRC word with a COMMIT and a START pipelined
-behind it, a write failed after forwarding a corrupted word, a register write and a memory read
-failed on their CRC words, a clock stop before the host has answered a CRC failure, and the host
-rejecting a read response, a write response and a loss event. A cover that is not reached fails
-the run.
+for a host transfer on the volume, the refusals of a write, a START and a COMMIT, and a mark whose
+low end a write raised without clearing it. The SDRAM error scenarios must also reach an SDRAM
+error and an SDRAM reset in the payload of a write, a write answered with status 4, a read padded
+after good words, a read failed before any data word, a loss with a buffer read in flight and a
+loss between the last data word and the trailer. The frame check scenarios must reach a write
+failed on its CRC word with a COMMIT and a START pipelined behind it, a write failed after
+forwarding a corrupted word, a register write and a memory read failed on their CRC words, a clock
+stop before the host has answered a CRC failure, and the host rejecting a read response, a write
+response and a loss event. The header check scenarios must reach a header check failure on a
+changed length, on an address moved into the other scan buffer, into the free volume and into the
+held volume, on a write into the held volume, and with length and address unchanged, a failure
+with a COMMIT and a START pipelined behind the write, and a clock stop before the host has answered
+the failure. A cover that is not reached fails the run.
 
 .. list-table:: Scenarios
    :header-rows: 1
@@ -375,64 +395,86 @@ the run.
    * - Run
      - Host sequence
      - Stops
-     - States at release 1.1
-     - States with the frame check
+     - States at release 1.2
+     - States
+     - Time (s)
    * - ``one_scan``
      - write buffer 0, COMMIT, START, poll for the run end, read the volume, RELEASE
      - 2
-     - 66,621
      - 150,481
+     - 151,694
+     - 19.3
    * - ``next_scan_during_run``
      - as above, with buffer 1 written, committed and started during run 0, and its volume read
        after the RELEASE
      - 2
-     - 261,403
      - 602,272
+     - 617,597
+     - 120.4
    * - ``collisions``
      - second COMMIT, write into a committed or active buffer, COMMIT and START of the other
        buffer, RELEASE, a write and a read of the volume at any point of the runs
      - 2
-     - 648,326
      - 1,556,130
+     - 1,633,627
+     - 130.1
    * - ``incomplete_buffer``
      - a host that resends neither a cut nor a failed write: two writes, COMMIT, rewrite, COMMIT,
        with one SDRAM error or SDRAM reset allowed
      - 2
-     - 263,000
      - 598,911
+     - 633,647
+     - 43.1
    * - ``pipelined_release_no_loss``
      - the sequence of ``next_scan_during_run`` with RELEASE queued behind the read
      - 0
-     - 1,899
      - 2,852
+     - 2,900
+     - 12.6
    * - ``sdram_errors``
      - write buffer 0, read it back, COMMIT, each sent after the one before has been answered,
        with one SDRAM error or SDRAM reset allowed in the write or the read
      - 2
-     - 44,582
      - 101,283
+     - 105,847
+     - 17.3
    * - ``request_crc_failure``
      - the sequence of ``one_scan``, with one request word corrupted
      - 1
-     - not a scenario then
      - 158,027
+     - 167,818
+     - 22.5
    * - ``response_crc_failure``
      - the sequence of ``one_scan``, with one word sent by the card corrupted
      - 1
-     - not a scenario then
      - 148,683
+     - 149,052
+     - 20.7
+   * - ``header_check_scan_buffer``
+     - the sequence of ``one_scan``, with the header, address or header check word of the write
+       corrupted
+     - 1
+     - not a scenario then
+     - 91,846
+     - 17.6
+   * - ``header_check_held_volume``
+     - the host holds the volume (1, 1) of a finished run, writes its second word, writes,
+       commits and starts buffer 1, reads the volume and releases it, with the header, address or
+       header check word of either write corrupted
+     - 1
+     - not a scenario then
+     - 88,116
+     - 16.7
 
-At release 1.1 every run ended with no error, the liveness property proved and every cover
-reached. Eighteen more runs each planted one protocol bug in a copy of the model and had to stop on
-the expected error, and all eighteen were caught. ``make model`` took about ten minutes for the
-twenty-four runs on three threads, most of it compiling the generated verifiers, and the largest
-run (``collisions``) explored its states in 21 s. The model with the frame check adds the two
-scenarios above and planted bugs 19 and 20. In the run record "Message model with the frame
-check" (commit 605f4de), every scenario ended with no error, the liveness property proved and
-every cover reached, and all twenty planted bugs were caught. ``make model`` ran the 28 runs one
-after the other in 8 min 32 s, and the slowest run (``collisions``) took 51.0 s with the
-translation and compile. The state counts of the older scenarios rose with the frame check,
-because every frame has one word more.
+Every scenario ended with no error, the liveness property proved and every cover reached, and every
+planted bug below was caught as expected. ``make model`` runs 32 runs one after the other, the ten
+scenarios and 22 runs with a planted bug. They took 12 min 42 s in all with Rumur v2025.02.02-1 on a
+machine shared with other jobs, and the slowest run took 130.1 s (``collisions``). The times in the
+table include the translation and the C compile, about 12 s per run. The states of the released
+scenarios rose by up to 6 % against release 1.2, because a memory write has one word more,
+``request_crc_failure`` can also corrupt the header check word, and a mark in ``incomplete_buffer``
+can now shrink. At release 1.2 the 28 runs took 8 min 32 s (run record "Message model with the frame
+check").
 
 .. list-table:: Planted bugs
    :header-rows: 1
@@ -500,6 +542,18 @@ because every frame has one word more.
    * - the host takes a response or event whose CRC word failed
      - response CRC failure
      - a write took effect before an earlier write
+   * - the parser acts on the header check only after the first payload word has moved
+     - header check scan buffer, header check held volume
+     - a memory write that failed its header check wrote a word
+
+The last bug is caught in both header check scenarios by the check that a failed write has written
+nothing. In a copy of the model without that check, ``header_check_held_volume`` still stops on "a
+memory read accepted by the host returned wrong data", because a buffer 1 write moved into the held
+volume has overwritten a word of it. ``header_check_scan_buffer`` then passes, because the stray word
+lands in buffer 1, which nothing reads, in the free volume, which the engine overwrites, or in a
+range that the resent write covers. A test of the header check must therefore compare the memory
+with what the host wrote, since a whole scan alone does not show the fault. A copy without the check
+on written words stops on "a memory write that failed its header check marked its buffer".
 
 The bridge reset pin is modelled as a loss that the card sees at once while the clock runs. It
 reaches no state that a stop does not reach, and the state counts are unchanged by it. The model
@@ -508,33 +562,41 @@ SDRAM reset on the engine (the run end with code 3), refusals with status 6, bad
 frames sent by the host, stops shorter than the detection time, and data words that happen to
 equal a sync word. SDRAM errors and resets are modelled in two scenarios only, once per run, and
 only on scan buffer 0. The model has no completion of a read separate from its last data word, so
-an SDRAM reset between the two (status 4 with a whole good count) is argued, not checked. Payload words are distinct from sync words in the model. A
-payload that contains a whole sync frame with the card's current seq, left over from a cut write,
+an SDRAM reset between the two (status 4 with a whole good count) is argued, not checked. Payload
+words are distinct from sync words in the model. A payload that contains a whole sync frame with
+the card's current seq, left over from a cut write or from a write that failed its header check,
 would be taken as the host's sync frame. The echo of the seq makes this need four chosen words, and
 the risk is accepted. The host is assumed to hear of every clock loss from its driver. Without
 that notice the host cannot tell a cut read response from the sync frame that follows it.
 
-The frame check scenarios leave out the following, which is argued here or in the card interface
-description and not checked by the model:
+With buffers of two words, one write can cover any mark, so the model cannot show why the mark rule
+of release 1.3 is needed (a whole-buffer mark of 10,485,760 words against writes of at most 65,535).
+It checks only that the rule never clears a mark over a word that a cut or failed write left
+behind.
+
+The bring-up operations of release 1.3 are not in the model. It has no SDRAM clock phase change, no
+memory test, no bring-up interlock or status 1 answers while BRINGUP_BUSY is set, no marks set by a
+bring-up operation, no bridge input delay with its trials, reverts and search, and no BUILD_ID.
+
+The frame check and header check scenarios leave out the following, which is argued here or in the
+card interface description and not checked by the model:
 
 * the error coverage of the CRC itself, which is assumed to catch every corrupted word (a
   corrupted word in the model is marked bad and always fails its check);
 * a corrupted sync frame word in either direction, which carries no CRC word (the card keeps
   hunting on a bad host sync frame, and the host's response time-out ends the wait);
-* a bit error that changes a header's op, length or tag, because a corrupted word in the model
-  keeps its kind, length and address (bad frames, a CRC word looked for at another word, and an
+* a bit error that changes a header's op or tag, or the length or address of a request other than
+  a memory write. The header check word of a memory write sits where a read's CRC word sits, so an
+  op changed between a memory write and a read fails at that word, and an op changed between a
+  memory write and a register write fails at the word taken as the CRC word. Bad frames and an
   event that names a tag the host did not send are argued under Request CRC failure and Host
-  recovery procedure in the card interface description);
-* a corrupted address word that moves a write to another place, because a corrupted word keeps
-  its address; a changed copy of the model in which one address word of ``next_scan_during_run``
-  could change its region failed with "a memory read accepted by the host returned wrong data", a
-  buffer 1 write redirected into the volume being written unmarked (run record "Message model with
-  the frame check"), which is the outcome stated under Payload written before its CRC word in the
-  card interface description;
+  recovery procedure in the card interface description;
 * more than one corrupted word per run, a corrupted word together with an SDRAM error, and a
-  corrupted word in the scenarios other than ``one_scan``;
+  corrupted word in host sequences other than those of the four corruption scenarios;
 * the host's response time-out, the link bound with its abort, command numbers and second bound,
-  and the engine bound, because the model has no time;
+  the engine bound, and the two link fixes of release 1.3 (the second bound's SDRAM reset only while
+  the sdram side holds the transfer, and no mark for a write whose command never crossed), because
+  the model has no time;
 * the streaming transmitter and its order error, which the transmit model covers.
 
 Pipeline model
@@ -544,7 +606,7 @@ No cycle model of the parser and its crossings was written. The parser checks ow
 domain and the DMA writes later, but with one transfer at a time no other host transfer can change
 an ownership state in between. The only changes in that window come from the sequencer and the
 engine, and the message model already lets them fire between any two steps of a transfer, with the
-check taken at the address word and the ownership asserted again at every word that lands. A commit
+check taken at the header check word and the ownership asserted again at every word that lands. A commit
 cannot arrive during a write, because it is a later transfer. The one race found this way (an engine
 start on a volume that a host transfer was admitted to) is closed by the start hold above, and
 planted bug 7 shows that the model sees it.
