@@ -10,7 +10,8 @@ LIB_SOURCES := rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv rtl/lib/xing_reset.sv 
                rtl/lib/async_fifo.sv rtl/lib/handshake_xing.sv rtl/lib/snapshot_xing.sv \
                rtl/lib/fifo_sync.sv
 LINK_SOURCES := $(LIB_SOURCES) rtl/lib/crc32_word.sv rtl/link/link_pkg.sv rtl/link/bridge_if.sv rtl/link/link_parser.sv \
-                rtl/link/ctrl_regs.sv rtl/link/clock_monitor.sv rtl/link/reset_ctrl.sv \
+                rtl/link/bridge_delay.sv rtl/link/ctrl_regs.sv rtl/link/clock_monitor.sv rtl/link/reset_ctrl.sv \
+                rtl/link/phase_ctrl.sv \
                 rtl/link/link_subsystem.sv
 LINK_TB := tb/unit/link_chip_model.sv tb/unit/link_subsystem_tb.sv
 

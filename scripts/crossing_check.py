@@ -15,7 +15,10 @@ CLOCKED_OUTPUTS = {
     "MULT18X18D": {"*": "CLK0"},
     "ALU54B": {"*": "CLK0"},
 }
-COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_RAMW", "CCU2C", "LUT4", "PFUMX", "L6MUX21", "DELAYG", "DCCA"}
+COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_RAMW", "CCU2C", "LUT4", "PFUMX", "L6MUX21", "DELAYG", "DELAYF", "DCCA"}
+# cells whose outputs depend on some inputs only. a DELAYF passes its pad input to Z, and MOVE,
+# DIRECTION and LOADN only set the delay, so a control never becomes a data path through Z
+THROUGH = {"DELAYF": {"Z": ("A",), "CFLAG": ("MOVE", "DIRECTION", "LOADN")}}
 CONSTANTS = {"$PACKER_GND", "$PACKER_VCC", "VCC", "GND"}
 SOURCES = {"TRELLIS_IO", "EHXPLLL", "GSR"} | CONSTANTS
 CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK", "ECLK", "SCLK"}
@@ -303,6 +306,9 @@ class Netlist:
         kind = cell["type"]
         if port in CLOCK_PORTS:
             return None
+        # nextpnr packs a DELAYF into the IOLOGIC of its input register, and its MOVE, DIRECTION and
+        # LOADN are then taken in that register's clock: controls from the bridge domain are no
+        # crossing, and controls from any other domain are reported like any other input
         if kind in ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC"):
             return self.clock_at(cell_name, "CLK")
         if kind == "DP16KD":
@@ -336,6 +342,8 @@ class Netlist:
                 for input_port, direction in cell["port_directions"].items():
                     if direction != "input" or input_port in CLOCK_PORTS:
                         continue
+                    if kind in THROUGH and input_port not in THROUGH[kind].get(port, ()):
+                        continue
                     if ram and RAM_WRITE_PORTS.match(input_port):
                         continue
                     for input_bit in integers(cell["connections"].get(input_port, [])):
@@ -368,8 +376,11 @@ class Netlist:
                 if self.input_clock(sink, port) is not None:
                     reached.add(sink)
                 elif self.cells[sink]["type"] in COMBINATIONAL:
+                    kind = self.cells[sink]["type"]
                     for output, direction in self.cells[sink]["port_directions"].items():
                         if direction != "output":
+                            continue
+                        if kind in THROUGH and port not in THROUGH[kind].get(output, ()):
                             continue
                         for next_bit in integers(self.cells[sink]["connections"].get(output, [])):
                             if next_bit not in seen:

@@ -34,7 +34,11 @@ module bridge_if #(
   output logic                   tx_order_event,
   // one word per edge with replay; low keeps one word on the pins at a time, a third of the rate,
   // for a chip that may lift TXE_N for one edge. it may change only while the store is empty
-  input  logic                   tx_stream
+  input  logic                   tx_stream,
+
+  // the input delay moves only while no strobe or transmit word is in flight
+  input  logic                   rx_pause = 1'b0,
+  output logic                   rx_idle
 );
 
   localparam int RX_DEPTH = 1 << RX_DEPTH_LOG2;
@@ -100,7 +104,7 @@ module bridge_if #(
   assign rx_refused  = !rd_d2 && bd_rxf_n_i;
   assign rx_push     = rx_taken && !lost_seen;
   assign rx_pop      = rx_valid && rx_ready;
-  assign rx_issue    = (mode == BUS_RX) && !oe_n_q && !lost && !tx_pending && budget_left
+  assign rx_issue    = (mode == BUS_RX) && !oe_n_q && !lost && !rx_pause && !tx_pending && budget_left
                        && (rx_reserved < (RX_DEPTH_LOG2 + 1)'(RX_DEPTH - 1));
   assign rx_final    = lost && bd_rd_n_o && rd_d1 && rd_d2;
 
@@ -186,7 +190,7 @@ module bridge_if #(
   logic probing, start_probe;
 
   assign start_probe  = tx_rewind || (bd_wr_n_o && wr_d1 && wr_d2);
-  assign tx_drive_now = (mode == BUS_TX) && data_oe_q && !lost && (drive_next != tx_write)
+  assign tx_drive_now = (mode == BUS_TX) && data_oe_q && !lost && !rx_pause && (drive_next != tx_write)
                         && (!(probing || !tx_stream) || tx_rewind || (!live_q && !live_d1));
 
   always_ff @(posedge clk) begin
@@ -256,6 +260,13 @@ module bridge_if #(
 
   assign rx_busy = !bd_rd_n_o || !rd_d1 || !rd_d2;
   assign tx_busy = tx_pending || live_q || live_d1 || live_d2;
+
+  // idle is taken from a cycle in which the pause already held back every new strobe and word,
+  // so once it is seen nothing more is sampled until the pause falls
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) rx_idle <= 1'b0;
+    else        rx_idle <= rx_pause && !rx_busy && !live_q && !live_d1 && !live_d2;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

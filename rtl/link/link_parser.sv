@@ -3,7 +3,11 @@ module link_parser
 #(
   parameter int RX_DEPTH_LOG2   = 4,
   // a wait on another domain ends after 2**LINK_BOUND_LOG2 bridge cycles
-  parameter int LINK_BOUND_LOG2 = 17
+  parameter int LINK_BOUND_LOG2 = 17,
+  // an unconfirmed input delay is reverted after 2**TRIAL_BOUND_LOG2 bridge cycles
+  parameter int TRIAL_BOUND_LOG2 = 21,
+  // an armed hunt starts the delay search after 2**SEARCH_START_LOG2 words
+  parameter int SEARCH_START_LOG2 = 17
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -62,7 +66,15 @@ module link_parser
   output logic                   started,
   output logic                   write_cut,
   output logic                   hunting,
-  output logic                   reported
+  output logic                   reported,
+
+  input  logic                   bringup_busy = 1'b0,
+  output logic                   rx_pause,
+  input  logic                   rx_idle = 1'b1,
+  output logic                   delay_move,
+  output logic                   delay_direction,
+  output logic                   delay_loss,
+  output logic                   delay_revert_event
 );
 
   localparam logic [5:0] S_STARTUP        = 6'd0;
@@ -102,16 +114,29 @@ module link_parser
   localparam logic [5:0] S_CLOSE_WAIT     = 6'd34;
   localparam logic [5:0] S_REOPEN         = 6'd35;
   localparam logic [5:0] S_COMPARE        = 6'd36;
+  localparam logic [5:0] S_HEADER_CHECK   = 6'd37;
+  localparam logic [5:0] S_HEADER_COMPARE = 6'd38;
+  localparam logic [5:0] S_HEADER_VERDICT = 6'd39;
+  localparam logic [5:0] S_DELAY_MOVE     = 6'd40;
+  localparam logic [5:0] S_SEARCH_MOVE    = 6'd41;
+  localparam logic [5:0] S_SEARCH_GRANT   = 6'd42;
+  localparam logic [5:0] S_SEARCH_TAKE    = 6'd43;
+  localparam logic [5:0] S_SEARCH_NEXT    = 6'd44;
 
   (* fsm_encoding = "one-hot" *) logic [5:0] state;
 
-  // transfer in progress
+  // transfer in progress. the header's verdict and the words still to grant are taken with the
+  // header, so the decode state only selects registers
+  logic        header_bad;
+  logic [16:0] header_grant;
   logic [3:0]  op;
   logic [7:0]  tag;
   logic [15:0] len;
   logic [31:0] address;
   logic        in_progress, taken, response_lost;
   logic [16:0] remaining;
+  // remaining == 1 and remaining == 2, kept beside the count so the state decode does not compare
+  logic        remaining_one, remaining_two;
   logic [3:0]  status;
   logic [31:0] read_word;
   logic        need_mem_done;
@@ -174,6 +199,52 @@ module link_parser
 
   crc32_word u_tx_crc (.crc(tx_crc), .data(crc_load_word), .next(tx_crc_next));
 
+  // delay search: words of an armed hunt, then 64 words at each delay value
+  logic                       search_armed, search_due;
+  logic [SEARCH_START_LOG2:0] hunt_words;
+  logic [6:0]                 search_words;
+  logic [4:0]                 frames;
+
+  assign search_due = search_armed && hunt_words[SEARCH_START_LOG2];
+
+  // registers 0x30 to 0x33 are answered here, from the input delay controller
+  logic        local_register;
+  logic [3:0]  local_status;
+  logic [3:0]  delay_status;
+  logic [31:0] delay_value;
+  logic        delay_busy, delay_pending, search_active, search_found;
+  logic        delay_apply, delay_start, search_start, search_step;
+
+  assign delay_apply  = (state == S_VERDICT) && crc_ok && local_register && op == OP_REG_WRITE
+                        && local_status == STATUS_OK;
+  assign delay_start  = (state == S_TX_WAIT) && tx_empty && !lost && delay_pending;
+  assign search_start = (state == S_HUNT) && !lost && search_due && hunt_open == '0;
+  assign search_step  = (state == S_SEARCH_NEXT);
+
+  bridge_delay #(.TRIAL_BOUND_LOG2(TRIAL_BOUND_LOG2)) u_delay (
+    .clk, .rst_n,
+    .reg_index(address[1:0]), .reg_write(op == OP_REG_WRITE), .reg_data(read_word),
+    .reg_status(delay_status), .reg_value(delay_value), .reg_apply(delay_apply),
+    .reg_hold(state == S_COMPARE || state == S_VERDICT),
+    .move_start(delay_start), .move_pending(delay_pending), .busy(delay_busy),
+    .search_start, .search_step, .search_pass(frames >= 5'd8), .search_active,
+    .search_found_now(search_found),
+    .rx_pause, .rx_idle, .delay_move, .delay_direction, .delay_loss, .revert_event(delay_revert_event));
+
+  // planted fault: a failed header check is acted on only with the crc word, after the payload
+  // has moved
+  logic header_pass;
+
+`ifdef PLANT_HEADER_LATE
+  logic header_failed;
+
+  assign header_pass = 1'b1;
+`else
+  assign header_pass = crc_ok;
+`endif
+
+  // the state machine tests each state's own transmit condition, not tx_push, because tx_valid
+  // is a mux over every state and would sit in front of every transition
   assign tx_push     = tx_valid && tx_ready;
   assign tx_crc_slot = (state == S_RESPOND_CRC) || (state == S_SYNC_TX && script_index == 3'd7);
   assign tx_covered  = !tx_crc_slot && !(state == S_SYNC_TX && !script_index[2]);
@@ -187,12 +258,32 @@ module link_parser
   assign done_take  = dma_done_valid && dma_done_ready;
   assign done_match = done_take && (dma_done_number == cmd_number);
 
+  // the state machine acts on a completion a cycle after taking it, from these registers, so the
+  // completion handshake and its number compare never sit in front of the state machine's enables
+  logic        done_hit;
+  logic [1:0]  done_status;
+  logic [16:0] done_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_hit    <= 1'b0;
+      done_status <= '0;
+      done_count  <= '0;
+    end else begin
+      done_hit <= done_match && (state == S_READ_DATA || state == S_DMA_DONE || state == S_ABORT_WAIT);
+      if (done_take) begin
+        done_status <= dma_done_status;
+        done_count  <= dma_done_count;
+      end
+    end
+  end
+
   always_comb begin
     case (state)
       S_DMA_CMD:    waiting = dma_open && !dma_cmd_ready;
       S_WRITE_DATA: waiting = dma_open && rx_valid && !dma_wdata_ready;
       S_READ_DATA:  waiting = dma_open && !read_word_ready && tx_ready;
-      S_DMA_DONE:   waiting = dma_open && !done_match;
+      S_DMA_DONE:   waiting = dma_open && !dma_done_valid;
       default:      waiting = 1'b0;
     endcase
   end
@@ -217,7 +308,7 @@ module link_parser
   always_comb begin
     case (state)
       S_HEADER, S_REG_DATA:    need = 17'd2;
-      S_ADDRESS, S_CHECK:      need = 17'd1;
+      S_ADDRESS, S_CHECK, S_HEADER_CHECK: need = 17'd1;
       S_DISCARD, S_WRITE_DATA: need = remaining;
       default:                 need = 17'd0;
     endcase
@@ -298,18 +389,19 @@ module link_parser
     dma_flush       = 1'b0;
 
     // dma words and completions seen between transfers belong to one cut off by a bridge reset
-    if (state == S_STARTUP || state == S_SYNC_TX || state == S_HUNT || state == S_IDLE) begin
+    if (state == S_STARTUP || state == S_SYNC_TX || state == S_HUNT || state == S_IDLE
+        || state == S_SEARCH_MOVE || state == S_SEARCH_GRANT || state == S_SEARCH_TAKE || state == S_SEARCH_NEXT) begin
       dma_rdata_ready = 1'b1;
       dma_done_ready  = 1'b1;
     end
 
     case (state)
-      S_STARTUP: startup_ready = 1'b1;
+      S_STARTUP: startup_ready = !delay_busy;
       S_SYNC_TX: begin
         tx_valid = !(tx_crc_slot && crc_load_valid);
         tx_data  = script_word;
       end
-      S_HUNT, S_HEADER, S_ADDRESS, S_REG_DATA, S_DISCARD, S_CHECK: rx_ready = 1'b1;
+      S_HUNT, S_HEADER, S_ADDRESS, S_REG_DATA, S_DISCARD, S_CHECK, S_HEADER_CHECK, S_SEARCH_TAKE: rx_ready = 1'b1;
       S_CTRL_REQ: begin
         req_valid = req_open;
         case (op)
@@ -349,7 +441,7 @@ module link_parser
         tx_valid        = (read_word_ready || !dma_open) && !bound_due;
         tx_data         = (pad || !dma_open) ? 32'd0 : dma_rdata;
         dma_rdata_ready = tx_ready && !pad && dma_open && !bound_due;
-        dma_done_ready  = !done_seen && !bound_due;
+        dma_done_ready  = !done_seen && !done_hit && !bound_due;
       end
       S_DMA_DONE:   dma_done_ready = !bound_due;
       S_ABORT_WAIT: dma_done_ready = 1'b1;
@@ -381,7 +473,8 @@ module link_parser
   assign dma_cmd_number = cmd_number;
   assign dma_abort     = abort;
   assign dma_wdata     = rx_data;
-  assign hunting       = (state == S_HUNT);
+  assign hunting       = (state == S_HUNT) || (state == S_SEARCH_MOVE) || (state == S_SEARCH_GRANT)
+                         || (state == S_SEARCH_TAKE) || (state == S_SEARCH_NEXT);
   assign reported      = (state == S_DEAD);
 
   // receive grants
@@ -395,13 +488,17 @@ module link_parser
           rx_grant_words = 17'd2;
         end
         S_HUNT: begin
-          rx_grant_valid = (hunt_open + matched) < 3'd4;
+          rx_grant_valid = !search_due && (hunt_open + matched) < 3'd4;
           rx_grant_words = {14'd0, hunt_grant};
         end
-        // the rest of the request, its crc word included
+        S_SEARCH_GRANT: begin
+          rx_grant_valid = 1'b1;
+          rx_grant_words = 17'd64;
+        end
+        // the rest of the request: a write's header check word, its payload and its crc word
         S_DECODE: begin
-          rx_grant_valid = !bad_frame(op, len);
-          rx_grant_words = (op == OP_MEM_WRITE) ? {1'b0, len} + 17'd1 : (op == OP_REG_WRITE) ? 17'd2 : 17'd1;
+          rx_grant_valid = !header_bad;
+          rx_grant_words = header_grant;
         end
         default: ;
       endcase
@@ -423,6 +520,27 @@ module link_parser
       default:          return S_MEM_DONE;
     endcase
   endfunction
+
+  // word counts of the hunt and of each search value, kept out of the state machine's priority
+  // chain because they are only ever enabled by a word taken in one state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hunt_words   <= '0;
+      search_words <= '0;
+      frames       <= '0;
+    end else begin
+      if (state == S_SYNC_TX || state == S_SEARCH_MOVE)                    hunt_words <= '0;
+      else if (state == S_HUNT && rx_valid && search_armed && !search_due) hunt_words <= hunt_words + 1'b1;
+
+      if (state == S_SEARCH_MOVE) begin
+        search_words <= '0;
+        frames       <= '0;
+      end else if (state == S_SEARCH_TAKE && rx_valid) begin
+        search_words <= search_words + 1'b1;
+        if (matched == 3'd3 && rx_data == sync0 && !frames[4]) frames <= frames + 1'b1;
+      end
+    end
+  end
 
   // check words, mode and order flags
   always_ff @(posedge clk or negedge rst_n) begin
@@ -474,6 +592,8 @@ module link_parser
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= S_STARTUP;
+      header_bad    <= 1'b0;
+      header_grant  <= '0;
       op            <= '0;
       tag           <= '0;
       len           <= '0;
@@ -482,6 +602,8 @@ module link_parser
       taken         <= 1'b0;
       response_lost <= 1'b0;
       remaining     <= '0;
+      remaining_one <= 1'b0;
+      remaining_two <= 1'b0;
       status        <= STATUS_OK;
       read_word     <= '0;
       need_mem_done <= 1'b0;
@@ -508,11 +630,20 @@ module link_parser
       sequence_number <= '0;
       send_event    <= 1'b0;
       event_info    <= '0;
+      search_armed  <= 1'b0;
+      local_register <= 1'b0;
+      local_status  <= STATUS_OK;
+`ifdef PLANT_HEADER_LATE
+      header_failed <= 1'b0;
+`endif
     end else begin
       if (rx_grant_valid && state == S_HUNT) hunt_open <= hunt_open + 3'(rx_grant_words);
 
       // a transfer cut short by the loss is dropped, and the host is told it was not executed
-      if (starved && !cut && need != '0) begin
+      // starved already holds need != 0 of the cycle before, and a state that needs words cannot
+      // leave while they are missing, so the test is not repeated here, where it would sit in
+      // front of every enable of the state machine
+      if (starved && !cut) begin
         cut <= 1'b1;
         if (state == S_WRITE_DATA) begin
           write_cut  <= 1'b1;
@@ -524,12 +655,14 @@ module link_parser
         end
 
       // first bound: the command is aborted, and the transfer ends with status 7 once the
-      // crossings have been flushed
+      // crossings have been flushed. a command that never crossed, or a read whose completion was
+      // already taken, leaves nothing to abort on the sdram side, so the abort and with it the
+      // second bound's sdram reset are skipped, and a write that never started leaves no mark
       end else if (bound_fire) begin
         timed_out    <= 1'b1;
         second_bound <= 1'b0;
-        abort        <= 1'b1;
-        mem_result   <= RESULT_DROPPED;
+        abort        <= (state != S_DMA_CMD) && !done_seen && !done_hit;
+        mem_result   <= (state == S_DMA_CMD) ? RESULT_NOT_STARTED : RESULT_DROPPED;
         if (op == OP_MEM_WRITE || state == S_DMA_CMD) status <= STATUS_LINK_TIMEOUT;
         if (op == OP_MEM_READ && state != S_DMA_CMD) begin
           read_failed <= 1'b1;
@@ -546,10 +679,12 @@ module link_parser
 
       end else begin
         case (state)
+          // a trial cut by a loss is moved back before the start-up data is taken
           S_STARTUP: begin
             if (lost) begin
               state <= S_REPORT;
-            end else if (startup_valid) begin
+            end else if (startup_valid && !delay_busy) begin
+              search_armed    <= startup_data.search_armed;
               sequence_number <= startup_data.sequence_number;
               sync0           <= {SYNC0_HIGH, startup_data.sequence_number};
               send_event      <= startup_data.loss;
@@ -560,16 +695,21 @@ module link_parser
           end
 
           S_SYNC_TX: begin
-            if (tx_push) begin
+            if (tx_ready && !(script_index == 3'd7 && crc_load_valid)) begin
               script_index <= script_index + 1'b1;
               if (script_index == script_last) state <= lost ? S_REPORT : S_HUNT;
             end
           end
 
-          // the host answers with the sequence number of the card's own sync frame
+          // the host answers with the sequence number of the card's own sync frame. an armed hunt
+          // that has taken 2**SEARCH_START_LOG2 words without one stops granting and, once the
+          // words granted have come in, starts the delay search
           S_HUNT: begin
             if (lost) begin
               state <= S_REPORT;
+            end else if (search_start) begin
+              matched <= '0;
+              state   <= S_SEARCH_MOVE;
             end else if (rx_valid) begin
               hunt_open <= hunt_open + (rx_grant_valid ? 3'(rx_grant_words) : 3'd0) - 3'd1;
               if (matched == 3'd1 && rx_data == SYNC1)      matched <= 3'd2;
@@ -583,6 +723,7 @@ module link_parser
           end
 
           S_SYNCED: begin
+            search_armed <= 1'b0;
             if (!req_open)      state <= S_IDLE;
             else if (req_ready) state <= S_SYNCED_WAIT;
           end
@@ -605,6 +746,9 @@ module link_parser
 
           S_HEADER: begin
             if (rx_valid) begin
+              header_bad   <= bad_frame(rx_data[31:28], rx_data[15:0]);
+              header_grant <= (rx_data[31:28] == OP_MEM_WRITE) ? {1'b0, rx_data[15:0]} + 17'd2
+                              : (rx_data[31:28] == OP_REG_WRITE) ? 17'd2 : 17'd1;
               op           <= rx_data[31:28];
               tag          <= rx_data[23:16];
               len          <= rx_data[15:0];
@@ -623,23 +767,55 @@ module link_parser
             end
           end
 
-          // reads and register writes are checked before they act; a memory write is checked
-          // after its payload, which is forwarded as it arrives
+          // reads and register writes are checked before they act. a memory write is checked twice:
+          // its header and address by the header check word before anything moves, and its
+          // payload after the last word, because the payload is forwarded as it arrives
           S_DECODE: begin
-            remaining <= (op == OP_MEM_WRITE) ? {1'b0, len} + 17'd1 : {1'b0, len};
-            if (bad_frame(op, len)) begin
+            remaining      <= (op == OP_MEM_WRITE) ? {1'b0, len} + 17'd1 : {1'b0, len};
+            remaining_one  <= op != OP_MEM_WRITE && len == 16'd1;
+            remaining_two  <= (op == OP_MEM_WRITE) ? len == 16'd1 : len == 16'd2;
+            local_register <= (op == OP_REG_WRITE || op == OP_REG_READ)
+                              && address[31:2] == 30'(REG_BRIDGE_DELAY >> 2);
+`ifdef PLANT_HEADER_LATE
+            header_failed  <= 1'b0;
+`endif
+            if (header_bad) begin
               status     <= STATUS_BAD_FRAME;
               hunt_after <= 1'b1;
               state      <= S_RESPOND;
             end else if (op == OP_REG_WRITE) begin
               state <= S_REG_DATA;
-            end else if (op == OP_MEM_WRITE && !dma_open) begin
-              status <= STATUS_NOT_READY;
-              state  <= S_DISCARD;
             end else if (op == OP_MEM_WRITE) begin
-              state <= S_CTRL_REQ;
+              state <= S_HEADER_CHECK;
             end else begin
               state <= S_CHECK;
+            end
+          end
+
+          S_HEADER_CHECK: begin
+            if (rx_valid) state <= S_HEADER_COMPARE;
+          end
+
+          S_HEADER_COMPARE: state <= S_HEADER_VERDICT;
+
+          // a failed header check is a loss at this transfer before the ctrl side has heard of it,
+          // so nothing is written and nothing is marked
+          S_HEADER_VERDICT: begin
+`ifdef PLANT_HEADER_LATE
+            header_failed <= !crc_ok;
+`endif
+            if (!header_pass) begin
+              cut          <= 1'b1;
+              frame_failed <= 1'b1;
+              state        <= S_REPORT;
+            end else if (bringup_busy) begin
+              status <= STATUS_REFUSED;
+              state  <= S_DISCARD;
+            end else if (!dma_open) begin
+              status <= STATUS_NOT_READY;
+              state  <= S_DISCARD;
+            end else begin
+              state <= S_CTRL_REQ;
             end
           end
 
@@ -654,19 +830,34 @@ module link_parser
             if (rx_valid) state <= S_COMPARE;
           end
 
-          S_COMPARE: state <= S_VERDICT;
+          // the delay registers answer from what the controller holds at this point
+          S_COMPARE: begin
+            local_status <= delay_status;
+            if (local_register && op == OP_REG_READ) read_word <= delay_value;
+            state <= S_VERDICT;
+          end
 
           // a failed check is a loss at this transfer, reported as the bridge reset pin would
           S_VERDICT: begin
+`ifdef PLANT_HEADER_LATE
+            if (!crc_ok || header_failed) begin
+`else
             if (!crc_ok) begin
+`endif
               cut          <= 1'b1;
               frame_failed <= 1'b1;
               if (loss_drop) mem_result <= RESULT_DROPPED;
               state        <= loss_next;
             end else if (op == OP_MEM_WRITE) begin
               state <= payload_sent ? S_DMA_DONE : need_mem_done ? S_MEM_DONE : S_RESPOND;
+            end else if (op == OP_MEM_READ && bringup_busy) begin
+              status <= STATUS_REFUSED;
+              state  <= S_RESPOND;
             end else if (op == OP_MEM_READ && !dma_open) begin
               status <= STATUS_NOT_READY;
+              state  <= S_RESPOND;
+            end else if (local_register) begin
+              status <= local_status;
               state  <= S_RESPOND;
             end else begin
               state <= S_CTRL_REQ;
@@ -700,8 +891,10 @@ module link_parser
           // the last word dropped is the crc word
           S_DISCARD: begin
             if (rx_valid) begin
-              remaining <= remaining - 1'b1;
-              if (remaining == 17'd1) state <= S_COMPARE;
+              remaining     <= remaining - 1'b1;
+              remaining_one <= remaining_two;
+              remaining_two <= remaining == 17'd3;
+              if (remaining_one) state <= S_COMPARE;
             end
           end
 
@@ -723,8 +916,10 @@ module link_parser
               write_failed <= 1'b1;
               state        <= S_DISCARD;
             end else if (rx_valid && dma_wdata_ready) begin
-              remaining <= remaining - 1'b1;
-              if (remaining == 17'd2) begin
+              remaining     <= remaining - 1'b1;
+              remaining_one <= remaining_two;
+              remaining_two <= remaining == 17'd3;
+              if (remaining_two) begin
                 payload_sent <= 1'b1;
                 state        <= S_CHECK;
               end
@@ -741,11 +936,11 @@ module link_parser
           // a failed completion gives the good count. a closed crossing has lost every word not yet
           // taken, so the count is then the words taken so far, also after an ok completion
           S_READ_DATA: begin
-            if (done_match && !done_seen) begin
+            if (done_hit && !done_seen) begin
               done_seen <= 1'b1;
-              if (dma_done_status != 2'd0) begin
+              if (done_status != 2'd0) begin
                 read_failed <= 1'b1;
-                good_count  <= dma_done_count;
+                good_count  <= done_count;
                 mem_result  <= RESULT_ERROR;
               end
             end
@@ -755,22 +950,24 @@ module link_parser
               good_count  <= moved;
               mem_result  <= RESULT_ERROR;
             end
-            if (tx_valid && tx_ready) begin
+            if (tx_ready && (read_word_ready || !dma_open)) begin
               moved     <= moved + 1'b1;
-              remaining <= remaining - 1'b1;
-              if (remaining == 17'd1) state <= (done_seen || done_match || !dma_open) ? S_MEM_DONE : S_DMA_DONE;
+              remaining     <= remaining - 1'b1;
+              remaining_one <= remaining_two;
+              remaining_two <= remaining == 17'd3;
+              if (remaining_one) state <= (done_seen || done_hit || !dma_open) ? S_MEM_DONE : S_DMA_DONE;
             end
           end
 
           // a write completion, or a read whose words have all gone out before its completion
           S_DMA_DONE: begin
             if (op == OP_MEM_READ) begin
-              if (!dma_open || (done_match && dma_done_status != 2'd0)) begin
+              if (!dma_open || (done_hit && done_status != 2'd0)) begin
                 read_failed <= 1'b1;
                 good_count  <= moved;
                 mem_result  <= RESULT_ERROR;
                 state       <= S_MEM_DONE;
-              end else if (done_match) begin
+              end else if (done_hit) begin
                 state <= S_MEM_DONE;
               end
             end else if (!dma_open) begin
@@ -778,10 +975,10 @@ module link_parser
               mem_result   <= cut ? RESULT_DROPPED : RESULT_ERROR;
               write_failed <= !cut;
               state        <= S_MEM_DONE;
-            end else if (done_match) begin
+            end else if (done_hit) begin
               if (cut) begin
                 mem_result <= RESULT_DROPPED;
-              end else if (dma_done_status == 2'd0) begin
+              end else if (done_status == 2'd0) begin
                 mem_result <= RESULT_OK;
               end else begin
                 mem_result   <= RESULT_ERROR;
@@ -793,17 +990,17 @@ module link_parser
           end
 
           S_BOUND: begin
-            if (!req_open)      state <= second_bound ? S_FLUSH : S_ABORT_WAIT;
+            if (!req_open)      state <= abort ? S_ABORT_WAIT : S_FLUSH;
             else if (req_ready) state <= S_BOUND_WAIT;
           end
 
           S_BOUND_WAIT: begin
-            if (rsp_valid || !req_open) state <= second_bound ? S_FLUSH : S_ABORT_WAIT;
+            if (rsp_valid || !req_open) state <= abort ? S_ABORT_WAIT : S_FLUSH;
           end
 
           // the aborted command's own completion is dropped; any other is stale and ignored
           S_ABORT_WAIT: begin
-            if (done_match || !dma_open) begin
+            if (done_hit || !dma_open) begin
               abort <= 1'b0;
               state <= S_FLUSH;
             end else if (bound_due) begin
@@ -841,7 +1038,7 @@ module link_parser
           end
 
           S_TRAILER: begin
-            if (tx_push) state <= S_RESPOND_CRC;
+            if (tx_ready && (!tx_stream || tx_empty)) state <= S_RESPOND_CRC;
           end
 
           S_RESPOND: begin
@@ -855,17 +1052,21 @@ module link_parser
           end
 
           S_RESPOND_CRC: begin
-            if (tx_push) state <= S_TX_WAIT;
+            if (tx_ready && !crc_load_valid) state <= S_TX_WAIT;
           end
 
-          // a transfer is complete when the chip has taken the last word of its response
+          // a transfer is complete when the chip has taken the last word of its response. a delay
+          // written by it moves only then, before the next header is read, and a loss cancels it
           S_TX_WAIT: begin
             if (tx_empty) begin
               if (lost) begin
                 response_lost <= tx_dropped;
                 state         <= S_REPORT;
+              end else if (delay_pending) begin
+                state <= S_DELAY_MOVE;
               end else if (hunt_after) begin
                 // a bad frame is followed by a fresh sync frame of the card's own, then the hunt
+                search_armed    <= 1'b0;
                 sequence_number <= sequence_number + 1'b1;
                 sync0           <= {SYNC0_HIGH, sequence_number + 1'b1};
                 send_event      <= 1'b0;
@@ -877,6 +1078,45 @@ module link_parser
               in_progress <= 1'b0;
             end
           end
+
+          S_DELAY_MOVE: begin
+            if (!delay_busy) state <= S_IDLE;
+          end
+
+          // delay search: at each value the words are granted and counted only once the move has
+          // ended, so no word sampled at the last value is counted for the next. a search that
+          // found no value starts the count again, and one that found a value leaves a trial and
+          // an ordinary hunt
+          S_SEARCH_MOVE: begin
+            if (lost) begin
+              state <= S_REPORT;
+            end else if (!delay_busy) begin
+              matched <= '0;
+              if (search_active) begin
+                state <= S_SEARCH_GRANT;
+              end else begin
+                search_armed <= !search_found;
+                hunt_open    <= '0;
+                state        <= S_HUNT;
+              end
+            end
+          end
+
+          S_SEARCH_GRANT: state <= S_SEARCH_TAKE;
+
+          S_SEARCH_TAKE: begin
+            if (lost) begin
+              state <= S_REPORT;
+            end else if (rx_valid) begin
+              if (search_words == 7'd63) state <= S_SEARCH_NEXT;
+              if (matched == 3'd1 && rx_data == SYNC1)      matched <= 3'd2;
+              else if (matched == 3'd2 && rx_data == SYNC2) matched <= 3'd3;
+              else if (matched == 3'd3 && rx_data == sync0) matched <= '0;
+              else matched <= (rx_data == sync0) ? 3'd1 : 3'd0;
+            end
+          end
+
+          S_SEARCH_NEXT: state <= S_SEARCH_MOVE;
 
           // a drain started by the reset pin reports once the pin is released
           S_REPORT: begin

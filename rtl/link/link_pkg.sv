@@ -28,7 +28,7 @@ package link_pkg;
 
   // registers
   localparam logic [31:0] ID_VALUE      = 32'h46444B31;
-  localparam logic [31:0] VERSION_VALUE = 32'h00040000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00050000;
 
   localparam logic [7:0] REG_ID                = 8'h00;
   localparam logic [7:0] REG_VERSION           = 8'h01;
@@ -58,6 +58,47 @@ package link_pkg;
   localparam logic [7:0] REG_FRAME_ERROR_COUNT = 8'h1F;
   localparam logic [7:0] REG_LINK_TIMEOUT_COUNT = 8'h20;
   localparam logic [7:0] REG_ENGINE_TIMEOUT_COUNT = 8'h21;
+  localparam logic [7:0] REG_BUILD_ID          = 8'h22;
+  localparam logic [7:0] REG_SDRAM_PHASE       = 8'h23;
+  localparam logic [7:0] REG_MEMTEST_BASE      = 8'h24;
+  localparam logic [7:0] REG_MEMTEST_WORDS     = 8'h25;
+  localparam logic [7:0] REG_MEMTEST_SEED      = 8'h26;
+  localparam logic [7:0] REG_MEMTEST_START     = 8'h27;
+  localparam logic [7:0] REG_MEMTEST_STATUS    = 8'h28;
+  localparam logic [7:0] REG_MEMTEST_ERRORS    = 8'h29;
+  localparam logic [7:0] REG_MEMTEST_FAIL_ADDRESS = 8'h2A;
+  localparam logic [7:0] REG_MEMTEST_FAIL_DATA = 8'h2B;
+  localparam logic [7:0] REG_MEMTEST_FAIL_LINES = 8'h2C;
+
+  // bridge delay registers, answered in the bridge domain by the parser
+  localparam logic [7:0] REG_BRIDGE_DELAY      = 8'h30;
+  localparam logic [7:0] REG_BRIDGE_DELAY_CONFIRM = 8'h31;
+  localparam logic [7:0] REG_BRIDGE_DELAY_CONFIRMED = 8'h32;
+  localparam logic [7:0] REG_BRIDGE_DELAY_STATE = 8'h33;
+
+  // MEMTEST_STATUS result
+  localparam logic [2:0] MEMTEST_NONE        = 3'd0;
+  localparam logic [2:0] MEMTEST_RUNNING     = 3'd1;
+  localparam logic [2:0] MEMTEST_RESET       = 3'd4;
+  localparam int BIT_MEMTEST_LINES = 4;
+
+  // MEMTEST_START data
+  localparam int BIT_ADDRESS_LINES = 0;
+
+  // BRIDGE_DELAY_STATE
+  localparam int BIT_DELAY_TRIAL        = 0;
+  localparam int BIT_DELAY_SEARCH_TRIAL = 1;
+  localparam int BIT_DELAY_MOVING       = 2;
+  localparam int BIT_DELAY_SEARCH_LOW   = 8;   // 7 bits
+  localparam int BIT_DELAY_SEARCH_HIGH  = 16;  // 7 bits
+  localparam int BIT_DELAY_LOW_OPEN     = 24;
+  localparam int BIT_DELAY_HIGH_OPEN    = 25;
+  localparam int BIT_DELAY_SEARCH_FOUND = 26;
+  localparam int BIT_DELAY_SEARCHED     = 31;
+
+  // bridge input delay and sdram clock phase
+  localparam logic [6:0] DELAY_BUILD_VALUE = 7'd108;
+  localparam int DELAY_MARGIN_STEPS = 40;
 
   // CONTROL bits
   localparam int BIT_STREAM = 0;
@@ -88,11 +129,14 @@ package link_pkg;
   localparam int BIT_ENGINE_TIMEOUT = 27;
   localparam int BIT_FRAME_ERROR   = 28;
   localparam int BIT_ORDER_ERROR   = 29;
+  localparam int BIT_DELAY_REVERT  = 30;
+  localparam int BIT_BRINGUP_BUSY  = 31;
   localparam logic [31:0] STICKY_MASK = (32'd1 << BIT_RUN_ERROR) | (32'd1 << BIT_LINK_LOSS)
                                       | (32'd1 << BIT_SDRAM_ERROR) | (32'd1 << BIT_WINDOW_MISS)
                                       | (32'd1 << BIT_WINDOW_ERROR) | (32'd1 << BIT_GEOMETRY_ERROR)
                                       | (32'd1 << BIT_LINK_TIMEOUT) | (32'd1 << BIT_ENGINE_TIMEOUT)
-                                      | (32'd1 << BIT_FRAME_ERROR) | (32'd1 << BIT_ORDER_ERROR);
+                                      | (32'd1 << BIT_FRAME_ERROR) | (32'd1 << BIT_ORDER_ERROR)
+                                      | (32'd1 << BIT_DELAY_REVERT);
 
   // ownership states
   localparam logic [1:0] BUFFER_HOST      = 2'd0;
@@ -147,7 +191,10 @@ package link_pkg;
     logic [7:0] tag;
   } loss_info_t;
 
+  // search_armed is clear only when the loss reported was a failed request check, so that an
+  // ordinary frame error with a long payload behind it never starts the delay search
   typedef struct packed {
+    logic        search_armed;
     logic        loss;
     loss_info_t  info;
     logic [15:0] sequence_number;

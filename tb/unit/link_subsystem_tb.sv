@@ -40,8 +40,18 @@ module link_subsystem_tb #(
   logic        pin_rd_n = 1, pin_wr_n = 1, pin_oe_n = 1, pin_data_oe = 0;
   logic        chip_rxf_n, chip_txe_n;
 
+  // the input delay element of the top level: words sampled outside the passing delay values of
+  // the board get random bits
+  int delay_value = int'(DELAY_BUILD_VALUE);
+  int delay_pass_low = 0, delay_pass_high = 127;
+  bit delay_good;
+
+  assign delay_good = delay_value >= delay_pass_low && delay_value <= delay_pass_high;
+
+  always @(posedge dut.delay_move) delay_value += dut.delay_direction ? -1 : 1;
+
   always @(posedge clk_bridge) begin
-    bd_data_i   <= bus;
+    bd_data_i   <= delay_good ? bus : bus ^ ($urandom() | 32'd1);
     bd_rxf_n_i  <= chip_rxf_n;
     bd_txe_n_i  <= chip_txe_n;
     pin_rd_n    <= bd_rd_n_o;
@@ -112,8 +122,14 @@ module link_subsystem_tb #(
   end
   assign bridge_side_rst_n = rst_bridge_n && !(|flush_stretch);
 
+  // cmd_block keeps the command crossing from taking a command
+  bit   cmd_block = 0;
+  logic cmd_fifo_ready;
+
+  assign dma_cmd_ready = cmd_fifo_ready && !cmd_block;
+
   async_fifo #(.WIDTH(47), .DEPTH_LOG2(2)) cmd_fifo (
-    .wr_clk(clk_bridge), .wr_rst_n(bridge_side_rst_n), .wr_valid(dma_cmd_valid), .wr_ready(dma_cmd_ready),
+    .wr_clk(clk_bridge), .wr_rst_n(bridge_side_rst_n), .wr_valid(dma_cmd_valid && !cmd_block), .wr_ready(cmd_fifo_ready),
     .wr_data({dma_cmd_number, dma_cmd_write, dma_cmd_addr, dma_cmd_len}), .wr_free(spare_free_cmd[2:0]), .wr_open(bridge_open[0]),
     .rd_clk(clk_sdram), .rd_rst_n(rst_sdram_n), .rd_valid(s_cmd_valid), .rd_ready(s_cmd_ready),
     .rd_data(s_cmd), .rd_count(spare_count_cmd[2:0]), .rd_open(sdram_open[0]));
@@ -146,7 +162,7 @@ module link_subsystem_tb #(
 
   // faults for the link bound: a channel that stops, one that also ignores the abort, a lost
   // completion, and a stale completion with another command number ahead of the right one
-  bit          dma_stuck = 0, ignore_abort = 0, drop_done = 0, stale_done = 0;
+  bit          dma_stuck = 0, ignore_abort = 0, drop_done = 0, stale_done = 0, lose_last_word = 0;
   int          stuck_after = 0;
   logic [3:0]  dma_number;
   logic [1:0]  abort_at_sdram;
@@ -240,7 +256,13 @@ module link_subsystem_tb #(
           end
           dma_count <= dma_count + 1;
         end
-        if ((!s_rdata_valid || s_rdata_ready) && dma_issued < dma_length
+        // a read word lost in the sdram domain: the completion says all words went out
+        if (lose_last_word && (!s_rdata_valid || s_rdata_ready) && dma_issued == dma_length - 1) begin
+          lose_last_word = 0;
+          s_rdata_valid <= 0;
+          dma_issued    <= dma_issued + 1;
+          dma_finish(2'd0, dma_length);
+        end else if ((!s_rdata_valid || s_rdata_ready) && dma_issued < dma_length
             && !(dma_fail_after >= 0 && dma_issued >= dma_fail_after) && !(dma_stuck && dma_issued >= stuck_after)
             && $urandom_range(0, 99) >= dma_stall_percent) begin
           s_rdata_valid <= 1;
@@ -350,6 +372,14 @@ module link_subsystem_tb #(
 
   function automatic logic [31:0] request_header(input logic [3:0] op, input logic [7:0] tag, input logic [15:0] len);
     return {op, 4'd0, tag, len};
+  endfunction
+
+  // a memory write without its crc word: header, address, header check word, payload
+  function automatic void write_request(output logic [31:0] frame [$], input logic [7:0] tag,
+                                        input logic [31:0] address, input logic [31:0] words [$]);
+    logic [31:0] header;
+    header = request_header(OP_MEM_WRITE, tag, 16'(words.size()));
+    frame  = {header, address, ~crc_update(crc_update('1, header), address), words};
   endfunction
 
   // a request with its crc word. flip_mask, when set, is applied to word flip_index of the next
@@ -464,7 +494,7 @@ module link_subsystem_tb #(
     logic [15:0] len;
     logic [31:0] frame [$];
     tag = next_tag++;
-    frame = {request_header(OP_MEM_WRITE, tag, 16'(words.size())), address, words};
+    write_request(frame, tag, address, words);
     send_frame(frame);
     response(OP_MEM_WRITE, tag, status, len);
     expect_crc("memory write response");
@@ -660,6 +690,31 @@ module link_subsystem_tb #(
 
   // sdram resets raised by the link
   int sdram_resets = 0;
+
+  // delay searches started by the parser
+  int delay_searches = 0;
+  always @(posedge clk_bridge) if (dut.u_parser.search_start) delay_searches++;
+
+  // delay moves: MOVE high for one cycle with DIRECTION settled a cycle before it rises, and no
+  // read strobe or transmit word on the pins from three cycles before a rise to eight after a fall
+  int   move_violations = 0, strobe_quiet = 0, after_move = 0, delay_moves = 0;
+  logic move_seen = 0, direction_seen = 0;
+
+  always @(posedge clk_bridge) begin
+    automatic bit strobe = !bd_rd_n_o || !bd_wr_n_o;
+    if (dut.delay_move) begin
+      delay_moves++;
+      if (move_seen) move_violations++;
+      if (dut.delay_direction !== direction_seen) move_violations++;
+      if (strobe_quiet < 3 || strobe) move_violations++;
+    end
+    if (strobe && after_move > 0) move_violations++;
+    if (move_seen && !dut.delay_move) after_move = 8;
+    else if (after_move > 0) after_move--;
+    strobe_quiet   = strobe ? 0 : strobe_quiet + 1;
+    move_seen      = dut.delay_move;
+    direction_seen = dut.delay_direction;
+  end
   always @(posedge dut.link_sdram_reset) sdram_resets++;
 
   // loss detection time
@@ -741,7 +796,7 @@ module link_subsystem_tb #(
     host_sync();
     if (~crc_update('1, 32'd0) !== 32'h2144_DF1C) fail("bench crc of the word 0 is not 2144DF1C");
     expect_read(REG_ID, ID_VALUE, "ID");
-    expect_read(REG_VERSION, 32'h0004_0000, "VERSION");
+    expect_read(REG_VERSION, 32'h0005_0000, "VERSION");
     expect_read(REG_CONTROL, 32'd0, "CONTROL after power-up");
     if (!ONE_WORD_TX) expect_write(REG_CONTROL, 32'd1 << BIT_STREAM, STATUS_OK, "CONTROL streaming");
     check("power-up sync and identification");
@@ -753,7 +808,7 @@ module link_subsystem_tb #(
     if (value[BIT_CLOCK_PRESENT] !== 1'b1) fail("bridge clock not present");
     expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "ERROR_CLEAR");
     expect_write(REG_ID, 32'd0, STATUS_BAD_ADDRESS, "write to ID");
-    expect_write(8'h30, 32'd0, STATUS_BAD_ADDRESS, "write to index 0x30");
+    expect_write(8'h34, 32'd0, STATUS_BAD_ADDRESS, "write to index 0x34");
     reg_read(REG_COMMIT, status, value);
     if (status !== STATUS_BAD_ADDRESS) fail("read of COMMIT accepted");
     expect_read(REG_LOSS_COUNT, 32'd0, "LOSS_COUNT");
@@ -1186,15 +1241,16 @@ module link_subsystem_tb #(
     expect_read(REG_BUF1_DROP_LO, BUFFER1_BASE + 32'h8000, "BUF1_DROP_LO");
     expect_read(REG_BUF1_DROP_HI, BUFFER1_BASE + 32'h8000 + 32'd3000, "BUF1_DROP_HI");
     expect_write(REG_COMMIT, 32'd1, STATUS_INCOMPLETE, "commit of the incomplete buffer");
-    // two halves over the range leave the mark, one whole write clears it
+    // the upper half first leaves the mark, because it starts above the mark's low end. the lower
+    // half then raises the low end, and one whole write clears it
     begin
       automatic logic [31:0] half [$];
-      half = words[0:1499];
-      mem_write(BUFFER1_BASE + 32'h8000, half, status, other_tag);
       half = words[1500:2999];
       mem_write(BUFFER1_BASE + 32'h8000 + 32'd1500, half, status, other_tag);
+      half = words[0:1499];
+      mem_write(BUFFER1_BASE + 32'h8000, half, status, other_tag);
       read_status(value);
-      if (!value[BIT_BUF1_INCOMPLETE]) fail("mark cleared by two partial writes");
+      if (!value[BIT_BUF1_INCOMPLETE]) fail("mark cleared by two partial writes in reverse order");
     end
     mem_write(BUFFER1_BASE + 32'h8000, words, status, tag);
     if (status !== STATUS_OK) fail($sformatf("resent write: status %0d", status));
@@ -1281,7 +1337,7 @@ module link_subsystem_tb #(
       mem_write(32'h71000, words, status, other_tag);
       begin
         automatic int start_count = chip.taken;
-        wait (chip.taken >= start_count + 203);
+        wait (chip.taken >= start_count + 204);
         stop_bridge_clock(4000);
       end
     join_any
@@ -1362,9 +1418,9 @@ module link_subsystem_tb #(
     tag = next_tag++;
     begin
       automatic int start_count = dma_words_written;
-      send({OP_MEM_WRITE, 4'd0, tag, 16'd3000});
-      send(VOLUME_BASE + 32'h40000);
-      foreach (words[i]) send(words[i]);
+      automatic logic [31:0] frame [$];
+      write_request(frame, tag, VOLUME_BASE + 32'h40000, words);
+      foreach (frame[i]) send(frame[i]);
       wait (dma_words_written >= start_count + 600);
       stop_bridge_clock(6000);
     end
@@ -1481,7 +1537,7 @@ module link_subsystem_tb #(
     begin
       automatic int start_count = chip.sent;
       automatic logic [31:0] frame [$];
-      frame = {request_header(OP_MEM_WRITE, tag, 16'd200), BUFFER1_BASE + 32'h40000, words};
+      write_request(frame, tag, BUFFER1_BASE + 32'h40000, words);
       send_frame(frame);
       wait (chip.sent >= start_count + 1);
       dma_fail_after = -1;
@@ -1586,8 +1642,8 @@ module link_subsystem_tb #(
       tag = next_tag++;
       begin
         automatic logic [31:0] frame [$];
-        frame = {request_header(OP_MEM_WRITE, tag, 16'd300), 32'h66000, words};
-        flip_index = 2 + 100;
+        write_request(frame, tag, 32'h66000, words);
+        flip_index = 3 + 100;
         flip_mask  = 32'h0001_0000;
         send_frame(frame);
         frame = {request_header(OP_REG_WRITE, next_tag, 16'd1), 32'(REG_COMMIT), 32'd0};
@@ -1609,12 +1665,12 @@ module link_subsystem_tb #(
 
       // a refused write is checked too, on the words it drops
       tag = next_tag++;
-      flip_index = 3;
+      flip_index = 4;
       flip_mask  = 32'h4;
       pattern(words, 8, 32'hF1F1_0000);
       begin
         automatic logic [31:0] frame [$];
-        frame = {request_header(OP_MEM_WRITE, tag, 16'd8), MEMORY_END, words};
+        write_request(frame, tag, MEMORY_END, words);
         send_frame(frame);
       end
       expect_frame_loss(tag, "refused write with a flipped payload bit");
@@ -1858,13 +1914,311 @@ module link_subsystem_tb #(
     end
     check("transmit order error: trailer status 8 and ORDER_ERROR");
 
+    // header check: a write whose length, address or header check word was hit moves no word,
+    // leaves no mark, and the COMMIT behind it is not executed
+    expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "clear before the header check cases");
+    begin
+      automatic logic [31:0] frame [$];
+      automatic logic [31:0] frame_errors, losses;
+      automatic int written_before;
+      read_status(value);
+      if (value[BIT_BUF0_STATE +: 2] !== BUFFER_HOST || value[BIT_BUF0_INCOMPLETE])
+        fail($sformatf("buffer 0 not free before the header check cases, STATUS %08x", value));
+      reg_read(REG_FRAME_ERROR_COUNT, status, frame_errors);
+      reg_read(REG_LOSS_COUNT, status, losses);
+      for (int hit = 0; hit < 3; hit++) begin
+        automatic string what = hit == 0 ? "address" : hit == 1 ? "length" : "header check word";
+        pattern(words, 200, 32'h4EC0_0000 + 32'(hit));
+        written_before = dma_words_written;
+        tag = next_tag++;
+        write_request(frame, tag, 32'h7A000, words);
+        flip_index = hit == 0 ? 1 : hit == 1 ? 0 : 2;
+        flip_mask  = hit == 0 ? 32'h1000 : hit == 1 ? 32'h8 : 32'h8000_0000;
+        send_frame(frame);
+        frame = {request_header(OP_REG_WRITE, next_tag, 16'd1), 32'(REG_COMMIT), 32'd0};
+        next_tag++;
+        send_frame(frame);
+        expect_frame_loss(tag, {"write with a flipped ", what});
+        if (dma_words_written != written_before)
+          fail($sformatf("write with a flipped %s: %0d words written", what, dma_words_written - written_before));
+        if (memory.exists(25'h7A000) || memory.exists(25'h7B000)) fail($sformatf("write with a flipped %s landed", what));
+        read_status(value);
+        if (value[BIT_BUF0_STATE +: 2] !== BUFFER_HOST) fail($sformatf("COMMIT behind a flipped %s acted", what));
+        if (value[BIT_BUF0_INCOMPLETE]) fail($sformatf("write with a flipped %s marked, STATUS %08x", what, value));
+      end
+      expect_read(REG_FRAME_ERROR_COUNT, frame_errors + 32'd3, "FRAME_ERROR_COUNT after the header check cases");
+      expect_read(REG_LOSS_COUNT, losses, "LOSS_COUNT unchanged by header check failures");
+      read_status(value);
+      if (!value[BIT_FRAME_ERROR] || value[BIT_LINK_LOSS])
+        fail($sformatf("header check failures: FRAME_ERROR and not LINK_LOSS expected, STATUS %08x", value));
+      mem_write(32'h7A000, words, status, tag);
+      if (status !== STATUS_OK) fail($sformatf("write after the header check cases: status %0d", status));
+      expect_memory(32'h7A000, words, "read back after the header check cases");
+      expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "clear after the header check cases");
+    end
+    check("header check failures move nothing");
+
+    // bring-up busy: memory transfers answer 1 at the parser, registers answer as usual
+    force dut.u_parser.bringup_busy = 1'b1;
+    begin
+      automatic int written_before = dma_words_written;
+      pattern(words, 40, 32'hB0B0_1111);
+      mem_write(32'h7C000, words, status, tag);
+      if (status !== STATUS_REFUSED) fail($sformatf("write during bring-up: status %0d", status));
+      mem_read(32'h7A000, 8, status, other);
+      if (status !== STATUS_REFUSED) fail($sformatf("read during bring-up: status %0d", status));
+      if (dma_words_written != written_before) fail("a write during bring-up moved words");
+      expect_read(REG_ID, ID_VALUE, "ID during bring-up");
+      expect_read(REG_BRIDGE_DELAY, 32'(DELAY_BUILD_VALUE), "BRIDGE_DELAY during bring-up");
+    end
+    release dut.u_parser.bringup_busy;
+    read_status(value);
+    if (value[BIT_BUF0_INCOMPLETE]) fail("a write refused during bring-up left a mark");
+    mem_write(32'h7C000, words, status, tag);
+    if (status !== STATUS_OK) fail($sformatf("write after bring-up: status %0d", status));
+    check("memory transfers refused during bring-up");
+
+    // link bound while the command crossing never takes the command: status 7, no sdram reset,
+    // no mark, and no sdram error
+    begin
+      automatic int sdram_resets_before = sdram_resets, written_before = dma_words_written;
+      automatic logic [31:0] timeouts;
+      automatic logic [15:0] len;
+      reg_read(REG_LINK_TIMEOUT_COUNT, status, timeouts);
+      pattern(words, 64, 32'hC0C0_0000);
+      cmd_block = 1;
+      mem_write(32'h7D000, words, status, tag);
+      if (status !== STATUS_LINK_TIMEOUT) fail($sformatf("write whose command never crossed: status %0d", status));
+      tag = next_tag++;
+      send_frame('{{OP_MEM_READ, 4'd0, tag, 16'd64}, 32'h7A000});
+      response(OP_MEM_READ, tag, status, len);
+      expect_crc("read whose command never crossed");
+      if (status !== STATUS_LINK_TIMEOUT) fail($sformatf("read whose command never crossed: status %0d", status));
+      cmd_block = 0;
+      if (sdram_resets != sdram_resets_before) fail("a command that never crossed raised an sdram reset");
+      if (dma_words_written != written_before) fail("a write whose command never crossed moved words");
+      expect_read(REG_LINK_TIMEOUT_COUNT, timeouts + 32'd2, "LINK_TIMEOUT_COUNT after two commands that never crossed");
+      read_status(value);
+      if (!value[BIT_LINK_TIMEOUT] || value[BIT_SDRAM_ERROR] || value[BIT_BUF0_INCOMPLETE])
+        fail($sformatf("commands that never crossed: LINK_TIMEOUT only expected, STATUS %08x", value));
+      mem_write(32'h7D000, words, status, tag);
+      if (status !== STATUS_OK) fail($sformatf("write after the commands that never crossed: status %0d", status));
+      expect_memory(32'h7D000, words, "read back after the commands that never crossed");
+      expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "clear after the commands that never crossed");
+    end
+    check("link bound on a command that never crossed");
+
+    // link bound after the read's completion was taken, with its last word lost: trailer status 7,
+    // no sdram reset
+    begin
+      automatic int sdram_resets_before = sdram_resets;
+      automatic logic [31:0] timeouts;
+      reg_read(REG_LINK_TIMEOUT_COUNT, status, timeouts);
+      pattern(words, 100, 32'hC1C1_0000);
+      mem_write(32'h7E000, words, status, tag);
+      lose_last_word = 1;
+      mem_read(32'h7E000, 100, status, other);
+      if (status !== STATUS_OK || other.size() != 100) fail($sformatf("read with a lost word: status %0d", status));
+      else begin
+        if (read_outcome !== STATUS_LINK_TIMEOUT || read_good != 16'd99)
+          fail($sformatf("read with a lost word: trailer status %0d good count %0d", read_outcome, read_good));
+        foreach (other[i]) if (other[i] !== (i < 99 ? words[i] : 32'd0)) begin
+          fail($sformatf("read with a lost word: word %0d is %08x", i, other[i]));
+          break;
+        end
+      end
+      if (sdram_resets != sdram_resets_before) fail("the bound after a taken completion raised an sdram reset");
+      expect_read(REG_LINK_TIMEOUT_COUNT, timeouts + 32'd1, "LINK_TIMEOUT_COUNT after the lost word");
+      read_status(value);
+      if (!value[BIT_LINK_TIMEOUT] || value[BIT_SDRAM_ERROR])
+        fail($sformatf("lost read word: LINK_TIMEOUT and no SDRAM_ERROR expected, STATUS %08x", value));
+      expect_memory(32'h7E000, words, "read again after the lost word");
+      expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "clear after the lost word");
+    end
+    check("link bound after the read completion was taken");
+
+    // bridge delay registers, a move after the response and its confirmation
+    expect_read(REG_BRIDGE_DELAY, 32'd108, "BRIDGE_DELAY after power-up");
+    expect_read(REG_BRIDGE_DELAY_CONFIRMED, 32'd108, "BRIDGE_DELAY_CONFIRMED after power-up");
+    expect_read(REG_BRIDGE_DELAY_STATE, 32'd0, "BRIDGE_DELAY_STATE after power-up");
+    reg_read(REG_BRIDGE_DELAY_CONFIRM, status, value);
+    if (status !== STATUS_BAD_ADDRESS) fail($sformatf("read of BRIDGE_DELAY_CONFIRM: status %0d", status));
+    expect_write(REG_BRIDGE_DELAY_CONFIRMED, 32'd108, STATUS_BAD_ADDRESS, "write to BRIDGE_DELAY_CONFIRMED");
+    expect_write(REG_BRIDGE_DELAY_STATE, 32'd0, STATUS_BAD_ADDRESS, "write to BRIDGE_DELAY_STATE");
+    expect_write(REG_BRIDGE_DELAY, 32'd128, STATUS_BAD_ADDRESS, "BRIDGE_DELAY 128");
+    expect_write(REG_BRIDGE_DELAY_CONFIRM, 32'd108, STATUS_REFUSED, "confirm with no trial");
+    expect_write(REG_BRIDGE_DELAY, 32'd100, STATUS_OK, "BRIDGE_DELAY 100");
+    #10000;
+    if (delay_value != 100) fail($sformatf("delay element at %0d after a write of 100", delay_value));
+    expect_read(REG_BRIDGE_DELAY, 32'd100, "BRIDGE_DELAY after the move");
+    expect_read(REG_BRIDGE_DELAY_CONFIRMED, 32'd108, "BRIDGE_DELAY_CONFIRMED during the trial");
+    expect_read(REG_BRIDGE_DELAY_STATE, 32'd1 << BIT_DELAY_TRIAL, "BRIDGE_DELAY_STATE during the trial");
+    expect_write(REG_BRIDGE_DELAY_CONFIRM, 32'd99, STATUS_BAD_ADDRESS, "confirm of another value");
+    expect_write(REG_BRIDGE_DELAY_CONFIRM, 32'd100, STATUS_OK, "confirm 100");
+    expect_read(REG_BRIDGE_DELAY_STATE, 32'd0, "BRIDGE_DELAY_STATE after the confirm");
+    expect_read(REG_BRIDGE_DELAY_CONFIRMED, 32'd100, "BRIDGE_DELAY_CONFIRMED after the confirm");
+    pattern(words, 500, 32'hDE1A_0000);
+    mem_write(32'h7F000, words, status, tag);
+    expect_memory(32'h7F000, words, "read back at delay 100");
+    if (delay_moves != 8) fail($sformatf("%0d delay steps for a move of 8", delay_moves));
+    check("bridge delay registers, move and confirm");
+
+    // a trial left unconfirmed reverts at its bound through the loss path. the bound counter is
+    // advanced close to its end, so the case does not wait 21 ms
+    begin
+      automatic logic [31:0] losses;
+      reg_read(REG_LOSS_COUNT, status, losses);
+      expect_write(REG_BRIDGE_DELAY, 32'd90, STATUS_OK, "BRIDGE_DELAY 90");
+      tag = next_tag - 1;
+      wait (dut.u_parser.u_delay.trial);
+      @(posedge clk_bridge);
+      force dut.u_parser.u_delay.trial_count = 22'h1F_F000;
+      @(posedge clk_bridge);
+      release dut.u_parser.u_delay.trial_count;
+      hunt_card_sync(got_sync, got_event, executed, delivered);
+      if (!got_sync || !got_event) fail("no sync frame and loss event at the trial bound");
+      else if (executed !== event_word(1, 0, tag) || delivered !== event_word(1, 0, tag))
+        fail($sformatf("event at the trial bound %08x %08x, expected tag %0d complete", executed, delivered, tag));
+      host_sync();
+      if (delay_value != 100) fail($sformatf("delay element at %0d after the trial bound", delay_value));
+      expect_read(REG_BRIDGE_DELAY, 32'd100, "BRIDGE_DELAY after the trial bound");
+      expect_read(REG_BRIDGE_DELAY_STATE, 32'd0, "BRIDGE_DELAY_STATE after the trial bound");
+      expect_read(REG_LOSS_COUNT, losses + 32'd1, "LOSS_COUNT after the trial bound");
+      read_status(value);
+      if (!value[BIT_DELAY_REVERT] || !value[BIT_LINK_LOSS])
+        fail($sformatf("trial bound: DELAY_REVERT and LINK_LOSS expected, STATUS %08x", value));
+      expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "clear after the trial bound");
+      read_status(value);
+      if (value[BIT_DELAY_REVERT]) fail("DELAY_REVERT not cleared");
+    end
+    check("unconfirmed trial reverted at its bound");
+
+    // a trial cut by a clock stop is reverted when the bridge side restarts
+    begin
+      expect_write(REG_BRIDGE_DELAY, 32'd95, STATUS_OK, "BRIDGE_DELAY 95");
+      tag = next_tag - 1;
+      wait (dut.u_parser.u_delay.trial);
+      #2000;
+      stop_bridge_clock(6000);
+      hunt_card_sync(got_sync, got_event, executed, delivered);
+      if (!got_sync || !got_event) fail("no sync frame and loss event after a stop during a trial");
+      host_sync();
+      if (delay_value != 100) fail($sformatf("delay element at %0d after a stop during a trial", delay_value));
+      expect_read(REG_BRIDGE_DELAY, 32'd100, "BRIDGE_DELAY after a stop during a trial");
+      expect_read(REG_BRIDGE_DELAY_STATE, 32'd0, "BRIDGE_DELAY_STATE after a stop during a trial");
+      read_status(value);
+      if (!value[BIT_DELAY_REVERT]) fail($sformatf("stop during a trial: DELAY_REVERT expected, STATUS %08x", value));
+      expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "clear after the stop during a trial");
+    end
+    check("trial cut by a clock stop reverted on restart");
+
+    // a clock stop before the chip takes the response of a delay write cancels the move
+    begin
+      automatic logic [31:0] frame [$];
+      chip.tx_stall_percent = 100;
+      chip.tx_stall_min     = 1000000;
+      tag = next_tag++;
+      frame = {request_header(OP_REG_WRITE, tag, 16'd1), 32'(REG_BRIDGE_DELAY), 32'd80};
+      send_frame(frame);
+      wait (dut.u_parser.u_delay.move_pending);
+      #1000;
+      stop_bridge_clock(6000);
+      chip.tx_stall_percent = 3;
+      chip.tx_stall_min     = 5;
+      chip.tx_stall_left    = 0;
+      hunt_card_sync(got_sync, got_event, executed, delivered);
+      if (!got_sync || !got_event) fail("no sync frame and loss event after a stop before the delay response");
+      else if (executed !== event_word(1, 0, tag) || delivered !== event_word(1, 1, tag))
+        fail($sformatf("event after a stop before the delay response %08x %08x, expected tag %0d executed, not sent",
+                       executed, delivered, tag));
+      host_sync();
+      if (delay_value != 100) fail($sformatf("delay element at %0d after a cancelled move", delay_value));
+      expect_read(REG_BRIDGE_DELAY, 32'd100, "BRIDGE_DELAY after a cancelled move");
+      expect_read(REG_BRIDGE_DELAY_STATE, 32'd0, "BRIDGE_DELAY_STATE after a cancelled move");
+      read_status(value);
+      if (value[BIT_DELAY_REVERT]) fail($sformatf("a cancelled move set DELAY_REVERT, STATUS %08x", value));
+      expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "clear after the cancelled move");
+    end
+    check("delay move cancelled by a stop before its response");
+
+    // a failed header check with a long payload behind it never starts the delay search, because
+    // its hunt is not armed
+    begin
+      automatic logic [31:0] frame [$];
+      automatic int searches_before = delay_searches;
+      pattern(words, 4, 32'hFA11_0000);
+      tag = next_tag++;
+      write_request(frame, tag, 32'h7A000, words);
+      frame[0][15:0] = 16'hFFFF;
+      frame[2] = ~frame[2];
+      foreach (frame[i]) send(frame[i]);
+      for (int i = 0; i < (1 << 17) + 4096; i++) send(32'h5A5A_0000 ^ 32'(i));
+      hunt_card_sync(got_sync, got_event, executed, delivered);
+      if (!got_sync || !got_event || executed !== event_word(1, 1, tag, 1))
+        fail("no frame loss event for the header check before the long payload");
+      wait (chip.host_to_card.size() == 0);
+      #5000;
+      host_sync();
+      expect_read(REG_ID, ID_VALUE, "ID after the long payload");
+      if (delay_searches != searches_before) fail("a frame error started the delay search");
+      expect_read(REG_BRIDGE_DELAY, 32'd100, "BRIDGE_DELAY after the long payload");
+      expect_read(REG_BRIDGE_DELAY_STATE, 32'd0, "BRIDGE_DELAY_STATE after the long payload");
+      expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "clear after the long payload");
+    end
+    check("frame error with a long payload does not start the search");
+
+    // delay search: the confirmed value fails on this board, so after a bridge reset the host
+    // repeats its sync frame until the card answers
+    begin
+      automatic bit feeding = 1;
+      automatic realtime search_start_time;
+      delay_pass_low  = 30;
+      delay_pass_high = 90;
+      bridge_rst_n = 0;
+      chip.flush();
+      #200 bridge_rst_n = 1;
+      hunt_card_sync(got_sync, got_event, executed, delivered);
+      if (!got_sync) fail("no sync frame after the bridge reset for the search");
+      search_start_time = $realtime;
+      fork
+        while (feeding) begin
+          if (chip.host_to_card.size() < 64) host_sync();
+          @(posedge clk_bridge);
+        end
+        begin
+          wait (chip.card_to_host.size() != 0 || $realtime - search_start_time > 8.0e6);
+          feeding = 0;
+        end
+      join
+      $display("  delay search answered after %0.1f us, delay at %0d", ($realtime - search_start_time) / 1000.0,
+               delay_value);
+      hunt_card_sync(got_sync, got_event, executed, delivered);
+      if (!got_sync) fail("no new sync frame after the search");
+      host_sync();
+      expect_read(REG_BRIDGE_DELAY, 32'd60, "BRIDGE_DELAY after the search");
+      expect_read(REG_BRIDGE_DELAY_STATE, (32'd1 << BIT_DELAY_TRIAL) | (32'd1 << BIT_DELAY_SEARCH_TRIAL)
+                  | (32'd30 << BIT_DELAY_SEARCH_LOW) | (32'd90 << BIT_DELAY_SEARCH_HIGH)
+                  | (32'd1 << BIT_DELAY_SEARCH_FOUND) | (32'd1 << BIT_DELAY_SEARCHED), "BRIDGE_DELAY_STATE after the search");
+      expect_write(REG_BRIDGE_DELAY_CONFIRM, 32'd60, STATUS_OK, "confirm the value found");
+      expect_read(REG_BRIDGE_DELAY_CONFIRMED, 32'd60, "BRIDGE_DELAY_CONFIRMED after the search");
+      pattern(words, 500, 32'h5EA6_0000);
+      mem_write(32'h7F000, words, status, tag);
+      expect_memory(32'h7F000, words, "read back after the search");
+      if (delay_searches != 1) fail($sformatf("%0d delay searches, expected 1", delay_searches));
+      expect_write(REG_ERROR_CLEAR, STICKY_MASK, STATUS_OK, "clear after the search");
+    end
+    check("delay search after a bridge reset");
+
+    if (move_violations != 0) fail($sformatf("%0d delay steps broke the move rules", move_violations));
+    check("delay moves only with the pins quiet");
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
     $finish;
   end
 
   initial begin
-    #20ms;
+    #40ms;
     $display("time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1);

@@ -21,12 +21,14 @@ module link_xcheck_tb;
   logic [16:0] dma_cmd_len;
   logic        cmd_start, link_lost;
   logic [1:0]  cmd_run;
+  logic        delay_move, delay_direction, pll_phase_dir, pll_phase_step;
+  logic [1:0]  pll_phase_sel;
 
   link_subsystem dut (
     .clk_core, .clk_sdram, .clk_ctrl, .clk_bridge, .pll_lock, .board_rst_n, .bridge_rst_n,
     .rst_core_n, .rst_sdram_n, .rst_ctrl_n, .rst_bridge_n,
     .bd_data_i(32'd0), .bd_rxf_n_i(1'b1), .bd_txe_n_i(1'b1), .bd_data_o, .bd_be_o, .bd_data_oe,
-    .bd_rd_n_o, .bd_wr_n_o, .bd_oe_n_o, .bd_siwu_n_o,
+    .bd_rd_n_o, .bd_wr_n_o, .bd_oe_n_o, .bd_siwu_n_o, .delay_move, .delay_direction,
     .dma_cmd_valid, .dma_cmd_ready(1'b1), .dma_cmd_write, .dma_cmd_addr, .dma_cmd_len, .dma_cmd_number,
     .dma_wdata_valid, .dma_wdata_ready(1'b1), .dma_wdata,
     .dma_rdata_valid(1'b0), .dma_rdata_ready, .dma_rdata(32'd0),
@@ -36,13 +38,13 @@ module link_xcheck_tb;
     .engine_done_crc(32'd0), .engine_done_words(32'd0),
     .cnt_window_miss(32'd0), .cnt_steps(32'd0), .cnt_run_cycles(32'd0), .cnt_stall_cycles(32'd0),
     .sdram_init_done(1'b1), .sdram_error_sticky(1'b0), .cnt_busy_cycles(32'd0), .cnt_total_cycles(32'd0),
-    .link_lost, .led, .test_point);
+    .link_lost, .pll_phase_sel, .pll_phase_dir, .pll_phase_step, .led, .test_point);
 
   // control outputs only; data buses may hold unknown values while their valid is low
-  wire [28:0] control = {rst_core_n, rst_sdram_n, rst_ctrl_n, rst_bridge_n, bd_data_oe, bd_rd_n_o,
-                         bd_wr_n_o, bd_oe_n_o, bd_siwu_n_o, bd_be_o, dma_cmd_valid, dma_wdata_valid,
-                         dma_rdata_ready, dma_done_ready, dma_abort, dma_flush, cmd_start, link_lost, led,
-                         test_point};
+  wire [34:0] control = {rst_core_n, rst_sdram_n, rst_ctrl_n, rst_bridge_n, bd_data_oe, bd_rd_n_o,
+                         bd_wr_n_o, bd_oe_n_o, bd_siwu_n_o, bd_be_o, delay_move, delay_direction,
+                         dma_cmd_valid, dma_wdata_valid, dma_rdata_ready, dma_done_ready, dma_abort, dma_flush,
+                         cmd_start, link_lost, pll_phase_sel, pll_phase_dir, pll_phase_step, led, test_point};
 
   int passed = 0, failed = 0;
 
