@@ -1,5 +1,6 @@
 SDRAM_RTL := rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_window_port.sv rtl/sdram/sdram_writeback_port.sv \
-             rtl/sdram/sdram_dma_write.sv rtl/sdram/sdram_dma_read.sv rtl/sdram/sdram_subsystem.sv
+             rtl/sdram/sdram_dma_write.sv rtl/sdram/sdram_dma_read.sv rtl/sdram/sdram_memtest.sv \
+             rtl/sdram/sdram_subsystem.sv
 SDRAM_TB := tb/unit/sdram_tb_pkg.sv tb/unit/sdram_part.sv tb/unit/sdram_tb.sv
 SDRAM_BUILD := $(BUILD)/sdram
 SDRAM_SEEDS := 1 2 3 4 5

@@ -36,17 +36,17 @@ module sdram_ctrl #(
   input  logic        req_valid,
   output logic        req_ready,
   input  logic        req_write,
-  input  logic [1:0]  req_port,
+  input  logic [2:0]  req_port,
   input  logic [21:0] req_burst,
   input  logic [7:0]  req_mask,
 
-  output logic [1:0]  wd_port,
+  output logic [2:0]  wd_port,
   output logic [2:0]  wd_index,
   input  logic [31:0] wd_data,
   output logic        wd_done,
 
   output logic        rd_valid,
-  output logic [1:0]  rd_port,
+  output logic [2:0]  rd_port,
   output logic [2:0]  rd_index,
   output logic [31:0] rd_data,
   output logic        rd_last,
@@ -121,7 +121,7 @@ module sdram_ctrl #(
 
   typedef struct packed {
     logic        write;
-    logic [1:0]  port;
+    logic [2:0]  port;
     logic [7:0]  mask;
     logic [12:0] row;
     logic [1:0]  bank;
@@ -519,10 +519,10 @@ module sdram_ctrl #(
   localparam int READ_STAGES = CAPTURE_DELAY + 2;
 
   logic [READ_STAGES-1:0] read_pipe;
-  logic [1:0] read_pipe_port [READ_STAGES];
+  logic [2:0] read_pipe_port [READ_STAGES];
   logic       read_active;
   logic [2:0] read_count;
-  logic [1:0] read_port;
+  logic [2:0] read_port;
   logic       read_first;
 
   assign read_first = read_pipe[READ_STAGES-1];

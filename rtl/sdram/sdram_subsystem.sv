@@ -61,32 +61,45 @@ module sdram_subsystem #(
   output logic [3:0]  dma_done_number,
   input  logic        link_lost,
 
+  input  logic        memtest_start = 1'b0,
+  input  logic        memtest_lines = 1'b0,
+  input  logic [24:0] memtest_base = '0,
+  input  logic [25:0] memtest_words = '0,
+  input  logic [31:0] memtest_seed = '0,
+  output logic        memtest_busy,
+  output logic        memtest_done,
+  output logic [2:0]  memtest_result,
+  output logic [31:0] memtest_errors,
+  output logic [24:0] memtest_fail_address,
+  output logic [31:0] memtest_fail_data,
+  output logic [31:0] memtest_fail_lines,
+
   output logic        init_done,
   output logic        error_sticky,
   output logic [31:0] cnt_busy_cycles,
   output logic [31:0] cnt_total_cycles
 );
 
-  localparam logic [1:0] PORT_WINDOW = 2'd0;
-  localparam logic [1:0] PORT_WRITEBACK = 2'd1;
-  localparam logic [1:0] PORT_DMA_WRITE = 2'd2;
-  localparam logic [1:0] PORT_DMA_READ = 2'd3;
+  localparam logic [2:0] PORT_WINDOW = 3'd0;
+  localparam logic [2:0] PORT_WRITEBACK = 3'd1;
+  localparam logic [2:0] PORT_DMA_WRITE = 3'd2;
+  localparam logic [2:0] PORT_DMA_READ = 3'd3;
+  localparam logic [2:0] PORT_MEMTEST = 3'd4;
 
   logic        req_valid, req_ready, req_write;
-  logic [1:0]  req_port;
+  logic [2:0]  req_port;
   logic [21:0] req_burst;
   logic [7:0]  req_mask;
   logic        wd_done;
-  logic [1:0]  wd_port;
+  logic [2:0]  wd_port;
   logic [2:0]  wd_index;
   logic [31:0] wd_data;
-  logic        rd_valid, rd_last;
-  logic [1:0]  rd_port;
+  logic        rd_window, rd_dma_read, rd_memtest, rd_last;
   logic [2:0]  rd_index;
   logic [31:0] rd_data;
   logic        busy_cycle, refresh_late;
   logic        read_valid, read_last;
-  logic [1:0]  read_port;
+  logic [2:0]  read_port;
   logic [2:0]  read_index;
   logic [31:0] read_data;
 
@@ -123,18 +136,20 @@ module sdram_subsystem #(
     .busy_cycle, .refresh_late
   );
 
-  // read words pass one register before they reach the ports
+  // read words pass one register before they reach the ports, with the port decoded ahead of it
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_valid <= 1'b0;
+      rd_window <= 1'b0;
+      rd_dma_read <= 1'b0;
+      rd_memtest <= 1'b0;
       rd_last <= 1'b0;
-      rd_port <= '0;
       rd_index <= '0;
     end else begin
-      rd_valid <= read_valid;
+      rd_window <= read_valid && read_port == PORT_WINDOW;
+      rd_dma_read <= read_valid && read_port == PORT_DMA_READ;
+      rd_memtest <= read_valid && read_port == PORT_MEMTEST;
       rd_last <= read_last;
-      rd_port <= read_port;
       rd_index <= read_index;
     end
   end
@@ -150,7 +165,7 @@ module sdram_subsystem #(
     .wreq_valid, .wreq_ready, .wreq_addr, .wreq_tag,
     .wrsp_valid, .wrsp_data, .wrsp_tag, .wrsp_err, .wrsp_free,
     .req_valid(window_req), .req_grant(window_grant), .req_burst(window_burst),
-    .rd_valid(rd_valid && rd_port == PORT_WINDOW), .rd_data, .rd_last(rd_last && rd_port == PORT_WINDOW),
+    .rd_valid(rd_window), .rd_data, .rd_last(rd_last && rd_window),
     .misaligned(window_misaligned)
   );
 
@@ -227,8 +242,26 @@ module sdram_subsystem #(
     .done_valid(dma_read_done), .done_status(dma_read_status), .done_count(dma_read_count),
     .done_number(dma_read_number),
     .req_valid(dma_read_req), .req_grant(dma_read_grant), .req_burst(dma_read_burst),
-    .rd_valid(rd_valid && rd_port == PORT_DMA_READ), .rd_index, .rd_data,
-    .rd_last(rd_last && rd_port == PORT_DMA_READ)
+    .rd_valid(rd_dma_read), .rd_index, .rd_data,
+    .rd_last(rd_last && rd_dma_read)
+  );
+
+  // port 5, memory test
+  logic        memtest_req, memtest_grant, memtest_write;
+  logic [21:0] memtest_burst;
+  logic [31:0] memtest_data;
+
+  sdram_memtest memtest (
+    .clk, .rst_n,
+    .start(memtest_start), .lines(memtest_lines), .base(memtest_base), .words(memtest_words),
+    .seed(memtest_seed), .fault(error_event),
+    .busy(memtest_busy), .done(memtest_done), .result(memtest_result), .errors(memtest_errors),
+    .fail_address(memtest_fail_address), .fail_data(memtest_fail_data), .fail_lines(memtest_fail_lines),
+    .req_valid(memtest_req), .req_grant(memtest_grant), .req_write(memtest_write),
+    .req_burst(memtest_burst),
+    .wd_index, .wd_data(memtest_data), .wd_done(wd_done && wd_port == PORT_MEMTEST),
+    .rd_valid(rd_memtest), .rd_index, .rd_data,
+    .rd_last(rd_last && rd_memtest)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -259,6 +292,7 @@ module sdram_subsystem #(
     writeback_grant = 1'b0;
     dma_write_grant = 1'b0;
     dma_read_grant = 1'b0;
+    memtest_grant = 1'b0;
     req_valid = 1'b1;
     req_write = 1'b0;
     req_port = PORT_WINDOW;
@@ -281,12 +315,22 @@ module sdram_subsystem #(
       dma_read_grant = req_ready;
       req_port = PORT_DMA_READ;
       req_burst = dma_read_burst;
+    end else if (memtest_req) begin
+      memtest_grant = req_ready;
+      req_write = memtest_write;
+      req_port = PORT_MEMTEST;
+      req_burst = memtest_burst;
     end else begin
       req_valid = 1'b0;
     end
   end
 
-  assign wd_data = wd_port == PORT_DMA_WRITE ? dma_write_data : writeback_data;
+  // the memory test is the only port with wd_port[2] set
+  always_comb begin
+    if (wd_port[2]) wd_data = memtest_data;
+    else if (wd_port == PORT_DMA_WRITE) wd_data = dma_write_data;
+    else wd_data = writeback_data;
+  end
 
   // status
   always_ff @(posedge clk or negedge rst_n) begin

@@ -65,6 +65,18 @@ module sdram_tb #(
   logic        init_done, error_sticky;
   logic [31:0] cnt_busy_cycles, cnt_total_cycles;
 
+  // the memory test stays idle in this bench
+  logic        memtest_start = 1'b0, memtest_lines = 1'b0;
+  logic [24:0] memtest_base = '0;
+  logic [25:0] memtest_words = '0;
+  logic [31:0] memtest_seed = '0;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        memtest_busy, memtest_done;
+  logic [2:0]  memtest_result;
+  logic [31:0] memtest_errors, memtest_fail_data, memtest_fail_lines;
+  logic [24:0] memtest_fail_address;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   sdram_subsystem #(
     .INIT_WAIT_PS(INIT_WAIT_CYCLES * 8000),
     .INIT_REFRESHES(INIT_REFRESHES),
