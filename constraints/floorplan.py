@@ -107,6 +107,10 @@ def output_sides(name, memo, active):
 
 
 def in_subsystem(name, source):
+    # the memory test runs alone on the bus and has no path that needs the pins, so it stays out of
+    # the region and leaves the released ports their room
+    if source == "rtl/sdram/sdram_memtest.sv" or name.startswith("card.memory.memtest."):
+        return False
     if source.startswith("rtl/sdram/") or source == "rtl/top/sdram_pads.sv":
         return True
     return name.startswith(("card.memory.", "memory_pads."))

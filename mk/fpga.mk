@@ -22,12 +22,29 @@ FPGA_READ = read_verilog -lib -specify +/ecp5/cells_sim.v; \
 
 .PHONY: synth pack pin-check pin-check-negative ooc pnr pnr-report placement-png
 
+# BUILD_ID is the commit of the checkout, or in a tree made by git archive the commit that
+# export-subst wrote into build_id.txt. the file is rewritten only when the commit changes
+BUILD_ID_FILE := $(FPGA_DIR)/build_id
+
+.PHONY: build-id
+$(BUILD_ID_FILE): build-id
+	@mkdir -p $(FPGA_DIR)
+	@if prefix=$$(git rev-parse --show-prefix 2>/dev/null) && [ -z "$$prefix" ]; then \
+	    id=$$(git rev-parse --short=8 HEAD | cut -c1-8); \
+	else \
+	    id=$$(grep -xE '[0-9a-f]{40}' build_id.txt 2>/dev/null | cut -c1-8); \
+	fi; \
+	[ -n "$$id" ] || { echo "BUILD_ID: no commit"; exit 1; }; \
+	[ "$$(cat $@ 2>/dev/null)" = "$$id" ] || echo "$$id" >$@
+
 # synthesis
 synth: $(FPGA_DIR)/synth.json
 
-$(FPGA_DIR)/synth.json: $(FPGA_SOURCES) $(FPGA_EXTRA_SOURCES) mk/fpga.mk
+$(FPGA_DIR)/synth.json: $(FPGA_SOURCES) $(FPGA_EXTRA_SOURCES) mk/fpga.mk $(BUILD_ID_FILE)
 	@mkdir -p $(FPGA_DIR)
-	@yosys -q -l $(FPGA_DIR)/synth.log -p "$(FPGA_READ) $(FPGA_SOURCES) $(FPGA_EXTRA_SOURCES) --top $(FPGA_TOP); \
+	@echo "synth: BUILD_ID $$(cat $(BUILD_ID_FILE))"
+	@yosys -q -l $(FPGA_DIR)/synth.log -p "$(FPGA_READ) $(FPGA_SOURCES) $(FPGA_EXTRA_SOURCES) --top $(FPGA_TOP) \
+	    -G BUILD_ID=32'h$$(cat $(BUILD_ID_FILE)); \
 	    synth_ecp5 -top $(FPGA_TOP) $(FPGA_SYNTH_FLAGS) -json $@.partial; \
 	    tee -q -o $(FPGA_DIR)/utilization.txt stat" >/dev/null 2>&1 \
 	    || { tail -n 30 $(FPGA_DIR)/synth.log; exit 1; }

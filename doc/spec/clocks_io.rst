@@ -26,7 +26,7 @@ bridge clock disturbs no other domain.
      - ``sdram_subsystem``: controller, arbiter, DMA channels, SDRAM I/O registers
    * - ``clk_sdram_shift``
      - PLL CLKOS2
-     - 125 MHz, 4.0 ns after ``clk_sdram``
+     - 125 MHz, 4.0 ns after ``clk_sdram`` at configuration, moved at run time in 0.25 ns steps
      - the two ODDRX1F that drive ``sd_clk``, nothing else
    * - ``clk_ctrl``
      - PLL CLKOS3
@@ -63,7 +63,7 @@ bridge clock disturbs no other domain.
      - 5
      - 0
      - 125 MHz
-     - 4.0 ns (180 degrees)
+     - 4.0 ns (180 degrees) at configuration
    * - CLKOS3
      - 10
      - 9
@@ -77,6 +77,32 @@ further CPHASE step delays it by one VCO cycle (2 ns) and each FPHASE step by an
 CLKOS and CLKOS2 share the divider 4, so the 4.0 ns between them holds whatever the zero-phase
 convention of the part. The loop filter attributes (ICP_CURRENT 12, LPF_RESISTOR 8) are those that
 ecppll gives for this VCO.
+
+Dynamic phase of CLKOS2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The PLL is built with DPHASE_SOURCE "ENABLED", so the phase of CLKOS2 can be moved at run time
+while the other outputs stay where they are. A step moves it by one eighth of the 2 ns VCO cycle
+(0.25 ns), the size of one FPHASE step, so the 8 ns period holds 32 positions on a circle. The
+SDRAM_PHASE register counts the steps from the build phase, and the phase of ``clk_sdram_shift``
+against ``clk_sdram`` is p = 4.00 ns + 0.25 ns x SDRAM_PHASE, modulo 8 ns. SDRAM_PHASE 15
+(p = 7.75 ns) therefore lies next to -16 (p = 0.00 ns). No fabric path is clocked by
+``clk_sdram_shift``, so a move changes no timed path.
+
+The control pins follow ecppll's generated template for a PLL with dynamic control. It gives the
+select of an output as its index minus one, so PHASESEL is 01 for CLKOS2. PHASEDIR 0 delays the
+output (lagging) and 1 advances it. A step is applied at the falling edge of PHASESTEP, which must
+be high for at least 5 ns, with PHASESEL and PHASEDIR settled at least 5 ns before it. The
+template gives a step of 45 degrees, which is taken here as 45 degrees of the VCO (0.25 ns) and
+not of the output. The settle time of the output after a step (1 us) and a LOCK that stays high
+through the steps are assumed. PHASELOADREG is tied low.
+
+``phase_ctrl`` drives PHASESEL, PHASEDIR and PHASESTEP from ``clk_ctrl`` registers. PHASESEL is
+held at 01. PHASEDIR is set one ``clk_ctrl`` cycle (20 ns) before PHASESTEP rises, and PHASESTEP is
+high for one cycle, so the select and direction are settled 40 ns before the falling edge and the
+pulse lasts 20 ns. After each step ``phase_ctrl`` waits 64 cycles (1.28 us) for the output to
+settle. A step takes 67 ``clk_ctrl`` cycles (1.34 us) in all. The sequence of a change, which holds
+the sdram domain in reset while the phase moves, is described under Resets.
 
 The constraints give only ``clk25`` (25 MHz) and ``bd_clk`` (100 MHz). nextpnr-ecp5 derives
 100, 125, 125 and 50 MHz for the four PLL outputs from the PLL parameters and logs each derived
@@ -230,6 +256,26 @@ of the routed design.
      - bd_clk
      - clk_ctrl
      - transmit order error
+   * - ``card.link.u_revert_xing``
+     - handshake_xing
+     - bd_clk
+     - clk_ctrl
+     - bridge input delay reverted (DELAY_REVERT)
+   * - ``card.link.u_bringup_busy``
+     - sync_bits
+     - clk_ctrl
+     - bd_clk
+     - bring-up busy level (STATUS.BRINGUP_BUSY)
+   * - ``card.link.u_memtest_start_xing``
+     - handshake_xing
+     - clk_ctrl
+     - clk_sdram
+     - memory test start with its mode, range and seed
+   * - ``card.link.u_memtest_result_xing``
+     - handshake_xing
+     - clk_sdram
+     - clk_ctrl
+     - memory test result, error count, first failing address and word, failing line mask
    * - ``card.link.u_engine_busy``
      - sync_bits
      - clk_core
@@ -333,6 +379,14 @@ Two synchronizer instances cross no clock and are not listed. ``card.link.u_pin_
 synchronizes a ``bd_clk`` register that ``bd_rst_n`` sets asynchronously, and
 ``card.link.u_reset_ctrl.u_ctrl`` takes the PLL lock and ``board_rst_n``, which launch no crossing.
 
+The dynamic phase inputs of the PLL (PHASESEL0, PHASESEL1, PHASEDIR and PHASESTEP) are driven by
+``clk_ctrl`` registers in ``card.link.u_phase_ctrl`` and are not listed. The PLL is not a fabric
+clock domain, so they are asynchronous PLL inputs, and the check does not trace paths into it.
+Their timing is given under Dynamic phase of CLKOS2. The 34 DELAYF cells on the bridge data, RXF#
+and TXE# inputs have LOADN tied high and take MOVE and DIRECTION from ``bd_clk`` registers of the
+parser, so their controls cross no clock either. A DELAYF is combinational from A to Z, as the
+DELAYG of release 1.2 was.
+
 Crossing check
 ~~~~~~~~~~~~~~
 
@@ -431,8 +485,9 @@ Each domain has its own synchronizer, with asynchronous assertion and synchronou
      - first, because the release timers of the other domains run on ``clk_ctrl``
    * - sdram
      - PLL lock low, ``board_rst_n`` low, SDRAM_RESET register, the engine bound, the second link
-       bound
-     - after ctrl and before core, so that refresh starts before the engine
+       bound, the hold of a phase change
+     - after ctrl and before core, so that refresh starts before the engine, and after a phase
+       change only once the steps are done
    * - core
      - PLL lock low, ``board_rst_n`` low, ENGINE_RESET register
      - after sdram has completed its init sequence, and after an engine reset only once every
@@ -443,7 +498,7 @@ Each domain has its own synchronizer, with asynchronous assertion and synchronou
      - on its own clock
    * - ``clk_sdram_shift``
      - none
-     - drives only the SDRAM clock pins
+     - drives only the SDRAM clock pins; its phase is kept through every reset
 
 ENGINE_RESET abandons the reconstruction and keeps SDRAM and the link alive. SDRAM_RESET reruns the
 init sequence and fails every request in flight with the error status. A crossing is always reset
@@ -483,6 +538,71 @@ the only guard.
 The I/O registers have no reset. They take their configuration values (listed in the pin and bank
 plan) when the device configures, and they follow the core logic from the first clock edge on.
 
+Phase change
+~~~~~~~~~~~~
+
+``phase_ctrl`` runs on ``clk_ctrl`` in ``link_subsystem``. When ``ctrl_regs`` accepts an SDRAM_PHASE
+write that moves the phase, it sets BRINGUP_BUSY and starts ``phase_ctrl``, which raises its hold
+level at least 8 ``clk_ctrl`` cycles later. The parser sees BRINGUP_BUSY through ``u_bringup_busy``
+before the SDRAM crossing closes. The hold is ORed with the SDRAM_RESET request at the
+``sdram_reset`` input of ``reset_ctrl``, so the sdram domain is reset as by SDRAM_RESET and stays in
+reset for as long as the hold is high. ``phase_ctrl`` waits until SDRAM_READY is clear, takes the
+step count d = (t - c) modulo 32 in -16 to 15 from the current position c to the target t, and
+issues as many steps as the magnitude of d, in the direction of its sign (PHASEDIR 0 for a positive
+d). SDRAM_PHASE moves one step, wrapped into -16 to 15, when PHASESTEP rises. After the last step
+the hold falls, ``reset_ctrl`` releases the sdram domain after its 64-cycle SDRAM hold, and the
+controller runs its warm init. ``phase_ctrl`` stays busy, and with it BRINGUP_BUSY, until
+SDRAM_READY is set again.
+
+A change of 16 steps keeps the sdram domain in reset for about 1,080 ``clk_ctrl`` cycles (21.6 us)
+and then for the 64 cycles of the SDRAM hold, about 23 us in all. The refresh gap is then about
+3,900 sdram cycles, below the 5,552 that keep every row within 64 ms (see Reset in the SDRAM
+section), but a phase outside the window can mis-sample the refreshes and commands of the init, so
+the contents are not relied upon. The bring-up operation marks both scan buffers instead (see
+Incomplete marks in the card interface description).
+
+Settings kept through resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The PLL keeps its phase and every DELAYF keeps its delay through every card reset and board reset,
+because the RST input of the PLL is tied low and the LOADN inputs of the DELAYF are tied high, so
+only configuration sets them. The registers that name those positions therefore
+have no reset at all. They take their values when the device configures and keep them through
+ENGINE_RESET, SDRAM_RESET, the engine and link bounds, every recovery of the bridge domain and
+``board_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Registers without reset
+     - Value at configuration
+   * - ``phase_ctrl``
+     - position (read as SDRAM_PHASE), state machine, goal, step and settle counter, hold,
+       PHASEDIR and PHASESTEP registers
+     - position 0, idle, hold low
+   * - ``bridge_delay``
+     - current value, confirmed value, trial and search trial flags, search results (SEARCH_LOW,
+       SEARCH_HIGH, LOW_OPEN, HIGH_OPEN, SEARCH_FOUND, SEARCHED)
+     - 108, 108, no trial, no search
+
+A phase change in progress when ``board_rst_n`` falls is not stopped. Its hold still reaches
+``reset_ctrl``, so the sdram domain stays in reset after the ctrl domain is released until the
+steps are done, and SDRAM_PHASE always names the position of the PLL. ``ctrl_regs`` is reset with
+the ctrl domain, and its BRINGUP_BUSY follows the busy level of ``phase_ctrl`` again from the
+first cycle after the release.
+
+The rest of ``bridge_delay`` (the move engine, the trial counter, the search bookkeeping and the
+MOVE, DIRECTION and ``rx_pause`` registers) is reset with the bridge domain, through a synchronizer
+of its own. ``rst_bridge_n`` sets a flag asynchronously, and the flag passes two ``bd_clk``
+registers before it resets the controller synchronously. The commands from the parser are
+registered under the same synchronized reset. An asynchronous reset could cut a MOVE pulse short
+or fall between the step of the DELAYF and the step of the current value, and the two would then
+disagree for good. In the first cycle after its reset the controller compares its settings. When a
+trial was running, or the current value differs from the confirmed one because a move or a search
+was cut short, it moves back to the confirmed value before the parser takes its start-up data, and
+a reverted trial pulses the event that sets DELAY_REVERT. A move that was still pending is dropped.
+
 Engine bound
 ~~~~~~~~~~~~
 
@@ -498,9 +618,10 @@ its notice. The reset fails the window reads still in flight. After an engine re
 meets the closed crossing, and after a run end the idle engine discards it, as it discards the
 notice of any SDRAM_RESET between runs. ``reset_ctrl`` also takes ``link_sdram_reset`` and handles
 it as SDRAM_RESET. ``ctrl_regs`` raises this pulse, and sets the sticky SDRAM_ERROR, when the parser
-reports its second link bound through ``u_request_xing``. The value of the bound, the longest wait
-of a working card and the refresh gap of one automatic reset are derived under Bounds in the card
-interface description.
+reports its second link bound through ``u_request_xing``, which it does only while the sdram side
+still holds the transfer (see Bounded waits in the link protocol section). The value of the bound,
+the longest wait of a working card and the refresh gap of one automatic reset are derived under
+Bounds in the card interface description.
 
 I/O timing
 ----------
@@ -514,8 +635,9 @@ that nextpnr-ecp5 uses for this grade. It gives a minimum, typical and maximum d
 and has no fast-process corner. The slow corner takes the maximum, and the fast corner is assumed
 to be 60 % of the minimum. Each budget is closed at both corners, because the clock network, the
 input buffer and the delay element of one device move together. Every other figure is assumed and
-must be checked against the parts and the board that are built. The input delay of the bridge
-inputs (DELAYG, 108 steps) stays open until a board confirms it.
+must be checked against the parts and the board that are built. The budgets set the build phase of
+``sd_clk`` and the build value of the bridge input delay. Both can be measured and set on the board
+at run time, with the sweeps described under Board bring-up in the card interface description.
 
 .. list-table:: I/O cell figures (Trellis database for LFE5U-85F speed 8)
    :header-rows: 1
@@ -597,7 +719,7 @@ below.
      - 3.5 ns
      - 1.5 ns
      - assumed
-   * - DELAYG step
+   * - DELAYF step
      - 27.5 ps
      - 22.5 ps
      - assumed (25 ps +-10 %)
@@ -662,8 +784,9 @@ The capture edge two periods later (16 ns) needs 16 - 0.317 >= p + 10.81 at the 
 (p >= 1.15 ns, p <= 6.69 ns) are weaker. The valid window for p is 1.90 ns wide, and together with
 the command bounds p must lie between 2.97 ns and 4.87 ns.
 
-The PLL sets p in steps of 0.25 ns. p = 4.00 ns (two VCO cycles) is the step nearest the middle,
-3.92 ns. It leaves these margins:
+The PLL sets p in steps of 0.25 ns (see Dynamic phase of CLKOS2). The window holds the eight
+positions SDRAM_PHASE -4 to 3 (p = 3.00 ns to 4.75 ns). The build phase p = 4.00 ns (two VCO
+cycles, SDRAM_PHASE 0) is the position nearest the middle, 3.92 ns. It leaves these margins:
 
 .. list-table::
    :header-rows: 1
@@ -683,20 +806,28 @@ With p = 4.00 ns, a READ command that ``sdram_subsystem`` drives on its ``sd_*``
 ``clk_sdram`` edge n is loaded into the output registers at edge n + 1 and sampled by the SDRAM
 6.7 ns later (nominal). The first read word is captured by the input registers at edge n + 5 and
 is on ``sd_dq_i`` from edge n + 5 until edge n + 6, the next word one cycle later. This is CAS
-latency 3 plus the output and the input register.
+latency 3 plus the output and the input register. The capture edge is the same for every p inside
+the window, because the window was derived for the edge two periods after the SDRAM edge, so
+CAPTURE_DELAY stays 5 at every position that the phase sweep accepts.
 
-The simulation stand-ins of the I/O primitives have no delay. A testbench reproduces the window of
-the hardware when it adds about 3 ns from the card's pins to the SDRAM and about 1 ns back, which
-puts the read word at the input registers from about 29.4 ns to 34.7 ns after edge n + 1, around
-the capture edge at 32 ns.
+The window is derived for both corners and the assumed skew of the PLL outputs. A board sits at
+one corner and has its own traces, so it passes at other positions, and usually at more of them.
+The phase sweep measures them directly. A position passes when the memory test of the address-line
+set passes there, which needs the commands, the write data and the read data to be sampled right,
+so the passing positions are those at which p lies inside both the read window and the command
+window of that board, to 0.25 ns. A longer ``sd_clk`` trace moves both windows earlier by its
+extra delay, and a longer DQ trace moves the read window earlier, so a board whose read round trip
+is long can fail at the build phase and pass a few positions below it. The passing run is taken
+around the circle and may straddle p = 0. Its width in positions times 0.25 ns is the window that
+the board gives, measured to one step, and the sweep sets the middle of it.
 
 Bridge inputs
 ~~~~~~~~~~~~~
 
 The bridge launches DATA, BE, RXF# and TXE# on the rising edge of its clock, and the input
-registers capture them on the next rising edge of ``clk_bridge``. The bridge clock has no PLL, so
-the input registers see it after the global network, 1.5 ns to 3.5 ns after the pin. Relative to
-the bridge clock edge, with an input delay D:
+registers capture DATA, RXF# and TXE# on the next rising edge of ``clk_bridge``. The bridge clock
+has no PLL, so the input registers see it after the global network, 1.5 ns to 3.5 ns after the
+pin. Relative to the bridge clock edge, with an input delay D:
 
 * The clock reaches the registers 3.9 ns to 4.1 ns after the bridge clock edge at the slow
   corner and 1.9 ns to 2.1 ns at the fast corner.
@@ -705,18 +836,41 @@ the bridge clock edge, with an input delay D:
   8.15 ns + D (fast).
 
 Without the delay element the hold check fails at both corners: 2.37 ns against
-4.1 + 0.258 = 4.36 ns (slow) and 1.95 ns against 2.36 ns (fast). The bridge inputs therefore need
-the I/O delay element. With DELAYG at n steps, hold at the slow corner needs
-2.37 + 0.0275 n >= 4.36, so n >= 73, and setup at the fast corner needs
-8.15 + 0.0225 n + 0.317 <= 10 + 1.9, so n <= 152. Setup at the slow corner
-(8.57 + 0.0275 n + 0.317 <= 13.9) and hold at the fast corner are weaker. n = 108 (about 2.7 ns)
-balances the two binding margins at 0.98 ns (hold, slow) and 1.00 ns (setup, fast).
+4.1 + 0.258 = 4.36 ns (slow) and 1.95 ns against 2.36 ns (fast). The bridge inputs therefore pass
+through the I/O delay element. The 32 data lines, RXF# and TXE# (34 inputs) each have a DELAYF with
+DEL_MODE "USER_DEFINED", DEL_VALUE 108 and LOADN tied high. The byte enables received from the chip
+are ignored and have no input path. The DELAYF takes DEL_VALUE at configuration and moves one step
+at a time under dynamic control, and the delay controller in the bridge domain moves all 34
+together (see Bridge input delay in the card interface description). It has 128 values, 0 to 127,
+so its range covers 2.86 ns (fast) to 3.49 ns (slow).
+
+With DELAYF at n steps, hold at the slow corner needs 2.37 + 0.0275 n >= 4.36, so n >= 73, and
+setup at the fast corner needs 8.15 + 0.0225 n + 0.317 <= 10 + 1.9, so n <= 152. Setup at the slow
+corner (8.57 + 0.0275 n + 0.317 <= 13.9, n <= 182) and hold at the fast corner (n >= 19) are
+weaker. Every value from 73 to 127 therefore meets both checks at both corners, and the setup edge
+lies beyond the end of the range. The build value n = 108 (about 2.7 ns) balances the two binding
+margins at 0.98 ns (hold, slow) and 1.00 ns (setup, fast).
 
 The window for n is wide only because the clock network, input buffer and delay element are taken
 to track each other. If the 1.5 ns to 3.5 ns of the clock network were a spread between devices
 at the same corner, n would have to be 108 or 109, with about 20 ps of margin. The insertion delay
-and the step of the delay element are the least certain figures of this budget, and the delay
-value must be confirmed on the board.
+and the step of the delay element are the least certain figures of this budget, so the value is
+measured on the board.
+
+A delay sweep measures the window of one board directly. A value passes when the host's words
+arrive intact at it, that is, when every one of the 34 inputs meets setup and hold at its input
+register. The low end of the passing run is the hold edge, where the earliest change of the data
+plus the delay just clears the clock at the register plus the hold time, and the high end is the
+setup edge. The sweep thus measures the bridge's clock-to-output times, the traces, the input
+buffer and the delay against the insertion delay of the global network as they are on that board,
+which this budget can only bound. With the chip's full output delay spread of 6.0 ns and 0.2 ns of
+trace difference, the window is 10 - 6.2 - 0.575 = 3.2 ns wide, about the range of the DELAYF, so
+a sweep usually finds one edge. An end of the run at 0 or 127 is open, because the edge beyond it
+was not found. On a board that matches the figures above, the hold edge lies between 19 (fast)
+and 73 (slow) and the setup edge beyond 127, so the high end is open. The value is then set
+40 steps (1.0 ns, the binding margin of the build value) from the measured edge toward the open
+end, and the margin on the open side is reported as not measured. The rule for every case is
+given under Delay search in the card interface description.
 
 Bridge outputs
 ~~~~~~~~~~~~~~
@@ -733,3 +887,35 @@ the bridge on its next clock edge.
 
 The turn-around of the data bus between the bridge and the card is set by the pin protocol (OE#
 and the one-cycle register delay on both sides), not by these figures.
+
+Testbench board model
+~~~~~~~~~~~~~~~~~~~~~
+
+The simulation stand-ins of the output registers, the ODDRX1F and the I/O buffers have no delay.
+The stand-ins of the input registers take a pseudo-random value when their input changes within
+the setup or hold time of the IREG figures (0.317 ns, 0.258 ns) around the clock edge, so a capture
+outside the window fails as it would on the hardware. The DELAYF stand-in delays its input by
+25 ps a step, and the PLL stand-in moves CLKOS2 with the figures under Dynamic phase of CLKOS2. The
+testbench adds every other delay as a board delay. Its nominal board uses the delays below, which
+follow this section (the bridge side at the slow corner).
+
+.. list-table:: Nominal testbench board
+   :header-rows: 1
+
+   * - Path
+     - Delay
+     - Window that follows
+   * - card pins to the SDRAM (``sd_clk``, commands), SDRAM to the card (DQ)
+     - 3 ns, 1 ns
+     - read word at the input registers from p + 25.4 ns to p + 30.7 ns after the edge that loads
+       the READ into its output register (29.4 ns to 34.7 ns at p = 4.00 ns), so p from 1.56 ns to
+       6.28 ns, SDRAM_PHASE -9 to 9
+   * - ``bd_clk`` pin to the input registers
+     - 4.0 ns
+     -
+   * - bridge clock edge to a change at the DELAYF input (clock to output, trace, input buffer)
+     - 2.37 ns to 8.57 ns
+     - DELAYF from 76 (hold edge) to beyond 127 (setup edge at 204)
+
+The windows of the nominal board are wider than those of the budget, because it models one corner
+with no skew between paths. The build phase and the build delay lie well inside them.

@@ -2,7 +2,8 @@ module ctrl_regs
   import link_pkg::*;
 #(
   parameter int RECOVER_HOLD = 16,
-  parameter int FREEZE_DELAY = 6
+  parameter int FREEZE_DELAY = 6,
+  parameter logic [31:0] BUILD_ID = 32'h0
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -60,6 +61,26 @@ module ctrl_regs
   input  logic [31:0]    sdram_total_cycles,
   input  logic           sdram_counters_valid,
 
+  // bring-up
+  output logic           bringup_busy,
+  input  logic           delay_revert,
+  output logic           phase_start,
+  output logic [4:0]     phase_target,
+  input  logic [4:0]     phase,
+  input  logic           phase_busy,
+  output logic           memtest_valid,
+  input  logic           memtest_ready,
+  output logic           memtest_lines,
+  output logic [24:0]    memtest_base,
+  output logic [25:0]    memtest_words,
+  output logic [31:0]    memtest_seed,
+  input  logic           memtest_done,
+  input  logic [2:0]     memtest_result,
+  input  logic [31:0]    memtest_errors,
+  input  logic [24:0]    memtest_fail_address,
+  input  logic [31:0]    memtest_fail_data,
+  input  logic [31:0]    memtest_fail_lines,
+
   output logic [31:0]    status_word
 );
 
@@ -79,6 +100,14 @@ module ctrl_regs
   logic        sticky_run_error, sticky_link_loss, sticky_sdram_error, sticky_window_miss;
   logic        sticky_window_error, sticky_geometry_error;
   logic        sticky_link_timeout, sticky_engine_timeout, sticky_frame_error, sticky_order_error;
+  logic        sticky_delay_revert;
+
+  // memory test of the last start
+  logic [2:0]  test_result;
+  logic [31:0] test_errors, test_fail_address, test_fail_data, test_fail_lines;
+  logic        test_running;
+
+  assign test_running = test_result == MEMTEST_RUNNING;
 
   // checksum of the last run that the engine ended
   logic [31:0] volume_crc, volume_words, volume_run;
@@ -96,6 +125,7 @@ module ctrl_regs
   logic [4:0]  recover_timer;
   logic [15:0] sync_sequence;
   logic [2:0]  freeze_timer;
+  logic        frame_loss;
 
   logic sdram_usable;
   assign sdram_usable = sdram_ready && sdram_init_done;
@@ -126,6 +156,8 @@ module ctrl_regs
     status_word[BIT_ENGINE_TIMEOUT]    = sticky_engine_timeout;
     status_word[BIT_FRAME_ERROR]       = sticky_frame_error;
     status_word[BIT_ORDER_ERROR]       = sticky_order_error;
+    status_word[BIT_DELAY_REVERT]      = sticky_delay_revert;
+    status_word[BIT_BRINGUP_BUSY]      = bringup_busy;
     status_word[BIT_LAST_RUN +: 2]     = run_number;
   end
 
@@ -166,7 +198,7 @@ module ctrl_regs
   assign req_ready = !rsp_valid && !(req_data.kind == MSG_CHECK_WRITE && link_lost);
 
   assign startup_valid = startup_due && startup_open && (link_state == LINK_UP || link_state == LINK_EVENT);
-  assign startup_data  = {event_pending, event_info, sync_sequence};
+  assign startup_data  = {!frame_loss, event_pending, event_info, sync_sequence};
 
   logic [7:0] index;
   logic       index_valid;
@@ -188,6 +220,55 @@ module ctrl_regs
   logic [31:0] error_clear;
   assign error_clear = (req_valid && req_ready && req_data.kind == MSG_REG_WRITE && index_valid
                         && index == REG_ERROR_CLEAR) ? write_data : '0;
+
+  // a phase change or a memory test is taken only with both scan buffers held by the host and no
+  // start, memory transfer or other bring-up operation under way
+  logic bringup_active, bringup_free;
+
+  assign bringup_active = bringup_busy || phase_busy;
+  assign bringup_free   = buffer_state[0] == BUFFER_HOST && buffer_state[1] == BUFFER_HOST
+                          && !start_pending && !check_active && !bringup_active;
+
+  logic phase_valid, phase_same;
+
+  assign phase_valid = write_data[31:4] == '0 || write_data[31:4] == '1;
+  assign phase_same  = write_data[4:0] == phase;
+
+  logic [26:0] test_end;
+  logic        test_range_valid;
+
+  assign test_end = {2'd0, memtest_base} + {1'd0, memtest_words};
+  assign test_range_valid = memtest_base[2:0] == '0 && memtest_words[2:0] == '0 && memtest_words >= 26'd8
+                            && test_end <= 27'h2000000;
+
+  // words overwritten by a bring-up operation. a phase change and the address-line test take
+  // both scan buffers whole, and only the phase change and a range test can reach the volume
+  logic        touch_whole, touch_volume;
+  logic [26:0] touch_first, touch_last;
+  logic [31:0] touch_lo [2];
+  logic [31:0] touch_hi [2];
+  logic [1:0]  touch;
+  logic        bringup_accept;
+
+  assign bringup_accept = req_valid && req_ready && req_data.kind == MSG_REG_WRITE && index_valid && bringup_free
+                          && ((index == REG_SDRAM_PHASE && phase_valid && !phase_same)
+                              || (index == REG_MEMTEST_START && sdram_usable
+                                  && (write_data[BIT_ADDRESS_LINES] || test_range_valid)));
+
+  always_comb begin
+    touch_whole  = index == REG_SDRAM_PHASE || write_data[BIT_ADDRESS_LINES];
+    touch_first  = touch_whole ? 27'd0 : {2'd0, memtest_base};
+    touch_last   = touch_whole ? 27'(VOLUME_BASE) : test_end;
+    touch_volume = index == REG_SDRAM_PHASE
+                   || (!touch_whole && touch_last > 27'(VOLUME_BASE) && touch_first < 27'(MEMORY_END));
+    for (int b = 0; b < 2; b++) begin
+      touch_lo[b] = b == 0 ? 32'd0 : BUFFER1_BASE;
+      touch_hi[b] = b == 0 ? BUFFER1_BASE : VOLUME_BASE;
+      if (32'(touch_first) > touch_lo[b]) touch_lo[b] = 32'(touch_first);
+      if (32'(touch_last) < touch_hi[b])  touch_hi[b] = 32'(touch_last);
+      touch[b] = touch_lo[b] < touch_hi[b];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -218,6 +299,7 @@ module ctrl_regs
       sticky_engine_timeout <= 1'b0;
       sticky_frame_error    <= 1'b0;
       sticky_order_error    <= 1'b0;
+      sticky_delay_revert   <= 1'b0;
       frame_error_count     <= '0;
       link_timeout_count    <= '0;
       engine_timeout_count  <= '0;
@@ -249,11 +331,27 @@ module ctrl_regs
       recover_timer      <= '0;
       sync_sequence      <= '0;
       reset_stretch      <= '0;
+      frame_loss         <= 1'b0;
+      bringup_busy       <= 1'b0;
+      phase_start        <= 1'b0;
+      phase_target       <= '0;
+      memtest_valid      <= 1'b0;
+      memtest_lines      <= 1'b0;
+      memtest_base       <= '0;
+      memtest_words      <= '0;
+      memtest_seed       <= '0;
+      test_result        <= MEMTEST_NONE;
+      test_errors        <= '0;
+      test_fail_address  <= '0;
+      test_fail_data     <= '0;
+      test_fail_lines    <= '0;
     end else begin
       engine_reset     <= 1'b0;
       sdram_reset      <= 1'b0;
       link_sdram_reset <= 1'b0;
       run_ended        <= 1'b0;
+      phase_start      <= 1'b0;
+      bringup_busy     <= phase_start || phase_busy || test_running;
 
       if (rsp_valid && rsp_ready) rsp_valid <= 1'b0;
 
@@ -268,6 +366,7 @@ module ctrl_regs
       if (error_clear[BIT_ENGINE_TIMEOUT]) sticky_engine_timeout <= 1'b0;
       if (error_clear[BIT_FRAME_ERROR])    sticky_frame_error    <= 1'b0;
       if (error_clear[BIT_ORDER_ERROR])    sticky_order_error    <= 1'b0;
+      if (error_clear[BIT_DELAY_REVERT])   sticky_delay_revert   <= 1'b0;
 
       // engine start and run end
       if (cmd_valid && cmd_ready) begin
@@ -306,6 +405,35 @@ module ctrl_regs
         if (window_miss_count != '0) sticky_window_miss <= 1'b1;
       end
       if (sdram_error) sticky_sdram_error <= 1'b1;
+      if (delay_revert) sticky_delay_revert <= 1'b1;
+
+      // marks of a bring-up operation, set as it is taken, each the smallest range covering the
+      // mark that was there and the words that the operation overwrites
+      if (bringup_accept) begin
+        for (int b = 0; b < 2; b++) begin
+          if (touch[b]) begin
+            incomplete[b] <= 1'b1;
+            if (!incomplete[b] || touch_lo[b] < drop_lo[b]) drop_lo[b] <= touch_lo[b];
+            if (!incomplete[b] || touch_hi[b] > drop_hi[b]) drop_hi[b] <= touch_hi[b];
+          end
+        end
+        if (touch_volume && volume_state == VOLUME_HOST) volume_state <= VOLUME_FREE;
+      end
+
+      // memory test start and end. a test that sees the sdram domain leave SDRAM_READY was cut by
+      // its reset, and the sdram side reports nothing for it
+      if (memtest_valid && memtest_ready) memtest_valid <= 1'b0;
+
+      if (test_running && memtest_done) begin
+        test_result       <= memtest_result;
+        test_errors       <= memtest_errors;
+        test_fail_address <= {7'd0, memtest_fail_address};
+        test_fail_data    <= memtest_fail_data;
+        test_fail_lines   <= memtest_fail_lines;
+      end else if (test_running && !sdram_usable) begin
+        test_result   <= MEMTEST_RESET;
+        memtest_valid <= 1'b0;
+      end
 
       // requests from the bridge, one at a time
       if (req_valid && req_ready) begin
@@ -320,13 +448,18 @@ module ctrl_regs
               case (index)
                 REG_ERROR_CLEAR: ;
                 REG_COMMIT: begin
-                  if (buffer_state[write_data[0]] != BUFFER_HOST) rsp_data.status <= STATUS_REFUSED;
-                  else if (incomplete[write_data[0]])             rsp_data.status <= STATUS_INCOMPLETE;
+                  if (bringup_active)                                  rsp_data.status <= STATUS_REFUSED;
+                  else if (buffer_state[write_data[0]] != BUFFER_HOST) rsp_data.status <= STATUS_REFUSED;
+                  else if (incomplete[write_data[0]])                  rsp_data.status <= STATUS_INCOMPLETE;
                   else buffer_state[write_data[0]] <= BUFFER_COMMITTED;
                 end
                 REG_START: begin
-                  if (!core_ready || !sdram_usable) begin
+                  if (bringup_active) begin
+                    rsp_data.status <= STATUS_REFUSED;
+                  end else if (!core_ready || !sdram_usable) begin
                     rsp_data.status <= STATUS_NOT_READY;
+                  end else if (incomplete[write_data[0]]) begin
+                    rsp_data.status <= STATUS_INCOMPLETE;
                   end else if (buffer_state[write_data[0]] != BUFFER_COMMITTED || start_pending) begin
                     rsp_data.status <= STATUS_REFUSED;
                   end else begin
@@ -349,6 +482,44 @@ module ctrl_regs
                 end
                 REG_SDRAM_RESET: sdram_reset <= 1'b1;
                 REG_CONTROL:     stream <= write_data[BIT_STREAM];
+
+                // a write of the position already held moves nothing, whatever else runs
+                REG_SDRAM_PHASE: begin
+                  if (!phase_valid) begin
+                    rsp_data.status <= STATUS_BAD_ADDRESS;
+                  end else if (!phase_same) begin
+                    if (!bringup_free) begin
+                      rsp_data.status <= STATUS_REFUSED;
+                    end else begin
+                      phase_start  <= 1'b1;
+                      phase_target <= write_data[4:0];
+                      bringup_busy <= 1'b1;
+                    end
+                  end
+                end
+
+                REG_MEMTEST_BASE:  memtest_base  <= write_data[24:0];
+                REG_MEMTEST_WORDS: memtest_words <= write_data[25:0];
+                REG_MEMTEST_SEED:  memtest_seed  <= write_data;
+                REG_MEMTEST_START: begin
+                  if (!write_data[BIT_ADDRESS_LINES] && !test_range_valid) begin
+                    rsp_data.status <= STATUS_BAD_ADDRESS;
+                  end else if (!bringup_free) begin
+                    rsp_data.status <= STATUS_REFUSED;
+                  end else if (!sdram_usable) begin
+                    rsp_data.status <= STATUS_NOT_READY;
+                  end else begin
+                    memtest_valid     <= 1'b1;
+                    memtest_lines     <= write_data[BIT_ADDRESS_LINES];
+                    test_result       <= MEMTEST_RUNNING;
+                    test_errors       <= '0;
+                    test_fail_address <= '0;
+                    test_fail_data    <= '0;
+                    test_fail_lines   <= '0;
+                    bringup_busy      <= 1'b1;
+                  end
+                end
+
                 default: rsp_data.status <= STATUS_BAD_ADDRESS;
               endcase
             end
@@ -371,6 +542,16 @@ module ctrl_regs
                 REG_FRAME_ERROR_COUNT:    rsp_data.data <= frame_error_count;
                 REG_LINK_TIMEOUT_COUNT:   rsp_data.data <= link_timeout_count;
                 REG_ENGINE_TIMEOUT_COUNT: rsp_data.data <= engine_timeout_count;
+                REG_BUILD_ID:             rsp_data.data <= BUILD_ID;
+                REG_SDRAM_PHASE:          rsp_data.data <= 32'(signed'(phase));
+                REG_MEMTEST_BASE:         rsp_data.data <= 32'(memtest_base);
+                REG_MEMTEST_WORDS:        rsp_data.data <= 32'(memtest_words);
+                REG_MEMTEST_SEED:         rsp_data.data <= memtest_seed;
+                REG_MEMTEST_STATUS:       rsp_data.data <= 32'(test_result) | (32'(memtest_lines) << BIT_MEMTEST_LINES);
+                REG_MEMTEST_ERRORS:       rsp_data.data <= test_errors;
+                REG_MEMTEST_FAIL_ADDRESS: rsp_data.data <= test_fail_address;
+                REG_MEMTEST_FAIL_DATA:    rsp_data.data <= test_fail_data;
+                REG_MEMTEST_FAIL_LINES:   rsp_data.data <= test_fail_lines;
                 REG_WINDOW_MISS_COUNT, REG_STEP_COUNT, REG_RUN_CYCLES, REG_STALL_CYCLES: begin
                   if (!core_counters_valid || !core_ready) rsp_data.status <= STATUS_NOT_READY;
                   else case (index)
@@ -394,7 +575,9 @@ module ctrl_regs
           end
 
           MSG_CHECK_WRITE, MSG_CHECK_READ: begin
-            if (range_bad) begin
+            if (bringup_active) begin
+              rsp_data.status <= STATUS_REFUSED;
+            end else if (range_bad) begin
               rsp_data.status <= STATUS_BAD_ADDRESS;
             end else if (!sdram_usable) begin
               rsp_data.status <= STATUS_NOT_READY;
@@ -416,9 +599,17 @@ module ctrl_regs
             if (check_active && check_write && check_region != 2'd2) begin
               case (req_data.data[1:0])
                 RESULT_OK: begin
-                  // one whole write over the marked range clears the mark
+`ifdef PLANT_MARK_RELEASED
                   if (check_lo <= {1'b0, drop_lo[check_region[0]]} && check_hi >= {1'b0, drop_hi[check_region[0]]})
                     incomplete[check_region[0]] <= 1'b0;
+`else
+                  // a write from at or below the low end into the mark moves the low end past its
+                  // last word, so a sequential upload clears a mark of any size
+                  if (check_lo <= {1'b0, drop_lo[check_region[0]]} && check_hi > {1'b0, drop_lo[check_region[0]]}) begin
+                    drop_lo[check_region[0]] <= check_hi[31:0];
+                    if (check_hi >= {1'b0, drop_hi[check_region[0]]}) incomplete[check_region[0]] <= 1'b0;
+                  end
+`endif
                 end
                 RESULT_DROPPED, RESULT_ERROR: begin
                   incomplete[check_region[0]] <= 1'b1;
@@ -495,6 +686,13 @@ module ctrl_regs
         frame_error_count  <= frame_error_count + 1'b1;
         sticky_frame_error <= 1'b1;
       end
+
+      // the delay search is armed after every loss but a failed request check, so an ordinary
+      // frame error with a long payload behind it never starts it
+      if (clock_lost || (req_valid && req_ready && req_data.kind == MSG_LOSS_REPORT && !frame_report))
+        frame_loss <= 1'b0;
+      else if (link_state == LINK_UP && req_valid && req_ready && frame_report)
+        frame_loss <= 1'b1;
 
       case (link_state)
         LINK_UP: begin

@@ -2,7 +2,8 @@ module link_subsystem
   import link_pkg::*;
 #(
   // the link bound, shortened only by unit benches
-  parameter int LINK_BOUND_LOG2 = 17
+  parameter int LINK_BOUND_LOG2 = 17,
+  parameter logic [31:0] BUILD_ID = 32'h0
 ) (
   input  logic        clk_core,
   input  logic        clk_sdram,
@@ -32,6 +33,8 @@ module link_subsystem
   output logic        bd_wr_n_o,
   output logic        bd_oe_n_o,
   output logic        bd_siwu_n_o,
+  output logic        delay_move,
+  output logic        delay_direction,
 
   // dma streams (bridge)
   output logic        dma_cmd_valid,
@@ -75,21 +78,41 @@ module link_subsystem
   input  logic [31:0] cnt_busy_cycles,
   input  logic [31:0] cnt_total_cycles,
 
+  // memory test (sdram)
+  output logic        memtest_start,
+  output logic        memtest_lines,
+  output logic [24:0] memtest_base,
+  output logic [25:0] memtest_words,
+  output logic [31:0] memtest_seed,
+  input  logic        memtest_done = 1'b0,
+  input  logic [2:0]  memtest_result = '0,
+  input  logic [31:0] memtest_errors = '0,
+  input  logic [24:0] memtest_fail_address = '0,
+  input  logic [31:0] memtest_fail_data = '0,
+  input  logic [31:0] memtest_fail_lines = '0,
+
   // ctrl
   output logic        link_lost,
+  output logic [1:0]  pll_phase_sel,
+  output logic        pll_phase_dir,
+  output logic        pll_phase_step,
 
   // board
   output logic [3:0]  led,
   output logic [3:0]  test_point
 );
 
-  // resets
+  // resets. the phase hold keeps the sdram domain in reset as SDRAM_RESET does, for as long as
+  // it is high and also across a board reset
   logic engine_reset, sdram_reset, bridge_recover, core_ready, sdram_ready;
   logic link_sdram_reset, run_ended, start_allowed, engine_timeout;
+  logic phase_hold, sdram_hold;
+
+  assign sdram_hold = sdram_reset || phase_hold;
 
   reset_ctrl u_reset_ctrl (
     .clk_core, .clk_sdram, .clk_ctrl, .clk_bridge, .pll_lock, .board_rst_n,
-    .engine_reset, .sdram_reset, .link_sdram_reset, .bridge_recover, .window_idle, .run_ended,
+    .engine_reset, .sdram_reset(sdram_hold), .link_sdram_reset, .bridge_recover, .window_idle, .run_ended,
     .rst_core_n, .rst_sdram_n, .rst_ctrl_n, .rst_bridge_n, .core_ready, .sdram_ready,
     .start_allowed, .engine_timeout);
 
@@ -118,7 +141,7 @@ module link_subsystem
   // the bridge reset pin starts the same hold, drain and recovery as a clock loss. a low pulse of
   // any width sets pin_seen, with the bridge clock running or stopped, and pin_seen is then
   // synchronized and cleared once the bridge domain has seen it
-  logic pin_seen, pin_reset, pin_hold, parser_started;
+  logic pin_seen, pin_reset, pin_hold, parser_started, delay_loss;
 
   always_ff @(posedge clk_bridge or negedge bridge_rst_n) begin
     if (!bridge_rst_n) pin_seen <= 1'b1;
@@ -129,8 +152,8 @@ module link_subsystem
     .clk(clk_bridge), .rst_n(rst_bridge_n), .d(pin_seen), .q(pin_reset));
 
   always_ff @(posedge clk_bridge or negedge rst_bridge_n) begin
-    if (!rst_bridge_n)                     pin_hold <= 1'b0;
-    else if (pin_reset && parser_started)  pin_hold <= 1'b1;
+    if (!rst_bridge_n)                                    pin_hold <= 1'b0;
+    else if ((pin_reset || delay_loss) && parser_started) pin_hold <= 1'b1;
   end
 
   assign lost = hold_bridge | frozen | pin_hold;
@@ -140,7 +163,8 @@ module link_subsystem
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0] spare_open;
   logic       rsp_open_c, req_open_c, rsp_open_b, startup_open_b, reported_b, order_open_b, order_open_c;
-  logic       spare_order_data;
+  logic       spare_order_data, revert_open_b, revert_open_c, spare_revert_data;
+  logic [3:0] memtest_open;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // pin layer and parser (bridge)
@@ -150,9 +174,10 @@ module link_subsystem
   logic [4:0]  rx_count;
   logic        tx_valid, tx_ready, tx_empty, tx_dropped, tx_order_error, tx_order_event, tx_stream;
   logic [31:0] tx_data;
+  logic        rx_pause, rx_idle;
 
   bridge_if #(.RX_DEPTH_LOG2(4), .TX_DEPTH_LOG2(4)) u_bridge_if (
-    .clk(clk_bridge), .rst_n(rst_bridge_n), .lost,
+    .clk(clk_bridge), .rst_n(rst_bridge_n), .lost, .rx_pause, .rx_idle,
     .bd_data_i, .bd_rxf_n_i, .bd_txe_n_i, .bd_data_o, .bd_be_o, .bd_data_oe,
     .bd_rd_n_o, .bd_wr_n_o, .bd_oe_n_o, .bd_siwu_n_o,
     .rx_grant_valid, .rx_grant_words, .rx_valid, .rx_ready, .rx_data, .rx_count, .rx_final,
@@ -170,6 +195,12 @@ module link_subsystem
   link_startup_t  startup_data_b;
   logic           write_cut_b, hunting_b;
 
+  // bring-up busy level from ctrl, so the parser refuses memory transfers while the sdram
+  // crossing may close under a phase change
+  logic bringup_busy_c, bringup_busy_b, delay_revert_b;
+
+  sync_bits u_bringup_busy (.clk(clk_bridge), .rst_n(rst_bridge_n), .d(bringup_busy_c), .q(bringup_busy_b));
+
   link_parser #(.RX_DEPTH_LOG2(4), .LINK_BOUND_LOG2(LINK_BOUND_LOG2)) u_parser (
     .clk(clk_bridge), .rst_n(rst_bridge_n), .lost,
     .rx_grant_valid, .rx_grant_words, .rx_valid, .rx_ready, .rx_data, .rx_count, .rx_final,
@@ -184,7 +215,9 @@ module link_subsystem
     .dma_done_valid, .dma_done_ready, .dma_done_status, .dma_done_count, .dma_done_number, .dma_open,
     .dma_abort, .dma_flush,
     .report_hold(pin_reset), .started(parser_started),
-    .write_cut(write_cut_b), .hunting(hunting_b), .reported(reported_b));
+    .write_cut(write_cut_b), .hunting(hunting_b), .reported(reported_b),
+    .bringup_busy(bringup_busy_b), .rx_pause, .rx_idle, .delay_move, .delay_direction, .delay_loss,
+    .delay_revert_event(delay_revert_b));
 
   // bridge and ctrl crossings
   logic           req_valid_c, req_ready_c, rsp_valid_c, rsp_ready_c;
@@ -247,6 +280,21 @@ module link_subsystem
     .src_valid(order_pending), .src_ready(order_ready_b), .src_data(1'b1), .src_open(order_open_b),
     .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n),
     .dst_valid(order_error_c), .dst_ready(1'b1), .dst_data(spare_order_data), .dst_open(order_open_c));
+
+  // delay reverts, each one reported once to the sticky bit
+  logic revert_pending, revert_ready_b, delay_revert_c;
+
+  always_ff @(posedge clk_bridge or negedge rst_bridge_n) begin
+    if (!rst_bridge_n)                         revert_pending <= 1'b0;
+    else if (delay_revert_b)                   revert_pending <= 1'b1;
+    else if (revert_pending && revert_ready_b) revert_pending <= 1'b0;
+  end
+
+  handshake_xing #(.WIDTH(1)) u_revert_xing (
+    .src_clk(clk_bridge), .src_rst_n(rst_bridge_n),
+    .src_valid(revert_pending), .src_ready(revert_ready_b), .src_data(1'b1), .src_open(revert_open_b),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n),
+    .dst_valid(delay_revert_c), .dst_ready(1'b1), .dst_data(spare_revert_data), .dst_open(revert_open_c));
 
   // engine crossings
   logic        cmd_valid_c, cmd_ready_c, cmd_valid_k;
@@ -330,10 +378,71 @@ module link_subsystem
   sync_bits u_init_done   (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(sdram_init_done),    .q(init_done_c));
   sync_bits u_sdram_error (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(sdram_error_sticky), .q(sdram_error_c));
 
+  // memory test start into the sdram domain
+  logic        memtest_valid_c, memtest_ready_c, memtest_lines_c, memtest_take_s;
+  logic [24:0] memtest_base_c;
+  logic [25:0] memtest_words_c;
+  logic [31:0] memtest_seed_c;
+  logic [83:0] memtest_request_s;
+
+  handshake_xing #(.WIDTH(84)) u_memtest_start_xing (
+    .src_clk(clk_ctrl), .src_rst_n(rst_ctrl_n),
+    .src_valid(memtest_valid_c), .src_ready(memtest_ready_c),
+    .src_data({memtest_lines_c, memtest_base_c, memtest_words_c, memtest_seed_c}), .src_open(memtest_open[0]),
+    .dst_clk(clk_sdram), .dst_rst_n(rst_sdram_n),
+    .dst_valid(memtest_take_s), .dst_ready(1'b1), .dst_data(memtest_request_s), .dst_open(memtest_open[1]));
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      memtest_start <= 1'b0;
+      {memtest_lines, memtest_base, memtest_words, memtest_seed} <= '0;
+    end else begin
+      memtest_start <= memtest_take_s;
+      if (memtest_take_s) {memtest_lines, memtest_base, memtest_words, memtest_seed} <= memtest_request_s;
+    end
+  end
+
+  // memory test result back to ctrl, held until the crossing takes it
+  logic         memtest_pending, memtest_ready_s, memtest_done_c;
+  logic [123:0] memtest_report_s, memtest_report_c;
+  logic [2:0]   memtest_result_c;
+  logic [31:0]  memtest_errors_c, memtest_fail_data_c, memtest_fail_lines_c;
+  logic [24:0]  memtest_fail_address_c;
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      memtest_pending  <= 1'b0;
+      memtest_report_s <= '0;
+    end else if (memtest_done) begin
+      memtest_pending  <= 1'b1;
+      memtest_report_s <= {memtest_result, memtest_errors, memtest_fail_address, memtest_fail_data, memtest_fail_lines};
+    end else if (memtest_ready_s) begin
+      memtest_pending <= 1'b0;
+    end
+  end
+
+  handshake_xing #(.WIDTH(124)) u_memtest_result_xing (
+    .src_clk(clk_sdram), .src_rst_n(rst_sdram_n),
+    .src_valid(memtest_pending), .src_ready(memtest_ready_s), .src_data(memtest_report_s), .src_open(memtest_open[2]),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n),
+    .dst_valid(memtest_done_c), .dst_ready(1'b1), .dst_data(memtest_report_c), .dst_open(memtest_open[3]));
+
+  assign {memtest_result_c, memtest_errors_c, memtest_fail_address_c, memtest_fail_data_c, memtest_fail_lines_c}
+         = memtest_report_c;
+
+  // sdram clock phase
+  logic       phase_start_c, phase_busy_c;
+  logic [4:0] phase_target_c, phase_c;
+
+  phase_ctrl u_phase_ctrl (
+    .clk(clk_ctrl), .start(phase_start_c), .target(phase_target_c), .sdram_ready(sdram_ready && init_done_c),
+    .phase(phase_c), .busy(phase_busy_c), .hold(phase_hold),
+    .pll_phase_sel, .pll_phase_dir, .pll_phase_step);
+
   // registers, ownership and sequencing (ctrl)
   logic [31:0] status_word;
 
-  ctrl_regs u_ctrl_regs (
+  ctrl_regs #(.BUILD_ID(BUILD_ID)) u_ctrl_regs (
     .clk(clk_ctrl), .rst_n(rst_ctrl_n),
     .req_valid(req_valid_c), .req_ready(req_ready_c), .req_data(req_data_c),
     .rsp_valid(rsp_valid_c), .rsp_ready(rsp_ready_c), .rsp_data(rsp_data_c),
@@ -351,6 +460,13 @@ module link_subsystem
     .stall_cycles(stall_cycles_c), .core_counters_valid(&core_snapshot_valid),
     .sdram_busy_cycles(busy_cycles_c), .sdram_total_cycles(total_cycles_c),
     .sdram_counters_valid(&sdram_snapshot_valid),
+    .bringup_busy(bringup_busy_c), .delay_revert(delay_revert_c),
+    .phase_start(phase_start_c), .phase_target(phase_target_c), .phase(phase_c), .phase_busy(phase_busy_c),
+    .memtest_valid(memtest_valid_c), .memtest_ready(memtest_ready_c), .memtest_lines(memtest_lines_c),
+    .memtest_base(memtest_base_c), .memtest_words(memtest_words_c), .memtest_seed(memtest_seed_c),
+    .memtest_done(memtest_done_c), .memtest_result(memtest_result_c), .memtest_errors(memtest_errors_c),
+    .memtest_fail_address(memtest_fail_address_c), .memtest_fail_data(memtest_fail_data_c),
+    .memtest_fail_lines(memtest_fail_lines_c),
     .status_word);
 
   // board indicators

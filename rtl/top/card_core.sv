@@ -1,4 +1,6 @@
-module card_core (
+module card_core #(
+  parameter logic [31:0] BUILD_ID = 32'h0
+) (
   input  logic        clk_core,
   input  logic        clk_sdram,
   input  logic        clk_ctrl,
@@ -17,6 +19,12 @@ module card_core (
   output logic        bd_wr_n_o,
   output logic        bd_oe_n_o,
   output logic        bd_siwu_n_o,
+  output logic        bd_delay_move,
+  output logic        bd_delay_direction,
+
+  output logic [1:0]  pll_phase_sel,
+  output logic        pll_phase_dir,
+  output logic        pll_phase_step,
 
   output logic [12:0] sd_addr,
   output logic [1:0]  sd_ba,
@@ -117,8 +125,13 @@ module card_core (
   logic        mem_abort, mem_run_start;
   logic        mem_link_lost, mem_init_done, mem_error, mem_power_rst_n, mem_window_idle;
   logic [31:0] mem_busy_cycles, mem_total_cycles;
+  logic        mem_test_start, mem_test_lines, mem_test_done;
+  logic [24:0] mem_test_base, mem_test_fail_address;
+  logic [25:0] mem_test_words;
+  logic [31:0] mem_test_seed, mem_test_errors, mem_test_fail_data, mem_test_fail_lines;
+  logic [2:0]  mem_test_result;
 
-  link_subsystem link (
+  link_subsystem #(.BUILD_ID(BUILD_ID)) link (
     .clk_core(clk_core), .clk_sdram(clk_sdram), .clk_ctrl(clk_ctrl), .clk_bridge(clk_bridge),
     .pll_lock(pll_lock), .board_rst_n(board_rst_n), .bridge_rst_n(bridge_rst_n),
     .window_idle(mem_window_idle),
@@ -128,6 +141,7 @@ module card_core (
     .bd_data_o(bd_data_o), .bd_be_o(bd_be_o), .bd_data_oe(bd_data_oe),
     .bd_rd_n_o(bd_rd_n_o), .bd_wr_n_o(bd_wr_n_o), .bd_oe_n_o(bd_oe_n_o),
     .bd_siwu_n_o(bd_siwu_n_o),
+    .delay_move(bd_delay_move), .delay_direction(bd_delay_direction),
     .dma_cmd_valid(link_cmd_valid), .dma_cmd_ready(link_cmd_ready),
     .dma_cmd_write(link_cmd_write), .dma_cmd_addr(link_cmd_addr), .dma_cmd_len(link_cmd_len),
     .dma_cmd_number(link_cmd_number),
@@ -146,7 +160,13 @@ module card_core (
     .cnt_run_cycles(core_run_cycles), .cnt_stall_cycles(core_stall_cycles),
     .sdram_init_done(mem_init_done), .sdram_error_sticky(mem_error),
     .cnt_busy_cycles(mem_busy_cycles), .cnt_total_cycles(mem_total_cycles),
+    .memtest_start(mem_test_start), .memtest_lines(mem_test_lines), .memtest_base(mem_test_base),
+    .memtest_words(mem_test_words), .memtest_seed(mem_test_seed),
+    .memtest_done(mem_test_done), .memtest_result(mem_test_result), .memtest_errors(mem_test_errors),
+    .memtest_fail_address(mem_test_fail_address), .memtest_fail_data(mem_test_fail_data),
+    .memtest_fail_lines(mem_test_fail_lines),
     .link_lost(link_lost),
+    .pll_phase_sel(pll_phase_sel), .pll_phase_dir(pll_phase_dir), .pll_phase_step(pll_phase_step),
     .led(led), .test_point(test_point));
 
   sdram_subsystem memory (
@@ -172,7 +192,12 @@ module card_core (
     .dma_done_count(mem_done_count), .dma_done_number(mem_done_number),
     .link_lost(mem_link_lost),
     .init_done(mem_init_done), .error_sticky(mem_error),
-    .cnt_busy_cycles(mem_busy_cycles), .cnt_total_cycles(mem_total_cycles));
+    .cnt_busy_cycles(mem_busy_cycles), .cnt_total_cycles(mem_total_cycles),
+    .memtest_start(mem_test_start), .memtest_lines(mem_test_lines), .memtest_base(mem_test_base),
+    .memtest_words(mem_test_words), .memtest_seed(mem_test_seed),
+    .memtest_busy(), .memtest_done(mem_test_done), .memtest_result(mem_test_result),
+    .memtest_errors(mem_test_errors), .memtest_fail_address(mem_test_fail_address),
+    .memtest_fail_data(mem_test_fail_data), .memtest_fail_lines(mem_test_fail_lines));
 
   memory_crossings crossings (
     .clk_core(clk_core), .clk_sdram(clk_sdram), .clk_ctrl(clk_ctrl), .clk_bridge(clk_bridge),

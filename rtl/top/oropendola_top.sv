@@ -1,4 +1,6 @@
-module oropendola_top (
+module oropendola_top #(
+  parameter logic [31:0] BUILD_ID = 32'h0
+) (
   input  logic        clk25,
   input  logic        board_rst_n,
   output logic [3:0]  led,
@@ -27,10 +29,11 @@ module oropendola_top (
   inout  wire  [31:0] sd_dq
 );
 
-  // input delay on the bridge data and flags, about 25 ps per step, so 108 is about 2.7 ns.
-  // the bridge clock reaches the input registers through the global network with no pll,
-  // and without this delay they miss their hold time by up to 2 ns.
-  localparam int BRIDGE_INPUT_DELAY = 108;
+  // input delay on the bridge data and flags, about 25 ps per step, so 108 is about 2.7 ns at
+  // configuration. the bridge clock reaches the input registers through the global network with
+  // no pll, and without this delay they miss their hold time by up to 2 ns. all 34 delays move
+  // together, stepped by the parser
+  localparam int BRIDGE_INPUT_DELAY = int'(link_pkg::DELAY_BUILD_VALUE);
 
   logic clk_core;
   logic clk_sdram;
@@ -38,9 +41,13 @@ module oropendola_top (
   logic clk_ctrl;
   logic clk_bridge;
   logic pll_lock;
+  logic [1:0] pll_phase_sel;
+  logic pll_phase_dir;
+  logic pll_phase_step;
 
   // pll: 25 MHz in, 500 MHz vco
-  // clk_sdram_shift runs two vco cycles (4.0 ns, 180 degrees) after clk_sdram
+  // clk_sdram_shift runs two vco cycles (4.0 ns, 180 degrees) after clk_sdram at configuration,
+  // and the dynamic phase inputs move it alone in eighths of a vco cycle
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV(1),
@@ -69,16 +76,16 @@ module oropendola_top (
     .PLLRST_ENA("DISABLED"),
     .INTFB_WAKE("DISABLED"),
     .STDBY_ENABLE("DISABLED"),
-    .DPHASE_SOURCE("DISABLED")
+    .DPHASE_SOURCE("ENABLED")
   ) pll (
     .CLKI(clk25),
     .CLKFB(clk_core),
     .RST(1'b0),
     .STDBY(1'b0),
-    .PHASESEL0(1'b0),
-    .PHASESEL1(1'b0),
-    .PHASEDIR(1'b0),
-    .PHASESTEP(1'b0),
+    .PHASESEL0(pll_phase_sel[0]),
+    .PHASESEL1(pll_phase_sel[1]),
+    .PHASEDIR(pll_phase_dir),
+    .PHASESTEP(pll_phase_step),
     .PHASELOADREG(1'b0),
     .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0),
@@ -110,6 +117,8 @@ module oropendola_top (
   logic        bd_wr_n_o;
   logic        bd_oe_n_o;
   logic        bd_siwu_n_o;
+  logic        bd_delay_move;
+  logic        bd_delay_direction;
 
   logic [12:0] sd_addr_o;
   logic [1:0]  sd_ba_o;
@@ -123,7 +132,7 @@ module oropendola_top (
   logic        sd_dq_oe;
   logic [31:0] sd_dq_i;
 
-  card_core card (
+  card_core #(.BUILD_ID(BUILD_ID)) card (
     .clk_core(clk_core),
     .clk_sdram(clk_sdram),
     .clk_ctrl(clk_ctrl),
@@ -141,6 +150,11 @@ module oropendola_top (
     .bd_wr_n_o(bd_wr_n_o),
     .bd_oe_n_o(bd_oe_n_o),
     .bd_siwu_n_o(bd_siwu_n_o),
+    .bd_delay_move(bd_delay_move),
+    .bd_delay_direction(bd_delay_direction),
+    .pll_phase_sel(pll_phase_sel),
+    .pll_phase_dir(pll_phase_dir),
+    .pll_phase_step(pll_phase_step),
     .sd_addr(sd_addr_o),
     .sd_ba(sd_ba_o),
     .sd_cke(sd_cke_o),
@@ -168,8 +182,10 @@ module oropendola_top (
     logic drive;
     logic tristate;
 
-    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(BRIDGE_INPUT_DELAY)) input_delay (
-      .A(pin_in), .Z(delayed));
+    /* verilator lint_off PINCONNECTEMPTY */
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(BRIDGE_INPUT_DELAY)) input_delay (
+      .A(pin_in), .LOADN(1'b1), .MOVE(bd_delay_move), .DIRECTION(bd_delay_direction), .Z(delayed), .CFLAG());
+    /* verilator lint_on PINCONNECTEMPTY */
     IFS1P3DX input_register (
       .SCLK(clk_bridge), .SP(1'b1), .CD(1'b0), .D(delayed), .Q(bd_data_i[bit_index]));
     OFS1P3DX output_register (
@@ -198,12 +214,16 @@ module oropendola_top (
   logic bd_rxf_n_delayed;
   logic bd_txe_n_delayed;
 
-  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(BRIDGE_INPUT_DELAY)) rxf_delay (
-    .A(bd_rxf_n), .Z(bd_rxf_n_delayed));
+  /* verilator lint_off PINCONNECTEMPTY */
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(BRIDGE_INPUT_DELAY)) rxf_delay (
+    .A(bd_rxf_n), .LOADN(1'b1), .MOVE(bd_delay_move), .DIRECTION(bd_delay_direction), .Z(bd_rxf_n_delayed),
+    .CFLAG());
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(BRIDGE_INPUT_DELAY)) txe_delay (
+    .A(bd_txe_n), .LOADN(1'b1), .MOVE(bd_delay_move), .DIRECTION(bd_delay_direction), .Z(bd_txe_n_delayed),
+    .CFLAG());
+  /* verilator lint_on PINCONNECTEMPTY */
   IFS1P3BX rxf_register (
     .SCLK(clk_bridge), .SP(1'b1), .PD(1'b0), .D(bd_rxf_n_delayed), .Q(bd_rxf_n_i));
-  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(BRIDGE_INPUT_DELAY)) txe_delay (
-    .A(bd_txe_n), .Z(bd_txe_n_delayed));
   IFS1P3BX txe_register (
     .SCLK(clk_bridge), .SP(1'b1), .PD(1'b0), .D(bd_txe_n_delayed), .Q(bd_txe_n_i));
 
