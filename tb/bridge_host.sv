@@ -3,8 +3,7 @@
 module bridge_host #(
   parameter int RX_DEPTH = 1024,
   parameter int TX_DEPTH = 1024,
-  // chip output delay after CLK, and the card's pin delay seen by the chip
-  parameter real T_CHIP_OUT = 1.5,
+  // the card's pin delay seen by the chip
   parameter real T_CARD_OUT = 3.0
 ) (
   output logic bd_clk,
@@ -66,10 +65,30 @@ module bridge_host #(
   always @(bd_data) data_seen <= #(T_CARD_OUT) bd_data;
   always @(bd_be) be_seen <= #(T_CARD_OUT) bd_be;
 
-  // chip drive
+  // The chip decides its outputs CHIP_DECIDE after its clock edge, its fastest clock to output.
+  // At the card's input buffers a line that changes carries noise from the early figure to the
+  // late one after the edge (the part's spread of clock to output, the trace and the buffer), and
+  // its new level after that. The testbench sets both figures for a board model.
+  localparam real CHIP_DECIDE = 1.0;
+
+  logic chip_rxf_n = 1;
+  logic chip_txe_n = 1;
   logic [31:0] chip_data = 32'h0;
   logic [3:0] chip_be = 4'h0;
-  assign bd_data = oe_n_seen ? 32'bz : chip_data;
+  wire [31:0] data_at_card;
+
+  board_delay #(.WIDTH(34), .LATE(8.57 - CHIP_DECIDE)) chip_outputs (
+    .d({chip_rxf_n, chip_txe_n, chip_data}), .q({bd_rxf_n, bd_txe_n, data_at_card}));
+
+  function automatic void set_output_timing(real early, real late);
+    chip_outputs.noisy = 1;
+    chip_outputs.early = early - CHIP_DECIDE;
+    chip_outputs.late = late - CHIP_DECIDE;
+  endfunction
+
+  initial set_output_timing(2.37, 8.57);
+
+  assign bd_data = oe_n_seen ? 32'bz : data_at_card;
   assign bd_be = oe_n_seen ? 4'bz : chip_be;
 
   logic [31:0] rx_fifo [$];
@@ -80,11 +99,7 @@ module bridge_host #(
     return $urandom_range(high, low);
   endfunction
 
-  initial begin
-    bd_rxf_n = 1;
-    bd_txe_n = 1;
-    bd_rst_n = 0;
-  end
+  initial bd_rst_n = 0;
 
   // TXE_N refusals of one edge and longer ones, per thousand edges, set by the tests or by
   // +bridge_tx_blip= and +bridge_tx_long=
@@ -113,8 +128,8 @@ module bridge_host #(
     bit take, give, refuse;
     logic [31:0] word;
     logic [3:0] be;
-    take = !rd_n_seen && !bd_rxf_n;
-    give = !wr_n_seen && !bd_txe_n;
+    take = !rd_n_seen && !chip_rxf_n;
+    give = !wr_n_seen && !chip_txe_n;
     word = data_seen;
     be = be_seen;
 
@@ -138,7 +153,7 @@ module bridge_host #(
       tx_words++;
       if (host.tx_budget > 0) host.tx_budget--;
     end
-    if (!wr_n_seen && bd_txe_n && host.reset_n) host.refused_words++;
+    if (!wr_n_seen && chip_txe_n && host.reset_n) host.refused_words++;
 
     if (host.rx_stall > 0) host.rx_stall--;
     else host.rx_stall = stretch(host.pacing.rx_rate, host.pacing.rx_min, host.pacing.rx_max);
@@ -150,24 +165,24 @@ module bridge_host #(
     else if (host.tx_blip_per_mille != 0 && $urandom_range(999) < host.tx_blip_per_mille)
       refusal_left = 1;
 
-    #(T_CHIP_OUT);
+    #(CHIP_DECIDE);
     // the chip offers nothing while it holds the bridge reset
-    bd_rxf_n = rx_fifo.size() == 0 || host.rx_stall > 0 || !host.reset_n;
+    chip_rxf_n = rx_fifo.size() == 0 || host.rx_stall > 0 || !host.reset_n;
     refuse = tx_fifo.size() >= TX_DEPTH || host.tx_stall > 0 || refusal_left > 0 || !host.reset_n ||
              host.tx_budget == 0;
-    if (bd_txe_n && refusal_run > 0 && refusal_run < host.refusal_edges) refuse = 1;
+    if (chip_txe_n && refusal_run > 0 && refusal_run < host.refusal_edges) refuse = 1;
 
     // length of every refusal while the link runs, the one cut by a reset not counted
     if (refuse && host.reset_n) begin
-      if (!bd_txe_n) host.refusals++;
+      if (!chip_txe_n) host.refusals++;
       refusal_run++;
     end else begin
-      if (bd_txe_n && refusal_run > 0 && host.reset_n &&
+      if (chip_txe_n && refusal_run > 0 && host.reset_n &&
           (host.shortest_refusal == 0 || refusal_run < host.shortest_refusal))
         host.shortest_refusal = refusal_run;
       refusal_run = 0;
     end
-    bd_txe_n = refuse;
+    chip_txe_n = refuse;
     chip_data = rx_fifo.size() > 0 ? rx_fifo[0] : 32'hDEAD0BAD;
     // received BE is ignored by the card, so it carries noise
     chip_be = 4'($urandom);
@@ -184,8 +199,8 @@ module bridge_host #(
     if (host.flush_request) begin
       rx_fifo = {};
       tx_fifo = {};
-      bd_rxf_n = 1;
-      bd_txe_n = 1;
+      chip_rxf_n = 1;
+      chip_txe_n = 1;
       host.flush_request = 0;
     end
     if (!host.feed_hold && host.feed_budget != 0 && host.feed_stall == 0 && host.outgoing.size() > 0 &&

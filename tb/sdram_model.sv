@@ -22,7 +22,7 @@ module sdram_model #(
   parameter real T_IH = 0.8,
   parameter int EXPECT_CAS_LATENCY = 3,
   parameter int EXPECT_BURST_LENGTH = 8,
-  // board: card pins to the part, and read data back to the card pins
+  // board: card pins to the part, and read data back to the card pins; set_delays gives others
   parameter real T_BOARD_IN = 0.0,
   parameter real T_BOARD_OUT = 0.0
 ) (
@@ -39,22 +39,46 @@ module sdram_model #(
 );
   import tb_pkg::*;
 
-  // transport delay of the board, an assign delay would swallow clock pulses shorter than it
-  logic clk = 0, cke = 0, cs_n = 1, ras_n = 1, cas_n = 1, we_n = 1;
-  logic [1:0] ba = 0;
-  logic [12:0] addr = 0;
-  logic [1:0] dqm = 0;
-  logic [15:0] dq_in = 0;
-  always @(clk_pin) clk <= #(T_BOARD_IN) clk_pin;
-  always @(cke_pin, cs_n_pin, ras_n_pin, cas_n_pin, we_n_pin, ba_pin, addr_pin, dqm_pin)
-    {cke, cs_n, ras_n, cas_n, we_n, ba, addr, dqm} <= #(T_BOARD_IN)
-        {cke_pin, cs_n_pin, ras_n_pin, cas_n_pin, we_n_pin, ba_pin, addr_pin, dqm_pin};
-  always @(dq) dq_in <= #(T_BOARD_IN) dq;
-  initial begin
-    #0;
-    {clk, cke, cs_n, ras_n, cas_n, we_n} = {clk_pin, cke_pin, cs_n_pin, ras_n_pin, cas_n_pin, we_n_pin};
-    {ba, addr, dqm} = {ba_pin, addr_pin, dqm_pin};
-  end
+  // board faults: a DQ line of this part stuck at a level, and an open address line (A0 to A12,
+  // then BA0 and BA1 as 13 and 14) that the part reads as 0
+  int stuck_line = -1;
+  bit stuck_level = 0;
+  int open_address_line = -1;
+
+  // In a margin sweep a setup or hold violation of the inputs is counted instead of failing the
+  // test. The command of a violated edge is dropped and the part is lost: its rules are no longer
+  // judged, reads return noise and writes store noise, until a clean MODE REGISTER SET.
+  bit margin = 0;
+  bit lost = 0;
+  longint violations = 0;
+  longint lost_errors = 0;
+  logic [31:0] noise = 32'h6C078965;
+
+  // board traces, the clock apart from the command, address and data lines
+  wire clk;
+  wire [21:0] command_lines;
+  wire [15:0] data_lines;
+  board_delay #(.WIDTH(1), .LATE(T_BOARD_IN)) clock_trace (.d(clk_pin), .q(clk));
+  board_delay #(.WIDTH(22), .LATE(T_BOARD_IN)) command_traces (
+    .d({cke_pin, cs_n_pin, ras_n_pin, cas_n_pin, we_n_pin, ba_pin, addr_pin, dqm_pin}), .q(command_lines));
+  board_delay #(.WIDTH(16), .LATE(T_BOARD_IN)) data_traces (.d(dq), .q(data_lines));
+
+  wire cke = command_lines[21];
+  wire cs_n = command_lines[20];
+  wire ras_n = command_lines[19];
+  wire cas_n = command_lines[18];
+  wire we_n = command_lines[17];
+  wire [1:0] ba = open_bank_line(command_lines[16:15]);
+  wire [12:0] addr = open_row_line(command_lines[14:2]);
+  wire [1:0] dqm = command_lines[1:0];
+  wire [15:0] dq_in = stuck(data_lines);
+
+  function automatic void set_delays(real clock, real command, real data);
+    clock_trace.late = clock;
+    command_traces.late = command;
+    data_traces.late = command;
+    read_traces.late = data;
+  endfunction
 
   localparam int BANKS = 4;
 
@@ -121,10 +145,15 @@ module sdram_model #(
   bit dqm_high_0 [PIPE];
   bit dqm_high_1 [PIPE];
 
-  // pin drive
-  logic [15:0] dq_out = '0;
-  bit drive_low = 0;
-  bit drive_high = 0;
+  // pin drive, the read word as the part drives it and as it reaches the card's pins
+  logic [15:0] word_out = '0;
+  bit drive_low_out = 0;
+  bit drive_high_out = 0;
+  wire [15:0] dq_out;
+  wire drive_low;
+  wire drive_high;
+  board_delay #(.WIDTH(18), .LATE(T_BOARD_OUT)) read_traces (
+    .d({drive_high_out, drive_low_out, word_out}), .q({drive_high, drive_low, dq_out}));
   assign dq[7:0] = drive_low ? dq_out[7:0] : 8'bz;
   assign dq[15:8] = drive_high ? dq_out[15:8] : 8'bz;
 
@@ -134,6 +163,44 @@ module sdram_model #(
   bit last_edge_sampled = 0;
   bit write_due_at_last_edge = 0;
   real clock_period = 8.0;
+
+  function automatic logic [15:0] stuck(logic [15:0] word);
+    if (stuck_line >= 0) word[stuck_line] = stuck_level;
+    return word;
+  endfunction
+
+  function automatic logic [12:0] open_row_line(logic [12:0] lines);
+    if (open_address_line >= 0 && open_address_line < 13) lines[open_address_line] = 1'b0;
+    return lines;
+  endfunction
+
+  function automatic logic [1:0] open_bank_line(logic [1:0] lines);
+    if (open_address_line >= 13) lines[open_address_line - 13] = 1'b0;
+    return lines;
+  endfunction
+
+  function automatic logic [15:0] noise_word();
+    noise = noise ^ (noise << 13);
+    noise = noise ^ (noise >> 17);
+    noise = noise ^ (noise << 5);
+    return noise[15:0];
+  endfunction
+
+  // a rule of the part, not judged while it is lost
+  function automatic void rule_error(string message);
+    if (lost) lost_errors++;
+    else tb_error(message);
+  endfunction
+
+  function automatic void timing_error(string message);
+    if (!margin) begin
+      tb_error(message);
+      return;
+    end
+    if (!lost) tb_note({message, ", the part is lost until its next init"});
+    violations++;
+    lost = 1;
+  endfunction
 
   function automatic string at_bank(int bank);
     return $sformatf("%s bank %0d", NAME, bank);
@@ -179,8 +246,9 @@ module sdram_model #(
   function automatic void store_beat(int slot);
     logic [24:0] location = write_address[slot];
     logic [15:0] word = memory.exists(location) ? memory[location] : unwritten(location);
-    if (!dqm[0]) word[7:0] = dq_in[7:0];
-    if (!dqm[1]) word[15:8] = dq_in[15:8];
+    logic [15:0] data = lost ? noise_word() : dq_in;
+    if (!dqm[0]) word[7:0] = data[7:0];
+    if (!dqm[1]) word[15:8] = data[15:8];
     memory[location] = word;
     last_write_time[write_bank[slot]] = $realtime;
   endfunction
@@ -191,8 +259,8 @@ module sdram_model #(
     age = now - row_restored[bank][row];
     if (age > oldest_restore_age) oldest_restore_age = age;
     if (age > T_RETENTION)
-      tb_error($sformatf("%s: row %0d %s %.3f ms after its last restore, retention is %.1f ms",
-                         at_bank(bank), row, how, age / 1.0e6, T_RETENTION / 1.0e6));
+      rule_error($sformatf("%s: row %0d %s %.3f ms after its last restore, retention is %.1f ms",
+                           at_bank(bank), row, how, age / 1.0e6, T_RETENTION / 1.0e6));
     row_restored[bank][row] = now;
   endfunction
 
@@ -206,11 +274,11 @@ module sdram_model #(
   function automatic void check_recovery(command_t command, real now);
     string name = command_name(command);
     if (now - last_refresh_time < T_RFC - 0.001)
-      tb_error($sformatf("%s: %s %.1f ns after AUTO REFRESH, tRFC is %.1f ns",
-                         NAME, name, now - last_refresh_time, T_RFC));
+      rule_error($sformatf("%s: %s %.1f ns after AUTO REFRESH, tRFC is %.1f ns",
+                           NAME, name, now - last_refresh_time, T_RFC));
     if (edge_count - mode_edge < T_MRD_CLOCKS)
-      tb_error($sformatf("%s: %s %0d clocks after MODE REGISTER SET, tMRD is %0d clocks",
-                         NAME, name, edge_count - mode_edge, T_MRD_CLOCKS));
+      rule_error($sformatf("%s: %s %0d clocks after MODE REGISTER SET, tMRD is %0d clocks",
+                           NAME, name, edge_count - mode_edge, T_MRD_CLOCKS));
   endfunction
 
   always @(posedge clk) begin
@@ -231,18 +299,20 @@ module sdram_model #(
     command = cke ? decode() : CMD_NOP;
     last_edge_sampled = (!cs_n && cke) || read_due[slot] || write_due[slot];
     write_due_at_last_edge = write_due[slot] || command == CMD_WRITE;
-    if (last_edge_sampled && now - last_input_change < T_IS - 0.001)
-      tb_error($sformatf("%s: inputs changed %.3f ns before the clock edge, tIS is %.1f ns",
-                         NAME, now - last_input_change, T_IS));
+    if (last_edge_sampled && now - last_input_change < T_IS - 0.001) begin
+      timing_error($sformatf("%s: inputs changed %.3f ns before the clock edge, tIS is %.1f ns",
+                             NAME, now - last_input_change, T_IS));
+      if (margin) command = CMD_NOP;
+    end
     if (!cke && !cs_n && {ras_n, cas_n, we_n} != 3'b111)
-      tb_error($sformatf("%s: command with CKE low", NAME));
+      rule_error($sformatf("%s: command with CKE low", NAME));
 
     // refresh deadline, checked on every edge so that a stopped refresh is seen
-    if (refresh_clock_running) begin
+    if (refresh_clock_running && !lost) begin
       due = longint'($floor((now - refresh_origin) / T_REFI));
       if (due - refreshes > REFRESH_POSTPONE) begin
-        tb_error($sformatf("%s: no AUTO REFRESH for %0d intervals of %.1f ns at %.1f us, at most %0d may be postponed",
-                           NAME, due - refreshes, T_REFI, now / 1000.0, REFRESH_POSTPONE));
+        rule_error($sformatf("%s: no AUTO REFRESH for %0d intervals of %.1f ns at %.1f us, at most %0d may be postponed",
+                             NAME, due - refreshes, T_REFI, now / 1000.0, REFRESH_POSTPONE));
         refresh_origin = now;
         refreshes = 0;
       end
@@ -260,8 +330,8 @@ module sdram_model #(
 
     if (command != CMD_NOP) begin
       if (!powered)
-        tb_error($sformatf("%s: %s %.1f us after the clock started, before the %.0f us power-up wait",
-                           NAME, command_name(command), (now - first_edge_time) / 1000.0, T_POWER_UP / 1000.0));
+        rule_error($sformatf("%s: %s %.1f us after the clock started, before the %.0f us power-up wait",
+                             NAME, command_name(command), (now - first_edge_time) / 1000.0, T_POWER_UP / 1000.0));
       check_recovery(command, now);
     end
 
@@ -270,19 +340,19 @@ module sdram_model #(
         bank = ba;
         count_activate++;
         if (!init_done)
-          tb_error($sformatf("%s: ACTIVE before the init sequence completed (precharge all %0d, refreshes %0d, mode set %0d)",
-                             NAME, precharged_all, init_refreshes, mode_set));
+          rule_error($sformatf("%s: ACTIVE before the init sequence completed (precharge all %0d, refreshes %0d, mode set %0d)",
+                               NAME, precharged_all, init_refreshes, mode_set));
         if (bank_open[bank])
-          tb_error($sformatf("%s: ACTIVE row %0d to an open bank (row %0d)", at_bank(bank), addr, bank_row[bank]));
+          rule_error($sformatf("%s: ACTIVE row %0d to an open bank (row %0d)", at_bank(bank), addr, bank_row[bank]));
         if (now - activate_time[bank] < T_RC - 0.001)
-          tb_error($sformatf("%s: ACTIVE %.1f ns after the previous ACTIVE, tRC is %.1f ns",
-                             at_bank(bank), now - activate_time[bank], T_RC));
+          rule_error($sformatf("%s: ACTIVE %.1f ns after the previous ACTIVE, tRC is %.1f ns",
+                               at_bank(bank), now - activate_time[bank], T_RC));
         if (now < idle_time[bank] - 0.001)
-          tb_error($sformatf("%s: ACTIVE %.1f ns after PRECHARGE, tRP is %.1f ns",
-                             at_bank(bank), now - precharge_time[bank], T_RP));
+          rule_error($sformatf("%s: ACTIVE %.1f ns after PRECHARGE, tRP is %.1f ns",
+                               at_bank(bank), now - precharge_time[bank], T_RP));
         if (now - last_activate_any < T_RRD - 0.001)
-          tb_error($sformatf("%s: ACTIVE %.1f ns after an ACTIVE to another bank, tRRD is %.1f ns",
-                             at_bank(bank), now - last_activate_any, T_RRD));
+          rule_error($sformatf("%s: ACTIVE %.1f ns after an ACTIVE to another bank, tRRD is %.1f ns",
+                               at_bank(bank), now - last_activate_any, T_RRD));
         bank_open[bank] = 1;
         bank_row[bank] = addr;
         activate_time[bank] = now;
@@ -298,16 +368,16 @@ module sdram_model #(
         beats = (is_write && single_write) ? 1 : burst_length;
         if (is_write) count_write++; else count_read++;
         if (!bank_open[bank])
-          tb_error($sformatf("%s: %s to a closed bank", at_bank(bank), command_name(command)));
+          rule_error($sformatf("%s: %s to a closed bank", at_bank(bank), command_name(command)));
         else if (now - activate_time[bank] < T_RCD - 0.001)
-          tb_error($sformatf("%s: %s %.1f ns after ACTIVE, tRCD is %.1f ns",
-                             at_bank(bank), command_name(command), now - activate_time[bank], T_RCD));
+          rule_error($sformatf("%s: %s %.1f ns after ACTIVE, tRCD is %.1f ns",
+                               at_bank(bank), command_name(command), now - activate_time[bank], T_RCD));
         if (!init_done)
-          tb_error($sformatf("%s: %s before the init sequence completed", NAME, command_name(command)));
+          rule_error($sformatf("%s: %s before the init sequence completed", NAME, command_name(command)));
 
         // a new command ends the bursts in progress, a write also the read data still to come
         if (is_write && read_due[slot] && !(dqm_high_0[slot] && dqm_high_1[slot]))
-          tb_error($sformatf("%s: WRITE at an edge where read data is on the bus", NAME));
+          rule_error($sformatf("%s: WRITE at an edge where read data is on the bus", NAME));
         for (int i = 0; i < PIPE; i++) begin
           write_due[i] = 0;
           if (is_write) read_due[i] = 0;
@@ -323,7 +393,7 @@ module sdram_model #(
           end else begin
             target = int'((edge_count + cas_latency + beat) % PIPE);
             read_due[target] = 1;
-            read_word[target] = memory.exists(location) ? memory[location] : unwritten(location);
+            read_word[target] = lost ? noise_word() : memory.exists(location) ? memory[location] : unwritten(location);
           end
         end
 
@@ -355,11 +425,11 @@ module sdram_model #(
         for (int index = 0; index < BANKS; index++) begin
           if ((all || index == ba) && bank_open[index]) begin
             if (now - activate_time[index] < T_RAS - 0.001)
-              tb_error($sformatf("%s: PRECHARGE %.1f ns after ACTIVE, tRAS is %.1f ns",
-                                 at_bank(index), now - activate_time[index], T_RAS));
+              rule_error($sformatf("%s: PRECHARGE %.1f ns after ACTIVE, tRAS is %.1f ns",
+                                   at_bank(index), now - activate_time[index], T_RAS));
             if (now - last_write_time[index] < T_WR - 0.001)
-              tb_error($sformatf("%s: PRECHARGE %.1f ns after the last write data, tWR is %.1f ns",
-                                 at_bank(index), now - last_write_time[index], T_WR));
+              rule_error($sformatf("%s: PRECHARGE %.1f ns after the last write data, tWR is %.1f ns",
+                                   at_bank(index), now - last_write_time[index], T_WR));
             bank_open[index] = 0;
             // a precharge ends a write burst to its bank
             for (int i = 0; i < PIPE; i++) begin
@@ -378,14 +448,14 @@ module sdram_model #(
       CMD_REFRESH: begin
         count_refresh++;
         if (!all_banks_idle())
-          tb_error($sformatf("%s: AUTO REFRESH with a bank open", NAME));
+          rule_error($sformatf("%s: AUTO REFRESH with a bank open", NAME));
         for (int index = 0; index < BANKS; index++) begin
           if (now < idle_time[index] - 0.001)
-            tb_error($sformatf("%s: AUTO REFRESH %.1f ns after PRECHARGE, tRP is %.1f ns",
-                               at_bank(index), now - precharge_time[index], T_RP));
+            rule_error($sformatf("%s: AUTO REFRESH %.1f ns after PRECHARGE, tRP is %.1f ns",
+                                 at_bank(index), now - precharge_time[index], T_RP));
         end
         if (!precharged_all)
-          tb_error($sformatf("%s: AUTO REFRESH before the first PRECHARGE ALL", NAME));
+          rule_error($sformatf("%s: AUTO REFRESH before the first PRECHARGE ALL", NAME));
         if (count_refresh > 1 && now - last_refresh_time > longest_refresh_gap)
           longest_refresh_gap = now - last_refresh_time;
         last_refresh_time = now;
@@ -410,29 +480,37 @@ module sdram_model #(
         length_code = int'(addr[2:0]);
         count_mode++;
         if (!all_banks_idle())
-          tb_error($sformatf("%s: MODE REGISTER SET with a bank open", NAME));
+          rule_error($sformatf("%s: MODE REGISTER SET with a bank open", NAME));
         for (int index = 0; index < BANKS; index++) begin
           if (now < idle_time[index] - 0.001)
-            tb_error($sformatf("%s: MODE REGISTER SET %.1f ns after PRECHARGE, tRP is %.1f ns",
-                               at_bank(index), now - precharge_time[index], T_RP));
+            rule_error($sformatf("%s: MODE REGISTER SET %.1f ns after PRECHARGE, tRP is %.1f ns",
+                                 at_bank(index), now - precharge_time[index], T_RP));
         end
         if (!precharged_all)
-          tb_error($sformatf("%s: MODE REGISTER SET before the first PRECHARGE ALL", NAME));
+          rule_error($sformatf("%s: MODE REGISTER SET before the first PRECHARGE ALL", NAME));
         if (ba != 2'b00 || addr[12:10] != 3'b000 || addr[8:7] != 2'b00)
-          tb_error($sformatf("%s: MODE REGISTER SET with reserved bits set (ba %b, addr %b)", NAME, ba, addr));
+          rule_error($sformatf("%s: MODE REGISTER SET with reserved bits set (ba %b, addr %b)", NAME, ba, addr));
         if (latency != 2 && latency != 3)
-          tb_error($sformatf("%s: CAS latency code %0d is not supported", NAME, latency));
+          rule_error($sformatf("%s: CAS latency code %0d is not supported", NAME, latency));
         if (length_code > 3)
-          tb_error($sformatf("%s: burst length code %0d is not supported", NAME, length_code));
+          rule_error($sformatf("%s: burst length code %0d is not supported", NAME, length_code));
         cas_latency = latency;
         burst_length = 1 << (length_code & 3);
         interleaved = addr[3];
         single_write = addr[9];
         if (cas_latency != EXPECT_CAS_LATENCY || burst_length != EXPECT_BURST_LENGTH)
-          tb_error($sformatf("%s: mode register programs CAS latency %0d and burst length %0d, %0d and %0d expected",
-                             NAME, cas_latency, burst_length, EXPECT_CAS_LATENCY, EXPECT_BURST_LENGTH));
+          rule_error($sformatf("%s: mode register programs CAS latency %0d and burst length %0d, %0d and %0d expected",
+                               NAME, cas_latency, burst_length, EXPECT_CAS_LATENCY, EXPECT_BURST_LENGTH));
         mode_set = 1;
         mode_edge = edge_count;
+        if (lost) begin
+          lost = 0;
+          refresh_origin = now;
+          refreshes = 0;
+          for (int index = 0; index < BANKS; index++)
+            for (int row = 0; row < REFRESH_ROWS; row++) row_restored[index][row] = now;
+          tb_note($sformatf("%s: clean MODE REGISTER SET, the part is judged again", NAME));
+        end
       end
 
       default: ;
@@ -447,35 +525,36 @@ module sdram_model #(
     end
   end
 
-  // read data drive, valid from tAC after the edge before it is due until tOH after the edge
+  // read data drive, valid from tAC after the edge before it is due until tOH after the edge,
+  // and noise in between
   always @(posedge clk) begin
     int due_slot;
-    #(T_OH + T_BOARD_OUT);
+    #(T_OH);
     due_slot = int'((edge_count + 1) % PIPE);
     if (!read_due[due_slot]) begin
-      drive_low = 0;
-      drive_high = 0;
+      drive_low_out = 0;
+      drive_high_out = 0;
     end else begin
-      dq_out = ~dq_out;
+      word_out = stuck(noise_word());
     end
     #(T_AC - T_OH);
     due_slot = int'((edge_count + 1) % PIPE);
-    drive_low = read_due[due_slot] && !dqm_high_0[due_slot];
-    drive_high = read_due[due_slot] && !dqm_high_1[due_slot];
-    if (read_due[due_slot]) dq_out = read_word[due_slot];
+    drive_low_out = read_due[due_slot] && !dqm_high_0[due_slot];
+    drive_high_out = read_due[due_slot] && !dqm_high_1[due_slot];
+    if (read_due[due_slot]) word_out = stuck(read_word[due_slot]);
   end
 
   // setup and hold of the sampled inputs
   always @(cs_n, ras_n, cas_n, we_n, ba, addr, dqm, cke) begin
     if (last_edge_sampled && $realtime - last_edge_time < T_IH - 0.001)
-      tb_error($sformatf("%s: inputs changed %.3f ns after the clock edge, tIH is %.1f ns",
+      timing_error($sformatf("%s: inputs changed %.3f ns after the clock edge, tIH is %.1f ns",
                          NAME, $realtime - last_edge_time, T_IH));
     last_input_change = $realtime;
   end
 
   always @(dq_in) begin
     if (!drive_low && !drive_high && write_due_at_last_edge && $realtime - last_edge_time < T_IH - 0.001)
-      tb_error($sformatf("%s: write data changed %.3f ns after the clock edge, tIH is %.1f ns",
+      timing_error($sformatf("%s: write data changed %.3f ns after the clock edge, tIH is %.1f ns",
                          NAME, $realtime - last_edge_time, T_IH));
   end
 
@@ -488,5 +567,73 @@ module sdram_model #(
   function automatic logic [15:0] peek(logic [24:0] location);
     return memory.exists(location) ? memory[location] : unwritten(location);
   endfunction
+
+endmodule
+
+// A transport delay for a board trace: every change of d reaches q late ns later, however close
+// the changes come. A delayed nonblocking assignment will not do, because Verilator drops one that
+// is still pending when the next is made. With noisy set, the bits that change are noise from
+// early ns after the change until late.
+module board_delay #(
+  parameter int WIDTH = 1,
+  parameter real LATE = 0.0
+) (
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  real early = 0.0;
+  real late = LATE;
+  bit noisy = 0;
+
+  realtime due [$];
+  logic [WIDTH-1:0] values [$];
+  logic [WIDTH-1:0] settled;
+  logic [31:0] noise;
+  event queued;
+
+  initial begin : seed
+    string name;
+    name = $sformatf("%m");
+    noise = 32'h811C9DC5;
+    foreach (name[index]) noise = (noise ^ name[index]) * 32'h01000193;
+  end
+
+  function automatic logic [WIDTH-1:0] noise_word();
+    logic [WIDTH-1:0] word;
+    for (int index = 0; index < WIDTH; index++) begin
+      noise = noise ^ (noise << 13);
+      noise = noise ^ (noise >> 17);
+      noise = noise ^ (noise << 5);
+      word[index] = noise[16];
+    end
+    return word;
+  endfunction
+
+  // kept in time order, since a change can come before the last one has settled
+  function automatic void enqueue(realtime at, logic [WIDTH-1:0] value);
+    int position = due.size();
+    while (position > 0 && due[position - 1] > at) position--;
+    due.insert(position, at);
+    values.insert(position, value);
+  endfunction
+
+  always @(d) begin
+    if (noisy) enqueue($realtime + early, (settled & ~(d ^ settled)) | (noise_word() & (d ^ settled)));
+    enqueue($realtime + late, d);
+    settled = d;
+    ->queued;
+  end
+
+  initial begin
+    q = d;
+    settled = d;
+    forever begin
+      while (due.size() == 0) @(queued);
+      if (due[0] > $realtime) #(due[0] - $realtime);
+      q = values.pop_front();
+      void'(due.pop_front());
+    end
+  end
 
 endmodule

@@ -75,13 +75,71 @@ package tb_pkg;
   localparam logic [31:0] REG_BUF1_DROP_HI = 32'h1B;
 
   localparam logic [31:0] CARD_ID = 32'h46444B31;
-  localparam logic [31:0] CARD_VERSION = 32'h00040000;
+  localparam logic [31:0] CARD_VERSION = 32'h00050000;
 
   // memory map, 32-bit word addresses
   localparam logic [24:0] SCAN_BUFFER_0 = 25'h0000000;
   localparam logic [24:0] SCAN_BUFFER_1 = 25'h0A00000;
   localparam logic [24:0] VOLUME_BASE = 25'h1400000;
   localparam logic [24:0] UNUSED_BASE = 25'h1C00000;
+
+  // bring-up registers
+  localparam logic [31:0] REG_BUILD_ID = 32'h22;
+  localparam logic [31:0] REG_SDRAM_PHASE = 32'h23;
+  localparam logic [31:0] REG_MEMTEST_BASE = 32'h24;
+  localparam logic [31:0] REG_MEMTEST_WORDS = 32'h25;
+  localparam logic [31:0] REG_MEMTEST_SEED = 32'h26;
+  localparam logic [31:0] REG_MEMTEST_START = 32'h27;
+  localparam logic [31:0] REG_MEMTEST_STATUS = 32'h28;
+  localparam logic [31:0] REG_MEMTEST_ERRORS = 32'h29;
+  localparam logic [31:0] REG_MEMTEST_FAIL_ADDRESS = 32'h2A;
+  localparam logic [31:0] REG_MEMTEST_FAIL_DATA = 32'h2B;
+  localparam logic [31:0] REG_MEMTEST_FAIL_LINES = 32'h2C;
+  localparam logic [31:0] REG_BRIDGE_DELAY = 32'h30;
+  localparam logic [31:0] REG_BRIDGE_DELAY_CONFIRM = 32'h31;
+  localparam logic [31:0] REG_BRIDGE_DELAY_CONFIRMED = 32'h32;
+  localparam logic [31:0] REG_BRIDGE_DELAY_STATE = 32'h33;
+
+  // the value the rtl testbench builds into the card, read back from BUILD_ID
+  localparam logic [31:0] TB_BUILD_ID = 32'hB0A4D013;
+
+  // Board model. The SDRAM delays run from the card's pins to the parts and back; the clock trace
+  // is kept apart from the command, address and write data traces. The bridge clock reaches the
+  // card's registers bridge_clock after the chip's edge, and a data or flag line that the chip
+  // changes is noise at the card's input buffers from bridge_early to bridge_late after that edge.
+  typedef struct {
+    string name;
+    real sdram_clock;
+    real sdram_command;
+    real sdram_data;
+    bit sdram_margin;
+    int sdram_stuck_line;
+    bit sdram_stuck_level;
+    int sdram_open_line;
+    real bridge_clock;
+    real bridge_early;
+    real bridge_late;
+  } board_t;
+
+  // The nominal board has the figures of the I/O timing section: SDRAM traces of 3 ns out and
+  // 1 ns back, which put the read word at the input registers from 29.4 ns to 34.7 ns around
+  // the capture edge at 32 ns (phase window 1.56 ns to 6.28 ns); a bridge clock of 4.0 ns (0.5 ns
+  // trace and 3.5 ns global network); bridge outputs moving 1.0 ns to 7.0 ns after the chip's
+  // edge, with 0.4 to 0.6 ns of trace and the 0.97 ns input buffer. The bridge input window is
+  // then DELAYF 76 (hold) up to beyond 127 (setup at 204).
+  localparam board_t NOMINAL_BOARD = '{name: "nominal", sdram_clock: 3.0, sdram_command: 3.0, sdram_data: 1.0,
+                                       sdram_margin: 0, sdram_stuck_line: -1, sdram_stuck_level: 0,
+                                       sdram_open_line: -1, bridge_clock: 4.0, bridge_early: 2.37,
+                                       bridge_late: 8.57};
+
+  board_t board = NOMINAL_BOARD;
+  event board_changed;
+
+  // setup and hold of the input registers, DELAYF step, bridge clock period, SDRAM part figures
+  localparam real IREG_SETUP = 0.317;
+  localparam real IREG_HOLD = 0.258;
+  localparam real DELAY_STEP = 0.025;
+  localparam real BRIDGE_PERIOD = 10.0;
 
 class Transfer;
   logic [3:0] op;

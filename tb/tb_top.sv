@@ -23,9 +23,18 @@ module tb_top;
   wire [3:0] sd_dqm;
   wire [31:0] sd_dq;
 
+  // the bridge clock reaches the card's registers through the global network, the chip keeps its own
+  wire card_bd_clk;
+  board_delay #(.WIDTH(1), .LATE(4.0)) clock_network (.d(bd_clk), .q(card_bd_clk));
+
+  // the netlist has no parameters, and its BUILD_ID is the commit it was synthesized from
+`ifdef CARD_PROBES
+  oropendola_top #(.BUILD_ID(TB_BUILD_ID)) dut (
+`else
   oropendola_top dut (
+`endif
     .clk25(clk25), .board_rst_n(board_rst_n), .led(led), .test_point(test_point),
-    .bd_clk(bd_clk), .bd_data(bd_data), .bd_be(bd_be), .bd_rxf_n(bd_rxf_n), .bd_txe_n(bd_txe_n),
+    .bd_clk(card_bd_clk), .bd_data(bd_data), .bd_be(bd_be), .bd_rxf_n(bd_rxf_n), .bd_txe_n(bd_txe_n),
     .bd_rd_n(bd_rd_n), .bd_wr_n(bd_wr_n), .bd_oe_n(bd_oe_n), .bd_siwu_n(bd_siwu_n), .bd_rst_n(bd_rst_n),
     .sd_clk(sd_clk), .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n),
     .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_addr(sd_addr), .sd_dqm(sd_dqm), .sd_dq(sd_dq));
@@ -45,6 +54,31 @@ module tb_top;
   sdram_model #(.NAME("sdram high"), .T_BOARD_IN(SDRAM_BOARD_IN), .T_BOARD_OUT(SDRAM_BOARD_OUT)) sdram_high (
     .clk_pin(sd_clk[1]), .cke_pin(sd_cke), .cs_n_pin(sd_cs_n), .ras_n_pin(sd_ras_n), .cas_n_pin(sd_cas_n),
     .we_n_pin(sd_we_n), .ba_pin(sd_ba), .addr_pin(sd_addr), .dqm_pin(sd_dqm[3:2]), .dq(sd_dq[31:16]));
+
+  // board model, set again whenever a test changes it
+  function automatic void apply_board();
+    clock_network.late = board.bridge_clock;
+    sdram_low.set_delays(board.sdram_clock, board.sdram_command, board.sdram_data);
+    sdram_high.set_delays(board.sdram_clock, board.sdram_command, board.sdram_data);
+    sdram_low.margin = board.sdram_margin;
+    sdram_high.margin = board.sdram_margin;
+    sdram_low.stuck_line = board.sdram_stuck_line >= 0 && board.sdram_stuck_line < 16 ? board.sdram_stuck_line : -1;
+    sdram_high.stuck_line = board.sdram_stuck_line >= 16 ? board.sdram_stuck_line - 16 : -1;
+    sdram_low.stuck_level = board.sdram_stuck_level;
+    sdram_high.stuck_level = board.sdram_stuck_level;
+    sdram_low.open_address_line = board.sdram_open_line;
+    sdram_high.open_address_line = board.sdram_open_line;
+    bridge.set_output_timing(board.bridge_early, board.bridge_late);
+  endfunction
+
+  initial apply_board();
+  always @(board_changed) begin
+    apply_board();
+    tb_note($sformatf("board %s: sdram clock %.2f command %.2f data %.2f ns%s, bridge clock %.2f, outputs %.2f to %.2f ns",
+                      board.name, board.sdram_clock, board.sdram_command, board.sdram_data,
+                      board.sdram_margin ? string'(", margin sweep") : string'(""), board.bridge_clock, board.bridge_early,
+                      board.bridge_late));
+  end
 
   Bench bench;
   always #10 if (bench != null) board_rst_n = bench.board_reset_n;
@@ -229,10 +263,36 @@ module tb_top;
       bench.core_release_time = $realtime;
   end
 
+  // bring-up probes: the taps of every DELAYF, the PLL's dynamic phase, and no SDRAM command while
+  // a phase step settles
+  int delay_taps [34];
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_taps
+    always @(dut.bridge_data[bit_index].input_delay.value) delay_taps[bit_index] = dut.bridge_data[bit_index].input_delay.value;
+  end
+  always @(dut.rxf_delay.value) delay_taps[32] = dut.rxf_delay.value;
+  always @(dut.txe_delay.value) delay_taps[33] = dut.txe_delay.value;
+
+  int delay_moves;
+  always @(dut.rxf_delay.moves) delay_moves = dut.rxf_delay.moves;
+
+  int phase_steps [4];
+  int phase_steps_taken;
+  always @(dut.pll.steps_taken) begin
+    phase_steps_taken = dut.pll.steps_taken;
+    for (int index = 0; index < 4; index++) phase_steps[index] = dut.pll.phase_steps[index];
+  end
+
+  always @(posedge sdram_low.clk) begin
+    if (sdram_low.cke && !sdram_low.cs_n && {sdram_low.ras_n, sdram_low.cas_n, sdram_low.we_n} != 3'b111 &&
+        $realtime < dut.pll.unsettled_until)
+      tb_error($sformatf("sdram command %.1f ns before the last phase step of the PLL has settled",
+                         dut.pll.unsettled_until - $realtime));
+  end
+
   int seed = 1;
 
   initial begin
-    bit known;
+    bit known, own_power_up;
     #0;
     bench = new(bridge.host);
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke_pacing_a";
@@ -244,9 +304,13 @@ module tb_top;
     void'($value$plusargs("read_chunk=%d", bench.read_chunk));
     void'($urandom(seed));
     tb_note($sformatf("test %s, seed %0d", test_name, seed));
-    bench.power_up();
+    bench.bringup_board(test_name, own_power_up);
+    apply_board();
+    if (!own_power_up) bench.power_up();
     bench.run_test(test_name, known);
     if (!known) bench.run_full_test(test_name, known);
+    if (!known) bench.run_bringup_test(test_name, known);
+    if (!known) bench.run_link_test(test_name, known);
     if (!known) tb_error($sformatf("unknown test %s", test_name));
     #2000;
     sdram_low.report();

@@ -73,6 +73,98 @@ module standin_tb;
   wire ddr_out;
   ODDRX1F clock_out (.SCLK(clk_sdram_shift), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(ddr_out));
 
+  // input registers against D moving inside and outside their setup and hold times
+  reg tight_clock = 1'b0;
+  reg tight_d = 1'b0;
+  wire tight_q;
+  IFS1P3DX tight (.SCLK(tight_clock), .SP(1'b1), .CD(1'b0), .D(tight_d), .Q(tight_q));
+
+  // count of captures that differ from D as it stood at the edge, and from D after the edge
+  task automatic tight_captures(input real ahead, input real behind, output integer off_new, output integer off_old);
+    reg old_value;
+    off_new = 0;
+    off_old = 0;
+    for (integer edge_index = 0; edge_index < 64; edge_index = edge_index + 1) begin
+      old_value = tight_d;
+      #(5.0 - ahead) tight_d = !tight_d;
+      #(ahead) tight_clock = 1'b1;
+      #(behind) tight_d = old_value;
+      #1;
+      if (tight_q !== !old_value) off_new = off_new + 1;
+      if (tight_q !== old_value) off_old = off_old + 1;
+      #(4.0 - behind) tight_clock = 1'b0;
+      tight_d = !old_value;
+    end
+  endtask
+
+  // dynamic delay
+  reg delay_in = 1'b0;
+  reg delay_load_n = 1'b1;
+  reg delay_move = 1'b0;
+  reg delay_direction = 1'b0;
+  wire delay_out;
+  wire delay_flag;
+  realtime delay_arrived;
+
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(108)) moved_delay (
+    .A(delay_in), .LOADN(delay_load_n), .MOVE(delay_move), .DIRECTION(delay_direction), .Z(delay_out),
+    .CFLAG(delay_flag));
+
+  always @(posedge delay_out or negedge delay_out) delay_arrived = $realtime;
+
+  task automatic delay_measure(output real delay);
+    realtime changed;
+    delay_in = !delay_in;
+    changed = $realtime;
+    #20;
+    delay = delay_arrived - changed;
+  endtask
+
+  task automatic delay_step(input bit direction);
+    delay_direction = direction;
+    #10 delay_move = 1'b1;
+    #10 delay_move = 1'b0;
+    #10;
+  endtask
+
+  // a second pll with the dynamic phase enabled
+  reg [1:0] phase_select = 2'b01;
+  reg phase_direction = 1'b0;
+  reg phase_step = 1'b0;
+  wire moving_sdram, moving_shift, moving_core, moving_ctrl, moving_lock;
+  realtime moving_sdram_edge;
+
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(4), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4), .CLKOS_CPHASE(3), .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(4), .CLKOS2_CPHASE(5), .CLKOS2_FPHASE(0),
+    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(10), .CLKOS3_CPHASE(9), .CLKOS3_FPHASE(0),
+    .DPHASE_SOURCE("ENABLED")
+  ) moving_pll (
+    .CLKI(clk25), .CLKFB(moving_core), .RST(1'b0), .STDBY(1'b0),
+    .PHASESEL0(phase_select[0]), .PHASESEL1(phase_select[1]), .PHASEDIR(phase_direction),
+    .PHASESTEP(phase_step), .PHASELOADREG(1'b0),
+    .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(moving_core), .CLKOS(moving_sdram), .CLKOS2(moving_shift), .CLKOS3(moving_ctrl), .LOCK(moving_lock),
+    .INTLOCK(), .REFCLK(), .CLKINTFB());
+
+  always @(posedge moving_sdram) moving_sdram_edge = $realtime;
+
+  // one step as the ecppll template asks, then the settle time
+  task automatic phase_one_step(input [1:0] select, input bit direction);
+    phase_select = select;
+    phase_direction = direction;
+    #20 phase_step = 1'b1;
+    #20 phase_step = 1'b0;
+    #1100;
+  endtask
+
+  task automatic shift_after_sdram(output real lag);
+    @(posedge moving_shift);
+    lag = $realtime - moving_sdram_edge;
+  endtask
+
   initial begin
     // configuration values
     #1;
@@ -128,6 +220,28 @@ module standin_tb;
     @(negedge clk_sdram_shift); #1;
     check(ddr_out === 1'b0, "ddr output low in the low half");
 
+    // dynamic phase: PHASESEL 01 moves CLKOS2, PHASEDIR 0 delays it, an eighth of the vco a step
+    wait (moving_lock);
+    begin : dynamic_phase
+      real lag;
+      repeat (4) @(posedge moving_sdram);
+      shift_after_sdram(lag);
+      check(near(lag, 4.0), $sformatf("CLKOS2 %0.3f ns after CLKOS before any step", lag));
+      phase_one_step(2'b01, 1'b0);
+      shift_after_sdram(lag);
+      check(near(lag, 4.25) && moving_pll.phase_steps[2] == 1,
+            $sformatf("one step with PHASEDIR 0 gives %0.3f ns", lag));
+      phase_one_step(2'b01, 1'b1);
+      phase_one_step(2'b01, 1'b1);
+      shift_after_sdram(lag);
+      check(near(lag, 3.75) && moving_pll.phase_steps[2] == -1,
+            $sformatf("two steps with PHASEDIR 1 give %0.3f ns", lag));
+      phase_one_step(2'b00, 1'b0);
+      shift_after_sdram(lag);
+      check(near(lag, 3.5) && moving_pll.phase_steps[1] == 1 && moving_pll.phase_steps[2] == -1,
+            $sformatf("PHASESEL 00 moves CLKOS, CLKOS2 then %0.3f ns after it", lag));
+    end
+
     // reset drops lock and stops the outputs, release locks again
     pll_reset = 1'b1;
     #100;
@@ -136,6 +250,54 @@ module standin_tb;
     wait (pll_lock);
     repeat (10) @(posedge clk_ctrl);
     check(near(sdram_period, 8.0) && near(ctrl_period, 20.0), "clocks run again after relock");
+
+    // a D that moves inside the window is taken as noise, neither always new nor always old
+    begin : window
+      integer off_new, off_old;
+      tight_captures(0.4, 0.3, off_new, off_old);
+      check(off_new == 0, $sformatf("D set up 0.4 ns and held 0.3 ns is taken (%0d of 64 wrong)", off_new));
+      tight_captures(0.1, 0.3, off_new, off_old);
+      check(off_new > 8 && off_old > 8,
+            $sformatf("D 0.1 ns before the edge gives noise (%0d of 64 not new, %0d not old)", off_new, off_old));
+      tight_captures(0.4, 0.1, off_new, off_old);
+      check(off_new > 8 && off_old > 8,
+            $sformatf("D 0.1 ns after the edge gives noise (%0d of 64 not new, %0d not old)", off_new, off_old));
+    end
+
+    // dynamic delay: DEL_VALUE at configuration, 25 ps a step, DIRECTION 0 adds
+    begin : dynamic_delay
+      real delay;
+      delay_measure(delay);
+      check(near(delay, 2.7), $sformatf("DELAYF at 108 delays %0.3f ns", delay));
+      delay_step(1'b0);
+      delay_measure(delay);
+      check(near(delay, 2.725), $sformatf("one step with DIRECTION 0 gives %0.3f ns", delay));
+      delay_step(1'b1);
+      delay_step(1'b1);
+      delay_measure(delay);
+      check(near(delay, 2.675) && moved_delay.value == 107,
+            $sformatf("two steps with DIRECTION 1 give %0.3f ns", delay));
+      delay_load_n = 1'b0;
+      #10 delay_load_n = 1'b1;
+      delay_measure(delay);
+      check(near(delay, 2.7), $sformatf("LOADN low loads DEL_VALUE, %0.3f ns", delay));
+      // a pulse shorter than the delay passes whole
+      begin : short_pulse
+        realtime rose, fell;
+        delay_in = 1'b0;
+        #20;
+        delay_in = 1'b1;
+        #1 delay_in = 1'b0;
+        @(posedge delay_out) rose = $realtime;
+        @(negedge delay_out) fell = $realtime;
+        check(near(fell - rose, 1.0), $sformatf("a 1 ns pulse leaves the delay %0.3f ns wide", fell - rose));
+        #20;
+      end
+      repeat (21) delay_step(1'b0);
+      delay_measure(delay);
+      check(near(delay, 3.175) && delay_flag === 1'b1,
+            $sformatf("the delay stops at 127 with CFLAG, %0.3f ns and CFLAG %b", delay, delay_flag));
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
