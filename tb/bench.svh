@@ -561,6 +561,48 @@
       end
     endtask
 
+    // SDRAM contents as the two parts hold them, word address A at column A[9:0], bank A[11:10] and
+    // row A[24:12]
+    function logic [31:0] sdram_word(input logic [31:0] address);
+      logic [24:0] location = {address[11:10], address[24:12], address[9:0]};
+      return {tb_top.sdram_high.peek(location), tb_top.sdram_low.peek(location)};
+    endfunction
+
+    function void sdram_words(input logic [31:0] address, input int count, output logic [31:0] words [$]);
+      words = {};
+      for (int i = 0; i < count; i++) words.push_back(sdram_word(address + 32'(i)));
+    endfunction
+
+    // a range that a refused write must leave as it was; a range that already holds the payload
+    // could not show a write, so the payload has to differ from it
+    function void expect_unwritten(input logic [31:0] address, input logic [31:0] old_words [$],
+                                   input word_array_t payload, input string what);
+      int differing = 0;
+      foreach (old_words[i]) if (i < payload.size() && old_words[i] !== payload[i]) differing++;
+      if (differing == 0)
+        tb_error($sformatf("%s: the range at 0x%07h already holds the payload, so a write cannot be seen", what,
+                           address));
+      foreach (old_words[i]) begin
+        logic [31:0] word = sdram_word(address + 32'(i));
+        if (word !== old_words[i]) begin
+          tb_error($sformatf("%s: word 0x%07h holds 0x%08h, 0x%08h before the write", what, address + 32'(i), word,
+                             old_words[i]));
+          return;
+        end
+      end
+    endfunction
+
+    function void expect_sdram(input logic [31:0] address, input word_array_t words, input string what);
+      foreach (words[i]) begin
+        logic [31:0] word = sdram_word(address + 32'(i));
+        if (word !== words[i]) begin
+          tb_error($sformatf("%s: SDRAM word 0x%07h holds 0x%08h, 0x%08h written", what, address + 32'(i), word,
+                             words[i]));
+          return;
+        end
+      end
+    endfunction
+
     // stop the clock once the card has taken count more words, and settle edges later
     task stop_after_words(input longint count, input int settle = 0);
       host.wait_words_to_card(host.words_to_card + count);
@@ -655,4 +697,6 @@
     `include "tests.svh"
     `include "tests_faults.svh"
     `include "tests_full.svh"
+    `include "tests_bringup.svh"
+    `include "tests_link.svh"
   endclass

@@ -70,11 +70,17 @@
     // frame check and recovery
     localparam real RESPONSE_TIMEOUT = 50.0e6;
     localparam int REQUEST_CRC = -1;
+    localparam int REQUEST_HEADER = 0;
+    localparam int REQUEST_ADDRESS = 1;
+    localparam int REQUEST_HEADER_CHECK = -2;
+    // header, address and header check ahead of a memory write's payload
+    localparam int WRITE_PREFIX = 3;
     bit auto_resend = 1;
     bit reset_due = 0;
     bit card_loss = 0;
     bit frame_error_expected = 0;
     bit bad_frame_sync_due = 0;
+    int bad_frames = 0;
     int frame_recoveries = 0;
     int reset_recoveries = 0;
     int response_mismatches = 0;
@@ -192,13 +198,18 @@
       transfer.sent_time = $realtime;
       words.push_back({transfer.op, 4'h0, transfer.tag, 16'(transfer.length)});
       words.push_back(transfer.address);
+      if (transfer.op == OP_MEM_WRITE) words.push_back(crc32_words(words));
       if (transfer.op == OP_REG_WRITE || transfer.op == OP_MEM_WRITE) begin
         foreach (transfer.payload[i]) words.push_back(transfer.payload[i]);
       end
       words.push_back(crc32_words(words));
 
+      // header, address and header check are flipped after the CRC words that cover them
       if (request_flip_armed) begin
-        int index = request_flip_word == REQUEST_CRC ? words.size() - 1 : request_flip_word;
+        int index = request_flip_word == REQUEST_CRC ? words.size() - 1 :
+                    request_flip_word == REQUEST_HEADER_CHECK ? 2 : request_flip_word;
+        if (request_flip_word == REQUEST_HEADER_CHECK && transfer.op != OP_MEM_WRITE)
+          tb_error($sformatf("host: header check flip armed for %s, which has none", transfer.describe()));
         tb_note($sformatf("host: bit %0d of word %0d of %s flipped, 0x%08h sent as 0x%08h", request_flip_bit, index,
                           transfer.describe(), words[index], words[index] ^ (32'd1 << request_flip_bit)));
         words[index][request_flip_bit] = ~words[index][request_flip_bit];
@@ -337,9 +348,11 @@
         return;
       end
 
-      // after a bad frame the card hunts for the host's sync frame, with no event
+      // after a bad frame the card hunts for the host's sync frame, with no event, and the transfer
+      // answered with status 5 is resent with every later one
       if (bad_frame_sync_due) begin
         bad_frame_sync_due = 0;
+        frame_error_expected = 0;
         event_expected = 0;
         loss_not_executed = 0;
         drop_outgoing();
@@ -472,6 +485,13 @@
       if (checking_event) begin
         checking_event = 0;
         event_checked();
+      end else if (receiving_status == ST_BAD_FRAME) begin
+        // the response carries the header as the card received it
+        bad_frames++;
+        tb_note($sformatf("host: status 5 in 0x%08h to %s, resent after the card's sync frame", receiving_header,
+                          receiving.describe()));
+        if (!frame_error_expected)
+          tb_error($sformatf("host: status 5 to %s, which the host built correctly", receiving.describe()));
       end else begin
         if (receiving_header[15:0] != 16'(receiving.length) && !length_reported) begin
           length_reported = 1;
@@ -545,15 +565,17 @@
       end else begin
         Transfer transfer;
         if (event_expected) begin
-          tb_error($sformatf("host: 0x%08h follows the card's sync frame, the loss event expected", word));
           event_expected = 0;
+          frame_failure($sformatf("0x%08h follows the card's sync frame, the loss event expected", word));
+          return;
         end
         if (pending.size() == 0) begin
           frame_failure($sformatf("response 0x%08h without a request", word));
           return;
         end
+        // a bad frame is answered with the op as received, so a status 5 is matched by its tag alone
         transfer = pending[0];
-        if (tag != transfer.tag || op != transfer.op) begin
+        if (tag != transfer.tag || (op != transfer.op && status != ST_BAD_FRAME)) begin
           frame_failure($sformatf("response 0x%08h, the next one expected is for %s", word, transfer.describe()));
           return;
         end
@@ -746,4 +768,6 @@
         end
       end
     endtask
+
+    `include "host_bringup.svh"
   endclass

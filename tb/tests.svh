@@ -380,7 +380,7 @@
         transfer = host.start(OP_MEM_WRITE, records[i].offset, payload.size(), payload);
         transfers.push_back(transfer);
         if (i == cut_index) begin
-          stop_after_words(2 + payload.size() / 2);
+          stop_after_words(Host::WRITE_PREFIX + payload.size() / 2);
           host.recover(0);
           expect_event(1, 1, 0, transfer, "write cut mid-payload");
           expect_buffer(0, HOST, 1, "after the cut write");
@@ -407,21 +407,25 @@
       check_volume(scan, 4096, "volume after a cut write");
     endtask
 
+    // the upper half rewritten first starts above the mark's low end and leaves the mark alone,
+    // and the lower half then leaves the upper half marked
     task test_partial_rewrite_keeps_mark();
       Transfer cut;
       logic [3:0] code;
       word_array_t words = pattern(64, 32'h16);
       word_array_t half = new[32];
       cut = host.start(OP_MEM_WRITE, 32'(SCAN_BUFFER_1) + 32'h9000, 64, words);
-      stop_after_words(2 + 32);
+      stop_after_words(Host::WRITE_PREFIX + 32);
       host.recover(0);
       expect_event(1, 1, 0, cut, "write cut mid-payload");
       cut.done = 1;
       check_drop_range(1, 32'(SCAN_BUFFER_1) + 32'h9000, 32'(SCAN_BUFFER_1) + 32'h9040);
-      for (int i = 0; i < 32; i++) half[i] = words[i];
-      write_memory(32'(SCAN_BUFFER_1) + 32'h9000, half, ST_OK);
       for (int i = 0; i < 32; i++) half[i] = words[32 + i];
       write_memory(32'(SCAN_BUFFER_1) + 32'h9020, half, ST_OK);
+      check_drop_range(1, 32'(SCAN_BUFFER_1) + 32'h9000, 32'(SCAN_BUFFER_1) + 32'h9040);
+      for (int i = 0; i < 32; i++) half[i] = words[i];
+      write_memory(32'(SCAN_BUFFER_1) + 32'h9000, half, ST_OK);
+      check_drop_range(1, 32'(SCAN_BUFFER_1) + 32'h9020, 32'(SCAN_BUFFER_1) + 32'h9040);
       write_register(REG_COMMIT, 1, ST_INCOMPLETE);
       host.mem_write(32'(SCAN_BUFFER_1) + 32'h9000, words, code);
       if (code != ST_OK) tb_error($sformatf("whole rewrite: status %0d", code));
@@ -452,7 +456,7 @@
       word_array_t words = pattern(64, 32'h8);
       host.tx_stall = 1000000;
       write = host.start(OP_MEM_WRITE, SCAN_BUFFER_0, 64, words);
-      stop_after_words(2 + 64 + 1, 20);
+      stop_after_words(Host::WRITE_PREFIX + 64 + 1, 20);
       host.tx_stall = 0;
       host.recover(1);
       expect_event(0, 1, 0, write, "write received whole");
@@ -552,7 +556,7 @@
       host.send_rest_of_cut = 1;
       cut = host.start(OP_MEM_WRITE, SCAN_BUFFER_0, words.size(), words);
       next = host.start(OP_REG_READ, REG_ID, 1);
-      stop_after_words(2 + 1000);
+      stop_after_words(Host::WRITE_PREFIX + 1000);
       host.recover(1);
       host.send_rest_of_cut = 0;
       expect_event(1, 1, 0, cut, "write cut, its rest delivered after the return");
@@ -571,7 +575,7 @@
       word_array_t words = pattern(2048, 32'h10);
       loss_count(count_before);
       cut = host.start(OP_MEM_WRITE, SCAN_BUFFER_0, words.size(), words);
-      stop_after_words(2 + 1000);
+      stop_after_words(Host::WRITE_PREFIX + 1000);
       host.await_loss_event();
       first_event = host.loss_not_executed;
       second_event = host.loss_not_delivered;
@@ -639,7 +643,7 @@
       word_array_t words = pattern(4096, 32'h17);
       loss_count(count_before);
       cut = host.start(OP_MEM_WRITE, SCAN_BUFFER_1, words.size(), words);
-      host.wait_words_to_card(host.words_to_card + 2 + 2000);
+      host.wait_words_to_card(host.words_to_card + Host::WRITE_PREFIX + 2000);
       host.pulse_reset(2000.0);
       host.recover(0);
       expect_event(1, 1, 0, cut, "write cut by the bridge reset");
@@ -761,7 +765,7 @@
       host.sdram_errors_allowed = 1;
       write = host.start(OP_MEM_WRITE, address, words.size(), words);
       host.sdram_errors_allowed = 0;
-      host.wait_words_to_card(host.words_to_card + 2 + words.size() / 2);
+      host.wait_words_to_card(host.words_to_card + Host::WRITE_PREFIX + words.size() / 2);
       pulse_sdram_reset();
     endtask
 
@@ -1658,22 +1662,6 @@
       return words;
     endfunction
 
-    // the words the upload puts at an offset of the buffer, zero where it puts none
-    function word_array_t upload_image(input scan_case_t scan, input int offset, input int length);
-      word_array_t words = new[length];
-      int position = 0;
-      foreach (words[i]) words[i] = 32'h0;
-      while (position < scan.upload.size() && scan.upload[position] != 32'hFFFFFFFF) begin
-        int start_word = int'(scan.upload[position]);
-        int count = int'(scan.upload[position + 1]);
-        for (int i = 0; i < count; i++)
-          if (start_word + i >= offset && start_word + i < offset + length)
-            words[start_word + i - offset] = scan.upload[position + 2 + i];
-        position += 2 + count;
-      end
-      return words;
-    endfunction
-
     // the scan uploaded but for one record, which the test sends itself
     task upload_but(input scan_case_t scan, input record_t records [$], input int chosen);
       record_t rest [$];
@@ -1724,7 +1712,7 @@
 
     // last steps of the host recovery procedure
 
-    localparam logic [31:0] STICKY_BITS = 32'h3F1E0000;
+    localparam logic [31:0] STICKY_BITS = 32'h7F1E0000;
     localparam logic [31:0] RUN_ERROR_BIT = 32'd1 << 17;
     localparam logic [31:0] SDRAM_ERROR_BIT = 32'd1 << 19;
     localparam logic [31:0] LINK_TIMEOUT_BIT = 32'd1 << 26;
@@ -1776,13 +1764,15 @@
       end_recovery({scan.name, " after the frame error"});
     endtask
 
-    // a view write whose length loses its highest bit, so the card takes the CRC from the payload
+    // a view write whose length loses its highest bit, refused by the header check before any
+    // payload word moves
     task test_frame_error_header();
       scan_case_t scan;
       record_t records [$];
       Transfer write, commit_write, start_write;
-      int chosen = -1, losses, flip_bit, received;
+      int chosen = -1, losses, flip_bit;
       logic [31:0] address;
+      logic [31:0] old_words [$];
       load_case("smoke", scan);
       if (!scan.loaded) return;
       host.pacing = PACING_A;
@@ -1800,28 +1790,30 @@
       loss_count(losses);
 
       flip_bit = $clog2(records[chosen].words.size() + 1) - 1;
-      received = records[chosen].words.size() - (1 << flip_bit);
       address = 32'(SCAN_BUFFER_0) + records[chosen].offset;
+      sdram_words(address, records[chosen].words.size(), old_words);
       frame_errors_forced = 1;
       host.auto_resend = 0;
-      host.flip_next_request(0, flip_bit);
+      host.flip_next_request(Host::REQUEST_HEADER, flip_bit);
       pipelined_scan_end(address, record_payload(records[chosen]), write, commit_write, start_write);
       host.await_frame_recovery();
       expect_frame_error(write, losses, "write with a flipped length bit");
       expect_no_start("after the write with a flipped length bit");
-      expect_buffer(0, HOST, 1, "after the write with a flipped length bit");
-      check_drop_range(0, address, address + 32'(received));
+      expect_buffer(0, HOST, 0, "after the write with a flipped length bit");
+      check_drop_range(0, 0, 0);
+      expect_unwritten(address, old_words, record_payload(records[chosen]), "write with a flipped length bit");
       resend_and_run(scan, '{write, commit_write, start_write});
     endtask
 
-    // a view write moved by one view, which the card writes as it arrives and must mark
+    // a view write moved by one view onto another, refused by the header check before any word
+    // moves, so nothing is written and nothing marked
     task test_frame_error_address();
       scan_case_t scan;
       record_t records [$];
       Transfer write, commit_write, start_write;
       int chosen = -1, losses, last_offset;
       logic [31:0] address, moved;
-      logic [3:0] code;
+      logic [31:0] old_words [$], moved_old_words [$];
       load_case("smoke", scan);
       if (!scan.loaded) return;
       host.pacing = PACING_A;
@@ -1842,32 +1834,21 @@
 
       address = 32'(SCAN_BUFFER_0) + records[chosen].offset;
       moved = address ^ 32'h8000;
+      sdram_words(address, records[chosen].words.size(), old_words);
+      sdram_words(moved, records[chosen].words.size(), moved_old_words);
       frame_errors_forced = 1;
       host.auto_resend = 0;
-      host.flip_next_request(1, 15);
+      host.flip_next_request(Host::REQUEST_ADDRESS, 15);
       pipelined_scan_end(address, record_payload(records[chosen]), write, commit_write, start_write);
       host.await_frame_recovery();
       expect_frame_error(write, losses, "write with a flipped address bit");
       expect_no_start("after the write with a flipped address bit");
-      expect_buffer(0, HOST, 1, "after the write with a flipped address bit");
-      // the payload went to the address received, so that range is the one marked
-      check_drop_range(0, moved, moved + 32'(records[chosen].words.size()));
-
-      // the resent write leaves the moved range marked, so the host rewrites it
-      host.auto_resend = 1;
-      host.resend_lost();
-      host.finish(write);
-      expect_status(write, ST_OK);
-      host.finish(commit_write);
-      expect_status(commit_write, ST_INCOMPLETE);
-      host.finish(start_write);
-      expect_status(start_write, ST_REFUSED);
-      host.mem_write(moved, upload_image(scan, int'(moved - 32'(SCAN_BUFFER_0)), records[chosen].words.size()), code);
-      if (code != ST_OK) tb_error($sformatf("rewrite of the moved range: status %0d", code));
-      expect_buffer(0, HOST, 0, "after the moved range was rewritten");
-      commit_write = host.start(OP_REG_WRITE, REG_COMMIT, 1, one_word(0));
-      start_write = host.start(OP_REG_WRITE, REG_START, 1, one_word(0));
-      resend_and_run(scan, '{commit_write, start_write});
+      expect_buffer(0, HOST, 0, "after the write with a flipped address bit");
+      check_drop_range(0, 0, 0);
+      expect_unwritten(address, old_words, record_payload(records[chosen]), "write with a flipped address bit");
+      expect_unwritten(moved, moved_old_words, record_payload(records[chosen]),
+                       "range the flipped address bit points at");
+      resend_and_run(scan, '{write, commit_write, start_write});
     endtask
 
     // COMMIT 0 read as COMMIT 1, with START 0 behind it
@@ -1916,9 +1897,9 @@
       host.auto_resend = 0;
       taken = host.words_to_card;
       syncs = host.syncs_seen;
-      host.flip_next_request(2 + records[chosen].words.size() / 2, 7);
+      host.flip_next_request(Host::WRITE_PREFIX + records[chosen].words.size() / 2, 7);
       pipelined_scan_end(address, record_payload(records[chosen]), write, commit_write, start_write);
-      host.wait_words_to_card(taken + 3 + longint'(records[chosen].words.size()));
+      host.wait_words_to_card(taken + Host::WRITE_PREFIX + longint'(records[chosen].words.size()) + 1);
       host.tick(5);
       if (host.syncs_seen != syncs) tb_error("the card's sync frame reached the host before the clock stop");
       host.stop_clock(3000.0);
@@ -2201,7 +2182,7 @@
 
       // in the payload
       write = host.start(OP_MEM_WRITE, address, words.size(), words);
-      host.wait_words_to_card(host.words_to_card + 2 + words.size() / 4);
+      host.wait_words_to_card(host.words_to_card + Host::WRITE_PREFIX + words.size() / 4);
       tb_note($sformatf("host stops feeding for %.1f ms in the payload", HOST_PAUSE_CLOCKS / 1.0e5));
       host.feed_hold = 1;
       host.tick(HOST_PAUSE_CLOCKS);
@@ -2214,7 +2195,7 @@
 
       // between the last payload word and the CRC
       host.wait_drained();
-      host.feed_budget = 2 + short_words.size();
+      host.feed_budget = Host::WRITE_PREFIX + short_words.size();
       write = host.start(OP_MEM_WRITE, address, short_words.size(), short_words);
       tb_note($sformatf("host holds the CRC word for %.1f ms", HOST_PAUSE_CLOCKS / 1.0e5));
       host.tick(HOST_PAUSE_CLOCKS);
@@ -2239,7 +2220,7 @@
       taken = host.words_to_card;
       sent = host.words_from_card;
       write = host.start(OP_MEM_WRITE, address, words.size(), words);
-      host.wait_words_to_card(taken + 3 + words.size());
+      host.wait_words_to_card(taken + Host::WRITE_PREFIX + words.size() + 1);
       host.tick(10);
       if (host.words_from_card != sent) tb_error("the write's response reached the chip before the clock stop");
       host.stop_clock(2.0e6);
