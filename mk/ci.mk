@@ -13,7 +13,7 @@ CI_CHECKS = cases pin-check -- \
 .PHONY: ci
 # one seed of the engine bench in CI, the other two stay with the unit's own target
 ci:
-	ENGINE_CORE_SEEDS=1 SIM_JOBS=6 scripts/run_checks.sh $(CI_CHECKS)
+	ENGINE_CORE_SEEDS=1 SIM_JOBS=8 scripts/run_checks.sh $(CI_CHECKS)
 
 .PHONY: mutants
 mutants:

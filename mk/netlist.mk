@@ -1,6 +1,6 @@
 NETLIST_DIR := $(BUILD)/netlist
 NETLIST_JOBS ?= 3
-NETLIST_TEST ?= smoke_pacing_a shift_calibration_pacing_a frame_error_register_data
+NETLIST_TEST ?= smoke_pacing_a shift_calibration_pacing_a frame_error_register_data memtest_address_lines
 NETLIST_TIMEOUT ?= 10800
 NETLIST_CFLAGS ?= -O1
 
@@ -9,9 +9,10 @@ NETLIST_CFLAGS ?= -O1
 # cells_bb.v, and the pads, pll, delay and ddr cells take the stand-ins of the rtl testbench.
 NETLIST_LIBRARY := $(YOSYS_SHARE)/ecp5/cells_sim.v
 NETLIST_CELLS := tb/netlist/TRELLIS_IO.sv tb/netlist/DP16KD.sv tb/netlist/MULT18X18D.sv \
-                 $(addprefix tb/standin/,BB.sv EHXPLLL.sv DELAYG.sv ODDRX1F.sv)
+                 $(addprefix tb/standin/,BB.sv EHXPLLL.sv DELAYF.sv ODDRX1F.sv)
 NETLIST_TB := tb/tb_pkg.sv tb/sdram_model.sv tb/bridge_host.sv $(NETLIST_DIR)/tb_top.sv
-NETLIST_HEADERS := tb/host.svh tb/bench.svh tb/tests.svh tb/tests_faults.svh tb/tests_full.svh
+NETLIST_HEADERS := tb/host.svh tb/host_bringup.svh tb/bench.svh tb/tests.svh tb/tests_faults.svh tb/tests_full.svh \
+                   tb/tests_bringup.svh tb/tests_link.svh
 
 NETLIST_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NETLIST_JOBS) \
                  --x-assign unique --x-initial unique -Itb -I$(YOSYS_SHARE)/ecp5 -CFLAGS $(NETLIST_CFLAGS) \
@@ -49,7 +50,8 @@ netlist-smoke: cases
 	    for test in $(NETLIST_TEST); do echo "FAIL $$test: the netlist testbench did not build"; done; \
 	    echo "0 passed, $(words $(NETLIST_TEST)) failed"; exit 1; fi
 	python3 tb/run_tests.py --binary $(NETLIST_DIR)/obj/Vtb_top --log-dir $(NETLIST_DIR)/logs --jobs 2 \
-	    --timeout $(NETLIST_TIMEOUT) --plusarg +cases=$(BUILD)/cases $(NETLIST_TEST)
+	    --timeout $(NETLIST_TIMEOUT) --plusarg +cases=$(BUILD)/cases \
+	    --plusarg +build_id=$$(cat $(FPGA_DIR)/build_id) $(NETLIST_TEST)
 
 # planted fault: the lut of bit 3 of the scaled voxel inverted, which the volume compare must catch
 NETLIST_FAULT_DIR := $(NETLIST_DIR)/fault

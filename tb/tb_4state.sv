@@ -36,7 +36,9 @@ module tb_4state;
     .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_addr(sd_addr), .sd_dqm(sd_dqm), .sd_dq(sd_dq));
 
   // every control output, with the buses that must never carry an unknown driven value
-  wire [37:0] controls = {led, test_point, bd_rd_n, bd_wr_n, bd_oe_n, bd_siwu_n, sd_clk, sd_cke, sd_cs_n,
+  // the delay element and pll phase controls never reach a pin, so they are taken from inside
+  wire [43:0] controls = {dut.bd_delay_move, dut.bd_delay_direction, dut.pll_phase_sel, dut.pll_phase_dir,
+                          dut.pll_phase_step, led, test_point, bd_rd_n, bd_wr_n, bd_oe_n, bd_siwu_n, sd_clk, sd_cke, sd_cs_n,
                           sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_addr, sd_dqm};
 
   integer failures = 0;
@@ -49,6 +51,11 @@ module tb_4state;
 
   function automatic [8*40-1:0] control_name(input integer index);
     case (index)
+      43: control_name = "bd_delay_move";
+      42: control_name = "bd_delay_direction";
+      41, 40: control_name = "pll_phase_sel";
+      39: control_name = "pll_phase_dir";
+      38: control_name = "pll_phase_step";
       37, 36, 35, 34: control_name = "led";
       33, 32, 31, 30: control_name = "test_point";
       29: control_name = "bd_rd_n";
@@ -71,7 +78,7 @@ module tb_4state;
   always @(posedge bd_clk or negedge bd_clk) begin
     if (checking) begin : check
       integer index;
-      for (index = 0; index < 38; index = index + 1) begin
+      for (index = 0; index < 44; index = index + 1) begin
         if (controls[index] !== 1'b0 && controls[index] !== 1'b1) begin
           if (failures < 10)
             $display("[%0t] ERROR %0s (bit %0d of the control vector) is %b after reset", $time,
