@@ -3,11 +3,11 @@ Floorplan
 =========
 
 The design is placed with one placement region. The SDRAM subsystem (``card.memory``: the SDRAM
-controller, the DMA read and write channels, the window port and the write-back port) is held in a
-box at the right edge of the die, beside the SDRAM pins of banks 2 and 3. Every other cell is
-placed by nextpnr without a constraint, including the engine, the link and both sides of every
-clock crossing. The region is created by ``constraints/floorplan.py``, which ``make pnr`` passes to
-nextpnr-ecp5 as its pre-place script, so every seed of every run is placed with it.
+controller, the DMA read and write channels, the window port, the write-back port and the memory
+test) is held in a box at the right edge of the die, beside the SDRAM pins of banks 2 and 3. Every
+other cell is placed by nextpnr without a constraint, including the engine, the link and both sides
+of every clock crossing. The region is created by ``constraints/floorplan.py``, which ``make pnr``
+passes to nextpnr-ecp5 as its pre-place script, so every seed of every run is placed with it.
 
 Coordinates are nextpnr tile coordinates. X runs from 0 at the left edge to 126 at the right edge
 and Y from 0 at the top to 95 at the bottom. The I/O of banks 2 and 3 are in column 126 and those

@@ -14,7 +14,9 @@ the same voxel in the same cycle. An adder tree sums the eight contributions int
 read-modify-write of a 32-bit accumulator held in block RAM. When the last group has passed, the
 tile is scaled to 16 bits and written back to the volume region of SDRAM, from where the host
 reads it. Every frame on the link ends with a CRC word, the card reports a CRC of the volume it
-wrote back, and every wait of one domain on another is bounded.
+wrote back, and every wait of one domain on another is bounded. For board bring-up the phase of
+the SDRAM clock and the delay of the bridge inputs are set at run time, and a memory test checks
+the SDRAM at a chosen phase.
 
 .. list-table:: Units
    :header-rows: 1
@@ -46,16 +48,18 @@ wrote back, and every wait of one domain on another is bounded.
    * - SDRAM controller and arbiter (``sdram_subsystem``)
      - 1
      - sdram
-     - init, refresh, bank machine, four prioritised ports, both DMA channels
-   * - Bridge interface (``bridge_if``, ``link_parser``)
+     - init, refresh, bank machine, five prioritised ports, both DMA channels, memory test
+   * - Bridge interface (``bridge_if``, ``link_parser``, ``bridge_delay``)
      - 1
      - bridge
-     - pin protocol, framing, frame check, responses, sync and loss event, link bound
-   * - Registers, ownership, sequencer (``ctrl_regs``, ``clock_monitor``, ``reset_ctrl``)
+     - pin protocol, framing, frame and header check, responses, sync and loss event, link bound,
+       input delay control with trial, revert and search
+   * - Registers, ownership, sequencer (``ctrl_regs``, ``clock_monitor``, ``reset_ctrl``,
+       ``phase_ctrl``)
      - 1
      - ctrl
-     - register file, scan buffer and volume ownership, run start, resets and the engine bound,
-       clock monitor
+     - register file, scan buffer and volume ownership, bring-up interlock, run start, resets and
+       the engine bound, clock monitor, dynamic phase of the SDRAM clock
 
 Memory map
 ==========
@@ -80,7 +84,7 @@ bank A[11:10] and row A[24:12], so consecutive 1,024-word pages rotate through t
      - 0x0800000 (256 x 256 x 256 voxels of 16 bits)
    * - Unused
      - 0x1C00000
-     - 0x0400000, host transfers refused
+     - 0x0400000, host transfers refused, reached only by a range test of the memory test
 
 The two scan buffers and the volume take 112 MiB of the 128 MiB. A full scan takes 301 x 32,768
 words (39.5 MB), so the current scan, the next scan and the volume fit as the requirements state.

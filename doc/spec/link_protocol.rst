@@ -22,13 +22,13 @@ earlier transfer has finished its SDRAM accesses (a memory read has finished whe
 has left SDRAM) and after its response was handed to the chip, whatever the host's pacing. The
 host may send ahead of the responses, and transfers take effect in the order sent.
 
-A memory write or read is checked against the memory map and the ownership states when its
-address word arrives, before any data moves. A refused write still consumes its payload. The
-outcome of the check stays valid until the transfer ends, because during a transfer only the
-engine and the sequencer change ownership, and they move a scan buffer or the volume towards the
-host (run end) or take a free volume (engine start). The sequencer holds an engine start while a
-host memory transfer into the volume region is between its check and its completion, so a
-transfer admitted on a free volume never meets a running engine.
+A memory read is checked against the memory map and the ownership states after its CRC word, and a
+memory write after its header check word, in both cases before any data moves. A refused write still
+consumes its payload. The outcome of the check stays valid until the transfer ends, because during a
+transfer only the engine and the sequencer change ownership, and they move a scan buffer or the
+volume towards the host (run end) or take a free volume (engine start). The sequencer holds an
+engine start while a host memory transfer into the volume region is between its check and its
+completion, so a transfer admitted on a free volume never meets a running engine.
 
 Frame check
 ~~~~~~~~~~~
@@ -45,17 +45,24 @@ folds it in a cycle later, so in the cycle after the CRC word the register holds
 words before it and the check compares the CRC word with its complement. The first word of a frame
 is captured with the complement of the settled CRC folded into it, which gives the same result as
 a register restarted at all ones and keeps the restart out of the CRC loop.
+
 The parser holds a register write, a register read and a memory read until the CRC word has
 checked good, and only then passes the request to the ctrl domain or the DMA command to the
-sdram domain. A memory write is the exception. It is checked against the memory map and the
-ownership states with its address and length as received, and its payload goes to the write
-crossing as it arrives. A write whose CRC word fails has therefore written its payload, and it is
-handled like a write cut by a loss. A corrupted address or length thus moves data, which departs
-from the architecture. The outcomes are given under Payload written before its CRC word in the
-card interface description. The transmit side takes each word as it enters the transmit store,
-so a word replayed after a refusal counts once, and the CRC stays out of the path from
-``bd_txe_n`` to the data output register. A memory read's trailer is composed after the
-completion has come back from the sdram domain, and the response CRC word follows it.
+sdram domain. A memory write cannot be held that long, because its payload can be 65,535 words and
+the receive FIFO holds 16. Its third word is the header check word, the CRC of the header and the
+address word alone, which the parser compares as it compares a CRC word and then folds into the
+running CRC, so the CRC word at the end covers it as well. Only a good header check lets the write
+go on to the bring-up and crossing checks, the range and ownership check in the ctrl domain, the
+DMA command and the first payload word. The payload then goes to the write crossing as it arrives,
+and the CRC word checks it at the end. A corrupted op, tag, length or address of a memory write
+therefore never moves data. A corrupted payload word is found only at the CRC word, after the
+payload has been written over the write's own range, which the header check has confirmed (see
+Request CRC failure).
+
+The transmit side takes each word as it enters the transmit store, so a word replayed after a
+refusal counts once, and the CRC stays out of the path from ``bd_txe_n`` to the data output
+register. A memory read's trailer is composed after the completion has come back from the sdram
+domain, and the response CRC word follows it.
 
 Ownership
 ~~~~~~~~~
@@ -131,7 +138,8 @@ While the clock is away, the other domains finish what the card had received:
 * a transfer received whole is executed, a held register write included, and a memory write's
   payload already in the crossing is written to SDRAM;
 * a memory write cut short is dropped; the DMA writes the words it holds and stops, the words
-  already written stay, and the buffer is marked incomplete (see below);
+  already written stay, and the buffer is marked incomplete when the ctrl domain had admitted the
+  write (see below);
 * a register access or memory read cut short has no effect, and a memory read in progress stops;
 * the response of the transfer in progress, and any response not handed to the chip whole, is
   discarded.
@@ -164,15 +172,21 @@ would then be parsed as a header.
 Request CRC failure
 ~~~~~~~~~~~~~~~~~~~
 
-A request whose CRC word fails is reported by the parser through its loss report path, the path
-of the ``bd_rst_n`` capture flop, so the card handles it as a loss at that transfer: hold, drain,
-bridge reset, sync frame and loss event, then the hunt for the host's sync frame. Nothing the host
-sent behind the failed request is parsed, so a COMMIT or START pipelined behind a corrupted write
-never takes effect. The failed transfer counts as cut and not sent, and E1 has its frame bit set.
-A memory write failed in this way ends its DMA write as a write cut by a loss does, and its scan
-buffer is marked incomplete over the write's range. A request CRC failure counts in
+A request whose CRC word fails, and a memory write whose header check word fails, are reported by
+the parser through its loss report path, the path of the ``bd_rst_n`` capture flop, so the card
+handles each as a loss at that transfer: hold, drain, bridge reset, sync frame and loss event, then
+the hunt for the host's sync frame. Nothing the host sent behind the failed request is parsed, so a
+COMMIT or START pipelined behind a corrupted write never takes effect. The failed transfer counts
+as cut and not sent, and E1 has its frame bit set. A failure of either check counts in
 FRAME_ERROR_COUNT and sets FRAME_ERROR. It leaves LOSS_COUNT and LINK_LOSS alone, so that those
-still count only clock losses and bridge resets.
+still count only clock losses and bridge resets. The ctrl domain clears ``search_armed`` in the
+start-up data that follows, so the hunt after a failed check does not arm the delay search, because
+the host may have sent long transfers behind the failed one.
+
+A memory write whose header check word fails has not reached the ctrl domain. It has moved no
+word, sets no mark, and its payload and CRC word are dropped by the hunt. A memory write whose
+header check passed and whose CRC word fails has already written its payload. It ends its DMA write
+as a write cut by a loss does, and its scan buffer is marked incomplete over the write's range.
 
 A bit error on the way to the host is found by the host's CRC check. The host then pulses
 ``bd_rst_n``, which the card handles as any bridge reset in the phase it is in. The recovery is
@@ -197,34 +211,48 @@ write that was already executed.
 Recovery by the host
 ~~~~~~~~~~~~~~~~~~~~
 
-The host learns of a clock loss from its driver (the device is reset or goes away), of a request
-CRC failure from the card's sync frame in place of a response, and of its own ``bd_rst_n`` pulse
-because it gave it. It discards any
-partial response and hunts for a sync frame (S0, S1, S2 and an S3 equal to S0). The first thing it
-accepts after the sync frame is the loss event. It then works through its outstanding transfers in
-send order. If the named bit is clear, or the named tag is not among them, none of them was
-executed. Otherwise every transfer sent before the named one was executed, the named one was
-executed unless the cut bit of E1 is set, and the later ones were not. The host sends its sync
-frame, echoing the card's seq, after any words of a transfer already committed to its driver, and
-then resends in the original order every outstanding read and every write that was not executed. A
-write that was executed but whose response was lost is not resent. Its outcome is read from STATUS
-(buffer states, incomplete marks, sticky bits). With the frame bit set, the named transfer
-failed its CRC word, was not executed and is resent with every later one. The steps for every other
-outcome are tabled under Host recovery procedure in the card interface description.
+The host learns of a clock loss from its driver (the device is reset or goes away), of a request CRC
+failure from the card's sync frame in place of a response, and of its own ``bd_rst_n`` pulse because
+it gave it. It discards any partial response and hunts for a sync frame (S0, S1, S2 and an S3 equal
+to S0). The first thing it accepts after the sync frame is the loss event. It then works through its
+outstanding transfers in send order. If the named bit is clear, or the named tag is not among them,
+none of them was executed. Otherwise every transfer sent before the named one was executed, the
+named one was executed unless the cut bit of E1 is set, and the later ones were not. The host sends
+its sync frame, echoing the card's seq, after any words of a transfer already committed to its
+driver, and then resends in the original order every outstanding read and every write that was not
+executed. A write that was executed but whose response was lost is not resent. Its outcome is read
+from STATUS (buffer states, incomplete marks, sticky bits). With the frame bit set, the named
+transfer failed its CRC word or header check word, was not executed and is resent with every later
+one. The steps for every other outcome are tabled under Host recovery procedure in the card
+interface description.
 
 Incomplete mark
 ~~~~~~~~~~~~~~~
 
-A memory write cut short after its address word marks its scan buffer incomplete with the whole
-address range of the write. A second cut write in a marked buffer widens the range to the hull of
-both. The mark is cleared only by one memory write that completes with status 0 and covers the
-whole range. Two writes that cover it piecewise leave it set. COMMIT of a marked buffer answers
-status 2, and the range can be read from BUFn_DROP_LO and BUFn_DROP_HI. A cut of a memory write
-between its header and its address leaves no mark, because no data moved and the card does not
-know the target. The buffer then holds exactly what the executed writes put there, and the host
-must resend the write that the event names. Cut writes into the volume region are not marked. A
-memory write whose CRC word failed and a write ended by the link bound (status 7) mark their
-buffer in the same way, over the range as received.
+Each scan buffer has one mark, a word range [lo, hi) that BUFn_DROP_LO and BUFn_DROP_HI give. A
+memory write that the ctrl domain admitted and that then did not complete marks its scan buffer
+incomplete over the whole range of the write, and a write into a marked buffer widens the mark to
+the hull of both. This covers a write cut by a loss, a write whose CRC word failed, a write that
+ended with status 4, and a write ended by the link bound (status 7) after its DMA command had
+crossed. COMMIT and START of a marked buffer answer status 2. Writes into the volume region are
+never marked.
+
+A write leaves no mark when the card knows that it has moved no data. This is a write cut before the
+ctrl domain admitted it, between its header and its header check word included, a write whose header
+check word failed, and a write whose DMA command the command crossing never took when the link bound
+fired, which the parser reports with the result "not started". The buffer then holds exactly what
+the executed writes put there, and the host must resend the write that the event or the status
+names.
+
+A memory write that completes with status 0 over [a, e), with a <= lo and e > lo, raises the low
+end of its buffer's mark to e, and the mark clears when lo reaches hi. A write that covers the
+whole mark therefore clears it at once, and an upload of the marked range in increasing address
+order clears it in writes of any length. A write that starts above lo, or ends at or below it,
+leaves the mark as it is. The rule matters for the marks of the bring-up operations, which cover a
+whole scan buffer of 10,485,760 words, while a write carries at most 65,535. A phase change and a
+memory test of the address-line set mark both scan buffers whole, and a range test marks each
+buffer with the hull of its mark and the tested words inside it. These marks are set when the
+operation is accepted.
 
 SDRAM errors
 ------------
@@ -293,24 +321,40 @@ transfer. It runs on the bridge clock, so a stopped clock stops it, and a host t
 or sending never puts the parser in one of these waits. Its bound and the longest wait of a working
 card are derived under Bounds in the card interface description.
 
-At the bound the parser sets the link time-out (sticky LINK_TIMEOUT, LINK_TIMEOUT_COUNT) and
-raises ``dma_abort`` to the sdram domain, where the channel of the command in progress ends it. A
-write stops taking words and writes the burst it is filling with the words it has, as on a loss,
-and a read requests no further burst and drops what it has. Either completes with status 1. The
-parser takes completions until one carries the aborted command's number, drops it, and then
-pulses ``dma_flush``, which resets the four DMA crossings as a whole and reopens them. Resetting
-the crossings first would leave the channel waiting for words that never come, and its old
-completion would be taken for the next command's. The transfer then ends with status 7. A write
-takes the rest of its payload and its CRC word from the chip and drops them, and marks its buffer.
-A read sends zeros for the rest of its length and a trailer with status 7 and the good count.
+At the bound the parser reports the link time-out to the ctrl domain (sticky LINK_TIMEOUT,
+LINK_TIMEOUT_COUNT) and acts on the sdram side only if that side still holds the transfer, that is,
+when the command crossing has taken the DMA command and the parser has not yet taken its
+completion. The parser raises ``dma_abort`` exactly when the bound fires outside ``S_DMA_CMD``
+with no completion of the command taken (``done_seen`` and ``done_hit`` both low). The channel of
+the command in progress then ends it. A write stops taking words and writes the burst it is filling
+with the words it has, as on a loss, and a read requests no further burst and drops what it has.
+Either completes with status 1. The parser takes completions until one carries the aborted
+command's number, drops it, and then pulses ``dma_flush``, which resets the four DMA crossings as a
+whole and reopens them. Resetting the crossings first would leave the channel waiting for words that
+never come, and its old completion would be taken for the next command's.
 
-If the aborted command's completion has not come within a second bound, the card raises
-``link_sdram_reset``, a pulse to ``reset_ctrl``, which resets the sdram domain as SDRAM_RESET
-does. The parser sends this request to the ctrl domain as a second link bound message, and
-``ctrl_regs`` pulses ``link_sdram_reset``. The parser then flushes the crossings and ends the
-transfer with status 7. A command that the command crossing never took has no completion, so its
-transfer always reaches the second bound, and a read in that case is answered with header status 7
-and no data.
+In the other cases the parser raises no abort, waits for no completion and pulses ``dma_flush`` at
+once. A command that the command crossing has not taken when the bound fires is withdrawn in the
+same cycle (``dma_cmd_valid`` is held low while the bound is due), so the sdram side never sees
+it. A transfer whose completion the parser has taken owes the sdram side nothing, which happens
+when a read still waits for words to send after the read crossing has delivered its completion.
+
+Either way the transfer ends with status 7 once the crossings have been reset and reopened. A
+write takes the rest of its payload and its CRC word from the chip and drops them. It marks its
+buffer when its command had crossed, and it reports the result "not started" and leaves no mark
+when it had not. A read whose command had crossed sends zeros for the rest of its length and a
+trailer with status 7 and the good count, and a read whose command never crossed is answered with
+header status 7 and no data.
+
+If the aborted command's completion has not come within a second bound, the sdram side is taken
+to be stuck. The parser sends a second link bound message to the ctrl domain, where ``ctrl_regs``
+sets SDRAM_ERROR and pulses ``link_sdram_reset`` to ``reset_ctrl``, which resets the sdram domain
+as SDRAM_RESET does. The parser then flushes the crossings and ends the transfer with status 7. The
+second bound therefore raises an SDRAM reset only while the sdram side holds the transfer. A
+command that never crossed and a completion already taken raise none and set no SDRAM_ERROR, so a
+run in progress beside the transfer goes on. The second bound is not counted in
+LINK_TIMEOUT_COUNT. The waits for the crossings to close and to reopen after the flush are each
+ended by one more bound.
 
 Every DMA command carries a 4-bit number (``dma_cmd_number``), counted up by the parser for each
 command, and every completion echoes it (``dma_done_number``). The parser takes only the
@@ -761,9 +805,11 @@ Cases raised against the plan
      - The reset waits for the drain and for the clock, and the toggle is outside every bridge
        reset (planted bugs 4 and 5). ``bd_rst_n`` is handled as a loss for the same reason.
    * - Clearing the incomplete mark
-     - One write that completes whole and covers the recorded range clears it, and the range is
-       the hull of the cut writes' whole ranges. Planted bug 6 shows the failure of a weaker rule.
-       A write cut before its address word leaves no mark, and the host must resend it.
+     - The range is the hull of the cut writes' whole ranges. A write with status 0 that starts at
+       or below its low end and reaches into it raises the low end past its own last word, so one
+       write over the whole range, or an upload of the range in increasing address order, clears
+       it. Planted bug 6 shows the failure of a weaker rule. A write cut before its header check
+       word has checked leaves no mark, and the host must resend it.
 
 Two more rules came out of the model. The loss event names the last transfer taken with a named
 bit, and it stays pending until the host's sync frame arrives (planted bugs 10 and 11).
@@ -832,8 +878,11 @@ clock stops for at least 2 us and the bridge chip model empties both FIFOs.
     status 1 and consumes its payload, and the next transfer is parsed normally. A memory read
     and write of the volume during a run answer status 1.
 15. ``commit_twice``. A second COMMIT of a committed buffer answers status 1.
-16. ``partial_rewrite_keeps_mark``. After case 6, rewrite the dropped range in two halves.
-    COMMIT still answers status 2. One write over the whole range clears it.
+16. ``partial_rewrite_keeps_mark``. Cut a 64-word write into buffer 1 as in case 6, then rewrite
+    the upper half first. It starts above the mark's low end and leaves the mark as it was. The
+    lower half then raises the low end to the middle of the range, and COMMIT still answers status
+    2 with the upper half marked. One write over the whole range clears the mark, and COMMIT
+    succeeds.
 17. ``bridge_reset_mid_write``. Assert ``bd_rst_n`` for 2 us during the payload of a memory write.
     The card handles it as case 6, with LOSS_COUNT raised by one and no second loss declared.
 18. ``clock_drift``. Run a long transfer with the bridge clock 200 ppm fast, then 200 ppm slow, with
@@ -869,12 +918,11 @@ clock stops for at least 2 us and the bridge chip model empties both FIFOs.
     card's sync frame and loss event follow, naming the transfer with cut, not sent and frame set.
     FRAME_ERROR is set, FRAME_ERROR_COUNT counts each failure, and LOSS_COUNT and LINK_LOSS are
     unchanged. The host resends the transfer, and it is executed once. A scan write whose length
-    loses its top bit marks buffer 0 over the shortened range. A scan write whose address bit 15 is
-    flipped marks buffer 0 over the range it was moved to, which the resend leaves marked, so the
-    resent COMMIT answers status 2 until that range is rewritten. In the header, address and
-    register data cases the START sent behind the failed request never takes effect, and a whole
-    scan then equals the model. The CRC case fails a memory write, a COMMIT and a memory
-    read in turn.
+    loses its top bit, and one whose address bit 15 is flipped, fail their header check word. No
+    word is written, neither over the range sent nor over the range that the corrupted word points
+    at, and no mark is set. In the header, address and register data cases the COMMIT and START
+    sent behind the failed request never take effect, and after the resend a whole scan equals the
+    model. The CRC case fails a memory write, a COMMIT and a memory read in turn.
 26. ``frame_error_payload_stop``. One bit of a payload word of a scan buffer write is flipped, with
     COMMIT and START sent behind the write, and the bridge clock stops before the host has answered
     the card's event. The buffer is marked over the write's range, COMMIT and START never take
@@ -896,7 +944,9 @@ clock stops for at least 2 us and the bridge chip model empties both FIFOs.
 30. ``lost_dma_completion``, ``lost_payload_word``, ``lost_read_word``. The testbench removes a DMA
     completion, a payload word between the write crossing and the channel, or a read word. The
     transfer ends with status 7 (in the trailer for the read), LINK_TIMEOUT is set and its count is
-    1, and the next writes and reads and a whole scan equal the model.
+    1, and the next writes and reads and a whole scan equal the model. Only the lost completion
+    leaves the command with the sdram side until the second bound, so only it raises an SDRAM reset
+    and sets SDRAM_ERROR.
 31. ``stream_readback_pacing_a``, ``stream_readback_pacing_b``, ``stream_mode_switch``. The volume
     is read with CONTROL.STREAM set against a chip whose refusals last at least five edges, and the
     mode is switched between queued reads. Every response is whole with trailer status 0,
@@ -914,3 +964,38 @@ clock stops for at least 2 us and the bridge chip model empties both FIFOs.
 34. ``link_timeout_twice``. The completion of a write and of its resend are both removed. Each
     ends with status 7 after the second bound, LINK_TIMEOUT_COUNT is 2, and after SDRAM_RESET the
     next resend, writes, reads and a whole scan equal the model.
+35. ``header_check_scan_buffer``. A write into scan buffer 0 has its address bit 15 flipped, which
+    points it at another view, and a second write has its top length bit flipped, over a range
+    that holds other words. COMMIT and START are pipelined behind each. The header check word fails, the
+    event names the write with cut, not sent and frame set, and the memory at the range sent and
+    at the range the corrupted word points to holds what it held before. No mark is set and no run
+    starts. After the resend, the memory holds the write, and a whole scan equals the model. A
+    build with ``PLANT_HEADER_LATE``, which moves the payload before the header check has decided,
+    must fail this case.
+36. ``header_check_free_volume``. The same with writes into the free volume. A write into the
+    engine's volume whose header check word fails is a loss, not status 1, because the header check
+    comes first, and its resend then answers status 1.
+37. ``header_check_held_volume``. The same with writes into a volume that the host holds after a
+    run. The held volume still equals the model after each failure, and the START behind the
+    resent write stays pending until RELEASE.
+38. ``link_bound_completion_taken``. During a run, the read crossing passes no word to the parser
+    after the first few of a memory read, while the channel completes and the parser takes the
+    completion. At the link bound the read ends with trailer status 7 and a good count equal to the
+    words taken. No SDRAM reset is raised, SDRAM_ERROR stays clear and the run ends with the
+    model's volume.
+39. ``link_bound_command_not_taken``. During a run, the command crossing takes no DMA command, once
+    for a memory write and once for a memory read. The write ends with status 7, nothing written
+    and no mark, and the read with header status 7 and no data. No SDRAM reset is raised, and each
+    run ends with the model's volume.
+40. ``bad_frame_header_bit_error``. The op of a scan write is flipped to the unknown op 0xB, and the
+    length of a COMMIT to 3. Each is answered with status 5 and the card's sync frame, with no loss
+    event, no frame error and nothing written, and the host resends everything from the failed
+    transfer on. A whole scan then equals the model.
+41. ``engine_bound_twice``. A window read word is lost at two engine resets in a row, so the engine
+    bound fires twice. The host follows its procedure, ENGINE_RESET and then SDRAM_RESET, and a
+    whole scan equals the model.
+42. ``frame_error_event_e0``, ``frame_error_event_e2``. A write fails its header check word, or its
+    CRC word after a payload bit flip, and one bit of E0 or E2 of the loss event is flipped on its
+    way to the host. The host pulses ``bd_rst_n``, the card sends the same event again, and after
+    the resend a whole scan equals the model. The write that failed its header check leaves no mark
+    and writes nothing, and the one that failed its CRC word marks its own range.

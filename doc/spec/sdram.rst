@@ -3,8 +3,8 @@ SDRAM subsystem
 
 ``sdram_subsystem`` runs in the sdram domain (``clk_sdram``, 125 MHz) and owns the 32-bit SDRAM
 rank. It contains the controller (init, refresh and bank machine), a fixed-priority arbiter over
-four ports, the port adapters for window reads and write-back, and the two DMA channels. Every
-access is one BL8 burst of eight 32-bit words at an address aligned to eight words.
+five ports, the port adapters for window reads and write-back, the two DMA channels and the memory
+test. Every access is one BL8 burst of eight 32-bit words at an address aligned to eight words.
 
 .. list-table:: Files
    :header-rows: 1
@@ -25,6 +25,8 @@ access is one BL8 burst of eight 32-bit words at an address aligned to eight wor
    * - ``sdram_dma_read``
      - port 4, DMA read, 32-word output buffer, dropping of words outside the range, abort on link
        request
+   * - ``sdram_memtest``
+     - port 5, memory test, pattern generator, compare pipeline, error count and first failure
 
 Memory organisation
 -------------------
@@ -171,8 +173,9 @@ all ones on a write word that is masked and zero otherwise, reads included.
 The read capture delay CAPTURE_DELAY counts cycles from the cycle in which a READ is on the
 ``sd_*`` outputs to the cycle in which its first word is on ``sd_dq_i``. Its default of 5 is CAS
 latency 3, plus one cycle in the output register, plus one cycle in the input register. It holds
-for the SDRAM clock phase of 4.0 ns chosen in the I/O timing budget (see the clocks and I/O timing
-section), under which the READ is sampled by the part about 6.7 ns after it leaves the output
+for every phase inside the read window of the I/O timing budget (see the clocks and I/O timing
+section), and so for the build phase of 4.0 ns and every position that a phase sweep accepts.
+At the build phase the READ is sampled by the part about 6.7 ns after it leaves the output
 register, and the first word, valid at the third clock edge of the part after that, is captured
 by the input registers on the fifth ``clk_sdram`` edge after the READ left ``sdram_subsystem``. If
 the budget is changed so that the capture falls one edge later, CAPTURE_DELAY must be set to 6,
@@ -215,6 +218,10 @@ Ports and arbitration
      - 4
      - bridge, memory read
      - BL8 reads, words outside the range dropped
+   * - 5, memory test
+     - 5
+     - MEMTEST_START register
+     - BL8 writes and reads of whole bursts
 
 The arbiter grants one burst per cycle to the highest-priority port that requests one, whenever
 the queue has room. A granted burst waits one cycle in a register and then enters the queue. A
@@ -346,6 +353,52 @@ flag is high and a word is buffered, so the flag must fall while the FIFO can st
 words. A plain ready does not meet this. The command completes when the last word has been
 delivered.
 
+Port 5, memory test
+~~~~~~~~~~~~~~~~~~~
+
+``sdram_memtest`` starts on a one-cycle pulse of ``memtest_start``, with ``memtest_lines``,
+``memtest_base``, ``memtest_words`` and ``memtest_seed`` valid in the same cycle. These inputs
+default to zero, so an instance that does not use the test is unchanged. With ``memtest_lines``
+low it tests the bursts from ``memtest_base`` up to ``memtest_base`` + ``memtest_words``, which
+the register side has checked to be multiples of eight. With ``memtest_lines`` high it tests the
+23 bursts at word address 0 and 8 x 2^k for k = 0 to 21, each burst address after the first the
+one before shifted left by one bit. The test runs four passes, each over every tested burst in
+increasing order: write P, read and compare with P, write the complement of P, read and compare
+with it, where P(a) = seed XOR {a[6:0], a[24:0]} for the word address a. A pass starts only once
+every burst of the pass before has been written or compared.
+
+The port computes its write words from the burst address and the word index as the controller
+asks for them, and takes read words at any rate, so it meets the rule that a port requests a burst
+only when it can complete it without waiting. It has the lowest priority and shares the bus with
+refresh alone, because the bring-up interlock keeps the engine and the DMA channels idle while a
+test runs (see Bring-up interlock in the card interface description).
+
+Read words pass a compare pipeline of three stages (difference, mismatch, count). Every word that
+differs from its pattern counts in ``memtest_errors``. The first one latches its word address in
+``memtest_fail_address`` and the word read in ``memtest_fail_data``, and ``memtest_fail_lines``
+collects the OR of the differences of every word. The two read passes compare at most 2^26 words,
+so the 32-bit count never reaches its saturation value.
+
+.. list-table:: Memory test results
+   :header-rows: 1
+
+   * - ``memtest_result``
+     - End
+   * - 2
+     - every pass done, no word differed
+   * - 3
+     - every pass done, ``memtest_errors`` above 0
+   * - 5
+     - an SDRAM error (the events that set ``error_sticky``) stopped the requests, and the bursts
+       in flight have returned
+
+``memtest_busy`` is high from the start to the end, and ``memtest_done`` pulses for one cycle at
+the end, with the results valid and held until the next start. A late refresh stands until
+``rst_n``, so a test started after one ends at once with result 5. A reset of the sdram domain
+clears the test with no done pulse, and the ctrl domain then gives result 4 because SDRAM_READY
+fell during the test. The time of a test is given under Memory test in the card interface
+description.
+
 Bandwidth
 ---------
 
@@ -464,9 +517,10 @@ Reset
 -----
 
 ``rst_n`` resets the whole sdram domain, asynchronously asserted and synchronously released. The
-card core drives it from the PLL lock, the board reset and the SDRAM_RESET register, and resets
-every crossing of the domain as a whole. A reset reruns the init sequence. State of requests in
-flight is lost, and the words of an interrupted write burst may or may not have reached the SDRAM.
+card core drives it from the PLL lock, the board reset, the SDRAM_RESET register, the engine bound,
+the second link bound and the hold of a phase change, and resets every crossing of the domain as a
+whole. A reset reruns the init sequence. State of requests in flight is lost, and the words of an
+interrupted write burst may or may not have reached the SDRAM.
 
 After power-up (PLL lock or board reset) the init sequence waits the full 100 us, and the SDRAM
 contents are not kept. After a reset of the sdram domain alone the part is still powered and
@@ -509,7 +563,10 @@ so G is at most about 1,193 cycles (9.5 us). The init refreshes and the refresh 
 against the 8,000,000 cycles (64 ms) of the part, and stays within them as long as G is below
 5,552 cycles (44.4 us). Two resets back to back add the second hold to G when the second comes
 before the first refresh of the first init, so the rows are kept as long as the domain spends no
-more than 36 us in reset and warm wait in all between two refreshes.
+more than 36 us in reset and warm wait in all between two refreshes. A phase change of 16 steps
+holds the domain in reset for about 23 us, which gives a G of about 3,900 cycles (see Resets in the
+clocks section), but the refreshes after it run at the new phase, and the bring-up operation
+marks the scan buffers rather than relying on their contents.
 
 .. list-table:: Ports during and after a reset
    :header-rows: 1
