@@ -97,7 +97,7 @@ ENGINE_RESET_SOURCES := tb/unit/sdram_tb_pkg.sv tb/unit/sdram_part.sv tb/unit/en
                         rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv rtl/lib/xing_reset.sv rtl/lib/async_fifo.sv \
                         rtl/top/memory_crossings.sv rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_window_port.sv \
                         rtl/sdram/sdram_writeback_port.sv rtl/sdram/sdram_dma_write.sv rtl/sdram/sdram_dma_read.sv \
-                        rtl/sdram/sdram_subsystem.sv
+                        rtl/sdram/sdram_memtest.sv rtl/sdram/sdram_subsystem.sv
 ENGINE_RESET_VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
                        --x-assign unique --x-initial unique --top-module engine_reset_tb
 

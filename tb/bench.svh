@@ -565,7 +565,11 @@
     // row A[24:12]
     function logic [31:0] sdram_word(input logic [31:0] address);
       logic [24:0] location = {address[11:10], address[24:12], address[9:0]};
+`ifdef SDRAM_CHECK
+      return '0;
+`else
       return {tb_top.sdram_high.peek(location), tb_top.sdram_low.peek(location)};
+`endif
     endfunction
 
     function void sdram_words(input logic [31:0] address, input int count, output logic [31:0] words [$]);
