@@ -19,7 +19,7 @@ A row stays open until the test or run that covers it exists and passes. The sta
 state at release 1.2 (commit 3980c80): the full-size runs of its release run (run record "Release
 1.2"), in which the coverage run passed all 71 top-level tests of CI, and the unit testbenches of
 ``.ci/run`` on the RTL and tests of 3980c80. Figures from other runs name their commit. Rows B1 to
-B10 are specified, and none of the tests or runs that cover them has been run yet.
+B10 give their status at c7a2336, from the runs of runs/release-1-3-work.md.
 Serious means that the card would give a wrong volume, hang
 or lose host data in a case that normal use reaches. Minor means a wrong figure or a misleading
 counter.
@@ -579,7 +579,7 @@ targets named below run outside CI.
        synchronized copy of the bit ahead of its crossing check. START of a marked buffer answers
        status 2.
      - tb case ``bringup_interlock``
-     - specified, not yet run
+     - met at c7a2336, ``bringup_interlock`` passes
    * - B2
      - A phase change marks both scan buffers whole, 10,485,760 words each. The released rule
        clears a mark only with one status 0 write that covers it, and a write carries at most
@@ -590,7 +590,7 @@ targets named below run outside CI.
        upload thus clears a mark of any size, and a write that covers the mark still clears it.
      - tb case ``bringup_phase_sweep_late`` (whole scan uploaded in ordinary writes, COMMIT with
        status 0, volume equal to the model); a build with ``PLANT_MARK_RELEASED`` must fail it
-     - specified, not yet run
+     - met at c7a2336, ``bringup_phase_sweep_late`` passes and fails with ``PLANT_MARK_RELEASED``
    * - B3
      - The PLL keeps its phase through a board reset. A phase register that a board reset sets to
        0 reads 0 while CLKOS2 sits 3 steps early, and the host's stored -3 moves it to -6, where
@@ -603,7 +603,7 @@ targets named below run outside CI.
        A board reset during a phase change lets the steps finish, and the sdram domain stays in
        reset until they are done.
      - tb case ``bringup_reset_keeps_settings``
-     - specified, not yet run
+     - met at c7a2336, ``bringup_reset_keeps_settings`` passes
    * - B4
      - The DELAYF spans about 3.2 ns, as wide as the bridge input window with the bridge chip's
        full output delay spread, and a real board is wider. On a late board whose hold edge lies
@@ -615,7 +615,8 @@ targets named below run outside CI.
        and the open side is reported as not measured. With both ends open, 63 is set.
      - tb cases ``bringup_delay_sweep_early``, ``bringup_delay_sweep_late`` under both host
        pacings; ``make delay-sweep-full``
-     - specified, not yet run
+     - met at c7a2336 on the board models, ``bringup_delay_sweep_early`` and
+       ``bringup_delay_sweep_late`` pass; ``delay-sweep-full`` not run
    * - B5
      - A board whose bridge data arrive 1.1 ns later than assumed fails setup at the build delay
        of 108 (12.0 ns needed against 11.9 ns), although values of about 33 to 103 work. Every
@@ -630,7 +631,7 @@ targets named below run outside CI.
        a trial that the host confirms. The hunt after a failed request check or a bad frame is not
        armed.
      - tb cases ``bringup_delay_search``, ``bringup_frame_error_no_search``
-     - specified, not yet run
+     - met at c7a2336, ``bringup_delay_search`` and ``bringup_frame_error_no_search`` pass
    * - B6
      - The crossing check knows DELAYG and not DELAYF, and delay controls driven from ``clk_ctrl``
        would show as unsynchronized crossings into the 34 bridge input registers.
@@ -640,7 +641,8 @@ targets named below run outside CI.
        element whose MOVE, DIRECTION and LOADN inputs are controls of the I/O cell.
      - ``make crossing-check`` on the routed release image with DELAYF, no unknown cell and no
        violation
-     - specified, not yet run
+     - met at c7a2336, ``make crossing-check`` on seed 1 passes with 34 DELAYF, 44 of 44 rows, no
+       violation
    * - B7
      - With the testbench delays that the I/O timing section documents, a read word is at the
        input register from 29.4 ns to 34.7 ns around the capture edge at 32 ns. A board model
@@ -650,7 +652,8 @@ targets named below run outside CI.
      - The late board model has a read round trip long enough that the build phase fails, and the
        case asserts that failure before the sweep.
      - tb case ``bringup_phase_sweep_late``; ``make phase-sweep-full``
-     - specified, not yet run
+     - met at c7a2336, ``bringup_phase_sweep_late`` asserts the failure at the build phase first and
+       passes
    * - B8
      - The phase is a circle. A window centred at p = 0 ns passes steps 12 to 15 and -16 to -12.
        A sweep that treats -16 to 15 as a line takes the run -16 to -12, sets -14 and reports
@@ -659,7 +662,7 @@ targets named below run outside CI.
      - The longest passing run is joined across the wrap, and its middle is set (see Board
        bring-up in the card interface description).
      - tb case ``bringup_phase_sweep_wrap``; ``make phase-sweep-full``
-     - specified, not yet run
+     - met at c7a2336, ``bringup_phase_sweep_wrap`` passes; ``phase-sweep-full`` not run
    * - B9
      - A range test of 8,192 words across rows 0x0FFF and 0x1000 passes at a phase where row line
        A12 is sampled stale, because row 0x1000 then lands on row 0x0000, which the range never
@@ -672,7 +675,8 @@ targets named below run outside CI.
      - tb cases ``bringup_memtest_stuck_dq``, ``bringup_memtest_open_address``,
        ``memtest_address_lines``; a build with ``PLANT_MEMTEST_MASK`` must fail
        ``bringup_memtest_stuck_dq``; ``make memtest-full``
-     - specified, not yet run
+     - met at c7a2336, ``bringup_memtest_open_address`` and ``bringup_memtest_stuck_dq`` pass, the
+       latter fails with ``PLANT_MEMTEST_MASK``; ``memtest-full`` not run to its end
    * - B10
      - The bridge clock stops after a BRIDGE_DELAY write has executed and before the chip takes
        its response. The response is discarded, and the move either never starts or starts under
@@ -684,7 +688,8 @@ targets named below run outside CI.
      - tb cases ``bringup_delay_write_clock_stop``, ``bringup_trial_revert``,
        ``bringup_trial_revert_clock_stop``; a build with ``PLANT_TRIAL_NO_REVERT`` must fail
        ``bringup_trial_revert``
-     - specified, not yet run
+     - met at c7a2336, ``bringup_trial_revert``, ``bringup_trial_revert_clock_stop`` and
+       ``bringup_delay_write_clock_stop`` pass, the first fails with ``PLANT_TRIAL_NO_REVERT``
 
 Tests and runs
 ==============

@@ -1080,6 +1080,129 @@ SDRAM_ERROR.
      - caught
      - both planted faults of ``reset_ctrl`` (``counts_init``, ``no_sdram_reset``)
 
+Release 1.3 tests
+-----------------
+
+The release 1.3 tests run on a board model. The SDRAM parts drive read data an access time after
+their clock edge and hold it for the output hold time, the chip drives its outputs after its
+clock-to-output delay, ``bd_clk`` reaches the card through the clock network's insertion delay,
+and the input register stand-ins give random bits to a word that changes inside their setup and
+hold window. The DELAYF and PLL stand-ins move by the steps that the card interface description
+states. The nominal board keeps the timing of the released runs, and the figures of each board
+model are in the testbench board model table of the clock and I/O section of the specification.
+
+Every test below ran at c7a2336 on the RTL and testbench of that commit, eight at a time beside place
+and route, unless the result names another tree. ``make bringup-plants`` caught
+``PLANT_MEMTEST_MASK``, ``PLANT_TRIAL_NO_REVERT``, ``PLANT_MARK_RELEASED`` and ``PLANT_HEADER_LATE``
+at c7a2336. Each bring-up
+test also has a bad board or host input of its own (``make bringup-negative``), which was not run
+at that commit. The link tests were seen failing with their fault removed in copies of the
+testbench while they were written, and the two bound tests fail on the RTL of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+     - Result
+   * - ``memtest_address_lines``
+     - the address-line memory test on the nominal board passes, every result register and BUILD_ID
+       read as specified; also the memory test case of the netlist smoke test
+     - pass, 4 s
+   * - ``bringup_phase_sweep_late``
+     - a read round trip 3.9 ns longer than nominal, so the memory test fails at the build phase
+       first; the 32-position sweep, the middle of the longest passing run set, a whole scan
+       uploaded in ordinary writes clears both marks, COMMIT answers 0 and the volume equals the
+       model
+     - pass, 1901 s
+   * - ``bringup_phase_sweep_wrap``
+     - a board whose passing positions straddle the wrap of the circle; the run is joined across it,
+       then as above
+     - pass, 1722 s
+   * - ``bringup_delay_sweep_early``
+     - a board whose hold edge lies 4 steps (0.10 ns) below 108; the delay sweep finds the one edge,
+       sets the value by the one-edge rule, reports the open side, and whole scans equal the model
+       under both host pacings
+     - pass, 296 s
+   * - ``bringup_delay_sweep_late``
+     - a board whose setup edge lies inside the range (passing 0 to 120); as above, value 80
+     - pass, 384 s
+   * - ``bringup_delay_search``
+     - a board on which 108 misses setup by 0.19 ns, so no request reaches the card; after a bridge
+       reset the host's repeated sync frames start the search, the status 5 and new sync frame tell
+       the host it got through, it confirms the trial, and a whole scan equals the model
+     - pass, 177 s
+   * - ``bringup_frame_error_no_search``
+     - a frame error in a write with a long payload behind it, on the nominal board, does not start
+       the search
+     - pass, 81 s
+   * - ``bringup_trial_revert``
+     - a trial value at which no request arrives intact reverts within the trial bound, DELAY_REVERT
+       set, the link restarts through the loss path
+     - pass, 205 s
+   * - ``bringup_trial_revert_clock_stop``
+     - the same with a bridge clock stop during the trial, which ends it at once
+     - pass, 3 s
+   * - ``bringup_delay_write_clock_stop``
+     - a bridge clock stop between a BRIDGE_DELAY write and its response: the move is cancelled and
+       the value reads back unchanged
+     - pass, 1 s
+   * - ``bringup_interlock``
+     - the memory test and a phase write refused with status 1 after COMMIT, during a run, with a
+       start pending and with a memory transfer open; COMMIT, START, a memory write and a memory
+       read answer status 1 during a memory test and during a phase change
+     - pass, 259 s
+   * - ``bringup_reset_keeps_settings``
+     - phase and delay moved, ENGINE_RESET, SDRAM_RESET, a bridge reset and a board reset applied,
+       the registers read unchanged, the stored values written again without a move, whole scan
+       equal to the model
+     - pass, 145 s
+   * - ``bringup_memtest_stuck_dq``
+     - one DQ line stuck: mismatch count, first failing address and read word, and the line mask as
+       specified
+     - pass, 3 s
+   * - ``bringup_memtest_open_address``
+     - one open address line: the first failing address as specified
+     - pass, 2 s
+   * - ``bringup_memtest_resets``
+     - ENGINE_RESET during a memory test (the test goes on and passes) and SDRAM_RESET (result 4)
+     - pass, 31 s
+   * - ``header_check_scan_buffer``
+     - a bit of the address and a bit of the length of a write into a scan buffer flipped, with
+       COMMIT and START pipelined behind it: no word written (SDRAM compared), the event names the
+       write with frame set, no mark, recovery and a whole scan equal to the model
+     - pass, 224 s
+   * - ``header_check_free_volume``
+     - the same for a write into the free volume
+     - pass, 229 s
+   * - ``header_check_held_volume``
+     - the same for a write into a host-held volume
+     - pass, 359 s
+   * - ``link_bound_completion_taken``
+     - the link bound after the parser had taken the read's completion: status 7, no SDRAM reset,
+       the run in progress ends equal to the model
+     - pass, 125 s
+   * - ``link_bound_command_not_taken``
+     - the link bound while the command crossing never took a write's command: status 7, no SDRAM
+       reset, no mark, the run in progress ends equal to the model
+     - pass, 228 s
+   * - ``bad_frame_header_bit_error``
+     - status 5 after a bit error in a header, followed by the host procedure and a whole scan equal
+       to the model
+     - pass, 123 s
+   * - ``engine_bound_twice``
+     - the engine bound fires twice in a row; ENGINE_RESET then SDRAM_RESET as the procedure says,
+       whole scan equal to the model
+     - pass, 129 s
+   * - ``frame_error_event_e0``
+     - a bit error in E0 of a loss event, recovery, whole scan equal to the model
+     - pass, 120 s
+   * - ``frame_error_event_e2``
+     - a bit error in E2 of a loss event, recovery, whole scan equal to the model
+     - pass, 117 s
+
+``reset_engine_mid_fetch`` fails on the board model, see the known issues of the README.
+
 Earlier runs
 ------------
 
@@ -1136,7 +1259,7 @@ model's volume bit for bit and no other check of the testbench has failed.
      - ``tb/netlist/MULT18X18D.sv``
    * - ``TRELLIS_IO``
      - ``tb/netlist/TRELLIS_IO.sv``, which hands each bidirectional pad to the ``BB`` stand-in
-   * - ``EHXPLLL``, ``DELAYG``, ``ODDRX1F``
+   * - ``EHXPLLL``, ``DELAYF``, ``ODDRX1F``
      - the stand-ins of ``tb/standin/``, as in the RTL runs
 
 Yosys 0.69 installs ``DP16KD`` only as an empty black box and ``MULT18X18D`` only in its black-box

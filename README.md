@@ -43,6 +43,9 @@ runs. It ends with a line `N passed, N failed`.
 | `make ooc UNIT=<module> FREQ=<MHz>` | one unit alone, out of context |
 | `make equiv-link-parser` | yosys proof that `link_parser` equals its version at e91e428; `EQUIV_PLANT=1` swaps two next states, which it must reject |
 | `make sim-cov`, `make sim-4state` | line coverage of the CI tests, four-state Icarus run after reset |
+| `make memtest-full`, `make phase-sweep-full`, `make delay-sweep-full` | the memory test over the whole 128 MB at the card's top level, the phase sweep over all 32 positions and the delay sweep over all 128 values on the board models of the testbench |
+| `make sim-long`, `make sim-failing` | the bring-up sweeps and `header_check_free_volume`, which take 7 to 30 minutes each; the top-level tests listed as failing in the known issues |
+| `make bringup-plants`, `make bringup-negative` | the bring-up and header check tests on RTL with a planted fault (`PLANT_MEMTEST_MASK`, `PLANT_TRIAL_NO_REVERT`, `PLANT_MARK_RELEASED`, `PLANT_HEADER_LATE`), and each bring-up test on its own bad board or host input, all of which must fail |
 
 `make model` and `make bridge-tx-model` need the Debian package rumur, which `.ci/run` does not
 install because no CI check uses it. `make release` installs it when it is missing.
@@ -90,10 +93,30 @@ runs/ooc-engine-core.md). The planted top-level faults of the integrity work wer
 Release 1.1 is commit 92c068f (runs/release-1-1.md), which added the per-view detector shifts and
 the 70 % bus bound at every view count, and release 1.0 is commit 1b7fb51 (runs/release.md).
 
+## Release 1.3 work on main
+
+Main carries the RTL of release 1.3 as far as it is built, on top of release 1.2. It is not a
+release: no release run has been made, and the image does not meet every clock on a second seed
+(known issue 28). The figures below come from runs on the RTL and testbench of c7a2336
+(runs/release-1-3-work.md).
+
+| part | state at c7a2336 |
+|---|---|
+| header check word of a memory write (VERSION 0x00050000) | built; a corrupted address or length writes nothing and marks nothing (`header_check_scan_buffer`, `header_check_free_volume`, `header_check_held_volume`, with COMMIT and START pipelined behind, SDRAM compared word for word); the message model with the header check passes 32 of 32 runs, its planted early payload caught in both new scenarios (make model, 14 min) |
+| link fixes | the second link bound resets the SDRAM only while the sdram side holds the transfer, and a write whose command never crossed is not marked (`link_bound_completion_taken`, `link_bound_command_not_taken`, each with a run in progress that ends equal to the model); the parser's timing work gives the link subsystem out of context `clk_bridge` 138.2, 138.9 and 141.0 MHz on seeds 1 to 3 against 133 MHz |
+| recovery outcomes untested at release 1.2 | `bad_frame_header_bit_error`, `engine_bound_twice`, `frame_error_event_e0` and `frame_error_event_e2` pass, each ending with the host recovery procedure and a whole scan equal to the model |
+| SDRAM clock phase at run time | built (PLL dynamic phase of CLKOS2, SDRAM_PHASE, `phase_ctrl`); `bringup_phase_sweep_late` and `bringup_phase_sweep_wrap` find the window on their board models and end with a whole scan equal to the model |
+| bridge input delay at run time, trial, revert, delay search | built (DELAYF on the 34 received bridge inputs, `bridge_delay`); delay sweeps on an early and a late board, the search on a board where the build delay fails, the reverts with and without a clock stop, and the cancelled move pass |
+| memory test, interlock, sequential mark rule, BUILD_ID | built; the interlock, reset, stuck DQ and open address line tests pass; the whole-memory run `make memtest-full` was started and has not ended (known issue 30) |
+| place and route | `clk_sdram` 125.9 MHz on seed 1 (0.06 ns), 121.2, 110.3 and 123.8 MHz on seeds 2 to 4 against 125 MHz, and `bd_clk` 99.5 MHz on seed 3 (known issue 28) |
+| top-level tests | 96 of 97 pass at c7a2336, eight at a time beside place and route (the 73 released, 15 bring-up and 9 link tests); `reset_engine_mid_fetch` fails (known issue 29); `.ci/run` at c7a2336 passed all 91 top-level tests of CI, and two other checks of that run failed to build, mended in 11c98c8 |
+
 ## Status
 
-Every figure comes from the release run of release 1.2 at 3980c80 (runs/release-1-2.md) unless
-another run is named.
+The table gives the state of release 1.2. Every figure comes from its release run at 3980c80
+(runs/release-1-2.md) unless another run is named. The RTL on main has moved on to the release
+1.3 work above, which misses `clk_sdram` on three of four seeds (known issue 28) and answers
+VERSION 0x00050000 with the header check word.
 
 | requirement | state | figure and run |
 |---|---|---|
@@ -183,9 +206,10 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     which may come from the endpoint's own clock, so those figures are upper bounds; list rows
     are matched by instance names that must survive synthesis. The flush of the four DMA crossings
     reaches only reset synchronizer inputs, so the check gives it no timing bound.
-12. Link weaknesses found by reasoning: a sync frame with the current sequence number inside a
-    payload would be taken as the host's sync frame (accepted risk); an incomplete mark is cleared
-    only by one write that covers its whole range, so the host must resend a cut write whole.
+12. Link weakness found by reasoning: a sync frame with the current sequence number inside a
+    payload would be taken as the host's sync frame (accepted risk). Since c7a2336 a status 0 write
+    that starts at or below a mark's low end raises it, so a sequential upload clears a mark of any
+    size; a write that starts inside a mark above its low end still leaves it whole.
 13. At 48 views or fewer the paced write-back of a tile (102,400 core cycles) outlasts the next
     tile, so the engine waits for its bank at every tile: the whole volume takes 1.05 s at 8 views
     (runs/writeback-views.md). The 20-view frames of CI wait too, so a reconstruction of the
@@ -230,29 +254,17 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     127 MHz at release 1.0 to 111 to 121 MHz on the full device with the shifts, at least 1.01 ns
     of slack (runs/release-1-1.md).
 
-22. A memory write's payload is forwarded to the SDRAM as it arrives and checked only after its
-    CRC word, because the receive FIFO holds 16 words and a payload up to 65,535. A write whose
-    address or length word is corrupted therefore writes its payload over the range it names
-    before its CRC fails, which departs from the architecture's statement that a corrupted length
-    or address never moves data. In a scan buffer that range is marked incomplete, so COMMIT is
-    refused until it is rewritten (`frame_error_address`), and a range in a buffer the engine owns
-    is refused and moves nothing. In the volume region while the volume is free or held by the
-    host, the payload is written with no mark, and only the host's comparison with VOLUME_CRC
-    would show it; no test covers that case.
-23. Link bound weaknesses found by the fault tests and by reading the RTL: a read whose completion
-    the parser had taken before the bound fired, and a command that the command crossing never
-    took, always wait for the second bound and its SDRAM reset, which ends a run in progress with
-    code 3 although the SDRAM side had nothing to abort; a write of the second kind is marked
-    incomplete although no word was written. A word lost inside the DMA read channel shifts the
+22. Closed at c7a2336: a memory write carries a header check word, and a corrupted address or length
+    writes nothing anywhere (`header_check_scan_buffer`, `header_check_free_volume`,
+    `header_check_held_volume` pass, SDRAM compared word for word).
+23. Since c7a2336 the second link bound resets the SDRAM only while the sdram side holds the transfer,
+    and a write whose command never crossed is not marked (`link_bound_completion_taken`,
+    `link_bound_command_not_taken`). Such a write whose discarded payload then fails its CRC word is
+    still marked, as the released status 6 discard is. A word lost inside the DMA read channel shifts the
     words after it, and the good count of the status 7 trailer then covers shifted data, so the
     host must use no data word of a read that ends with status 7 (`doc/interface.rst`).
-24. Out of context, the link subsystem's `clk_bridge` reaches 141.5, 122.8 and 135.5 MHz on seeds 1
-    to 3 at 3980c80 against the 133 MHz unit target, so seed 2 misses it by 8 % on a path from the
-    receive FIFO's read register through the parser's payload and completion handshakes into the
-    request data enable. At 9cf2315 seed 1 missed by 1 % (131.6, 137.3, 139.9 MHz) on a different
-    path (runs/ooc-link.md). The routed card meets `bd_clk` on all four seeds, seed 1 with 0.36 ns
-    (known issue 1). A register between the receive word's valid and the handshake decode would
-    remove the path and was not made for release 1.2.
+24. Closed at c7a2336: out of context the link subsystem reaches `clk_bridge` 138.2, 138.9 and 141.0 MHz
+    on seeds 1 to 3 against the 133 MHz unit target (runs/release-1-3-work.md).
 25. CI took 18 min 12 s at 8777ab0 beside the release run's rate simulation, after the four
     longest checks were moved to the front of the schedule, against 23 min 6 s at 0164345 with the
     old order. The longest checks are the top-level tests (73 tests, six at a time, 933 s), the
@@ -263,12 +275,34 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     of the SDRAM and engine reset benches, and the three hold timers of `reset_ctrl` share one
     shape, each with its own trigger and release. The parser's two loss branches were folded into
     one choice at 818976c, proved equal to the version before by `make equiv-link-parser`.
-27. Outcomes of the host recovery procedure that no test reaches: status 5 after a bit error in a
-    header, a repeated firing of the engine bound, and a bit error in E0 or E2 of a loss event. The
-    procedure for them is derived from the RTL and the specification, not from a run
-    (`doc/verification.rst`). A loss event whose own CRC fails and a second status 7 in a row are
-    tested since 0851899 (`frame_error_event_crc`, `link_timeout_twice`), after the release commit
-    and so outside the release run.
+27. Closed at c7a2336: status 5 after a header bit error, a repeated engine bound and bit errors in E0
+    and E2 of a loss event are reached by `bad_frame_header_bit_error`, `engine_bound_twice`,
+    `frame_error_event_e0` and `frame_error_event_e2`, each ending in a whole scan equal to the model.
+28. Closure of release 1.3 is open. At c7a2336 seed 1 meets every clock with 0.06 ns on `clk_sdram`,
+    and seeds 2 to 4 miss `clk_sdram` (121.2, 110.3 and 123.8 MHz against 125), seed 3 also
+    `bd_clk` (99.5 MHz). The worst paths are the released free-count compares of the window response
+    and DMA read crossings into the window port and the DMA read channel, which the memory test's
+    extra port and the larger region moved; keeping the memory test out of the sdram region gave
+    two meeting seeds on the tree before its read-data decode changed (runs/release-1-3-work.md).
+    The requirement of a second meeting seed is therefore not met by the RTL on main.
+29. `reset_engine_mid_fetch` fails on the new board model: the testbench counts one window burst
+    of the abandoned run more than the card owes, and takes a burst of the next run for it. A
+    monitor run showed the crossing owing 48 words at the engine reset, all returned 0.38 us later
+    and the core released at 0.47 us. The test is kept outside CI (`make sim-failing`) until the
+    testbench's count is mended.
+30. Bring-up work not yet run or not yet built: the whole-memory test (`make memtest-full`) and the
+    two full sweeps (`make phase-sweep-full`, `make delay-sweep-full`), the netlist smoke test with
+    `memtest_address_lines`, line coverage with the new tests, the SDRAM subsystem with the memory
+    test out of context, and the release run. DELAYF sits on the 34 received bridge inputs, not
+    on the 38 that the architecture names, because the received byte enables are ignored and have
+    no input path. The DELAYF step and direction, the PLL's settle time after a phase step and its
+    lock through a step are assumed figures, and the stand-ins model exactly those figures, so
+    the sweeps prove the card's procedure, not the parts. The link unit bench tests the trial
+    bound by forcing its counter 4,096 cycles short of 2^21; the top-level revert tests run the
+    full bound. MEMTEST_ERRORS does not saturate in the RTL, but the count cannot exceed 2^26.
+    The sweeps and `header_check_free_volume` take 7 to 30 minutes each and run outside CI
+    (`make sim-long`). A board reset during a memory test or phase change clears the incomplete
+    marks that it set, as every board reset does, so the host reloads both buffers after one.
 
 ## Figures and commits
 
