@@ -107,7 +107,7 @@ release: no release run has been made, and the image does not meet every clock o
 | recovery outcomes untested at release 1.2 | `bad_frame_header_bit_error`, `engine_bound_twice`, `frame_error_event_e0` and `frame_error_event_e2` pass, each ending with the host recovery procedure and a whole scan equal to the model |
 | SDRAM clock phase at run time | built (PLL dynamic phase of CLKOS2, SDRAM_PHASE, `phase_ctrl`); `bringup_phase_sweep_late` and `bringup_phase_sweep_wrap` find the window on their board models and end with a whole scan equal to the model |
 | bridge input delay at run time, trial, revert, delay search | built (DELAYF on the 34 received bridge inputs, `bridge_delay`); delay sweeps on an early and a late board, the search on a board where the build delay fails, the reverts with and without a clock stop, and the cancelled move pass |
-| memory test, interlock, sequential mark rule, BUILD_ID | built; the interlock, reset, stuck DQ and open address line tests pass; the whole-memory run `make memtest-full` was started and has not ended (known issue 30) |
+| memory test, interlock, sequential mark rule, BUILD_ID | built; the interlock, reset, stuck DQ and open address line tests pass; `make memtest-full` passed the whole 128 MB in 1,091 ms of card time with 0 errors, and the full phase and delay sweeps found the windows of their board models, all on earlier trees of this work, not repeated at c7a2336 (runs/release-1-3-work.md) |
 | place and route | `clk_sdram` 125.9 MHz on seed 1 (0.06 ns), 121.2, 110.3 and 123.8 MHz on seeds 2 to 4 against 125 MHz, and `bd_clk` 99.5 MHz on seed 3 (known issue 28) |
 | top-level tests | 96 of 97 pass at c7a2336, eight at a time beside place and route (the 73 released, 15 bring-up and 9 link tests); `reset_engine_mid_fetch` fails (known issue 29); `.ci/run` at c7a2336 passed all 91 top-level tests of CI, and two other checks of that run failed to build, mended in 11c98c8 |
 
@@ -265,7 +265,8 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     host must use no data word of a read that ends with status 7 (`doc/interface.rst`).
 24. Closed at c7a2336: out of context the link subsystem reaches `clk_bridge` 138.2, 138.9 and 141.0 MHz
     on seeds 1 to 3 against the 133 MHz unit target (runs/release-1-3-work.md).
-25. CI took 18 min 12 s at 8777ab0 beside the release run's rate simulation, after the four
+25. CI took 23 min 58 s at 7b6d317 with 91 top-level tests at eight at a time (runs/release-1-3-work.md).
+    It took 18 min 12 s at 8777ab0 beside the release run's rate simulation, after the four
     longest checks were moved to the front of the schedule, against 23 min 6 s at 0164345 with the
     old order. The longest checks are the top-level tests (73 tests, six at a time, 933 s), the
     engine core unit bench (861 s), the planted faults (537 s) and the link unit benches (519 s),
@@ -290,8 +291,8 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     monitor run showed the crossing owing 48 words at the engine reset, all returned 0.38 us later
     and the core released at 0.47 us. The test is kept outside CI (`make sim-failing`) until the
     testbench's count is mended.
-30. Bring-up work not yet run or not yet built: the whole-memory test (`make memtest-full`) and the
-    two full sweeps (`make phase-sweep-full`, `make delay-sweep-full`), the netlist smoke test with
+30. Bring-up work not yet run or not yet built at c7a2336: the whole-memory test and the two full
+    sweeps (run on earlier trees of this work only), the netlist smoke test with
     `memtest_address_lines`, line coverage with the new tests, the SDRAM subsystem with the memory
     test out of context, and the release run. DELAYF sits on the 34 received bridge inputs, not
     on the 38 that the architecture names, because the received byte enables are ignored and have

@@ -77,3 +77,28 @@ Gray pointers, largest bit skew 0.76 ns, 0 violations, with 34 DELAYF cells in t
 
 The release run, the netlist smoke test with `memtest_address_lines`, line coverage, the memory test out of context with the SDRAM subsystem, and the
 full-size runs `memtest-full`, `phase-sweep-full` and `delay-sweep-full`.
+
+## Full-size bring-up runs on earlier trees of this work
+
+These ran on testbench builds of the working tree made before the integration at c7a2336 (the
+memory test at 09:48, the sweeps at about 11:45 on the same day), with the RTL of the memory test,
+phase controller and delay controller of those trees. They were not repeated at c7a2336.
+
+| run | result | wall time |
+|---|---|---|
+| `make memtest-full` | whole 128 MB, [0x0000000, 0x2000000): result 2, 0 errors, 1,091.110 ms of card time, FRAME_ERROR_COUNT, LINK_TIMEOUT_COUNT and ENGINE_TIMEOUT_COUNT 0 | 14,160 s |
+| `make phase-sweep-full`, nominal board | 19 positions (4.75 ns) from -9, middle 0, as the board model gives | 175 s |
+| the same, late read board | 8 positions (2.00 ns) from -10, middle -7 | 81 s |
+| the same, board straddling the wrap | 19 positions from 7 across the wrap, middle -16 | 171 s |
+| `make delay-sweep-full`, nominal board | 76 to 127, high side open and not measured, value 116 | 146 s |
+| the same, early board | 104 to 127, high side open, value 127 | 153 s |
+| the same, late board | 0 to 120, low side open, value 80 | 113 s |
+
+Every window found equals the one the board model gives. `make bringup-negative` on one of
+those trees failed all 15 bring-up tests on their bad inputs, as it must (0 passed, 15 failed).
+
+## CI
+
+`.ci/run` with an empty HOME on a fresh clone of 7b6d317 passed 25 of 25 checks in 23 min 58 s,
+the 91 top-level tests of CI in 1,408 s at eight at a time. The run at c7a2336 had taken
+30 min 22 s beside the test and plant runs of this record, with two checks failing to build.
