@@ -293,8 +293,10 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     testbench's count is mended.
 30. Bring-up work not yet run or not yet built at c7a2336: the whole-memory test and the two full
     sweeps (run on earlier trees of this work only), the netlist smoke test with
-    `memtest_address_lines`, line coverage with the new tests, the SDRAM subsystem with the memory
-    test out of context, and the release run. DELAYF sits on the 34 received bridge inputs, not
+    `memtest_address_lines`, line coverage with the new tests, and the release run. Out of
+    context the SDRAM subsystem misses its 167 MHz unit target on seed 3 at c7a2336 (162.9 MHz, a
+    path from the SDRAM error signal into the memory test); a register on that input gives 174.5,
+    182.7 and 190.2 MHz but is not on main, because it came after this record's tests and CI. DELAYF sits on the 34 received bridge inputs, not
     on the 38 that the architecture names, because the received byte enables are ignored and have
     no input path. The DELAYF step and direction, the PLL's settle time after a phase step and its
     lock through a step are assumed figures, and the stand-ins model exactly those figures, so

@@ -102,3 +102,23 @@ those trees failed all 15 bring-up tests on their bad inputs, as it must (0 pass
 `.ci/run` with an empty HOME on a fresh clone of 7b6d317 passed 25 of 25 checks in 23 min 58 s,
 the 91 top-level tests of CI in 1,408 s at eight at a time. The run at c7a2336 had taken
 30 min 22 s beside the test and plant runs of this record, with two checks failing to build.
+
+## SDRAM subsystem out of context
+
+`make ooc UNIT=sdram_subsystem FREQ=167` (125 MHz and a third), three seeds side by side, with the
+`rtl/sdram` files as sources.
+
+| tree | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| release 1.2 | 172.65 | 172.38 | 177.94 |
+| c7a2336 | 181.06 | 172.29 | 162.89, misses |
+| c7a2336 with the error input of the memory test registered once | 174.46 | 182.68 | 190.22 |
+
+At c7a2336 seed 3 misses on a path from the misaligned window grant through the SDRAM error signal
+into the memory test's state. A register on that input removes the path, and the worst path is then
+a released controller path (command register to read pipe, 5.73 ns). That change is not on main:
+it came after the top-level tests and CI of this record and needs both before it lands. The memory
+test alone synthesizes to 451 LUT4, 70 PFUMX, 64 CCU2C and 461 TRELLIS_FF, and the subsystem grows
+from 2,426 to 3,089 TRELLIS_COMB. On a unit bench of the subsystem the whole 128 MB took
+136,384,818 cycles (1.0911 s at 125 MHz), one burst every 8 cycles in every pass, 16 cycles more at
+each refresh.
