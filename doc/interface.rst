@@ -1625,8 +1625,9 @@ of 9 positions and 2.25 ns, and its middle is -16. When every position passes, t
 is kept. When none passes, the SDRAM cannot be used at any phase.
 
 After the sweep both scan buffers are marked whole, and a host-held volume has been freed. The host
-uploads its scan in ordinary writes in increasing address order, which clears the mark, and then
-commits and starts as usual. ``bringup_phase_sweep_late`` and ``bringup_phase_sweep_wrap`` cover the
+writes the whole buffer in ordinary writes in increasing address order, its scan and then any
+filler up to the buffer's end (0xA00000 words each), because the mark clears only when its low end
+has reached the buffer's end. It then commits and starts as usual. ``bringup_phase_sweep_late`` and ``bringup_phase_sweep_wrap`` cover the
 sweep on board models whose build phase fails and whose window straddles the wrap.
 
 Bridge delay sweep

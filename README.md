@@ -296,8 +296,8 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     `memtest_address_lines`, line coverage with the new tests, and the release run. Out of
     context the SDRAM subsystem misses its 167 MHz unit target on seed 3 at c7a2336 (162.9 MHz, a
     path from the SDRAM error signal into the memory test); a register on that input gives 174.5,
-    182.7 and 190.2 MHz but is not on main, because it came after this record's tests and CI. DELAYF sits on the 34 received bridge inputs, not
-    on the 38 that the architecture names, because the received byte enables are ignored and have
+    182.7 and 190.2 MHz but is not on main, because it came after this record's tests and CI.
+    DELAYF sits on the 34 received bridge inputs, not on the 38 that the architecture names, because the received byte enables are ignored and have
     no input path. The DELAYF step and direction, the PLL's settle time after a phase step and its
     lock through a step are assumed figures, and the stand-ins model exactly those figures, so
     the sweeps prove the card's procedure, not the parts. The link unit bench tests the trial
@@ -306,6 +306,15 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     The sweeps and `header_check_free_volume` take 7 to 30 minutes each and run outside CI
     (`make sim-long`). A board reset during a memory test or phase change clears the incomplete
     marks that it set, as every board reset does, so the host reloads both buffers after one.
+    After a phase change a scan upload clears a buffer's mark only when the writes reach the end
+    of the buffer, so the phase tests write zeros after the scan up to 0xA00000 (about 105 ms of
+    link time). Not tested: the interlock's refusal with a memory transfer open, because over a
+    link that runs one transfer at a time no register write reaches the ctrl side while one is
+    open and Verilator cannot force the ctrl flag; MEMTEST_START answering 6 while SDRAM_READY is
+    clear. `bringup_frame_error_no_search` stalls the host's drain so that 196,617 words reach the
+    hunt before the host sees its loss event. Verilator drops a delayed nonblocking assignment that
+    is still pending when the next is made, so the board model's delays are explicit time-ordered
+    queues.
 
 ## Figures and commits
 
