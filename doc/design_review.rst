@@ -579,7 +579,8 @@ targets named below run outside CI.
        synchronized copy of the bit ahead of its crossing check. START of a marked buffer answers
        status 2.
      - tb case ``bringup_interlock``
-     - met at c7a2336, ``bringup_interlock`` passes
+     - met at c7a2336, ``bringup_interlock`` passes; the refusal with a memory transfer open is
+       not tested, because no register write reaches the ctrl side while one is open
    * - B2
      - A phase change marks both scan buffers whole, 10,485,760 words each. The released rule
        clears a mark only with one status 0 write that covers it, and a write carries at most
