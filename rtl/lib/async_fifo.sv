@@ -47,14 +47,16 @@ module async_fifo #(
   logic [PTR-1:0] rd_bin, rd_gray;
 
   // write side
-  logic [PTR-1:0] wr_bin, wr_gray, rd_gray_at_wr;
+  logic [PTR-1:0] wr_bin, wr_gray, rd_gray_at_wr, rd_bin_at_wr;
   logic [PTR-1:0] wr_used_next, wr_free_q;
   logic           wr_push, wr_not_full;
 
   // fill state registered from an upper bound of its next value that counts a push in every
   // cycle, so the producer's push logic is not on the path. the bound can reach DEPTH + 1 when the
-  // fifo is full, which the top bit catches, and one place of capacity is lost near full
-  assign wr_used_next = wr_bin + PTR'(1) - from_gray(rd_gray_at_wr);
+  // fifo is full, which the top bit catches, and one place of capacity is lost near full. the read
+  // pointer is decoded from gray into a register first, so a pop shows as free space a cycle later
+  // and the bound stays an upper bound
+  assign wr_used_next = wr_bin + PTR'(1) - rd_bin_at_wr;
   assign wr_ready     = wr_open && wr_not_full;
   assign wr_push      = wr_valid && wr_ready;
   assign wr_free      = wr_free_q;
@@ -91,6 +93,11 @@ module async_fifo #(
   end
 
   sync_bits #(.WIDTH(PTR)) u_rd_gray (.clk(wr_clk), .rst_n(wr_side_rst_n), .d(rd_gray), .q(rd_gray_at_wr));
+
+  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+    if (!wr_side_rst_n) rd_bin_at_wr <= '0;
+    else                rd_bin_at_wr <= from_gray(rd_gray_at_wr);
+  end
 
   // read side
   logic [PTR-1:0] wr_gray_at_rd, wr_bin_at_rd;

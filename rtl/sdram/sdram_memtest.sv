@@ -73,6 +73,9 @@ module sdram_memtest (
   logic        requesting, granted;
   logic        failed;
 
+  // the error takes a cycle here, because a misaligned window grant raises it combinationally
+  logic        fault_held;
+
   assign req_valid = requesting && !granted;
   assign req_write = !pass_read;
   assign req_burst = request_burst;
@@ -117,11 +120,13 @@ module sdram_memtest (
       compare_mismatch <= 1'b0;
       granted <= 1'b0;
       load <= 1'b0;
+      fault_held <= 1'b0;
     end else begin
       check_valid <= rd_valid;
       compare_valid <= check_valid;
       compare_mismatch <= check_valid && check_diff != '0;
       granted <= req_grant;
+      fault_held <= fault;
       load <= (state == IDLE && start) || pass_next;
     end
   end
@@ -129,7 +134,7 @@ module sdram_memtest (
   // a pass ends once every burst of it has been written or compared. the cursors are loaded a
   // cycle after the decision, from a register, to keep the decision out of every cursor bit
   assign pass_end = state == RUN && !requesting && !granted && !load && in_flight == '0;
-  assign pass_next = pass_end && pass != 2'd3 && !failed && !fault;
+  assign pass_next = pass_end && pass != 2'd3 && !failed && !fault_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,7 +194,7 @@ module sdram_memtest (
         end
       end
 
-      if (fault && state == RUN) begin
+      if (fault_held && state == RUN) begin
         failed <= 1'b1;
         requesting <= 1'b0;
       end
