@@ -89,6 +89,14 @@ module ctrl_regs
   logic [1:0]  incomplete;
   logic [31:0] drop_lo [2];
   logic [31:0] drop_hi [2];
+
+  // a mark grows to the smallest range covering the mark that was there and the new words: a
+  // bound is replaced when no mark was held or when the new bound lies outside the held one
+  function automatic logic widens(input logic held, input logic [32:0] bound, input logic [32:0] word,
+                                  input logic upper);
+    return !held || (upper ? word > bound : word < bound);
+  endfunction
+
   logic [1:0]  volume_state;
   logic        start_pending, pending_buffer;
   logic        run_active, run_buffer;
@@ -413,8 +421,8 @@ module ctrl_regs
         for (int b = 0; b < 2; b++) begin
           if (touch[b]) begin
             incomplete[b] <= 1'b1;
-            if (!incomplete[b] || touch_lo[b] < drop_lo[b]) drop_lo[b] <= touch_lo[b];
-            if (!incomplete[b] || touch_hi[b] > drop_hi[b]) drop_hi[b] <= touch_hi[b];
+            if (widens(incomplete[b], {1'b0, drop_lo[b]}, {1'b0, touch_lo[b]}, 1'b0)) drop_lo[b] <= touch_lo[b];
+            if (widens(incomplete[b], {1'b0, drop_hi[b]}, {1'b0, touch_hi[b]}, 1'b1)) drop_hi[b] <= touch_hi[b];
           end
         end
         if (touch_volume && volume_state == VOLUME_HOST) volume_state <= VOLUME_FREE;
@@ -487,14 +495,12 @@ module ctrl_regs
                 REG_SDRAM_PHASE: begin
                   if (!phase_valid) begin
                     rsp_data.status <= STATUS_BAD_ADDRESS;
+                  end else if (bringup_accept) begin
+                    phase_start  <= 1'b1;
+                    phase_target <= write_data[4:0];
+                    bringup_busy <= 1'b1;
                   end else if (!phase_same) begin
-                    if (!bringup_free) begin
-                      rsp_data.status <= STATUS_REFUSED;
-                    end else begin
-                      phase_start  <= 1'b1;
-                      phase_target <= write_data[4:0];
-                      bringup_busy <= 1'b1;
-                    end
+                    rsp_data.status <= STATUS_REFUSED;
                   end
                 end
 
@@ -506,7 +512,7 @@ module ctrl_regs
                     rsp_data.status <= STATUS_BAD_ADDRESS;
                   end else if (!bringup_free) begin
                     rsp_data.status <= STATUS_REFUSED;
-                  end else if (!sdram_usable) begin
+                  end else if (!bringup_accept) begin
                     rsp_data.status <= STATUS_NOT_READY;
                   end else begin
                     memtest_valid     <= 1'b1;
@@ -613,9 +619,9 @@ module ctrl_regs
                 end
                 RESULT_DROPPED, RESULT_ERROR: begin
                   incomplete[check_region[0]] <= 1'b1;
-                  if (!incomplete[check_region[0]] || check_lo < {1'b0, drop_lo[check_region[0]]})
+                  if (widens(incomplete[check_region[0]], {1'b0, drop_lo[check_region[0]]}, check_lo, 1'b0))
                     drop_lo[check_region[0]] <= check_lo[31:0];
-                  if (!incomplete[check_region[0]] || check_hi > {1'b0, drop_hi[check_region[0]]})
+                  if (widens(incomplete[check_region[0]], {1'b0, drop_hi[check_region[0]]}, check_hi, 1'b1))
                     drop_hi[check_region[0]] <= check_hi[31:0];
                 end
                 default: ;
@@ -662,9 +668,9 @@ module ctrl_regs
         check_active <= 1'b0;
         if (check_write && check_region != 2'd2) begin
           incomplete[check_region[0]] <= 1'b1;
-          if (!incomplete[check_region[0]] || check_lo < {1'b0, drop_lo[check_region[0]]})
+          if (widens(incomplete[check_region[0]], {1'b0, drop_lo[check_region[0]]}, check_lo, 1'b0))
             drop_lo[check_region[0]] <= check_lo[31:0];
-          if (!incomplete[check_region[0]] || check_hi > {1'b0, drop_hi[check_region[0]]})
+          if (widens(incomplete[check_region[0]], {1'b0, drop_hi[check_region[0]]}, check_hi, 1'b1))
             drop_hi[check_region[0]] <= check_hi[31:0];
         end
       end
