@@ -63,11 +63,15 @@ PHASE_SWEEP_BOARDS ?= nominal read_late wrap
 DELAY_SWEEP_BOARDS ?= nominal early late
 
 .PHONY: memtest-full phase-sweep-full delay-sweep-full
+# The whole-memory test has a testbench build of its own, so that the sweeps can build and run
+# beside it in one build folder.
+FULL_MEMTEST_DIR := $(FULL_BRINGUP_DIR)/memtest
+
 memtest-full: cases
-	@$(MAKE) --no-print-directory sim-build
+	@$(MAKE) --no-print-directory SIM_DIR=$(FULL_MEMTEST_DIR) SIM_OBJ=$(FULL_MEMTEST_DIR)/obj sim-build
 	@mkdir -p $(FULL_BRINGUP_DIR)
 	@started=$$(date +%s); \
-	$(SIM_OBJ)/Vtb_top +test=memtest_full +cases=$(BUILD)/cases +limit_us=4000000 \
+	$(FULL_MEMTEST_DIR)/obj/Vtb_top +test=memtest_full +cases=$(BUILD)/cases +limit_us=4000000 \
 	    >$(FULL_BRINGUP_DIR)/memtest_full.log 2>&1; status=$$?; \
 	grep -E '^memtest-full:|^(PASS|FAIL)' $(FULL_BRINGUP_DIR)/memtest_full.log; \
 	echo "memtest-full: wall time $$(($$(date +%s) - started)) s"; \

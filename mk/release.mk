@@ -8,16 +8,19 @@ RELEASE_SCRIPT ?= $(RELEASE_TREE)/scripts/release_summary.py
 RELEASE_DRY ?=
 
 # cases goes first, because the later items read the model tools and two makes must never build
-# them at once in one build folder, and pnr and the netlist smoke test also wait for synth. The rate
-# run is the longest chain. Beside it run pnr and then the crossing check, picture and bitstream,
-# the netlist smoke test and then the streamed read-back, the model's full-size runs and then the
-# protocol models, and the four-state run and then sim-cov. The three runs at few views follow pnr
-# on its cores. The settings below keep at most 15 threads busy.
+# them at once in one build folder, and pnr and the netlist smoke test also wait for synth. The
+# whole-memory test and the rate run are the longest chains and start first. Beside them run pnr
+# and then the crossing check, unused-pin check, picture and bitstream, the netlist smoke test and
+# then the streamed read-back, the model's full-size runs and then the protocol models, the
+# four-state run and then sim-cov, and the phase sweep and then the delay sweep, which share one
+# testbench build. The three runs at few views follow pnr on its cores. The settings below keep
+# about 15 threads busy.
 RELEASE_SETTINGS := SIM_JOBS=3 NETLIST_JOBS=3 MODEL_THREADS=4 RATE_JOBS=3
 RELEASE_MAKE := env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(RELEASE_TREE) \
                 BUILD=$(RELEASE_BUILD) $(RELEASE_SETTINGS)
-RELEASE_ITEMS := synth cases accuracy envelope accuracy-shift envelope-shift model sim-4state sim-cov pnr \
-                 crossing-check placement-png bitstream netlist-smoke rate rate-views readback
+RELEASE_ITEMS := synth cases memtest-full accuracy envelope accuracy-shift envelope-shift model sim-4state sim-cov \
+                 pnr crossing-check unused-pins placement-png bitstream netlist-smoke rate rate-views readback \
+                 phase-sweep-full delay-sweep-full
 
 release_synth := $(RELEASE_MAKE) synth
 release_cases := $(RELEASE_MAKE) cases $(RELEASE_BUILD)/model/fdk_envelope
@@ -35,6 +38,10 @@ release_netlist-smoke := $(RELEASE_MAKE) netlist-smoke
 release_rate := $(RELEASE_MAKE) $(RELEASE_RATE_TARGET)
 release_rate-views := $(RELEASE_MAKE) rate-views-release
 release_readback := $(RELEASE_MAKE) readback-full
+release_memtest-full := $(RELEASE_MAKE) memtest-full
+release_phase-sweep-full := $(RELEASE_MAKE) phase-sweep-full
+release_delay-sweep-full := $(RELEASE_MAKE) delay-sweep-full
+release_unused-pins := $(RELEASE_MAKE) unused-pins
 release_bitstream := ecppack --compress $(RELEASE_BUILD)/fpga/pnr/seed$(FPGA_SEED)/routed.config \
                      $(RELEASE_DIR)/oropendola.bit && stat -c 'bitstream: %n, %s bytes' $(RELEASE_DIR)/oropendola.bit
 
@@ -50,14 +57,15 @@ $(RELEASE_STATUS)/%:
 	echo "$$code $$(( $$(date +%s) - start ))" >$@; \
 	echo "release: $* ended $$(date -u +%H:%M:%S) with exit $$code"
 
-$(addprefix $(RELEASE_STATUS)/,accuracy sim-4state rate): $(RELEASE_STATUS)/cases
+$(addprefix $(RELEASE_STATUS)/,accuracy sim-4state rate memtest-full phase-sweep-full): $(RELEASE_STATUS)/cases
+$(RELEASE_STATUS)/delay-sweep-full: $(RELEASE_STATUS)/phase-sweep-full
 $(addprefix $(RELEASE_STATUS)/,pnr netlist-smoke): $(RELEASE_STATUS)/cases $(RELEASE_STATUS)/synth
 $(RELEASE_STATUS)/envelope: $(RELEASE_STATUS)/accuracy
 $(RELEASE_STATUS)/accuracy-shift: $(RELEASE_STATUS)/envelope
 $(RELEASE_STATUS)/envelope-shift: $(RELEASE_STATUS)/accuracy-shift
 $(RELEASE_STATUS)/model: $(RELEASE_STATUS)/envelope-shift
 $(RELEASE_STATUS)/sim-cov: $(RELEASE_STATUS)/sim-4state
-$(addprefix $(RELEASE_STATUS)/,crossing-check placement-png bitstream rate-views): $(RELEASE_STATUS)/pnr
+$(addprefix $(RELEASE_STATUS)/,crossing-check unused-pins placement-png bitstream rate-views): $(RELEASE_STATUS)/pnr
 $(RELEASE_STATUS)/rate-views: $(RELEASE_STATUS)/cases
 $(RELEASE_STATUS)/readback: $(RELEASE_STATUS)/netlist-smoke
 

@@ -173,6 +173,50 @@ def judge_readback(log, directory):
     return verdict == "PASS", "; ".join(figures)
 
 
+def judge_memtest_full(log, directory):
+    verdict = last(r"^(PASS|FAIL) memtest_full$", log)
+    figure, result, errors = last(r"^memtest-full: (result (\d+), (\d+) errors, .*)$", log)
+    wall = last(r"^memtest-full: wall time (\d+ s)$", log)
+    return verdict == "PASS" and result == "2" and errors == "0", f"{figure}, wall time {wall}"
+
+
+def sweep_boards(directory, variable):
+    with open(os.path.join(directory, "tree/mk/bringup.mk")) as rules:
+        return last(rf"^{variable} \?= (.+)$", rules.read()).split()
+
+
+def judge_sweep(log, directory, kind, variable, window):
+    # one block per board, each ended by the board's wall time line
+    boards = sweep_boards(directory, variable)
+    blocks = dict((board, block) for block, board in
+                  re.findall(rf"((?:.*\n)*?{kind}-sweep-full: board (\w+), wall time \d+ s)$", log, re.M))
+    missing = [board for board in boards if board not in blocks]
+    if missing:
+        raise Missing(f"no run for board {', '.join(missing)}")
+    met = True
+    figures = []
+    for board in boards:
+        verdict = last(rf"^(PASS|FAIL) {kind}_sweep_full$", blocks[board])
+        found = last(window, blocks[board])
+        met = met and verdict == "PASS"
+        figures.append(f"{board}: {found}")
+    return met, "; ".join(figures)
+
+
+def judge_phase_sweep_full(log, directory):
+    return judge_sweep(log, directory, "phase", "PHASE_SWEEP_BOARDS", r"phase window: (.*?); board model")
+
+
+def judge_delay_sweep_full(log, directory):
+    return judge_sweep(log, directory, "delay", "DELAY_SWEEP_BOARDS", r"delay window (.*?); board model")
+
+
+def judge_unused_pins(log, directory):
+    verdict, figure = last(r"^unused pins: (pass|FAIL), (.*)$", log)
+    source = last(r"^unused pins: reading (.*)$", log)
+    return verdict == "pass" and source.endswith("oropendola.bit"), f"{figure}, from {source}"
+
+
 def judge_rate_views(log, directory):
     blocks = re.split(r"^(?=rate-views: \d+ views)", log, flags=re.M)
     runs = {}
@@ -197,6 +241,7 @@ def judge_rate_views(log, directory):
 ITEMS = [
     ("synth", "make synth", judge_synth),
     ("cases", "make cases", judge_cases),
+    ("memtest-full", "make memtest-full", judge_memtest_full),
     ("accuracy", "make accuracy", judge_accuracy),
     ("envelope", "make envelope", judge_envelope),
     ("accuracy-shift", "make accuracy-shift", judge_accuracy_shift),
@@ -206,12 +251,15 @@ ITEMS = [
     ("sim-cov", "make sim-cov", judge_sim_cov),
     ("pnr", "make pnr", judge_pnr),
     ("crossing-check", "make crossing-check", judge_crossing_check),
+    ("unused-pins", "make unused-pins on the routed bitstream", judge_unused_pins),
     ("placement-png", "make placement-png", judge_placement_png),
     ("bitstream", "ecppack on the committed seed", judge_bitstream),
     ("netlist-smoke", "make netlist-smoke", judge_netlist_smoke),
     ("rate", "make rate-full", judge_rate),
     ("rate-views", "make rate-views-release", judge_rate_views),
     ("readback", "make readback-full", judge_readback),
+    ("phase-sweep-full", "make phase-sweep-full", judge_phase_sweep_full),
+    ("delay-sweep-full", "make delay-sweep-full", judge_delay_sweep_full),
 ]
 
 # the checksum and bound lines of a rate run, passing in both of its samples
@@ -284,6 +332,18 @@ PASSING = {
                  "readback: VOLUME_CRC 0xd21b7964 VOLUME_WORDS 8388608 VOLUME_RUN 1, model 0xd21b7964 over 8388608, host walk 0xd21b7964 over 8388608",
                  "readback: FRAME_ERROR_COUNT 0 LINK_TIMEOUT_COUNT 0 ENGINE_TIMEOUT_COUNT 0",
                  "PASS readback_full"],
+    "memtest-full": ["memtest-full: result 2, 0 errors, first 0x0000000 reading 0x00000000, lines 0x00000000, 1091.110 ms",
+                     "PASS memtest_full", "memtest-full: wall time 14160 s"],
+    "unused-pins": ["unused pins: reading {build}/fpga/pnr/seed1/oropendola.bit",
+                    "unused pins: pass, 93 of 205 pins unused, banks 0:23 1:28 2:2 3:6 6:12 7:9 8:13, none driving, 93 pull down"],
+    "phase-sweep-full": ["[11913611.0 ns] phase sweep from -16 to 15: .......+++++++++++++++++++......",
+                         "[11913611.0 ns] phase window: 19 positions (4.75 ns) from -9, middle 0; board model .......+++++++++++++++++++......, 19 from -9",
+                         "phase-sweep-full: board {board}, middle 0", "PASS phase_sweep_full",
+                         "phase-sweep-full: board {board}, wall time 175 s"],
+    "delay-sweep-full": ["[10985360.0 ns] delay sweep, every fourth value from 0: ...................+++++++++++++",
+                         "[10985360.0 ns] delay window 76 to 127 (high side open, not measured), value 116; board model 76 to 127, value 116",
+                         "delay-sweep-full: board {board}, window 76 to 127, value 116", "PASS delay_sweep_full",
+                         "delay-sweep-full: board {board}, wall time 146 s"],
 }
 
 FAILING = {
@@ -332,6 +392,18 @@ FAILING = {
                  "ERROR host walk CRC 0x2a1b7964 differs from VOLUME_CRC 0xd21b7964",
                  "readback: FRAME_ERROR_COUNT 0 LINK_TIMEOUT_COUNT 0 ENGINE_TIMEOUT_COUNT 0",
                  "FAIL readback_full"],
+    "memtest-full": ["memtest-full: result 3, 184 errors, first 0x0000010 reading 0x00010000, lines 0x00010000, 1091.110 ms",
+                     "ERROR the whole memory test ended with result 3", "FAIL memtest_full", "memtest-full: wall time 14160 s"],
+    "unused-pins": ["unused pins: reading {build}/fpga/pnr/seed1/oropendola.bit",
+                    "unused pins: FAIL, 1 errors (1 pins left driving) in A6 (bank 0)"],
+    "phase-sweep-full": ["[11913611.0 ns] phase sweep from -16 to 15: ................................",
+                         "[11913611.0 ns] phase window: 0 positions (0.00 ns) from -16, middle -16; board model .......+++++++++++++++++++......, 19 from -9",
+                         "phase-sweep-full: board {board}, middle -16", "FAIL phase_sweep_full",
+                         "phase-sweep-full: board {board}, wall time 175 s"],
+    "delay-sweep-full": ["[10985360.0 ns] delay sweep, every fourth value from 0: ...................+++++++++++++",
+                         "[10985360.0 ns] delay window 76 to 127 (high side open, not measured), value 127; board model 76 to 127, value 116",
+                         "delay-sweep-full: board {board}, window 76 to 127, value 127", "FAIL delay_sweep_full",
+                         "delay-sweep-full: board {board}, wall time 146 s"],
 }
 
 
@@ -364,6 +436,11 @@ def sample(item, directory, lines, failing=False):
             os.makedirs(os.path.dirname(path), exist_ok=True)
             with open(path, "wb") as output:
                 output.write(b"\0" * 16)
+    if item in ("phase-sweep-full", "delay-sweep-full"):
+        # the failing sample fails on the first board only, the others pass
+        boards = sweep_boards(directory, "PHASE_SWEEP_BOARDS" if item == "phase-sweep-full" else "DELAY_SWEEP_BOARDS")
+        return [line.format(board=board) for index, board in enumerate(boards)
+                for line in (lines if index == 0 else PASSING[item])]
     if item == "netlist-smoke":
         tests = netlist_tests(directory)
         return [line.format(test=test, count=len(tests)) for line in lines[:1] for test in tests] + \
@@ -438,6 +515,8 @@ def self_test():
             os.makedirs(os.path.join(directory, "tree/mk"))
             with open(os.path.join(directory, "tree/mk/netlist.mk"), "w") as rules:
                 rules.write("NETLIST_TEST ?= smoke_pacing_a shift_pacing_a\n")
+            with open(os.path.join(directory, "tree/mk/bringup.mk"), "w") as rules:
+                rules.write("PHASE_SWEEP_BOARDS ?= nominal read_late wrap\nDELAY_SWEEP_BOARDS ?= nominal early late\n")
             os.makedirs(os.path.join(directory, "status"))
             os.makedirs(os.path.join(directory, "logs"))
             for case in ("smoke", "window_error"):
