@@ -47,8 +47,8 @@ SIM_CI_TESTS := header_check_held_volume bringup_interlock link_bound_command_no
 # the sweeps take 7 to 30 minutes each, so they run outside CI with make sim-long
 SIM_LONG_TESTS := bringup_phase_sweep_late bringup_phase_sweep_wrap bringup_delay_sweep_late bringup_delay_sweep_early \
                   header_check_free_volume
-# failing, listed in the known issues of the README, and kept out of CI until mended
-SIM_FAILING_TESTS := reset_engine_mid_fetch
+# failing, listed in the known issues of the README, and kept out of CI until mended (none at present)
+SIM_FAILING_TESTS :=
 SIM_CI_TESTS := $(filter-out $(SIM_FAILING_TESTS),$(SIM_CI_TESTS))
 SIM_TESTS ?= $(SIM_CI_TESTS)
 SIM_TIMEOUT ?= 900
@@ -164,4 +164,4 @@ sim-long:
 	@$(MAKE) --no-print-directory sim-test SIM_TESTS="$(SIM_LONG_TESTS)" SIM_TIMEOUT=3600
 
 sim-failing:
-	@$(MAKE) --no-print-directory sim-test SIM_TESTS="$(SIM_FAILING_TESTS)"
+	@$(if $(strip $(SIM_FAILING_TESTS)),$(MAKE) --no-print-directory sim-test SIM_TESTS="$(SIM_FAILING_TESTS)",echo "sim-failing: no top-level test is listed as failing")

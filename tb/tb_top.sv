@@ -203,8 +203,10 @@ module tb_top;
   bit notice_pending = 0;
   real last_grant = 0.0;
 
+  // the handshakes are sampled at the edge, before the flops update. an engine reset clears the
+  // request crossing's read side at once, so a request still valid 1 ns after an edge can be
+  // withdrawn before the next one and never be taken
   always @(posedge dut.card.clk_sdram) begin
-    #1;
     if (bench != null && bench.return_watch) begin
       if (!dut.card.rst_sdram_n) begin
         bursts_failed += bursts_out;
