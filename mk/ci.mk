@@ -7,7 +7,7 @@ CI_CHECKS = cases pin-check -- \
             model-test zero-shift-check zero-shift-check-planted pin-check-negative pin-plan-check \
             pin-plan-check-negative \
             standin-check fpga-check-selftest sim-4state sim-sdram-check sim-lint engine-unit-test \
-            bridge-tx-checks lib-fifo-gray-fault pack mutants -- \
+            bridge-tx-checks lib-fifo-gray-fault pack mutants rate-build -- \
             unused-pins unused-pins-negative
 
 .PHONY: ci

@@ -27,7 +27,8 @@ rate-case: $(RATE_CASE)/expect.memh
 $(RATE_OBJ)/Vrate_top: $(RATE_RTL) $(RATE_STANDIN) $(RATE_TB)
 	@mkdir -p $(RATE_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(RATE_JOBS) \
-	    --x-assign unique --x-initial unique $(RATE_VERILATOR_OPT) -Itb --top-module rate_top -Mdir $(RATE_OBJ) \
+	    --x-assign unique --x-initial unique $(RATE_VERILATOR_OPT) -Itb +define+TB_WITHOUT_CARD --top-module rate_top \
+	    -Mdir $(RATE_OBJ) \
 	    $(RATE_STANDIN) $(RATE_RTL) $(RATE_TB) >$(RATE_DIR)/build.log 2>&1 \
 	    || { grep -E '%Error' $(RATE_DIR)/build.log | head -n 30; exit 1; }
 

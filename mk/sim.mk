@@ -114,7 +114,7 @@ SDRAM_CHECK_SOURCES := tb/tb_pkg.sv tb/sdram_model.sv tb/sdram_model_check.sv
 
 $(SIM_DIR)/sdram_check/sdram_check: $(SDRAM_CHECK_SOURCES) $(SIM_HEADERS)
 	@mkdir -p $(SIM_DIR)
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(SIM_JOBS) -Itb +define+SDRAM_CHECK --top-module sdram_model_check \
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(SIM_JOBS) -Itb +define+TB_WITHOUT_CARD --top-module sdram_model_check \
 	    -Mdir $(SIM_DIR)/sdram_check -o sdram_check $(SDRAM_CHECK_SOURCES) >$(SIM_DIR)/sdram_check.log 2>&1 \
 	    || { tail -n 30 $(SIM_DIR)/sdram_check.log; exit 1; }
 

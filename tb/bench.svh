@@ -562,10 +562,10 @@
     endtask
 
     // SDRAM contents as the two parts hold them, word address A at column A[9:0], bank A[11:10] and
-    // row A[24:12]
+    // row A[24:12]. benches without tb_top (the SDRAM model check, the rate bench) have no parts to read
     function logic [31:0] sdram_word(input logic [31:0] address);
       logic [24:0] location = {address[11:10], address[24:12], address[9:0]};
-`ifdef SDRAM_CHECK
+`ifdef TB_WITHOUT_CARD
       return '0;
 `else
       return {tb_top.sdram_high.peek(location), tb_top.sdram_low.peek(location)};
