@@ -38,6 +38,8 @@ BRINGUP_PLANT_TEST_PLANT_TRIAL_NO_REVERT := bringup_trial_revert
 BRINGUP_PLANT_TEST_PLANT_MARK_RELEASED := bringup_phase_sweep_late
 BRINGUP_PLANT_TEST_PLANT_HEADER_LATE := header_check_scan_buffer
 BRINGUP_PLANT_DIR = $(SIM_DIR)/plant
+# the late phase sweep takes about 25 minutes before its COMMIT shows the planted mark rule
+BRINGUP_PLANT_TIMEOUT_PLANT_MARK_RELEASED := 3600
 
 .PHONY: bringup-plants $(BRINGUP_PLANTS:%=bringup-plant-%)
 bringup-plants: $(BRINGUP_PLANTS:%=bringup-plant-%)
@@ -46,7 +48,7 @@ $(BRINGUP_PLANTS:%=bringup-plant-%): bringup-plant-%: cases
 	@mkdir -p $(BRINGUP_PLANT_DIR)/$*
 	$(MAKE) --no-print-directory SIM_DIR=$(BRINGUP_PLANT_DIR)/$* SIM_OBJ=$(BRINGUP_PLANT_DIR)/$*/obj \
 	    SIM_OPT='$(SIM_OPT) +define+$*' sim-build
-	@timeout $(SIM_TIMEOUT) $(BRINGUP_PLANT_DIR)/$*/obj/Vtb_top +test=$(BRINGUP_PLANT_TEST_$*) \
+	@timeout $(or $(BRINGUP_PLANT_TIMEOUT_$*),$(SIM_TIMEOUT)) $(BRINGUP_PLANT_DIR)/$*/obj/Vtb_top +test=$(BRINGUP_PLANT_TEST_$*) \
 	    +cases=$(BUILD)/cases >$(BRINGUP_PLANT_DIR)/$*/test.log 2>&1; \
 	if grep -q '^PASS' $(BRINGUP_PLANT_DIR)/$*/test.log; then \
 	    echo "FAIL $*: $(BRINGUP_PLANT_TEST_$*) passed with the fault planted"; exit 1; fi; \
