@@ -170,7 +170,7 @@ link-dma-write-test: $(LINK_BUILD)/dma_write/Vdma_write_fault_tb
 # a channel that stops taking words after the fault must fail
 $(LINK_BUILD)/dma_write_bad/Vdma_write_fault_tb: rtl/sdram/sdram_dma_write.sv tb/unit/dma_write_fault_tb.sv
 	@mkdir -p $(LINK_BUILD)/dma_write_bad_src
-	sed -e 's/(failed || !slot_full\[fill_slot\])/(!failed \&\& !slot_full[fill_slot])/' \
+	sed -e 's/(failed || !fill_full)/(!failed \&\& !fill_full)/' \
 	    rtl/sdram/sdram_dma_write.sv > $(LINK_BUILD)/dma_write_bad_src/sdram_dma_write.sv
 	! cmp -s rtl/sdram/sdram_dma_write.sv $(LINK_BUILD)/dma_write_bad_src/sdram_dma_write.sv
 	$(LINK_VERILATOR) $(LINK_VFLAGS) --timescale 1ns/1ps --top-module dma_write_fault_tb -Mdir $(LINK_BUILD)/dma_write_bad \

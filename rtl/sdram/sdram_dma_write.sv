@@ -64,10 +64,13 @@ module sdram_dma_write #(
     else        abort_held <= abort_request;
   end
 
-  logic take, close_burst, abort;
-  assign dma_wdata_ready = state == COLLECT && !fault_due && !abort_held && (failed || !slot_full[fill_slot]);
+  // fill_full and last_word are registered copies of slot_full[fill_slot] and remaining == 1,
+  // which keep the slot mux and the 17-bit compare out of the loop through take
+  logic take, close_burst, abort, fill_advance;
+  logic fill_full, last_word;
+  assign dma_wdata_ready = state == COLLECT && !fault_due && !abort_held && (failed || !fill_full);
   assign take = dma_wdata_valid && dma_wdata_ready;
-  assign close_burst = take && !failed && (fill_position == 3'd7 || remaining == 17'd1);
+  assign close_burst = take && !failed && (fill_position == 3'd7 || last_word);
 
   // the bridge clock has stopped for over a microsecond before link_lost rises, so an empty fifo
   // is final and the abort may act a cycle after it was seen. the register keeps the fifo's
@@ -80,6 +83,28 @@ module sdram_dma_write #(
   end
 
   assign abort = state == COLLECT && (lost_and_dry || abort_held);
+  assign fill_advance = state == COLLECT
+                        && (close_burst || ((fault_due || (abort && !take)) && fill_mask != '1));
+
+  // both copies are reloaded in every cycle from the next state of what they follow, never held,
+  // so each one depends on no earlier value of its own
+  logic [SLOT_BITS-1:0] next_slot;
+
+  assign next_slot = fill_slot + 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_full <= 1'b0;
+      last_word <= 1'b0;
+    end else begin
+      if (fill_advance) fill_full <= slot_full[next_slot] && !(wd_done && drain_slot == next_slot);
+      else              fill_full <= slot_full[fill_slot] && !(wd_done && drain_slot == fill_slot);
+
+      if (state == IDLE && start) last_word <= start_len == 17'd1;
+      else if (take)              last_word <= remaining == 17'd2;
+      else                        last_word <= remaining == 17'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) fault_due <= 1'b0;
@@ -155,7 +180,7 @@ module sdram_dma_write #(
           end else if (take) begin
             remaining <= remaining - 1'b1;
             if (failed) begin
-              if (remaining == 17'd1) state <= DRAIN;
+              if (last_word) state <= DRAIN;
             end else begin
               taken <= taken + 1'b1;
               fill_position <= fill_position + 1'b1;
@@ -168,7 +193,7 @@ module sdram_dma_write #(
                 fill_burst <= fill_burst + 1'b1;
                 fill_position <= '0;
                 fill_mask <= '1;
-                if (remaining == 17'd1) state <= DRAIN;
+                if (last_word) state <= DRAIN;
               end
             end
           end
