@@ -48,7 +48,7 @@ module bridge_if #(
   typedef enum logic [1:0] {BUS_IDLE, BUS_RX, BUS_TX} bus_mode_e;
 
   bus_mode_e   mode;
-  logic        oe_n_q, rd_n_q, wr_n_q, data_oe_q;
+  logic        oe_n_q, oe_pin, rd_n_q, wr_n_q, data_oe_q;
   logic [31:0] data_q;
 
   // a pin sampled by the chip at edge e was set here at edge e-2, and what the chip did at edge e
@@ -68,7 +68,7 @@ module bridge_if #(
   // strobes are gated at once because the output registers hold their last value across a clock stop
   assign bd_rd_n_o   = rd_n_q | lost;
   assign bd_wr_n_o   = wr_n_q | lost;
-  assign bd_oe_n_o   = oe_n_q | lost;
+  assign bd_oe_n_o   = !oe_pin | lost;
   assign bd_data_o   = data_q;
   assign bd_data_oe  = data_oe_q;
   assign bd_be_o     = 4'hF;
@@ -128,13 +128,17 @@ module bridge_if #(
   end
 
   // grants and refused strobes reach the budget a cycle late, which keeps the parser and the pins
-  // out of the adder, and the budget's zero test is registered beside the adder, not after it
+  // out of the adder, and the budget's zero test is registered beside the adder, not after it.
+  // the sums with and without a strobe are formed side by side and the strobe only selects, so
+  // lost and the pad gates stay out of the carry chain
   logic        refused_q, grant_valid_q;
   logic [16:0] grant_words_q;
-  logic [17:0] budget_next;
+  logic [17:0] budget_grant, budget_kept, budget_spent, budget_next;
 
-  assign budget_next = budget + (grant_valid_q ? 18'(grant_words_q) : 18'd0)
-                              + 18'(refused_q) - 18'(rx_issue);
+  assign budget_grant = budget + (grant_valid_q ? 18'(grant_words_q) : 18'd0);
+  assign budget_kept  = budget_grant + 18'(refused_q);
+  assign budget_spent = budget_grant - 18'(!refused_q);
+  assign budget_next  = rx_issue ? budget_spent : budget_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,6 +265,27 @@ module bridge_if #(
   assign rx_busy = !bd_rd_n_o || !rd_d1 || !rd_d2;
   assign tx_busy = tx_pending || live_q || live_d1 || live_d2;
 
+  // output enable, with an inverted copy for the pin. a single flop lets synthesis share the gate
+  // beside the pad with rx_issue, which is then routed out to the pad and back. the copy is held
+  // inverted because synthesis merges two flops with the same input, keep or not
+  logic oe_n_next;
+
+  always_comb begin
+    oe_n_next = oe_n_q;
+    if (mode == BUS_IDLE && !lost && !tx_pending && budget_left) oe_n_next = 1'b0;
+    if (mode == BUS_RX && (tx_pending || lost) && !rx_busy)      oe_n_next = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oe_n_q <= 1'b1;
+      oe_pin <= 1'b0;
+    end else begin
+      oe_n_q <= oe_n_next;
+      oe_pin <= !oe_n_next;
+    end
+  end
+
   // idle is taken from a cycle in which the pause already held back every new strobe and word,
   // so once it is seen nothing more is sampled until the pause falls
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,7 +296,6 @@ module bridge_if #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode      <= BUS_IDLE;
-      oe_n_q    <= 1'b1;
       data_oe_q <= 1'b0;
     end else begin
       case (mode)
@@ -280,14 +304,12 @@ module bridge_if #(
             mode      <= BUS_TX;
             data_oe_q <= 1'b1;
           end else if (!lost && budget_left) begin
-            mode   <= BUS_RX;
-            oe_n_q <= 1'b0;
+            mode <= BUS_RX;
           end
         end
         BUS_RX: begin
           if ((tx_pending || lost) && !rx_busy) begin
-            mode   <= BUS_IDLE;
-            oe_n_q <= 1'b1;
+            mode <= BUS_IDLE;
           end
         end
         default: begin
