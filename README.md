@@ -42,6 +42,7 @@ runs. It ends with a line `N passed, N failed`.
 | `make netlist-smoke`, `make netlist-fault` | smoke test on the synthesized netlist with the ECP5 cell models, and with a planted netlist fault |
 | `make ooc UNIT=<module> FREQ=<MHz>` | one unit alone, out of context |
 | `make equiv-link-parser` | yosys proof that `link_parser` equals its version at e91e428; `EQUIV_PLANT=1` swaps two next states, which it must reject |
+| `make equiv-dma-write`, `make equiv-bridge-if` | yosys proofs that `sdram_dma_write` and `bridge_if` equal their versions at 9641fbf; `EQUIV_PLANT=1` gives the last-word copy a wrong next state, or swaps the budget's two sums, which each proof must reject |
 | `make sim-cov`, `make sim-4state` | line coverage of the CI tests, four-state Icarus run after reset |
 | `make memtest-full`, `make phase-sweep-full`, `make delay-sweep-full` | the memory test over the whole 128 MB at the card's top level, the phase sweep over all 32 positions and the delay sweep over all 128 values on the board models of the testbench |
 | `make sim-long`, `make sim-failing` | the bring-up sweeps and `header_check_free_volume`, which take 7 to 30 minutes each; the top-level tests listed as failing in the known issues |
