@@ -127,17 +127,16 @@ module bridge_if #(
     end
   end
 
-  // grants and refused strobes reach the budget a cycle late, which keeps the parser and the pins
-  // out of the adder, and the budget's zero test is registered beside the adder, not after it.
-  // the sums with and without a strobe are formed side by side and the strobe only selects, so
-  // lost and the pad gates stay out of the carry chain
+  // grants and refused strobes reach the budget a cycle late, as two registered steps, one for a
+  // cycle with a read strobe and one without. each new budget is a single carry chain from
+  // registers, and rx_issue, which carries lost, only selects between them. the budget's zero
+  // test is registered beside the adders, not after them
   logic        refused_q, grant_valid_q;
-  logic [16:0] grant_words_q;
-  logic [17:0] budget_grant, budget_kept, budget_spent, budget_next;
+  logic [17:0] grant_step, step_kept, step_spent, budget_kept, budget_spent, budget_next;
 
-  assign budget_grant = budget + (grant_valid_q ? 18'(grant_words_q) : 18'd0);
-  assign budget_kept  = budget_grant + 18'(refused_q);
-  assign budget_spent = budget_grant - 18'(!refused_q);
+  assign grant_step   = rx_grant_valid ? 18'(rx_grant_words) : 18'd0;
+  assign budget_kept  = budget + step_kept;
+  assign budget_spent = budget + step_spent;
   assign budget_next  = rx_issue ? budget_spent : budget_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -146,12 +145,14 @@ module bridge_if #(
       budget_left   <= 1'b0;
       refused_q     <= 1'b0;
       grant_valid_q <= 1'b0;
-      grant_words_q <= '0;
+      step_kept     <= '0;
+      step_spent    <= '0;
       rd_n_q        <= 1'b1;
     end else begin
       refused_q     <= rx_refused;
       grant_valid_q <= rx_grant_valid && (rx_grant_words != '0);
-      grant_words_q <= rx_grant_words;
+      step_kept     <= grant_step + 18'(rx_refused);
+      step_spent    <= grant_step - 18'(!rx_refused);
       budget        <= budget_next;
       budget_left   <= grant_valid_q || refused_q || (|budget[17:1]) || (budget[0] && !rx_issue);
       rd_n_q        <= !rx_issue;
