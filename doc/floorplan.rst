@@ -68,12 +68,17 @@ region's sites of any type.
 Placement
 =========
 
-.. figure:: ../runs/release-1-2.png
+.. figure:: ../runs/release-1-3.png
 
-   Placement of seed 1 in the release run of release 1.2 (commit 3980c80). The black box is the
+   Placement of seed 1 in the release 1.3 run at commit 7ebba3d. The black box is the
    ``sdram`` region. Each colour is the unit with the most cells in a slice.
 
-In the release run of release 1.2 the region holds 3,214 cells (1,986 TRELLIS_COMB) on every seed,
+In the release 1.3 run at 7ebba3d the region holds 3,564 cells (2,295 TRELLIS_COMB), the memory
+test left outside it. They occupy Y 19 to 72 on seed 1, Y 19 to 71 on seed 2, Y 20 to 71 on seed
+3 and Y 20 to 72 on seed 4, with 5, 2, 0 and 1 cells placed just outside the box. In the run at
+38cc7df the region held 3,537 cells (2,280 TRELLIS_COMB).
+
+In the release run of release 1.2 the region held 3,214 cells (1,986 TRELLIS_COMB) on every seed,
 none outside the box. They occupy Y 20 to 72 on seed 1, Y 30 to 72 on seed 2, Y 26 to 72 on seed 3
 and Y 25 to 66 on seed 4 (3,202 cells at release 1.1 and 3,083 at release 1.0).
 
@@ -146,6 +151,14 @@ request data into the transmit drop flag, and no worst ``bd_clk`` path passes th
 update. ``clk_sdram`` keeps 0.54 to 0.90 ns (run record Release 1.2). At commit 9cf2315 the same
 seeds gave ``bd_clk`` 103.6 to 126.5 MHz and ``clk_sdram`` only 0.01 ns of slack on seed 1 (run
 record Place and route with the frame check and the bounds).
+
+In the release 1.3 run at 7ebba3d, with the delay controller and the header check, ``bd_clk``
+reaches 118.6, 97.1, 106.6 and 109.3 MHz and ``clk_sdram`` 136.1, 125.0, 111.6 and 124.6 MHz, so
+only seed 1 meets every clock. The ``bd_clk`` miss of seed 2 goes out to the LUT that gates the
+``bd_oe_n_o`` pad, which synthesis shares with the receive issue logic, and back into the receive
+budget adder. The ``clk_sdram`` misses are the DMA write channel's fill slot loop. The same RTL at
+38cc7df, whose BUILD_ID maps to another netlist, met on seeds 1 to 3 (run record Release 1.3
+runs).
 
 Hard places
 -----------
