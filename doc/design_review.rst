@@ -16,10 +16,12 @@ margining of release 1.3, made in the same way before its design work, and are l
 of their own. Every fix below is part of the architecture or the specification.
 
 A row stays open until the test or run that covers it exists and passes. The status column gives the
-state at release 1.2 (commit 3980c80): the full-size runs of its release run (run record "Release
-1.2"), in which the coverage run passed all 71 top-level tests of CI, and the unit testbenches of
-``.ci/run`` on the RTL and tests of 3980c80. Figures from other runs name their commit. Rows B1 to
-B10 give their status at c7a2336, from the runs of runs/release-1-3-work.md.
+state of the release 1.3 RTL at commit 7ebba3d: the full-size runs of its release run (run record
+"Release 1.3 runs"), which is not yet a release because place and route met every clock on one
+seed only, and ``.ci/run`` on ec9de99, which has the same RTL, where all 92 top-level tests of CI
+and every unit testbench passed. The timing changes of e293574 in ``sdram_dma_write`` and
+``bridge_if`` are proven equal to their previous versions, and ``.ci/run`` passed there too. A row
+whose figure comes from an earlier release or another run names it.
 Serious means that the card would give a wrong volume, hang
 or lose host data in a case that normal use reaches. Minor means a wrong figure or a misleading
 counter.
@@ -394,9 +396,12 @@ Findings
        nets into crossings pull its bridge side there against 76 to its pins. Three loose bridge
        regions each missed a clock on one seed or more and were not kept.
      - ``make pnr`` on four seeds, run record "Bridge clock margin"
-     - partly: the block RAM path is gone; ``bd_clk`` reaches 103.8, 120.2, 121.2 and 123.4 MHz on
-       the four seeds of the release 1.2 run (119.3 to 123.9 MHz at release 1.1, 114.6 to 121.7 MHz
-       at release 1.0), so seed 1 keeps only 0.36 ns; the link stays at the right
+     - partly: the block RAM path is gone; in the release 1.3 run at 7ebba3d ``bd_clk`` reaches
+       118.6, 97.1, 106.6 and 109.3 MHz, seed 2 missing on a path through the LUT that gates the
+       ``bd_oe_n_o`` pad, which synthesis shared with the receive issue logic (103.8 to 123.4 MHz at
+       release 1.2). At e293574 the pad has a flop of its own and the receive budget is only
+       selected by the issue, and ``bd_clk`` reaches 114.7, 119.1, 119.6 and 116.2 MHz (run record
+       "Release 1.3 runs"); the link stays at the right
    * - D1
      - Per-view detector shifts loaded into the fetch engine's per-lane origin copies are reloaded
        about 111 cycles after step_start, while the lane still computes the step, and the column
@@ -579,7 +584,7 @@ targets named below run outside CI.
        synchronized copy of the bit ahead of its crossing check. START of a marked buffer answers
        status 2.
      - tb case ``bringup_interlock``
-     - met at c7a2336, ``bringup_interlock`` passes; the refusal with a memory transfer open is
+     - met, ``bringup_interlock`` passes; the refusal with a memory transfer open is
        not tested, because no register write reaches the ctrl side while one is open
    * - B2
      - A phase change marks both scan buffers whole, 10,485,760 words each. The released rule
@@ -591,7 +596,8 @@ targets named below run outside CI.
        upload thus clears a mark of any size, and a write that covers the mark still clears it.
      - tb case ``bringup_phase_sweep_late`` (whole scan uploaded in ordinary writes, COMMIT with
        status 0, volume equal to the model); a build with ``PLANT_MARK_RELEASED`` must fail it
-     - met at c7a2336, ``bringup_phase_sweep_late`` passes and fails with ``PLANT_MARK_RELEASED``
+     - met, ``bringup_phase_sweep_late`` passes (``make sim-long`` at e156864, the RTL of
+       7ebba3d) and fails with ``PLANT_MARK_RELEASED`` (at 9641fbf, the same RTL)
    * - B3
      - The PLL keeps its phase through a board reset. A phase register that a board reset sets to
        0 reads 0 while CLKOS2 sits 3 steps early, and the host's stored -3 moves it to -6, where
@@ -604,7 +610,7 @@ targets named below run outside CI.
        A board reset during a phase change lets the steps finish, and the sdram domain stays in
        reset until they are done.
      - tb case ``bringup_reset_keeps_settings``
-     - met at c7a2336, ``bringup_reset_keeps_settings`` passes
+     - met, ``bringup_reset_keeps_settings`` passes
    * - B4
      - The DELAYF spans about 3.2 ns, as wide as the bridge input window with the bridge chip's
        full output delay spread, and a real board is wider. On a late board whose hold edge lies
@@ -616,8 +622,10 @@ targets named below run outside CI.
        and the open side is reported as not measured. With both ends open, 63 is set.
      - tb cases ``bringup_delay_sweep_early``, ``bringup_delay_sweep_late`` under both host
        pacings; ``make delay-sweep-full``
-     - met at c7a2336 on the board models, ``bringup_delay_sweep_early`` and
-       ``bringup_delay_sweep_late`` pass; ``delay-sweep-full`` not run
+     - met on the board models, ``bringup_delay_sweep_early`` and ``bringup_delay_sweep_late``
+       pass (``make sim-long`` at e156864); ``delay-sweep-full`` in the release run finds 76 to 127,
+       104 to 127 and 0 to 120 on the nominal, early and late boards, each open side reported as
+       not measured, and sets 116, 127 and 80
    * - B5
      - A board whose bridge data arrive 1.1 ns later than assumed fails setup at the build delay
        of 108 (12.0 ns needed against 11.9 ns), although values of about 33 to 103 work. Every
@@ -632,7 +640,7 @@ targets named below run outside CI.
        a trial that the host confirms. The hunt after a failed request check or a bad frame is not
        armed.
      - tb cases ``bringup_delay_search``, ``bringup_frame_error_no_search``
-     - met at c7a2336, ``bringup_delay_search`` and ``bringup_frame_error_no_search`` pass
+     - met, ``bringup_delay_search`` and ``bringup_frame_error_no_search`` pass
    * - B6
      - The crossing check knows DELAYG and not DELAYF, and delay controls driven from ``clk_ctrl``
        would show as unsynchronized crossings into the 34 bridge input registers.
@@ -642,8 +650,8 @@ targets named below run outside CI.
        element whose MOVE, DIRECTION and LOADN inputs are controls of the I/O cell.
      - ``make crossing-check`` on the routed release image with DELAYF, no unknown cell and no
        violation
-     - met at c7a2336, ``make crossing-check`` on seed 1 passes with 34 DELAYF, 44 of 44 rows, no
-       violation
+     - met, ``make crossing-check`` on seed 1 of the release run at 7ebba3d passes with 34
+       DELAYF, 1,716 paths, 44 of 44 rows, no violation
    * - B7
      - With the testbench delays that the I/O timing section documents, a read word is at the
        input register from 29.4 ns to 34.7 ns around the capture edge at 32 ns. A board model
@@ -653,7 +661,7 @@ targets named below run outside CI.
      - The late board model has a read round trip long enough that the build phase fails, and the
        case asserts that failure before the sweep.
      - tb case ``bringup_phase_sweep_late``; ``make phase-sweep-full``
-     - met at c7a2336, ``bringup_phase_sweep_late`` asserts the failure at the build phase first and
+     - met, ``bringup_phase_sweep_late`` asserts the failure at the build phase first and
        passes
    * - B8
      - The phase is a circle. A window centred at p = 0 ns passes steps 12 to 15 and -16 to -12.
@@ -663,7 +671,8 @@ targets named below run outside CI.
      - The longest passing run is joined across the wrap, and its middle is set (see Board
        bring-up in the card interface description).
      - tb case ``bringup_phase_sweep_wrap``; ``make phase-sweep-full``
-     - met at c7a2336, ``bringup_phase_sweep_wrap`` passes; ``phase-sweep-full`` not run
+     - met, ``bringup_phase_sweep_wrap`` passes (``make sim-long`` at e156864); ``phase-sweep-full``
+       in the release run joins the window of 19 positions from 7 across the wrap and sets -16
    * - B9
      - A range test of 8,192 words across rows 0x0FFF and 0x1000 passes at a phase where row line
        A12 is sampled stale, because row 0x1000 then lands on row 0x0000, which the range never
@@ -676,8 +685,10 @@ targets named below run outside CI.
      - tb cases ``bringup_memtest_stuck_dq``, ``bringup_memtest_open_address``,
        ``memtest_address_lines``; a build with ``PLANT_MEMTEST_MASK`` must fail
        ``bringup_memtest_stuck_dq``; ``make memtest-full``
-     - met at c7a2336, ``bringup_memtest_open_address`` and ``bringup_memtest_stuck_dq`` pass, the
-       latter fails with ``PLANT_MEMTEST_MASK``; ``memtest-full`` not run to its end
+     - met, ``bringup_memtest_open_address``, ``bringup_memtest_stuck_dq`` and
+       ``memtest_address_lines`` pass, the last also on the synthesized netlist; the stuck DQ case
+       fails with ``PLANT_MEMTEST_MASK`` (at ec9de99); ``make memtest-full`` passes over the whole
+       128 MB in the release run at 7ebba3d (result 2, 0 errors, 1,091.110 ms of card time)
    * - B10
      - The bridge clock stops after a BRIDGE_DELAY write has executed and before the chip takes
        its response. The response is discarded, and the move either never starts or starts under
@@ -689,8 +700,9 @@ targets named below run outside CI.
      - tb cases ``bringup_delay_write_clock_stop``, ``bringup_trial_revert``,
        ``bringup_trial_revert_clock_stop``; a build with ``PLANT_TRIAL_NO_REVERT`` must fail
        ``bringup_trial_revert``
-     - met at c7a2336, ``bringup_trial_revert``, ``bringup_trial_revert_clock_stop`` and
-       ``bringup_delay_write_clock_stop`` pass, the first fails with ``PLANT_TRIAL_NO_REVERT``
+     - met, ``bringup_trial_revert``, ``bringup_trial_revert_clock_stop`` and
+       ``bringup_delay_write_clock_stop`` pass, the first fails with ``PLANT_TRIAL_NO_REVERT`` (at
+       ec9de99)
 
 Tests and runs
 ==============

@@ -1091,12 +1091,15 @@ hold window. The DELAYF and PLL stand-ins move by the steps that the card interf
 states. The nominal board keeps the timing of the released runs, and the figures of each board
 model are in the testbench board model table of the clock and I/O section of the specification.
 
-Every test below ran at c7a2336 on the RTL and testbench of that commit, eight at a time beside place
-and route, unless the result names another tree. ``make bringup-plants`` caught
-``PLANT_MEMTEST_MASK``, ``PLANT_TRIAL_NO_REVERT``, ``PLANT_MARK_RELEASED`` and ``PLANT_HEADER_LATE``
-at c7a2336. Each bring-up
-test also has a bad board or host input of its own (``make bringup-negative``), which was not run
-at that commit. The link tests were seen failing with their fault removed in copies of the
+The results and times in the table below are those of c7a2336, eight at a time beside place and
+route, unless the result names another tree. On the RTL of release 1.3 (e156864, the RTL of
+38cc7df and 7ebba3d) every test passed again: the 91 of CI then and the five of ``make sim-long``; and
+``.ci/run`` at ec9de99 passed all 92 top-level tests of CI, and again at e293574 after the timing
+changes in ``sdram_dma_write`` and ``bridge_if``. ``make bringup-plants`` caught
+``PLANT_MEMTEST_MASK``, ``PLANT_TRIAL_NO_REVERT`` and ``PLANT_HEADER_LATE`` at ec9de99, and
+``PLANT_MARK_RELEASED`` at 9641fbf, which has the same RTL. Each bring-up test also has a bad
+board or host input of its own (``make bringup-negative``), and at 9641fbf all 15 failed on them,
+as they must. The link tests were seen failing with their fault removed in copies of the
 testbench while they were written, and the two bound tests fail on the RTL of release 1.2.
 
 .. list-table::
@@ -1201,7 +1204,12 @@ testbench while they were written, and the two bound tests fail on the RTL of re
      - a bit error in E2 of a loss event, recovery, whole scan equal to the model
      - pass, 117 s
 
-``reset_engine_mid_fetch`` fails on the board model, see the known issues of the README.
+``reset_engine_mid_fetch`` failed on the board model at c7a2336: the window-burst watch of the
+testbench sampled the request handshake 1 ns after the ``clk_sdram`` edge, and an engine reset
+between that sample and the next edge withdrew a request that the watch had counted. Since ec9de99
+the watch samples at the edge; the test passes with 6 bursts in flight, which is the crossing's
+count of 48 words owed, and it fails, as does ``shift_reset_engine_mid_fetch``, on a copy of the
+RTL that releases the core domain without waiting for the owed words.
 
 Earlier runs
 ------------

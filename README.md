@@ -51,6 +51,56 @@ runs. It ends with a line `N passed, N failed`.
 `make model` and `make bridge-tx-model` need the Debian package rumur, which `.ci/run` does not
 install because no CI check uses it. `make release` installs it when it is missing.
 
+## Release 1.3 runs
+
+Release 1.3 is not made. Main carries its RTL, which adds board bring-up and margining to release
+1.2: the header check word of a memory write (a corrupted address or length writes nothing), the
+link fixes (the second link bound resets the SDRAM only while the sdram side holds the transfer),
+the SDRAM clock phase set at run time (PLL dynamic phase of CLKOS2, SDRAM_PHASE), the bridge input
+delay set at run time on the 34 received bridge inputs (DELAYF, with trial, bound, revert and the
+delay search of a board whose build delay fails), the built-in memory test as a fifth SDRAM port
+(range and address-line tests, mismatch count, first failing address and word, failing DQ mask),
+the bring-up interlock, the sequential clearing of incomplete marks and BUILD_ID. VERSION reads
+0x00050000. Two timing changes followed the release run (e293574, below).
+
+`make release` ran from an export of 7ebba3d: 18 of 21 items passed in 335 minutes; place and route, the coverage item and the full-length rate run failed (runs/release-1-3.md). Place and
+route met every clock on the committed seed 1 only, so the release fails on that item (known issue
+28). A first release run at 38cc7df, the same RTL, met every clock on seeds 1 to 3, but its rate
+bench did not build (known issue 31).
+
+| item | result at 7ebba3d |
+|---|---|
+| accuracy | 99.9251 % of voxels within one output step without shifts, 99.9288 % with calibration-like and 99.8439 % with extreme shifts, as at release 1.2 |
+| envelope | worst window 56 x 31 at the reference geometry, 58 x 31 with the extreme shifts, every window fits 64 x 32 |
+| protocol model | 32 of 32 runs as expected, with the header check scenarios and the planted early payload word (bug 21) caught |
+| four-state run | no unknown control output after reset, the delay and PLL phase controls included |
+| line coverage | fails: 95.1 % of `rtl/` (3,524 of 3,707 lines) against 90 %, but 5 of the 92 CI tests ran past the item's 900 s limit while the machine was overloaded (known issue 31); run again alone on the same build, the five pass |
+| place and route | fails: the committed seed 1 meets every clock with no hold violation (`clk_sdram` 136.1 MHz, least slack 0.65 ns); seed 2 misses `bd_clk` (97.1 MHz), seeds 3 and 4 miss `clk_sdram` (111.6 and 124.6 MHz); `bd_clk` 118.6, 97.1, 106.6 and 109.3 MHz against release 1.2's 103.8, 120.2, 121.2 and 123.4 |
+| crossing check | 1,716 paths between clocks, 44 of 44 listed crossings, 34 DELAYF as delay elements, 16 Gray pointers, largest bit skew 0.89 ns against 8 ns |
+| unused pins | read from the routed bitstream of seed 1: 93 of 205 pins unused, none driving, each with a pull-down |
+| placement picture | runs/release-1-3.png |
+| bitstream | packed from seed 1, 1,250,568 bytes |
+| netlist smoke test | `smoke_pacing_a`, `shift_calibration_pacing_a`, `frame_error_register_data` and `memtest_address_lines` pass on the synthesized netlist |
+| whole-memory test | the whole 128 MB at the card's top level on the nominal board model: result 2 (pass), 0 errors, no failing DQ line, 1,091.110 ms of card time, fault counters 0, 19,749 s of wall time |
+| phase sweep over all 32 positions | windows of 19, 8 and 19 positions on the nominal, late read and wrap boards, the last joined across the wrap; middles 0, -7 and -16, each as its board model gives |
+| delay sweep over all 128 values | 76 to 127, 104 to 127 and 0 to 120 on the nominal, early and late boards, the open side reported as not measured, values 116, 127 and 80 by the one-edge rule |
+| full-length rate run with shifts | fails, not finished: stopped at tile 911 of 1,024 after 5 h 33 min because the run had to end; at about 3 tiles a minute it needs about 6 h 15 min here; up to there every tile took 625,404 core cycles in 38 steps (16,458 per step) and the first 625,503, as at release 1.2, and the next scan's upload took 18,759,854 bridge cycles (187.6 ms, 187.5 ms at release 1.2); the volume, checksum and bus figures are taken at the run's end and were not reached |
+| whole volume at 8, 57 and 64 views | 1,024 steps in 104,877,457 core cycles at 8 views, 8,192 steps in 134,851,876 and 134,851,900 cycles at 57 and 64 views, each equal to release 1.2 to the cycle; busiest one-step window of the bus 56.36 %, 57.92 % and 57.92 %, none above 70 %; whole volume and volume checksum equal to the model in all three |
+| streamed read-back of a whole volume | the whole 256³ volume from 8 views, reconstructed on the card, read back in streaming mode in 106.05 ms (0.791 words per bridge clock) against a chip that refuses for 5 to 40 edges on 1 % of edges; 256 reads with header and trailer status 0 and 256 different response CRC words; volume equal to the model, VOLUME_CRC 0xd21b7964 equal to the model and to the host's walk; frame error and time-out counters 0; as at release 1.2 |
+
+Other runs of the release 1.3 RTL: `.ci/run` with an empty HOME on a fresh clone of ec9de99 passed
+25 of 25 checks and all 92 top-level tests of CI in 42 min 41 s, beside the first release run. At
+e156864 `make sim-long` passed its five tests, and out of context the SDRAM subsystem reaches 174.5,
+182.7 and 190.2 MHz against its 167 MHz unit target. At 9641fbf `make bringup-negative` caught all
+15 bring-up tests failing on their bad inputs, and `make bringup-plants` caught
+`PLANT_MARK_RELEASED`; the other three planted faults were caught at ec9de99. Out of context at
+c7a2336 the link subsystem reaches `clk_bridge` 138.2, 138.9 and 141.0 MHz against 133 MHz
+(runs/release-1-3-work.md). After the release run, e293574 takes the limiting `clk_sdram` and
+`bd_clk` paths out of their loops in the DMA write channel and `bridge_if`, each module proven equal
+to its previous version by yosys, and `make pnr` at e293574 meets every clock on all four seeds
+(`clk_sdram` 148.1, 126.8, 128.6 and 131.5 MHz, `bd_clk` 114.7, 119.1, 119.6 and 116.2 MHz,
+runs/release-1-3.md); the 92 top-level tests of CI pass there.
+
 ## Release 1.2
 
 Release 1.2 is commit 3980c80. It adds integrity and recovery to release 1.1: a CRC-32 frame check
@@ -94,51 +144,31 @@ runs/ooc-engine-core.md). The planted top-level faults of the integrity work wer
 Release 1.1 is commit 92c068f (runs/release-1-1.md), which added the per-view detector shifts and
 the 70 % bus bound at every view count, and release 1.0 is commit 1b7fb51 (runs/release.md).
 
-## Release 1.3 work on main
-
-Main carries the RTL of release 1.3 as far as it is built, on top of release 1.2. It is not a
-release: no release run has been made, and the image does not meet every clock on a second seed
-(known issue 28). The figures below come from runs on the RTL and testbench of c7a2336
-(runs/release-1-3-work.md).
-
-| part | state at c7a2336 |
-|---|---|
-| header check word of a memory write (VERSION 0x00050000) | built; a corrupted address or length writes nothing and marks nothing (`header_check_scan_buffer`, `header_check_free_volume`, `header_check_held_volume`, with COMMIT and START pipelined behind, SDRAM compared word for word); the message model with the header check passes 32 of 32 runs, its planted early payload caught in both new scenarios (make model, 14 min) |
-| link fixes | the second link bound resets the SDRAM only while the sdram side holds the transfer, and a write whose command never crossed is not marked (`link_bound_completion_taken`, `link_bound_command_not_taken`, each with a run in progress that ends equal to the model); the parser's timing work gives the link subsystem out of context `clk_bridge` 138.2, 138.9 and 141.0 MHz on seeds 1 to 3 against 133 MHz |
-| recovery outcomes untested at release 1.2 | `bad_frame_header_bit_error`, `engine_bound_twice`, `frame_error_event_e0` and `frame_error_event_e2` pass, each ending with the host recovery procedure and a whole scan equal to the model |
-| SDRAM clock phase at run time | built (PLL dynamic phase of CLKOS2, SDRAM_PHASE, `phase_ctrl`); `bringup_phase_sweep_late` and `bringup_phase_sweep_wrap` find the window on their board models and end with a whole scan equal to the model |
-| bridge input delay at run time, trial, revert, delay search | built (DELAYF on the 34 received bridge inputs, `bridge_delay`); delay sweeps on an early and a late board, the search on a board where the build delay fails, the reverts with and without a clock stop, and the cancelled move pass |
-| memory test, interlock, sequential mark rule, BUILD_ID | built; the interlock, reset, stuck DQ and open address line tests pass; `make memtest-full` passed the whole 128 MB in 1,091 ms of card time with 0 errors, and the full phase and delay sweeps found the windows of their board models, all on earlier trees of this work, not repeated at c7a2336 (runs/release-1-3-work.md) |
-| place and route | `clk_sdram` 125.9 MHz on seed 1 (0.06 ns), 121.2, 110.3 and 123.8 MHz on seeds 2 to 4 against 125 MHz, and `bd_clk` 99.5 MHz on seed 3 (known issue 28) |
-| top-level tests | 96 of 97 pass at c7a2336, eight at a time beside place and route (the 73 released, 15 bring-up and 9 link tests); `reset_engine_mid_fetch` fails (known issue 29); `.ci/run` at c7a2336 passed all 91 top-level tests of CI, and two other checks of that run failed to build, mended in 11c98c8 |
-
 ## Status
 
-The table gives the state of release 1.2. Every figure comes from its release run at 3980c80
-(runs/release-1-2.md) unless another run is named. The RTL on main has moved on to the release
-1.3 work above, which misses `clk_sdram` on three of four seeds (known issue 28) and answers
-VERSION 0x00050000 with the header check word.
+The table gives the state of the release 1.3 RTL on main. Every figure comes from the release run
+at 7ebba3d (runs/release-1-3.md) unless another run is named. The full-length rate run did not finish on the release 1.3 RTL, so the speed figure at 300 views is release 1.2's.
 
 | requirement | state | figure and run |
 |---|---|---|
-| Volume bit-identical to the fixed-point model, whatever the host pacing | met | the 71 top-level tests compare the volume read back over the link with the model bit for bit under both host pacings, clock stops, resets, errors, forced faults and per-view detector shifts (`doc/verification.rst`); the full-length run compares the whole 256³ volume of a scan with calibration-like shifts, 8,388,608 words with none differing and the volume checksum 0xd15207e9 equal to the model, and the streamed read-back compares a whole 8-view volume read over the link |
+| Volume bit-identical to the fixed-point model, whatever the host pacing | met | the 92 top-level tests of CI compare the volume read back over the link with the model bit for bit under both host pacings, clock stops, resets, errors, forced faults, per-view detector shifts and after each bring-up operation (`doc/verification.rst`); the whole-volume runs at 8, 57 and 64 views compare every word of the volume and the volume checksum with the model, and the streamed read-back compares a whole 8-view volume read over the link |
 | Model within one output step of double precision on at least 99.5 % of voxels | met | 99.9251 % without shifts, 99.9288 % with calibration-like and 99.8439 % with extreme shifts, 256³ from 300 Shepp-Logan views (method in runs/accuracy.md) |
-| 256³ from 300 views within 8 s, 90 % of the peak of eight updates per cycle | met | full-length run with calibration-like shifts: 38,912 steps in 640,442,713 core cycles, 6.40 s at 100 MHz against the 699,050,667 cycles that 90 % of the peak allows, 7.86 updates per cycle (98.2 % of the peak), 16,458 cycles in every step with and without upload traffic except the second step of the run (16,557, 99 stall cycles); with the volume read back the scan takes about 6.5 s in streaming mode (0.11 s for the read-back) and 6.7 s with one word in flight (0.25 to 0.28 s), and the next scan's upload (0.19 s) overlaps the run |
-| Window reads and write-backs within 70 % of the SDRAM's 500 MB/s | met | engine traffic 43.50 % of the bus over the full-length run with shifts, 52.78 % in the busiest step and 56.41 % in the busiest window of one step; whole volume at 8, 57 and 64 views with the busiest window at 56.35 %, 58.00 % and 57.93 %, none above 70 %; worst-case bound 69.8 % of a step at 64 views or fewer and 56.6 % at 300 (`doc/spec/sdram.rst`) |
-| Every clock met, hold too, on the committed seed and on one of three others | met on all four seeds | on seed 1 `clk_core` 114.1 MHz (100), `clk_sdram` 134.8 MHz (125), `clk_ctrl` 141.9 MHz (50), `bd_clk` 103.8 MHz (100); least slack 0.36 ns (`bd_clk`, seed 1); no hold violation on any seed; floorplan in `doc/floorplan.rst` |
-| Pinout by side, every port with its pin and I/O standard | met | bridge on banks 6 and 7 (left), SDRAM on banks 2 and 3 (right), all LVCMOS33 at 3.3 V, `bd_clk` and `clk25` on primary clock pins, SDRAM clocks from ODDRX1F; 112 of 205 I/O; the 93 unused pins undriven with a pull-down (`make unused-pins`); `make pin-check` and `make pin-plan-check` in CI (`doc/pinout.rst`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | `make crossing-check` on seed 1: 1,191 paths, each ending in one of the 40 listed crossings, Gray pointer bit skew at most 0.52 ns; the check fails on a planted unsynchronized path (runs/crossing-planted.md, commit 4ffa5d6); list in `doc/spec/clocks_io.rst` |
-| External interfaces have timing budgets with assumed figures marked | met, one figure open | `doc/spec/clocks_io.rst`: I/O cell figures from the Trellis database for LFE5U-85F speed 8, part and board figures marked as assumed; the bridge input delay must be confirmed on a board (known issue 5) |
+| 256³ from 300 views within 8 s, 90 % of the peak of eight updates per cycle | met at release 1.2; on the release 1.3 RTL not measured to the end | release 1.2: 38,912 steps in 640,442,713 core cycles, 6.40 s at 100 MHz, 7.86 updates per cycle (98.2 % of the peak), with shifts and the next scan uploaded (runs/release-1-2.md); at 7ebba3d the same run was stopped at tile 911 of 1,024 with every tile until then taking release 1.2's cycles, and the runs at 8, 57 and 64 views take exactly release 1.2's cycles (known issue 19) |
+| Window reads and write-backs within 70 % of the SDRAM's 500 MB/s | met | busiest one-step window 56.36 %, 57.92 % and 57.92 % at 8, 57 and 64 views at 7ebba3d; 56.41 % at 300 views at release 1.2, whose run at 7ebba3d did not reach its end; worst-case bound 69.8 % of a step at 64 views or fewer and 56.6 % at 300 (`doc/spec/sdram.rst`); the memory test runs only while no scan runs (interlock) |
+| Every clock met, hold too, on the committed seed and on one of three others | not met at 7ebba3d, met at 38cc7df | at 7ebba3d seed 1 meets every clock, `clk_core` 119.8 MHz (100), `clk_sdram` 136.1 MHz (125), `clk_ctrl` 84.1 MHz (50), `bd_clk` 118.6 MHz (100), least slack 0.65 ns, and seeds 2 to 4 miss (`bd_clk` 97.1 MHz on seed 2, `clk_sdram` 111.6 and 124.6 MHz on seeds 3 and 4); at 38cc7df, the same RTL under another BUILD_ID, seeds 1 to 3 met every clock; no hold violation on any seed; floorplan in `doc/floorplan.rst` (known issue 28) ; at e293574, after the timing changes that yosys proves equal at the module ports, all four seeds meet every clock (least slack 0.11 ns, `clk_sdram` on seed 2), not yet in a release run |
+| Pinout by side, every port with its pin and I/O standard | met | bridge on banks 6 and 7 (left), SDRAM on banks 2 and 3 (right), all LVCMOS33 at 3.3 V, `bd_clk` and `clk25` on primary clock pins, SDRAM clocks from ODDRX1F; 112 of 205 I/O; the 93 unused pins undriven with a pull-down, read from the routed bitstream of seed 1 (`make unused-pins`); `make pin-check` and `make pin-plan-check` in CI (`doc/pinout.rst`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | `make crossing-check` on seed 1: 1,716 paths, each ending in one of the 44 listed crossings, the 34 DELAYF taken as delay elements, Gray pointer bit skew at most 0.89 ns; the check fails on a planted unsynchronized path (runs/crossing-planted.md, commit 4ffa5d6); list in `doc/spec/clocks_io.rst` |
+| External interfaces have timing budgets with assumed figures marked | met, part figures open | `doc/spec/clocks_io.rst`: I/O cell figures from the Trellis database for LFE5U-85F speed 8, part and board figures marked as assumed; the SDRAM clock phase and the bridge input delay are now set on the board by the bring-up sweeps of `doc/interface.rst`, whose DELAYF step and PLL phase step figures are assumed where the database gives none (known issues 5 and 30) |
 | Bridge clock stop: transfer dropped, reconstruction and refresh go on, loss reported on reconnect without a reset | met | top-level tests `clock_stop_*`, `resync_after_cut`, `stale_host_sync`, `bridge_reset_mid_write`, `clock_drift`, `clock_stop_completion_owed` in CI |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met | `reset_each_domain`, `reset_engine_mid_fetch`, `reset_engine_mid_writeback`, `reset_sdram_mid_fetch`, `reset_engine_with_sdram_reset`, `reset_engine_during_sdram_reset`, `start_during_sdram_reset`, `shift_reset_engine_mid_fetch`, `engine_reset_during_init`, `engine_reset_during_sdram_reset` in CI; the engine reset unit testbench |
 | Interface specified fully enough to verify from, with the outcome wherever requests meet | met | `doc/interface.rst`: register map, frame check, bounds, streaming mode, the table of where requests meet and the host recovery procedure; every forced fault and frame error of the top-level tests is recovered from by that procedure's steps and ends in a whole scan equal to the model (`doc/verification.rst`, runs/recovery-procedure.md); three outcomes are not reached by any test (known issue 27) |
-| Link protocol model-checked | met | `make model` 28 of 28 with the frame check; `make bridge-tx-model` 12 of 13 with the failing run kept (known issue 8, runs/bridge-tx.md, commit abed791) |
-| Testbench covers 90 % of the RTL lines; smoke test on the synthesized netlist; four-state run | met | 96.9 % of the lines of `rtl/`; `make netlist-smoke` passes with `smoke_pacing_a`, `shift_calibration_pacing_a` and `frame_error_register_data`, and `make netlist-fault` fails as it must (runs/netlist-smoke.md, commit 1465735); `make sim-4state` passes |
-| Bitstream packs | met | `ecppack` on seed 1, 1,201,031 bytes |
+| Link protocol model-checked | met | `make model` 32 of 32 with the frame check and the header check; `make bridge-tx-model` 12 of 13 with the failing run kept (known issue 8, runs/bridge-tx.md, commit abed791) |
+| Testbench covers 90 % of the RTL lines; smoke test on the synthesized netlist; four-state run | met | 95.1 % of `rtl/` (3,524 of 3,707 lines) by the 92 top-level tests of CI at 7ebba3d, of which five ran past the 900 s limit of the run and counted the lines they had reached (known issue 31); `make netlist-smoke` passes with `smoke_pacing_a`, `shift_calibration_pacing_a`, `frame_error_register_data` and `memtest_address_lines`, and `make netlist-fault` fails as it must (runs/netlist-smoke.md, commit 1465735); `make sim-4state` passes with the delay and PLL phase controls checked |
+| Bitstream packs | met | `ecppack` on seed 1, 1,250,568 bytes |
 | CI plants bugs and catches each, one in the constraints | met | `tests/mutants.tsv`: M1, M4 (constraints), M5 and M6 caught in CI; M2 and M3 listed as equivalent (known issue 6); the integrity work adds planted faults for the frame check, the Gray check and the bounds (runs/integrity-tests.md) |
-| Design review table with a test or run per finding | met | `doc/design_review.rst`: rows R1 to R10, C1 to C6, M1 to M3, F1 to F18, D1 and D2, and E1 to E9, each with its status at 3980c80; F18 partly (bridge margin) |
+| Design review table with a test or run per finding | met | `doc/design_review.rst`: rows R1 to R10, C1 to C6, M1 to M3, F1 to F18, D1 and D2, E1 to E9 and B1 to B10, each with its status at 7ebba3d; F18 partly (bridge margin) |
 | Link at the bridge's full rate | met in streaming mode, for chips that refuse for five edges or more | CONTROL.STREAM: the whole volume read back in 106.05 ms, 0.791 words per clock with the chip model's refusals (`make readback-full` in the release run); the default of one word in flight stays at 0.333 words per clock, 252 to 281 ms, for chips that refuse for single edges (runs/bridge-tx.md, commit abed791, known issue 8) |
-| Per-view detector shifts in u and v, applied in each lane's coordinate unit, closed again at the same clocks | met | shifts from the term table checked on the whole 32-bit words at term load and carried by every column down the coordinate units' pipelines; six top-level shift tests in CI equal to the model, the live-origin fault caught by `make sim-shift-fault`; zero shifts give the release 1.0 case volumes (`make zero-shift-check` in CI); the four clocks met on all four seeds above |
+| Per-view detector shifts in u and v, applied in each lane's coordinate unit, closed again at the same clocks | met | shifts from the term table checked on the whole 32-bit words at term load and carried by every column down the coordinate units' pipelines; six top-level shift tests in CI equal to the model, the live-origin fault caught by `make sim-shift-fault`; zero shifts give the release 1.0 case volumes (`make zero-shift-check` in CI); the four clocks met on all four seeds at release 1.2 and on seed 1 of 7ebba3d |
 
 ## Known issues
 
@@ -161,8 +191,8 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
    on seed 1 (runs/pnr-integrity.md), so these margins move by several percent with any change.
 2. The window miss of `window_miss_count` is produced by forcing internal signals of the fetch
    engine and the lanes; no scan that the header check accepts produces one.
-3. The netlist smoke test runs `smoke_pacing_a`, `shift_calibration_pacing_a` and
-   `frame_error_register_data` only, without cell or routing delays. The block
+3. The netlist smoke test runs `smoke_pacing_a`, `shift_calibration_pacing_a`,
+   `frame_error_register_data` and `memtest_address_lines` only, without cell or routing delays. The block
    RAM and multiplier models are the project's own (`tb/netlist/`), because the installed yosys
    has none that simulate, so an error shared by yosys's memory mapping and these models would
    pass. Tests that force or probe signals inside `card_core` cannot run on the netlist.
@@ -237,10 +267,15 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     runs: DMA traffic ranks below the engine, and the window reads of the widest slabs leave about
     half of the SDRAM bus. The whole scan took 187.6 ms with the step period unchanged
     (runs/release-1-1.md).
-19. The full-length rate run took 3 h 23 min of wall time in the release run of release 1.2
-    (3 h 14 min at release 1.1, 3 h 7 min at release 1.0), against the three hours aimed at, and the
-    release as a whole 3 h 25 min. Threads made the simulation slower, and most of the
-    design is evaluated in Verilator's active region for a reason not yet found (runs/rate.md).
+19. The full-length rate run needs about 6 h 15 min on this machine at the release 1.3 RTL (about 3
+    tiles a minute), and in the release run at 7ebba3d it was stopped unfinished at tile 911 of
+    1,024. It took 3 h 23 min in the release run of release 1.2 (3 h 14 min at release 1.1, 3 h 7
+    min at release 1.0), against the three hours aimed at. The whole-memory test took 19,749 s of
+    wall time in the release run at 7ebba3d (14,160 s on a tree before c7a2336) for 1.1 s of card
+    time, and the streamed read-back 11,017 s against 5,004 s at release 1.2, because the board
+    model's delay queues put many events into every SDRAM clock period. Threads made the simulation
+    slower, and most of the design is evaluated in Verilator's active region for a reason not yet
+    found (runs/rate.md).
 20. Detector shift weaknesses: the fault that gives the last three columns of a step the next
     step's origin (`make sim-origin-fault`) is planted in the coordinate unit's origin select,
     not in the column pipeline itself; the planted live-origin fault is caught by
@@ -266,13 +301,13 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     host must use no data word of a read that ends with status 7 (`doc/interface.rst`).
 24. Closed at c7a2336: out of context the link subsystem reaches `clk_bridge` 138.2, 138.9 and 141.0 MHz
     on seeds 1 to 3 against the 133 MHz unit target (runs/release-1-3-work.md).
-25. CI took 23 min 58 s at 7b6d317 with 91 top-level tests at eight at a time (runs/release-1-3-work.md).
-    It took 18 min 12 s at 8777ab0 beside the release run's rate simulation, after the four
-    longest checks were moved to the front of the schedule, against 23 min 6 s at 0164345 with the
-    old order. The longest checks are the top-level tests (73 tests, six at a time, 933 s), the
-    engine core unit bench (861 s), the planted faults (537 s) and the link unit benches (519 s),
-    whose subsystem bench compiles as one function at -O0 to work around a Verilator fork bug,
-    seven times with the planted faults. Beside other full-size runs CI can still pass 20 minutes.
+25. CI takes longer than the twenty minutes aimed at: 32 min 24 s at e293574 with 92 top-level
+    tests beside three full-size simulations of the release run, 42 min 41 s at ec9de99 beside the
+    first release run, and 23 min 58 s at 7b6d317 with 91 tests on a machine without other work
+    (runs/release-1-3-work.md). At e293574 the longest checks are the top-level tests (92 tests,
+    eight at a time, 1,910 s), the link unit benches (1,407 s), the engine core unit bench (1,018
+    s) and the planted faults (868 s). The link subsystem bench compiles as one function at -O0
+    to work around a Verilator fork bug, seven times with the planted faults.
 26. Code repeated by the integrity work and not folded: the DMA crossing bench repeats helper tasks
     of the SDRAM and engine reset benches, and the three hold timers of `reset_ctrl` share one
     shape, each with its own trigger and release. The parser's two loss branches were folded into
@@ -280,26 +315,32 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
 27. Closed at c7a2336: status 5 after a header bit error, a repeated engine bound and bit errors in E0
     and E2 of a loss event are reached by `bad_frame_header_bit_error`, `engine_bound_twice`,
     `frame_error_event_e0` and `frame_error_event_e2`, each ending in a whole scan equal to the model.
-28. Closure of release 1.3 is open. At c7a2336 seed 1 meets every clock with 0.06 ns on `clk_sdram`,
-    and seeds 2 to 4 miss `clk_sdram` (121.2, 110.3 and 123.8 MHz against 125), seed 3 also
-    `bd_clk` (99.5 MHz). The worst paths are the released free-count compares of the window response
-    and DMA read crossings into the window port and the DMA read channel, which the memory test's
-    extra port and the larger region moved; keeping the memory test out of the sdram region gave
-    two meeting seeds on the tree before its read-data decode changed (runs/release-1-3-work.md).
-    The requirement of a second meeting seed is therefore not met by the RTL on main.
-29. `reset_engine_mid_fetch` fails on the new board model: the testbench counts one window burst
-    of the abandoned run more than the card owes, and takes a burst of the next run for it. A
-    monitor run showed the crossing owing 48 words at the engine reset, all returned 0.38 us later
-    and the core released at 0.47 us. The test is kept outside CI (`make sim-failing`) until the
-    testbench's count is mended.
-30. Bring-up work not yet run or not yet built at c7a2336: the whole-memory test and the two full
-    sweeps (run on earlier trees of this work only), the netlist smoke test with
-    `memtest_address_lines`, line coverage with the new tests, and the release run. Out of
-    context the SDRAM subsystem misses its 167 MHz unit target on seed 3 at c7a2336 (162.9 MHz, a
-    path from the SDRAM error signal into the memory test); a register on that input gives 174.5,
-    182.7 and 190.2 MHz but is not on main, because it came after this record's tests and CI.
-    DELAYF sits on the 34 received bridge inputs, not on the 38 that the architecture names, because the received byte enables are ignored and have
-    no input path. The DELAYF step and direction, the PLL's settle time after a phase step and its
+28. Closure does not hold on a second seed at 7ebba3d, and it moves with every netlist. In the
+    release run at 7ebba3d seed 1 meets every clock, seed 2 misses `bd_clk` at 97.1 MHz and seeds 3
+    and 4 miss `clk_sdram` at 111.6 and 124.6 MHz. The same RTL at 38cc7df met on seeds 1 to 3, and
+    at e156864 on seeds 1 and 4. BUILD_ID enters the register read as a constant, so every commit
+    maps to another netlist (LUT4 20,620 at 38cc7df, 20,763 at 7ebba3d), and a release must be
+    placed and routed for its own commit. The limiting `clk_sdram` path is the DMA write channel's
+    loop from its fill slot through the slot's full flag, the write data handshake and the 17-bit
+    last-word compare back into the slot state (8.0 to 9.0 ns, 9 logic cells). The limiting
+    `bd_clk` path runs from the loss flag through the LUT that gates the `bd_oe_n_o` pad, which
+    synthesis shares with the receive issue logic and places beside the pad, into the 18-bit
+    receive budget adder (9.2 to 10.3 ns, of which 5.3 ns is routing out to the pad and back)
+    (runs/release-1-3.md). Since e293574 both loops are cut (registered copies of the slot flag and the last-word
+    compare; the budget formed with and without a strobe and only selected, and the pad given a
+    flop of its own), and `make pnr` at e293574 meets every clock on all four seeds, with 0.11 ns
+    of `clk_sdram` slack on seed 2 between the SDRAM controller and the DMA read channel. Those
+    figures hold for that commit only.
+29. Closed at ec9de99: `reset_engine_mid_fetch` failed at c7a2336 because the testbench's
+    window-burst watch sampled the handshake 1 ns after the `clk_sdram` edge, where an engine
+    reset could withdraw a request the watch had counted. It samples at the edge now; the test
+    passes in CI with 6 bursts in flight (the crossing owes 48 words), and it and
+    `shift_reset_engine_mid_fetch` fail on RTL that releases the core without waiting for the
+    owed words. That bad RTL is caught by a thin margin: the core was released 0.01 us before the
+    last owed burst returned. The write-back hold watch beside it still samples 1 ns after the
+    edge and may have the same race; no test has shown it.
+30. Bring-up limits. DELAYF sits on the 34 received bridge inputs, not on the 38 that the
+    architecture names, because the received byte enables are ignored and have no input path. The DELAYF step and direction, the PLL's settle time after a phase step and its
     lock through a step are assumed figures, and the stand-ins model exactly those figures, so
     the sweeps prove the card's procedure, not the parts. The link unit bench tests the trial
     bound by forcing its counter 4,096 cycles short of 2^21; the top-level revert tests run the
@@ -316,25 +357,43 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     hunt before the host sees its loss event. Verilator drops a delayed nonblocking assignment that
     is still pending when the next is made, so the board model's delays are explicit time-ordered
     queues.
+31. The first release run at 38cc7df failed its rate and view-count items because the rate bench
+    did not build: the testbench's SDRAM read-back of `tb_top`'s parts was included in every
+    bench, and the rate bench has no card. CI did not build the rate bench then. 7ebba3d leaves
+    the read-back out of benches without the card and adds `rate-build` to CI. The whole-memory
+    test, coverage and read-back items of that run left no result because the machine was
+    restarted while they ran. In the release run at 7ebba3d a CI run and the bring-up negative
+    tests shared the machine for its first hour, and five long top-level tests of the coverage
+    build (`header_check_held_volume`, `bringup_delay_search`, `bringup_reset_keeps_settings`,
+    `bad_frame_header_bit_error`, `engine_bound_twice`) ran past the 900 s limit of `sim-cov`, so
+    that item fails with 87 of 92 tests passing. Run again alone on the same coverage build after the release run, the five passed in 149 to
+    441 s.
+32. `make equiv-link-parser` fails: since the release 1.3 work `link_parser` holds the delay
+    controller (`bridge_delay`), which the proof does not read, so the design does not elaborate,
+    and the parser has changed from its reference version e91e428 by the header check. The proof
+    stands for 818976c only and is not run in CI.
 
 ## Figures and commits
 
-Release 1.2 figures come from `make release` at 3980c80 (runs/release-1-2.md): accuracy and
-envelope with and without shifts, protocol model, four-state run, line coverage with the 71 CI
-tests, place and route on four seeds, crossing check, placement picture, bitstream, netlist smoke
-test, the full-length rate run with shifts, the whole-volume runs at 8, 57 and 64 views and the
-streamed read-back of a whole volume. The RTL, constraints and flow of main are those of 3980c80.
-The commits after it change documents and run records, and 0851899 adds two top-level tests
-(`frame_error_event_crc`, `link_timeout_twice`) and the host model's answer to a loss event that
-fails its CRC; all 73 top-level tests passed on it (runs/recovery-procedure.md). 8777ab0 changes the
-order of the CI checks. `.ci/run` passed on fresh clones of 507cfbc, with the 71 tests of the
-release, and of 8777ab0, with 73. Earlier runs named in the tables: the
-message model with the frame check at 605f4de, the out-of-context units at 9cf2315 and 3980c80,
-the transmit runs at abed791, the planted crossing at 4ffa5d6, the planted netlist fault at
-1465735, the out-of-context shift units at 0d849e6 (runs/ooc-shifts.md), the bridge regions at
-293ceb4 to 74593d4 (runs/bridge-margin.md) and the write-back runs at ef29953 to 5aac63d
-(runs/writeback-views.md). The integrity runs before the release at 9cf2315 (runs/pnr-integrity.md,
-runs/rate-integrity.md, runs/readback-full.md, runs/integrity-tests.md) are kept as history.
+The release 1.3 figures come from `make release` at 7ebba3d (runs/release-1-3.md): synthesis,
+accuracy and envelope with and without shifts, protocol model, four-state run, line coverage,
+place and route on four seeds, crossing check, unused pins from the routed bitstream, placement
+picture, bitstream, netlist smoke test, the whole-memory test, the phase and delay sweeps, the
+whole volume at 8, 57 and 64 views and the streamed read-back. The full-length rate run of that
+release run was stopped unfinished, so the 300-view figures are those of release 1.2
+(runs/release-1-2.md, 3980c80). The same record holds the first release run at 38cc7df, whose RTL
+and constraints equal 7ebba3d's, and the runs before it (place and route at c7a2336, e156864 and
+38cc7df, the SDRAM subsystem out of context, the top-level tests and `make sim-long` at e156864).
+ec9de99 mends the window-burst watch of the testbench and 7ebba3d mends the rate bench's build.
+9641fbf raises the time-out of one planted-fault test, and the bring-up negative tests and that
+planted fault ran there. e293574 changes `sdram_dma_write` and `bridge_if` for timing, proven
+equal to 9641fbf, and its place and route, out-of-context runs and CI tests are in the same
+record. Because both changed modules are proven equal at their ports, cycle for cycle, the
+simulation figures of the run at 7ebba3d describe the behaviour of e293574 too; its netlist and
+its place and route differ. The commits after e293574 change documents and run records only. `.ci/run` passed on a
+fresh clone of ec9de99 and of e293574 (26 of 26 checks, 92 of 92 top-level tests, 32 min 24 s beside the release run's last three simulations). The figures of the release 1.3 work before 38cc7df are
+in runs/release-1-3-work.md (c7a2336), and those of release 1.2 in runs/release-1-2.md (3980c80)
+with the earlier runs named there.
 
 ## Layout
 
