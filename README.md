@@ -155,7 +155,7 @@ at 7ebba3d (runs/release-1-3.md) unless another run is named. The full-length ra
 | Model within one output step of double precision on at least 99.5 % of voxels | met | 99.9251 % without shifts, 99.9288 % with calibration-like and 99.8439 % with extreme shifts, 256³ from 300 Shepp-Logan views (method in runs/accuracy.md) |
 | 256³ from 300 views within 8 s, 90 % of the peak of eight updates per cycle | met at release 1.2; on the release 1.3 RTL not measured to the end | release 1.2: 38,912 steps in 640,442,713 core cycles, 6.40 s at 100 MHz, 7.86 updates per cycle (98.2 % of the peak), with shifts and the next scan uploaded (runs/release-1-2.md); at 7ebba3d the same run was stopped at tile 911 of 1,024 with every tile until then taking release 1.2's cycles, and the runs at 8, 57 and 64 views take exactly release 1.2's cycles (known issue 19) |
 | Window reads and write-backs within 70 % of the SDRAM's 500 MB/s | met | busiest one-step window 56.36 %, 57.92 % and 57.92 % at 8, 57 and 64 views at 7ebba3d; 56.41 % at 300 views at release 1.2, whose run at 7ebba3d did not reach its end; worst-case bound 69.8 % of a step at 64 views or fewer and 56.6 % at 300 (`doc/spec/sdram.rst`); the memory test runs only while no scan runs (interlock) |
-| Every clock met, hold too, on the committed seed and on one of three others | not met at 7ebba3d, met at 38cc7df | at 7ebba3d seed 1 meets every clock, `clk_core` 119.8 MHz (100), `clk_sdram` 136.1 MHz (125), `clk_ctrl` 84.1 MHz (50), `bd_clk` 118.6 MHz (100), least slack 0.65 ns, and seeds 2 to 4 miss (`bd_clk` 97.1 MHz on seed 2, `clk_sdram` 111.6 and 124.6 MHz on seeds 3 and 4); at 38cc7df, the same RTL under another BUILD_ID, seeds 1 to 3 met every clock; no hold violation on any seed; floorplan in `doc/floorplan.rst` (known issue 28) ; at e293574, after the timing changes that yosys proves equal at the module ports, all four seeds meet every clock (least slack 0.11 ns, `clk_sdram` on seed 2), not yet in a release run |
+| Every clock met, hold too, on the committed seed and on one of three others | met at 38cc7df and at e293574, not at 7ebba3d | at 7ebba3d seed 1 meets every clock, `clk_core` 119.8 MHz (100), `clk_sdram` 136.1 MHz (125), `clk_ctrl` 84.1 MHz (50), `bd_clk` 118.6 MHz (100), least slack 0.65 ns, and seeds 2 to 4 miss (`bd_clk` 97.1 MHz on seed 2, `clk_sdram` 111.6 and 124.6 MHz on seeds 3 and 4); at 38cc7df, the same RTL under another BUILD_ID, seeds 1 to 3 met every clock; no hold violation on any seed; floorplan in `doc/floorplan.rst` (known issue 28); at e293574, after the timing changes that yosys proves equal at the module ports, all four seeds meet every clock (least slack 0.11 ns, `clk_sdram` on seed 2), not yet in a release run |
 | Pinout by side, every port with its pin and I/O standard | met | bridge on banks 6 and 7 (left), SDRAM on banks 2 and 3 (right), all LVCMOS33 at 3.3 V, `bd_clk` and `clk25` on primary clock pins, SDRAM clocks from ODDRX1F; 112 of 205 I/O; the 93 unused pins undriven with a pull-down, read from the routed bitstream of seed 1 (`make unused-pins`); `make pin-check` and `make pin-plan-check` in CI (`doc/pinout.rst`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | `make crossing-check` on seed 1: 1,716 paths, each ending in one of the 44 listed crossings, the 34 DELAYF taken as delay elements, Gray pointer bit skew at most 0.89 ns; the check fails on a planted unsynchronized path (runs/crossing-planted.md, commit 4ffa5d6); list in `doc/spec/clocks_io.rst` |
 | External interfaces have timing budgets with assumed figures marked | met, part figures open | `doc/spec/clocks_io.rst`: I/O cell figures from the Trellis database for LFE5U-85F speed 8, part and board figures marked as assumed; the SDRAM clock phase and the bridge input delay are now set on the board by the bring-up sweeps of `doc/interface.rst`, whose DELAYF step and PLL phase step figures are assumed where the database gives none (known issues 5 and 30) |
