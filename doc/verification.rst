@@ -297,6 +297,10 @@ run with ``SIM_TESTS`` and are not yet in the CI set.
      - case 12
    * - ``bridge_reset_mid_write``
      - case 17
+   * - ``link_seq_after_bad_frame_reset``
+     - a bad frame (op 0), then a bridge reset while the host's sync frame with seq 1 waits in the
+       chip: the card's next sync frame carries seq 2, the held frame is ignored, and the only
+       response after the reset is that of an ID read with tag 0x30
    * - ``clock_drift``
      - case 18: 60,000-word write and read at +200 ppm and -200 ppm with 0.4 ns jitter, LOSS_COUNT
        0; a 1.0 us stop is not a loss and a 1.36 us stop (1.28 us, two 20 ns synchronizer stages

@@ -19,6 +19,8 @@
     longint words_queued = 0;
     longint boundaries [$];
     bit flush_request = 0;
+    // a chip that keeps its FIFOs across a loss
+    bit keep_chip_words = 0;
 
     // pacing
     pacing_t pacing = '{default: 0};
@@ -615,7 +617,7 @@
       in_hunt_for_loss = 1;
       expect_sync = 1;
       card_seq_valid = 0;
-      flush_request = 1;
+      flush_request = !keep_chip_words;
       keep_committed_words();
     endfunction
 

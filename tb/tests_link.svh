@@ -719,6 +719,137 @@
       resend_and_run(scan, '{write, commit_write, start_write});
     endtask
 
+    // sync frame seq
+
+    logic [31:0] card_words [$];
+    longint card_words_seen;
+    bit card_word_watch = 0;
+
+    // every word that the chip takes from the card from now on, at most one a bridge cycle
+    task watch_card_words();
+      card_words = {};
+      card_words_seen = host.words_from_card;
+      card_word_watch = 1;
+      fork
+        while (card_word_watch) begin
+          @(negedge tb_top.bd_clk);
+          if (host.words_from_card > card_words_seen + 1)
+            tb_error($sformatf("the chip took %0d words from the card in one bridge cycle",
+                               host.words_from_card - card_words_seen));
+          if (host.words_from_card != card_words_seen) card_words.push_back(host.chip_recent[3]);
+          card_words_seen = host.words_from_card;
+        end
+      join_none
+    endtask
+
+    // The host's sync frame that answers the card's sync frame after a bad frame waits in the chip
+    // (RXF# high) through a bridge reset, and reaches the card in its hunt after the reset. It
+    // carries seq 1 while the card's last frame carries seq 2, so the card must ignore it.
+    task test_link_seq_after_bad_frame_reset();
+      Transfer bad, id_read;
+      logic [31:0] value;
+      logic [31:0] id_header = {OP_REG_READ, 4'h0, 8'h30, 16'd1};
+      longint taken;
+      int frames, losses, losses_after, waited;
+      string what = "host sync frame held across a bridge reset";
+
+      // power-up, seq 0
+      if (host.card_seq != 16'd0)
+        tb_error($sformatf("%s: the card's sync frame at power-up carries seq %0d, 0 expected", what, host.card_seq));
+      read_register(REG_ID, value);
+      if (value != CARD_ID) tb_error($sformatf("%s: ID reads 0x%08h", what, value));
+      loss_count(losses);
+
+      // bad frame, then the card's sync frame with seq 1
+      frames = host.bad_frames;
+      taken = host.words_to_card;
+      host.auto_resend = 0;
+      host.frame_error_expected = 1;
+      bad = host.start(4'h0, REG_ID, 1);
+      for (waited = 0; host.outgoing.size() != 0 && waited < 1000; waited++) host.tick();
+      host.feed_hold = 1;
+      waited = 0;
+      while (host.bad_frames == frames || host.bad_frame_sync_due) begin
+        host.tick(100);
+        if (++waited == 1000) begin
+          tb_error($sformatf("%s: no status 5 and sync frame within 1 ms of %s", what, bad.describe()));
+          return;
+        end
+      end
+      if (host.card_seq != 16'd1)
+        tb_error($sformatf("%s: the card's sync frame after the bad frame carries seq %0d, 1 expected", what,
+                           host.card_seq));
+
+      // the host's sync frame, seq 1, held in the chip once the card has taken the whole bad frame
+      host.wait_words_to_card(taken + 3);
+      host.rx_stall = 1000000;
+      host.feed_hold = 0;
+      waited = 0;
+      while (host.chip_rx_words != 4 || host.outgoing.size() != 0) begin
+        host.tick();
+        if (++waited == 10000) begin
+          tb_error($sformatf("%s: %0d words in the chip and %0d in the driver, the host's sync frame expected in the chip",
+                             what, host.chip_rx_words, host.outgoing.size()));
+          return;
+        end
+      end
+      if (host.words_to_card != taken + 3)
+        tb_error($sformatf("%s: the card took %0d words, the 3 of the bad frame expected", what,
+                           host.words_to_card - taken));
+
+      // bridge reset with the frame still in the chip
+      host.keep_chip_words = 1;
+      watch_card_words();
+      host.pulse_reset(2000.0);
+      host.keep_chip_words = 0;
+      host.await_loss_event();
+      if (card_words.size() < 4 || card_words[0] != {SYNC0_HIGH, 16'd2} || card_words[3] != card_words[0])
+        tb_error($sformatf("%s: the card's sync frame after the reset starts 0x%08h, 0x%08h (seq 2) expected", what,
+                           card_words.size() > 0 ? card_words[0] : 32'h0, {SYNC0_HIGH, 16'd2}));
+      tb_note($sformatf("%s: loss event 0x%08h 0x%08h", what, host.loss_not_executed, host.loss_not_delivered));
+
+      // the held frame goes on in the card's hunt, then the host's sync frame with the card's seq and
+      // ID with tag 0x30
+      host.rx_stall = 0;
+      host.resync();
+      host.next_tag = 8'h30;
+      id_read = host.start(OP_REG_READ, REG_ID, 1);
+      waited = 0;
+      while (!id_read.done && waited < 1000) begin
+        host.tick(100);
+        waited++;
+      end
+      host.tick(1000);
+      card_word_watch = 0;
+
+      // after the event nothing but the response to the ID read
+      if (card_words.size() > 8 && card_words[8] != id_header)
+        tb_error($sformatf("%s: response header 0x%08h after the loss event (status %0d, tag 0x%02h), 0x%08h for the ID read with tag 0x30 expected%s",
+                           what, card_words[8], card_words[8][27:24], card_words[8][23:16], id_header,
+                           card_words[8][23:16] != 8'h30 ? "; the host sent no other tag since the reset" : ""));
+      else if (card_words.size() != 11)
+        tb_error($sformatf("%s: the card sent %0d words after its loss event, the 3 of the ID read's response expected",
+                           what, card_words.size() - 8));
+      if (!id_read.done) begin
+        tb_error($sformatf("%s: %s not answered within 1 ms", what, id_read.describe()));
+        return;
+      end
+      expect_status(id_read, ST_OK);
+      if (id_read.tag != 8'h30 || id_read.data.size() != 1 || id_read.data[0] != CARD_ID)
+        tb_error($sformatf("%s: %s answered with %0d words, ID 0x%08h expected", what, id_read.describe(),
+                           id_read.data.size(), CARD_ID));
+      if (host.words_to_card != taken + 14)
+        tb_error($sformatf("%s: the card took %0d words since the bad frame, 14 expected", what,
+                           host.words_to_card - taken));
+
+      loss_count(losses_after);
+      if (losses_after != losses + 1)
+        tb_error($sformatf("%s: LOSS_COUNT rose from %0d to %0d, one bridge reset expected", what, losses,
+                           losses_after));
+      host.auto_resend = 1;
+      end_recovery(what);
+    endtask
+
     task run_link_test(input string name, output bit known);
       known = 1;
       case (name)
@@ -731,6 +862,7 @@
         "engine_bound_twice": test_engine_bound_twice();
         "frame_error_event_e0": test_frame_error_event_e0();
         "frame_error_event_e2": test_frame_error_event_e2();
+        "link_seq_after_bad_frame_reset": test_link_seq_after_bad_frame_reset();
         default: known = 0;
       endcase
     endtask

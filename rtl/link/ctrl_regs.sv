@@ -630,7 +630,7 @@ module ctrl_regs
           end
 
           MSG_SYNCED: begin
-            event_pending <= 1'b0;
+            if (!req_data.data[SYNC_SENT]) event_pending <= 1'b0;
             sync_sequence <= req_data.data[15:0] + 1'b1;
           end
 

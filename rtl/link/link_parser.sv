@@ -122,6 +122,8 @@ module link_parser
   localparam logic [5:0] S_SEARCH_GRANT   = 6'd42;
   localparam logic [5:0] S_SEARCH_TAKE    = 6'd43;
   localparam logic [5:0] S_SEARCH_NEXT    = 6'd44;
+  localparam logic [5:0] S_SYNC_NOTE      = 6'd45;
+  localparam logic [5:0] S_SYNC_NOTE_WAIT = 6'd46;
 
   (* fsm_encoding = "one-hot" *) logic [5:0] state;
 
@@ -423,11 +425,15 @@ module link_parser
         req_valid = req_open;
         req_data  = {MSG_SYNCED, 32'd0, 16'd0, sequence_number};
       end
+      S_SYNC_NOTE: begin
+        req_valid = req_open;
+        req_data  = {MSG_SYNCED, 32'd0, 15'd0, 1'b1, sequence_number};
+      end
       S_BOUND: begin
         req_valid = req_open;
         req_data  = {MSG_LINK_BOUND, address, 31'd0, second_bound};
       end
-      S_CTRL_WAIT, S_MEM_DONE_WAIT, S_REPORT_WAIT, S_SYNCED_WAIT, S_BOUND_WAIT: rsp_ready = 1'b1;
+      S_CTRL_WAIT, S_MEM_DONE_WAIT, S_REPORT_WAIT, S_SYNCED_WAIT, S_SYNC_NOTE_WAIT, S_BOUND_WAIT: rsp_ready = 1'b1;
       S_DMA_CMD: dma_cmd_valid = dma_open && !bound_due;
       S_WRITE_DATA: begin
         dma_wdata_valid = rx_valid && dma_open && !bound_due;
@@ -730,6 +736,15 @@ module link_parser
 
           S_SYNCED_WAIT: begin
             if (rsp_valid || !req_open) state <= S_IDLE;
+          end
+
+          S_SYNC_NOTE: begin
+            if (!req_open)      state <= S_SYNC_TX;
+            else if (req_ready) state <= S_SYNC_NOTE_WAIT;
+          end
+
+          S_SYNC_NOTE_WAIT: begin
+            if (rsp_valid || !req_open) state <= S_SYNC_TX;
           end
 
           S_IDLE: begin
@@ -1065,13 +1080,15 @@ module link_parser
               end else if (delay_pending) begin
                 state <= S_DELAY_MOVE;
               end else if (hunt_after) begin
-                // a bad frame is followed by a fresh sync frame of the card's own, then the hunt
+                // a bad frame is followed by a fresh sync frame of the card's own, then the hunt.
+                // its seq is counted in the ctrl domain before it is sent, because only that count
+                // survives a bridge reset
                 search_armed    <= 1'b0;
                 sequence_number <= sequence_number + 1'b1;
                 sync0           <= {SYNC0_HIGH, sequence_number + 1'b1};
                 send_event      <= 1'b0;
                 script_index    <= '0;
-                state           <= S_SYNC_TX;
+                state           <= S_SYNC_NOTE;
               end else begin
                 state <= S_IDLE;
               end

@@ -161,6 +161,10 @@ package link_pkg;
   localparam logic [2:0] MSG_SYNCED      = 3'd6;
   localparam logic [2:0] MSG_LINK_BOUND  = 3'd7;
 
+  // MSG_SYNCED data: the seq of the host's sync frame, or with SYNC_SENT that of a sync frame the
+  // card sends after a bad frame
+  localparam int SYNC_SENT = 16;
+
   // memory transfer results carried by MSG_MEM_DONE
   localparam logic [1:0] RESULT_OK          = 2'd0;
   localparam logic [1:0] RESULT_DROPPED     = 2'd1;
