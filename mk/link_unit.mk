@@ -20,7 +20,7 @@ LINK_TB := tb/unit/link_chip_model.sv tb/unit/link_subsystem_tb.sv
         link-subsystem-negative-trailer link-subsystem-negative-crc link-dma-write-test link-dma-write-negative link-ooc link-xcheck
 
 LINK_UNIT_PARTS := link-lint lib-fifo-test lib-fifo-negative lib-fifo-negative-queue lib-handshake-test \
-                   lib-handshake-negative link-subsystem-test link-subsystem-negative link-subsystem-negative-resend \
+                   lib-handshake-negative lib-xing-reset-test lib-xing-reset-negative link-subsystem-test link-subsystem-negative link-subsystem-negative-resend \
                    link-subsystem-negative-trailer link-subsystem-negative-crc link-dma-write-test \
                    link-dma-write-negative link-xcheck
 
@@ -42,11 +42,41 @@ $(LINK_BUILD)/fifo/Vlib_async_fifo_tb: tb/unit/lib_async_fifo_tb.sv $(LIB_SOURCE
 lib-fifo-test: $(LINK_BUILD)/fifo/Vlib_async_fifo_tb
 	timeout 300 $<
 
+# a reset of one side against the other side's outputs, both fifo forms and the handshake
+.PHONY: lib-xing-reset-test
+$(LINK_BUILD)/xing_reset/Vlib_xing_reset_tb: tb/unit/lib_xing_reset_tb.sv $(LIB_SOURCES)
+	@mkdir -p $(LINK_BUILD)
+	$(LINK_VERILATOR) $(LINK_VFLAGS) --top-module lib_xing_reset_tb -Mdir $(LINK_BUILD)/xing_reset $^
+
+lib-xing-reset-test: $(LINK_BUILD)/xing_reset/Vlib_xing_reset_tb
+	timeout 60 $<
+
+# the same test on the crossings as they were at 9ff7af4, whose sides were cleared asynchronously by
+# either domain's reset, must fail
+.PHONY: lib-xing-reset-negative
+XING_OLD := 9ff7af4
+$(LINK_BUILD)/xing_reset_bad/Vlib_xing_reset_tb: tb/unit/lib_xing_reset_tb.sv
+	@mkdir -p $(LINK_BUILD)/xing_reset_bad_src
+	for file in $(notdir $(LIB_SOURCES)); do \
+	    git show $(XING_OLD):rtl/lib/$$file > $(LINK_BUILD)/xing_reset_bad_src/$$file || exit 1; done
+	$(LINK_VERILATOR) $(LINK_VFLAGS) --top-module lib_xing_reset_tb -Mdir $(LINK_BUILD)/xing_reset_bad \
+	    $< $(addprefix $(LINK_BUILD)/xing_reset_bad_src/,$(notdir $(LIB_SOURCES)))
+
+lib-xing-reset-negative: $(LINK_BUILD)/xing_reset_bad/Vlib_xing_reset_tb
+	@if timeout 60 $< > $(LINK_BUILD)/xing_reset_bad.log 2>&1; then \
+	    echo "lib-xing-reset-negative: crossing with asynchronous side resets passed the test"; exit 1; \
+	elif grep -q "timing errors" $(LINK_BUILD)/xing_reset_bad.log && grep -q "FAIL lib-xing-reset" $(LINK_BUILD)/xing_reset_bad.log; then \
+	    grep -m 2 "changed at" $(LINK_BUILD)/xing_reset_bad.log; \
+	    echo "lib-xing-reset-negative: crossing with asynchronous side resets caught"; \
+	else \
+	    echo "lib-xing-reset-negative: the test failed without its verdict line"; exit 1; \
+	fi
+
 # the same test on a crossing whose sides are reset separately must fail
 $(LINK_BUILD)/fifo_bad/Vlib_async_fifo_tb: tb/unit/lib_async_fifo_tb.sv $(LIB_SOURCES)
 	@mkdir -p $(LINK_BUILD)/fifo_bad_src
-	sed -e 's/rst_n_in(both_rst_n), .rst_n_out(a_side_rst_n)/rst_n_in(a_rst_n), .rst_n_out(a_side_rst_n)/' \
-	    -e 's/rst_n_in(both_rst_n), .rst_n_out(b_side_rst_n)/rst_n_in(b_rst_n), .rst_n_out(b_side_rst_n)/' \
+	sed -e 's/rst_n_in(both_rst_n), .rst_n_out(a_request_n)/rst_n_in(a_rst_n), .rst_n_out(a_request_n)/' \
+	    -e 's/rst_n_in(both_rst_n), .rst_n_out(b_request_n)/rst_n_in(b_rst_n), .rst_n_out(b_request_n)/' \
 	    rtl/lib/xing_reset.sv > $(LINK_BUILD)/fifo_bad_src/xing_reset.sv
 	! cmp -s rtl/lib/xing_reset.sv $(LINK_BUILD)/fifo_bad_src/xing_reset.sv
 	$(LINK_VERILATOR) $(LINK_VFLAGS) --top-module lib_async_fifo_tb -Mdir $(LINK_BUILD)/fifo_bad \

@@ -61,7 +61,7 @@ module async_fifo #(
   assign wr_push      = wr_valid && wr_ready;
   assign wr_free      = wr_free_q;
 
-  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+  always_ff @(posedge wr_clk) begin
     if (!wr_side_rst_n) begin
       wr_not_full <= 1'b1;
       wr_free_q   <= PTR'(DEPTH);
@@ -78,7 +78,7 @@ module async_fifo #(
 `endif
 
   // the gray pointer is a plain register bank feeding its synchronizer, so its bits skew only by routing
-  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+  always_ff @(posedge wr_clk) begin
     if (!wr_side_rst_n) begin
       wr_bin  <= '0;
       wr_gray <= '0;
@@ -92,9 +92,9 @@ module async_fifo #(
     end
   end
 
-  sync_bits #(.WIDTH(PTR)) u_rd_gray (.clk(wr_clk), .rst_n(wr_side_rst_n), .d(rd_gray), .q(rd_gray_at_wr));
+  sync_bits #(.WIDTH(PTR), .SYNC_RESET(1'b1)) u_rd_gray (.clk(wr_clk), .rst_n(wr_side_rst_n), .d(rd_gray), .q(rd_gray_at_wr));
 
-  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+  always_ff @(posedge wr_clk) begin
     if (!wr_side_rst_n) rd_bin_at_wr <= '0;
     else                rd_bin_at_wr <= from_gray(rd_gray_at_wr);
   end
@@ -104,9 +104,9 @@ module async_fifo #(
   logic           ram_valid, ram_taken, room, fetch;
   logic [WIDTH-1:0] ram_q;
 
-  sync_bits #(.WIDTH(PTR)) u_wr_gray (.clk(rd_clk), .rst_n(rd_side_rst_n), .d(wr_gray), .q(wr_gray_at_rd));
+  sync_bits #(.WIDTH(PTR), .SYNC_RESET(1'b1)) u_wr_gray (.clk(rd_clk), .rst_n(rd_side_rst_n), .d(wr_gray), .q(wr_gray_at_rd));
 
-  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+  always_ff @(posedge rd_clk) begin
     if (!rd_side_rst_n) wr_bin_at_rd <= '0;
 `ifdef PLANT_BINARY_POINTER
     else                wr_bin_at_rd <= BINARY_POINTER ? wr_gray_at_rd : from_gray(wr_gray_at_rd);
@@ -117,7 +117,7 @@ module async_fifo #(
 
   assign fetch = rd_open && (wr_bin_at_rd != rd_bin) && room;
 
-  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+  always_ff @(posedge rd_clk) begin
     if (!rd_side_rst_n) begin
       rd_bin    <= '0;
       rd_gray   <= '0;
@@ -150,7 +150,7 @@ module async_fifo #(
     assign room       = (3'(queue_count) + 3'(ram_valid)) <= 3'd2;
     assign ram_taken  = 1'b1;
 
-    always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+    always_ff @(posedge rd_clk) begin
       if (!rd_side_rst_n) queue_count <= '0;
       else                queue_count <= queue_tail + 2'(ram_valid);
     end

@@ -31,31 +31,31 @@ module handshake_xing #(
 
   assign src_ready = src_open && !request && !ack_at_src;
 
-  always_ff @(posedge src_clk or negedge src_side_rst_n) begin
-    if (!src_side_rst_n) begin
-      request <= 1'b0;
-      hold    <= '0;
-    end else if (src_valid && src_ready) begin
-      request <= 1'b1;
-      hold    <= src_data;
-    end else if (ack_at_src) begin
-      request <= 1'b0;
-    end
+  // hold keeps its word through a reset, because the destination can still take it in the cycles
+  // before its own side's reset acts
+  always_ff @(posedge src_clk) begin
+    if (!src_side_rst_n)             request <= 1'b0;
+    else if (src_valid && src_ready) request <= 1'b1;
+    else if (ack_at_src)             request <= 1'b0;
   end
 
-  sync_bits u_ack (.clk(src_clk), .rst_n(src_side_rst_n), .d(ack), .q(ack_at_src));
+  always_ff @(posedge src_clk) begin
+    if (src_valid && src_ready) hold <= src_data;
+  end
+
+  sync_bits #(.SYNC_RESET(1'b1)) u_ack (.clk(src_clk), .rst_n(src_side_rst_n), .d(ack), .q(ack_at_src));
 
   // destination side
   logic request_at_dst;
 
-  sync_bits u_request (.clk(dst_clk), .rst_n(dst_side_rst_n), .d(request), .q(request_at_dst));
+  sync_bits #(.SYNC_RESET(1'b1)) u_request (.clk(dst_clk), .rst_n(dst_side_rst_n), .d(request), .q(request_at_dst));
 
   assign dst_valid = dst_open && request_at_dst && !ack;
 
   // hold is stable from before the request rises until the acknowledge falls
   assign dst_data = hold;
 
-  always_ff @(posedge dst_clk or negedge dst_side_rst_n) begin
+  always_ff @(posedge dst_clk) begin
     if (!dst_side_rst_n)            ack <= 1'b0;
     else if (dst_valid && dst_ready) ack <= 1'b1;
     else if (!request_at_dst)        ack <= 1'b0;

@@ -271,12 +271,13 @@ module memory_crossings (
     else               abort_bridge <= link_abort;
   end
 
-  reset_sync abort_reset (.clk(clk_sdram), .rst_n_in(rst_sdram_n & dma_bridge_rst_n), .rst_n_out(abort_rst_n));
+  reset_sync #(.SYNC_ASSERT(1'b1)) abort_reset (
+    .clk(clk_sdram), .rst_n_in(rst_sdram_n & dma_bridge_rst_n), .rst_n_out(abort_rst_n));
 
-  sync_bits #(.WIDTH(1)) abort_sync (
+  sync_bits #(.WIDTH(1), .SYNC_RESET(1'b1)) abort_sync (
     .clk(clk_sdram), .rst_n(abort_rst_n), .d(abort_bridge), .q(abort_sdram));
 
-  always_ff @(posedge clk_sdram or negedge abort_rst_n) begin
+  always_ff @(posedge clk_sdram) begin
     if (!abort_rst_n) mem_abort <= 1'b0;
     else              mem_abort <= abort_sdram;
   end

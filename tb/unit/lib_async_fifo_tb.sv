@@ -68,7 +68,7 @@ module lib_fifo_harness #(
       written_in_epoch++;
     end
     // the output register, or the read register and the output queue, hold words beyond the store
-    if (wr_open && int'(wr_free) > DEPTH + HELD - int'(written_in_epoch - read_in_epoch) + int'(rd_fire)) begin
+    if (!reset_pending && wr_open && int'(wr_free) > DEPTH + HELD - int'(written_in_epoch - read_in_epoch) + int'(rd_fire)) begin
       errors++;
       $display("%s: wr_free %0d above true free space", tag, wr_free);
     end
@@ -100,7 +100,7 @@ module lib_fifo_harness #(
       end
     end
     // a word pushed just before the write clock stopped is counted at its next falling edge
-    if (rd_open && int'(rd_count) > int'(written_in_epoch - read_in_epoch) + int'(wr_fire)) begin
+    if (!reset_pending && rd_open && int'(rd_count) > int'(written_in_epoch - read_in_epoch) + int'(wr_fire)) begin
       errors++;
       $display("%s: rd_count %0d above true fill", tag, rd_count);
     end
@@ -118,20 +118,46 @@ module lib_fifo_harness #(
     fired_data = rd_data;
   end
 
-  // a reset of either side starts a new epoch, and no older word may be read after it
+  // a reset of either side starts a new epoch. each side takes the reset at an edge of its own
+  // clock, so words pushed before the write side's reset acts belong to the old epoch and may be
+  // lost, and no older word may be read after the read side's reset has acted
+  bit reset_pending = 0;
+  int next_epoch = 0;
+
   task automatic side_reset(input bit write_side, input int hold_ns);
+    next_epoch    = wr_epoch + 1;
+    reset_pending = 1;
     if (write_side) wr_rst_n = 0;
     else            rd_rst_n = 0;
-    wr_fire = 0;
-    rd_fire = 0;
-    wr_epoch++;
-    wr_seq           = 0;
-    barrier          = wr_epoch;
-    written_in_epoch = 0;
-    read_in_epoch    = 0;
+    fork
+      begin
+        // a word taken at the edge at which the side's reset acts is still the old epoch's
+        wait (!dut.rd_side_rst_n);
+        @(posedge rd_clk);
+        @(negedge rd_clk);
+        #0.1;
+        barrier       = next_epoch;
+        read_in_epoch = 0;
+      end
+      begin
+        wait (!dut.wr_side_rst_n);
+        @(posedge wr_clk);
+        @(negedge wr_clk);
+        #0.1;
+        wr_epoch         = next_epoch;
+        wr_seq           = 0;
+        written_in_epoch = 0;
+      end
+    join_none
     #(hold_ns);
     if (write_side) wr_rst_n = 1;
     else            rd_rst_n = 1;
+    fork
+      begin
+        wait (barrier == next_epoch && wr_epoch == next_epoch);
+        reset_pending = 0;
+      end
+    join_none
   endtask
 
   task automatic check(input string name);

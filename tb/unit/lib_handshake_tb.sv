@@ -29,6 +29,8 @@ module lib_handshake_tb;
   int passed = 0, failed = 0, errors = 0;
   int epoch = 0, sequence_number = 0, barrier = 0, seen_epoch = 0, seen_sequence = 0, received = 0;
   bit traffic = 0, src_fire = 0, dst_fire = 0;
+  int next_epoch = 0;
+  bit snapshot_reset = 0;
   logic [31:0] fired;
   logic [31:0] last_snapshot = 0;
 
@@ -61,8 +63,8 @@ module lib_handshake_tb;
       end
     end
 
-    // a snapshot never goes backwards; after a source reset it goes invalid before the count restarts
-    if (!snap_valid) begin
+    // a snapshot never goes backwards between resets
+    if (!snap_valid || snapshot_reset) begin
       last_snapshot = 0;
     end else begin
       if (snap_value < last_snapshot) begin
@@ -77,14 +79,34 @@ module lib_handshake_tb;
     fired     = dst_data;
   end
 
+  // each side takes a reset at an edge of its own clock. a word offered before the source side's
+  // reset acts belongs to the old epoch and may be lost, and no older word may arrive after the
+  // destination side's reset has acted. a snapshot may restart its count before it goes invalid
+
   task automatic side_reset(input bit source, input int hold_ns);
+    next_epoch = epoch + 1;
     if (source) src_rst_n = 0;
     else        dst_rst_n = 0;
-    src_fire = 0;
-    dst_fire = 0;
-    epoch++;
-    sequence_number = 0;
-    barrier         = epoch;
+    snapshot_reset = 1;
+    fork
+      begin
+        wait (!dut.dst_side_rst_n);
+        @(posedge dst_clk);
+        @(negedge dst_clk);
+        #0.1;
+        barrier        = next_epoch;
+        snapshot_reset = 0;
+        last_snapshot  = 0;
+      end
+      begin
+        wait (!dut.src_side_rst_n);
+        @(posedge src_clk);
+        @(negedge src_clk);
+        #0.1;
+        epoch           = next_epoch;
+        sequence_number = 0;
+      end
+    join_none
     #(hold_ns);
     if (source) src_rst_n = 1;
     else        dst_rst_n = 1;
