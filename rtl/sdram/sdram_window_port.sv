@@ -31,7 +31,15 @@ module sdram_window_port #(
 
   logic notice_pending;
   logic open;
-  assign open = init_done && !notice_pending;
+  // the flag alone opens the port, because it clears only with init_done set and init_done falls
+  // only with rst_n, which sets it again. the controller's init_done is then off the request path
+  assign open = !notice_pending;
+
+`ifndef SYNTHESIS
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && !notice_pending && !init_done) $error("%m: port open without init_done");
+  end
+`endif
 
   // tags of bursts in flight, in issue order
   logic [15:0] tag_fifo [TAG_DEPTH];

@@ -24,7 +24,15 @@ module sdram_writeback_port (
 
   logic notice_pending;
   logic open;
-  assign open = init_done && !notice_pending;
+  // the flag alone opens the port, because it clears only with init_done set and init_done falls
+  // only with rst_n, which sets it again. the controller's init_done is then off the request path
+  assign open = !notice_pending;
+
+`ifndef SYNTHESIS
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && !notice_pending && !init_done) $error("%m: port open without init_done");
+  end
+`endif
 
   // two burst slots, one filling while the other waits for the bus
   logic [31:0] buffer [16];
