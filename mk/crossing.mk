@@ -1,4 +1,4 @@
-.PHONY: crossing-check crossing-check-planted fpga-check-selftest
+.PHONY: crossing-check crossing-check-planted crossing-check-planted-reset fpga-check-selftest
 
 CROSSING_TIMING = $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json
 CROSSING_LIST = doc/spec/clocks_io.rst
@@ -12,14 +12,22 @@ PLANTED_DIR = $(BUILD)/crossing_planted
 PLANTED_RUN = $(PLANTED_DIR)/fpga/pnr/seed$(FPGA_SEED)
 PLANTED_FILE = $(PLANTED_DIR)/rtl/top/memory_crossings.sv
 PLANTED_LINE = mem_link_lost <= link_lost_sdram | link_lost_ctrl;
+PLANTED_EDIT = s/mem_link_lost <= link_lost_sdram;/$(PLANTED_LINE)/
 # the source keeps either of its two names in the netlist
 PLANTED_MESSAGE = unsynchronized crossing clk_ctrl -> clk_sdram into .* from card\.crossings\.(link_lost_ctrl|lost_sync\.d)
 
-crossing-check-planted:
+# the same register cleared asynchronously by the core domain reset. the committed rtl/ may fail the
+# check on reset paths through the crossing synchronizers, so only a direct path from rst_core_n counts
+crossing-check-planted-reset: PLANTED_DIR = $(BUILD)/crossing_planted_reset
+crossing-check-planted-reset: PLANTED_LINE = if (!rst_core_n) mem_link_lost <= 1'b0;
+crossing-check-planted-reset: PLANTED_EDIT = N; s/negedge rst_sdram_n) begin\n    if (!rst_sdram_n) mem_link_lost <= 1.b0;/negedge rst_core_n) begin\n    $(PLANTED_LINE)/; P; D
+crossing-check-planted-reset: PLANTED_MESSAGE = unsynchronized reset assertion clk_core -> clk_sdram into [^ ]+\.LSR from [^ ]*rst_core_n$$
+
+crossing-check-planted crossing-check-planted-reset:
 	@rm -rf $(PLANTED_DIR) && mkdir -p $(PLANTED_RUN)
 	@git archive HEAD rtl | tar -x -C $(PLANTED_DIR)
-	@sed -i 's/mem_link_lost <= link_lost_sdram;/$(PLANTED_LINE)/' $(PLANTED_FILE)
-	@grep -qF '$(PLANTED_LINE)' $(PLANTED_FILE) || { echo "crossing-check-planted: fault not planted"; exit 1; }
+	@sed -i "$(PLANTED_EDIT)" $(PLANTED_FILE)
+	@grep -qF "$(PLANTED_LINE)" $(PLANTED_FILE) || { echo "$@: fault not planted"; exit 1; }
 	@$(MAKE) --no-print-directory synth BUILD=$(PLANTED_DIR) \
 	    FPGA_SOURCES="$$(find $(PLANTED_DIR)/rtl -name '*.sv' | LC_ALL=C sort | tr '\n' ' ')"
 
@@ -34,11 +42,11 @@ crossing-check-planted:
 	@if python3 scripts/crossing_check.py $(PLANTED_RUN)/routed.json $(PLANTED_RUN)/report.json \
 	        --synth $(PLANTED_DIR)/fpga/synth.json --list $(CROSSING_LIST) --timing $(CROSSING_TIMING) \
 	        >$(PLANTED_RUN)/crossing.txt 2>&1; then \
-	    cat $(PLANTED_RUN)/crossing.txt; echo "FAIL the planted crossing passed the crossing check"; exit 1; \
+	    cat $(PLANTED_RUN)/crossing.txt; echo "FAIL the planted fault passed the crossing check"; exit 1; \
 	fi
-	@grep "crossing check: " $(PLANTED_RUN)/crossing.txt
-	@if grep -qE "$(PLANTED_MESSAGE)" $(PLANTED_RUN)/crossing.txt; then \
-	    echo "PASS the planted crossing was caught"; \
+	@grep "crossing check: FAIL, " $(PLANTED_RUN)/crossing.txt
+	@if grep -qE '$(PLANTED_MESSAGE)' $(PLANTED_RUN)/crossing.txt; then \
+	    echo "PASS the planted fault was caught"; \
 	else \
 	    echo "FAIL the check failed, but not on the planted path"; exit 1; \
 	fi

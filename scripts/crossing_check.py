@@ -18,7 +18,11 @@ CLOCKED_OUTPUTS = {
 COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_RAMW", "CCU2C", "LUT4", "PFUMX", "L6MUX21", "DELAYG", "DELAYF", "DCCA"}
 # cells whose outputs depend on some inputs only. a DELAYF passes its pad input to Z, and MOVE,
 # DIRECTION and LOADN only set the delay, so a control never becomes a data path through Z
-THROUGH = {"DELAYF": {"Z": ("A",), "CFLAG": ("MOVE", "DIRECTION", "LOADN")}}
+THROUGH = {"DELAYF": {"Z": ("A",), "CFLAG": ("MOVE", "DIRECTION", "LOADN")},
+           # F1, FXA and FXB come from the neighbouring luts into the wide mux on OFX alone. counted
+           # towards F they close false loops through the mux trees
+           "TRELLIS_COMB": {"F": ("A", "B", "C", "D", "FCI"), "FCO": ("A", "B", "C", "D", "FCI"),
+                            "OFX": ("A", "B", "C", "D", "M", "F1", "FXA", "FXB")}}
 CONSTANTS = {"$PACKER_GND", "$PACKER_VCC", "VCC", "GND"}
 SOURCES = {"TRELLIS_IO", "EHXPLLL", "GSR"} | CONSTANTS
 CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK", "ECLK", "SCLK"}
@@ -26,10 +30,19 @@ PIN = "<pin>"
 # a register takes its data on DI from its own slice, or on M from elsewhere
 DATA_PORTS = ("DI", "M")
 
+# a register reset in SRMODE ASYNC clears without a clock, in LSR_OVER_CE at its clock edge
+RESET_MODES = ("ASYNC", "LSR_OVER_CE")
+RESET_CELLS = ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC")
+RESET_INVERSIONS = ("LSR", "INV")
+# block ram and dsp resets, which the check follows only in synchronous mode
+HARD_RESETS = {"DP16KD": re.compile(r"^RST[AB]$"), "MULT18X18D": re.compile(r"^RST\d$"),
+               "ALU54B": re.compile(r"^RST\d$")}
+
 # a dpram slice is written on WCK from these ports and read combinationally from its address
 RAM_WRITE_PORTS = re.compile(r"^(WD\d*|WAD\d*|WRE)$")
 
-KINDS = ("async_fifo", "handshake_xing", "snapshot_xing", "sync_bits", "reset_sync", "asynchronous preset")
+KINDS = ("async_fifo", "handshake_xing", "snapshot_xing", "sync_bits", "reset_sync", "domain reset",
+         "asynchronous preset")
 
 # synchronizers inside each kind, and whether they carry From to To or back
 SYNCHRONIZERS = {
@@ -47,12 +60,17 @@ RESET_SYNCHRONIZERS = {
     "handshake_xing": (".u_reset.u_a_reset", ".u_reset.u_b_reset"),
     "snapshot_xing": (".u_xing.u_reset.u_a_reset", ".u_xing.u_reset.u_b_reset"),
     "reset_sync": ("",),
+    "domain reset": ("",),
 }
 # data held at the source until a synchronizer has passed its flag: the source side is found by its
-# reset net or its reset synchronizer, and the second entry is the synchronizer of the flag
-HELD_DATA = {"handshake_xing": ((".src_side_rst_n", ".u_reset.u_a_reset"), ".u_request"),
-             "snapshot_xing": ((".u_xing.src_side_rst_n", ".u_xing.u_reset.u_a_reset"), ".u_xing.u_request")}
+# reset net, its reset synchronizer or the name of the hold register, and the second entry is the
+# synchronizer of the flag
+HELD_DATA = {"handshake_xing": ((".src_side_rst_n", ".u_reset.u_a_reset", ".hold"), ".u_request"),
+             "snapshot_xing": ((".u_xing.src_side_rst_n", ".u_xing.u_reset.u_a_reset", ".u_xing.hold"),
+                               ".u_xing.u_request")}
 FIFO_QUALIFIER = ".u_wr_gray"
+# registers of a reset_sync, named below its instance path
+RESET_REGISTERS = re.compile(r"^(g_\w+\.)?(chain|caught|rst_n_out)$")
 
 MAX_STAGES = 8
 
@@ -214,6 +232,10 @@ class Netlist:
                         self.sinks[bit].append((cell_name, port))
         self._launches = {}
         self._reach = {}
+        self._through = {}
+        self._cleared = {}
+        # registers of the domain resets and listed presets, whose clears the reset trace does not follow
+        self.stops = set()
 
     def bit(self, cell_name, port):
         bits = self.cells[cell_name]["connections"].get(port, [])
@@ -254,6 +276,50 @@ class Netlist:
                       for input_bit in integers(cell["connections"].get(port, []))]
             bit = inputs[0] if len(inputs) == 1 else None
         return names
+
+    def parameter(self, cell_name, name):
+        value = self.cells[cell_name].get("parameters", {}).get(name)
+        return None if value is None else str(value).strip()
+
+    def live(self, cell_name, port):
+        """the net on this port, unless it is open or tied to a constant"""
+        bit = self.bit(cell_name, port)
+        if bit is None:
+            return None
+        driver = self.driver.get(bit)
+        if driver is not None and (driver[0] in CONSTANTS or self.cells[driver[0]]["type"] in CONSTANTS):
+            return None
+        return bit
+
+    def reset_mode(self, cell_name):
+        """SRMODE of a register whose reset is in use, None for a register without one"""
+        if self.cells[cell_name]["type"] not in RESET_CELLS or self.live(cell_name, "LSR") is None:
+            return None
+        mode = self.parameter(cell_name, "SRMODE")
+        inversion = self.parameter(cell_name, "LSRMUX")
+        if mode not in RESET_MODES or inversion not in RESET_INVERSIONS:
+            raise CheckError(f"register {cell_name} has its reset in use with SRMODE {mode} "
+                             f"and LSRMUX {inversion}")
+        return mode
+
+    def check_hard_resets(self):
+        for cell_name, cell in self.cells.items():
+            pattern = HARD_RESETS.get(cell["type"])
+            if pattern is None:
+                continue
+            used = [port for port in cell["connections"] if pattern.match(port) and self.live(cell_name, port)]
+            mode = self.parameter(cell_name, "RESETMODE")
+            if used and mode != "SYNC":
+                raise CheckError(f"{cell['type']} {cell_name} has {used[0]} in use with RESETMODE {mode}, "
+                                 f"and the check follows only synchronous resets of it")
+
+    def data_input(self, cell_name, port):
+        """inputs that a register takes at its clock edge"""
+        if self.cells[cell_name]["type"] != "TRELLIS_FF":
+            return False
+        if port == "LSR":
+            return self.reset_mode(cell_name) == "LSR_OVER_CE"
+        return port in DATA_PORTS or port == "CE"
 
     def register_label(self, cell_name):
         bit = self.bit(cell_name, "Q")
@@ -360,6 +426,52 @@ class Netlist:
         self._launches[bit] = frozenset(found)
         return self._launches[bit]
 
+    def cleared_from(self, cell_name):
+        """launches of another clock that reach the output of this register through its asynchronous clear"""
+        if cell_name in self._cleared:
+            return self._cleared[cell_name]
+        clock = self.clock_at(cell_name, "CLK")
+        bit = self.live(cell_name, "LSR")
+        found = frozenset((source, launch, port, cell_name)
+                          for source, launch, port, _ in self.launches(bit) | self.through_clears(bit)
+                          if source not in (PIN, clock))
+        self._cleared[cell_name] = found
+        return found
+
+    def through_clears(self, bit):
+        """launches that reach this net through the asynchronous clear of a register on the way, each
+        with the register nearest the net"""
+        if bit in self._through:
+            if self._through[bit] is None:
+                raise CheckError(f"reset trace does not finish, it loops through net {self.net_name(bit)}")
+            return self._through[bit]
+        self._through[bit] = None
+        found = frozenset()
+        if bit in self.driver:
+            cell_name, port = self.driver[bit]
+            cell = self.cells[cell_name]
+            kind = cell["type"]
+            if self.output_clock(cell_name, port) is not None:
+                if cell_name not in self.stops and self.reset_mode(cell_name) == "ASYNC":
+                    found = self.cleared_from(cell_name)
+            elif kind in COMBINATIONAL or kind in CLOCKED_OUTPUTS:
+                ram = self.is_lut_ram(cell)
+                gathered = set()
+                for input_port, direction in cell["port_directions"].items():
+                    if direction != "input" or input_port in CLOCK_PORTS:
+                        continue
+                    if kind in THROUGH and input_port not in THROUGH[kind].get(port, ()):
+                        continue
+                    if ram and RAM_WRITE_PORTS.match(input_port):
+                        continue
+                    for input_bit in integers(cell["connections"].get(input_port, [])):
+                        gathered |= self.through_clears(input_bit)
+                found = frozenset(gathered) if gathered else found
+            elif kind not in SOURCES:
+                raise CheckError(f"cell {cell_name} of type {kind} is not known to the crossing check")
+        self._through[bit] = found
+        return found
+
     def registers_reached(self, cell_name):
         """clocked cells whose inputs the output of this register reaches through logic alone"""
         if cell_name in self._reach:
@@ -461,6 +573,7 @@ def main():
         entries = read_crossing_list(args.list)
         cell_timing = read_cell_timing(args.timing)
         netlist = Netlist(args.routed, args.synth)
+        netlist.check_hard_resets()
         period, arrivals = read_report(args.report)
 
         # what the list names, by instance path
@@ -480,6 +593,53 @@ def main():
                 for suffix in resets:
                     held_of[instance + suffix] = (entry, instance + flag)
 
+        # registers inside a listed reset synchronizer, found by the names of their output. synthesis often
+        # leaves the last stage without a name of its own, so a register is taken in as well when an earlier
+        # stage feeds it alone and both run on one clock and one clear
+        registers = sorted(name for name, cell in netlist.cells.items() if cell["type"] == "TRELLIS_FF")
+        members = {}
+        for cell_name in registers:
+            found = set()
+            for name in netlist.register_names(cell_name):
+                parts = name.split(".")
+                found |= {".".join(parts[:end]) for end in range(1, len(parts))
+                          if RESET_REGISTERS.match(".".join(parts[end:]))}
+            members[cell_name] = found & set(reset_of)
+        for _ in range(MAX_STAGES):
+            grown = False
+            for cell_name in registers:
+                clear = netlist.live(cell_name, "LSR")
+                for port in DATA_PORTS:
+                    bit = netlist.bit(cell_name, port)
+                    driver = netlist.driver.get(bit) if bit is not None else None
+                    if (driver is None or not members.get(driver[0]) or members[driver[0]] <= members[cell_name]
+                            or len(netlist.sinks.get(bit, [])) != 1
+                            or netlist.clock_at(driver[0], "CLK") != netlist.clock_at(cell_name, "CLK")
+                            or netlist.live(driver[0], "LSR") != clear
+                            or netlist.reset_mode(driver[0]) != netlist.reset_mode(cell_name)):
+                        continue
+                    members[cell_name] |= members[driver[0]]
+                    grown = True
+            if not grown:
+                break
+        domain_resets = {instance: entry for instance, entry in reset_of.items() if entry["kind"] == "domain reset"}
+        for instance, entry in sorted(domain_resets.items()):
+            cells = [cell_name for cell_name in registers if instance in members[cell_name]]
+            if cells:
+                entry["matched"] += 1
+            for cell_name in cells:
+                netlist.stops.add(cell_name)
+                clock = netlist.clock_at(cell_name, "CLK")
+                if clock != entry["to"]:
+                    failures.append(f"row {instance} (line {entry['line']}) is a domain reset of {entry['to']}, "
+                                    f"but its register {netlist.register_label(cell_name)} runs on {clock}")
+
+        # a listed preset is judged where it clears, and its register then launches on its own clock
+        for cell_name in registers:
+            clear = netlist.live(cell_name, "LSR")
+            if clear is not None and {base_name(name) for name in netlist.names.get(clear, [])} & set(preset_of):
+                netlist.stops.add(cell_name)
+
         first_stages = defaultdict(set)
         paths = []
         for cell_name, cell in sorted(netlist.cells.items()):
@@ -492,6 +652,9 @@ def main():
                 bit = netlist.bit(cell_name, port)
                 if bit is None:
                     continue
+                # asynchronous clears are judged with the reset assertions
+                if port == "LSR" and netlist.reset_mode(cell_name) == "ASYNC":
+                    continue
                 launches = netlist.launches(bit)
                 by_source = defaultdict(list)
                 for launch in launches:
@@ -499,7 +662,7 @@ def main():
                         by_source[launch[0]].append(launch)
                 for source, group in sorted(by_source.items()):
                     paths.append((cell_name, port, capture, source, group, launches))
-                    if port in DATA_PORTS:
+                    if netlist.data_input(cell_name, port):
                         for instance in netlist.chain_instances(cell_name):
                             first_stages[instance].add(cell_name)
         if not paths:
@@ -516,10 +679,21 @@ def main():
                 raise CheckError(f"clock {clock} has no constraint in {args.report}")
             return period[clock]
 
-        def launch_names(group):
-            names = sorted({cell if through_ram or netlist.bit(cell, port) is None
-                            else netlist.net_name(netlist.bit(cell, port)) for _, cell, port, through_ram in group})
+        def some(names):
+            names = sorted(names)
             return ", ".join(names[:3]) + (f" and {len(names) - 3} more" if len(names) > 3 else "")
+
+        def launch_names(group):
+            return some({cell if through_ram is True or netlist.bit(cell, port) is None
+                         else netlist.net_name(netlist.bit(cell, port)) for _, cell, port, through_ram in group})
+
+        def assertion_names(group):
+            vias = {netlist.register_label(via) for *_, via in group if isinstance(via, str)}
+            return launch_names(group) + (f" through {some(vias)}" if vias else "")
+
+        def stray_sinks(cell_name, clock):
+            return [sink for sink, sink_port in netlist.sinks.get(netlist.bit(cell_name, "Q"), [])
+                    if not netlist.data_input(sink, sink_port) or netlist.clock_at(sink, "CLK") != clock]
 
         window = cell_timing["setup"] + cell_timing["hold"]
         for cell_name, port, capture, source, group, launches in paths:
@@ -528,24 +702,22 @@ def main():
             # yosys merges equal synchronizers and reset chains, so a register can carry several names
             chains = netlist.chain_instances(cell_name)
             synchronizers = sorted(instance for instance in chains if instance in synchronizer_of)
-            inputs = set().union(*(netlist.chain_instances(cell_name, data) for data in DATA_PORTS))
-            resets = sorted(instance for instance in chains | inputs if instance in reset_of)
             fifo = next((name for name in netlist.register_names(cell_name) if name in fifo_of), None)
-            reset_net = netlist.names.get(netlist.bit(cell_name, port), []) if port == "LSR" else []
-            preset = next((base_name(name) for name in reset_net if base_name(name) in preset_of), None)
 
             def direction_of(entry, forward):
                 return (entry["from"], entry["to"]) if forward else (entry["to"], entry["from"])
 
-            # a source side named by the reset of every launching register and listed for this direction
+            # a source side named by every launching register or its reset, and listed for this direction
             sides = None
             for _, launch_cell, _, through_ram in group:
-                names = set() if through_ram else netlist.reset_names(launch_cell)
+                names = set()
+                if not through_ram:
+                    names = netlist.reset_names(launch_cell) | netlist.register_names(launch_cell)
                 found = {name for name in names if name in held_of
                          and direction_of(held_of[name][0], True) == (source, capture)}
                 sides = found if sides is None else sides & found
 
-            if port in DATA_PORTS and synchronizers:
+            if netlist.data_input(cell_name, port) and synchronizers:
                 agreeing = [instance for instance in synchronizers
                             if direction_of(synchronizer_of[instance][0], synchronizer_of[instance][2])
                             == (source, capture)]
@@ -563,20 +735,11 @@ def main():
                 if len(feeding) != 1:
                     failures.append(f"{endpoint}: first stage of {instance} is fed through logic from "
                                     f"{len(feeding)} sources ({launch_names(feeding)})")
-                strays = [sink for sink, sink_port in netlist.sinks.get(netlist.bit(cell_name, "Q"), [])
-                          if sink_port not in DATA_PORTS or netlist.cells[sink]["type"] != "TRELLIS_FF"
-                          or netlist.clock_at(sink, "CLK") != capture]
+                strays = stray_sinks(cell_name, capture)
                 if strays:
                     failures.append(f"{endpoint}: first stage of {instance} also drives {strays[0]}")
                 low, high = arrival(cell_name, port)
                 record.update(low=low, high=high, limit=limit_of(capture), figure=high)
-            elif port == "LSR" and resets:
-                for instance in resets:
-                    reset_of[instance]["matched"] += 1
-                record.update(rule="reset synchronizer", instance=resets[0])
-            elif port == "LSR" and preset is not None:
-                preset_of[preset]["matched"] += 1
-                record.update(rule="asynchronous preset", instance=preset)
             elif fifo is not None and all(launch[3] for launch in group):
                 entry = fifo_of[fifo]
                 entry["matched"] += 1
@@ -621,6 +784,100 @@ def main():
                                 f"{record['limit']:.2f} ns")
             crossings.append(record)
 
+        # reset assertions into every asynchronous clear, traced on through the clears of registers on the way
+        unsynchronized_resets = set()
+        assertion_count = 0
+        for cell_name in sorted(netlist.cells):
+            if netlist.reset_mode(cell_name) != "ASYNC":
+                continue
+            capture = netlist.clock_at(cell_name, "CLK")
+            bit = netlist.live(cell_name, "LSR")
+            by_source = defaultdict(list)
+            for launch in netlist.launches(bit) | netlist.through_clears(bit):
+                if launch[0] not in (PIN, capture):
+                    by_source[launch[0]].append(launch)
+            instances = sorted(members.get(cell_name, ()))
+            reset_net = {base_name(name) for name in netlist.names.get(bit, [])}
+            preset = next((name for name in sorted(reset_net) if name in preset_of), None)
+            for source, group in sorted(by_source.items()):
+                assertion_count += 1
+                endpoint = f"{netlist.register_label(cell_name)}.LSR"
+                record = {"endpoint": endpoint, "source": source, "capture": capture,
+                          "from": assertion_names(group)}
+                if instances:
+                    for instance in instances:
+                        reset_of[instance]["matched"] += 1
+                    record.update(rule="reset synchronizer", instance=instances[0])
+                elif preset is not None:
+                    preset_of[preset]["matched"] += 1
+                    record.update(rule="asynchronous preset", instance=preset)
+                else:
+                    unsynchronized_resets.add((cell_name, source))
+                    record.update(rule="unsynchronized reset")
+                    failures.append(f"unsynchronized reset assertion {source} -> {capture} into {endpoint} "
+                                    f"from {record['from']}")
+                crossings.append(record)
+
+        # inputs taken at a clock edge from a register that a reset of another clock has cleared. inside a
+        # reset synchronizer this is the input of its next stage, which the trace follows even in a domain reset
+        for cell_name, cell in sorted(netlist.cells.items()):
+            instances = members.get(cell_name, set())
+            for port, direction in sorted(cell["port_directions"].items()):
+                if direction != "input":
+                    continue
+                capture = netlist.input_clock(cell_name, port)
+                bit = netlist.bit(cell_name, port)
+                if capture is None or bit is None or (port == "LSR" and netlist.reset_mode(cell_name) == "ASYNC"):
+                    continue
+                found = set(netlist.through_clears(bit))
+                if instances:
+                    for _, launch, _, _ in netlist.launches(bit):
+                        if (launch in netlist.stops and members[launch] & instances
+                                and netlist.reset_mode(launch) == "ASYNC"):
+                            found |= netlist.cleared_from(launch)
+                by_source = defaultdict(list)
+                for launch in found:
+                    if launch[0] not in (PIN, capture):
+                        by_source[launch[0]].append(launch)
+                for source, group in sorted(by_source.items()):
+                    vias = sorted({via for *_, via in group})
+                    shared = set(instances)
+                    for via in vias:
+                        shared &= members.get(via, set())
+                    stage = bool(shared) and netlist.data_input(cell_name, port)
+                    # a load of a register already reported at its own clear is not reported again
+                    if not stage and all((via, source) in unsynchronized_resets for via in vias):
+                        continue
+                    assertion_count += 1
+                    endpoint = f"{netlist.register_label(cell_name)}.{port}"
+                    record = {"endpoint": endpoint, "source": source, "capture": capture,
+                              "from": assertion_names(group)}
+                    if stage:
+                        for instance in shared:
+                            reset_of[instance]["matched"] += 1
+                        instance = sorted(shared)[0]
+                        record.update(rule="reset synchronizer stage", instance=instance)
+                        feeding = [launch for launch in netlist.launches(bit)
+                                   if netlist.cells[launch[1]]["type"] not in CONSTANTS]
+                        if len(feeding) != 1:
+                            failures.append(f"{endpoint}: stage of {instance} is fed through logic from "
+                                            f"{len(feeding)} sources ({launch_names(feeding)})")
+                        for via in vias:
+                            strays = stray_sinks(via, capture)
+                            if strays:
+                                failures.append(f"{endpoint}: stage {netlist.register_label(via)} of {instance} "
+                                                f"also drives {strays[0]}")
+                        low, high = arrival(cell_name, port)
+                        record.update(low=low, high=high, limit=limit_of(capture), figure=high)
+                        if high >= record["limit"]:
+                            failures.append(f"{endpoint}: reset synchronizer stage {high:.2f} ns against "
+                                            f"{record['limit']:.2f} ns")
+                    else:
+                        record.update(rule="unsynchronized reset")
+                        failures.append(f"unsynchronized reset assertion {source} -> {capture} into {endpoint} "
+                                        f"from {record['from']}")
+                    crossings.append(record)
+
         # bits of one gray pointer must not arrive further apart than a source period
         pointers = defaultdict(list)
         for record in crossings:
@@ -646,14 +903,14 @@ def main():
     rules = defaultdict(list)
     for record in crossings:
         rules[record["rule"]].append(record)
-    print(f"{'rule':<22} {'paths':>6} {'worst ns':>9} {'limit ns':>9}")
+    print(f"{'rule':<24} {'paths':>6} {'worst ns':>9} {'limit ns':>9}")
     for rule, members in sorted(rules.items()):
         timed = [member for member in members if "figure" in member]
         if timed:
             worst = min(timed, key=lambda member: member["limit"] - member["figure"])
-            print(f"{rule:<22} {len(members):>6} {worst['figure']:>9.2f} {worst['limit']:>9.2f}")
+            print(f"{rule:<24} {len(members):>6} {worst['figure']:>9.2f} {worst['limit']:>9.2f}")
         else:
-            print(f"{rule:<22} {len(members):>6} {'-':>9} {'-':>9}")
+            print(f"{rule:<24} {len(members):>6} {'-':>9} {'-':>9}")
     print(f"{'gray pointer':<52} {'bits':>4} {'skew ns':>8} {'limit ns':>9}")
     for instance, count, skew, limit in skews:
         print(f"{instance[-52:]:<52} {count:>4} {skew:>8.2f} {limit:>9.2f}")
@@ -669,8 +926,10 @@ def main():
     for failure in failures:
         print(f"crossing check: {failure}", file=sys.stderr)
     matched = sum(1 for entry in entries if entry["matched"])
+    unsynchronized = sum(1 for record in crossings if record["rule"] == "unsynchronized reset")
     print(f"crossing check: {'FAIL' if failures else 'pass'}, {len(crossings)} crossing paths, "
           f"{matched} of {len(entries)} list rows matched, {len(skews)} gray pointers, "
+          f"{assertion_count} reset assertion paths with {unsynchronized} unsynchronized, "
           f"{len(failures)} violations, list in {listing}")
     return 1 if failures else 0
 

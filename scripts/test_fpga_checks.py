@@ -22,8 +22,8 @@ def run(script, *arguments):
     return result.returncode, result.stdout + result.stderr
 
 
-# crossing check inputs: a lut ram fifo, a handshake, a reset synchronizer and a status bit from
-# clk_a to clk_b, each as the routed netlist shows it
+# crossing check inputs: a lut ram fifo, a handshake, a reset synchronizer, a status bit, the two
+# domain resets and the reset of a crossing's clk_b side, each as the routed netlist shows it
 CROSSING_LIST = """Clock crossings
 ---------------
 
@@ -61,6 +61,21 @@ CROSSING_LIST = """Clock crossings
      - clk_b
      - status level, a line long enough
        to wrap
+   * - ``dom_a``
+     - domain reset
+     - pins
+     - clk_a
+     - clk_a domain reset
+   * - ``dom_b``
+     - domain reset
+     - clk_a
+     - clk_b
+     - clk_b domain reset
+   * - ``side_reset``
+     - reset_sync
+     - clk_a
+     - clk_b
+     - clk_b side of a crossing, reset from either domain
 
 The end.
 """
@@ -88,7 +103,8 @@ class Design:
             self.netnames.setdefault(name, {"bits": []})["bits"].append(bit)
         return bit
 
-    def register(self, name, clock, data, reset=None, enable=None, delay=None, alias=None, port="DI"):
+    def register(self, name, clock, data, reset=None, enable=None, delay=None, alias=None, port="DI",
+                 mode="ASYNC"):
         q = self.net(*(alias or [name]))
         ports = {"CLK": "input", port: "input", "Q": "output"}
         connections = {"CLK": [clock], port: [data], "Q": [q]}
@@ -96,7 +112,8 @@ class Design:
             ports["LSR"], connections["LSR"] = "input", [reset]
         if enable is not None:
             ports["CE"], connections["CE"] = "input", [enable]
-        self.cells[name] = {"type": "TRELLIS_FF", "port_directions": ports, "connections": connections}
+        self.cells[name] = {"type": "TRELLIS_FF", "parameters": {"SRMODE": mode, "LSRMUX": "LSR"},
+                            "port_directions": ports, "connections": connections}
         if delay is not None:
             self.timing[(name, port)] = delay
         return q
@@ -140,7 +157,9 @@ class Design:
 
 def crossing_design(gray_delays=((1.0, 1.2), (1.1, 1.4)), status_delay=(2.0, 2.5), ram_delay=(1.0, 2.0),
                     held_delay=(1.0, 3.0), stray=False, status_logic=False, third_clock=False,
-                    tapped_stage=False, unqualified_read=False):
+                    tapped_stage=False, unqualified_read=False, side_output="sync", stage_delay=(0.5, 0.9),
+                    side_load=False, tapped_catch=False, reset_loop=False, foreign_sync_reset=False,
+                    hold_reset=True):
     design = Design()
     reset_a = design.net("reset_a")
     reset_b = design.net("reset_b")
@@ -166,7 +185,7 @@ def crossing_design(gray_delays=((1.0, 1.2), (1.1, 1.4)), status_delay=(2.0, 2.5
     reset_chain = design.register("hs.reset_last", 1, design.net("hs.u_reset.u_a_reset.chain[0]"), reset_a)
     src_reset = design.logic("hs.reset_inverted", reset_chain)
     request = design.register("hs.request", 1, reset_a, src_reset)
-    hold = design.register("hs.hold", 1, reset_a, src_reset)
+    hold = design.register("hs.hold", 1, reset_a, src_reset if hold_reset else None)
     first = design.register("hs.u_request.first", 2, request, reset_b, delay=(1.0, 1.5),
                             alias=["hs.u_request.chain[0]"])
     request_at_dst = design.register("hs.u_request.second", 2, first, reset_b, alias=["hs.u_request.chain[1]"])
@@ -183,7 +202,8 @@ def crossing_design(gray_delays=((1.0, 1.2), (1.1, 1.4)), status_delay=(2.0, 2.5
 
     # hold register preset from a clk_a register
     freeze = design.register("control.freeze", 1, reset_a, reset_a, alias=["freeze"])
-    design.register("hold_flop", 2, reset_b, freeze)
+    hold = design.register("hold_flop", 2, reset_b, freeze)
+    design.register("hold_use", 2, design.logic("hold_use_next", hold), reset_b)
 
     # status level through its synchronizer
     status = design.register("status", 1, reset_a, reset_a)
@@ -196,6 +216,45 @@ def crossing_design(gray_delays=((1.0, 1.2), (1.1, 1.4)), status_delay=(2.0, 2.5
         design.register("status_early", 2, design.logic("status_early_next", first), reset_b)
     if stray:
         design.register("stray", 2, status, reset_b, delay=(1.0, 1.0))
+
+    # domain resets: clk_a from pins, clk_b released by a clk_a run flag
+    one = design.net("one")
+    pin_reset = design.net("pin_reset_n")
+    first = design.register("dom_a.chain_0", 1, one, pin_reset, alias=["dom_a.chain[0]"])
+    rst_a = design.register("dom_a.chain_1", 1, first, pin_reset, alias=["dom_a.chain[1]", "rst_a_n"])
+    run_b = design.register("ctl.run_b", 1, reset_a, rst_a)
+    run_reset = design.logic("dom_b.rst_n_in", run_b)
+    first = design.register("dom_b.chain_0", 2, one, run_reset, alias=["dom_b.chain[0]"])
+    rst_b = design.register("dom_b.chain_1", 2, first, run_reset, alias=["dom_b.chain[1]", "rst_b_n"],
+                            delay=(0.4, 0.7))
+    design.register("side.count", 2, reset_b, rst_b)
+
+    # the clk_b side of a crossing, reset from both domains. with a synchronous output only the catch
+    # register is cleared asynchronously, and the side takes the reset at a clk_b edge
+    both = design.logic("side_reset.rst_n_in", rst_a, rst_b)
+    if side_output == "sync":
+        caught = design.register("side_reset.caught", 2, one, both, alias=["side_reset.g_sync_assert.caught"])
+        first = design.register("side_reset.chain_0", 2, caught, alias=["side_reset.chain[0]"], delay=stage_delay)
+        if tapped_catch:
+            design.register("side.early", 2, caught, rst_b)
+        side_reset = design.register("side_reset.chain_1", 2, first, alias=["side_reset.chain[1]", "side.rst_n"])
+        design.register("side.valid", 2, reset_b, side_reset, mode="LSR_OVER_CE")
+    else:
+        first = design.register("side_reset.chain_0", 2, one, both, alias=["side_reset.chain[0]"])
+        side_reset = design.register("side_reset.chain_1", 2, first, both,
+                                     alias=["side_reset.chain[1]", "side.rst_n"], delay=stage_delay)
+        design.register("side.valid", 2, reset_b, side_reset)
+    if side_load:
+        design.register("side.flag", 2, design.logic("side.flag_next", side_reset), rst_b, delay=(1.0, 1.0))
+    if reset_loop:
+        pulse_reset = design.net("side.pulse_rst_n")
+        pulse = design.register("side.pulse", 2, reset_b, pulse_reset)
+        design.cells["side.pulse_reset"] = {
+            "type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"},
+            "port_directions": {"A": "input", "B": "input", "F": "output"},
+            "connections": {"A": [pulse], "B": [rst_a], "F": [pulse_reset]}}
+    if foreign_sync_reset:
+        design.register("side.cleared", 2, reset_b, run_b, mode="LSR_OVER_CE")
     return design
 
 
@@ -265,7 +324,8 @@ def main():
                                "--timing", cell_timing, "--listing", os.path.join(work, "list.txt"))
             expect(f"crossing check, {name}", code, output, should_pass, message)
 
-        crossing("good", True, "8 crossing paths, 5 of 5 list rows matched")
+        crossing("good", True, "13 crossing paths, 8 of 8 list rows matched, 1 gray pointers, "
+                 "7 reset assertion paths with 0 unsynchronized, 0 violations")
         crossing("slow status bit", False, "against 8.00 ns", crossing_design(status_delay=(2.0, 8.5)))
         crossing("gray skew", False, "skew", crossing_design(gray_delays=((0.5, 0.6), (10.2, 10.6))))
         report = crossing_design().report()
@@ -283,7 +343,7 @@ def main():
                  crossing_design(stray=True))
         crossing("synchronizer behind logic", False, "fed through logic from 2 sources",
                  crossing_design(status_logic=True))
-        crossing("preset not listed", False, "unsynchronized crossing clk_a -> clk_b into hold_flop.LSR",
+        crossing("preset not listed", False, "unsynchronized reset assertion clk_a -> clk_b into hold_flop.LSR",
                  listing=CROSSING_LIST.replace("``freeze``", "``thaw``"))
         crossing("first stage tapped", False, "first stage of status_sync also drives status_early_next",
                  crossing_design(tapped_stage=True))
@@ -309,8 +369,41 @@ def main():
                  crossing_design(ram_delay=(1.0, 24.0)))
         crossing("held data late", False, "held data 16.00 ns against 15.77 ns",
                  crossing_design(held_delay=(1.0, 16.0)))
+        crossing("held data without a reset", True, "0 violations", crossing_design(hold_reset=False))
         crossing("second source clock", False, "unsynchronized crossing clk_c -> clk_b into regs.value.DI",
                  crossing_design(third_clock=True))
+
+        # reset assertions: a domain reset only into its own domain, a crossing side only through a
+        # synchronizer whose output asserts at an edge of its own clock
+        crossing("reset assertion into a running domain", False,
+                 "unsynchronized reset assertion clk_a -> clk_b into side.valid.LSR from rst_a_n through side.rst_n",
+                 crossing_design(side_output="async"))
+        crossing("reset assertion taken as data", False,
+                 "unsynchronized reset assertion clk_a -> clk_b into side.flag.DI from rst_a_n through side.rst_n",
+                 crossing_design(side_output="async", side_load=True))
+        crossing("domain reset not listed", False,
+                 "unsynchronized reset assertion clk_a -> clk_b into side.count.LSR from ctl.run_b through rst_b_n",
+                 listing=CROSSING_LIST.replace("``dom_b``", "``dom_c``"))
+        crossing("domain reset on another clock", False, "is a domain reset of clk_c, but its register",
+                 listing=CROSSING_LIST.replace("     - clk_a\n     - clk_b\n     - clk_b domain reset",
+                                               "     - clk_a\n     - clk_c\n     - clk_b domain reset"))
+        crossing("reset synchronizer stage late", False, "reset synchronizer stage 8.30 ns against 8.00 ns",
+                 crossing_design(stage_delay=(0.5, 8.3)))
+        crossing("catch register tapped", False,
+                 "unsynchronized reset assertion clk_a -> clk_b into side.early.DI from rst_a_n through side_reset",
+                 crossing_design(tapped_catch=True))
+        crossing("synchronous reset from another clock", False,
+                 "unsynchronized crossing clk_a -> clk_b into side.cleared.LSR",
+                 crossing_design(foreign_sync_reset=True))
+        crossing("reset trace loop", False, "reset trace does not finish", crossing_design(reset_loop=True))
+        design = crossing_design()
+        del design.cells["side.count"]["parameters"]["SRMODE"]
+        crossing("reset without SRMODE", False, "side.count has its reset in use with SRMODE None", design)
+        design = crossing_design()
+        design.cells["buffer"] = {"type": "DP16KD", "parameters": {"RESETMODE": "ASYNC"},
+                                  "port_directions": {"CLKB": "input", "RSTB": "input"},
+                                  "connections": {"CLKB": [2], "RSTB": [design.net("buffer_reset")]}}
+        crossing("block ram with an asynchronous reset", False, "follows only synchronous resets", design)
 
         def pnr(name, seeds, should_pass, message=""):
             directories = []

@@ -116,12 +116,15 @@ Every crossing is asynchronous. Data crosses in gray-pointer FIFOs (``async_fifo
 responses in four-phase handshakes (``handshake_xing``), counters as snapshots
 (``snapshot_xing``) and single status levels through two-register synchronizers (``sync_bits``).
 A domain reset driven from another domain enters through a reset synchronizer (``reset_sync``).
-Every FIFO and handshake is reset as a whole from both sides.
+Every FIFO and handshake is reset as a whole from both sides, and each side takes the reset at an
+edge of its own clock (see Resets).
 
 The crossing list names every crossing instance by its path in the netlist, with the clock that
 sends its data (From) and the clock that receives it (To). The bridge clock is named by its net,
-``bd_clk``. ``make crossing-check`` reads this table and fails on a row that matches no crossing
-of the routed design.
+``bd_clk``. A domain reset row names the domain's clock as To and the source of the synchronizer
+input as From, and its Content gives the reason why the synchronizer output asserts only together
+with the reset of that domain. ``make crossing-check`` reads this table and fails on a row that
+matches no crossing of the routed design.
 
 .. list-table:: Crossing list
    :header-rows: 1
@@ -192,10 +195,11 @@ of the routed design.
      - clk_sdram
      - link lost level
    * - ``card.crossings.power_reset``
-     - reset_sync
+     - domain reset
      - clk_ctrl
      - clk_sdram
-     - power-up reset of the sdram domain
+     - power-up reset of the sdram domain. Its input ``rst_ctrl_n`` asserts only when the PLL lock
+       or ``board_rst_n`` falls, which asserts ``rst_sdram_n`` at the same time
    * - ``card.link.u_request_xing``
      - handshake_xing
      - bd_clk
@@ -336,21 +340,26 @@ of the routed design.
      - clk_sdram
      - clk_ctrl
      - sdram reset released
+   * - ``card.link.u_reset_ctrl.u_ctrl``
+     - domain reset
+     - pins
+     - clk_ctrl
+     - ctrl domain reset (``rst_ctrl_n``) from the PLL lock and ``board_rst_n``
    * - ``card.link.u_reset_ctrl.u_core``
-     - reset_sync
+     - domain reset
      - clk_ctrl
      - clk_core
-     - core domain reset
+     - core domain reset (``rst_core_n``)
    * - ``card.link.u_reset_ctrl.u_sdram``
-     - reset_sync
+     - domain reset
      - clk_ctrl
      - clk_sdram
-     - sdram domain reset
+     - sdram domain reset (``rst_sdram_n``)
    * - ``card.link.u_reset_ctrl.u_bridge``
-     - reset_sync
+     - domain reset
      - clk_ctrl
      - bd_clk
-     - bridge domain reset after a clock loss
+     - bridge domain reset (``rst_bridge_n``), also after a clock loss
 
 The clock monitor flag changes every eighth bridge clock edge (80 ns). The ctrl domain declares
 the bridge clock lost after 64 ``clk_ctrl`` cycles (1.28 us) without a change.
@@ -366,18 +375,18 @@ The link flush resets the four DMA crossings from their bridge side. ``dma_bridg
 ``bd_clk`` register in ``memory_crossings`` that goes low for four bridge cycles (40 ns) after
 each ``dma_flush`` pulse of the parser. It is the write-side reset of ``dma_command_fifo`` and
 ``dma_write_fifo`` and the read-side reset of ``dma_read_fifo`` and ``dma_done_fifo``. Inside each
-FIFO it is combined with the sdram-side reset and drives the reset synchronizers of both sides, so
-it reaches ``clk_sdram`` only at the reset input of a ``reset_sync`` chain, as it does through
-``abort_reset``. The check matches these paths to the four FIFO rows and to ``abort_reset`` as
-reset synchronizers. They need no timing bound, because the reset is asserted asynchronously and
-released on ``clk_sdram`` through the chain. A FIFO reopens only after each side has seen the
+FIFO it is combined with the sdram-side reset and drives the reset synchronizers of both sides, as
+it does through ``abort_reset``. The check matches the paths into these synchronizers to the four
+FIFO rows and to ``abort_reset``, and it judges the registers that their outputs reset as
+described under Reset assertions. A FIFO reopens only after each side has seen the
 other leave reset through its alive synchronizer, and the parser's waits for the crossings to
 close and to reopen are each ended by one link bound (see Bounded waits in the link protocol
 section).
 
-Two synchronizer instances cross no clock and are not listed. ``card.link.u_pin_reset``
-synchronizes a ``bd_clk`` register that ``bd_rst_n`` sets asynchronously, and
-``card.link.u_reset_ctrl.u_ctrl`` takes the PLL lock and ``board_rst_n``, which launch no crossing.
+``card.link.u_pin_reset`` crosses no clock and is not listed. It synchronizes a ``bd_clk``
+register that ``bd_rst_n`` sets asynchronously, and a pin launches no crossing.
+``card.link.u_reset_ctrl.u_ctrl`` takes only the PLL lock and ``board_rst_n`` and is listed as the
+domain reset of ``clk_ctrl``.
 
 The dynamic phase inputs of the PLL (PHASESEL0, PHASESEL1, PHASEDIR and PHASESTEP) are driven by
 ``clk_ctrl`` registers in ``card.link.u_phase_ctrl`` and are not listed. The PLL is not a fabric
@@ -396,7 +405,11 @@ followed back through combinational cells to the registers that launch it. A pat
 clock is not the clock of its endpoint is a crossing. Pins and the PLL lock output launch no
 crossing. An endpoint reached from several clocks is judged once for each source clock, and every
 crossing path must end in one of the structures below, inside an instance of the crossing list
-whose From and To clocks match the path.
+whose From and To clocks match the path. The data inputs of a register are DI, M, the clock
+enable CE and a synchronous reset (LSR with SRMODE LSR_OVER_CE), so a synchronous reset from
+another clock is an ordinary crossing. An asynchronous reset (SRMODE ASYNC) is judged as a reset
+assertion instead. In a logic cell the output F follows A to D and the carry input, and only the
+wide mux output OFX also follows M, F1, FXA and FXB.
 
 .. list-table::
    :header-rows: 1
@@ -418,13 +431,17 @@ whose From and To clocks match the path.
        register window
    * - Held data: any destination register reached from the source side of a ``handshake_xing``
        or ``snapshot_xing``
-     - every launching register of that clock is reset by the source-side reset synchronizer of
-       the instance
+     - every launching register of that clock is the ``hold`` register of the instance or is reset
+       by its source-side reset synchronizer
      - routed arrival below k destination periods less the register window
-   * - Reset synchronizer: the reset input of a ``reset_sync`` chain, or of the reset
-       synchronizers inside the FIFOs and handshakes
+   * - Reset synchronizer: the asynchronous reset of a register of a ``reset_sync`` or domain reset
+       row, or of the reset synchronizers inside the FIFOs and handshakes
      - none
      - none, because the chain releases the reset on its own clock
+   * - Reset synchronizer stage: a data input of a reset synchronizer register, reached through
+       the asynchronous reset of an earlier register of the same synchronizer
+     - as a synchronizer first stage, for the earlier register
+     - arrival below one destination period
    * - Asynchronous preset: a reset input driven by the listed net
      - none
      - none, see ``frozen`` above
@@ -461,13 +478,57 @@ The check fails when the routed or synthesized netlist, the timing report, this 
 timing database is missing, when a line of any of them cannot be parsed, when a cell type is
 unknown to it, and when an endpoint that needs a figure has no arrival in the report.
 ``make crossing-check-planted`` places and routes the committed RTL with one unsynchronized
-crossing added and passes only when the check fails on that path. The Gray coding of the
+crossing added and passes only when the check fails on that path.
+``make crossing-check-planted-reset`` does the same with the ``clk_sdram`` register
+``mem_link_lost`` cleared asynchronously by ``rst_core_n``. The Gray coding of the
 pointer registers is not visible in the netlist. It is checked in simulation instead, by an
 assertion in ``async_fifo`` that each Gray pointer changes by at most one bit per edge of its own
 clock. The assertion is disabled while either side of the FIFO is in reset, because the
 asynchronous clear may move any number of bits. Every testbench that builds a FIFO carries it, and
 ``make sim-gray-fault`` must fail a top-level test on RTL in which the DMA write crossing sends a
 binary write pointer (define ``PLANT_BINARY_POINTER``).
+
+Reset assertions
+~~~~~~~~~~~~~~~~
+
+A register with an asynchronous reset (SRMODE ASYNC) is cleared when its reset asserts, at any
+point of its own clock cycle, and its output changes at that point. ``make crossing-check`` follows
+the reset input of every such register back through combinational cells, and on through the
+asynchronous reset of every register it meets, to the registers that launch the assertion. Each
+launching register gives a clock. An assertion launched on the clock of the cleared register stays
+inside its domain. One launched on another clock is allowed only in two places:
+
+* into a register of a reset synchronizer (a ``reset_sync`` or domain reset row, or ``u_a_reset``
+  and ``u_b_reset`` inside a FIFO or handshake), which is there to take it
+* into a register of clock D from the output of a domain reset of D
+
+A domain reset is a reset synchronizer whose output asserts only together with the reset of its
+own domain, so that no register of the domain still runs when it asserts. The four synchronizers
+of ``reset_ctrl`` are domain resets, and any other must be listed with its reason. The trace stops
+at the output of a domain reset, and every register of a domain reset row must run on the To clock
+of the row. A listed asynchronous preset is accepted as described above, and the trace does not
+follow it through its register. Every other assertion from another clock fails the check as an
+unsynchronized reset assertion, and the message names the launching registers and the cleared
+register that the assertion passed through.
+
+A register belongs to a reset synchronizer when a name of its output lies below the instance path
+(``chain``, ``caught`` in a synchronizer with a synchronous output, or ``rst_n_out``). Synthesis
+often drops every such name from the last stage, so a register also belongs to it when an earlier
+stage feeds it on the same clock and the same reset.
+
+A register cleared from another clock changes its output between two edges of its own clock, so
+the registers that load this output see a crossing as well. Such a load is reported only when the
+cleared register is not reported itself. Inside a reset synchronizer it is the input of the next
+stage, which is judged as a synchronizer input. A synchronizer that clears only its first register
+asynchronously and passes it on through plain registers therefore asserts its output at an edge of
+its own clock. The registers that take this output as a synchronous reset (SRMODE LSR_OVER_CE) see
+a path of their own clock, and only the input of the second register is a crossing.
+
+The check fails when a register uses its reset without SRMODE ASYNC or LSR_OVER_CE and LSRMUX LSR
+or INV in the routed netlist, when a block RAM or multiplier uses a reset in a mode other than
+SYNC, and when a reset trace loops back on itself. The summary line gives the number of reset
+assertion paths, one for each cleared register or load and each source clock, and how many of them
+are unsynchronized.
 
 Resets
 ------
@@ -502,8 +563,17 @@ Each domain has its own synchronizer, with asynchronous assertion and synchronou
 
 ENGINE_RESET abandons the reconstruction and keeps SDRAM and the link alive. SDRAM_RESET reruns the
 init sequence and fails every request in flight with the error status. A crossing is always reset
-as a whole: both sides are cleared, and the side whose clock runs stays closed until the other
-side reports through a synchronized handshake that it has left reset. While a domain is in reset,
+as a whole. Either domain's reset is caught on each side by a register that it clears
+asynchronously, so that a pulse of any width is held, and reaches the side's registers through two
+plain registers of the side's own clock as a synchronous reset. A domain that keeps running
+therefore sees the crossing close at one of its clock edges, and every register that samples the
+crossing sees the same cycle. A word that a side passes or takes before its reset acts, two or
+three of its cycles after the assertion, is passed or taken whole, or lost whole. A side leaves
+reset 16 cycles of its own clock after the reset is released, and only once it has seen the other
+side's alive flag low through a synchronizer that no reset clears. The hold, at least 128 ns at
+125 MHz, outlasts the other side's entry into reset while both clocks run, which takes at most four
+cycles of the slowest clock (80 ns at 50 MHz), and the watch keeps a side closed while the other
+side's clock is stopped, until that side has been reset. While a domain is in reset,
 every port into it refuses transfers (status 6 on the link).
 
 The core domain is released only when no window read is in flight and the window port of the
@@ -514,7 +584,8 @@ by one for every word that the port answers with ``wrsp_err`` low. A register ho
 last reset of the sdram domain. ``reset_ctrl`` brings the level into the ctrl domain through
 ``u_window_idle`` and releases the core domain once the engine reset hold of 16 ``clk_ctrl``
 cycles (320 ns) has passed and the synchronized level is high. The hold covers a request that the
-sdram side took just before the engine reset cleared ``window_request_fifo``, which reaches the
+sdram side took in the cycles before the engine reset acted on the sdram side of
+``window_request_fifo``, which reaches the
 synchronized level within three ``clk_ctrl`` cycles. The words that return while the core domain
 is in reset meet the closed ``window_response_fifo`` and are dropped, so no word of an abandoned
 run reaches the engine.
