@@ -88,8 +88,9 @@ their input register (see Bridge input delay).
      - in
      - 1
      - async
-     - bridge reset, handled as a clock loss, captured at any pulse width except while the card
-       sends its sync frame after a reset or recovery
+     - bridge reset, handled as a clock loss, captured at any pulse width except before the card
+       has queued its sync frame and loss event after a reset or loss (see Sync frame and loss
+       event)
    * - ``sd_clk``
      - out
      - 2
@@ -364,8 +365,9 @@ holds for the CRC word.
        SDRAM_ERROR. A read whose completion had already been taken (a word lost inside the card)
        raises none.
    * - streaming mode, a word taken out of order by the chip
-     - header status 0, length data words out of order, trailer status 8, a CRC word that does not
-       match what the host received
+     - header status 0, data words of which some are sent again, so that the trailer (status 8)
+       can come after more than length words, and a CRC word that does not match what the host
+       received
      - ORDER_ERROR set. The host handles the CRC mismatch first.
    * - SDRAM_RESET after the header, before any data word left SDRAM
      - header status 0, length zero words, trailer status 4 with good count 0
@@ -558,8 +560,9 @@ carry no CRC word.
    * - S3
      - equal to S0
 
-The card's seq counts the sync frames it has sent, modulo 2^16. The host's sync frame repeats the
-seq of the card's last one, and the card ignores a host sync frame with another seq.
+The card's seq counts every sync frame it has sent since configuration or the last board reset,
+modulo 2^16. The host's sync frame repeats the seq of the card's last one, and the card ignores a
+host sync frame with another seq.
 
 After a loss, the card's sync frame is followed by the loss event and its CRC word.
 
@@ -588,6 +591,14 @@ well. A loss raised by the trial bound names the last transfer taken as a bridge
 event is repeated, unchanged, after every further loss until the card accepts the host's sync
 frame.
 
+A pulse on ``bd_rst_n`` is ignored until the card has queued its sync frame and loss event,
+because the link is being restarted already. At the pins, a pulse is ignored when it begins before
+the first ``bd_clk`` edge at which ``bd_wr_n`` is low for S0 and ends no more than two cycles after
+that edge. A later pulse is a new loss, also while the chip still holds back that sync frame. The
+card then restarts again, sends a sync frame with the next seq and the same event, and LOSS_COUNT
+counts the pulse. After a board reset, whose sync frame carries no event, both limits lie five
+cycles earlier.
+
 Request CRC failure
 -------------------
 
@@ -597,12 +608,13 @@ It holds the pins, drains, resets its bridge side, sends its sync frame and the 
 hunts for the host's sync frame. The transfer counts as cut and not sent. A register write does not
 take effect, and a memory read and a register read are not answered. A memory write whose header
 check word fails has moved no word and leaves no mark. A memory write that was admitted and whose
-CRC word fails has already written its payload over its own range. It waits for its DMA completion
-and marks that range incomplete in a scan buffer, as a write cut by a loss does. Every word that
-the host sent behind the failed request is dropped by the hunt unexecuted, so a COMMIT or START
-sent behind a corrupted write never takes effect. FRAME_ERROR_COUNT counts up and FRAME_ERROR is
-set. LOSS_COUNT and LINK_LOSS do not change, so they keep counting clock losses and bridge resets
-alone. The hunt after a failed request check does not arm the delay search (see Delay search).
+CRC word fails has already written its whole payload over its own range. It waits for its DMA
+completion and marks that range incomplete in a scan buffer, as a write cut by a loss does. Every
+word that the host sent behind the failed request is dropped by the hunt unexecuted, so a COMMIT or
+START sent behind a corrupted write never takes effect. FRAME_ERROR_COUNT counts up and
+FRAME_ERROR is set. LOSS_COUNT and LINK_LOSS do not change, so they keep counting clock losses and
+bridge resets alone. The hunt after a failed request check does not arm the delay search (see
+Delay search).
 
 A bit error in a header can also change the op or the length. The header check word of a memory
 write is the third word whatever the length, so a changed length or address fails there before
@@ -650,12 +662,15 @@ Register map
 
 Registers are 32 bits wide and are addressed by the index in the address word of a register
 transfer. An index that is not listed (0x0A to 0x0F, 0x2D to 0x2F, 0x34 and above) answers status
-3, and so does a read of a W register or a write of an R register. Counters that live in the core
-or sdram domain answer status 6 while that domain is in reset, and the core counters for a few ctrl
-cycles after CORE_READY is set, until their crossing has sent a fresh copy. The bridge delay
-registers 0x30 to 0x33 are answered in the bridge domain by the link parser, after the request's
-CRC word has checked good, and never reach the ctrl domain. They answer normally while a bring-up
-operation runs.
+3, and so does a read of a W register or a write of an R register. A write ignores data bits that
+the register does not name, and the card ignores the zero field of a request header. Counters that
+live in the core or sdram domain answer status 6 while that domain is in reset, and the core
+counters for a few ctrl cycles after CORE_READY is set, until their crossing has sent a fresh copy.
+They count from zero after a reset of their domain, such as ENGINE_RESET for WINDOW_MISS_COUNT,
+STEP_COUNT, RUN_CYCLES and STALL_CYCLES, and SDRAM_RESET for SDRAM_BUSY_CYCLES and
+SDRAM_TOTAL_CYCLES. The bridge delay registers 0x30 to 0x33 are answered in the bridge domain by
+the link parser, after the request's CRC word has checked good, and never reach the ctrl domain.
+They answer normally while a bring-up operation runs.
 
 .. list-table::
    :header-rows: 1
@@ -706,8 +721,8 @@ operation runs.
    * - 0x09
      - CONTROL
      - RW
-     - bit 0 STREAM: 1 sends memory read data with the streaming transmitter, 0 (after reset) with
-       one word in flight (see Read-back mode)
+     - bit 0 STREAM: 1 sends every word of the card with the streaming transmitter, 0 (after
+       reset) with one word in flight (see Read-back mode)
    * - 0x10
      - LOSS_COUNT
      - R
@@ -720,7 +735,7 @@ operation runs.
    * - 0x12
      - STEP_COUNT
      - R
-     - steps of the current or last run
+     - steps completed in the current or last run
    * - 0x13
      - RUN_CYCLES
      - R
@@ -941,7 +956,7 @@ The other bits show the current state.
      - a START waits for the engine and the volume
    * - 9
      - PENDING_BUFFER
-     - buffer of the pending start
+     - buffer of the pending start, meaningful only while START_PENDING is set
    * - 10
      - RUN_ACTIVE
      - the sequencer has started a run that has not ended
@@ -1193,11 +1208,12 @@ Read-back mode
 
 By default the card keeps one word in flight towards the chip, which is order-safe against any
 refusal of the chip and reads the volume back at about a third of the link rate. CONTROL.STREAM
-selects the streaming transmitter for memory read data. It drives a word at every edge, keeps the
-last 16 words in a replay store and, after a refusal, drives again from the first word not taken.
-At one word per edge the volume of 0x800000 words takes 84 ms at 100 MHz. Both modes send the same
-words. The value written to CONTROL is applied in the bridge domain only between two responses,
-so every response is sent whole in one mode.
+selects the streaming transmitter for every word that the card sends, sync frames and loss events
+included. It drives a word at every edge, keeps the last 16 words in a replay store and, after a
+refusal, drives again from the first word not taken. At one word per edge the volume of 0x800000
+words takes 84 ms at 100 MHz. Both modes send the same words. The value written to CONTROL is
+applied in the bridge domain only between two responses, so every response is sent whole in one
+mode.
 
 Streaming keeps the order only against a chip that, once it raises ``bd_txe_n``, holds it high for
 at least five edges. This is a board requirement for every board that sets STREAM. The card learns
@@ -1808,17 +1824,17 @@ resource.
    * - clock loss in a memory write after the address word, before the header check word has
        checked
      - transfer dropped, nothing written, E1 cut set, no incomplete mark
-   * - clock loss after the address word of a register read or memory read, up to the trailer
+   * - clock loss after the address word of a read, before its CRC word
+     - not answered, E1 cut set, E2 not sent set; the host reads again
+   * - clock loss after the CRC word of a register read or memory read, up to the trailer
      - the read counts as executed and is not answered whole; E1 cut clear, E2 not sent set; the
        host reads again
-   * - clock loss in the data word of a register write
+   * - clock loss after the address word of a register write, before its CRC word
      - transfer dropped, E1 cut set
-   * - clock loss in a memory write after the ctrl domain admitted it, up to its last payload
-       word
+   * - clock loss in a memory write after the ctrl domain admitted it, before its CRC word
      - the words received are written, the rest dropped, the buffer marked incomplete over the
        write's whole range, E1 cut set
-   * - clock loss after the last payload word of a memory write or the data word of a register
-       write
+   * - clock loss after the CRC word of a memory write or a register write
      - executed in full while the clock is away, response discarded, E1 cut clear, E2 not sent set
    * - clock loss in the response
      - executed, response discarded, E1 cut clear, E2 not sent set
@@ -1834,8 +1850,8 @@ resource.
    * - request CRC word failed in a register read or memory read
      - not answered, E1 cut and frame set, E2 not sent set; the host reads again
    * - request CRC word failed in an admitted memory write
-     - the words forwarded before the CRC word may be written, the SDRAM write is ended, a scan
-       buffer is marked incomplete over the write's whole range, E1 cut and frame set
+     - the whole payload is written, a scan buffer is marked incomplete over the write's whole
+       range, E1 cut and frame set
    * - header check word failed in a memory write
      - nothing written, no mark, E1 cut and frame set, E2 not sent set, FRAME_ERROR set,
        LOSS_COUNT unchanged; the payload and CRC word are dropped by the hunt

@@ -103,8 +103,8 @@ ownership rules. Word offsets are relative to the buffer's first word.
    * - 0x00000
      - header, 64 words (below)
    * - 0x00100 + 4n
-     - view terms of view n: c, s, du, dv (c and s in the low 23 bits, sign-extended, du and dv
-       the detector shifts, signed 32-bit in units of 2^-12 sample)
+     - view terms of view n: c, s, du, dv (c and s in bits 22:0, sign-extended, with bits 31:23
+       ignored, du and dv the detector shifts, signed 32-bit in units of 2^-12 sample)
    * - 0x08000 (n + 1)
      - view n: detector row v at +128 v, sample u at word u >> 1, even u in bits 15:0
 
@@ -140,7 +140,7 @@ ownership rules. Word offsets are relative to the buffer's first word.
      - 1 to 48
    * - 12 to 63
      - zero
-     -
+     - ignored
 
 Every view n below n_views must also meet the header rule on its shifted axis,
 0 <= u0 + du(n) < nu 2^12 and 0 <= v0 + dv(n) < nv 2^12, taken on the whole 32-bit words. A header

@@ -300,8 +300,8 @@ Run errors
        error
 
 The header check accepts the magic 0x46444B31, nx and ny multiples of 32 and nz a multiple of 16,
-each in 32..256, n_views in 1..300, nu even and in 2..256, nv in 2..256, out_shift in 1..48,
-0 <= u0 < nu 2^12 and 0 <= v0 < nv 2^12. It fails before any step. The rule on nu matches the scan
+each in 32..256, n_views in 1..300, nu even and in 2..256, nv in 2..256, R6 and out_mul below
+2^18, out_shift in 1..48, 0 <= u0 < nu 2^12 and 0 <= v0 < nv 2^12. It fails before any step. The rule on nu matches the scan
 buffer, whose rows hold nu / 2 words with two samples each. The rule on u0 and v0 is that of
 release 1.0. The shifted axis rule, checked at term load, keeps the window origins inside the lane
 ports (see Windows).

@@ -159,8 +159,9 @@ the restart. An assertion of ``bd_rst_n`` is handled exactly like a clock loss (
 sync frame and event), so that it never cuts a transfer without telling the host. A low pulse of any
 width sets a capture flop asynchronously, with the bridge clock running or stopped, and the flop is
 synchronized into the bridge domain and cleared once the bridge domain has seen it. A pulse that
-ends while the card is still sending its sync frame after a reset or a recovery is ignored, because
-the link is being restarted already.
+ends before the card has queued its sync frame and loss event is ignored, because the link is being
+restarted already. A later pulse is a new loss, also while the chip still holds back that sync
+frame. The card interface description gives the window at the pins.
 
 After the reset the card sends its sync frame and the loss event, then hunts for the host's sync
 frame and discards every other word. The word formats are given in the card interface
