@@ -6,7 +6,7 @@ The architecture was reviewed before design work by readers who had no part in i
 only from the requirements and the plan. Each of them worked concrete cases through it and
 recomputed its budgets, and reported only faults that they could show with a failing case. The
 bridge link protocol was then reviewed again by model checking (see the link protocol section of
-the specification), and its findings are listed here in the same way. Rows F1 to F18 were found
+the specification), and its findings are listed here in the same way. Rows F1 to F21 were found
 after integration, by reading the code, by probes in the testbenches, by the structural crossing
 check and by the full-size runs. Rows D1 and D2 come from a review of the per-view detector shifts
 of release 1.1, made in the same way before their design work, and rows E1 to E9 from a review of
@@ -82,9 +82,11 @@ Findings
        bridge side is reset, the sdram side sees 568 words, and the resent write lands behind
        stale ones. The same holds for the read FIFO, the engine FIFOs and toggle handshakes.
      - serious
-     - Every crossing is reset as a whole. Both sides are cleared, and the side whose clock runs
-       stays closed until the other side reports that it has left reset.
-     - tb cases ``clock_stop_mid_write``, ``clock_stop_mid_read``, ``reset_each_domain``
+     - Every crossing is reset as a whole. Each side takes the reset at an edge of its own clock,
+       and the side whose clock runs stays closed until the other side has been down and reports
+       that it has left reset.
+     - tb cases ``clock_stop_mid_write``, ``clock_stop_mid_read``, ``reset_each_domain``;
+       ``lib-fifo-test``, ``lib-handshake-test``
      - passes
    * - R6
      - An engine reset followed by a start 1 us later receives up to 64 us of window rows of the
@@ -402,6 +404,38 @@ Findings
        release 1.2). At e293574 the pad has a flop of its own and the receive budget is only
        selected by the issue, and ``bd_clk`` reaches 114.7, 119.1, 119.6 and 116.2 MHz (run record
        "Release 1.3 runs"); the link stays at the right
+   * - F19
+     - After a bad frame the card counts its new sync frame only in the parser. A bridge reset then
+       restarts from the older seq in the ctrl domain, so the card repeats that seq, accepts a host
+       sync frame held in the chip across the reset and parses the host's next sync frame as a
+       header. The host's next request is never answered.
+     - serious
+     - The parser reports the seq of that sync frame to the ctrl domain and waits for the answer
+       before it sends the frame.
+     - tb case ``link_seq_after_bad_frame_reset``
+     - passes at a6ece2c; fails at 9ff7af4 (run record "Crossing resets and the bad-frame seq")
+   * - F20
+     - A reset of one domain cleared the crossing side of a running domain asynchronously, inside
+       its clock cycle. At an ENGINE_RESET the window request crossing's ``rd_valid`` could reach
+       the SDRAM controller and the window port's tag count on different cycles, which leaves the
+       port stalled for good or its tags one burst out of step, so the next run hangs or reads
+       wrong detector rows.
+     - serious
+     - Each crossing side catches the reset asynchronously and applies it through two registers of
+       its own clock as a synchronous reset (see Resets in the clock and reset plan). The DMA abort
+       synchronizer is built the same way.
+     - ``lib-xing-reset-test`` (outputs timed against their own clock edges, 400 resets per run),
+       ``lib-xing-reset-negative``; the reset tests of CI
+     - passes at d6d4578; 6 of 6 runs fail on the crossings of 9ff7af4
+   * - F21
+     - The crossing check bounded data paths into synchronizers only and missed the reset
+       assertions of F20.
+     - minor
+     - The check traces every asynchronous reset to the registers that launch it and fails on an
+       assertion from another clock that is not a synchronizer input or a listed domain reset.
+     - ``make crossing-check``, ``make crossing-check-planted-reset``, ``make fpga-check-selftest``
+     - passes on seeds 1 and 2 of 186beea (41 reset assertion paths, 0 unsynchronized); fails at
+       9ff7af4 with 1,255 unsynchronized paths
    * - D1
      - Per-view detector shifts loaded into the fetch engine's per-lane origin copies are reloaded
        about 111 cycles after step_start, while the lane still computes the step, and the column
