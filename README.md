@@ -177,7 +177,7 @@ at 7ebba3d (runs/release-1-3.md) unless another run is named. The full-length ra
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met | `reset_each_domain`, `reset_engine_mid_fetch`, `reset_engine_mid_writeback`, `reset_sdram_mid_fetch`, `reset_engine_with_sdram_reset`, `reset_engine_during_sdram_reset`, `start_during_sdram_reset`, `shift_reset_engine_mid_fetch`, `engine_reset_during_init`, `engine_reset_during_sdram_reset` in CI; the engine reset unit testbench |
 | Interface specified fully enough to verify from, with the outcome wherever requests meet | met | `doc/interface.rst`: register map, frame check, bounds, streaming mode, the table of where requests meet and the host recovery procedure; every forced fault and frame error of the top-level tests is recovered from by that procedure's steps and ends in a whole scan equal to the model (`doc/verification.rst`, runs/recovery-procedure.md); three outcomes are not reached by any test (known issue 27) |
 | Link protocol model-checked | met | `make model` 32 of 32 with the frame check and the header check; `make bridge-tx-model` 12 of 13 with the failing run kept (known issue 8, runs/bridge-tx.md, commit abed791) |
-| Testbench covers 90 % of the RTL lines; smoke test on the synthesized netlist; four-state run | met | 95.1 % of `rtl/` (3,524 of 3,707 lines) by the 92 top-level tests of CI at 7ebba3d, of which five ran past the 900 s limit of the run and counted the lines they had reached (known issue 31); `make netlist-smoke` passes with `smoke_pacing_a`, `shift_calibration_pacing_a`, `frame_error_register_data` and `memtest_address_lines`, and `make netlist-fault` fails as it must (runs/netlist-smoke.md, commit 1465735); `make sim-4state` passes with the delay and PLL phase controls checked |
+| Testbench covers 90 % of the RTL lines; smoke test on the synthesized netlist; four-state run | met | at 186beea 97.3 % of `rtl/` (3,654 of 3,757 lines) by the 93 top-level tests of CI, all passing, `make netlist-smoke` passes its four tests on the netlist of 186beea, and `make sim-4state` passes in CI at 9722331 (runs/crossing-resets.md); at 7ebba3d 95.1 % of `rtl/` (3,524 of 3,707 lines) by the 92 top-level tests of CI at 7ebba3d, of which five ran past the 900 s limit of the run and counted the lines they had reached (known issue 31); `make netlist-smoke` passes with `smoke_pacing_a`, `shift_calibration_pacing_a`, `frame_error_register_data` and `memtest_address_lines`, and `make netlist-fault` fails as it must (runs/netlist-smoke.md, commit 1465735); `make sim-4state` passes with the delay and PLL phase controls checked |
 | Bitstream packs | met | `ecppack` on seed 1, 1,250,568 bytes |
 | CI plants bugs and catches each, one in the constraints | met | `tests/mutants.tsv`: M1, M4 (constraints), M5 and M6 caught in CI; M2 and M3 listed as equivalent (known issue 6); the integrity work adds planted faults for the frame check, the Gray check and the bounds (runs/integrity-tests.md) |
 | Design review table with a test or run per finding | met | `doc/design_review.rst`: rows R1 to R10, C1 to C6, M1 to M3, F1 to F21, D1 and D2, E1 to E9 and B1 to B10, each with its status at 7ebba3d or the commit it names; F18 partly (bridge margin) |
@@ -393,8 +393,9 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     and the parser has changed from its reference version e91e428 by the header check. The proof
     stands for 818976c only and is not run in CI.
 33. The full-size simulation runs (rate, view counts, streamed read-back, whole-memory test and
-    sweeps), line coverage and the netlist smoke test of the release table ran at 7ebba3d, before
-    the crossing and seq mends of a6ece2c, d6d4578 and 186beea. Since d6d4578 a crossing reopens at
+    sweeps) of the release table ran at 7ebba3d, before the crossing and seq mends of a6ece2c,
+    d6d4578 and 186beea. Line coverage (97.3 %, all 93 tests passing) and the netlist smoke test
+    were run again at 186beea (runs/crossing-resets.md). Since d6d4578 a crossing reopens at
     least 16 cycles of each side's clock after a reset, and no full-size run has measured the
     cycle counts since. The CI tests, the unit benches and the four-state run pass at the mended
     RTL (runs/crossing-resets.md).

@@ -99,6 +99,16 @@ among them, in 44 min 12 s beside the place and route above, the netlist smoke t
 coverage run. Its `link-unit-test` holds `lib-xing-reset-test` and `lib-xing-reset-negative`, and
 `sim-4state` passed.
 
+## Coverage and netlist smoke test
+
+`make sim-cov` at 186beea (SIM_JOBS=6 and SIM_TIMEOUT=2400 because CI and place and route ran
+beside it): 93 of 93 tests passed, line coverage of `rtl/` 97.3 % (3,654 of 3,757 lines) against
+90 %; `rtl/lib` 100 % but `crc32_word.sv` (0 of 8, a function counted by its callers).
+
+`make netlist-smoke` on the synthesized netlist of 186beea: `smoke_pacing_a` (857 s),
+`shift_calibration_pacing_a` (863 s), `frame_error_register_data` (714 s) and
+`memtest_address_lines` (20 s) pass, 4 of 4.
+
 ## Not run
 
 The full-length rate run, the view-count runs and the streamed read-back were not run again. The
