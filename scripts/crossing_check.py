@@ -390,6 +390,20 @@ class Netlist:
             return self.clock_at(cell_name, "WCK")
         return None
 
+    def feeding_bits(self, cell_name, port):
+        """input bits of a combinational or unclocked output that reach that output without a clock"""
+        cell = self.cells[cell_name]
+        kind = cell["type"]
+        ram = self.is_lut_ram(cell)
+        for input_port, direction in cell["port_directions"].items():
+            if direction != "input" or input_port in CLOCK_PORTS:
+                continue
+            if kind in THROUGH and input_port not in THROUGH[kind].get(port, ()):
+                continue
+            if ram and RAM_WRITE_PORTS.match(input_port):
+                continue
+            yield from integers(cell["connections"].get(input_port, []))
+
     def launches(self, bit):
         """registers (clock, cell, port, through lut ram) whose output reaches this net"""
         if bit in self._launches:
@@ -404,17 +418,9 @@ class Netlist:
             if clock is not None:
                 found.add((clock, cell_name, port, False))
             elif kind in COMBINATIONAL or kind in CLOCKED_OUTPUTS:
-                ram = self.is_lut_ram(cell)
-                for input_port, direction in cell["port_directions"].items():
-                    if direction != "input" or input_port in CLOCK_PORTS:
-                        continue
-                    if kind in THROUGH and input_port not in THROUGH[kind].get(port, ()):
-                        continue
-                    if ram and RAM_WRITE_PORTS.match(input_port):
-                        continue
-                    for input_bit in integers(cell["connections"].get(input_port, [])):
-                        found |= self.launches(input_bit)
-                if ram:
+                for input_bit in self.feeding_bits(cell_name, port):
+                    found |= self.launches(input_bit)
+                if self.is_lut_ram(cell):
                     write_clock = self.clock_at(cell_name, "WCK")
                     if write_clock is None:
                         raise CheckError(f"lut ram {cell_name} has no write clock")
@@ -455,17 +461,9 @@ class Netlist:
                 if cell_name not in self.stops and self.reset_mode(cell_name) == "ASYNC":
                     found = self.cleared_from(cell_name)
             elif kind in COMBINATIONAL or kind in CLOCKED_OUTPUTS:
-                ram = self.is_lut_ram(cell)
                 gathered = set()
-                for input_port, direction in cell["port_directions"].items():
-                    if direction != "input" or input_port in CLOCK_PORTS:
-                        continue
-                    if kind in THROUGH and input_port not in THROUGH[kind].get(port, ()):
-                        continue
-                    if ram and RAM_WRITE_PORTS.match(input_port):
-                        continue
-                    for input_bit in integers(cell["connections"].get(input_port, [])):
-                        gathered |= self.through_clears(input_bit)
+                for input_bit in self.feeding_bits(cell_name, port):
+                    gathered |= self.through_clears(input_bit)
                 found = frozenset(gathered) if gathered else found
             elif kind not in SOURCES:
                 raise CheckError(f"cell {cell_name} of type {kind} is not known to the crossing check")
