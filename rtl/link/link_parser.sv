@@ -362,7 +362,6 @@ module link_parser
   end
 
   assign script_last = send_event ? 3'd7 : 3'd3;
-  assign started     = (state != S_STARTUP) && (state != S_SYNC_TX);
 
   // the trailer covers every word of the read, so in streaming mode it waits until the chip has
   // taken them all and any order error is known
@@ -637,6 +636,7 @@ module link_parser
       send_event    <= 1'b0;
       event_info    <= '0;
       search_armed  <= 1'b0;
+      started       <= 1'b0;
       local_register <= 1'b0;
       local_status  <= STATUS_OK;
 `ifdef PLANT_HEADER_LATE
@@ -703,7 +703,10 @@ module link_parser
           S_SYNC_TX: begin
             if (tx_ready && !(script_index == 3'd7 && crc_load_valid)) begin
               script_index <= script_index + 1'b1;
-              if (script_index == script_last) state <= lost ? S_REPORT : S_HUNT;
+              if (script_index == script_last) begin
+                started <= 1'b1;
+                state   <= lost ? S_REPORT : S_HUNT;
+              end
             end
           end
 

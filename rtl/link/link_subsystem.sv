@@ -140,7 +140,8 @@ module link_subsystem
 
   // the bridge reset pin starts the same hold, drain and recovery as a clock loss. a low pulse of
   // any width sets pin_seen, with the bridge clock running or stopped, and pin_seen is then
-  // synchronized and cleared once the bridge domain has seen it
+  // synchronized and cleared once the bridge domain has seen it. it is dropped only until the
+  // parser has sent the first sync frame after its reset, which restarts the link already
   logic pin_seen, pin_reset, pin_hold, parser_started, delay_loss;
 
   always_ff @(posedge clk_bridge or negedge bridge_rst_n) begin
