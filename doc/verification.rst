@@ -301,6 +301,10 @@ run with ``SIM_TESTS`` and are not yet in the CI set.
      - a bad frame (op 0), then a bridge reset while the host's sync frame with seq 1 waits in the
        chip: the card's next sync frame carries seq 2, the held frame is ignored, and the only
        response after the reset is that of an ID read with tag 0x30
+   * - ``bridge_reset_before_bad_frame_sync``
+     - a bad frame (op 0), then one pulse on ``bd_rst_n`` of 3, 6, 15 or 35 ns, 64 in all, ending
+       from 60 ns before to 10 ns after the edge at which the chip takes S0 of the card's sync frame:
+       each is a loss, with a sync frame, the loss event and LOSS_COUNT one higher
    * - ``clock_drift``
      - case 18: 60,000-word write and read at +200 ppm and -200 ppm with 0.4 ns jitter, LOSS_COUNT
        0; a 1.0 us stop is not a loss and a 1.36 us stop (1.28 us, two 20 ns synchronizer stages

@@ -44,7 +44,7 @@ SIM_CI_TESTS := header_check_held_volume bringup_interlock link_bound_command_no
                 engine_bound_twice $(SIM_CI_TESTS) frame_error_event_e0 frame_error_event_e2 link_bound_completion_taken \
                 bringup_frame_error_no_search bringup_memtest_resets memtest_address_lines bringup_memtest_stuck_dq \
                 bringup_memtest_open_address bringup_trial_revert_clock_stop bringup_delay_write_clock_stop \
-                link_seq_after_bad_frame_reset
+                link_seq_after_bad_frame_reset bridge_reset_before_bad_frame_sync
 # the sweeps take 7 to 30 minutes each, so they run outside CI with make sim-long
 SIM_LONG_TESTS := bringup_phase_sweep_late bringup_phase_sweep_wrap bringup_delay_sweep_late bringup_delay_sweep_early \
                   header_check_free_volume

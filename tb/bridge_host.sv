@@ -53,7 +53,21 @@ module bridge_host #(
     end
   end
 
-  always @(posedge host_clk) bd_rst_n <= host.reset_n;
+  // a short pulse is timed here to the picosecond, since reset_n only moves on the host clock
+  logic reset_n_clocked = 0;
+  logic short_reset_n = 1;
+  always @(posedge host_clk) reset_n_clocked <= host.reset_n;
+  assign bd_rst_n = reset_n_clocked && short_reset_n;
+
+  initial forever begin
+    real width;
+    wait (host.short_reset_width > 0.0);
+    width = host.short_reset_width;
+    host.short_reset_width = 0.0;
+    short_reset_n = 0;
+    #(width);
+    short_reset_n = 1;
+  end
 
   // the card's outputs as the chip sees them
   logic rd_n_seen = 1, wr_n_seen = 1, oe_n_seen = 1;
@@ -98,8 +112,6 @@ module bridge_host #(
     if (rate == 0 || $urandom_range(999) >= rate) return 0;
     return $urandom_range(high, low);
   endfunction
-
-  initial bd_rst_n = 0;
 
   // TXE_N refusals of one edge and longer ones, per thousand edges, set by the tests or by
   // +bridge_tx_blip= and +bridge_tx_long=

@@ -47,6 +47,7 @@
     bit stop_request = 0;
     bit clock_stopped = 0;
     bit reset_n = 0;
+    real short_reset_width = 0.0;
 
     // transfers
     Transfer pending [$];
@@ -658,6 +659,14 @@
       lose_link();
       #(duration);
       reset_n = 1;
+    endtask
+
+    // a pulse of any width, starting now
+    task pulse_reset_short(real width);
+      tb_note($sformatf("host: bridge reset for %.2f ns", width));
+      lose_link();
+      short_reset_width = width;
+      #(width);
     endtask
 
     task await_loss_event();

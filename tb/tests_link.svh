@@ -850,6 +850,223 @@
       end_recovery(what);
     endtask
 
+    // bridge reset before the sync frame of a bad frame
+
+    logic [31:0] edge_words [$];
+    real edge_times [$];
+    real reset_fell = 0.0;
+    real reset_rose = 0.0;
+    bit edge_watch = 0;
+
+    // every word that the chip takes from the card with the bd_clk edge that took it, and the edges
+    // of bd_rst_n at the card
+    task watch_bridge_edges();
+      longint seen = host.words_from_card;
+      edge_words = {};
+      edge_times = {};
+      edge_watch = 1;
+      fork
+        while (edge_watch) begin
+          real taken;
+          @(posedge tb_top.bd_clk);
+          taken = $realtime;
+          @(negedge tb_top.bd_clk);
+          if (host.words_from_card != seen) begin
+            edge_words.push_back(host.chip_recent[3]);
+            edge_times.push_back(taken);
+          end
+          seen = host.words_from_card;
+        end
+        while (edge_watch) begin
+          @(tb_top.bd_rst_n);
+          if (tb_top.bd_rst_n) reset_rose = $realtime;
+          else reset_fell = $realtime;
+        end
+      join_none
+    endtask
+
+    function real distance(input real first, input real second);
+      return first > second ? first - second : second - first;
+    endfunction
+
+    function int sync_after(input int index);
+      for (int i = index + 1; i < edge_words.size(); i++)
+        if (edge_words[i][31:16] == SYNC0_HIGH) return i;
+      return -1;
+    endfunction
+
+    // a register write whose op reads 0 on the link (header with length 1, address, data, CRC word);
+    // crc_index points at the CRC word of the card's status 5 in edge_words
+    task send_bad_frame(output Transfer bad, output int crc_index, input string what);
+      int first = edge_words.size();
+      crc_index = -1;
+      host.flip_next_request(Host::REQUEST_HEADER, 28);
+      bad = host.start(OP_REG_WRITE, REG_ID, 1, one_word(32'h0));
+      for (int waited = 0; crc_index < 0 && waited < 10000; waited++) begin
+        @(negedge tb_top.bd_clk);
+        for (int i = first; i + 1 < edge_words.size(); i++)
+          if (edge_words[i][31:16] == {4'h0, ST_BAD_FRAME, bad.tag}) begin
+            crc_index = i + 1;
+            break;
+          end
+      end
+      if (crc_index < 0) tb_error($sformatf("%s: no status 5 to %s within 100 us", what, bad.describe()));
+    endtask
+
+    // one bad frame, then a pulse on bd_rst_n whose end is placed end_offset from the edge at which
+    // the chip takes S0 of the card's sync frame, as timed without a pulse. the card may withhold
+    // that S0, and the end is then measured from the edge where it was due
+    task pulse_after_bad_frame(input real width, input real end_offset, input real sync_delay, input string what,
+                               output real achieved, output bit withheld, output string failure);
+      Transfer bad;
+      int crc_index, sync_index, frames, events, losses, losses_after;
+      real due, start_at;
+      failure = "";
+      achieved = end_offset;
+      withheld = 0;
+      loss_count(losses);
+      frames = host.bad_frames;
+      events = host.loss_events;
+      send_bad_frame(bad, crc_index, what);
+      if (crc_index < 0) begin
+        failure = "no status 5";
+        return;
+      end
+      due = edge_times[crc_index] + sync_delay;
+      start_at = due + end_offset - width;
+      if (start_at <= $realtime) begin
+        tb_error($sformatf("%s: a pulse of %.1f ns ending %.1f ns from S0 starts before the status 5 was seen", what,
+                           width, end_offset));
+        failure = "placed too late";
+        return;
+      end
+      // the chip keeps its FIFOs and TXE# low through the pulse. a flush would raise TXE# for a
+      // moment and hold S0 back, which moves the edge that the pulse is placed against
+      #(start_at - $realtime);
+      host.keep_chip_words = 1;
+      host.pulse_reset_short(width);
+      host.keep_chip_words = 0;
+      for (int waited = 0; host.loss_events == events && waited < 5000; waited++) host.tick();
+
+      // the pulse as the card saw it, against the S0 edge seen or due
+      if (distance(reset_fell, start_at) > 0.001 || distance(reset_rose, start_at + width) > 0.001)
+        tb_error($sformatf("%s: bd_rst_n low at the card from %.3f to %.3f ns, %.3f to %.3f ns intended", what,
+                           reset_fell, reset_rose, start_at, start_at + width));
+      sync_index = sync_after(crc_index);
+      if (sync_index >= 0 && edge_times[sync_index] < due - 0.001)
+        tb_error($sformatf("%s: S0 taken %.2f ns after the CRC word of the status 5, %.2f ns without a pulse", what,
+                           edge_times[sync_index] - edge_times[crc_index], sync_delay));
+      withheld = sync_index < 0 || edge_times[sync_index] > due + 0.001;
+      achieved = reset_rose - (withheld ? due : edge_times[sync_index]);
+      if (distance(achieved, end_offset) > 0.01)
+        tb_error($sformatf("%s: a pulse of %.1f ns ended %.3f ns from S0, %.1f ns intended", what, width, achieved,
+                           end_offset));
+      if (host.bad_frames != frames + 1)
+        failure = $sformatf("%0d status 5 answers", host.bad_frames - frames);
+
+      // the host's sync frame with the card's seq, also after a dropped pulse
+      if (host.loss_events != events) begin
+        if (!host.loss_not_executed[31] || host.loss_not_executed[7:0] != bad.tag)
+          failure = $sformatf("loss event 0x%08h 0x%08h, tag 0x%02h named expected", host.loss_not_executed,
+                              host.loss_not_delivered, bad.tag);
+        host.resync();
+      end else if (host.card_seq_valid) begin
+        failure = $sformatf("sync frame seq %0d without the loss event", host.card_seq);
+        host.event_expected = 0;
+        host.resync();
+      end else begin
+        failure = "no sync frame";
+        host.pulse_reset(2000.0);
+        host.recover(0);
+        losses++;
+      end
+      host.lost = {};
+      loss_count(losses_after);
+      if (losses_after != losses + 1)
+        failure = {failure, failure == "" ? string'("") : string'(", "),
+                   $sformatf("LOSS_COUNT %0d to %0d", losses, losses_after)};
+      tb_note($sformatf("%s: %.1f ns pulse ending %.2f ns from S0%s: %s", what, width, achieved,
+                        withheld ? string'(" (S0 withheld)") : string'(""), failure == "" ? string'("loss") : failure));
+    endtask
+
+    // a pulse between the card's status 5 and the end of its sync frame is a loss, because a bad
+    // frame is no reset or loss of its own. short pulses end every 3.5 ns, long ones every 7 ns
+    task test_bridge_reset_before_bad_frame_sync();
+      Transfer bad;
+      real widths [4] = '{3.0, 6.0, 15.0, 35.0};
+      real steps [4] = '{3.5, 3.5, 7.0, 7.0};
+      real lowest [4], highest [4];
+      real sync_delay = 0.0;
+      real achieved;
+      bit withheld;
+      int crc_index, sync_index, frames, events, losses;
+      int trials = 0;
+      int drops = 0;
+      int withheld_count = 0;
+      string failure;
+      string dropped = "";
+      string what = "bridge reset before the sync frame of a bad frame";
+      host.pacing = '{default: 0};
+      host.auto_resend = 0;
+      watch_bridge_edges();
+
+      // S0 edge after the CRC word of the status 5, timed twice without a pulse
+      loss_count(losses);
+      for (int run = 0; run < 2; run++) begin
+        real delay;
+        frames = host.bad_frames;
+        events = host.loss_events;
+        send_bad_frame(bad, crc_index, what);
+        if (crc_index < 0) return;
+        await_bad_frame(frames, losses, events, what);
+        host.lost = {};
+        sync_index = sync_after(crc_index);
+        if (sync_index < 0) begin
+          tb_error($sformatf("%s: no sync frame after the status 5 to %s", what, bad.describe()));
+          return;
+        end
+        delay = edge_times[sync_index] - edge_times[crc_index];
+        if (run == 1 && distance(delay, sync_delay) > 0.001)
+          tb_error($sformatf("%s: S0 taken %.2f ns, then %.2f ns after the CRC word of the status 5", what, sync_delay,
+                             delay));
+        sync_delay = delay;
+      end
+      tb_note($sformatf("%s: S0 taken %.2f ns after the CRC word of the status 5", what, sync_delay));
+
+      // sweep
+      foreach (widths[kind]) begin
+        lowest[kind] = 1.0e9;
+        highest[kind] = -1.0e9;
+        for (int step = 0; -60.0 + step * steps[kind] <= 10.001; step++) begin
+          pulse_after_bad_frame(widths[kind], -60.0 + step * steps[kind], sync_delay, what, achieved, withheld,
+                                failure);
+          trials++;
+          if (withheld) withheld_count++;
+          if (achieved < lowest[kind]) lowest[kind] = achieved;
+          if (achieved > highest[kind]) highest[kind] = achieved;
+          if (failure != "") begin
+            dropped = {dropped, drops == 0 ? string'("") : string'("; "),
+                       $sformatf("end %.1f ns width %.1f ns (%s)", achieved, widths[kind], failure)};
+            drops++;
+          end
+        end
+      end
+      edge_watch = 0;
+
+      if (drops > 0)
+        tb_error($sformatf("%s: %0d of %0d pulses not taken as a loss: %s", what, drops, trials, dropped));
+      foreach (widths[kind]) begin
+        tb_note($sformatf("%s: %.1f ns pulses ended from %.2f to %.2f ns of S0", what, widths[kind], lowest[kind],
+                          highest[kind]));
+        if (lowest[kind] > -59.99 || highest[kind] < 9.99)
+          tb_error($sformatf("%s: %.1f ns pulses ended from %.2f to %.2f ns of S0, -60 to +10 ns expected", what,
+                             widths[kind], lowest[kind], highest[kind]));
+      end
+      tb_note($sformatf("%s: %0d pulses, S0 withheld after %0d", what, trials, withheld_count));
+      host.auto_resend = 1;
+      end_recovery(what);
+    endtask
+
     task run_link_test(input string name, output bit known);
       known = 1;
       case (name)
@@ -863,6 +1080,7 @@
         "frame_error_event_e0": test_frame_error_event_e0();
         "frame_error_event_e2": test_frame_error_event_e2();
         "link_seq_after_bad_frame_reset": test_link_seq_after_bad_frame_reset();
+        "bridge_reset_before_bad_frame_sync": test_bridge_reset_before_bad_frame_sync();
         default: known = 0;
       endcase
     endtask
