@@ -6,7 +6,7 @@ The architecture was reviewed before design work by readers who had no part in i
 only from the requirements and the plan. Each of them worked concrete cases through it and
 recomputed its budgets, and reported only faults that they could show with a failing case. The
 bridge link protocol was then reviewed again by model checking (see the link protocol section of
-the specification), and its findings are listed here in the same way. Rows F1 to F21 were found
+the specification), and its findings are listed here in the same way. Rows F1 to F22 were found
 after integration, by reading the code, by probes in the testbenches, by the structural crossing
 check and by the full-size runs. Rows D1 and D2 come from a review of the per-view detector shifts
 of release 1.1, made in the same way before their design work, and rows E1 to E9 from a review of
@@ -436,6 +436,18 @@ Findings
      - ``make crossing-check``, ``make crossing-check-planted-reset``, ``make fpga-check-selftest``
      - passes on seeds 1 and 2 of 186beea (41 reset assertion paths, 0 unsynchronized); fails at
        9ff7af4 with 1,255 unsynchronized paths
+   * - F22
+     - A pulse on ``bd_rst_n`` while the card prepared or sent the sync frame that follows a bad
+       frame was consumed without a loss, because the pin started a loss only outside every sync
+       frame. The card sent no event and LOSS_COUNT stayed put, so the host recovered only through
+       its time-out.
+     - serious
+     - The pin is ignored only until the first sync frame after the parser's own reset has been
+       sent, the window that the card interface allows.
+     - tb case ``bridge_reset_before_bad_frame_sync`` (64 pulses of 3 to 35 ns ending from 60 ns
+       before to 10 ns after S0)
+     - passes at 1edf25f, and ``make pnr`` meets every clock on four seeds there (run record
+       "Bridge reset before the bad-frame sync frame"); 21 of 64 pulses dropped at 277c215
    * - D1
      - Per-view detector shifts loaded into the fetch engine's per-lane origin copies are reloaded
        about 111 cycles after step_start, while the lane still computes the step, and the column

@@ -561,7 +561,8 @@ carry no CRC word.
      - equal to S0
 
 The card's seq counts every sync frame it has sent since configuration or the last board reset,
-modulo 2^16. The host's sync frame repeats the seq of the card's last one, and the card ignores a
+modulo 2^16. A loss after a bad frame and before the card's sync frame has gone out skips that
+frame's seq. The host's sync frame repeats the seq of the card's last one, and the card ignores a
 host sync frame with another seq.
 
 After a loss, the card's sync frame is followed by the loss event and its CRC word.
@@ -597,7 +598,8 @@ the first ``bd_clk`` edge at which ``bd_wr_n`` is low for S0 and ends no more th
 that edge. A later pulse is a new loss, also while the chip still holds back that sync frame. The
 card then restarts again, sends a sync frame with the next seq and the same event, and LOSS_COUNT
 counts the pulse. After a board reset, whose sync frame carries no event, both limits lie five
-cycles earlier.
+cycles earlier. A pulse after a bad frame is a loss wherever it falls, the card's sync frame
+included.
 
 Request CRC failure
 -------------------

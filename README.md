@@ -63,19 +63,15 @@ delay search of a board whose build delay fails), the built-in memory test as a 
 the bring-up interlock, the sequential clearing of incomplete marks and BUILD_ID. VERSION reads
 0x00050000. Two timing changes followed the release run (e293574, below).
 
-Three mends followed on main, so the next release run must be made at 186beea or later
-(runs/crossing-resets.md). a6ece2c counts the sync frame sent after a bad frame in the seq that
-survives a bridge reset, so a host sync frame held in the chip across the reset is ignored.
-d6d4578 has each side of every clock crossing take the reset of either domain at an edge of its
-own clock, so a reset of one domain never clears a running domain's registers inside a cycle, and
-the crossing check now traces every asynchronous reset (0da6379). 186beea takes the SDRAM
-controller's `init_done` off the window and write-back ports' request path. `make pnr` at 186beea
-meets every clock with no hold violation on all four seeds (`clk_sdram` 143.4, 135.2, 135.8 and
-141.1 MHz, `clk_core` 105.2, 117.5, 119.8 and 109.8 MHz, `bd_clk` 117.3, 114.6, 122.9 and 107.7
-MHz), and the extended crossing check passes on seeds 1 and 2 (1,760 paths, 45 of 45 rows, 41
-reset assertion paths, 0 unsynchronized, largest Gray bit skew 0.46 ns). The seed 1 bitstream
-packs to 1,254,740 bytes. The full-size simulation runs in the table below predate these mends and
-were not run again (known issue 33).
+The RTL on main is that of 1edf25f. `make pnr` at 1edf25f meets every clock with no hold
+violation on all four seeds (`clk_sdram` 130.7, 139.5, 145.0 and 128.3 MHz, `clk_core` 115.3,
+124.4, 122.2 and 117.3 MHz, `bd_clk` 109.3, 104.7, 111.1 and 111.1 MHz), the crossing check passes
+on seeds 1 and 2 (1,760 paths, 45 of 45 rows, 41 reset assertion paths, 0 unsynchronized, largest
+Gray bit skew 0.98 ns), and the seed 1 bitstream packs to 1,266,362 bytes
+(runs/bridge-reset-bad-frame.md). The full-size simulation runs in the table below ran at 7ebba3d,
+whose RTL differs from main's in the seq of the bad-frame sync frame, the crossing resets, the
+SDRAM ports' request path and the bridge reset before the bad-frame sync frame. They were not run
+again (known issue 33), so the next release run must be made at 1edf25f or later.
 
 `make release` ran from an export of 7ebba3d: 18 of 21 items passed in 335 minutes; place and route, the coverage item and the full-length rate run failed (runs/release-1-3.md). Place and
 route met every clock on the committed seed 1 only, so the release fails on that item (known issue
@@ -165,22 +161,22 @@ at 7ebba3d (runs/release-1-3.md) unless another run is named. The full-length ra
 
 | requirement | state | figure and run |
 |---|---|---|
-| Volume bit-identical to the fixed-point model, whatever the host pacing | met | the 92 top-level tests of CI compare the volume read back over the link with the model bit for bit under both host pacings, clock stops, resets, errors, forced faults, per-view detector shifts and after each bring-up operation (`doc/verification.rst`); the whole-volume runs at 8, 57 and 64 views compare every word of the volume and the volume checksum with the model, and the streamed read-back compares a whole 8-view volume read over the link |
+| Volume bit-identical to the fixed-point model, whatever the host pacing | met | the 94 top-level tests of CI at 808141c compare the volume read back over the link with the model bit for bit under both host pacings, clock stops, resets, errors, forced faults, per-view detector shifts and after each bring-up operation (`doc/verification.rst`); the whole-volume runs at 8, 57 and 64 views compare every word of the volume and the volume checksum with the model, and the streamed read-back compares a whole 8-view volume read over the link |
 | Model within one output step of double precision on at least 99.5 % of voxels | met | 99.9251 % without shifts, 99.9288 % with calibration-like and 99.8439 % with extreme shifts, 256³ from 300 Shepp-Logan views (method in runs/accuracy.md) |
 | 256³ from 300 views within 8 s, 90 % of the peak of eight updates per cycle | met at release 1.2; on the release 1.3 RTL not measured to the end | release 1.2: 38,912 steps in 640,442,713 core cycles, 6.40 s at 100 MHz, 7.86 updates per cycle (98.2 % of the peak), with shifts and the next scan uploaded (runs/release-1-2.md); at 7ebba3d the same run was stopped at tile 911 of 1,024 with every tile until then taking release 1.2's cycles, and the runs at 8, 57 and 64 views take exactly release 1.2's cycles (known issue 19) |
 | Window reads and write-backs within 70 % of the SDRAM's 500 MB/s | met | busiest one-step window 56.36 %, 57.92 % and 57.92 % at 8, 57 and 64 views at 7ebba3d; 56.41 % at 300 views at release 1.2, whose run at 7ebba3d did not reach its end; worst-case bound 69.8 % of a step at 64 views or fewer and 56.6 % at 300 (`doc/spec/sdram.rst`); the memory test runs only while no scan runs (interlock) |
-| Every clock met, hold too, on the committed seed and on one of three others | met at 38cc7df, e293574 and 186beea, not at 7ebba3d or d6d4578 | at 7ebba3d seed 1 meets every clock, `clk_core` 119.8 MHz (100), `clk_sdram` 136.1 MHz (125), `clk_ctrl` 84.1 MHz (50), `bd_clk` 118.6 MHz (100), least slack 0.65 ns, and seeds 2 to 4 miss (`bd_clk` 97.1 MHz on seed 2, `clk_sdram` 111.6 and 124.6 MHz on seeds 3 and 4); at 38cc7df, the same RTL under another BUILD_ID, seeds 1 to 3 met every clock; no hold violation on any seed; floorplan in `doc/floorplan.rst` (known issue 28); at e293574, after the timing changes that yosys proves equal at the module ports, all four seeds meet every clock (least slack 0.11 ns, `clk_sdram` on seed 2), not yet in a release run; at d6d4578 seed 1 misses `clk_sdram` at 124.94 MHz and seeds 2 to 4 meet; at 186beea all four seeds meet every clock with no hold violation, least slack 0.49 ns (`clk_core`, seed 1) (runs/crossing-resets.md) |
+| Every clock met, hold too, on the committed seed and on one of three others | met at 1edf25f, not in the release run at 7ebba3d | at 1edf25f all four seeds meet every clock with no hold violation, seed 1 `clk_core` 115.3 MHz (100), `clk_sdram` 130.7 MHz (125), `clk_ctrl` 79.8 MHz (50), `bd_clk` 109.3 MHz (100), least slack 0.21 ns (`clk_sdram`, seed 4) (runs/bridge-reset-bad-frame.md); in the release run at 7ebba3d seed 1 met every clock and seeds 2 to 4 missed (known issue 28); floorplan in `doc/floorplan.rst` |
 | Pinout by side, every port with its pin and I/O standard | met | bridge on banks 6 and 7 (left), SDRAM on banks 2 and 3 (right), all LVCMOS33 at 3.3 V, `bd_clk` and `clk25` on primary clock pins, SDRAM clocks from ODDRX1F; 112 of 205 I/O; the 93 unused pins undriven with a pull-down, read from the routed bitstream of seed 1 (`make unused-pins`); `make pin-check` and `make pin-plan-check` in CI (`doc/pinout.rst`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met at 186beea, not at 7ebba3d | at 186beea `make crossing-check` on seeds 1 and 2: 1,760 paths, each ending in one of the 45 listed crossings, the 34 DELAYF taken as delay elements, Gray pointer bit skew at most 0.46 ns, and 41 reset assertion paths, none unsynchronized; up to 9ff7af4 a reset of one domain cleared crossing registers of another running domain asynchronously, which the check did not trace (at 9ff7af4 the extended check finds 1,255 such paths); the check fails on a planted unsynchronized data path and on a planted reset assertion (runs/crossing-planted.md, runs/crossing-resets.md); list in `doc/spec/clocks_io.rst` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met at 1edf25f, not at 7ebba3d | at 1edf25f `make crossing-check` on seeds 1 and 2: 1,760 paths, each ending in one of the 45 listed crossings, the 34 DELAYF taken as delay elements, Gray pointer bit skew at most 0.98 ns against 8 ns, and 41 reset assertion paths, none unsynchronized (runs/bridge-reset-bad-frame.md); the check fails on a planted unsynchronized data path and on a planted reset assertion (runs/crossing-planted.md, runs/crossing-resets.md); list in `doc/spec/clocks_io.rst` |
 | External interfaces have timing budgets with assumed figures marked | met, part figures open | `doc/spec/clocks_io.rst`: I/O cell figures from the Trellis database for LFE5U-85F speed 8, part and board figures marked as assumed; the SDRAM clock phase and the bridge input delay are now set on the board by the bring-up sweeps of `doc/interface.rst`, whose DELAYF step and PLL phase step figures are assumed where the database gives none (known issues 5 and 30) |
-| Bridge clock stop: transfer dropped, reconstruction and refresh go on, loss reported on reconnect without a reset | met | top-level tests `clock_stop_*`, `resync_after_cut`, `stale_host_sync`, `bridge_reset_mid_write`, `clock_drift`, `clock_stop_completion_owed` in CI |
+| Bridge clock stop: transfer dropped, reconstruction and refresh go on, loss reported on reconnect without a reset | met | top-level tests `clock_stop_*`, `resync_after_cut`, `stale_host_sync`, `bridge_reset_mid_write`, `bridge_reset_before_bad_frame_sync`, `clock_drift`, `clock_stop_completion_owed` in CI |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met | `reset_each_domain`, `reset_engine_mid_fetch`, `reset_engine_mid_writeback`, `reset_sdram_mid_fetch`, `reset_engine_with_sdram_reset`, `reset_engine_during_sdram_reset`, `start_during_sdram_reset`, `shift_reset_engine_mid_fetch`, `engine_reset_during_init`, `engine_reset_during_sdram_reset` in CI; the engine reset unit testbench |
 | Interface specified fully enough to verify from, with the outcome wherever requests meet | met | `doc/interface.rst`: register map, frame check, bounds, streaming mode, the table of where requests meet and the host recovery procedure; every forced fault and frame error of the top-level tests is recovered from by that procedure's steps and ends in a whole scan equal to the model (`doc/verification.rst`, runs/recovery-procedure.md); three outcomes are not reached by any test (known issue 27) |
 | Link protocol model-checked | met | `make model` 32 of 32 with the frame check and the header check; `make bridge-tx-model` 12 of 13 with the failing run kept (known issue 8, runs/bridge-tx.md, commit abed791) |
-| Testbench covers 90 % of the RTL lines; smoke test on the synthesized netlist; four-state run | met | at 186beea 97.3 % of `rtl/` (3,654 of 3,757 lines) by the 93 top-level tests of CI, all passing, `make netlist-smoke` passes its four tests on the netlist of 186beea, and `make sim-4state` passes in CI at 9722331 (runs/crossing-resets.md); at 7ebba3d 95.1 % of `rtl/` (3,524 of 3,707 lines) by the 92 top-level tests of CI at 7ebba3d, of which five ran past the 900 s limit of the run and counted the lines they had reached (known issue 31); `make netlist-smoke` passes with `smoke_pacing_a`, `shift_calibration_pacing_a`, `frame_error_register_data` and `memtest_address_lines`, and `make netlist-fault` fails as it must (runs/netlist-smoke.md, commit 1465735); `make sim-4state` passes with the delay and PLL phase controls checked |
-| Bitstream packs | met | `ecppack` on seed 1, 1,250,568 bytes |
+| Testbench covers 90 % of the RTL lines; smoke test on the synthesized netlist; four-state run | met | at 808141c (RTL of 1edf25f) 97.3 % of `rtl/` (3,657 of 3,760 lines) by the 94 top-level tests of CI, all passing; `make netlist-smoke` passes its four tests on the netlist of 1edf25f, and `make sim-4state` passes there and in CI at 808141c (runs/bridge-reset-bad-frame.md); `make netlist-smoke` passes with `smoke_pacing_a`, `shift_calibration_pacing_a`, `frame_error_register_data` and `memtest_address_lines`, and `make netlist-fault` fails as it must (runs/netlist-smoke.md, commit 1465735); `make sim-4state` passes with the delay and PLL phase controls checked |
+| Bitstream packs | met | `ecppack` on seed 1 at 1edf25f, 1,266,362 bytes (runs/bridge-reset-bad-frame.md) |
 | CI plants bugs and catches each, one in the constraints | met | `tests/mutants.tsv`: M1, M4 (constraints), M5 and M6 caught in CI; M2 and M3 listed as equivalent (known issue 6); the integrity work adds planted faults for the frame check, the Gray check and the bounds (runs/integrity-tests.md) |
-| Design review table with a test or run per finding | met | `doc/design_review.rst`: rows R1 to R10, C1 to C6, M1 to M3, F1 to F21, D1 and D2, E1 to E9 and B1 to B10, each with its status at 7ebba3d or the commit it names; F18 partly (bridge margin) |
+| Design review table with a test or run per finding | met | `doc/design_review.rst`: rows R1 to R10, C1 to C6, M1 to M3, F1 to F22, D1 and D2, E1 to E9 and B1 to B10, each with its status at 7ebba3d or the commit it names; F18 partly (bridge margin) |
 | Link at the bridge's full rate | met in streaming mode, for chips that refuse for five edges or more | CONTROL.STREAM: the whole volume read back in 106.05 ms, 0.791 words per clock with the chip model's refusals (`make readback-full` in the release run); the default of one word in flight stays at 0.333 words per clock, 252 to 281 ms, for chips that refuse for single edges (runs/bridge-tx.md, commit abed791, known issue 8) |
 | Per-view detector shifts in u and v, applied in each lane's coordinate unit, closed again at the same clocks | met | shifts from the term table checked on the whole 32-bit words at term load and carried by every column down the coordinate units' pipelines; six top-level shift tests in CI equal to the model, the live-origin fault caught by `make sim-shift-fault`; zero shifts give the release 1.0 case volumes (`make zero-shift-check` in CI); the four clocks met on all four seeds at release 1.2 and on seed 1 of 7ebba3d |
 
@@ -318,8 +314,9 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     host must use no data word of a read that ends with status 7 (`doc/interface.rst`).
 24. Closed at c7a2336: out of context the link subsystem reaches `clk_bridge` 138.2, 138.9 and 141.0 MHz
     on seeds 1 to 3 against the 133 MHz unit target (runs/release-1-3-work.md).
-25. CI takes longer than the twenty minutes aimed at: 44 min 12 s at 9722331 with 93 top-level
-    tests beside place and route on four seeds, the netlist smoke test and the coverage run, 32 min
+25. CI takes longer than the twenty minutes aimed at: 33 min 58 s at 808141c with 94 top-level
+    tests beside the coverage run, 44 min 12 s at 9722331 with 93 beside place and route on four
+    seeds, the netlist smoke test and the coverage run, 32 min
     24 s at e293574 with 92 top-level tests beside three full-size simulations of the release run, 42 min 41 s at ec9de99 beside the
     first release run, and 23 min 58 s at 7b6d317 with 91 tests on a machine without other work
     (runs/release-1-3-work.md). At e293574 the longest checks are the top-level tests (92 tests,
@@ -348,9 +345,9 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     compare; the budget formed with and without a strobe and only selected, and the pad given a
     flop of its own), and `make pnr` at e293574 meets every clock on all four seeds, with 0.11 ns
     of `clk_sdram` slack on seed 2 between the SDRAM controller and the DMA read channel. Those
-    figures hold for that commit only. At d6d4578 the same path missed on seed 1 (124.94 MHz), and
-    since 186beea the ports no longer take the controller's `init_done` into their requests; at
-    186beea all four seeds meet every clock (runs/crossing-resets.md).
+    figures hold for that commit only. At 1edf25f all four seeds meet every clock, and the least
+    slack, 0.21 ns on seed 4, lies on the path from `window_request_fifo` into the DMA read
+    channel (runs/bridge-reset-bad-frame.md).
 29. Closed at ec9de99: `reset_engine_mid_fetch` failed at c7a2336 because the testbench's
     window-burst watch sampled the handshake 1 ns after the `clk_sdram` edge, where an engine
     reset could withdraw a request the watch had counted. It samples at the edge now; the test
@@ -393,18 +390,13 @@ Every missed target, failing test, unbuilt part and weakness found so far, each 
     and the parser has changed from its reference version e91e428 by the header check. The proof
     stands for 818976c only and is not run in CI.
 33. The full-size simulation runs (rate, view counts, streamed read-back, whole-memory test and
-    sweeps) of the release table ran at 7ebba3d, before the crossing and seq mends of a6ece2c,
-    d6d4578 and 186beea. Line coverage (97.3 %, all 93 tests passing) and the netlist smoke test
-    were run again at 186beea (runs/crossing-resets.md). Since d6d4578 a crossing reopens at
-    least 16 cycles of each side's clock after a reset, and no full-size run has measured the
-    cycle counts since. The CI tests, the unit benches and the four-state run pass at the mended
-    RTL (runs/crossing-resets.md).
-34. Weakness found by simulation: while the card queues the sync frame it sends after a bad
-    frame, a `bd_rst_n` pulse shorter than about 40 ns that ends in a two-cycle slot just before
-    that frame is dropped, with no restart, no event and no count in LOSS_COUNT. The host recovers
-    only through its time-out. A 100 ns pulse was never dropped. The Murphi model has no bad frame
-    and does not cover it.
-35. Crossing sides now wait for each other. A side leaves reset only after it has seen the other
+    sweeps) of the release table ran at 7ebba3d, and the RTL of main (1edf25f) differs from it in
+    the bad-frame seq, the crossing resets, the SDRAM ports' request path and the bridge reset
+    before the bad-frame sync frame. A crossing reopens at least 16 cycles of each side's clock
+    after a reset, and no full-size run has measured the cycle counts at the present RTL. Line
+    coverage, the netlist smoke test, the four-state run, the CI tests and the unit benches pass at
+    1edf25f (runs/bridge-reset-bad-frame.md).
+34. Crossing sides now wait for each other. A side leaves reset only after it has seen the other
     side down, so while the bridge clock is stopped and the bridge side not yet reset, the SDRAM
     and ctrl sides of the bridge crossings stay closed after their own reset until the bridge clock
     returns and the bridge side has been reset. A word that a side passes in the two or three
@@ -430,11 +422,11 @@ record. Because both changed modules are proven equal at their ports, cycle for 
 simulation figures of the run at 7ebba3d describe the behaviour of e293574 too; its netlist and
 its place and route differ. `.ci/run` passed on a fresh clone of ec9de99 and of e293574 (26 of 26
 checks, 92 of 92 top-level tests, 32 min 24 s beside the release run's last three simulations).
-a6ece2c, d6d4578 and 186beea change the RTL again (the bad-frame seq, the crossing resets and the
-SDRAM ports' request path), 0da6379 the crossing check; their tests, place and route at d6d4578
-and 186beea and the crossing check runs are in runs/crossing-resets.md. `.ci/run` with an empty HOME on a fresh clone of 9722331 passed 26 of 26
-checks and 93 of 93 top-level tests in 44 min 12 s. The
-commits after 186beea change checks, documents and run records only. The figures of the release 1.3 work before 38cc7df are
+The RTL of main is that of 1edf25f. Its place and route on four seeds, crossing check, line
+coverage, netlist smoke test, four-state run and bitstream are in runs/bridge-reset-bad-frame.md,
+with `.ci/run` on a fresh clone of 808141c (26 of 26 checks, 94 of 94 top-level tests, 33 min 58
+s). The crossing and seq mends before it and their runs are in runs/crossing-resets.md. The
+commits after 808141c change documents and run records only. The figures of the release 1.3 work before 38cc7df are
 in runs/release-1-3-work.md (c7a2336), and those of release 1.2 in runs/release-1-2.md (3980c80)
 with the earlier runs named there.
 
