@@ -62,7 +62,8 @@ on seed 1 and on seed 2, with the largest Gray pointer bit skew 0.98 ns on seed 
 
 `make sim-4state` at 1edf25f passes. `make netlist-smoke` on the synthesized netlist of 1edf25f:
 `smoke_pacing_a` (710 s), `shift_calibration_pacing_a` (715 s), `frame_error_register_data` (663 s)
-and `memtest_address_lines` (21 s) pass, 4 of 4.
+and `memtest_address_lines` (21 s) pass, 4 of 4. With the testbench of 808141c, whose bridge host
+drives the short pulses, the same netlist passes the same four tests.
 
 `make sim-cov` at 808141c (the RTL of 1edf25f with the new test; SIM_JOBS=6 and SIM_TIMEOUT=2400
 because CI ran beside it): 94 of 94 tests passed, line coverage of `rtl/` 97.3 % (3,657 of 3,760
